@@ -1,0 +1,226 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it (rates, buffer depths, clock crossings,
+resources and pins) and recomputing its budgets. A second set of cases was
+worked through the plan later. Each row gives the failing case, its severity,
+the fix that the design now carries (or the reason for none) and the test or
+run that covers it. A test marked *planned* belongs to a part that is not built
+yet, and the README lists it among the known issues.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The bunch clock is CLKDIVF of the 200 MHz edge clock and the divider can
+       start on either edge. After an RF loss and return every DAC sample moves
+       by 5 ns and the carrier by 225 degrees, so calibrated feedback
+       anti-damps at 71 % of its gain.
+     - serious
+     - The RF PLL is fed back from the bunch clock (user-clock feedback from
+       the CLKDIVF output), so the divided edge is locked to the RF.
+     - PLL model test of re-alignment with each CLKDIVF start phase
+       (``test-primitives``); top-level restart with each divider phase giving
+       identical DAC output (*planned*, top-level testbench)
+   * - R2
+     - The ADC FIFO's latency can change across a restart, so samples are
+       labelled with the wrong bucket (bunch ``b``'s correction applied to
+       bunch ``b+9``) with no overflow to report it.
+     - serious
+     - Either side's reset clears both pointers, the fiducial travels with the
+       samples as a marker, the read start is set from the marker before ready,
+       and the relation is checked every turn with a mute on change.
+     - timing unit test of a latency change (``test-timing``); top-level
+       restarts with several ADC FIFO phases and one-sided adc and bunch resets
+       in mid-traffic (*planned*)
+   * - R3
+     - A single register after the mute vote could pass one bucket of live
+       output while muted, and single double-error and FIFO flags could latch a
+       mute from one upset.
+     - serious
+     - The three mute copies are voted in the LUT in front of each ODDRX2F data
+       input and the amplifier enable, and every cause is detected and latched
+       in three copies.
+     - timing unit test of an upset in one mute copy (``test-timing``);
+       upset campaign on every mute-path and cause register (*planned*)
+   * - R4
+     - A repeated arm after a lost reply re-armed the DAC after a mute that the
+       host never saw, and a delayed duplicate write overwrote a newer value.
+     - serious
+     - Sequence-numbered requests, a cached last reply, rejection of older
+       numbers, and an arm that carries the mute-event count. Sessions (see
+       S5) close the restart cases. The rules are model-checked in Murphi.
+     - ``make model`` (both Murphi models and their counterexample cases);
+       register-path tests of a repeat, a stale and a session mismatch
+       (``test-eth``); top-level lost reply, duplicate and reordered write
+       (*planned*)
+   * - R5
+     - The Ethernet buffers and the recorder FIFO were read by neither the
+       datapath nor a scrubber, so their double errors raised no mute.
+     - serious
+     - A double error on any read of any RAM mutes, and the flags from the
+       eth_rx, eth_tx and sdram domains cross with one synchronizer per copy.
+     - register-path double-error test (``test-eth``); recorder FIFO
+       (*planned*, recorder not built)
+   * - R6
+     - With no host traffic for 1 s, or a stopped recorder, buffer words went
+       unread far past 10 ms.
+     - serious
+     - Every RAM is swept through its free port, and the specification lists
+       the worst-case scrub period of each RAM.
+     - register-path idle sweep test with an injected single error
+       (``test-eth``); recorder FIFO (*planned*)
+   * - R7
+     - At zero coarse trim lane ``t mod 16`` read the word of turn ``t-16``,
+       so the latency at zero trim was about 10.7 us.
+     - serious
+     - The coarse trim is the write-to-read delay, legal from 2 to 999 cycles,
+       and the latency is quoted at 2.
+     - model tests at both ends of the trim range; timing unit test of the
+       read label at trims 2 and 999 (``test-timing``); top-level impulse
+       latency at trim 2 and a run at 999 (*planned*)
+   * - R8
+     - One gain-and-setpoint table needed two addresses per cycle (setpoint at
+       the ADC-side bucket, gain at the output-side bucket), which used both
+       ports and left none for write-back, sweep or host writes.
+     - serious
+     - The setpoint moves into the front-end table beside the pedestal, and the
+       gain table holds only the gain.
+     - datapath test of a host table write and a write-back at full rate and a
+       large trim (``test-datapath``)
+   * - R9
+     - The bunch domain must survive the RF PLL running open loop until the
+       reference switch, but the image was closed only at 100 MHz.
+     - serious
+     - The full image is constrained at 110 MHz for the bunch clock and 220 MHz
+       for the edge clock, and the longest RF-loss detection time is derived
+       from that margin.
+     - routed runs on four seeds (*planned*); RF-loss detection time in the
+       timing unit test (``test-timing``)
+   * - R10
+     - A wrong clock frequency or a pin moved to another legal pad passes lint,
+       simulation, synthesis and packing.
+     - serious
+     - A check compares every LOCATE, IOBUF and FREQUENCY line with the pin,
+       bank and clock tables and the device database.
+     - ``check-constraints`` and its planted bad constraint files
+   * - R11
+     - The installed Yosys declares the ECP5 clock, I/O, DSP and EBR
+       primitives as black boxes only, so no testbench could run.
+     - serious
+     - The project writes its own simulation models, kept out of synthesis.
+     - ``test-primitives``
+
+Minor findings that changed the design
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - ID
+     - Case
+     - Change
+     - Covered by
+   * - M1
+     - The carrier takes only 16 phases.
+     - The carrier is a table of 16 constants in logic, and no carrier RAM is
+       used.
+     - model and top-level comparison of the carrier index at every bucket
+       centre
+   * - M2
+     - A 22-bit word is wider than the DP16KD's 18-bit true dual-port mode.
+     - Each 1,000-word bank of 22-bit words takes two blocks, and the budgets
+       count them.
+     - synthesis utilization report
+   * - M3
+     - The kick phase needs a cosine and a sine.
+     - The kick table holds the phasor.
+     - datapath and model tests
+   * - M4
+     - The swap acknowledge could come before the last stage switched.
+     - The acknowledge comes from the DAC end, a write to the active bank is
+       always refused, and a bunch reset reloads the bank selection from the
+       control domain.
+     - datapath swap test, register-path refusal test
+   * - M5
+     - Datapath reads stopped while the timing unit searched.
+     - The label counters run free while searching, so the tables are still
+       scrubbed, and ready waits for 16 turns of fresh history.
+     - timing unit tests
+   * - M6
+     - The glitchless DCSC modes cannot leave a stopped clock.
+     - The RF-loss switch uses the multiplexer mode.
+     - DCSC model test, RF loss and return (*planned* at the top level)
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One upset in the fiducial marker bit in the ADC FIFO, or in its capture
+       flop, makes all three copies of the per-turn check agree on a wrong
+       marker and latch a mute, although one upset must never raise a mute.
+     - serious
+     - The fiducial is captured in three flops per domain, three marker bits
+       travel through three separate FIFO RAMs, and each copy of the check
+       votes them. The marker bits are targets of the upset campaign.
+     - timing unit test with one marker copy forced (``test-timing``); upset
+       campaign (*planned*)
+   * - S2
+     - Resynchronizing the gearbox by resetting CLKDIVF stops the bunch clock,
+       which is also the RF PLL's feedback, so the PLL loses lock, the bunch
+       domain is reset and the sequence can repeat forever.
+     - serious
+     - CLKDIVF is never reset during resynchronization. Only the ECLKSYNCB
+       stops and the ODDRX2F resets are used, and both stops are released on
+       one edge. The PLL model loses lock when its feedback stops.
+     - PLL model test of loss of feedback (``test-primitives``); clock
+       structure run in ``runs/``; top-level RF return with resynchronization
+       (*planned*)
+   * - S3
+     - An asynchronous bunch reset can clear EBR address flops inside the EBR's
+       setup window and corrupt a table word that must survive the reset.
+     - serious
+     - Every flop that drives an EBR address, enable or write input is reset
+       synchronously, and the EBR ports are disabled before a planned bunch
+       reset or reference switch.
+     - netlist check that no EBR input is driven by an asynchronously reset
+       flop (``check-ebr-reset``)
+   * - S4
+     - In a two-clock buffer, a scrub write-back by the reading side can
+       overwrite a word that the writing side has just pushed, with valid
+       check bits, so the loss is never detected.
+     - serious
+     - Each side repairs only the words it owns. The reader repairs occupied
+       words and holds its pointer until the write-back is done, and the writer
+       rewrites free words between pushes.
+     - register-path buffer test (``test-eth``); recorder FIFO (*planned*,
+       recorder not built)
+   * - S5
+     - A host that restarts numbers its requests from 1 and is rejected forever,
+       and a reset of eth_tx alone that clears the last sequence lets a delayed
+       duplicate of an older write execute.
+     - serious
+     - Unit-issued sessions: an open starts a new session, other sessions are
+       rejected, and any reset that loses the last sequence ends the session.
+     - both restarts in the Murphi model (``make model``) and in the
+       register-path tests (``test-eth``)

@@ -1,0 +1,346 @@
+Feedback processor interface
+============================
+
+The unit is controlled and read out over UDP on 1000BASE-T through RGMII. A
+host sends a request datagram with a list of operations and gets one reply
+datagram with a status for each operation and the read data. Every register is
+32 bits wide and has a 24-bit word address. Pins and I/O standards are in the
+pin and bank plan.
+
+Network
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - MAC address
+     - ``02:4c:46:42:00:01`` (parameter ``MAC_ADDRESS`` of ``lfb_top``)
+   * - IPv4 address
+     - ``10.0.0.50`` (parameter ``IP_ADDRESS`` of ``lfb_top``)
+   * - UDP port of the register protocol
+     - 19526 (``0x4c46``)
+   * - Answered besides
+     - ARP requests for the IPv4 address, ICMP echo requests
+   * - Link
+     - 1000 Mb/s only, full duplex, the PHY adds the RGMII clock delays
+
+A frame with a bad FCS, a bad IPv4 header checksum, a non-zero UDP checksum that
+does not match, another destination, IPv4 options or fragments is dropped
+without a reply. The UDP checksum of a reply is 0.
+
+Datagram format
+---------------
+
+All fields are big-endian. A request and its reply share the header layout.
+
+.. list-table:: Header (20 bytes)
+   :header-rows: 1
+
+   * - Offset
+     - Size
+     - Field
+     - Request
+     - Reply
+   * - 0
+     - 2
+     - ``version``
+     - 1
+     - 1
+   * - 2
+     - 2
+     - ``flags``
+     - bit 0 ``OPEN``
+     - bit 0 copied, bit 15 ``REPLY`` set
+   * - 4
+     - 4
+     - ``session``
+     - 0 in an open, else the session
+     - the session (the new one for an open)
+   * - 8
+     - 4
+     - ``sequence``
+     - request sequence number
+     - copied
+   * - 12
+     - 4
+     - ``nonce``
+     - host nonce in an open, else 0
+     - copied
+   * - 16
+     - 2
+     - ``operation_count``
+     - 0 to 64
+     - copied
+   * - 18
+     - 2
+     - ``result``
+     - 0
+     - see Datagram results
+
+.. list-table:: Request operation (12 bytes each)
+   :header-rows: 1
+
+   * - Offset
+     - Size
+     - Field
+   * - 0
+     - 1
+     - ``opcode``: 1 write, 2 read, 3 block read
+   * - 1
+     - 1
+     - reserved, 0
+   * - 2
+     - 2
+     - ``count``: words of a block read (1 to 224), else 1
+   * - 4
+     - 4
+     - ``address`` (bits 23:0)
+   * - 8
+     - 4
+     - ``data`` of a write, else 0
+
+Each reply operation has 8 bytes, ``status`` (1 byte), ``opcode`` (1 byte),
+``count`` (2 bytes) and ``address`` (4 bytes), followed by ``count`` data words
+for a read or block read that succeeded. A block read reads ``count``
+consecutive addresses. A request may read at most 224 words in total, so a
+reply always fits one frame.
+
+.. list-table:: Datagram results
+   :header-rows: 1
+
+   * - ``result``
+     - Meaning
+   * - 0
+     - executed, or an open that started a session
+   * - 1
+     - ``STALE``: sequence below the last executed one, nothing executed
+   * - 2
+     - ``NO_SESSION``: session is not the current one, nothing executed
+   * - 3
+     - ``MALFORMED``: bad version, too many operations, too many words or a
+       length that does not match, nothing executed
+
+A repeat of the last executed sequence number is answered with a byte copy of
+the cached reply and executes nothing.
+
+.. list-table:: Operation status
+   :header-rows: 1
+
+   * - ``status``
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - ``REFUSED``: read-only register, value out of range, write to the active
+       bank or while a swap is pending, arm with a stale count, or an operation
+       in an open
+   * - 2
+     - ``BAD_ADDRESS``
+   * - 3
+     - ``RAM_ERROR``: double error on a table read (the unit mutes)
+   * - 4
+     - ``NOT_READY``: the domain behind the register is in reset
+
+Sessions and ordering
+---------------------
+
+The unit keeps the current session ``S`` (0 when none is open), the last
+executed sequence number ``L`` with its reply, and the nonce of the open that
+created ``S``. Session numbers come from a counter in the control domain that
+only the power-on reset clears, so a number is never reused before the next
+power cycle. Every datagram that passes its checks is handled by the first rule
+that matches:
+
+1. An open (``OPEN`` set, session 0, nonce ``N``, sequence ``q``) with ``S`` not
+   0, ``N`` equal to the stored nonce and ``q`` equal to ``L`` is a repeat and
+   gets the cached reply. Any other open starts a new session: the counter is
+   incremented and becomes ``S``, ``N`` is stored, ``L`` becomes ``q`` and the
+   reply is cached. Operations in an open are refused.
+2. A session other than ``S``, or any request while ``S`` is 0, gets
+   ``NO_SESSION``.
+3. ``q`` equal to ``L`` gets the cached reply.
+4. ``q`` below ``L`` (unsigned) gets ``STALE``.
+5. ``q`` above ``L`` is executed in order, ``L`` becomes ``q`` and the reply is
+   cached.
+
+A reset of the eth_tx domain loses ``L`` and the cached reply, so it also ends
+the session (``S`` becomes 0) and the host must open again. A host that
+restarts simply opens a new session, and a delayed datagram of the old session
+is then answered with ``NO_SESSION``. The host must open a new session before
+its sequence numbers wrap.
+
+Operations of one datagram are executed in their order, so a write followed by a
+read of the same register returns the written value, and two writes to one
+register leave the second value.
+
+Registers
+---------
+
+.. list-table:: Control and status registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000000
+     - ``id``
+     - R
+     - 0x4c464231
+   * - 0x000001
+     - ``status``
+     - R
+     - bit 0 ready, 1 armed, 2 muted, 3 RF present, 4 RF PLL locked, 5 LO PLL
+       locked, 6 fiducial acquired, 7 swap pending, 8 active bank, 9 reference
+       on LO, 10 bunch domain in reset
+   * - 0x000002
+     - ``mute_cause``
+     - R
+     - causes latched since the last arm (bit positions in the specification,
+       section Mute)
+   * - 0x000003
+     - ``mute_count``
+     - R
+     - mute events since power-on
+   * - 0x000004
+     - ``arm``
+     - W
+     - data must equal ``mute_count``, refused otherwise or while not ready
+   * - 0x000005
+     - ``mute``
+     - W
+     - any write mutes (cause host)
+   * - 0x000006
+     - ``swap``
+     - W
+     - any write requests a bank swap, refused while one is pending
+   * - 0x000007
+     - ``coarse_trim``
+     - RW
+     - 2 to 999, write refused while armed
+   * - 0x000008
+     - ``fine_trim``
+     - RW
+     - 0 to 3, write refused while armed
+   * - 0x000009
+     - ``fiducial_bucket``
+     - RW
+     - 0 to 999, write refused while armed
+   * - 0x00000a
+     - ``corrected_count``
+     - R
+     - single errors corrected on any RAM read since power-on
+   * - 0x00000b
+     - ``double_error_count``
+     - R
+     - double errors since power-on
+   * - 0x00000c
+     - ``refused_count``
+     - R
+     - refused operations since power-on
+   * - 0x00000d
+     - ``session``
+     - R
+     - the current session
+   * - 0x00000e
+     - ``rf_loss_count``
+     - R
+     - RF losses since power-on
+   * - 0x00000f
+     - ``scratch``
+     - RW
+     - no function
+
+Counters are never cleared.
+
+.. list-table:: Coefficient banks, address 0x000100 + 0x100 * bank + index
+   :header-rows: 1
+
+   * - Index
+     - Contents
+     - Format
+   * - 0x00 to 0x0f
+     - filter tap ``h[i]``
+     - Q2.16, bits 17:0, read sign-extended
+   * - 0x10 to 0x17
+     - equalizer ``qr[k]``
+     - Q2.16
+   * - 0x18 to 0x1f
+     - equalizer ``qi[k]``
+     - Q2.16
+   * - 0x20 to 0x37
+     - interpolation prototype ``p[m]``
+     - Q2.16
+   * - 0x38
+     - front-end gain
+     - Q6.10, bits 15:0
+   * - 0x39
+     - ``gate_first``
+     - 0 to 999
+   * - 0x3a
+     - ``gate_last``
+     - 0 to 999
+
+.. list-table:: Per-bunch tables, address base + 0x1000 * bank + bucket
+   :header-rows: 1
+
+   * - Base
+     - Table
+     - Word
+   * - 0x010000
+     - front end
+     - bits 15:0 pedestal, 31:16 setpoint
+   * - 0x020000
+     - gain
+     - bits 15:0 gain Q4.12, read sign-extended
+   * - 0x030000
+     - kick phasor
+     - bits 15:0 cosine Q1.15, 31:16 sine Q1.15
+
+Both banks can be read at any time. Writes go only to the inactive bank, and a
+write to the active bank, or to either bank while a swap is pending, is
+refused. A swap takes effect at the next ADC-side turn boundary for the
+front-end table and travels with the data, so every stage changes bank for the
+same sample. ``status`` bit 7 clears when the DAC end has switched.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - host write and scrub write-back to one table word
+     - the host write wins, and a write-back to an address that the host wrote
+       after the faulty read is dropped
+   * - datapath read and a write to the same word
+     - never happens on the active bank because host writes go only to the
+       inactive bank, and a write-back is issued in the cycle after the
+       datapath read of that address
+   * - swap request and table or coefficient writes
+     - writes are refused from the swap request until the swap completes
+   * - two operations on one register in one datagram
+     - executed in order
+   * - request while the domain behind a register is in reset
+     - status ``NOT_READY``, nothing written
+   * - arm and a mute in the same turn
+     - the arm carries the count that the host read, and the bunch domain
+       compares it with its own count, so an arm never clears a mute that the
+       host has not seen
+
+SECDED code
+-----------
+
+A data word ``d[k-1:0]`` is stored as ``{p, c[r-1:0], d[k-1:0]}``. The Hamming
+positions are numbered from 1, check bit ``c[i]`` sits at position ``2**i`` and
+the data bits fill the other positions in ascending order (``d[0]`` at 3,
+``d[1]`` at 5, ``d[2]`` at 6 and so on). ``c[i]`` is the even parity of all
+positions whose number has bit ``i`` set, and ``p`` is the even parity of the
+whole word. On a read the syndrome is the XOR of the numbers of the positions
+that are set. A non-zero syndrome with odd overall parity is a single error at
+that position and is corrected, a zero syndrome with odd overall parity is an
+error in ``p`` alone, and a non-zero syndrome with even overall parity is a
+double error.

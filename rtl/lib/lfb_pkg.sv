@@ -1,0 +1,123 @@
+// Shared sizes, formats and bus types of the feedback processor
+package lfb_pkg;
+
+  // ring and datapath sizes
+  localparam int BUCKETS          = 1000;
+  localparam int BUCKET_BITS      = 10;
+  localparam int LANES            = 16;
+  localparam int TURN_BITS        = 4;
+  localparam int EQ_TAPS          = 8;
+  localparam int EQ_MAIN_TAP      = 2;
+  localparam int PHASES           = 4;
+  localparam int INTERP_TAPS_PER_PHASE = 6;
+  localparam int INTERP_TAPS      = PHASES * INTERP_TAPS_PER_PHASE;
+  localparam int CARRIER_PHASES   = 16;
+
+  // sample and coefficient widths
+  localparam int ADC_BITS         = 12;
+  localparam int SAMPLE_BITS      = 16;
+  localparam int COEFF_BITS       = 18;
+  localparam int DAC_BITS         = 14;
+
+  // trim limits
+  localparam int COARSE_TRIM_MIN  = 2;
+  localparam int COARSE_TRIM_MAX  = 999;
+
+  // fixed pipeline latencies in bunch cycles
+  localparam int SECDED_READ_LATENCY = 3;   // read address to corrected data
+  localparam int FE_LATENCY          = 8;   // front-end table address to history write
+
+  // datapath latencies in bunch cycles
+  localparam int ADC_CAPTURE_LATENCY = 3;   // adc_data pins to ADC FIFO write
+  localparam int FILTER_LATENCY      = 11;  // history read address to u
+  localparam int EQUALIZER_LATENCY   = 12;  // u to w
+  localparam int SYNTH_LATENCY       = 9;   // w to DAC samples
+  // end of datapath latencies
+
+  // label of one bunch cycle, carried beside the data
+  typedef struct packed {
+    logic [BUCKET_BITS-1:0] bucket;
+    logic [TURN_BITS-1:0]   turn;
+    logic                   bank;
+  } label_t;
+
+  // one bank of double-buffered coefficients (control domain, three copies)
+  typedef struct packed {
+    logic signed [LANES-1:0][COEFF_BITS-1:0]       filter_tap;
+    logic signed [EQ_TAPS-1:0][COEFF_BITS-1:0]     eq_real;
+    logic signed [EQ_TAPS-1:0][COEFF_BITS-1:0]     eq_imag;
+    logic signed [INTERP_TAPS-1:0][COEFF_BITS-1:0] interp;
+    logic signed [15:0]                            fe_gain;
+    logic [BUCKET_BITS-1:0]                        gate_first;
+    logic [BUCKET_BITS-1:0]                        gate_last;
+  } coeff_set_t;
+
+  // static timing settings, written only while muted
+  typedef struct packed {
+    logic [BUCKET_BITS-1:0] coarse_trim;
+    logic [1:0]             fine_trim;
+    logic [BUCKET_BITS-1:0] fiducial_bucket;
+  } timing_config_t;
+
+  // per-bunch table access from the register bank
+  typedef enum logic [1:0] {
+    TABLE_FRONT_END = 2'd0,
+    TABLE_GAIN      = 2'd1,
+    TABLE_PHASOR    = 2'd2
+  } table_id_t;
+
+  typedef struct packed {
+    logic                   write;
+    table_id_t              table_id;
+    logic                   bank;
+    logic [BUCKET_BITS-1:0] address;
+    logic [31:0]            data;
+  } table_request_t;
+
+  typedef enum logic [1:0] {
+    TABLE_OK        = 2'd0,
+    TABLE_REFUSED   = 2'd1,
+    TABLE_RAM_ERROR = 2'd2
+  } table_status_t;
+
+  typedef struct packed {
+    table_status_t status;
+    logic [31:0]   data;
+  } table_response_t;
+
+  // mute causes, bit positions of the mute_cause register
+  localparam int CAUSE_RF_LOSS      = 0;
+  localparam int CAUSE_PLL_UNLOCK   = 1;
+  localparam int CAUSE_FIDUCIAL     = 2;
+  localparam int CAUSE_FIFO_LATENCY = 3;
+  localparam int CAUSE_FIFO_FLOW    = 4;
+  localparam int CAUSE_RAM_DOUBLE   = 5;
+  localparam int CAUSE_INTERLOCK    = 6;
+  localparam int CAUSE_HOST         = 7;
+  localparam int CAUSE_BUNCH_RESET  = 8;
+  localparam int CAUSES             = 9;
+
+  // SECDED check width for a data width
+  function automatic int secded_check_bits(input int data_bits);
+    int r;
+    r = 1;
+    while ((1 << r) < data_bits + r + 1) r++;
+    return r + 1;
+  endfunction
+
+  // SECDED codeword layout (library)
+  // Hamming position of data bit index, counting positions from 1 and
+  // skipping the powers of two that hold the check bits
+  function automatic int secded_data_position(input int index);
+    int position;
+    int seen;
+    position = 0;
+    seen = -1;
+    while (seen < index) begin
+      position++;
+      if ((position & (position - 1)) != 0) seen++;
+    end
+    return position;
+  endfunction
+
+endpackage
