@@ -190,9 +190,11 @@ Second set of cases
        which is also the RF PLL's feedback, so the PLL loses lock, the bunch
        domain is reset and the sequence can repeat forever.
      - serious
-     - CLKDIVF is never reset during resynchronization. Only the ECLKSYNCB
-       stops and the ODDRX2F resets are used, and both stops are released on
-       one edge. The PLL model loses lock when its feedback stops.
+     - CLKDIVF is never reset during resynchronization, and it takes its
+       clock from its own ECLKSYNCB (ECLKSYNC1 of bank 3), which is never
+       stopped. Only the two gearbox ECLKSYNCB stops and the ODDRX2F resets
+       are used, and both stops are released on one edge. The PLL model loses
+       lock when its feedback stops.
      - PLL model test of loss of feedback (``test-primitives``); clock
        structure run in ``runs/``; top-level RF return with resynchronization
        (*planned*)
@@ -224,3 +226,38 @@ Second set of cases
        rejected, and any reset that loses the last sequence ends the session.
      - both restarts in the Murphi model (``make model``) and in the
        register-path tests (``test-eth``)
+
+Clock structure found in place and route
+----------------------------------------
+
+The planned clock structure was placed and routed on its own before the
+units were built (run record: Clock-structure run). Two pieces were refused
+and redesigned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - CLKDIVF fed straight from the RF PLL output, ahead of both gearbox
+       ECLKSYNCB, does not route: a right-side divider takes its clock only
+       from the bank's ECLK0 or ECLK1 net, which only an ECLKSYNCB drives.
+     - serious
+     - A third ECLKSYNCB (ECLKSYNC1 of bank 3) takes the same CLKOP, is never
+       stopped and feeds the divider, so the feedback runs while the gearbox
+       is resynchronized.
+     - clock-structure run (``make -f flow/flow.mk clocktest``)
+   * - C2
+     - A DCSC whose only load is the RF PLL's CLKI does not route, because
+       nextpnr promotes a DCSC output to the clock network only with at least
+       five clock loads.
+     - serious
+     - The switched reference also clocks a small reference monitor counter,
+       and the RF reference enters on a PCLK pad (PCLKT6_1) instead of a
+       plain pad.
+     - clock-structure run

@@ -1,0 +1,39 @@
+# Band floorplan for the protected copies, run by nextpnr-ecp5 --pre-place
+import re
+
+# Rows of the LFE5U-85F fabric (Trellis and nextpnr Y), columns span the die
+FIRST_ROW = 2
+LAST_ROW = 93
+FIRST_COLUMN = 0
+LAST_COLUMN = 126
+
+BANDS = {
+    "a": (2, 30),
+    "b": (34, 61),
+    "c": (65, 93),
+}
+GUARDS = [(31, 33), (62, 64)]
+
+COPY_PATTERN = re.compile(r"(?:^|[./\\])\\?copy_([abc])(?=[./\\]|$)")
+
+
+def copy_of(name):
+    """Band letter of the first copy component in a hierarchical cell name, or None."""
+    match = COPY_PATTERN.search(name)
+    return match.group(1) if match else None
+
+
+if "ctx" in globals():
+    for letter, (first, last) in BANDS.items():
+        ctx.createRectangularRegion("band_" + letter, FIRST_COLUMN, first, LAST_COLUMN, last)
+
+    constrained = {letter: 0 for letter in BANDS}
+    for name, cell in ctx.cells:
+        letter = copy_of(name)
+        if letter is None:
+            continue
+        ctx.constrainCellToRegion(name, "band_" + letter)
+        constrained[letter] += 1
+
+    print("bands: constrained cells " + ", ".join(
+        "%s %d" % (letter, constrained[letter]) for letter in sorted(constrained)))

@@ -1,0 +1,174 @@
+Pin and bank plan
+=================
+
+The feedback processor sits in an LFE5U-85F, speed grade 8, in the CABGA554
+package. The converters fix the sides: the ADC and the timing inputs enter on
+the left in bank 6, and the DAC leaves on the right in banks 3 and 2. These
+four banks run at 2.5 V. The SDRAM uses the top banks 0 and 1 and the Ethernet
+PHY the bottom bank 4, both at 3.3 V. Bank 8 carries only the configuration
+flash and bank 7 is spare.
+
+Every pad comes from the Trellis database of the device (the package pin list
+and the bank and function of each I/O site). The generator
+``tools/pinplan.py`` picks the pads, writes ``constraints/lfb.lpf`` and writes
+the three tables included below. We never edit the tables or the LPF by hand.
+Run the generator again and commit both outputs together::
+
+    python3 tools/pinplan.py
+
+Banks
+-----
+
+A 2.5 V bank holds only ``LVDS`` and ``LVCMOS25``, and a 3.3 V bank holds only
+``LVCMOS33``. The VCCIO of each bank is the one in the table below, and the
+constraint check rejects any I/O standard that does not match it.
+
+.. include:: pinplan_banks.inc
+
+The LO oscillator is the only user of bank 0 outside the SDRAM. It sits on
+pad A2, the dedicated input of the upper-left PLL, so it reaches that PLL
+without general routing. Pad A3, its complement, is left unused.
+
+Pin assignment
+--------------
+
+A differential pair appears in the top level as one port, placed on the true
+pad of the pair with ``IO_TYPE=LVDS``. nextpnr uses the complement pad by
+itself, and the table lists it so that no other port can take it. A bused
+port is named bit by bit in the LPF, for example ``adc_data[0]``, which is the
+name nextpnr gives the I/O cell.
+
+The pads are picked with these rules:
+
+* The ADC clock is on PCLKT6_0 (H2) and the RF reference on PCLKT6_1 (H3), so
+  both reach the primary clock network on dedicated paths.
+* The ADC data pairs and the fiducial take the next free pairs of bank 6 going
+  down from row 47. The pair at row 56 A/B contains VREF1_6 and is skipped,
+  so the last ADC pair and the fiducial sit in row 71.
+* LVDS outputs exist only on the A/B pads of the left and right banks. Bank 3
+  has exactly 12 such pairs and all of them are used for ``dac_clk`` and
+  ``dac_data[10:0]``. One of them (N26 with N25) contains VREF1_3 because
+  there is no alternative. The forwarded clock sits in the middle of the 15
+  DAC pairs, at row 71.
+* ``dac_data[13:11]`` take the three A/B pairs of bank 2 nearest bank 3 that
+  are not PCLK pins. The interlocks and the amplifier enable take the next
+  single pads of bank 2.
+* PLL input pads, PCLK pads and VREF pads are used only when nothing else is
+  left in the bank. Configuration pads of bank 8 are never used.
+* The SDRAM fills banks 0 and 1 from left to right, control and address
+  first, then the four byte lanes, each led by its mask bit. Three pads of
+  bank 1 stay free.
+* RGMII and MDIO fill the 14 pads of bank 4 from left to right. Bank 4 has no
+  clock-capable input, so ``rgmii_rxc`` reaches the primary network through
+  general routing, and the receive budget uses its routed delay.
+
+.. include:: pinplan_pins.inc
+
+Clocks
+------
+
+The top level must give the clock nets the names in the clock table, because
+the FREQUENCY lines of the LPF refer to them. ``clk_edge`` is the CLKOP net of
+the RF PLL, ahead of the edge-clock buffers. nextpnr derives the constraints
+of the three ECLKSYNCB outputs from it, so they need no line of their own.
+The bunch and edge clocks are constrained 10% above their true rates, to
+cover the open-loop drift of the RF PLL between an RF loss and the switch to
+the LO.
+
+.. include:: pinplan_clocks.inc
+
+The clock structure was placed and routed on its own before the rest of the
+design (the clock-structure run in ``runs/``). It is built as follows:
+
+* The LO PLL is the upper-left PLL (EHXPLL_UL). Its VCO runs at 500 MHz and
+  its CLKOP, CLKOS and CLKOS2 give 100, 50 and 125 MHz.
+* The RF reference and the LO PLL's 100 MHz meet in a DCSC with MODESEL held
+  high, which makes it a plain multiplexer. Its output feeds the CLKI of the
+  lower-right PLL (EHXPLL_LR) through the primary network. The switched
+  reference must also clock at least five flip-flops (the reference monitor
+  counter does this), because nextpnr marks a DCSC output as a global only
+  when it has clock loads. Without them the route to CLKI fails.
+* The RF PLL's CLKOP (``clk_edge``, 200 MHz) drives three ECLKSYNCB. The two
+  in ECLKSYNC0 of banks 3 and 2 clock the ODDRX2F of the DAC and are the ones
+  stopped while the gearbox is resynchronized. The third, ECLKSYNC1 of bank 3,
+  is never stopped and feeds the CLKDIVF (CLKDIV1 on the right side), whose
+  output is ``clk_bunch``.
+* The RF PLL uses user-clock feedback (``FEEDBK_PATH="USERCLOCK"``) from
+  ``clk_bunch`` itself, so the phase of the divided clock is locked to the RF
+  reference. Because the divider's edge clock is never stopped, the feedback
+  keeps running while the gearbox is resynchronized.
+
+A CLKDIVF cannot take its input straight from a PLL output. Its clock input
+on the right side comes only from the bank 2 or bank 3 edge-clock nets, which
+are driven by ECLKSYNCB outputs (CLKDIV0 from ECLK0, CLKDIV1 from ECLK1).
+That is why the divider needs an ECLKSYNCB of its own. Note that all four
+right-side ECLKSYNCB are then in use, because nextpnr routes the feedback from
+the divider output to the PLL's CLKFB through the idle ECLKSYNC1 of bank 2.
+
+Floorplan bands
+---------------
+
+The three copies of every protected register are placed in three horizontal
+bands of the device, A at the top, B in the middle and C at the bottom, with
+guard rows between them in which no protected cell is placed. The rows are
+those of the Trellis database, which nextpnr uses as the Y coordinate of
+every site.
+
+Rows 0 and 95 hold the I/O, and rows 1 and 94 hold only interconnect and the
+corner blocks. Logic slices occupy rows 2 to 93, except the DSP rows 10, 34
+and 58 and the EBR rows 22, 46 and 70 and 82, which gives 92 rows in all. Two
+guards of three rows leave 86 rows, or about 29 rows per band. We start band B
+on the DSP row 34, so the first guard holds only logic rows, and the second
+guard falls between the DSP row 58 and the EBR row 70.
+
+.. list-table:: Bands
+   :header-rows: 1
+
+   * - Band
+     - Rows
+     - DSP rows
+     - EBR rows
+     - Logic rows
+   * - A
+     - 2 to 30
+     - 10
+     - 22
+     - 27
+   * - Guard
+     - 31 to 33
+     -
+     -
+     - 3
+   * - B
+     - 34 to 61
+     - 34, 58
+     - 46
+     - 25
+   * - Guard
+     - 62 to 64
+     -
+     -
+     - 3
+   * - C
+     - 65 to 93
+     -
+     - 70, 82
+     - 27
+
+Each logic row holds 123 PLC tiles of 8 LUTs, so the smallest band holds
+about 24,600 LUTs. One copy of the protected state is well below that, and
+the datapath is free to use the rest of every band.
+
+A cell belongs to a copy when its hierarchical name has a component that is
+exactly ``copy_a``, ``copy_b`` or ``copy_c``. ``constraints/bands.py`` runs
+as nextpnr's pre-place script and constrains every such cell to the region of
+its band. After routing, ``tools/check_bands.py`` reads the routed netlist,
+groups the flip-flops of each register by their name with the copy component
+removed, and fails unless every group has exactly three copies, one in each
+band and none in a guard row.
+
+Synthesis keeps the copies apart only when each copy instance carries
+``(* keep_hierarchy *)`` and the design is read with
+``read_slang --keep-hierarchy``. Without either, the three copies of a
+register that has the same inputs in every copy (a synchronizer, for
+example) are merged into one flip-flop.

@@ -1,0 +1,117 @@
+# Implementation flow for lfb_top: include from the top Makefile or run with make -f flow/flow.mk
+
+FLOW_DIR   := build/flow
+TOP        := lfb_top
+LPF        := constraints/lfb.lpf
+BANDS      := constraints/bands.py
+DEVICE     := --85k --package CABGA554 --speed 8
+PNR_SEED   := 1
+SEEDS      := 1 2 3 4
+FILELIST   ?= flow/files.f
+STAMP      := python3 tools/stamp.py
+YOSYS_DATDIR := $(shell yosys-config --datdir)
+
+.PHONY: synth pack pnr pnr-seeds check-constraints check-constraints-cases check-bands-cases \
+        placement-png ooc clocktest FORCE
+
+# Synthesis
+
+SYNTH_JSON := $(FLOW_DIR)/$(TOP).json
+
+$(FLOW_DIR)/cells_bb.v:
+	mkdir -p $(FLOW_DIR)
+	ln -sf $(YOSYS_DATDIR)/ecp5/cells_bb.v $@
+
+$(FLOW_DIR)/synth.stamp: FORCE
+	@$(STAMP) $@ "yosys flow/synth.ys $(YOSYS_DATDIR)" flow/synth.ys @$(FILELIST)
+
+$(SYNTH_JSON): $(FLOW_DIR)/synth.stamp $(FLOW_DIR)/cells_bb.v
+	cp $(FILELIST) $(FLOW_DIR)/files.f
+	yosys -q -l $(FLOW_DIR)/synth.log -s flow/synth.ys
+	@echo "synth: $(SYNTH_JSON), utilization in $(FLOW_DIR)/utilization.txt"
+
+synth: $(SYNTH_JSON)
+
+# Packing, run in CI
+
+PACK_CMD = nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only \
+           --log $(FLOW_DIR)/pack.log
+
+# Stamps hash the netlist, so later stages rerun only when its content changes
+$(FLOW_DIR)/pack.stamp: FORCE | $(SYNTH_JSON)
+	@$(STAMP) $@ "$(PACK_CMD)" $(SYNTH_JSON) $(LPF)
+
+$(FLOW_DIR)/pack.done: $(FLOW_DIR)/pack.stamp
+	$(PACK_CMD) > /dev/null
+	python3 tools/check_pnr_log.py $(FLOW_DIR)/pack.log
+	touch $@
+
+pack: $(FLOW_DIR)/pack.done
+
+# Place and route on the committed seed
+
+PNR_DIR = $(FLOW_DIR)/seed$(SEED)
+PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
+          --placer static --pre-place $(BANDS) \
+          --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
+          --textcfg $(PNR_DIR)/lfb_top.config --log $(PNR_DIR)/pnr.log
+
+$(FLOW_DIR)/seed%/pnr.stamp: SEED = $*
+$(FLOW_DIR)/seed%/pnr.stamp: FORCE | $(SYNTH_JSON)
+	@$(STAMP) $@ "$(PNR_CMD)" $(SYNTH_JSON) $(LPF) $(BANDS)
+
+$(FLOW_DIR)/seed%/pnr.done: SEED = $*
+$(FLOW_DIR)/seed%/pnr.done: $(FLOW_DIR)/seed%/pnr.stamp
+	$(PNR_CMD) > /dev/null
+	python3 tools/check_pnr_log.py $(PNR_DIR)/pnr.log
+	ecppack --input $(PNR_DIR)/lfb_top.config --bit $(PNR_DIR)/lfb_top.bit
+	python3 tools/check_bands.py $(PNR_DIR)/routed.json
+	touch $@
+
+pnr: $(FLOW_DIR)/seed$(PNR_SEED)/pnr.done
+
+# Four seeds side by side; every seed runs to its end and all four are summarized
+
+pnr-seeds:
+	-$(MAKE) -f flow/flow.mk -k -j4 $(foreach seed,$(SEEDS),$(FLOW_DIR)/seed$(seed)/pnr.done)
+	python3 tools/check_pnr_log.py --summary $(foreach seed,$(SEEDS),$(FLOW_DIR)/seed$(seed)/pnr.log)
+
+# Constraint and band checks
+
+check-constraints: $(SYNTH_JSON)
+	python3 tools/check_constraints.py --lpf $(LPF) --doc doc/pinplan.rst --netlist $(SYNTH_JSON)
+
+check-constraints-cases:
+	sh tests/cases/constraints/run.sh
+
+check-bands-cases:
+	sh tests/cases/bands/run.sh
+
+placement-png: $(FLOW_DIR)/seed$(PNR_SEED)/pnr.done
+	python3 tools/placement_png.py $(FLOW_DIR)/seed$(PNR_SEED)/routed.json $(FLOW_DIR)/placement.png
+
+# Out-of-context closure of one unit: 133 MHz for 100 MHz units, 167 MHz for 125 MHz units
+
+OOC_125_UNITS := lfb_mac_rx lfb_mac_tx lfb_rgmii_rx lfb_rgmii_tx lfb_udp lfb_eth
+OOC_MHZ = $(if $(filter $(UNIT),$(OOC_125_UNITS)),167,133)
+OOC_DIR = $(FLOW_DIR)/ooc/$(UNIT)
+
+ooc: $(FLOW_DIR)/cells_bb.v
+	@test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }
+	mkdir -p $(OOC_DIR)
+	yosys -q -l $(OOC_DIR)/synth.log -p "read_slang --keep-hierarchy --empty-blackboxes \
+	    -v $(FLOW_DIR)/cells_bb.v -f $(FILELIST) --top $(UNIT); \
+	    synth_ecp5 -top $(UNIT) -nowidelut -json $(OOC_DIR)/$(UNIT).json; \
+	    tee -o $(OOC_DIR)/utilization.txt stat -top $(UNIT)"
+	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_MHZ) --seed $(PNR_SEED) \
+	    --json $(OOC_DIR)/$(UNIT).json --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log > /dev/null
+	python3 tools/check_pnr_log.py $(OOC_DIR)/pnr.log
+
+# Clock-structure test
+
+clocktest:
+	sh tests/clocktest/run.sh build/clocktest
+
+.SECONDARY:
+
+FORCE:

@@ -1,0 +1,2 @@
+flow/stub/stub_copy.sv
+flow/stub/lfb_top.sv

@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Check that every protected register survives routing as three copies, one in each band."""
+
+import argparse
+import importlib.util
+import json
+import os
+import re
+import sys
+from collections import defaultdict
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+DEFAULT_BANDS = os.path.join(HERE, "..", "constraints", "bands.py")
+BEL_ROW = re.compile(r"^X(\d+)/Y(\d+)/")
+
+
+def load_bands(path):
+    spec = importlib.util.spec_from_file_location("bands", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("routed", help="JSON written by nextpnr-ecp5 --write")
+    parser.add_argument("--bands", default=DEFAULT_BANDS)
+    args = parser.parse_args()
+
+    bands = load_bands(args.bands)
+    band_of_row = {}
+    for letter, (first, last) in bands.BANDS.items():
+        for row in range(first, last + 1):
+            band_of_row[row] = letter
+    guard_rows = {row for first, last in bands.GUARDS for row in range(first, last + 1)}
+
+    with open(args.routed) as handle:
+        netlist = json.load(handle)
+    modules = [m for m in netlist["modules"].values() if m.get("cells")]
+    if len(modules) != 1:
+        print("check_bands: FAIL, expected one placed module, found %d" % len(modules))
+        return 1
+    cells = modules[0]["cells"]
+
+    errors = []
+    groups = defaultdict(dict)
+    protected_cells = 0
+    for name, cell in sorted(cells.items()):
+        letter = bands.copy_of(name)
+        if letter is None:
+            continue
+        protected_cells += 1
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        match = BEL_ROW.match(bel or "")
+        if not match:
+            errors.append("%s has no placement" % name)
+            continue
+        row = int(match.group(2))
+        if row in guard_rows:
+            errors.append("%s (copy %s) is in guard row %d" % (name, letter, row))
+        elif band_of_row.get(row) != letter:
+            errors.append("%s (copy %s) is in row %d, band %s" % (name, letter, row, band_of_row.get(row, "none")))
+        if cell["type"] == "TRELLIS_FF":
+            key = bands.COPY_PATTERN.sub(lambda m: m.group(0).replace("copy_" + m.group(1), "copy_*"), name)
+            if letter in groups[key]:
+                errors.append("%s: two cells of copy %s share the name %s" % (name, letter, key))
+            groups[key][letter] = row
+
+    if not groups:
+        errors.append("no protected flip-flop found (no cell name with a copy_a, copy_b or copy_c component)")
+    for key, copies in sorted(groups.items()):
+        if sorted(copies) != ["a", "b", "c"]:
+            errors.append("%s has copies %s, expected a, b and c" % (key, ", ".join(sorted(copies)) or "none"))
+
+    if errors:
+        for message in errors:
+            print("check_bands: " + message)
+        print("check_bands: FAIL, %d errors" % len(errors))
+        return 1
+    print("check_bands: PASS, %d registers in three copies, %d protected cells in their bands"
+          % (len(groups), protected_cells))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+"""Fail on nextpnr-ecp5 log lines that mean a constraint was dropped or a clock missed its target."""
+
+import argparse
+import re
+import sys
+
+DROPPED = [
+    re.compile(r"does not exist in design, ignoring clock constraint"),
+    re.compile(r"ignoring unsupported LPF command"),
+    re.compile(r"^ERROR:"),
+]
+FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+
+
+def read_log(path):
+    """Return (problems, final fmax lines) of one log."""
+    problems, fmax = [], {}
+    try:
+        with open(path) as handle:
+            lines = handle.readlines()
+    except OSError as error:
+        return ["cannot read %s: %s" % (path, error)], {}
+    for line in lines:
+        for pattern in DROPPED:
+            if pattern.search(line):
+                problems.append(line.strip())
+        match = FMAX.search(line)
+        if match:
+            clock, achieved, verdict, target = match.groups()
+            fmax[clock] = (float(achieved), verdict, float(target))
+    for clock, (achieved, verdict, target) in fmax.items():
+        if verdict != "PASS":
+            problems.append("clock %s reaches %.2f MHz, target %.2f MHz" % (clock, achieved, target))
+    return problems, fmax
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("logs", nargs="+")
+    parser.add_argument("--summary", action="store_true",
+                        help="seed table; passes when the first log and at least one other pass")
+    args = parser.parse_args()
+
+    results = []
+    for path in args.logs:
+        problems, fmax = read_log(path)
+        if args.summary and not fmax and not problems:
+            problems = ["no timing report in %s" % path]
+        results.append((path, problems, fmax))
+
+    if not args.summary:
+        path, problems, _ = results[0]
+        for problem in problems:
+            print("check_pnr_log: %s: %s" % (path, problem))
+        return 1 if problems else 0
+
+    clocks = sorted({clock for _, _, fmax in results for clock in fmax})
+    print("| Log | Result | " + " | ".join(clocks) + " |")
+    print("|---|---|" + "---|" * len(clocks))
+    for path, problems, fmax in results:
+        cells = ["%.1f" % fmax[clock][0] if clock in fmax else "-" for clock in clocks]
+        print("| %s | %s | %s |" % (path, "FAIL" if problems else "PASS", " | ".join(cells)))
+    for path, problems, _ in results:
+        for problem in problems:
+            print("check_pnr_log: %s: %s" % (path, problem))
+    committed = not results[0][1]
+    others = sum(1 for _, problems, _ in results[1:] if not problems)
+    return 0 if committed and others >= 1 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
