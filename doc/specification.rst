@@ -195,20 +195,179 @@ the pattern 1, 0, 1, 0 and is a 200 MHz DDR clock. A muted sample is the code 0
 (mid-scale for a two's complement DAC). The three mute copies are voted in the
 LUT directly in front of each ODDRX2F data input and of ``amp_enable``.
 
+Worked example
+--------------
+
+The tables below follow buckets 0 to 4 of turn 1 through the signal path. The
+numbers were printed by ``make model-example``, which runs the bit-exact model
+for two turns with simple settings:
+
+* front-end gain 1,536 (1.5), pedestal and setpoint 0,
+* filter taps ``h[0] = 65536`` and ``h[1] = -32768``, the others 0, so
+  ``f = e[t] - e[t-1]/2``,
+* gain 4,096 (unity) in every bunch except 8,192 at bucket 2,
+* a kick phase of 30 degrees in every bunch (cosine 28,378, sine 16,384),
+* a single equalizer tap ``qr[2] = 65536``, the generated interpolation
+  prototype, and the gate from 990 to 3.
+
+Turn 0 carries the codes ``2148 + 10 b`` at these buckets (so ``e = 150 + 15 b``)
+and turn 1 the codes ``2348 - 20 b``.
+
+.. list-table:: Turn 1, scalar and complex stages
+   :header-rows: 1
+
+   * - ``b``
+     - code
+     - ``x``
+     - ``e``
+     - ``f``
+     - ``u``
+     - ``z``
+     - ``r``
+     - ``w``
+   * - 0
+     - 2348
+     - 300
+     - 450
+     - 375
+     - 375
+     - 325 + 188j
+     - 325 + 188j
+     - 169 + 97j
+   * - 1
+     - 2328
+     - 280
+     - 420
+     - 338
+     - 338
+     - 293 + 169j
+     - 169 - 293j
+     - 120 - 208j
+   * - 2
+     - 2308
+     - 260
+     - 390
+     - 300
+     - 600
+     - 520 + 300j
+     - -520 - 300j
+     - 325 + 188j
+   * - 3
+     - 2288
+     - 240
+     - 360
+     - 263
+     - 263
+     - 228 + 132j
+     - -132 + 228j
+     - 169 - 293j
+   * - 4
+     - 2268
+     - 220
+     - 330
+     - 225
+     - 0
+     - 0
+     - 0
+     - -520 - 300j
+
+.. list-table:: Turn 1, interpolated samples and DAC samples (carrier index in parentheses)
+   :header-rows: 1
+
+   * - ``b``
+     - ``v(0)``
+     - ``v(1)``
+     - ``v(2)``
+     - ``v(3)``
+     - ``s(0)``
+     - ``s(1)``
+     - ``s(2)``
+     - ``s(3)``
+   * - 0
+     - 6 - 66j
+     - -28 - 75j
+     - -62 - 73j
+     - -91 - 52j
+     - 1 (0)
+     - 20 (5)
+     - -2 (10)
+     - -26 (15)
+   * - 1
+     - -110 - 12j
+     - -118 + 39j
+     - -108 + 90j
+     - -75 + 130j
+     - 3 (4)
+     - 31 (9)
+     - -3 (14)
+     - -37 (3)
+   * - 2
+     - -18 + 155j
+     - 57 + 163j
+     - 127 + 147j
+     - 169 + 97j
+     - 4 (8)
+     - 43 (13)
+     - -4 (2)
+     - -48 (7)
+   * - 3
+     - 172 + 8j
+     - 146 - 103j
+     - 119 - 191j
+     - 120 - 208j
+     - 2 (12)
+     - 44 (1)
+     - 13 (6)
+     - -60 (11)
+   * - 4
+     - 159 - 132j
+     - 222 + 7j
+     - 283 + 137j
+     - 325 + 188j
+     - 40 (0)
+     - -23 (5)
+     - -26 (10)
+     - 93 (15)
+
+Take bunch 0. Its code 2,348 gives ``x = 300`` and ``e = 450``. Turn 0 left
+``e = 150`` at this bucket, so ``f = 450 - 75 = 375``. The phasor gives ``z =
+325 + 188j`` (187.5 rounds up), and bucket 0 needs no rotation. The equalizer's
+single tap at ``k = 2`` hands ``r`` on two labels later, so ``w`` of bucket 2
+is ``r`` of bucket 0, and ``w`` of buckets 0 and 1 comes from buckets 998 and
+999 of turn 0. The prototype's centre ``p[11]`` then puts the same value on
+``v(3)`` of bucket 4, which is sample 19, the centre of bucket 0. There it meets
+carrier index 15 and gives ``s = 93``. Bucket 4 lies outside the gate, so its
+own ``u`` is 0.
+
 Bunch timing
 ------------
 
 Labels
 ~~~~~~
 
-The timing unit keeps two triplicated label counters in the bunch domain. The
-ADC-side counter gives the label of the sample that the front end takes out of
-the ADC FIFO, and the output-side counter gives the label at which the filter
-bank reads the history. Both count buckets 0 to 999 and a turn number modulo
-16, and both carry the active bank bit and the gate. The output-side label
-lags the ADC-side label by exactly the coarse trim ``D`` cycles::
+The timing unit keeps three triplicated label counters in the bunch domain,
+one for each place where the datapath needs a voted label. Each counts buckets
+0 to 999 and a turn number modulo 16 and carries the active bank bit.
 
-    (b_out, t_out) at cycle c  =  (b_adc, t_adc) at cycle c - D
+.. list-table::
+   :header-rows: 1
+
+   * - Label
+     - Used at
+     - Lag behind the front-end label
+   * - front end
+     - front-end table read, the cycle the sample leaves the ADC FIFO
+     - 0
+   * - write
+     - history write port
+     - ``FE_LATENCY`` (8 cycles)
+   * - read
+     - history read address
+     - ``FE_LATENCY + D`` cycles
+
+So the read label at cycle ``c`` is the write label of cycle ``c - D``. The
+gate is derived from the label and the active bank's ``gate_first`` and
+``gate_last`` where the gain is applied.
 
 Coarse trim
 ~~~~~~~~~~~
@@ -243,6 +402,323 @@ change of the ADC FIFO's latency) mutes.
 
 Ready is reported once the fiducial is acquired and 16 further turns have
 filled the history. The host must then arm the unit.
+
+Clocks
+------
+
+The bunch clock is locked to the RF and runs the whole signal path. The DAC's
+200 MHz edge clock comes from the same PLL, so the gearbox and the datapath
+share one clock and need no crossing between them. Everything the host sees
+runs from a 25 MHz local oscillator (LO), so the control path stays alive
+through a loss of RF. Net names, pads and the generated FREQUENCY lines are in
+the pin and bank plan, section Clocks.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency (MHz)
+     - Constraint (MHz)
+     - Margin over the true rate
+   * - bunch (``clk_bunch``)
+     - CLKDIVF, divide by 2 of the RF PLL's CLKOP through ECLKSYNC1 of bank 3
+     - 100
+     - 110
+     - 10 %, for the open-loop drift
+   * - edge (``clk_edge``)
+     - RF PLL CLKOP, to the ODDRX2F through ECLKSYNC0 of banks 3 and 2
+     - 200
+     - 220
+     - 10 %, for the open-loop drift
+   * - adc (``adc_clk``)
+     - ADC data clock on PCLKT6_0
+     - 100
+     - 100
+     - none
+   * - RF reference (``rf_ref``)
+     - PCLKT6_1, into the DCSC and the RF monitor
+     - 100
+     - 100
+     - none
+   * - LO (``lo_clk``)
+     - oscillator on the upper-left PLL's dedicated input
+     - 25
+     - 25
+     - none
+   * - sdram (``clk_sdram``)
+     - LO PLL CLKOP, VCO at 500 MHz
+     - 100
+     - 100
+     - none
+   * - control (``clk_control``)
+     - LO PLL CLKOS
+     - 50
+     - 50
+     - none
+   * - eth_tx (``clk_eth_tx``)
+     - LO PLL CLKOS2
+     - 125
+     - 125
+     - none
+   * - eth_rx (``rgmii_rxc``)
+     - PHY receive clock, general routing from bank 4
+     - 125
+     - 125
+     - none
+
+A divide by two can start on either edge of its input. After a restart on the
+other edge every DAC sample would move by 5 ns, which is 225 degrees of the
+125 MHz carrier at every bunch, and calibrated feedback would anti-damp. The RF
+PLL therefore takes user-clock feedback from the divider output, so the divided
+edge itself is locked to the RF and every restart lands on the same phase.
+
+A CLKDIVF on the right side can only be clocked from an edge-clock net, and only
+an ECLKSYNCB drives those (run record Clock-structure run). The divider
+therefore has its own ECLKSYNCB (ECLKSYNC1 of bank 3), which is never stopped.
+Only the two gearbox buffers are stopped when the gearbox is resynchronized, so
+the bunch clock and the PLL feedback keep running through it.
+
+The RF PLL's reference passes through a DCSC in plain multiplexer mode, because
+its glitchless modes wait for an edge of the clock being left, and a stopped RF
+never gives one. The switched reference also clocks a small monitor counter,
+because nextpnr puts a DCSC output on the global network only when it has clock
+loads. On RF loss the control domain mutes the DAC first and then selects the LO
+PLL's 100 MHz, so the bunch domain and the DAC keep a clock while muted. A runt
+pulse at the switch does no harm because the DAC is already muted.
+
+RF-loss detection time
+~~~~~~~~~~~~~~~~~~~~~~
+
+Between the RF stopping and the switch the RF PLL runs open loop. The bunch and
+edge clocks are constrained 10 % above their true rates to cover this, so the
+switch must come before the PLL output can drift by 10 %. The data sheet gives
+no open-loop drift, and we assume at most 1 % of the output frequency per
+microsecond (an assumed figure). The longest allowed time from the RF stopping
+to the switch is then 10 % / (1 % per us) = 10 us.
+
+The RF monitor watches ``rf_ref`` divided by 8, which toggles every 40 ns, and
+declares a loss after ``RF_SILENCE_LIMIT`` (8) control cycles without a toggle.
+Its last toggle comes at or before the last RF edge, so the times below count
+from the RF stopping.
+
+.. list-table:: RF stop to reference switch
+   :header-rows: 1
+
+   * - Step
+     - Control cycles
+     - Time (ns)
+   * - first sampling edge after the last toggle, one more for a metastable sample
+     - 2
+     - 40
+   * - edge detect, then the silence count up to ``RF_SILENCE_LIMIT``
+     - 10
+     - 200
+   * - reference switch enters its mute phase and raises the RF-loss cause
+     - 1
+     - 20
+   * - ``MUTE_SETTLE_CYCLES``, then the DCSC selects the LO
+     - 8
+     - 160
+   * - total
+     - 21
+     - 420
+
+The loss is detected within 240 ns and the switch follows at 420 ns, so the
+design holds for any drift below 10 % in 420 ns, about 24 % per microsecond.
+Note that the monitor sees an RF that stops, not one that drifts in frequency.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+The bunch and edge clocks come from one PLL and one divider, so the gearbox is
+not a crossing. Every other path between two clocks is listed below. A
+per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
+``copy_c``, voted on the far side.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - What crosses
+     - How
+   * - adc
+     - bunch
+     - ADC samples and the three fiducial marker bits
+     - Gray pointer FIFO in LUT RAM, pointers in three copies
+   * - adc
+     - bunch
+     - ADC FIFO overflow flag
+     - per-copy synchronizer
+   * - ``rf_ref``
+     - control
+     - divided reference in the RF monitor
+     - per-copy synchronizer
+   * - RF PLL LOCK
+     - control
+     - lock
+     - per-copy synchronizer
+   * - control
+     - bunch
+     - RF fault, off-RF and PLL-fault levels, bank selection, coarse trim,
+       fine trim, fiducial bucket, arm count
+     - per-copy synchronizer. The trims and the fiducial bucket change only
+       while the unit is not armed
+   * - control
+     - bunch
+     - arm and host mute
+     - toggle per copy through a three-stage synchronizer, one stage longer
+       than the arm count's
+   * - control
+     - bunch
+     - per-bunch table reads and writes
+     - request/acknowledge crossing
+   * - control
+     - bunch
+     - both coefficient banks (taps, equalizer, prototype, front-end gain,
+       gate)
+     - quasi-static, read directly by the datapath and guarded by the swap
+       rule, because the host writes only the bank that is not selected
+   * - bunch
+     - control
+     - ready, acquired, confirmed bank, latched causes, mute count, muted,
+       bunch reset
+     - per-copy synchronizer, the mute count in Gray code
+   * - control
+     - DCSC
+     - reference selection
+     - voted select of the DCSC in multiplexer mode, after the mute
+   * - eth_rx
+     - eth_tx
+     - received frames, filled-slot pointer
+     - dual-clock frame buffer in EBR, slot pointer in Gray code with a
+       per-copy synchronizer
+   * - eth_tx
+     - eth_rx
+     - released-slot pointer, eth_tx reset
+     - per-copy synchronizer, pointer in Gray code
+   * - eth_tx
+     - control
+     - register operations, one at a time
+     - request/acknowledge crossing
+   * - eth_tx, bunch
+     - control
+     - eth_tx reset, bunch reset
+     - per-copy synchronizer
+   * - eth_rx, eth_tx, sdram
+     - bunch
+     - double-error flags, held three cycles in their own domain
+     - per-copy synchronizer
+   * - bunch
+     - sdram
+     - recorder records (not built)
+     - Gray pointer FIFO in EBR
+   * - sdram, bunch
+     - control
+     - recorder and post-mortem block reads (not built)
+     - request/acknowledge crossing
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously through a three-stage synchronizer held in three copies and voted.
+The control, sdram and eth_tx domains follow the LO PLL's lock, the bunch domain
+the RF PLL's lock and the reference switch, adc the presence of the ADC clock,
+and eth_rx the presence of the PHY clock. The rules are:
+
+* Configuration lives in the control domain (registers, both coefficient banks,
+  the bank selection, the session counter and the event counters) and in the
+  RAM tables. Only the power-on reset clears it.
+* A bunch reset clears timing and pipeline state, reloads the active-bank
+  selection from the control domain in its first 8 cycles
+  (``BANK_LOAD_CYCLES``) and leaves the DAC muted.
+* Every port between two domains refuses a transfer while either side is in
+  reset and says so in its status (``NOT_READY`` on a register operation,
+  ``status`` bit 10 for the bunch domain).
+* A reset of either side of a crossing FIFO clears both of its pointers.
+* An eth_tx reset ends the register session.
+* Every flop that drives an EBR address, enable or write input is reset
+  synchronously.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - Cleared
+     - Seen from outside
+   * - control
+     - the register operation in hand, the RF monitor, the reference switch,
+       the status synchronizers
+     - The reference switch restarts, which raises the RF-loss and PLL-unlock
+       causes, so the DAC mutes. The PLL-unlock cause stays up for 1,024
+       control cycles (20 us), and the host can re-arm after that. Operations
+       in flight get ``NOT_READY``.
+   * - bunch
+     - labels, acquisition, datapath pipelines, table port control, the bunch
+       sides of every crossing, both ADC FIFO pointers
+     - The DAC is muted at once and the bunch-reset cause is latched. A swap
+       shows as pending, so table and coefficient writes are refused. The
+       fiducial is reacquired, ready returns after the history has refilled,
+       and the host re-arms. Latched causes and the mute count are kept.
+   * - adc
+     - capture registers, both ADC FIFO pointers
+     - The FIFO's read side shows not ready, which counts as an underflow, so
+       a tracking unit mutes (cause 4) and realigns the FIFO to the fiducial.
+   * - eth_rx
+     - MAC receive, receive buffer write side, both receive slot pointers
+     - Frames not yet answered are dropped, and the host repeats them. The
+       session is kept.
+   * - eth_tx
+     - register engine, last sequence number and cached reply, transmit
+       buffer, both receive slot pointers
+     - The session ends (``S`` becomes 0) and the host must open a new one.
+   * - sdram
+     - SDRAM controller, both recorder FIFO pointers (recorder not built)
+     - Recording stops, recorder block reads get ``NOT_READY``. No mute.
+
+.. list-table:: Crossing ports at a reset of either side
+   :header-rows: 1
+
+   * - Port
+     - While either side is in reset
+     - First cycle after the reset ends
+   * - Gray pointer FIFO (ADC, recorder)
+     - Both pointers are held at 0. Writes are dropped, reads return nothing
+       and the read side shows not ready.
+     - Each side stays held until the release has passed its own three-stage
+       synchronizer, so a write or read in that cycle is still refused. The
+       FIFO then starts empty.
+   * - Request/acknowledge crossing (register operations, tables)
+     - Both sides are held, a pending request is dropped, and the source
+       answers ``NOT_READY``.
+     - Still held for the same three cycles, so an operation in that cycle is
+       answered ``NOT_READY``.
+   * - Per-copy synchronizer of a level
+     - The far side shows its reset value (faults raised, bunch in reset,
+       status cleared).
+     - The reset value for two more cycles, then the source value.
+   * - Arm and host-mute toggles
+     - The control side refuses both requests.
+     - The bunch side ignores toggles for its first 15 cycles, so a change made
+       during the reset is absorbed and never replayed.
+   * - Coefficient banks
+     - Kept. A swap request is refused while the bunch domain is in reset.
+     - The bunch side takes the bank selection during its first 8 cycles.
+   * - Receive frame buffer
+     - Both slot pointers are cleared and frames are dropped.
+     - The writer takes frames again once its own release is complete.
+   * - Double-error flags
+     - Cleared in their own domain. That domain reads no RAM while in reset.
+     - Live again from the first read.
+
+The power-on reset clears everything that the domain resets clear and the
+configuration as well. The block RAMs are cleared by the device configuration,
+and the all-zero word is a valid codeword, so every table word reads back 0
+without an error. After power-on the unit is muted with bank 0 active, coarse
+trim 2, fine trim 0, fiducial bucket 0, every coefficient and table word 0,
+session 0 and every counter 0.
 
 Protected state
 ---------------
@@ -317,6 +793,65 @@ issued in the cycle after the datapath has read that address. A double error on
 any read of any RAM raises the mute. A history word is rewritten every 16 turns
 and corrected on every read.
 
+Scrub periods
+~~~~~~~~~~~~~
+
+Every RAM word must be read and corrected, or rewritten, at least every 10 ms,
+which is the specification's scrub limit. The table gives the worst case for
+every RAM at the true clock rates. The post-mortem buffer and the recorder FIFO
+are not built yet, and their rows fix the rule that they must meet.
+
+.. list-table:: Worst-case scrub periods
+   :header-rows: 1
+
+   * - RAM
+     - How every word is reached
+     - Worst case
+   * - front-end, gain and phasor tables, active bank
+     - read by the datapath at every label, and the label counters run free
+       while the timing unit searches
+     - 1 turn, 10 us
+   * - the same tables, inactive bank
+     - port B sweep, one word in every free cycle. A host access takes port B
+       for one cycle per request crossing round trip (at least 10 bunch
+       cycles), and a write-back one cycle per corrected word
+     - 1,112 cycles plus one per write-back, about 11 us
+   * - history, 16 lanes
+     - read and corrected every turn, rewritten every 16 turns
+     - 16 turns, 160 us
+   * - Ethernet receive buffer, 4,096 bytes
+     - each side sweeps the slots that it owns, in its free cycles. With
+       back-to-back frames of the longest stored length (1,020 bytes and 3
+       descriptor bytes) the writer still has 20 free cycles per frame
+       (preamble and gap)
+     - idle: 4,096 cycles of 8 ns, 33 us. Full line rate: 4,096 x 1,043 / 20
+       cycles, 1.7 ms
+   * - Ethernet transmit buffer, 6,144 bytes
+     - as the receive buffer. The longest reply is 1,470 bytes, and each frame
+       leaves at least 24 free cycles (FCS, preamble and gap)
+     - idle: 6,144 cycles, 49 us. Back-to-back replies: 6,144 x 1,494 / 24
+       cycles, 3.1 ms
+   * - post-mortem buffer, 32,000 words (not built)
+     - rewritten every 32 turns while recording. While frozen it is swept
+       through its free port, and host block reads, which come at most once per
+       round trip, go first
+     - 32 turns (320 us) while recording, 32,000 x 10 / 9 cycles (356 us)
+       while frozen
+   * - recorder FIFO (not built)
+     - the reader repairs occupied words and the writer rewrites free words,
+       each in its own free cycles. While recording each side is busy at most
+       half of the time
+     - two cycles per word of depth, 20 us for 1,024 words
+
+A word of an Ethernet buffer is swept by whichever side owns its slot when that
+side's pass reaches it. The two passes added stay below 10 ms as long as a slot
+keeps its owner for a whole pass, and the register path must show that faster
+changes of owner cannot hide a word for longer.
+
+The periods exclude the time that the bunch domain is held in reset, in which
+no table is read. That time is set by the RF PLL's lock time and the relock
+sequence, and it must stay well below 10 ms.
+
 Mute
 ----
 
@@ -347,3 +882,346 @@ Muted output is the DAC's code 0 within one turn of the cause.
      - 7
    * - bunch reset
      - 8
+
+Mute timing
+~~~~~~~~~~~
+
+Every cause must bring the DAC to code 0 within one turn (10 us). The bunch
+domain registers the three copies of each cause, votes them and sets the mute
+latch two cycles after the cause arrives. The latch copies are voted in the LUT
+in front of each ODDRX2F, and we write ``G`` for the time from the latch to the
+pins. ``G`` is the ODDRX2F's own latency and is to be measured once the DAC
+gearing is built. Times are in bunch cycles of 10 ns unless marked.
+
+.. list-table:: Cause to code 0
+   :header-rows: 1
+
+   * - Cause
+     - Path
+     - Worst case
+   * - RF loss
+     - RF monitor and reference switch in the control domain (260 ns, see
+       RF-loss detection time), per-copy synchronizer (3), mute latch (2)
+     - 310 ns + ``G``
+   * - RF PLL unlock
+     - LOCK low asserts the bunch reset asynchronously, which sets the mute
+       copies at once. The cause is latched after the reset, because the
+       control domain holds it for 1,024 control cycles (20 us) after relock
+     - ``G`` after LOCK falls, to be measured. The PLL's own unlock detection
+       comes first
+   * - fiducial lost or misplaced
+     - marker at the ADC FIFO output (about 12 cycles after the pins, see
+       Pin-to-pin latency), acquisition input and state (2), for a missing
+       marker the grace period ``MARKER_GRACE`` (4) and one more cycle, mute
+       latch (2)
+     - misplaced: 16 + ``G`` after the fiducial at the pins. Missing: 21 +
+       ``G`` after the fiducial was due
+   * - ADC FIFO latency changed
+     - checked at every marker, acquisition state (2), mute latch (2)
+     - 4 + ``G`` after the first marker at the changed delay. That marker can
+       come up to 1,000 cycles after the change, so 1,004 + ``G`` (10.04 us
+       plus ``G``) from the change itself
+   * - ADC FIFO overflow or underflow
+     - underflow flag registered on the read side (1), mute latch (2).
+       Overflow is registered on the adc side (1) and crosses with a per-copy
+       synchronizer (3)
+     - underflow 3 + ``G``, overflow 6 + ``G``
+   * - double error on a RAM read
+     - bunch-domain RAMs: each copy's decoder flags the word 3 cycles after
+       the read address, mute latch (2). Ethernet buffers and the recorder
+       FIFO: flag held 3 cycles in its own domain, per-copy synchronizer (3),
+       mute latch (2)
+     - 5 + ``G`` after the read address. Other domains: about 7 + ``G`` after
+       the word leaves the RAM
+   * - interlock input
+     - per-copy synchronizer (3), mute latch (2)
+     - 5 + ``G``, to be measured at the top level
+   * - host request
+     - from the ``mute`` write in the control domain: one control cycle, the
+       toggle's three-stage synchronizer, mute latch (2)
+     - about 7 + ``G``, network and register path not counted
+   * - bunch reset
+     - mute copies set asynchronously by the reset
+     - ``G``, to be measured
+
+A corrupt history or table word never reaches the pins, because the mute
+latch is set 5 cycles after the read address while the word needs at least 21
+cycles from its read address to the synthesizer output (the phasor table is
+the last one read). On RF loss the mute must reach the
+pins before the DCSC switches at 420 ns, which holds while ``G`` stays below 11
+cycles.
+
+The latency check is a backstop. A latency change normally comes from a pointer
+reset, which shows at once as an underflow (cause 4). A change without a reset
+is seen only at the next marker, so measured from the change itself this cause
+can take up to ``4 + G`` cycles longer than one turn.
+
+Register protocol
+-----------------
+
+The host works in sessions that the unit numbers. An open starts a session, and
+within it every request carries a sequence number. A number above the last one
+executed is executed and its reply cached, a repeat of the last number gets the
+cached reply without being executed, and a lower number is refused as stale. A
+lost reply is therefore recovered by sending the same request again, and a
+delayed duplicate can never overwrite a newer write. The arm carries the mute
+count that the host last read and is refused if a mute has latched since, so a
+repeated arm cannot hide a fault. An eth_tx reset loses the last sequence
+number and ends the session. The exact rules, their order and the results are
+in the interface specification, section Sessions and ordering.
+
+**Model checking, results not yet recorded.** The register protocol is checked
+in Murphi. The models are kept in ``formal/murphi`` and are run by
+``make model``, and their run record goes into ``runs/``. Until that record
+exists, this specification claims no result from them, and the findings and the
+decisions taken from them will be summarized here.
+
+Budgets
+-------
+
+Resources
+~~~~~~~~~
+
+The LUT4 figures are the requirements' estimates until synthesis reports the
+real ones. The EBR and multiplier figures are derived from the memory table and
+the signal path, and the requirements' estimates stand beside them.
+
+.. list-table:: Resources per unit
+   :header-rows: 1
+
+   * - Unit
+     - LUT4 (estimate)
+     - EBR (estimate)
+     - EBR (derived)
+     - MULT18X18D (estimate)
+     - MULT18X18D (derived)
+   * - 1 bunch timing
+     - 2,500
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 2 ADC capture and front end
+     - 1,500
+     - 2
+     - 6
+     - 2
+     - 1
+   * - 3 filter bank
+     - 7,500
+     - 36
+     - 36
+     - 16
+     - 17
+   * - 4 kicker equalizer
+     - 5,000
+     - 2
+     - 6
+     - 32
+     - 34
+   * - 5 burst synthesizer
+     - 8,000
+     - 4
+     - 0
+     - 56
+     - 56
+   * - 6 DAC gearing
+     - 1,500
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 7 post-mortem and recorder
+     - 5,000
+     - 68
+     - 68
+     - 0
+     - 0
+   * - 8 Ethernet and register path
+     - 3,500
+     - 10
+     - 10
+     - 0
+     - 0
+   * - 9 register bank, scrubbers, voters
+     - 10,000
+     - 0
+     - 0
+     - 0
+     - 0
+   * - total
+     - 44,500
+     - 122
+     - 126
+     - 106
+     - 108
+   * - LFE5U-85F
+     - 83,640
+     - 208
+     - 208
+     - 156
+     - 156
+   * - share
+     - 53 %
+     - 59 %
+     - 61 %
+     - 68 %
+     - 69 %
+
+Two PLLs of the device's four are used (RF and LO), one DCSC of two and, in the
+clock-structure run, three ECLKSYNCB cells of ten.
+
+We count every block as 1,024 words of 18 bits in true dual-port mode. A 22-bit
+word (16 data bits) then takes two blocks per 1,000-word bank, and a 39-bit word
+(32 data bits) three. That gives 6 blocks for the front-end table and 6 for the
+phasor table (two banks each), 4 for the gain table, 32 for the 16 history lanes
+and 64 for the post-mortem buffer (32,000 words of 22 bits). The recorder FIFO
+keeps the requirements' 4 blocks until it is sized. The Ethernet buffers store a
+byte and 5 check bits per word, 4,096 words for receive (4 blocks used as
+4,096 x 4) and 6,144 for transmit (6 blocks used as 2,048 x 9). The carrier is a
+table of constants, so unit 5 needs no block. Synthesis may pack the
+double-banked tables as 2,048 x 9, which saves three blocks, and the post-mortem
+buffer as 16,384 x 1, which saves 20. The ADC and marker FIFOs are LUT RAM.
+
+Every product of the signal path takes one MULT18X18D, and every operand pair
+fits 18 x 18. The front end needs one (``d`` times the front-end gain), the
+filter bank 17 (16 lanes and the gain), the equalizer 34 (two for the phasor and
+four for each of the 8 complex taps), and the synthesizer 56 (48 interpolation
+products and 8 carrier products).
+
+SDRAM bandwidth
+~~~~~~~~~~~~~~~
+
+The recorder writes one 16-bit record per bunch per turn, which is 1,000 records
+every 10 us, or 200 MB/s. Two records fill one 32-bit word, so the SDRAM must
+take 50 million words per second. The part is not chosen yet, and the derivation
+uses these assumed figures:
+
+.. list-table:: Assumed SDRAM figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Cycles at 100 MHz
+   * - organization
+     - 512 Mbit, 32 bits wide, 4 banks of 8,192 rows
+     -
+   * - page size
+     - 512 words (2 KB)
+     -
+   * - ``tRCD``
+     - 20 ns
+     - 2
+   * - ``tRP``
+     - 20 ns
+     - 2
+   * - ``tWR``
+     - 20 ns
+     - 2
+   * - ``tRFC``
+     - 70 ns
+     - 7
+   * - CAS latency
+     - 3 (reads only)
+     - 3
+   * - refresh
+     - 8,192 rows in 64 ms, one command every 7.8 us
+     - 780
+
+Recording writes full-page bursts. A page takes ``tRCD`` after its ACTIVE, 512
+data cycles, then ``tWR`` and ``tRP`` before the next row, so 518 cycles carry
+512 words. A refresh breaks into a burst every 780 cycles and costs ``tWR`` and
+``tRP`` (4), ``tRFC`` (7) and a new ACTIVE with ``tRCD`` (2), which is 13
+cycles. The usable share is (780 - 13) / 780 x 512 / 518 = 0.972 of the
+400 MB/s peak, or about 389 MB/s. A readout burst adds the CAS latency to every
+page and changes this by less than 1 %.
+
+The requirements quote about 280 MB/s usable, which is below this derivation.
+We keep the requirements' figure for the budget, so the record stream uses 71 %
+of it (51 % of the derived rate). The 64 MB hold 67,108,864 / 2,000 = 33,554
+whole turns, which is 0.34 s of beam.
+
+Pin-to-pin latency
+~~~~~~~~~~~~~~~~~~
+
+The latency is counted from a bunch's sample at the ADC pins to the centre of
+its burst at the DAC pins, at the smallest coarse trim and fine trim 0. The
+specification's limit is 2 us, which is 200 bunch cycles. The ADC FIFO and the
+I/O stages are estimates until the top-level latency test measures them.
+
+.. list-table:: Latency at the smallest coarse trim
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Source
+   * - ADC pins to ADC FIFO write
+     - 3
+     - ``ADC_CAPTURE_LATENCY``
+   * - ADC FIFO, write to read
+     - about 9
+     - estimate, from the fiducial alignment, which places the marker
+       ``MARKER_DELAY`` (12) cycles after the fiducial's capture in the bunch
+       domain
+   * - front end, table address to history write
+     - 8
+     - ``FE_LATENCY``
+   * - history write to read
+     - 2
+     - ``COARSE_TRIM_MIN``
+   * - filter, history read address to ``u``
+     - 11
+     - ``FILTER_LATENCY``
+   * - equalizer, ``u`` to ``w``
+     - 12
+     - ``EQUALIZER_LATENCY``
+   * - synthesizer, ``w`` to DAC samples
+     - 9
+     - ``SYNTH_LATENCY``
+   * - burst centre after the label's first sample (19 samples)
+     - 4.75
+     - Signal path, section Carrier
+   * - DAC gearing and ODDRX2F to the pins
+     - about 3
+     - estimate
+   * - total
+     - about 62 (0.62 us)
+     -
+
+This leaves about 138 cycles (1.38 us) for the cables, the amplifier and the
+kicker, so that the correction still lands on its own bunch one turn later. The
+first sample of a label leaves 4.75 cycles before its centre. The model's stream
+view counts to that first sample, so its ``2 + L`` equals the total above
+without the centre row.
+
+Ethernet readout
+~~~~~~~~~~~~~~~~
+
+A request may read at most 224 words, so the largest reply carries one block
+read of 896 bytes. With the 20-byte header, the 8-byte operation header, UDP,
+IPv4, Ethernet and the FCS the frame has 970 bytes, and preamble and gap add 20
+byte times. A full reply therefore takes 990 byte times, 7.92 us at 1 Gb/s, and
+carries data at 113 MB/s.
+
+.. list-table:: Readout at 1 Gb/s
+   :header-rows: 1
+
+   * - Buffer
+     - Data
+     - Replies
+     - Time on the link
+   * - post-mortem buffer
+     - 32 turns x 1,000 records x 16 bits = 64,000 bytes, 16,000 words at two
+       records per word
+     - 72
+     - 0.57 ms
+   * - recorder, full
+     - 64 MB, 16,777,216 words
+     - 74,899
+     - 0.59 s
+
+These times assume that the host keeps enough requests in flight to fill the
+link. The register path carries every word across to the control domain on its
+own, so the real rate is set by that crossing's round trip, which is to be
+measured. At an estimated 0.2 us per word a full reply takes 45 us, the
+post-mortem buffer 3.2 ms and the full recorder 3.4 s.
