@@ -28,11 +28,15 @@ package lfb_pkg;
   localparam int FE_LATENCY          = 8;   // front-end table address to history write
 
   // datapath latencies in bunch cycles
-  localparam int ADC_CAPTURE_LATENCY = 3;   // adc_data pins to ADC FIFO write
+  localparam int ADC_CAPTURE_LATENCY = 3;   // adc_clk edges, pins to ADC FIFO write
   localparam int FILTER_LATENCY      = 11;  // history read address to u
   localparam int EQUALIZER_LATENCY   = 12;  // u to w
   localparam int SYNTH_LATENCY       = 9;   // w to DAC samples
   // end of datapath latencies
+
+  // DAC end latency in bunch cycles
+  localparam int DAC_LATENCY         = 1;   // DAC samples to ODDRX2F data inputs
+  localparam int GEARBOX_SEQUENCE    = 32;  // cycles of one gearbox resynchronization
 
   // label of one bunch cycle, carried beside the data
   typedef struct packed {
@@ -103,21 +107,6 @@ package lfb_pkg;
     r = 1;
     while ((1 << r) < data_bits + r + 1) r++;
     return r + 1;
-  endfunction
-
-  // SECDED codeword layout (library)
-  // Hamming position of data bit index, counting positions from 1 and
-  // skipping the powers of two that hold the check bits
-  function automatic int secded_data_position(input int index);
-    int position;
-    int seen;
-    position = 0;
-    seen = -1;
-    while (seen < index) begin
-      position++;
-      if ((position & (position - 1)) != 0) seen++;
-    end
-    return position;
   endfunction
 
 endpackage

@@ -1,0 +1,276 @@
+Datapath
+========
+
+The datapath turns one ADC sample per bunch cycle into four DAC samples per
+cycle. It is a straight pipeline on ``clk_bunch`` with no stalls: every stage
+takes one label and one value per cycle and passes them on a fixed number of
+cycles later. The arithmetic follows the specification (Feedback processor
+specification, sections Number formats and Signal path) bit for bit, so every
+rescaling rounds half up and then saturates.
+
+Five units make up the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Input
+     - Output
+     - Latency (``lfb_pkg``)
+   * - ``lfb_adc_capture``
+     - ``adc_data`` and ``fiducial`` pins on ``adc_clk``
+     - ``adc_sample`` and ``marker_copies`` on ``clk_bunch``
+     - ``ADC_CAPTURE_LATENCY`` = 3 ``adc_clk`` edges to the FIFO write, then the FIFO
+   * - ``lfb_front_end``
+     - ``adc_sample`` at ``fe_label``
+     - ``history_data`` (``e``)
+     - ``FE_LATENCY`` = 8
+   * - ``lfb_filter_bank``
+     - ``history_data`` at ``write_label``, reads at ``read_label``
+     - ``filter_output`` (``u``) and ``filter_label``
+     - ``FILTER_LATENCY`` = 11
+   * - ``lfb_equalizer``
+     - ``u`` and its label
+     - ``equalizer_real``, ``equalizer_imag`` (``w``) and the label
+     - ``EQUALIZER_LATENCY`` = 12
+   * - ``lfb_synthesizer``
+     - ``w`` and its label
+     - ``samples[3:0]``, ``synth_label``, ``carrier_index``
+     - ``SYNTH_LATENCY`` = 9
+
+The labels come from the timing unit as three copies. The front end votes
+``fe_label`` and the filter bank votes ``read_label`` straight into the RAM
+address, and ``write_label`` is voted inside every history lane's write port.
+From the filter output on, the label travels as a plain register beside the
+data, so an upset there spoils one bunch for one turn.
+
+ADC capture
+-----------
+
+Each of the six pairs goes through an IDDRX1F. Pair ``i`` carries bit
+``2i+1`` on the rising edge and bit ``2i`` on the falling edge, and the two
+bits leave the IDDRX1F together on the next rising edge (``Q0`` the rising
+bit). One fabric register assembles the 12-bit word. The fiducial pin is
+sampled by three separate copies (``copy_a``, ``copy_b``, ``copy_c``), each of
+which detects the rising edge and delays it so that the marker goes into the
+FIFO with the sample whose first bit was taken on the same edge.
+
+The FIFO is ``async_fifo_tmr`` with 15 bits (the sample and three marker bits)
+and 16 entries. Its control follows the timing unit's ADC FIFO interface
+(Bunch timing, section Fiducial and ADC FIFO alignment): the voted
+``fifo_clear_copies`` resets both pointers, and each copy of
+``fifo_read_enable_copies`` drives its own read pointer copy. A marker is
+reported only in a cycle with a pop. ``fifo_flow_copies`` is raised by an
+overflow (held until the write side is reset), by the write side being in
+reset, and by an underflow once the first pop after a clear has happened.
+In the unit test the marker reaches the FIFO output 5 cycles after the
+bunch-domain fiducial flop, well below the timing unit's ``MARKER_DELAY`` of 12.
+
+Front end
+---------
+
+Cycle 0 is the cycle in which the sample leaves the ADC FIFO and the voted
+``fe_label`` is on the table address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register contents
+   * - 0
+     - front-end table address, sample with its MSB inverted goes into a delay line
+   * - 3
+     - corrected pedestal and setpoint, sample ``x``, bank of the sample
+   * - 4
+     - ``d = x - P`` (17 bits), front-end gain of the sample's bank, voted
+   * - 5
+     - ``d * G_fe`` (one MULT18X18D)
+   * - 6
+     - product plus 512
+   * - 7
+     - ``g``, shifted by 10 and saturated to 16 bits
+   * - 8
+     - ``e = sat(g - S, 16)`` on the history write port
+
+Filter bank
+-----------
+
+Sixteen history lanes (``secded_ram``, 1,000 words of 16 bits, 22 stored bits,
+two DP16KD each) hold the turns congruent to the lane number modulo 16. Every
+lane's port B gets the three copies of ``write_label`` and writes when its
+lane number equals the turn, with the vote in front of the EBR. All lanes are
+read together at the voted ``read_label`` bucket. Cycle 0 is the read address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register contents
+   * - 1
+     - label
+   * - 2
+     - taps and gate bounds of the label's bank, selected and voted
+   * - 3
+     - 16 corrected lane words, taps rotated by the turn (lane ``j`` gets
+       ``h[(t - j) mod 16]``), gate
+   * - 4
+     - 16 products (16 MULT18X18D)
+   * - 5 to 8
+     - adder tree, one level per cycle, 38-bit sum at cycle 8
+   * - 6
+     - gain table address (label of cycle 6)
+   * - 9
+     - ``f``, rounded by 16 bits and saturated, with ``K[b]``
+   * - 10
+     - ``f * K`` (one MULT18X18D)
+   * - 11
+     - ``u``, rounded by 12 bits and saturated, or 0 outside the gate
+
+The tap rotation is a 16-way multiplexer per lane, recomputed every cycle from
+the voted taps. We avoided a tap register that shifts at each turn boundary
+because an upset in it would persist.
+
+Equalizer
+---------
+
+The phasor table is read at the label that comes with ``u``, so ``u`` waits
+three cycles for the word. Cycle 0 is the arrival of ``u``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register contents
+   * - 0
+     - phasor table address
+   * - 3
+     - ``u`` and the corrected cosine and sine
+   * - 4
+     - ``u * C`` and ``u * S`` (2 MULT18X18D)
+   * - 5
+     - ``z``, rounded by 15 bits and saturated
+   * - 6
+     - ``r``, rotated by ``(-j)**(b mod 4)`` with saturated negation, enters
+       the 8-deep delay line, taps of the label's bank voted
+   * - 7
+     - 32 products (32 MULT18X18D)
+   * - 8
+     - ``qr*r_re - qi*r_im`` and ``qr*r_im + qi*r_re`` for every tap
+   * - 9 to 11
+     - two adder trees
+   * - 12
+     - ``w``, rounded by 16 bits and saturated
+
+The delay line runs on across the turn boundary, so bucket 0 sees buckets 992
+to 999 of the previous turn. The taps are those of the bank of the newest
+label in the window (the output label). Note that ``z = -32768`` cannot come
+out of the phasor product (its smallest value is ``-32767``), so the test
+deposits it in the ``z`` register to exercise the saturated negation.
+
+Synthesizer
+-----------
+
+Cycle 0 is the arrival of ``w``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register contents
+   * - 1
+     - six-deep delay line of ``w``, prototype of the label's bank voted
+   * - 2
+     - 48 products ``p[4m+k] * w[b-m]`` (48 MULT18X18D)
+   * - 3 to 5
+     - eight adder trees of six terms
+   * - 6
+     - ``v``, rounded by 16 bits and saturated, carrier constants
+       ``CC[c]`` and ``SC[c]`` for ``c = (4 (b mod 4) + 5k) mod 16``
+   * - 7
+     - ``v_re * CC`` and ``v_im * SC`` (8 MULT18X18D)
+   * - 8
+     - difference plus ``2**18``
+   * - 9
+     - ``s``, shifted by 19 and saturated to 14 bits
+
+``carrier_index`` is the index of sample 0, ``4 (b mod 4)``. The tables are
+constants, for example ``CC[1] = 121094`` and ``SC[1] = 50159``.
+
+Coefficients
+------------
+
+Every unit takes ``coeff_a``, ``coeff_b`` and ``coeff_c``, each a packed
+``coeff_set_t [1:0]`` indexed by bank. A unit selects the bank of the label it
+is working on in each of the three copies, votes the fields it uses, registers
+the vote and multiplies with the register. A bank swap therefore changes the
+coefficients for exactly the labels that carry the new bank bit. The
+coefficient inputs come from the control domain and are static while their
+bank is selected, so the paths from them are not timed as single-cycle paths
+in the full image.
+
+Resources
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - MULT18X18D
+     - DP16KD
+   * - front end
+     - 1
+     - 5 (front-end table, 2,048 words of 39 bits)
+   * - filter bank
+     - 17
+     - 35 (16 lanes of 2, gain table of 3)
+   * - equalizer
+     - 34
+     - 5 (phasor table)
+   * - synthesizer
+     - 56
+     - 0
+
+The multiplier counts are what Yosys ``synth_ecp5`` maps for each module out
+of context. The ADC FIFO uses LUT RAM.
+
+Latency
+-------
+
+At the smallest coarse trim (``D = 2``) the path from the FIFO output to the
+synthesizer output is ``8 + 2 + 11 + 12 + 9 = 42`` cycles. The timing unit
+holds the FIFO output at 12 cycles after the bunch-domain fiducial flop, and
+the DAC end adds its fine trim and the ODDRX2F, so the pin-to-pin latency is
+about 60 cycles, well under the 200-cycle limit.
+
+Timing out of context
+---------------------
+
+Each unit was synthesized alone with ``synth_ecp5`` and placed and routed with
+``nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --freq 133``
+on seed 1 (``make ooc-datapath``). In this mode the ports are not timed, so the
+paths from the label copies into the RAM addresses and from the coefficient
+inputs are checked only in the full image.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Fmax (MHz)
+     - Worst path
+   * - filter bank
+     - 142.8
+     - gain table port B control into its sweep counter (library), 7.0 ns
+   * - synthesizer
+     - 145.3
+     - ``w`` delay line through a MULT18X18D into the product register, 6.9 ns
+   * - equalizer
+     - 144.3
+     - tap register through a MULT18X18D into the product register, 6.9 ns
+   * - front end
+     - 138.3
+     - SECDED decode of the table word into ``read_sec`` (library)
+
+The multipliers are mapped as combinational MULT18X18D with fabric registers
+on both sides, about 3.1 ns inside the block and 3.4 ns of routing. Yosys does
+not pack the block's own input and output registers, which would be the next
+step if the full image needs more margin.

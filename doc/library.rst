@@ -1,0 +1,333 @@
+RTL library
+===========
+
+The library in ``rtl/lib`` holds the pieces that every unit uses to keep its
+control state in three copies, to move that state between clock domains, and
+to store tables in block RAM with SECDED. Every triplicated register sits in
+an instance named ``copy_a``, ``copy_b`` or ``copy_c`` of a module that
+carries ``(* keep_hierarchy *)``, so synthesis keeps the three copies apart
+and the placer can put each one in its own band. Signals that carry the three
+copies are packed ``[2:0]`` arrays named ``*_copies`` with index 0 for copy A.
+
+Note that ``read_slang`` flattens the design by default and then ignores the
+attribute. The design must be read with ``read_slang --keep-hierarchy``, after
+which ``synth_ecp5`` keeps one module per copy instance.
+
+Copy and repair
+---------------
+
+At 100 and 125 MHz a path from one band through a voter back into another
+band's register does not close on this grade, so a copy never computes its
+next state from the live vote. Each copy instead registers all three copies'
+states and its own inputs, and computes its next state by advancing the
+registered vote two steps::
+
+    seen(t)      = state of A, B, C at t-1       (one register per copy)
+    predicted(t) = step(vote(seen(t)), inputs(t-1))   = correct state at t
+    state(t+1)   = step(predicted(t), inputs(t))
+
+When no copy is upset, ``predicted(t)`` equals the copy's own state, so this
+is the same as advancing its own state. The only paths between bands run from
+a copy's state register straight into another copy's ``seen`` register.
+
+A worked example with a bucket counter (modulo 1,000, enabled every cycle):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - A
+     - B
+     - C
+     - Vote
+     - Note
+   * - t
+     - 500
+     - 500
+     - 500
+     - 500
+     -
+   * - t+1
+     - 501
+     - **117**
+     - 501
+     - 501
+     - upset in B after the edge
+   * - t+2
+     - 502
+     - 502
+     - 502
+     - 502
+     - B computed vote(500, 500, 500) + 2
+
+An upset in an input register (``enable_seen``, for example) leaves the copy
+one step off for one cycle, and it is back in step at the following edge.
+The vote seen by a consumer is correct at every edge in both cases.
+
+In the 50 MHz control domain the voted loop closes, and the counter and flag
+take ``VOTED_LOOP = 1``, in which each copy's next state is advanced from the
+live vote of all three.
+
+Modules
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Parameters
+     - Latency
+     - Purpose
+   * - ``vote3``
+     - ``WIDTH``
+     - combinational
+     - bitwise two-of-three majority
+   * - ``reset_sync``
+     - ``STAGES`` (3)
+     - assertion immediate, release after ``STAGES`` edges
+     - domain reset from an asynchronous request, chain in three copies, voted
+   * - ``tmr_sync``
+     - ``WIDTH``, ``STAGES`` (2), ``RESET_VALUE``
+     - ``STAGES`` edges
+     - one synchronizer per copy
+   * - ``tmr_counter``
+     - ``WIDTH``, ``MODULO``, ``VOTED_LOOP``, ``RESET_VALUE``
+     - count changes at the edge after enable or load
+     - modulo counter with enable and synchronous load, three copies
+   * - ``tmr_flag``
+     - ``VOTED_LOOP``, ``RESET_VALUE``
+     - one edge
+     - sticky flag, set wins over clear, three copies
+   * - ``secded_encode``
+     - ``DATA_BITS``
+     - combinational
+     - codeword of the interface specification (SECDED code)
+   * - ``secded_decode``
+     - ``DATA_BITS``
+     - combinational
+     - corrected data, ``single`` and ``double``
+   * - ``secded_ram``
+     - ``DATA_BITS``, ``DEPTH``, ``ACCESS_READ``
+     - ``SECDED_READ_LATENCY`` = 3 on both ports
+     - true dual-port block RAM of codewords
+   * - ``lfb_table``
+     - ``DATA_BITS``, ``TABLE_ID``
+     - datapath read 3, host write answered after 1, host read after 4
+     - two banks of 1,000 words with host access, write-back and sweep
+   * - ``async_fifo_tmr``
+     - ``WIDTH``, ``DEPTH`` (power of two)
+     - write to readable 3 to 4 read cycles
+     - clock-crossing FIFO with triplicated Gray pointers
+   * - ``tmr_request_crossing``
+     - ``REQUEST_BITS``, ``RESPONSE_BITS``
+     - strobe 3 to 4 destination cycles after the request
+     - request and response between two domains
+   * - ``tmr_gray_count``
+     - ``WIDTH``
+     - 1 source and 2 to 3 destination cycles
+     - event counter read in another domain
+
+Every flop in the library resets asynchronously, except the flops that drive
+block RAM inputs (in ``secded_ram`` and the port control of ``lfb_table``),
+which reset synchronously because an address that changes inside the EBR's
+setup window can corrupt a word. The caller must still disable the EBR ports
+for a cycle before a planned bunch reset.
+
+SECDED RAM
+~~~~~~~~~~
+
+.. list-table:: ``secded_ram`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``read_enable``, ``read_address``
+     - in
+     - port A read at cycle c
+   * - ``read_data``, ``read_valid``, ``read_sec``
+     - out
+     - corrected data and a one-cycle single-error pulse at cycle c+3
+   * - ``read_ded_copies``
+     - out
+     - double error at cycle c+3, one decoder and flop per copy
+   * - ``access_enable_copies``, ``access_write_copies``, ``access_address_copies``, ``access_data_copies``
+     - in
+     - port B, three copies each, voted in front of the RAM
+   * - ``access_read_data``, ``access_read_valid``, ``access_sec``, ``access_ded_copies``
+     - out
+     - port B read result at cycle c+3, as on port A
+
+Port A passes the EBR's own address register, a register after the EBR
+(the output register) and a register after correction. Yosys 0.69 does not
+map the output register into the DP16KD, so it is a fabric flop placed next
+to the block. Port B's write data is encoded after the vote. With
+``ACCESS_READ = 0`` port B is write-only and its decoders are left out, which
+the history lanes use.
+
+The storage array is the unpacked array ``memory`` of the instance, one
+codeword ``{p, c, d}`` per address. A testbench injects an upset by flipping
+a bit of ``<instance>.memory[address]`` between clock edges. The array starts
+at zero, which is a valid codeword.
+
+The memory carries ``(* no_rw_check *)`` so that Yosys does not emulate the
+read of port A during a port B write to the same word. Without it Yosys
+doubles the blocks. That meeting never happens by construction (see below).
+
+.. list-table:: Block RAM use seen in ``synth_ecp5``
+   :header-rows: 1
+
+   * - Words x code bits
+     - Data bits
+     - DP16KD
+   * - 1000 x 22
+     - 16
+     - 2
+   * - 2048 x 22
+     - 16
+     - 3
+   * - 2048 x 39
+     - 32
+     - 5
+
+Per-bunch table
+~~~~~~~~~~~~~~~
+
+``lfb_table`` stores two banks of 1,000 words in one ``secded_ram`` of 2,048
+words, with the bank in the address MSB. Port A is read every cycle at
+``{read_bank, read_bucket}``, and the table takes ``read_bank`` as the active
+bank. Port B is given, in priority order, to:
+
+1. a host request (``request_strobe`` for this ``TABLE_ID``). A write to the
+   active bank is refused. Reads may go to either bank.
+2. the write-back slot, which holds one word found with a single error, its
+   address and its corrected data.
+3. the sweep, which reads the inactive bank at the next sweep address and
+   moves on.
+
+A single error found on any read fills the slot if it is free. A word of the
+inactive bank is written back in the next cycle. A word of the active bank is
+written back in the cycle after the datapath has read that same word again,
+one turn later, so the write-back never meets a read of that word. Every port
+B write marks reads of the same word still in flight as stale, and drops the
+slot if it holds that word, so a host write that overtakes a write-back always
+wins. A double error on any read raises ``ded_a``, ``ded_b`` and ``ded_c`` for
+one cycle, and a host read that meets one answers ``TABLE_RAM_ERROR``.
+
+.. list-table:: ``lfb_table`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``read_bank``, ``read_bucket``
+     - in
+     - datapath read address, every cycle
+   * - ``read_data``
+     - out
+     - corrected word, three cycles later
+   * - ``request_strobe``, ``request``
+     - in
+     - voted host request (``table_request_t``), one cycle
+   * - ``response_done``, ``response``
+     - out
+     - voted done strobe with ``table_response_t``
+   * - ``sec``
+     - out
+     - a single error was corrected on either port
+   * - ``ded_a``, ``ded_b``, ``ded_c``
+     - out
+     - double error, one flop per copy
+
+Scrub period
+~~~~~~~~~~~~
+
+Every word of the active bank is read and checked once per turn, which is
+10 us. The inactive bank is read by the sweep in every cycle in which port B
+is not taken by a host request or a write-back. A host request needs a full
+round trip through the request crossing from the 50 MHz control domain, which
+takes more than six bunch cycles, so at least five of every six port B cycles
+go to the sweep. One pass over 1,000 words then takes at most 1,200 cycles
+plus one cycle per write-back, about 12 us. Even if the host took every other
+cycle, a pass would take 20 us, which leaves a factor of 500 against the
+10 ms limit.
+
+A lone single error in the active bank is written back within two turns of
+the upset. The slot holds one word, and a second error found while it waits
+is found again on the next read, so in the unlikely case of many errors in
+one bank at once about one word per turn is written back, while every read
+still returns corrected data.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+``async_fifo_tmr`` keeps each side's pointer in three copies with the repair
+above. Every copy synchronizes its own copy of the far pointer in two flops
+and decides full or empty for itself. The LUT RAM is written and read at the
+voted pointers. A reset of either side asserts the reset of both sides at
+once (each released on its own clock), so both pointers restart together.
+``write_ready`` and ``read_ready`` are low while a side is held, and neither
+side moves then. A write while full and a read while empty are refused and
+reported in ``overflow_copies`` and ``underflow_copies`` for one cycle.
+
+``tmr_request_crossing`` flips a toggle and holds the payload in each source
+copy. Each destination copy synchronizes its own toggle and makes a change
+event, and the vote of the three events gives exactly one strobe even when
+the copies resolve a cycle apart. The payload is voted on the far side from
+the held copies. The response returns the same way. ``source_busy`` is high
+from the request until the cycle after the response strobe, and a request
+while busy is ignored. A reset of either side holds both sides and clears
+``source_busy``, so a request in flight is dropped and the requester must
+treat a fall of ``source_ready`` as not ready.
+
+``tmr_gray_count`` counts events in three copies, registers each copy in Gray
+code and synchronizes each copy separately, so the far side sees every copy
+step by one. Its source reset clears the count, and it should be the
+power-on reset of the source domain.
+
+Tests
+-----
+
+The testbenches in ``tests/lib`` run under Verilator and Icarus::
+
+    make -f tests/lib/lib.mk test-lib
+    make -f tests/lib/lib.mk test-lib-mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - What it checks
+   * - ``tb_vote3``
+     - all eight input patterns and random words
+   * - ``tb_secded``
+     - encoder against a reference built position by position, every 16-bit
+       word with every single error, 20,000 random 32-bit words with every
+       single error, all double errors on the first words and a 1 in 16
+       (16-bit) or 1 in 32 (32-bit) sample of them on the others
+   * - ``tb_reset_sync``
+     - immediate assertion, release after three edges, an upset copy outvoted
+   * - ``tb_tmr_counter``
+     - both repair schemes of the counter and the flag against a reference,
+       with an upset every seven cycles in a state, input or ``seen`` register
+       of one copy. The vote must be right at every edge and every copy back
+       in step within two edges
+   * - ``tb_secded_ram``
+     - latency of three, correction of every bit of a word, double errors on
+       both ports, a one-cycle ``read_sec``, a single write-enable copy
+       outvoted
+   * - ``tb_lfb_table``
+     - refusal of writes to the active bank, host reads, datapath reads every
+       cycle, write-back in the active bank, the sweep, a host write that
+       overtakes a write-back in flight and in the slot, double errors
+   * - ``tb_async_fifo_tmr``
+     - order over wandering clock phases, pointer upsets, overflow and
+       underflow, a reset of each side alone in mid-traffic and traffic
+       right after it
+   * - ``tb_crossings``
+     - 200 requests with toggle and busy upsets, exactly one strobe per
+       request, the event count with counter upsets, a reset of each side and
+       a request right after it
+
+``test-lib-mutants`` plants one bug in a copy of each of four modules and
+requires the matching testbench to fail.

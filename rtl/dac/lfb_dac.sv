@@ -1,0 +1,125 @@
+// DAC end: fine trim, mute, the fifteen output gearboxes and the interlocks.
+// The trimmed samples are registered once and then pass only the mute vote
+// on their way into the ODDRX2F data inputs, so a single upset register can
+// never put a sample on the pins while the three mute copies say mute. The
+// gearbox resynchronization runs after every bunch reset and on request: it
+// stops both edge clocks, resets the ODDRX2F, and restarts both edge clocks
+// on one bunch-clock edge. The bunch clock divider is never reset because it
+// is the RF PLL's feedback.
+module lfb_dac
+    import lfb_pkg::*;
+(
+    input  logic                             clk_bunch,
+    input  logic                             bunch_reset,
+    input  logic                             clk_edge_bank3,
+    input  logic                             clk_edge_bank2,
+
+    input  logic [PHASES-1:0][DAC_BITS-1:0]  samples,
+    input  logic                             samples_bank,
+    input  logic [2:0][1:0]                  fine_trim_copies,
+    input  logic [2:0]                       mute_copies,
+    input  logic [2:0]                       resync_copies,
+
+    input  logic [1:0]                       interlock_n,
+    output logic [2:0]                       interlock_copies,
+    output logic                             output_bank,
+    output logic                             edge_stop,
+    output logic [2:0]                       gearbox_ready_copies,
+
+    output logic                             dac_clk,
+    output logic [DAC_BITS-1:0]              dac_data,
+    output logic                             amp_enable
+);
+
+    // Fine trim, out[n] = s[n - d]
+    logic [1:0]                       fine_trim;
+    logic [PHASES-1:0][DAC_BITS-1:0]  previous;
+    logic [PHASES-1:0][DAC_BITS-1:0]  trimmed;
+    logic [2*PHASES-1:0][DAC_BITS-1:0] window;
+
+    vote3 #(.WIDTH(2)) vote_trim (
+        .a(fine_trim_copies[0]), .b(fine_trim_copies[1]), .c(fine_trim_copies[2]), .y(fine_trim)
+    );
+
+    assign window = {samples, previous};
+
+    always_ff @(posedge clk_bunch) begin
+        previous <= samples;
+        for (int k = 0; k < PHASES; k++) trimmed[k] <= window[PHASES + k - int'(fine_trim)];
+        output_bank <= samples_bank;
+    end
+
+    // Gearbox sequence, counted in three copies
+    logic [2:0][4:0] step_copies;
+    logic [2:0]      running_copies;
+    logic [2:0]      start_copies;
+    logic [2:0]      stop_copies;
+    logic [2:0]      reset_copies;
+
+    for (genvar copy = 0; copy < 3; copy++) begin : sequence_decode
+        assign running_copies[copy]       = step_copies[copy] != '0;
+        assign start_copies[copy]         = resync_copies[copy] & ~running_copies[copy];
+        assign stop_copies[copy]          = step_copies[copy] >= 5'd1 && step_copies[copy] <= 5'd19;
+        assign reset_copies[copy]         = step_copies[copy] >= 5'd4 && step_copies[copy] <= 5'd11;
+        assign gearbox_ready_copies[copy] = ~running_copies[copy];
+    end
+
+    // Resets to step 1, so the sequence runs once after every bunch reset
+    tmr_counter #(.WIDTH(5), .MODULO(GEARBOX_SEQUENCE), .RESET_VALUE(5'd1)) gearbox_sequence (
+        .clk(clk_bunch), .reset(bunch_reset),
+        .enable_copies(running_copies), .load_copies(start_copies),
+        .load_value_copies({3{5'd1}}), .count_copies(step_copies), .last_copies()
+    );
+
+    logic gearbox_reset;
+
+    vote3 #(.WIDTH(1)) vote_stop (
+        .a(stop_copies[0]), .b(stop_copies[1]), .c(stop_copies[2]), .y(edge_stop)
+    );
+    vote3 #(.WIDTH(1)) vote_reset (
+        .a(reset_copies[0]), .b(reset_copies[1]), .c(reset_copies[2]), .y(gearbox_reset)
+    );
+
+    // Mute vote straight in front of the pins
+    logic [2:0] silent_copies;
+    logic       silent;
+
+    assign silent_copies = mute_copies | running_copies;
+    assign silent        = (silent_copies[0] & silent_copies[1]) |
+                           (silent_copies[0] & silent_copies[2]) |
+                           (silent_copies[1] & silent_copies[2]);
+    assign amp_enable    = ~silent;
+
+    logic [PHASES-1:0][DAC_BITS-1:0] pin_samples;
+
+    always_comb begin
+        for (int k = 0; k < PHASES; k++) pin_samples[k] = silent ? '0 : trimmed[k];
+    end
+
+    // Output gearboxes, bits 10:0 and the clock in bank 3, bits 13:11 in bank 2
+    ODDRX2F clock_gearbox (
+        .SCLK(clk_bunch), .ECLK(clk_edge_bank3), .RST(gearbox_reset),
+        .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(dac_clk)
+    );
+
+    for (genvar i = 0; i < DAC_BITS; i++) begin : data_gearbox
+        ODDRX2F gearbox (
+            .SCLK(clk_bunch), .ECLK(i > 10 ? clk_edge_bank2 : clk_edge_bank3), .RST(gearbox_reset),
+            .D0(pin_samples[0][i]), .D1(pin_samples[1][i]), .D2(pin_samples[2][i]),
+            .D3(pin_samples[3][i]), .Q(dac_data[i])
+        );
+    end
+
+    // Interlocks, one synchronizer per copy
+    logic [2:0][1:0] interlock_seen;
+
+    tmr_sync #(.WIDTH(2), .STAGES(2), .RESET_VALUE(2'b00)) interlock_sync (
+        .clk(clk_bunch), .reset(bunch_reset), .d_copies({3{interlock_n}}),
+        .q_copies(interlock_seen)
+    );
+
+    for (genvar copy = 0; copy < 3; copy++) begin : interlock_decode
+        assign interlock_copies[copy] = ~&interlock_seen[copy];
+    end
+
+endmodule

@@ -1,0 +1,179 @@
+// Kick phasor, pre-rotation and the causal 8-tap complex kicker equalizer.
+// The phasor table is read at the label that arrives with u, so u waits for the
+// table word. The product is rotated by -90 degrees per bucket and enters a delay
+// line of the last 8 labels, which runs on across the turn boundary. The taps
+// are those of the bank of the newest label in the window.
+module lfb_equalizer
+  import lfb_pkg::*;
+(
+  input  logic                          clk_bunch,
+  input  logic                          bunch_reset,
+
+  input  label_t                        filter_label,
+  input  logic signed [SAMPLE_BITS-1:0] filter_output,
+
+  input  coeff_set_t [1:0]              coeff_a,
+  input  coeff_set_t [1:0]              coeff_b,
+  input  coeff_set_t [1:0]              coeff_c,
+
+  input  table_request_t                table_request,
+  input  logic                          table_request_strobe,
+  output table_response_t               table_response,
+  output logic                          table_response_done,
+  output logic                          table_sec,
+  output logic                          table_ded_a,
+  output logic                          table_ded_b,
+  output logic                          table_ded_c,
+
+  output label_t                        equalizer_label,
+  output logic signed [SAMPLE_BITS-1:0] equalizer_real,
+  output logic signed [SAMPLE_BITS-1:0] equalizer_imag
+);
+  localparam int READ       = SECDED_READ_LATENCY;
+  localparam int ROTATED    = READ + 3;          // stage at which r is registered
+  localparam int TREE       = $clog2(EQ_TAPS);
+  localparam int LAST_STAGE = EQUALIZER_LATENCY;
+  localparam int PRODUCT_BITS = SAMPLE_BITS + COEFF_BITS;
+
+  // label pipeline
+  label_t label_delay [1:LAST_STAGE];
+
+  always_ff @(posedge clk_bunch) begin
+    label_delay[1] <= filter_label;
+    for (int i = 2; i <= LAST_STAGE; i++) label_delay[i] <= label_delay[i-1];
+    if (bunch_reset) label_delay <= '{default: '0};
+  end
+
+  // phasor table, cosine 15:0 and sine 31:16
+  logic [31:0] phasor_word;
+
+  lfb_table #(.DATA_BITS(32), .TABLE_ID(TABLE_PHASOR)) phasor_table (
+    .clk            (clk_bunch),
+    .reset          (bunch_reset),
+    .read_bank      (filter_label.bank),
+    .read_bucket    (filter_label.bucket),
+    .read_data      (phasor_word),
+    .request        (table_request),
+    .request_strobe (table_request_strobe),
+    .response       (table_response),
+    .response_done  (table_response_done),
+    .sec            (table_sec),
+    .ded_a          (table_ded_a),
+    .ded_b          (table_ded_b),
+    .ded_c          (table_ded_c)
+  );
+
+  // u waits for the phasor
+  logic signed [SAMPLE_BITS-1:0] u_delay [1:READ];
+
+  always_ff @(posedge clk_bunch) begin
+    u_delay[1] <= filter_output;
+    for (int i = 2; i <= READ; i++) u_delay[i] <= u_delay[i-1];
+  end
+
+  // kick phasor product
+  logic signed [31:0] phasor_real, phasor_imag;
+
+  always_ff @(posedge clk_bunch) begin
+    phasor_real <= u_delay[READ] * signed'(phasor_word[15:0]);
+    phasor_imag <= u_delay[READ] * signed'(phasor_word[31:16]);
+  end
+
+  logic signed [SAMPLE_BITS-1:0] z_real_next, z_imag_next, z_real, z_imag;
+
+  lfb_round_saturate #(.INPUT_BITS(32), .SHIFT(15), .OUTPUT_BITS(SAMPLE_BITS))
+    real_saturate (.value(phasor_real), .result(z_real_next));
+  lfb_round_saturate #(.INPUT_BITS(32), .SHIFT(15), .OUTPUT_BITS(SAMPLE_BITS))
+    imag_saturate (.value(phasor_imag), .result(z_imag_next));
+
+  always_ff @(posedge clk_bunch) begin
+    z_real <= z_real_next;
+    z_imag <= z_imag_next;
+  end
+
+  // pre-rotation by (-j)**(b mod 4), negation saturated
+  function automatic logic signed [SAMPLE_BITS-1:0] negate(input logic signed [SAMPLE_BITS-1:0] x);
+    return (x == {1'b1, {(SAMPLE_BITS-1){1'b0}}}) ? {1'b0, {(SAMPLE_BITS-1){1'b1}}} : -x;
+  endfunction
+
+  logic signed [SAMPLE_BITS-1:0] r_real [EQ_TAPS];
+  logic signed [SAMPLE_BITS-1:0] r_imag [EQ_TAPS];
+
+  always_ff @(posedge clk_bunch) begin
+    case (label_delay[ROTATED-1].bucket[1:0])
+      2'd0: begin r_real[0] <= z_real;         r_imag[0] <= z_imag;         end
+      2'd1: begin r_real[0] <= z_imag;         r_imag[0] <= negate(z_real); end
+      2'd2: begin r_real[0] <= negate(z_real); r_imag[0] <= negate(z_imag); end
+      2'd3: begin r_real[0] <= negate(z_imag); r_imag[0] <= z_real;         end
+    endcase
+    for (int k = 1; k < EQ_TAPS; k++) begin
+      r_real[k] <= r_real[k-1];
+      r_imag[k] <= r_imag[k-1];
+    end
+  end
+
+  // taps of the newest label's bank
+  logic signed [EQ_TAPS-1:0][COEFF_BITS-1:0] tap_real_voted, tap_imag_voted, tap_real, tap_imag;
+  logic                                      tap_bank;
+
+  assign tap_bank = label_delay[ROTATED-1].bank;
+
+  vote3 #(.WIDTH(EQ_TAPS * COEFF_BITS)) real_vote (
+    .a(coeff_a[tap_bank].eq_real), .b(coeff_b[tap_bank].eq_real),
+    .c(coeff_c[tap_bank].eq_real), .y(tap_real_voted)
+  );
+  vote3 #(.WIDTH(EQ_TAPS * COEFF_BITS)) imag_vote (
+    .a(coeff_a[tap_bank].eq_imag), .b(coeff_b[tap_bank].eq_imag),
+    .c(coeff_c[tap_bank].eq_imag), .y(tap_imag_voted)
+  );
+
+  always_ff @(posedge clk_bunch) begin
+    tap_real <= tap_real_voted;
+    tap_imag <= tap_imag_voted;
+  end
+
+  // 32 products
+  logic signed [PRODUCT_BITS-1:0] real_by_real [EQ_TAPS];
+  logic signed [PRODUCT_BITS-1:0] imag_by_imag [EQ_TAPS];
+  logic signed [PRODUCT_BITS-1:0] real_by_imag [EQ_TAPS];
+  logic signed [PRODUCT_BITS-1:0] imag_by_real [EQ_TAPS];
+
+  always_ff @(posedge clk_bunch)
+    for (int k = 0; k < EQ_TAPS; k++) begin
+      real_by_real[k] <= signed'(tap_real[k]) * r_real[k];
+      imag_by_imag[k] <= signed'(tap_imag[k]) * r_imag[k];
+      real_by_imag[k] <= signed'(tap_real[k]) * r_imag[k];
+      imag_by_real[k] <= signed'(tap_imag[k]) * r_real[k];
+    end
+
+  // complex terms, then the two trees
+  logic signed [EQ_TAPS-1:0][PRODUCT_BITS:0] term_real, term_imag;
+
+  always_ff @(posedge clk_bunch)
+    for (int k = 0; k < EQ_TAPS; k++) begin
+      term_real[k] <= (PRODUCT_BITS+1)'(real_by_real[k]) - (PRODUCT_BITS+1)'(imag_by_imag[k]);
+      term_imag[k] <= (PRODUCT_BITS+1)'(real_by_imag[k]) + (PRODUCT_BITS+1)'(imag_by_real[k]);
+    end
+
+  logic signed [PRODUCT_BITS+TREE:0] sum_real, sum_imag;
+
+  lfb_adder_tree #(.TERMS(EQ_TAPS), .INPUT_BITS(PRODUCT_BITS + 1), .OUTPUT_BITS(PRODUCT_BITS + TREE + 1))
+    real_tree (.clk(clk_bunch), .terms(term_real), .sum(sum_real));
+  lfb_adder_tree #(.TERMS(EQ_TAPS), .INPUT_BITS(PRODUCT_BITS + 1), .OUTPUT_BITS(PRODUCT_BITS + TREE + 1))
+    imag_tree (.clk(clk_bunch), .terms(term_imag), .sum(sum_imag));
+
+  // w = sat(round_shift(acc, 16), 16)
+  logic signed [SAMPLE_BITS-1:0] w_real_next, w_imag_next;
+
+  lfb_round_saturate #(.INPUT_BITS(PRODUCT_BITS + TREE + 1), .SHIFT(16), .OUTPUT_BITS(SAMPLE_BITS))
+    w_real_saturate (.value(sum_real), .result(w_real_next));
+  lfb_round_saturate #(.INPUT_BITS(PRODUCT_BITS + TREE + 1), .SHIFT(16), .OUTPUT_BITS(SAMPLE_BITS))
+    w_imag_saturate (.value(sum_imag), .result(w_imag_next));
+
+  always_ff @(posedge clk_bunch) begin
+    equalizer_real <= w_real_next;
+    equalizer_imag <= w_imag_next;
+  end
+
+  assign equalizer_label = label_delay[LAST_STAGE];
+endmodule

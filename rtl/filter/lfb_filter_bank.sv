@@ -1,0 +1,199 @@
+// Per-bunch filter bank over the last 16 turns, followed by the per-bunch gain and the gate.
+// Lane j holds the turns congruent to j modulo 16; all lanes are written at the voted
+// ADC-side write label and read together at the voted output-side label. The taps are
+// rotated by the read turn so that h[0] always meets the newest sample, and the gain
+// table is read so that its word arrives together with the filter sum.
+module lfb_filter_bank
+  import lfb_pkg::*;
+(
+  input  logic                          clk_bunch,
+  input  logic                          bunch_reset,
+
+  input  label_t                        write_label_a,
+  input  label_t                        write_label_b,
+  input  label_t                        write_label_c,
+  input  logic signed [SAMPLE_BITS-1:0] history_data,
+
+  input  label_t                        read_label_a,
+  input  label_t                        read_label_b,
+  input  label_t                        read_label_c,
+
+  input  coeff_set_t [1:0]              coeff_a,
+  input  coeff_set_t [1:0]              coeff_b,
+  input  coeff_set_t [1:0]              coeff_c,
+
+  output logic                          history_sec,
+  output logic                          history_ded_a,
+  output logic                          history_ded_b,
+  output logic                          history_ded_c,
+
+  input  table_request_t                table_request,
+  input  logic                          table_request_strobe,
+  output table_response_t               table_response,
+  output logic                          table_response_done,
+  output logic                          table_sec,
+  output logic                          table_ded_a,
+  output logic                          table_ded_b,
+  output logic                          table_ded_c,
+
+  output label_t                        filter_label,
+  output logic signed [SAMPLE_BITS-1:0] filter_output
+);
+  localparam int READ       = SECDED_READ_LATENCY;
+  localparam int TREE       = $clog2(LANES);
+  localparam int SUM_STAGE  = READ + 1 + TREE + 1;
+  localparam int GAIN_READ  = SUM_STAGE - READ;
+  localparam int LAST_STAGE = FILTER_LATENCY;
+
+  // label votes
+  label_t read_label;
+  vote3 #(.WIDTH($bits(label_t))) read_vote (
+    .a(read_label_a), .b(read_label_b), .c(read_label_c), .y(read_label)
+  );
+
+  // label pipeline, one entry per stage after the read address
+  label_t label_delay [1:LAST_STAGE];
+
+  always_ff @(posedge clk_bunch) begin
+    label_delay[1] <= read_label;
+    for (int i = 2; i <= LAST_STAGE; i++) label_delay[i] <= label_delay[i-1];
+    if (bunch_reset) label_delay <= '{default: '0};
+  end
+
+  // history lanes
+  logic signed [SAMPLE_BITS-1:0] lane_data [LANES];
+  logic [LANES-1:0] lane_sec, lane_ded_a, lane_ded_b, lane_ded_c;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : history
+    logic [2:0] ded_copies;
+
+    secded_ram #(.DATA_BITS(SAMPLE_BITS), .DEPTH(BUCKETS)) ram (
+      .clk                   (clk_bunch),
+      .reset                 (bunch_reset),
+      .read_enable           (1'b1),
+      .read_address          (read_label.bucket),
+      .read_data             (lane_data[lane]),
+      .read_valid            (),
+      .read_sec              (lane_sec[lane]),
+      .read_ded_copies       (ded_copies),
+      .access_enable_copies  ({write_label_c.turn == TURN_BITS'(lane),
+                               write_label_b.turn == TURN_BITS'(lane),
+                               write_label_a.turn == TURN_BITS'(lane)}),
+      .access_write_copies   (3'b111),
+      .access_address_copies ({write_label_c.bucket, write_label_b.bucket, write_label_a.bucket}),
+      .access_data_copies    ({3{history_data}}),
+      .access_read_data      (),
+      .access_read_valid     (),
+      .access_sec            (),
+      .access_ded_copies     ()
+    );
+
+    assign {lane_ded_c[lane], lane_ded_b[lane], lane_ded_a[lane]} = ded_copies;
+  end
+
+  assign history_sec   = |lane_sec;
+  assign history_ded_a = |lane_ded_a;
+  assign history_ded_b = |lane_ded_b;
+  assign history_ded_c = |lane_ded_c;
+
+  // taps and gate of the label's bank
+  logic signed [LANES-1:0][COEFF_BITS-1:0] taps_voted, taps;
+  logic [2*BUCKET_BITS-1:0]                gate_voted, gate_bounds;
+
+  vote3 #(.WIDTH(LANES * COEFF_BITS)) taps_vote (
+    .a(coeff_a[label_delay[1].bank].filter_tap),
+    .b(coeff_b[label_delay[1].bank].filter_tap),
+    .c(coeff_c[label_delay[1].bank].filter_tap),
+    .y(taps_voted)
+  );
+
+  vote3 #(.WIDTH(2 * BUCKET_BITS)) gate_vote (
+    .a({coeff_a[label_delay[1].bank].gate_first, coeff_a[label_delay[1].bank].gate_last}),
+    .b({coeff_b[label_delay[1].bank].gate_first, coeff_b[label_delay[1].bank].gate_last}),
+    .c({coeff_c[label_delay[1].bank].gate_first, coeff_c[label_delay[1].bank].gate_last}),
+    .y(gate_voted)
+  );
+
+  always_ff @(posedge clk_bunch) begin
+    taps        <= taps_voted;
+    gate_bounds <= gate_voted;
+  end
+
+  // tap rotation, h[(t - j) mod 16] on lane j
+  logic signed [COEFF_BITS-1:0] lane_tap [LANES];
+
+  always_ff @(posedge clk_bunch)
+    for (int lane = 0; lane < LANES; lane++)
+      lane_tap[lane] <= taps[TURN_BITS'(label_delay[2].turn - TURN_BITS'(lane))];
+
+  // gate, wrapping past 999 when first > last
+  logic [BUCKET_BITS-1:0] gate_first, gate_last, gate_bucket;
+  logic                   gate_delay [READ:LAST_STAGE-1];
+
+  assign {gate_first, gate_last} = gate_bounds;
+  assign gate_bucket = label_delay[2].bucket;
+
+  always_ff @(posedge clk_bunch) begin
+    if (gate_first <= gate_last)
+      gate_delay[READ] <= gate_bucket >= gate_first && gate_bucket <= gate_last;
+    else
+      gate_delay[READ] <= gate_bucket >= gate_first || gate_bucket <= gate_last;
+    for (int i = READ + 1; i < LAST_STAGE; i++) gate_delay[i] <= gate_delay[i-1];
+  end
+
+  // lane products
+  logic signed [LANES-1:0][SAMPLE_BITS+COEFF_BITS-1:0] lane_product;
+
+  always_ff @(posedge clk_bunch)
+    for (int lane = 0; lane < LANES; lane++)
+      lane_product[lane] <= lane_tap[lane] * lane_data[lane];
+
+  // acc, 38 bits
+  logic signed [SAMPLE_BITS+COEFF_BITS+TREE-1:0] sum;
+
+  lfb_adder_tree #(
+    .TERMS(LANES), .INPUT_BITS(SAMPLE_BITS + COEFF_BITS), .OUTPUT_BITS(SAMPLE_BITS + COEFF_BITS + TREE)
+  ) tree (
+    .clk(clk_bunch), .terms(lane_product), .sum(sum)
+  );
+
+  // f = sat(round_shift(acc, 16), 16)
+  logic signed [SAMPLE_BITS-1:0] filtered_next, filtered;
+
+  lfb_round_saturate #(.INPUT_BITS(SAMPLE_BITS + COEFF_BITS + TREE), .SHIFT(16), .OUTPUT_BITS(SAMPLE_BITS))
+    filter_saturate (.value(sum), .result(filtered_next));
+
+  always_ff @(posedge clk_bunch) filtered <= filtered_next;
+
+  // gain table, read so that K[b] arrives with f
+  logic [15:0] gain_word;
+
+  lfb_table #(.DATA_BITS(16), .TABLE_ID(TABLE_GAIN)) gain_table (
+    .clk            (clk_bunch),
+    .reset          (bunch_reset),
+    .read_bank      (label_delay[GAIN_READ].bank),
+    .read_bucket    (label_delay[GAIN_READ].bucket),
+    .read_data      (gain_word),
+    .request        (table_request),
+    .request_strobe (table_request_strobe),
+    .response       (table_response),
+    .response_done  (table_response_done),
+    .sec            (table_sec),
+    .ded_a          (table_ded_a),
+    .ded_b          (table_ded_b),
+    .ded_c          (table_ded_c)
+  );
+
+  // u = sat(round_shift(f * K, 12), 16) inside the gate
+  logic signed [31:0]            gain_product;
+  logic signed [SAMPLE_BITS-1:0] gained;
+
+  always_ff @(posedge clk_bunch) gain_product <= filtered * signed'(gain_word);
+
+  lfb_round_saturate #(.INPUT_BITS(32), .SHIFT(12), .OUTPUT_BITS(SAMPLE_BITS))
+    gain_saturate (.value(gain_product), .result(gained));
+
+  always_ff @(posedge clk_bunch) filter_output <= gate_delay[LAST_STAGE-1] ? gained : '0;
+
+  assign filter_label = label_delay[LAST_STAGE];
+endmodule

@@ -1,0 +1,204 @@
+// Clock-crossing FIFO with triplicated Gray pointers.
+// Each side keeps its pointer in three copies, and each copy watches its own
+// synchronized copy of the far pointer, so a copy decides full or empty
+// alone and is repaired from the registered vote like a counter. The data
+// sits in LUT RAM addressed by the voted pointers. A reset of either side
+// resets both sides, and neither side moves while it is held.
+module async_fifo_tmr #(
+    parameter  int WIDTH        = 12,
+    parameter  int DEPTH        = 16,
+    localparam int ADDRESS_BITS = $clog2(DEPTH)
+) (
+    input  logic                    write_clk,
+    input  logic                    write_reset,
+    input  logic [2:0]              write_enable_copies,
+    input  logic [WIDTH-1:0]        write_data,
+    output logic [2:0]              overflow_copies,
+    output logic                    write_ready,
+
+    input  logic                    read_clk,
+    input  logic                    read_reset,
+    input  logic [2:0]              read_enable_copies,
+    output logic [WIDTH-1:0]        read_data,
+    output logic [2:0]              underflow_copies,
+    output logic                    read_ready
+);
+
+    localparam int POINTER_BITS = ADDRESS_BITS + 1;
+
+    // Side resets, either reset holds both
+    logic write_side_reset;
+    logic read_side_reset;
+    logic either_reset;
+
+    assign either_reset = write_reset | read_reset;
+
+    reset_sync write_reset_sync (
+        .clk(write_clk), .reset_in(either_reset), .reset(write_side_reset), .reset_copies()
+    );
+    reset_sync read_reset_sync (
+        .clk(read_clk), .reset_in(either_reset), .reset(read_side_reset), .reset_copies()
+    );
+
+    assign write_ready = ~write_side_reset;
+    assign read_ready  = ~read_side_reset;
+
+    // Pointers
+    logic [2:0][POINTER_BITS-1:0] write_pointer_copies;
+    logic [2:0][POINTER_BITS-1:0] write_gray_copies;
+    logic [2:0]                   write_advance_copies;
+    logic [2:0][POINTER_BITS-1:0] read_pointer_copies;
+    logic [2:0][POINTER_BITS-1:0] read_gray_copies;
+    logic [2:0]                   read_advance_copies;
+
+    async_fifo_pointer #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(1'b1)) write_side (
+        .clk(write_clk), .reset(write_side_reset), .enable_copies(write_enable_copies),
+        .far_gray_copies(read_gray_copies), .pointer_copies(write_pointer_copies),
+        .gray_copies(write_gray_copies), .advance_copies(write_advance_copies),
+        .refused_copies(overflow_copies)
+    );
+
+    async_fifo_pointer #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(1'b0)) read_side (
+        .clk(read_clk), .reset(read_side_reset), .enable_copies(read_enable_copies),
+        .far_gray_copies(write_gray_copies), .pointer_copies(read_pointer_copies),
+        .gray_copies(read_gray_copies), .advance_copies(read_advance_copies),
+        .refused_copies(underflow_copies)
+    );
+
+    // Storage at the voted pointers
+    logic [ADDRESS_BITS-1:0] write_address;
+    logic                    write_advance;
+    logic [ADDRESS_BITS-1:0] read_address;
+    logic                    read_advance;
+
+    vote3 #(.WIDTH(ADDRESS_BITS)) vote_write_address (
+        .a(write_pointer_copies[0][ADDRESS_BITS-1:0]), .b(write_pointer_copies[1][ADDRESS_BITS-1:0]),
+        .c(write_pointer_copies[2][ADDRESS_BITS-1:0]), .y(write_address)
+    );
+    vote3 #(.WIDTH(1)) vote_write_advance (
+        .a(write_advance_copies[0]), .b(write_advance_copies[1]), .c(write_advance_copies[2]),
+        .y(write_advance)
+    );
+    vote3 #(.WIDTH(ADDRESS_BITS)) vote_read_address (
+        .a(read_pointer_copies[0][ADDRESS_BITS-1:0]), .b(read_pointer_copies[1][ADDRESS_BITS-1:0]),
+        .c(read_pointer_copies[2][ADDRESS_BITS-1:0]), .y(read_address)
+    );
+    vote3 #(.WIDTH(1)) vote_read_advance (
+        .a(read_advance_copies[0]), .b(read_advance_copies[1]), .c(read_advance_copies[2]),
+        .y(read_advance)
+    );
+
+    logic [WIDTH-1:0] storage [DEPTH];
+
+    always_ff @(posedge write_clk) begin
+        if (write_advance) storage[write_address] <= write_data;
+    end
+
+    always_ff @(posedge read_clk) begin
+        if (read_advance) read_data <= storage[read_address];
+    end
+
+endmodule
+
+// Three copies of one side's pointer
+module async_fifo_pointer #(
+    parameter int POINTER_BITS = 5,
+    parameter bit WRITE_SIDE   = 1'b1
+) (
+    input  logic                          clk,
+    input  logic                          reset,
+    input  logic [2:0]                    enable_copies,
+    input  logic [2:0][POINTER_BITS-1:0]  far_gray_copies,
+    output logic [2:0][POINTER_BITS-1:0]  pointer_copies,
+    output logic [2:0][POINTER_BITS-1:0]  gray_copies,
+    output logic [2:0]                    advance_copies,
+    output logic [2:0]                    refused_copies
+);
+
+    async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_a (
+        .clk, .reset, .enable(enable_copies[0]), .far_gray(far_gray_copies[0]), .pointer_copies,
+        .pointer(pointer_copies[0]), .gray(gray_copies[0]), .advance(advance_copies[0]),
+        .refused(refused_copies[0])
+    );
+    async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_b (
+        .clk, .reset, .enable(enable_copies[1]), .far_gray(far_gray_copies[1]), .pointer_copies,
+        .pointer(pointer_copies[1]), .gray(gray_copies[1]), .advance(advance_copies[1]),
+        .refused(refused_copies[1])
+    );
+    async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_c (
+        .clk, .reset, .enable(enable_copies[2]), .far_gray(far_gray_copies[2]), .pointer_copies,
+        .pointer(pointer_copies[2]), .gray(gray_copies[2]), .advance(advance_copies[2]),
+        .refused(refused_copies[2])
+    );
+
+endmodule
+
+(* keep_hierarchy *)
+module async_fifo_pointer_copy #(
+    parameter int POINTER_BITS = 5,
+    parameter bit WRITE_SIDE   = 1'b1
+) (
+    input  logic                          clk,
+    input  logic                          reset,
+    input  logic                          enable,
+    input  logic [POINTER_BITS-1:0]       far_gray,
+    input  logic [2:0][POINTER_BITS-1:0]  pointer_copies,
+    output logic [POINTER_BITS-1:0]       pointer,
+    output logic [POINTER_BITS-1:0]       gray,
+    output logic                          advance,
+    output logic                          refused
+);
+
+    // Far pointer, two-flop synchronizer
+    logic [1:0][POINTER_BITS-1:0] far_chain;
+    logic [POINTER_BITS-1:0]      far_pointer;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) far_chain <= '0;
+        else       far_chain <= {far_chain[0], far_gray};
+    end
+
+    always_comb begin
+        far_pointer[POINTER_BITS-1] = far_chain[1][POINTER_BITS-1];
+        for (int i = POINTER_BITS - 2; i >= 0; i--)
+            far_pointer[i] = far_pointer[i + 1] ^ far_chain[1][i];
+    end
+
+    // Full or empty as this copy sees it
+    logic limit;
+
+    if (WRITE_SIDE) begin : full_check
+        assign limit = (pointer[POINTER_BITS-1] != far_pointer[POINTER_BITS-1]) &&
+                       (pointer[POINTER_BITS-2:0] == far_pointer[POINTER_BITS-2:0]);
+    end else begin : empty_check
+        assign limit = (pointer == far_pointer);
+    end
+
+    assign advance = enable & ~limit;
+
+    // Repair from the registered vote, two steps ahead
+    logic [2:0][POINTER_BITS-1:0] seen;
+    logic                         advance_seen;
+    logic [POINTER_BITS-1:0]      vote;
+    logic [POINTER_BITS-1:0]      next_pointer;
+
+    assign vote         = (seen[0] & seen[1]) | (seen[0] & seen[2]) | (seen[1] & seen[2]);
+    assign next_pointer = vote + POINTER_BITS'(advance_seen) + POINTER_BITS'(advance);
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            seen         <= '0;
+            advance_seen <= 1'b0;
+            pointer      <= '0;
+            gray         <= '0;
+            refused      <= 1'b0;
+        end else begin
+            seen         <= pointer_copies;
+            advance_seen <= advance;
+            pointer      <= next_pointer;
+            gray         <= next_pointer ^ (next_pointer >> 1);
+            refused      <= enable & limit;
+        end
+    end
+
+endmodule

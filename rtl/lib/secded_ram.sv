@@ -1,0 +1,199 @@
+// True dual-port block RAM storing SECDED codewords, both ports on one clock.
+// Port A is the datapath read, with the EBR output register and a register
+// after correction, so data leaves three cycles after its address. Port B
+// reads or writes, and its address, enable and write data arrive as three
+// copies that are voted straight in front of the RAM. Each double-error flag
+// comes from its own decoder registered in copy_a, copy_b or copy_c.
+module secded_ram
+    import lfb_pkg::*;
+#(
+    parameter  int DATA_BITS    = 16,
+    parameter  int DEPTH        = 1024,
+    parameter  bit ACCESS_READ  = 1'b1,
+    localparam int ADDRESS_BITS = $clog2(DEPTH),
+    localparam int CODE_BITS    = DATA_BITS + secded_check_bits(DATA_BITS)
+) (
+    input  logic                         clk,
+    input  logic                         reset,
+
+    input  logic                         read_enable,
+    input  logic [ADDRESS_BITS-1:0]      read_address,
+    output logic [DATA_BITS-1:0]         read_data,
+    output logic                         read_valid,
+    output logic                         read_sec,
+    output logic [2:0]                   read_ded_copies,
+
+    input  logic [2:0]                   access_enable_copies,
+    input  logic [2:0]                   access_write_copies,
+    input  logic [2:0][ADDRESS_BITS-1:0] access_address_copies,
+    input  logic [2:0][DATA_BITS-1:0]    access_data_copies,
+    output logic [DATA_BITS-1:0]         access_read_data,
+    output logic                         access_read_valid,
+    output logic                         access_sec,
+    output logic [2:0]                   access_ded_copies
+);
+
+    // Storage, reachable by name for fault injection
+    (* no_rw_check *)
+    logic [CODE_BITS-1:0] memory [DEPTH];
+
+    initial for (int i = 0; i < DEPTH; i++) memory[i] = '0;
+
+    // Port B vote at the RAM inputs
+    logic                    access_enable;
+    logic                    access_write;
+    logic [ADDRESS_BITS-1:0] access_address;
+    logic [DATA_BITS-1:0]    access_data;
+    logic [CODE_BITS-1:0]    access_code;
+
+    vote3 #(.WIDTH(1)) vote_enable (
+        .a(access_enable_copies[0]), .b(access_enable_copies[1]), .c(access_enable_copies[2]),
+        .y(access_enable)
+    );
+    vote3 #(.WIDTH(1)) vote_write (
+        .a(access_write_copies[0]), .b(access_write_copies[1]), .c(access_write_copies[2]),
+        .y(access_write)
+    );
+    vote3 #(.WIDTH(ADDRESS_BITS)) vote_address (
+        .a(access_address_copies[0]), .b(access_address_copies[1]), .c(access_address_copies[2]),
+        .y(access_address)
+    );
+    vote3 #(.WIDTH(DATA_BITS)) vote_data (
+        .a(access_data_copies[0]), .b(access_data_copies[1]), .c(access_data_copies[2]),
+        .y(access_data)
+    );
+
+    secded_encode #(.DATA_BITS(DATA_BITS)) encoder (.data(access_data), .code(access_code));
+
+    // Array and output registers
+    logic [CODE_BITS-1:0] read_word;
+    logic [CODE_BITS-1:0] read_word_out;
+    logic [CODE_BITS-1:0] access_word;
+    logic [CODE_BITS-1:0] access_word_out;
+
+    always_ff @(posedge clk) begin
+        if (read_enable) read_word <= memory[read_address];
+        read_word_out <= read_word;
+    end
+
+    always_ff @(posedge clk) begin
+        if (access_enable) begin
+            if (access_write) memory[access_address] <= access_code;
+            access_word <= memory[access_address];
+        end
+        access_word_out <= access_word;
+    end
+
+    // Valid pipelines
+    logic [1:0] read_pending;
+    logic [1:0] access_pending;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_pending      <= '0;
+            access_pending    <= '0;
+            read_valid        <= 1'b0;
+            access_read_valid <= 1'b0;
+        end else begin
+            read_pending      <= {read_pending[0], read_enable};
+            access_pending    <= {access_pending[0], access_enable & ~access_write};
+            read_valid        <= read_pending[1];
+            access_read_valid <= access_pending[1];
+        end
+    end
+
+    // Correction
+    logic [DATA_BITS-1:0] read_corrected;
+    logic [DATA_BITS-1:0] access_corrected;
+    logic                 read_single;
+    logic                 access_single;
+
+    secded_decode #(.DATA_BITS(DATA_BITS)) read_decoder (
+        .code(read_word_out), .data(read_corrected), .single(read_single), .double()
+    );
+    if (ACCESS_READ) begin : access_decode
+        secded_decode #(.DATA_BITS(DATA_BITS)) access_decoder (
+            .code(access_word_out), .data(access_corrected), .single(access_single), .double()
+        );
+    end else begin : access_write_only
+        assign access_corrected = '0;
+        assign access_single    = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        read_data        <= read_corrected;
+        access_read_data <= access_corrected;
+        if (reset) begin
+            read_sec   <= 1'b0;
+            access_sec <= 1'b0;
+        end else begin
+            read_sec   <= read_single & read_pending[1];
+            access_sec <= access_single & access_pending[1];
+        end
+    end
+
+    // Double-error flags, one decoder per copy
+    secded_ram_check #(.DATA_BITS(DATA_BITS), .ACCESS_READ(ACCESS_READ)) copy_a (
+        .clk, .reset,
+        .read_code(read_word_out), .read_check(read_pending[1]), .read_ded(read_ded_copies[0]),
+        .access_code(access_word_out), .access_check(access_pending[1]),
+        .access_ded(access_ded_copies[0])
+    );
+    secded_ram_check #(.DATA_BITS(DATA_BITS), .ACCESS_READ(ACCESS_READ)) copy_b (
+        .clk, .reset,
+        .read_code(read_word_out), .read_check(read_pending[1]), .read_ded(read_ded_copies[1]),
+        .access_code(access_word_out), .access_check(access_pending[1]),
+        .access_ded(access_ded_copies[1])
+    );
+    secded_ram_check #(.DATA_BITS(DATA_BITS), .ACCESS_READ(ACCESS_READ)) copy_c (
+        .clk, .reset,
+        .read_code(read_word_out), .read_check(read_pending[1]), .read_ded(read_ded_copies[2]),
+        .access_code(access_word_out), .access_check(access_pending[1]),
+        .access_ded(access_ded_copies[2])
+    );
+
+endmodule
+
+(* keep_hierarchy *)
+module secded_ram_check
+    import lfb_pkg::*;
+#(
+    parameter  int DATA_BITS   = 16,
+    parameter  bit ACCESS_READ = 1'b1,
+    localparam int CODE_BITS   = DATA_BITS + secded_check_bits(DATA_BITS)
+) (
+    input  logic                 clk,
+    input  logic                 reset,
+    input  logic [CODE_BITS-1:0] read_code,
+    input  logic                 read_check,
+    output logic                 read_ded,
+    input  logic [CODE_BITS-1:0] access_code,
+    input  logic                 access_check,
+    output logic                 access_ded
+);
+
+    logic read_double;
+    logic access_double;
+
+    secded_decode #(.DATA_BITS(DATA_BITS)) read_decoder (
+        .code(read_code), .data(), .single(), .double(read_double)
+    );
+    if (ACCESS_READ) begin : access_decode
+        secded_decode #(.DATA_BITS(DATA_BITS)) access_decoder (
+            .code(access_code), .data(), .single(), .double(access_double)
+        );
+    end else begin : access_write_only
+        assign access_double = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_ded   <= 1'b0;
+            access_ded <= 1'b0;
+        end else begin
+            read_ded   <= read_double & read_check;
+            access_ded <= access_double & access_check;
+        end
+    end
+
+endmodule

@@ -1,0 +1,117 @@
+// Triplicated modulo counter with enable and synchronous load.
+// Each copy counts from its own inputs. With VOTED_LOOP = 0 (100 and 125 MHz)
+// a copy also registers all three counts and its own inputs, and computes its
+// next count by advancing the registered vote two steps, so a copy that was
+// upset is back in step two cycles later and no path runs from another band
+// through a voter into this copy in one cycle. With VOTED_LOOP = 1 (50 MHz)
+// the next count is advanced from the live vote of all three.
+module tmr_counter #(
+    parameter int               WIDTH       = 10,
+    parameter int               MODULO      = 2 ** WIDTH,
+    parameter bit               VOTED_LOOP  = 1'b0,
+    parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+    input  logic                  clk,
+    input  logic                  reset,
+    input  logic [2:0]            enable_copies,
+    input  logic [2:0]            load_copies,
+    input  logic [2:0][WIDTH-1:0] load_value_copies,
+    output logic [2:0][WIDTH-1:0] count_copies,
+    output logic [2:0]            last_copies
+);
+
+    tmr_counter_copy #(
+        .WIDTH(WIDTH), .MODULO(MODULO), .VOTED_LOOP(VOTED_LOOP), .RESET_VALUE(RESET_VALUE)
+    ) copy_a (
+        .clk, .reset, .enable(enable_copies[0]), .load(load_copies[0]),
+        .load_value(load_value_copies[0]), .count_copies, .count(count_copies[0]),
+        .last(last_copies[0])
+    );
+
+    tmr_counter_copy #(
+        .WIDTH(WIDTH), .MODULO(MODULO), .VOTED_LOOP(VOTED_LOOP), .RESET_VALUE(RESET_VALUE)
+    ) copy_b (
+        .clk, .reset, .enable(enable_copies[1]), .load(load_copies[1]),
+        .load_value(load_value_copies[1]), .count_copies, .count(count_copies[1]),
+        .last(last_copies[1])
+    );
+
+    tmr_counter_copy #(
+        .WIDTH(WIDTH), .MODULO(MODULO), .VOTED_LOOP(VOTED_LOOP), .RESET_VALUE(RESET_VALUE)
+    ) copy_c (
+        .clk, .reset, .enable(enable_copies[2]), .load(load_copies[2]),
+        .load_value(load_value_copies[2]), .count_copies, .count(count_copies[2]),
+        .last(last_copies[2])
+    );
+
+endmodule
+
+(* keep_hierarchy *)
+module tmr_counter_copy #(
+    parameter int               WIDTH       = 10,
+    parameter int               MODULO      = 2 ** WIDTH,
+    parameter bit               VOTED_LOOP  = 1'b0,
+    parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+    input  logic                  clk,
+    input  logic                  reset,
+    input  logic                  enable,
+    input  logic                  load,
+    input  logic [WIDTH-1:0]      load_value,
+    input  logic [2:0][WIDTH-1:0] count_copies,
+    output logic [WIDTH-1:0]      count,
+    output logic                  last
+);
+
+    function automatic logic [WIDTH-1:0] step(
+        input logic [WIDTH-1:0] value,
+        input logic             step_enable,
+        input logic             step_load,
+        input logic [WIDTH-1:0] step_value
+    );
+        if (step_load)
+            return step_value;
+        else if (!step_enable)
+            return value;
+        else if (value == WIDTH'(MODULO - 1))
+            return '0;
+        else
+            return value + 1'b1;
+    endfunction
+
+    function automatic logic [WIDTH-1:0] majority(input logic [2:0][WIDTH-1:0] copies);
+        return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
+    endfunction
+
+    assign last = (count == WIDTH'(MODULO - 1));
+
+    if (VOTED_LOOP) begin : voted_loop
+        always_ff @(posedge clk or posedge reset) begin
+            if (reset) count <= RESET_VALUE;
+            else       count <= step(majority(count_copies), enable, load, load_value);
+        end
+    end else begin : registered_repair
+        logic [2:0][WIDTH-1:0] seen;
+        logic                  enable_seen;
+        logic                  load_seen;
+        logic [WIDTH-1:0]      value_seen;
+
+        always_ff @(posedge clk or posedge reset) begin
+            if (reset) begin
+                seen        <= {3{RESET_VALUE}};
+                enable_seen <= 1'b0;
+                load_seen   <= 1'b0;
+                value_seen  <= RESET_VALUE;
+                count       <= RESET_VALUE;
+            end else begin
+                seen        <= count_copies;
+                enable_seen <= enable;
+                load_seen   <= load;
+                value_seen  <= load_value;
+                count       <= step(step(majority(seen), enable_seen, load_seen, value_seen),
+                                    enable, load, load_value);
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,133 @@
+// Polyphase burst synthesizer: four samples per bunch cycle on a 125 MHz carrier.
+// A six-label delay line of w feeds four interpolation phases (p[4m+k] for sample k),
+// and each interpolated complex sample is mixed with the carrier phase
+// c = (4 (b mod 4) + 5k) mod 16 from constant tables. The interpolation taps are
+// those of the bank of the newest label in the window.
+module lfb_synthesizer
+  import lfb_pkg::*;
+(
+  input  logic                                   clk_bunch,
+  input  logic                                   bunch_reset,
+
+  input  label_t                                 equalizer_label,
+  input  logic signed [SAMPLE_BITS-1:0]          equalizer_real,
+  input  logic signed [SAMPLE_BITS-1:0]          equalizer_imag,
+
+  input  coeff_set_t [1:0]                       coeff_a,
+  input  coeff_set_t [1:0]                       coeff_b,
+  input  coeff_set_t [1:0]                       coeff_c,
+
+  output label_t                                 synth_label,
+  output logic [PHASES-1:0][DAC_BITS-1:0]        samples,
+  output logic [3:0]                             carrier_index
+);
+  localparam int TAPS         = INTERP_TAPS_PER_PHASE;
+  localparam int TREE         = $clog2(TAPS);
+  localparam int PRODUCT_BITS = SAMPLE_BITS + COEFF_BITS;
+  localparam int SUM_BITS     = PRODUCT_BITS + TREE;
+  localparam int CARRIER      = 2 + TREE + 1;                 // stage at which v is registered
+  localparam int LAST_STAGE   = SYNTH_LATENCY;
+
+  // carrier tables, round(131071 * cos(2 pi i / 16)) and the sine
+  localparam logic signed [COEFF_BITS-1:0] CARRIER_COS [CARRIER_PHASES] = '{
+     131071,  121094,   92681,   50159,       0,  -50159,  -92681, -121094,
+    -131071, -121094,  -92681,  -50159,       0,   50159,   92681,  121094
+  };
+  localparam logic signed [COEFF_BITS-1:0] CARRIER_SIN [CARRIER_PHASES] = '{
+          0,   50159,   92681,  121094,  131071,  121094,   92681,   50159,
+          0,  -50159,  -92681, -121094, -131071, -121094,  -92681,  -50159
+  };
+
+  // label pipeline
+  label_t label_delay [1:LAST_STAGE];
+
+  always_ff @(posedge clk_bunch) begin
+    label_delay[1] <= equalizer_label;
+    for (int i = 2; i <= LAST_STAGE; i++) label_delay[i] <= label_delay[i-1];
+    if (bunch_reset) label_delay <= '{default: '0};
+  end
+
+  // w of the last six labels
+  logic signed [SAMPLE_BITS-1:0] w_real [TAPS];
+  logic signed [SAMPLE_BITS-1:0] w_imag [TAPS];
+
+  always_ff @(posedge clk_bunch) begin
+    w_real[0] <= equalizer_real;
+    w_imag[0] <= equalizer_imag;
+    for (int m = 1; m < TAPS; m++) begin
+      w_real[m] <= w_real[m-1];
+      w_imag[m] <= w_imag[m-1];
+    end
+  end
+
+  // prototype of the newest label's bank
+  logic signed [INTERP_TAPS-1:0][COEFF_BITS-1:0] prototype_voted, prototype;
+
+  vote3 #(.WIDTH(INTERP_TAPS * COEFF_BITS)) prototype_vote (
+    .a(coeff_a[equalizer_label.bank].interp), .b(coeff_b[equalizer_label.bank].interp),
+    .c(coeff_c[equalizer_label.bank].interp), .y(prototype_voted)
+  );
+
+  always_ff @(posedge clk_bunch) prototype <= prototype_voted;
+
+  // interpolation, 48 products and eight trees
+  logic signed [SAMPLE_BITS-1:0] v_real [PHASES];
+  logic signed [SAMPLE_BITS-1:0] v_imag [PHASES];
+
+  for (genvar k = 0; k < PHASES; k++) begin : phase
+    logic signed [TAPS-1:0][PRODUCT_BITS-1:0] product_real, product_imag;
+    logic signed [SUM_BITS-1:0]               sum_real, sum_imag;
+    logic signed [SAMPLE_BITS-1:0]            v_real_next, v_imag_next;
+
+    always_ff @(posedge clk_bunch)
+      for (int m = 0; m < TAPS; m++) begin
+        product_real[m] <= signed'(prototype[PHASES*m + k]) * w_real[m];
+        product_imag[m] <= signed'(prototype[PHASES*m + k]) * w_imag[m];
+      end
+
+    lfb_adder_tree #(.TERMS(TAPS), .INPUT_BITS(PRODUCT_BITS), .OUTPUT_BITS(SUM_BITS))
+      real_tree (.clk(clk_bunch), .terms(product_real), .sum(sum_real));
+    lfb_adder_tree #(.TERMS(TAPS), .INPUT_BITS(PRODUCT_BITS), .OUTPUT_BITS(SUM_BITS))
+      imag_tree (.clk(clk_bunch), .terms(product_imag), .sum(sum_imag));
+
+    lfb_round_saturate #(.INPUT_BITS(SUM_BITS), .SHIFT(16), .OUTPUT_BITS(SAMPLE_BITS))
+      real_saturate (.value(sum_real), .result(v_real_next));
+    lfb_round_saturate #(.INPUT_BITS(SUM_BITS), .SHIFT(16), .OUTPUT_BITS(SAMPLE_BITS))
+      imag_saturate (.value(sum_imag), .result(v_imag_next));
+
+    always_ff @(posedge clk_bunch) begin
+      v_real[k] <= v_real_next;
+      v_imag[k] <= v_imag_next;
+    end
+
+    // carrier phase of sample k
+    logic [3:0]                   index;
+    logic signed [COEFF_BITS-1:0] cosine, sine;
+    logic signed [PRODUCT_BITS+1:0] mixed_real, mixed_imag;
+    logic signed [PRODUCT_BITS+3:0] mixed;
+    logic signed [DAC_BITS-1:0]   sample_next;
+
+    assign index = 4'({label_delay[CARRIER-1].bucket[1:0], 2'b00} + 4'(5 * k));
+
+    always_ff @(posedge clk_bunch) begin
+      cosine <= CARRIER_COS[index];
+      sine   <= CARRIER_SIN[index];
+    end
+
+    // s = sat(round_shift(v_re * CC - v_im * SC, 19), 14)
+    always_ff @(posedge clk_bunch) begin
+      mixed_real <= (PRODUCT_BITS+2)'(v_real[k] * cosine);
+      mixed_imag <= (PRODUCT_BITS+2)'(v_imag[k] * sine);
+      mixed      <= (PRODUCT_BITS+4)'(mixed_real) - (PRODUCT_BITS+4)'(mixed_imag)
+                  + (PRODUCT_BITS+4)'(1 <<< 18);
+    end
+
+    lfb_round_saturate #(.INPUT_BITS(PRODUCT_BITS + 4), .SHIFT(19), .OUTPUT_BITS(DAC_BITS), .ROUND(1'b0))
+      sample_saturate (.value(mixed), .result(sample_next));
+
+    always_ff @(posedge clk_bunch) samples[k] <= sample_next;
+  end
+
+  assign synth_label   = label_delay[LAST_STAGE];
+  assign carrier_index = {synth_label.bucket[1:0], 2'b00};
+endmodule

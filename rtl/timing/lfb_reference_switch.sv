@@ -1,0 +1,163 @@
+// Reference switch between the RF and the LO PLL's 100 MHz
+module lfb_reference_switch (
+    input  logic       clk_control,
+    input  logic       control_reset,
+    input  logic [2:0] rf_lost_copies,
+    input  logic       rf_pll_lock,
+    output logic [2:0] on_lo_copies,
+    output logic [2:0] rf_fault_copies,
+    output logic [2:0] off_rf_copies,
+    output logic [2:0] pll_fault_copies,
+    output logic [2:0] pll_locked_copies,
+    output logic       reference_on_lo,
+    output logic       bunch_hold
+);
+
+    import lfb_timing_pkg::*;
+
+    switch_state_t [2:0] state_copies;
+    logic          [2:0] hold_bunch_copies;
+
+    lfb_reference_switch_copy copy_a (
+        .clk_control, .control_reset, .rf_lost(rf_lost_copies[0]), .rf_pll_lock, .state_copies,
+        .state(state_copies[0]), .rf_fault(rf_fault_copies[0]), .off_rf(off_rf_copies[0]), .pll_fault(pll_fault_copies[0]),
+        .pll_locked(pll_locked_copies[0])
+    );
+    lfb_reference_switch_copy copy_b (
+        .clk_control, .control_reset, .rf_lost(rf_lost_copies[1]), .rf_pll_lock, .state_copies,
+        .state(state_copies[1]), .rf_fault(rf_fault_copies[1]), .off_rf(off_rf_copies[1]), .pll_fault(pll_fault_copies[1]),
+        .pll_locked(pll_locked_copies[1])
+    );
+    lfb_reference_switch_copy copy_c (
+        .clk_control, .control_reset, .rf_lost(rf_lost_copies[2]), .rf_pll_lock, .state_copies,
+        .state(state_copies[2]), .rf_fault(rf_fault_copies[2]), .off_rf(off_rf_copies[2]), .pll_fault(pll_fault_copies[2]),
+        .pll_locked(pll_locked_copies[2])
+    );
+
+    for (genvar i = 0; i < 3; i++) begin : copy_outputs
+        assign on_lo_copies[i]      = state_copies[i].on_lo;
+        assign hold_bunch_copies[i] = state_copies[i].hold_bunch;
+    end
+
+    // voted in the LUT in front of the DCSC and the reset synchronizer
+    vote3 #(.WIDTH(1)) vote_select (
+        .a(on_lo_copies[0]), .b(on_lo_copies[1]), .c(on_lo_copies[2]), .y(reference_on_lo)
+    );
+    vote3 #(.WIDTH(1)) vote_hold (
+        .a(hold_bunch_copies[0]), .b(hold_bunch_copies[1]), .c(hold_bunch_copies[2]), .y(bunch_hold)
+    );
+
+endmodule
+
+(* keep_hierarchy *)
+module lfb_reference_switch_copy (
+    input  logic                                 clk_control,
+    input  logic                                 control_reset,
+    input  logic                                 rf_lost,
+    input  logic                                 rf_pll_lock,
+    input  lfb_timing_pkg::switch_state_t [2:0]  state_copies,
+    output lfb_timing_pkg::switch_state_t        state,
+    output logic                                 rf_fault,
+    output logic                                 off_rf,
+    output logic                                 pll_fault,
+    output logic                                 pll_locked
+);
+
+    import lfb_timing_pkg::*;
+
+    localparam switch_state_t RESET_STATE = '0;
+
+    function automatic switch_state_t advance(switch_state_t s, logic lost, logic locked);
+        switch_state_t n = s;
+
+        if (!locked)
+            n.lock_age = '0;
+        else if (s.lock_age != '1)
+            n.lock_age = s.lock_age + 1'b1;
+
+        case (s.phase)
+            SWITCH_START: begin
+                n.timer = s.timer + 1'b1;
+                if (lost) begin
+                    n.phase = SWITCH_MUTE;
+                    n.timer = '0;
+                end else if (s.timer == 16'(START_CYCLES - 1)) begin
+                    n.phase = SWITCH_RUN;
+                    n.timer = '0;
+                end
+            end
+            SWITCH_RUN: begin
+                if (lost) begin
+                    n.phase = SWITCH_MUTE;
+                    n.timer = '0;
+                end
+            end
+            SWITCH_MUTE: begin
+                n.timer = s.timer + 1'b1;
+                if (s.timer == 16'(MUTE_SETTLE_CYCLES - 1)) begin
+                    n.phase      = SWITCH_ON_LO;
+                    n.timer      = '0;
+                    n.on_lo      = 1'b1;
+                    n.hold_bunch = 1'b0;
+                end
+            end
+            SWITCH_ON_LO: begin
+                if (lost) begin
+                    n.timer = '0;
+                end else if (s.timer == 16'(RF_STEADY_CYCLES - 1)) begin
+                    n.phase      = SWITCH_RELOCK;
+                    n.timer      = '0;
+                    n.on_lo      = 1'b0;
+                    n.hold_bunch = 1'b1;
+                end else begin
+                    n.timer = s.timer + 1'b1;
+                end
+            end
+            SWITCH_RELOCK: begin
+                if (s.timer != '1) n.timer = s.timer + 1'b1;
+                if (lost) begin
+                    n.phase = SWITCH_MUTE;
+                    n.timer = '0;
+                end else if (s.timer >= 16'(RELOCK_MIN_CYCLES - 1)
+                             && s.lock_age >= 11'(LOCK_STEADY_CYCLES)) begin
+                    n.phase      = SWITCH_RUN;
+                    n.timer      = '0;
+                    n.hold_bunch = 1'b0;
+                end
+            end
+            default: n = RESET_STATE;
+        endcase
+
+        return n;
+    endfunction
+
+    // lock synchronizer
+    logic [1:0] lock_taps;
+
+    always_ff @(posedge clk_control or posedge control_reset) begin
+        if (control_reset) lock_taps <= '0;
+        else               lock_taps <= {lock_taps[0], rf_pll_lock};
+    end
+
+    assign pll_locked = lock_taps[1];
+
+    // voted loop
+    switch_state_t voted;
+
+    vote3 #(.WIDTH($bits(switch_state_t))) vote (
+        .a(state_copies[0]), .b(state_copies[1]), .c(state_copies[2]), .y(voted)
+    );
+
+    always_ff @(posedge clk_control or posedge control_reset) begin
+        if (control_reset) state <= RESET_STATE;
+        else               state <= advance(voted, rf_lost, pll_locked);
+    end
+
+    // The unlock cause is stretched past the end of the bunch reset, because
+    // the top holds the bunch domain in reset while the PLL is unlocked and
+    // the cause would otherwise never be latched there.
+    assign rf_fault  = (state.phase != SWITCH_RUN);
+    assign off_rf    = (state.phase != SWITCH_RUN) && (state.phase != SWITCH_START);
+    assign pll_fault = (state.lock_age < 11'(PLL_FAULT_CYCLES));
+
+endmodule

@@ -1,0 +1,45 @@
+# Bunch timing unit tests and lint
+
+TIMING_BUILD   := $(BUILD)/timing
+TIMING_SOURCES := rtl/lib/lfb_pkg.sv rtl/lib/vote3.sv rtl/lib/tmr_sync.sv rtl/lib/reset_sync.sv \
+	rtl/timing/lfb_timing_pkg.sv rtl/timing/lfb_rf_monitor.sv rtl/timing/lfb_reference_switch.sv \
+	rtl/timing/lfb_timing_control.sv rtl/timing/lfb_acquire.sv rtl/timing/lfb_labels.sv \
+	rtl/timing/lfb_mute.sv rtl/timing/lfb_timing.sv
+TIMING_CASES   := acquire missing_fiducial moved_fiducial latency_change mute_causes upset \
+	stale_arm swap rf_loss trim_2 trim_999 control_reset adc_restart
+TIMING_TIMEOUT := 600
+
+.PHONY: test-timing lint-timing synth-timing
+
+$(TIMING_BUILD)/tb_timing: $(TIMING_SOURCES) rtl/timing/lfb_timing.vlt tests/timing/tb_timing.sv
+	mkdir -p $(TIMING_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-lint -Wno-style --top-module tb_timing \
+	  -Mdir $(TIMING_BUILD)/obj -o ../tb_timing \
+	  rtl/timing/lfb_timing.vlt $(TIMING_SOURCES) tests/timing/tb_timing.sv > $(TIMING_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(TIMING_BUILD)/build.log; exit 1; }
+
+test-timing: $(TIMING_BUILD)/tb_timing
+	@passed=0; failed=0; \
+	for name in $(TIMING_CASES); do \
+	  if timeout $(TIMING_TIMEOUT) $(TIMING_BUILD)/tb_timing +test=$$name > $(TIMING_BUILD)/$$name.log 2>&1 \
+	     && grep -q "^PASS $$name " $(TIMING_BUILD)/$$name.log; then \
+	    passed=$$((passed + 1)); echo "pass  $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$name (see $(TIMING_BUILD)/$$name.log)"; \
+	  fi; \
+	done; \
+	echo "test-timing: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+lint-timing:
+	verilator --lint-only -Wall --top-module lfb_timing rtl/lib/lint.vlt rtl/timing/lfb_timing.vlt $(TIMING_SOURCES)
+
+synth-timing:
+	mkdir -p $(TIMING_BUILD)
+	yosys -q -l $(TIMING_BUILD)/synth.log -p "read_slang $(TIMING_SOURCES) --top lfb_timing --keep-hierarchy; synth_ecp5 -top lfb_timing; stat" > /dev/null
+	grep -A12 "Count including submodules" $(TIMING_BUILD)/synth.log | tail -12
+
+# every case must fail on its planted fault
+.PHONY: test-timing-faults
+test-timing-faults:
+	python3 tests/timing/plant_faults.py
