@@ -17,13 +17,15 @@ export TMPDIR ?= /tmp
 -include flow/flow.mk
 -include formal/murphi/model.mk
 -include tests/mutants/mutants.mk
+-include tests/dac/dac.mk
 
 FRAGMENTS := model/model.mk sim/primitives/primitives.mk tests/lib/lib.mk \
 	tests/timing/timing.mk tests/datapath/datapath.mk tests/eth/eth.mk \
 	tests/model/model_tests.mk tests/top/top.mk flow/flow.mk \
-	formal/murphi/model.mk tests/mutants/mutants.mk
+	formal/murphi/model.mk tests/mutants/mutants.mk tests/dac/dac.mk
 
-.PHONY: help fragments ci test release
+.PHONY: help fragments ci test release implementation check-ebr-reset check-ebr-reset-cases \
+        check-constraints-table
 
 help:
 	@echo "make ci        lint, unit tests, top-level cases, synthesis, packing, checks (CI)"
@@ -35,9 +37,46 @@ fragments:
 	  if [ ! -f $$f ]; then echo "missing make fragment $$f"; missing=1; fi; done; \
 	  exit $$missing
 
-test: fragments lint test-model test-primitives test-lib test-timing test-datapath test-eth test-top
+# netlist check: no EBR address, enable or write input behind an asynchronously reset flop
+CHECK_DIR := $(BUILD)/check
 
-ci: test synth pack check-constraints check-ebr-reset mutants
-	@echo "ci: all stages passed"
+$(CHECK_DIR)/flat.json: $(SYNTH_JSON)
+	mkdir -p $(CHECK_DIR)
+	yosys -q -p "read_json $(SYNTH_JSON); hierarchy -top lfb_top; flatten; write_json $@"
 
-release: ci pnr-seeds model test-top-long
+check-ebr-reset: $(CHECK_DIR)/flat.json
+	python3 tools/check_ebr_reset.py $< lfb_top
+
+check-ebr-reset-cases:
+	@mkdir -p $(CHECK_DIR); status=0; \
+	for case in good bad; do \
+	  yosys -q -p "read_slang tests/cases/ebr_reset/$$case.sv; synth_ecp5 -top ebr_reset_case; flatten; \
+	    write_json $(CHECK_DIR)/ebr_$$case.json"; \
+	  if python3 tools/check_ebr_reset.py $(CHECK_DIR)/ebr_$$case.json ebr_reset_case > /dev/null; \
+	    then result=accepted; else result=rejected; fi; \
+	  if { [ $$case = good ] && [ $$result = accepted ]; } || { [ $$case = bad ] && [ $$result = rejected ]; }; \
+	    then echo "PASS $$case case $$result"; else echo "FAIL $$case case $$result"; status=1; fi; \
+	done; exit $$status
+
+# constraint check against the pin table alone, without a netlist
+check-constraints-table:
+	python3 tools/check_constraints.py --ports-from-table --lpf constraints/lfb.lpf
+
+# synthesis, packing and the netlist checks, in order in one make
+implementation:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory pack
+	$(MAKE) --no-print-directory check-constraints
+	$(MAKE) --no-print-directory check-ebr-reset
+
+CI_SUITES := lint test-model test-primitives test-lib test-timing test-datapath test-dac test-eth \
+	test-top check-constraints-cases check-bands-cases check-ebr-reset-cases implementation mutants
+
+test: fragments
+	python3 tools/run_suites.py --jobs 6 $(filter-out implementation mutants,$(CI_SUITES))
+
+ci: fragments
+	python3 tools/run_suites.py --jobs 8 $(CI_SUITES)
+
+release: ci
+	python3 tools/run_suites.py --jobs 2 pnr-seeds model test-top-long

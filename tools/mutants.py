@@ -6,6 +6,7 @@ and flow files, and for each picks a fault from the fixed operator list.
 Rows are only ever appended.
 run: applies each row to a copy of the tree and requires its check to fail."""
 import argparse
+import concurrent.futures
 import csv
 import difflib
 import os
@@ -49,7 +50,7 @@ SOURCES = [
     ("rtl/synth/", ".sv", "test-datapath"),
     ("rtl/eth/", ".sv", "test-eth"),
     ("rtl/regs/", ".sv", "test-eth"),
-    ("constraints/lfb.lpf", "", "check-constraints"),
+    ("constraints/lfb.lpf", "", "check-constraints-table"),
 ]
 
 
@@ -123,52 +124,53 @@ def locate(lines, anchor):
     return None, "lost"
 
 
-def run(selected, jobs_dir):
-    rows = read_table()
+def run_row(row, jobs_dir):
+    tree = os.path.join(jobs_dir, f"mutant_{row['id']}")
+    shutil.rmtree(tree, ignore_errors=True)
+    shutil.copytree(".", tree, ignore=shutil.ignore_patterns("build", ".git"), symlinks=True)
+    os.makedirs(os.path.join(tree, "build"), exist_ok=True)
+    path = os.path.join(tree, row["file"])
+    if not os.path.exists(path):
+        return False, f"FAIL mutant {row['id']}: file {row['file']} is gone"
+    lines = open(path).read().split("\n")
+    index, how = locate(lines, row["anchor"])
+    if index is None:
+        return False, f"FAIL mutant {row['id']}: line no longer found in {row['file']}"
+    pattern, replace = OPERATORS[row["operator"]]
+    changed, hits = re.subn(pattern, replace, lines[index], count=1)
+    if hits == 0 or changed == lines[index]:
+        return False, f"FAIL mutant {row['id']}: operator {row['operator']} does not apply to the line"
+    lines[index] = changed
+    open(path, "w").write("\n".join(lines))
+    label = f"mutant {row['id']} ({row['operator']} in {row['file']}, line {index + 1}, {how})"
+    try:
+        result = subprocess.run(["make", "--no-print-directory", "-C", tree, row["check"]],
+                                capture_output=True, text=True, timeout=1800)
+        output, code = result.stdout + result.stderr, result.returncode
+    except subprocess.TimeoutExpired:
+        output, code = "timed out\n", None
+    open(os.path.join(jobs_dir, f"mutant_{row['id']}.log"), "w").write(output)
+    shutil.rmtree(tree, ignore_errors=True)
+    if code is None:
+        return False, f"FAIL {label}: {row['check']} timed out"
+    if code != 0:
+        return True, f"PASS {label} caught by {row['check']}"
+    return False, f"FAIL {label} not caught by {row['check']}"
+
+
+def run(selected, jobs_dir, jobs):
+    rows = [r for r in read_table() if r["status"] == "active" and (not selected or r["id"] in selected)]
     if not rows:
-        print("mutants: FAIL: table is empty")
+        print("mutants: FAIL: no active row in the table")
         return 1
     caught = missed = 0
-    for row in rows:
-        if row["status"] != "active" or (selected and row["id"] not in selected):
-            continue
-        tree = os.path.join(jobs_dir, f"mutant_{row['id']}")
-        shutil.rmtree(tree, ignore_errors=True)
-        ignore = shutil.ignore_patterns("build", ".git")
-        shutil.copytree(".", tree, ignore=ignore, symlinks=True)
-        os.makedirs(os.path.join(tree, "build"), exist_ok=True)
-        path = os.path.join(tree, row["file"])
-        if not os.path.exists(path):
-            print(f"FAIL mutant {row['id']}: file {row['file']} is gone")
-            missed += 1
-            continue
-        lines = open(path).read().split("\n")
-        index, how = locate(lines, row["anchor"])
-        if index is None:
-            print(f"FAIL mutant {row['id']}: line no longer found in {row['file']}")
-            missed += 1
-            continue
-        pattern, replace = OPERATORS[row["operator"]]
-        changed, hits = re.subn(pattern, replace, lines[index], count=1)
-        if hits == 0 or changed == lines[index]:
-            print(f"FAIL mutant {row['id']}: operator {row['operator']} does not apply to the line")
-            missed += 1
-            continue
-        lines[index] = changed
-        open(path, "w").write("\n".join(lines))
-        result = subprocess.run(["make", "-C", tree, row["check"]], capture_output=True, text=True,
-                                timeout=1800)
-        log = os.path.join(jobs_dir, f"mutant_{row['id']}.log")
-        open(log, "w").write(result.stdout + result.stderr)
-        if result.returncode != 0:
-            print(f"PASS mutant {row['id']} ({row['operator']} in {row['file']}, {how}) caught by {row['check']}")
-            caught += 1
-        else:
-            print(f"FAIL mutant {row['id']} ({row['operator']} in {row['file']}, {how}) not caught by {row['check']}")
-            missed += 1
-        shutil.rmtree(tree, ignore_errors=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        for ok, message in pool.map(lambda row: run_row(row, jobs_dir), rows):
+            print(message, flush=True)
+            caught += ok
+            missed += not ok
     print(f"{caught} passed, {missed} failed")
-    return 0 if missed == 0 and caught > 0 else 1
+    return 0 if missed == 0 else 1
 
 
 def main():
@@ -181,12 +183,13 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
     run_parser.add_argument("--dir", default="build/mutants")
+    run_parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments.count, arguments.seed, arguments.source)
         return 0
     os.makedirs(arguments.dir, exist_ok=True)
-    return run(set(arguments.ids), arguments.dir)
+    return run(set(arguments.ids), os.path.abspath(arguments.dir), arguments.jobs)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+"""Run make targets side by side, keep each log, and add up their results.
+
+A target that prints a line 'N passed, M failed' contributes those counts.
+A stage without such a line counts as one check, passed if make succeeded.
+A target that succeeds while its last count line reports failures, or that
+fails while reporting none, is counted as failed."""
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+COUNT_LINE = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed")
+
+
+def run(target, log_dir, timeout):
+    log_path = os.path.join(log_dir, f"{target}.log")
+    started = time.time()
+    try:
+        result = subprocess.run(["make", "--no-print-directory", target], stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=timeout)
+        output, code = result.stdout, result.returncode
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        output += f"\nrun_suites: {target} timed out after {timeout} s\n"
+        code = -1
+    open(log_path, "w").write(output)
+    counts = [COUNT_LINE.match(line.strip()) for line in output.splitlines()]
+    counts = [m for m in counts if m]
+    elapsed = time.time() - started
+    if counts:
+        passed, failed = int(counts[-1].group(1)), int(counts[-1].group(2))
+        if code != 0 and failed == 0:
+            failed = 1
+        if code == 0 and failed:
+            code = 1
+    else:
+        passed, failed = (1, 0) if code == 0 else (0, 1)
+    return target, passed, failed, code, elapsed, log_path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("targets", nargs="+")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--logs", default="build/results")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.logs, exist_ok=True)
+
+    total_passed = total_failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = [pool.submit(run, t, arguments.logs, arguments.timeout) for t in arguments.targets]
+        for future in concurrent.futures.as_completed(futures):
+            target, passed, failed, code, elapsed, log_path = future.result()
+            state = "ok" if code == 0 and failed == 0 else "FAILED"
+            print(f"{state:6} {target:24} {passed:6} passed {failed:4} failed {elapsed:7.0f} s  {log_path}",
+                  flush=True)
+            if state != "ok":
+                tail = open(log_path).read().splitlines()[-15:]
+                for line in tail:
+                    print(f"       | {line}")
+            total_passed += passed
+            total_failed += failed
+    print(f"{total_passed} passed, {total_failed} failed")
+    return 0 if total_failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
