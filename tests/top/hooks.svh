@@ -1,0 +1,89 @@
+  // Hierarchical hooks into lfb_top. Every name used by a case is here.
+
+  // ADC-side (front-end) label, copy A
+  function automatic bit hook_adc_side_label(output int bucket, output int bank);
+    bucket = int'(dut.fe_label_a.bucket);
+    bank   = int'(dut.fe_label_a.bank);
+    return 1;
+  endfunction
+
+  // reset request of one domain, released through the domain's own synchronizer
+  task automatic hook_force_reset(input string domain, input bit level, output bit known);
+    known = 1;
+    case (domain)
+      "control": if (level) force dut.clocks.control_reset_sync.reset_in = 1'b1;
+                 else release dut.clocks.control_reset_sync.reset_in;
+      "eth_tx":  if (level) force dut.clocks.eth_tx_reset_sync.reset_in = 1'b1;
+                 else release dut.clocks.eth_tx_reset_sync.reset_in;
+      "bunch":   if (level) force dut.clocks.bunch_reset_sync.reset_in = 1'b1;
+                 else release dut.clocks.bunch_reset_sync.reset_in;
+      "adc":     beam.adc_running = !level;
+      "eth_rx":  phy.clock_running = !level;
+      default:   known = 0;
+    endcase
+  endtask
+
+  function automatic bit hook_domain_reset(input string domain);
+    case (domain)
+      "control": return dut.control_reset;
+      "eth_tx":  return dut.eth_tx_reset;
+      "bunch":   return dut.bunch_reset;
+      "adc":     return dut.adc_reset;
+      "eth_rx":  return dut.eth_rx_reset;
+      default:   return 0;
+    endcase
+  endfunction
+
+  // a register operation arriving at the port of the domain
+  function automatic bit hook_port_strobe(input string domain);
+    if (domain == "bunch") return dut.table_request_strobe;
+    return dut.access_strobe;
+  endfunction
+
+  // carrier index of sample 0 beside its label
+  function automatic bit hook_synth_label(output int bucket, output int carrier);
+    bucket  = int'(dut.synth_label.bucket);
+    carrier = int'(dut.carrier_index);
+    return !dut.bunch_reset;
+  endfunction
+
+  // Flips two data bits of one stored codeword ({p, c, d}, address {bank, bucket}).
+  task automatic hook_double_error(input string table_name, input int bank, input int bucket,
+                                   output bit known);
+    int address = 1024 * bank + bucket;
+    known = 1;
+    case (table_name)
+      "front_end": dut.front_end.front_end_table.ram.memory[address] ^= 'b11;
+      "gain":      dut.filter_bank.gain_table.ram.memory[address] ^= 'b11;
+      "phasor":    dut.equalizer.phasor_table.ram.memory[address] ^= 'b11;
+      default:     known = 0;
+    endcase
+  endtask
+
+  // one marker copy at the timing unit's input held to a level
+  task automatic hook_marker_copy(input int copy, input int level);
+    case (copy)
+      0: if (level < 0) release dut.marker_copies[0]; else force dut.marker_copies[0] = level[0];
+      1: if (level < 0) release dut.marker_copies[1]; else force dut.marker_copies[1] = level[0];
+      default: if (level < 0) release dut.marker_copies[2]; else force dut.marker_copies[2] = level[0];
+    endcase
+  endtask
+
+  task automatic hook_bunch_edge();
+    @(posedge dut.clk_bunch);
+  endtask
+
+  task automatic hook_wait_port_strobe(input string domain);
+    if (domain == "bunch") wait (dut.table_request_strobe === 1'b1);
+    else wait (dut.access_strobe === 1'b1);
+  endtask
+
+  task automatic hook_wait_reset(input string domain, input bit level);
+    case (domain)
+      "control": wait (dut.control_reset === level);
+      "eth_tx":  wait (dut.eth_tx_reset === level);
+      "bunch":   wait (dut.bunch_reset === level);
+      "adc":     wait (dut.adc_reset === level);
+      default:   wait (dut.eth_rx_reset === level);
+    endcase
+  endtask

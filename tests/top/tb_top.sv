@@ -1,0 +1,1145 @@
+// Top-level testbench: every pin of lfb_top driven, DAC output checked against the model
+`timescale 1ns / 1ps
+module tb_top;
+  import frames_pkg::*;
+  import lfb_model_dpi::*;
+
+  localparam real START_NS = 100.0;
+  localparam int  SAMPLES_PER_TURN = 4000;
+
+  // pins
+  wire        lo_clk_pin;
+  wire        adc_clk, rf_ref, fiducial;
+  wire [5:0]  adc_data;
+  wire        dac_clk;
+  wire [13:0] dac_data;
+  logic [1:0] interlock_n = 2'b11;
+  wire        amp_enable;
+  wire        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire [1:0]  sdram_ba;
+  wire [12:0] sdram_addr;
+  wire [3:0]  sdram_dqm;
+  wire [31:0] sdram_dq;
+  wire        rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
+  wire [3:0]  rgmii_txd, rgmii_rxd;
+  wire        mdc;
+  wire        mdio;
+
+  pullup (mdio);
+
+  lfb_top dut (
+    .lo_clk(lo_clk_pin), .adc_clk, .adc_data, .rf_ref, .fiducial,
+    .dac_clk, .dac_data, .interlock_n, .amp_enable,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_addr, .sdram_dqm, .sdram_dq,
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
+    .mdc, .mdio
+  );
+
+  beam_source #(.START_NS(START_NS)) beam (.rf_ref, .adc_clk, .adc_data, .fiducial);
+  rgmii_phy phy (.rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd);
+  dac_capture #(.START_NS(START_NS)) capture (.dac_clk, .dac_data, .amp_enable);
+
+  // LO oscillator, 25 MHz with a set offset
+  real lo_ppm = 30.0;
+  logic lo_clk = 1'b0;
+  bit   lo_running = 1;
+  assign lo_clk_pin = lo_clk;
+  initial forever begin
+    #(20.0 * (1.0 - lo_ppm * 1.0e-6));
+    if (lo_running) lo_clk = ~lo_clk;
+  end
+
+  // results
+  string case_name = "unnamed";
+  int    errors = 0;
+  int    checks = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) $display("error at %0.3f us: %s", $realtime / 1000.0, message);
+  endfunction
+
+  function automatic void check(input bit condition, input string message);
+    checks++;
+    if (!condition) fail(message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("note at %0.3f us: %s", $realtime / 1000.0, message);
+  endfunction
+
+  // hierarchical hooks into the top level
+  `include "hooks.svh"
+
+  // ------------------------------------------------------------------
+  // bit-exact model, fed one ADC turn at a time
+
+  chandle  model;
+  longint  model_turns = 0;
+  longint  swap_turn = -1;
+  shortint model_sample[longint];
+  int      model_carrier[1000];
+  bit      model_carrier_known = 0;
+
+  initial begin
+    model = lfb_model_new(0);
+    if (model == null) begin
+      $display("FAIL %s (model did not start)", case_name);
+      $finish;
+    end
+    forever begin
+      longint turn;
+      turn = model_turns;
+      wait (beam.adc_bucket >= 1000 * (turn + 1));
+      if (swap_turn == turn) check(lfb_model_write(model, 32'h6, 0) == 0, "model refused the swap");
+      for (int b = 0; b < 1000; b++) lfb_model_set_adc(model, b, beam.driven_code(b, turn));
+      check(lfb_model_run_turn(model) == 0, "model turn not at bucket 0");
+      for (int n = 0; n < SAMPLES_PER_TURN; n++)
+        model_sample[SAMPLES_PER_TURN * turn + n] = shortint'(lfb_model_synth(model, n));
+      for (int b = 0; b < 1000; b++) begin
+        if (model_carrier_known && model_carrier[b] != lfb_model_carrier(model, b))
+          fail($sformatf("model carrier index of bucket %0d changed", b));
+        model_carrier[b] = lfb_model_carrier(model, b);
+      end
+      model_carrier_known = 1;
+      if (turn >= 40)
+        for (int n = 0; n < SAMPLES_PER_TURN; n++) model_sample.delete(SAMPLES_PER_TURN * (turn - 40) + n);
+      model_turns = turn + 1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // pins that must stay quiet
+
+  int sdram_commands = 0;
+  int sdram_driven = 0;
+  int mdc_edges = 0;
+  int mdio_low = 0;
+  always @(posedge sdram_clk) begin
+    if (sdram_cs_n === 1'b0 && {sdram_ras_n, sdram_cas_n, sdram_we_n} !== 3'b111) sdram_commands++;
+    if (sdram_dq !== 32'bz) sdram_driven++;
+  end
+  always @(mdc) if ($realtime > 1000.0) mdc_edges++;
+  always @(negedge mdio) mdio_low++;
+
+  // ------------------------------------------------------------------
+  // host side of the register protocol
+
+  logic [31:0] session = 0;
+  logic [31:0] sequence_number = 0;
+  logic [31:0] nonce = 32'h1234_0001;
+  logic [15:0] identification = 0;
+  bit          udp_checksum = 1;
+  real         reply_timeout_us = 200.0;
+  reply_t      last_reply;
+  bytes_t      stored_frame[string];
+
+  function automatic string status_name(input int status);
+    case (status)
+      0: return "done";
+      1: return "refused";
+      2: return "bad_address";
+      3: return "ram_error";
+      4: return "not_ready";
+      default: return $sformatf("status_%0d", status);
+    endcase
+  endfunction
+
+  function automatic int status_code(input string name);
+    case (name)
+      "done":        return 0;
+      "refused":     return 1;
+      "bad_address": return 2;
+      "ram_error":   return 3;
+      "not_ready":   return 4;
+      default:       return name.atoi();
+    endcase
+  endfunction
+
+  function automatic int result_code(input string name);
+    case (name)
+      "ok":         return 0;
+      "stale":      return 1;
+      "no_session": return 2;
+      "malformed":  return 3;
+      default:      return name.atoi();
+    endcase
+  endfunction
+
+  task automatic send_request(input int flags, input logic [31:0] session_field,
+                              input logic [31:0] sequence_field, input logic [31:0] nonce_field,
+                              input operation_t operations[$], output bytes_t frame);
+    bytes_t payload = request_payload(flags, session_field, sequence_field, nonce_field, operations);
+    identification++;
+    frame = udp_frame(payload, identification, udp_checksum);
+    phy.send(frame);
+  endtask
+
+  // next frame from the unit, or got = 0 at the time-out
+  task automatic receive_frame(output bytes_t frame, output bit got, input real timeout_us);
+    real limit = $realtime + timeout_us * 1000.0;
+    got = 0;
+    while (phy.received.size() == 0 && $realtime < limit) #100.0;
+    if (phy.received.size() == 0) return;
+    frame = phy.received.pop_front();
+    got = 1;
+  endtask
+
+  task automatic receive_reply(output reply_t reply, output bit got);
+    bytes_t frame;
+    string  problem;
+    receive_frame(frame, got, reply_timeout_us);
+    if (!got) return;
+    problem = parse_reply(frame, reply);
+    if (problem != "") begin
+      fail($sformatf("bad reply frame: %s", problem));
+      got = 0;
+    end
+    if (got && (reply.version != 1 || reply.flags[15] != 1'b1))
+      fail($sformatf("reply header version %0d flags %h", reply.version, reply.flags));
+  endtask
+
+  // one executed request in the current session
+  task automatic transact(input operation_t operations[$], output reply_t reply, output bit got);
+    bytes_t frame;
+    sequence_number++;
+    send_request(0, session, sequence_number, 0, operations, frame);
+    receive_reply(reply, got);
+    if (!got) begin
+      fail($sformatf("no reply to sequence %0d", sequence_number));
+      return;
+    end
+    check(reply.sequence_number == sequence_number,
+          $sformatf("reply sequence %0d for request %0d", reply.sequence_number, sequence_number));
+    check(reply.result == 0, $sformatf("request %0d got result %0d", sequence_number, reply.result));
+    check(reply.operations.size() == operations.size(),
+          $sformatf("reply has %0d operations for %0d", reply.operations.size(), operations.size()));
+    last_reply = reply;
+  endtask
+
+  task automatic host_open(input logic [31:0] open_nonce);
+    operation_t none[$];
+    bytes_t frame;
+    reply_t reply;
+    bit got;
+    nonce = open_nonce;
+    sequence_number++;
+    send_request(1, 0, sequence_number, nonce, none, frame);
+    receive_reply(reply, got);
+    if (!got) begin
+      fail("no reply to the open");
+      return;
+    end
+    check(reply.result == 0 && reply.session != 0,
+          $sformatf("open got result %0d session %0d", reply.result, reply.session));
+    check(reply.nonce == nonce, "open reply does not copy the nonce");
+    previous_session = session;
+    session = reply.session;
+    last_reply = reply;
+    note($sformatf("session %0d open", session));
+  endtask
+
+  function automatic operation_t write_op(input logic [31:0] address, input logic [31:0] data);
+    return '{opcode: OPCODE_WRITE, count: 1, address: address, data: data};
+  endfunction
+
+  function automatic operation_t read_op(input logic [31:0] address);
+    return '{opcode: OPCODE_READ, count: 1, address: address, data: 0};
+  endfunction
+
+  task automatic register_read(input logic [31:0] address, output logic [31:0] value, output int status);
+    operation_t operations[$];
+    reply_t reply;
+    bit got;
+    operations.push_back(read_op(address));
+    transact(operations, reply, got);
+    value = 0;
+    status = -1;
+    if (!got || reply.operations.size() != 1) return;
+    status = reply.operations[0].status;
+    if (status == 0 && reply.operations[0].data.size() == 1) value = reply.operations[0].data[0];
+  endtask
+
+  // Writes go to the model as well, and its status must agree with the unit's.
+  bit mirror_writes = 1;
+
+  task automatic write_batch(input operation_t operations[$], input int expected_status);
+    reply_t reply;
+    bit got;
+    transact(operations, reply, got);
+    if (!got) return;
+    foreach (reply.operations[i]) begin
+      int model_status = -1;
+      if (i >= operations.size()) break;
+      if (mirror_writes && model_handles(operations[i].address))
+        model_status = lfb_model_write(model, operations[i].address, operations[i].data);
+      if (expected_status >= 0)
+        check(reply.operations[i].status == expected_status,
+              $sformatf("write %h = %h: %s, expected %s", operations[i].address, operations[i].data,
+                        status_name(reply.operations[i].status), status_name(expected_status)));
+      if (model_status >= 0)
+        check(model_status == reply.operations[i].status,
+              $sformatf("write %h: unit says %s, model says %s", operations[i].address,
+                        status_name(reply.operations[i].status), status_name(model_status)));
+    end
+  endtask
+
+  // coefficient banks and the three tables, which the model keeps as well
+  function automatic bit model_handles(input logic [31:0] address);
+    return (address >= 32'h100 && address < 32'h300) || (address >= 32'h10000 && address < 32'h32000);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // status helpers
+
+  localparam int STATUS_READY = 0, STATUS_ARMED = 1, STATUS_MUTED = 2, STATUS_SWAP = 7,
+                 STATUS_BANK = 8;
+
+  task automatic read_status(output logic [31:0] value, output bit ok);
+    int status;
+    register_read(32'h1, value, status);
+    ok = status == 0;
+    check(ok, $sformatf("status read gave %s", status_name(status)));
+  endtask
+
+  task automatic wait_status_bit(input int bit_index, input bit level, input real limit_turns,
+                                 input string what);
+    logic [31:0] value;
+    real limit = $realtime + limit_turns * 10_000.0;
+    forever begin
+      bit ok;
+      read_status(value, ok);
+      if (ok && value[bit_index] == level) begin
+        note($sformatf("%s (status %h)", what, value));
+        return;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("%s not seen within %0.1f turns (status %h)", what, limit_turns, value));
+        return;
+      end
+      #2000.0;
+    end
+  endtask
+
+  // carrier index at every bucket centre while live output is compared
+  initial forever begin
+    int bucket, carrier;
+    hook_bunch_edge();
+    if (carrier_watch && model_carrier_known && hook_synth_label(bucket, carrier)) begin
+      carrier_checks++;
+      if ((carrier + 15) % 16 != model_carrier[(bucket + 996) % 1000]) begin
+        carrier_errors++;
+        if (carrier_errors <= 5)
+          $display("  carrier index %0d beside bucket %0d, model centre index %0d", carrier, bucket,
+                   model_carrier[(bucket + 996) % 1000]);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // DAC comparison
+
+  int  coarse_trim = 2;
+  int  fine_trim = 0;
+  bit  alignment_known = 0;
+  longint alignment = 0;         // slot of label (0, 0) sample 0, without the trims
+  int  mismatch_reports = 0;
+  bit  carrier_watch = 0;
+  int  carrier_checks = 0;
+  int  carrier_errors = 0;
+
+  function automatic longint slot_of_turn(input longint turn);
+    return SAMPLES_PER_TURN * turn + alignment + 4 * coarse_trim + fine_trim;
+  endfunction
+
+  task automatic wait_slot(input longint slot, output bit reached);
+    real limit = $realtime + 40_000.0 + 2.5 * real'(slot - capture.last_slot);
+    while (capture.last_slot < slot && $realtime < limit) #200.0;
+    reached = capture.last_slot >= slot;
+  endtask
+
+  // number of samples of the turn that differ from the expectation
+  function automatic int turn_mismatches(input longint turn, input longint offset, input bit muted,
+                                         input bit report);
+    int mismatches = 0;
+    for (int n = 0; n < SAMPLES_PER_TURN; n++) begin
+      shortint got, expected;
+      bit present = capture.sample_at(SAMPLES_PER_TURN * turn + offset + n, got);
+      expected = muted ? 16'sd0 : model_sample[SAMPLES_PER_TURN * turn + n];
+      if (!present || got != expected) begin
+        mismatches++;
+        if (report && mismatch_reports < 12) begin
+          mismatch_reports++;
+          $display("  turn %0d bucket %0d sample %0d: expected %0d, %s", turn, n / 4, n % 4, expected,
+                   present ? $sformatf("got %0d", got) : "no sample captured");
+        end
+      end
+    end
+    return mismatches;
+  endfunction
+
+  function automatic bit turn_has_signal(input longint turn);
+    for (int n = 0; n < SAMPLES_PER_TURN; n++)
+      if (model_sample[SAMPLES_PER_TURN * turn + n] != 0) return 1;
+    return 0;
+  endfunction
+
+  // The alignment is searched once per run and then held, so a restart that
+  // lands on another phase shows up as a mismatch.
+  localparam int SEARCH_CYCLES = 600;
+
+  task automatic find_alignment();
+    longint turn = capture.last_slot / SAMPLES_PER_TURN + 1;
+    for (int attempt = 0; attempt < 6; attempt++, turn++) begin
+      longint first = SAMPLES_PER_TURN * turn + 4 * coarse_trim + fine_trim;
+      longint found[$];
+      bit reached;
+      wait (model_turns > turn);
+      if (!turn_has_signal(turn)) continue;
+      wait_slot(first + 4 * SEARCH_CYCLES + SAMPLES_PER_TURN + 4, reached);
+      if (!reached) begin
+        fail("DAC clock stopped during the alignment search");
+        return;
+      end
+      // the offset with the fewest differences, which must be unique
+      begin
+        int best = SAMPLES_PER_TURN + 1;
+        longint best_offset = -1;
+        int ties = 0;
+        for (longint offset = 0; offset < 4 * SEARCH_CYCLES; offset++) begin
+          int mismatches = turn_mismatches(turn, offset + 4 * coarse_trim + fine_trim, 0, 0);
+          if (mismatches < best) begin
+            best = mismatches;
+            best_offset = offset;
+            ties = 0;
+          end else if (mismatches == best) begin
+            ties++;
+          end
+        end
+        if (ties != 0 || best > SAMPLES_PER_TURN / 10) begin
+          fail($sformatf("alignment search on turn %0d: no unique offset (best %0d with %0d differences, %0d ties)",
+                         turn, best_offset, best, ties));
+          return;
+        end
+        alignment = best_offset;
+        alignment_known = 1;
+        note($sformatf("alignment found on turn %0d: label (0, t) sample 0 leaves at slot 4000 t + %0d + 4 D + d, edge offset %0.3f ns",
+                       turn, alignment, capture.first_offset_ns));
+        if (best != 0)
+          fail($sformatf("turn %0d: %0d of 4000 samples differ from the model at the best alignment", turn, best));
+        return;
+      end
+    end
+    fail("no turn with a non-zero model output to align on");
+  endtask
+
+  task automatic compare_turns(input int count, input bit muted);
+    longint turn;
+    int total = 0;
+    if (!alignment_known) begin
+      if (muted) begin
+        fail("a muted comparison needs the alignment of an earlier one");
+        return;
+      end
+      find_alignment();
+      if (!alignment_known) return;
+    end
+    turn = (capture.last_slot - alignment - 4 * coarse_trim - fine_trim) / SAMPLES_PER_TURN + 1;
+    carrier_watch = !muted;
+    for (int i = 0; i < count; i++, turn++) begin
+      bit reached;
+      int mismatches;
+      wait (model_turns > turn);
+      wait_slot(slot_of_turn(turn) + SAMPLES_PER_TURN + 2, reached);
+      if (!reached) begin
+        fail($sformatf("DAC output stopped before turn %0d was complete", turn));
+        break;
+      end
+      mismatches = turn_mismatches(turn, alignment + 4 * coarse_trim + fine_trim, muted, 1);
+      total += mismatches;
+      checks++;
+      if (mismatches != 0) fail($sformatf("turn %0d: %0d of 4000 samples differ from the %s", turn,
+                                          mismatches, muted ? "mute code" : "model"));
+      check(amp_enable === !muted, $sformatf("amp_enable %b at the end of turn %0d", amp_enable, turn));
+      capture.forget_before(slot_of_turn(turn) - 8 * SAMPLES_PER_TURN);
+    end
+    carrier_watch = 0;
+    note($sformatf("%0d %s turns compared, %0d samples differ", count, muted ? "muted" : "live", total));
+  endtask
+
+  // ------------------------------------------------------------------
+  // configuration through the pins
+
+  task automatic load_coefficients(input int bank, input string path);
+    operation_t operations[$];
+    for (int index = 0; index < 59; index++) begin
+      int value;
+      if (lfb_coefficient_file_word(path, index, value) != 0) begin
+        fail($sformatf("cannot read word %0d of %s", index, path));
+        return;
+      end
+      operations.push_back(write_op(32'h100 + 32'h100 * bank + index, value));
+    end
+    write_batch(operations, 0);
+  endtask
+
+  // Per-bunch tables of the chosen bunches: small pedestal and setpoint,
+  // gain around unity and a kick phase that walks with the bunch.
+  function automatic bit bunch_chosen(input int bucket, input int count);
+    if (count >= 1000) return 1;
+    return (bucket * count) % 1000 < count;
+  endfunction
+
+  function automatic logic [31:0] table_word(input int table_index, input int bucket, input int variant);
+    real phase;
+    int cosine, sine;
+    case (table_index)
+      0: return {16'(bucket % 5 - 2), 16'(bucket % 7 - 3 + variant)};
+      1: return 32'(16'(4096 + 64 * (bucket % 9) - 256 - 512 * variant));
+      default: begin
+        phase = 2.0 * 3.14159265358979 * real'((37 * bucket + 90 * variant) % 360) / 360.0;
+        cosine = $rtoi($floor(32767.0 * $cos(phase) + 0.5));
+        sine   = $rtoi($floor(32767.0 * $sin(phase) + 0.5));
+        return {16'(sine), 16'(cosine)};
+      end
+    endcase
+  endfunction
+
+  task automatic load_tables(input int bank, input int count, input int variant);
+    operation_t operations[$];
+    for (int table_index = 0; table_index < 3; table_index++)
+      for (int bucket = 0; bucket < 1000; bucket++) begin
+        if (!bunch_chosen(bucket, count)) continue;
+        operations.push_back(write_op(32'h10000 * (table_index + 1) + 32'h1000 * bank + bucket,
+                                      table_word(table_index, bucket, variant)));
+        if (operations.size() == 64) begin
+          write_batch(operations, 0);
+          operations = {};
+        end
+      end
+    if (operations.size() != 0) write_batch(operations, 0);
+  endtask
+
+  // The model must swap at the same ADC-side turn as the unit. The request's
+  // transit time is not specified, so we watch the bank bit of the ADC-side
+  // label and accept a change at any turn boundary between the request's
+  // first byte and its reply.
+  task automatic swap_banks();
+    operation_t operations[$];
+    reply_t reply;
+    bit got;
+    int bank_before, bucket;
+    longint sent_bucket, replied_bucket;
+    wait (beam.adc_bucket % 1000 == 100);
+    sent_bucket = beam.adc_bucket;
+    void'(hook_adc_side_label(bucket, bank_before));
+    swap_turn = -1;
+    fork
+      begin : watch
+        int bank_now;
+        forever begin
+          @(posedge adc_clk);
+          if (hook_adc_side_label(bucket, bank_now) && bank_now != bank_before) begin
+            swap_turn = (beam.adc_bucket - longint'(bucket) + 500) / 1000;
+            break;
+          end
+        end
+      end
+    join_none
+    operations.push_back(write_op(32'h6, 0));
+    transact(operations, reply, got);
+    replied_bucket = beam.adc_bucket;
+    if (!got) return;
+    check(reply.operations[0].status == 0, $sformatf("swap got %s", status_name(reply.operations[0].status)));
+    wait (swap_turn >= 0 || beam.adc_bucket > replied_bucket + 2000);
+    disable watch;
+    if (swap_turn < 0) begin
+      fail("ADC-side bank did not change within two turns of the swap reply");
+      return;
+    end
+    check(1000 * swap_turn > sent_bucket && 1000 * swap_turn <= replied_bucket + 1000,
+          $sformatf("swap at turn %0d, outside the first boundary after the request (buckets %0d to %0d)",
+                    swap_turn, sent_bucket, replied_bucket));
+    check(model_turns <= swap_turn, "swap seen after the model ran its turn");
+    note($sformatf("swap requested at ADC bucket %0d, reply at %0d, takes effect at turn %0d",
+                   sent_bucket, replied_bucket, swap_turn));
+  endtask
+
+  task automatic arm(input int expected_status);
+    logic [31:0] count;
+    int status;
+    operation_t operations[$];
+    register_read(32'h3, count, status);
+    check(status == 0, "mute_count read failed");
+    operations.push_back(write_op(32'h4, count));
+    write_batch(operations, expected_status);
+  endtask
+
+  // ------------------------------------------------------------------
+  // latency of one impulse
+
+  // Latency of the impulse set by the impulse command: from its sample at the
+  // ADC pins to the first DAC sample of its label and to its burst centre.
+  longint impulse_turn = -1;
+
+  task automatic measure_latency(input real limit_ns);
+    longint k = 1000 * impulse_turn + beam.impulse_bucket;
+    real    adc_ns = beam.adc_edge(k);
+    real    first_ns, centre_ns;
+    longint first_slot = -1;
+    longint label_slot = 4 * k + alignment + 4 * coarse_trim + fine_trim;
+    bit     reached;
+    if (impulse_turn < 0) begin
+      fail("latency without an impulse");
+      return;
+    end
+    wait_slot(4 * k + 4 * SEARCH_CYCLES, reached);
+    if (!reached) begin
+      fail("DAC output stopped while waiting for the impulse");
+      return;
+    end
+    for (longint slot = longint'((adc_ns - START_NS) / 2.5); slot < 4 * k + 4 * SEARCH_CYCLES; slot++) begin
+      shortint value;
+      if (capture.sample_at(slot, value) && value != 0) begin
+        first_slot = slot;
+        break;
+      end
+    end
+    if (first_slot < 0) begin
+      fail("no DAC response to the impulse");
+      return;
+    end
+    first_ns  = START_NS + 2.5 * real'(first_slot) + capture.first_offset_ns;
+    centre_ns = START_NS + 2.5 * real'(label_slot + 19) + capture.first_offset_ns;
+    $display("LATENCY bucket %0d turn %0d at trim %0d: first DAC sample %0.1f ns (%0.2f cycles), burst centre %0.1f ns (%0.2f cycles), limit %0.0f ns",
+             beam.impulse_bucket, impulse_turn, coarse_trim, first_ns - adc_ns, (first_ns - adc_ns) / 10.0,
+             centre_ns - adc_ns, (centre_ns - adc_ns) / 10.0, limit_ns);
+    check(alignment_known, "latency needs the alignment");
+    check(first_slot == label_slot,
+          $sformatf("first response at slot %0d, the label's first sample is slot %0d", first_slot, label_slot));
+    check(first_ns - adc_ns < limit_ns, $sformatf("first-sample latency %0.1f ns is not below %0.0f ns",
+                                                  first_ns - adc_ns, limit_ns));
+    check(centre_ns - adc_ns < limit_ns, $sformatf("burst-centre latency %0.1f ns is not below %0.0f ns",
+                                                   centre_ns - adc_ns, limit_ns));
+  endtask
+
+  // ------------------------------------------------------------------
+  // reset of one domain in mid-traffic
+
+  function automatic int domain_period_ps(input string domain);
+    case (domain)
+      "control": return 20000;
+      "eth_tx", "eth_rx": return 8000;
+      default: return 10000;
+    endcase
+  endfunction
+
+  // One operation in flight while the domain is held in reset, then the same
+  // operation timed to reach the domain's port just as the reset ends.
+  real port_arrival_ns = -1.0;
+
+  task automatic reset_domain(input string domain, input real hold_us, input string address_text,
+                              input string data_text);
+    operation_t operations[$];
+    bytes_t     frame;
+    reply_t     reply;
+    bit         got, known;
+    real        start_ns, release_ns, strobe_ns;
+    bit         write = data_text != "";
+    logic [31:0] address = 32'(number(address_text));
+    logic [31:0] value_before, value_after;
+    int         status;
+    bit         answers = domain inside {"control", "bunch"};
+
+    if (address_text == "") begin
+      fail("reset needs an address");
+      return;
+    end
+    operations.push_back(write ? write_op(address, 32'(number(data_text))) : read_op(address));
+    if (write) register_read(address, value_before, status);
+
+    // transit time from the first byte to the port
+    start_ns = $realtime;
+    fork
+      begin
+        hook_wait_port_strobe(domain);
+        port_arrival_ns = $realtime - start_ns;
+      end
+    join_none
+    begin
+      operation_t probe[$];
+      probe.push_back(read_op(domain == "bunch" ? address : 32'hf));
+      transact(probe, reply, got);
+    end
+    disable fork;
+    note($sformatf("request reaches the %s port %0.1f ns after its first byte", domain, port_arrival_ns));
+
+    // in reset
+    hook_force_reset(domain, 1, known);
+    if (!known) begin
+      fail($sformatf("no reset hook for domain %s", domain));
+      return;
+    end
+    event_time = $realtime;
+    #2000.0;
+    check(hook_domain_reset(domain) === 1'b1, $sformatf("%s reset not asserted by its hook", domain));
+    sequence_number++;
+    send_request(0, session, sequence_number, 0, operations, frame);
+    receive_reply(reply, got);
+    if (answers) begin
+      check(got && reply.operations.size() == 1 && reply.operations[0].status == 4,
+            $sformatf("operation during the %s reset: %s", domain,
+                      got && reply.operations.size() == 1 ? status_name(reply.operations[0].status) : "no reply"));
+    end else begin
+      check(!got, $sformatf("a reply came while the %s domain was in reset", domain));
+    end
+
+    // released as the next operation reaches the port
+    release_ns = $realtime + hold_us * 1000.0;
+    if (port_arrival_ns > 0.0 && answers) #(release_ns - port_arrival_ns - $realtime);
+    else #(release_ns - $realtime);
+    sequence_number++;
+    fork
+      send_request(0, session, sequence_number, 0, operations, frame);
+    join_none
+    if (answers) #(port_arrival_ns > 0.0 ? release_ns - $realtime : 0.0);
+    hook_force_reset(domain, 0, known);
+    strobe_ns = -1.0;
+    fork
+      begin
+        hook_wait_reset(domain, 1'b0);
+        release_ns = $realtime;
+        hook_wait_port_strobe(domain);
+        strobe_ns = $realtime;
+      end
+    join_none
+    receive_reply(reply, got);
+    disable fork;
+    if (strobe_ns > 0.0)
+      note($sformatf("%s reset ended at %0.3f us, the operation reached the port %0.1f cycles later",
+                     domain, release_ns / 1000.0, (strobe_ns - release_ns) * 1000.0 / real'(domain_period_ps(domain))));
+    if (domain == "eth_tx") begin
+      check(got && reply.result == 2, $sformatf("request after the eth_tx reset: %s",
+                                                got ? $sformatf("result %0d", reply.result) : "no reply"));
+      return;
+    end
+    if (!got) begin
+      // a frame that met the receive reset is dropped and the host repeats it
+      check(domain == "eth_rx", $sformatf("no reply to the operation after the %s reset", domain));
+      phy.send(frame);
+      receive_reply(reply, got);
+      check(got, "no reply to the repeated request");
+      if (!got) return;
+    end
+    check(reply.result == 0 && reply.operations.size() == 1, "request after the reset was not executed");
+    if (reply.operations.size() != 1) return;
+    status = reply.operations[0].status;
+    note($sformatf("operation after the %s reset: %s", domain, status_name(status)));
+    check(status inside {0, 1, 4}, $sformatf("operation after the %s reset: %s", domain, status_name(status)));
+    if (write) begin
+      register_read(address, value_after, status);
+      if (reply.operations[0].status == 0) begin
+        check(value_after == 32'(number(data_text)), "write reported done but not stored");
+        if (mirror_writes && model_handles(address)) void'(lfb_model_write(model, address, value_after));
+      end else begin
+        check(value_after == value_before, "write reported not done but stored");
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // case file
+
+  function automatic void split(input string line, output string words[$]);
+    string word = "";
+    words = {};
+    for (int i = 0; i < line.len(); i++) begin
+      byte c = line[i];
+      if (c == "#") break;
+      if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
+        if (word.len() != 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(c)};
+      end
+    end
+    if (word.len() != 0) words.push_back(word);
+  endfunction
+
+  function automatic longint number(input string text);
+    if (text.len() > 2 && text.substr(0, 1) == "0x") return longint'(text.substr(2, text.len() - 1).atohex());
+    return longint'(text.atoi());
+  endfunction
+
+  function automatic real real_number(input string text);
+    return text.atoreal();
+  endfunction
+
+  // request operations written as w:ADDRESS:DATA, r:ADDRESS or b:ADDRESS:COUNT
+  function automatic bit parse_operation(input string text, output operation_t operation);
+    string fields[$];
+    string field = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ":") begin
+        fields.push_back(field);
+        field = "";
+      end else begin
+        field = {field, string'(text[i])};
+      end
+    end
+    operation = '{opcode: 0, count: 1, address: 0, data: 0};
+    if (fields.size() < 2) return 0;
+    operation.address = 32'(number(fields[1]));
+    case (fields[0])
+      "w": begin
+        if (fields.size() != 3) return 0;
+        operation.opcode = OPCODE_WRITE;
+        operation.data = 32'(number(fields[2]));
+      end
+      "r": operation.opcode = OPCODE_READ;
+      "b": begin
+        if (fields.size() != 3) return 0;
+        operation.opcode = OPCODE_BLOCK_READ;
+        operation.count = int'(number(fields[2]));
+      end
+      default: return 0;
+    endcase
+    return 1;
+  endfunction
+
+  reply_t pending_reply;
+  logic [31:0] kept[string];
+  logic [31:0] previous_session = 0;
+
+  task automatic run_command(input string words[$], input int line_number, output bit known);
+    string command = words[0];
+    int    arguments = words.size() - 1;
+    known = 1;
+    case (command)
+      "case": case_name = words[1];
+      "pattern": begin
+        beam.pattern = words[1];
+        if (arguments >= 2) beam.amplitude = int'(number(words[2]));
+        if (arguments >= 3) beam.noise = int'(number(words[3]));
+      end
+      "adc_offset": beam.adc_offset_ns = real_number(words[1]);
+      "adc_drift": begin
+        beam.drift_ns = real_number(words[1]);
+        beam.drift_turns = real_number(words[2]);
+      end
+      "lo_ppm": lo_ppm = real_number(words[1]);
+      "phy_ppm": phy.period_ns = 8.0 * (1.0 + real_number(words[1]) * 1.0e-6);
+      "udp_checksum": udp_checksum = number(words[1]) != 0;
+      "wait_turns": #(10_000.0 * real_number(words[1]));
+      "wait_us": #(1000.0 * real_number(words[1]));
+      "wait_bucket": begin
+        longint bucket = number(words[1]);
+        wait (beam.adc_bucket % 1000 == bucket);
+      end
+      "arp": begin
+        bytes_t frame;
+        bit got;
+        phy.send(arp_request());
+        receive_frame(frame, got, reply_timeout_us);
+        if (!got) fail("no ARP reply");
+        else begin
+          string problem = check_arp_reply(frame);
+          check(problem == "", $sformatf("ARP reply: %s", problem));
+        end
+      end
+      "open": host_open(arguments >= 1 ? 32'(number(words[1])) : nonce + 1);
+      "read": begin
+        logic [31:0] value, mask;
+        int status;
+        register_read(32'(number(words[1])), value, status);
+        mask = arguments >= 3 ? 32'(number(words[3])) : 32'hffff_ffff;
+        if (arguments >= 2 && words[2] inside {"done", "refused", "bad_address", "ram_error", "not_ready"})
+          check(status == status_code(words[2]), $sformatf("read %s gave %s, expected %s", words[1],
+                                                           status_name(status), words[2]));
+        else begin
+          check(status == 0, $sformatf("read %s gave %s", words[1], status_name(status)));
+          if (arguments >= 2)
+            check((value & mask) == (32'(number(words[2])) & mask),
+                  $sformatf("read %s = %h, expected %s under mask %h", words[1], value, words[2], mask));
+        end
+        note($sformatf("read %s = %h (%s)", words[1], value, status_name(status)));
+      end
+      "write": begin
+        operation_t operations[$];
+        operations.push_back(write_op(32'(number(words[1])), 32'(number(words[2]))));
+        write_batch(operations, arguments >= 3 ? status_code(words[3]) : 0);
+      end
+      "coefficients": load_coefficients(int'(number(words[1])), words[2]);
+      "tables": load_tables(int'(number(words[1])), words[2] == "all" ? 1000 : int'(number(words[2])),
+                            words.size() > 3 ? int'(number(words[3])) : 0);
+      "swap": swap_banks();
+      "wait_swap": wait_status_bit(STATUS_SWAP, 0, real_number(words[1]), "swap complete");
+      "wait_ready": wait_status_bit(STATUS_READY, 1, real_number(words[1]), "ready");
+      "wait_muted": wait_status_bit(STATUS_MUTED, 1, real_number(words[1]), "muted");
+      "arm": arm(arguments >= 1 ? status_code(words[1]) : 0);
+      "mute": begin
+        operation_t operations[$];
+        operations.push_back(write_op(32'h5, 0));
+        write_batch(operations, 0);
+      end
+      "trim": begin
+        operation_t operations[$];
+        int value = int'(number(words[2]));
+        int expected = arguments >= 3 ? status_code(words[3]) : 0;
+        operations.push_back(write_op(words[1] == "coarse" ? 32'h7 : 32'h8, value));
+        write_batch(operations, expected);
+        if (last_reply.operations.size() == 1 && last_reply.operations[0].status == 0) begin
+          if (words[1] == "coarse") coarse_trim = value;
+          else fine_trim = value;
+        end
+      end
+      "compare": compare_turns(int'(number(words[1])), 0);
+      "compare_muted": compare_turns(int'(number(words[1])), 1);
+      "check_quiet_pins": begin
+        check(sdram_commands == 0, $sformatf("%0d SDRAM commands other than NOP", sdram_commands));
+        check(sdram_driven == 0, $sformatf("sdram_dq driven on %0d edges", sdram_driven));
+        check(mdc_edges == 0, $sformatf("mdc toggled %0d times", mdc_edges));
+        check(mdio_low == 0, "mdio pulled low");
+        check(phy.transmit_errors == 0, $sformatf("%0d RGMII transmit errors", phy.transmit_errors));
+      end
+      "interlock": interlock_n[number(words[1])] = number(words[2]) != 0;
+      "rf": begin
+        beam.rf_running = words[1] == "start";
+        note($sformatf("RF %s", words[1]));
+      end
+      "adc_clock": beam.adc_running = words[1] == "start";
+      "expect_silent_within_us": begin
+        // DAC output and amp_enable must have stopped within the limit of the last event
+        real limit = real_number(words[1]) * 1000.0;
+        real since = event_time;
+        #(limit + 500.0);
+        check(capture.last_nonzero_ns < since + limit,
+              $sformatf("DAC output non-zero %0.1f ns after the event", capture.last_nonzero_ns - since));
+        check(amp_enable === 1'b0, "amp_enable still asserted");
+        $display("MUTE last non-zero DAC sample %0.1f ns after the event, amp_enable fell %0.1f ns after it",
+                 capture.last_nonzero_ns - since, capture.amp_fall_ns - since);
+      end
+      "mark": event_time = $realtime;
+      // raw protocol traffic
+      "request": begin
+        operation_t operations[$];
+        bytes_t frame;
+        logic [31:0] sequence_field;
+        int flags = 0;
+        logic [31:0] session_field = session, nonce_field = 0;
+        string label = words[1];
+        int first = 3;
+        case (words[2])
+          "next": begin sequence_number++; sequence_field = sequence_number; end
+          "same": sequence_field = sequence_number;
+          default: sequence_field = 32'(number(words[2]));
+        endcase
+        while (first < words.size()) begin
+          operation_t operation;
+          if (words[first] == "open") begin
+            flags = 1;
+            session_field = 0;
+            nonce_field = 32'(number(words[first + 1]));
+            first += 2;
+            continue;
+          end
+          if (words[first] == "session") begin
+            session_field = words[first + 1] == "previous" ? previous_session : 32'(number(words[first + 1]));
+            first += 2;
+            continue;
+          end
+          if (!parse_operation(words[first], operation)) begin
+            fail($sformatf("line %0d: bad operation %s", line_number, words[first]));
+            return;
+          end
+          operations.push_back(operation);
+          first++;
+        end
+        send_request(flags, session_field, sequence_field, nonce_field, operations, frame);
+        stored_frame[label] = frame;
+      end
+      "resend": begin
+        if (!stored_frame.exists(words[1])) fail($sformatf("line %0d: no frame %s", line_number, words[1]));
+        else phy.send(stored_frame[words[1]]);
+      end
+      "lose_reply": begin
+        bit got;
+        receive_reply(pending_reply, got);
+        check(got, "no reply to lose");
+      end
+      "no_reply": begin
+        bytes_t frame;
+        bit got;
+        receive_frame(frame, got, real_number(words[1]));
+        check(!got, "unexpected frame from the unit");
+      end
+      "reply": begin
+        // reply RESULT [sequence N] [session new|current|N] [status list] [data index value]
+        bit got;
+        int index = 2;
+        receive_reply(pending_reply, got);
+        if (!got) begin
+          fail($sformatf("line %0d: no reply", line_number));
+          return;
+        end
+        check(pending_reply.result == result_code(words[1]),
+              $sformatf("line %0d: result %0d, expected %s", line_number, pending_reply.result, words[1]));
+        while (index < words.size()) begin
+          case (words[index])
+            "sequence": check(pending_reply.sequence_number == 32'(number(words[index + 1])),
+                              $sformatf("line %0d: reply sequence %0d", line_number, pending_reply.sequence_number));
+            "session": begin
+              if (words[index + 1] == "new") begin
+                check(pending_reply.session != session && pending_reply.session != 0,
+                      $sformatf("line %0d: open did not give a new session", line_number));
+                previous_session = session;
+                session = pending_reply.session;
+              end else if (words[index + 1] == "current") begin
+                check(pending_reply.session == session,
+                      $sformatf("line %0d: reply session %0d, current %0d", line_number, pending_reply.session, session));
+              end
+            end
+            "status": begin
+              int operation = int'(number(words[index + 1]));
+              check(operation < pending_reply.operations.size()
+                    && pending_reply.operations[operation].status == status_code(words[index + 2]),
+                    $sformatf("line %0d: operation %0d status %s", line_number, operation,
+                              operation < pending_reply.operations.size()
+                              ? status_name(pending_reply.operations[operation].status) : "missing"));
+              index++;
+            end
+            "data_rel": begin
+              // data_rel OPERATION NAME DELTA: data equals a kept value plus DELTA
+              int operation = int'(number(words[index + 1]));
+              logic [31:0] expected = kept[words[index + 2]] + 32'(number(words[index + 3]));
+              check(operation < pending_reply.operations.size()
+                    && pending_reply.operations[operation].data.size() > 0
+                    && pending_reply.operations[operation].data[0] == expected,
+                    $sformatf("line %0d: operation %0d data differs from %h", line_number, operation, expected));
+              index += 2;
+            end
+            "data": begin
+              int operation = int'(number(words[index + 1]));
+              check(operation < pending_reply.operations.size()
+                    && pending_reply.operations[operation].data.size() > 0
+                    && pending_reply.operations[operation].data[0] == 32'(number(words[index + 2])),
+                    $sformatf("line %0d: operation %0d data differs from %s", line_number, operation,
+                              words[index + 2]));
+              index++;
+            end
+            default: fail($sformatf("line %0d: unknown reply field %s", line_number, words[index]));
+          endcase
+          index += 2;
+        end
+      end
+      "sequence": sequence_number = 32'(number(words[1]));
+      "keep": begin
+        int operation = int'(number(words[2]));
+        check(operation < pending_reply.operations.size() && pending_reply.operations[operation].data.size() > 0,
+              $sformatf("line %0d: nothing to keep", line_number));
+        if (operation < pending_reply.operations.size() && pending_reply.operations[operation].data.size() > 0)
+          kept[words[1]] = pending_reply.operations[operation].data[0];
+      end
+      "plusargs": ;
+      "save_alignment": begin
+        int file = 0;
+        if (alignment_known) file = $fopen(words[1], "w");
+        check(alignment_known && file != 0, "alignment not saved");
+        if (file != 0) begin
+          $fdisplay(file, "%0d", alignment);
+          $fclose(file);
+        end
+      end
+      "expect_alignment_from": begin
+        int file = $fopen(words[1], "r");
+        longint expected = -1;
+        if (file != 0) begin
+          void'($fscanf(file, "%d", expected));
+          $fclose(file);
+        end
+        check(file != 0 && expected >= 0, $sformatf("no alignment recorded in %s", words[1]));
+        check(alignment_known && alignment == expected,
+              $sformatf("alignment %0d, the other run found %0d", alignment, expected));
+      end
+      "impulse": begin
+        impulse_turn = beam.adc_bucket / 1000 + number(words[3]);
+        beam.impulse_bucket = int'(number(words[1]));
+        beam.impulse_size   = int'(number(words[2]));
+        beam.impulse_turn   = int'(impulse_turn);
+      end
+      "latency": measure_latency(real_number(words[1]));
+      "model_write": void'(lfb_model_write(model, 32'(number(words[1])), 32'(number(words[2]))));
+      "reset": reset_domain(words[1], real_number(words[2]), words.size() > 3 ? words[3] : "",
+                            words.size() > 4 ? words[4] : "");
+      "double_error": begin
+        bit done;
+        hook_double_error(words[1], int'(number(words[2])), int'(number(words[3])), done);
+        check(done, $sformatf("line %0d: no table %s", line_number, words[1]));
+        event_time = $realtime;
+      end
+      "marker_copy": begin
+        // marker_copy COPY LEVEL CYCLES: hold one copy's marker bit for a number of bunch cycles
+        hook_marker_copy(int'(number(words[1])), int'(number(words[2])));
+        repeat (int'(number(words[3]))) hook_bunch_edge();
+        hook_marker_copy(int'(number(words[1])), -1);
+      end
+      default: known = 0;
+    endcase
+  endtask
+
+  real event_time = 0.0;
+
+  // ------------------------------------------------------------------
+  // main
+
+  real wall_limit_us = 2000.0;
+
+  initial begin
+    string path;
+    int    file;
+    string line;
+    int    line_number = 0;
+    if (!$value$plusargs("case=%s", path)) begin
+      $display("FAIL no_case (no +case= given)");
+      $finish;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("FAIL %s (cannot open the case file)", path);
+      $finish;
+    end
+    while ($fgets(line, file) != 0) begin
+      string words[$];
+      bit known;
+      line_number++;
+      split(line, words);
+      if (words.size() == 0) continue;
+      if (words[0] == "limit_us") begin
+        wall_limit_us = real_number(words[1]);
+        continue;
+      end
+      $display("[%0.3f us] %s", $realtime / 1000.0, line.substr(0, line.len() - 2));
+      run_command(words, line_number, known);
+      if (!known) begin
+        fail($sformatf("line %0d: unknown command %s", line_number, words[0]));
+        break;
+      end
+    end
+    $fclose(file);
+    check(carrier_errors == 0, $sformatf("%0d carrier index errors", carrier_errors));
+    if (carrier_checks > 0) note($sformatf("%0d bucket centres checked for the carrier index", carrier_checks));
+    if (errors == 0 && checks > 0) $display("PASS %s (%0d checks)", case_name, checks);
+    else $display("FAIL %s (%0d of %0d checks failed)", case_name, errors, checks);
+    $finish;
+  end
+
+  // simulated-time limit of a case
+  initial begin
+    #1;
+    #(wall_limit_us * 1000.0);
+    $display("FAIL %s (simulated time limit of %0.0f us reached)", case_name, wall_limit_us);
+    $finish;
+  end
+
+endmodule
