@@ -148,10 +148,13 @@ Sessions and ordering
 
 The unit keeps the current session ``S`` (0 when none is open), the last
 executed sequence number ``L`` with its reply, and the nonce of the open that
-created ``S``. Session numbers come from a counter in the control domain that
-only the power-on reset clears, so a number is never reused before the next
-power cycle. Every datagram that passes its checks is handled by the first rule
-that matches:
+created ``S``, all three in the eth_tx domain beside the register engine, so
+the engine never decides on a synchronized copy that may be stale. Session
+numbers come from a counter in the control domain that only the power-on reset
+clears, so a number is never reused before the next power cycle. An open takes
+the next number from that counter over the request crossing, and the control
+domain keeps a copy of ``S`` for the ``session`` register. Every datagram that
+passes its checks is handled by the first rule that matches:
 
 1. An open (``OPEN`` set, session 0, nonce ``N``, sequence ``q``) with ``S`` not
    0, ``N`` equal to the stored nonce and ``q`` equal to ``L`` is a repeat and
@@ -165,11 +168,27 @@ that matches:
 5. ``q`` above ``L`` is executed in order, ``L`` becomes ``q`` and the reply is
    cached.
 
-A reset of the eth_tx domain loses ``L`` and the cached reply, so it also ends
-the session (``S`` becomes 0) and the host must open again. A host that
-restarts simply opens a new session, and a delayed datagram of the old session
-is then answered with ``NO_SESSION``. The host must open a new session before
-its sequence numbers wrap.
+A reset of the eth_tx domain clears ``S``, ``L``, the nonce and the cache, so
+it ends the session from the first cycle after the reset, and the host must open
+again. A host that restarts opens a new session with a nonce that no earlier
+incarnation used, and a delayed datagram of the old session is then answered
+with ``NO_SESSION``. A ``STALE`` or ``NO_SESSION`` reply copies the request's
+session field. The host must open a new session before its sequence numbers
+wrap, and must number its data requests above the open, because a request with
+the open's number gets the open's cached reply.
+
+A reply is sent only when the transmitter has no reply in progress or waiting,
+so a reply buffer is never rewritten while it is being sent. The next datagram
+may be parsed and executed into the build buffer meanwhile, and only its commit
+waits, for at most one longest reply (7.92 us).
+
+A delayed copy of the host's own earlier open with another sequence number
+starts a new session and ends the host's current one. Nothing unsafe follows,
+but the host then gets ``NO_SESSION`` for its outstanding request and must read
+back before it repeats a write or an arm. The rule is kept so that a restarted
+host can always take over. Both models of the protocol (Register protocol model
+check, in runs) show these rules safe for one request in flight. Several
+requests in flight were not modelled.
 
 Operations of one datagram are executed in their order, so a write followed by a
 read of the same register returns the written value, and two writes to one

@@ -970,11 +970,22 @@ repeated arm cannot hide a fault. An eth_tx reset loses the last sequence
 number and ends the session. The exact rules, their order and the results are
 in the interface specification, section Sessions and ordering.
 
-**Model checking, results not yet recorded.** The register protocol is checked
-in Murphi. The models are kept in ``formal/murphi`` and are run by
-``make model``, and their run record goes into ``runs/``. Until that record
-exists, this specification claims no result from them, and the findings and the
-decisions taken from them will be summarized here.
+The rules were model-checked in Murphi before the register path was written
+(``make model``, record Register protocol model check in ``runs/``). A message
+model (host with one restart, lossy network, unit with one eth_tx reset and one
+mute event) and a cycle-by-cycle model of the register engine both pass with two
+changes to the rules as first written:
+
+- ``S`` lives in the eth_tx domain beside ``L``. With ``S`` only in the control
+  domain, a request of a session that an eth_tx reset had just ended executed
+  before the control domain cleared ``S``, and after an open the next datagram
+  could be parsed against the old ``S``.
+- Every reply decision waits for an idle transmitter. With the stall only on the
+  cache buffer, a queued reply's buffer was rewritten before it was sent.
+
+Each counterexample is a case in ``tests/cases/protocol``. The models do not
+cover several requests in flight, more than one operation per datagram, sequence
+wrap, a power cycle or a control-domain reset.
 
 Budgets
 -------
