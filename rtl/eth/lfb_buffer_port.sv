@@ -1,0 +1,302 @@
+// One port of a frame buffer: user accesses, single-error write-back and the sweep.
+// A user gets the port first. Stream accesses (one byte per cycle) are never held
+// back and their reads are corrected but not written back. A single access is a
+// level handshake and, on a single error, returns only after its write-back. In
+// every free cycle the sweep reads the next word of a slot that this side owns and
+// writes back a corrected word, unless the word was written since the read or the
+// slot changed owner, in which case the sweep steps back and reads it again.
+module lfb_buffer_port
+  import lfb_eth_pkg::*;
+#(
+  parameter int ADDRESS_BITS = 12,
+  parameter int DEPTH        = 2 ** ADDRESS_BITS,
+  parameter int SLOT_BITS    = 2,
+  parameter int SLOT_SHIFT   = 10
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+
+  input  logic [2:0]                    stream_write_copies,
+  input  logic [2:0]                    stream_read_copies,
+  input  logic [2:0][ADDRESS_BITS-1:0]  stream_address_copies,
+  input  logic [2:0][7:0]               stream_data_copies,
+
+  input  logic [2:0]                    single_request_copies,
+  input  logic [2:0]                    single_write_copies,
+  input  logic [2:0][ADDRESS_BITS-1:0]  single_address_copies,
+  input  logic [2:0][7:0]               single_data_copies,
+  output logic [2:0]                    single_ready_copies,
+  output logic [2:0][7:0]               single_result_copies,
+
+  input  logic [2:0][2**SLOT_BITS-1:0]  owned_copies,
+
+  output logic [2:0][7:0]               read_data_copies,
+  output logic [2:0]                    corrected_copies,
+  output logic [2:0]                    ded_copies,
+
+  output logic [2:0]                    ram_enable_copies,
+  output logic [2:0]                    ram_write_copies,
+  output logic [2:0][ADDRESS_BITS-1:0]  ram_address_copies,
+  output logic [2:0][BYTE_CODE_BITS-1:0] ram_code_copies,
+  input  logic [BYTE_CODE_BITS-1:0]     ram_read
+);
+
+  logic [2:0]                   sweep_enable, sweep_load;
+  logic [2:0][ADDRESS_BITS-1:0] sweep_value, sweep_address;
+
+  tmr_counter #(.WIDTH(ADDRESS_BITS), .MODULO(DEPTH)) sweep (
+    .clk, .reset,
+    .enable_copies(sweep_enable), .load_copies(sweep_load),
+    .load_value_copies(sweep_value), .count_copies(sweep_address), .last_copies()
+  );
+
+  lfb_buffer_port_copy #(
+    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT)
+  ) copy_a (
+    .clk, .reset,
+    .stream_write(stream_write_copies[0]), .stream_read(stream_read_copies[0]),
+    .stream_address(stream_address_copies[0]), .stream_data(stream_data_copies[0]),
+    .single_request(single_request_copies[0]), .single_write(single_write_copies[0]),
+    .single_address(single_address_copies[0]), .single_data(single_data_copies[0]),
+    .single_ready(single_ready_copies[0]), .single_result(single_result_copies[0]),
+    .owned(owned_copies[0]), .sweep_address(sweep_address[0]),
+    .sweep_enable(sweep_enable[0]), .sweep_load(sweep_load[0]), .sweep_value(sweep_value[0]),
+    .read_data(read_data_copies[0]), .corrected(corrected_copies[0]), .ded(ded_copies[0]),
+    .ram_enable(ram_enable_copies[0]), .ram_write(ram_write_copies[0]),
+    .ram_address(ram_address_copies[0]), .ram_code(ram_code_copies[0]), .ram_read
+  );
+
+  lfb_buffer_port_copy #(
+    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT)
+  ) copy_b (
+    .clk, .reset,
+    .stream_write(stream_write_copies[1]), .stream_read(stream_read_copies[1]),
+    .stream_address(stream_address_copies[1]), .stream_data(stream_data_copies[1]),
+    .single_request(single_request_copies[1]), .single_write(single_write_copies[1]),
+    .single_address(single_address_copies[1]), .single_data(single_data_copies[1]),
+    .single_ready(single_ready_copies[1]), .single_result(single_result_copies[1]),
+    .owned(owned_copies[1]), .sweep_address(sweep_address[1]),
+    .sweep_enable(sweep_enable[1]), .sweep_load(sweep_load[1]), .sweep_value(sweep_value[1]),
+    .read_data(read_data_copies[1]), .corrected(corrected_copies[1]), .ded(ded_copies[1]),
+    .ram_enable(ram_enable_copies[1]), .ram_write(ram_write_copies[1]),
+    .ram_address(ram_address_copies[1]), .ram_code(ram_code_copies[1]), .ram_read
+  );
+
+  lfb_buffer_port_copy #(
+    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT)
+  ) copy_c (
+    .clk, .reset,
+    .stream_write(stream_write_copies[2]), .stream_read(stream_read_copies[2]),
+    .stream_address(stream_address_copies[2]), .stream_data(stream_data_copies[2]),
+    .single_request(single_request_copies[2]), .single_write(single_write_copies[2]),
+    .single_address(single_address_copies[2]), .single_data(single_data_copies[2]),
+    .single_ready(single_ready_copies[2]), .single_result(single_result_copies[2]),
+    .owned(owned_copies[2]), .sweep_address(sweep_address[2]),
+    .sweep_enable(sweep_enable[2]), .sweep_load(sweep_load[2]), .sweep_value(sweep_value[2]),
+    .read_data(read_data_copies[2]), .corrected(corrected_copies[2]), .ded(ded_copies[2]),
+    .ram_enable(ram_enable_copies[2]), .ram_write(ram_write_copies[2]),
+    .ram_address(ram_address_copies[2]), .ram_code(ram_code_copies[2]), .ram_read
+  );
+
+endmodule
+
+// The access pipeline of one copy is rebuilt by every access, so an upset in it
+// lasts at most three cycles and is outvoted at the RAM port meanwhile.
+(* keep_hierarchy *)
+module lfb_buffer_port_copy
+  import lfb_eth_pkg::*;
+#(
+  parameter int ADDRESS_BITS = 12,
+  parameter int SLOT_BITS    = 2,
+  parameter int SLOT_SHIFT   = 10
+) (
+  input  logic                      clk,
+  input  logic                      reset,
+
+  input  logic                      stream_write,
+  input  logic                      stream_read,
+  input  logic [ADDRESS_BITS-1:0]   stream_address,
+  input  logic [7:0]                stream_data,
+
+  input  logic                      single_request,
+  input  logic                      single_write,
+  input  logic [ADDRESS_BITS-1:0]   single_address,
+  input  logic [7:0]                single_data,
+  output logic                      single_ready,
+  output logic [7:0]                single_result,
+
+  input  logic [2**SLOT_BITS-1:0]   owned,
+  input  logic [ADDRESS_BITS-1:0]   sweep_address,
+  output logic                      sweep_enable,
+  output logic                      sweep_load,
+  output logic [ADDRESS_BITS-1:0]   sweep_value,
+
+  output logic [7:0]                read_data,
+  output logic                      corrected,
+  output logic                      ded,
+
+  output logic                      ram_enable,
+  output logic                      ram_write,
+  output logic [ADDRESS_BITS-1:0]   ram_address,
+  output logic [BYTE_CODE_BITS-1:0] ram_code,
+  input  logic [BYTE_CODE_BITS-1:0] ram_read
+);
+
+  typedef enum logic [1:0] {READ_STREAM, READ_SINGLE, READ_SWEEP} read_kind_t;
+
+  typedef struct packed {
+    logic                    valid;
+    read_kind_t              kind;
+    logic                    dirty;
+    logic [ADDRESS_BITS-1:0] address;
+  } flight_t;
+
+  flight_t    flight [1:3];
+  logic       single_busy, single_done;
+  logic [1:0] ded_hold;
+
+  // decoder of this copy
+  logic [7:0] fixed_data;
+  logic       fixed_single, fixed_double;
+  logic [7:0] decoded_data;
+  logic       decoded_single, decoded_double;
+
+  secded_decode #(.DATA_BITS(8)) decoder (
+    .code(ram_read), .data(fixed_data), .single(fixed_single), .double(fixed_double)
+  );
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      decoded_data   <= '0;
+      decoded_single <= 1'b0;
+      decoded_double <= 1'b0;
+    end else begin
+      decoded_data   <= fixed_data;
+      decoded_single <= fixed_single;
+      decoded_double <= fixed_double;
+    end
+  end
+
+  assign read_data = decoded_data;
+
+  // port use in this cycle
+  logic                    single_issue;
+  logic                    repair, write_back;
+  logic                    sweep_read;
+  logic [ADDRESS_BITS-1:0] write_back_address;
+  logic [7:0]              write_byte;
+  logic [BYTE_CODE_BITS-1:0] encoded;
+
+  function automatic logic [SLOT_BITS-1:0] slot_of(input logic [ADDRESS_BITS-1:0] address);
+    return SLOT_BITS'(address >> SLOT_SHIFT);
+  endfunction
+
+  assign single_issue = single_request && !single_busy && !single_done
+                        && !stream_write && !stream_read;
+
+  assign write_back_address = flight[3].address;
+  assign repair = flight[3].valid && flight[3].kind != READ_STREAM && decoded_single
+                  && !flight[3].dirty && owned[slot_of(flight[3].address)];
+  assign write_back = repair && !stream_write && !stream_read && !single_issue;
+
+  assign sweep_read = !stream_write && !stream_read && !single_issue && !write_back
+                      && owned[slot_of(sweep_address)];
+
+  always_comb begin
+    ram_enable  = 1'b0;
+    ram_write   = 1'b0;
+    ram_address = sweep_address;
+    write_byte  = stream_data;
+    if (stream_write || stream_read) begin
+      ram_enable  = 1'b1;
+      ram_write   = stream_write;
+      ram_address = stream_address;
+    end else if (single_issue) begin
+      ram_enable  = 1'b1;
+      ram_write   = single_write;
+      ram_address = single_address;
+      write_byte  = single_data;
+    end else if (write_back) begin
+      ram_enable  = 1'b1;
+      ram_write   = 1'b1;
+      ram_address = write_back_address;
+      write_byte  = decoded_data;
+    end else if (sweep_read) begin
+      ram_enable  = 1'b1;
+    end
+  end
+
+  secded_encode #(.DATA_BITS(8)) encoder (.data(write_byte), .code(encoded));
+  assign ram_code = encoded;
+
+  // sweep pointer, stepping back to a word whose repair was dropped
+  always_comb begin
+    sweep_load  = 1'b0;
+    sweep_value = write_back_address;
+    sweep_enable = !stream_write && !stream_read && !single_issue && !write_back;
+    if (flight[3].valid && flight[3].kind == READ_SWEEP && decoded_single && !write_back) begin
+      sweep_load   = 1'b1;
+      sweep_enable = 1'b0;
+    end
+  end
+
+  // reads in flight
+  flight_t issued;
+  always_comb begin
+    issued = '0;
+    if (ram_enable && !ram_write) begin
+      issued.valid   = 1'b1;
+      issued.address = ram_address;
+      issued.kind    = stream_read ? READ_STREAM : (single_issue ? READ_SINGLE : READ_SWEEP);
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      flight[1] <= '0;
+      flight[2] <= '0;
+      flight[3] <= '0;
+    end else begin
+      flight[1] <= issued;
+      flight[2] <= flight[1];
+      flight[3] <= flight[2];
+      if (ram_write && flight[1].address == ram_address) flight[2].dirty <= 1'b1;
+      if (ram_write && flight[2].address == ram_address) flight[3].dirty <= 1'b1;
+    end
+  end
+
+  // single access handshake
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      single_busy   <= 1'b0;
+      single_done   <= 1'b0;
+      single_result <= '0;
+    end else begin
+      if (single_issue && !single_write) single_busy <= 1'b1;
+      if (single_issue && single_write)  single_done <= 1'b1;
+      if (flight[3].valid && flight[3].kind == READ_SINGLE) begin
+        single_busy   <= 1'b0;
+        single_done   <= 1'b1;
+        single_result <= decoded_data;
+      end
+      if (!single_request && !single_busy) single_done <= 1'b0;
+    end
+  end
+
+  assign single_ready = single_done;
+
+  // error flags, the double error held for three cycles so a synchronizer at 50 MHz or more sees it
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      ded_hold  <= '0;
+      corrected <= 1'b0;
+    end else begin
+      corrected <= flight[3].valid && decoded_single;
+      if (flight[3].valid && decoded_double) ded_hold <= 2'd3;
+      else if (ded_hold != 0)                ded_hold <= ded_hold - 2'd1;
+    end
+  end
+
+  assign ded = ded_hold != 0;
+
+endmodule

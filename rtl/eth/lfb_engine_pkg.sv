@@ -1,0 +1,71 @@
+// State of the register engine, held in three copies
+package lfb_engine_pkg;
+
+  typedef enum logic [4:0] {
+    S_START, S_CLOSE_SEND, S_CLOSE_WAIT, S_IDLE, S_DISPATCH,
+    S_VALIDATE, S_CHECK_NEXT, S_CLASSIFY,
+    S_OPEN_SEND, S_OPEN_WAIT, S_EXEC_BEGIN, S_OP_DECIDE,
+    S_ACCESS_SEND, S_ACCESS_WAIT, S_WORD_NEXT, S_OP_HEADER, S_OP_NEXT,
+    S_FINISH, S_FINISH_ETH, S_COMMIT, S_POST_CACHE,
+    S_SHORT_WAIT, S_SHORT_ETH, S_ARP_WAIT, S_ICMP_WAIT,
+    S_POST_IDLE, S_POST, S_RELEASE,
+    S_JOB_READ, S_JOB_WRITE
+  } step_t;
+
+  // byte jobs: a run of buffer reads and writes indexed by j
+  typedef enum logic [3:0] {
+    J_DESCRIPTOR, J_HEADER, J_CHECK, J_FETCH, J_DATA, J_OP_HEADER,
+    J_PROTOCOL, J_ETHERNET, J_ARP, J_ICMP
+  } job_t;
+
+  typedef struct packed {
+    step_t       step;
+    job_t        job;
+    logic        waiting;
+    logic [10:0] j;
+    logic [10:0] job_end;
+    step_t       job_return;
+    logic [31:0] acc;
+    logic [15:0] timer;
+
+    // protocol state
+    logic [2:0]  released;
+    logic [31:0] session;
+    logic [31:0] last_sequence;
+    logic [31:0] open_nonce;
+    logic        cache_select;
+    logic [10:0] cache_length;
+
+    // datagram being handled
+    logic [7:0]  kind;
+    logic [10:0] length;
+    logic        version_ok;
+    logic        is_open;
+    logic        malformed;
+    logic [31:0] request_session;
+    logic [31:0] request_sequence;
+    logic [31:0] request_nonce;
+    logic [15:0] request_count;
+    logic [8:0]  total_words;
+    logic [7:0]  result;
+    logic [31:0] reply_session;
+    logic [1:0]  reply_slot;
+    logic [10:0] reply_offset;
+    logic [10:0] reply_length;
+
+    // operation being executed
+    logic [6:0]  op_index;
+    logic [10:0] op_base;
+    logic [10:0] op_start;
+    logic [7:0]  op_code;
+    logic [15:0] op_count;
+    logic [23:0] op_address;
+    logic [31:0] op_data;
+    logic [2:0]  op_status;
+    logic [8:0]  op_word;
+    logic [31:0] response_data;
+  } engine_t;
+
+  localparam int ENGINE_BITS = $bits(engine_t);
+
+endpackage

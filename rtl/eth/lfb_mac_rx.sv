@@ -1,0 +1,330 @@
+// Receive MAC in the rgmii_rxc domain. Every frame is written into the next free
+// slot of the receive buffer while three copies check its FCS, addresses, IPv4
+// header checksum and UDP checksum. Only a frame that passes in a copy is
+// committed by that copy (descriptor written, slot pointer advanced), and the
+// writes and pointers are voted, so one upset cannot hand on a bad frame. After a
+// reset of either side the writer resynchronizes its pointer to the reader's.
+module lfb_mac_rx
+  import lfb_eth_pkg::*;
+#(
+  parameter logic [47:0] MAC_ADDRESS = 48'h02_4c_46_42_00_01,
+  parameter logic [31:0] IP_ADDRESS  = 32'h0a_00_00_32
+) (
+  input  logic                           clk,
+  input  logic                           reset,
+  input  logic                           eth_tx_reset,
+
+  input  logic [7:0]                     rx_data,
+  input  logic                           rx_valid,
+  input  logic                           rx_error,
+
+  input  logic [2:0][RX_POINTER_BITS-1:0] released_copies,
+  output logic [2:0][RX_POINTER_BITS-1:0] filled_copies,
+  output logic [2:0]                     writer_ready_copies,
+
+  output logic [2:0]                     write_copies,
+  output logic [2:0][RX_ADDRESS_BITS-1:0] address_copies,
+  output logic [2:0][7:0]                data_copies,
+  output logic [2:0][RX_SLOTS-1:0]       owned_copies
+);
+
+  // reader state seen here
+  logic [2:0][RX_POINTER_BITS-1:0] released_seen;
+  logic [2:0]                      peer_reset_seen;
+
+  tmr_sync #(.WIDTH(RX_POINTER_BITS)) released_sync (
+    .clk, .reset, .d_copies(released_copies), .q_copies(released_seen)
+  );
+
+  tmr_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) peer_reset_sync (
+    .clk, .reset, .d_copies({3{eth_tx_reset}}), .q_copies(peer_reset_seen)
+  );
+
+  // resynchronization sequence, counted so that it is repaired like any counter
+  logic [2:0]      resync_enable, resync_load;
+  logic [2:0][3:0] resync_count;
+
+  tmr_counter #(.WIDTH(4)) resync (
+    .clk, .reset,
+    .enable_copies(resync_enable), .load_copies(resync_load),
+    .load_value_copies('0), .count_copies(resync_count), .last_copies()
+  );
+
+  logic [2:0]                      pointer_increment, pointer_load;
+  logic [2:0][RX_POINTER_BITS-1:0] pointer_value;
+
+  lfb_gray_pointer filled (
+    .clk, .reset,
+    .increment_copies(pointer_increment), .load_copies(pointer_load),
+    .load_value_copies(pointer_value), .pointer_copies(filled_copies)
+  );
+
+  lfb_mac_rx_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_a (
+    .clk, .reset, .rx_data, .rx_valid, .rx_error,
+    .released(released_seen[0]), .peer_reset(peer_reset_seen[0]), .filled(filled_copies[0]),
+    .resync_count(resync_count[0]), .resync_enable(resync_enable[0]), .resync_load(resync_load[0]),
+    .pointer_increment(pointer_increment[0]), .pointer_load(pointer_load[0]),
+    .pointer_value(pointer_value[0]), .writer_ready(writer_ready_copies[0]),
+    .write(write_copies[0]), .address(address_copies[0]), .data(data_copies[0]),
+    .owned(owned_copies[0])
+  );
+
+  lfb_mac_rx_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_b (
+    .clk, .reset, .rx_data, .rx_valid, .rx_error,
+    .released(released_seen[1]), .peer_reset(peer_reset_seen[1]), .filled(filled_copies[1]),
+    .resync_count(resync_count[1]), .resync_enable(resync_enable[1]), .resync_load(resync_load[1]),
+    .pointer_increment(pointer_increment[1]), .pointer_load(pointer_load[1]),
+    .pointer_value(pointer_value[1]), .writer_ready(writer_ready_copies[1]),
+    .write(write_copies[1]), .address(address_copies[1]), .data(data_copies[1]),
+    .owned(owned_copies[1])
+  );
+
+  lfb_mac_rx_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_c (
+    .clk, .reset, .rx_data, .rx_valid, .rx_error,
+    .released(released_seen[2]), .peer_reset(peer_reset_seen[2]), .filled(filled_copies[2]),
+    .resync_count(resync_count[2]), .resync_enable(resync_enable[2]), .resync_load(resync_load[2]),
+    .pointer_increment(pointer_increment[2]), .pointer_load(pointer_load[2]),
+    .pointer_value(pointer_value[2]), .writer_ready(writer_ready_copies[2]),
+    .write(write_copies[2]), .address(address_copies[2]), .data(data_copies[2]),
+    .owned(owned_copies[2])
+  );
+
+endmodule
+
+// The frame state of a copy is restarted by every start of frame, so an upset in
+// it spoils at most one frame in one copy.
+(* keep_hierarchy *)
+module lfb_mac_rx_copy
+  import lfb_eth_pkg::*;
+#(
+  parameter logic [47:0] MAC_ADDRESS = 48'h02_4c_46_42_00_01,
+  parameter logic [31:0] IP_ADDRESS  = 32'h0a_00_00_32
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+  input  logic [7:0]                 rx_data,
+  input  logic                       rx_valid,
+  input  logic                       rx_error,
+
+  input  logic [RX_POINTER_BITS-1:0] released,
+  input  logic                       peer_reset,
+  input  logic [RX_POINTER_BITS-1:0] filled,
+
+  input  logic [3:0]                 resync_count,
+  output logic                       resync_enable,
+  output logic                       resync_load,
+  output logic                       pointer_increment,
+  output logic                       pointer_load,
+  output logic [RX_POINTER_BITS-1:0] pointer_value,
+  output logic                       writer_ready,
+
+  output logic                       write,
+  output logic [RX_ADDRESS_BITS-1:0] address,
+  output logic [7:0]                 data,
+  output logic [RX_SLOTS-1:0]        owned
+);
+
+  // The empty descriptor and the new pointer are taken from the same reader
+  // pointer in one cycle, so a release in between cannot leave a stale slot.
+  localparam logic [3:0] RESYNC_PUBLISH = 4'd8;
+  localparam logic [3:0] RESYNC_DONE    = 4'd15;
+
+  typedef enum logic [2:0] {
+    IDLE, PREAMBLE, FRAME, DISCARD, COMMIT_KIND, COMMIT_HIGH, COMMIT_LOW
+  } state_t;
+
+  state_t      state;
+  logic [10:0] index;
+  logic [1:0]  slot;
+  logic [31:0] crc;
+  logic [19:0] ip_sum;
+  logic [25:0] udp_sum;
+  logic [15:0] total_length, udp_length;
+  logic [7:0]  held, protocol;
+  logic        unicast, broadcast, is_arp, is_ip;
+  logic        arp_ok, ip_ok, icmp_ok, port_ok, udp_checked, broken;
+  logic [7:0]  kind;
+  logic [15:0] length;
+
+  logic [2:0] released_binary, filled_binary, occupied;
+  assign released_binary = gray_to_binary(released);
+  assign filled_binary   = gray_to_binary(filled);
+  assign occupied        = filled_binary - released_binary;
+
+  // resync sequence after either reset
+  assign writer_ready  = resync_count == RESYNC_DONE;
+  assign resync_load   = peer_reset;
+  assign resync_enable = !peer_reset && !writer_ready;
+  assign pointer_load  = resync_count == RESYNC_PUBLISH && !peer_reset;
+  assign pointer_value = binary_to_gray(released_binary + 3'd1);
+
+  // frame classification at the end of the frame
+  logic [10:0] frame_length;
+  logic        crc_good, ip_length_good, udp_good, take_arp, take_icmp, take_udp;
+  logic [15:0] udp_total;
+
+  assign frame_length   = index - 11'd4;
+  assign crc_good       = crc == CRC_RESIDUE;
+  assign ip_length_good = {5'd0, frame_length} >= total_length + 16'd14 && total_length >= 16'd28;
+  assign udp_total      = fold16({6'd0, udp_sum} + 32'd17 + {16'd0, udp_length});
+  assign udp_good       = port_ok && udp_length == total_length - 16'd20 && udp_length >= 16'd8
+                          && (!udp_checked || udp_total == 16'hffff);
+  assign take_arp       = is_arp && arp_ok && (unicast || broadcast) && frame_length >= 11'd42;
+  assign take_icmp      = is_ip && ip_ok && unicast && ip_length_good && protocol == 8'd1 && icmp_ok
+                          && fold16({12'd0, ip_sum}) == 16'hffff;
+  assign take_udp       = is_ip && ip_ok && unicast && ip_length_good && protocol == 8'd17 && udp_good
+                          && fold16({12'd0, ip_sum}) == 16'hffff;
+
+  logic frame_good;
+  assign frame_good = crc_good && !broken && writer_ready && (take_arp || take_icmp || take_udp);
+
+  function automatic logic [7:0] byte_of(input logic [47:0] value, input int from_top);
+    return value[47 - 8*from_top -: 8];
+  endfunction
+
+  // per-byte checks
+  logic [7:0] b;
+  assign b = rx_data;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state <= IDLE;
+      index <= '0;
+      slot  <= '0;
+      crc   <= '1;
+      ip_sum <= '0;
+      udp_sum <= '0;
+      total_length <= '0;
+      udp_length <= '0;
+      held <= '0;
+      protocol <= '0;
+      {unicast, broadcast, is_arp, is_ip} <= '0;
+      {arp_ok, ip_ok, icmp_ok, port_ok, udp_checked, broken} <= '0;
+      kind   <= KIND_NONE;
+      length <= '0;
+    end else begin
+      case (state)
+        IDLE, DISCARD: if (!rx_valid) state <= IDLE;
+                       else if (state == IDLE) state <= PREAMBLE;
+
+        PREAMBLE: begin
+          if (!rx_valid) state <= IDLE;
+          else if (b == 8'hd5) begin
+            state <= (writer_ready && occupied < 3'(RX_SLOTS)) ? FRAME : DISCARD;
+            slot  <= filled_binary[1:0];
+            index <= '0;
+            crc   <= '1;
+            ip_sum <= '0;
+            udp_sum <= '0;
+            {unicast, broadcast, arp_ok, ip_ok, icmp_ok, port_ok} <= '1;
+            {is_arp, is_ip, udp_checked, broken} <= '0;
+          end else if (b != 8'h55) state <= DISCARD;
+        end
+
+        FRAME: begin
+          if (!rx_valid) begin
+            if (frame_good) begin
+              state  <= COMMIT_KIND;
+              kind   <= take_arp ? KIND_ARP : (take_icmp ? KIND_ICMP : KIND_UDP);
+              length <= take_udp ? udp_length - 16'd8 : total_length;
+            end else begin
+              state <= IDLE;
+            end
+          end else begin
+            index <= index + 11'd1;
+            crc   <= crc32_byte(crc, b);
+            if (rx_error || !writer_ready || index == 11'(RX_FRAME_LIMIT)) broken <= 1'b1;
+            if (index == 11'(RX_FRAME_LIMIT)) state <= DISCARD;
+            held <= b;
+
+            // Ethernet header
+            if (index < 11'd6) begin
+              if (b != byte_of(MAC_ADDRESS, int'(index))) unicast <= 1'b0;
+              if (b != 8'hff) broadcast <= 1'b0;
+            end
+            if (index == 11'd13) begin
+              is_arp <= {held, b} == 16'h0806;
+              is_ip  <= {held, b} == 16'h0800;
+            end
+
+            // ARP request for our address
+            case (index)
+              11'd14, 11'd20:         if (b != 8'h00) arp_ok <= 1'b0;
+              11'd15, 11'd21:         if (b != 8'h01) arp_ok <= 1'b0;
+              11'd17:                 if (b != 8'h00) arp_ok <= 1'b0;
+              11'd18:                 if (b != 8'h06) arp_ok <= 1'b0;
+              11'd19:                 if (b != 8'h04) arp_ok <= 1'b0;
+              default: ;
+            endcase
+            if (index == 11'd16 && b != 8'h08) arp_ok <= 1'b0;
+            if (index >= 11'd38 && index < 11'd42
+                && b != IP_ADDRESS[31 - 8*(int'(index) - 38) -: 8]) arp_ok <= 1'b0;
+
+            // IPv4 header without options or fragments
+            if (index == 11'd14 && b != 8'h45) ip_ok <= 1'b0;
+            if (index == 11'd17) total_length <= {held, b};
+            if (index == 11'd20 && (b & 8'h3f) != 8'h00) ip_ok <= 1'b0;
+            if (index == 11'd21 && b != 8'h00) ip_ok <= 1'b0;
+            if (index == 11'd23) protocol <= b;
+            if (index >= 11'd30 && index < 11'd34
+                && b != IP_ADDRESS[31 - 8*(int'(index) - 30) -: 8]) ip_ok <= 1'b0;
+            if (index >= 11'd14 && index < 11'd34)
+              ip_sum <= ip_sum + (index[0] ? {12'd0, b} : {4'd0, b, 8'd0});
+
+            // ICMP echo request, UDP to the register port
+            if (index == 11'd34 && b != 8'h08) icmp_ok <= 1'b0;
+            if (index == 11'd35 && b != 8'h00) icmp_ok <= 1'b0;
+            if (index == 11'd36 && b != REGISTER_PORT[15:8]) port_ok <= 1'b0;
+            if (index == 11'd37 && b != REGISTER_PORT[7:0]) port_ok <= 1'b0;
+            if (index == 11'd39) udp_length <= {held, b};
+            if (index == 11'd41) udp_checked <= {held, b} != 16'h0000;
+            if (index >= 11'd26 && {5'd0, index} < total_length + 16'd14)
+              udp_sum <= udp_sum + (index[0] ? {18'd0, b} : {10'd0, b, 8'd0});
+          end
+        end
+
+        COMMIT_KIND: state <= COMMIT_HIGH;
+        COMMIT_HIGH: state <= COMMIT_LOW;
+        COMMIT_LOW:  state <= IDLE;
+        default:     state <= IDLE;
+      endcase
+
+      if (peer_reset) state <= IDLE;
+    end
+  end
+
+  assign pointer_increment = state == COMMIT_LOW && !peer_reset;
+
+  // buffer writes
+  logic [RX_ADDRESS_BITS-1:0] slot_base, resync_base;
+  assign slot_base   = RX_ADDRESS_BITS'(slot) << 10;
+  assign resync_base = RX_ADDRESS_BITS'(released_binary[1:0]) << 10;
+
+  always_comb begin
+    write   = 1'b0;
+    address = slot_base + RX_ADDRESS_BITS'(RX_FRAME_OFFSET) + RX_ADDRESS_BITS'(index);
+    data    = b;
+    case (state)
+      FRAME:       write = rx_valid && index < 11'(RX_FRAME_LIMIT);
+      COMMIT_KIND: begin write = 1'b1; address = slot_base;        data = kind; end
+      COMMIT_HIGH: begin write = 1'b1; address = slot_base + 12'd1; data = length[15:8]; end
+      COMMIT_LOW:  begin write = 1'b1; address = slot_base + 12'd2; data = length[7:0]; end
+      default: ;
+    endcase
+    if (resync_count == RESYNC_PUBLISH && !peer_reset) begin
+      write   = 1'b1;
+      address = resync_base;
+      data    = KIND_NONE;
+    end
+  end
+
+  // the writer sweeps free slots that it is not filling
+  always_comb begin
+    for (int s = 0; s < RX_SLOTS; s++) begin
+      owned[s] = ((3'(s) - released_binary) & 3'(RX_SLOTS - 1)) >= occupied && occupied < 3'(RX_SLOTS);
+      if (state inside {FRAME, COMMIT_KIND, COMMIT_HIGH, COMMIT_LOW} && slot == 2'(s)) owned[s] = 1'b0;
+      if (!writer_ready) owned[s] = 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,775 @@
+// Register engine in clk_eth_tx. It takes received frames in order, answers ARP
+// and ICMP echo, and runs the register protocol on each datagram: parse and
+// classify, execute the operations one at a time over the crossing to the control
+// domain while the reply is built in the build buffer, then commit (swap the reply
+// buffers, store the sequence) and post the reply to the transmitter.
+// The whole engine state is held in three copies that advance every second cycle.
+// Each copy registers the other two, so the next state of a copy is computed from
+// the vote of its own state and the registered copies, with no single-cycle path
+// from another band through a voter.
+module lfb_register_engine
+  import lfb_eth_pkg::*;
+  import lfb_engine_pkg::*;
+#(
+  parameter logic [47:0] MAC_ADDRESS = 48'h02_4c_46_42_00_01,
+  parameter logic [31:0] IP_ADDRESS  = 32'h0a_00_00_32
+) (
+  input  logic                            clk,
+  input  logic                            reset,
+  input  logic                            eth_rx_reset,
+
+  // receive slots
+  input  logic [2:0][RX_POINTER_BITS-1:0] filled_copies,
+  input  logic [2:0]                      writer_ready_copies,
+  output logic [2:0][RX_POINTER_BITS-1:0] released_copies,
+
+  // receive buffer, reader port
+  output logic [2:0]                      rx_request_copies,
+  output logic [2:0][RX_ADDRESS_BITS-1:0] rx_address_copies,
+  input  logic [2:0]                      rx_ready_copies,
+  input  logic [2:0][7:0]                 rx_result_copies,
+  output logic [2:0][RX_SLOTS-1:0]        rx_owned_copies,
+
+  // transmit buffer, writer port
+  output logic [2:0]                      tx_request_copies,
+  output logic [2:0][TX_ADDRESS_BITS-1:0] tx_address_copies,
+  output logic [2:0][7:0]                 tx_data_copies,
+  input  logic [2:0]                      tx_ready_copies,
+  output logic [2:0][3:0]                 tx_owned_copies,
+  output logic [2:0][3:0]                 cache_owned_copies,
+
+  // transmitter
+  output logic [2:0]                      post_copies,
+  output logic [2:0][1:0]                 post_slot_copies,
+  output logic [2:0][10:0]                post_length_copies,
+  input  logic [2:0]                      busy_copies,
+  input  logic [2:0][1:0]                 busy_slot_copies,
+
+  // control domain
+  output logic [2:0]                      access_copies,
+  output access_request_t [2:0]           access_request_copies,
+  input  logic                            access_refused,
+  input  logic                            response_strobe,
+  input  access_response_t                response
+);
+
+  // inputs from the other domains, one synchronizer per copy
+  logic [2:0][RX_POINTER_BITS-1:0] filled_seen;
+  logic [2:0]                      writer_ready_seen, rx_reset_seen;
+
+  tmr_sync #(.WIDTH(RX_POINTER_BITS)) filled_sync (
+    .clk, .reset, .d_copies(filled_copies), .q_copies(filled_seen)
+  );
+  tmr_sync #(.WIDTH(1)) writer_ready_sync (
+    .clk, .reset, .d_copies(writer_ready_copies), .q_copies(writer_ready_seen)
+  );
+  tmr_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) rx_reset_sync (
+    .clk, .reset, .d_copies({3{eth_rx_reset}}), .q_copies(rx_reset_seen)
+  );
+
+  engine_t [2:0] state;
+  logic    [2:0] phase;
+
+  lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_a (
+    .clk, .reset, .peer_1(state[1]), .peer_2(state[2]), .state(state[0]),
+    .peer_1_phase(phase[1]), .peer_2_phase(phase[2]), .phase(phase[0]),
+    .filled(filled_seen[0]), .writer_ready(writer_ready_seen[0]), .rx_reset(rx_reset_seen[0]),
+    .rx_request(rx_request_copies[0]), .rx_address(rx_address_copies[0]),
+    .rx_ready(rx_ready_copies[0]), .rx_result(rx_result_copies[0]), .rx_owned(rx_owned_copies[0]),
+    .tx_request(tx_request_copies[0]), .tx_address(tx_address_copies[0]), .tx_data(tx_data_copies[0]),
+    .tx_ready(tx_ready_copies[0]), .tx_owned(tx_owned_copies[0]), .cache_owned(cache_owned_copies[0]),
+    .post(post_copies[0]), .post_slot(post_slot_copies[0]), .post_length(post_length_copies[0]),
+    .busy(busy_copies[0]), .busy_slot(busy_slot_copies[0]),
+    .access(access_copies[0]), .access_request(access_request_copies[0]),
+    .access_refused, .response_strobe, .response
+  );
+
+  lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_b (
+    .clk, .reset, .peer_1(state[0]), .peer_2(state[2]), .state(state[1]),
+    .peer_1_phase(phase[0]), .peer_2_phase(phase[2]), .phase(phase[1]),
+    .filled(filled_seen[1]), .writer_ready(writer_ready_seen[1]), .rx_reset(rx_reset_seen[1]),
+    .rx_request(rx_request_copies[1]), .rx_address(rx_address_copies[1]),
+    .rx_ready(rx_ready_copies[1]), .rx_result(rx_result_copies[1]), .rx_owned(rx_owned_copies[1]),
+    .tx_request(tx_request_copies[1]), .tx_address(tx_address_copies[1]), .tx_data(tx_data_copies[1]),
+    .tx_ready(tx_ready_copies[1]), .tx_owned(tx_owned_copies[1]), .cache_owned(cache_owned_copies[1]),
+    .post(post_copies[1]), .post_slot(post_slot_copies[1]), .post_length(post_length_copies[1]),
+    .busy(busy_copies[1]), .busy_slot(busy_slot_copies[1]),
+    .access(access_copies[1]), .access_request(access_request_copies[1]),
+    .access_refused, .response_strobe, .response
+  );
+
+  lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_c (
+    .clk, .reset, .peer_1(state[0]), .peer_2(state[1]), .state(state[2]),
+    .peer_1_phase(phase[0]), .peer_2_phase(phase[1]), .phase(phase[2]),
+    .filled(filled_seen[2]), .writer_ready(writer_ready_seen[2]), .rx_reset(rx_reset_seen[2]),
+    .rx_request(rx_request_copies[2]), .rx_address(rx_address_copies[2]),
+    .rx_ready(rx_ready_copies[2]), .rx_result(rx_result_copies[2]), .rx_owned(rx_owned_copies[2]),
+    .tx_request(tx_request_copies[2]), .tx_address(tx_address_copies[2]), .tx_data(tx_data_copies[2]),
+    .tx_ready(tx_ready_copies[2]), .tx_owned(tx_owned_copies[2]), .cache_owned(cache_owned_copies[2]),
+    .post(post_copies[2]), .post_slot(post_slot_copies[2]), .post_length(post_length_copies[2]),
+    .busy(busy_copies[2]), .busy_slot(busy_slot_copies[2]),
+    .access(access_copies[2]), .access_request(access_request_copies[2]),
+    .access_refused, .response_strobe, .response
+  );
+
+  for (genvar x = 0; x < 3; x++) begin : pointers
+    assign released_copies[x] = state[x].released;
+  end
+
+endmodule
+
+(* keep_hierarchy *)
+module lfb_register_engine_copy
+  import lfb_eth_pkg::*;
+  import lfb_engine_pkg::*;
+#(
+  parameter logic [47:0] MAC_ADDRESS = 48'h02_4c_46_42_00_01,
+  parameter logic [31:0] IP_ADDRESS  = 32'h0a_00_00_32
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+  input  engine_t                    peer_1,
+  input  engine_t                    peer_2,
+  input  logic                       peer_1_phase,
+  input  logic                       peer_2_phase,
+  output engine_t                    state,
+  output logic                       phase,
+
+  input  logic [RX_POINTER_BITS-1:0] filled,
+  input  logic                       writer_ready,
+  input  logic                       rx_reset,
+
+  output logic                       rx_request,
+  output logic [RX_ADDRESS_BITS-1:0] rx_address,
+  input  logic                       rx_ready,
+  input  logic [7:0]                 rx_result,
+  output logic [RX_SLOTS-1:0]        rx_owned,
+
+  output logic                       tx_request,
+  output logic [TX_ADDRESS_BITS-1:0] tx_address,
+  output logic [7:0]                 tx_data,
+  input  logic                       tx_ready,
+  output logic [3:0]                 tx_owned,
+  output logic [3:0]                 cache_owned,
+
+  output logic                       post,
+  output logic [1:0]                 post_slot,
+  output logic [10:0]                post_length,
+  input  logic                       busy,
+  input  logic [1:0]                 busy_slot,
+
+  output logic                       access,
+  output access_request_t            access_request,
+  input  logic                       access_refused,
+  input  logic                       response_strobe,
+  input  access_response_t           response
+);
+
+  // half-rate step enable, a toggle repaired from the registered vote
+  logic [2:0] phase_seen;
+  engine_t    peer_1_seen, peer_2_seen, voted, next;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      phase       <= 1'b0;
+      phase_seen  <= 3'b111;
+      peer_1_seen <= '0;
+      peer_2_seen <= '0;
+      state       <= '0;
+    end else begin
+      phase       <= (phase_seen[0] & phase_seen[1]) | (phase_seen[0] & phase_seen[2])
+                     | (phase_seen[1] & phase_seen[2]);
+      phase_seen  <= {peer_2_phase, peer_1_phase, phase};
+      peer_1_seen <= peer_1;
+      peer_2_seen <= peer_2;
+      if (phase) state <= next;
+    end
+  end
+
+  vote3 #(.WIDTH(ENGINE_BITS)) vote (.a(state), .b(peer_1_seen), .c(peer_2_seen), .y(voted));
+
+  // response of the control domain, caught here because its strobe lasts one cycle
+  logic             response_held;
+  access_response_t response_value;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      response_held  <= 1'b0;
+      response_value <= '0;
+    end else if (response_strobe) begin
+      response_held  <= 1'b1;
+      response_value <= response;
+    end else if (state.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND}) begin
+      response_held  <= 1'b0;
+    end
+  end
+
+  // slot arithmetic
+  logic [2:0] released_binary, filled_binary, occupied;
+  logic       frame_waiting;
+  assign released_binary = gray_to_binary(voted.released);
+  assign filled_binary   = gray_to_binary(filled);
+  assign occupied        = filled_binary - released_binary;
+  assign frame_waiting   = writer_ready && !rx_reset && occupied != 3'd0 && occupied <= 3'(RX_SLOTS);
+
+  // The engine keeps its own S. It learns it from the open it committed, and
+  // a reset clears it at once, before the bank has seen the reset.
+  logic [31:0] live_session;
+  assign live_session = voted.session;
+
+  logic misc_busy;
+  assign misc_busy = busy && busy_slot == 2'(TX_SLOT_MISC);
+
+  // job tables
+  function automatic logic job_reads(input engine_t s, input logic [10:0] j);
+    case (s.job)
+      J_DESCRIPTOR, J_HEADER, J_CHECK, J_FETCH: return 1'b1;
+      J_ETHERNET: return j < 11'd6 || (j >= 11'd28 && j < 11'd32) || j == 11'd36 || j == 11'd37;
+      J_ARP:      return j < 11'd6 || (j >= 11'd32 && j < 11'd42);
+      J_ICMP:     return !(j >= 11'd6 && j < 11'd12) && !(j >= 11'd26 && j < 11'd30)
+                         && j != 11'd34 && j != 11'd35 && j != 11'd38;
+      default:    return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic job_writes(input engine_t s, input logic [10:0] j);
+    case (s.job)
+      J_DATA, J_OP_HEADER, J_PROTOCOL, J_ETHERNET, J_ARP: return 1'b1;
+      J_ICMP:  return j != 11'd36;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // frame offset of the byte read at step j
+  function automatic logic [10:0] job_source(input engine_t s, input logic [10:0] j);
+    case (s.job)
+      J_HEADER:     return 11'(PAYLOAD_OFFSET) + j;
+      J_CHECK,
+      J_FETCH:      return s.op_base + j;
+      J_ETHERNET:   return j < 11'd6 ? j + 11'd6 : j - 11'd2;
+      J_ARP:        return j < 11'd6 ? j + 11'd6 : j - 11'd10;
+      J_ICMP: begin
+        if (j < 11'd6)                      return j + 11'd6;
+        else if (j >= 11'd30 && j < 11'd34) return j - 11'd4;
+        else if (j >= 11'd39)               return j - 11'd1;
+        else                                return j;
+      end
+      default:      return j;
+    endcase
+  endfunction
+
+  // slot offset of the byte written at step j
+  function automatic logic [10:0] job_target(input engine_t s, input logic [10:0] j);
+    case (s.job)
+      J_DATA:      return s.op_start + 11'd8 + {s.op_word[8:0], 2'b00} + j;
+      J_OP_HEADER: return s.op_start + j;
+      J_PROTOCOL:  return 11'(PAYLOAD_OFFSET) + j;
+      J_ETHERNET: begin
+        if (j < 11'd24)       return j;
+        else if (j < 11'd32)  return j + 11'd2;
+        else if (j == 11'd32) return 11'd24;
+        else if (j == 11'd33) return 11'd25;
+        else                  return j;
+      end
+      J_ICMP: begin
+        if (j == 11'd38)      return 11'd36;
+        else if (j >= 11'd39) return j - 11'd1;
+        else                  return j;
+      end
+      default:     return j;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] pick(input logic [31:0] value, input logic [1:0] index);
+    return value[31 - 8*index -: 8];
+  endfunction
+
+  function automatic logic [7:0] mac_byte(input int index);
+    return MAC_ADDRESS[47 - 8*index -: 8];
+  endfunction
+
+  function automatic logic [15:0] ip_checksum(input logic [15:0] total, input logic [31:0] peer);
+    logic [31:0] sum;
+    sum = 32'h4500 + 32'(total) + 32'h4000 + 32'h4011
+          + 32'(IP_ADDRESS[31:16]) + 32'(IP_ADDRESS[15:0]) + 32'(peer[31:16]) + 32'(peer[15:0]);
+    return ~fold16(sum);
+  endfunction
+
+  function automatic logic [15:0] echo_checksum(input logic [15:0] request);
+    logic [15:0] inverted;
+    inverted = ~request;
+    return ~fold16({16'd0, inverted} + 32'hf7ff);
+  endfunction
+
+  function automatic logic [7:0] job_byte(input engine_t s, input logic [10:0] j);
+    logic [10:0] k;
+    logic [15:0] ip_length, udp_length, checksum;
+    logic [15:0] flags;
+    k          = job_target(s, j);
+    ip_length  = 16'(s.reply_length) - 16'd14;
+    udp_length = 16'(s.reply_length) - 16'd34;
+    case (s.job)
+      J_DATA: return pick(s.response_data, j[1:0]);
+
+      J_OP_HEADER: begin
+        case (j[2:0])
+          3'd0: return {5'd0, s.op_status};
+          3'd1: return s.op_code;
+          3'd2: return s.op_count[15:8];
+          3'd3: return s.op_count[7:0];
+          3'd4: return 8'd0;
+          default: return pick({8'd0, s.op_address}, j[1:0]);
+        endcase
+      end
+
+      J_PROTOCOL: begin
+        flags = {1'b1, 14'd0, s.is_open};
+        case (j[4:0])
+          5'd0:  return 8'd0;
+          5'd1:  return 8'd1;
+          5'd2:  return flags[15:8];
+          5'd3:  return flags[7:0];
+          5'd4, 5'd5, 5'd6, 5'd7:     return pick(s.reply_session, j[1:0]);
+          5'd8, 5'd9, 5'd10, 5'd11:   return pick(s.request_sequence, j[1:0]);
+          5'd12, 5'd13, 5'd14, 5'd15: return pick(s.request_nonce, j[1:0]);
+          5'd16: return s.request_count[15:8];
+          5'd17: return s.request_count[7:0];
+          5'd18: return 8'd0;
+          default: return s.result;
+        endcase
+      end
+
+      J_ETHERNET: begin
+        checksum = ip_checksum(ip_length, s.acc);
+        case (k)
+          11'd12: return 8'h08;
+          11'd13: return 8'h00;
+          11'd14: return 8'h45;
+          11'd16: return ip_length[15:8];
+          11'd17: return ip_length[7:0];
+          11'd20: return 8'h40;
+          11'd22: return 8'd64;
+          11'd23: return 8'd17;
+          11'd24: return checksum[15:8];
+          11'd25: return checksum[7:0];
+          11'd34: return REGISTER_PORT[15:8];
+          11'd35: return REGISTER_PORT[7:0];
+          11'd38: return udp_length[15:8];
+          11'd39: return udp_length[7:0];
+          11'd15, 11'd18, 11'd19, 11'd21, 11'd40, 11'd41: return 8'h00;
+          default: begin
+            if (k >= 11'd6 && k < 11'd12)  return mac_byte(int'(k) - 6);
+            if (k >= 11'd26 && k < 11'd30) return IP_ADDRESS[31 - 8*(int'(k) - 26) -: 8];
+            return s.acc[7:0];
+          end
+        endcase
+      end
+
+      J_ARP: begin
+        case (k)
+          11'd12: return 8'h08;
+          11'd13: return 8'h06;
+          11'd15: return 8'h01;
+          11'd16: return 8'h08;
+          11'd18: return 8'h06;
+          11'd19: return 8'h04;
+          11'd21: return 8'h02;
+          11'd14, 11'd17, 11'd20: return 8'h00;
+          default: begin
+            if (k >= 11'd6 && k < 11'd12)  return mac_byte(int'(k) - 6);
+            if (k >= 11'd22 && k < 11'd28) return mac_byte(int'(k) - 22);
+            if (k >= 11'd28 && k < 11'd32) return IP_ADDRESS[31 - 8*(int'(k) - 28) -: 8];
+            return s.acc[7:0];
+          end
+        endcase
+      end
+
+      J_ICMP: begin
+        checksum = echo_checksum(s.acc[15:0]);
+        if (j == 11'd37) return checksum[7:0];
+        if (j == 11'd38) return checksum[15:8];
+        if (k >= 11'd6 && k < 11'd12)  return mac_byte(int'(k) - 6);
+        if (k >= 11'd26 && k < 11'd30) return IP_ADDRESS[31 - 8*(int'(k) - 26) -: 8];
+        if (k == 11'd34 || k == 11'd35) return 8'h00;
+        return s.acc[7:0];
+      end
+
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  // what a finished read leaves in the state
+  function automatic engine_t job_store(input engine_t s, input logic [10:0] j);
+    engine_t     r;
+    logic [15:0] count;
+    logic [7:0]  code;
+    logic [9:0]  words;
+    logic        valid;
+    r = s;
+    case (s.job)
+      J_DESCRIPTOR: begin
+        if (j == 11'd0) r.kind   = s.acc[7:0];
+        if (j == 11'd2) r.length = s.acc[10:0];
+      end
+      J_HEADER: begin
+        if (j == 11'd1)  r.version_ok       = s.acc[15:0] == 16'd1;
+        if (j == 11'd3)  r.is_open          = s.acc[0];
+        if (j == 11'd7)  r.request_session  = s.acc;
+        if (j == 11'd11) r.request_sequence = s.acc;
+        if (j == 11'd15) r.request_nonce    = s.acc;
+        if (j == 11'd17) r.request_count    = s.acc[15:0];
+      end
+      J_CHECK: begin
+        if (j == 11'd3) begin
+          code  = s.acc[31:24];
+          count = s.acc[15:0];
+          valid = ((code == OPCODE_WRITE || code == OPCODE_READ) && count == 16'd1)
+                  || (code == OPCODE_BLOCK_READ && count >= 16'd1 && count <= 16'(MAX_READ_WORDS));
+          words = code == OPCODE_READ ? 10'd1 : (code == OPCODE_BLOCK_READ ? count[9:0] : 10'd0);
+          if (!valid || {1'b0, s.total_words} + words > 10'(MAX_READ_WORDS)) r.malformed = 1'b1;
+          else r.total_words = s.total_words + words[8:0];
+        end
+      end
+      J_FETCH: begin
+        if (j == 11'd0)  r.op_code    = s.acc[7:0];
+        if (j == 11'd3)  r.op_count   = s.acc[15:0];
+        if (j == 11'd7)  r.op_address = s.acc[23:0];
+        if (j == 11'd11) r.op_data    = s.acc;
+      end
+      default: ;
+    endcase
+    return r;
+  endfunction
+
+  function automatic engine_t start_job(input engine_t s, input job_t job,
+                                        input logic [10:0] job_end, input step_t after);
+    engine_t r;
+    r            = s;
+    r.job        = job;
+    r.j          = '0;
+    r.job_end    = job_end;
+    r.job_return = after;
+    r.waiting    = 1'b0;
+    r.step       = S_JOB_READ;
+    return r;
+  endfunction
+
+  function automatic engine_t next_byte(input engine_t s);
+    engine_t r;
+    r = s;
+    r.waiting = 1'b0;
+    if (s.j + 11'd1 == s.job_end) begin
+      r.step = s.job_return;
+    end else begin
+      r.j    = s.j + 11'd1;
+      r.step = S_JOB_READ;
+    end
+    return r;
+  endfunction
+
+  logic [10:0] words_done;
+  assign words_done = {voted.op_word, 2'b00};
+
+  // next state
+  always_comb begin
+    next = voted;
+    case (voted.step)
+      // wait for the crossing to leave reset, then end any session left open
+      S_START: begin
+        next.timer = voted.timer + 16'd1;
+        if (!access_refused)        next.step = S_CLOSE_SEND;
+        else if (voted.timer == '1) next.step = S_IDLE;
+      end
+
+      S_CLOSE_SEND: begin
+        next.timer = '0;
+        next.step  = access_refused ? S_IDLE : S_CLOSE_WAIT;
+      end
+
+      S_CLOSE_WAIT: begin
+        next.timer = voted.timer + 16'd1;
+        if (response_held || access_refused || voted.timer == '1) next.step = S_IDLE;
+      end
+
+      S_IDLE: if (frame_waiting) next = start_job(voted, J_DESCRIPTOR, 11'd3, S_DISPATCH);
+
+      S_DISPATCH: begin
+        next.malformed   = 1'b0;
+        next.total_words = '0;
+        next.result      = RESULT_OK;
+        case (voted.kind)
+          KIND_ARP:  next.step = S_ARP_WAIT;
+          KIND_ICMP: next.step = S_ICMP_WAIT;
+          KIND_UDP:  if (voted.length < 11'(HEADER_BYTES)) next.step = S_RELEASE;
+                     else next = start_job(next, J_HEADER, 11'(HEADER_BYTES), S_VALIDATE);
+          default:   next.step = S_RELEASE;
+        endcase
+      end
+
+      S_VALIDATE: begin
+        next.op_index = '0;
+        next.op_base  = 11'(PAYLOAD_OFFSET + HEADER_BYTES);
+        if (!voted.version_ok || voted.request_count > 16'(MAX_OPERATIONS)
+            || 16'(voted.length) != 16'(HEADER_BYTES) + 16'(REQUEST_OP_BYTES) * voted.request_count
+            || (voted.is_open && voted.request_session != 32'd0)) begin
+          next.result = RESULT_MALFORMED;
+          next.step   = S_SHORT_WAIT;
+        end else if (voted.request_count == 16'd0) begin
+          next.step = S_CLASSIFY;
+        end else begin
+          next = start_job(next, J_CHECK, 11'd4, S_CHECK_NEXT);
+        end
+      end
+
+      S_CHECK_NEXT: begin
+        next.op_index = voted.op_index + 7'd1;
+        next.op_base  = voted.op_base + 11'(REQUEST_OP_BYTES);
+        if (voted.malformed) begin
+          next.result = RESULT_MALFORMED;
+          next.step   = S_SHORT_WAIT;
+        end else if (16'(voted.op_index) + 16'd1 == voted.request_count) begin
+          next.step = S_CLASSIFY;
+        end else begin
+          next = start_job(next, J_CHECK, 11'd4, S_CHECK_NEXT);
+        end
+      end
+
+      // protocol rules, first match wins
+      S_CLASSIFY: begin
+        if (voted.is_open) begin
+          if (live_session != 32'd0 && voted.request_nonce == voted.open_nonce
+              && voted.request_sequence == voted.last_sequence)
+            next.step = S_POST_CACHE;
+          else
+            next.step = S_OPEN_SEND;
+        end else if (voted.request_session != live_session || live_session == 32'd0) begin
+          next.result = RESULT_NO_SESSION;
+          next.step   = S_SHORT_WAIT;
+        end else if (voted.request_sequence == voted.last_sequence) begin
+          next.step = S_POST_CACHE;
+        end else if (voted.request_sequence < voted.last_sequence) begin
+          next.result = RESULT_STALE;
+          next.step   = S_SHORT_WAIT;
+        end else begin
+          next.step = S_EXEC_BEGIN;
+        end
+      end
+
+      S_OPEN_SEND: begin
+        next.timer = '0;
+        next.step  = access_refused ? S_RELEASE : S_OPEN_WAIT;
+      end
+
+      S_OPEN_WAIT: begin
+        next.timer = voted.timer + 16'd1;
+        if (response_held) begin
+          if (response_value.status != STATUS_DONE) begin
+            next.step = S_RELEASE;
+          end else begin
+            next.reply_session = response_value.data;
+            next.step          = S_EXEC_BEGIN;
+          end
+        end else if (access_refused || voted.timer == '1) begin
+          next.step = S_RELEASE;
+        end
+      end
+
+      S_EXEC_BEGIN: begin
+        if (!voted.is_open) next.reply_session = voted.request_session;
+        next.reply_slot   = {1'b0, ~voted.cache_select};
+        next.reply_offset = 11'(PAYLOAD_OFFSET + HEADER_BYTES);
+        next.op_index     = '0;
+        next.op_base      = 11'(PAYLOAD_OFFSET + HEADER_BYTES);
+        if (voted.request_count == 16'd0) next.step = S_FINISH;
+        else next = start_job(next, J_FETCH, 11'(REQUEST_OP_BYTES), S_OP_DECIDE);
+      end
+
+      S_OP_DECIDE: begin
+        next.op_start = voted.reply_offset;
+        next.op_word  = '0;
+        if (voted.is_open) begin
+          next.op_status = STATUS_REFUSED;
+          next.step      = S_OP_HEADER;
+        end else begin
+          next.op_status = STATUS_DONE;
+          next.step      = S_ACCESS_SEND;
+        end
+      end
+
+      S_ACCESS_SEND: begin
+        next.timer = '0;
+        if (access_refused) begin
+          next.op_status = STATUS_NOT_READY;
+          next.step      = S_OP_HEADER;
+        end else begin
+          next.step = S_ACCESS_WAIT;
+        end
+      end
+
+      S_ACCESS_WAIT: begin
+        next.timer = voted.timer + 16'd1;
+        if (response_held) begin
+          if (response_value.status != STATUS_DONE) begin
+            next.op_status = response_value.status;
+            next.step      = S_OP_HEADER;
+          end else if (voted.op_code == OPCODE_WRITE) begin
+            next.step = S_OP_HEADER;
+          end else begin
+            next.response_data = response_value.data;
+            next = start_job(next, J_DATA, 11'd4, S_WORD_NEXT);
+          end
+        end else if (access_refused || voted.timer == '1) begin
+          next.op_status = STATUS_NOT_READY;
+          next.step      = S_OP_HEADER;
+        end
+      end
+
+      S_WORD_NEXT: begin
+        next.op_word = voted.op_word + 9'd1;
+        if (voted.op_code != OPCODE_BLOCK_READ || 16'(voted.op_word) + 16'd1 == voted.op_count)
+          next.step = S_OP_HEADER;
+        else
+          next.step = S_ACCESS_SEND;
+      end
+
+      S_OP_HEADER: next = start_job(voted, J_OP_HEADER, 11'(REPLY_OP_BYTES), S_OP_NEXT);
+
+      S_OP_NEXT: begin
+        next.reply_offset = voted.op_start + 11'(REPLY_OP_BYTES)
+                            + ((voted.op_status == STATUS_DONE && voted.op_code != OPCODE_WRITE)
+                               ? words_done : 11'd0);
+        next.op_index = voted.op_index + 7'd1;
+        next.op_base  = voted.op_base + 11'(REQUEST_OP_BYTES);
+        if (16'(voted.op_index) + 16'd1 == voted.request_count) next.step = S_FINISH;
+        else next = start_job(next, J_FETCH, 11'(REQUEST_OP_BYTES), S_OP_DECIDE);
+      end
+
+      S_FINISH: begin
+        next.reply_length = voted.reply_offset;
+        next.result       = RESULT_OK;
+        next = start_job(next, J_PROTOCOL, 11'(HEADER_BYTES), S_FINISH_ETH);
+      end
+
+      S_FINISH_ETH: next = start_job(voted, J_ETHERNET, 11'(PAYLOAD_OFFSET), S_COMMIT);
+
+      // The only stall of the pipeline. It waits for any reply in progress, not only
+      // the cache, because a swap under a reply still in its gap rewrites it.
+      S_COMMIT: begin
+        if (!busy) begin
+          next.cache_select  = ~voted.cache_select;
+          next.cache_length  = voted.reply_length;
+          next.last_sequence = voted.request_sequence;
+          if (voted.is_open) begin
+            next.open_nonce = voted.request_nonce;
+            next.session    = voted.reply_session;
+          end
+          next.step = S_POST_CACHE;
+        end
+      end
+
+      S_POST_CACHE: begin
+        next.reply_slot   = {1'b0, voted.cache_select};
+        next.reply_length = voted.cache_length;
+        next.step         = S_POST_IDLE;
+      end
+
+      S_SHORT_WAIT: if (!misc_busy) begin
+        next.reply_slot    = 2'(TX_SLOT_MISC);
+        next.reply_session = voted.request_session;
+        next.reply_length  = 11'(PAYLOAD_OFFSET + HEADER_BYTES);
+        next = start_job(next, J_PROTOCOL, 11'(HEADER_BYTES), S_SHORT_ETH);
+      end
+
+      S_SHORT_ETH: next = start_job(voted, J_ETHERNET, 11'(PAYLOAD_OFFSET), S_POST_IDLE);
+
+      S_ARP_WAIT: if (!misc_busy) begin
+        next.reply_slot   = 2'(TX_SLOT_MISC);
+        next.reply_length = 11'(PAYLOAD_OFFSET);
+        next = start_job(next, J_ARP, 11'(PAYLOAD_OFFSET), S_POST_IDLE);
+      end
+
+      S_ICMP_WAIT: if (!misc_busy) begin
+        next.reply_slot   = 2'(TX_SLOT_MISC);
+        next.reply_length = voted.length + 11'd14;
+        next = start_job(next, J_ICMP, voted.length + 11'd15, S_POST_IDLE);
+      end
+
+      S_POST_IDLE: if (!busy) next.step = S_POST;
+
+      S_POST: if (busy) next.step = S_RELEASE;
+
+      S_RELEASE: begin
+        next.released = gray_next(voted.released);
+        next.step     = S_IDLE;
+      end
+
+      // one byte of a job: read into acc, then write
+      S_JOB_READ: begin
+        if (!job_reads(voted, voted.j)) begin
+          next.step = S_JOB_WRITE;
+        end else if (!voted.waiting) begin
+          if (rx_ready) begin
+            next.acc     = {voted.acc[23:0], rx_result};
+            next.waiting = 1'b1;
+          end
+        end else if (!rx_ready) begin
+          next         = job_store(voted, voted.j);
+          next.waiting = 1'b0;
+          next.step    = S_JOB_WRITE;
+        end
+      end
+
+      S_JOB_WRITE: begin
+        if (!job_writes(voted, voted.j)) begin
+          next = next_byte(voted);
+        end else if (!voted.waiting) begin
+          if (tx_ready) next.waiting = 1'b1;
+        end else if (!tx_ready) begin
+          next = next_byte(voted);
+        end
+      end
+
+      default: next.step = S_IDLE;
+    endcase
+  end
+
+  // outputs from this copy's own state
+  logic [2:0] own_released;
+  assign own_released = gray_to_binary(state.released);
+
+  always_comb begin
+    rx_request = state.step == S_JOB_READ && job_reads(state, state.j) && !state.waiting;
+    rx_address = (RX_ADDRESS_BITS'(own_released[1:0]) << 10)
+                 + (state.job == J_DESCRIPTOR ? RX_ADDRESS_BITS'(state.j)
+                    : RX_ADDRESS_BITS'(RX_FRAME_OFFSET) + RX_ADDRESS_BITS'(job_source(state, state.j)));
+
+    tx_request = state.step == S_JOB_WRITE && job_writes(state, state.j) && !state.waiting;
+    tx_address = (TX_ADDRESS_BITS'(state.reply_slot) << 11) + TX_ADDRESS_BITS'(job_target(state, state.j));
+    tx_data    = job_byte(state, state.j);
+
+    post        = state.step == S_POST;
+    post_slot   = state.reply_slot;
+    post_length = state.reply_length;
+
+    access = phase && state.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND} && !access_refused;
+    access_request.kind    = state.step == S_OPEN_SEND  ? ACCESS_OPEN
+                           : state.step == S_CLOSE_SEND ? ACCESS_CLOSE
+                           : state.op_code == OPCODE_WRITE ? ACCESS_WRITE : ACCESS_READ;
+    access_request.address = state.op_address + 24'(state.op_word);
+    access_request.data    = state.op_data;
+  end
+
+  // sweep ownership: occupied receive slots, build and misc transmit slots
+  logic [2:0] own_filled, own_occupied;
+  assign own_filled   = gray_to_binary(filled);
+  assign own_occupied = own_filled - own_released;
+
+  always_comb begin
+    for (int s = 0; s < RX_SLOTS; s++)
+      rx_owned[s] = ((3'(s) - own_released) & 3'(RX_SLOTS - 1)) < own_occupied
+                    && own_occupied <= 3'(RX_SLOTS) && writer_ready && !rx_reset;
+    tx_owned    = 4'b0100 | (state.cache_select ? 4'b0001 : 4'b0010);
+    cache_owned = state.cache_select ? 4'b0010 : 4'b0001;
+  end
+
+endmodule

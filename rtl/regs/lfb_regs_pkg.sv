@@ -1,0 +1,73 @@
+// Register map and the bank's interface types
+package lfb_regs_pkg;
+  import lfb_pkg::*;
+  import lfb_eth_pkg::*;
+  import lfb_timing_pkg::timing_status_t;
+
+  localparam logic [31:0] ID_VALUE = 32'h4c464231;
+
+  // control and status registers
+  localparam logic [23:0] REG_ID                 = 24'h000000;
+  localparam logic [23:0] REG_STATUS             = 24'h000001;
+  localparam logic [23:0] REG_MUTE_CAUSE         = 24'h000002;
+  localparam logic [23:0] REG_MUTE_COUNT         = 24'h000003;
+  localparam logic [23:0] REG_ARM                = 24'h000004;
+  localparam logic [23:0] REG_MUTE               = 24'h000005;
+  localparam logic [23:0] REG_SWAP               = 24'h000006;
+  localparam logic [23:0] REG_COARSE_TRIM        = 24'h000007;
+  localparam logic [23:0] REG_FINE_TRIM          = 24'h000008;
+  localparam logic [23:0] REG_FIDUCIAL_BUCKET    = 24'h000009;
+  localparam logic [23:0] REG_CORRECTED_COUNT    = 24'h00000a;
+  localparam logic [23:0] REG_DOUBLE_ERROR_COUNT = 24'h00000b;
+  localparam logic [23:0] REG_REFUSED_COUNT      = 24'h00000c;
+  localparam logic [23:0] REG_SESSION            = 24'h00000d;
+  localparam logic [23:0] REG_RF_LOSS_COUNT      = 24'h00000e;
+  localparam logic [23:0] REG_SCRATCH            = 24'h00000f;
+
+  // last indices of a coefficient bank
+  localparam logic [7:0] COEFF_GATE_FIRST = 8'h39;
+  localparam logic [7:0] COEFF_GATE_LAST  = 8'h3a;
+
+  // state of one bank copy: configuration (power-on reset) and the operation in hand
+  typedef struct packed {
+    logic [31:0]      scratch;
+    timing_config_t   timing;
+    coeff_set_t [1:0] coeff;
+    logic [31:0]      session;
+    logic [31:0]      session_counter;
+    logic [31:0]      refused_count;
+  } bank_config_t;
+
+  typedef enum logic [1:0] {
+    WAIT_NONE   = 2'd0,
+    WAIT_TABLE  = 2'd1
+  } bank_wait_t;
+
+  typedef struct packed {
+    bank_wait_t       waiting;
+    logic             respond;
+    logic             issue_table;
+    logic             swap_request;
+    logic             arm_request;
+    logic             mute_request;
+    logic [3:0]       swap_hold;
+    logic [15:0]      arm_count;
+    access_response_t response;
+    table_request_t   table_request;
+  } bank_op_t;
+
+  typedef struct packed {
+    logic            access_strobe;
+    access_request_t access_request;
+    logic            eth_tx_reset;
+    timing_status_t  timing;
+    logic            lo_pll_locked;
+    logic [31:0]     corrected_count;
+    logic [31:0]     double_count;
+    logic [31:0]     rf_loss_count;
+    logic            table_ready;
+    logic            table_strobe;
+    table_response_t table_response;
+  } bank_inputs_t;
+
+endpackage

@@ -1,0 +1,1019 @@
+// Testbench of the register path and register bank
+`timescale 1ns/1ps
+
+module tb_register_path;
+  import lfb_pkg::*;
+  import lfb_eth_pkg::*;
+  import lfb_regs_pkg::*;
+  import lfb_timing_pkg::timing_status_t;
+
+  typedef byte unsigned bytes_t[$];
+
+  localparam logic [47:0] UNIT_MAC  = 48'h02_4c_46_42_00_01;
+  localparam logic [31:0] UNIT_IP   = 32'h0a_00_00_32;
+  localparam logic [47:0] HOST_MAC  = 48'h02_00_00_00_00_99;
+  localparam logic [31:0] HOST_IP   = 32'h0a_00_00_01;
+  localparam logic [15:0] HOST_PORT = 16'd40000;
+  localparam logic [15:0] UNIT_PORT = 16'h4c46;
+
+  // clocks, the PHY clock slightly off the local one
+  logic clk_eth_tx = 0, rgmii_rxc = 0, clk_control = 0, clk_bunch = 0;
+  always #4.000 clk_eth_tx  = ~clk_eth_tx;
+  always #4.002 rgmii_rxc   = ~rgmii_rxc;
+  always #10.0  clk_control = ~clk_control;
+  always #5.0   clk_bunch   = ~clk_bunch;
+
+  logic eth_tx_reset = 1, eth_rx_reset = 1, control_reset = 1, power_on_reset = 1, bunch_reset = 1;
+
+  // unit under test
+  logic [3:0] rgmii_rxd = '0, rgmii_txd;
+  logic       rgmii_rx_ctl = 0, rgmii_txc, rgmii_tx_ctl, mdc;
+  wire        mdio;
+
+  logic                access_strobe, access_ready;
+  access_request_t     access_request;
+  logic [2:0]          access_done_copies;
+  access_response_t    access_response;
+  logic [2:0][31:0]    session_copies;
+  logic [2:0]          rx_ded_copies, tx_ded_copies;
+  logic                rx_corrected, tx_corrected;
+
+  lfb_register_path #(.MAC_ADDRESS(UNIT_MAC), .IP_ADDRESS(UNIT_IP)) path (
+    .clk_eth_tx, .eth_tx_reset, .rgmii_rxc, .eth_rx_reset, .clk_control, .control_reset,
+    .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .mdc, .mdio,
+    .access_strobe, .access_request, .access_ready, .access_done_copies, .access_response,
+    .rx_ded_copies, .rx_corrected, .tx_ded_copies, .tx_corrected
+  );
+
+  coeff_set_t [1:0]      coeff_a, coeff_b, coeff_c;
+  timing_config_t [2:0]  timing_config_copies;
+  logic [2:0]            swap_request_copies, arm_request_copies, host_mute_request_copies;
+  logic [2:0][15:0]      arm_count_copies;
+  timing_status_t        timing_status = '0;
+  logic                  table_request_strobe;
+  table_request_t        table_request;
+  logic [2:0][2:0]       table_done_copies = '0;
+  table_response_t [2:0] table_responses = '0;
+
+  lfb_register_bank bank (
+    .clk_control, .control_reset, .power_on_reset, .clk_bunch, .bunch_reset, .eth_tx_reset,
+    .access_strobe, .access_request, .access_done_copies, .access_response, .session_copies,
+    .coeff_a, .coeff_b, .coeff_c, .timing_config_copies,
+    .swap_request_copies, .arm_request_copies, .arm_count_copies, .host_mute_request_copies,
+    .timing_status_copies({3{timing_status}}),
+    .table_request_strobe, .table_request, .table_done_copies, .table_responses,
+    .lo_pll_locked_copies(3'b111), .corrected_count_copies('0),
+    .double_error_count_copies('0), .rf_loss_count_copies('0)
+  );
+
+  // stand-in for the timing unit, on the control side
+  int swap_timer = 0;
+
+  always @(posedge clk_control) begin
+    if (arm_request_copies[0] && timing_status.ready && arm_count_copies[0] == timing_status.mute_count) begin
+      timing_status.armed <= 1'b1;
+      timing_status.muted <= 1'b0;
+    end
+    if (host_mute_request_copies[0]) begin
+      timing_status.muted      <= 1'b1;
+      timing_status.armed      <= 1'b0;
+      timing_status.mute_count <= timing_status.mute_count + 1'b1;
+    end
+    if (swap_request_copies[0]) begin
+      timing_status.swap_pending <= 1'b1;
+      swap_timer                 <= 100;
+    end else if (swap_timer > 0) begin
+      swap_timer <= swap_timer - 1;
+      if (swap_timer == 1) begin
+        timing_status.swap_pending <= 1'b0;
+        timing_status.active_bank  <= ~timing_status.active_bank;
+      end
+    end
+  end
+
+  // stand-in for the tables, on the bunch side
+  logic [31:0] table_memory [3][2][1000];
+
+  always @(posedge clk_bunch) begin
+    table_done_copies <= '0;
+    if (table_request_strobe) begin
+      table_done_copies[table_request.table_id] <= 3'b111;
+      table_responses[table_request.table_id].status <= TABLE_OK;
+      table_responses[table_request.table_id].data <= table_request.write ? 32'd0
+        : table_memory[table_request.table_id][table_request.bank][table_request.address];
+      if (table_request.write)
+        table_memory[table_request.table_id][table_request.bank][table_request.address]
+          <= table_request.data;
+    end
+  end
+
+  int access_count = 0;
+  always @(posedge clk_control)
+    if (access_strobe && access_request.kind inside {ACCESS_WRITE, ACCESS_READ}) access_count++;
+
+  // idle time of the scrub checks, +idle_us=11000 for the full 10 ms case
+  int idle_us = 200;
+  initial void'($value$plusargs("idle_us=%d", idle_us));
+
+  // results
+  int passed = 0, failed = 0;
+
+  task automatic check(input bit condition, input string name);
+    if (condition) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // frame helpers
+  function automatic logic [31:0] crc32(input bytes_t data);
+    logic [31:0] crc = 32'hffffffff;
+    foreach (data[i]) begin
+      crc ^= 32'(data[i]);
+      for (int k = 0; k < 8; k++) crc = crc[0] ? (crc >> 1) ^ 32'hedb88320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  function automatic logic [15:0] ones_sum(input bytes_t data, input logic [31:0] start);
+    logic [31:0] sum = start;
+    for (int i = 0; i < data.size(); i += 2)
+      sum += {data[i], (i + 1 < data.size()) ? data[i+1] : 8'h00};
+    while (sum[31:16] != 0) sum = sum[15:0] + sum[31:16];
+    return sum[15:0];
+  endfunction
+
+  function automatic void put16(ref bytes_t q, input logic [15:0] v);
+    q.push_back(v[15:8]); q.push_back(v[7:0]);
+  endfunction
+
+  function automatic void put32(ref bytes_t q, input logic [31:0] v);
+    put16(q, v[31:16]); put16(q, v[15:0]);
+  endfunction
+
+  function automatic void put48(ref bytes_t q, input logic [47:0] v);
+    put16(q, v[47:32]); put32(q, v[31:0]);
+  endfunction
+
+  function automatic bytes_t with_fcs(input bytes_t frame);
+    bytes_t result = frame;
+    logic [31:0] fcs;
+    while (result.size() < 60) result.push_back(8'h00);
+    fcs = crc32(result);
+    for (int i = 0; i < 4; i++) result.push_back(fcs[8*i +: 8]);
+    return result;
+  endfunction
+
+  function automatic bytes_t ipv4_frame(input logic [7:0] protocol, input bytes_t body,
+                                        input logic [31:0] destination = UNIT_IP);
+    bytes_t f, header;
+    logic [15:0] checksum;
+    put48(f, UNIT_MAC); put48(f, HOST_MAC); put16(f, 16'h0800);
+    header.push_back(8'h45); header.push_back(8'h00); put16(header, 16'(20 + body.size()));
+    put16(header, 16'h1234); put16(header, 16'h4000);
+    header.push_back(8'd64); header.push_back(protocol); put16(header, 16'h0000);
+    put32(header, HOST_IP); put32(header, destination);
+    checksum = ~ones_sum(header, 0);
+    header[10] = checksum[15:8];
+    header[11] = checksum[7:0];
+    f = {f, header, body};
+    return f;
+  endfunction
+
+  function automatic bytes_t udp_frame(input bytes_t payload, input bit with_checksum = 1,
+                                       input bit corrupt_checksum = 0);
+    bytes_t u, pseudo;
+    logic [15:0] checksum;
+    put16(u, HOST_PORT); put16(u, UNIT_PORT); put16(u, 16'(8 + payload.size())); put16(u, 16'h0000);
+    u = {u, payload};
+    if (with_checksum) begin
+      put32(pseudo, HOST_IP); put32(pseudo, UNIT_IP); put16(pseudo, 16'd17);
+      put16(pseudo, 16'(u.size()));
+      pseudo = {pseudo, u};
+      checksum = ~ones_sum(pseudo, 0);
+      if (checksum == 16'h0000) checksum = 16'hffff;
+      if (corrupt_checksum) checksum ^= 16'h0100;
+      u[6] = checksum[15:8];
+      u[7] = checksum[7:0];
+    end
+    return with_fcs(ipv4_frame(8'd17, u));
+  endfunction
+
+  // PHY side: drive a frame into the unit, DDR nibbles centred on the clock edges
+  task automatic phy_send(input bytes_t frame);
+    bytes_t wire_bytes;
+    for (int i = 0; i < 7; i++) wire_bytes.push_back(8'h55);
+    wire_bytes.push_back(8'hd5);
+    wire_bytes = {wire_bytes, frame};
+    foreach (wire_bytes[i]) begin
+      @(negedge rgmii_rxc); #1;
+      rgmii_rxd    = wire_bytes[i][3:0];
+      rgmii_rx_ctl = 1'b1;
+      @(posedge rgmii_rxc); #1;
+      rgmii_rxd    = wire_bytes[i][7:4];
+    end
+    @(negedge rgmii_rxc); #1;
+    rgmii_rx_ctl = 1'b0;
+    rgmii_rxd    = '0;
+    repeat (12) @(posedge rgmii_rxc);
+  endtask
+
+  // PHY side: collect frames from the unit
+  bytes_t received[$];
+  int     bad_received = 0;
+
+  initial begin
+    bytes_t current;
+    logic [3:0] low;
+    logic       valid;
+    forever begin
+      @(posedge clk_eth_tx); #2;
+      low   = rgmii_txd;
+      valid = rgmii_tx_ctl;
+      #4;
+      if (valid) current.push_back({rgmii_txd, low});
+      else if (current.size() > 0) begin
+        bytes_t frame;
+        int start = -1;
+        for (int i = 0; i < current.size(); i++) if (current[i] == 8'hd5) begin start = i; break; end
+        if (start == 7) begin
+          frame = current[start+1:$];
+          if (frame.size() >= 64 && crc32(frame[0:$-4]) ==
+              {frame[$], frame[$-1], frame[$-2], frame[$-3]})
+            received.push_back(frame[0:$-4]);
+          else bad_received++;
+        end else bad_received++;
+        current = {};
+      end
+    end
+  end
+
+  task automatic wait_frame(output bytes_t frame, output bit got, input int timeout_us = 300);
+    got = 0;
+    for (int t = 0; t < timeout_us * 10; t++) begin
+      if (received.size() > 0) begin
+        frame = received.pop_front();
+        got = 1;
+        return;
+      end
+      #100;
+    end
+  endtask
+
+  // register protocol, host side
+  typedef struct {
+    logic [7:0]  opcode;
+    logic [15:0] count;
+    logic [23:0] address;
+    logic [31:0] data;
+  } op_t;
+
+  typedef struct {
+    bit          valid;
+    logic [15:0] flags;
+    logic [31:0] session;
+    logic [31:0] sequence_number;
+    logic [31:0] nonce;
+    logic [15:0] op_count;
+    logic [15:0] result;
+    logic [7:0]  status[$];
+    logic [31:0] words[$];
+    bytes_t      raw;
+  } reply_t;
+
+  function automatic bytes_t datagram(input bit open, input logic [31:0] session,
+                                      input logic [31:0] sequence_number, input logic [31:0] nonce,
+                                      input op_t ops[$]);
+    bytes_t d;
+    put16(d, 16'd1); put16(d, {15'd0, open}); put32(d, session); put32(d, sequence_number);
+    put32(d, nonce); put16(d, 16'(ops.size())); put16(d, 16'd0);
+    foreach (ops[i]) begin
+      d.push_back(ops[i].opcode); d.push_back(8'd0); put16(d, ops[i].count);
+      put32(d, {8'd0, ops[i].address}); put32(d, ops[i].data);
+    end
+    return d;
+  endfunction
+
+  function automatic reply_t parse_reply(input bytes_t f, input op_t ops[$]);
+    reply_t r;
+    int p;
+    r.valid = 0;
+    r.raw   = f;
+    if (f.size() < 62 || {f[12], f[13]} != 16'h0800 || f[23] != 8'd17) return r;
+    if ({f[0], f[1], f[2], f[3], f[4], f[5]} != HOST_MAC) return r;
+    if ({f[36], f[37]} != HOST_PORT || {f[34], f[35]} != UNIT_PORT) return r;
+    if (ones_sum(f[14:33], 0) != 16'hffff) return r;
+    p = 42;
+    r.flags    = {f[p+2], f[p+3]};
+    r.session  = {f[p+4], f[p+5], f[p+6], f[p+7]};
+    r.sequence_number = {f[p+8], f[p+9], f[p+10], f[p+11]};
+    r.nonce    = {f[p+12], f[p+13], f[p+14], f[p+15]};
+    r.op_count = {f[p+16], f[p+17]};
+    r.result   = {f[p+18], f[p+19]};
+    p += 20;
+    if (r.result == 0) begin
+      foreach (ops[i]) begin
+        int words;
+        if (p + 8 > f.size()) return r;
+        r.status.push_back(f[p]);
+        words = (f[p] == 0 && ops[i].opcode != 8'd1) ? int'(ops[i].count) : 0;
+        p += 8;
+        for (int w = 0; w < words; w++) begin
+          r.words.push_back({f[p], f[p+1], f[p+2], f[p+3]});
+          p += 4;
+        end
+      end
+    end
+    r.valid = 1;
+    return r;
+  endfunction
+
+  task automatic transact(input bit open, input logic [31:0] session, input logic [31:0] sequence_number,
+                          input logic [31:0] nonce, input op_t ops[$], output reply_t reply);
+    bytes_t f;
+    bit got;
+    phy_send(udp_frame(datagram(open, session, sequence_number, nonce, ops)));
+    wait_frame(f, got);
+    if (!got) begin
+      reply.valid = 0;
+      reply.raw   = {};
+    end
+    else reply = parse_reply(f, ops);
+  endtask
+
+  function automatic op_t write_op(input logic [23:0] address, input logic [31:0] data);
+    op_t o;
+    o.opcode = 8'd1; o.count = 16'd1; o.address = address; o.data = data;
+    return o;
+  endfunction
+
+  function automatic op_t read_op(input logic [23:0] address);
+    op_t o;
+    o.opcode = 8'd2; o.count = 16'd1; o.address = address; o.data = 0;
+    return o;
+  endfunction
+
+  function automatic op_t block_op(input logic [23:0] address, input logic [15:0] count);
+    op_t o;
+    o.opcode = 8'd3; o.count = count; o.address = address; o.data = 0;
+    return o;
+  endfunction
+
+  // decoding of a stored receive-buffer word, independent of the RTL
+  function automatic bit codeword_clean(input logic [12:0] code);
+    int syndrome = 0;
+    int position = 0, data_index = 0;
+    logic [12:0] expanded;
+    for (int p = 1; p <= 12; p++) begin
+      logic bit_value;
+      if ((p & (p - 1)) == 0) begin
+        int check_index = $clog2(p);
+        bit_value = code[8 + check_index];
+      end else begin
+        bit_value = code[data_index];
+        data_index++;
+      end
+      if (bit_value) syndrome ^= p;
+    end
+    return syndrome == 0 && ^code == 1'b0;
+  endfunction
+
+  task automatic dump(input reply_t r);
+    $write("  reply valid %0d result %0d status", r.valid, r.result);
+    foreach (r.status[i]) $write(" %0d", r.status[i]);
+    $write(" words");
+    foreach (r.words[i]) $write(" %0h", r.words[i]);
+    $display("");
+  endtask
+
+  // scenario state
+  reply_t      reply;
+  op_t         ops[$];
+  bytes_t      frame, first_reply;
+  bit          got;
+  logic [31:0] session, old_session;
+  int          accesses_before;
+
+  // a failed check on a reply also prints the reply
+  task automatic check_reply(input bit condition, input string name);
+    if (!condition) dump(reply);
+    check(condition, name);
+  endtask
+
+  // reset drivers, started by events so that the scenarios need no fork
+  event eth_tx_pulse, eth_tx_release, eth_rx_pulse, eth_rx_release, control_pulse, control_release;
+
+  initial forever begin
+    @(eth_tx_pulse);
+    #3us;
+    eth_tx_reset = 1;
+    #200ns;
+    @(posedge clk_eth_tx);
+    eth_tx_reset = 0;
+  end
+
+  initial forever begin
+    @(eth_tx_release);
+    @(posedge clk_eth_tx);
+    eth_tx_reset = 0;
+  end
+
+  initial forever begin
+    @(eth_rx_pulse);
+    #2us;
+    eth_rx_reset = 1;
+    #500ns;
+    @(posedge rgmii_rxc);
+    eth_rx_reset = 0;
+  end
+
+  initial forever begin
+    @(eth_rx_release);
+    @(posedge rgmii_rxc);
+    eth_rx_reset = 0;
+  end
+
+  initial forever begin
+    @(control_pulse);
+    #6us;
+    control_reset = 1;
+    #300ns;
+    @(posedge clk_control);
+    control_reset = 0;
+  end
+
+  // release the control reset when the engine reaches its eleventh operation
+  initial forever begin
+    @(control_release);
+    wait (path.engine.state[0].step == lfb_engine_pkg::S_ACCESS_SEND
+          && path.engine.state[0].op_index == 7'd10);
+    @(posedge clk_control);
+    control_reset = 0;
+  end
+
+  task automatic test_eth_tx_reset();
+    // eth_tx reset alone in the middle of a request
+    ops = {block_op(24'h011000, 16'd200)};
+    -> eth_tx_pulse;
+    phy_send(udp_frame(datagram(0, session, 3, 0, ops)));
+    #100us;
+    received = {};
+
+    // A request whose first byte arrives in the first cycle after the reset ends
+    // may be dropped while the receive side resynchronizes, but it never executes.
+    ops = {write_op(REG_SCRATCH, 32'h0bad)};
+    eth_tx_reset = 1;
+    #1us;
+    accesses_before = access_count;
+    -> eth_tx_release;
+    transact(0, session, 4, 0, ops, reply);
+    check_reply((!reply.valid || reply.result == RESULT_NO_SESSION) && access_count == accesses_before,
+          "eth_tx_reset_first_cycle_access");
+    transact(0, session, 5, 0, ops, reply);
+    check_reply(reply.valid && reply.result == RESULT_NO_SESSION, "eth_tx_reset_ends_session");
+    ops = {};
+    transact(1, 0, 1, 32'h3333, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && reply.session != 0 && reply.session != session,
+          "eth_tx_reset_reopen");
+    session = reply.session;
+    ops = {read_op(REG_SESSION), read_op(REG_SCRATCH)};
+    transact(0, session, 2, 0, ops, reply);
+    check_reply(reply.valid && reply.words.size() == 2 && reply.words[0] == session
+          && reply.words[1] != 32'h0bad, "eth_tx_reset_session_register");
+  endtask
+
+  task automatic test_eth_rx_reset();
+    // eth_rx reset alone while a request executes: the request already received completes
+    ops = {block_op(24'h011000, 16'd200)};
+    -> eth_rx_pulse;
+    transact(0, session, 102, 0, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && reply.words.size() == 200
+          && reply.words[3] == 32'h12345678, "eth_rx_reset_request_completes");
+    ops = {write_op(REG_SCRATCH, 32'h0103)};
+    eth_rx_reset = 1;
+    #1us;
+    -> eth_rx_release;
+    transact(0, session, 103, 0, ops, reply);
+    if (!reply.valid) transact(0, session, 103, 0, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && reply.status[0] == 0, "eth_rx_reset_first_cycle_access");
+  endtask
+
+  task automatic test_control_reset();
+    // control reset alone in the middle of a block read, configuration kept
+    ops = {block_op(24'h011000, 16'd200)};
+    -> control_pulse;
+    transact(0, session, 104, 0, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && reply.status.size() == 1
+          && reply.status[0] == STATUS_NOT_READY, "control_reset_not_ready");
+
+    // Reads sent while the control domain is in reset, released while they run: the
+    // first operations see NOT_READY, every later one reads the kept value.
+    ops = {};
+    for (int i = 0; i < 40; i++) ops.push_back(read_op(REG_SCRATCH));
+    control_reset = 1;
+    -> control_release;
+    transact(0, session, 105, 0, ops, reply);
+    begin
+      int not_ready = 0, done = 0, order_broken = 0, word = 0;
+      if (reply.valid) foreach (reply.status[i]) begin
+        if (reply.status[i] == STATUS_NOT_READY) begin
+          not_ready++;
+          if (done != 0) order_broken++;
+        end else if (reply.status[i] == 0 && reply.words[word] == 32'h0103) begin
+          done++;
+          word++;
+        end else order_broken++;
+      end
+      check_reply(reply.valid && reply.status.size() == 40 && not_ready >= 10 && done > 0
+            && order_broken == 0, "control_reset_first_cycle_access");
+    end
+  endtask
+
+
+  // protocol cases from the model check, each run from power-on
+  task automatic power_on();
+    power_on_reset = 1;
+    control_reset  = 1;
+    bunch_reset    = 1;
+    eth_rx_reset   = 1;
+    eth_tx_reset   = 1;
+    @(posedge clk_control);
+    timing_status.mute_count   = '0;
+    timing_status.muted        = 1'b0;
+    timing_status.armed        = 1'b0;
+    timing_status.swap_pending = 1'b0;
+    #200ns;
+    power_on_reset = 0;
+    control_reset  = 0;
+    #50ns;
+    bunch_reset  = 0;
+    eth_rx_reset = 0;
+    eth_tx_reset = 0;
+    #5us;
+    received = {};
+  endtask
+
+  function automatic void split(input string line, ref string tokens[$]);
+    string word = "";
+    tokens = {};
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == " " || line[i] == "\n" || line[i] == "\t" || line[i] == "\r") begin
+        if (word.len() > 0) tokens.push_back(word);
+        word = "";
+      end else word = {word, string'(line[i])};
+    end
+    if (word.len() > 0) tokens.push_back(word);
+  endfunction
+
+  function automatic string field(input string tokens[$], input string key);
+    foreach (tokens[i])
+      if (tokens[i].len() > key.len() && tokens[i].substr(0, key.len()) == {key, "="})
+        return tokens[i].substr(key.len() + 1, tokens[i].len() - 1);
+    return "";
+  endfunction
+
+  function automatic int number(input string text);
+    int value = 0;
+    if (text.len() > 2 && text.substr(0, 1) == "0x") void'($sscanf(text.substr(2, text.len() - 1), "%h", value));
+    else void'($sscanf(text, "%d", value));
+    return value;
+  endfunction
+
+  function automatic bit case_ops(input string text, ref op_t result[$]);
+    result = {};
+    if (text == "none") return 1;
+    if (text == "read:MUTE_COUNT") begin
+      result.push_back(read_op(REG_MUTE_COUNT));
+      return 1;
+    end
+    if (text.len() > 14 && text.substr(0, 13) == "write:SCRATCH:") begin
+      result.push_back(write_op(REG_SCRATCH, number(text.substr(14, text.len() - 1))));
+      return 1;
+    end
+    if (text.len() > 10 && text.substr(0, 9) == "write:ARM:") begin
+      result.push_back(write_op(REG_ARM, number(text.substr(10, text.len() - 1))));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  typedef struct {
+    bit          open;
+    logic [31:0] session;
+    logic [31:0] sequence_number;
+    logic [31:0] nonce;
+    string       ops;
+    string       wanted;
+  } case_datagram_t;
+
+  function automatic bit reply_matches(input reply_t r, input string wanted,
+                                       ref bytes_t labelled[string]);
+    bytes_t payload;
+    // a byte copy is compared whole, since it need not parse as an answer to this request
+    if (r.raw.size() < 62) return 0;
+    payload = r.raw[42:$];
+    if (wanted.len() > 5 && wanted.substr(0, 4) == "copy:")
+      return labelled.exists(wanted.substr(5, wanted.len() - 1))
+             && labelled[wanted.substr(5, wanted.len() - 1)] == payload;
+    if (!r.valid) return 0;
+    if (wanted.len() > 5 && wanted.substr(0, 4) == "open:") begin
+      if (r.result != 0 || r.flags != 16'h8001 || r.session != number(wanted.substr(5, wanted.len() - 1)))
+        return 0;
+      labelled[wanted] = payload;
+      return 1;
+    end
+    if (wanted == "stale")      return r.result == RESULT_STALE;
+    if (wanted == "no_session") return r.result == RESULT_NO_SESSION;
+    if (r.result != 0 || r.status.size() != 1) return 0;
+    if (wanted == "done")    return r.status[0] == STATUS_DONE;
+    if (wanted == "refused") return r.status[0] == STATUS_REFUSED;
+    if (wanted.len() > 5 && wanted.substr(0, 4) == "read:")
+      return r.status[0] == STATUS_DONE && r.words.size() == 1
+             && r.words[0] == number(wanted.substr(5, wanted.len() - 1));
+    return 0;
+  endfunction
+
+  task automatic run_case(input string path, output bit passed_case, output string name);
+    int             file;
+    string          line, tokens[$];
+    case_datagram_t datagrams[$];
+    bit             crowded = 0, in_reset = 0, parsed = 1;
+    bytes_t         labelled[string];
+    int             slash;
+    name = path;
+    for (int i = 0; i < path.len(); i++) if (path[i] == "/") slash = i;
+    name = path.substr(slash + 1, path.len() - 5);
+    passed_case = 0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("  cannot open %s", path);
+      return;
+    end
+    power_on();
+    passed_case = 1;
+    while ($fgets(line, file)) begin
+      split(line, tokens);
+      if (tokens.size() == 0 || tokens[0][0] == "#") continue;
+      if (tokens[0] == "reset" && tokens.size() == 2 && tokens[1] == "eth_tx") begin
+        eth_tx_reset = 1;
+        in_reset     = 1;
+        #1us;
+      end else if (tokens[0] == "event" && tokens.size() == 2 && tokens[1] == "mute") begin
+        @(posedge clk_control);
+        timing_status.mute_count = timing_status.mute_count + 1'b1;
+        timing_status.muted      = 1'b1;
+        timing_status.armed      = 1'b0;
+      end else if (tokens[0] == "datagram") begin
+        case_datagram_t d;
+        op_t            case_op_list[$];
+        d.open            = field(tokens, "flags") == "open";
+        d.session         = number(field(tokens, "session"));
+        d.sequence_number = number(field(tokens, "sequence"));
+        d.nonce           = number(field(tokens, "nonce"));
+        d.ops             = field(tokens, "ops");
+        d.wanted          = field(tokens, "expect");
+        if (field(tokens, "cycle") != "") crowded = 1;
+        if (!case_ops(d.ops, case_op_list) || d.wanted == "") parsed = 0;
+        if (crowded) datagrams.push_back(d);
+        else begin
+          // one request at a time, retransmitted once when no reply comes
+          if (in_reset) -> eth_tx_release;
+          in_reset = 0;
+          transact(d.open, d.session, d.sequence_number, d.nonce, case_op_list, reply);
+          if (!reply.valid) transact(d.open, d.session, d.sequence_number, d.nonce, case_op_list, reply);
+          if (!reply_matches(reply, d.wanted, labelled)) begin
+            $display("  %s: expected %s", name, d.wanted);
+            dump(reply);
+            passed_case = 0;
+          end
+        end
+      end else parsed = 0;
+    end
+    $fclose(file);
+
+    // Crowded cases: a long echo reply keeps the transmitter busy, then the
+    // datagrams follow back to back with at most three waiting in the unit.
+    if (crowded) begin
+      bytes_t icmp;
+      logic [15:0] checksum;
+      int sent = 0;
+      icmp.push_back(8'd8); icmp.push_back(8'd0); put16(icmp, 16'h0000);
+      put16(icmp, 16'h0001); put16(icmp, 16'h0001);
+      for (int i = 0; i < 960; i++) icmp.push_back(8'(i));
+      checksum = ~ones_sum(icmp, 0);
+      icmp[2] = checksum[15:8];
+      icmp[3] = checksum[7:0];
+      phy_send(with_fcs(ipv4_frame(8'd1, icmp)));
+      foreach (datagrams[i]) begin
+        op_t case_op_list[$];
+        void'(case_ops(datagrams[i].ops, case_op_list));
+        for (int t = 0; t < 3000 && sent - (received.size() - 1) >= 3; t++) #100;
+        phy_send(udp_frame(datagram(datagrams[i].open, datagrams[i].session,
+                                    datagrams[i].sequence_number, datagrams[i].nonce, case_op_list)));
+        sent++;
+      end
+      for (int t = 0; t < 3000 && received.size() < datagrams.size() + 1; t++) #100;
+      if (received.size() != datagrams.size() + 1 || received[0][23] != 8'd1) begin
+        $display("  %s: %0d frames for %0d datagrams and the echo", name, received.size(), datagrams.size());
+        passed_case = 0;
+      end else begin
+        void'(received.pop_front());
+        foreach (datagrams[i]) begin
+          op_t case_op_list[$];
+          void'(case_ops(datagrams[i].ops, case_op_list));
+          reply = parse_reply(received.pop_front(), case_op_list);
+          if (!reply_matches(reply, datagrams[i].wanted, labelled)) begin
+            $display("  %s: datagram %0d expected %s", name, i, datagrams[i].wanted);
+            dump(reply);
+            passed_case = 0;
+          end
+        end
+      end
+    end
+    if (!parsed) begin
+      $display("  %s: a line was not understood", name);
+      passed_case = 0;
+    end
+    if (in_reset) -> eth_tx_release;
+    #2us;
+  endtask
+
+  task automatic run_protocol_cases();
+    string list_path, path;
+    int    list, count = 0;
+    bit    case_passed;
+    string name;
+    if (!$value$plusargs("protocol_cases=%s", list_path)) begin
+      check(0, "protocol_cases_listed");
+      return;
+    end
+    list = $fopen(list_path, "r");
+    if (list == 0) begin
+      check(0, "protocol_cases_listed");
+      return;
+    end
+    while ($fscanf(list, "%s", path) == 1) begin
+      run_case(path, case_passed, name);
+      check(case_passed, {"protocol_case_", name});
+      count++;
+    end
+    $fclose(list);
+    check(count > 0, "protocol_cases_listed");
+  endtask
+
+  // run
+
+  initial begin
+    #100;
+    power_on_reset = 0;
+    control_reset  = 0;
+    #50;
+    bunch_reset  = 0;
+    eth_rx_reset = 0;
+    eth_tx_reset = 0;
+    timing_status.ready         = 1;
+    timing_status.rf_present    = 1;
+    timing_status.rf_pll_locked = 1;
+    #5us;
+
+    // ARP
+    begin
+      bytes_t a;
+      put48(a, 48'hffffffffffff); put48(a, HOST_MAC); put16(a, 16'h0806);
+      put16(a, 16'd1); put16(a, 16'h0800); a.push_back(8'd6); a.push_back(8'd4); put16(a, 16'd1);
+      put48(a, HOST_MAC); put32(a, HOST_IP); put48(a, 48'd0); put32(a, UNIT_IP);
+      phy_send(with_fcs(a));
+      wait_frame(frame, got);
+      check(got && {frame[12], frame[13]} == 16'h0806 && {frame[20], frame[21]} == 16'd2
+            && {frame[22], frame[23], frame[24], frame[25], frame[26], frame[27]} == UNIT_MAC
+            && {frame[28], frame[29], frame[30], frame[31]} == UNIT_IP
+            && {frame[32], frame[33], frame[34], frame[35], frame[36], frame[37]} == HOST_MAC
+            && {frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]} == HOST_MAC,
+            "arp_request_answered");
+
+      // same request with a bad FCS
+      a = with_fcs(a);
+      a[a.size() - 1] ^= 8'h01;
+      phy_send(a);
+      wait_frame(frame, got, 60);
+      check(!got, "bad_fcs_dropped");
+    end
+
+    // ICMP echo
+    begin
+      bytes_t icmp, body;
+      logic [15:0] checksum;
+      icmp.push_back(8'd8); icmp.push_back(8'd0); put16(icmp, 16'h0000);
+      put16(icmp, 16'h0042); put16(icmp, 16'h0007);
+      for (int i = 0; i < 40; i++) icmp.push_back(8'(i * 7 + 3));
+      checksum = ~ones_sum(icmp, 0);
+      icmp[2] = checksum[15:8];
+      icmp[3] = checksum[7:0];
+      phy_send(with_fcs(ipv4_frame(8'd1, icmp)));
+      wait_frame(frame, got);
+      body = got ? frame[34:$] : icmp;
+      check(got && frame[34] == 8'd0 && body.size() == icmp.size()
+            && body[8:$] == icmp[8:$] && ones_sum(body, 0) == 16'hffff
+            && {frame[30], frame[31], frame[32], frame[33]} == HOST_IP,
+            "icmp_echo_answered");
+    end
+
+    // a UDP checksum that does not match
+    ops = {};
+    phy_send(udp_frame(datagram(1, 0, 1, 32'h1111, ops), 1, 1));
+    wait_frame(frame, got, 60);
+    check(!got, "bad_udp_checksum_dropped");
+
+    // open, then registers and coefficient banks
+    transact(1, 0, 10, 32'h1111, ops, reply);
+    session = reply.session;
+    check_reply(reply.valid && reply.result == 0 && session != 0 && reply.flags == 16'h8001
+          && reply.sequence_number == 10 && reply.nonce == 32'h1111, "open_session");
+
+    ops = {write_op(REG_SCRATCH, 32'hdeadbeef), read_op(REG_SCRATCH), read_op(REG_ID),
+           write_op(REG_COARSE_TRIM, 32'd500), read_op(REG_COARSE_TRIM),
+           write_op(REG_COARSE_TRIM, 32'd1000), read_op(REG_SESSION)};
+    transact(0, session, 11, 0, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && reply.status.size() == 7
+          && reply.status[0] == 0 && reply.words[0] == 32'hdeadbeef
+          && reply.words[1] == 32'h4c464231 && reply.words[2] == 32'd500
+          && reply.status[5] == STATUS_REFUSED && reply.words[3] == session
+          && timing_config_copies[0].coarse_trim == 10'd500 && timing_config_copies[2].coarse_trim == 10'd500,
+          "register_write_read");
+
+    ops = {write_op(24'h000200, 32'h0003ffff), write_op(24'h000238, 32'h00000400),
+           write_op(24'h000239, 32'd17), block_op(24'h000200, 16'd1), read_op(24'h000238),
+           read_op(24'h000239), write_op(24'h00023b, 32'd1), write_op(24'h00023a, 32'd1000)};
+    transact(0, session, 12, 0, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && reply.status.size() == 8
+          && reply.status[0] == 0 && reply.words[0] == 32'hffffffff && reply.words[1] == 32'h400
+          && reply.words[2] == 32'd17 && reply.status[6] == STATUS_BAD_ADDRESS
+          && reply.status[7] == STATUS_REFUSED
+          && coeff_b[1].filter_tap[0] == 18'h3ffff && coeff_c[1].fe_gain == 16'h0400,
+          "coefficient_bank_write_read");
+
+    ops = {write_op(24'h000100, 32'd5), write_op(24'h011003, 32'h12345678),
+           read_op(24'h011003), write_op(24'h010003, 32'd1), block_op(24'h021000, 16'd4),
+           read_op(24'h011400)};
+    transact(0, session, 13, 0, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && reply.status.size() == 6
+          && reply.status[0] == STATUS_REFUSED && reply.status[1] == 0
+          && reply.words[0] == 32'h12345678 && reply.status[3] == STATUS_REFUSED
+          && reply.status[4] == 0 && reply.status[5] == STATUS_BAD_ADDRESS,
+          "active_bank_write_refused");
+
+    // repeat of the last sequence: cached reply, nothing executed
+    ops = {write_op(REG_SCRATCH, 32'h00000001)};
+    transact(0, session, 14, 0, ops, reply);
+    first_reply = reply.raw;
+    ops = {write_op(REG_SCRATCH, 32'h00000002)};
+    accesses_before = access_count;
+    transact(0, session, 14, 0, ops, reply);
+    check_reply(reply.valid && access_count == accesses_before && reply.raw == first_reply, "repeat_from_cache");
+    ops = {read_op(REG_SCRATCH)};
+    transact(0, session, 15, 0, ops, reply);
+    check_reply(reply.valid && reply.words.size() == 1 && reply.words[0] == 32'h00000001,
+          "repeat_not_executed");
+
+    // older sequence
+    accesses_before = access_count;
+    ops = {write_op(REG_SCRATCH, 32'h00000003)};
+    transact(0, session, 13, 0, ops, reply);
+    check_reply(reply.valid && reply.result == RESULT_STALE && access_count == accesses_before, "older_sequence_stale");
+
+    // another session
+    transact(0, session + 7, 16, 0, ops, reply);
+    check_reply(reply.valid && reply.result == RESULT_NO_SESSION && access_count == accesses_before,
+          "other_session_no_session");
+
+    // a mute after the host read the count, so its arm is stale
+    repeat (3) begin
+      @(posedge clk_control) timing_status.mute_count = timing_status.mute_count + 1'b1;
+    end
+    ops = {read_op(REG_MUTE_COUNT), write_op(REG_MUTE, 32'd0), write_op(REG_ARM, 32'd3),
+           read_op(REG_STATUS), read_op(REG_MUTE_COUNT), write_op(REG_ARM, 32'd4),
+           read_op(REG_STATUS)};
+    transact(0, session, 17, 0, ops, reply);
+    check_reply(reply.valid && reply.status.size() == 7 && reply.words.size() == 4
+          && reply.words[0] == 32'd3 && reply.status[1] == 0 && reply.status[2] == STATUS_REFUSED
+          && reply.words[1][1] == 1'b0 && reply.words[2] == 32'd4 && reply.status[5] == 0
+          && reply.words[3][1] == 1'b1, "arm_stale_count_refused");
+
+    // host restart after the unit saw sequence 5000
+    ops = {write_op(REG_SCRATCH, 32'h5000)};
+    transact(0, session, 5000, 0, ops, reply);
+    old_session = session;
+    ops = {};
+    transact(1, 0, 1, 32'h2222, ops, reply);
+    session = reply.session;
+    check_reply(reply.valid && reply.result == 0 && session != 0 && session != old_session,
+          "host_restart_open");
+    ops = {read_op(REG_SCRATCH)};
+    transact(0, old_session, 5001, 0, ops, reply);
+    check_reply(reply.valid && reply.result == RESULT_NO_SESSION, "host_restart_old_session_refused");
+    transact(0, session, 2, 0, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && reply.words.size() == 1 && reply.words[0] == 32'h5000,
+          "host_restart_new_session_executes");
+
+    test_eth_tx_reset();
+
+    // an open carrying operations, and requests that are malformed
+    ops = {write_op(REG_SCRATCH, 32'h77)};
+    transact(1, 0, 100, 32'h4444, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && reply.flags == 16'h8001 && reply.status.size() == 1
+          && reply.status[0] == STATUS_REFUSED && reply.session != 0, "open_operations_refused");
+    session = reply.session;
+    accesses_before = access_count;
+    ops = {block_op(24'h000000, 16'd200), block_op(24'h000000, 16'd25)};
+    transact(0, session, 101, 0, ops, reply);
+    check_reply(reply.valid && reply.result == RESULT_MALFORMED && access_count == accesses_before,
+          "malformed_too_many_words");
+    ops = {block_op(24'h000000, 16'd0)};
+    transact(0, session, 101, 0, ops, reply);
+    check_reply(reply.valid && reply.result == RESULT_MALFORMED && access_count == accesses_before,
+          "malformed_zero_count");
+    ops = {block_op(24'h000000, 16'd4), block_op(24'h00000a, 16'd6), block_op(24'h000003, 16'd3)};
+    transact(0, session, 101, 0, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && reply.status.size() == 3 && reply.words.size() == 10
+          && reply.words[0] == 32'h4c464231 && reply.words[7] == session
+          && reply.status[2] == STATUS_REFUSED, "block_read_registers");
+
+    test_eth_rx_reset();
+    test_control_reset();
+
+    // single error in a free receive-buffer word, repaired by the sweep while idle
+    begin
+      int address = 3 * RX_SLOT_BYTES + 700;
+      logic [12:0] original = path.rx_buffer.memory[address];
+      path.rx_buffer.memory[address] = original ^ 13'h0010;
+      #(idle_us * 1us);
+      check(path.rx_buffer.memory[address] == original && codeword_clean(original),
+            "rx_single_error_swept");
+    end
+
+    // single error in the cached reply, repaired by the transmit side sweep
+    begin
+      int address = (path.engine.state[0].cache_select ? TX_SLOT_BYTES : 0) + 50;
+      logic [12:0] original = path.tx_buffer.memory[address];
+      path.tx_buffer.memory[address] = original ^ 13'h0001;
+      #(idle_us * 1us);
+      check(path.tx_buffer.memory[address] == original, "tx_single_error_swept");
+    end
+
+    // double error raises ded in all three copies
+    begin
+      int address = 2 * RX_SLOT_BYTES + 10;
+      bit seen = 0;
+      path.rx_buffer.memory[address] = path.rx_buffer.memory[address] ^ 13'h0003;
+      for (int t = 0; t < 20000 && !seen; t++) begin
+        @(posedge rgmii_rxc);
+        if (rx_ded_copies == 3'b111) seen = 1;
+      end
+      check(seen, "rx_double_error_ded");
+      seen = 0;
+      address = (path.engine.state[0].cache_select ? TX_SLOT_BYTES : 0) + 20;
+      path.tx_buffer.memory[address] = path.tx_buffer.memory[address] ^ 13'h0300;
+      for (int t = 0; t < 20000 && !seen; t++) begin
+        @(posedge clk_eth_tx);
+        if (tx_ded_copies == 3'b111) seen = 1;
+      end
+      check(seen, "tx_double_error_ded");
+    end
+
+    // upsets in one copy of the engine and of the bank are repaired from the others
+    begin
+      logic [31:0] expected_sequence = path.engine.state[0].last_sequence;
+      path.engine.copy_b.state.last_sequence = expected_sequence ^ 32'h0000_0100;
+      path.engine.copy_c.state.step          = lfb_engine_pkg::S_RELEASE;
+      repeat (4) @(posedge clk_eth_tx);
+      check(path.engine.state[1] == path.engine.state[0] && path.engine.state[2] == path.engine.state[0]
+            && path.engine.state[0].last_sequence == expected_sequence, "engine_upset_repaired");
+      bank.copy_c.config_state.scratch = bank.copy_a.config_state.scratch ^ 32'h8000_0000;
+      repeat (2) @(posedge clk_control);
+      check(bank.config_copies[2] == bank.config_copies[0], "bank_upset_repaired");
+      ops = {read_op(REG_SCRATCH), read_op(REG_SESSION)};
+      transact(0, session, 106, 0, ops, reply);
+      check_reply(reply.valid && reply.result == 0 && reply.words.size() == 2 && reply.words[0] == 32'h0103
+            && reply.words[1] == session, "traffic_after_upsets");
+    end
+
+    check(bad_received == 0, "no_malformed_frames_sent");
+
+    run_protocol_cases();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "register path tests failed");
+    $finish;
+  end
+
+  initial begin
+    #(2 * idle_us * 1us + 20ms);
+    $display("FAIL timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "register path testbench timed out");
+  end
+
+endmodule
