@@ -130,8 +130,12 @@ Modules
 Every flop in the library resets asynchronously, except the flops that drive
 block RAM inputs (in ``secded_ram`` and the port control of ``lfb_table``),
 which reset synchronously because an address that changes inside the EBR's
-setup window can corrupt a word. The caller must still disable the EBR ports
-for a cycle before a planned bunch reset.
+setup window can corrupt a word. ``secded_ram`` also shuts port B, the only
+port that writes, from the first clock edge of a reset until the first edge
+after it (three ``open`` flops, one per copy, voted in front of the enable). A
+planned bunch reset is therefore enough to disable every write before the
+reference switch that follows it. Port A stays open, because the datapath reads
+in the first cycle after a reset and a read cannot change a stored word.
 
 SECDED RAM
 ~~~~~~~~~~
@@ -268,7 +272,9 @@ voted pointers. A reset of either side asserts the reset of both sides at
 once (each released on its own clock), so both pointers restart together.
 ``write_ready`` and ``read_ready`` are low while a side is held, and neither
 side moves then. A write while full and a read while empty are refused and
-reported in ``overflow_copies`` and ``underflow_copies`` for one cycle.
+reported in ``overflow_copies`` and ``underflow_copies`` for one cycle. A read
+asked for while the read side is held is reported as an underflow as well, so a
+reader that keeps reading through a reset of the write side sees the break.
 
 ``tmr_request_crossing`` flips a toggle and holds the payload in each source
 copy. Each destination copy synchronizes its own toggle and makes a change

@@ -44,7 +44,9 @@ A label is the bucket (0 to 999), the turn modulo 16 and the bank bit
 All three labels count every cycle, also while the unit searches, so the
 datapath keeps reading and scrubbing its tables. The labels come straight from
 the copy registers, and each consumer votes the copies and registers the
-result.
+result. The datapath votes some of them straight into block RAM addresses and
+write enables, so the label registers take the bunch reset synchronously,
+unlike the rest of the unit.
 
 The ADC-side label is the master. Each copy registers the three copies of its
 state and its voted inputs, and computes its next state by advancing the
@@ -209,11 +211,11 @@ reset by the top).
      - RF lost (to ``MUTE``)
    * - ``MUTE``
      - unchanged
-     - unchanged
+     - unchanged, then 1 for the last 4 cycles
      - after 8 cycles (160 ns), to ``ON_LO``
    * - ``ON_LO``
      - LO
-     - 0
+     - 1 for the first 4 cycles and the last 4 cycles, else 0
      - RF present without a break for 50,000 cycles (1 ms), to ``RELOCK``
    * - ``RELOCK``
      - RF
@@ -227,6 +229,16 @@ arm while the reference is off the RF or unknown. The acquisition drops to
 in reset while ``bunch_hold`` is set or the RF PLL is unlocked, so the unlock
 cause would never be latched in the bunch domain. To avoid this, the unlock
 cause stays active until the lock has been high for 1,024 cycles (20 us).
+
+The DCSC can put a runt pulse on the bunch clock when it switches, and an EBR
+port that is enabled at that moment can corrupt a word. The sequencer therefore
+raises ``bunch_hold`` ``QUIET_CYCLES`` (4) control cycles before each switch of
+the reference and keeps it for 4 cycles after a switch to the LO. The bunch
+reset shuts port B of every ``secded_ram`` from its first clock edge, so the
+write ports are disabled for about 70 ns before the clock can glitch. The hold
+in ``MUTE`` starts 80 ns after the loss is declared, which leaves time for the
+RF loss cause to be latched first. A control reset returns the select to the RF
+at once and is not covered by this rule.
 
 The sequence on an RF loss is therefore: loss detected, RF cause and mute,
 switch to the LO 160 ns later, bunch domain running on the LO while muted.
@@ -278,9 +290,8 @@ in a cause can neither raise nor clear the mute.
    * - FIFO flow (4)
      - ``fifo_flow_copies`` in ``TRACK``
    * - RAM double error (5)
-     - ``ram_double_error_copies`` (clk_bunch) or ``foreign_double_error_copies``
-       (other domains, synchronized per copy here, held for at least three
-       bunch cycles by the source)
+     - ``ram_double_error_copies`` or ``foreign_double_error_copies``, both in
+       clk_bunch
    * - interlock (6)
      - ``interlock_copies`` from the DAC end
    * - host (7)
@@ -301,6 +312,16 @@ count has settled when the toggle is seen). The bunch domain clears the mute
 and the latched causes only if the count equals its own count, the unit is
 ready and no cause is active. Otherwise the arm is dropped, and the status
 still shows the unit muted. A second arm within 80 ns of the first is ignored.
+The register path cannot issue two operations that close together, because
+each one waits for the round trip of its crossing.
+
+The register bank checks a swap, arm or mute against the status of the cycle
+before its strobe and answers the host at once. The control side here checks
+the same request against a registered copy of ``bunch_in_reset`` and the
+confirmed bank, which is that same cycle's view, so a request that the host saw
+answered as done is never dropped on the control side. An arm can still be
+dropped in the bunch domain when a mute latches after the host read the count,
+which is the purpose of the count.
 
 Status
 ------
@@ -326,6 +347,13 @@ crosses in Gray code and is converted back per copy.
      - bunch reset, synchronized per copy
    * - ``mute_cause``, ``mute_count``
      - mute logic
+
+The RF losses are counted in ``clk_control`` from the rising edges of each
+copy's ``rf_lost``, in the voted loop of the host ports, and the count is
+cleared only by the power-on reset (``rf_loss_count_copies``, 32 bits). The RF
+monitor restarts as present after a control reset, so a control reset while
+the RF is absent counts one more loss. The mute count is 16 bits wide and
+wraps, and the register bank reads it zero-extended.
 
 Other ports
 -----------
@@ -363,6 +391,9 @@ Other ports
    * - ``gearbox_resync_copies``
      - clk_bunch
      - one-cycle gearbox resynchronization request
+   * - ``gearbox_busy_copies``
+     - clk_bunch
+     - the DAC end's sequence is running, ready is withheld meanwhile
    * - ``mute_a``, ``mute_b``, ``mute_c``
      - clk_bunch
      - mute copies for the vote in front of each ODDRX2F
@@ -370,9 +401,9 @@ Other ports
      - clk_bunch
      - double-error flags of all bunch-domain RAMs, ORed per copy
    * - ``foreign_double_error_copies``
-     - other domains
-     - double-error flags from the eth_rx, eth_tx and sdram domains, ORed per
-       copy
+     - clk_bunch
+     - double-error flags of the other domains, each synchronized per copy by
+       the top before they are ORed
    * - ``config_copies``
      - clk_control
      - ``coarse_trim`` and ``fiducial_bucket`` (``timing_config_t``), changed
@@ -386,6 +417,9 @@ Other ports
    * - ``status_copies``
      - clk_control
      - ``timing_status_t`` per copy
+   * - ``rf_loss_count_copies``
+     - clk_control
+     - RF losses since power-on, per copy
 
 Resets
 ------

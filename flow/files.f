@@ -42,16 +42,3 @@ rtl/synth/lfb_synthesizer.sv
 rtl/dac/lfb_dac.sv
 rtl/top/lfb_clocks.sv
 rtl/top/lfb_top.sv
-rtl/eth/lfb_eth_pkg.sv
-rtl/eth/lfb_engine_pkg.sv
-rtl/regs/lfb_regs_pkg.sv
-rtl/eth/lfb_gray_pointer.sv
-rtl/eth/lfb_frame_buffer.sv
-rtl/eth/lfb_buffer_port.sv
-rtl/eth/lfb_rgmii_rx.sv
-rtl/eth/lfb_rgmii_tx.sv
-rtl/eth/lfb_mac_rx.sv
-rtl/eth/lfb_mac_tx.sv
-rtl/eth/lfb_register_engine.sv
-rtl/eth/lfb_register_path.sv
-rtl/regs/lfb_register_bank.sv

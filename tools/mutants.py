@@ -54,9 +54,16 @@ SOURCES = [
 ]
 
 
+# declarations and parameter defaults mostly give equivalent faults, so rows
+# are drawn from statements only
+DECLARATION = re.compile(r"^(parameter|localparam|input|output|inout|logic|wire|reg|typedef)\b|#\(")
+
+
 def applicable(line):
     stripped = line.strip()
     if not stripped or stripped.startswith(("//", "#", "*", "/*")):
+        return []
+    if DECLARATION.search(stripped):
         return []
     return [name for name, (pattern, _) in OPERATORS.items() if re.search(pattern, line)]
 

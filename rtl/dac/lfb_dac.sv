@@ -2,10 +2,10 @@
 // The trimmed samples are registered once and then pass only the mute vote
 // on their way into the ODDRX2F data inputs, so a single upset register can
 // never put a sample on the pins while the three mute copies say mute. The
-// gearbox resynchronization runs after every bunch reset and on request: it
-// stops both edge clocks, resets the ODDRX2F, and restarts both edge clocks
-// on one bunch-clock edge. The bunch clock divider is never reset because it
-// is the RF PLL's feedback.
+// gearbox resynchronization runs on request, which the timing unit makes after
+// every bunch reset: it stops both edge clocks, resets the ODDRX2F, and
+// restarts both edge clocks on one bunch-clock edge. The bunch clock divider
+// is never reset because it is the RF PLL's feedback.
 module lfb_dac
     import lfb_pkg::*;
 (
@@ -64,8 +64,8 @@ module lfb_dac
         assign gearbox_ready_copies[copy] = ~running_copies[copy];
     end
 
-    // Resets to step 1, so the sequence runs once after every bunch reset
-    tmr_counter #(.WIDTH(5), .MODULO(GEARBOX_SEQUENCE), .RESET_VALUE(5'd1)) gearbox_sequence (
+    // Idle after a reset until the first request
+    tmr_counter #(.WIDTH(5), .MODULO(GEARBOX_SEQUENCE)) gearbox_sequence (
         .clk(clk_bunch), .reset(bunch_reset),
         .enable_copies(running_copies), .load_copies(start_copies),
         .load_value_copies({3{5'd1}}), .count_copies(step_copies), .last_copies()

@@ -58,12 +58,18 @@ module async_fifo_tmr #(
         .refused_copies(overflow_copies)
     );
 
+    logic [2:0] read_refused_copies;
+
     async_fifo_pointer #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(1'b0)) read_side (
         .clk(read_clk), .reset(read_side_reset), .enable_copies(read_enable_copies),
         .far_gray_copies(write_gray_copies), .pointer_copies(read_pointer_copies),
         .gray_copies(read_gray_copies), .advance_copies(read_advance_copies),
-        .refused_copies(underflow_copies)
+        .refused_copies(read_refused_copies)
     );
+
+    // A read asked for while the read side is held counts as an underflow, so
+    // a reader that keeps reading through a reset of the write side sees it.
+    assign underflow_copies = read_refused_copies | (read_enable_copies & {3{read_side_reset}});
 
     // Storage at the voted pointers
     logic [ADDRESS_BITS-1:0] write_address;

@@ -65,6 +65,21 @@ module secded_ram
 
     secded_encode #(.DATA_BITS(DATA_BITS)) encoder (.data(access_data), .code(access_code));
 
+    // Port B is shut for the whole bunch reset, from its first clock edge on.
+    // A planned reset is asserted a few cycles before the reference switch, so
+    // no write enable is high when a runt clock pulse reaches the block. Port A
+    // never writes and stays open, because the datapath reads in the first
+    // cycle after the reset.
+    logic [2:0] open_copies;
+    logic       open;
+    logic       access_port_enable;
+
+    vote3 #(.WIDTH(1)) vote_open (
+        .a(open_copies[0]), .b(open_copies[1]), .c(open_copies[2]), .y(open)
+    );
+
+    assign access_port_enable = access_enable & open;
+
     // Array and output registers
     logic [CODE_BITS-1:0] read_word;
     logic [CODE_BITS-1:0] read_word_out;
@@ -77,7 +92,7 @@ module secded_ram
     end
 
     always_ff @(posedge clk) begin
-        if (access_enable) begin
+        if (access_port_enable) begin
             if (access_write) memory[access_address] <= access_code;
             access_word <= memory[access_address];
         end
@@ -96,7 +111,7 @@ module secded_ram
             access_read_valid <= 1'b0;
         end else begin
             read_pending      <= {read_pending[0], read_enable};
-            access_pending    <= {access_pending[0], access_enable & ~access_write};
+            access_pending    <= {access_pending[0], access_port_enable & ~access_write};
             read_valid        <= read_pending[1];
             access_read_valid <= access_pending[1];
         end
@@ -137,19 +152,19 @@ module secded_ram
         .clk, .reset,
         .read_code(read_word_out), .read_check(read_pending[1]), .read_ded(read_ded_copies[0]),
         .access_code(access_word_out), .access_check(access_pending[1]),
-        .access_ded(access_ded_copies[0])
+        .access_ded(access_ded_copies[0]), .open(open_copies[0])
     );
     secded_ram_check #(.DATA_BITS(DATA_BITS), .ACCESS_READ(ACCESS_READ)) copy_b (
         .clk, .reset,
         .read_code(read_word_out), .read_check(read_pending[1]), .read_ded(read_ded_copies[1]),
         .access_code(access_word_out), .access_check(access_pending[1]),
-        .access_ded(access_ded_copies[1])
+        .access_ded(access_ded_copies[1]), .open(open_copies[1])
     );
     secded_ram_check #(.DATA_BITS(DATA_BITS), .ACCESS_READ(ACCESS_READ)) copy_c (
         .clk, .reset,
         .read_code(read_word_out), .read_check(read_pending[1]), .read_ded(read_ded_copies[2]),
         .access_code(access_word_out), .access_check(access_pending[1]),
-        .access_ded(access_ded_copies[2])
+        .access_ded(access_ded_copies[2]), .open(open_copies[2])
     );
 
 endmodule
@@ -169,7 +184,8 @@ module secded_ram_check
     output logic                 read_ded,
     input  logic [CODE_BITS-1:0] access_code,
     input  logic                 access_check,
-    output logic                 access_ded
+    output logic                 access_ded,
+    output logic                 open
 );
 
     logic read_double;
@@ -190,9 +206,11 @@ module secded_ram_check
         if (reset) begin
             read_ded   <= 1'b0;
             access_ded <= 1'b0;
+            open       <= 1'b0;
         end else begin
             read_ded   <= read_double & read_check;
             access_ded <= access_double & access_check;
+            open       <= 1'b1;
         end
     end
 

@@ -254,13 +254,15 @@ module lfb_acquire_copy (
 
     // advance the registered vote by the two cycles it lags
     always_ff @(posedge clk_bunch or posedge bunch_reset) begin
-        if (bunch_reset) begin
-            inputs_last <= '0;
-            state       <= RESET_STATE;
-        end else begin
-            inputs_last <= inputs;
-            state       <= advance(advance(state_voted, inputs_last), inputs);
-        end
+        if (bunch_reset) inputs_last <= '0;
+        else             inputs_last <= inputs;
+    end
+
+    // The label drives the front-end table address, so the state has a
+    // synchronous reset.
+    always_ff @(posedge clk_bunch) begin
+        if (bunch_reset) state <= RESET_STATE;
+        else             state <= advance(advance(state_voted, inputs_last), inputs);
     end
 
 endmodule

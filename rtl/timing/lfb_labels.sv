@@ -105,7 +105,9 @@ module lfb_label_follower_copy (
         base.label.bank = state_voted.label.bank;
     end
 
-    always_ff @(posedge clk_bunch or posedge bunch_reset) begin
+    // The label drives block RAM addresses and write enables, so its reset is
+    // synchronous.
+    always_ff @(posedge clk_bunch) begin
         if (bunch_reset) state <= '0;
         else             state <= advance(advance(base, upstream.bank), upstream.bank);
     end

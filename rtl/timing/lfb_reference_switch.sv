@@ -94,14 +94,17 @@ module lfb_reference_switch_copy (
             end
             SWITCH_MUTE: begin
                 n.timer = s.timer + 1'b1;
+                if (s.timer == 16'(MUTE_SETTLE_CYCLES - QUIET_CYCLES - 1))
+                    n.hold_bunch = 1'b1;
                 if (s.timer == 16'(MUTE_SETTLE_CYCLES - 1)) begin
-                    n.phase      = SWITCH_ON_LO;
-                    n.timer      = '0;
-                    n.on_lo      = 1'b1;
-                    n.hold_bunch = 1'b0;
+                    n.phase = SWITCH_ON_LO;
+                    n.timer = '0;
+                    n.on_lo = 1'b1;
+                    n.quiet = 3'(QUIET_CYCLES);
                 end
             end
             SWITCH_ON_LO: begin
+                if (s.quiet != '0) n.quiet = s.quiet - 1'b1;
                 if (lost) begin
                     n.timer = '0;
                 end else if (s.timer == 16'(RF_STEADY_CYCLES - 1)) begin
@@ -112,6 +115,12 @@ module lfb_reference_switch_copy (
                 end else begin
                     n.timer = s.timer + 1'b1;
                 end
+                // The bunch domain is held around both switches of the
+                // reference, so the block RAM ports are shut before the clock
+                // can glitch.
+                if (n.phase == SWITCH_ON_LO)
+                    n.hold_bunch = (n.quiet != '0)
+                                   || (n.timer >= 16'(RF_STEADY_CYCLES - QUIET_CYCLES));
             end
             SWITCH_RELOCK: begin
                 if (s.timer != '1) n.timer = s.timer + 1'b1;

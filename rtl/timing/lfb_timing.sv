@@ -40,12 +40,13 @@ module lfb_timing (
     // DAC end
     input  logic                                            dac_bank,
     input  logic [2:0]                                      interlock_copies,
+    input  logic [2:0]                                      gearbox_busy_copies,
     output logic [2:0]                                      gearbox_resync_copies,
     output logic                                            mute_a,
     output logic                                            mute_b,
     output logic                                            mute_c,
 
-    // RAM double errors, clk_bunch and other domains
+    // RAM double errors, all in clk_bunch
     input  logic [2:0]                                      ram_double_error_copies,
     input  logic [2:0]                                      foreign_double_error_copies,
 
@@ -55,7 +56,8 @@ module lfb_timing (
     input  logic [2:0]                                      arm_request_copies,
     input  logic [2:0][lfb_timing_pkg::MUTE_COUNT_BITS-1:0] arm_count_copies,
     input  logic [2:0]                                      host_mute_request_copies,
-    output lfb_timing_pkg::timing_status_t [2:0]            status_copies
+    output lfb_timing_pkg::timing_status_t [2:0]            status_copies,
+    output logic [2:0][31:0]                                rf_loss_count_copies
 );
 
     import lfb_pkg::*;
@@ -99,7 +101,7 @@ module lfb_timing (
         .arm_toggle_copies, .arm_value_copies, .host_toggle_copies, .bunch_reset, .ready_copies,
         .acquired_copies, .confirmed_bank_copies, .mute_copies(muted_copies),
         .cause_copies(latched_copies), .count_gray_copies, .rf_lost_copies, .pll_locked_copies,
-        .on_lo_copies, .status_copies
+        .on_lo_copies, .status_copies, .rf_loss_count_copies
     );
 
     // crossings into clk_bunch
@@ -115,7 +117,6 @@ module lfb_timing (
     logic [2:0]                 bank_select_synced;
     timing_config_t [2:0]       config_synced;
     logic [2:0][MUTE_COUNT_BITS-1:0] arm_value_synced;
-    logic [2:0]                 foreign_double_synced;
     logic [2:0]                 bunch_reset_synced;
     logic [2:0][BUCKET_BITS-1:0] fiducial_bucket_copies;
     logic [2:0][BUCKET_BITS-1:0] trim_copies;
@@ -141,11 +142,6 @@ module lfb_timing (
     // settled when its toggle is seen.
     tmr_sync #(.WIDTH(2), .STAGES(3)) sync_toggles (
         .clk(clk_bunch), .reset(bunch_reset), .d_copies(toggle_raw), .q_copies(toggle_synced)
-    );
-
-    tmr_sync #(.WIDTH(1)) sync_foreign (
-        .clk(clk_bunch), .reset(bunch_reset), .d_copies(foreign_double_error_copies),
-        .q_copies(foreign_double_synced)
     );
 
     tmr_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_bunch_reset (
@@ -192,7 +188,7 @@ module lfb_timing (
         assign cause_copies[i][CAUSE_FIFO_FLOW]    = fifo_flow_copies[i]
                                                      & (acquire_copies[i].phase == ACQUIRE_TRACK);
         assign cause_copies[i][CAUSE_RAM_DOUBLE]   = ram_double_error_copies[i]
-                                                     | foreign_double_synced[i];
+                                                     | foreign_double_error_copies[i];
         assign cause_copies[i][CAUSE_INTERLOCK]    = interlock_copies[i];
         assign cause_copies[i][CAUSE_HOST]         = 1'b0;
         assign cause_copies[i][CAUSE_BUNCH_RESET]  = bunch_reset_synced[i];
@@ -210,7 +206,7 @@ module lfb_timing (
         assign toggle_synced_arm[i]  = toggle_synced[i][1];
         assign toggle_synced_host[i] = toggle_synced[i][0];
 
-        assign ready_copies[i]          = acquire_copies[i].ready;
+        assign ready_copies[i]          = acquire_copies[i].ready & ~gearbox_busy_copies[i];
         assign acquired_copies[i]       = (acquire_copies[i].phase == ACQUIRE_TRACK);
         assign confirmed_bank_copies[i] = acquire_copies[i].confirmed_bank;
         assign muted_copies[i]          = mute_copies[i].mute;

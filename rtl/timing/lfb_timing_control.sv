@@ -24,7 +24,8 @@ module lfb_timing_control (
     input  logic [2:0]                                      rf_lost_copies,
     input  logic [2:0]                                      pll_locked_copies,
     input  logic [2:0]                                      on_lo_copies,
-    output lfb_timing_pkg::timing_status_t [2:0]            status_copies
+    output lfb_timing_pkg::timing_status_t [2:0]            status_copies,
+    output logic [2:0][31:0]                                rf_loss_count_copies
 );
 
     import lfb_pkg::*;
@@ -60,21 +61,24 @@ module lfb_timing_control (
         .swap_request(swap_request_copies[0]), .arm_request(arm_request_copies[0]),
         .arm_count(arm_count_copies[0]), .host_mute_request(host_mute_request_copies[0]),
         .bunch_in_reset(alarm_synced[0][1]), .confirmed_bank(level_synced[0][LEVEL_BITS-3]),
-        .state_copies, .state(state_copies[0]), .swap_pending(pending_copies[0])
+        .rf_lost(rf_lost_copies[0]), .state_copies, .state(state_copies[0]),
+        .swap_pending(pending_copies[0])
     );
     lfb_timing_control_copy copy_b (
         .clk_control, .control_reset, .control_power_on_reset,
         .swap_request(swap_request_copies[1]), .arm_request(arm_request_copies[1]),
         .arm_count(arm_count_copies[1]), .host_mute_request(host_mute_request_copies[1]),
         .bunch_in_reset(alarm_synced[1][1]), .confirmed_bank(level_synced[1][LEVEL_BITS-3]),
-        .state_copies, .state(state_copies[1]), .swap_pending(pending_copies[1])
+        .rf_lost(rf_lost_copies[1]), .state_copies, .state(state_copies[1]),
+        .swap_pending(pending_copies[1])
     );
     lfb_timing_control_copy copy_c (
         .clk_control, .control_reset, .control_power_on_reset,
         .swap_request(swap_request_copies[2]), .arm_request(arm_request_copies[2]),
         .arm_count(arm_count_copies[2]), .host_mute_request(host_mute_request_copies[2]),
         .bunch_in_reset(alarm_synced[2][1]), .confirmed_bank(level_synced[2][LEVEL_BITS-3]),
-        .state_copies, .state(state_copies[2]), .swap_pending(pending_copies[2])
+        .rf_lost(rf_lost_copies[2]), .state_copies, .state(state_copies[2]),
+        .swap_pending(pending_copies[2])
     );
 
     // status per copy
@@ -93,6 +97,7 @@ module lfb_timing_control (
         assign arm_toggle_copies[i]  = state_copies[i].arm_toggle;
         assign arm_value_copies[i]   = state_copies[i].arm_value;
         assign host_toggle_copies[i] = state_copies[i].host_toggle;
+        assign rf_loss_count_copies[i] = state_copies[i].rf_loss_count;
 
         assign status_copies[i].ready           = level_synced[i][LEVEL_BITS-1];
         assign status_copies[i].acquired        = level_synced[i][LEVEL_BITS-2];
@@ -122,6 +127,7 @@ module lfb_timing_control_copy (
     input  logic                                       host_mute_request,
     input  logic                                       bunch_in_reset,
     input  logic                                       confirmed_bank,
+    input  logic                                       rf_lost,
     input  lfb_timing_pkg::port_state_t [2:0]          state_copies,
     output lfb_timing_pkg::port_state_t                state,
     output logic                                       swap_pending
@@ -139,13 +145,28 @@ module lfb_timing_control_copy (
 
     // Requests are refused while either side is in reset. The bunch side
     // ignores toggles for a few cycles after its own reset, so nothing that
-    // changed meanwhile is replayed.
-    assign accept = ~control_reset & ~bunch_in_reset;
+    // changed meanwhile is replayed. The register bank decides on the status of
+    // the cycle before its strobe, so the checks here use that same cycle's
+    // view, and a request that the bank answered as done is never dropped.
+    logic bunch_in_reset_last;
+    logic confirmed_bank_last;
+
+    always_ff @(posedge clk_control or posedge control_reset) begin
+        if (control_reset) begin
+            bunch_in_reset_last <= 1'b1;
+            confirmed_bank_last <= 1'b0;
+        end else begin
+            bunch_in_reset_last <= bunch_in_reset;
+            confirmed_bank_last <= confirmed_bank;
+        end
+    end
+
+    assign accept = ~control_reset & ~bunch_in_reset_last;
 
     always_comb begin
         next = voted;
 
-        if (swap_request && accept && voted.bank_select == confirmed_bank)
+        if (swap_request && accept && voted.bank_select == confirmed_bank_last)
             next.bank_select = ~voted.bank_select;
 
         if (voted.arm_busy != '0) begin
@@ -158,6 +179,12 @@ module lfb_timing_control_copy (
 
         if (host_mute_request && accept)
             next.host_toggle = ~voted.host_toggle;
+
+        // RF losses, never cleared
+        if (!control_reset) begin
+            next.rf_lost_last = rf_lost;
+            if (rf_lost && !voted.rf_lost_last) next.rf_loss_count = voted.rf_loss_count + 1'b1;
+        end
     end
 
     // configuration-like state, cleared by the power-on reset only

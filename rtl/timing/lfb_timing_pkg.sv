@@ -10,6 +10,7 @@ package lfb_timing_pkg;
   localparam int RF_SILENCE_LIMIT   = 8;
   localparam int START_CYCLES       = 16;
   localparam int MUTE_SETTLE_CYCLES = 8;
+  localparam int QUIET_CYCLES       = 4;
   localparam int RF_STEADY_CYCLES   = 50_000;
   localparam int RELOCK_MIN_CYCLES  = 500;
   localparam int LOCK_STEADY_CYCLES = 256;
@@ -47,6 +48,7 @@ package lfb_timing_pkg;
     switch_phase_t phase;
     logic [15:0]   timer;
     logic [10:0]   lock_age;
+    logic [2:0]    quiet;
     logic          on_lo;
     logic          hold_bunch;
   } switch_state_t;
@@ -58,6 +60,8 @@ package lfb_timing_pkg;
     logic [MUTE_COUNT_BITS-1:0] arm_value;
     logic                       host_toggle;
     logic [2:0]                 arm_busy;
+    logic                       rf_lost_last;
+    logic [31:0]                rf_loss_count;
   } port_state_t;
 
   // fe label, acquisition and swap acknowledge, one copy

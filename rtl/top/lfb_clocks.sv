@@ -24,12 +24,11 @@ module lfb_clocks (
 
     output logic lo_pll_lock,
     output logic rf_pll_lock,
-    output logic reference_present,
-    output logic adc_clock_present,
-    output logic rx_clock_present,
 
     output logic control_power_on_reset,
     output logic bunch_power_on_reset,
+    output logic eth_tx_power_on_reset,
+    output logic eth_rx_power_on_reset,
     output logic control_reset,
     output logic sdram_reset,
     output logic eth_tx_reset,
@@ -104,7 +103,13 @@ module lfb_clocks (
 
     lfb_power_on power_on (.clk(clk_control), .power_on_reset);
 
-    // Clock presence seen from the control domain
+    // Clock presence seen from the control domain. A missing ADC clock holds
+    // the adc reset, which the ADC FIFO reports to the timing unit as a flow
+    // fault, and a missing PHY clock holds the eth_rx reset, so neither flag
+    // needs a path of its own.
+    logic adc_clock_present;
+    logic rx_clock_present;
+
     lfb_clock_presence adc_presence (
         .clk_watched(adc_clk), .clk(clk_control), .reset(power_on_reset),
         .present(adc_clock_present)
@@ -115,7 +120,10 @@ module lfb_clocks (
     );
 
     // nextpnr puts the DCSC output on a global only when it has clock-pin
-    // loads besides the PLL, so this monitor must stay.
+    // loads besides the PLL, so this monitor must stay although nothing reads
+    // its flag. The RF monitor in the timing unit decides RF loss.
+    (* keep *) logic reference_present;
+
     lfb_clock_presence reference_presence (
         .clk_watched(clk_reference), .clk(clk_control), .reset(power_on_reset),
         .present(reference_present)
@@ -147,13 +155,21 @@ module lfb_clocks (
         .reset_copies()
     );
 
-    // Power-on reset as seen in the control and bunch domains
+    // Power-on reset as seen in the domains that keep counts
     reset_sync control_power_on_sync (
         .clk(clk_control), .reset_in(power_on_reset), .reset(control_power_on_reset),
         .reset_copies()
     );
     reset_sync bunch_power_on_sync (
         .clk(clk_bunch), .reset_in(power_on_reset), .reset(bunch_power_on_reset),
+        .reset_copies()
+    );
+    reset_sync eth_tx_power_on_sync (
+        .clk(clk_eth_tx), .reset_in(power_on_reset), .reset(eth_tx_power_on_reset),
+        .reset_copies()
+    );
+    reset_sync eth_rx_power_on_sync (
+        .clk(rgmii_rxc), .reset_in(power_on_reset), .reset(eth_rx_power_on_reset),
         .reset_copies()
     );
 

@@ -50,11 +50,10 @@ module lfb_top
     logic clk_bunch;
     logic lo_pll_lock;
     logic rf_pll_lock;
-    logic reference_present;
-    logic adc_clock_present;
-    logic rx_clock_present;
     logic control_power_on_reset;
     logic bunch_power_on_reset;
+    logic eth_tx_power_on_reset;
+    logic eth_rx_power_on_reset;
     logic control_reset;
     logic sdram_reset;
     logic eth_tx_reset;
@@ -69,8 +68,9 @@ module lfb_top
         .lo_clk, .rf_ref, .adc_clk, .rgmii_rxc,
         .reference_on_lo, .bunch_hold, .edge_stop,
         .clk_sdram, .clk_control, .clk_eth_tx, .clk_edge_bank3, .clk_edge_bank2, .clk_bunch,
-        .lo_pll_lock, .rf_pll_lock, .reference_present, .adc_clock_present, .rx_clock_present,
-        .control_power_on_reset, .bunch_power_on_reset,
+        .lo_pll_lock, .rf_pll_lock,
+        .control_power_on_reset, .bunch_power_on_reset, .eth_tx_power_on_reset,
+        .eth_rx_power_on_reset,
         .control_reset, .sdram_reset, .eth_tx_reset, .bunch_reset, .adc_reset, .eth_rx_reset
     );
 
@@ -78,9 +78,7 @@ module lfb_top
     lfb_eth_pkg::access_request_t  access_request;
     lfb_eth_pkg::access_response_t access_response;
     logic                          access_strobe;
-    logic                          access_ready;
     logic [2:0]                    access_done_copies;
-    logic [2:0][31:0]              session_copies;
     logic [2:0]                    rx_ded_copies;
     logic [2:0]                    tx_ded_copies;
     logic                          rx_corrected;
@@ -89,54 +87,64 @@ module lfb_top
     lfb_register_path #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) register_path (
         .clk_eth_tx, .eth_tx_reset, .rgmii_rxc, .eth_rx_reset, .clk_control, .control_reset,
         .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .mdc, .mdio,
-        .access_strobe, .access_request, .access_ready, .access_done_copies, .access_response,
-        .session_copies, .rx_ded_copies, .rx_corrected, .tx_ded_copies, .tx_corrected
+        .access_strobe, .access_request, .access_ready(), .access_done_copies, .access_response,
+        .rx_ded_copies, .rx_corrected, .tx_ded_copies, .tx_corrected
     );
 
-    coeff_set_t [1:0]                      coeff_a;
-    coeff_set_t [1:0]                      coeff_b;
-    coeff_set_t [1:0]                      coeff_c;
-    timing_config_t                        timing_config_a;
-    timing_config_t                        timing_config_b;
-    timing_config_t                        timing_config_c;
-    logic                                  timing_command_strobe;
-    lfb_regs_pkg::timing_command_t         timing_command;
-    logic [2:0]                            timing_done_copies;
-    logic                                  table_request_strobe;
-    table_request_t                        table_request;
-    logic [2:0][2:0]                       table_done_copies;
-    table_response_t [2:0]                 table_responses;
-    lfb_regs_pkg::bunch_status_t [2:0]     bunch_status_copies;
-    lfb_regs_pkg::control_status_t [2:0]   control_status_copies;
-    logic [2:0][31:0]                      mute_count_copies;
-    logic [2:0][31:0]                      corrected_count_copies;
-    logic [2:0][31:0]                      double_error_count_copies;
+    coeff_set_t [1:0]                     coeff_a;
+    coeff_set_t [1:0]                     coeff_b;
+    coeff_set_t [1:0]                     coeff_c;
+    timing_config_t [2:0]                 timing_config_copies;
+    localparam int MUTE_COUNT_BITS = lfb_timing_pkg::MUTE_COUNT_BITS;
+
+    logic [2:0]                           swap_request_copies;
+    logic [2:0]                           arm_request_copies;
+    logic [2:0][MUTE_COUNT_BITS-1:0]      arm_count_copies;
+    logic [2:0]                           host_mute_request_copies;
+    lfb_timing_pkg::timing_status_t [2:0] timing_status_copies;
+    logic                                 table_request_strobe;
+    table_request_t                       table_request;
+    logic [2:0][2:0]                      table_done_copies;
+    table_response_t [2:0]                table_responses;
+    logic [2:0]                           lo_pll_locked_copies;
+    logic [2:0][31:0]                     corrected_count_copies;
+    logic [2:0][31:0]                     double_error_count_copies;
+    logic [2:0][31:0]                     rf_loss_count_copies;
 
     lfb_register_bank register_bank (
         .clk_control, .control_reset, .power_on_reset(control_power_on_reset),
         .clk_bunch, .bunch_reset, .eth_tx_reset,
-        .access_strobe, .access_request, .access_done_copies, .access_response, .session_copies,
-        .coeff_a, .coeff_b, .coeff_c, .timing_config_a, .timing_config_b, .timing_config_c,
-        .timing_command_strobe, .timing_command, .timing_done_copies, .timing_refused(1'b0),
+        .access_strobe, .access_request, .access_done_copies, .access_response, .session_copies(),
+        .coeff_a, .coeff_b, .coeff_c, .timing_config_copies,
+        .swap_request_copies, .arm_request_copies, .arm_count_copies, .host_mute_request_copies,
+        .timing_status_copies,
         .table_request_strobe, .table_request, .table_done_copies, .table_responses,
-        .bunch_status_copies, .control_status_copies, .mute_count_copies,
-        .corrected_count_copies, .double_error_count_copies,
-        .rf_loss_count_copies('0)
+        .lo_pll_locked_copies, .corrected_count_copies, .double_error_count_copies,
+        .rf_loss_count_copies
     );
 
-    // Commands to the timing unit, each taken in the cycle it is issued
-    logic [2:0] arm_request_copies;
-    logic [2:0] swap_request_copies;
-    logic [2:0] host_mute_request_copies;
+    // The LO PLL lock is asynchronous to every domain
+    tmr_sync #(.WIDTH(1)) lo_lock_sync (
+        .clk(clk_control), .reset(control_reset), .d_copies({3{lo_pll_lock}}),
+        .q_copies(lo_pll_locked_copies)
+    );
 
-    assign arm_request_copies       = {3{timing_command_strobe && timing_command.kind == lfb_regs_pkg::COMMAND_ARM}};
-    assign swap_request_copies      = {3{timing_command_strobe && timing_command.kind == lfb_regs_pkg::COMMAND_SWAP}};
-    assign host_mute_request_copies = {3{timing_command_strobe && timing_command.kind == lfb_regs_pkg::COMMAND_MUTE}};
+    // Double errors of the Ethernet buffers. Each flag is held for three cycles
+    // of 8 ns in its own domain, so one synchronizer per copy and per domain
+    // always sees it at 100 MHz. The two domains are merged only after their
+    // synchronizers.
+    logic [2:0] rx_ded_synced;
+    logic [2:0] tx_ded_synced;
+    logic [2:0] foreign_double_error_copies;
 
-    always_ff @(posedge clk_control or posedge control_reset) begin
-        if (control_reset) timing_done_copies <= '0;
-        else               timing_done_copies <= {3{timing_command_strobe}};
-    end
+    tmr_sync #(.WIDTH(1)) rx_ded_sync (
+        .clk(clk_bunch), .reset(bunch_reset), .d_copies(rx_ded_copies), .q_copies(rx_ded_synced)
+    );
+    tmr_sync #(.WIDTH(1)) tx_ded_sync (
+        .clk(clk_bunch), .reset(bunch_reset), .d_copies(tx_ded_copies), .q_copies(tx_ded_synced)
+    );
+
+    assign foreign_double_error_copies = rx_ded_synced | tx_ded_synced;
 
     // Bunch timing
     label_t     fe_label_a, fe_label_b, fe_label_c;
@@ -144,6 +152,7 @@ module lfb_top
     label_t     read_label_a, read_label_b, read_label_c;
     logic       mute_a, mute_b, mute_c;
     logic [2:0] gearbox_resync_copies;
+    logic [2:0] gearbox_ready_copies;
     logic [2:0] interlock_copies;
     logic       dac_bank;
     logic [2:0] ram_double_error_copies;
@@ -151,7 +160,6 @@ module lfb_top
     logic [2:0] fifo_flow_copies;
     logic [2:0] fifo_read_enable_copies;
     logic [2:0] fifo_clear_copies;
-    lfb_timing_pkg::timing_status_t [2:0] timing_status_copies;
 
     lfb_timing timing (
         .clk_bunch, .bunch_reset, .bunch_power_on_reset,
@@ -161,32 +169,13 @@ module lfb_top
         .fe_label_a, .fe_label_b, .fe_label_c,
         .write_label_a, .write_label_b, .write_label_c,
         .read_label_a, .read_label_b, .read_label_c,
-        .dac_bank, .interlock_copies, .gearbox_resync_copies, .mute_a, .mute_b, .mute_c,
-        .ram_double_error_copies, .foreign_double_error_copies(rx_ded_copies | tx_ded_copies),
-        .config_copies({timing_config_c, timing_config_b, timing_config_a}),
-        .swap_request_copies, .arm_request_copies,
-        .arm_count_copies({3{timing_command.count[lfb_timing_pkg::MUTE_COUNT_BITS-1:0]}}),
-        .host_mute_request_copies, .status_copies(timing_status_copies)
+        .dac_bank, .interlock_copies, .gearbox_busy_copies(~gearbox_ready_copies),
+        .gearbox_resync_copies, .mute_a, .mute_b, .mute_c,
+        .ram_double_error_copies, .foreign_double_error_copies,
+        .config_copies(timing_config_copies),
+        .swap_request_copies, .arm_request_copies, .arm_count_copies,
+        .host_mute_request_copies, .status_copies(timing_status_copies), .rf_loss_count_copies
     );
-
-    for (genvar copy = 0; copy < 3; copy++) begin : status_map
-        assign bunch_status_copies[copy] = '{
-            ready:        timing_status_copies[copy].ready,
-            armed:        timing_status_copies[copy].armed,
-            muted:        timing_status_copies[copy].muted,
-            acquired:     timing_status_copies[copy].acquired,
-            swap_pending: timing_status_copies[copy].swap_pending,
-            active_bank:  timing_status_copies[copy].active_bank,
-            mute_cause:   timing_status_copies[copy].mute_cause
-        };
-        assign control_status_copies[copy] = '{
-            rf_present:      timing_status_copies[copy].rf_present,
-            rf_pll_locked:   timing_status_copies[copy].rf_pll_locked,
-            lo_pll_locked:   lo_pll_lock,
-            reference_on_lo: timing_status_copies[copy].reference_on_lo
-        };
-        assign mute_count_copies[copy] = 32'(timing_status_copies[copy].mute_count);
-    end
 
     // ADC capture and the crossing into the bunch domain
     logic [ADC_BITS-1:0] adc_sample;
@@ -256,6 +245,10 @@ module lfb_top
         .synth_label, .samples, .carrier_index
     );
 
+    // Each table votes its three done copies into one strobe, and the same
+    // strobe flips all three response toggles of the table crossing. An upset
+    // in any register behind the strobe is outvoted in the table, and one in a
+    // toggle is outvoted on the control side, so the repeated strobe is enough.
     for (genvar unit = 0; unit < 3; unit++) begin : table_done_map
         assign table_done_copies[unit] = {3{table_done[unit]}};
     end
@@ -264,30 +257,62 @@ module lfb_top
                                      table_ded_copies[1] | table_ded_copies[2];
 
     // DAC end
-    logic [2:0] gearbox_ready_copies;
-
     lfb_dac dac (
         .clk_bunch, .bunch_reset, .clk_edge_bank3, .clk_edge_bank2,
         .samples, .samples_bank(synth_label.bank),
-        .fine_trim_copies({timing_config_c.fine_trim, timing_config_b.fine_trim,
-                           timing_config_a.fine_trim}),
+        .fine_trim_copies({timing_config_copies[2].fine_trim, timing_config_copies[1].fine_trim,
+                           timing_config_copies[0].fine_trim}),
         .mute_copies({mute_c, mute_b, mute_a}), .resync_copies(gearbox_resync_copies),
         .interlock_n, .interlock_copies, .output_bank(dac_bank), .edge_stop,
         .gearbox_ready_copies, .dac_clk, .dac_data, .amp_enable
     );
 
-    // Error counts into the control domain
-    logic [2:0] corrected_events;
+    // Error counts into the control domain. Each domain counts its own
+    // events, and the copies are added per copy on the control side.
+    logic [2:0]       bunch_corrected_events;
+    logic [2:0][31:0] bunch_corrected_copies;
+    logic [2:0][31:0] rx_corrected_copies;
+    logic [2:0][31:0] tx_corrected_copies;
+
+    assign bunch_corrected_events = {3{history_sec | (|table_sec)}};
+
+    tmr_gray_count #(.WIDTH(32)) bunch_corrected_count (
+        .source_clk(clk_bunch), .source_reset(bunch_power_on_reset),
+        .event_copies(bunch_corrected_events),
+        .destination_clk(clk_control), .destination_reset(control_power_on_reset),
+        .count_copies(bunch_corrected_copies), .count()
+    );
+    tmr_gray_count #(.WIDTH(32)) rx_corrected_count (
+        .source_clk(rgmii_rxc), .source_reset(eth_rx_power_on_reset),
+        .event_copies({3{rx_corrected}}),
+        .destination_clk(clk_control), .destination_reset(control_power_on_reset),
+        .count_copies(rx_corrected_copies), .count()
+    );
+    tmr_gray_count #(.WIDTH(32)) tx_corrected_count (
+        .source_clk(clk_eth_tx), .source_reset(eth_tx_power_on_reset),
+        .event_copies({3{tx_corrected}}),
+        .destination_clk(clk_control), .destination_reset(control_power_on_reset),
+        .count_copies(tx_corrected_copies), .count()
+    );
+
+    for (genvar copy = 0; copy < 3; copy++) begin : corrected_sum
+        assign corrected_count_copies[copy] = bunch_corrected_copies[copy]
+                                              + rx_corrected_copies[copy] + tx_corrected_copies[copy];
+    end
+
+    // An Ethernet double error counts once, at the rising edge of its
+    // synchronized flag.
+    logic [2:0] foreign_double_last;
     logic [2:0] double_events;
 
-    assign corrected_events = {3{history_sec | (|table_sec)}};
-    assign double_events    = ram_double_error_copies;
-
-    tmr_gray_count #(.WIDTH(32)) corrected_count (
-        .source_clk(clk_bunch), .source_reset(bunch_power_on_reset), .event_copies(corrected_events),
-        .destination_clk(clk_control), .destination_reset(control_power_on_reset),
-        .count_copies(corrected_count_copies), .count()
+    tmr_sync #(.WIDTH(1), .STAGES(1)) foreign_double_delay (
+        .clk(clk_bunch), .reset(bunch_reset), .d_copies(foreign_double_error_copies),
+        .q_copies(foreign_double_last)
     );
+
+    assign double_events = ram_double_error_copies
+                           | (foreign_double_error_copies & ~foreign_double_last);
+
     tmr_gray_count #(.WIDTH(32)) double_error_count (
         .source_clk(clk_bunch), .source_reset(bunch_power_on_reset), .event_copies(double_events),
         .destination_clk(clk_control), .destination_reset(control_power_on_reset),

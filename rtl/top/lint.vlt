@@ -6,6 +6,12 @@ lint_off -rule DECLFILENAME -file "*rtl/top/*.sv"
 // values and have no reset on purpose.
 lint_off -rule PROCASSINIT -file "*rtl/top/lfb_clocks.sv"
 
-// Status and test outputs that no unit reads yet (clock presence, gearbox
-// ready, carrier index).
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/lfb_top.sv"
+// The reference monitor exists as a clock load for the DCSC output.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/lfb_clocks.sv" -match "*reference_present*"
+
+// The carrier index is read by the top-level testbench only.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/lfb_top.sv" -match "*carrier_index*"
+
+// The label beside the DAC samples is read whole by the top-level testbench,
+// and the DAC end needs only its bank.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/lfb_top.sv" -match "*synth_label*"
