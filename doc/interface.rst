@@ -222,11 +222,11 @@ Registers
    * - 0x000003
      - ``mute_count``
      - R
-     - mute events since power-on
+     - mute events since power-on, modulo 65,536 (bits 15:0, bits 31:16 read 0)
    * - 0x000004
      - ``arm``
      - W
-     - data must equal ``mute_count``, refused otherwise or while not ready
+     - bits 15:0 must equal ``mute_count``, refused otherwise or while not ready
    * - 0x000005
      - ``mute``
      - W
@@ -250,11 +250,12 @@ Registers
    * - 0x00000a
      - ``corrected_count``
      - R
-     - single errors corrected on any RAM read since power-on
+     - reads that corrected a single error since power-on, on any RAM
    * - 0x00000b
      - ``double_error_count``
      - R
-     - double errors since power-on
+     - reads that found a double error since power-on (a bad word read twice
+       counts twice)
    * - 0x00000c
      - ``refused_count``
      - R
