@@ -40,9 +40,12 @@ fragments:
 # netlist check: no EBR address, enable or write input behind an asynchronously reset flop
 CHECK_DIR := $(BUILD)/check
 
+# The copies are kept through synthesis, so their attribute is dropped here to
+# let flatten take them apart. The checker refuses a netlist that is not flat.
 $(CHECK_DIR)/flat.json: $(SYNTH_JSON)
 	mkdir -p $(CHECK_DIR)
-	yosys -q -p "read_json $(SYNTH_JSON); hierarchy -top lfb_top; flatten; write_json $@"
+	yosys -q -p "read_json $(SYNTH_JSON); hierarchy -top lfb_top; \
+	  setattr -mod -unset keep_hierarchy; flatten; write_json $@"
 
 check-ebr-reset: $(CHECK_DIR)/flat.json
 	python3 tools/check_ebr_reset.py $< lfb_top
@@ -50,10 +53,13 @@ check-ebr-reset: $(CHECK_DIR)/flat.json
 check-ebr-reset-cases:
 	@mkdir -p $(CHECK_DIR); status=0; \
 	for case in good bad; do \
-	  yosys -q -p "read_slang tests/cases/ebr_reset/$$case.sv; synth_ecp5 -top ebr_reset_case; flatten; \
+	  yosys -q -p "read_slang tests/cases/ebr_reset/$$case.sv; synth_ecp5 -top ebr_reset_case; \
+	    setattr -mod -unset keep_hierarchy; flatten; \
 	    write_json $(CHECK_DIR)/ebr_$$case.json"; \
-	  if python3 tools/check_ebr_reset.py $(CHECK_DIR)/ebr_$$case.json ebr_reset_case > /dev/null; \
-	    then result=accepted; else result=rejected; fi; \
+	  if python3 tools/check_ebr_reset.py $(CHECK_DIR)/ebr_$$case.json ebr_reset_case \
+	       > $(CHECK_DIR)/ebr_$$case.txt; then result=accepted; \
+	    elif grep -q 'reach an asynchronously reset flop' $(CHECK_DIR)/ebr_$$case.txt; then result=rejected; \
+	    else result=broken; cat $(CHECK_DIR)/ebr_$$case.txt; fi; \
 	  if { [ $$case = good ] && [ $$result = accepted ]; } || { [ $$case = bad ] && [ $$result = rejected ]; }; \
 	    then echo "PASS $$case case $$result"; else echo "FAIL $$case case $$result"; status=1; fi; \
 	done; exit $$status

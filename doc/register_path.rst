@@ -38,7 +38,8 @@ and each checks, while the bytes arrive:
 
 A copy that finds the frame good writes a descriptor into the first three
 bytes of the slot (kind, then a 16-bit length: the UDP payload length, or the
-IPv4 total length for ICMP) and advances its copy of the slot pointer. A frame
+IPv4 total length for ICMP) and advances its copy of the slot pointer in the
+next cycle, which is when the last descriptor byte reaches the EBR. A frame
 that fails any check, carries RX_ER, or runs past the slot (1,020 bytes with
 the FCS) is simply never committed, so the slot is reused. Frames that arrive
 while all four slots are full are dropped whole. ICMP echo requests are
@@ -161,8 +162,10 @@ Buffers
 
 Both buffers hold one byte per word with the SECDED code of the interface
 specification (section SECDED code), 13 bits per word, and are read with a
-latency of three cycles (EBR address register, EBR output register, register
-after correction).
+latency of four cycles (port register, EBR address register, EBR output
+register, register after correction). The port register holds the enable,
+write, address and code of each copy in front of the vote, so a write also
+reaches the EBR one cycle after it is issued.
 
 .. list-table::
    :header-rows: 1
@@ -346,9 +349,9 @@ Out-of-context synthesis (``make -f tests/eth/eth.mk synth-eth``, Yosys
      - CCU2C
      - DP16KD
    * - ``lfb_register_path``
-     - 13,035
-     - 8,285
-     - 1,785
+     - 13,158
+     - 8,825
+     - 1,791
      - 10
    * - ``lfb_register_bank``
      - 22,803
@@ -375,9 +378,9 @@ Resets
    * - eth_rx
      - The frame being received is lost. The engine finishes the datagram it
        already holds. After the release the writer writes an empty descriptor
-       into the reader's current slot and restarts its pointer just behind the
-       reader's, so frames waiting in the buffer are dropped and none is
-       handled twice.
+       into the reader's current slot and, one cycle later, restarts its
+       pointer just behind the reader's, so frames waiting in the buffer are
+       dropped and none is handled twice.
    * - eth_tx
      - ``L``, the nonce and both reply buffers are lost, so the session ends.
        The engine's own ``S`` is 0 from the reset on, so every request gets
@@ -389,6 +392,26 @@ Resets
      - Operations in flight and those issued during the reset get NOT_READY.
        The configuration, the session and the session counter are kept,
        because only the power-on reset clears them.
+
+The flops of the path are reset asynchronously by their domain reset, except
+the port registers in front of the buffers. They drive the EBR enable, write,
+address and data inputs through the vote, and they are reset synchronously. An
+asynchronous clear of an address or enable flop could fall inside the EBR's
+setup window and corrupt a stored word, for example a committed frame that the
+other side has still to read. Nothing behind the port registers reaches an EBR
+input in the same cycle, so the user state, the sweep counters, the slot
+pointers and the synchronizers keep their asynchronous reset.
+``make check-ebr-reset`` checks the rule on the synthesized image.
+
+A synchronous reset needs the clock. When ``rgmii_rxc`` stops, the operation
+last issued stays in the port register, and the EBR performs it at the first
+edge after the clock returns, the same edge at which the held reset clears the
+register. The writer issued that operation before the clock stopped, in a slot
+that the reader cannot see yet, because the writer publishes a slot (commit or
+resynchronization) one cycle after its last write to it. The registers also see
+an asynchronous change when a reset begins, because the domain reset and the
+logic in front of them are asserted at any time. A register caught by that
+change has most of a cycle to settle before the EBR samples it.
 
 Tests
 -----

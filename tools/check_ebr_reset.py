@@ -21,6 +21,11 @@ def fail(message):
     sys.exit(1)
 
 
+def is_blackbox(module):
+    value = str(module.get("attributes", {}).get("blackbox", "0"))
+    return value.strip("0") != ""
+
+
 def main():
     if len(sys.argv) != 3:
         fail("usage: check_ebr_reset.py NETLIST.json TOP")
@@ -31,8 +36,16 @@ def main():
     top = sys.argv[2]
     if top not in netlist.get("modules", {}):
         fail(f"top module {top} not in netlist")
-    module = netlist["modules"][top]
+    modules = netlist["modules"]
+    module = modules[top]
     cells = module.get("cells", {})
+
+    # a kept submodule would hide its RAMs and flops
+    nested = sorted({cell["type"] for cell in cells.values()
+                     if cell["type"] in modules and not is_blackbox(modules[cell["type"]])})
+    if nested:
+        fail("netlist is not flat, cells of type " + ", ".join(nested[:5])
+             + (f" and {len(nested) - 5} more" if len(nested) > 5 else ""))
 
     # driver of every net bit
     driver = {}

@@ -5,6 +5,8 @@
 // every free cycle the sweep reads the next word of a slot that this side owns and
 // writes back a corrected word, unless the word was written since the read or the
 // slot changed owner, in which case the sweep steps back and reads it again.
+// Each copy registers its EBR inputs, so a read returns BUFFER_READ_LATENCY
+// cycles after the user presents it.
 module lfb_buffer_port
   import lfb_eth_pkg::*;
 #(
@@ -101,7 +103,7 @@ module lfb_buffer_port
 endmodule
 
 // The access pipeline of one copy is rebuilt by every access, so an upset in it
-// lasts at most three cycles and is outvoted at the RAM port meanwhile.
+// lasts at most four cycles and is outvoted at the RAM port meanwhile.
 (* keep_hierarchy *)
 module lfb_buffer_port_copy
   import lfb_eth_pkg::*;
@@ -151,7 +153,7 @@ module lfb_buffer_port_copy
     logic [ADDRESS_BITS-1:0] address;
   } flight_t;
 
-  flight_t    flight [1:3];
+  flight_t    flight [1:BUFFER_READ_LATENCY];
   logic       single_busy, single_done;
   logic [1:0] ded_hold;
 
@@ -184,8 +186,13 @@ module lfb_buffer_port_copy
   logic                    repair, write_back;
   logic                    sweep_read;
   logic [ADDRESS_BITS-1:0] write_back_address;
+  logic                    port_enable, port_write;
+  logic [ADDRESS_BITS-1:0] port_address;
   logic [7:0]              write_byte;
   logic [BYTE_CODE_BITS-1:0] encoded;
+  flight_t                 last;
+
+  assign last = flight[BUFFER_READ_LATENCY];
 
   function automatic logic [SLOT_BITS-1:0] slot_of(input logic [ADDRESS_BITS-1:0] address);
     return SLOT_BITS'(address >> SLOT_SHIFT);
@@ -194,47 +201,64 @@ module lfb_buffer_port_copy
   assign single_issue = single_request && !single_busy && !single_done
                         && !stream_write && !stream_read;
 
-  assign write_back_address = flight[3].address;
-  assign repair = flight[3].valid && flight[3].kind != READ_STREAM && decoded_single
-                  && !flight[3].dirty && owned[slot_of(flight[3].address)];
+  assign write_back_address = last.address;
+  assign repair = last.valid && last.kind != READ_STREAM && decoded_single
+                  && !last.dirty && owned[slot_of(last.address)];
   assign write_back = repair && !stream_write && !stream_read && !single_issue;
 
   assign sweep_read = !stream_write && !stream_read && !single_issue && !write_back
                       && owned[slot_of(sweep_address)];
 
   always_comb begin
-    ram_enable  = 1'b0;
-    ram_write   = 1'b0;
-    ram_address = sweep_address;
-    write_byte  = stream_data;
+    port_enable  = 1'b0;
+    port_write   = 1'b0;
+    port_address = sweep_address;
+    write_byte   = stream_data;
     if (stream_write || stream_read) begin
-      ram_enable  = 1'b1;
-      ram_write   = stream_write;
-      ram_address = stream_address;
+      port_enable  = 1'b1;
+      port_write   = stream_write;
+      port_address = stream_address;
     end else if (single_issue) begin
-      ram_enable  = 1'b1;
-      ram_write   = single_write;
-      ram_address = single_address;
-      write_byte  = single_data;
+      port_enable  = 1'b1;
+      port_write   = single_write;
+      port_address = single_address;
+      write_byte   = single_data;
     end else if (write_back) begin
-      ram_enable  = 1'b1;
-      ram_write   = 1'b1;
-      ram_address = write_back_address;
-      write_byte  = decoded_data;
+      port_enable  = 1'b1;
+      port_write   = 1'b1;
+      port_address = write_back_address;
+      write_byte   = decoded_data;
     end else if (sweep_read) begin
-      ram_enable  = 1'b1;
+      port_enable  = 1'b1;
     end
   end
 
   secded_encode #(.DATA_BITS(8)) encoder (.data(write_byte), .code(encoded));
-  assign ram_code = encoded;
+
+  // EBR inputs
+  // These flops take the domain reset synchronously, unlike the rest of the
+  // port. An asynchronous clear could move the EBR address or enable inside
+  // its setup window and corrupt a stored word.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ram_enable  <= 1'b0;
+      ram_write   <= 1'b0;
+      ram_address <= '0;
+      ram_code    <= '0;
+    end else begin
+      ram_enable  <= port_enable;
+      ram_write   <= port_write;
+      ram_address <= port_address;
+      ram_code    <= encoded;
+    end
+  end
 
   // sweep pointer, stepping back to a word whose repair was dropped
   always_comb begin
     sweep_load  = 1'b0;
     sweep_value = write_back_address;
     sweep_enable = !stream_write && !stream_read && !single_issue && !write_back;
-    if (flight[3].valid && flight[3].kind == READ_SWEEP && decoded_single && !write_back) begin
+    if (last.valid && last.kind == READ_SWEEP && decoded_single && !write_back) begin
       sweep_load   = 1'b1;
       sweep_enable = 1'b0;
     end
@@ -244,24 +268,24 @@ module lfb_buffer_port_copy
   flight_t issued;
   always_comb begin
     issued = '0;
-    if (ram_enable && !ram_write) begin
+    if (port_enable && !port_write) begin
       issued.valid   = 1'b1;
-      issued.address = ram_address;
+      issued.address = port_address;
       issued.kind    = stream_read ? READ_STREAM : (single_issue ? READ_SINGLE : READ_SWEEP);
     end
   end
 
+  // A write decided now reaches the EBR one cycle later, after every read
+  // still in flight, so each of those at its address becomes dirty.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      flight[1] <= '0;
-      flight[2] <= '0;
-      flight[3] <= '0;
+      for (int stage = 1; stage <= BUFFER_READ_LATENCY; stage++) flight[stage] <= '0;
     end else begin
       flight[1] <= issued;
-      flight[2] <= flight[1];
-      flight[3] <= flight[2];
-      if (ram_write && flight[1].address == ram_address) flight[2].dirty <= 1'b1;
-      if (ram_write && flight[2].address == ram_address) flight[3].dirty <= 1'b1;
+      for (int stage = 2; stage <= BUFFER_READ_LATENCY; stage++) begin
+        flight[stage] <= flight[stage - 1];
+        if (port_write && flight[stage - 1].address == port_address) flight[stage].dirty <= 1'b1;
+      end
     end
   end
 
@@ -274,7 +298,7 @@ module lfb_buffer_port_copy
     end else begin
       if (single_issue && !single_write) single_busy <= 1'b1;
       if (single_issue && single_write)  single_done <= 1'b1;
-      if (flight[3].valid && flight[3].kind == READ_SINGLE) begin
+      if (last.valid && last.kind == READ_SINGLE) begin
         single_busy   <= 1'b0;
         single_done   <= 1'b1;
         single_result <= decoded_data;
@@ -291,8 +315,8 @@ module lfb_buffer_port_copy
       ded_hold  <= '0;
       corrected <= 1'b0;
     end else begin
-      corrected <= flight[3].valid && decoded_single;
-      if (flight[3].valid && decoded_double) ded_hold <= 2'd3;
+      corrected <= last.valid && decoded_single;
+      if (last.valid && decoded_double) ded_hold <= 2'd3;
       else if (ded_hold != 0)                ded_hold <= ded_hold - 2'd1;
     end
   end

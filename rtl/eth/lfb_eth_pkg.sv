@@ -3,6 +3,7 @@ package lfb_eth_pkg;
 
   // frame buffers, one byte per word
   localparam int BYTE_CODE_BITS   = 13;
+  localparam int BUFFER_READ_LATENCY = 4;
   localparam int RX_SLOTS         = 4;
   localparam int RX_SLOT_BYTES    = 1024;
   localparam int RX_ADDRESS_BITS  = 12;

@@ -126,11 +126,15 @@ module lfb_mac_rx_copy
 
   // The empty descriptor and the new pointer are taken from the same reader
   // pointer in one cycle, so a release in between cannot leave a stale slot.
-  localparam logic [3:0] RESYNC_PUBLISH = 4'd8;
+  // The pointer is loaded one cycle after the descriptor write, because the
+  // buffer port registers that write and it reaches the EBR a cycle late. The
+  // same holds for the last descriptor byte of a frame and its commit.
+  localparam logic [3:0] RESYNC_WRITE   = 4'd8;
+  localparam logic [3:0] RESYNC_PUBLISH = 4'd9;
   localparam logic [3:0] RESYNC_DONE    = 4'd15;
 
   typedef enum logic [2:0] {
-    IDLE, PREAMBLE, FRAME, DISCARD, COMMIT_KIND, COMMIT_HIGH, COMMIT_LOW
+    IDLE, PREAMBLE, FRAME, DISCARD, COMMIT_KIND, COMMIT_HIGH, COMMIT_LOW, COMMIT_PUBLISH
   } state_t;
 
   state_t      state;
@@ -156,7 +160,11 @@ module lfb_mac_rx_copy
   assign resync_load   = peer_reset;
   assign resync_enable = !peer_reset && !writer_ready;
   assign pointer_load  = resync_count == RESYNC_PUBLISH && !peer_reset;
-  assign pointer_value = binary_to_gray(released_binary + 3'd1);
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)                             pointer_value <= '0;
+    else if (resync_count == RESYNC_WRITE) pointer_value <= binary_to_gray(released_binary + 3'd1);
+  end
 
   // frame classification at the end of the frame
   logic [10:0] frame_length;
@@ -285,7 +293,7 @@ module lfb_mac_rx_copy
 
         COMMIT_KIND: state <= COMMIT_HIGH;
         COMMIT_HIGH: state <= COMMIT_LOW;
-        COMMIT_LOW:  state <= IDLE;
+        COMMIT_LOW:  state <= COMMIT_PUBLISH;
         default:     state <= IDLE;
       endcase
 
@@ -293,7 +301,7 @@ module lfb_mac_rx_copy
     end
   end
 
-  assign pointer_increment = state == COMMIT_LOW && !peer_reset;
+  assign pointer_increment = state == COMMIT_PUBLISH && !peer_reset;
 
   // buffer writes
   logic [RX_ADDRESS_BITS-1:0] slot_base, resync_base;
@@ -311,7 +319,7 @@ module lfb_mac_rx_copy
       COMMIT_LOW:  begin write = 1'b1; address = slot_base + 12'd2; data = length[7:0]; end
       default: ;
     endcase
-    if (resync_count == RESYNC_PUBLISH && !peer_reset) begin
+    if (resync_count == RESYNC_WRITE && !peer_reset) begin
       write   = 1'b1;
       address = resync_base;
       data    = KIND_NONE;
@@ -322,7 +330,8 @@ module lfb_mac_rx_copy
   always_comb begin
     for (int s = 0; s < RX_SLOTS; s++) begin
       owned[s] = ((3'(s) - released_binary) & 3'(RX_SLOTS - 1)) >= occupied && occupied < 3'(RX_SLOTS);
-      if (state inside {FRAME, COMMIT_KIND, COMMIT_HIGH, COMMIT_LOW} && slot == 2'(s)) owned[s] = 1'b0;
+      if (state inside {FRAME, COMMIT_KIND, COMMIT_HIGH, COMMIT_LOW, COMMIT_PUBLISH} && slot == 2'(s))
+        owned[s] = 1'b0;
       if (!writer_ready) owned[s] = 1'b0;
     end
   end

@@ -1,7 +1,7 @@
 // Transmit MAC in clk_eth_tx. A posted slot is sent with preamble, padding to the
 // minimum frame and FCS. The frame position, slot and length are triplicated
-// counters with registered repair, and the buffer is read three cycles ahead of
-// the output byte.
+// counters with registered repair, and the buffer is read BUFFER_READ_LATENCY
+// cycles ahead of the output byte.
 module lfb_mac_tx
   import lfb_eth_pkg::*;
 (
@@ -23,7 +23,7 @@ module lfb_mac_tx
 );
 
   localparam int POSITION_BITS = 12;
-  localparam int READ_AHEAD    = 3;
+  localparam int READ_AHEAD    = BUFFER_READ_LATENCY;
   localparam int FIRST_DATA    = 9;
   localparam int MIN_PAYLOAD   = 60;
   localparam int GAP           = 12;
