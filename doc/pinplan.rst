@@ -68,7 +68,7 @@ Clocks
 ------
 
 The top level must give the clock nets the names in the clock table, because
-the FREQUENCY lines of the LPF refer to them. ``clk_edge`` is the CLKOP net of
+the FREQUENCY lines of the LPF refer to them. ``clocks.clk_edge`` is the CLKOP net of
 the RF PLL, ahead of the edge-clock buffers. nextpnr derives the constraints
 of the three ECLKSYNCB outputs from it, so they need no line of their own.
 The bunch and edge clocks are constrained 10% above their true rates, to
@@ -88,7 +88,7 @@ design (the clock-structure run in ``runs/``). It is built as follows:
   reference must also clock at least five flip-flops (the reference monitor
   counter does this), because nextpnr marks a DCSC output as a global only
   when it has clock loads. Without them the route to CLKI fails.
-* The RF PLL's CLKOP (``clk_edge``, 200 MHz) drives three ECLKSYNCB. The two
+* The RF PLL's CLKOP (``clocks.clk_edge``, 200 MHz) drives three ECLKSYNCB. The two
   in ECLKSYNC0 of banks 3 and 2 clock the ODDRX2F of the DAC and are the ones
   stopped while the gearbox is resynchronized. The third, ECLKSYNC1 of bank 3,
   is never stopped and feeds the CLKDIVF (CLKDIV1 on the right side), whose

@@ -6,6 +6,8 @@ LPF        := constraints/lfb.lpf
 BANDS      := constraints/bands.py
 DEVICE     := --85k --package CABGA554 --speed 8
 PNR_SEED   := 1
+# the static placer stalled in strict legalisation at 84 % LUT use (run record Full image, first run)
+PLACER     ?= heap
 SEEDS      := 1 2 3 4
 FILELIST   ?= flow/files.f
 STAMP      := python3 tools/stamp.py
@@ -52,7 +54,7 @@ pack: $(FLOW_DIR)/pack.done
 
 PNR_DIR = $(FLOW_DIR)/seed$(SEED)
 PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
-          --placer static --pre-place $(BANDS) \
+          --placer $(PLACER) --pre-place $(BANDS) \
           --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
           --textcfg $(PNR_DIR)/lfb_top.config --log $(PNR_DIR)/pnr.log
 

@@ -20,7 +20,7 @@ BANK_SIDE = {0: "top", 1: "top", 2: "right", 3: "right", 4: "bottom", 6: "left",
 
 # Clock constraints, by clock
 CLOCKS = [
-    ("NET", "clk_edge", 220, "RF PLL CLKOP through ECLKSYNCB in banks 3 and 2 (true 200 MHz)"),
+    ("NET", "clocks.clk_edge", 220, "RF PLL CLKOP through ECLKSYNCB in banks 3 and 2 (true 200 MHz)"),
     ("NET", "clk_bunch", 110, "CLKDIVF of the edge clock (true 100 MHz)"),
     ("PORT", "adc_clk", 100, "ADC data clock on PCLKT6_0"),
     ("PORT", "rf_ref", 100, "RF reference on PCLKT6_1"),
@@ -238,7 +238,7 @@ def write_lpf(path, rows, device):
              % (DEVICE, PACKAGE), ""]
 
     lines.append("# Bunch and edge clocks, RF PLL")
-    lines.append(clock_lines["clk_edge"])
+    lines.append(clock_lines["clocks.clk_edge"])
     lines.append(clock_lines["clk_bunch"])
     lines.append("")
     lines.append("# LO PLL clocks")
