@@ -60,6 +60,33 @@
     endcase
   endtask
 
+  // A read of one stored codeword on either port at the coming bunch-clock
+  // edge. Sampled between edges, when the port inputs are settled.
+  function automatic bit hook_table_read(input string table_name, input int bank, input int bucket);
+    int address = 1024 * bank + bucket;
+    case (table_name)
+      "front_end":
+        return (dut.front_end.front_end_table.ram.read_enable
+                && int'(dut.front_end.front_end_table.ram.read_address) == address)
+            || (dut.front_end.front_end_table.ram.access_port_enable
+                && !dut.front_end.front_end_table.ram.access_write
+                && int'(dut.front_end.front_end_table.ram.access_address) == address);
+      "gain":
+        return (dut.filter_bank.gain_table.ram.read_enable
+                && int'(dut.filter_bank.gain_table.ram.read_address) == address)
+            || (dut.filter_bank.gain_table.ram.access_port_enable
+                && !dut.filter_bank.gain_table.ram.access_write
+                && int'(dut.filter_bank.gain_table.ram.access_address) == address);
+      "phasor":
+        return (dut.equalizer.phasor_table.ram.read_enable
+                && int'(dut.equalizer.phasor_table.ram.read_address) == address)
+            || (dut.equalizer.phasor_table.ram.access_port_enable
+                && !dut.equalizer.phasor_table.ram.access_write
+                && int'(dut.equalizer.phasor_table.ram.access_address) == address);
+      default: return 0;
+    endcase
+  endfunction
+
   // one marker copy at the timing unit's input held to a level
   task automatic hook_marker_copy(input int copy, input int level);
     case (copy)
@@ -71,6 +98,10 @@
 
   task automatic hook_bunch_edge();
     @(posedge dut.clk_bunch);
+  endtask
+
+  task automatic hook_bunch_falling_edge();
+    @(negedge dut.clk_bunch);
   endtask
 
   task automatic hook_wait_port_strobe(input string domain);

@@ -49,6 +49,13 @@ module rgmii_phy #(
   // preamble, SFD, frame as given (FCS included) and the interframe gap
   task automatic send(input bytes_t frame, input int error_at = -1);
     line.get(1);
+
+    // a PHY whose receive clock is stopped drops the frame
+    if (!clock_running) begin
+      line.put(1);
+      return;
+    end
+
     for (int i = 0; i < 7; i++) drive_byte(8'h55, 1, 0);
     drive_byte(8'hd5, 1, 0);
     foreach (frame[i]) drive_byte(frame[i], 1, i == error_at);

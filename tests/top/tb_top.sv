@@ -459,13 +459,16 @@ module tb_top;
       mismatches = turn_mismatches(turn, alignment + 4 * coarse_trim + fine_trim, muted, 1);
       total += mismatches;
       checks++;
-      if (mismatches != 0) fail($sformatf("turn %0d: %0d of 4000 samples differ from the %s", turn,
-                                          mismatches, muted ? "mute code" : "model"));
+      if (mismatches != 0 && muted)
+        fail($sformatf("turn %0d: %0d of 4000 samples differ from the mute code", turn, mismatches));
+      else if (mismatches != 0)
+        fail($sformatf("turn %0d: %0d of 4000 samples differ from the model", turn, mismatches));
       check(amp_enable === !muted, $sformatf("amp_enable %b at the end of turn %0d", amp_enable, turn));
       capture.forget_before(slot_of_turn(turn) - 8 * SAMPLES_PER_TURN);
     end
     carrier_watch = 0;
-    note($sformatf("%0d %s turns compared, %0d samples differ", count, muted ? "muted" : "live", total));
+    if (muted) note($sformatf("%0d muted turns compared, %0d samples differ", count, total));
+    else note($sformatf("%0d live turns compared, %0d samples differ", count, total));
   endtask
 
   // ------------------------------------------------------------------
@@ -627,6 +630,12 @@ module tb_top;
   // ------------------------------------------------------------------
   // reset of one domain in mid-traffic
 
+  // A negative real delay is scheduled in the past, and the simulator aborts
+  // with a missed time slot, so waits for a computed time go through here.
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime) #(time_ns - $realtime);
+  endtask
+
   function automatic int domain_period_ps(input string domain);
     case (domain)
       "control": return 20000;
@@ -645,12 +654,13 @@ module tb_top;
     bytes_t     frame;
     reply_t     reply;
     bit         got, known;
-    real        start_ns, release_ns, strobe_ns;
+    real        start_ns, hold_ns, release_ns, strobe_ns;
     bit         write = data_text != "";
     logic [31:0] address = 32'(number(address_text));
     logic [31:0] value_before, value_after;
     int         status;
     bit         answers = domain inside {"control", "bunch"};
+    bit         silent = domain inside {"eth_rx", "eth_tx"};
 
     if (address_text == "") begin
       fail("reset needs an address");
@@ -691,19 +701,28 @@ module tb_top;
       check(got && reply.operations.size() == 1 && reply.operations[0].status == 4,
             $sformatf("operation during the %s reset: %s", domain,
                       got && reply.operations.size() == 1 ? status_name(reply.operations[0].status) : "no reply"));
-    end else begin
+    end else if (silent) begin
       check(!got, $sformatf("a reply came while the %s domain was in reset", domain));
+    end else begin
+      // no register port lies behind the domain, so the operation is done
+      check(got && reply.operations.size() == 1 && reply.operations[0].status == 0,
+            $sformatf("operation during the %s reset: %s", domain,
+                      got && reply.operations.size() == 1 ? status_name(reply.operations[0].status) : "no reply"));
     end
 
-    // released as the next operation reaches the port
-    release_ns = $realtime + hold_us * 1000.0;
-    if (port_arrival_ns > 0.0 && answers) #(release_ns - port_arrival_ns - $realtime);
-    else #(release_ns - $realtime);
+    // Released as the next operation reaches the port. The hold is stretched
+    // to the transit time when that is longer, because the request must leave
+    // while the domain is still in reset.
+    hold_ns = hold_us * 1000.0;
+    if (answers && port_arrival_ns > hold_ns) hold_ns = port_arrival_ns;
+    release_ns = $realtime + hold_ns;
+    if (port_arrival_ns > 0.0 && answers) wait_until(release_ns - port_arrival_ns);
+    else wait_until(release_ns);
     sequence_number++;
     fork
       send_request(0, session, sequence_number, 0, operations, frame);
     join_none
-    if (answers) #(port_arrival_ns > 0.0 ? release_ns - $realtime : 0.0);
+    if (answers) wait_until(release_ns);
     hook_force_reset(domain, 0, known);
     strobe_ns = -1.0;
     fork
@@ -716,21 +735,22 @@ module tb_top;
     join_none
     receive_reply(reply, got);
     disable fork;
-    if (strobe_ns > 0.0)
+    if (strobe_ns > 0.0 && answers)
       note($sformatf("%s reset ended at %0.3f us, the operation reached the port %0.1f cycles later",
                      domain, release_ns / 1000.0, (strobe_ns - release_ns) * 1000.0 / real'(domain_period_ps(domain))));
-    if (domain == "eth_tx") begin
-      check(got && reply.result == 2, $sformatf("request after the eth_tx reset: %s",
-                                                got ? $sformatf("result %0d", reply.result) : "no reply"));
-      return;
-    end
     if (!got) begin
-      // a frame that met the receive reset is dropped and the host repeats it
-      check(domain == "eth_rx", $sformatf("no reply to the operation after the %s reset", domain));
+      // The receive side drops a frame that meets its resynchronization after
+      // an eth_rx or eth_tx reset, and the host repeats it.
+      check(silent, $sformatf("no reply to the operation after the %s reset", domain));
+      note($sformatf("no reply to the operation after the %s reset, repeated", domain));
       phy.send(frame);
       receive_reply(reply, got);
       check(got, "no reply to the repeated request");
       if (!got) return;
+    end
+    if (domain == "eth_tx") begin
+      check(reply.result == 2, $sformatf("request after the eth_tx reset: result %0d", reply.result));
+      return;
     end
     check(reply.result == 0 && reply.operations.size() == 1, "request after the reset was not executed");
     if (reply.operations.size() != 1) return;
@@ -1073,10 +1093,24 @@ module tb_top;
       "reset": reset_domain(words[1], real_number(words[2]), words.size() > 3 ? words[3] : "",
                             words.size() > 4 ? words[4] : "");
       "double_error": begin
+        // double_error TABLE BANK BUCKET [READS]
         bit done;
-        hook_double_error(words[1], int'(number(words[2])), int'(number(words[3])), done);
+        int bank = int'(number(words[2]));
+        int bucket = int'(number(words[3]));
+        int reads = arguments >= 4 ? int'(number(words[4])) : 0;
+        real limit;
+        hook_bunch_falling_edge();
+        hook_double_error(words[1], bank, bucket, done);
         check(done, $sformatf("line %0d: no table %s", line_number, words[1]));
-        event_time = $realtime;
+        if (done) begin
+          bad_reads = 0;
+          fork
+            count_bad_reads(words[1], bank, bucket, reads);
+          join_none
+          limit = $realtime + 20_000.0;
+          while (bad_reads == 0 && $realtime < limit) hook_bunch_edge();
+          check(bad_reads > 0, $sformatf("line %0d: the bad word was not read within two turns", line_number));
+        end
       end
       "marker_copy": begin
         // marker_copy COPY LEVEL CYCLES: hold one copy's marker bit for a number of bunch cycles
@@ -1089,6 +1123,31 @@ module tb_top;
   endtask
 
   real event_time = 0.0;
+
+  // Reads of the word that double_error spoiled, on either port. The first
+  // read is the event that the mute is timed from. With READS given, the word
+  // is put back after that many reads, so the double-error count has one
+  // known value.
+  int bad_reads = 0;
+
+  task automatic count_bad_reads(input string table_name, input int bank, input int bucket,
+                                 input int reads);
+    bit known;
+    forever begin
+      if (hook_table_read(table_name, bank, bucket)) begin
+        hook_bunch_edge();
+        bad_reads++;
+        if (bad_reads == 1) event_time = $realtime;
+        if (bad_reads >= reads) break;
+      end
+      hook_bunch_falling_edge();
+    end
+    if (reads > 0) begin
+      hook_bunch_falling_edge();
+      hook_double_error(table_name, bank, bucket, known);
+      note($sformatf("%s word %0d of bank %0d put back after %0d reads", table_name, bucket, bank, bad_reads));
+    end
+  endtask
 
   // ------------------------------------------------------------------
   // main

@@ -13,6 +13,7 @@ also given to the model, whose status must agree with the unit's.
 | `frames_pkg.sv` | Ethernet, ARP, IPv4 and UDP frames, CRC-32 and checksums, reply decoding |
 | `dac_capture.sv` | DAC samples on both edges of `dac_clk`, stored by 2.5 ns slot |
 | `hooks.svh` | every hierarchical name that a case uses inside `lfb_top` |
+| `run_cases.sh` | runs the cases side by side and gives the verdicts |
 | `top.mk` | `make test-top` and `make test-top-long` |
 
 ## Running
@@ -23,14 +24,25 @@ make test-top-long     # release cases, tests/cases/top/long/*.case
 build/top_tb/obj/Vtb_top +case=tests/cases/top/basic.case
 ```
 
-Each make target builds the testbench in `build/top_tb/obj`, runs every case
-under a wall-clock limit (`TOP_CASE_LIMIT`, 1,800 s, and `TOP_LONG_LIMIT`,
-14,400 s), writes the logs to `build/top_tb/runs` and ends with the line
+Each make target builds the testbench in `build/top_tb/obj` and runs the
+cases as separate processes, `TOP_JOBS` at a time (the number of CPUs by
+default), each under a wall-clock limit (`TOP_CASE_LIMIT`, 240 s, and
+`TOP_LONG_LIMIT`, 14,400 s). The logs go to `build/top_tb/runs`, and the
+target prints one line per case with its wall time and ends with the line
 `N passed, M failed`. A case passes only when it exits cleanly, prints its
 own `PASS` line and no `FAIL` line. A build failure, a crash, a time-out or
 the simulated-time limit of the case counts as a failure. A case whose name
 starts with `selfcheck_` contains a planted fault and passes only when the
-comparison catches it.
+comparison catches it. A case that reads an alignment file
+(`expect_alignment_from`) starts once another case has written it, and the
+runner deletes every such file first, so a file of an earlier run is never
+read.
+
+The simulation runs at about 100 us of simulated time per wall second. A
+table write through the pins takes about 2.2 us, so a full table load (3,000
+words) takes 6.7 ms. The CI cases therefore load 32 bunches, and only the
+release cases load all of them. On a 15-core machine the build takes about
+2.5 minutes and the CI cases about 50 s.
 
 ## Timebase and alignment
 
@@ -42,6 +54,13 @@ carries bit `2i+1` of the offset-binary code at the rising edge and bit `2i`
 at the falling edge, as the ADC capture expects, and the fiducial rises with
 the first bit of bucket 0. The fiducial is high for the first four buckets of every
 turn, so `fiducial_bucket` 0 labels bucket `k mod 1000`.
+
+The fiducial moves with the ADC clock offset, and the bunch clock, whose
+rising edges are the RF edges, captures it on the edge of bucket 0 only while
+the offset stays between -7.5 and 2.5 ns. Outside that window the unit follows
+the fiducial one cycle later, as the bunch timing page describes, and the DAC
+stream moves by one cycle (4 slots). Cases that compare alignments keep their
+offsets inside the window.
 
 The model is fed one whole turn as soon as the pins have sent it, so its turn
 `T` is the ring's turn `T`. DAC samples are stored by slot, slot `m` being the
@@ -87,10 +106,10 @@ hexadecimal.
 | `impulse BUCKET SIZE TURNS`, `latency LIMIT_NS` | impulse on one bunch a number of turns ahead, and its pin-to-pin latency |
 | `save_alignment FILE`, `expect_alignment_from FILE` | alignment of one run checked in another |
 | `rf stop\|start`, `adc_clock stop\|start`, `interlock N LEVEL` | pin events |
-| `mark`, `expect_silent_within_us T` | DAC code 0 and `amp_enable` low within `T` of the mark or of the last injected error |
+| `mark`, `expect_silent_within_us T` | DAC code 0 and `amp_enable` low within `T` of the mark or of the first read of the last spoiled word |
 | `reset DOMAIN HOLD_US ADDRESS [DATA]` | reset of one domain in mid-traffic, see below |
 | `marker_copy COPY LEVEL CYCLES` | holds one fiducial marker copy for some bunch cycles |
-| `double_error TABLE BANK BUCKET` | flips two data bits of one stored table word |
+| `double_error TABLE BANK BUCKET [READS]` | flips two data bits of one stored table word, waits for its first read and, with `READS`, puts the word back after that many reads |
 | `check_quiet_pins` | SDRAM idle, MDC and MDIO unused, no RGMII transmit error |
 | `sequence N`, `request LABEL SEQ [open NONCE] [session previous\|N] OPS`, `resend LABEL`, `lose_reply`, `no_reply US`, `reply RESULT [FIELDS]`, `keep NAME OP` | raw protocol traffic |
 | `model_write ADDRESS DATA` | writes the model alone, only for `selfcheck_` cases |
@@ -102,18 +121,22 @@ fields of `reply` are `sequence N`, `session new|current`, `status OP NAME`,
 
 A `reset` first measures how long a request takes from its first byte to the
 domain's port. It then holds the domain in reset, sends the operation and
-expects `NOT_READY` (control and bunch) or no reply (eth_rx and eth_tx), and
-finally sends it again so that it reaches the port as the reset ends. That
-operation may be `done`, `REFUSED` or `NOT_READY`, and a read-back must show
-that a write was stored exactly when it was reported done. The number of
-cycles between the reset's end and the arrival is printed, because the
-request's transit jitters by a few cycles.
+expects `NOT_READY` (control and bunch), no reply (eth_rx and eth_tx) or
+`done` (adc, which has no register port), and finally sends it again so that
+it reaches the port as the reset ends. The hold is stretched to the measured
+transit time when that is longer. That operation may be `done`, `REFUSED` or
+`NOT_READY`, and a read-back must show that a write was stored exactly when it
+was reported done. For control and bunch the number of cycles between the
+reset's end and the arrival is printed, because the request's transit jitters
+by a few cycles. After an eth_rx or eth_tx reset the receive side may drop the
+frame that meets its resynchronization (register path page, section Resets),
+and the testbench then sends it once more, as a host would.
 
 | Domain | How it is reset |
 |---|---|
 | control, eth_tx, bunch | the input of the domain's reset synchronizer is forced (`hooks.svh`) |
 | adc | `adc_clk` stops |
-| eth_rx | `rgmii_rxc` stops |
+| eth_rx | `rgmii_rxc` stops, and the PHY drops frames while it is stopped |
 
 ## Limits
 
@@ -121,4 +144,8 @@ The alignment is found from the output, not from the documented latencies,
 so a constant offset of the whole stream is caught only through the latency
 case and the alignment kept from run to run. Table words are
 checked against the model only through the DAC output, except for the
-statuses of the writes.
+statuses of the writes. A real timing system holds the fiducial at a fixed phase
+of the RF while the ADC clock drifts, and the testbench cannot show that case,
+because its fiducial moves with the ADC clock. A word spoiled by
+`double_error` without `READS` stays bad, so the double-error count then grows
+once per read and the case cannot expect one value.
