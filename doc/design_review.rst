@@ -31,7 +31,8 @@ Serious findings
        the CLKDIVF output), so the divided edge is locked to the RF.
      - PLL model test of re-alignment with each CLKDIVF start phase
        (``test-primitives``); top-level restart with each divider phase giving
-       identical DAC output (*planned*, top-level testbench)
+       identical DAC output (top-level cases ``restart_phase0`` and
+       ``restart_phase1``, ``test-dac`` phase case)
    * - R2
      - The ADC FIFO's latency can change across a restart, so samples are
        labelled with the wrong bucket (bunch ``b``'s correction applied to
@@ -41,8 +42,9 @@ Serious findings
        samples as a marker, the read start is set from the marker before ready,
        and the relation is checked every turn with a mute on change.
      - timing unit test of a latency change (``test-timing``); top-level
-       restarts with several ADC FIFO phases and one-sided adc and bunch resets
-       in mid-traffic (*planned*)
+       restarts with several ADC FIFO phases (``restart_phase0``,
+       ``restart_phase1``) and one-sided adc and bunch resets in mid-traffic
+       (top-level case ``resets``)
    * - R3
      - A single register after the mute vote could pass one bucket of live
        output while muted, and single double-error and FIFO flags could latch a
@@ -51,8 +53,9 @@ Serious findings
      - The three mute copies are voted in the LUT in front of each ODDRX2F data
        input and the amplifier enable, and every cause is detected and latched
        in three copies.
-     - timing unit test of an upset in one mute copy (``test-timing``);
-       upset campaign on every mute-path and cause register (*planned*)
+     - timing unit test of an upset in one mute copy (``test-timing``); one
+       mute copy forced at the DAC (``test-dac``); upset campaign on every
+       mute-path and cause register (*planned*, campaign not built)
    * - R4
      - A repeated arm after a lost reply re-armed the DAC after a mute that the
        host never saw, and a delayed duplicate write overwrote a newer value.
@@ -63,7 +66,7 @@ Serious findings
      - ``make model`` (both Murphi models and their counterexample cases);
        register-path tests of a repeat, a stale and a session mismatch
        (``test-eth``); top-level lost reply, duplicate and reordered write
-       (*planned*)
+       (top-level case ``protocol``)
    * - R5
      - The Ethernet buffers and the recorder FIFO were read by neither the
        datapath nor a scrubber, so their double errors raised no mute.
@@ -88,7 +91,7 @@ Serious findings
        and the latency is quoted at 2.
      - model tests at both ends of the trim range; timing unit test of the
        read label at trims 2 and 999 (``test-timing``); top-level impulse
-       latency at trim 2 and a run at 999 (*planned*)
+       latency at trim 2 and a run at 999 (top-level case ``latency``)
    * - R8
      - One gain-and-setpoint table needed two addresses per cycle (setpoint at
        the ADC-side bucket, gain at the output-side bucket), which used both
@@ -105,8 +108,9 @@ Serious findings
      - The full image is constrained at 110 MHz for the bunch clock and 220 MHz
        for the edge clock, and the longest RF-loss detection time is derived
        from that margin.
-     - routed runs on four seeds (*planned*); RF-loss detection time in the
-       timing unit test (``test-timing``)
+     - routed run records in ``runs/`` (four seeds *planned*); RF-loss
+       detection time in the timing unit test (``test-timing``) and the
+       top-level case ``rf_loss``
    * - R10
      - A wrong clock frequency or a pin moved to another legal pad passes lint,
        simulation, synthesis and packing.
@@ -161,7 +165,7 @@ Minor findings that changed the design
    * - M6
      - The glitchless DCSC modes cannot leave a stopped clock.
      - The RF-loss switch uses the multiplexer mode.
-     - DCSC model test, RF loss and return (*planned* at the top level)
+     - DCSC model test, ``test-dac`` and the top-level case ``rf_loss``
 
 Second set of cases
 -------------------
@@ -183,8 +187,9 @@ Second set of cases
      - The fiducial is captured in three flops per domain, three marker bits
        travel through three separate FIFO RAMs, and each copy of the check
        votes them. The marker bits are targets of the upset campaign.
-     - timing unit test with one marker copy forced (``test-timing``); upset
-       campaign (*planned*)
+     - top-level case ``upsets`` (one marker copy forced to a spurious
+       marker and then suppressed at a real one, no mute); upset campaign
+       (*planned*, campaign not built)
    * - S2
      - Resynchronizing the gearbox by resetting CLKDIVF stops the bunch clock,
        which is also the RF PLL's feedback, so the PLL loses lock, the bunch
@@ -196,8 +201,8 @@ Second set of cases
        are used, and both stops are released on one edge. The PLL model loses
        lock when its feedback stops.
      - PLL model test of loss of feedback (``test-primitives``); clock
-       structure run in ``runs/``; top-level RF return with resynchronization
-       (*planned*)
+       structure run in ``runs/``; gearbox resynchronization with the PLL
+       staying locked (``test-dac``); RF return (top-level case ``rf_loss``)
    * - S3
      - An asynchronous bunch reset can clear EBR address flops inside the EBR's
        setup window and corrupt a table word that must survive the reset.
@@ -224,8 +229,9 @@ Second set of cases
      - serious
      - Unit-issued sessions: an open starts a new session, other sessions are
        rejected, and any reset that loses the last sequence ends the session.
-     - both restarts in the Murphi model (``make model``) and in the
-       register-path tests (``test-eth``)
+     - both restarts in the Murphi model (``make model``), in the
+       register-path tests (``test-eth``) and in the top-level cases
+       ``protocol`` and ``resets``
 
 Clock structure found in place and route
 ----------------------------------------
