@@ -1,6 +1,5 @@
 # Feedback processor build and test entry points
 SHELL := /bin/bash
-.SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := help
 
 BUILD := build

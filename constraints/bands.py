@@ -7,12 +7,13 @@ LAST_ROW = 93
 FIRST_COLUMN = 0
 LAST_COLUMN = 126
 
+# each band holds 27 slice rows once its DSP and EBR rows are taken out
 BANDS = {
     "a": (2, 30),
-    "b": (34, 61),
+    "b": (33, 62),
     "c": (65, 93),
 }
-GUARDS = [(31, 33), (62, 64)]
+GUARDS = [(31, 32), (63, 64)]
 
 COPY_PATTERN = re.compile(r"(?:^|[./\\])\\?copy_([abc])(?=[./\\]|$)")
 

@@ -116,10 +116,10 @@ every site.
 
 Rows 0 and 95 hold the I/O, and rows 1 and 94 hold only interconnect and the
 corner blocks. Logic slices occupy rows 2 to 93, except the DSP rows 10, 34
-and 58 and the EBR rows 22, 46 and 70 and 82, which gives 92 rows in all. Two
-guards of three rows leave 86 rows, or about 29 rows per band. We start band B
-on the DSP row 34, so the first guard holds only logic rows, and the second
-guard falls between the DSP row 58 and the EBR row 70.
+and 58 and the EBR rows 22, 46, 70 and 82, so 85 of the 92 rows hold slices.
+Two guards of two slice rows leave 81, and each band gets exactly 27 slice
+rows, so no copy has less room than the others. Every band holds a DSP or EBR
+row.
 
 .. list-table:: Bands
    :header-rows: 1
@@ -128,36 +128,39 @@ guard falls between the DSP row 58 and the EBR row 70.
      - Rows
      - DSP rows
      - EBR rows
-     - Logic rows
+     - Slice rows
    * - A
      - 2 to 30
      - 10
      - 22
      - 27
    * - Guard
-     - 31 to 33
+     - 31 to 32
      -
      -
-     - 3
+     - 2
    * - B
-     - 34 to 61
+     - 33 to 62
      - 34, 58
      - 46
-     - 25
+     - 27
    * - Guard
-     - 62 to 64
+     - 63 to 64
      -
      -
-     - 3
+     - 2
    * - C
      - 65 to 93
      -
      - 70, 82
      - 27
 
-Each logic row holds 123 PLC tiles of 8 LUTs, so the smallest band holds
-about 24,600 LUTs. One copy of the protected state is well below that, and
-the datapath is free to use the rest of every band.
+Each slice row holds 123 PLC tiles of 8 LUTs, so a band holds about 26,500
+LUTs. One copy of the protected state takes about 18,100 LUT cells (15,900
+LUT4 and 1,094 carry cells of two LUTs each, synthesis of commit 254a857), so
+a band is about two thirds full before any datapath logic is placed in it.
+The first bands, with guards of three rows and only 25 slice rows in band B,
+did not legalise (run record Full image, first routed run).
 
 A cell belongs to a copy when its hierarchical name has a component that is
 exactly ``copy_a``, ``copy_b`` or ``copy_c``. ``constraints/bands.py`` runs

@@ -13,7 +13,7 @@ import subprocess
 import sys
 import time
 
-COUNT_LINE = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed")
+COUNT_LINE = re.compile(r"^(?:[\w-]+:\s*)?(\d+) passed, (\d+) failed")
 
 
 def run(target, log_dir, timeout):

@@ -41,6 +41,13 @@ module lfb_register_path
   assign mdc  = 1'b0;
   assign mdio = 1'bz;
 
+  // MDIO input register, kept so the pin stays bidirectional and released
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic mdio_sample;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk_eth_tx) mdio_sample <= mdio;
+
   // receive pins and MAC
   logic [7:0] rx_data;
   logic       rx_valid, rx_error;

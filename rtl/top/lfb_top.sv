@@ -332,4 +332,13 @@ module lfb_top
     assign sdram_dqm   = '1;
     assign sdram_dq    = 'z;
 
+    // DQ input registers of the future read path. They are kept because Yosys
+    // turns an inout that nothing reads into a plain output, and nextpnr would
+    // then drive the bus instead of leaving it released.
+    /* verilator lint_off UNUSEDSIGNAL */
+    (* keep *) logic [31:0] sdram_dq_sample;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge clk_sdram) sdram_dq_sample <= sdram_dq;
+
 endmodule
