@@ -28,46 +28,17 @@ if "ctx" in globals():
     for letter, (first, last) in BANDS.items():
         ctx.createRectangularRegion("band_" + letter, FIRST_COLUMN, first, LAST_COLUMN, last)
 
+    # Only the flip-flops of a copy are constrained. The protected state is
+    # the registers, and their LUTs and carry chains are left to the placer,
+    # because with every copy cell fenced in at 84 % LUT use no placer
+    # legalised the image.
     constrained = {letter: 0 for letter in BANDS}
     for name, cell in ctx.cells:
         letter = copy_of(name)
-        if letter is None:
+        if letter is None or cell.type != "TRELLIS_FF":
             continue
         ctx.constrainCellToRegion(name, "band_" + letter)
         constrained[letter] += 1
 
-    # The packer adds feed-in carry cells ($nextpnr_CCU2C_*) without a copy
-    # name. A carry chain must sit in one region, so each such cell follows
-    # the copy that its carry output or input connects to.
-    def carry_neighbours(cell):
-        for port_name, port in cell.ports:
-            if port_name not in ("FCO", "FCI") or port.net is None:
-                continue
-            net = port.net
-            if net.driver.cell is not None:
-                yield net.driver.cell.name
-            users = net.users
-            for index in range(len(users)):
-                yield users[index].cell.name
-
-    band_of = {}
-    for name, cell in ctx.cells:
-        letter = copy_of(name)
-        if letter is not None:
-            band_of[name] = letter
-    changed = True
-    while changed:
-        changed = False
-        for name, cell in ctx.cells:
-            if name in band_of or not name.startswith("$nextpnr_CCU2C"):
-                continue
-            for neighbour in carry_neighbours(cell):
-                if neighbour in band_of:
-                    band_of[name] = band_of[neighbour]
-                    ctx.constrainCellToRegion(name, "band_" + band_of[name])
-                    constrained[band_of[name]] += 1
-                    changed = True
-                    break
-
-    print("bands: constrained cells " + ", ".join(
+    print("bands: constrained flip-flops " + ", ".join(
         "%s %d" % (letter, constrained[letter]) for letter in sorted(constrained)))
