@@ -39,14 +39,13 @@ module lfb_register_path
 );
 
   assign mdc  = 1'b0;
-  assign mdio = 1'bz;
+  // MDIO released through a tristate with a kept enable flop that is never
+  // set, so synthesis keeps the pin bidirectional
+  (* keep *) logic mdio_drive;
 
-  // MDIO input register, kept so the pin stays bidirectional and released
-  /* verilator lint_off UNUSEDSIGNAL */
-  (* keep *) logic mdio_sample;
-  /* verilator lint_on UNUSEDSIGNAL */
+  always_ff @(posedge clk_eth_tx) mdio_drive <= 1'b0;
 
-  always_ff @(posedge clk_eth_tx) mdio_sample <= mdio;
+  assign mdio = mdio_drive ? 1'b0 : 1'bz;
 
   // receive pins and MAC
   logic [7:0] rx_data;

@@ -330,15 +330,13 @@ module lfb_top
     assign sdram_ba    = '0;
     assign sdram_addr  = '0;
     assign sdram_dqm   = '1;
-    assign sdram_dq    = 'z;
+    // DQ released through a tristate with a kept enable flop that is never
+    // set. With a constant 'z Yosys demotes the inout port to an output and
+    // nextpnr would then drive the bus.
+    (* keep *) logic sdram_dq_drive;
 
-    // DQ input registers of the future read path. They are kept because Yosys
-    // turns an inout that nothing reads into a plain output, and nextpnr would
-    // then drive the bus instead of leaving it released.
-    /* verilator lint_off UNUSEDSIGNAL */
-    (* keep *) logic [31:0] sdram_dq_sample;
-    /* verilator lint_on UNUSEDSIGNAL */
+    always_ff @(posedge clk_sdram) sdram_dq_drive <= 1'b0;
 
-    always_ff @(posedge clk_sdram) sdram_dq_sample <= sdram_dq;
+    assign sdram_dq = sdram_dq_drive ? '0 : 'z;
 
 endmodule
