@@ -6,7 +6,7 @@ LPF        := constraints/lfb.lpf
 BANDS      := constraints/bands.py
 DEVICE     := --85k --package CABGA554 --speed 8
 PNR_SEED   := 1
-# the static placer stalled in strict legalisation at 84 % LUT use (run record Full image, first run)
+# HeAP with no attempt limit and router2 (run record Full image, first routed run)
 PLACER     ?= heap
 SEEDS      := 1 2 3 4
 FILELIST   ?= flow/files.f
@@ -54,7 +54,8 @@ pack: $(FLOW_DIR)/pack.done
 
 PNR_DIR = $(FLOW_DIR)/seed$(SEED)
 PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
-          --placer $(PLACER) --pre-place $(BANDS) \
+          --placer $(PLACER) --placer-heap-cell-placement-timeout 0 --router router2 \
+          --pre-place $(BANDS) \
           --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
           --textcfg $(PNR_DIR)/lfb_top.config --log $(PNR_DIR)/pnr.log
 
