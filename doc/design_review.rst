@@ -233,12 +233,13 @@ Second set of cases
        register-path tests (``test-eth``) and in the top-level cases
        ``protocol`` and ``resets``
 
-Clock structure found in place and route
-----------------------------------------
+Found in place and route
+------------------------
 
 The planned clock structure was placed and routed on its own before the
-units were built (run record: Clock-structure run). Two pieces were refused
-and redesigned.
+units were built (run record: Clock-structure run), and two pieces were
+refused and redesigned. The first placement of the whole image changed the
+floorplan (run record: Full image, first routed run).
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +268,15 @@ and redesigned.
        and the RF reference enters on a PCLK pad (PCLKT6_1) instead of a
        plain pad.
      - clock-structure run
+   * - P1
+     - With every cell of each copy fenced into its band, at 84 % LUT use, no
+       placer legalised the image: the static placer stalled, and HeAP could
+       not place nextpnr's own feed-in carry cells and constant driver, which
+       carry no copy name.
+     - serious
+     - The bands hold 27 slice rows each with guards of two rows, and the
+       pre-place script fences the flip-flops and carry chains of each copy
+       (the feed-in carry cells follow their chain). The other LUTs of a copy
+       are placed freely, because the protected state is the registers.
+       ``check_bands`` still requires every protected flop in its band.
+     - run record Full image, first routed run; ``check-bands-cases``

@@ -155,17 +155,18 @@ row.
      - 70, 82
      - 27
 
-Each slice row holds 123 PLC tiles of 8 LUTs, so a band holds about 26,500
-LUTs. One copy of the protected state takes about 18,100 LUT cells (15,900
-LUT4 and 1,094 carry cells of two LUTs each, synthesis of commit 254a857), so
-a band is about two thirds full before any datapath logic is placed in it.
-The first bands, with guards of three rows and only 25 slice rows in band B,
-did not legalise (run record Full image, first routed run).
+Each slice row holds 123 PLC tiles of 8 LUTs and 8 flip-flops, so a band
+holds about 26,500 of each. One copy of the protected state has 8,309
+flip-flops and 15,900 LUT4 and 1,094 carry cells (synthesis of commit
+254a857), so its flip-flops take under a third of its band.
 
 A cell belongs to a copy when its hierarchical name has a component that is
 exactly ``copy_a``, ``copy_b`` or ``copy_c``. ``constraints/bands.py`` runs
-as nextpnr's pre-place script and constrains every such cell to the region of
-its band. After routing, ``tools/check_bands.py`` reads the routed netlist,
+as nextpnr's pre-place script and constrains the flip-flops and the carry
+chains of every copy to the region of its band, together with the feed-in
+carry cells that nextpnr adds at the head of a chain. The other LUTs of a copy
+are left to the placer. With every copy cell fenced in, no placer legalised
+the image at 84 % LUT use (run record Full image, first routed run). After routing, ``tools/check_bands.py`` reads the routed netlist,
 groups the flip-flops of each register by their name with the copy component
 removed, and fails unless every group has exactly three copies, one in each
 band and none in a guard row.
