@@ -53,9 +53,11 @@ committed. Stages rerun when the content of their inputs changes
 
 ## Status
 
-The figures in this section come from commit `850afae` and the runs named
-beside them. The routed figures come from the run record Full image, first
-routed run (`runs/full-image-1.rst`).
+The figures in this section come from commit `d10c48a` (the RTL of this
+README's commit) and the runs named beside them: `make ci` on that tree gave
+217 passed, 0 failed in about 13 minutes on the 15-core build machine. The
+routed figures come from the run record Full image, first routed run
+(`runs/full-image-1.rst`).
 
 ### Met
 
@@ -72,8 +74,8 @@ routed run (`runs/full-image-1.rst`).
 | Review cases R1, R2, R4, R7, S1, S2, S5 at the top level | cases `restart_phase0`, `restart_phase1`, `resets`, `protocol`, `latency`, `upsets`, `rf_loss` |
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
 | No EBR input behind an asynchronously reset flop | `check-ebr-reset` on the whole image, 55 DP16KD |
-| Planted faults caught by CI | `make mutants`: five active rows (one in the LPF) all caught; six rows shown equivalent stay listed in `tests/mutants/table.csv` |
-| Synthesis for the device | 56,610 LUT4, 5,458 CCU2C, 35,340 FF, 55 DP16KD, 111 MULT18X18D |
+| Planted faults caught by CI | `make mutants`: five active rows (one in the LPF) all caught; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
+| Synthesis for the device and packing | 56,666 LUT4, 5,469 CCU2C, 35,880 FF, 55 DP16KD, 111 MULT18X18D, 2 EHXPLLL; nextpnr counts 70,845 LUT cells (85 %) with the carry halves |
 
 Out of context at 133 MHz (datapath unit page): front end 138 MHz, filter
 bank 143 MHz, equalizer 144 MHz, synthesizer 145 MHz.
