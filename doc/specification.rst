@@ -386,7 +386,8 @@ Fiducial
 
 The revolution fiducial is sampled on the ADC data clock in three flops, one
 per copy, and its rising edge sets three marker bits that travel with the
-sample through three separate LUTRAM FIFOs, so one upset in a marker bit or a
+sample through the ADC FIFO in three LUTRAM bits of their own beside the
+12 data bits, behind triplicated pointers, so one upset in a marker bit or a
 capture flop is outvoted. The register ``fiducial_bucket`` gives the bucket
 number of the sample that carries the marker. The fiducial is also sampled in
 the bunch domain, one flop per copy, to predict the ADC-side bucket.
