@@ -88,7 +88,9 @@ bank 143 MHz, equalizer 144 MHz, synthesizer 145 MHz.
 | Upset campaign of 10,000 single upsets | not built | The campaign and its comparison against an upset-free run are not written. Upsets are so far only tested by directed cases (timing unit, DAC end, register path, top-level `upsets`). |
 | Closed-loop beam model | not built | The model library (`build/model/liblfbmodel.a`) is ready to link, the beam model is not written. |
 | Swept-tone excitation | not built | It comes after release. |
-| Routed image | see run record | The first routed run and its figures, failures and open paths are in the run record Full image, first routed run. |
+| Routed image | not finished | The image is placed with the copies' flip-flops and carry chains in their bands (HeAP, 45 minutes), but routing had not converged when this tree landed, so there is no routed Fmax, no routed band check and no bitstream of the full image yet (run record Full image, first routed run). |
+| Timing closure | target missed | Estimated after placement, clk_bunch reaches 46 MHz against 110, clk_eth_tx 35 to 47 MHz against 125, rgmii_rxc 62 to 74 MHz against 125, with or without bands. The units closed at 133 MHz alone, so the long paths are in the triplicated control (two-step repair, label fan-out across bands, the register engine's half-rate copies timed as single-cycle paths). |
+| Device fill | risk | 70,845 of 83,640 LUT cells (85 %) after packing. Fencing every copy cell into its band did not legalise, so only flip-flops and carry chains are fenced (review row P1). |
 | Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 reports no hold analysis, which a release must still settle. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
 | Static placer | worked around | It stalled for over 20 minutes in strict legalisation at 84 % LUT use with the copies in their bands, so the flow places with HeAP (`PLACER`). |
