@@ -55,7 +55,7 @@ committed. Stages rerun when the content of their inputs changes
 
 The figures in this section come from commit `d10c48a` (the RTL of this
 README's commit) and the runs named beside them: `make ci` on that tree gave
-217 passed, 0 failed in about 13 minutes on the 15-core build machine. The
+217 passed, 0 failed in about 13 minutes on the 15-core build machine, and `.ci/run` in a fresh clone with an empty HOME gave the same in about 15 minutes. The
 routed figures come from the run record Full image, first routed run
 (`runs/full-image-1.rst`).
 
@@ -69,7 +69,7 @@ routed figures come from the run record Full image, first routed run
 | Register protocol model-checked before its RTL | `make model`: both Murphi models pass with the two rule changes they found, every broken variant fails on its own property (record Register protocol model check) |
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
 | Units 1 to 6 and the register path built at full size | unit tests: library 16, timing 13, datapath 69, DAC end and clocks 8, register path 48, primitive models 33 |
-| DAC samples at the pins match the model over full turns | top-level case `basic`: more than 20 full turns after the history filled, with a coefficient swap and register traffic, carrier index compared at 20,651 bucket centres with no error |
+| DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic, carrier index compared at 20,651 bucket centres with no error |
 | Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency`: 617.5 ns from the ADC pins to the burst centre, 570.0 ns to the first DAC sample |
 | Review cases R1, R2, R4, R7, S1, S2, S5 at the top level | cases `restart_phase0`, `restart_phase1`, `resets`, `protocol`, `latency`, `upsets`, `rf_loss` |
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
