@@ -52,10 +52,12 @@ pack: $(FLOW_DIR)/pack.done
 
 # Place and route on the committed seed
 
+# ALLOW_FAIL=1 lets a run that misses timing finish routing and write its figures;
+# the target still fails on the missed clocks after the band check.
 PNR_DIR = $(FLOW_DIR)/seed$(SEED)
 PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
           --placer $(PLACER) --placer-heap-cell-placement-timeout 0 --router router2 \
-          --pre-place $(BANDS) \
+          --pre-place $(BANDS) $(if $(filter 1,$(ALLOW_FAIL)),--timing-allow-fail) \
           --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
           --textcfg $(PNR_DIR)/lfb_top.config --log $(PNR_DIR)/pnr.log
 
@@ -66,9 +68,9 @@ $(FLOW_DIR)/seed%/pnr.stamp: FORCE | $(SYNTH_JSON)
 $(FLOW_DIR)/seed%/pnr.done: SEED = $*
 $(FLOW_DIR)/seed%/pnr.done: $(FLOW_DIR)/seed%/pnr.stamp
 	$(PNR_CMD) > /dev/null
-	python3 tools/check_pnr_log.py $(PNR_DIR)/pnr.log
 	ecppack --input $(PNR_DIR)/lfb_top.config --bit $(PNR_DIR)/lfb_top.bit
 	python3 tools/check_bands.py $(PNR_DIR)/routed.json
+	python3 tools/check_pnr_log.py $(PNR_DIR)/pnr.log
 	touch $@
 
 pnr: $(FLOW_DIR)/seed$(PNR_SEED)/pnr.done
@@ -95,7 +97,7 @@ placement-png: $(FLOW_DIR)/seed$(PNR_SEED)/pnr.done
 
 # Out-of-context closure of one unit: 133 MHz for 100 MHz units, 167 MHz for 125 MHz units
 
-OOC_125_UNITS := lfb_mac_rx lfb_mac_tx lfb_rgmii_rx lfb_rgmii_tx lfb_udp lfb_eth
+OOC_125_UNITS := lfb_mac_rx lfb_mac_tx lfb_rgmii_rx lfb_rgmii_tx lfb_register_engine lfb_frame_buffer
 OOC_MHZ = $(if $(filter $(UNIT),$(OOC_125_UNITS)),167,133)
 OOC_DIR = $(FLOW_DIR)/ooc/$(UNIT)
 

@@ -110,6 +110,34 @@ module lfb_register_bank
     return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
   endfunction
 
+  // Coefficient read, shared by the copies. Each word is voted and masked by its
+  // select before the OR, so the vote costs one LUT per bit together with the mux.
+  logic                  read_bank;
+  logic [7:0]            read_index;
+  logic [COEFF_BITS-1:0] read_word;
+  logic [31:0]           coeff_read_data;
+  coeff_words_t [2:0]    coeff_copies;
+
+  assign read_bank  = access_request.address[9];
+  assign read_index = access_request.address[7:0];
+
+  always_comb begin
+    read_word = '0;
+    for (int b = 0; b < 2; b++)
+      for (int i = 0; i < COEFF_WORDS; i++)
+        if (read_bank == 1'(b) && read_index == 8'(i))
+          read_word |= (coeff_copies[0][b][i] & coeff_copies[1][b][i])
+                       | (coeff_copies[0][b][i] & coeff_copies[2][b][i])
+                       | (coeff_copies[1][b][i] & coeff_copies[2][b][i]);
+
+    if (read_index == COEFF_FE_GAIN)
+      coeff_read_data = 32'(signed'(read_word[15:0]));
+    else if (read_index > COEFF_FE_GAIN)
+      coeff_read_data = 32'(read_word[BUCKET_BITS-1:0]);
+    else
+      coeff_read_data = 32'(signed'(read_word));
+  end
+
   bank_inputs_t inputs;
 
   always_comb begin
@@ -126,6 +154,7 @@ module lfb_register_bank
     inputs.table_ready     = table_ready;
     inputs.table_strobe    = table_response_strobe;
     inputs.table_response  = table_response;
+    inputs.coeff_read_data = coeff_read_data;
   end
 
   bank_config_t [2:0] config_copies;
@@ -133,15 +162,18 @@ module lfb_register_bank
 
   lfb_register_bank_copy copy_a (
     .clk(clk_control), .control_reset, .power_on_reset, .inputs,
-    .config_copies, .op_copies, .config_state(config_copies[0]), .op_state(op_copies[0])
+    .config_copies, .op_copies, .coeff_copies, .config_state(config_copies[0]),
+    .op_state(op_copies[0]), .coeff_state(coeff_copies[0])
   );
   lfb_register_bank_copy copy_b (
     .clk(clk_control), .control_reset, .power_on_reset, .inputs,
-    .config_copies, .op_copies, .config_state(config_copies[1]), .op_state(op_copies[1])
+    .config_copies, .op_copies, .coeff_copies, .config_state(config_copies[1]),
+    .op_state(op_copies[1]), .coeff_state(coeff_copies[1])
   );
   lfb_register_bank_copy copy_c (
     .clk(clk_control), .control_reset, .power_on_reset, .inputs,
-    .config_copies, .op_copies, .config_state(config_copies[2]), .op_state(op_copies[2])
+    .config_copies, .op_copies, .coeff_copies, .config_state(config_copies[2]),
+    .op_state(op_copies[2]), .coeff_state(coeff_copies[2])
   );
 
   // outputs
@@ -164,9 +196,11 @@ module lfb_register_bank
     .a(response_copies[0]), .b(response_copies[1]), .c(response_copies[2]), .y(access_response)
   );
 
-  assign coeff_a = config_copies[0].coeff;
-  assign coeff_b = config_copies[1].coeff;
-  assign coeff_c = config_copies[2].coeff;
+  for (genvar b = 0; b < 2; b++) begin : banks
+    assign coeff_a[b] = coeff_from_words(coeff_copies[0][b]);
+    assign coeff_b[b] = coeff_from_words(coeff_copies[1][b]);
+    assign coeff_c[b] = coeff_from_words(coeff_copies[2][b]);
+  end
 
 endmodule
 
@@ -183,8 +217,10 @@ module lfb_register_bank_copy
   input  bank_inputs_t       inputs,
   input  bank_config_t [2:0] config_copies,
   input  bank_op_t [2:0]     op_copies,
+  input  coeff_words_t [2:0] coeff_copies,
   output bank_config_t       config_state,
-  output bank_op_t           op_state
+  output bank_op_t           op_state,
+  output coeff_words_t       coeff_state
 );
 
   bank_config_t config_voted, config_next;
@@ -209,30 +245,38 @@ module lfb_register_bank_copy
     else               op_state <= op_next;
   end
 
-  // coefficient access by bank index
-  function automatic logic [31:0] coeff_read(input coeff_set_t c, input logic [7:0] index);
-    if (index < 8'h10)      return 32'(signed'(c.filter_tap[index[3:0]]));
-    else if (index < 8'h18) return 32'(signed'(c.eq_real[index[2:0]]));
-    else if (index < 8'h20) return 32'(signed'(c.eq_imag[index[2:0]]));
-    else if (index < 8'h38) return 32'(signed'(c.interp[5'(index - 8'h20)]));
-    else if (index == 8'h38) return 32'(signed'(c.fe_gain));
-    else if (index == 8'h39) return 32'(c.gate_first);
-    else                     return 32'(c.gate_last);
-  endfunction
+  // Coefficient words. Each bit takes the vote of the three copies, ORed with the
+  // set bits, which are zero outside the set cycle of a write. A write clears its
+  // word first, so a bit costs one LUT in each copy, and every other word holds
+  // during the set cycle.
+  logic [COEFF_BITS-1:0] coeff_set_bits;
 
-  function automatic coeff_set_t coeff_write(input coeff_set_t c, input logic [7:0] index,
-                                             input logic [COEFF_BITS-1:0] data);
-    coeff_set_t r;
-    r = c;
-    if (index < 8'h10)       r.filter_tap[index[3:0]]     = data[COEFF_BITS-1:0];
-    else if (index < 8'h18)  r.eq_real[index[2:0]]        = data[COEFF_BITS-1:0];
-    else if (index < 8'h20)  r.eq_imag[index[2:0]]        = data[COEFF_BITS-1:0];
-    else if (index < 8'h38)  r.interp[5'(index - 8'h20)]  = data[COEFF_BITS-1:0];
-    else if (index == 8'h38) r.fe_gain                    = data[15:0];
-    else if (index == 8'h39) r.gate_first                 = data[BUCKET_BITS-1:0];
-    else                     r.gate_last                  = data[BUCKET_BITS-1:0];
-    return r;
-  endfunction
+  assign coeff_set_bits = op_voted.coeff_phase == COEFF_SET ? op_voted.coeff_data : '0;
+
+  for (genvar b = 0; b < 2; b++) begin : coeff_bank_words
+    for (genvar i = 0; i < COEFF_WORDS; i++) begin : word
+      localparam int BITS = coeff_word_bits(i);
+
+      logic selected, clear, enable;
+      logic [BITS-1:0] voted;
+
+      assign selected = op_voted.coeff_bank == 1'(b) && op_voted.coeff_index == 6'(i);
+      assign clear    = power_on_reset || (op_voted.coeff_phase == COEFF_CLEAR && selected);
+      assign enable   = op_voted.coeff_phase != COEFF_SET || selected;
+      assign voted    = (coeff_copies[0][b][i][BITS-1:0] & coeff_copies[1][b][i][BITS-1:0])
+                        | (coeff_copies[0][b][i][BITS-1:0] & coeff_copies[2][b][i][BITS-1:0])
+                        | (coeff_copies[1][b][i][BITS-1:0] & coeff_copies[2][b][i][BITS-1:0]);
+
+      always_ff @(posedge clk) begin
+        if (clear)       coeff_state[b][i][BITS-1:0] <= '0;
+        else if (enable) coeff_state[b][i][BITS-1:0] <= voted | coeff_set_bits[BITS-1:0];
+      end
+
+      if (BITS < COEFF_BITS) begin : unused
+        assign coeff_state[b][i][COEFF_BITS-1:BITS] = '0;
+      end
+    end
+  end
 
   logic [31:0] status_word;
   logic        swap_pending;
@@ -361,17 +405,17 @@ module lfb_register_bank_copy
             if (coeff_index > COEFF_GATE_LAST) begin
               op_next.response.status = STATUS_BAD_ADDRESS;
             end else if (!is_write) begin
-              // word first, then bank, to keep the 1,044-bit bank select out of the path
-              op_next.response.data = coeff_bank ? coeff_read(config_voted.coeff[1], coeff_index)
-                                                 : coeff_read(config_voted.coeff[0], coeff_index);
+              op_next.response.data = inputs.coeff_read_data;
             end else if (coeff_bank == inputs.timing.active_bank || swap_pending
                          || (coeff_index >= COEFF_GATE_FIRST && request.data > 32'(BUCKETS - 1))) begin
               op_next.response.status = STATUS_REFUSED;
             end else begin
-              for (int b = 0; b < 2; b++)
-                if (coeff_bank == 1'(b))
-                  config_next.coeff[b] = coeff_write(config_voted.coeff[b], coeff_index,
-                                                     request.data[COEFF_BITS-1:0]);
+              op_next.respond     = 1'b0;
+              op_next.waiting     = WAIT_COEFF;
+              op_next.coeff_phase = COEFF_CLEAR;
+              op_next.coeff_bank  = coeff_bank;
+              op_next.coeff_index = coeff_index[5:0];
+              op_next.coeff_data  = request.data[COEFF_BITS-1:0];
             end
           end else if (table_space && table_number != 2'd3 && bucket < 12'(BUCKETS)) begin
             if (!inputs.table_ready) begin
@@ -395,6 +439,16 @@ module lfb_register_bank_copy
 
         default: op_next.response.status = STATUS_BAD_ADDRESS;
       endcase
+    end
+
+    // coefficient write, answered once its word is set
+    if (op_voted.coeff_phase == COEFF_CLEAR) op_next.coeff_phase = COEFF_SET;
+    if (op_voted.coeff_phase == COEFF_SET) begin
+      op_next.coeff_phase     = COEFF_IDLE;
+      op_next.waiting         = WAIT_NONE;
+      op_next.respond         = 1'b1;
+      op_next.response.status = STATUS_DONE;
+      op_next.response.data   = '0;
     end
 
     // answer of a table

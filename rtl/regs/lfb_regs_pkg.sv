@@ -27,12 +27,35 @@ package lfb_regs_pkg;
   // last indices of a coefficient bank
   localparam logic [7:0] COEFF_GATE_FIRST = 8'h39;
   localparam logic [7:0] COEFF_GATE_LAST  = 8'h3a;
+  localparam logic [7:0] COEFF_FE_GAIN    = 8'h38;
+  localparam int         COEFF_WORDS      = 59;
+
+  // coefficient words of both banks in one copy, by bank and index
+  typedef logic [1:0][COEFF_WORDS-1:0][COEFF_BITS-1:0] coeff_words_t;
+
+  // stored bits of the word at an index
+  function automatic int coeff_word_bits(input int index);
+    if (index == int'(COEFF_FE_GAIN))  return 16;
+    else if (index > int'(COEFF_FE_GAIN)) return BUCKET_BITS;
+    else                               return COEFF_BITS;
+  endfunction
+
+  function automatic coeff_set_t coeff_from_words(input logic [COEFF_WORDS-1:0][COEFF_BITS-1:0] w);
+    coeff_set_t c;
+    for (int i = 0; i < LANES; i++)       c.filter_tap[i] = w[i];
+    for (int i = 0; i < EQ_TAPS; i++)     c.eq_real[i]    = w[16 + i];
+    for (int i = 0; i < EQ_TAPS; i++)     c.eq_imag[i]    = w[24 + i];
+    for (int i = 0; i < INTERP_TAPS; i++) c.interp[i]     = w[32 + i];
+    c.fe_gain    = w[56][15:0];
+    c.gate_first = w[57][BUCKET_BITS-1:0];
+    c.gate_last  = w[58][BUCKET_BITS-1:0];
+    return c;
+  endfunction
 
   // state of one bank copy: configuration (power-on reset) and the operation in hand
   typedef struct packed {
     logic [31:0]      scratch;
     timing_config_t   timing;
-    coeff_set_t [1:0] coeff;
     logic [31:0]      session;
     logic [31:0]      session_counter;
     logic [31:0]      refused_count;
@@ -40,8 +63,16 @@ package lfb_regs_pkg;
 
   typedef enum logic [1:0] {
     WAIT_NONE   = 2'd0,
-    WAIT_TABLE  = 2'd1
+    WAIT_TABLE  = 2'd1,
+    WAIT_COEFF  = 2'd2
   } bank_wait_t;
+
+  // a coefficient write clears its word in one cycle and sets its ones in the next
+  typedef enum logic [1:0] {
+    COEFF_IDLE  = 2'd0,
+    COEFF_CLEAR = 2'd1,
+    COEFF_SET   = 2'd2
+  } coeff_phase_t;
 
   typedef struct packed {
     bank_wait_t       waiting;
@@ -52,6 +83,10 @@ package lfb_regs_pkg;
     logic             mute_request;
     logic [3:0]       swap_hold;
     logic [15:0]      arm_count;
+    coeff_phase_t     coeff_phase;
+    logic             coeff_bank;
+    logic [5:0]       coeff_index;
+    logic [COEFF_BITS-1:0] coeff_data;
     access_response_t response;
     table_request_t   table_request;
   } bank_op_t;
@@ -68,6 +103,7 @@ package lfb_regs_pkg;
     logic            table_ready;
     logic            table_strobe;
     table_response_t table_response;
+    logic [31:0]     coeff_read_data;
   } bank_inputs_t;
 
 endpackage

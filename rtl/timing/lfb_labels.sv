@@ -47,16 +47,6 @@ module lfb_label_follower_copy (
     // the first turn boundary can carry it.
     localparam logic [3:0] FOLLOWER_STARTUP = 4'd12;
 
-    function automatic follower_state_t advance(follower_state_t s, logic upstream_bank);
-        follower_state_t n = s;
-        n.label = label_step(s.label, upstream_bank);
-        if (s.startup != FOLLOWER_STARTUP) begin
-            n.label.bank = upstream_bank;
-            n.startup    = s.startup + 1'b1;
-        end
-        return n;
-    endfunction
-
     // everything registered per copy
     label_t          [2:0]                  upstream_seen;
     logic            [2:0][BUCKET_BITS-1:0] lag_seen;
@@ -74,11 +64,9 @@ module lfb_label_follower_copy (
         end
     end
 
-    label_t               upstream;
+    label_t                 upstream;
     logic [BUCKET_BITS-1:0] lag_voted;
-    logic [BUCKET_BITS-1:0] lag;
-    follower_state_t      state_voted;
-    follower_state_t      base;
+    follower_state_t        state_voted;
 
     vote3 #(.WIDTH($bits(label_t))) vote_upstream (
         .a(upstream_seen[0]), .b(upstream_seen[1]), .c(upstream_seen[2]), .y(upstream)
@@ -90,26 +78,74 @@ module lfb_label_follower_copy (
         .a(state_seen[0]), .b(state_seen[1]), .c(state_seen[2]), .y(state_voted)
     );
 
-    // The bank taken at a turn boundary is that of the upstream label two
-    // cycles earlier, which is already in the new turn for any lag of two or more.
-    always_comb begin
-        if (lag_voted < BUCKET_BITS'(COARSE_TRIM_MIN))
-            lag = BUCKET_BITS'(COARSE_TRIM_MIN);
-        else if (lag_voted > BUCKET_BITS'(COARSE_TRIM_MAX))
-            lag = BUCKET_BITS'(COARSE_TRIM_MAX);
-        else
-            lag = lag_voted;
+    // Bucket and turn in three registered steps. The label is the upstream label of
+    // FOLLOWER_STAGES cycles ago moved back by (lag - FOLLOWER_STAGES), which is
+    // static while the lag is, so one subtraction and one wrap per cycle remain.
+    localparam int FOLLOWER_STAGES = 4;
 
-        base            = state_voted;
-        base.label      = label_back(upstream, lag);
-        base.label.bank = state_voted.label.bank;
+    logic [BUCKET_BITS-1:0]         upstream_bucket;
+    logic [TURN_BITS-1:0]           upstream_turn;
+    logic signed [BUCKET_BITS+1:0]  offset;
+    logic signed [BUCKET_BITS+1:0]  difference;
+    logic [TURN_BITS-1:0]           difference_turn;
+
+    always_ff @(posedge clk_bunch) begin
+        if (bunch_reset) begin
+            upstream_bucket <= '0;
+            upstream_turn   <= '0;
+            offset          <= '0;
+            difference      <= '0;
+            difference_turn <= '0;
+        end else begin
+            upstream_bucket <= upstream.bucket;
+            upstream_turn   <= upstream.turn;
+            if (lag_voted < BUCKET_BITS'(COARSE_TRIM_MIN))
+                offset <= (BUCKET_BITS + 2)'(COARSE_TRIM_MIN - FOLLOWER_STAGES);
+            else if (lag_voted > BUCKET_BITS'(COARSE_TRIM_MAX))
+                offset <= (BUCKET_BITS + 2)'(COARSE_TRIM_MAX - FOLLOWER_STAGES);
+            else
+                offset <= signed'({2'b00, lag_voted}) - (BUCKET_BITS + 2)'(FOLLOWER_STAGES);
+            difference      <= signed'({2'b00, upstream_bucket}) - offset;
+            difference_turn <= upstream_turn;
+        end
+    end
+
+    label_t next_label;
+    logic   near_wrap;
+
+    always_comb begin
+        next_label.bank = state_voted.label.bank;
+        if (difference < 0) begin
+            next_label.bucket = BUCKET_BITS'(difference + (BUCKET_BITS + 2)'(BUCKETS));
+            next_label.turn   = difference_turn - 1'b1;
+        end else if (difference >= (BUCKET_BITS + 2)'(BUCKETS)) begin
+            next_label.bucket = BUCKET_BITS'(difference - (BUCKET_BITS + 2)'(BUCKETS));
+            next_label.turn   = difference_turn + 1'b1;
+        end else begin
+            next_label.bucket = BUCKET_BITS'(difference);
+            next_label.turn   = difference_turn;
+        end
+
+        // The bank is taken from the upstream label when the new label or the one
+        // before it starts a turn (the own vote trails by two cycles). The upstream
+        // label is then at least two cycles into the new turn for any lag of two or more.
+        near_wrap = difference == 0 || difference == 1
+                    || difference == (BUCKET_BITS + 2)'(BUCKETS)
+                    || difference == (BUCKET_BITS + 2)'(BUCKETS + 1);
+        if (near_wrap || state_voted.startup != FOLLOWER_STARTUP)
+            next_label.bank = upstream.bank;
     end
 
     // The label drives block RAM addresses and write enables, so its reset is
     // synchronous.
     always_ff @(posedge clk_bunch) begin
-        if (bunch_reset) state <= '0;
-        else             state <= advance(advance(base, upstream.bank), upstream.bank);
+        if (bunch_reset) begin
+            state <= '0;
+        end else begin
+            state.label   <= next_label;
+            state.startup <= state_voted.startup >= FOLLOWER_STARTUP - 4'd2
+                             ? FOLLOWER_STARTUP : state_voted.startup + 4'd2;
+        end
     end
 
 endmodule
