@@ -292,6 +292,57 @@ Reset values are 0, except ``coarse_trim``, which starts at 2.
 A coefficient write stores bits 17:0 (bits 15:0 for the front-end gain) and a
 read returns them sign-extended. A gain-table read is sign-extended from bit 15.
 
+Coefficient storage
+~~~~~~~~~~~~~~~~~~~
+
+Both coefficient banks are 118 words (59 per bank, indices ``0x00`` to
+``0x3a``) of 18, 16 or 10 stored bits, held in three copies. Every cycle each
+copy's bit takes the majority of the three copies, so an upset in one copy is
+repaired in the next cycle. A write has no data input at the bit, because that
+would make a five-input function (three copies, the write enable and the data
+bit) that costs two LUTs. Instead each bit computes
+
+``next = majority(A, B, C) | set_bit``
+
+in one LUT, and its flip-flop has a synchronous clear and a clock enable, both
+driven per word. A write takes three control cycles after the operation is
+accepted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Written word
+     - Every other word
+   * - clear
+     - cleared in all three copies
+     - refreshed from the vote
+   * - set
+     - takes ``majority | data``, which is the data
+     - holds (clock enable low), because the set bits are shared by all words
+   * - answer
+     - refreshed from the vote
+     - refreshed from the vote
+
+The clear, enable and set signals of each copy are decoded from that copy's
+vote of the operation state, so one upset in the operation state of one copy
+touches only that copy's words and is repaired from the other two. The answer
+(DONE) is sent in the cycle after the set, so a read that follows a write
+always returns the new value. A control reset during the clear or set cycle
+ends the write without an answer and can leave the word at zero in the
+inactive bank; the host repeats the write after the reset. The power-on reset
+clears every word through the synchronous clear, because the flip-flops have no
+asynchronous reset.
+
+A coefficient read is one shared multiplexer in front of the copies: each word
+is voted and masked by its select, the 118 masked words are ORed, and the
+result is sign- or zero-extended by its index. The copies register the result
+as their answer data, so a wrong read can only come from the combinational mux,
+never from one upset flip-flop.
+
+The datapath still receives the three copies of both banks and votes the
+active bank near each consumer.
+
 The arm compare in the bank uses the count that the timing unit last reported.
 The timing unit compares again in the bunch domain, so an arm that meets a new
 mute there is dropped even when the bank has answered DONE, and the status
@@ -359,13 +410,11 @@ Out-of-context synthesis (``make -f tests/eth/eth.mk synth-eth``, Yosys
      - 264
      - 0
 
-Both are well above the requirement's estimates (3,500 and 10,000 LUTs for
-units 8 and 9). In the path each engine copy takes about 2,300 LUTs, of which
-525 vote its state, and each of the twelve buffer port copies about 200. In
-the bank each copy takes about 7,500 LUTs. The two coefficient banks alone are
-2,088 bits per copy, and a voted loop with a write needs a 5-input function
-(three copies, the write enable and the data bit), so every coefficient bit
-costs two LUTs in each copy, about 12,500 LUTs for the three copies.
+Both are above the requirement's estimates (3,500 and 10,000 LUTs for units 8
+and 9). In the path each engine copy takes about 2,300 LUTs, of which 525 vote
+its state, and each of the twelve buffer port copies about 200. In the bank
+each copy takes about 3,500 LUTs, of which 2,088 are the coefficient bits at
+one LUT each, and the shared coefficient read takes about 2,000.
 
 Resets
 ------
