@@ -280,3 +280,27 @@ floorplan (run record: Full image, first routed run).
        are placed freely, because the protected state is the registers.
        ``check_bands`` still requires every protected flop in its band.
      - run record Full image, first routed run; ``check-bands-cases``
+   * - P2
+     - The image filled 85 % of the LUT cells and router2 did not converge.
+       The largest item was the coefficient storage: a voted bit with a write
+       needs five inputs (three copies, write enable, data), so every one of
+       the 2,088 coefficient bits cost two LUTs in each copy, and each copy
+       had its own 118-word read multiplexer.
+     - serious
+     - Each bit is the vote ORed with a set bus shared by all words, one LUT
+       per copy, and a write clears its word in one cycle and sets its ones in
+       the next (register path page, Coefficient storage). One shared
+       multiplexer of voted words serves reads. The image falls from 56,666 to
+       46,397 LUT4.
+     - coefficient storage testbench (``test-regs``); run record Full image,
+       second routed run
+   * - P3
+     - The write and read labels were computed each cycle as the voted
+       upstream label minus the coarse trim, advanced by two, which is about
+       12 ns of carry chains and wrap logic, so the timing unit alone closed at
+       only 83 MHz against 133.
+     - serious
+     - The follower subtracts a registered offset (trim minus four) from a
+       registered upstream label and wraps in the next cycle, four cycles in
+       all, with the same result.
+     - ``test-timing`` (trims 2 and 999, swap); ``make ooc UNIT=lfb_timing``

@@ -298,7 +298,8 @@ Coefficient storage
 Both coefficient banks are 118 words (59 per bank, indices ``0x00`` to
 ``0x3a``) of 18, 16 or 10 stored bits, held in three copies. Every cycle each
 copy's bit takes the majority of the three copies, so an upset in one copy is
-repaired in the next cycle. A write has no data input at the bit, because that
+repaired in the next cycle (two cycles later if it lands in the set cycle of
+another word's write, when the word holds). A write has no data input at the bit, because that
 would make a five-input function (three copies, the write enable and the data
 bit) that costs two LUTs. Instead each bit computes
 
@@ -324,15 +325,20 @@ accepted:
      - refreshed from the vote
      - refreshed from the vote
 
-The clear, enable and set signals of each copy are decoded from that copy's
-vote of the operation state, so one upset in the operation state of one copy
-touches only that copy's words and is repaired from the other two. The answer
-(DONE) is sent in the cycle after the set, so a read that follows a write
-always returns the new value. A control reset during the clear or set cycle
-ends the write without an answer and can leave the word at zero in the
-inactive bank; the host repeats the write after the reset. The power-on reset
-clears every word through the synchronous clear, because the flip-flops have no
-asynchronous reset.
+The write in hand (phase, bank, index and data) is held in three copies of its
+own, and the clear, enable and set signals of each copy are decoded from that
+copy's vote of them, so one upset touches only that copy's words and is
+repaired from the other two. The answer (DONE) is sent in the cycle after the
+set, so a read that follows a write always returns the new value.
+
+The write in hand is cleared only by the power-on reset. The control reset is
+asserted asynchronously, and if it cleared the write in hand a few
+nanoseconds before a clock edge, the enables of the other words could rise
+before the set bits fell and OR the data into words of the active bank in all
+three copies. A write that has started therefore finishes through a control
+reset, only its answer is lost, and no new operation is taken until it has
+finished. The power-on reset clears every word through the synchronous clear,
+because the coefficient flip-flops have no asynchronous reset.
 
 A coefficient read is one shared multiplexer in front of the copies: each word
 is voted and masked by its select, the 118 masked words are ORed, and the
@@ -405,16 +411,19 @@ Out-of-context synthesis (``make -f tests/eth/eth.mk synth-eth``, Yosys
      - 1,791
      - 10
    * - ``lfb_register_bank``
-     - 22,803
-     - 7,329
-     - 264
+     - 14,015
+     - 7,410
+     - 252
      - 0
 
 Both are above the requirement's estimates (3,500 and 10,000 LUTs for units 8
 and 9). In the path each engine copy takes about 2,300 LUTs, of which 525 vote
 its state, and each of the twelve buffer port copies about 200. In the bank
 each copy takes about 3,500 LUTs, of which 2,088 are the coefficient bits at
-one LUT each, and the shared coefficient read takes about 2,000.
+one LUT each. The shared level of the bank takes 3,584 LUT4, of which the
+coefficient read is about 3,180 (measured with the read tied to zero). The
+read cannot be much smaller, because masking a voted bit takes one LUT for each
+of the 2,088 bits and the OR of up to 118 words about 690 more.
 
 Resets
 ------

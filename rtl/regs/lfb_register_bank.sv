@@ -159,21 +159,25 @@ module lfb_register_bank
 
   bank_config_t [2:0] config_copies;
   bank_op_t [2:0]     op_copies;
+  coeff_write_t [2:0] write_copies;
 
   lfb_register_bank_copy copy_a (
     .clk(clk_control), .control_reset, .power_on_reset, .inputs,
-    .config_copies, .op_copies, .coeff_copies, .config_state(config_copies[0]),
-    .op_state(op_copies[0]), .coeff_state(coeff_copies[0])
+    .config_copies, .op_copies, .write_copies, .coeff_copies,
+    .config_state(config_copies[0]), .op_state(op_copies[0]),
+    .write_state(write_copies[0]), .coeff_state(coeff_copies[0])
   );
   lfb_register_bank_copy copy_b (
     .clk(clk_control), .control_reset, .power_on_reset, .inputs,
-    .config_copies, .op_copies, .coeff_copies, .config_state(config_copies[1]),
-    .op_state(op_copies[1]), .coeff_state(coeff_copies[1])
+    .config_copies, .op_copies, .write_copies, .coeff_copies,
+    .config_state(config_copies[1]), .op_state(op_copies[1]),
+    .write_state(write_copies[1]), .coeff_state(coeff_copies[1])
   );
   lfb_register_bank_copy copy_c (
     .clk(clk_control), .control_reset, .power_on_reset, .inputs,
-    .config_copies, .op_copies, .coeff_copies, .config_state(config_copies[2]),
-    .op_state(op_copies[2]), .coeff_state(coeff_copies[2])
+    .config_copies, .op_copies, .write_copies, .coeff_copies,
+    .config_state(config_copies[2]), .op_state(op_copies[2]),
+    .write_state(write_copies[2]), .coeff_state(coeff_copies[2])
   );
 
   // outputs
@@ -217,19 +221,24 @@ module lfb_register_bank_copy
   input  bank_inputs_t       inputs,
   input  bank_config_t [2:0] config_copies,
   input  bank_op_t [2:0]     op_copies,
+  input  coeff_write_t [2:0] write_copies,
   input  coeff_words_t [2:0] coeff_copies,
   output bank_config_t       config_state,
   output bank_op_t           op_state,
+  output coeff_write_t       write_state,
   output coeff_words_t       coeff_state
 );
 
   bank_config_t config_voted, config_next;
   bank_op_t     op_voted, op_next;
+  coeff_write_t write_voted, write_next;
 
   assign config_voted = (config_copies[0] & config_copies[1]) | (config_copies[0] & config_copies[2])
                         | (config_copies[1] & config_copies[2]);
   assign op_voted     = (op_copies[0] & op_copies[1]) | (op_copies[0] & op_copies[2])
                         | (op_copies[1] & op_copies[2]);
+  assign write_voted  = (write_copies[0] & write_copies[1]) | (write_copies[0] & write_copies[2])
+                        | (write_copies[1] & write_copies[2]);
 
   always_ff @(posedge clk or posedge power_on_reset) begin
     if (power_on_reset) begin
@@ -245,13 +254,21 @@ module lfb_register_bank_copy
     else               op_state <= op_next;
   end
 
+  // The control reset is asserted asynchronously, so it must not reach the
+  // clear, enable and set of the coefficient words, which hold the active bank
+  // too. A write in hand therefore finishes through a control reset.
+  always_ff @(posedge clk or posedge power_on_reset) begin
+    if (power_on_reset) write_state <= '0;
+    else                write_state <= write_next;
+  end
+
   // Coefficient words. Each bit takes the vote of the three copies, ORed with the
   // set bits, which are zero outside the set cycle of a write. A write clears its
   // word first, so a bit costs one LUT in each copy, and every other word holds
   // during the set cycle.
   logic [COEFF_BITS-1:0] coeff_set_bits;
 
-  assign coeff_set_bits = op_voted.coeff_phase == COEFF_SET ? op_voted.coeff_data : '0;
+  assign coeff_set_bits = write_voted.phase == COEFF_SET ? write_voted.data : '0;
 
   for (genvar b = 0; b < 2; b++) begin : coeff_bank_words
     for (genvar i = 0; i < COEFF_WORDS; i++) begin : word
@@ -260,9 +277,9 @@ module lfb_register_bank_copy
       logic selected, clear, enable;
       logic [BITS-1:0] voted;
 
-      assign selected = op_voted.coeff_bank == 1'(b) && op_voted.coeff_index == 6'(i);
-      assign clear    = power_on_reset || (op_voted.coeff_phase == COEFF_CLEAR && selected);
-      assign enable   = op_voted.coeff_phase != COEFF_SET || selected;
+      assign selected = write_voted.bank == 1'(b) && write_voted.index == 6'(i);
+      assign clear    = power_on_reset || (write_voted.phase == COEFF_CLEAR && selected);
+      assign enable   = write_voted.phase != COEFF_SET || selected;
       assign voted    = (coeff_copies[0][b][i][BITS-1:0] & coeff_copies[1][b][i][BITS-1:0])
                         | (coeff_copies[0][b][i][BITS-1:0] & coeff_copies[2][b][i][BITS-1:0])
                         | (coeff_copies[1][b][i][BITS-1:0] & coeff_copies[2][b][i][BITS-1:0]);
@@ -298,6 +315,7 @@ module lfb_register_bank_copy
   always_comb begin
     config_next = config_voted;
     op_next     = op_voted;
+    write_next  = write_voted;
     request     = inputs.access_request;
     is_write    = request.kind == ACCESS_WRITE;
 
@@ -323,7 +341,7 @@ module lfb_register_bank_copy
     // the session ends with the eth_tx domain
     if (inputs.eth_tx_reset) config_next.session = '0;
 
-    if (inputs.access_strobe && op_voted.waiting == WAIT_NONE) begin
+    if (inputs.access_strobe && op_voted.waiting == WAIT_NONE && write_voted.phase == COEFF_IDLE) begin
       op_next.respond         = 1'b1;
       op_next.response.status = STATUS_DONE;
       op_next.response.data   = '0;
@@ -412,10 +430,10 @@ module lfb_register_bank_copy
             end else begin
               op_next.respond     = 1'b0;
               op_next.waiting     = WAIT_COEFF;
-              op_next.coeff_phase = COEFF_CLEAR;
-              op_next.coeff_bank  = coeff_bank;
-              op_next.coeff_index = coeff_index[5:0];
-              op_next.coeff_data  = request.data[COEFF_BITS-1:0];
+              write_next.phase    = COEFF_CLEAR;
+              write_next.bank     = coeff_bank;
+              write_next.index    = coeff_index[5:0];
+              write_next.data     = request.data[COEFF_BITS-1:0];
             end
           end else if (table_space && table_number != 2'd3 && bucket < 12'(BUCKETS)) begin
             if (!inputs.table_ready) begin
@@ -442,13 +460,15 @@ module lfb_register_bank_copy
     end
 
     // coefficient write, answered once its word is set
-    if (op_voted.coeff_phase == COEFF_CLEAR) op_next.coeff_phase = COEFF_SET;
-    if (op_voted.coeff_phase == COEFF_SET) begin
-      op_next.coeff_phase     = COEFF_IDLE;
-      op_next.waiting         = WAIT_NONE;
-      op_next.respond         = 1'b1;
-      op_next.response.status = STATUS_DONE;
-      op_next.response.data   = '0;
+    if (write_voted.phase == COEFF_CLEAR) write_next.phase = COEFF_SET;
+    if (write_voted.phase == COEFF_SET) begin
+      write_next.phase = COEFF_IDLE;
+      if (op_voted.waiting == WAIT_COEFF) begin
+        op_next.waiting         = WAIT_NONE;
+        op_next.respond         = 1'b1;
+        op_next.response.status = STATUS_DONE;
+        op_next.response.data   = '0;
+      end
     end
 
     // answer of a table

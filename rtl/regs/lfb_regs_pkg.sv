@@ -74,6 +74,14 @@ package lfb_regs_pkg;
     COEFF_SET   = 2'd2
   } coeff_phase_t;
 
+  // coefficient write in hand, cleared only by the power-on reset
+  typedef struct packed {
+    coeff_phase_t          phase;
+    logic                  bank;
+    logic [5:0]            index;
+    logic [COEFF_BITS-1:0] data;
+  } coeff_write_t;
+
   typedef struct packed {
     bank_wait_t       waiting;
     logic             respond;
@@ -83,10 +91,6 @@ package lfb_regs_pkg;
     logic             mute_request;
     logic [3:0]       swap_hold;
     logic [15:0]      arm_count;
-    coeff_phase_t     coeff_phase;
-    logic             coeff_bank;
-    logic [5:0]       coeff_index;
-    logic [COEFF_BITS-1:0] coeff_data;
     access_response_t response;
     table_request_t   table_request;
   } bank_op_t;

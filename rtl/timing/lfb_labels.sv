@@ -127,8 +127,8 @@ module lfb_label_follower_copy (
         end
 
         // The bank is taken from the upstream label when the new label or the one
-        // before it starts a turn (the own vote trails by two cycles). The upstream
-        // label is then at least two cycles into the new turn for any lag of two or more.
+        // before it starts a turn (the own vote trails by two cycles). The voted
+        // upstream label is then in the same turn as the new label for any lag from 2 to 999.
         near_wrap = difference == 0 || difference == 1
                     || difference == (BUCKET_BITS + 2)'(BUCKETS)
                     || difference == (BUCKET_BITS + 2)'(BUCKETS + 1);
