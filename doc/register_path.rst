@@ -36,14 +36,17 @@ and each checks, while the bytes arrive:
 * for UDP, destination port 19526, a UDP length that matches the IPv4 length
   and, when the checksum is not 0, the checksum over the pseudo-header.
 
-A copy that finds the frame good writes a descriptor into the first three
-bytes of the slot (kind, then a 16-bit length: the UDP payload length, or the
-IPv4 total length for ICMP) and advances its copy of the slot pointer in the
-next cycle, which is when the last descriptor byte reaches the EBR. A frame
-that fails any check, carries RX_ER, or runs past the slot (1,020 bytes with
-the FCS) is simply never committed, so the slot is reused. Frames that arrive
-while all four slots are full are dropped whole. ICMP echo requests are
-therefore answered up to an IPv4 total length of 1,002 bytes.
+The checks are registered stages that run every cycle, and each copy takes its
+verdict in the cycle after RX_DV falls, when the last of them (the checksum
+folds and the FCS compare) has settled. A copy that finds the frame good then
+writes a descriptor into the first three bytes of the slot (kind, then a
+16-bit length: the UDP payload length, or the IPv4 total length for ICMP),
+starting two cycles after RX_DV falls, and advances its copy of the slot
+pointer in the next cycle, which is when the last descriptor byte reaches the
+EBR. A frame that fails any check, carries RX_ER, or runs past the slot (1,020
+bytes with the FCS) is simply never committed, so the slot is reused. Frames
+that arrive while all four slots are full are dropped whole. ICMP echo
+requests are therefore answered up to an IPv4 total length of 1,002 bytes.
 
 The slot pointers are Gray counters of three bits (four slots) held in three
 copies on each side (``filled`` in ``rgmii_rxc``, ``released`` in
@@ -157,6 +160,40 @@ sequence number again. The bank's ``S`` serves the ``session`` register and is
 cleared when the bank sees the eth_tx reset and by the CLOSE that the engine
 sends after it.
 
+Transmit
+--------
+
+The transmitter (``lfb_mac_tx``) sends a posted slot with preamble, padding and
+FCS. Each copy holds the frame position, the slot and the length. The position
+is 0 while the transmitter is idle, becomes 1 when a post is seen, and returns
+to 0 after the gap. With ``P`` the length padded to 60 bytes, the positions
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Byte
+   * - 1 to 7
+     - ``0x55``
+   * - 8
+     - ``0xd5``
+   * - 9 to 8 + ``P``
+     - frame byte, or 0 beyond the length
+   * - 9 + ``P`` to 12 + ``P``
+     - FCS
+   * - 13 + ``P`` to 24 + ``P``
+     - gap, ``busy`` still asserted
+
+The byte of position ``p`` is on ``tx_data`` in the cycle after ``p``. The
+output stage decodes the phase of the next byte (preamble, SFD, data, payload,
+FCS) from the voted position and registers it one cycle early, against bounds
+that it registers from the voted length. Each copy registers its own buffer
+read, and the voted byte is registered once more before it is used, so the
+read is issued six cycles ahead of its byte (position 3 for the first frame
+byte): one cycle in the copy, the four cycles of the buffer and one after the
+vote.
+
 Buffers
 -------
 
@@ -238,10 +275,13 @@ Protection
        state from the vote of its own state and the two registered copies
    * - half-rate phase of the engine
      - three copies, each loaded from the vote of the registered phases
-   * - ``filled`` pointer, resynchronization counter, transmitter position,
-       slot and length, sweep pointers
+   * - ``filled`` pointer, resynchronization counter, sweep pointers
      - three copies with registered repair (``tmr_counter``,
        ``lfb_gray_pointer``)
+   * - transmitter position, slot and length
+     - three copies in ``copy_a/b/c`` of ``lfb_mac_tx_copy`` with registered
+       repair as in ``tmr_counter``, except that the two steps since the
+       registered vote are added in one adder
    * - receive frame checkers, port pipelines, single-access handshakes
      - three copies, restarted by every frame or access, voted at the RAM
        ports
@@ -251,8 +291,10 @@ Protection
 
 The frame bytes themselves stay single. They are protected by the FCS on the
 way in and by SECDED in the buffers, and each copy of the engine reads them
-through its own decoder. The output byte register, its valid flag and the
-transmit CRC are single: an upset there spoils one frame, which the host
+through its own decoder. The transmitter's output stage (phase flags, bounds,
+the registered read byte, the output byte, its valid flag and the CRC) is
+single. The flags and bounds are rewritten every cycle and the CRC is cleared
+before every frame, so an upset there spoils at most one frame, which the host
 rejects by its FCS and repeats, and the repeat is answered from the cache.
 
 Register bank

@@ -133,8 +133,8 @@ module lfb_mac_rx_copy
   localparam logic [3:0] RESYNC_PUBLISH = 4'd9;
   localparam logic [3:0] RESYNC_DONE    = 4'd15;
 
-  typedef enum logic [2:0] {
-    IDLE, PREAMBLE, FRAME, DISCARD, COMMIT_KIND, COMMIT_HIGH, COMMIT_LOW, COMMIT_PUBLISH
+  typedef enum logic [3:0] {
+    IDLE, PREAMBLE, FRAME, DISCARD, CHECK, COMMIT_KIND, COMMIT_HIGH, COMMIT_LOW, COMMIT_PUBLISH
   } state_t;
 
   state_t      state;
@@ -144,8 +144,8 @@ module lfb_mac_rx_copy
   logic [19:0] ip_sum;
   logic [25:0] udp_sum;
   logic [15:0] total_length, udp_length;
-  logic [7:0]  held, protocol;
-  logic        unicast, broadcast, is_arp, is_ip;
+  logic [7:0]  held;
+  logic        unicast, broadcast, is_arp, is_ip, is_icmp, is_udp;
   logic        arp_ok, ip_ok, icmp_ok, port_ok, udp_checked, broken;
   logic [7:0]  kind;
   logic [15:0] length;
@@ -166,24 +166,61 @@ module lfb_mac_rx_copy
     else if (resync_count == RESYNC_WRITE) pointer_value <= binary_to_gray(released_binary + 3'd1);
   end
 
-  // frame classification at the end of the frame
-  logic [10:0] frame_length;
-  logic        crc_good, ip_length_good, udp_good, take_arp, take_icmp, take_udp;
-  logic [15:0] udp_total;
+  // Frame checks, registered every cycle from the frame state. The frame ends
+  // with the first cycle without rx_valid, and the verdict is taken in CHECK
+  // one cycle later, when every stage below holds the final state. The sums
+  // stop at least four bytes (the FCS) before the end of any frame that can
+  // pass, so their three-stage folds are settled by then as well.
+  logic [16:0] ip_needed, udp_end;
+  logic        ip_length_good, arp_length_good, crc_good;
+  logic [16:0] ip_fold;
+  logic        ip_sum_good;
+  logic [31:0] udp_total;
+  logic [16:0] udp_fold;
+  logic        udp_sum_good, udp_length_good;
+  logic [15:0] payload_length;
 
-  assign frame_length   = index - 11'd4;
-  assign crc_good       = crc == CRC_RESIDUE;
-  assign ip_length_good = {5'd0, frame_length} >= total_length + 16'd14 && total_length >= 16'd28;
-  assign udp_total      = fold16({6'd0, udp_sum} + 32'd17 + {16'd0, udp_length});
-  assign udp_good       = port_ok && udp_length == total_length - 16'd20 && udp_length >= 16'd8
-                          && (!udp_checked || udp_total == 16'hffff);
-  assign take_arp       = is_arp && arp_ok && (unicast || broadcast) && frame_length >= 11'd42;
-  assign take_icmp      = is_ip && ip_ok && unicast && ip_length_good && protocol == 8'd1 && icmp_ok
-                          && fold16({12'd0, ip_sum}) == 16'hffff;
-  assign take_udp       = is_ip && ip_ok && unicast && ip_length_good && protocol == 8'd17 && udp_good
-                          && fold16({12'd0, ip_sum}) == 16'hffff;
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      ip_needed       <= '0;
+      udp_end         <= '0;
+      ip_length_good  <= 1'b0;
+      arp_length_good <= 1'b0;
+      crc_good        <= 1'b0;
+      ip_fold         <= '0;
+      ip_sum_good     <= 1'b0;
+      udp_total       <= '0;
+      udp_fold        <= '0;
+      udp_sum_good    <= 1'b0;
+      udp_length_good <= 1'b0;
+      payload_length  <= '0;
+    end else begin
+      // lengths, without wrap for a total length near 65,535
+      ip_needed       <= {1'b0, total_length} + 17'd18;
+      udp_end         <= {1'b0, total_length} + 17'd14;
+      ip_length_good  <= {6'd0, index} >= ip_needed && total_length >= 16'd28;
+      arp_length_good <= index >= 11'd46;
+      udp_length_good <= udp_length == total_length - 16'd20 && udp_length >= 16'd8;
+      payload_length  <= udp_length - 16'd8;
 
-  logic frame_good;
+      crc_good <= crc == CRC_RESIDUE;
+
+      // ones' complement folds
+      ip_fold     <= {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
+      ip_sum_good <= ip_fold[15:0] + {15'd0, ip_fold[16]} == 16'hffff;
+
+      udp_total    <= {6'd0, udp_sum} + 32'd17 + {16'd0, udp_length};
+      udp_fold     <= {1'b0, udp_total[15:0]} + {1'b0, udp_total[31:16]};
+      udp_sum_good <= udp_fold[15:0] + {15'd0, udp_fold[16]} == 16'hffff;
+    end
+  end
+
+  logic take_ip, take_arp, take_icmp, take_udp, frame_good;
+
+  assign take_arp   = is_arp && arp_ok && (unicast || broadcast) && arp_length_good;
+  assign take_ip    = is_ip && ip_ok && unicast && ip_length_good && ip_sum_good;
+  assign take_icmp  = take_ip && is_icmp && icmp_ok;
+  assign take_udp   = take_ip && is_udp && port_ok && udp_length_good && (!udp_checked || udp_sum_good);
   assign frame_good = crc_good && !broken && writer_ready && (take_arp || take_icmp || take_udp);
 
   function automatic logic [7:0] byte_of(input logic [47:0] value, input int from_top);
@@ -205,8 +242,7 @@ module lfb_mac_rx_copy
       total_length <= '0;
       udp_length <= '0;
       held <= '0;
-      protocol <= '0;
-      {unicast, broadcast, is_arp, is_ip} <= '0;
+      {unicast, broadcast, is_arp, is_ip, is_icmp, is_udp} <= '0;
       {arp_ok, ip_ok, icmp_ok, port_ok, udp_checked, broken} <= '0;
       kind   <= KIND_NONE;
       length <= '0;
@@ -231,13 +267,7 @@ module lfb_mac_rx_copy
 
         FRAME: begin
           if (!rx_valid) begin
-            if (frame_good) begin
-              state  <= COMMIT_KIND;
-              kind   <= take_arp ? KIND_ARP : (take_icmp ? KIND_ICMP : KIND_UDP);
-              length <= take_udp ? udp_length - 16'd8 : total_length;
-            end else begin
-              state <= IDLE;
-            end
+            state <= CHECK;
           end else begin
             index <= index + 11'd1;
             crc   <= crc32_byte(crc, b);
@@ -273,7 +303,10 @@ module lfb_mac_rx_copy
             if (index == 11'd17) total_length <= {held, b};
             if (index == 11'd20 && (b & 8'h3f) != 8'h00) ip_ok <= 1'b0;
             if (index == 11'd21 && b != 8'h00) ip_ok <= 1'b0;
-            if (index == 11'd23) protocol <= b;
+            if (index == 11'd23) begin
+              is_icmp <= b == 8'd1;
+              is_udp  <= b == 8'd17;
+            end
             if (index >= 11'd30 && index < 11'd34
                 && b != IP_ADDRESS[31 - 8*(int'(index) - 30) -: 8]) ip_ok <= 1'b0;
             if (index >= 11'd14 && index < 11'd34)
@@ -286,8 +319,18 @@ module lfb_mac_rx_copy
             if (index == 11'd37 && b != REGISTER_PORT[7:0]) port_ok <= 1'b0;
             if (index == 11'd39) udp_length <= {held, b};
             if (index == 11'd41) udp_checked <= {held, b} != 16'h0000;
-            if (index >= 11'd26 && {5'd0, index} < total_length + 16'd14)
+            if (index >= 11'd26 && {6'd0, index} < udp_end)
               udp_sum <= udp_sum + (index[0] ? {18'd0, b} : {10'd0, b, 8'd0});
+          end
+        end
+
+        CHECK: begin
+          if (frame_good) begin
+            state  <= COMMIT_KIND;
+            kind   <= take_arp ? KIND_ARP : (take_icmp ? KIND_ICMP : KIND_UDP);
+            length <= take_udp ? payload_length : total_length;
+          end else begin
+            state <= IDLE;
           end
         end
 
@@ -330,7 +373,7 @@ module lfb_mac_rx_copy
   always_comb begin
     for (int s = 0; s < RX_SLOTS; s++) begin
       owned[s] = ((3'(s) - released_binary) & 3'(RX_SLOTS - 1)) >= occupied && occupied < 3'(RX_SLOTS);
-      if (state inside {FRAME, COMMIT_KIND, COMMIT_HIGH, COMMIT_LOW, COMMIT_PUBLISH} && slot == 2'(s))
+      if (state inside {FRAME, CHECK, COMMIT_KIND, COMMIT_HIGH, COMMIT_LOW, COMMIT_PUBLISH} && slot == 2'(s))
         owned[s] = 1'b0;
       if (!writer_ready) owned[s] = 1'b0;
     end

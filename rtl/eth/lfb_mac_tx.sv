@@ -1,7 +1,8 @@
 // Transmit MAC in clk_eth_tx. A posted slot is sent with preamble, padding to the
 // minimum frame and FCS. The frame position, slot and length are triplicated
-// counters with registered repair, and the buffer is read BUFFER_READ_LATENCY
-// cycles ahead of the output byte.
+// counters with registered repair. The output byte is chosen by flags decoded a
+// cycle early from the voted position, and the buffer is read READ_AHEAD cycles
+// ahead of the byte.
 module lfb_mac_tx
   import lfb_eth_pkg::*;
 (
@@ -23,90 +24,130 @@ module lfb_mac_tx
 );
 
   localparam int POSITION_BITS = 12;
-  localparam int READ_AHEAD    = BUFFER_READ_LATENCY;
   localparam int FIRST_DATA    = 9;
   localparam int MIN_PAYLOAD   = 60;
   localparam int GAP           = 12;
 
+  // The read is registered in each copy and the voted byte once more here, so
+  // the buffer is read two cycles earlier than its own latency.
+  localparam int READ_AHEAD    = BUFFER_READ_LATENCY + 2;
+  localparam int FIRST_READ    = FIRST_DATA - READ_AHEAD;
+
+  function automatic logic [10:0] padded(input logic [10:0] value);
+    return value < 11'(MIN_PAYLOAD) ? 11'(MIN_PAYLOAD) : value;
+  endfunction
+
   logic [2:0][POSITION_BITS-1:0] position;
   logic [2:0][1:0]               slot;
   logic [2:0][10:0]              length;
-  logic [2:0]                    position_enable, position_load, start;
-  logic [2:0][POSITION_BITS-1:0] position_value;
-  logic [2:0][POSITION_BITS-1:0] frame_end;
 
-  for (genvar x = 0; x < 3; x++) begin : lane
-    logic [10:0] padded;
-    assign padded     = length[x] < 11'(MIN_PAYLOAD) ? 11'(MIN_PAYLOAD) : length[x];
-    assign frame_end[x] = POSITION_BITS'(FIRST_DATA + 4 + GAP - 1) + POSITION_BITS'(padded);
-    assign start[x]   = position[x] == '0 && post_copies[x];
-    assign position_enable[x] = position[x] != '0;
-    assign position_load[x]   = start[x] || position[x] == frame_end[x];
-    assign position_value[x]  = start[x] ? POSITION_BITS'(1) : '0;
+  lfb_mac_tx_copy #(
+    .POSITION_BITS(POSITION_BITS), .FRAME_TAIL(FIRST_DATA + 4 + GAP - 1),
+    .MIN_PAYLOAD(MIN_PAYLOAD), .FIRST_READ(FIRST_READ)
+  ) copy_a (
+    .clk, .reset,
+    .post(post_copies[0]), .post_slot(post_slot_copies[0]), .post_length(post_length_copies[0]),
+    .position_copies(position), .slot_copies(slot), .length_copies(length),
+    .position(position[0]), .slot(slot[0]), .length(length[0]),
+    .read(read_copies[0]), .address(address_copies[0])
+  );
 
+  lfb_mac_tx_copy #(
+    .POSITION_BITS(POSITION_BITS), .FRAME_TAIL(FIRST_DATA + 4 + GAP - 1),
+    .MIN_PAYLOAD(MIN_PAYLOAD), .FIRST_READ(FIRST_READ)
+  ) copy_b (
+    .clk, .reset,
+    .post(post_copies[1]), .post_slot(post_slot_copies[1]), .post_length(post_length_copies[1]),
+    .position_copies(position), .slot_copies(slot), .length_copies(length),
+    .position(position[1]), .slot(slot[1]), .length(length[1]),
+    .read(read_copies[1]), .address(address_copies[1])
+  );
+
+  lfb_mac_tx_copy #(
+    .POSITION_BITS(POSITION_BITS), .FRAME_TAIL(FIRST_DATA + 4 + GAP - 1),
+    .MIN_PAYLOAD(MIN_PAYLOAD), .FIRST_READ(FIRST_READ)
+  ) copy_c (
+    .clk, .reset,
+    .post(post_copies[2]), .post_slot(post_slot_copies[2]), .post_length(post_length_copies[2]),
+    .position_copies(position), .slot_copies(slot), .length_copies(length),
+    .position(position[2]), .slot(slot[2]), .length(length[2]),
+    .read(read_copies[2]), .address(address_copies[2])
+  );
+
+  for (genvar x = 0; x < 3; x++) begin : status
     assign busy_copies[x]      = position[x] != '0;
     assign busy_slot_copies[x] = slot[x];
-    assign read_copies[x]      = position[x] >= POSITION_BITS'(FIRST_DATA - READ_AHEAD)
-                                 && position[x] < POSITION_BITS'(FIRST_DATA - READ_AHEAD) + POSITION_BITS'(length[x]);
-    assign address_copies[x]   = (TX_ADDRESS_BITS'(slot[x]) << 11)
-                                 + TX_ADDRESS_BITS'(position[x] - POSITION_BITS'(FIRST_DATA - READ_AHEAD));
   end
 
-  tmr_counter #(.WIDTH(POSITION_BITS)) position_counter (
-    .clk, .reset, .enable_copies(position_enable), .load_copies(position_load),
-    .load_value_copies(position_value), .count_copies(position), .last_copies()
-  );
-
-  tmr_counter #(.WIDTH(2)) slot_register (
-    .clk, .reset, .enable_copies('0), .load_copies(start),
-    .load_value_copies(post_slot_copies), .count_copies(slot), .last_copies()
-  );
-
-  tmr_counter #(.WIDTH(11)) length_register (
-    .clk, .reset, .enable_copies('0), .load_copies(start),
-    .load_value_copies(post_length_copies), .count_copies(length), .last_copies()
-  );
-
-  // output byte from the voted position
+  // voted position, length and read byte
   logic [POSITION_BITS-1:0] now;
   logic [10:0]              now_length;
-  logic [7:0]               fetched;
+  logic                     now_post;
+  logic [7:0]               fetched_vote, fetched;
 
-  vote3 #(.WIDTH(POSITION_BITS + 11)) vote_position (
-    .a({position[0], length[0]}), .b({position[1], length[1]}), .c({position[2], length[2]}),
-    .y({now, now_length})
+  vote3 #(.WIDTH(POSITION_BITS + 11 + 1)) vote_position (
+    .a({position[0], length[0], post_copies[0]}), .b({position[1], length[1], post_copies[1]}),
+    .c({position[2], length[2], post_copies[2]}), .y({now, now_length, now_post})
   );
 
   vote3 #(.WIDTH(8)) vote_data (
-    .a(read_data_copies[0]), .b(read_data_copies[1]), .c(read_data_copies[2]), .y(fetched)
+    .a(read_data_copies[0]), .b(read_data_copies[1]), .c(read_data_copies[2]), .y(fetched_vote)
   );
 
+  // Output stage. The phase of the next byte is decoded from the voted position
+  // a cycle early (the position steps by one inside a frame) against bounds
+  // registered from the voted length. The bounds lag the length by two cycles,
+  // which is safe because the length is loaded at position 1 and first compared
+  // at position 8. These registers are single and rewritten every cycle, so an
+  // upset spoils at most one frame, which the host rejects by its FCS.
+  logic [10:0]              payload_length, data_length;
+  logic [POSITION_BITS-1:0] data_end, payload_end, fcs_end;
+  logic        preamble, delimiter, in_data, in_payload, in_fcs, crc_clear;
+  logic [1:0]  fcs_byte;
   logic [31:0] crc;
-  logic [10:0] padded_now;
-  logic [POSITION_BITS-1:0] fcs_start;
   logic [7:0]  next_byte;
-  logic        next_valid, in_data;
+  logic        next_valid;
 
-  assign padded_now = now_length < 11'(MIN_PAYLOAD) ? 11'(MIN_PAYLOAD) : now_length;
-  assign fcs_start  = POSITION_BITS'(FIRST_DATA) + POSITION_BITS'(padded_now);
-  assign in_data    = now >= POSITION_BITS'(FIRST_DATA) && now < fcs_start;
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      payload_length <= '0;
+      data_length    <= '0;
+      data_end       <= '0;
+      payload_end    <= '0;
+      fcs_end        <= '0;
+      preamble       <= 1'b0;
+      delimiter      <= 1'b0;
+      in_data        <= 1'b0;
+      in_payload     <= 1'b0;
+      in_fcs         <= 1'b0;
+      fcs_byte       <= '0;
+      crc_clear      <= 1'b1;
+      fetched        <= '0;
+    end else begin
+      payload_length <= now_length;
+      data_length    <= padded(now_length);
+      data_end       <= POSITION_BITS'(FIRST_DATA - 1) + POSITION_BITS'(data_length);
+      payload_end    <= POSITION_BITS'(FIRST_DATA - 1) + POSITION_BITS'(payload_length);
+      fcs_end        <= POSITION_BITS'(FIRST_DATA - 1 + 4) + POSITION_BITS'(data_length);
+
+      preamble       <= (now == '0 && now_post) || (now >= 1 && now < POSITION_BITS'(FIRST_DATA - 2));
+      delimiter      <= now == POSITION_BITS'(FIRST_DATA - 2);
+      in_data        <= now >= POSITION_BITS'(FIRST_DATA - 1) && now < data_end;
+      in_payload     <= now >= POSITION_BITS'(FIRST_DATA - 1) && now < payload_end;
+      in_fcs         <= now >= data_end && now < fcs_end;
+      fcs_byte       <= now[1:0] - data_end[1:0];
+      crc_clear      <= now < POSITION_BITS'(FIRST_DATA - 1);
+      fetched        <= fetched_vote;
+    end
+  end
 
   always_comb begin
-    next_valid = 1'b0;
+    next_valid = preamble || delimiter || in_data || in_fcs;
     next_byte  = 8'h00;
-    if (now >= 1 && now < POSITION_BITS'(FIRST_DATA - 1)) begin
-      next_valid = 1'b1;
-      next_byte  = 8'h55;
-    end else if (now == POSITION_BITS'(FIRST_DATA - 1)) begin
-      next_valid = 1'b1;
-      next_byte  = 8'hd5;
-    end else if (in_data) begin
-      next_valid = 1'b1;
-      next_byte  = (now - POSITION_BITS'(FIRST_DATA)) < POSITION_BITS'(now_length) ? fetched : 8'h00;
-    end else if (now >= fcs_start && now < fcs_start + 4) begin
-      next_valid = 1'b1;
-      next_byte  = ~crc[8*(now - fcs_start) +: 8];
-    end
+    if (preamble)        next_byte = 8'h55;
+    else if (delimiter)  next_byte = 8'hd5;
+    else if (in_payload) next_byte = fetched;
+    else if (in_fcs)     next_byte = ~crc[8*fcs_byte +: 8];
   end
 
   always_ff @(posedge clk or posedge reset) begin
@@ -117,8 +158,122 @@ module lfb_mac_tx
     end else begin
       tx_data  <= next_byte;
       tx_valid <= next_valid;
-      if (now < POSITION_BITS'(FIRST_DATA)) crc <= '1;
-      else if (in_data)                     crc <= crc32_byte(crc, next_byte);
+      if (crc_clear)    crc <= '1;
+      else if (in_data) crc <= crc32_byte(crc, in_payload ? fetched : 8'h00);
+    end
+  end
+
+endmodule
+
+// One copy of the frame state (position, slot and length). It repairs like
+// tmr_counter, from the registered vote advanced by the two steps since it was
+// taken, but adds both steps in one adder, because two 12-bit incrementers in
+// series do not close at 167 MHz. The frame end and the buffer read are
+// registered from this copy's own state one cycle ahead of their use.
+(* keep_hierarchy *)
+module lfb_mac_tx_copy
+  import lfb_eth_pkg::*;
+#(
+  parameter int POSITION_BITS = 12,
+  parameter int FRAME_TAIL    = 24,
+  parameter int MIN_PAYLOAD   = 60,
+  parameter int FIRST_READ    = 3
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          post,
+  input  logic [1:0]                    post_slot,
+  input  logic [10:0]                   post_length,
+  input  logic [2:0][POSITION_BITS-1:0] position_copies,
+  input  logic [2:0][1:0]               slot_copies,
+  input  logic [2:0][10:0]              length_copies,
+  output logic [POSITION_BITS-1:0]      position,
+  output logic [1:0]                    slot,
+  output logic [10:0]                   length,
+  output logic                          read,
+  output logic [TX_ADDRESS_BITS-1:0]    address
+);
+
+  logic [POSITION_BITS-1:0] frame_end, offset;
+  logic                     start, advance, restart;
+
+  assign start   = position == '0 && post;
+  assign advance = position != '0;
+  assign restart = start || position == frame_end;
+  assign offset  = position - POSITION_BITS'(FIRST_READ);
+
+  // registered repair
+  logic [2:0][POSITION_BITS-1:0] position_seen;
+  logic [2:0][1:0]               slot_seen;
+  logic [2:0][10:0]              length_seen;
+  logic                          advance_seen, restart_seen, start_seen;
+  logic [1:0]                    post_slot_seen;
+  logic [10:0]                   post_length_seen;
+  logic [POSITION_BITS-1:0]      position_vote;
+  logic [1:0]                    slot_vote;
+  logic [10:0]                   length_vote;
+  logic [1:0]                    steps;
+
+  assign steps = 2'(advance_seen) + 2'(advance);
+
+  vote3 #(.WIDTH(POSITION_BITS + 2 + 11)) vote (
+    .a({position_seen[0], slot_seen[0], length_seen[0]}),
+    .b({position_seen[1], slot_seen[1], length_seen[1]}),
+    .c({position_seen[2], slot_seen[2], length_seen[2]}),
+    .y({position_vote, slot_vote, length_vote})
+  );
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      position_seen    <= '0;
+      slot_seen        <= '0;
+      length_seen      <= '0;
+      advance_seen     <= 1'b0;
+      restart_seen     <= 1'b0;
+      start_seen       <= 1'b0;
+      post_slot_seen   <= '0;
+      post_length_seen <= '0;
+      position         <= '0;
+      slot             <= '0;
+      length           <= '0;
+    end else begin
+      position_seen    <= position_copies;
+      slot_seen        <= slot_copies;
+      length_seen      <= length_copies;
+      advance_seen     <= advance;
+      restart_seen     <= restart;
+      start_seen       <= start;
+      post_slot_seen   <= post_slot;
+      post_length_seen <= post_length;
+
+      if (restart)           position <= POSITION_BITS'(start);
+      else if (restart_seen) position <= POSITION_BITS'(start_seen) + POSITION_BITS'(advance);
+      else                   position <= position_vote + POSITION_BITS'(steps);
+
+      if (start) begin
+        slot   <= post_slot;
+        length <= post_length;
+      end else if (start_seen) begin
+        slot   <= post_slot_seen;
+        length <= post_length_seen;
+      end else begin
+        slot   <= slot_vote;
+        length <= length_vote;
+      end
+    end
+  end
+
+  // frame end and buffer read
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      frame_end <= '0;
+      read      <= 1'b0;
+      address   <= '0;
+    end else begin
+      frame_end <= POSITION_BITS'(FRAME_TAIL)
+                   + POSITION_BITS'(length < 11'(MIN_PAYLOAD) ? 11'(MIN_PAYLOAD) : length);
+      read      <= position >= POSITION_BITS'(FIRST_READ) && offset < POSITION_BITS'(length);
+      address   <= {slot, offset[10:0]};
     end
   end
 
