@@ -282,16 +282,20 @@ floorplan (run record: Full image, first routed run).
      - run record Full image, first routed run; ``check-bands-cases``
    * - P2
      - The image filled 85 % of the LUT cells and router2 did not converge.
-       The largest item was the coefficient storage: a voted bit with a write
+       The largest item was the coefficient storage. A voted bit with a write
        needs five inputs (three copies, write enable, data), so every one of
-       the 2,088 coefficient bits cost two LUTs in each copy, and each copy
-       had its own 118-word read multiplexer.
+       the 2,088 coefficient bits cost two LUTs in each copy, each copy had its
+       own 118-word read multiplexer, and each bit needed two wires from the
+       other bands, about 12,500 in all.
      - serious
-     - Each bit is the vote ORed with a set bus shared by all words, one LUT
-       per copy, and a write clears its word in one cycle and sets its ones in
-       the next (register path page, Coefficient storage). One shared
-       multiplexer of voted words serves reads. The image falls from 56,666 to
-       46,397 LUT4.
+     - The words are held behind clock enables and repaired by a sweep that
+       votes one word per cycle and rewrites it in all copies (register path
+       page, Coefficient storage), so a bit costs no LUT and only the three
+       selected words cross the bands. The sweep and the write in hand are
+       cleared only by the power-on reset, because the asynchronous control
+       reset could otherwise open an enable with another word's data. The bank
+       falls from 22,803 to 8,970 LUT4 and the image from 56,666 to about
+       42,000.
      - coefficient storage testbench (``test-regs``); run record Full image,
        second routed run
    * - P3

@@ -338,58 +338,47 @@ Coefficient storage
 ~~~~~~~~~~~~~~~~~~~
 
 Both coefficient banks are 118 words (59 per bank, indices ``0x00`` to
-``0x3a``) of 18, 16 or 10 stored bits, held in three copies. Every cycle each
-copy's bit takes the majority of the three copies, so an upset in one copy is
-repaired in the next cycle (two cycles later if it lands in the set cycle of
-another word's write, when the word holds). A write has no data input at the bit, because that
-would make a five-input function (three copies, the write enable and the data
-bit) that costs two LUTs. Instead each bit computes
+``0x3a``) of 18, 16 or 10 stored bits, held in three copies. A word takes new
+data only through its clock enable, so a stored bit costs no LUT. The copies
+are repaired by a sweep rather than bit by bit: in every cycle each copy
+selects one word, the three selected words are voted, and every copy rewrites
+that word with the vote. The sweep visits the 118 words in order, bank 0
+first, so an upset in one copy is repaired within 118 control cycles (2.36 us)
+plus one cycle for each read or write in between. A voted loop on every bit
+would instead cost a LUT per bit and copy and two wires per bit between the
+bands, about 12,500 wires across the device for the two banks.
 
-``next = majority(A, B, C) | set_bit``
-
-in one LUT, and its flip-flop has a synchronous clear and a clock enable, both
-driven per word. A write takes three control cycles after the operation is
-accepted:
-
-.. list-table::
+.. list-table:: Cycles of a coefficient operation
    :header-rows: 1
 
    * - Cycle
-     - Written word
-     - Every other word
-   * - clear
-     - cleared in all three copies
-     - refreshed from the vote
-   * - set
-     - takes ``majority | data``, which is the data
-     - holds (clock enable low), because the set bits are shared by all words
-   * - answer
-     - refreshed from the vote
-     - refreshed from the vote
+     - Write
+     - Read
+   * - taken
+     - checked against the refusal rules, then held as the write in hand
+     - the select is set to the read word, the sweep pointer holds
+   * - next
+     - the target word takes the data in all three copies, the sweep pauses
+     - the read word is voted and swept as usual, and the vote is the answer
+   * - after
+     - DONE
+     - DONE with the data
 
-The write in hand (phase, bank, index and data) is held in three copies of its
-own, and the clear, enable and set signals of each copy are decoded from that
-copy's vote of them, so one upset touches only that copy's words and is
-repaired from the other two. The answer (DONE) is sent in the cycle after the
-set, so a read that follows a write always returns the new value.
-
-The write in hand is cleared only by the power-on reset. The control reset is
-asserted asynchronously, and if it cleared the write in hand a few
-nanoseconds before a clock edge, the enables of the other words could rise
-before the set bits fell and OR the data into words of the active bank in all
-three copies. A write that has started therefore finishes through a control
-reset, only its answer is lost, and no new operation is taken until it has
-finished. The power-on reset clears every word through the synchronous clear,
-because the coefficient flip-flops have no asynchronous reset.
-
-A coefficient read is one shared multiplexer in front of the copies: each word
-is voted and masked by its select, the 118 masked words are ORed, and the
-result is sign- or zero-extended by its index. The copies register the result
-as their answer data, so a wrong read can only come from the combinational mux,
-never from one upset flip-flop.
-
-The datapath still receives the three copies of both banks and votes the
+A read that follows a write therefore returns the new value. The datapath sees
+no change when an active word is swept, because every correct copy is
+rewritten with its own value and the datapath votes the three copies of the
 active bank near each consumer.
+
+The write in hand and the sweep (``coeff_write_t``: pending flag, target,
+data, pointer and select) are held in three copies of their own, and each
+copy decodes its enables from its own vote of them, so one upset touches only
+that copy's words and is repaired from the other two. They are cleared only by
+the power-on reset. The control reset is asserted asynchronously, and if it
+cleared the select or the write in hand a few nanoseconds before a clock edge,
+an enable could open while the data still belonged to another word, and that
+word would be overwritten in all three copies, the active bank included. A
+write that has started therefore finishes through a control reset, and only
+its answer is lost. The power-on reset clears every word.
 
 The arm compare in the bank uses the count that the timing unit last reported.
 The timing unit compares again in the bunch domain, so an arm that meets a new
@@ -453,19 +442,16 @@ Out-of-context synthesis (``make -f tests/eth/eth.mk synth-eth``, Yosys
      - 1,791
      - 10
    * - ``lfb_register_bank``
-     - 14,015
-     - 7,410
-     - 252
+     - 8,970
+     - 7,449
+     - 261
      - 0
 
 Both are above the requirement's estimates (3,500 and 10,000 LUTs for units 8
 and 9). In the path each engine copy takes about 2,300 LUTs, of which 525 vote
 its state, and each of the twelve buffer port copies about 200. In the bank
-each copy takes about 3,500 LUTs, of which 2,088 are the coefficient bits at
-one LUT each. The shared level of the bank takes 3,584 LUT4, of which the
-coefficient read is about 3,180 (measured with the read tied to zero). The
-read cannot be much smaller, because masking a voted bit takes one LUT for each
-of the 2,088 bits and the OR of up to 118 words about 690 more.
+each copy takes about 2,850 LUTs, about 1,400 of them in the 118-word select
+multiplexer of the sweep.
 
 Resets
 ------

@@ -1,7 +1,7 @@
 // Triplicated modulo counter with enable and synchronous load.
 // Each copy counts from its own inputs. With VOTED_LOOP = 0 (100 and 125 MHz)
 // a copy also registers all three counts and its own inputs, and computes its
-// next count by advancing the registered vote two steps, so a copy that was
+// next count by advancing the registered vote two steps in one add, so a copy that was
 // upset is back in step two cycles later and no path runs from another band
 // through a voter into this copy in one cycle. With VOTED_LOOP = 1 (50 MHz)
 // the next count is advanced from the live vote of all three.
@@ -96,6 +96,26 @@ module tmr_counter_copy #(
         logic                  load_seen;
         logic [WIDTH-1:0]      value_seen;
 
+        // Both steps since the registered vote are taken in one add of 0, 1 or 2,
+        // and the wrapped sum is formed beside it, so one carry chain and a mux
+        // remain between the vote and the register.
+        logic [WIDTH-1:0] base;
+        logic [1:0]       increment;
+        logic [WIDTH-1:0] sum;
+        logic [WIDTH+1:0] wrapped;
+        logic [WIDTH-1:0] advanced;
+
+        always_comb begin
+            base      = load_seen ? value_seen : majority(seen);
+            increment = 2'(enable_seen && !load_seen) + 2'(enable);
+            sum       = base + WIDTH'(increment);
+            wrapped   = {2'b00, base} + (WIDTH + 2)'(increment) - (WIDTH + 2)'(MODULO);
+            if (MODULO == 2 ** WIDTH || wrapped[WIDTH+1])
+                advanced = sum;
+            else
+                advanced = wrapped[WIDTH-1:0];
+        end
+
         always_ff @(posedge clk or posedge reset) begin
             if (reset) begin
                 seen        <= {3{RESET_VALUE}};
@@ -108,8 +128,7 @@ module tmr_counter_copy #(
                 enable_seen <= enable;
                 load_seen   <= load;
                 value_seen  <= load_value;
-                count       <= step(step(majority(seen), enable_seen, load_seen, value_seen),
-                                    enable, load, load_value);
+                count       <= load ? load_value : advanced;
             end
         end
     end

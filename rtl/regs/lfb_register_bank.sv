@@ -110,33 +110,8 @@ module lfb_register_bank
     return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
   endfunction
 
-  // Coefficient read, shared by the copies. Each word is voted and masked by its
-  // select before the OR, so the vote costs one LUT per bit together with the mux.
-  logic                  read_bank;
-  logic [7:0]            read_index;
-  logic [COEFF_BITS-1:0] read_word;
-  logic [31:0]           coeff_read_data;
-  coeff_words_t [2:0]    coeff_copies;
-
-  assign read_bank  = access_request.address[9];
-  assign read_index = access_request.address[7:0];
-
-  always_comb begin
-    read_word = '0;
-    for (int b = 0; b < 2; b++)
-      for (int i = 0; i < COEFF_WORDS; i++)
-        if (read_bank == 1'(b) && read_index == 8'(i))
-          read_word |= (coeff_copies[0][b][i] & coeff_copies[1][b][i])
-                       | (coeff_copies[0][b][i] & coeff_copies[2][b][i])
-                       | (coeff_copies[1][b][i] & coeff_copies[2][b][i]);
-
-    if (read_index == COEFF_FE_GAIN)
-      coeff_read_data = 32'(signed'(read_word[15:0]));
-    else if (read_index > COEFF_FE_GAIN)
-      coeff_read_data = 32'(read_word[BUCKET_BITS-1:0]);
-    else
-      coeff_read_data = 32'(signed'(read_word));
-  end
+  coeff_words_t [2:0]                  coeff_copies;
+  logic         [2:0][COEFF_BITS-1:0]  selected_copies;
 
   bank_inputs_t inputs;
 
@@ -154,7 +129,6 @@ module lfb_register_bank
     inputs.table_ready     = table_ready;
     inputs.table_strobe    = table_response_strobe;
     inputs.table_response  = table_response;
-    inputs.coeff_read_data = coeff_read_data;
   end
 
   bank_config_t [2:0] config_copies;
@@ -163,21 +137,24 @@ module lfb_register_bank
 
   lfb_register_bank_copy copy_a (
     .clk(clk_control), .control_reset, .power_on_reset, .inputs,
-    .config_copies, .op_copies, .write_copies, .coeff_copies,
+    .config_copies, .op_copies, .write_copies, .selected_copies,
     .config_state(config_copies[0]), .op_state(op_copies[0]),
-    .write_state(write_copies[0]), .coeff_state(coeff_copies[0])
+    .write_state(write_copies[0]), .coeff_state(coeff_copies[0]),
+    .selected(selected_copies[0])
   );
   lfb_register_bank_copy copy_b (
     .clk(clk_control), .control_reset, .power_on_reset, .inputs,
-    .config_copies, .op_copies, .write_copies, .coeff_copies,
+    .config_copies, .op_copies, .write_copies, .selected_copies,
     .config_state(config_copies[1]), .op_state(op_copies[1]),
-    .write_state(write_copies[1]), .coeff_state(coeff_copies[1])
+    .write_state(write_copies[1]), .coeff_state(coeff_copies[1]),
+    .selected(selected_copies[1])
   );
   lfb_register_bank_copy copy_c (
     .clk(clk_control), .control_reset, .power_on_reset, .inputs,
-    .config_copies, .op_copies, .write_copies, .coeff_copies,
+    .config_copies, .op_copies, .write_copies, .selected_copies,
     .config_state(config_copies[2]), .op_state(op_copies[2]),
-    .write_state(write_copies[2]), .coeff_state(coeff_copies[2])
+    .write_state(write_copies[2]), .coeff_state(coeff_copies[2]),
+    .selected(selected_copies[2])
   );
 
   // outputs
@@ -222,11 +199,12 @@ module lfb_register_bank_copy
   input  bank_config_t [2:0] config_copies,
   input  bank_op_t [2:0]     op_copies,
   input  coeff_write_t [2:0] write_copies,
-  input  coeff_words_t [2:0] coeff_copies,
+  input  logic [2:0][COEFF_BITS-1:0] selected_copies,
   output bank_config_t       config_state,
   output bank_op_t           op_state,
   output coeff_write_t       write_state,
-  output coeff_words_t       coeff_state
+  output coeff_words_t       coeff_state,
+  output logic [COEFF_BITS-1:0] selected
 );
 
   bank_config_t config_voted, config_next;
@@ -255,44 +233,62 @@ module lfb_register_bank_copy
   end
 
   // The control reset is asserted asynchronously, so it must not reach the
-  // clear, enable and set of the coefficient words, which hold the active bank
-  // too. A write in hand therefore finishes through a control reset.
+  // enables and data of the coefficient words, which hold the active bank too.
+  // A write in hand therefore finishes through a control reset.
   always_ff @(posedge clk or posedge power_on_reset) begin
     if (power_on_reset) write_state <= '0;
     else                write_state <= write_next;
   end
 
-  // Coefficient words. Each bit takes the vote of the three copies, ORed with the
-  // set bits, which are zero outside the set cycle of a write. A write clears its
-  // word first, so a bit costs one LUT in each copy, and every other word holds
-  // during the set cycle.
-  logic [COEFF_BITS-1:0] coeff_set_bits;
+  // Coefficient words. A word takes new data only when it is written or swept, so
+  // a bit costs no LUT and only the selected word of each copy is voted.
+  logic [COEFF_BITS-1:0] swept, word_data;
 
-  assign coeff_set_bits = write_voted.phase == COEFF_SET ? write_voted.data : '0;
+  always_comb begin
+    selected = '0;
+    for (int b = 0; b < 2; b++)
+      for (int i = 0; i < COEFF_WORDS; i++)
+        if (write_voted.select == coeff_address_t'({1'(b), 6'(i)})) selected = coeff_state[b][i];
+  end
+
+  assign swept     = (selected_copies[0] & selected_copies[1]) | (selected_copies[0] & selected_copies[2])
+                     | (selected_copies[1] & selected_copies[2]);
+  assign word_data = write_voted.pending ? write_voted.data : swept;
 
   for (genvar b = 0; b < 2; b++) begin : coeff_bank_words
     for (genvar i = 0; i < COEFF_WORDS; i++) begin : word
       localparam int BITS = coeff_word_bits(i);
+      localparam coeff_address_t ADDRESS = coeff_address_t'({1'(b), 6'(i)});
 
-      logic selected, clear, enable;
-      logic [BITS-1:0] voted;
+      logic enable;
 
-      assign selected = write_voted.bank == 1'(b) && write_voted.index == 6'(i);
-      assign clear    = power_on_reset || (write_voted.phase == COEFF_CLEAR && selected);
-      assign enable   = write_voted.phase != COEFF_SET || selected;
-      assign voted    = (coeff_copies[0][b][i][BITS-1:0] & coeff_copies[1][b][i][BITS-1:0])
-                        | (coeff_copies[0][b][i][BITS-1:0] & coeff_copies[2][b][i][BITS-1:0])
-                        | (coeff_copies[1][b][i][BITS-1:0] & coeff_copies[2][b][i][BITS-1:0]);
+      assign enable = write_voted.pending ? write_voted.target == ADDRESS : write_voted.select == ADDRESS;
 
-      always_ff @(posedge clk) begin
-        if (clear)       coeff_state[b][i][BITS-1:0] <= '0;
-        else if (enable) coeff_state[b][i][BITS-1:0] <= voted | coeff_set_bits[BITS-1:0];
+      always_ff @(posedge clk or posedge power_on_reset) begin
+        if (power_on_reset) coeff_state[b][i][BITS-1:0] <= '0;
+        else if (enable)    coeff_state[b][i][BITS-1:0] <= word_data[BITS-1:0];
       end
 
       if (BITS < COEFF_BITS) begin : unused
         assign coeff_state[b][i][COEFF_BITS-1:BITS] = '0;
       end
     end
+  end
+
+  function automatic coeff_address_t sweep_step(input coeff_address_t address);
+    if (address.index == 6'(COEFF_WORDS - 1)) return coeff_address_t'({~address.bank, 6'd0});
+    else                                      return coeff_address_t'({address.bank, address.index + 6'd1});
+  endfunction
+
+  logic [31:0] coeff_read_data;
+
+  always_comb begin
+    if (write_voted.select.index == 6'(COEFF_FE_GAIN))
+      coeff_read_data = 32'(signed'(swept[15:0]));
+    else if (write_voted.select.index > 6'(COEFF_FE_GAIN))
+      coeff_read_data = 32'(swept[BUCKET_BITS-1:0]);
+    else
+      coeff_read_data = 32'(signed'(swept));
   end
 
   logic [31:0] status_word;
@@ -316,6 +312,14 @@ module lfb_register_bank_copy
     config_next = config_voted;
     op_next     = op_voted;
     write_next  = write_voted;
+
+    // The sweep moves on in every cycle that no read takes the select. A write
+    // cycle leaves its selected word unswept, so that word is selected again.
+    write_next.pending = 1'b0;
+    if (!write_voted.pending) begin
+      write_next.select  = write_voted.pointer;
+      write_next.pointer = sweep_step(write_voted.pointer);
+    end
     request     = inputs.access_request;
     is_write    = request.kind == ACCESS_WRITE;
 
@@ -341,7 +345,7 @@ module lfb_register_bank_copy
     // the session ends with the eth_tx domain
     if (inputs.eth_tx_reset) config_next.session = '0;
 
-    if (inputs.access_strobe && op_voted.waiting == WAIT_NONE && write_voted.phase == COEFF_IDLE) begin
+    if (inputs.access_strobe && op_voted.waiting == WAIT_NONE) begin
       op_next.respond         = 1'b1;
       op_next.response.status = STATUS_DONE;
       op_next.response.data   = '0;
@@ -423,17 +427,19 @@ module lfb_register_bank_copy
             if (coeff_index > COEFF_GATE_LAST) begin
               op_next.response.status = STATUS_BAD_ADDRESS;
             end else if (!is_write) begin
-              op_next.response.data = inputs.coeff_read_data;
+              op_next.respond       = 1'b0;
+              op_next.waiting       = WAIT_READ;
+              write_next.select     = coeff_address_t'({coeff_bank, coeff_index[5:0]});
+              write_next.pointer    = write_voted.pointer;
             end else if (coeff_bank == inputs.timing.active_bank || swap_pending
                          || (coeff_index >= COEFF_GATE_FIRST && request.data > 32'(BUCKETS - 1))) begin
               op_next.response.status = STATUS_REFUSED;
             end else begin
-              op_next.respond     = 1'b0;
-              op_next.waiting     = WAIT_COEFF;
-              write_next.phase    = COEFF_CLEAR;
-              write_next.bank     = coeff_bank;
-              write_next.index    = coeff_index[5:0];
-              write_next.data     = request.data[COEFF_BITS-1:0];
+              op_next.respond    = 1'b0;
+              op_next.waiting    = WAIT_WRITE;
+              write_next.pending = 1'b1;
+              write_next.target  = coeff_address_t'({coeff_bank, coeff_index[5:0]});
+              write_next.data    = request.data[COEFF_BITS-1:0];
             end
           end else if (table_space && table_number != 2'd3 && bucket < 12'(BUCKETS)) begin
             if (!inputs.table_ready) begin
@@ -459,16 +465,18 @@ module lfb_register_bank_copy
       endcase
     end
 
-    // coefficient write, answered once its word is set
-    if (write_voted.phase == COEFF_CLEAR) write_next.phase = COEFF_SET;
-    if (write_voted.phase == COEFF_SET) begin
-      write_next.phase = COEFF_IDLE;
-      if (op_voted.waiting == WAIT_COEFF) begin
-        op_next.waiting         = WAIT_NONE;
-        op_next.respond         = 1'b1;
-        op_next.response.status = STATUS_DONE;
-        op_next.response.data   = '0;
-      end
+    // coefficient write and read, answered in the cycle after they are taken
+    if (op_voted.waiting == WAIT_WRITE) begin
+      op_next.waiting         = WAIT_NONE;
+      op_next.respond         = 1'b1;
+      op_next.response.status = STATUS_DONE;
+      op_next.response.data   = '0;
+    end
+    if (op_voted.waiting == WAIT_READ) begin
+      op_next.waiting         = WAIT_NONE;
+      op_next.respond         = 1'b1;
+      op_next.response.status = STATUS_DONE;
+      op_next.response.data   = coeff_read_data;
     end
 
     // answer of a table

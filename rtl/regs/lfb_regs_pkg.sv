@@ -64,22 +64,25 @@ package lfb_regs_pkg;
   typedef enum logic [1:0] {
     WAIT_NONE   = 2'd0,
     WAIT_TABLE  = 2'd1,
-    WAIT_COEFF  = 2'd2
+    WAIT_WRITE  = 2'd2,
+    WAIT_READ   = 2'd3
   } bank_wait_t;
 
-  // a coefficient write clears its word in one cycle and sets its ones in the next
-  typedef enum logic [1:0] {
-    COEFF_IDLE  = 2'd0,
-    COEFF_CLEAR = 2'd1,
-    COEFF_SET   = 2'd2
-  } coeff_phase_t;
-
-  // coefficient write in hand, cleared only by the power-on reset
+  // coefficient word by bank and index
   typedef struct packed {
-    coeff_phase_t          phase;
-    logic                  bank;
-    logic [5:0]            index;
+    logic       bank;
+    logic [5:0] index;
+  } coeff_address_t;
+
+  // Coefficient write in hand and the repair sweep, cleared only by the power-on
+  // reset. The sweep selects one word per cycle, and every copy rewrites that word
+  // with the vote of the three copies' words.
+  typedef struct packed {
+    logic                  pending;
+    coeff_address_t        target;
     logic [COEFF_BITS-1:0] data;
+    coeff_address_t        pointer;
+    coeff_address_t        select;
   } coeff_write_t;
 
   typedef struct packed {
@@ -107,7 +110,6 @@ package lfb_regs_pkg;
     logic            table_ready;
     logic            table_strobe;
     table_response_t table_response;
-    logic [31:0]     coeff_read_data;
   } bank_inputs_t;
 
 endpackage
