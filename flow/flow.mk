@@ -6,8 +6,8 @@ LPF        := constraints/lfb.lpf
 BANDS      := constraints/bands.py
 DEVICE     := --85k --package CABGA554 --speed 8
 PNR_SEED   := 1
-# HeAP with no attempt limit and router2 (run record Full image, first routed run)
-PLACER     ?= heap
+# static placer and router2 (run records Full image, first and second routed run)
+PLACER     ?= static
 SEEDS      := 1 2 3 4
 FILELIST   ?= flow/files.f
 STAMP      := python3 tools/stamp.py
