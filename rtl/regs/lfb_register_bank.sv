@@ -345,7 +345,8 @@ module lfb_register_bank_copy
     // the session ends with the eth_tx domain
     if (inputs.eth_tx_reset) config_next.session = '0;
 
-    if (inputs.access_strobe && op_voted.waiting == WAIT_NONE) begin
+    // nothing is taken while the operation state is held in reset
+    if (inputs.access_strobe && op_voted.waiting == WAIT_NONE && !control_reset) begin
       op_next.respond         = 1'b1;
       op_next.response.status = STATUS_DONE;
       op_next.response.data   = '0;
