@@ -36,7 +36,9 @@ and each checks, while the bytes arrive:
 * for UDP, destination port 19526, a UDP length that matches the IPv4 length
   and, when the checksum is not 0, the checksum over the pseudo-header.
 
-The checks are registered stages that run every cycle, and each copy takes its
+Each copy takes the received byte through a register of its own, one cycle
+after the capture register, so that each of the three can be placed near its
+band. The checks are registered stages that run every cycle, and each copy takes its
 verdict in the cycle after RX_DV falls, when the last of them (the checksum
 folds and the FCS compare) has settled. A copy that finds the frame good then
 writes a descriptor into the first three bytes of the slot (kind, then a

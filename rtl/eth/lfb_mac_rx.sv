@@ -59,8 +59,25 @@ module lfb_mac_rx
     .load_value_copies(pointer_value), .pointer_copies(filled_copies)
   );
 
+  // The received byte is registered once more for each copy, so each register can
+  // be placed near its own band. They must not be merged.
+  (* keep *) logic [2:0][7:0] byte_staged;
+  (* keep *) logic [2:0]      valid_staged, error_staged;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      byte_staged  <= '0;
+      valid_staged <= '0;
+      error_staged <= '0;
+    end else begin
+      byte_staged  <= {3{rx_data}};
+      valid_staged <= {3{rx_valid}};
+      error_staged <= {3{rx_error}};
+    end
+  end
+
   lfb_mac_rx_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_a (
-    .clk, .reset, .rx_data, .rx_valid, .rx_error,
+    .clk, .reset, .rx_data(byte_staged[0]), .rx_valid(valid_staged[0]), .rx_error(error_staged[0]),
     .released(released_seen[0]), .peer_reset(peer_reset_seen[0]), .filled(filled_copies[0]),
     .resync_count(resync_count[0]), .resync_enable(resync_enable[0]), .resync_load(resync_load[0]),
     .pointer_increment(pointer_increment[0]), .pointer_load(pointer_load[0]),
@@ -70,7 +87,7 @@ module lfb_mac_rx
   );
 
   lfb_mac_rx_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_b (
-    .clk, .reset, .rx_data, .rx_valid, .rx_error,
+    .clk, .reset, .rx_data(byte_staged[1]), .rx_valid(valid_staged[1]), .rx_error(error_staged[1]),
     .released(released_seen[1]), .peer_reset(peer_reset_seen[1]), .filled(filled_copies[1]),
     .resync_count(resync_count[1]), .resync_enable(resync_enable[1]), .resync_load(resync_load[1]),
     .pointer_increment(pointer_increment[1]), .pointer_load(pointer_load[1]),
@@ -80,7 +97,7 @@ module lfb_mac_rx
   );
 
   lfb_mac_rx_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_c (
-    .clk, .reset, .rx_data, .rx_valid, .rx_error,
+    .clk, .reset, .rx_data(byte_staged[2]), .rx_valid(valid_staged[2]), .rx_error(error_staged[2]),
     .released(released_seen[2]), .peer_reset(peer_reset_seen[2]), .filled(filled_copies[2]),
     .resync_count(resync_count[2]), .resync_enable(resync_enable[2]), .resync_load(resync_load[2]),
     .pointer_increment(pointer_increment[2]), .pointer_load(pointer_load[2]),
