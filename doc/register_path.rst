@@ -360,11 +360,15 @@ bands, about 12,500 wires across the device for the two banks.
      - checked against the refusal rules, then held as the write in hand
      - the select is set to the read word, the sweep pointer holds
    * - next
-     - the target word takes the data in all three copies, the sweep pauses
+     - armed if the registered control reset is low, the sweep goes on
      - the read word is voted and swept as usual, and the vote is the answer
    * - after
-     - DONE
+     - the target word takes the data in all three copies if the registered
+       control reset is still low, the sweep pauses
      - DONE with the data
+   * - then
+     - DONE
+     -
 
 A read that follows a write therefore returns the new value. The datapath sees
 no change when an active word is swept, because every correct copy is
@@ -381,6 +385,16 @@ an enable could open while the data still belonged to another word, and that
 word would be overwritten in all three copies, the active bank included. A
 write that has started therefore finishes through a control reset, and only
 its answer is lost. The power-on reset clears every word.
+
+A reset asserted a few nanoseconds before the edge that takes a write is the
+remaining hazard. The take is decided from the access crossing, the operation
+state and the timing status, all of which the reset clears asynchronously, so
+the three copies can each capture a different mix of the old and the new write
+in hand, and their vote can name a word of the active bank. The write is
+therefore armed in the cycle after it is taken and committed in the cycle
+after that, each step only if the control reset registered at the previous
+edge was low. The control reset lasts at least two cycles, so a take that it
+disturbed is always dropped at one of the two steps.
 
 The arm compare in the bank uses the count that the timing unit last reported.
 The timing unit compares again in the bunch domain, so an arm that meets a new
@@ -560,3 +574,105 @@ All 48 checks pass with the primitive models of ``sim/primitives``. In
 passes. ``make -f tests/eth/eth.mk test-eth-long`` runs the same testbench with
 both idle waits at 11 ms, longer than the specification's limit, and passes as
 well.
+
+Coefficient storage tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make test-regs`` builds ``tests/regs/tb_coefficient_storage.sv`` with
+Verilator and drives ``lfb_register_bank`` alone at its access port, with
+``clk_control`` at 50 MHz, ``clk_bunch`` at 100 MHz and the timing status
+copies set by the testbench. It keeps a model of all 118 words, and 0.5 ns
+after every control edge it compares every word of ``coeff_a``, ``coeff_b``,
+``coeff_c`` and their vote with the model. Each operation is issued in the
+answer cycle of the one before, which is the fastest pace the port takes.
+
+We name the cycles of an operation after the table above. The strobe cycle
+ends with the edge that takes the strobe, the write cycle (for a read, the
+vote cycle) follows, and the answer cycle comes after it. A written word must
+keep its old value through the write cycle and show the new value in all three
+copies from the edge that ends it. DONE must be seen in the answer cycle and in
+no other, with the read data for a read.
+
+Upsets are placed through hierarchical references into one copy
+(``copy_a``, ``copy_b`` or ``copy_c``) at a random moment inside a cycle: one
+bit of ``coeff_state``, or one bit of a field of ``write_state`` or
+``op_state``. After a coefficient flip only that word of that copy may differ
+from the model, and after a state flip any word of that copy may. The vote must
+never differ. A word that has gone wrong must be right again within 118 edges
+plus one edge for every coefficient read or write strobed in between,
+otherwise the check fails. The flip-flops start from random values
+(``+verilator+rand+reset+2``), and ``REGS_SEED`` chooses the seed (1 by
+default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Case
+   * - ``power_on_clears_every_word``
+     - the random start state cleared by the power-on reset
+   * - ``write_read_every_word_bank0``, ``_bank1``
+     - every word of the inactive bank written with random data in random
+       order and read back, both banks in turn
+   * - ``stored_width_and_extension``
+     - bits 17:0, 15:0 and 9:0 stored, read sign-extended from bit 17 and
+       bit 15 and zero-extended for the gate words (999 and 512 included)
+   * - ``write_answer_in_second_cycle``, ``read_answer_in_second_cycle``,
+       ``written_word_changes_at_write_edge``
+     - DONE in the answer cycle of every coefficient write and read up to this
+       point, and the written word old through the write cycle and new from the
+       edge that ends it, in the vote and in every copy
+   * - ``write_leaves_other_words``
+     - all 118 words read back after each of 80 writes
+   * - ``write_to_active_bank_refused``, ``write_while_swap_pending_refused``,
+       ``write_from_swap_request_to_completion_refused``,
+       ``gate_above_999_refused``, ``index_above_3a_bad_address``
+     - REFUSED or BAD_ADDRESS, the word unchanged, ``refused_count`` raised
+       once per refusal and not for BAD_ADDRESS
+   * - ``status_copy_out_of_step_outvoted``
+     - one copy of ``active_bank`` or ``swap_pending`` outvoted
+   * - ``read_right_after_write``
+     - write, write, read sequences back to back on one or two words
+   * - ``sweep_repair_within_118_cycles``
+     - one bit of every word flipped in a random copy, then flipped again just
+       after the edge that repaired it, which is the slowest phase, with no
+       access until the repair
+   * - ``sweep_repair_during_traffic``
+     - 40 such slow-phase flips with random coefficient reads and writes,
+       other register reads and idle cycles until the repair
+   * - ``coefficient_upset_idle``
+     - 200 flips, each in the strobe cycle or the vote cycle of a read of the
+       flipped word, the read answering the voted value
+   * - ``coefficient_upset_<cycle>_cycle_<word>_word``
+     - one flip in the strobe, write or answer cycle of a write, in another
+       word or in the written word, both words read back afterwards
+   * - ``operation_upset_<field>``
+     - ``pending``, ``target``, ``data``, ``pointer`` or ``select`` of
+       ``write_state``, or ``waiting`` or ``respond`` of ``op_state``, flipped
+       in one copy in the strobe, write or answer cycle of a write, with one
+       DONE in the answer cycle, the written word right in all copies, no other
+       word changed and the copies of both states equal again afterwards
+   * - ``control_reset_idle_keeps_words``, ``control_reset_in_<cycle>_cycle``,
+       ``control_reset_first_cycle_read``
+     - a control reset of one to four cycles alone, idle or asserted in the
+       strobe, write or answer cycle of a write or in the strobe cycle of a
+       read. A write reset in its strobe cycle is not taken. A later one
+       finishes and its answer is lost. The first access after the release (a
+       write of another word or a read of the written one) is answered in its
+       answer cycle, and no late answer follows.
+   * - ``write_during_control_reset_not_taken``
+     - writes to both banks and reads strobed while the control reset is held,
+       with no answer, no word changed and ``refused_count`` unchanged
+   * - ``bunch_reset_keeps_coefficients``, ``eth_tx_reset_keeps_coefficients``,
+       ``power_on_reset_mid_write_clears_every_word``
+     - the other resets alone, and a power-on reset in the write cycle
+
+All 40 checks pass on seeds 1, 2, 3, 11 and 12345. With no access in between,
+the slowest repair took 118 cycles, which is the bound, and under traffic no
+repair took more than 118 cycles beyond one per access (up to 75 accesses in
+one repair). On a copy of the RTL with the sweep's write-back disabled, 17
+checks fail, starting with ``sweep_repair_within_118_cycles``. With the swept
+word written one index higher, 33 fail, starting with
+``write_read_every_word_bank1``. Without the control reset in the acceptance,
+``write_during_control_reset_not_taken`` and ``control_reset_in_strobe_cycle``
+fail.

@@ -240,6 +240,15 @@ module lfb_register_bank_copy
     else                write_state <= write_next;
   end
 
+  // A reset asserted a few nanoseconds before the edge that takes a write can
+  // leave the copies with a mix of the old and the new write in hand. The write
+  // is therefore armed one cycle after it is taken and committed one cycle
+  // later, each step only if the registered reset was low, and the reset is held
+  // for at least two cycles.
+  logic reset_seen;
+
+  always_ff @(posedge clk) reset_seen <= control_reset;
+
   // Coefficient words. A word takes new data only when it is written or swept, so
   // a bit costs no LUT and only the selected word of each copy is voted.
   logic [COEFF_BITS-1:0] swept, word_data;
@@ -253,7 +262,10 @@ module lfb_register_bank_copy
 
   assign swept     = (selected_copies[0] & selected_copies[1]) | (selected_copies[0] & selected_copies[2])
                      | (selected_copies[1] & selected_copies[2]);
-  assign word_data = write_voted.pending ? write_voted.data : swept;
+  logic committing;
+
+  assign committing = write_voted.armed && !reset_seen;
+  assign word_data  = committing ? write_voted.data : swept;
 
   for (genvar b = 0; b < 2; b++) begin : coeff_bank_words
     for (genvar i = 0; i < COEFF_WORDS; i++) begin : word
@@ -262,7 +274,8 @@ module lfb_register_bank_copy
 
       logic enable;
 
-      assign enable = write_voted.pending ? write_voted.target == ADDRESS : write_voted.select == ADDRESS;
+      assign enable = committing ? write_voted.target == ADDRESS
+                    : !write_voted.armed && write_voted.select == ADDRESS;
 
       always_ff @(posedge clk or posedge power_on_reset) begin
         if (power_on_reset) coeff_state[b][i][BITS-1:0] <= '0;
@@ -313,10 +326,11 @@ module lfb_register_bank_copy
     op_next     = op_voted;
     write_next  = write_voted;
 
-    // The sweep moves on in every cycle that no read takes the select. A write
+    // The sweep moves on in every cycle that no read takes the select. A commit
     // cycle leaves its selected word unswept, so that word is selected again.
     write_next.pending = 1'b0;
-    if (!write_voted.pending) begin
+    write_next.armed   = write_voted.pending && !reset_seen;
+    if (!write_voted.armed) begin
       write_next.select  = write_voted.pointer;
       write_next.pointer = sweep_step(write_voted.pointer);
     end
@@ -467,7 +481,7 @@ module lfb_register_bank_copy
     end
 
     // coefficient write and read, answered in the cycle after they are taken
-    if (op_voted.waiting == WAIT_WRITE) begin
+    if (op_voted.waiting == WAIT_WRITE && write_voted.armed) begin
       op_next.waiting         = WAIT_NONE;
       op_next.respond         = 1'b1;
       op_next.response.status = STATUS_DONE;

@@ -79,6 +79,7 @@ package lfb_regs_pkg;
   // with the vote of the three copies' words.
   typedef struct packed {
     logic                  pending;
+    logic                  armed;
     coeff_address_t        target;
     logic [COEFF_BITS-1:0] data;
     coeff_address_t        pointer;
