@@ -51,6 +51,20 @@ unlike the rest of the unit.
 The ADC-side label is the master. Each copy registers the three copies of its
 state and its voted inputs, and computes its next state by advancing the
 registered vote by the two cycles that it lags, as the library counter does.
+Two full steps of the acquisition logic do not fit in one cycle, so the phase
+and the acquisition counters are one-hot, and the state carries the compare
+results that the next two steps need: ``since_fiducial`` against the marker
+delay, ``startup`` at its end, and the label against ``fiducial_bucket``, the
+bucket after it, the end of the marker grace and the end of the turn. Each copy
+finds these flags for its next state from the vote, with the constants moved
+by two cycles, so neither step needs a wide compare or a carry chain. The label
+and ``since_fiducial`` are advanced by two at once. The grace after the label
+``fiducial_bucket`` is timed by the label itself, which gives the same result
+because the label is loaded only in ``SEARCH`` and counts every cycle. The count is kept only in
+``CLEAR`` and ``HOLD`` and the turns only in ``CONFIRM`` and ``TRACK``, where
+they are used. The offsets of ``fiducial_bucket`` are registered two cycles
+after its vote, which is harmless because it changes only while muted.
+
 The write and read labels are followers. Each copy registers the three copies of
 the label it follows, votes them, subtracts the lag and advances the result by
 two cycles. The follower therefore holds exactly the upstream label minus the
@@ -301,19 +315,27 @@ in a cause can neither raise nor clear the mute.
 
 A cause sets the mute in the cycle after it is voted, and the mute copies drive
 ``mute_a``, ``mute_b`` and ``mute_c`` directly. A bunch reset sets the mute
-copies asynchronously. The count increases by one in every cycle in which at
-least one cause rises, so a second fault while muted also changes it. The count
-is 16 bits wide and is cleared only by the power-on reset, and so are the
-latched causes.
+copies asynchronously. Like the labels, each copy rebuilds its state from the
+registered vote in two steps. The first step is the one that the copy computed
+as its second step in the cycle before, so the copy keeps that step's causes,
+count rise and arm decision in registers and applies them to the vote. Only the
+newest step is worked out from the live inputs. The count increases by one in
+every cycle in which at least one cause rises, so a second fault while muted
+also changes it. The count is 16 bits wide and is cleared only by the power-on
+reset, and so are the latched causes.
 
 An arm carries the count that the host read. It crosses as a toggle per copy
 with the count beside it (the toggle takes one synchronizer stage more, so the
 count has settled when the toggle is seen). The bunch domain clears the mute
 and the latched causes only if the count equals its own count, the unit is
 ready and no cause is active. Otherwise the arm is dropped, and the status
-still shows the unit muted. A second arm within 80 ns of the first is ignored.
-The register path cannot issue two operations that close together, because
-each one waits for the round trip of its crossing.
+still shows the unit muted. The bunch domain acts on an arm one cycle after its
+toggle is seen, and checks the count, ready and the causes in that cycle. The
+count that came with the arm has then been steady for a cycle, so its distance
+from the mute count is registered ahead, and only the rises of the last two
+cycles are added in the compare. A second arm within 80 ns of the first is
+ignored. The register path cannot issue two operations that close together,
+because each one waits for the round trip of its crossing.
 
 The register bank checks a swap, arm or mute against the status of the cycle
 before its strobe and answers the host at once. The control side here checks

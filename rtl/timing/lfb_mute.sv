@@ -1,4 +1,9 @@
-// Mute latch, latched causes and the mute-event count
+// Mute latch, latched causes and the mute-event count, three copies.
+// Each copy registers all three states and the three copies of its inputs,
+// and rebuilds its next state from the registered vote in two steps, as the
+// library counter does. The first step replays the previous cycle's second
+// step from registered results (cause, count rise, arm accept), so only the
+// newest step is computed from the vote of the live inputs.
 module lfb_mute (
     input  logic                                            clk_bunch,
     input  logic                                            bunch_reset,
@@ -52,50 +57,28 @@ module lfb_mute_copy (
 
     localparam logic [3:0] MUTE_STARTUP = 4'd15;
 
-    function automatic mute_state_t advance(mute_state_t s, mute_inputs_t i);
-        mute_state_t       n = s;
-        logic [CAUSES-1:0] cause;
-        logic              started;
-        logic              accept;
-
-        // toggles that changed during reset are absorbed, not replayed
-        started = (s.startup == MUTE_STARTUP);
-        if (!started) n.startup = s.startup + 1'b1;
-        n.host_seen = i.host_toggle;
-        n.arm_seen  = i.arm_toggle;
-
-        cause             = i.cause;
-        cause[CAUSE_HOST] = started & (i.host_toggle != s.host_seen);
-
-        accept = started && (i.arm_toggle != s.arm_seen) && i.arm_value == s.count
-                 && i.ready && cause == '0;
-
-        n.cause_last = cause;
-        n.count      = s.count + MUTE_COUNT_BITS'(|(cause & ~s.cause_last));
-        n.latched    = accept ? '0 : (s.latched | cause);
-        n.mute       = accept ? 1'b0 : (s.mute | (|cause));
-        return n;
-    endfunction
-
     // inputs and peer states registered per copy
     mute_inputs_t [2:0] inputs_seen;
     mute_state_t  [2:0] state_seen;
-    mute_inputs_t       inputs;
-    mute_inputs_t       inputs_last;
-    mute_state_t        state_voted;
-    mute_state_t        next;
 
     always_ff @(posedge clk_bunch or posedge bunch_power_on_reset) begin
         if (bunch_power_on_reset) begin
             inputs_seen <= '0;
             state_seen  <= '0;
-            inputs_last <= '0;
         end else begin
             inputs_seen <= input_copies;
             state_seen  <= state_copies;
-            inputs_last <= inputs;
         end
     end
+
+    mute_inputs_t inputs;
+    mute_state_t  state_voted;
+
+    // own state
+    logic [CAUSES-1:0]          latched;
+    logic [MUTE_COUNT_BITS-1:0] count;
+    logic                       mute;
+    logic [3:0]                 startup;
 
     vote3 #(.WIDTH($bits(mute_inputs_t))) vote_inputs (
         .a(inputs_seen[0]), .b(inputs_seen[1]), .c(inputs_seen[2]), .y(inputs)
@@ -104,47 +87,115 @@ module lfb_mute_copy (
         .a(state_seen[0]), .b(state_seen[1]), .c(state_seen[2]), .y(state_voted)
     );
 
-    assign next = advance(advance(state_voted, inputs_last), inputs);
+    // The vote is two steps behind the next state. Step one replays the last
+    // cycle's second step from the registered results below, and step two
+    // takes the newest inputs.
+    logic                       host_toggle_last;
+    logic                       arm_toggle_last;
+    logic                       arm_toggle_before;
+    logic [CAUSES-1:0]          step_cause;
+    logic                       step_rise;
+    logic                       step_rise_before;
+    logic                       step_accept;
+    logic                       started;
+    logic                       arm_distance_small;
+    logic [1:0]                 arm_distance_low;
 
-    // count and causes survive a bunch reset
-    logic [CAUSES-1:0]          latched;
-    logic [CAUSES-1:0]          cause_last;
-    logic [MUTE_COUNT_BITS-1:0] count;
+    // step one
+    logic [CAUSES-1:0] latched_replayed;
+    logic              mute_replayed;
+
+    assign latched_replayed = step_accept ? '0 : (state_voted.latched | step_cause);
+    assign mute_replayed    = step_accept ? 1'b0 : (state_voted.mute | (|step_cause));
+
+    // step two
+    logic [CAUSES-1:0] cause;
+    logic              rise;
+    logic              arm_edge;
+    logic              count_match;
+    logic              accept;
+
+    always_comb begin
+        cause             = inputs.cause;
+        cause[CAUSE_HOST] = started & (inputs.host_toggle != host_toggle_last);
+    end
+
+    assign rise = |(cause & ~step_cause);
+
+    // The arm is taken one cycle after its toggle is seen. Its value has then
+    // settled for a cycle, so its distance to the count of two cycles ago is
+    // registered, and only the rises since are compared here.
+    assign arm_edge    = started & (arm_toggle_last != arm_toggle_before);
+    assign count_match = arm_distance_small
+                         && arm_distance_low == {step_rise_before & step_rise,
+                                                 step_rise_before ^ step_rise};
+    assign accept      = arm_edge && count_match && inputs.ready && cause == '0;
+
+    mute_state_t next;
+
+    always_comb begin
+        next.startup = (state_voted.startup >= MUTE_STARTUP - 4'd2)
+                       ? MUTE_STARTUP : state_voted.startup + 4'd2;
+        next.count   = state_voted.count + MUTE_COUNT_BITS'(step_rise) + MUTE_COUNT_BITS'(rise);
+        next.latched = accept ? '0 : (latched_replayed | cause);
+        next.mute    = accept ? 1'b0 : (mute_replayed | (|cause));
+    end
+
+    logic [MUTE_COUNT_BITS-1:0] arm_difference;
+
+    assign arm_difference = inputs.arm_value - state_voted.count;
 
     always_ff @(posedge clk_bunch or posedge bunch_power_on_reset) begin
         if (bunch_power_on_reset) begin
+            host_toggle_last   <= 1'b0;
+            arm_toggle_last    <= 1'b0;
+            arm_toggle_before  <= 1'b0;
+            step_cause         <= '0;
+            step_rise          <= 1'b0;
+            step_rise_before   <= 1'b0;
+            step_accept        <= 1'b0;
+            started            <= 1'b0;
+            arm_distance_small <= 1'b0;
+            arm_distance_low   <= '0;
+        end else begin
+            host_toggle_last   <= inputs.host_toggle;
+            arm_toggle_last    <= inputs.arm_toggle;
+            arm_toggle_before  <= arm_toggle_last;
+            step_cause         <= cause;
+            step_rise          <= rise;
+            step_rise_before   <= step_rise;
+            step_accept        <= accept;
+            // toggles that changed during a reset are absorbed, not replayed
+            started            <= (startup >= MUTE_STARTUP - 4'd1);
+            arm_distance_small <= (arm_difference[MUTE_COUNT_BITS-1:2] == '0);
+            arm_distance_low   <= arm_difference[1:0];
+        end
+    end
+
+    // count and causes survive a bunch reset
+    always_ff @(posedge clk_bunch or posedge bunch_power_on_reset) begin
+        if (bunch_power_on_reset) begin
             latched    <= '0;
-            cause_last <= '0;
             count      <= '0;
             count_gray <= '0;
         end else begin
             latched    <= next.latched;
-            cause_last <= next.cause_last;
             count      <= next.count;
             count_gray <= next.count ^ (next.count >> 1);
         end
     end
 
     // a bunch reset sets the mute at once
-    logic       mute;
-    logic       arm_seen;
-    logic       host_seen;
-    logic [3:0] startup;
-
     always_ff @(posedge clk_bunch or posedge bunch_reset) begin
         if (bunch_reset) begin
-            mute      <= 1'b1;
-            arm_seen  <= 1'b0;
-            host_seen <= 1'b0;
-            startup   <= '0;
+            mute    <= 1'b1;
+            startup <= '0;
         end else begin
-            mute      <= next.mute;
-            arm_seen  <= next.arm_seen;
-            host_seen <= next.host_seen;
-            startup   <= next.startup;
+            mute    <= next.mute;
+            startup <= next.startup;
         end
     end
 
-    assign state = {latched, cause_last, count, mute, arm_seen, host_seen, startup};
+    assign state = {latched, count, mute, startup};
 
 endmodule

@@ -117,10 +117,11 @@ module lfb_reference_switch_copy (
                 end
                 // The bunch domain is held around both switches of the
                 // reference, so the block RAM ports are shut before the clock
-                // can glitch.
+                // can glitch. The new quiet count and timer are judged from
+                // the current ones, which keeps the increment out of the compare.
                 if (n.phase == SWITCH_ON_LO)
-                    n.hold_bunch = (n.quiet != '0)
-                                   || (n.timer >= 16'(RF_STEADY_CYCLES - QUIET_CYCLES));
+                    n.hold_bunch = (s.quiet > 3'd1)
+                                   || (!lost && s.timer >= 16'(RF_STEADY_CYCLES - QUIET_CYCLES - 1));
             end
             SWITCH_RELOCK: begin
                 if (s.timer != '1) n.timer = s.timer + 1'b1;

@@ -186,7 +186,7 @@ module lfb_timing (
         assign cause_copies[i][CAUSE_FIDUCIAL]     = acquire_copies[i].fiducial_fault;
         assign cause_copies[i][CAUSE_FIFO_LATENCY] = acquire_copies[i].latency_fault;
         assign cause_copies[i][CAUSE_FIFO_FLOW]    = fifo_flow_copies[i]
-                                                     & (acquire_copies[i].phase == ACQUIRE_TRACK);
+                                                     & acquire_copies[i].phase[ACQUIRE_TRACK];
         assign cause_copies[i][CAUSE_RAM_DOUBLE]   = ram_double_error_copies[i]
                                                      | foreign_double_error_copies[i];
         assign cause_copies[i][CAUSE_INTERLOCK]    = interlock_copies[i];
@@ -207,14 +207,14 @@ module lfb_timing (
         assign toggle_synced_host[i] = toggle_synced[i][0];
 
         assign ready_copies[i]          = acquire_copies[i].ready & ~gearbox_busy_copies[i];
-        assign acquired_copies[i]       = (acquire_copies[i].phase == ACQUIRE_TRACK);
+        assign acquired_copies[i]       = acquire_copies[i].phase[ACQUIRE_TRACK];
         assign confirmed_bank_copies[i] = acquire_copies[i].confirmed_bank;
         assign muted_copies[i]          = mute_copies[i].mute;
         assign latched_copies[i]        = mute_copies[i].latched;
 
-        assign fifo_clear_copies[i]       = (acquire_copies[i].phase == ACQUIRE_CLEAR);
-        assign fifo_read_enable_copies[i] = (acquire_copies[i].phase != ACQUIRE_CLEAR)
-                                            & (acquire_copies[i].phase != ACQUIRE_HOLD);
+        assign fifo_clear_copies[i]       = acquire_copies[i].phase[ACQUIRE_CLEAR];
+        assign fifo_read_enable_copies[i] = ~acquire_copies[i].phase[ACQUIRE_CLEAR]
+                                            & ~acquire_copies[i].phase[ACQUIRE_HOLD];
         assign gearbox_resync_copies[i]   = (acquire_copies[i].startup == 6'(GEARBOX_CYCLE));
     end
 

@@ -64,22 +64,47 @@ package lfb_timing_pkg;
     logic [31:0]                rf_loss_count;
   } port_state_t;
 
-  // fe label, acquisition and swap acknowledge, one copy
+  // one-hot spans of the acquisition counters: the longer of the FIFO clear
+  // and the hold (at most MARKER_DELAY - 3), and the turns up to one past
+  // READY_TURNS - 1
+  localparam int COUNT_SPAN = MARKER_DELAY - 2;
+  localparam int TURN_SPAN  = READY_TURNS + 1;
+
+  // the acquisition phase is held one-hot, indexed by acquire_phase_t
+  localparam int ACQUIRE_PHASES = int'(ACQUIRE_TRACK) + 1;
+
+  // fe label, acquisition and swap acknowledge, one copy. The compare flags
+  // describe since_fiducial, startup and the label of the same state, the
+  // label flags only when the label was not loaded at a marker in the last
+  // step.
   typedef struct packed {
-    label_t         label;
-    acquire_phase_t phase;
-    logic [4:0]     turns;
-    logic           ready;
-    logic [5:0]     count;
-    logic [9:0]     since_fiducial;
-    logic           fiducial_last;
-    logic           marker_due;
+    label_t                label;
+    logic                  label_loaded;
+    logic [ACQUIRE_PHASES-1:0] phase;
+    logic [TURN_SPAN-1:0]      turns;
+    logic                  ready;
+    logic [COUNT_SPAN-1:0] count;
+    logic [9:0]            since_fiducial;
+    logic                  since_early;
+    logic                  since_late;
+    logic                  since_early_next;
+    logic                  since_late_next;
+    logic                  at_fiducial_plus1;
+    logic                  at_fiducial_bucket;
+    logic                  at_turn_end;
+    logic                  at_last_bucket;
+    logic                  at_grace_end;
+    logic                  at_grace_end_next;
+    logic                  fiducial_last;
+    logic                  marker_due;
     logic [5:0]     startup;
-    logic           dac_bank_last;
-    logic [1:0]     dac_bank_age;
-    logic           confirmed_bank;
-    logic           fiducial_fault;
-    logic           latency_fault;
+    logic                  startup_done;
+    logic                  startup_done_next;
+    logic                  dac_bank_last;
+    logic [1:0]            dac_bank_age;
+    logic                  confirmed_bank;
+    logic                  fiducial_fault;
+    logic                  latency_fault;
   } acquire_state_t;
 
   // voted inputs of the acquisition logic
@@ -88,10 +113,7 @@ package lfb_timing_pkg;
     logic             fiducial;
     logic             off_rf;
     logic             fifo_flow;
-    logic             bank_target;
     logic             dac_bank;
-    logic [BUCKET_BITS-1:0] fiducial_plus1;
-    logic [BUCKET_BITS-1:0] fiducial_plus2;
   } acquire_inputs_t;
 
   // write or read label, one copy
@@ -103,11 +125,8 @@ package lfb_timing_pkg;
   // mute latch, causes and event count, one copy
   typedef struct packed {
     logic [CAUSES-1:0]          latched;
-    logic [CAUSES-1:0]          cause_last;
     logic [MUTE_COUNT_BITS-1:0] count;
     logic                       mute;
-    logic                       arm_seen;
-    logic                       host_seen;
     logic [3:0]                 startup;
   } mute_state_t;
 
@@ -146,17 +165,6 @@ package lfb_timing_pkg;
       next.bucket = value.bucket + 1'b1;
     end
     return next;
-  endfunction
-
-  function automatic label_t label_back(input label_t value, input logic [BUCKET_BITS-1:0] lag);
-    label_t earlier = value;
-    if (value.bucket >= lag) begin
-      earlier.bucket = value.bucket - lag;
-    end else begin
-      earlier.bucket = value.bucket + BUCKET_BITS'(BUCKETS) - lag;
-      earlier.turn   = value.turn - 1'b1;
-    end
-    return earlier;
   endfunction
 
   function automatic logic [BUCKET_BITS-1:0] bucket_add(input logic [BUCKET_BITS-1:0] bucket,
