@@ -7,13 +7,30 @@ LAST_ROW = 93
 FIRST_COLUMN = 0
 LAST_COLUMN = 126
 
-# each band holds 27 slice rows once its DSP and EBR rows are taken out
-BANDS = {
-    "a": (2, 30),
-    "b": (33, 62),
-    "c": (65, 93),
-}
-GUARDS = [(31, 32), (63, 64)]
+# Each copy's band is a set of stripes of STRIPE rows, and the stripes of the
+# three copies take turns down the die with GUARD rows between any two of them.
+# Whole-die bands left every voter and repair path tens of rows long, and the
+# vertical wires ran out (run record Full image, second routed run).
+STRIPE = 6
+GUARD = 2
+
+
+def layout():
+    """Row ranges of each copy's stripes and of the guard rows."""
+    bands = {"a": [], "b": [], "c": []}
+    guards = []
+    row, turn = FIRST_ROW, 0
+    while row <= LAST_ROW:
+        last = min(row + STRIPE - 1, LAST_ROW)
+        bands["abc"[turn % 3]].append((row, last))
+        row, turn = last + 1, turn + 1
+        if row <= LAST_ROW:
+            guards.append((row, min(row + GUARD - 1, LAST_ROW)))
+            row += GUARD
+    return bands, guards
+
+
+BANDS, GUARDS = layout()
 
 COPY_PATTERN = re.compile(r"(?:^|[./\\])\\?copy_([abc])(?=[./\\]|$)")
 
@@ -25,8 +42,16 @@ def copy_of(name):
 
 
 if "ctx" in globals():
-    for letter, (first, last) in BANDS.items():
+    row_band = {row: letter for letter, stripes in BANDS.items()
+                for first, last in stripes for row in range(first, last + 1)}
+    for letter in BANDS:
+        first, last = BANDS[letter][0]
         ctx.createRectangularRegion("band_" + letter, FIRST_COLUMN, first, LAST_COLUMN, last)
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        letter = row_band.get(location.y)
+        if letter is not None and location.y > BANDS[letter][0][1]:
+            ctx.addBelToRegion("band_" + letter, bel)
 
     def carry_neighbours(cell):
         for port_name, port in cell.ports:
