@@ -108,57 +108,46 @@ the divider output to the PLL's CLKFB through the idle ECLKSYNC1 of bank 2.
 Floorplan bands
 ---------------
 
-The three copies of every protected register are placed in three horizontal
-bands of the device, A at the top, B in the middle and C at the bottom, with
-guard rows between them in which no protected cell is placed. The rows are
-those of the Trellis database, which nextpnr uses as the Y coordinate of
-every site.
+The three copies of every protected register are placed in three bands, A, B
+and C, with guard rows between them in which no protected flip-flop is placed.
+Each band is a set of horizontal stripes of six rows across the whole die, and
+the stripes of A, B and C take turns from the top down, so that every copy is
+within 16 rows of the other two wherever it sits. The rows are those of the
+Trellis database, which nextpnr uses as the Y coordinate of every site.
 
 Rows 0 and 95 hold the I/O, and rows 1 and 94 hold only interconnect and the
 corner blocks. Logic slices occupy rows 2 to 93, except the DSP rows 10, 34
-and 58 and the EBR rows 22, 46, 70 and 82, so 85 of the 92 rows hold slices.
-Two guards of two slice rows leave 81, and each band gets exactly 27 slice
-rows, so no copy has less room than the others. Every band holds a DSP or EBR
-row.
+and 58 and the EBR rows 22, 46, 70 and 82, which fall into stripes and only
+reduce their flip-flop room. ``constraints/bands.py`` derives the stripes from
+``STRIPE`` (6) and ``GUARD`` (2).
 
 .. list-table:: Bands
    :header-rows: 1
 
    * - Band
-     - Rows
-     - DSP rows
-     - EBR rows
+     - Stripes (rows)
      - Slice rows
    * - A
-     - 2 to 30
-     - 10
-     - 22
-     - 27
-   * - Guard
-     - 31 to 32
-     -
-     -
-     - 2
+     - 2 to 7, 26 to 31, 50 to 55, 74 to 79
+     - 24
    * - B
-     - 33 to 62
-     - 34, 58
-     - 46
-     - 27
-   * - Guard
-     - 63 to 64
-     -
-     -
-     - 2
+     - 10 to 15, 34 to 39, 58 to 63, 82 to 87
+     - 20
    * - C
-     - 65 to 93
-     -
-     - 70, 82
-     - 27
+     - 18 to 23, 42 to 47, 66 to 71, 90 to 93
+     - 19
+   * - Guard
+     - 8 to 9, 16 to 17, 24 to 25, 32 to 33, 40 to 41, 48 to 49, 56 to 57,
+       64 to 65, 72 to 73, 80 to 81, 88 to 89
+     - 22
 
-Each slice row holds 123 PLC tiles of 8 LUTs and 8 flip-flops, so a band
-holds about 26,500 of each. One copy of the protected state has 8,309
-flip-flops and 15,900 LUT4 and 1,094 carry cells (synthesis of commit
-254a857), so its flip-flops take under a third of its band.
+Each slice row holds 123 PLC tiles of 8 LUTs and 8 flip-flops, so band C, the
+smallest, holds about 18,700 flip-flops. One copy of the protected state has
+about 9,000 flip-flops, so its flip-flops take under half of its band. Every
+boundary between two copies is a guard of two rows, as it was when the bands
+were three blocks of 27 rows. Those blocks left the voting and repair paths
+between copies 30 to 60 rows long, and the vertical wires ran out (run record
+Full image, second routed run).
 
 A cell belongs to a copy when its hierarchical name has a component that is
 exactly ``copy_a``, ``copy_b`` or ``copy_c``. ``constraints/bands.py`` runs
@@ -169,7 +158,8 @@ are left to the placer. With every copy cell fenced in, no placer legalised
 the image at 84 % LUT use (run record Full image, first routed run). After routing, ``tools/check_bands.py`` reads the routed netlist,
 groups the flip-flops of each register by their name with the copy component
 removed, and fails unless every group has exactly three copies, one in each
-band and none in a guard row.
+band and none in a guard row. It checks flip-flops only, because the LUTs of a
+copy are placed freely.
 
 Synthesis keeps the copies apart only when each copy instance carries
 ``(* keep_hierarchy *)`` and the design is read with

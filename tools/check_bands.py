@@ -29,9 +29,10 @@ def main():
 
     bands = load_bands(args.bands)
     band_of_row = {}
-    for letter, (first, last) in bands.BANDS.items():
-        for row in range(first, last + 1):
-            band_of_row[row] = letter
+    for letter, stripes in bands.BANDS.items():
+        for first, last in stripes:
+            for row in range(first, last + 1):
+                band_of_row[row] = letter
     guard_rows = {row for first, last in bands.GUARDS for row in range(first, last + 1)}
 
     with open(args.routed) as handle:
@@ -46,8 +47,9 @@ def main():
     groups = defaultdict(dict)
     protected_cells = 0
     for name, cell in sorted(cells.items()):
+        # The protected state is the flip-flops; the LUTs of a copy are placed freely
         letter = bands.copy_of(name)
-        if letter is None:
+        if letter is None or cell["type"] != "TRELLIS_FF":
             continue
         protected_cells += 1
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
@@ -60,11 +62,10 @@ def main():
             errors.append("%s (copy %s) is in guard row %d" % (name, letter, row))
         elif band_of_row.get(row) != letter:
             errors.append("%s (copy %s) is in row %d, band %s" % (name, letter, row, band_of_row.get(row, "none")))
-        if cell["type"] == "TRELLIS_FF":
-            key = bands.COPY_PATTERN.sub(lambda m: m.group(0).replace("copy_" + m.group(1), "copy_*"), name)
-            if letter in groups[key]:
-                errors.append("%s: two cells of copy %s share the name %s" % (name, letter, key))
-            groups[key][letter] = row
+        key = bands.COPY_PATTERN.sub(lambda m: m.group(0).replace("copy_" + m.group(1), "copy_*"), name)
+        if letter in groups[key]:
+            errors.append("%s: two cells of copy %s share the name %s" % (name, letter, key))
+        groups[key][letter] = row
 
     if not groups:
         errors.append("no protected flip-flop found (no cell name with a copy_a, copy_b or copy_c component)")
@@ -77,7 +78,7 @@ def main():
             print("check_bands: " + message)
         print("check_bands: FAIL, %d errors" % len(errors))
         return 1
-    print("check_bands: PASS, %d registers in three copies, %d protected cells in their bands"
+    print("check_bands: PASS, %d registers in three copies, %d protected flip-flops in their bands"
           % (len(groups), protected_cells))
     return 0
 

@@ -119,9 +119,10 @@ def main():
         counts[letter or "other"] += 1
 
     # Band edges and device outline
-    for letter, (first, last) in bands.BANDS.items():
-        canvas.fill(0, first * SCALE, COLUMNS * SCALE, first * SCALE + 1, BAND_LINE)
-        canvas.fill(0, (last + 1) * SCALE - 1, COLUMNS * SCALE, (last + 1) * SCALE, BAND_LINE)
+    for stripes in bands.BANDS.values():
+        for first, last in stripes:
+            canvas.fill(0, first * SCALE, COLUMNS * SCALE, first * SCALE + 1, BAND_LINE)
+            canvas.fill(0, (last + 1) * SCALE - 1, COLUMNS * SCALE, (last + 1) * SCALE, BAND_LINE)
     canvas.fill(0, 0, COLUMNS * SCALE, 1, OUTLINE)
     canvas.fill(0, ROWS * SCALE - 1, COLUMNS * SCALE, ROWS * SCALE, OUTLINE)
     canvas.fill(0, 0, 1, ROWS * SCALE, OUTLINE)
