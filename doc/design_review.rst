@@ -308,3 +308,17 @@ floorplan (run record: Full image, first routed run).
        registered upstream label and wraps in the next cycle, four cycles in
        all, with the same result.
      - ``test-timing`` (trims 2 and 999, swap); ``make ooc UNIT=lfb_timing``
+   * - P4
+     - With three whole-die bands (A at the top, B in the middle, C at the
+       bottom) every path between copies ran 30 to 60 rows. After the first
+       router2 iteration on the banded image 116,000 wires were overused, and
+       the 6- and 2-tile vertical wires took most of it, with the worst rows at
+       the band edges. The unbanded image had 87,000.
+     - serious
+     - Each band is four stripes of six rows, and the stripes of the three
+       copies take turns down the die with guards of two rows (pin and bank
+       plan, Floorplan bands), so every copy is within 16 rows of the other
+       two. Every boundary between copies is still a two-row guard.
+       ``check_bands`` checks flip-flops only, since only they and the carry
+       chains are fenced.
+     - run record Full image, second routed run; ``check-bands-cases``
