@@ -375,7 +375,7 @@ no change when an active word is swept, because every correct copy is
 rewritten with its own value and the datapath votes the three copies of the
 active bank near each consumer.
 
-The write in hand and the sweep (``coeff_write_t``: pending flag, target,
+The write in hand and the sweep (``coeff_write_t``: pending and armed flags, target,
 data, pointer and select) are held in three copies of their own, and each
 copy decodes its enables from its own vote of them, so one upset touches only
 that copy's words and is repaired from the other two. They are cleared only by
@@ -587,11 +587,13 @@ after every control edge it compares every word of ``coeff_a``, ``coeff_b``,
 answer cycle of the one before, which is the fastest pace the port takes.
 
 We name the cycles of an operation after the table above. The strobe cycle
-ends with the edge that takes the strobe, the write cycle (for a read, the
-vote cycle) follows, and the answer cycle comes after it. A written word must
-keep its old value through the write cycle and show the new value in all three
-copies from the edge that ends it. DONE must be seen in the answer cycle and in
-no other, with the read data for a read.
+ends with the edge that takes the strobe. A write then has an arm cycle, a
+write cycle whose closing edge commits the word, and an answer cycle, so DONE
+comes in the third cycle after the strobe cycle. A read has a vote cycle and
+then its answer cycle, the second after the strobe cycle. A written word must
+keep its old value through the arm and write cycles and show the new value in
+all three copies from the edge that ends the write cycle. DONE must be seen in
+the answer cycle and in no other, with the read data for a read.
 
 Upsets are placed through hierarchical references into one copy
 (``copy_a``, ``copy_b`` or ``copy_c``) at a random moment inside a cycle: one
@@ -617,11 +619,12 @@ default).
    * - ``stored_width_and_extension``
      - bits 17:0, 15:0 and 9:0 stored, read sign-extended from bit 17 and
        bit 15 and zero-extended for the gate words (999 and 512 included)
-   * - ``write_answer_in_second_cycle``, ``read_answer_in_second_cycle``,
+   * - ``write_answer_in_third_cycle``, ``read_answer_in_second_cycle``,
        ``written_word_changes_at_write_edge``
      - DONE in the answer cycle of every coefficient write and read up to this
-       point, and the written word old through the write cycle and new from the
-       edge that ends it, in the vote and in every copy
+       point, and the written word old through the arm and write cycles and
+       new from the edge that ends the write cycle, in the vote and in every
+       copy
    * - ``write_leaves_other_words``
      - all 118 words read back after each of 80 writes
    * - ``write_to_active_bank_refused``, ``write_while_swap_pending_refused``,
@@ -644,35 +647,70 @@ default).
      - 200 flips, each in the strobe cycle or the vote cycle of a read of the
        flipped word, the read answering the voted value
    * - ``coefficient_upset_<cycle>_cycle_<word>_word``
-     - one flip in the strobe, write or answer cycle of a write, in another
-       word or in the written word, both words read back afterwards
+     - one flip in the strobe, arm, write or answer cycle of a write, in
+       another word or in the written word, both words read back afterwards
    * - ``operation_upset_<field>``
-     - ``pending``, ``target``, ``data``, ``pointer`` or ``select`` of
-       ``write_state``, or ``waiting`` or ``respond`` of ``op_state``, flipped
-       in one copy in the strobe, write or answer cycle of a write, with one
+     - ``pending``, ``armed``, ``target``, ``data``, ``pointer`` or ``select``
+       of ``write_state``, or ``waiting`` or ``respond`` of ``op_state``,
+       flipped in one copy in the strobe, arm, write or answer cycle of a
+       write, with one
        DONE in the answer cycle, the written word right in all copies, no other
        word changed and the copies of both states equal again afterwards
    * - ``control_reset_idle_keeps_words``, ``control_reset_in_<cycle>_cycle``,
        ``control_reset_first_cycle_read``
      - a control reset of one to four cycles alone, idle or asserted in the
-       strobe, write or answer cycle of a write or in the strobe cycle of a
-       read. A write reset in its strobe cycle is not taken. A later one
-       finishes and its answer is lost. The first access after the release (a
-       write of another word or a read of the written one) is answered in its
-       answer cycle, and no late answer follows.
+       strobe, arm, write or answer cycle of a write or in the strobe cycle of
+       a read. A write reset in its strobe cycle is not taken, and one reset in
+       its arm cycle is dropped, with the word old in all copies and no
+       answer. A reset asserted in the write cycle is first registered by the
+       commit edge itself, so that write finishes and only its answer is lost,
+       as in the answer cycle. The first access after the release (a write of
+       another word or a read of the written one) is answered in its answer
+       cycle, and no late answer follows.
+   * - ``control_reset_before_taking_edge_never_commits``
+     - 24 control resets asserted 0.5 to 5 ns before the edge that would take a
+       write. Just after that edge a write in hand is placed into one, two or
+       three copies of ``write_state``, its target sometimes a word of the
+       active bank, as a take disturbed by the reset could leave it. In every
+       second pass ``reset_seen`` is cleared in some copies as well, so only
+       the commit step can drop the write, and the reset is held for two to
+       four edges. Otherwise it is held for one to three. No word may change in
+       any copy and no answer may come.
    * - ``write_during_control_reset_not_taken``
      - writes to both banks and reads strobed while the control reset is held,
        with no answer, no word changed and ``refused_count`` unchanged
    * - ``bunch_reset_keeps_coefficients``, ``eth_tx_reset_keeps_coefficients``,
        ``power_on_reset_mid_write_clears_every_word``
-     - the other resets alone, and a power-on reset in the write cycle
+     - the other resets alone, and a power-on reset in the write cycle, when
+       the write is armed
 
-All 40 checks pass on seeds 1, 2, 3, 11 and 12345. With no access in between,
+All 45 checks pass on seeds 1, 2, 3, 11 and 12345. With no access in between,
 the slowest repair took 118 cycles, which is the bound, and under traffic no
-repair took more than 118 cycles beyond one per access (up to 75 accesses in
-one repair). On a copy of the RTL with the sweep's write-back disabled, 17
-checks fail, starting with ``sweep_repair_within_118_cycles``. With the swept
-word written one index higher, 33 fail, starting with
-``write_read_every_word_bank1``. Without the control reset in the acceptance,
-``write_during_control_reset_not_taken`` and ``control_reset_in_strobe_cycle``
-fail.
+repair took more than 118 cycles beyond one per access (up to 56 accesses in
+one repair).
+
+We also ran the testbench on copies of the RTL with one fault each, on seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the copy
+     - Failing checks
+   * - commit without the registered reset (``committing`` is ``armed``)
+     - 2: ``control_reset_in_arm_cycle`` and
+       ``control_reset_before_taking_edge_never_commits``, the latter with a
+       word of the active bank overwritten in all three copies
+   * - arm without the registered reset
+     - 1: ``control_reset_before_taking_edge_never_commits``
+   * - sweep write-back disabled
+     - 20, starting with ``sweep_repair_within_118_cycles``
+   * - swept word written one index higher
+     - 38, starting with ``write_read_every_word_bank1``
+   * - no control reset in the acceptance
+     - 1: ``write_during_control_reset_not_taken``
+
+Note that the arm step alone decides a write only when the reset is seen at
+the taking edge and gone by the next one, which is shorter than the two cycles
+that the control reset lasts in the design. The one-edge passes of
+``control_reset_before_taking_edge_never_commits`` are kept for that case, and
+they are what catches the second fault.

@@ -31,11 +31,11 @@ package), which `make model` uses and CI does not.
 
 `.ci/run` installs what is missing and calls exactly this. It runs, side by
 side, the Verilator lint of the whole image, the unit tests of the model, the
-primitive models, the library, the timing unit, the datapath, the DAC end and
-the register path, the top-level testbench cases, the constraint, band and
-EBR-reset check cases, synthesis with packing for the device and the netlist
-checks, and the planted faults. It ends with one line `N passed, M failed`.
-Logs are in `build/results/`.
+primitive models, the library, the timing unit, the datapath, the DAC end,
+the register path and the register bank's coefficient storage, the top-level
+testbench cases, the constraint, band and EBR-reset check cases, synthesis
+with packing for the device and the netlist checks, and the planted faults.
+It ends with one line `N passed, M failed`. Logs are in `build/results/`.
 
 `build/` is a link to a folder under `/var/cache` made by hand and never
 committed. Stages rerun when the content of their inputs changes
