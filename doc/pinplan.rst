@@ -137,8 +137,7 @@ reduce their flip-flop room. ``constraints/bands.py`` derives the stripes from
      - 18 to 23, 42 to 47, 66 to 71, 90 to 93
      - 19
    * - Guard
-     - 8 to 9, 16 to 17, 24 to 25, 32 to 33, 40 to 41, 48 to 49, 56 to 57,
-       64 to 65, 72 to 73, 80 to 81, 88 to 89
+     - two rows after every stripe but the last, 8 to 9 first and 88 to 89 last
      - 22
 
 Each slice row holds 123 PLC tiles of 8 LUTs and 8 flip-flops, so band C, the
