@@ -32,6 +32,26 @@ def layout():
 
 BANDS, GUARDS = layout()
 
+# Each unit's three copies take one stripe of each band side by side (a group
+# of stripes counted from the top), so a copy is never more than 16 rows from
+# the other two. A cell fenced into a union of stripes made nextpnr's annealer
+# about forty times slower, so every fence is one rectangle.
+GROUP_OF_UNIT = {
+    "register_bank": 0,
+    "double_error_count": 0,
+    "bunch_corrected_count": 0,
+    "rx_corrected_count": 0,
+    "tx_corrected_count": 0,
+    "register_path": 2,
+}
+DEFAULT_GROUP = 1
+
+
+def group_of(name):
+    """Stripe group of a copy cell, from the first component of its name."""
+    unit = re.split(r"[./\\]", name.lstrip("\\"), maxsplit=1)[0]
+    return GROUP_OF_UNIT.get(unit, DEFAULT_GROUP)
+
 COPY_PATTERN = re.compile(r"(?:^|[./\\])\\?copy_([abc])(?=[./\\]|$)")
 
 
@@ -42,16 +62,10 @@ def copy_of(name):
 
 
 if "ctx" in globals():
-    row_band = {row: letter for letter, stripes in BANDS.items()
-                for first, last in stripes for row in range(first, last + 1)}
-    for letter in BANDS:
-        first, last = BANDS[letter][0]
-        ctx.createRectangularRegion("band_" + letter, FIRST_COLUMN, first, LAST_COLUMN, last)
-    for bel in ctx.getBels():
-        location = ctx.getBelLocation(bel)
-        letter = row_band.get(location.y)
-        if letter is not None and location.y > BANDS[letter][0][1]:
-            ctx.addBelToRegion("band_" + letter, bel)
+    for letter, stripes in BANDS.items():
+        for group, (first, last) in enumerate(stripes):
+            ctx.createRectangularRegion("band_%s_%d" % (letter, group), FIRST_COLUMN, first,
+                                        LAST_COLUMN, last)
 
     def carry_neighbours(cell):
         for port_name, port in cell.ports:
@@ -75,7 +89,7 @@ if "ctx" in globals():
         if letter is None:
             continue
         if cell.type == "TRELLIS_FF" or any(True for _ in carry_neighbours(cell)):
-            band_of[name] = letter
+            band_of[name] = "band_%s_%d" % (letter, group_of(name))
 
     changed = True
     while changed:
@@ -89,10 +103,10 @@ if "ctx" in globals():
                     changed = True
                     break
 
-    constrained = {letter: 0 for letter in BANDS}
-    for name, letter in band_of.items():
-        ctx.constrainCellToRegion(name, "band_" + letter)
-        constrained[letter] += 1
+    constrained = {}
+    for name, region in band_of.items():
+        ctx.constrainCellToRegion(name, region)
+        constrained[region] = constrained.get(region, 0) + 1
 
     print("bands: constrained cells " + ", ".join(
-        "%s %d" % (letter, constrained[letter]) for letter in sorted(constrained)))
+        "%s %d" % (region, constrained[region]) for region in sorted(constrained)))
