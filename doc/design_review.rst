@@ -294,8 +294,7 @@ floorplan (run record: Full image, first routed run).
        selected words cross the bands. The sweep and the write in hand are
        cleared only by the power-on reset, because the asynchronous control
        reset could otherwise open an enable with another word's data. The bank
-       falls from 22,803 to 8,970 LUT4 and the image from 56,666 to about
-       42,000.
+       falls from 22,803 to 8,907 LUT4 and the image from 56,666 to 39,573.
      - coefficient storage testbench (``test-regs``); run record Full image,
        second routed run
    * - P3

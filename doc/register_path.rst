@@ -442,7 +442,8 @@ Size
 ----
 
 Out-of-context synthesis (``make -f tests/eth/eth.mk synth-eth``, Yosys
-``synth_ecp5`` with the copies kept) gives the figures below.
+``synth_ecp5`` with the copies kept) gives the figures below for the RTL of
+commit ``0f2f3a2``.
 
 .. list-table::
    :header-rows: 1
@@ -453,20 +454,20 @@ Out-of-context synthesis (``make -f tests/eth/eth.mk synth-eth``, Yosys
      - CCU2C
      - DP16KD
    * - ``lfb_register_path``
-     - 13,158
-     - 8,825
-     - 1,791
+     - 12,143
+     - 9,276
+     - 1,676
      - 10
    * - ``lfb_register_bank``
-     - 8,970
-     - 7,449
+     - 8,907
+     - 7,455
      - 261
      - 0
 
 Both are above the requirement's estimates (3,500 and 10,000 LUTs for units 8
 and 9). In the path each engine copy takes about 2,300 LUTs, of which 525 vote
 its state, and each of the twelve buffer port copies about 200. In the bank
-each copy takes about 2,850 LUTs, about 1,400 of them in the 118-word select
+each copy takes about 2,830 LUTs, about 1,400 of them in the 118-word select
 multiplexer of the sweep.
 
 Resets

@@ -53,11 +53,12 @@ committed. Stages rerun when the content of their inputs changes
 
 ## Status
 
-The figures in this section come from commit `d10c48a` (the RTL of this
-README's commit) and the runs named beside them: `make ci` on that tree gave
-217 passed, 0 failed in about 13 minutes on the 15-core build machine, and `.ci/run` in a fresh clone with an empty HOME gave the same in about 15 minutes. The
-routed figures come from the run record Full image, first routed run
-(`runs/full-image-1.rst`).
+The figures in this section come from the RTL of commit `0f2f3a2`, which is
+unchanged up to this README's commit, and the runs named beside them. `make
+ci` on commit `b83907b` gave 262 passed, 0 failed in about 11 minutes on the
+15-core build machine. The place-and-route figures come from the run record
+Full image, second routed run (`runs/full-image-2.rst`); no routed image of
+the full design exists yet.
 
 ### Met
 
@@ -68,17 +69,19 @@ routed figures come from the run record Full image, first routed run
 | Model unit tests written from the specification | `make test-model`: 11 passed; `make test-model-wrong`: six planted model faults each caught |
 | Register protocol model-checked before its RTL | `make model`: both Murphi models pass with the two rule changes they found, every broken variant fails on its own property (record Register protocol model check) |
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
-| Units 1 to 6 and the register path built at full size | unit tests: library 16, timing 13, datapath 69, DAC end and clocks 8, register path 48, primitive models 33 |
+| Units 1 to 6 and the register path built at full size | unit tests: library 16, timing 13, datapath 69, DAC end and clocks 8, register path 48, coefficient storage 45, primitive models 33 |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic, carrier index compared at 20,651 bucket centres with no error |
 | Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency`: 617.5 ns from the ADC pins to the burst centre, 570.0 ns to the first DAC sample |
 | Review cases R1, R2, R4, R7, S1, S2, S5 at the top level | cases `restart_phase0`, `restart_phase1`, `resets`, `protocol`, `latency`, `upsets`, `rf_loss` |
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
 | No EBR input behind an asynchronously reset flop | `check-ebr-reset` on the whole image, 55 DP16KD |
 | Planted faults caught by CI | `make mutants`: five active rows (one in the LPF) all caught; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
-| Synthesis for the device and packing | 56,666 LUT4, 5,469 CCU2C, 35,880 FF, 55 DP16KD, 111 MULT18X18D, 2 EHXPLLL; nextpnr counts 70,845 LUT cells (85 %) with the carry halves |
+| Synthesis for the device and packing | 39,573 LUT4, 5,118 CCU2C, 37,060 FF, 55 DP16KD, 111 MULT18X18D, 2 EHXPLLL; nextpnr counts 52,842 LUT cells (63 %) with the carry halves |
 
-Out of context at 133 MHz (datapath unit page): front end 138 MHz, filter
-bank 143 MHz, equalizer 144 MHz, synthesizer 145 MHz.
+Out of context (unit pages and the run record): front end 138 MHz, filter
+bank 143 MHz, equalizer 144 MHz, synthesizer 145 MHz and bunch timing
+137.7 MHz against 133; receive MAC 182.4 MHz and transmit MAC 199.2 MHz
+against 167.
 
 ## Known issues
 
@@ -88,13 +91,13 @@ bank 143 MHz, equalizer 144 MHz, synthesizer 145 MHz.
 | Upset campaign of 10,000 single upsets | not built | The campaign and its comparison against an upset-free run are not written. Upsets are so far only tested by directed cases (timing unit, DAC end, register path, top-level `upsets`). |
 | Closed-loop beam model | not built | The model library (`build/model/liblfbmodel.a`) is ready to link, the beam model is not written. |
 | Swept-tone excitation | not built | It comes after release. |
-| Routed image | not finished | The image is placed with the copies' flip-flops and carry chains in their bands (HeAP, 45 minutes), but routing had not converged when this tree landed, so there is no routed Fmax, no routed band check and no bitstream of the full image yet (run record Full image, first routed run). |
-| Timing closure | target missed | Estimated after placement, clk_bunch reaches 46 MHz against 110, clk_eth_tx 35 to 47 MHz against 125, rgmii_rxc 62 to 74 MHz against 125, with or without bands. The units closed at 133 MHz alone, so the long paths are in the triplicated control (two-step repair, label fan-out across bands, the register engine's half-rate copies timed as single-cycle paths). |
-| Device fill | risk | 70,845 of 83,640 LUT cells (85 %) after packing. Fencing every copy cell into its band did not legalise, so only flip-flops and carry chains are fenced (review row P1). |
+| Routed image | not finished | No placement of the full image has routed. router2 stalls at about 50,000 to 60,000 overused wires unbanded and above 100,000 with whole-die bands, and its iterations then take up to an hour. The congestion is on the vertical wires between copies and in the datapath on the right half of the die. Striped bands shorten the paths between copies (review row P4), but with one stripe per unit the strict legaliser had not finished when this tree landed (run record Full image, second routed run). There is no routed Fmax, routed band check or bitstream. |
+| Timing closure | target missed | Placement estimates of the unbanded image at `0f2f3a2`: clk_bunch 55.9 MHz against 110, clk_eth_tx 56.9 against 125, rgmii_rxc 89.5 against 125, clk_control 49.3 against 50. Every bunch-domain unit closes above 133 MHz alone, so the long clk_bunch paths run between units (the label fan-out from the timing copies to the 32 history blocks is the first suspect) and need a routed critical-path report. clk_eth_tx is held by the register engine (next row). |
+| Register engine | target missed | 69 MHz out of context against 167. Its copies step every second cycle, but each copy's registered view of the other two changes one cycle before the next step, so its next-state logic is a real single-cycle path at 125 MHz. A reworked engine or a 62.5 MHz engine clock from the LO PLL is needed; neither is started. |
 | Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 reports no hold analysis, which a release must still settle. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
-| Static placer | worked around | It stalled for over 20 minutes in strict legalisation at 84 % LUT use with the copies in their bands, so the flow places with HeAP (`PLACER`). |
-| Register bank size | estimate exceeded | 23,754 LUT4 against the requirements' estimate of 10,000 for unit 9: the two coefficient banks in voted loops take about two LUTs per bit and copy. The register path takes 12,992 against 3,500. Estimates are not targets, but the image is at 84 % of the device's LUTs, which makes placement hard. |
+| Placers with fences | worked around | HeAP's legaliser took over 25 minutes per iteration with the copies fenced, so the flow places with the static placer (`PLACER`). Fencing a copy into a union of stripes made the annealer about forty times slower, so every fence is one rectangle. |
+| Register bank and path size | estimate exceeded | 8,907 LUT4 for the register bank out of context against the requirements' estimate of 10,000 for unit 9 with the sweep-repaired coefficient words (22,803 before), and 12,143 for the register path against 3,500 for unit 8. Estimates are not targets. |
 | ADC FIFO latency change without a pointer reset | target missed | It is seen only at the next fiducial marker, up to 1,004 cycles plus the 2-cycle mute path after the change, which is about 0.04 us over the one-turn mute limit (specification, section Mute timing). |
 | Port A of each bunch-domain RAM in reset | open | Port B is shut during reset, port A (read only) stays enabled, because gating it broke reads in the first cycle after reset. A read cannot corrupt a stored word, but the rule of the specification names every EBR input. |
 | Control-domain reset and the reference switch | open | A control reset switches the DCSC back to the RF at once, without the quiet cycles that precede a planned switch, and counts one extra RF loss when the RF is absent. |
@@ -103,3 +106,5 @@ bank 143 MHz, equalizer 144 MHz, synthesizer 145 MHz.
 | Table writes over the pins | slow | About 2.2 us per written word (top-level cases), so loading all 1,000 bunches of one table takes about 2.2 ms. |
 | Primitive models | assumed | PLL lock and slewing, DCSC SEL1, ECLKSYNCB stop latency and DP16KD reset details are the models' own choices from the data sheets, not compared against hardware or vendor models. |
 | Fiducial phase | constraint | The fiducial must stay clear of the setup and hold window of both the ADC and the bunch clock, otherwise a one-cycle capture jitter reads as a FIFO latency change and mutes (bunch timing page). |
+| Configuration write near a reset | weakness | A control or eth_tx reset asserted a few nanoseconds before the edge that takes a register write can leave the three copies with different mixes of the old and the new value of a trim, the scratch word or the session, because the take is decided from state that the reset clears asynchronously. Coefficient writes are armed and committed in two later cycles, each only with the registered reset low, so they are safe; the other configuration registers are not yet. |
+| Unit planted-fault lists | outside CI | `test-timing-faults`, `test-lib-mutants` and `test-dac-mutants` run only by hand. `test-timing-faults` catches 14 of 14 after its rows were moved to the rewritten lines. |
