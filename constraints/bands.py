@@ -11,7 +11,7 @@ LAST_COLUMN = 126
 # three copies take turns down the die with GUARD rows between any two of them.
 # Whole-die bands left every voter and repair path tens of rows long, and the
 # vertical wires ran out (run record Full image, second routed run).
-STRIPE = 6
+STRIPE = 8
 GUARD = 2
 
 
@@ -33,8 +33,8 @@ def layout():
 BANDS, GUARDS = layout()
 
 # Each unit's three copies take one stripe of each band side by side (a group
-# of stripes counted from the top), so a copy is never more than 16 rows from
-# the other two. A cell fenced into a union of stripes made nextpnr's annealer
+# of stripes counted from the top), so a copy is never more than 27 rows from
+# the other two. With stripes of six rows the strict legaliser did not finish. A cell fenced into a union of stripes made nextpnr's annealer
 # about forty times slower, so every fence is one rectangle.
 GROUP_OF_UNIT = {
     "register_bank": 0,

@@ -314,10 +314,11 @@ floorplan (run record: Full image, first routed run).
        the 6- and 2-tile vertical wires took most of it, with the worst rows at
        the band edges. The unbanded image had 87,000.
      - serious
-     - Each band is four stripes of six rows, and the stripes of the three
-       copies take turns down the die with guards of two rows (pin and bank
-       plan, Floorplan bands), so every copy is within 16 rows of the other
-       two. Every boundary between copies is still a two-row guard.
-       ``check_bands`` checks flip-flops only, since only they and the carry
-       chains are fenced.
+     - Each band is a set of stripes of eight rows, and the stripes of the
+       three copies take turns down the die with guards of two rows (pin and
+       bank plan, Floorplan bands). Each unit's copies are fenced into one
+       group of three neighbouring stripes, one rectangle per fence, so every
+       copy is within 27 rows of the other two. Every boundary between copies
+       is still a two-row guard. ``check_bands`` checks flip-flops only, since
+       only they and the carry chains are fenced.
      - run record Full image, second routed run; ``check-bands-cases``

@@ -110,43 +110,58 @@ Floorplan bands
 
 The three copies of every protected register are placed in three bands, A, B
 and C, with guard rows between them in which no protected flip-flop is placed.
-Each band is a set of horizontal stripes of six rows across the whole die, and
-the stripes of A, B and C take turns from the top down, so that every copy is
-within 16 rows of the other two wherever it sits. The rows are those of the
-Trellis database, which nextpnr uses as the Y coordinate of every site.
+Each band is a set of horizontal stripes of eight rows across the whole die,
+and the stripes of A, B and C take turns from the top down. Three neighbouring
+stripes, one of each band, form a group, and each unit's copies are fenced
+into one group, so a copy is never more than 27 rows from the other two. The
+rows are those of the Trellis database, which nextpnr uses as the Y coordinate
+of every site.
 
 Rows 0 and 95 hold the I/O, and rows 1 and 94 hold only interconnect and the
 corner blocks. Logic slices occupy rows 2 to 93, except the DSP rows 10, 34
-and 58 and the EBR rows 22, 46, 70 and 82, which fall into stripes and only
-reduce their flip-flop room. ``constraints/bands.py`` derives the stripes from
-``STRIPE`` (6) and ``GUARD`` (2).
+and 58 and the EBR rows 22, 46, 70 and 82, which only reduce the flip-flop
+room of the stripes they fall in. ``constraints/bands.py`` derives the stripes
+from ``STRIPE`` (8) and ``GUARD`` (2) and assigns the groups.
 
 .. list-table:: Bands
    :header-rows: 1
 
-   * - Band
-     - Stripes (rows)
-     - Slice rows
-   * - A
-     - 2 to 7, 26 to 31, 50 to 55, 74 to 79
-     - 24
-   * - B
-     - 10 to 15, 34 to 39, 58 to 63, 82 to 87
-     - 20
-   * - C
-     - 18 to 23, 42 to 47, 66 to 71, 90 to 93
-     - 19
-   * - Guard
-     - two rows after every stripe but the last, 8 to 9 first and 88 to 89 last
-     - 22
+   * - Group
+     - A
+     - B
+     - C
+     - Units
+   * - 0
+     - 2 to 9
+     - 12 to 19
+     - 22 to 29
+     - register bank, event counters
+   * - 1
+     - 32 to 39
+     - 42 to 49
+     - 52 to 59
+     - every other unit
+   * - 2
+     - 62 to 69
+     - 72 to 79
+     - 82 to 89
+     - register path
+   * - none
+     - 92 to 93
+     -
+     -
+     -
 
-Each slice row holds 123 PLC tiles of 8 LUTs and 8 flip-flops, so band C, the
-smallest, holds about 18,700 flip-flops. One copy of the protected state has
-about 9,000 flip-flops, so its flip-flops take under half of its band. Every
-boundary between two copies is a guard of two rows, as it was when the bands
-were three blocks of 27 rows. Those blocks left the voting and repair paths
-between copies 30 to 60 rows long, and the vertical wires ran out (run record
-Full image, second routed run).
+Guards of two rows sit after every stripe but the last, from rows 10 to 11
+down to rows 90 to 91. A stripe holds at least seven slice rows of 123 PLC
+tiles with 8 flip-flops each, about 6,900 flip-flops, and the largest copy
+(the register path) has about 3,000. Every boundary between two copies is a
+guard of two rows, as it was when the bands were three blocks of 27 rows.
+Those blocks left the voting and repair paths between copies 30 to 60 rows
+long, and the vertical wires ran out (run record Full image, second routed
+run). Stripes of six rows did not legalise, and fencing a copy into all the
+stripes of its band made the annealer about forty times slower, so every fence
+is one rectangle.
 
 A cell belongs to a copy when its hierarchical name has a component that is
 exactly ``copy_a``, ``copy_b`` or ``copy_c``. ``constraints/bands.py`` runs
