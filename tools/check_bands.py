@@ -62,23 +62,29 @@ def main():
             errors.append("%s (copy %s) is in guard row %d" % (name, letter, row))
         elif band_of_row.get(row) != letter:
             errors.append("%s (copy %s) is in row %d, band %s" % (name, letter, row, band_of_row.get(row, "none")))
-        key = bands.COPY_PATTERN.sub(lambda m: m.group(0).replace("copy_" + m.group(1), "copy_*"), name)
-        if letter in groups[key]:
-            errors.append("%s: two cells of copy %s share the name %s" % (name, letter, key))
-        groups[key][letter] = row
+        # Synthesis names a flip-flop after the logic around it, so the three
+        # copies of one register need not share a cell name. A copy instance is
+        # matched with its two siblings by the path up to its copy component,
+        # and each must hold the same number of flip-flops.
+        match = bands.COPY_PATTERN.search(name)
+        instance = name[:match.end()].replace("copy_" + letter, "copy_*")
+        groups[instance][letter] = groups[instance].get(letter, 0) + 1
 
     if not groups:
         errors.append("no protected flip-flop found (no cell name with a copy_a, copy_b or copy_c component)")
-    for key, copies in sorted(groups.items()):
+    for instance, copies in sorted(groups.items()):
         if sorted(copies) != ["a", "b", "c"]:
-            errors.append("%s has copies %s, expected a, b and c" % (key, ", ".join(sorted(copies)) or "none"))
+            errors.append("%s has copies %s, expected a, b and c" % (instance, ", ".join(sorted(copies)) or "none"))
+        elif len(set(copies.values())) != 1:
+            errors.append("%s copies hold %s flip-flops" % (
+                instance, ", ".join("%s %d" % (letter, copies[letter]) for letter in "abc")))
 
     if errors:
         for message in errors:
             print("check_bands: " + message)
         print("check_bands: FAIL, %d errors" % len(errors))
         return 1
-    print("check_bands: PASS, %d registers in three copies, %d protected flip-flops in their bands"
+    print("check_bands: PASS, %d copy instances in three copies, %d protected flip-flops in their bands"
           % (len(groups), protected_cells))
     return 0
 
