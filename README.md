@@ -91,7 +91,7 @@ against 167.
 | Upset campaign of 10,000 single upsets | not built | The campaign and its comparison against an upset-free run are not written. Upsets are so far only tested by directed cases (timing unit, DAC end, register path, top-level `upsets`). |
 | Closed-loop beam model | not built | The model library (`build/model/liblfbmodel.a`) is ready to link, the beam model is not written. |
 | Swept-tone excitation | not built | It comes after release. |
-| Routed image | not finished | No placement of the full image has routed. router2 stalls at about 50,000 to 60,000 overused wires unbanded and above 100,000 with whole-die bands, and its iterations then take up to an hour. The congestion is on the vertical wires between copies and in the datapath on the right half of the die. Striped bands shorten the paths between copies (review row P4), but with one stripe per unit the strict legaliser had not finished when this tree landed (run record Full image, second routed run). There is no routed Fmax, routed band check or bitstream. |
+| Routed image | not finished | No placement of the full image has routed yet. With whole-die bands router2 stayed above 100,000 overused wires, and even unbanded it stalled near 50,000 to 60,000 with iterations of up to an hour. With eight-row striped bands (review row P4) the banded placement is within 9 % of the unbanded wire length and router2 had reached 55,635 overused wires after three iterations when this tree landed. There is no routed Fmax, routed band check or bitstream (run record Full image, second routed run). |
 | Timing closure | target missed | Placement estimates of the unbanded image at `0f2f3a2`: clk_bunch 55.9 MHz against 110, clk_eth_tx 56.9 against 125, rgmii_rxc 89.5 against 125, clk_control 49.3 against 50. Every bunch-domain unit closes above 133 MHz alone, so the long clk_bunch paths run between units (the label fan-out from the timing copies to the 32 history blocks is the first suspect) and need a routed critical-path report. clk_eth_tx is held by the register engine (next row). |
 | Register engine | target missed | 69 MHz out of context against 167. Its copies step every second cycle, but each copy's registered view of the other two changes one cycle before the next step, so its next-state logic is a real single-cycle path at 125 MHz. A reworked engine or a 62.5 MHz engine clock from the LO PLL is needed; neither is started. |
 | Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 reports no hold analysis, which a release must still settle. |
@@ -108,3 +108,5 @@ against 167.
 | Fiducial phase | constraint | The fiducial must stay clear of the setup and hold window of both the ADC and the bunch clock, otherwise a one-cycle capture jitter reads as a FIFO latency change and mutes (bunch timing page). |
 | Configuration write near a reset | weakness | A control or eth_tx reset asserted a few nanoseconds before the edge that takes a register write can leave the three copies with different mixes of the old and the new value of a trim, the scratch word or the session, because the take is decided from state that the reset clears asynchronously. Coefficient writes are armed and committed in two later cycles, each only with the registered reset low, so they are safe; the other configuration registers are not yet. |
 | Unit planted-fault lists | outside CI | `test-timing-faults`, `test-lib-mutants` and `test-dac-mutants` run only by hand. `test-timing-faults` catches 14 of 14 after its rows were moved to the rewritten lines. |
+| Band fences | failing check | The band check on the seed 3 placement with striped bands finds 10 of 26,025 protected flip-flops one or two rows outside their stripe, in a guard row. All were fenced; we suspect nextpnr moves them with an unfenced LUT of their cluster (run record Full image, second routed run). |
+| Datapath congestion | risk | The equalizer and the synthesizer, with the three copies of their coefficients, fill the right half of the die near the DAC, where router2's overuse is highest even without bands. |
