@@ -229,11 +229,12 @@ What failed or went unchecked
   eight-row stripes fails on 10 of 26,025 protected flip-flops, which sit one
   or two rows outside their stripe in a guard row (copies B and C of
   ``gain_table``, ``front_end_table``, ``table_crossing`` and
-  ``access_crossing``). Each was fenced by the pre-place script. We suspect
-  that nextpnr places them with an unfenced LUT of their cluster, and the
-  next step is to fence the LUT that alone drives a fenced flip-flop. The
-  check matched every copy instance with its two siblings and equal flip-flop
-  counts.
+  ``access_crossing``). Each was fenced by the pre-place script. Fencing also
+  the LUT that alone drives a fenced flip-flop (a trial, not committed) left 7
+  others in guard rows (copies of ``mac_tx``, ``sync_levels`` and
+  ``write_labels`` among them), so the cause is not the LUT pairing alone and
+  is still open. The check matched every copy instance with its two siblings
+  and equal flip-flop counts.
 - The placement picture ``runs/full-image-2.png`` shows that seed 3 placement
   (``b80bb29``, ``--no-route``), not a routed image. Copies A, B and C are
   red, green and blue, other logic grey, and the guard rows pink.
