@@ -56,7 +56,8 @@ committed. Stages rerun when the content of their inputs changes
 The figures in this section come from the RTL of commit `0f2f3a2`, which is
 unchanged up to this README's commit, and the runs named beside them. `make
 ci` on commit `f7ae00e` gave 262 passed, 0 failed in about 11 minutes on the
-15-core build machine. The place-and-route figures come from the run record
+15-core build machine, and `.ci/run` in a fresh clone of that commit with an
+empty HOME gave the same in about 12 minutes. The place-and-route figures come from the run record
 Full image, second routed run (`runs/full-image-2.rst`); no routed image of
 the full design exists yet.
 
