@@ -92,7 +92,7 @@ against 167.
 | Upset campaign of 10,000 single upsets | not built | The campaign and its comparison against an upset-free run are not written. Upsets are so far only tested by directed cases (timing unit, DAC end, register path, top-level `upsets`). |
 | Closed-loop beam model | not built | The model library (`build/model/liblfbmodel.a`) is ready to link, the beam model is not written. |
 | Swept-tone excitation | not built | It comes after release. |
-| Routed image | not finished | No placement of the full image has routed yet. With whole-die bands router2 stayed above 100,000 overused wires, and even unbanded it stalled near 50,000 to 60,000 with iterations of up to an hour. With eight-row striped bands (review row P4) the banded placement is within 9 % of the unbanded wire length and router2 had reached 55,635 overused wires after three iterations when this tree landed. There is no routed Fmax, routed band check or bitstream (run record Full image, second routed run). |
+| Routed image | not finished | No placement of the full image has routed yet. With whole-die bands router2 stayed above 100,000 overused wires, and even unbanded it stalled near 50,000 to 60,000 with iterations of up to an hour. With eight-row striped bands (review row P4) the banded placement is within 9 % of the unbanded wire length, and router2 levels off at 45,000 to 51,000 overused wires banded or not, so the remaining limit is the datapath's own congestion (next rows). There is no routed Fmax, routed band check or bitstream (run record Full image, second routed run). |
 | Timing closure | target missed | Placement estimates of the unbanded image at `0f2f3a2`: clk_bunch 55.9 MHz against 110, clk_eth_tx 56.9 against 125, rgmii_rxc 89.5 against 125, clk_control 49.3 against 50. Every bunch-domain unit closes above 133 MHz alone, so the long clk_bunch paths run between units (the label fan-out from the timing copies to the 32 history blocks is the first suspect) and need a routed critical-path report. clk_eth_tx is held by the register engine (next row). |
 | Register engine | target missed | 69 MHz out of context against 167. Its copies step every second cycle, but each copy's registered view of the other two changes one cycle before the next step, so its next-state logic is a real single-cycle path at 125 MHz. A reworked engine or a 62.5 MHz engine clock from the LO PLL is needed; neither is started. |
 | Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 reports no hold analysis, which a release must still settle. |
