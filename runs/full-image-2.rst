@@ -252,10 +252,15 @@ State when this record was written
 Every run levels off between 45,000 and 51,000 overused wires after about
 five iterations, banded or not, so the floorplan is no longer what limits
 routing. The congestion that remains is where the unfenced datapath is
-densest. We read it as the next cause: the equalizer and the synthesizer sit
-in the right half of the die near the DAC, and the three copies of both
-coefficient banks (about 4,300 wires for the two units) converge there to be
-voted near each consumer.
+densest, around the equalizer and the synthesizer in the right half of the die
+near the DAC (congestion map of the whole-die run, columns 73 to 106). The
+three copies of both coefficient banks, about 4,300 wires for those two units,
+converge there to be voted near each consumer. A trial that voted both banks
+once in the top level, so that one wire per bit travels (not committed), moved
+the annealed wire length from 662,862 to 651,466 and the first router2
+iteration from 90,143 to 89,324 overused wires, so the coefficient copies are
+not the cause. The next run needs router2's congestion map of a late
+iteration to name the nets.
 
 What failed or went unchecked
 -----------------------------

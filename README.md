@@ -110,4 +110,4 @@ against 167.
 | Configuration write near a reset | weakness | A control or eth_tx reset asserted a few nanoseconds before the edge that takes a register write can leave the three copies with different mixes of the old and the new value of a trim, the scratch word or the session, because the take is decided from state that the reset clears asynchronously. Coefficient writes are armed and committed in two later cycles, each only with the registered reset low, so they are safe; the other configuration registers are not yet. |
 | Unit planted-fault lists | outside CI | `test-timing-faults`, `test-lib-mutants` and `test-dac-mutants` run only by hand. `test-timing-faults` catches 14 of 14 after its rows were moved to the rewritten lines. |
 | Band fences | failing check | The band check on the seed 3 placement with striped bands finds 10 of 26,025 protected flip-flops one or two rows outside their stripe, in a guard row. All were fenced, and fencing also the LUT that alone drives each fenced flip-flop still left 7 in guard rows, so the cause is open (run record Full image, second routed run). |
-| Datapath congestion | risk | The equalizer and the synthesizer, with the three copies of their coefficients, fill the right half of the die near the DAC, where router2's overuse is highest even without bands. |
+| Datapath congestion | open | router2's overuse is highest in the right half of the die, around the equalizer and the synthesizer near the DAC, even without bands. Voting the coefficients before they travel did not change it (run record Full image, second routed run), so the nets behind it are not yet named. |
