@@ -4,6 +4,7 @@ FLOW_DIR   := build/flow
 TOP        := lfb_top
 LPF        := constraints/lfb.lpf
 BANDS      := constraints/bands.py
+BAND_REPAIR := constraints/band_repair.py
 DEVICE     := --85k --package CABGA554 --speed 8
 PNR_SEED   := 1
 # static placer and router2 (run records Full image, first and second routed run)
@@ -57,13 +58,13 @@ pack: $(FLOW_DIR)/pack.done
 PNR_DIR = $(FLOW_DIR)/seed$(SEED)
 PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
           --placer $(PLACER) --placer-heap-cell-placement-timeout 0 --router router2 \
-          --pre-place $(BANDS) $(if $(filter 1,$(ALLOW_FAIL)),--timing-allow-fail) \
+          --pre-place $(BANDS) --pre-route $(BAND_REPAIR) $(if $(filter 1,$(ALLOW_FAIL)),--timing-allow-fail) \
           --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
           --textcfg $(PNR_DIR)/lfb_top.config --log $(PNR_DIR)/pnr.log
 
 $(FLOW_DIR)/seed%/pnr.stamp: SEED = $*
 $(FLOW_DIR)/seed%/pnr.stamp: FORCE | $(SYNTH_JSON)
-	@$(STAMP) $@ "$(PNR_CMD)" $(SYNTH_JSON) $(LPF) $(BANDS)
+	@$(STAMP) $@ "$(PNR_CMD)" $(SYNTH_JSON) $(LPF) $(BANDS) $(BAND_REPAIR)
 
 $(FLOW_DIR)/seed%/pnr.done: SEED = $*
 $(FLOW_DIR)/seed%/pnr.done: $(FLOW_DIR)/seed%/pnr.stamp
@@ -91,6 +92,7 @@ check-constraints-cases:
 
 check-bands-cases:
 	sh tests/cases/bands/run.sh
+	sh tests/cases/bands/repair/run.sh
 
 placement-png: $(FLOW_DIR)/seed$(PNR_SEED)/pnr.done
 	python3 tools/placement_png.py $(FLOW_DIR)/seed$(PNR_SEED)/routed.json $(FLOW_DIR)/placement.png
