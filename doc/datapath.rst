@@ -199,10 +199,10 @@ constants, for example ``CC[1] = 121094`` and ``SC[1] = 50159``.
 Coefficients
 ------------
 
-Every unit takes ``coeff_a``, ``coeff_b`` and ``coeff_c``, each a packed
-``coeff_set_t [1:0]`` indexed by bank. A unit selects the bank of the label it
-is working on in each of the three copies, votes the fields it uses, registers
-the vote and multiplies with the register. A bank swap therefore changes the
+Every unit takes ``coeff``, a packed ``coeff_set_t [1:0]`` indexed by bank,
+which the register bank has already voted from its three copies. A unit
+selects the bank of the label it is working on, registers the fields it uses
+and multiplies with the register. A bank swap therefore changes the
 coefficients for exactly the labels that carry the new bank bit. The
 coefficient inputs come from the control domain and are static while their
 bank is selected, so the paths from them are not timed as single-cycle paths

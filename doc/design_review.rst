@@ -290,8 +290,7 @@ floorplan (run record: Full image, first routed run).
      - serious
      - The words are held behind clock enables and repaired by a sweep that
        votes one word per cycle and rewrites it in all copies (register path
-       page, Coefficient storage), so a bit costs no LUT and only the three
-       selected words cross the bands. The sweep and the write in hand are
+       page, Coefficient storage), so a bit costs no LUT. The sweep and the write in hand are
        cleared only by the power-on reset, because the asynchronous control
        reset could otherwise open an enable with another word's data. The bank
        falls from 22,803 to 8,907 LUT4 and the image from 56,666 to 39,573.
@@ -322,3 +321,23 @@ floorplan (run record: Full image, first routed run).
        is still a two-row guard. ``check_bands`` checks flip-flops only, since
        only they and the carry chains are fenced.
      - run record Full image, second routed run; ``check-bands-cases``
+   * - P5
+     - With eight-row stripes router2 still levelled off at 45,000 to 52,000
+       overused wires, and its congestion maps from iterations 3 to 9 put
+       about three quarters of the overuse on the register bank: the
+       coefficient flops of the three copies, each copy's 118-word read
+       multiplexer for the sweep, and the 6,264 copy nets to the voters in
+       the datapath units, all in the bank's stripes of rows 2 to 29, which
+       also hold DSP row 10.
+     - serious
+     - The bank votes every coefficient word once and the datapath units take
+       the one voted set, and the sweep reads one voted word per cycle through
+       a single multiplexer for all copies. The voters and the multiplexer
+       hold no state, so an upset in one copy reaches neither the datapath nor
+       another copy. The bank and the event counters take the stripe group of
+       rows 62 to 89, which holds no DSP row, and the multipliers and block
+       RAMs of the datapath units are fenced into rows 2 to 60 in columns
+       that follow the datapath from the ADC side to the DAC side (pin and
+       bank plan, Floorplan bands).
+     - coefficient storage testbench (``test-regs``, voted-port checks); run
+       record Full image, third routed run

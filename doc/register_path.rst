@@ -341,14 +341,21 @@ Coefficient storage
 
 Both coefficient banks are 118 words (59 per bank, indices ``0x00`` to
 ``0x3a``) of 18, 16 or 10 stored bits, held in three copies. A word takes new
-data only through its clock enable, so a stored bit costs no LUT. The copies
-are repaired by a sweep rather than bit by bit: in every cycle each copy
-selects one word, the three selected words are voted, and every copy rewrites
-that word with the vote. The sweep visits the 118 words in order, bank 0
-first, so an upset in one copy is repaired within 118 control cycles (2.36 us)
-plus one cycle for each read or write in between. A voted loop on every bit
-would instead cost a LUT per bit and copy and two wires per bit between the
-bands, about 12,500 wires across the device for the two banks.
+data only through its clock enable, so a stored bit costs no LUT. The bank
+votes every word of the three copies once, and the datapath reads only the
+voted words. The copies are repaired by a sweep rather than bit by bit: in
+every cycle one multiplexer, addressed by the voted select, picks one voted
+word, and every copy rewrites that word with it. The sweep visits the 118
+words in order, bank 0 first, so an upset in one copy is repaired within 118
+control cycles (2.36 us) plus one cycle for each read or write in between. A
+voted loop on every bit would instead cost a LUT per bit and copy and two
+wires per bit between the bands, about 12,500 wires across the device for the
+two banks.
+
+The voters and the sweep multiplexer hold no state, so an upset in one copy
+reaches neither the datapath nor the other copies. They sit outside the copies
+because a read multiplexer in every copy and a voter at every consumer left
+the wires around the bank overused (run record Full image, third routed run).
 
 .. list-table:: Cycles of a coefficient operation
    :header-rows: 1
@@ -372,8 +379,7 @@ bands, about 12,500 wires across the device for the two banks.
 
 A read that follows a write therefore returns the new value. The datapath sees
 no change when an active word is swept, because every correct copy is
-rewritten with its own value and the datapath votes the three copies of the
-active bank near each consumer.
+rewritten with its own value and the datapath reads the voted words.
 
 The write in hand and the sweep (``coeff_write_t``: pending and armed flags, target,
 data, pointer and select) are held in three copies of their own, and each
@@ -407,9 +413,9 @@ then still shows the unit muted.
    * - Port
      - Domain
      - Contents
-   * - ``coeff_a``, ``coeff_b``, ``coeff_c``
+   * - ``coeff``
      - clk_control
-     - ``coeff_set_t [1:0]``, both banks, one copy each
+     - ``coeff_set_t [1:0]``, both banks, voted
    * - ``timing_config_copies``
      - clk_control
      - ``timing_config_t [2:0]``
@@ -583,8 +589,11 @@ Coefficient storage tests
 Verilator and drives ``lfb_register_bank`` alone at its access port, with
 ``clk_control`` at 50 MHz, ``clk_bunch`` at 100 MHz and the timing status
 copies set by the testbench. It keeps a model of all 118 words, and 0.5 ns
-after every control edge it compares every word of ``coeff_a``, ``coeff_b``,
-``coeff_c`` and their vote with the model. Each operation is issued in the
+after every control edge it compares every word of the three copies (read
+through hierarchical references), their vote and the voted port ``coeff`` with
+the model. Each case has a second check, named after it with ``_voted_port``,
+that fails if ``coeff`` ever differed from the model, so an upset placed in one
+copy must never show at the port. Each operation is issued in the
 answer cycle of the one before, which is the fastest pace the port takes.
 
 We name the cycles of an operation after the table above. The strobe cycle
@@ -685,7 +694,10 @@ default).
      - the other resets alone, and a power-on reset in the write cycle, when
        the write is armed
 
-All 45 checks pass on seeds 1, 2, 3, 11 and 12345. With no access in between,
+All 87 checks pass on seeds 1, 2, 3, 11 and 12345. A copy of the bank whose
+``coeff`` port carried copy A's words instead of the vote failed 11 of the
+port checks (every sweep-repair and coefficient-upset case) and none of the
+other checks. With no access in between,
 the slowest repair took 118 cycles, which is the bound, and under traffic no
 repair took more than 118 cycles beyond one per access (up to 56 accesses in
 one repair).

@@ -12,9 +12,7 @@ module lfb_equalizer
   input  label_t                        filter_label,
   input  logic signed [SAMPLE_BITS-1:0] filter_output,
 
-  input  coeff_set_t [1:0]              coeff_a,
-  input  coeff_set_t [1:0]              coeff_b,
-  input  coeff_set_t [1:0]              coeff_c,
+  input  coeff_set_t [1:0]              coeff,
 
   input  table_request_t                table_request,
   input  logic                          table_request_strobe,
@@ -113,23 +111,17 @@ module lfb_equalizer
   end
 
   // taps of the newest label's bank
-  logic signed [EQ_TAPS-1:0][COEFF_BITS-1:0] tap_real_voted, tap_imag_voted, tap_real, tap_imag;
+  logic signed [EQ_TAPS-1:0][COEFF_BITS-1:0] tap_real_next, tap_imag_next, tap_real, tap_imag;
   logic                                      tap_bank;
 
   assign tap_bank = label_delay[ROTATED-1].bank;
 
-  vote3 #(.WIDTH(EQ_TAPS * COEFF_BITS)) real_vote (
-    .a(coeff_a[tap_bank].eq_real), .b(coeff_b[tap_bank].eq_real),
-    .c(coeff_c[tap_bank].eq_real), .y(tap_real_voted)
-  );
-  vote3 #(.WIDTH(EQ_TAPS * COEFF_BITS)) imag_vote (
-    .a(coeff_a[tap_bank].eq_imag), .b(coeff_b[tap_bank].eq_imag),
-    .c(coeff_c[tap_bank].eq_imag), .y(tap_imag_voted)
-  );
+  assign tap_real_next = coeff[tap_bank].eq_real;
+  assign tap_imag_next = coeff[tap_bank].eq_imag;
 
   always_ff @(posedge clk_bunch) begin
-    tap_real <= tap_real_voted;
-    tap_imag <= tap_imag_voted;
+    tap_real <= tap_real_next;
+    tap_imag <= tap_imag_next;
   end
 
   // 32 products

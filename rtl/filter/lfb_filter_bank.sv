@@ -18,9 +18,7 @@ module lfb_filter_bank
   input  label_t                        read_label_b,
   input  label_t                        read_label_c,
 
-  input  coeff_set_t [1:0]              coeff_a,
-  input  coeff_set_t [1:0]              coeff_b,
-  input  coeff_set_t [1:0]              coeff_c,
+  input  coeff_set_t [1:0]              coeff,
 
   output logic                          history_sec,
   output logic                          history_ded_a,
@@ -97,26 +95,15 @@ module lfb_filter_bank
   assign history_ded_c = |lane_ded_c;
 
   // taps and gate of the label's bank
-  logic signed [LANES-1:0][COEFF_BITS-1:0] taps_voted, taps;
-  logic [2*BUCKET_BITS-1:0]                gate_voted, gate_bounds;
+  logic signed [LANES-1:0][COEFF_BITS-1:0] taps_next, taps;
+  logic [2*BUCKET_BITS-1:0]                gate_next, gate_bounds;
 
-  vote3 #(.WIDTH(LANES * COEFF_BITS)) taps_vote (
-    .a(coeff_a[label_delay[1].bank].filter_tap),
-    .b(coeff_b[label_delay[1].bank].filter_tap),
-    .c(coeff_c[label_delay[1].bank].filter_tap),
-    .y(taps_voted)
-  );
-
-  vote3 #(.WIDTH(2 * BUCKET_BITS)) gate_vote (
-    .a({coeff_a[label_delay[1].bank].gate_first, coeff_a[label_delay[1].bank].gate_last}),
-    .b({coeff_b[label_delay[1].bank].gate_first, coeff_b[label_delay[1].bank].gate_last}),
-    .c({coeff_c[label_delay[1].bank].gate_first, coeff_c[label_delay[1].bank].gate_last}),
-    .y(gate_voted)
-  );
+  assign taps_next = coeff[label_delay[1].bank].filter_tap;
+  assign gate_next = {coeff[label_delay[1].bank].gate_first, coeff[label_delay[1].bank].gate_last};
 
   always_ff @(posedge clk_bunch) begin
-    taps        <= taps_voted;
-    gate_bounds <= gate_voted;
+    taps        <= taps_next;
+    gate_bounds <= gate_next;
   end
 
   // tap rotation, h[(t - j) mod 16] on lane j

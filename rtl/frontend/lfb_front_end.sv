@@ -13,9 +13,7 @@ module lfb_front_end
   input  label_t                        fe_label_c,
   input  logic [ADC_BITS-1:0]           adc_sample,
 
-  input  coeff_set_t [1:0]              coeff_a,
-  input  coeff_set_t [1:0]              coeff_b,
-  input  coeff_set_t [1:0]              coeff_c,
+  input  coeff_set_t [1:0]              coeff,
 
   input  table_request_t                table_request,
   input  logic                          table_request_strobe,
@@ -69,13 +67,8 @@ module lfb_front_end
   end
 
   // front-end gain of the sample's bank
-  logic signed [15:0] gain, gain_voted;
-  vote3 #(.WIDTH(16)) gain_vote (
-    .a(coeff_a[bank_delay[READ]].fe_gain),
-    .b(coeff_b[bank_delay[READ]].fe_gain),
-    .c(coeff_c[bank_delay[READ]].fe_gain),
-    .y(gain_voted)
-  );
+  logic signed [15:0] gain, gain_next;
+  assign gain_next = coeff[bank_delay[READ]].fe_gain;
 
   // d = x - P
   logic signed [16:0] difference;
@@ -84,7 +77,7 @@ module lfb_front_end
   always_ff @(posedge clk_bunch) begin
     difference  <= 17'(sample_delay[READ]) - 17'(signed'(table_word[15:0]));
     setpoint[0] <= signed'(table_word[31:16]);
-    gain        <= gain_voted;
+    gain        <= gain_next;
     for (int i = 1; i <= 3; i++) setpoint[i] <= setpoint[i-1];
   end
 

@@ -5,7 +5,7 @@
 // bunch domain. Each copy computes its next state from the vote of all three.
 //
 // Ports toward the other units (all _copies ports carry copies A, B, C at 0, 1, 2):
-//   coeff_a/b/c                 both coefficient banks, one copy each, to the datapath
+//   coeff                       both coefficient banks, voted, to the datapath
 //   timing_config_copies        coarse trim, fine trim, fiducial bucket, to the timing unit
 //   swap/arm/host_mute_request  one-cycle strobes in clk_control, arm with arm_count_copies
 //   timing_status_copies        timing_status_t from the timing unit, in clk_control
@@ -34,9 +34,7 @@ module lfb_register_bank
   output logic [2:0][31:0]            session_copies,
 
   // configuration
-  output coeff_set_t [1:0]            coeff_a,
-  output coeff_set_t [1:0]            coeff_b,
-  output coeff_set_t [1:0]            coeff_c,
+  output coeff_set_t [1:0]            coeff,
   output timing_config_t [2:0]        timing_config_copies,
 
   // timing unit, clk_control
@@ -111,7 +109,8 @@ module lfb_register_bank
   endfunction
 
   coeff_words_t [2:0]                  coeff_copies;
-  logic         [2:0][COEFF_BITS-1:0]  selected_copies;
+  coeff_words_t                        coeff_voted;
+  logic         [COEFF_BITS-1:0]       swept;
 
   bank_inputs_t inputs;
 
@@ -137,25 +136,42 @@ module lfb_register_bank
 
   lfb_register_bank_copy copy_a (
     .clk(clk_control), .control_reset, .power_on_reset, .inputs,
-    .config_copies, .op_copies, .write_copies, .selected_copies,
+    .config_copies, .op_copies, .write_copies, .swept,
     .config_state(config_copies[0]), .op_state(op_copies[0]),
-    .write_state(write_copies[0]), .coeff_state(coeff_copies[0]),
-    .selected(selected_copies[0])
+    .write_state(write_copies[0]), .coeff_state(coeff_copies[0])
   );
   lfb_register_bank_copy copy_b (
     .clk(clk_control), .control_reset, .power_on_reset, .inputs,
-    .config_copies, .op_copies, .write_copies, .selected_copies,
+    .config_copies, .op_copies, .write_copies, .swept,
     .config_state(config_copies[1]), .op_state(op_copies[1]),
-    .write_state(write_copies[1]), .coeff_state(coeff_copies[1]),
-    .selected(selected_copies[1])
+    .write_state(write_copies[1]), .coeff_state(coeff_copies[1])
   );
   lfb_register_bank_copy copy_c (
     .clk(clk_control), .control_reset, .power_on_reset, .inputs,
-    .config_copies, .op_copies, .write_copies, .selected_copies,
+    .config_copies, .op_copies, .write_copies, .swept,
     .config_state(config_copies[2]), .op_state(op_copies[2]),
-    .write_state(write_copies[2]), .coeff_state(coeff_copies[2]),
-    .selected(selected_copies[2])
+    .write_state(write_copies[2]), .coeff_state(coeff_copies[2])
   );
+
+  // The coefficient words are voted once, here. The datapath reads the voted
+  // words, and the sweep reads one voted word per cycle for all copies, because
+  // a read multiplexer in every copy and a voter in every unit left the wires
+  // around the bank overused (run record Full image, third routed run).
+  assign coeff_voted = (coeff_copies[0] & coeff_copies[1]) | (coeff_copies[0] & coeff_copies[2])
+                       | (coeff_copies[1] & coeff_copies[2]);
+
+  coeff_address_t select_voted;
+
+  assign select_voted = (write_copies[0].select & write_copies[1].select)
+                        | (write_copies[0].select & write_copies[2].select)
+                        | (write_copies[1].select & write_copies[2].select);
+
+  always_comb begin
+    swept = '0;
+    for (int b = 0; b < 2; b++)
+      for (int i = 0; i < COEFF_WORDS; i++)
+        if (select_voted == coeff_address_t'({1'(b), 6'(i)})) swept = coeff_voted[b][i];
+  end
 
   // outputs
   access_response_t [2:0] response_copies;
@@ -178,9 +194,7 @@ module lfb_register_bank
   );
 
   for (genvar b = 0; b < 2; b++) begin : banks
-    assign coeff_a[b] = coeff_from_words(coeff_copies[0][b]);
-    assign coeff_b[b] = coeff_from_words(coeff_copies[1][b]);
-    assign coeff_c[b] = coeff_from_words(coeff_copies[2][b]);
+    assign coeff[b] = coeff_from_words(coeff_voted[b]);
   end
 
 endmodule
@@ -199,12 +213,11 @@ module lfb_register_bank_copy
   input  bank_config_t [2:0] config_copies,
   input  bank_op_t [2:0]     op_copies,
   input  coeff_write_t [2:0] write_copies,
-  input  logic [2:0][COEFF_BITS-1:0] selected_copies,
+  input  logic [COEFF_BITS-1:0] swept,
   output bank_config_t       config_state,
   output bank_op_t           op_state,
   output coeff_write_t       write_state,
-  output coeff_words_t       coeff_state,
-  output logic [COEFF_BITS-1:0] selected
+  output coeff_words_t       coeff_state
 );
 
   bank_config_t config_voted, config_next;
@@ -250,18 +263,8 @@ module lfb_register_bank_copy
   always_ff @(posedge clk) reset_seen <= control_reset;
 
   // Coefficient words. A word takes new data only when it is written or swept, so
-  // a bit costs no LUT and only the selected word of each copy is voted.
-  logic [COEFF_BITS-1:0] swept, word_data;
-
-  always_comb begin
-    selected = '0;
-    for (int b = 0; b < 2; b++)
-      for (int i = 0; i < COEFF_WORDS; i++)
-        if (write_voted.select == coeff_address_t'({1'(b), 6'(i)})) selected = coeff_state[b][i];
-  end
-
-  assign swept     = (selected_copies[0] & selected_copies[1]) | (selected_copies[0] & selected_copies[2])
-                     | (selected_copies[1] & selected_copies[2]);
+  // a bit costs no LUT.
+  logic [COEFF_BITS-1:0] word_data;
   logic committing;
 
   assign committing = write_voted.armed && !reset_seen;

@@ -13,9 +13,7 @@ module lfb_synthesizer
   input  logic signed [SAMPLE_BITS-1:0]          equalizer_real,
   input  logic signed [SAMPLE_BITS-1:0]          equalizer_imag,
 
-  input  coeff_set_t [1:0]                       coeff_a,
-  input  coeff_set_t [1:0]                       coeff_b,
-  input  coeff_set_t [1:0]                       coeff_c,
+  input  coeff_set_t [1:0]                       coeff,
 
   output label_t                                 synth_label,
   output logic [PHASES-1:0][DAC_BITS-1:0]        samples,
@@ -61,14 +59,11 @@ module lfb_synthesizer
   end
 
   // prototype of the newest label's bank
-  logic signed [INTERP_TAPS-1:0][COEFF_BITS-1:0] prototype_voted, prototype;
+  logic signed [INTERP_TAPS-1:0][COEFF_BITS-1:0] prototype_next, prototype;
 
-  vote3 #(.WIDTH(INTERP_TAPS * COEFF_BITS)) prototype_vote (
-    .a(coeff_a[equalizer_label.bank].interp), .b(coeff_b[equalizer_label.bank].interp),
-    .c(coeff_c[equalizer_label.bank].interp), .y(prototype_voted)
-  );
+  assign prototype_next = coeff[equalizer_label.bank].interp;
 
-  always_ff @(posedge clk_bunch) prototype <= prototype_voted;
+  always_ff @(posedge clk_bunch) prototype <= prototype_next;
 
   // interpolation, 48 products and eight trees
   logic signed [SAMPLE_BITS-1:0] v_real [PHASES];

@@ -91,9 +91,7 @@ module lfb_top
         .rx_ded_copies, .rx_corrected, .tx_ded_copies, .tx_corrected
     );
 
-    coeff_set_t [1:0]                     coeff_a;
-    coeff_set_t [1:0]                     coeff_b;
-    coeff_set_t [1:0]                     coeff_c;
+    coeff_set_t [1:0]                     coeff;
     timing_config_t [2:0]                 timing_config_copies;
     localparam int MUTE_COUNT_BITS = lfb_timing_pkg::MUTE_COUNT_BITS;
 
@@ -115,7 +113,7 @@ module lfb_top
         .clk_control, .control_reset, .power_on_reset(control_power_on_reset),
         .clk_bunch, .bunch_reset, .eth_tx_reset,
         .access_strobe, .access_request, .access_done_copies, .access_response, .session_copies(),
-        .coeff_a, .coeff_b, .coeff_c, .timing_config_copies,
+        .coeff, .timing_config_copies,
         .swap_request_copies, .arm_request_copies, .arm_count_copies, .host_mute_request_copies,
         .timing_status_copies,
         .table_request_strobe, .table_request, .table_done_copies, .table_responses,
@@ -205,7 +203,7 @@ module lfb_top
     lfb_front_end front_end (
         .clk_bunch, .bunch_reset,
         .fe_label_a, .fe_label_b, .fe_label_c, .adc_sample,
-        .coeff_a, .coeff_b, .coeff_c,
+        .coeff,
         .table_request, .table_request_strobe,
         .table_response(table_responses[TABLE_FRONT_END]), .table_response_done(table_done[0]),
         .table_sec(table_sec[0]), .table_ded_a(table_ded_copies[0][0]),
@@ -217,7 +215,7 @@ module lfb_top
         .clk_bunch, .bunch_reset,
         .write_label_a, .write_label_b, .write_label_c, .history_data,
         .read_label_a, .read_label_b, .read_label_c,
-        .coeff_a, .coeff_b, .coeff_c,
+        .coeff,
         .history_sec, .history_ded_a(history_ded_copies[0]), .history_ded_b(history_ded_copies[1]),
         .history_ded_c(history_ded_copies[2]),
         .table_request, .table_request_strobe,
@@ -230,7 +228,7 @@ module lfb_top
     lfb_equalizer equalizer (
         .clk_bunch, .bunch_reset,
         .filter_label, .filter_output,
-        .coeff_a, .coeff_b, .coeff_c,
+        .coeff,
         .table_request, .table_request_strobe,
         .table_response(table_responses[TABLE_PHASOR]), .table_response_done(table_done[2]),
         .table_sec(table_sec[2]), .table_ded_a(table_ded_copies[2][0]),
@@ -241,7 +239,7 @@ module lfb_top
     lfb_synthesizer synthesizer (
         .clk_bunch, .bunch_reset,
         .equalizer_label, .equalizer_real, .equalizer_imag,
-        .coeff_a, .coeff_b, .coeff_c,
+        .coeff,
         .synth_label, .samples, .carrier_index
     );
 

@@ -208,7 +208,7 @@ module tb_datapath;
   label_t write_label_a, write_label_b, write_label_c;
   label_t read_label_a, read_label_b, read_label_c;
   logic [ADC_BITS-1:0] adc_sample;
-  coeff_set_t [1:0] coeff_a, coeff_b, coeff_c;
+  coeff_set_t [1:0] coeff;
 
   table_request_t  table_request;
   logic            table_request_strobe;
@@ -225,7 +225,7 @@ module tb_datapath;
   lfb_front_end dut_front_end (
     .clk_bunch(clk), .bunch_reset(reset),
     .fe_label_a, .fe_label_b, .fe_label_c, .adc_sample,
-    .coeff_a, .coeff_b, .coeff_c,
+    .coeff,
     .table_request, .table_request_strobe,
     .table_response(fe_response), .table_response_done(fe_done), .table_sec(fe_sec),
     .table_ded_a(fe_ded[0]), .table_ded_b(fe_ded[1]), .table_ded_c(fe_ded[2]),
@@ -236,7 +236,7 @@ module tb_datapath;
     .clk_bunch(clk), .bunch_reset(reset),
     .write_label_a, .write_label_b, .write_label_c, .history_data,
     .read_label_a, .read_label_b, .read_label_c,
-    .coeff_a, .coeff_b, .coeff_c,
+    .coeff,
     .history_sec, .history_ded_a(history_ded[0]), .history_ded_b(history_ded[1]),
     .history_ded_c(history_ded[2]),
     .table_request, .table_request_strobe,
@@ -248,7 +248,7 @@ module tb_datapath;
   lfb_equalizer dut_equalizer (
     .clk_bunch(clk), .bunch_reset(reset),
     .filter_label, .filter_output,
-    .coeff_a, .coeff_b, .coeff_c,
+    .coeff,
     .table_request, .table_request_strobe,
     .table_response(phasor_response), .table_response_done(phasor_done), .table_sec(phasor_sec),
     .table_ded_a(phasor_ded[0]), .table_ded_b(phasor_ded[1]), .table_ded_c(phasor_ded[2]),
@@ -258,7 +258,7 @@ module tb_datapath;
   lfb_synthesizer dut_synth (
     .clk_bunch(clk), .bunch_reset(reset),
     .equalizer_label, .equalizer_real, .equalizer_imag,
-    .coeff_a, .coeff_b, .coeff_c,
+    .coeff,
     .synth_label, .samples, .carrier_index
   );
 
@@ -299,9 +299,7 @@ module tb_datapath;
 
   task automatic apply_coefficients();
     for (int bank = 0; bank < 2; bank++) begin
-      coeff_a[bank] = pack_bank(bank);
-      coeff_b[bank] = pack_bank(bank);
-      coeff_c[bank] = pack_bank(bank);
+      coeff[bank] = pack_bank(bank);
     end
   endtask
 
@@ -718,10 +716,6 @@ module tb_datapath;
 
     setup_case();
     apply_coefficients();
-    if (corrupt_copies) begin
-      coeff_b[0] = coeff_set_t'({33{$urandom()}});
-      coeff_c[1] = coeff_set_t'({33{$urandom()}});
-    end
     load_tables();
 
     cycle = -4;

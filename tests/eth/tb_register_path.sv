@@ -45,7 +45,7 @@ module tb_register_path;
     .rx_ded_copies, .rx_corrected, .tx_ded_copies, .tx_corrected
   );
 
-  coeff_set_t [1:0]      coeff_a, coeff_b, coeff_c;
+  coeff_set_t [1:0]      coeff;
   timing_config_t [2:0]  timing_config_copies;
   logic [2:0]            swap_request_copies, arm_request_copies, host_mute_request_copies;
   logic [2:0][15:0]      arm_count_copies;
@@ -58,7 +58,7 @@ module tb_register_path;
   lfb_register_bank bank (
     .clk_control, .control_reset, .power_on_reset, .clk_bunch, .bunch_reset, .eth_tx_reset,
     .access_strobe, .access_request, .access_done_copies, .access_response, .session_copies,
-    .coeff_a, .coeff_b, .coeff_c, .timing_config_copies,
+    .coeff, .timing_config_copies,
     .swap_request_copies, .arm_request_copies, .arm_count_copies, .host_mute_request_copies,
     .timing_status_copies({3{timing_status}}),
     .table_request_strobe, .table_request, .table_done_copies, .table_responses,
@@ -852,7 +852,7 @@ module tb_register_path;
           && reply.status[0] == 0 && reply.words[0] == 32'hffffffff && reply.words[1] == 32'h400
           && reply.words[2] == 32'd17 && reply.status[6] == STATUS_BAD_ADDRESS
           && reply.status[7] == STATUS_REFUSED
-          && coeff_b[1].filter_tap[0] == 18'h3ffff && coeff_c[1].fe_gain == 16'h0400,
+          && coeff[1].filter_tap[0] == 18'h3ffff && coeff[1].fe_gain == 16'h0400,
           "coefficient_bank_write_read");
 
     ops = {write_op(24'h000100, 32'd5), write_op(24'h011003, 32'h12345678),

@@ -26,7 +26,7 @@ module tb_coefficient_storage;
   logic [2:0]            access_done_copies;
   access_response_t      access_response;
   logic [2:0][31:0]      session_copies;
-  coeff_set_t [1:0]      coeff_a, coeff_b, coeff_c;
+  coeff_set_t [1:0]      coeff;
   timing_config_t [2:0]  timing_config_copies;
   logic [2:0]            swap_request_copies, arm_request_copies, host_mute_request_copies;
   logic [2:0][15:0]      arm_count_copies;
@@ -37,7 +37,7 @@ module tb_coefficient_storage;
   lfb_register_bank dut (
     .clk_control, .control_reset, .power_on_reset, .clk_bunch, .bunch_reset, .eth_tx_reset,
     .access_strobe, .access_request, .access_done_copies, .access_response, .session_copies,
-    .coeff_a, .coeff_b, .coeff_c, .timing_config_copies,
+    .coeff, .timing_config_copies,
     .swap_request_copies, .arm_request_copies, .arm_count_copies, .host_mute_request_copies,
     .timing_status_copies,
     .table_request_strobe, .table_request, .table_done_copies('0), .table_responses('0),
@@ -89,6 +89,15 @@ module tb_coefficient_storage;
     if (case_errors <= 8) $display("  at %0d ns: %s", $time, message);
   endfunction
 
+  // The voted port is counted apart from the copies, so that each case has a
+  // check of its own for what the datapath sees.
+  int port_errors = 0, port_compares = 0;
+
+  function automatic void port_error(input string message);
+    port_errors++;
+    if (port_errors <= 8) $display("  at %0d ns: %s", $time, message);
+  endfunction
+
   // word formats
   function automatic int word_bits(input int index);
     if (index < GAIN_INDEX)       return 18;
@@ -122,15 +131,18 @@ module tb_coefficient_storage;
     return $urandom;
   endfunction
 
-  // outputs of the three copies as words, by the register map
-  coeff_set_t [1:0] copy_sets [3];
-  logic [17:0]      copy_words [3][2][WORDS];
+  // the three copies and the voted port as words, by the register map
+  localparam int PORT = 3;
 
-  assign copy_sets[0] = coeff_a;
-  assign copy_sets[1] = coeff_b;
-  assign copy_sets[2] = coeff_c;
+  coeff_set_t [1:0] copy_sets [4];
+  logic [17:0]      copy_words [4][2][WORDS];
 
-  for (genvar c = 0; c < 3; c++) begin : copy_outputs
+  assign copy_sets[0] = {coeff_from_words(dut.copy_a.coeff_state[1]), coeff_from_words(dut.copy_a.coeff_state[0])};
+  assign copy_sets[1] = {coeff_from_words(dut.copy_b.coeff_state[1]), coeff_from_words(dut.copy_b.coeff_state[0])};
+  assign copy_sets[2] = {coeff_from_words(dut.copy_c.coeff_state[1]), coeff_from_words(dut.copy_c.coeff_state[0])};
+  assign copy_sets[PORT] = coeff;
+
+  for (genvar c = 0; c < 4; c++) begin : copy_outputs
     for (genvar b = 0; b < 2; b++) begin : bank_outputs
       for (genvar i = 0; i < WORDS; i++) begin : word_outputs
         if (i < 16)              assign copy_words[c][b][i] = copy_sets[c][b].filter_tap[i];
@@ -198,6 +210,11 @@ module tb_coefficient_storage;
     for (int bank = 0; bank < 2; bank++)
       for (int index = 0; index < word_count; index++) begin
         logic [17:0] expected = expected_word(bank, index);
+
+        port_compares++;
+        if (!word_allowed(bank, index, copy_word(PORT, bank, index)))
+          port_error($sformatf("%s: coeff of bank %0d index 0x%02h is 0x%05h, expected 0x%05h", where,
+                               bank, index, copy_word(PORT, bank, index), expected));
 
         if (!word_allowed(bank, index, voted_word(bank, index))) begin
           if (is_inflight(bank, index)) write_timing_errors++;
@@ -280,11 +297,15 @@ module tb_coefficient_storage;
   // After a failed case the model takes the voted words, so later cases start clean.
   task automatic finish_case(input string name);
     check(case_errors == 0, name);
+    if (port_compares == 0) $display("  no edge of %s was checked at coeff", name);
+    check(port_errors == 0 && port_compares > 0, {name, "_voted_port"});
     if (case_errors != 0)
       for (int bank = 0; bank < 2; bank++)
         for (int index = 0; index < WORDS; index++) model[bank][index] = voted_word(bank, index);
     clear_excuses();
-    case_errors = 0;
+    case_errors   = 0;
+    port_errors   = 0;
+    port_compares = 0;
   endtask
 
   task automatic tick();
