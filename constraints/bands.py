@@ -36,13 +36,15 @@ BANDS, GUARDS = layout()
 # of stripes counted from the top), so a copy is never more than 27 rows from
 # the other two. With stripes of six rows the strict legaliser did not finish. A cell fenced into a union of stripes made nextpnr's annealer
 # about forty times slower, so every fence is one rectangle.
+# The register bank takes the group without a DSP row (run record Full image,
+# third routed run).
 GROUP_OF_UNIT = {
-    "register_bank": 0,
-    "double_error_count": 0,
-    "bunch_corrected_count": 0,
-    "rx_corrected_count": 0,
-    "tx_corrected_count": 0,
-    "register_path": 2,
+    "register_path": 0,
+    "register_bank": 2,
+    "double_error_count": 2,
+    "bunch_corrected_count": 2,
+    "rx_corrected_count": 2,
+    "tx_corrected_count": 2,
 }
 DEFAULT_GROUP = 1
 
@@ -51,6 +53,43 @@ def group_of(name):
     """Stripe group of a copy cell, from the first component of its name."""
     unit = re.split(r"[./\\]", name.lstrip("\\"), maxsplit=1)[0]
     return GROUP_OF_UNIT.get(unit, DEFAULT_GROUP)
+
+# Multipliers and block RAMs of the datapath, by unit, as (first column, last
+# column), all in rows 2 to 60. The columns follow the datapath from the ADC on
+# the left to the DAC on the right, and each synthesizer phase has its own.
+# Left to the placer, the multipliers of one unit spread over the whole width of
+# their DSP rows.
+DATAPATH_ROWS = (2, 60)
+DATAPATH_COLUMNS = {
+    "filter": (0, 29),
+    "equalizer": (30, 60),
+    "synthesizer": (61, 126),
+    "phase0": (61, 76),
+    "phase1": (77, 89),
+    "phase2": (90, 103),
+    "phase3": (104, 126),
+    "filter_ram": (0, 60),
+    "equalizer_ram": (30, 60),
+    "synthesizer_ram": (61, 126),
+}
+DATAPATH_UNITS = {"filter_bank": "filter", "front_end": "filter", "equalizer": "equalizer",
+                  "synthesizer": "synthesizer"}
+PHASE_PATTERN = re.compile(r"^synthesizer\.phase\[(\d)\]")
+
+
+def datapath_region(name, cell_type):
+    """Datapath region of a multiplier or block RAM, or None."""
+    if cell_type not in ("MULT18X18D", "DP16KD"):
+        return None
+    name = name.lstrip("\\")
+    unit = DATAPATH_UNITS.get(re.split(r"[./\\]", name, maxsplit=1)[0])
+    if unit is None:
+        return None
+    if cell_type == "DP16KD":
+        return unit + "_ram"
+    phase = PHASE_PATTERN.match(name)
+    return "phase" + phase.group(1) if phase else unit
+
 
 COPY_PATTERN = re.compile(r"(?:^|[./\\])\\?copy_([abc])(?=[./\\]|$)")
 
@@ -107,6 +146,16 @@ if "ctx" in globals():
     for name, region in band_of.items():
         ctx.constrainCellToRegion(name, region)
         constrained[region] = constrained.get(region, 0) + 1
+
+    for region, (first, last) in DATAPATH_COLUMNS.items():
+        ctx.createRectangularRegion("datapath_" + region, first, DATAPATH_ROWS[0], last,
+                                    DATAPATH_ROWS[1])
+
+    for name, cell in ctx.cells:
+        region = datapath_region(name, cell.type)
+        if region is not None and name not in band_of:
+            ctx.constrainCellToRegion(name, "datapath_" + region)
+            constrained["datapath_" + region] = constrained.get("datapath_" + region, 0) + 1
 
     print("bands: constrained cells " + ", ".join(
         "%s %d" % (region, constrained[region]) for region in sorted(constrained)))

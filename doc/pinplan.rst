@@ -135,7 +135,7 @@ from ``STRIPE`` (8) and ``GUARD`` (2) and assigns the groups.
      - 2 to 9
      - 12 to 19
      - 22 to 29
-     - register bank, event counters
+     - register path
    * - 1
      - 32 to 39
      - 42 to 49
@@ -145,7 +145,7 @@ from ``STRIPE`` (8) and ``GUARD`` (2) and assigns the groups.
      - 62 to 69
      - 72 to 79
      - 82 to 89
-     - register path
+     - register bank, event counters
    * - none
      - 92 to 93
      -
@@ -162,6 +162,39 @@ long, and the vertical wires ran out (run record Full image, second routed
 run). Stripes of six rows did not legalise, and fencing a copy into all the
 stripes of its band made the annealer about forty times slower, so every fence
 is one rectangle.
+
+The register bank holds the largest protected state, the 6,264 coefficient
+flops of its three copies, and their voters, so it takes group 2, whose rows
+hold no DSP row. The multipliers and block RAMs of the datapath units are
+fenced into rows 2 to 60, in columns that follow the datapath from the ADC on
+the left to the DAC on the right. Left to the placer, the multipliers of one
+unit spread over the whole width of their DSP rows, and the buses between them
+crossed the die.
+
+.. list-table:: Datapath fences, rows 2 to 60
+   :header-rows: 1
+
+   * - Cells
+     - Columns
+     - Sites
+   * - filter bank and front end multipliers
+     - 0 to 29
+     - 36 MULT18X18D
+   * - equalizer multipliers
+     - 30 to 60
+     - 42 MULT18X18D
+   * - synthesizer phases 0, 1, 2 and 3
+     - 61 to 76, 77 to 89, 90 to 103, 104 to 126
+     - 18, 18, 18 and 24 MULT18X18D
+   * - filter bank and front end block RAMs
+     - 0 to 60
+     - 52 DP16KD
+   * - equalizer block RAMs
+     - 30 to 60
+     - 28 DP16KD
+   * - synthesizer block RAMs
+     - 61 to 126
+     - 52 DP16KD
 
 A cell belongs to a copy when its hierarchical name has a component that is
 exactly ``copy_a``, ``copy_b`` or ``copy_c``. ``constraints/bands.py`` runs
