@@ -55,10 +55,12 @@ pack: $(FLOW_DIR)/pack.done
 
 # ALLOW_FAIL=1 lets a run that misses timing finish routing and write its figures;
 # the target still fails on the missed clocks after the band check.
+# HEATMAP=1 keeps router2's congestion map of every iteration in heat/
 PNR_DIR = $(FLOW_DIR)/seed$(SEED)
 PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
           --placer $(PLACER) --placer-heap-cell-placement-timeout 0 --router router2 \
           --pre-place $(BANDS) --pre-route $(BAND_REPAIR) $(if $(filter 1,$(ALLOW_FAIL)),--timing-allow-fail) \
+          $(if $(filter 1,$(HEATMAP)),--router2-heatmap $(PNR_DIR)/heat/iteration) \
           --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
           --textcfg $(PNR_DIR)/lfb_top.config --log $(PNR_DIR)/pnr.log
 
@@ -68,7 +70,8 @@ $(FLOW_DIR)/seed%/pnr.stamp: FORCE | $(SYNTH_JSON)
 
 $(FLOW_DIR)/seed%/pnr.done: SEED = $*
 $(FLOW_DIR)/seed%/pnr.done: $(FLOW_DIR)/seed%/pnr.stamp
-	$(PNR_CMD) > /dev/null
+	$(if $(filter 1,$(HEATMAP)),mkdir -p $(PNR_DIR)/heat)
+	$(PNR_CMD) > $(PNR_DIR)/pnr.out
 	ecppack --input $(PNR_DIR)/lfb_top.config --bit $(PNR_DIR)/lfb_top.bit
 	python3 tools/check_bands.py $(PNR_DIR)/routed.json
 	python3 tools/check_pnr_log.py $(PNR_DIR)/pnr.log
