@@ -356,6 +356,10 @@ The voters and the sweep multiplexer hold no state, so an upset in one copy
 reaches neither the datapath nor the other copies. They sit outside the copies
 because a read multiplexer in every copy and a voter at every consumer left
 the wires around the bank overused (run record Full image, third routed run).
+Note that the swept word reaches all three copies over one path. An upset
+cannot corrupt it, because the path holds no state, but a glitch or a timing
+miss on it during the rewrite would put the same wrong word into every copy,
+so this path must meet the control clock with margin in the routed image.
 
 .. list-table:: Cycles of a coefficient operation
    :header-rows: 1

@@ -53,13 +53,16 @@ committed. Stages rerun when the content of their inputs changes
 
 ## Status
 
-The figures in this section come from the RTL of commit `0f2f3a2`, which is
-unchanged up to this README's commit, and the runs named beside them. `make
-ci` on commit `f7ae00e` gave 262 passed, 0 failed in about 11 minutes on the
-15-core build machine, and `.ci/run` in a fresh clone of that commit with an
-empty HOME gave the same in about 12 minutes. The place-and-route figures come from the run record
-Full image, second routed run (`runs/full-image-2.rst`); no routed image of
-the full design exists yet.
+The figures in this section come from the RTL of commit `930d4e5`, which is
+unchanged up to this README's commit, and the runs named beside them, except
+where a row names an older commit. `make ci` on this README's tree gave
+304 passed, 0 failed in about 11 minutes on the 15-core build machine, with
+synthesis reused from its content stamp of the same netlist (a fresh synthesis
+takes about 5 minutes more). `.ci/run` in a fresh clone was last
+run on commit `f7ae00e` (262 passed, 0 failed in about 12 minutes) and not
+since. The place-and-route figures come from the run record Full image, third
+routed run (`runs/full-image-3.rst`); no routed image of the full design
+exists yet.
 
 ### Met
 
@@ -70,16 +73,17 @@ the full design exists yet.
 | Model unit tests written from the specification | `make test-model`: 11 passed; `make test-model-wrong`: six planted model faults each caught |
 | Register protocol model-checked before its RTL | `make model`: both Murphi models pass with the two rule changes they found, every broken variant fails on its own property (record Register protocol model check) |
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
-| Units 1 to 6 and the register path built at full size | unit tests: library 16, timing 13, datapath 69, DAC end and clocks 8, register path 48, coefficient storage 45, primitive models 33 |
+| Units 1 to 6 and the register path built at full size | unit tests: library 16, timing 13, datapath 69, DAC end and clocks 8, register path 48, coefficient storage 87, primitive models 33 |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic, carrier index compared at 20,651 bucket centres with no error |
 | Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency`: 617.5 ns from the ADC pins to the burst centre, 570.0 ns to the first DAC sample |
 | Review cases R1, R2, R4, R7, S1, S2, S5 at the top level | cases `restart_phase0`, `restart_phase1`, `resets`, `protocol`, `latency`, `upsets`, `rf_loss` |
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
 | No EBR input behind an asynchronously reset flop | `check-ebr-reset` on the whole image, 55 DP16KD |
 | Planted faults caught by CI | `make mutants`: five active rows (one in the LPF) all caught; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
-| Synthesis for the device and packing | 39,573 LUT4, 5,118 CCU2C, 37,060 FF, 55 DP16KD, 111 MULT18X18D, 2 EHXPLLL; nextpnr counts 52,842 LUT cells (63 %) with the carry halves |
+| Synthesis for the device and packing | 37,363 LUT4, 5,143 CCU2C, 37,060 FF, 55 DP16KD, 111 MULT18X18D, 2 EHXPLLL; nextpnr counts 50,690 LUT cells (60 %) with the carry halves, 37,060 FF (44 %), 55 of 208 DP16KD, 111 of 156 MULT18X18D, 99 of 365 I/O |
 
-Out of context (unit pages and the run record): front end 138 MHz, filter
+Out of context at `0f2f3a2`, before the datapath units took the voted
+coefficients, and not rerun since (unit pages and the run record): front end 138 MHz, filter
 bank 143 MHz, equalizer 144 MHz, synthesizer 145 MHz and bunch timing
 137.7 MHz against 133; receive MAC 182.4 MHz and transmit MAC 199.2 MHz
 against 167.
@@ -92,13 +96,13 @@ against 167.
 | Upset campaign of 10,000 single upsets | not built | The campaign and its comparison against an upset-free run are not written. Upsets are so far only tested by directed cases (timing unit, DAC end, register path, top-level `upsets`). |
 | Closed-loop beam model | not built | The model library (`build/model/liblfbmodel.a`) is ready to link, the beam model is not written. |
 | Swept-tone excitation | not built | It comes after release. |
-| Routed image | not finished | No placement of the full image has routed yet. With whole-die bands router2 stayed above 100,000 overused wires, and even unbanded it stalled near 50,000 to 60,000 with iterations of up to an hour. With eight-row striped bands (review row P4) the banded placement is within 9 % of the unbanded wire length, and router2 levels off at 45,000 to 51,000 overused wires banded or not, so the remaining limit is the datapath's own congestion (next rows). There is no routed Fmax, routed band check or bitstream (run record Full image, second routed run). |
-| Timing closure | target missed | Placement estimates of the unbanded image at `0f2f3a2`: clk_bunch 55.9 MHz against 110, clk_eth_tx 56.9 against 125, rgmii_rxc 89.5 against 125, clk_control 49.3 against 50. Every bunch-domain unit closes above 133 MHz alone, so the long clk_bunch paths run between units (the label fan-out from the timing copies to the 32 history blocks is the first suspect) and need a routed critical-path report. clk_eth_tx is held by the register engine (next row). |
+| Routed image | not finished | No placement of the full image has routed yet. With the coefficients voted once in the bank and the bank in the stripe group without a DSP row (review row P5) router2 fell to 18,258 overused wires at its ninth iteration and then rose slowly; unfenced it levels off at 41,857. Moving each coefficient word into its reader's stripe group left the static placer's strict legalisation unfinished after 4.5 hours. There is no routed Fmax, hold slack, routed band check or bitstream (run record Full image, third routed run). |
+| Timing closure | target missed | Placement estimates of the unfenced image at `930d4e5`: clk_bunch 53.8 MHz against 110, clk_eth_tx 56.1 against 125, rgmii_rxc 96.4 against 125, clk_control 46.5 against 50. Every bunch-domain unit closes above 133 MHz alone, so the long clk_bunch paths run between units (the label fan-out from the timing copies to the 32 history blocks is the first suspect) and need a routed critical-path report. clk_eth_tx is held by the register engine (next row). |
 | Register engine | target missed | 69 MHz out of context against 167. Its copies step every second cycle, but each copy's registered view of the other two changes one cycle before the next step, so its next-state logic is a real single-cycle path at 125 MHz. A reworked engine or a 62.5 MHz engine clock from the LO PLL is needed; neither is started. |
 | Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 reports no hold analysis, which a release must still settle. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
-| Placers with fences | worked around | HeAP's legaliser took over 25 minutes per iteration with the copies fenced, so the flow places with the static placer (`PLACER`). Fencing a copy into a union of stripes made the annealer about forty times slower, so every fence is one rectangle. |
-| Register bank and path size | estimate exceeded | 8,907 LUT4 for the register bank out of context against the requirements' estimate of 10,000 for unit 9 with the sweep-repaired coefficient words (22,803 before), and 12,143 for the register path against 3,500 for unit 8. Estimates are not targets. |
+| Placers with fences | worked around | HeAP's legaliser took over 25 minutes per iteration with the copies fenced, so the flow places with the static placer (`PLACER`). Fencing a copy into a union of stripes made the annealer about forty times slower, so every fence is one rectangle. A stripe filled to about three quarters of its flip-flop sites by fenced flops left the static placer's strict legalisation unfinished after 4.5 hours (run record Full image, third routed run). |
+| Register bank and path size | estimate exceeded | 8,907 LUT4 for the register bank out of context at `0f2f3a2` (voting each coefficient word once since then cut the image by about 2,200 LUT4; the bank was not rerun alone) against the requirements' estimate of 10,000 for unit 9 with the sweep-repaired coefficient words (22,803 before), and 12,143 for the register path against 3,500 for unit 8. Estimates are not targets. |
 | ADC FIFO latency change without a pointer reset | target missed | It is seen only at the next fiducial marker, up to 1,004 cycles plus the 2-cycle mute path after the change, which is about 0.04 us over the one-turn mute limit (specification, section Mute timing). |
 | Port A of each bunch-domain RAM in reset | open | Port B is shut during reset, port A (read only) stays enabled, because gating it broke reads in the first cycle after reset. A read cannot corrupt a stored word, but the rule of the specification names every EBR input. |
 | Control-domain reset and the reference switch | open | A control reset switches the DCSC back to the RF at once, without the quiet cycles that precede a planned switch, and counts one extra RF loss when the RF is absent. |
@@ -109,5 +113,6 @@ against 167.
 | Fiducial phase | constraint | The fiducial must stay clear of the setup and hold window of both the ADC and the bunch clock, otherwise a one-cycle capture jitter reads as a FIFO latency change and mutes (bunch timing page). |
 | Configuration write near a reset | weakness | A control or eth_tx reset asserted a few nanoseconds before the edge that takes a register write can leave the three copies with different mixes of the old and the new value of a trim, the scratch word or the session, because the take is decided from state that the reset clears asynchronously. Coefficient writes are armed and committed in two later cycles, each only with the registered reset low, so they are safe; the other configuration registers are not yet. |
 | Unit planted-fault lists | outside CI | `test-timing-faults`, `test-lib-mutants` and `test-dac-mutants` run only by hand. `test-timing-faults` catches 14 of 14 after its rows were moved to the rewritten lines. |
-| Band fences | failing check | The band check on the seed 3 placement with striped bands finds 10 of 26,025 protected flip-flops one or two rows outside their stripe, in a guard row. All were fenced, and fencing also the LUT that alone drives each fenced flip-flop still left 7 in guard rows, so the cause is open (run record Full image, second routed run). |
-| Datapath congestion | open | router2's overuse is highest in the right half of the die, around the equalizer and the synthesizer near the DAC, even without bands. Voting the coefficients before they travel did not change it (run record Full image, second routed run), so the nets behind it are not yet named. |
+| Band fences | open | The static placer left 10 of 26,025 fenced flip-flops one or two rows outside their stripe, in a guard row (run record Full image, second routed run), and the cause in the placer is not known. `constraints/band_repair.py` now runs before routing and moves every such flip-flop to the nearest free site in its stripe. Its check case plants a stray flop, which the band check rejects, and the band check accepts the repaired placement. It has not yet been seen on a routed image of the full design. |
+| Routing congestion | open | router2's congestion maps named the register bank's coefficient storage as about three quarters of the late overuse. Voting each word once and moving the bank (review row P5) cut the plateau from about 45,000 to 18,258 overused wires. What remains on a trial netlist was the copy nets into the voters and the voted words on their way to the datapath, in rows 66 to 77. Fencing the voters by reader did not help, and a balanced split of the words over the stripe groups is not yet tried (run record Full image, third routed run). |
+| Coefficient sweep path | weakness | The voted word that the sweep writes back goes to all three copies over one shared path. An upset is outside this path's reach, but a glitch or a timing miss on it while the repair write is enabled would write the same wrong word into every copy, and no vote would see it. The register path page describes the path. |
