@@ -55,8 +55,12 @@ words to rows 32 to 59, synthesizer words to rows 62 to 89) put 5,124 copy
 flops into each stripe of rows 2 to 29, about three quarters of their
 flip-flop sites, and the static placer's strict legalisation did not finish on
 seeds 1 and 2 in four and a half hours. The committed floorplan puts 4,478
-there and legalises in a few minutes. A balanced split of the words over
-the groups is the next candidate.
+there and legalises in a few minutes. A second split, with the filter and
+equalizer words in rows 32 to 59 and the synthesizer words in rows 62 to 89,
+keeps rows 2 to 29 at 4,478 and puts about 4,360 fenced flops into each
+stripe of rows 32 to 59. Its strict legalisation had not finished after two
+hours either (seed 1, stopped), so the flop count alone does not explain the
+stall, and the voter fences that both splits add are the other suspect.
 
 Attempts
 --------
@@ -110,6 +114,10 @@ coefficients voted at the bank (37,340 LUT4, not committed), and ``902cd4b``
      - coefficient words moved to their reader's stripe group, seeds 1 and 2
      - strict legalisation of 62,105 cells not finished after 4.5 hours;
        stopped
+   * - ``902cd4b``
+     - filter and equalizer words in rows 32 to 59, synthesizer words in
+       rows 62 to 89, voters fenced likewise
+     - strict legalisation not finished after 2 hours; stopped
    * - ``902cd4b``
      - no fences
      - 83,749, 62,328, 49,241, 43,990, 41,857, 42,365, 42,492, then rising
@@ -179,9 +187,8 @@ Failed or unchecked
 No run routed, so there is no routed Fmax, hold slack, worst path, bitstream
 or routed band check, and ``--timing-allow-fail`` was given to every run. The
 run times above are those of stopped runs. The congestion maps were read for
-the trial netlist, not for ``902cd4b`` itself, and the cause of the strict
-legaliser's stall is inferred from the flip-flop count of the stripe, not
-traced in nextpnr. The band repair script ran before routing in the
+the trial netlist, not for ``902cd4b`` itself, and the cause of the strict legaliser's
+stall is not traced in nextpnr. The band repair script ran before routing in the
 committed-floorplan runs, but the flow then discarded nextpnr's printout, so
 how many flip-flops it moved is not known. The flow now keeps that printout
 in ``pnr.out``.

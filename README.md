@@ -101,7 +101,7 @@ against 167.
 | Register engine | target missed | 69 MHz out of context against 167. Its copies step every second cycle, but each copy's registered view of the other two changes one cycle before the next step, so its next-state logic is a real single-cycle path at 125 MHz. A reworked engine or a 62.5 MHz engine clock from the LO PLL is needed; neither is started. |
 | Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 reports no hold analysis, which a release must still settle. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
-| Placers with fences | worked around | HeAP's legaliser took over 25 minutes per iteration with the copies fenced, so the flow places with the static placer (`PLACER`). Fencing a copy into a union of stripes made the annealer about forty times slower, so every fence is one rectangle. A stripe filled to about three quarters of its flip-flop sites by fenced flops left the static placer's strict legalisation unfinished after 4.5 hours (run record Full image, third routed run). |
+| Placers with fences | worked around | HeAP's legaliser took over 25 minutes per iteration with the copies fenced, so the flow places with the static placer (`PLACER`). Fencing a copy into a union of stripes made the annealer about forty times slower, so every fence is one rectangle. Both floorplans that moved coefficient words into other stripe groups with fenced voters left the static placer's strict legalisation unfinished after 2 to 4.5 hours, and the cause is not traced (run record Full image, third routed run). |
 | Register bank and path size | estimate exceeded | 8,907 LUT4 for the register bank out of context at `0f2f3a2` (voting each coefficient word once since then cut the image by about 2,200 LUT4; the bank was not rerun alone) against the requirements' estimate of 10,000 for unit 9 with the sweep-repaired coefficient words (22,803 before), and 12,143 for the register path against 3,500 for unit 8. Estimates are not targets. |
 | ADC FIFO latency change without a pointer reset | target missed | It is seen only at the next fiducial marker, up to 1,004 cycles plus the 2-cycle mute path after the change, which is about 0.04 us over the one-turn mute limit (specification, section Mute timing). |
 | Port A of each bunch-domain RAM in reset | open | Port B is shut during reset, port A (read only) stays enabled, because gating it broke reads in the first cycle after reset. A read cannot corrupt a stored word, but the rule of the specification names every EBR input. |
@@ -114,5 +114,5 @@ against 167.
 | Configuration write near a reset | weakness | A control or eth_tx reset asserted a few nanoseconds before the edge that takes a register write can leave the three copies with different mixes of the old and the new value of a trim, the scratch word or the session, because the take is decided from state that the reset clears asynchronously. Coefficient writes are armed and committed in two later cycles, each only with the registered reset low, so they are safe; the other configuration registers are not yet. |
 | Unit planted-fault lists | outside CI | `test-timing-faults`, `test-lib-mutants` and `test-dac-mutants` run only by hand. `test-timing-faults` catches 14 of 14 after its rows were moved to the rewritten lines. |
 | Band fences | open | The static placer left 10 of 26,025 fenced flip-flops one or two rows outside their stripe, in a guard row (run record Full image, second routed run), and the cause in the placer is not known. `constraints/band_repair.py` now runs before routing and moves every such flip-flop to the nearest free site in its stripe. Its check case plants a stray flop, which the band check rejects, and the band check accepts the repaired placement. It has not yet been seen on a routed image of the full design. |
-| Routing congestion | open | router2's congestion maps named the register bank's coefficient storage as about three quarters of the late overuse. Voting each word once and moving the bank (review row P5) cut the plateau from about 45,000 to 18,258 overused wires. What remains on a trial netlist was the copy nets into the voters and the voted words on their way to the datapath, in rows 66 to 77. Fencing the voters by reader did not help, and a balanced split of the words over the stripe groups is not yet tried (run record Full image, third routed run). |
+| Routing congestion | open | router2's congestion maps named the register bank's coefficient storage as about three quarters of the late overuse. Voting each word once and moving the bank (review row P5) cut the plateau from about 45,000 to 18,258 overused wires. What remains on a trial netlist was the copy nets into the voters and the voted words on their way to the datapath, in rows 66 to 77. Fencing the voters by reader did not help, and both splits of the words over the stripe groups stalled in legalisation (run record Full image, third routed run). |
 | Coefficient sweep path | weakness | The voted word that the sweep writes back goes to all three copies over one shared path. An upset is outside this path's reach, but a glitch or a timing miss on it while the repair write is enabled would write the same wrong word into every copy, and no vote would see it. The register path page describes the path. |
