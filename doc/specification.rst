@@ -577,10 +577,10 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - request/acknowledge crossing
    * - control
      - bunch
-     - both coefficient banks (taps, equalizer, prototype, front-end gain,
-       gate)
-     - quasi-static, read directly by the datapath and guarded by the swap
-       rule, because the host writes only the bank that is not selected
+     - coefficient reads and writes, one request port per copy and unit
+     - toggle and held payload per copy, two-flop synchronizer per copy,
+       acknowledge toggle, status and read data back the same way (section
+       Coefficient banks)
    * - bunch
      - control
      - ready, acquired, confirmed bank, latched causes, mute count, muted,
@@ -629,9 +629,12 @@ The control, sdram and eth_tx domains follow the LO PLL's lock, the bunch domain
 the RF PLL's lock and the reference switch, adc the presence of the ADC clock,
 and eth_rx the presence of the PHY clock. The rules are:
 
-* Configuration lives in the control domain (registers, both coefficient banks,
-  the bank selection, the session counter and the event counters) and in the
-  RAM tables. Only the power-on reset clears it.
+* Configuration lives in the control domain (registers, the bank selection,
+  the session counter and the event counters), in the coefficient banks of the
+  datapath units and in the RAM tables. Only the power-on reset clears it.
+* A protected register takes a write only in a cycle in which its own copy's
+  registered reset is low, so a reset asserted near the writing edge cannot
+  leave the copies with different values.
 * A bunch reset clears timing and pipeline state, reloads the active-bank
   selection from the control domain in its first 8 cycles
   (``BANK_LOAD_CYCLES``) and leaves the DAC muted.
@@ -705,7 +708,9 @@ and eth_rx the presence of the PHY clock. The rules are:
      - The bunch side ignores toggles for its first 15 cycles, so a change made
        during the reset is absorbed and never replayed.
    * - Coefficient banks
-     - Kept. A swap request is refused while the bunch domain is in reset.
+     - Kept. A pending coefficient operation is answered ``REFUSED``, a new
+       one ``NOT_READY``, and a swap request is refused while the bunch domain
+       is in reset.
      - The bunch side takes the bank selection during its first 8 cycles.
    * - Receive frame buffer
      - Both slot pointers are cleared and frames are dropped.
@@ -793,6 +798,81 @@ written since the faulty read is dropped. A write-back to the active bank is
 issued in the cycle after the datapath has read that address. A double error on
 any read of any RAM raises the mute. A history word is rewritten every 16 turns
 and corrected on every read.
+
+Coefficient banks
+~~~~~~~~~~~~~~~~~
+
+Every coefficient word lives in the unit that reads it, in a coefficient bank
+(instance ``coefficients`` of ``lfb_coeff_bank``) clocked by ``clk_bunch``. The
+register bank keeps no copy. Each unit holds both banks of its own words in
+three copies (``copy_a``, ``copy_b``, ``copy_c``), each word behind its own
+clock enable, and only the power-on reset clears them. A bunch reset never
+clears a coefficient word.
+
+.. list-table:: Words of each unit's coefficient bank
+   :header-rows: 1
+
+   * - Unit
+     - Register index (interface)
+     - Local word
+     - Stored bits
+   * - front end
+     - 0x38
+     - 0
+     - 16
+   * - filter bank
+     - 0x00 to 0x0f, 0x39, 0x3a
+     - 0 to 15, 16, 17
+     - 18 (gate words 10)
+   * - equalizer
+     - 0x10 to 0x1f
+     - 0 to 15
+     - 18
+   * - synthesizer
+     - 0x20 to 0x37
+     - 0 to 23
+     - 18
+
+The datapath gives the bank of the sample in hand every cycle. The bank
+selects that bank's words in each copy, the three are voted next to the
+multipliers, and the vote is registered twice, so the voted words reach the
+datapath two cycles after the bank (``COEFF_LATENCY``). These registers are
+rewritten every cycle, so an upset in one of them spoils one bunch for one
+turn.
+
+A local sweep repairs the copies. One pointer in three copies (a
+copy-and-repair counter) steps through both banks, one word per cycle. Each
+copy registers its own word at its own pointer, each copy votes the three
+registered words into a register of its own, and two cycles after the read a
+copy rewrites its word with its vote if the two differ. A copy rewrites only
+when the three pointers agree, its own registered reset is low, its hold is
+low, and no copy has taken a host write in the last 16 cycles. Every copy has
+its own read, vote and write path, so no single path can write one wrong word
+into all three copies. A full pass takes ``2 * WORDS`` cycles, at most 0.48 us.
+
+The register bank reaches a unit through one request port per copy. Copy ``k``
+of the register bank drives a request toggle, the operation (write or read),
+the bank, the local word and 18 bits of data, all held until the next
+request. Copy ``k`` of the unit passes the toggle through its own two-flop
+synchronizer. A write is taken by that copy alone, in a cycle in which its
+registered reset and its hold are low, and masked to the stored bits. A read
+waits for the sweep pointer to reach the word and returns that copy's voted
+word. In both cases the copy then flips its acknowledge toggle and holds a
+status (done or refused) and the read data. A copy whose hold is set answers
+refused and writes nothing.
+
+On the control side each register bank copy synchronizes the three
+acknowledge toggles with a two-flop chain each. The operation completes when at
+least two acknowledges have arrived, and its status and read data are the vote
+of the three. A reset of either domain clears the toggles on both sides, so a
+request pending at that moment never executes later, and the operation is
+answered ``REFUSED``. A coefficient operation that arrives while the bunch
+domain is in reset is answered ``NOT_READY``. Writes and sweep write-backs are
+held off from the first quiet cycle before a reference switch until the RF PLL
+has locked again (``coefficient_hold`` from the reference switch, one
+synchronizer per copy into the bunch domain), and a coefficient write in that
+time is answered ``REFUSED``. A write to the active bank, or to either bank
+while a swap is pending, is refused in the control domain as before.
 
 Scrub periods
 ~~~~~~~~~~~~~
