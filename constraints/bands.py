@@ -34,13 +34,21 @@ BANDS, GUARDS = layout()
 
 # Each unit's three copies take one stripe of each band side by side (a group
 # of stripes counted from the top), so a copy is never more than 27 rows from
-# the other two. With stripes of six rows the strict legaliser did not finish. A cell fenced into a union of stripes made nextpnr's annealer
-# about forty times slower, so every fence is one rectangle.
-# The register bank takes the group without a DSP row (run record Full image,
-# third routed run).
+# the other two. With stripes of six rows the strict legaliser did not finish. A
+# cell fenced into a union of stripes made nextpnr's annealer about forty times
+# slower, so every fence is one rectangle.
+#
+# Each group of copies sits next to its own I/O or hard blocks. The control
+# domain (register path, register bank, event counters) takes group 2 at the
+# bottom beside the RGMII pins of bank 4, and that group holds no DSP row.
+# Group 0 at the top, beside the SDRAM pins of banks 0 and 1, is kept for the
+# SDRAM controller. The bunch-domain units take group 1 in the middle of the
+# datapath rows, and a unit that reads multipliers, block RAMs or pins of its
+# own is fenced into their columns as well.
 GROUP_OF_UNIT = {
-    "register_path": 0,
+    "register_path": 2,
     "register_bank": 2,
+    "lo_lock_sync": 2,
     "double_error_count": 2,
     "bunch_corrected_count": 2,
     "rx_corrected_count": 2,
@@ -48,11 +56,44 @@ GROUP_OF_UNIT = {
 }
 DEFAULT_GROUP = 1
 
+# Columns of a unit's copies, first component of the cell name. The datapath
+# units follow their multipliers (DATAPATH_COLUMNS below), the ADC capture sits
+# beside the left banks and the DAC end beside the right ones.
+COLUMNS_OF_UNIT = {
+    "adc_capture": (0, 41),
+    "front_end": (0, 41),
+    "filter_bank": (0, 41),
+    "equalizer": (30, 60),
+    "synthesizer": (61, 126),
+    "dac": (85, 126),
+}
+
+
+def unit_of(name):
+    return re.split(r"[./\\]", name.lstrip("\\"), maxsplit=1)[0]
+
 
 def group_of(name):
     """Stripe group of a copy cell, from the first component of its name."""
-    unit = re.split(r"[./\\]", name.lstrip("\\"), maxsplit=1)[0]
-    return GROUP_OF_UNIT.get(unit, DEFAULT_GROUP)
+    return GROUP_OF_UNIT.get(unit_of(name), DEFAULT_GROUP)
+
+
+def columns_of(name):
+    """First and last column of a copy cell's fence."""
+    return COLUMNS_OF_UNIT.get(unit_of(name), (FIRST_COLUMN, LAST_COLUMN))
+
+
+def fence_of(name, letter):
+    """Region name and rectangle (x0, y0, x1, y1) of a copy cell's fence."""
+    group = group_of(name)
+    first_row, last_row = BANDS[letter][group]
+    first_column, last_column = columns_of(name)
+    if (first_column, last_column) == (FIRST_COLUMN, LAST_COLUMN):
+        region = "band_%s_%d" % (letter, group)
+    else:
+        region = "band_%s_%d_x%d_%d" % (letter, group, first_column, last_column)
+    return region, (first_column, first_row, last_column, last_row)
+
 
 # Multipliers and block RAMs of the datapath, by unit, as (first column, last
 # column), all in rows 2 to 60. The columns follow the datapath from the ADC on
@@ -101,11 +142,6 @@ def copy_of(name):
 
 
 if "ctx" in globals():
-    for letter, stripes in BANDS.items():
-        for group, (first, last) in enumerate(stripes):
-            ctx.createRectangularRegion("band_%s_%d" % (letter, group), FIRST_COLUMN, first,
-                                        LAST_COLUMN, last)
-
     def carry_neighbours(cell):
         for port_name, port in cell.ports:
             if port_name not in ("FCO", "FCI") or port.net is None:
@@ -123,12 +159,15 @@ if "ctx" in globals():
     # the packer's feed-in carry cells ($nextpnr_CCU2C_*), which carry no copy
     # name, follow the chain they head.
     band_of = {}
+    rectangles = {}
     for name, cell in ctx.cells:
         letter = copy_of(name)
         if letter is None:
             continue
         if cell.type == "TRELLIS_FF" or any(True for _ in carry_neighbours(cell)):
-            band_of[name] = "band_%s_%d" % (letter, group_of(name))
+            region, rectangle = fence_of(name, letter)
+            band_of[name] = region
+            rectangles[region] = rectangle
 
     changed = True
     while changed:
@@ -142,10 +181,16 @@ if "ctx" in globals():
                     changed = True
                     break
 
+    for region, (x0, y0, x1, y1) in sorted(rectangles.items()):
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+
     constrained = {}
+    flip_flops = {}
     for name, region in band_of.items():
         ctx.constrainCellToRegion(name, region)
         constrained[region] = constrained.get(region, 0) + 1
+        if ctx.cells[name].type == "TRELLIS_FF":
+            flip_flops[region] = flip_flops.get(region, 0) + 1
 
     for region, (first, last) in DATAPATH_COLUMNS.items():
         ctx.createRectangularRegion("datapath_" + region, first, DATAPATH_ROWS[0], last,
@@ -159,3 +204,29 @@ if "ctx" in globals():
 
     print("bands: constrained cells " + ", ".join(
         "%s %d" % (region, constrained[region]) for region in sorted(constrained)))
+
+    # Fill of every stripe and every column fence against its flip-flop sites.
+    # A column fence counts its own flip-flops, a stripe all the flip-flops
+    # fenced into it. The strict legaliser stalled on fuller fences, so more
+    # than about half is marked.
+    sites = {region: 0 for region in rectangles}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) != "TRELLIS_FF":
+            continue
+        location = ctx.getBelLocation(bel)
+        for region, (x0, y0, x1, y1) in rectangles.items():
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                sites[region] += 1
+
+    stripe_flip_flops = {}
+    for region, count in flip_flops.items():
+        stripe = "_".join(region.split("_")[:3])
+        stripe_flip_flops[stripe] = stripe_flip_flops.get(stripe, 0) + count
+
+    print("bands: protected flip-flops %d" % sum(flip_flops.values()))
+    for region, (x0, y0, x1, y1) in sorted(rectangles.items()):
+        count = stripe_flip_flops.get(region, 0) if region.count("_") == 2 else flip_flops.get(region, 0)
+        fill = count / sites[region] if sites[region] else 1.0
+        print("bands: fence %s columns %d to %d rows %d to %d, %d flip-flops, %d sites, fill %.0f %%%s"
+              % (region, x0, x1, y0, y1, count, sites[region], 100 * fill,
+                 ", above half" if fill > 0.5 else ""))

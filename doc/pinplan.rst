@@ -135,17 +135,17 @@ from ``STRIPE`` (8) and ``GUARD`` (2) and assigns the groups.
      - 2 to 9
      - 12 to 19
      - 22 to 29
-     - register path
+     - kept for the SDRAM controller, beside banks 0 and 1
    * - 1
      - 32 to 39
      - 42 to 49
      - 52 to 59
-     - every other unit
+     - bunch-domain units, over the datapath's multipliers and block RAMs
    * - 2
      - 62 to 69
      - 72 to 79
      - 82 to 89
-     - register bank, event counters
+     - register path, register bank, event counters, beside bank 4
    * - none
      - 92 to 93
      -
@@ -154,8 +154,7 @@ from ``STRIPE`` (8) and ``GUARD`` (2) and assigns the groups.
 
 Guards of two rows sit after every stripe but the last, from rows 10 to 11
 down to rows 90 to 91. A stripe holds at least seven slice rows of 123 PLC
-tiles with 8 flip-flops each, about 6,900 flip-flops, and the largest copy
-(the register path) has about 3,000. Every boundary between two copies is a
+tiles with 8 flip-flops each, about 6,900 flip-flops. Every boundary between two copies is a
 guard of two rows, as it was when the bands were three blocks of 27 rows.
 Those blocks left the voting and repair paths between copies 30 to 60 rows
 long, and the vertical wires ran out (run record Full image, second routed
@@ -163,13 +162,38 @@ run). Stripes of six rows did not legalise, and fencing a copy into all the
 stripes of its band made the annealer about forty times slower, so every fence
 is one rectangle.
 
-The register bank holds the largest protected state, the 6,264 coefficient
-flops of its three copies, and their voters, so it takes group 2, whose rows
-hold no DSP row. The multipliers and block RAMs of the datapath units are
-fenced into rows 2 to 60, in columns that follow the datapath from the ADC on
-the left to the DAC on the right. Left to the placer, the multipliers of one
-unit spread over the whole width of their DSP rows, and the buses between them
-crossed the die.
+Each group of copies sits next to its own I/O or hard blocks. The control
+domain (register path, register bank and event counters) takes group 2 at the
+bottom, beside the RGMII pins of bank 4, and that group holds no DSP row. The
+rows of group 0 at the top are kept for the SDRAM controller beside banks 0
+and 1. The bunch-domain units take group 1, and a unit that owns multipliers,
+block RAMs or pins is also fenced into their columns inside its stripe, so its
+coefficient copies sit over its own multipliers.
+
+.. list-table:: Column fences inside a stripe
+   :header-rows: 1
+
+   * - Unit
+     - Columns
+   * - ADC capture, front end, filter bank
+     - 0 to 41
+   * - equalizer
+     - 30 to 60
+   * - synthesizer
+     - 61 to 126
+   * - DAC end
+     - 85 to 126
+
+Every fence is kept at or below about half of its flip-flop sites, because
+nextpnr's strict legalisation stalled on fuller fences. The pre-place script
+prints the protected flip-flop count and the fill of every stripe and column
+fence (a stripe counts every flip-flop fenced into it), and each routed run's
+record gives them.
+
+The multipliers and block RAMs of the datapath units are fenced into rows 2 to
+60, in columns that follow the datapath from the ADC on the left to the DAC on
+the right. Left to the placer, the multipliers of one unit spread over the
+whole width of their DSP rows, and the buses between them crossed the die.
 
 .. list-table:: Datapath fences, rows 2 to 60
    :header-rows: 1
