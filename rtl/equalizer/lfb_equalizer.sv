@@ -12,7 +12,11 @@ module lfb_equalizer
   input  label_t                        filter_label,
   input  logic signed [SAMPLE_BITS-1:0] filter_output,
 
-  input  coeff_set_t [1:0]              coeff,
+  input  logic [2:0]                    bunch_reset_copies,
+  input  logic [2:0]                    bunch_power_on_reset_copies,
+  input  logic [2:0]                    coefficient_hold_copies,
+  input  coeff_request_t [2:0]          coeff_request_copies,
+  output coeff_response_t [2:0]         coeff_response_copies,
 
   input  table_request_t                table_request,
   input  logic                          table_request_strobe,
@@ -24,6 +28,7 @@ module lfb_equalizer
   output logic                          table_ded_c,
 
   output label_t                        equalizer_label,
+  output logic                          equalizer_next_bank,
   output logic signed [SAMPLE_BITS-1:0] equalizer_real,
   output logic signed [SAMPLE_BITS-1:0] equalizer_imag
 );
@@ -110,19 +115,23 @@ module lfb_equalizer
     end
   end
 
-  // taps of the newest label's bank
-  logic signed [EQ_TAPS-1:0][COEFF_BITS-1:0] tap_real_next, tap_imag_next, tap_real, tap_imag;
-  logic                                      tap_bank;
+  // taps of the newest label's bank, qr in words 0 to 7 and qi in 8 to 15
+  logic [EQ_COEFF_WORDS-1:0][COEFF_BITS-1:0] words;
+  logic signed [EQ_TAPS-1:0][COEFF_BITS-1:0] tap_real, tap_imag;
 
-  assign tap_bank = label_delay[ROTATED-1].bank;
+  lfb_coeff_bank #(.WORDS(EQ_COEFF_WORDS)) coefficients (
+    .clk_bunch,
+    .power_on_reset_copies (bunch_power_on_reset_copies),
+    .reset_copies          (bunch_reset_copies),
+    .hold_copies           (coefficient_hold_copies),
+    .request_copies        (coeff_request_copies),
+    .response_copies       (coeff_response_copies),
+    .bank                  (label_delay[ROTATED-COEFF_LATENCY].bank),
+    .words                 (words)
+  );
 
-  assign tap_real_next = coeff[tap_bank].eq_real;
-  assign tap_imag_next = coeff[tap_bank].eq_imag;
-
-  always_ff @(posedge clk_bunch) begin
-    tap_real <= tap_real_next;
-    tap_imag <= tap_imag_next;
-  end
+  assign tap_real = words[EQ_TAPS-1:0];
+  assign tap_imag = words[2*EQ_TAPS-1:EQ_TAPS];
 
   // 32 products
   logic signed [PRODUCT_BITS-1:0] real_by_real [EQ_TAPS];
@@ -168,4 +177,8 @@ module lfb_equalizer
   end
 
   assign equalizer_label = label_delay[LAST_STAGE];
+
+  // The synthesizer needs the bank a cycle before the label, for its own
+  // coefficient latency.
+  assign equalizer_next_bank = label_delay[LAST_STAGE-1].bank;
 endmodule

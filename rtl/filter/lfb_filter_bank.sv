@@ -18,7 +18,11 @@ module lfb_filter_bank
   input  label_t                        read_label_b,
   input  label_t                        read_label_c,
 
-  input  coeff_set_t [1:0]              coeff,
+  input  logic [2:0]                    bunch_reset_copies,
+  input  logic [2:0]                    bunch_power_on_reset_copies,
+  input  logic [2:0]                    coefficient_hold_copies,
+  input  coeff_request_t [2:0]          coeff_request_copies,
+  output coeff_response_t [2:0]         coeff_response_copies,
 
   output logic                          history_sec,
   output logic                          history_ded_a,
@@ -94,17 +98,28 @@ module lfb_filter_bank
   assign history_ded_b = |lane_ded_b;
   assign history_ded_c = |lane_ded_c;
 
-  // taps and gate of the label's bank
-  logic signed [LANES-1:0][COEFF_BITS-1:0] taps_next, taps;
-  logic [2*BUCKET_BITS-1:0]                gate_next, gate_bounds;
+  // taps and gate of the label's bank, voted and registered twice from the read address
+  localparam int GATE_FIRST_WORD = LANES;
+  localparam int GATE_LAST_WORD  = LANES + 1;
+  localparam logic [FILTER_COEFF_WORDS-1:0][7:0] WORD_BITS = {{2{8'(BUCKET_BITS)}}, {LANES{8'(COEFF_BITS)}}};
 
-  assign taps_next = coeff[label_delay[1].bank].filter_tap;
-  assign gate_next = {coeff[label_delay[1].bank].gate_first, coeff[label_delay[1].bank].gate_last};
+  logic [FILTER_COEFF_WORDS-1:0][COEFF_BITS-1:0] words;
+  logic signed [LANES-1:0][COEFF_BITS-1:0]       taps;
+  logic [2*BUCKET_BITS-1:0]                      gate_bounds;
 
-  always_ff @(posedge clk_bunch) begin
-    taps        <= taps_next;
-    gate_bounds <= gate_next;
-  end
+  lfb_coeff_bank #(.WORDS(FILTER_COEFF_WORDS), .WORD_BITS(WORD_BITS)) coefficients (
+    .clk_bunch,
+    .power_on_reset_copies (bunch_power_on_reset_copies),
+    .reset_copies          (bunch_reset_copies),
+    .hold_copies           (coefficient_hold_copies),
+    .request_copies        (coeff_request_copies),
+    .response_copies       (coeff_response_copies),
+    .bank                  (read_label.bank),
+    .words                 (words)
+  );
+
+  assign taps        = words[LANES-1:0];
+  assign gate_bounds = {words[GATE_FIRST_WORD][BUCKET_BITS-1:0], words[GATE_LAST_WORD][BUCKET_BITS-1:0]};
 
   // tap rotation, h[(t - j) mod 16] on lane j
   logic signed [COEFF_BITS-1:0] lane_tap [LANES];

@@ -13,7 +13,11 @@ module lfb_front_end
   input  label_t                        fe_label_c,
   input  logic [ADC_BITS-1:0]           adc_sample,
 
-  input  coeff_set_t [1:0]              coeff,
+  input  logic [2:0]                    bunch_reset_copies,
+  input  logic [2:0]                    bunch_power_on_reset_copies,
+  input  logic [2:0]                    coefficient_hold_copies,
+  input  coeff_request_t [2:0]          coeff_request_copies,
+  output coeff_response_t [2:0]         coeff_response_copies,
 
   input  table_request_t                table_request,
   input  logic                          table_request_strobe,
@@ -26,7 +30,8 @@ module lfb_front_end
 
   output logic signed [SAMPLE_BITS-1:0] history_data
 );
-  localparam int READ = SECDED_READ_LATENCY;
+  localparam int READ      = SECDED_READ_LATENCY;
+  localparam int GAIN_BANK = READ + 1 - COEFF_LATENCY;   // stage whose bank selects the gain for d
 
   // label vote
   label_t label;
@@ -54,21 +59,32 @@ module lfb_front_end
 
   // sample and bank wait for the table
   logic signed [ADC_BITS-1:0] sample_delay [1:READ];
-  logic                       bank_delay   [1:READ];
+  logic                       bank_delay   [1:GAIN_BANK];
 
   always_ff @(posedge clk_bunch) begin
     sample_delay[1] <= {~adc_sample[ADC_BITS-1], adc_sample[ADC_BITS-2:0]};
     bank_delay[1]   <= label.bank;
-    for (int i = 2; i <= READ; i++) begin
-      sample_delay[i] <= sample_delay[i-1];
-      bank_delay[i]   <= bank_delay[i-1];
-    end
+    for (int i = 2; i <= READ; i++) sample_delay[i] <= sample_delay[i-1];
+    for (int i = 2; i <= GAIN_BANK; i++) bank_delay[i] <= bank_delay[i-1];
     if (bunch_reset) bank_delay <= '{default: 1'b0};
   end
 
   // front-end gain of the sample's bank
-  logic signed [15:0] gain, gain_next;
-  assign gain_next = coeff[bank_delay[READ]].fe_gain;
+  logic [0:0][COEFF_BITS-1:0] gain_word;
+  logic signed [15:0]         gain;
+
+  lfb_coeff_bank #(.WORDS(FE_COEFF_WORDS), .WORD_BITS(8'd16)) coefficients (
+    .clk_bunch,
+    .power_on_reset_copies (bunch_power_on_reset_copies),
+    .reset_copies          (bunch_reset_copies),
+    .hold_copies           (coefficient_hold_copies),
+    .request_copies        (coeff_request_copies),
+    .response_copies       (coeff_response_copies),
+    .bank                  (bank_delay[GAIN_BANK]),
+    .words                 (gain_word)
+  );
+
+  assign gain = signed'(gain_word[0][15:0]);
 
   // d = x - P
   logic signed [16:0] difference;
@@ -77,7 +93,6 @@ module lfb_front_end
   always_ff @(posedge clk_bunch) begin
     difference  <= 17'(sample_delay[READ]) - 17'(signed'(table_word[15:0]));
     setpoint[0] <= signed'(table_word[31:16]);
-    gain        <= gain_next;
     for (int i = 1; i <= 3; i++) setpoint[i] <= setpoint[i-1];
   end
 

@@ -45,16 +45,36 @@ package lfb_pkg;
     logic                   bank;
   } label_t;
 
-  // one bank of double-buffered coefficients (control domain, three copies)
+  // coefficient banks in the datapath units
+  localparam int COEFF_LATENCY      = 2;    // bank to voted words
+  localparam int COEFF_UNITS        = 4;
+  localparam int COEFF_WORD_BITS    = 5;    // local word of a unit
+  localparam int FE_COEFF_WORDS     = 1;
+  localparam int FILTER_COEFF_WORDS = LANES + 2;
+  localparam int EQ_COEFF_WORDS     = 2 * EQ_TAPS;
+  localparam int SYNTH_COEFF_WORDS  = INTERP_TAPS;
+
+  typedef enum logic [1:0] {
+    COEFF_FRONT_END   = 2'd0,
+    COEFF_FILTER      = 2'd1,
+    COEFF_EQUALIZER   = 2'd2,
+    COEFF_SYNTHESIZER = 2'd3
+  } coeff_unit_t;
+
+  // one copy of a coefficient request port, held until the next toggle
   typedef struct packed {
-    logic signed [LANES-1:0][COEFF_BITS-1:0]       filter_tap;
-    logic signed [EQ_TAPS-1:0][COEFF_BITS-1:0]     eq_real;
-    logic signed [EQ_TAPS-1:0][COEFF_BITS-1:0]     eq_imag;
-    logic signed [INTERP_TAPS-1:0][COEFF_BITS-1:0] interp;
-    logic signed [15:0]                            fe_gain;
-    logic [BUCKET_BITS-1:0]                        gate_first;
-    logic [BUCKET_BITS-1:0]                        gate_last;
-  } coeff_set_t;
+    logic                       toggle;
+    logic                       write;
+    logic                       bank;
+    logic [COEFF_WORD_BITS-1:0] word;
+    logic [COEFF_BITS-1:0]      data;
+  } coeff_request_t;
+
+  typedef struct packed {
+    logic                  toggle;
+    logic                  refused;
+    logic [COEFF_BITS-1:0] data;
+  } coeff_response_t;
 
   // static timing settings, written only while muted
   typedef struct packed {

@@ -24,35 +24,39 @@ package lfb_regs_pkg;
   localparam logic [23:0] REG_RF_LOSS_COUNT      = 24'h00000e;
   localparam logic [23:0] REG_SCRATCH            = 24'h00000f;
 
-  // last indices of a coefficient bank
-  localparam logic [7:0] COEFF_GATE_FIRST = 8'h39;
-  localparam logic [7:0] COEFF_GATE_LAST  = 8'h3a;
-  localparam logic [7:0] COEFF_FE_GAIN    = 8'h38;
-  localparam int         COEFF_WORDS      = 59;
+  // coefficient indices of the interface
+  localparam logic [7:0] COEFF_EQ_FIRST     = 8'h10;
+  localparam logic [7:0] COEFF_INTERP_FIRST = 8'h20;
+  localparam logic [7:0] COEFF_FE_GAIN      = 8'h38;
+  localparam logic [7:0] COEFF_GATE_FIRST   = 8'h39;
+  localparam logic [7:0] COEFF_GATE_LAST    = 8'h3a;
 
-  // coefficient words of both banks in one copy, by bank and index
-  typedef logic [1:0][COEFF_WORDS-1:0][COEFF_BITS-1:0] coeff_words_t;
-
-  // stored bits of the word at an index
-  function automatic int coeff_word_bits(input int index);
-    if (index == int'(COEFF_FE_GAIN))  return 16;
-    else if (index > int'(COEFF_FE_GAIN)) return BUCKET_BITS;
-    else                               return COEFF_BITS;
+  // unit and local word of a coefficient index up to COEFF_GATE_LAST
+  function automatic coeff_unit_t coeff_unit(input logic [7:0] index);
+    if (index == COEFF_FE_GAIN)           return COEFF_FRONT_END;
+    else if (index > COEFF_FE_GAIN)       return COEFF_FILTER;
+    else if (index >= COEFF_INTERP_FIRST) return COEFF_SYNTHESIZER;
+    else if (index >= COEFF_EQ_FIRST)     return COEFF_EQUALIZER;
+    else                                  return COEFF_FILTER;
   endfunction
 
-  function automatic coeff_set_t coeff_from_words(input logic [COEFF_WORDS-1:0][COEFF_BITS-1:0] w);
-    coeff_set_t c;
-    for (int i = 0; i < LANES; i++)       c.filter_tap[i] = w[i];
-    for (int i = 0; i < EQ_TAPS; i++)     c.eq_real[i]    = w[16 + i];
-    for (int i = 0; i < EQ_TAPS; i++)     c.eq_imag[i]    = w[24 + i];
-    for (int i = 0; i < INTERP_TAPS; i++) c.interp[i]     = w[32 + i];
-    c.fe_gain    = w[56][15:0];
-    c.gate_first = w[57][BUCKET_BITS-1:0];
-    c.gate_last  = w[58][BUCKET_BITS-1:0];
-    return c;
+  function automatic logic [COEFF_WORD_BITS-1:0] coeff_word(input logic [7:0] index);
+    if (index == COEFF_FE_GAIN)           return '0;
+    else if (index > COEFF_FE_GAIN)       return COEFF_WORD_BITS'(index - COEFF_GATE_FIRST + 8'(LANES));
+    else if (index >= COEFF_INTERP_FIRST) return COEFF_WORD_BITS'(index - COEFF_INTERP_FIRST);
+    else if (index >= COEFF_EQ_FIRST)     return COEFF_WORD_BITS'(index - COEFF_EQ_FIRST);
+    else                                  return COEFF_WORD_BITS'(index);
   endfunction
 
-  // state of one bank copy: configuration (power-on reset) and the operation in hand
+  // read data of a coefficient word as the interface gives it
+  function automatic logic [31:0] coeff_read_data(input logic [7:0] index,
+                                                  input logic [COEFF_BITS-1:0] data);
+    if (index == COEFF_FE_GAIN)     return 32'(signed'(data[15:0]));
+    else if (index > COEFF_FE_GAIN) return 32'(data[BUCKET_BITS-1:0]);
+    else                            return 32'(signed'(data));
+  endfunction
+
+  // state of one bank copy that only the power-on reset clears
   typedef struct packed {
     logic [31:0]      scratch;
     timing_config_t   timing;
@@ -63,29 +67,48 @@ package lfb_regs_pkg;
 
   typedef enum logic [1:0] {
     WAIT_NONE   = 2'd0,
-    WAIT_TABLE  = 2'd1,
-    WAIT_WRITE  = 2'd2,
-    WAIT_READ   = 2'd3
+    WAIT_COMMIT = 2'd1,
+    WAIT_TABLE  = 2'd2,
+    WAIT_COEFF  = 2'd3
   } bank_wait_t;
 
-  // coefficient word by bank and index
-  typedef struct packed {
-    logic       bank;
-    logic [5:0] index;
-  } coeff_address_t;
+  // what an operation changes once it is committed
+  typedef enum logic [3:0] {
+    ACTION_NONE     = 4'd0,
+    ACTION_REGISTER = 4'd1,
+    ACTION_OPEN     = 4'd2,
+    ACTION_CLOSE    = 4'd3,
+    ACTION_SWAP     = 4'd4,
+    ACTION_ARM      = 4'd5,
+    ACTION_MUTE     = 4'd6,
+    ACTION_TABLE    = 4'd7,
+    ACTION_COEFF    = 4'd8
+  } bank_action_t;
 
-  // Coefficient write in hand and the repair sweep, cleared only by the power-on
-  // reset. The sweep selects one word per cycle, and every copy rewrites that word
-  // with the vote of the three copies' words.
+  // An operation that changes state is taken, armed a cycle later and
+  // committed a cycle after that. The request is kept until the next take,
+  // because the coefficient answer is decoded from it.
   typedef struct packed {
-    logic                  pending;
-    logic                  armed;
-    coeff_address_t        target;
-    logic [COEFF_BITS-1:0] data;
-    coeff_address_t        pointer;
-    coeff_address_t        select;
-  } coeff_write_t;
+    logic            taken;
+    logic            armed;
+    bank_action_t    action;
+    access_request_t request;
+    logic            refusal_taken;
+    logic            refusal_armed;
+    logic            session_clear_taken;
+    logic            session_clear_armed;
+  } bank_commit_t;
 
+  // coefficient request ports, one toggle per unit and one held payload
+  typedef struct packed {
+    logic [COEFF_UNITS-1:0]     toggle;
+    logic                       write;
+    logic                       bank;
+    logic [COEFF_WORD_BITS-1:0] word;
+    logic [COEFF_BITS-1:0]      data;
+  } coeff_port_t;
+
+  // operation in hand, cleared by the control reset
   typedef struct packed {
     bank_wait_t       waiting;
     logic             respond;
@@ -99,18 +122,20 @@ package lfb_regs_pkg;
     table_request_t   table_request;
   } bank_op_t;
 
+  // inputs voted once for the three copies
   typedef struct packed {
-    logic            access_strobe;
-    access_request_t access_request;
-    logic            eth_tx_reset;
-    timing_status_t  timing;
-    logic            lo_pll_locked;
-    logic [31:0]     corrected_count;
-    logic [31:0]     double_count;
-    logic [31:0]     rf_loss_count;
-    logic            table_ready;
-    logic            table_strobe;
-    table_response_t table_response;
+    logic                                     eth_tx_reset;
+    timing_status_t                           timing;
+    logic                                     coefficient_hold;
+    logic                                     lo_pll_locked;
+    logic [31:0]                              corrected_count;
+    logic [31:0]                              double_count;
+    logic [31:0]                              rf_loss_count;
+    logic                                     table_ready;
+    logic                                     table_strobe;
+    table_response_t                          table_response;
+    logic [COEFF_UNITS-1:0]                   coeff_refused;
+    logic [COEFF_UNITS-1:0][COEFF_BITS-1:0]   coeff_data;
   } bank_inputs_t;
 
 endpackage

@@ -12,8 +12,13 @@ module lfb_synthesizer
   input  label_t                                 equalizer_label,
   input  logic signed [SAMPLE_BITS-1:0]          equalizer_real,
   input  logic signed [SAMPLE_BITS-1:0]          equalizer_imag,
+  input  logic                                   equalizer_next_bank,
 
-  input  coeff_set_t [1:0]                       coeff,
+  input  logic [2:0]                             bunch_reset_copies,
+  input  logic [2:0]                             bunch_power_on_reset_copies,
+  input  logic [2:0]                             coefficient_hold_copies,
+  input  coeff_request_t [2:0]                   coeff_request_copies,
+  output coeff_response_t [2:0]                  coeff_response_copies,
 
   output label_t                                 synth_label,
   output logic [PHASES-1:0][DAC_BITS-1:0]        samples,
@@ -58,12 +63,20 @@ module lfb_synthesizer
     end
   end
 
-  // prototype of the newest label's bank
-  logic signed [INTERP_TAPS-1:0][COEFF_BITS-1:0] prototype_next, prototype;
+  // prototype of the newest label's bank, selected by the bank that arrives a
+  // cycle ahead of the label so that it meets w at the products
+  logic signed [INTERP_TAPS-1:0][COEFF_BITS-1:0] prototype;
 
-  assign prototype_next = coeff[equalizer_label.bank].interp;
-
-  always_ff @(posedge clk_bunch) prototype <= prototype_next;
+  lfb_coeff_bank #(.WORDS(SYNTH_COEFF_WORDS)) coefficients (
+    .clk_bunch,
+    .power_on_reset_copies (bunch_power_on_reset_copies),
+    .reset_copies          (bunch_reset_copies),
+    .hold_copies           (coefficient_hold_copies),
+    .request_copies        (coeff_request_copies),
+    .response_copies       (coeff_response_copies),
+    .bank                  (equalizer_next_bank),
+    .words                 (prototype)
+  );
 
   // interpolation, 48 products and eight trees
   logic signed [SAMPLE_BITS-1:0] v_real [PHASES];

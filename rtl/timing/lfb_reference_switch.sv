@@ -10,7 +10,8 @@ module lfb_reference_switch (
     output logic [2:0] pll_fault_copies,
     output logic [2:0] pll_locked_copies,
     output logic       reference_on_lo,
-    output logic       bunch_hold
+    output logic       bunch_hold,
+    output logic [2:0] coefficient_hold_copies
 );
 
     import lfb_timing_pkg::*;
@@ -37,6 +38,12 @@ module lfb_reference_switch (
     for (genvar i = 0; i < 3; i++) begin : copy_outputs
         assign on_lo_copies[i]      = state_copies[i].on_lo;
         assign hold_bunch_copies[i] = state_copies[i].hold_bunch;
+
+        // from the first quiet cycle before a switch until the return to RUN,
+        // and in reset, whose state is START
+        assign coefficient_hold_copies[i] = state_copies[i].hold_bunch
+                                            || (state_copies[i].phase != SWITCH_RUN
+                                                && state_copies[i].phase != SWITCH_MUTE);
     end
 
     // voted in the LUT in front of the DCSC and the reset synchronizer

@@ -30,9 +30,12 @@ module lfb_clocks (
     output logic eth_tx_power_on_reset,
     output logic eth_rx_power_on_reset,
     output logic control_reset,
+    output logic [2:0] control_reset_copies,
     output logic sdram_reset,
     output logic eth_tx_reset,
     output logic bunch_reset,
+    output logic [2:0] bunch_reset_copies,
+    output logic [2:0] bunch_power_on_reset_copies,
     output logic adc_reset,
     output logic eth_rx_reset
 );
@@ -134,7 +137,8 @@ module lfb_clocks (
     assign lo_down = ~lo_pll_lock | power_on_reset;
 
     reset_sync control_reset_sync (
-        .clk(clk_control), .reset_in(lo_down), .reset(control_reset), .reset_copies()
+        .clk(clk_control), .reset_in(lo_down), .reset(control_reset),
+        .reset_copies(control_reset_copies)
     );
     reset_sync sdram_reset_sync (
         .clk(clk_sdram), .reset_in(lo_down), .reset(sdram_reset), .reset_copies()
@@ -144,7 +148,7 @@ module lfb_clocks (
     );
     reset_sync bunch_reset_sync (
         .clk(clk_bunch), .reset_in(~rf_pll_lock | bunch_hold | power_on_reset),
-        .reset(bunch_reset), .reset_copies()
+        .reset(bunch_reset), .reset_copies(bunch_reset_copies)
     );
     reset_sync adc_reset_sync (
         .clk(adc_clk), .reset_in(~adc_clock_present | power_on_reset), .reset(adc_reset),
@@ -162,7 +166,7 @@ module lfb_clocks (
     );
     reset_sync bunch_power_on_sync (
         .clk(clk_bunch), .reset_in(power_on_reset), .reset(bunch_power_on_reset),
-        .reset_copies()
+        .reset_copies(bunch_power_on_reset_copies)
     );
     reset_sync eth_tx_power_on_sync (
         .clk(clk_eth_tx), .reset_in(power_on_reset), .reset(eth_tx_power_on_reset),

@@ -55,9 +55,12 @@ module lfb_top
     logic eth_tx_power_on_reset;
     logic eth_rx_power_on_reset;
     logic control_reset;
+    logic [2:0] control_reset_copies;
     logic sdram_reset;
     logic eth_tx_reset;
     logic bunch_reset;
+    logic [2:0] bunch_reset_copies;
+    logic [2:0] bunch_power_on_reset_copies;
     logic adc_reset;
     logic eth_rx_reset;
     logic reference_on_lo;
@@ -71,7 +74,8 @@ module lfb_top
         .lo_pll_lock, .rf_pll_lock,
         .control_power_on_reset, .bunch_power_on_reset, .eth_tx_power_on_reset,
         .eth_rx_power_on_reset,
-        .control_reset, .sdram_reset, .eth_tx_reset, .bunch_reset, .adc_reset, .eth_rx_reset
+        .control_reset, .control_reset_copies, .sdram_reset, .eth_tx_reset, .bunch_reset,
+        .bunch_reset_copies, .bunch_power_on_reset_copies, .adc_reset, .eth_rx_reset
     );
 
     // Register path and register bank
@@ -91,7 +95,6 @@ module lfb_top
         .rx_ded_copies, .rx_corrected, .tx_ded_copies, .tx_corrected
     );
 
-    coeff_set_t [1:0]                     coeff;
     timing_config_t [2:0]                 timing_config_copies;
     localparam int MUTE_COUNT_BITS = lfb_timing_pkg::MUTE_COUNT_BITS;
 
@@ -100,6 +103,9 @@ module lfb_top
     logic [2:0][MUTE_COUNT_BITS-1:0]      arm_count_copies;
     logic [2:0]                           host_mute_request_copies;
     lfb_timing_pkg::timing_status_t [2:0] timing_status_copies;
+    logic [2:0]                           coefficient_hold_copies;
+    coeff_request_t [COEFF_UNITS-1:0][2:0]  coeff_request_copies;
+    coeff_response_t [COEFF_UNITS-1:0][2:0] coeff_response_copies;
     logic                                 table_request_strobe;
     table_request_t                       table_request;
     logic [2:0][2:0]                      table_done_copies;
@@ -109,13 +115,24 @@ module lfb_top
     logic [2:0][31:0]                     double_error_count_copies;
     logic [2:0][31:0]                     rf_loss_count_copies;
 
+    // The register path has one access port so far. Its strobe and request
+    // go to all three bank copies and the three answers are voted for it.
+    lfb_eth_pkg::access_response_t [2:0] access_response_copies;
+
+    vote3 #(.WIDTH($bits(lfb_eth_pkg::access_response_t))) access_response_vote (
+        .a(access_response_copies[0]), .b(access_response_copies[1]), .c(access_response_copies[2]),
+        .y(access_response)
+    );
+
     lfb_register_bank register_bank (
-        .clk_control, .control_reset, .power_on_reset(control_power_on_reset),
+        .clk_control, .control_reset_copies, .power_on_reset(control_power_on_reset),
         .clk_bunch, .bunch_reset, .eth_tx_reset,
-        .access_strobe, .access_request, .access_done_copies, .access_response, .session_copies(),
-        .coeff, .timing_config_copies,
+        .access_strobe_copies({3{access_strobe}}), .access_request_copies({3{access_request}}),
+        .access_done_copies, .access_response_copies, .session_copies(),
+        .timing_config_copies,
         .swap_request_copies, .arm_request_copies, .arm_count_copies, .host_mute_request_copies,
-        .timing_status_copies,
+        .timing_status_copies, .coefficient_hold_copies,
+        .coeff_request_copies, .coeff_response_copies,
         .table_request_strobe, .table_request, .table_done_copies, .table_responses,
         .lo_pll_locked_copies, .corrected_count_copies, .double_error_count_copies,
         .rf_loss_count_copies
@@ -162,7 +179,7 @@ module lfb_top
     lfb_timing timing (
         .clk_bunch, .bunch_reset, .bunch_power_on_reset,
         .clk_control, .control_reset, .control_power_on_reset,
-        .rf_ref, .rf_pll_lock, .reference_on_lo, .bunch_hold,
+        .rf_ref, .rf_pll_lock, .reference_on_lo, .bunch_hold, .coefficient_hold_copies,
         .fiducial, .marker_copies, .fifo_flow_copies, .fifo_read_enable_copies, .fifo_clear_copies,
         .fe_label_a, .fe_label_b, .fe_label_c,
         .write_label_a, .write_label_b, .write_label_c,
@@ -189,6 +206,7 @@ module lfb_top
     label_t                          filter_label;
     logic signed [SAMPLE_BITS-1:0]   filter_output;
     label_t                          equalizer_label;
+    logic                            equalizer_next_bank;
     logic signed [SAMPLE_BITS-1:0]   equalizer_real;
     logic signed [SAMPLE_BITS-1:0]   equalizer_imag;
     label_t                          synth_label;
@@ -203,7 +221,9 @@ module lfb_top
     lfb_front_end front_end (
         .clk_bunch, .bunch_reset,
         .fe_label_a, .fe_label_b, .fe_label_c, .adc_sample,
-        .coeff,
+        .bunch_reset_copies, .bunch_power_on_reset_copies, .coefficient_hold_copies,
+        .coeff_request_copies(coeff_request_copies[COEFF_FRONT_END]),
+        .coeff_response_copies(coeff_response_copies[COEFF_FRONT_END]),
         .table_request, .table_request_strobe,
         .table_response(table_responses[TABLE_FRONT_END]), .table_response_done(table_done[0]),
         .table_sec(table_sec[0]), .table_ded_a(table_ded_copies[0][0]),
@@ -215,7 +235,9 @@ module lfb_top
         .clk_bunch, .bunch_reset,
         .write_label_a, .write_label_b, .write_label_c, .history_data,
         .read_label_a, .read_label_b, .read_label_c,
-        .coeff,
+        .bunch_reset_copies, .bunch_power_on_reset_copies, .coefficient_hold_copies,
+        .coeff_request_copies(coeff_request_copies[COEFF_FILTER]),
+        .coeff_response_copies(coeff_response_copies[COEFF_FILTER]),
         .history_sec, .history_ded_a(history_ded_copies[0]), .history_ded_b(history_ded_copies[1]),
         .history_ded_c(history_ded_copies[2]),
         .table_request, .table_request_strobe,
@@ -228,18 +250,22 @@ module lfb_top
     lfb_equalizer equalizer (
         .clk_bunch, .bunch_reset,
         .filter_label, .filter_output,
-        .coeff,
+        .bunch_reset_copies, .bunch_power_on_reset_copies, .coefficient_hold_copies,
+        .coeff_request_copies(coeff_request_copies[COEFF_EQUALIZER]),
+        .coeff_response_copies(coeff_response_copies[COEFF_EQUALIZER]),
         .table_request, .table_request_strobe,
         .table_response(table_responses[TABLE_PHASOR]), .table_response_done(table_done[2]),
         .table_sec(table_sec[2]), .table_ded_a(table_ded_copies[2][0]),
         .table_ded_b(table_ded_copies[2][1]), .table_ded_c(table_ded_copies[2][2]),
-        .equalizer_label, .equalizer_real, .equalizer_imag
+        .equalizer_label, .equalizer_next_bank, .equalizer_real, .equalizer_imag
     );
 
     lfb_synthesizer synthesizer (
         .clk_bunch, .bunch_reset,
-        .equalizer_label, .equalizer_real, .equalizer_imag,
-        .coeff,
+        .equalizer_label, .equalizer_real, .equalizer_imag, .equalizer_next_bank,
+        .bunch_reset_copies, .bunch_power_on_reset_copies, .coefficient_hold_copies,
+        .coeff_request_copies(coeff_request_copies[COEFF_SYNTHESIZER]),
+        .coeff_response_copies(coeff_response_copies[COEFF_SYNTHESIZER]),
         .synth_label, .samples, .carrier_index
     );
 

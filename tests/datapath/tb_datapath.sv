@@ -208,7 +208,9 @@ module tb_datapath;
   label_t write_label_a, write_label_b, write_label_c;
   label_t read_label_a, read_label_b, read_label_c;
   logic [ADC_BITS-1:0] adc_sample;
-  coeff_set_t [1:0] coeff;
+  logic power_on = 1'b1;
+  logic equalizer_next_bank;
+  coeff_response_t [2:0] fe_coeff_response, filter_coeff_response, eq_coeff_response, synth_coeff_response;
 
   table_request_t  table_request;
   logic            table_request_strobe;
@@ -225,7 +227,9 @@ module tb_datapath;
   lfb_front_end dut_front_end (
     .clk_bunch(clk), .bunch_reset(reset),
     .fe_label_a, .fe_label_b, .fe_label_c, .adc_sample,
-    .coeff,
+    .bunch_reset_copies({3{reset}}), .bunch_power_on_reset_copies({3{power_on}}),
+    .coefficient_hold_copies(3'b000), .coeff_request_copies('0),
+    .coeff_response_copies(fe_coeff_response),
     .table_request, .table_request_strobe,
     .table_response(fe_response), .table_response_done(fe_done), .table_sec(fe_sec),
     .table_ded_a(fe_ded[0]), .table_ded_b(fe_ded[1]), .table_ded_c(fe_ded[2]),
@@ -236,7 +240,9 @@ module tb_datapath;
     .clk_bunch(clk), .bunch_reset(reset),
     .write_label_a, .write_label_b, .write_label_c, .history_data,
     .read_label_a, .read_label_b, .read_label_c,
-    .coeff,
+    .bunch_reset_copies({3{reset}}), .bunch_power_on_reset_copies({3{power_on}}),
+    .coefficient_hold_copies(3'b000), .coeff_request_copies('0),
+    .coeff_response_copies(filter_coeff_response),
     .history_sec, .history_ded_a(history_ded[0]), .history_ded_b(history_ded[1]),
     .history_ded_c(history_ded[2]),
     .table_request, .table_request_strobe,
@@ -248,17 +254,21 @@ module tb_datapath;
   lfb_equalizer dut_equalizer (
     .clk_bunch(clk), .bunch_reset(reset),
     .filter_label, .filter_output,
-    .coeff,
+    .bunch_reset_copies({3{reset}}), .bunch_power_on_reset_copies({3{power_on}}),
+    .coefficient_hold_copies(3'b000), .coeff_request_copies('0),
+    .coeff_response_copies(eq_coeff_response),
     .table_request, .table_request_strobe,
     .table_response(phasor_response), .table_response_done(phasor_done), .table_sec(phasor_sec),
     .table_ded_a(phasor_ded[0]), .table_ded_b(phasor_ded[1]), .table_ded_c(phasor_ded[2]),
-    .equalizer_label, .equalizer_real, .equalizer_imag
+    .equalizer_label, .equalizer_next_bank, .equalizer_real, .equalizer_imag
   );
 
   lfb_synthesizer dut_synth (
     .clk_bunch(clk), .bunch_reset(reset),
-    .equalizer_label, .equalizer_real, .equalizer_imag,
-    .coeff,
+    .equalizer_label, .equalizer_real, .equalizer_imag, .equalizer_next_bank,
+    .bunch_reset_copies({3{reset}}), .bunch_power_on_reset_copies({3{power_on}}),
+    .coefficient_hold_copies(3'b000), .coeff_request_copies('0),
+    .coeff_response_copies(synth_coeff_response),
     .synth_label, .samples, .carrier_index
   );
 
@@ -283,23 +293,26 @@ module tb_datapath;
     return value;
   endfunction
 
-  function automatic coeff_set_t pack_bank(int bank);
-    coeff_set_t set;
-    for (int i = 0; i < LANES; i++) set.filter_tap[i] = COEFF_BITS'(h[bank][i]);
-    for (int k = 0; k < EQ_TAPS; k++) begin
-      set.eq_real[k] = COEFF_BITS'(qr[bank][k]);
-      set.eq_imag[k] = COEFF_BITS'(qi[bank][k]);
-    end
-    for (int m = 0; m < INTERP_TAPS; m++) set.interp[m] = COEFF_BITS'(proto[bank][m]);
-    set.fe_gain    = 16'(fe_gain[bank]);
-    set.gate_first = BUCKET_BITS'(gate_first[bank]);
-    set.gate_last  = BUCKET_BITS'(gate_last[bank]);
-    return set;
-  endfunction
+  // coefficient words are placed in all three copies of each unit's bank, word bank * WORDS + i
+  `define LOAD_WORD(unit, address, value) begin \
+    unit.coefficients.copy_a.stored[address] = value; \
+    unit.coefficients.copy_b.stored[address] = value; \
+    unit.coefficients.copy_c.stored[address] = value; \
+  end
 
   task automatic apply_coefficients();
     for (int bank = 0; bank < 2; bank++) begin
-      coeff[bank] = pack_bank(bank);
+      `LOAD_WORD(dut_front_end, bank, COEFF_BITS'(16'(fe_gain[bank])))
+      for (int i = 0; i < LANES; i++)
+        `LOAD_WORD(dut_filter, bank * FILTER_COEFF_WORDS + i, COEFF_BITS'(h[bank][i]))
+      `LOAD_WORD(dut_filter, bank * FILTER_COEFF_WORDS + LANES, COEFF_BITS'(gate_first[bank]))
+      `LOAD_WORD(dut_filter, bank * FILTER_COEFF_WORDS + LANES + 1, COEFF_BITS'(gate_last[bank]))
+      for (int k = 0; k < EQ_TAPS; k++) begin
+        `LOAD_WORD(dut_equalizer, bank * EQ_COEFF_WORDS + k, COEFF_BITS'(qr[bank][k]))
+        `LOAD_WORD(dut_equalizer, bank * EQ_COEFF_WORDS + EQ_TAPS + k, COEFF_BITS'(qi[bank][k]))
+      end
+      for (int m = 0; m < INTERP_TAPS; m++)
+        `LOAD_WORD(dut_synth, bank * SYNTH_COEFF_WORDS + m, COEFF_BITS'(proto[bank][m]))
     end
   endtask
 
@@ -715,6 +728,7 @@ module tb_datapath;
     table_request_strobe = 1'b0;
 
     setup_case();
+    #1 power_on = 1'b0;
     apply_coefficients();
     load_tables();
 
