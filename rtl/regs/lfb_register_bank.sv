@@ -306,7 +306,7 @@ module lfb_register_bank_copy
   endfunction
 
   function automatic logic is_table_space(input logic [23:13] table_bits, input logic [11:0] bucket);
-    return table_bits[23:18] == '0 && table_bits[17:16] != 2'd0 && table_bits[17:16] != 2'd3
+    return table_bits[23:18] == '0 && table_bits[17:16] != 2'd0
            && table_bits[15:13] == '0 && bucket < 12'(BUCKETS);
   endfunction
 

@@ -527,7 +527,7 @@ module tb_top;
   // The model must swap at the same ADC-side turn as the unit. The request's
   // transit time is not specified, so we watch the bank bit of the ADC-side
   // label and accept a change at any turn boundary between the request's
-  // first byte and its reply.
+  // first byte and its reply. The swap names the bank that becomes active.
   task automatic swap_banks();
     operation_t operations[$];
     reply_t reply;
@@ -550,7 +550,7 @@ module tb_top;
         end
       end
     join_none
-    operations.push_back(write_op(32'h6, 0));
+    operations.push_back(write_op(32'h6, 32'(bank_before == 0)));
     transact(operations, reply, got);
     replied_bucket = beam.adc_bucket;
     if (!got) return;
