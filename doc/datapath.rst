@@ -31,7 +31,8 @@ Five units make up the path:
      - ``FILTER_LATENCY`` = 11
    * - ``lfb_equalizer``
      - ``u`` and its label
-     - ``equalizer_real``, ``equalizer_imag`` (``w``) and the label
+     - ``equalizer_real``, ``equalizer_imag`` (``w``), the label, and
+       ``equalizer_next_bank`` a cycle ahead of it
      - ``EQUALIZER_LATENCY`` = 12
    * - ``lfb_synthesizer``
      - ``w`` and its label
@@ -79,10 +80,12 @@ Cycle 0 is the cycle in which the sample leaves the ADC FIFO and the voted
      - Register contents
    * - 0
      - front-end table address, sample with its MSB inverted goes into a delay line
+   * - 2
+     - bank of the sample goes to the coefficient bank
    * - 3
-     - corrected pedestal and setpoint, sample ``x``, bank of the sample
+     - corrected pedestal and setpoint, sample ``x``
    * - 4
-     - ``d = x - P`` (17 bits), front-end gain of the sample's bank, voted
+     - ``d = x - P`` (17 bits), front-end gain of the sample's bank
    * - 5
      - ``d * G_fe`` (one MULT18X18D)
    * - 6
@@ -106,10 +109,12 @@ read together at the voted ``read_label`` bucket. Cycle 0 is the read address.
 
    * - Cycle
      - Register contents
+   * - 0
+     - bank of the voted label goes to the coefficient bank
    * - 1
      - label
    * - 2
-     - taps and gate bounds of the label's bank, selected and voted
+     - taps and gate bounds of the label's bank
    * - 3
      - 16 corrected lane words, taps rotated by the turn (lane ``j`` gets
        ``h[(t - j) mod 16]``), gate
@@ -149,9 +154,11 @@ three cycles for the word. Cycle 0 is the arrival of ``u``.
      - ``u * C`` and ``u * S`` (2 MULT18X18D)
    * - 5
      - ``z``, rounded by 15 bits and saturated
+   * - 4
+     - bank of the label goes to the coefficient bank
    * - 6
      - ``r``, rotated by ``(-j)**(b mod 4)`` with saturated negation, enters
-       the 8-deep delay line, taps of the label's bank voted
+       the 8-deep delay line, taps of the label's bank
    * - 7
      - 32 products (32 MULT18X18D)
    * - 8
@@ -177,8 +184,10 @@ Cycle 0 is the arrival of ``w``.
 
    * - Cycle
      - Register contents
+   * - -1
+     - ``equalizer_next_bank`` goes to the coefficient bank
    * - 1
-     - six-deep delay line of ``w``, prototype of the label's bank voted
+     - six-deep delay line of ``w``, prototype of the label's bank
    * - 2
      - 48 products ``p[4m+k] * w[b-m]`` (48 MULT18X18D)
    * - 3 to 5
@@ -196,17 +205,92 @@ Cycle 0 is the arrival of ``w``.
 ``carrier_index`` is the index of sample 0, ``4 (b mod 4)``. The tables are
 constants, for example ``CC[1] = 121094`` and ``SC[1] = 50159``.
 
-Coefficients
-------------
+Coefficient banks
+-----------------
 
-Every unit takes ``coeff``, a packed ``coeff_set_t [1:0]`` indexed by bank,
-which the register bank has already voted from its three copies. A unit
-selects the bank of the label it is working on, registers the fields it uses
-and multiplies with the register. A bank swap therefore changes the
-coefficients for exactly the labels that carry the new bank bit. The
-coefficient inputs come from the control domain and are static while their
-bank is selected, so the paths from them are not timed as single-cycle paths
-in the full image.
+Every unit holds its own coefficient words in an ``lfb_coeff_bank`` instance
+named ``coefficients``. The register bank keeps no copy, and it reaches the
+words over one request port per copy (Register path, section Coefficient
+requests).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``WORDS``
+     - Local words
+     - Bank taken at cycle
+   * - front end
+     - 1
+     - gain (16 bits)
+     - 2, from the front-end label
+   * - filter bank
+     - 18
+     - ``h[0..15]``, ``gate_first`` and ``gate_last`` (10 bits)
+     - 0, the voted read label
+   * - equalizer
+     - 16
+     - ``qr[0..7]``, ``qi[0..7]``
+     - 4
+   * - synthesizer
+     - 24
+     - ``p[0..23]``
+     - -1, ``equalizer_next_bank``
+
+Local word ``i`` of bank ``b`` is stored at ``b * WORDS + i`` in each of the
+three copies (``copy_a``, ``copy_b``, ``copy_c``, kept through synthesis),
+behind its own clock enable and with only the stored bits (parameter
+``WORD_BITS``). Only the power-on reset clears a word. Each copy selects the
+words of the bank that the unit gives, the three selections are voted next to
+the multipliers, and the vote passes two datapath registers, so the words
+arrive ``COEFF_LATENCY`` (2) cycles after the bank. Each unit gives the bank
+that many cycles ahead of the stage that used to select it, so every sample
+still meets the coefficients of its own label and no latency changed. A swap
+therefore changes the coefficients for exactly the labels that carry the new
+bank bit. An upset in the two output registers spoils one bunch for one turn.
+
+The sweep pointer is a ``tmr_counter`` with registered repair, counting
+through the ``2 * WORDS`` words, one per cycle. The cycles of one word in
+copy ``k`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Copy ``k``
+   * - 0
+     - its pointer names the word
+   * - 1
+     - its own word read into ``read``, the three pointers registered
+   * - 2
+     - the three copies' ``read`` registered in ``reads_seen``, pointer
+       agreement registered
+   * - 3
+     - the vote of ``reads_seen`` is written back if it differs from the
+       copy's own read, the three pointers agreed, the registered reset and
+       the hold are low, and no copy has taken a host write in the last 16
+       cycles
+
+Nothing of another copy passes a voter into a copy register in one cycle, so
+the repair meets the copy-and-repair rule at 100 MHz. Every copy has its own
+read, vote and write path. The 16-cycle pause covers copies that take a host
+write up to a few cycles apart, during which the vote of older reads can still
+be the old word. A pass takes ``2 * WORDS`` cycles, 0.48 us in the
+synthesizer.
+
+Each copy synchronizes its request toggle and its hold with two flops of its
+own and registers its bunch reset copy once more. A pending write is taken at
+once, masked to the stored bits, and a read waits until the copy's pointer
+reaches the word and answers with the copy's vote from cycle 3. Either way the
+copy then flips its acknowledge toggle, with the refused flag clear and, for a
+read, the data. While the registered reset or the hold is set, a pending
+request is answered refused and nothing is written. Every decision is made
+from registered signals, so a reset that arrives just before an edge cannot
+write part of a word.
+
+The paths from the coefficient copies into the first output register cross
+between bands, and the request payload comes from the control domain. Both
+are checked only in the full image.
 
 Resources
 ---------

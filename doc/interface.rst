@@ -134,14 +134,17 @@ the cached reply and executes nothing.
      - done
    * - 1
      - ``REFUSED``: read-only register, value out of range, write to the active
-       bank or while a swap is pending, arm with a stale count, or an operation
-       in an open
+       bank or while a swap is pending, arm with a stale count, an operation
+       in an open, a coefficient operation while the reference switch holds the
+       coefficient banks, or one still pending when the bunch domain resets
    * - 2
      - ``BAD_ADDRESS``
    * - 3
      - ``RAM_ERROR``: double error on a table read (the unit mutes)
    * - 4
-     - ``NOT_READY``: the domain behind the register is in reset
+     - ``NOT_READY``: the domain behind the register is in reset, or the
+       unit's coefficient port still waits for the answer to a request that a
+       reset abandoned
 
 Sessions and ordering
 ---------------------
@@ -234,7 +237,9 @@ Registers
    * - 0x000006
      - ``swap``
      - W
-     - any write requests a bank swap, refused while one is pending
+     - bit 0 names the bank that is to become active. A write naming the
+       active bank is done and changes nothing, and every write is refused
+       while a swap is pending
    * - 0x000007
      - ``coarse_trim``
      - RW
@@ -342,6 +347,12 @@ Where requests meet
        datapath read of that address
    * - swap request and table or coefficient writes
      - writes are refused from the swap request until the swap completes
+   * - repeated swap request
+     - the second names the bank that is already active and changes nothing,
+       or is refused while the first is still pending
+   * - coefficient operation and a reset of either domain
+     - the operation never executes after the reset. It is answered
+       ``REFUSED`` after a bunch reset and ``NOT_READY`` after a control reset
    * - two operations on one register in one datagram
      - executed in order
    * - request while the domain behind a register is in reset

@@ -287,8 +287,8 @@ Protection
    * - receive frame checkers, port pipelines, single-access handshakes
      - three copies, restarted by every frame or access, voted at the RAM
        ports
-   * - register bank (configuration, coefficients, session, counters,
-       operation in hand)
+   * - register bank (configuration, session, counters, write in hand,
+       coefficient request ports, operation in hand)
      - three copies, each next state from the vote of all three (50 MHz)
 
 The frame bytes themselves stay single. They are protected by the FCS on the
@@ -303,10 +303,18 @@ Register bank
 -------------
 
 The bank (``lfb_register_bank``) implements the registers of the interface
-specification (section Registers). Its configuration (coefficients, trims,
-scratch, session, session counter, refused count) is cleared only by
-``power_on_reset``, and ``control_reset`` clears only the operation in hand.
-Reset values are 0, except ``coarse_trim``, which starts at 2.
+specification (section Registers). It holds no coefficient word. Its
+configuration (trims, scratch, session, session counter, refused count), the
+write in hand and the coefficient request ports are cleared only by
+``power_on_reset``. Each copy's own control reset (``control_reset_copies``)
+clears only that copy's operation in hand. Reset values are 0, except
+``coarse_trim``, which starts at 2.
+
+Copy ``k`` of the bank takes its operations from copy ``k`` of the access
+port (``access_strobe_copies``, ``access_request_copies``) and answers on
+``access_done_copies[k]`` and ``access_response_copies[k]``. The register path
+has one access port so far, so ``lfb_top`` sends its strobe and request to all
+three copies and votes the three answers for it.
 
 .. list-table:: Refusals and other answers
    :header-rows: 1
@@ -322,13 +330,20 @@ Reset values are 0, except ``coarse_trim``, which starts at 2.
      - REFUSED, otherwise an arm strobe with the count
    * - ``swap`` while a swap is pending
      - REFUSED
+   * - ``swap`` naming the active bank
+     - DONE, nothing changes
    * - coefficient or table write to the active bank, or while a swap is
        pending, ``gate_first`` or ``gate_last`` above 999
      - REFUSED
+   * - coefficient write while ``coefficient_hold`` is set, coefficient
+       operation refused by two unit copies or pending when the bunch domain
+       resets
+     - REFUSED
    * - coefficient index above ``0x3a``, bucket above 999, any other address
      - BAD_ADDRESS
-   * - table access or ``arm``/``mute``/``swap`` while the bunch domain is in
-       reset
+   * - table or coefficient access or ``arm``/``mute``/``swap`` while the
+       bunch domain is in reset, coefficient access while the unit's port has
+       not answered an abandoned request
      - NOT_READY
    * - table read with a double error
      - RAM_ERROR
@@ -336,75 +351,77 @@ Reset values are 0, except ``coarse_trim``, which starts at 2.
 A coefficient write stores bits 17:0 (bits 15:0 for the front-end gain) and a
 read returns them sign-extended. A gain-table read is sign-extended from bit 15.
 
-Coefficient storage
-~~~~~~~~~~~~~~~~~~~
+Writes near a control reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both coefficient banks are 118 words (59 per bank, indices ``0x00`` to
-``0x3a``) of 18, 16 or 10 stored bits, held in three copies. A word takes new
-data only through its clock enable, so a stored bit costs no LUT. The bank
-votes every word of the three copies once, and the datapath reads only the
-voted words. The copies are repaired by a sweep rather than bit by bit: in
-every cycle one multiplexer, addressed by the voted select, picks one voted
-word, and every copy rewrites that word with it. The sweep visits the 118
-words in order, bank 0 first, so an upset in one copy is repaired within 118
-control cycles (2.36 us) plus one cycle for each read or write in between. A
-voted loop on every bit would instead cost a LUT per bit and copy and two
-wires per bit between the bands, about 12,500 wires across the device for the
-two banks.
+The control reset is asserted asynchronously. If it arrives a few nanoseconds
+before the edge that takes a write, the access crossing, the operation in hand
+and the timing status change under the take, so each copy can capture a
+different mix of the old and the new value, and the vote of three mixes can be
+a value that nobody wrote (a coarse trim of 1, for example). We therefore
+never let a protected register take a write at the edge that decides it.
 
-The voters and the sweep multiplexer hold no state, so an upset in one copy
-reaches neither the datapath nor the other copies. They sit outside the copies
-because a read multiplexer in every copy and a voter at every consumer left
-the wires around the bank overused (run record Full image, third routed run).
-Note that the swept word reaches all three copies over one path. An upset
-cannot corrupt it, because the path holds no state, but a glitch or a timing
-miss on it during the rewrite would put the same wrong word into every copy,
-so this path must meet the control clock with margin in the routed image.
+Every operation that changes state (a write of a trim, the fiducial bucket or
+the scratch word, an open or close, swap, arm, mute, and every table or
+coefficient operation) is first taken into the write in hand
+(``bank_commit_t``), armed at the next edge and committed at the edge after
+that. Each copy registers its own control reset at every edge
+(``reset_seen``), and each step happens in a copy only if that register is
+low. The reset lasts at least three cycles, so a take that it disturbed is
+dropped at the arm or the commit step. At the commit the copies write data
+that has been stable for two cycles, so a copy either writes the whole new
+value or keeps the old one, and the vote of the next cycle settles the copies
+on one of the two. The refused count and the session clear after an eth_tx
+reset use the same two steps with a one-bit flag.
 
-.. list-table:: Cycles of a coefficient operation
+.. list-table:: Cycles of an operation that changes state
    :header-rows: 1
 
    * - Cycle
-     - Write
-     - Read
-   * - taken
-     - checked against the refusal rules, then held as the write in hand
-     - the select is set to the read word, the sweep pointer holds
-   * - next
-     - armed if the registered control reset is low, the sweep goes on
-     - the read word is voted and swept as usual, and the vote is the answer
-   * - after
-     - the target word takes the data in all three copies if the registered
-       control reset is still low, the sweep pauses
-     - DONE with the data
-   * - then
-     - DONE
-     -
+     - Bank
+   * - take
+     - checked against the refusal rules. A refusal is answered at once,
+       otherwise the operation is held as the write in hand
+   * - arm
+     - armed if this copy's registered control reset is low
+   * - commit
+     - registers, session, strobes to the timing unit, table request or
+       coefficient request take effect if the registered reset is still low,
+       and the answer follows, except for table and coefficient operations,
+       which wait for their far side
 
-A read that follows a write therefore returns the new value. The datapath sees
-no change when an active word is swept, because every correct copy is
-rewritten with its own value and the datapath reads the voted words.
+Reads of the control and status registers change nothing and are answered in
+the cycle after the take, as before.
 
-The write in hand and the sweep (``coeff_write_t``: pending and armed flags, target,
-data, pointer and select) are held in three copies of their own, and each
-copy decodes its enables from its own vote of them, so one upset touches only
-that copy's words and is repaired from the other two. They are cleared only by
-the power-on reset. The control reset is asserted asynchronously, and if it
-cleared the select or the write in hand a few nanoseconds before a clock edge,
-an enable could open while the data still belonged to another word, and that
-word would be overwritten in all three copies, the active bank included. A
-write that has started therefore finishes through a control reset, and only
-its answer is lost. The power-on reset clears every word.
+Coefficient requests
+~~~~~~~~~~~~~~~~~~~~
 
-A reset asserted a few nanoseconds before the edge that takes a write is the
-remaining hazard. The take is decided from the access crossing, the operation
-state and the timing status, all of which the reset clears asynchronously, so
-the three copies can each capture a different mix of the old and the new write
-in hand, and their vote can name a word of the active bank. The write is
-therefore armed in the cycle after it is taken and committed in the cycle
-after that, each step only if the control reset registered at the previous
-edge was low. The control reset lasts at least two cycles, so a take that it
-disturbed is always dropped at one of the two steps.
+The coefficient words live in the units (Datapath, section Coefficient banks).
+An index from ``0x00`` to ``0x3a`` names a unit and its local word
+(``coeff_unit`` and ``coeff_word`` in ``lfb_regs_pkg``). At the commit each
+copy flips its request toggle for that unit and loads the held payload (write
+or read, bank, local word, bits 17:0 of the data). Copy ``k``'s port goes only
+to copy ``k`` of the unit, from copy ``k``'s own state, so a wrong payload in one
+copy can reach only one copy of the words, and the unit's sweep repairs it.
+
+Each bank copy passes the acknowledge toggle of every unit copy through a
+two-flop chain of its own, and the copies vote the chain outputs. The
+operation is answered when two of the three toggles equal the request toggle.
+The status and read data are the votes of the three unit copies, which set
+them before their toggle flips. A read is sign-extended from bit 17, from
+bit 15 for the front-end gain, and zero-extended for the gate words. The
+answer comes about 0.1 to 0.6 us after the take, depending on how far the
+unit's sweep pointer is from the word.
+
+A request is abandoned when the bunch domain resets while it is pending. The
+bank then answers REFUSED at once and keeps its toggle, and the unit copies,
+which answer refused without executing while their registered reset or hold is
+set, bring their toggles level with it. A control reset clears only the
+operation in hand, and the access crossing answers NOT_READY. Since
+``coefficient_hold`` is set while the control domain is in reset, the unit
+copies drop the request in the same way. Until two acknowledges are level with
+the request toggle again, a new coefficient operation on that unit gets
+NOT_READY.
 
 The arm compare in the bank uses the count that the timing unit last reported.
 The timing unit compares again in the bunch domain, so an arm that meets a new
@@ -417,9 +434,16 @@ then still shows the unit muted.
    * - Port
      - Domain
      - Contents
-   * - ``coeff``
+   * - ``coeff_request_copies[unit][copy]``
      - clk_control
-     - ``coeff_set_t [1:0]``, both banks, voted
+     - ``coeff_request_t``, toggle and held payload, from each copy's own
+       state
+   * - ``coeff_response_copies[unit][copy]``
+     - clk_bunch
+     - ``coeff_response_t``, acknowledge toggle, refused flag and read data
+   * - ``coefficient_hold_copies``
+     - clk_control
+     - from the reference switch, refuses coefficient writes
    * - ``timing_config_copies``
      - clk_control
      - ``timing_config_t [2:0]``
@@ -476,9 +500,10 @@ commit ``0f2f3a2``.
 
 Both are above the requirement's estimates (3,500 and 10,000 LUTs for units 8
 and 9). In the path each engine copy takes about 2,300 LUTs, of which 525 vote
-its state, and each of the twelve buffer port copies about 200. In the bank
-each copy takes about 2,830 LUTs, about 1,400 of them in the 118-word select
-multiplexer of the sweep.
+its state, and each of the twelve buffer port copies about 200. The bank
+figure is from before the coefficient words moved into the units. In the
+whole-image synthesis after the move each bank copy has 1,284 LUT4 and 381
+flip-flops.
 
 Resets
 ------
@@ -585,149 +610,3 @@ All 48 checks pass with the primitive models of ``sim/primitives``. In
 passes. ``make -f tests/eth/eth.mk test-eth-long`` runs the same testbench with
 both idle waits at 11 ms, longer than the specification's limit, and passes as
 well.
-
-Coefficient storage tests
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make test-regs`` builds ``tests/regs/tb_coefficient_storage.sv`` with
-Verilator and drives ``lfb_register_bank`` alone at its access port, with
-``clk_control`` at 50 MHz, ``clk_bunch`` at 100 MHz and the timing status
-copies set by the testbench. It keeps a model of all 118 words, and 0.5 ns
-after every control edge it compares every word of the three copies (read
-through hierarchical references), their vote and the voted port ``coeff`` with
-the model. Each case has a second check, named after it with ``_voted_port``,
-that fails if ``coeff`` ever differed from the model, so an upset placed in one
-copy must never show at the port. Each operation is issued in the
-answer cycle of the one before, which is the fastest pace the port takes.
-
-We name the cycles of an operation after the table above. The strobe cycle
-ends with the edge that takes the strobe. A write then has an arm cycle, a
-write cycle whose closing edge commits the word, and an answer cycle, so DONE
-comes in the third cycle after the strobe cycle. A read has a vote cycle and
-then its answer cycle, the second after the strobe cycle. A written word must
-keep its old value through the arm and write cycles and show the new value in
-all three copies from the edge that ends the write cycle. DONE must be seen in
-the answer cycle and in no other, with the read data for a read.
-
-Upsets are placed through hierarchical references into one copy
-(``copy_a``, ``copy_b`` or ``copy_c``) at a random moment inside a cycle: one
-bit of ``coeff_state``, or one bit of a field of ``write_state`` or
-``op_state``. After a coefficient flip only that word of that copy may differ
-from the model, and after a state flip any word of that copy may. The vote must
-never differ. A word that has gone wrong must be right again within 118 edges
-plus one edge for every coefficient read or write strobed in between,
-otherwise the check fails. The flip-flops start from random values
-(``+verilator+rand+reset+2``), and ``REGS_SEED`` chooses the seed (1 by
-default).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Case
-   * - ``power_on_clears_every_word``
-     - the random start state cleared by the power-on reset
-   * - ``write_read_every_word_bank0``, ``_bank1``
-     - every word of the inactive bank written with random data in random
-       order and read back, both banks in turn
-   * - ``stored_width_and_extension``
-     - bits 17:0, 15:0 and 9:0 stored, read sign-extended from bit 17 and
-       bit 15 and zero-extended for the gate words (999 and 512 included)
-   * - ``write_answer_in_third_cycle``, ``read_answer_in_second_cycle``,
-       ``written_word_changes_at_write_edge``
-     - DONE in the answer cycle of every coefficient write and read up to this
-       point, and the written word old through the arm and write cycles and
-       new from the edge that ends the write cycle, in the vote and in every
-       copy
-   * - ``write_leaves_other_words``
-     - all 118 words read back after each of 80 writes
-   * - ``write_to_active_bank_refused``, ``write_while_swap_pending_refused``,
-       ``write_from_swap_request_to_completion_refused``,
-       ``gate_above_999_refused``, ``index_above_3a_bad_address``
-     - REFUSED or BAD_ADDRESS, the word unchanged, ``refused_count`` raised
-       once per refusal and not for BAD_ADDRESS
-   * - ``status_copy_out_of_step_outvoted``
-     - one copy of ``active_bank`` or ``swap_pending`` outvoted
-   * - ``read_right_after_write``
-     - write, write, read sequences back to back on one or two words
-   * - ``sweep_repair_within_118_cycles``
-     - one bit of every word flipped in a random copy, then flipped again just
-       after the edge that repaired it, which is the slowest phase, with no
-       access until the repair
-   * - ``sweep_repair_during_traffic``
-     - 40 such slow-phase flips with random coefficient reads and writes,
-       other register reads and idle cycles until the repair
-   * - ``coefficient_upset_idle``
-     - 200 flips, each in the strobe cycle or the vote cycle of a read of the
-       flipped word, the read answering the voted value
-   * - ``coefficient_upset_<cycle>_cycle_<word>_word``
-     - one flip in the strobe, arm, write or answer cycle of a write, in
-       another word or in the written word, both words read back afterwards
-   * - ``operation_upset_<field>``
-     - ``pending``, ``armed``, ``target``, ``data``, ``pointer`` or ``select``
-       of ``write_state``, or ``waiting`` or ``respond`` of ``op_state``,
-       flipped in one copy in the strobe, arm, write or answer cycle of a
-       write, with one
-       DONE in the answer cycle, the written word right in all copies, no other
-       word changed and the copies of both states equal again afterwards
-   * - ``control_reset_idle_keeps_words``, ``control_reset_in_<cycle>_cycle``,
-       ``control_reset_first_cycle_read``
-     - a control reset of one to four cycles alone, idle or asserted in the
-       strobe, arm, write or answer cycle of a write or in the strobe cycle of
-       a read. A write reset in its strobe cycle is not taken, and one reset in
-       its arm cycle is dropped, with the word old in all copies and no
-       answer. A reset asserted in the write cycle is first registered by the
-       commit edge itself, so that write finishes and only its answer is lost,
-       as in the answer cycle. The first access after the release (a write of
-       another word or a read of the written one) is answered in its answer
-       cycle, and no late answer follows.
-   * - ``control_reset_before_taking_edge_never_commits``
-     - 24 control resets asserted 0.5 to 5 ns before the edge that would take a
-       write. Just after that edge a write in hand is placed into one, two or
-       three copies of ``write_state``, its target sometimes a word of the
-       active bank, as a take disturbed by the reset could leave it. In every
-       second pass ``reset_seen`` is cleared in some copies as well, so only
-       the commit step can drop the write, and the reset is held for two to
-       four edges. Otherwise it is held for one to three. No word may change in
-       any copy and no answer may come.
-   * - ``write_during_control_reset_not_taken``
-     - writes to both banks and reads strobed while the control reset is held,
-       with no answer, no word changed and ``refused_count`` unchanged
-   * - ``bunch_reset_keeps_coefficients``, ``eth_tx_reset_keeps_coefficients``,
-       ``power_on_reset_mid_write_clears_every_word``
-     - the other resets alone, and a power-on reset in the write cycle, when
-       the write is armed
-
-All 87 checks pass on seeds 1, 2, 3, 11 and 12345. A copy of the bank whose
-``coeff`` port carried copy A's words instead of the vote failed 11 of the
-port checks (every sweep-repair and coefficient-upset case) and none of the
-other checks. With no access in between,
-the slowest repair took 118 cycles, which is the bound, and under traffic no
-repair took more than 118 cycles beyond one per access (up to 56 accesses in
-one repair).
-
-We also ran the testbench on copies of the RTL with one fault each, on seed 1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Fault in the copy
-     - Failing checks
-   * - commit without the registered reset (``committing`` is ``armed``)
-     - 2: ``control_reset_in_arm_cycle`` and
-       ``control_reset_before_taking_edge_never_commits``, the latter with a
-       word of the active bank overwritten in all three copies
-   * - arm without the registered reset
-     - 1: ``control_reset_before_taking_edge_never_commits``
-   * - sweep write-back disabled
-     - 20, starting with ``sweep_repair_within_118_cycles``
-   * - swept word written one index higher
-     - 38, starting with ``write_read_every_word_bank1``
-   * - no control reset in the acceptance
-     - 1: ``write_during_control_reset_not_taken``
-
-Note that the arm step alone decides a write only when the reset is seen at
-the taking edge and gone by the next one, which is shorter than the two cycles
-that the control reset lasts in the design. The one-edge passes of
-``control_reset_before_taking_edge_never_commits`` are kept for that case, and
-they are what catches the second fault.

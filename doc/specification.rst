@@ -842,9 +842,10 @@ turn.
 
 A local sweep repairs the copies. One pointer in three copies (a
 copy-and-repair counter) steps through both banks, one word per cycle. Each
-copy registers its own word at its own pointer, each copy votes the three
-registered words into a register of its own, and two cycles after the read a
-copy rewrites its word with its vote if the two differ. A copy rewrites only
+copy registers its own word at its own pointer, each copy registers the three
+read words in a register of its own and votes them there, and two cycles after
+the read a copy rewrites its word with that vote if it differs from the copy's
+own read. A copy rewrites only
 when the three pointers agree, its own registered reset is low, its hold is
 low, and no copy has taken a host write in the last 16 cycles. Every copy has
 its own read, vote and write path, so no single path can write one wrong word
@@ -864,12 +865,17 @@ refused and writes nothing.
 On the control side each register bank copy synchronizes the three
 acknowledge toggles with a two-flop chain each. The operation completes when at
 least two acknowledges have arrived, and its status and read data are the vote
-of the three. A reset of either domain clears the toggles on both sides, so a
-request pending at that moment never executes later, and the operation is
-answered ``REFUSED``. A coefficient operation that arrives while the bunch
-domain is in reset is answered ``NOT_READY``. Writes and sweep write-backs are
+of the three. While its registered reset or its hold is set, a unit copy
+answers a pending request refused at once and executes nothing, and the hold is
+set while the control domain is in reset. A request pending at a reset of
+either domain therefore never executes later. After a bunch reset the operation
+is answered ``REFUSED``, and after a control reset the access crossing answers
+it ``NOT_READY``. A coefficient operation that arrives while the bunch domain
+is in reset, or while the unit's port still waits for the answer to an
+abandoned request, is answered ``NOT_READY``. Writes and sweep write-backs are
 held off from the first quiet cycle before a reference switch until the RF PLL
-has locked again (``coefficient_hold`` from the reference switch, one
+has locked again and the switch is back in its steady state, so the hold lasts
+the whole time on the LO (``coefficient_hold`` from the reference switch, one
 synchronizer per copy into the bunch domain), and a coefficient write in that
 time is answered ``REFUSED``. A write to the active bank, or to either bank
 while a swap is pending, is refused in the control domain as before.

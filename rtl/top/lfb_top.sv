@@ -104,7 +104,7 @@ module lfb_top
     logic [2:0]                           host_mute_request_copies;
     lfb_timing_pkg::timing_status_t [2:0] timing_status_copies;
     logic [2:0]                           coefficient_hold_copies;
-    coeff_request_t [COEFF_UNITS-1:0][2:0]  coeff_request_copies;
+    coeff_request_t [COEFF_UNITS-1:0][2:0] coeff_request_copies;
     coeff_response_t [COEFF_UNITS-1:0][2:0] coeff_response_copies;
     logic                                 table_request_strobe;
     table_request_t                       table_request;
