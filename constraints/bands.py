@@ -40,11 +40,13 @@ BANDS, GUARDS = layout()
 #
 # Each group of copies sits next to its own I/O or hard blocks. The control
 # domain (register path, register bank, event counters) takes group 2 at the
-# bottom beside the RGMII pins of bank 4, and that group holds no DSP row.
-# Group 0 at the top, beside the SDRAM pins of banks 0 and 1, is kept for the
-# SDRAM controller. The bunch-domain units take group 1 in the middle of the
-# datapath rows, and a unit that reads multipliers, block RAMs or pins of its
-# own is fenced into their columns as well.
+# bottom beside the RGMII pins of bank 4, and that group holds no DSP row. The
+# bunch-domain units take group 1 in the middle of the datapath rows, except
+# the equalizer and the synthesizer, whose coefficient copies would fill that
+# group to about 70 %. They take group 0 at the top, whose columns 0 to 24
+# beside bank 0 are kept for the SDRAM controller. A unit that reads
+# multipliers, block RAMs or pins of its own is fenced into their columns as
+# well.
 GROUP_OF_UNIT = {
     "register_path": 2,
     "register_bank": 2,
@@ -53,18 +55,21 @@ GROUP_OF_UNIT = {
     "bunch_corrected_count": 2,
     "rx_corrected_count": 2,
     "tx_corrected_count": 2,
+    "equalizer": 0,
+    "synthesizer": 0,
 }
 DEFAULT_GROUP = 1
 
 # Columns of a unit's copies, first component of the cell name. The datapath
-# units follow their multipliers (DATAPATH_COLUMNS below), the ADC capture sits
-# beside the left banks and the DAC end beside the right ones.
+# units sit over their multipliers (DATAPATH_COLUMNS below), a few columns
+# wider so that no fence is over about half full, the ADC capture beside the
+# left banks and the DAC end beside the right ones.
 COLUMNS_OF_UNIT = {
-    "adc_capture": (0, 41),
-    "front_end": (0, 41),
-    "filter_bank": (0, 41),
-    "equalizer": (30, 60),
-    "synthesizer": (61, 126),
+    "adc_capture": (0, 55),
+    "front_end": (0, 55),
+    "filter_bank": (0, 55),
+    "equalizer": (25, 66),
+    "synthesizer": (67, 126),
     "dac": (85, 126),
 }
 
@@ -222,6 +227,17 @@ if "ctx" in globals():
     for region, count in flip_flops.items():
         stripe = "_".join(region.split("_")[:3])
         stripe_flip_flops[stripe] = stripe_flip_flops.get(stripe, 0) + count
+
+    # a stripe that holds only column fences is counted as a whole too
+    for stripe in stripe_flip_flops:
+        if stripe not in rectangles:
+            letter, group = stripe.split("_")[1], int(stripe.split("_")[2])
+            first, last = BANDS[letter][group]
+            rectangles[stripe] = (FIRST_COLUMN, first, LAST_COLUMN, last)
+            sites[stripe] = 0
+            for bel in ctx.getBels():
+                if ctx.getBelType(bel) == "TRELLIS_FF" and first <= ctx.getBelLocation(bel).y <= last:
+                    sites[stripe] += 1
 
     print("bands: protected flip-flops %d" % sum(flip_flops.values()))
     for region, (x0, y0, x1, y1) in sorted(rectangles.items()):

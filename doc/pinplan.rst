@@ -135,12 +135,13 @@ from ``STRIPE`` (8) and ``GUARD`` (2) and assigns the groups.
      - 2 to 9
      - 12 to 19
      - 22 to 29
-     - kept for the SDRAM controller, beside banks 0 and 1
+     - equalizer and synthesizer, columns 0 to 24 kept for the SDRAM
+       controller beside bank 0
    * - 1
      - 32 to 39
      - 42 to 49
      - 52 to 59
-     - bunch-domain units, over the datapath's multipliers and block RAMs
+     - every other bunch-domain unit
    * - 2
      - 62 to 69
      - 72 to 79
@@ -165,10 +166,14 @@ is one rectangle.
 Each group of copies sits next to its own I/O or hard blocks. The control
 domain (register path, register bank and event counters) takes group 2 at the
 bottom, beside the RGMII pins of bank 4, and that group holds no DSP row. The
-rows of group 0 at the top are kept for the SDRAM controller beside banks 0
-and 1. The bunch-domain units take group 1, and a unit that owns multipliers,
-block RAMs or pins is also fenced into their columns inside its stripe, so its
-coefficient copies sit over its own multipliers.
+bunch-domain units take group 1 in the middle of the datapath rows. With the
+coefficient copies in their units, that group alone would be filled to about
+70 %, so the equalizer and the synthesizer take group 0 at the top, which
+reaches the DSP row 10 as group 1 reaches rows 34 and 58. Columns 0 to 24 of
+group 0, beside bank 0, are kept for the SDRAM controller. A unit that owns
+multipliers, block RAMs or pins is also fenced into their columns inside its
+stripe, a few columns wider than its multipliers where its copies need the
+room.
 
 .. list-table:: Column fences inside a stripe
    :header-rows: 1
@@ -176,11 +181,11 @@ coefficient copies sit over its own multipliers.
    * - Unit
      - Columns
    * - ADC capture, front end, filter bank
-     - 0 to 41
+     - 0 to 55
    * - equalizer
-     - 30 to 60
+     - 25 to 66
    * - synthesizer
-     - 61 to 126
+     - 67 to 126
    * - DAC end
      - 85 to 126
 
