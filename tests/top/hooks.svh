@@ -118,3 +118,68 @@
       default:   wait (dut.eth_rx_reset === level);
     endcase
   endtask
+
+  task automatic hook_control_edge();
+    @(posedge dut.clk_control);
+  endtask
+
+  task automatic hook_control_falling_edge();
+    @(negedge dut.clk_control);
+  endtask
+
+  // LO PLL lock as the domain resets see it
+  task automatic hook_force_lo_unlock(input bit level);
+    if (level) force dut.clocks.lo_pll_lock = 1'b0;
+    else release dut.clocks.lo_pll_lock;
+  endtask
+
+  // One copy's registered reset of a domain, forced without touching the
+  // other two copies or the reset request.
+  task automatic hook_force_reset_copy(input string domain, input int copy, input bit level,
+                                       output bit known);
+    known = domain == "bunch";
+    if (!known) return;
+    case (copy)
+      0: if (level) force dut.clocks.bunch_reset_sync.copy_a.reset = 1'b1;
+         else release dut.clocks.bunch_reset_sync.copy_a.reset;
+      1: if (level) force dut.clocks.bunch_reset_sync.copy_b.reset = 1'b1;
+         else release dut.clocks.bunch_reset_sync.copy_b.reset;
+      default: if (level) force dut.clocks.bunch_reset_sync.copy_c.reset = 1'b1;
+               else release dut.clocks.bunch_reset_sync.copy_c.reset;
+    endcase
+  endtask
+
+  // A coefficient write reaching the storage of its word at the coming
+  // control edge. Sampled between edges.
+  function automatic bit hook_coefficient_write_arrival();
+    return dut.access_strobe && dut.access_request.kind == lfb_eth_pkg::ACCESS_WRITE
+        && dut.access_request.address >= 24'h100 && dut.access_request.address < 24'h300;
+  endfunction
+
+  // The three copies of a configuration register, formatted as a register
+  // read returns them. Table words are single and have no copies.
+  function automatic bit hook_config_copies(input logic [31:0] address, output logic [31:0] values[3]);
+    for (int copy = 0; copy < 3; copy++) begin
+      case (address)
+        32'h7: values[copy] = 32'(dut.register_bank.config_copies[copy].timing.coarse_trim);
+        32'h8: values[copy] = 32'(dut.register_bank.config_copies[copy].timing.fine_trim);
+        32'h9: values[copy] = 32'(dut.register_bank.config_copies[copy].timing.fiducial_bucket);
+        32'hf: values[copy] = dut.register_bank.config_copies[copy].scratch;
+        default: begin
+          logic [17:0] word;
+          int bank = address[9] ? 1 : 0;
+          int index = int'(address[7:0]);
+          if (address < 32'h100 || address >= 32'h300 || index > 8'h3a) return 0;
+          word = dut.register_bank.coeff_copies[copy][bank][index];
+          if (index < 8'h38) values[copy] = 32'(signed'(word));
+          else if (index == 8'h38) values[copy] = 32'(signed'(word[15:0]));
+          else values[copy] = 32'(word[9:0]);
+        end
+      endcase
+    end
+    return 1;
+  endfunction
+
+  task automatic hook_wait_rf_pll_lock(input bit level);
+    wait (dut.rf_pll_lock === level);
+  endtask

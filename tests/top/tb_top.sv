@@ -133,6 +133,7 @@ module tb_top;
   bit          udp_checksum = 1;
   real         reply_timeout_us = 200.0;
   reply_t      last_reply;
+  bytes_t      last_frame;
   bytes_t      stored_frame[string];
 
   function automatic string status_name(input int status);
@@ -191,6 +192,7 @@ module tb_top;
     string  problem;
     receive_frame(frame, got, reply_timeout_us);
     if (!got) return;
+    last_frame = frame;
     problem = parse_reply(frame, reply);
     if (problem != "") begin
       fail($sformatf("bad reply frame: %s", problem));
@@ -550,7 +552,8 @@ module tb_top;
         end
       end
     join_none
-    operations.push_back(write_op(32'h6, 0));
+    // a swap names the bank it selects
+    operations.push_back(write_op(32'h6, 32'(1 - bank_before)));
     transact(operations, reply, got);
     replied_bucket = beam.adc_bucket;
     if (!got) return;
@@ -766,6 +769,335 @@ module tb_top;
         check(value_after == value_before, "write reported not done but stored");
       end
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // register path and protected state
+
+  // operations that reached the register bank's port
+  int port_operations = 0;
+  int port_operations_mark = 0;
+
+  initial forever begin
+    hook_control_falling_edge();
+    if (hook_port_strobe("control")) port_operations++;
+  end
+
+  function automatic bit same_bytes(input bytes_t first, input bytes_t second);
+    if (first.size() != second.size()) return 0;
+    foreach (first[i]) if (first[i] != second[i]) return 0;
+    return 1;
+  endfunction
+
+  // Statuses written as letters with run lengths: d12rd3 is twelve done, one
+  // refused and three done (b bad address, e RAM error, n not ready).
+  function automatic bit expand_statuses(input string text, output int statuses[$]);
+    int i = 0;
+    statuses = {};
+    while (i < text.len()) begin
+      int status;
+      int run = 0;
+      case (text[i])
+        "d": status = 0;
+        "r": status = 1;
+        "b": status = 2;
+        "e": status = 3;
+        "n": status = 4;
+        default: return 0;
+      endcase
+      i++;
+      while (i < text.len() && text[i] >= "0" && text[i] <= "9") begin
+        run = 10 * run + int'(text[i] - "0");
+        i++;
+      end
+      if (run == 0) run = 1;
+      repeat (run) statuses.push_back(status);
+    end
+    return 1;
+  endfunction
+
+  bytes_t kept_frame[string];
+
+  // Next frame from the unit, if any, logged without a verdict. With NAME
+  // given, a frame that comes must be a byte copy of the kept one.
+  task automatic drain_reply(input real timeout_us, input string name);
+    bytes_t frame;
+    reply_t reply;
+    bit got;
+    string problem;
+    receive_frame(frame, got, timeout_us);
+    if (!got) begin
+      note($sformatf("no frame from the unit within %0.1f us", timeout_us));
+      return;
+    end
+    problem = parse_reply(frame, reply);
+    if (problem != "") note($sformatf("frame from the unit that is no reply: %s", problem));
+    else note($sformatf("reply to sequence %0d, result %0d, %0d operations",
+                        reply.sequence_number, reply.result, reply.operations.size()));
+    if (name != "")
+      check(kept_frame.exists(name) && same_bytes(frame, kept_frame[name]),
+            $sformatf("the frame that came is not a copy of reply %s", name));
+  endtask
+
+  // Words of the last coefficient_unlock, with the value that its reply
+  // implies for each and the value that it rules out.
+  logic [31:0] unlock_address[$];
+  logic [31:0] unlock_expected[$];
+  logic [31:0] unlock_excluded[$];
+
+  function automatic real distance(input real first, input real second);
+    return first > second ? first - second : second - first;
+  endfunction
+
+  // RF edges fall on the bucket timebase
+  function automatic real rf_edge_at_or_before(input real time_ns);
+    return START_NS + 10.0 * $floor((time_ns - START_NS) / 10.0);
+  endfunction
+
+  // The PLL model drops LOCK 25 ns (2.5 reference periods) after the last
+  // reference edge, at its next VCO tick. We stop the RF right after the edge
+  // that puts the unlock in the 10 ns before the wanted time.
+  localparam real UNLOCK_AFTER_LAST_EDGE_NS = 26.0;
+
+  task automatic coefficient_unlock(input int bank, input int first, input int count, input real offset_ns);
+    operation_t reads[$];
+    operation_t writes[$];
+    reply_t     reply;
+    bit         got;
+    bytes_t     frame;
+    real        arrivals[$];
+    real        unlock_ns = -1.0;
+    real        predicted_ns, stop_ns;
+    int         target = count / 2;
+    int         done = 0, refused = 0, not_ready = 0;
+    string      undone = "";
+
+    unlock_address = {};
+    unlock_expected = {};
+    unlock_excluded = {};
+    if (first + count > 'h38 || count < 4) begin
+      fail("coefficient_unlock covers the 18-bit words 0x00 to 0x37 and at least four of them");
+      return;
+    end
+
+    for (int i = 0; i < count; i++) reads.push_back(read_op(32'h100 + 32'h100 * bank + first + i));
+    transact(reads, reply, got);
+    if (!got) return;
+    foreach (reads[i]) begin
+      if (reply.operations[i].status != 0 || reply.operations[i].data.size() != 1) begin
+        fail($sformatf("read of %h before the unlock failed", reads[i].address));
+        return;
+      end
+      // Low bits flipped and the sign kept, so a mix of old and new bits
+      // matches neither value.
+      writes.push_back(write_op(reads[i].address, reply.operations[i].data[0] ^ 32'h155));
+    end
+
+    sequence_number++;
+    fork
+      send_request(0, session, sequence_number, 0, writes, frame);
+      forever begin
+        hook_control_falling_edge();
+        if (hook_coefficient_write_arrival()) begin
+          hook_control_edge();
+          arrivals.push_back($realtime);
+        end
+      end
+      begin
+        hook_wait_rf_pll_lock(1'b0);
+        unlock_ns = $realtime;
+      end
+    join_none
+
+    // RF stop timed from the spacing of the two arrivals before the target
+    begin
+      real limit = $realtime + 200_000.0;
+      while (arrivals.size() < target && $realtime < limit) hook_control_edge();
+    end
+    if (arrivals.size() < target) begin
+      disable fork;
+      fail($sformatf("only %0d coefficient writes arrived", arrivals.size()));
+      return;
+    end
+    predicted_ns = arrivals[target - 1] + (arrivals[target - 1] - arrivals[target - 2]);
+    stop_ns = rf_edge_at_or_before(predicted_ns + offset_ns - UNLOCK_AFTER_LAST_EDGE_NS) + 1.0;
+    wait_until(stop_ns);
+    beam.rf_running = 0;
+    note($sformatf("RF stopped for an unlock %0.1f ns from the predicted arrival of write %0d", offset_ns,
+                   target));
+
+    receive_reply(reply, got);
+    disable fork;
+    if (!got) begin
+      fail($sformatf("no reply to the coefficient writes of sequence %0d", sequence_number));
+      return;
+    end
+    check(reply.operations.size() == count, "reply to the coefficient writes is short");
+
+    // where the unlock fell among the arrivals
+    check(unlock_ns > 0.0, "the RF PLL did not unlock");
+    if (unlock_ns > 0.0) begin
+      int nearest = -1;
+      foreach (arrivals[i])
+        if (nearest < 0 || distance(arrivals[i], unlock_ns) < distance(arrivals[nearest], unlock_ns)) nearest = i;
+      check(nearest >= 0 && arrivals[0] < unlock_ns, "no coefficient write arrived before the unlock");
+      if (nearest >= 0) begin
+        string side = "after";
+        if (unlock_ns < arrivals[nearest]) side = "before";
+        note($sformatf("RF PLL unlocked %0.1f ns %s the arrival of write %0d (%0d of %0d writes arrived)",
+                       distance(unlock_ns, arrivals[nearest]), side, nearest, arrivals.size(), count));
+      end
+    end
+
+    foreach (writes[i]) begin
+      int status;
+      if (i >= reply.operations.size()) break;
+      status = reply.operations[i].status;
+      check(status inside {0, 1, 4}, $sformatf("write %h across the unlock: %s", writes[i].address,
+                                              status_name(status)));
+      unlock_address.push_back(writes[i].address);
+      if (status == 0) begin
+        done++;
+        unlock_expected.push_back(writes[i].data);
+        unlock_excluded.push_back(writes[i].data ^ 32'h155);
+        check(lfb_model_write(model, writes[i].address, writes[i].data) == 0,
+              $sformatf("model refused write %h", writes[i].address));
+      end else begin
+        if (status == 1) refused++;
+        else not_ready++;
+        undone = {undone, $sformatf(" %0d", i)};
+        unlock_expected.push_back(writes[i].data ^ 32'h155);
+        unlock_excluded.push_back(writes[i].data);
+      end
+    end
+    note($sformatf("coefficient writes across the unlock: %0d done, %0d refused, %0d not ready%s",
+                   done, refused, not_ready, undone == "" ? "" : {" (writes", undone, ")"}));
+  endtask
+
+  // read back after the relock, each word as its reply reported it
+  task automatic expect_coefficients();
+    operation_t reads[$];
+    reply_t reply;
+    bit got;
+    if (unlock_address.size() == 0) begin
+      fail("no coefficient_unlock to check");
+      return;
+    end
+    foreach (unlock_address[i]) reads.push_back(read_op(unlock_address[i]));
+    transact(reads, reply, got);
+    if (!got) return;
+    foreach (reads[i]) begin
+      logic [31:0] value;
+      if (i >= reply.operations.size() || reply.operations[i].status != 0
+          || reply.operations[i].data.size() != 1) begin
+        fail($sformatf("read back of %h failed", reads[i].address));
+        continue;
+      end
+      value = reply.operations[i].data[0];
+      if (value == unlock_excluded[i])
+        fail($sformatf("word %h reads %h, which its reply ruled out", reads[i].address, value));
+      else
+        check(value == unlock_expected[i], $sformatf("word %h reads %h, a mix of %h and %h", reads[i].address,
+                                                   value, unlock_expected[i], unlock_excluded[i]));
+    end
+  endtask
+
+  // Writes of one configuration register, each met by a forced LO PLL
+  // unlock, which resets the control and eth_tx domains. The unlock is
+  // placed a set time before the control edge that takes the write or one
+  // of the three edges after it. Each write changes the register, taking
+  // whichever of the two values it does not hold.
+  localparam real NEAR_RESET_HOLD_NS = 2000.0;
+  real near_reset_before_ns[2] = '{0.5, 3.0};
+
+  task automatic writes_near_reset(input logic [31:0] address, input logic [31:0] first_value,
+                                   input logic [31:0] second_value);
+    int taken = 0, kept = 0;
+    for (int cycle = 0; cycle < 4; cycle++)
+      foreach (near_reset_before_ns[k]) begin
+        bit taken_now;
+        write_near_reset(address, first_value, second_value, cycle, near_reset_before_ns[k], taken_now);
+        if (taken_now) taken++;
+        else kept++;
+      end
+    note($sformatf("register %h: %0d writes taken and %0d not taken across a control reset", address,
+                   taken, kept));
+  endtask
+
+  task automatic write_near_reset(input logic [31:0] address, input logic [31:0] first_value,
+                                  input logic [31:0] second_value, input int cycle, input real before_ns,
+                                  output bit taken);
+    operation_t operations[$];
+    bytes_t frame;
+    logic [31:0] value_before, data, reads[3], copies[3];
+    int status;
+    real period_ns, strobe_ns, unlock_ns;
+    taken = 0;
+
+    // a table write needs the bunch domain, which the last reset may have restarted
+    wait_status_bit(10, 0, 30.0, "bunch domain out of reset");
+    register_read(address, value_before, status);
+    check(status == 0, $sformatf("read %h before the reset gave %s", address, status_name(status)));
+    data = value_before == first_value ? second_value : first_value;
+
+    hook_control_edge();
+    period_ns = $realtime;
+    hook_control_edge();
+    period_ns = $realtime - period_ns;
+
+    operations.push_back(write_op(address, data));
+    sequence_number++;
+    fork
+      send_request(0, session, sequence_number, 0, operations, frame);
+    join_none
+    hook_wait_port_strobe("control");
+    strobe_ns = $realtime;
+    unlock_ns = strobe_ns + real'(1 + cycle) * period_ns - before_ns;
+    wait_until(unlock_ns);
+    hook_force_lo_unlock(1);
+    #(NEAR_RESET_HOLD_NS);
+    hook_force_lo_unlock(0);
+    hook_wait_reset("control", 1'b0);
+    hook_wait_reset("eth_tx", 1'b0);
+    #2000.0;
+    while (phy.received.size() != 0) void'(phy.received.pop_front());
+
+    // the eth_tx reset ended the session
+    host_open(nonce + 1);
+    for (int i = 0; i < 3; i++) begin
+      register_read(address, reads[i], status);
+      check(status == 0, $sformatf("read %h after the reset gave %s", address, status_name(status)));
+    end
+    check(reads[0] == reads[1] && reads[1] == reads[2],
+          $sformatf("register %h reads %h, %h, %h", address, reads[0], reads[1], reads[2]));
+    check(reads[0] == value_before || reads[0] == data,
+          $sformatf("register %h reads %h, neither the old %h nor the written %h", address, reads[0],
+                    value_before, data));
+    if (hook_config_copies(address, copies))
+      check(copies[0] == reads[0] && copies[1] == reads[0] && copies[2] == reads[0],
+            $sformatf("register %h copies %h, %h, %h, read %h", address, copies[0], copies[1], copies[2],
+                      reads[0]));
+    taken = reads[0] == data;
+    if (taken && mirror_writes && model_handles(address))
+      void'(lfb_model_write(model, address, data));
+    note($sformatf("write %h = %h, LO unlock %0.1f ns before edge %0d after the strobe: %s", address, data,
+                   before_ns, cycle + 1, taken ? "taken" : "not taken"));
+  endtask
+
+  // one copy's registered reset raised across CYCLES bunch edges
+  task automatic reset_copy_pulse(input string domain, input int copy, input int cycles, input real after_us);
+    bit known;
+    #(after_us * 1000.0);
+    hook_bunch_falling_edge();
+    hook_force_reset_copy(domain, copy, 1, known);
+    if (!known) begin
+      fail($sformatf("no reset copy hook for domain %s", domain));
+      return;
+    end
+    repeat (cycles) hook_bunch_edge();
+    hook_bunch_falling_edge();
+    hook_force_reset_copy(domain, copy, 0, known);
+    note($sformatf("%s reset of copy %0d raised for %0d cycles", domain, copy, cycles));
   endtask
 
   // ------------------------------------------------------------------
@@ -1029,6 +1361,23 @@ module tb_top;
                               ? status_name(pending_reply.operations[operation].status) : "missing"));
               index++;
             end
+            "statuses": begin
+              int expected[$];
+              if (!expand_statuses(words[index + 1], expected)) begin
+                fail($sformatf("line %0d: bad status list %s", line_number, words[index + 1]));
+              end else begin
+                check(expected.size() == pending_reply.operations.size(),
+                      $sformatf("line %0d: %0d operations in the reply, %0d in the list", line_number,
+                                pending_reply.operations.size(), expected.size()));
+                foreach (expected[i])
+                  if (i < pending_reply.operations.size())
+                    check(pending_reply.operations[i].status == expected[i],
+                          $sformatf("line %0d: operation %0d status %s, expected %s", line_number, i,
+                                    status_name(pending_reply.operations[i].status), status_name(expected[i])));
+              end
+            end
+            "same_frame": check(kept_frame.exists(words[index + 1]) && same_bytes(last_frame, kept_frame[words[index + 1]]),
+                                $sformatf("line %0d: reply is not a byte copy of %s", line_number, words[index + 1]));
             "data_rel": begin
               // data_rel OPERATION NAME DELTA: data equals a kept value plus DELTA
               int operation = int'(number(words[index + 1]));
@@ -1090,6 +1439,56 @@ module tb_top;
       end
       "latency": measure_latency(real_number(words[1]));
       "model_write": void'(lfb_model_write(model, 32'(number(words[1])), 32'(number(words[2]))));
+      "rx_clock": begin
+        phy.clock_running = words[1] == "start";
+        note($sformatf("PHY receive clock %s, %0d operations have reached the register bank", words[1],
+                       port_operations - port_operations_mark));
+      end
+      "expect_reset": check(hook_domain_reset(words[1]) == (number(words[2]) != 0),
+                            $sformatf("line %0d: %s reset is %0b", line_number, words[1],
+                                      hook_domain_reset(words[1])));
+      "recover": begin
+        // the request is repeated once when its reply does not come
+        real limit = $realtime + reply_timeout_us * 1000.0;
+        while (phy.received.size() == 0 && $realtime < limit) #100.0;
+        if (phy.received.size() == 0) begin
+          note($sformatf("no reply to %s, repeated", words[1]));
+          if (!stored_frame.exists(words[1])) fail($sformatf("line %0d: no frame %s", line_number, words[1]));
+          else phy.send(stored_frame[words[1]]);
+        end
+      end
+      "drain_reply": drain_reply(real_number(words[1]), arguments >= 2 ? words[2] : "");
+      "keep_frame": kept_frame[words[1]] = last_frame;
+      "count_operations": port_operations_mark = port_operations;
+      "wait_operations": begin
+        real limit = $realtime + reply_timeout_us * 1000.0;
+        while (port_operations - port_operations_mark < int'(number(words[1])) && $realtime < limit)
+          hook_control_edge();
+        check(port_operations - port_operations_mark >= int'(number(words[1])),
+              $sformatf("line %0d: only %0d operations reached the register bank", line_number,
+                        port_operations - port_operations_mark));
+      end
+      "expect_operations": begin
+        int counted = port_operations - port_operations_mark;
+        check(counted == int'(number(words[1])),
+              $sformatf("line %0d: %0d operations reached the register bank, expected %s", line_number,
+                        counted, words[1]));
+        note($sformatf("%0d operations reached the register bank", counted));
+      end
+      "coefficient_unlock": coefficient_unlock(int'(number(words[1])), int'(number(words[2])),
+                                               int'(number(words[3])), real_number(words[4]));
+      "expect_coefficients": expect_coefficients();
+      "writes_near_reset": writes_near_reset(32'(number(words[1])), 32'(number(words[2])),
+                                             32'(number(words[3])));
+      "reset_copy_pulse": begin
+        string domain = words[1];
+        int copy = int'(number(words[2]));
+        int cycles = int'(number(words[3]));
+        real after_us = real_number(words[4]);
+        fork
+          reset_copy_pulse(domain, copy, cycles, after_us);
+        join_none
+      end
       "reset": reset_domain(words[1], real_number(words[2]), words.size() > 3 ? words[3] : "",
                             words.size() > 4 ? words[4] : "");
       "double_error": begin

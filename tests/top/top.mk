@@ -17,6 +17,7 @@ TOP_LONG_CASES := $(sort $(wildcard tests/cases/top/long/*.case))
 TOP_CASE_LIMIT ?= 240
 TOP_LONG_LIMIT ?= 14400
 TOP_JOBS       ?= $(shell nproc 2>/dev/null || echo 4)
+TOP_BUILD_JOBS ?= 8
 
 .PHONY: test-top test-top-long top-tb
 
@@ -26,7 +27,7 @@ $(TOP_TB_OUT)/Vtb_top: $(TOP_TB_SOURCES) $(TOP_TB_HOOKS)/hooks.svh $(TOP_TB_DUT)
                        sim/model/lfb_model_dpi.sv model/lfb_model.h tests/top/top.mk
 	mkdir -p $(TOP_TB_OUT)
 	verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
-	  --build-jobs 8 --top-module tb_top -Mdir $(TOP_TB_OUT) -I$(TOP_TB_HOOKS) \
+	  --build-jobs $(TOP_BUILD_JOBS) --top-module tb_top -Mdir $(TOP_TB_OUT) -I$(TOP_TB_HOOKS) \
 	  -CFLAGS "-std=c++17 -O2" \
 	  -CFLAGS "-DLFB_DPI_HEADER='\"Vtb_top__Dpi.h\"' -I$(CURDIR)/model" \
 	  sim/model/lfb_model_dpi.sv $(TOP_TB_DUT) $(TOP_TB_SOURCES) \
