@@ -24,7 +24,8 @@ make test-top-long     # release cases, tests/cases/top/long/*.case
 build/top_tb/obj/Vtb_top +case=tests/cases/top/basic.case
 ```
 
-Each make target builds the testbench in `build/top_tb/obj` and runs the
+Each make target builds the testbench in `build/top_tb/obj` with
+`TOP_BUILD_JOBS` Verilator build jobs (8 by default) and runs the
 cases as separate processes, `TOP_JOBS` at a time (the number of CPUs by
 default), each under a wall-clock limit (`TOP_CASE_LIMIT`, 240 s, and
 `TOP_LONG_LIMIT`, 14,400 s). The logs go to `build/top_tb/runs`, and the
@@ -41,8 +42,9 @@ read.
 The simulation runs at about 100 us of simulated time per wall second. A
 table write through the pins takes about 2.2 us, so a full table load (3,000
 words) takes 6.7 ms. The CI cases therefore load 32 bunches, and only the
-release cases load all of them. On a 15-core machine the build takes about
-2.5 minutes and the CI cases about 50 s.
+release cases load all of them. On the 15-core build machine the build took
+about 2.2 minutes with `TOP_BUILD_JOBS=4`, and the 15 CI cases 37 s with
+`TOP_JOBS=4`.
 
 ## Timebase and alignment
 
@@ -71,7 +73,8 @@ turn with a non-zero model output (the offset with the fewest differences,
 which must be unique) and is then held, so a restart that lands on another
 divider or FIFO phase shows up as differing samples.
 
-A bank swap is sent at bucket 100 of a turn. The model swaps at the turn in
+A bank swap is sent at bucket 100 of a turn and names the bank that it
+selects, which is the inactive one. The model swaps at the turn in
 which the unit's front-end label changes its bank bit, and that turn must be
 the first boundary after the request's first byte and no later than one turn
 after its reply.
@@ -111,13 +114,27 @@ hexadecimal.
 | `marker_copy COPY LEVEL CYCLES` | holds one fiducial marker copy for some bunch cycles |
 | `double_error TABLE BANK BUCKET [READS]` | flips two data bits of one stored table word, waits for its first read and, with `READS`, puts the word back after that many reads |
 | `check_quiet_pins` | SDRAM idle, MDC and MDIO unused, no RGMII transmit error |
-| `sequence N`, `request LABEL SEQ [open NONCE] [session previous\|N] OPS`, `resend LABEL`, `lose_reply`, `no_reply US`, `reply RESULT [FIELDS]`, `keep NAME OP` | raw protocol traffic |
+| `udp_checksum 0\|1` | later requests carry a UDP checksum (the default) or a zero checksum field |
+| `rx_clock stop\|start`, `expect_reset DOMAIN LEVEL` | PHY receive clock, and a check of a domain reset |
+| `count_operations`, `wait_operations N`, `expect_operations N` | operations that reach the register bank's port from the mark on |
+| `coefficient_unlock BANK FIRST COUNT OFFSET_NS`, `expect_coefficients` | coefficient writes across an RF PLL unlock, and their read-back after the relock |
+| `writes_near_reset ADDRESS VALUE VALUE` | eight writes of one register, each met by a forced LO PLL unlock |
+| `reset_copy_pulse DOMAIN COPY CYCLES AFTER_US` | one copy's registered reset raised for some cycles, started in the background |
+| `sequence N`, `request LABEL SEQ [open NONCE] [session previous\|N] OPS`, `resend LABEL`, `recover LABEL`, `lose_reply`, `no_reply US`, `drain_reply US [NAME]`, `reply RESULT [FIELDS]`, `keep NAME OP`, `keep_frame NAME` | raw protocol traffic |
 | `model_write ADDRESS DATA` | writes the model alone, only for `selfcheck_` cases |
 
 Operations of `request` are written `w:ADDRESS:DATA`, `r:ADDRESS` and
 `b:ADDRESS:COUNT`. The sequence field is `next`, `same` or a number. The
 fields of `reply` are `sequence N`, `session new|current`, `status OP NAME`,
-`data OP VALUE` and `data_rel OP NAME DELTA`.
+`statuses LIST`, `data OP VALUE`, `data_rel OP NAME DELTA` and
+`same_frame NAME`. A status list gives one letter per operation with an
+optional run length (`d41rdrd3` is 41 done, refused, done, refused and three
+done, with `b`, `e` and `n` for bad address, RAM error and not ready).
+`same_frame` compares the reply byte for byte with a frame kept by
+`keep_frame`. `recover` repeats a stored request once when no frame comes
+within the reply time-out, as a host would, and leaves the reply for the next
+`reply`. `drain_reply` takes the next frame, if any, and only logs it, unless a
+kept frame is named that it must copy.
 
 A `reset` first measures how long a request takes from its first byte to the
 domain's port. It then holds the domain in reset, sends the operation and
@@ -138,6 +155,53 @@ and the testbench then sends it once more, as a host would.
 | adc | `adc_clk` stops |
 | eth_rx | `rgmii_rxc` stops, and the PHY drops frames while it is stopped |
 
+`coefficient_unlock` reads the words `FIRST` to `FIRST + COUNT - 1` of a
+bank (18-bit words only), then sends one request that writes each of them with
+bits 8, 6, 4, 2 and 0 flipped, so a mix of old and new bits matches neither
+value. It records the control edge at which each write reaches its storage
+(`hooks.svh`), predicts the arrival of the middle write from the spacing of the
+two before it, and stops the RF reference right after the RF edge that makes
+the PLL model drop LOCK (25 ns after its last reference edge) in the 10 ns
+before that arrival plus `OFFSET_NS`. It logs where the unlock fell and fails
+when no write arrived before it. Every write must be done, refused or not
+ready. Writes reported done are given to the model, and `expect_coefficients`
+later reads every word back and requires the value that its status implies.
+
+`writes_near_reset` writes a register eight times. Each write takes whichever
+of the two values the register does not hold, and the LO PLL's lock is forced
+low 0.5 or 3 ns before the control edge that takes the write (the edge after
+the register bank's strobe rises) or before one of the three edges after it,
+for 2 us. That resets the control and eth_tx domains, so the reply is lost
+and the session ends. The testbench then opens a new session and reads the
+register three times. The reads must agree and show the old or the new value,
+and for a control register or a coefficient word the three copies
+(`hooks.svh`) must equal the value read. A table word has no copies and is
+checked by the reads alone. Before each write the testbench waits for
+`status` bit 10 to clear, because a control reset can restart the bunch
+domain.
+
+`reset_copy_pulse` forces one copy of a domain's registered reset high from a
+falling bunch-clock edge, across `CYCLES` rising edges, and releases it at the
+next falling edge, `AFTER_US` after the command, while the next commands run.
+Only the bunch domain has a hook for it so far.
+
+## Register path and protected state
+
+These cases take their expected outcomes from the architecture's rules on
+protected state, memories, register access and resets and from the interface
+specification. Some of the rules are newer than the RTL, so a case can fail on
+a tree that predates them. The table gives the outcome on the RTL of commit
+`03566c8` with the testbench of this file's commit.
+
+| Case | What it shows | Outcome at `03566c8` |
+|---|---|---|
+| `zero_checksum` | A request whose UDP checksum field is 0 is not executed, so its scratch and coefficient writes leave both registers unchanged. How it is answered is not yet specified and is only logged. | fails: the request is executed and answered with result 0, because the receive checker takes a zero checksum as no checksum |
+| `rx_reset_committed` | Two eth_rx resets (PHY receive clock stopped for 4 us) while a committed 47-operation request is handled, the first while its operations are checked and the second after 20 of them have executed. Every operation reaches the register bank exactly once, the refused count rises by two, a repeat gets a byte copy of the reply, and a later swap naming the active bank changes nothing. | fails on the last check only: the swap that names the active bank swaps, because the swap register ignores its data. The duplicate committed behind the request was dropped by the resets and never answered, which the case allows. |
+| `coefficient_unlock` | Coefficient writes whose RF PLL unlock falls on the arrival of one of them read back after the relock exactly as their replies reported them, and the DAC samples match the model once that bank is active and the unit re-armed. | passes: the unlocks fell 0.5 ns after, 2.5 ns after and 16.3 ns before the arrival of write 20, and one write of the first and third runs was refused |
+| `swap_repeat` | A swap that names the active bank is done and changes nothing, and the DAC samples still match the model. | fails: the unit swaps to the other bank and the samples differ from the model |
+| `config_near_reset` | Writes of the coarse trim, fine trim, fiducial bucket, scratch, a coefficient word and a gain table word, each met by a forced LO PLL unlock, leave the register at its old or new value on three reads and its three copies equal. | passes: the writes were taken when the unlock came before the second edge after the strobe (trims, fiducial bucket, scratch), the third (coefficient) or the fourth (table word) and were not taken when it came earlier |
+| `reset_copy_glitch` | The registered bunch reset of one copy raised for one cycle, once per copy, while the unit is armed does not mute and changes no DAC sample. | passes: the reset synchronizer votes its three chains into one bunch reset, so the raised copy is outvoted before it reaches any logic |
+
 ## Limits
 
 The alignment is found from the output, not from the documented latencies,
@@ -149,3 +213,12 @@ of the RF while the ADC clock drifts, and the testbench cannot show that case,
 because its fiducial moves with the ADC clock. A word spoiled by
 `double_error` without `READS` stays bad, so the double-error count then grows
 once per read and the case cannot expect one value.
+
+Several cases reach into the RTL through `hooks.svh`: the register bank's
+access strobe, where a coefficient write reaches its storage, the copies of the
+control registers and coefficient words, the LO PLL's lock and the copies of
+the bunch reset synchronizer. Their names follow the RTL of commit `03566c8`
+and must follow the RTL when the register engine or the coefficient banks move,
+while the case files stay as they are. An RTL simulation asserts an
+asynchronous reset in every copy at the same instant, so `config_near_reset`
+cannot show copies that see a reset at different edges.
