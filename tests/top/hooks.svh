@@ -183,3 +183,8 @@
   task automatic hook_wait_rf_pll_lock(input bit level);
     wait (dut.rf_pll_lock === level);
   endtask
+
+  function automatic bit hook_reset_copy(input string domain, input int copy);
+    if (domain != "bunch") return 0;
+    return dut.clocks.bunch_reset_sync.reset_copies[copy];
+  endfunction

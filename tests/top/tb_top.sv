@@ -1094,7 +1094,10 @@ module tb_top;
       fail($sformatf("no reset copy hook for domain %s", domain));
       return;
     end
-    repeat (cycles) hook_bunch_edge();
+    repeat (cycles) begin
+      hook_bunch_edge();
+      check(hook_reset_copy(domain, copy), $sformatf("%s reset of copy %0d did not rise", domain, copy));
+    end
     hook_bunch_falling_edge();
     hook_force_reset_copy(domain, copy, 0, known);
     note($sformatf("%s reset of copy %0d raised for %0d cycles", domain, copy, cycles));

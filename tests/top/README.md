@@ -202,6 +202,17 @@ a tree that predates them. The table gives the outcome on the RTL of commit
 | `config_near_reset` | Writes of the coarse trim, fine trim, fiducial bucket, scratch, a coefficient word and a gain table word, each met by a forced LO PLL unlock, leave the register at its old or new value on three reads and its three copies equal. | passes: the writes were taken when the unlock came before the second edge after the strobe (trims, fiducial bucket, scratch), the third (coefficient) or the fourth (table word) and were not taken when it came earlier |
 | `reset_copy_glitch` | The registered bunch reset of one copy raised for one cycle, once per copy, while the unit is armed does not mute and changes no DAC sample. | passes: the reset synchronizer votes its three chains into one bunch reset, so the raised copy is outvoted before it reaches any logic |
 
+The checks that pass were also run once against a planted fault each, built
+outside the repository, and every one of them failed there:
+
+| Planted fault | Case | Failing checks |
+|---|---|---|
+| the glitch hook raises copies A and B together | `reset_copy_glitch` | muted turns, `amp_enable` low, `status` shows the mute |
+| a refused coefficient write is still stored | `coefficient_unlock` | the refused word reads its new value, and the DAC samples differ after the swap |
+| the scratch register takes its upper half one cycle after its lower half | `config_near_reset` | scratch reads `0000aaaa` after a write of `5555aaaa` over `00000000` |
+| the copy hook reports copy A of scratch with bit 0 flipped | `config_near_reset` | copies differ from the value read |
+| a repeat of the last sequence number is executed again | `rx_reset_committed` | 94 operations instead of 47, the repeat's reply not a byte copy, refused count up by four |
+
 ## Limits
 
 The alignment is found from the output, not from the documented latencies,
