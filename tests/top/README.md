@@ -211,7 +211,7 @@ outside the repository, and every one of them failed there:
 | a refused coefficient write is still stored | `coefficient_unlock` | the refused word reads its new value, and the DAC samples differ after the swap |
 | the scratch register takes its upper half one cycle after its lower half | `config_near_reset` | scratch reads `0000aaaa` after a write of `5555aaaa` over `00000000` |
 | the copy hook reports copy A of scratch with bit 0 flipped | `config_near_reset` | copies differ from the value read |
-| a repeat of the last sequence number is executed again | `rx_reset_committed` | 94 operations instead of 47, the repeat's reply not a byte copy, refused count up by four |
+| a repeat of the last sequence number is executed again | `rx_reset_committed` | 94 operations instead of 47, the repeat's reply not a byte copy, the refused count not up by exactly two |
 
 ## Limits
 
