@@ -156,6 +156,25 @@
         && dut.access_request.address >= 24'h100 && dut.access_request.address < 24'h300;
   endfunction
 
+  // Stored coefficient word of one copy, in the unit that reads it. Each
+  // unit's bank holds bank 0 at local words 0 to WORDS - 1 and bank 1 above.
+`define COEFFICIENT_WORD(unit, words, local_word) \
+    case (copy) \
+      0: return dut.unit.coefficients.copy_a.stored[bank * (words) + (local_word)]; \
+      1: return dut.unit.coefficients.copy_b.stored[bank * (words) + (local_word)]; \
+      default: return dut.unit.coefficients.copy_c.stored[bank * (words) + (local_word)]; \
+    endcase
+
+  function automatic logic [17:0] coefficient_copy(input int copy, input int bank, input int index);
+    if (index < 8'h10) begin `COEFFICIENT_WORD(filter_bank, 18, index) end
+    else if (index < 8'h20) begin `COEFFICIENT_WORD(equalizer, 16, index - 8'h10) end
+    else if (index < 8'h38) begin `COEFFICIENT_WORD(synthesizer, 24, index - 8'h20) end
+    else if (index == 8'h38) begin `COEFFICIENT_WORD(front_end, 1, 0) end
+    else begin `COEFFICIENT_WORD(filter_bank, 18, index - 8'h39 + 16) end
+  endfunction
+
+`undef COEFFICIENT_WORD
+
   // The three copies of a configuration register, formatted as a register
   // read returns them. Table words are single and have no copies.
   function automatic bit hook_config_copies(input logic [31:0] address, output logic [31:0] values[3]);
@@ -170,7 +189,7 @@
           int bank = address[9] ? 1 : 0;
           int index = int'(address[7:0]);
           if (address < 32'h100 || address >= 32'h300 || index > 8'h3a) return 0;
-          word = dut.register_bank.coeff_copies[copy][bank][index];
+          word = coefficient_copy(copy, bank, index);
           if (index < 8'h38) values[copy] = 32'(signed'(word));
           else if (index == 8'h38) values[copy] = 32'(signed'(word[15:0]));
           else values[copy] = 32'(word[9:0]);
