@@ -12,6 +12,7 @@ export TMPDIR ?= /tmp
 -include tests/datapath/datapath.mk
 -include tests/eth/eth.mk
 -include tests/regs/regs.mk
+-include tests/coeff/coeff.mk
 -include tests/model/model_tests.mk
 -include tests/top/top.mk
 -include flow/flow.mk
@@ -20,7 +21,7 @@ export TMPDIR ?= /tmp
 -include tests/dac/dac.mk
 
 FRAGMENTS := model/model.mk sim/primitives/primitives.mk tests/lib/lib.mk \
-	tests/timing/timing.mk tests/datapath/datapath.mk tests/eth/eth.mk tests/regs/regs.mk \
+	tests/timing/timing.mk tests/datapath/datapath.mk tests/eth/eth.mk tests/regs/regs.mk tests/coeff/coeff.mk \
 	tests/model/model_tests.mk tests/top/top.mk flow/flow.mk \
 	formal/murphi/model.mk tests/mutants/mutants.mk tests/dac/dac.mk
 
@@ -75,7 +76,7 @@ implementation:
 	$(MAKE) --no-print-directory check-constraints
 	$(MAKE) --no-print-directory check-ebr-reset
 
-CI_SUITES := lint test-model test-primitives test-lib test-timing test-datapath test-dac test-eth test-regs \
+CI_SUITES := lint test-model test-primitives test-lib test-timing test-datapath test-dac test-eth test-regs test-coeff \
 	test-top check-constraints-cases check-bands-cases check-ebr-reset-cases implementation mutants
 
 test: fragments
