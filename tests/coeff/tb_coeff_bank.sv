@@ -27,11 +27,13 @@ module tb_coeff_bank #(
     return 18;
   endfunction
 
-  function automatic logic [WORDS-1:0][4:0] bits_table();
-    for (int word = 0; word < WORDS; word++) bits_table[word] = 5'(word_bits(word));
+  typedef int bits_table_t [WORDS];
+
+  function automatic bits_table_t bits_table();
+    for (int word = 0; word < WORDS; word++) bits_table[word] = word_bits(word);
   endfunction
 
-  localparam logic [WORDS-1:0][4:0] WORD_BITS = bits_table();
+  localparam bits_table_t WORD_BITS = bits_table();
 
   function automatic logic [17:0] mask(input int word);
     return 18'((32'd1 << word_bits(word)) - 1);
@@ -44,7 +46,7 @@ module tb_coeff_bank #(
   logic [2:0]             reset_copies = '1;
   logic [2:0]             hold_copies = '0;
   logic [2:0]             request_toggle = '0, request_write = '0, request_bank = '0;
-  logic [2:0][5:0]        request_word = '0;
+  logic [2:0][4:0]        request_word = '0;
   logic [2:0][17:0]       request_data = '0;
   logic [2:0]             acknowledge_toggle, refused;
   logic [2:0][17:0]       read_data;
@@ -53,19 +55,25 @@ module tb_coeff_bank #(
 
   // Ports and internal paths of lfb_coeff_bank. The specification names these
   // signals only in words, so every name that the RTL decides is kept here.
+  lfb_pkg::coeff_request_t [2:0]  request_copies;
+  lfb_pkg::coeff_response_t [2:0] response_copies;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : port
+    assign request_copies[copy] = '{toggle: request_toggle[copy], write: request_write[copy],
+                                    bank: request_bank[copy], word: request_word[copy],
+                                    data: request_data[copy]};
+    assign acknowledge_toggle[copy] = response_copies[copy].toggle;
+    assign refused[copy]            = response_copies[copy].refused;
+    assign read_data[copy]          = response_copies[copy].data;
+  end
+
   lfb_coeff_bank #(.WORDS(WORDS), .WORD_BITS(WORD_BITS)) dut (
     .clk_bunch,
-    .power_on_reset,
+    .power_on_reset_copies({3{power_on_reset}}),
     .reset_copies,
     .hold_copies,
-    .request_toggle_copies(request_toggle),
-    .request_write_copies(request_write),
-    .request_bank_copies(request_bank),
-    .request_word_copies(request_word),
-    .request_data_copies(request_data),
-    .acknowledge_toggle_copies(acknowledge_toggle),
-    .refused_copies(refused),
-    .read_data_copies(read_data),
+    .request_copies,
+    .response_copies,
     .bank,
     .words
   );
@@ -283,7 +291,7 @@ module tb_coeff_bank #(
                        input logic [17:0] data);
     request_write[copy]  = write;
     request_bank[copy]   = 1'(word_bank);
-    request_word[copy]   = 6'(word);
+    request_word[copy]   = 5'(word);
     request_data[copy]   = data;
     request_toggle[copy] = ~request_toggle[copy];
   endtask
