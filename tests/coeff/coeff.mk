@@ -8,8 +8,11 @@ COEFF_SEED     ?= 1
 .PHONY: test-coeff
 
 # One build per unit layout (front end, filter bank, equalizer, synthesizer).
-# A missing bank source fails the build, and so the suite.
-$(COEFF_BUILD)/unit%/simulation: tests/coeff/tb_coeff_bank.sv $(COEFF_BANK_RTL) tests/coeff/coeff.mk
+# The rule is a static pattern, so a missing bank source fails the build
+# instead of leaving an old simulation in place.
+COEFF_SIMULATIONS = $(foreach u,$(COEFF_UNITS),$(COEFF_BUILD)/unit$(u)/simulation)
+
+$(COEFF_SIMULATIONS): $(COEFF_BUILD)/unit%/simulation: tests/coeff/tb_coeff_bank.sv $(COEFF_BANK_RTL) tests/coeff/coeff.mk
 	mkdir -p $(COEFF_BUILD)/unit$*
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 -Irtl/lib \
 	  --Mdir $(COEFF_BUILD)/unit$* -o simulation --top-module tb_coeff_bank -GUNIT=$* \
@@ -20,8 +23,11 @@ $(COEFF_BUILD)/unit%/simulation: tests/coeff/tb_coeff_bank.sv $(COEFF_BANK_RTL) 
 test-coeff:
 	@passed=0; failed=0; \
 	for u in $(COEFF_UNITS); do \
-	  if ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(COEFF_BUILD)/unit$$u/simulation > /dev/null 2>&1; then \
-	    echo "FAIL unit $$u build (see $(COEFF_BUILD)/unit$$u/build.txt)"; failed=$$((failed+1)); continue; fi; \
+	  mkdir -p $(COEFF_BUILD); \
+	  if ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(COEFF_BUILD)/unit$$u/simulation \
+	      > $(COEFF_BUILD)/unit$$u.make.txt 2>&1; then \
+	    echo "FAIL unit $$u build: $$(grep -m1 -E 'Error|No rule' $(COEFF_BUILD)/unit$$u.make.txt)"; \
+	    failed=$$((failed+1)); continue; fi; \
 	  log=$(COEFF_BUILD)/unit$$u/run.txt; \
 	  timeout 600 $(COEFF_BUILD)/unit$$u/simulation +verilator+rand+reset+2 +verilator+seed+$(COEFF_SEED) \
 	    +seed=$(COEFF_SEED) > $$log 2>&1; status=$$?; \

@@ -7,7 +7,8 @@ REGS_SEED     ?= 1
 
 .PHONY: test-regs
 
-$(REGS_BUILD)/%/simulation: tests/regs/%.sv $(REGS_RTL) tests/regs/regs.mk
+# static pattern, so a missing source fails instead of reusing an old build
+$(foreach t,$(REGS_TESTS),$(REGS_BUILD)/$(t)/simulation): $(REGS_BUILD)/%/simulation: tests/regs/%.sv $(REGS_RTL) tests/regs/regs.mk
 	mkdir -p $(REGS_BUILD)/$*
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 -Irtl/lib \
 	  --Mdir $(REGS_BUILD)/$* -o simulation --top-module $* \
