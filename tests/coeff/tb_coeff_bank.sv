@@ -9,6 +9,7 @@ module tb_coeff_bank #(
   localparam int WORDS = UNIT == 0 ? 1 : UNIT == 1 ? 18 : UNIT == 2 ? 16 : 24;
   localparam int SWEEP_BOUND = 2 * WORDS + 4;
   localparam int QUIET_CYCLES = 16;
+  localparam int RESET_CYCLES = 3;
   localparam int WRITE_BOUND = 12;
   localparam int READ_BOUND = 2 * SWEEP_BOUND + 12;
 
@@ -27,13 +28,11 @@ module tb_coeff_bank #(
     return 18;
   endfunction
 
-  typedef int bits_table_t [WORDS];
-
-  function automatic bits_table_t bits_table();
-    for (int word = 0; word < WORDS; word++) bits_table[word] = word_bits(word);
+  function automatic logic [WORDS-1:0][7:0] bits_table();
+    for (int word = 0; word < WORDS; word++) bits_table[word] = 8'(word_bits(word));
   endfunction
 
-  localparam bits_table_t WORD_BITS = bits_table();
+  localparam logic [WORDS-1:0][7:0] WORD_BITS = bits_table();
 
   function automatic logic [17:0] mask(input int word);
     return 18'((32'd1 << word_bits(word)) - 1);
@@ -78,16 +77,16 @@ module tb_coeff_bank #(
     .words
   );
 
-  `define STORED_WORDS(copy)  dut.copy.stored
-  `define SWEEP_POINTER(copy) dut.copy.pointer
-  `define SWEEP_READ(copy)    dut.copy.read_word
-  `define SWEEP_VOTE(copy)    dut.copy.vote_word
+  `define STORED_WORD(copy, word_bank, word) dut.copy.stored[(word_bank) * WORDS + (word)]
+  `define SWEEP_POINTER(copy)                dut.sweep.copy.count
+  `define SWEEP_READ(copy)                   dut.copy.read
+  `define SWEEP_VOTE(copy)                   dut.copy.reads_seen
 
   function automatic logic [17:0] copy_word(input int copy, input int word_bank, input int word);
     case (copy)
-      0:       return `STORED_WORDS(copy_a)[word_bank][word];
-      1:       return `STORED_WORDS(copy_b)[word_bank][word];
-      default: return `STORED_WORDS(copy_c)[word_bank][word];
+      0:       return `STORED_WORD(copy_a, word_bank, word);
+      1:       return `STORED_WORD(copy_b, word_bank, word);
+      default: return `STORED_WORD(copy_c, word_bank, word);
     endcase
   endfunction
 
@@ -108,6 +107,26 @@ module tb_coeff_bank #(
     case_errors++;
     if (case_errors <= 8) $display("  at %0t: %s", $time, message);
   endfunction
+
+  // A copy must change no word in a cycle that it starts with its registered
+  // reset high, so the reset must have been high at this edge and the one
+  // before. The hold passes a two-flop synchronizer in the copy first. This
+  // rule is counted apart, so that the cases that assert a reset or a hold give
+  // it a line of its own.
+  int edge_rule_errors = 0;
+  int reset_edges [3] = '{0, 0, 0};
+  int hold_edges [3] = '{0, 0, 0};
+
+  task automatic finish_edge_rule(input string name);
+    if (edge_rule_errors == 0) begin
+      passed++;
+      $display("PASS %s_%s", unit_name(), name);
+    end else begin
+      failed++;
+      $display("FAIL %s_%s (%0d words changed)", unit_name(), name, edge_rule_errors);
+    end
+    edge_rule_errors = 0;
+  endtask
 
   task automatic finish_case(input string name);
     if (output_compares == 0) error("voted output never compared");
@@ -208,7 +227,9 @@ module tb_coeff_bank #(
   function automatic void check_edge(input logic [2:0] reset_at_edge, input logic [2:0] hold_at_edge,
                                      input bit bank_at_edge, input bit power_at_edge);
     for (int copy = 0; copy < 3; copy++) begin
-      if (!reset_at_edge[copy] && acknowledge_toggle[copy] != last_acknowledge[copy]) acknowledges[copy]++;
+      reset_edges[copy] = reset_at_edge[copy] ? reset_edges[copy] + 1 : 0;
+      hold_edges[copy]  = hold_at_edge[copy] ? hold_edges[copy] + 1 : 0;
+      if (acknowledge_toggle[copy] != last_acknowledge[copy]) acknowledges[copy]++;
       last_acknowledge[copy] = acknowledge_toggle[copy];
     end
 
@@ -242,9 +263,12 @@ module tb_coeff_bank #(
         for (int copy = 0; copy < 3; copy++) begin
           automatic logic [17:0] value = copy_word(copy, word_bank, word);
 
-          if ((reset_at_edge[copy] || hold_at_edge[copy]) && value != previous[copy][word_bank][word])
-            error($sformatf("copy %0d bank %0d word %0d changed to 0x%05h at an edge with its %s high", copy,
-                            word_bank, word, value, reset_at_edge[copy] ? "reset" : "hold"));
+          if ((reset_edges[copy] >= 2 || hold_edges[copy] >= 3) && value != previous[copy][word_bank][word]) begin
+            edge_rule_errors++;
+            if (edge_rule_errors <= 4)
+              $display("  at %0t: copy %0d bank %0d word %0d changed to 0x%05h at an edge with its %s high", $time,
+                       copy, word_bank, word, value, reset_edges[copy] >= 2 ? "reset" : "hold");
+          end
 
           if (excuse_until[copy][word_bank][word] >= edge_count) begin
             if (excuse_clears[copy][word_bank][word] && acceptable(copy, word_bank, word, value)) begin
@@ -372,9 +396,9 @@ module tb_coeff_bank #(
   // upsets, deposited into one copy
   task automatic flip_stored(input int copy, input int word_bank, input int word, input int position);
     case (copy)
-      0: `STORED_WORDS(copy_a)[word_bank][word][position] = ~`STORED_WORDS(copy_a)[word_bank][word][position];
-      1: `STORED_WORDS(copy_b)[word_bank][word][position] = ~`STORED_WORDS(copy_b)[word_bank][word][position];
-      2: `STORED_WORDS(copy_c)[word_bank][word][position] = ~`STORED_WORDS(copy_c)[word_bank][word][position];
+      0: `STORED_WORD(copy_a, word_bank, word)[position] = ~`STORED_WORD(copy_a, word_bank, word)[position];
+      1: `STORED_WORD(copy_b, word_bank, word)[position] = ~`STORED_WORD(copy_b, word_bank, word)[position];
+      2: `STORED_WORD(copy_c, word_bank, word)[position] = ~`STORED_WORD(copy_c, word_bank, word)[position];
     endcase
     snapshot();
   endtask
@@ -419,18 +443,27 @@ module tb_coeff_bank #(
     settle(SWEEP_BOUND + 2);
   endtask
 
-  // Bunch domain reset of every copy, with the register bank side clearing its
-  // toggles at the same moment. Copies may leave reset a cycle apart.
+  // After a reset every copy must have answered what was pending, so that the
+  // register bank side can issue again.
+  task automatic balance(input string where);
+    logic [2:0] answered;
+    await(3'b111, WRITE_BOUND, answered);
+    if (answered != 3'b111) error($sformatf("copies %03b still owe an answer %s", ~answered, where));
+  endtask
+
+  // Bunch domain reset of every copy. A registered reset comes from a
+  // three-stage synchronizer, so it is held for at least three edges, and the
+  // copies may leave it a cycle apart.
   task automatic bunch_reset(input int cycles, input bit staggered);
     inside_cycle();
-    reset_copies   = 3'b111;
-    request_toggle = '0;
+    reset_copies = 3'b111;
     repeat (cycles) tick();
     if (staggered) begin
       reset_copies[$urandom_range(2)] = 1'b0;
       tick();
     end
     reset_copies = '0;
+    balance("after a bunch reset");
   endtask
 
   task automatic power_on();
@@ -578,11 +611,10 @@ module tb_coeff_bank #(
     finish_case("write_in_one_copy_not_undone_by_sweep");
 
     // One copy's reset is high while the write reaches it. That copy takes
-    // nothing and does not answer, the others do, and once the reset ends the
-    // sweep brings the copy up to the vote.
+    // nothing and answers refused, the others take it, and once the reset ends
+    // the sweep brings the copy up to the vote.
     for (int k = 0; k < 12; k++) begin
       automatic int copy = k % 3, word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      automatic int answers_before = acknowledges[copy];
       automatic logic [17:0] data = random_data();
       if ((data & mask(word)) == model[word_bank][word]) data ^= 18'd1;
       inside_cycle();
@@ -591,37 +623,47 @@ module tb_coeff_bank #(
       tick();
       start_flight(word_bank, word, data);
       drive_all(1, word_bank, word, data);
-      request_toggle[copy] = 1'b0;
-      await(~(3'b001 << copy), WRITE_BOUND, answered);
+      await(3'b111, WRITE_BOUND, answered);
+      for (int other = 0; other < 3; other++)
+        if (!answered[other]) error($sformatf("copy %0d gave no answer", other));
+        else if (refused[other] != (other == copy))
+          error($sformatf("copy %0d answered %s with copy %0d in reset", other,
+                          refused[other] ? "refused" : "done", copy));
       repeat (4) tick();
       if (copy_word(copy, word_bank, word) != flight_old)
         error($sformatf("copy %0d took a write while its reset was high", copy));
-      if (acknowledges[copy] != answers_before) error($sformatf("copy %0d answered while its reset was high", copy));
       end_flight(1);
       reset_copies[copy] = 1'b0;
       excuse(copy, word_bank, word, 4 + QUIET_CYCLES + SWEEP_BOUND, 1);
       settle(4 + QUIET_CYCLES + SWEEP_BOUND + 2);
     end
     finish_case("write_with_copy_reset_high_not_taken");
+    finish_edge_rule("copy_reset_no_change_at_reset_edge");
 
     // A bunch reset asserted 1 ns after the request toggles change, before any
-    // synchronizer edge. The request must never execute after the reset.
+    // synchronizer edge. Every copy answers refused, and the request never
+    // executes after the reset.
     for (int k = 0; k < 12; k++) begin
       automatic int word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      automatic int answers_before[3] = acknowledges;
+      automatic int answers_after[3];
       automatic logic [17:0] data = random_data();
       if ((data & mask(word)) == model[word_bank][word]) data ^= 18'd1;
       drive_all(1, word_bank, word, data);
       #1;
-      reset_copies   = 3'b111;
-      request_toggle = '0;
-      repeat (1 + k % 4) tick();
+      reset_copies = 3'b111;
+      repeat (RESET_CYCLES + k % 4) tick();
       reset_copies = '0;
+      await(3'b111, WRITE_BOUND, answered);
+      for (int copy = 0; copy < 3; copy++)
+        if (!answered[copy]) error($sformatf("copy %0d gave no answer to the dropped request", copy));
+        else if (!refused[copy]) error($sformatf("copy %0d answered done to a request dropped by the reset", copy));
+      answers_after = acknowledges;
       repeat (40) tick();
-      if (acknowledges != answers_before) error("answer to a request dropped by the reset");
+      if (acknowledges != answers_after) error("second answer to a request dropped by the reset");
       read_word(word_bank, word);
     end
     finish_case("pending_request_dropped_by_bunch_reset");
+    finish_edge_rule("pending_request_no_change_at_reset_edge");
 
     // Reset asserted at every moment of a write, the three copies a few
     // nanoseconds apart. A copy takes nothing at an edge with its reset high,
@@ -630,6 +672,7 @@ module tb_coeff_bank #(
       automatic int word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
       automatic logic [17:0] data = random_data();
       automatic logic [17:0] settled;
+      automatic logic [2:0] done_copies;
       automatic int offset = k * 1000 + $urandom_range(0, 999);
       if ((data & mask(word)) == model[word_bank][word]) data ^= 18'd1;
       start_flight(word_bank, word, data);
@@ -640,9 +683,11 @@ module tb_coeff_bank #(
         reset_copies[copy] = 1'b1;
         #($urandom_range(0, 3000) * 1ps);
       end
-      request_toggle = '0;
-      repeat (2) tick();
+      repeat (RESET_CYCLES) tick();
       reset_copies = '0;
+      await(3'b111, WRITE_BOUND, answered);
+      done_copies = answered & ~refused;
+      if (answered != 3'b111) error($sformatf("copies %03b gave no answer", ~answered));
       repeat (QUIET_CYCLES + 2 * SWEEP_BOUND) tick();
       settled = copy_word(0, word_bank, word);
       if (copy_word(1, word_bank, word) != settled || copy_word(2, word_bank, word) != settled)
@@ -651,20 +696,30 @@ module tb_coeff_bank #(
       if (settled != flight_old && settled != flight_new)
         error($sformatf("copies settled on 0x%05h, neither old 0x%05h nor new 0x%05h", settled, flight_old,
                         flight_new));
+      if (done_copies == 3'b111 && settled != flight_new) error("write done in every copy but not kept");
+      if (done_copies == 3'b000 && settled != flight_old) error("write refused by every copy but executed");
       end_flight(settled == flight_new);
       clear_excuses();
       read_word(word_bank, word);
     end
     finish_case("reset_near_write_copies_agree");
+    finish_edge_rule("reset_near_write_no_change_at_reset_edge");
 
-    // coefficient_hold set: writes refused by every copy, nothing written and
-    // no sweep write-back until the hold ends
+    // coefficient_hold set: operations refused by every copy, nothing written
+    // and no sweep write-back until the hold ends
     begin
       automatic int copy = $urandom_range(2), word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
       inside_cycle();
       hold_copies = 3'b111;
       tick();
       for (int k = 0; k < 8; k++) write_word($urandom_range(1), $urandom_range(WORDS - 1), random_data(), 1);
+      for (int k = 0; k < 4; k++) begin
+        drive_all(0, $urandom_range(1), $urandom_range(WORDS - 1), random_data());
+        await(3'b111, WRITE_BOUND, answered);
+        if (answered != 3'b111 || refused != 3'b111)
+          error($sformatf("read during the hold answered by %03b, refused by %03b", answered, refused));
+        tick();
+      end
       inside_cycle();
       excuse(copy, word_bank, word, 1000, 0);
       flip_stored(copy, word_bank, word, $urandom_range(word_bits(word) - 1));
@@ -677,18 +732,20 @@ module tb_coeff_bank #(
       write_word(word_bank, word, random_data());
       read_word(word_bank, word);
       finish_case("hold_refuses_writes_and_sweep");
+      finish_edge_rule("hold_no_change_at_hold_edge");
     end
 
     // Bunch resets alone keep every word, and a write in the first cycle after
     // the release is taken.
     for (int k = 0; k < 12; k++) begin
       automatic int word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      bunch_reset(1 + k % 5, k % 2);
+      bunch_reset(RESET_CYCLES + k % 3, k % 2);
       write_word(word_bank, word, random_data());
       read_word(word_bank, word);
     end
     read_all();
     finish_case("bunch_reset_keeps_words_first_write_taken");
+    finish_edge_rule("bunch_reset_no_change_at_reset_edge");
 
     // power-on reset in the middle of a write clears every word
     begin

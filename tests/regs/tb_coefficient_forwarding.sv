@@ -140,10 +140,10 @@ module tb_coefficient_forwarding;
   always @(posedge clk_bunch) datapath_bank <= active_bank;
 
   // the four units' banks, widths as the interface stores them
-  localparam int FRONT_END_BITS [1]    = '{16};
-  localparam int FILTER_BITS [18]      = '{18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 10, 10};
-  localparam int EQUALIZER_BITS [16]   = '{default: 18};
-  localparam int SYNTHESIZER_BITS [24] = '{default: 18};
+  localparam logic [0:0][7:0]  FRONT_END_BITS   = 8'd16;
+  localparam logic [17:0][7:0] FILTER_BITS      = {{2{8'd10}}, {16{8'd18}}};
+  localparam logic [15:0][7:0] EQUALIZER_BITS   = {16{8'd18}};
+  localparam logic [23:0][7:0] SYNTHESIZER_BITS = {24{8'd18}};
 
   logic [0:0][COEFF_BITS-1:0]  front_end_words;
   logic [17:0][COEFF_BITS-1:0] filter_words;
