@@ -39,3 +39,32 @@ test-coeff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Planted bugs in a copy of the bank, each run on the filter layout, which has
+# narrow words. Every one must make the testbench fail. Not part of CI.
+COEFF_FAULTS := \
+    "no_pointer_agreement@assign repair = agree && quiet@assign repair = quiet" \
+    "no_quiet_window@agree && quiet && !blocked@agree && !blocked" \
+    "reset_ignored@assign blocked = reset_seen | hold_chain[1];@assign blocked = hold_chain[1];" \
+    "hold_ignored@assign blocked = reset_seen | hold_chain[1];@assign blocked = reset_seen;"
+
+.PHONY: test-coeff-faults
+
+test-coeff-faults:
+	@caught=0; missed=0; \
+	for fault in $(COEFF_FAULTS); do \
+	  name=$${fault%%@*}; rest=$${fault#*@}; from=$${rest%%@*}; to=$${rest#*@}; \
+	  dir=$(COEFF_BUILD)/fault_$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  if ! python3 -c 'import sys; p, a, b, o = sys.argv[1:]; s = open(p).read(); assert a in s, "no match"; open(o, "w").write(s.replace(a, b))' \
+	      $(COEFF_BANK_RTL) "$$from" "$$to" $$dir/lfb_coeff_bank.sv; then \
+	    missed=$$((missed+1)); echo "MISSED $$name: line not found"; continue; fi; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-coeff COEFF_UNITS=1 \
+	    COEFF_BUILD=$$dir/build COEFF_BANK_RTL=$$dir/lfb_coeff_bank.sv \
+	    COEFF_RTL="$(filter-out $(COEFF_BANK_RTL),$(COEFF_RTL)) $$dir/lfb_coeff_bank.sv" > $$dir/run.txt 2>&1; \
+	  if grep -q '^FAIL filter_' $$dir/run.txt; then \
+	    caught=$$((caught+1)); echo "CAUGHT $$name by $$(grep -c '^FAIL filter_' $$dir/run.txt) checks:" \
+	      $$(grep '^FAIL filter_' $$dir/run.txt | cut -d' ' -f2 | head -4); \
+	  else missed=$$((missed+1)); echo "MISSED $$name"; fi; \
+	done; \
+	echo "$$caught caught, $$missed missed"; \
+	test $$missed -eq 0
