@@ -29,3 +29,33 @@ test-regs: $(foreach t,$(REGS_TESTS),$(REGS_BUILD)/$(t)/simulation)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Planted bugs in a copy of the register bank. Every one must make the
+# testbench fail. Not part of CI. Dropping the registered reset from the arm or
+# the commit step is not caught, because in a zero-delay simulation the control
+# reset has already cleared the operation state that the step also needs.
+REGS_BANK_RTL ?= rtl/regs/lfb_register_bank.sv
+REGS_FAULTS := \
+    "swap_to_active_bank_strobes@else if (request.data[0] != inputs.timing.active_bank)@else if (1'b1)" \
+    "active_bank_write_taken@(coeff_bank == inputs.timing.active_bank || swap_pending@(swap_pending" \
+    "no_not_ready_in_bunch_reset@else if (inputs.timing.bunch_in_reset || !coeff_idle[unit])@else if (!coeff_idle[unit])"
+
+.PHONY: test-regs-faults
+
+test-regs-faults:
+	@caught=0; missed=0; \
+	for fault in $(REGS_FAULTS); do \
+	  name=$${fault%%@*}; rest=$${fault#*@}; from=$${rest%%@*}; to=$${rest#*@}; \
+	  dir=$(REGS_BUILD)/fault_$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  if ! python3 -c 'import sys; p, a, b, o = sys.argv[1:]; s = open(p).read(); assert s.count(a) == 1, "no single match"; open(o, "w").write(s.replace(a, b))' \
+	      $(REGS_BANK_RTL) "$$from" "$$to" $$dir/lfb_register_bank.sv; then \
+	    missed=$$((missed+1)); echo "MISSED $$name: line not found once"; continue; fi; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-regs REGS_BUILD=$$dir/build \
+	    REGS_RTL="$(subst $(REGS_BANK_RTL),$$dir/lfb_register_bank.sv,$(REGS_RTL))" > $$dir/run.txt 2>&1; \
+	  if grep -q '^FAIL ' $$dir/run.txt; then \
+	    caught=$$((caught+1)); echo "CAUGHT $$name by $$(grep -c '^FAIL ' $$dir/run.txt) checks:" \
+	      $$(grep '^FAIL ' $$dir/run.txt | cut -d' ' -f2 | head -4); \
+	  else missed=$$((missed+1)); echo "MISSED $$name"; fi; \
+	done; \
+	echo "$$caught caught, $$missed missed"; \
+	test $$missed -eq 0

@@ -518,14 +518,14 @@ module tb_coefficient_forwarding;
       finish_case("swap_names_its_bank");
     end
 
-    // coefficient_hold refuses writes and changes nothing
+    // coefficient_hold refuses every coefficient operation and changes nothing
     begin
       coefficient_hold = 1;
       repeat (8) tick();
       for (int k = 0; k < 12; k++) begin
         automatic int index = $urandom_range(INDICES - 1);
         write_word(!active_bank, index, random_data(index) ^ 32'h1, STATUS_REFUSED);
-        read_word(!active_bank, index);
+        expect_status(ACCESS_READ, coefficient_address($urandom_range(1), index), 0, STATUS_REFUSED);
       end
       coefficient_hold = 0;
       repeat (8) tick();
