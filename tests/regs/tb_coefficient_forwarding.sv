@@ -231,6 +231,17 @@ module tb_coefficient_forwarding;
     end
   end
 
+  // any DONE answer since the flag was last cleared
+  bit done_seen = 0;
+
+  always @(posedge clk_control)
+    if ((access_done_copies[0] & access_done_copies[1]) | (access_done_copies[0] & access_done_copies[2])
+        | (access_done_copies[1] & access_done_copies[2]))
+      if (((access_response_copies[0].status & access_response_copies[1].status)
+           | (access_response_copies[0].status & access_response_copies[2].status)
+           | (access_response_copies[1].status & access_response_copies[2].status)) == STATUS_DONE)
+        done_seen = 1;
+
   // results
   int passed = 0, failed = 0, case_errors = 0;
 
@@ -601,16 +612,17 @@ module tb_coefficient_forwarding;
     finish_case("bunch_reset_keeps_every_word");
 
     // Configuration writes near a control reset. For each kind of register the
-    // control reset is asserted 0.5 to 5 ns before the first, second or third
-    // edge after the strobe. The bank copies must agree afterwards, and the
+    // control reset is asserted 0.5 to 5 ns before the first, second, third or
+    // fourth edge after the strobe. The bank copies must agree afterwards, and the
     // register must hold its old or its new value (the new one if DONE came).
     for (int kind = 0; kind < 7; kind++) begin
       automatic string names[7] = '{"coarse_trim", "fine_trim", "fiducial_bucket", "scratch", "swap",
                                     "coefficient", "table"};
+      automatic int took_new = 0, answered = 0;
       for (int trial = 0; trial < 12; trial++) begin
-        automatic int edges = 1 + trial % 3;
-        automatic int leads[4] = '{5000, 3000, 1000, 500};
-        automatic int lead = leads[trial / 3];
+        automatic int edges = 1 + trial % 4;
+        automatic int leads[3] = '{5000, 1500, 500};
+        automatic int lead = leads[trial / 4];
         automatic int index = $urandom_range(INDICES - 1);
         automatic bit bank = !active_bank;
         automatic int bucket = $urandom_range(BUCKETS - 1);
@@ -620,6 +632,7 @@ module tb_coefficient_forwarding;
         automatic int writes = table_writes;
         automatic bit old_bank = active_bank;
         automatic bit answered_done;
+        automatic logic [31:0] first_value;
 
         case (kind)
           0: begin address = COARSE_TRIM_ADDRESS; old_value = 32'(timing_config_copies[0].coarse_trim);
@@ -642,6 +655,7 @@ module tb_coefficient_forwarding;
 
         @(posedge clk_control);
         #1;
+        done_seen = 0;
         present(ACCESS_WRITE, address, data);
         fork
           begin
@@ -651,10 +665,18 @@ module tb_coefficient_forwarding;
           end
           control_reset_before_edge(edges, lead);
         join
-        answered_done = 0;
-        repeat (6) begin
-          if (done_voted() && response_voted().status == STATUS_DONE) answered_done = 1;
-          tick();
+        answered_done = done_seen;
+
+        // an access in the first cycle after the release
+        if (kind != 4) begin
+          operate(ACCESS_READ, address, 0, status_out, data_out);
+          if (status_out == STATUS_DONE) begin
+            first_value = kind == 5 ? 32'(stored(index, data_out)) : kind == 6 ? data_out & 32'hffff : data_out;
+            if (first_value != old_value && first_value != new_value)
+              error($sformatf("%s: first read after the reset gave 0x%08h", names[kind], first_value));
+          end else if (status_out != STATUS_NOT_READY) begin
+            error($sformatf("%s: first read after the reset answered %s", names[kind], status_name(status_out)));
+          end
         end
         repeat (60) tick();
 
@@ -700,7 +722,10 @@ module tb_coefficient_forwarding;
         if (answered_done && value != new_value)
           error($sformatf("%s: answered DONE but holds 0x%08h", names[kind], value));
         if (kind == 5) model[bank][index] = 18'(value);
+        if (value == new_value) took_new++;
+        if (answered_done) answered++;
       end
+      $display("  %s: %0d of 12 writes took effect, %0d answered DONE", names[kind], took_new, answered);
       finish_case($sformatf("control_reset_near_%s_write_copies_agree", names[kind]));
     end
     read_all();
