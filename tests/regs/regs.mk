@@ -42,8 +42,13 @@ REGS_FAULTS := \
 
 .PHONY: test-regs-faults
 
+# A fault counts as caught only by a check that passes on the unchanged bank.
 test-regs-faults:
 	@caught=0; missed=0; \
+	mkdir -p $(REGS_BUILD)/fault_none; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-regs REGS_BUILD=$(REGS_BUILD)/fault_none/build \
+	  > $(REGS_BUILD)/fault_none/run.txt 2>&1; \
+	grep '^PASS ' $(REGS_BUILD)/fault_none/run.txt | cut -d' ' -f2 > $(REGS_BUILD)/fault_none/passing.txt; \
 	for fault in $(REGS_FAULTS); do \
 	  name=$${fault%%@*}; rest=$${fault#*@}; from=$${rest%%@*}; to=$${rest#*@}; \
 	  dir=$(REGS_BUILD)/fault_$$name; rm -rf $$dir; mkdir -p $$dir; \
@@ -52,9 +57,9 @@ test-regs-faults:
 	    missed=$$((missed+1)); echo "MISSED $$name: line not found once"; continue; fi; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-regs REGS_BUILD=$$dir/build \
 	    REGS_RTL="$(subst $(REGS_BANK_RTL),$$dir/lfb_register_bank.sv,$(REGS_RTL))" > $$dir/run.txt 2>&1; \
-	  if grep -q '^FAIL ' $$dir/run.txt; then \
-	    caught=$$((caught+1)); echo "CAUGHT $$name by $$(grep -c '^FAIL ' $$dir/run.txt) checks:" \
-	      $$(grep '^FAIL ' $$dir/run.txt | cut -d' ' -f2 | head -4); \
+	  grep '^FAIL ' $$dir/run.txt | cut -d' ' -f2 | grep -Fxf $(REGS_BUILD)/fault_none/passing.txt > $$dir/caught.txt; \
+	  if [ -s $$dir/caught.txt ]; then \
+	    caught=$$((caught+1)); echo "CAUGHT $$name by $$(wc -l < $$dir/caught.txt) checks:" $$(head -4 $$dir/caught.txt); \
 	  else missed=$$((missed+1)); echo "MISSED $$name"; fi; \
 	done; \
 	echo "$$caught caught, $$missed missed"; \
