@@ -5,7 +5,7 @@ module tb_coeff_bank #(
   parameter int UNIT = 1
 );
 
-  // words of each unit's bank, from the specification's table
+  // words of each unit's bank
   localparam int WORDS = UNIT == 0 ? 1 : UNIT == 1 ? 18 : UNIT == 2 ? 16 : 24;
   localparam int SWEEP_BOUND = 2 * WORDS + 4;
   localparam int QUIET_CYCLES = 16;
@@ -52,8 +52,8 @@ module tb_coeff_bank #(
   logic                   bank = 0;
   logic [WORDS-1:0][17:0] words;
 
-  // Ports and internal paths of lfb_coeff_bank. The specification names these
-  // signals only in words, so every name that the RTL decides is kept here.
+  // Ports and internal paths of lfb_coeff_bank are kept together here, so a
+  // rename in the RTL is followed in this block alone.
   lfb_pkg::coeff_request_t [2:0]  request_copies;
   lfb_pkg::coeff_response_t [2:0] response_copies;
 

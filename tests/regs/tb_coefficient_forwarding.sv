@@ -28,7 +28,7 @@ module tb_coefficient_forwarding;
   logic [2:0] control_reset = '1;
   logic       coefficient_hold = 0;
 
-  // interface layout of the coefficient indices
+  // coefficient index to unit, local word and stored width
   function automatic int unit_of(input int index);
     if (index == 'h38) return 0;
     if (index < 'h10 || index > 'h38) return 1;
@@ -139,7 +139,7 @@ module tb_coefficient_forwarding;
   // the datapath carries the active bank
   always @(posedge clk_bunch) datapath_bank <= active_bank;
 
-  // the four units' banks, widths as the interface stores them
+  // the four units' banks
   localparam logic [0:0][7:0]  FRONT_END_BITS   = 8'd16;
   localparam logic [17:0][7:0] FILTER_BITS      = {{2{8'd10}}, {16{8'd18}}};
   localparam logic [15:0][7:0] EQUALIZER_BITS   = {16{8'd18}};
@@ -588,7 +588,7 @@ module tb_coefficient_forwarding;
       bunch_reset = 0;
       operate(ACCESS_WRITE, coefficient_address(bank, index), data, status_out, data_out);
       if (status_out == STATUS_DONE) model[bank][index] = stored(index, data);
-      else if (status_out != STATUS_NOT_READY && status_out != STATUS_REFUSED)
+      else if (status_out != STATUS_NOT_READY)
         error($sformatf("write in the first cycle after the bunch reset answered %s", status_name(status_out)));
       repeat (RESET_SETTLE) tick();
       read_word(bank, index);
