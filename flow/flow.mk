@@ -100,10 +100,12 @@ check-bands-cases:
 placement-png: $(FLOW_DIR)/seed$(PNR_SEED)/pnr.done
 	python3 tools/placement_png.py $(FLOW_DIR)/seed$(PNR_SEED)/routed.json $(FLOW_DIR)/placement.png
 
-# Out-of-context closure of one unit: 133 MHz for 100 MHz units, 167 MHz for 125 MHz units
+# Out-of-context closure of one unit: 133 MHz for 100 MHz units, 167 MHz for 125 MHz units,
+# 67 MHz for control-domain units
 
-OOC_125_UNITS := lfb_mac_rx lfb_mac_tx lfb_rgmii_rx lfb_rgmii_tx lfb_register_engine lfb_frame_buffer
-OOC_MHZ = $(if $(filter $(UNIT),$(OOC_125_UNITS)),167,133)
+OOC_125_UNITS := lfb_mac_rx lfb_mac_tx lfb_rgmii_rx lfb_rgmii_tx lfb_frame_buffer
+OOC_67_UNITS  := lfb_register_engine
+OOC_MHZ = $(if $(filter $(UNIT),$(OOC_125_UNITS)),167,$(if $(filter $(UNIT),$(OOC_67_UNITS)),67,133))
 OOC_DIR = $(FLOW_DIR)/ooc/$(UNIT)
 
 ooc: $(FLOW_DIR)/cells_bb.v

@@ -1,19 +1,20 @@
 // One port of a frame buffer: user accesses, single-error write-back and the sweep.
 // A user gets the port first. Stream accesses (one byte per cycle) are never held
 // back and their reads are corrected but not written back. A single access is a
-// level handshake and, on a single error, returns only after its write-back. In
-// every free cycle the sweep reads the next word of a slot that this side owns and
-// writes back a corrected word, unless the word was written since the read or the
-// slot changed owner, in which case the sweep steps back and reads it again.
-// Each copy registers its EBR inputs, so a read returns BUFFER_READ_LATENCY
-// cycles after the user presents it.
+// level handshake and, on a single error, returns only after its write-back. Each
+// slot has its own sweep pointer, and the free cycles go to the slots in turn. A
+// free cycle whose slot this side owns reads the next word of that slot and writes
+// back a corrected word, unless the word was written since the read or the slot
+// changed owner, in which case that pointer steps back and reads it again. Each
+// copy registers its EBR inputs, so a read returns BUFFER_READ_LATENCY cycles
+// after the user presents it.
 module lfb_buffer_port
   import lfb_eth_pkg::*;
 #(
   parameter int ADDRESS_BITS = 12,
-  parameter int DEPTH        = 2 ** ADDRESS_BITS,
   parameter int SLOT_BITS    = 2,
-  parameter int SLOT_SHIFT   = 10
+  parameter int SLOT_SHIFT   = 10,
+  parameter bit VOTED_LOOP   = 1'b0
 ) (
   input  logic                          clk,
   input  logic                          reset,
@@ -33,6 +34,7 @@ module lfb_buffer_port
   input  logic [2:0][2**SLOT_BITS-1:0]  owned_copies,
 
   output logic [2:0][7:0]               read_data_copies,
+  output logic [2:0]                    read_valid_copies,
   output logic [2:0]                    corrected_copies,
   output logic [2:0]                    ded_copies,
 
@@ -43,14 +45,42 @@ module lfb_buffer_port
   input  logic [BYTE_CODE_BITS-1:0]     ram_read
 );
 
-  logic [2:0]                   sweep_enable, sweep_load;
-  logic [2:0][ADDRESS_BITS-1:0] sweep_value, sweep_address;
+  localparam int SLOTS = 2 ** SLOT_BITS;
 
-  tmr_counter #(.WIDTH(ADDRESS_BITS), .MODULO(DEPTH)) sweep (
+  // one sweep pointer per slot, and the slot whose turn it is
+  logic [SLOTS-1:0][2:0]                 sweep_enable, sweep_load;
+  logic [2:0][SLOT_SHIFT-1:0]            sweep_value;
+  logic [SLOTS-1:0][2:0][SLOT_SHIFT-1:0] sweep_offset;
+  logic [2:0][SLOTS-1:0][SLOT_SHIFT-1:0] offset_copies;
+  logic [2:0]                            turn_enable;
+  logic [2:0][SLOT_BITS-1:0]             turn;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : pointers
+    tmr_counter #(.WIDTH(SLOT_SHIFT), .VOTED_LOOP(VOTED_LOOP)) sweep (
+      .clk, .reset,
+      .enable_copies(sweep_enable[slot]), .load_copies(sweep_load[slot]),
+      .load_value_copies(sweep_value), .count_copies(sweep_offset[slot]), .last_copies()
+    );
+
+    for (genvar x = 0; x < 3; x++) begin : copies
+      assign offset_copies[x][slot] = sweep_offset[slot][x];
+    end
+  end
+
+  tmr_counter #(.WIDTH(SLOT_BITS), .VOTED_LOOP(VOTED_LOOP)) sweep_turn (
     .clk, .reset,
-    .enable_copies(sweep_enable), .load_copies(sweep_load),
-    .load_value_copies(sweep_value), .count_copies(sweep_address), .last_copies()
+    .enable_copies(turn_enable), .load_copies('0),
+    .load_value_copies('0), .count_copies(turn), .last_copies()
   );
+
+  logic [2:0][SLOTS-1:0] enable_by_copy, load_by_copy;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : enables
+    for (genvar x = 0; x < 3; x++) begin : copies
+      assign sweep_enable[slot][x] = enable_by_copy[x][slot];
+      assign sweep_load[slot][x]   = load_by_copy[x][slot];
+    end
+  end
 
   lfb_buffer_port_copy #(
     .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT)
@@ -61,9 +91,10 @@ module lfb_buffer_port
     .single_request(single_request_copies[0]), .single_write(single_write_copies[0]),
     .single_address(single_address_copies[0]), .single_data(single_data_copies[0]),
     .single_ready(single_ready_copies[0]), .single_result(single_result_copies[0]),
-    .owned(owned_copies[0]), .sweep_address(sweep_address[0]),
-    .sweep_enable(sweep_enable[0]), .sweep_load(sweep_load[0]), .sweep_value(sweep_value[0]),
-    .read_data(read_data_copies[0]), .corrected(corrected_copies[0]), .ded(ded_copies[0]),
+    .owned(owned_copies[0]), .sweep_offset(offset_copies[0]), .turn(turn[0]),
+    .sweep_enable(enable_by_copy[0]), .sweep_load(load_by_copy[0]), .sweep_value(sweep_value[0]),
+    .turn_enable(turn_enable[0]),
+    .read_data(read_data_copies[0]), .read_valid(read_valid_copies[0]), .corrected(corrected_copies[0]), .ded(ded_copies[0]),
     .ram_enable(ram_enable_copies[0]), .ram_write(ram_write_copies[0]),
     .ram_address(ram_address_copies[0]), .ram_code(ram_code_copies[0]), .ram_read
   );
@@ -77,9 +108,10 @@ module lfb_buffer_port
     .single_request(single_request_copies[1]), .single_write(single_write_copies[1]),
     .single_address(single_address_copies[1]), .single_data(single_data_copies[1]),
     .single_ready(single_ready_copies[1]), .single_result(single_result_copies[1]),
-    .owned(owned_copies[1]), .sweep_address(sweep_address[1]),
-    .sweep_enable(sweep_enable[1]), .sweep_load(sweep_load[1]), .sweep_value(sweep_value[1]),
-    .read_data(read_data_copies[1]), .corrected(corrected_copies[1]), .ded(ded_copies[1]),
+    .owned(owned_copies[1]), .sweep_offset(offset_copies[1]), .turn(turn[1]),
+    .sweep_enable(enable_by_copy[1]), .sweep_load(load_by_copy[1]), .sweep_value(sweep_value[1]),
+    .turn_enable(turn_enable[1]),
+    .read_data(read_data_copies[1]), .read_valid(read_valid_copies[1]), .corrected(corrected_copies[1]), .ded(ded_copies[1]),
     .ram_enable(ram_enable_copies[1]), .ram_write(ram_write_copies[1]),
     .ram_address(ram_address_copies[1]), .ram_code(ram_code_copies[1]), .ram_read
   );
@@ -93,9 +125,10 @@ module lfb_buffer_port
     .single_request(single_request_copies[2]), .single_write(single_write_copies[2]),
     .single_address(single_address_copies[2]), .single_data(single_data_copies[2]),
     .single_ready(single_ready_copies[2]), .single_result(single_result_copies[2]),
-    .owned(owned_copies[2]), .sweep_address(sweep_address[2]),
-    .sweep_enable(sweep_enable[2]), .sweep_load(sweep_load[2]), .sweep_value(sweep_value[2]),
-    .read_data(read_data_copies[2]), .corrected(corrected_copies[2]), .ded(ded_copies[2]),
+    .owned(owned_copies[2]), .sweep_offset(offset_copies[2]), .turn(turn[2]),
+    .sweep_enable(enable_by_copy[2]), .sweep_load(load_by_copy[2]), .sweep_value(sweep_value[2]),
+    .turn_enable(turn_enable[2]),
+    .read_data(read_data_copies[2]), .read_valid(read_valid_copies[2]), .corrected(corrected_copies[2]), .ded(ded_copies[2]),
     .ram_enable(ram_enable_copies[2]), .ram_write(ram_write_copies[2]),
     .ram_address(ram_address_copies[2]), .ram_code(ram_code_copies[2]), .ram_read
   );
@@ -128,12 +161,15 @@ module lfb_buffer_port_copy
   output logic [7:0]                single_result,
 
   input  logic [2**SLOT_BITS-1:0]   owned,
-  input  logic [ADDRESS_BITS-1:0]   sweep_address,
-  output logic                      sweep_enable,
-  output logic                      sweep_load,
-  output logic [ADDRESS_BITS-1:0]   sweep_value,
+  input  logic [2**SLOT_BITS-1:0][SLOT_SHIFT-1:0] sweep_offset,
+  input  logic [SLOT_BITS-1:0]      turn,
+  output logic [2**SLOT_BITS-1:0]   sweep_enable,
+  output logic [2**SLOT_BITS-1:0]   sweep_load,
+  output logic [SLOT_SHIFT-1:0]     sweep_value,
+  output logic                      turn_enable,
 
   output logic [7:0]                read_data,
+  output logic                      read_valid,
   output logic                      corrected,
   output logic                      ded,
 
@@ -193,10 +229,14 @@ module lfb_buffer_port_copy
   flight_t                 last;
 
   assign last = flight[BUFFER_READ_LATENCY];
+  assign read_valid = last.valid && last.kind == READ_STREAM;
 
   function automatic logic [SLOT_BITS-1:0] slot_of(input logic [ADDRESS_BITS-1:0] address);
     return SLOT_BITS'(address >> SLOT_SHIFT);
   endfunction
+
+  logic [ADDRESS_BITS-1:0] sweep_address;
+  assign sweep_address = (ADDRESS_BITS'(turn) << SLOT_SHIFT) | ADDRESS_BITS'(sweep_offset[turn]);
 
   assign single_issue = single_request && !single_busy && !single_done
                         && !stream_write && !stream_read;
@@ -253,15 +293,15 @@ module lfb_buffer_port_copy
     end
   end
 
-  // sweep pointer, stepping back to a word whose repair was dropped
+  // sweep pointers, stepping back to a word whose repair was dropped
   always_comb begin
-    sweep_load  = 1'b0;
-    sweep_value = write_back_address;
-    sweep_enable = !stream_write && !stream_read && !single_issue && !write_back;
-    if (last.valid && last.kind == READ_SWEEP && decoded_single && !write_back) begin
-      sweep_load   = 1'b1;
-      sweep_enable = 1'b0;
-    end
+    turn_enable  = !stream_write && !stream_read && !single_issue && !write_back;
+    sweep_enable = '0;
+    sweep_load   = '0;
+    sweep_value  = SLOT_SHIFT'(write_back_address);
+    sweep_enable[turn] = sweep_read;
+    if (last.valid && last.kind == READ_SWEEP && decoded_single && !write_back)
+      sweep_load[slot_of(write_back_address)] = 1'b1;
   end
 
   // reads in flight

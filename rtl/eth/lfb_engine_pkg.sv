@@ -1,15 +1,15 @@
 // State of the register engine, held in three copies
 package lfb_engine_pkg;
 
-  typedef enum logic [4:0] {
-    S_START, S_CLOSE_SEND, S_CLOSE_WAIT, S_IDLE, S_DISPATCH,
+  typedef enum logic [5:0] {
+    S_START, S_CLOSE_SEND, S_CLOSE_WAIT, S_RESYNC, S_RESYNC_WAIT, S_IDLE, S_DISPATCH,
     S_VALIDATE, S_CHECK_NEXT, S_CLASSIFY,
     S_OPEN_SEND, S_OPEN_WAIT, S_EXEC_BEGIN, S_OP_DECIDE,
     S_ACCESS_SEND, S_ACCESS_WAIT, S_WORD_NEXT, S_OP_HEADER, S_OP_NEXT,
     S_FINISH, S_FINISH_ETH, S_COMMIT, S_POST_CACHE,
     S_SHORT_WAIT, S_SHORT_ETH, S_ARP_WAIT, S_ICMP_WAIT,
     S_POST_IDLE, S_POST, S_RELEASE,
-    S_JOB_READ, S_JOB_WRITE
+    S_JOB_READ, S_JOB_WRITE, S_JOB_STREAM
   } step_t;
 
   // byte jobs: a run of buffer reads and writes indexed by j
@@ -23,6 +23,7 @@ package lfb_engine_pkg;
     job_t        job;
     logic        waiting;
     logic [10:0] j;
+    logic [10:0] received;
     logic [10:0] job_end;
     step_t       job_return;
     logic [31:0] acc;
@@ -35,6 +36,7 @@ package lfb_engine_pkg;
     logic [31:0] open_nonce;
     logic        cache_select;
     logic [10:0] cache_length;
+    logic [1:0]  sent_slot;
 
     // datagram being handled
     logic [7:0]  kind;

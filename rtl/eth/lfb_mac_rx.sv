@@ -2,8 +2,11 @@
 // slot of the receive buffer while three copies check its FCS, addresses, IPv4
 // header checksum and UDP checksum. Only a frame that passes in a copy is
 // committed by that copy (descriptor written, slot pointer advanced), and the
-// writes and pointers are voted, so one upset cannot hand on a bad frame. After a
-// reset of either side the writer resynchronizes its pointer to the reader's.
+// writes and pointers are voted, so one upset cannot hand on a bad frame. The
+// slot pointer and the resynchronization count take only the power-on reset, so
+// a reset of this domain loses the frame being written and keeps the committed
+// ones. When the reader asks for it after its own reset, the writer
+// resynchronizes its pointer to the reader's and drops the waiting frames.
 module lfb_mac_rx
   import lfb_eth_pkg::*;
 #(
@@ -12,7 +15,8 @@ module lfb_mac_rx
 ) (
   input  logic                           clk,
   input  logic                           reset,
-  input  logic                           eth_tx_reset,
+  input  logic                           pointer_reset,
+  input  logic [2:0]                     resync_request_copies,
 
   input  logic [7:0]                     rx_data,
   input  logic                           rx_valid,
@@ -33,11 +37,11 @@ module lfb_mac_rx
   logic [2:0]                      peer_reset_seen;
 
   tmr_sync #(.WIDTH(RX_POINTER_BITS)) released_sync (
-    .clk, .reset, .d_copies(released_copies), .q_copies(released_seen)
+    .clk, .reset(pointer_reset), .d_copies(released_copies), .q_copies(released_seen)
   );
 
-  tmr_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) peer_reset_sync (
-    .clk, .reset, .d_copies({3{eth_tx_reset}}), .q_copies(peer_reset_seen)
+  tmr_sync #(.WIDTH(1)) resync_request_sync (
+    .clk, .reset(pointer_reset), .d_copies(resync_request_copies), .q_copies(peer_reset_seen)
   );
 
   // resynchronization sequence, counted so that it is repaired like any counter
@@ -45,7 +49,7 @@ module lfb_mac_rx
   logic [2:0][3:0] resync_count;
 
   tmr_counter #(.WIDTH(4)) resync (
-    .clk, .reset,
+    .clk, .reset(pointer_reset),
     .enable_copies(resync_enable), .load_copies(resync_load),
     .load_value_copies('0), .count_copies(resync_count), .last_copies()
   );
@@ -54,7 +58,7 @@ module lfb_mac_rx
   logic [2:0][RX_POINTER_BITS-1:0] pointer_value;
 
   lfb_gray_pointer filled (
-    .clk, .reset,
+    .clk, .reset(pointer_reset),
     .increment_copies(pointer_increment), .load_copies(pointer_load),
     .load_value_copies(pointer_value), .pointer_copies(filled_copies)
   );
@@ -77,7 +81,7 @@ module lfb_mac_rx
   end
 
   lfb_mac_rx_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_a (
-    .clk, .reset, .rx_data(byte_staged[0]), .rx_valid(valid_staged[0]), .rx_error(error_staged[0]),
+    .clk, .reset, .pointer_reset, .rx_data(byte_staged[0]), .rx_valid(valid_staged[0]), .rx_error(error_staged[0]),
     .released(released_seen[0]), .peer_reset(peer_reset_seen[0]), .filled(filled_copies[0]),
     .resync_count(resync_count[0]), .resync_enable(resync_enable[0]), .resync_load(resync_load[0]),
     .pointer_increment(pointer_increment[0]), .pointer_load(pointer_load[0]),
@@ -87,7 +91,7 @@ module lfb_mac_rx
   );
 
   lfb_mac_rx_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_b (
-    .clk, .reset, .rx_data(byte_staged[1]), .rx_valid(valid_staged[1]), .rx_error(error_staged[1]),
+    .clk, .reset, .pointer_reset, .rx_data(byte_staged[1]), .rx_valid(valid_staged[1]), .rx_error(error_staged[1]),
     .released(released_seen[1]), .peer_reset(peer_reset_seen[1]), .filled(filled_copies[1]),
     .resync_count(resync_count[1]), .resync_enable(resync_enable[1]), .resync_load(resync_load[1]),
     .pointer_increment(pointer_increment[1]), .pointer_load(pointer_load[1]),
@@ -97,7 +101,7 @@ module lfb_mac_rx
   );
 
   lfb_mac_rx_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_c (
-    .clk, .reset, .rx_data(byte_staged[2]), .rx_valid(valid_staged[2]), .rx_error(error_staged[2]),
+    .clk, .reset, .pointer_reset, .rx_data(byte_staged[2]), .rx_valid(valid_staged[2]), .rx_error(error_staged[2]),
     .released(released_seen[2]), .peer_reset(peer_reset_seen[2]), .filled(filled_copies[2]),
     .resync_count(resync_count[2]), .resync_enable(resync_enable[2]), .resync_load(resync_load[2]),
     .pointer_increment(pointer_increment[2]), .pointer_load(pointer_load[2]),
@@ -119,6 +123,7 @@ module lfb_mac_rx_copy
 ) (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       pointer_reset,
   input  logic [7:0]                 rx_data,
   input  logic                       rx_valid,
   input  logic                       rx_error,
@@ -142,7 +147,9 @@ module lfb_mac_rx_copy
 );
 
   // The empty descriptor and the new pointer are taken from the same reader
-  // pointer in one cycle, so a release in between cannot leave a stale slot.
+  // pointer, which holds while the reader waits for the resync. The descriptor
+  // is written in two cycles, so a reset that drops one of them at the port
+  // still leaves it written before the pointer is published.
   // The pointer is loaded one cycle after the descriptor write, because the
   // buffer port registers that write and it reaches the EBR a cycle late. The
   // same holds for the last descriptor byte of a frame and its commit.
@@ -172,14 +179,22 @@ module lfb_mac_rx_copy
   assign filled_binary   = gray_to_binary(filled);
   assign occupied        = filled_binary - released_binary;
 
-  // resync sequence after either reset
+  // resync sequence at power-on and on the reader's request
+  // The sequence holds while this domain is in reset, so the empty descriptor,
+  // which the reset would drop at the port, is written before the pointer moves.
+  // The hold uses the reset as registered at the last edge, because the domain
+  // reset is asserted asynchronously and the count keeps its value through it.
+  logic reset_registered;
+
+  always_ff @(posedge clk) reset_registered <= reset;
+
   assign writer_ready  = resync_count == RESYNC_DONE;
   assign resync_load   = peer_reset;
-  assign resync_enable = !peer_reset && !writer_ready;
-  assign pointer_load  = resync_count == RESYNC_PUBLISH && !peer_reset;
+  assign resync_enable = !peer_reset && !writer_ready && !reset_registered;
+  assign pointer_load  = resync_count == RESYNC_PUBLISH && !peer_reset && !reset_registered;
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset)                             pointer_value <= '0;
+  always_ff @(posedge clk or posedge pointer_reset) begin
+    if (pointer_reset)                     pointer_value <= '0;
     else if (resync_count == RESYNC_WRITE) pointer_value <= binary_to_gray(released_binary + 3'd1);
   end
 
@@ -379,7 +394,8 @@ module lfb_mac_rx_copy
       COMMIT_LOW:  begin write = 1'b1; address = slot_base + 12'd2; data = length[7:0]; end
       default: ;
     endcase
-    if (resync_count == RESYNC_WRITE && !peer_reset) begin
+    if ((resync_count == RESYNC_WRITE - 4'd1 || resync_count == RESYNC_WRITE)
+        && !peer_reset && !reset_registered) begin
       write   = 1'b1;
       address = resync_base;
       data    = KIND_NONE;

@@ -1,12 +1,11 @@
-// Register engine in clk_eth_tx. It takes received frames in order, answers ARP
+// Register engine in clk_control. It takes received frames in order, answers ARP
 // and ICMP echo, and runs the register protocol on each datagram: parse and
-// classify, execute the operations one at a time over the crossing to the control
-// domain while the reply is built in the build buffer, then commit (swap the reply
-// buffers, store the sequence) and post the reply to the transmitter.
-// The whole engine state is held in three copies that advance every second cycle.
-// Each copy registers the other two, so the next state of a copy is computed from
-// the vote of its own state and the registered copies, with no single-cycle path
-// from another band through a voter.
+// classify, execute the operations one at a time at the register bank while the
+// reply is built in the build buffer, then commit (swap the reply buffers, store
+// the sequence) and post the reply to the transmitter in clk_eth_tx.
+// The state is held in three copies as a voted loop: every copy computes its next
+// state from the vote of all three and from its own inputs, and drives its own
+// outputs, so the bank and the buffer ports get one request per copy.
 module lfb_register_engine
   import lfb_eth_pkg::*;
   import lfb_engine_pkg::*;
@@ -16,46 +15,48 @@ module lfb_register_engine
 ) (
   input  logic                            clk,
   input  logic                            reset,
-  input  logic                            eth_rx_reset,
+  input  logic                            eth_tx_reset,
 
   // receive slots
   input  logic [2:0][RX_POINTER_BITS-1:0] filled_copies,
   input  logic [2:0]                      writer_ready_copies,
   output logic [2:0][RX_POINTER_BITS-1:0] released_copies,
+  output logic [2:0]                      resync_request_copies,
 
   // receive buffer, reader port
   output logic [2:0]                      rx_request_copies,
+  output logic [2:0]                      rx_stream_copies,
   output logic [2:0][RX_ADDRESS_BITS-1:0] rx_address_copies,
   input  logic [2:0]                      rx_ready_copies,
   input  logic [2:0][7:0]                 rx_result_copies,
+  input  logic [2:0]                      rx_stream_valid_copies,
+  input  logic [2:0][7:0]                 rx_stream_data_copies,
   output logic [2:0][RX_SLOTS-1:0]        rx_owned_copies,
 
   // transmit buffer, writer port
   output logic [2:0]                      tx_request_copies,
+  output logic [2:0]                      tx_stream_copies,
   output logic [2:0][TX_ADDRESS_BITS-1:0] tx_address_copies,
   output logic [2:0][7:0]                 tx_data_copies,
   input  logic [2:0]                      tx_ready_copies,
   output logic [2:0][3:0]                 tx_owned_copies,
-  output logic [2:0][3:0]                 cache_owned_copies,
 
-  // transmitter
+  // transmitter, clk_eth_tx
   output logic [2:0]                      post_copies,
   output logic [2:0][1:0]                 post_slot_copies,
   output logic [2:0][10:0]                post_length_copies,
   input  logic [2:0]                      busy_copies,
-  input  logic [2:0][1:0]                 busy_slot_copies,
 
-  // control domain
-  output logic [2:0]                      access_copies,
+  // register bank, one request per copy
+  output logic [2:0]                      access_strobe_copies,
   output access_request_t [2:0]           access_request_copies,
-  input  logic                            access_refused,
-  input  logic                            response_strobe,
-  input  access_response_t                response
+  input  logic [2:0]                      access_done_copies,
+  input  access_response_t [2:0]          access_response_copies
 );
 
   // inputs from the other domains, one synchronizer per copy
   logic [2:0][RX_POINTER_BITS-1:0] filled_seen;
-  logic [2:0]                      writer_ready_seen, rx_reset_seen;
+  logic [2:0]                      writer_ready_seen, busy_seen, tx_reset_seen;
 
   tmr_sync #(.WIDTH(RX_POINTER_BITS)) filled_sync (
     .clk, .reset, .d_copies(filled_copies), .q_copies(filled_seen)
@@ -63,57 +64,60 @@ module lfb_register_engine
   tmr_sync #(.WIDTH(1)) writer_ready_sync (
     .clk, .reset, .d_copies(writer_ready_copies), .q_copies(writer_ready_seen)
   );
-  tmr_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) rx_reset_sync (
-    .clk, .reset, .d_copies({3{eth_rx_reset}}), .q_copies(rx_reset_seen)
+  tmr_sync #(.WIDTH(1)) busy_sync (
+    .clk, .reset, .d_copies(busy_copies), .q_copies(busy_seen)
+  );
+  tmr_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) tx_reset_sync (
+    .clk, .reset, .d_copies({3{eth_tx_reset}}), .q_copies(tx_reset_seen)
   );
 
   engine_t [2:0] state;
-  logic    [2:0] phase;
 
   lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_a (
-    .clk, .reset, .peer_1(state[1]), .peer_2(state[2]), .state(state[0]),
-    .peer_1_phase(phase[1]), .peer_2_phase(phase[2]), .phase(phase[0]),
-    .filled(filled_seen[0]), .writer_ready(writer_ready_seen[0]), .rx_reset(rx_reset_seen[0]),
-    .rx_request(rx_request_copies[0]), .rx_address(rx_address_copies[0]),
-    .rx_ready(rx_ready_copies[0]), .rx_result(rx_result_copies[0]), .rx_owned(rx_owned_copies[0]),
-    .tx_request(tx_request_copies[0]), .tx_address(tx_address_copies[0]), .tx_data(tx_data_copies[0]),
-    .tx_ready(tx_ready_copies[0]), .tx_owned(tx_owned_copies[0]), .cache_owned(cache_owned_copies[0]),
+    .clk, .reset, .state_copies(state), .state(state[0]),
+    .filled(filled_seen[0]), .writer_ready(writer_ready_seen[0]),
+    .rx_request(rx_request_copies[0]), .rx_stream(rx_stream_copies[0]),
+    .rx_address(rx_address_copies[0]), .rx_ready(rx_ready_copies[0]), .rx_result(rx_result_copies[0]),
+    .rx_stream_valid(rx_stream_valid_copies[0]), .rx_stream_data(rx_stream_data_copies[0]), .rx_owned(rx_owned_copies[0]),
+    .tx_request(tx_request_copies[0]), .tx_stream(tx_stream_copies[0]), .tx_address(tx_address_copies[0]), .tx_data(tx_data_copies[0]),
+    .tx_ready(tx_ready_copies[0]), .tx_owned(tx_owned_copies[0]),
     .post(post_copies[0]), .post_slot(post_slot_copies[0]), .post_length(post_length_copies[0]),
-    .busy(busy_copies[0]), .busy_slot(busy_slot_copies[0]),
-    .access(access_copies[0]), .access_request(access_request_copies[0]),
-    .access_refused, .response_strobe, .response
+    .busy(busy_seen[0]), .tx_reset(tx_reset_seen[0]),
+    .access_strobe(access_strobe_copies[0]), .access_request(access_request_copies[0]),
+    .access_done(access_done_copies[0]), .access_response(access_response_copies[0])
   );
 
   lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_b (
-    .clk, .reset, .peer_1(state[0]), .peer_2(state[2]), .state(state[1]),
-    .peer_1_phase(phase[0]), .peer_2_phase(phase[2]), .phase(phase[1]),
-    .filled(filled_seen[1]), .writer_ready(writer_ready_seen[1]), .rx_reset(rx_reset_seen[1]),
-    .rx_request(rx_request_copies[1]), .rx_address(rx_address_copies[1]),
-    .rx_ready(rx_ready_copies[1]), .rx_result(rx_result_copies[1]), .rx_owned(rx_owned_copies[1]),
-    .tx_request(tx_request_copies[1]), .tx_address(tx_address_copies[1]), .tx_data(tx_data_copies[1]),
-    .tx_ready(tx_ready_copies[1]), .tx_owned(tx_owned_copies[1]), .cache_owned(cache_owned_copies[1]),
+    .clk, .reset, .state_copies(state), .state(state[1]),
+    .filled(filled_seen[1]), .writer_ready(writer_ready_seen[1]),
+    .rx_request(rx_request_copies[1]), .rx_stream(rx_stream_copies[1]),
+    .rx_address(rx_address_copies[1]), .rx_ready(rx_ready_copies[1]), .rx_result(rx_result_copies[1]),
+    .rx_stream_valid(rx_stream_valid_copies[1]), .rx_stream_data(rx_stream_data_copies[1]), .rx_owned(rx_owned_copies[1]),
+    .tx_request(tx_request_copies[1]), .tx_stream(tx_stream_copies[1]), .tx_address(tx_address_copies[1]), .tx_data(tx_data_copies[1]),
+    .tx_ready(tx_ready_copies[1]), .tx_owned(tx_owned_copies[1]),
     .post(post_copies[1]), .post_slot(post_slot_copies[1]), .post_length(post_length_copies[1]),
-    .busy(busy_copies[1]), .busy_slot(busy_slot_copies[1]),
-    .access(access_copies[1]), .access_request(access_request_copies[1]),
-    .access_refused, .response_strobe, .response
+    .busy(busy_seen[1]), .tx_reset(tx_reset_seen[1]),
+    .access_strobe(access_strobe_copies[1]), .access_request(access_request_copies[1]),
+    .access_done(access_done_copies[1]), .access_response(access_response_copies[1])
   );
 
   lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_c (
-    .clk, .reset, .peer_1(state[0]), .peer_2(state[1]), .state(state[2]),
-    .peer_1_phase(phase[0]), .peer_2_phase(phase[1]), .phase(phase[2]),
-    .filled(filled_seen[2]), .writer_ready(writer_ready_seen[2]), .rx_reset(rx_reset_seen[2]),
-    .rx_request(rx_request_copies[2]), .rx_address(rx_address_copies[2]),
-    .rx_ready(rx_ready_copies[2]), .rx_result(rx_result_copies[2]), .rx_owned(rx_owned_copies[2]),
-    .tx_request(tx_request_copies[2]), .tx_address(tx_address_copies[2]), .tx_data(tx_data_copies[2]),
-    .tx_ready(tx_ready_copies[2]), .tx_owned(tx_owned_copies[2]), .cache_owned(cache_owned_copies[2]),
+    .clk, .reset, .state_copies(state), .state(state[2]),
+    .filled(filled_seen[2]), .writer_ready(writer_ready_seen[2]),
+    .rx_request(rx_request_copies[2]), .rx_stream(rx_stream_copies[2]),
+    .rx_address(rx_address_copies[2]), .rx_ready(rx_ready_copies[2]), .rx_result(rx_result_copies[2]),
+    .rx_stream_valid(rx_stream_valid_copies[2]), .rx_stream_data(rx_stream_data_copies[2]), .rx_owned(rx_owned_copies[2]),
+    .tx_request(tx_request_copies[2]), .tx_stream(tx_stream_copies[2]), .tx_address(tx_address_copies[2]), .tx_data(tx_data_copies[2]),
+    .tx_ready(tx_ready_copies[2]), .tx_owned(tx_owned_copies[2]),
     .post(post_copies[2]), .post_slot(post_slot_copies[2]), .post_length(post_length_copies[2]),
-    .busy(busy_copies[2]), .busy_slot(busy_slot_copies[2]),
-    .access(access_copies[2]), .access_request(access_request_copies[2]),
-    .access_refused, .response_strobe, .response
+    .busy(busy_seen[2]), .tx_reset(tx_reset_seen[2]),
+    .access_strobe(access_strobe_copies[2]), .access_request(access_request_copies[2]),
+    .access_done(access_done_copies[2]), .access_response(access_response_copies[2])
   );
 
   for (genvar x = 0; x < 3; x++) begin : pointers
-    assign released_copies[x] = state[x].released;
+    assign released_copies[x]       = state[x].released;
+    assign resync_request_copies[x] = state[x].step == S_RESYNC;
   end
 
 endmodule
@@ -128,80 +132,49 @@ module lfb_register_engine_copy
 ) (
   input  logic                       clk,
   input  logic                       reset,
-  input  engine_t                    peer_1,
-  input  engine_t                    peer_2,
-  input  logic                       peer_1_phase,
-  input  logic                       peer_2_phase,
+  input  engine_t [2:0]              state_copies,
   output engine_t                    state,
-  output logic                       phase,
 
   input  logic [RX_POINTER_BITS-1:0] filled,
   input  logic                       writer_ready,
-  input  logic                       rx_reset,
 
   output logic                       rx_request,
+  output logic                       rx_stream,
   output logic [RX_ADDRESS_BITS-1:0] rx_address,
   input  logic                       rx_ready,
   input  logic [7:0]                 rx_result,
+  input  logic                       rx_stream_valid,
+  input  logic [7:0]                 rx_stream_data,
   output logic [RX_SLOTS-1:0]        rx_owned,
 
   output logic                       tx_request,
+  output logic                       tx_stream,
   output logic [TX_ADDRESS_BITS-1:0] tx_address,
   output logic [7:0]                 tx_data,
   input  logic                       tx_ready,
   output logic [3:0]                 tx_owned,
-  output logic [3:0]                 cache_owned,
 
   output logic                       post,
   output logic [1:0]                 post_slot,
   output logic [10:0]                post_length,
   input  logic                       busy,
-  input  logic [1:0]                 busy_slot,
+  input  logic                       tx_reset,
 
-  output logic                       access,
+  output logic                       access_strobe,
   output access_request_t            access_request,
-  input  logic                       access_refused,
-  input  logic                       response_strobe,
-  input  access_response_t           response
+  input  logic                       access_done,
+  input  access_response_t           access_response
 );
 
-  // half-rate step enable, a toggle repaired from the registered vote
-  logic [2:0] phase_seen;
-  engine_t    peer_1_seen, peer_2_seen, voted, next;
+  engine_t voted, next;
+
+  vote3 #(.WIDTH(ENGINE_BITS)) vote (
+    .a(state_copies[0]), .b(state_copies[1]), .c(state_copies[2]), .y(voted)
+  );
 
   always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      phase       <= 1'b0;
-      phase_seen  <= 3'b111;
-      peer_1_seen <= '0;
-      peer_2_seen <= '0;
-      state       <= '0;
-    end else begin
-      phase       <= (phase_seen[0] & phase_seen[1]) | (phase_seen[0] & phase_seen[2])
-                     | (phase_seen[1] & phase_seen[2]);
-      phase_seen  <= {peer_2_phase, peer_1_phase, phase};
-      peer_1_seen <= peer_1;
-      peer_2_seen <= peer_2;
-      if (phase) state <= next;
-    end
-  end
-
-  vote3 #(.WIDTH(ENGINE_BITS)) vote (.a(state), .b(peer_1_seen), .c(peer_2_seen), .y(voted));
-
-  // response of the control domain, caught here because its strobe lasts one cycle
-  logic             response_held;
-  access_response_t response_value;
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      response_held  <= 1'b0;
-      response_value <= '0;
-    end else if (response_strobe) begin
-      response_held  <= 1'b1;
-      response_value <= response;
-    end else if (state.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND}) begin
-      response_held  <= 1'b0;
-    end
+    if (reset) state <= '0;
+    else       state <= next;
   end
 
   // slot arithmetic
@@ -210,15 +183,13 @@ module lfb_register_engine_copy
   assign released_binary = gray_to_binary(voted.released);
   assign filled_binary   = gray_to_binary(filled);
   assign occupied        = filled_binary - released_binary;
-  assign frame_waiting   = writer_ready && !rx_reset && occupied != 3'd0 && occupied <= 3'(RX_SLOTS);
+  assign frame_waiting   = writer_ready && occupied != 3'd0 && occupied <= 3'(RX_SLOTS);
 
-  // The engine keeps its own S. It learns it from the open it committed, and
-  // a reset clears it at once, before the bank has seen the reset.
-  logic [31:0] live_session;
-  assign live_session = voted.session;
-
-  logic misc_busy;
-  assign misc_busy = busy && busy_slot == 2'(TX_SLOT_MISC);
+  // The transmitter always sends the slot of the last post, so that slot is
+  // busy while the post waits and while the transmitter is seen busy.
+  logic sending, misc_busy;
+  assign sending   = voted.step == S_POST || busy;
+  assign misc_busy = sending && voted.sent_slot == 2'(TX_SLOT_MISC);
 
   // job tables
   function automatic logic job_reads(input engine_t s, input logic [10:0] j);
@@ -441,16 +412,23 @@ module lfb_register_engine_copy
     return r;
   endfunction
 
+  // Jobs that only read, or only write, stream one byte per cycle through their
+  // port. The others take a single access per byte.
+  function automatic logic job_streams(input job_t job);
+    return job inside {J_DESCRIPTOR, J_HEADER, J_CHECK, J_FETCH, J_DATA, J_OP_HEADER, J_PROTOCOL};
+  endfunction
+
   function automatic engine_t start_job(input engine_t s, input job_t job,
                                         input logic [10:0] job_end, input step_t after);
     engine_t r;
     r            = s;
     r.job        = job;
     r.j          = '0;
+    r.received   = '0;
     r.job_end    = job_end;
     r.job_return = after;
     r.waiting    = 1'b0;
-    r.step       = S_JOB_READ;
+    r.step       = job inside {J_DESCRIPTOR, J_HEADER, J_CHECK, J_FETCH} ? S_JOB_STREAM : S_JOB_READ;
     return r;
   endfunction
 
@@ -474,22 +452,23 @@ module lfb_register_engine_copy
   always_comb begin
     next = voted;
     case (voted.step)
-      // wait for the crossing to leave reset, then end any session left open
-      S_START: begin
-        next.timer = voted.timer + 16'd1;
-        if (!access_refused)        next.step = S_CLOSE_SEND;
-        else if (voted.timer == '1) next.step = S_IDLE;
-      end
+      // end the session that the bank may still show
+      S_START: next.step = S_CLOSE_SEND;
 
       S_CLOSE_SEND: begin
         next.timer = '0;
-        next.step  = access_refused ? S_IDLE : S_CLOSE_WAIT;
+        next.step  = S_CLOSE_WAIT;
       end
 
       S_CLOSE_WAIT: begin
         next.timer = voted.timer + 16'd1;
-        if (response_held || access_refused || voted.timer == '1) next.step = S_IDLE;
+        if (access_done || voted.timer == '1) next.step = S_RESYNC;
       end
+
+      // The writer drops the frames left from before the reset. The request is
+      // held until the writer shows that it took it, even if its clock stops.
+      S_RESYNC:      if (!writer_ready) next.step = S_RESYNC_WAIT;
+      S_RESYNC_WAIT: if (writer_ready)  next.step = S_IDLE;
 
       S_IDLE: if (frame_waiting) next = start_job(voted, J_DESCRIPTOR, 11'd3, S_DISPATCH);
 
@@ -537,12 +516,12 @@ module lfb_register_engine_copy
       // protocol rules, first match wins
       S_CLASSIFY: begin
         if (voted.is_open) begin
-          if (live_session != 32'd0 && voted.request_nonce == voted.open_nonce
+          if (voted.session != 32'd0 && voted.request_nonce == voted.open_nonce
               && voted.request_sequence == voted.last_sequence)
             next.step = S_POST_CACHE;
           else
             next.step = S_OPEN_SEND;
-        end else if (voted.request_session != live_session || live_session == 32'd0) begin
+        end else if (voted.request_session != voted.session || voted.session == 32'd0) begin
           next.result = RESULT_NO_SESSION;
           next.step   = S_SHORT_WAIT;
         end else if (voted.request_sequence == voted.last_sequence) begin
@@ -557,19 +536,19 @@ module lfb_register_engine_copy
 
       S_OPEN_SEND: begin
         next.timer = '0;
-        next.step  = access_refused ? S_RELEASE : S_OPEN_WAIT;
+        next.step  = S_OPEN_WAIT;
       end
 
       S_OPEN_WAIT: begin
         next.timer = voted.timer + 16'd1;
-        if (response_held) begin
-          if (response_value.status != STATUS_DONE) begin
+        if (access_done) begin
+          if (access_response.status != STATUS_DONE) begin
             next.step = S_RELEASE;
           end else begin
-            next.reply_session = response_value.data;
+            next.reply_session = access_response.data;
             next.step          = S_EXEC_BEGIN;
           end
-        end else if (access_refused || voted.timer == '1) begin
+        end else if (voted.timer == '1) begin
           next.step = S_RELEASE;
         end
       end
@@ -598,27 +577,22 @@ module lfb_register_engine_copy
 
       S_ACCESS_SEND: begin
         next.timer = '0;
-        if (access_refused) begin
-          next.op_status = STATUS_NOT_READY;
-          next.step      = S_OP_HEADER;
-        end else begin
-          next.step = S_ACCESS_WAIT;
-        end
+        next.step  = S_ACCESS_WAIT;
       end
 
       S_ACCESS_WAIT: begin
         next.timer = voted.timer + 16'd1;
-        if (response_held) begin
-          if (response_value.status != STATUS_DONE) begin
-            next.op_status = response_value.status;
+        if (access_done) begin
+          if (access_response.status != STATUS_DONE) begin
+            next.op_status = access_response.status;
             next.step      = S_OP_HEADER;
           end else if (voted.op_code == OPCODE_WRITE) begin
             next.step = S_OP_HEADER;
           end else begin
-            next.response_data = response_value.data;
+            next.response_data = access_response.data;
             next = start_job(next, J_DATA, 11'd4, S_WORD_NEXT);
           end
-        end else if (access_refused || voted.timer == '1) begin
+        end else if (voted.timer == '1) begin
           next.op_status = STATUS_NOT_READY;
           next.step      = S_OP_HEADER;
         end
@@ -694,9 +668,13 @@ module lfb_register_engine_copy
         next = start_job(next, J_ICMP, voted.length + 11'd15, S_POST_IDLE);
       end
 
-      S_POST_IDLE: if (!busy) next.step = S_POST;
+      S_POST_IDLE: if (!busy) begin
+        next.sent_slot = voted.reply_slot;
+        next.step      = S_POST;
+      end
 
-      S_POST: if (busy) next.step = S_RELEASE;
+      // An eth_tx reset drops the reply, and the host repeats the request.
+      S_POST: if (busy || tx_reset) next.step = S_RELEASE;
 
       S_RELEASE: begin
         next.released = gray_next(voted.released);
@@ -704,28 +682,41 @@ module lfb_register_engine_copy
       end
 
       // one byte of a job: read into acc, then write
+      // The request to a buffer port lasts one cycle, and the port answers
+      // with a one-cycle ready.
       S_JOB_READ: begin
         if (!job_reads(voted, voted.j)) begin
           next.step = S_JOB_WRITE;
         end else if (!voted.waiting) begin
-          if (rx_ready) begin
-            next.acc     = {voted.acc[23:0], rx_result};
-            next.waiting = 1'b1;
-          end
-        end else if (!rx_ready) begin
-          next         = job_store(voted, voted.j);
+          next.waiting = 1'b1;
+        end else if (rx_ready) begin
+          next.acc     = {voted.acc[23:0], rx_result};
+          next         = job_store(next, voted.j);
           next.waiting = 1'b0;
-          next.step    = S_JOB_WRITE;
+          if (job_writes(voted, voted.j)) next.step = S_JOB_WRITE;
+          else                            next = next_byte(next);
         end
       end
 
       S_JOB_WRITE: begin
-        if (!job_writes(voted, voted.j)) begin
+        if (!job_writes(voted, voted.j) || job_streams(voted.job)) begin
           next = next_byte(voted);
         end else if (!voted.waiting) begin
-          if (tx_ready) next.waiting = 1'b1;
-        end else if (!tx_ready) begin
+          next.waiting = 1'b1;
+        end else if (tx_ready) begin
           next = next_byte(voted);
+        end
+      end
+
+      // Reads are issued one per cycle and their bytes come back
+      // BUFFER_READ_LATENCY cycles later, in order.
+      S_JOB_STREAM: begin
+        if (voted.j != voted.job_end) next.j = voted.j + 11'd1;
+        if (rx_stream_valid) begin
+          next.acc      = {voted.acc[23:0], rx_stream_data};
+          next          = job_store(next, voted.received);
+          next.received = voted.received + 11'd1;
+          if (voted.received + 11'd1 == voted.job_end) next.step = voted.job_return;
         end
       end
 
@@ -739,11 +730,14 @@ module lfb_register_engine_copy
 
   always_comb begin
     rx_request = state.step == S_JOB_READ && job_reads(state, state.j) && !state.waiting;
+    rx_stream  = state.step == S_JOB_STREAM && state.j != state.job_end;
     rx_address = (RX_ADDRESS_BITS'(own_released[1:0]) << 10)
                  + (state.job == J_DESCRIPTOR ? RX_ADDRESS_BITS'(state.j)
                     : RX_ADDRESS_BITS'(RX_FRAME_OFFSET) + RX_ADDRESS_BITS'(job_source(state, state.j)));
 
-    tx_request = state.step == S_JOB_WRITE && job_writes(state, state.j) && !state.waiting;
+    tx_request = state.step == S_JOB_WRITE && job_writes(state, state.j) && !state.waiting
+                 && !job_streams(state.job);
+    tx_stream  = state.step == S_JOB_WRITE && job_streams(state.job);
     tx_address = (TX_ADDRESS_BITS'(state.reply_slot) << 11) + TX_ADDRESS_BITS'(job_target(state, state.j));
     tx_data    = job_byte(state, state.j);
 
@@ -751,7 +745,7 @@ module lfb_register_engine_copy
     post_slot   = state.reply_slot;
     post_length = state.reply_length;
 
-    access = phase && state.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND} && !access_refused;
+    access_strobe = state.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND};
     access_request.kind    = state.step == S_OPEN_SEND  ? ACCESS_OPEN
                            : state.step == S_CLOSE_SEND ? ACCESS_CLOSE
                            : state.op_code == OPCODE_WRITE ? ACCESS_WRITE : ACCESS_READ;
@@ -759,7 +753,7 @@ module lfb_register_engine_copy
     access_request.data    = state.op_data;
   end
 
-  // sweep ownership: occupied receive slots, build and misc transmit slots
+  // sweep ownership: occupied receive slots, every transmit slot but the one sent
   logic [2:0] own_filled, own_occupied;
   assign own_filled   = gray_to_binary(filled);
   assign own_occupied = own_filled - own_released;
@@ -767,9 +761,9 @@ module lfb_register_engine_copy
   always_comb begin
     for (int s = 0; s < RX_SLOTS; s++)
       rx_owned[s] = ((3'(s) - own_released) & 3'(RX_SLOTS - 1)) < own_occupied
-                    && own_occupied <= 3'(RX_SLOTS) && writer_ready && !rx_reset;
-    tx_owned    = 4'b0100 | (state.cache_select ? 4'b0001 : 4'b0010);
-    cache_owned = state.cache_select ? 4'b0010 : 4'b0001;
+                    && own_occupied <= 3'(RX_SLOTS) && writer_ready;
+    tx_owned = 4'b0111;
+    if (state.step == S_POST || busy) tx_owned[state.sent_slot] = 1'b0;
   end
 
 endmodule

@@ -1,8 +1,8 @@
-// Register path from the RGMII pins to the control-domain access port.
-// Frames are received on rgmii_rxc into the receive buffer, the register engine
-// in clk_eth_tx answers them through the transmit buffer, and each register
-// operation crosses to clk_control one at a time. MDC is held low and MDIO is
-// released, so the PHY runs from its strapping.
+// Register path from the RGMII pins to the register bank. Frames are received on
+// rgmii_rxc into the receive buffer, the register engine in clk_control executes
+// them at the bank and writes each reply into the transmit buffer, and the
+// transmitter sends it on clk_eth_tx. MDC is held low and MDIO is released, so
+// the PHY runs from its strapping.
 module lfb_register_path
   import lfb_eth_pkg::*;
 #(
@@ -13,6 +13,7 @@ module lfb_register_path
   input  logic                   eth_tx_reset,
   input  logic                   rgmii_rxc,
   input  logic                   eth_rx_reset,
+  input  logic                   eth_rx_power_on_reset,
   input  logic                   clk_control,
   input  logic                   control_reset,
 
@@ -24,16 +25,17 @@ module lfb_register_path
   output logic                   mdc,
   inout  wire                    mdio,
 
-  // control domain access port
-  output logic                   access_strobe,
-  output access_request_t        access_request,
-  output logic                   access_ready,
+  // register bank, clk_control, copy k served by bank copy k
+  output logic [2:0]             access_strobe_copies,
+  output access_request_t [2:0]  access_request_copies,
   input  logic [2:0]             access_done_copies,
-  input  access_response_t       access_response,
+  input  access_response_t [2:0] access_response_copies,
 
-  // buffer errors, each in the domain named
+  // buffer errors: rx in rgmii_rxc, control in clk_control, tx in clk_eth_tx
   output logic [2:0]             rx_ded_copies,
   output logic                   rx_corrected,
+  output logic [2:0]             control_ded_copies,
+  output logic                   control_corrected,
   output logic [2:0]             tx_ded_copies,
   output logic                   tx_corrected
 );
@@ -56,14 +58,15 @@ module lfb_register_path
   );
 
   logic [2:0][RX_POINTER_BITS-1:0] filled, released;
-  logic [2:0]                      writer_ready;
+  logic [2:0]                      writer_ready, resync_request;
   logic [2:0]                      rx_write;
   logic [2:0][RX_ADDRESS_BITS-1:0] rx_write_address;
   logic [2:0][7:0]                 rx_write_data;
   logic [2:0][RX_SLOTS-1:0]        rx_write_owned;
 
   lfb_mac_rx #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) mac_rx (
-    .clk(rgmii_rxc), .reset(eth_rx_reset), .eth_tx_reset,
+    .clk(rgmii_rxc), .reset(eth_rx_reset), .pointer_reset(eth_rx_power_on_reset),
+    .resync_request_copies(resync_request),
     .rx_data, .rx_valid, .rx_error,
     .released_copies(released), .filled_copies(filled), .writer_ready_copies(writer_ready),
     .write_copies(rx_write), .address_copies(rx_write_address), .data_copies(rx_write_data),
@@ -80,7 +83,7 @@ module lfb_register_path
   lfb_frame_buffer #(.ADDRESS_BITS(RX_ADDRESS_BITS)) rx_buffer (
     .clk_a(rgmii_rxc), .enable_a_copies(rx_a_enable), .write_a_copies(rx_a_write),
     .address_a_copies(rx_a_address), .code_a_copies(rx_a_code), .read_a(rx_a_read),
-    .clk_b(clk_eth_tx), .enable_b_copies(rx_b_enable), .write_b_copies(rx_b_write),
+    .clk_b(clk_control), .enable_b_copies(rx_b_enable), .write_b_copies(rx_b_write),
     .address_b_copies(rx_b_address), .code_b_copies(rx_b_code), .read_b(rx_b_read)
   );
 
@@ -91,24 +94,26 @@ module lfb_register_path
     .single_request_copies('0), .single_write_copies('0), .single_address_copies('0),
     .single_data_copies('0), .single_ready_copies(), .single_result_copies(),
     .owned_copies(rx_write_owned),
-    .read_data_copies(), .corrected_copies(rx_a_corrected), .ded_copies(rx_ded_copies),
+    .read_data_copies(), .read_valid_copies(), .corrected_copies(rx_a_corrected), .ded_copies(rx_ded_copies),
     .ram_enable_copies(rx_a_enable), .ram_write_copies(rx_a_write),
     .ram_address_copies(rx_a_address), .ram_code_copies(rx_a_code), .ram_read(rx_a_read)
   );
 
-  logic [2:0]                      rx_request, rx_ready;
+  logic [2:0]                      rx_request, rx_ready, rx_stream, rx_stream_valid;
   logic [2:0][RX_ADDRESS_BITS-1:0] rx_address;
-  logic [2:0][7:0]                 rx_result;
+  logic [2:0][7:0]                 rx_result, rx_stream_data;
   logic [2:0][RX_SLOTS-1:0]        rx_read_owned;
 
-  lfb_buffer_port #(.ADDRESS_BITS(RX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(10)) rx_reader_port (
-    .clk(clk_eth_tx), .reset(eth_tx_reset),
-    .stream_write_copies('0), .stream_read_copies('0),
-    .stream_address_copies('0), .stream_data_copies('0),
+  lfb_buffer_port #(
+    .ADDRESS_BITS(RX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(10), .VOTED_LOOP(1'b1)
+  ) rx_reader_port (
+    .clk(clk_control), .reset(control_reset),
+    .stream_write_copies('0), .stream_read_copies(rx_stream),
+    .stream_address_copies(rx_address), .stream_data_copies('0),
     .single_request_copies(rx_request), .single_write_copies('0), .single_address_copies(rx_address),
     .single_data_copies('0), .single_ready_copies(rx_ready), .single_result_copies(rx_result),
     .owned_copies(rx_read_owned),
-    .read_data_copies(), .corrected_copies(rx_b_corrected), .ded_copies(rx_b_ded),
+    .read_data_copies(rx_stream_data), .read_valid_copies(rx_stream_valid), .corrected_copies(rx_b_corrected), .ded_copies(rx_b_ded),
     .ram_enable_copies(rx_b_enable), .ram_write_copies(rx_b_write),
     .ram_address_copies(rx_b_address), .ram_code_copies(rx_b_code), .ram_read(rx_b_read)
   );
@@ -121,27 +126,27 @@ module lfb_register_path
   logic [2:0]                      tx_a_corrected, tx_b_corrected, tx_a_ded, tx_b_ded;
 
   lfb_frame_buffer #(.ADDRESS_BITS(TX_ADDRESS_BITS), .DEPTH(TX_DEPTH)) tx_buffer (
-    .clk_a(clk_eth_tx), .enable_a_copies(tx_a_enable), .write_a_copies(tx_a_write),
+    .clk_a(clk_control), .enable_a_copies(tx_a_enable), .write_a_copies(tx_a_write),
     .address_a_copies(tx_a_address), .code_a_copies(tx_a_code), .read_a(tx_a_read),
     .clk_b(clk_eth_tx), .enable_b_copies(tx_b_enable), .write_b_copies(tx_b_write),
     .address_b_copies(tx_b_address), .code_b_copies(tx_b_code), .read_b(tx_b_read)
   );
 
-  logic [2:0]                      tx_request, tx_ready;
+  logic [2:0]                      tx_request, tx_ready, tx_stream;
   logic [2:0][TX_ADDRESS_BITS-1:0] tx_address;
   logic [2:0][7:0]                 tx_data;
-  logic [2:0][3:0]                 tx_owned, cache_owned;
+  logic [2:0][3:0]                 tx_owned, sending_owned;
 
   lfb_buffer_port #(
-    .ADDRESS_BITS(TX_ADDRESS_BITS), .DEPTH(TX_DEPTH), .SLOT_BITS(2), .SLOT_SHIFT(11)
+    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11), .VOTED_LOOP(1'b1)
   ) tx_writer_port (
-    .clk(clk_eth_tx), .reset(eth_tx_reset),
-    .stream_write_copies('0), .stream_read_copies('0),
-    .stream_address_copies('0), .stream_data_copies('0),
+    .clk(clk_control), .reset(control_reset),
+    .stream_write_copies(tx_stream), .stream_read_copies('0),
+    .stream_address_copies(tx_address), .stream_data_copies(tx_data),
     .single_request_copies(tx_request), .single_write_copies(3'b111), .single_address_copies(tx_address),
     .single_data_copies(tx_data), .single_ready_copies(tx_ready), .single_result_copies(),
     .owned_copies(tx_owned),
-    .read_data_copies(), .corrected_copies(tx_a_corrected), .ded_copies(tx_a_ded),
+    .read_data_copies(), .read_valid_copies(), .corrected_copies(tx_a_corrected), .ded_copies(tx_a_ded),
     .ram_enable_copies(tx_a_enable), .ram_write_copies(tx_a_write),
     .ram_address_copies(tx_a_address), .ram_code_copies(tx_a_code), .ram_read(tx_a_read)
   );
@@ -151,59 +156,46 @@ module lfb_register_path
   logic [2:0][7:0]                 send_data;
 
   lfb_buffer_port #(
-    .ADDRESS_BITS(TX_ADDRESS_BITS), .DEPTH(TX_DEPTH), .SLOT_BITS(2), .SLOT_SHIFT(11)
+    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11)
   ) tx_reader_port (
     .clk(clk_eth_tx), .reset(eth_tx_reset),
     .stream_write_copies('0), .stream_read_copies(send_read),
     .stream_address_copies(send_address), .stream_data_copies('0),
     .single_request_copies('0), .single_write_copies('0), .single_address_copies('0),
     .single_data_copies('0), .single_ready_copies(), .single_result_copies(),
-    .owned_copies(cache_owned),
-    .read_data_copies(send_data), .corrected_copies(tx_b_corrected), .ded_copies(tx_b_ded),
+    .owned_copies(sending_owned),
+    .read_data_copies(send_data), .read_valid_copies(), .corrected_copies(tx_b_corrected), .ded_copies(tx_b_ded),
     .ram_enable_copies(tx_b_enable), .ram_write_copies(tx_b_write),
     .ram_address_copies(tx_b_address), .ram_code_copies(tx_b_code), .ram_read(tx_b_read)
   );
 
-  // crossing to the control domain
-  logic [2:0]             access_copies;
-  access_request_t [2:0]  access_request_copies;
-  access_request_t        access_request_voted;
-  logic                   source_ready, response_strobe;
-  access_response_t       response;
-
-  vote3 #(.WIDTH(ACCESS_REQUEST_BITS)) vote_access (
-    .a(access_request_copies[0]), .b(access_request_copies[1]), .c(access_request_copies[2]),
-    .y(access_request_voted)
-  );
-
-  tmr_request_crossing #(
-    .REQUEST_BITS(ACCESS_REQUEST_BITS), .RESPONSE_BITS(ACCESS_RESPONSE_BITS)
-  ) access_crossing (
-    .source_clk(clk_eth_tx), .source_reset(eth_tx_reset),
-    .request_copies(access_copies), .request_payload(access_request_voted),
-    .source_ready, .source_busy(), .response_strobe, .response_payload(response),
-    .destination_clk(clk_control), .destination_reset(control_reset),
-    .destination_ready(access_ready), .request_strobe(access_strobe),
-    .request_payload_out(access_request),
-    .response_copies(access_done_copies), .response_payload_in(access_response)
-  );
-
-  // register engine and transmitter
+  // register engine
   logic [2:0]       post, busy;
   logic [2:0][1:0]  post_slot, busy_slot;
   logic [2:0][10:0] post_length;
 
   lfb_register_engine #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) engine (
-    .clk(clk_eth_tx), .reset(eth_tx_reset), .eth_rx_reset,
+    .clk(clk_control), .reset(control_reset), .eth_tx_reset,
     .filled_copies(filled), .writer_ready_copies(writer_ready), .released_copies(released),
-    .rx_request_copies(rx_request), .rx_address_copies(rx_address),
-    .rx_ready_copies(rx_ready), .rx_result_copies(rx_result), .rx_owned_copies(rx_read_owned),
-    .tx_request_copies(tx_request), .tx_address_copies(tx_address), .tx_data_copies(tx_data),
-    .tx_ready_copies(tx_ready), .tx_owned_copies(tx_owned), .cache_owned_copies(cache_owned),
+    .resync_request_copies(resync_request),
+    .rx_request_copies(rx_request), .rx_stream_copies(rx_stream), .rx_address_copies(rx_address),
+    .rx_ready_copies(rx_ready), .rx_result_copies(rx_result),
+    .rx_stream_valid_copies(rx_stream_valid), .rx_stream_data_copies(rx_stream_data),
+    .rx_owned_copies(rx_read_owned),
+    .tx_request_copies(tx_request), .tx_stream_copies(tx_stream), .tx_address_copies(tx_address), .tx_data_copies(tx_data),
+    .tx_ready_copies(tx_ready), .tx_owned_copies(tx_owned),
     .post_copies(post), .post_slot_copies(post_slot), .post_length_copies(post_length),
-    .busy_copies(busy), .busy_slot_copies(busy_slot),
-    .access_copies, .access_request_copies,
-    .access_refused(!source_ready), .response_strobe, .response
+    .busy_copies(busy),
+    .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies
+  );
+
+  // transmitter
+  // The slot and length are held by the engine from before the post until the
+  // transmitter is seen busy, so only the post needs synchronizers.
+  logic [2:0] post_seen;
+
+  tmr_sync #(.WIDTH(1)) post_sync (
+    .clk(clk_eth_tx), .reset(eth_tx_reset), .d_copies(post), .q_copies(post_seen)
   );
 
   logic [7:0] tx_byte;
@@ -211,26 +203,31 @@ module lfb_register_path
 
   lfb_mac_tx mac_tx (
     .clk(clk_eth_tx), .reset(eth_tx_reset),
-    .post_copies(post), .post_slot_copies(post_slot), .post_length_copies(post_length),
+    .post_copies(post_seen), .post_slot_copies(post_slot), .post_length_copies(post_length),
     .busy_copies(busy), .busy_slot_copies(busy_slot),
     .read_copies(send_read), .address_copies(send_address), .read_data_copies(send_data),
     .tx_data(tx_byte), .tx_valid
   );
+
+  // the transmitter port sweeps the slot that it sends, in the gaps between frames
+  for (genvar x = 0; x < 3; x++) begin : sending
+    assign sending_owned[x] = busy[x] ? 4'(1) << busy_slot[x] : 4'd0;
+  end
 
   lfb_rgmii_tx rgmii_tx (
     .clk(clk_eth_tx), .reset(eth_tx_reset), .tx_data(tx_byte), .tx_valid,
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl
   );
 
-  // error flags, one OR per copy on the eth_tx side
-  logic [2:0] tx_corrected_copies;
+  // error flags, one OR per copy in each domain
+  assign control_ded_copies = rx_b_ded | tx_a_ded;
+  assign tx_ded_copies      = tx_b_ded;
 
-  assign tx_ded_copies       = rx_b_ded | tx_a_ded | tx_b_ded;
-  assign tx_corrected_copies = rx_b_corrected | tx_a_corrected | tx_b_corrected;
-
-  vote3 #(.WIDTH(2)) vote_corrected (
-    .a({rx_a_corrected[0], tx_corrected_copies[0]}), .b({rx_a_corrected[1], tx_corrected_copies[1]}),
-    .c({rx_a_corrected[2], tx_corrected_copies[2]}), .y({rx_corrected, tx_corrected})
+  vote3 #(.WIDTH(3)) vote_corrected (
+    .a({rx_a_corrected[0], rx_b_corrected[0] | tx_a_corrected[0], tx_b_corrected[0]}),
+    .b({rx_a_corrected[1], rx_b_corrected[1] | tx_a_corrected[1], tx_b_corrected[1]}),
+    .c({rx_a_corrected[2], rx_b_corrected[2] | tx_a_corrected[2], tx_b_corrected[2]}),
+    .y({rx_corrected, control_corrected, tx_corrected})
   );
 
 endmodule

@@ -75,21 +75,40 @@ module lfb_top
     );
 
     // Register path and register bank
+    lfb_eth_pkg::access_request_t [2:0]  access_request_copies;
+    lfb_eth_pkg::access_response_t [2:0] access_response_copies;
+    logic [2:0]                          access_strobe_copies;
+    logic [2:0]                          access_done_copies;
+    logic [2:0]                          rx_ded_copies;
+    logic [2:0]                          control_ded_copies;
+    logic [2:0]                          tx_ded_copies;
+    logic                                rx_corrected;
+    logic                                control_corrected;
+    logic                                tx_corrected;
+
+    lfb_register_path #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) register_path (
+        .clk_eth_tx, .eth_tx_reset, .rgmii_rxc, .eth_rx_reset, .eth_rx_power_on_reset,
+        .clk_control, .control_reset,
+        .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .mdc, .mdio,
+        .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies,
+        .rx_ded_copies, .rx_corrected, .control_ded_copies, .control_corrected,
+        .tx_ded_copies, .tx_corrected
+    );
+
+    // The bank still takes one request, so the copies are voted into it and its
+    // response goes back to every copy.
     lfb_eth_pkg::access_request_t  access_request;
     lfb_eth_pkg::access_response_t access_response;
     logic                          access_strobe;
-    logic [2:0]                    access_done_copies;
-    logic [2:0]                    rx_ded_copies;
-    logic [2:0]                    tx_ded_copies;
-    logic                          rx_corrected;
-    logic                          tx_corrected;
 
-    lfb_register_path #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) register_path (
-        .clk_eth_tx, .eth_tx_reset, .rgmii_rxc, .eth_rx_reset, .clk_control, .control_reset,
-        .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .mdc, .mdio,
-        .access_strobe, .access_request, .access_ready(), .access_done_copies, .access_response,
-        .rx_ded_copies, .rx_corrected, .tx_ded_copies, .tx_corrected
+    vote3 #(.WIDTH(1 + $bits(lfb_eth_pkg::access_request_t))) vote_access (
+        .a({access_strobe_copies[0], access_request_copies[0]}),
+        .b({access_strobe_copies[1], access_request_copies[1]}),
+        .c({access_strobe_copies[2], access_request_copies[2]}),
+        .y({access_strobe, access_request})
     );
+
+    assign access_response_copies = {3{access_response}};
 
     coeff_set_t [1:0]                     coeff;
     timing_config_t [2:0]                 timing_config_copies;
@@ -132,6 +151,7 @@ module lfb_top
     // always sees it at 100 MHz. The two domains are merged only after their
     // synchronizers.
     logic [2:0] rx_ded_synced;
+    logic [2:0] control_ded_synced;
     logic [2:0] tx_ded_synced;
     logic [2:0] foreign_double_error_copies;
 
@@ -142,7 +162,12 @@ module lfb_top
         .clk(clk_bunch), .reset(bunch_reset), .d_copies(tx_ded_copies), .q_copies(tx_ded_synced)
     );
 
-    assign foreign_double_error_copies = rx_ded_synced | tx_ded_synced;
+    tmr_sync #(.WIDTH(1)) control_ded_sync (
+        .clk(clk_bunch), .reset(bunch_reset), .d_copies(control_ded_copies),
+        .q_copies(control_ded_synced)
+    );
+
+    assign foreign_double_error_copies = rx_ded_synced | control_ded_synced | tx_ded_synced;
 
     // Bunch timing
     label_t     fe_label_a, fe_label_b, fe_label_c;
@@ -271,6 +296,7 @@ module lfb_top
     logic [2:0][31:0] bunch_corrected_copies;
     logic [2:0][31:0] rx_corrected_copies;
     logic [2:0][31:0] tx_corrected_copies;
+    logic [2:0][31:0] control_corrected_copies;
 
     assign bunch_corrected_events = {3{history_sec | (|table_sec)}};
 
@@ -293,9 +319,16 @@ module lfb_top
         .count_copies(tx_corrected_copies), .count()
     );
 
+    tmr_counter #(.WIDTH(32), .VOTED_LOOP(1'b1)) control_corrected_count (
+        .clk(clk_control), .reset(control_power_on_reset),
+        .enable_copies({3{control_corrected}}), .load_copies('0), .load_value_copies('0),
+        .count_copies(control_corrected_copies), .last_copies()
+    );
+
     for (genvar copy = 0; copy < 3; copy++) begin : corrected_sum
         assign corrected_count_copies[copy] = bunch_corrected_copies[copy]
-                                              + rx_corrected_copies[copy] + tx_corrected_copies[copy];
+                                              + rx_corrected_copies[copy] + tx_corrected_copies[copy]
+                                              + control_corrected_copies[copy];
     end
 
     // An Ethernet double error counts once, at the rising edge of its

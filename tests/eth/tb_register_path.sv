@@ -30,20 +30,34 @@ module tb_register_path;
   logic       rgmii_rx_ctl = 0, rgmii_txc, rgmii_tx_ctl, mdc;
   wire        mdio;
 
-  logic                access_strobe, access_ready;
-  access_request_t     access_request;
-  logic [2:0]          access_done_copies;
-  access_response_t    access_response;
-  logic [2:0][31:0]    session_copies;
-  logic [2:0]          rx_ded_copies, tx_ded_copies;
-  logic                rx_corrected, tx_corrected;
+  logic [2:0]             access_strobe_copies;
+  access_request_t [2:0]  access_request_copies;
+  logic [2:0]             access_done_copies;
+  access_response_t [2:0] access_response_copies;
+  logic [2:0][31:0]       session_copies;
+  logic [2:0]             rx_ded_copies, control_ded_copies, tx_ded_copies;
+  logic                   rx_corrected, control_corrected, tx_corrected;
 
   lfb_register_path #(.MAC_ADDRESS(UNIT_MAC), .IP_ADDRESS(UNIT_IP)) path (
-    .clk_eth_tx, .eth_tx_reset, .rgmii_rxc, .eth_rx_reset, .clk_control, .control_reset,
+    .clk_eth_tx, .eth_tx_reset, .rgmii_rxc, .eth_rx_reset, .eth_rx_power_on_reset(power_on_reset),
+    .clk_control, .control_reset,
     .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .mdc, .mdio,
-    .access_strobe, .access_request, .access_ready, .access_done_copies, .access_response,
-    .rx_ded_copies, .rx_corrected, .tx_ded_copies, .tx_corrected
+    .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies,
+    .rx_ded_copies, .rx_corrected, .control_ded_copies, .control_corrected, .tx_ded_copies, .tx_corrected
   );
+
+  // The bank here takes one voted request, and its one response goes to every copy.
+  logic             access_strobe;
+  access_request_t  access_request;
+  access_response_t access_response;
+
+  assign access_strobe = (access_strobe_copies[0] & access_strobe_copies[1])
+                         | (access_strobe_copies[0] & access_strobe_copies[2])
+                         | (access_strobe_copies[1] & access_strobe_copies[2]);
+  assign access_request = (access_request_copies[0] & access_request_copies[1])
+                          | (access_request_copies[0] & access_request_copies[2])
+                          | (access_request_copies[1] & access_request_copies[2]);
+  assign access_response_copies = {3{access_response}};
 
   coeff_set_t [1:0]      coeff;
   timing_config_t [2:0]  timing_config_copies;
@@ -445,35 +459,33 @@ module tb_register_path;
     control_reset = 0;
   end
 
-  // release the control reset when the engine reaches its eleventh operation
   initial forever begin
     @(control_release);
-    wait (path.engine.state[0].step == lfb_engine_pkg::S_ACCESS_SEND
-          && path.engine.state[0].op_index == 7'd10);
     @(posedge clk_control);
     control_reset = 0;
   end
 
   task automatic test_eth_tx_reset();
-    // eth_tx reset alone in the middle of a request
-    ops = {block_op(24'h011000, 16'd200)};
+    // eth_tx reset alone in the middle of a request: it executes, and its reply
+    // may be lost, so the repeat is answered from the cache
+    ops = {write_op(REG_SCRATCH, 32'h0bad), block_op(24'h011000, 16'd200)};
     -> eth_tx_pulse;
     phy_send(udp_frame(datagram(0, session, 3, 0, ops)));
-    #100us;
+    #300us;
     received = {};
 
     // A request whose first byte arrives in the first cycle after the reset ends
-    // may be dropped while the receive side resynchronizes, but it never executes.
-    ops = {write_op(REG_SCRATCH, 32'h0bad)};
+    ops = {read_op(REG_SCRATCH)};
     eth_tx_reset = 1;
     #1us;
     accesses_before = access_count;
     -> eth_tx_release;
     transact(0, session, 4, 0, ops, reply);
-    check_reply((!reply.valid || reply.result == RESULT_NO_SESSION) && access_count == accesses_before,
-          "eth_tx_reset_first_cycle_access");
-    transact(0, session, 5, 0, ops, reply);
-    check_reply(reply.valid && reply.result == RESULT_NO_SESSION, "eth_tx_reset_ends_session");
+    check_reply(reply.valid && reply.result == 0 && reply.words.size() == 1 && reply.words[0] == 32'h0bad
+          && access_count == accesses_before + 1, "eth_tx_reset_first_cycle_access");
+    transact(0, session, 4, 0, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && access_count == accesses_before + 1,
+          "eth_tx_reset_keeps_session");
     ops = {};
     transact(1, 0, 1, 32'h3333, ops, reply);
     check_reply(reply.valid && reply.result == 0 && reply.session != 0 && reply.session != session,
@@ -482,7 +494,7 @@ module tb_register_path;
     ops = {read_op(REG_SESSION), read_op(REG_SCRATCH)};
     transact(0, session, 2, 0, ops, reply);
     check_reply(reply.valid && reply.words.size() == 2 && reply.words[0] == session
-          && reply.words[1] != 32'h0bad, "eth_tx_reset_session_register");
+          && reply.words[1] == 32'h0bad, "eth_tx_reset_session_register");
   endtask
 
   task automatic test_eth_rx_reset();
@@ -502,34 +514,33 @@ module tb_register_path;
   endtask
 
   task automatic test_control_reset();
-    // control reset alone in the middle of a block read, configuration kept
+    // control reset alone in the middle of a block read: the datagram is lost with
+    // the engine's state, the session ends and the configuration is kept
     ops = {block_op(24'h011000, 16'd200)};
     -> control_pulse;
     transact(0, session, 104, 0, ops, reply);
-    check_reply(reply.valid && reply.result == 0 && reply.status.size() == 1
-          && reply.status[0] == STATUS_NOT_READY, "control_reset_not_ready");
+    if (!reply.valid) transact(0, session, 104, 0, ops, reply);
+    check_reply(reply.valid && reply.result == RESULT_NO_SESSION, "control_reset_ends_session");
 
-    // Reads sent while the control domain is in reset, released while they run: the
-    // first operations see NOT_READY, every later one reads the kept value.
-    ops = {};
-    for (int i = 0; i < 40; i++) ops.push_back(read_op(REG_SCRATCH));
+    // A request in the first cycle after the reset ends may be dropped while the
+    // receive side resynchronizes, and it never executes, because no session is
+    // open. After a new open the kept configuration reads back.
+    ops = {write_op(REG_SCRATCH, 32'h0104)};
     control_reset = 1;
+    #1us;
+    accesses_before = access_count;
     -> control_release;
     transact(0, session, 105, 0, ops, reply);
-    begin
-      int not_ready = 0, done = 0, order_broken = 0, word = 0;
-      if (reply.valid) foreach (reply.status[i]) begin
-        if (reply.status[i] == STATUS_NOT_READY) begin
-          not_ready++;
-          if (done != 0) order_broken++;
-        end else if (reply.status[i] == 0 && reply.words[word] == 32'h0103) begin
-          done++;
-          word++;
-        end else order_broken++;
-      end
-      check_reply(reply.valid && reply.status.size() == 40 && not_ready >= 10 && done > 0
-            && order_broken == 0, "control_reset_first_cycle_access");
-    end
+    check_reply((!reply.valid || reply.result == RESULT_NO_SESSION) && access_count == accesses_before,
+          "control_reset_first_cycle_access");
+    ops = {};
+    transact(1, 0, 1, 32'h5555, ops, reply);
+    if (!reply.valid) transact(1, 0, 1, 32'h5555, ops, reply);
+    session = reply.session;
+    ops = {read_op(REG_SCRATCH), read_op(REG_SESSION)};
+    transact(0, session, 2, 0, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && reply.words.size() == 2 && reply.words[0] == 32'h0103
+          && reply.words[1] == session && session != 0, "control_reset_keeps_configuration");
   endtask
 
 
@@ -657,9 +668,11 @@ module tb_register_path;
     while ($fgets(line, file)) begin
       split(line, tokens);
       if (tokens.size() == 0 || tokens[0][0] == "#") continue;
-      if (tokens[0] == "reset" && tokens.size() == 2 && tokens[1] == "eth_tx") begin
-        eth_tx_reset = 1;
-        in_reset     = 1;
+      // The session now ends with a control reset, which the cases name after
+      // the domain that held it when they were written.
+      if (tokens[0] == "reset" && tokens.size() == 2 && tokens[1] inside {"eth_tx", "control"}) begin
+        control_reset = 1;
+        in_reset      = 1;
         #1us;
       end else if (tokens[0] == "event" && tokens.size() == 2 && tokens[1] == "mute") begin
         @(posedge clk_control);
@@ -680,7 +693,7 @@ module tb_register_path;
         if (crowded) datagrams.push_back(d);
         else begin
           // one request at a time, retransmitted once when no reply comes
-          if (in_reset) -> eth_tx_release;
+          if (in_reset) -> control_release;
           in_reset = 0;
           transact(d.open, d.session, d.sequence_number, d.nonce, case_op_list, reply);
           if (!reply.valid) transact(d.open, d.session, d.sequence_number, d.nonce, case_op_list, reply);
@@ -737,7 +750,7 @@ module tb_register_path;
       $display("  %s: a line was not understood", name);
       passed_case = 0;
     end
-    if (in_reset) -> eth_tx_release;
+    if (in_reset) -> control_release;
     #2us;
   endtask
 
@@ -977,8 +990,8 @@ module tb_register_path;
       address = (path.engine.state[0].cache_select ? TX_SLOT_BYTES : 0) + 20;
       path.tx_buffer.memory[address] = path.tx_buffer.memory[address] ^ 13'h0300;
       for (int t = 0; t < 20000 && !seen; t++) begin
-        @(posedge clk_eth_tx);
-        if (tx_ded_copies == 3'b111) seen = 1;
+        @(posedge clk_control);
+        if (control_ded_copies == 3'b111) seen = 1;
       end
       check(seen, "tx_double_error_ded");
     end
@@ -988,7 +1001,7 @@ module tb_register_path;
       logic [31:0] expected_sequence = path.engine.state[0].last_sequence;
       path.engine.copy_b.state.last_sequence = expected_sequence ^ 32'h0000_0100;
       path.engine.copy_c.state.step          = lfb_engine_pkg::S_RELEASE;
-      repeat (4) @(posedge clk_eth_tx);
+      repeat (2) @(posedge clk_control);
       check(path.engine.state[1] == path.engine.state[0] && path.engine.state[2] == path.engine.state[0]
             && path.engine.state[0].last_sequence == expected_sequence, "engine_upset_repaired");
       bank.copy_c.config_state.scratch = bank.copy_a.config_state.scratch ^ 32'h8000_0000;
