@@ -2,13 +2,16 @@ Register path
 =============
 
 The register path connects the RGMII pins to the register bank. Frames come in
-on ``rgmii_rxc`` and are written into a receive buffer. The register engine in
-``clk_eth_tx`` takes them in arrival order, answers ARP and ICMP echo, runs the
-register protocol of the interface specification (Feedback processor interface,
-sections Datagram format and Sessions and ordering) and builds every reply in a
-transmit buffer, from which the transmitter sends it. Each register operation
-crosses to ``clk_control`` on its own and is executed by the register bank
-(``lfb_register_bank``), which holds the configuration.
+on ``rgmii_rxc`` and are written into a receive buffer. The register engine
+runs in ``clk_control`` (50 MHz) beside the register bank
+(``lfb_register_bank``). It takes the frames in arrival order, answers ARP and
+ICMP echo, runs the register protocol of the interface specification (Feedback
+processor interface, sections Datagram format and Sessions and ordering),
+executes each register operation at the bank and builds every reply in a
+transmit buffer, from which the transmitter sends it on ``clk_eth_tx``. The two
+buffers are the only wide crossings of the path: the receive buffer is written
+on ``rgmii_rxc`` and read on ``clk_control``, and the transmit buffer is
+written on ``clk_control`` and read on ``clk_eth_tx``.
 
 The PHY adds the RGMII clock delays, so the receive data is captured with
 IDDRX1F on ``rgmii_rxc`` (which reaches the clock network through general
@@ -52,11 +55,30 @@ requests are therefore answered up to an IPv4 total length of 1,002 bytes.
 
 The slot pointers are Gray counters of three bits (four slots) held in three
 copies on each side (``filled`` in ``rgmii_rxc``, ``released`` in
-``clk_eth_tx``). Each copy crosses through its own synchronizer and is used by
-the matching copy on the far side.
+``clk_control``). Each copy crosses through its own synchronizer and is used by
+the matching copy on the far side. The ``filled`` pointer, its input
+synchronizers and the resynchronization count take only the power-on reset of
+``rgmii_rxc`` (``eth_rx_power_on_reset``), so an eth_rx reset loses the frame
+being written and keeps every committed one (section Resets).
 
 Register engine
 ---------------
+
+The engine state (``engine_t``) is held in three copies, ``copy_a/b/c`` of
+``lfb_register_engine_copy``, as a classic voted loop. Each copy computes its
+next state every cycle from the vote of all three states and from its own
+inputs, and drives its own outputs from its own state. Copy ``k`` reads the
+buffers through port copy ``k`` (its own SECDED decoder), so the decoded
+operation, sequence and session of a copy never pass through a register that
+another copy shares, and it sends its own request to bank copy ``k``.
+
+Reads of the receive buffer and the writes of a header, an operation header or
+read data stream one byte per cycle through the buffer port. The read bytes come
+back four cycles later, in order, and are stored as they arrive. The Ethernet,
+ARP and ICMP jobs mix reads and writes and take a single access per byte, with
+a one-cycle request and a one-cycle ready. A request with one read takes about
+8 us from its first byte on the pins to the last byte of its reply, and one
+with 64 table writes about 210 us.
 
 The engine handles one frame at a time. A UDP datagram goes through the
 protocol pipeline of the interface specification: PARSE (read the header, check
@@ -91,7 +113,11 @@ payload shorter than 20 bytes is dropped without a reply.
      - Work
      - Next
    * - ``S_START``, ``S_CLOSE_SEND``, ``S_CLOSE_WAIT``
-     - after a reset, send a CLOSE to the control domain so that ``S`` is 0
+     - after a reset, send a CLOSE to the bank so that its ``S`` is 0
+     - ``S_RESYNC``
+   * - ``S_RESYNC``, ``S_RESYNC_WAIT``
+     - ask the writer to drop the frames from before the reset, held until
+       ``writer_ready`` is seen low, then wait for it high
      - ``S_IDLE``
    * - ``S_IDLE``
      - wait for a committed slot, read its descriptor
@@ -106,7 +132,7 @@ payload shorter than 20 bytes is dropped without a reply.
      - rules 1 to 5 of the protocol
      - open, repeat, header-only reply, or execute
    * - ``S_OPEN_SEND``, ``S_OPEN_WAIT``
-     - OPEN to the control domain, which returns the new ``S``
+     - OPEN to the bank, which returns the new ``S``
      - ``S_EXEC_BEGIN``
    * - ``S_EXEC_BEGIN`` to ``S_OP_NEXT``
      - fetch each operation, one access per word, reply data and operation
@@ -125,14 +151,19 @@ payload shorter than 20 bytes is dropped without a reply.
      - reply built in the misc slot from the request
      - ``S_POST_IDLE``
    * - ``S_POST_IDLE``, ``S_POST``
-     - hand the slot and length to the transmitter
+     - hand the slot and length to the transmitter, record the slot as
+       ``sent_slot``, wait until the transmitter is seen busy (or in reset)
      - ``S_RELEASE``
    * - ``S_RELEASE``
      - advance ``released``
      - ``S_IDLE``
    * - ``S_JOB_READ``, ``S_JOB_WRITE``
-     - one byte of a header, copy or check pass, with a level handshake to the
-       buffer ports
+     - one byte of a mixed job (single access), or the bytes of a write-only
+       job (one per cycle)
+     - the step that started the job
+   * - ``S_JOB_STREAM``
+     - a read-only job, one read issued per cycle, ``received`` counts the
+       bytes back
      - the step that started the job
 
 The ICMP echo reply is the request with the addresses swapped, type 0 and the
@@ -140,27 +171,25 @@ checksum updated incrementally (the type word drops by ``0x0800``). The IPv4
 header of a register reply has TTL 64, DF set, identification 0, and a UDP
 checksum of 0.
 
-Crossing to the control domain
-------------------------------
+Register bank port
+------------------
 
-Each access is one ``tmr_request_crossing`` transaction with the payload
-``access_request_t`` (kind, 24-bit address, 32-bit data) and the answer
-``access_response_t`` (status, data). The kinds are WRITE, READ, OPEN (the
-bank increments the session counter and returns the new ``S``) and CLOSE
-(``S`` becomes 0). A block read is sent as one READ per word. When the
-crossing is not ready (either side in reset) the operation gets NOT_READY
-without being sent, and a request lost to a reset in flight also ends as
-NOT_READY.
+Copy ``k`` of the engine drives ``access_strobe_copies[k]`` (one cycle in
+``S_ACCESS_SEND``, ``S_OPEN_SEND`` and ``S_CLOSE_SEND``) and
+``access_request_copies[k]`` (``access_request_t``: kind, 24-bit address,
+32-bit data) from its own state, and takes ``access_done_copies[k]`` and
+``access_response_copies[k]`` (status, data). Bank copy ``k`` serves request
+copy ``k``. The kinds are WRITE, READ, OPEN (the bank increments the session
+counter and returns the new ``S``) and CLOSE (``S`` becomes 0). A block read
+is sent as one READ per word. The engine and the bank share ``clk_control`` and
+``control_reset``, so there is no crossing and no NOT_READY from the port
+itself. An answer that does not come within 65,535 cycles (1.3 ms) ends the
+operation with NOT_READY.
 
-The engine keeps its own copy of ``S``. It takes it from the answer of the
-OPEN at COMMIT and a reset of eth_tx clears it at once, so PARSE never reads a
-value in flight from the control domain. A copy synchronized from the bank
-would lag by a few cycles in both directions: right after an open the next
-request could still meet the old ``S``, and right after an eth_tx reset a
-request could meet the old ``S`` with ``L`` already lost and so execute an old
-sequence number again. The bank's ``S`` serves the ``session`` register and is
-cleared when the bank sees the eth_tx reset and by the CLOSE that the engine
-sends after it.
+The session ``S``, the last sequence number ``L``, the open nonce and the cache
+select live in the engine state, so every rule of the protocol is decided on
+state of the control domain. The bank keeps its own ``S`` for the ``session``
+register. The engine sends a CLOSE after each of its resets, which clears it.
 
 Transmit
 --------
@@ -186,6 +215,16 @@ are:
      - FCS
    * - 13 + ``P`` to 24 + ``P``
      - gap, ``busy`` still asserted
+
+The engine holds ``post`` (one level per copy) from ``S_POST_IDLE`` until it
+sees the transmitter busy. Each copy of ``post`` crosses to ``clk_eth_tx``
+through its own two-flop synchronizer, and the slot and length are held by the
+engine from before the post until it has seen the transmitter busy, so they
+need none. ``busy`` crosses back the same way. The copies of the transmitter
+may start a cycle apart, which the repair absorbs. A reply is never rewritten
+while it is sent, because the engine waits for ``busy`` low, as seen through
+its synchronizer, before a commit, before a post and before it rewrites the
+misc slot, and that view lags the transmitter by two or three control cycles.
 
 The byte of position ``p`` is on ``tx_data`` in the cycle after ``p``. The
 output stage decodes the phase of the next byte (preamble, SFD, data, payload,
@@ -217,50 +256,43 @@ reaches the EBR one cycle after it is issued.
    * - Receive
      - 4,096
      - 4 of 1,024 (descriptor, then the frame)
-     - ``rgmii_rxc``, MAC writes, owns the free slots
-     - ``clk_eth_tx``, engine reads, owns the committed slots
+     - ``rgmii_rxc``, MAC writes, owns the free slots but the one it fills
+     - ``clk_control``, engine reads, owns the committed slots
    * - Transmit
      - 6,144
      - 3 of 2,048 (two reply buffers, one misc slot)
-     - ``clk_eth_tx``, engine writes, owns the build and misc slots
-     - ``clk_eth_tx``, transmitter reads, owns the cache slot
+     - ``clk_control``, engine writes, owns every slot but the one sent
+     - ``clk_eth_tx``, transmitter reads, owns the slot it sends while busy
 
-Every port (``lfb_buffer_port``) gives its user the port first. In every free
-cycle it reads the next word of its sweep pointer if the slot of that word is
-owned by this side, and writes the corrected word back when the read shows a
-single error. The write-back is dropped, and the sweep pointer steps back to
-that word, when the word was written since the read, the slot changed owner,
-or a user took the port in that cycle. A single access of the engine returns
-only after its own write-back, so the engine never moves on before the repair.
-The transmitter reads one byte per cycle and cannot wait, so its reads are
-corrected but not written back, and the sweep repairs those words later. A
-double error on any read asserts ``ded`` in all three copies for three cycles.
+Every port (``lfb_buffer_port``) gives its user the port first. Each slot has
+its own sweep pointer (a ``tmr_counter`` of 10 or 11 bits), and a two-bit turn
+counter hands the free cycles to the four slots in turn. In a free cycle whose
+slot this side owns, the port reads the word at that slot's pointer and
+advances it, and it writes the corrected word back when the read shows a single
+error. A pointer never moves past a word of a slot that its side does not own,
+so no word is skipped by a change of owner. The write-back is dropped, and that
+slot's pointer steps back to the word, when the word was written since the
+read, the slot changed owner, or a user took the port in that cycle. A single
+access returns only after its own write-back. Stream reads (the transmitter,
+and the engine's read-only jobs) are corrected but not written back, and the
+sweep repairs those words later. A double error on any read asserts ``ded`` in
+all three copies for three cycles. The ports in ``clk_control`` use the voted
+loop form of their counters, the others the registered repair.
 
-Scrub period
-~~~~~~~~~~~~
+The two sides of a buffer never own a slot at the same time. A side gives up
+a slot in its own domain first, and the other side takes it only after the
+change has passed a synchronizer. The receive writer gives up a slot when it
+commits it, and the engine takes it when it sees ``filled`` move. The engine
+gives it back by advancing ``released``, and the writer takes it when it sees
+that. On the transmit side the engine stops owning ``sent_slot`` when it
+posts, the transmitter owns it from its first position to the end of the gap,
+and the engine takes it again when it sees ``busy`` low. The last write-back of
+the transmitter reaches the EBR one ``clk_eth_tx`` cycle after the gap ends,
+and the engine cannot issue its first one in less than two control cycles.
 
-A sweep pass visits every address once and takes one free port cycle per
-address (a word of a slot that the side does not own is skipped in one cycle).
-With no traffic every slot of the receive buffer is free and the writer port
-sweeps all of it, and the transmit buffer is covered by the engine port (build
-and misc slots) and the transmitter port (cache slot):
-
-* receive buffer: 4,096 cycles of 8 ns, 33 us,
-* transmit buffer: 6,144 cycles, 49 us, on each port.
-
-Under traffic the receive writer loses at most 1,020 cycles per frame and keeps
-at least the 20 cycles of gap and preamble between frames, so a pass takes at
-most 4,096 x 1,040 / 20 = 213,000 cycles, 1.7 ms. The transmitter port loses at
-most 1,473 cycles per frame and keeps at least 24 (gap, preamble, FCS), so its
-pass takes at most 6,144 x 1,497 / 24 = 383,000 cycles, 3.1 ms. The engine uses
-its ports for at most one cycle in four, so its passes stay below 66 us. Every
-figure is below the 10 ms limit of the specification.
-
-These figures hold for a word that keeps its owner for a pass. A word whose
-slot changes owner can be skipped by both pointers in one pass, and under a
-continuous stream of frames that timed this exactly it could stay unswept
-longer. It is swept as soon as traffic pauses for one pass (33 us). The frame
-bytes of a slot are rewritten with fresh codewords whenever the slot is filled.
+The worst-case scrub periods are derived in the specification (section Scrub
+periods). With no traffic the receive buffer is swept in 4,096 cycles of 8 ns
+(33 us) and the transmit buffer in 8,192 control cycles (164 us).
 
 Protection
 ----------
@@ -271,15 +303,15 @@ Protection
    * - State
      - Copies and repair
    * - engine (steps, counters, ``S``, ``L``, ``open_nonce``, cache select,
-       op fields and the access payload, ``released``)
-     - three copies in ``copy_a/b/c`` of ``lfb_register_engine_copy``; the
-       engine advances every second cycle and each copy computes its next
-       state from the vote of its own state and the two registered copies
-   * - half-rate phase of the engine
-     - three copies, each loaded from the vote of the registered phases
-   * - ``filled`` pointer, resynchronization counter, sweep pointers
+       ``sent_slot``, op fields, ``released``)
+     - three copies in ``copy_a/b/c`` of ``lfb_register_engine_copy``, each
+       next state from the vote of all three (50 MHz)
+   * - ``filled`` pointer, resynchronization counter, sweep pointers and
+       turns of the ports in ``rgmii_rxc`` and ``clk_eth_tx``
      - three copies with registered repair (``tmr_counter``,
        ``lfb_gray_pointer``)
+   * - sweep pointers and turns of the ports in ``clk_control``
+     - three copies, voted loop (``tmr_counter`` with ``VOTED_LOOP``)
    * - transmitter position, slot and length
      - three copies in ``copy_a/b/c`` of ``lfb_mac_tx_copy`` with registered
        repair as in ``tmr_counter``, except that the two steps since the
@@ -287,17 +319,23 @@ Protection
    * - receive frame checkers, port pipelines, single-access handshakes
      - three copies, restarted by every frame or access, voted at the RAM
        ports
+   * - ``post``, ``busy``, ``filled``, ``released``, ``writer_ready`` and the
+       resync request across the domains
+     - one synchronizer per copy
    * - register bank (configuration, coefficients, session, counters,
        operation in hand)
      - three copies, each next state from the vote of all three (50 MHz)
 
-The frame bytes themselves stay single. They are protected by the FCS on the
-way in and by SECDED in the buffers, and each copy of the engine reads them
-through its own decoder. The transmitter's output stage (phase flags, bounds,
-the registered read byte, the output byte, its valid flag and the CRC) is
-single. The flags and bounds are rewritten every cycle and the CRC is cleared
-before every frame, so an upset there spoils at most one frame, which the host
-rejects by its FCS and repeats, and the repeat is answered from the cache.
+The frame bytes themselves stay single in the buffers. They are protected by
+the FCS on the way in and by SECDED in the buffers, and each copy of the engine
+reads them through its own decoder. The transmitter's output stage (phase
+flags, bounds, the registered read byte, the output byte, its valid flag and
+the CRC) is single. The flags and bounds are rewritten every cycle and the CRC
+is cleared before every frame, so an upset there spoils at most one frame,
+which the host rejects by its FCS and repeats, and the repeat is answered from
+the cache. The receive MAC still runs its byte register and its checks in
+three copies. Moving them to one copy, with the checksums checked again by the
+engine after the read-back, is not done yet.
 
 Register bank
 -------------
@@ -489,22 +527,32 @@ Resets
    * - Reset
      - Effect
    * - eth_rx
-     - The frame being received is lost. The engine finishes the datagram it
-       already holds. After the release the writer writes an empty descriptor
-       into the reader's current slot and, one cycle later, restarts its
-       pointer just behind the reader's, so frames waiting in the buffer are
-       dropped and none is handled twice.
+     - The frame being received is lost and its slot is reused. Committed
+       frames stay committed, because ``filled`` and the resynchronization
+       count take only the power-on reset, and the engine executes them in
+       order. Nothing is executed twice, because the engine alone releases a
+       slot and does so once.
    * - eth_tx
-     - ``L``, the nonce and both reply buffers are lost, so the session ends.
-       The engine's own ``S`` is 0 from the reset on, so every request gets
-       NO_SESSION until the next open. The bank clears its ``S`` when it sees
-       the reset through its synchronizers, and the engine also sends a CLOSE
-       once the crossing is ready. The receive side drops its frame in progress and
-       resynchronizes as for its own reset.
+     - The frame being sent is lost. The engine gives up a post that the
+       transmitter has not taken while its reset is seen, so that reply is
+       lost as well. ``S``, ``L``, the nonce and the cache are kept, and the
+       host recovers the reply by repeating the request, which is answered
+       from the cache.
    * - control
-     - Operations in flight and those issued during the reset get NOT_READY.
-       The configuration, the session and the session counter are kept,
+     - The engine state is lost, so ``S`` becomes 0 and the session ends, and
+       the datagram in hand is dropped without a reply. The engine sends a
+       CLOSE to the bank and then asks the writer to resynchronize. The
+       writer writes an empty descriptor into the engine's current slot and
+       restarts its pointer just behind it, so the frames waiting in the
+       buffer are dropped. The configuration and the session counter are kept,
        because only the power-on reset clears them.
+
+The resynchronization is a four-phase handshake. The engine holds its request
+from ``S_RESYNC`` until it sees ``writer_ready`` low, and the writer restarts
+its sequence as long as it sees the request. The request therefore survives a
+stopped ``rgmii_rxc``, and a writer reset in the middle of the sequence only
+holds it. The empty descriptor is written in two cycles, so a reset that drops
+one of them at the port still leaves it written before the pointer moves.
 
 The flops of the path are reset asynchronously by their domain reset, except
 the port registers in front of the buffers. They drive the EBR enable, write,
@@ -525,6 +573,25 @@ resynchronization) one cycle after its last write to it. The registers also see
 an asynchronous change when a reset begins, because the domain reset and the
 logic in front of them are asserted at any time. A register caught by that
 change has most of a cycle to settle before the EBR samples it.
+
+Protocol rules that changed
+---------------------------
+
+These rules differ from the ones that the protocol models were checked
+against, because the engine moved from ``clk_eth_tx`` to ``clk_control``.
+
+* ``S``, ``L``, the open nonce and the cached reply live in the control
+  domain. A control reset, not an eth_tx reset, ends the session.
+* An eth_tx reset keeps the session. It loses only the frame being sent and a
+  post that the transmitter had not taken, and the host recovers that reply by
+  a repeat, which is answered from the cache.
+* An eth_rx reset keeps the committed frames, and the engine executes them.
+  Before, the writer dropped them when its reset ended.
+* The engine waits for ``busy`` as seen through a synchronizer. The wait ends
+  two or three control cycles after the transmitter's gap, never earlier.
+* The bank still clears its own ``S`` (the ``session`` register) when it sees
+  an eth_tx reset. After an eth_tx reset the register therefore reads 0 while
+  the engine keeps the session, until the next open.
 
 Tests
 -----
@@ -556,14 +623,24 @@ tables on the bunch side.
      - an arm with the count read before a mute refused, the next one done
    * - ``host_restart_*``
      - a fresh open after sequence 5000, the old session refused
-   * - ``eth_tx_reset_*``, ``eth_rx_reset_*``, ``control_reset_*``
-     - each reset alone during traffic, and an access right after it ends
+   * - ``eth_tx_reset_*``
+     - an eth_tx reset while a request runs, then a request in the first cycle
+       after it ends is executed, its repeat answered from the cache, and a new
+       open works
+   * - ``eth_rx_reset_*``
+     - the request already received completes, and a request in the first
+       cycle after the reset ends is executed (sent again if dropped)
+   * - ``control_reset_*``
+     - a control reset during a block read ends the session (NO_SESSION on
+       the repeat), a request in the first cycle after it ends never
+       executes, and after a new open the kept configuration reads back
    * - ``open_operations_refused``, ``malformed_*``, ``block_read_registers``
      - operations in an open, malformed requests, a block read
    * - ``rx_single_error_swept``, ``tx_single_error_swept``
      - a single error in an idle buffer corrected by the sweep
    * - ``rx_double_error_ded``, ``tx_double_error_ded``
-     - a double error raises ``ded`` in all three copies
+     - a double error raises ``ded`` in all three copies (the transmit one on
+       ``control_ded_copies``, since the engine port finds it)
    * - ``engine_upset_repaired``, ``bank_upset_repaired``, ``traffic_after_upsets``
      - a flipped ``last_sequence`` and step in two engine copies, a flipped
        scratch bit in one bank copy, both repaired, traffic unchanged
@@ -572,17 +649,17 @@ tables on the bunch side.
        ``tests/cases/protocol``, each from power-on
 
 The protocol cases are read from the list that the make target writes, and a
-missing list or an empty one fails the run. A line that follows ``reset
-eth_tx`` is sent in the first cycle after the reset ends, and because the
-receive side may drop that frame while it resynchronizes, the testbench sends
-it once more when no reply comes, as the host would. For the crowded cases
+missing list or an empty one fails the run. The cases name the reset that ends
+the session ``reset eth_tx``, and the testbench applies a control reset for it.
+A line that follows it is sent in the first cycle after the reset ends, and
+because the receive side may drop that frame while it resynchronizes, the
+testbench sends it once more when no reply comes, as the host would. For the crowded cases
 (those with ``cycle=``) a 988-byte echo request keeps the transmitter busy
 first, and the datagrams follow back to back with at most three waiting in
 the unit, so the receive buffer never overflows.
 
-All 48 checks pass with the primitive models of ``sim/primitives``. In
-``test-eth`` the idle scrub checks wait 200 us and 100 us, several sweep
-passes. ``make -f tests/eth/eth.mk test-eth-long`` runs the same testbench with
+All 49 checks pass with the primitive models of ``sim/primitives``. In
+``test-eth`` the idle scrub checks wait 200 us each, several sweep passes. ``make -f tests/eth/eth.mk test-eth-long`` runs the same testbench with
 both idle waits at 11 ms, longer than the specification's limit, and passes as
 well.
 

@@ -485,11 +485,14 @@ module lfb_register_engine_copy
         endcase
       end
 
+      // The length is checked against 20 + 12 n with two shifts, because a
+      // multiplier here lands on a MULT18X18D in the slowest path.
       S_VALIDATE: begin
         next.op_index = '0;
         next.op_base  = 11'(PAYLOAD_OFFSET + HEADER_BYTES);
         if (!voted.version_ok || voted.request_count > 16'(MAX_OPERATIONS)
-            || 16'(voted.length) != 16'(HEADER_BYTES) + 16'(REQUEST_OP_BYTES) * voted.request_count
+            || 16'(voted.length) != 16'(HEADER_BYTES) + {voted.request_count[12:0], 3'b000}
+                                    + {voted.request_count[13:0], 2'b00}
             || (voted.is_open && voted.request_session != 32'd0)) begin
           next.result = RESULT_MALFORMED;
           next.step   = S_SHORT_WAIT;
