@@ -26,9 +26,12 @@ Network
    * - Link
      - 1000 Mb/s only, full duplex, the PHY adds the RGMII clock delays
 
-A frame with a bad FCS, a bad IPv4 header checksum, a non-zero UDP checksum that
-does not match, another destination, IPv4 options or fragments is dropped
-without a reply. The UDP checksum of a reply is 0.
+A frame with a bad FCS, a bad IPv4 header checksum, a UDP checksum that does
+not match, another destination, IPv4 options or fragments is dropped without a
+reply. A request must carry a UDP checksum. One whose checksum field is 0 is
+dropped without a reply as well, because the unit executes a request only after
+it has checked both checksums on the copy that it holds. The UDP checksum of a
+reply is 0.
 
 Datagram format
 ---------------

@@ -26,8 +26,9 @@ Receive
 
 The receive MAC (``lfb_mac_rx``) waits for the preamble and SFD and writes
 every following byte into the next free slot of the receive buffer, starting at
-slot offset 4. Three copies of the frame checker run on the same byte stream
-and each checks, while the bytes arrive:
+slot offset 4. The byte comes from one register (``rx_byte``), and one checker
+(``lfb_mac_rx_check``) runs on that same register and checks, while the bytes
+arrive:
 
 * the FCS (CRC-32 residue ``0xdebb20e3`` over the frame and its FCS),
 * the destination (our MAC address, or broadcast for ARP),
@@ -36,14 +37,17 @@ and each checks, while the bytes arrive:
   our address, the header checksum, and a frame long enough for the total
   length,
 * for ICMP, an echo request (type 8, code 0),
-* for UDP, destination port 19526, a UDP length that matches the IPv4 length
-  and, when the checksum is not 0, the checksum over the pseudo-header.
+* for UDP, destination port 19526, a UDP length that matches the IPv4 length,
+  a checksum field that is not 0, and the checksum over the pseudo-header.
 
-Each copy takes the received byte through a register of its own, one cycle
-after the capture register, so that each of the three can be placed near its
-band. The checks are registered stages that run every cycle, and each copy takes its
-verdict in the cycle after RX_DV falls, when the last of them (the checksum
-folds and the FCS compare) has settled. A copy that finds the frame good then
+The framing, index, slot and commit are held in three copies
+(``lfb_mac_rx_copy``), each with its own registered RX_DV and RX_ER. The checks
+are registered stages that run every cycle, and each copy takes the verdict in
+the cycle after RX_DV falls, when the last of them (the checksum folds and the
+FCS compare) has settled. An upset in the byte register or the checker can
+pass a frame with a wrong byte, and the engine drops it when it checks the
+datagram again after reading it back (section Register engine). A copy that
+finds the frame good then
 writes a descriptor into the first three bytes of the slot (kind, then a
 16-bit length: the UDP payload length, or the IPv4 total length for ICMP),
 starting two cycles after RX_DV falls, and advances its copy of the slot
@@ -79,6 +83,18 @@ ARP and ICMP jobs mix reads and writes and take a single access per byte, with
 a one-cycle request and a one-cycle ready. A request with one read takes about
 8 us from its first byte on the pins to the last byte of its reply, and one
 with 64 table writes about 210 us.
+
+A UDP datagram is first read back from the buffer from frame offset 14 to its
+last byte (``J_VERIFY``), and the engine sums the IPv4 header and the UDP
+pseudo-header and datagram as the bytes arrive. It also compares the IPv4
+total length, the protocol, our address, the port, the UDP length and a
+non-zero checksum field with what it expects. The datagram goes on to PARSE
+only if both sums fold to ``0xffff`` and every field matches
+(``S_VERIFY_FOLD``, ``S_VERIFY_CHECK``). Otherwise it is dropped without a
+reply, and the host repeats it. The engine therefore executes only what it has
+read out of the SECDED buffer and checked, so no single register lies between
+the check and the execution. The read-back adds one read per byte of the
+datagram, about 20 us for the longest.
 
 The engine handles one frame at a time. A UDP datagram goes through the
 protocol pipeline of the interface specification: PARSE (read the header, check
@@ -124,7 +140,10 @@ payload shorter than 20 bytes is dropped without a reply.
      - ``S_DISPATCH``
    * - ``S_DISPATCH``
      - choose by kind
-     - ARP, ICMP, UDP header read, or release
+     - ARP, ICMP, the read-back of a UDP datagram, or release
+   * - ``S_VERIFY_FOLD``, ``S_VERIFY_CHECK``
+     - after ``J_VERIFY``, fold both sums and check them and the fields
+     - UDP header read, or release
    * - ``S_VALIDATE``, ``S_CHECK_NEXT``
      - format checks, one pass over the operations
      - ``S_CLASSIFY`` or a MALFORMED reply
@@ -326,16 +345,19 @@ Protection
        operation in hand)
      - three copies, each next state from the vote of all three (50 MHz)
 
-The frame bytes themselves stay single in the buffers. They are protected by
-the FCS on the way in and by SECDED in the buffers, and each copy of the engine
-reads them through its own decoder. The transmitter's output stage (phase
-flags, bounds, the registered read byte, the output byte, its valid flag and
-the CRC) is single. The flags and bounds are rewritten every cycle and the CRC
-is cleared before every frame, so an upset there spoils at most one frame,
-which the host rejects by its FCS and repeats, and the repeat is answered from
-the cache. The receive MAC still runs its byte register and its checks in
-three copies. Moving them to one copy, with the checksums checked again by the
-engine after the read-back, is not done yet.
+The byte streams of both MACs, the CRC and checksum accumulators and the words
+in the buffers have one copy. On the way in a frame is checked end to end. The
+FCS is computed from the byte register that writes the buffer, the words are
+protected by SECDED, and the engine reads the datagram back through its own
+decoder and checks both checksums before it executes anything. On the way out
+the FCS is computed from ``tx_data``, the register that drives the ODDRX1F
+inputs, so an upset anywhere in the transmit byte path, the output register
+included, spoils the FCS of that frame. The host drops it and repeats the
+request, which is answered from the cache. The flags and bounds of the output
+stage are rewritten every cycle and the CRC is cleared before every frame, so
+such an upset spoils at most one frame. ARP and ICMP echo replies are copied
+from their requests without the read-back check, so an upset can spoil one of
+them, and the host repeats it.
 
 Register bank
 -------------
@@ -609,8 +631,13 @@ tables on the bunch side.
      - Case
    * - ``arp_request_answered``, ``icmp_echo_answered``
      - ARP request and echo request answered with the right fields
-   * - ``bad_fcs_dropped``, ``bad_udp_checksum_dropped``
+   * - ``bad_fcs_dropped``, ``bad_udp_checksum_dropped``,
+       ``udp_checksum_zero_dropped``
      - no reply
+   * - ``changed_byte_not_executed``
+     - a committed request whose data byte is replaced in the buffer by
+       another valid codeword (an upset that the MAC's single checker missed)
+       is dropped by the read-back check, and the register keeps its value
    * - ``open_session``, ``register_write_read``, ``coefficient_bank_write_read``
      - open, then registers and coefficients written and read back
    * - ``active_bank_write_refused``
@@ -658,7 +685,10 @@ testbench sends it once more when no reply comes, as the host would. For the cro
 first, and the datagrams follow back to back with at most three waiting in
 the unit, so the receive buffer never overflows.
 
-All 49 checks pass with the primitive models of ``sim/primitives``. In
+All 51 checks pass with the primitive models of ``sim/primitives``. With the
+read-back check disabled and a zero UDP checksum accepted by the MAC, in a
+copy of the RTL, ``udp_checksum_zero_dropped``, ``changed_byte_not_executed``
+and ``traffic_after_upsets`` fail. In
 ``test-eth`` the idle scrub checks wait 200 us each, several sweep passes. ``make -f tests/eth/eth.mk test-eth-long`` runs the same testbench with
 both idle waits at 11 ms, longer than the specification's limit, and passes as
 well.

@@ -591,23 +591,30 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - reference selection
      - voted select of the DCSC in multiplexer mode, after the mute
    * - eth_rx
-     - eth_tx
-     - received frames, filled-slot pointer
+     - control
+     - received frames, filled-slot pointer, writer ready
      - dual-clock frame buffer in EBR, slot pointer in Gray code with a
        per-copy synchronizer
-   * - eth_tx
+   * - control
      - eth_rx
-     - released-slot pointer, eth_tx reset
-     - per-copy synchronizer, pointer in Gray code
+     - released-slot pointer, resynchronization request
+     - per-copy synchronizer, pointer in Gray code, request held until the
+       writer shows that it took it
+   * - control
+     - eth_tx
+     - replies, post
+     - dual-clock frame buffer in EBR, post level with a per-copy
+       synchronizer, slot and length held by the engine until the transmitter
+       is seen busy
    * - eth_tx
      - control
-     - register operations, one at a time
-     - request/acknowledge crossing
-   * - eth_tx, bunch
-     - control
-     - eth_tx reset, bunch reset
+     - transmitter busy, eth_tx reset
      - per-copy synchronizer
-   * - eth_rx, eth_tx, sdram
+   * - bunch
+     - control
+     - bunch reset
+     - per-copy synchronizer
+   * - eth_rx, control, eth_tx, sdram
      - bunch
      - double-error flags, held three cycles in their own domain
      - per-copy synchronizer
@@ -642,7 +649,8 @@ and eth_rx the presence of the PHY clock. The rules are:
   reset and says so in its status (``NOT_READY`` on a register operation,
   ``status`` bit 10 for the bunch domain).
 * A reset of either side of a crossing FIFO clears both of its pointers.
-* An eth_tx reset ends the register session.
+* A control reset ends the register session, because the session, the last
+  sequence number and the cached reply live in the control domain.
 * Every flop that drives an EBR address, enable or write input is reset
   synchronously.
 
@@ -653,12 +661,14 @@ and eth_rx the presence of the PHY clock. The rules are:
      - Cleared
      - Seen from outside
    * - control
-     - the register operation in hand, the RF monitor, the reference switch,
+     - the register engine with ``S``, ``L``, the nonce and the cache select,
+       the register operation in hand, the RF monitor, the reference switch,
        the status synchronizers
      - The reference switch restarts, which raises the RF-loss and PLL-unlock
        causes, so the DAC mutes. The PLL-unlock cause stays up for 1,024
-       control cycles (20 us), and the host can re-arm after that. Operations
-       in flight get ``NOT_READY``.
+       control cycles (20 us), and the host can re-arm after that. The
+       session ends (``S`` becomes 0), the datagram in hand gets no reply, and
+       the frames waiting in the receive buffer are dropped.
    * - bunch
      - labels, acquisition, datapath pipelines, table port control, the bunch
        sides of every crossing, both ADC FIFO pointers
@@ -671,13 +681,15 @@ and eth_rx the presence of the PHY clock. The rules are:
      - The FIFO's read side shows not ready, which counts as an underflow, so
        a tracking unit mutes (cause 4) and realigns the FIFO to the fiducial.
    * - eth_rx
-     - MAC receive, receive buffer write side, both receive slot pointers
-     - Frames not yet answered are dropped, and the host repeats them. The
-       session is kept.
+     - MAC receive and the receive buffer's write port. The filled-slot
+       pointer takes only the power-on reset
+     - The frame being received is dropped. Committed frames are kept and
+       executed. The session is kept.
    * - eth_tx
-     - register engine, last sequence number and cached reply, transmit
-       buffer, both receive slot pointers
-     - The session ends (``S`` becomes 0) and the host must open a new one.
+     - transmitter and the transmit buffer's read port
+     - The frame being sent is dropped, and a reply not yet taken by the
+       transmitter is lost. The session and the cached reply are kept, so the
+       host's repeat is answered from the cache.
    * - sdram
      - SDRAM controller, both recorder FIFO pointers (recorder not built)
      - Recording stops, recorder block reads get ``NOT_READY``. No mute.
@@ -713,8 +725,17 @@ and eth_rx the presence of the PHY clock. The rules are:
        is in reset.
      - The bunch side takes the bank selection during its first 8 cycles.
    * - Receive frame buffer
-     - Both slot pointers are cleared and frames are dropped.
-     - The writer takes frames again once its own release is complete.
+     - An eth_rx reset keeps both slot pointers and the committed frames. A
+       control reset clears the released pointer, and the engine asks the
+       writer to resynchronize, which drops the waiting frames.
+     - The writer takes frames again once its own release is complete. After a
+       control reset the engine reads again once the writer has
+       resynchronized.
+   * - Transmit frame buffer
+     - The engine stops at its reset, the transmitter at its own. A reply
+       that the transmitter has started is sent to its end unless eth_tx
+       itself is reset.
+     - The engine posts again once it sees the transmitter idle.
    * - Double-error flags
      - Cleared in their own domain. That domain reads no RAM while in reset.
      - Live again from the first read.
@@ -900,18 +921,14 @@ are not built yet, and their rows fix the rule that they must meet.
    * - history, 16 lanes
      - read and corrected every turn, rewritten every 16 turns
      - 16 turns, 160 us
-   * - Ethernet receive buffer, 4,096 bytes
-     - each side sweeps the slots that it owns, in its free cycles. With
-       back-to-back frames of the longest stored length (1,020 bytes and 3
-       descriptor bytes) the writer still has 20 free cycles per frame
-       (preamble and gap)
-     - idle: 4,096 cycles of 8 ns, 33 us. Full line rate: 4,096 x 1,043 / 20
-       cycles, 1.7 ms
-   * - Ethernet transmit buffer, 6,144 bytes
-     - as the receive buffer. The longest reply is 1,470 bytes, and each frame
-       leaves at least 24 free cycles (FCS, preamble and gap)
-     - idle: 6,144 cycles, 49 us. Back-to-back replies: 6,144 x 1,494 / 24
-       cycles, 3.1 ms
+   * - Ethernet receive buffer, 4 slots of 1,024 bytes
+     - each side sweeps the slots that it owns with one pointer per slot, and
+       its free cycles go to the four slots in turn (below)
+     - idle: 4,096 cycles of 8 ns, 33 us. Any traffic: 5.7 ms
+   * - Ethernet transmit buffer, 3 slots of 2,048 bytes
+     - as the receive buffer. The engine owns every slot but the one being
+       sent, and the transmitter owns that one while it sends it
+     - idle: 8,192 control cycles, 164 us. Any traffic: 4.9 ms
    * - post-mortem buffer, 32,000 words (not built)
      - rewritten every 32 turns while recording. While frozen it is swept
        through its free port, and host block reads, which come at most once per
@@ -924,10 +941,44 @@ are not built yet, and their rows fix the rule that they must meet.
        half of the time
      - two cycles per word of depth, 20 us for 1,024 words
 
-A word of an Ethernet buffer is swept by whichever side owns its slot when that
-side's pass reaches it. The two passes added stay below 10 ms as long as a slot
-keeps its owner for a whole pass, and the register path must show that faster
-changes of owner cannot hide a word for longer.
+A word of an Ethernet buffer is swept by whichever side owns its slot. Each
+side keeps one sweep pointer per slot, and a pointer moves only when it has
+read its word, so it never passes a word of a slot that its side does not own.
+The free cycles of a port go to the slots in a fixed turn, one slot per free
+cycle, so every slot that a side owns gets at least a quarter of that side's
+free cycles. A word is therefore swept once either pointer of its slot has
+advanced by a whole slot, and a change of owner only decides which of the two
+pointers advances. With ``Ta`` the time that the side on port A needs to
+advance one pointer by a whole slot while it owns that slot, and ``Tb`` the
+same for port B, a word is swept within ``Ta + Tb``, whatever the order of
+owners.
+
+For the receive buffer the writer is the receive MAC on ``rgmii_rxc`` (8 ns).
+A frame takes at most 1,040 byte times (1,020 stored bytes, preamble, SFD and
+gap, longer frames are cut at the slot and their tails leave the port free), of
+which the MAC writes at most 1,023 (the frame and the descriptor), so at least
+17 cycles are free and each slot gets at least 4 of them. The slot being filled
+is not owned in two of those free cycles (the verdict and the commit), so every
+slot that is not committed advances by at least 2 words per frame, and
+``Ta`` = 1,024 / 2 x 1,040 cycles, 4.26 ms. The reader is the register engine on
+``clk_control`` (20 ns). Per datagram its receive port reads at most 2,100
+bytes (the read-back of the datagram, the header, four bytes per operation in
+the check and twelve in the fetch) and is free in at least 130 cycles (read
+latencies, the bank accesses, the reply build and the post), an estimate from
+the engine's steps, so at least one cycle in 17 is free and each slot gets one
+cycle in 68. ``Tb`` = 1,024 x 68 cycles, 1.39 ms, and the bound is 5.7 ms.
+
+For the transmit buffer the engine owns a slot except while it is posted or
+sent. Its transmit port writes at most 20 bytes in a row and is free at least
+one cycle in four, so each slot gets one cycle in 16, and ``Ta`` = 2,048 x 16
+control cycles, 0.66 ms. The transmitter reads one byte per position and is
+free in at least 24 positions of every frame (preamble, FCS and gap), so the
+sent slot advances by at least 6 words per frame. The longest reply (1,470
+bytes) takes 1,494 cycles, and the hand-over around each post adds at most 6
+control cycles in which neither side owns the slot, so ``Tb`` = 2,048 / 6 x
+(1,494 x 8 ns + 120 ns), 4.12 ms, and the bound is 4.8 ms. The table rounds it
+up to 4.9 ms. Both figures hold at full line rate in both directions and for
+any timing of the frames, and both are below the 10 ms limit.
 
 The periods exclude the time that the bunch domain is held in reset, in which
 no table is read. That time is set by the RF PLL's lock time and the relock
@@ -1313,7 +1364,10 @@ carries data at 113 MB/s.
      - 0.59 s
 
 These times assume that the host keeps enough requests in flight to fill the
-link. The register path carries every word across to the control domain on its
-own, so the real rate is set by that crossing's round trip, which is to be
-measured. At an estimated 0.2 us per word a full reply takes 45 us, the
-post-mortem buffer 3.2 ms and the full recorder 3.4 s.
+link. The register engine runs in the control domain beside the register bank
+and reads one word per bank access, and it writes the four bytes of each word
+into the transmit buffer one per control cycle, so the real rate is set by the
+bank's access time. At about 0.2 us per word a full reply takes 45 us, the
+post-mortem buffer 3.2 ms and the full recorder 3.4 s. A block read that fills
+the transmit buffer 32 bits per control cycle, and long block reads answered
+in several frames, are not built.

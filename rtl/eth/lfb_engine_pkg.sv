@@ -9,13 +9,13 @@ package lfb_engine_pkg;
     S_FINISH, S_FINISH_ETH, S_COMMIT, S_POST_CACHE,
     S_SHORT_WAIT, S_SHORT_ETH, S_ARP_WAIT, S_ICMP_WAIT,
     S_POST_IDLE, S_POST, S_RELEASE,
-    S_JOB_READ, S_JOB_WRITE, S_JOB_STREAM
+    S_JOB_READ, S_JOB_WRITE, S_JOB_STREAM, S_VERIFY_FOLD, S_VERIFY_CHECK
   } step_t;
 
   // byte jobs: a run of buffer reads and writes indexed by j
   typedef enum logic [3:0] {
     J_DESCRIPTOR, J_HEADER, J_CHECK, J_FETCH, J_DATA, J_OP_HEADER,
-    J_PROTOCOL, J_ETHERNET, J_ARP, J_ICMP
+    J_PROTOCOL, J_ETHERNET, J_ARP, J_ICMP, J_VERIFY
   } job_t;
 
   typedef struct packed {
@@ -41,6 +41,9 @@ package lfb_engine_pkg;
     // datagram being handled
     logic [7:0]  kind;
     logic [10:0] length;
+    logic [19:0] ip_sum;
+    logic [25:0] udp_sum;
+    logic        verify_bad;
     logic        version_ok;
     logic        is_open;
     logic        malformed;

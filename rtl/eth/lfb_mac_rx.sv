@@ -1,8 +1,11 @@
 // Receive MAC in the rgmii_rxc domain. Every frame is written into the next free
-// slot of the receive buffer while three copies check its FCS, addresses, IPv4
-// header checksum and UDP checksum. Only a frame that passes in a copy is
-// committed by that copy (descriptor written, slot pointer advanced), and the
-// writes and pointers are voted, so one upset cannot hand on a bad frame. The
+// slot of the receive buffer from one byte register, and one checker computes its
+// FCS, addresses, IPv4 header checksum and UDP checksum from that same register.
+// The framing, slot and commit are held in three copies. A frame that passes is
+// committed by each copy (descriptor written, slot pointer advanced), and the
+// writes and pointers are voted. An upset in the single byte path can let a bad
+// frame through, and the engine checks the checksums again after it has read the
+// frame back, so that frame is dropped there. The
 // slot pointer and the resynchronization count take only the power-on reset, so
 // a reset of this domain loses the frame being written and keeps the committed
 // ones. When the reader asks for it after its own reset, the writer
@@ -63,25 +66,39 @@ module lfb_mac_rx
     .load_value_copies(pointer_value), .pointer_copies(filled_copies)
   );
 
-  // The received byte is registered once more for each copy, so each register can
-  // be placed near its own band. They must not be merged.
-  (* keep *) logic [2:0][7:0] byte_staged;
-  (* keep *) logic [2:0]      valid_staged, error_staged;
+  // One byte register feeds the buffer and the checker. The framing flags are
+  // registered once more for each copy, so each can be placed near its own band.
+  // They must not be merged.
+  logic [7:0] rx_byte;
+  logic       check_valid;
+  (* keep *) logic [2:0] valid_staged, error_staged;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      byte_staged  <= '0;
+      rx_byte      <= '0;
+      check_valid  <= 1'b0;
       valid_staged <= '0;
       error_staged <= '0;
     end else begin
-      byte_staged  <= {3{rx_data}};
+      rx_byte      <= rx_data;
+      check_valid  <= rx_valid;
       valid_staged <= {3{rx_valid}};
       error_staged <= {3{rx_error}};
     end
   end
 
-  lfb_mac_rx_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_a (
-    .clk, .reset, .pointer_reset, .rx_data(byte_staged[0]), .rx_valid(valid_staged[0]), .rx_error(error_staged[0]),
+  logic        data_good;
+  logic [7:0]  data_kind;
+  logic [15:0] data_length;
+
+  lfb_mac_rx_check #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) check (
+    .clk, .reset, .rx_data(rx_byte), .rx_valid(check_valid),
+    .good(data_good), .kind(data_kind), .length(data_length)
+  );
+
+  lfb_mac_rx_copy copy_a (
+    .clk, .reset, .pointer_reset, .rx_data(rx_byte), .rx_valid(valid_staged[0]), .rx_error(error_staged[0]),
+    .data_good, .data_kind, .data_length,
     .released(released_seen[0]), .peer_reset(peer_reset_seen[0]), .filled(filled_copies[0]),
     .resync_count(resync_count[0]), .resync_enable(resync_enable[0]), .resync_load(resync_load[0]),
     .pointer_increment(pointer_increment[0]), .pointer_load(pointer_load[0]),
@@ -90,8 +107,9 @@ module lfb_mac_rx
     .owned(owned_copies[0])
   );
 
-  lfb_mac_rx_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_b (
-    .clk, .reset, .pointer_reset, .rx_data(byte_staged[1]), .rx_valid(valid_staged[1]), .rx_error(error_staged[1]),
+  lfb_mac_rx_copy copy_b (
+    .clk, .reset, .pointer_reset, .rx_data(rx_byte), .rx_valid(valid_staged[1]), .rx_error(error_staged[1]),
+    .data_good, .data_kind, .data_length,
     .released(released_seen[1]), .peer_reset(peer_reset_seen[1]), .filled(filled_copies[1]),
     .resync_count(resync_count[1]), .resync_enable(resync_enable[1]), .resync_load(resync_load[1]),
     .pointer_increment(pointer_increment[1]), .pointer_load(pointer_load[1]),
@@ -100,8 +118,9 @@ module lfb_mac_rx
     .owned(owned_copies[1])
   );
 
-  lfb_mac_rx_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_c (
-    .clk, .reset, .pointer_reset, .rx_data(byte_staged[2]), .rx_valid(valid_staged[2]), .rx_error(error_staged[2]),
+  lfb_mac_rx_copy copy_c (
+    .clk, .reset, .pointer_reset, .rx_data(rx_byte), .rx_valid(valid_staged[2]), .rx_error(error_staged[2]),
+    .data_good, .data_kind, .data_length,
     .released(released_seen[2]), .peer_reset(peer_reset_seen[2]), .filled(filled_copies[2]),
     .resync_count(resync_count[2]), .resync_enable(resync_enable[2]), .resync_load(resync_load[2]),
     .pointer_increment(pointer_increment[2]), .pointer_load(pointer_load[2]),
@@ -117,16 +136,16 @@ endmodule
 (* keep_hierarchy *)
 module lfb_mac_rx_copy
   import lfb_eth_pkg::*;
-#(
-  parameter logic [47:0] MAC_ADDRESS = 48'h02_4c_46_42_00_01,
-  parameter logic [31:0] IP_ADDRESS  = 32'h0a_00_00_32
-) (
+(
   input  logic                       clk,
   input  logic                       reset,
   input  logic                       pointer_reset,
   input  logic [7:0]                 rx_data,
   input  logic                       rx_valid,
   input  logic                       rx_error,
+  input  logic                       data_good,
+  input  logic [7:0]                 data_kind,
+  input  logic [15:0]                data_length,
 
   input  logic [RX_POINTER_BITS-1:0] released,
   input  logic                       peer_reset,
@@ -164,13 +183,7 @@ module lfb_mac_rx_copy
   state_t      state;
   logic [10:0] index;
   logic [1:0]  slot;
-  logic [31:0] crc;
-  logic [19:0] ip_sum;
-  logic [25:0] udp_sum;
-  logic [15:0] total_length, udp_length;
-  logic [7:0]  held;
-  logic        unicast, broadcast, is_arp, is_ip, is_icmp, is_udp;
-  logic        arp_ok, ip_ok, icmp_ok, port_ok, udp_checked, broken;
+  logic        broken;
   logic [7:0]  kind;
   logic [15:0] length;
 
@@ -198,11 +211,139 @@ module lfb_mac_rx_copy
     else if (resync_count == RESYNC_WRITE) pointer_value <= binary_to_gray(released_binary + 3'd1);
   end
 
-  // Frame checks, registered every cycle from the frame state. The frame ends
-  // with the first cycle without rx_valid, and the verdict is taken in CHECK
-  // one cycle later, when every stage below holds the final state. The sums
-  // stop at least four bytes (the FCS) before the end of any frame that can
-  // pass, so their three-stage folds are settled by then as well.
+  logic frame_good;
+  assign frame_good = data_good && !broken && writer_ready;
+
+  // framing and commit
+  logic [7:0] b;
+  assign b = rx_data;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state  <= IDLE;
+      index  <= '0;
+      slot   <= '0;
+      broken <= 1'b0;
+      kind   <= KIND_NONE;
+      length <= '0;
+    end else begin
+      case (state)
+        IDLE, DISCARD: if (!rx_valid) state <= IDLE;
+                       else if (state == IDLE) state <= PREAMBLE;
+
+        PREAMBLE: begin
+          if (!rx_valid) state <= IDLE;
+          else if (b == 8'hd5) begin
+            state <= (writer_ready && occupied < 3'(RX_SLOTS)) ? FRAME : DISCARD;
+            slot   <= filled_binary[1:0];
+            index  <= '0;
+            broken <= 1'b0;
+          end else if (b != 8'h55) state <= DISCARD;
+        end
+
+        FRAME: begin
+          if (!rx_valid) begin
+            state <= CHECK;
+          end else begin
+            index <= index + 11'd1;
+            if (rx_error || !writer_ready || index == 11'(RX_FRAME_LIMIT)) broken <= 1'b1;
+            if (index == 11'(RX_FRAME_LIMIT)) state <= DISCARD;
+          end
+        end
+
+        CHECK: begin
+          if (frame_good) begin
+            state  <= COMMIT_KIND;
+            kind   <= data_kind;
+            length <= data_length;
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        COMMIT_KIND: state <= COMMIT_HIGH;
+        COMMIT_HIGH: state <= COMMIT_LOW;
+        COMMIT_LOW:  state <= COMMIT_PUBLISH;
+        default:     state <= IDLE;
+      endcase
+
+      if (peer_reset) state <= IDLE;
+    end
+  end
+
+  assign pointer_increment = state == COMMIT_PUBLISH && !peer_reset;
+
+  // buffer writes
+  logic [RX_ADDRESS_BITS-1:0] slot_base, resync_base;
+  assign slot_base   = RX_ADDRESS_BITS'(slot) << 10;
+  assign resync_base = RX_ADDRESS_BITS'(released_binary[1:0]) << 10;
+
+  always_comb begin
+    write   = 1'b0;
+    address = slot_base + RX_ADDRESS_BITS'(RX_FRAME_OFFSET) + RX_ADDRESS_BITS'(index);
+    data    = b;
+    case (state)
+      FRAME:       write = rx_valid && index < 11'(RX_FRAME_LIMIT);
+      COMMIT_KIND: begin write = 1'b1; address = slot_base;        data = kind; end
+      COMMIT_HIGH: begin write = 1'b1; address = slot_base + 12'd1; data = length[15:8]; end
+      COMMIT_LOW:  begin write = 1'b1; address = slot_base + 12'd2; data = length[7:0]; end
+      default: ;
+    endcase
+    if ((resync_count == RESYNC_WRITE - 4'd1 || resync_count == RESYNC_WRITE)
+        && !peer_reset && !reset_registered) begin
+      write   = 1'b1;
+      address = resync_base;
+      data    = KIND_NONE;
+    end
+  end
+
+  // the writer sweeps free slots that it is not filling
+  always_comb begin
+    for (int s = 0; s < RX_SLOTS; s++) begin
+      owned[s] = ((3'(s) - released_binary) & 3'(RX_SLOTS - 1)) >= occupied && occupied < 3'(RX_SLOTS);
+      if (state inside {FRAME, CHECK, COMMIT_KIND, COMMIT_HIGH, COMMIT_LOW, COMMIT_PUBLISH} && slot == 2'(s))
+        owned[s] = 1'b0;
+      if (!writer_ready) owned[s] = 1'b0;
+    end
+  end
+
+endmodule
+
+// Frame checks on the single byte register, with framing of their own that
+// follows the same rules as the copies. Every stage is registered and runs every
+// cycle. The frame ends with the first cycle without rx_valid, and the copies
+// read the verdict one cycle later, when every stage holds the final state. The
+// sums stop at least four bytes (the FCS) before the end of any frame that can
+// pass, so their three-stage folds are settled by then as well. A UDP checksum
+// of 0 fails.
+module lfb_mac_rx_check
+  import lfb_eth_pkg::*;
+#(
+  parameter logic [47:0] MAC_ADDRESS = 48'h02_4c_46_42_00_01,
+  parameter logic [31:0] IP_ADDRESS  = 32'h0a_00_00_32
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic [7:0]  rx_data,
+  input  logic        rx_valid,
+  output logic        good,
+  output logic [7:0]  kind,
+  output logic [15:0] length
+);
+
+  typedef enum logic [1:0] {IDLE, PREAMBLE, FRAME, DISCARD} phase_t;
+
+  phase_t      phase;
+  logic [10:0] index;
+  logic [31:0] crc;
+  logic [19:0] ip_sum;
+  logic [25:0] udp_sum;
+  logic [15:0] total_length, udp_length;
+  logic [7:0]  held;
+  logic        unicast, broadcast, is_arp, is_ip, is_icmp, is_udp;
+  logic        arp_ok, ip_ok, icmp_ok, port_ok, udp_checked;
+
+  // verdict stages
   logic [16:0] ip_needed, udp_end;
   logic        ip_length_good, arp_length_good, crc_good;
   logic [16:0] ip_fold;
@@ -247,65 +388,62 @@ module lfb_mac_rx_copy
     end
   end
 
-  logic take_ip, take_arp, take_icmp, take_udp, frame_good;
+  logic take_ip, take_arp, take_icmp, take_udp;
 
   assign take_arp   = is_arp && arp_ok && (unicast || broadcast) && arp_length_good;
   assign take_ip    = is_ip && ip_ok && unicast && ip_length_good && ip_sum_good;
   assign take_icmp  = take_ip && is_icmp && icmp_ok;
-  assign take_udp   = take_ip && is_udp && port_ok && udp_length_good && (!udp_checked || udp_sum_good);
-  assign frame_good = crc_good && !broken && writer_ready && (take_arp || take_icmp || take_udp);
+  assign take_udp   = take_ip && is_udp && port_ok && udp_length_good && udp_checked && udp_sum_good;
+  assign good   = crc_good && (take_arp || take_icmp || take_udp);
+  assign kind   = take_arp ? KIND_ARP : (take_icmp ? KIND_ICMP : KIND_UDP);
+  assign length = take_udp ? payload_length : total_length;
 
   function automatic logic [7:0] byte_of(input logic [47:0] value, input int from_top);
     return value[47 - 8*from_top -: 8];
   endfunction
 
-  // per-byte checks
   logic [7:0] b;
   assign b = rx_data;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      state <= IDLE;
-      index <= '0;
-      slot  <= '0;
-      crc   <= '1;
-      ip_sum <= '0;
-      udp_sum <= '0;
+      phase        <= IDLE;
+      index        <= '0;
+      crc          <= '1;
+      ip_sum       <= '0;
+      udp_sum      <= '0;
       total_length <= '0;
-      udp_length <= '0;
-      held <= '0;
+      udp_length   <= '0;
+      held         <= '0;
       {unicast, broadcast, is_arp, is_ip, is_icmp, is_udp} <= '0;
-      {arp_ok, ip_ok, icmp_ok, port_ok, udp_checked, broken} <= '0;
-      kind   <= KIND_NONE;
-      length <= '0;
+      {arp_ok, ip_ok, icmp_ok, port_ok, udp_checked} <= '0;
     end else begin
-      case (state)
-        IDLE, DISCARD: if (!rx_valid) state <= IDLE;
-                       else if (state == IDLE) state <= PREAMBLE;
+      case (phase)
+        IDLE, DISCARD: if (!rx_valid) phase <= IDLE;
+                       else if (phase == IDLE) phase <= PREAMBLE;
 
         PREAMBLE: begin
-          if (!rx_valid) state <= IDLE;
+          if (!rx_valid) phase <= IDLE;
           else if (b == 8'hd5) begin
-            state <= (writer_ready && occupied < 3'(RX_SLOTS)) ? FRAME : DISCARD;
-            slot  <= filled_binary[1:0];
-            index <= '0;
-            crc   <= '1;
-            ip_sum <= '0;
+            phase   <= FRAME;
+            index   <= '0;
+            crc     <= '1;
+            ip_sum  <= '0;
             udp_sum <= '0;
             {unicast, broadcast, arp_ok, ip_ok, icmp_ok, port_ok} <= '1;
-            {is_arp, is_ip, udp_checked, broken} <= '0;
-          end else if (b != 8'h55) state <= DISCARD;
+            {is_arp, is_ip, udp_checked} <= '0;
+          end else if (b != 8'h55) phase <= DISCARD;
         end
 
-        FRAME: begin
+        default: begin
           if (!rx_valid) begin
-            state <= CHECK;
+            phase <= IDLE;
+          end else if (index == 11'(RX_FRAME_LIMIT)) begin
+            phase <= DISCARD;
           end else begin
             index <= index + 11'd1;
             crc   <= crc32_byte(crc, b);
-            if (rx_error || !writer_ready || index == 11'(RX_FRAME_LIMIT)) broken <= 1'b1;
-            if (index == 11'(RX_FRAME_LIMIT)) state <= DISCARD;
-            held <= b;
+            held  <= b;
 
             // Ethernet header
             if (index < 11'd6) begin
@@ -355,60 +493,7 @@ module lfb_mac_rx_copy
               udp_sum <= udp_sum + (index[0] ? {18'd0, b} : {10'd0, b, 8'd0});
           end
         end
-
-        CHECK: begin
-          if (frame_good) begin
-            state  <= COMMIT_KIND;
-            kind   <= take_arp ? KIND_ARP : (take_icmp ? KIND_ICMP : KIND_UDP);
-            length <= take_udp ? payload_length : total_length;
-          end else begin
-            state <= IDLE;
-          end
-        end
-
-        COMMIT_KIND: state <= COMMIT_HIGH;
-        COMMIT_HIGH: state <= COMMIT_LOW;
-        COMMIT_LOW:  state <= COMMIT_PUBLISH;
-        default:     state <= IDLE;
       endcase
-
-      if (peer_reset) state <= IDLE;
-    end
-  end
-
-  assign pointer_increment = state == COMMIT_PUBLISH && !peer_reset;
-
-  // buffer writes
-  logic [RX_ADDRESS_BITS-1:0] slot_base, resync_base;
-  assign slot_base   = RX_ADDRESS_BITS'(slot) << 10;
-  assign resync_base = RX_ADDRESS_BITS'(released_binary[1:0]) << 10;
-
-  always_comb begin
-    write   = 1'b0;
-    address = slot_base + RX_ADDRESS_BITS'(RX_FRAME_OFFSET) + RX_ADDRESS_BITS'(index);
-    data    = b;
-    case (state)
-      FRAME:       write = rx_valid && index < 11'(RX_FRAME_LIMIT);
-      COMMIT_KIND: begin write = 1'b1; address = slot_base;        data = kind; end
-      COMMIT_HIGH: begin write = 1'b1; address = slot_base + 12'd1; data = length[15:8]; end
-      COMMIT_LOW:  begin write = 1'b1; address = slot_base + 12'd2; data = length[7:0]; end
-      default: ;
-    endcase
-    if ((resync_count == RESYNC_WRITE - 4'd1 || resync_count == RESYNC_WRITE)
-        && !peer_reset && !reset_registered) begin
-      write   = 1'b1;
-      address = resync_base;
-      data    = KIND_NONE;
-    end
-  end
-
-  // the writer sweeps free slots that it is not filling
-  always_comb begin
-    for (int s = 0; s < RX_SLOTS; s++) begin
-      owned[s] = ((3'(s) - released_binary) & 3'(RX_SLOTS - 1)) >= occupied && occupied < 3'(RX_SLOTS);
-      if (state inside {FRAME, CHECK, COMMIT_KIND, COMMIT_HIGH, COMMIT_LOW, COMMIT_PUBLISH} && slot == 2'(s))
-        owned[s] = 1'b0;
-      if (!writer_ready) owned[s] = 1'b0;
     end
   end
 

@@ -104,7 +104,8 @@ module lfb_mac_tx
   logic [POSITION_BITS-1:0] data_end, payload_end, fcs_end;
   logic        preamble, delimiter, in_data, in_payload, in_fcs, crc_clear;
   logic [1:0]  fcs_byte;
-  logic [31:0] crc;
+  logic [31:0] crc, crc_now;
+  logic        crc_take;
   logic [7:0]  next_byte;
   logic        next_valid;
 
@@ -141,25 +142,32 @@ module lfb_mac_tx
     end
   end
 
+  // The FCS is computed from tx_data, the register that drives the pins, so an
+  // upset anywhere before it spoils the FCS of that frame as well. The first
+  // FCS byte is formed while the last data byte is still in tx_data.
+  assign crc_now = crc_take ? crc32_byte(crc, tx_data) : crc;
+
   always_comb begin
     next_valid = preamble || delimiter || in_data || in_fcs;
     next_byte  = 8'h00;
     if (preamble)        next_byte = 8'h55;
     else if (delimiter)  next_byte = 8'hd5;
     else if (in_payload) next_byte = fetched;
-    else if (in_fcs)     next_byte = ~crc[8*fcs_byte +: 8];
+    else if (in_fcs)     next_byte = ~crc_now[8*fcs_byte +: 8];
   end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       crc      <= '1;
+      crc_take <= 1'b0;
       tx_data  <= '0;
       tx_valid <= 1'b0;
     end else begin
       tx_data  <= next_byte;
       tx_valid <= next_valid;
-      if (crc_clear)    crc <= '1;
-      else if (in_data) crc <= crc32_byte(crc, in_payload ? fetched : 8'h00);
+      crc_take <= in_data;
+      if (crc_clear) crc <= '1;
+      else           crc <= crc_now;
     end
   end
 

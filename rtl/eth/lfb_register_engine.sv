@@ -194,7 +194,7 @@ module lfb_register_engine_copy
   // job tables
   function automatic logic job_reads(input engine_t s, input logic [10:0] j);
     case (s.job)
-      J_DESCRIPTOR, J_HEADER, J_CHECK, J_FETCH: return 1'b1;
+      J_DESCRIPTOR, J_HEADER, J_CHECK, J_FETCH, J_VERIFY: return 1'b1;
       J_ETHERNET: return j < 11'd6 || (j >= 11'd28 && j < 11'd32) || j == 11'd36 || j == 11'd37;
       J_ARP:      return j < 11'd6 || (j >= 11'd32 && j < 11'd42);
       J_ICMP:     return !(j >= 11'd6 && j < 11'd12) && !(j >= 11'd26 && j < 11'd30)
@@ -215,6 +215,7 @@ module lfb_register_engine_copy
   function automatic logic [10:0] job_source(input engine_t s, input logic [10:0] j);
     case (s.job)
       J_HEADER:     return 11'(PAYLOAD_OFFSET) + j;
+      J_VERIFY:     return 11'd14 + j;
       J_CHECK,
       J_FETCH:      return s.op_base + j;
       J_ETHERNET:   return j < 11'd6 ? j + 11'd6 : j - 11'd2;
@@ -401,6 +402,21 @@ module lfb_register_engine_copy
           else r.total_words = s.total_words + words[8:0];
         end
       end
+      // IPv4 header and UDP datagram read back from the buffer, from frame
+      // offset 14, with the sums and the fields that the MAC checked once
+      J_VERIFY: begin
+        if (j < 11'd20)
+          r.ip_sum = s.ip_sum + (j[0] ? {12'd0, s.acc[7:0]} : {4'd0, s.acc[7:0], 8'd0});
+        if (j >= 11'd12)
+          r.udp_sum = s.udp_sum + (j[0] ? {18'd0, s.acc[7:0]} : {10'd0, s.acc[7:0], 8'd0});
+        if ((j == 11'd3  && s.acc[15:0] != 16'(s.length) + 16'd28)
+            || (j == 11'd9  && s.acc[7:0] != 8'd17)
+            || (j == 11'd19 && s.acc != IP_ADDRESS)
+            || (j == 11'd23 && s.acc[15:0] != REGISTER_PORT)
+            || (j == 11'd25 && s.acc[15:0] != 16'(s.length) + 16'd8)
+            || (j == 11'd27 && s.acc[15:0] == 16'd0))
+          r.verify_bad = 1'b1;
+      end
       J_FETCH: begin
         if (j == 11'd0)  r.op_code    = s.acc[7:0];
         if (j == 11'd3)  r.op_count   = s.acc[15:0];
@@ -428,7 +444,8 @@ module lfb_register_engine_copy
     r.job_end    = job_end;
     r.job_return = after;
     r.waiting    = 1'b0;
-    r.step       = job inside {J_DESCRIPTOR, J_HEADER, J_CHECK, J_FETCH} ? S_JOB_STREAM : S_JOB_READ;
+    r.step       = job inside {J_DESCRIPTOR, J_HEADER, J_CHECK, J_FETCH, J_VERIFY}
+                   ? S_JOB_STREAM : S_JOB_READ;
     return r;
   endfunction
 
@@ -443,6 +460,16 @@ module lfb_register_engine_copy
       r.step = S_JOB_READ;
     end
     return r;
+  endfunction
+
+  // ones' complement folds of the read-back sums, the last step of each a
+  // 17-bit value whose carry is added in the compare
+  function automatic logic [16:0] fold_step(input logic [19:0] sum);
+    return {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
+  endfunction
+
+  function automatic logic folded_ones(input logic [16:0] sum);
+    return sum[15:0] + {15'd0, sum[16]} == 16'hffff;
   endfunction
 
   logic [10:0] words_done;
@@ -479,14 +506,36 @@ module lfb_register_engine_copy
         case (voted.kind)
           KIND_ARP:  next.step = S_ARP_WAIT;
           KIND_ICMP: next.step = S_ICMP_WAIT;
-          KIND_UDP:  if (voted.length < 11'(HEADER_BYTES)) next.step = S_RELEASE;
-                     else next = start_job(next, J_HEADER, 11'(HEADER_BYTES), S_VALIDATE);
+          KIND_UDP: begin
+            next.ip_sum     = '0;
+            next.udp_sum    = '0;
+            next.verify_bad = 1'b0;
+            if (voted.length < 11'(HEADER_BYTES)) next.step = S_RELEASE;
+            else next = start_job(next, J_VERIFY, voted.length + 11'd28, S_VERIFY_FOLD);
+          end
           default:   next.step = S_RELEASE;
         endcase
       end
 
       // The length is checked against 20 + 12 n with two shifts, because a
       // multiplier here lands on a MULT18X18D in the slowest path.
+      // The datagram is executed only if it reads back from the buffer with
+      // both checksums right, so no upset between the MAC's checks and here
+      // can reach the bank.
+      S_VERIFY_FOLD: begin
+        next.ip_sum  = {3'd0, fold_step(20'(voted.ip_sum))};
+        next.udp_sum = {9'd0, fold_step(20'(voted.udp_sum[25:16]) + 20'(voted.udp_sum[15:0])
+                                        + 20'(voted.length) + 20'd25)};
+        next.step    = S_VERIFY_CHECK;
+      end
+
+      S_VERIFY_CHECK: begin
+        if (voted.verify_bad || !folded_ones(voted.ip_sum[16:0]) || !folded_ones(voted.udp_sum[16:0]))
+          next.step = S_RELEASE;
+        else
+          next = start_job(voted, J_HEADER, 11'(HEADER_BYTES), S_VALIDATE);
+      end
+
       S_VALIDATE: begin
         next.op_index = '0;
         next.op_base  = 11'(PAYLOAD_OFFSET + HEADER_BYTES);

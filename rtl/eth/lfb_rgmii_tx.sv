@@ -1,4 +1,6 @@
-// RGMII transmit, one byte per clk_eth_tx cycle, clock forwarded through an ODDRX1F
+// RGMII transmit, one byte per clk_eth_tx cycle, clock forwarded through an ODDRX1F.
+// The byte comes straight from the transmitter's output register, which also
+// feeds its FCS.
 module lfb_rgmii_tx (
   input  logic       clk,
   input  logic       reset,
@@ -12,15 +14,8 @@ module lfb_rgmii_tx (
   logic [7:0] data;
   logic       valid;
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      data  <= '0;
-      valid <= 1'b0;
-    end else begin
-      data  <= tx_data;
-      valid <= tx_valid;
-    end
-  end
+  assign data  = tx_data;
+  assign valid = tx_valid;
 
   // D0 leaves on the rising edge, D1 on the falling edge
   for (genvar i = 0; i < 4; i++) begin : data_pins

@@ -121,6 +121,13 @@ module tb_register_path;
     end
   end
 
+  // A valid codeword for a byte, to stand in for an upset in the single byte
+  // path that the receive MAC's checks did not see.
+  logic [7:0]  forged_byte = '0;
+  logic [12:0] forged_code;
+
+  secded_encode #(.DATA_BITS(8)) forge (.data(forged_byte), .code(forged_code));
+
   int access_count = 0;
   always @(posedge clk_control)
     if (access_strobe && access_request.kind inside {ACCESS_WRITE, ACCESS_READ}) access_count++;
@@ -957,6 +964,40 @@ module tb_register_path;
     test_eth_rx_reset();
     test_control_reset();
 
+    // A UDP checksum of 0 is refused, so the request is dropped.
+    ops = {write_op(REG_SCRATCH, 32'h0000_0bee)};
+    phy_send(udp_frame(datagram(0, session, 3, 0, ops), 0));
+    wait_frame(frame, got, 60);
+    check(!got, "udp_checksum_zero_dropped");
+
+    // A committed request whose data byte changes in the buffer before the engine
+    // reads it is dropped by the read-back check, and nothing in it executes.
+    begin
+      logic [2:0] head;
+      int         address, waited = 0;
+      ops = {block_op(24'h011000, 16'd200)};
+      phy_send(udp_frame(datagram(0, session, 4, 0, ops)));
+      ops = {write_op(REG_SCRATCH, 32'h0000_dead)};
+      phy_send(udp_frame(datagram(0, session, 5, 0, ops)));
+      while (waited < 20000 && 3'(gray_to_binary(path.filled[0])
+                                 - gray_to_binary(path.engine.state[0].released)) != 3'd2) begin
+        @(posedge clk_control);
+        waited++;
+      end
+      head    = gray_to_binary(path.engine.state[0].released);
+      address = int'((head + 3'd1) & 3'd3) * RX_SLOT_BYTES + RX_FRAME_OFFSET + PAYLOAD_OFFSET
+                + HEADER_BYTES + 8 + 3;
+      forged_byte = path.rx_buffer.memory[address][7:0] ^ 8'h01;
+      #1;
+      path.rx_buffer.memory[address] = forged_code;
+      wait_frame(frame, got);
+      wait_frame(frame, got, 100);
+      ops = {read_op(REG_SCRATCH)};
+      transact(0, session, 6, 0, ops, reply);
+      check_reply(waited < 20000 && !got && reply.valid && reply.words.size() == 1
+            && reply.words[0] == 32'h0103, "changed_byte_not_executed");
+    end
+
     // single error in a free receive-buffer word, repaired by the sweep while idle
     begin
       int address = 3 * RX_SLOT_BYTES + 700;
@@ -1008,7 +1049,7 @@ module tb_register_path;
       repeat (2) @(posedge clk_control);
       check(bank.config_copies[2] == bank.config_copies[0], "bank_upset_repaired");
       ops = {read_op(REG_SCRATCH), read_op(REG_SESSION)};
-      transact(0, session, 106, 0, ops, reply);
+      transact(0, session, 7, 0, ops, reply);
       check_reply(reply.valid && reply.result == 0 && reply.words.size() == 2 && reply.words[0] == 32'h0103
             && reply.words[1] == session, "traffic_after_upsets");
     end
