@@ -512,8 +512,8 @@ Size
 ----
 
 Out-of-context synthesis (``make -f tests/eth/eth.mk synth-eth``, Yosys
-``synth_ecp5`` with the copies kept) gives the figures below for the RTL of
-commit ``0f2f3a2``.
+``synth_ecp5`` with the copies kept) gives the figures below. The bank row is
+from the RTL of commit ``0f2f3a2`` and was not rerun.
 
 .. list-table::
    :header-rows: 1
@@ -523,10 +523,15 @@ commit ``0f2f3a2``.
      - TRELLIS_FF
      - CCU2C
      - DP16KD
-   * - ``lfb_register_path``
+   * - ``lfb_register_path``, engine in ``clk_eth_tx`` (before)
      - 12,143
      - 9,276
      - 1,676
+     - 10
+   * - ``lfb_register_path``, engine in ``clk_control``
+     - 15,862
+     - 6,097
+     - 1,855
      - 10
    * - ``lfb_register_bank``
      - 8,907
@@ -534,11 +539,19 @@ commit ``0f2f3a2``.
      - 261
      - 0
 
-Both are above the requirement's estimates (3,500 and 10,000 LUTs for units 8
-and 9). In the path each engine copy takes about 2,300 LUTs, of which 525 vote
-its state, and each of the twelve buffer port copies about 200. In the bank
-each copy takes about 2,830 LUTs, about 1,400 of them in the 118-word select
-multiplexer of the sweep.
+The flip-flops fell by a third, because the engine no longer registers the
+other two copies and the MAC checks have one copy. The LUTs rose by about
+3,700. Each engine copy now takes about 4,150 cells, because it votes all
+three copies of its roughly 640 state bits every cycle and carries the
+read-back sums and the stream jobs, and the one sweep pointer per slot costs
+16 counters in three copies where there were 4. Both tops remain far above the
+requirement's estimates (3,500 and 10,000 LUTs for units 8 and 9).
+
+The engine alone (``make ooc UNIT=lfb_register_engine``, 67 MHz target)
+places at 70.6 MHz and routes at 86.4 MHz on seed 1, with 9,747 LUT4, 1,890
+TRELLIS_FF and 1,246 CCU2C. A first build missed the target at 61.7 MHz because
+the length check ``20 + 12 n`` was mapped onto a MULT18X18D in the slowest
+path, and two shifts replaced it.
 
 Resets
 ------
@@ -655,8 +668,10 @@ tables on the bunch side.
        after it ends is executed, its repeat answered from the cache, and a new
        open works
    * - ``eth_rx_reset_*``
-     - the request already received completes, and a request in the first
-       cycle after the reset ends is executed (sent again if dropped)
+     - the request already received completes, a request in the first cycle
+       after the reset ends is executed (sent again if dropped), and three
+       requests committed while the engine is busy all execute once after a
+       reset
    * - ``control_reset_*``
      - a control reset during a block read ends the session (NO_SESSION on
        the repeat), a request in the first cycle after it ends never
@@ -685,10 +700,19 @@ testbench sends it once more when no reply comes, as the host would. For the cro
 first, and the datagrams follow back to back with at most three waiting in
 the unit, so the receive buffer never overflows.
 
-All 51 checks pass with the primitive models of ``sim/primitives``. With the
-read-back check disabled and a zero UDP checksum accepted by the MAC, in a
-copy of the RTL, ``udp_checksum_zero_dropped``, ``changed_byte_not_executed``
-and ``traffic_after_upsets`` fail. In
+All 52 checks pass with the primitive models of ``sim/primitives``. We also ran
+the testbench on copies of the RTL with one change each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the copy
+     - Failing checks
+   * - read-back check disabled and a zero UDP checksum accepted by the MAC
+     - ``udp_checksum_zero_dropped``, ``changed_byte_not_executed``,
+       ``traffic_after_upsets``
+   * - ``filled`` and the resynchronization count cleared by the eth_rx reset
+     - ``eth_rx_reset_keeps_committed`` In
 ``test-eth`` the idle scrub checks wait 200 us each, several sweep passes. ``make -f tests/eth/eth.mk test-eth-long`` runs the same testbench with
 both idle waits at 11 ms, longer than the specification's limit, and passes as
 well.

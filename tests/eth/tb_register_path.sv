@@ -518,6 +518,38 @@ module tb_register_path;
     transact(0, session, 103, 0, ops, reply);
     if (!reply.valid) transact(0, session, 103, 0, ops, reply);
     check_reply(reply.valid && reply.result == 0 && reply.status[0] == 0, "eth_rx_reset_first_cycle_access");
+
+    // Two requests committed and waiting while the engine is busy survive an
+    // eth_rx reset, and both execute once.
+    begin
+      int waited = 0;
+      bytes_t first, second;
+      bit got_first, got_second;
+      reply_t answer;
+      ops = {block_op(24'h011000, 16'd200)};
+      phy_send(udp_frame(datagram(0, session, 104, 0, ops)));
+      ops = {write_op(REG_SCRATCH, 32'h0104)};
+      phy_send(udp_frame(datagram(0, session, 105, 0, ops)));
+      ops = {read_op(REG_SCRATCH)};
+      phy_send(udp_frame(datagram(0, session, 106, 0, ops)));
+      while (waited < 20000 && 3'(gray_to_binary(path.filled[0])
+                                 - gray_to_binary(path.engine.state[0].released)) != 3'd3) begin
+        @(posedge clk_control);
+        waited++;
+      end
+      eth_rx_reset = 1;
+      #1us;
+      -> eth_rx_release;
+      wait_frame(first, got_first);
+      wait_frame(second, got_second);
+      wait_frame(frame, got);
+      if (got) answer = parse_reply(frame, ops);
+      check(waited < 20000 && got_first && got_second && got && answer.valid && answer.result == 0
+            && answer.sequence_number == 106 && answer.words.size() == 1 && answer.words[0] == 32'h0104,
+            "eth_rx_reset_keeps_committed");
+      ops = {write_op(REG_SCRATCH, 32'h0103)};
+      transact(0, session, 107, 0, ops, reply);
+    end
   endtask
 
   task automatic test_control_reset();
@@ -525,8 +557,8 @@ module tb_register_path;
     // the engine's state, the session ends and the configuration is kept
     ops = {block_op(24'h011000, 16'd200)};
     -> control_pulse;
-    transact(0, session, 104, 0, ops, reply);
-    if (!reply.valid) transact(0, session, 104, 0, ops, reply);
+    transact(0, session, 108, 0, ops, reply);
+    if (!reply.valid) transact(0, session, 108, 0, ops, reply);
     check_reply(reply.valid && reply.result == RESULT_NO_SESSION, "control_reset_ends_session");
 
     // A request in the first cycle after the reset ends may be dropped while the
@@ -537,7 +569,7 @@ module tb_register_path;
     #1us;
     accesses_before = access_count;
     -> control_release;
-    transact(0, session, 105, 0, ops, reply);
+    transact(0, session, 109, 0, ops, reply);
     check_reply((!reply.valid || reply.result == RESULT_NO_SESSION) && access_count == accesses_before,
           "control_reset_first_cycle_access");
     ops = {};
