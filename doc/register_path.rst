@@ -284,8 +284,9 @@ reaches the EBR one cycle after it is issued.
      - ``clk_eth_tx``, transmitter reads, owns the slot it sends while busy
 
 Every port (``lfb_buffer_port``) gives its user the port first. Each slot has
-its own sweep pointer (a ``tmr_counter`` of 10 or 11 bits), and a two-bit turn
-counter hands the free cycles to the four slots in turn. In a free cycle whose
+its own sweep pointer (a ``tmr_counter`` of 10 or 11 bits), and a turn counter
+hands the free cycles to the slots in turn (four in the receive buffer, three
+in the transmit buffer). In a free cycle whose
 slot this side owns, the port reads the word at that slot's pointer and
 advances it, and it writes the corrected word back when the read shows a single
 error. A pointer never moves past a word of a slot that its side does not own,
@@ -311,7 +312,8 @@ and the engine cannot issue its first one in less than two control cycles.
 
 The worst-case scrub periods are derived in the specification (section Scrub
 periods). With no traffic the receive buffer is swept in 4,096 cycles of 8 ns
-(33 us) and the transmit buffer in 8,192 control cycles (164 us).
+(33 us) and the transmit buffer in 6,144 control cycles (123 us). Under any
+traffic the bounds are 5.7 ms and 3.6 ms.
 
 Protection
 ----------
@@ -529,9 +531,9 @@ from the RTL of commit ``0f2f3a2`` and was not rerun.
      - 1,676
      - 10
    * - ``lfb_register_path``, engine in ``clk_control``
-     - 15,862
-     - 6,097
-     - 1,855
+     - 15,562
+     - 5,893
+     - 1,819
      - 10
    * - ``lfb_register_bank``
      - 8,907
@@ -541,10 +543,10 @@ from the RTL of commit ``0f2f3a2`` and was not rerun.
 
 The flip-flops fell by a third, because the engine no longer registers the
 other two copies and the MAC checks have one copy. The LUTs rose by about
-3,700. Each engine copy now takes about 4,150 cells, because it votes all
+3,400. Each engine copy now takes about 4,150 cells, because it votes all
 three copies of its roughly 640 state bits every cycle and carries the
 read-back sums and the stream jobs, and the one sweep pointer per slot costs
-16 counters in three copies where there were 4. Both tops remain far above the
+14 counters in three copies where there were 4. Both tops remain far above the
 requirement's estimates (3,500 and 10,000 LUTs for units 8 and 9).
 
 The engine alone (``make ooc UNIT=lfb_register_engine``, 67 MHz target)

@@ -928,7 +928,7 @@ are not built yet, and their rows fix the rule that they must meet.
    * - Ethernet transmit buffer, 3 slots of 2,048 bytes
      - as the receive buffer. The engine owns every slot but the one being
        sent, and the transmitter owns that one while it sends it
-     - idle: 8,192 control cycles, 164 us. Any traffic: 4.9 ms
+     - idle: 6,144 control cycles, 123 us. Any traffic: 3.6 ms
    * - post-mortem buffer, 32,000 words (not built)
      - rewritten every 32 turns while recording. While frozen it is swept
        through its free port, and host block reads, which come at most once per
@@ -945,8 +945,8 @@ A word of an Ethernet buffer is swept by whichever side owns its slot. Each
 side keeps one sweep pointer per slot, and a pointer moves only when it has
 read its word, so it never passes a word of a slot that its side does not own.
 The free cycles of a port go to the slots in a fixed turn, one slot per free
-cycle, so every slot that a side owns gets at least a quarter of that side's
-free cycles. A word is therefore swept once either pointer of its slot has
+cycle, so every slot that a side owns gets at least a quarter (a third in the
+transmit buffer) of that side's free cycles. A word is therefore swept once either pointer of its slot has
 advanced by a whole slot, and a change of owner only decides which of the two
 pointers advances. With ``Ta`` the time that the side on port A needs to
 advance one pointer by a whole slot while it owns that slot, and ``Tb`` the
@@ -970,14 +970,14 @@ cycle in 68. ``Tb`` = 1,024 x 68 cycles, 1.39 ms, and the bound is 5.7 ms.
 
 For the transmit buffer the engine owns a slot except while it is posted or
 sent. Its transmit port writes at most 20 bytes in a row and is free at least
-one cycle in four, so each slot gets one cycle in 16, and ``Ta`` = 2,048 x 16
-control cycles, 0.66 ms. The transmitter reads one byte per position and is
-free in at least 24 positions of every frame (preamble, FCS and gap), so the
-sent slot advances by at least 6 words per frame. The longest reply (1,470
-bytes) takes 1,494 cycles, and the hand-over around each post adds at most 6
-control cycles in which neither side owns the slot, so ``Tb`` = 2,048 / 6 x
-(1,494 x 8 ns + 120 ns), 4.12 ms, and the bound is 4.8 ms. The table rounds it
-up to 4.9 ms. Both figures hold at full line rate in both directions and for
+one cycle in four, an estimate from the engine's steps, so each slot gets one
+cycle in 12, and ``Ta`` = 2,048 x 12 control cycles, 0.49 ms. The transmitter
+reads one byte per position and is free in at least 24 positions of every
+frame (preamble, FCS and gap), so the sent slot advances by at least 8 words
+per frame. The longest reply (1,470 bytes) takes 1,494 cycles, and the
+hand-over around each post adds at most 6 control cycles in which neither side
+owns the slot, so ``Tb`` = 2,048 / 8 x (1,494 x 8 ns + 120 ns), 3.09 ms, and
+the bound is 3.6 ms. Both figures hold at full line rate in both directions and for
 any timing of the frames, and both are below the 10 ms limit.
 
 The periods exclude the time that the bunch domain is held in reset, in which

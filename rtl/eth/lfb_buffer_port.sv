@@ -14,6 +14,7 @@ module lfb_buffer_port
   parameter int ADDRESS_BITS = 12,
   parameter int SLOT_BITS    = 2,
   parameter int SLOT_SHIFT   = 10,
+  parameter int SLOTS        = 2 ** SLOT_BITS,
   parameter bit VOTED_LOOP   = 1'b0
 ) (
   input  logic                          clk,
@@ -45,8 +46,6 @@ module lfb_buffer_port
   input  logic [BYTE_CODE_BITS-1:0]     ram_read
 );
 
-  localparam int SLOTS = 2 ** SLOT_BITS;
-
   // one sweep pointer per slot, and the slot whose turn it is
   logic [SLOTS-1:0][2:0]                 sweep_enable, sweep_load;
   logic [2:0][SLOT_SHIFT-1:0]            sweep_value;
@@ -67,7 +66,7 @@ module lfb_buffer_port
     end
   end
 
-  tmr_counter #(.WIDTH(SLOT_BITS), .VOTED_LOOP(VOTED_LOOP)) sweep_turn (
+  tmr_counter #(.WIDTH(SLOT_BITS), .MODULO(SLOTS), .VOTED_LOOP(VOTED_LOOP)) sweep_turn (
     .clk, .reset,
     .enable_copies(turn_enable), .load_copies('0),
     .load_value_copies('0), .count_copies(turn), .last_copies()
@@ -83,7 +82,7 @@ module lfb_buffer_port
   end
 
   lfb_buffer_port_copy #(
-    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT)
+    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT), .SLOTS(SLOTS)
   ) copy_a (
     .clk, .reset,
     .stream_write(stream_write_copies[0]), .stream_read(stream_read_copies[0]),
@@ -100,7 +99,7 @@ module lfb_buffer_port
   );
 
   lfb_buffer_port_copy #(
-    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT)
+    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT), .SLOTS(SLOTS)
   ) copy_b (
     .clk, .reset,
     .stream_write(stream_write_copies[1]), .stream_read(stream_read_copies[1]),
@@ -117,7 +116,7 @@ module lfb_buffer_port
   );
 
   lfb_buffer_port_copy #(
-    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT)
+    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT), .SLOTS(SLOTS)
   ) copy_c (
     .clk, .reset,
     .stream_write(stream_write_copies[2]), .stream_read(stream_read_copies[2]),
@@ -143,7 +142,8 @@ module lfb_buffer_port_copy
 #(
   parameter int ADDRESS_BITS = 12,
   parameter int SLOT_BITS    = 2,
-  parameter int SLOT_SHIFT   = 10
+  parameter int SLOT_SHIFT   = 10,
+  parameter int SLOTS        = 2 ** SLOT_BITS
 ) (
   input  logic                      clk,
   input  logic                      reset,
@@ -161,10 +161,10 @@ module lfb_buffer_port_copy
   output logic [7:0]                single_result,
 
   input  logic [2**SLOT_BITS-1:0]   owned,
-  input  logic [2**SLOT_BITS-1:0][SLOT_SHIFT-1:0] sweep_offset,
+  input  logic [SLOTS-1:0][SLOT_SHIFT-1:0] sweep_offset,
   input  logic [SLOT_BITS-1:0]      turn,
-  output logic [2**SLOT_BITS-1:0]   sweep_enable,
-  output logic [2**SLOT_BITS-1:0]   sweep_load,
+  output logic [SLOTS-1:0]          sweep_enable,
+  output logic [SLOTS-1:0]          sweep_load,
   output logic [SLOT_SHIFT-1:0]     sweep_value,
   output logic                      turn_enable,
 

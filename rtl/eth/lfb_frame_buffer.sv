@@ -42,9 +42,9 @@ module lfb_frame_buffer
   // Storage is reachable as <instance>.memory for fault injection in simulation.
   // Configuration clears the EBRs, and the all-zero word is a valid codeword, so
   // the sweep finds clean words at power-up. Simulation starts from the same state.
-  // Both ports of the transmit buffer share a clock. A read of a word that the
-  // other port writes in the same cycle is never used (the write-back is then
-  // dropped as dirty), so collision behaviour is left open for the EBR mapping.
+  // The two sides never own a slot at the same time, and each port reads and
+  // writes only the slots that its side owns, so the ports never meet on one
+  // address and collision behaviour is left open for the EBR mapping.
   (* no_rw_check *)
   logic [BYTE_CODE_BITS-1:0] memory [DEPTH];
 

@@ -138,7 +138,7 @@ module lfb_register_path
   logic [2:0][3:0]                 tx_owned, sending_owned;
 
   lfb_buffer_port #(
-    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11), .VOTED_LOOP(1'b1)
+    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11), .SLOTS(3), .VOTED_LOOP(1'b1)
   ) tx_writer_port (
     .clk(clk_control), .reset(control_reset),
     .stream_write_copies(tx_stream), .stream_read_copies('0),
@@ -156,7 +156,7 @@ module lfb_register_path
   logic [2:0][7:0]                 send_data;
 
   lfb_buffer_port #(
-    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11)
+    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11), .SLOTS(3)
   ) tx_reader_port (
     .clk(clk_eth_tx), .reset(eth_tx_reset),
     .stream_write_copies('0), .stream_read_copies(send_read),
