@@ -98,7 +98,7 @@ datagram, about 20 us for the longest.
 
 The engine handles one frame at a time. A UDP datagram goes through the
 protocol pipeline of the interface specification: PARSE (read the header, check
-the format, classify), EXECUTE (send each operation to the control domain and
+the format, classify), EXECUTE (send each operation to the register bank and
 write its status and data into the build buffer), COMMIT (store ``L`` and, for
 an open, ``S`` and the nonce, and swap the two reply buffers). COMMIT waits
 while the transmitter is busy with any reply, including the gap after it, and
@@ -599,7 +599,16 @@ setup window and corrupt a stored word, for example a committed frame that the
 other side has still to read. Nothing behind the port registers reaches an EBR
 input in the same cycle, so the user state, the sweep counters, the slot
 pointers and the synchronizers keep their asynchronous reset.
-``make check-ebr-reset`` checks the rule on the synthesized image.
+``make check-ebr-reset`` checks the rule on the synthesized image, and it
+passes on this RTL (55 DP16KD).
+
+The ``filled`` pointer keeps its value through an eth_rx reset, but its
+increment comes from the copies' state, which the reset clears
+asynchronously. A reset asserted just before the commit edge can therefore
+leave some copies advanced and others not. Both values are correct, because
+the descriptor is already written, and the repair brings the copies together
+within two cycles. Each copy of the engine sees its own copy of the pointer, so
+a copy that acts on the minority value is outvoted in the next cycle.
 
 A synchronous reset needs the clock. When ``rgmii_rxc`` stops, the operation
 last issued stays in the port register, and the EBR performs it at the first
