@@ -5,16 +5,22 @@ const
   SEQUENCE_MAX : 4;
   SESSION_MAX : 3;
   INCARNATIONS : 2;
-  TX_RESETS : 1;
+  CONTROL_RESETS : 1;
+  RX_RESETS : 1;
   MUTE_EVENTS : 1;
   SLOTS : 2;
+  BLOCK_READS : 1;
+  SWAPS : 1;
 
-  -- 0: rules as written, S reads 0 from the eth_tx reset on (the engine keeps its own S)
+  -- 0: rules as written
   -- 1: broken, a request with q < L executes
   -- 2: broken, an arm ignores the mute-event count
-  -- 3: rules as written, S cleared by the control domain some cycles after the eth_tx reset
+  -- 3: broken, a control reset drops the datagram in hand but keeps S, L and the cache
   -- 4: broken, an open with another nonce is ignored while a session is open
   -- 5: rules as written, stops at a delayed open that ends its own host's session
+  -- 6: broken, an eth_rx reset makes the engine start the datagram in hand again
+  -- 7: broken, a swap toggles the bank instead of selecting the one it names
+  -- 8: broken, a long block read of data that is not frozen executes
   VARIANT : 0;
 
 type
@@ -22,10 +28,13 @@ type
   Sequence : 0..SEQUENCE_MAX;
   Nonce : 0..INCARNATIONS;
   Count : 0..MUTE_EVENTS;
-  Operation : enum { NONE, WRITE, READ, ARM };
+  Bank : 0..1;
+  Frame : 0..2;
+  Operation : enum { NONE, LOAD, READ, ARM, BLOCK };
   Status : enum { OK, REFUSED, NO_SESSION, STALE };
   Phase : enum { OPENING, READY, WAITING, DONE };
 
+  -- LOAD is a register write followed by a swap that names a bank (the write alone with SWAPS = 0)
   Request : record
     session : Session;
     sequence : Sequence;
@@ -33,8 +42,10 @@ type
     nonce : Nonce;
     operation : Operation;
     count : Count;
+    bank : Bank;
   end;
 
+  -- frame 0 is a whole reply, frames 1 and 2 carry the halves of a long block read
   Reply : record
     session : Session;
     sequence : Sequence;
@@ -42,6 +53,7 @@ type
     nonce : Nonce;
     status : Status;
     data : Count;
+    frame : Frame;
   end;
 
   Writer : record
@@ -56,9 +68,15 @@ var
     last : Sequence;
     open_nonce : Nonce;
     cache : Reply;
+    cache_block : boolean;
+    busy : boolean;
+    hand : Request;
+    step : 1..2;
     register : Writer;
     mute_count : Count;
-    clear_pending : boolean;
+    bank : Bank;
+    frozen : boolean;
+    record_data : Count;
   end;
 
   host : record
@@ -67,7 +85,9 @@ var
     session : Session;
     next : Sequence;
     pending : Request;
+    resume : Request;
     seen : Count;
+    frames : array [1..2] of Count;
   end;
 
   requests : array [1..SLOTS] of Request;
@@ -76,7 +96,8 @@ var
   reply_count : 0..SLOTS;
 
   restarts : 0..INCARNATIONS;
-  tx_resets : 0..TX_RESETS;
+  control_resets : 0..CONTROL_RESETS;
+  rx_resets : 0..RX_RESETS;
   mute_events : 0..MUTE_EVENTS;
 
   -- ghost state for the checks
@@ -87,8 +108,30 @@ var
   seen_by : array [1..INCARNATIONS] of Count;
   executed_session : Session;
   executed_sequence : Sequence;
+  executed_step : 0..2;
 
 -- canonical slot order
+
+function operation_code(operation : Operation) : 0..4;
+begin
+  switch operation
+  case NONE: return 0;
+  case LOAD: return 1;
+  case READ: return 2;
+  case ARM: return 3;
+  else return 4;
+  end;
+end;
+
+function status_code(status : Status) : 0..3;
+begin
+  switch status
+  case OK: return 0;
+  case REFUSED: return 1;
+  case NO_SESSION: return 2;
+  else return 3;
+  end;
+end;
 
 function request_key(m : Request) : 0..100000;
 var key : 0..100000;
@@ -97,8 +140,9 @@ begin
   key := key * (SEQUENCE_MAX + 1) + m.sequence;
   key := key * 2 + (m.open ? 1 : 0);
   key := key * (INCARNATIONS + 1) + m.nonce;
-  key := key * 4 + (m.operation = NONE ? 0 : (m.operation = WRITE ? 1 : (m.operation = READ ? 2 : 3)));
+  key := key * 5 + operation_code(m.operation);
   key := key * (MUTE_EVENTS + 1) + m.count;
+  key := key * 2 + m.bank;
   return key;
 end;
 
@@ -109,8 +153,9 @@ begin
   key := key * (SEQUENCE_MAX + 1) + m.sequence;
   key := key * 2 + (m.open ? 1 : 0);
   key := key * (INCARNATIONS + 1) + m.nonce;
-  key := key * 4 + (m.status = OK ? 0 : (m.status = REFUSED ? 1 : (m.status = NO_SESSION ? 2 : 3)));
+  key := key * 4 + status_code(m.status);
   key := key * (MUTE_EVENTS + 1) + m.data;
+  key := key * 3 + m.frame;
   return key;
 end;
 
@@ -171,7 +216,7 @@ end;
 
 -- unit
 
-procedure header_reply(m : Request; status : Status);
+function reply_to(m : Request; status : Status) : Reply;
 var r : Reply;
 begin
   r.session := m.session;
@@ -180,7 +225,8 @@ begin
   r.nonce := m.nonce;
   r.status := status;
   r.data := 0;
-  put_reply(r);
+  r.frame := 0;
+  return r;
 end;
 
 procedure open_session(m : Request);
@@ -190,16 +236,13 @@ begin
   if unit.counter < SESSION_MAX then
     unit.counter := unit.counter + 1;
     unit.session := unit.counter;
-    unit.clear_pending := false;
     unit.open_nonce := m.nonce;
     unit.last := m.sequence;
+    r := reply_to(m, OK);
     r.session := unit.session;
-    r.sequence := m.sequence;
     r.open := true;
-    r.nonce := m.nonce;
-    r.status := OK;
-    r.data := 0;
     unit.cache := r;
+    unit.cache_block := false;
     put_reply(r);
     live_session := unit.session;
     owner[unit.session] := m.nonce;
@@ -220,52 +263,107 @@ begin
   end;
 end;
 
-procedure execute(m : Request);
-var r : Reply;
-    w : Writer;
-    origin : Nonce;
+procedure check_execution(m : Request; step : 1..2);
+var origin : Nonce;
 begin
-  -- ownership and order
   origin := owner[m.session];
   assert m.session = live_session & origin = newest_nonce
     "ownership: a request of an ended session or an earlier host executes";
-  assert m.session != executed_session | m.sequence > executed_sequence
-    "order: executed sequence numbers do not increase within a session";
+  if m.session = executed_session then
+    assert m.sequence >= executed_sequence
+      "order: executed sequence numbers do not increase within a session";
+    assert m.sequence > executed_sequence | step > executed_step
+      "once: an operation of a datagram executes a second time";
+  end;
   executed_session := m.session;
   executed_sequence := m.sequence;
+  executed_step := step;
+end;
 
-  r.session := m.session;
-  r.sequence := m.sequence;
-  r.open := false;
-  r.nonce := m.nonce;
-  r.status := OK;
-  r.data := 0;
+-- a long block read is never cached, so a repeat comes through here as well
+procedure block_read(m : Request; var r : Reply);
+begin
+  r := reply_to(m, OK);
+  if unit.frozen | VARIANT = 8 then
+    r.data := unit.record_data;
+    r.frame := 1;
+    put_reply(r);
+    r.frame := 2;
+    put_reply(r);
+  else
+    r.status := REFUSED;
+    put_reply(r);
+  end;
+end;
+
+procedure commit(r : Reply);
+begin
+  unit.last := unit.hand.sequence;
+  if r.frame = 0 then
+    unit.cache := r;
+    unit.cache_block := false;
+    put_reply(r);
+  else
+    undefine unit.cache;
+    unit.cache_block := true;
+  end;
+  unit.busy := false;
+  undefine unit.hand;
+  undefine unit.step;
+end;
+
+procedure execute_step();
+var m : Request;
+    r : Reply;
+    w : Writer;
+begin
+  m := unit.hand;
+  check_execution(m, unit.step);
+  r := reply_to(m, OK);
 
   switch m.operation
-  case WRITE:
-    w.nonce := origin;
-    w.sequence := m.sequence;
-    assert later(w, unit.register) "data: an older write overwrites a newer one";
-    unit.register := w;
+  case LOAD:
+    if unit.step = 1 then
+      w.nonce := owner[m.session];
+      w.sequence := m.sequence;
+      assert later(w, unit.register) "data: an older write overwrites a newer one";
+      unit.register := w;
+      if SWAPS = 1 then
+        unit.step := 2;
+      else
+        commit(r);
+      end;
+    else
+      if VARIANT = 7 then
+        unit.bank := 1 - unit.bank;
+      else
+        unit.bank := m.bank;
+      end;
+      assert unit.bank = m.bank "swap: a swap leaves a bank selected that the host did not ask for";
+      commit(r);
+    end;
   case READ:
     r.data := unit.mute_count;
+    commit(r);
   case ARM:
     if m.count = unit.mute_count | VARIANT = 2 then
-      assert !isundefined(seen_by[origin]) & seen_by[origin] = unit.mute_count
+      assert !isundefined(seen_by[owner[m.session]]) & seen_by[owner[m.session]] = unit.mute_count
         "arm: a mute that the host has not seen is cleared";
+      unit.frozen := false;
     else
       r.status := REFUSED;
     end;
+    commit(r);
+  case BLOCK:
+    block_read(m, r);
+    commit(r);
   else
     error "request without an operation";
   end;
-
-  unit.last := m.sequence;
-  unit.cache := r;
-  put_reply(r);
 end;
 
 procedure receive_request(m : Request);
+var r : Reply;
 begin
   if m.open then
     if m.session != 0 then
@@ -281,17 +379,37 @@ begin
       open_session(m);
     end;
   elsif m.session != unit.session | unit.session = 0 then
-    header_reply(m, NO_SESSION);
+    put_reply(reply_to(m, NO_SESSION));
+  elsif m.sequence = unit.last & unit.cache_block then
+    block_read(m, r);
   elsif m.sequence = unit.last then
     put_reply(unit.cache);
   elsif m.sequence < unit.last & VARIANT != 1 then
-    header_reply(m, STALE);
+    put_reply(reply_to(m, STALE));
   else
-    execute(m);
+    unit.busy := true;
+    unit.hand := m;
+    unit.step := 1;
+    execute_step();
   end;
 end;
 
 -- host
+
+procedure host_issue(operation : Operation; count : Count; bank : Bank);
+var m : Request;
+begin
+  host.next := host.next + 1;
+  m.session := host.session;
+  m.sequence := host.next;
+  m.open := false;
+  m.nonce := 0;
+  m.operation := operation;
+  m.count := count;
+  m.bank := bank;
+  host.pending := m;
+  host.phase := WAITING;
+end;
 
 procedure host_open();
 var m : Request;
@@ -303,6 +421,7 @@ begin
   m.nonce := host.nonce;
   m.operation := NONE;
   m.count := 0;
+  m.bank := 0;
   host.pending := m;
   host.session := 0;
   host.phase := OPENING;
@@ -311,6 +430,7 @@ end;
 procedure host_finish();
 begin
   undefine host.pending;
+  undefine host.frames;
   if host.next = SEQUENCE_MAX then
     host.phase := DONE;
   else
@@ -336,27 +456,52 @@ begin
     end;
     host.session := r.session;
     host_finish();
+    -- after NO_SESSION the host sends the same operation again in the new session
+    if host.phase = READY & !isundefined(host.resume.operation) then
+      host_issue(host.resume.operation, host.resume.count, host.resume.bank);
+    end;
+    undefine host.resume;
   else
     switch r.status
     case OK:
-      if host.pending.operation = WRITE then
-        acked.nonce := host.nonce;
-        acked.sequence := r.sequence;
-      elsif host.pending.operation = READ then
-        host.seen := r.data;
-        seen_by[host.nonce] := r.data;
+      if host.pending.operation = BLOCK then
+        if r.frame = 0 then
+          error "long block read answered in one frame";
+        end;
+        if isundefined(host.frames[r.frame]) then
+          host.frames[r.frame] := r.data;
+        end;
+        if !isundefined(host.frames[1]) & !isundefined(host.frames[2]) then
+          assert host.frames[1] = host.frames[2]
+            "block: the frames of one long block read come from different reads";
+          host_finish();
+        end;
+      else
+        if r.frame != 0 then
+          error "frame of a long block read for another operation";
+        end;
+        if host.pending.operation = LOAD then
+          acked.nonce := host.nonce;
+          acked.sequence := r.sequence;
+        elsif host.pending.operation = READ then
+          host.seen := r.data;
+          seen_by[host.nonce] := r.data;
+        end;
+        host_finish();
       end;
-      host_finish();
     case REFUSED:
-      if host.pending.operation != ARM then
-        error "refused operation other than arm";
+      if host.pending.operation != ARM & host.pending.operation != BLOCK then
+        error "refused operation other than arm or block read";
       end;
       host_finish();
     case NO_SESSION:
       if host.next = SEQUENCE_MAX then
         undefine host.pending;
+        undefine host.frames;
         host.phase := DONE;
       else
+        host.resume := host.pending;
+        undefine host.frames;
         host_open();
       end;
     case STALE:
@@ -372,8 +517,12 @@ begin
   unit.counter := 0;
   unit.last := 0;
   unit.open_nonce := 0;
+  unit.cache_block := false;
+  unit.busy := false;
   unit.mute_count := 0;
-  unit.clear_pending := false;
+  unit.bank := 0;
+  unit.frozen := false;
+  unit.record_data := 0;
 
   undefine host;
   host.nonce := 1;
@@ -386,7 +535,8 @@ begin
   reply_count := 0;
 
   restarts := 0;
-  tx_resets := 0;
+  control_resets := 0;
+  rx_resets := 0;
   mute_events := 0;
 
   undefine acked;
@@ -396,6 +546,7 @@ begin
   undefine owner;
   executed_session := 0;
   executed_sequence := 0;
+  executed_step := 0;
 end;
 
 -- host rules
@@ -409,19 +560,13 @@ end;
 
 ruleset operation : Operation do
   rule "host issues"
-    host.phase = READY & operation != NONE & (operation != ARM | !isundefined(host.seen))
+    host.phase = READY & operation != NONE
+    & (operation != ARM | !isundefined(host.seen))
+    & (operation != BLOCK | BLOCK_READS = 1)
   ==>
-  var m : Request;
   begin
-    host.next := host.next + 1;
-    m.session := host.session;
-    m.sequence := host.next;
-    m.open := false;
-    m.nonce := 0;
-    m.operation := operation;
-    m.count := (operation = ARM ? host.seen : 0);
-    host.pending := m;
-    host.phase := WAITING;
+    -- a swap asks for the bank that is inactive when the host issues it
+    host_issue(operation, (operation = ARM ? host.seen : 0), (operation = LOAD & SWAPS = 1 ? 1 - unit.bank : 0));
   end;
 end;
 
@@ -444,28 +589,41 @@ end;
 
 -- unit events
 
-rule "eth_tx reset"
-  tx_resets < TX_RESETS
+rule "engine continues"
+  unit.busy
 ==>
 begin
-  tx_resets := tx_resets + 1;
-  unit.last := 0;
-  unit.open_nonce := 0;
-  undefine unit.cache;
-  live_session := 0;
-  if VARIANT = 3 then
-    unit.clear_pending := unit.session != 0;
-  else
-    unit.session := 0;
-  end;
+  execute_step();
 end;
 
-rule "control clears session"
-  unit.clear_pending
+rule "control reset"
+  control_resets < CONTROL_RESETS
 ==>
 begin
-  unit.session := 0;
-  unit.clear_pending := false;
+  control_resets := control_resets + 1;
+  if VARIANT != 3 then
+    unit.session := 0;
+    unit.last := 0;
+    unit.open_nonce := 0;
+    undefine unit.cache;
+    unit.cache_block := false;
+    live_session := 0;
+  end;
+  unit.busy := false;
+  undefine unit.hand;
+  undefine unit.step;
+end;
+
+-- Under the rules the reset only loses the frame being written, which the
+-- network already does, so the count is kept only for the broken variant.
+rule "eth_rx reset"
+  rx_resets < RX_RESETS
+==>
+begin
+  if VARIANT = 6 & unit.busy then
+    rx_resets := rx_resets + 1;
+    unit.step := 1;
+  end;
 end;
 
 rule "mute event"
@@ -474,13 +632,21 @@ rule "mute event"
 begin
   mute_events := mute_events + 1;
   unit.mute_count := unit.mute_count + 1;
+  unit.frozen := true;
+end;
+
+rule "post-mortem buffer records"
+  BLOCK_READS = 1 & !unit.frozen
+==>
+begin
+  unit.record_data := 1 - unit.record_data;
 end;
 
 -- network
 
 ruleset index : 1..SLOTS do
   rule "unit receives"
-    index <= request_count
+    index <= request_count & !unit.busy
   ==>
   var m : Request;
   begin

@@ -3,24 +3,39 @@
 MURPHI := formal/murphi/run.sh
 MURPHI_CASES := tests/cases/protocol
 
+# Each model runs in two cuts that stay under five minutes. The message model
+# runs once with the host restart and once with the swaps and long block reads,
+# the engine model once with every reset on good frames and once with spoilt
+# and zero-checksum frames across an eth_rx reset.
+MESSAGES_SESSIONS := BLOCK_READS=0 SWAPS=0
+MESSAGES_DATAGRAMS := INCARNATIONS=1
+PIPELINE_RESETS := KINDS=1
+PIPELINE_RECEIVE := TX_RESETS=0 CONTROL_RESETS=0
+
 .PHONY: model model-cases
 
 # the correct models must pass and every variant must fail on its own property
 model:
-	$(MURPHI) messages.m 0 pass
-	$(MURPHI) pipeline.m 2 pass
-	$(MURPHI) messages.m 1 "order:"
-	$(MURPHI) messages.m 2 "arm:"
-	$(MURPHI) messages.m 3 "ownership:"
-	$(MURPHI) messages.m 4 "host can finish"
-	$(MURPHI) messages.m 5 "witness:"
-	$(MURPHI) pipeline.m 0 "ownership:|transmitter:"
-	$(MURPHI) pipeline.m 1 "transmitter:"
-	$(MURPHI) pipeline.m 3 "transmitter:"
-	$(MURPHI) pipeline.m 4 "ownership:"
-	$(MURPHI) pipeline.m 5 "engine returns to idle"
-	$(MURPHI) pipeline.m 6 "transmitter:"
-	$(MURPHI) pipeline.m 7 "transmitter:"
+	$(MURPHI) messages.m 0 pass $(MESSAGES_SESSIONS)
+	$(MURPHI) messages.m 0 pass $(MESSAGES_DATAGRAMS)
+	$(MURPHI) pipeline.m 0 pass $(PIPELINE_RESETS)
+	$(MURPHI) pipeline.m 0 pass $(PIPELINE_RECEIVE)
+	$(MURPHI) messages.m 1 "order:" $(MESSAGES_DATAGRAMS)
+	$(MURPHI) messages.m 2 "arm:" $(MESSAGES_DATAGRAMS)
+	$(MURPHI) messages.m 3 "once:" $(MESSAGES_DATAGRAMS)
+	$(MURPHI) messages.m 4 "host can finish" $(MESSAGES_SESSIONS)
+	$(MURPHI) messages.m 5 "witness:" $(MESSAGES_SESSIONS)
+	$(MURPHI) messages.m 6 "once:" $(MESSAGES_DATAGRAMS)
+	$(MURPHI) messages.m 7 "swap:" $(MESSAGES_DATAGRAMS)
+	$(MURPHI) messages.m 8 "block:" $(MESSAGES_DATAGRAMS)
+	$(MURPHI) pipeline.m 1 "transmitter:" $(PIPELINE_RESETS)
+	$(MURPHI) pipeline.m 2 "ownership:|check:" $(PIPELINE_RECEIVE)
+	$(MURPHI) pipeline.m 3 "check:" $(PIPELINE_RECEIVE)
+	$(MURPHI) pipeline.m 4 "check:" $(PIPELINE_RECEIVE)
+	$(MURPHI) pipeline.m 5 "engine returns to idle" $(PIPELINE_RESETS)
+	$(MURPHI) pipeline.m 6 "transmitter:" $(PIPELINE_RESETS)
+	$(MURPHI) pipeline.m 7 "transmitter:" $(PIPELINE_RESETS)
+	$(MURPHI) pipeline.m 8 "transmitter:" $(PIPELINE_RESETS)
 	@echo "model: both models pass and every variant fails as intended"
 
 # rewrites the case files from the traces that the last make model left

@@ -1,360 +1,428 @@
--- Register engine in the eth_tx domain, one rule firing per clock cycle
+-- Register engine in the control domain with both frame buffers, one rule firing per control cycle
 
 const
   -- sizes
-  SEQUENCE_MAX : 3;
-  SESSION_MAX : 2;
-  RX_DEPTH : 2;
-  QUEUE_DEPTH : 2;
+  SEQUENCE_MAX : 2;
+  SLOTS : 2;
+  WORDS : 2;
   REPLY_WORDS : 2;
+  RX_RESETS : 1;
+  TX_RESETS : 1;
+  CONTROL_RESETS : 1;
+  -- 1 sends only good frames, 3 adds the spoilt and the blind ones
+  KINDS : 3;
 
-  -- 0: as written, decisions go to the transmitter queue at once, S read from the synchronized copy
-  -- 1: broken, as 2 but COMMIT never waits for the transmitter
-  -- 2: both fixes, decisions wait for an idle transmitter and the engine keeps its own S
-  -- 3: only the session fix
-  -- 4: only the transmitter fix
-  -- 5: broken, as 2 but COMMIT waits for a transmitter request that never comes
-  -- 6: as 3, with the header-only reply carried in the transmitter request instead of a buffer
-  -- 7: as 2, but COMMIT waits only while the transmitter reads the cache, as written
+  -- 0: rules as written
+  -- 1: broken, a header-only reply is written into its slot without waiting for the transmitter
+  -- 2: broken, an eth_rx reset restarts the writer's pointer at the reader's pointer as it sees it
+  -- 3: broken, the engine executes the operation word while the check pass reads it
+  -- 4: broken, a datagram with a zero UDP checksum is executed
+  -- 5: broken, COMMIT waits for a transmitter request that never comes
+  -- 6: broken, an eth_tx reset clears the done toggle and the request synchronizer
+  -- 7: broken, a control reset clears the request toggle and the done synchronizer
+  -- 8: broken, after a control reset the engine starts without waiting for the transmitter
   VARIANT : 0;
 
-  ARRIVALS : SEQUENCE_MAX * (SESSION_MAX + 1);
+  POINTERS : 2 * SLOTS;
 
 type
-  Session : 0..SESSION_MAX;
-  Sequence : 0..SEQUENCE_MAX;
-  Word : 0..REPLY_WORDS - 1;
-  Kind : enum { EXECUTED, NO_SESSION, STALE };
-  Class : enum { OPEN_NEW, OPEN_REPEAT, NO_SESSION_REPLY, REPEAT, STALE_REPLY, EXECUTE };
-  Stage : enum { IDLE, PARSE, WAIT_TRANSMITTER, HEADER, OPERATION, COMMIT };
-  Buffer : 0..2;
-  TransmitState : enum { TX_IDLE, TX_SEND, TX_GAP };
+  Sequence : 1..SEQUENCE_MAX;
+  Slot : 0..SLOTS - 1;
+  Pointer : 0..POINTERS - 1;
+  Word : 0..WORDS - 1;
+  ReplyWord : 0..REPLY_WORDS - 1;
 
+  -- SPOILT: an upset in the byte path after the FCS check, BLIND: the same with a zero UDP checksum
+  Kind : enum { GOOD, SPOILT, BLIND };
   Datagram : record
-    open : boolean;
-    session : Session;
-    sequence : Sequence;
-  end;
-
-  -- every word of a reply carries the tag of the datagram it answers
-  Tag : record
-    session : Session;
     sequence : Sequence;
     kind : Kind;
   end;
 
+  Result : enum { EXECUTED, STALE, NO_SESSION, MALFORMED };
+  Tag : record
+    sequence : Sequence;
+    result : Result;
+  end;
+
+  -- buffer 2 is the header-only slot
+  Buffer : 0..2;
   SendRequest : record
     buffer : Buffer;
     length : 1..REPLY_WORDS;
     expected : Tag;
   end;
 
+  Stage : enum { START, IDLE, CHECK, DECIDE, EXECUTE, COMMIT, REPLY, RELEASE };
+  Transmit : enum { TX_IDLE, TX_SEND, TX_GAP };
+
   State : record
-    rx : array [0..RX_DEPTH - 1] of Datagram;
-    rx_count : 0..RX_DEPTH;
+    -- eth_rx writer
+    slots : array [Slot] of array [Word] of Datagram;
+    filled : Pointer;
+    writing : boolean;
+    frame : Datagram;
+    next_word : Word;
+    released_seen : Pointer;
 
+    -- engine in clk_control
+    released : Pointer;
+    filled_seen : Pointer;
     stage : Stage;
-    current : Datagram;
-    class : Class;
+    word : Word;
+    checked : Datagram;
+    mixed : boolean;
     reply : SendRequest;
-    new_session : Session;
-
-    -- protocol state
-    control_session : Session;
-    counter : Session;
-    session_copy : Session;
-    last : Sequence;
-
-    -- reply buffers, 2 is the header-only buffer
+    session_open : boolean;
+    last : 0..SEQUENCE_MAX;
     cache_index : 0..1;
-    buffers : array [0..1] of array [Word] of Tag;
+    toggle : boolean;
+    posted : SendRequest;
+    done_seen : boolean;
+
+    -- transmit buffer
+    buffers : array [0..1] of array [ReplyWord] of Tag;
     header_buffer : Tag;
 
-    queue : array [0..QUEUE_DEPTH - 1] of SendRequest;
-    queue_count : 0..QUEUE_DEPTH;
-    transmit : TransmitState;
+    -- eth_tx transmitter
+    toggle_seen : boolean;
+    done : boolean;
+    transmit : Transmit;
     sending : SendRequest;
-    word : Word;
+    reply_word : ReplyWord;
 
-    -- ghost: the reply that the rules say belongs to L
+    rx_resets : 0..RX_RESETS;
+    tx_resets : 0..TX_RESETS;
+    control_resets : 0..CONTROL_RESETS;
+
+    -- ghost
     cache_tag : Tag;
+    executed : 0..SEQUENCE_MAX;
   end;
 
 var
   s : State;
 
-function decision_waits() : boolean;
+function distance(first : Pointer; second : Pointer) : 0..POINTERS - 1;
 begin
-  return VARIANT = 1 | VARIANT = 2 | VARIANT = 4 | VARIANT = 5 | VARIANT = 7;
+  return (second + POINTERS - first) % POINTERS;
 end;
 
-function session_local() : boolean;
+-- the slot is in the engine's hand, or holds a committed frame that the reader has not released
+function reader_owns(st : State; slot : Slot) : boolean;
+var k : 0..POINTERS;
 begin
-  return VARIANT != 0 & VARIANT != 4;
-end;
-
-function commit_allowed(st : State) : boolean;
-begin
-  if VARIANT = 1 then
-    return true;
-  elsif VARIANT = 5 then
-    return st.queue_count > 0;
-  elsif decision_waits() & VARIANT != 7 then
-    return st.transmit != TX_SEND & st.queue_count = 0;
-  elsif st.transmit = TX_SEND then
-    return st.sending.buffer != st.cache_index;
-  else
+  if st.stage != START & st.stage != IDLE & st.released % SLOTS = slot then
     return true;
   end;
-end;
-
-function names(st : State; buffer : Buffer) : boolean;
-begin
-  if st.transmit = TX_SEND & st.sending.buffer = buffer then
-    return true;
-  end;
-  for i := 0 to QUEUE_DEPTH - 1 do
-    if i < st.queue_count & st.queue[i].buffer = buffer then
-      return true;
+  if distance(st.released, st.filled) <= SLOTS then
+    k := 0;
+    while k < distance(st.released, st.filled) do
+      if (st.released + k) % SLOTS = slot then
+        return true;
+      end;
+      k := k + 1;
     end;
   end;
   return false;
 end;
 
-function decode(arrival : 1..ARRIVALS) : Datagram;
-var d : Datagram;
-    index : 0..ARRIVALS;
+function transmitter_idle(st : State) : boolean;
 begin
-  index := arrival - 1;
-  d.sequence := index % SEQUENCE_MAX + 1;
-  d.session := index / SEQUENCE_MAX;
-  d.open := d.session = 0;
-  return d;
+  return st.toggle = st.done_seen;
 end;
 
-function tag_of(session : Session; sequence : Sequence; kind : Kind) : Tag;
-var t : Tag;
+function commit_allowed(st : State) : boolean;
 begin
-  t.session := session;
-  t.sequence := sequence;
-  t.kind := kind;
-  return t;
-end;
-
-function classify(d : Datagram; session : Session; last : Sequence) : Class;
-begin
-  if d.open then
-    if session != 0 & d.sequence = last then
-      return OPEN_REPEAT;
-    else
-      return OPEN_NEW;
-    end;
-  elsif d.session != session | session = 0 then
-    return NO_SESSION_REPLY;
-  elsif d.sequence = last then
-    return REPEAT;
-  elsif d.sequence < last then
-    return STALE_REPLY;
+  if VARIANT = 5 then
+    return !transmitter_idle(st);
   else
-    return EXECUTE;
+    return transmitter_idle(st);
   end;
 end;
 
-startstate "reset"
+function tag_of(sequence : Sequence; result : Result) : Tag;
+var t : Tag;
 begin
-  undefine s;
-  s.rx_count := 0;
-  s.stage := IDLE;
-  s.control_session := 0;
-  s.counter := 0;
-  s.session_copy := 0;
-  s.last := 0;
-  s.cache_index := 0;
-  s.queue_count := 0;
-  s.transmit := TX_IDLE;
+  t.sequence := sequence;
+  t.result := result;
+  return t;
 end;
 
-ruleset arrival : 0..ARRIVALS; acknowledge : boolean; synchronize : boolean; advance : boolean do
+-- the transmitter may still read the buffer
+function names(st : State; buffer : Buffer) : boolean;
+begin
+  return (!isundefined(st.posted.buffer) & st.posted.buffer = buffer)
+         | (st.transmit = TX_SEND & st.sending.buffer = buffer);
+end;
+
+startstate "power on"
+begin
+  undefine s;
+  s.filled := 0;
+  s.writing := false;
+  s.released_seen := 0;
+  s.released := 0;
+  s.filled_seen := 0;
+  s.stage := IDLE;
+  s.session_open := true;
+  s.last := 0;
+  s.cache_index := 0;
+  s.toggle := false;
+  s.done_seen := false;
+  s.toggle_seen := false;
+  s.done := false;
+  s.transmit := TX_IDLE;
+  s.rx_resets := 0;
+  s.tx_resets := 0;
+  s.control_resets := 0;
+  s.executed := 0;
+end;
+
+-- arrival: 0 none, else the datagram that starts in this cycle
+-- ether: the writer and the transmitter each take one step in this cycle
+-- reset: 1 eth_rx, 2 eth_tx, 3 control
+ruleset arrival : 0..KINDS * SEQUENCE_MAX; ether : boolean; synchronize : boolean; reset : 0..3 do
   rule "clock"
+    (reset != 1 | s.rx_resets < RX_RESETS)
+    & (reset != 2 | s.tx_resets < TX_RESETS)
+    & (reset != 3 | s.control_resets < CONTROL_RESETS)
+  ==>
   var o : State;
       n : State;
-      post : boolean;
-      request : SendRequest;
-      read : Tag;
+      d : Datagram;
+      read : Datagram;
+      sent : Tag;
       build : 0..1;
+      hand : Slot;
   begin
     o := s;
     n := s;
-    post := false;
-    undefine request;
 
-    -- transmitter
-    if o.transmit = TX_SEND then
-      if o.sending.buffer = 2 & VARIANT = 6 then
-        read := o.sending.expected;
-      elsif o.sending.buffer = 2 then
-        read := o.header_buffer;
+    -- eth_rx writer
+    if o.writing & ether then
+      assert !reader_owns(o, (o.filled % SLOTS))
+        "ownership: the writer overwrites a frame that the reader has not released";
+      n.slots[o.filled % SLOTS][o.next_word] := o.frame;
+      if o.next_word = WORDS - 1 then
+        n.filled := (o.filled + 1) % POINTERS;
+        n.writing := false;
+        undefine n.frame;
+        undefine n.next_word;
       else
-        read := o.buffers[o.sending.buffer][o.word];
+        n.next_word := o.next_word + 1;
       end;
-      assert !isundefined(read.kind) & read = o.sending.expected
-        "transmitter: a word that is not part of the decided reply is sent";
-      -- the MAC takes a word when it is ready, so a reply can take any number of cycles
-      if !advance then
-      elsif o.word = o.sending.length - 1 then
-        n.transmit := TX_GAP;
-        undefine n.sending;
-        undefine n.word;
-      else
-        n.word := o.word + 1;
-      end;
-    elsif o.transmit = TX_GAP then
-      n.transmit := TX_IDLE;
-    elsif o.queue_count > 0 then
-      n.transmit := TX_SEND;
-      n.sending := o.queue[0];
-      n.word := 0;
-      for i := 1 to QUEUE_DEPTH - 1 do
-        n.queue[i - 1] := o.queue[i];
-      end;
-      undefine n.queue[QUEUE_DEPTH - 1];
-      n.queue_count := o.queue_count - 1;
+    elsif !o.writing & arrival > 0 & distance(o.released_seen, o.filled) < SLOTS then
+      d.sequence := (arrival - 1) % SEQUENCE_MAX + 1;
+      d.kind := ((arrival - 1) / SEQUENCE_MAX = 0 ? GOOD : ((arrival - 1) / SEQUENCE_MAX = 1 ? SPOILT : BLIND));
+      n.writing := true;
+      n.frame := d;
+      n.next_word := 0;
     end;
 
-    -- session copy from the control domain
-    if synchronize & !session_local() then
-      n.session_copy := o.control_session;
+    -- eth_tx transmitter
+    if o.transmit = TX_SEND then
+      if o.sending.buffer = 2 then
+        sent := o.header_buffer;
+      else
+        sent := o.buffers[o.sending.buffer][o.reply_word];
+      end;
+      assert !isundefined(o.sending.expected.result) & !isundefined(sent.result) & sent = o.sending.expected
+        "transmitter: a word that is not part of the decided reply is sent";
+      if !ether then
+      elsif o.reply_word = o.sending.length - 1 then
+        n.transmit := TX_GAP;
+        undefine n.sending;
+        undefine n.reply_word;
+      else
+        n.reply_word := o.reply_word + 1;
+      end;
+    elsif o.transmit = TX_GAP then
+      if ether then
+        n.done := o.toggle_seen;
+        n.transmit := TX_IDLE;
+      end;
+    elsif o.toggle_seen != o.done then
+      -- slot and length are held from the toggle until done comes back
+      n.sending := o.posted;
+      n.reply_word := 0;
+      n.transmit := TX_SEND;
     end;
 
     -- engine
     build := 1 - o.cache_index;
+    hand := o.released % SLOTS;
     switch o.stage
-    case IDLE:
-      if o.rx_count > 0 then
-        n.stage := PARSE;
-        n.current := o.rx[0];
-        for i := 1 to RX_DEPTH - 1 do
-          n.rx[i - 1] := o.rx[i];
-        end;
-        undefine n.rx[RX_DEPTH - 1];
-        n.rx_count := o.rx_count - 1;
+    case START:
+      if transmitter_idle(o) | VARIANT = 8 then
+        n.stage := IDLE;
       end;
 
-    case PARSE:
-      n.class := classify(o.current, o.session_copy, o.last);
-      if n.class = NO_SESSION_REPLY | n.class = REPEAT | n.class = OPEN_REPEAT then
-        assert n.class = NO_SESSION_REPLY | o.current.open | o.current.session = o.control_session
-          "ownership: a request of an ended session is answered from the cache";
+    case IDLE:
+      if distance(o.released, o.filled_seen) > 0 then
+        n.stage := CHECK;
+        n.word := 0;
+        n.mixed := false;
       end;
-      switch n.class
-      case OPEN_REPEAT, REPEAT:
+
+    case CHECK:
+      -- checksum pass over the frame as it sits in the buffer
+      read := o.slots[hand][o.word];
+      if o.word = 0 then
+        n.checked := read;
+      elsif isundefined(read.kind) | isundefined(o.checked.kind) | read != o.checked then
+        n.mixed := true;
+      end;
+      if VARIANT = 3 & o.word = WORDS - 1 & !isundefined(o.checked.kind) & o.session_open
+         & o.checked.sequence > o.last then
+        assert !isundefined(read.kind) & read = o.checked & read.kind = GOOD
+          "check: an operation executes that the checksums did not cover";
+      end;
+      if o.word = WORDS - 1 then
+        n.stage := DECIDE;
+        undefine n.word;
+      else
+        n.word := o.word + 1;
+      end;
+
+    case DECIDE:
+      if o.mixed | o.checked.kind = SPOILT then
+        -- checksum wrong, dropped without a reply
+        n.stage := RELEASE;
+      elsif o.checked.kind = BLIND & VARIANT != 4 then
+        n.reply.buffer := 2;
+        n.reply.length := 1;
+        n.reply.expected := tag_of(o.checked.sequence, MALFORMED);
+        n.stage := REPLY;
+      elsif !o.session_open then
+        n.reply.buffer := 2;
+        n.reply.length := 1;
+        n.reply.expected := tag_of(o.checked.sequence, NO_SESSION);
+        n.stage := REPLY;
+      elsif o.checked.sequence = o.last then
         n.reply.buffer := o.cache_index;
         n.reply.length := REPLY_WORDS;
         n.reply.expected := o.cache_tag;
-        n.stage := WAIT_TRANSMITTER;
-      case NO_SESSION_REPLY:
+        n.stage := REPLY;
+      elsif o.checked.sequence < o.last then
         n.reply.buffer := 2;
         n.reply.length := 1;
-        n.reply.expected := tag_of(o.current.session, o.current.sequence, NO_SESSION);
-        n.stage := WAIT_TRANSMITTER;
-      case STALE_REPLY:
-        n.reply.buffer := 2;
-        n.reply.length := 1;
-        n.reply.expected := tag_of(o.current.session, o.current.sequence, STALE);
-        n.stage := WAIT_TRANSMITTER;
-      case OPEN_NEW, EXECUTE:
-        assert o.current.open | o.current.session = o.control_session
-          "ownership: a request of an ended session executes";
-        n.stage := HEADER;
-      end;
-
-    case WAIT_TRANSMITTER:
-      -- the reply decision
-      if !decision_waits() | (o.transmit != TX_SEND & o.queue_count = 0) then
-        if o.reply.buffer = 2 then
-          n.header_buffer := o.reply.expected;
-        end;
-        request := o.reply;
-        post := true;
-        undefine n.reply;
-        undefine n.class;
-        undefine n.current;
-        n.stage := IDLE;
-      end;
-
-    case HEADER:
-      if o.current.open then
-        -- the model has no session numbers left, the datagram counts as lost
-        if o.counter = SESSION_MAX then
-          undefine n.class;
-          undefine n.current;
-          n.stage := IDLE;
-        elsif acknowledge then
-          n.counter := o.counter + 1;
-          n.control_session := o.counter + 1;
-          n.new_session := o.counter + 1;
-          n.buffers[build][0] := tag_of(o.counter + 1, o.current.sequence, EXECUTED);
-          n.stage := OPERATION;
-        end;
+        n.reply.expected := tag_of(o.checked.sequence, STALE);
+        n.stage := REPLY;
       else
-        n.buffers[build][0] := tag_of(o.current.session, o.current.sequence, EXECUTED);
-        n.stage := OPERATION;
+        n.stage := EXECUTE;
+      end;
+      if n.stage != EXECUTE then
+        undefine n.mixed;
       end;
 
-    case OPERATION:
-      -- one operation over the request/acknowledge crossing
-      if o.current.open | acknowledge then
-        if o.current.open then
-          n.buffers[build][1] := tag_of(o.new_session, o.current.sequence, EXECUTED);
-        else
-          n.buffers[build][1] := tag_of(o.current.session, o.current.sequence, EXECUTED);
-        end;
-        n.stage := COMMIT;
-      end;
+    case EXECUTE:
+      -- the operation word is read again and executed, its result goes into the build buffer
+      read := o.slots[hand][WORDS - 1];
+      assert !isundefined(read.kind) & read = o.checked & read.kind = GOOD
+        "check: an operation executes that the checksums did not cover";
+      assert o.checked.sequence > o.executed
+        "once: a datagram executes a second time in one session";
+      n.executed := o.checked.sequence;
+      n.buffers[build][0] := tag_of(o.checked.sequence, EXECUTED);
+      n.buffers[build][1] := tag_of(o.checked.sequence, EXECUTED);
+      undefine n.mixed;
+      n.stage := COMMIT;
 
     case COMMIT:
       if commit_allowed(o) then
-        n.last := o.current.sequence;
+        n.last := o.checked.sequence;
         n.cache_index := build;
-        if o.current.open then
-          n.cache_tag := tag_of(o.new_session, o.current.sequence, EXECUTED);
-        else
-          n.cache_tag := tag_of(o.current.session, o.current.sequence, EXECUTED);
+        n.cache_tag := tag_of(o.checked.sequence, EXECUTED);
+        n.toggle := !o.toggle;
+        n.posted.buffer := build;
+        n.posted.length := REPLY_WORDS;
+        n.posted.expected := n.cache_tag;
+        n.stage := RELEASE;
+      end;
+
+    case REPLY:
+      if o.reply.buffer = 2 & VARIANT = 1 then
+        n.header_buffer := o.reply.expected;
+      end;
+      if transmitter_idle(o) then
+        if o.reply.buffer = 2 then
+          n.header_buffer := o.reply.expected;
         end;
-        if o.current.open & session_local() then
-          n.session_copy := o.new_session;
-        end;
-        request.buffer := build;
-        request.length := REPLY_WORDS;
-        request.expected := n.cache_tag;
-        post := true;
-        undefine n.new_session;
-        undefine n.class;
-        undefine n.current;
-        n.stage := IDLE;
+        n.toggle := !o.toggle;
+        n.posted := o.reply;
+        undefine n.reply;
+        n.stage := RELEASE;
+      end;
+
+    case RELEASE:
+      n.released := (o.released + 1) % POINTERS;
+      undefine n.checked;
+      n.stage := IDLE;
+    end;
+
+    -- synchronizers
+    if synchronize then
+      n.filled_seen := o.filled;
+      n.released_seen := o.released;
+      n.toggle_seen := o.toggle;
+      n.done_seen := o.done;
+    end;
+
+    -- resets of one domain alone
+    if reset = 1 then
+      n.rx_resets := o.rx_resets + 1;
+      n.writing := false;
+      undefine n.frame;
+      undefine n.next_word;
+      if VARIANT = 2 then
+        n.filled := o.released_seen;
+      end;
+    elsif reset = 2 then
+      -- the frame in progress is cut short and sent again whole
+      n.tx_resets := o.tx_resets + 1;
+      n.transmit := TX_IDLE;
+      undefine n.sending;
+      undefine n.reply_word;
+      if VARIANT = 6 then
+        n.done := false;
+        n.toggle_seen := false;
+      end;
+    elsif reset = 3 then
+      -- the datagram in hand stays in the receive buffer and is handled again, without a session
+      n.control_resets := o.control_resets + 1;
+      n.stage := START;
+      undefine n.word;
+      undefine n.checked;
+      undefine n.mixed;
+      undefine n.reply;
+      n.session_open := false;
+      n.last := 0;
+      n.cache_index := 0;
+      undefine n.cache_tag;
+      if VARIANT = 7 then
+        n.toggle := false;
+        n.done_seen := false;
       end;
     end;
 
-    -- a request that finds the queue full is dropped, as a lost reply
-    if post & n.queue_count < QUEUE_DEPTH then
-      n.queue[n.queue_count] := request;
-      n.queue_count := n.queue_count + 1;
-    end;
-
-    -- receive path, a full buffer drops the datagram
-    if arrival > 0 & n.rx_count < RX_DEPTH then
-      n.rx[n.rx_count] := decode(arrival);
-      n.rx_count := n.rx_count + 1;
-    end;
-
     -- contents that nothing will read again
+    if n.toggle = n.toggle_seen & n.toggle = n.done & n.toggle = n.done_seen then
+      undefine n.posted;
+    end;
     for b := 0 to 1 do
-      if b != n.cache_index & !(n.stage = OPERATION | n.stage = COMMIT) & !names(n, b) then
+      if !(b = n.cache_index & !isundefined(n.cache_tag.result)) & !(b = 1 - n.cache_index & n.stage = COMMIT)
+         & !names(n, b) then
         undefine n.buffers[b];
       end;
     end;
     if !names(n, 2) then
       undefine n.header_buffer;
+    end;
+    for i := 0 to SLOTS - 1 do
+      if !reader_owns(n, i) & !(n.writing & n.filled % SLOTS = i) then
+        undefine n.slots[i];
+      end;
     end;
 
     s := n;
@@ -362,4 +430,4 @@ ruleset arrival : 0..ARRIVALS; acknowledge : boolean; synchronize : boolean; adv
 end;
 
 liveness "engine returns to idle"
-  s.stage = IDLE | s.stage = PARSE;
+  s.stage = IDLE;

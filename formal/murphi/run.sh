@@ -10,6 +10,7 @@ shift 3
 here=$(cd "$(dirname "$0")" && pwd)
 out=${MURPHI_BUILD:-$here/../../build/murphi}
 limit=${MURPHI_TIME_LIMIT:-300}
+threads=${MURPHI_THREADS:-4}
 
 for tool in rumur gcc timeout; do
   command -v $tool >/dev/null || { echo "$model: $tool not found"; exit 1; }
@@ -29,7 +30,7 @@ for setting in VARIANT=$variant "$@"; do
   grep -q "^  $constant : $value;" "$out/$name.m" || { echo "$name: no constant $constant"; exit 1; }
 done
 
-rumur --deadlock-detection stuck --counterexample-trace full --output "$out/$name.c" "$out/$name.m"
+rumur --threads "$threads" --deadlock-detection stuck --counterexample-trace full --output "$out/$name.c" "$out/$name.m"
 gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 
 start=$(date +%s)
