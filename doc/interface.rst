@@ -28,7 +28,7 @@ Network
 
 A frame with a bad FCS, a bad IPv4 header checksum, a non-zero UDP checksum that
 does not match, another destination, IPv4 options or fragments is dropped
-without a reply. The UDP checksum of a reply is 0.
+without a reply. A request with a UDP checksum of 0 gets ``MALFORMED``. The UDP checksum of a reply is 0.
 
 Datagram format
 ---------------
@@ -93,7 +93,7 @@ All fields are big-endian. A request and its reply share the header layout.
      - reserved, 0
    * - 2
      - 2
-     - ``count``: words of a block read (1 to 224), else 1
+     - ``count``: words of a block read (1 to 65,535), else 1
    * - 4
      - 4
      - ``address`` (bits 23:0)
@@ -105,7 +105,8 @@ Each reply operation has 8 bytes, ``status`` (1 byte), ``opcode`` (1 byte),
 ``count`` (2 bytes) and ``address`` (4 bytes), followed by ``count`` data words
 for a read or block read that succeeded. A block read reads ``count``
 consecutive addresses. A request may read at most 224 words in total, so a
-reply always fits one frame.
+reply always fits one frame, except a long block read (section Sessions and
+ordering).
 
 .. list-table:: Datagram results
    :header-rows: 1
@@ -119,8 +120,9 @@ reply always fits one frame.
    * - 2
      - ``NO_SESSION``: session is not the current one, nothing executed
    * - 3
-     - ``MALFORMED``: bad version, too many operations, too many words or a
-       length that does not match, nothing executed
+     - ``MALFORMED``: bad version, too many operations, too many words, a
+       length that does not match, a long block read beside other operations
+       or a UDP checksum of 0, nothing executed
 
 A repeat of the last executed sequence number is answered with a byte copy of
 the cached reply and executes nothing.
@@ -146,15 +148,15 @@ the cached reply and executes nothing.
 Sessions and ordering
 ---------------------
 
-The unit keeps the current session ``S`` (0 when none is open), the last
-executed sequence number ``L`` with its reply, and the nonce of the open that
-created ``S``, all three in the eth_tx domain beside the register engine, so
-the engine never decides on a synchronized copy that may be stale. Session
-numbers come from a counter in the control domain that only the power-on reset
-clears, so a number is never reused before the next power cycle. An open takes
-the next number from that counter over the request crossing, and the control
-domain keeps a copy of ``S`` for the ``session`` register. Every datagram that
-passes its checks is handled by the first rule that matches:
+The register engine runs in the control domain beside the register bank. It
+keeps the current session ``S`` (0 when none is open), the last executed
+sequence number ``L`` with its reply, and the nonce of the open that created
+``S``. Session numbers come from a counter that only the power-on reset
+clears, so a number is never reused before the next power cycle, and the
+``session`` register reads ``S``. The engine reads every datagram back out of
+the receive buffer and checks its IPv4 and UDP checksums before it decides
+anything, and a datagram whose UDP checksum is 0 gets ``MALFORMED``. Every
+datagram that passes its checks is handled by the first rule that matches:
 
 1. An open (``OPEN`` set, session 0, nonce ``N``, sequence ``q``) with ``S`` not
    0, ``N`` equal to the stored nonce and ``q`` equal to ``L`` is a repeat and
@@ -163,36 +165,91 @@ passes its checks is handled by the first rule that matches:
    reply is cached. Operations in an open are refused.
 2. A session other than ``S``, or any request while ``S`` is 0, gets
    ``NO_SESSION``.
-3. ``q`` equal to ``L`` gets the cached reply.
+3. ``q`` equal to ``L`` gets the cached reply. When ``L`` was a long block
+   read, the block read is executed again instead.
 4. ``q`` below ``L`` (unsigned) gets ``STALE``.
 5. ``q`` above ``L`` is executed in order, ``L`` becomes ``q`` and the reply is
    cached.
 
-A reset of the eth_tx domain clears ``S``, ``L``, the nonce and the cache, so
-it ends the session from the first cycle after the reset, and the host must open
-again. A host that restarts opens a new session with a nonce that no earlier
-incarnation used, and a delayed datagram of the old session is then answered
-with ``NO_SESSION``. A ``STALE`` or ``NO_SESSION`` reply copies the request's
-session field. The host must open a new session before its sequence numbers
-wrap, and must number its data requests above the open, because a request with
-the open's number gets the open's cached reply.
+Operations of one datagram are executed in their order, so a write followed by a
+read of the same register returns the written value, and two writes to one
+register leave the second value. The engine always finishes a datagram that it
+has started, whatever happens on the network side.
 
-A reply is sent only when the transmitter has no reply in progress or waiting,
-so a reply buffer is never rewritten while it is being sent. The next datagram
-may be parsed and executed into the build buffer meanwhile, and only its commit
-waits, for at most one longest reply (7.92 us).
+The host keeps one request outstanding and sends it again unchanged until a
+reply comes. A reply to a data request is matched by its session and sequence
+fields, and a reply to an open by its nonce and sequence. A ``STALE`` or
+``NO_SESSION`` reply copies the request's session field. The host must open a
+new session before its sequence numbers wrap, and must number its data
+requests above the open, because a request with the open's number gets the
+open's cached reply. A host that restarts opens with a nonce that no earlier
+incarnation used, and a delayed datagram of the old session is then answered
+with ``NO_SESSION``.
+
+A write to ``swap`` names the bank that it selects. A swap that names the
+active bank, or the bank that a pending swap already selects, is done and
+changes nothing, and a swap that names the other bank while a swap is pending
+is refused. Together with the arm's count this makes every operation safe to
+send twice, which the host relies on after a reset of the control domain
+(below).
+
+Long block reads
+~~~~~~~~~~~~~~~~
+
+A block read of more than 224 words is a long block read. It is answered in as
+many frames as it needs, each with the request's header and one reply
+operation whose ``address`` and ``count`` give the words that this frame
+carries, so the host places every frame by its address. A long block read
+must be the only operation of its datagram, otherwise the datagram is
+``MALFORMED``. It executes only on frozen data, which is the post-mortem buffer
+after it froze and the SDRAM recorder after it stopped, and it is refused
+anywhere else and on those two while they record. Its reply is not cached, so
+a repeat reads the data again. Frozen data changes only when the host re-arms
+the unit or restarts the recorder, which takes a later sequence number, so
+every frame of every answer to one request carries the same data. The host can
+therefore fill a lost frame from the answer to its repeat.
+
+Resets
+~~~~~~
+
+.. list-table:: Effect of one domain reset on the protocol
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - eth_rx
+     - The frame being received is lost. Frames already committed to the
+       receive buffer are kept and handled, and the engine finishes the
+       datagram in hand. The session is kept.
+   * - eth_tx
+     - The reply being sent is cut short, so the host drops it by its FCS, and
+       it is sent again whole after the reset. The session is kept.
+   * - control
+     - The session ends, because ``S``, ``L``, the nonce and the cache are
+       cleared. The datagram in hand may be partly executed. It stays in the
+       receive buffer and is handled again after the reset, so it gets
+       ``NO_SESSION`` (an open starts a new session), and its own reply is lost
+       unless it was committed before the reset. A reply already handed to the
+       transmitter is sent whole.
+   * - power-on
+     - Everything, the session counter included.
+
+After ``NO_SESSION`` the host opens a new session and sends its outstanding
+operations again under new sequence numbers. Note that a table or coefficient
+write that executed before the reset, followed in the same datagram by a swap
+to its bank, is refused the second time because its bank has become active.
+The host therefore reads back the words of a refused write before it writes
+them to the other bank.
 
 A delayed copy of the host's own earlier open with another sequence number
 starts a new session and ends the host's current one. Nothing unsafe follows,
-but the host then gets ``NO_SESSION`` for its outstanding request and must read
-back before it repeats a write or an arm. The rule is kept so that a restarted
-host can always take over. Both models of the protocol (Register protocol model
-check, in runs) show these rules safe for one request in flight. Several
-requests in flight were not modelled.
+and the host sends its outstanding request again in the new session, as after
+a control reset. The rule is kept so that a restarted host can always take
+over.
 
-Operations of one datagram are executed in their order, so a write followed by a
-read of the same register returns the written value, and two writes to one
-register leave the second value.
+Both models of the protocol (Register protocol model check, engine in the
+control domain, in runs) show these rules safe for one request in flight.
+Several requests in flight were not modelled.
 
 Registers
 ---------
@@ -234,7 +291,8 @@ Registers
    * - 0x000006
      - ``swap``
      - W
-     - any write requests a bank swap, refused while one is pending
+     - bit 0 names the bank to select, refused while a swap to the other bank
+       is pending
    * - 0x000007
      - ``coarse_trim``
      - RW

@@ -12,26 +12,41 @@ convert() {
     --source "$1.m variant $2" --title "$4"
 }
 
-convert messages 1 stale-duplicate \
-  "A delayed duplicate below L gets STALE and executes nothing"
-convert messages 2 arm-after-mute \
-  "An arm that carries a count read before a mute event is refused"
-convert messages 3 reset-clears-session \
-  "A request of the old session right after an eth_tx reset gets NO_SESSION"
-convert messages 4 open-after-restart \
-  "A delayed open of an earlier host takes the session after an eth_tx reset, and the live host gets NO_SESSION"
-convert messages 5 duplicate-open \
-  "A delayed duplicate of the host's own open ends its current session"
+sessions=BLOCK_READS0-SWAPS0
+datagrams=INCARNATIONS1
+resets=KINDS1
+receive=TX_RESETS0-CONTROL_RESETS0
 
-convert pipeline 1 commit-waits \
-  "COMMIT never swaps the buffers under a reply that the transmitter still has to send"
-convert pipeline 3 header-replies-back-to-back \
-  "Header-only replies decided while the transmitter is busy each reach the host whole"
-convert pipeline 4 session-after-open \
-  "A request of the previous session right after an open gets NO_SESSION"
-convert pipeline 5 engine-finishes \
+convert messages 1-$datagrams stale-duplicate \
+  "A delayed duplicate below L gets STALE and executes nothing"
+convert messages 2-$datagrams arm-after-mute \
+  "An arm that carries a count read before a mute event is refused"
+convert messages 3-$datagrams control-reset-ends-session \
+  "A control reset in the middle of a datagram ends the session, and the repeat gets NO_SESSION"
+convert messages 4-$sessions open-after-restart \
+  "A delayed open of an earlier host takes the session after a control reset, and the live host gets NO_SESSION"
+convert messages 5-$sessions duplicate-open \
+  "A delayed duplicate of the host's own open ends its current session"
+convert messages 6-$datagrams engine-finishes-across-eth-rx-reset \
+  "An eth_rx reset between the write and the swap of a committed datagram changes nothing"
+convert messages 7-$datagrams swap-names-bank \
+  "A swap sent again in a new session selects the bank it names and changes nothing"
+convert messages 8-$datagrams block-read-frozen \
+  "A long block read is refused while the post-mortem buffer records, and a repeat reads the frozen data again"
+
+convert pipeline 1-$resets header-reply-waits \
+  "A header-only reply decided while the transmitter is busy reaches the host whole"
+convert pipeline 2-$receive eth-rx-reset-keeps-committed \
+  "An eth_rx reset loses only the frame being written, and the datagram in hand and those waiting are answered"
+convert pipeline 3-$receive check-before-execute \
+  "A datagram spoilt in the byte path is dropped by the read-back check and nothing executes"
+convert pipeline 4-$receive zero-checksum-refused \
+  "A datagram with a zero UDP checksum gets MALFORMED and nothing executes"
+convert pipeline 5-$resets engine-finishes \
   "The engine finishes every datagram whatever the transmitter is doing"
-convert pipeline 6 replies-behind-busy-transmitter \
-  "Replies queued behind a busy transmitter are sent whole when later datagrams commit"
-convert pipeline 7 commit-reply-queued \
-  "A committed reply queued behind a header-only reply is sent whole"
+convert pipeline 6-$resets eth-tx-reset-resends \
+  "A reply cut short by an eth_tx reset is sent again whole and the next reply is not held up"
+convert pipeline 7-$resets control-reset-handshake \
+  "A control reset while a reply is being sent lets that reply finish before any buffer is rewritten"
+convert pipeline 8-$resets control-reset-waits \
+  "After a control reset the engine waits for the transmitter before it builds a reply"

@@ -3,7 +3,7 @@
 MURPHI := formal/murphi/run.sh
 MURPHI_CASES := tests/cases/protocol
 
-# Each model runs in two cuts that stay under five minutes. The message model
+# Each model runs in cuts that stay under five minutes. The message model
 # runs once with the host restart and once with the swaps and long block reads,
 # the engine model once with every reset on good frames and once with spoilt
 # and zero-checksum frames across an eth_rx reset.
@@ -11,6 +11,10 @@ MESSAGES_SESSIONS := BLOCK_READS=0 SWAPS=0
 MESSAGES_DATAGRAMS := INCARNATIONS=1
 PIPELINE_RESETS := KINDS=1
 PIPELINE_RECEIVE := TX_RESETS=0 CONTROL_RESETS=0
+
+# A control reset that is still to come rescues any engine that is stuck, so
+# liveness is also checked without it.
+PIPELINE_LIVENESS := KINDS=1 CONTROL_RESETS=0
 
 .PHONY: model model-cases
 
@@ -20,6 +24,7 @@ model:
 	$(MURPHI) messages.m 0 pass $(MESSAGES_DATAGRAMS)
 	$(MURPHI) pipeline.m 0 pass $(PIPELINE_RESETS)
 	$(MURPHI) pipeline.m 0 pass $(PIPELINE_RECEIVE)
+	$(MURPHI) pipeline.m 0 pass $(PIPELINE_LIVENESS)
 	$(MURPHI) messages.m 1 "order:" $(MESSAGES_DATAGRAMS)
 	$(MURPHI) messages.m 2 "arm:" $(MESSAGES_DATAGRAMS)
 	$(MURPHI) messages.m 3 "once:" $(MESSAGES_DATAGRAMS)
@@ -32,7 +37,7 @@ model:
 	$(MURPHI) pipeline.m 2 "ownership:|check:" $(PIPELINE_RECEIVE)
 	$(MURPHI) pipeline.m 3 "check:" $(PIPELINE_RECEIVE)
 	$(MURPHI) pipeline.m 4 "check:" $(PIPELINE_RECEIVE)
-	$(MURPHI) pipeline.m 5 "engine returns to idle" $(PIPELINE_RESETS)
+	$(MURPHI) pipeline.m 5 "engine returns to idle" $(PIPELINE_LIVENESS)
 	$(MURPHI) pipeline.m 6 "transmitter:" $(PIPELINE_RESETS)
 	$(MURPHI) pipeline.m 7 "transmitter:" $(PIPELINE_RESETS)
 	$(MURPHI) pipeline.m 8 "transmitter:" $(PIPELINE_RESETS)

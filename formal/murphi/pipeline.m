@@ -74,6 +74,7 @@ type
     mixed : boolean;
     reply : SendRequest;
     session_open : boolean;
+    opening : boolean;
     last : 0..SEQUENCE_MAX;
     cache_index : 0..1;
     toggle : boolean;
@@ -166,6 +167,7 @@ begin
   s.filled_seen := 0;
   s.stage := IDLE;
   s.session_open := true;
+  s.opening := false;
   s.last := 0;
   s.cache_index := 0;
   s.toggle := false;
@@ -244,6 +246,8 @@ ruleset arrival : 0..KINDS * SEQUENCE_MAX; ether : boolean; synchronize : boolea
       end;
     elsif o.toggle_seen != o.done then
       -- slot and length are held from the toggle until done comes back
+      assert !isundefined(o.posted.buffer)
+        "transmitter: a reply is sent that the engine has not handed over";
       n.sending := o.posted;
       n.reply_word := 0;
       n.transmit := TX_SEND;
@@ -294,6 +298,10 @@ ruleset arrival : 0..KINDS * SEQUENCE_MAX; ether : boolean; synchronize : boolea
         n.reply.length := 1;
         n.reply.expected := tag_of(o.checked.sequence, MALFORMED);
         n.stage := REPLY;
+      elsif !o.session_open & o.checked.sequence = 1 then
+        -- without a session, a good datagram with sequence 1 stands for an open
+        n.opening := true;
+        n.stage := EXECUTE;
       elsif !o.session_open then
         n.reply.buffer := 2;
         n.reply.length := 1;
@@ -321,9 +329,11 @@ ruleset arrival : 0..KINDS * SEQUENCE_MAX; ether : boolean; synchronize : boolea
       read := o.slots[hand][WORDS - 1];
       assert !isundefined(read.kind) & read = o.checked & read.kind = GOOD
         "check: an operation executes that the checksums did not cover";
-      assert o.checked.sequence > o.executed
-        "once: a datagram executes a second time in one session";
-      n.executed := o.checked.sequence;
+      if !o.opening then
+        assert o.checked.sequence > o.executed
+          "once: a datagram executes a second time in one session";
+        n.executed := o.checked.sequence;
+      end;
       n.buffers[build][0] := tag_of(o.checked.sequence, EXECUTED);
       n.buffers[build][1] := tag_of(o.checked.sequence, EXECUTED);
       undefine n.mixed;
@@ -332,6 +342,11 @@ ruleset arrival : 0..KINDS * SEQUENCE_MAX; ether : boolean; synchronize : boolea
     case COMMIT:
       if commit_allowed(o) then
         n.last := o.checked.sequence;
+        if o.opening then
+          n.session_open := true;
+          n.opening := false;
+          n.executed := 0;
+        end;
         n.cache_index := build;
         n.cache_tag := tag_of(o.checked.sequence, EXECUTED);
         n.toggle := !o.toggle;
@@ -397,6 +412,7 @@ ruleset arrival : 0..KINDS * SEQUENCE_MAX; ether : boolean; synchronize : boolea
       undefine n.mixed;
       undefine n.reply;
       n.session_open := false;
+      n.opening := false;
       n.last := 0;
       n.cache_index := 0;
       undefine n.cache_tag;

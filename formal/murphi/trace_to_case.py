@@ -5,8 +5,10 @@ import argparse
 import re
 import sys
 
-SEQUENCE_MAX_PIPELINE = 3
-RX_DEPTH = 2
+SEQUENCE_MAX_PIPELINE = 2
+SLOTS = 2
+POINTERS = 2 * SLOTS
+KINDS = ["GOOD", "SPOILT", "BLIND"]
 
 
 def read_trace(path):
@@ -30,7 +32,7 @@ def read_trace(path):
         for line in lines:
             name, colon, value = line.rpartition(":")
             if colon and not line.startswith(("Rule ", "Startstate ")):
-                state[name] = value
+                state[name] = value.strip()
         steps.append((header, state))
     if not steps:
         sys.exit(f"{path}: empty trace")
@@ -50,66 +52,88 @@ class Unit:
         self.last = 0
         self.open_nonce = 0
         self.cache = None
+        self.cache_block = False
         self.mute_count = 0
+        self.frozen = False
 
-    def reset(self):
+    def control_reset(self):
         self.session = 0
         self.last = 0
         self.open_nonce = 0
         self.cache = None
+        self.cache_block = False
 
     def mute(self):
         self.mute_count += 1
+        self.frozen = True
 
-    def datagram(self, session, sequence, is_open, nonce, operation):
+    def block_read(self):
+        return "frames" if self.frozen else "refused"
+
+    def datagram(self, session, sequence, is_open, nonce, operation, checksum=True):
+        """Returns the expected reply and whether the datagram executes operations."""
+        if not checksum:
+            return "malformed", False
         if is_open:
             if self.session and nonce == self.open_nonce and sequence == self.last:
-                return f"copy:{self.cache}"
+                return f"copy:{self.cache}", False
             self.counter += 1
             self.session = self.counter
             self.open_nonce = nonce
             self.last = sequence
             self.cache = f"open:{self.session}"
-            return self.cache
+            self.cache_block = False
+            return self.cache, False
         if session != self.session or self.session == 0:
-            return "no_session"
+            return "no_session", False
         if sequence == self.last:
-            return f"copy:{self.cache}"
+            if self.cache_block:
+                return self.block_read(), False
+            return f"copy:{self.cache}", False
         if sequence < self.last:
-            return "stale"
+            return "stale", False
 
         kind, _, argument = operation.partition(":")
         if kind == "read":
             result = f"read:{self.mute_count}"
+        elif kind == "block":
+            result = self.block_read()
         elif kind == "write" and argument.startswith("ARM:"):
-            result = "done" if int(argument[4:], 0) == self.mute_count else "refused"
+            armed = int(argument[4:].split(",")[0], 0) == self.mute_count
+            result = "done" if armed else "refused"
+            if armed:
+                self.frozen = False
         else:
             result = "done"
         self.last = sequence
-        self.cache = result
-        return result
+        self.cache_block = result == "frames"
+        self.cache = None if self.cache_block else result
+        return result, True
 
 
-def operation_text(kind, session, sequence, count):
+def operation_text(state, slot, session, sequence):
+    kind = state[f"{slot}.operation"]
     if kind == "NONE":
         return "none"
-    if kind == "WRITE":
-        return f"write:SCRATCH:0x{session:02x}{sequence:02x}"
+    if kind == "LOAD":
+        return f"write:SCRATCH:0x{session:02x}{sequence:02x},swap:{state[f'{slot}.bank']}"
     if kind == "READ":
         return "read:MUTE_COUNT"
-    return f"write:ARM:{count}"
+    if kind == "ARM":
+        return f"write:ARM:{state[f'{slot}.count']}"
+    return "block:POST_MORTEM"
 
 
-def datagram_line(unit, session, sequence, is_open, nonce, operation, extra=""):
-    expect = unit.datagram(session, sequence, is_open, nonce, operation)
+def datagram_text(session, sequence, is_open, nonce, operation, extra=""):
     flags = "open" if is_open else "-"
     return (f"datagram session={session} sequence={sequence} flags={flags} "
-            f"nonce={nonce} ops={operation}{extra} expect={expect}")
+            f"nonce={nonce} ops={operation}{extra}")
 
 
 def messages_case(steps):
     unit = Unit()
     lines = []
+    in_hand = None
     previous = None
     for header, state in steps:
         parameters = rule_parameters(header)
@@ -119,41 +143,122 @@ def messages_case(steps):
             sequence = int(previous[f"{slot}.sequence"])
             is_open = previous[f"{slot}.open"] == "true"
             nonce = int(previous[f"{slot}.nonce"])
-            operation = operation_text(previous[f"{slot}.operation"], session, sequence,
-                                       previous[f"{slot}.count"])
-            lines.append(datagram_line(unit, session, sequence, is_open, nonce, operation))
-        elif header.startswith('Rule "eth_tx reset"'):
-            unit.reset()
-            lines.append("reset eth_tx")
+            operation = operation_text(previous, slot, session, sequence)
+            expect, executes = unit.datagram(session, sequence, is_open, nonce, operation)
+            lines.append([datagram_text(session, sequence, is_open, nonce, operation), expect])
+            # a write and a swap take two steps of the engine, so resets can fall between them
+            if executes and operation.startswith("write:SCRATCH"):
+                in_hand = lines[-1]
+        elif header.startswith('Rule "engine continues"'):
+            in_hand = None
+        elif header.startswith('Rule "control reset"'):
+            if in_hand is not None:
+                in_hand[1] = f"none|{in_hand[1]}"
+                lines.append(["reset control during"])
+            else:
+                lines.append(["reset control"])
+            unit.control_reset()
+            in_hand = None
+        elif header.startswith('Rule "eth_rx reset"'):
+            lines.append(["reset eth_rx during" if in_hand is not None else "reset eth_rx"])
         elif header.startswith('Rule "mute event"'):
             unit.mute()
-            lines.append("event mute")
+            lines.append(["event mute"])
         previous = state
-    return lines
+    return [line[0] if len(line) == 1 else f"{line[0]} expect={line[1]}" for line in lines]
 
 
 def pipeline_case(steps):
-    unit = Unit()
-    lines = []
+    frames = []
+    events = []
+    committed = []
     previous = None
     cycle = 0
     for header, state in steps:
-        if header.startswith('Rule "clock"'):
-            arrival = int(rule_parameters(header)["arrival"])
-            popped = previous["s.stage"] == "IDLE" and int(previous["s.rx_count"]) > 0
-            room = int(previous["s.rx_count"]) - popped < RX_DEPTH
-            if arrival and room:
-                index = arrival - 1
-                sequence = index % SEQUENCE_MAX_PIPELINE + 1
-                session = index // SEQUENCE_MAX_PIPELINE
-                is_open = session == 0
-                operation = "none" if is_open else "read:MUTE_COUNT"
-                lines.append(datagram_line(unit, session, sequence, is_open,
-                                           1 if is_open else 0, operation,
-                                           f" cycle={cycle}"))
+        if header.startswith('Rule "clock"') and previous is not None:
+            parameters = rule_parameters(header)
+            reset = int(parameters["reset"])
+            if previous["s.writing"] == "false" and state.get("s.writing") == "true":
+                arrival = int(parameters["arrival"])
+                frames.append({"sequence": (arrival - 1) % SEQUENCE_MAX_PIPELINE + 1,
+                               "kind": KINDS[(arrival - 1) // SEQUENCE_MAX_PIPELINE],
+                               "cycle": cycle, "committed": False})
+                events.append(("frame", len(frames) - 1))
+            commits = (previous["s.writing"] == "true" and parameters["ether"] == "true"
+                       and previous["s.next_word"] == "1")
+            if commits:
+                frame = next(f for f in frames if not f["committed"] and "lost" not in f)
+                frame["committed"] = True
+                committed.append(frame)
+            elif reset == 1 and previous["s.writing"] == "true":
+                open_frames = [f for f in frames if not f["committed"] and "lost" not in f]
+                if open_frames:
+                    open_frames[-1]["lost"] = True
+            if reset:
+                name = {1: "eth_rx", 2: "eth_tx", 3: "control"}[reset]
+                events.append(("reset", name, cycle, previous["s.stage"],
+                               int(previous["s.released"])))
             cycle += 1
         previous = state
+
+    # the engine handles committed frames in order, a control reset ends the session
+    unit = Unit()
+    lines = [datagram_text(0, 0, True, 1, "none") + " expect=" + unit.datagram(0, 0, True, 1, "none")[0]]
+    handled = 0
+    released = 0
+    for event in events:
+        if event[0] == "reset":
+            _, name, at, stage, pointer = event
+            if name == "control":
+                while released != pointer and handled < len(committed):
+                    frame = committed[handled]
+                    frame["expect"] = expectation(unit, frame)
+                    handled += 1
+                    released = (released + 1) % POINTERS
+                if handled < len(committed) and stage not in ("IDLE", "START"):
+                    frame = committed[handled]
+                    before = expectation(unit, frame)
+                    if stage != "RELEASE":
+                        unit.control_reset()
+                        frame["expect"] = f"{before}|{expectation(unit, frame, again=True)}"
+                    else:
+                        frame["expect"] = before
+                    handled += 1
+                    released = (released + 1) % POINTERS
+                unit.control_reset()
+    while handled < len(committed):
+        committed[handled]["expect"] = expectation(unit, committed[handled])
+        handled += 1
+
+    for event in events:
+        if event[0] == "frame":
+            frame = frames[event[1]]
+            extra = ""
+            if frame["kind"] == "BLIND":
+                extra = " checksum=zero upset=payload"
+            elif frame["kind"] == "SPOILT":
+                extra = " upset=payload"
+            expect = frame.get("expect", "none")
+            if frame.get("open"):
+                text = datagram_text(0, 1, True, 1, "none", f" cycle={frame['cycle']}")
+            else:
+                text = datagram_text(1, frame["sequence"], False, 0, "read:MUTE_COUNT",
+                                     f"{extra} cycle={frame['cycle']}")
+            lines.append(f"{text} expect={expect}")
+        else:
+            lines.append(f"reset {event[1]} cycle={event[2]}")
     return lines
+
+
+def expectation(unit, frame, again=False):
+    if frame["kind"] == "SPOILT":
+        return "none"
+    # the model stands a good datagram with sequence 1 for an open while no session is open
+    if not again and unit.session == 0 and frame["kind"] == "GOOD" and frame["sequence"] == 1:
+        frame["open"] = True
+        return unit.datagram(0, 1, True, 1, "none")[0]
+    return unit.datagram(1, frame["sequence"], False, 0, "read:MUTE_COUNT",
+                         checksum=frame["kind"] == "GOOD")[0]
 
 
 def main():
