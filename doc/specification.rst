@@ -1047,26 +1047,101 @@ cached reply without being executed, and a lower number is refused as stale. A
 lost reply is therefore recovered by sending the same request again, and a
 delayed duplicate can never overwrite a newer write. The arm carries the mute
 count that the host last read and is refused if a mute has latched since, so a
-repeated arm cannot hide a fault. An eth_tx reset loses the last sequence
-number and ends the session. The exact rules, their order and the results are
-in the interface specification, section Sessions and ordering.
+repeated arm cannot hide a fault. The exact rules, their order and the results
+are in the interface specification, section Sessions and ordering.
 
-The rules were model-checked in Murphi before the register path was written
-(``make model``, record Register protocol model check in ``runs/``). A message
-model (host with one restart, lossy network, unit with one eth_tx reset and one
-mute event) and a cycle-by-cycle model of the register engine both pass with two
-changes to the rules as first written:
+The register engine runs in the control domain, so ``S``, ``L``, the open nonce
+and the choice of cache buffer sit in one domain with the register bank, and no
+decision depends on a synchronized copy. The engine reads each committed
+datagram back out of the receive buffer and checks its IPv4 and UDP checksums
+in a first pass, and reads the operations again in a second pass to execute
+them. Between the two passes the slot stays owned by the engine, so the bytes it
+executes are the bytes it checked. A reply is handed to the transmitter with a
+toggle and its slot and length, and the transmitter returns the toggle when the
+frame and its gap are done. The engine writes the header-only slot, commits a
+reply buffer or hands over another reply only when the two toggles agree, which
+holds a datagram for at most one longest reply (7.92 us).
 
-- ``S`` lives in the eth_tx domain beside ``L``. With ``S`` only in the control
-  domain, a request of a session that an eth_tx reset had just ended executed
-  before the control domain cleared ``S``, and after an open the next datagram
-  could be parsed against the old ``S``.
-- Every reply decision waits for an idle transmitter. With the stall only on the
-  cache buffer, a queued reply's buffer was rewritten before it was sent.
+The slot pointers of both frame buffers, the two toggles and the synchronizers
+that carry them are cleared only by the power-on reset. A reset of one side
+therefore never makes the other side see a committed frame as free or a reply
+buffer in use as idle. After a control reset the engine takes no datagram
+until the toggles agree, because the reply buffer that it builds into next may
+still be on its way out.
 
-Each counterexample is a case in ``tests/cases/protocol``. The models do not
-cover several requests in flight, more than one operation per datagram, sequence
-wrap, a power cycle or a control-domain reset.
+Model check
+~~~~~~~~~~~
+
+The rules were model-checked in Murphi before the register path was reworked
+(``make model``, record Register protocol model check, engine in the control
+domain, in ``runs/``). The message model has a host with one restart, a network
+that loses, duplicates and reorders datagrams, and the unit with a control
+reset, an eth_rx reset, a mute event and a post-mortem buffer that records
+until a mute freezes it. The engine model runs the engine, the eth_rx writer of
+the receive buffer and the eth_tx transmitter cycle by cycle, with spoilt and
+zero-checksum frames and a reset of each domain. Both pass. Each rule below was
+taken out in a variant of its model, which then failed, and each counterexample
+is a case in ``tests/cases/protocol``.
+
+.. list-table:: Decisions and the counterexamples behind them
+   :header-rows: 1
+
+   * - Decision
+     - Without it
+     - Case
+   * - A control reset ends the session.
+     - Keeping ``S`` and ``L`` while the half-executed datagram is dropped let
+       the host's repeat execute its write a second time.
+     - ``control-reset-ends-session``
+   * - An eth_rx reset loses only the frame being written, and the engine
+       finishes the datagram in hand.
+     - Restarting the writer's pointer at the reader's pointer, as the writer
+       sees it through its synchronizer, handed the slot in the engine's hand
+       back to the writer, which overwrote it. Starting the datagram again
+       executed its write twice.
+     - ``eth-rx-reset-keeps-committed``,
+       ``engine-finishes-across-eth-rx-reset``
+   * - A swap names the bank that it selects.
+     - A host that sent its swap again after ``NO_SESSION`` switched back to
+       the bank it had left.
+     - ``swap-names-bank``
+   * - A long block read executes only on frozen data, and a repeat reads
+       again.
+     - On a recording buffer the host joined the first frame of one read to
+       the second frame of the repeat.
+     - ``block-read-frozen``
+   * - Operations execute only after the checksum pass, and a zero UDP
+       checksum gets ``MALFORMED``.
+     - Executing while the check pass read, or trusting a datagram without a
+       checksum, executed an operation word spoilt in the byte path.
+     - ``check-before-execute``, ``zero-checksum-refused``
+   * - The header-only slot is written only when the toggles agree.
+     - A second header-only reply overwrote the first while it was sent.
+     - ``header-reply-waits``
+   * - Toggles and their synchronizers keep their value through a domain
+       reset, and the engine waits for them after a control reset.
+     - Clearing them on an eth_tx reset made the transmitter serve a request
+       that had already been served, after its slot had been reused. Clearing
+       them on a control reset, or starting without the wait, let the engine
+       build into the buffer that was being sent.
+     - ``eth-tx-reset-resends``, ``control-reset-handshake``,
+       ``control-reset-waits``
+
+A delayed copy of the host's own earlier open still ends its session, as in the
+first version of the rules, and the host sends its request again in the new
+session (case ``duplicate-open``). Ignoring foreign opens instead locks out a
+restarted host (case ``open-after-restart``).
+
+The models keep one request in flight. They leave out several requests in
+flight, tables and coefficients (so the refused second write of a table word
+after a control reset is argued, not checked), the pending state of a swap, a
+long block read beside other operations, sequence wrap, the power cycle, ARP and
+ICMP. The message model is run in two cuts to stay under five minutes, one with
+the restart and without swaps and long block reads, one without the restart and
+with both. The engine model is run with every reset on good frames, with
+spoilt and zero-checksum frames across an eth_rx reset alone, and without the
+control reset for its liveness. It has no open, and a good datagram with
+sequence 1 stands for one while no session is open.
 
 Budgets
 -------

@@ -34,7 +34,7 @@ convert messages 7-$datagrams swap-names-bank \
 convert messages 8-$datagrams block-read-frozen \
   "A long block read is refused while the post-mortem buffer records, and a repeat reads the frozen data again"
 
-convert pipeline 1-$resets header-reply-waits \
+convert pipeline 1-$receive header-reply-waits \
   "A header-only reply decided while the transmitter is busy reaches the host whole"
 convert pipeline 2-$receive eth-rx-reset-keeps-committed \
   "An eth_rx reset loses only the frame being written, and the datagram in hand and those waiting are answered"

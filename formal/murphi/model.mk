@@ -33,7 +33,7 @@ model:
 	$(MURPHI) messages.m 6 "once:" $(MESSAGES_DATAGRAMS)
 	$(MURPHI) messages.m 7 "swap:" $(MESSAGES_DATAGRAMS)
 	$(MURPHI) messages.m 8 "block:" $(MESSAGES_DATAGRAMS)
-	$(MURPHI) pipeline.m 1 "transmitter:" $(PIPELINE_RESETS)
+	$(MURPHI) pipeline.m 1 "transmitter:" $(PIPELINE_RECEIVE)
 	$(MURPHI) pipeline.m 2 "ownership:|check:" $(PIPELINE_RECEIVE)
 	$(MURPHI) pipeline.m 3 "check:" $(PIPELINE_RECEIVE)
 	$(MURPHI) pipeline.m 4 "check:" $(PIPELINE_RECEIVE)
