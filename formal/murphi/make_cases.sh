@@ -16,6 +16,7 @@ sessions=BLOCK_READS0-SWAPS0
 datagrams=INCARNATIONS1
 resets=KINDS1
 receive=TX_RESETS0-CONTROL_RESETS0
+liveness=KINDS1-CONTROL_RESETS0
 
 convert messages 1-$datagrams stale-duplicate \
   "A delayed duplicate below L gets STALE and executes nothing"
@@ -42,7 +43,7 @@ convert pipeline 3-$receive check-before-execute \
   "A datagram spoilt in the byte path is dropped by the read-back check and nothing executes"
 convert pipeline 4-$receive zero-checksum-refused \
   "A datagram with a zero UDP checksum gets MALFORMED and nothing executes"
-convert pipeline 5-$resets engine-finishes \
+convert pipeline 5-$liveness engine-finishes \
   "The engine finishes every datagram whatever the transmitter is doing"
 convert pipeline 6-$resets eth-tx-reset-resends \
   "A reply cut short by an eth_tx reset is sent again whole and the next reply is not held up"

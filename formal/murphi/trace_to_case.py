@@ -201,6 +201,12 @@ def pipeline_case(steps):
             cycle += 1
         previous = state
 
+    # the testbench sends every frame whole, so one still being written when the trace stops is committed
+    for frame in frames:
+        if not frame["committed"] and "lost" not in frame:
+            frame["committed"] = True
+            committed.append(frame)
+
     # the engine handles committed frames in order, a control reset ends the session
     unit = Unit()
     lines = [datagram_text(0, 0, True, 1, "none") + " expect=" + unit.datagram(0, 0, True, 1, "none")[0]]
