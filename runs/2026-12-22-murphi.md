@@ -79,32 +79,32 @@ runs in three cuts.
 
 | Run | Cut | Result | States | Rules fired | Time |
 |---|---|---|---|---|---|
-| messages 0 | sessions: `BLOCK_READS=0 SWAPS=0` | pass | 28,501,369 | 260,686,013 | 154 s |
-| messages 0 | datagrams: `INCARNATIONS=1` | pass | 2,085,198 | 19,489,710 | 13 s |
-| pipeline 0 | resets: `KINDS=1` | pass | 151,632 | 4,007,472 | 21 s |
-| pipeline 0 | receive: `TX_RESETS=0 CONTROL_RESETS=0` | pass | 475,072 | 19,953,024 | 90 s |
+| messages 0 | sessions: `BLOCK_READS=0 SWAPS=0` | pass | 28,501,369 | 260,686,013 | 150 s |
+| messages 0 | datagrams: `INCARNATIONS=1` | pass | 2,085,198 | 19,489,710 | 14 s |
+| pipeline 0 | resets: `KINDS=1` | pass | 151,632 | 4,007,472 | 22 s |
+| pipeline 0 | receive: `TX_RESETS=0 CONTROL_RESETS=0` | pass | 475,072 | 19,953,024 | 88 s |
 | pipeline 0 | liveness: `KINDS=1 CONTROL_RESETS=0` | pass | 44,148 | 1,010,064 | 5 s |
 
 | Variant | Broken rule | Cut | Fails on | States |
 |---|---|---|---|---|
-| messages 1 | a request with `q < L` executes | datagrams | order | 22,326 |
-| messages 2 | the arm ignores the count | datagrams | arm | 2,645 |
-| messages 3 | a control reset keeps `S`, `L` and the cache | datagrams | once | 2,503 |
+| messages 1 | a request with `q < L` executes | datagrams | order | 3,393 |
+| messages 2 | the arm ignores the count | datagrams | arm | 3,229 |
+| messages 3 | a control reset keeps `S`, `L` and the cache | datagrams | once | 654 |
 | messages 4 | an open with another nonce is ignored | sessions | liveness | 6,355,256 |
-| messages 5 | rules as written, stops at a duplicate open | sessions | witness | 2,693 |
-| messages 6 | an eth_rx reset starts the datagram in hand again | datagrams | once | 352 |
-| messages 7 | a swap toggles the bank | datagrams | swap | 203,850 |
-| messages 8 | a long block read of recording data executes | datagrams | block | 3,020 |
-| pipeline 1 | the header-only slot is written without waiting | receive | transmitter | 60,057 |
-| pipeline 2 | an eth_rx reset restarts the writer at the reader's pointer | receive | ownership | 522 |
-| pipeline 3 | the operation executes during the checksum pass | receive | check | 2,620 |
-| pipeline 4 | a zero UDP checksum is trusted | receive | check | 10,568 |
+| messages 5 | rules as written, stops at a duplicate open | sessions | witness | 1,608 |
+| messages 6 | an eth_rx reset starts the datagram in hand again | datagrams | once | 533 |
+| messages 7 | a swap toggles the bank | datagrams | swap | 547,275 |
+| messages 8 | a long block read of recording data executes | datagrams | block | 11,353 |
+| pipeline 1 | the header-only slot is written without waiting | receive | transmitter | 55,244 |
+| pipeline 2 | an eth_rx reset restarts the writer at the reader's pointer | receive | ownership | 322 |
+| pipeline 3 | the operation executes during the checksum pass | receive | check | 2,697 |
+| pipeline 4 | a zero UDP checksum is trusted | receive | check | 11,882 |
 | pipeline 5 | COMMIT waits for a busy transmitter | liveness | liveness | 508 |
-| pipeline 6 | an eth_tx reset clears the done toggle and the request synchronizer | resets | transmitter | 19,578 |
-| pipeline 7 | a control reset clears the request toggle and the done synchronizer | resets | transmitter | 51,378 |
-| pipeline 8 | no wait for the transmitter after a control reset | resets | transmitter | 21,941 |
+| pipeline 6 | an eth_tx reset clears the done toggle and the request synchronizer | resets | transmitter | 9,675 |
+| pipeline 7 | a control reset clears the request toggle and the done synchronizer | resets | transmitter | 57,269 |
+| pipeline 8 | no wait for the transmitter after a control reset | resets | transmitter | 49,060 |
 
-Every variant fails in under two seconds except messages 4 (45 s). The figures
+Every variant fails within 3 s except messages 4 (47 s). The whole `make model` took 7 minutes. The figures
 of a failing variant are those at its first error and change from run to run,
 because the search runs on several threads.
 
