@@ -34,10 +34,15 @@
     endcase
   endfunction
 
+  // register operation strobe of the engine, voted over its copies
+  function automatic logic access_strobe_voted();
+    return ((dut.access_strobe_copies[0] & dut.access_strobe_copies[1]) | (dut.access_strobe_copies[0] & dut.access_strobe_copies[2]) | (dut.access_strobe_copies[1] & dut.access_strobe_copies[2]));
+  endfunction
+
   // a register operation arriving at the port of the domain
   function automatic bit hook_port_strobe(input string domain);
     if (domain == "bunch") return dut.table_request_strobe;
-    return dut.access_strobe;
+    return access_strobe_voted();
   endfunction
 
   // carrier index of sample 0 beside its label
@@ -106,7 +111,7 @@
 
   task automatic hook_wait_port_strobe(input string domain);
     if (domain == "bunch") wait (dut.table_request_strobe === 1'b1);
-    else wait (dut.access_strobe === 1'b1);
+    else wait (access_strobe_voted() === 1'b1);
   endtask
 
   task automatic hook_wait_reset(input string domain, input bit level);
@@ -152,8 +157,9 @@
   // A coefficient write reaching the storage of its word at the coming
   // control edge. Sampled between edges.
   function automatic bit hook_coefficient_write_arrival();
-    return dut.access_strobe && dut.access_request.kind == lfb_eth_pkg::ACCESS_WRITE
-        && dut.access_request.address >= 24'h100 && dut.access_request.address < 24'h300;
+    return access_strobe_voted() && dut.access_request_copies[0].kind == lfb_eth_pkg::ACCESS_WRITE
+        && dut.access_request_copies[0].address >= 24'h100
+        && dut.access_request_copies[0].address < 24'h300;
   endfunction
 
   // Stored coefficient word of one copy, in the unit that reads it. Each
