@@ -401,6 +401,23 @@ relation between the bunch-domain fiducial and the marker at the FIFO output is
 measured once at acquisition and checked every turn, and a change of it (a
 change of the ADC FIFO's latency) mutes.
 
+A marker comes only once per turn, so the FIFO's level is watched in every
+cycle as well. Each copy of the FIFO's read side samples its own copy of the
+Gray write pointer through two flop chains, one on the rising and one on the
+falling edge of the bunch clock, and adds the two levels (write pointer minus
+read pointer). While the FIFO is read in every cycle this sum stays constant.
+A clock phase that drifts across one of the two sampling points moves it by
+one, but a lost or extra ADC clock edge moves it by two within two cycles,
+because both samples see it. A copy therefore flags a latency step when its
+sum differs by two or more from its own sum two cycles earlier, and only after
+the read has been enabled for three cycles in a row. The voted flag is treated
+like a marker with the wrong delay: in ``CONFIRM`` and ``TRACK`` the
+acquisition restarts from ``CLEAR``, and in ``TRACK`` the FIFO latency cause is
+raised. A phase step of the ADC clock of half a cycle (5 ns) or more raises the
+flag as well, while drift never does. A slip that arrives while one of the two
+samples is resolving in its setup window can move the sum by one only. It is
+then left to the marker check.
+
 Ready is reported once the fiducial is acquired and 16 further turns have
 filled the history. The host must then arm the unit.
 
@@ -486,7 +503,9 @@ never gives one. The switched reference also clocks a small monitor counter,
 because nextpnr puts a DCSC output on the global network only when it has clock
 loads. On RF loss the control domain mutes the DAC first and then selects the LO
 PLL's 100 MHz, so the bunch domain and the DAC keep a clock while muted. A runt
-pulse at the switch does no harm because the DAC is already muted.
+pulse at the switch does no harm because the DAC is already muted. The select
+and the bunch hold are cleared only by the power-on reset, so a control reset
+never moves the reference by itself (see Resets).
 
 RF-loss detection time
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -547,7 +566,9 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
    * - adc
      - bunch
      - ADC samples and the three fiducial marker bits
-     - Gray pointer FIFO in LUT RAM, pointers in three copies
+     - Gray pointer FIFO in LUT RAM, pointers in three copies. Each copy of
+       the write pointer is synchronized on both edges of the bunch clock for
+       the level check
    * - adc
      - bunch
      - ADC FIFO overflow flag
@@ -645,6 +666,23 @@ and eth_rx the presence of the PHY clock. The rules are:
 * An eth_tx reset ends the register session.
 * Every flop that drives an EBR address, enable or write input is reset
   synchronously.
+* Both ports of every bunch-domain block RAM are shut while the bunch reset is
+  high. Port A's enable comes from one flop per copy on the falling edge of the
+  bunch clock, which samples the reset half a cycle before each rising edge.
+  Port A is therefore disabled at every rising edge that follows a falling edge
+  with the reset high, which is at most one rising edge after the assertion,
+  and enabled again at the first rising edge after the release, so the
+  datapath's first read after a reset returns its word. Port B's enable flops
+  use the rising edge, so port B is disabled from the second rising edge after
+  the assertion up to and including the first one after the release. A read
+  that a shut port skips is not checked and gives no single or double error.
+* A control reset leaves the reference select and the bunch hold as they
+  were. The reference switch restarts, waits ``START_CYCLES`` (16) control
+  cycles for the RF monitor to settle, and then goes on as after power-on: on
+  the RF it either runs or, with the RF absent, switches to the LO through the
+  planned mute and quiet cycles, and on the LO it stays there until the RF has
+  been steady for 1 ms. The RF-loss count ignores the monitor during these 16
+  cycles, so a loss that spans a control reset is counted once.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -653,12 +691,13 @@ and eth_rx the presence of the PHY clock. The rules are:
      - Cleared
      - Seen from outside
    * - control
-     - the register operation in hand, the RF monitor, the reference switch,
-       the status synchronizers
+     - the register operation in hand, the RF monitor, the reference switch's
+       sequence and lock age, the status synchronizers
      - The reference switch restarts, which raises the RF-loss and PLL-unlock
-       causes, so the DAC mutes. The PLL-unlock cause stays up for 1,024
-       control cycles (20 us), and the host can re-arm after that. Operations
-       in flight get ``NOT_READY``.
+       causes, so the DAC mutes. The select stays where it was and changes
+       later only through the planned sequence. The PLL-unlock cause stays up
+       for 1,024 control cycles (20 us), and the host can re-arm after that.
+       Operations in flight get ``NOT_READY``.
    * - bunch
      - labels, acquisition, datapath pipelines, table port control, the bunch
        sides of every crossing, both ADC FIFO pointers
@@ -795,8 +834,14 @@ A single error is corrected in the data that leaves the RAM and, for the
 tables, written back through port B. Port B's arbiter takes a host write first,
 then a write-back, then the sweep. A write-back to an address that the host has
 written since the faulty read is dropped. A write-back to the active bank is
-issued in the cycle after the datapath has read that address. A double error on
-any read of any RAM raises the mute. A history word is rewritten every 16 turns
+issued in the cycle after the datapath has read that address. A word read
+from the inactive bank (by the sweep or a host read) is written back in the
+next free cycle, and its write-back is dropped if its bank has become active
+since the read, up to and including the cycle in which port B would write it.
+The word is then in the active bank, which the datapath reads every turn, so
+the error is found again within a turn and written back by the active-bank
+rule, and the sweep reaches the word again once its bank is inactive. A double
+error on any read of any RAM raises the mute. A history word is rewritten every 16 turns
 and corrected on every read.
 
 Coefficient banks
@@ -998,10 +1043,12 @@ gearing is built. Times are in bunch cycles of 10 ns unless marked.
      - misplaced: 16 + ``G`` after the fiducial at the pins. Missing: 21 +
        ``G`` after the fiducial was due
    * - ADC FIFO latency changed
-     - checked at every marker, acquisition state (2), mute latch (2)
-     - 4 + ``G`` after the first marker at the changed delay. That marker can
-       come up to 1,000 cycles after the change, so 1,004 + ``G`` (10.04 us
-       plus ``G``) from the change itself
+     - write pointer level on both clock edges, its two-flop chains and the
+       register after the falling-edge chain (3), sum compared with its value
+       two cycles earlier (1), acquisition input and state (2), mute latch (2)
+     - 8 + ``G`` after the lost or extra ADC clock edge. A slip that the level
+       check misses (see Fiducial) is caught at the next marker, 4 + ``G``
+       after it
    * - ADC FIFO overflow or underflow
      - underflow flag registered on the read side (1), mute latch (2).
        Overflow is registered on the adc side (1) and crosses with a per-copy
@@ -1032,10 +1079,11 @@ the last one read). On RF loss the mute must reach the
 pins before the DCSC switches at 420 ns, which holds while ``G`` stays below 11
 cycles.
 
-The latency check is a backstop. A latency change normally comes from a pointer
-reset, which shows at once as an underflow (cause 4). A change without a reset
-is seen only at the next marker, so measured from the change itself this cause
-can take up to ``4 + G`` cycles longer than one turn.
+A latency change normally comes from a pointer reset, which shows at once as an
+underflow (cause 4). A change without a reset (a lost or extra ADC clock edge)
+is seen by the level check within 8 + ``G`` cycles. The marker check stays as
+a backstop, and only a slip that meets a sample in its setup window waits for
+it, up to 1,004 + ``G`` cycles from the slip.
 
 Register protocol
 -----------------
