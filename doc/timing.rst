@@ -117,6 +117,9 @@ with it the time from the ADC pins to the DAC pins, after every restart.
    * - ``fifo_flow_copies``
      - in
      - overflow, underflow or write side in reset, as a level
+   * - ``fifo_step_copies``
+     - in
+     - latency step found by the FIFO level check, one cycle per step
 
 The front end must reach a marker delay of at most 12 right after a clear, and
 its FIFO must hold the entries that the hold cycles add (12 minus its smallest
