@@ -21,7 +21,9 @@ module async_fifo_tmr #(
     input  logic [2:0]              read_enable_copies,
     output logic [WIDTH-1:0]        read_data,
     output logic [2:0]              underflow_copies,
-    output logic                    read_ready
+    output logic                    read_ready,
+    output logic [2:0][ADDRESS_BITS:0] read_level_copies,
+    output logic [2:0][ADDRESS_BITS:0] read_level_fall_copies
 );
 
     localparam int POINTER_BITS = ADDRESS_BITS + 1;
@@ -55,7 +57,7 @@ module async_fifo_tmr #(
         .clk(write_clk), .reset(write_side_reset), .enable_copies(write_enable_copies),
         .far_gray_copies(read_gray_copies), .pointer_copies(write_pointer_copies),
         .gray_copies(write_gray_copies), .advance_copies(write_advance_copies),
-        .refused_copies(overflow_copies)
+        .refused_copies(overflow_copies), .level_copies(), .level_fall_copies()
     );
 
     logic [2:0] read_refused_copies;
@@ -64,7 +66,8 @@ module async_fifo_tmr #(
         .clk(read_clk), .reset(read_side_reset), .enable_copies(read_enable_copies),
         .far_gray_copies(write_gray_copies), .pointer_copies(read_pointer_copies),
         .gray_copies(read_gray_copies), .advance_copies(read_advance_copies),
-        .refused_copies(read_refused_copies)
+        .refused_copies(read_refused_copies), .level_copies(read_level_copies),
+        .level_fall_copies(read_level_fall_copies)
     );
 
     // A read asked for while the read side is held counts as an underflow, so
@@ -118,23 +121,25 @@ module async_fifo_pointer #(
     output logic [2:0][POINTER_BITS-1:0]  pointer_copies,
     output logic [2:0][POINTER_BITS-1:0]  gray_copies,
     output logic [2:0]                    advance_copies,
-    output logic [2:0]                    refused_copies
+    output logic [2:0]                    refused_copies,
+    output logic [2:0][POINTER_BITS-1:0]  level_copies,
+    output logic [2:0][POINTER_BITS-1:0]  level_fall_copies
 );
 
     async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_a (
         .clk, .reset, .enable(enable_copies[0]), .far_gray(far_gray_copies[0]), .pointer_copies,
         .pointer(pointer_copies[0]), .gray(gray_copies[0]), .advance(advance_copies[0]),
-        .refused(refused_copies[0])
+        .refused(refused_copies[0]), .level(level_copies[0]), .level_fall(level_fall_copies[0])
     );
     async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_b (
         .clk, .reset, .enable(enable_copies[1]), .far_gray(far_gray_copies[1]), .pointer_copies,
         .pointer(pointer_copies[1]), .gray(gray_copies[1]), .advance(advance_copies[1]),
-        .refused(refused_copies[1])
+        .refused(refused_copies[1]), .level(level_copies[1]), .level_fall(level_fall_copies[1])
     );
     async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_c (
         .clk, .reset, .enable(enable_copies[2]), .far_gray(far_gray_copies[2]), .pointer_copies,
         .pointer(pointer_copies[2]), .gray(gray_copies[2]), .advance(advance_copies[2]),
-        .refused(refused_copies[2])
+        .refused(refused_copies[2]), .level(level_copies[2]), .level_fall(level_fall_copies[2])
     );
 
 endmodule
@@ -152,7 +157,9 @@ module async_fifo_pointer_copy #(
     output logic [POINTER_BITS-1:0]       pointer,
     output logic [POINTER_BITS-1:0]       gray,
     output logic                          advance,
-    output logic                          refused
+    output logic                          refused,
+    output logic [POINTER_BITS-1:0]       level,
+    output logic [POINTER_BITS-1:0]       level_fall
 );
 
     // Far pointer, two-flop synchronizer
@@ -164,10 +171,38 @@ module async_fifo_pointer_copy #(
         else       far_chain <= {far_chain[0], far_gray};
     end
 
-    always_comb begin
-        far_pointer[POINTER_BITS-1] = far_chain[1][POINTER_BITS-1];
+    function automatic logic [POINTER_BITS-1:0] gray_to_binary(input logic [POINTER_BITS-1:0] gray);
+        logic [POINTER_BITS-1:0] binary;
+        binary[POINTER_BITS-1] = gray[POINTER_BITS-1];
         for (int i = POINTER_BITS - 2; i >= 0; i--)
-            far_pointer[i] = far_pointer[i + 1] ^ far_chain[1][i];
+            binary[i] = binary[i + 1] ^ gray[i];
+        return binary;
+    endfunction
+
+    assign far_pointer = gray_to_binary(far_chain[1]);
+
+    // Far pointer on the falling edge as well, for the level check of the
+    // read side. Its two samples cross the rising-edge register half a cycle
+    // apart, so a phase drift moves only one of the two levels at a time.
+    if (WRITE_SIDE) begin : write_level
+        assign level      = pointer - far_pointer;
+        assign level_fall = '0;
+    end else begin : read_level
+        logic [1:0][POINTER_BITS-1:0] fall_chain;
+        logic [POINTER_BITS-1:0]      fall_sample;
+
+        always_ff @(negedge clk or posedge reset) begin
+            if (reset) fall_chain <= '0;
+            else       fall_chain <= {fall_chain[0], far_gray};
+        end
+
+        always_ff @(posedge clk or posedge reset) begin
+            if (reset) fall_sample <= '0;
+            else       fall_sample <= fall_chain[1];
+        end
+
+        assign level      = far_pointer - pointer;
+        assign level_fall = gray_to_binary(fall_sample) - pointer;
     end
 
     // Full or empty as this copy sees it

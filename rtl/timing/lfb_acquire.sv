@@ -8,6 +8,7 @@ module lfb_acquire (
     input  logic                                 fiducial,
     input  logic [2:0]                           marker_copies,
     input  logic [2:0]                           fifo_flow_copies,
+    input  logic [2:0]                           fifo_step_copies,
     input  logic [2:0]                           off_rf_copies,
     input  logic [2:0]                           bank_select_copies,
     input  logic [2:0][lfb_pkg::BUCKET_BITS-1:0] fiducial_bucket_copies,
@@ -27,17 +28,17 @@ module lfb_acquire (
 
     lfb_acquire_copy copy_a (
         .clk_bunch, .bunch_reset, .fiducial_copies(fiducial_synced_copies), .marker_copies,
-        .fifo_flow_copies, .off_rf_copies, .bank_select_copies, .fiducial_bucket_copies, .dac_bank,
+        .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies, .fiducial_bucket_copies, .dac_bank,
         .state_copies, .state(state_copies[0])
     );
     lfb_acquire_copy copy_b (
         .clk_bunch, .bunch_reset, .fiducial_copies(fiducial_synced_copies), .marker_copies,
-        .fifo_flow_copies, .off_rf_copies, .bank_select_copies, .fiducial_bucket_copies, .dac_bank,
+        .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies, .fiducial_bucket_copies, .dac_bank,
         .state_copies, .state(state_copies[1])
     );
     lfb_acquire_copy copy_c (
         .clk_bunch, .bunch_reset, .fiducial_copies(fiducial_synced_copies), .marker_copies,
-        .fifo_flow_copies, .off_rf_copies, .bank_select_copies, .fiducial_bucket_copies, .dac_bank,
+        .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies, .fiducial_bucket_copies, .dac_bank,
         .state_copies, .state(state_copies[2])
     );
 
@@ -50,6 +51,7 @@ module lfb_acquire_copy (
     input  logic [2:0]                           fiducial_copies,
     input  logic [2:0]                           marker_copies,
     input  logic [2:0]                           fifo_flow_copies,
+    input  logic [2:0]                           fifo_step_copies,
     input  logic [2:0]                           off_rf_copies,
     input  logic [2:0]                           bank_select_copies,
     input  logic [2:0][lfb_pkg::BUCKET_BITS-1:0] fiducial_bucket_copies,
@@ -208,6 +210,13 @@ module lfb_acquire_copy (
                 n.phase = IN_CLEAR;
                 n.ready = 1'b0;
             end
+
+            // a step in the FIFO level counts as a marker with the wrong delay
+            if (i.fifo_step) begin
+                n.phase         = IN_CLEAR;
+                n.ready         = 1'b0;
+                n.latency_fault = s.phase[ACQUIRE_TRACK];
+            end
         end else begin
             n = RESET_STATE;
         end
@@ -227,6 +236,7 @@ module lfb_acquire_copy (
     logic [2:0]            fiducial_seen;
     logic [2:0]            marker_seen;
     logic [2:0]            flow_seen;
+    logic [2:0]            step_seen;
     logic [2:0]            off_rf_seen;
     logic [2:0]            bank_seen;
     logic [2:0][BUCKET_BITS-1:0] bucket_seen;
@@ -238,6 +248,7 @@ module lfb_acquire_copy (
             fiducial_seen <= '0;
             marker_seen   <= '0;
             flow_seen     <= '0;
+            step_seen     <= '0;
             off_rf_seen <= '1;
             bank_seen     <= '0;
             bucket_seen   <= '0;
@@ -247,6 +258,7 @@ module lfb_acquire_copy (
             fiducial_seen <= fiducial_copies;
             marker_seen   <= marker_copies;
             flow_seen     <= fifo_flow_copies;
+            step_seen     <= fifo_step_copies;
             off_rf_seen <= off_rf_copies;
             bank_seen     <= bank_select_copies;
             bucket_seen   <= fiducial_bucket_copies;
@@ -255,16 +267,16 @@ module lfb_acquire_copy (
         end
     end
 
-    logic [4:0]             flags;
+    logic [5:0]             flags;
     logic [BUCKET_BITS-1:0] fiducial_bucket;
     acquire_inputs_t inputs;
     acquire_inputs_t inputs_last;
     acquire_state_t  state_voted;
 
-    vote3 #(.WIDTH(5)) vote_flags (
-        .a({fiducial_seen[0], marker_seen[0], flow_seen[0], off_rf_seen[0], bank_seen[0]}),
-        .b({fiducial_seen[1], marker_seen[1], flow_seen[1], off_rf_seen[1], bank_seen[1]}),
-        .c({fiducial_seen[2], marker_seen[2], flow_seen[2], off_rf_seen[2], bank_seen[2]}),
+    vote3 #(.WIDTH(6)) vote_flags (
+        .a({step_seen[0], fiducial_seen[0], marker_seen[0], flow_seen[0], off_rf_seen[0], bank_seen[0]}),
+        .b({step_seen[1], fiducial_seen[1], marker_seen[1], flow_seen[1], off_rf_seen[1], bank_seen[1]}),
+        .c({step_seen[2], fiducial_seen[2], marker_seen[2], flow_seen[2], off_rf_seen[2], bank_seen[2]}),
         .y(flags)
     );
     vote3 #(.WIDTH(BUCKET_BITS)) vote_config (
@@ -276,6 +288,7 @@ module lfb_acquire_copy (
     );
 
     always_comb begin
+        inputs.fifo_step   = flags[5];
         inputs.fiducial    = flags[4];
         inputs.marker      = flags[3];
         inputs.fifo_flow   = flags[2];
@@ -428,6 +441,7 @@ module lfb_acquire_copy (
                 ? voted.count[0]
             : (voted.phase[ACQUIRE_CONFIRM] || voted.phase[ACQUIRE_TRACK])
                 && !(voted.phase[ACQUIRE_TRACK] && inputs_last.fifo_flow)
+                && !inputs_last.fifo_step
                 && !first_hints.at_fiducial
                 && (inputs_last.marker ? !(first_hints.since_early || first_hints.since_late)
                                        : voted.marker_due && first_hints.grace_over));

@@ -2,6 +2,7 @@
 module lfb_reference_switch (
     input  logic       clk_control,
     input  logic       control_reset,
+    input  logic       control_power_on_reset,
     input  logic [2:0] rf_lost_copies,
     input  logic       rf_pll_lock,
     output logic [2:0] on_lo_copies,
@@ -9,6 +10,7 @@ module lfb_reference_switch (
     output logic [2:0] off_rf_copies,
     output logic [2:0] pll_fault_copies,
     output logic [2:0] pll_locked_copies,
+    output logic [2:0] settled_copies,
     output logic       reference_on_lo,
     output logic       bunch_hold
 );
@@ -19,19 +21,22 @@ module lfb_reference_switch (
     logic          [2:0] hold_bunch_copies;
 
     lfb_reference_switch_copy copy_a (
-        .clk_control, .control_reset, .rf_lost(rf_lost_copies[0]), .rf_pll_lock, .state_copies,
-        .state(state_copies[0]), .rf_fault(rf_fault_copies[0]), .off_rf(off_rf_copies[0]), .pll_fault(pll_fault_copies[0]),
-        .pll_locked(pll_locked_copies[0])
+        .clk_control, .control_reset, .control_power_on_reset, .rf_lost(rf_lost_copies[0]),
+        .rf_pll_lock, .state_copies, .state(state_copies[0]), .rf_fault(rf_fault_copies[0]),
+        .off_rf(off_rf_copies[0]), .pll_fault(pll_fault_copies[0]),
+        .pll_locked(pll_locked_copies[0]), .settled(settled_copies[0])
     );
     lfb_reference_switch_copy copy_b (
-        .clk_control, .control_reset, .rf_lost(rf_lost_copies[1]), .rf_pll_lock, .state_copies,
-        .state(state_copies[1]), .rf_fault(rf_fault_copies[1]), .off_rf(off_rf_copies[1]), .pll_fault(pll_fault_copies[1]),
-        .pll_locked(pll_locked_copies[1])
+        .clk_control, .control_reset, .control_power_on_reset, .rf_lost(rf_lost_copies[1]),
+        .rf_pll_lock, .state_copies, .state(state_copies[1]), .rf_fault(rf_fault_copies[1]),
+        .off_rf(off_rf_copies[1]), .pll_fault(pll_fault_copies[1]),
+        .pll_locked(pll_locked_copies[1]), .settled(settled_copies[1])
     );
     lfb_reference_switch_copy copy_c (
-        .clk_control, .control_reset, .rf_lost(rf_lost_copies[2]), .rf_pll_lock, .state_copies,
-        .state(state_copies[2]), .rf_fault(rf_fault_copies[2]), .off_rf(off_rf_copies[2]), .pll_fault(pll_fault_copies[2]),
-        .pll_locked(pll_locked_copies[2])
+        .clk_control, .control_reset, .control_power_on_reset, .rf_lost(rf_lost_copies[2]),
+        .rf_pll_lock, .state_copies, .state(state_copies[2]), .rf_fault(rf_fault_copies[2]),
+        .off_rf(off_rf_copies[2]), .pll_fault(pll_fault_copies[2]),
+        .pll_locked(pll_locked_copies[2]), .settled(settled_copies[2])
     );
 
     for (genvar i = 0; i < 3; i++) begin : copy_outputs
@@ -53,6 +58,7 @@ endmodule
 module lfb_reference_switch_copy (
     input  logic                                 clk_control,
     input  logic                                 control_reset,
+    input  logic                                 control_power_on_reset,
     input  logic                                 rf_lost,
     input  logic                                 rf_pll_lock,
     input  lfb_timing_pkg::switch_state_t [2:0]  state_copies,
@@ -60,7 +66,8 @@ module lfb_reference_switch_copy (
     output logic                                 rf_fault,
     output logic                                 off_rf,
     output logic                                 pll_fault,
-    output logic                                 pll_locked
+    output logic                                 pll_locked,
+    output logic                                 settled
 );
 
     import lfb_timing_pkg::*;
@@ -76,14 +83,20 @@ module lfb_reference_switch_copy (
             n.lock_age = s.lock_age + 1'b1;
 
         case (s.phase)
+            // The select and the hold survive a control reset, so the
+            // sequence resumes from them once the monitor has settled.
             SWITCH_START: begin
                 n.timer = s.timer + 1'b1;
-                if (lost) begin
-                    n.phase = SWITCH_MUTE;
+                if (s.timer == 16'(START_CYCLES - 1)) begin
                     n.timer = '0;
-                end else if (s.timer == 16'(START_CYCLES - 1)) begin
-                    n.phase = SWITCH_RUN;
-                    n.timer = '0;
+                    if (s.on_lo)
+                        n.phase = SWITCH_ON_LO;
+                    else if (lost)
+                        n.phase = SWITCH_MUTE;
+                    else if (s.hold_bunch)
+                        n.phase = SWITCH_RELOCK;
+                    else
+                        n.phase = SWITCH_RUN;
                 end
             end
             SWITCH_RUN: begin
@@ -153,21 +166,45 @@ module lfb_reference_switch_copy (
 
     // voted loop
     switch_state_t voted;
+    switch_state_t next;
+    switch_state_t progress;
+    logic          on_lo;
+    logic          hold_bunch;
 
     vote3 #(.WIDTH($bits(switch_state_t))) vote (
         .a(state_copies[0]), .b(state_copies[1]), .c(state_copies[2]), .y(voted)
     );
 
+    assign next = advance(voted, rf_lost, pll_locked);
+
     always_ff @(posedge clk_control or posedge control_reset) begin
-        if (control_reset) state <= RESET_STATE;
-        else               state <= advance(voted, rf_lost, pll_locked);
+        if (control_reset) progress <= RESET_STATE;
+        else               progress <= next;
+    end
+
+    // select and hold, cleared by the power-on reset only
+    always_ff @(posedge clk_control or posedge control_power_on_reset) begin
+        if (control_power_on_reset) begin
+            on_lo      <= 1'b0;
+            hold_bunch <= 1'b0;
+        end else if (!control_reset) begin
+            on_lo      <= next.on_lo;
+            hold_bunch <= next.hold_bunch;
+        end
+    end
+
+    always_comb begin
+        state            = progress;
+        state.on_lo      = on_lo;
+        state.hold_bunch = hold_bunch;
     end
 
     // The unlock cause is stretched past the end of the bunch reset, because
     // the top holds the bunch domain in reset while the PLL is unlocked and
     // the cause would otherwise never be latched there.
     assign rf_fault  = (state.phase != SWITCH_RUN);
-    assign off_rf    = (state.phase != SWITCH_RUN) && (state.phase != SWITCH_START);
+    assign off_rf    = (state.phase != SWITCH_RUN) && (state.phase != SWITCH_START || state.on_lo);
+    assign settled   = (state.phase != SWITCH_START);
     assign pll_fault = (state.lock_age < 11'(PLL_FAULT_CYCLES));
 
 endmodule

@@ -23,6 +23,7 @@ module lfb_timing (
     input  logic                                            fiducial,
     input  logic [2:0]                                      marker_copies,
     input  logic [2:0]                                      fifo_flow_copies,
+    input  logic [2:0]                                      fifo_step_copies,
     output logic [2:0]                                      fifo_read_enable_copies,
     output logic [2:0]                                      fifo_clear_copies,
 
@@ -70,15 +71,16 @@ module lfb_timing (
     logic [2:0] off_rf_copies;
     logic [2:0] pll_fault_copies;
     logic [2:0] pll_locked_copies;
+    logic [2:0] settled_copies;
 
     lfb_rf_monitor rf_monitor (
         .rf_ref, .clk_control, .control_reset, .rf_lost_copies
     );
 
     lfb_reference_switch reference_switch (
-        .clk_control, .control_reset, .rf_lost_copies, .rf_pll_lock, .on_lo_copies,
-        .rf_fault_copies, .off_rf_copies, .pll_fault_copies, .pll_locked_copies,
-        .reference_on_lo, .bunch_hold
+        .clk_control, .control_reset, .control_power_on_reset, .rf_lost_copies, .rf_pll_lock,
+        .on_lo_copies, .rf_fault_copies, .off_rf_copies, .pll_fault_copies, .pll_locked_copies,
+        .settled_copies, .reference_on_lo, .bunch_hold
     );
 
     // host ports and status
@@ -100,7 +102,8 @@ module lfb_timing (
         .arm_request_copies, .arm_count_copies, .host_mute_request_copies, .bank_select_copies,
         .arm_toggle_copies, .arm_value_copies, .host_toggle_copies, .bunch_reset, .ready_copies,
         .acquired_copies, .confirmed_bank_copies, .mute_copies(muted_copies),
-        .cause_copies(latched_copies), .count_gray_copies, .rf_lost_copies, .pll_locked_copies,
+        .cause_copies(latched_copies), .count_gray_copies, .rf_lost_copies, .settled_copies,
+        .pll_locked_copies,
         .on_lo_copies, .status_copies, .rf_loss_count_copies
     );
 
@@ -151,7 +154,7 @@ module lfb_timing (
 
     // fe label and acquisition
     lfb_acquire acquire (
-        .clk_bunch, .bunch_reset, .fiducial, .marker_copies, .fifo_flow_copies,
+        .clk_bunch, .bunch_reset, .fiducial, .marker_copies, .fifo_flow_copies, .fifo_step_copies,
         .off_rf_copies(off_rf_synced), .bank_select_copies(bank_select_synced),
         .fiducial_bucket_copies(fiducial_bucket_copies), .dac_bank, .state_copies(acquire_copies)
     );

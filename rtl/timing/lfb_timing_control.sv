@@ -22,6 +22,7 @@ module lfb_timing_control (
     input  logic [2:0][lfb_timing_pkg::MUTE_COUNT_BITS-1:0] count_gray_copies,
     // from the RF monitor and the reference switch
     input  logic [2:0]                                      rf_lost_copies,
+    input  logic [2:0]                                      settled_copies,
     input  logic [2:0]                                      pll_locked_copies,
     input  logic [2:0]                                      on_lo_copies,
     output lfb_timing_pkg::timing_status_t [2:0]            status_copies,
@@ -61,7 +62,8 @@ module lfb_timing_control (
         .swap_request(swap_request_copies[0]), .arm_request(arm_request_copies[0]),
         .arm_count(arm_count_copies[0]), .host_mute_request(host_mute_request_copies[0]),
         .bunch_in_reset(alarm_synced[0][1]), .confirmed_bank(level_synced[0][LEVEL_BITS-3]),
-        .rf_lost(rf_lost_copies[0]), .state_copies, .state(state_copies[0]),
+        .rf_lost(rf_lost_copies[0]), .settled(settled_copies[0]), .state_copies,
+        .state(state_copies[0]),
         .swap_pending(pending_copies[0])
     );
     lfb_timing_control_copy copy_b (
@@ -69,7 +71,8 @@ module lfb_timing_control (
         .swap_request(swap_request_copies[1]), .arm_request(arm_request_copies[1]),
         .arm_count(arm_count_copies[1]), .host_mute_request(host_mute_request_copies[1]),
         .bunch_in_reset(alarm_synced[1][1]), .confirmed_bank(level_synced[1][LEVEL_BITS-3]),
-        .rf_lost(rf_lost_copies[1]), .state_copies, .state(state_copies[1]),
+        .rf_lost(rf_lost_copies[1]), .settled(settled_copies[1]), .state_copies,
+        .state(state_copies[1]),
         .swap_pending(pending_copies[1])
     );
     lfb_timing_control_copy copy_c (
@@ -77,7 +80,8 @@ module lfb_timing_control (
         .swap_request(swap_request_copies[2]), .arm_request(arm_request_copies[2]),
         .arm_count(arm_count_copies[2]), .host_mute_request(host_mute_request_copies[2]),
         .bunch_in_reset(alarm_synced[2][1]), .confirmed_bank(level_synced[2][LEVEL_BITS-3]),
-        .rf_lost(rf_lost_copies[2]), .state_copies, .state(state_copies[2]),
+        .rf_lost(rf_lost_copies[2]), .settled(settled_copies[2]), .state_copies,
+        .state(state_copies[2]),
         .swap_pending(pending_copies[2])
     );
 
@@ -128,6 +132,7 @@ module lfb_timing_control_copy (
     input  logic                                       bunch_in_reset,
     input  logic                                       confirmed_bank,
     input  logic                                       rf_lost,
+    input  logic                                       settled,
     input  lfb_timing_pkg::port_state_t [2:0]          state_copies,
     output lfb_timing_pkg::port_state_t                state,
     output logic                                       swap_pending
@@ -180,8 +185,9 @@ module lfb_timing_control_copy (
         if (host_mute_request && accept)
             next.host_toggle = ~voted.host_toggle;
 
-        // RF losses, never cleared
-        if (!control_reset) begin
+        // RF losses, never cleared. The monitor restarts as present after a
+        // control reset, so its first cycles are not compared.
+        if (!control_reset && settled) begin
             next.rf_lost_last = rf_lost;
             if (rf_lost && !voted.rf_lost_last) next.rf_loss_count = voted.rf_loss_count + 1'b1;
         end

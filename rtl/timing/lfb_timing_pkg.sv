@@ -113,6 +113,7 @@ package lfb_timing_pkg;
     logic             fiducial;
     logic             off_rf;
     logic             fifo_flow;
+    logic             fifo_step;
     logic             dac_bank;
   } acquire_inputs_t;
 

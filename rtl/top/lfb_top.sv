@@ -156,6 +156,7 @@ module lfb_top
     logic [2:0] ram_double_error_copies;
     logic [2:0] marker_copies;
     logic [2:0] fifo_flow_copies;
+    logic [2:0] fifo_step_copies;
     logic [2:0] fifo_read_enable_copies;
     logic [2:0] fifo_clear_copies;
 
@@ -163,7 +164,8 @@ module lfb_top
         .clk_bunch, .bunch_reset, .bunch_power_on_reset,
         .clk_control, .control_reset, .control_power_on_reset,
         .rf_ref, .rf_pll_lock, .reference_on_lo, .bunch_hold,
-        .fiducial, .marker_copies, .fifo_flow_copies, .fifo_read_enable_copies, .fifo_clear_copies,
+        .fiducial, .marker_copies, .fifo_flow_copies, .fifo_step_copies,
+        .fifo_read_enable_copies, .fifo_clear_copies,
         .fe_label_a, .fe_label_b, .fe_label_c,
         .write_label_a, .write_label_b, .write_label_c,
         .read_label_a, .read_label_b, .read_label_c,
@@ -181,7 +183,7 @@ module lfb_top
     lfb_adc_capture adc_capture (
         .adc_clk, .adc_reset, .adc_data, .fiducial,
         .clk_bunch, .bunch_reset, .fifo_clear_copies, .fifo_read_enable_copies,
-        .adc_sample, .marker_copies, .fifo_flow_copies
+        .adc_sample, .marker_copies, .fifo_flow_copies, .fifo_step_copies
     );
 
     // Datapath
