@@ -59,7 +59,7 @@ module lfb_table
         .read_enable, .read_bank, .read_bucket,
         .read_sec, .read_data, .access_sec, .access_read_data, .access_ded(access_ded_copies[0]),
         .sweep_bucket(sweep_bucket_copies[0]), .sweep_advance(sweep_advance_copies[0]),
-        .port_enable(port_enable_copies[0]), .port_write(port_write_copies[0]),
+        .ram_enable(port_enable_copies[0]), .ram_write(port_write_copies[0]),
         .port_address(port_address_copies[0]), .port_data(port_data_copies[0]),
         .response_done(response_done_copies[0]), .response_status(status_copies[0])
     );
@@ -69,7 +69,7 @@ module lfb_table
         .read_enable, .read_bank, .read_bucket,
         .read_sec, .read_data, .access_sec, .access_read_data, .access_ded(access_ded_copies[1]),
         .sweep_bucket(sweep_bucket_copies[1]), .sweep_advance(sweep_advance_copies[1]),
-        .port_enable(port_enable_copies[1]), .port_write(port_write_copies[1]),
+        .ram_enable(port_enable_copies[1]), .ram_write(port_write_copies[1]),
         .port_address(port_address_copies[1]), .port_data(port_data_copies[1]),
         .response_done(response_done_copies[1]), .response_status(status_copies[1])
     );
@@ -79,7 +79,7 @@ module lfb_table
         .read_enable, .read_bank, .read_bucket,
         .read_sec, .read_data, .access_sec, .access_read_data, .access_ded(access_ded_copies[2]),
         .sweep_bucket(sweep_bucket_copies[2]), .sweep_advance(sweep_advance_copies[2]),
-        .port_enable(port_enable_copies[2]), .port_write(port_write_copies[2]),
+        .ram_enable(port_enable_copies[2]), .ram_write(port_write_copies[2]),
         .port_address(port_address_copies[2]), .port_data(port_data_copies[2]),
         .response_done(response_done_copies[2]), .response_status(status_copies[2])
     );
@@ -157,8 +157,8 @@ module lfb_table_port
     input  logic [BUCKET_BITS-1:0]  sweep_bucket,
     output logic                    sweep_advance,
 
-    output logic                    port_enable,
-    output logic                    port_write,
+    output logic                    ram_enable,
+    output logic                    ram_write,
     output logic [ADDRESS_BITS-1:0] port_address,
     output logic [DATA_BITS-1:0]    port_data,
 
@@ -169,6 +169,7 @@ module lfb_table_port
     typedef struct packed {
         logic                    valid;
         logic                    host;
+        logic                    inactive;
         logic [ADDRESS_BITS-1:0] address;
     } read_tag_t;
 
@@ -181,8 +182,27 @@ module lfb_table_port
 
     // Write-back slot
     logic                    slot_valid;
+    logic                    slot_inactive;
     logic [ADDRESS_BITS-1:0] slot_address;
     logic [DATA_BITS-1:0]    slot_data;
+    logic                    slot_turned;
+
+    // A word read from the inactive bank must not be written back once its
+    // bank is active, because the write would no longer wait for the
+    // datapath's read of that word.
+    assign slot_turned = slot_inactive & (slot_address[ADDRESS_BITS-1] == read_bank);
+
+    // Port B operation as registered. A write-back granted in the last cycle
+    // of the old bank lands in the first cycle of the new one, so it is
+    // withdrawn at the RAM if its bank has just turned active.
+    logic port_enable;
+    logic port_write;
+    logic port_guard;
+    logic port_turned;
+
+    assign port_turned = port_guard & (port_address[ADDRESS_BITS-1] == read_bank);
+    assign ram_enable  = port_enable & ~port_turned;
+    assign ram_write   = port_write & ~port_turned;
 
     // Host read on port B this cycle
     logic port_host;
@@ -209,6 +229,7 @@ module lfb_table_port
     // slot must not be granted in the same cycle.
     assign slot_ready = slot_valid &
                         ~(port_enable && port_write && port_address == slot_address) &
+                        ~slot_turned &
                         (slot_address[ADDRESS_BITS-1] != read_bank ||
                          (read_enable && read_address == slot_address));
 
@@ -219,9 +240,10 @@ module lfb_table_port
     function automatic read_tag_t new_tag(input logic valid, input logic host,
                                           input logic [ADDRESS_BITS-1:0] address);
         read_tag_t tag;
-        tag.valid   = valid;
-        tag.host    = host;
-        tag.address = address;
+        tag.valid    = valid;
+        tag.host     = host;
+        tag.inactive = address[ADDRESS_BITS-1] != read_bank;
+        tag.address  = address;
         return tag;
     endfunction
 
@@ -235,21 +257,25 @@ module lfb_table_port
 
     // Candidates for the slot
     logic                    capture;
+    logic                    capture_inactive;
     logic [ADDRESS_BITS-1:0] capture_address;
     logic [DATA_BITS-1:0]    capture_data;
 
     always_comb begin
-        capture         = 1'b0;
-        capture_address = datapath_reads[2].address;
-        capture_data    = read_data;
+        capture          = 1'b0;
+        capture_inactive = 1'b0;
+        capture_address  = datapath_reads[2].address;
+        capture_data     = read_data;
         if (read_sec && datapath_reads[2].valid) begin
             capture = 1'b1;
         end else if (access_sec && access_reads[2].valid) begin
-            capture         = 1'b1;
-            capture_address = access_reads[2].address;
-            capture_data    = access_read_data;
+            capture          = 1'b1;
+            capture_inactive = access_reads[2].inactive;
+            capture_address  = access_reads[2].address;
+            capture_data     = access_read_data;
         end
         if (port_enable && port_write && port_address == capture_address) capture = 1'b0;
+        if (capture_inactive && capture_address[ADDRESS_BITS-1] == read_bank) capture = 1'b0;
     end
 
     always_ff @(posedge clk) begin
@@ -257,10 +283,12 @@ module lfb_table_port
             datapath_reads <= '0;
             access_reads   <= '0;
             slot_valid     <= 1'b0;
+            slot_inactive  <= 1'b0;
             slot_address   <= '0;
             slot_data      <= '0;
             port_enable    <= 1'b0;
             port_write     <= 1'b0;
+            port_guard     <= 1'b0;
             port_host      <= 1'b0;
             port_address   <= '0;
             port_data      <= '0;
@@ -275,18 +303,21 @@ module lfb_table_port
             access_reads[1]   <= age(access_reads[0]);
             access_reads[2]   <= age(access_reads[1]);
 
-            // slot, dropped when any write reaches its word
-            if (grant_slot || (port_enable && port_write && port_address == slot_address))
+            // slot, dropped when any write reaches its word or its bank turns active
+            if (grant_slot || slot_turned
+                || (port_enable && port_write && port_address == slot_address))
                 slot_valid <= 1'b0;
-            if (capture && (!slot_valid || grant_slot)) begin
-                slot_valid   <= 1'b1;
-                slot_address <= capture_address;
-                slot_data    <= capture_data;
+            if (capture && (!slot_valid || grant_slot || slot_turned)) begin
+                slot_valid    <= 1'b1;
+                slot_inactive <= capture_inactive;
+                slot_address  <= capture_address;
+                slot_data     <= capture_data;
             end
 
             // next port B operation
             port_enable <= 1'b1;
             port_write  <= host_write | grant_slot;
+            port_guard  <= grant_slot & slot_inactive;
             port_host   <= host_read;
             if (grant_host) begin
                 port_address <= {request_bank, request_address};

@@ -65,20 +65,28 @@ module secded_ram
 
     secded_encode #(.DATA_BITS(DATA_BITS)) encoder (.data(access_data), .code(access_code));
 
-    // Port B is shut for the whole bunch reset, from its first clock edge on.
-    // A planned reset is asserted a few cycles before the reference switch, so
-    // no write enable is high when a runt clock pulse reaches the block. Port A
-    // never writes and stays open, because the datapath reads in the first
-    // cycle after the reset.
+    // Both ports are shut in reset. A planned reset is asserted a few cycles
+    // before the reference switch, so no enable is high when a runt clock
+    // pulse reaches the block. Port A's flops run on the falling edge, which
+    // sees the release half a cycle before the first rising edge after it,
+    // because the datapath reads in that very cycle. This is a half-cycle
+    // path from the bunch reset and on to the block's enable.
     logic [2:0] open_copies;
+    logic [2:0] read_open_copies;
     logic       open;
+    logic       read_open;
     logic       access_port_enable;
+    logic       read_port_enable;
 
     vote3 #(.WIDTH(1)) vote_open (
         .a(open_copies[0]), .b(open_copies[1]), .c(open_copies[2]), .y(open)
     );
+    vote3 #(.WIDTH(1)) vote_read_open (
+        .a(read_open_copies[0]), .b(read_open_copies[1]), .c(read_open_copies[2]), .y(read_open)
+    );
 
     assign access_port_enable = access_enable & open;
+    assign read_port_enable   = read_enable & read_open;
 
     // Array and output registers
     logic [CODE_BITS-1:0] read_word;
@@ -87,7 +95,7 @@ module secded_ram
     logic [CODE_BITS-1:0] access_word_out;
 
     always_ff @(posedge clk) begin
-        if (read_enable) read_word <= memory[read_address];
+        if (read_port_enable) read_word <= memory[read_address];
         read_word_out <= read_word;
     end
 
@@ -110,7 +118,7 @@ module secded_ram
             read_valid        <= 1'b0;
             access_read_valid <= 1'b0;
         end else begin
-            read_pending      <= {read_pending[0], read_enable};
+            read_pending      <= {read_pending[0], read_port_enable};
             access_pending    <= {access_pending[0], access_port_enable & ~access_write};
             read_valid        <= read_pending[1];
             access_read_valid <= access_pending[1];
@@ -152,19 +160,22 @@ module secded_ram
         .clk, .reset,
         .read_code(read_word_out), .read_check(read_pending[1]), .read_ded(read_ded_copies[0]),
         .access_code(access_word_out), .access_check(access_pending[1]),
-        .access_ded(access_ded_copies[0]), .open(open_copies[0])
+        .access_ded(access_ded_copies[0]), .open(open_copies[0]),
+        .read_open(read_open_copies[0])
     );
     secded_ram_check #(.DATA_BITS(DATA_BITS), .ACCESS_READ(ACCESS_READ)) copy_b (
         .clk, .reset,
         .read_code(read_word_out), .read_check(read_pending[1]), .read_ded(read_ded_copies[1]),
         .access_code(access_word_out), .access_check(access_pending[1]),
-        .access_ded(access_ded_copies[1]), .open(open_copies[1])
+        .access_ded(access_ded_copies[1]), .open(open_copies[1]),
+        .read_open(read_open_copies[1])
     );
     secded_ram_check #(.DATA_BITS(DATA_BITS), .ACCESS_READ(ACCESS_READ)) copy_c (
         .clk, .reset,
         .read_code(read_word_out), .read_check(read_pending[1]), .read_ded(read_ded_copies[2]),
         .access_code(access_word_out), .access_check(access_pending[1]),
-        .access_ded(access_ded_copies[2]), .open(open_copies[2])
+        .access_ded(access_ded_copies[2]), .open(open_copies[2]),
+        .read_open(read_open_copies[2])
     );
 
 endmodule
@@ -185,7 +196,8 @@ module secded_ram_check
     input  logic [CODE_BITS-1:0] access_code,
     input  logic                 access_check,
     output logic                 access_ded,
-    output logic                 open
+    output logic                 open,
+    output logic                 read_open
 );
 
     logic read_double;
@@ -212,6 +224,11 @@ module secded_ram_check
             access_ded <= access_double & access_check;
             open       <= 1'b1;
         end
+    end
+
+    always_ff @(negedge clk) begin
+        if (reset) read_open <= 1'b0;
+        else       read_open <= 1'b1;
     end
 
 endmodule
