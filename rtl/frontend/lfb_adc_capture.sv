@@ -22,7 +22,6 @@ module lfb_adc_capture
   output logic [2:0]          fifo_step_copies
 );
   localparam int FIFO_DEPTH = 16;
-  localparam int LEVEL_BITS = $clog2(FIFO_DEPTH) + 1;
 
   // pins, pair i carries bit 2i+1 on the rising edge and bit 2i on the falling edge
   logic [5:0] rise_bits, fall_bits;
@@ -58,7 +57,6 @@ module lfb_adc_capture
   logic [ADC_BITS+2:0] read_word;
   logic [2:0]          overflow_copies, underflow_copies;
   logic                write_ready, read_ready;
-  logic [2:0][LEVEL_BITS-1:0] level_copies, level_fall_copies;
 
   async_fifo_tmr #(.WIDTH(ADC_BITS + 3), .DEPTH(FIFO_DEPTH)) fifo (
     .write_clk           (adc_clk),
@@ -73,8 +71,7 @@ module lfb_adc_capture
     .read_data           (read_word),
     .underflow_copies,
     .read_ready,
-    .read_level_copies   (level_copies),
-    .read_level_fall_copies (level_fall_copies)
+    .read_step_copies    (fifo_step_copies)
   );
 
   assign adc_sample = read_word[ADC_BITS-1:0];
@@ -111,77 +108,6 @@ module lfb_adc_capture
   );
 
   assign fifo_flow_copies = write_status_synced | (underflow_copies & started & ~fifo_clear_copies);
-
-  // latency steps from the FIFO level, one check per copy
-  logic [2:0] reading_copies;
-
-  assign reading_copies = fifo_read_enable_copies & {3{read_ready}};
-
-  lfb_fifo_step #(.LEVEL_BITS(LEVEL_BITS)) step (
-    .clk_bunch, .bunch_reset, .reading_copies, .level_copies, .level_fall_copies,
-    .step_copies(fifo_step_copies)
-  );
-endmodule
-
-// Level check in three copies
-module lfb_fifo_step #(
-  parameter int LEVEL_BITS = 5
-) (
-  input  logic                       clk_bunch,
-  input  logic                       bunch_reset,
-  input  logic [2:0]                 reading_copies,
-  input  logic [2:0][LEVEL_BITS-1:0] level_copies,
-  input  logic [2:0][LEVEL_BITS-1:0] level_fall_copies,
-  output logic [2:0]                 step_copies
-);
-  lfb_fifo_step_check #(.LEVEL_BITS(LEVEL_BITS)) copy_a (
-    .clk_bunch, .bunch_reset, .reading(reading_copies[0]), .level(level_copies[0]),
-    .level_fall(level_fall_copies[0]), .step(step_copies[0])
-  );
-  lfb_fifo_step_check #(.LEVEL_BITS(LEVEL_BITS)) copy_b (
-    .clk_bunch, .bunch_reset, .reading(reading_copies[1]), .level(level_copies[1]),
-    .level_fall(level_fall_copies[1]), .step(step_copies[1])
-  );
-  lfb_fifo_step_check #(.LEVEL_BITS(LEVEL_BITS)) copy_c (
-    .clk_bunch, .bunch_reset, .reading(reading_copies[2]), .level(level_copies[2]),
-    .level_fall(level_fall_copies[2]), .step(step_copies[2])
-  );
-endmodule
-
-// One copy of the level check. The sum of the two levels holds still while
-// the FIFO is read every cycle. Drift moves it by one, a lost or extra ADC
-// edge by two within two cycles.
-(* keep_hierarchy *)
-module lfb_fifo_step_check #(
-  parameter int LEVEL_BITS = 5
-) (
-  input  logic                  clk_bunch,
-  input  logic                  bunch_reset,
-  input  logic                  reading,
-  input  logic [LEVEL_BITS-1:0] level,
-  input  logic [LEVEL_BITS-1:0] level_fall,
-  output logic                  step
-);
-  logic [LEVEL_BITS-1:0] sum, sum_last, sum_before;
-  logic [LEVEL_BITS-1:0] change;
-  logic [2:0]            reading_seen;
-
-  assign sum    = level + level_fall;
-  assign change = sum - sum_before;
-
-  always_ff @(posedge clk_bunch or posedge bunch_reset)
-    if (bunch_reset) begin
-      sum_last     <= '0;
-      sum_before   <= '0;
-      reading_seen <= '0;
-      step         <= 1'b0;
-    end else begin
-      sum_last     <= sum;
-      sum_before   <= sum_last;
-      reading_seen <= {reading_seen[1:0], reading};
-      step         <= (reading_seen == '1)
-                      && change != '0 && change != LEVEL_BITS'(1) && change != '1;
-    end
 endmodule
 
 // One copy of the fiducial capture, kept apart for placement in its band

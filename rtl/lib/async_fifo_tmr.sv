@@ -22,8 +22,7 @@ module async_fifo_tmr #(
     output logic [WIDTH-1:0]        read_data,
     output logic [2:0]              underflow_copies,
     output logic                    read_ready,
-    output logic [2:0][ADDRESS_BITS:0] read_level_copies,
-    output logic [2:0][ADDRESS_BITS:0] read_level_fall_copies
+    output logic [2:0]              read_step_copies
 );
 
     localparam int POINTER_BITS = ADDRESS_BITS + 1;
@@ -57,7 +56,7 @@ module async_fifo_tmr #(
         .clk(write_clk), .reset(write_side_reset), .enable_copies(write_enable_copies),
         .far_gray_copies(read_gray_copies), .pointer_copies(write_pointer_copies),
         .gray_copies(write_gray_copies), .advance_copies(write_advance_copies),
-        .refused_copies(overflow_copies), .level_copies(), .level_fall_copies()
+        .refused_copies(overflow_copies), .step_copies()
     );
 
     logic [2:0] read_refused_copies;
@@ -66,8 +65,7 @@ module async_fifo_tmr #(
         .clk(read_clk), .reset(read_side_reset), .enable_copies(read_enable_copies),
         .far_gray_copies(write_gray_copies), .pointer_copies(read_pointer_copies),
         .gray_copies(read_gray_copies), .advance_copies(read_advance_copies),
-        .refused_copies(read_refused_copies), .level_copies(read_level_copies),
-        .level_fall_copies(read_level_fall_copies)
+        .refused_copies(read_refused_copies), .step_copies(read_step_copies)
     );
 
     // A read asked for while the read side is held counts as an underflow, so
@@ -122,24 +120,23 @@ module async_fifo_pointer #(
     output logic [2:0][POINTER_BITS-1:0]  gray_copies,
     output logic [2:0]                    advance_copies,
     output logic [2:0]                    refused_copies,
-    output logic [2:0][POINTER_BITS-1:0]  level_copies,
-    output logic [2:0][POINTER_BITS-1:0]  level_fall_copies
+    output logic [2:0]                    step_copies
 );
 
     async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_a (
         .clk, .reset, .enable(enable_copies[0]), .far_gray(far_gray_copies[0]), .pointer_copies,
         .pointer(pointer_copies[0]), .gray(gray_copies[0]), .advance(advance_copies[0]),
-        .refused(refused_copies[0]), .level(level_copies[0]), .level_fall(level_fall_copies[0])
+        .refused(refused_copies[0]), .step(step_copies[0])
     );
     async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_b (
         .clk, .reset, .enable(enable_copies[1]), .far_gray(far_gray_copies[1]), .pointer_copies,
         .pointer(pointer_copies[1]), .gray(gray_copies[1]), .advance(advance_copies[1]),
-        .refused(refused_copies[1]), .level(level_copies[1]), .level_fall(level_fall_copies[1])
+        .refused(refused_copies[1]), .step(step_copies[1])
     );
     async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_c (
         .clk, .reset, .enable(enable_copies[2]), .far_gray(far_gray_copies[2]), .pointer_copies,
         .pointer(pointer_copies[2]), .gray(gray_copies[2]), .advance(advance_copies[2]),
-        .refused(refused_copies[2]), .level(level_copies[2]), .level_fall(level_fall_copies[2])
+        .refused(refused_copies[2]), .step(step_copies[2])
     );
 
 endmodule
@@ -158,8 +155,7 @@ module async_fifo_pointer_copy #(
     output logic [POINTER_BITS-1:0]       gray,
     output logic                          advance,
     output logic                          refused,
-    output logic [POINTER_BITS-1:0]       level,
-    output logic [POINTER_BITS-1:0]       level_fall
+    output logic                          step
 );
 
     // Far pointer, two-flop synchronizer
@@ -171,38 +167,56 @@ module async_fifo_pointer_copy #(
         else       far_chain <= {far_chain[0], far_gray};
     end
 
-    function automatic logic [POINTER_BITS-1:0] gray_to_binary(input logic [POINTER_BITS-1:0] gray);
+    function automatic logic [POINTER_BITS-1:0] gray_to_binary(input logic [POINTER_BITS-1:0] code);
         logic [POINTER_BITS-1:0] binary;
-        binary[POINTER_BITS-1] = gray[POINTER_BITS-1];
+        binary[POINTER_BITS-1] = code[POINTER_BITS-1];
         for (int i = POINTER_BITS - 2; i >= 0; i--)
-            binary[i] = binary[i + 1] ^ gray[i];
+            binary[i] = binary[i + 1] ^ code[i];
         return binary;
     endfunction
 
     assign far_pointer = gray_to_binary(far_chain[1]);
 
-    // Far pointer on the falling edge as well, for the level check of the
-    // read side. Its two samples cross the rising-edge register half a cycle
-    // apart, so a phase drift moves only one of the two levels at a time.
-    if (WRITE_SIDE) begin : write_level
-        assign level      = pointer - far_pointer;
-        assign level_fall = '0;
-    end else begin : read_level
+    // Latency step on the read side. The far pointer is sampled on the falling
+    // edge as well, and the two levels are added. While the read is enabled in
+    // every cycle the sum holds still. A clock phase drifting across one of
+    // the two sampling points moves it by one, while a lost or extra write
+    // moves both levels, so the sum changes by two within two cycles.
+    if (WRITE_SIDE) begin : no_step
+        assign step = 1'b0;
+    end else begin : step_check
         logic [1:0][POINTER_BITS-1:0] fall_chain;
         logic [POINTER_BITS-1:0]      fall_sample;
+        logic [POINTER_BITS-1:0]      sum;
+        logic [POINTER_BITS-1:0]      sum_last;
+        logic [POINTER_BITS-1:0]      sum_before;
+        logic [POINTER_BITS-1:0]      change;
+        logic [2:0]                   enable_seen;
 
         always_ff @(negedge clk or posedge reset) begin
             if (reset) fall_chain <= '0;
             else       fall_chain <= {fall_chain[0], far_gray};
         end
 
-        always_ff @(posedge clk or posedge reset) begin
-            if (reset) fall_sample <= '0;
-            else       fall_sample <= fall_chain[1];
-        end
+        assign sum    = (far_pointer - pointer) + (gray_to_binary(fall_sample) - pointer);
+        assign change = sum - sum_before;
 
-        assign level      = far_pointer - pointer;
-        assign level_fall = gray_to_binary(fall_sample) - pointer;
+        always_ff @(posedge clk or posedge reset) begin
+            if (reset) begin
+                fall_sample <= '0;
+                sum_last    <= '0;
+                sum_before  <= '0;
+                enable_seen <= '0;
+                step        <= 1'b0;
+            end else begin
+                fall_sample <= fall_chain[1];
+                sum_last    <= sum;
+                sum_before  <= sum_last;
+                enable_seen <= {enable_seen[1:0], enable};
+                step        <= (enable_seen == '1) && change != '0
+                               && change != POINTER_BITS'(1) && change != '1;
+            end
+        end
     end
 
     // Full or empty as this copy sees it

@@ -33,11 +33,12 @@ module secded_ram
     output logic [2:0]                   access_ded_copies
 );
 
-    // Storage, reachable by name for fault injection
+    // Storage, reachable by name for fault injection. The initializer runs
+    // before any initial block, so a testbench may load words at time zero.
+    // verilator lint_off PROCASSINIT
     (* no_rw_check *)
-    logic [CODE_BITS-1:0] memory [DEPTH];
-
-    initial for (int i = 0; i < DEPTH; i++) memory[i] = '0;
+    logic [CODE_BITS-1:0] memory [DEPTH] = '{default: '0};
+    // verilator lint_on PROCASSINIT
 
     // Port B vote at the RAM inputs
     logic                    access_enable;

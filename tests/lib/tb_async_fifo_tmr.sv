@@ -26,8 +26,7 @@ module tb_async_fifo_tmr;
     logic [11:0] read_data;
     logic [2:0]  underflow_copies;
     logic        read_ready;
-    logic [2:0][4:0] read_level_copies;
-    logic [2:0][4:0] read_level_fall_copies;
+    logic [2:0]  read_step_copies;
 
     async_fifo_tmr #(.WIDTH(12), .DEPTH(16)) dut (.*);
 
