@@ -33,12 +33,21 @@ module secded_ram
     output logic [2:0]                   access_ded_copies
 );
 
-    // Storage, reachable by name for fault injection. The initializer runs
-    // before any initial block, so a testbench may load words at time zero.
+    // Storage, reachable by name for fault injection. Under Verilator the
+    // array is cleared by its initializer, which runs before any initial
+    // block, so a testbench may load words at time zero. Icarus takes no
+    // initializer on an unpacked array and keeps the loop.
+`ifdef VERILATOR
     // verilator lint_off PROCASSINIT
     (* no_rw_check *)
     logic [CODE_BITS-1:0] memory [DEPTH] = '{default: '0};
     // verilator lint_on PROCASSINIT
+`else
+    (* no_rw_check *)
+    logic [CODE_BITS-1:0] memory [DEPTH];
+
+    initial for (int i = 0; i < DEPTH; i++) memory[i] = '0;
+`endif
 
     // Port B vote at the RAM inputs
     logic                    access_enable;
