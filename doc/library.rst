@@ -130,12 +130,19 @@ Modules
 Every flop in the library resets asynchronously, except the flops that drive
 block RAM inputs (in ``secded_ram`` and the port control of ``lfb_table``),
 which reset synchronously because an address that changes inside the EBR's
-setup window can corrupt a word. ``secded_ram`` also shuts port B, the only
-port that writes, from the first clock edge of a reset until the first edge
-after it (three ``open`` flops, one per copy, voted in front of the enable). A
-planned bunch reset is therefore enough to disable every write before the
-reference switch that follows it. Port A stays open, because the datapath reads
-in the first cycle after a reset and a read cannot change a stored word.
+setup window can corrupt a word. ``secded_ram`` also shuts both ports in
+reset, through three flops per port, one per copy, voted in front of the
+enable. Port B's ``open`` flops run on the rising edge, so port B is disabled
+from the second rising edge of a reset up to and including the first one after
+it. Port A's ``read_open`` flops run on the falling edge. They see the release
+half a cycle before the first rising edge after it, so port A is already
+enabled for the datapath's read in that cycle, and they see an assertion at the
+first falling edge, so port A is disabled from at most the second rising edge
+on. A planned bunch reset is therefore enough to disable the block before the
+reference switch that follows it. The falling-edge flops make two half-cycle
+paths, from the bunch reset to ``read_open`` and from ``read_open`` through
+its vote to the block's port A enable, which the routed timing report must
+cover. A read skipped in reset is not checked and raises no error flag.
 
 SECDED RAM
 ~~~~~~~~~~
@@ -212,7 +219,19 @@ bank. Port B is given, in priority order, to:
 A single error found on any read fills the slot if it is free. A word of the
 inactive bank is written back in the next cycle. A word of the active bank is
 written back in the cycle after the datapath has read that same word again,
-one turn later, so the write-back never meets a read of that word. Every port
+one turn later, so the write-back never meets a read of that word.
+
+Every read on port B remembers whether its bank was inactive at the time. If
+that bank turns active before the word is written back, the write-back is
+dropped: a result still in flight is not taken into the slot, a waiting slot
+is emptied, and a write already granted is withdrawn at the RAM when the
+datapath reads the new bank in the cycle of the write. The last case is the
+one that matters at a swap. A write-back granted at bucket 999 of the old bank
+lands in the cycle in which the datapath reads bucket 0 of the new bank, and
+without the check it would meet that read if the word was bucket 0. The word
+is now read by the datapath every turn, so the error is found again and
+repaired by the active-bank rule, and the sweep visits it again once its bank
+is inactive. Every port
 B write marks reads of the same word still in flight as stale, and drops the
 slot if it holds that word, so a host write that overtakes a write-back always
 wins. A double error on any read raises ``ded_a``, ``ded_b`` and ``ded_c`` for
@@ -275,6 +294,15 @@ side moves then. A write while full and a read while empty are refused and
 reported in ``overflow_copies`` and ``underflow_copies`` for one cycle. A read
 asked for while the read side is held is reported as an underflow as well, so a
 reader that keeps reading through a reset of the write side sees the break.
+
+Each read-side copy also samples its copy of the write pointer on the falling
+edge, through a second two-flop chain and one rising-edge register, and adds
+the two levels (write pointer minus read pointer). Once its read enable has
+been high for three cycles, a copy raises its bit of ``read_step_copies`` for
+one cycle whenever this sum differs by two or more from its value two cycles
+earlier. That is what a lost or extra write does to a FIFO read every cycle,
+while clock drift moves the sum by one at a time. A FIFO that is not read in
+every cycle can leave the output unconnected.
 
 ``tmr_request_crossing`` flips a toggle and holds the payload in each source
 copy. Each destination copy synchronizes its own toggle and makes a change

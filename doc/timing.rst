@@ -152,12 +152,25 @@ delay).
      - Checked every turn. Ready after 17 markers.
 
 In ``CONFIRM`` and ``TRACK`` a marker with a wrong delay is a FIFO latency
-change and goes to ``CLEAR``. A marker with the right delay at another label is
+change and goes to ``CLEAR``, and so does a step reported by the FIFO's level
+check on ``fifo_step_copies``. A marker with the right delay at another label is
 a misplaced fiducial, and no marker within 4 cycles after the label
 ``fiducial_bucket`` is a lost fiducial, both going to ``SEARCH``. The grace of
 4 cycles lets a marker that is one cycle late be classed as a latency change.
 In ``TRACK`` these faults, and a FIFO overflow or underflow, are mute causes.
 A missing bunch-domain fiducial also shows as a latency change.
+
+The marker alone would see a slip of the FIFO only at the next fiducial, up to
+a turn later. The read side of the FIFO therefore samples each copy of the
+write pointer on both edges of ``clk_bunch`` and adds the two levels. With the
+read running every cycle the sum stays put, a drift of the ADC clock across
+one sampling point changes it by one, and a lost or extra ADC edge changes it
+by two. A copy whose sum moves by two or more within two cycles raises its bit
+of ``fifo_step_copies`` for a cycle, at most four bunch cycles after the lost
+or extra ADC edge. The two sampling points lie half a cycle apart, so a slow
+drift never raises it, however far it goes. Only a slip that coincides with one
+sample settling in its setup window can be missed, and the marker then
+catches it.
 
 The feedback processor specification (section Fiducial) asks for 16 further
 turns of history before ready. We wait for 17 markers after acquisition, because the read label can trail the ADC-side label
@@ -219,9 +232,11 @@ reset by the top).
      - ``bunch_hold``
      - Leaves when
    * - ``START``
-     - RF
-     - 0
-     - RF lost (to ``MUTE``) or 16 cycles without a loss (to ``RUN``)
+     - unchanged
+     - unchanged
+     - after 16 cycles: to ``ON_LO`` if the select is on the LO, else to
+       ``MUTE`` if the RF is lost, else to ``RELOCK`` if ``bunch_hold`` is set,
+       else to ``RUN``
    * - ``RUN``
      - RF
      - 0
@@ -251,11 +266,20 @@ The DCSC can put a runt pulse on the bunch clock when it switches, and an EBR
 port that is enabled at that moment can corrupt a word. The sequencer therefore
 raises ``bunch_hold`` ``QUIET_CYCLES`` (4) control cycles before each switch of
 the reference and keeps it for 4 cycles after a switch to the LO. The bunch
-reset shuts port B of every ``secded_ram`` from its first clock edge, so the
-write ports are disabled for about 70 ns before the clock can glitch. The hold
-in ``MUTE`` starts 80 ns after the loss is declared, which leaves time for the
-RF loss cause to be latched first. A control reset returns the select to the RF
-at once and is not covered by this rule.
+reset shuts both ports of every ``secded_ram``, so the block RAMs are disabled
+for about 70 ns before the clock can glitch. The hold in ``MUTE`` starts 80 ns
+after the loss is declared, which leaves time for the RF loss cause to be
+latched first.
+
+The select and ``bunch_hold`` take only the power-on reset. A control reset
+restarts the rest of the sequencer in ``START``, which leaves both alone for 16
+cycles while the RF monitor settles and then picks up from them. On the LO the
+switch waits in ``ON_LO`` for 1 ms of steady RF as usual. On the RF with the
+RF gone it goes through ``MUTE`` and its quiet cycles. A hold left over from
+``MUTE`` or ``RELOCK`` is finished in ``RELOCK``. Every change of the select
+therefore follows the mute and the quiet cycles. For example, a control reset
+while the RF is absent and the unit runs on the LO leaves the DCSC on the LO
+and the bunch domain running, and the RF-loss cause stays up.
 
 The sequence on an RF loss is therefore: loss detected, RF cause and mute,
 switch to the LO 160 ns later, bunch domain running on the LO while muted.
@@ -303,7 +327,7 @@ in a cause can neither raise nor clear the mute.
    * - fiducial (2)
      - lost or misplaced marker in ``TRACK``
    * - FIFO latency (3)
-     - wrong marker delay in ``TRACK``
+     - wrong marker delay or a level step in ``TRACK``
    * - FIFO flow (4)
      - ``fifo_flow_copies`` in ``TRACK``
    * - RAM double error (5)
@@ -376,8 +400,9 @@ crosses in Gray code and is converted back per copy.
 The RF losses are counted in ``clk_control`` from the rising edges of each
 copy's ``rf_lost``, in the voted loop of the host ports, and the count is
 cleared only by the power-on reset (``rf_loss_count_copies``, 32 bits). The RF
-monitor restarts as present after a control reset, so a control reset while
-the RF is absent counts one more loss. The mute count is 16 bits wide and
+monitor restarts as present after a control reset, so the count ignores it
+while the switch is in ``START``, and a loss that spans a control reset is
+counted once. The mute count is 16 bits wide and
 wraps, and the register bank reads it zero-extended.
 
 Other ports
@@ -394,7 +419,8 @@ Other ports
      - domain reset, and the power-on reset for the count and causes
    * - ``control_reset``, ``control_power_on_reset``
      - clk_control
-     - domain reset, and the power-on reset for the bank selection and toggles
+     - domain reset, and the power-on reset for the bank selection, the
+       toggles, the reference select and ``bunch_hold``
    * - ``rf_ref``
      - own clock
      - RF reference, clocks the dividers only
@@ -469,9 +495,9 @@ asserted.
        and the latched causes survive.
    * - ``control_reset``
      - The RF monitor is blind, so the switch restarts in ``START`` and the RF
-       loss and unlock causes mute the DAC. The reference select returns to
-       the RF, and if the RF is absent the loss path runs again. The bunch
-       domain keeps its labels and acquisition. The bank selection and the
+       loss and unlock causes mute the DAC. The reference select and
+       ``bunch_hold`` stay as they were, and the sequence resumes from them
+       after 16 cycles. The bunch domain keeps its labels and acquisition. The bank selection and the
        arm and mute toggles survive, and requests are refused during the
        reset. The status reads its reset values until the synchronizers refill.
    * - ADC domain
