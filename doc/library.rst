@@ -298,10 +298,11 @@ reader that keeps reading through a reset of the write side sees the break.
 Each read-side copy also samples its copy of the write pointer on the falling
 edge, through a second two-flop chain and one rising-edge register, and adds
 the two levels (write pointer minus read pointer). Once its read enable has
-been high for three cycles, a copy raises its bit of ``read_step_copies`` for
-one cycle whenever this sum differs by two or more from its value two cycles
-earlier. That is what a lost or extra write does to a FIFO read every cycle,
-while clock drift moves the sum by one at a time. A FIFO that is not read in
+been high for four cycles, a copy raises its bit of ``read_step_copies`` for
+one cycle when the sum of the last cycle differs by two or more from the sum
+two cycles before it and the current sum is within one of the last. That is
+what a lost or extra write does to a FIFO read every cycle, while clock drift
+moves the sum by one at a time and a stopped write clock keeps it falling. A FIFO that is not read in
 every cycle can leave the output unconnected.
 
 ``tmr_request_crossing`` flips a toggle and holds the payload in each source

@@ -409,8 +409,11 @@ read pointer). While the FIFO is read in every cycle this sum stays constant.
 A clock phase that drifts across one of the two sampling points moves it by
 one, but a lost or extra ADC clock edge moves it by two within two cycles,
 because both samples see it. A copy therefore flags a latency step when its
-sum differs by two or more from its own sum two cycles earlier, and only after
-the read has been enabled for three cycles in a row. The voted flag is treated
+sum of the last cycle differs by two or more from its sum two cycles before
+that, its current sum differs from that of the last cycle by at most one, and
+the read has been enabled for four cycles in a row. An ADC clock that stops
+keeps the sum falling by two per cycle, so it raises no step and is left to
+the underflow (cause 4). The voted flag is treated
 like a marker with the wrong delay: in ``CONFIRM`` and ``TRACK`` the
 acquisition restarts from ``CLEAR``, and in ``TRACK`` the FIFO latency cause is
 raised. A phase step of the ADC clock of half a cycle (5 ns) or more raises the
@@ -1045,8 +1048,9 @@ gearing is built. Times are in bunch cycles of 10 ns unless marked.
    * - ADC FIFO latency changed
      - write pointer level on both clock edges, its two-flop chains and the
        register after the falling-edge chain (3), sum compared with its value
-       two cycles earlier (1), acquisition input and state (2), mute latch (2)
-     - 8 + ``G`` after the lost or extra ADC clock edge. A slip that the level
+       two cycles earlier and settled (2), acquisition input and state (2),
+       mute latch (2)
+     - 9 + ``G`` after the lost or extra ADC clock edge. A slip that the level
        check misses (see Fiducial) is caught at the next marker, 4 + ``G``
        after it
    * - ADC FIFO overflow or underflow
@@ -1081,7 +1085,7 @@ cycles.
 
 A latency change normally comes from a pointer reset, which shows at once as an
 underflow (cause 4). A change without a reset (a lost or extra ADC clock edge)
-is seen by the level check within 8 + ``G`` cycles. The marker check stays as
+is seen by the level check within 9 + ``G`` cycles. The marker check stays as
 a backstop, and only a slip that meets a sample in its setup window waits for
 it, up to 1,004 + ``G`` cycles from the slip.
 

@@ -166,8 +166,9 @@ write pointer on both edges of ``clk_bunch`` and adds the two levels. With the
 read running every cycle the sum stays put, a drift of the ADC clock across
 one sampling point changes it by one, and a lost or extra ADC edge changes it
 by two. A copy whose sum moves by two or more within two cycles raises its bit
-of ``fifo_step_copies`` for a cycle, at most four bunch cycles after the lost
-or extra ADC edge. The two sampling points lie half a cycle apart, so a slow
+of ``fifo_step_copies`` for a cycle, at most five bunch cycles after the lost
+or extra ADC edge, once the sum has settled. A stopped ADC clock never
+settles and is left to the underflow. The two sampling points lie half a cycle apart, so a slow
 drift never raises it, however far it goes. Only a slip that coincides with one
 sample settling in its setup window can be missed, and the marker then
 catches it.

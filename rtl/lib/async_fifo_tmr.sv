@@ -181,7 +181,9 @@ module async_fifo_pointer_copy #(
     // edge as well, and the two levels are added. While the read is enabled in
     // every cycle the sum holds still. A clock phase drifting across one of
     // the two sampling points moves it by one, while a lost or extra write
-    // moves both levels, so the sum changes by two within two cycles.
+    // moves both levels, so the sum changes by two within two cycles. A write
+    // clock that stops keeps the sum falling by two per cycle, and that is
+    // left to the underflow, so a step counts only once the sum has settled.
     if (WRITE_SIDE) begin : no_step
         assign step = 1'b0;
     end else begin : step_check
@@ -190,31 +192,39 @@ module async_fifo_pointer_copy #(
         logic [POINTER_BITS-1:0]      sum;
         logic [POINTER_BITS-1:0]      sum_last;
         logic [POINTER_BITS-1:0]      sum_before;
+        logic [POINTER_BITS-1:0]      sum_earlier;
         logic [POINTER_BITS-1:0]      change;
-        logic [2:0]                   enable_seen;
+        logic [POINTER_BITS-1:0]      settle;
+        logic                         moved;
+        logic                         settled;
+        logic [3:0]                   enable_seen;
 
         always_ff @(negedge clk or posedge reset) begin
             if (reset) fall_chain <= '0;
             else       fall_chain <= {fall_chain[0], far_gray};
         end
 
-        assign sum    = (far_pointer - pointer) + (gray_to_binary(fall_sample) - pointer);
-        assign change = sum - sum_before;
+        assign sum     = (far_pointer - pointer) + (gray_to_binary(fall_sample) - pointer);
+        assign change  = sum_last - sum_earlier;
+        assign settle  = sum - sum_last;
+        assign moved   = change != '0 && change != POINTER_BITS'(1) && change != '1;
+        assign settled = settle == '0 || settle == POINTER_BITS'(1) || settle == '1;
 
         always_ff @(posedge clk or posedge reset) begin
             if (reset) begin
                 fall_sample <= '0;
                 sum_last    <= '0;
                 sum_before  <= '0;
+                sum_earlier <= '0;
                 enable_seen <= '0;
                 step        <= 1'b0;
             end else begin
                 fall_sample <= fall_chain[1];
                 sum_last    <= sum;
                 sum_before  <= sum_last;
-                enable_seen <= {enable_seen[1:0], enable};
-                step        <= (enable_seen == '1) && change != '0
-                               && change != POINTER_BITS'(1) && change != '1;
+                sum_earlier <= sum_before;
+                enable_seen <= {enable_seen[2:0], enable};
+                step        <= (enable_seen == '1) && moved && settled;
             end
         end
     end
