@@ -28,17 +28,20 @@ module lfb_acquire (
 
     lfb_acquire_copy copy_a (
         .clk_bunch, .bunch_reset, .fiducial_copies(fiducial_synced_copies), .marker_copies,
-        .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies, .fiducial_bucket_copies, .dac_bank,
+        .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies,
+        .fiducial_bucket_copies, .dac_bank,
         .state_copies, .state(state_copies[0])
     );
     lfb_acquire_copy copy_b (
         .clk_bunch, .bunch_reset, .fiducial_copies(fiducial_synced_copies), .marker_copies,
-        .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies, .fiducial_bucket_copies, .dac_bank,
+        .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies,
+        .fiducial_bucket_copies, .dac_bank,
         .state_copies, .state(state_copies[1])
     );
     lfb_acquire_copy copy_c (
         .clk_bunch, .bunch_reset, .fiducial_copies(fiducial_synced_copies), .marker_copies,
-        .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies, .fiducial_bucket_copies, .dac_bank,
+        .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies,
+        .fiducial_bucket_copies, .dac_bank,
         .state_copies, .state(state_copies[2])
     );
 
@@ -176,9 +179,10 @@ module lfb_acquire_copy (
             else            n.count = count_down(s.count);
         end else if (s.phase[ACQUIRE_CONFIRM] || s.phase[ACQUIRE_TRACK]) begin
             // A marker one cycle off with a changed delay is a FIFO latency
-            // change, so a missing marker is declared only after a grace
-            // period in which a late one could still arrive.
-            if (i.marker && (h.since_early || h.since_late)) begin
+            // change, and so is a step in the FIFO level. A missing marker is
+            // declared only after a grace period in which a late one could
+            // still arrive.
+            if ((i.marker && (h.since_early || h.since_late)) || i.fifo_step) begin
                 n.phase         = IN_CLEAR;
                 n.ready         = 1'b0;
                 n.latency_fault = s.phase[ACQUIRE_TRACK];
@@ -209,13 +213,6 @@ module lfb_acquire_copy (
             if (s.phase[ACQUIRE_TRACK] && i.fifo_flow) begin
                 n.phase = IN_CLEAR;
                 n.ready = 1'b0;
-            end
-
-            // a step in the FIFO level counts as a marker with the wrong delay
-            if (i.fifo_step) begin
-                n.phase         = IN_CLEAR;
-                n.ready         = 1'b0;
-                n.latency_fault = s.phase[ACQUIRE_TRACK];
             end
         end else begin
             n = RESET_STATE;

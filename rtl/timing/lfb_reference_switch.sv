@@ -203,7 +203,7 @@ module lfb_reference_switch_copy (
     // the top holds the bunch domain in reset while the PLL is unlocked and
     // the cause would otherwise never be latched there.
     assign rf_fault  = (state.phase != SWITCH_RUN);
-    assign off_rf    = (state.phase != SWITCH_RUN) && (state.phase != SWITCH_START || state.on_lo);
+    assign off_rf    = (state.phase != SWITCH_RUN) && !(state.phase == SWITCH_START && !state.on_lo);
     assign settled   = (state.phase != SWITCH_START);
     assign pll_fault = (state.lock_age < 11'(PLL_FAULT_CYCLES));
 
