@@ -302,8 +302,8 @@ been high for four cycles, a copy raises its bit of ``read_step_copies`` for
 one cycle when the sum of the last cycle differs by two or more from the sum
 two cycles before it and the current sum is within one of the last. That is
 what a lost or extra write does to a FIFO read every cycle, while clock drift
-moves the sum by one at a time and a stopped write clock keeps it falling. A FIFO that is not read in
-every cycle can leave the output unconnected.
+moves the sum by one at a time and a stopped write clock keeps it falling. A
+FIFO that is not read in every cycle can leave the output unconnected.
 
 ``tmr_request_crossing`` flips a toggle and holds the payload in each source
 copy. Each destination copy synchronizes its own toggle and makes a change

@@ -413,13 +413,16 @@ sum of the last cycle differs by two or more from its sum two cycles before
 that, its current sum differs from that of the last cycle by at most one, and
 the read has been enabled for four cycles in a row. An ADC clock that stops
 keeps the sum falling by two per cycle, so it raises no step and is left to
-the underflow (cause 4). The voted flag is treated
-like a marker with the wrong delay: in ``CONFIRM`` and ``TRACK`` the
-acquisition restarts from ``CLEAR``, and in ``TRACK`` the FIFO latency cause is
-raised. A phase step of the ADC clock of half a cycle (5 ns) or more raises the
-flag as well, while drift never does. A slip that arrives while one of the two
-samples is resolving in its setup window can move the sum by one only. It is
-then left to the marker check.
+the underflow (cause 4). The voted flag is treated like a marker with the
+wrong delay: in ``CONFIRM`` and ``TRACK`` the acquisition restarts from
+``CLEAR``, and in ``TRACK`` the FIFO latency cause is raised. A phase step of
+the ADC clock of half a cycle (5 ns) or more raises the flag as well, while
+drift never does. A slip that arrives while the ADC edge is drifting through
+one of the two sampling points moves the sum by one only, because the drift
+cancels half of it. It is then left to the marker check. For example, with the
+ADC clock swinging by 2 ns about the bunch clock's rising edge once per turn,
+a lost edge in the few cycles around each crossing is caught only by the
+marker.
 
 Ready is reported once the fiducial is acquired and 16 further turns have
 filled the history. The host must then arm the unit.
@@ -844,8 +847,8 @@ since the read, up to and including the cycle in which port B would write it.
 The word is then in the active bank, which the datapath reads every turn, so
 the error is found again within a turn and written back by the active-bank
 rule, and the sweep reaches the word again once its bank is inactive. A double
-error on any read of any RAM raises the mute. A history word is rewritten every 16 turns
-and corrected on every read.
+error on any read of any RAM raises the mute. A history word is rewritten every
+16 turns and corrected on every read.
 
 Coefficient banks
 ~~~~~~~~~~~~~~~~~
@@ -1086,8 +1089,8 @@ cycles.
 A latency change normally comes from a pointer reset, which shows at once as an
 underflow (cause 4). A change without a reset (a lost or extra ADC clock edge)
 is seen by the level check within 9 + ``G`` cycles. The marker check stays as
-a backstop, and only a slip that meets a sample in its setup window waits for
-it, up to 1,004 + ``G`` cycles from the slip.
+a backstop, and only a slip that meets the drift of the ADC edge through a
+sampling point waits for it, up to 1,004 + ``G`` cycles from the slip.
 
 Register protocol
 -----------------

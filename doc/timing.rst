@@ -163,15 +163,15 @@ A missing bunch-domain fiducial also shows as a latency change.
 The marker alone would see a slip of the FIFO only at the next fiducial, up to
 a turn later. The read side of the FIFO therefore samples each copy of the
 write pointer on both edges of ``clk_bunch`` and adds the two levels. With the
-read running every cycle the sum stays put, a drift of the ADC clock across
-one sampling point changes it by one, and a lost or extra ADC edge changes it
-by two. A copy whose sum moves by two or more within two cycles raises its bit
-of ``fifo_step_copies`` for a cycle, at most five bunch cycles after the lost
-or extra ADC edge, once the sum has settled. A stopped ADC clock never
-settles and is left to the underflow. The two sampling points lie half a cycle apart, so a slow
-drift never raises it, however far it goes. Only a slip that coincides with one
-sample settling in its setup window can be missed, and the marker then
-catches it.
+read running every cycle the sum stays put, a drift of the ADC clock across one
+sampling point changes it by one, and a lost or extra ADC edge changes it by
+two. A copy whose sum moves by two or more within two cycles raises its bit of
+``fifo_step_copies`` for a cycle, at most five bunch cycles after the lost or
+extra ADC edge, once the sum has settled. A stopped ADC clock never settles and
+is left to the underflow. The two sampling points lie half a cycle apart, so a
+slow drift never raises it, however far it goes. Only a slip that coincides
+with the ADC edge drifting through one of the sampling points can be missed,
+and the marker then catches it.
 
 The feedback processor specification (section Fiducial) asks for 16 further
 turns of history before ready. We wait for 17 markers after acquisition, because the read label can trail the ADC-side label
@@ -275,12 +275,13 @@ latched first.
 The select and ``bunch_hold`` take only the power-on reset. A control reset
 restarts the rest of the sequencer in ``START``, which leaves both alone for 16
 cycles while the RF monitor settles and then picks up from them. On the LO the
-switch waits in ``ON_LO`` for 1 ms of steady RF as usual. On the RF with the
-RF gone it goes through ``MUTE`` and its quiet cycles. A hold left over from
-``MUTE`` or ``RELOCK`` is finished in ``RELOCK``. Every change of the select
-therefore follows the mute and the quiet cycles. For example, a control reset
-while the RF is absent and the unit runs on the LO leaves the DCSC on the LO
-and the bunch domain running, and the RF-loss cause stays up.
+switch waits in ``ON_LO`` for 1 ms of steady RF as usual. On the RF with the RF
+gone it goes through ``MUTE`` and its quiet cycles. A hold left over from
+``MUTE`` or ``RELOCK`` with the RF present is finished in ``RELOCK``. Every
+change of the select therefore follows the mute and the quiet cycles. For
+example, a control reset while the RF is absent and the unit runs on the LO
+leaves the DCSC on the LO and the bunch domain running, and the RF-loss cause
+stays up.
 
 The sequence on an RF loss is therefore: loss detected, RF cause and mute,
 switch to the LO 160 ns later, bunch domain running on the LO while muted.
@@ -403,8 +404,8 @@ copy's ``rf_lost``, in the voted loop of the host ports, and the count is
 cleared only by the power-on reset (``rf_loss_count_copies``, 32 bits). The RF
 monitor restarts as present after a control reset, so the count ignores it
 while the switch is in ``START``, and a loss that spans a control reset is
-counted once. The mute count is 16 bits wide and
-wraps, and the register bank reads it zero-extended.
+counted once. The mute count is 16 bits wide and wraps, and the register bank
+reads it zero-extended.
 
 Other ports
 -----------
@@ -498,9 +499,10 @@ asserted.
      - The RF monitor is blind, so the switch restarts in ``START`` and the RF
        loss and unlock causes mute the DAC. The reference select and
        ``bunch_hold`` stay as they were, and the sequence resumes from them
-       after 16 cycles. The bunch domain keeps its labels and acquisition. The bank selection and the
-       arm and mute toggles survive, and requests are refused during the
-       reset. The status reads its reset values until the synchronizers refill.
+       after 16 cycles. The bunch domain keeps its labels and acquisition. The
+       bank selection and the arm and mute toggles survive, and requests are
+       refused during the reset. The status reads its reset values until the
+       synchronizers refill.
    * - ADC domain
      - Not a port of this unit. The FIFO clears both pointers, the marker
        delay changes, and the unit mutes (FIFO latency or fiducial) and
