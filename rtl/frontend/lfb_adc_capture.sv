@@ -18,7 +18,8 @@ module lfb_adc_capture
 
   output logic [ADC_BITS-1:0] adc_sample,
   output logic [2:0]          marker_copies,
-  output logic [2:0]          fifo_flow_copies
+  output logic [2:0]          fifo_flow_copies,
+  output logic [2:0]          fifo_step_copies
 );
   localparam int FIFO_DEPTH = 16;
 
@@ -69,7 +70,8 @@ module lfb_adc_capture
     .read_enable_copies  (fifo_read_enable_copies),
     .read_data           (read_word),
     .underflow_copies,
-    .read_ready
+    .read_ready,
+    .read_step_copies    (fifo_step_copies)
   );
 
   assign adc_sample = read_word[ADC_BITS-1:0];
