@@ -1,7 +1,7 @@
 # Library unit tests (make -f tests/lib/lib.mk test-lib, from the repository root)
 
 LIB_TESTS   := tb_vote3 tb_secded tb_reset_sync tb_tmr_counter tb_secded_ram \
-               tb_lfb_table tb_async_fifo_tmr tb_crossings
+               tb_lfb_table tb_async_fifo_tmr tb_crossings tb_table_swap
 LIB_SOURCES  = $(shell grep '^rtl/lib/' flow/files.f)
 LIB_BUILD   := build/lib
 LIB_VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \

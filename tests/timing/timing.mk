@@ -9,6 +9,11 @@ TIMING_CASES   := acquire missing_fiducial moved_fiducial latency_change mute_ca
 	stale_arm swap rf_loss trim_2 trim_999 control_reset adc_restart
 TIMING_TIMEOUT := 600
 
+# latency slips, control resets and per-copy resets, with the real ADC capture
+TIMING_RULES_SOURCES := $(TIMING_SOURCES) rtl/lib/tmr_counter.sv rtl/lib/tmr_flag.sv \
+	rtl/lib/async_fifo_tmr.sv rtl/frontend/lfb_adc_capture.sv sim/primitives/IDDRX1F.v
+TIMING_RULES_CASES   := latency_slip control_reset_switch copy_reset
+
 .PHONY: test-timing lint-timing synth-timing
 
 $(TIMING_BUILD)/tb_timing: $(TIMING_SOURCES) rtl/timing/lfb_timing.vlt tests/timing/tb_timing.sv
@@ -18,6 +23,14 @@ $(TIMING_BUILD)/tb_timing: $(TIMING_SOURCES) rtl/timing/lfb_timing.vlt tests/tim
 	  rtl/timing/lfb_timing.vlt $(TIMING_SOURCES) tests/timing/tb_timing.sv > $(TIMING_BUILD)/build.log 2>&1 \
 	  || { tail -30 $(TIMING_BUILD)/build.log; exit 1; }
 
+$(TIMING_BUILD)/tb_timing_rules: $(TIMING_RULES_SOURCES) rtl/timing/lfb_timing.vlt tests/timing/tb_timing_rules.sv
+	mkdir -p $(TIMING_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -O2 -j 4 -Wno-lint -Wno-style --top-module tb_timing_rules \
+	  -Mdir $(TIMING_BUILD)/rules_obj -o ../tb_timing_rules \
+	  rtl/timing/lfb_timing.vlt $(TIMING_RULES_SOURCES) tests/timing/tb_timing_rules.sv \
+	  > $(TIMING_BUILD)/rules_build.log 2>&1 || { tail -30 $(TIMING_BUILD)/rules_build.log; exit 1; }
+
+# A rules testbench that does not build fails each of its cases.
 test-timing: $(TIMING_BUILD)/tb_timing
 	@passed=0; failed=0; \
 	for name in $(TIMING_CASES); do \
@@ -26,6 +39,16 @@ test-timing: $(TIMING_BUILD)/tb_timing
 	    passed=$$((passed + 1)); echo "pass  $$name"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL  $$name (see $(TIMING_BUILD)/$$name.log)"; \
+	  fi; \
+	done; \
+	$(MAKE) --no-print-directory $(TIMING_BUILD)/tb_timing_rules || rm -f $(TIMING_BUILD)/tb_timing_rules; \
+	for name in $(TIMING_RULES_CASES); do \
+	  if [ -x $(TIMING_BUILD)/tb_timing_rules ] \
+	     && timeout $(TIMING_TIMEOUT) $(TIMING_BUILD)/tb_timing_rules +test=$$name > $(TIMING_BUILD)/$$name.log 2>&1 \
+	     && grep -q "^PASS $$name " $(TIMING_BUILD)/$$name.log; then \
+	    passed=$$((passed + 1)); echo "pass  $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$name (see $(TIMING_BUILD)/$$name.log or rules_build.log)"; \
 	  fi; \
 	done; \
 	echo "test-timing: $$passed passed, $$failed failed"; \
