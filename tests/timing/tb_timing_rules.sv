@@ -16,27 +16,41 @@ module tb_timing_rules;
     logic adc_clk     = 1'b0;
     logic rf_ref      = 1'b0;
     bit   rf_running  = 1'b1;
-    bit   skip_adc_edge = 1'b0;
 
     always #5 clk_bunch = ~clk_bunch;
     initial begin #2.3; forever #10 clk_control = ~clk_control; end
     initial begin #1.7; forever begin #5; if (rf_running) rf_ref = ~rf_ref; end end
 
-    // A skipped ADC edge drops one sample, so the FIFO latency falls by one
-    // without a pointer reset.
-    longint skip_cycle = -1;
+    // ADC clock: a skipped edge drops one sample and an extra edge adds one,
+    // both without moving the phase, and the phase can wander by 2 ps a cycle
+    bit      skip_adc_edge  = 1'b0;
+    bit      extra_adc_edge = 1'b0;
+    int      adc_wander     = 0;
+    realtime slip_time      = -1.0;
 
     initial begin
         #3.9;
         forever begin
             if (skip_adc_edge) begin
                 skip_adc_edge = 1'b0;
-                skip_cycle    = bunch_cycle;
+                slip_time     = $realtime;
                 #10;
             end
             adc_clk = 1'b1;
             #5 adc_clk = 1'b0;
-            #5;
+            if (extra_adc_edge) begin
+                extra_adc_edge = 1'b0;
+                #1.5 adc_clk = 1'b1;
+                slip_time = $realtime;
+                #2 adc_clk = 1'b0;
+                #1.5;
+            end else if (adc_wander > 0) begin
+                #5.002;
+            end else if (adc_wander < 0) begin
+                #4.998;
+            end else begin
+                #5;
+            end
         end
     end
 
@@ -257,30 +271,40 @@ module tb_timing_rules;
         arm_and_check(where);
     endtask
 
-    // ADC FIFO latency changed without a pointer reset, at points of the turn
+    // First bunch cycle at or after a time
+    function automatic longint cycle_at(input realtime when);
+        return longint'($ceil((when + 5.0) / 10.0));
+    endfunction
+
+    // ADC FIFO latency changed without a pointer reset, at a point of the turn
     // counted from the marker's cycle at the FIFO output
-    task automatic slip(input bit skip, input int after_marker);
+    typedef enum {LOST_EDGE, EXTRA_EDGE, READ_STALL} slip_t;
+
+    task automatic slip(input slip_t kind, input int after_marker);
         int     cycles;
         longint seen;
         longint change;
         string  what;
-        what = $sformatf("%s %0d cycles after the marker", skip ? "ADC edge skipped" : "read stalled",
-                         after_marker);
+        what = $sformatf("%s %0d cycles after the marker", kind == LOST_EDGE ? "ADC edge lost"
+                         : kind == EXTRA_EDGE ? "extra ADC edge" : "read stalled", after_marker);
 
         seen = marker_cycle;
         while (marker_cycle == seen) @(posedge clk_bunch);
         seen = marker_cycle;
         while (bunch_cycle < seen + after_marker) @(posedge clk_bunch);
-        if (skip) begin
-            skip_adc_edge = 1'b1;
-            while (skip_cycle < seen) @(posedge clk_bunch);
-            change = skip_cycle;
-        end else begin
-            #1 stall_read = 1'b1;
-            change = bunch_cycle;
-            @(posedge clk_bunch);
-            #1 stall_read = 1'b0;
-        end
+        slip_time = -1.0;
+        case (kind)
+            LOST_EDGE:  skip_adc_edge = 1'b1;
+            EXTRA_EDGE: extra_adc_edge = 1'b1;
+            READ_STALL: begin
+                #1 stall_read = 1'b1;
+                slip_time = $realtime;
+                @(posedge clk_bunch);
+                #1 stall_read = 1'b0;
+            end
+        endcase
+        while (slip_time < 0.0) @(posedge clk_bunch);
+        change = cycle_at(slip_time);
 
         cycles = -1;
         while (bunch_cycle <= change + 2 * BUCKETS) begin
@@ -297,21 +321,29 @@ module tb_timing_rules;
         recover(what);
     endtask
 
+    int slip_points [] = '{1, 2, 3, 5, 12, 100, 500, 990, 998};
+
     task automatic case_latency_slip();
-        int points [] = '{1, 2, 3, 5, 12, 100, 500, 990, 998};
         bit muted_once;
         bring_up();
 
-        // no mute while nothing changes
+        // no mute while the ADC phase wanders by 3 ns and back
         muted_once = 1'b0;
         for (int cycle = 0; cycle < 6 * BUCKETS; cycle++) begin
             @(posedge clk_bunch);
+            adc_wander = cycle < 1500 ? 1 : cycle >= 2500 && cycle < 4000 ? -1 : 0;
             if (muted_voted()) muted_once = 1'b1;
         end
-        check(!muted_once, "muted over six turns without a change");
+        adc_wander = 0;
+        check(!muted_once, "muted over six turns without a latency change");
 
-        foreach (points[i]) slip(1'b0, points[i]);
-        foreach (points[i]) slip(1'b1, points[i]);
+        foreach (slip_points[i]) slip(LOST_EDGE, slip_points[i]);
+        foreach (slip_points[i]) slip(EXTRA_EDGE, slip_points[i]);
+    endtask
+
+    task automatic case_latency_stall();
+        bring_up();
+        foreach (slip_points[i]) slip(READ_STALL, slip_points[i]);
     endtask
 
     // Every change of the reference select: the mute is asserted and the
@@ -404,11 +436,26 @@ module tb_timing_rules;
         recover("after the second RF return");
         expect_losses(0, "second RF return");
         #1 rf_running = 1'b0;
-        control_cycles(RF_SILENCE_LIMIT + 6);
+        for (int cycle = 0; cycle < 100 && rf_loss_count() == losses_seen; cycle++)
+            @(posedge clk_control);
+        check(!reference_on_lo, "switched to the LO before the mute phase was over");
         control_reset_pulse();
         control_cycles(4 * PLL_FAULT_CYCLES);
-        check(reference_on_lo, "reference not on the LO after a control reset during the loss");
+        check(reference_on_lo, "reference not on the LO after a control reset in the mute phase");
         expect_losses(1, "third RF loss with a control reset in its mute phase");
+
+        // a fourth loss with a control reset before the monitor has seen it
+        #1 rf_running = 1'b1;
+        wait_select(1'b0, 2 * RF_STEADY_CYCLES, ok);
+        check(ok, "no switch back after the third RF return");
+        recover("after the third RF return");
+        expect_losses(0, "third RF return");
+        #1 rf_running = 1'b0;
+        control_cycles(2);
+        control_reset_pulse();
+        control_cycles(4 * PLL_FAULT_CYCLES);
+        check(reference_on_lo, "reference not on the LO after a control reset at the start of a loss");
+        expect_losses(1, "fourth RF loss with a control reset before its detection");
         $display("reference select changed %0d times", select_changes);
         watch_select = 1'b0;
     endtask
@@ -420,6 +467,7 @@ module tb_timing_rules;
         if (!$value$plusargs("test=%s", test_name)) test_name = "latency_slip";
         case (test_name)
             "latency_slip":          case_latency_slip();
+            "latency_stall":         case_latency_stall();
             "control_reset_switch":  case_control_reset_switch();
             default:                 check(1'b0, {"unknown case ", test_name});
         endcase
