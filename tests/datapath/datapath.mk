@@ -16,7 +16,7 @@ DATAPATH_CASES := \
 # A case counts only through its PASS and FAIL lines and its closing DONE line,
 # so a build error, a crash or a time-out is a failure.
 test-datapath:
-	@mkdir -p $(DATAPATH_BUILD)/chain $(DATAPATH_BUILD)/capture
+	@mkdir -p $(DATAPATH_BUILD)/chain $(DATAPATH_BUILD)/capture $(DATAPATH_BUILD)/ram_reset
 	@passed=0; failed=0; \
 	if ! verilator $(DATAPATH_VERILATOR_FLAGS) $(DATAPATH_SOURCES) tests/datapath/tb_datapath.sv \
 	        --top-module tb_datapath -Mdir $(DATAPATH_BUILD)/chain/obj -o tb_datapath \
@@ -47,6 +47,18 @@ test-datapath:
 	    passed=$$((passed + $$(grep -c '^PASS' $$log || true))); \
 	    failed=$$((failed + $$(grep -c '^FAIL' $$log || true))); \
 	    if ! grep -q '^DONE' $$log; then echo "FAIL tb_adc_capture did not finish (see $$log)"; failed=$$((failed + 1)); fi; \
+	fi; \
+	if ! verilator $(DATAPATH_VERILATOR_FLAGS) -Itests/lib $(DATAPATH_SOURCES) tests/datapath/tb_ram_reset.sv \
+	        --top-module tb_ram_reset -Mdir $(DATAPATH_BUILD)/ram_reset/obj -o tb_ram_reset \
+	        > $(DATAPATH_BUILD)/ram_reset/build.log 2>&1; then \
+	    echo "FAIL tb_ram_reset build (see $(DATAPATH_BUILD)/ram_reset/build.log)"; failed=$$((failed + 1)); \
+	else \
+	    log=$(DATAPATH_BUILD)/ram_reset/run.log; \
+	    timeout 600 $(DATAPATH_BUILD)/ram_reset/obj/tb_ram_reset > $$log 2>&1 || true; \
+	    grep -E '^(PASS|FAIL)' $$log || true; \
+	    passed=$$((passed + $$(grep -c '^PASS' $$log || true))); \
+	    failed=$$((failed + $$(grep -c '^FAIL' $$log || true))); \
+	    if ! grep -q '^DONE' $$log; then echo "FAIL tb_ram_reset did not finish (see $$log)"; failed=$$((failed + 1)); fi; \
 	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

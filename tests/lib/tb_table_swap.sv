@@ -141,34 +141,43 @@ module table_swap_bench
                 if (reads_after_swap == 1) first_read_edge = edge_count;
             end
             if (`PORT_B_ENABLE && `PORT_B_WRITE && `PORT_B_ADDRESS == planted && swap_edge >= 0
-                && (reads_after_swap == 0 || edge_count <= first_read_edge + SECDED_READ_LATENCY))
+                && reads_after_swap < 2)
                 early_writes++;
         end
     end
 
-    // One case: the sweep reads the planted word `lead` cycles before the swap,
-    // and that word is `word` of the bank that becomes active
-    task automatic swap_case(input int lead, input int word, input int bit_index);
-        int target;
-        int inactive;
-        int steps;
+    // One case: the sweep (or a host read) reaches the planted word about
+    // `lead` cycles before the swap, and that word is `word` of the bank that
+    // becomes active
+    task automatic swap_case(input int lead, input int word, input int bit_index, input bit by_host);
+        int    target;
+        int    inactive;
+        int    steps;
+        string what;
+        string reader;
         target   = (word + lead) % BUCKETS;
         inactive = int'(!read_bank);
+        reader   = "sweep";
+        if (by_host) reader = "host";
+        what     = $sformatf("%s: word %0d read by the %s %0d cycles before the swap", NAME, word,
+                             reader, lead);
 
         // move the sweep against the datapath one cycle per host read
-        steps = 0;
-        offset = -1;
-        repeat (4) @(negedge clk);
-        while (offset != target && steps < 2 * BUCKETS) begin
-            host_read(int'(read_bank), steps % BUCKETS);
+        if (!by_host) begin
+            steps = 0;
             offset = -1;
-            repeat (3) @(negedge clk);
-            steps++;
+            repeat (4) @(negedge clk);
+            while (offset != target && steps < 2 * BUCKETS) begin
+                host_read(int'(read_bank), steps % BUCKETS);
+                offset = -1;
+                repeat (3) @(negedge clk);
+                steps++;
+            end
+            `CHECK(offset == target, $sformatf("%s: sweep offset not reached", what))
         end
-        `CHECK(offset == target, $sformatf("%s: sweep offset %0d not reached", NAME, target))
 
-        // plant the error shortly before the sweep reaches the word
-        while (int'(read_bucket) != BUCKETS - lead - 24) @(negedge clk);
+        // plant the error shortly before the read
+        while (int'(read_bucket) != BUCKETS - lead - (by_host ? 8 : 24)) @(negedge clk);
         swap_due = 1'b1;
         planted  = {1'(inactive), BUCKET_BITS'(word)};
         dut.ram.memory[planted] ^= CODE_BITS'(1) << bit_index;
@@ -179,17 +188,21 @@ module table_swap_bench
         sweep_edge        = -1;
         write_edge        = -1;
         watching          = 1'b1;
+        if (by_host) begin
+            while (int'(read_bucket) != BUCKETS - lead - 3) @(negedge clk);
+            host_read(inactive, word);
+        end
 
-        // two more datapath reads of the word, then the word is settled
+        // the third datapath read comes a turn after the active-bank write-back
         while (reads_after_swap < 3) @(negedge clk);
         watching = 1'b0;
-        $display("%s: word %0d swept %0d, first written %0d, first read %0d cycles after the swap",
-                 NAME, word, sweep_edge - swap_edge, write_edge < 0 ? 0 : write_edge - swap_edge,
+        $display("%s: read %0d, first written %0d, first datapath read %0d cycles after the swap",
+                 what, sweep_edge - swap_edge, write_edge < 0 ? 0 : write_edge - swap_edge,
                  first_read_edge - swap_edge);
-        `CHECK(swept_before_swap, $sformatf("%s: sweep missed word %0d before the swap (lead %0d)",
-                                            NAME, word, lead))
-        `CHECK(early_writes == 0, $sformatf("%s: write-back to word %0d across the swap (lead %0d)",
-                                            NAME, word, lead))
+        `CHECK(swept_before_swap, $sformatf("%s: not read before the swap", what))
+        `CHECK(early_writes == 0, $sformatf("%s: write-back across the swap", what))
+        `CHECK(dut.ram.memory[planted] == code_of(inactive, word),
+               $sformatf("%s: not corrected after the second datapath read", what))
     endtask
 
     initial begin
@@ -201,10 +214,11 @@ module table_swap_bench
         repeat (2 * BUCKETS) @(negedge clk);
 
         // leads over the whole read-to-write-back pipeline, words at and next to bucket 0
-        for (int lead = 1; lead <= 6; lead++)
+        for (int lead = 1; lead <= 7; lead++)
             for (int word = 0; word < 3; word++)
-                swap_case(lead, word, (lead * 5 + word * 3) % CODE_BITS);
-        swap_case(1, 500, 7);
+                swap_case(lead, word, (lead * 5 + word * 3) % CODE_BITS, 1'b0);
+        swap_case(1, 500, 7, 1'b0);
+        for (int lead = 1; lead <= 6; lead++) swap_case(lead, 2, lead + 9, 1'b1);
 
         // every word corrected once the sweep has passed both banks
         swap_due = 1'b1;

@@ -285,8 +285,12 @@ module tb_timing_rules;
         longint seen;
         longint change;
         string  what;
-        what = $sformatf("%s %0d cycles after the marker", kind == LOST_EDGE ? "ADC edge lost"
-                         : kind == EXTRA_EDGE ? "extra ADC edge" : "read stalled", after_marker);
+        case (kind)
+            LOST_EDGE:  what = "ADC edge lost";
+            EXTRA_EDGE: what = "extra ADC edge";
+            default:    what = "read stalled";
+        endcase
+        what = $sformatf("%s %0d cycles after the marker", what, after_marker);
 
         seen = marker_cycle;
         while (marker_cycle == seen) @(posedge clk_bunch);

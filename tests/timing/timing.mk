@@ -30,7 +30,14 @@ $(TIMING_BUILD)/tb_timing_rules: $(TIMING_RULES_SOURCES) rtl/timing/lfb_timing.v
 	  rtl/timing/lfb_timing.vlt $(TIMING_RULES_SOURCES) tests/timing/tb_timing_rules.sv \
 	  > $(TIMING_BUILD)/rules_build.log 2>&1 || { tail -30 $(TIMING_BUILD)/rules_build.log; exit 1; }
 
-# A rules testbench that does not build fails each of its cases.
+$(TIMING_BUILD)/tb_timing_copy_reset: $(TIMING_SOURCES) rtl/timing/lfb_timing.vlt tests/timing/tb_timing_copy_reset.sv
+	mkdir -p $(TIMING_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -O2 -j 4 -Wno-lint -Wno-style --top-module tb_timing_copy_reset \
+	  -Mdir $(TIMING_BUILD)/copy_reset_obj -o ../tb_timing_copy_reset \
+	  rtl/timing/lfb_timing.vlt $(TIMING_SOURCES) tests/timing/tb_timing_copy_reset.sv \
+	  > $(TIMING_BUILD)/copy_reset_build.log 2>&1 || { tail -30 $(TIMING_BUILD)/copy_reset_build.log; exit 1; }
+
+# A testbench that does not build fails each of its cases.
 test-timing: $(TIMING_BUILD)/tb_timing
 	@passed=0; failed=0; \
 	for name in $(TIMING_CASES); do \
@@ -51,6 +58,14 @@ test-timing: $(TIMING_BUILD)/tb_timing
 	    failed=$$((failed + 1)); echo "FAIL  $$name (see $(TIMING_BUILD)/$$name.log or rules_build.log)"; \
 	  fi; \
 	done; \
+	$(MAKE) --no-print-directory $(TIMING_BUILD)/tb_timing_copy_reset || rm -f $(TIMING_BUILD)/tb_timing_copy_reset; \
+	if [ -x $(TIMING_BUILD)/tb_timing_copy_reset ] \
+	   && timeout $(TIMING_TIMEOUT) $(TIMING_BUILD)/tb_timing_copy_reset > $(TIMING_BUILD)/copy_reset.log 2>&1 \
+	   && grep -q "^PASS copy_reset " $(TIMING_BUILD)/copy_reset.log; then \
+	  passed=$$((passed + 1)); echo "pass  copy_reset"; \
+	else \
+	  failed=$$((failed + 1)); echo "FAIL  copy_reset (see $(TIMING_BUILD)/copy_reset.log or copy_reset_build.log)"; \
+	fi; \
 	echo "test-timing: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
