@@ -128,6 +128,7 @@ module tb_timing_rules;
     logic [2:0]          capture_read_enable_copies;
     logic [2:0]          marker_copies;
     logic [2:0]          fifo_flow_copies;
+    logic [2:0]          fifo_step_copies;
     logic [ADC_BITS-1:0] adc_sample;
     bit                  stall_read = 1'b0;
 
@@ -136,7 +137,7 @@ module tb_timing_rules;
     lfb_adc_capture capture (
         .adc_clk, .adc_reset, .adc_data(6'b0), .fiducial, .clk_bunch, .bunch_reset,
         .fifo_clear_copies, .fifo_read_enable_copies(capture_read_enable_copies),
-        .adc_sample, .marker_copies, .fifo_flow_copies
+        .adc_sample, .marker_copies, .fifo_flow_copies, .fifo_step_copies
     );
 
     // DAC end: label bank after the datapath pipeline
@@ -166,7 +167,8 @@ module tb_timing_rules;
     lfb_timing dut (
         .clk_bunch, .bunch_reset, .bunch_power_on_reset, .clk_control, .control_reset,
         .control_power_on_reset, .rf_ref, .rf_pll_lock, .reference_on_lo, .bunch_hold, .fiducial,
-        .marker_copies, .fifo_flow_copies, .fifo_read_enable_copies, .fifo_clear_copies,
+        .marker_copies, .fifo_flow_copies, .fifo_step_copies, .fifo_read_enable_copies,
+        .fifo_clear_copies,
         .fe_label_a, .fe_label_b, .fe_label_c, .write_label_a, .write_label_b, .write_label_c,
         .read_label_a, .read_label_b, .read_label_c, .dac_bank, .interlock_copies('0),
         .gearbox_busy_copies('0), .gearbox_resync_copies, .mute_a, .mute_b, .mute_c,
