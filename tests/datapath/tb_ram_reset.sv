@@ -1,9 +1,7 @@
 // Bunch-domain block RAMs in a bunch reset: ports shut, first read after the release
 
 // port A enable as the array sees it
-`ifndef PORT_A_ENABLE
-`define PORT_A_ENABLE read_enable
-`endif
+`define PORT_A_ENABLE read_port_enable
 
 package ram_watch_results;
   int checks       = 0;
@@ -150,10 +148,12 @@ module tb_ram_reset;
     .equalizer_label, .equalizer_real, .equalizer_imag
   );
 
-  // distinct words in every RAM, so a read that did not happen shows
+  // Distinct words in every RAM, so a read that did not happen shows. The
+  // RAMs clear their own arrays at time zero, so the load waits a step.
   `include "secded_reference.svh"
 
   initial begin
+    #1;
     for (int a = 0; a < 2048; a++) begin
       front_end.front_end_table.ram.memory[a] = 39'(reference(32'(a * 2654435761 + 1), 32));
       filter.gain_table.ram.memory[a]          = 22'(reference(32'(a * 40503 + 7), 16));
@@ -162,9 +162,11 @@ module tb_ram_reset;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-    initial
+    initial begin
+      #1;
       for (int a = 0; a < BUCKETS; a++)
         filter.history[lane].ram.memory[a] = 22'(reference(32'(a * 977 + lane * 4099 + 11), 16));
+    end
   end
 
   // resets in mid-traffic, asserted early and late in the cycle

@@ -2,7 +2,7 @@
 // Per-bunch tables: a single error found by the sweep just before a bank swap
 
 // RAM inputs as the block sees them
-`define PORT_A_ENABLE   dut.ram.read_enable
+`define PORT_A_ENABLE   dut.ram.read_port_enable
 `define PORT_A_ADDRESS  dut.ram.read_address
 `define PORT_B_ENABLE   dut.ram.access_port_enable
 `define PORT_B_WRITE    dut.ram.access_write
@@ -196,16 +196,21 @@ module table_swap_bench
         // the third datapath read comes a turn after the active-bank write-back
         while (reads_after_swap < 3) @(negedge clk);
         watching = 1'b0;
-        $display("%s: read %0d, first written %0d, first datapath read %0d cycles after the swap",
-                 what, sweep_edge - swap_edge, write_edge < 0 ? 0 : write_edge - swap_edge,
-                 first_read_edge - swap_edge);
+        if (write_edge < 0)
+            $display("%s: read %0d, first datapath read %0d cycles after the swap, never written",
+                     what, sweep_edge - swap_edge, first_read_edge - swap_edge);
+        else
+            $display("%s: read %0d, first written %0d, first datapath read %0d cycles after the swap",
+                     what, sweep_edge - swap_edge, write_edge - swap_edge, first_read_edge - swap_edge);
         `CHECK(swept_before_swap, $sformatf("%s: not read before the swap", what))
         `CHECK(early_writes == 0, $sformatf("%s: write-back across the swap", what))
         `CHECK(dut.ram.memory[planted] == code_of(inactive, word),
                $sformatf("%s: not corrected after the second datapath read", what))
     endtask
 
+    // The RAM clears its own array at time zero, so the load waits a step.
     initial begin
+        #1;
         for (int bank = 0; bank < 2; bank++)
             for (int b = 0; b < BUCKETS; b++) dut.ram.memory[{1'(bank), BUCKET_BITS'(b)}] = code_of(bank, b);
         repeat (3) @(posedge clk);
