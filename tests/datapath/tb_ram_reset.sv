@@ -1,7 +1,9 @@
 // Bunch-domain block RAMs in a bunch reset: ports shut, first read after the release
 
 // port A enable as the array sees it
+`ifndef PORT_A_ENABLE
 `define PORT_A_ENABLE read_port_enable
+`endif
 
 package ram_watch_results;
   int checks       = 0;

@@ -2,7 +2,9 @@
 // Per-bunch tables: a single error found by the sweep just before a bank swap
 
 // RAM inputs as the block sees them
+`ifndef PORT_A_ENABLE
 `define PORT_A_ENABLE   dut.ram.read_port_enable
+`endif
 `define PORT_A_ADDRESS  dut.ram.read_address
 `define PORT_B_ENABLE   dut.ram.access_port_enable
 `define PORT_B_WRITE    dut.ram.access_write
