@@ -1,5 +1,8 @@
 // Bunch-domain block RAMs in a bunch reset: ports shut, first read after the release
 
+// A misspelt signal in the bind must not become an implicit net.
+`default_nettype none
+
 // port A enable as the array sees it
 `ifndef PORT_A_ENABLE
 `define PORT_A_ENABLE read_port_enable
@@ -205,3 +208,5 @@ module tb_ram_reset;
     $finish;
   end
 endmodule
+
+`default_nettype wire
