@@ -1,4 +1,4 @@
-// Bunch timing with the real ADC capture: latency slips, control resets and per-copy resets (+test=<name>)
+// Bunch timing with the real ADC capture and FIFO, one case per run (+test=<name>)
 
 module tb_timing_rules;
 
