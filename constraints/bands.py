@@ -43,10 +43,11 @@ BANDS, GUARDS = layout()
 # bottom beside the RGMII pins of bank 4, and that group holds no DSP row. The
 # bunch-domain units take group 1 in the middle of the datapath rows, except
 # the equalizer and the synthesizer, whose coefficient copies would fill that
-# group to about 70 %. They take group 0 at the top, whose columns 0 to 24
-# beside bank 0 are kept for the SDRAM controller. A unit that reads
-# multipliers, block RAMs or pins of its own is fenced into their columns as
-# well.
+# group to about 70 %. They take group 0 at the top, which also has room for
+# the SDRAM controller beside banks 0 and 1. Fences narrower than the die
+# (a unit's copies over its own multiplier columns) left the static placer's
+# strict legalisation unfinished after 30 minutes, so every fence spans the
+# whole width (run record Full image, fourth routed run).
 GROUP_OF_UNIT = {
     "register_path": 2,
     "register_bank": 2,
@@ -60,20 +61,6 @@ GROUP_OF_UNIT = {
 }
 DEFAULT_GROUP = 1
 
-# Columns of a unit's copies, first component of the cell name. The datapath
-# units sit over their multipliers (DATAPATH_COLUMNS below), a few columns
-# wider so that no fence is over about half full, the ADC capture beside the
-# left banks and the DAC end beside the right ones.
-COLUMNS_OF_UNIT = {
-    "adc_capture": (0, 55),
-    "front_end": (0, 55),
-    "filter_bank": (0, 55),
-    "equalizer": (25, 66),
-    "synthesizer": (67, 126),
-    "dac": (85, 126),
-}
-
-
 def unit_of(name):
     return re.split(r"[./\\]", name.lstrip("\\"), maxsplit=1)[0]
 
@@ -83,22 +70,11 @@ def group_of(name):
     return GROUP_OF_UNIT.get(unit_of(name), DEFAULT_GROUP)
 
 
-def columns_of(name):
-    """First and last column of a copy cell's fence."""
-    return COLUMNS_OF_UNIT.get(unit_of(name), (FIRST_COLUMN, LAST_COLUMN))
-
-
 def fence_of(name, letter):
     """Region name and rectangle (x0, y0, x1, y1) of a copy cell's fence."""
     group = group_of(name)
     first_row, last_row = BANDS[letter][group]
-    first_column, last_column = columns_of(name)
-    if (first_column, last_column) == (FIRST_COLUMN, LAST_COLUMN):
-        region = "band_%s_%d" % (letter, group)
-    else:
-        region = "band_%s_%d_x%d_%d" % (letter, group, first_column, last_column)
-    return region, (first_column, first_row, last_column, last_row)
-
+    return "band_%s_%d" % (letter, group), (FIRST_COLUMN, first_row, LAST_COLUMN, last_row)
 
 # Multipliers and block RAMs of the datapath, by unit, as (first column, last
 # column), all in rows 2 to 60. The columns follow the datapath from the ADC on
@@ -210,10 +186,8 @@ if "ctx" in globals():
     print("bands: constrained cells " + ", ".join(
         "%s %d" % (region, constrained[region]) for region in sorted(constrained)))
 
-    # Fill of every stripe and every column fence against its flip-flop sites.
-    # A column fence counts its own flip-flops, a stripe all the flip-flops
-    # fenced into it. The strict legaliser stalled on fuller fences, so more
-    # than about half is marked.
+    # Fill of every stripe against its flip-flop sites. The strict legaliser
+    # stalled on fuller fences, so more than about half is marked.
     sites = {region: 0 for region in rectangles}
     for bel in ctx.getBels():
         if ctx.getBelType(bel) != "TRELLIS_FF":
@@ -223,26 +197,10 @@ if "ctx" in globals():
             if x0 <= location.x <= x1 and y0 <= location.y <= y1:
                 sites[region] += 1
 
-    stripe_flip_flops = {}
-    for region, count in flip_flops.items():
-        stripe = "_".join(region.split("_")[:3])
-        stripe_flip_flops[stripe] = stripe_flip_flops.get(stripe, 0) + count
-
-    # a stripe that holds only column fences is counted as a whole too
-    for stripe in stripe_flip_flops:
-        if stripe not in rectangles:
-            letter, group = stripe.split("_")[1], int(stripe.split("_")[2])
-            first, last = BANDS[letter][group]
-            rectangles[stripe] = (FIRST_COLUMN, first, LAST_COLUMN, last)
-            sites[stripe] = 0
-            for bel in ctx.getBels():
-                if ctx.getBelType(bel) == "TRELLIS_FF" and first <= ctx.getBelLocation(bel).y <= last:
-                    sites[stripe] += 1
-
     print("bands: protected flip-flops %d" % sum(flip_flops.values()))
     for region, (x0, y0, x1, y1) in sorted(rectangles.items()):
-        count = stripe_flip_flops.get(region, 0) if region.count("_") == 2 else flip_flops.get(region, 0)
+        count = flip_flops.get(region, 0)
         fill = count / sites[region] if sites[region] else 1.0
-        print("bands: fence %s columns %d to %d rows %d to %d, %d flip-flops, %d sites, fill %.0f %%%s"
-              % (region, x0, x1, y0, y1, count, sites[region], 100 * fill,
+        print("bands: fence %s rows %d to %d, %d flip-flops, %d sites, fill %.0f %%%s"
+              % (region, y0, y1, count, sites[region], 100 * fill,
                  ", above half" if fill > 0.5 else ""))

@@ -135,8 +135,7 @@ from ``STRIPE`` (8) and ``GUARD`` (2) and assigns the groups.
      - 2 to 9
      - 12 to 19
      - 22 to 29
-     - equalizer and synthesizer, columns 0 to 24 kept for the SDRAM
-       controller beside bank 0
+     - equalizer and synthesizer, and room for the SDRAM controller
    * - 1
      - 32 to 39
      - 42 to 49
@@ -146,7 +145,7 @@ from ``STRIPE`` (8) and ``GUARD`` (2) and assigns the groups.
      - 62 to 69
      - 72 to 79
      - 82 to 89
-     - register path, register bank, event counters, beside bank 4
+     - register path, register bank and event counters
    * - none
      - 92 to 93
      -
@@ -169,31 +168,16 @@ bottom, beside the RGMII pins of bank 4, and that group holds no DSP row. The
 bunch-domain units take group 1 in the middle of the datapath rows. With the
 coefficient copies in their units, that group alone would be filled to about
 70 %, so the equalizer and the synthesizer take group 0 at the top, which
-reaches the DSP row 10 as group 1 reaches rows 34 and 58. Columns 0 to 24 of
-group 0, beside bank 0, are kept for the SDRAM controller. A unit that owns
-multipliers, block RAMs or pins is also fenced into their columns inside its
-stripe, a few columns wider than its multipliers where its copies need the
-room.
+reaches the DSP row 10 as group 1 reaches rows 34 and 58. Group 0 also has
+room for the SDRAM controller beside banks 0 and 1.
 
-.. list-table:: Column fences inside a stripe
-   :header-rows: 1
-
-   * - Unit
-     - Columns
-   * - ADC capture, front end, filter bank
-     - 0 to 55
-   * - equalizer
-     - 25 to 66
-   * - synthesizer
-     - 67 to 126
-   * - DAC end
-     - 85 to 126
-
-Every fence is kept at or below about half of its flip-flop sites, because
-nextpnr's strict legalisation stalled on fuller fences. The pre-place script
-prints the protected flip-flop count and the fill of every stripe and column
-fence (a stripe counts every flip-flop fenced into it), and each routed run's
-record gives them.
+Fences narrower than the die, which put each unit's copies over its own
+multiplier columns, left the static placer's strict legalisation unfinished
+after 30 minutes (run record Full image, fourth routed run), so every fence
+spans the whole width. Every fence is kept at or below about half of its
+flip-flop sites, because the strict legalisation also stalled on fuller
+fences. The pre-place script prints the protected flip-flop count and the fill
+of every stripe, and each routed run's record gives them.
 
 The multipliers and block RAMs of the datapath units are fenced into rows 2 to
 60, in columns that follow the datapath from the ADC on the left to the DAC on

@@ -111,7 +111,9 @@
 
   task automatic hook_wait_port_strobe(input string domain);
     if (domain == "bunch") wait (dut.table_request_strobe === 1'b1);
-    else wait (access_strobe_voted() === 1'b1);
+    else wait ((dut.access_strobe_copies[0] & dut.access_strobe_copies[1])
+              | (dut.access_strobe_copies[0] & dut.access_strobe_copies[2])
+              | (dut.access_strobe_copies[1] & dut.access_strobe_copies[2]));
   endtask
 
   task automatic hook_wait_reset(input string domain, input bit level);
