@@ -42,10 +42,13 @@ module tb_dac;
 
     lfb_rf_monitor rf_monitor (.rf_ref, .clk_control, .control_reset, .rf_lost_copies);
 
+    logic [2:0] settled_copies;
+
     lfb_reference_switch reference_switch (
-        .clk_control, .control_reset, .rf_lost_copies, .rf_pll_lock, .on_lo_copies(),
-        .rf_fault_copies(), .off_rf_copies(), .pll_fault_copies(), .pll_locked_copies(),
-        .reference_on_lo, .bunch_hold
+        .clk_control, .control_reset, .control_power_on_reset, .rf_lost_copies, .rf_pll_lock,
+        .on_lo_copies(), .rf_fault_copies(), .off_rf_copies(), .pll_fault_copies(),
+        .pll_locked_copies(), .settled_copies, .reference_on_lo, .bunch_hold,
+        .coefficient_hold_copies()
     );
 
     // RF loss count, from the host side of the timing unit
@@ -57,7 +60,8 @@ module tb_dac;
         .bank_select_copies(), .arm_toggle_copies(), .arm_value_copies(), .host_toggle_copies(),
         .bunch_reset, .ready_copies('0), .acquired_copies('0), .confirmed_bank_copies('0),
         .mute_copies('1), .cause_copies('0), .count_gray_copies('0), .rf_lost_copies,
-        .pll_locked_copies('1), .on_lo_copies('0), .status_copies(), .rf_loss_count_copies
+        .pll_locked_copies('1), .on_lo_copies('0), .settled_copies, .status_copies(),
+        .rf_loss_count_copies
     );
 
     // DAC end
