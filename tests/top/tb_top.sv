@@ -662,8 +662,8 @@ module tb_top;
     logic [31:0] address = 32'(number(address_text));
     logic [31:0] value_before, value_after;
     int         status;
-    bit         answers = domain inside {"control", "bunch"};
-    bit         silent = domain inside {"eth_rx", "eth_tx"};
+    bit         answers = domain == "bunch";
+    bit         silent = domain inside {"control", "eth_rx", "eth_tx"};
 
     if (address_text == "") begin
       fail("reset needs an address");
@@ -743,7 +743,7 @@ module tb_top;
                      domain, release_ns / 1000.0, (strobe_ns - release_ns) * 1000.0 / real'(domain_period_ps(domain))));
     if (!got) begin
       // The receive side drops a frame that meets its resynchronization after
-      // an eth_rx or eth_tx reset, and the host repeats it.
+      // an eth_rx, eth_tx or control reset, and the host repeats it.
       check(silent, $sformatf("no reply to the operation after the %s reset", domain));
       note($sformatf("no reply to the operation after the %s reset, repeated", domain));
       phy.send(frame);
@@ -751,8 +751,9 @@ module tb_top;
       check(got, "no reply to the repeated request");
       if (!got) return;
     end
-    if (domain == "eth_tx") begin
-      check(reply.result == 2, $sformatf("request after the eth_tx reset: result %0d", reply.result));
+    // the engine lives in the control domain, so its reset ends the session
+    if (domain == "control") begin
+      check(reply.result == 2, $sformatf("request after the control reset: result %0d", reply.result));
       return;
     end
     check(reply.result == 0 && reply.operations.size() == 1, "request after the reset was not executed");

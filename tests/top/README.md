@@ -138,16 +138,18 @@ kept frame is named that it must copy.
 
 A `reset` first measures how long a request takes from its first byte to the
 domain's port. It then holds the domain in reset, sends the operation and
-expects `NOT_READY` (control and bunch), no reply (eth_rx and eth_tx) or
-`done` (adc, which has no register port), and finally sends it again so that
-it reaches the port as the reset ends. The hold is stretched to the measured
+expects `NOT_READY` (bunch), no reply (control, eth_rx and eth_tx) or `done`
+(adc, which has no register port), and finally sends it again so that it
+reaches the port as the reset ends. The hold is stretched to the measured
 transit time when that is longer. That operation may be `done`, `REFUSED` or
 `NOT_READY`, and a read-back must show that a write was stored exactly when it
-was reported done. For control and bunch the number of cycles between the
-reset's end and the arrival is printed, because the request's transit jitters
-by a few cycles. After an eth_rx or eth_tx reset the receive side may drop the
-frame that meets its resynchronization (register path page, section Resets),
-and the testbench then sends it once more, as a host would.
+was reported done. After a control reset, which resets the register engine,
+the request must get `NO_SESSION` instead. For bunch the number of cycles
+between the reset's end and the arrival is printed, because the request's
+transit jitters by a few cycles. After an eth_rx, eth_tx or control reset the
+receive side may drop the frame that meets its resynchronization (register
+path page, section Resets), and the testbench then sends it once more, as a
+host would.
 
 | Domain | How it is reset |
 |---|---|
