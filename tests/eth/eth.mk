@@ -7,7 +7,7 @@ ETH_RTL     := rtl/lib/lfb_pkg.sv rtl/eth/lfb_eth_pkg.sv rtl/eth/lfb_engine_pkg.
                rtl/eth/lfb_gray_pointer.sv rtl/eth/lfb_frame_buffer.sv rtl/eth/lfb_buffer_port.sv \
                rtl/eth/lfb_rgmii_rx.sv rtl/eth/lfb_rgmii_tx.sv rtl/eth/lfb_mac_rx.sv \
                rtl/eth/lfb_mac_tx.sv rtl/eth/lfb_register_engine.sv rtl/eth/lfb_register_path.sv \
-               rtl/regs/lfb_register_bank.sv
+               rtl/regs/lfb_register_bank.sv rtl/lib/lfb_coeff_bank.sv
 ETH_MODELS  := sim/primitives/IDDRX1F.v sim/primitives/ODDRX1F.v
 ETH_TESTS   := tb_register_path
 
@@ -21,7 +21,7 @@ lint-eth:
 
 $(ETH_BUILD)/%/simulation: tests/eth/%.sv $(ETH_RTL) $(ETH_MODELS) tests/eth/eth.mk
 	mkdir -p $(ETH_BUILD)/$*
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 \
 	  --Mdir $(ETH_BUILD)/$* -o simulation --top-module $* \
 	  $(ETH_RTL) $(ETH_MODELS) tests/eth/$*.sv > $(ETH_BUILD)/$*/build.txt 2>&1 \
 	  || (cat $(ETH_BUILD)/$*/build.txt; exit 1)

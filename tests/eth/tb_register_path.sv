@@ -46,10 +46,10 @@ module tb_register_path;
     .rx_ded_copies, .rx_corrected, .control_ded_copies, .control_corrected, .tx_ded_copies, .tx_corrected
   );
 
-  // The bank here takes one voted request, and its one response goes to every copy.
+  // The engine's copy k talks to bank copy k, as in lfb_top. The voted strobe
+  // and request are only for counting accesses.
   logic             access_strobe;
   access_request_t  access_request;
-  access_response_t access_response;
 
   assign access_strobe = (access_strobe_copies[0] & access_strobe_copies[1])
                          | (access_strobe_copies[0] & access_strobe_copies[2])
@@ -57,27 +57,78 @@ module tb_register_path;
   assign access_request = (access_request_copies[0] & access_request_copies[1])
                           | (access_request_copies[0] & access_request_copies[2])
                           | (access_request_copies[1] & access_request_copies[2]);
-  assign access_response_copies = {3{access_response}};
 
-  coeff_set_t [1:0]      coeff;
-  timing_config_t [2:0]  timing_config_copies;
-  logic [2:0]            swap_request_copies, arm_request_copies, host_mute_request_copies;
-  logic [2:0][15:0]      arm_count_copies;
-  timing_status_t        timing_status = '0;
-  logic                  table_request_strobe;
-  table_request_t        table_request;
-  logic [2:0][2:0]       table_done_copies = '0;
-  table_response_t [2:0] table_responses = '0;
+  timing_config_t [2:0]                  timing_config_copies;
+  logic [2:0]                            swap_request_copies, arm_request_copies, host_mute_request_copies;
+  logic [2:0][15:0]                      arm_count_copies;
+  timing_status_t                        timing_status = '0;
+  logic                                  coefficient_hold = 0;
+  coeff_request_t [COEFF_UNITS-1:0][2:0]  coeff_request_copies;
+  coeff_response_t [COEFF_UNITS-1:0][2:0] coeff_response_copies;
+  logic                                  table_request_strobe;
+  table_request_t                        table_request;
+  logic [2:0][2:0]                       table_done_copies = '0;
+  table_response_t [2:0]                 table_responses = '0;
 
   lfb_register_bank bank (
-    .clk_control, .control_reset, .power_on_reset, .clk_bunch, .bunch_reset, .eth_tx_reset,
-    .access_strobe, .access_request, .access_done_copies, .access_response, .session_copies,
-    .coeff, .timing_config_copies,
+    .clk_control, .control_reset_copies({3{control_reset}}), .power_on_reset, .clk_bunch, .bunch_reset,
+    .eth_tx_reset,
+    .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies,
+    .session_copies, .timing_config_copies,
     .swap_request_copies, .arm_request_copies, .arm_count_copies, .host_mute_request_copies,
-    .timing_status_copies({3{timing_status}}),
+    .timing_status_copies({3{timing_status}}), .coefficient_hold_copies({3{coefficient_hold}}),
+    .coeff_request_copies, .coeff_response_copies,
     .table_request_strobe, .table_request, .table_done_copies, .table_responses,
     .lo_pll_locked_copies(3'b111), .corrected_count_copies('0),
     .double_error_count_copies('0), .rf_loss_count_copies('0)
+  );
+
+  // coefficient banks of the four units, in the bunch domain
+  logic [2:0] bunch_reset_copies, hold_copies;
+  logic       bunch_reset_voted;
+  logic       datapath_bank = 0;
+
+  reset_sync bunch_reset_sync (
+    .clk(clk_bunch), .reset_in(bunch_reset), .reset(bunch_reset_voted), .reset_copies(bunch_reset_copies)
+  );
+
+  tmr_sync #(.WIDTH(1)) hold_sync (
+    .clk(clk_bunch), .reset(1'b0), .d_copies({3{coefficient_hold}}), .q_copies(hold_copies)
+  );
+
+  always @(posedge clk_bunch) datapath_bank <= timing_status.active_bank;
+
+  localparam logic [0:0][7:0]  FRONT_END_BITS = 8'd16;
+  localparam logic [17:0][7:0] FILTER_BITS    = {{2{8'(BUCKET_BITS)}}, {16{8'(COEFF_BITS)}}};
+
+  logic [FE_COEFF_WORDS-1:0][COEFF_BITS-1:0]     front_end_words;
+  logic [FILTER_COEFF_WORDS-1:0][COEFF_BITS-1:0] filter_words;
+  logic [EQ_COEFF_WORDS-1:0][COEFF_BITS-1:0]     equalizer_words;
+  logic [SYNTH_COEFF_WORDS-1:0][COEFF_BITS-1:0]  synthesizer_words;
+
+  lfb_coeff_bank #(.WORDS(FE_COEFF_WORDS), .WORD_BITS(FRONT_END_BITS)) front_end_coefficients (
+    .clk_bunch, .power_on_reset_copies({3{power_on_reset}}), .reset_copies(bunch_reset_copies),
+    .hold_copies, .request_copies(coeff_request_copies[COEFF_FRONT_END]),
+    .response_copies(coeff_response_copies[COEFF_FRONT_END]), .bank(datapath_bank), .words(front_end_words)
+  );
+
+  lfb_coeff_bank #(.WORDS(FILTER_COEFF_WORDS), .WORD_BITS(FILTER_BITS)) filter_coefficients (
+    .clk_bunch, .power_on_reset_copies({3{power_on_reset}}), .reset_copies(bunch_reset_copies),
+    .hold_copies, .request_copies(coeff_request_copies[COEFF_FILTER]),
+    .response_copies(coeff_response_copies[COEFF_FILTER]), .bank(datapath_bank), .words(filter_words)
+  );
+
+  lfb_coeff_bank #(.WORDS(EQ_COEFF_WORDS)) equalizer_coefficients (
+    .clk_bunch, .power_on_reset_copies({3{power_on_reset}}), .reset_copies(bunch_reset_copies),
+    .hold_copies, .request_copies(coeff_request_copies[COEFF_EQUALIZER]),
+    .response_copies(coeff_response_copies[COEFF_EQUALIZER]), .bank(datapath_bank), .words(equalizer_words)
+  );
+
+  lfb_coeff_bank #(.WORDS(SYNTH_COEFF_WORDS)) synthesizer_coefficients (
+    .clk_bunch, .power_on_reset_copies({3{power_on_reset}}), .reset_copies(bunch_reset_copies),
+    .hold_copies, .request_copies(coeff_request_copies[COEFF_SYNTHESIZER]),
+    .response_copies(coeff_response_copies[COEFF_SYNTHESIZER]), .bank(datapath_bank),
+    .words(synthesizer_words)
   );
 
   // stand-in for the timing unit, on the control side
@@ -904,7 +955,13 @@ module tb_register_path;
           && reply.status[0] == 0 && reply.words[0] == 32'hffffffff && reply.words[1] == 32'h400
           && reply.words[2] == 32'd17 && reply.status[6] == STATUS_BAD_ADDRESS
           && reply.status[7] == STATUS_REFUSED
-          && coeff[1].filter_tap[0] == 18'h3ffff && coeff[1].fe_gain == 16'h0400,
+          && filter_coefficients.copy_a.stored[FILTER_COEFF_WORDS] == 18'h3ffff
+          && filter_coefficients.copy_b.stored[FILTER_COEFF_WORDS] == 18'h3ffff
+          && filter_coefficients.copy_c.stored[FILTER_COEFF_WORDS] == 18'h3ffff
+          && front_end_coefficients.copy_a.stored[1] == 18'h00400
+          && front_end_coefficients.copy_b.stored[1] == 18'h00400
+          && front_end_coefficients.copy_c.stored[1] == 18'h00400
+          && filter_coefficients.copy_a.stored[FILTER_COEFF_WORDS + 16] == 18'd17,
           "coefficient_bank_write_read");
 
     ops = {write_op(24'h000100, 32'd5), write_op(24'h011003, 32'h12345678),
