@@ -646,6 +646,7 @@ module tb_register_path;
     timing_status.muted        = 1'b0;
     timing_status.armed        = 1'b0;
     timing_status.swap_pending = 1'b0;
+    timing_status.active_bank  = 1'b0;
     #200ns;
     power_on_reset = 0;
     control_reset  = 0;
@@ -683,11 +684,18 @@ module tb_register_path;
     return value;
   endfunction
 
-  function automatic bit case_ops(input string text, ref op_t result[$]);
-    result = {};
-    if (text == "none") return 1;
+  // The interface gives the post-mortem buffer no address yet, so the cases
+  // read one turn of it at the first free table base.
+  localparam logic [23:0] POST_MORTEM_BASE  = 24'h040000;
+  localparam int          POST_MORTEM_WORDS = 1000;
+
+  function automatic bit case_op(input string text, ref op_t result[$]);
     if (text == "read:MUTE_COUNT") begin
       result.push_back(read_op(REG_MUTE_COUNT));
+      return 1;
+    end
+    if (text == "block:POST_MORTEM") begin
+      result.push_back(block_op(POST_MORTEM_BASE, 16'(POST_MORTEM_WORDS)));
       return 1;
     end
     if (text.len() > 14 && text.substr(0, 13) == "write:SCRATCH:") begin
@@ -698,20 +706,61 @@ module tb_register_path;
       result.push_back(write_op(REG_ARM, number(text.substr(10, text.len() - 1))));
       return 1;
     end
+    if (text.len() > 5 && text.substr(0, 4) == "swap:") begin
+      result.push_back(write_op(REG_SWAP, number(text.substr(5, text.len() - 1))));
+      return 1;
+    end
     return 0;
   endfunction
 
+  // split a list on one separator character
+  function automatic void split_on(input string text, input byte separator, ref string parts[$]);
+    string part = "";
+    parts = {};
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == separator) begin
+        parts.push_back(part);
+        part = "";
+      end else part = {part, string'(text[i])};
+    end
+    parts.push_back(part);
+  endfunction
+
+  function automatic bit case_ops(input string text, ref op_t result[$]);
+    string parts[$];
+    result = {};
+    if (text == "none") return 1;
+    split_on(text, ",", parts);
+    foreach (parts[i])
+      if (!case_op(parts[i], result)) return 0;
+    return 1;
+  endfunction
+
   typedef struct {
+    bit          is_reset;
+    string       domain;
+    bit          during;
     bit          open;
     logic [31:0] session;
     logic [31:0] sequence_number;
     logic [31:0] nonce;
     string       ops;
     string       wanted;
-  } case_datagram_t;
+    bit          zero_checksum;
+    bit          upset;
+    bit          crowded;
+  } case_step_t;
 
-  function automatic bit reply_matches(input reply_t r, input string wanted,
-                                       ref bytes_t labelled[string]);
+  function automatic bit allows(input string wanted, input string choice);
+    string parts[$];
+    split_on(wanted, "|", parts);
+    foreach (parts[i]) if (parts[i] == choice) return 1;
+    return 0;
+  endfunction
+
+  // one alternative of an expectation against one reply frame
+  function automatic bit reply_is(input reply_t r, input string wanted, input int op_count,
+                                  ref bytes_t labelled[string]);
     bytes_t payload;
     // a byte copy is compared whole, since it need not parse as an answer to this request
     if (r.raw.size() < 62) return 0;
@@ -720,28 +769,243 @@ module tb_register_path;
       return labelled.exists(wanted.substr(5, wanted.len() - 1))
              && labelled[wanted.substr(5, wanted.len() - 1)] == payload;
     if (!r.valid) return 0;
-    if (wanted.len() > 5 && wanted.substr(0, 4) == "open:") begin
-      if (r.result != 0 || r.flags != 16'h8001 || r.session != number(wanted.substr(5, wanted.len() - 1)))
-        return 0;
-      labelled[wanted] = payload;
-      return 1;
-    end
+    if (wanted.len() > 5 && wanted.substr(0, 4) == "open:")
+      return r.result == 0 && r.flags == 16'h8001 && r.session == number(wanted.substr(5, wanted.len() - 1));
     if (wanted == "stale")      return r.result == RESULT_STALE;
     if (wanted == "no_session") return r.result == RESULT_NO_SESSION;
-    if (r.result != 0 || r.status.size() != 1) return 0;
-    if (wanted == "done")    return r.status[0] == STATUS_DONE;
-    if (wanted == "refused") return r.status[0] == STATUS_REFUSED;
+    if (wanted == "malformed")  return r.result == RESULT_MALFORMED;
+    if (r.result != 0 || r.status.size() != op_count || op_count == 0) return 0;
+    if (wanted == "done") begin
+      foreach (r.status[i]) if (r.status[i] != STATUS_DONE) return 0;
+      return 1;
+    end
+    if (wanted == "refused")
+      return op_count == 1 && r.status[0] == STATUS_REFUSED;
     if (wanted.len() > 5 && wanted.substr(0, 4) == "read:")
-      return r.status[0] == STATUS_DONE && r.words.size() == 1
+      return op_count == 1 && r.status[0] == STATUS_DONE && r.words.size() == 1
              && r.words[0] == number(wanted.substr(5, wanted.len() - 1));
     return 0;
   endfunction
 
+  // A reply that matches is kept under its expectation, for a later copy:X.
+  function automatic bit reply_matches(input reply_t r, input string wanted, input int op_count,
+                                       ref bytes_t labelled[string]);
+    string parts[$];
+    split_on(wanted, "|", parts);
+    foreach (parts[i])
+      if (parts[i] != "none" && reply_is(r, parts[i], op_count, labelled)) begin
+        if (parts[i].len() < 5 || parts[i].substr(0, 4) != "copy:") labelled[parts[i]] = r.raw[42:$];
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // Every frame of a long block read carries the request's header and one
+  // operation naming the words it holds. Together they must give every word
+  // once, and a word seen twice must carry the same data.
+  function automatic bit frames_cover(input bytes_t frames[$], input logic [31:0] sequence_number,
+                                      input logic [23:0] base, input int count);
+    logic [31:0] words[int];
+    if (frames.size() < 2) return 0;
+    foreach (frames[n]) begin
+      bytes_t f = frames[n];
+      int          p = 62, first, words_here;
+      if (f.size() < 70 || {f[12], f[13]} != 16'h0800 || f[23] != 8'd17) return 0;
+      if ({f[50], f[51], f[52], f[53]} != sequence_number || {f[60], f[61]} != 16'd0) return 0;
+      if (f[p] != STATUS_DONE) return 0;
+      words_here = {f[p+2], f[p+3]};
+      first      = int'({f[p+5], f[p+6], f[p+7]}) - int'(base);
+      p += 8;
+      if (first < 0 || first + words_here > count || p + 4 * words_here > f.size()) return 0;
+      for (int w = 0; w < words_here; w++) begin
+        logic [31:0] value = {f[p], f[p+1], f[p+2], f[p+3]};
+        if (words.exists(first + w) && words[first + w] != value) return 0;
+        words[first + w] = value;
+        p += 4;
+      end
+    end
+    return words.num() == count;
+  endfunction
+
+  // domain resets of the cases, each released at an edge of its own clock
+  task automatic assert_reset(input string domain);
+    if (domain == "control")     control_reset = 1;
+    else if (domain == "eth_rx") eth_rx_reset  = 1;
+    else                         eth_tx_reset  = 1;
+  endtask
+
+  task automatic release_reset(input string domain);
+    if (domain == "control") begin
+      @(posedge clk_control);
+      control_reset = 0;
+    end else if (domain == "eth_rx") begin
+      @(posedge rgmii_rxc);
+      eth_rx_reset = 0;
+    end else begin
+      @(posedge clk_eth_tx);
+      eth_tx_reset = 0;
+    end
+  endtask
+
+  task automatic pulse_reset(input string domain);
+    assert_reset(domain);
+    #500ns;
+    release_reset(domain);
+  endtask
+
+  function automatic int frames_waiting();
+    return int'(3'(gray_to_binary(path.filled[0]) - gray_to_binary(path.engine.state[0].released)));
+  endfunction
+
+  // Send a case datagram. An upset flips bit 0 of the first operation's data
+  // word in the buffer once the writer has committed the frame, which is long
+  // before the engine's checksum pass reaches that byte.
+  task automatic send_step(input case_step_t s, output bit committed);
+    op_t         step_ops[$];
+    logic [2:0]  filled_before;
+    int          slot, address;
+    void'(case_ops(s.ops, step_ops));
+    filled_before = gray_to_binary(path.filled[0]);
+    phy_send(udp_frame(datagram(s.open, s.session, s.sequence_number, s.nonce, step_ops), !s.zero_checksum));
+    committed = gray_to_binary(path.filled[0]) != filled_before;
+    if (s.upset && committed) begin
+      slot        = int'(filled_before[1:0]);
+      address     = slot * RX_SLOT_BYTES + RX_FRAME_OFFSET + PAYLOAD_OFFSET + HEADER_BYTES + 8 + 3;
+      forged_byte = path.rx_buffer.memory[address][7:0] ^ 8'h01;
+      #1;
+      path.rx_buffer.memory[address] = forged_code;
+    end
+  endtask
+
+  // replies of one datagram: the first within 300 us, further ones while they follow
+  task automatic collect(output bytes_t frames[$], input int first_us, input int quiet_us);
+    bytes_t f;
+    bit     got;
+    frames = {};
+    wait_frame(f, got, first_us);
+    while (got) begin
+      frames.push_back(f);
+      wait_frame(f, got, quiet_us);
+    end
+  endtask
+
+  // one datagram of a sequential case, sent again once if no reply comes and one is due
+  task automatic sequential_step(input case_step_t s, input string during_domain, input string name,
+                                 ref bytes_t labelled[string], inout bit passed_case);
+    op_t    step_ops[$];
+    bytes_t frames[$];
+    bit     committed, damaged, long_read;
+    void'(case_ops(s.ops, step_ops));
+    damaged   = s.zero_checksum || s.upset;
+    long_read = step_ops.size() == 1 && step_ops[0].count > 16'(MAX_READ_WORDS);
+    send_step(s, committed);
+
+    // reset between the commit and the reply, once the engine reaches the bank
+    if (during_domain != "") begin
+      for (int t = 0; t < 2000 && !(access_strobe && access_request.kind inside {ACCESS_WRITE, ACCESS_READ});
+           t++) @(posedge clk_control);
+      repeat (2) @(posedge clk_control);
+      if (received.size() > 0) begin
+        $display("  %s: the reply came before the %s reset", name, during_domain);
+        passed_case = 0;
+      end
+      pulse_reset(during_domain);
+    end
+
+    if (s.wanted == "none") begin
+      collect(frames, 100, 20);
+    end else begin
+      collect(frames, 300, long_read ? 60 : 20);
+      if (frames.size() == 0 && !damaged && !allows(s.wanted, "none")) begin
+        send_step(s, committed);
+        collect(frames, 300, long_read ? 60 : 20);
+      end
+    end
+
+    if (s.wanted == "frames") begin
+      if (!frames_cover(frames, s.sequence_number, POST_MORTEM_BASE, POST_MORTEM_WORDS)) begin
+        $display("  %s: sequence %0d expected frames, got %0d", name, s.sequence_number, frames.size());
+        if (frames.size() > 0) dump(parse_reply(frames[0], step_ops));
+        passed_case = 0;
+      end
+    end else if (frames.size() == 0) begin
+      if (!allows(s.wanted, "none")) begin
+        $display("  %s: sequence %0d expected %s, got no reply", name, s.sequence_number, s.wanted);
+        passed_case = 0;
+      end
+    end else begin
+      reply = parse_reply(frames[0], step_ops);
+      if (frames.size() != 1 || !reply_matches(reply, s.wanted, step_ops.size(), labelled)) begin
+        $display("  %s: sequence %0d expected %s, got %0d frames", name, s.sequence_number, s.wanted,
+                 frames.size());
+        dump(reply);
+        passed_case = 0;
+      end
+    end
+  endtask
+
+  // The crowded part: a long echo reply keeps the transmitter busy, the
+  // datagrams follow back to back with at most three waiting in the receive
+  // buffer, and each reset falls between the same two frames as in the case.
+  task automatic crowded_steps(input case_step_t steps[$], input string name,
+                               ref bytes_t labelled[string], inout bit passed_case);
+    bytes_t icmp, replies[$];
+    logic [15:0] checksum;
+    int next = 0;
+    icmp.push_back(8'd8); icmp.push_back(8'd0); put16(icmp, 16'h0000);
+    put16(icmp, 16'h0001); put16(icmp, 16'h0001);
+    for (int i = 0; i < 960; i++) icmp.push_back(8'(i));
+    checksum = ~ones_sum(icmp, 0);
+    icmp[2] = checksum[15:8];
+    icmp[3] = checksum[7:0];
+    phy_send(with_fcs(ipv4_frame(8'd1, icmp)));
+
+    foreach (steps[i]) begin
+      bit committed;
+      // A reset waits until the engine holds the last frame sent, because the
+      // echo job (about 250 us, one access per byte) would otherwise leave
+      // every frame of the case still waiting in the buffer when it comes.
+      if (steps[i].is_reset) begin
+        for (int t = 0; t < 50000 && frames_waiting() > 1; t++) @(posedge clk_control);
+        pulse_reset(steps[i].domain);
+        continue;
+      end
+      for (int t = 0; t < 30000 && frames_waiting() >= 3; t++) @(posedge clk_control);
+      send_step(steps[i], committed);
+    end
+
+    // every reply, then the echo taken out
+    collect(replies, 300, 100);
+    for (int i = replies.size() - 1; i >= 0; i--)
+      if (replies[i].size() > 23 && replies[i][23] == 8'd1) replies.delete(i);
+
+    // Replies come in the order of their datagrams, and a datagram whose
+    // expectation allows none may have no reply.
+    foreach (steps[i]) begin
+      op_t step_ops[$];
+      if (steps[i].is_reset) continue;
+      void'(case_ops(steps[i].ops, step_ops));
+      if (next < replies.size()) reply = parse_reply(replies[next], step_ops);
+      if (next < replies.size() && reply_matches(reply, steps[i].wanted, step_ops.size(), labelled)) next++;
+      else if (!allows(steps[i].wanted, "none")) begin
+        $display("  %s: sequence %0d expected %s", name, steps[i].sequence_number, steps[i].wanted);
+        if (next < replies.size()) dump(reply);
+        else $display("  no reply left");
+        passed_case = 0;
+      end
+    end
+    if (next != replies.size()) begin
+      $display("  %s: %0d replies left over", name, replies.size() - next);
+      passed_case = 0;
+    end
+  endtask
+
   task automatic run_case(input string path, output bit passed_case, output string name);
     int             file;
     string          line, tokens[$];
-    case_datagram_t datagrams[$];
-    bit             crowded = 0, in_reset = 0, parsed = 1;
+    case_step_t     steps[$], crowd[$];
+    bit             parsed = 1;
+    string          held = "";
     bytes_t         labelled[string];
     int             slash;
     name = path;
@@ -753,94 +1017,76 @@ module tb_register_path;
       $display("  cannot open %s", path);
       return;
     end
-    power_on();
-    passed_case = 1;
+
+    // read the steps
     while ($fgets(line, file)) begin
+      case_step_t s;
       split(line, tokens);
       if (tokens.size() == 0 || tokens[0][0] == "#") continue;
-      // The session now ends with a control reset, which the cases name after
-      // the domain that held it when they were written.
-      if (tokens[0] == "reset" && tokens.size() == 2 && tokens[1] inside {"eth_tx", "control"}) begin
-        control_reset = 1;
-        in_reset      = 1;
-        #1us;
+      s.crowded = field(tokens, "cycle") != "";
+      if (tokens[0] == "reset" && tokens.size() >= 2 && tokens[1] inside {"control", "eth_rx", "eth_tx"}) begin
+        s.is_reset = 1;
+        s.domain   = tokens[1];
+        s.during   = tokens.size() >= 3 && tokens[2] == "during";
+        if (tokens.size() > (s.during ? 3 : 2) + (s.crowded ? 1 : 0)) parsed = 0;
+        steps.push_back(s);
       end else if (tokens[0] == "event" && tokens.size() == 2 && tokens[1] == "mute") begin
+        s.is_reset = 0;
+        s.domain   = "mute";
+        steps.push_back(s);
+      end else if (tokens[0] == "datagram") begin
+        op_t step_ops[$];
+        s.is_reset        = 0;
+        s.open            = field(tokens, "flags") == "open";
+        s.session         = number(field(tokens, "session"));
+        s.sequence_number = number(field(tokens, "sequence"));
+        s.nonce           = number(field(tokens, "nonce"));
+        s.ops             = field(tokens, "ops");
+        s.wanted          = field(tokens, "expect");
+        s.zero_checksum   = field(tokens, "checksum") == "zero";
+        s.upset           = field(tokens, "upset") == "payload";
+        if (!case_ops(s.ops, step_ops) || s.wanted == "") parsed = 0;
+        if (field(tokens, "checksum") != "" && !s.zero_checksum) parsed = 0;
+        if (field(tokens, "upset") != "" && !s.upset) parsed = 0;
+        steps.push_back(s);
+      end else parsed = 0;
+    end
+    $fclose(file);
+    if (!parsed) begin
+      $display("  %s: a line was not understood", name);
+      return;
+    end
+
+    power_on();
+    passed_case = 1;
+    foreach (steps[i]) begin
+      if (steps[i].crowded) begin
+        crowd.push_back(steps[i]);
+        continue;
+      end
+      if (steps[i].is_reset && steps[i].during) continue;
+      if (steps[i].is_reset) begin
+        if (held != "") release_reset(held);
+        assert_reset(steps[i].domain);
+        held = steps[i].domain;
+        #1us;
+      end else if (steps[i].domain == "mute") begin
         @(posedge clk_control);
         timing_status.mute_count = timing_status.mute_count + 1'b1;
         timing_status.muted      = 1'b1;
         timing_status.armed      = 1'b0;
-      end else if (tokens[0] == "datagram") begin
-        case_datagram_t d;
-        op_t            case_op_list[$];
-        d.open            = field(tokens, "flags") == "open";
-        d.session         = number(field(tokens, "session"));
-        d.sequence_number = number(field(tokens, "sequence"));
-        d.nonce           = number(field(tokens, "nonce"));
-        d.ops             = field(tokens, "ops");
-        d.wanted          = field(tokens, "expect");
-        if (field(tokens, "cycle") != "") crowded = 1;
-        if (!case_ops(d.ops, case_op_list) || d.wanted == "") parsed = 0;
-        if (crowded) datagrams.push_back(d);
-        else begin
-          // one request at a time, retransmitted once when no reply comes
-          if (in_reset) -> control_release;
-          in_reset = 0;
-          transact(d.open, d.session, d.sequence_number, d.nonce, case_op_list, reply);
-          if (!reply.valid) transact(d.open, d.session, d.sequence_number, d.nonce, case_op_list, reply);
-          if (!reply_matches(reply, d.wanted, labelled)) begin
-            $display("  %s: expected %s", name, d.wanted);
-            dump(reply);
-            passed_case = 0;
-          end
-        end
-      end else parsed = 0;
-    end
-    $fclose(file);
-
-    // Crowded cases: a long echo reply keeps the transmitter busy, then the
-    // datagrams follow back to back with at most three waiting in the unit.
-    if (crowded) begin
-      bytes_t icmp;
-      logic [15:0] checksum;
-      int sent = 0;
-      icmp.push_back(8'd8); icmp.push_back(8'd0); put16(icmp, 16'h0000);
-      put16(icmp, 16'h0001); put16(icmp, 16'h0001);
-      for (int i = 0; i < 960; i++) icmp.push_back(8'(i));
-      checksum = ~ones_sum(icmp, 0);
-      icmp[2] = checksum[15:8];
-      icmp[3] = checksum[7:0];
-      phy_send(with_fcs(ipv4_frame(8'd1, icmp)));
-      foreach (datagrams[i]) begin
-        op_t case_op_list[$];
-        void'(case_ops(datagrams[i].ops, case_op_list));
-        for (int t = 0; t < 3000 && sent - (received.size() - 1) >= 3; t++) #100;
-        phy_send(udp_frame(datagram(datagrams[i].open, datagrams[i].session,
-                                    datagrams[i].sequence_number, datagrams[i].nonce, case_op_list)));
-        sent++;
-      end
-      for (int t = 0; t < 3000 && received.size() < datagrams.size() + 1; t++) #100;
-      if (received.size() != datagrams.size() + 1 || received[0][23] != 8'd1) begin
-        $display("  %s: %0d frames for %0d datagrams and the echo", name, received.size(), datagrams.size());
-        passed_case = 0;
       end else begin
-        void'(received.pop_front());
-        foreach (datagrams[i]) begin
-          op_t case_op_list[$];
-          void'(case_ops(datagrams[i].ops, case_op_list));
-          reply = parse_reply(received.pop_front(), case_op_list);
-          if (!reply_matches(reply, datagrams[i].wanted, labelled)) begin
-            $display("  %s: datagram %0d expected %s", name, i, datagrams[i].wanted);
-            dump(reply);
-            passed_case = 0;
-          end
-        end
+        string during_domain = "";
+        if (i + 1 < steps.size() && steps[i+1].is_reset && steps[i+1].during)
+          during_domain = steps[i+1].domain;
+        // the datagram after a held reset goes in the first cycle after the release
+        if (held != "") release_reset(held);
+        held = "";
+        sequential_step(steps[i], during_domain, name, labelled, passed_case);
       end
     end
-    if (!parsed) begin
-      $display("  %s: a line was not understood", name);
-      passed_case = 0;
-    end
-    if (in_reset) -> control_release;
+    if (crowd.size() > 0) crowded_steps(crowd, name, labelled, passed_case);
+    if (held != "") release_reset(held);
     #2us;
   endtask
 
