@@ -235,7 +235,16 @@ module lfb_table_port
 
     assign grant_host    = host_read | host_write;
     assign grant_slot    = ~grant_host & slot_ready;
-    assign sweep_advance = ~reset & ~grant_host & ~grant_slot;
+
+    // The sweep pointer steps one cycle after the cycle that used its bucket.
+    // Stepping in the same cycle put the slot compares and the arbitration in
+    // front of the pointer's adder, which held the table to 115 MHz alone. A
+    // bucket can be swept twice in a row, never skipped.
+    logic swept;
+
+    always_ff @(posedge clk) swept <= ~reset & ~grant_host & ~grant_slot;
+
+    assign sweep_advance = ~reset & swept;
 
     function automatic read_tag_t new_tag(input logic valid, input logic host,
                                           input logic [ADDRESS_BITS-1:0] address);
