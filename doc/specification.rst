@@ -915,7 +915,7 @@ turn.
 A local sweep repairs the copies. One pointer in three copies (a
 copy-and-repair counter) steps through both banks, one word per cycle. Each
 copy registers its own word at its own pointer, each copy registers the three
-read words in a register of its own and votes them there, and two cycles after
+read words in a register of its own and votes them there, and three cycles after
 the read a copy rewrites its word with that vote if it differs from the copy's
 own read. A copy rewrites only
 when the three pointers agree, its own registered reset is low, its hold is

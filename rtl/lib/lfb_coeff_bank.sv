@@ -167,7 +167,21 @@ module lfb_coeff_bank_copy
   assign vote   = (reads_seen[0] & reads_seen[1]) | (reads_seen[0] & reads_seen[2])
                 | (reads_seen[1] & reads_seen[2]);
   assign quiet  = quiet_count == '0 && taken_seen == '0;
-  assign repair = agree && quiet && !blocked && !host_write && vote != reads_seen[COPY];
+
+  // The rewrite is decided one cycle before it is made, because the vote,
+  // the compare and the word decode in one cycle held the filter bank to
+  // 129 MHz alone.
+  logic                    repair_due;
+  logic [ADDRESS_BITS-1:0] repair_target;
+  logic [COEFF_BITS-1:0]   repair_word;
+
+  always_ff @(posedge clk) begin
+    repair_due    <= agree && vote != reads_seen[COPY];
+    repair_target <= repair_address;
+    repair_word   <= vote;
+  end
+
+  assign repair = repair_due && quiet && !blocked && !host_write;
 
   // Copies take a host write up to a few cycles apart, and until all have
   // taken it the vote of the older reads can still be the old word. The
@@ -186,8 +200,8 @@ module lfb_coeff_bank_copy
     logic [BITS-1:0] data;
 
     assign enable = (host_write && target == ADDRESS_BITS'(a))
-                  || (repair && repair_address == ADDRESS_BITS'(a));
-    assign data   = host_write ? request.data[BITS-1:0] : vote[BITS-1:0];
+                  || (repair && repair_target == ADDRESS_BITS'(a));
+    assign data   = host_write ? request.data[BITS-1:0] : repair_word[BITS-1:0];
 
     always_ff @(posedge clk or posedge power_on_reset) begin
       if (power_on_reset) stored[a][BITS-1:0] <= '0;

@@ -43,8 +43,8 @@ test-coeff:
 # Planted bugs in a copy of the bank, each run on the filter layout, which has
 # narrow words. Every one must make the testbench fail. Not part of CI.
 COEFF_FAULTS := \
-    "no_pointer_agreement@assign repair = agree && quiet@assign repair = quiet" \
-    "no_quiet_window@agree && quiet && !blocked@agree && !blocked" \
+    "no_pointer_agreement@repair_due    <= agree && vote@repair_due    <= vote" \
+    "no_quiet_window@repair_due && quiet && !blocked@repair_due && !blocked" \
     "reset_ignored@assign blocked = reset_seen | hold_chain[1];@assign blocked = hold_chain[1];" \
     "hold_ignored@assign blocked = reset_seen | hold_chain[1];@assign blocked = reset_seen;"
 
