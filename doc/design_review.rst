@@ -341,3 +341,122 @@ floorplan (run record: Full image, first routed run).
        bank plan, Floorplan bands).
      - coefficient storage testbench (``test-regs``, voted-port checks); run
        record Full image, third routed run
+
+Review of the second version
+----------------------------
+
+The second version of the plan moves each coefficient bank into its reader,
+keeps copy-and-repair only where the rate needs it, runs the register engine
+in the control domain and keeps one copy of data streams. It was reviewed
+once against the requirements and the plan. The rows below also cover the
+faults found on reading the landed tree before the rework (O1 to O5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - The engine reads a checked datagram back out of the buffer to execute
+       it. With one copy of that read path an upset turned the address of an
+       equalizer write from word 5 into word 4 in all three copies, and a
+       zero UDP checksum skipped the check.
+     - serious
+     - One SECDED decoder per copy on the buffer output, each feeding only its
+       own engine copy, write data one copy per band up to the register bank's
+       per-copy port and the coefficient copies, and a zero UDP checksum
+       dropped without a reply.
+     - ``test-eth`` (``udp_checksum_zero_dropped``,
+       ``changed_byte_not_executed``); top-level case ``zero_checksum``;
+       protocol case ``zero-checksum-refused``. Upsets in the read path are
+       listed for the upset campaign (not built).
+   * - R13
+     - One registered reset per domain gated all three copies, so an upset
+       that set the bunch reset for one cycle stopped every copy of the bucket
+       counter together and the per-turn check muted.
+     - serious
+     - One reset synchronizer and registered reset per copy. The coefficient
+       banks and the register bank take their own copy's reset. The timing
+       unit does not yet.
+     - ``copy_reset`` in ``test-timing`` (fails, known miss); top-level case
+       ``reset_copy_glitch`` (passes, but only because the timing unit votes
+       the reset copies)
+   * - R14
+     - A coefficient write reported done in the cycle of an RF PLL unlock was
+       lost in all three copies, and the stale tap went into service at the
+       next swap.
+     - serious
+     - A request and acknowledge per copy, done only on the voted
+       acknowledge, a pending request refused when either side resets,
+       readback through the unit's vote, and writes and sweep rewrites held
+       off from before a reference switch until the PLL has locked again.
+     - top-level case ``coefficient_unlock``; ``test-coeff`` and
+       ``test-regs`` (pending request at a bunch reset, hold, readback)
+   * - R15
+     - A sweep write-back read from the inactive bank one cycle before a swap
+       reached port B in the cycle that the datapath read the same word of
+       the now active bank.
+     - serious
+     - A write-back whose bank turned active is dropped, at the slot or at
+       the RAM, and the sweep visits the word again.
+     - ``tb_table_swap`` in ``test-lib`` (the write-back is dropped, but the
+       word is corrected one turn late, known miss)
+   * - R16
+     - An eth_rx reset cleared the read pointer under a checked datagram, and
+       every way of resuming executed unchecked data, repeated a swap or lost
+       operations.
+     - serious
+     - The frame buffers keep committed frames across a reset of the writing
+       side, the engine finishes a committed datagram, and a swap request
+       names its bank, so a repeat changes nothing.
+     - top-level cases ``rx_reset_committed`` and ``swap_repeat``;
+       ``test-eth`` (``eth_rx_reset_keeps_committed``); Murphi message model
+       with the eth_rx reset
+   * - R17
+     - The transmit FCS was computed before the output register, so an upset
+       there sent a wrong frame with a valid FCS.
+     - minor
+     - The FCS is computed from the byte register that drives the pins.
+     - register path page, Protection; not covered by an upset test
+   * - O1
+     - A change of the ADC FIFO's latency without a pointer reset was seen
+       only at the next marker, up to 1,006 cycles later.
+     - serious
+     - The FIFO level is sampled on both bunch clock edges in every copy, and
+       a step of two mutes with the latency cause.
+     - ``latency_slip`` in ``test-timing`` (lost and extra ADC edges);
+       ``latency_stall`` (read stall, known miss)
+   * - O2
+     - A configuration write near a control reset could leave the copies with
+       different values.
+     - serious
+     - Every protected register of the register bank is written by a take,
+       arm and commit over two cycles, each only with its own copy's
+       registered reset low.
+     - top-level case ``config_near_reset``; ``test-regs`` (one known miss,
+       the swap strobe)
+   * - O3
+     - Port A of every bunch-domain RAM stayed enabled in reset.
+     - minor
+     - Port A's enable is shut in reset from a falling-edge flop per copy, so
+       the first read after the reset is still correct.
+     - ``tb_ram_reset`` in ``test-datapath``; ``check-ebr-reset``
+   * - O4
+     - A control reset switched the DCSC without the quiet cycles of a
+       planned switch and counted an extra RF loss.
+     - minor
+     - The select and the bunch hold clear only at power-on, and the switch
+       resumes through its planned sequence.
+     - ``control_reset_switch`` in ``test-timing``; ``test-dac``
+   * - O5
+     - A register-path buffer word whose slot changed owner under a timed
+       stream of frames could be skipped by both sweeps.
+     - minor
+     - One sweep pointer per slot, with free cycles handed to the slots in
+       turn (specification, Scrub periods).
+     - ``test-eth-long`` idle scrub checks; the bound is derived, not
+       measured under a timed stream

@@ -173,7 +173,10 @@ module lfb_coeff_bank_copy
   // 129 MHz alone.
   logic                    repair_due;
   logic [ADDRESS_BITS-1:0] repair_target;
+  // the upper bits are unused in a bank of narrower words
+  // verilator lint_off UNUSEDSIGNAL
   logic [COEFF_BITS-1:0]   repair_word;
+  // verilator lint_on UNUSEDSIGNAL
 
   always_ff @(posedge clk) begin
     repair_due    <= agree && vote != reads_seen[COPY];
