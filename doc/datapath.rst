@@ -335,24 +335,30 @@ on seed 1 (``make ooc-datapath``). In this mode the ports are not timed, so the
 paths from the label copies into the RAM addresses and from the coefficient
 inputs are checked only in the full image.
 
-.. list-table::
+.. list-table:: Routed out of context, seed 1, RTL of ``938fa40`` (front end ``5aef784``)
    :header-rows: 1
 
    * - Unit
      - Fmax (MHz)
      - Worst path
    * - filter bank
-     - 142.8
-     - gain table port B control into its sweep counter (library), 7.0 ns
+     - 147.3
+     - lane tap register through a MULT18X18D into the product register, 6.8 ns
    * - synthesizer
-     - 145.3
-     - ``w`` delay line through a MULT18X18D into the product register, 6.9 ns
+     - not routed
+     - routing did not finish in 40 minutes on two tries, placement estimate
+       85.8
    * - equalizer
-     - 144.3
-     - tap register through a MULT18X18D into the product register, 6.9 ns
+     - 132.5
+     - ``r_imag`` through a MULT18X18D into ``imag_by_imag``, 7.6 ns
    * - front end
-     - 138.3
-     - SECDED decode of the table word into ``read_sec`` (library)
+     - 150.3
+     - not read
+
+Before the table's sweep pointer stepped one cycle after its bucket was used,
+the port B arbitration of every table ran into that pointer's adder and held
+the front end, filter bank and equalizer at 115.6, 119.8 and 116.1 MHz, and
+the coefficient bank's rewrite decision held the filter bank at 129.2 MHz.
 
 The multipliers are mapped as combinational MULT18X18D with fabric registers
 on both sides, about 3.1 ns inside the block and 3.4 ns of routing. Yosys does

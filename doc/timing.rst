@@ -566,3 +566,8 @@ as a FIFO latency change and mutes. The RF monitor checks presence only, so an
 RF at a wrong frequency is left to the PLL lock. ``dac_bank`` is a single
 datapath bit, and the four-cycle filter keeps one upset in it from confirming
 a swap early.
+
+Out of context, the unit routes at 125.1 MHz on its bunch clock (seed 1, RTL
+of ``938fa40``) against 133, and its control clock at 174.8 MHz. The worst
+path is the next state of an acquisition copy, 8.0 ns, which the FIFO level
+check lengthened. Before that check the unit closed at 137.7 MHz.

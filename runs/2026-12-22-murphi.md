@@ -176,3 +176,16 @@ control`, `reset eth_rx`, `reset D during`, `swap`, `block:POST_MORTEM`,
 `checksum=zero`, `upset=payload`, `frames`, `malformed`, `none` and `A|B`) are
 not yet understood by `tests/eth/tb_register_path.sv`, and the register path
 RTL still runs the engine in eth_tx, so those cases fail until both follow.
+
+## After this run
+
+The figures above were made before a zero UDP checksum became a silent drop.
+With that rule in `pipeline.m`, `make model` was run again. All five correct
+cuts passed (the pipeline's cut `TX_RESETS=0 CONTROL_RESETS=0` with 244,520
+states in 44 s), the eight message variants failed as intended, and broken
+variant 1 of the pipeline (header-only reply written while the transmitter is
+busy) no longer failed within 300 s, either in the cut `TX_RESETS=0 CONTROL_RESETS=0`, in the
+cut `KINDS=1` or without a cut, so `make model` stops at that variant and pipeline variants 2 to 8 were not
+rerun. The case
+`header-reply-waits` keeps its generated trace with its last expectation
+changed by hand from `malformed` to `none`.
