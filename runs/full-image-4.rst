@@ -41,7 +41,7 @@ With the coefficient banks in the units but the old register path, router2
 fell to 10,656 overused wires at iteration 11, then rose. With the whole
 rework merged it reached 15,194 (seed 1) and 14,804 (seed 2) at iteration 10
 and then rose. ``--router2-alt-weights`` fell slowly and steadily instead,
-to 14,934 at iteration 63, but not towards zero. router1, tried once on the
+to 14,934 at iteration 63 and then held near 14,950 up to iteration 82. router1, tried once on the
 third run's netlist and floorplan, still had 148,062 of its 212,378 arcs to
 route after 63 minutes, so router2 stays the flow's router.
 
@@ -89,12 +89,12 @@ Netlists: ``cf1a9d4`` (coefficient banks in the units, 43,599 LUT4) and
        15,636, 15,194, then rising to 20,820 at iteration 17; stopped
    * - ``065f01b``
      - committed floorplan, seed 2
-     - 93,446 ... 14,804 at iteration 10, then rising to 21,073 at 18;
-       stopped
+     - 93,446 ... 14,804 at iteration 10, then rising to 21,073 at 18 and
+       54,244 at 32; stopped
    * - ``065f01b``
      - committed floorplan, seed 1, ``--router2-alt-weights``
-     - 58,436, 45,388, 38,030 ... 15,229 at iteration 32 ... 14,934 at 63;
-       stopped
+     - 58,436, 45,388, 38,030 ... 15,229 at iteration 32 ... 14,934 at 63,
+       14,956 at 82; stopped
 
 Report lines
 ------------
