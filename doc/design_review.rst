@@ -294,8 +294,9 @@ floorplan (run record: Full image, first routed run).
        cleared only by the power-on reset, because the asynchronous control
        reset could otherwise open an enable with another word's data. The bank
        falls from 22,803 to 8,907 LUT4 and the image from 56,666 to 39,573.
-     - coefficient storage testbench (``test-regs``); run record Full image,
-       second routed run
+     - coefficient storage testbench (``test-regs`` until the banks moved into
+       their readers, now ``test-coeff``); run record Full image, second
+       routed run
    * - P3
      - The write and read labels were computed each cycle as the voted
        upstream label minus the coarse trim, advanced by two, which is about
@@ -339,8 +340,9 @@ floorplan (run record: Full image, first routed run).
        RAMs of the datapath units are fenced into rows 2 to 60 in columns
        that follow the datapath from the ADC side to the DAC side (pin and
        bank plan, Floorplan bands).
-     - coefficient storage testbench (``test-regs``, voted-port checks); run
-       record Full image, third routed run
+     - coefficient storage testbench (``test-regs``, voted-port checks, until
+       the banks moved into their readers, row R14); run record Full image,
+       third routed run
 
 Review of the second version
 ----------------------------
