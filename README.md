@@ -61,7 +61,8 @@ The figures in this section come from the RTL of commit `fda6383`, which is
 unchanged up to this README's commit, and the runs named beside them, except
 where a row names another commit. `make ci` on this README's tree gave
 336 passed, 0 failed, 11 known misses in about 15 minutes on the 15-core build machine. `.ci/run` in a
-fresh clone was last run on commit `f7ae00e` and not since. The
+fresh clone of commit `2dd5d0e`, with an empty HOME, gave the same result in
+about 15 minutes, and later commits change only documents. The
 place-and-route figures come from the run record Full image, fourth routed
 run (`runs/full-image-4.rst`), whose netlist is the RTL of `065f01b`; the two
 later RTL commits only pipeline one path each in the block-RAM tables and the
