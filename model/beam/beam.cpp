@@ -15,7 +15,6 @@
 #include <cstdlib>
 #include <fstream>
 #include <random>
-#include <sstream>
 #include <string>
 #include <vector>
 
@@ -49,7 +48,8 @@ struct BeamFigures {
     double bunch_noise = 0.01;              // degrees rms per bunch at the start
     double static_offset = 1.0;             // degrees, peak of the pattern along the train
     double stable_limit = 0.01;             // degrees, one ADC code
-    std::vector<GrowingMode> modes = {{3, 0.010}, {250, 0.005}, {501, 0.015}};
+    std::vector<GrowingMode> modes = {{1, 0.006},   {3, 0.010},   {250, 0.005},
+                                      {501, 0.015}, {760, 0.008}, {998, 0.004}};
 };
 
 struct KickerFigures {
@@ -275,15 +275,17 @@ public:
             // envelope at the centre of label - 4, sample 3 of this label
             const LabelTrace& trace = model_.last_label();
             const Complex16 v = trace.synth.v[3];
-            if (label >= 4) {
+            if (label >= 4)
                 envelope_[(label - 4) % kEnvelopeDepth] =
                     model_.muted() ? Phasor(0) : Phasor(v.re, v.im);
-                const int centre = carrier_phase(bucket_centre_sample(int((label - 4) % kBuckets)));
-                const double exact = v.re * double(kCarrierCos[centre]) / 524288.0 -
-                                     v.im * double(kCarrierSin[centre]) / 524288.0;
-                if (std::abs(exact) > kDacFullScale)
-                    ++dac_clips_;
-            }
+
+            // The kicker takes the envelope before the DAC coding, so count the
+            // centre samples in which the 14-bit DAC sample departs from it.
+            const int centre = trace.synth.carrier[3];
+            const double projected = (v.re * double(kCarrierCos[centre]) -
+                                      v.im * double(kCarrierSin[centre])) / 524288.0;
+            if (std::abs(projected - trace.synth.s[3]) > 1.0)
+                ++dac_clips_;
 
             for (Resonator& resonator : resonators_)
                 resonator.state = resonator.pole * (resonator.state + phase_[bunch]);
@@ -480,7 +482,7 @@ int main(int argc, char** argv)
               format("%.5f per turn, expected %.5f", open, expected));
         check(closed < 0, name + "_damped_with_feedback", format("%.5f per turn", closed));
     }
-    std::printf("ADC codes clipped %ld, DAC centre samples over full scale %ld\n",
+    std::printf("ADC codes clipped %ld, DAC centre samples off the envelope %ld\n",
                 ring.adc_clips(), ring.dac_clips());
 
     // Feedback from turn 16, when the history holds fresh samples, until the end.
