@@ -333,3 +333,134 @@ stated here.
   register is not modelled, and ``set_mute(false)`` takes its place.
 * The gate and the per-bunch gain and phasor follow the output label, in the
   bank of that label.
+
+Closed-loop beam model
+----------------------
+
+``model/beam/beam.cpp`` closes the loop around ``lfb::Model``. It keeps a
+phase ``x`` and an energy coordinate ``p`` for each of the 1,000 bunches, both
+in degrees of RF phase and scaled so that one turn of synchrotron motion is a
+rotation by ``2 pi nu`` with a small radiation damping on top. Every bunch
+passage goes through these steps in bucket order:
+
+1. the feedback kick and the wake kick are added to ``p``,
+2. ``x`` plus a static offset and Gaussian noise becomes a 12-bit
+   offset-binary ADC code, clipped at the ends, and goes to ``Model::step``,
+3. the bunch is added into every resonator,
+4. the bunch turns by one synchrotron step.
+
+The processor therefore sees one code per cycle, as the front end does, and
+the correction computed for label ``(b, t)`` reaches bunch ``b`` at turn
+``t + 1``. The loop delay is exactly one turn, and the coarse trim, the fine
+trim and the pipeline latency play no part.
+
+Coupling
+~~~~~~~~
+
+A growing mode ``m`` gets its own resonator, which stands for a narrow-band
+impedance. It is a complex one-pole filter stepped once per bucket, with its
+pole on the frequency at which mode ``m`` appears in the stream of bunch
+passages, ``(2 pi m + 2 pi nu) / 1000`` radians per bucket. Each bunch takes
+the real part of the resonator state times a coupling constant ``c`` as its
+kick. For a stated growth ``gamma`` per turn we set::
+
+    c = 4j (exp(gamma) - 1) / H,   H = rho / (1 - rho),   rho = exp(-1 / (1000 T))
+
+where ``T`` is the resonator's decay time in turns and ``H`` its response at
+the mode frequency. The phase of ``c`` makes the mode grow without a tune
+shift. The other resonators and the off-resonant half of each kick move the
+measured rate a little away from ``gamma``.
+
+Kicker
+~~~~~~
+
+The kicker takes the complex envelope of the burst at each bucket centre,
+which is ``v`` of sample 3 of label ``b + 4`` in the model, before the carrier
+is mixed in. We use the envelope rather than demodulating the DAC samples,
+because the kicker responds to the envelope of the 125 MHz burst, and a
+bucket-rate demodulation of single real samples cannot separate it from its
+image at twice the carrier, which lands on mode 500. A longer demodulation
+window would add smoothing between neighbouring bunches that the equalizer
+does not expect. The kick on bunch ``b`` is::
+
+    kick(b) = K / 8191 * 131071 / 2**19 * Re( C(b) * sum over n of g[n] V(b + m_k - n) )
+
+Here ``V(l)`` is the envelope at the centre of label ``l`` of the previous
+turn, ``C(b)`` the carrier phasor at the centre of bucket ``b``, and ``K`` the
+kick at DAC full scale. ``g[n]`` is the generator's kicker response (32
+buckets) with its peak at ``m_k``, so a unit envelope of label ``b`` at the
+centre meets bunch ``b`` at the kicker's peak. The fill time, decay, offset
+and detune are read from the header of the coefficient file, so the equalizer
+always matches the kicker that the beam sees. Every label processed while the
+model is muted gives a zero envelope.
+
+The envelope skips the carrier multiply and the 14-bit DAC coding, so the
+run compares every centre sample ``s`` of the model with the projection of
+``v`` on the carrier and counts those that differ by more than one code. A
+saturated DAC shows up there.
+
+Calibration
+~~~~~~~~~~~
+
+The kick phasor and the per-bunch gain are set the way a calibration on the
+machine would set them. With ``M = (g * q)[m_k + 2]``, the combined kicker and
+quantized equalizer at the main sample, the kick phase is ``-337.5`` degrees
+(the carrier's constant at the bucket centre) minus ``arg M``. The per-bunch
+gain gives a stated design damping ``d`` per turn at unit filter gain::
+
+    gain = 2 d * 4096 / (A * G_fe * |M| * 131071 / 2**19 * K / 8191)
+
+where ``A`` is ADC codes per degree and ``G_fe`` the front-end gain. With the
+default coefficients ``|M|`` is 0.979 at 0 degrees, so every bunch gets the
+phasor (30,273, 12,539) and the gain 27,414.
+
+Measurement and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The modal amplitude at turn ``t`` is taken over the passage coordinates::
+
+    A_m(t) = | sum over b of (x_b - j p_b) exp(-j 2 pi m b / 1000) | / 1000
+
+The complex form keeps mode ``m`` apart from mode ``1000 - m``. A rate is the
+least-squares slope of ``ln A_m`` over a window of turns. A run first lets the
+modes grow from a common start with the DAC muted, then unmutes it. The growth
+window runs from turn 20, after the resonators have filled, to the last muted
+turn. The damping window starts 3 turns after the unmute and ends when the
+amplitude has fallen by ``exp(-4)`` (at least 10 turns), which keeps it above
+the noise floor. A second run unmutes at turn 16, when the history holds 16
+turns of fresh samples, and runs for the stated number of turns.
+
+.. list-table:: Checks of one run
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - ``mode_<m>_grows_when_muted``
+     - the muted rate is within 20 % of the stated growth minus the radiation
+       damping
+   * - ``mode_<m>_damped_with_feedback``
+     - the rate after the unmute is below 0
+   * - ``all_modes_bounded_with_feedback``
+     - at the end of the second run every one of the 1,000 modal amplitudes is
+       below 0.01 degrees (one ADC code)
+
+.. list-table:: Targets of ``model/beam/beam.mk``
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make beam``
+     - default case: 300 turns muted, 700 with feedback, then 50,000 turns
+       with feedback. Log in ``build/beam/beam.log``, modal amplitudes per turn
+       in ``build/beam/modes.csv``
+   * - ``make test-beam``
+     - short case (150, 150 and 2,000 turns), which must pass, then the same
+       case on coefficients generated with the filter phase at +90 degrees,
+       which must fail a damping check
+
+The fragment includes ``model/model.mk`` when it is used on its own
+(``make -f model/beam/beam.mk beam``). The program takes ``--coefficients``,
+``--mode NUMBER:GROWTH`` (repeated, replacing the default modes),
+``--grow-turns``, ``--damp-turns``, ``--stable-turns``, ``--seed`` and
+``--csv``. The assumed beam figures are constants in the program, and the run
+record Closed-loop beam model lists them with the measured rates.
