@@ -117,7 +117,7 @@ The one-turn loop delay turns the filter's phase at the tune by 3.6 degrees,
 which costs little. Most of the spread comes from the equalized kicker, which
 is not a perfect impulse (largest residual 0.12 of the main sample), so its
 response to a mode pattern changes with the mode. A set generated for a
-kicker leakage of 0.25 instead of 0.4, whose equalized residual is 0.18,
+kicker leakage of 0.3 instead of 0.4, whose equalized residual is 0.18,
 widened the spread to 0.029 to 0.040 per turn.
 
 Mode 998 grows 13 % slower than expected while muted, which is the largest
