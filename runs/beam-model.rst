@@ -10,7 +10,13 @@ path from front end to synthesizer, and a kicker driven by the burst envelope
 at each bucket centre. Six modes spread over the band first grow for 300 turns
 with the DAC muted, and the host then unmutes it for 700 turns. A second run
 keeps the feedback on for 50,000 turns (0.5 s of beam) and checks all 1,000
-modes. The program took 27.5 s and the whole target, with the model library
+modes.
+
+The kicker takes the complex envelope of the burst at each bucket centre from
+the model, before the carrier and the DAC coding, instead of demodulating the
+DAC samples. The kicker responds to that envelope, and a bucket-rate
+demodulation of real samples would fold the carrier's image onto mode 500.
+The run checks the centre DAC samples against the envelope instead. The program took 27.5 s and the whole target, with the model library
 built from scratch, 32 s on the shared 15-core machine.
 
 Assumed figures
