@@ -14,6 +14,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
+#include <stdexcept>
 #include <random>
 #include <string>
 #include <vector>
@@ -63,8 +64,8 @@ struct Options {
     std::string coefficients;
     std::string csv;
     int grow_turns = 300;
-    int damp_turns = 500;
-    int stable_turns = 20000;
+    int damp_turns = 700;
+    int stable_turns = 50000;
     unsigned seed = 1;
     std::vector<GrowingMode> modes;
 };
@@ -379,7 +380,7 @@ Options parse(int argc, char** argv)
 
 }  // namespace
 
-int main(int argc, char** argv)
+int run(int argc, char** argv)
 {
     const Options options = parse(argc, argv);
     const auto started = std::chrono::steady_clock::now();
@@ -512,4 +513,13 @@ int main(int argc, char** argv)
     std::printf("run time %.1f s\n", seconds);
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
+}
+
+int main(int argc, char** argv)
+{
+    try {
+        return run(argc, argv);
+    } catch (const std::exception& error) {
+        fail(error.what());
+    }
 }
