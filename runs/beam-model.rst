@@ -3,21 +3,21 @@ Closed-loop beam model
 
 The beam model of the bit-exact model page (section Closed-loop beam model)
 was run with ``make -f model/beam/beam.mk beam`` on the code of commit
-``0c62af3`` and the committed default coefficients. It simulates the 1,000
+``7c49fa7`` and the committed default coefficients. It simulates the 1,000
 bunches with linear synchrotron motion, one resonator per growing mode, an ADC
 that turns each bunch's phase into a 12-bit code, the whole bit-exact signal
 path from front end to synthesizer, and a kicker driven by the burst envelope
 at each bucket centre. Six modes spread over the band first grow for 300 turns
 with the DAC muted, and the host then unmutes it for 700 turns. A second run
 keeps the feedback on for 50,000 turns (0.5 s of beam) and checks all 1,000
-modes.
+modes. The program took 24 to 28 s in three runs, and the whole target 32 s
+with the model library built from scratch, on the shared 15-core machine.
 
 The kicker takes the complex envelope of the burst at each bucket centre from
 the model, before the carrier and the DAC coding, instead of demodulating the
 DAC samples. The kicker responds to that envelope, and a bucket-rate
 demodulation of real samples would fold the carrier's image onto mode 500.
-The run checks the centre DAC samples against the envelope instead. The program took 27.5 s and the whole target, with the model library
-built from scratch, 32 s on the shared 15-core machine.
+The run checks the centre DAC samples against the envelope instead.
 
 Assumed figures
 ---------------
