@@ -19,11 +19,12 @@ export TMPDIR ?= /tmp
 -include formal/murphi/model.mk
 -include tests/mutants/mutants.mk
 -include tests/dac/dac.mk
+-include model/beam/beam.mk
 
 FRAGMENTS := model/model.mk sim/primitives/primitives.mk tests/lib/lib.mk \
 	tests/timing/timing.mk tests/datapath/datapath.mk tests/eth/eth.mk tests/regs/regs.mk tests/coeff/coeff.mk \
 	tests/model/model_tests.mk tests/top/top.mk flow/flow.mk \
-	formal/murphi/model.mk tests/mutants/mutants.mk tests/dac/dac.mk
+	formal/murphi/model.mk tests/mutants/mutants.mk tests/dac/dac.mk model/beam/beam.mk
 
 .PHONY: help fragments ci test release implementation check-ebr-reset check-ebr-reset-cases \
         check-constraints-table
@@ -76,7 +77,7 @@ implementation:
 	$(MAKE) --no-print-directory check-constraints
 	$(MAKE) --no-print-directory check-ebr-reset
 
-CI_SUITES := lint test-model test-primitives test-lib test-timing test-datapath test-dac test-eth test-regs test-coeff \
+CI_SUITES := lint test-model test-primitives test-lib test-timing test-datapath test-dac test-eth test-regs test-coeff test-beam \
 	test-top check-constraints-cases check-bands-cases check-ebr-reset-cases implementation mutants
 
 test: fragments
@@ -86,4 +87,4 @@ ci: fragments
 	python3 tools/run_suites.py --jobs 8 $(CI_SUITES)
 
 release: ci
-	python3 tools/run_suites.py --jobs 2 pnr-seeds model test-top-long
+	python3 tools/run_suites.py --jobs 2 pnr-seeds model test-top-long beam
