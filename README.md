@@ -84,6 +84,7 @@ coefficient banks. No routed image of the full design exists yet.
 | Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency`: 617.5 ns from the ADC pins to the burst centre |
 | Review cases R1, R2, R4, R7, R14, R16, S1, S2, S5 at the top level | cases `restart_phase0`, `restart_phase1`, `resets`, `protocol`, `latency`, `coefficient_unlock`, `rx_reset_committed`, `swap_repeat`, `upsets`, `rf_loss` |
 | Zero UDP checksum refused, configuration writes near a reset | cases `zero_checksum`, `config_near_reset` |
+| Growing coupled-bunch modes are damped by the bit-exact signal path | `make beam`, record Closed-loop beam model (`runs/beam-model.rst`): six assumed growing modes grow while muted and are damped with feedback, all 1,000 modes stay below one ADC code over 50,000 turns; `test-beam` in CI, which also requires a wrong filter phase to fail |
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 55 DP16KD; `tb_ram_reset` in `test-datapath` |
 | Planted faults caught by CI | `make mutants`: five active rows (one in the LPF) all caught; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
@@ -107,7 +108,6 @@ Failing checks that stay in CI as known misses are listed in
 |---|---|---|
 | SDRAM recorder and post-mortem buffer | not built | Their pins are present and held idle (CKE low, CS_n high, DQ released). Long block reads of the post-mortem buffer therefore answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
 | Upset campaign of 10,000 single upsets | not built | Upsets are tested by directed cases only (timing unit, DAC end, register path, coefficient banks, top-level `upsets` and `reset_copy_glitch`). The engine read path and the reset synchronizers are listed for it (review rows R12, R13). |
-| Closed-loop beam model | not built | The model library is ready to link, the beam model is not written. |
 | Swept-tone excitation | not built | It comes after release. |
 | Routed image | not finished | router2 reaches 15,194 overused wires at iteration 10 on seed 1 (14,804 on seed 2) and then rises; with alternate weights it falls slowly to 14,934 at iteration 63. The overuse is local demand over the equalizer's multipliers, from the equalizer's datapath and the coefficient copies of the equalizer, synthesizer and filter bank. There is no routed Fmax, hold result, routed band check or bitstream (run record Full image, fourth routed run). |
 | Timing closure | target missed | Placement estimates at `065f01b`: clk_bunch 51.4 MHz against 110, clk_eth_tx 88.5 against 125, rgmii_rxc 56.4 against 125, clk_control 45.5 against 50, adc_clk 89.0 against 100. No routed critical path exists to work from. |
