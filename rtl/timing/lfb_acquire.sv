@@ -150,9 +150,10 @@ module lfb_acquire_copy (
         n.count = COUNT_ZERO;
 
         // An empty phase resets the state. The vote of valid copies is
-        // always one-hot, so the order of the tests below matters only for
-        // a copy that was upset itself.
+        // always one-hot, and every branch writes a one-hot phase, so a
+        // vote spoilt by two upsets cannot leave two phases set.
         if (s.phase[ACQUIRE_CLEAR]) begin
+            n.phase = IN_CLEAR;
             n.ready = 1'b0;
             n.count = s.count;
             if (h.startup_done) begin
@@ -163,6 +164,7 @@ module lfb_acquire_copy (
                 end
             end
         end else if (s.phase[ACQUIRE_SEARCH]) begin
+            n.phase = IN_SEARCH;
             if (i.marker) begin
                 if (h.since_early) begin
                     n.phase = IN_HOLD;
@@ -175,9 +177,11 @@ module lfb_acquire_copy (
                 end
             end
         end else if (s.phase[ACQUIRE_HOLD]) begin
+            n.phase = IN_HOLD;
             if (s.count[0]) n.phase = IN_SEARCH;
             else            n.count = count_down(s.count);
         end else if (s.phase[ACQUIRE_CONFIRM] || s.phase[ACQUIRE_TRACK]) begin
+            n.phase = s.phase[ACQUIRE_CONFIRM] ? IN_CONFIRM : IN_TRACK;
             // A marker one cycle off with a changed delay is a FIFO latency
             // change, and so is a step in the FIFO level. A missing marker is
             // declared only after a grace period in which a late one could
@@ -380,6 +384,11 @@ module lfb_acquire_copy (
     acquire_state_t voted;
     acquire_state_t first;
     acquire_state_t second;
+    acquire_state_t [ACQUIRE_PHASES-1:0] entered;
+    acquire_state_t [ACQUIRE_PHASES-1:0] from_phase;
+    logic           marker_pending;
+    acquire_inputs_t inputs_second;
+    logic           step_fault;
     step_hints_t    first_hints;
     step_hints_t    second_hints;
     logic           first_reset;
@@ -424,8 +433,70 @@ module lfb_acquire_copy (
         second_hints.hold_cycles  = first_restart ? COUNT_SPAN'(1) << (COUNT_SPAN - 1)
                                                   : hold_count(voted.since_fiducial[3:0], 1);
 
-        first  = advance(voted, inputs_last, first_hints);
-        second = advance(first, inputs, second_hints);
+        // The second step leaves out the FIFO level step. The first step of
+        // the next cycle redoes the same step with it, so a step reaches the
+        // state one cycle later and keeps the second step short.
+        inputs_second           = inputs;
+        inputs_second.fifo_step = 1'b0;
+
+        first = advance(voted, inputs_last, first_hints);
+
+        // The second step is worked out once for each phase that the first
+        // step can end in, from copies of the first step's counters that are
+        // valid only in that phase and come straight from the vote. The
+        // first step's phase then only selects, which keeps it off the long
+        // path through both steps.
+        for (int phase = 0; phase < ACQUIRE_PHASES; phase++) begin
+            entered[phase]       = first;
+            entered[phase].phase = ACQUIRE_PHASES'(1) << phase;
+        end
+
+        entered[ACQUIRE_CLEAR].count = (voted.phase[ACQUIRE_CLEAR] && !inputs_last.off_rf)
+                                       ? (first_hints.startup_done ? count_up(voted.count)
+                                                                   : voted.count)
+                                       : COUNT_ZERO;
+        entered[ACQUIRE_CLEAR].turns = first_reset ? TURNS_ZERO : voted.turns;
+
+        entered[ACQUIRE_SEARCH].count = COUNT_ZERO;
+        entered[ACQUIRE_SEARCH].turns = voted.turns;
+        entered[ACQUIRE_SEARCH].ready = !voted.phase[ACQUIRE_CLEAR] && voted.ready
+                                        && (voted.phase[ACQUIRE_SEARCH] || voted.phase[ACQUIRE_HOLD]);
+        entered[ACQUIRE_SEARCH].marker_due = 1'b0;
+
+        entered[ACQUIRE_HOLD].count = voted.phase[ACQUIRE_SEARCH] ? first_hints.hold_cycles
+                                                                  : count_down(voted.count);
+        entered[ACQUIRE_HOLD].turns = voted.turns;
+        entered[ACQUIRE_HOLD].ready = voted.ready;
+        entered[ACQUIRE_HOLD].marker_due = 1'b0;
+
+        marker_pending = !inputs_last.marker
+                         && (first_hints.at_fiducial || voted.marker_due);
+
+        entered[ACQUIRE_CONFIRM].count = COUNT_ZERO;
+        entered[ACQUIRE_CONFIRM].turns = voted.phase[ACQUIRE_SEARCH] ? TURNS_ZERO
+                                         : inputs_last.marker ? turns_up(voted.turns)
+                                                              : voted.turns;
+        entered[ACQUIRE_CONFIRM].ready = voted.ready;
+        entered[ACQUIRE_CONFIRM].marker_due = marker_pending;
+
+        entered[ACQUIRE_TRACK].count = COUNT_ZERO;
+        entered[ACQUIRE_TRACK].turns = voted.phase[ACQUIRE_CONFIRM] ? TURNS_ZERO
+                                       : (inputs_last.marker && !voted.ready) ? turns_up(voted.turns)
+                                                                              : voted.turns;
+        entered[ACQUIRE_TRACK].ready = voted.ready
+                                       || (!voted.phase[ACQUIRE_CONFIRM] && inputs_last.marker
+                                           && voted.turns[READY_TURNS-1]);
+        entered[ACQUIRE_TRACK].marker_due = marker_pending;
+
+        second = '0;
+        for (int phase = 0; phase < ACQUIRE_PHASES; phase++) begin
+            from_phase[phase] = advance(entered[phase], inputs_second, second_hints);
+            if (first.phase[phase]) second = second | from_phase[phase];
+        end
+
+        // latency fault of a level step, not yet reported by the cycle before
+        step_fault = first.latency_fault
+                     && !(inputs_last.marker && (first_hints.since_early || first_hints.since_late));
 
         // The first step's move to SEARCH, written out flat because the label
         // load waits for it (same order of phases as in advance)
@@ -456,7 +527,8 @@ module lfb_acquire_copy (
                            || voted.startup < 6'(BANK_LOAD_CYCLES - 1);
 
         next = second;
-        next.label_loaded = second_load;
+        next.label_loaded  = second_load;
+        next.latency_fault = second.latency_fault || step_fault;
 
         if (first_reset)
             next.startup = 6'd1;
