@@ -1108,9 +1108,9 @@ gearing is built. Times are in bunch cycles of 10 ns unless marked.
    * - ADC FIFO latency changed
      - write pointer level on both clock edges, its two-flop chains and the
        register after the falling-edge chain (3), sum compared with its value
-       two cycles earlier and settled (2), acquisition input and state (2),
+       two cycles earlier and settled (2), acquisition input and state (3),
        mute latch (2)
-     - 9 + ``G`` after the lost or extra ADC clock edge. A slip that the level
+     - 10 + ``G`` after the lost or extra ADC clock edge. A slip that the level
        check misses (see Fiducial) is caught at the next marker, 4 + ``G``
        after it
    * - ADC FIFO overflow or underflow
@@ -1145,7 +1145,7 @@ cycles.
 
 A latency change normally comes from a pointer reset, which shows at once as an
 underflow (cause 4). A change without a reset (a lost or extra ADC clock edge)
-is seen by the level check within 9 + ``G`` cycles. The marker check stays as
+is seen by the level check within 10 + ``G`` cycles. The marker check stays as
 a backstop, and only a slip that meets the drift of the ADC edge through a
 sampling point waits for it, up to 1,004 + ``G`` cycles from the slip.
 

@@ -65,6 +65,22 @@ because the label is loaded only in ``SEARCH`` and counts every cycle. The count
 they are used. The offsets of ``fiducial_bucket`` are registered two cycles
 after its vote, which is harmless because it changes only while muted.
 
+The two steps would still be too long if the second one waited for the phase
+that the first one ends in. We therefore work out the second step once for each
+of the five phases, each time from the count, turns, ready and pending-marker
+flag that the state has on entering that phase. These come straight from the
+vote. On entering ``SEARCH`` the count is zero, for example, and on entering
+``HOLD`` it is the hold length of a marker just seen or the old count moved
+down by one. The first step's phase then only picks one of the five results in
+the last LUTs. Every branch of a step writes a one-hot phase, so even a vote
+spoilt by two upsets cannot leave two phases set.
+
+The FIFO level step is left out of the second step. The first step of the next
+cycle repeats that step with it, so the state shows a level step one cycle
+later than it shows a marker with a wrong delay, and the latency fault of a
+level step is raised from the repeated step. This costs one cycle of mute time
+and keeps the flag off the longest path.
+
 The write and read labels are followers. Each copy registers the three copies of
 the label it follows, votes them, subtracts the lag and advances the result by
 two cycles. The follower therefore holds exactly the upstream label minus the
@@ -557,6 +573,36 @@ requires each case to fail on its fault.
    * - ``adc_restart``
      - FIFO emptied in mid-traffic mutes with cause 3 and realigns
 
+Out-of-context closure
+----------------------
+
+Out of context (``make ooc UNIT=lfb_timing``, target 133 MHz) the unit routes
+as follows. The earlier RTL is that of ``94417a9``, in which the level step
+entered both steps of the acquisition and its worst path was 8.0 ns through
+eight LUTs. The current RTL is that of ``0a2fc22``.
+
+.. list-table:: Out-of-context results
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_bunch`` before
+     - ``clk_bunch`` after
+     - ``clk_control`` after
+   * - 1
+     - 125.1 MHz
+     - 147.0 MHz
+     - 173.0 MHz
+   * - 2
+     - 127.7 MHz
+     - 152.3 MHz
+     - 173.2 MHz
+
+nextpnr counts 4,328 LUT4 with the carry halves (4,446 before) and 3,726
+flip-flops, as before. On seed 1 the three worst bunch paths end in the next state of
+acquisition copies (the label's turn, one bit of the one-hot turns, and
+``ready``), 6.78 to 6.80 ns through seven LUTs, and the Gray code of the mute
+count follows at 6.73 ns.
+
 Limitations
 -----------
 
@@ -566,8 +612,3 @@ as a FIFO latency change and mutes. The RF monitor checks presence only, so an
 RF at a wrong frequency is left to the PLL lock. ``dac_bank`` is a single
 datapath bit, and the four-cycle filter keeps one upset in it from confirming
 a swap early.
-
-Out of context, the unit routes at 125.1 MHz on its bunch clock (seed 1, RTL
-of ``938fa40``) against 133, and its control clock at 174.8 MHz. The worst
-path is the next state of an acquisition copy, 8.0 ns, which the FIFO level
-check lengthened. Before that check the unit closed at 137.7 MHz.
