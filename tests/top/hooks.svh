@@ -61,6 +61,9 @@
       "front_end": dut.front_end.front_end_table.ram.memory[address] ^= 'b11;
       "gain":      dut.filter_bank.gain_table.ram.memory[address] ^= 'b11;
       "phasor":    dut.equalizer.phasor_table.ram.memory[address] ^= 'b11;
+      "history":   flip_history_word(bank, bucket, known);
+      "rx_buffer": dut.register_path.rx_buffer.memory[1024 * bank + bucket] ^= 'b11;
+      "tx_buffer": dut.register_path.tx_buffer.memory[2048 * bank + bucket] ^= 'b11;
       default:     known = 0;
     endcase
   endtask
@@ -88,6 +91,9 @@
             || (dut.equalizer.phasor_table.ram.access_port_enable
                 && !dut.equalizer.phasor_table.ram.access_write
                 && int'(dut.equalizer.phasor_table.ram.access_address) == address);
+      "history":
+        return bank >= 0 && bank < 16 && history_reading[bank]
+            && int'(history_read_address[bank]) == bucket;
       default: return 0;
     endcase
   endfunction
@@ -215,3 +221,119 @@
     if (domain != "bunch") return 0;
     return dut.clocks.bunch_reset_sync.reset_copies[copy];
   endfunction
+
+  // ------------------------------------------------------------------
+  // double errors in the history lanes and the Ethernet buffers
+
+  // History ports by lane. A generate scope takes only a constant index, so
+  // the ports are copied into arrays that a hook can index.
+  logic       history_reading [16];
+  logic [9:0] history_read_address [16];
+  logic       history_writing [16];
+  logic [9:0] history_write_address [16];
+
+  for (genvar lane = 0; lane < 16; lane++) begin : history_ports
+    assign history_reading[lane]       = dut.filter_bank.history[lane].ram.read_port_enable;
+    assign history_read_address[lane]  = dut.filter_bank.history[lane].ram.read_address;
+    assign history_writing[lane]       = dut.filter_bank.history[lane].ram.access_port_enable
+                                         && dut.filter_bank.history[lane].ram.access_write;
+    assign history_write_address[lane] = dut.filter_bank.history[lane].ram.access_address;
+  end
+
+`define FLIP_HISTORY(lane) lane: dut.filter_bank.history[lane].ram.memory[bucket] ^= 'b11;
+
+  task automatic flip_history_word(input int lane, input int bucket, output bit known);
+    known = 1;
+    case (lane)
+      `FLIP_HISTORY(0)  `FLIP_HISTORY(1)  `FLIP_HISTORY(2)  `FLIP_HISTORY(3)
+      `FLIP_HISTORY(4)  `FLIP_HISTORY(5)  `FLIP_HISTORY(6)  `FLIP_HISTORY(7)
+      `FLIP_HISTORY(8)  `FLIP_HISTORY(9)  `FLIP_HISTORY(10) `FLIP_HISTORY(11)
+      `FLIP_HISTORY(12) `FLIP_HISTORY(13) `FLIP_HISTORY(14) `FLIP_HISTORY(15)
+      default: known = 0;
+    endcase
+  endtask
+
+`undef FLIP_HISTORY
+
+  // A history word is rewritten by the front end once every 16 turns, which
+  // would wipe a double error planted at any other time. We plant it just
+  // after that write, so the word then stays bad through 15 reads.
+  task automatic hook_wait_word_written(input string table_name, input int bank, input int bucket,
+                                        output bit seen);
+    real limit = $realtime + 170_000.0;
+    seen = 1;
+    if (table_name != "history" || bank < 0 || bank > 15) return;
+    seen = history_writing[bank] && int'(history_write_address[bank]) == bucket;
+    while (!seen && $realtime < limit) begin
+      hook_bunch_falling_edge();
+      seen = history_writing[bank] && int'(history_write_address[bank]) == bucket;
+    end
+    if (seen) hook_bunch_falling_edge();
+  endtask
+
+  // Longest wait for the first read of a spoiled word. The idle sweeps of
+  // the Ethernet buffers take 33 us (receive) and 123 us (transmit).
+  function automatic real hook_first_read_limit_us(input string table_name);
+    case (table_name)
+      "rx_buffer": return 50.0;
+      "tx_buffer": return 150.0;
+      default:     return 20.0;
+    endcase
+  endfunction
+
+  // buffer port reading one word at its coming clock edge
+  function automatic bit rx_buffer_read(input bit port_b, input int address);
+    if (port_b) return dut.register_path.rx_buffer.enable_b && !dut.register_path.rx_buffer.write_b
+                       && int'(dut.register_path.rx_buffer.address_b) == address;
+    return dut.register_path.rx_buffer.enable_a && !dut.register_path.rx_buffer.write_a
+           && int'(dut.register_path.rx_buffer.address_a) == address;
+  endfunction
+
+  function automatic bit tx_buffer_read(input bit port_b, input int address);
+    if (port_b) return dut.register_path.tx_buffer.enable_b && !dut.register_path.tx_buffer.write_b
+                       && int'(dut.register_path.tx_buffer.address_b) == address;
+    return dut.register_path.tx_buffer.enable_a && !dut.register_path.tx_buffer.write_a
+           && int'(dut.register_path.tx_buffer.address_a) == address;
+  endfunction
+
+  // Waits for the next read of one stored word on either port and returns
+  // after the edge that reads it. A port is sampled only while its clock is
+  // low, when its inputs are settled for the coming edge, and the first
+  // sample is taken at once, because the read may follow the flip in the
+  // very next cycle.
+  task automatic hook_wait_word_read(input string table_name, input int bank, input int bucket);
+    case (table_name)
+      "rx_buffer": begin
+        int address = 1024 * bank + bucket;
+        forever begin
+          if (!dut.register_path.rx_buffer.clk_a && rx_buffer_read(0, address)) begin
+            @(posedge dut.register_path.rx_buffer.clk_a);
+            return;
+          end
+          if (!dut.register_path.rx_buffer.clk_b && rx_buffer_read(1, address)) begin
+            @(posedge dut.register_path.rx_buffer.clk_b);
+            return;
+          end
+          @(negedge dut.register_path.rx_buffer.clk_a or negedge dut.register_path.rx_buffer.clk_b);
+        end
+      end
+      "tx_buffer": begin
+        int address = 2048 * bank + bucket;
+        forever begin
+          if (!dut.register_path.tx_buffer.clk_a && tx_buffer_read(0, address)) begin
+            @(posedge dut.register_path.tx_buffer.clk_a);
+            return;
+          end
+          if (!dut.register_path.tx_buffer.clk_b && tx_buffer_read(1, address)) begin
+            @(posedge dut.register_path.tx_buffer.clk_b);
+            return;
+          end
+          @(negedge dut.register_path.tx_buffer.clk_a or negedge dut.register_path.tx_buffer.clk_b);
+        end
+      end
+      default: begin
+        while (dut.clk_bunch || !hook_table_read(table_name, bank, bucket)) hook_bunch_falling_edge();
+        hook_bunch_edge();
+      end
+    endcase
+  endtask

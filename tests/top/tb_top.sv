@@ -1503,16 +1503,21 @@ module tb_top;
         int reads = arguments >= 4 ? int'(number(words[4])) : 0;
         real limit;
         hook_bunch_falling_edge();
+        hook_wait_word_written(words[1], bank, bucket, done);
+        check(done, $sformatf("line %0d: word %0d of %s %0d was not written", line_number, bucket,
+                              words[1], bank));
         hook_double_error(words[1], bank, bucket, done);
         check(done, $sformatf("line %0d: no table %s", line_number, words[1]));
         if (done) begin
+          real within_us = hook_first_read_limit_us(words[1]);
           bad_reads = 0;
           fork
             count_bad_reads(words[1], bank, bucket, reads);
           join_none
-          limit = $realtime + 20_000.0;
+          limit = $realtime + within_us * 1000.0;
           while (bad_reads == 0 && $realtime < limit) hook_bunch_edge();
-          check(bad_reads > 0, $sformatf("line %0d: the bad word was not read within two turns", line_number));
+          check(bad_reads > 0, $sformatf("line %0d: the bad word was not read within %0.0f us", line_number,
+                                         within_us));
         end
       end
       "marker_copy": begin
@@ -1537,13 +1542,10 @@ module tb_top;
                                  input int reads);
     bit known;
     forever begin
-      if (hook_table_read(table_name, bank, bucket)) begin
-        hook_bunch_edge();
-        bad_reads++;
-        if (bad_reads == 1) event_time = $realtime;
-        if (bad_reads >= reads) break;
-      end
-      hook_bunch_falling_edge();
+      hook_wait_word_read(table_name, bank, bucket);
+      bad_reads++;
+      if (bad_reads == 1) event_time = $realtime;
+      if (bad_reads >= reads) break;
     end
     if (reads > 0) begin
       hook_bunch_falling_edge();
