@@ -296,6 +296,36 @@
            && int'(dut.register_path.tx_buffer.address_a) == address;
   endfunction
 
+  // A write of one buffer word by the side that fills the slot (the receive
+  // MAC or the engine), found on port A. A bank of -1 takes the next write
+  // at that offset in any slot and returns the slot. We flip the word half a
+  // cycle after the write edge, once the write has landed.
+  task automatic hook_wait_buffer_write(input string table_name, inout int bank, input int bucket,
+                                        input real limit_us, output bit seen);
+    real limit = $realtime + limit_us * 1000.0;
+    int  slot_words = table_name == "rx_buffer" ? 1024 : 2048;
+    int  address;
+    seen = 0;
+    if (table_name != "rx_buffer" && table_name != "tx_buffer") return;
+    while (!seen && $realtime < limit) begin
+      bit writing;
+      if (table_name == "rx_buffer") begin
+        @(negedge dut.register_path.rx_buffer.clk_a);
+        writing = dut.register_path.rx_buffer.enable_a && dut.register_path.rx_buffer.write_a;
+        address = int'(dut.register_path.rx_buffer.address_a);
+      end else begin
+        @(negedge dut.register_path.tx_buffer.clk_a);
+        writing = dut.register_path.tx_buffer.enable_a && dut.register_path.tx_buffer.write_a;
+        address = int'(dut.register_path.tx_buffer.address_a);
+      end
+      seen = writing && address % slot_words == bucket && (bank < 0 || address / slot_words == bank);
+    end
+    if (!seen) return;
+    bank = address / slot_words;
+    if (table_name == "rx_buffer") @(negedge dut.register_path.rx_buffer.clk_a);
+    else @(negedge dut.register_path.tx_buffer.clk_a);
+  endtask
+
   // Waits for the next read of one stored word on either port and returns
   // after the edge that reads it. A port is sampled only while its clock is
   // low, when its inputs are settled for the coming edge, and the first
@@ -308,10 +338,12 @@
         forever begin
           if (!dut.register_path.rx_buffer.clk_a && rx_buffer_read(0, address)) begin
             @(posedge dut.register_path.rx_buffer.clk_a);
+            note($sformatf("rx_buffer word %0d read on port A", address));
             return;
           end
           if (!dut.register_path.rx_buffer.clk_b && rx_buffer_read(1, address)) begin
             @(posedge dut.register_path.rx_buffer.clk_b);
+            note($sformatf("rx_buffer word %0d read on port B", address));
             return;
           end
           @(negedge dut.register_path.rx_buffer.clk_a or negedge dut.register_path.rx_buffer.clk_b);
@@ -322,10 +354,12 @@
         forever begin
           if (!dut.register_path.tx_buffer.clk_a && tx_buffer_read(0, address)) begin
             @(posedge dut.register_path.tx_buffer.clk_a);
+            note($sformatf("tx_buffer word %0d read on port A", address));
             return;
           end
           if (!dut.register_path.tx_buffer.clk_b && tx_buffer_read(1, address)) begin
             @(posedge dut.register_path.tx_buffer.clk_b);
+            note($sformatf("tx_buffer word %0d read on port B", address));
             return;
           end
           @(negedge dut.register_path.tx_buffer.clk_a or negedge dut.register_path.tx_buffer.clk_b);

@@ -1520,6 +1520,15 @@ module tb_top;
                                          within_us));
         end
       end
+      "double_error_on_write": begin
+        // double_error_on_write TABLE SLOT|any WORD [READS], in the background
+        int bank = words[2] == "any" ? -1 : int'(number(words[2]));
+        int bucket = int'(number(words[3]));
+        int reads = arguments >= 4 ? int'(number(words[4])) : 0;
+        fork
+          double_error_on_write(words[1], bank, bucket, reads, line_number);
+        join_none
+      end
       "marker_copy": begin
         // marker_copy COPY LEVEL CYCLES: hold one copy's marker bit for a number of bunch cycles
         hook_marker_copy(int'(number(words[1])), int'(number(words[2])));
@@ -1552,6 +1561,22 @@ module tb_top;
       hook_double_error(table_name, bank, bucket, known);
       note($sformatf("%s word %0d of bank %0d put back after %0d reads", table_name, bucket, bank, bad_reads));
     end
+  endtask
+
+  // A buffer word spoiled just after the unit writes it, so that the frame
+  // carrying it is read with the double error
+  task automatic double_error_on_write(input string table_name, input int bank, input int bucket,
+                                       input int reads, input int line_number);
+    bit seen, known;
+    hook_wait_buffer_write(table_name, bank, bucket, 2000.0, seen);
+    check(seen, $sformatf("line %0d: word %0d of %s was not written within 2 ms", line_number, bucket,
+                          table_name));
+    if (!seen) return;
+    hook_double_error(table_name, bank, bucket, known);
+    check(known, $sformatf("line %0d: no buffer %s", line_number, table_name));
+    note($sformatf("%s word %0d of slot %0d spoiled after its write", table_name, bucket, bank));
+    bad_reads = 0;
+    count_bad_reads(table_name, bank, bucket, reads);
   endtask
 
   // ------------------------------------------------------------------
