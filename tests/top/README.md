@@ -43,8 +43,8 @@ The simulation runs at about 100 us of simulated time per wall second. A
 table write through the pins takes about 2.2 us, so a full table load (3,000
 words) takes 6.7 ms. The CI cases therefore load 32 bunches, and only the
 release cases load all of them. On the 15-core build machine the build took
-about 2.2 minutes with `TOP_BUILD_JOBS=4`, and the 15 CI cases 37 s with
-`TOP_JOBS=4`.
+about 2.2 minutes with `TOP_BUILD_JOBS=4` (2.8 minutes with 2), and the 20 CI
+cases 111 s with `TOP_JOBS=2`.
 
 ## Timebase and alignment
 
@@ -112,7 +112,8 @@ hexadecimal.
 | `mark`, `expect_silent_within_us T` | DAC code 0 and `amp_enable` low within `T` of the mark or of the first read of the last spoiled word |
 | `reset DOMAIN HOLD_US ADDRESS [DATA]` | reset of one domain in mid-traffic, see below |
 | `marker_copy COPY LEVEL CYCLES` | holds one fiducial marker copy for some bunch cycles |
-| `double_error TABLE BANK BUCKET [READS]` | flips two data bits of one stored table word, waits for its first read and, with `READS`, puts the word back after that many reads |
+| `double_error TABLE BANK BUCKET [READS]` | flips two data bits of one stored word, waits for its first read and, with `READS`, puts the word back after that many reads |
+| `double_error_on_write TABLE SLOT\|any WORD [READS]` | the same for a buffer word, flipped just after the unit next writes it, while the next commands run |
 | `check_quiet_pins` | SDRAM idle, MDC and MDIO unused, no RGMII transmit error |
 | `udp_checksum 0\|1` | later requests carry a UDP checksum (the default) or a zero checksum field |
 | `rx_clock stop\|start`, `expect_reset DOMAIN LEVEL` | PHY receive clock, and a check of a domain reset |
@@ -122,6 +123,15 @@ hexadecimal.
 | `reset_copy_pulse DOMAIN COPY CYCLES AFTER_US` | one copy's registered reset raised for some cycles, started in the background |
 | `sequence N`, `request LABEL SEQ [open NONCE] [session previous\|N] OPS`, `resend LABEL`, `recover LABEL`, `lose_reply`, `no_reply US`, `drain_reply US [NAME]`, `reply RESULT [FIELDS]`, `keep NAME OP`, `keep_frame NAME` | raw protocol traffic |
 | `model_write ADDRESS DATA` | writes the model alone, only for `selfcheck_` cases |
+
+The tables of `double_error` are `front_end`, `gain` and `phasor` (bank and
+bucket), `history` (lane and bucket), `rx_buffer` and `tx_buffer` (slot and
+word, 1,024 and 2,048 words per slot). A history word is rewritten by the
+front end once every 16 turns, so the command waits for that write and flips
+the word just after it. A buffer word is read on whichever port reaches it
+first, and the log names the port. With `any`, `double_error_on_write` takes
+the next write at that word offset in any slot, which is how a case reaches
+the frame of the request or reply that it sends next.
 
 Operations of `request` are written `w:ADDRESS:DATA`, `r:ADDRESS` and
 `b:ADDRESS:COUNT`. The sequence field is `next`, `same` or a number. The
@@ -215,6 +225,42 @@ outside the repository, and every one of them failed there:
 | the copy hook reports copy A of scratch with bit 0 flipped | `config_near_reset` | copies differ from the value read |
 | a repeat of the last sequence number is executed again | `rx_reset_committed` | 94 operations instead of 47, the repeat's reply not a byte copy, the refused count not up by exactly two |
 
+## Double errors
+
+A double error in any RAM word must bring the DAC to code 0 within one turn
+(10 us) of the first read of that word, latch bit 5 of `mute_cause` and step
+`double_error_count` once per read. There is one case per RAM kind that is
+built. Each case arms the unit, plants the error, checks the silence with
+`expect_silent_within_us 10`, then reads `mute_cause`, the count and
+`status`. The word is put back after a known number of reads, so the count
+has one expected value.
+
+| Case | Word and the read that finds it | Further checks | Mute after the read |
+|---|---|---|---|
+| `upsets` | gain, active bank, datapath read | | 40 ns |
+| `double_front_end` | front-end table, active bank, datapath read | a host read sent before the next datapath read gives `RAM_ERROR`, count 2 | 40 ns |
+| `double_phasor` | phasor table, inactive bank, port B sweep | a host read sent before the sweep comes round again gives `RAM_ERROR`, count 2 | 40 ns |
+| `double_history` | lane 5 just after its write, filter read | count 1 | 40 ns |
+| `double_rx_buffer` | idle slot, sweep of the MAC's port (`rgmii_rxc`), then a request just after the MAC wrote it, read back by the engine (`clk_control`) | the spoiled request gets no reply and its repeat is executed, count 1 then 2 | 60 ns, 91 ns |
+| `double_tx_buffer` | idle slot, sweep of the engine's port (`clk_control`), then the last data byte of a reply just after the engine wrote it, read by the transmitter (`clk_eth_tx`) | count 1 then 2 | 91 ns, 62 ns |
+
+The mute times are when `amp_enable` fell, on the RTL of this file's commit.
+They come from one run each and are not limits. Every case was also run once
+with a testbench whose hooks flip one bit instead of two, built outside the
+repository. Every case failed there on the silence, `amp_enable`, `mute_cause`,
+the count and `status`, `double_front_end` and `double_phasor` also on the
+`RAM_ERROR` status,
+and `double_rx_buffer` on the reply to the spoiled request, which a single
+error does not prevent.
+
+A reply spoiled by a double error in the transmit buffer still leaves the
+unit with a valid FCS, because the FCS is computed from the transmitted
+bytes, and a reply carries no UDP checksum. In `double_tx_buffer` the host
+therefore takes a scratch read of 3 while the register holds 0, and only the
+mute and its cause tell it that the reply was bad. The interface does not say
+what such a reply carries, so the case only logs it. The post-mortem buffer and
+the recorder FIFO are not built and have no case yet.
+
 ## Limits
 
 The alignment is found from the output, not from the documented latencies,
@@ -229,8 +275,9 @@ once per read and the case cannot expect one value.
 
 Several cases reach into the RTL through `hooks.svh`: the register bank's
 access strobe, where a coefficient write reaches its storage, the copies of the
-control registers and coefficient words, the LO PLL's lock and the copies of
-the bunch reset synchronizer. Their names follow the RTL of commit `03566c8`
+control registers and coefficient words, the LO PLL's lock, the copies of
+the bunch reset synchronizer, and the storage and ports of the tables, the
+history lanes and both frame buffers. Their names follow the RTL of commit `03566c8`
 and must follow the RTL when the register engine or the coefficient banks move,
 while the case files stay as they are. An RTL simulation asserts an
 asynchronous reset in every copy at the same instant, so `config_near_reset`
