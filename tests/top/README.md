@@ -247,11 +247,10 @@ has one expected value.
 The mute times are when `amp_enable` fell, on the RTL of this file's commit.
 They come from one run each and are not limits. Every case was also run once
 with a testbench whose hooks flip one bit instead of two, built outside the
-repository. Every case failed there on the silence, `amp_enable`, `mute_cause`,
-the count and `status`, `double_front_end` and `double_phasor` also on the
-`RAM_ERROR` status,
-and `double_rx_buffer` on the reply to the spoiled request, which a single
-error does not prevent.
+repository. Every case failed there on the silence, `amp_enable`,
+`mute_cause`, the count and `status`. `double_front_end` and `double_phasor`
+also failed on the `RAM_ERROR` status, and `double_rx_buffer` on the reply to
+the spoiled request, which a single error does not prevent.
 
 A reply spoiled by a double error in the transmit buffer still leaves the
 unit with a valid FCS, because the FCS is computed from the transmitted
