@@ -1503,17 +1503,31 @@ module tb_top;
         int reads = arguments >= 4 ? int'(number(words[4])) : 0;
         real limit;
         hook_bunch_falling_edge();
+        hook_wait_word_written(words[1], bank, bucket, done);
+        check(done, $sformatf("line %0d: word %0d of %s %0d was not written", line_number, bucket,
+                              words[1], bank));
         hook_double_error(words[1], bank, bucket, done);
         check(done, $sformatf("line %0d: no table %s", line_number, words[1]));
         if (done) begin
+          real within_us = hook_first_read_limit_us(words[1]);
           bad_reads = 0;
           fork
             count_bad_reads(words[1], bank, bucket, reads);
           join_none
-          limit = $realtime + 20_000.0;
+          limit = $realtime + within_us * 1000.0;
           while (bad_reads == 0 && $realtime < limit) hook_bunch_edge();
-          check(bad_reads > 0, $sformatf("line %0d: the bad word was not read within two turns", line_number));
+          check(bad_reads > 0, $sformatf("line %0d: the bad word was not read within %0.0f us", line_number,
+                                         within_us));
         end
+      end
+      "double_error_on_write": begin
+        // double_error_on_write TABLE SLOT|any WORD [READS], in the background
+        int bank = words[2] == "any" ? -1 : int'(number(words[2]));
+        int bucket = int'(number(words[3]));
+        int reads = arguments >= 4 ? int'(number(words[4])) : 0;
+        fork
+          double_error_on_write(words[1], bank, bucket, reads, line_number);
+        join_none
       end
       "marker_copy": begin
         // marker_copy COPY LEVEL CYCLES: hold one copy's marker bit for a number of bunch cycles
@@ -1537,19 +1551,32 @@ module tb_top;
                                  input int reads);
     bit known;
     forever begin
-      if (hook_table_read(table_name, bank, bucket)) begin
-        hook_bunch_edge();
-        bad_reads++;
-        if (bad_reads == 1) event_time = $realtime;
-        if (bad_reads >= reads) break;
-      end
-      hook_bunch_falling_edge();
+      hook_wait_word_read(table_name, bank, bucket);
+      bad_reads++;
+      if (bad_reads == 1) event_time = $realtime;
+      if (bad_reads >= reads) break;
     end
     if (reads > 0) begin
       hook_bunch_falling_edge();
       hook_double_error(table_name, bank, bucket, known);
       note($sformatf("%s word %0d of bank %0d put back after %0d reads", table_name, bucket, bank, bad_reads));
     end
+  endtask
+
+  // A buffer word spoiled just after the unit writes it, so that the frame
+  // carrying it is read with the double error
+  task automatic double_error_on_write(input string table_name, input int bank, input int bucket,
+                                       input int reads, input int line_number);
+    bit seen, known;
+    hook_wait_buffer_write(table_name, bank, bucket, 2000.0, seen);
+    check(seen, $sformatf("line %0d: word %0d of %s was not written within 2 ms", line_number, bucket,
+                          table_name));
+    if (!seen) return;
+    hook_double_error(table_name, bank, bucket, known);
+    check(known, $sformatf("line %0d: no buffer %s", line_number, table_name));
+    note($sformatf("%s word %0d of slot %0d spoiled after its write", table_name, bucket, bank));
+    bad_reads = 0;
+    count_bad_reads(table_name, bank, bucket, reads);
   endtask
 
   // ------------------------------------------------------------------
