@@ -126,6 +126,18 @@ Modules
      - ``WIDTH``
      - 1 source and 2 to 3 destination cycles
      - event counter read in another domain
+   * - ``lfb_wide_mux``
+     - ``INPUTS``, ``WIDTH``
+     - combinational
+     - multiplexer of many words in LUT4, PFUMX and L6MUX21 cells
+
+The flow maps logic with ``-nowidelut``, so Yosys never uses the slices' own
+multiplexers. ``lfb_wide_mux`` instantiates them. Each group of eight inputs
+takes two slices, four LUT4s picking by select bit 0, two PFUMXs by bit 1 and
+an L6MUX21 by bit 2, and the group outputs are chosen in plain logic. The
+sweep read of every coefficient bank copy uses it, which cut the equalizer's
+copy from about 950 to 810 LUT4 and keeps most of the read's nets inside the
+slices.
 
 Every flop in the library resets asynchronously, except the flops that drive
 block RAM inputs (in ``secded_ram`` and the port control of ``lfb_table``),

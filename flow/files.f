@@ -11,6 +11,7 @@ rtl/lib/secded_ram.sv
 rtl/lib/lfb_table.sv
 rtl/lib/async_fifo_tmr.sv
 rtl/lib/tmr_request_crossing.sv
+rtl/lib/lfb_wide_mux.sv
 rtl/lib/lfb_coeff_bank.sv
 rtl/timing/lfb_timing_pkg.sv
 rtl/timing/lfb_rf_monitor.sv

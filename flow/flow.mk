@@ -26,7 +26,7 @@ $(FLOW_DIR)/cells_bb.v:
 	ln -sf $(YOSYS_DATDIR)/ecp5/cells_bb.v $@
 
 $(FLOW_DIR)/synth.stamp: FORCE
-	@$(STAMP) $@ "yosys flow/synth.ys $(YOSYS_DATDIR)" flow/synth.ys @$(FILELIST)
+	@$(STAMP) $@ "yosys flow/synth.ys $(YOSYS_DATDIR)" flow/synth.ys flow/cells_slice.v @$(FILELIST)
 
 $(SYNTH_JSON): $(FLOW_DIR)/synth.stamp $(FLOW_DIR)/cells_bb.v
 	cp $(FILELIST) $(FLOW_DIR)/files.f
@@ -112,7 +112,7 @@ ooc: $(FLOW_DIR)/cells_bb.v
 	@test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }
 	mkdir -p $(OOC_DIR)
 	yosys -q -l $(OOC_DIR)/synth.log -p "read_slang --keep-hierarchy --empty-blackboxes \
-	    -v $(FLOW_DIR)/cells_bb.v -f $(FILELIST) --top $(UNIT); \
+	    -v $(FLOW_DIR)/cells_bb.v -v flow/cells_slice.v -f $(FILELIST) --top $(UNIT); \
 	    synth_ecp5 -top $(UNIT) -nowidelut -json $(OOC_DIR)/$(UNIT).json; \
 	    tee -o $(OOC_DIR)/utilization.txt stat -top $(UNIT)"
 	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_MHZ) --seed $(PNR_SEED) \

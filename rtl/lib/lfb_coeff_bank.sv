@@ -151,8 +151,16 @@ module lfb_coeff_bank_copy
   logic [COEFF_BITS-1:0]          vote;
   logic                           quiet, repair;
 
+  // The sweep read is most of a copy's logic, so it is built from the slices'
+  // own multiplexers, which keeps its inner nets off general routing.
+  logic [COEFF_BITS-1:0] pointed;
+
+  lfb_wide_mux #(.INPUTS(ADDRESSES), .WIDTH(COEFF_BITS), .SELECT_BITS(ADDRESS_BITS)) sweep_read (
+    .data(stored), .select(pointer), .result(pointed)
+  );
+
   always_ff @(posedge clk) begin
-    read           <= stored[pointer];
+    read           <= pointed;
     read_address   <= pointer;
     pointers_seen  <= pointer_copies;
     read_match     <= reading && pointer == read_target;

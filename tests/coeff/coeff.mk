@@ -1,7 +1,8 @@
 # Coefficient bank tests: make test-coeff
 COEFF_BUILD    ?= build/coeff
 COEFF_BANK_RTL ?= rtl/lib/lfb_coeff_bank.sv
-COEFF_RTL       = $(shell grep '^rtl/lib/' flow/files.f | grep -v lfb_coeff_bank) $(COEFF_BANK_RTL)
+COEFF_RTL       = $(shell grep '^rtl/lib/' flow/files.f | grep -v lfb_coeff_bank) $(COEFF_BANK_RTL) \
+                  sim/primitives/LUT4.v sim/primitives/PFUMX.v sim/primitives/L6MUX21.v
 COEFF_UNITS    ?= 0 1 2 3
 COEFF_SEED     ?= 1
 

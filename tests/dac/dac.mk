@@ -18,7 +18,7 @@ LINT_WAIVERS := $(sort $(wildcard rtl/*/*.vlt)) tests/datapath/datapath.vlt test
 lint:
 	@mkdir -p $(DAC_BUILD)
 	awk 'NF && !seen[$$0]++' flow/files.f > $(DAC_BUILD)/lint_files.f
-	verilator --lint-only -Wall --top-module lfb_top $(LINT_WAIVERS) $(CELLS_BB) -f $(DAC_BUILD)/lint_files.f
+	verilator --lint-only -Wall --top-module lfb_top $(LINT_WAIVERS) $(CELLS_BB) flow/cells_slice.v -f $(DAC_BUILD)/lint_files.f
 
 # $(1) build directory, $(2) source list
 define dac_build

@@ -1,7 +1,8 @@
 # Datapath unit tests (make test-datapath from the repository root)
 
 DATAPATH_BUILD   := build/datapath
-DATAPATH_SOURCES  = $(shell grep -E '^rtl/(lib|frontend|filter|equalizer|synth)/' flow/files.f)
+DATAPATH_SOURCES  = $(shell grep -E '^rtl/(lib|frontend|filter|equalizer|synth)/' flow/files.f) \
+                    sim/primitives/LUT4.v sim/primitives/PFUMX.v sim/primitives/L6MUX21.v
 DATAPATH_VERILATOR_FLAGS := --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style \
                             --timescale 1ns/1ps -Irtl/lib
 
@@ -80,7 +81,7 @@ ooc-datapath:
 	grep -E '^rtl/(lib|frontend|filter|equalizer|synth)/' flow/files.f > $(DATAPATH_BUILD)/ooc/files.f
 	@for unit in $(DATAPATH_OOC_UNITS); do \
 	    yosys -q -l $(DATAPATH_BUILD)/ooc/$$unit.yosys.log \
-	        -p "read_slang --keep-hierarchy -f $(DATAPATH_BUILD)/ooc/files.f --top $$unit" \
+	        -p "read_slang --keep-hierarchy --empty-blackboxes -v flow/cells_slice.v -f $(DATAPATH_BUILD)/ooc/files.f --top $$unit" \
 	        -p "hierarchy -check -top $$unit" \
 	        -p "synth_ecp5 -top $$unit -json $(DATAPATH_BUILD)/ooc/$$unit.json" \
 	        -p "tee -o $(DATAPATH_BUILD)/ooc/$$unit.stat stat" > /dev/null && \

@@ -7,8 +7,9 @@ ETH_RTL     := rtl/lib/lfb_pkg.sv rtl/eth/lfb_eth_pkg.sv rtl/eth/lfb_engine_pkg.
                rtl/eth/lfb_gray_pointer.sv rtl/eth/lfb_frame_buffer.sv rtl/eth/lfb_buffer_port.sv \
                rtl/eth/lfb_rgmii_rx.sv rtl/eth/lfb_rgmii_tx.sv rtl/eth/lfb_mac_rx.sv \
                rtl/eth/lfb_mac_tx.sv rtl/eth/lfb_register_engine.sv rtl/eth/lfb_register_path.sv \
-               rtl/regs/lfb_register_bank.sv rtl/lib/lfb_coeff_bank.sv
-ETH_MODELS  := sim/primitives/IDDRX1F.v sim/primitives/ODDRX1F.v
+               rtl/regs/lfb_register_bank.sv rtl/lib/lfb_wide_mux.sv rtl/lib/lfb_coeff_bank.sv
+ETH_MODELS  := sim/primitives/IDDRX1F.v sim/primitives/ODDRX1F.v sim/primitives/LUT4.v \
+               sim/primitives/PFUMX.v sim/primitives/L6MUX21.v
 ETH_TESTS   := tb_register_path
 
 .PHONY: test-eth test-eth-long lint-eth synth-eth FORCE
@@ -59,7 +60,7 @@ synth-eth:
 	mkdir -p $(ETH_BUILD)/synth
 	for top in $(ETH_SYNTH_TOPS); do \
 	  yosys -q -l $(ETH_BUILD)/synth/$$top.log -p "read_slang --keep-hierarchy --empty-blackboxes \
-	    -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(ETH_RTL) --top $$top; \
+	    -v $$(yosys-config --datdir)/ecp5/cells_bb.v -v flow/cells_slice.v $(ETH_RTL) --top $$top; \
 	    synth_ecp5 -top $$top -nowidelut; tee -o $(ETH_BUILD)/synth/$$top.txt stat -top $$top" \
 	  || exit 1; \
 	  echo "$$top:"; grep -E 'LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C' $(ETH_BUILD)/synth/$$top.txt | tail -6; \

@@ -4,7 +4,7 @@ LIB_TESTS   := tb_vote3 tb_secded tb_reset_sync tb_tmr_counter tb_secded_ram \
                tb_lfb_table tb_async_fifo_tmr tb_crossings tb_table_swap
 # The coefficient bank has its own suite (test-coeff). Icarus 13 takes no
 # packed array parameter, which the bank's word widths are.
-LIB_SOURCES  = $(filter-out rtl/lib/lfb_coeff_bank.sv,$(shell grep '^rtl/lib/' flow/files.f))
+LIB_SOURCES  = $(filter-out rtl/lib/lfb_coeff_bank.sv rtl/lib/lfb_wide_mux.sv,$(shell grep '^rtl/lib/' flow/files.f))
 LIB_BUILD   := build/lib
 LIB_VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
                        -Irtl/lib -Itests/lib

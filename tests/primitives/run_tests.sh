@@ -73,7 +73,7 @@ else
 fi
 
 # Unit tests
-for unit in dcsc clkdivf eclksyncb iddrx1f oddrx1f oddrx2f mult18x18d dp16kd ehxplll; do
+for unit in dcsc clkdivf eclksyncb iddrx1f oddrx1f oddrx2f mult18x18d dp16kd ehxplll wide_cells; do
     plusargs=""
     [ "$unit" = clkdivf ] && plusargs="+clkdivf_phase=1"
     run_icarus "$unit" "tb_$unit" "$plusargs" "${models[@]}" "$tests/tb_$unit.sv"
@@ -121,7 +121,15 @@ if yosys -q -l "$netlist/yosys.log" -p "read_slang $cases/netlist_top.sv --top p
         write_verilog -noattr $netlist/netlist.v" >/dev/null 2>&1 &&
         sed '/^(\* blackbox \*)$/,/^endmodule/d' "$yosys_cells/cells_sim.v" >"$netlist/cells_sim_ecp5.v" &&
         ! grep -q 'module DP16KD' "$netlist/cells_sim_ecp5.v"; then
-    netlist_sources=(-DNO_INCLUDES -I"$yosys_cells" "$netlist/cells_sim_ecp5.v" "${models[@]}"
+    # The cell library has its own LUT4, PFUMX and L6MUX21, so ours stay out
+    netlist_models=()
+    for model in "${models[@]}"; do
+        case $(basename "$model") in
+            LUT4.v|PFUMX.v|L6MUX21.v) ;;
+            *) netlist_models+=("$model") ;;
+        esac
+    done
+    netlist_sources=(-DNO_INCLUDES -I"$yosys_cells" "$netlist/cells_sim_ecp5.v" "${netlist_models[@]}"
         "$netlist/netlist.v" "$cases/netlist_top.sv" "$tests/tb_netlist.sv")
     run_icarus netlist tb_netlist "" "${netlist_sources[@]}"
     run_verilator netlist tb_netlist "" "${netlist_sources[@]}"

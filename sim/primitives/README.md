@@ -43,13 +43,26 @@ Verilator and a netlist does not need them:
 
     make build/primitives/cells_sim_ecp5.v
     iverilog -g2012 -DNO_INCLUDES -I/usr/local/share/yosys/ecp5 \
-        build/primitives/cells_sim_ecp5.v sim/primitives/*.v netlist.v testbench.sv
+        build/primitives/cells_sim_ecp5.v <the models except LUT4, PFUMX and L6MUX21> \
+        netlist.v testbench.sv
+
+The cell library has its own LUT4, PFUMX and L6MUX21, so our three models of
+those cells stay out of a netlist simulation.
 
 Verilator takes the same files and defines, with `--timing`.
 `make test-primitives` runs this flow on a small RAM and multiplier design and
 compares the netlist with its RTL.
 
 ## Behaviour
+
+### LUT4, PFUMX and L6MUX21
+
+The wide multiplexer of the library (`lfb_wide_mux`) instantiates these slice
+cells, because synthesis maps with `-nowidelut` and would not use the slice
+multiplexers otherwise. LUT4 gives `INIT[{D, C, B, A}]`, PFUMX gives `ALUT`
+when `C0` is high and `BLUT` otherwise, and L6MUX21 gives `D1` when `SD` is
+high and `D0` otherwise. Synthesis reads the declarations in
+`flow/cells_slice.v` instead, since the installed `cells_bb.v` has none.
 
 ### EHXPLLL
 
