@@ -1,0 +1,1 @@
+rtl/record/lfb_post_mortem.sv

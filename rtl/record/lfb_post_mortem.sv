@@ -1,0 +1,464 @@
+// Post-mortem buffer: the front-end records of the last 32 turns in one SECDED
+// block RAM of 32 slots, frozen at the end of the turn in which the unit mutes.
+// While recording, each copy pairs the records of an even and an odd bucket and
+// writes the pair through the voted port B. While frozen, port A serves host
+// reads first and a sweep in every remaining cycle, and a word read with a
+// single error is written back corrected through port B.
+module lfb_post_mortem
+    import lfb_pkg::*;
+(
+    input  logic                   clk_bunch,
+    input  logic                   bunch_reset,
+    input  logic [2:0]             bunch_reset_copies,
+    input  logic [2:0]             bunch_power_on_reset_copies,
+
+    input  label_t                 record_label,
+    input  logic                   record_valid,
+    input  logic [SAMPLE_BITS-1:0] record_value,
+
+    input  logic [2:0]             mute_copies,
+
+    input  logic                   read_strobe,
+    input  logic [13:0]            read_word,
+    output logic                   read_done,
+    output table_status_t          read_status,
+    output logic [31:0]            read_data,
+
+    output logic [2:0]             frozen_copies,
+    output logic [4:0]             newest_slot,
+    output logic                   incomplete,
+
+    output logic                   sec,
+    output logic                   ded_a,
+    output logic                   ded_b,
+    output logic                   ded_c
+);
+
+    localparam int SLOT_BITS    = 5;
+    localparam int ADDRESS_BITS = 14;
+    localparam int WORD_BITS    = 2 * SAMPLE_BITS;
+
+    logic power_on_reset;
+
+    vote3 #(.WIDTH(1)) vote_power_on (
+        .a(bunch_power_on_reset_copies[0]), .b(bunch_power_on_reset_copies[1]),
+        .c(bunch_power_on_reset_copies[2]), .y(power_on_reset)
+    );
+
+    // Protected registers
+    logic [2:0][SLOT_BITS-1:0]    slot_copies;
+    logic [2:0]                   slot_step_copies;
+    logic [2:0]                   freeze_copies;
+    logic [2:0]                   unfreeze_copies;
+    logic [2:0]                   stopping_copies;
+    logic [2:0]                   stop_copies;
+    logic [2:0]                   stop_clear_copies;
+    logic [2:0]                   incomplete_copies;
+    logic [2:0]                   mark_copies;
+    logic [2:0][ADDRESS_BITS-1:0] sweep_copies;
+    logic [2:0]                   sweep_step_copies;
+
+    tmr_counter #(.WIDTH(SLOT_BITS)) slot (
+        .clk(clk_bunch), .reset(power_on_reset),
+        .enable_copies(slot_step_copies), .load_copies('0), .load_value_copies('0),
+        .count_copies(slot_copies), .last_copies()
+    );
+
+    tmr_flag #(.RESET_VALUE(1'b1)) frozen (
+        .clk(clk_bunch), .reset(power_on_reset),
+        .set_copies(freeze_copies), .clear_copies(unfreeze_copies), .flag_copies(frozen_copies)
+    );
+
+    tmr_flag stopping (
+        .clk(clk_bunch), .reset(power_on_reset),
+        .set_copies(stop_copies), .clear_copies(stop_clear_copies), .flag_copies(stopping_copies)
+    );
+
+    tmr_flag incomplete_mark (
+        .clk(clk_bunch), .reset(power_on_reset),
+        .set_copies(mark_copies), .clear_copies(unfreeze_copies), .flag_copies(incomplete_copies)
+    );
+
+    tmr_counter #(.WIDTH(ADDRESS_BITS)) sweep (
+        .clk(clk_bunch), .reset(power_on_reset),
+        .enable_copies(sweep_step_copies), .load_copies('0), .load_value_copies('0),
+        .count_copies(sweep_copies), .last_copies()
+    );
+
+    // Port control, three copies
+    logic [2:0]                   read_enable_copies;
+    logic [2:0][ADDRESS_BITS-1:0] read_address_copies;
+    logic [2:0]                   write_enable_copies;
+    logic [2:0][ADDRESS_BITS-1:0] write_address_copies;
+    logic [2:0][WORD_BITS-1:0]    write_data_copies;
+    logic [2:0]                   answer_copies;
+    logic [2:0][1:0]              status_copies;
+
+    logic [WORD_BITS-1:0] ram_data;
+    logic                 ram_sec;
+    logic [2:0]           ram_ded_copies;
+
+    lfb_post_mortem_copy copy_a (
+        .clk(clk_bunch), .power_on_reset(bunch_power_on_reset_copies[0]),
+        .reset(bunch_reset_copies[0]), .record_label, .record_valid, .record_value, .mute_copies,
+        .read_strobe, .read_word, .slot(slot_copies[0]), .frozen(frozen_copies[0]),
+        .stopping(stopping_copies[0]), .sweep_address(sweep_copies[0]), .ram_data, .ram_sec,
+        .ram_ded(ram_ded_copies[0]), .slot_step(slot_step_copies[0]),
+        .freeze(freeze_copies[0]), .unfreeze(unfreeze_copies[0]), .stop(stop_copies[0]),
+        .stop_clear(stop_clear_copies[0]), .mark_incomplete(mark_copies[0]),
+        .sweep_step(sweep_step_copies[0]), .read_enable(read_enable_copies[0]),
+        .read_address(read_address_copies[0]), .write_enable(write_enable_copies[0]),
+        .write_address(write_address_copies[0]), .write_data(write_data_copies[0]),
+        .answer(answer_copies[0]), .answer_status(status_copies[0])
+    );
+    lfb_post_mortem_copy copy_b (
+        .clk(clk_bunch), .power_on_reset(bunch_power_on_reset_copies[1]),
+        .reset(bunch_reset_copies[1]), .record_label, .record_valid, .record_value, .mute_copies,
+        .read_strobe, .read_word, .slot(slot_copies[1]), .frozen(frozen_copies[1]),
+        .stopping(stopping_copies[1]), .sweep_address(sweep_copies[1]), .ram_data, .ram_sec,
+        .ram_ded(ram_ded_copies[1]), .slot_step(slot_step_copies[1]),
+        .freeze(freeze_copies[1]), .unfreeze(unfreeze_copies[1]), .stop(stop_copies[1]),
+        .stop_clear(stop_clear_copies[1]), .mark_incomplete(mark_copies[1]),
+        .sweep_step(sweep_step_copies[1]), .read_enable(read_enable_copies[1]),
+        .read_address(read_address_copies[1]), .write_enable(write_enable_copies[1]),
+        .write_address(write_address_copies[1]), .write_data(write_data_copies[1]),
+        .answer(answer_copies[1]), .answer_status(status_copies[1])
+    );
+    lfb_post_mortem_copy copy_c (
+        .clk(clk_bunch), .power_on_reset(bunch_power_on_reset_copies[2]),
+        .reset(bunch_reset_copies[2]), .record_label, .record_valid, .record_value, .mute_copies,
+        .read_strobe, .read_word, .slot(slot_copies[2]), .frozen(frozen_copies[2]),
+        .stopping(stopping_copies[2]), .sweep_address(sweep_copies[2]), .ram_data, .ram_sec,
+        .ram_ded(ram_ded_copies[2]), .slot_step(slot_step_copies[2]),
+        .freeze(freeze_copies[2]), .unfreeze(unfreeze_copies[2]), .stop(stop_copies[2]),
+        .stop_clear(stop_clear_copies[2]), .mark_incomplete(mark_copies[2]),
+        .sweep_step(sweep_step_copies[2]), .read_enable(read_enable_copies[2]),
+        .read_address(read_address_copies[2]), .write_enable(write_enable_copies[2]),
+        .write_address(write_address_copies[2]), .write_data(write_data_copies[2]),
+        .answer(answer_copies[2]), .answer_status(status_copies[2])
+    );
+
+    // Port A read, voted in front of the RAM
+    logic                    read_enable;
+    logic [ADDRESS_BITS-1:0] read_address;
+
+    vote3 #(.WIDTH(1)) vote_read_enable (
+        .a(read_enable_copies[0]), .b(read_enable_copies[1]), .c(read_enable_copies[2]),
+        .y(read_enable)
+    );
+    vote3 #(.WIDTH(ADDRESS_BITS)) vote_read_address (
+        .a(read_address_copies[0]), .b(read_address_copies[1]), .c(read_address_copies[2]),
+        .y(read_address)
+    );
+
+    // Storage
+    secded_ram #(.DATA_BITS(WORD_BITS), .DEPTH(2 ** ADDRESS_BITS), .ACCESS_READ(1'b0)) ram (
+        .clk(clk_bunch), .reset(bunch_reset),
+        .read_enable, .read_address,
+        .read_data(ram_data), .read_valid(), .read_sec(ram_sec), .read_ded_copies(ram_ded_copies),
+        .access_enable_copies(write_enable_copies),
+        .access_write_copies(write_enable_copies),
+        .access_address_copies(write_address_copies),
+        .access_data_copies(write_data_copies),
+        .access_read_data(), .access_read_valid(), .access_sec(), .access_ded_copies()
+    );
+
+    // Host answer and status
+    logic [1:0] status;
+
+    vote3 #(.WIDTH(1)) vote_answer (
+        .a(answer_copies[0]), .b(answer_copies[1]), .c(answer_copies[2]), .y(read_done)
+    );
+    vote3 #(.WIDTH(2)) vote_status (
+        .a(status_copies[0]), .b(status_copies[1]), .c(status_copies[2]), .y(status)
+    );
+
+    assign read_status = table_status_t'(status);
+
+    always_ff @(posedge clk_bunch) read_data <= ram_data;
+
+    vote3 #(.WIDTH(SLOT_BITS)) vote_slot (
+        .a(slot_copies[0]), .b(slot_copies[1]), .c(slot_copies[2]), .y(newest_slot)
+    );
+    vote3 #(.WIDTH(1)) vote_incomplete (
+        .a(incomplete_copies[0]), .b(incomplete_copies[1]), .c(incomplete_copies[2]),
+        .y(incomplete)
+    );
+
+    assign sec   = ram_sec;
+    assign ded_a = ram_ded_copies[0];
+    assign ded_b = ram_ded_copies[1];
+    assign ded_c = ram_ded_copies[2];
+
+endmodule
+
+// One copy of the buffer's control. The pair hold, the read requests and the
+// port registers have no state of their own beyond a few cycles, so they are
+// rebuilt every cycle from this copy's registered inputs and need no repair.
+(* keep_hierarchy *)
+module lfb_post_mortem_copy
+    import lfb_pkg::*;
+#(
+    localparam int SLOT_BITS    = 5,
+    localparam int PAIR_BITS    = BUCKET_BITS - 1,
+    localparam int ADDRESS_BITS = SLOT_BITS + PAIR_BITS,
+    localparam int WORD_BITS    = 2 * SAMPLE_BITS
+) (
+    input  logic                    clk,
+    input  logic                    power_on_reset,
+    input  logic                    reset,
+
+    input  label_t                  record_label,
+    input  logic                    record_valid,
+    input  logic [SAMPLE_BITS-1:0]  record_value,
+    input  logic [2:0]              mute_copies,
+    input  logic                    read_strobe,
+    input  logic [13:0]             read_word,
+
+    input  logic [SLOT_BITS-1:0]    slot,
+    input  logic                    frozen,
+    input  logic                    stopping,
+    input  logic [ADDRESS_BITS-1:0] sweep_address,
+
+    input  logic [WORD_BITS-1:0]    ram_data,
+    input  logic                    ram_sec,
+    input  logic                    ram_ded,
+
+    output logic                    slot_step,
+    output logic                    freeze,
+    output logic                    unfreeze,
+    output logic                    stop,
+    output logic                    stop_clear,
+    output logic                    mark_incomplete,
+    output logic                    sweep_step,
+
+    output logic                    read_enable,
+    output logic [ADDRESS_BITS-1:0] read_address,
+    output logic                    write_enable,
+    output logic [ADDRESS_BITS-1:0] write_address,
+    output logic [WORD_BITS-1:0]    write_data,
+
+    output logic                    answer,
+    output logic [1:0]              answer_status
+);
+
+    localparam int TURN_WORDS   = BUCKETS / 2;
+    localparam int STORED_WORDS = 32 * TURN_WORDS;
+
+    // Registered reset and inputs
+    logic                   reset_seen;
+    logic [2:0]             mute_seen;
+    logic                   valid_seen;
+    logic [BUCKET_BITS-1:0] bucket_seen;
+    logic [SAMPLE_BITS-1:0] value_seen;
+
+    always_ff @(posedge clk or posedge power_on_reset) begin
+        if (power_on_reset) begin
+            reset_seen <= 1'b1;
+            mute_seen  <= '1;
+            valid_seen <= 1'b0;
+        end else begin
+            reset_seen <= reset;
+            mute_seen  <= mute_copies;
+            valid_seen <= record_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        bucket_seen <= record_label.bucket;
+        value_seen  <= record_value;
+    end
+
+    logic mute;
+
+    vote3 #(.WIDTH(1)) vote_mute (.a(mute_seen[0]), .b(mute_seen[1]), .c(mute_seen[2]), .y(mute));
+
+    // A protected register is written only while this copy's registered reset
+    // is low. The first cycle after the reset freezes the buffer.
+    logic live;
+    logic reset_end;
+    logic turn_start;
+
+    assign live       = ~reset & ~reset_seen;
+    assign reset_end  = ~reset & reset_seen;
+    assign turn_start = valid_seen && bucket_seen == '0;
+
+    // Recording state
+    assign unfreeze        = live & frozen & ~stopping & ~mute & turn_start;
+    assign freeze          = reset_end | (live & ~frozen & stopping & turn_start);
+    assign slot_step       = live & turn_start & ~stopping & (~frozen | ~mute);
+    assign stop            = live & ~frozen & mute;
+    assign stop_clear      = ~reset & frozen;
+    assign mark_incomplete = reset_end & ~frozen;
+
+    // Pair hold
+    logic                   held;
+    logic [PAIR_BITS-1:0]   held_pair;
+    logic [SAMPLE_BITS-1:0] held_value;
+    logic                   record_write;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            held       <= 1'b0;
+            held_pair  <= '0;
+            held_value <= '0;
+        end else begin
+            held       <= valid_seen & ~bucket_seen[0];
+            held_pair  <= bucket_seen[BUCKET_BITS-1:1];
+            held_value <= value_seen;
+        end
+    end
+
+    assign record_write = live & ~frozen & valid_seen & bucket_seen[0] & held
+                          & (held_pair == bucket_seen[BUCKET_BITS-1:1]);
+
+    // Host requests, word 500 t + p split into turn and pair by restoring
+    // division, two quotient bits per stage
+    typedef struct packed {
+        logic                    strobe;
+        logic                    refused;
+        logic [SLOT_BITS-1:0]    turn;
+        logic [ADDRESS_BITS-1:0] remainder;
+    } request_t;
+
+    function automatic request_t divide(input request_t request, input int quotient_bit);
+        request_t result;
+        result = request;
+        if (request.remainder >= ADDRESS_BITS'(TURN_WORDS << quotient_bit)) begin
+            result.remainder          = request.remainder - ADDRESS_BITS'(TURN_WORDS << quotient_bit);
+            result.turn[quotient_bit] = 1'b1;
+        end
+        return result;
+    endfunction
+
+    request_t request_taken;
+    request_t request_high;
+    request_t request_middle;
+    request_t request_ready;
+    request_t high_next;
+    request_t middle_next;
+    request_t ready_next;
+
+    always_comb begin
+        high_next           = divide(divide(request_taken, 4), 3);
+        high_next.refused   = request_taken.refused | reset;
+        middle_next         = divide(divide(request_high, 2), 1);
+        middle_next.refused = request_high.refused | reset;
+        ready_next          = divide(request_middle, 0);
+        ready_next.refused  = request_middle.refused | reset;
+    end
+
+    always_ff @(posedge clk or posedge power_on_reset) begin
+        if (power_on_reset) begin
+            request_taken  <= '0;
+            request_high   <= '0;
+            request_middle <= '0;
+            request_ready  <= '0;
+        end else begin
+            request_taken.strobe    <= read_strobe;
+            request_taken.refused   <= reset | (32'(read_word) >= STORED_WORDS);
+            request_taken.turn      <= '0;
+            request_taken.remainder <= read_word;
+            request_high            <= high_next;
+            request_middle          <= middle_next;
+            request_ready           <= ready_next;
+        end
+    end
+
+    // Port A goes to a host read first, then to a pending write-back, which
+    // takes port B and leaves port A idle so the two never meet on one word,
+    // and otherwise to the sweep.
+    logic                    host_read;
+    logic                    write_back;
+    logic                    sweep_read;
+    logic [ADDRESS_BITS-1:0] host_address;
+
+    logic                    repair_pending;
+    logic [ADDRESS_BITS-1:0] repair_address;
+    logic [WORD_BITS-1:0]    repair_data;
+
+    assign host_read    = request_ready.strobe & ~request_ready.refused & live & frozen;
+    assign write_back   = repair_pending & live & frozen & ~host_read;
+    assign sweep_read   = live & frozen & ~host_read & ~write_back;
+    assign sweep_step   = sweep_read;
+    assign host_address = {slot + SLOT_BITS'(1) + request_ready.turn,
+                           request_ready.remainder[PAIR_BITS-1:0]};
+
+    // Port registers, reset synchronously because they drive the block RAM
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_enable   <= 1'b0;
+            read_address  <= '0;
+            write_enable  <= 1'b0;
+            write_address <= '0;
+            write_data    <= '0;
+        end else begin
+            read_enable   <= host_read | sweep_read;
+            read_address  <= host_read ? host_address : sweep_address;
+            write_enable  <= record_write | write_back;
+            write_address <= record_write ? {slot, bucket_seen[BUCKET_BITS-1:1]} : repair_address;
+            write_data    <= record_write ? {value_seen, held_value} : repair_data;
+        end
+    end
+
+    // Reads in flight, the last one level with the corrected word
+    typedef struct packed {
+        logic                    read;
+        logic                    answer;
+        logic                    refused;
+        logic [ADDRESS_BITS-1:0] address;
+    } tag_t;
+
+    tag_t [3:0] tags;
+    tag_t [3:0] tags_next;
+
+    always_comb begin
+        tags_next[0].read    = host_read | sweep_read;
+        tags_next[0].answer  = request_ready.strobe;
+        tags_next[0].refused = ~host_read;
+        tags_next[0].address = host_read ? host_address : sweep_address;
+        for (int stage = 1; stage < 4; stage++) begin
+            tags_next[stage]         = tags[stage-1];
+            tags_next[stage].read    = tags[stage-1].read & ~reset;
+            tags_next[stage].refused = tags[stage-1].refused | reset;
+        end
+    end
+
+    always_ff @(posedge clk or posedge power_on_reset) begin
+        if (power_on_reset) tags <= '0;
+        else                tags <= tags_next;
+    end
+
+    // Write-back, dropped whenever the buffer records
+    logic capture;
+
+    assign capture = tags[3].read & ram_sec & live & frozen;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            repair_pending <= 1'b0;
+            repair_address <= '0;
+            repair_data    <= '0;
+        end else if (capture && (!repair_pending || write_back)) begin
+            repair_pending <= 1'b1;
+            repair_address <= tags[3].address;
+            repair_data    <= ram_data;
+        end else if (!frozen || write_back) begin
+            repair_pending <= 1'b0;
+        end
+    end
+
+    // Answer
+    always_ff @(posedge clk or posedge power_on_reset) begin
+        if (power_on_reset) begin
+            answer        <= 1'b0;
+            answer_status <= TABLE_OK;
+        end else begin
+            answer <= tags[3].answer;
+            if (tags[3].refused || reset) answer_status <= TABLE_REFUSED;
+            else if (ram_ded)              answer_status <= TABLE_RAM_ERROR;
+            else                           answer_status <= TABLE_OK;
+        end
+    end
+
+endmodule
