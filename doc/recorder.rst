@@ -38,26 +38,50 @@ are used. A slot counter of five bits in three copies (copy-and-repair, like
 the labels) names the slot being written and steps at every bucket 0.
 
 While recording, the unit holds the record of an even bucket and writes the
-pair at the odd bucket through port A, so every word is rewritten every 32
-turns and needs no sweep. When the voted mute rises, the buffer records to the
-end of that turn and then freezes, so the newest turn holds the moment of the
-mute and every turn is whole. A bunch reset freezes it at once, and the turn
-in progress is then marked incomplete: its words from the reset on still hold
-the turn 32 turns older. The buffer starts recording again at the first bucket
-0 after the mute has cleared, which happens only when the host re-arms.
+pair at the odd bucket, so every word is rewritten every 32 turns and needs no
+sweep. When the voted mute rises, the buffer records to the end of that turn
+and then freezes, so the newest turn holds the moment of the mute and every
+turn is whole. A mute that rises in the cycle of bucket 0 falls in the turn
+that this bucket starts. A bunch reset freezes it at once, and the turn in
+progress is then marked incomplete: its words from the reset on still hold the
+turn 32 turns older. The buffer starts recording again at the first bucket 0
+after the mute has cleared, which happens only when the host re-arms. After
+power-on it is frozen with slot 0 newest and every word 0.
 
-While frozen, port B serves the host reads first and the sweep in every other
-cycle. The sweep pointer (14 bits in three copies) reads one address per free
-cycle, and a word with a single error is written back corrected through port A,
-which is otherwise idle while frozen. A full pass takes 16,384 cycles plus one
-cycle per host read and per write-back, about 164 us. A double error on any
-read raises the RAM double-error cause, and a host read that finds one answers
-``RAM_ERROR``.
+While frozen, the RAM serves the host reads first, then a pending write-back,
+and the sweep in every remaining cycle. The sweep pointer (14 bits in three
+copies) reads one address per free cycle, and a word with a single error is
+written back corrected in a cycle of its own. A full pass takes 16,384 cycles
+plus one cycle per host read and per write-back, about 164 us. A double error
+on any read raises the RAM double-error cause, and a host read that finds one
+answers ``RAM_ERROR``.
+
+Turn ``t`` of the address map lives in slot ``s = (newest_slot + 1 + t) mod
+32``, and its word ``p`` at RAM address ``512 s + p``. With ``newest_slot`` = 8,
+for example, word 500 x 31 + 7 (turn 31, the newest) is RAM address 4,103, and
+word 7 (turn 0, the oldest) is RAM address 4,615 in slot 9. The storage is the
+``secded_ram`` instance ``ram``, so a testbench injects an upset in
+``ram.memory[address]``.
+
+A host read is answered by ``read_done`` exactly 9 cycles after its
+``read_strobe``, whatever the answer, and a strobe may come in every cycle.
+Every strobe gets one answer. A read while recording, for a word above 15,999,
+or one that meets the reset of a copy on its way is answered ``TABLE_REFUSED``.
 
 The slot counter, the frozen flag and the incomplete mark take only the bunch
 power-on reset, so the data of the turns before a bunch reset stay readable.
-The RAM's ports follow the rules of every bunch-domain block RAM (feedback
-processor specification, Resets).
+They, the sweep pointer and a stopping flag (mute seen, turn not yet ended) are
+library counters and flags in copy-and-repair form. The pair hold, the read
+requests and the port registers of each copy are rebuilt every cycle from that
+copy's own registered inputs, so an upset in one of them lasts a few cycles
+and is outvoted at the RAM port and at the answer.
+
+Reads and writes never share a cycle, so every access goes through port B of
+``secded_ram``, whose address, enable and data are voted in front of the RAM
+and whose enable flops run on the rising edge. Port A's falling-edge enable
+would put a half-cycle path onto the enables of all 39 blocks. The port follows
+the rules of every bunch-domain block RAM (feedback processor specification,
+Resets).
 
 .. list-table:: Ports of ``lfb_post_mortem``
    :header-rows: 1

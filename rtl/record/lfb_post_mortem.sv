@@ -1,9 +1,9 @@
 // Post-mortem buffer: the front-end records of the last 32 turns in one SECDED
 // block RAM of 32 slots, frozen at the end of the turn in which the unit mutes.
 // While recording, each copy pairs the records of an even and an odd bucket and
-// writes the pair through the voted port B. While frozen, port A serves host
+// writes the pair through the voted port. While frozen, the port serves host
 // reads first and a sweep in every remaining cycle, and a word read with a
-// single error is written back corrected through port B.
+// single error is written back corrected in a cycle of its own.
 module lfb_post_mortem
     import lfb_pkg::*;
 (
@@ -86,11 +86,10 @@ module lfb_post_mortem
     );
 
     // Port control, three copies
-    logic [2:0]                   read_enable_copies;
-    logic [2:0][ADDRESS_BITS-1:0] read_address_copies;
-    logic [2:0]                   write_enable_copies;
-    logic [2:0][ADDRESS_BITS-1:0] write_address_copies;
-    logic [2:0][WORD_BITS-1:0]    write_data_copies;
+    logic [2:0]                   port_enable_copies;
+    logic [2:0]                   port_write_copies;
+    logic [2:0][ADDRESS_BITS-1:0] port_address_copies;
+    logic [2:0][WORD_BITS-1:0]    port_data_copies;
     logic [2:0]                   answer_copies;
     logic [2:0][1:0]              status_copies;
 
@@ -106,9 +105,9 @@ module lfb_post_mortem
         .ram_ded(ram_ded_copies[0]), .slot_step(slot_step_copies[0]),
         .freeze(freeze_copies[0]), .unfreeze(unfreeze_copies[0]), .stop(stop_copies[0]),
         .stop_clear(stop_clear_copies[0]), .mark_incomplete(mark_copies[0]),
-        .sweep_step(sweep_step_copies[0]), .read_enable(read_enable_copies[0]),
-        .read_address(read_address_copies[0]), .write_enable(write_enable_copies[0]),
-        .write_address(write_address_copies[0]), .write_data(write_data_copies[0]),
+        .sweep_step(sweep_step_copies[0]), .port_enable(port_enable_copies[0]),
+        .port_write(port_write_copies[0]), .port_address(port_address_copies[0]),
+        .port_data(port_data_copies[0]),
         .answer(answer_copies[0]), .answer_status(status_copies[0])
     );
     lfb_post_mortem_copy copy_b (
@@ -119,9 +118,9 @@ module lfb_post_mortem
         .ram_ded(ram_ded_copies[1]), .slot_step(slot_step_copies[1]),
         .freeze(freeze_copies[1]), .unfreeze(unfreeze_copies[1]), .stop(stop_copies[1]),
         .stop_clear(stop_clear_copies[1]), .mark_incomplete(mark_copies[1]),
-        .sweep_step(sweep_step_copies[1]), .read_enable(read_enable_copies[1]),
-        .read_address(read_address_copies[1]), .write_enable(write_enable_copies[1]),
-        .write_address(write_address_copies[1]), .write_data(write_data_copies[1]),
+        .sweep_step(sweep_step_copies[1]), .port_enable(port_enable_copies[1]),
+        .port_write(port_write_copies[1]), .port_address(port_address_copies[1]),
+        .port_data(port_data_copies[1]),
         .answer(answer_copies[1]), .answer_status(status_copies[1])
     );
     lfb_post_mortem_copy copy_c (
@@ -132,35 +131,25 @@ module lfb_post_mortem
         .ram_ded(ram_ded_copies[2]), .slot_step(slot_step_copies[2]),
         .freeze(freeze_copies[2]), .unfreeze(unfreeze_copies[2]), .stop(stop_copies[2]),
         .stop_clear(stop_clear_copies[2]), .mark_incomplete(mark_copies[2]),
-        .sweep_step(sweep_step_copies[2]), .read_enable(read_enable_copies[2]),
-        .read_address(read_address_copies[2]), .write_enable(write_enable_copies[2]),
-        .write_address(write_address_copies[2]), .write_data(write_data_copies[2]),
+        .sweep_step(sweep_step_copies[2]), .port_enable(port_enable_copies[2]),
+        .port_write(port_write_copies[2]), .port_address(port_address_copies[2]),
+        .port_data(port_data_copies[2]),
         .answer(answer_copies[2]), .answer_status(status_copies[2])
     );
 
-    // Port A read, voted in front of the RAM
-    logic                    read_enable;
-    logic [ADDRESS_BITS-1:0] read_address;
-
-    vote3 #(.WIDTH(1)) vote_read_enable (
-        .a(read_enable_copies[0]), .b(read_enable_copies[1]), .c(read_enable_copies[2]),
-        .y(read_enable)
-    );
-    vote3 #(.WIDTH(ADDRESS_BITS)) vote_read_address (
-        .a(read_address_copies[0]), .b(read_address_copies[1]), .c(read_address_copies[2]),
-        .y(read_address)
-    );
-
-    // Storage
-    secded_ram #(.DATA_BITS(WORD_BITS), .DEPTH(2 ** ADDRESS_BITS), .ACCESS_READ(1'b0)) ram (
+    // Storage. Reads and writes never share a cycle, so the buffer uses port B
+    // alone, whose enable flops run on the rising edge. Port A's falling-edge
+    // enable would put a half-cycle path onto the enables of all 39 blocks.
+    secded_ram #(.DATA_BITS(WORD_BITS), .DEPTH(2 ** ADDRESS_BITS)) ram (
         .clk(clk_bunch), .reset(bunch_reset),
-        .read_enable, .read_address,
-        .read_data(ram_data), .read_valid(), .read_sec(ram_sec), .read_ded_copies(ram_ded_copies),
-        .access_enable_copies(write_enable_copies),
-        .access_write_copies(write_enable_copies),
-        .access_address_copies(write_address_copies),
-        .access_data_copies(write_data_copies),
-        .access_read_data(), .access_read_valid(), .access_sec(), .access_ded_copies()
+        .read_enable(1'b0), .read_address('0),
+        .read_data(), .read_valid(), .read_sec(), .read_ded_copies(),
+        .access_enable_copies(port_enable_copies),
+        .access_write_copies(port_write_copies),
+        .access_address_copies(port_address_copies),
+        .access_data_copies(port_data_copies),
+        .access_read_data(ram_data), .access_read_valid(), .access_sec(ram_sec),
+        .access_ded_copies(ram_ded_copies)
     );
 
     // Host answer and status
@@ -232,11 +221,10 @@ module lfb_post_mortem_copy
     output logic                    mark_incomplete,
     output logic                    sweep_step,
 
-    output logic                    read_enable,
-    output logic [ADDRESS_BITS-1:0] read_address,
-    output logic                    write_enable,
-    output logic [ADDRESS_BITS-1:0] write_address,
-    output logic [WORD_BITS-1:0]    write_data,
+    output logic                    port_enable,
+    output logic                    port_write,
+    output logic [ADDRESS_BITS-1:0] port_address,
+    output logic [WORD_BITS-1:0]    port_data,
 
     output logic                    answer,
     output logic [1:0]              answer_status
@@ -249,6 +237,7 @@ module lfb_post_mortem_copy
     logic                   reset_seen;
     logic [2:0]             mute_seen;
     logic                   valid_seen;
+    logic                   turn_start;
     logic [BUCKET_BITS-1:0] bucket_seen;
     logic [SAMPLE_BITS-1:0] value_seen;
 
@@ -257,10 +246,12 @@ module lfb_post_mortem_copy
             reset_seen <= 1'b1;
             mute_seen  <= '1;
             valid_seen <= 1'b0;
+            turn_start <= 1'b0;
         end else begin
             reset_seen <= reset;
             mute_seen  <= mute_copies;
             valid_seen <= record_valid;
+            turn_start <= record_valid && record_label.bucket == '0;
         end
     end
 
@@ -277,11 +268,9 @@ module lfb_post_mortem_copy
     // is low. The first cycle after the reset freezes the buffer.
     logic live;
     logic reset_end;
-    logic turn_start;
 
-    assign live       = ~reset & ~reset_seen;
-    assign reset_end  = ~reset & reset_seen;
-    assign turn_start = valid_seen && bucket_seen == '0;
+    assign live      = ~reset & ~reset_seen;
+    assign reset_end = ~reset & reset_seen;
 
     // Recording state
     assign unfreeze        = live & frozen & ~stopping & ~mute & turn_start;
@@ -365,9 +354,8 @@ module lfb_post_mortem_copy
         end
     end
 
-    // Port A goes to a host read first, then to a pending write-back, which
-    // takes port B and leaves port A idle so the two never meet on one word,
-    // and otherwise to the sweep.
+    // The port goes to a host read first, then to a pending write-back, and
+    // otherwise to the sweep
     logic                    host_read;
     logic                    write_back;
     logic                    sweep_read;
@@ -387,17 +375,18 @@ module lfb_post_mortem_copy
     // Port registers, reset synchronously because they drive the block RAM
     always_ff @(posedge clk) begin
         if (reset) begin
-            read_enable   <= 1'b0;
-            read_address  <= '0;
-            write_enable  <= 1'b0;
-            write_address <= '0;
-            write_data    <= '0;
+            port_enable  <= 1'b0;
+            port_write   <= 1'b0;
+            port_address <= '0;
+            port_data    <= '0;
         end else begin
-            read_enable   <= host_read | sweep_read;
-            read_address  <= host_read ? host_address : sweep_address;
-            write_enable  <= record_write | write_back;
-            write_address <= record_write ? {slot, bucket_seen[BUCKET_BITS-1:1]} : repair_address;
-            write_data    <= record_write ? {value_seen, held_value} : repair_data;
+            port_enable <= record_write | write_back | host_read | sweep_read;
+            port_write  <= record_write | write_back;
+            if (record_write)    port_address <= {slot, bucket_seen[BUCKET_BITS-1:1]};
+            else if (write_back) port_address <= repair_address;
+            else if (host_read)  port_address <= host_address;
+            else                 port_address <= sweep_address;
+            port_data <= record_write ? {value_seen, held_value} : repair_data;
         end
     end
 
