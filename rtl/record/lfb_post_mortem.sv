@@ -314,8 +314,8 @@ module lfb_post_mortem_copy
         request_t result;
         result = request;
         if (request.remainder >= ADDRESS_BITS'(TURN_WORDS << quotient_bit)) begin
-            result.remainder          = request.remainder - ADDRESS_BITS'(TURN_WORDS << quotient_bit);
-            result.turn[quotient_bit] = 1'b1;
+            result.remainder = request.remainder - ADDRESS_BITS'(TURN_WORDS << quotient_bit);
+            result.turn      = request.turn | SLOT_BITS'(1 << quotient_bit);
         end
         return result;
     endfunction
@@ -399,23 +399,27 @@ module lfb_post_mortem_copy
     } tag_t;
 
     tag_t [3:0] tags;
-    tag_t [3:0] tags_next;
+    tag_t       issued;
+
+    // A read that meets this copy's reset is shut out at the RAM
+    function automatic tag_t age(input tag_t tag);
+        tag_t aged;
+        aged         = tag;
+        aged.read    = tag.read & ~reset;
+        aged.refused = tag.refused | reset;
+        return aged;
+    endfunction
 
     always_comb begin
-        tags_next[0].read    = host_read | sweep_read;
-        tags_next[0].answer  = request_ready.strobe;
-        tags_next[0].refused = ~host_read;
-        tags_next[0].address = host_read ? host_address : sweep_address;
-        for (int stage = 1; stage < 4; stage++) begin
-            tags_next[stage]         = tags[stage-1];
-            tags_next[stage].read    = tags[stage-1].read & ~reset;
-            tags_next[stage].refused = tags[stage-1].refused | reset;
-        end
+        issued.read    = host_read | sweep_read;
+        issued.answer  = request_ready.strobe;
+        issued.refused = ~host_read;
+        issued.address = host_read ? host_address : sweep_address;
     end
 
     always_ff @(posedge clk or posedge power_on_reset) begin
         if (power_on_reset) tags <= '0;
-        else                tags <= tags_next;
+        else                tags <= {age(tags[2]), age(tags[1]), age(tags[0]), issued};
     end
 
     // Write-back, dropped whenever the buffer records
