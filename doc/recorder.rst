@@ -118,6 +118,38 @@ Resets).
      - out
      - single error corrected, double error seen by each copy of the check
 
+Timing out of context
+~~~~~~~~~~~~~~~~~~~~~
+
+The buffer was synthesized alone and routed with ``nextpnr-ecp5
+--out-of-context`` at 133 MHz on seed 1 (``make -f rtl/record/record.mk
+ooc-record``). ``secded_ram`` clears its 16,384 words in a loop that is longer
+than the default unroll limit of ``read_slang`` (4,000), so the unit's list
+raises it with ``--unroll-limit=20000``. The full image will need the same
+option once the buffer is part of it. Yosys maps the RAM as 39 blocks of
+16,384 x 1. ``make -f rtl/record/record.mk check-ebr-record`` finds no block
+input behind an asynchronously reset flop.
+
+.. list-table:: Routed out of context, seed 1
+   :header-rows: 1
+
+   * - Fmax (MHz)
+     - Worst path
+     - LUT4
+     - CCU2C
+     - FF
+     - DP16KD
+   * - 141.6
+     - write data of one copy through the vote and the SECDED encoder into a
+       block's data input, 7.1 ns of which 5.4 ns routing
+     - 1,164
+     - 137
+     - 1,351
+     - 39
+
+With the reads on port A, the falling-edge enable made a half-cycle path from
+the ``read_open`` flops onto all 39 blocks, and the buffer reached 92.1 MHz.
+
 Transient recorder
 ------------------
 

@@ -6,7 +6,7 @@ RECORD_LIB     := rtl/lib/lfb_pkg.sv rtl/lib/vote3.sv rtl/lib/tmr_counter.sv rtl
 	rtl/lib/secded_encode.sv rtl/lib/secded_decode.sv rtl/lib/secded_ram.sv
 RECORD_WAIVERS := rtl/lib/lint.vlt rtl/record/lint.vlt
 
-.PHONY: lint-record ooc-record
+.PHONY: lint-record ooc-record check-ebr-record
 
 # any warning fails
 lint-record:
@@ -19,3 +19,10 @@ ooc-record:
 	printf '%s\n' --unroll-limit=20000 $(RECORD_LIB) > $(RECORD_BUILD)/ooc_files.f
 	cat flow/record.f >> $(RECORD_BUILD)/ooc_files.f
 	$(MAKE) -f flow/flow.mk ooc UNIT=lfb_post_mortem FILELIST=$(RECORD_BUILD)/ooc_files.f
+
+# no block RAM address, enable or write input behind an asynchronously reset flop
+check-ebr-record: ooc-record
+	yosys -q -p "read_json $(BUILD)/flow/ooc/lfb_post_mortem/lfb_post_mortem.json; \
+	  hierarchy -top lfb_post_mortem; setattr -mod -unset keep_hierarchy; flatten; \
+	  write_json $(RECORD_BUILD)/flat.json"
+	python3 tools/check_ebr_reset.py $(RECORD_BUILD)/flat.json lfb_post_mortem
