@@ -35,7 +35,9 @@ Post-mortem buffer
 The buffer (``lfb_post_mortem``, bunch domain) is one RAM of 16,384 words of
 39 bits (32 data bits and SECDED), in 32 slots of 512 addresses of which 500
 are used. A slot counter of five bits in three copies (copy-and-repair, like
-the labels) names the slot being written and steps at every bucket 0.
+the labels) names the slot being written and steps at every bucket 0 while
+recording. It stays put at the bucket 0 at which the buffer freezes, so
+``newest_slot`` then names the newest turn.
 
 While recording, the unit holds the record of an even bucket and writes the
 pair at the odd bucket, so every word is rewritten every 32 turns and needs no
@@ -44,9 +46,12 @@ and then freezes, so the newest turn holds the moment of the mute and every
 turn is whole. A mute that rises in the cycle of bucket 0 falls in the turn
 that this bucket starts. A bunch reset freezes it at once, and the turn in
 progress is then marked incomplete: its words from the reset on still hold the
-turn 32 turns older. The buffer starts recording again at the first bucket 0
-after the mute has cleared, which happens only when the host re-arms. After
-power-on it is frozen with slot 0 newest and every word 0.
+turn 32 turns older. No record taken after the reset asserts is written. The
+frozen flag and the incomplete mark rise in the first cycle after the reset,
+because a protected register takes no write while its copy's registered reset
+is high. The buffer starts recording again at the first bucket 0 after the
+mute has cleared, which happens only when the host re-arms. After power-on it
+is frozen with slot 0 newest and every word 0.
 
 While frozen, the RAM serves the host reads first, then a pending write-back,
 and the sweep in every remaining cycle. The sweep pointer (14 bits in three
