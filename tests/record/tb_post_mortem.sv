@@ -464,6 +464,8 @@ module tb_post_mortem;
     int          saved_errors      = case_errors;
     case_errors = 0;
 
+    if (state_of(register, 0) != state_of(register, 1) || state_of(register, 1) != state_of(register, 2))
+      error($sformatf("%s copies disagree before the upset", register_name(register)));
     skip_state = 1;
     flip(register, copy, position);
     for (int waited = 0; waited <= 4 * REPAIR_BOUND; waited++) begin
