@@ -84,24 +84,37 @@ module tb_post_mortem;
   `define PM_FROZEN(copy)       dut.frozen.copy.flag
   `define PM_INCOMPLETE(copy)   dut.incomplete_mark.copy.flag
   `define PM_SWEEP(copy)        dut.sweep.copy.count
+  `define PM_STOPPING(copy)     dut.stopping.copy.flag
+  `define PM_COPY_RESET(copy)   dut.copy.reset_seen
+  `define PM_COPY_MUTE(copy)    dut.copy.mute_seen
 
-  typedef enum int {SLOT_COUNTER, FROZEN_FLAG, INCOMPLETE_MARK, SWEEP_POINTER, REGISTERS} register_t;
+  // The state registers come first. The last two are each copy's registered
+  // reset and mute, which follow their inputs and are left out of the reset
+  // rule.
+  typedef enum int {
+    SLOT_COUNTER, FROZEN_FLAG, STOPPING_FLAG, INCOMPLETE_MARK, SWEEP_POINTER, COPY_RESET, COPY_MUTE, REGISTERS
+  } register_t;
+
+  localparam int STATE_REGISTERS = COPY_RESET;
 
   function automatic string register_name(input register_t register);
     case (register)
       SLOT_COUNTER:    return "slot_counter";
       FROZEN_FLAG:     return "frozen_flag";
+      STOPPING_FLAG:   return "stopping_flag";
       INCOMPLETE_MARK: return "incomplete_mark";
-      default:         return "sweep_pointer";
+      SWEEP_POINTER:   return "sweep_pointer";
+      COPY_RESET:      return "copy_reset";
+      default:         return "copy_mute";
     endcase
   endfunction
 
   function automatic int register_bits(input register_t register);
     case (register)
       SLOT_COUNTER:  return $bits(`PM_SLOT(copy_a));
-      FROZEN_FLAG:   return $bits(`PM_FROZEN(copy_a));
       SWEEP_POINTER: return $bits(`PM_SWEEP(copy_a));
-      default:       return $bits(`PM_INCOMPLETE(copy_a));
+      COPY_MUTE:     return $bits(`PM_COPY_MUTE(copy_a));
+      default:       return 1;
     endcase
   endfunction
 
@@ -119,17 +132,35 @@ module tb_post_mortem;
           1:       return 16'(`PM_FROZEN(copy_b));
           default: return 16'(`PM_FROZEN(copy_c));
         endcase
+      STOPPING_FLAG:
+        case (copy)
+          0:       return 16'(`PM_STOPPING(copy_a));
+          1:       return 16'(`PM_STOPPING(copy_b));
+          default: return 16'(`PM_STOPPING(copy_c));
+        endcase
       INCOMPLETE_MARK:
         case (copy)
           0:       return 16'(`PM_INCOMPLETE(copy_a));
           1:       return 16'(`PM_INCOMPLETE(copy_b));
           default: return 16'(`PM_INCOMPLETE(copy_c));
         endcase
-      default:
+      SWEEP_POINTER:
         case (copy)
           0:       return 16'(`PM_SWEEP(copy_a));
           1:       return 16'(`PM_SWEEP(copy_b));
           default: return 16'(`PM_SWEEP(copy_c));
+        endcase
+      COPY_RESET:
+        case (copy)
+          0:       return 16'(`PM_COPY_RESET(copy_a));
+          1:       return 16'(`PM_COPY_RESET(copy_b));
+          default: return 16'(`PM_COPY_RESET(copy_c));
+        endcase
+      default:
+        case (copy)
+          0:       return 16'(`PM_COPY_MUTE(copy_a));
+          1:       return 16'(`PM_COPY_MUTE(copy_b));
+          default: return 16'(`PM_COPY_MUTE(copy_c));
         endcase
     endcase
   endfunction
@@ -149,17 +180,35 @@ module tb_post_mortem;
           1:       `PM_FROZEN(copy_b) = ~`PM_FROZEN(copy_b);
           default: `PM_FROZEN(copy_c) = ~`PM_FROZEN(copy_c);
         endcase
+      STOPPING_FLAG:
+        case (copy)
+          0:       `PM_STOPPING(copy_a) = ~`PM_STOPPING(copy_a);
+          1:       `PM_STOPPING(copy_b) = ~`PM_STOPPING(copy_b);
+          default: `PM_STOPPING(copy_c) = ~`PM_STOPPING(copy_c);
+        endcase
       INCOMPLETE_MARK:
         case (copy)
           0:       `PM_INCOMPLETE(copy_a) = ~`PM_INCOMPLETE(copy_a);
           1:       `PM_INCOMPLETE(copy_b) = ~`PM_INCOMPLETE(copy_b);
           default: `PM_INCOMPLETE(copy_c) = ~`PM_INCOMPLETE(copy_c);
         endcase
-      default:
+      SWEEP_POINTER:
         case (copy)
           0:       `PM_SWEEP(copy_a)[position] = ~`PM_SWEEP(copy_a)[position];
           1:       `PM_SWEEP(copy_b)[position] = ~`PM_SWEEP(copy_b)[position];
           default: `PM_SWEEP(copy_c)[position] = ~`PM_SWEEP(copy_c)[position];
+        endcase
+      COPY_RESET:
+        case (copy)
+          0:       `PM_COPY_RESET(copy_a) = ~`PM_COPY_RESET(copy_a);
+          1:       `PM_COPY_RESET(copy_b) = ~`PM_COPY_RESET(copy_b);
+          default: `PM_COPY_RESET(copy_c) = ~`PM_COPY_RESET(copy_c);
+        endcase
+      default:
+        case (copy)
+          0:       `PM_COPY_MUTE(copy_a)[position] = ~`PM_COPY_MUTE(copy_a)[position];
+          1:       `PM_COPY_MUTE(copy_b)[position] = ~`PM_COPY_MUTE(copy_b)[position];
+          default: `PM_COPY_MUTE(copy_c)[position] = ~`PM_COPY_MUTE(copy_c)[position];
         endcase
     endcase
   endtask
@@ -367,7 +416,7 @@ module tb_post_mortem;
   // its registered reset high. The sweep pointer may only drop to 0 there,
   // because a bunch reset may clear it, and a power-on reset in any copy may
   // clear everything.
-  logic [15:0] previous_state [REGISTERS][3];
+  logic [15:0] previous_state [STATE_REGISTERS][3];
   logic [2:0]  reset_before   = '1;
   logic [2:0]  power_before   = '1;
   bit          state_monitor  = 0;
@@ -378,7 +427,7 @@ module tb_post_mortem;
     if (state_monitor && !skip_state)
       for (int copy = 0; copy < 3; copy++)
         if (reset_before[copy] && power_before == '0)
-          for (int register = 0; register < REGISTERS; register++) begin
+          for (int register = 0; register < STATE_REGISTERS; register++) begin
             automatic logic [15:0] now = state_of(register_t'(register), copy);
             if (now != previous_state[register][copy]
                 && !(register == SWEEP_POINTER && now == 0)) begin
@@ -389,7 +438,7 @@ module tb_post_mortem;
             end
           end
     skip_state = 0;
-    for (int register = 0; register < REGISTERS; register++)
+    for (int register = 0; register < STATE_REGISTERS; register++)
       for (int copy = 0; copy < 3; copy++)
         previous_state[register][copy] = state_of(register_t'(register), copy);
     reset_before = bunch_reset_copies;
