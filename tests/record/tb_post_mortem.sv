@@ -589,8 +589,6 @@ module tb_post_mortem;
   // The reset comes while the record of (turn, bucket) is presented, together
   // with the mute that it sets in the real unit. The words near the reset may
   // hold either turn, but the change from new to old comes once.
-  int boundary = -1;
-
   task automatic reset_freeze(input int turn, input int bucket, input int late_copy);
     int slot_before, pair = bucket / 2, waited = 0;
     int old_slot, first_old = -1;
@@ -638,9 +636,8 @@ module tb_post_mortem;
                         data, pair_of(turn, word), old_word));
     end
     if (first_old < 0) first_old = TURN_WORDS;
-    boundary = first_old;
     model_newest = old_slot;
-    for (int word = 0; word < boundary; word++) model[old_slot][word] = turn;
+    for (int word = 0; word < first_old; word++) model[old_slot][word] = turn;
     read_all();
     finish_case("bunch_reset_freezes_at_once");
 
