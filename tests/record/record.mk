@@ -1,31 +1,31 @@
 # Post-mortem buffer tests: make test-record
-RECORD_BUILD ?= build/record
-RECORD_LIST  ?= flow/record.f
-RECORD_SEED  ?= 1
-RECORD_LIB    = $(shell grep '^rtl/lib/' flow/files.f)
-RECORD_RTL    = $(RECORD_LIB) $(filter-out $(RECORD_LIB),$(shell cat $(RECORD_LIST) 2>/dev/null))
+PM_TEST_BUILD ?= build/post_mortem_test
+PM_TEST_LIST  ?= flow/record.f
+PM_TEST_SEED  ?= 1
+PM_TEST_LIB    = $(shell grep '^rtl/lib/' flow/files.f)
+PM_TEST_RTL    = $(PM_TEST_LIB) $(filter-out $(PM_TEST_LIB),$(shell cat $(PM_TEST_LIST) 2>/dev/null))
 
 .PHONY: test-record
 
 # The file list is a prerequisite, so a missing list fails the build instead
 # of leaving an old simulation in place.
-$(RECORD_BUILD)/simulation: tests/record/tb_post_mortem.sv $(RECORD_LIST) $(RECORD_RTL) tests/record/record.mk
-	mkdir -p $(RECORD_BUILD)
+$(PM_TEST_BUILD)/simulation: tests/record/tb_post_mortem.sv $(PM_TEST_LIST) $(PM_TEST_RTL) tests/record/record.mk
+	mkdir -p $(PM_TEST_BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -O2 -Irtl/lib -Itests/lib \
-	  --Mdir $(RECORD_BUILD) -o simulation --top-module tb_post_mortem \
-	  $(RECORD_RTL) tests/record/tb_post_mortem.sv > $(RECORD_BUILD)/build.txt 2>&1 \
-	  || (cat $(RECORD_BUILD)/build.txt; exit 1)
+	  --Mdir $(PM_TEST_BUILD) -o simulation --top-module tb_post_mortem \
+	  $(PM_TEST_RTL) tests/record/tb_post_mortem.sv > $(PM_TEST_BUILD)/build.txt 2>&1 \
+	  || (cat $(PM_TEST_BUILD)/build.txt; exit 1)
 
 # The flip-flops start from random values, so the power-on clear is seen to act.
 test-record:
-	@passed=0; failed=0; mkdir -p $(RECORD_BUILD); \
-	if ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(RECORD_BUILD)/simulation \
-	    > $(RECORD_BUILD)/make.txt 2>&1; then \
-	  echo "FAIL post_mortem build: $$(grep -m1 -E 'Error|No rule' $(RECORD_BUILD)/make.txt)"; \
+	@passed=0; failed=0; mkdir -p $(PM_TEST_BUILD); \
+	if ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(PM_TEST_BUILD)/simulation \
+	    > $(PM_TEST_BUILD)/make.txt 2>&1; then \
+	  echo "FAIL post_mortem build: $$(grep -m1 -E 'Error|No rule' $(PM_TEST_BUILD)/make.txt)"; \
 	  failed=1; \
 	else \
-	  log=$(RECORD_BUILD)/run.txt; \
-	  timeout 900 $(RECORD_BUILD)/simulation +verilator+rand+reset+2 +verilator+seed+$(RECORD_SEED) \
+	  log=$(PM_TEST_BUILD)/run.txt; \
+	  timeout 900 $(PM_TEST_BUILD)/simulation +verilator+rand+reset+2 +verilator+seed+$(PM_TEST_SEED) \
 	    > $$log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL) ' $$log; \
 	  passed=$$(grep -c '^PASS ' $$log); failed=$$(grep -c '^FAIL ' $$log); \
