@@ -51,7 +51,8 @@ frozen flag and the incomplete mark rise in the first cycle after the reset,
 because a protected register takes no write while its copy's registered reset
 is high. The buffer starts recording again at the first bucket 0 after the
 mute has cleared, which happens only when the host re-arms. After power-on it
-is frozen with slot 0 newest and every word 0.
+is frozen with slot 0 newest, and after the device configuration every word
+is 0. A later power-on reset leaves the words as they were.
 
 While frozen, the RAM serves the host reads first, then a pending write-back,
 and the sweep in every remaining cycle. The sweep pointer (14 bits in three
@@ -102,7 +103,7 @@ Resets).
      - voted reset for the datapath registers, registered reset of each copy
    * - ``bunch_power_on_reset_copies[2:0]``
      - in
-     - clears the slot counter, the frozen flag and the incomplete mark
+     - clears the slot counter and the incomplete mark and sets the frozen flag
    * - ``record_label`` (``label_t``), ``record_valid``, ``record_value[15:0]``
      - in
      - the record and its ADC-side label, valid for buckets 0 to 999

@@ -445,12 +445,18 @@ module tb_post_mortem;
     power_before = power_on_reset_copies;
   end
 
-  // Port A is shut at every rising edge after a falling edge that sees the
-  // voted reset high, so no RAM word may change at such an edge.
+  // Every access goes through port B, which is shut from the second rising
+  // edge after the reset asserts up to and including the first one after it
+  // is released. A falling edge that sees the reset high, after a rising edge
+  // that saw it high too, is followed by such an edge, so no RAM word may
+  // change there.
   logic [CODE_BITS-1:0] ram_before [RAM_WORDS];
   bit                   ram_held     = 0;
+  bit                   reset_at_rise = 0;
   int                   ram_reset_errors = 0;
   int                   ram_reset_edges  = 0;
+
+  always @(posedge clk_bunch) reset_at_rise <= bunch_reset;
 
   always @(negedge clk_bunch) begin
     if (ram_held) begin
@@ -462,7 +468,7 @@ module tb_post_mortem;
             $display("  at %0t: RAM address %0d written in reset", $time, address);
         end
     end
-    ram_held = bunch_reset && state_monitor;
+    ram_held = bunch_reset && reset_at_rise && state_monitor;
     if (ram_held)
       for (int address = 0; address < RAM_WORDS; address++) ram_before[address] = ram_word(address);
   end
@@ -661,7 +667,7 @@ module tb_post_mortem;
     power_on_reset_copies = '0;
     bunch_reset_copies    = '0;
     tick(SETTLE);
-    if (frozen_copies != '0) error($sformatf("frozen copies %03b after power-on", frozen_copies));
+    if (frozen_copies != '1) error($sformatf("frozen copies %03b after power-on", frozen_copies));
     if (incomplete) error("incomplete mark set after power-on");
     if (newest_slot != 0) error($sformatf("slot counter %0d after power-on", newest_slot));
     finish_case("power_on_clears_state");
@@ -871,9 +877,19 @@ module tb_post_mortem;
       tick();
       power_on_reset_copies = '0;
       bunch_reset_copies    = '0;
-      expect_read(0, TABLE_REFUSED);
+      begin
+        automatic table_status_t status;
+        automatic logic [31:0]   data;
+        automatic bit            answered;
+        host_read(0, status, data, answered);
+        // The RAM keeps its words over a power-on reset that is not a
+        // configuration, so any data may come back here.
+        if (!answered || !(status == TABLE_REFUSED || status == TABLE_OK))
+          error($sformatf("read in the first cycle after the power-on reset answered %b %s 0x%08h",
+                          answered, status.name(), data));
+      end
       tick(SETTLE);
-      if (frozen_copies != '0) error($sformatf("frozen copies %03b after power-on reset", frozen_copies));
+      if (frozen_copies != '1) error($sformatf("frozen copies %03b after power-on reset", frozen_copies));
       if (incomplete) error("incomplete mark kept over a power-on reset");
       if (newest_slot != 0) error($sformatf("slot counter %0d after power-on reset", newest_slot));
       finish_case("power_on_reset_clears_state");
