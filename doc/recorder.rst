@@ -196,6 +196,110 @@ three cycles after each command cycle.
      - output and enable registers in the I/O cells, read data registered
        in the I/O cells
 
+Every output register is loaded at a rising edge of ``clk_sdram``, and the
+SDRAM takes the command at the next falling edge, where ``sdram_clk`` rises.
+Write data is on ``sdram_dq`` in the cycle of its WRITE and in each following
+cycle of the burst, with ``sdram_dqm`` low. DQM is high in every other cycle
+except those of a read. The input registers take the read word at the rising
+edge of ``clk_sdram`` four cycles after the READ left the output registers,
+which is half a cycle after the SDRAM clock edge at which CAS latency 3 ends.
+With the board's clock and data delays of a few nanoseconds the word is valid
+there, but a model without delays must keep it on ``sdram_dq`` over that
+rising edge.
+
+Recorder ports
+~~~~~~~~~~~~~~
+
+``lfb_recorder`` is the whole unit. It holds the writer, the FIFO, the SDRAM
+controller and a small control-domain part that keeps ``recorder_post_turns``
+and ``recorder_window`` and answers the host. Its types are in
+``lfb_recorder_pkg``.
+
+.. list-table:: Ports of ``lfb_recorder``
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk_bunch``
+     - in
+     - bunch clock
+   * - ``bunch_reset``, ``bunch_reset_copies[2:0]``
+     - in
+     - voted reset for the FIFO's write side and the record registers,
+       registered reset of each writer copy
+   * - ``record_label`` (``label_t``), ``record_valid``, ``record_value[15:0]``
+     - in
+     - the record and its ADC-side label, as at the post-mortem buffer
+   * - ``mute_copies[2:0]``
+     - in
+     - the three copies of the mute latch, a rise of their vote triggers
+   * - ``clk_sdram``
+     - in
+     - SDRAM clock, 100 MHz
+   * - ``sdram_reset``, ``sdram_reset_copies[2:0]``
+     - in
+     - voted reset for the FIFO's read side and the pin registers, registered
+       reset of each controller copy
+   * - ``clk_control``
+     - in
+     - control clock, 50 MHz
+   * - ``control_reset``, ``control_reset_copies[2:0]``
+     - in
+     - voted reset for the request crossing, registered reset of each copy of
+       the control part
+   * - ``control_power_on_reset_copies[2:0]``
+     - in
+     - clears ``recorder_post_turns`` and ``recorder_window``
+   * - ``request_copies[2:0]``, ``request`` (``recorder_request_t``)
+     - in
+     - one-cycle request from each register bank copy, and the voted request
+   * - ``request_busy``
+     - out
+     - high from a request to its answer, a request while busy is ignored
+   * - ``response_done``, ``response`` (``recorder_response_t``)
+     - out
+     - one-cycle answer with status and read data, exactly one per request
+   * - ``sec``, ``ded_copies[2:0]``
+     - out
+     - single error corrected and double error seen by each copy of the
+       check, on ``clk_sdram``, each double-error flag held for three cycles
+   * - ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``,
+       ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba[1:0]``,
+       ``sdram_addr[12:0]``, ``sdram_dqm[3:0]``
+     - out
+     - SDRAM pins
+   * - ``sdram_dq[31:0]``
+     - inout
+     - SDRAM data pins
+
+A request names one register (``register_index``, the register address minus
+0x10) or, with ``RECORDER_BLOCK``, one word of the recorder's block-read
+window (``word``, the address minus 0x800000). ``write`` and ``data`` give a
+write. The answer has one of three statuses.
+
+.. list-table:: Answers of the host port
+   :header-rows: 1
+
+   * - Status
+     - Given for
+   * - ``RECORDER_OK``
+     - a done read, write, start or trigger, and a block-read word in ``data``
+   * - ``RECORDER_REFUSED``
+     - a write above 33,553, a write of ``recorder_post_turns`` while running,
+       a start while running, while the SDRAM is not ready or while the bunch
+       domain is in reset, a block read unless stopped, a word at or above
+       8,388,000, a write to a read-only register or a read of a write-only one
+   * - ``RECORDER_NOT_READY``
+     - any request but those of ``recorder_post_turns`` and
+       ``recorder_window`` while the sdram domain is in reset or in the first
+       cycles after it, as at every request crossing
+
+The two configuration registers are answered in the control domain within two
+cycles. Every other request crosses to the sdram domain and back, and a block
+read also waits for the SDRAM, at most a refresh and one READ, so a word is
+answered within about 40 control cycles.
+
 Registers
 ---------
 

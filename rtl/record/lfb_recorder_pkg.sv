@@ -1,0 +1,103 @@
+// Sizes, SDRAM timing and host request types of the transient recorder
+package lfb_recorder_pkg;
+
+  // circular buffer in SDRAM words
+  localparam int RECORDER_TURNS     = 33554;
+  localparam int TURN_WORDS         = 500;
+  localparam int RECORDER_WORDS     = RECORDER_TURNS * TURN_WORDS;   // 16,777,000
+  localparam int WINDOW_WORDS       = 8388000;                       // block-read window
+  localparam int SLOT_BITS          = 16;
+  localparam int POSITION_BITS      = 9;
+  localparam int WORD_ADDRESS_BITS  = 24;
+  localparam int WINDOW_BITS        = 23;
+
+  // recorder FIFO
+  localparam int FIFO_DEPTH         = 1024;
+  localparam int FIFO_ADDRESS_BITS  = 10;
+  localparam int FIFO_POINTER_BITS  = 11;
+  localparam int FIFO_READ_LATENCY  = 3;     // pop to corrected word
+  localparam int WRITE_THRESHOLD    = 64;    // words in the FIFO that open a write burst
+
+  // SDRAM timing in clk_sdram cycles, assumed figures of the recorder page
+  localparam int POWER_UP_CYCLES    = 20000;
+  localparam int T_RP               = 2;
+  localparam int T_RCD              = 2;
+  localparam int T_RAS              = 5;
+  localparam int T_RFC              = 7;
+  localparam int T_WR               = 2;
+  localparam int T_MRD              = 2;
+  localparam int CAS_LATENCY        = 3;
+  localparam int INIT_REFRESHES     = 8;
+  localparam int REFRESH_INTERVAL   = 760;
+
+  // full page, sequential, CAS latency 3, burst writes
+  localparam logic [12:0] MODE_REGISTER = 13'h0037;
+
+  // command pins {cs_n, ras_n, cas_n, we_n}
+  typedef enum logic [3:0] {
+    SDRAM_NOP       = 4'b0111,
+    SDRAM_ACTIVE    = 4'b0011,
+    SDRAM_READ      = 4'b0101,
+    SDRAM_WRITE     = 4'b0100,
+    SDRAM_TERMINATE = 4'b0110,
+    SDRAM_PRECHARGE = 4'b0010,
+    SDRAM_REFRESH   = 4'b0001,
+    SDRAM_MODE      = 4'b0000
+  } sdram_command_t;
+
+  // one cycle at the pins, before the output registers
+  typedef struct packed {
+    logic           cke;
+    sdram_command_t command;
+    logic [1:0]     bank;
+    logic [12:0]    address;
+    logic           mask;      // all four DQM pins
+    logic           drive;     // DQ carries write data
+    logic           capture;   // read data reaches the input registers CAPTURE_DELAY later
+  } sdram_pins_t;
+
+  // host registers, numbered from post_mortem_status
+  typedef enum logic [2:0] {
+    RECORDER_STATUS     = 3'd1,
+    RECORDER_NEWEST     = 3'd2,
+    RECORDER_POST_TURNS = 3'd3,
+    RECORDER_START      = 3'd4,
+    RECORDER_TRIGGER    = 3'd5,
+    RECORDER_WINDOW     = 3'd6,
+    RECORDER_BLOCK      = 3'd7
+  } recorder_register_t;
+
+  typedef struct packed {
+    logic                   write;
+    recorder_register_t     register_index;
+    logic [WINDOW_BITS-1:0] word;
+    logic [31:0]            data;
+  } recorder_request_t;
+
+  typedef enum logic [1:0] {
+    RECORDER_OK        = 2'd0,
+    RECORDER_REFUSED   = 2'd1,
+    RECORDER_NOT_READY = 2'd3
+  } recorder_status_t;
+
+  typedef struct packed {
+    recorder_status_t status;
+    logic [31:0]      data;
+  } recorder_response_t;
+
+  // what crosses from the control side to the sdram side
+  typedef struct packed {
+    recorder_register_t     register_index;
+    logic [WINDOW_BITS-1:0] word;
+    logic [SLOT_BITS-1:0]   post_turns;
+    logic [SLOT_BITS-1:0]   window;
+  } sdram_request_t;
+
+  // recorder_status bits
+  localparam int STATUS_RUNNING    = 0;
+  localparam int STATUS_STOPPED    = 1;
+  localparam int STATUS_WRAPPED    = 2;
+  localparam int STATUS_INCOMPLETE = 3;
+  localparam int STATUS_READY      = 4;
+
+endpackage
