@@ -15,8 +15,24 @@ package lfb_recorder_pkg;
   localparam int FIFO_DEPTH         = 1024;
   localparam int FIFO_ADDRESS_BITS  = 10;
   localparam int FIFO_POINTER_BITS  = 11;
-  localparam int FIFO_READ_LATENCY  = 3;     // pop to corrected word
+  localparam int FIFO_READ_LATENCY  = 4;     // pop to corrected word, port register included
   localparam int WRITE_THRESHOLD    = 64;    // words in the FIFO that open a write burst
+
+  // writer in the bunch domain
+  typedef enum logic [2:0] {
+    WRITER_IDLE   = 3'd0,
+    WRITER_WAIT   = 3'd1,
+    WRITER_RECORD = 3'd2,
+    WRITER_POST   = 3'd3,
+    WRITER_DONE   = 3'd4
+  } writer_phase_t;
+
+  typedef struct packed {
+    writer_phase_t        phase;
+    logic                 enable_last;
+    logic                 mute_last;
+    logic [SLOT_BITS-1:0] remaining;
+  } writer_state_t;
 
   // SDRAM timing in clk_sdram cycles, assumed figures of the recorder page
   localparam int POWER_UP_CYCLES    = 20000;

@@ -1,0 +1,208 @@
+// Bunch-side writer of the transient recorder. It waits for a rise of the
+// sdram side's record enable, starts at the next bucket 0 and pushes the
+// records of buckets 2p and 2p+1 as one word at every odd bucket. After a
+// trigger it finishes the turn and records post_turns more whole turns, and a
+// lost FIFO, an overflow or a gap in the records ends it at once.
+module lfb_recorder_writer
+    import lfb_pkg::*;
+    import lfb_recorder_pkg::*;
+(
+    input  logic                         clk_bunch,
+    input  logic [2:0]                   reset_copies,
+
+    input  label_t                       record_label,
+    input  logic                         record_valid,
+    input  logic [15:0]                  record_value,
+    input  logic [2:0]                   mute_copies,
+
+    input  logic [2:0]                   record_enable_copies,
+    input  logic [2:0]                   host_trigger_copies,
+    input  logic [2:0][SLOT_BITS-1:0]    post_turns_copies,
+    input  logic [2:0]                   write_ready_copies,
+    input  logic [2:0]                   overflow_copies,
+
+    output logic [2:0]                   push_copies,
+    output logic [2:0][31:0]             push_data_copies,
+    output logic [2:0]                   active_copies,
+    output logic [2:0]                   busy_copies
+);
+
+    // Record registers, one copy, rewritten every cycle
+    logic        even;
+    logic        first;
+    logic        last;
+    logic        valid;
+    logic [15:0] value;
+
+    always_ff @(posedge clk_bunch) begin
+        even  <= ~record_label.bucket[0];
+        first <= record_label.bucket == '0;
+        last  <= record_label.bucket == BUCKET_BITS'(BUCKETS - 1);
+        valid <= record_valid;
+        value <= record_value;
+    end
+
+    writer_state_t [2:0] state_copies;
+
+    lfb_recorder_writer_copy copy_a (
+        .clk(clk_bunch), .reset(reset_copies[0]), .even, .first, .last, .valid, .value,
+        .mute_copies, .record_enable(record_enable_copies[0]),
+        .host_trigger(host_trigger_copies[0]), .post_turns(post_turns_copies[0]),
+        .write_ready(write_ready_copies[0]), .overflow(overflow_copies[0]), .state_copies,
+        .state(state_copies[0]), .push(push_copies[0]), .push_data(push_data_copies[0]),
+        .active(active_copies[0]), .busy(busy_copies[0])
+    );
+    lfb_recorder_writer_copy copy_b (
+        .clk(clk_bunch), .reset(reset_copies[1]), .even, .first, .last, .valid, .value,
+        .mute_copies, .record_enable(record_enable_copies[1]),
+        .host_trigger(host_trigger_copies[1]), .post_turns(post_turns_copies[1]),
+        .write_ready(write_ready_copies[1]), .overflow(overflow_copies[1]), .state_copies,
+        .state(state_copies[1]), .push(push_copies[1]), .push_data(push_data_copies[1]),
+        .active(active_copies[1]), .busy(busy_copies[1])
+    );
+    lfb_recorder_writer_copy copy_c (
+        .clk(clk_bunch), .reset(reset_copies[2]), .even, .first, .last, .valid, .value,
+        .mute_copies, .record_enable(record_enable_copies[2]),
+        .host_trigger(host_trigger_copies[2]), .post_turns(post_turns_copies[2]),
+        .write_ready(write_ready_copies[2]), .overflow(overflow_copies[2]), .state_copies,
+        .state(state_copies[2]), .push(push_copies[2]), .push_data(push_data_copies[2]),
+        .active(active_copies[2]), .busy(busy_copies[2])
+    );
+
+endmodule
+
+(* keep_hierarchy *)
+module lfb_recorder_writer_copy
+    import lfb_recorder_pkg::*;
+(
+    input  logic                          clk,
+    input  logic                          reset,
+    input  logic                          even,
+    input  logic                          first,
+    input  logic                          last,
+    input  logic                          valid,
+    input  logic [15:0]                   value,
+    input  logic [2:0]                    mute_copies,
+    input  logic                          record_enable,
+    input  logic                          host_trigger,
+    input  logic [SLOT_BITS-1:0]          post_turns,
+    input  logic                          write_ready,
+    input  logic                          overflow,
+    input  writer_state_t [2:0]       state_copies,
+    output writer_state_t             state,
+    output logic                          push,
+    output logic [31:0]                   push_data,
+    output logic                          active,
+    output logic                          busy
+);
+
+    typedef struct packed {
+        logic                 first;
+        logic                 last;
+        logic                 valid;
+        logic                 mute;
+        logic                 record_enable;
+        logic                 host_trigger;
+        logic [SLOT_BITS-1:0] post_turns;
+        logic                 write_ready;
+        logic                 overflow;
+    } writer_inputs_t;
+
+    // enable_last starts high, so a writer leaving reset waits for the
+    // enable to fall and rise again instead of joining an old run
+    localparam writer_state_t  RESET_STATE  = '{phase: WRITER_IDLE, enable_last: 1'b1,
+                                                default: '0};
+    localparam writer_inputs_t RESET_INPUTS = '{record_enable: 1'b1, default: '0};
+
+    function automatic writer_state_t advance(writer_state_t s, writer_inputs_t i);
+        writer_state_t n = s;
+        logic              recording;
+        logic              lost;
+
+        recording = s.phase == WRITER_RECORD || s.phase == WRITER_POST;
+        lost      = !i.write_ready || i.overflow || !i.record_enable
+                    || (recording && !i.valid);
+
+        n.enable_last = i.record_enable;
+        n.mute_last   = i.mute;
+
+        case (s.phase)
+            WRITER_IDLE:
+                if (i.record_enable && !s.enable_last && i.write_ready) n.phase = WRITER_WAIT;
+            WRITER_WAIT:
+                if (lost)                    n.phase = WRITER_DONE;
+                else if (i.valid && i.first) n.phase = WRITER_RECORD;
+            WRITER_RECORD:
+                if (lost) begin
+                    n.phase = WRITER_DONE;
+                end else if ((i.mute && !s.mute_last) || i.host_trigger) begin
+                    n.phase     = WRITER_POST;
+                    n.remaining = i.post_turns;
+                end
+            WRITER_POST:
+                if (lost) begin
+                    n.phase = WRITER_DONE;
+                end else if (i.last) begin
+                    if (s.remaining == '0) n.phase = WRITER_DONE;
+                    else                   n.remaining = s.remaining - 1'b1;
+                end
+            default:
+                if (!i.record_enable) n.phase = WRITER_IDLE;
+        endcase
+        return n;
+    endfunction
+
+    // Inputs, and every copy's state, registered here
+    logic [2:0]             mute_seen;
+    writer_inputs_t         inputs;
+    writer_inputs_t         inputs_seen;
+    writer_state_t [2:0] state_seen;
+    writer_state_t      state_voted;
+    writer_state_t      predicted;
+
+    always_comb begin
+        inputs.first         = first;
+        inputs.last          = last;
+        inputs.valid         = valid;
+        inputs.mute          = (mute_seen[0] & mute_seen[1]) | (mute_seen[0] & mute_seen[2])
+                             | (mute_seen[1] & mute_seen[2]);
+        inputs.record_enable = record_enable;
+        inputs.host_trigger  = host_trigger;
+        inputs.post_turns    = post_turns;
+        inputs.write_ready   = write_ready;
+        inputs.overflow      = overflow;
+    end
+
+    assign state_voted = (state_seen[0] & state_seen[1]) | (state_seen[0] & state_seen[2])
+                       | (state_seen[1] & state_seen[2]);
+    assign predicted   = advance(state_voted, inputs_seen);
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            mute_seen   <= '0;
+            inputs_seen <= RESET_INPUTS;
+            state_seen  <= {3{RESET_STATE}};
+            state       <= RESET_STATE;
+        end else begin
+            mute_seen   <= mute_copies;
+            inputs_seen <= inputs;
+            state_seen  <= state_copies;
+            state       <= advance(predicted, inputs);
+        end
+    end
+
+    // Pair of records
+    logic [15:0] held;
+
+    always_ff @(posedge clk) begin
+        if (even) held <= value;
+    end
+
+    assign push      = (state.phase == WRITER_RECORD || state.phase == WRITER_POST)
+                       && valid && !even && write_ready;
+    assign push_data = {value, held};
+    assign active    = state.phase == WRITER_WAIT || state.phase == WRITER_RECORD
+                       || state.phase == WRITER_POST;
+    assign busy      = state.phase != WRITER_IDLE;
+
+endmodule
