@@ -45,6 +45,8 @@ package lfb_recorder_pkg;
   localparam int CAS_LATENCY        = 3;
   localparam int INIT_REFRESHES     = 8;
   localparam int REFRESH_INTERVAL   = 760;
+  localparam int POWER_BITS         = 15;
+  localparam int REFRESH_BITS       = 10;
 
   // full page, sequential, CAS latency 3, burst writes
   localparam logic [12:0] MODE_REGISTER = 13'h0037;
@@ -69,8 +71,40 @@ package lfb_recorder_pkg;
     logic [12:0]    address;
     logic           mask;      // all four DQM pins
     logic           drive;     // DQ carries write data
-    logic           capture;   // read data reaches the input registers CAPTURE_DELAY later
   } sdram_pins_t;
+
+  localparam sdram_pins_t PINS_IDLE = '{cke: 1'b0, command: SDRAM_NOP, bank: 2'd0,
+                                        address: 13'd0, mask: 1'b1, drive: 1'b0};
+
+  // controller in the sdram domain
+  typedef enum logic [3:0] {
+    CONTROLLER_POWER_WAIT     = 4'd0,
+    CONTROLLER_INIT_PRECHARGE = 4'd1,
+    CONTROLLER_INIT_REFRESH   = 4'd2,
+    CONTROLLER_INIT_MODE      = 4'd3,
+    CONTROLLER_IDLE           = 4'd4,
+    CONTROLLER_WRITE_BURST    = 4'd5,
+    CONTROLLER_WRITE_END      = 4'd6,
+    CONTROLLER_READ_COMMAND   = 4'd7,
+    CONTROLLER_READ_END       = 4'd8,
+    CONTROLLER_READ_DATA      = 4'd9
+  } controller_phase_t;
+
+  typedef struct packed {
+    controller_phase_t phase;
+    logic [2:0]        wait_cycles;
+    logic [2:0]        count;
+    logic              first;
+    logic              page_done;
+    logic              ready;
+    logic              running;
+    logic              stopped;
+    logic              wrapped;
+    logic              host_trigger;
+    logic              writer_seen;
+    logic              read_pending;
+    logic [1:0]        read_hold;
+  } controller_state_t;
 
   // host registers, numbered from post_mortem_status
   typedef enum logic [2:0] {
@@ -108,6 +142,18 @@ package lfb_recorder_pkg;
     logic [SLOT_BITS-1:0]   post_turns;
     logic [SLOT_BITS-1:0]   window;
   } sdram_request_t;
+
+  // one copy of the control-domain part
+  typedef struct packed {
+    logic [SLOT_BITS-1:0] post_turns;
+    logic [SLOT_BITS-1:0] window;
+  } control_config_t;
+
+  typedef struct packed {
+    logic               waiting;
+    logic               answered;
+    recorder_response_t answer;
+  } control_state_t;
 
   // recorder_status bits
   localparam int STATUS_RUNNING    = 0;

@@ -11,3 +11,13 @@ lint_off -rule MULTIDRIVEN -file "*rtl/record/lfb_recorder_fifo.sv" -match "*mem
 
 // The writer needs only the bucket of the record's label.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/record/lfb_recorder_writer.sv" -match "*record_label*"
+
+// Step functions take the whole state and inputs and read a few fields.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/record/*.sv" -match "*function variable*"
+
+// The answer reads only the recorder flags of the voted controller state.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/record/lfb_sdram.sv" -match "*Bits of signal are not used: 'state'*"
+
+// A control copy decodes the request and forwards the word from the vote.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/record/lfb_recorder_control.sv" -match "*'request'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/record/lfb_recorder_control.sv" -match "*'state_voted'*"

@@ -1,0 +1,14 @@
+rtl/lib/lfb_pkg.sv
+rtl/lib/vote3.sv
+rtl/lib/reset_sync.sv
+rtl/lib/tmr_sync.sv
+rtl/lib/tmr_counter.sv
+rtl/lib/secded_encode.sv
+rtl/lib/secded_decode.sv
+rtl/lib/tmr_request_crossing.sv
+rtl/record/lfb_recorder_pkg.sv
+rtl/record/lfb_recorder_fifo.sv
+rtl/record/lfb_recorder_writer.sv
+rtl/record/lfb_sdram.sv
+rtl/record/lfb_recorder_control.sv
+rtl/record/lfb_recorder.sv

@@ -1,0 +1,557 @@
+// SDRAM controller of the transient recorder on clk_sdram. After the power-up
+// sequence it refreshes every 760 cycles, writes the FIFO's words into the
+// circular buffer in full-page bursts and, once the recorder has stopped,
+// reads single words for the host. Its state and counters are in three
+// copies repaired from the registered vote, and each copy delays its own pin
+// word by the FIFO's read latency, so the vote meets the data at the pins.
+module lfb_sdram
+    import lfb_recorder_pkg::*;
+(
+    input  logic                          clk_sdram,
+    input  logic                          reset,
+    input  logic [2:0]                    reset_copies,
+
+    input  logic [2:0]                    available_copies,
+    input  logic [2:0]                    burst_ready_copies,
+    input  logic [2:0]                    fifo_ready_copies,
+    output logic [2:0]                    pop_copies,
+
+    input  logic [2:0]                    writer_active_copies,
+    input  logic [2:0]                    writer_busy_copies,
+    output logic [2:0]                    record_enable_copies,
+    output logic [2:0]                    host_trigger_copies,
+    output logic [2:0][SLOT_BITS-1:0]     post_turns_copies,
+
+    input  logic                          request_strobe,
+    input  sdram_request_t                request,
+    output logic [2:0]                    response_copies,
+    output recorder_response_t            response,
+    output logic [2:0]                    running_copies,
+
+    output sdram_pins_t                   pins,
+    input  logic [31:0]                   read_word
+);
+
+    localparam int N = RECORDER_TURNS;
+
+    // Host read address, one copy. The request and the counters it uses are
+    // stable while the recorder is stopped, so three stages are in time for
+    // the read_hold count of each copy.
+    controller_state_t [2:0]                   state_copies;
+    logic [2:0][WORD_ADDRESS_BITS-1:0]         address_copies;
+    logic [2:0][POSITION_BITS-1:0]             position_copies;
+    logic [2:0][SLOT_BITS-1:0]                 slot_copies;
+    logic [2:0][POWER_BITS-1:0]                power_copies;
+    logic [2:0][REFRESH_BITS-1:0]              refresh_copies;
+    controller_state_t                         state;
+    logic [POSITION_BITS-1:0]                  position;
+    logic [SLOT_BITS-1:0]                      slot;
+
+    vote3 #(.WIDTH($bits(controller_state_t))) vote_state (
+        .a(state_copies[0]), .b(state_copies[1]), .c(state_copies[2]), .y(state)
+    );
+    vote3 #(.WIDTH(POSITION_BITS + SLOT_BITS)) vote_place (
+        .a({position_copies[0], slot_copies[0]}), .b({position_copies[1], slot_copies[1]}),
+        .c({position_copies[2], slot_copies[2]}), .y({position, slot})
+    );
+
+    logic [SLOT_BITS-1:0]         oldest;
+    logic [SLOT_BITS:0]           window_turn;
+    logic [SLOT_BITS-1:0]         read_turn;
+    logic [WINDOW_BITS-1:0]       read_offset;
+    logic [WORD_ADDRESS_BITS:0]   read_base;
+    logic [WORD_ADDRESS_BITS-1:0] read_address;
+
+    always_comb begin
+        if (!state.wrapped)                         oldest = '0;
+        else if (position == '0)                    oldest = slot;
+        else if (slot == SLOT_BITS'(N - 1))         oldest = '0;
+        else                                        oldest = slot + 1'b1;
+        window_turn = {1'b0, oldest} + {1'b0, request.window};
+    end
+
+    always_ff @(posedge clk_sdram) begin
+        read_turn   <= window_turn >= (SLOT_BITS + 1)'(N) ? SLOT_BITS'(window_turn - (SLOT_BITS + 1)'(N))
+                                                          : window_turn[SLOT_BITS-1:0];
+        read_offset <= request.word;
+        read_base   <= ((WORD_ADDRESS_BITS + 1)'(read_turn) << 9) - ((WORD_ADDRESS_BITS + 1)'(read_turn) << 3)
+                     - ((WORD_ADDRESS_BITS + 1)'(read_turn) << 2) + (WORD_ADDRESS_BITS + 1)'(read_offset);
+        read_address <= read_base >= (WORD_ADDRESS_BITS + 1)'(RECORDER_WORDS)
+                      ? WORD_ADDRESS_BITS'(read_base - (WORD_ADDRESS_BITS + 1)'(RECORDER_WORDS))
+                      : read_base[WORD_ADDRESS_BITS-1:0];
+    end
+
+    // Copies
+    logic [2:0]   answer_copies;
+    logic [2:0]   capture_copies;
+    sdram_pins_t  [2:0] pins_copies;
+    logic         block_in_range;
+
+    assign block_in_range = request.word < WINDOW_BITS'(WINDOW_WORDS);
+
+    lfb_sdram_copy copy_a (
+        .clk(clk_sdram), .reset(reset_copies[0]), .available(available_copies[0]),
+        .burst_ready(burst_ready_copies[0]), .fifo_ready(fifo_ready_copies[0]),
+        .writer_active(writer_active_copies[0]), .writer_busy(writer_busy_copies[0]),
+        .request_strobe, .register_index(request.register_index), .block_in_range,
+        .post_turns_value(request.post_turns), .read_address, .state_copies, .address_copies,
+        .position_copies, .slot_copies, .post_turns_copies, .power_copies, .refresh_copies,
+        .power(power_copies[0]), .refresh(refresh_copies[0]), .state(state_copies[0]), .address(address_copies[0]), .position(position_copies[0]),
+        .slot(slot_copies[0]), .post_turns(post_turns_copies[0]), .pop(pop_copies[0]),
+        .answer(answer_copies[0]), .capture(capture_copies[0]), .pins(pins_copies[0])
+    );
+    lfb_sdram_copy copy_b (
+        .clk(clk_sdram), .reset(reset_copies[1]), .available(available_copies[1]),
+        .burst_ready(burst_ready_copies[1]), .fifo_ready(fifo_ready_copies[1]),
+        .writer_active(writer_active_copies[1]), .writer_busy(writer_busy_copies[1]),
+        .request_strobe, .register_index(request.register_index), .block_in_range,
+        .post_turns_value(request.post_turns), .read_address, .state_copies, .address_copies,
+        .position_copies, .slot_copies, .post_turns_copies, .power_copies, .refresh_copies,
+        .power(power_copies[1]), .refresh(refresh_copies[1]), .state(state_copies[1]), .address(address_copies[1]), .position(position_copies[1]),
+        .slot(slot_copies[1]), .post_turns(post_turns_copies[1]), .pop(pop_copies[1]),
+        .answer(answer_copies[1]), .capture(capture_copies[1]), .pins(pins_copies[1])
+    );
+    lfb_sdram_copy copy_c (
+        .clk(clk_sdram), .reset(reset_copies[2]), .available(available_copies[2]),
+        .burst_ready(burst_ready_copies[2]), .fifo_ready(fifo_ready_copies[2]),
+        .writer_active(writer_active_copies[2]), .writer_busy(writer_busy_copies[2]),
+        .request_strobe, .register_index(request.register_index), .block_in_range,
+        .post_turns_value(request.post_turns), .read_address, .state_copies, .address_copies,
+        .position_copies, .slot_copies, .post_turns_copies, .power_copies, .refresh_copies,
+        .power(power_copies[2]), .refresh(refresh_copies[2]), .state(state_copies[2]), .address(address_copies[2]), .position(position_copies[2]),
+        .slot(slot_copies[2]), .post_turns(post_turns_copies[2]), .pop(pop_copies[2]),
+        .answer(answer_copies[2]), .capture(capture_copies[2]), .pins(pins_copies[2])
+    );
+
+    for (genvar copy = 0; copy < 3; copy++) begin : copy_outputs
+        assign record_enable_copies[copy] = state_copies[copy].running;
+        assign host_trigger_copies[copy]  = state_copies[copy].host_trigger;
+        assign running_copies[copy]       = state_copies[copy].running;
+    end
+
+    assign response_copies = answer_copies;
+
+    vote3 #(.WIDTH($bits(sdram_pins_t))) vote_pins (
+        .a(pins_copies[0]), .b(pins_copies[1]), .c(pins_copies[2]), .y(pins)
+    );
+
+    // Answer, one copy, loaded in the cycle that the copies set their answer
+    logic                 capture;
+    logic                 incomplete;
+    logic [SLOT_BITS-1:0] newest;
+    logic                 start_accepted;
+    logic                 block_accepted;
+
+    vote3 #(.WIDTH(1)) vote_capture (
+        .a(capture_copies[0]), .b(capture_copies[1]), .c(capture_copies[2]), .y(capture)
+    );
+
+    assign incomplete     = position != '0 || (!state.wrapped && slot == '0);
+    logic fifo_ready;
+    logic writer_busy;
+
+    vote3 #(.WIDTH(2)) vote_sides (
+        .a({fifo_ready_copies[0], writer_busy_copies[0]}), .b({fifo_ready_copies[1], writer_busy_copies[1]}),
+        .c({fifo_ready_copies[2], writer_busy_copies[2]}), .y({fifo_ready, writer_busy})
+    );
+
+    assign start_accepted = !state.running && state.ready && fifo_ready && !writer_busy
+                            && !state.read_pending;
+    assign block_accepted = state.stopped && !state.running && state.ready && block_in_range
+                            && !state.read_pending;
+
+    always_comb begin
+        if (position != '0)    newest = slot;
+        else if (slot != '0)   newest = slot - 1'b1;
+        else if (state.wrapped) newest = SLOT_BITS'(N - 1);
+        else                   newest = '0;
+    end
+
+    always_ff @(posedge clk_sdram) begin
+        if (reset) begin
+            response <= '{status: RECORDER_REFUSED, data: '0};
+        end else if (capture) begin
+            response <= '{status: RECORDER_OK, data: read_word};
+        end else if (request_strobe) begin
+            case (request.register_index)
+                RECORDER_STATUS:
+                    response <= '{status: RECORDER_OK,
+                                  data: 32'({state.ready, incomplete, state.wrapped, state.stopped,
+                                             state.running})};
+                RECORDER_NEWEST:
+                    response <= '{status: RECORDER_OK, data: 32'(newest)};
+                RECORDER_START:
+                    response <= '{status: start_accepted ? RECORDER_OK : RECORDER_REFUSED,
+                                  data: '0};
+                RECORDER_TRIGGER:
+                    response <= '{status: RECORDER_OK, data: '0};
+                RECORDER_BLOCK:
+                    if (!block_accepted) response <= '{status: RECORDER_REFUSED, data: '0};
+                default:
+                    response <= '{status: RECORDER_REFUSED, data: '0};
+            endcase
+        end
+    end
+
+endmodule
+
+(* keep_hierarchy *)
+module lfb_sdram_copy
+    import lfb_recorder_pkg::*;
+(
+    input  logic                                clk,
+    input  logic                                reset,
+    input  logic                                available,
+    input  logic                                burst_ready,
+    input  logic                                fifo_ready,
+    input  logic                                writer_active,
+    input  logic                                writer_busy,
+    input  logic                                request_strobe,
+    input  recorder_register_t                  register_index,
+    input  logic                                block_in_range,
+    input  logic [SLOT_BITS-1:0]                post_turns_value,
+    input  logic [WORD_ADDRESS_BITS-1:0]        read_address,
+    input  controller_state_t [2:0]             state_copies,
+    input  logic [2:0][WORD_ADDRESS_BITS-1:0]   address_copies,
+    input  logic [2:0][POSITION_BITS-1:0]       position_copies,
+    input  logic [2:0][SLOT_BITS-1:0]           slot_copies,
+    input  logic [2:0][SLOT_BITS-1:0]           post_turns_copies,
+    input  logic [2:0][POWER_BITS-1:0]          power_copies,
+    input  logic [2:0][REFRESH_BITS-1:0]        refresh_copies,
+    output controller_state_t                   state,
+    output logic [WORD_ADDRESS_BITS-1:0]        address,
+    output logic [POSITION_BITS-1:0]            position,
+    output logic [SLOT_BITS-1:0]                slot,
+    output logic [SLOT_BITS-1:0]                post_turns,
+    output logic [POWER_BITS-1:0]               power,
+    output logic [REFRESH_BITS-1:0]             refresh,
+    output logic                                pop,
+    output logic                                answer,
+    output logic                                capture,
+    output sdram_pins_t                         pins
+);
+
+    // Cycles from the READ command's decision to the word in the input
+    // registers: the pin delay line, the output register and CAS latency 3
+    // counted on the inverted SDRAM clock, which lands one edge later.
+    localparam int READ_RETURN = FIFO_READ_LATENCY + 1 + CAS_LATENCY + 1;
+    localparam int READ_TAIL   = 3;
+
+    typedef struct packed {
+        logic               power_done;
+        logic               refresh_due;
+        logic               available;
+        logic               burst_ready;
+        logic               fifo_ready;
+        logic               page_end;
+        logic               wraps;
+        logic               writer_active;
+        logic               writer_busy;
+        logic               request_strobe;
+        recorder_register_t register_index;
+        logic               block_in_range;
+    } controller_inputs_t;
+
+    localparam controller_state_t RESET_STATE = '{phase: CONTROLLER_POWER_WAIT, default: '0};
+
+    function automatic logic write_start(controller_inputs_t i);
+        return i.burst_ready || (i.available && !i.writer_active);
+    endfunction
+
+    function automatic logic writes_word(controller_state_t s, controller_inputs_t i);
+        return s.phase == CONTROLLER_WRITE_BURST && s.wait_cycles == '0 && i.available
+               && !s.page_done && !i.refresh_due;
+    endfunction
+
+    function automatic controller_state_t advance(controller_state_t s, controller_inputs_t i);
+        controller_state_t n = s;
+        logic              waiting;
+
+        waiting = s.wait_cycles != '0;
+        if (waiting) n.wait_cycles = s.wait_cycles - 1'b1;
+        if (s.read_hold != '0) n.read_hold = s.read_hold - 1'b1;
+
+        // Command sequence
+        case (s.phase)
+            CONTROLLER_POWER_WAIT:
+                if (i.power_done) n.phase = CONTROLLER_INIT_PRECHARGE;
+            CONTROLLER_INIT_PRECHARGE: begin
+                n.phase       = CONTROLLER_INIT_REFRESH;
+                n.wait_cycles = 3'(T_RP - 1);
+                n.count       = 3'(INIT_REFRESHES - 1);
+            end
+            CONTROLLER_INIT_REFRESH:
+                if (!waiting) begin
+                    n.wait_cycles = 3'(T_RFC - 1);
+                    if (s.count == '0) n.phase = CONTROLLER_INIT_MODE;
+                    else               n.count = s.count - 1'b1;
+                end
+            CONTROLLER_INIT_MODE:
+                if (!waiting) begin
+                    n.phase       = CONTROLLER_IDLE;
+                    n.wait_cycles = 3'(T_MRD - 1);
+                    n.ready       = 1'b1;
+                end
+            CONTROLLER_IDLE:
+                if (!waiting) begin
+                    if (i.refresh_due) begin
+                        n.wait_cycles = 3'(T_RFC - 1);
+                    end else if (write_start(i)) begin
+                        n.phase       = CONTROLLER_WRITE_BURST;
+                        n.wait_cycles = 3'(T_RCD - 1);
+                        n.first       = 1'b1;
+                        n.page_done   = 1'b0;
+                    end else if (s.read_pending && s.read_hold == '0) begin
+                        n.phase       = CONTROLLER_READ_COMMAND;
+                        n.wait_cycles = 3'(T_RCD - 1);
+                    end
+                end
+            CONTROLLER_WRITE_BURST:
+                if (!waiting) begin
+                    if (writes_word(s, i)) begin
+                        n.first     = 1'b0;
+                        n.page_done = i.page_end;
+                    end else begin
+                        n.phase       = CONTROLLER_WRITE_END;
+                        n.wait_cycles = 3'(T_WR);
+                    end
+                end
+            CONTROLLER_WRITE_END:
+                if (!waiting) begin
+                    n.phase       = CONTROLLER_IDLE;
+                    n.wait_cycles = 3'(T_RP - 1);
+                end
+            CONTROLLER_READ_COMMAND:
+                if (!waiting) begin
+                    n.phase       = CONTROLLER_READ_END;
+                    n.wait_cycles = 3'(READ_TAIL - 1);
+                end
+            CONTROLLER_READ_END:
+                if (!waiting) begin
+                    n.phase       = CONTROLLER_READ_DATA;
+                    n.wait_cycles = 3'(READ_RETURN - READ_TAIL - 1);
+                end
+            CONTROLLER_READ_DATA:
+                if (!waiting) begin
+                    n.phase        = CONTROLLER_IDLE;
+                    n.read_pending = 1'b0;
+                end
+            default:
+                n.phase = CONTROLLER_POWER_WAIT;
+        endcase
+
+        // Recorder bookkeeping
+        if (writes_word(s, i) && i.wraps) n.wrapped = 1'b1;
+        if (s.running && i.writer_active) n.writer_seen = 1'b1;
+
+        if (s.running && (!i.fifo_ready || (s.writer_seen && !i.writer_active && !i.available
+                                            && s.phase == CONTROLLER_IDLE))) begin
+            n.running      = 1'b0;
+            n.stopped      = 1'b1;
+            n.host_trigger = 1'b0;
+        end
+
+        // Host requests
+        if (i.request_strobe) begin
+            case (i.register_index)
+                RECORDER_START:
+                    if (!s.running && s.ready && i.fifo_ready && !i.writer_busy && !s.read_pending) begin
+                        n.running      = 1'b1;
+                        n.stopped      = 1'b0;
+                        n.wrapped      = 1'b0;
+                        n.host_trigger = 1'b0;
+                        n.writer_seen  = 1'b0;
+                    end
+                RECORDER_TRIGGER:
+                    if (s.running) n.host_trigger = 1'b1;
+                RECORDER_BLOCK:
+                    if (s.stopped && !s.running && s.ready && i.block_in_range && !s.read_pending) begin
+                        n.read_pending = 1'b1;
+                        n.read_hold    = 2'd3;
+                    end
+                default: ;
+            endcase
+        end
+        return n;
+    endfunction
+
+    function automatic logic starts(controller_state_t s, controller_inputs_t i);
+        return i.request_strobe && i.register_index == RECORDER_START && !s.running && s.ready
+               && i.fifo_ready && !i.writer_busy && !s.read_pending;
+    endfunction
+
+    // Counters
+    logic power_done;
+    logic refresh_due;
+    logic position_last;
+    logic slot_last;
+    logic address_last;
+    logic refresh_issued;
+    logic start;
+
+    controller_inputs_t inputs;
+
+    tmr_counter_copy #(.WIDTH(POWER_BITS), .MODULO(POWER_UP_CYCLES)) power_counter (
+        .clk, .reset, .enable(state.phase == CONTROLLER_POWER_WAIT), .load(1'b0), .load_value('0),
+        .count_copies(power_copies), .count(power), .last(power_done)
+    );
+
+    tmr_counter_copy #(.WIDTH(REFRESH_BITS), .MODULO(REFRESH_INTERVAL)) refresh_counter (
+        .clk, .reset, .enable(!refresh_due), .load(refresh_issued), .load_value('0),
+        .count_copies(refresh_copies), .count(refresh), .last(refresh_due)
+    );
+
+    tmr_counter_copy #(.WIDTH(WORD_ADDRESS_BITS), .MODULO(RECORDER_WORDS)) address_counter (
+        .clk, .reset, .enable(pop), .load(start), .load_value('0),
+        .count_copies(address_copies), .count(address), .last(address_last)
+    );
+
+    tmr_counter_copy #(.WIDTH(POSITION_BITS), .MODULO(TURN_WORDS)) position_counter (
+        .clk, .reset, .enable(pop), .load(start), .load_value('0),
+        .count_copies(position_copies), .count(position), .last(position_last)
+    );
+
+    tmr_counter_copy #(.WIDTH(SLOT_BITS), .MODULO(RECORDER_TURNS)) slot_counter (
+        .clk, .reset, .enable(pop && position_last), .load(start), .load_value('0),
+        .count_copies(slot_copies), .count(slot), .last(slot_last)
+    );
+
+    tmr_counter_copy #(.WIDTH(SLOT_BITS)) post_turns_register (
+        .clk, .reset, .enable(1'b0), .load(start), .load_value(post_turns_value),
+        .count_copies(post_turns_copies), .count(post_turns), .last()
+    );
+
+    always_comb begin
+        inputs.power_done     = power_done;
+        inputs.refresh_due    = refresh_due;
+        inputs.available      = available;
+        inputs.burst_ready    = burst_ready;
+        inputs.fifo_ready     = fifo_ready;
+        inputs.page_end       = address[8:0] == '1 || address_last;
+        inputs.wraps          = position_last && slot_last;
+        inputs.writer_active  = writer_active;
+        inputs.writer_busy    = writer_busy;
+        inputs.request_strobe = request_strobe;
+        inputs.register_index = register_index;
+        inputs.block_in_range = block_in_range;
+    end
+
+    assign pop   = writes_word(state, inputs);
+    assign start = starts(state, inputs);
+
+    // State, repaired from the registered vote
+    controller_inputs_t        inputs_seen;
+    controller_state_t [2:0]   state_seen;
+    controller_state_t         state_voted;
+    controller_state_t         predicted;
+
+    assign state_voted = (state_seen[0] & state_seen[1]) | (state_seen[0] & state_seen[2])
+                       | (state_seen[1] & state_seen[2]);
+    assign predicted   = advance(state_voted, inputs_seen);
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            inputs_seen <= '0;
+            state_seen  <= {3{RESET_STATE}};
+            state       <= RESET_STATE;
+        end else begin
+            inputs_seen <= inputs;
+            state_seen  <= state_copies;
+            state       <= advance(predicted, inputs);
+        end
+    end
+
+    // Pin word of this cycle
+    sdram_pins_t command;
+
+    always_comb begin
+        command = '{cke: 1'b1, command: SDRAM_NOP, bank: 2'd0, address: 13'd0, mask: 1'b1,
+                    drive: 1'b0};
+        refresh_issued = 1'b0;
+        case (state.phase)
+            CONTROLLER_INIT_PRECHARGE: begin
+                command.command     = SDRAM_PRECHARGE;
+                command.address[10] = 1'b1;
+            end
+            CONTROLLER_INIT_REFRESH:
+                if (state.wait_cycles == '0) begin
+                    command.command = SDRAM_REFRESH;
+                    refresh_issued  = 1'b1;
+                end
+            CONTROLLER_INIT_MODE:
+                if (state.wait_cycles == '0) begin
+                    command.command = SDRAM_MODE;
+                    command.address = MODE_REGISTER;
+                end
+            CONTROLLER_IDLE:
+                if (state.wait_cycles == '0) begin
+                    if (inputs.refresh_due) begin
+                        command.command = SDRAM_REFRESH;
+                        refresh_issued  = 1'b1;
+                    end else if (write_start(inputs)) begin
+                        command.command = SDRAM_ACTIVE;
+                        command.bank    = address[23:22];
+                        command.address = address[21:9];
+                    end else if (state.read_pending && state.read_hold == '0) begin
+                        command.command = SDRAM_ACTIVE;
+                        command.bank    = read_address[23:22];
+                        command.address = read_address[21:9];
+                    end
+                end
+            CONTROLLER_WRITE_BURST:
+                if (state.wait_cycles == '0) begin
+                    if (pop) begin
+                        command.command = state.first ? SDRAM_WRITE : SDRAM_NOP;
+                        command.bank    = address[23:22];
+                        command.address = {4'b0000, address[8:0]};
+                        command.mask    = 1'b0;
+                        command.drive   = 1'b1;
+                    end else begin
+                        command.command = SDRAM_TERMINATE;
+                    end
+                end
+            CONTROLLER_WRITE_END:
+                if (state.wait_cycles == '0) begin
+                    command.command     = SDRAM_PRECHARGE;
+                    command.address[10] = 1'b1;
+                end
+            CONTROLLER_READ_COMMAND: begin
+                command.mask = 1'b0;
+                if (state.wait_cycles == '0) begin
+                    command.command = SDRAM_READ;
+                    command.bank    = read_address[23:22];
+                    command.address = {4'b0000, read_address[8:0]};
+                end
+            end
+            CONTROLLER_READ_END: begin
+                command.mask = 1'b0;
+                if (state.wait_cycles == 3'(READ_TAIL - 1)) begin
+                    command.command = SDRAM_TERMINATE;
+                end else if (state.wait_cycles == '0) begin
+                    command.command     = SDRAM_PRECHARGE;
+                    command.address[10] = 1'b1;
+                end
+            end
+            default: ;
+        endcase
+    end
+
+    // Pin word delayed to meet the FIFO's data, and the answer
+    sdram_pins_t [FIFO_READ_LATENCY-1:0] delay;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            delay   <= {FIFO_READ_LATENCY{PINS_IDLE}};
+            answer  <= 1'b0;
+        end else begin
+            delay   <= {delay[FIFO_READ_LATENCY-2:0], command};
+            answer  <= capture || (request_strobe && !(register_index == RECORDER_BLOCK
+                       && state.stopped && !state.running && state.ready && block_in_range
+                       && !state.read_pending));
+        end
+    end
+
+    assign pins    = delay[FIFO_READ_LATENCY-1];
+    assign capture = state.phase == CONTROLLER_READ_DATA && state.wait_cycles == '0;
+
+endmodule

@@ -1,0 +1,7 @@
+# Transient recorder: lint of the unit against the ECP5 primitive models
+
+.PHONY: lint-recorder
+
+lint-recorder:
+	verilator --lint-only -Wall rtl/lib/lint.vlt rtl/record/lint.vlt sim/primitives/ODDRX1F.v \
+	    -f flow/recorder.f --top-module lfb_recorder
