@@ -31,7 +31,7 @@ package lfb_recorder_pkg;
     writer_phase_t        phase;
     logic                 enable_last;
     logic                 mute_last;
-    logic [SLOT_BITS-1:0] remaining;
+    logic                 last_turn;   // no post turn left
   } writer_state_t;
 
   // SDRAM timing in clk_sdram cycles, assumed figures of the recorder page
@@ -103,7 +103,7 @@ package lfb_recorder_pkg;
     logic              host_trigger;
     logic              writer_seen;
     logic              read_pending;
-    logic [1:0]        read_hold;
+    logic [2:0]        read_hold;
   } controller_state_t;
 
   // host registers, numbered from post_mortem_status

@@ -42,14 +42,16 @@ module lfb_recorder_writer
         value <= record_value;
     end
 
-    writer_state_t [2:0] state_copies;
+    writer_state_t [2:0]       state_copies;
+    logic [2:0][SLOT_BITS-1:0] remaining_copies;
 
     lfb_recorder_writer_copy copy_a (
         .clk(clk_bunch), .reset(reset_copies[0]), .even, .first, .last, .valid, .value,
         .mute_copies, .record_enable(record_enable_copies[0]),
         .host_trigger(host_trigger_copies[0]), .post_turns(post_turns_copies[0]),
         .write_ready(write_ready_copies[0]), .overflow(overflow_copies[0]), .state_copies,
-        .state(state_copies[0]), .push(push_copies[0]), .push_data(push_data_copies[0]),
+        .remaining_copies, .remaining(remaining_copies[0]), .state(state_copies[0]),
+        .push(push_copies[0]), .push_data(push_data_copies[0]),
         .active(active_copies[0]), .busy(busy_copies[0])
     );
     lfb_recorder_writer_copy copy_b (
@@ -57,7 +59,8 @@ module lfb_recorder_writer
         .mute_copies, .record_enable(record_enable_copies[1]),
         .host_trigger(host_trigger_copies[1]), .post_turns(post_turns_copies[1]),
         .write_ready(write_ready_copies[1]), .overflow(overflow_copies[1]), .state_copies,
-        .state(state_copies[1]), .push(push_copies[1]), .push_data(push_data_copies[1]),
+        .remaining_copies, .remaining(remaining_copies[1]), .state(state_copies[1]),
+        .push(push_copies[1]), .push_data(push_data_copies[1]),
         .active(active_copies[1]), .busy(busy_copies[1])
     );
     lfb_recorder_writer_copy copy_c (
@@ -65,7 +68,8 @@ module lfb_recorder_writer
         .mute_copies, .record_enable(record_enable_copies[2]),
         .host_trigger(host_trigger_copies[2]), .post_turns(post_turns_copies[2]),
         .write_ready(write_ready_copies[2]), .overflow(overflow_copies[2]), .state_copies,
-        .state(state_copies[2]), .push(push_copies[2]), .push_data(push_data_copies[2]),
+        .remaining_copies, .remaining(remaining_copies[2]), .state(state_copies[2]),
+        .push(push_copies[2]), .push_data(push_data_copies[2]),
         .active(active_copies[2]), .busy(busy_copies[2])
     );
 
@@ -88,8 +92,10 @@ module lfb_recorder_writer_copy
     input  logic [SLOT_BITS-1:0]          post_turns,
     input  logic                          write_ready,
     input  logic                          overflow,
-    input  writer_state_t [2:0]       state_copies,
-    output writer_state_t             state,
+    input  writer_state_t [2:0]           state_copies,
+    input  logic [2:0][SLOT_BITS-1:0]     remaining_copies,
+    output writer_state_t                 state,
+    output logic [SLOT_BITS-1:0]          remaining,
     output logic                          push,
     output logic [31:0]                   push_data,
     output logic                          active,
@@ -97,16 +103,22 @@ module lfb_recorder_writer_copy
 );
 
     typedef struct packed {
-        logic                 first;
-        logic                 last;
-        logic                 valid;
-        logic                 mute;
-        logic                 record_enable;
-        logic                 host_trigger;
-        logic [SLOT_BITS-1:0] post_turns;
-        logic                 write_ready;
-        logic                 overflow;
+        logic first;
+        logic last;
+        logic valid;
+        logic mute;
+        logic record_enable;
+        logic host_trigger;
+        logic post_zero;
+        logic write_ready;
+        logic overflow;
     } writer_inputs_t;
+
+    typedef struct packed {
+        writer_state_t state;
+        logic          load;
+        logic          count;
+    } writer_step_t;
 
     // enable_last starts high, so a writer leaving reset waits for the
     // enable to fall and rise again instead of joining an old run
@@ -114,51 +126,68 @@ module lfb_recorder_writer_copy
                                                 default: '0};
     localparam writer_inputs_t RESET_INPUTS = '{record_enable: 1'b1, default: '0};
 
-    function automatic writer_state_t advance(writer_state_t s, writer_inputs_t i);
-        writer_state_t n = s;
-        logic              recording;
-        logic              lost;
+    // One step of the phase. The post-turn count is kept beside the state and
+    // advanced in one subtraction, so a step sees it only through last_turn
+    // and the hint that one turn is left.
+    function automatic writer_step_t advance(writer_state_t s, writer_inputs_t i, logic one_left);
+        writer_step_t n;
+        logic         recording;
+        logic         lost;
+
+        n.state = s;
+        n.load  = 1'b0;
+        n.count = 1'b0;
 
         recording = s.phase == WRITER_RECORD || s.phase == WRITER_POST;
-        lost      = !i.write_ready || i.overflow || !i.record_enable
-                    || (recording && !i.valid);
+        lost      = !i.write_ready || i.overflow || !i.record_enable || (recording && !i.valid);
 
-        n.enable_last = i.record_enable;
-        n.mute_last   = i.mute;
+        n.state.enable_last = i.record_enable;
+        n.state.mute_last   = i.mute;
 
         case (s.phase)
             WRITER_IDLE:
-                if (i.record_enable && !s.enable_last && i.write_ready) n.phase = WRITER_WAIT;
+                if (i.record_enable && !s.enable_last && i.write_ready) n.state.phase = WRITER_WAIT;
             WRITER_WAIT:
-                if (lost)                    n.phase = WRITER_DONE;
-                else if (i.valid && i.first) n.phase = WRITER_RECORD;
+                if (lost)                    n.state.phase = WRITER_DONE;
+                else if (i.valid && i.first) n.state.phase = WRITER_RECORD;
             WRITER_RECORD:
                 if (lost) begin
-                    n.phase = WRITER_DONE;
+                    n.state.phase = WRITER_DONE;
                 end else if ((i.mute && !s.mute_last) || i.host_trigger) begin
-                    n.phase     = WRITER_POST;
-                    n.remaining = i.post_turns;
+                    n.state.phase     = WRITER_POST;
+                    n.state.last_turn = i.post_zero;
+                    n.load            = 1'b1;
                 end
             WRITER_POST:
                 if (lost) begin
-                    n.phase = WRITER_DONE;
+                    n.state.phase = WRITER_DONE;
                 end else if (i.last) begin
-                    if (s.remaining == '0) n.phase = WRITER_DONE;
-                    else                   n.remaining = s.remaining - 1'b1;
+                    if (s.last_turn) begin
+                        n.state.phase = WRITER_DONE;
+                    end else begin
+                        n.state.last_turn = one_left;
+                        n.count           = 1'b1;
+                    end
                 end
             default:
-                if (!i.record_enable) n.phase = WRITER_IDLE;
+                if (!i.record_enable) n.state.phase = WRITER_IDLE;
         endcase
         return n;
     endfunction
 
     // Inputs, and every copy's state, registered here
-    logic [2:0]             mute_seen;
-    writer_inputs_t         inputs;
-    writer_inputs_t         inputs_seen;
-    writer_state_t [2:0] state_seen;
-    writer_state_t      state_voted;
-    writer_state_t      predicted;
+    logic [2:0]                mute_seen;
+    writer_inputs_t            inputs;
+    writer_inputs_t            inputs_seen;
+    logic [SLOT_BITS-1:0]      post_turns_seen;
+    writer_state_t [2:0]       state_seen;
+    logic [2:0][SLOT_BITS-1:0] remaining_seen;
+    writer_state_t             state_voted;
+    logic [SLOT_BITS-1:0]      remaining_voted;
+    writer_step_t              predicted;
+    writer_step_t              next;
+    logic                      one_left_predicted;
+    logic [SLOT_BITS-1:0]      remaining_base;
 
     always_comb begin
         inputs.first         = first;
@@ -168,26 +197,46 @@ module lfb_recorder_writer_copy
                              | (mute_seen[1] & mute_seen[2]);
         inputs.record_enable = record_enable;
         inputs.host_trigger  = host_trigger;
-        inputs.post_turns    = post_turns;
+        inputs.post_zero     = post_turns == '0;
         inputs.write_ready   = write_ready;
         inputs.overflow      = overflow;
     end
 
-    assign state_voted = (state_seen[0] & state_seen[1]) | (state_seen[0] & state_seen[2])
-                       | (state_seen[1] & state_seen[2]);
-    assign predicted   = advance(state_voted, inputs_seen);
+    assign state_voted     = (state_seen[0] & state_seen[1]) | (state_seen[0] & state_seen[2])
+                           | (state_seen[1] & state_seen[2]);
+    assign remaining_voted = (remaining_seen[0] & remaining_seen[1]) | (remaining_seen[0] & remaining_seen[2])
+                           | (remaining_seen[1] & remaining_seen[2]);
+    assign predicted       = advance(state_voted, inputs_seen, remaining_voted == SLOT_BITS'(1));
+
+    // The count as the predicted state holds it, compared without waiting
+    // for the first step's subtraction
+    always_comb begin
+        if (predicted.load)       one_left_predicted = post_turns_seen == SLOT_BITS'(1);
+        else if (predicted.count) one_left_predicted = remaining_voted == SLOT_BITS'(2);
+        else                      one_left_predicted = remaining_voted == SLOT_BITS'(1);
+    end
+
+    assign next           = advance(predicted.state, inputs, one_left_predicted);
+    assign remaining_base = predicted.load ? post_turns_seen : remaining_voted;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            mute_seen   <= '0;
-            inputs_seen <= RESET_INPUTS;
-            state_seen  <= {3{RESET_STATE}};
-            state       <= RESET_STATE;
+            mute_seen       <= '0;
+            inputs_seen     <= RESET_INPUTS;
+            post_turns_seen <= '0;
+            state_seen      <= {3{RESET_STATE}};
+            remaining_seen  <= '0;
+            state           <= RESET_STATE;
+            remaining       <= '0;
         end else begin
-            mute_seen   <= mute_copies;
-            inputs_seen <= inputs;
-            state_seen  <= state_copies;
-            state       <= advance(predicted, inputs);
+            mute_seen       <= mute_copies;
+            inputs_seen     <= inputs;
+            post_turns_seen <= post_turns;
+            state_seen      <= state_copies;
+            remaining_seen  <= remaining_copies;
+            state           <= next.state;
+            remaining       <= next.load ? post_turns
+                             : remaining_base - SLOT_BITS'(predicted.count) - SLOT_BITS'(next.count);
         end
     end
 

@@ -35,8 +35,8 @@ module lfb_sdram
     localparam int N = RECORDER_TURNS;
 
     // Host read address, one copy. The request and the counters it uses are
-    // stable while the recorder is stopped, so three stages are in time for
-    // the read_hold count of each copy.
+    // stable while the recorder is stopped, so the five stages below are in
+    // time for the read_hold count of each copy.
     controller_state_t [2:0]                   state_copies;
     logic [2:0][WORD_ADDRESS_BITS-1:0]         address_copies;
     logic [2:0][POSITION_BITS-1:0]             position_copies;
@@ -55,27 +55,41 @@ module lfb_sdram
         .c({position_copies[2], slot_copies[2]}), .y({position, slot})
     );
 
+    logic                         held_wrapped;
+    logic                         held_partial;
+    logic [SLOT_BITS-1:0]         held_slot;
+    logic [SLOT_BITS-1:0]         held_window;
+    logic [WINDOW_BITS-1:0]       held_word;
     logic [SLOT_BITS-1:0]         oldest;
     logic [SLOT_BITS:0]           window_turn;
     logic [SLOT_BITS-1:0]         read_turn;
-    logic [WINDOW_BITS-1:0]       read_offset;
+    logic [WINDOW_BITS-1:0]       oldest_word;
+    logic [WINDOW_BITS-1:0]       turn_word;
     logic [WORD_ADDRESS_BITS:0]   read_base;
     logic [WORD_ADDRESS_BITS-1:0] read_address;
 
-    always_comb begin
-        if (!state.wrapped)                         oldest = '0;
-        else if (position == '0)                    oldest = slot;
-        else if (slot == SLOT_BITS'(N - 1))         oldest = '0;
-        else                                        oldest = slot + 1'b1;
-        window_turn = {1'b0, oldest} + {1'b0, request.window};
-    end
-
     always_ff @(posedge clk_sdram) begin
-        read_turn   <= window_turn >= (SLOT_BITS + 1)'(N) ? SLOT_BITS'(window_turn - (SLOT_BITS + 1)'(N))
-                                                          : window_turn[SLOT_BITS-1:0];
-        read_offset <= request.word;
-        read_base   <= ((WORD_ADDRESS_BITS + 1)'(read_turn) << 9) - ((WORD_ADDRESS_BITS + 1)'(read_turn) << 3)
-                     - ((WORD_ADDRESS_BITS + 1)'(read_turn) << 2) + (WORD_ADDRESS_BITS + 1)'(read_offset);
+        held_wrapped <= state.wrapped;
+        held_partial <= position != '0;
+        held_slot    <= slot;
+        held_window  <= request.window;
+        held_word    <= request.word;
+
+        if (!held_wrapped)                       oldest <= '0;
+        else if (!held_partial)                  oldest <= held_slot;
+        else if (held_slot == SLOT_BITS'(N - 1)) oldest <= '0;
+        else                                     oldest <= held_slot + 1'b1;
+        window_turn <= {1'b0, held_window};
+        oldest_word <= held_word;
+
+        read_turn <= ({1'b0, oldest} + window_turn) >= (SLOT_BITS + 1)'(N)
+                   ? SLOT_BITS'({1'b0, oldest} + window_turn - (SLOT_BITS + 1)'(N))
+                   : SLOT_BITS'({1'b0, oldest} + window_turn);
+        turn_word <= oldest_word;
+
+        read_base <= ((WORD_ADDRESS_BITS + 1)'(read_turn) << 9) - ((WORD_ADDRESS_BITS + 1)'(read_turn) << 3)
+                   - ((WORD_ADDRESS_BITS + 1)'(read_turn) << 2) + (WORD_ADDRESS_BITS + 1)'(turn_word);
+
         read_address <= read_base >= (WORD_ADDRESS_BITS + 1)'(RECORDER_WORDS)
                       ? WORD_ADDRESS_BITS'(read_base - (WORD_ADDRESS_BITS + 1)'(RECORDER_WORDS))
                       : read_base[WORD_ADDRESS_BITS-1:0];
@@ -237,6 +251,10 @@ module lfb_sdram_copy
     localparam int READ_RETURN = FIFO_READ_LATENCY + 1 + CAS_LATENCY + 1;
     localparam int READ_TAIL   = 3;
 
+    // Cycles that a host read waits for the read address, which is five
+    // registers behind a request that settles two cycles before its strobe
+    localparam int READ_HOLD   = 6;
+
     typedef struct packed {
         logic               power_done;
         logic               refresh_due;
@@ -367,7 +385,7 @@ module lfb_sdram_copy
                 RECORDER_BLOCK:
                     if (s.stopped && !s.running && s.ready && i.block_in_range && !s.read_pending) begin
                         n.read_pending = 1'b1;
-                        n.read_hold    = 2'd3;
+                        n.read_hold    = 3'(READ_HOLD);
                     end
                 default: ;
             endcase
