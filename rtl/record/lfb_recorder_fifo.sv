@@ -290,18 +290,24 @@ module lfb_recorder_fifo_write_copy
     localparam int P = FIFO_POINTER_BITS;
     localparam int A = FIFO_ADDRESS_BITS;
 
-    // Far pointer
+    // Far pointer, synchronized and then registered in binary
     logic [1:0][P-1:0] far_chain;
+    logic [P-1:0]      far_binary;
     logic [P-1:0]      far_pointer;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) far_chain <= '0;
-        else       far_chain <= {far_chain[0], far_gray};
+    always_comb begin
+        far_binary[P-1] = far_chain[1][P-1];
+        for (int i = P - 2; i >= 0; i--) far_binary[i] = far_binary[i + 1] ^ far_chain[1][i];
     end
 
-    always_comb begin
-        far_pointer[P-1] = far_chain[1][P-1];
-        for (int i = P - 2; i >= 0; i--) far_pointer[i] = far_pointer[i + 1] ^ far_chain[1][i];
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            far_chain   <= '0;
+            far_pointer <= '0;
+        end else begin
+            far_chain   <= {far_chain[0], far_gray};
+            far_pointer <= far_binary;
+        end
     end
 
     // Free words as this copy sees them
@@ -412,18 +418,24 @@ module lfb_recorder_fifo_read_copy
     localparam int P = FIFO_POINTER_BITS;
     localparam int A = FIFO_ADDRESS_BITS;
 
-    // Far pointer
+    // Far pointer, synchronized and then registered in binary
     logic [1:0][P-1:0] far_chain;
+    logic [P-1:0]      far_binary;
     logic [P-1:0]      far_pointer;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) far_chain <= '0;
-        else       far_chain <= {far_chain[0], far_gray};
+    always_comb begin
+        far_binary[P-1] = far_chain[1][P-1];
+        for (int i = P - 2; i >= 0; i--) far_binary[i] = far_binary[i + 1] ^ far_chain[1][i];
     end
 
-    always_comb begin
-        far_pointer[P-1] = far_chain[1][P-1];
-        for (int i = P - 2; i >= 0; i--) far_pointer[i] = far_pointer[i + 1] ^ far_chain[1][i];
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            far_chain   <= '0;
+            far_pointer <= '0;
+        end else begin
+            far_chain   <= {far_chain[0], far_gray};
+            far_pointer <= far_binary;
+        end
     end
 
     // Occupied words as this copy sees them

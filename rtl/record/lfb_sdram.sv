@@ -359,7 +359,7 @@ module lfb_sdram_copy
         endcase
 
         // Recorder bookkeeping
-        if (writes_word(s, i) && i.wraps) n.wrapped = 1'b1;
+        if (i.wraps) n.wrapped = 1'b1;
         if (s.running && i.writer_active) n.writer_seen = 1'b1;
 
         if (s.running && (!i.fifo_ready || (s.writer_seen && !i.writer_active && !i.available
@@ -398,8 +398,12 @@ module lfb_sdram_copy
                && i.fifo_ready && !i.writer_busy && !s.read_pending;
     endfunction
 
-    // Counters
+    // Counters. The word counters step in the cycle after each pop, so the
+    // pop decision does not reach their carry chains, and a word's column is
+    // read from them one ahead while a pop is still to be counted.
+    logic popped;
     logic power_done;
+    logic refresh_last;
     logic refresh_due;
     logic position_last;
     logic slot_last;
@@ -415,22 +419,22 @@ module lfb_sdram_copy
     );
 
     tmr_counter_copy #(.WIDTH(REFRESH_BITS), .MODULO(REFRESH_INTERVAL)) refresh_counter (
-        .clk, .reset, .enable(!refresh_due), .load(refresh_issued), .load_value('0),
-        .count_copies(refresh_copies), .count(refresh), .last(refresh_due)
+        .clk, .reset, .enable(!refresh_last), .load(refresh_issued), .load_value('0),
+        .count_copies(refresh_copies), .count(refresh), .last(refresh_last)
     );
 
     tmr_counter_copy #(.WIDTH(WORD_ADDRESS_BITS), .MODULO(RECORDER_WORDS)) address_counter (
-        .clk, .reset, .enable(pop), .load(start), .load_value('0),
+        .clk, .reset, .enable(popped), .load(start), .load_value('0),
         .count_copies(address_copies), .count(address), .last(address_last)
     );
 
     tmr_counter_copy #(.WIDTH(POSITION_BITS), .MODULO(TURN_WORDS)) position_counter (
-        .clk, .reset, .enable(pop), .load(start), .load_value('0),
+        .clk, .reset, .enable(popped), .load(start), .load_value('0),
         .count_copies(position_copies), .count(position), .last(position_last)
     );
 
     tmr_counter_copy #(.WIDTH(SLOT_BITS), .MODULO(RECORDER_TURNS)) slot_counter (
-        .clk, .reset, .enable(pop && position_last), .load(start), .load_value('0),
+        .clk, .reset, .enable(popped && position_last), .load(start), .load_value('0),
         .count_copies(slot_copies), .count(slot), .last(slot_last)
     );
 
@@ -445,8 +449,9 @@ module lfb_sdram_copy
         inputs.available      = available;
         inputs.burst_ready    = burst_ready;
         inputs.fifo_ready     = fifo_ready;
-        inputs.page_end       = address[8:0] == '1 || address_last;
-        inputs.wraps          = position_last && slot_last;
+        inputs.page_end       = popped ? address[8:0] == 9'd510 || address == WORD_ADDRESS_BITS'(RECORDER_WORDS - 2)
+                                       : address[8:0] == 9'd511 || address_last;
+        inputs.wraps          = popped && position_last && slot_last;
         inputs.writer_active  = writer_active;
         inputs.writer_busy    = writer_busy;
         inputs.request_strobe = request_strobe;
@@ -456,6 +461,16 @@ module lfb_sdram_copy
 
     assign pop   = writes_word(state, inputs);
     assign start = starts(state, inputs);
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            popped      <= 1'b0;
+            refresh_due <= 1'b0;
+        end else begin
+            popped      <= pop;
+            refresh_due <= refresh_last;
+        end
+    end
 
     // State, repaired from the registered vote
     controller_inputs_t        inputs_seen;
