@@ -102,8 +102,10 @@ and pushes one word per two bunch cycles into the recorder FIFO, 1,024 words
 of 39 bits in block RAM with Gray pointers in three copies. The SDRAM
 controller in the sdram domain pops the FIFO and writes the words in full-page
 bursts, refreshes the SDRAM and serves the host's reads once the recorder has
-stopped. The recorder state (running, stop count, newest turn) lives in three
-copies on each side of the FIFO.
+stopped. The recorder state lives in three copies on each side of the FIFO.
+The writer keeps its phase and the count of post turns, and the controller
+keeps the running and stopped flags, the word address, the turn slot and
+the position in the turn.
 
 The SDRAM keeps ``RECORDER_TURNS`` = 33,554 turns of 500 words, turn ``n`` of
 the circular buffer at word ``500 n``, so 216 words at the top are never
@@ -111,10 +113,26 @@ written. The writer starts at a bucket 0 and pushes whole turns. When a
 trigger arrives, the recorder counts ``recorder_post_turns`` more whole turns
 and then stops pushing. The triggers are any mute cause (a rise of the voted
 mute) and a write to ``recorder_trigger``. A bunch reset stops the writer at
-once, and that turn is marked incomplete. The controller stops once it has
-written the last pushed word, and ``recorder_status`` then gives the newest
-whole turn and whether the buffer has wrapped. A write to ``recorder_start``
-clears the buffer's bookkeeping and starts again at the next bucket 0.
+once, and that turn is marked incomplete. So do a record with ``record_valid``
+low, an overflow of the FIFO and a reset of either FIFO side, because each of
+them loses words of the turn. The controller stops once it has written the
+last pushed word. ``recorder_newest`` then gives the newest turn and
+``recorder_status`` whether it is whole and whether the buffer has wrapped.
+The block-read window counts from the oldest turn kept, which is slot 0 before
+the buffer has wrapped and the slot after the newest turn once it has. For
+example, a run that wrapped and was cut by a bunch reset in slot 70 gives
+``recorder_newest`` = 70 with bit 3 set, and window turn 0 is slot 71, the
+oldest whole turn. A run stopped before its first word gives 0 with bit 3
+set. A write to ``recorder_start`` clears the buffer's bookkeeping and starts
+again at the next bucket 0.
+
+The three sides hand the run over with levels. The controller holds its
+running flag high from the start to the stop, and the writer starts only on a
+rise of that flag that it sees after its own reset. A host trigger is a level
+that the controller holds until the stop, and the post-turn count is taken
+into the controller's copies with the start. The writer shows two levels,
+active while it waits for bucket 0 or records, and busy until it has seen
+the running flag fall again. A start is refused while the writer is busy.
 
 Each side of the FIFO checks every word that it reads. The reader corrects the
 words that it pops and sweeps the occupied words that it owns in its idle
@@ -173,12 +191,16 @@ The model in the testbench checks the same figures.
 The power-up sequence is the wait, a PRECHARGE ALL, eight AUTO REFRESH
 commands and a LOAD MODE REGISTER with full-page bursts, sequential order, CAS
 latency 3 and burst writes. The controller then refreshes every 760 cycles,
-which leaves 20 cycles for a burst to end. A write burst opens the row of its
-address (ACTIVE), issues WRITE with the first word after ``tRCD`` and streams a
-word per cycle from the FIFO up to the end of the page, until the FIFO runs
-empty, or until a refresh is due. It ends with BURST TERMINATE, waits ``tWR``
-and precharges. A read burst does the same with READ and returns its words
-three cycles after each command cycle.
+which leaves 20 cycles for a burst to end. A write burst starts once the FIFO
+holds ``WRITE_THRESHOLD`` = 64 words, or any word once the writer is no longer
+active. It opens the row of its address (ACTIVE), issues WRITE with the first
+word after ``tRCD`` and streams a word per cycle from the FIFO up to the end
+of the page, until the FIFO runs empty, or until a refresh is due. It ends
+with BURST TERMINATE, waits ``tWR`` and precharges. The FIFO drains at half a
+word per cycle while the writer pushes, so a burst is about 128 words long and
+the SDRAM is busy about 55 % of the time. A host read is one word. It opens
+the row, issues READ, ends the burst with BURST TERMINATE in the next cycle
+and precharges, and the word returns as described below.
 
 .. list-table:: Pins of the SDRAM
    :header-rows: 1
@@ -322,7 +344,8 @@ Registers
    * - 0x000012
      - ``recorder_newest``
      - R
-     - newest whole turn in the circular buffer, 0 to 33,553
+     - slot of the newest turn in the circular buffer, whole unless bit 3 of
+       ``recorder_status`` is set, 0 to 33,553
    * - 0x000013
      - ``recorder_post_turns``
      - RW

@@ -398,10 +398,11 @@ module lfb_sdram_copy
                && i.fifo_ready && !i.writer_busy && !s.read_pending;
     endfunction
 
-    // Counters. The word counters step in the cycle after each pop, so the
-    // pop decision does not reach their carry chains, and a word's column is
-    // read from them one ahead while a pop is still to be counted.
+    // Counters. The word counters step in the cycle after each pop, and the
+    // slot one cycle later still, so no decision reaches their carry chains.
+    // While a pop is still to be counted, a word's column is read one ahead.
     logic popped;
+    logic turn_done;
     logic power_done;
     logic refresh_last;
     logic refresh_due;
@@ -434,7 +435,7 @@ module lfb_sdram_copy
     );
 
     tmr_counter_copy #(.WIDTH(SLOT_BITS), .MODULO(RECORDER_TURNS)) slot_counter (
-        .clk, .reset, .enable(popped && position_last), .load(start), .load_value('0),
+        .clk, .reset, .enable(turn_done), .load(start), .load_value('0),
         .count_copies(slot_copies), .count(slot), .last(slot_last)
     );
 
@@ -465,9 +466,11 @@ module lfb_sdram_copy
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             popped      <= 1'b0;
+            turn_done   <= 1'b0;
             refresh_due <= 1'b0;
         end else begin
             popped      <= pop;
+            turn_done   <= popped && position_last;
             refresh_due <= refresh_last;
         end
     end
