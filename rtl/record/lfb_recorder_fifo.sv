@@ -310,24 +310,34 @@ module lfb_recorder_fifo_write_copy
         end
     end
 
-    // Free words as this copy sees them
+    // Free words as this copy sees them. Whether the sweep's next word is
+    // free is decided a cycle ahead, one word clear of the pointer, so the
+    // pointer's compare stays out of the sweep's own step.
     logic         full;
     logic         advance;
     logic [P-1:0] used;
     logic [P-1:0] free_words;
     logic [A-1:0] free_offset;
+    logic [A-1:0] step_offset;
     logic         in_free;
     logic         scrub;
     logic         reload;
+    logic         next_in_free;
 
-    assign full        = (pointer[P-1] != far_pointer[P-1]) && (pointer[A-1:0] == far_pointer[A-1:0]);
-    assign advance     = push & ~full;
-    assign used        = pointer - far_pointer;
-    assign free_words  = P'(FIFO_DEPTH) - used;
-    assign free_offset = sweep - pointer[A-1:0];
-    assign in_free     = {1'b0, free_offset} < free_words;
-    assign scrub       = ~push & in_free;
-    assign reload      = ~push & ~in_free;
+    assign full         = (pointer[P-1] != far_pointer[P-1]) && (pointer[A-1:0] == far_pointer[A-1:0]);
+    assign advance      = push & ~full;
+    assign used         = pointer - far_pointer;
+    assign free_words   = P'(FIFO_DEPTH) - used;
+    assign free_offset  = sweep - pointer[A-1:0];
+    assign step_offset  = free_offset + 1'b1;
+    assign scrub        = ~push & in_free;
+    assign reload       = ~push & ~in_free;
+
+    always_comb begin
+        if (reload)     next_in_free = free_words > P'(1);
+        else if (scrub) next_in_free = step_offset != '0 && {1'b0, step_offset} < free_words;
+        else            next_in_free = free_offset != '0 && {1'b0, free_offset} < free_words;
+    end
 
     // Repair from the registered vote, two steps ahead
     logic [2:0][P-1:0] pointer_seen;
@@ -348,7 +358,7 @@ module lfb_recorder_fifo_write_copy
                         | (sweep_seen[1] & sweep_seen[2]);
     assign next_pointer = pointer_vote + P'(advance_seen) + P'(advance);
     assign sweep_base   = reload_seen ? reload_value_seen : sweep_vote;
-    assign next_sweep   = reload ? pointer[A-1:0] : sweep_base + A'(scrub_seen) + A'(scrub);
+    assign next_sweep   = reload ? pointer[A-1:0] + 1'b1 : sweep_base + A'(scrub_seen) + A'(scrub);
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -361,6 +371,7 @@ module lfb_recorder_fifo_write_copy
             pointer           <= '0;
             gray              <= '0;
             sweep             <= '0;
+            in_free           <= 1'b0;
             overflow          <= 1'b0;
         end else begin
             pointer_seen      <= pointer_copies;
@@ -368,7 +379,8 @@ module lfb_recorder_fifo_write_copy
             advance_seen      <= advance;
             scrub_seen        <= scrub;
             reload_seen       <= reload;
-            reload_value_seen <= pointer[A-1:0];
+            reload_value_seen <= pointer[A-1:0] + 1'b1;
+            in_free           <= next_in_free;
             pointer           <= next_pointer;
             gray              <= next_pointer ^ (next_pointer >> 1);
             sweep             <= next_sweep;
@@ -438,10 +450,15 @@ module lfb_recorder_fifo_read_copy
         end
     end
 
-    // Occupied words as this copy sees them
+    // Occupied words as this copy sees them. The flags are registered, so
+    // they lag the far pointer by a cycle and never show a word that is not
+    // there. As on the write side, the sweep's next word is checked a cycle
+    // ahead and one word clear of the pointer.
     logic [P-1:0] used;
     logic [P-1:0] used_offset;
+    logic [P-1:0] step_offset;
     logic         in_used;
+    logic         next_in_used;
     logic         advance;
     logic         slot_valid;
     logic [P-1:0] slot_address;
@@ -451,14 +468,18 @@ module lfb_recorder_fifo_read_copy
     logic         reload;
 
     assign used        = far_pointer - pointer;
-    assign available   = used != '0;
-    assign burst_ready = used >= P'(WRITE_THRESHOLD);
     assign used_offset = sweep - pointer;
-    assign in_used     = used_offset < used;
+    assign step_offset = used_offset + 1'b1;
     assign advance     = pop & available;
     assign slot_write  = slot_valid & ~advance;
     assign sweep_read  = ~advance & ~slot_write & in_used;
     assign reload      = ~advance & ~slot_write & ~in_used;
+
+    always_comb begin
+        if (reload)          next_in_used = used > P'(1);
+        else if (sweep_read) next_in_used = step_offset != '0 && step_offset < used;
+        else                 next_in_used = used_offset != '0 && used_offset < used;
+    end
 
     // Repair from the registered vote, two steps ahead
     logic [2:0][P-1:0] pointer_seen;
@@ -479,7 +500,7 @@ module lfb_recorder_fifo_read_copy
                         | (sweep_seen[1] & sweep_seen[2]);
     assign next_pointer = pointer_vote + P'(advance_seen) + P'(advance);
     assign sweep_base   = reload_seen ? reload_value_seen : sweep_vote;
-    assign next_sweep   = reload ? pointer : sweep_base + P'(step_seen) + P'(sweep_read);
+    assign next_sweep   = reload ? pointer + 1'b1 : sweep_base + P'(step_seen) + P'(sweep_read);
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -492,13 +513,19 @@ module lfb_recorder_fifo_read_copy
             pointer           <= '0;
             gray              <= '0;
             sweep             <= '0;
+            in_used           <= 1'b0;
+            available         <= 1'b0;
+            burst_ready       <= 1'b0;
         end else begin
             pointer_seen      <= pointer_copies;
             sweep_seen        <= sweep_copies;
             advance_seen      <= advance;
             step_seen         <= sweep_read;
             reload_seen       <= reload;
-            reload_value_seen <= pointer;
+            reload_value_seen <= pointer + 1'b1;
+            in_used           <= next_in_used;
+            available         <= used > P'(advance);
+            burst_ready       <= used >= P'(WRITE_THRESHOLD);
             pointer           <= next_pointer;
             gray              <= next_pointer ^ (next_pointer >> 1);
             sweep             <= next_sweep;
