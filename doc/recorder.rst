@@ -142,6 +142,36 @@ specification, Scrub periods). A double error raises the RAM double-error
 cause. A reset of either side clears both pointers, and a reset of the sdram
 domain stops the recorder.
 
+.. list-table:: Clock crossings of the recorder
+   :header-rows: 1
+
+   * - From
+     - To
+     - What crosses
+     - How
+   * - bunch
+     - sdram
+     - record words
+     - recorder FIFO, Gray pointers with a two-flop synchronizer per copy
+   * - sdram
+     - bunch
+     - running flag, host trigger, post-turn count
+     - per-copy two-flop synchronizer. The count is read only at a trigger,
+       at least a turn after it changed
+   * - bunch
+     - sdram
+     - writer active and busy
+     - per-copy eight-stage synchronizer, three stages more than a FIFO
+       pointer takes to show a word to the controller
+   * - sdram
+     - control
+     - running flag, for the refusal of ``recorder_post_turns`` writes
+     - per-copy two-flop synchronizer
+   * - control
+     - sdram
+     - host requests and their answers
+     - request crossing (``tmr_request_crossing``)
+
 SDRAM controller
 ~~~~~~~~~~~~~~~~
 

@@ -88,13 +88,13 @@ module lfb_recorder
         .sec, .ded_copies
     );
 
-    // The writer's levels pass six stages, two more than a FIFO pointer needs
-    // to show a word to the controller, so the last word is visible before
-    // the writer shows that it has stopped.
+    // The writer's levels pass eight stages, three more than a FIFO pointer
+    // needs to show a word to the controller, so the last word is visible
+    // before the writer shows that it has stopped.
     logic [2:0] writer_active_sdram_copies;
     logic [2:0] writer_busy_sdram_copies;
 
-    tmr_sync #(.WIDTH(2), .STAGES(6)) bunch_to_sdram (
+    tmr_sync #(.WIDTH(2), .STAGES(8)) bunch_to_sdram (
         .clk(clk_sdram), .reset(sdram_reset),
         .d_copies({{writer_active_copies[2], writer_busy_copies[2]},
                    {writer_active_copies[1], writer_busy_copies[1]},

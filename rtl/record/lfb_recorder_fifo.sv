@@ -311,9 +311,10 @@ module lfb_recorder_fifo_write_copy
     end
 
     // Free words as this copy sees them. Whether the sweep's next word is
-    // free is decided a cycle ahead, one word clear of the pointer, so the
-    // pointer's compare stays out of the sweep's own step.
-    logic         full;
+    // free is decided a cycle ahead, so the pointer's compare stays out of
+    // the sweep's own step. A push in that cycle takes the word under a
+    // sweep that stays.
+    logic         space;
     logic         advance;
     logic [P-1:0] used;
     logic [P-1:0] free_words;
@@ -324,8 +325,7 @@ module lfb_recorder_fifo_write_copy
     logic         reload;
     logic         next_in_free;
 
-    assign full         = (pointer[P-1] != far_pointer[P-1]) && (pointer[A-1:0] == far_pointer[A-1:0]);
-    assign advance      = push & ~full;
+    assign advance      = push & space;
     assign used         = pointer - far_pointer;
     assign free_words   = P'(FIFO_DEPTH) - used;
     assign free_offset  = sweep - pointer[A-1:0];
@@ -334,9 +334,9 @@ module lfb_recorder_fifo_write_copy
     assign reload       = ~push & ~in_free;
 
     always_comb begin
-        if (reload)     next_in_free = free_words > P'(1);
-        else if (scrub) next_in_free = step_offset != '0 && {1'b0, step_offset} < free_words;
-        else            next_in_free = free_offset != '0 && {1'b0, free_offset} < free_words;
+        if (reload)     next_in_free = free_words != '0;
+        else if (scrub) next_in_free = {1'b0, step_offset} < free_words;
+        else            next_in_free = (free_offset != '0 || !advance) && {1'b0, free_offset} < free_words;
     end
 
     // Repair from the registered vote, two steps ahead
@@ -358,7 +358,7 @@ module lfb_recorder_fifo_write_copy
                         | (sweep_seen[1] & sweep_seen[2]);
     assign next_pointer = pointer_vote + P'(advance_seen) + P'(advance);
     assign sweep_base   = reload_seen ? reload_value_seen : sweep_vote;
-    assign next_sweep   = reload ? pointer[A-1:0] + 1'b1 : sweep_base + A'(scrub_seen) + A'(scrub);
+    assign next_sweep   = reload ? pointer[A-1:0] : sweep_base + A'(scrub_seen) + A'(scrub);
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -372,6 +372,7 @@ module lfb_recorder_fifo_write_copy
             gray              <= '0;
             sweep             <= '0;
             in_free           <= 1'b0;
+            space             <= 1'b0;
             overflow          <= 1'b0;
         end else begin
             pointer_seen      <= pointer_copies;
@@ -379,12 +380,13 @@ module lfb_recorder_fifo_write_copy
             advance_seen      <= advance;
             scrub_seen        <= scrub;
             reload_seen       <= reload;
-            reload_value_seen <= pointer[A-1:0] + 1'b1;
+            reload_value_seen <= pointer[A-1:0];
             in_free           <= next_in_free;
             pointer           <= next_pointer;
-            gray              <= next_pointer ^ (next_pointer >> 1);
+            gray              <= pointer ^ (pointer >> 1);
             sweep             <= next_sweep;
-            overflow          <= push & full;
+            space             <= {1'b0, used} + (P + 1)'(advance) < (P + 1)'(FIFO_DEPTH);
+            overflow          <= push & ~space;
         end
     end
 
@@ -453,7 +455,7 @@ module lfb_recorder_fifo_read_copy
     // Occupied words as this copy sees them. The flags are registered, so
     // they lag the far pointer by a cycle and never show a word that is not
     // there. As on the write side, the sweep's next word is checked a cycle
-    // ahead and one word clear of the pointer.
+    // ahead.
     logic [P-1:0] used;
     logic [P-1:0] used_offset;
     logic [P-1:0] step_offset;
@@ -476,9 +478,9 @@ module lfb_recorder_fifo_read_copy
     assign reload      = ~advance & ~slot_write & ~in_used;
 
     always_comb begin
-        if (reload)          next_in_used = used > P'(1);
-        else if (sweep_read) next_in_used = step_offset != '0 && step_offset < used;
-        else                 next_in_used = used_offset != '0 && used_offset < used;
+        if (reload)          next_in_used = used != '0;
+        else if (sweep_read) next_in_used = step_offset < used;
+        else                 next_in_used = (used_offset != '0 || !advance) && used_offset < used;
     end
 
     // Repair from the registered vote, two steps ahead
@@ -500,7 +502,7 @@ module lfb_recorder_fifo_read_copy
                         | (sweep_seen[1] & sweep_seen[2]);
     assign next_pointer = pointer_vote + P'(advance_seen) + P'(advance);
     assign sweep_base   = reload_seen ? reload_value_seen : sweep_vote;
-    assign next_sweep   = reload ? pointer + 1'b1 : sweep_base + P'(step_seen) + P'(sweep_read);
+    assign next_sweep   = reload ? pointer : sweep_base + P'(step_seen) + P'(sweep_read);
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -522,12 +524,12 @@ module lfb_recorder_fifo_read_copy
             advance_seen      <= advance;
             step_seen         <= sweep_read;
             reload_seen       <= reload;
-            reload_value_seen <= pointer + 1'b1;
+            reload_value_seen <= pointer;
             in_used           <= next_in_used;
             available         <= used > P'(advance);
             burst_ready       <= used >= P'(WRITE_THRESHOLD);
             pointer           <= next_pointer;
-            gray              <= next_pointer ^ (next_pointer >> 1);
+            gray              <= pointer ^ (pointer >> 1);
             sweep             <= next_sweep;
         end
     end
