@@ -140,7 +140,9 @@ cycles, and the writer rewrites the free words in its own idle cycles, so no
 side writes a word that the other side owns (feedback processor
 specification, Scrub periods). A double error raises the RAM double-error
 cause. A reset of either side clears both pointers, and a reset of the sdram
-domain stops the recorder.
+domain stops the recorder. The controller then runs the power-up sequence
+again and has lost the buffer's bookkeeping, so block reads are refused until
+the next run has stopped.
 
 .. list-table:: Clock crossings of the recorder
    :header-rows: 1

@@ -154,19 +154,21 @@ module lfb_recorder
         .pins, .read_word
     );
 
-    // Pin registers, one per pin so that each can sit in its I/O cell
-    (* syn_useioff, keep *) logic        cke_out;
-    (* syn_useioff, keep *) logic        cs_n_out;
-    (* syn_useioff, keep *) logic        ras_n_out;
-    (* syn_useioff, keep *) logic        cas_n_out;
-    (* syn_useioff, keep *) logic        we_n_out;
-    (* syn_useioff, keep *) logic [1:0]  ba_out;
-    (* syn_useioff, keep *) logic [12:0] addr_out;
-    (* syn_useioff, keep *) logic [3:0]  dqm_out;
-    (* syn_useioff, keep *) logic [31:0] dq_out;
-    (* syn_useioff, keep *) logic [31:0] dq_drive;
-    (* syn_useioff, keep *) logic [31:0] dq_in;
+    // Pin registers, one per pin so that each can sit in its I/O cell. The
+    // attribute on each block keeps synthesis from merging the four DQM
+    // registers, whose inputs are equal, because nextpnr packs a register
+    // into an I/O cell only when it drives that one pin.
+    (* syn_useioff *) logic        cke_out;
+    (* syn_useioff *) logic        cs_n_out;
+    (* syn_useioff *) logic        ras_n_out;
+    (* syn_useioff *) logic        cas_n_out;
+    (* syn_useioff *) logic        we_n_out;
+    (* syn_useioff *) logic [1:0]  ba_out;
+    (* syn_useioff *) logic [12:0] addr_out;
+    (* syn_useioff *) logic [31:0] dq_out;
+    (* syn_useioff *) logic [31:0] dq_in;
 
+    (* keep *)
     always_ff @(posedge clk_sdram or posedge sdram_reset) begin
         if (sdram_reset) begin
             cke_out   <= 1'b0;
@@ -176,21 +178,51 @@ module lfb_recorder
             we_n_out  <= 1'b1;
             ba_out    <= '0;
             addr_out  <= '0;
-            dqm_out   <= '1;
-            dq_drive  <= '0;
         end else begin
             cke_out   <= pins.cke;
             {cs_n_out, ras_n_out, cas_n_out, we_n_out} <= pins.command;
             ba_out    <= pins.bank;
             addr_out  <= pins.address;
-            dqm_out   <= {4{pins.mask}};
-            dq_drive  <= {32{pins.drive}};
         end
     end
 
-    always_ff @(posedge clk_sdram) begin
-        dq_out <= write_data;
-        dq_in  <= sdram_dq;
+    for (genvar i = 0; i < 4; i++) begin : dqm_pins
+        (* syn_useioff *) logic mask;
+
+        (* keep *)
+        always_ff @(posedge clk_sdram or posedge sdram_reset) begin
+            if (sdram_reset) mask <= 1'b1;
+            else             mask <= pins.mask;
+        end
+
+        assign sdram_dqm[i] = mask;
+    end
+
+    // The data registers take the domain reset like every other pin
+    // register, because the registers of one I/O cell share their reset.
+    (* keep *)
+    always_ff @(posedge clk_sdram or posedge sdram_reset) begin
+        if (sdram_reset) begin
+            dq_out <= '0;
+            dq_in  <= '0;
+        end else begin
+            dq_out <= write_data;
+            dq_in  <= sdram_dq;
+        end
+    end
+
+    // The output enable stays in the fabric. nextpnr inverts a tristate
+    // enable in a LUT of its own, so no register can reach the I/O cell's
+    // tristate input without a BB instance, which has no simulation model.
+    logic dq_drive;
+
+    always_ff @(posedge clk_sdram or posedge sdram_reset) begin
+        if (sdram_reset) dq_drive <= 1'b0;
+        else             dq_drive <= pins.drive;
+    end
+
+    for (genvar i = 0; i < 32; i++) begin : dq_pins
+        assign sdram_dq[i] = dq_drive ? dq_out[i] : 1'bz;
     end
 
     assign read_word   = dq_in;
@@ -201,11 +233,6 @@ module lfb_recorder
     assign sdram_we_n  = we_n_out;
     assign sdram_ba    = ba_out;
     assign sdram_addr  = addr_out;
-    assign sdram_dqm   = dqm_out;
-
-    for (genvar i = 0; i < 32; i++) begin : dq_pins
-        assign sdram_dq[i] = dq_drive[i] ? dq_out[i] : 1'bz;
-    end
 
     // Inverted forwarded clock, so the SDRAM samples in mid-cycle
     ODDRX1F clock_out (.SCLK(clk_sdram), .RST(sdram_reset), .D0(1'b0), .D1(1'b1), .Q(sdram_clk));
