@@ -247,8 +247,9 @@ and precharges, and the word returns as described below.
        ``sdram_dqm[3:0]``
      - from output registers in the I/O cells, loaded from the voted command
    * - ``sdram_dq[31:0]``
-     - output and enable registers in the I/O cells, read data registered
-       in the I/O cells
+     - output and input registers in the I/O cells. The output enable is
+       one fabric register, because nextpnr inverts an inferred tristate
+       enable in a LUT and so cannot take its register into the I/O cell
 
 Every output register is loaded at a rising edge of ``clk_sdram``, and the
 SDRAM takes the command at the next falling edge, where ``sdram_clk`` rises.
@@ -398,3 +399,49 @@ Registers
      - RW
      - first turn of the recorder's block-read window, counted from the oldest
        turn kept, 0 to 33,553
+
+Out-of-context results
+----------------------
+
+Each module was placed and routed alone with ``make ooc UNIT=<module>
+FILELIST=flow/recorder.f`` at 133 MHz on seed 1. The figures are nextpnr's
+routed Fmax and the cell counts of ``synth_ecp5``.
+
+.. list-table:: Recorder modules out of context
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Fmax (MHz)
+     - LUT4
+     - CCU2C
+     - FF
+     - DP16KD
+   * - ``lfb_sdram``
+     - ``clk_sdram``
+     - 140.6
+     - 2,224
+     - 327
+     - 2,189
+     - 0
+   * - ``lfb_recorder_writer``
+     - ``clk_bunch``
+     - 135.4
+     - 394
+     - 24
+     - 410
+     - 0
+   * - ``lfb_recorder_fifo``
+     - write and read clock
+     - 140.3 and 145.4
+     - 1,058
+     - 302
+     - 1,511
+     - 3
+
+The whole unit synthesizes to 4,255 LUT4, 701 CCU2C, 4,886 FF, 3 DP16KD and
+one ODDRX1F. With the SDRAM pins of the pin and bank plan, nextpnr packs the
+forwarded clock and 56 pins with their registers into the I/O cells of banks
+0 and 1. The unit as a whole cannot be placed out of context, because nextpnr
+packs the ODDRX1F only against a constrained top-level pin. Its crossings
+between the three modules were therefore not timed.
