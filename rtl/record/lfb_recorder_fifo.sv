@@ -139,7 +139,6 @@ module lfb_recorder_fifo
 
     // Correction
     logic [1:0]  read_pending;
-    logic        read_checked;
     logic [31:0] corrected;
     logic        single;
 
@@ -150,11 +149,9 @@ module lfb_recorder_fifo
     always_ff @(posedge read_clk) begin
         if (read_side_reset) begin
             read_pending <= '0;
-            read_checked <= 1'b0;
             sec          <= 1'b0;
         end else begin
             read_pending <= {read_pending[0], read_port_enable & ~read_port_write};
-            read_checked <= read_pending[1];
             sec          <= single & read_pending[1];
         end
         read_data <= corrected;
@@ -168,9 +165,6 @@ module lfb_recorder_fifo
         .clk(read_clk), .reset_copies(read_reset_copies), .code(read_word_out),
         .check(read_pending[1]), .ded_copies
     );
-
-    logic unused_checked;
-    assign unused_checked = read_checked;
 
 endmodule
 

@@ -34,9 +34,7 @@ module lfb_sdram
 
     localparam int N = RECORDER_TURNS;
 
-    // Host read address, one copy. The request and the counters it uses are
-    // stable while the recorder is stopped, so the five stages below are in
-    // time for the read_hold count of each copy.
+    // Voted state for the answers
     controller_state_t [2:0]                   state_copies;
     logic [2:0][WORD_ADDRESS_BITS-1:0]         address_copies;
     logic [2:0][POSITION_BITS-1:0]             position_copies;
@@ -55,6 +53,9 @@ module lfb_sdram
         .c({position_copies[2], slot_copies[2]}), .y({position, slot})
     );
 
+    // Host read address, one copy. The request and the counters it uses are
+    // stable while the recorder is stopped, so the five stages below are in
+    // time for the read_hold count of each copy.
     logic                         held_wrapped;
     logic                         held_partial;
     logic [SLOT_BITS-1:0]         held_slot;
