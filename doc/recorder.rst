@@ -443,5 +443,4 @@ The whole unit synthesizes to 4,255 LUT4, 701 CCU2C, 4,886 FF, 3 DP16KD and
 one ODDRX1F. With the SDRAM pins of the pin and bank plan, nextpnr packs the
 forwarded clock and 56 pins with their registers into the I/O cells of banks
 0 and 1. The unit as a whole cannot be placed out of context, because nextpnr
-packs the ODDRX1F only against a constrained top-level pin. Its crossings
-between the three modules were therefore not timed.
+packs the ODDRX1F only against a constrained top-level pin.
