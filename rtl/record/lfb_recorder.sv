@@ -75,6 +75,7 @@ module lfb_recorder
 
     // FIFO
     logic [2:0]  pop_copies;
+    logic [2:0]  quiet_copies;
     logic [2:0]  available_copies;
     logic [2:0]  burst_ready_copies;
     logic [2:0]  fifo_ready_copies;
@@ -83,7 +84,7 @@ module lfb_recorder
     lfb_recorder_fifo fifo (
         .write_clk(clk_bunch), .write_reset(bunch_reset), .push_copies, .push_data_copies,
         .overflow_copies, .write_ready_copies,
-        .read_clk(clk_sdram), .read_reset(sdram_reset), .pop_copies, .available_copies,
+        .read_clk(clk_sdram), .read_reset(sdram_reset), .pop_copies, .quiet_copies, .available_copies,
         .burst_ready_copies, .read_ready_copies(fifo_ready_copies), .read_data(write_data),
         .sec, .ded_copies
     );
@@ -146,7 +147,7 @@ module lfb_recorder
 
     lfb_sdram controller (
         .clk_sdram, .reset(sdram_reset), .reset_copies(sdram_reset_copies), .available_copies,
-        .burst_ready_copies, .fifo_ready_copies, .pop_copies,
+        .burst_ready_copies, .fifo_ready_copies, .pop_copies, .quiet_copies,
         .writer_active_copies(writer_active_sdram_copies),
         .writer_busy_copies(writer_busy_sdram_copies), .record_enable_copies, .host_trigger_copies,
         .post_turns_copies, .request_strobe(sdram_request_strobe), .request(sdram_request),

@@ -18,6 +18,7 @@ module lfb_recorder_fifo
     input  logic                  read_clk,
     input  logic                  read_reset,
     input  logic [2:0]            pop_copies,
+    input  logic [2:0]            quiet_copies,
     output logic [2:0]            available_copies,
     output logic [2:0]            burst_ready_copies,
     output logic [2:0]            read_ready_copies,
@@ -71,7 +72,7 @@ module lfb_recorder_fifo
     );
 
     lfb_recorder_fifo_read_side read_side (
-        .clk(read_clk), .reset_copies(read_reset_copies), .pop_copies,
+        .clk(read_clk), .reset_copies(read_reset_copies), .pop_copies, .quiet_copies,
         .far_gray_copies(write_gray_copies), .result_single, .result_data,
         .gray_copies(read_gray_copies), .available_copies, .burst_ready_copies,
         .port_enable_copies(read_port_enable_copies), .port_write_copies(read_port_write_copies),
@@ -218,6 +219,7 @@ module lfb_recorder_fifo_read_side
     input  logic                                   clk,
     input  logic [2:0]                             reset_copies,
     input  logic [2:0]                             pop_copies,
+    input  logic [2:0]                             quiet_copies,
     input  logic [2:0][FIFO_POINTER_BITS-1:0]      far_gray_copies,
     input  logic                                   result_single,
     input  logic [31:0]                            result_data,
@@ -234,7 +236,8 @@ module lfb_recorder_fifo_read_side
     logic [2:0][FIFO_POINTER_BITS-1:0] sweep_copies;
 
     lfb_recorder_fifo_read_copy copy_a (
-        .clk, .reset(reset_copies[0]), .pop(pop_copies[0]), .far_gray(far_gray_copies[0]),
+        .clk, .reset(reset_copies[0]), .pop(pop_copies[0]), .quiet(quiet_copies[0]),
+        .far_gray(far_gray_copies[0]),
         .pointer_copies, .sweep_copies, .result_single, .result_data,
         .pointer(pointer_copies[0]), .gray(gray_copies[0]), .sweep(sweep_copies[0]),
         .available(available_copies[0]), .burst_ready(burst_ready_copies[0]),
@@ -242,7 +245,8 @@ module lfb_recorder_fifo_read_side
         .port_address(port_address_copies[0]), .port_data(port_data_copies[0])
     );
     lfb_recorder_fifo_read_copy copy_b (
-        .clk, .reset(reset_copies[1]), .pop(pop_copies[1]), .far_gray(far_gray_copies[1]),
+        .clk, .reset(reset_copies[1]), .pop(pop_copies[1]), .quiet(quiet_copies[1]),
+        .far_gray(far_gray_copies[1]),
         .pointer_copies, .sweep_copies, .result_single, .result_data,
         .pointer(pointer_copies[1]), .gray(gray_copies[1]), .sweep(sweep_copies[1]),
         .available(available_copies[1]), .burst_ready(burst_ready_copies[1]),
@@ -250,7 +254,8 @@ module lfb_recorder_fifo_read_side
         .port_address(port_address_copies[1]), .port_data(port_data_copies[1])
     );
     lfb_recorder_fifo_read_copy copy_c (
-        .clk, .reset(reset_copies[2]), .pop(pop_copies[2]), .far_gray(far_gray_copies[2]),
+        .clk, .reset(reset_copies[2]), .pop(pop_copies[2]), .quiet(quiet_copies[2]),
+        .far_gray(far_gray_copies[2]),
         .pointer_copies, .sweep_copies, .result_single, .result_data,
         .pointer(pointer_copies[2]), .gray(gray_copies[2]), .sweep(sweep_copies[2]),
         .available(available_copies[2]), .burst_ready(burst_ready_copies[2]),
@@ -407,6 +412,7 @@ module lfb_recorder_fifo_read_copy
     input  logic                                   clk,
     input  logic                                   reset,
     input  logic                                   pop,
+    input  logic                                   quiet,
     input  logic [FIFO_POINTER_BITS-1:0]           far_gray,
     input  logic [2:0][FIFO_POINTER_BITS-1:0]      pointer_copies,
     input  logic [2:0][FIFO_POINTER_BITS-1:0]      sweep_copies,
@@ -449,7 +455,9 @@ module lfb_recorder_fifo_read_copy
     // Occupied words as this copy sees them. The flags are registered, so
     // they lag the far pointer by a cycle and never show a word that is not
     // there. As on the write side, the sweep's next word is checked a cycle
-    // ahead.
+    // ahead. The sweep and the write-back take only the cycles that the
+    // controller marks quiet, a cycle in advance, so a pop decision never
+    // reaches the sweep's adder.
     logic [P-1:0] used;
     logic [P-1:0] used_offset;
     logic [P-1:0] step_offset;
@@ -467,9 +475,9 @@ module lfb_recorder_fifo_read_copy
     assign used_offset = sweep - pointer;
     assign step_offset = used_offset + 1'b1;
     assign advance     = pop & available;
-    assign slot_write  = slot_valid & ~advance;
-    assign sweep_read  = ~advance & ~slot_write & in_used;
-    assign reload      = ~advance & ~slot_write & ~in_used;
+    assign slot_write  = slot_valid & quiet;
+    assign sweep_read  = quiet & ~slot_write & in_used;
+    assign reload      = quiet & ~slot_write & ~in_used;
 
     always_comb begin
         if (reload)          next_in_used = used != '0;

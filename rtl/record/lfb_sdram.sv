@@ -15,6 +15,7 @@ module lfb_sdram
     input  logic [2:0]                    burst_ready_copies,
     input  logic [2:0]                    fifo_ready_copies,
     output logic [2:0]                    pop_copies,
+    output logic [2:0]                    quiet_copies,
 
     input  logic [2:0]                    writer_active_copies,
     input  logic [2:0]                    writer_busy_copies,
@@ -142,6 +143,8 @@ module lfb_sdram
         assign record_enable_copies[copy] = state_copies[copy].running;
         assign host_trigger_copies[copy]  = state_copies[copy].host_trigger;
         assign running_copies[copy]       = state_copies[copy].running;
+        assign quiet_copies[copy]         = state_copies[copy].phase != CONTROLLER_WRITE_BURST
+                                            || state_copies[copy].wait_cycles != '0;
     end
 
     assign response_copies = answer_copies;
