@@ -135,9 +135,10 @@ active while it waits for bucket 0 or records, and busy until it has seen
 the running flag fall again. A start is refused while the writer is busy.
 
 Each side of the FIFO checks every word that it reads. The reader corrects the
-words that it pops and sweeps the occupied words that it owns in its idle
-cycles, and the writer rewrites the free words in its own idle cycles, so no
-side writes a word that the other side owns (feedback processor
+words that it pops and sweeps the occupied words that it owns in every cycle
+outside a write burst, which the controller announces a cycle ahead. The
+writer rewrites the free words in its own idle cycles, so no side writes a
+word that the other side owns (feedback processor
 specification, Scrub periods). A double error raises the RAM double-error
 cause. A reset of either side clears both pointers, and a reset of the sdram
 domain stops the recorder. The controller then runs the power-up sequence

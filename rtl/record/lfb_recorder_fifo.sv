@@ -468,6 +468,7 @@ module lfb_recorder_fifo_read_copy
     logic [P-1:0] slot_address;
     logic [31:0]  slot_data;
     logic         slot_write;
+    logic         slot_owned;
     logic         sweep_read;
     logic         reload;
 
@@ -475,7 +476,7 @@ module lfb_recorder_fifo_read_copy
     assign used_offset = sweep - pointer;
     assign step_offset = used_offset + 1'b1;
     assign advance     = pop & available;
-    assign slot_write  = slot_valid & quiet;
+    assign slot_write  = slot_valid & quiet & slot_owned;
     assign sweep_read  = quiet & ~slot_write & in_used;
     assign reload      = quiet & ~slot_write & ~in_used;
 
@@ -541,11 +542,16 @@ module lfb_recorder_fifo_read_copy
     logic [FIFO_READ_LATENCY-1:0][P-1:0] flight_address;
     logic [P-1:0]                        result_address;
     logic [P-1:0]                        result_offset;
+    logic [P-1:0]                        slot_offset;
     logic                                still_owned;
 
+    // A word stays owned until the pointer passes it, and then its offset
+    // from the pointer wraps to the upper half.
     assign result_address = flight_address[FIFO_READ_LATENCY-1];
     assign result_offset  = result_address - pointer;
     assign still_owned    = ~result_offset[P-1];
+    assign slot_offset    = slot_address - pointer;
+    assign slot_owned     = ~slot_offset[P-1];
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -560,10 +566,10 @@ module lfb_recorder_fifo_read_copy
 
             // A word popped since its read now belongs to the writer, so its
             // write-back is dropped.
-            if (slot_write || (slot_valid && advance && pointer == slot_address)) begin
+            if (slot_write || (slot_valid && !slot_owned)) begin
                 slot_valid <= 1'b0;
             end else if (!slot_valid && flight_valid[FIFO_READ_LATENCY-1] && result_single
-                         && still_owned && !(advance && pointer == result_address)) begin
+                         && still_owned) begin
                 slot_valid   <= 1'b1;
                 slot_address <= result_address;
                 slot_data    <= result_data;

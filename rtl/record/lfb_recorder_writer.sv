@@ -188,6 +188,8 @@ module lfb_recorder_writer_copy
     writer_step_t              next;
     logic                      one_left_predicted;
     logic [SLOT_BITS-1:0]      remaining_base;
+    logic [SLOT_BITS-1:0]      remaining_kept;
+    logic [SLOT_BITS-1:0]      remaining_counted;
 
     always_comb begin
         inputs.first         = first;
@@ -216,8 +218,12 @@ module lfb_recorder_writer_copy
         else                      one_left_predicted = remaining_voted == SLOT_BITS'(1);
     end
 
-    assign next           = advance(predicted.state, inputs, one_left_predicted);
-    assign remaining_base = predicted.load ? post_turns_seen : remaining_voted;
+    // Both results of this cycle's count are formed before it is known, so
+    // the late decision only selects one.
+    assign next              = advance(predicted.state, inputs, one_left_predicted);
+    assign remaining_base    = predicted.load ? post_turns_seen : remaining_voted;
+    assign remaining_kept    = remaining_base - SLOT_BITS'(predicted.count);
+    assign remaining_counted = remaining_kept - 1'b1;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -235,8 +241,7 @@ module lfb_recorder_writer_copy
             state_seen      <= state_copies;
             remaining_seen  <= remaining_copies;
             state           <= next.state;
-            remaining       <= next.load ? post_turns
-                             : remaining_base - SLOT_BITS'(predicted.count) - SLOT_BITS'(next.count);
+            remaining       <= next.load ? post_turns : next.count ? remaining_counted : remaining_kept;
         end
     end
 
