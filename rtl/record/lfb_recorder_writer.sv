@@ -187,9 +187,7 @@ module lfb_recorder_writer_copy
     writer_step_t              predicted;
     writer_step_t              next;
     logic                      one_left_predicted;
-    logic [SLOT_BITS-1:0]      remaining_base;
-    logic [SLOT_BITS-1:0]      remaining_kept;
-    logic [SLOT_BITS-1:0]      remaining_counted;
+    logic [SLOT_BITS-1:0]      remaining_next;
 
     always_comb begin
         inputs.first         = first;
@@ -218,12 +216,22 @@ module lfb_recorder_writer_copy
         else                      one_left_predicted = remaining_voted == SLOT_BITS'(1);
     end
 
-    // Both results of this cycle's count are formed before it is known, so
-    // the late decision only selects one.
-    assign next              = advance(predicted.state, inputs, one_left_predicted);
-    assign remaining_base    = predicted.load ? post_turns_seen : remaining_voted;
-    assign remaining_kept    = remaining_base - SLOT_BITS'(predicted.count);
-    assign remaining_counted = remaining_kept - 1'b1;
+    assign next = advance(predicted.state, inputs, one_left_predicted);
+
+    // Every result of the two steps' counts is formed from registers, so the
+    // late decisions only select one.
+    always_comb begin
+        if (next.load)
+            remaining_next = post_turns;
+        else if (predicted.load)
+            remaining_next = next.count ? post_turns_seen - 1'b1 : post_turns_seen;
+        else if (predicted.count && next.count)
+            remaining_next = remaining_voted - SLOT_BITS'(2);
+        else if (predicted.count || next.count)
+            remaining_next = remaining_voted - 1'b1;
+        else
+            remaining_next = remaining_voted;
+    end
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -241,7 +249,7 @@ module lfb_recorder_writer_copy
             state_seen      <= state_copies;
             remaining_seen  <= remaining_copies;
             state           <= next.state;
-            remaining       <= next.load ? post_turns : next.count ? remaining_counted : remaining_kept;
+            remaining       <= remaining_next;
         end
     end
 
