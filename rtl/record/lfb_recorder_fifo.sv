@@ -460,7 +460,9 @@ module lfb_recorder_fifo_read_copy
     // reaches the sweep's adder.
     logic [P-1:0] used;
     logic [P-1:0] used_offset;
-    logic [P-1:0] step_offset;
+    logic [P-1:0] far_offset;
+    logic [P-1:0] step_far_offset;
+    logic         ahead;
     logic         in_used;
     logic         next_in_used;
     logic         advance;
@@ -472,18 +474,23 @@ module lfb_recorder_fifo_read_copy
     logic         sweep_read;
     logic         reload;
 
-    assign used        = far_pointer - pointer;
-    assign used_offset = sweep - pointer;
-    assign step_offset = used_offset + 1'b1;
+    // A word at or past the pointer and short of the far pointer is occupied.
+    // Each test is one subtraction whose upper bit tells the side, because
+    // the sweep never strays more than the FIFO's depth from either pointer.
+    assign used            = far_pointer - pointer;
+    assign used_offset     = sweep - pointer;
+    assign far_offset      = sweep - far_pointer;
+    assign step_far_offset = sweep + 1'b1 - far_pointer;
+    assign ahead           = ~used_offset[P-1];
     assign advance     = pop & available;
     assign slot_write  = slot_valid & quiet & slot_owned;
     assign sweep_read  = quiet & ~slot_write & in_used;
     assign reload      = quiet & ~slot_write & ~in_used;
 
     always_comb begin
-        if (reload)          next_in_used = used != '0;
-        else if (sweep_read) next_in_used = step_offset < used;
-        else                 next_in_used = (used_offset != '0 || !advance) && used_offset < used;
+        if (reload)          next_in_used = far_pointer != pointer;
+        else if (sweep_read) next_in_used = ahead && step_far_offset[P-1];
+        else                 next_in_used = ahead && far_offset[P-1] && (sweep != pointer || !advance);
     end
 
     // Repair from the registered vote, two steps ahead
