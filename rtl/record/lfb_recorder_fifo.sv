@@ -456,8 +456,8 @@ module lfb_recorder_fifo_read_copy
     // they lag the far pointer by a cycle and never show a word that is not
     // there. As on the write side, the sweep's next word is checked a cycle
     // ahead. The sweep and the write-back take only the cycles that the
-    // controller marks quiet, a cycle in advance, so a pop decision never
-    // reaches the sweep's adder.
+    // controller marks quiet, a cycle in advance, and the flags assume a pop
+    // in every other cycle, so a pop decision reaches only the pointer.
     logic [P-1:0] used;
     logic [P-1:0] used_offset;
     logic [P-1:0] far_offset;
@@ -490,7 +490,7 @@ module lfb_recorder_fifo_read_copy
     always_comb begin
         if (reload)          next_in_used = far_pointer != pointer;
         else if (sweep_read) next_in_used = ahead && step_far_offset[P-1];
-        else                 next_in_used = ahead && far_offset[P-1] && (sweep != pointer || !advance);
+        else                 next_in_used = ahead && far_offset[P-1] && (sweep != pointer || quiet);
     end
 
     // Repair from the registered vote, two steps ahead
@@ -536,7 +536,7 @@ module lfb_recorder_fifo_read_copy
             reload_seen       <= reload;
             reload_value_seen <= pointer;
             in_used           <= next_in_used;
-            available         <= used > P'(advance);
+            available         <= quiet ? used != '0 : used > P'(1);
             burst_ready       <= used >= P'(WRITE_THRESHOLD);
             pointer           <= next_pointer;
             gray              <= pointer ^ (pointer >> 1);
