@@ -51,6 +51,7 @@ module lfb_recorder
     logic [2:0]                 write_ready_copies;
     logic [2:0]                 overflow_copies;
     logic [2:0]                 push_copies;
+    logic [2:0]                 write_quiet_copies;
     logic [2:0][31:0]           push_data_copies;
     logic [2:0]                 writer_active_copies;
     logic [2:0]                 writer_busy_copies;
@@ -69,8 +70,8 @@ module lfb_recorder
         .clk_bunch, .reset_copies(bunch_reset_copies), .record_label, .record_valid, .record_value,
         .mute_copies, .record_enable_copies(record_enable_bunch_copies),
         .host_trigger_copies(host_trigger_bunch_copies), .post_turns_copies(post_turns_bunch_copies),
-        .write_ready_copies, .overflow_copies, .push_copies, .push_data_copies,
-        .active_copies(writer_active_copies), .busy_copies(writer_busy_copies)
+        .write_ready_copies, .overflow_copies, .push_copies, .quiet_copies(write_quiet_copies),
+        .push_data_copies, .active_copies(writer_active_copies), .busy_copies(writer_busy_copies)
     );
 
     // FIFO
@@ -82,7 +83,8 @@ module lfb_recorder
     logic [31:0] write_data;
 
     lfb_recorder_fifo fifo (
-        .write_clk(clk_bunch), .write_reset(bunch_reset), .push_copies, .push_data_copies,
+        .write_clk(clk_bunch), .write_reset(bunch_reset), .push_copies, .write_quiet_copies,
+        .push_data_copies,
         .overflow_copies, .write_ready_copies,
         .read_clk(clk_sdram), .read_reset(sdram_reset), .pop_copies, .quiet_copies, .available_copies,
         .burst_ready_copies, .read_ready_copies(fifo_ready_copies), .read_data(write_data),

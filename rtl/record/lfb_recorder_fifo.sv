@@ -11,6 +11,7 @@ module lfb_recorder_fifo
     input  logic                  write_clk,
     input  logic                  write_reset,
     input  logic [2:0]            push_copies,
+    input  logic [2:0]            write_quiet_copies,
     input  logic [2:0][31:0]      push_data_copies,
     output logic [2:0]            overflow_copies,
     output logic [2:0]            write_ready_copies,
@@ -65,7 +66,8 @@ module lfb_recorder_fifo
     logic [31:0] result_data;
 
     lfb_recorder_fifo_write_side write_side (
-        .clk(write_clk), .reset_copies(write_reset_copies), .push_copies, .push_data_copies,
+        .clk(write_clk), .reset_copies(write_reset_copies), .push_copies,
+        .quiet_copies(write_quiet_copies), .push_data_copies,
         .far_gray_copies(read_gray_copies), .gray_copies(write_gray_copies), .overflow_copies,
         .port_enable_copies(write_port_enable_copies), .port_address_copies(write_port_address_copies),
         .port_data_copies(write_port_data_copies)
@@ -176,6 +178,7 @@ module lfb_recorder_fifo_write_side
     input  logic                                   clk,
     input  logic [2:0]                             reset_copies,
     input  logic [2:0]                             push_copies,
+    input  logic [2:0]                             quiet_copies,
     input  logic [2:0][31:0]                       push_data_copies,
     input  logic [2:0][FIFO_POINTER_BITS-1:0]      far_gray_copies,
     output logic [2:0][FIFO_POINTER_BITS-1:0]      gray_copies,
@@ -189,21 +192,24 @@ module lfb_recorder_fifo_write_side
     logic [2:0][FIFO_ADDRESS_BITS-1:0] sweep_copies;
 
     lfb_recorder_fifo_write_copy copy_a (
-        .clk, .reset(reset_copies[0]), .push(push_copies[0]), .push_data(push_data_copies[0]),
+        .clk, .reset(reset_copies[0]), .push(push_copies[0]), .quiet(quiet_copies[0]),
+        .push_data(push_data_copies[0]),
         .far_gray(far_gray_copies[0]), .pointer_copies, .sweep_copies,
         .pointer(pointer_copies[0]), .gray(gray_copies[0]), .sweep(sweep_copies[0]),
         .overflow(overflow_copies[0]), .port_enable(port_enable_copies[0]),
         .port_address(port_address_copies[0]), .port_data(port_data_copies[0])
     );
     lfb_recorder_fifo_write_copy copy_b (
-        .clk, .reset(reset_copies[1]), .push(push_copies[1]), .push_data(push_data_copies[1]),
+        .clk, .reset(reset_copies[1]), .push(push_copies[1]), .quiet(quiet_copies[1]),
+        .push_data(push_data_copies[1]),
         .far_gray(far_gray_copies[1]), .pointer_copies, .sweep_copies,
         .pointer(pointer_copies[1]), .gray(gray_copies[1]), .sweep(sweep_copies[1]),
         .overflow(overflow_copies[1]), .port_enable(port_enable_copies[1]),
         .port_address(port_address_copies[1]), .port_data(port_data_copies[1])
     );
     lfb_recorder_fifo_write_copy copy_c (
-        .clk, .reset(reset_copies[2]), .push(push_copies[2]), .push_data(push_data_copies[2]),
+        .clk, .reset(reset_copies[2]), .push(push_copies[2]), .quiet(quiet_copies[2]),
+        .push_data(push_data_copies[2]),
         .far_gray(far_gray_copies[2]), .pointer_copies, .sweep_copies,
         .pointer(pointer_copies[2]), .gray(gray_copies[2]), .sweep(sweep_copies[2]),
         .overflow(overflow_copies[2]), .port_enable(port_enable_copies[2]),
@@ -273,6 +279,7 @@ module lfb_recorder_fifo_write_copy
     input  logic                                   clk,
     input  logic                                   reset,
     input  logic                                   push,
+    input  logic                                   quiet,
     input  logic [31:0]                            push_data,
     input  logic [FIFO_POINTER_BITS-1:0]           far_gray,
     input  logic [2:0][FIFO_POINTER_BITS-1:0]      pointer_copies,
@@ -311,8 +318,8 @@ module lfb_recorder_fifo_write_copy
 
     // Free words as this copy sees them. Whether the sweep's next word is
     // free is decided a cycle ahead, so the pointer's compare stays out of
-    // the sweep's own step. A push in that cycle takes the word under a
-    // sweep that stays.
+    // the sweep's own step. The sweep takes only the cycles that the writer
+    // marks quiet, and the flag assumes a push in every other cycle.
     logic         space;
     logic         advance;
     logic [P-1:0] used;
@@ -329,13 +336,13 @@ module lfb_recorder_fifo_write_copy
     assign free_words   = P'(FIFO_DEPTH) - used;
     assign free_offset  = sweep - pointer[A-1:0];
     assign step_offset  = free_offset + 1'b1;
-    assign scrub        = ~push & in_free;
-    assign reload       = ~push & ~in_free;
+    assign scrub        = quiet & in_free;
+    assign reload       = quiet & ~in_free;
 
     always_comb begin
         if (reload)     next_in_free = free_words != '0;
         else if (scrub) next_in_free = {1'b0, step_offset} < free_words;
-        else            next_in_free = (free_offset != '0 || !advance) && {1'b0, free_offset} < free_words;
+        else            next_in_free = (free_offset != '0 || quiet) && {1'b0, free_offset} < free_words;
     end
 
     // Repair from the registered vote, two steps ahead

@@ -22,6 +22,7 @@ module lfb_recorder_writer
     input  logic [2:0]                   overflow_copies,
 
     output logic [2:0]                   push_copies,
+    output logic [2:0]                   quiet_copies,
     output logic [2:0][31:0]             push_data_copies,
     output logic [2:0]                   active_copies,
     output logic [2:0]                   busy_copies
@@ -51,7 +52,7 @@ module lfb_recorder_writer
         .host_trigger(host_trigger_copies[0]), .post_turns(post_turns_copies[0]),
         .write_ready(write_ready_copies[0]), .overflow(overflow_copies[0]), .state_copies,
         .remaining_copies, .remaining(remaining_copies[0]), .state(state_copies[0]),
-        .push(push_copies[0]), .push_data(push_data_copies[0]),
+        .push(push_copies[0]), .quiet(quiet_copies[0]), .push_data(push_data_copies[0]),
         .active(active_copies[0]), .busy(busy_copies[0])
     );
     lfb_recorder_writer_copy copy_b (
@@ -60,7 +61,7 @@ module lfb_recorder_writer
         .host_trigger(host_trigger_copies[1]), .post_turns(post_turns_copies[1]),
         .write_ready(write_ready_copies[1]), .overflow(overflow_copies[1]), .state_copies,
         .remaining_copies, .remaining(remaining_copies[1]), .state(state_copies[1]),
-        .push(push_copies[1]), .push_data(push_data_copies[1]),
+        .push(push_copies[1]), .quiet(quiet_copies[1]), .push_data(push_data_copies[1]),
         .active(active_copies[1]), .busy(busy_copies[1])
     );
     lfb_recorder_writer_copy copy_c (
@@ -69,7 +70,7 @@ module lfb_recorder_writer
         .host_trigger(host_trigger_copies[2]), .post_turns(post_turns_copies[2]),
         .write_ready(write_ready_copies[2]), .overflow(overflow_copies[2]), .state_copies,
         .remaining_copies, .remaining(remaining_copies[2]), .state(state_copies[2]),
-        .push(push_copies[2]), .push_data(push_data_copies[2]),
+        .push(push_copies[2]), .quiet(quiet_copies[2]), .push_data(push_data_copies[2]),
         .active(active_copies[2]), .busy(busy_copies[2])
     );
 
@@ -97,6 +98,7 @@ module lfb_recorder_writer_copy
     output writer_state_t                 state,
     output logic [SLOT_BITS-1:0]          remaining,
     output logic                          push,
+    output logic                          quiet,
     output logic [31:0]                   push_data,
     output logic                          active,
     output logic                          busy
@@ -260,8 +262,10 @@ module lfb_recorder_writer_copy
         if (even) held <= value;
     end
 
-    assign push      = (state.phase == WRITER_RECORD || state.phase == WRITER_POST)
-                       && valid && !even && write_ready;
+    // A push can come only at an odd bucket while recording, so the FIFO may
+    // sweep in every other cycle, whatever the inputs of the step.
+    assign quiet     = !(state.phase == WRITER_RECORD || state.phase == WRITER_POST) || even;
+    assign push      = !quiet && valid && write_ready;
     assign push_data = {value, held};
     assign active    = state.phase == WRITER_WAIT || state.phase == WRITER_RECORD
                        || state.phase == WRITER_POST;
