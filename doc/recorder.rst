@@ -159,8 +159,9 @@ the next run has stopped.
    * - sdram
      - bunch
      - running flag, host trigger, post-turn count
-     - per-copy two-flop synchronizer. The count is read only at a trigger,
-       at least a turn after it changed
+     - per-copy two-flop synchronizer. The count changes only with the
+       start, and the writer reads it at least two cycles after it has seen
+       the running flag rise
    * - bunch
      - sdram
      - writer active and busy
@@ -420,28 +421,34 @@ routed Fmax and the cell counts of ``synth_ecp5``.
      - DP16KD
    * - ``lfb_sdram``
      - ``clk_sdram``
-     - 140.6
-     - 2,224
+     - 138.5
+     - 2,223
      - 327
      - 2,189
      - 0
    * - ``lfb_recorder_writer``
      - ``clk_bunch``
-     - 135.4
-     - 394
-     - 24
+     - 143.6
+     - 487
+     - 72
      - 410
      - 0
    * - ``lfb_recorder_fifo``
      - write and read clock
-     - 140.3 and 145.4
-     - 1,058
-     - 302
+     - 149.5 and 160.0
+     - 1,053
+     - 320
      - 1,511
      - 3
 
-The whole unit synthesizes to 4,255 LUT4, 701 CCU2C, 4,886 FF, 3 DP16KD and
+The whole unit synthesizes to 4,355 LUT4, 767 CCU2C, 4,886 FF, 3 DP16KD and
 one ODDRX1F. With the SDRAM pins of the pin and bank plan, nextpnr packs the
 forwarded clock and 56 pins with their registers into the I/O cells of banks
 0 and 1. The unit as a whole cannot be placed out of context, because nextpnr
-packs the ODDRX1F only against a constrained top-level pin.
+packs the ODDRX1F only against a constrained top-level pin. With the ODDRX1F
+and the tristate buffers taken out of its netlist, it reaches 121.7 MHz on
+``clk_sdram``, 123.7 MHz on ``clk_bunch`` and 184.8 MHz on ``clk_control``.
+Both misses are the two-step repair of the controller's and the writer's
+state, whose copies lie further apart in the larger placement. The true
+clocks are 100 MHz, and the full image fences each copy into its own band,
+so the figure that counts is the routed image.
