@@ -448,7 +448,7 @@ forwarded clock and 56 pins with their registers into the I/O cells of banks
 packs the ODDRX1F only against a constrained top-level pin. With the ODDRX1F
 and the tristate buffers taken out of its netlist, it reaches 121.7 MHz on
 ``clk_sdram``, 123.7 MHz on ``clk_bunch`` and 184.8 MHz on ``clk_control``.
-Both misses are the two-step repair of the controller's and the writer's
-state, whose copies lie further apart in the larger placement. The true
-clocks are 100 MHz, and the full image fences each copy into its own band,
-so the figure that counts is the routed image.
+Both critical paths run through the two-step state logic of one copy, of
+the controller and of the writer, which routes longer in the larger
+placement than alone. The true clocks are 100 MHz, and the full image fences
+each copy into its own band, so the routed image will decide.
