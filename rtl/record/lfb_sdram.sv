@@ -178,6 +178,17 @@ module lfb_sdram
     assign block_accepted = state.stopped && !state.running && state.ready && block_in_range
                             && !state.read_pending;
 
+    logic [31:0] status_word;
+
+    always_comb begin
+        status_word                    = '0;
+        status_word[STATUS_RUNNING]    = state.running;
+        status_word[STATUS_STOPPED]    = state.stopped;
+        status_word[STATUS_WRAPPED]    = state.wrapped;
+        status_word[STATUS_INCOMPLETE] = incomplete;
+        status_word[STATUS_READY]      = state.ready;
+    end
+
     always_comb begin
         if (position != '0)    newest = slot;
         else if (slot != '0)   newest = slot - 1'b1;
@@ -193,9 +204,7 @@ module lfb_sdram
         end else if (request_strobe) begin
             case (request.register_index)
                 RECORDER_STATUS:
-                    response <= '{status: RECORDER_OK,
-                                  data: 32'({state.ready, incomplete, state.wrapped, state.stopped,
-                                             state.running})};
+                    response <= '{status: RECORDER_OK, data: status_word};
                 RECORDER_NEWEST:
                     response <= '{status: RECORDER_OK, data: 32'(newest)};
                 RECORDER_START:
