@@ -164,8 +164,10 @@ and pushes one word per two bunch cycles into the recorder FIFO, 1,024 words
 of 39 bits in block RAM with Gray pointers in three copies. The SDRAM
 controller in the sdram domain pops the FIFO and writes the words in full-page
 bursts, refreshes the SDRAM and serves the host's reads once the recorder has
-stopped. The recorder state (running, stop count, newest turn) lives in three
-copies on each side of the FIFO.
+stopped. The recorder state lives in three copies on each side of the FIFO.
+The writer keeps its phase and the count of post turns, and the controller
+keeps the running and stopped flags, the word address, the turn slot and
+the position in the turn.
 
 The SDRAM keeps ``RECORDER_TURNS`` = 33,554 turns of 500 words, turn ``n`` of
 the circular buffer at word ``500 n``, so 216 words at the top are never
@@ -173,18 +175,68 @@ written. The writer starts at a bucket 0 and pushes whole turns. When a
 trigger arrives, the recorder counts ``recorder_post_turns`` more whole turns
 and then stops pushing. The triggers are any mute cause (a rise of the voted
 mute) and a write to ``recorder_trigger``. A bunch reset stops the writer at
-once, and that turn is marked incomplete. The controller stops once it has
-written the last pushed word, and ``recorder_status`` then gives the newest
-whole turn and whether the buffer has wrapped. A write to ``recorder_start``
-clears the buffer's bookkeeping and starts again at the next bucket 0.
+once, and that turn is marked incomplete. So do a record with ``record_valid``
+low, an overflow of the FIFO and a reset of either FIFO side, because each of
+them loses words of the turn. The controller stops once it has written the
+last pushed word. ``recorder_newest`` then gives the newest turn and
+``recorder_status`` whether it is whole and whether the buffer has wrapped.
+The block-read window counts from the oldest turn kept, which is slot 0 before
+the buffer has wrapped and the slot after the newest turn once it has. For
+example, a run that wrapped and was cut by a bunch reset in slot 70 gives
+``recorder_newest`` = 70 with bit 3 set, and window turn 0 is slot 71, the
+oldest whole turn. A run stopped before its first word gives 0 with bit 3
+set. A write to ``recorder_start`` clears the buffer's bookkeeping and starts
+again at the next bucket 0.
+
+The three sides hand the run over with levels. The controller holds its
+running flag high from the start to the stop, and the writer starts only on a
+rise of that flag that it sees after its own reset. A host trigger is a level
+that the controller holds until the stop, and the post-turn count is taken
+into the controller's copies with the start. The writer shows two levels,
+active while it waits for bucket 0 or records, and busy until it has seen
+the running flag fall again. A start is refused while the writer is busy.
 
 Each side of the FIFO checks every word that it reads. The reader corrects the
-words that it pops and sweeps the occupied words that it owns in its idle
-cycles, and the writer rewrites the free words in its own idle cycles, so no
-side writes a word that the other side owns (feedback processor
+words that it pops and sweeps the occupied words that it owns in every cycle
+outside a write burst, which the controller announces a cycle ahead. The
+writer rewrites the free words in its own idle cycles, so no side writes a
+word that the other side owns (feedback processor
 specification, Scrub periods). A double error raises the RAM double-error
 cause. A reset of either side clears both pointers, and a reset of the sdram
-domain stops the recorder.
+domain stops the recorder. The controller then runs the power-up sequence
+again and has lost the buffer's bookkeeping, so block reads are refused until
+the next run has stopped.
+
+.. list-table:: Clock crossings of the recorder
+   :header-rows: 1
+
+   * - From
+     - To
+     - What crosses
+     - How
+   * - bunch
+     - sdram
+     - record words
+     - recorder FIFO, Gray pointers with a two-flop synchronizer per copy
+   * - sdram
+     - bunch
+     - running flag, host trigger, post-turn count
+     - per-copy two-flop synchronizer. The count changes only with the
+       start, and the writer reads it at least two cycles after it has seen
+       the running flag rise
+   * - bunch
+     - sdram
+     - writer active and busy
+     - per-copy eight-stage synchronizer, three stages more than a FIFO
+       pointer takes to show a word to the controller
+   * - sdram
+     - control
+     - running flag, for the refusal of ``recorder_post_turns`` writes
+     - per-copy two-flop synchronizer
+   * - control
+     - sdram
+     - host requests and their answers
+     - request crossing (``tmr_request_crossing``)
 
 SDRAM controller
 ~~~~~~~~~~~~~~~~
@@ -235,12 +287,16 @@ The model in the testbench checks the same figures.
 The power-up sequence is the wait, a PRECHARGE ALL, eight AUTO REFRESH
 commands and a LOAD MODE REGISTER with full-page bursts, sequential order, CAS
 latency 3 and burst writes. The controller then refreshes every 760 cycles,
-which leaves 20 cycles for a burst to end. A write burst opens the row of its
-address (ACTIVE), issues WRITE with the first word after ``tRCD`` and streams a
-word per cycle from the FIFO up to the end of the page, until the FIFO runs
-empty, or until a refresh is due. It ends with BURST TERMINATE, waits ``tWR``
-and precharges. A read burst does the same with READ and returns its words
-three cycles after each command cycle.
+which leaves 20 cycles for a burst to end. A write burst starts once the FIFO
+holds ``WRITE_THRESHOLD`` = 64 words, or any word once the writer is no longer
+active. It opens the row of its address (ACTIVE), issues WRITE with the first
+word after ``tRCD`` and streams a word per cycle from the FIFO up to the end
+of the page, until the FIFO runs empty, or until a refresh is due. It ends
+with BURST TERMINATE, waits ``tWR`` and precharges. The FIFO drains at half a
+word per cycle while the writer pushes, so a burst is about 128 words long and
+the SDRAM is busy about 55 % of the time. A host read is one word. It opens
+the row, issues READ, ends the burst with BURST TERMINATE in the next cycle
+and precharges, and the word returns as described below.
 
 .. list-table:: Pins of the SDRAM
    :header-rows: 1
@@ -255,8 +311,113 @@ three cycles after each command cycle.
        ``sdram_dqm[3:0]``
      - from output registers in the I/O cells, loaded from the voted command
    * - ``sdram_dq[31:0]``
-     - output and enable registers in the I/O cells, read data registered
-       in the I/O cells
+     - output and input registers in the I/O cells. The output enable is
+       one fabric register, because nextpnr inverts an inferred tristate
+       enable in a LUT and so cannot take its register into the I/O cell
+
+Every output register is loaded at a rising edge of ``clk_sdram``, and the
+SDRAM takes the command at the next falling edge, where ``sdram_clk`` rises.
+Write data is on ``sdram_dq`` in the cycle of its WRITE and in each following
+cycle of the burst, with ``sdram_dqm`` low. DQM is high in every other cycle
+except those of a read. The input registers take the read word at the rising
+edge of ``clk_sdram`` four cycles after the READ left the output registers,
+which is half a cycle after the SDRAM clock edge at which CAS latency 3 ends.
+With the board's clock and data delays of a few nanoseconds the word is valid
+there, but a model without delays must keep it on ``sdram_dq`` over that
+rising edge.
+
+Recorder ports
+~~~~~~~~~~~~~~
+
+``lfb_recorder`` is the whole unit. It holds the writer, the FIFO, the SDRAM
+controller and a small control-domain part that keeps ``recorder_post_turns``
+and ``recorder_window`` and answers the host. Its types are in
+``lfb_recorder_pkg``.
+
+.. list-table:: Ports of ``lfb_recorder``
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk_bunch``
+     - in
+     - bunch clock
+   * - ``bunch_reset``, ``bunch_reset_copies[2:0]``
+     - in
+     - voted reset for the FIFO's write side and the record registers,
+       registered reset of each writer copy
+   * - ``record_label`` (``label_t``), ``record_valid``, ``record_value[15:0]``
+     - in
+     - the record and its ADC-side label, as at the post-mortem buffer
+   * - ``mute_copies[2:0]``
+     - in
+     - the three copies of the mute latch, a rise of their vote triggers
+   * - ``clk_sdram``
+     - in
+     - SDRAM clock, 100 MHz
+   * - ``sdram_reset``, ``sdram_reset_copies[2:0]``
+     - in
+     - voted reset for the FIFO's read side and the pin registers, registered
+       reset of each controller copy
+   * - ``clk_control``
+     - in
+     - control clock, 50 MHz
+   * - ``control_reset``, ``control_reset_copies[2:0]``
+     - in
+     - voted reset for the request crossing, registered reset of each copy of
+       the control part
+   * - ``control_power_on_reset_copies[2:0]``
+     - in
+     - clears ``recorder_post_turns`` and ``recorder_window``
+   * - ``request_copies[2:0]``, ``request`` (``recorder_request_t``)
+     - in
+     - one-cycle request from each register bank copy, and the voted request
+   * - ``request_busy``
+     - out
+     - high from a request to its answer, a request while busy is ignored
+   * - ``response_done``, ``response`` (``recorder_response_t``)
+     - out
+     - one-cycle answer with status and read data, exactly one per request
+   * - ``sec``, ``ded_copies[2:0]``
+     - out
+     - single error corrected and double error seen by each copy of the
+       check, on ``clk_sdram``, each double-error flag held for three cycles
+   * - ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``,
+       ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba[1:0]``,
+       ``sdram_addr[12:0]``, ``sdram_dqm[3:0]``
+     - out
+     - SDRAM pins
+   * - ``sdram_dq[31:0]``
+     - inout
+     - SDRAM data pins
+
+A request names one register (``register_index``, the register address minus
+0x10) or, with ``RECORDER_BLOCK``, one word of the recorder's block-read
+window (``word``, the address minus 0x800000). ``write`` and ``data`` give a
+write. The answer has one of three statuses.
+
+.. list-table:: Answers of the host port
+   :header-rows: 1
+
+   * - Status
+     - Given for
+   * - ``RECORDER_OK``
+     - a done read, write, start or trigger, and a block-read word in ``data``
+   * - ``RECORDER_REFUSED``
+     - a write above 33,553, a write of ``recorder_post_turns`` while running,
+       a start while running, while the SDRAM is not ready or while the bunch
+       domain is in reset, a block read unless stopped, a word at or above
+       8,388,000, a write to a read-only register or a read of a write-only one
+   * - ``RECORDER_NOT_READY``
+     - any request but those of ``recorder_post_turns`` and
+       ``recorder_window`` while the sdram domain is in reset or in the first
+       cycles after it, as at every request crossing
+
+The two configuration registers are answered in the control domain within two
+cycles. Every other request crosses to the sdram domain and back, and a block
+read also waits for the SDRAM, at most a refresh and one READ, so a word is
+answered within about 40 control cycles.
 
 Registers
 ---------
@@ -280,7 +441,8 @@ Registers
    * - 0x000012
      - ``recorder_newest``
      - R
-     - newest whole turn in the circular buffer, 0 to 33,553
+     - slot of the newest turn in the circular buffer, whole unless bit 3 of
+       ``recorder_status`` is set, 0 to 33,553
    * - 0x000013
      - ``recorder_post_turns``
      - RW
@@ -301,3 +463,54 @@ Registers
      - RW
      - first turn of the recorder's block-read window, counted from the oldest
        turn kept, 0 to 33,553
+
+Out-of-context results
+----------------------
+
+Each module was placed and routed alone with ``make ooc UNIT=<module>
+FILELIST=flow/recorder.f`` at 133 MHz on seed 1. The figures are nextpnr's
+routed Fmax and the cell counts of ``synth_ecp5``.
+
+.. list-table:: Recorder modules out of context
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Fmax (MHz)
+     - LUT4
+     - CCU2C
+     - FF
+     - DP16KD
+   * - ``lfb_sdram``
+     - ``clk_sdram``
+     - 138.5
+     - 2,223
+     - 327
+     - 2,189
+     - 0
+   * - ``lfb_recorder_writer``
+     - ``clk_bunch``
+     - 143.6
+     - 487
+     - 72
+     - 410
+     - 0
+   * - ``lfb_recorder_fifo``
+     - write and read clock
+     - 149.5 and 160.0
+     - 1,053
+     - 320
+     - 1,511
+     - 3
+
+The whole unit synthesizes to 4,355 LUT4, 767 CCU2C, 4,886 FF, 3 DP16KD and
+one ODDRX1F. With the SDRAM pins of the pin and bank plan, nextpnr packs the
+forwarded clock and 56 pins with their registers into the I/O cells of banks
+0 and 1. The unit as a whole cannot be placed out of context, because nextpnr
+packs the ODDRX1F only against a constrained top-level pin. With the ODDRX1F
+and the tristate buffers taken out of its netlist, it reaches 121.7 MHz on
+``clk_sdram``, 123.7 MHz on ``clk_bunch`` and 184.8 MHz on ``clk_control``.
+Both critical paths run through the two-step state logic of one copy, of
+the controller and of the writer, which routes longer in the larger
+placement than alone. The true clocks are 100 MHz, and the full image fences
+each copy into its own band, so the routed image will decide.
