@@ -46,9 +46,15 @@ module sdram_model #(
 
   typedef enum logic [1:0] {BURST_IDLE, BURST_READ, BURST_WRITE} burst_t;
 
-  // storage, one word and its written byte lanes per address
-  logic [31:0] memory [bit [23:0]];
-  logic [3:0]  written [bit [23:0]];
+  // Storage is kept by row, so a full array costs 128 MB rather than a map
+  // entry per word. Bits 35:32 of a word mark its written byte lanes.
+  typedef logic [35:0] page_t [COLUMNS];
+  page_t pages [bit [14:0]];
+  longint words_written;
+
+  function automatic logic [35:0] fetch(input logic [23:0] address);
+    return pages.exists(address[23:9]) ? pages[address[23:9]][address[8:0]] : '0;
+  endfunction
 
   // error bookkeeping
   int error_count;
@@ -111,8 +117,8 @@ module sdram_model #(
   // Applying power clears the array and every timer. The testbench calls this
   // to start a new power-up sequence on the same instance.
   function automatic void power_on();
-    memory.delete();
-    written.delete();
+    pages.delete();
+    words_written = 0;
     powered_cycle = cycle;
     nop_cycles = 0;
     precharged_all = 0;
@@ -367,8 +373,7 @@ module sdram_model #(
     if (burst == BURST_READ) begin
       address = word_address(burst_bank, open_row[burst_bank], burst_column);
       pipe_valid[cycle & 7] = 1;
-      pipe_data[cycle & 7] = memory.exists(address) ? memory[address] : 32'hdead_beef;
-      pipe_written[cycle & 7] = written.exists(address) ? written[address] : 4'b0000;
+      {pipe_written[cycle & 7], pipe_data[cycle & 7]} = fetch(address);
       pipe_address[cycle & 7] = address;
       burst_column++;
     end
@@ -396,18 +401,27 @@ module sdram_model #(
 
   // Masked lanes keep their old contents.
   function automatic void store(input logic [23:0] address);
-    logic [31:0] word;
+    logic [35:0] word;
     logic [3:0]  lanes;
     lanes = lane_mask(dqm);
     if (lanes == 4'b0000) return;
     if ((dq_drive & lanes) != 0)
       report_error("bus_contention", "write data taken while the model drives read data");
-    word = memory.exists(address) ? memory[address] : 32'h0;
+    word = fetch(address);
+    if (word[35:32] == 4'b0000) words_written++;
     for (int lane = 0; lane < 4; lane++)
       if (lanes[lane]) word[8*lane +: 8] = dq[8*lane +: 8];
-    memory[address] = word;
-    written[address] = (written.exists(address) ? written[address] : 4'b0000) | lanes;
+    word[35:32] |= lanes;
+    if (!pages.exists(address[23:9])) pages[address[23:9]] = '{default: '0};
+    pages[address[23:9]][address[8:0]] = word;
     last_write_data[address[23:22]] = cycle;
+  endfunction
+
+  // stored word for a testbench, and whether all four lanes were written
+  function automatic bit peek(input logic [23:0] address, output logic [31:0] data);
+    logic [35:0] word = fetch(address);
+    data = word[31:0];
+    return word[35:32] == 4'b1111;
   endfunction
 
   // count of errors, printed by check
@@ -415,7 +429,7 @@ module sdram_model #(
     string names = "";
     foreach (check_errors[name]) names = {names, $sformatf(" %s %0d", name, check_errors[name])};
     if (error_count == 0)
-      $display("sdram_model: no errors in %0d cycles, %0d words written", cycle, memory.size());
+      $display("sdram_model: no errors in %0d cycles, %0d words written", cycle, words_written);
     else
       $display("sdram_model: %0d errors in %0d cycles:%s", error_count, cycle, names);
     return error_count;
