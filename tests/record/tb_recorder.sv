@@ -1,0 +1,547 @@
+// Transient recorder with its SDRAM, driven as the front end and the register bank drive it
+`timescale 1ns/1ps
+
+module tb_recorder;
+
+  import lfb_pkg::*;
+  import lfb_recorder_pkg::*;
+
+  localparam int SDRAM_POWER_UP = 20_000;
+  localparam int RESPONSE_BOUND = 4_000;
+  localparam int FIRST_BAD_WORD = 8_388_000;
+
+  // Clocks. The sdram and control clocks share the LO, the bunch clock runs
+  // from the RF, so the two sides drift slowly against each other.
+  logic clk_bunch = 0, clk_sdram = 0, clk_control = 0;
+
+  always #5 clk_bunch = ~clk_bunch;
+
+  initial begin
+    #3.3;
+    forever begin
+      clk_sdram = 1;
+      clk_control = ~clk_control;
+      #5.001 clk_sdram = 0;
+      #5.001;
+    end
+  end
+
+  // domain resets
+  logic bunch_reset_in = 1, sdram_reset_in = 1, control_reset_in = 1, power_on_in = 1;
+  logic bunch_reset, sdram_reset, control_reset;
+  logic [2:0] bunch_reset_copies, sdram_reset_copies, control_reset_copies;
+  logic [2:0] control_power_on_reset_copies;
+
+  reset_sync bunch_sync (.clk(clk_bunch), .reset_in(bunch_reset_in), .reset(bunch_reset),
+                         .reset_copies(bunch_reset_copies));
+  reset_sync sdram_sync (.clk(clk_sdram), .reset_in(sdram_reset_in), .reset(sdram_reset),
+                         .reset_copies(sdram_reset_copies));
+  reset_sync control_sync (.clk(clk_control), .reset_in(control_reset_in), .reset(control_reset),
+                           .reset_copies(control_reset_copies));
+  reset_sync power_on_sync (.clk(clk_control), .reset_in(power_on_in), .reset(),
+                            .reset_copies(control_power_on_reset_copies));
+
+  // records of the front end
+  label_t      record_label = '0;
+  logic        record_valid = 0;
+  logic [15:0] record_value = '0;
+  logic [2:0]  mute_copies = '0;
+
+  // host port
+  recorder_request_t [2:0] request_copies = '0;
+  recorder_request_t       request = '0;
+  logic                    request_busy;
+  logic                    response_done;
+  recorder_response_t      response;
+  logic                    sec;
+  logic [2:0]              ded_copies;
+
+  // SDRAM
+  logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_addr;
+  logic [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+
+  lfb_recorder dut (.*);
+
+  // The controller takes read data half a cycle after the SDRAM edge that
+  // ends the CAS latency, which the board's delays cover. This model has no
+  // delays, so its output hold is set past that point instead.
+  sdram_model #(.OUTPUT_HOLD(6.0)) sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .addr(sdram_addr), .dqm(sdram_dqm),
+    .dq(sdram_dq)
+  );
+
+  // Internal paths, kept together so that an RTL rename is followed here alone
+  `define FIFO_MEMORY      dut.fifo.memory
+  `define FIFO_WRITE_GRAY  dut.fifo.write_gray_copies[0]
+  `define FIFO_READ_GRAY   dut.fifo.read_gray_copies[0]
+
+  // Record value of a bucket. Bucket 0 carries the turn number itself, so the
+  // turn held by any slot can be read back from its first word.
+  function automatic logic [15:0] value_of(input int turn, input int bucket);
+    return 16'(turn + bucket * 40_503);
+  endfunction
+
+  function automatic logic [31:0] word_of(input int turn, input int position);
+    return {value_of(turn, 2 * position + 1), value_of(turn, 2 * position)};
+  endfunction
+
+  // Front end, one bucket per cycle. The turn number counts every bucket 0
+  // since time zero.
+  int  turn_number = 0;
+  int  bucket = BUCKETS - 1;
+  bit  records_on = 1;
+
+  always @(negedge clk_bunch) begin
+    if (bunch_reset || !records_on) begin
+      bucket <= BUCKETS - 1;
+      record_valid <= 0;
+    end else begin
+      automatic int next = (bucket + 1) % BUCKETS;
+      if (next == 0) turn_number <= turn_number + 1;
+      bucket <= next;
+      record_label.bucket <= BUCKET_BITS'(next);
+      record_label.turn <= TURN_BITS'(next == 0 ? turn_number + 1 : turn_number);
+      record_valid <= 1;
+      record_value <= value_of(next == 0 ? turn_number + 1 : turn_number, next);
+    end
+  end
+
+  task automatic wait_bucket(input int wanted);
+    do @(negedge clk_bunch); while (bucket != wanted || !record_valid);
+  endtask
+
+  // result counting
+  int passed = 0, failed = 0;
+  int case_errors = 0;
+  int model_errors_at_start = 0;
+
+  function automatic void mismatch(input string message);
+    case_errors++;
+    if (case_errors <= 8) $display("  %0d ns: %s", $time, message);
+  endfunction
+
+  function automatic void start_case();
+    case_errors = 0;
+    model_errors_at_start = sdram.error_count;
+  endfunction
+
+  function automatic void finish_case(input string name);
+    if (sdram.error_count != model_errors_at_start)
+      mismatch($sformatf("%0d SDRAM model errors", sdram.error_count - model_errors_at_start));
+    if (case_errors == 0) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s (%0d errors)", name, case_errors);
+    end
+  endfunction
+
+  // host access over the port, one request at a time
+  int                 responses = 0;
+  recorder_response_t last_response;
+
+  always @(posedge clk_control)
+    if (response_done) begin
+      responses++;
+      last_response = response;
+    end
+
+  task automatic access(input recorder_register_t index, input bit write, input logic [31:0] data,
+                        input int word, output recorder_status_t status,
+                        output logic [31:0] read_data);
+    int seen;
+    int waited = 0;
+    @(negedge clk_control);
+    while (request_busy && waited < RESPONSE_BOUND) begin
+      @(negedge clk_control);
+      waited++;
+    end
+    seen = responses;
+    request = '{write: write, register_index: index, word: WINDOW_BITS'(word), data: data};
+    request_copies = {3{request}};
+    @(negedge clk_control);
+    request = '0;
+    request_copies = '0;
+    waited = 0;
+    while (responses == seen && waited < RESPONSE_BOUND) begin
+      @(negedge clk_control);
+      waited++;
+    end
+    if (responses == seen) begin
+      mismatch($sformatf("no answer to %s", index.name()));
+      status = RECORDER_NOT_READY;
+      read_data = 'x;
+    end else begin
+      status = last_response.status;
+      read_data = last_response.data;
+    end
+  endtask
+
+  function automatic string status_name(input recorder_status_t status);
+    return status.name();
+  endfunction
+
+  task automatic expect_access(input recorder_register_t index, input bit write,
+                               input logic [31:0] data, input recorder_status_t wanted,
+                               input int word = 0);
+    recorder_status_t status;
+    logic [31:0]      read_data;
+    access(index, write, data, word, status, read_data);
+    if (status !== wanted)
+      mismatch($sformatf("%s %s answered %s, expected %s", write ? "write" : "read", index.name(),
+                         status_name(status), status_name(wanted)));
+  endtask
+
+  task automatic read_register(input recorder_register_t index, output logic [31:0] value);
+    recorder_status_t status;
+    access(index, 0, 0, 0, status, value);
+    if (status !== RECORDER_OK)
+      mismatch($sformatf("read %s answered %s", index.name(), status_name(status)));
+  endtask
+
+  task automatic block_read(input int word, output recorder_status_t status,
+                            output logic [31:0] value);
+    access(RECORDER_BLOCK, 0, 0, word, status, value);
+  endtask
+
+  // recorder_status bits
+  function automatic bit bit_of(input logic [31:0] value, input int position);
+    return value[position];
+  endfunction
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    repeat (400) begin
+      read_register(RECORDER_STATUS, status);
+      if (status[STATUS_READY]) return;
+      repeat (50) @(negedge clk_control);
+    end
+    mismatch("SDRAM never reported ready");
+  endtask
+
+  task automatic wait_stopped(input int turns);
+    logic [31:0] status;
+    repeat (turns * 10) begin
+      read_register(RECORDER_STATUS, status);
+      if (status[STATUS_STOPPED] && !status[STATUS_RUNNING]) return;
+      repeat (50) @(negedge clk_control);
+    end
+    mismatch($sformatf("recorder did not stop within %0d turns", turns));
+  endtask
+
+  // Recording: the turn at the start, and the first turn found in slot 0
+  int start_turn;
+
+  task automatic start_recording(input int post_turns);
+    expect_access(RECORDER_POST_TURNS, 1, post_turns, RECORDER_OK);
+    start_turn = turn_number;
+    expect_access(RECORDER_START, 1, 0, RECORDER_OK);
+  endtask
+
+  // Every word of the turns kept must hold its records. The first turn is
+  // read from slot 0, which must be one of the first turns after the start.
+  task automatic check_recording(input int newest_turn, input bit incomplete = 0,
+                                 input bit wrapped = 0);
+    logic [31:0] status, newest, data;
+    int          first_turn, slots, bad_words;
+    read_register(RECORDER_STATUS, status);
+    read_register(RECORDER_NEWEST, newest);
+    if (status[STATUS_RUNNING] || !status[STATUS_STOPPED])
+      mismatch($sformatf("recorder_status 0x%08h, expected stopped", status));
+    if (status[STATUS_WRAPPED] != wrapped)
+      mismatch($sformatf("recorder_status 0x%08h, wrapped should be %0d", status, wrapped));
+    if (status[STATUS_INCOMPLETE] != incomplete)
+      mismatch($sformatf("recorder_status 0x%08h, incomplete should be %0d", status, incomplete));
+    if (!sdram.peek(0, data)) begin
+      mismatch("slot 0 never written");
+      return;
+    end
+    first_turn = int'(data[15:0]) | (start_turn & ~32'hffff);
+    if (first_turn < start_turn) first_turn += 65_536;
+    if (first_turn > start_turn + 2)
+      mismatch($sformatf("slot 0 holds turn %0d, recording started in turn %0d", first_turn,
+                         start_turn));
+    if (newest != (newest_turn - first_turn) % RECORDER_TURNS)
+      mismatch($sformatf("recorder_newest %0d, expected %0d (turn %0d)", newest,
+                         (newest_turn - first_turn) % RECORDER_TURNS, newest_turn));
+    slots = newest_turn - first_turn + 1;
+    if (slots > RECORDER_TURNS) slots = RECORDER_TURNS;
+    bad_words = 0;
+    for (int age = 0; age < slots; age++) begin
+      automatic int turn = newest_turn - age;
+      automatic int slot = (turn - first_turn) % RECORDER_TURNS;
+      for (int position = 0; position < TURN_WORDS; position++) begin
+        logic [31:0] word;
+        if (!sdram.peek(TURN_WORDS * slot + position, word) || word !== word_of(turn, position)) begin
+          bad_words++;
+          if (bad_words <= 4)
+            mismatch($sformatf("slot %0d word %0d is 0x%08h, expected 0x%08h (turn %0d)", slot,
+                               position, word, word_of(turn, position), turn));
+        end
+      end
+    end
+    if (bad_words > 4) mismatch($sformatf("%0d words wrong in all", bad_words));
+  endtask
+
+  // refresh intervals seen at the pins while the recorder runs
+  bit     refresh_watch = 0;
+  longint last_refresh = -1, shortest_refresh, longest_refresh, refresh_sum, refresh_count;
+
+  always @(posedge sdram_clk)
+    if (!sdram_cs_n && {sdram_ras_n, sdram_cas_n, sdram_we_n} == 3'b001) begin
+      if (refresh_watch && last_refresh >= 0) begin
+        automatic longint interval = sdram.cycle - last_refresh;
+        if (interval < shortest_refresh) shortest_refresh = interval;
+        if (interval > longest_refresh) longest_refresh = interval;
+        refresh_sum += interval;
+        refresh_count++;
+      end
+      last_refresh = sdram.cycle;
+    end
+
+  function automatic void watch_refresh();
+    refresh_watch = 1;
+    last_refresh = -1;
+    shortest_refresh = 1 << 30;
+    longest_refresh = 0;
+    refresh_sum = 0;
+    refresh_count = 0;
+  endfunction
+
+  // single and double errors seen at the FIFO's check
+  int sec_count = 0, ded_count = 0;
+
+  always @(posedge clk_sdram) begin
+    if (sec) sec_count++;
+    if (ded_copies == 3'b111) ded_count++;
+  end
+
+  // Gray code to binary
+  function automatic int binary_of(input logic [FIFO_POINTER_BITS-1:0] gray);
+    logic [FIFO_POINTER_BITS-1:0] value = gray;
+    for (int shift = 1; shift < FIFO_POINTER_BITS; shift <<= 1) value ^= value >> shift;
+    return int'(value);
+  endfunction
+
+  // Flips bits of an occupied FIFO word that the reader has not reached yet.
+  task automatic plant_fifo_error(input int bits, output bit planted);
+    planted = 0;
+    repeat (20_000) begin
+      @(negedge clk_sdram);
+      begin
+        automatic int written = binary_of(`FIFO_WRITE_GRAY);
+        automatic int read = binary_of(`FIFO_READ_GRAY);
+        automatic int occupied = (written - read) & (2 * FIFO_DEPTH - 1);
+        if (occupied >= 16) begin
+          automatic int address = (read + 12) % FIFO_DEPTH;
+          for (int k = 0; k < bits; k++) `FIFO_MEMORY[address][3 + 7 * k] ^= 1'b1;
+          planted = 1;
+          return;
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    logic [31:0]      value;
+    recorder_status_t status;
+    int               trigger_turn;
+    bit               planted;
+
+    // power-up
+    start_case();
+    #200;
+    power_on_in = 0;
+    control_reset_in = 0;
+    bunch_reset_in = 0;
+    sdram_reset_in = 0;
+    repeat (200) @(negedge clk_sdram);
+    read_register(RECORDER_STATUS, value);
+    if (value[STATUS_READY]) mismatch("SDRAM ready before its power-up wait");
+    expect_access(RECORDER_START, 1, 0, RECORDER_REFUSED);
+    wait_ready();
+    if (sdram.cycle < SDRAM_POWER_UP) mismatch($sformatf("ready after %0d cycles", sdram.cycle));
+    if (!sdram.initialized) mismatch("SDRAM mode register not loaded when ready");
+    finish_case("power_up_sequence_then_ready");
+
+    // A host trigger with three turns after it. The FIFO must keep up through
+    // every refresh, so each of the turns is found whole.
+    start_case();
+    watch_refresh();
+    start_recording(3);
+    repeat (16) wait_bucket(0);
+    wait_bucket(300);
+    trigger_turn = turn_number;
+    expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
+    wait_stopped(8);
+    refresh_watch = 0;
+    check_recording(trigger_turn + 3);
+    finish_case("host_trigger_three_turns_after_sustained_rate");
+
+    start_case();
+    if (refresh_count < 100) mismatch($sformatf("only %0d refresh intervals seen", refresh_count));
+    if (longest_refresh > 780 || shortest_refresh < 740)
+      mismatch($sformatf("refresh intervals %0d to %0d cycles", shortest_refresh, longest_refresh));
+    $display("  %0d refresh intervals while recording, %0d to %0d cycles, mean %0.1f",
+             refresh_count, shortest_refresh, longest_refresh, real'(refresh_sum) / refresh_count);
+    finish_case("refresh_every_760_through_bursts");
+
+    // block reads of the stopped recording
+    start_case();
+    begin
+      logic [31:0] newest;
+      read_register(RECORDER_NEWEST, newest);
+      expect_access(RECORDER_WINDOW, 1, 0, RECORDER_OK);
+      for (int turn = 0; turn <= newest; turn += newest) begin
+        for (int position = 0; position < TURN_WORDS; position += 37) begin
+          logic [31:0] stored;
+          block_read(TURN_WORDS * turn + position, status, value);
+          void'(sdram.peek(TURN_WORDS * turn + position, stored));
+          if (status !== RECORDER_OK || value !== stored)
+            mismatch($sformatf("block read of turn %0d word %0d gave %s 0x%08h, stored 0x%08h",
+                               turn, position, status_name(status), value, stored));
+        end
+        if (newest == 0) break;
+      end
+      expect_access(RECORDER_WINDOW, 1, newest, RECORDER_OK);
+      block_read(5, status, value);
+      begin
+        logic [31:0] stored;
+        void'(sdram.peek(TURN_WORDS * newest + 5, stored));
+        if (status !== RECORDER_OK || value !== stored)
+          mismatch($sformatf("block read through the window gave %s 0x%08h, stored 0x%08h",
+                             status_name(status), value, stored));
+      end
+      expect_access(RECORDER_BLOCK, 0, 0, RECORDER_REFUSED, FIRST_BAD_WORD);
+      expect_access(RECORDER_WINDOW, 1, RECORDER_TURNS, RECORDER_REFUSED);
+    end
+    finish_case("block_reads_after_stop");
+
+    // mute as the trigger
+    start_case();
+    expect_access(RECORDER_WINDOW, 1, 0, RECORDER_OK);
+    start_recording(5);
+    expect_access(RECORDER_BLOCK, 0, 0, RECORDER_REFUSED, 0);
+    expect_access(RECORDER_POST_TURNS, 1, 1, RECORDER_REFUSED);
+    expect_access(RECORDER_START, 1, 0, RECORDER_REFUSED);
+    repeat (4) wait_bucket(0);
+    wait_bucket(300);
+    trigger_turn = turn_number;
+    mute_copies = 3'b111;
+    wait_stopped(12);
+    mute_copies = 3'b000;
+    check_recording(trigger_turn + 5);
+    finish_case("mute_trigger_five_turns_after");
+
+    start_case();
+    start_recording(0);
+    repeat (3) wait_bucket(0);
+    wait_bucket(700);
+    trigger_turn = turn_number;
+    expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
+    wait_stopped(4);
+    check_recording(trigger_turn);
+    expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
+    finish_case("host_trigger_no_turns_after");
+
+    // A bunch reset ends the writer at once. The turn in progress is marked
+    // incomplete and the turn before it is the newest whole one.
+    start_case();
+    start_recording(100);
+    repeat (4) wait_bucket(0);
+    wait_bucket(400);
+    trigger_turn = turn_number;
+    bunch_reset_in = 1;
+    repeat (20) @(negedge clk_bunch);
+    bunch_reset_in = 0;
+    wait_stopped(4);
+    check_recording(trigger_turn - 1, 1);
+    finish_case("bunch_reset_stops_and_marks_incomplete");
+
+    // A reset of the sdram domain stops the recorder. Requests are refused as
+    // not ready during the reset and in the cycle after it.
+    start_case();
+    start_recording(100);
+    repeat (3) wait_bucket(0);
+    wait_bucket(500);
+    @(negedge clk_sdram);
+    sdram_reset_in = 1;
+    expect_access(RECORDER_STATUS, 0, 0, RECORDER_NOT_READY);
+    @(negedge clk_control);
+    sdram_reset_in = 0;
+    @(negedge sdram_reset);
+    begin
+      recorder_status_t first_status;
+      logic [31:0]      first_data;
+      access(RECORDER_STATUS, 0, 0, 0, first_status, first_data);
+      if (first_status !== RECORDER_NOT_READY)
+        mismatch($sformatf("request right after the sdram reset answered %s",
+                           status_name(first_status)));
+    end
+    repeat (100) @(negedge clk_control);
+    read_register(RECORDER_STATUS, value);
+    if (value[STATUS_RUNNING]) mismatch($sformatf("recorder_status 0x%08h after the sdram reset", value));
+    repeat (3) wait_bucket(0);
+    read_register(RECORDER_STATUS, value);
+    if (value[STATUS_RUNNING]) mismatch($sformatf("recorder_status 0x%08h three turns later", value));
+    finish_case("sdram_reset_stops_recorder");
+
+    start_case();
+    wait_ready();
+    start_recording(2);
+    repeat (3) wait_bucket(0);
+    wait_bucket(300);
+    trigger_turn = turn_number;
+    expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
+    wait_stopped(6);
+    check_recording(trigger_turn + 2);
+    finish_case("records_again_after_sdram_reset");
+
+    // planted errors in the FIFO
+    start_case();
+    start_recording(2);
+    repeat (2) wait_bucket(0);
+    sec_count = 0;
+    ded_count = 0;
+    plant_fifo_error(1, planted);
+    if (!planted) mismatch("no occupied FIFO word to plant in");
+    wait_bucket(300);
+    trigger_turn = turn_number;
+    expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
+    wait_stopped(6);
+    check_recording(trigger_turn + 2);
+    if (sec_count == 0) mismatch("single error not reported");
+    if (ded_count != 0) mismatch("single error reported as double");
+    finish_case("fifo_single_error_corrected");
+
+    start_case();
+    start_recording(2);
+    repeat (2) wait_bucket(0);
+    sec_count = 0;
+    ded_count = 0;
+    plant_fifo_error(2, planted);
+    if (!planted) mismatch("no occupied FIFO word to plant in");
+    repeat (200) @(negedge clk_sdram);
+    if (ded_count == 0) mismatch("double error not flagged by all three copies");
+    expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
+    wait_stopped(6);
+    finish_case("fifo_double_error_flagged");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    void'(sdram.summary());
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("FAIL timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
