@@ -2,9 +2,8 @@
 RECORD_BUILD    ?= build/record
 RECORD_FLAGS     = --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -O2
 RECORDER_LIST   ?= flow/recorder.f
-RECORDER_RTL     = $(shell grep '^rtl/lib/' flow/files.f | grep -v lfb_coeff_bank) \
-                   $(shell cat $(RECORDER_LIST) 2>/dev/null | grep -v '^rtl/lib/')
-RECORDER_MODELS  = sim/primitives/DP16KD.v sim/primitives/ODDRX1F.v
+RECORDER_RTL     = $(shell cat $(RECORDER_LIST) 2>/dev/null)
+RECORDER_MODELS  = sim/primitives/ODDRX1F.v
 RECORDER_SEED   ?= 1
 
 .PHONY: test-sdram-model test-recorder

@@ -269,8 +269,14 @@ module sdram_model #(
     dqm_history[cycle & 7] = dqm;
     pipe_valid[cycle & 7] = 0;
 
-    if (!cke && initialized)
-      report_error("cke_low", "CKE low after initialization, power-down is not modelled");
+    // Power-down while CKE is low. No command is taken and a running burst is
+    // dropped, because clock suspend is not modelled.
+    if (!cke) begin
+      if (burst != BURST_IDLE)
+        report_error("cke_low", "CKE low during a burst");
+      burst = BURST_IDLE;
+      command = COMMAND_NOP;
+    end
 
     // power-up wait
     if (!initialized && !precharged_all) begin

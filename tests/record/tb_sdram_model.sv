@@ -270,11 +270,33 @@ module tb_sdram_model;
 
     start_case();
     power_up();
+    step(ACTIVE, 0, 1);
+    idle(1);
+    write_burst(0, 1, 0, 4);
+    idle(1);
+    step(PRECHARGE, 0, 0);
+    idle(1);
+    cke = 0;
+    idle(20);
+    cke = 1;
+    idle(1);
+    step(ACTIVE, 0, 1);
+    idle(1);
+    check_burst(0, 1, 0, 4);
+    step(PRECHARGE, 0, 0);
+    idle(1);
+    finish_case("power_down_with_banks_idle");
+
+    start_case();
+    step(ACTIVE, 0, 1);
+    idle(1);
+    step(WRITE, 0, 0, 1, 32'h1);
     cke = 0;
     idle(1);
     cke = 1;
-    idle(1);
-    finish_case("bad_cke_low", '{"cke_low"});
+    step(TERMINATE);
+    idle(10);
+    finish_case("bad_cke_low_during_burst", '{"cke_low"});
 
     // bank timing
     start_case();
