@@ -262,6 +262,7 @@ module tb_recorder;
     end
     first_turn = int'(data[15:0]) | (start_turn & ~32'hffff);
     if (first_turn < start_turn) first_turn += 65_536;
+    if (wrapped) while (first_turn >= start_turn + RECORDER_TURNS) first_turn -= RECORDER_TURNS;
     if (first_turn > start_turn + 2)
       mismatch($sformatf("slot 0 holds turn %0d, recording started in turn %0d", first_turn,
                          start_turn));
@@ -349,9 +350,15 @@ module tb_recorder;
   // Protected registers, one copy each. The copy named rotates so that every
   // copy of a group is hit somewhere in the list.
   localparam int UPSET_TARGETS = 53;
-  int upset_bit;
+  int unsigned upset_bit;
+  bit          upset_taken;
 
-  `define FLIP(path) path = path ^ (($bits(path))'(1) << (upset_bit % $bits(path)))
+  `define FLIP(path) \
+    begin \
+      automatic logic [$bits(path)-1:0] held = path; \
+      path = path ^ (($bits(path))'(1) << (upset_bit % $bits(path))); \
+      upset_taken = path !== held; \
+    end
 
   task automatic upset(input int target, output string name);
     case (target)
@@ -606,7 +613,9 @@ module tb_recorder;
       repeat (2) wait_bucket(0);
       repeat ($urandom_range(BUCKETS - 1)) @(negedge clk_bunch);
       upset_bit = $urandom;
+      upset_taken = 0;
       upset(target, name);
+      if (!upset_taken) mismatch("upset did not change the register");
       wait_bucket(0);
       wait_bucket(300);
       trigger_turn = turn_number;
@@ -619,13 +628,35 @@ module tb_recorder;
       finish_case($sformatf("upset_%s", name));
     end
 
+    // Full-length wrap, since the turn count is fixed in the package. The
+    // oldest turn kept is then the one after the newest slot.
+    start_case();
+    expect_access(RECORDER_WINDOW, 1, 0, RECORDER_OK);
+    start_recording(3);
+    repeat (RECORDER_TURNS + 10) wait_bucket(0);
+    wait_bucket(300);
+    trigger_turn = turn_number;
+    expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
+    wait_stopped(8);
+    check_recording(trigger_turn + 3, 0, 1);
+    block_read(7, status, value);
+    if (status !== RECORDER_OK || value !== word_of(trigger_turn + 3 - (RECORDER_TURNS - 1), 7))
+      mismatch($sformatf("oldest turn word 7 read %s 0x%08h, expected 0x%08h", status_name(status),
+                         value, word_of(trigger_turn + 3 - (RECORDER_TURNS - 1), 7)));
+    expect_access(RECORDER_WINDOW, 1, RECORDER_TURNS - 1, RECORDER_OK);
+    block_read(TURN_WORDS - 1, status, value);
+    if (status !== RECORDER_OK || value !== word_of(trigger_turn + 3, TURN_WORDS - 1))
+      mismatch($sformatf("newest turn word 499 read %s 0x%08h, expected 0x%08h", status_name(status),
+                         value, word_of(trigger_turn + 3, TURN_WORDS - 1)));
+    finish_case("wrap_after_33554_turns");
+
     $display("%0d passed, %0d failed", passed, failed);
     void'(sdram.summary());
     $finish;
   end
 
   initial begin
-    #50ms;
+    #500ms;
     $display("FAIL timeout");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
