@@ -1,4 +1,5 @@
-// Behavioural 512 Mbit x32 SDR SDRAM with the recorder page's assumed timing
+// Behavioural 512 Mbit x32 SDR SDRAM, timing as assumed in Post-mortem buffer and
+// transient recorder, section SDRAM controller
 `timescale 1ns/1ps
 
 module sdram_model #(
@@ -76,12 +77,10 @@ module sdram_model #(
 
   // bank and command state
   longint      cycle;
-  longint      powered_cycle;
   int          nop_cycles;
   bit          precharged_all;
   int          power_up_refreshes;
   bit          initialized;
-  logic [12:0] mode;
 
   bit          open [4];
   logic [12:0] open_row [4];
@@ -119,12 +118,10 @@ module sdram_model #(
   function automatic void power_on();
     pages.delete();
     words_written = 0;
-    powered_cycle = cycle;
     nop_cycles = 0;
     precharged_all = 0;
     power_up_refreshes = 0;
     initialized = 0;
-    mode = 'x;
     for (int bank = 0; bank < 4; bank++) begin
       open[bank] = 0;
       last_active[bank] = -1_000_000;
@@ -367,7 +364,6 @@ module sdram_model #(
         if (ba != 2'b00 || addr != MODE_EXPECTED)
           report_error("mode_register", $sformatf("mode 0x%04h in bank %0d, expected 0x%04h", addr, ba,
                                            MODE_EXPECTED));
-        mode = addr;
         last_mode = cycle;
         initialized = 1;
       end

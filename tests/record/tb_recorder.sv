@@ -208,11 +208,6 @@ module tb_recorder;
     access(RECORDER_BLOCK, 0, 0, word, status, value);
   endtask
 
-  // recorder_status bits
-  function automatic bit bit_of(input logic [31:0] value, input int position);
-    return value[position];
-  endfunction
-
   task automatic wait_ready();
     logic [31:0] status;
     repeat (400) begin
@@ -320,6 +315,12 @@ module tb_recorder;
     if (sec) sec_count++;
     if (ded_copies == 3'b111) ded_count++;
   end
+
+  // overflow seen by any copy of the FIFO's write side
+  int overflow_count = 0;
+
+  always @(posedge clk_bunch)
+    if (|dut.fifo.overflow_copies) overflow_count++;
 
   // Gray code to binary
   function automatic int binary_of(input logic [FIFO_POINTER_BITS-1:0] gray);
@@ -445,6 +446,7 @@ module tb_recorder;
     // every refresh, so each of the turns is found whole.
     start_case();
     watch_refresh();
+    overflow_count = 0;
     start_recording(3);
     repeat (16) wait_bucket(0);
     wait_bucket(300);
@@ -453,6 +455,7 @@ module tb_recorder;
     wait_stopped(8);
     refresh_watch = 0;
     check_recording(trigger_turn + 3);
+    if (overflow_count != 0) mismatch($sformatf("FIFO overflow in %0d cycles", overflow_count));
     finish_case("host_trigger_three_turns_after_sustained_rate");
 
     start_case();
@@ -573,6 +576,41 @@ module tb_recorder;
     wait_stopped(6);
     check_recording(trigger_turn + 2);
     finish_case("records_again_after_sdram_reset");
+
+    // A control reset in mid-recording leaves the recording and the two
+    // configuration registers alone. A request in the first cycle after it
+    // still meets the held crossing.
+    start_case();
+    expect_access(RECORDER_WINDOW, 1, 9, RECORDER_OK);
+    start_recording(2);
+    repeat (2) wait_bucket(0);
+    wait_bucket(600);
+    @(negedge clk_control);
+    control_reset_in = 1;
+    repeat (5) @(negedge clk_control);
+    control_reset_in = 0;
+    @(negedge control_reset);
+    begin
+      recorder_status_t first_status;
+      logic [31:0]      first_data;
+      access(RECORDER_STATUS, 0, 0, 0, first_status, first_data);
+      if (first_status !== RECORDER_NOT_READY)
+        mismatch($sformatf("request right after the control reset answered %s",
+                           status_name(first_status)));
+    end
+    read_register(RECORDER_POST_TURNS, value);
+    if (value !== 2) mismatch($sformatf("recorder_post_turns reads %0d after a control reset", value));
+    read_register(RECORDER_WINDOW, value);
+    if (value !== 9) mismatch($sformatf("recorder_window reads %0d after a control reset", value));
+    read_register(RECORDER_STATUS, value);
+    if (!value[STATUS_RUNNING]) mismatch($sformatf("recorder_status 0x%08h after a control reset", value));
+    wait_bucket(300);
+    trigger_turn = turn_number;
+    expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
+    wait_stopped(6);
+    check_recording(trigger_turn + 2);
+    expect_access(RECORDER_WINDOW, 1, 0, RECORDER_OK);
+    finish_case("control_reset_keeps_recording_and_configuration");
 
     // planted errors in the FIFO
     start_case();
