@@ -93,10 +93,9 @@ module tb_recorder;
   // since time zero.
   int  turn_number = 0;
   int  bucket = BUCKETS - 1;
-  bit  records_on = 1;
 
   always @(negedge clk_bunch) begin
-    if (bunch_reset || !records_on) begin
+    if (bunch_reset) begin
       bucket <= BUCKETS - 1;
       record_valid <= 0;
     end else begin
