@@ -205,7 +205,10 @@ specification, Scrub periods). A double error raises the RAM double-error
 cause. A reset of either side clears both pointers, and a reset of the sdram
 domain stops the recorder. The controller then runs the power-up sequence
 again and has lost the buffer's bookkeeping, so block reads are refused until
-the next run has stopped.
+the next run has stopped. The recorded data are given up. The reset drops CKE
+in the middle of a burst, which the SDRAM takes as a clock suspend, and during
+the 200 us wait no refresh is sent and a row may stay open longer than the
+part's ``tRAS`` maximum. The PRECHARGE ALL of the power-up sequence closes it.
 
 .. list-table:: Clock crossings of the recorder
    :header-rows: 1

@@ -266,7 +266,8 @@ module tb_recorder;
     slots = newest_turn - first_turn + 1;
     if (slots > RECORDER_TURNS) slots = RECORDER_TURNS;
     bad_words = 0;
-    for (int age = 0; age < slots; age++) begin
+    // An incomplete newest turn is named by recorder_newest but not whole.
+    for (int age = incomplete ? 1 : 0; age < slots; age++) begin
       automatic int turn = newest_turn - age;
       automatic int slot = (turn - first_turn) % RECORDER_TURNS;
       for (int position = 0; position < TURN_WORDS; position++) begin
@@ -523,8 +524,8 @@ module tb_recorder;
     expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
     finish_case("host_trigger_no_turns_after");
 
-    // A bunch reset ends the writer at once. The turn in progress is marked
-    // incomplete and the turn before it is the newest whole one.
+    // A bunch reset ends the writer at once. The turn in progress is the
+    // newest, marked incomplete, and the turns before it are whole.
     start_case();
     start_recording(100);
     repeat (4) wait_bucket(0);
@@ -534,7 +535,7 @@ module tb_recorder;
     repeat (20) @(negedge clk_bunch);
     bunch_reset_in = 0;
     wait_stopped(4);
-    check_recording(trigger_turn - 1, 1);
+    check_recording(trigger_turn, 1);
     finish_case("bunch_reset_stops_and_marks_incomplete");
 
     // A reset of the sdram domain stops the recorder. Requests are refused as
@@ -543,8 +544,11 @@ module tb_recorder;
     start_recording(100);
     repeat (3) wait_bucket(0);
     wait_bucket(500);
+    // The recorded data are given up at an sdram reset, and the controller
+    // powers the SDRAM up again, so the model starts a new power-up as well.
     @(negedge clk_sdram);
     sdram_reset_in = 1;
+    sdram.power_on();
     expect_access(RECORDER_STATUS, 0, 0, RECORDER_NOT_READY);
     @(negedge clk_control);
     sdram_reset_in = 0;
