@@ -647,11 +647,11 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - per-copy synchronizer
    * - bunch
      - sdram
-     - recorder records (not built)
+     - recorder records (recorder page)
      - Gray pointer FIFO in EBR
    * - sdram, bunch
      - control
-     - recorder and post-mortem block reads (not built)
+     - recorder and post-mortem block reads (units built, not yet connected)
      - request/acknowledge crossing
 
 Resets
@@ -736,7 +736,7 @@ and eth_rx the presence of the PHY clock. The rules are:
        transmitter is lost. The session and the cached reply are kept, so the
        host's repeat is answered from the cache.
    * - sdram
-     - SDRAM controller, both recorder FIFO pointers (recorder not built)
+     - SDRAM controller, both recorder FIFO pointers (recorder page)
      - Recording stops, recorder block reads get ``NOT_READY``. No mute.
 
 .. list-table:: Crossing ports at a reset of either side
@@ -957,8 +957,9 @@ Scrub periods
 
 Every RAM word must be read and corrected, or rewritten, at least every 10 ms,
 which is the specification's scrub limit. The table gives the worst case for
-every RAM at the true clock rates. The post-mortem buffer and the recorder FIFO
-are not built yet, and their rows fix the rule that they must meet.
+every RAM at the true clock rates. The post-mortem buffer and the recorder are
+built as units but not yet connected in the image, and their periods are
+derived from their pages and not yet measured in a top-level run.
 
 .. list-table:: Worst-case scrub periods
    :header-rows: 1
@@ -986,16 +987,15 @@ are not built yet, and their rows fix the rule that they must meet.
      - as the receive buffer. The engine owns every slot but the one being
        sent, and the transmitter owns that one while it sends it
      - idle: 6,144 control cycles, 123 us. Any traffic: 3.6 ms
-   * - post-mortem buffer, 32,000 words (not built)
-     - rewritten every 32 turns while recording. While frozen it is swept
-       through its free port, and host block reads, which come at most once per
-       round trip, go first
-     - 32 turns (320 us) while recording, 32,000 x 10 / 9 cycles (356 us)
-       while frozen
-   * - recorder FIFO (not built)
-     - the reader repairs occupied words and the writer rewrites free words,
-       each in its own free cycles. While recording each side is busy at most
-       half of the time
+   * - post-mortem buffer, 16,384 words of 39 bits
+     - rewritten every 32 turns while recording. While frozen it is swept in
+       every cycle that no host read or write-back takes
+     - 32 turns (320 us) while recording, 16,384 cycles plus one per host read
+       and write-back (about 164 us) while frozen
+   * - recorder FIFO, 1,024 words of 39 bits
+     - the reader checks every word that it pops and sweeps the occupied words
+       outside write bursts, and the writer rewrites the free words in its idle
+       cycles, at least every other cycle
      - two cycles per word of depth, 20 us for 1,024 words
 
 A word of an Ethernet buffer is swept by whichever side owns its slot. Each
@@ -1313,7 +1313,7 @@ the signal path, and the requirements' estimates stand beside them.
    * - 7 post-mortem and recorder
      - 5,000
      - 68
-     - 68
+     - 42
      - 0
      - 0
    * - 8 Ethernet and register path
@@ -1331,7 +1331,7 @@ the signal path, and the requirements' estimates stand beside them.
    * - total
      - 44,500
      - 122
-     - 126
+     - 100
      - 106
      - 108
    * - LFE5U-85F
@@ -1343,7 +1343,7 @@ the signal path, and the requirements' estimates stand beside them.
    * - share
      - 53 %
      - 59 %
-     - 61 %
+     - 48 %
      - 68 %
      - 69 %
 
@@ -1354,13 +1354,13 @@ We count every block as 1,024 words of 18 bits in true dual-port mode. A 22-bit
 word (16 data bits) then takes two blocks per 1,000-word bank, and a 39-bit word
 (32 data bits) three. That gives 6 blocks for the front-end table and 6 for the
 phasor table (two banks each), 4 for the gain table, 32 for the 16 history lanes
-and 64 for the post-mortem buffer (32,000 words of 22 bits). The recorder FIFO
-keeps the requirements' 4 blocks until it is sized. The Ethernet buffers store a
+and 39 for the post-mortem buffer (16,384 words of 39 bits, as 16,384 x 1
+blocks). The recorder FIFO takes 3 (1,024 words of 39 bits). The Ethernet buffers store a
 byte and 5 check bits per word, 4,096 words for receive (4 blocks used as
 4,096 x 4) and 6,144 for transmit (6 blocks used as 2,048 x 9). The carrier is a
 table of constants, so unit 5 needs no block. Synthesis may pack the
-double-banked tables as 2,048 x 9, which saves three blocks, and the post-mortem
-buffer as 16,384 x 1, which saves 20. The ADC and marker FIFOs are LUT RAM.
+double-banked tables as 2,048 x 9, which saves three blocks. The ADC and marker
+FIFOs are LUT RAM.
 
 Every product of the signal path takes one MULT18X18D, and every operand pair
 fits 18 x 18. The front end needs one (``d`` times the front-end gain), the
