@@ -1,0 +1,55 @@
+# Upset campaign: make campaign (full draw, outside CI) and make campaign-short (CI)
+
+CAMPAIGN_BUILD       := build/campaign
+CAMPAIGN_OBJ         := $(CAMPAIGN_BUILD)/obj
+CAMPAIGN_CASE        := tests/cases/campaign/window.case
+CAMPAIGN_BUILD_JOBS  ?= 2
+CAMPAIGN_SEED        ?= 1
+CAMPAIGN_JOBS        ?= 6
+CAMPAIGN_COUNT       ?= 10000
+CAMPAIGN_WINDOW      ?= 25
+CAMPAIGN_SHORT_JOBS  ?= 2
+CAMPAIGN_SHORT_COUNT ?= 300
+CAMPAIGN_SHORT_WINDOW ?= 4
+CAMPAIGN_RUN_TURNS   ?= 3
+
+.PHONY: campaign campaign-short campaign-tb
+
+# Flops are taken from the RTL after proc, before any optimization merges or
+# drops them. The synthesized netlist, when present, is compared copy by copy.
+$(CAMPAIGN_BUILD)/rtl.json: $(TOP_TB_FILES) flow/files.f $(FLOW_DIR)/cells_bb.v
+	mkdir -p $(CAMPAIGN_BUILD)
+	yosys -q -p "read_slang --keep-hierarchy --empty-blackboxes -v $(FLOW_DIR)/cells_bb.v -f flow/files.f \
+	  --top lfb_top; hierarchy -top lfb_top; proc; write_json $@"
+
+$(CAMPAIGN_BUILD)/upset_hooks.svh: $(CAMPAIGN_BUILD)/rtl.json tools/upset_campaign.py
+	python3 tools/upset_campaign.py population --rtl $< --out $(CAMPAIGN_BUILD) \
+	  $(if $(wildcard $(SYNTH_JSON)),--netlist $(SYNTH_JSON))
+
+campaign-tb: $(CAMPAIGN_OBJ)/Vtb_campaign
+
+$(CAMPAIGN_OBJ)/Vtb_campaign: $(CAMPAIGN_BUILD)/upset_hooks.svh tests/campaign/tb_campaign.sv \
+                              tests/campaign/campaign_dpi.cpp $(TOP_TB_SOURCES) tests/top/hooks.svh \
+                              $(TOP_TB_DUT) $(TOP_TB_MODEL) sim/model/lfb_model_dpi.sv model/lfb_model.h
+	mkdir -p $(CAMPAIGN_OBJ)
+	verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-ENUMVALUE \
+	  -Wno-MULTIDRIVEN --build-jobs $(CAMPAIGN_BUILD_JOBS) --top-module tb_campaign -Mdir $(CAMPAIGN_OBJ) \
+	  -Itests/top -I$(CAMPAIGN_BUILD) -CFLAGS "-std=c++17 -O2" \
+	  -CFLAGS "-DLFB_DPI_HEADER='\"Vtb_campaign__Dpi.h\"' -I$(CURDIR)/model" \
+	  sim/model/lfb_model_dpi.sv $(TOP_TB_DUT) $(TOP_TB_SOURCES) tests/campaign/tb_campaign.sv \
+	  $(CURDIR)/tests/campaign/campaign_dpi.cpp $(addprefix $(CURDIR)/,$(TOP_TB_MODEL)) \
+	  > $(CAMPAIGN_OBJ)/build.txt 2>&1 || { tail -40 $(CAMPAIGN_OBJ)/build.txt; exit 1; }
+
+CAMPAIGN_RUN = python3 tools/upset_campaign.py run --population $(CAMPAIGN_BUILD)/population.json \
+               --binary $(CAMPAIGN_OBJ)/Vtb_campaign --case $(CAMPAIGN_CASE) --seed $(CAMPAIGN_SEED) \
+               --run-turns $(CAMPAIGN_RUN_TURNS)
+
+campaign: $(SYNTH_JSON) campaign-tb
+	python3 tools/upset_campaign.py population --rtl $(CAMPAIGN_BUILD)/rtl.json --out $(CAMPAIGN_BUILD) \
+	  --netlist $(SYNTH_JSON)
+	$(CAMPAIGN_RUN) --out $(CAMPAIGN_BUILD)/full --count $(CAMPAIGN_COUNT) \
+	  --window-turns $(CAMPAIGN_WINDOW) --jobs $(CAMPAIGN_JOBS)
+
+campaign-short: campaign-tb
+	$(CAMPAIGN_RUN) --out $(CAMPAIGN_BUILD)/short --count $(CAMPAIGN_SHORT_COUNT) \
+	  --window-turns $(CAMPAIGN_SHORT_WINDOW) --jobs $(CAMPAIGN_SHORT_JOBS) --limit 900

@@ -1,0 +1,447 @@
+#!/usr/bin/env python3
+"""Random single-upset campaign on lfb_top against an upset-free run.
+
+population: protected flops and RAM bits from the elaborated RTL, and the
+            testbench hooks that flip and read each of them
+run:        draws the upsets, runs the campaign testbench and writes the record
+"""
+import argparse
+import collections
+import json
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+
+FLOP_TYPES = {"$dff", "$adff", "$aldff", "$sdff", "$dffe", "$adffe", "$aldffe", "$sdffe", "$sdffce",
+              "$dffsr", "$dffsre"}
+COPY = re.compile(r"copy_[abc]")
+TURN_PS = 10_000_000
+CYCLE_PS = 10_000
+
+UNITS = [
+    ("clocks", "clocks and resets"),
+    ("timing", "bunch timing"),
+    ("adc_capture", "ADC capture"),
+    ("front_end", "front end"),
+    ("filter_bank", "filter bank"),
+    ("equalizer", "equalizer"),
+    ("synthesizer", "synthesizer"),
+    ("dac", "DAC gearing"),
+    ("register_path", "register path"),
+    ("register_bank", "register bank"),
+]
+
+# RAMs with the bit columns that hold protected data
+RAMS = [
+    (re.compile(r"filter_bank\.history\[\d+\]\.ram$"), "history"),
+    (re.compile(r"front_end\.front_end_table\.ram$"), "front-end table"),
+    (re.compile(r"filter_bank\.gain_table\.ram$"), "gain table"),
+    (re.compile(r"equalizer\.phasor_table\.ram$"), "phasor table"),
+    (re.compile(r"register_path\.rx_buffer$"), "receive buffer"),
+    (re.compile(r"register_path\.tx_buffer$"), "transmit buffer"),
+    (re.compile(r"adc_capture\.fifo$"), "ADC FIFO markers"),
+]
+
+# The ADC FIFO carries the sample in bits 11:0, which is datapath and has one
+# copy, and the three marker copies above it.
+RAM_COLUMNS = {"ADC FIFO markers": range(12, 15)}
+
+
+# Unpacked arrays among the protected variables, with their first index. Yosys
+# lists them as one flat wire, so a bit number is split into element and bit.
+UNPACKED = {("lfb_buffer_port_copy", "flight"): (1, 4)}
+
+
+def unit_of(path):
+    head = path.split(".")[0]
+    for prefix, name in UNITS:
+        if head == prefix:
+            return name
+    return "register bank"
+
+
+def kind_of(module, variable):
+    name = variable.split(".")[-1]
+    if module == "lfb_coeff_bank_copy" and name == "stored":
+        return "coefficient word"
+    if module == "lfb_register_bank_copy" and name == "config_state":
+        return "configuration"
+    if name.endswith("_seen") or name in ("seen", "pointers_seen", "reads_seen") or "registered_repair" in variable:
+        return "repair register"
+    if module in ("tmr_sync_copy", "reset_sync_copy") or name.endswith("chain") or name == "lock_taps":
+        return "synchronizer"
+    if module in ("async_fifo_pointer_copy", "lfb_gray_pointer_copy") or "pointer" in name:
+        return "FIFO pointer"
+    if module in ("tmr_counter_copy", "lfb_power_on_copy") or name in ("count", "count_gray", "divider",
+                                                                        "quiet_count", "quiet", "silence"):
+        return "counter"
+    if module in ("lfb_mute_copy", "tmr_flag_copy", "secded_ram_check"):
+        return "mute and flags"
+    if name == "state" or name.endswith("_state") or name == "progress":
+        return "state machine"
+    return "control register"
+
+
+def load(path):
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def walk(modules, name, path, visit):
+    module = modules[name]
+    visit(name, path, module)
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] in modules:
+            walk(modules, cell["type"], path + [cell_name], visit)
+
+
+def population(rtl_json):
+    """Every flop bit inside a copy instance and every bit of every RAM."""
+    modules = load(rtl_json)["modules"]
+    variables = collections.OrderedDict()
+    rams = []
+    unnamed = []
+
+    def visit(module_name, path, module):
+        base = module_name.split("$")[0]
+        in_copy = any(COPY.fullmatch(part) for part in path)
+        hier = ".".join(path)
+        for memory, info in module.get("memories", {}).items():
+            for pattern, ram_name in RAMS:
+                if pattern.search(hier):
+                    columns = RAM_COLUMNS.get(ram_name, range(info["width"]))
+                    rams.append({"ram": ram_name, "path": hier + "." + memory.lstrip("\\"),
+                                 "words": info["size"], "width": info["width"], "columns": list(columns)})
+        if not in_copy:
+            return
+        names = {}
+        for net_name, net in module["netnames"].items():
+            if net_name.startswith("$"):
+                continue
+            for position, bit in enumerate(net["bits"]):
+                if isinstance(bit, int):
+                    names.setdefault(bit, []).append((net_name, position, len(net["bits"])))
+        for cell_name, cell in module["cells"].items():
+            if cell["type"] not in FLOP_TYPES:
+                continue
+            for bit in cell["connections"]["Q"]:
+                if not isinstance(bit, int):
+                    continue
+                candidates = names.get(bit, [])
+                if len(candidates) != 1:
+                    unnamed.append((hier, cell_name, [c[0] for c in candidates]))
+                    continue
+                variable, position, width = candidates[0]
+                key = hier + "." + variable
+                entry = variables.setdefault(key, {
+                    "path": key, "module": base, "width": width, "bits": [],
+                    "unit": unit_of(hier), "kind": kind_of(base, variable),
+                    "copy": next(p for p in reversed(path) if COPY.fullmatch(p))[-1].upper()})
+                entry["bits"].append(position)
+
+    walk(modules, "lfb_top", [], visit)
+    if unnamed:
+        for hier, cell, candidates in unnamed[:20]:
+            print(f"error: flop {hier}.{cell} maps to {candidates or 'no variable'}", file=sys.stderr)
+        raise SystemExit(f"error: {len(unnamed)} protected flop bits do not map to exactly one RTL variable")
+    for entry in variables.values():
+        entry["bits"] = sorted(set(entry["bits"]))
+    return list(variables.values()), sorted(rams, key=lambda ram: ram["path"])
+
+
+def netlist_flops(netlist_json):
+    """TRELLIS_FF count of every kept copy in the synthesized netlist."""
+    modules = load(netlist_json)["modules"]
+    counts = collections.Counter()
+    for name, module in modules.items():
+        if "$lfb_top." not in name:
+            continue
+        instance = name.split("$lfb_top.", 1)[1]
+        if not COPY.fullmatch(instance.split(".")[-1]):
+            continue
+        counts[instance] = sum(1 for cell in module["cells"].values() if cell["type"] == "TRELLIS_FF")
+    return counts
+
+
+def sv_path(path):
+    return "tb.dut." + path
+
+
+def element(entry):
+    """The SystemVerilog target of one flip and its width."""
+    unpacked = UNPACKED.get((entry["module"], entry["path"].rsplit(".", 1)[1]))
+    if unpacked is None:
+        return sv_path(entry["path"]), entry["width"]
+    first, count = unpacked
+    width = entry["width"] // count
+    return f"{sv_path(entry['path'])}[{first} + position / {width}]", width
+
+
+def bit_of(entry):
+    unpacked = UNPACKED.get((entry["module"], entry["path"].rsplit(".", 1)[1]))
+    if unpacked is None:
+        return "position"
+    return f"position % {entry['width'] // unpacked[1]}"
+
+
+def write_hooks(variables, rams, name):
+    lines = ["// Generated by tools/upset_campaign.py from the elaborated RTL", ""]
+    lines.append("function automatic bit flip_flop(input int variable, input int position);")
+    lines.append("  case (variable)")
+    for index, entry in enumerate(variables):
+        target, width = element(entry)
+        lines.append(f"    {index}: {target} = {width}'({target}) ^ ({width}'(1) << {bit_of(entry)});")
+    lines += ["    default: return 0;", "  endcase", "  return 1;", "endfunction", ""]
+    lines.append("function automatic int read_flop(input int variable, input int position);")
+    lines.append("  case (variable)")
+    for index, entry in enumerate(variables):
+        target, width = element(entry)
+        lines.append(f"    {index}: return int'(({width}'({target}) >> {bit_of(entry)}) & 1);")
+    lines += ["    default: return -1;", "  endcase", "endfunction", ""]
+    lines.append("function automatic bit flip_ram(input int ram, input int word, input int position);")
+    lines.append("  case (ram)")
+    for index, ram in enumerate(rams):
+        target = sv_path(ram["path"])
+        lines.append(f"    {index}: {target}[word] ^= {ram['width']}'(1) << position;")
+    lines += ["    default: return 0;", "  endcase", "  return 1;", "endfunction", ""]
+    lines.append("function automatic int read_ram(input int ram, input int word, input int position);")
+    lines.append("  case (ram)")
+    for index, ram in enumerate(rams):
+        target = sv_path(ram["path"])
+        lines.append(f"    {index}: return int'(({target}[word] >> position) & 1);")
+    lines += ["    default: return -1;", "  endcase", "endfunction"]
+    text = "\n".join(lines) + "\n"
+    # an unchanged file keeps its date, so the testbench is not rebuilt
+    if os.path.exists(name):
+        with open(name) as handle:
+            if handle.read() == text:
+                return
+    with open(name, "w") as handle:
+        handle.write(text)
+
+
+def population_tables(variables, rams, netlist):
+    """Rows of the population tables: per copy instance, per unit and kind, per RAM."""
+    per_unit = collections.Counter()
+    per_kind = collections.Counter()
+    per_copy = collections.Counter()
+    per_instance = collections.Counter()
+    for entry in variables:
+        bits = len(entry["bits"])
+        per_unit[entry["unit"]] += bits
+        per_kind[entry["kind"]] += bits
+        per_copy[entry["copy"]] += bits
+        per_instance[entry["path"].rsplit(".", 1)[0]] += bits
+    # a variable in a generate block inside a copy sits one level deeper
+    per_copy_instance = collections.Counter()
+    for instance, bits in per_instance.items():
+        parts = instance.split(".")
+        while parts and not COPY.fullmatch(parts[-1]):
+            parts.pop()
+        per_copy_instance[".".join(parts)] += bits
+    per_ram = collections.Counter()
+    for ram in rams:
+        per_ram[ram["ram"]] += ram["words"] * len(ram["columns"])
+    compared = None
+    if netlist is not None:
+        compared = []
+        for instance in sorted(set(per_copy_instance) | set(netlist)):
+            compared.append((instance, per_copy_instance.get(instance, 0), netlist.get(instance, 0)))
+    return per_unit, per_kind, per_copy, per_ram, compared
+
+
+def command_population(arguments):
+    variables, rams = population(arguments.rtl)
+    netlist = netlist_flops(arguments.netlist) if arguments.netlist and os.path.exists(arguments.netlist) else None
+    os.makedirs(arguments.out, exist_ok=True)
+    with open(os.path.join(arguments.out, "population.json"), "w") as handle:
+        json.dump({"variables": variables, "rams": rams,
+                   "netlist": dict(netlist) if netlist is not None else None}, handle, indent=1)
+    write_hooks(variables, rams, os.path.join(arguments.out, "upset_hooks.svh"))
+    flops = sum(len(entry["bits"]) for entry in variables)
+    ram_bits = sum(ram["words"] * len(ram["columns"]) for ram in rams)
+    print(f"population: {flops} protected flop bits in {len(variables)} variables, "
+          f"{ram_bits} RAM bits in {len(rams)} RAMs")
+    if netlist is None:
+        print("population: no synthesized netlist given, copies not compared with it")
+
+
+def draw(variables, rams, count, seed, window_turns):
+    """Upsets uniform over every population bit and over the window in time."""
+    rng = random.Random(seed)
+    flop_bits = [(index, bit) for index, entry in enumerate(variables) for bit in entry["bits"]]
+    ram_sizes = [ram["words"] * len(ram["columns"]) for ram in rams]
+    total = len(flop_bits) + sum(ram_sizes)
+    upsets = []
+    for number in range(count):
+        pick = rng.randrange(total)
+        time_ps = rng.randrange(window_turns * TURN_PS // CYCLE_PS) * CYCLE_PS + rng.randrange(100, CYCLE_PS - 100)
+        if pick < len(flop_bits):
+            variable, bit = flop_bits[pick]
+            upsets.append((number, time_ps, 0, variable, 0, bit))
+            continue
+        pick -= len(flop_bits)
+        for index, size in enumerate(ram_sizes):
+            if pick < size:
+                columns = rams[index]["columns"]
+                word, column = divmod(pick, len(columns))
+                upsets.append((number, time_ps, 1, index, word, columns[column]))
+                break
+            pick -= size
+    upsets.sort(key=lambda upset: (upset[1], upset[0]))
+    return upsets
+
+
+def describe(upset, variables, rams):
+    number, time_ps, kind, target, word, bit = upset
+    if kind == 0:
+        entry = variables[target]
+        return f"{entry['path']}[{bit}]", entry["unit"], entry["kind"]
+    ram = rams[target]
+    return f"{ram['path']}[{word}][{bit}]", "RAM", "RAM word bit, " + ram["ram"]
+
+
+def command_run(arguments):
+    with open(arguments.population) as handle:
+        data = json.load(handle)
+    variables, rams = data["variables"], data["rams"]
+    os.makedirs(arguments.out, exist_ok=True)
+    upsets = draw(variables, rams, arguments.count, arguments.seed, arguments.window_turns)
+    list_name = os.path.join(arguments.out, "upsets.txt")
+    with open(list_name, "w") as handle:
+        for upset in upsets:
+            handle.write(" ".join(str(value) for value in upset) + "\n")
+    results_name = os.path.join(arguments.out, "results.txt")
+    if os.path.exists(results_name):
+        os.remove(results_name)
+
+    command = [arguments.binary, f"+case={arguments.case}", f"+campaign_dir={arguments.out}",
+               f"+campaign_list={list_name}", f"+campaign_jobs={arguments.jobs}",
+               f"+campaign_window_turns={arguments.window_turns}", f"+campaign_run_turns={arguments.run_turns}",
+               f"+campaign_child_seconds={arguments.child_seconds}"]
+    print("campaign: " + " ".join(command), flush=True)
+    start = time.time()
+    log_name = os.path.join(arguments.out, "campaign.log")
+    with open(log_name, "w") as log:
+        try:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=arguments.limit).returncode
+        except subprocess.TimeoutExpired:
+            status = "time-out"
+    seconds = time.time() - start
+    with open(log_name) as log:
+        log_text = log.read()
+    write_record(arguments, data, upsets, results_name, log_text, status, seconds)
+
+
+def write_record(arguments, data, upsets, results_name, log_text, status, seconds):
+    variables, rams = data["variables"], data["rams"]
+    netlist = collections.Counter(data["netlist"]) if data["netlist"] is not None else None
+    per_unit, per_kind, per_copy, per_ram, compared = population_tables(variables, rams, netlist)
+    results = {}
+    if os.path.exists(results_name):
+        with open(results_name) as handle:
+            for line in handle:
+                fields = line.split()
+                results[int(fields[0])] = fields[1:]
+    by_number = {upset[0]: upset for upset in upsets}
+
+    drawn_unit = collections.Counter()
+    drawn_kind = collections.Counter()
+    verdicts = collections.Counter()
+    changed = []
+    broken = []
+    for number, upset in by_number.items():
+        name, unit, kind = describe(upset, variables, rams)
+        drawn_unit[unit] += 1
+        drawn_kind[kind] += 1
+        verdict = results.get(number, ["missing"])
+        verdicts[verdict[0]] += 1
+        if verdict[0] == "changed":
+            changed.append((upset, name, verdict))
+        elif verdict[0] != "same":
+            broken.append((upset, name, verdict))
+
+    golden_pass = re.search(r"^PASS ", log_text, re.M) is not None
+    campaign_done = re.search(r"^CAMPAIGN done", log_text, re.M) is not None
+    lines = []
+    out = lines.append
+    out(f"upsets drawn          {len(upsets)} (seed {arguments.seed}, window {arguments.window_turns} turns, "
+        f"{arguments.run_turns} turns after each upset, {arguments.jobs} jobs)")
+    out(f"wall time             {seconds:.0f} s, simulator exit {status}")
+    out(f"upset-free run        {'matches the model (PASS)' if golden_pass else 'did not pass its own case'}")
+    out("")
+    out("population (bits)")
+    flops = sum(len(entry["bits"]) for entry in variables)
+    out(f"  protected flops     {flops} ({', '.join(f'copy {c} {per_copy[c]}' for c in 'ABC')})")
+    for ram, bits in sorted(per_ram.items()):
+        out(f"  RAM {ram:<18}{bits}")
+    out("")
+    out(f"{'unit':<22}{'flop bits':>10}{'drawn':>8}")
+    for unit in sorted(per_unit):
+        out(f"{unit:<22}{per_unit[unit]:>10}{drawn_unit[unit]:>8}")
+    out(f"{'RAM':<22}{sum(per_ram.values()):>10}{drawn_unit['RAM']:>8}")
+    out("")
+    out(f"{'kind':<36}{'bits':>8}{'drawn':>8}")
+    for kind in sorted(per_kind):
+        out(f"{kind:<36}{per_kind[kind]:>8}{drawn_kind[kind]:>8}")
+    for ram in sorted(per_ram):
+        kind = "RAM word bit, " + ram
+        out(f"{kind:<36}{per_ram[ram]:>8}{drawn_kind[kind]:>8}")
+    if compared is not None:
+        out("")
+        out(f"{'copy instance':<60}{'RTL':>6}{'netlist':>9}")
+        for instance, rtl_bits, netlist_bits in compared:
+            out(f"{instance:<60}{rtl_bits:>6}{netlist_bits:>9}")
+    out("")
+    out("verdicts             " + ", ".join(f"{name} {count}" for name, count in sorted(verdicts.items())))
+    for upset, name, verdict in changed:
+        out(f"CHANGED upset {upset[0]} {name} at {upset[1] / 1e6:.6f} us: {verdict[2]} samples differ, "
+            f"first {verdict[1]} slots after the upset (got {int(verdict[3]) & 0x7fff:#06x}, "
+            f"expected {int(verdict[4]) & 0x7fff:#06x})")
+    for upset, name, verdict in broken:
+        out(f"NO VERDICT upset {upset[0]} {name} at {upset[1] / 1e6:.6f} us: {' '.join(verdict)}")
+
+    failed = bool(changed or broken or not golden_pass or not campaign_done or status != 0)
+    out("")
+    out(f"{'FAIL' if failed else 'PASS'} upset campaign: {verdicts['same']} of {len(upsets)} upsets changed no "
+        f"sample, {len(changed)} changed samples, {len(broken)} gave no verdict")
+    text = "\n".join(lines) + "\n"
+    with open(os.path.join(arguments.out, "record.txt"), "w") as handle:
+        handle.write(text)
+    print(text, end="")
+    raise SystemExit(1 if failed else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="command", required=True)
+    prepare = commands.add_parser("population")
+    prepare.add_argument("--rtl", required=True, help="Yosys JSON of the elaborated RTL after proc")
+    prepare.add_argument("--netlist", help="synthesized netlist, for the per-copy comparison")
+    prepare.add_argument("--out", required=True)
+    run = commands.add_parser("run")
+    run.add_argument("--population", required=True)
+    run.add_argument("--binary", required=True)
+    run.add_argument("--case", required=True)
+    run.add_argument("--out", required=True)
+    run.add_argument("--count", type=int, required=True)
+    run.add_argument("--seed", type=int, default=1)
+    run.add_argument("--window-turns", type=int, default=20)
+    run.add_argument("--run-turns", type=int, default=3)
+    run.add_argument("--jobs", type=int, default=2)
+    run.add_argument("--child-seconds", type=int, default=300)
+    run.add_argument("--limit", type=int, default=14400, help="wall-clock limit of the whole run in seconds")
+    arguments = parser.parse_args()
+    if arguments.command == "population":
+        command_population(arguments)
+    else:
+        if arguments.jobs > 8:
+            parser.error("--jobs is at most 8")
+        command_run(arguments)
+
+
+if __name__ == "__main__":
+    main()
