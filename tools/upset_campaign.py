@@ -50,6 +50,10 @@ RAMS = [
 RAM_COLUMNS = {"ADC FIFO markers": range(12, 15)}
 
 
+# Datapath registers outside the copies, for the self-check. An upset in one of
+# them must change a sample, so a campaign on them must fail.
+SELFCHECK = ["dac.trimmed"]
+
 # Unpacked arrays among the protected variables, with their first index. Yosys
 # lists them as one flat wire, so a bit number is split into element and bit.
 UNPACKED = {("lfb_buffer_port_copy", "flight"): (1, 4)}
@@ -102,6 +106,7 @@ def population(rtl_json):
     """Every flop bit inside a copy instance and every bit of every RAM."""
     modules = load(rtl_json)["modules"]
     variables = collections.OrderedDict()
+    selfcheck = collections.OrderedDict()
     rams = []
     unnamed = []
 
@@ -115,8 +120,6 @@ def population(rtl_json):
                     columns = RAM_COLUMNS.get(ram_name, range(info["width"]))
                     rams.append({"ram": ram_name, "path": hier + "." + memory.lstrip("\\"),
                                  "words": info["size"], "width": info["width"], "columns": list(columns)})
-        if not in_copy:
-            return
         names = {}
         for net_name, net in module["netnames"].items():
             if net_name.startswith("$"):
@@ -126,6 +129,15 @@ def population(rtl_json):
                     names.setdefault(bit, []).append((net_name, position, len(net["bits"])))
         for cell_name, cell in module["cells"].items():
             if cell["type"] not in FLOP_TYPES:
+                continue
+            if not in_copy:
+                for bit in cell["connections"]["Q"]:
+                    for variable, position, width in names.get(bit, []):
+                        if f"{hier}.{variable}".lstrip(".") in SELFCHECK:
+                            entry = selfcheck.setdefault(variable, {
+                                "path": f"{hier}.{variable}", "module": base, "width": width, "bits": [],
+                                "unit": unit_of(hier), "kind": "datapath register", "copy": "-"})
+                            entry["bits"].append(position)
                 continue
             for bit in cell["connections"]["Q"]:
                 if not isinstance(bit, int):
@@ -147,9 +159,12 @@ def population(rtl_json):
         for hier, cell, candidates in unnamed[:20]:
             print(f"error: flop {hier}.{cell} maps to {candidates or 'no variable'}", file=sys.stderr)
         raise SystemExit(f"error: {len(unnamed)} protected flop bits do not map to exactly one RTL variable")
-    for entry in variables.values():
+    missing = set(SELFCHECK) - {entry["path"] for entry in selfcheck.values()}
+    if missing:
+        raise SystemExit(f"error: self-check registers not found: {', '.join(sorted(missing))}")
+    for entry in list(variables.values()) + list(selfcheck.values()):
         entry["bits"] = sorted(set(entry["bits"]))
-    return list(variables.values()), sorted(rams, key=lambda ram: ram["path"])
+    return list(variables.values()), sorted(rams, key=lambda ram: ram["path"]), list(selfcheck.values())
 
 
 def netlist_flops(netlist_json):
@@ -254,13 +269,13 @@ def population_tables(variables, rams, netlist):
 
 
 def command_population(arguments):
-    variables, rams = population(arguments.rtl)
+    variables, rams, selfcheck = population(arguments.rtl)
     netlist = netlist_flops(arguments.netlist) if arguments.netlist and os.path.exists(arguments.netlist) else None
     os.makedirs(arguments.out, exist_ok=True)
     with open(os.path.join(arguments.out, "population.json"), "w") as handle:
-        json.dump({"variables": variables, "rams": rams,
+        json.dump({"variables": variables, "rams": rams, "selfcheck": selfcheck,
                    "netlist": dict(netlist) if netlist is not None else None}, handle, indent=1)
-    write_hooks(variables, rams, os.path.join(arguments.out, "upset_hooks.svh"))
+    write_hooks(variables + selfcheck, rams, os.path.join(arguments.out, "upset_hooks.svh"))
     flops = sum(len(entry["bits"]) for entry in variables)
     ram_bits = sum(ram["words"] * len(ram["columns"]) for ram in rams)
     print(f"population: {flops} protected flop bits in {len(variables)} variables, "
@@ -269,10 +284,10 @@ def command_population(arguments):
         print("population: no synthesized netlist given, copies not compared with it")
 
 
-def draw(variables, rams, count, seed, window_turns):
+def draw(variables, rams, count, seed, window_turns, first=0):
     """Upsets uniform over every population bit and over the window in time."""
     rng = random.Random(seed)
-    flop_bits = [(index, bit) for index, entry in enumerate(variables) for bit in entry["bits"]]
+    flop_bits = [(first + index, bit) for index, entry in enumerate(variables) for bit in entry["bits"]]
     ram_sizes = [ram["words"] * len(ram["columns"]) for ram in rams]
     total = len(flop_bits) + sum(ram_sizes)
     upsets = []
@@ -310,6 +325,11 @@ def command_run(arguments):
     variables, rams = data["variables"], data["rams"]
     os.makedirs(arguments.out, exist_ok=True)
     upsets = draw(variables, rams, arguments.count, arguments.seed, arguments.window_turns)
+    # The self-check upsets are numbered after the drawn ones and use their own seed.
+    for upset in draw(data["selfcheck"], [], arguments.selfcheck, arguments.seed + 1000, arguments.window_turns,
+                      len(variables)):
+        upsets.append((upset[0] + arguments.count,) + upset[1:])
+    upsets.sort(key=lambda upset: (upset[1], upset[0]))
     list_name = os.path.join(arguments.out, "upsets.txt")
     with open(list_name, "w") as handle:
         for upset in upsets:
@@ -338,6 +358,7 @@ def command_run(arguments):
 
 def write_record(arguments, data, upsets, results_name, log_text, status, seconds):
     variables, rams = data["variables"], data["rams"]
+    described = variables + data["selfcheck"]
     netlist = collections.Counter(data["netlist"]) if data["netlist"] is not None else None
     per_unit, per_kind, per_copy, per_ram, compared = population_tables(variables, rams, netlist)
     results = {}
@@ -353,8 +374,16 @@ def write_record(arguments, data, upsets, results_name, log_text, status, second
     verdicts = collections.Counter()
     changed = []
     broken = []
-    for number, upset in by_number.items():
-        name, unit, kind = describe(upset, variables, rams)
+    selfcheck = collections.Counter()
+    selfcheck_missed = []
+    for number, upset in sorted(by_number.items()):
+        name, unit, kind = describe(upset, described, rams)
+        if number >= arguments.count:
+            verdict = results.get(number, ["missing"])
+            selfcheck[verdict[0]] += 1
+            if verdict[0] != "changed":
+                selfcheck_missed.append((upset, name, verdict))
+            continue
         drawn_unit[unit] += 1
         drawn_kind[kind] += 1
         verdict = results.get(number, ["missing"])
@@ -368,7 +397,7 @@ def write_record(arguments, data, upsets, results_name, log_text, status, second
     campaign_done = re.search(r"^CAMPAIGN done", log_text, re.M) is not None
     lines = []
     out = lines.append
-    out(f"upsets drawn          {len(upsets)} (seed {arguments.seed}, window {arguments.window_turns} turns, "
+    out(f"upsets drawn          {arguments.count} (seed {arguments.seed}, window {arguments.window_turns} turns, "
         f"{arguments.run_turns} turns after each upset, {arguments.jobs} jobs)")
     out(f"wall time             {seconds:.0f} s, simulator exit {status}")
     out(f"upset-free run        {'matches the model (PASS)' if golden_pass else 'did not pass its own case'}")
@@ -404,9 +433,14 @@ def write_record(arguments, data, upsets, results_name, log_text, status, second
     for upset, name, verdict in broken:
         out(f"NO VERDICT upset {upset[0]} {name} at {upset[1] / 1e6:.6f} us: {' '.join(verdict)}")
 
-    failed = bool(changed or broken or not golden_pass or not campaign_done or status != 0)
+    for upset, name, verdict in selfcheck_missed:
+        out(f"SELF-CHECK MISSED upset {upset[0]} {name} at {upset[1] / 1e6:.6f} us: {' '.join(verdict)}")
     out("")
-    out(f"{'FAIL' if failed else 'PASS'} upset campaign: {verdicts['same']} of {len(upsets)} upsets changed no "
+    selfcheck_failed = bool(selfcheck_missed) or arguments.selfcheck == 0
+    out(f"{'FAIL' if selfcheck_failed else 'PASS'} self-check: {selfcheck['changed']} of {arguments.selfcheck} "
+        f"upsets in {', '.join(SELFCHECK)} changed samples")
+    failed = bool(changed or broken or not golden_pass or not campaign_done or status != 0 or selfcheck_failed)
+    out(f"{'FAIL' if failed else 'PASS'} upset campaign: {verdicts['same']} of {arguments.count} upsets changed no "
         f"sample, {len(changed)} changed samples, {len(broken)} gave no verdict")
     text = "\n".join(lines) + "\n"
     with open(os.path.join(arguments.out, "record.txt"), "w") as handle:
@@ -434,6 +468,8 @@ def main():
     run.add_argument("--jobs", type=int, default=2)
     run.add_argument("--child-seconds", type=int, default=300)
     run.add_argument("--limit", type=int, default=14400, help="wall-clock limit of the whole run in seconds")
+    run.add_argument("--selfcheck", type=int, default=10,
+                     help="upsets in datapath registers outside the copies, each of which must change a sample")
     arguments = parser.parse_args()
     if arguments.command == "population":
         command_population(arguments)

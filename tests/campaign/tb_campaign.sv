@@ -47,7 +47,8 @@ module tb_campaign;
   // DAC pins by 2.5 ns slot, amp_enable in bit 14
   always @(tb.dac_clk) begin
     if (recording && (tb.dac_clk === 1'b1 || tb.dac_clk === 1'b0)) begin
-      longint slot = slot_now();
+      longint slot;
+      slot = slot_now();
       #(SLOT_NS / 2.0);
       campaign_sample(slot, int'({tb.amp_enable === 1'b1, tb.dac_data}));
       if (slot > reached) reached = slot;
@@ -118,9 +119,10 @@ module tb_campaign;
       $finish;
     end
 
-    // The window starts on a bunch-clock edge some time after the unit is armed.
-    wait (tb.amp_enable === 1'b0);
-    wait (tb.amp_enable === 1'b1);
+    // The window starts on a bunch-clock edge some time after the first live
+    // sample. amp_enable alone is no sign of an armed unit, because it rises
+    // long before the arm.
+    do @(posedge tb.dac_clk); while (!(tb.amp_enable === 1'b1 && tb.dac_data != 0));
     #(real'(settle_us) * 1000.0);
     @(posedge tb.dut.clk_bunch);
     window_start = $realtime;
@@ -136,9 +138,10 @@ module tb_campaign;
              window_start / 1000.0, upset_index.size(), window_turns, run_turns);
 
     foreach (upset_index[k]) begin
-      real    target = window_start + real'(upset_time_ps[k]) / 1000.0;
+      real    target;
       longint first_slot, end_slot;
       int     forked;
+      target = window_start + real'(upset_time_ps[k]) / 1000.0;
       if (target > $realtime) #(target - $realtime);
       first_slot = longint'($floor(($realtime - START_NS) / SLOT_NS)) - window_first_slot;
       end_slot = first_slot + longint'(run_turns) * SLOTS_PER_TURN;
