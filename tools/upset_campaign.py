@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Random single-upset campaign on lfb_top against an upset-free run.
-
-population: protected flops and RAM bits from the elaborated RTL, and the
-            testbench hooks that flip and read each of them
-run:        draws the upsets, runs the campaign testbench and writes the record
-"""
+"""Random single-upset campaign on lfb_top against an upset-free run."""
 import argparse
 import collections
 import json
@@ -324,7 +319,8 @@ def command_run(arguments):
         data = json.load(handle)
     variables, rams = data["variables"], data["rams"]
     os.makedirs(arguments.out, exist_ok=True)
-    upsets = draw(variables, rams, arguments.count, arguments.seed, arguments.window_turns)
+    upsets = draw(variables, [] if arguments.flops_only else rams, arguments.count, arguments.seed,
+                  arguments.window_turns)
     # The self-check upsets are numbered after the drawn ones and use their own seed.
     for upset in draw(data["selfcheck"], [], arguments.selfcheck, arguments.seed + 1000, arguments.window_turns,
                       len(variables)):
@@ -397,7 +393,8 @@ def write_record(arguments, data, upsets, results_name, log_text, status, second
     campaign_done = re.search(r"^CAMPAIGN done", log_text, re.M) is not None
     lines = []
     out = lines.append
-    out(f"upsets drawn          {arguments.count} (seed {arguments.seed}, window {arguments.window_turns} turns, "
+    out(f"upsets drawn          {arguments.count}{' from the flops alone' if arguments.flops_only else ''} "
+        f"(seed {arguments.seed}, window {arguments.window_turns} turns, "
         f"{arguments.run_turns} turns after each upset, {arguments.jobs} jobs)")
     out(f"wall time             {seconds:.0f} s, simulator exit {status}")
     out(f"upset-free run        {'matches the model (PASS)' if golden_pass else 'did not pass its own case'}")
@@ -468,6 +465,7 @@ def main():
     run.add_argument("--jobs", type=int, default=2)
     run.add_argument("--child-seconds", type=int, default=300)
     run.add_argument("--limit", type=int, default=14400, help="wall-clock limit of the whole run in seconds")
+    run.add_argument("--flops-only", action="store_true", help="draw from the protected flops alone")
     run.add_argument("--selfcheck", type=int, default=10,
                      help="upsets in datapath registers outside the copies, each of which must change a sample")
     arguments = parser.parse_args()

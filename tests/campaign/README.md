@@ -1,0 +1,78 @@
+# Upset campaign
+
+The campaign flips one bit of protected state at a random time in a top-level
+run of `lfb_top` and checks that no DAC sample changes. The top-level
+testbench (`tests/top`) runs as a submodule of `tb_campaign`, so the unit is
+configured through its pins exactly as in the top-level cases. Once the unit
+drives live samples, `tb_campaign` opens a window and forks the simulator
+process at the time of each upset. The child flips its bit, runs on for a
+bounded number of turns and writes the DAC samples it saw. The parent never
+takes an upset, so it is the upset-free run, and every child is compared with
+it slot by slot (2.5 ns).
+
+```
+make campaign          # 10,000 upsets, six children at a time, outside CI
+make campaign-short    # 240 upsets, two children at a time, for CI
+```
+
+The fragment is `tests/campaign/campaign.mk`, and the results go to
+`build/campaign/full` or `build/campaign/short` (`record.txt`, `results.txt`,
+`upsets.txt`, `campaign.log`).
+
+## Population
+
+The population is taken from the RTL as Yosys elaborates it (`read_slang
+--keep-hierarchy`, `hierarchy`, `proc`), before any optimization merges or
+drops a flop. It contains:
+
+- every flop bit inside an instance named `copy_a`, `copy_b` or `copy_c`,
+  at any depth, fiducial capture copies included,
+- every bit of every SECDED RAM (the 16 history lanes, the front-end, gain
+  and phasor tables, both Ethernet frame buffers), all words of the array,
+- the three marker columns of the ADC FIFO's LUT RAM. Its 12 sample columns
+  are datapath with one copy and are left out.
+
+A flop bit whose Q net carries no name, or more than one, stops the tool. When
+the synthesized netlist (`build/flow/lfb_top.json`) exists, the record lists
+every copy whose RTL flop count differs from its TRELLIS_FF count.
+
+`tools/upset_campaign.py population` writes `population.json` and
+`upset_hooks.svh`, which holds one hierarchical flip and read-back per
+variable and per RAM. A name that does not exist in the RTL therefore fails
+the Verilator build.
+
+## Draw and verdicts
+
+Each upset is drawn uniformly over all population bits and uniformly over the
+bunch cycles of the window, at a random point between 0.1 and 9.9 ns into its
+cycle. The draw depends only on the seed (`CAMPAIGN_SEED`, 1 by default).
+
+| Verdict | Meaning |
+|---|---|
+| `same` | every DAC sample and `amp_enable` equal the upset-free run for the whole child run |
+| `changed` | at least one sample or `amp_enable` differs, or a slot has no sample |
+| `not_applied` | the hook did not change the bit |
+| `not_held` | the bit was back at its old value 1 ps after the flip, so it is not a flop |
+| `no_trace`, `crashed`, `timeout` | the child left no usable trace, died or ran past its wall-clock limit |
+| `golden_gap` | the upset-free trace has a hole in the child's slots |
+
+Only `same` counts as a pass. Every run also draws 10 self-check upsets in
+`dac.trimmed`, the DAC gearbox's datapath register outside the copies, and
+each of them must give `changed`. The campaign passes when every drawn upset
+is `same`, every self-check upset is `changed`, the upset-free run passes its
+own comparison with the model, and the simulator exits cleanly.
+
+## Window and timing
+
+The case `tests/cases/campaign/window.case` loads the coefficients and the
+tables of all 1,000 bunches, swaps, waits for ready and arms, which takes
+about 5 ms of simulated time. It then keeps up register traffic (status and
+scratch reads, scratch writes, table and coefficient writes to the inactive
+bank) and compares every turn with the model. The window starts 20 us after
+the first non-zero DAC sample and lasts 25 turns for the full draw and 4 for
+the short one. Each child runs 3 turns (`CAMPAIGN_RUN_TURNS`) after its upset,
+which covers the repair of a copy, a coefficient sweep pass, a read and
+write-back of every active table word and a whole turn of output.
+
+The warm-up takes about 2.5 minutes on one core, and each child about one
+CPU second.
