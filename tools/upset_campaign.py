@@ -279,11 +279,16 @@ def command_population(arguments):
         print("population: no synthesized netlist given, copies not compared with it")
 
 
-def draw(variables, rams, count, seed, window_turns, first=0):
+def draw(variables, rams, count, seed, window_turns, first=0, only=None):
     """Upsets uniform over every population bit and over the window in time."""
     rng = random.Random(seed)
-    flop_bits = [(first + index, bit) for index, entry in enumerate(variables) for bit in entry["bits"]]
-    ram_sizes = [ram["words"] * len(ram["columns"]) for ram in rams]
+    chosen = re.compile(only) if only else None
+    flop_bits = [(first + index, bit) for index, entry in enumerate(variables) for bit in entry["bits"]
+                 if chosen is None or chosen.search(entry["path"])]
+    ram_sizes = [ram["words"] * len(ram["columns"]) if chosen is None or chosen.search(ram["path"]) else 0
+                 for ram in rams]
+    if not flop_bits and not sum(ram_sizes):
+        raise SystemExit("error: nothing to draw from")
     total = len(flop_bits) + sum(ram_sizes)
     upsets = []
     for number in range(count):
@@ -320,7 +325,7 @@ def command_run(arguments):
     variables, rams = data["variables"], data["rams"]
     os.makedirs(arguments.out, exist_ok=True)
     upsets = draw(variables, [] if arguments.flops_only else rams, arguments.count, arguments.seed,
-                  arguments.window_turns)
+                  arguments.window_turns, only=arguments.only)
     # The self-check upsets are numbered after the drawn ones and use their own seed.
     for upset in draw(data["selfcheck"], [], arguments.selfcheck, arguments.seed + 1000, arguments.window_turns,
                       len(variables)):
@@ -393,7 +398,8 @@ def write_record(arguments, data, upsets, results_name, log_text, status, second
     campaign_done = re.search(r"^CAMPAIGN done", log_text, re.M) is not None
     lines = []
     out = lines.append
-    out(f"upsets drawn          {arguments.count}{' from the flops alone' if arguments.flops_only else ''} "
+    out(f"upsets drawn          {arguments.count}{' from the flops alone' if arguments.flops_only else ''}"
+        f"{' matching ' + arguments.only if arguments.only else ''} "
         f"(seed {arguments.seed}, window {arguments.window_turns} turns, "
         f"{arguments.run_turns} turns after each upset, {arguments.jobs} jobs)")
     out(f"wall time             {seconds:.0f} s, simulator exit {status}")
@@ -466,6 +472,7 @@ def main():
     run.add_argument("--child-seconds", type=int, default=300)
     run.add_argument("--limit", type=int, default=14400, help="wall-clock limit of the whole run in seconds")
     run.add_argument("--flops-only", action="store_true", help="draw from the protected flops alone")
+    run.add_argument("--only", help="draw only from flops and RAMs whose path matches this expression")
     run.add_argument("--selfcheck", type=int, default=10,
                      help="upsets in datapath registers outside the copies, each of which must change a sample")
     arguments = parser.parse_args()

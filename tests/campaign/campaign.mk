@@ -13,7 +13,7 @@ CAMPAIGN_SHORT_COUNT ?= 240
 CAMPAIGN_SHORT_WINDOW ?= 4
 CAMPAIGN_RUN_TURNS   ?= 3
 
-.PHONY: campaign campaign-short campaign-tb
+.PHONY: campaign campaign-short campaign-flops campaign-tb
 
 # Flops are taken from the RTL after proc, before any optimization merges or
 # drops them. The synthesized netlist, when present, is compared copy by copy.
@@ -53,3 +53,11 @@ campaign: $(SYNTH_JSON) campaign-tb
 campaign-short: campaign-tb
 	$(CAMPAIGN_RUN) --out $(CAMPAIGN_BUILD)/short --count $(CAMPAIGN_SHORT_COUNT) \
 	  --window-turns $(CAMPAIGN_SHORT_WINDOW) --jobs $(CAMPAIGN_SHORT_JOBS) --limit 900
+
+# Protected flops are about 4 % of the population, so a uniform draw of 10,000
+# reaches only some 350 of them. This draw takes the flops alone.
+CAMPAIGN_FLOPS_COUNT ?= 2000
+
+campaign-flops: campaign-tb
+	$(CAMPAIGN_RUN) --out $(CAMPAIGN_BUILD)/flops --count $(CAMPAIGN_FLOPS_COUNT) --flops-only \
+	  --window-turns $(CAMPAIGN_WINDOW) --jobs $(CAMPAIGN_JOBS)
