@@ -9,9 +9,10 @@ sample unchanged, and so did a further 2,000 drawn from the protected flops
 alone. The campaign was seen to fail on a datapath register outside the
 copies and on a scratch build whose voters were broken.
 
-The run used the RTL of commit ``b3b8c51``, the campaign tool of commit
-``fc7bc30`` (the flop-only draw and the scratch build used ``2ff694b``, whose
-testbench is the same), Verilator 5.046 and Yosys 0.69.
+The runs used the RTL of commit ``b3b8c51``, Verilator 5.046 and Yosys 0.69.
+The full draw ran with the campaign tool of commit ``fc7bc30``, and the
+flop-only draw, the short draw of 240 and the scratch build with ``2ff694b``,
+which adds only the options for those draws.
 
 Method
 ------
@@ -50,7 +51,10 @@ instance named ``copy_a``, ``copy_b`` or ``copy_c`` at any depth is included,
 and every bit (data and check bits) of every word of every SECDED RAM. The ADC
 FIFO's LUT RAM contributes its three marker columns. Its sample columns are
 datapath with one copy and are left out. Each flop bit maps to exactly one RTL
-variable and bit, and the tool stops if one does not.
+variable and bit, and the tool stops if one does not. We did not draw from
+the synthesized netlist, because 12,777 of its 25,158 copy flops sit on nets
+that carry no RTL name after mapping, so they cannot be traced back to a bit
+to flip. The netlist only serves to check the counts below.
 
 .. list-table:: Protected flop bits per unit and upsets drawn
    :header-rows: 1
@@ -230,9 +234,10 @@ below differ, the other 111 match exactly.
      - 46
      - 51
 
-Most of the difference is flops that Yosys found constant or merged with an
-identical flop. The receive MAC has more flops in the netlist, because its
-state machine was re-encoded.
+We did not trace the difference flop by flop. Yosys drops flops that it finds
+constant and merges identical ones, which lowers the count, and it re-encodes
+state machines, which is the likely reason that the receive MAC has more flops
+in the netlist than in the RTL.
 
 Results
 -------
@@ -262,19 +267,19 @@ Results
      - 10 of 10
      - 536 s
    * - short draw (``make campaign-short``, 2 children)
-     - 300
-     - 300
+     - 240
+     - 240
      - 0
      - 0
      - 10 of 10
-     - 316 s
+     - 252 s
 
 No upset in protected state changed a sample, so there are no findings to
 list. The upset-free run passed its own comparison with the model in every
 run (``PASS campaign (9246 checks)``). The warm-up up to the window takes
-about 2.5 minutes, and a child about one CPU second. The short draw ran with
-300 upsets. The make target now draws 240 to stay near 5 minutes with two
-children.
+about 2.5 minutes, and a child about one CPU second. A first short draw of
+300 upsets took 316 s, so the make target draws 240, which took 252 s (4 min
+17 s with the make steps and the population).
 
 From the record of the full draw::
 

@@ -1,4 +1,5 @@
 # Upset campaign: make campaign (full draw, outside CI) and make campaign-short (CI)
+# Include after tests/top/top.mk and flow/flow.mk, whose file lists and netlist it uses.
 
 CAMPAIGN_BUILD       := build/campaign
 CAMPAIGN_OBJ         := $(CAMPAIGN_BUILD)/obj

@@ -120,8 +120,8 @@ module tb_campaign;
     end
 
     // The window starts on a bunch-clock edge some time after the first live
-    // sample. amp_enable alone is no sign of an armed unit, because it rises
-    // long before the arm.
+    // sample. amp_enable alone is no sign of an armed unit, because in
+    // simulation it is high for the first 80 us, before the bunch reset.
     do @(posedge tb.dac_clk); while (!(tb.amp_enable === 1'b1 && tb.dac_data != 0));
     #(real'(settle_us) * 1000.0);
     @(posedge tb.dut.clk_bunch);
