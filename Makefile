@@ -24,12 +24,14 @@ export TMPDIR ?= /tmp
 -include tests/record/record.mk
 -include rtl/record/recorder.mk
 -include tests/record/recorder_tests.mk
+# after tests/top/top.mk and flow/flow.mk, whose lists it uses
+-include tests/campaign/campaign.mk
 
 FRAGMENTS := model/model.mk sim/primitives/primitives.mk tests/lib/lib.mk \
 	tests/timing/timing.mk tests/datapath/datapath.mk tests/eth/eth.mk tests/regs/regs.mk tests/coeff/coeff.mk \
 	tests/model/model_tests.mk tests/top/top.mk flow/flow.mk \
 	formal/murphi/model.mk tests/mutants/mutants.mk tests/dac/dac.mk model/beam/beam.mk \
-	rtl/record/record.mk tests/record/record.mk rtl/record/recorder.mk tests/record/recorder_tests.mk
+	rtl/record/record.mk tests/record/record.mk rtl/record/recorder.mk tests/record/recorder_tests.mk tests/campaign/campaign.mk
 
 .PHONY: help fragments ci test release implementation check-ebr-reset check-ebr-reset-cases \
         check-constraints-table
@@ -83,7 +85,7 @@ implementation:
 	$(MAKE) --no-print-directory check-ebr-reset
 
 CI_SUITES := lint test-model test-primitives test-lib test-timing test-datapath test-dac test-eth test-regs test-coeff test-beam \
-	lint-record test-record lint-recorder test-sdram-model test-recorder test-top check-constraints-cases check-bands-cases check-ebr-reset-cases implementation mutants
+	lint-record test-record lint-recorder test-sdram-model test-recorder test-top campaign-short check-constraints-cases check-bands-cases check-ebr-reset-cases implementation mutants
 
 test: fragments
 	python3 tools/run_suites.py --jobs 6 $(filter-out implementation mutants,$(CI_SUITES))
@@ -92,4 +94,4 @@ ci: fragments
 	python3 tools/run_suites.py --jobs 8 $(CI_SUITES)
 
 release: ci
-	python3 tools/run_suites.py --jobs 2 pnr-seeds model test-top-long beam
+	python3 tools/run_suites.py --jobs 2 pnr-seeds model test-top-long beam campaign
