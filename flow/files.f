@@ -12,6 +12,7 @@ rtl/lib/lfb_table.sv
 rtl/lib/async_fifo_tmr.sv
 rtl/lib/tmr_request_crossing.sv
 rtl/lib/lfb_coeff_bank.sv
+rtl/lib/lfb_multiply.sv
 rtl/timing/lfb_timing_pkg.sv
 rtl/timing/lfb_rf_monitor.sv
 rtl/timing/lfb_reference_switch.sv

@@ -33,7 +33,7 @@ module lfb_equalizer
   output logic signed [SAMPLE_BITS-1:0] equalizer_imag
 );
   localparam int READ       = SECDED_READ_LATENCY;
-  localparam int ROTATED    = READ + 3;          // stage at which r is registered
+  localparam int ROTATED    = READ + 3;          // stage at which r is in the multiplier input registers
   localparam int TREE       = $clog2(EQ_TAPS);
   localparam int LAST_STAGE = EQUALIZER_LATENCY;
   localparam int PRODUCT_BITS = SAMPLE_BITS + COEFF_BITS;
@@ -74,13 +74,15 @@ module lfb_equalizer
     for (int i = 2; i <= READ; i++) u_delay[i] <= u_delay[i-1];
   end
 
-  // kick phasor product
+  // kick phasor product, registered at the multiplier output only
   logic signed [31:0] phasor_real, phasor_imag;
 
-  always_ff @(posedge clk_bunch) begin
-    phasor_real <= u_delay[READ] * signed'(phasor_word[15:0]);
-    phasor_imag <= u_delay[READ] * signed'(phasor_word[31:16]);
-  end
+  lfb_multiply #(.A_BITS(SAMPLE_BITS), .B_BITS(16), .PRODUCT_BITS(32), .INPUT_REGISTERS(1'b0)) cosine_product (
+    .clk(clk_bunch), .a(u_delay[READ]), .b(phasor_word[15:0]), .product(phasor_real)
+  );
+  lfb_multiply #(.A_BITS(SAMPLE_BITS), .B_BITS(16), .PRODUCT_BITS(32), .INPUT_REGISTERS(1'b0)) sine_product (
+    .clk(clk_bunch), .a(u_delay[READ]), .b(phasor_word[31:16]), .product(phasor_imag)
+  );
 
   logic signed [SAMPLE_BITS-1:0] z_real_next, z_imag_next, z_real, z_imag;
 
@@ -99,17 +101,21 @@ module lfb_equalizer
     return (x == {1'b1, {(SAMPLE_BITS-1){1'b0}}}) ? {1'b0, {(SAMPLE_BITS-1){1'b1}}} : -x;
   endfunction
 
+  // r_real[k] is r of the label k cycles back at the multiplier inputs, so
+  // r_real[0] is the rotation itself and the delay line is one shorter.
   logic signed [SAMPLE_BITS-1:0] r_real [EQ_TAPS];
   logic signed [SAMPLE_BITS-1:0] r_imag [EQ_TAPS];
 
-  always_ff @(posedge clk_bunch) begin
+  always_comb
     case (label_delay[ROTATED-1].bucket[1:0])
-      2'd0: begin r_real[0] <= z_real;         r_imag[0] <= z_imag;         end
-      2'd1: begin r_real[0] <= z_imag;         r_imag[0] <= negate(z_real); end
-      2'd2: begin r_real[0] <= negate(z_real); r_imag[0] <= negate(z_imag); end
-      2'd3: begin r_real[0] <= negate(z_imag); r_imag[0] <= z_real;         end
+      2'd0: begin r_real[0] = z_real;         r_imag[0] = z_imag;         end
+      2'd1: begin r_real[0] = z_imag;         r_imag[0] = negate(z_real); end
+      2'd2: begin r_real[0] = negate(z_real); r_imag[0] = negate(z_imag); end
+      default: begin r_real[0] = negate(z_imag); r_imag[0] = z_real;     end
     endcase
-    for (int k = 1; k < EQ_TAPS; k++) begin
+
+  for (genvar k = 1; k < EQ_TAPS; k++) begin : delay
+    always_ff @(posedge clk_bunch) begin
       r_real[k] <= r_real[k-1];
       r_imag[k] <= r_imag[k-1];
     end
@@ -126,26 +132,33 @@ module lfb_equalizer
     .hold_copies           (coefficient_hold_copies),
     .request_copies        (coeff_request_copies),
     .response_copies       (coeff_response_copies),
-    .bank                  (label_delay[ROTATED-COEFF_LATENCY].bank),
+    .bank                  (label_delay[ROTATED-COEFF_LATENCY-1].bank),
     .words                 (words)
   );
 
   assign tap_real = words[EQ_TAPS-1:0];
   assign tap_imag = words[2*EQ_TAPS-1:EQ_TAPS];
 
-  // 32 products
+  // 32 products, taps and r registered inside the multipliers
   logic signed [PRODUCT_BITS-1:0] real_by_real [EQ_TAPS];
   logic signed [PRODUCT_BITS-1:0] imag_by_imag [EQ_TAPS];
   logic signed [PRODUCT_BITS-1:0] real_by_imag [EQ_TAPS];
   logic signed [PRODUCT_BITS-1:0] imag_by_real [EQ_TAPS];
 
-  always_ff @(posedge clk_bunch)
-    for (int k = 0; k < EQ_TAPS; k++) begin
-      real_by_real[k] <= signed'(tap_real[k]) * r_real[k];
-      imag_by_imag[k] <= signed'(tap_imag[k]) * r_imag[k];
-      real_by_imag[k] <= signed'(tap_real[k]) * r_imag[k];
-      imag_by_real[k] <= signed'(tap_imag[k]) * r_real[k];
-    end
+  for (genvar k = 0; k < EQ_TAPS; k++) begin : tap
+    lfb_multiply #(.A_BITS(COEFF_BITS), .B_BITS(SAMPLE_BITS), .PRODUCT_BITS(PRODUCT_BITS)) real_real (
+      .clk(clk_bunch), .a(tap_real[k]), .b(r_real[k]), .product(real_by_real[k])
+    );
+    lfb_multiply #(.A_BITS(COEFF_BITS), .B_BITS(SAMPLE_BITS), .PRODUCT_BITS(PRODUCT_BITS)) imag_imag (
+      .clk(clk_bunch), .a(tap_imag[k]), .b(r_imag[k]), .product(imag_by_imag[k])
+    );
+    lfb_multiply #(.A_BITS(COEFF_BITS), .B_BITS(SAMPLE_BITS), .PRODUCT_BITS(PRODUCT_BITS)) real_imag (
+      .clk(clk_bunch), .a(tap_real[k]), .b(r_imag[k]), .product(real_by_imag[k])
+    );
+    lfb_multiply #(.A_BITS(COEFF_BITS), .B_BITS(SAMPLE_BITS), .PRODUCT_BITS(PRODUCT_BITS)) imag_real (
+      .clk(clk_bunch), .a(tap_imag[k]), .b(r_real[k]), .product(imag_by_real[k])
+    );
+  end
 
   // complex terms, then the two trees
   logic signed [EQ_TAPS-1:0][PRODUCT_BITS:0] term_real, term_imag;
@@ -178,7 +191,7 @@ module lfb_equalizer
 
   assign equalizer_label = label_delay[LAST_STAGE];
 
-  // The synthesizer needs the bank a cycle before the label, for its own
-  // coefficient latency.
-  assign equalizer_next_bank = label_delay[LAST_STAGE-1].bank;
+  // The synthesizer selects its prototype two cycles before the label arrives,
+  // for its coefficient latency and its multiplier input registers.
+  assign equalizer_next_bank = label_delay[LAST_STAGE-2].bank;
 endmodule

@@ -28,7 +28,7 @@ module lfb_synthesizer
   localparam int TREE         = $clog2(TAPS);
   localparam int PRODUCT_BITS = SAMPLE_BITS + COEFF_BITS;
   localparam int SUM_BITS     = PRODUCT_BITS + TREE;
-  localparam int CARRIER      = 2 + TREE + 1;                 // stage at which v is registered
+  localparam int CARRIER      = 2 + TREE + 1;                 // stage at which v is in the multiplier input registers
   localparam int LAST_STAGE   = SYNTH_LATENCY;
 
   // carrier tables, round(131071 * cos(2 pi i / 16)) and the sine
@@ -50,21 +50,22 @@ module lfb_synthesizer
     if (bunch_reset) label_delay <= '{default: '0};
   end
 
-  // w of the last six labels
+  // w of the last six labels at the multiplier inputs, w_real[0] straight from the equalizer
   logic signed [SAMPLE_BITS-1:0] w_real [TAPS];
   logic signed [SAMPLE_BITS-1:0] w_imag [TAPS];
 
-  always_ff @(posedge clk_bunch) begin
-    w_real[0] <= equalizer_real;
-    w_imag[0] <= equalizer_imag;
-    for (int m = 1; m < TAPS; m++) begin
+  assign w_real[0] = equalizer_real;
+  assign w_imag[0] = equalizer_imag;
+
+  for (genvar m = 1; m < TAPS; m++) begin : delay
+    always_ff @(posedge clk_bunch) begin
       w_real[m] <= w_real[m-1];
       w_imag[m] <= w_imag[m-1];
     end
   end
 
-  // prototype of the newest label's bank, selected by the bank that arrives a
-  // cycle ahead of the label so that it meets w at the products
+  // prototype of the newest label's bank, selected by the bank that arrives two
+  // cycles ahead of the label so that it meets w at the multiplier inputs
   logic signed [INTERP_TAPS-1:0][COEFF_BITS-1:0] prototype;
 
   lfb_coeff_bank #(.WORDS(SYNTH_COEFF_WORDS)) coefficients (
@@ -79,19 +80,19 @@ module lfb_synthesizer
   );
 
   // interpolation, 48 products and eight trees
-  logic signed [SAMPLE_BITS-1:0] v_real [PHASES];
-  logic signed [SAMPLE_BITS-1:0] v_imag [PHASES];
-
   for (genvar k = 0; k < PHASES; k++) begin : phase
     logic signed [TAPS-1:0][PRODUCT_BITS-1:0] product_real, product_imag;
     logic signed [SUM_BITS-1:0]               sum_real, sum_imag;
     logic signed [SAMPLE_BITS-1:0]            v_real_next, v_imag_next;
 
-    always_ff @(posedge clk_bunch)
-      for (int m = 0; m < TAPS; m++) begin
-        product_real[m] <= signed'(prototype[PHASES*m + k]) * w_real[m];
-        product_imag[m] <= signed'(prototype[PHASES*m + k]) * w_imag[m];
-      end
+    for (genvar m = 0; m < TAPS; m++) begin : tap
+      lfb_multiply #(.A_BITS(COEFF_BITS), .B_BITS(SAMPLE_BITS), .PRODUCT_BITS(PRODUCT_BITS)) real_product (
+        .clk(clk_bunch), .a(prototype[PHASES*m + k]), .b(w_real[m]), .product(product_real[m])
+      );
+      lfb_multiply #(.A_BITS(COEFF_BITS), .B_BITS(SAMPLE_BITS), .PRODUCT_BITS(PRODUCT_BITS)) imag_product (
+        .clk(clk_bunch), .a(prototype[PHASES*m + k]), .b(w_imag[m]), .product(product_imag[m])
+      );
+    end
 
     lfb_adder_tree #(.TERMS(TAPS), .INPUT_BITS(PRODUCT_BITS), .OUTPUT_BITS(SUM_BITS))
       real_tree (.clk(clk_bunch), .terms(product_real), .sum(sum_real));
@@ -103,32 +104,24 @@ module lfb_synthesizer
     lfb_round_saturate #(.INPUT_BITS(SUM_BITS), .SHIFT(16), .OUTPUT_BITS(SAMPLE_BITS))
       imag_saturate (.value(sum_imag), .result(v_imag_next));
 
-    always_ff @(posedge clk_bunch) begin
-      v_real[k] <= v_real_next;
-      v_imag[k] <= v_imag_next;
-    end
-
-    // carrier phase of sample k
-    logic [3:0]                   index;
-    logic signed [COEFF_BITS-1:0] cosine, sine;
+    // carrier phase of sample k, v and the carrier constants registered inside the multipliers
+    logic [3:0]                     index;
     logic signed [PRODUCT_BITS+1:0] mixed_real, mixed_imag;
     logic signed [PRODUCT_BITS+3:0] mixed;
-    logic signed [DAC_BITS-1:0]   sample_next;
+    logic signed [DAC_BITS-1:0]     sample_next;
 
     assign index = 4'({label_delay[CARRIER-1].bucket[1:0], 2'b00} + 4'(5 * k));
 
-    always_ff @(posedge clk_bunch) begin
-      cosine <= CARRIER_COS[index];
-      sine   <= CARRIER_SIN[index];
-    end
+    lfb_multiply #(.A_BITS(SAMPLE_BITS), .B_BITS(COEFF_BITS), .PRODUCT_BITS(PRODUCT_BITS + 2)) cosine_product (
+      .clk(clk_bunch), .a(v_real_next), .b(CARRIER_COS[index]), .product(mixed_real)
+    );
+    lfb_multiply #(.A_BITS(SAMPLE_BITS), .B_BITS(COEFF_BITS), .PRODUCT_BITS(PRODUCT_BITS + 2)) sine_product (
+      .clk(clk_bunch), .a(v_imag_next), .b(CARRIER_SIN[index]), .product(mixed_imag)
+    );
 
     // s = sat(round_shift(v_re * CC - v_im * SC, 19), 14)
-    always_ff @(posedge clk_bunch) begin
-      mixed_real <= (PRODUCT_BITS+2)'(v_real[k] * cosine);
-      mixed_imag <= (PRODUCT_BITS+2)'(v_imag[k] * sine);
-      mixed      <= (PRODUCT_BITS+4)'(mixed_real) - (PRODUCT_BITS+4)'(mixed_imag)
-                  + (PRODUCT_BITS+4)'(1 <<< 18);
-    end
+    always_ff @(posedge clk_bunch)
+      mixed <= (PRODUCT_BITS+4)'(mixed_real) - (PRODUCT_BITS+4)'(mixed_imag) + (PRODUCT_BITS+4)'(1 <<< 18);
 
     lfb_round_saturate #(.INPUT_BITS(PRODUCT_BITS + 4), .SHIFT(19), .OUTPUT_BITS(DAC_BITS), .ROUND(1'b0))
       sample_saturate (.value(mixed), .result(sample_next));

@@ -3,6 +3,7 @@
 // verilator lint_off UNUSEDPARAM
 // verilator lint_off UNUSEDSIGNAL
 // verilator lint_off WIDTHEXPAND
+// verilator lint_off PROCASSINIT
 
 module MULT18X18D(A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1,
     A0, B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0, C17,
@@ -198,3 +199,4 @@ endmodule
 // verilator lint_on UNUSEDPARAM
 // verilator lint_on UNUSEDSIGNAL
 // verilator lint_on WIDTHEXPAND
+// verilator lint_on PROCASSINIT

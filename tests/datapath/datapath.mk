@@ -2,6 +2,7 @@
 
 DATAPATH_BUILD   := build/datapath
 DATAPATH_SOURCES  = $(shell grep -E '^rtl/(lib|frontend|filter|equalizer|synth)/' flow/files.f)
+DATAPATH_MODELS  := sim/primitives/MULT18X18D.v
 DATAPATH_VERILATOR_FLAGS := --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style \
                             --timescale 1ns/1ps -Irtl/lib
 
@@ -18,7 +19,7 @@ DATAPATH_CASES := \
 test-datapath:
 	@mkdir -p $(DATAPATH_BUILD)/chain $(DATAPATH_BUILD)/capture $(DATAPATH_BUILD)/ram_reset
 	@passed=0; failed=0; \
-	if ! verilator $(DATAPATH_VERILATOR_FLAGS) $(DATAPATH_SOURCES) tests/datapath/tb_datapath.sv \
+	if ! verilator $(DATAPATH_VERILATOR_FLAGS) $(DATAPATH_SOURCES) $(DATAPATH_MODELS) tests/datapath/tb_datapath.sv \
 	        --top-module tb_datapath -Mdir $(DATAPATH_BUILD)/chain/obj -o tb_datapath \
 	        > $(DATAPATH_BUILD)/chain/build.log 2>&1; then \
 	    echo "FAIL tb_datapath build (see $(DATAPATH_BUILD)/chain/build.log)"; failed=$$((failed + 1)); \
@@ -48,7 +49,7 @@ test-datapath:
 	    failed=$$((failed + $$(grep -c '^FAIL' $$log || true))); \
 	    if ! grep -q '^DONE' $$log; then echo "FAIL tb_adc_capture did not finish (see $$log)"; failed=$$((failed + 1)); fi; \
 	fi; \
-	if ! verilator $(DATAPATH_VERILATOR_FLAGS) -Itests/lib $(DATAPATH_SOURCES) tests/datapath/tb_ram_reset.sv \
+	if ! verilator $(DATAPATH_VERILATOR_FLAGS) -Itests/lib $(DATAPATH_SOURCES) $(DATAPATH_MODELS) tests/datapath/tb_ram_reset.sv \
 	        --top-module tb_ram_reset -Mdir $(DATAPATH_BUILD)/ram_reset/obj -o tb_ram_reset \
 	        > $(DATAPATH_BUILD)/ram_reset/build.log 2>&1; then \
 	    echo "FAIL tb_ram_reset build (see $(DATAPATH_BUILD)/ram_reset/build.log)"; failed=$$((failed + 1)); \
@@ -64,10 +65,10 @@ test-datapath:
 	test $$failed -eq 0
 
 lint-datapath:
-	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) --top-module lfb_front_end
-	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) --top-module lfb_filter_bank
-	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) --top-module lfb_equalizer
-	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) --top-module lfb_synthesizer
+	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) $(DATAPATH_MODELS) --top-module lfb_front_end
+	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) $(DATAPATH_MODELS) --top-module lfb_filter_bank
+	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) $(DATAPATH_MODELS) --top-module lfb_equalizer
+	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) $(DATAPATH_MODELS) --top-module lfb_synthesizer
 	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) sim/primitives/IDDRX1F.v --top-module lfb_adc_capture
 
 # Out-of-context synthesis and place and route of the datapath units at 133 MHz

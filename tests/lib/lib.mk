@@ -1,10 +1,11 @@
 # Library unit tests (make -f tests/lib/lib.mk test-lib, from the repository root)
 
 LIB_TESTS   := tb_vote3 tb_secded tb_reset_sync tb_tmr_counter tb_secded_ram \
-               tb_lfb_table tb_async_fifo_tmr tb_crossings tb_table_swap
+               tb_lfb_table tb_async_fifo_tmr tb_crossings tb_table_swap tb_lfb_multiply
 # The coefficient bank has its own suite (test-coeff). Icarus 13 takes no
 # packed array parameter, which the bank's word widths are.
 LIB_SOURCES  = $(filter-out rtl/lib/lfb_coeff_bank.sv,$(shell grep '^rtl/lib/' flow/files.f))
+LIB_MODELS  := sim/primitives/MULT18X18D.v
 LIB_BUILD   := build/lib
 LIB_VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
                        -Irtl/lib -Itests/lib
@@ -17,7 +18,7 @@ test-lib:
 	@mkdir -p $(LIB_BUILD)/verilator $(LIB_BUILD)/icarus
 	@passed=0; failed=0; \
 	for tb in $(LIB_TESTS); do \
-	    if verilator $(LIB_VERILATOR_FLAGS) $(LIB_SOURCES) tests/lib/$$tb.sv --top-module $$tb \
+	    if verilator $(LIB_VERILATOR_FLAGS) $(LIB_SOURCES) $(LIB_MODELS) tests/lib/$$tb.sv --top-module $$tb \
 	           -Mdir $(LIB_BUILD)/verilator/$$tb -o $$tb > $(LIB_BUILD)/verilator/$$tb.build.log 2>&1 && \
 	       timeout 600 $(LIB_BUILD)/verilator/$$tb/$$tb > $(LIB_BUILD)/verilator/$$tb.log 2>&1 && \
 	       grep -q '^PASS' $(LIB_BUILD)/verilator/$$tb.log; then \
@@ -25,7 +26,7 @@ test-lib:
 	    else \
 	        failed=$$((failed + 1)); echo "FAIL verilator $$tb (see $(LIB_BUILD)/verilator/$$tb*.log)"; \
 	    fi; \
-	    if iverilog -g2012 -Irtl/lib -Itests/lib -o $(LIB_BUILD)/icarus/$$tb $(LIB_SOURCES) \
+	    if iverilog -g2012 -Irtl/lib -Itests/lib -o $(LIB_BUILD)/icarus/$$tb $(LIB_SOURCES) $(LIB_MODELS) \
 	           tests/lib/$$tb.sv > $(LIB_BUILD)/icarus/$$tb.build.log 2>&1 && \
 	       timeout 900 vvp -n $(LIB_BUILD)/icarus/$$tb > $(LIB_BUILD)/icarus/$$tb.log 2>&1 && \
 	       grep -q '^PASS' $(LIB_BUILD)/icarus/$$tb.log; then \

@@ -1,0 +1,82 @@
+// Signed product in one MULT18X18D, using the block's own registers
+module lfb_multiply #(
+  parameter int A_BITS          = 18,
+  parameter int B_BITS          = 18,
+  parameter int PRODUCT_BITS    = 36,
+  parameter bit INPUT_REGISTERS = 1'b1
+) (
+  input  logic                           clk,
+  input  logic signed [A_BITS-1:0]       a,
+  input  logic signed [B_BITS-1:0]       b,
+  output logic signed [PRODUCT_BITS-1:0] product
+);
+  localparam INPUT_CLOCK = INPUT_REGISTERS ? "CLK0" : "NONE";
+
+  if (A_BITS > 18 || B_BITS > 18 || PRODUCT_BITS > 36) begin : width_check
+    $error("lfb_multiply: operands are at most 18 bits and the product at most 36");
+  end
+
+  logic signed [17:0] a_extended, b_extended;
+
+  // The bits of p above PRODUCT_BITS only repeat the sign.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        [35:0] p;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign a_extended = 18'(a);
+  assign b_extended = 18'(b);
+
+  // Instantiated by hand because Yosys leaves every register around an ECP5
+  // multiplier in the fabric. With INPUT_REGISTERS clear the product leaves one
+  // cycle after the operands instead of two, for an operand that is already a
+  // register and cannot be taken a cycle earlier.
+  MULT18X18D #(
+    .REG_INPUTA_CLK   (INPUT_CLOCK),
+    .REG_INPUTB_CLK   (INPUT_CLOCK),
+    .REG_PIPELINE_CLK ("NONE"),
+    .REG_OUTPUT_CLK   ("CLK0")
+  ) multiplier (
+    .A17(a_extended[17]), .A16(a_extended[16]), .A15(a_extended[15]), .A14(a_extended[14]),
+    .A13(a_extended[13]), .A12(a_extended[12]), .A11(a_extended[11]), .A10(a_extended[10]),
+    .A9(a_extended[9]),   .A8(a_extended[8]),   .A7(a_extended[7]),   .A6(a_extended[6]),
+    .A5(a_extended[5]),   .A4(a_extended[4]),   .A3(a_extended[3]),   .A2(a_extended[2]),
+    .A1(a_extended[1]),   .A0(a_extended[0]),
+    .B17(b_extended[17]), .B16(b_extended[16]), .B15(b_extended[15]), .B14(b_extended[14]),
+    .B13(b_extended[13]), .B12(b_extended[12]), .B11(b_extended[11]), .B10(b_extended[10]),
+    .B9(b_extended[9]),   .B8(b_extended[8]),   .B7(b_extended[7]),   .B6(b_extended[6]),
+    .B5(b_extended[5]),   .B4(b_extended[4]),   .B3(b_extended[3]),   .B2(b_extended[2]),
+    .B1(b_extended[1]),   .B0(b_extended[0]),
+    .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0),
+    .C11(1'b0), .C10(1'b0), .C9(1'b0),  .C8(1'b0),  .C7(1'b0),  .C6(1'b0),
+    .C5(1'b0),  .C4(1'b0),  .C3(1'b0),  .C2(1'b0),  .C1(1'b0),  .C0(1'b0),
+    .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+    .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
+    .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
+    .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
+    .SRIA17(1'b0), .SRIA16(1'b0), .SRIA15(1'b0), .SRIA14(1'b0), .SRIA13(1'b0), .SRIA12(1'b0),
+    .SRIA11(1'b0), .SRIA10(1'b0), .SRIA9(1'b0),  .SRIA8(1'b0),  .SRIA7(1'b0),  .SRIA6(1'b0),
+    .SRIA5(1'b0),  .SRIA4(1'b0),  .SRIA3(1'b0),  .SRIA2(1'b0),  .SRIA1(1'b0),  .SRIA0(1'b0),
+    .SRIB17(1'b0), .SRIB16(1'b0), .SRIB15(1'b0), .SRIB14(1'b0), .SRIB13(1'b0), .SRIB12(1'b0),
+    .SRIB11(1'b0), .SRIB10(1'b0), .SRIB9(1'b0),  .SRIB8(1'b0),  .SRIB7(1'b0),  .SRIB6(1'b0),
+    .SRIB5(1'b0),  .SRIB4(1'b0),  .SRIB3(1'b0),  .SRIB2(1'b0),  .SRIB1(1'b0),  .SRIB0(1'b0),
+    .SROA17(), .SROA16(), .SROA15(), .SROA14(), .SROA13(), .SROA12(), .SROA11(), .SROA10(), .SROA9(),
+    .SROA8(),  .SROA7(),  .SROA6(),  .SROA5(),  .SROA4(),  .SROA3(),  .SROA2(),  .SROA1(),  .SROA0(),
+    .SROB17(), .SROB16(), .SROB15(), .SROB14(), .SROB13(), .SROB12(), .SROB11(), .SROB10(), .SROB9(),
+    .SROB8(),  .SROB7(),  .SROB6(),  .SROB5(),  .SROB4(),  .SROB3(),  .SROB2(),  .SROB1(),  .SROB0(),
+    .ROA17(), .ROA16(), .ROA15(), .ROA14(), .ROA13(), .ROA12(), .ROA11(), .ROA10(), .ROA9(),
+    .ROA8(),  .ROA7(),  .ROA6(),  .ROA5(),  .ROA4(),  .ROA3(),  .ROA2(),  .ROA1(),  .ROA0(),
+    .ROB17(), .ROB16(), .ROB15(), .ROB14(), .ROB13(), .ROB12(), .ROB11(), .ROB10(), .ROB9(),
+    .ROB8(),  .ROB7(),  .ROB6(),  .ROB5(),  .ROB4(),  .ROB3(),  .ROB2(),  .ROB1(),  .ROB0(),
+    .ROC17(), .ROC16(), .ROC15(), .ROC14(), .ROC13(), .ROC12(), .ROC11(), .ROC10(), .ROC9(),
+    .ROC8(),  .ROC7(),  .ROC6(),  .ROC5(),  .ROC4(),  .ROC3(),  .ROC2(),  .ROC1(),  .ROC0(),
+    .P35(p[35]), .P34(p[34]), .P33(p[33]), .P32(p[32]), .P31(p[31]), .P30(p[30]),
+    .P29(p[29]), .P28(p[28]), .P27(p[27]), .P26(p[26]), .P25(p[25]), .P24(p[24]),
+    .P23(p[23]), .P22(p[22]), .P21(p[21]), .P20(p[20]), .P19(p[19]), .P18(p[18]),
+    .P17(p[17]), .P16(p[16]), .P15(p[15]), .P14(p[14]), .P13(p[13]), .P12(p[12]),
+    .P11(p[11]), .P10(p[10]), .P9(p[9]),   .P8(p[8]),   .P7(p[7]),   .P6(p[6]),
+    .P5(p[5]),   .P4(p[4]),   .P3(p[3]),   .P2(p[2]),   .P1(p[1]),   .P0(p[0]),
+    .SIGNEDP()
+  );
+
+  assign product = PRODUCT_BITS'(signed'(p));
+endmodule
