@@ -126,6 +126,16 @@ Modules
      - ``WIDTH``
      - 1 source and 2 to 3 destination cycles
      - event counter read in another domain
+   * - ``lfb_multiply``
+     - ``A_BITS``, ``B_BITS``, ``PRODUCT_BITS``, ``INPUT_REGISTERS`` (1)
+     - 2, or 1 with ``INPUT_REGISTERS`` clear
+     - signed product in one MULT18X18D with the block's own registers
+
+``lfb_multiply`` instantiates the MULT18X18D itself, because Yosys maps a
+``*`` to a combinational block and leaves the registers on both sides in the
+fabric. Its registers have no reset. Simulations of a design that contains it
+read the model ``sim/primitives/MULT18X18D.v``, and synthesis reads the
+Yosys black box.
 
 Every flop in the library resets asynchronously, except the flops that drive
 block RAM inputs (in ``secded_ram`` and the port control of ``lfb_table``),
@@ -363,6 +373,10 @@ The testbenches in ``tests/lib`` run under Verilator and Icarus::
      - 200 requests with toggle and busy upsets, exactly one strobe per
        request, the event count with counter upsets, a reset of each side and
        a request right after it
+   * - ``tb_lfb_multiply``
+     - products of 18 by 18, 18 by 16 and 16 by 16 bits against ``*``, with
+       the extreme operands, at a latency of 2 with input registers and 1
+       without, on the MULT18X18D model
 
 ``test-lib-mutants`` plants one bug in a copy of each of four modules and
 requires the matching testbench to fail.

@@ -44,7 +44,7 @@ module lfb_filter_bank
   localparam int READ       = SECDED_READ_LATENCY;
   localparam int TREE       = $clog2(LANES);
   localparam int SUM_STAGE  = READ + 1 + TREE + 1;
-  localparam int GAIN_READ  = SUM_STAGE - READ;
+  localparam int GAIN_READ  = SUM_STAGE - READ - 1;   // the gain word meets f at the multiplier input
   localparam int LAST_STAGE = FILTER_LATENCY;
 
   // label votes
@@ -143,12 +143,17 @@ module lfb_filter_bank
     for (int i = READ + 1; i < LAST_STAGE; i++) gate_delay[i] <= gate_delay[i-1];
   end
 
-  // lane products
+  // lane products, registered at the multiplier output only because the lane
+  // word is already the corrected-read register of its RAM
   logic signed [LANES-1:0][SAMPLE_BITS+COEFF_BITS-1:0] lane_product;
 
-  always_ff @(posedge clk_bunch)
-    for (int lane = 0; lane < LANES; lane++)
-      lane_product[lane] <= lane_tap[lane] * lane_data[lane];
+  for (genvar lane = 0; lane < LANES; lane++) begin : product
+    lfb_multiply #(
+      .A_BITS(COEFF_BITS), .B_BITS(SAMPLE_BITS), .PRODUCT_BITS(SAMPLE_BITS + COEFF_BITS), .INPUT_REGISTERS(1'b0)
+    ) multiplier (
+      .clk(clk_bunch), .a(lane_tap[lane]), .b(lane_data[lane]), .product(lane_product[lane])
+    );
+  end
 
   // acc, 38 bits
   logic signed [SAMPLE_BITS+COEFF_BITS+TREE-1:0] sum;
@@ -160,14 +165,12 @@ module lfb_filter_bank
   );
 
   // f = sat(round_shift(acc, 16), 16)
-  logic signed [SAMPLE_BITS-1:0] filtered_next, filtered;
+  logic signed [SAMPLE_BITS-1:0] filtered;
 
   lfb_round_saturate #(.INPUT_BITS(SAMPLE_BITS + COEFF_BITS + TREE), .SHIFT(16), .OUTPUT_BITS(SAMPLE_BITS))
-    filter_saturate (.value(sum), .result(filtered_next));
+    filter_saturate (.value(sum), .result(filtered));
 
-  always_ff @(posedge clk_bunch) filtered <= filtered_next;
-
-  // gain table, read so that K[b] arrives with f
+  // gain table, read so that K[b] arrives with f at the multiplier input
   logic [15:0] gain_word;
 
   lfb_table #(.DATA_BITS(16), .TABLE_ID(TABLE_GAIN)) gain_table (
@@ -190,7 +193,9 @@ module lfb_filter_bank
   logic signed [31:0]            gain_product;
   logic signed [SAMPLE_BITS-1:0] gained;
 
-  always_ff @(posedge clk_bunch) gain_product <= filtered * signed'(gain_word);
+  lfb_multiply #(.A_BITS(SAMPLE_BITS), .B_BITS(16), .PRODUCT_BITS(32)) gain_multiplier (
+    .clk(clk_bunch), .a(filtered), .b(gain_word), .product(gain_product)
+  );
 
   lfb_round_saturate #(.INPUT_BITS(32), .SHIFT(12), .OUTPUT_BITS(SAMPLE_BITS))
     gain_saturate (.value(gain_product), .result(gained));

@@ -31,7 +31,7 @@ module lfb_front_end
   output logic signed [SAMPLE_BITS-1:0] history_data
 );
   localparam int READ      = SECDED_READ_LATENCY;
-  localparam int GAIN_BANK = READ + 1 - COEFF_LATENCY;   // stage whose bank selects the gain for d
+  localparam int GAIN_BANK = READ - COEFF_LATENCY;   // stage whose bank selects the gain at the multiplier input
 
   // label vote
   label_t label;
@@ -86,12 +86,13 @@ module lfb_front_end
 
   assign gain = signed'(gain_word[0][15:0]);
 
-  // d = x - P
+  // d = x - P goes straight into the multiplier input register
   logic signed [16:0] difference;
   logic signed [15:0] setpoint [0:3];
 
+  assign difference = 17'(sample_delay[READ]) - 17'(signed'(table_word[15:0]));
+
   always_ff @(posedge clk_bunch) begin
-    difference  <= 17'(sample_delay[READ]) - 17'(signed'(table_word[15:0]));
     setpoint[0] <= signed'(table_word[31:16]);
     for (int i = 1; i <= 3; i++) setpoint[i] <= setpoint[i-1];
   end
@@ -101,10 +102,11 @@ module lfb_front_end
   logic signed [33:0] product_rounded;
   logic signed [15:0] scaled, scaled_next;
 
-  always_ff @(posedge clk_bunch) begin
-    product         <= difference * gain;
-    product_rounded <= 34'(product) + 34'sd512;
-  end
+  lfb_multiply #(.A_BITS(17), .B_BITS(16), .PRODUCT_BITS(33)) gain_product (
+    .clk(clk_bunch), .a(difference), .b(gain), .product(product)
+  );
+
+  always_ff @(posedge clk_bunch) product_rounded <= 34'(product) + 34'sd512;
 
   lfb_round_saturate #(.INPUT_BITS(34), .SHIFT(10), .OUTPUT_BITS(16), .ROUND(1'b0)) gain_saturate (
     .value(product_rounded), .result(scaled_next)

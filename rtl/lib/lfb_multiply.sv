@@ -29,7 +29,10 @@ module lfb_multiply #(
   // Instantiated by hand because Yosys leaves every register around an ECP5
   // multiplier in the fabric. With INPUT_REGISTERS clear the product leaves one
   // cycle after the operands instead of two, for an operand that is already a
-  // register and cannot be taken a cycle earlier.
+  // register and cannot be taken a cycle earlier. The cascade inputs (SRIA,
+  // SRIB) and the unused clock, enable and reset pins are left open as Yosys
+  // leaves them, because constants tied there gave nextpnr an unroutable arc
+  // of its ground net.
   MULT18X18D #(
     .REG_INPUTA_CLK   (INPUT_CLOCK),
     .REG_INPUTB_CLK   (INPUT_CLOCK),
@@ -50,15 +53,12 @@ module lfb_multiply #(
     .C11(1'b0), .C10(1'b0), .C9(1'b0),  .C8(1'b0),  .C7(1'b0),  .C6(1'b0),
     .C5(1'b0),  .C4(1'b0),  .C3(1'b0),  .C2(1'b0),  .C1(1'b0),  .C0(1'b0),
     .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-    .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
-    .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
-    .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
-    .SRIA17(1'b0), .SRIA16(1'b0), .SRIA15(1'b0), .SRIA14(1'b0), .SRIA13(1'b0), .SRIA12(1'b0),
-    .SRIA11(1'b0), .SRIA10(1'b0), .SRIA9(1'b0),  .SRIA8(1'b0),  .SRIA7(1'b0),  .SRIA6(1'b0),
-    .SRIA5(1'b0),  .SRIA4(1'b0),  .SRIA3(1'b0),  .SRIA2(1'b0),  .SRIA1(1'b0),  .SRIA0(1'b0),
-    .SRIB17(1'b0), .SRIB16(1'b0), .SRIB15(1'b0), .SRIB14(1'b0), .SRIB13(1'b0), .SRIB12(1'b0),
-    .SRIB11(1'b0), .SRIB10(1'b0), .SRIB9(1'b0),  .SRIB8(1'b0),  .SRIB7(1'b0),  .SRIB6(1'b0),
-    .SRIB5(1'b0),  .SRIB4(1'b0),  .SRIB3(1'b0),  .SRIB2(1'b0),  .SRIB1(1'b0),  .SRIB0(1'b0),
+    .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+    .CLK1(), .CLK2(), .CLK3(), .CE1(), .CE2(), .CE3(), .RST1(), .RST2(), .RST3(),
+    .SRIA17(), .SRIA16(), .SRIA15(), .SRIA14(), .SRIA13(), .SRIA12(), .SRIA11(), .SRIA10(), .SRIA9(),
+    .SRIA8(),  .SRIA7(),  .SRIA6(),  .SRIA5(),  .SRIA4(),  .SRIA3(),  .SRIA2(),  .SRIA1(),  .SRIA0(),
+    .SRIB17(), .SRIB16(), .SRIB15(), .SRIB14(), .SRIB13(), .SRIB12(), .SRIB11(), .SRIB10(), .SRIB9(),
+    .SRIB8(),  .SRIB7(),  .SRIB6(),  .SRIB5(),  .SRIB4(),  .SRIB3(),  .SRIB2(),  .SRIB1(),  .SRIB0(),
     .SROA17(), .SROA16(), .SROA15(), .SROA14(), .SROA13(), .SROA12(), .SROA11(), .SROA10(), .SROA9(),
     .SROA8(),  .SROA7(),  .SROA6(),  .SROA5(),  .SROA4(),  .SROA3(),  .SROA2(),  .SROA1(),  .SROA0(),
     .SROB17(), .SROB16(), .SROB15(), .SROB14(), .SROB13(), .SROB12(), .SROB11(), .SROB10(), .SROB9(),

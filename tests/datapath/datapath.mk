@@ -73,6 +73,7 @@ lint-datapath:
 
 # Out-of-context synthesis and place and route of the datapath units at 133 MHz
 DATAPATH_OOC_UNITS := lfb_filter_bank lfb_synthesizer lfb_equalizer lfb_front_end
+DATAPATH_CELLS_BB  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: ooc-datapath
 
@@ -81,7 +82,7 @@ ooc-datapath:
 	grep -E '^rtl/(lib|frontend|filter|equalizer|synth)/' flow/files.f > $(DATAPATH_BUILD)/ooc/files.f
 	@for unit in $(DATAPATH_OOC_UNITS); do \
 	    yosys -q -l $(DATAPATH_BUILD)/ooc/$$unit.yosys.log \
-	        -p "read_slang --keep-hierarchy -f $(DATAPATH_BUILD)/ooc/files.f --top $$unit" \
+	        -p "read_slang --keep-hierarchy --empty-blackboxes -v $(DATAPATH_CELLS_BB) -f $(DATAPATH_BUILD)/ooc/files.f --top $$unit" \
 	        -p "hierarchy -check -top $$unit" \
 	        -p "synth_ecp5 -top $$unit -json $(DATAPATH_BUILD)/ooc/$$unit.json" \
 	        -p "tee -o $(DATAPATH_BUILD)/ooc/$$unit.stat stat" > /dev/null && \
