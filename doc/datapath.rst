@@ -32,7 +32,7 @@ Five units make up the path:
    * - ``lfb_equalizer``
      - ``u`` and its label
      - ``equalizer_real``, ``equalizer_imag`` (``w``), the label, and
-       ``equalizer_next_bank`` a cycle ahead of it
+       ``equalizer_next_bank`` two cycles ahead of it
      - ``EQUALIZER_LATENCY`` = 12
    * - ``lfb_synthesizer``
      - ``w`` and its label
@@ -80,14 +80,15 @@ Cycle 0 is the cycle in which the sample leaves the ADC FIFO and the voted
      - Register contents
    * - 0
      - front-end table address, sample with its MSB inverted goes into a delay line
-   * - 2
+   * - 1
      - bank of the sample goes to the coefficient bank
    * - 3
      - corrected pedestal and setpoint, sample ``x``
    * - 4
-     - ``d = x - P`` (17 bits), front-end gain of the sample's bank
+     - ``d = x - P`` (17 bits) and the front-end gain of the sample's bank, in
+       the input registers of the MULT18X18D
    * - 5
-     - ``d * G_fe`` (one MULT18X18D)
+     - ``d * G_fe`` in its output register
    * - 6
      - product plus 512
    * - 7
@@ -119,15 +120,16 @@ read together at the voted ``read_label`` bucket. Cycle 0 is the read address.
      - 16 corrected lane words, taps rotated by the turn (lane ``j`` gets
        ``h[(t - j) mod 16]``), gate
    * - 4
-     - 16 products (16 MULT18X18D)
+     - 16 products in the output registers of 16 MULT18X18D
+   * - 5
+     - gain table address (label of cycle 5)
    * - 5 to 8
      - adder tree, one level per cycle, 38-bit sum at cycle 8
-   * - 6
-     - gain table address (label of cycle 6)
    * - 9
-     - ``f``, rounded by 16 bits and saturated, with ``K[b]``
+     - ``f``, rounded by 16 bits and saturated, and ``K[b]``, in the input
+       registers of one MULT18X18D
    * - 10
-     - ``f * K`` (one MULT18X18D)
+     - ``f * K`` in its output register
    * - 11
      - ``u``, rounded by 12 bits and saturated, or 0 outside the gate
 
@@ -151,16 +153,16 @@ three cycles for the word. Cycle 0 is the arrival of ``u``.
    * - 3
      - ``u`` and the corrected cosine and sine
    * - 4
-     - ``u * C`` and ``u * S`` (2 MULT18X18D)
+     - ``u * C`` and ``u * S`` in the output registers of 2 MULT18X18D
+   * - 3
+     - bank of the label goes to the coefficient bank
    * - 5
      - ``z``, rounded by 15 bits and saturated
-   * - 4
-     - bank of the label goes to the coefficient bank
    * - 6
-     - ``r``, rotated by ``(-j)**(b mod 4)`` with saturated negation, enters
-       the 8-deep delay line, taps of the label's bank
+     - ``r``, rotated by ``(-j)**(b mod 4)`` with saturated negation, and the
+       taps of the label's bank, in the input registers of 32 MULT18X18D
    * - 7
-     - 32 products (32 MULT18X18D)
+     - 32 products in their output registers
    * - 8
      - ``qr*r_re - qi*r_im`` and ``qr*r_im + qi*r_re`` for every tap
    * - 9 to 11
@@ -168,8 +170,10 @@ three cycles for the word. Cycle 0 is the arrival of ``u``.
    * - 12
      - ``w``, rounded by 16 bits and saturated
 
-The delay line runs on across the turn boundary, so bucket 0 sees buckets 992
-to 999 of the previous turn. The taps are those of the bank of the newest
+Tap ``k`` takes ``r`` of the label ``k`` cycles back. Its input registers are
+loaded from the rotation for ``k = 0`` and from a seven-deep fabric delay line
+of ``r`` for the others. The delay line runs on across the turn boundary, so
+bucket 0 sees buckets 992 to 999 of the previous turn. The taps are those of the bank of the newest
 label in the window (the output label). Note that ``z = -32768`` cannot come
 out of the phasor product (its smallest value is ``-32767``), so the test
 deposits it in the ``z`` register to exercise the saturated negation.
@@ -184,25 +188,29 @@ Cycle 0 is the arrival of ``w``.
 
    * - Cycle
      - Register contents
-   * - -1
+   * - -2
      - ``equalizer_next_bank`` goes to the coefficient bank
    * - 1
-     - six-deep delay line of ``w``, prototype of the label's bank
+     - ``w[b-m]`` and the prototype of the label's bank in the input registers
+       of 48 MULT18X18D
    * - 2
-     - 48 products ``p[4m+k] * w[b-m]`` (48 MULT18X18D)
+     - 48 products ``p[4m+k] * w[b-m]`` in their output registers
    * - 3 to 5
      - eight adder trees of six terms
    * - 6
-     - ``v``, rounded by 16 bits and saturated, carrier constants
-       ``CC[c]`` and ``SC[c]`` for ``c = (4 (b mod 4) + 5k) mod 16``
+     - ``v``, rounded by 16 bits and saturated, and the carrier constants
+       ``CC[c]`` and ``SC[c]`` for ``c = (4 (b mod 4) + 5k) mod 16``, in the
+       input registers of 8 MULT18X18D
    * - 7
-     - ``v_re * CC`` and ``v_im * SC`` (8 MULT18X18D)
+     - ``v_re * CC`` and ``v_im * SC`` in their output registers
    * - 8
      - difference plus ``2**18``
    * - 9
      - ``s``, shifted by 19 and saturated to 14 bits
 
-``carrier_index`` is the index of sample 0, ``4 (b mod 4)``. The tables are
+The products for ``m = 0`` take ``w`` straight from the equalizer, and the
+others from a five-deep fabric delay line. ``carrier_index`` is the index of
+sample 0, ``4 (b mod 4)``. The tables are
 constants, for example ``CC[1] = 121094`` and ``SC[1] = 50159``.
 
 Coefficient banks
@@ -223,7 +231,7 @@ requests).
    * - front end
      - 1
      - gain (16 bits)
-     - 2, from the front-end label
+     - 1, from the front-end label
    * - filter bank
      - 18
      - ``h[0..15]``, ``gate_first`` and ``gate_last`` (10 bits)
@@ -231,11 +239,11 @@ requests).
    * - equalizer
      - 16
      - ``qr[0..7]``, ``qi[0..7]``
-     - 4
+     - 3
    * - synthesizer
      - 24
      - ``p[0..23]``
-     - -1, ``equalizer_next_bank``
+     - -2, ``equalizer_next_bank``
 
 Local word ``i`` of bank ``b`` is stored at ``b * WORDS + i`` in each of the
 three copies (``copy_a``, ``copy_b``, ``copy_c``, kept through synthesis),
@@ -244,8 +252,9 @@ behind its own clock enable and with only the stored bits (parameter
 words of the bank that the unit gives, the three selections are voted next to
 the multipliers, and the vote passes two datapath registers, so the words
 arrive ``COEFF_LATENCY`` (2) cycles after the bank. Each unit gives the bank
-that many cycles ahead of the stage that used to select it, so every sample
-still meets the coefficients of its own label and no latency changed. A swap
+that many cycles ahead of the register that takes the words, which is a
+multiplier input register in the front end, the equalizer and the
+synthesizer, so every sample meets the coefficients of its own label. A swap
 therefore changes the coefficients for exactly the labels that carry the new
 bank bit. An upset in the two output registers spoils one bunch for one turn.
 
@@ -292,6 +301,51 @@ The paths from the coefficient copies into the first output register cross
 between bands, and the request payload comes from the control domain. Both
 are checked only in the full image.
 
+Multipliers
+-----------
+
+Every product is an ``lfb_multiply``, which is one MULT18X18D instantiated
+with its own registers on ``clk_bunch``. We do not let Yosys map a ``*``,
+because it makes a combinational block and leaves the registers on both sides
+in the fabric, which cost about 3.4 ns of routing around the 3.1 ns of the
+block. Where both operands can be had a cycle earlier, they go into the
+block's input registers and the product leaves its output register, so the
+block takes the place of the fabric registers on both sides. The stage before
+then feeds the block directly. For example, equalizer tap 3 loads ``r`` from
+the delay-line register of tap 2, and the coefficient bank is given its bank
+one label earlier so that the taps arrive a cycle sooner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Products
+     - Registers in the block
+   * - front end
+     - gain
+     - input and output
+   * - filter bank
+     - 16 lane products
+     - output
+   * - filter bank
+     - per-bunch gain
+     - input and output
+   * - equalizer
+     - 2 phasor products
+     - output
+   * - equalizer
+     - 32 tap products
+     - input and output
+   * - synthesizer
+     - 48 interpolation and 8 carrier products
+     - input and output
+
+The lane products and the phasor products keep their operands in the fabric,
+because one operand is the corrected-read register of a RAM. Taking it a cycle
+earlier would need the RAM address a cycle earlier, which means the label a
+cycle ahead from the unit before. Every latency in ``lfb_pkg`` is unchanged,
+and the outputs still match the model bit for bit.
+
 Resources
 ---------
 
@@ -314,8 +368,8 @@ Resources
      - 56
      - 0
 
-The multiplier counts are what Yosys ``synth_ecp5`` maps for each module out
-of context. The ADC FIFO uses LUT RAM.
+The multiplier counts are the ``lfb_multiply`` instances of each unit. The
+ADC FIFO uses LUT RAM.
 
 Latency
 -------
@@ -331,36 +385,96 @@ Timing out of context
 
 Each unit was synthesized alone with ``synth_ecp5`` and placed and routed with
 ``nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --freq 133``
-on seed 1 (``make ooc-datapath``). In this mode the ports are not timed, so the
+(``make ooc UNIT=<module>``, seed 1 unless the table says otherwise). In this mode the ports are not timed, so the
 paths from the label copies into the RAM addresses and from the coefficient
 inputs are checked only in the full image.
 
-.. list-table:: Routed out of context, seed 1, RTL of ``938fa40`` (front end ``5aef784``)
+.. list-table:: Routed out of context at 133 MHz with ``make ooc``
    :header-rows: 1
 
    * - Unit
+     - Seed
      - Fmax (MHz)
      - Worst path
-   * - filter bank
-     - 147.3
-     - lane tap register through a MULT18X18D into the product register, 6.8 ns
-   * - synthesizer
-     - not routed
-     - routing did not finish in 40 minutes on two tries, placement estimate
-       85.8
-   * - equalizer
-     - 132.5
-     - ``r_imag`` through a MULT18X18D into ``imag_by_imag``, 7.6 ns
    * - front end
-     - 150.3
-     - not read
+     - 1
+     - 168.0
+     - table write-back encoder into a DP16KD data input, 6.0 ns
+   * - filter bank
+     - 1
+     - 130.2
+     - falling-edge ``read_open`` flop of history lane 14 into its DP16KD
+       clock enable, 3.8 ns in a half cycle
+   * - filter bank
+     - 2
+     - 143.8
+     - the same half-cycle path of lane 12, 3.5 ns
+   * - equalizer
+     - 1
+     - 140.9
+     - phasor product through the rounding and saturation into ``z_real``,
+       7.1 ns
+   * - synthesizer
+     - 1
+     - not routed
+     - router1 had 3,473 of 31,736 arcs left after 39 minutes, placement
+       estimate 93.8
+
+The worst path of the filter bank is now the half-cycle path from port A's
+enable flop in ``secded_ram`` (Library, section Modules), whose length depends
+on how far the placer puts the flop from its block RAM. The synthesizer's
+routing is held up by local demand around its multipliers, about three fifths
+of it from the coefficient bank and most of the rest from the product buses
+into the adder trees (run record Datapath units out of context, multiplier
+registers in the blocks).
+
+With the products in fabric registers (RTL of ``94417a9``, seed 1) the
+equalizer reached 132.5 MHz, its worst path ``r_imag`` through a combinational
+MULT18X18D into ``imag_by_imag`` (7.6 ns, 2.6 ns of it from the block to the
+register). The filter bank reached 147.3 MHz and the front end 150.3 MHz at
+earlier commits, and the synthesizer did not finish routing in 40 minutes
+twice. The counts below are those of ``synth_ecp5`` for each unit alone.
+
+.. list-table:: Cells before and after the multiplier registers moved into the blocks
+   :header-rows: 1
+
+   * - Unit
+     - LUT4 before
+     - LUT4 after
+     - FF before
+     - FF after
+     - CCU2C before
+     - CCU2C after
+   * - front end
+     - 1,764
+     - 1,767
+     - 1,576
+     - 1,534
+     - 91
+     - 91
+   * - filter bank
+     - 9,227
+     - 9,236
+     - 6,532
+     - 5,951
+     - 618
+     - 640
+   * - equalizer
+     - 4,713
+     - 4,729
+     - 6,427
+     - 5,271
+     - 714
+     - 714
+   * - synthesizer
+     - 4,970
+     - 5,088
+     - 8,159
+     - 6,081
+     - 949
+     - 1,049
 
 Before the table's sweep pointer stepped one cycle after its bucket was used,
 the port B arbitration of every table ran into that pointer's adder and held
 the front end, filter bank and equalizer at 115.6, 119.8 and 116.1 MHz, and
 the coefficient bank's rewrite decision held the filter bank at 129.2 MHz.
-
-The multipliers are mapped as combinational MULT18X18D with fabric registers
-on both sides, about 3.1 ns inside the block and 3.4 ns of routing. Yosys does
-not pack the block's own input and output registers, which would be the next
-step if the full image needs more margin.
