@@ -73,7 +73,7 @@ lint-datapath:
 
 # Out-of-context synthesis and place and route of the datapath units at 133 MHz
 DATAPATH_OOC_UNITS := lfb_filter_bank lfb_synthesizer lfb_equalizer lfb_front_end
-DATAPATH_CELLS_BB  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+DATAPATH_CELLS_BB   = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: ooc-datapath
 
