@@ -385,9 +385,9 @@ Timing out of context
 
 Each unit was synthesized alone with ``synth_ecp5`` and placed and routed with
 ``nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --freq 133``
-(``make ooc UNIT=<module>``, seed 1 unless the table says otherwise). In this mode the ports are not timed, so the
-paths from the label copies into the RAM addresses and from the coefficient
-inputs are checked only in the full image.
+(``make ooc UNIT=<module>``, seed 1 unless the table says otherwise). In this
+mode the ports are not timed, so the paths from the label copies into the RAM
+addresses and from the coefficient inputs are checked only in the full image.
 
 .. list-table:: Routed out of context at 133 MHz with ``make ooc``
    :header-rows: 1
