@@ -418,7 +418,7 @@ addresses and from the coefficient inputs are checked only in the full image.
      - 1
      - not routed
      - router1 had 3,473 of 31,736 arcs left after 39 minutes, placement
-       estimate 93.8
+       estimate 93.8 (seed 2 no better)
 
 The worst path of the filter bank is now the half-cycle path from port A's
 enable flop in ``secded_ram`` (Library, section Modules), whose length depends

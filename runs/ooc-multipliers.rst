@@ -59,7 +59,7 @@ pins open, as Yosys does for its own mapping, and the equalizer routed.
        half-cycle path
    * - synthesizer
      - not routed in 40 minutes, estimate 85.8
-     - not routed in 39 minutes, estimate 93.8
+     - not routed in 39 minutes, estimate 93.8 (86.3 on seed 2)
      -
 
 Flip-flops fell by 1,156 in the equalizer, 2,078 in the synthesizer, 581 in
@@ -110,6 +110,11 @@ units:
    * - others
      - 60
 
+Seed 2 placed worse (estimate 86.3 MHz). router1 had 18,579 of 31,699 arcs
+left after 25 minutes (iteration 47,000) and was stopped, and router2 came
+down to 4,927 overused wires at iteration 9 and rose again to 5,156 at
+iteration 12.
+
 About three fifths of the overuse is the coefficient bank, with its 24 words
 in two banks and three copies, and the sweep pointer, whose three 6-bit
 copies reach the word multiplexer of every copy. Most of the rest is the
@@ -125,7 +130,7 @@ times nor our models cover yet.
 What was not run
 ----------------
 
-The synthesizer has no routed Fmax and no worst path, and no seed other than
-1 was tried on it. The full image was not placed or routed with these
+The synthesizer has no routed Fmax and no worst path on seeds 1 and 2, and
+the placement estimate of ``--no-route`` gives no critical path to read. The full image was not placed or routed with these
 changes, so the effect on router2's congestion over the equalizer's
 multipliers in the full image is not known.
