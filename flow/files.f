@@ -13,6 +13,7 @@ rtl/lib/async_fifo_tmr.sv
 rtl/lib/tmr_request_crossing.sv
 rtl/lib/lfb_wide_mux.sv
 rtl/lib/lfb_coeff_bank.sv
+rtl/lib/lfb_multiply.sv
 rtl/timing/lfb_timing_pkg.sv
 rtl/timing/lfb_rf_monitor.sv
 rtl/timing/lfb_reference_switch.sv

@@ -1,8 +1,9 @@
 # Datapath unit tests (make test-datapath from the repository root)
 
 DATAPATH_BUILD   := build/datapath
-DATAPATH_SOURCES  = $(shell grep -E '^rtl/(lib|frontend|filter|equalizer|synth)/' flow/files.f) \
-                    sim/primitives/LUT4.v sim/primitives/PFUMX.v sim/primitives/L6MUX21.v
+DATAPATH_SOURCES  = $(shell grep -E '^rtl/(lib|frontend|filter|equalizer|synth)/' flow/files.f)
+DATAPATH_MODELS  := sim/primitives/MULT18X18D.v sim/primitives/LUT4.v sim/primitives/PFUMX.v \
+                    sim/primitives/L6MUX21.v
 DATAPATH_VERILATOR_FLAGS := --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style \
                             --timescale 1ns/1ps -Irtl/lib
 
@@ -19,7 +20,7 @@ DATAPATH_CASES := \
 test-datapath:
 	@mkdir -p $(DATAPATH_BUILD)/chain $(DATAPATH_BUILD)/capture $(DATAPATH_BUILD)/ram_reset
 	@passed=0; failed=0; \
-	if ! verilator $(DATAPATH_VERILATOR_FLAGS) $(DATAPATH_SOURCES) tests/datapath/tb_datapath.sv \
+	if ! verilator $(DATAPATH_VERILATOR_FLAGS) $(DATAPATH_SOURCES) $(DATAPATH_MODELS) tests/datapath/tb_datapath.sv \
 	        --top-module tb_datapath -Mdir $(DATAPATH_BUILD)/chain/obj -o tb_datapath \
 	        > $(DATAPATH_BUILD)/chain/build.log 2>&1; then \
 	    echo "FAIL tb_datapath build (see $(DATAPATH_BUILD)/chain/build.log)"; failed=$$((failed + 1)); \
@@ -49,7 +50,7 @@ test-datapath:
 	    failed=$$((failed + $$(grep -c '^FAIL' $$log || true))); \
 	    if ! grep -q '^DONE' $$log; then echo "FAIL tb_adc_capture did not finish (see $$log)"; failed=$$((failed + 1)); fi; \
 	fi; \
-	if ! verilator $(DATAPATH_VERILATOR_FLAGS) -Itests/lib $(DATAPATH_SOURCES) tests/datapath/tb_ram_reset.sv \
+	if ! verilator $(DATAPATH_VERILATOR_FLAGS) -Itests/lib $(DATAPATH_SOURCES) $(DATAPATH_MODELS) tests/datapath/tb_ram_reset.sv \
 	        --top-module tb_ram_reset -Mdir $(DATAPATH_BUILD)/ram_reset/obj -o tb_ram_reset \
 	        > $(DATAPATH_BUILD)/ram_reset/build.log 2>&1; then \
 	    echo "FAIL tb_ram_reset build (see $(DATAPATH_BUILD)/ram_reset/build.log)"; failed=$$((failed + 1)); \
@@ -65,14 +66,15 @@ test-datapath:
 	test $$failed -eq 0
 
 lint-datapath:
-	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) --top-module lfb_front_end
-	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) --top-module lfb_filter_bank
-	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) --top-module lfb_equalizer
-	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) --top-module lfb_synthesizer
+	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) $(DATAPATH_MODELS) --top-module lfb_front_end
+	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) $(DATAPATH_MODELS) --top-module lfb_filter_bank
+	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) $(DATAPATH_MODELS) --top-module lfb_equalizer
+	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) $(DATAPATH_MODELS) --top-module lfb_synthesizer
 	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) sim/primitives/IDDRX1F.v --top-module lfb_adc_capture
 
 # Out-of-context synthesis and place and route of the datapath units at 133 MHz
 DATAPATH_OOC_UNITS := lfb_filter_bank lfb_synthesizer lfb_equalizer lfb_front_end
+DATAPATH_CELLS_BB   = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: ooc-datapath
 
@@ -81,7 +83,7 @@ ooc-datapath:
 	grep -E '^rtl/(lib|frontend|filter|equalizer|synth)/' flow/files.f > $(DATAPATH_BUILD)/ooc/files.f
 	@for unit in $(DATAPATH_OOC_UNITS); do \
 	    yosys -q -l $(DATAPATH_BUILD)/ooc/$$unit.yosys.log \
-	        -p "read_slang --keep-hierarchy --empty-blackboxes -v flow/cells_slice.v -f $(DATAPATH_BUILD)/ooc/files.f --top $$unit" \
+	        -p "read_slang --keep-hierarchy --empty-blackboxes -v $(DATAPATH_CELLS_BB) -v flow/cells_slice.v -f $(DATAPATH_BUILD)/ooc/files.f --top $$unit" \
 	        -p "hierarchy -check -top $$unit" \
 	        -p "synth_ecp5 -top $$unit -json $(DATAPATH_BUILD)/ooc/$$unit.json" \
 	        -p "tee -o $(DATAPATH_BUILD)/ooc/$$unit.stat stat" > /dev/null && \
