@@ -54,8 +54,10 @@ Serious findings
        input and the amplifier enable, and every cause is detected and latched
        in three copies.
      - timing unit test of an upset in one mute copy (``test-timing``); one
-       mute copy forced at the DAC (``test-dac``); upset campaign on every
-       mute-path and cause register (*planned*, campaign not built)
+       mute copy forced at the DAC (``test-dac``); upset campaign
+       (``make campaign``, record Upset campaign), which draws over every copy
+       flip-flop, mute path and causes included, but reached only 333 of
+       25,596 flip-flop bits in its 10,000 upsets
    * - R4
      - A repeated arm after a lost reply re-armed the DAC after a mute that the
        host never saw, and a delayed duplicate write overwrote a newer value.
@@ -73,8 +75,11 @@ Serious findings
      - serious
      - A double error on any read of any RAM mutes, and the flags from the
        eth_rx, eth_tx and sdram domains cross with one synchronizer per copy.
-     - register-path double-error test (``test-eth``); recorder FIFO
-       (*planned*, recorder not built)
+     - register-path double-error test (``test-eth``); top-level cases
+       ``double_rx_buffer`` and ``double_tx_buffer``; recorder FIFO flagged by
+       all three copies in ``test-recorder`` (``fifo_double_error_flagged``),
+       but the recorder is not yet in the image, so its flag does not reach
+       the mute yet
    * - R6
      - With no host traffic for 1 s, or a stopped recorder, buffer words went
        unread far past 10 ms.
@@ -82,7 +87,9 @@ Serious findings
      - Every RAM is swept through its free port, and the specification lists
        the worst-case scrub period of each RAM.
      - register-path idle sweep test with an injected single error
-       (``test-eth``); recorder FIFO (*planned*)
+       (``test-eth``); post-mortem sweep write-back within one pass
+       (``test-record``); recorder FIFO single error corrected
+       (``test-recorder``), its sweep period not measured
    * - R7
      - At zero coarse trim lane ``t mod 16`` read the word of turn ``t-16``,
        so the latency at zero trim was about 10.7 us.
@@ -188,8 +195,9 @@ Second set of cases
        travel through three separate FIFO RAMs, and each copy of the check
        votes them. The marker bits are targets of the upset campaign.
      - top-level case ``upsets`` (one marker copy forced to a spurious
-       marker and then suppressed at a real one, no mute); upset campaign
-       (*planned*, campaign not built)
+       marker and then suppressed at a real one, no mute); the marker bits are
+       in the upset campaign's population, but none of their 48 bits was drawn
+       in the full draw
    * - S2
      - Resynchronizing the gearbox by resetting CLKDIVF stops the bunch clock,
        which is also the RF PLL's feedback, so the PLL loses lock, the bunch
@@ -220,8 +228,9 @@ Second set of cases
      - Each side repairs only the words it owns. The reader repairs occupied
        words and holds its pointer until the write-back is done, and the writer
        rewrites free words between pushes.
-     - register-path buffer test (``test-eth``); recorder FIFO (*planned*,
-       recorder not built)
+     - register-path buffer test (``test-eth``); the recorder FIFO keeps the
+       same ownership rule (recorder page), with no directed test of the race
+       yet
    * - S5
      - A host that restarts numbers its requests from 1 and is rejected forever,
        and a reset of eth_tx alone that clears the last sequence lets a delayed
@@ -374,8 +383,8 @@ faults found on reading the landed tree before the rework (O1 to O5).
        dropped without a reply.
      - ``test-eth`` (``udp_checksum_zero_dropped``,
        ``changed_byte_not_executed``); top-level case ``zero_checksum``;
-       protocol case ``zero-checksum-refused``. Upsets in the read path are
-       listed for the upset campaign (not built).
+       protocol case ``zero-checksum-refused``. The upset campaign draws the
+       engine copies with every other copy flip-flop.
    * - R13
      - One registered reset per domain gated all three copies, so an upset
        that set the bunch reset for one cycle stopped every copy of the bucket
