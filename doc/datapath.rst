@@ -389,7 +389,7 @@ Each unit was synthesized alone with ``synth_ecp5`` and placed and routed with
 mode the ports are not timed, so the paths from the label copies into the RAM
 addresses and from the coefficient inputs are checked only in the full image.
 
-.. list-table:: Routed out of context at 133 MHz with ``make ooc``
+.. list-table:: Routed out of context at 133 MHz with ``make ooc``, RTL of ``208b9df``
    :header-rows: 1
 
    * - Unit
@@ -398,27 +398,29 @@ addresses and from the coefficient inputs are checked only in the full image.
      - Worst path
    * - front end
      - 1
-     - 168.0
-     - table write-back encoder into a DP16KD data input, 6.0 ns
+     - 167.2
+     - falling-edge ``read_open`` flop of the front-end table into its
+       DP16KD clock enable, 3.0 ns in a half cycle
    * - filter bank
      - 1
-     - 130.2
-     - falling-edge ``read_open`` flop of history lane 14 into its DP16KD
-       clock enable, 3.8 ns in a half cycle
-   * - filter bank
-     - 2
-     - 143.8
-     - the same half-cycle path of lane 12, 3.5 ns
+     - 140.1
+     - the same half-cycle path of history lane 6, 3.6 ns
    * - equalizer
      - 1
-     - 140.9
-     - phasor product through the rounding and saturation into ``z_real``,
-       7.1 ns
+     - 138.9
+     - a coefficient copy's rewrite decision into the clock enables of the
+       word it rewrites, 7.2 ns, 6.1 ns of it routing
    * - synthesizer
      - 1
      - not routed
-     - router1 had 3,473 of 31,736 arcs left after 39 minutes, placement
-       estimate 93.8 (seed 2 no better)
+     - router1 had 13,437 of 30,598 arcs left after 35 minutes, placement
+       estimate 93.8
+
+With the multiplier registers in the blocks but before the sweep read moved
+into the slices' multiplexers (``b04c48a``), the front end reached 168.0 MHz,
+the filter bank 130.2 MHz on seed 1 and 143.8 MHz on seed 2, and the
+equalizer 140.9 MHz, and the synthesizer had 3,473 of 31,736 arcs left after
+39 minutes of router1.
 
 The worst path of the filter bank is now the half-cycle path from port A's
 enable flop in ``secded_ram`` (Library, section Modules), whose length depends

@@ -16,7 +16,7 @@ The design is described in `doc/`:
 | Feedback processor interface (`doc/interface.rst`) | network, datagram format, sessions, registers, where requests meet, SECDED code |
 | Pin and bank plan (`doc/pinplan.rst`) | pins, banks, clock constraints, floorplan bands |
 | Design review (`doc/design_review.rst`) | failing cases found in the plan, fixes and the test or run for each |
-| Unit pages | `library.rst`, `timing.rst`, `datapath.rst`, `dac.rst`, `register_path.rst`, `model.rst` |
+| Unit pages | `library.rst`, `timing.rst`, `datapath.rst`, `dac.rst`, `register_path.rst`, `recorder.rst`, `model.rst` |
 
 ## Tools
 
@@ -33,9 +33,10 @@ package), which `make model` uses and CI does not.
 side, the Verilator lint of the whole image, the unit tests of the model, the
 primitive models, the library, the timing unit, the datapath, the DAC end,
 the register path, the coefficient banks and the register bank's forwarding,
-the top-level testbench cases, the constraint, band and EBR-reset check cases,
-synthesis with packing for the device and the netlist checks, and the planted
-faults. It ends with one line `N passed, M failed, K known misses`. A known
+the closed-loop beam model's short case, the post-mortem buffer, the SDRAM
+model and the recorder, the top-level testbench cases, a short draw of the
+upset campaign, the constraint, band and EBR-reset check cases, synthesis with
+packing for the device and the netlist checks, and the planted faults. It ends with one line `N passed, M failed, K known misses`. A known
 miss is a failing check listed with its reason in `tests/known_misses.txt`.
 It stays in its suite, a suite passes with known misses only when every one of
 its failures is listed, and a listed check that passes fails the run. Logs are
@@ -53,48 +54,56 @@ committed. Stages rerun when the content of their inputs changes
 | `make pnr-seeds` | four seeds side by side, all four reported |
 | `make ooc UNIT=<module>` | one unit out of context at 133 MHz (167 MHz for 125 MHz units, 67 MHz for the register engine) |
 | `make model` | both Murphi models and their failing variants (outside CI) |
-| `make release` | `ci`, then four seeds, the Murphi models and the long top-level cases |
+| `make beam` | closed-loop beam model, default case |
+| `make campaign` | upset campaign, 10,000 single upsets against an upset-free run |
+| `make release` | `ci`, then four seeds, the Murphi models, the long top-level cases, the beam model and the full campaign |
 
 ## Status
 
-The figures in this section come from the RTL of commit `fda6383`, which is
+The figures in this section come from the RTL of commit `208b9df`, which is
 unchanged up to this README's commit, and the runs named beside them, except
-where a row names another commit. `make ci` on this README's tree gave
-336 passed, 0 failed, 11 known misses in about 15 minutes on the 15-core build machine. `.ci/run` in a
-fresh clone of commit `2dd5d0e`, with an empty HOME, gave the same result in
-about 15 minutes, and later commits change only documents. The
-place-and-route figures come from the run record Full image, fourth routed
-run (`runs/full-image-4.rst`), whose netlist is the RTL of `065f01b`; the two
-later RTL commits only pipeline one path each in the block-RAM tables and the
-coefficient banks. No routed image of the full design exists yet.
+where a row names another commit. `make ci` on the tree of `5ba25b9` (same
+RTL) gave 494 passed, 0 failed, 11 known misses in about 14 minutes on the
+15-core build machine, and `.ci/run` in a fresh clone of `5ba25b9` with an
+empty HOME gave the same result in 12 minutes 50 seconds. Later commits change
+only documents and the run record. The place-and-route figures come from the run record
+Full image, fifth routed run (`runs/full-image-5.rst`). No routed image of
+the full design exists yet.
 
 ### Met
 
 | Item | Evidence |
 |---|---|
-| Specification, interface, review table, pin and bank plan | `doc/` |
+| Specification, interface, review table, pin and bank plan, recorder page | `doc/` |
 | Bit-exact C++17 model with DPI-C entry and coefficient generator | `make model-smoke`, 8 checks |
 | Model unit tests written from the specification | `make test-model`: 11 passed; `make test-model-wrong`: six planted model faults each caught |
 | Register protocol model-checked before its RTL, updated for the engine in the control domain | `make model`, record Register protocol model check of 2026-12-22: both models passed in their cuts and all 16 broken variants failed on their own property, before the zero-checksum rule was changed (known issue Murphi variant) |
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
-| Units 1 to 6 and the register path built at full size | unit tests: library 16, timing 15, datapath 70, DAC end and clocks 8, register path 56, coefficient banks 84, register bank forwarding 18, primitive models 33 (known misses apart) |
+| Units 1 to 6 and the register path built at full size | unit tests: library 18, timing 15, datapath 70, DAC end and clocks 8, register path 56, coefficient banks 84, register bank forwarding 18, primitive models 35 (known misses apart) |
 | Coefficient banks in their readers, each copy with its own sweep path | `test-coeff` (four unit layouts, upsets in every copy's word, pointer, read and vote registers, resets and hold), `test-regs`, four planted faults caught by `make test-coeff-faults` |
 | Lean register path, register engine in the control domain | `test-eth`; engine out of context 86.4 MHz against 67 |
+| Post-mortem buffer as a unit (not yet in the image) | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register |
+| SDRAM controller, recorder FIFO and recorder as units (not yet in the image) | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 66 checks, among them power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets and upsets in 53 registers |
+| 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): 10,000 upsets drawn over 25,596 copy flip-flop bits, 689,920 RAM bits and 48 ADC marker bits, none changed a sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught; a build whose voter follows copy A failed it; `campaign-short` (240 upsets) in CI |
+| A double error mutes within one turn of the word being read | top-level cases `double_front_end`, `double_phasor`, `double_history`, `double_rx_buffer`, `double_tx_buffer` and `upsets` (gain table): `amp_enable` fell 40 to 91 ns after the read, cause bit 5 latched, the count exact |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
 | Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency`: 617.5 ns from the ADC pins to the burst centre |
 | Review cases R1, R2, R4, R7, R14, R16, S1, S2, S5 at the top level | cases `restart_phase0`, `restart_phase1`, `resets`, `protocol`, `latency`, `coefficient_unlock`, `rx_reset_committed`, `swap_repeat`, `upsets`, `rf_loss` |
 | Zero UDP checksum refused, configuration writes near a reset | cases `zero_checksum`, `config_near_reset` |
 | Growing coupled-bunch modes are damped by the bit-exact signal path | `make beam`, record Closed-loop beam model (`runs/beam-model.rst`): six assumed growing modes grow while muted and are damped with feedback, all 1,000 modes stay below one ADC code over 50,000 turns; `test-beam` in CI, which also requires a wrong filter phase to fail |
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
-| No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 55 DP16KD; `tb_ram_reset` in `test-datapath` |
+| No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 55 DP16KD; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: five active rows (one in the LPF) all caught; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
-| Every fence at or below half of its flip-flop sites | run record Full image, fourth routed run: 24,873 protected flip-flops, fills 26 to 48 % |
-| Synthesis for the device and packing | 47,480 LUT4, 5,388 CCU2C, 37,525 FF, 55 DP16KD, 108 MULT18X18D, 2 EHXPLLL; nextpnr counts 61,529 LUT cells (73 %) with the carry halves, 37,525 FF (44 %), 55 of 208 DP16KD, 108 of 156 MULT18X18D, 99 of 365 I/O |
+| Every fence at or below half of its flip-flop sites | run record Full image, fifth routed run: 25,158 protected flip-flops, fills 26 to 48 % |
+| Synthesis for the device and packing | 46,234 LUT4, 5,522 CCU2C, 1,620 PFUMX, 810 L6MUX21, 33,662 FF, 55 DP16KD, 108 MULT18X18D, 2 EHXPLLL; nextpnr counts 60,607 LUT cells (72 %) with the carry halves, 33,662 FF (40 %), 99 of 365 I/O |
 
 Out of context on the current RTL (`make ooc`, seed 1, routed figure):
-front end 150.3 MHz (at `5aef784`) and filter bank 147.3 MHz against 133;
-register engine 86.4 MHz and register bank 85.5 MHz (its control clock)
-against 67; receive MAC 178.5 MHz and transmit MAC 191.8 MHz against 167.
+front end 167.2 MHz, filter bank 140.1 MHz, equalizer 138.9 MHz and bunch
+timing 147.0 MHz (152.3 on seed 2) against 133; register engine 86.4 MHz and
+register bank 85.5 MHz (its control clock) against 67; receive MAC
+178.5 MHz and transmit MAC 191.8 MHz against 167. The post-mortem buffer
+reaches 141.6 MHz, and the recorder's SDRAM controller 138.5 MHz, writer
+143.6 MHz and FIFO 149.5 and 160.0 MHz on its two clocks, each placed alone.
 The misses are in the known issues. The DAC end and the ADC capture cannot be
 placed out of context, because nextpnr packs an ODDRX2F or IDDRX1F only
 against a top-level port.
@@ -106,15 +115,20 @@ Failing checks that stay in CI as known misses are listed in
 
 | Item | Kind | Reason |
 |---|---|---|
-| SDRAM recorder and post-mortem buffer | not built | Their pins are present and held idle (CKE low, CS_n high, DQ released). Long block reads of the post-mortem buffer therefore answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
-| Upset campaign of 10,000 single upsets | not built | Upsets are tested by directed cases only (timing unit, DAC end, register path, coefficient banks, top-level `upsets` and `reset_copy_glitch`). The engine read path and the reset synchronizers are listed for it (review rows R12, R13). |
-| Swept-tone excitation | not built | It comes after release. |
-| Routed image | not finished | router2 reaches 15,194 overused wires at iteration 10 on seed 1 (14,804 on seed 2) and then rises; with alternate weights it falls slowly to 14,934 at iteration 63. The overuse is local demand over the equalizer's multipliers, from the equalizer's datapath and the coefficient copies of the equalizer, synthesizer and filter bank. There is no routed Fmax, hold result, routed band check or bitstream (run record Full image, fourth routed run). |
-| Timing closure | target missed | Placement estimates at `065f01b`: clk_bunch 51.4 MHz against 110, clk_eth_tx 88.5 against 125, rgmii_rxc 56.4 against 125, clk_control 45.5 against 50, adc_clk 89.0 against 100. No routed critical path exists to work from. |
-| Out-of-context targets | target missed | Equalizer 132.5 MHz against 133 (a tap register through a combinational MULT18X18D into the product register, 7.6 ns; the block's own input and output registers are not used). Bunch timing 125.1 MHz (the acquisition copy's next state, 8.0 ns, lengthened by the FIFO level check). The synthesizer's routing did not finish in 40 minutes on two tries, and its placement estimate is 85.8 MHz. |
+| Routed image | not finished | The triplicated coefficient banks crowd the multipliers. On `208b9df` router2 reaches 18,588 overused wires at iteration 8 on seed 1 and then rises (15,194 on the fourth run's netlist). Wider multiplier columns, a larger router bounding box, HeAP, alternate weights and a run without fences did no better, and neither did the slice multiplexers for the sweep read nor the multipliers' own registers. A diagnostic netlist with one coefficient copy and no sweep read fell to 787 overused wires, twenty times lower. There is no routed Fmax, hold result, routed band check or bitstream (run record Full image, fifth routed run). The next step is a coefficient store with less logic per protected bit, for example one store per unit with SECDED per word, which changes the plan's three copies. |
+| Timing closure | target missed | Placement estimates at `208b9df`: clk_bunch 43.1 MHz against 110, clk_eth_tx 87.0 against 125, rgmii_rxc 59.3 against 125, clk_control 47.9 against 50; adc_clk 105.9 and clk_sdram 190.0 pass. No routed critical path exists to work from. |
+| Out-of-context targets | target missed | The synthesizer's routing does not finish: router1 still had 13,437 of 30,598 arcs after 35 minutes on `208b9df`, placement estimate 93.8 MHz. Three fifths of its overuse is its own coefficient copies (run record Datapath units out of context, multiplier registers in the blocks). The whole recorder, placed as one netlist with its pins removed by hand, reaches 121.7 MHz on clk_sdram and 123.7 MHz on clk_bunch against 133, on the repair logic of one controller copy and of the writer. |
+| SDRAM recorder and post-mortem buffer in the image | not built | Both are built and tested as units, but `lfb_top` does not instantiate them yet, and the register bank and the engine have no registers or block reads for them. Their pins are held idle (CKE low, CS_n high, DQ released). Long block reads of the post-mortem buffer therefore answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. The top-level cases for their domains, their double errors at the pins and the recorder's 200 MB/s through refresh at the top level are not run. |
+| Readout rate | target missed | The recorder's host port gives one word per request round trip (about 20 control cycles), and the register engine one word per bank access, far below the 100 MB/s aim. Block reads of 32 bits per control cycle and answers of several frames are not built. |
+| Upset campaign coverage | weakness | A uniform draw reached 333 of the 25,596 copy flip-flop bits (a flop-only draw of 2,000 more also changed no sample). Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. The 48 ADC marker bits were not drawn, and the post-mortem buffer and the recorder are not in the population. |
+| Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
+| Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
+| Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. The full image will need `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
+| SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's sweep period is derived, not measured. |
+| Reply spoiled in the transmit buffer | weakness | A double error in the transmit buffer mutes the unit, but the reply is still sent with a valid FCS and no UDP checksum, so the host sees wrong data and only the mute and its cause reveal it (case `double_tx_buffer`). |
 | Half-cycle paths | unchecked | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. Their half-cycle paths have not been read in a routed report. |
 | Per-copy registered reset in the timing unit | open | The coefficient banks and the register bank use one registered reset per copy, the timing unit still takes the voted bunch reset, so `copy_reset` in `test-timing` is a known miss (review row R13). The top-level `reset_copy_glitch` passes because the voted reset masks one copy. |
-| ADC FIFO latency change | target missed | A lost or extra ADC clock edge now mutes within about 9 cycles, but a one-cycle stall of the read side, or a slip while the ADC edge drifts through a bunch clock edge, is still seen only at the next fiducial marker, up to 1,004 cycles plus the mute path (`latency_stall` in `test-timing`, known miss). |
+| ADC FIFO latency change | target missed | A lost or extra ADC clock edge now mutes within about 10 cycles, but a one-cycle stall of the read side, or a slip while the ADC edge drifts through a bunch clock edge, is still seen only at the next fiducial marker, up to 1,004 cycles plus the mute path (`latency_stall` in `test-timing`, known miss). |
 | Write-back across a swap | weakness | A write-back whose bank turned active is dropped, but the datapath read of that word is then marked stale too, so the word is corrected one turn later than the specification says. No wrong data leaves the table (`tb_table_swap`, known miss, review row R15). |
 | Swap strobe near a control reset | weakness | A control reset that reaches one register bank copy first drops that copy's one-cycle swap strobe while the other two send theirs. The timing unit votes the strobes, so the swap is not split (`control_reset_near_swap_write_copies_agree` in `test-regs`, known miss). |
 | Datagram in hand at a control or eth_tx reset | open | The interface's Resets table says the datagram in hand is handled again after a control reset and that a reply lost to an eth_tx reset is sent again whole. The RTL drops the datagram and the reply, and the host repeats. Protocol cases `control-reset-handshake`, `control-reset-waits`, `eth-tx-reset-resends` and `engine-finishes` are known misses. |
@@ -122,7 +136,7 @@ Failing checks that stay in CI as known misses are listed in
 | Block reads | not built | Filling the transmit buffer 32 bits per control cycle, answers of several frames, and re-executing a repeated block read are not built. |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
 | Murphi variant | open | After a zero UDP checksum became a silent drop, pipeline variant 1 (header-only reply written while the transmitter is busy) no longer fails within 300 s in any cut, so `make model` stops there. The case `header-reply-waits` was edited by hand to expect no reply to its zero-checksum datagram. |
-| Register bank and path size | estimate exceeded | In the whole-image synthesis the register path is about 15,600 LUT4 against the requirements' 3,500 for unit 8, because each engine copy votes all of its state every cycle, and the coefficient banks add about 10,500 LUT4 to units 3 to 5. Estimates are not targets. |
+| Register bank and path size | estimate exceeded | In the whole-image synthesis the register path is about 15,600 LUT4 against the requirements' 3,500 for unit 8, because each engine copy votes all of its state every cycle, and the coefficient banks add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
 | Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 prints hold violations after routing, under "Hold/min time violations", but no run has routed. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
