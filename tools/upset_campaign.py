@@ -279,12 +279,21 @@ def command_population(arguments):
         print("population: no synthesized netlist given, copies not compared with it")
 
 
-def draw(variables, rams, count, seed, window_turns, first=0, only=None):
+def draw(variables, rams, count, seed, window_turns, first=0, only=None, every_flop=False):
     """Upsets uniform over every population bit and over the window in time."""
     rng = random.Random(seed)
     chosen = re.compile(only) if only else None
     flop_bits = [(first + index, bit) for index, entry in enumerate(variables) for bit in entry["bits"]
                  if chosen is None or chosen.search(entry["path"])]
+    # one upset on every flop bit, each at its own random time
+    if every_flop:
+        upsets = []
+        for number, (variable, bit) in enumerate(flop_bits):
+            time_ps = (rng.randrange(window_turns * TURN_PS // CYCLE_PS) * CYCLE_PS
+                       + rng.randrange(100, CYCLE_PS - 100))
+            upsets.append((number, time_ps, 0, variable, 0, bit))
+        upsets.sort(key=lambda upset: (upset[1], upset[0]))
+        return upsets
     ram_sizes = [ram["words"] * len(ram["columns"]) if chosen is None or chosen.search(ram["path"]) else 0
                  for ram in rams]
     if not flop_bits and not sum(ram_sizes):
@@ -324,8 +333,10 @@ def command_run(arguments):
         data = json.load(handle)
     variables, rams = data["variables"], data["rams"]
     os.makedirs(arguments.out, exist_ok=True)
-    upsets = draw(variables, [] if arguments.flops_only else rams, arguments.count, arguments.seed,
-                  arguments.window_turns, only=arguments.only)
+    upsets = draw(variables, [] if arguments.flops_only or arguments.every_flop else rams, arguments.count,
+                  arguments.seed, arguments.window_turns, only=arguments.only, every_flop=arguments.every_flop)
+    if arguments.every_flop:
+        arguments.count = len(upsets)
     # The self-check upsets are numbered after the drawn ones and use their own seed.
     for upset in draw(data["selfcheck"], [], arguments.selfcheck, arguments.seed + 1000, arguments.window_turns,
                       len(variables)):
@@ -399,6 +410,7 @@ def write_record(arguments, data, upsets, results_name, log_text, status, second
     lines = []
     out = lines.append
     out(f"upsets drawn          {arguments.count}{' from the flops alone' if arguments.flops_only else ''}"
+        f"{', one on every flop bit' if arguments.every_flop else ''}"
         f"{' matching ' + arguments.only if arguments.only else ''} "
         f"(seed {arguments.seed}, window {arguments.window_turns} turns, "
         f"{arguments.run_turns} turns after each upset, {arguments.jobs} jobs)")
@@ -472,6 +484,8 @@ def main():
     run.add_argument("--child-seconds", type=int, default=300)
     run.add_argument("--limit", type=int, default=14400, help="wall-clock limit of the whole run in seconds")
     run.add_argument("--flops-only", action="store_true", help="draw from the protected flops alone")
+    run.add_argument("--every-flop", action="store_true",
+                     help="one upset on every protected flop bit instead of a draw (--count is ignored)")
     run.add_argument("--only", help="draw only from flops and RAMs whose path matches this expression")
     run.add_argument("--selfcheck", type=int, default=10,
                      help="upsets in datapath registers outside the copies, each of which must change a sample")

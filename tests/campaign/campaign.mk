@@ -14,7 +14,7 @@ CAMPAIGN_SHORT_COUNT ?= 240
 CAMPAIGN_SHORT_WINDOW ?= 4
 CAMPAIGN_RUN_TURNS   ?= 3
 
-.PHONY: campaign campaign-short campaign-flops campaign-tb
+.PHONY: campaign campaign-short campaign-flops campaign-every-flop campaign-tb
 
 # Flops are taken from the RTL after proc, before any optimization merges or
 # drops them. The synthesized netlist, when present, is compared copy by copy.
@@ -62,3 +62,8 @@ CAMPAIGN_FLOPS_COUNT ?= 2000
 campaign-flops: campaign-tb
 	$(CAMPAIGN_RUN) --out $(CAMPAIGN_BUILD)/flops --count $(CAMPAIGN_FLOPS_COUNT) --flops-only \
 	  --window-turns $(CAMPAIGN_WINDOW) --jobs $(CAMPAIGN_JOBS)
+
+# One upset on every protected flop bit, each at a random time in the window.
+campaign-every-flop: campaign-tb
+	$(CAMPAIGN_RUN) --out $(CAMPAIGN_BUILD)/every_flop --count 0 --every-flop \
+	  --window-turns $(CAMPAIGN_WINDOW) --jobs $(CAMPAIGN_JOBS) --limit 14400

@@ -11,8 +11,10 @@ takes an upset, so it is the upset-free run, and every child is compared with
 it slot by slot (2.5 ns).
 
 ```
-make campaign          # 10,000 upsets, six children at a time, outside CI
-make campaign-short    # 240 upsets, two children at a time, for CI
+make campaign             # 10,000 upsets, six children at a time, outside CI
+make campaign-short       # 240 upsets, two children at a time, for CI
+make campaign-flops       # 2,000 upsets drawn from the flops alone
+make campaign-every-flop  # one upset on every protected flop bit
 ```
 
 The fragment is `tests/campaign/campaign.mk`, and the results go to
