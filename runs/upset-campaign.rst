@@ -14,6 +14,18 @@ The full draw ran with the campaign tool of commit ``fc7bc30``, and the
 flop-only draw, the short draw of 240 and the scratch build with ``2ff694b``,
 which adds only the options for those draws.
 
+A later run put one upset on every protected flop bit, each at its own random
+time in a window of 25 turns (``make campaign-every-flop``, RTL of
+``208b9df``, tool of ``1e15fab``, 8 children, 4,227 s). Of the 25,596 upsets
+25,595 changed no sample, none changed a sample, and one gave no verdict: the
+flip of ``register_bank.copy_a.op_state[23]`` (bit 23 of the held table
+request's data, a register of the 50 MHz control domain) at 150.780350 us
+into the window did not hold for 1 ps, so the tool marked the run failed, as
+it must. We take it that the flip fell within 1 ps before a control clock
+edge, which loaded the register anew, but this was reasoned from the tool's
+rule and not traced in the simulation. The 10 self-check upsets changed
+samples, as they must.
+
 Method
 ------
 
