@@ -6,8 +6,9 @@ congestion over the equalizer's multipliers. This run tried the floorplan and
 router settings first, then cut the logic of the coefficient copies and moved
 the datapath's registers into the multipliers, and finally removed two of the
 three coefficient copies in a diagnostic netlist to find out how much of the
-overuse they cause. The image still does not route. The diagnostic shows that
-the triplicated coefficient banks are most of the problem.
+overuse they cause. The image still does not route with router2. The
+diagnostic shows that the triplicated coefficient banks are most of the
+problem, and router1 routed the diagnostic completely.
 Every run used Yosys 0.69 (``synth_ecp5 -nowidelut``, ``read_slang
 --keep-hierarchy``) and nextpnr-ecp5 0.11.1 for the LFE5U-85F, CABGA554, speed
 grade 8, the static placer, seed 1 and ``--timing-allow-fail``.
@@ -60,10 +61,17 @@ changed the picture. The copies' stored words, write data and enables stay.
 The diagnostic netlist (not committed) was ``7814eab`` with copies B and C
 of every coefficient bank and the sweep read of copy A removed, 8,460 LUT4
 and 5,514 flip-flops fewer. router2 fell to 787 overused wires at iteration
-36 and then rose again slowly, to 1,640 at iteration 50. That is twenty
-times lower than any run of the real netlist, so the coefficient copies are
-most of the overuse, and the rest (product buses of the synthesizer,
-history RAMs) would still need work.
+36 and then rose again slowly, to 1,640 at iteration 50, and with alternate
+weights it was still at 2,503 after 183 iterations. That is twenty times
+lower than any run of the real netlist, so the coefficient copies are most
+of the overuse. router1, which the earlier records had set aside as far too
+slow, routed this diagnostic netlist completely in 2,416 s, so router1 is
+again a candidate once the overuse is low. Its routed figures are below. The
+worst bunch-clock path is the voted bunch reset, routed across the die into
+the falling-edge port-A enable flop of a history RAM, 7.4 ns in a half cycle.
+The band check found every protected flip-flop in its band except the two
+coefficient copies removed on purpose in each of the four units, and the
+log has no hold section.
 
 The next step is a coefficient store with much less logic per protected bit.
 One way, which changes the plan's rule of three copies behind clock enables,
@@ -114,6 +122,15 @@ Figures are router2's overused wires after each iteration.
      - committed floorplan
      - 72,746, 42,345, 26,459, 16,787 ... 1,001 at iteration 25, 787 at 36,
        1,640 at 50; stopped
+   * - diagnostic
+     - committed floorplan, ``--router2-alt-weights``
+     - 44,199, 31,449, 24,602 ... 2,503 at iteration 183; stopped
+   * - diagnostic
+     - committed floorplan, router1
+     - routed, 201,290 arcs in 2,416 s
+   * - ``208b9df``
+     - committed floorplan, router1, seeds 1 and 2
+     - W2R1_RESULT
    * - ``208b9df``
      - committed floorplan
      - 91,996, 57,987, 39,830, 29,684, 23,780, 20,782, 19,375, 18,588 at
@@ -151,6 +168,17 @@ Pre-place script and device use after placement on ``208b9df``::
     Info:              EHXPLLL:       2/      4    50%
     Info:           TRELLIS_FF:   33662/  83640    40%
     Info:         TRELLIS_COMB:   60607/  83640    72%
+
+Routed figures of the diagnostic netlist (router1, seed 1), not a design::
+
+    Info: Router1 time 2416.12s
+    Warning: Max frequency for clock              '$glbnet$clk_eth_tx': 95.03 MHz (FAIL at 125.00 MHz)
+    Warning: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 86.50 MHz (FAIL at 125.00 MHz)
+    Info: Max frequency for clock             '$glbnet$clk_control': 55.01 MHz (PASS at 50.00 MHz)
+    Warning: Max frequency for clock               '$glbnet$clk_bunch': 67.41 MHz (FAIL at 110.01 MHz)
+    Info: Max frequency for clock   '$glbnet$adc_clk$TRELLIS_IO_IN': 129.45 MHz (PASS at 100.00 MHz)
+    Info: Max frequency for clock               '$glbnet$clk_sdram': 245.64 MHz (PASS at 100.00 MHz)
+    check_bands: FAIL, 4 errors   (the coefficient copies B and C removed in the diagnostic)
 
 Placement estimates of ``208b9df``, seed 1, which are not routed figures::
 
@@ -191,9 +219,11 @@ committed floorplan, seed 1, placed with ``--no-route``.
 Failed or unchecked
 -------------------
 
-No run routed, so there is still no routed Fmax, hold result, routed band
-check or bitstream. The run times are those of stopped runs. The effect of
-the DSP registers on the full image was seen on one seed only. The bounding
-box margin was set through the netlist's settings, which nextpnr reads, but
-was tried at one value. The diagnostic netlist is not a design and was only
-placed and routed. router1 was not tried again.
+No run of the real netlist routed, so there is still no routed Fmax, hold
+result, routed band check or bitstream of the design. The diagnostic's
+configuration was not packed with ecppack. The run times are those of
+stopped runs, except the diagnostic's router1 run. The effect of the DSP
+registers on the full image was seen on one seed only. The bounding box
+margin was set through the netlist's settings, which nextpnr reads, but was
+tried at one value. The diagnostic netlist is not a design and was only
+placed and routed.

@@ -65,8 +65,9 @@ unchanged up to this README's commit, and the runs named beside them, except
 where a row names another commit. `make ci` on the tree of `5ba25b9` (same
 RTL) gave 494 passed, 0 failed, 11 known misses in about 14 minutes on the
 15-core build machine, and `.ci/run` in a fresh clone of `5ba25b9` with an
-empty HOME gave the same result in 12 minutes 50 seconds. Later commits change
-only documents and the run record. The place-and-route figures come from the run record
+empty HOME gave the same result in 12 minutes 50 seconds. Later commits add
+the `campaign-every-flop` option to the campaign tool and change documents,
+and `make ci` on the tree of `d5a9fea` gave the same result again. The place-and-route figures come from the run record
 Full image, fifth routed run (`runs/full-image-5.rst`). No routed image of
 the full design exists yet.
 
