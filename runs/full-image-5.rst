@@ -73,6 +73,12 @@ The band check found every protected flip-flop in its band except the two
 coefficient copies removed on purpose in each of the four units, and the
 log has no hold section.
 
+router1 was then run on the real netlist of ``208b9df`` on seeds 1 and 2.
+It was still working after an hour, with 100,322 and 70,245 of 241,365 arcs
+left and slowing down, so it may finish in a run of several hours, which is
+what the release run allows. The committed flow keeps router2 until router1
+has finished once on the design.
+
 The next step is a coefficient store with much less logic per protected bit.
 One way, which changes the plan's rule of three copies behind clock enables,
 is a single store of each unit's words with SECDED per word, decoded next to
@@ -130,7 +136,9 @@ Figures are router2's overused wires after each iteration.
      - routed, 201,290 arcs in 2,416 s
    * - ``208b9df``
      - committed floorplan, router1, seeds 1 and 2
-     - W2R1_RESULT
+     - seed 1: 100,322 of 241,365 arcs left after 3,484 s; seed 2: 70,245
+       left after 3,399 s, falling by about 15 arcs a second; both still
+       running when this record was written and then stopped
    * - ``208b9df``
      - committed floorplan
      - 91,996, 57,987, 39,830, 29,684, 23,780, 20,782, 19,375, 18,588 at
@@ -208,7 +216,8 @@ Before and after
      - 25,158 (the fences fill 26 to 48 %)
    * - Lowest overuse, seed 1, committed floorplan
      - 15,194 at iteration 10
-     - 18,588 at iteration 8
+     - 18,588 at iteration 8 (router2); router1 left 70,245 arcs after
+       3,399 s
    * - Lowest overuse, diagnostic with one coefficient copy
      - not run
      - 787 at iteration 36

@@ -116,7 +116,7 @@ Failing checks that stay in CI as known misses are listed in
 
 | Item | Kind | Reason |
 |---|---|---|
-| Routed image | not finished | The triplicated coefficient banks crowd the multipliers. On `208b9df` router2 reaches 18,588 overused wires at iteration 8 on seed 1 and then rises (15,194 on the fourth run's netlist). Wider multiplier columns, a larger router bounding box, HeAP, alternate weights and a run without fences did no better, and neither did the slice multiplexers for the sweep read nor the multipliers' own registers. A diagnostic netlist with one coefficient copy and no sweep read fell to 787 overused wires, twenty times lower. There is no routed Fmax, hold result, routed band check or bitstream (run record Full image, fifth routed run). The next step is a coefficient store with less logic per protected bit, for example one store per unit with SECDED per word, which changes the plan's three copies. |
+| Routed image | not finished | The triplicated coefficient banks crowd the multipliers. On `208b9df` router2 reaches 18,588 overused wires at iteration 8 on seed 1 and then rises (15,194 on the fourth run's netlist). Wider multiplier columns, a larger router bounding box, HeAP, alternate weights and a run without fences did no better, and neither did the slice multiplexers for the sweep read nor the multipliers' own registers. A diagnostic netlist with one coefficient copy and no sweep read fell to 787 overused wires with router2, twenty times lower, and router1 routed it completely in 2,416 s. router1 on `208b9df` still had 100,322 (seed 1) and 70,245 (seed 2) of 241,365 arcs left after about 57 minutes when the session's runs were stopped; a run of several hours is the next try. There is no routed Fmax, hold result, routed band check or bitstream (run record Full image, fifth routed run). The next step is a coefficient store with less logic per protected bit, for example one store per unit with SECDED per word, which changes the plan's three copies. |
 | Timing closure | target missed | Placement estimates at `208b9df`: clk_bunch 43.1 MHz against 110, clk_eth_tx 87.0 against 125, rgmii_rxc 59.3 against 125, clk_control 47.9 against 50; adc_clk 105.9 and clk_sdram 190.0 pass. No routed critical path exists to work from. |
 | Out-of-context targets | target missed | The synthesizer's routing does not finish: router1 still had 13,437 of 30,598 arcs after 35 minutes on `208b9df`, placement estimate 93.8 MHz. Three fifths of its overuse is its own coefficient copies (run record Datapath units out of context, multiplier registers in the blocks). The whole recorder, placed as one netlist with its pins removed by hand, reaches 121.7 MHz on clk_sdram and 123.7 MHz on clk_bunch against 133, on the repair logic of one controller copy and of the writer. |
 | SDRAM recorder and post-mortem buffer in the image | not built | Both are built and tested as units, but `lfb_top` does not instantiate them yet, and the register bank and the engine have no registers or block reads for them. Their pins are held idle (CKE low, CS_n high, DQ released). Long block reads of the post-mortem buffer therefore answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. The top-level cases for their domains, their double errors at the pins and the recorder's 200 MB/s through refresh at the top level are not run. |
@@ -141,8 +141,8 @@ Failing checks that stay in CI as known misses are listed in
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
 | Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 prints hold violations after routing, under "Hold/min time violations", but no run has routed. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
-| Placers with fences | worked around | HeAP's legaliser took over 25 minutes per iteration with the copies fenced, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die (column fences over each unit's multipliers), so every fence is a whole-width stripe (run records Full image, third and fourth routed run). |
-| Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (109 on the fourth run's placement before repair). `constraints/band_repair.py` moves them before routing, which has not yet been seen on a routed image of the full design. |
+| Placers with fences | worked around | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die (column fences over each unit's multipliers), so every fence is a whole-width stripe (run records Full image, third and fourth routed run). |
+| Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (109 on the fourth run's placement before repair). `constraints/band_repair.py` moves them before routing. On the routed one-copy diagnostic of the fifth run the band check found every protected flip-flop in its band except the copies removed on purpose, but no routed image of the design exists. |
 | Several requests in flight | not modelled | The Murphi models keep one request outstanding. |
 | Table writes over the pins | slow | About 2.2 us per written word, so loading all 1,000 bunches of one table takes about 2.2 ms. |
 | Primitive models | assumed | PLL lock and slewing, DCSC SEL1, ECLKSYNCB stop latency and DP16KD reset details are the models' own choices from the data sheets. |
