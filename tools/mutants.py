@@ -50,6 +50,12 @@ SOURCES = [
     ("rtl/synth/", ".sv", "test-datapath"),
     ("rtl/eth/", ".sv", "test-eth"),
     ("rtl/regs/", ".sv", "test-eth"),
+    ("rtl/record/lfb_post_mortem.sv", "", "test-record"),
+    ("rtl/record/lfb_recorder.sv", "", "test-recorder"),
+    ("rtl/record/lfb_recorder_control.sv", "", "test-recorder"),
+    ("rtl/record/lfb_recorder_fifo.sv", "", "test-recorder"),
+    ("rtl/record/lfb_recorder_writer.sv", "", "test-recorder"),
+    ("rtl/record/lfb_sdram.sv", "", "test-recorder"),
     ("constraints/lfb.lpf", "", "check-constraints-table"),
 ]
 
