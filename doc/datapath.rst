@@ -37,7 +37,7 @@ Five units make up the path:
    * - ``lfb_synthesizer``
      - ``w`` and its label
      - ``samples[3:0]``, ``synth_label``, ``carrier_index``
-     - ``SYNTH_LATENCY`` = 9
+     - ``SYNTH_LATENCY`` = 10
 
 The labels come from the timing unit as three copies. The front end votes
 ``fe_label`` and the filter bank votes ``read_label`` straight into the RAM
@@ -198,18 +198,23 @@ Cycle 0 is the arrival of ``w``.
    * - 3 to 5
      - eight adder trees of six terms
    * - 6
-     - ``v``, rounded by 16 bits and saturated, and the carrier constants
-       ``CC[c]`` and ``SC[c]`` for ``c = (4 (b mod 4) + 5k) mod 16``, in the
-       input registers of 8 MULT18X18D
+     - ``v``, rounded by 16 bits and saturated, in fabric registers
    * - 7
-     - ``v_re * CC`` and ``v_im * SC`` in their output registers
+     - ``v`` and the carrier constants ``CC[c]`` and ``SC[c]`` for
+       ``c = (4 (b mod 4) + 5k) mod 16`` in the input registers of 8
+       MULT18X18D
    * - 8
-     - difference plus ``2**18``
+     - ``v_re * CC`` and ``v_im * SC`` in their output registers
    * - 9
+     - difference plus ``2**18``
+   * - 10
      - ``s``, shifted by 19 and saturated to 14 bits
 
 The products for ``m = 0`` take ``w`` straight from the equalizer, and the
-others from a five-deep fabric delay line. ``carrier_index`` is the index of
+others from a five-deep fabric delay line. The fabric register of ``v`` at cycle 6 is there
+because the placer can put the mixing multipliers far from the trees. Without
+it the route from the rounding logic into a multiplier's input register held
+the synthesizer to 110.96 MHz out of context (seed 1, static placer). ``carrier_index`` is the index of
 sample 0, ``4 (b mod 4)``. The tables are
 constants, for example ``CC[1] = 121094`` and ``SC[1] = 50159``.
 
@@ -375,10 +380,11 @@ Latency
 -------
 
 At the smallest coarse trim (``D = 2``) the path from the FIFO output to the
-synthesizer output is ``8 + 2 + 11 + 12 + 9 = 42`` cycles. The timing unit
+synthesizer output is ``8 + 2 + 11 + 12 + 10 = 43`` cycles. The timing unit
 holds the FIFO output at 12 cycles after the bunch-domain fiducial flop, and
 the DAC end adds its fine trim and the ODDRX2F, so the pin-to-pin latency is
-about 60 cycles, well under the 200-cycle limit.
+about 63 cycles, well under the 200-cycle limit (the top-level case
+``latency`` counts 62.75 cycles to the burst centre).
 
 Timing out of context
 ---------------------

@@ -1455,7 +1455,7 @@ I/O stages are estimates until the top-level latency test measures them.
      - 12
      - ``EQUALIZER_LATENCY``
    * - synthesizer, ``w`` to DAC samples
-     - 9
+     - 10
      - ``SYNTH_LATENCY``
    * - burst centre after the label's first sample (19 samples)
      - 4.75
@@ -1464,10 +1464,10 @@ I/O stages are estimates until the top-level latency test measures them.
      - about 3
      - estimate
    * - total
-     - about 62 (0.62 us)
+     - about 63 (0.63 us)
      -
 
-This leaves about 138 cycles (1.38 us) for the cables, the amplifier and the
+This leaves about 137 cycles (1.37 us) for the cables, the amplifier and the
 kicker, so that the correction still lands on its own bunch one turn later. The
 first sample of a label leaves 4.75 cycles before its centre. The model's stream
 view counts to that first sample, so its ``2 + L`` equals the total above

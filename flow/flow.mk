@@ -115,7 +115,7 @@ ooc: $(FLOW_DIR)/cells_bb.v
 	    -v $(FLOW_DIR)/cells_bb.v -v flow/cells_slice.v -f $(FILELIST) --top $(UNIT); \
 	    synth_ecp5 -top $(UNIT) -nowidelut -json $(OOC_DIR)/$(UNIT).json; \
 	    tee -o $(OOC_DIR)/utilization.txt stat -top $(UNIT)"
-	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_MHZ) --seed $(PNR_SEED) \
+	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_MHZ) --seed $(PNR_SEED) --placer $(PLACER) \
 	    --json $(OOC_DIR)/$(UNIT).json --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log > /dev/null
 	python3 tools/check_pnr_log.py $(OOC_DIR)/pnr.log
 

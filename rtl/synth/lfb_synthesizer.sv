@@ -28,7 +28,7 @@ module lfb_synthesizer
   localparam int TREE         = $clog2(TAPS);
   localparam int PRODUCT_BITS = SAMPLE_BITS + COEFF_BITS;
   localparam int SUM_BITS     = PRODUCT_BITS + TREE;
-  localparam int CARRIER      = 2 + TREE + 1;                 // stage at which v is in the multiplier input registers
+  localparam int CARRIER      = 2 + TREE + 2;                 // stage at which v is in the multiplier input registers
   localparam int LAST_STAGE   = SYNTH_LATENCY;
 
   // carrier tables, round(131071 * cos(2 pi i / 16)) and the sine
@@ -84,6 +84,7 @@ module lfb_synthesizer
     logic signed [TAPS-1:0][PRODUCT_BITS-1:0] product_real, product_imag;
     logic signed [SUM_BITS-1:0]               sum_real, sum_imag;
     logic signed [SAMPLE_BITS-1:0]            v_real_next, v_imag_next;
+    logic signed [SAMPLE_BITS-1:0]            v_real, v_imag;
 
     for (genvar m = 0; m < TAPS; m++) begin : tap
       lfb_multiply #(.A_BITS(COEFF_BITS), .B_BITS(SAMPLE_BITS), .PRODUCT_BITS(PRODUCT_BITS)) real_product (
@@ -104,6 +105,13 @@ module lfb_synthesizer
     lfb_round_saturate #(.INPUT_BITS(SUM_BITS), .SHIFT(16), .OUTPUT_BITS(SAMPLE_BITS))
       imag_saturate (.value(sum_imag), .result(v_imag_next));
 
+    // The mixing multipliers can sit far from the trees, so v is registered in
+    // the fabric before the long route into their input registers.
+    always_ff @(posedge clk_bunch) begin
+      v_real <= v_real_next;
+      v_imag <= v_imag_next;
+    end
+
     // carrier phase of sample k, v and the carrier constants registered inside the multipliers
     logic [3:0]                     index;
     logic signed [PRODUCT_BITS+1:0] mixed_real, mixed_imag;
@@ -113,10 +121,10 @@ module lfb_synthesizer
     assign index = 4'({label_delay[CARRIER-1].bucket[1:0], 2'b00} + 4'(5 * k));
 
     lfb_multiply #(.A_BITS(SAMPLE_BITS), .B_BITS(COEFF_BITS), .PRODUCT_BITS(PRODUCT_BITS + 2)) cosine_product (
-      .clk(clk_bunch), .a(v_real_next), .b(CARRIER_COS[index]), .product(mixed_real)
+      .clk(clk_bunch), .a(v_real), .b(CARRIER_COS[index]), .product(mixed_real)
     );
     lfb_multiply #(.A_BITS(SAMPLE_BITS), .B_BITS(COEFF_BITS), .PRODUCT_BITS(PRODUCT_BITS + 2)) sine_product (
-      .clk(clk_bunch), .a(v_imag_next), .b(CARRIER_SIN[index]), .product(mixed_imag)
+      .clk(clk_bunch), .a(v_imag), .b(CARRIER_SIN[index]), .product(mixed_imag)
     );
 
     // s = sat(round_shift(v_re * CC - v_im * SC, 19), 14)
