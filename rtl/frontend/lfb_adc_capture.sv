@@ -55,7 +55,7 @@ module lfb_adc_capture
 
   // ADC FIFO, sample and the three marker bits
   logic [ADC_BITS+2:0] read_word;
-  logic [2:0]          overflow_copies, underflow_copies;
+  logic [2:0]          overflow_copies, underflow_copies, level_step_copies;
   logic                write_ready, read_ready;
 
   async_fifo_tmr #(.WIDTH(ADC_BITS + 3), .DEPTH(FIFO_DEPTH)) fifo (
@@ -71,7 +71,7 @@ module lfb_adc_capture
     .read_data           (read_word),
     .underflow_copies,
     .read_ready,
-    .read_step_copies    (fifo_step_copies)
+    .read_step_copies    (level_step_copies)
   );
 
   assign adc_sample = read_word[ADC_BITS-1:0];
@@ -108,6 +108,55 @@ module lfb_adc_capture
   );
 
   assign fifo_flow_copies = write_status_synced | (underflow_copies & started & ~fifo_clear_copies);
+
+  // A read enable that falls adds a cycle of latency that the level check
+  // cannot see, because it waits for four enabled cycles before it compares.
+  // Every fall is therefore reported as a step. The timing unit drops the
+  // enable itself only while it is not yet aligned, where it ignores steps.
+  logic [2:0] gap_copies;
+
+  lfb_read_gap read_gap (
+    .clk_bunch, .bunch_reset, .enable_copies(fifo_read_enable_copies), .gap_copies
+  );
+
+  assign fifo_step_copies = level_step_copies | gap_copies;
+endmodule
+
+// Falls of the ADC FIFO read enable, one watcher per copy
+module lfb_read_gap (
+  input  logic       clk_bunch,
+  input  logic       bunch_reset,
+  input  logic [2:0] enable_copies,
+  output logic [2:0] gap_copies
+);
+  lfb_read_gap_copy copy_a (
+    .clk_bunch, .bunch_reset, .enable(enable_copies[0]), .gap(gap_copies[0])
+  );
+  lfb_read_gap_copy copy_b (
+    .clk_bunch, .bunch_reset, .enable(enable_copies[1]), .gap(gap_copies[1])
+  );
+  lfb_read_gap_copy copy_c (
+    .clk_bunch, .bunch_reset, .enable(enable_copies[2]), .gap(gap_copies[2])
+  );
+endmodule
+
+(* keep_hierarchy *)
+module lfb_read_gap_copy (
+  input  logic clk_bunch,
+  input  logic bunch_reset,
+  input  logic enable,
+  output logic gap
+);
+  logic enable_last;
+
+  always_ff @(posedge clk_bunch or posedge bunch_reset)
+    if (bunch_reset) begin
+      enable_last <= 1'b0;
+      gap         <= 1'b0;
+    end else begin
+      enable_last <= enable;
+      gap         <= enable_last & ~enable;
+    end
 endmodule
 
 // One copy of the fiducial capture, kept apart for placement in its band

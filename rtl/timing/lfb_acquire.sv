@@ -4,7 +4,7 @@
 // counters, so the second step needs no wide compare or carry chain.
 module lfb_acquire (
     input  logic                                 clk_bunch,
-    input  logic                                 bunch_reset,
+    input  logic [2:0]                           bunch_reset_copies,
     input  logic                                 fiducial,
     input  logic [2:0]                           marker_copies,
     input  logic [2:0]                           fifo_flow_copies,
@@ -21,25 +21,28 @@ module lfb_acquire (
     // capture flop and a settling flop per copy
     logic [2:0] fiducial_synced_copies;
 
-    tmr_sync #(.WIDTH(1)) capture (
-        .clk(clk_bunch), .reset(bunch_reset), .d_copies({3{fiducial}}),
+    lfb_timing_sync #(.WIDTH(1)) capture (
+        .clk(clk_bunch), .reset_copies(bunch_reset_copies), .d_copies({3{fiducial}}),
         .q_copies(fiducial_synced_copies)
     );
 
     lfb_acquire_copy copy_a (
-        .clk_bunch, .bunch_reset, .fiducial_copies(fiducial_synced_copies), .marker_copies,
+        .clk_bunch, .bunch_reset(bunch_reset_copies[0]),
+        .fiducial_copies(fiducial_synced_copies), .marker_copies,
         .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies,
         .fiducial_bucket_copies, .dac_bank,
         .state_copies, .state(state_copies[0])
     );
     lfb_acquire_copy copy_b (
-        .clk_bunch, .bunch_reset, .fiducial_copies(fiducial_synced_copies), .marker_copies,
+        .clk_bunch, .bunch_reset(bunch_reset_copies[1]),
+        .fiducial_copies(fiducial_synced_copies), .marker_copies,
         .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies,
         .fiducial_bucket_copies, .dac_bank,
         .state_copies, .state(state_copies[1])
     );
     lfb_acquire_copy copy_c (
-        .clk_bunch, .bunch_reset, .fiducial_copies(fiducial_synced_copies), .marker_copies,
+        .clk_bunch, .bunch_reset(bunch_reset_copies[2]),
+        .fiducial_copies(fiducial_synced_copies), .marker_copies,
         .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies,
         .fiducial_bucket_copies, .dac_bank,
         .state_copies, .state(state_copies[2])

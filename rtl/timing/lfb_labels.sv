@@ -1,7 +1,7 @@
 // Label that trails another triplicated label by a fixed or trimmed lag
 module lfb_label_follower (
     input  logic                                  clk_bunch,
-    input  logic                                  bunch_reset,
+    input  logic [2:0]                            bunch_reset_copies,
     input  lfb_pkg::label_t [2:0]                 upstream_copies,
     input  logic [2:0][lfb_pkg::BUCKET_BITS-1:0]  lag_copies,
     output lfb_pkg::label_t [2:0]                 label_copies
@@ -12,16 +12,16 @@ module lfb_label_follower (
     follower_state_t [2:0] state_copies;
 
     lfb_label_follower_copy copy_a (
-        .clk_bunch, .bunch_reset, .upstream_copies, .lag_copies, .state_copies,
-        .state(state_copies[0])
+        .clk_bunch, .bunch_reset(bunch_reset_copies[0]), .upstream_copies, .lag_copies,
+        .state_copies, .state(state_copies[0])
     );
     lfb_label_follower_copy copy_b (
-        .clk_bunch, .bunch_reset, .upstream_copies, .lag_copies, .state_copies,
-        .state(state_copies[1])
+        .clk_bunch, .bunch_reset(bunch_reset_copies[1]), .upstream_copies, .lag_copies,
+        .state_copies, .state(state_copies[1])
     );
     lfb_label_follower_copy copy_c (
-        .clk_bunch, .bunch_reset, .upstream_copies, .lag_copies, .state_copies,
-        .state(state_copies[2])
+        .clk_bunch, .bunch_reset(bunch_reset_copies[2]), .upstream_copies, .lag_copies,
+        .state_copies, .state(state_copies[2])
     );
 
     for (genvar i = 0; i < 3; i++) begin : outputs

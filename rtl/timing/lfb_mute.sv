@@ -6,7 +6,7 @@
 // newest step is computed from the vote of the live inputs.
 module lfb_mute (
     input  logic                                            clk_bunch,
-    input  logic                                            bunch_reset,
+    input  logic [2:0]                                      bunch_reset_copies,
     input  logic                                            bunch_power_on_reset,
     input  logic [2:0][lfb_pkg::CAUSES-1:0]                 cause_copies,
     input  logic [2:0]                                      host_toggle_copies,
@@ -27,16 +27,16 @@ module lfb_mute (
     end
 
     lfb_mute_copy copy_a (
-        .clk_bunch, .bunch_reset, .bunch_power_on_reset, .input_copies, .state_copies,
-        .state(state_copies[0]), .count_gray(count_gray_copies[0])
+        .clk_bunch, .bunch_reset(bunch_reset_copies[0]), .bunch_power_on_reset,
+        .input_copies, .state_copies, .state(state_copies[0]), .count_gray(count_gray_copies[0])
     );
     lfb_mute_copy copy_b (
-        .clk_bunch, .bunch_reset, .bunch_power_on_reset, .input_copies, .state_copies,
-        .state(state_copies[1]), .count_gray(count_gray_copies[1])
+        .clk_bunch, .bunch_reset(bunch_reset_copies[1]), .bunch_power_on_reset,
+        .input_copies, .state_copies, .state(state_copies[1]), .count_gray(count_gray_copies[1])
     );
     lfb_mute_copy copy_c (
-        .clk_bunch, .bunch_reset, .bunch_power_on_reset, .input_copies, .state_copies,
-        .state(state_copies[2]), .count_gray(count_gray_copies[2])
+        .clk_bunch, .bunch_reset(bunch_reset_copies[2]), .bunch_power_on_reset,
+        .input_copies, .state_copies, .state(state_copies[2]), .count_gray(count_gray_copies[2])
     );
 
 endmodule

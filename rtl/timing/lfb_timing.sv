@@ -7,7 +7,7 @@
 module lfb_timing (
     // clocks and resets
     input  logic                                            clk_bunch,
-    input  logic                                            bunch_reset,
+    input  logic [2:0]                                      bunch_reset_copies,
     input  logic                                            bunch_power_on_reset,
     input  logic                                            clk_control,
     input  logic                                            control_reset,
@@ -101,11 +101,10 @@ module lfb_timing (
     lfb_timing_control control (
         .clk_control, .control_reset, .control_power_on_reset, .swap_request_copies,
         .arm_request_copies, .arm_count_copies, .host_mute_request_copies, .bank_select_copies,
-        .arm_toggle_copies, .arm_value_copies, .host_toggle_copies, .bunch_reset, .ready_copies,
-        .acquired_copies, .confirmed_bank_copies, .mute_copies(muted_copies),
+        .arm_toggle_copies, .arm_value_copies, .host_toggle_copies, .bunch_reset_copies,
+        .ready_copies, .acquired_copies, .confirmed_bank_copies, .mute_copies(muted_copies),
         .cause_copies(latched_copies), .count_gray_copies, .rf_lost_copies, .settled_copies,
-        .pll_locked_copies,
-        .on_lo_copies, .status_copies, .rf_loss_count_copies
+        .pll_locked_copies, .on_lo_copies, .status_copies, .rf_loss_count_copies
     );
 
     // crossings into clk_bunch
@@ -138,25 +137,27 @@ module lfb_timing (
 
     // The faults read as clear during a bunch reset, which is a cause of its
     // own, so the reset does not latch a false RF loss or unlock.
-    tmr_sync #(.WIDTH(LEVEL_BITS)) sync_levels (
-        .clk(clk_bunch), .reset(bunch_reset), .d_copies(level_raw), .q_copies(level_synced)
+    lfb_timing_sync #(.WIDTH(LEVEL_BITS)) sync_levels (
+        .clk(clk_bunch), .reset_copies(bunch_reset_copies), .d_copies(level_raw),
+        .q_copies(level_synced)
     );
 
     // Toggles take one stage more than the arm value, so the value has
     // settled when its toggle is seen.
-    tmr_sync #(.WIDTH(2), .STAGES(3)) sync_toggles (
-        .clk(clk_bunch), .reset(bunch_reset), .d_copies(toggle_raw), .q_copies(toggle_synced)
+    lfb_timing_sync #(.WIDTH(2), .STAGES(3)) sync_toggles (
+        .clk(clk_bunch), .reset_copies(bunch_reset_copies), .d_copies(toggle_raw),
+        .q_copies(toggle_synced)
     );
 
     tmr_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_bunch_reset (
-        .clk(clk_bunch), .reset(bunch_power_on_reset), .d_copies({3{bunch_reset}}),
+        .clk(clk_bunch), .reset(bunch_power_on_reset), .d_copies(bunch_reset_copies),
         .q_copies(bunch_reset_synced)
     );
 
     // fe label and acquisition
     lfb_acquire acquire (
-        .clk_bunch, .bunch_reset, .fiducial, .marker_copies, .fifo_flow_copies, .fifo_step_copies,
-        .off_rf_copies(off_rf_synced), .bank_select_copies(bank_select_synced),
+        .clk_bunch, .bunch_reset_copies, .fiducial, .marker_copies, .fifo_flow_copies,
+        .fifo_step_copies, .off_rf_copies(off_rf_synced), .bank_select_copies(bank_select_synced),
         .fiducial_bucket_copies(fiducial_bucket_copies), .dac_bank, .state_copies(acquire_copies)
     );
 
@@ -170,12 +171,12 @@ module lfb_timing (
     end
 
     lfb_label_follower write_labels (
-        .clk_bunch, .bunch_reset, .upstream_copies(fe_label_copies),
+        .clk_bunch, .bunch_reset_copies, .upstream_copies(fe_label_copies),
         .lag_copies({3{BUCKET_BITS'(FE_LATENCY)}}), .label_copies(write_label_copies)
     );
 
     lfb_label_follower read_labels (
-        .clk_bunch, .bunch_reset, .upstream_copies(write_label_copies),
+        .clk_bunch, .bunch_reset_copies, .upstream_copies(write_label_copies),
         .lag_copies(trim_copies), .label_copies(read_label_copies)
     );
 
@@ -199,7 +200,7 @@ module lfb_timing (
     end
 
     lfb_mute mute (
-        .clk_bunch, .bunch_reset, .bunch_power_on_reset, .cause_copies,
+        .clk_bunch, .bunch_reset_copies, .bunch_power_on_reset, .cause_copies,
         .host_toggle_copies(toggle_synced_host), .arm_toggle_copies(toggle_synced_arm),
         .arm_value_copies(arm_value_synced), .ready_copies, .state_copies(mute_copies),
         .count_gray_copies
@@ -226,5 +227,29 @@ module lfb_timing (
     assign {write_label_c, write_label_b, write_label_a} = write_label_copies;
     assign {read_label_c, read_label_b, read_label_a}    = read_label_copies;
     assign {mute_c, mute_b, mute_a}                      = muted_copies;
+
+endmodule
+
+// One synchronizer per copy, each cleared by its own copy's bunch reset
+module lfb_timing_sync #(
+    parameter int               WIDTH       = 1,
+    parameter int               STAGES      = 2,
+    parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+    input  logic                  clk,
+    input  logic [2:0]            reset_copies,
+    input  logic [2:0][WIDTH-1:0] d_copies,
+    output logic [2:0][WIDTH-1:0] q_copies
+);
+
+    tmr_sync_copy #(.WIDTH(WIDTH), .STAGES(STAGES), .RESET_VALUE(RESET_VALUE)) copy_a (
+        .clk, .reset(reset_copies[0]), .d(d_copies[0]), .q(q_copies[0])
+    );
+    tmr_sync_copy #(.WIDTH(WIDTH), .STAGES(STAGES), .RESET_VALUE(RESET_VALUE)) copy_b (
+        .clk, .reset(reset_copies[1]), .d(d_copies[1]), .q(q_copies[1])
+    );
+    tmr_sync_copy #(.WIDTH(WIDTH), .STAGES(STAGES), .RESET_VALUE(RESET_VALUE)) copy_c (
+        .clk, .reset(reset_copies[2]), .d(d_copies[2]), .q(q_copies[2])
+    );
 
 endmodule

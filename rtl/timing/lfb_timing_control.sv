@@ -13,7 +13,7 @@ module lfb_timing_control (
     output logic [2:0][lfb_timing_pkg::MUTE_COUNT_BITS-1:0] arm_value_copies,
     output logic [2:0]                                      host_toggle_copies,
     // from clk_bunch, not yet synchronized
-    input  logic                                            bunch_reset,
+    input  logic [2:0]                                      bunch_reset_copies,
     input  logic [2:0]                                      ready_copies,
     input  logic [2:0]                                      acquired_copies,
     input  logic [2:0]                                      confirmed_bank_copies,
@@ -43,7 +43,7 @@ module lfb_timing_control (
     for (genvar i = 0; i < 3; i++) begin : gather
         assign level_raw[i] = {ready_copies[i], acquired_copies[i], confirmed_bank_copies[i],
                                cause_copies[i], count_gray_copies[i]};
-        assign alarm_raw[i] = {bunch_reset, mute_copies[i]};
+        assign alarm_raw[i] = {bunch_reset_copies[i], mute_copies[i]};
     end
 
     tmr_sync #(.WIDTH(LEVEL_BITS)) sync_levels (

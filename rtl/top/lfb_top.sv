@@ -179,7 +179,7 @@ module lfb_top
     logic [2:0] fifo_clear_copies;
 
     lfb_timing timing (
-        .clk_bunch, .bunch_reset, .bunch_power_on_reset,
+        .clk_bunch, .bunch_reset_copies, .bunch_power_on_reset,
         .clk_control, .control_reset, .control_power_on_reset,
         .rf_ref, .rf_pll_lock, .reference_on_lo, .bunch_hold, .coefficient_hold_copies,
         .fiducial, .marker_copies, .fifo_flow_copies, .fifo_step_copies,

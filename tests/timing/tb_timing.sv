@@ -32,6 +32,7 @@ module tb_timing;
     logic reference_on_lo;
     logic bunch_hold;
     logic bunch_reset;
+    logic [2:0] bunch_reset_copies;
     logic bunch_power_on_reset;
     logic control_reset;
     logic control_power_on_reset;
@@ -43,7 +44,7 @@ module tb_timing;
     );
     reset_sync sync_bunch (
         .clk(clk_bunch), .reset_in(power_on | ~rf_pll_lock | bunch_hold | force_bunch_reset),
-        .reset(bunch_reset), .reset_copies(unused_reset_copies[1])
+        .reset(bunch_reset), .reset_copies(bunch_reset_copies)
     );
     reset_sync sync_control_power_on (
         .clk(clk_control), .reset_in(power_on), .reset(control_power_on_reset),
@@ -165,7 +166,7 @@ module tb_timing;
     assign config_copies = {3{config_value}};
 
     lfb_timing dut (
-        .clk_bunch, .bunch_reset, .bunch_power_on_reset, .clk_control, .control_reset,
+        .clk_bunch, .bunch_reset_copies, .bunch_power_on_reset, .clk_control, .control_reset,
         .control_power_on_reset, .rf_ref, .rf_pll_lock, .reference_on_lo, .bunch_hold, .fiducial,
         .marker_copies, .fifo_flow_copies, .fifo_read_enable_copies, .fifo_clear_copies,
         .fe_label_a, .fe_label_b, .fe_label_c, .write_label_a, .write_label_b, .write_label_c,

@@ -165,7 +165,7 @@ module tb_timing_rules;
     assign config_copies = {3{config_value}};
 
     lfb_timing dut (
-        .clk_bunch, .bunch_reset, .bunch_power_on_reset, .clk_control, .control_reset,
+        .clk_bunch, .bunch_reset_copies, .bunch_power_on_reset, .clk_control, .control_reset,
         .control_power_on_reset, .rf_ref, .rf_pll_lock, .reference_on_lo, .bunch_hold, .fiducial,
         .marker_copies, .fifo_flow_copies, .fifo_step_copies, .fifo_read_enable_copies,
         .fifo_clear_copies,
