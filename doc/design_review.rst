@@ -391,11 +391,10 @@ faults found on reading the landed tree before the rework (O1 to O5).
        counter together and the per-turn check muted.
      - serious
      - One reset synchronizer and registered reset per copy. The coefficient
-       banks and the register bank take their own copy's reset. The timing
-       unit does not yet.
-     - ``copy_reset`` in ``test-timing`` (fails, known miss); top-level case
-       ``reset_copy_glitch`` (passes, but only because the timing unit votes
-       the reset copies)
+       banks, the register bank and the timing unit take their own copy's
+       reset.
+     - ``copy_reset`` in ``test-timing``; top-level case
+       ``reset_copy_glitch``
    * - R14
      - A coefficient write reported done in the cycle of an RF PLL unlock was
        lost in all three copies, and the stale tap went into service at the
@@ -438,9 +437,12 @@ faults found on reading the landed tree before the rework (O1 to O5).
        only at the next marker, up to 1,006 cycles later.
      - serious
      - The FIFO level is sampled on both bunch clock edges in every copy, and
-       a step of two mutes with the latency cause.
+       a step of two mutes with the latency cause. A fall of a read enable
+       copy counts as a step, because the level check does not compare
+       across a gap in the read. A slip that meets the ADC edge drifting
+       through a sampling point is still left to the marker.
      - ``latency_slip`` in ``test-timing`` (lost and extra ADC edges);
-       ``latency_stall`` (read stall, known miss)
+       ``latency_stall`` (read stall)
    * - O2
      - A configuration write near a control reset could leave the copies with
        different values.

@@ -424,6 +424,14 @@ ADC clock swinging by 2 ns about the bunch clock's rising edge once per turn,
 a lost edge in the few cycles around each crossing is caught only by the
 marker.
 
+Because the level check waits for four enabled cycles, it cannot see a gap in
+the read itself, and a read enable that is low for one cycle would otherwise
+show only at the next marker. Each copy of the read side therefore also
+registers its copy of the read enable and flags a latency step in the cycle
+after every fall. The timing unit lowers the enable on purpose only while it
+clears the FIFO or holds it for alignment, and it ignores steps in both of
+those states, so in normal running every fall is a fault.
+
 Ready is reported once the fiducial is acquired and 16 further turns have
 filled the history. The host must then arm the unit.
 
@@ -668,7 +676,11 @@ and eth_rx the presence of the PHY clock. The rules are:
   datapath units and in the RAM tables. Only the power-on reset clears it.
 * A protected register takes a write only in a cycle in which its own copy's
   registered reset is low, so a reset asserted near the writing edge cannot
-  leave the copies with different values.
+  leave the copies with different values. In the bunch domain each copy of the
+  timing state and of the mute takes only its own copy's registered reset, as
+  the coefficient bank copies do. One registered reset set alone for a cycle
+  therefore restarts one copy, which the other two outvote and repair, and it
+  changes no label, sample or mute.
 * A bunch reset clears timing and pipeline state, reloads the active-bank
   selection from the control domain in its first 8 cycles
   (``BANK_LOAD_CYCLES``) and leaves the DAC muted.
@@ -1113,6 +1125,10 @@ gearing is built. Times are in bunch cycles of 10 ns unless marked.
      - 10 + ``G`` after the lost or extra ADC clock edge. A slip that the level
        check misses (see Fiducial) is caught at the next marker, 4 + ``G``
        after it
+   * - ADC FIFO read stalled
+     - fall of the read enable registered per copy in the stalled cycle,
+       acquisition input and state (3), mute latch (2)
+     - 5 + ``G`` after the first bunch clock edge without a read
    * - ADC FIFO overflow or underflow
      - underflow flag registered on the read side (1), mute latch (2).
        Overflow is registered on the adc side (1) and crosses with a per-copy
@@ -1145,8 +1161,9 @@ cycles.
 
 A latency change normally comes from a pointer reset, which shows at once as an
 underflow (cause 4). A change without a reset (a lost or extra ADC clock edge)
-is seen by the level check within 10 + ``G`` cycles. The marker check stays as
-a backstop, and only a slip that meets the drift of the ADC edge through a
+is seen by the level check within 10 + ``G`` cycles, and a stall of the read
+side by the read enable check within 5 + ``G`` cycles. The marker check stays
+as a backstop, and only a slip that meets the drift of the ADC edge through a
 sampling point waits for it, up to 1,004 + ``G`` cycles from the slip.
 
 Register protocol

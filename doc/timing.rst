@@ -45,8 +45,8 @@ All three labels count every cycle, also while the unit searches, so the
 datapath keeps reading and scrubbing its tables. The labels come straight from
 the copy registers, and each consumer votes the copies and registers the
 result. The datapath votes some of them straight into block RAM addresses and
-write enables, so the label registers take the bunch reset synchronously,
-unlike the rest of the unit.
+write enables, so the label registers take their copy's bunch reset
+synchronously, unlike the rest of the unit.
 
 The ADC-side label is the master. Each copy registers the three copies of its
 state and its voted inputs, and computes its next state by advancing the
@@ -135,7 +135,8 @@ with it the time from the ADC pins to the DAC pins, after every restart.
      - overflow, underflow or write side in reset, as a level
    * - ``fifo_step_copies``
      - in
-     - latency step found by the FIFO level check, one cycle per step
+     - latency step found by the FIFO level check or by a fall of that copy's
+       read enable, one cycle per step
 
 The front end must reach a marker delay of at most 12 right after a clear, and
 its FIFO must hold the entries that the hold cycles add (12 minus its smallest
@@ -188,6 +189,19 @@ is left to the underflow. The two sampling points lie half a cycle apart, so a
 slow drift never raises it, however far it goes. Only a slip that coincides
 with the ADC edge drifting through one of the sampling points can be missed,
 and the marker then catches it.
+
+The level check compares only after four enabled cycles in a row, so it is
+blind to a gap in the read itself. A read enable that is low for one cycle
+leaves one more entry in the FIFO, and the marker would report that latency
+change only at the next fiducial. The read side therefore also registers each
+copy of the read enable and raises that copy's bit of ``fifo_step_copies`` in
+the cycle after every fall. The unit lowers the enable itself only in
+``CLEAR`` and ``HOLD``, and it acts on a step only in ``CONFIRM`` and
+``TRACK``, where the enable is always high. Its own falls are therefore never
+taken as a fault, while a stall from anywhere else between the copies and the
+read pointers mutes 5 cycles after the stalled cycle plus ``G``. The check is
+digital, so a drifting ADC clock cannot raise it. A fall in one copy only,
+from an upset or a reset of that copy, is outvoted.
 
 The feedback processor specification (section Fiducial) asks for 16 further
 turns of history before ready. We wait for 17 markers after acquisition, because the read label can trail the ADC-side label
@@ -345,7 +359,7 @@ in a cause can neither raise nor clear the mute.
    * - fiducial (2)
      - lost or misplaced marker in ``TRACK``
    * - FIFO latency (3)
-     - wrong marker delay or a level step in ``TRACK``
+     - wrong marker delay, a level step or a read enable fall in ``TRACK``
    * - FIFO flow (4)
      - ``fifo_flow_copies`` in ``TRACK``
    * - RAM double error (5)
@@ -356,7 +370,8 @@ in a cause can neither raise nor clear the mute.
    * - host (7)
      - a write to ``mute``, as a toggle per copy
    * - bunch reset (8)
-     - the bunch reset, synchronized per copy on the power-on reset
+     - each copy's own bunch reset, synchronized in that copy on the power-on
+       reset
 
 A cause sets the mute in the cycle after it is voted, and the mute copies drive
 ``mute_a``, ``mute_b`` and ``mute_c`` directly. A bunch reset sets the mute
@@ -432,9 +447,12 @@ Other ports
    * - Port
      - Domain
      - Use
-   * - ``bunch_reset``, ``bunch_power_on_reset``
+   * - ``bunch_reset_copies``
      - clk_bunch
-     - domain reset, and the power-on reset for the count and causes
+     - registered domain reset of each copy, from its own synchronizer
+   * - ``bunch_power_on_reset``
+     - clk_bunch
+     - power-on reset for the count and the causes
    * - ``control_reset``, ``control_power_on_reset``
      - clk_control
      - domain reset, and the power-on reset for the bank selection, the
@@ -495,15 +513,27 @@ Resets
 
 Each domain reset is asserted asynchronously and released synchronously by the
 top. The unit also takes a power-on reset synchronized to each of its two
-domains. The top must assert ``bunch_reset`` whenever the power-on reset is
-asserted.
+domains. The top must assert every bit of ``bunch_reset_copies`` whenever the
+power-on reset is asserted.
+
+In the bunch domain every copy takes its own registered reset, bit ``i`` of
+``bunch_reset_copies`` for copy ``i``. That bit clears the copy's acquisition
+state, both label followers, its mute latch and start-up counter, and its
+synchronizers of the control levels, the toggles and the fiducial. It also
+goes into the bunch-reset cause and into ``bunch_in_reset`` of the same copy
+only. If one copy's reset is set alone, for example by an upset in its
+synchronizer, that copy restarts and is outvoted by the other two. It is
+repaired from their registered vote within about six cycles, once its input
+registers and fiducial offsets have refilled. No voted label, FIFO control,
+mute or count changes. The copies may also leave a real reset a cycle apart,
+and the repair absorbs that in the same way.
 
 .. list-table:: One domain reset alone
    :header-rows: 1
 
    * - Reset
      - Effect on the unit
-   * - ``bunch_reset``
+   * - ``bunch_reset_copies``, all three
      - The mute is set at once and the bunch reset is latched as a cause, and
        the count rises by one after the release. Labels restart from 0, the
        acquisition restarts with a FIFO clear, and the bank is reloaded from
@@ -530,8 +560,11 @@ Verification
 
 The testbench ``tests/timing/tb_timing.sv`` runs one case per run under
 Verilator with behavioural clocks, a PLL lock model, a fiducial generator and a
-queue model of the ADC FIFO. ``make test-timing`` runs every case and ends with
-the count of passed and failed cases. ``make test-timing-faults`` plants one
+queue model of the ADC FIFO. A second testbench (``tb_timing_rules.sv``) puts
+the real ADC capture and FIFO in front of the unit, and a third
+(``tb_timing_copy_reset.sv``) drives the three reset copies apart. ``make
+test-timing`` runs every case of all three and ends with the count of passed
+and failed cases. ``make test-timing-faults`` plants one
 fault per case (listed in ``tests/cases/timing/planted_faults.txt``) and
 requires each case to fail on its fault.
 
@@ -572,6 +605,20 @@ requires each case to fail on its fault.
      - mute on a control reset, bunch domain undisturbed, arm afterwards
    * - ``adc_restart``
      - FIFO emptied in mid-traffic mutes with cause 3 and realigns
+   * - ``latency_slip``
+     - no mute over six turns of ADC phase wander, then a lost and an extra
+       ADC edge at nine points of the turn each mute within one turn with
+       cause 3 and realign
+   * - ``latency_stall``
+     - a one-cycle stall of the FIFO read at the same nine points mutes within
+       one turn with cause 3 and realigns
+   * - ``control_reset_switch``
+     - control resets around four RF losses, every reference switch muted and
+       quiet, each loss counted once
+   * - ``copy_reset``
+     - one copy's reset set for one cycle at buckets 500, 999 and the fiducial
+       bucket, for each copy: no voted label jump, FIFO clear or hold, mute,
+       count rise or bunch-reset cause. All three together mute.
 
 Out-of-context closure
 ----------------------

@@ -1,6 +1,7 @@
 `verilator_config
-// The fiducial capture copy sits in the file of the unit that uses it.
+// The fiducial capture and read gap copies sit in the file of the unit that uses them.
 lint_off -rule DECLFILENAME -file "*rtl/frontend/lfb_adc_capture.sv" -match "*lfb_fiducial_capture*"
+lint_off -rule DECLFILENAME -file "*rtl/frontend/lfb_adc_capture.sv" -match "*lfb_read_gap*"
 
 // The history write uses the bucket and turn of a label, the table read its bucket and bank.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/filter/lfb_filter_bank.sv" -match "*write_label_*"
