@@ -64,6 +64,8 @@ and 16 entries. Its control follows the timing unit's ADC FIFO interface
 reported only in a cycle with a pop. ``fifo_flow_copies`` is raised by an
 overflow (held until the write side is reset), by the write side being in
 reset, and by an underflow once the first pop after a clear has happened.
+``fifo_step_copies`` carries the FIFO's level step and, in the cycle after
+every fall of a read enable copy, a step of that copy (``read_gap``).
 In the unit test the marker reaches the FIFO output 5 cycles after the
 bunch-domain fiducial flop, well below the timing unit's ``MARKER_DELAY`` of 12.
 

@@ -523,10 +523,10 @@ synchronizers of the control levels, the toggles and the fiducial. It also
 goes into the bunch-reset cause and into ``bunch_in_reset`` of the same copy
 only. If one copy's reset is set alone, for example by an upset in its
 synchronizer, that copy restarts and is outvoted by the other two. It is
-repaired from their registered vote within about six cycles, once its input
+repaired from their registered vote within a few cycles, once its input
 registers and fiducial offsets have refilled. No voted label, FIFO control,
 mute or count changes. The copies may also leave a real reset a cycle apart,
-and the repair absorbs that in the same way.
+which the same repair is meant to absorb, but no test releases them apart.
 
 .. list-table:: One domain reset alone
    :header-rows: 1
@@ -564,9 +564,9 @@ queue model of the ADC FIFO. A second testbench (``tb_timing_rules.sv``) puts
 the real ADC capture and FIFO in front of the unit, and a third
 (``tb_timing_copy_reset.sv``) drives the three reset copies apart. ``make
 test-timing`` runs every case of all three and ends with the count of passed
-and failed cases. ``make test-timing-faults`` plants one
-fault per case (listed in ``tests/cases/timing/planted_faults.txt``) and
-requires each case to fail on its fault.
+and failed cases. ``make test-timing-faults`` plants one fault for each case
+of the first testbench (listed in ``tests/cases/timing/planted_faults.txt``)
+and requires each case to fail on its fault.
 
 .. list-table:: Cases
    :header-rows: 1
