@@ -624,31 +624,37 @@ Out-of-context closure
 ----------------------
 
 Out of context (``make ooc UNIT=lfb_timing``, target 133 MHz) the unit routes
-as follows. The earlier RTL is that of ``94417a9``, in which the level step
-entered both steps of the acquisition and its worst path was 8.0 ns through
-eight LUTs. The current RTL is that of ``0a2fc22``.
+as follows. In ``94417a9`` the level step entered both steps of the
+acquisition, and its worst path was 8.0 ns through eight LUTs. ``0a2fc22``
+took it out of the second step. The current RTL gives each copy its own bunch
+reset, which leaves the logic as it was but splits the one reset net into
+three. The ``0a2fc22`` figures were run again on the parent of that change with
+the same tools and came out the same.
 
-.. list-table:: Out-of-context results
+.. list-table:: Out-of-context results, ``clk_bunch`` unless marked
    :header-rows: 1
 
    * - Seed
-     - ``clk_bunch`` before
-     - ``clk_bunch`` after
-     - ``clk_control`` after
+     - ``94417a9``
+     - ``0a2fc22``
+     - current
+     - current, ``clk_control``
    * - 1
      - 125.1 MHz
      - 147.0 MHz
-     - 173.0 MHz
+     - 142.3 MHz
+     - 170.2 MHz
    * - 2
      - 127.7 MHz
      - 152.3 MHz
-     - 173.2 MHz
+     - 137.3 MHz
+     - 171.9 MHz
 
-nextpnr counts 4,328 LUT4 with the carry halves (4,446 before) and 3,726
-flip-flops, as before. On seed 1 the three worst bunch paths end in the next state of
-acquisition copies (the label's turn, one bit of the one-hot turns, and
-``ready``), 6.78 to 6.80 ns through seven LUTs, and the Gray code of the mute
-count follows at 6.73 ns.
+nextpnr counts 4,334 LUT4 with the carry halves (4,328 before) and 3,726
+flip-flops, as before. On seed 1 the worst bunch path still ends in the next
+state of an acquisition copy, 7.03 ns through seven LUTs of which 5.37 ns is
+routing, against 6.80 ns before. The loss is in the routing of the same
+logic, and both seeds still meet 133 MHz.
 
 Limitations
 -----------

@@ -100,7 +100,8 @@ the full design exists yet.
 
 Out of context on the current RTL (`make ooc`, seed 1, routed figure):
 front end 167.2 MHz, filter bank 140.1 MHz, equalizer 138.9 MHz and bunch
-timing 147.0 MHz (152.3 on seed 2) against 133; register engine 86.4 MHz and
+timing 142.3 MHz (137.3 on seed 2, 147.0 and 152.3 before each copy took
+its own bunch reset) against 133; register engine 86.4 MHz and
 register bank 85.5 MHz (its control clock) against 67; receive MAC
 178.5 MHz and transmit MAC 191.8 MHz against 167. The post-mortem buffer
 reaches 141.6 MHz, and the recorder's SDRAM controller 138.5 MHz, writer
