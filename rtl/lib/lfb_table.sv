@@ -204,6 +204,12 @@ module lfb_table_port
     assign ram_enable  = port_enable & ~port_turned;
     assign ram_write   = port_write & ~port_turned;
 
+    // Only a write that reaches the RAM ages reads and the slot. A withdrawn
+    // write-back must leave the datapath read of that word in the same cycle
+    // valid, because that read is what finds the error again in the new bank.
+    logic landing_write;
+    assign landing_write = port_enable & port_write & ~port_turned;
+
     // Host read on port B this cycle
     logic port_host;
 
@@ -228,7 +234,7 @@ module lfb_table_port
     // A host write to the slot's word in this cycle drops the slot, so the
     // slot must not be granted in the same cycle.
     assign slot_ready = slot_valid &
-                        ~(port_enable && port_write && port_address == slot_address) &
+                        ~(landing_write && port_address == slot_address) &
                         ~slot_turned &
                         (slot_address[ADDRESS_BITS-1] != read_bank ||
                          (read_enable && read_address == slot_address));
@@ -260,7 +266,7 @@ module lfb_table_port
     function automatic read_tag_t age(input read_tag_t tag);
         read_tag_t aged;
         aged = tag;
-        if (port_enable && port_write && tag.address == port_address) aged.valid = 1'b0;
+        if (landing_write && tag.address == port_address) aged.valid = 1'b0;
         return aged;
     endfunction
 
@@ -283,7 +289,7 @@ module lfb_table_port
             capture_address  = access_reads[2].address;
             capture_data     = access_read_data;
         end
-        if (port_enable && port_write && port_address == capture_address) capture = 1'b0;
+        if (landing_write && port_address == capture_address) capture = 1'b0;
         if (capture_inactive && capture_address[ADDRESS_BITS-1] == read_bank) capture = 1'b0;
     end
 
@@ -313,8 +319,7 @@ module lfb_table_port
             access_reads[2]   <= age(access_reads[1]);
 
             // slot, dropped when any write reaches its word or its bank turns active
-            if (grant_slot || slot_turned
-                || (port_enable && port_write && port_address == slot_address))
+            if (grant_slot || slot_turned || (landing_write && port_address == slot_address))
                 slot_valid <= 1'b0;
             if (capture && (!slot_valid || grant_slot || slot_turned)) begin
                 slot_valid    <= 1'b1;

@@ -148,6 +148,7 @@ module lfb_register_bank
   bank_config_t [2:0]                  config_copies;
   bank_op_t [2:0]                      op_copies;
   bank_commit_t [2:0]                  commit_copies;
+  bank_strobe_t [2:0]                  strobe_copies;
   coeff_port_t [2:0]                   port_copies;
   logic [2:0][COEFF_UNITS-1:0][2:0]    seen_copies;
 
@@ -156,21 +157,21 @@ module lfb_register_bank
     .access_strobe(access_strobe_copies[0]), .access_request(access_request_copies[0]),
     .coeff_acknowledge, .config_copies, .op_copies, .commit_copies, .port_copies, .seen_copies,
     .config_state(config_copies[0]), .op_state(op_copies[0]), .commit_state(commit_copies[0]),
-    .port_state(port_copies[0]), .seen(seen_copies[0])
+    .strobe_state(strobe_copies[0]), .port_state(port_copies[0]), .seen(seen_copies[0])
   );
   lfb_register_bank_copy copy_b (
     .clk(clk_control), .reset(control_reset_copies[1]), .power_on_reset, .inputs,
     .access_strobe(access_strobe_copies[1]), .access_request(access_request_copies[1]),
     .coeff_acknowledge, .config_copies, .op_copies, .commit_copies, .port_copies, .seen_copies,
     .config_state(config_copies[1]), .op_state(op_copies[1]), .commit_state(commit_copies[1]),
-    .port_state(port_copies[1]), .seen(seen_copies[1])
+    .strobe_state(strobe_copies[1]), .port_state(port_copies[1]), .seen(seen_copies[1])
   );
   lfb_register_bank_copy copy_c (
     .clk(clk_control), .reset(control_reset_copies[2]), .power_on_reset, .inputs,
     .access_strobe(access_strobe_copies[2]), .access_request(access_request_copies[2]),
     .coeff_acknowledge, .config_copies, .op_copies, .commit_copies, .port_copies, .seen_copies,
     .config_state(config_copies[2]), .op_state(op_copies[2]), .commit_state(commit_copies[2]),
-    .port_state(port_copies[2]), .seen(seen_copies[2])
+    .strobe_state(strobe_copies[2]), .port_state(port_copies[2]), .seen(seen_copies[2])
   );
 
   // outputs, each copy from its own state
@@ -178,10 +179,10 @@ module lfb_register_bank
     assign access_done_copies[x]       = op_copies[x].respond;
     assign access_response_copies[x]   = op_copies[x].response;
     assign session_copies[x]           = config_copies[x].session;
-    assign swap_request_copies[x]      = op_copies[x].swap_request;
-    assign arm_request_copies[x]       = op_copies[x].arm_request;
-    assign arm_count_copies[x]         = op_copies[x].arm_count;
-    assign host_mute_request_copies[x] = op_copies[x].mute_request;
+    assign swap_request_copies[x]      = strobe_copies[x].swap_request;
+    assign arm_request_copies[x]       = strobe_copies[x].arm_request;
+    assign arm_count_copies[x]         = strobe_copies[x].arm_count;
+    assign host_mute_request_copies[x] = strobe_copies[x].mute_request;
     assign table_issue[x]              = op_copies[x].issue_table;
     assign table_request_copies[x]     = op_copies[x].table_request;
     assign timing_config_copies[x]     = config_copies[x].timing;
@@ -218,6 +219,7 @@ module lfb_register_bank_copy
   output bank_config_t                     config_state,
   output bank_op_t                         op_state,
   output bank_commit_t                     commit_state,
+  output bank_strobe_t                     strobe_state,
   output coeff_port_t                      port_state,
   output logic [COEFF_UNITS-1:0][2:0]      seen
 );
@@ -226,6 +228,7 @@ module lfb_register_bank_copy
   bank_config_t                config_voted, config_next;
   bank_op_t                    op_voted, op_next;
   bank_commit_t                commit_voted, commit_next;
+  bank_strobe_t                strobe_next;
   coeff_port_t                 port_voted, port_next;
   logic [COEFF_UNITS-1:0][2:0] seen_voted;
 
@@ -265,6 +268,14 @@ module lfb_register_bank_copy
   always_ff @(posedge clk or posedge reset) begin
     if (reset) op_state <= '0;
     else       op_state <= op_next;
+  end
+
+  // A control reset that reaches one copy inside the strobe cycle must not cut
+  // that copy's strobe alone, so the strobes are kept out of the operation
+  // state. The commit that sets them already needs the registered reset low.
+  always_ff @(posedge clk or posedge power_on_reset) begin
+    if (power_on_reset) strobe_state <= '0;
+    else                strobe_state <= strobe_next;
   end
 
   // acknowledge toggles of every unit copy, two flops each
@@ -343,11 +354,10 @@ module lfb_register_bank_copy
     commit_next = commit_voted;
     port_next   = port_voted;
 
-    op_next.respond      = 1'b0;
-    op_next.issue_table  = 1'b0;
-    op_next.swap_request = 1'b0;
-    op_next.arm_request  = 1'b0;
-    op_next.mute_request = 1'b0;
+    strobe_next = '0;
+
+    op_next.respond     = 1'b0;
+    op_next.issue_table = 1'b0;
 
     // a swap counts as pending from its strobe until the timing status shows it
     if (op_voted.swap_hold != '0) op_next.swap_hold = op_voted.swap_hold - 4'd1;
@@ -496,14 +506,14 @@ module lfb_register_bank_copy
         end
         ACTION_CLOSE: config_next.session = '0;
         ACTION_SWAP: begin
-          op_next.swap_request = 1'b1;
-          op_next.swap_hold    = '1;
+          strobe_next.swap_request = 1'b1;
+          op_next.swap_hold        = '1;
         end
         ACTION_ARM: begin
-          op_next.arm_request = 1'b1;
-          op_next.arm_count   = pending.data[15:0];
+          strobe_next.arm_request = 1'b1;
+          strobe_next.arm_count   = pending.data[15:0];
         end
-        ACTION_MUTE: op_next.mute_request = 1'b1;
+        ACTION_MUTE: strobe_next.mute_request = 1'b1;
         ACTION_TABLE: begin
           op_next.respond       = 1'b0;
           op_next.waiting       = WAIT_TABLE;

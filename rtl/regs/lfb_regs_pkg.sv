@@ -113,14 +113,18 @@ package lfb_regs_pkg;
     bank_wait_t       waiting;
     logic             respond;
     logic             issue_table;
-    logic             swap_request;
-    logic             arm_request;
-    logic             mute_request;
     logic [3:0]       swap_hold;
-    logic [15:0]      arm_count;
     access_response_t response;
     table_request_t   table_request;
   } bank_op_t;
+
+  // strobes to the timing unit, cleared by the power-on reset only
+  typedef struct packed {
+    logic        swap_request;
+    logic        arm_request;
+    logic        mute_request;
+    logic [15:0] arm_count;
+  } bank_strobe_t;
 
   // inputs voted once for the three copies
   typedef struct packed {

@@ -42,7 +42,7 @@ test-lib:
 LIB_MUTANTS := \
     "secded_decode.sv|parity && syndrome ==|!parity && syndrome ==|tb_secded" \
     "tmr_counter.sv|count       <= step(step(majority(seen)|count       <= step(step(count|tb_tmr_counter" \
-    "lfb_table.sv|~(port_enable && port_write && port_address == slot_address) &|1'b1 &|tb_lfb_table" \
+    "lfb_table.sv|~(landing_write && port_address == slot_address) &|1'b1 &|tb_lfb_table" \
     "async_fifo_tmr.sv|assign advance = enable & ~limit;|assign advance = enable;|tb_async_fifo_tmr"
 
 test-lib-mutants:
