@@ -413,9 +413,9 @@ faults found on reading the landed tree before the rework (O1 to O5).
        the now active bank.
      - serious
      - A write-back whose bank turned active is dropped, at the slot or at
-       the RAM, and the sweep visits the word again.
-     - ``tb_table_swap`` in ``test-lib`` (the write-back is dropped, but the
-       word is corrected one turn late, known miss)
+       the RAM, and the sweep visits the word again. A write withdrawn at the
+       RAM marks no read as stale, so the datapath read finds the error again.
+     - ``tb_table_swap`` in ``test-lib``
    * - R16
      - An eth_rx reset cleared the read pointer under a checked datagram, and
        every way of resuming executed unchecked data, repeated a swap or lost
@@ -447,9 +447,10 @@ faults found on reading the landed tree before the rework (O1 to O5).
      - serious
      - Every protected register of the register bank is written by a take,
        arm and commit over two cycles, each only with its own copy's
-       registered reset low.
-     - top-level case ``config_near_reset``; ``test-regs`` (one known miss,
-       the swap strobe)
+       registered reset low. The strobes to the timing unit are cleared only
+       by the power-on reset, so a control reset cannot cut one copy's strobe.
+     - top-level case ``config_near_reset``; ``test-regs``
+       (``control_reset_near_*_write_copies_agree``)
    * - O3
      - Port A of every bunch-domain RAM stayed enabled in reset.
      - minor

@@ -253,11 +253,17 @@ lands in the cycle in which the datapath reads bucket 0 of the new bank, and
 without the check it would meet that read if the word was bucket 0. The word
 is now read by the datapath every turn, so the error is found again and
 repaired by the active-bank rule, and the sweep visits it again once its bank
-is inactive. Every port
-B write marks reads of the same word still in flight as stale, and drops the
-slot if it holds that word, so a host write that overtakes a write-back always
-wins. A double error on any read raises ``ded_a``, ``ded_b`` and ``ded_c`` for
-one cycle, and a host read that meets one answers ``TABLE_RAM_ERROR``.
+is inactive.
+
+Every port B write that reaches the RAM marks reads of the same word still in
+flight as stale, and drops the slot if it holds that word, so a host write
+that overtakes a write-back always wins. A withdrawn write-back reaches no
+word and marks nothing. This matters in the swap case above, because the
+datapath read of bucket 0 in the cycle of the withdrawn write is the read that
+finds the error again. That word is then written back one turn after the swap
+and is correct from the second datapath read on. A double error on any read
+raises ``ded_a``, ``ded_b`` and ``ded_c`` for one cycle, and a host read that
+meets one answers ``TABLE_RAM_ERROR``.
 
 .. list-table:: ``lfb_table`` ports
    :header-rows: 1
@@ -377,6 +383,12 @@ The testbenches in ``tests/lib`` run under Verilator and Icarus::
      - refusal of writes to the active bank, host reads, datapath reads every
        cycle, write-back in the active bank, the sweep, a host write that
        overtakes a write-back in flight and in the slot, double errors
+   * - ``tb_table_swap``
+     - a single error in the word that the sweep or a host read reaches 1 to
+       7 cycles before a swap, at and next to bucket 0, in the 16-bit and
+       32-bit tables. No write-back may cross the swap, no port B write may
+       meet a datapath read, and the word must be correct after the second
+       datapath read of the new bank
    * - ``tb_async_fifo_tmr``
      - order over wandering clock phases, pointer upsets, overflow and
        underflow, a reset of each side alone in mid-traffic and traffic

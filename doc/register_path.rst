@@ -452,6 +452,16 @@ reset use the same two steps with a one-bit flag.
        and the answer follows, except for table and coefficient operations,
        which wait for their far side
 
+The swap, arm and mute strobes to the timing unit, with the arm count, are
+registers of their own (``bank_strobe_t``), which only the power-on reset
+clears. The commit sets them in every copy whose registered reset is low, and
+they fall at the next edge. We keep them out of the operation in hand, which
+the control reset clears at once, because a reset that reached one copy inside
+the strobe cycle would cut that copy's strobe while the other two sent theirs.
+The timing unit takes no request while the voted control reset is asserted, so
+a strobe that meets the reset in two copies is dropped there, and the answer
+in those copies is cleared with the operation in hand.
+
 Reads of the control and status registers change nothing and are answered in
 the cycle after the take, as before.
 
@@ -512,7 +522,8 @@ then still shows the unit muted.
    * - ``swap_request_copies``, ``arm_request_copies``,
        ``host_mute_request_copies``, ``arm_count_copies``
      - clk_control
-     - one-cycle strobes per copy, the arm with its 16-bit count
+     - one-cycle strobes per copy, the arm with its 16-bit count, cleared
+       only by the power-on reset
    * - ``timing_status_copies``
      - clk_control
      - ``timing_status_t [2:0]`` from the timing unit

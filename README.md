@@ -80,7 +80,7 @@ the full design exists yet.
 | Model unit tests written from the specification | `make test-model`: 11 passed; `make test-model-wrong`: six planted model faults each caught |
 | Register protocol model-checked before its RTL, updated for the engine in the control domain | `make model`, record Register protocol model check of 2026-12-22: both models passed in their cuts and all 16 broken variants failed on their own property, before the zero-checksum rule was changed (known issue Murphi variant) |
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
-| Units 1 to 6 and the register path built at full size | unit tests: library 18, timing 15, datapath 70, DAC end and clocks 8, register path 56, coefficient banks 84, register bank forwarding 18, primitive models 35 (known misses apart) |
+| Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 15, datapath 70, DAC end and clocks 8, register path 56, coefficient banks 84, register bank forwarding 19, primitive models 35 (known misses apart) |
 | Coefficient banks in their readers, each copy with its own sweep path | `test-coeff` (four unit layouts, upsets in every copy's word, pointer, read and vote registers, resets and hold), `test-regs`, four planted faults caught by `make test-coeff-faults` |
 | Lean register path, register engine in the control domain | `test-eth`; engine out of context 86.4 MHz against 67 |
 | Post-mortem buffer as a unit (not yet in the image) | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register |
@@ -130,8 +130,6 @@ Failing checks that stay in CI as known misses are listed in
 | Half-cycle paths | unchecked | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. Their half-cycle paths have not been read in a routed report. |
 | Per-copy registered reset in the timing unit | open | The coefficient banks and the register bank use one registered reset per copy, the timing unit still takes the voted bunch reset, so `copy_reset` in `test-timing` is a known miss (review row R13). The top-level `reset_copy_glitch` passes because the voted reset masks one copy. |
 | ADC FIFO latency change | target missed | A lost or extra ADC clock edge now mutes within about 10 cycles, but a one-cycle stall of the read side, or a slip while the ADC edge drifts through a bunch clock edge, is still seen only at the next fiducial marker, up to 1,004 cycles plus the mute path (`latency_stall` in `test-timing`, known miss). |
-| Write-back across a swap | weakness | A write-back whose bank turned active is dropped, but the datapath read of that word is then marked stale too, so the word is corrected one turn later than the specification says. No wrong data leaves the table (`tb_table_swap`, known miss, review row R15). |
-| Swap strobe near a control reset | weakness | A control reset that reaches one register bank copy first drops that copy's one-cycle swap strobe while the other two send theirs. The timing unit votes the strobes, so the swap is not split (`control_reset_near_swap_write_copies_agree` in `test-regs`, known miss). |
 | Datagram in hand at a control or eth_tx reset | open | The interface's Resets table says the datagram in hand is handled again after a control reset and that a reply lost to an eth_tx reset is sent again whole. The RTL drops the datagram and the reply, and the host repeats. Protocol cases `control-reset-handshake`, `control-reset-waits`, `eth-tx-reset-resends` and `engine-finishes` are known misses. |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | Block reads | not built | Filling the transmit buffer 32 bits per control cycle, answers of several frames, and re-executing a repeated block read are not built. |
