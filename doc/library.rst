@@ -260,8 +260,8 @@ flight as stale, and drops the slot if it holds that word, so a host write
 that overtakes a write-back always wins. A withdrawn write-back reaches no
 word and marks nothing. This matters in the swap case above, because the
 datapath read of bucket 0 in the cycle of the withdrawn write is the read that
-finds the error again. That word is then written back one turn after the swap
-and is correct from the second datapath read on. A double error on any read
+finds the error again. The word is then written back in the cycle after the
+next datapath read of it, one turn after the swap. A double error on any read
 raises ``ded_a``, ``ded_b`` and ``ded_c`` for one cycle, and a host read that
 meets one answers ``TABLE_RAM_ERROR``.
 

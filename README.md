@@ -99,7 +99,7 @@ the full design exists yet.
 | Synthesis for the device and packing | 46,234 LUT4, 5,522 CCU2C, 1,620 PFUMX, 810 L6MUX21, 33,662 FF, 55 DP16KD, 108 MULT18X18D, 2 EHXPLLL; nextpnr counts 60,607 LUT cells (72 %) with the carry halves, 33,662 FF (40 %), 99 of 365 I/O |
 
 Out of context on the current RTL (`make ooc`, seed 1, routed figure):
-front end 167.2 MHz, filter bank 140.1 MHz, equalizer 138.9 MHz and bunch
+front end 160.0 MHz, filter bank 140.1 MHz, equalizer 138.9 MHz and bunch
 timing 147.0 MHz (152.3 on seed 2) against 133; register engine 86.4 MHz and
 register bank 85.5 MHz (its control clock) against 67; receive MAC
 178.5 MHz and transmit MAC 191.8 MHz against 167. The post-mortem buffer
