@@ -152,7 +152,7 @@ module tb_recorder;
 
   task automatic access(input recorder_register_t index, input bit write, input logic [31:0] data,
                         input int word, output recorder_status_t status,
-                        output logic [31:0] read_data);
+                        output logic [31:0] read_data, input logic [2:0] copies = 3'b111);
     int seen;
     int waited = 0;
     @(negedge clk_control);
@@ -162,7 +162,7 @@ module tb_recorder;
     end
     seen = responses;
     request = '{write: write, register_index: index, word: WINDOW_BITS'(word), data: data};
-    request_copies = 3'b111;
+    request_copies = copies;
     @(negedge clk_control);
     request_copies = '0;
     waited = 0;
@@ -420,6 +420,81 @@ module tb_recorder;
     endcase
   endtask
 
+  // Per-copy inputs of the writer, the controller and the control part
+  `define ENABLE_BUNCH     dut.record_enable_bunch_copies
+  `define POST_TURNS_BUNCH dut.post_turns_bunch_copies
+  `define WRITE_READY      dut.write_ready_copies
+  `define OVERFLOW         dut.overflow_copies
+  `define ACTIVE_SDRAM     dut.writer_active_sdram_copies
+  `define BUSY_SDRAM       dut.writer_busy_sdram_copies
+  `define FIFO_READY       dut.fifo_ready_copies
+  `define RUNNING_CONTROL  dut.running_control_copies
+
+  `define HOLD_COPY(path, copy, value) \
+    case (copy) \
+      0:       force path[0] = value; \
+      1:       force path[1] = value; \
+      default: force path[2] = value; \
+    endcase
+
+  `define LET_GO(path) \
+    begin \
+      release path[0]; \
+      release path[1]; \
+      release path[2]; \
+    end
+
+  function automatic string copy_name(input int copy);
+    return copy == 0 ? "a" : copy == 1 ? "b" : "c";
+  endfunction
+
+  // answers, busy cycles and WRITE commands, for the checks that expect none
+  int busy_cycles = 0;
+  int write_commands = 0;
+
+  always @(posedge clk_control)
+    if (request_busy) busy_cycles++;
+
+  always @(posedge sdram_clk)
+    if (!sdram_cs_n && {sdram_ras_n, sdram_cas_n, sdram_we_n} == 3'b100) write_commands++;
+
+  // A strobe on some copies only. It gets 100 control cycles to act, well
+  // past the answer time of a forwarded request.
+  task automatic strobe_copies(input logic [2:0] copies, input recorder_register_t index,
+                               input bit write, input logic [31:0] data);
+    int waited = 0;
+    @(negedge clk_control);
+    while (request_busy && waited < RESPONSE_BOUND) begin
+      @(negedge clk_control);
+      waited++;
+    end
+    request = '{write: write, register_index: index, word: '0, data: data};
+    request_copies = copies;
+    @(negedge clk_control);
+    request_copies = '0;
+    repeat (100) @(negedge clk_control);
+  endtask
+
+  // One-cycle upsets on one copy's trigger path, in the controller copy's
+  // trigger level and in the last stage of its synchronizer to the writer
+  task automatic upset_trigger_level(input int copy);
+    @(negedge clk_sdram);
+    case (copy)
+      0:       dut.controller.copy_a.state.host_trigger = ~dut.controller.copy_a.state.host_trigger;
+      1:       dut.controller.copy_b.state.host_trigger = ~dut.controller.copy_b.state.host_trigger;
+      default: dut.controller.copy_c.state.host_trigger = ~dut.controller.copy_c.state.host_trigger;
+    endcase
+  endtask
+
+  task automatic upset_trigger_synchronizer(input int copy);
+    @(negedge clk_bunch);
+    case (copy)
+      0:       dut.sdram_to_bunch.copy_a.chain[1][SLOT_BITS] = ~dut.sdram_to_bunch.copy_a.chain[1][SLOT_BITS];
+      1:       dut.sdram_to_bunch.copy_b.chain[1][SLOT_BITS] = ~dut.sdram_to_bunch.copy_b.chain[1][SLOT_BITS];
+      default: dut.sdram_to_bunch.copy_c.chain[1][SLOT_BITS] = ~dut.sdram_to_bunch.copy_c.chain[1][SLOT_BITS];
+    endcase
+  endtask
+
   initial begin
     logic [31:0]      value;
     recorder_status_t status;
@@ -667,6 +742,184 @@ module tb_recorder;
       read_register(RECORDER_POST_TURNS, value);
       if (value !== 2) mismatch($sformatf("recorder_post_turns reads %0d", value));
       finish_case($sformatf("upset_%s", name));
+    end
+
+    // Single-copy faults on the copies' own inputs. A strobe or level that
+    // one copy sees alone must be outvoted, and one that a single copy misses
+    // must still act. Copy c goes first, since a copy that takes a neighbour's
+    // input most likely takes copy c's.
+    for (int copy = 2; copy >= 0; copy--) begin
+      logic [2:0]  lone;
+      logic [31:0] post_turns_before, window_before;
+      int          answers, busy, writes;
+      lone = 3'b001 << copy;
+      start_case();
+      read_register(RECORDER_POST_TURNS, post_turns_before);
+      read_register(RECORDER_WINDOW, window_before);
+      answers = responses;
+      busy = busy_cycles;
+      writes = write_commands;
+      strobe_copies(lone, RECORDER_POST_TURNS, 1, post_turns_before + 5);
+      strobe_copies(lone, RECORDER_WINDOW, 1, window_before + 3);
+      strobe_copies(lone, RECORDER_START, 1, 0);
+      strobe_copies(lone, RECORDER_STATUS, 0, 0);
+      strobe_copies(lone, RECORDER_BLOCK, 0, 0);
+      if (responses != answers) mismatch($sformatf("%0d answers to strobes on one copy", responses - answers));
+      if (busy_cycles != busy) mismatch($sformatf("request_busy high for %0d cycles", busy_cycles - busy));
+      wait_bucket(0);
+      wait_bucket(BUCKETS - 1);
+      if (write_commands != writes) mismatch($sformatf("%0d WRITE commands after a lone start", write_commands - writes));
+      read_register(RECORDER_POST_TURNS, value);
+      if (value !== post_turns_before) mismatch($sformatf("recorder_post_turns reads %0d", value));
+      read_register(RECORDER_WINDOW, value);
+      if (value !== window_before) mismatch($sformatf("recorder_window reads %0d", value));
+      read_register(RECORDER_STATUS, value);
+      if (value[STATUS_RUNNING] || !value[STATUS_STOPPED]) mismatch($sformatf("recorder_status 0x%08h", value));
+      finish_case($sformatf("request_on_copy_%s_alone_outvoted", copy_name(copy)));
+    end
+
+    for (int copy = 2; copy >= 0; copy--) begin
+      logic [2:0] pair;
+      int         answers;
+      pair = ~(3'b001 << copy);
+      start_case();
+      answers = responses;
+      access(RECORDER_POST_TURNS, 1, 10 + copy, 0, status, value, pair);
+      if (status !== RECORDER_OK) mismatch($sformatf("post-turn write answered %s", status_name(status)));
+      access(RECORDER_POST_TURNS, 0, 0, 0, status, value, pair);
+      if (status !== RECORDER_OK || value !== 10 + copy)
+        mismatch($sformatf("post-turn read answered %s %0d", status_name(status), value));
+      start_turn = turn_number;
+      access(RECORDER_START, 1, 0, 0, status, value, pair);
+      if (status !== RECORDER_OK) mismatch($sformatf("start answered %s", status_name(status)));
+      repeat (2) wait_bucket(0);
+      wait_bucket(300);
+      trigger_turn = turn_number;
+      access(RECORDER_TRIGGER, 1, 0, 0, status, value, pair);
+      if (status !== RECORDER_OK) mismatch($sformatf("trigger answered %s", status_name(status)));
+      repeat (100) @(negedge clk_control);
+      if (responses != answers + 4) mismatch($sformatf("%0d answers to 4 requests", responses - answers));
+      wait_stopped(10 + copy + 4);
+      check_recording(trigger_turn + 10 + copy);
+      finish_case($sformatf("request_missing_copy_%s_still_acts", copy_name(copy)));
+    end
+
+    // A trigger on one copy's path, first as a lone strobe into the control
+    // part, then as upsets on the way to the writer, and a mute on one copy
+    for (int copy = 2; copy >= 0; copy--) begin
+      int answers;
+      start_case();
+      start_recording(2);
+      repeat (2) wait_bucket(0);
+      wait_bucket(300);
+      answers = responses;
+      strobe_copies(3'b001 << copy, RECORDER_TRIGGER, 1, 0);
+      if (responses != answers) mismatch("lone trigger strobe answered");
+      wait_bucket(0);
+      wait_bucket(300);
+      upset_trigger_level(copy);
+      wait_bucket(0);
+      wait_bucket(300);
+      upset_trigger_synchronizer(copy);
+      wait_bucket(0);
+      wait_bucket(300);
+      mute_copies = 3'b001 << copy;
+      repeat (100) @(negedge clk_bunch);
+      mute_copies = '0;
+      repeat (4) wait_bucket(0);
+      read_register(RECORDER_STATUS, value);
+      if (!value[STATUS_RUNNING] || value[STATUS_STOPPED])
+        mismatch($sformatf("recorder_status 0x%08h after triggers seen by one copy", value));
+      wait_bucket(300);
+      trigger_turn = turn_number;
+      expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
+      wait_stopped(6);
+      check_recording(trigger_turn + 2);
+      finish_case($sformatf("trigger_on_copy_%s_alone_outvoted", copy_name(copy)));
+    end
+
+    // one copy of the post-turn count wrong from the start to the stop
+    for (int copy = 2; copy >= 0; copy--) begin
+      start_case();
+      start_recording(3);
+      `HOLD_COPY(`POST_TURNS_BUNCH, copy, '0)
+      repeat (2) wait_bucket(0);
+      wait_bucket(300);
+      trigger_turn = turn_number;
+      expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
+      wait_stopped(8);
+      `LET_GO(`POST_TURNS_BUNCH)
+      check_recording(trigger_turn + 3);
+      finish_case($sformatf("post_turns_wrong_on_copy_%s_outvoted", copy_name(copy)));
+    end
+
+    // The running flag of one copy, at the writer and at the control part
+    for (int copy = 2; copy >= 0; copy--) begin
+      int writes;
+      start_case();
+      writes = write_commands;
+      `HOLD_COPY(`ENABLE_BUNCH, copy, 1'b1)
+      repeat (2) wait_bucket(0);
+      `LET_GO(`ENABLE_BUNCH)
+      wait_bucket(0);
+      if (write_commands != writes)
+        mismatch($sformatf("%0d WRITE commands from a record enable on one copy", write_commands - writes));
+      read_register(RECORDER_STATUS, value);
+      if (value[STATUS_RUNNING] || !value[STATUS_STOPPED]) mismatch($sformatf("recorder_status 0x%08h", value));
+
+      `HOLD_COPY(`RUNNING_CONTROL, copy, 1'b1)
+      expect_access(RECORDER_POST_TURNS, 1, 2, RECORDER_OK);
+      `LET_GO(`RUNNING_CONTROL)
+      start_recording(2);
+      `HOLD_COPY(`RUNNING_CONTROL, copy, 1'b0)
+      expect_access(RECORDER_POST_TURNS, 1, 4, RECORDER_REFUSED);
+      `LET_GO(`RUNNING_CONTROL)
+
+      repeat (2) wait_bucket(0);
+      wait_bucket(300);
+      `HOLD_COPY(`ENABLE_BUNCH, copy, 1'b0)
+      repeat (100) @(negedge clk_bunch);
+      `LET_GO(`ENABLE_BUNCH)
+      wait_bucket(0);
+      wait_bucket(300);
+      trigger_turn = turn_number;
+      expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
+      wait_stopped(6);
+      check_recording(trigger_turn + 2);
+      finish_case($sformatf("running_on_copy_%s_alone_outvoted", copy_name(copy)));
+    end
+
+    // The writer's levels and the FIFO's levels as one copy sees them. The
+    // held active level spans several bursts and refreshes.
+    for (int copy = 2; copy >= 0; copy--) begin
+      start_case();
+      `HOLD_COPY(`BUSY_SDRAM, copy, 1'b1)
+      start_recording(2);
+      `LET_GO(`BUSY_SDRAM)
+      repeat (2) wait_bucket(0);
+      wait_bucket(300);
+      `HOLD_COPY(`ACTIVE_SDRAM, copy, 1'b0)
+      repeat (3000) @(negedge clk_sdram);
+      `LET_GO(`ACTIVE_SDRAM)
+      wait_bucket(300);
+      `HOLD_COPY(`WRITE_READY, copy, 1'b0)
+      repeat (100) @(negedge clk_bunch);
+      `LET_GO(`WRITE_READY)
+      wait_bucket(600);
+      `HOLD_COPY(`OVERFLOW, copy, 1'b1)
+      @(negedge clk_bunch);
+      `LET_GO(`OVERFLOW)
+      wait_bucket(900);
+      `HOLD_COPY(`FIFO_READY, copy, 1'b0)
+      repeat (100) @(negedge clk_sdram);
+      `LET_GO(`FIFO_READY)
+      wait_bucket(0);
+      wait_bucket(300);
+      trigger_turn = turn_number;
+      expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
+      wait_stopped(6);
+      check_recording(trigger_turn + 2);
+      finish_case($sformatf("writer_and_fifo_levels_on_copy_%s_outvoted", copy_name(copy)));
     end
 
     // Full-length wrap, since the turn count is fixed in the package. The
