@@ -448,7 +448,7 @@ module tb_recorder;
     return copy == 0 ? "a" : copy == 1 ? "b" : "c";
   endfunction
 
-  // answers, busy cycles and WRITE commands, for the checks that expect none
+  // busy cycles and WRITE commands, for the checks that expect none
   int busy_cycles = 0;
   int write_commands = 0;
 
@@ -746,8 +746,7 @@ module tb_recorder;
 
     // Single-copy faults on the copies' own inputs. A strobe or level that
     // one copy sees alone must be outvoted, and one that a single copy misses
-    // must still act. Copy c goes first, since a copy that takes a neighbour's
-    // input most likely takes copy c's.
+    // must still act.
     for (int copy = 2; copy >= 0; copy--) begin
       logic [2:0]  lone;
       logic [31:0] post_turns_before, window_before;
