@@ -84,7 +84,7 @@ the full design exists yet.
 | Coefficient banks in their readers, each copy with its own sweep path | `test-coeff` (four unit layouts, upsets in every copy's word, pointer, read and vote registers, resets and hold), `test-regs`, four planted faults caught by `make test-coeff-faults` |
 | Lean register path, register engine in the control domain | `test-eth`; engine out of context 86.4 MHz against 67 |
 | Post-mortem buffer as a unit (not yet in the image) | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register |
-| SDRAM controller, recorder FIFO and recorder as units (not yet in the image) | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 66 checks, among them power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets and upsets in 53 registers |
+| SDRAM controller, recorder FIFO and recorder as units (not yet in the image) | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 84 checks, among them power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets, upsets in 53 registers, and requests, triggers and levels seen by one copy alone |
 | 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): 10,000 upsets drawn over 25,596 copy flip-flop bits, 689,920 RAM bits and 48 ADC marker bits, none changed a sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught; a build whose voter follows copy A failed it; `make campaign-every-flop` then put one upset on every one of the 25,596 protected flop bits: none changed a sample, and one flip that did not hold for 1 ps gave no verdict (known issues); `campaign-short` (240 upsets) in CI |
 | A double error mutes within one turn of the word being read | top-level cases `double_front_end`, `double_phasor`, `double_history`, `double_rx_buffer`, `double_tx_buffer` and `upsets` (gain table): `amp_enable` fell 40 to 91 ns after the read, cause bit 5 latched, the count exact |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
@@ -94,7 +94,7 @@ the full design exists yet.
 | Growing coupled-bunch modes are damped by the bit-exact signal path | `make beam`, record Closed-loop beam model (`runs/beam-model.rst`): six assumed growing modes grow while muted and are damped with feedback, all 1,000 modes stay below one ADC code over 50,000 turns; `test-beam` in CI, which also requires a wrong filter phase to fail |
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 55 DP16KD; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
-| Planted faults caught by CI | `make mutants`: five active rows (one in the LPF) all caught; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
+| Planted faults caught by CI | `make mutants`: nine active rows (one in the LPF, four drawn over the post-mortem buffer and the recorder) all caught, two of them only after the recorder tests gained one-copy checks; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
 | Every fence at or below half of its flip-flop sites | run record Full image, fifth routed run: 25,158 protected flip-flops, fills 26 to 48 % |
 | Synthesis for the device and packing | 46,234 LUT4, 5,522 CCU2C, 1,620 PFUMX, 810 L6MUX21, 33,662 FF, 55 DP16KD, 108 MULT18X18D, 2 EHXPLLL; nextpnr counts 60,607 LUT cells (72 %) with the carry halves, 33,662 FF (40 %), 99 of 365 I/O |
 
