@@ -30,13 +30,19 @@ package lfb_engine_pkg;
     logic [15:0] timer;
 
     // protocol state
-    logic [2:0]  released;
     logic [31:0] session;
     logic [31:0] last_sequence;
     logic [31:0] open_nonce;
     logic        cache_select;
     logic [10:0] cache_length;
-    logic [1:0]  sent_slot;
+    logic        resync_keep;
+
+    // kept through a control reset (engine_kept_t)
+    logic [2:0]  released;
+    logic [2:0]  filled_held;
+    logic        post_toggle;
+    logic [1:0]  post_slot;
+    logic [10:0] post_length;
 
     // datagram being handled
     logic [7:0]  kind;
@@ -72,5 +78,16 @@ package lfb_engine_pkg;
   } engine_t;
 
   localparam int ENGINE_BITS = $bits(engine_t);
+
+  // The slot pointers and the post to the transmitter take only the power-on
+  // reset, so that a control reset neither loses a committed frame nor a reply
+  // that the transmitter still has to send.
+  typedef struct packed {
+    logic [2:0]  released;
+    logic [2:0]  filled_held;
+    logic        post_toggle;
+    logic [1:0]  post_slot;
+    logic [10:0] post_length;
+  } engine_kept_t;
 
 endpackage

@@ -9,7 +9,8 @@
 // slot pointer and the resynchronization count take only the power-on reset, so
 // a reset of this domain loses the frame being written and keeps the committed
 // ones. When the reader asks for it after its own reset, the writer
-// resynchronizes its pointer to the reader's and drops the waiting frames.
+// resynchronizes its pointer to the reader's and drops the waiting frames, all
+// of them or all but the one in the reader's hand.
 module lfb_mac_rx
   import lfb_eth_pkg::*;
 #(
@@ -20,6 +21,7 @@ module lfb_mac_rx
   input  logic                           reset,
   input  logic                           pointer_reset,
   input  logic [2:0]                     resync_request_copies,
+  input  logic [2:0]                     resync_keep_copies,
 
   input  logic [7:0]                     rx_data,
   input  logic                           rx_valid,
@@ -37,7 +39,7 @@ module lfb_mac_rx
 
   // reader state seen here
   logic [2:0][RX_POINTER_BITS-1:0] released_seen;
-  logic [2:0]                      peer_reset_seen;
+  logic [2:0]                      peer_reset_seen, peer_keep_seen;
 
   tmr_sync #(.WIDTH(RX_POINTER_BITS)) released_sync (
     .clk, .reset(pointer_reset), .d_copies(released_copies), .q_copies(released_seen)
@@ -45,6 +47,10 @@ module lfb_mac_rx
 
   tmr_sync #(.WIDTH(1)) resync_request_sync (
     .clk, .reset(pointer_reset), .d_copies(resync_request_copies), .q_copies(peer_reset_seen)
+  );
+
+  tmr_sync #(.WIDTH(1)) resync_keep_sync (
+    .clk, .reset(pointer_reset), .d_copies(resync_keep_copies), .q_copies(peer_keep_seen)
   );
 
   // resynchronization sequence, counted so that it is repaired like any counter
@@ -99,7 +105,8 @@ module lfb_mac_rx
   lfb_mac_rx_copy copy_a (
     .clk, .reset, .pointer_reset, .rx_data(rx_byte), .rx_valid(valid_staged[0]), .rx_error(error_staged[0]),
     .data_good, .data_kind, .data_length,
-    .released(released_seen[0]), .peer_reset(peer_reset_seen[0]), .filled(filled_copies[0]),
+    .released(released_seen[0]), .peer_reset(peer_reset_seen[0]), .peer_keep(peer_keep_seen[0]),
+    .filled(filled_copies[0]),
     .resync_count(resync_count[0]), .resync_enable(resync_enable[0]), .resync_load(resync_load[0]),
     .pointer_increment(pointer_increment[0]), .pointer_load(pointer_load[0]),
     .pointer_value(pointer_value[0]), .writer_ready(writer_ready_copies[0]),
@@ -110,7 +117,8 @@ module lfb_mac_rx
   lfb_mac_rx_copy copy_b (
     .clk, .reset, .pointer_reset, .rx_data(rx_byte), .rx_valid(valid_staged[1]), .rx_error(error_staged[1]),
     .data_good, .data_kind, .data_length,
-    .released(released_seen[1]), .peer_reset(peer_reset_seen[1]), .filled(filled_copies[1]),
+    .released(released_seen[1]), .peer_reset(peer_reset_seen[1]), .peer_keep(peer_keep_seen[1]),
+    .filled(filled_copies[1]),
     .resync_count(resync_count[1]), .resync_enable(resync_enable[1]), .resync_load(resync_load[1]),
     .pointer_increment(pointer_increment[1]), .pointer_load(pointer_load[1]),
     .pointer_value(pointer_value[1]), .writer_ready(writer_ready_copies[1]),
@@ -121,7 +129,8 @@ module lfb_mac_rx
   lfb_mac_rx_copy copy_c (
     .clk, .reset, .pointer_reset, .rx_data(rx_byte), .rx_valid(valid_staged[2]), .rx_error(error_staged[2]),
     .data_good, .data_kind, .data_length,
-    .released(released_seen[2]), .peer_reset(peer_reset_seen[2]), .filled(filled_copies[2]),
+    .released(released_seen[2]), .peer_reset(peer_reset_seen[2]), .peer_keep(peer_keep_seen[2]),
+    .filled(filled_copies[2]),
     .resync_count(resync_count[2]), .resync_enable(resync_enable[2]), .resync_load(resync_load[2]),
     .pointer_increment(pointer_increment[2]), .pointer_load(pointer_load[2]),
     .pointer_value(pointer_value[2]), .writer_ready(writer_ready_copies[2]),
@@ -149,6 +158,7 @@ module lfb_mac_rx_copy
 
   input  logic [RX_POINTER_BITS-1:0] released,
   input  logic                       peer_reset,
+  input  logic                       peer_keep,
   input  logic [RX_POINTER_BITS-1:0] filled,
 
   input  logic [3:0]                 resync_count,
@@ -168,7 +178,9 @@ module lfb_mac_rx_copy
   // The empty descriptor and the new pointer are taken from the same reader
   // pointer, which holds while the reader waits for the resync. The descriptor
   // is written in two cycles, so a reset that drops one of them at the port
-  // still leaves it written before the pointer is published.
+  // still leaves it written before the pointer is published. When the reader
+  // keeps the frame in its hand, that slot is left alone and only the frames
+  // behind it are dropped. The keep flag is steady from before the request.
   // The pointer is loaded one cycle after the descriptor write, because the
   // buffer port registers that write and it reaches the EBR a cycle late. The
   // same holds for the last descriptor byte of a frame and its commit.
@@ -290,7 +302,7 @@ module lfb_mac_rx_copy
       default: ;
     endcase
     if ((resync_count == RESYNC_WRITE - 4'd1 || resync_count == RESYNC_WRITE)
-        && !peer_reset && !reset_registered) begin
+        && !peer_reset && !peer_keep && !reset_registered) begin
       write   = 1'b1;
       address = resync_base;
       data    = KIND_NONE;

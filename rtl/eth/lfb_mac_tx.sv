@@ -2,16 +2,20 @@
 // minimum frame and FCS. The frame position, slot and length are triplicated
 // counters with registered repair. The output byte is chosen by flags decoded a
 // cycle early from the voted position, and the buffer is read READ_AHEAD cycles
-// ahead of the byte.
+// ahead of the byte. A post is pending while the post toggle differs from the
+// done toggle, which flips at the end of the gap and takes only the power-on
+// reset, so a frame cut short by an eth_tx reset is sent again whole.
 module lfb_mac_tx
   import lfb_eth_pkg::*;
 (
   input  logic                            clk,
   input  logic                            reset,
+  input  logic                            power_on_reset,
 
   input  logic [2:0]                      post_copies,
   input  logic [2:0][1:0]                 post_slot_copies,
   input  logic [2:0][10:0]                post_length_copies,
+  output logic [2:0]                      done_copies,
   output logic [2:0]                      busy_copies,
   output logic [2:0][1:0]                 busy_slot_copies,
 
@@ -40,15 +44,28 @@ module lfb_mac_tx
   logic [2:0][POSITION_BITS-1:0] position;
   logic [2:0][1:0]               slot;
   logic [2:0][10:0]              length;
+  logic [2:0]                    pending, finish;
+
+  // A copy flips its done toggle only at the end of a frame's gap, which its
+  // position cannot reach while its eth_tx reset is asserted.
+  logic [2:0][0:0] done;
+
+  tmr_counter #(.WIDTH(1)) done_toggle (
+    .clk, .reset(power_on_reset), .enable_copies(finish), .load_copies('0),
+    .load_value_copies('0), .count_copies(done), .last_copies()
+  );
+
+  assign done_copies = done;
+  assign pending     = post_copies ^ done;
 
   lfb_mac_tx_copy #(
     .POSITION_BITS(POSITION_BITS), .FRAME_TAIL(FIRST_DATA + 4 + GAP - 1),
     .MIN_PAYLOAD(MIN_PAYLOAD), .FIRST_READ(FIRST_READ)
   ) copy_a (
     .clk, .reset,
-    .post(post_copies[0]), .post_slot(post_slot_copies[0]), .post_length(post_length_copies[0]),
+    .post(pending[0]), .post_slot(post_slot_copies[0]), .post_length(post_length_copies[0]),
     .position_copies(position), .slot_copies(slot), .length_copies(length),
-    .position(position[0]), .slot(slot[0]), .length(length[0]),
+    .position(position[0]), .slot(slot[0]), .length(length[0]), .finish(finish[0]),
     .read(read_copies[0]), .address(address_copies[0])
   );
 
@@ -57,9 +74,9 @@ module lfb_mac_tx
     .MIN_PAYLOAD(MIN_PAYLOAD), .FIRST_READ(FIRST_READ)
   ) copy_b (
     .clk, .reset,
-    .post(post_copies[1]), .post_slot(post_slot_copies[1]), .post_length(post_length_copies[1]),
+    .post(pending[1]), .post_slot(post_slot_copies[1]), .post_length(post_length_copies[1]),
     .position_copies(position), .slot_copies(slot), .length_copies(length),
-    .position(position[1]), .slot(slot[1]), .length(length[1]),
+    .position(position[1]), .slot(slot[1]), .length(length[1]), .finish(finish[1]),
     .read(read_copies[1]), .address(address_copies[1])
   );
 
@@ -68,9 +85,9 @@ module lfb_mac_tx
     .MIN_PAYLOAD(MIN_PAYLOAD), .FIRST_READ(FIRST_READ)
   ) copy_c (
     .clk, .reset,
-    .post(post_copies[2]), .post_slot(post_slot_copies[2]), .post_length(post_length_copies[2]),
+    .post(pending[2]), .post_slot(post_slot_copies[2]), .post_length(post_length_copies[2]),
     .position_copies(position), .slot_copies(slot), .length_copies(length),
-    .position(position[2]), .slot(slot[2]), .length(length[2]),
+    .position(position[2]), .slot(slot[2]), .length(length[2]), .finish(finish[2]),
     .read(read_copies[2]), .address(address_copies[2])
   );
 
@@ -86,8 +103,8 @@ module lfb_mac_tx
   logic [7:0]               fetched_vote, fetched;
 
   vote3 #(.WIDTH(POSITION_BITS + 11 + 1)) vote_position (
-    .a({position[0], length[0], post_copies[0]}), .b({position[1], length[1], post_copies[1]}),
-    .c({position[2], length[2], post_copies[2]}), .y({now, now_length, now_post})
+    .a({position[0], length[0], pending[0]}), .b({position[1], length[1], pending[1]}),
+    .c({position[2], length[2], pending[2]}), .y({now, now_length, now_post})
   );
 
   vote3 #(.WIDTH(8)) vote_data (
@@ -198,6 +215,7 @@ module lfb_mac_tx_copy
   output logic [POSITION_BITS-1:0]      position,
   output logic [1:0]                    slot,
   output logic [10:0]                   length,
+  output logic                          finish,
   output logic                          read,
   output logic [TX_ADDRESS_BITS-1:0]    address
 );
@@ -208,6 +226,7 @@ module lfb_mac_tx_copy
   assign start   = position == '0 && post;
   assign advance = position != '0;
   assign restart = start || position == frame_end;
+  assign finish  = advance && position == frame_end;
   assign offset  = position - POSITION_BITS'(FIRST_READ);
 
   // registered repair

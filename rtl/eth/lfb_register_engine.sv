@@ -5,7 +5,9 @@
 // the sequence) and post the reply to the transmitter in clk_eth_tx.
 // The state is held in three copies as a voted loop: every copy computes its next
 // state from the vote of all three and from its own inputs, and drives its own
-// outputs, so the bank and the buffer ports get one request per copy.
+// outputs, so the bank and the buffer ports get one request per copy. The slot
+// pointers and the post toggle survive a control reset, so the datagram in hand
+// is handled again afterwards and a posted reply is still sent.
 module lfb_register_engine
   import lfb_eth_pkg::*;
   import lfb_engine_pkg::*;
@@ -15,6 +17,7 @@ module lfb_register_engine
 ) (
   input  logic                            clk,
   input  logic                            reset,
+  input  logic                            power_on_reset,
   input  logic                            eth_tx_reset,
 
   // receive slots
@@ -22,6 +25,7 @@ module lfb_register_engine
   input  logic [2:0]                      writer_ready_copies,
   output logic [2:0][RX_POINTER_BITS-1:0] released_copies,
   output logic [2:0]                      resync_request_copies,
+  output logic [2:0]                      resync_keep_copies,
 
   // receive buffer, reader port
   output logic [2:0]                      rx_request_copies,
@@ -41,11 +45,11 @@ module lfb_register_engine
   input  logic [2:0]                      tx_ready_copies,
   output logic [2:0][3:0]                 tx_owned_copies,
 
-  // transmitter, clk_eth_tx
+  // transmitter, clk_eth_tx, post and done are toggles
   output logic [2:0]                      post_copies,
   output logic [2:0][1:0]                 post_slot_copies,
   output logic [2:0][10:0]                post_length_copies,
-  input  logic [2:0]                      busy_copies,
+  input  logic [2:0]                      done_copies,
 
   // register bank, one request per copy
   output logic [2:0]                      access_strobe_copies,
@@ -55,17 +59,19 @@ module lfb_register_engine
 );
 
   // inputs from the other domains, one synchronizer per copy
+  // The pointer and the done toggle run on through a control reset, like the
+  // state that they are compared with.
   logic [2:0][RX_POINTER_BITS-1:0] filled_seen;
-  logic [2:0]                      writer_ready_seen, busy_seen, tx_reset_seen;
+  logic [2:0]                      writer_ready_seen, done_seen, tx_reset_seen;
 
   tmr_sync #(.WIDTH(RX_POINTER_BITS)) filled_sync (
-    .clk, .reset, .d_copies(filled_copies), .q_copies(filled_seen)
+    .clk, .reset(power_on_reset), .d_copies(filled_copies), .q_copies(filled_seen)
   );
   tmr_sync #(.WIDTH(1)) writer_ready_sync (
     .clk, .reset, .d_copies(writer_ready_copies), .q_copies(writer_ready_seen)
   );
-  tmr_sync #(.WIDTH(1)) busy_sync (
-    .clk, .reset, .d_copies(busy_copies), .q_copies(busy_seen)
+  tmr_sync #(.WIDTH(1)) done_sync (
+    .clk, .reset(power_on_reset), .d_copies(done_copies), .q_copies(done_seen)
   );
   tmr_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) tx_reset_sync (
     .clk, .reset, .d_copies({3{eth_tx_reset}}), .q_copies(tx_reset_seen)
@@ -74,7 +80,7 @@ module lfb_register_engine
   engine_t [2:0] state;
 
   lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_a (
-    .clk, .reset, .state_copies(state), .state(state[0]),
+    .clk, .reset, .power_on_reset, .state_copies(state), .state(state[0]),
     .filled(filled_seen[0]), .writer_ready(writer_ready_seen[0]),
     .rx_request(rx_request_copies[0]), .rx_stream(rx_stream_copies[0]),
     .rx_address(rx_address_copies[0]), .rx_ready(rx_ready_copies[0]), .rx_result(rx_result_copies[0]),
@@ -82,13 +88,13 @@ module lfb_register_engine
     .tx_request(tx_request_copies[0]), .tx_stream(tx_stream_copies[0]), .tx_address(tx_address_copies[0]), .tx_data(tx_data_copies[0]),
     .tx_ready(tx_ready_copies[0]), .tx_owned(tx_owned_copies[0]),
     .post(post_copies[0]), .post_slot(post_slot_copies[0]), .post_length(post_length_copies[0]),
-    .busy(busy_seen[0]), .tx_reset(tx_reset_seen[0]),
+    .done(done_seen[0]), .tx_reset(tx_reset_seen[0]),
     .access_strobe(access_strobe_copies[0]), .access_request(access_request_copies[0]),
     .access_done(access_done_copies[0]), .access_response(access_response_copies[0])
   );
 
   lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_b (
-    .clk, .reset, .state_copies(state), .state(state[1]),
+    .clk, .reset, .power_on_reset, .state_copies(state), .state(state[1]),
     .filled(filled_seen[1]), .writer_ready(writer_ready_seen[1]),
     .rx_request(rx_request_copies[1]), .rx_stream(rx_stream_copies[1]),
     .rx_address(rx_address_copies[1]), .rx_ready(rx_ready_copies[1]), .rx_result(rx_result_copies[1]),
@@ -96,13 +102,13 @@ module lfb_register_engine
     .tx_request(tx_request_copies[1]), .tx_stream(tx_stream_copies[1]), .tx_address(tx_address_copies[1]), .tx_data(tx_data_copies[1]),
     .tx_ready(tx_ready_copies[1]), .tx_owned(tx_owned_copies[1]),
     .post(post_copies[1]), .post_slot(post_slot_copies[1]), .post_length(post_length_copies[1]),
-    .busy(busy_seen[1]), .tx_reset(tx_reset_seen[1]),
+    .done(done_seen[1]), .tx_reset(tx_reset_seen[1]),
     .access_strobe(access_strobe_copies[1]), .access_request(access_request_copies[1]),
     .access_done(access_done_copies[1]), .access_response(access_response_copies[1])
   );
 
   lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_c (
-    .clk, .reset, .state_copies(state), .state(state[2]),
+    .clk, .reset, .power_on_reset, .state_copies(state), .state(state[2]),
     .filled(filled_seen[2]), .writer_ready(writer_ready_seen[2]),
     .rx_request(rx_request_copies[2]), .rx_stream(rx_stream_copies[2]),
     .rx_address(rx_address_copies[2]), .rx_ready(rx_ready_copies[2]), .rx_result(rx_result_copies[2]),
@@ -110,7 +116,7 @@ module lfb_register_engine
     .tx_request(tx_request_copies[2]), .tx_stream(tx_stream_copies[2]), .tx_address(tx_address_copies[2]), .tx_data(tx_data_copies[2]),
     .tx_ready(tx_ready_copies[2]), .tx_owned(tx_owned_copies[2]),
     .post(post_copies[2]), .post_slot(post_slot_copies[2]), .post_length(post_length_copies[2]),
-    .busy(busy_seen[2]), .tx_reset(tx_reset_seen[2]),
+    .done(done_seen[2]), .tx_reset(tx_reset_seen[2]),
     .access_strobe(access_strobe_copies[2]), .access_request(access_request_copies[2]),
     .access_done(access_done_copies[2]), .access_response(access_response_copies[2])
   );
@@ -118,6 +124,7 @@ module lfb_register_engine
   for (genvar x = 0; x < 3; x++) begin : pointers
     assign released_copies[x]       = state[x].released;
     assign resync_request_copies[x] = state[x].step == S_RESYNC;
+    assign resync_keep_copies[x]    = state[x].resync_keep;
   end
 
 endmodule
@@ -132,6 +139,7 @@ module lfb_register_engine_copy
 ) (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       power_on_reset,
   input  engine_t [2:0]              state_copies,
   output engine_t                    state,
 
@@ -157,7 +165,7 @@ module lfb_register_engine_copy
   output logic                       post,
   output logic [1:0]                 post_slot,
   output logic [10:0]                post_length,
-  input  logic                       busy,
+  input  logic                       done,
   input  logic                       tx_reset,
 
   output logic                       access_strobe,
@@ -172,10 +180,49 @@ module lfb_register_engine_copy
     .a(state_copies[0]), .b(state_copies[1]), .c(state_copies[2]), .y(voted)
   );
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) state <= '0;
-    else       state <= next;
+  function automatic engine_kept_t kept_of(input engine_t s);
+    return '{released: s.released, filled_held: s.filled_held, post_toggle: s.post_toggle,
+             post_slot: s.post_slot, post_length: s.post_length};
+  endfunction
+
+  function automatic engine_t with_kept(input engine_t s, input engine_kept_t k);
+    engine_t r;
+    r             = s;
+    r.released    = k.released;
+    r.filled_held = k.filled_held;
+    r.post_toggle = k.post_toggle;
+    r.post_slot   = k.post_slot;
+    r.post_length = k.post_length;
+    return r;
+  endfunction
+
+  // registered reset of this copy
+  logic reset_seen;
+
+  always_ff @(posedge clk or posedge power_on_reset) begin
+    if (power_on_reset) reset_seen <= 1'b1;
+    else                reset_seen <= reset;
   end
+
+  // The kept part takes no write while this copy's registered reset is high.
+  // A reset that meets a writing edge leaves each pointer at its old or its new
+  // value, because both count in Gray code, and the engine can resume from any
+  // mix of the two. The slot and length of a post are not read before the
+  // toggle flips a cycle later.
+  engine_t      held;
+  engine_kept_t kept;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) held <= '0;
+    else       held <= next;
+  end
+
+  always_ff @(posedge clk or posedge power_on_reset) begin
+    if (power_on_reset)  kept <= '0;
+    else if (!reset_seen) kept <= kept_of(next);
+  end
+
+  assign state = with_kept(held, kept);
 
   // slot arithmetic
   logic [2:0] released_binary, filled_binary, occupied;
@@ -185,11 +232,11 @@ module lfb_register_engine_copy
   assign occupied        = filled_binary - released_binary;
   assign frame_waiting   = writer_ready && occupied != 3'd0 && occupied <= 3'(RX_SLOTS);
 
-  // The transmitter always sends the slot of the last post, so that slot is
-  // busy while the post waits and while the transmitter is seen busy.
-  logic sending, misc_busy;
-  assign sending   = voted.step == S_POST || busy;
-  assign misc_busy = sending && voted.sent_slot == 2'(TX_SLOT_MISC);
+  // The transmitter owns the slot of the last post until its done toggle
+  // comes back level with the post toggle.
+  logic transmitter_idle, misc_busy;
+  assign transmitter_idle = voted.post_toggle == done;
+  assign misc_busy        = !transmitter_idle && voted.post_slot == 2'(TX_SLOT_MISC);
 
   // job tables
   function automatic logic job_reads(input engine_t s, input logic [10:0] j);
@@ -475,12 +522,24 @@ module lfb_register_engine_copy
   logic [10:0] words_done;
   assign words_done = {voted.op_word, 2'b00};
 
+  // frames committed when the last reset came, against the kept pointer
+  logic [2:0] held_occupied;
+  assign held_occupied = gray_to_binary(voted.filled_held) - released_binary;
+
   // next state
   always_comb begin
     next = voted;
+
+    // The filled pointer is followed only while frames are handled, so after
+    // a reset it still shows what was committed when the reset came.
+    if (!(voted.step inside {S_START, S_CLOSE_SEND, S_CLOSE_WAIT, S_RESYNC, S_RESYNC_WAIT}))
+      next.filled_held = filled;
+
     case (voted.step)
-      // end the session that the bank may still show
-      S_START: next.step = S_CLOSE_SEND;
+      // The cache choice restarts at buffer 0, so the first reply after a
+      // reset may be built in the buffer that the transmitter still sends.
+      // Wait for it, then end the session that the bank may still show.
+      S_START: if (transmitter_idle) next.step = S_CLOSE_SEND;
 
       S_CLOSE_SEND: begin
         next.timer = '0;
@@ -488,11 +547,13 @@ module lfb_register_engine_copy
       end
 
       S_CLOSE_WAIT: begin
-        next.timer = voted.timer + 16'd1;
+        next.timer       = voted.timer + 16'd1;
+        next.resync_keep = held_occupied != 3'd0 && held_occupied <= 3'(RX_SLOTS);
         if (access_done || voted.timer == '1) next.step = S_RESYNC;
       end
 
-      // The writer drops the frames left from before the reset. The request is
+      // The writer keeps the oldest frame that was committed before the reset,
+      // which is the datagram in hand, and drops the others. The request is
       // held until the writer shows that it took it, even if its clock stops.
       S_RESYNC:      if (!writer_ready) next.step = S_RESYNC_WAIT;
       S_RESYNC_WAIT: if (writer_ready)  next.step = S_IDLE;
@@ -681,7 +742,7 @@ module lfb_register_engine_copy
       // The only stall of the pipeline. It waits for any reply in progress, not only
       // the cache, because a swap under a reply still in its gap rewrites it.
       S_COMMIT: begin
-        if (!busy) begin
+        if (transmitter_idle) begin
           next.cache_select  = ~voted.cache_select;
           next.cache_length  = voted.reply_length;
           next.last_sequence = voted.request_sequence;
@@ -720,13 +781,20 @@ module lfb_register_engine_copy
         next = start_job(next, J_ICMP, voted.length + 11'd15, S_POST_IDLE);
       end
 
-      S_POST_IDLE: if (!busy) begin
-        next.sent_slot = voted.reply_slot;
-        next.step      = S_POST;
+      // The slot and length are set a cycle before the toggle, because the
+      // transmitter takes them without a synchronizer.
+      S_POST_IDLE: if (transmitter_idle) begin
+        next.post_slot   = voted.reply_slot;
+        next.post_length = voted.reply_length;
+        next.step        = S_POST;
       end
 
-      // An eth_tx reset drops the reply, and the host repeats the request.
-      S_POST: if (busy || tx_reset) next.step = S_RELEASE;
+      // The post is refused while the transmitter is in reset, and the host
+      // repeats the request. A post that the reset meets is sent after it.
+      S_POST: begin
+        if (!tx_reset) next.post_toggle = ~voted.post_toggle;
+        next.step = S_RELEASE;
+      end
 
       S_RELEASE: begin
         next.released = gray_next(voted.released);
@@ -793,9 +861,9 @@ module lfb_register_engine_copy
     tx_address = (TX_ADDRESS_BITS'(state.reply_slot) << 11) + TX_ADDRESS_BITS'(job_target(state, state.j));
     tx_data    = job_byte(state, state.j);
 
-    post        = state.step == S_POST;
-    post_slot   = state.reply_slot;
-    post_length = state.reply_length;
+    post        = state.post_toggle;
+    post_slot   = state.post_slot;
+    post_length = state.post_length;
 
     access_strobe = state.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND};
     access_request.kind    = state.step == S_OPEN_SEND  ? ACCESS_OPEN
@@ -815,7 +883,7 @@ module lfb_register_engine_copy
       rx_owned[s] = ((3'(s) - own_released) & 3'(RX_SLOTS - 1)) < own_occupied
                     && own_occupied <= 3'(RX_SLOTS) && writer_ready;
     tx_owned = 4'b0111;
-    if (state.step == S_POST || busy) tx_owned[state.sent_slot] = 1'b0;
+    if (state.post_toggle != done) tx_owned[state.post_slot] = 1'b0;
   end
 
 endmodule

@@ -11,11 +11,13 @@ module lfb_register_path
 ) (
   input  logic                   clk_eth_tx,
   input  logic                   eth_tx_reset,
+  input  logic                   eth_tx_power_on_reset,
   input  logic                   rgmii_rxc,
   input  logic                   eth_rx_reset,
   input  logic                   eth_rx_power_on_reset,
   input  logic                   clk_control,
   input  logic                   control_reset,
+  input  logic                   control_power_on_reset,
 
   input  logic [3:0]             rgmii_rxd,
   input  logic                   rgmii_rx_ctl,
@@ -58,7 +60,7 @@ module lfb_register_path
   );
 
   logic [2:0][RX_POINTER_BITS-1:0] filled, released;
-  logic [2:0]                      writer_ready, resync_request;
+  logic [2:0]                      writer_ready, resync_request, resync_keep;
   logic [2:0]                      rx_write;
   logic [2:0][RX_ADDRESS_BITS-1:0] rx_write_address;
   logic [2:0][7:0]                 rx_write_data;
@@ -66,7 +68,7 @@ module lfb_register_path
 
   lfb_mac_rx #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) mac_rx (
     .clk(rgmii_rxc), .reset(eth_rx_reset), .pointer_reset(eth_rx_power_on_reset),
-    .resync_request_copies(resync_request),
+    .resync_request_copies(resync_request), .resync_keep_copies(resync_keep),
     .rx_data, .rx_valid, .rx_error,
     .released_copies(released), .filled_copies(filled), .writer_ready_copies(writer_ready),
     .write_copies(rx_write), .address_copies(rx_write_address), .data_copies(rx_write_data),
@@ -170,14 +172,14 @@ module lfb_register_path
   );
 
   // register engine
-  logic [2:0]       post, busy;
+  logic [2:0]       post, done, busy;
   logic [2:0][1:0]  post_slot, busy_slot;
   logic [2:0][10:0] post_length;
 
   lfb_register_engine #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) engine (
-    .clk(clk_control), .reset(control_reset), .eth_tx_reset,
+    .clk(clk_control), .reset(control_reset), .power_on_reset(control_power_on_reset), .eth_tx_reset,
     .filled_copies(filled), .writer_ready_copies(writer_ready), .released_copies(released),
-    .resync_request_copies(resync_request),
+    .resync_request_copies(resync_request), .resync_keep_copies(resync_keep),
     .rx_request_copies(rx_request), .rx_stream_copies(rx_stream), .rx_address_copies(rx_address),
     .rx_ready_copies(rx_ready), .rx_result_copies(rx_result),
     .rx_stream_valid_copies(rx_stream_valid), .rx_stream_data_copies(rx_stream_data),
@@ -185,26 +187,27 @@ module lfb_register_path
     .tx_request_copies(tx_request), .tx_stream_copies(tx_stream), .tx_address_copies(tx_address), .tx_data_copies(tx_data),
     .tx_ready_copies(tx_ready), .tx_owned_copies(tx_owned),
     .post_copies(post), .post_slot_copies(post_slot), .post_length_copies(post_length),
-    .busy_copies(busy),
+    .done_copies(done),
     .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies
   );
 
   // transmitter
-  // The slot and length are held by the engine from before the post until the
-  // transmitter is seen busy, so only the post needs synchronizers.
+  // The slot and length are held by the engine from a cycle before the post
+  // toggle until the done toggle comes back, so only the toggle needs
+  // synchronizers. They take only the power-on reset, as the toggles do.
   logic [2:0] post_seen;
 
   tmr_sync #(.WIDTH(1)) post_sync (
-    .clk(clk_eth_tx), .reset(eth_tx_reset), .d_copies(post), .q_copies(post_seen)
+    .clk(clk_eth_tx), .reset(eth_tx_power_on_reset), .d_copies(post), .q_copies(post_seen)
   );
 
   logic [7:0] tx_byte;
   logic       tx_valid;
 
   lfb_mac_tx mac_tx (
-    .clk(clk_eth_tx), .reset(eth_tx_reset),
+    .clk(clk_eth_tx), .reset(eth_tx_reset), .power_on_reset(eth_tx_power_on_reset),
     .post_copies(post_seen), .post_slot_copies(post_slot), .post_length_copies(post_length),
-    .busy_copies(busy), .busy_slot_copies(busy_slot),
+    .done_copies(done), .busy_copies(busy), .busy_slot_copies(busy_slot),
     .read_copies(send_read), .address_copies(send_address), .read_data_copies(send_data),
     .tx_data(tx_byte), .tx_valid
   );

@@ -91,8 +91,8 @@ module lfb_top
     logic                                tx_corrected;
 
     lfb_register_path #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) register_path (
-        .clk_eth_tx, .eth_tx_reset, .rgmii_rxc, .eth_rx_reset, .eth_rx_power_on_reset,
-        .clk_control, .control_reset,
+        .clk_eth_tx, .eth_tx_reset, .eth_tx_power_on_reset, .rgmii_rxc, .eth_rx_reset,
+        .eth_rx_power_on_reset, .clk_control, .control_reset, .control_power_on_reset,
         .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .mdc, .mdio,
         .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies,
         .rx_ded_copies, .rx_corrected, .control_ded_copies, .control_corrected,

@@ -39,8 +39,9 @@ module tb_register_path;
   logic                   rx_corrected, control_corrected, tx_corrected;
 
   lfb_register_path #(.MAC_ADDRESS(UNIT_MAC), .IP_ADDRESS(UNIT_IP)) path (
-    .clk_eth_tx, .eth_tx_reset, .rgmii_rxc, .eth_rx_reset, .eth_rx_power_on_reset(power_on_reset),
-    .clk_control, .control_reset,
+    .clk_eth_tx, .eth_tx_reset, .eth_tx_power_on_reset(power_on_reset), .rgmii_rxc, .eth_rx_reset,
+    .eth_rx_power_on_reset(power_on_reset), .clk_control, .control_reset,
+    .control_power_on_reset(power_on_reset),
     .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .mdc, .mdio,
     .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies,
     .rx_ded_copies, .rx_corrected, .control_ded_copies, .control_corrected, .tx_ded_copies, .tx_corrected
