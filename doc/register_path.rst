@@ -101,7 +101,7 @@ protocol pipeline of the interface specification: PARSE (read the header, check
 the format, classify), EXECUTE (send each operation to the register bank and
 write its status and data into the build buffer), COMMIT (store ``L`` and, for
 an open, ``S`` and the nonce, and swap the two reply buffers). COMMIT waits
-while the transmitter is busy with any reply, including the gap after it, and
+until the transmitter has finished any reply, including the gap after it, and
 that is the only stall of the pipeline. Waiting only while the cache itself is
 sent is not enough, because a reply that is still pending or in its gap can
 name the buffer that the swap hands to the next EXECUTE (the protocol model
@@ -128,12 +128,17 @@ payload shorter than 20 bytes is dropped without a reply.
    * - Step
      - Work
      - Next
-   * - ``S_START``, ``S_CLOSE_SEND``, ``S_CLOSE_WAIT``
-     - after a reset, send a CLOSE to the bank so that its ``S`` is 0
+   * - ``S_START``
+     - after a reset, wait until the transmitter has finished the last post
+     - ``S_CLOSE_SEND``
+   * - ``S_CLOSE_SEND``, ``S_CLOSE_WAIT``
+     - send a CLOSE to the bank so that its ``S`` is 0, and decide
+       ``resync_keep``
      - ``S_RESYNC``
    * - ``S_RESYNC``, ``S_RESYNC_WAIT``
-     - ask the writer to drop the frames from before the reset, held until
-       ``writer_ready`` is seen low, then wait for it high
+     - ask the writer to drop the frames behind the datagram in hand (all of
+       them when there is none), held until ``writer_ready`` is seen low, then
+       wait for it high
      - ``S_IDLE``
    * - ``S_IDLE``
      - wait for a committed slot, read its descriptor
@@ -170,8 +175,9 @@ payload shorter than 20 bytes is dropped without a reply.
      - reply built in the misc slot from the request
      - ``S_POST_IDLE``
    * - ``S_POST_IDLE``, ``S_POST``
-     - hand the slot and length to the transmitter, record the slot as
-       ``sent_slot``, wait until the transmitter is seen busy (or in reset)
+     - wait until the transmitter is idle, set ``post_slot`` and
+       ``post_length``, then flip ``post_toggle`` unless the transmitter is
+       seen in reset
      - ``S_RELEASE``
    * - ``S_RELEASE``
      - advance ``released``
@@ -215,8 +221,8 @@ Transmit
 
 The transmitter (``lfb_mac_tx``) sends a posted slot with preamble, padding and
 FCS. Each copy holds the frame position, the slot and the length. The position
-is 0 while the transmitter is idle, becomes 1 when a post is seen, and returns
-to 0 after the gap. With ``P`` the length padded to 60 bytes, the positions
+is 0 while the transmitter is idle, becomes 1 when it finds a post pending, and
+returns to 0 after the gap. With ``P`` the length padded to 60 bytes, the positions
 are:
 
 .. list-table::
@@ -235,15 +241,32 @@ are:
    * - 13 + ``P`` to 24 + ``P``
      - gap, ``busy`` still asserted
 
-The engine holds ``post`` (one level per copy) from ``S_POST_IDLE`` until it
-sees the transmitter busy. Each copy of ``post`` crosses to ``clk_eth_tx``
-through its own two-flop synchronizer, and the slot and length are held by the
-engine from before the post until it has seen the transmitter busy, so they
-need none. ``busy`` crosses back the same way. The copies of the transmitter
-may start a cycle apart, which the repair absorbs. A reply is never rewritten
-while it is sent, because the engine waits for ``busy`` low, as seen through
-its synchronizer, before a commit, before a post and before it rewrites the
-misc slot, and that view lags the transmitter by two or three control cycles.
+The engine and the transmitter talk through a pair of toggles. The engine
+posts a reply by flipping ``post_toggle``, and each transmitter copy flips its
+``done`` toggle (a one-bit ``tmr_counter``) at the last position of the gap. A
+post is pending while the two differ, and the engine sees the transmitter idle
+when its own view of ``done`` equals ``post_toggle``. Each toggle crosses with
+one two-flop synchronizer per copy. The engine sets ``post_slot`` and
+``post_length`` a cycle before it flips the toggle and keeps them until the
+next post, which waits for ``done``, so they need no synchronizer. The copies
+of the transmitter may start a cycle apart, which the repair absorbs. A reply
+is never rewritten while it is sent, because the engine waits for the
+transmitter to be idle before a commit, before a post and before it rewrites
+the misc slot, and its view of ``done`` lags the transmitter by two or three
+control cycles.
+
+The toggles, their synchronizers and the post's slot and length take only the
+power-on reset of their domain, so the handshake survives a reset of either
+side. When an eth_tx reset cuts a frame short, ``done`` has not flipped, so the
+post is still pending after the reset and the transmitter sends the same slot
+again from position 1. The host drops the cut frame by its FCS and takes the
+whole one. A control reset leaves the post pending as well, and a reply that
+the transmitter has started is sent to its end. The engine does not flip the
+toggle while it sees the transmitter in reset (``tx_reset`` through its own
+synchronizer). That reply is lost, as the port refuses the transfer, and the
+host recovers it by a repeat from the cache. A ``done`` flip needs a position
+past 0, which a copy cannot reach while its eth_tx reset is asserted, so no
+copy takes a write in reset.
 
 The byte of position ``p`` is on ``tx_data`` in the cycle after ``p``. The
 output stage decodes the phase of the next byte (preamble, SFD, data, payload,
@@ -304,9 +327,10 @@ a slot in its own domain first, and the other side takes it only after the
 change has passed a synchronizer. The receive writer gives up a slot when it
 commits it, and the engine takes it when it sees ``filled`` move. The engine
 gives it back by advancing ``released``, and the writer takes it when it sees
-that. On the transmit side the engine stops owning ``sent_slot`` when it
-posts, the transmitter owns it from its first position to the end of the gap,
-and the engine takes it again when it sees ``busy`` low. The last write-back of
+that. On the transmit side the engine stops owning ``post_slot`` when it
+flips the post toggle, the transmitter owns it from its first position to the
+end of the gap, and the engine takes it again when it sees ``done`` level with
+the post toggle. The last write-back of
 the transmitter reaches the EBR one ``clk_eth_tx`` cycle after the gap ends,
 and the engine cannot issue its first one in less than two control cycles.
 
@@ -324,9 +348,15 @@ Protection
    * - State
      - Copies and repair
    * - engine (steps, counters, ``S``, ``L``, ``open_nonce``, cache select,
-       ``sent_slot``, op fields, ``released``)
+       op fields)
      - three copies in ``copy_a/b/c`` of ``lfb_register_engine_copy``, each
        next state from the vote of all three (50 MHz)
+   * - engine part kept through a control reset (``engine_kept_t``:
+       ``released``, ``filled_held``, ``post_toggle``, ``post_slot``,
+       ``post_length``)
+     - in the same copies and the same voted loop, power-on reset only, no
+       write while the copy's registered control reset (``reset_seen``) is
+       high
    * - ``filled`` pointer, resynchronization counter, sweep pointers and
        turns of the ports in ``rgmii_rxc`` and ``clk_eth_tx``
      - three copies with registered repair (``tmr_counter``,
@@ -337,11 +367,13 @@ Protection
      - three copies in ``copy_a/b/c`` of ``lfb_mac_tx_copy`` with registered
        repair as in ``tmr_counter``, except that the two steps since the
        registered vote are added in one adder
+   * - transmitter ``done`` toggle
+     - ``tmr_counter`` of one bit with registered repair, power-on reset only
    * - receive frame checkers, port pipelines, single-access handshakes
      - three copies, restarted by every frame or access, voted at the RAM
        ports
-   * - ``post``, ``busy``, ``filled``, ``released``, ``writer_ready`` and the
-       resync request across the domains
+   * - post and ``done`` toggles, ``filled``, ``released``, ``writer_ready``,
+       ``tx_reset``, the resync request and its keep flag across the domains
      - one synchronizer per copy
    * - register bank (configuration, session, counters, write in hand,
        coefficient request ports, operation in hand)
@@ -597,26 +629,41 @@ Resets
        order. Nothing is executed twice, because the engine alone releases a
        slot and does so once.
    * - eth_tx
-     - The frame being sent is lost. The engine gives up a post that the
-       transmitter has not taken while its reset is seen, so that reply is
-       lost as well. ``S``, ``L``, the nonce and the cache are kept, and the
-       host recovers the reply by repeating the request, which is answered
-       from the cache.
+     - The frame being sent is cut short and sent again whole after the reset,
+       because the post stays pending. A reply that the engine finishes while
+       it sees the reset is not posted, and the host recovers it by a repeat,
+       which is answered from the cache. ``S``, ``L``, the nonce and the cache
+       are kept.
    * - control
-     - The engine state is lost, so ``S`` becomes 0 and the session ends, and
-       the datagram in hand is dropped without a reply. The engine sends a
-       CLOSE to the bank and then asks the writer to resynchronize. The
-       writer writes an empty descriptor into the engine's current slot and
-       restarts its pointer just behind it, so the frames waiting in the
-       buffer are dropped. The configuration and the session counter are kept,
-       because only the power-on reset clears them.
+     - The engine state is lost, so ``S`` becomes 0 and the session ends. The
+       slot pointers and the post are kept, so a reply that was posted is sent
+       whole. The engine waits until the transmitter is idle, sends a CLOSE to
+       the bank and asks the writer to resynchronize. The datagram in hand
+       stays in its slot and is handled again, so it gets NO_SESSION (an open
+       starts a new session). The frames behind it, and those that arrive
+       during the reset, are dropped. The configuration and the session
+       counter are kept, because only the power-on reset clears them.
+
+The datagram in hand is the oldest frame that was committed when the reset
+came. The engine copies ``filled`` into ``filled_held`` every cycle while it
+handles frames, and not during its reset or its restart, so after the reset
+``filled_held`` differs from ``released`` exactly when such a frame is there.
+The engine then sets ``resync_keep``. A reset that meets the edge at which
+``released`` or ``filled_held`` moves leaves either pointer old or new, and
+every mix names a frame that is really committed. The worst case is a datagram
+whose reply was posted in the cycle before, which then gets a NO_SESSION reply
+as well.
 
 The resynchronization is a four-phase handshake. The engine holds its request
 from ``S_RESYNC`` until it sees ``writer_ready`` low, and the writer restarts
 its sequence as long as it sees the request. The request therefore survives a
 stopped ``rgmii_rxc``, and a writer reset in the middle of the sequence only
-holds it. The empty descriptor is written in two cycles, so a reset that drops
-one of them at the port still leaves it written before the pointer moves.
+holds it. The writer then loads its pointer just behind the engine's slot.
+Without ``resync_keep`` it first writes an empty descriptor into that slot, so
+the engine releases it unread. The empty descriptor is written in two cycles,
+so a reset that drops one of them at the port still leaves it written before
+the pointer moves. ``resync_keep`` crosses with its own synchronizer per copy
+and is steady from ``S_CLOSE_WAIT`` on, long before the writer reads it.
 
 The flops of the path are reset asynchronously by their domain reset, except
 the port registers in front of the buffers. They drive the EBR enable, write,
@@ -655,13 +702,16 @@ against, because the engine moved from ``clk_eth_tx`` to ``clk_control``.
 
 * ``S``, ``L``, the open nonce and the cached reply live in the control
   domain. A control reset, not an eth_tx reset, ends the session.
-* An eth_tx reset keeps the session. It loses only the frame being sent and a
-  post that the transmitter had not taken, and the host recovers that reply by
-  a repeat, which is answered from the cache.
+* An eth_tx reset keeps the session. The reply being sent is sent again after
+  it, and a reply finished during the reset is recovered by a repeat from the
+  cache.
 * An eth_rx reset keeps the committed frames, and the engine executes them.
   Before, the writer dropped them when its reset ended.
-* The engine waits for ``busy`` as seen through a synchronizer. The wait ends
-  two or three control cycles after the transmitter's gap, never earlier.
+* The engine waits for the ``done`` toggle as seen through a synchronizer. The
+  wait ends two or three control cycles after the transmitter's gap, never
+  earlier.
+* The engine posts in one step and releases the slot at once, instead of
+  waiting until it sees the transmitter busy.
 * The bank still clears its own ``S`` (the ``session`` register) when it sees
   an eth_tx reset. After an eth_tx reset the register therefore reads 0 while
   the engine keeps the session, until the next open.

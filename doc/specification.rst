@@ -624,18 +624,18 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
        per-copy synchronizer
    * - control
      - eth_rx
-     - released-slot pointer, resynchronization request
+     - released-slot pointer, resynchronization request and its keep flag
      - per-copy synchronizer, pointer in Gray code, request held until the
        writer shows that it took it
    * - control
      - eth_tx
      - replies, post
-     - dual-clock frame buffer in EBR, post level with a per-copy
-       synchronizer, slot and length held by the engine until the transmitter
-       is seen busy
+     - dual-clock frame buffer in EBR, post toggle with a per-copy
+       synchronizer, slot and length held by the engine until the done toggle
+       comes back
    * - eth_tx
      - control
-     - transmitter busy, eth_tx reset
+     - transmitter done toggle, eth_tx reset
      - per-copy synchronizer
    * - bunch
      - control
@@ -712,8 +712,9 @@ and eth_rx the presence of the PHY clock. The rules are:
        causes, so the DAC mutes. The select stays where it was and changes
        later only through the planned sequence. The PLL-unlock cause stays up
        for 1,024 control cycles (20 us), and the host can re-arm after that.
-       The session ends (``S`` becomes 0), the datagram in hand gets no reply,
-       and the frames waiting in the receive buffer are dropped.
+       The session ends (``S`` becomes 0). The datagram in hand is handled
+       again and gets ``NO_SESSION``, and the frames waiting behind it are
+       dropped.
    * - bunch
      - labels, acquisition, datapath pipelines, table port control, the bunch
        sides of every crossing, both ADC FIFO pointers
@@ -771,15 +772,15 @@ and eth_rx the presence of the PHY clock. The rules are:
      - The bunch side takes the bank selection during its first 8 cycles.
    * - Receive frame buffer
      - An eth_rx reset keeps both slot pointers and the committed frames. A
-       control reset clears the released pointer, and the engine asks the
-       writer to resynchronize, which drops the waiting frames.
+       control reset keeps them as well, and the engine asks the writer to
+       resynchronize, which drops the frames behind the datagram in hand.
      - The writer takes frames again once its own release is complete. After a
        control reset the engine reads again once the writer has
        resynchronized.
    * - Transmit frame buffer
      - The engine stops at its reset, the transmitter at its own. A reply
-       that the transmitter has started is sent to its end unless eth_tx
-       itself is reset.
+       that the transmitter has started is sent to its end, and one cut short
+       by an eth_tx reset is sent again whole after it.
      - The engine posts again once it sees the transmitter idle.
    * - Double-error flags
      - Cleared in their own domain. That domain reads no RAM while in reset.
