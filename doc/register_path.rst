@@ -606,8 +606,11 @@ read-back sums and the stream jobs, and the one sweep pointer per slot costs
 requirement's estimates (3,500 and 10,000 LUTs for units 8 and 9).
 
 The engine alone (``make ooc UNIT=lfb_register_engine``, 67 MHz target)
-places at 70.6 MHz and routes at 86.4 MHz on seed 1, with 9,747 LUT4, 1,890
-TRELLIS_FF and 1,246 CCU2C. A first build missed the target at 61.7 MHz because
+places at 74.2 MHz and routes at 86.0 MHz on seed 1, with 9,809 LUT4, 1,941
+TRELLIS_FF and 1,255 CCU2C. The toggle handshake and the kept part of the
+state added 51 flip-flops and 62 LUT4 to the version before it (70.6 and
+86.4 MHz). Against 167 MHz the transmit MAC routes at 180.9 MHz (191.8
+before the done toggle) and the receive MAC at 182.1 MHz. A first build missed the target at 61.7 MHz because
 the length check ``20 + 12 n`` was mapped onto a MULT18X18D in the slowest
 path, and two shifts replaced it.
 
@@ -761,9 +764,10 @@ tables on the bunch side.
        requests committed while the engine is busy all execute once after a
        reset
    * - ``control_reset_*``
-     - a control reset during a block read ends the session (NO_SESSION on
-       the repeat), a request in the first cycle after it ends never
-       executes, and after a new open the kept configuration reads back
+     - a control reset during a block read ends the session (the datagram, or
+       its repeat, gets NO_SESSION), a request in the first cycle after it
+       ends never executes, and after a new open the kept configuration reads
+       back
    * - ``open_operations_refused``, ``malformed_*``, ``block_read_registers``
      - operations in an open, malformed requests, a block read
    * - ``rx_single_error_swept``, ``tx_single_error_swept``
@@ -779,17 +783,48 @@ tables on the bunch side.
        ``tests/cases/protocol``, each from power-on
 
 The protocol cases are read from the list that the make target writes, and a
-missing list or an empty one fails the run. The cases name the reset that ends
-the session ``reset eth_tx``, and the testbench applies a control reset for it.
-A line that follows it is sent in the first cycle after the reset ends, and
+missing list or an empty one fails the run. A line that follows a reset is
+sent in the first cycle after the reset ends, and
 because the receive side may drop that frame while it resynchronizes, the
 testbench sends it once more when no reply comes, as the host would. For the crowded cases
 (those with ``cycle=``) a 988-byte echo request keeps the transmitter busy
 first, and the datagrams follow back to back with at most three waiting in
 the unit, so the receive buffer never overflows.
 
-All 52 checks pass with the primitive models of ``sim/primitives``. We also ran
-the testbench on copies of the RTL with one change each.
+Of the 62 checks, 59 pass with the primitive models of ``sim/primitives``.
+Three fail and are known misses. ``protocol_case_block-read-frozen`` and
+``protocol_case_stale-duplicate`` need long block reads, which are not built.
+``protocol_case_control-reset-ends-session`` expects no reply (or ``done``) to
+a datagram that a control reset meets after its first bank access. Under the
+interface specification (section Resets) that datagram is handled again after
+the reset and gets NO_SESSION, which the RTL sends, so the case's expectation
+and the specification disagree. The top-level case ``config_near_reset``
+meets the same rule, because it takes the next frame after the reset as the
+answer to its open.
+
+.. list-table:: Before and after the toggle handshake and the kept pointers
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - ``protocol_case_control-reset-handshake``, ``-waits``
+     - no reply to the open in hand
+     - pass
+   * - ``protocol_case_eth-tx-reset-resends``
+     - no reply to the datagram in hand
+     - pass
+   * - ``protocol_case_engine-finishes``
+     - reply cut by the eth_tx reset lost
+     - pass
+   * - ``protocol_case_control-reset-ends-session``
+     - pass
+     - fails, NO_SESSION to the datagram in hand
+   * - ``test-eth`` total
+     - 56 passed, 6 failed
+     - 59 passed, 3 failed
+
+We also ran the testbench on copies of the RTL with one change each.
 
 .. list-table::
    :header-rows: 1
@@ -800,7 +835,25 @@ the testbench on copies of the RTL with one change each.
      - ``udp_checksum_zero_dropped``, ``changed_byte_not_executed``,
        ``traffic_after_upsets``
    * - ``filled`` and the resynchronization count cleared by the eth_rx reset
-     - ``eth_rx_reset_keeps_committed`` In
-``test-eth`` the idle scrub checks wait 200 us each, several sweep passes. ``make -f tests/eth/eth.mk test-eth-long`` runs the same testbench with
-both idle waits at 11 ms, longer than the specification's limit, and passes as
+     - ``eth_rx_reset_keeps_committed``
+   * - kept part of the engine state cleared by the control reset
+     - ``control_reset_ends_session``, ``protocol_case_control-reset-handshake``,
+       ``-waits``, ``protocol_case_eth-tx-reset-resends``
+   * - ``done`` toggle cleared by the eth_tx reset
+     - twelve more, among them three of the four ``eth_tx_reset_*``, every
+       ``eth_rx_reset_*`` and ``traffic_after_upsets``
+   * - ``resync_keep`` ignored by the writer
+     - ``protocol_case_control-reset-handshake``, ``-waits``,
+       ``protocol_case_eth-tx-reset-resends``
+   * - no wait for the transmitter in ``S_START``
+     - none
+
+No check covers the wait in ``S_START``. It matters only when the post still
+pending after a control reset names buffer 1 and the transmitter has not yet
+read the bytes that the next EXECUTE writes, which needs the transmitter held
+in its own reset across the control reset. None of the cases does that.
+
+In ``test-eth`` the idle scrub checks wait 200 us each, several sweep passes.
+``make -f tests/eth/eth.mk test-eth-long`` runs the same testbench with both
+idle waits at 11 ms, longer than the specification's limit, and passes as
 well.

@@ -132,7 +132,8 @@ Failing checks that stay in CI as known misses are listed in
 | ADC FIFO latency change | target missed | A lost or extra ADC clock edge now mutes within about 10 cycles, but a one-cycle stall of the read side, or a slip while the ADC edge drifts through a bunch clock edge, is still seen only at the next fiducial marker, up to 1,004 cycles plus the mute path (`latency_stall` in `test-timing`, known miss). |
 | Write-back across a swap | weakness | A write-back whose bank turned active is dropped, but the datapath read of that word is then marked stale too, so the word is corrected one turn later than the specification says. No wrong data leaves the table (`tb_table_swap`, known miss, review row R15). |
 | Swap strobe near a control reset | weakness | A control reset that reaches one register bank copy first drops that copy's one-cycle swap strobe while the other two send theirs. The timing unit votes the strobes, so the swap is not split (`control_reset_near_swap_write_copies_agree` in `test-regs`, known miss). |
-| Datagram in hand at a control or eth_tx reset | open | The interface's Resets table says the datagram in hand is handled again after a control reset and that a reply lost to an eth_tx reset is sent again whole. The RTL drops the datagram and the reply, and the host repeats. Protocol cases `control-reset-handshake`, `control-reset-waits`, `eth-tx-reset-resends` and `engine-finishes` are known misses. |
+| Case expectations after a control reset | contradict the specification | The interface's Resets table has the datagram in hand handled again after a control reset, so it gets `NO_SESSION`, and the RTL now does so. The protocol case `control-reset-ends-session` still expects no reply (or `done`) to that datagram, and the top-level case `config_near_reset` takes the first frame that arrives more than 2 us after each forced LO unlock as the reply to its open, while the `NO_SESSION` reply comes later. Both are known misses. The second case therefore no longer checks its writes near a reset. |
+| Transmitter wait after a control reset | unchecked | After a control reset the engine waits until the transmitter has finished the post that is still pending, because its reply buffers restart at buffer 0. A copy of the RTL without that wait passes `test-eth`, since no case holds the transmitter in its own reset across a control reset (register path page, section Tests). |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | Block reads | not built | Filling the transmit buffer 32 bits per control cycle, answers of several frames, and re-executing a repeated block read are not built. |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
