@@ -855,5 +855,5 @@ in its own reset across the control reset. None of the cases does that.
 
 In ``test-eth`` the idle scrub checks wait 200 us each, several sweep passes.
 ``make -f tests/eth/eth.mk test-eth-long`` runs the same testbench with both
-idle waits at 11 ms, longer than the specification's limit, and passes as
-well.
+idle waits at 11 ms, longer than the specification's limit, and gives the same
+59 passes and three known misses.
