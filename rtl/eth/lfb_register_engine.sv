@@ -181,8 +181,13 @@ module lfb_register_engine_copy
   );
 
   function automatic engine_kept_t kept_of(input engine_t s);
-    return '{released: s.released, filled_held: s.filled_held, post_toggle: s.post_toggle,
-             post_slot: s.post_slot, post_length: s.post_length};
+    engine_kept_t r;
+    r.released    = s.released;
+    r.filled_held = s.filled_held;
+    r.post_toggle = s.post_toggle;
+    r.post_slot   = s.post_slot;
+    r.post_length = s.post_length;
+    return r;
   endfunction
 
   function automatic engine_t with_kept(input engine_t s, input engine_kept_t k);
