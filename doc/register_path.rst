@@ -608,11 +608,12 @@ requirement's estimates (3,500 and 10,000 LUTs for units 8 and 9).
 The engine alone (``make ooc UNIT=lfb_register_engine``, 67 MHz target)
 places at 74.2 MHz and routes at 86.0 MHz on seed 1, with 9,809 LUT4, 1,941
 TRELLIS_FF and 1,255 CCU2C. The toggle handshake and the kept part of the
-state added 51 flip-flops and 62 LUT4 to the version before it (70.6 and
-86.4 MHz). Against 167 MHz the transmit MAC routes at 180.9 MHz (191.8
-before the done toggle) and the receive MAC at 182.1 MHz. A first build missed the target at 61.7 MHz because
-the length check ``20 + 12 n`` was mapped onto a MULT18X18D in the slowest
-path, and two shifts replaced it.
+state added 51 flip-flops and 62 LUT4 to the version before it, which placed
+at 70.6 MHz and routed at 86.4 MHz. Against 167 MHz the transmit MAC now
+routes at 180.9 MHz (191.8 before the done toggle) and the receive MAC at
+182.1 MHz (178.5 before). A first engine build missed the target at 61.7 MHz
+because the length check ``20 + 12 n`` was mapped onto a MULT18X18D in the
+slowest path, and two shifts replaced it.
 
 Each register bank copy has 1,284 LUT4 and 381 flip-flops in the whole-image
 synthesis after the coefficient words moved into the units.
@@ -838,15 +839,17 @@ We also ran the testbench on copies of the RTL with one change each.
      - ``eth_rx_reset_keeps_committed``
    * - kept part of the engine state cleared by the control reset
      - ``control_reset_ends_session``, ``protocol_case_control-reset-handshake``,
-       ``-waits``, ``protocol_case_eth-tx-reset-resends``
+       ``-waits`` and ``protocol_case_eth-tx-reset-resends``, besides the
+       three known misses
    * - ``done`` toggle cleared by the eth_tx reset
-     - twelve more, among them three of the four ``eth_tx_reset_*``, every
-       ``eth_rx_reset_*`` and ``traffic_after_upsets``
+     - twelve besides the known misses, among them three of the four
+       ``eth_tx_reset_*``, every ``eth_rx_reset_*`` and
+       ``traffic_after_upsets``
    * - ``resync_keep`` ignored by the writer
-     - ``protocol_case_control-reset-handshake``, ``-waits``,
-       ``protocol_case_eth-tx-reset-resends``
+     - ``protocol_case_control-reset-handshake``, ``-waits`` and
+       ``protocol_case_eth-tx-reset-resends``, besides the known misses
    * - no wait for the transmitter in ``S_START``
-     - none
+     - none besides the known misses
 
 No check covers the wait in ``S_START``. It matters only when the post still
 pending after a control reset names buffer 1 and the transmitter has not yet
