@@ -15,7 +15,7 @@ STAMP      := python3 tools/stamp.py
 YOSYS_DATDIR := $(shell yosys-config --datdir)
 
 .PHONY: synth pack pnr pnr-seeds check-constraints check-constraints-cases check-bands-cases \
-        placement-png ooc clocktest FORCE
+        placement-png ooc ooc-all clocktest FORCE
 
 # Synthesis
 
@@ -104,7 +104,7 @@ placement-png: $(FLOW_DIR)/seed$(PNR_SEED)/pnr.done
 # 67 MHz for control-domain units
 
 OOC_125_UNITS := lfb_mac_rx lfb_mac_tx lfb_rgmii_rx lfb_rgmii_tx lfb_frame_buffer
-OOC_67_UNITS  := lfb_register_engine
+OOC_67_UNITS  := lfb_register_engine lfb_register_bank lfb_recorder_control
 OOC_MHZ = $(if $(filter $(UNIT),$(OOC_125_UNITS)),167,$(if $(filter $(UNIT),$(OOC_67_UNITS)),67,133))
 OOC_DIR = $(FLOW_DIR)/ooc/$(UNIT)
 
@@ -118,6 +118,20 @@ ooc: $(FLOW_DIR)/cells_bb.v
 	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_MHZ) --seed $(PNR_SEED) --placer $(PLACER) \
 	    --json $(OOC_DIR)/$(UNIT).json --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log > /dev/null
 	python3 tools/check_pnr_log.py $(OOC_DIR)/pnr.log
+
+# Every unit that nextpnr can place alone, three at a time; a unit that misses
+# its clock fails its own run and the others still finish
+OOC_UNITS := lfb_front_end lfb_filter_bank lfb_equalizer lfb_synthesizer lfb_timing \
+             lfb_post_mortem lfb_recorder_writer lfb_recorder_fifo lfb_sdram lfb_recorder_control \
+             lfb_register_bank lfb_register_engine lfb_mac_rx lfb_mac_tx
+
+ooc-all:
+	$(MAKE) -k -j3 $(addprefix ooc-unit-,$(OOC_UNITS)); status=$$?; \
+	for unit in $(OOC_UNITS); do printf '%-22s ' $$unit; \
+	    grep -h 'Max frequency' $(FLOW_DIR)/ooc/$$unit/pnr.log | tail -n 1; done; exit $$status
+
+ooc-unit-%:
+	mkdir -p $(FLOW_DIR) && $(MAKE) --no-print-directory ooc UNIT=$* > $(FLOW_DIR)/ooc-$*.txt 2>&1
 
 # Clock-structure test
 

@@ -52,7 +52,8 @@ committed. Stages rerun when the content of their inputs changes
 | `make synth`, `make pack` | Yosys `synth_ecp5`, nextpnr packing |
 | `make pnr` | place and route on the committed seed with the copies in their bands, ecppack, band check |
 | `make pnr-seeds` | four seeds side by side, all four reported |
-| `make ooc UNIT=<module>` | one unit out of context at 133 MHz (167 MHz for 125 MHz units, 67 MHz for the register engine) |
+| `make ooc UNIT=<module>` | one unit out of context at 133 MHz (167 MHz for 125 MHz units, 67 MHz for control-domain units), with the image's static placer |
+| `make ooc-all` | every unit that can be placed alone, three side by side, with a line per unit |
 | `make model` | both Murphi models and their failing variants (outside CI) |
 | `make beam` | closed-loop beam model, default case |
 | `make campaign` | upset campaign, 10,000 single upsets against an upset-free run |
