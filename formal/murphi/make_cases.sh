@@ -12,7 +12,7 @@ convert() {
     --source "$1.m variant $2" --title "$4"
 }
 
-sessions=BLOCK_READS0-SWAPS0
+sessions=BLOCK_READS0-SWAPS0-MUTE_EVENTS0
 datagrams=INCARNATIONS1
 resets=KINDS1
 receive=TX_RESETS0-CONTROL_RESETS0
@@ -23,7 +23,7 @@ convert messages 1-$datagrams stale-duplicate \
 convert messages 2-$datagrams arm-after-mute \
   "An arm that carries a count read before a mute event is refused"
 convert messages 3-$datagrams control-reset-ends-session \
-  "A control reset in the middle of a datagram ends the session, and the repeat gets NO_SESSION"
+  "A control reset in the middle of a datagram ends the session, and the datagram in hand is handled again and gets NO_SESSION"
 convert messages 4-$sessions open-after-restart \
   "A delayed open of an earlier host takes the session after a control reset, and the live host gets NO_SESSION"
 convert messages 5-$sessions duplicate-open \

@@ -15,12 +15,13 @@ const
   -- 0: rules as written
   -- 1: broken, a request with q < L executes
   -- 2: broken, an arm ignores the mute-event count
-  -- 3: broken, a control reset drops the datagram in hand but keeps S, L and the cache
+  -- 3: broken, a control reset keeps S, L and the cache
   -- 4: broken, an open with another nonce is ignored while a session is open
   -- 5: rules as written, stops at a delayed open that ends its own host's session
   -- 6: broken, an eth_rx reset makes the engine start the datagram in hand again
   -- 7: broken, a swap toggles the bank instead of selecting the one it names
   -- 8: broken, a long block read of data that is not frozen executes
+  -- 9: broken, after a control reset the engine resumes the datagram in hand where it stopped
   VARIANT : 0;
 
 type
@@ -296,6 +297,20 @@ begin
   end;
 end;
 
+-- A handled datagram can only be answered again by its header, so its
+-- operation is dropped. Once no control reset is to come, holding it changes
+-- nothing and the slot is released at once.
+procedure settle();
+begin
+  if control_resets = CONTROL_RESETS then
+    undefine unit.hand;
+  else
+    undefine unit.hand.operation;
+    undefine unit.hand.count;
+    undefine unit.hand.bank;
+  end;
+end;
+
 procedure commit(r : Reply);
 begin
   unit.last := unit.hand.sequence;
@@ -308,8 +323,8 @@ begin
     unit.cache_block := true;
   end;
   unit.busy := false;
-  undefine unit.hand;
   undefine unit.step;
+  settle();
 end;
 
 procedure execute_step();
@@ -362,9 +377,11 @@ begin
   end;
 end;
 
+-- The datagram stays in hand until the engine releases its slot, also when it executes nothing.
 procedure receive_request(m : Request);
 var r : Reply;
 begin
+  unit.hand := m;
   if m.open then
     if m.session != 0 then
       error "open request with a session field";
@@ -388,9 +405,11 @@ begin
     put_reply(reply_to(m, STALE));
   else
     unit.busy := true;
-    unit.hand := m;
     unit.step := 1;
     execute_step();
+  end;
+  if !unit.busy then
+    settle();
   end;
 end;
 
@@ -596,9 +615,21 @@ begin
   execute_step();
 end;
 
+rule "engine releases"
+  !unit.busy & !isundefined(unit.hand.sequence)
+==>
+begin
+  undefine unit.hand;
+end;
+
+-- The datagram in hand stays in the receive buffer and is handled again
+-- first, committed or not. Nothing else the unit does depends on the cycles in
+-- between, so it is handled within the reset rule.
 rule "control reset"
   control_resets < CONTROL_RESETS
 ==>
+var m : Request;
+    again : boolean;
 begin
   control_resets := control_resets + 1;
   if VARIANT != 3 then
@@ -609,9 +640,15 @@ begin
     unit.cache_block := false;
     live_session := 0;
   end;
-  unit.busy := false;
-  undefine unit.hand;
-  undefine unit.step;
+
+  again := !isundefined(unit.hand.sequence) & !(VARIANT = 9 & unit.busy);
+  if again then
+    m := unit.hand;
+    unit.busy := false;
+    undefine unit.hand;
+    undefine unit.step;
+    receive_request(m);
+  end;
 end;
 
 -- Under the rules the reset only loses the frame being written, which the
@@ -646,7 +683,7 @@ end;
 
 ruleset index : 1..SLOTS do
   rule "unit receives"
-    index <= request_count & !unit.busy
+    index <= request_count & isundefined(unit.hand.sequence)
   ==>
   var m : Request;
   begin

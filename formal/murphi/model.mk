@@ -3,11 +3,13 @@
 MURPHI := formal/murphi/run.sh
 MURPHI_CASES := tests/cases/protocol
 
-# Each model runs in cuts that stay under five minutes. The message model
-# runs once with the host restart and once with the swaps and long block reads,
-# the engine model once with every reset on good frames and once with spoilt
-# and zero-checksum frames across an eth_rx reset.
-MESSAGES_SESSIONS := BLOCK_READS=0 SWAPS=0
+# Each model runs in cuts that stay under five minutes on two threads. The
+# message model runs twice with the host restart, once without the mute event
+# and once with three sequence numbers, and once with the swaps and long block
+# reads. The engine model runs once with every reset on good frames and once
+# with spoilt and zero-checksum frames across an eth_rx reset.
+MESSAGES_SESSIONS := BLOCK_READS=0 SWAPS=0 MUTE_EVENTS=0
+MESSAGES_ARMS := BLOCK_READS=0 SWAPS=0 SEQUENCE_MAX=3
 MESSAGES_DATAGRAMS := INCARNATIONS=1
 PIPELINE_RESETS := KINDS=1
 PIPELINE_RECEIVE := TX_RESETS=0 CONTROL_RESETS=0
@@ -21,6 +23,7 @@ PIPELINE_LIVENESS := KINDS=1 CONTROL_RESETS=0
 # the correct models must pass and every variant must fail on its own property
 model:
 	$(MURPHI) messages.m 0 pass $(MESSAGES_SESSIONS)
+	$(MURPHI) messages.m 0 pass $(MESSAGES_ARMS)
 	$(MURPHI) messages.m 0 pass $(MESSAGES_DATAGRAMS)
 	$(MURPHI) pipeline.m 0 pass $(PIPELINE_RESETS)
 	$(MURPHI) pipeline.m 0 pass $(PIPELINE_RECEIVE)
@@ -33,6 +36,7 @@ model:
 	$(MURPHI) messages.m 6 "once:" $(MESSAGES_DATAGRAMS)
 	$(MURPHI) messages.m 7 "swap:" $(MESSAGES_DATAGRAMS)
 	$(MURPHI) messages.m 8 "block:" $(MESSAGES_DATAGRAMS)
+	$(MURPHI) messages.m 9 "ownership:" $(MESSAGES_DATAGRAMS)
 	$(MURPHI) pipeline.m 1 "transmitter:" $(PIPELINE_RECEIVE)
 	$(MURPHI) pipeline.m 2 "ownership:|check:" $(PIPELINE_RECEIVE)
 	$(MURPHI) pipeline.m 3 "check:" $(PIPELINE_RECEIVE)

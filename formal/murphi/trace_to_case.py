@@ -144,20 +144,24 @@ def messages_case(steps):
             is_open = previous[f"{slot}.open"] == "true"
             nonce = int(previous[f"{slot}.nonce"])
             operation = operation_text(previous, slot, session, sequence)
-            expect, executes = unit.datagram(session, sequence, is_open, nonce, operation)
-            lines.append([datagram_text(session, sequence, is_open, nonce, operation), expect])
+            fields = (session, sequence, is_open, nonce, operation)
+            expect, executes = unit.datagram(*fields)
+            lines.append([datagram_text(*fields), expect])
             # a write and a swap take two steps of the engine, so resets can fall between them
             if executes and operation.startswith("write:SCRATCH"):
-                in_hand = lines[-1]
+                in_hand = (lines[-1], fields)
         elif header.startswith('Rule "engine continues"'):
             in_hand = None
         elif header.startswith('Rule "control reset"'):
+            # The testbench places a plain reset after the last reply, when the
+            # datagram has been released, so only a reset during it is handled again.
+            unit.control_reset()
             if in_hand is not None:
-                in_hand[1] = f"none|{in_hand[1]}"
+                line, fields = in_hand
+                line[1] = unit.datagram(*fields)[0]
                 lines.append(["reset control during"])
             else:
                 lines.append(["reset control"])
-            unit.control_reset()
             in_hand = None
         elif header.startswith('Rule "eth_rx reset"'):
             lines.append(["reset eth_rx during" if in_hand is not None else "reset eth_rx"])
