@@ -9,13 +9,14 @@ mkdir -p "$cases"
 
 convert() {
   python3 "$here/trace_to_case.py" "$1" "$logs/$1-$2.log" "$cases/$3.txt" \
-    --source "$1.m variant $2" --title "$4"
+    --source "$1.m variant $2" --title "$4" ${5:+--sequences $5}
 }
 
 sessions=BLOCK_READS0-SWAPS0-MUTE_EVENTS0
 datagrams=INCARNATIONS1
 resets=KINDS1
 receive=TX_RESETS0-CONTROL_RESETS0
+stale=KINDS1-TX_RESETS0-CONTROL_RESETS0-SEQUENCE_MAX3
 liveness=KINDS1-CONTROL_RESETS0
 
 convert messages 1-$datagrams stale-duplicate \
@@ -35,14 +36,14 @@ convert messages 7-$datagrams swap-names-bank \
 convert messages 8-$datagrams block-read-frozen \
   "A long block read is refused while the post-mortem buffer records, and a repeat reads the frozen data again"
 
-convert pipeline 1-$receive header-reply-waits \
-  "A header-only reply decided while the transmitter is busy reaches the host whole"
+convert pipeline 1-$stale header-reply-waits \
+  "A header-only reply decided while the transmitter is busy reaches the host whole" 3
 convert pipeline 2-$receive eth-rx-reset-keeps-committed \
   "An eth_rx reset loses only the frame being written, and the datagram in hand and those waiting are answered"
 convert pipeline 3-$receive check-before-execute \
   "A datagram spoilt in the byte path is dropped by the read-back check and nothing executes"
 convert pipeline 4-$receive zero-checksum-refused \
-  "A datagram with a zero UDP checksum gets MALFORMED and nothing executes"
+  "A datagram with a zero UDP checksum is dropped without a reply and nothing executes"
 convert pipeline 5-$liveness engine-finishes \
   "The engine finishes every datagram whatever the transmitter is doing"
 convert pipeline 6-$resets eth-tx-reset-resends \

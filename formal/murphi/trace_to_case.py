@@ -5,7 +5,6 @@ import argparse
 import re
 import sys
 
-SEQUENCE_MAX_PIPELINE = 2
 SLOTS = 2
 POINTERS = 2 * SLOTS
 KINDS = ["GOOD", "SPOILT", "BLIND"]
@@ -73,7 +72,7 @@ class Unit:
     def datagram(self, session, sequence, is_open, nonce, operation, checksum=True):
         """Returns the expected reply and whether the datagram executes operations."""
         if not checksum:
-            return "malformed", False
+            return "none", False
         if is_open:
             if self.session and nonce == self.open_nonce and sequence == self.last:
                 return f"copy:{self.cache}", False
@@ -172,7 +171,7 @@ def messages_case(steps):
     return [line[0] if len(line) == 1 else f"{line[0]} expect={line[1]}" for line in lines]
 
 
-def pipeline_case(steps):
+def pipeline_case(steps, sequences):
     frames = []
     events = []
     committed = []
@@ -184,8 +183,8 @@ def pipeline_case(steps):
             reset = int(parameters["reset"])
             if previous["s.writing"] == "false" and state.get("s.writing") == "true":
                 arrival = int(parameters["arrival"])
-                frames.append({"sequence": (arrival - 1) % SEQUENCE_MAX_PIPELINE + 1,
-                               "kind": KINDS[(arrival - 1) // SEQUENCE_MAX_PIPELINE],
+                frames.append({"sequence": (arrival - 1) % sequences + 1,
+                               "kind": KINDS[(arrival - 1) // sequences],
                                "cycle": cycle, "committed": False})
                 events.append(("frame", len(frames) - 1))
             commits = (previous["s.writing"] == "true" and parameters["ether"] == "true"
@@ -278,13 +277,15 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--title", required=True)
     parser.add_argument("--source", required=True)
+    parser.add_argument("--sequences", type=int, default=2,
+                        help="SEQUENCE_MAX of the engine model run")
     arguments = parser.parse_args()
 
     steps = read_trace(arguments.trace)
     if arguments.model == "messages":
         lines = messages_case(steps)
     else:
-        lines = pipeline_case(steps)
+        lines = pipeline_case(steps, arguments.sequences)
     if not any(line.startswith("datagram") for line in lines):
         sys.exit(f"{arguments.trace}: trace delivers no datagram")
 
