@@ -239,7 +239,10 @@ def pipeline_case(steps, sequences):
         committed[handled]["expect"] = expectation(unit, committed[handled])
         handled += 1
 
+    # The testbench cannot cut a frame, so one that a reset cut in the trace is left out.
     for event in events:
+        if event[0] == "frame" and "lost" in frames[event[1]]:
+            continue
         if event[0] == "frame":
             frame = frames[event[1]]
             extra = ""
