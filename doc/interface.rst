@@ -253,9 +253,11 @@ and the host sends its outstanding request again in the new session, as after
 a control reset. The rule is kept so that a restarted host can always take
 over.
 
-Both models of the protocol (Register protocol model check, engine in the
-control domain, in runs) show these rules safe for one request in flight.
-Several requests in flight were not modelled.
+Both models of the protocol (Register protocol model check, datagram in hand
+across a control reset, in runs) show these rules safe for one request in
+flight. They include the datagram in hand that is handled again after a
+control reset, both before and after its reply was committed. Several
+requests in flight were not modelled.
 
 Registers
 ---------

@@ -712,8 +712,9 @@ change has most of a cycle to settle before the EBR samples it.
 Protocol rules that changed
 ---------------------------
 
-These rules differ from the ones that the protocol models were checked
-against, because the engine moved from ``clk_eth_tx`` to ``clk_control``.
+These rules differ from the ones of the first protocol model check, which ran
+the engine in ``clk_eth_tx``. The current models follow all of them except the
+last, which they leave out.
 
 * ``S``, ``L``, the open nonce and the cached reply live in the control
   domain. A control reset, not an eth_tx reset, ends the session.
@@ -803,16 +804,13 @@ testbench sends it once more when no reply comes, as the host would. For the cro
 first, and the datagrams follow back to back with at most three waiting in
 the unit, so the receive buffer never overflows.
 
-Of the 62 checks, 59 pass with the primitive models of ``sim/primitives``.
-Three fail and are known misses. ``protocol_case_block-read-frozen`` and
+Of the 62 checks, 60 pass with the primitive models of ``sim/primitives``.
+Two fail and are known misses. ``protocol_case_block-read-frozen`` and
 ``protocol_case_stale-duplicate`` need long block reads, which are not built.
-``protocol_case_control-reset-ends-session`` expects no reply (or ``done``) to
-a datagram that a control reset meets after its first bank access. Under the
-interface specification (section Resets) that datagram is handled again after
-the reset and gets NO_SESSION, which the RTL sends, so the case's expectation
-and the specification disagree. The top-level case ``config_near_reset``
-meets the same rule, because it takes the next frame after the reset as the
-answer to its open.
+The top-level case ``config_near_reset`` is a known miss for another reason.
+It takes the next frame after a control reset as the answer to its open,
+although the datagram in hand is handled again after the reset and gets
+NO_SESSION first (interface specification, section Resets).
 
 .. list-table:: Before and after the toggle handshake and the kept pointers
    :header-rows: 1
@@ -835,6 +833,12 @@ answer to its open.
    * - ``test-eth`` total
      - 56 passed, 6 failed
      - 59 passed, 3 failed
+
+The message model was then changed to keep the datagram in hand through a
+control reset and handle it again, as the RTL does (run record Register
+protocol model check, datagram in hand across a control reset). Its
+regenerated ``control-reset-ends-session`` expects NO_SESSION for the
+datagram in hand and passes, and ``test-eth`` gives 60 passed and 2 failed.
 
 We also ran the testbench on copies of the RTL with one change each.
 

@@ -1203,8 +1203,9 @@ Model check
 ~~~~~~~~~~~
 
 The rules were model-checked in Murphi before the register path was reworked
-(``make model``, record Register protocol model check, engine in the control
-domain, in ``runs/``). The message model has a host with one restart, a network
+(``make model``, records Register protocol model check, engine in the control
+domain, and Register protocol model check, datagram in hand across a control
+reset, in ``runs/``). The message model has a host with one restart, a network
 that loses, duplicates and reorders datagrams, and the unit with a control
 reset, an eth_rx reset, a mute event and a post-mortem buffer that records
 until a mute freezes it. The engine model runs the engine, the eth_rx writer of
@@ -1220,8 +1221,8 @@ is a case in ``tests/cases/protocol``.
      - Without it
      - Case
    * - A control reset ends the session.
-     - Keeping ``S`` and ``L`` while the half-executed datagram is dropped let
-       the host's repeat execute its write a second time.
+     - Keeping ``S`` and ``L`` let the half-executed datagram, handled again
+       after the reset, execute its write a second time.
      - ``control-reset-ends-session``
    * - An eth_rx reset loses only the frame being written, and the engine
        finishes the datagram in hand.

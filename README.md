@@ -78,7 +78,7 @@ the full design exists yet.
 | Specification, interface, review table, pin and bank plan, recorder page | `doc/` |
 | Bit-exact C++17 model with DPI-C entry and coefficient generator | `make model-smoke`, 8 checks |
 | Model unit tests written from the specification | `make test-model`: 11 passed; `make test-model-wrong`: six planted model faults each caught |
-| Register protocol model-checked before its RTL, updated for the engine in the control domain | `make model`, record Register protocol model check of 2026-12-22: both models passed in their cuts and all 16 broken variants failed on their own property, before the zero-checksum rule was changed (known issue Murphi variant) |
+| Register protocol model-checked before its RTL, updated for the engine in the control domain and for the datagram in hand kept through a control reset | `make model`, record Register protocol model check of 2026-12-23: both models passed in their cuts and all 17 variants failed on their own property |
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
 | Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 8, register path 56, coefficient banks 84, register bank forwarding 19, primitive models 35 (known misses apart) |
 | Coefficient banks in their readers, each copy with its own sweep path | `test-coeff` (four unit layouts, upsets in every copy's word, pointer, read and vote registers, resets and hold), `test-regs`, four planted faults caught by `make test-coeff-faults` |
@@ -130,12 +130,11 @@ Failing checks that stay in CI as known misses are listed in
 | Reply spoiled in the transmit buffer | weakness | A double error in the transmit buffer mutes the unit, but the reply is still sent with a valid FCS and no UDP checksum, so the host sees wrong data and only the mute and its cause reveal it (case `double_tx_buffer`). |
 | Half-cycle paths | unchecked | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. Their half-cycle paths have not been read in a routed report. |
 | ADC FIFO latency change | target missed | A lost or extra ADC clock edge mutes within about 10 cycles and a one-cycle stall of the read side within 5, but a slip while the ADC edge drifts through a bunch clock edge is still seen only at the next fiducial marker, up to 1,004 cycles plus the mute path. No test drives that coincidence. |
-| Case expectations after a control reset | contradict the specification | The interface's Resets table has the datagram in hand handled again after a control reset, so it gets `NO_SESSION`, and the RTL now does so. The protocol case `control-reset-ends-session` still expects no reply (or `done`) to that datagram, and the top-level case `config_near_reset` takes the first frame that arrives more than 2 us after each forced LO unlock as the reply to its open, while the `NO_SESSION` reply comes later. Both are known misses. The second case therefore no longer checks its writes near a reset. |
+| Case expectation after a control reset | contradicts the specification | The interface's Resets table has the datagram in hand handled again after a control reset, so it gets `NO_SESSION`, and the RTL now does so. The top-level case `config_near_reset` takes the first frame that arrives more than 2 us after each forced LO unlock as the reply to its open, while the `NO_SESSION` reply comes later. It is a known miss and no longer checks its writes near a reset. |
 | Transmitter wait after a control reset | unchecked | After a control reset the engine waits until the transmitter has finished the post that is still pending, because its reply buffers restart at buffer 0. A copy of the RTL without that wait passes `test-eth`, since no case holds the transmitter in its own reset across a control reset (register path page, section Tests). |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | Block reads | not built | Filling the transmit buffer 32 bits per control cycle, answers of several frames, and re-executing a repeated block read are not built. |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
-| Murphi variant | open | After a zero UDP checksum became a silent drop, pipeline variant 1 (header-only reply written while the transmitter is busy) no longer fails within 300 s in any cut, so `make model` stops there. The case `header-reply-waits` was edited by hand to expect no reply to its zero-checksum datagram. |
 | Register bank and path size | estimate exceeded | In the whole-image synthesis the register path is about 15,600 LUT4 against the requirements' 3,500 for unit 8, because each engine copy votes all of its state every cycle, and the coefficient banks add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
 | Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 prints hold violations after routing, under "Hold/min time violations", but no run has routed. |

@@ -53,6 +53,9 @@ receive path started the frame, or in which a reset was asserted. They give
 the order and the crowding only, so the testbench sends the datagrams back to
 back, holds the transmitter busy with a long reply at the start, and places
 each reset between the same two frames as the case. Their first datagram is an
-open that is answered before the crowded part starts. A case from the message
-model whose line follows `reset D` is sent in the first cycle after the reset
-ends.
+open that is answered before the crowded part starts. A frame that a reset cut
+short in the trace is left out, because the testbench sends every frame whole.
+A case from the message model whose line follows `reset D` is sent in the first
+cycle after the reset ends. A datagram that `reset control during` meets stays
+in the receive buffer and is handled again after the reset, so its expectation
+is the reply that it gets without a session (`no_session`).
