@@ -10,7 +10,7 @@ shift 3
 here=$(cd "$(dirname "$0")" && pwd)
 out=${MURPHI_BUILD:-$here/../../build/murphi}
 limit=${MURPHI_TIME_LIMIT:-300}
-threads=${MURPHI_THREADS:-4}
+threads=${MURPHI_THREADS:-2}
 
 for tool in rumur gcc timeout; do
   command -v $tool >/dev/null || { echo "$model: $tool not found"; exit 1; }

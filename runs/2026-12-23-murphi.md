@@ -8,11 +8,11 @@ that datagram at the reset, so the case it gave for variant 3 expected no reply
 (or `done`) where the unit sends `NO_SESSION`, and `control-reset-ends-session`
 was a known miss. We brought the message model to the new rule and ran both
 models again with rumur v2025.02.02 and gcc 12.4 on 2 threads
-(`MURPHI_THREADS=2`):
+(`MURPHI_THREADS=2`, which is now the default of `formal/murphi/run.sh`):
 
 ```
-MURPHI_THREADS=2 make model   # every cut and variant, 7 min 45 s
-make model-cases              # rewrites tests/cases/protocol from the traces it left
+make model          # every cut and variant, 7 min 45 s
+make model-cases    # rewrites tests/cases/protocol from the traces it left
 ```
 
 The times are not comparable with the earlier records, which used 4 and 15
