@@ -5,7 +5,6 @@ import argparse
 import re
 import sys
 
-SEQUENCE_MAX_PIPELINE = 2
 SLOTS = 2
 POINTERS = 2 * SLOTS
 KINDS = ["GOOD", "SPOILT", "BLIND"]
@@ -73,7 +72,7 @@ class Unit:
     def datagram(self, session, sequence, is_open, nonce, operation, checksum=True):
         """Returns the expected reply and whether the datagram executes operations."""
         if not checksum:
-            return "malformed", False
+            return "none", False
         if is_open:
             if self.session and nonce == self.open_nonce and sequence == self.last:
                 return f"copy:{self.cache}", False
@@ -144,20 +143,24 @@ def messages_case(steps):
             is_open = previous[f"{slot}.open"] == "true"
             nonce = int(previous[f"{slot}.nonce"])
             operation = operation_text(previous, slot, session, sequence)
-            expect, executes = unit.datagram(session, sequence, is_open, nonce, operation)
-            lines.append([datagram_text(session, sequence, is_open, nonce, operation), expect])
+            fields = (session, sequence, is_open, nonce, operation)
+            expect, executes = unit.datagram(*fields)
+            lines.append([datagram_text(*fields), expect])
             # a write and a swap take two steps of the engine, so resets can fall between them
             if executes and operation.startswith("write:SCRATCH"):
-                in_hand = lines[-1]
+                in_hand = (lines[-1], fields)
         elif header.startswith('Rule "engine continues"'):
             in_hand = None
         elif header.startswith('Rule "control reset"'):
+            # The testbench places a plain reset after the last reply, when the
+            # datagram has been released, so only a reset during it is handled again.
+            unit.control_reset()
             if in_hand is not None:
-                in_hand[1] = f"none|{in_hand[1]}"
+                line, fields = in_hand
+                line[1] = unit.datagram(*fields)[0]
                 lines.append(["reset control during"])
             else:
                 lines.append(["reset control"])
-            unit.control_reset()
             in_hand = None
         elif header.startswith('Rule "eth_rx reset"'):
             lines.append(["reset eth_rx during" if in_hand is not None else "reset eth_rx"])
@@ -168,7 +171,7 @@ def messages_case(steps):
     return [line[0] if len(line) == 1 else f"{line[0]} expect={line[1]}" for line in lines]
 
 
-def pipeline_case(steps):
+def pipeline_case(steps, sequences):
     frames = []
     events = []
     committed = []
@@ -180,8 +183,8 @@ def pipeline_case(steps):
             reset = int(parameters["reset"])
             if previous["s.writing"] == "false" and state.get("s.writing") == "true":
                 arrival = int(parameters["arrival"])
-                frames.append({"sequence": (arrival - 1) % SEQUENCE_MAX_PIPELINE + 1,
-                               "kind": KINDS[(arrival - 1) // SEQUENCE_MAX_PIPELINE],
+                frames.append({"sequence": (arrival - 1) % sequences + 1,
+                               "kind": KINDS[(arrival - 1) // sequences],
                                "cycle": cycle, "committed": False})
                 events.append(("frame", len(frames) - 1))
             commits = (previous["s.writing"] == "true" and parameters["ether"] == "true"
@@ -236,7 +239,10 @@ def pipeline_case(steps):
         committed[handled]["expect"] = expectation(unit, committed[handled])
         handled += 1
 
+    # The testbench cannot cut a frame, so one that a reset cut in the trace is left out.
     for event in events:
+        if event[0] == "frame" and "lost" in frames[event[1]]:
+            continue
         if event[0] == "frame":
             frame = frames[event[1]]
             extra = ""
@@ -274,13 +280,15 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--title", required=True)
     parser.add_argument("--source", required=True)
+    parser.add_argument("--sequences", type=int, default=2,
+                        help="SEQUENCE_MAX of the engine model run")
     arguments = parser.parse_args()
 
     steps = read_trace(arguments.trace)
     if arguments.model == "messages":
         lines = messages_case(steps)
     else:
-        lines = pipeline_case(steps)
+        lines = pipeline_case(steps, arguments.sequences)
     if not any(line.startswith("datagram") for line in lines):
         sys.exit(f"{arguments.trace}: trace delivers no datagram")
 
