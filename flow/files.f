@@ -15,6 +15,7 @@ rtl/lib/lfb_wide_mux.sv
 rtl/lib/lfb_coeff_bank.sv
 rtl/lib/lfb_multiply.sv
 rtl/timing/lfb_timing_pkg.sv
+rtl/record/lfb_recorder_pkg.sv
 rtl/timing/lfb_rf_monitor.sv
 rtl/timing/lfb_reference_switch.sv
 rtl/timing/lfb_timing_control.sv
@@ -43,5 +44,11 @@ rtl/frontend/lfb_front_end.sv
 rtl/frontend/lfb_round_saturate.sv
 rtl/synth/lfb_synthesizer.sv
 rtl/dac/lfb_dac.sv
+rtl/record/lfb_post_mortem.sv
+rtl/record/lfb_recorder_fifo.sv
+rtl/record/lfb_recorder_writer.sv
+rtl/record/lfb_sdram.sv
+rtl/record/lfb_recorder_control.sv
+rtl/record/lfb_recorder.sv
 rtl/top/lfb_clocks.sv
 rtl/top/lfb_top.sv

@@ -111,7 +111,7 @@ OOC_DIR = $(FLOW_DIR)/ooc/$(UNIT)
 ooc: $(FLOW_DIR)/cells_bb.v
 	@test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }
 	mkdir -p $(OOC_DIR)
-	yosys -q -l $(OOC_DIR)/synth.log -p "read_slang --keep-hierarchy --empty-blackboxes \
+	yosys -q -l $(OOC_DIR)/synth.log -p "read_slang --keep-hierarchy --empty-blackboxes --unroll-limit=20000 \
 	    -v $(FLOW_DIR)/cells_bb.v -v flow/cells_slice.v -f $(FILELIST) --top $(UNIT); \
 	    synth_ecp5 -top $(UNIT) -nowidelut -json $(OOC_DIR)/$(UNIT).json; \
 	    tee -o $(OOC_DIR)/utilization.txt stat -top $(UNIT)"

@@ -25,6 +25,8 @@ UNITS = [
     ("equalizer", "equalizer"),
     ("synthesizer", "synthesizer"),
     ("dac", "DAC gearing"),
+    ("post_mortem", "post-mortem buffer"),
+    ("recorder", "transient recorder"),
     ("register_path", "register path"),
     ("register_bank", "register bank"),
 ]
@@ -38,6 +40,8 @@ RAMS = [
     (re.compile(r"register_path\.rx_buffer$"), "receive buffer"),
     (re.compile(r"register_path\.tx_buffer$"), "transmit buffer"),
     (re.compile(r"adc_capture\.fifo$"), "ADC FIFO markers"),
+    (re.compile(r"post_mortem\.ram$"), "post-mortem buffer"),
+    (re.compile(r"recorder\.fifo$"), "recorder FIFO"),
 ]
 
 # The ADC FIFO carries the sample in bits 11:0, which is datapath and has one

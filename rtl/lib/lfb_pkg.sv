@@ -83,19 +83,24 @@ package lfb_pkg;
     logic [BUCKET_BITS-1:0] fiducial_bucket;
   } timing_config_t;
 
-  // per-bunch table access from the register bank
+  // per-bunch table access from the register bank. The post-mortem buffer
+  // answers on the same crossing, with a word of its frozen window as address.
+  localparam int TABLES             = 4;
+  localparam int TABLE_ADDRESS_BITS = 14;
+
   typedef enum logic [1:0] {
-    TABLE_FRONT_END = 2'd0,
-    TABLE_GAIN      = 2'd1,
-    TABLE_PHASOR    = 2'd2
+    TABLE_FRONT_END   = 2'd0,
+    TABLE_GAIN        = 2'd1,
+    TABLE_PHASOR      = 2'd2,
+    TABLE_POST_MORTEM = 2'd3
   } table_id_t;
 
   typedef struct packed {
-    logic                   write;
-    table_id_t              table_id;
-    logic                   bank;
-    logic [BUCKET_BITS-1:0] address;
-    logic [31:0]            data;
+    logic                          write;
+    table_id_t                     table_id;
+    logic                          bank;
+    logic [TABLE_ADDRESS_BITS-1:0] address;
+    logic [31:0]                   data;
   } table_request_t;
 
   typedef enum logic [1:0] {

@@ -55,7 +55,7 @@ module lfb_table
 
     lfb_table_port #(.DATA_BITS(DATA_BITS)) copy_a (
         .clk, .reset, .host_request, .request_write(request.write), .request_bank(request.bank),
-        .request_address(request.address), .request_data(request.data[DATA_BITS-1:0]),
+        .request_address(request.address[BUCKET_BITS-1:0]), .request_data(request.data[DATA_BITS-1:0]),
         .read_enable, .read_bank, .read_bucket,
         .read_sec, .read_data, .access_sec, .access_read_data, .access_ded(access_ded_copies[0]),
         .sweep_bucket(sweep_bucket_copies[0]), .sweep_advance(sweep_advance_copies[0]),
@@ -65,7 +65,7 @@ module lfb_table
     );
     lfb_table_port #(.DATA_BITS(DATA_BITS)) copy_b (
         .clk, .reset, .host_request, .request_write(request.write), .request_bank(request.bank),
-        .request_address(request.address), .request_data(request.data[DATA_BITS-1:0]),
+        .request_address(request.address[BUCKET_BITS-1:0]), .request_data(request.data[DATA_BITS-1:0]),
         .read_enable, .read_bank, .read_bucket,
         .read_sec, .read_data, .access_sec, .access_read_data, .access_ded(access_ded_copies[1]),
         .sweep_bucket(sweep_bucket_copies[1]), .sweep_advance(sweep_advance_copies[1]),
@@ -75,7 +75,7 @@ module lfb_table
     );
     lfb_table_port #(.DATA_BITS(DATA_BITS)) copy_c (
         .clk, .reset, .host_request, .request_write(request.write), .request_bank(request.bank),
-        .request_address(request.address), .request_data(request.data[DATA_BITS-1:0]),
+        .request_address(request.address[BUCKET_BITS-1:0]), .request_data(request.data[DATA_BITS-1:0]),
         .read_enable, .read_bank, .read_bucket,
         .read_sec, .read_data, .access_sec, .access_read_data, .access_ded(access_ded_copies[2]),
         .sweep_bucket(sweep_bucket_copies[2]), .sweep_advance(sweep_advance_copies[2]),

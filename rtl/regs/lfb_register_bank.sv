@@ -3,13 +3,16 @@
 // register operation at a time. An operation that changes state is taken, armed
 // a cycle later and committed a cycle after that, each step only while the
 // copy's registered control reset is low. Coefficient operations go to the unit
-// that holds the word, over one request port per copy, and per-bunch table
-// operations over a request crossing into clk_bunch.
+// that holds the word, over one request port per copy, per-bunch table and
+// post-mortem reads over a request crossing into clk_bunch, and recorder
+// operations to the recorder's own port in clk_control.
 module lfb_register_bank
   import lfb_pkg::*;
   import lfb_eth_pkg::*;
   import lfb_regs_pkg::*;
   import lfb_timing_pkg::timing_status_t;
+  import lfb_recorder_pkg::recorder_request_t;
+  import lfb_recorder_pkg::recorder_response_t;
 (
   input  logic                                   clk_control,
   input  logic [2:0]                             control_reset_copies,
@@ -39,11 +42,19 @@ module lfb_register_bank
   output coeff_request_t [COEFF_UNITS-1:0][2:0]  coeff_request_copies,
   input  coeff_response_t [COEFF_UNITS-1:0][2:0] coeff_response_copies,
 
-  // per-bunch tables, clk_bunch
+  // per-bunch tables and the post-mortem buffer, clk_bunch
   output logic                                   table_request_strobe,
   output table_request_t                         table_request,
-  input  logic [2:0][2:0]                        table_done_copies,
-  input  table_response_t [2:0]                  table_responses,
+  input  logic [TABLES-1:0][2:0]                 table_done_copies,
+  input  table_response_t [TABLES-1:0]           table_responses,
+
+  // transient recorder, clk_control
+  output logic [2:0]                             recorder_request_copies,
+  output recorder_request_t                      recorder_request,
+  input  logic                                   recorder_busy,
+  input  logic                                   recorder_done,
+  input  recorder_response_t                     recorder_response,
+  input  post_mortem_status_t [2:0]              post_mortem_status_copies,
 
   // other status, clk_control
   input  logic [2:0]                             lo_pll_locked_copies,
@@ -79,13 +90,21 @@ module lfb_register_bank
     .y(table_request_voted)
   );
 
+  // recorder requests, a strobe from each copy and the voted operation
+  recorder_request_t [2:0] recorder_operation_copies;
+
+  vote3 #(.WIDTH($bits(recorder_request_t))) vote_recorder (
+    .a(recorder_operation_copies[0]), .b(recorder_operation_copies[1]),
+    .c(recorder_operation_copies[2]), .y(recorder_request)
+  );
+
   // the tables answer one at a time, so their done copies are merged per copy
   logic [2:0]      table_done_merged;
   table_response_t table_response_selected;
 
   for (genvar x = 0; x < 3; x++) begin : merge
     assign table_done_merged[x] = table_done_copies[0][x] | table_done_copies[1][x]
-                                  | table_done_copies[2][x];
+                                  | table_done_copies[2][x] | table_done_copies[3][x];
   end
   assign table_response_selected = table_responses[table_request.table_id];
 
@@ -127,6 +146,12 @@ module lfb_register_bank
     inputs.table_ready      = table_ready;
     inputs.table_strobe     = table_response_strobe;
     inputs.table_response   = table_response;
+    inputs.post_mortem      = (post_mortem_status_copies[0] & post_mortem_status_copies[1])
+                              | (post_mortem_status_copies[0] & post_mortem_status_copies[2])
+                              | (post_mortem_status_copies[1] & post_mortem_status_copies[2]);
+    inputs.recorder_busy    = recorder_busy;
+    inputs.recorder_done    = recorder_done;
+    inputs.recorder_response = recorder_response;
     for (int u = 0; u < COEFF_UNITS; u++) begin
       inputs.coeff_refused[u] = majority({coeff_response_copies[u][2].refused,
                                           coeff_response_copies[u][1].refused,
@@ -184,6 +209,8 @@ module lfb_register_bank
     assign host_mute_request_copies[x] = op_copies[x].mute_request;
     assign table_issue[x]              = op_copies[x].issue_table;
     assign table_request_copies[x]     = op_copies[x].table_request;
+    assign recorder_request_copies[x]   = op_copies[x].issue_recorder;
+    assign recorder_operation_copies[x] = op_copies[x].recorder_request;
     assign timing_config_copies[x]     = config_copies[x].timing;
 
     for (genvar u = 0; u < COEFF_UNITS; u++) begin : coeff_ports
@@ -202,6 +229,7 @@ module lfb_register_bank_copy
   import lfb_pkg::*;
   import lfb_eth_pkg::*;
   import lfb_regs_pkg::*;
+  import lfb_recorder_pkg::recorder_request_t;
 (
   input  logic                             clk,
   input  logic                             reset,
@@ -300,6 +328,10 @@ module lfb_register_bank_copy
                          inputs.timing.rf_present, inputs.timing.muted, inputs.timing.armed,
                          inputs.timing.ready};
 
+  logic [31:0] post_mortem_word;
+  assign post_mortem_word = {19'd0, inputs.post_mortem.newest_slot, 6'd0,
+                             inputs.post_mortem.incomplete, inputs.post_mortem.frozen};
+
   // decoding of a request
   function automatic logic is_coeff_space(input logic [23:8] address);
     return address[23:10] == '0 && (address[9:8] == 2'd1 || address[9:8] == 2'd2);
@@ -310,13 +342,39 @@ module lfb_register_bank_copy
            && table_bits[15:13] == '0 && bucket < 12'(BUCKETS);
   endfunction
 
+  // post-mortem window, 0x100000 to 0x103fff, words above 15,999 refused by the buffer
+  function automatic logic is_post_mortem_space(input logic [23:TABLE_ADDRESS_BITS] address);
+    return address == POST_MORTEM_BASE[23:TABLE_ADDRESS_BITS];
+  endfunction
+
+  // recorder registers 0x11 to 0x16 and the recorder window from 0x800000
+  function automatic logic is_recorder_space(input logic [23:0] address);
+    return address[23] || (address >= REG_RECORDER_STATUS && address <= REG_RECORDER_WINDOW);
+  endfunction
+
   function automatic table_request_t table_fields(input access_request_t request);
     table_request_t fields;
-    fields.write    = request.kind == ACCESS_WRITE;
-    fields.table_id = table_id_t'(request.address[17:16] - 2'd1);
-    fields.bank     = request.address[12];
-    fields.address  = request.address[BUCKET_BITS-1:0];
-    fields.data     = request.data;
+    fields.write = request.kind == ACCESS_WRITE;
+    fields.data  = request.data;
+    if (is_post_mortem_space(request.address[23:TABLE_ADDRESS_BITS])) begin
+      fields.table_id = TABLE_POST_MORTEM;
+      fields.bank     = 1'b0;
+      fields.address  = request.address[TABLE_ADDRESS_BITS-1:0];
+    end else begin
+      fields.table_id = table_id_t'(request.address[17:16] - 2'd1);
+      fields.bank     = request.address[12];
+      fields.address  = TABLE_ADDRESS_BITS'(request.address[BUCKET_BITS-1:0]);
+    end
+    return fields;
+  endfunction
+
+  function automatic recorder_request_t recorder_fields(input access_request_t request);
+    recorder_request_t fields;
+    fields.write          = request.kind == ACCESS_WRITE;
+    fields.register_index = request.address[23] ? lfb_recorder_pkg::RECORDER_BLOCK
+                                                 : lfb_recorder_pkg::recorder_register_t'(request.address[2:0]);
+    fields.word           = request.address[22:0];
+    fields.data           = request.data;
     return fields;
   endfunction
 
@@ -343,8 +401,9 @@ module lfb_register_bank_copy
     commit_next = commit_voted;
     port_next   = port_voted;
 
-    op_next.respond      = 1'b0;
-    op_next.issue_table  = 1'b0;
+    op_next.respond        = 1'b0;
+    op_next.issue_table    = 1'b0;
+    op_next.issue_recorder = 1'b0;
     op_next.swap_request = 1'b0;
     op_next.arm_request  = 1'b0;
     op_next.mute_request = 1'b0;
@@ -456,6 +515,16 @@ module lfb_register_bank_copy
               op_next.response.status = STATUS_REFUSED;
             else
               action = ACTION_TABLE;
+          end else if (request.address == REG_POST_MORTEM_STATUS) begin
+            if (is_write) op_next.response.status = STATUS_REFUSED;
+            else          op_next.response.data   = post_mortem_word;
+          end else if (is_recorder_space(request.address)) begin
+            if (inputs.recorder_busy) op_next.response.status = STATUS_NOT_READY;
+            else                      action = ACTION_RECORDER;
+          end else if (is_post_mortem_space(request.address[23:TABLE_ADDRESS_BITS])) begin
+            if (is_write)                op_next.response.status = STATUS_REFUSED;
+            else if (!inputs.table_ready) op_next.response.status = STATUS_NOT_READY;
+            else                         action = ACTION_TABLE;
           end else begin
             op_next.response.status = STATUS_BAD_ADDRESS;
           end
@@ -510,6 +579,12 @@ module lfb_register_bank_copy
           op_next.issue_table   = 1'b1;
           op_next.table_request = table_fields(pending);
         end
+        ACTION_RECORDER: begin
+          op_next.respond          = 1'b0;
+          op_next.waiting          = WAIT_RECORDER;
+          op_next.issue_recorder   = 1'b1;
+          op_next.recorder_request = recorder_fields(pending);
+        end
         ACTION_COEFF: begin
           op_next.respond               = 1'b0;
           op_next.waiting               = WAIT_COEFF;
@@ -561,6 +636,20 @@ module lfb_register_bank_copy
         op_next.waiting         = WAIT_NONE;
         op_next.response.status = STATUS_NOT_READY;
       end
+    end
+
+    // answer of the recorder
+    if (op_voted.waiting == WAIT_RECORDER && inputs.recorder_done) begin
+      op_next.respond = 1'b1;
+      op_next.waiting = WAIT_NONE;
+      case (inputs.recorder_response.status)
+        lfb_recorder_pkg::RECORDER_OK:      op_next.response.status = STATUS_DONE;
+        lfb_recorder_pkg::RECORDER_REFUSED: op_next.response.status = STATUS_REFUSED;
+        default:                            op_next.response.status = STATUS_NOT_READY;
+      endcase
+      op_next.response.data = inputs.recorder_response.status == lfb_recorder_pkg::RECORDER_OK
+                              && !op_voted.recorder_request.write
+                              ? inputs.recorder_response.data : 32'd0;
     end
 
     if (op_next.respond && op_next.response.status == STATUS_REFUSED)

@@ -3,6 +3,8 @@ package lfb_regs_pkg;
   import lfb_pkg::*;
   import lfb_eth_pkg::*;
   import lfb_timing_pkg::timing_status_t;
+  import lfb_recorder_pkg::recorder_request_t;
+  import lfb_recorder_pkg::recorder_response_t;
 
   localparam logic [31:0] ID_VALUE = 32'h4c464231;
 
@@ -23,6 +25,20 @@ package lfb_regs_pkg;
   localparam logic [23:0] REG_SESSION            = 24'h00000d;
   localparam logic [23:0] REG_RF_LOSS_COUNT      = 24'h00000e;
   localparam logic [23:0] REG_SCRATCH            = 24'h00000f;
+
+  // post-mortem and recorder registers, and the frozen data windows
+  localparam logic [23:0] REG_POST_MORTEM_STATUS = 24'h000010;
+  localparam logic [23:0] REG_RECORDER_STATUS    = 24'h000011;
+  localparam logic [23:0] REG_RECORDER_WINDOW    = 24'h000016;
+  localparam logic [23:0] POST_MORTEM_BASE       = 24'h100000;
+  localparam logic [23:0] RECORDER_BASE          = 24'h800000;
+
+  // post-mortem buffer state, one copy as the control domain sees it
+  typedef struct packed {
+    logic       frozen;
+    logic       incomplete;
+    logic [4:0] newest_slot;
+  } post_mortem_status_t;
 
   // coefficient indices of the interface
   localparam logic [7:0] COEFF_EQ_FIRST     = 8'h10;
@@ -65,11 +81,12 @@ package lfb_regs_pkg;
     logic [31:0]      refused_count;
   } bank_config_t;
 
-  typedef enum logic [1:0] {
-    WAIT_NONE   = 2'd0,
-    WAIT_COMMIT = 2'd1,
-    WAIT_TABLE  = 2'd2,
-    WAIT_COEFF  = 2'd3
+  typedef enum logic [2:0] {
+    WAIT_NONE     = 3'd0,
+    WAIT_COMMIT   = 3'd1,
+    WAIT_TABLE    = 3'd2,
+    WAIT_COEFF    = 3'd3,
+    WAIT_RECORDER = 3'd4
   } bank_wait_t;
 
   // what an operation changes once it is committed
@@ -82,7 +99,8 @@ package lfb_regs_pkg;
     ACTION_ARM      = 4'd5,
     ACTION_MUTE     = 4'd6,
     ACTION_TABLE    = 4'd7,
-    ACTION_COEFF    = 4'd8
+    ACTION_COEFF    = 4'd8,
+    ACTION_RECORDER = 4'd9
   } bank_action_t;
 
   // An operation that changes state is taken, armed a cycle later and
@@ -110,16 +128,18 @@ package lfb_regs_pkg;
 
   // operation in hand, cleared by the control reset
   typedef struct packed {
-    bank_wait_t       waiting;
-    logic             respond;
-    logic             issue_table;
-    logic             swap_request;
-    logic             arm_request;
-    logic             mute_request;
-    logic [3:0]       swap_hold;
-    logic [15:0]      arm_count;
-    access_response_t response;
-    table_request_t   table_request;
+    bank_wait_t        waiting;
+    logic              respond;
+    logic              issue_table;
+    logic              issue_recorder;
+    logic              swap_request;
+    logic              arm_request;
+    logic              mute_request;
+    logic [3:0]        swap_hold;
+    logic [15:0]       arm_count;
+    access_response_t  response;
+    table_request_t    table_request;
+    recorder_request_t recorder_request;
   } bank_op_t;
 
   // inputs voted once for the three copies
@@ -136,6 +156,10 @@ package lfb_regs_pkg;
     table_response_t                          table_response;
     logic [COEFF_UNITS-1:0]                   coeff_refused;
     logic [COEFF_UNITS-1:0][COEFF_BITS-1:0]   coeff_data;
+    post_mortem_status_t                      post_mortem;
+    logic                                     recorder_busy;
+    logic                                     recorder_done;
+    recorder_response_t                       recorder_response;
   } bank_inputs_t;
 
 endpackage

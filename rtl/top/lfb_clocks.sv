@@ -26,12 +26,15 @@ module lfb_clocks (
     output logic rf_pll_lock,
 
     output logic control_power_on_reset,
+    output logic [2:0] control_power_on_reset_copies,
     output logic bunch_power_on_reset,
+    output logic sdram_power_on_reset,
     output logic eth_tx_power_on_reset,
     output logic eth_rx_power_on_reset,
     output logic control_reset,
     output logic [2:0] control_reset_copies,
     output logic sdram_reset,
+    output logic [2:0] sdram_reset_copies,
     output logic eth_tx_reset,
     output logic bunch_reset,
     output logic [2:0] bunch_reset_copies,
@@ -141,7 +144,7 @@ module lfb_clocks (
         .reset_copies(control_reset_copies)
     );
     reset_sync sdram_reset_sync (
-        .clk(clk_sdram), .reset_in(lo_down), .reset(sdram_reset), .reset_copies()
+        .clk(clk_sdram), .reset_in(lo_down), .reset(sdram_reset), .reset_copies(sdram_reset_copies)
     );
     reset_sync eth_tx_reset_sync (
         .clk(clk_eth_tx), .reset_in(lo_down), .reset(eth_tx_reset), .reset_copies()
@@ -162,11 +165,14 @@ module lfb_clocks (
     // Power-on reset as seen in the domains that keep counts
     reset_sync control_power_on_sync (
         .clk(clk_control), .reset_in(power_on_reset), .reset(control_power_on_reset),
-        .reset_copies()
+        .reset_copies(control_power_on_reset_copies)
     );
     reset_sync bunch_power_on_sync (
         .clk(clk_bunch), .reset_in(power_on_reset), .reset(bunch_power_on_reset),
         .reset_copies(bunch_power_on_reset_copies)
+    );
+    reset_sync sdram_power_on_sync (
+        .clk(clk_sdram), .reset_in(power_on_reset), .reset(sdram_power_on_reset), .reset_copies()
     );
     reset_sync eth_tx_power_on_sync (
         .clk(clk_eth_tx), .reset_in(power_on_reset), .reset(eth_tx_power_on_reset),

@@ -1,7 +1,7 @@
 // Feedback processor image.
 // The clocks and resets, the bunch timing, the datapath from the front end to
-// the DAC end, and the register path are connected here. The SDRAM pins are
-// held at a safe idle level until the transient recorder exists.
+// the DAC end, the post-mortem buffer, the transient recorder with its SDRAM
+// pins, and the register path are connected here.
 module lfb_top
     import lfb_pkg::*;
 #(
@@ -51,12 +51,15 @@ module lfb_top
     logic lo_pll_lock;
     logic rf_pll_lock;
     logic control_power_on_reset;
+    logic [2:0] control_power_on_reset_copies;
     logic bunch_power_on_reset;
+    logic sdram_power_on_reset;
     logic eth_tx_power_on_reset;
     logic eth_rx_power_on_reset;
     logic control_reset;
     logic [2:0] control_reset_copies;
     logic sdram_reset;
+    logic [2:0] sdram_reset_copies;
     logic eth_tx_reset;
     logic bunch_reset;
     logic [2:0] bunch_reset_copies;
@@ -72,9 +75,10 @@ module lfb_top
         .reference_on_lo, .bunch_hold, .edge_stop,
         .clk_sdram, .clk_control, .clk_eth_tx, .clk_edge_bank3, .clk_edge_bank2, .clk_bunch,
         .lo_pll_lock, .rf_pll_lock,
-        .control_power_on_reset, .bunch_power_on_reset, .eth_tx_power_on_reset,
-        .eth_rx_power_on_reset,
-        .control_reset, .control_reset_copies, .sdram_reset, .eth_tx_reset, .bunch_reset,
+        .control_power_on_reset, .control_power_on_reset_copies, .bunch_power_on_reset,
+        .sdram_power_on_reset, .eth_tx_power_on_reset, .eth_rx_power_on_reset,
+        .control_reset, .control_reset_copies, .sdram_reset, .sdram_reset_copies, .eth_tx_reset,
+        .bunch_reset,
         .bunch_reset_copies, .bunch_power_on_reset_copies, .adc_reset, .eth_rx_reset
     );
 
@@ -112,8 +116,14 @@ module lfb_top
     coeff_response_t [COEFF_UNITS-1:0][2:0] coeff_response_copies;
     logic                                 table_request_strobe;
     table_request_t                       table_request;
-    logic [2:0][2:0]                      table_done_copies;
-    table_response_t [2:0]                table_responses;
+    logic [TABLES-1:0][2:0]               table_done_copies;
+    table_response_t [TABLES-1:0]         table_responses;
+    logic [2:0]                           recorder_request_copies;
+    lfb_recorder_pkg::recorder_request_t  recorder_request;
+    logic                                 recorder_busy;
+    logic                                 recorder_done;
+    lfb_recorder_pkg::recorder_response_t recorder_response;
+    lfb_regs_pkg::post_mortem_status_t [2:0] post_mortem_status_copies;
     logic [2:0]                           lo_pll_locked_copies;
     logic [2:0][31:0]                     corrected_count_copies;
     logic [2:0][31:0]                     double_error_count_copies;
@@ -129,6 +139,8 @@ module lfb_top
         .timing_status_copies, .coefficient_hold_copies,
         .coeff_request_copies, .coeff_response_copies,
         .table_request_strobe, .table_request, .table_done_copies, .table_responses,
+        .recorder_request_copies, .recorder_request, .recorder_busy, .recorder_done,
+        .recorder_response, .post_mortem_status_copies,
         .lo_pll_locked_copies, .corrected_count_copies, .double_error_count_copies,
         .rf_loss_count_copies
     );
@@ -139,13 +151,15 @@ module lfb_top
         .q_copies(lo_pll_locked_copies)
     );
 
-    // Double errors of the Ethernet buffers. Each flag is held for three cycles
-    // of 8 ns in its own domain, so one synchronizer per copy and per domain
-    // always sees it at 100 MHz. The two domains are merged only after their
-    // synchronizers.
+    // Double errors of the Ethernet buffers and the recorder FIFO. Each flag is
+    // held for three cycles in its own domain, at least 24 ns, so one
+    // synchronizer per copy and per domain always sees it at 100 MHz. The
+    // domains are merged only after their synchronizers.
     logic [2:0] rx_ded_synced;
     logic [2:0] control_ded_synced;
     logic [2:0] tx_ded_synced;
+    logic [2:0] recorder_ded_copies;
+    logic [2:0] recorder_ded_synced;
     logic [2:0] foreign_double_error_copies;
 
     tmr_sync #(.WIDTH(1)) rx_ded_sync (
@@ -160,7 +174,13 @@ module lfb_top
         .q_copies(control_ded_synced)
     );
 
-    assign foreign_double_error_copies = rx_ded_synced | control_ded_synced | tx_ded_synced;
+    tmr_sync #(.WIDTH(1)) recorder_ded_sync (
+        .clk(clk_bunch), .reset(bunch_reset), .d_copies(recorder_ded_copies),
+        .q_copies(recorder_ded_synced)
+    );
+
+    assign foreign_double_error_copies = rx_ded_synced | control_ded_synced | tx_ded_synced
+                                         | recorder_ded_synced;
 
     // Bunch timing
     label_t     fe_label_a, fe_label_b, fe_label_c;
@@ -219,7 +239,9 @@ module lfb_top
     logic                            history_sec;
     logic [2:0][2:0]                 table_ded_copies;
     logic [2:0]                      history_ded_copies;
-    logic [2:0]                      table_done;
+    logic [TABLES-1:0]               table_done;
+    logic                            post_mortem_sec;
+    logic [2:0]                      post_mortem_ded_copies;
 
     lfb_front_end front_end (
         .clk_bunch, .bunch_reset,
@@ -276,12 +298,13 @@ module lfb_top
     // strobe flips all three response toggles of the table crossing. An upset
     // in any register behind the strobe is outvoted in the table, and one in a
     // toggle is outvoted on the control side, so the repeated strobe is enough.
-    for (genvar unit = 0; unit < 3; unit++) begin : table_done_map
+    for (genvar unit = 0; unit < TABLES; unit++) begin : table_done_map
         assign table_done_copies[unit] = {3{table_done[unit]}};
     end
 
     assign ram_double_error_copies = history_ded_copies | table_ded_copies[0] |
-                                     table_ded_copies[1] | table_ded_copies[2];
+                                     table_ded_copies[1] | table_ded_copies[2] |
+                                     post_mortem_ded_copies;
 
     // DAC end
     lfb_dac dac (
@@ -294,6 +317,77 @@ module lfb_top
         .gearbox_ready_copies, .dac_clk, .dac_data, .amp_enable
     );
 
+    // Records for the post-mortem buffer and the recorder: the front end's
+    // result at its history write, with the voted ADC-side label
+    label_t record_label;
+    logic   record_valid;
+
+    vote3 #(.WIDTH($bits(label_t))) vote_record_label (
+        .a(write_label_a), .b(write_label_b), .c(write_label_c), .y(record_label)
+    );
+
+    assign record_valid = ~bunch_reset;
+
+    // Post-mortem buffer
+    logic [2:0] post_mortem_frozen_copies;
+    logic [4:0] post_mortem_newest_slot;
+    logic       post_mortem_incomplete;
+
+    lfb_post_mortem post_mortem (
+        .clk_bunch, .bunch_reset, .bunch_reset_copies, .bunch_power_on_reset_copies,
+        .record_label, .record_valid, .record_value(history_data),
+        .mute_copies({mute_c, mute_b, mute_a}),
+        .read_strobe(table_request_strobe && table_request.table_id == TABLE_POST_MORTEM),
+        .read_word(table_request.address), .read_done(table_done[TABLE_POST_MORTEM]),
+        .read_status(table_responses[TABLE_POST_MORTEM].status),
+        .read_data(table_responses[TABLE_POST_MORTEM].data),
+        .frozen_copies(post_mortem_frozen_copies), .newest_slot(post_mortem_newest_slot),
+        .incomplete(post_mortem_incomplete), .sec(post_mortem_sec),
+        .ded_a(post_mortem_ded_copies[0]), .ded_b(post_mortem_ded_copies[1]),
+        .ded_c(post_mortem_ded_copies[2])
+    );
+
+    // The slot crosses in Gray code, so a read while recording returns the
+    // old or the new slot and never a mix of the two.
+    logic [2:0][6:0] post_mortem_status_synced;
+
+    tmr_sync #(.WIDTH(7)) post_mortem_status_sync (
+        .clk(clk_control), .reset(control_reset),
+        .d_copies({{post_mortem_frozen_copies[2], post_mortem_incomplete,
+                    post_mortem_newest_slot ^ (post_mortem_newest_slot >> 1)},
+                   {post_mortem_frozen_copies[1], post_mortem_incomplete,
+                    post_mortem_newest_slot ^ (post_mortem_newest_slot >> 1)},
+                   {post_mortem_frozen_copies[0], post_mortem_incomplete,
+                    post_mortem_newest_slot ^ (post_mortem_newest_slot >> 1)}}),
+        .q_copies(post_mortem_status_synced)
+    );
+
+    for (genvar copy = 0; copy < 3; copy++) begin : post_mortem_status_map
+        assign post_mortem_status_copies[copy].frozen     = post_mortem_status_synced[copy][6];
+        assign post_mortem_status_copies[copy].incomplete = post_mortem_status_synced[copy][5];
+
+        for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : slot_bits
+            assign post_mortem_status_copies[copy].newest_slot[bit_index] =
+                ^post_mortem_status_synced[copy][4:bit_index];
+        end
+    end
+
+    // Transient recorder, which drives the SDRAM pins
+    logic recorder_sec;
+
+    lfb_recorder recorder (
+        .clk_bunch, .bunch_reset, .bunch_reset_copies,
+        .record_label, .record_valid, .record_value(history_data),
+        .mute_copies({mute_c, mute_b, mute_a}),
+        .clk_sdram, .sdram_reset, .sdram_reset_copies,
+        .clk_control, .control_reset, .control_reset_copies, .control_power_on_reset_copies,
+        .request_copies(recorder_request_copies), .request(recorder_request),
+        .request_busy(recorder_busy), .response_done(recorder_done), .response(recorder_response),
+        .sec(recorder_sec), .ded_copies(recorder_ded_copies),
+        .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+        .sdram_ba, .sdram_addr, .sdram_dqm, .sdram_dq
+    );
+
     // Error counts into the control domain. Each domain counts its own
     // events, and the copies are added per copy on the control side.
     logic [2:0]       bunch_corrected_events;
@@ -301,8 +395,9 @@ module lfb_top
     logic [2:0][31:0] rx_corrected_copies;
     logic [2:0][31:0] tx_corrected_copies;
     logic [2:0][31:0] control_corrected_copies;
+    logic [2:0][31:0] sdram_corrected_copies;
 
-    assign bunch_corrected_events = {3{history_sec | (|table_sec)}};
+    assign bunch_corrected_events = {3{history_sec | (|table_sec) | post_mortem_sec}};
 
     tmr_gray_count #(.WIDTH(32)) bunch_corrected_count (
         .source_clk(clk_bunch), .source_reset(bunch_power_on_reset),
@@ -323,6 +418,13 @@ module lfb_top
         .count_copies(tx_corrected_copies), .count()
     );
 
+    tmr_gray_count #(.WIDTH(32)) sdram_corrected_count (
+        .source_clk(clk_sdram), .source_reset(sdram_power_on_reset),
+        .event_copies({3{recorder_sec}}),
+        .destination_clk(clk_control), .destination_reset(control_power_on_reset),
+        .count_copies(sdram_corrected_copies), .count()
+    );
+
     tmr_counter #(.WIDTH(32), .VOTED_LOOP(1'b1)) control_corrected_count (
         .clk(clk_control), .reset(control_power_on_reset),
         .enable_copies({3{control_corrected}}), .load_copies('0), .load_value_copies('0),
@@ -332,11 +434,12 @@ module lfb_top
     for (genvar copy = 0; copy < 3; copy++) begin : corrected_sum
         assign corrected_count_copies[copy] = bunch_corrected_copies[copy]
                                               + rx_corrected_copies[copy] + tx_corrected_copies[copy]
-                                              + control_corrected_copies[copy];
+                                              + control_corrected_copies[copy]
+                                              + sdram_corrected_copies[copy];
     end
 
-    // An Ethernet double error counts once, at the rising edge of its
-    // synchronized flag.
+    // A double error from another domain counts once, at the rising edge of
+    // its synchronized flag.
     logic [2:0] foreign_double_last;
     logic [2:0] double_events;
 
@@ -353,25 +456,5 @@ module lfb_top
         .destination_clk(clk_control), .destination_reset(control_power_on_reset),
         .count_copies(double_error_count_copies), .count()
     );
-
-    // SDRAM held idle: clock running, CKE low, deselected, bus released
-    ODDRX1F sdram_clock_out (.SCLK(clk_sdram), .RST(sdram_reset), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
-
-    assign sdram_cke   = 1'b0;
-    assign sdram_cs_n  = 1'b1;
-    assign sdram_ras_n = 1'b1;
-    assign sdram_cas_n = 1'b1;
-    assign sdram_we_n  = 1'b1;
-    assign sdram_ba    = '0;
-    assign sdram_addr  = '0;
-    assign sdram_dqm   = '1;
-    // DQ released through a tristate with a kept enable flop that is never
-    // set. With a constant 'z Yosys demotes the inout port to an output and
-    // nextpnr would then drive the bus.
-    (* keep *) logic sdram_dq_drive;
-
-    always_ff @(posedge clk_sdram) sdram_dq_drive <= 1'b0;
-
-    assign sdram_dq = sdram_dq_drive ? '0 : 'z;
 
 endmodule

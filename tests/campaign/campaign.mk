@@ -20,7 +20,7 @@ CAMPAIGN_RUN_TURNS   ?= 3
 # drops them. The synthesized netlist, when present, is compared copy by copy.
 $(CAMPAIGN_BUILD)/rtl.json: $(TOP_TB_FILES) flow/files.f $(FLOW_DIR)/cells_bb.v
 	mkdir -p $(CAMPAIGN_BUILD)
-	yosys -q -p "read_slang --keep-hierarchy --empty-blackboxes -v $(FLOW_DIR)/cells_bb.v -v flow/cells_slice.v -f flow/files.f \
+	yosys -q -p "read_slang --keep-hierarchy --empty-blackboxes --unroll-limit=20000 -v $(FLOW_DIR)/cells_bb.v -v flow/cells_slice.v -f flow/files.f \
 	  --top lfb_top; hierarchy -top lfb_top; proc; write_json $@"
 
 $(CAMPAIGN_BUILD)/upset_hooks.svh: $(CAMPAIGN_BUILD)/rtl.json tools/upset_campaign.py

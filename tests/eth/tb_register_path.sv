@@ -67,8 +67,10 @@ module tb_register_path;
   coeff_response_t [COEFF_UNITS-1:0][2:0] coeff_response_copies;
   logic                                  table_request_strobe;
   table_request_t                        table_request;
-  logic [2:0][2:0]                       table_done_copies = '0;
-  table_response_t [2:0]                 table_responses = '0;
+  logic [TABLES-1:0][2:0]                table_done_copies = '0;
+  table_response_t [TABLES-1:0]          table_responses = '0;
+  logic [2:0]                            recorder_request_copies;
+  logic                                  recorder_done = 0;
 
   lfb_register_bank bank (
     .clk_control, .control_reset_copies({3{control_reset}}), .power_on_reset, .clk_bunch, .bunch_reset,
@@ -79,6 +81,8 @@ module tb_register_path;
     .timing_status_copies({3{timing_status}}), .coefficient_hold_copies({3{coefficient_hold}}),
     .coeff_request_copies, .coeff_response_copies,
     .table_request_strobe, .table_request, .table_done_copies, .table_responses,
+    .recorder_request_copies, .recorder_request(), .recorder_busy(1'b0), .recorder_done,
+    .recorder_response('0), .post_mortem_status_copies('0),
     .lo_pll_locked_copies(3'b111), .corrected_count_copies('0),
     .double_error_count_copies('0), .rf_loss_count_copies('0)
   );
@@ -156,8 +160,11 @@ module tb_register_path;
     end
   end
 
+  // stand-in for the recorder, done with data 0 in the next cycle
+  always @(posedge clk_control) recorder_done <= |recorder_request_copies;
+
   // stand-in for the tables, on the bunch side
-  logic [31:0] table_memory [3][2][1000];
+  logic [31:0] table_memory [TABLES][2][1000];
 
   always @(posedge clk_bunch) begin
     table_done_copies <= '0;

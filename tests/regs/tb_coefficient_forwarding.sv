@@ -98,8 +98,8 @@ module tb_coefficient_forwarding;
   logic [2:0]             swap_request_copies, arm_request_copies, host_mute_request_copies;
   logic                   table_request_strobe;
   table_request_t         table_request;
-  logic [2:0][2:0]        table_done_copies = '0;
-  table_response_t [2:0]  table_responses = '0;
+  logic [TABLES-1:0][2:0] table_done_copies = '0;
+  table_response_t [TABLES-1:0] table_responses = '0;
 
   coeff_request_t [COEFF_UNITS-1:0][2:0]  coeff_request_copies;
   coeff_response_t [COEFF_UNITS-1:0][2:0] coeff_response_copies;
@@ -114,6 +114,8 @@ module tb_coefficient_forwarding;
     .timing_status_copies(status_copies), .coefficient_hold_copies({3{coefficient_hold}}),
     .coeff_request_copies, .coeff_response_copies,
     .table_request_strobe, .table_request, .table_done_copies, .table_responses,
+    .recorder_request_copies(), .recorder_request(), .recorder_busy(1'b0), .recorder_done(1'b0),
+    .recorder_response('0), .post_mortem_status_copies('0),
     .lo_pll_locked_copies(3'b111), .corrected_count_copies('0), .double_error_count_copies('0),
     .rf_loss_count_copies('0)
   );
