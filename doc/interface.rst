@@ -145,11 +145,12 @@ the cached reply and executes nothing.
    * - 2
      - ``BAD_ADDRESS``
    * - 3
-     - ``RAM_ERROR``: double error on a table read (the unit mutes)
+     - ``RAM_ERROR``: double error on a table or post-mortem read (the unit
+       mutes)
    * - 4
      - ``NOT_READY``: the domain behind the register is in reset, or the
-       unit's coefficient port still waits for the answer to a request that a
-       reset abandoned
+       unit's coefficient port or the recorder's port still waits for the
+       answer to a request that a reset abandoned
 
 Sessions and ordering
 ---------------------
@@ -390,6 +391,101 @@ refused. A swap takes effect at the next ADC-side turn boundary for the
 front-end table and travels with the data, so every stage changes bank for the
 same sample. ``status`` bit 7 clears when the DAC end has switched.
 
+Post-mortem buffer and recorder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both units keep the front end's result of every bunch as 16-bit records
+(Post-mortem buffer and transient recorder, Records and words). The registers
+below control them, and the frozen data are read at two read-only windows.
+
+.. list-table:: Post-mortem and recorder registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000010
+     - ``post_mortem_status``
+     - R
+     - bit 0 frozen, bit 1 newest turn incomplete, bits 12:8 newest slot
+   * - 0x000011
+     - ``recorder_status``
+     - R
+     - bit 0 running, bit 1 stopped, bit 2 wrapped, bit 3 newest turn
+       incomplete, bit 4 SDRAM ready, bits 31:16 reserved
+   * - 0x000012
+     - ``recorder_newest``
+     - R
+     - slot of the newest turn in the circular buffer, whole unless bit 3 of
+       ``recorder_status`` is set, 0 to 33,553
+   * - 0x000013
+     - ``recorder_post_turns``
+     - RW
+     - turns recorded after a trigger, 0 to 33,553, write refused while
+       running
+   * - 0x000014
+     - ``recorder_start``
+     - W
+     - any write starts the recorder, refused while running or while the
+       SDRAM is not ready
+   * - 0x000015
+     - ``recorder_trigger``
+     - W
+     - any write triggers the recorder (cause host), done and ignored while
+       stopped
+   * - 0x000016
+     - ``recorder_window``
+     - RW
+     - first turn of the recorder's block-read window, counted from the oldest
+       turn kept, 0 to 33,553
+
+Two records of neighbouring buckets share one word of the windows, bucket
+``2 p`` in bits 15:0 and bucket ``2 p + 1`` in bits 31:16, so a turn is 500
+words. Turn ``t`` of a window counts from the oldest turn kept.
+
+.. list-table:: Frozen data windows
+   :header-rows: 1
+
+   * - Address
+     - Contents
+   * - 0x100000 + 500 t + p
+     - post-mortem word ``p`` (0 to 499) of turn ``t``, 0 the oldest and 31
+       the newest, 16,000 words
+   * - 0x800000 + 500 t + p
+     - recorder word ``p`` of turn ``recorder_window + t``, up to 8,388,000
+       words (16,776 turns)
+
+For example, bucket 15 of the newest post-mortem turn is the upper half of the
+word at 0x100000 + 500 x 31 + 7 = 0x103c93. A window is read with reads or
+with block reads of up to 224 words per request, and the register engine
+reads every word of a block read as a register access of its own. A block
+read stops at the first word that is not done, and the operation then carries
+that word's status and no data. The addresses from 0x104000 to 0x7fffff are
+``BAD_ADDRESS``.
+
+.. list-table:: Status of a frozen-data word
+   :header-rows: 1
+
+   * - Status
+     - Post-mortem window
+     - Recorder window
+   * - done
+     - read while frozen
+     - read while stopped
+   * - ``REFUSED``
+     - a write, a read while recording, a word above 15,999 (0x103e80 to
+       0x103fff), a read that meets the reset of one copy of the buffer's
+       control
+     - a write, a read unless stopped, a word at or above 8,388,000, a read
+       before the first stop after an sdram reset
+   * - ``RAM_ERROR``
+     - the word has a double error, and the unit mutes
+     - never, because the SDRAM words carry no check bits
+   * - ``NOT_READY``
+     - the bunch domain is in reset or in the first cycles after it
+     - the sdram domain is in reset or in the first cycles after it
+
 Where requests meet
 -------------------
 
@@ -421,6 +517,25 @@ Where requests meet
      - the arm carries the count that the host read, and the bunch domain
        compares it with its own count, so an arm never clears a mute that the
        host has not seen
+   * - block read of the post-mortem buffer and a freeze or a re-arm
+     - every word that is done comes from one frozen state, because the words
+       change only after the re-arm has unfrozen the buffer. A block read
+       sent before the freeze, or one that reaches a word after the buffer
+       has started recording again, is ``REFUSED`` and carries no data
+   * - block read of the recorder and ``recorder_start`` or
+       ``recorder_trigger``
+     - executed in datagram order. A block read after a start is ``REFUSED``
+       until the new run has stopped, and a trigger while stopped changes
+       nothing
+   * - block read of frozen data and a bunch reset
+     - the post-mortem words are kept and stay readable after the reset, and
+       only the operation that meets the reset is ``NOT_READY`` or
+       ``REFUSED``. A bunch reset while recording freezes the buffer at once
+       and marks the newest turn incomplete. A running recorder stops and
+       marks its newest turn incomplete, and its words stay readable
+   * - block read of the recorder and an sdram reset
+     - ``NOT_READY`` during the reset, then ``REFUSED`` until a new run has
+       stopped, because the reset gives up the recorded data
 
 SECDED code
 -----------

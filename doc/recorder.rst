@@ -12,22 +12,16 @@ Records and words
 -----------------
 
 A record is taken at the ADC-side label, in the cycle in which the front end
-presents ``history_data`` for the history write. Two records of neighbouring
-buckets share one 32-bit word, bucket ``2 p`` in bits 15:0 and bucket
-``2 p + 1`` in bits 31:16, so a turn is 500 words. Both units count turns from
-bucket 0, and a turn is only ever stored whole or marked incomplete.
-
-.. list-table:: Address map of the frozen data
-   :header-rows: 1
-
-   * - Address
-     - Contents
-   * - 0x100000 + 500 t + p
-     - post-mortem word ``p`` (0 to 499) of turn ``t``, 0 the oldest and 31
-       the newest, 16,000 words
-   * - 0x800000 + 500 t + p
-     - recorder word ``p`` of turn ``recorder_window + t``, counted from the
-       oldest turn kept, up to 8,388,000 words (16,776 turns)
+presents ``history_data`` for the history write. In ``lfb_top`` both units
+take ``history_data`` and the vote of the three write labels, the same
+copies that address the history lanes, and ``record_valid`` is low only while
+the bunch domain is in reset. Two records of neighbouring buckets share one
+32-bit word, bucket ``2 p`` in bits 15:0 and bucket ``2 p + 1`` in bits
+31:16, so a turn is 500 words. Both units count turns from bucket 0, and a
+turn is only ever stored whole or marked incomplete. The host reads the words
+at the frozen-data windows of the interface (Feedback processor interface,
+Post-mortem buffer and recorder), 0x100000 for the post-mortem buffer and
+0x800000 for the recorder, where turn ``t`` counts from the oldest turn kept.
 
 Post-mortem buffer
 ------------------
@@ -73,6 +67,12 @@ A host read is answered by ``read_done`` exactly 9 cycles after its
 ``read_strobe``, whatever the answer, and a strobe may come in every cycle.
 Every strobe gets one answer. A read while recording, for a word above 15,999,
 or one that meets the reset of a copy on its way is answered ``TABLE_REFUSED``.
+In the image the register bank sends each read over its table crossing into
+the bunch domain as table ``TABLE_POST_MORTEM``, with the word in the 14-bit
+table address, and takes the answer back the same way as a table read.
+``post_mortem_status`` is built from ``frozen_copies``, ``incomplete`` and
+``newest_slot``, which cross into the control domain through one synchronizer
+per copy, the slot in Gray code.
 
 The slot counter, the frozen flag and the incomplete mark take only the bunch
 power-on reset, so the data of the turns before a bunch reset stay readable.
@@ -131,8 +131,9 @@ The buffer was synthesized alone and routed with ``nextpnr-ecp5
 --out-of-context`` at 133 MHz on seed 1 (``make -f rtl/record/record.mk
 ooc-record``). ``secded_ram`` clears its 16,384 words in a loop that is longer
 than the default unroll limit of ``read_slang`` (4,000), so the unit's list
-raises it with ``--unroll-limit=20000``. The full image will need the same
-option once the buffer is part of it. Yosys maps the RAM as 39 blocks of
+raises it with ``--unroll-limit=20000``. Every Yosys read of the image
+(``flow/synth.ys``, ``make ooc`` and the upset campaign) takes the same
+option. Yosys maps the RAM as 39 blocks of
 16,384 x 1. ``make -f rtl/record/record.mk check-ebr-record`` finds no block
 input behind an asynchronously reset flop.
 
@@ -335,7 +336,12 @@ Recorder ports
 ``lfb_recorder`` is the whole unit. It holds the writer, the FIFO, the SDRAM
 controller and a small control-domain part that keeps ``recorder_post_turns``
 and ``recorder_window`` and answers the host. Its types are in
-``lfb_recorder_pkg``.
+``lfb_recorder_pkg``. In the image the register bank drives the request port,
+each bank copy its own strobe, and the recorder drives the SDRAM pins
+directly. Its double-error flags cross into the bunch domain with one
+synchronizer per copy and raise the RAM double-error cause, and its
+corrections are counted in ``clk_sdram`` and cross as a Gray count into
+``corrected_count``.
 
 .. list-table:: Ports of ``lfb_recorder``
    :header-rows: 1
@@ -425,47 +431,12 @@ answered within about 40 control cycles.
 Registers
 ---------
 
-.. list-table:: Post-mortem and recorder registers
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Contents
-   * - 0x000010
-     - ``post_mortem_status``
-     - R
-     - bit 0 frozen, bit 1 newest turn incomplete, bits 12:8 newest slot
-   * - 0x000011
-     - ``recorder_status``
-     - R
-     - bit 0 running, bit 1 stopped, bit 2 wrapped, bit 3 newest turn
-       incomplete, bit 4 SDRAM ready, bits 31:16 reserved
-   * - 0x000012
-     - ``recorder_newest``
-     - R
-     - slot of the newest turn in the circular buffer, whole unless bit 3 of
-       ``recorder_status`` is set, 0 to 33,553
-   * - 0x000013
-     - ``recorder_post_turns``
-     - RW
-     - turns recorded after a trigger, 0 to 33,553, write refused while
-       running
-   * - 0x000014
-     - ``recorder_start``
-     - W
-     - any write starts the recorder, refused while running or while the
-       SDRAM is not ready
-   * - 0x000015
-     - ``recorder_trigger``
-     - W
-     - any write triggers the recorder (cause host), done and ignored while
-       stopped
-   * - 0x000016
-     - ``recorder_window``
-     - RW
-     - first turn of the recorder's block-read window, counted from the oldest
-       turn kept, 0 to 33,553
+The registers 0x000010 to 0x000016 of both units, the frozen-data windows and
+the status of each word are given in the interface (Feedback processor
+interface, Post-mortem buffer and recorder). The register bank answers
+``post_mortem_status`` itself and passes every other recorder register and
+window word to the recorder's host port, whose ``RECORDER_REFUSED`` becomes
+``REFUSED`` and ``RECORDER_NOT_READY`` becomes ``NOT_READY``.
 
 Out-of-context results
 ----------------------

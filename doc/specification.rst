@@ -600,8 +600,9 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
        than the arm count's
    * - control
      - bunch
-     - per-bunch table reads and writes
-     - request/acknowledge crossing
+     - per-bunch table reads and writes, post-mortem reads
+     - request/acknowledge crossing, the post-mortem buffer answering as a
+       fourth table
    * - control
      - bunch
      - coefficient reads and writes, one request port per copy and unit
@@ -649,10 +650,20 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - sdram
      - recorder records (recorder page)
      - Gray pointer FIFO in EBR
-   * - sdram, bunch
+   * - bunch, sdram, control
+     - bunch, sdram, control
+     - recorder run control, host requests and answers (recorder page,
+       Clock crossings of the recorder)
+     - per-copy synchronizers and a request/acknowledge crossing
+   * - bunch
      - control
-     - recorder and post-mortem block reads (units built, not yet connected)
-     - request/acknowledge crossing
+     - post-mortem frozen flag of each copy, incomplete mark, newest slot
+     - per-copy synchronizer, the slot in Gray code
+   * - bunch, eth_rx, eth_tx, sdram
+     - control
+     - corrected-word and double-error counts
+     - counter copies in their own domain, each crossing in Gray code with a
+       per-copy synchronizer (``tmr_gray_count``)
 
 Resets
 ------
@@ -720,7 +731,10 @@ and eth_rx the presence of the PHY clock. The rules are:
      - The DAC is muted at once and the bunch-reset cause is latched. A swap
        shows as pending, so table and coefficient writes are refused. The
        fiducial is reacquired, ready returns after the history has refilled,
-       and the host re-arms. Latched causes and the mute count are kept.
+       and the host re-arms. Latched causes and the mute count are kept. The
+       post-mortem buffer freezes at once with its newest turn marked
+       incomplete, and a running recorder stops and marks its newest turn
+       incomplete. Frozen data stay readable.
    * - adc
      - capture registers, both ADC FIFO pointers
      - The FIFO's read side shows not ready, which counts as an underflow, so
@@ -737,7 +751,9 @@ and eth_rx the presence of the PHY clock. The rules are:
        host's repeat is answered from the cache.
    * - sdram
      - SDRAM controller, both recorder FIFO pointers (recorder page)
-     - Recording stops, recorder block reads get ``NOT_READY``. No mute.
+     - Recording stops and the recorded data are given up. Recorder requests
+       get ``NOT_READY`` during the reset, and block reads are refused until
+       the next run has stopped. No mute.
 
 .. list-table:: Crossing ports at a reset of either side
    :header-rows: 1
@@ -751,7 +767,8 @@ and eth_rx the presence of the PHY clock. The rules are:
      - Each side stays held until the release has passed its own three-stage
        synchronizer, so a write or read in that cycle is still refused. The
        FIFO then starts empty.
-   * - Request/acknowledge crossing (register operations, tables)
+   * - Request/acknowledge crossing (register operations, tables and
+       post-mortem reads, recorder host port)
      - Both sides are held, a pending request is dropped, and the source
        answers ``NOT_READY``.
      - Still held for the same three cycles, so an operation in that cycle is
@@ -834,8 +851,8 @@ the model (see Feedback processor interface, SECDED code).
    * - Memory
      - Words
      - Data bits
-     - Port A (bunch clock)
-     - Port B (bunch clock)
+     - Port A
+     - Port B
    * - Front-end table
      - 2 banks of 1,000
      - 32 (pedestal 15:0, setpoint 31:16)
@@ -856,6 +873,20 @@ the model (see Feedback processor interface, SECDED code).
      - 32 (cosine 15:0, sine 31:16)
      - datapath read at the output-side label
      - host, write-back, inactive-bank sweep
+   * - Post-mortem buffer
+     - 32 slots of 512, 500 used
+     - 32 (two records)
+     - unused
+     - record writes while recording, host reads, write-back and sweep while
+       frozen
+   * - Recorder FIFO
+     - 1,024
+     - 32 (two records)
+     - writer pushes and rewrites free words
+     - controller pops, write-back and sweep on ``clk_sdram``
+
+Every port runs on the bunch clock except the recorder FIFO's port B. The
+Ethernet frame buffers are described in the register path page.
 
 A single error is corrected in the data that leaves the RAM and, for the
 tables, written back through port B. Port B's arbiter takes a host write first,
@@ -957,9 +988,9 @@ Scrub periods
 
 Every RAM word must be read and corrected, or rewritten, at least every 10 ms,
 which is the specification's scrub limit. The table gives the worst case for
-every RAM at the true clock rates. The post-mortem buffer and the recorder are
-built as units but not yet connected in the image, and their periods are
-derived from their pages and not yet measured in a top-level run.
+every RAM at the true clock rates. The periods of the post-mortem buffer and
+the recorder FIFO are derived from their page and not measured in a
+top-level run.
 
 .. list-table:: Worst-case scrub periods
    :header-rows: 1
@@ -1071,6 +1102,12 @@ Muted output is the DAC's code 0 within one turn of the cause.
      - 7
    * - bunch reset
      - 8
+
+Cause 5 comes from every block RAM: the three per-bunch tables, the history
+lanes and the post-mortem buffer in the bunch domain, the recorder FIFO in the
+sdram domain and the two Ethernet frame buffers. Each checks a word with one
+decoder per copy, and the flags of the other domains join the bunch-domain
+flags after their per-copy synchronizers.
 
 Mute timing
 ~~~~~~~~~~~
