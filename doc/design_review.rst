@@ -77,9 +77,9 @@ Serious findings
        eth_rx, eth_tx and sdram domains cross with one synchronizer per copy.
      - register-path double-error test (``test-eth``); top-level cases
        ``double_rx_buffer`` and ``double_tx_buffer``; recorder FIFO flagged by
-       all three copies in ``test-recorder`` (``fifo_double_error_flagged``),
-       but the recorder is not yet in the image, so its flag does not reach
-       the mute yet
+       all three copies in ``test-recorder`` (``fifo_double_error_flagged``).
+       In the image the flag reaches the mute through one synchronizer per
+       copy, which no committed top-level case drives yet
    * - R6
      - With no host traffic for 1 s, or a stopped recorder, buffer words went
        unread far past 10 ms.

@@ -209,7 +209,7 @@ module lfb_register_bank
     assign host_mute_request_copies[x] = op_copies[x].mute_request;
     assign table_issue[x]              = op_copies[x].issue_table;
     assign table_request_copies[x]     = op_copies[x].table_request;
-    assign recorder_request_copies[x]   = op_copies[x].issue_recorder;
+    assign recorder_request_copies[x]  = op_copies[x].issue_recorder;
     assign recorder_operation_copies[x] = op_copies[x].recorder_request;
     assign timing_config_copies[x]     = config_copies[x].timing;
 
@@ -230,6 +230,10 @@ module lfb_register_bank_copy
   import lfb_eth_pkg::*;
   import lfb_regs_pkg::*;
   import lfb_recorder_pkg::recorder_request_t;
+  import lfb_recorder_pkg::recorder_register_t;
+  import lfb_recorder_pkg::RECORDER_BLOCK;
+  import lfb_recorder_pkg::RECORDER_OK;
+  import lfb_recorder_pkg::RECORDER_REFUSED;
 (
   input  logic                             clk,
   input  logic                             reset,
@@ -371,8 +375,8 @@ module lfb_register_bank_copy
   function automatic recorder_request_t recorder_fields(input access_request_t request);
     recorder_request_t fields;
     fields.write          = request.kind == ACCESS_WRITE;
-    fields.register_index = request.address[23] ? lfb_recorder_pkg::RECORDER_BLOCK
-                                                 : lfb_recorder_pkg::recorder_register_t'(request.address[2:0]);
+    fields.register_index = request.address[23] ? RECORDER_BLOCK
+                                                 : recorder_register_t'(request.address[2:0]);
     fields.word           = request.address[22:0];
     fields.data           = request.data;
     return fields;
@@ -401,12 +405,12 @@ module lfb_register_bank_copy
     commit_next = commit_voted;
     port_next   = port_voted;
 
-    op_next.respond        = 1'b0;
-    op_next.issue_table    = 1'b0;
-    op_next.issue_recorder = 1'b0;
+    op_next.respond      = 1'b0;
+    op_next.issue_table  = 1'b0;
     op_next.swap_request = 1'b0;
     op_next.arm_request  = 1'b0;
     op_next.mute_request = 1'b0;
+    op_next.issue_recorder = 1'b0;
 
     // a swap counts as pending from its strobe until the timing status shows it
     if (op_voted.swap_hold != '0) op_next.swap_hold = op_voted.swap_hold - 4'd1;
@@ -643,11 +647,11 @@ module lfb_register_bank_copy
       op_next.respond = 1'b1;
       op_next.waiting = WAIT_NONE;
       case (inputs.recorder_response.status)
-        lfb_recorder_pkg::RECORDER_OK:      op_next.response.status = STATUS_DONE;
-        lfb_recorder_pkg::RECORDER_REFUSED: op_next.response.status = STATUS_REFUSED;
-        default:                            op_next.response.status = STATUS_NOT_READY;
+        RECORDER_OK:      op_next.response.status = STATUS_DONE;
+        RECORDER_REFUSED: op_next.response.status = STATUS_REFUSED;
+        default:          op_next.response.status = STATUS_NOT_READY;
       endcase
-      op_next.response.data = inputs.recorder_response.status == lfb_recorder_pkg::RECORDER_OK
+      op_next.response.data = inputs.recorder_response.status == RECORDER_OK
                               && !op_voted.recorder_request.write
                               ? inputs.recorder_response.data : 32'd0;
     end

@@ -83,8 +83,8 @@ the full design exists yet.
 | Units 1 to 6 and the register path built at full size | unit tests: library 18, timing 15, datapath 70, DAC end and clocks 8, register path 56, coefficient banks 84, register bank forwarding 18, primitive models 35 (known misses apart) |
 | Coefficient banks in their readers, each copy with its own sweep path | `test-coeff` (four unit layouts, upsets in every copy's word, pointer, read and vote registers, resets and hold), `test-regs`, four planted faults caught by `make test-coeff-faults` |
 | Lean register path, register engine in the control domain | `test-eth`; engine out of context 86.4 MHz against 67 |
-| Post-mortem buffer as a unit (not yet in the image) | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register |
-| SDRAM controller, recorder FIFO and recorder as units (not yet in the image) | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 66 checks, among them power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets and upsets in 53 registers |
+| Post-mortem buffer as a unit | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register |
+| SDRAM controller, recorder FIFO and recorder as units | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 66 checks, among them power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets and upsets in 53 registers |
 | 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): 10,000 upsets drawn over 25,596 copy flip-flop bits, 689,920 RAM bits and 48 ADC marker bits, none changed a sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught; a build whose voter follows copy A failed it; `make campaign-every-flop` then put one upset on every one of the 25,596 protected flop bits: none changed a sample, and one flip that did not hold for 1 ps gave no verdict (known issues); `campaign-short` (240 upsets) in CI |
 | A double error mutes within one turn of the word being read | top-level cases `double_front_end`, `double_phasor`, `double_history`, `double_rx_buffer`, `double_tx_buffer` and `upsets` (gain table): `amp_enable` fell 40 to 91 ns after the read, cause bit 5 latched, the count exact |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
@@ -96,7 +96,7 @@ the full design exists yet.
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 55 DP16KD; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: five active rows (one in the LPF) all caught; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
 | Every fence at or below half of its flip-flop sites | run record Full image, fifth routed run: 25,158 protected flip-flops, fills 26 to 48 % |
-| Synthesis for the device and packing | 46,234 LUT4, 5,522 CCU2C, 1,620 PFUMX, 810 L6MUX21, 33,662 FF, 55 DP16KD, 108 MULT18X18D, 2 EHXPLLL; nextpnr counts 60,607 LUT cells (72 %) with the carry halves, 33,662 FF (40 %), 99 of 365 I/O |
+| Synthesis for the device and packing | 46,234 LUT4, 5,522 CCU2C, 1,620 PFUMX, 810 L6MUX21, 33,662 FF, 55 DP16KD, 108 MULT18X18D, 2 EHXPLLL; nextpnr counts 60,607 LUT cells (72 %) with the carry halves, 33,662 FF (40 %), 99 of 365 I/O. With the post-mortem buffer and the recorder in the image: 53,250 LUT4, 6,555 CCU2C, 1,620 PFUMX, 810 L6MUX21, 40,937 FF, 97 DP16KD, 108 MULT18X18D; nextpnr counts 70,317 LUT cells (84 %) and 40,849 FF (49 %), the other 88 registers in the SDRAM pins' I/O cells |
 
 Out of context on the current RTL (`make ooc`, seed 1, routed figure):
 front end 167.2 MHz, filter bank 140.1 MHz, equalizer 138.9 MHz and bunch
@@ -119,12 +119,12 @@ Failing checks that stay in CI as known misses are listed in
 | Routed image | not finished | The triplicated coefficient banks crowd the multipliers. On `208b9df` router2 reaches 18,588 overused wires at iteration 8 on seed 1 and then rises (15,194 on the fourth run's netlist). Wider multiplier columns, a larger router bounding box, HeAP, alternate weights and a run without fences did no better, and neither did the slice multiplexers for the sweep read nor the multipliers' own registers. A diagnostic netlist with one coefficient copy and no sweep read fell to 787 overused wires with router2, twenty times lower, and router1 routed it completely in 2,416 s. router1 on `208b9df` still had 100,322 (seed 1) and 70,245 (seed 2) of 241,365 arcs left after about 57 minutes when the session's runs were stopped; a run of several hours is the next try. There is no routed Fmax, hold result, routed band check or bitstream (run record Full image, fifth routed run). The next step is a coefficient store with less logic per protected bit, for example one store per unit with SECDED per word, which changes the plan's three copies. |
 | Timing closure | target missed | Placement estimates at `208b9df`: clk_bunch 43.1 MHz against 110, clk_eth_tx 87.0 against 125, rgmii_rxc 59.3 against 125, clk_control 47.9 against 50; adc_clk 105.9 and clk_sdram 190.0 pass. No routed critical path exists to work from. |
 | Out-of-context targets | target missed | The synthesizer's routing does not finish: router1 still had 13,437 of 30,598 arcs after 35 minutes on `208b9df`, placement estimate 93.8 MHz. Three fifths of its overuse is its own coefficient copies (run record Datapath units out of context, multiplier registers in the blocks). The whole recorder, placed as one netlist with its pins removed by hand, reaches 121.7 MHz on clk_sdram and 123.7 MHz on clk_bunch against 133, on the repair logic of one controller copy and of the writer. |
-| SDRAM recorder and post-mortem buffer in the image | not built | Both are built and tested as units, but `lfb_top` does not instantiate them yet, and the register bank and the engine have no registers or block reads for them. Their pins are held idle (CKE low, CS_n high, DQ released). Long block reads of the post-mortem buffer therefore answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. The top-level cases for their domains, their double errors at the pins and the recorder's 200 MB/s through refresh at the top level are not run. |
+| SDRAM recorder and post-mortem buffer at the top level | not run | Both units are in the image, with registers 0x10 to 0x16 and the two frozen-data windows in the register bank. No committed top-level case reads their records and compares them with the model yet, and their double errors at the pins, resets of the sdram domain and the recorder's 200 MB/s through refresh are not run at the top level. The top-level testbench has no SDRAM model, so recorder words read through the pins are 0 there. The step `check_quiet_pins` still expects no SDRAM command, so the cases `basic`, `resets` and `rf_loss` are known misses although every DAC sample matches. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
 | Readout rate | target missed | The recorder's host port gives one word per request round trip (about 20 control cycles), and the register engine one word per bank access, far below the 100 MB/s aim. Block reads of 32 bits per control cycle and answers of several frames are not built. |
-| Upset campaign coverage | weakness | A uniform draw reaches few flip-flops, so every protected flop bit was also upset once (`campaign-every-flop`, 4,227 s). That run ends FAIL, because the flip of `register_bank.copy_a.op_state[23]` did not hold for 1 ps and gave no verdict, most likely by landing just before a control clock edge (reasoned, not traced). Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. The 48 ADC marker bits were not drawn, and the post-mortem buffer and the recorder are not in the population. |
+| Upset campaign coverage | weakness | A uniform draw reaches few flip-flops, so every protected flop bit was also upset once (`campaign-every-flop`, 4,227 s). That run ends FAIL, because the flip of `register_bank.copy_a.op_state[23]` did not hold for 1 ps and gave no verdict, most likely by landing just before a control clock edge (reasoned, not traced). Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. The 48 ADC marker bits were not drawn. The post-mortem buffer and the recorder FIFO joined the population after the full draw, so they were drawn only in `campaign-short`. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
-| Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. The full image will need `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
+| Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. Every Yosys read of the image needs `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
 | SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's sweep period is derived, not measured. |
 | Reply spoiled in the transmit buffer | weakness | A double error in the transmit buffer mutes the unit, but the reply is still sent with a valid FCS and no UDP checksum, so the host sees wrong data and only the mute and its cause reveal it (case `double_tx_buffer`). |
 | Half-cycle paths | unchecked | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. Their half-cycle paths have not been read in a routed report. |

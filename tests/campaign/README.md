@@ -30,7 +30,8 @@ drops a flop. It contains:
 - every flop bit inside an instance named `copy_a`, `copy_b` or `copy_c`,
   at any depth, fiducial capture copies included,
 - every bit of every SECDED RAM (the 16 history lanes, the front-end, gain
-  and phasor tables, both Ethernet frame buffers), all words of the array,
+  and phasor tables, both Ethernet frame buffers, the post-mortem buffer and
+  the recorder FIFO), all words of the array,
 - the three marker columns of the ADC FIFO's LUT RAM. Its 12 sample columns
   are datapath with one copy and are left out.
 
