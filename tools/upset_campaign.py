@@ -40,7 +40,7 @@ RAMS = [
     (re.compile(r"register_path\.rx_buffer$"), "receive buffer"),
     (re.compile(r"register_path\.tx_buffer$"), "transmit buffer"),
     (re.compile(r"adc_capture\.fifo$"), "ADC FIFO markers"),
-    (re.compile(r"post_mortem\.ram$"), "post-mortem buffer"),
+    (re.compile(r"post_mortem\.ram$"), "post-mortem RAM"),
     (re.compile(r"recorder\.fifo$"), "recorder FIFO"),
 ]
 
@@ -161,22 +161,26 @@ def population(rtl_json):
     missing = set(SELFCHECK) - {entry["path"] for entry in selfcheck.values()}
     if missing:
         raise SystemExit(f"error: self-check registers not found: {', '.join(sorted(missing))}")
+    unmatched = sorted(name for _, name in RAMS if name not in {ram["ram"] for ram in rams})
+    if unmatched:
+        raise SystemExit(f"error: no RAM found for {', '.join(unmatched)}")
     for entry in list(variables.values()) + list(selfcheck.values()):
         entry["bits"] = sorted(set(entry["bits"]))
     return list(variables.values()), sorted(rams, key=lambda ram: ram["path"]), list(selfcheck.values())
 
 
 def netlist_flops(netlist_json):
-    """TRELLIS_FF count of every kept copy in the synthesized netlist."""
+    """TRELLIS_FF count of every kept copy in the synthesized netlist, kept modules inside it included."""
     modules = load(netlist_json)["modules"]
     counts = collections.Counter()
     for name, module in modules.items():
         if "$lfb_top." not in name:
             continue
-        instance = name.split("$lfb_top.", 1)[1]
-        if not COPY.fullmatch(instance.split(".")[-1]):
-            continue
-        counts[instance] = sum(1 for cell in module["cells"].values() if cell["type"] == "TRELLIS_FF")
+        parts = name.split("$lfb_top.", 1)[1].split(".")
+        while parts and not COPY.fullmatch(parts[-1]):
+            parts.pop()
+        if parts:
+            counts[".".join(parts)] += sum(1 for cell in module["cells"].values() if cell["type"] == "TRELLIS_FF")
     return counts
 
 

@@ -35,9 +35,11 @@ drops a flop. It contains:
 - the three marker columns of the ADC FIFO's LUT RAM. Its 12 sample columns
   are datapath with one copy and are left out.
 
-A flop bit whose Q net carries no name, or more than one, stops the tool. When
-the synthesized netlist (`build/flow/lfb_top.json`) exists, the record lists
-every copy whose RTL flop count differs from its TRELLIS_FF count.
+A flop bit whose Q net carries no name, or more than one, stops the tool. So
+does a RAM of the tool's list that the RTL no longer contains. When the
+synthesized netlist (`build/flow/lfb_top.json`) exists, the record lists every
+copy whose RTL flop count differs from its TRELLIS_FF count, with the kept
+modules inside the copy (library counters, for example) counted in it.
 
 `tools/upset_campaign.py population` writes `population.json` and
 `upset_hooks.svh`, which holds one hierarchical flip and read-back per
