@@ -15,9 +15,9 @@ ETH_TESTS   := tb_register_path
 .PHONY: test-eth test-eth-long lint-eth synth-eth FORCE
 
 lint-eth:
-	verilator --lint-only -Wall --timing --timescale 1ns/1ps $(ETH_RTL) $(ETH_MODELS) rtl/lib/lint.vlt rtl/eth/lint.vlt \
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps $(ETH_RTL) $(ETH_MODELS) rtl/lib/lint.vlt rtl/eth/lint.vlt rtl/record/lint.vlt \
 	  --top-module lfb_register_path
-	verilator --lint-only -Wall --timing --timescale 1ns/1ps $(ETH_RTL) $(ETH_MODELS) rtl/lib/lint.vlt rtl/eth/lint.vlt \
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps $(ETH_RTL) $(ETH_MODELS) rtl/lib/lint.vlt rtl/eth/lint.vlt rtl/record/lint.vlt \
 	  --top-module lfb_register_bank
 
 $(ETH_BUILD)/%/simulation: tests/eth/%.sv $(ETH_RTL) $(ETH_MODELS) tests/eth/eth.mk
