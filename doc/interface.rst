@@ -141,7 +141,9 @@ the cached reply and executes nothing.
      - ``REFUSED``: read-only register, value out of range, write to the active
        bank or while a swap is pending, arm with a stale count, an operation
        in an open, a coefficient operation while the reference switch holds the
-       coefficient banks, or one still pending when the bunch domain resets
+       coefficient banks, or one still pending when the bunch domain resets,
+       and a read of the post-mortem buffer or the recorder while it records
+       (Post-mortem buffer and recorder, below)
    * - 2
      - ``BAD_ADDRESS``
    * - 3

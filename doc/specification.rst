@@ -651,7 +651,7 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - recorder records (recorder page)
      - Gray pointer FIFO in EBR
    * - bunch, sdram, control
-     - bunch, sdram, control
+     - one another
      - recorder run control, host requests and answers (recorder page,
        Clock crossings of the recorder)
      - per-copy synchronizers and a request/acknowledge crossing
@@ -731,10 +731,10 @@ and eth_rx the presence of the PHY clock. The rules are:
      - The DAC is muted at once and the bunch-reset cause is latched. A swap
        shows as pending, so table and coefficient writes are refused. The
        fiducial is reacquired, ready returns after the history has refilled,
-       and the host re-arms. Latched causes and the mute count are kept. The
-       post-mortem buffer freezes at once with its newest turn marked
-       incomplete, and a running recorder stops and marks its newest turn
-       incomplete. Frozen data stay readable.
+       and the host re-arms. Latched causes and the mute count are kept. A
+       recording post-mortem buffer freezes at once with its newest turn
+       marked incomplete, and a running recorder stops and marks its newest
+       turn incomplete. Frozen data stay readable.
    * - adc
      - capture registers, both ADC FIFO pointers
      - The FIFO's read side shows not ready, which counts as an underflow, so
