@@ -72,7 +72,7 @@ the bunch domain as table ``TABLE_POST_MORTEM``, with the word in the 14-bit
 table address, and takes the answer back the same way as a table read.
 ``post_mortem_status`` is built from ``frozen_copies``, ``incomplete`` and
 ``newest_slot``, which cross into the control domain through one synchronizer
-per copy, the slot in Gray code.
+per copy, the slot registered in Gray code in the bunch domain first.
 
 The slot counter, the frozen flag and the incomplete mark take only the bunch
 power-on reset, so the data of the turns before a bunch reset stay readable.

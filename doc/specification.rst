@@ -658,7 +658,8 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
    * - bunch
      - control
      - post-mortem frozen flag of each copy, incomplete mark, newest slot
-     - per-copy synchronizer, the slot in Gray code
+     - per-copy synchronizer, the slot registered in Gray code before it
+       crosses
    * - bunch, eth_rx, eth_tx, sdram
      - control
      - corrected-word and double-error counts

@@ -347,18 +347,20 @@ module lfb_top
         .ded_c(post_mortem_ded_copies[2])
     );
 
-    // The slot crosses in Gray code, so a read while recording returns the
-    // old or the new slot and never a mix of the two.
+    // The slot is registered in Gray code before it crosses, so a read while
+    // recording returns the old or the new slot and never a mix of the two.
+    // The register is rewritten every cycle, so an upset in it lasts one cycle.
+    logic [4:0]      post_mortem_slot_gray;
     logic [2:0][6:0] post_mortem_status_synced;
+
+    always_ff @(posedge clk_bunch)
+        post_mortem_slot_gray <= post_mortem_newest_slot ^ (post_mortem_newest_slot >> 1);
 
     tmr_sync #(.WIDTH(7)) post_mortem_status_sync (
         .clk(clk_control), .reset(control_reset),
-        .d_copies({{post_mortem_frozen_copies[2], post_mortem_incomplete,
-                    post_mortem_newest_slot ^ (post_mortem_newest_slot >> 1)},
-                   {post_mortem_frozen_copies[1], post_mortem_incomplete,
-                    post_mortem_newest_slot ^ (post_mortem_newest_slot >> 1)},
-                   {post_mortem_frozen_copies[0], post_mortem_incomplete,
-                    post_mortem_newest_slot ^ (post_mortem_newest_slot >> 1)}}),
+        .d_copies({{post_mortem_frozen_copies[2], post_mortem_incomplete, post_mortem_slot_gray},
+                   {post_mortem_frozen_copies[1], post_mortem_incomplete, post_mortem_slot_gray},
+                   {post_mortem_frozen_copies[0], post_mortem_incomplete, post_mortem_slot_gray}}),
         .q_copies(post_mortem_status_synced)
     );
 
