@@ -96,7 +96,7 @@ the full design exists yet.
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 55 DP16KD; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: five active rows (one in the LPF) all caught; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
 | Every fence at or below half of its flip-flop sites | run record Full image, fifth routed run: 25,158 protected flip-flops, fills 26 to 48 % |
-| Synthesis for the device and packing | 46,234 LUT4, 5,522 CCU2C, 1,620 PFUMX, 810 L6MUX21, 33,662 FF, 55 DP16KD, 108 MULT18X18D, 2 EHXPLLL; nextpnr counts 60,607 LUT cells (72 %) with the carry halves, 33,662 FF (40 %), 99 of 365 I/O. With the post-mortem buffer and the recorder in the image: 53,250 LUT4, 6,555 CCU2C, 1,620 PFUMX, 810 L6MUX21, 40,937 FF, 97 DP16KD, 108 MULT18X18D; nextpnr counts 70,317 LUT cells (84 %) and 40,849 FF (49 %), the other 88 registers in the SDRAM pins' I/O cells |
+| Synthesis for the device and packing | 46,234 LUT4, 5,522 CCU2C, 1,620 PFUMX, 810 L6MUX21, 33,662 FF, 55 DP16KD, 108 MULT18X18D, 2 EHXPLLL; nextpnr counts 60,607 LUT cells (72 %) with the carry halves, 33,662 FF (40 %), 99 of 365 I/O. With the post-mortem buffer and the recorder in the image: 53,257 LUT4, 6,555 CCU2C, 1,620 PFUMX, 810 L6MUX21, 40,942 FF, 97 DP16KD, 108 MULT18X18D; nextpnr counts 70,324 LUT cells (84 %) and 40,854 FF (49 %), the other 88 registers in the SDRAM pins' I/O cells |
 
 Out of context on the current RTL (`make ooc`, seed 1, routed figure):
 front end 167.2 MHz, filter bank 140.1 MHz, equalizer 138.9 MHz and bunch
