@@ -1,7 +1,7 @@
 # Register path unit tests: make test-eth
 ETH_BUILD   := build/eth
 ETH_RTL     := rtl/lib/lfb_pkg.sv rtl/eth/lfb_eth_pkg.sv rtl/eth/lfb_engine_pkg.sv \
-               rtl/timing/lfb_timing_pkg.sv rtl/regs/lfb_regs_pkg.sv rtl/lib/vote3.sv rtl/lib/tmr_sync.sv \
+               rtl/timing/lfb_timing_pkg.sv rtl/record/lfb_recorder_pkg.sv rtl/regs/lfb_regs_pkg.sv rtl/lib/vote3.sv rtl/lib/tmr_sync.sv \
                rtl/lib/tmr_counter.sv rtl/lib/reset_sync.sv rtl/lib/secded_encode.sv \
                rtl/lib/secded_decode.sv rtl/lib/tmr_request_crossing.sv \
                rtl/eth/lfb_gray_pointer.sv rtl/eth/lfb_frame_buffer.sv rtl/eth/lfb_buffer_port.sv \
@@ -15,9 +15,9 @@ ETH_TESTS   := tb_register_path
 .PHONY: test-eth test-eth-long lint-eth synth-eth FORCE
 
 lint-eth:
-	verilator --lint-only -Wall --timing --timescale 1ns/1ps $(ETH_RTL) $(ETH_MODELS) rtl/lib/lint.vlt rtl/eth/lint.vlt \
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps $(ETH_RTL) $(ETH_MODELS) rtl/lib/lint.vlt rtl/eth/lint.vlt rtl/record/lint.vlt \
 	  --top-module lfb_register_path
-	verilator --lint-only -Wall --timing --timescale 1ns/1ps $(ETH_RTL) $(ETH_MODELS) rtl/lib/lint.vlt rtl/eth/lint.vlt \
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps $(ETH_RTL) $(ETH_MODELS) rtl/lib/lint.vlt rtl/eth/lint.vlt rtl/record/lint.vlt \
 	  --top-module lfb_register_bank
 
 $(ETH_BUILD)/%/simulation: tests/eth/%.sv $(ETH_RTL) $(ETH_MODELS) tests/eth/eth.mk
