@@ -43,8 +43,8 @@ BANDS, GUARDS = layout()
 # bottom beside the RGMII pins of bank 4, and that group holds no DSP row. The
 # bunch-domain units take group 1 in the middle of the datapath rows, except
 # the equalizer and the synthesizer, whose coefficient copies would fill that
-# group to about 70 %. They take group 0 at the top, which also has room for
-# the SDRAM controller beside banks 0 and 1. Fences narrower than the die
+# group to about 70 %. They take group 0 at the top, with the recorder, whose
+# SDRAM controller drives banks 0 and 1. Fences narrower than the die
 # (a unit's copies over its own multiplier columns) left the static placer's
 # strict legalisation unfinished after 30 minutes, so every fence spans the
 # whole width (run record Full image, fourth routed run).
@@ -56,8 +56,12 @@ GROUP_OF_UNIT = {
     "bunch_corrected_count": 2,
     "rx_corrected_count": 2,
     "tx_corrected_count": 2,
+    "sdram_corrected_count": 2,
+    "control_corrected_count": 2,
+    "post_mortem_status_sync": 2,
     "equalizer": 0,
     "synthesizer": 0,
+    "recorder": 0,
 }
 DEFAULT_GROUP = 1
 
