@@ -17,6 +17,8 @@
                  else release dut.clocks.eth_tx_reset_sync.reset_in;
       "bunch":   if (level) force dut.clocks.bunch_reset_sync.reset_in = 1'b1;
                  else release dut.clocks.bunch_reset_sync.reset_in;
+      "sdram":   if (level) force dut.clocks.sdram_reset_sync.reset_in = 1'b1;
+                 else release dut.clocks.sdram_reset_sync.reset_in;
       "adc":     beam.adc_running = !level;
       "eth_rx":  phy.clock_running = !level;
       default:   known = 0;
@@ -28,6 +30,7 @@
       "control": return dut.control_reset;
       "eth_tx":  return dut.eth_tx_reset;
       "bunch":   return dut.bunch_reset;
+      "sdram":   return dut.sdram_reset;
       "adc":     return dut.adc_reset;
       "eth_rx":  return dut.eth_rx_reset;
       default:   return 0;
@@ -42,6 +45,7 @@
   // a register operation arriving at the port of the domain
   function automatic bit hook_port_strobe(input string domain);
     if (domain == "bunch") return dut.table_request_strobe;
+    if (domain == "sdram") return hook_recorder_request();
     return access_strobe_voted();
   endfunction
 
@@ -64,6 +68,7 @@
       "history":   flip_history_word(bank, bucket, known);
       "rx_buffer": dut.register_path.rx_buffer.memory[1024 * bank + bucket] ^= 'b11;
       "tx_buffer": dut.register_path.tx_buffer.memory[2048 * bank + bucket] ^= 'b11;
+      "post_mortem", "recorder_fifo": flip_record_word(table_name, bank, bucket, known);
       default:     known = 0;
     endcase
   endtask
@@ -117,6 +122,7 @@
 
   task automatic hook_wait_port_strobe(input string domain);
     if (domain == "bunch") wait (dut.table_request_strobe === 1'b1);
+    else if (domain == "sdram") do @(negedge dut.clk_control); while (!hook_recorder_request());
     else wait ((dut.access_strobe_copies[0] & dut.access_strobe_copies[1])
               | (dut.access_strobe_copies[0] & dut.access_strobe_copies[2])
               | (dut.access_strobe_copies[1] & dut.access_strobe_copies[2]));
@@ -127,6 +133,7 @@
       "control": wait (dut.control_reset === level);
       "eth_tx":  wait (dut.eth_tx_reset === level);
       "bunch":   wait (dut.bunch_reset === level);
+      "sdram":   wait (dut.sdram_reset === level);
       "adc":     wait (dut.adc_reset === level);
       default:   wait (dut.eth_rx_reset === level);
     endcase
@@ -277,6 +284,7 @@
     case (table_name)
       "rx_buffer": return 50.0;
       "tx_buffer": return 150.0;
+      "post_mortem": return 200.0;
       default:     return 20.0;
     endcase
   endfunction
@@ -365,9 +373,146 @@
           @(negedge dut.register_path.tx_buffer.clk_a or negedge dut.register_path.tx_buffer.clk_b);
         end
       end
+      "post_mortem": begin
+        int address = post_mortem_address(bank, bucket);
+        while (dut.clk_bunch || !post_mortem_read(address)) hook_bunch_falling_edge();
+        hook_bunch_edge();
+      end
+      "recorder_fifo": wait_recorder_double_error();
       default: begin
         while (dut.clk_bunch || !hook_table_read(table_name, bank, bucket)) hook_bunch_falling_edge();
         hook_bunch_edge();
       end
     endcase
   endtask
+
+  // ------------------------------------------------------------------
+  // post-mortem buffer and recorder
+
+  // Instance names of lfb_top: post_mortem (lfb_post_mortem) and recorder
+  // (lfb_recorder). Inside them the names follow the recorder page and the
+  // recorder's unit test. Without the units in the image every hook below
+  // reports them missing.
+`ifdef LFB_RECORD_HOOKS
+
+  function automatic bit hook_record_units();
+    return 1;
+  endfunction
+
+  function automatic int hook_post_mortem_newest_slot();
+    return int'(dut.post_mortem.newest_slot);
+  endfunction
+
+  // RAM address of word p of window turn t while frozen
+  function automatic int post_mortem_address(input int turn, input int position);
+    return 512 * ((hook_post_mortem_newest_slot() + 1 + turn) % 32) + position;
+  endfunction
+
+  // every access of the buffer goes through port B of its secded_ram
+  function automatic bit post_mortem_read(input int address);
+    return dut.post_mortem.ram.access_port_enable && !dut.post_mortem.ram.access_write
+        && int'(dut.post_mortem.ram.access_address) == address;
+  endfunction
+
+  function automatic bit hook_recorder_request();
+    return (dut.recorder.request_copies[0] & dut.recorder.request_copies[1])
+         | (dut.recorder.request_copies[0] & dut.recorder.request_copies[2])
+         | (dut.recorder.request_copies[1] & dut.recorder.request_copies[2]);
+  endfunction
+
+  task automatic flip_record_word(input string table_name, input int bank, input int bucket, output bit known);
+    known = 1;
+    if (table_name == "post_mortem") dut.post_mortem.ram.memory[post_mortem_address(bank, bucket)] ^= 'b11;
+    else dut.recorder.fifo.memory[bucket % 1024] ^= 'b11;
+  endtask
+
+  // FIFO word address behind the writer's Gray pointer, copy A
+  function automatic int recorder_fifo_write_pointer();
+    logic [31:0] gray = 32'(dut.recorder.fifo.write_gray_copies[0]);
+    logic [31:0] binary = gray;
+    for (int shift = 1; shift < 32; shift++) binary ^= gray >> shift;
+    return int'(binary % 1024);
+  endfunction
+
+  // The FIFO's read port is internal to the unit, so a read of the spoiled
+  // word is taken from the rise of the check's double-error flags, a few
+  // sdram cycles after the read.
+  function automatic bit recorder_double_error();
+    return (dut.recorder.ded_copies[0] & dut.recorder.ded_copies[1])
+         | (dut.recorder.ded_copies[0] & dut.recorder.ded_copies[2])
+         | (dut.recorder.ded_copies[1] & dut.recorder.ded_copies[2]);
+  endfunction
+
+  task automatic wait_recorder_double_error();
+    while (recorder_double_error()) @(posedge dut.clk_sdram);
+    while (!recorder_double_error()) @(posedge dut.clk_sdram);
+    note("recorder FIFO double error flagged");
+  endtask
+
+  // A record word just touched by the unit, so that a flip is neither
+  // overwritten nor found by an earlier read. For the post-mortem buffer
+  // this is a read of the frozen word by the sweep, for the FIFO the write
+  // that the writer's pointer has just passed.
+  task automatic hook_wait_record_word(input string table_name, input int bank, input int bucket,
+                                       input real limit_us, output bit seen);
+    real limit = $realtime + limit_us * 1000.0;
+    seen = 0;
+    if (table_name == "post_mortem") begin
+      int address = post_mortem_address(bank, bucket);
+      while (!seen && $realtime < limit) begin
+        hook_bunch_falling_edge();
+        seen = post_mortem_read(address);
+      end
+      if (seen) begin
+        hook_bunch_edge();
+        hook_bunch_falling_edge();
+      end
+    end else if (table_name == "recorder_fifo") begin
+      int previous = recorder_fifo_write_pointer();
+      while (!seen && $realtime < limit) begin
+        int pointer;
+        hook_bunch_falling_edge();
+        pointer = recorder_fifo_write_pointer();
+        seen = previous == bucket % 1024 && pointer != previous;
+        previous = pointer;
+      end
+      if (seen) hook_bunch_falling_edge();
+    end
+  endtask
+
+`else
+
+  function automatic bit hook_record_units();
+    return 0;
+  endfunction
+
+  function automatic int hook_post_mortem_newest_slot();
+    return -1;
+  endfunction
+
+  function automatic int post_mortem_address(input int turn, input int position);
+    return -1;
+  endfunction
+
+  function automatic bit post_mortem_read(input int address);
+    return 0;
+  endfunction
+
+  function automatic bit hook_recorder_request();
+    return 0;
+  endfunction
+
+  task automatic flip_record_word(input string table_name, input int bank, input int bucket, output bit known);
+    known = 0;
+  endtask
+
+  task automatic wait_recorder_double_error();
+    wait (0);
+  endtask
+
+  task automatic hook_wait_record_word(input string table_name, input int bank, input int bucket,
+                                       input real limit_us, output bit seen);
+    seen = 0;
+  endtask
+
+`endif

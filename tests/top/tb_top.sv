@@ -40,6 +40,17 @@ module tb_top;
   rgmii_phy phy (.rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd);
   dac_capture #(.START_NS(START_NS)) capture (.dac_clk, .dac_data, .amp_enable);
 
+  // The unit takes read data half a cycle after the SDRAM edge that ends the
+  // CAS latency. This model has no board delays, so it holds its output past
+  // that point.
+  sdram_model #(.OUTPUT_HOLD(6.0)) sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n), .ba(sdram_ba), .addr(sdram_addr), .dqm(sdram_dqm), .dq(sdram_dq)
+  );
+
+  import "DPI-C" function int lfb_tb_front_end(input int code, input int pedestal, input int setpoint,
+                                                input int fe_gain);
+
   // LO oscillator, 25 MHz with a set offset
   real lo_ppm = 30.0;
   logic lo_clk = 1'b0;
@@ -103,21 +114,55 @@ module tb_top;
         model_carrier[b] = lfb_model_carrier(model, b);
       end
       model_carrier_known = 1;
+      store_records(turn);
       if (turn >= 40)
         for (int n = 0; n < SAMPLES_PER_TURN; n++) model_sample.delete(SAMPLES_PER_TURN * (turn - 40) + n);
       model_turns = turn + 1;
     end
   end
 
+  // Front-end result e of every bunch by ring turn, as the model computes it
+  // from the codes at the pins and the front-end bank active in that turn.
+  localparam int RECORD_TURNS = 512;
+  shortint record_values[RECORD_TURNS][1000];
+  longint  record_turns[RECORD_TURNS];
+
+  initial foreach (record_turns[i]) record_turns[i] = -1;
+
+  function automatic void store_records(input longint turn);
+    int bank = lfb_model_active_bank(model);
+    int slot = int'(turn % RECORD_TURNS);
+    int gain, word;
+    void'(lfb_model_read(model, 32'h100 + 32'h100 * bank + 32'h38, gain));
+    for (int b = 0; b < 1000; b++) begin
+      void'(lfb_model_read(model, 32'h10000 + 32'h1000 * bank + b, word));
+      record_values[slot][b] = shortint'(lfb_tb_front_end(beam.driven_code(b, turn), int'(shortint'(word[15:0])),
+                                                          int'(shortint'(word[31:16])), gain));
+    end
+    record_turns[slot] = turn;
+  endfunction
+
+  // two records of one turn as a block read returns them
+  function automatic bit model_word(input longint turn, input int position, output logic [31:0] word);
+    int slot = int'(turn % RECORD_TURNS);
+    word = 0;
+    if (turn < 0 || record_turns[slot] != turn) return 0;
+    word = {record_values[slot][2 * position + 1], record_values[slot][2 * position]};
+    return 1;
+  endfunction
+
   // ------------------------------------------------------------------
   // pins that must stay quiet
 
-  int sdram_commands = 0;
+  // An SDRAM that the recorder has not used sees only its power-up sequence
+  // and refreshes, so we count the row, read and write commands.
+  int sdram_row_commands = 0;
   int sdram_driven = 0;
   int mdc_edges = 0;
   int mdio_low = 0;
   always @(posedge sdram_clk) begin
-    if (sdram_cs_n === 1'b0 && {sdram_ras_n, sdram_cas_n, sdram_we_n} !== 3'b111) sdram_commands++;
+    if (sdram_cke === 1'b1 && sdram_cs_n === 1'b0
+        && {sdram_ras_n, sdram_cas_n, sdram_we_n} inside {3'b011, 3'b101, 3'b100}) sdram_row_commands++;
     if (sdram_dq !== 32'bz) sdram_driven++;
   end
   always @(mdc) if ($realtime > 1000.0) mdc_edges++;
@@ -639,9 +684,10 @@ module tb_top;
     if (time_ns > $realtime) #(time_ns - $realtime);
   endtask
 
+  // The recorder's host port runs on the control clock.
   function automatic int domain_period_ps(input string domain);
     case (domain)
-      "control": return 20000;
+      "control", "sdram": return 20000;
       "eth_tx", "eth_rx": return 8000;
       default: return 10000;
     endcase
@@ -662,11 +708,15 @@ module tb_top;
     logic [31:0] address = 32'(number(address_text));
     logic [31:0] value_before, value_after;
     int         status;
-    bit         answers = domain == "bunch";
+    bit         answers = domain inside {"bunch", "sdram"};
     bit         silent = domain inside {"control", "eth_rx", "eth_tx"};
 
     if (address_text == "") begin
       fail("reset needs an address");
+      return;
+    end
+    if (domain == "sdram" && !hook_record_units()) begin
+      fail("the recorder is not in lfb_top, so the sdram domain has no port");
       return;
     end
     operations.push_back(write ? write_op(address, 32'(number(data_text))) : read_op(address));
@@ -682,7 +732,7 @@ module tb_top;
     join_none
     begin
       operation_t probe[$];
-      probe.push_back(read_op(domain == "bunch" ? address : 32'hf));
+      probe.push_back(read_op(answers ? address : 32'hf));
       transact(probe, reply, got);
     end
     disable fork;
@@ -694,6 +744,9 @@ module tb_top;
       fail($sformatf("no reset hook for domain %s", domain));
       return;
     end
+    // The recorded data are given up at an sdram reset, and the unit powers
+    // the SDRAM up again, so the model starts its power-up checks again too.
+    if (domain == "sdram") sdram.power_on();
     event_time = $realtime;
     #2000.0;
     check(hook_domain_reset(domain) === 1'b1, $sformatf("%s reset not asserted by its hook", domain));
@@ -761,6 +814,9 @@ module tb_top;
     status = reply.operations[0].status;
     note($sformatf("operation after the %s reset: %s", domain, status_name(status)));
     check(status inside {0, 1, 4}, $sformatf("operation after the %s reset: %s", domain, status_name(status)));
+    if (domain == "sdram" && strobe_ns > 0.0 && strobe_ns - release_ns <= 20.0)
+      check(status == 4, $sformatf("operation in the first control cycle after the sdram reset: %s",
+                                   status_name(status)));
     if (write) begin
       register_read(address, value_after, status);
       if (reply.operations[0].status == 0) begin
@@ -1105,6 +1161,396 @@ module tb_top;
   endtask
 
   // ------------------------------------------------------------------
+  // post-mortem buffer and recorder
+
+  localparam logic [31:0] POST_MORTEM_BASE = 32'h100000;
+  localparam logic [31:0] RECORDER_BASE    = 32'h800000;
+  localparam int          TURN_WORDS       = 500;
+  localparam int          REQUEST_WORDS    = 224;
+
+  // A record lags its bucket at the pins by the ADC FIFO and the front end,
+  // a few tens of cycles. Events in the first 100 buckets of a turn are too
+  // close to its start to tell which turn they fall in.
+  localparam int RECORD_LAG_BUCKETS = 100;
+
+  function automatic longint ring_bucket_at(input real time_ns);
+    return longint'($floor((time_ns - START_NS) / 10.0));
+  endfunction
+
+  // The buffer freezes in the turn in which the mute rises, and amp_enable
+  // falls a few cycles after it.
+  longint freeze_bucket = -1;
+  always @(negedge amp_enable) freeze_bucket = ring_bucket_at($realtime);
+
+  function automatic longint freeze_turn();
+    if (freeze_bucket < 0) begin
+      fail("no fall of amp_enable to date the freeze by");
+      return -1;
+    end
+    if (freeze_bucket % 1000 < RECORD_LAG_BUCKETS) begin
+      fail($sformatf("amp_enable fell at bucket %0d of a turn, too close to its start to tell the turn",
+                     freeze_bucket % 1000));
+      return -1;
+    end
+    return freeze_bucket / 1000;
+  endfunction
+
+  // replies arrive whole when the PHY model has taken their last byte
+  real last_frame_ns = 0.0;
+  always @(phy.received_count) last_frame_ns = $realtime;
+
+  // Consecutive words in block reads of at most 224 words each, one
+  // request in flight. Status -1 means no usable reply.
+  task automatic block_read_words(input logic [31:0] address, input int count, output logic [31:0] words[$],
+                                  output int status);
+    words = {};
+    status = 0;
+    while (words.size() < count) begin
+      operation_t operations[$];
+      reply_t reply;
+      bit got;
+      int chunk = count - words.size();
+      logic [31:0] first = address + 32'(words.size());
+      if (chunk > REQUEST_WORDS) chunk = REQUEST_WORDS;
+      operations.push_back('{opcode: OPCODE_BLOCK_READ, count: chunk, address: first, data: 0});
+      transact(operations, reply, got);
+      if (!got || reply.operations.size() != 1) begin
+        status = -1;
+        return;
+      end
+      status = reply.operations[0].status;
+      if (status != 0) return;
+      if (reply.operations[0].address != first || reply.operations[0].data.size() != chunk) begin
+        fail($sformatf("block read of %0d words at %h answered %0d words at %h", chunk, first,
+                       reply.operations[0].data.size(), reply.operations[0].address));
+        status = -1;
+        return;
+      end
+      foreach (reply.operations[0].data[i]) words.push_back(reply.operations[0].data[i]);
+    end
+  endtask
+
+  // the stored model turn whose records match all words given, or -1
+  function automatic longint matching_model_turn(const ref logic [31:0] words[$], input int offset);
+    foreach (record_turns[slot]) begin
+      bit same = record_turns[slot] >= 0;
+      for (int position = 0; same && position < TURN_WORDS; position++) begin
+        logic [31:0] expected;
+        void'(model_word(record_turns[slot], position, expected));
+        same = words[offset + position] == expected;
+      end
+      if (same) return record_turns[slot];
+    end
+    return -1;
+  endfunction
+
+  // Words [offset, offset + 500) hold one turn. Positions from split on are
+  // compared with older_turn instead, for a turn cut by a reset.
+  function automatic int compare_turn(const ref logic [31:0] words[$], input int offset, input longint turn,
+                                      input string what, input int split = TURN_WORDS,
+                                      input longint older_turn = -1);
+    int differences = 0;
+    for (int position = 0; position < TURN_WORDS; position++) begin
+      logic [31:0] expected;
+      longint source = position < split ? turn : older_turn;
+      if (!model_word(source, position, expected)) begin
+        fail($sformatf("%s: no model records of ring turn %0d", what, source));
+        return TURN_WORDS;
+      end
+      if (words[offset + position] != expected) begin
+        differences++;
+        if (differences <= 4)
+          $display("  %s word %0d (buckets %0d and %0d): %h, model turn %0d gives %h", what, position,
+                   2 * position, 2 * position + 1, words[offset + position], source, expected);
+      end
+    end
+    checks++;
+    if (differences != 0) begin
+      longint found = matching_model_turn(words, offset);
+      fail($sformatf("%s: %0d of 500 words differ from ring turn %0d%s", what, differences, turn,
+                     found >= 0 ? $sformatf(", the words are those of ring turn %0d", found) : ""));
+    end
+    return differences;
+  endfunction
+
+  // Window turns of the frozen post-mortem buffer against the model. Turn
+  // 31 is the turn of the freeze. With incomplete, that turn was cut by a
+  // bunch reset: its words hold that turn up to the reset and the turn 32
+  // older from there on.
+  task automatic check_post_mortem(input int first, input int count, input bit incomplete);
+    logic [31:0] value;
+    int status;
+    longint newest;
+    register_read(32'h10, value, status);
+    check(status == 0, $sformatf("post_mortem_status read gave %s", status_name(status)));
+    if (status != 0) return;
+    note($sformatf("post_mortem_status %h: frozen %0d, incomplete %0d, newest slot %0d", value, value[0],
+                   value[1], value[12:8]));
+    check(value[0] == 1'b1, "post-mortem buffer not frozen");
+    check(value[1] == incomplete, $sformatf("newest turn %s", value[1] ? "marked incomplete" : "not marked incomplete"));
+    newest = freeze_turn();
+    if (newest < 0) return;
+    note($sformatf("freeze in ring turn %0d (amp_enable fell at bucket %0d)", newest, freeze_bucket % 1000));
+    for (int turn = first; turn < first + count; turn++) begin
+      logic [31:0] words[$];
+      string what = $sformatf("post-mortem turn %0d", turn);
+      block_read_words(POST_MORTEM_BASE + 32'(TURN_WORDS * turn), TURN_WORDS, words, status);
+      check(status == 0, $sformatf("%s: block read gave %s", what, status_name(status)));
+      if (status != 0) return;
+      if (incomplete && turn == 31) check_cut_turn(words, newest, what);
+      else void'(compare_turn(words, 0, newest - 31 + turn, what));
+    end
+  endtask
+
+  // The words written before the reset hold the new turn, the rest the turn
+  // 32 older. We find the first word that differs from the new turn.
+  task automatic check_cut_turn(const ref logic [31:0] words[$], input longint turn, input string what);
+    int split = 0;
+    logic [31:0] expected;
+    while (split < TURN_WORDS && model_word(turn, split, expected) && words[split] == expected) split++;
+    note($sformatf("%s: words 0 to %0d hold ring turn %0d, the rest turn %0d (reset at bucket %0d)", what,
+                   split - 1, turn, turn - 32, freeze_bucket % 1000));
+    check(split > 0 && split < TURN_WORDS, $sformatf("%s: no cut inside the turn (%0d words new)", what, split));
+    check(2 * split <= freeze_bucket % 1000, $sformatf("%s: bucket %0d written after the reset at bucket %0d",
+                                                       what, 2 * split - 1, freeze_bucket % 1000));
+    void'(compare_turn(words, 0, turn, what, split, turn - 32));
+  endtask
+
+  // recorder run as the testbench dated it
+  longint recorder_first_turn = -1;
+  longint recorder_trigger_turn = -1;
+  int     recorder_post_turns = 0;
+
+  // Writes one register at a bucket, and returns the ring turn in which the
+  // write arrived, or -1 when its reply came too late in the turn to tell.
+  task automatic dated_write(input logic [31:0] address, input logic [31:0] data, input string what,
+                             output longint turn);
+    operation_t operations[$];
+    longint sent, replied;
+    turn = -1;
+    if (beam.adc_bucket % 1000 > 300 || beam.adc_bucket % 1000 < RECORD_LAG_BUCKETS)
+      wait (beam.adc_bucket % 1000 == RECORD_LAG_BUCKETS);
+    sent = beam.adc_bucket;
+    operations.push_back(write_op(address, data));
+    write_batch(operations, 0);
+    replied = beam.adc_bucket;
+    if (last_reply.operations.size() != 1 || last_reply.operations[0].status != 0) return;
+    check(sent / 1000 == replied / 1000 && replied % 1000 < 950,
+          $sformatf("%s sent at bucket %0d and answered at bucket %0d, not inside one turn", what, sent, replied));
+    if (sent / 1000 == replied / 1000) turn = sent / 1000;
+    note($sformatf("%s in ring turn %0d (buckets %0d to %0d)", what, turn, sent % 1000, replied % 1000));
+  endtask
+
+  // SDRAM traffic of the run, counted at the pins
+  longint sdram_words = 0;
+  longint sdram_words_seen = 0;
+  real    sdram_first_write_ns = -1.0;
+  real    sdram_last_write_ns = -1.0;
+  int     sdram_refreshes = 0;
+  int     sdram_bursts = 0;
+
+  always @(posedge sdram_clk) begin
+    if (sdram.words_written > sdram_words_seen) begin
+      if (sdram_first_write_ns < 0.0) sdram_first_write_ns = $realtime;
+      sdram_last_write_ns = $realtime;
+      sdram_words += sdram.words_written - sdram_words_seen;
+    end
+    sdram_words_seen = sdram.words_written;
+    if (sdram_cke === 1'b1 && sdram_cs_n === 1'b0 && sdram_first_write_ns >= 0.0) begin
+      if ({sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b001) sdram_refreshes++;
+      if ({sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b100) sdram_bursts++;
+    end
+  end
+
+  task automatic recorder_start(input int post_turns);
+    operation_t operations[$];
+    longint turn;
+    operations.push_back(write_op(32'h13, post_turns));
+    write_batch(operations, 0);
+    recorder_post_turns = post_turns;
+    recorder_first_turn = -1;
+    recorder_trigger_turn = -1;
+    sdram_words = 0;
+    sdram_first_write_ns = -1.0;
+    sdram_refreshes = 0;
+    sdram_bursts = 0;
+    dated_write(32'h14, 1, "recorder start", turn);
+    if (turn >= 0) recorder_first_turn = turn + 1;
+  endtask
+
+  // turn of window turn t of the recorder, before any wrap
+  function automatic longint recorder_turn(input int window_turn);
+    return recorder_first_turn + window_turn;
+  endfunction
+
+  // Status and newest turn of the stopped recorder, then window turns
+  // against the model. A negative first counts back from the newest turn.
+  task automatic check_recorder(input int first, input int count, input bit mute_trigger);
+    logic [31:0] value, newest;
+    int status;
+    longint trigger = mute_trigger ? freeze_turn() : recorder_trigger_turn;
+    register_read(32'h11, value, status);
+    check(status == 0, $sformatf("recorder_status read gave %s", status_name(status)));
+    note($sformatf("recorder_status %h", value));
+    check(value[4:0] == 5'b10010, $sformatf("recorder_status %h, expected ready and stopped, whole and not wrapped",
+                                            value));
+    register_read(32'h12, newest, status);
+    check(status == 0, $sformatf("recorder_newest read gave %s", status_name(status)));
+    if (recorder_first_turn < 0 || trigger < 0) begin
+      fail("recorder run not dated");
+      return;
+    end
+    check(longint'(newest) == trigger + recorder_post_turns - recorder_first_turn,
+          $sformatf("recorder_newest %0d, the run started in ring turn %0d and was triggered in %0d with %0d turns after",
+                    newest, recorder_first_turn, trigger, recorder_post_turns));
+    if (first < 0) first = int'(newest) + 1 + first;
+    if (first < 0) first = 0;
+    begin
+      operation_t operations[$];
+      operations.push_back(write_op(32'h16, first));
+      write_batch(operations, 0);
+    end
+    for (int turn = 0; turn < count; turn++) begin
+      logic [31:0] words[$];
+      string what = $sformatf("recorder window turn %0d (slot %0d)", turn, first + turn);
+      block_read_words(RECORDER_BASE + 32'(TURN_WORDS * turn), TURN_WORDS, words, status);
+      check(status == 0, $sformatf("%s: block read gave %s", what, status_name(status)));
+      if (status != 0) return;
+      void'(compare_turn(words, 0, recorder_turn(first + turn), what));
+    end
+  endtask
+
+  // Every slot of the stopped run as the SDRAM model holds it, against the
+  // model. The recorder page places turn n at word 500 n and writes full
+  // pages, so a word's column is its address modulo 512. Which page bits
+  // select the bank is not given, so the page of the first word written
+  // decides between bank above row and bank below row.
+  function automatic logic [23:0] sdram_location(input longint word, input bit bank_low);
+    logic [14:0] page = 15'(word / 512);
+    logic [8:0]  column = 9'(word % 512);
+    if (bank_low) return {page[1:0], page[14:2], column};
+    return {page, column};
+  endfunction
+
+  task automatic check_recorder_memory();
+    logic [31:0] newest, data, expected;
+    int status, bad_turns = 0;
+    bit bank_low = 0;
+    real span_ns = sdram_last_write_ns - sdram_first_write_ns;
+    register_read(32'h12, newest, status);
+    check(status == 0, "recorder_newest read failed");
+    if (status != 0 || recorder_first_turn < 0) return;
+    void'(model_word(recorder_turn(0), 0, expected));
+    if (!(sdram.peek(sdram_location(0, 0), data) && data == expected)
+        && sdram.peek(sdram_location(0, 1), data) && data == expected) bank_low = 1;
+    note($sformatf("SDRAM pages taken with the bank in the %s page bits", bank_low ? "lowest" : "highest"));
+    for (int slot = 0; slot <= int'(newest); slot++) begin
+      int differences = 0;
+      for (int position = 0; position < TURN_WORDS; position++) begin
+        bit whole = sdram.peek(sdram_location(longint'(TURN_WORDS) * slot + position, bank_low), data);
+        if (!model_word(recorder_turn(slot), position, expected)) begin
+          fail($sformatf("no model records of ring turn %0d", recorder_turn(slot)));
+          return;
+        end
+        if (!whole || data != expected) begin
+          differences++;
+          if (differences <= 2)
+            $display("  slot %0d word %0d: %s %h, model %h", slot, position, whole ? "stored" : "never written",
+                     data, expected);
+        end
+      end
+      checks++;
+      if (differences != 0) begin
+        bad_turns++;
+        fail($sformatf("SDRAM slot %0d: %0d of 500 words differ from ring turn %0d", slot, differences,
+                       recorder_turn(slot)));
+      end
+    end
+    check(sdram_words == TURN_WORDS * (longint'(newest) + 1),
+          $sformatf("%0d words written to the SDRAM for %0d turns", sdram_words, newest + 1));
+    $display("RECORDER %0d turns in the SDRAM, %0d not whole, %0d words in %0.1f us (%0.1f MB/s), %0d bursts, %0d refreshes",
+             newest + 1, bad_turns, sdram_words, span_ns / 1000.0,
+             span_ns > 0.0 ? 4.0 * real'(sdram_words) / span_ns * 1000.0 : 0.0, sdram_bursts, sdram_refreshes);
+  endtask
+
+  // Payload rate of block reads, from the first byte of the first request
+  // to the last byte of the last reply. The data are checked as well.
+  task automatic readout_rate(input string source, input int count);
+    logic [31:0] words[$];
+    int status, turns = (count + TURN_WORDS - 1) / TURN_WORDS;
+    int first = source == "post_mortem" ? 32 - turns : 0;
+    logic [31:0] base = source == "post_mortem" ? POST_MORTEM_BASE : RECORDER_BASE;
+    real start_ns, span_ns, rate;
+    longint newest = source == "post_mortem" ? freeze_turn() : -1;
+    if (source == "recorder") begin
+      operation_t operations[$];
+      operations.push_back(write_op(32'h16, 0));
+      write_batch(operations, 0);
+    end
+    start_ns = $realtime;
+    block_read_words(base + 32'(TURN_WORDS * first), count, words, status);
+    span_ns = last_frame_ns - start_ns;
+    check(status == 0, $sformatf("%s block reads gave %s", source, status_name(status)));
+    if (status != 0) return;
+    rate = 4.0 * real'(count) / span_ns * 1000.0;
+    $display("READOUT %s: %0d words in %0d requests, %0.1f us, %0.2f MB/s against an aim of 100 MB/s",
+             source, count, (count + REQUEST_WORDS - 1) / REQUEST_WORDS, span_ns / 1000.0, rate);
+    for (int turn = 0; turn < turns; turn++) begin
+      longint ring_turn = source == "post_mortem" ? newest - 31 + first + turn : recorder_turn(turn);
+      int differences = 0;
+      for (int position = 0; position < TURN_WORDS && TURN_WORDS * turn + position < count; position++) begin
+        logic [31:0] expected;
+        if (!model_word(ring_turn, position, expected) || words[TURN_WORDS * turn + position] != expected)
+          differences++;
+      end
+      checks++;
+      if (differences != 0)
+        fail($sformatf("%s readout: %0d words of window turn %0d differ from ring turn %0d", source, differences,
+                       first + turn, ring_turn));
+    end
+  endtask
+
+  // arm and, in the same request, one block-read word
+  task automatic arm_and_read(input logic [31:0] address, input int expected_status);
+    logic [31:0] count;
+    int status;
+    operation_t operations[$];
+    reply_t reply;
+    bit got;
+    register_read(32'h3, count, status);
+    check(status == 0, "mute_count read failed");
+    operations.push_back(write_op(32'h4, count));
+    operations.push_back('{opcode: OPCODE_BLOCK_READ, count: 1, address: address, data: 0});
+    transact(operations, reply, got);
+    if (!got || reply.operations.size() != 2) return;
+    check(reply.operations[0].status == 0, $sformatf("arm got %s", status_name(reply.operations[0].status)));
+    check(reply.operations[1].status == expected_status,
+          $sformatf("read of %h after the arm gave %s, expected %s", address,
+                    status_name(reply.operations[1].status), status_name(expected_status)));
+  endtask
+
+  // A record word spoiled right after the unit touched it, with its reads
+  // counted in the background. The command returns once the word is spoiled.
+  task automatic double_error_record(input string table_name, input int bank, input int word, input int reads,
+                                     input int line_number);
+    bit seen, known;
+    if (!hook_record_units()) begin
+      fail("the post-mortem buffer and the recorder are not in lfb_top");
+      return;
+    end
+    hook_wait_record_word(table_name, bank, word, table_name == "post_mortem" ? 200.0 : 2000.0, seen);
+    check(seen, $sformatf("line %0d: word %0d of %s was not reached", line_number, word, table_name));
+    if (!seen) return;
+    hook_double_error(table_name, bank, word, known);
+    check(known, $sformatf("line %0d: no record memory %s", line_number, table_name));
+    note($sformatf("%s word %0d of turn or slot %0d spoiled", table_name, word, bank));
+    bad_reads = 0;
+    fork
+      count_bad_reads(table_name, bank, word, reads);
+    join_none
+  endtask
+
+  // ------------------------------------------------------------------
   // case file
 
   function automatic void split(input string line, output string words[$]);
@@ -1253,7 +1699,7 @@ module tb_top;
       "compare": compare_turns(int'(number(words[1])), 0);
       "compare_muted": compare_turns(int'(number(words[1])), 1);
       "check_quiet_pins": begin
-        check(sdram_commands == 0, $sformatf("%0d SDRAM commands other than NOP", sdram_commands));
+        check(sdram_row_commands == 0, $sformatf("%0d SDRAM ACTIVE, READ or WRITE commands", sdram_row_commands));
         check(sdram_driven == 0, $sformatf("sdram_dq driven on %0d edges", sdram_driven));
         check(mdc_edges == 0, $sformatf("mdc toggled %0d times", mdc_edges));
         check(mdio_low == 0, "mdio pulled low");
@@ -1529,6 +1975,72 @@ module tb_top;
           double_error_on_write(words[1], bank, bucket, reads, line_number);
         join_none
       end
+      "block_read": begin
+        // block_read ADDRESS COUNT [STATUS]: status only, the words are logged
+        logic [31:0] words[$];
+        int status;
+        int expected = arguments >= 3 ? status_code(words[3]) : 0;
+        block_read_words(32'(number(words[1])), int'(number(words[2])), words, status);
+        check(status == expected, $sformatf("line %0d: block read of %s gave %s, expected %s", line_number,
+                                            words[1], status_name(status), status_name(expected)));
+        note($sformatf("block read of %s words at %s: %s%s", words[2], words[1], status_name(status),
+                       words.size() > 0 ? $sformatf(", first word %h", words[0]) : ""));
+      end
+      "wait_register": begin
+        // wait_register ADDRESS VALUE MASK TURNS, polled every 2 us
+        logic [31:0] value;
+        int status;
+        logic [31:0] mask = 32'(number(words[3]));
+        logic [31:0] wanted = 32'(number(words[2])) & mask;
+        real limit = $realtime + real_number(words[4]) * 10_000.0;
+        forever begin
+          register_read(32'(number(words[1])), value, status);
+          if (status == 0 && (value & mask) == wanted) break;
+          if ($realtime > limit) begin
+            fail($sformatf("line %0d: %s never read %h under mask %h (last %h, %s)", line_number, words[1], wanted,
+                           mask, value, status_name(status)));
+            break;
+          end
+          #2000.0;
+        end
+        note($sformatf("read %s = %h", words[1], value));
+      end
+      "read_min": begin
+        logic [31:0] value;
+        int status;
+        register_read(32'(number(words[1])), value, status);
+        check(status == 0 && value >= 32'(number(words[2])),
+              $sformatf("read %s = %h (%s), expected at least %s", words[1], value, status_name(status), words[2]));
+        note($sformatf("read %s = %0d", words[1], value));
+      end
+      "post_mortem": check_post_mortem(int'(number(words[1])), int'(number(words[2])),
+                                       arguments >= 3 && words[3] == "incomplete");
+      "recorder_start": recorder_start(int'(number(words[1])));
+      "recorder_trigger": dated_write(32'h15, 1, "recorder trigger", recorder_trigger_turn);
+      "recorder_check": check_recorder(int'(number(words[1])), int'(number(words[2])),
+                                       arguments >= 3 && words[3] == "mute");
+      "recorder_memory": check_recorder_memory();
+      "readout_rate": readout_rate(words[1], int'(number(words[2])));
+      "arm_and_read": arm_and_read(32'(number(words[1])), status_code(words[2]));
+      "double_error_record": double_error_record(words[1], int'(number(words[2])), int'(number(words[3])),
+                                                 arguments >= 4 ? int'(number(words[4])) : 0, line_number);
+      "wait_bad_read": begin
+        real limit = $realtime + real_number(words[1]) * 1000.0;
+        while (bad_reads == 0 && $realtime < limit) #10.0;
+        check(bad_reads > 0, $sformatf("line %0d: the spoiled word was not read within %s us", line_number,
+                                       words[1]));
+      end
+      "reset_pulse": begin
+        // reset_pulse DOMAIN HOLD_US: the domain's reset alone, no traffic
+        bit known;
+        hook_force_reset(words[1], 1, known);
+        check(known, $sformatf("line %0d: no reset hook for domain %s", line_number, words[1]));
+        if (words[1] == "sdram") sdram.power_on();
+        event_time = $realtime;
+        note($sformatf("%s reset at ring bucket %0d", words[1], ring_bucket_at($realtime)));
+        #(real_number(words[2]) * 1000.0);
+        hook_force_reset(words[1], 0, known);
+      end
       "marker_copy": begin
         // marker_copy COPY LEVEL CYCLES: hold one copy's marker bit for a number of bunch cycles
         hook_marker_copy(int'(number(words[1])), int'(number(words[2])));
@@ -1616,6 +2128,7 @@ module tb_top;
       end
     end
     $fclose(file);
+    check(sdram.summary() == 0, "the SDRAM model found timing or command errors");
     check(carrier_errors == 0, $sformatf("%0d carrier index errors", carrier_errors));
     if (carrier_checks > 0) note($sformatf("%0d bucket centres checked for the carrier index", carrier_checks));
     if (errors == 0 && checks > 0) $display("PASS %s (%0d checks)", case_name, checks);

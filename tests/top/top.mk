@@ -2,8 +2,9 @@
 
 TOP_TB_BUILD   := build/top_tb
 TOP_TB_SOURCES := tests/top/frames_pkg.sv tests/top/rgmii_phy.sv tests/top/beam_source.sv \
-                  tests/top/dac_capture.sv tests/top/tb_top.sv
-TOP_TB_MODEL   := model/lfb_units.cpp model/lfb_model.cpp model/lfb_secded.cpp model/lfb_dpi.cpp
+                  tests/top/dac_capture.sv tests/record/sdram_model.sv tests/top/tb_top.sv
+TOP_TB_MODEL   := model/lfb_units.cpp model/lfb_model.cpp model/lfb_secded.cpp model/lfb_dpi.cpp \
+                  tests/top/tb_top_dpi.cpp
 
 # design under test: the image's file list and the primitive models
 TOP_TB_FILES   := $(shell awk 'NF && !seen[$$0]++' flow/files.f 2>/dev/null)
@@ -11,6 +12,10 @@ TOP_TB_DUT     ?= $(TOP_TB_FILES) $(filter-out $(TOP_TB_FILES),rtl/top/lfb_top.s
                   $(sort $(wildcard sim/primitives/*.v sim/primitives/*.sv))
 TOP_TB_HOOKS   ?= tests/top
 TOP_TB_OUT     ?= $(TOP_TB_BUILD)/obj
+
+# The hooks of the post-mortem buffer and the recorder name instances that
+# lfb_top has only once both units are in the image.
+TOP_TB_DEFINES ?= $(if $(shell grep -ls 'lfb_post_mortem' rtl/top/lfb_top.sv),+define+LFB_RECORD_HOOKS)
 
 TOP_CASES      := $(sort $(wildcard tests/cases/top/*.case))
 TOP_LONG_CASES := $(sort $(wildcard tests/cases/top/long/*.case))
@@ -28,6 +33,7 @@ $(TOP_TB_OUT)/Vtb_top: $(TOP_TB_SOURCES) $(TOP_TB_HOOKS)/hooks.svh $(TOP_TB_DUT)
 	mkdir -p $(TOP_TB_OUT)
 	verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --build-jobs $(TOP_BUILD_JOBS) --top-module tb_top -Mdir $(TOP_TB_OUT) -I$(TOP_TB_HOOKS) \
+	  $(TOP_TB_DEFINES) \
 	  -CFLAGS "-std=c++17 -O2" \
 	  -CFLAGS "-DLFB_DPI_HEADER='\"Vtb_top__Dpi.h\"' -I$(CURDIR)/model" \
 	  sim/model/lfb_model_dpi.sv $(TOP_TB_DUT) $(TOP_TB_SOURCES) \

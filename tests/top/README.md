@@ -13,6 +13,7 @@ also given to the model, whose status must agree with the unit's.
 | `frames_pkg.sv` | Ethernet, ARP, IPv4 and UDP frames, CRC-32 and checksums, reply decoding |
 | `dac_capture.sv` | DAC samples on both edges of `dac_clk`, stored by 2.5 ns slot |
 | `hooks.svh` | every hierarchical name that a case uses inside `lfb_top` |
+| `tb_top_dpi.cpp` | the model's front-end function, for the records of the post-mortem buffer and the recorder |
 | `run_cases.sh` | runs the cases side by side and gives the verdicts |
 | `top.mk` | `make test-top` and `make test-top-long` |
 
@@ -114,7 +115,7 @@ hexadecimal.
 | `marker_copy COPY LEVEL CYCLES` | holds one fiducial marker copy for some bunch cycles |
 | `double_error TABLE BANK BUCKET [READS]` | flips two data bits of one stored word, waits for its first read and, with `READS`, puts the word back after that many reads |
 | `double_error_on_write TABLE SLOT\|any WORD [READS]` | the same for a buffer word, flipped just after the unit next writes it, while the next commands run |
-| `check_quiet_pins` | SDRAM idle, MDC and MDIO unused, no RGMII transmit error |
+| `check_quiet_pins` | no SDRAM ACTIVE, READ or WRITE and DQ not driven, MDC and MDIO unused, no RGMII transmit error |
 | `udp_checksum 0\|1` | later requests carry a UDP checksum (the default) or a zero checksum field |
 | `rx_clock stop\|start`, `expect_reset DOMAIN LEVEL` | PHY receive clock, and a check of a domain reset |
 | `count_operations`, `wait_operations N`, `expect_operations N` | operations that reach the register bank's port from the mark on |
@@ -123,6 +124,15 @@ hexadecimal.
 | `reset_copy_pulse DOMAIN COPY CYCLES AFTER_US` | one copy's registered reset raised for some cycles, started in the background |
 | `sequence N`, `request LABEL SEQ [open NONCE] [session previous\|N] OPS`, `resend LABEL`, `recover LABEL`, `lose_reply`, `no_reply US`, `drain_reply US [NAME]`, `reply RESULT [FIELDS]`, `keep NAME OP`, `keep_frame NAME` | raw protocol traffic |
 | `model_write ADDRESS DATA` | writes the model alone, only for `selfcheck_` cases |
+| `block_read ADDRESS COUNT [STATUS]` | block reads of up to 224 words per request and their status, `done` unless given |
+| `wait_register ADDRESS VALUE MASK TURNS`, `read_min ADDRESS MIN` | polls a register until it matches, and a lower bound |
+| `post_mortem FIRST COUNT [incomplete]` | `post_mortem_status` of the frozen buffer and window turns against the model (below) |
+| `recorder_start POST_TURNS`, `recorder_trigger` | a recorder run, dated by ring turn |
+| `recorder_check FIRST COUNT [mute]`, `recorder_memory` | the stopped run's status, newest turn and window turns, and every slot in the SDRAM model |
+| `readout_rate post_mortem\|recorder WORDS` | block-read payload rate, data checked |
+| `arm_and_read ADDRESS STATUS` | arm and a one-word block read in one request |
+| `double_error_record TABLE TURN WORD [READS]`, `wait_bad_read US` | double error in a record word, and the wait for its first read |
+| `reset_pulse DOMAIN HOLD_US` | a domain reset without traffic |
 
 The tables of `double_error` are `front_end`, `gain` and `phasor` (bank and
 bucket), `history` (lane and bucket), `rx_buffer` and `tx_buffer` (slot and
@@ -148,22 +158,27 @@ kept frame is named that it must copy.
 
 A `reset` first measures how long a request takes from its first byte to the
 domain's port. It then holds the domain in reset, sends the operation and
-expects `NOT_READY` (bunch), no reply (control, eth_rx and eth_tx) or `done`
+expects `NOT_READY` (bunch, sdram), no reply (control, eth_rx and eth_tx) or `done`
 (adc, which has no register port), and finally sends it again so that it
 reaches the port as the reset ends. The hold is stretched to the measured
 transit time when that is longer. That operation may be `done`, `REFUSED` or
 `NOT_READY`, and a read-back must show that a write was stored exactly when it
 was reported done. After a control reset, which resets the register engine,
-the request must get `NO_SESSION` instead. For bunch the number of cycles
-between the reset's end and the arrival is printed, because the request's
-transit jitters by a few cycles. After an eth_rx, eth_tx or control reset the
+the request must get `NO_SESSION` instead. For bunch and sdram the number of
+cycles between the reset's end and the arrival is printed, because the
+request's transit jitters by a few cycles. The sdram port is the recorder's
+host port on the control clock, and an operation that reaches it in the first
+control cycle after the reset ends must get `NOT_READY`. The unit gives up the
+recorded data at an sdram reset and powers the SDRAM up again, so the SDRAM
+model is powered on again at the same moment (as in the recorder's unit test),
+and the clock suspend and the open row of that reset are not checked. After an eth_rx, eth_tx or control reset the
 receive side may drop the frame that meets its resynchronization (register
 path page, section Resets), and the testbench then sends it once more, as a
 host would.
 
 | Domain | How it is reset |
 |---|---|
-| control, eth_tx, bunch | the input of the domain's reset synchronizer is forced (`hooks.svh`) |
+| control, eth_tx, bunch, sdram | the input of the domain's reset synchronizer is forced (`hooks.svh`) |
 | adc | `adc_clk` stops |
 | eth_rx | `rgmii_rxc` stops, and the PHY drops frames while it is stopped |
 
