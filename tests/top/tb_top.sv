@@ -696,6 +696,9 @@ module tb_top;
   // One operation in flight while the domain is held in reset, then the same
   // operation timed to reach the domain's port just as the reset ends.
   real port_arrival_ns = -1.0;
+  real engine_arrival_ns = -1.0;
+  real forced_release_ns = 0.0;
+  real sdram_release_delay_ns = 25.0;
 
   task automatic reset_domain(input string domain, input real hold_us, input string address_text,
                               input string data_text);
@@ -722,12 +725,16 @@ module tb_top;
     operations.push_back(write ? write_op(address, 32'(number(data_text))) : read_op(address));
     if (write) register_read(address, value_before, status);
 
-    // transit time from the first byte to the port
+    // transit time from the first byte to the port, and from the engine
     start_ns = $realtime;
     fork
       begin
         hook_wait_port_strobe(domain);
         port_arrival_ns = $realtime - start_ns;
+      end
+      begin
+        hook_wait_port_strobe("control");
+        engine_arrival_ns = $realtime - start_ns;
       end
     join_none
     begin
@@ -770,15 +777,32 @@ module tb_top;
     // to the transit time when that is longer, because the request must leave
     // while the domain is still in reset.
     hold_ns = hold_us * 1000.0;
-    if (answers && port_arrival_ns > hold_ns) hold_ns = port_arrival_ns;
-    release_ns = $realtime + hold_ns;
-    if (port_arrival_ns > 0.0 && answers) wait_until(release_ns - port_arrival_ns);
-    else wait_until(release_ns);
-    sequence_number++;
-    fork
-      send_request(0, session, sequence_number, 0, operations, frame);
-    join_none
-    if (answers) wait_until(release_ns);
+    if (domain == "sdram") begin
+      // The recorder's port follows the engine's strobe by a fixed number of
+      // control cycles, so the release is timed from that strobe and from
+      // the synchronizer delay of the last sdram release, to end the reset
+      // in the control cycle before the arrival.
+      real engine_ns;
+      wait_until($realtime + hold_ns);
+      sequence_number++;
+      fork
+        send_request(0, session, sequence_number, 0, operations, frame);
+      join_none
+      hook_wait_port_strobe("control");
+      engine_ns = $realtime;
+      wait_until(engine_ns + port_arrival_ns - engine_arrival_ns - 15.0 - sdram_release_delay_ns);
+    end else begin
+      if (answers && port_arrival_ns > hold_ns) hold_ns = port_arrival_ns;
+      release_ns = $realtime + hold_ns;
+      if (port_arrival_ns > 0.0 && answers) wait_until(release_ns - port_arrival_ns);
+      else wait_until(release_ns);
+      sequence_number++;
+      fork
+        send_request(0, session, sequence_number, 0, operations, frame);
+      join_none
+      if (answers) wait_until(release_ns);
+    end
+    forced_release_ns = $realtime;
     hook_force_reset(domain, 0, known);
     strobe_ns = -1.0;
     fork
@@ -794,6 +818,11 @@ module tb_top;
     if (strobe_ns > 0.0 && answers)
       note($sformatf("%s reset ended at %0.3f us, the operation reached the port %0.1f cycles later",
                      domain, release_ns / 1000.0, (strobe_ns - release_ns) * 1000.0 / real'(domain_period_ps(domain))));
+    if (domain == "sdram") begin
+      sdram_release_delay_ns = release_ns - forced_release_ns;
+      check(strobe_ns > 0.0 && strobe_ns - release_ns <= 20.0,
+            "the operation did not reach the recorder's port in the first control cycle after the sdram reset");
+    end
     if (!got) begin
       // The receive side drops a frame that meets its resynchronization after
       // an eth_rx, eth_tx or control reset, and the host repeats it.
@@ -1195,9 +1224,9 @@ module tb_top;
     return freeze_bucket / 1000;
   endfunction
 
-  // replies arrive whole when the PHY model has taken their last byte
+  // time at which the last reply of a block read was taken, at most 100 ns
+  // after its last byte
   real last_frame_ns = 0.0;
-  always @(phy.received_count) last_frame_ns = $realtime;
 
   // Consecutive words in block reads of at most 224 words each, one
   // request in flight. Status -1 means no usable reply.
@@ -1214,6 +1243,7 @@ module tb_top;
       if (chunk > REQUEST_WORDS) chunk = REQUEST_WORDS;
       operations.push_back('{opcode: OPCODE_BLOCK_READ, count: chunk, address: first, data: 0});
       transact(operations, reply, got);
+      last_frame_ns = $realtime;
       if (!got || reply.operations.size() != 1) begin
         status = -1;
         return;
@@ -1321,24 +1351,44 @@ module tb_top;
   longint recorder_trigger_turn = -1;
   int     recorder_post_turns = 0;
 
-  // Writes one register at a bucket, and returns the ring turn in which the
-  // write arrived, or -1 when its reply came too late in the turn to tell.
+  // Requests reaching the recorder's host port. A start or trigger is dated
+  // by the ring turn in which it arrives there, because the writer sees it a
+  // few cycles later.
+  real recorder_strobe_ns = -1.0;
+  real recorder_transit_ns = 5000.0;
+
+  initial forever begin
+    hook_wait_port_strobe("sdram");
+    recorder_strobe_ns = $realtime;
+  end
+
+  // Writes one recorder register timed to reach the port in the middle of a
+  // turn, from the transit of the last such write, and returns the ring turn
+  // of its arrival, or -1.
   task automatic dated_write(input logic [31:0] address, input logic [31:0] data, input string what,
                              output longint turn);
     operation_t operations[$];
-    longint sent, replied;
+    real start_ns, strobe_before = recorder_strobe_ns;
+    longint arrival, bucket;
     turn = -1;
-    if (beam.adc_bucket % 1000 > 300 || beam.adc_bucket % 1000 < RECORD_LAG_BUCKETS)
-      wait (beam.adc_bucket % 1000 == RECORD_LAG_BUCKETS);
-    sent = beam.adc_bucket;
+    arrival = ring_bucket_at($realtime + recorder_transit_ns);
+    #(10.0 * real'((1500 - arrival % 1000) % 1000));
+    start_ns = $realtime;
     operations.push_back(write_op(address, data));
     write_batch(operations, 0);
-    replied = beam.adc_bucket;
+    if (recorder_strobe_ns == strobe_before) begin
+      fail($sformatf("%s did not reach the recorder's port", what));
+      return;
+    end
+    recorder_transit_ns = recorder_strobe_ns - start_ns;
+    bucket = ring_bucket_at(recorder_strobe_ns);
     if (last_reply.operations.size() != 1 || last_reply.operations[0].status != 0) return;
-    check(sent / 1000 == replied / 1000 && replied % 1000 < 950,
-          $sformatf("%s sent at bucket %0d and answered at bucket %0d, not inside one turn", what, sent, replied));
-    if (sent / 1000 == replied / 1000) turn = sent / 1000;
-    note($sformatf("%s in ring turn %0d (buckets %0d to %0d)", what, turn, sent % 1000, replied % 1000));
+    check(bucket % 1000 >= RECORD_LAG_BUCKETS && bucket % 1000 < 950,
+          $sformatf("%s reached the recorder at bucket %0d of a turn, too near its ends to tell the turn", what,
+                    bucket % 1000));
+    turn = bucket / 1000;
+    note($sformatf("%s reached the recorder at bucket %0d of ring turn %0d, %0.1f us after its first byte", what,
+                   bucket % 1000, turn, recorder_transit_ns / 1000.0));
   endtask
 
   // SDRAM traffic of the run, counted at the pins
@@ -1348,25 +1398,32 @@ module tb_top;
   real    sdram_last_write_ns = -1.0;
   int     sdram_refreshes = 0;
   int     sdram_bursts = 0;
+  int     refreshes_counted = 0;
+  int     bursts_counted = 0;
 
+  // refreshes and bursts between the first and the last word written
   always @(posedge sdram_clk) begin
+    if (sdram_cke === 1'b1 && sdram_cs_n === 1'b0) begin
+      if ({sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b001) refreshes_counted++;
+      if ({sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b100) bursts_counted++;
+    end
     if (sdram.words_written > sdram_words_seen) begin
-      if (sdram_first_write_ns < 0.0) sdram_first_write_ns = $realtime;
+      if (sdram_first_write_ns < 0.0) begin
+        sdram_first_write_ns = $realtime;
+        refreshes_counted = 0;
+        bursts_counted = 1;
+      end
       sdram_last_write_ns = $realtime;
       sdram_words += sdram.words_written - sdram_words_seen;
+      sdram_refreshes = refreshes_counted;
+      sdram_bursts = bursts_counted;
     end
     sdram_words_seen = sdram.words_written;
-    if (sdram_cke === 1'b1 && sdram_cs_n === 1'b0 && sdram_first_write_ns >= 0.0) begin
-      if ({sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b001) sdram_refreshes++;
-      if ({sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b100) sdram_bursts++;
-    end
   end
 
   task automatic recorder_start(input int post_turns);
-    operation_t operations[$];
     longint turn;
-    operations.push_back(write_op(32'h13, post_turns));
-    write_batch(operations, 0);
+    dated_write(32'h13, post_turns, "recorder_post_turns", turn);
     recorder_post_turns = post_turns;
     recorder_first_turn = -1;
     recorder_trigger_turn = -1;
@@ -1439,6 +1496,7 @@ module tb_top;
     real span_ns = sdram_last_write_ns - sdram_first_write_ns;
     register_read(32'h12, newest, status);
     check(status == 0, "recorder_newest read failed");
+    if (recorder_first_turn < 0) fail("recorder run not dated");
     if (status != 0 || recorder_first_turn < 0) return;
     void'(model_word(recorder_turn(0), 0, expected));
     if (!(sdram.peek(sdram_location(0, 0), data) && data == expected)
@@ -1976,15 +2034,15 @@ module tb_top;
         join_none
       end
       "block_read": begin
-        // block_read ADDRESS COUNT [STATUS]: status only, the words are logged
-        logic [31:0] words[$];
+        // block_read ADDRESS COUNT [STATUS]: status only, the first word is logged
+        logic [31:0] data[$];
         int status;
         int expected = arguments >= 3 ? status_code(words[3]) : 0;
-        block_read_words(32'(number(words[1])), int'(number(words[2])), words, status);
+        block_read_words(32'(number(words[1])), int'(number(words[2])), data, status);
         check(status == expected, $sformatf("line %0d: block read of %s gave %s, expected %s", line_number,
                                             words[1], status_name(status), status_name(expected)));
         note($sformatf("block read of %s words at %s: %s%s", words[2], words[1], status_name(status),
-                       words.size() > 0 ? $sformatf(", first word %h", words[0]) : ""));
+                       data.size() > 0 ? $sformatf(", first word %h", data[0]) : ""));
       end
       "wait_register": begin
         // wait_register ADDRESS VALUE MASK TURNS, polled every 2 us
