@@ -30,13 +30,16 @@ drops a flop. It contains:
 - every flop bit inside an instance named `copy_a`, `copy_b` or `copy_c`,
   at any depth, fiducial capture copies included,
 - every bit of every SECDED RAM (the 16 history lanes, the front-end, gain
-  and phasor tables, both Ethernet frame buffers), all words of the array,
+  and phasor tables, both Ethernet frame buffers, the post-mortem buffer and
+  the recorder FIFO), all words of the array,
 - the three marker columns of the ADC FIFO's LUT RAM. Its 12 sample columns
   are datapath with one copy and are left out.
 
-A flop bit whose Q net carries no name, or more than one, stops the tool. When
-the synthesized netlist (`build/flow/lfb_top.json`) exists, the record lists
-every copy whose RTL flop count differs from its TRELLIS_FF count.
+A flop bit whose Q net carries no name, or more than one, stops the tool. So
+does a RAM of the tool's list that the RTL no longer contains. When the
+synthesized netlist (`build/flow/lfb_top.json`) exists, the record lists every
+copy whose RTL flop count differs from its TRELLIS_FF count, with the kept
+modules inside the copy (library counters, for example) counted in it.
 
 `tools/upset_campaign.py population` writes `population.json` and
 `upset_hooks.svh`, which holds one hierarchical flip and read-back per
