@@ -86,8 +86,9 @@ the full design exists yet.
 | Post-mortem buffer as a unit | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register |
 | SDRAM controller, recorder FIFO and recorder as units | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 66 checks, among them power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets and upsets in 53 registers |
 | 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): 10,000 upsets drawn over 25,596 copy flip-flop bits, 689,920 RAM bits and 48 ADC marker bits, none changed a sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught; a build whose voter follows copy A failed it; `make campaign-every-flop` then put one upset on every one of the 25,596 protected flop bits: none changed a sample, and one flip that did not hold for 1 ps gave no verdict (known issues); `campaign-short` (240 upsets) in CI |
-| A double error mutes within one turn of the word being read | top-level cases `double_front_end`, `double_phasor`, `double_history`, `double_rx_buffer`, `double_tx_buffer` and `upsets` (gain table): `amp_enable` fell 40 to 91 ns after the read, cause bit 5 latched, the count exact |
+| A double error mutes within one turn of the word being read | top-level cases `double_front_end`, `double_phasor`, `double_history`, `double_rx_buffer`, `double_tx_buffer` and `upsets` (gain table): `amp_enable` fell 40 to 91 ns after the read, cause bit 5 latched, the count exact; `double_post_mortem`: 40 ns, count exact; `double_recorder_fifo`: 27 ns after the FIFO check's flags, count at least 1 |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
+| Records of the post-mortem buffer and the recorder match the model at the pins, 200 MB/s kept through refresh | top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate` and `record_resets`: every word read back equals the model's front-end result of its bunch and turn; in `recorder_rate` 25 turns are whole in the SDRAM model, 12,500 words in 249.2 us (200.7 MB/s) over 116 bursts and 32 refreshes |
 | Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency`: 617.5 ns from the ADC pins to the burst centre |
 | Review cases R1, R2, R4, R7, R14, R16, S1, S2, S5 at the top level | cases `restart_phase0`, `restart_phase1`, `resets`, `protocol`, `latency`, `coefficient_unlock`, `rx_reset_committed`, `swap_repeat`, `upsets`, `rf_loss` |
 | Zero UDP checksum refused, configuration writes near a reset | cases `zero_checksum`, `config_near_reset` |
@@ -119,8 +120,8 @@ Failing checks that stay in CI as known misses are listed in
 | Routed image | not finished | The triplicated coefficient banks crowd the multipliers. On `208b9df` router2 reaches 18,588 overused wires at iteration 8 on seed 1 and then rises (15,194 on the fourth run's netlist). Wider multiplier columns, a larger router bounding box, HeAP, alternate weights and a run without fences did no better, and neither did the slice multiplexers for the sweep read nor the multipliers' own registers. A diagnostic netlist with one coefficient copy and no sweep read fell to 787 overused wires with router2, twenty times lower, and router1 routed it completely in 2,416 s. router1 on `208b9df` still had 100,322 (seed 1) and 70,245 (seed 2) of 241,365 arcs left after about 57 minutes when the session's runs were stopped; a run of several hours is the next try. There is no routed Fmax, hold result, routed band check or bitstream (run record Full image, fifth routed run). The next step is a coefficient store with less logic per protected bit, for example one store per unit with SECDED per word, which changes the plan's three copies. |
 | Timing closure | target missed | Placement estimates at `208b9df`: clk_bunch 43.1 MHz against 110, clk_eth_tx 87.0 against 125, rgmii_rxc 59.3 against 125, clk_control 47.9 against 50; adc_clk 105.9 and clk_sdram 190.0 pass. No routed critical path exists to work from. |
 | Out-of-context targets | target missed | The synthesizer's routing does not finish: router1 still had 13,437 of 30,598 arcs after 35 minutes on `208b9df`, placement estimate 93.8 MHz. Three fifths of its overuse is its own coefficient copies (run record Datapath units out of context, multiplier registers in the blocks). The whole recorder, placed as one netlist with its pins removed by hand, reaches 121.7 MHz on clk_sdram and 123.7 MHz on clk_bunch against 133, on the repair logic of one controller copy and of the writer. |
-| SDRAM recorder and post-mortem buffer at the top level | not run | Both units are in the image, with registers 0x10 to 0x16 and the two frozen-data windows in the register bank. No committed top-level case reads their records and compares them with the model yet, and their double errors at the pins, resets of the sdram domain and the recorder's 200 MB/s through refresh are not run at the top level. The top-level testbench has no SDRAM model, so recorder words read through the pins are 0 there. The step `check_quiet_pins` still expects no SDRAM command, so the cases `basic`, `resets` and `rf_loss` are known misses although every DAC sample matches. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
-| Readout rate | target missed | The recorder's host port gives one word per request round trip (about 20 control cycles), and the register engine one word per bank access, far below the 100 MB/s aim. Block reads of 32 bits per control cycle and answers of several frames are not built. |
+| SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
+| Readout rate | target missed | The recorder's host port gives one word per request round trip (about 20 control cycles), and the register engine one word per bank access, far below the 100 MB/s aim. Block reads of 32 bits per control cycle and answers of several frames are not built. The top-level case `readout_rate` measured 7.80 MB/s for post-mortem words and 6.13 MB/s for recorder words, in block reads of 224 words from the first request byte to the last reply byte. |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops, so every protected flop bit was also upset once (`campaign-every-flop`, 4,227 s). That run ends FAIL, because the flip of `register_bank.copy_a.op_state[23]` did not hold for 1 ps and gave no verdict, most likely by landing just before a control clock edge (reasoned, not traced). Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. The 48 ADC marker bits were not drawn. The post-mortem buffer and the recorder FIFO joined the population after the full draw, so they were drawn only in `campaign-short`. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |

@@ -258,6 +258,8 @@ has one expected value.
 | `double_history` | lane 5 just after its write, filter read | count 1 | 40 ns |
 | `double_rx_buffer` | idle slot, sweep of the MAC's port (`rgmii_rxc`), then a request just after the MAC wrote it, read back by the engine (`clk_control`) | the spoiled request gets no reply and its repeat is executed, count 1 then 2 | 60 ns, 91 ns |
 | `double_tx_buffer` | idle slot, sweep of the engine's port (`clk_control`), then the last data byte of a reply just after the engine wrote it, read by the transmitter (`clk_eth_tx`) | count 1 then 2 | 91 ns, 62 ns |
+| `double_post_mortem` | frozen post-mortem word just after the sweep read it, then a host read sent with the re-arm | the read gives `RAM_ERROR`, count 1 | 40 ns |
+| `double_recorder_fifo` | recorder FIFO word just after the writer filled it, read by the SDRAM controller (`clk_sdram`) | count at least 1 | 27 ns after the flags |
 
 The mute times are when `amp_enable` fell, on the RTL of this file's commit.
 They come from one run each and are not limits. Every case was also run once
@@ -272,8 +274,109 @@ unit with a valid FCS, because the FCS is computed from the transmitted
 bytes, and a reply carries no UDP checksum. In `double_tx_buffer` the host
 therefore takes a scratch read of 3 while the register holds 0, and only the
 mute and its cause tell it that the reply was bad. The interface does not say
-what such a reply carries, so the case only logs it. The post-mortem buffer and
-the recorder FIFO are not built and have no case yet.
+what such a reply carries, so the case only logs it.
+
+The post-mortem buffer is read only while frozen, and it freezes only when
+the unit mutes. Its word can therefore meet a live unit only between a re-arm
+and the next bucket 0, where recording starts again, so `double_post_mortem`
+sends the arm and the read in one request. The recorder FIFO's read port is
+internal to the unit, so its read is dated by the rise of the recorder's
+voted double-error flags, a few sdram cycles after the read. The sweep can
+read the spoiled word again before the controller pops it, and the popped
+word is reused by the writer at once, so the word is not put back and the
+count has only a lower bound (3 in the run of this file's commit).
+
+## Post-mortem buffer and recorder
+
+Every case runs with the SDRAM model of the recorder's unit test on the SDRAM
+pins (`tests/record/sdram_model.sv`). It checks every command against the
+assumed timing of the recorder page, and a case fails when the model has
+counted any error by its end. The unit takes read data at the rising edge of
+`clk_sdram` four cycles after the READ, half a cycle after the SDRAM edge that
+ends the CAS latency, so the model, which has no board delays, holds its
+output for 6 ns (`OUTPUT_HOLD`).
+
+The records are checked against the model. After each turn the testbench
+computes the front-end result `e` of every bunch with the model's own
+front-end function (`tb_top_dpi.cpp`), from the codes driven at the pins and
+the pedestal, setpoint and front-end gain of the bank that the model used in
+that turn. The last 512 turns are kept, by ring turn. A window turn that
+differs is reported with the ring turn whose records it does hold, if any.
+
+The turns of the windows are tied to ring turns by the events that define
+them:
+
+| Window | Ring turn | Dated by |
+|---|---|---|
+| post-mortem turn 31 | turn of the freeze | the last fall of `amp_enable` (host mute, double error or bunch reset) |
+| post-mortem turn `t` | turn of the freeze - 31 + `t` | |
+| recorder slot 0 | the turn after the start reached the recorder | the recorder's request strobe (`hooks.svh`) |
+| recorder newest slot | trigger turn + `recorder_post_turns` | the trigger's arrival at the recorder, or the freeze for a mute trigger |
+
+A record lags its bucket at the pins by a few tens of cycles, so an event in
+the first 100 buckets of a turn cannot be dated and fails the check.
+`recorder_start` and `recorder_trigger` therefore aim each write at bucket 500
+of a turn, from the transit time of the previous write to the recorder. A
+single write takes about 9.3 us from its first byte to its reply, and it
+reaches the recorder's port after 3.4 us.
+
+`post_mortem FIRST COUNT` reads `post_mortem_status`, which must show the
+buffer frozen and the newest turn whole, then reads window turns `FIRST` to
+`FIRST + COUNT - 1` in block reads of 224 words and compares every word. With
+`incomplete` the newest turn must be marked incomplete, and it must hold the
+freeze turn from word 0 up to a cut before the bucket of the reset and the
+turn 32 older from the cut on. `recorder_check` requires `recorder_status`
+ready and stopped, whole and not wrapped (bits 4:0 `10010`) and the dated
+`recorder_newest`, sets `recorder_window` and compares window turns (a
+negative `FIRST` counts back from the newest turn). `recorder_memory` compares
+every slot of the run as the SDRAM model holds it, counts the words written,
+and prints the write rate from the first to the last word written with the
+bursts and refreshes in between. The recorder page fixes turn `n` at word
+`500 n` and full-page bursts, so a word's column is its address modulo 512.
+It does not say which page bits select the bank, so the check takes the
+bank from the highest page bits or, if the first word is not found there,
+from the lowest.
+
+| Case | What it shows | Result at this file's commit |
+|---|---|---|
+| `post_mortem` | The buffer records while armed, a block read then is `REFUSED`. A host mute freezes it at the end of the mute's turn, window turns 30 and 31 equal the ring turns of the freeze, and after a re-arm and a second mute turns 29 to 31 are newer turns. | passes. Newest slots 10 and 16 for freezes in ring turns 51 and 114 |
+| `recorder` | A started run refuses block reads, a post-turn write and a second start, stops two turns after a host trigger with the dated newest slot, and its oldest and two newest window turns and every slot in the SDRAM equal the model. A trigger while stopped changes nothing, a word at 8,388,000 is `REFUSED`, and the DAC output stays on the model. | passes. 12 slots, 59 bursts, 15 refreshes |
+| `recorder_rate` | A run of 25 turns keeps every turn whole in the SDRAM. | passes. 12,500 words in 249.2 us (200.7 MB/s), 116 bursts, 32 refreshes |
+| `readout_rate` | A host mute freezes the buffer and triggers the recorder, and 1,120 words of each read back right. | passes. Post-mortem 7.80 MB/s, recorder 6.13 MB/s, against the aim of 100 MB/s |
+| `record_resets` | An sdram reset in a run answers `NOT_READY` during it and in the first control cycle after it, stops the run without a mute, and leaves block reads `REFUSED` until the next run has stopped, which reads back whole. A bunch reset while recording freezes the buffer with the newest turn incomplete and cut before the reset's bucket. | passes. The operation reached the port 1 control cycle after the reset ended. The cut fell after word 238 for a reset at bucket 500 |
+| `double_post_mortem`, `double_recorder_fifo` | see Double errors | pass |
+
+The block reads are slow because every word of a block read is a register
+access of its own, and one request of 224 words takes about 115 us for the
+post-mortem buffer and 146 us for the recorder. The two readout cases and the
+read-backs therefore read a few turns, and CI does not read a whole buffer.
+
+Every new check was seen to fail once on a bad input. A testbench built
+outside the repository with planted faults, and case files with a wrong
+expectation run on the testbench of this file's commit, gave:
+
+| Planted fault or wrong expectation | Case | Failing checks |
+|---|---|---|
+| the model's records taken from the next ring turn | `post_mortem`, `recorder`, `recorder_rate`, `readout_rate` | every window turn and SDRAM slot compared, each reported as holding the ring turn before the expected one |
+| the tail of the cut turn compared with the turn 31 older | `record_resets` | 261 of 500 words of turn 31 differ |
+| the expected newest slot one higher | `recorder` | `recorder_newest` |
+| the hooks flip one bit instead of two | `double_post_mortem`, `double_recorder_fifo` | the `RAM_ERROR` status or the read of the word, the silence, `amp_enable`, `mute_cause` |
+| the SDRAM model not powered on again at the sdram reset | `record_resets` | the model's `cke_low`, `refresh_interval` and `tRAS_max` checks, and the count of words written |
+| the sdram reset released 20 ns earlier | `record_resets` | the operation missed the first control cycle after the reset |
+| a block read while recording expected `done` | `post_mortem` | the block-read status |
+| a whole newest turn expected incomplete | `post_mortem` | the incomplete bit and the cut |
+| the recorder checked before it has stopped | `recorder` | `recorder_status` |
+| `check_quiet_pins` after a start | `recorder` | the SDRAM commands and the driven DQ |
+| the arm's read expected `done` | `double_post_mortem` | the read status |
+| a wait for the buffer to record while it stays frozen | `post_mortem` | `wait_register` times out |
+| no double error planted | `double_recorder_fifo` | the read of the word, the silence, `mute_cause` |
+| a count of at least 100 expected | `double_recorder_fifo` | `read_min` |
+
+The same planted SDRAM run shows what the model would report at an sdram
+reset if the part were not taken as powered up again: CKE low in a burst,
+refreshes behind for the 200 us wait, and a row open for more than 10,000
+cycles. These are the known weaknesses of the SDRAM controller, and the
+top-level cases do not check them.
 
 ## Limits
 
