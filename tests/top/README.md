@@ -44,8 +44,10 @@ The simulation runs at about 100 us of simulated time per wall second. A
 table write through the pins takes about 2.2 us, so a full table load (3,000
 words) takes 6.7 ms. The CI cases therefore load 32 bunches, and only the
 release cases load all of them. On the 15-core build machine the build took
-about 2.2 minutes with `TOP_BUILD_JOBS=4` (2.8 minutes with 2), and the 20 CI
-cases 111 s with `TOP_JOBS=2`.
+about 2.2 minutes with `TOP_BUILD_JOBS=4` (2.8 minutes with 2). With the
+post-mortem buffer and the recorder in the image and the machine loaded by
+other builds, it took 7 minutes with 2, and the 27 CI cases 298 s with
+`TOP_JOBS=2`.
 
 ## Timebase and alignment
 
@@ -396,6 +398,11 @@ control registers and coefficient words, the LO PLL's lock, the copies of
 the bunch reset synchronizer, and the storage and ports of the tables, the
 history lanes and both frame buffers. Their names follow the RTL of commit `03566c8`
 and must follow the RTL when the register engine or the coefficient banks move,
-while the case files stay as they are. An RTL simulation asserts an
+while the case files stay as they are. The hooks of the post-mortem buffer and
+the recorder (their RAM and FIFO words, the buffer's port B, the FIFO's write
+pointer, the recorder's request strobes and double-error flags) name the
+instances `post_mortem` and `recorder` of `lfb_top`. `top.mk` compiles them
+only when `lfb_top` instantiates `lfb_post_mortem`, and without them every
+command that needs them fails. An RTL simulation asserts an
 asynchronous reset in every copy at the same instant, so `config_near_reset`
 cannot show copies that see a reset at different edges.
