@@ -79,7 +79,7 @@ Serious findings
        ``double_rx_buffer`` and ``double_tx_buffer``; recorder FIFO flagged by
        all three copies in ``test-recorder`` (``fifo_double_error_flagged``).
        In the image the flag reaches the mute through one synchronizer per
-       copy, which no committed top-level case drives yet
+       copy, and the top-level case ``double_recorder_fifo`` mutes on it
    * - R6
      - With no host traffic for 1 s, or a stopped recorder, buffer words went
        unread far past 10 ms.

@@ -160,23 +160,25 @@ kept frame is named that it must copy.
 
 A `reset` first measures how long a request takes from its first byte to the
 domain's port. It then holds the domain in reset, sends the operation and
-expects `NOT_READY` (bunch, sdram), no reply (control, eth_rx and eth_tx) or `done`
-(adc, which has no register port), and finally sends it again so that it
-reaches the port as the reset ends. The hold is stretched to the measured
+expects `NOT_READY` (bunch, sdram), no reply (control, eth_rx and eth_tx) or
+`done` (adc, which has no register port), and finally sends it again so that
+it reaches the port as the reset ends. The hold is stretched to the measured
 transit time when that is longer. That operation may be `done`, `REFUSED` or
 `NOT_READY`, and a read-back must show that a write was stored exactly when it
 was reported done. After a control reset, which resets the register engine,
 the request must get `NO_SESSION` instead. For bunch and sdram the number of
 cycles between the reset's end and the arrival is printed, because the
 request's transit jitters by a few cycles. The sdram port is the recorder's
-host port on the control clock, and an operation that reaches it in the first
-control cycle after the reset ends must get `NOT_READY`. The unit gives up the
-recorded data at an sdram reset and powers the SDRAM up again, so the SDRAM
-model is powered on again at the same moment (as in the recorder's unit test),
-and the clock suspend and the open row of that reset are not checked. After an eth_rx, eth_tx or control reset the
-receive side may drop the frame that meets its resynchronization (register
-path page, section Resets), and the testbench then sends it once more, as a
-host would.
+host port on the control clock. Its release is timed from the engine's strobe
+of the request, which comes a fixed number of control cycles before the
+arrival, and the operation must reach the port in the first control cycle
+after the reset ends and get `NOT_READY`. The unit gives up the recorded data
+at an sdram reset and powers the SDRAM up again, so the SDRAM model is powered
+on again at the same moment (as in the recorder's unit test), and the clock
+suspend and the open row of that reset are not checked. After an eth_rx,
+eth_tx or control reset the receive side may drop the frame that meets its
+resynchronization (register path page, section Resets), and the testbench then
+sends it once more, as a host would.
 
 | Domain | How it is reset |
 |---|---|
