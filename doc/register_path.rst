@@ -807,10 +807,11 @@ the unit, so the receive buffer never overflows.
 Of the 62 checks, 60 pass with the primitive models of ``sim/primitives``.
 Two fail and are known misses. ``protocol_case_block-read-frozen`` and
 ``protocol_case_stale-duplicate`` need long block reads, which are not built.
-The top-level case ``config_near_reset`` is a known miss for another reason.
-It takes the next frame after a control reset as the answer to its open,
-although the datagram in hand is handled again after the reset and gets
-NO_SESSION first (interface specification, section Resets).
+The top-level case ``config_near_reset`` drains the replies for 20 us after
+each forced reset, because the datagram in hand is handled again after a
+control reset and is answered NO_SESSION about 7 us after it (interface
+specification, section Resets). With the earlier 2 us it took that reply for
+the answer to its open and failed.
 
 .. list-table:: Before and after the toggle handshake and the kept pointers
    :header-rows: 1

@@ -1145,7 +1145,11 @@ module tb_top;
     hook_force_lo_unlock(0);
     hook_wait_reset("control", 1'b0);
     hook_wait_reset("eth_tx", 1'b0);
-    #2000.0;
+
+    // The datagram in hand is handled again after a control reset and
+    // answered NO_SESSION about 7 us later, so its reply is drained with
+    // the rest before the open.
+    #20000.0;
     while (phy.received.size() != 0) void'(phy.received.pop_front());
 
     // the eth_tx reset ended the session

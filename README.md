@@ -132,7 +132,6 @@ Failing checks that stay in CI as known misses are listed in
 | Reply spoiled in the transmit buffer | weakness | A double error in the transmit buffer mutes the unit, but the reply is still sent with a valid FCS and no UDP checksum, so the host sees wrong data and only the mute and its cause reveal it (case `double_tx_buffer`). |
 | Half-cycle paths | unchecked | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. Their half-cycle paths have not been read in a routed report. |
 | ADC FIFO latency change | target missed | A lost or extra ADC clock edge mutes within about 10 cycles and a one-cycle stall of the read side within 5, but a slip while the ADC edge drifts through a bunch clock edge is still seen only at the next fiducial marker, up to 1,004 cycles plus the mute path. No test drives that coincidence. |
-| Case expectation after a control reset | contradicts the specification | The interface's Resets table has the datagram in hand handled again after a control reset, so it gets `NO_SESSION`, and the RTL now does so. The top-level case `config_near_reset` takes the first frame that arrives more than 2 us after each forced LO unlock as the reply to its open, while the `NO_SESSION` reply comes later. It is a known miss and no longer checks its writes near a reset. |
 | Transmitter wait after a control reset | unchecked | After a control reset the engine waits until the transmitter has finished the post that is still pending, because its reply buffers restart at buffer 0. A copy of the RTL without that wait passes `test-eth`, since no case holds the transmitter in its own reset across a control reset (register path page, section Tests). |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | Block reads | not built | Filling the transmit buffer 32 bits per control cycle, answers of several frames, and re-executing a repeated block read are not built. |
