@@ -58,7 +58,7 @@ module tb_dac;
         .clk_control, .control_reset, .control_power_on_reset, .swap_request_copies('0),
         .arm_request_copies('0), .arm_count_copies('0), .host_mute_request_copies('0),
         .bank_select_copies(), .arm_toggle_copies(), .arm_value_copies(), .host_toggle_copies(),
-        .bunch_reset, .ready_copies('0), .acquired_copies('0), .confirmed_bank_copies('0),
+        .bunch_reset_copies({3{bunch_reset}}), .ready_copies('0), .acquired_copies('0), .confirmed_bank_copies('0),
         .mute_copies('1), .cause_copies('0), .count_gray_copies('0), .rf_lost_copies,
         .pll_locked_copies('1), .on_lo_copies('0), .settled_copies, .status_copies(),
         .rf_loss_count_copies
