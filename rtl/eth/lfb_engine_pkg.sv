@@ -9,7 +9,9 @@ package lfb_engine_pkg;
     S_FINISH, S_FINISH_ETH, S_COMMIT, S_POST_CACHE,
     S_SHORT_WAIT, S_SHORT_ETH, S_ARP_WAIT, S_ICMP_WAIT,
     S_POST_IDLE, S_POST, S_RELEASE,
-    S_JOB_READ, S_JOB_WRITE, S_JOB_STREAM, S_VERIFY_FOLD, S_VERIFY_CHECK
+    S_JOB_READ, S_JOB_WRITE, S_JOB_STREAM, S_VERIFY_FOLD, S_VERIFY_CHECK,
+    S_LONG_FETCH, S_LONG_COMMIT, S_LONG_BEGIN, S_LONG_FRAME, S_LONG_WORDS, S_LONG_ERROR,
+    S_LONG_FINISH, S_LONG_ETH, S_LONG_POST_IDLE, S_LONG_POST, S_LONG_END
   } step_t;
 
   // byte jobs: a run of buffer reads and writes indexed by j
@@ -36,6 +38,9 @@ package lfb_engine_pkg;
     logic        cache_select;
     logic [10:0] cache_length;
     logic        resync_keep;
+    logic        last_long;
+    logic [23:0] long_address;
+    logic [15:0] long_count;
 
     // kept through a control reset (engine_kept_t)
     logic [2:0]  released;
@@ -53,6 +58,7 @@ package lfb_engine_pkg;
     logic        version_ok;
     logic        is_open;
     logic        malformed;
+    logic        long_read;
     logic [31:0] request_session;
     logic [31:0] request_sequence;
     logic [31:0] request_nonce;
@@ -75,6 +81,16 @@ package lfb_engine_pkg;
     logic [2:0]  op_status;
     logic [8:0]  op_word;
     logic [31:0] response_data;
+
+    // long block read, one frame at a time
+    logic [15:0] long_done;
+    logic [2:0]  long_status;
+    logic [8:0]  frame_words;
+    logic [8:0]  write_index;
+    logic [1:0]  byte_index;
+    logic [1:0]  gap;
+    logic        word_full;
+    logic        fetch_busy;
   } engine_t;
 
   localparam int ENGINE_BITS = $bits(engine_t);

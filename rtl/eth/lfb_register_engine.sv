@@ -450,7 +450,10 @@ module lfb_register_engine_copy
           valid = ((code == OPCODE_WRITE || code == OPCODE_READ) && count == 16'd1)
                   || (code == OPCODE_BLOCK_READ && count >= 16'd1 && count <= 16'(MAX_READ_WORDS));
           words = code == OPCODE_READ ? 10'd1 : (code == OPCODE_BLOCK_READ ? count[9:0] : 10'd0);
-          if (!valid || {1'b0, s.total_words} + words > 10'(MAX_READ_WORDS)) r.malformed = 1'b1;
+          if (code == OPCODE_BLOCK_READ && count > 16'(MAX_READ_WORDS)) begin
+            if (s.request_count == 16'd1) r.long_read = 1'b1;
+            else                          r.malformed = 1'b1;
+          end else if (!valid || {1'b0, s.total_words} + words > 10'(MAX_READ_WORDS)) r.malformed = 1'b1;
           else r.total_words = s.total_words + words[8:0];
         end
       end
@@ -527,6 +530,27 @@ module lfb_register_engine_copy
   logic [10:0] words_done;
   assign words_done = {voted.op_word, 2'b00};
 
+  // long block reads run only on the frozen-data windows
+  function automatic logic frozen_window(input logic [23:14] address);
+    return address[23] || address == 10'h040;
+  endfunction
+
+  // One byte of a long read's word is written per cycle, with two free cycles
+  // before the next word, so the sweep of the transmit buffer keeps a third of
+  // the port. A fetch is issued only when its answer cannot meet a word that
+  // is still being written.
+  function automatic logic long_writes(input engine_t s);
+    return s.step == S_LONG_WORDS && s.word_full && (s.byte_index != 2'd0 || s.gap == 2'd0);
+  endfunction
+
+  function automatic logic long_issues(input engine_t s);
+    return s.step == S_LONG_WORDS && !s.fetch_busy && s.long_status == STATUS_DONE
+           && s.op_word < s.frame_words && (!s.word_full || (s.byte_index == 2'd3 && long_writes(s)));
+  endfunction
+
+  logic [15:0] long_remaining;
+  assign long_remaining = voted.long_count - voted.long_done;
+
   // frames committed when the last reset came, against the kept pointer
   logic [2:0] held_occupied;
   assign held_occupied = gray_to_binary(voted.filled_held) - released_binary;
@@ -567,6 +591,7 @@ module lfb_register_engine_copy
 
       S_DISPATCH: begin
         next.malformed   = 1'b0;
+        next.long_read   = 1'b0;
         next.total_words = '0;
         next.result      = RESULT_OK;
         case (voted.kind)
@@ -635,7 +660,7 @@ module lfb_register_engine_copy
       S_CLASSIFY: begin
         if (voted.is_open) begin
           if (voted.session != 32'd0 && voted.request_nonce == voted.open_nonce
-              && voted.request_sequence == voted.last_sequence)
+              && voted.request_sequence == voted.last_sequence && !voted.last_long)
             next.step = S_POST_CACHE;
           else
             next.step = S_OPEN_SEND;
@@ -643,10 +668,13 @@ module lfb_register_engine_copy
           next.result = RESULT_NO_SESSION;
           next.step   = S_SHORT_WAIT;
         end else if (voted.request_sequence == voted.last_sequence) begin
-          next.step = S_POST_CACHE;
+          next.step = voted.last_long ? S_LONG_BEGIN : S_POST_CACHE;
         end else if (voted.request_sequence < voted.last_sequence) begin
           next.result = RESULT_STALE;
           next.step   = S_SHORT_WAIT;
+        end else if (voted.long_read) begin
+          next.op_base = 11'(PAYLOAD_OFFSET + HEADER_BYTES);
+          next.step    = S_LONG_FETCH;
         end else begin
           next.step = S_EXEC_BEGIN;
         end
@@ -751,6 +779,7 @@ module lfb_register_engine_copy
           next.cache_select  = ~voted.cache_select;
           next.cache_length  = voted.reply_length;
           next.last_sequence = voted.request_sequence;
+          next.last_long     = 1'b0;
           if (voted.is_open) begin
             next.open_nonce = voted.request_nonce;
             next.session    = voted.reply_session;
@@ -845,6 +874,141 @@ module lfb_register_engine_copy
         end
       end
 
+
+      // Long block read. L moves to this datagram before the first frame, and
+      // no reply is cached, so a repeat of L reads the same words again.
+      S_LONG_FETCH: next = start_job(voted, J_FETCH, 11'(REQUEST_OP_BYTES), S_LONG_COMMIT);
+
+      S_LONG_COMMIT: begin
+        next.last_sequence = voted.request_sequence;
+        next.last_long     = 1'b1;
+        next.long_address  = voted.op_address;
+        next.long_count    = voted.op_count;
+        next.step          = S_LONG_BEGIN;
+      end
+
+      S_LONG_BEGIN: begin
+        next.reply_session = voted.request_session;
+        next.request_count = 16'd1;
+        next.op_code       = OPCODE_BLOCK_READ;
+        next.op_start      = 11'(PAYLOAD_OFFSET + HEADER_BYTES);
+        next.long_done     = '0;
+        if (frozen_window(voted.long_address[23:14])) begin
+          next.long_status = STATUS_DONE;
+          next.step        = S_LONG_FRAME;
+        end else begin
+          next.long_status = STATUS_REFUSED;
+          next.step        = S_LONG_ERROR;
+        end
+      end
+
+      // Each frame is built in the reply buffer that was not posted last, so
+      // it never meets the frame that the transmitter may still be sending.
+      S_LONG_FRAME: begin
+        next.frame_words = long_remaining > 16'(MAX_READ_WORDS) ? 9'(MAX_READ_WORDS)
+                                                                : long_remaining[8:0];
+        next.op_status   = STATUS_DONE;
+        next.op_address  = voted.long_address + 24'(voted.long_done);
+        next.op_word     = '0;
+        next.write_index = '0;
+        next.byte_index  = '0;
+        next.gap         = '0;
+        next.word_full   = 1'b0;
+        next.fetch_busy  = 1'b0;
+        next.reply_slot  = {1'b0, voted.post_slot == 2'd0};
+        next.step        = S_LONG_WORDS;
+      end
+
+      // The next word is fetched while the current one is written, and the
+      // answer lands in response_data only once its last byte has gone.
+      S_LONG_WORDS: begin
+        if (voted.write_index == voted.frame_words
+            || (voted.long_status != STATUS_DONE && !voted.fetch_busy && !voted.word_full)) begin
+          if (voted.write_index == '0) begin
+            next.step = S_LONG_ERROR;
+          end else begin
+            next.op_status = STATUS_DONE;
+            next.op_count  = 16'(voted.write_index);
+            next = start_job(next, J_OP_HEADER, 11'(REPLY_OP_BYTES), S_LONG_FINISH);
+          end
+        end else begin
+          if (voted.gap != '0) next.gap = voted.gap - 2'd1;
+
+          if (long_writes(voted)) begin
+            next.byte_index = voted.byte_index + 2'd1;
+            if (voted.byte_index == 2'd3) begin
+              next.word_full   = 1'b0;
+              next.write_index = voted.write_index + 9'd1;
+              next.gap         = 2'd2;
+            end
+          end
+
+          if (long_issues(voted)) begin
+            next.fetch_busy = 1'b1;
+            next.timer      = '0;
+          end else if (voted.fetch_busy) begin
+            next.timer = voted.timer + 16'd1;
+            if (access_done) begin
+              next.fetch_busy = 1'b0;
+              if (access_response.status == STATUS_DONE) begin
+                next.response_data = access_response.data;
+                next.word_full     = 1'b1;
+                next.byte_index    = '0;
+                next.op_word       = voted.op_word + 9'd1;
+              end else begin
+                next.long_status = access_response.status;
+              end
+            end else if (voted.timer == '1) begin
+              next.fetch_busy  = 1'b0;
+              next.long_status = STATUS_NOT_READY;
+            end
+          end
+        end
+      end
+
+      // The words left unread go in one last frame with the status of the word
+      // that stopped the read, its address and the count up to the end.
+      S_LONG_ERROR: begin
+        next.op_status  = voted.long_status;
+        next.op_address = voted.long_address + 24'(voted.long_done);
+        next.op_count   = long_remaining;
+        next.reply_slot = {1'b0, voted.post_slot == 2'd0};
+        next = start_job(next, J_OP_HEADER, 11'(REPLY_OP_BYTES), S_LONG_FINISH);
+      end
+
+      S_LONG_FINISH: begin
+        next.reply_length = 11'(PAYLOAD_OFFSET + HEADER_BYTES + REPLY_OP_BYTES)
+                            + (voted.op_status == STATUS_DONE ? {voted.op_count[8:0], 2'b00} : 11'd0);
+        next.result       = RESULT_OK;
+        next = start_job(next, J_PROTOCOL, 11'(HEADER_BYTES), S_LONG_ETH);
+      end
+
+      S_LONG_ETH: next = start_job(voted, J_ETHERNET, 11'(PAYLOAD_OFFSET), S_LONG_POST_IDLE);
+
+      S_LONG_POST_IDLE: if (transmitter_idle) begin
+        next.post_slot   = voted.reply_slot;
+        next.post_length = voted.reply_length;
+        next.step        = S_LONG_POST;
+      end
+
+      // A frame posted while the transmitter is in reset is lost, and the
+      // host fills the gap from the answer to its repeat.
+      S_LONG_POST: begin
+        if (!tx_reset) next.post_toggle = ~voted.post_toggle;
+        if (voted.op_status != STATUS_DONE) begin
+          next.step = S_LONG_END;
+        end else begin
+          next.long_done = voted.long_done + voted.op_count;
+          if (voted.long_status != STATUS_DONE)                   next.step = S_LONG_ERROR;
+          else if (voted.long_done + voted.op_count == voted.long_count) next.step = S_LONG_END;
+          else                                                    next.step = S_LONG_FRAME;
+        end
+      end
+
+      // The next datagram builds into a reply buffer, which may be the one
+      // that carries the last frame.
+      S_LONG_END: if (transmitter_idle) next.step = S_RELEASE;
+
       default: next.step = S_IDLE;
     endcase
   end
@@ -862,15 +1026,21 @@ module lfb_register_engine_copy
 
     tx_request = state.step == S_JOB_WRITE && job_writes(state, state.j) && !state.waiting
                  && !job_streams(state.job);
-    tx_stream  = state.step == S_JOB_WRITE && job_streams(state.job);
+    tx_stream  = (state.step == S_JOB_WRITE && job_streams(state.job)) || long_writes(state);
     tx_address = (TX_ADDRESS_BITS'(state.reply_slot) << 11) + TX_ADDRESS_BITS'(job_target(state, state.j));
     tx_data    = job_byte(state, state.j);
+    if (state.step == S_LONG_WORDS) begin
+      tx_address = (TX_ADDRESS_BITS'(state.reply_slot) << 11)
+                   + TX_ADDRESS_BITS'(PAYLOAD_OFFSET + HEADER_BYTES + REPLY_OP_BYTES)
+                   + TX_ADDRESS_BITS'({state.write_index, state.byte_index});
+      tx_data    = pick(state.response_data, state.byte_index);
+    end
 
     post        = state.post_toggle;
     post_slot   = state.post_slot;
     post_length = state.post_length;
 
-    access_strobe = state.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND};
+    access_strobe = state.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND} || long_issues(state);
     access_request.kind    = state.step == S_OPEN_SEND  ? ACCESS_OPEN
                            : state.step == S_CLOSE_SEND ? ACCESS_CLOSE
                            : state.op_code == OPCODE_WRITE ? ACCESS_WRITE : ACCESS_READ;

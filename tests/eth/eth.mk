@@ -22,7 +22,7 @@ lint-eth:
 
 $(ETH_BUILD)/%/simulation: tests/eth/%.sv $(ETH_RTL) $(ETH_MODELS) tests/eth/eth.mk
 	mkdir -p $(ETH_BUILD)/$*
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -O2 \
 	  --Mdir $(ETH_BUILD)/$* -o simulation --top-module $* \
 	  $(ETH_RTL) $(ETH_MODELS) tests/eth/$*.sv > $(ETH_BUILD)/$*/build.txt 2>&1 \
 	  || (cat $(ETH_BUILD)/$*/build.txt; exit 1)

@@ -83,7 +83,7 @@ module tb_register_path;
     .coeff_request_copies, .coeff_response_copies,
     .table_request_strobe, .table_request, .table_done_copies, .table_responses,
     .recorder_request_copies, .recorder_request(), .recorder_busy(1'b0), .recorder_done,
-    .recorder_response('0), .post_mortem_status_copies('0),
+    .recorder_response('0), .post_mortem_status_copies({3{post_mortem_status}}),
     .lo_pll_locked_copies(3'b111), .corrected_count_copies('0),
     .double_error_count_copies('0), .rf_loss_count_copies('0)
   );
@@ -167,9 +167,44 @@ module tb_register_path;
   // stand-in for the tables, on the bunch side
   logic [31:0] table_memory [TABLES][2][1000];
 
+  // Stand-in for the post-mortem buffer on the same port. As in the protocol
+  // cases it records from power-on and freezes while the unit is muted. Each
+  // read is answered 9 bunch cycles after its strobe, as lfb_post_mortem does,
+  // and pm_bad_word plants a double error.
+  localparam int PM_WORDS   = 16000;
+  localparam int PM_LATENCY = 9;
+
+  logic                  pm_frozen = 0;
+  logic [7:0]            pm_freezes = '0;
+  int                    pm_bad_word = -1;
+  logic [PM_LATENCY-1:0] pm_valid = '0;
+  table_response_t       pm_pipe [PM_LATENCY];
+  post_mortem_status_t   post_mortem_status;
+
+  assign post_mortem_status = '{frozen: pm_frozen, incomplete: 1'b0, newest_slot: 5'd0};
+
+  function automatic logic [31:0] pm_word(input int word, input logic [7:0] freezes);
+    return {freezes, 8'h5a, 16'(word)};
+  endfunction
+
   always @(posedge clk_bunch) begin
+    table_response_t answer;
+    if (timing_status.muted && !pm_frozen) pm_freezes <= pm_freezes + 8'd1;
+    pm_frozen <= timing_status.muted;
+
+    answer.status = TABLE_OK;
+    answer.data   = pm_word(int'(table_request.address), pm_freezes);
+    if (!pm_frozen || int'(table_request.address) >= PM_WORDS) answer = '{TABLE_REFUSED, 32'd0};
+    else if (int'(table_request.address) == pm_bad_word)      answer = '{TABLE_RAM_ERROR, 32'd0};
+    pm_valid <= {pm_valid[PM_LATENCY-2:0],
+                 table_request_strobe && table_request.table_id == TABLE_POST_MORTEM};
+    pm_pipe[0] <= answer;
+    for (int i = 1; i < PM_LATENCY; i++) pm_pipe[i] <= pm_pipe[i-1];
+
     table_done_copies <= '0;
-    if (table_request_strobe) begin
+    table_done_copies[TABLE_POST_MORTEM] <= {3{pm_valid[PM_LATENCY-1]}};
+    table_responses[TABLE_POST_MORTEM]   <= pm_pipe[PM_LATENCY-1];
+    if (table_request_strobe && table_request.table_id != TABLE_POST_MORTEM) begin
       table_done_copies[table_request.table_id] <= 3'b111;
       table_responses[table_request.table_id].status <= TABLE_OK;
       table_responses[table_request.table_id].data <= table_request.write ? 32'd0
@@ -302,8 +337,9 @@ module tb_register_path;
   endtask
 
   // PHY side: collect frames from the unit
-  bytes_t received[$];
-  int     bad_received = 0;
+  bytes_t  received[$];
+  int      bad_received = 0;
+  realtime last_received_at = 0;
 
   initial begin
     bytes_t current;
@@ -323,8 +359,10 @@ module tb_register_path;
           frame = current[start+1:$];
           if (frame.size() >= 64 && crc32(frame[0:$-4]) ==
               {frame[$], frame[$-1], frame[$-2], frame[$-3]})
+          begin
             received.push_back(frame[0:$-4]);
-          else bad_received++;
+            last_received_at = $realtime;
+          end else bad_received++;
         end else bad_received++;
         current = {};
       end
@@ -692,10 +730,8 @@ module tb_register_path;
     return value;
   endfunction
 
-  // The interface gives the post-mortem buffer no address yet, so the cases
-  // read one turn of it at the first free table base.
-  localparam logic [23:0] POST_MORTEM_BASE  = 24'h040000;
-  localparam int          POST_MORTEM_WORDS = 1000;
+  // the cases read the two oldest turns of the post-mortem window
+  localparam int POST_MORTEM_WORDS = 1000;
 
   function automatic bit case_op(input string text, ref op_t result[$]);
     if (text == "read:MUTE_COUNT") begin
@@ -923,10 +959,10 @@ module tb_register_path;
     if (s.wanted == "none") begin
       collect(frames, 100, 20);
     end else begin
-      collect(frames, 300, long_read ? 60 : 20);
+      collect(frames, 300, long_read ? 300 : 20);
       if (frames.size() == 0 && !damaged && !allows(s.wanted, "none")) begin
         send_step(s, committed);
-        collect(frames, 300, long_read ? 60 : 20);
+        collect(frames, 300, long_read ? 300 : 20);
       end
     end
 
@@ -1119,6 +1155,148 @@ module tb_register_path;
     end
     $fclose(list);
     check(count > 0, "protocol_cases_listed");
+  endtask
+
+
+  // status, address, count and words of every frame of a long block read
+  typedef struct {
+    int          status[$];
+    int          address[$];
+    int          count[$];
+    logic [31:0] words[int];
+    bit          headers_ok;
+  } long_answer_t;
+
+  function automatic long_answer_t long_answer(input bytes_t frames[$], input logic [31:0] sequence_number,
+                                               input logic [23:0] base);
+    long_answer_t a;
+    a.headers_ok = 1;
+    foreach (frames[n]) begin
+      bytes_t f = frames[n];
+      int     p = 62, first, words_here;
+      if (f.size() < 70 || {f[50], f[51], f[52], f[53]} != sequence_number || {f[60], f[61]} != 16'd0
+          || {f[58], f[59]} != 16'd1 || f[p+1] != 8'd3) begin
+        a.headers_ok = 0;
+        continue;
+      end
+      words_here = {f[p+2], f[p+3]};
+      first      = int'({f[p+5], f[p+6], f[p+7]});
+      a.status.push_back(f[p]);
+      a.address.push_back(first);
+      a.count.push_back(words_here);
+      if (f[p] != STATUS_DONE) continue;
+      if (f.size() != p + 8 + 4 * words_here) a.headers_ok = 0;
+      p += 8;
+      for (int w = 0; w < words_here; w++) begin
+        a.words[first - int'(base) + w] = {f[p], f[p+1], f[p+2], f[p+3]};
+        p += 4;
+      end
+    end
+    return a;
+  endfunction
+
+  // Payload rate from the last byte of the request on the pins to the last
+  // byte of the last frame.
+  task automatic long_read(input logic [31:0] sequence_number, input logic [23:0] address,
+                           input logic [15:0] count, output long_answer_t answer, output real rate);
+    bytes_t  frames[$];
+    realtime start;
+    ops = {block_op(address, count)};
+    phy_send(udp_frame(datagram(0, session, sequence_number, 0, ops)));
+    start = $realtime;
+    collect(frames, 300, 300);
+    answer = long_answer(frames, sequence_number, address);
+    rate   = frames.size() > 0 ? 4.0 * count / ((last_received_at - start) / 1us) : 0.0;
+  endtask
+
+  function automatic bit post_mortem_words_ok(input long_answer_t a, input int first, input int count);
+    if (a.words.num() != count) return 0;
+    for (int w = 0; w < count; w++)
+      if (!a.words.exists(w) || a.words[w] != pm_word(first + w, pm_freezes)) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit frames_are(input long_answer_t a, input int statuses[$], input int addresses[$],
+                                    input int counts[$]);
+    return a.headers_ok && a.status == statuses && a.address == addresses && a.count == counts;
+  endfunction
+
+  task automatic test_long_reads();
+    long_answer_t answer;
+    real          rate;
+    int           statuses[$], addresses[$], counts[$];
+
+    // freeze the post-mortem stand-in and open a session for these reads
+    @(posedge clk_control) timing_status.muted = 1'b1;
+    #1us;
+    ops = {};
+    transact(1, 0, 1, 32'h6666, ops, reply);
+    session = reply.session;
+
+    // the whole post-mortem window, 72 frames
+    accesses_before = access_count;
+    long_read(2, POST_MORTEM_BASE, 16'd16000, answer, rate);
+    check(answer.headers_ok && answer.status.size() == 72 && answer.count[71] == 96
+          && post_mortem_words_ok(answer, 0, 16000) && access_count == accesses_before + 16000,
+          "long_read_post_mortem_whole");
+    $display("RATE post_mortem %0d words in %0d frames, %.1f MB/s", answer.words.num(),
+             answer.status.size(), rate);
+
+    // a repeat reads the words again
+    long_read(3, POST_MORTEM_BASE + 24'd3000, 16'd1000, answer, rate);
+    accesses_before = access_count;
+    long_read(3, POST_MORTEM_BASE + 24'd3000, 16'd1000, answer, rate);
+    check(answer.headers_ok && answer.status.size() == 5 && post_mortem_words_ok(answer, 3000, 1000)
+          && access_count == accesses_before + 1000, "long_read_repeat_executes_again");
+
+    // a double error stops the read at its word, after a frame of the words before it
+    pm_bad_word = 500;
+    long_read(4, POST_MORTEM_BASE, 16'd1000, answer, rate);
+    pm_bad_word = -1;
+    statuses  = {STATUS_DONE, STATUS_DONE, STATUS_DONE, STATUS_RAM_ERROR};
+    addresses = {32'h100000, 32'h1000e0, 32'h1001c0, 32'h1001f4};
+    counts    = {224, 224, 52, 500};
+    check(frames_are(answer, statuses, addresses, counts) && post_mortem_words_ok(answer, 0, 500),
+          "long_read_ram_error_stops");
+
+    // words past the buffer are refused
+    long_read(5, 24'h103e00, 16'd300, answer, rate);
+    statuses  = {STATUS_DONE, STATUS_REFUSED};
+    addresses = {32'h103e00, 32'h103e80};
+    counts    = {128, 172};
+    check(frames_are(answer, statuses, addresses, counts) && post_mortem_words_ok(answer, 15872, 128),
+          "long_read_refused_past_window");
+
+    // anywhere but a frozen window the read is refused without an access
+    accesses_before = access_count;
+    long_read(6, 24'h010000, 16'd1000, answer, rate);
+    statuses  = {STATUS_REFUSED};
+    addresses = {32'h010000};
+    counts    = {1000};
+    check(frames_are(answer, statuses, addresses, counts) && access_count == accesses_before,
+          "long_read_outside_window_refused");
+
+    ops = {block_op(POST_MORTEM_BASE, 16'd300), read_op(REG_SCRATCH)};
+    transact(0, session, 7, 0, ops, reply);
+    check_reply(reply.valid && reply.result == RESULT_MALFORMED && access_count == accesses_before,
+                "long_read_beside_other_malformed");
+
+    // The recorder stand-in answers in the next cycle, so this gives the
+    // rate of the engine and the bank alone.
+    long_read(8, 24'h800000, 16'd2000, answer, rate);
+    check(answer.headers_ok && answer.status.size() == 9 && answer.words.num() == 2000,
+          "long_read_recorder_window");
+    $display("RATE recorder_stand_in %0d words in %0d frames, %.1f MB/s", answer.words.num(),
+             answer.status.size(), rate);
+
+    // a recording buffer refuses at the first word
+    @(posedge clk_control) timing_status.muted = 1'b0;
+    #1us;
+    long_read(9, POST_MORTEM_BASE, 16'd1000, answer, rate);
+    statuses  = {STATUS_REFUSED};
+    addresses = {32'h100000};
+    counts    = {1000};
+    check(frames_are(answer, statuses, addresses, counts), "long_read_while_recording_refused");
   endtask
 
   // run
@@ -1397,6 +1575,8 @@ module tb_register_path;
             && reply.words[1] == session, "traffic_after_upsets");
     end
 
+    test_long_reads();
+
     check(bad_received == 0, "no_malformed_frames_sent");
 
     run_protocol_cases();
@@ -1407,7 +1587,7 @@ module tb_register_path;
   end
 
   initial begin
-    #(2 * idle_us * 1us + 20ms);
+    #(2 * idle_us * 1us + 40ms);
     $display("FAIL timeout");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "register path testbench timed out");
