@@ -168,8 +168,8 @@ anything, and a datagram whose UDP checksum is 0 is dropped without a reply. Eve
 datagram that passes its checks is handled by the first rule that matches:
 
 1. An open (``OPEN`` set, session 0, nonce ``N``, sequence ``q``) with ``S`` not
-   0, ``N`` equal to the stored nonce and ``q`` equal to ``L`` is a repeat and
-   gets the cached reply. Any other open starts a new session: the counter is
+   0, ``N`` equal to the stored nonce, ``q`` equal to ``L`` and ``L`` not a long
+   block read is a repeat and gets the cached reply. Any other open starts a new session: the counter is
    incremented and becomes ``S``, ``N`` is stored, ``L`` becomes ``q`` and the
    reply is cached. Operations in an open are refused.
 2. A session other than ``S``, or any request while ``S`` is 0, gets
@@ -205,18 +205,43 @@ send twice, which the host relies on after a reset of the control domain
 Long block reads
 ~~~~~~~~~~~~~~~~
 
-A block read of more than 224 words is a long block read. It is answered in as
-many frames as it needs, each with the request's header and one reply
-operation whose ``address`` and ``count`` give the words that this frame
-carries, so the host places every frame by its address. A long block read
-must be the only operation of its datagram, otherwise the datagram is
-``MALFORMED``. It executes only on frozen data, which is the post-mortem buffer
-after it froze and the SDRAM recorder after it stopped, and it is refused
-anywhere else and on those two while they record. Its reply is not cached, so
-a repeat reads the data again. Frozen data changes only when the host re-arms
-the unit or restarts the recorder, which takes a later sequence number, so
-every frame of every answer to one request carries the same data. The host can
-therefore fill a lost frame from the answer to its repeat.
+A block read of more than 224 words (up to 65,535) is a long block read. It is
+answered in as many frames as it needs, each with the request's header and one
+reply operation whose ``address`` and ``count`` give the words that this frame
+carries, so the host places every frame by its address. Every frame carries
+224 words except the last, so a read of the whole post-mortem window (16,000
+words) comes back in 71 frames of 224 words and one of 96. The header's
+``operation_count`` is 1 in every frame. A long block read must be the only
+operation of its datagram, otherwise the datagram is ``MALFORMED``. In an open
+it is refused like any other operation.
+
+It executes only on frozen data, which is the post-mortem buffer after it froze
+and the SDRAM recorder after it stopped. A long block read that starts outside
+the two windows (0x100000 to 0x103fff and from 0x800000) is answered with one
+frame whose status is ``REFUSED``, with the request's address and count, and
+no word is read. On a window that records, the first word is refused, which
+gives the same single frame.
+
+``L`` moves to the long block read before its first frame, and its reply is not
+cached, so a repeat (rule 3) reads the data again. The repeat executes the
+address and count of ``L``, whatever the repeat itself carries. Frozen data
+changes only when the host re-arms the unit or restarts the recorder, which
+takes a later sequence number, so every frame of every answer to one request
+carries the same data. The host can therefore fill a lost frame from the
+answer to its repeat.
+
+A long block read stops at the first word that is not done, as a block read
+does. The words before that word go out as usual, the last of them in a frame
+of their own that is shorter than 224 words. One more frame then carries the
+status of that word (``REFUSED``, ``RAM_ERROR`` or ``NOT_READY``), its address
+as ``address`` and the number of words from it to the end of the request as
+``count``, with no data. No frame follows it. For example, a read of 1,000
+words from 0x100000 that meets a double error in word 500 gives frames of 224,
+224 and 52 words at 0x100000, 0x1000e0 and 0x1001c0, then a ``RAM_ERROR``
+frame at 0x1001f4 with ``count`` 500, and the unit mutes. The host keeps the
+words that it got and reads the rest again once it has dealt with the cause.
+A frame lost on the link is not reported by the unit, so the host checks that
+the frames that it holds cover the request.
 
 Resets
 ~~~~~~
@@ -461,9 +486,10 @@ words. Turn ``t`` of a window counts from the oldest turn kept.
        words (16,776 turns)
 
 For example, bucket 15 of the newest post-mortem turn is the upper half of the
-word at 0x100000 + 500 x 31 + 7 = 0x103c93. A window is read with reads or
-with block reads of up to 224 words per request, and the register engine
-reads every word of a block read as a register access of its own. A block
+word at 0x100000 + 500 x 31 + 7 = 0x103c93. A window is read with reads, with
+block reads, or with long block reads of up to 65,535 words (Sessions and
+ordering, Long block reads), and the register engine reads every word of a
+block read as a register access of its own. A block
 read stops at the first word that is not done, and the operation then carries
 that word's status and no data. The addresses from 0x104000 to 0x7fffff are
 ``BAD_ADDRESS``.

@@ -118,9 +118,41 @@ it rewrites the misc slot, and neither wait reads or writes protocol state.
 A datagram is MALFORMED, and nothing in it executes, when its version is not 1,
 it has more than 64 operations, its length is not 20 plus 12 per operation, an
 opcode is unknown, a write or read has a count other than 1, a block read has a
-count outside 1 to 224, the reads add up to more than 224 words, or an open has
-a session other than 0. This check is done before the session rules. A UDP
-payload shorter than 20 bytes is dropped without a reply.
+count of 0, a block read of more than 224 words is not the only operation, the
+other reads add up to more than 224 words, or an open has a session other than
+0. This check is done before the session rules. A UDP payload shorter than 20
+bytes is dropped without a reply.
+
+Long block reads
+~~~~~~~~~~~~~~~~
+
+A block read of more than 224 words that passes the checks sets ``long_read``,
+and S_CLASSIFY sends it to its own steps instead of EXECUTE. The engine first
+fetches the operation and moves ``L`` to it (``S_LONG_COMMIT``), with
+``last_long`` set and the address and count kept in ``long_address`` and
+``long_count``. A repeat of ``L`` with ``last_long`` set goes straight to
+``S_LONG_BEGIN`` and reads those words again, so no reply buffer is ever
+treated as a cache for it. A normal COMMIT clears ``last_long``.
+
+Each frame is built in the reply buffer that was not posted last, while the
+transmitter may still send the previous frame from the other one. In
+``S_LONG_WORDS`` the engine keeps one bank read in flight and writes the four
+bytes of the word before it, one per cycle, followed by two free cycles for the
+sweep. The answer of the read in flight waits in ``next_data`` until the
+current word is written. When a word comes back with a status other than done,
+the engine stops fetching, writes out what it holds, closes the frame with the
+words so far, and sends one more frame with that status, the word's address and
+the count that is left (Feedback processor interface, Long block reads). A
+frame is posted like any other reply, once the transmitter is idle and not
+while it is seen in reset. After the last frame the engine waits until the
+transmitter is idle before it releases the datagram, because the next
+datagram builds into a reply buffer that may carry that frame.
+
+A control reset during a long block read ends the session as for any
+datagram. The datagram is handled again and gets NO_SESSION, and a frame
+already posted is sent whole. An eth_tx reset cuts the frame being sent, which
+is sent again whole after the reset, and a frame that the engine finishes
+while it sees the reset is lost and left to the host's repeat.
 
 .. list-table:: Engine steps
    :header-rows: 1
@@ -190,6 +222,29 @@ payload shorter than 20 bytes is dropped without a reply.
      - a read-only job, one read issued per cycle, ``received`` counts the
        bytes back
      - the step that started the job
+   * - ``S_LONG_FETCH``, ``S_LONG_COMMIT``
+     - fetch the long block read, store ``L``, ``last_long``, ``long_address``
+       and ``long_count``
+     - ``S_LONG_BEGIN``
+   * - ``S_LONG_BEGIN``
+     - refuse a start outside the frozen windows, else start the first frame
+     - ``S_LONG_FRAME`` or ``S_LONG_ERROR``
+   * - ``S_LONG_FRAME``, ``S_LONG_WORDS``
+     - pick the reply buffer, read up to 224 words with one read in flight
+     - operation header, or ``S_LONG_ERROR`` when no word was read
+   * - ``S_LONG_ERROR``
+     - operation header of the frame that reports the word that stopped the
+       read
+     - ``S_LONG_FINISH``
+   * - ``S_LONG_FINISH``, ``S_LONG_ETH``
+     - datagram header, then the Ethernet, IPv4 and UDP headers
+     - ``S_LONG_POST_IDLE``
+   * - ``S_LONG_POST_IDLE``, ``S_LONG_POST``
+     - post the frame as ``S_POST_IDLE`` and ``S_POST`` do
+     - next frame, ``S_LONG_ERROR`` or ``S_LONG_END``
+   * - ``S_LONG_END``
+     - wait until the transmitter is idle
+     - ``S_RELEASE``
 
 The ICMP echo reply is the request with the addresses swapped, type 0 and the
 checksum updated incrementally (the type word drops by ``0x0800``). The IPv4
@@ -206,7 +261,8 @@ Copy ``k`` of the engine drives ``access_strobe_copies[k]`` (one cycle in
 ``access_response_copies[k]`` (status, data). Bank copy ``k`` serves request
 copy ``k``. The kinds are WRITE, READ, OPEN (the bank increments the session
 counter and returns the new ``S``) and CLOSE (``S`` becomes 0). A block read
-is sent as one READ per word. The engine and the bank share ``clk_control`` and
+is sent as one READ per word. In a long block read the next READ is strobed
+from ``S_LONG_WORDS`` itself, never before the answer of the one before. The engine and the bank share ``clk_control`` and
 ``control_reset``, so there is no crossing and no NOT_READY from the port
 itself. An answer that does not come within 65,535 cycles (1.3 ms) ends the
 operation with NOT_READY.
@@ -495,7 +551,12 @@ a strobe that meets the reset in two copies is dropped there, and the answer
 in those copies is cleared with the operation in hand.
 
 Reads of the control and status registers change nothing and are answered in
-the cycle after the take, as before.
+the cycle after the take, as before. A read of the post-mortem window changes
+nothing either, so the bank sends it into the table crossing at the take
+(``ACTION_FROZEN_READ``) instead of taking it through the write in hand. A
+copy whose registered reset is still high answers it NOT_READY. The crossing's
+source side is in reset whenever the control reset reaches it, so a read that
+a reset disturbs is dropped there, and the engine behind it is reset as well.
 
 Coefficient requests
 ~~~~~~~~~~~~~~~~~~~~
@@ -791,9 +852,30 @@ tables on the bunch side.
    * - ``engine_upset_repaired``, ``bank_upset_repaired``, ``traffic_after_upsets``
      - a flipped ``last_sequence`` and step in two engine copies, a flipped
        scratch bit in one bank copy, both repaired, traffic unchanged
+   * - ``long_read_post_mortem_whole``, ``long_read_repeat_executes_again``
+     - the whole post-mortem window in 72 frames with every word right, and a
+       repeat that reads its 1,000 words again
+   * - ``long_read_ram_error_stops``, ``long_read_refused_past_window``
+     - a double error in word 500, and a read that runs past word 15,999, each
+       answered with the words before it and one frame with the status
+   * - ``long_read_outside_window_refused``, ``long_read_beside_other_malformed``,
+       ``long_read_while_recording_refused``
+     - one REFUSED frame without a bank access, MALFORMED, one REFUSED frame
+   * - ``long_read_recorder_window``
+     - 2,000 words of the recorder window in 9 frames
    * - ``protocol_case_*``
      - every counterexample case of the protocol model check in
        ``tests/cases/protocol``, each from power-on
+
+The testbench stands in for the post-mortem buffer behind the table port. It
+records from power-on, freezes while the unit is muted (an ``event mute`` of a
+protocol case, or a write to ``mute``), answers each read 9 bunch cycles after
+its strobe as ``lfb_post_mortem`` does, refuses words above 15,999 and can plant
+a double error in one word. Each word holds its own offset and the number of
+freezes so far. The cases read 1,000 words from 0x100000. The real buffer is
+frozen after power-on, but the cases follow the model check, whose buffer
+records until the first mute. The recorder stand-in answers every request in
+the next cycle with data 0.
 
 The protocol cases are read from the list that the make target writes, and a
 missing list or an empty one fails the run. A line that follows a reset is
@@ -804,10 +886,10 @@ testbench sends it once more when no reply comes, as the host would. For the cro
 first, and the datagrams follow back to back with at most three waiting in
 the unit, so the receive buffer never overflows.
 
-Of the 62 checks, 60 pass with the primitive models of ``sim/primitives``.
-Two fail and are known misses. ``protocol_case_block-read-frozen`` and
-``protocol_case_stale-duplicate`` need long block reads, which are not built.
-The top-level case ``config_near_reset`` is a known miss for another reason.
+All 70 checks pass with the primitive models of ``sim/primitives``, among them
+``protocol_case_block-read-frozen`` and ``protocol_case_stale-duplicate``,
+which failed before long block reads were built. The top-level case
+``config_near_reset`` is a known miss for another reason.
 It takes the next frame after a control reset as the answer to its open,
 although the datagram in hand is handled again after the reset and gets
 NO_SESSION first (interface specification, section Resets).

@@ -91,6 +91,8 @@ package lfb_engine_pkg;
     logic [1:0]  gap;
     logic        word_full;
     logic        fetch_busy;
+    logic        next_full;
+    logic [31:0] next_data;
   } engine_t;
 
   localparam int ENGINE_BITS = $bits(engine_t);

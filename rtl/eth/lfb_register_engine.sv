@@ -537,15 +537,15 @@ module lfb_register_engine_copy
 
   // One byte of a long read's word is written per cycle, with two free cycles
   // before the next word, so the sweep of the transmit buffer keeps a third of
-  // the port. A fetch is issued only when its answer cannot meet a word that
-  // is still being written.
+  // the port. One fetch is in flight at a time, and only while next_data is
+  // free for its answer.
   function automatic logic long_writes(input engine_t s);
     return s.step == S_LONG_WORDS && s.word_full && (s.byte_index != 2'd0 || s.gap == 2'd0);
   endfunction
 
   function automatic logic long_issues(input engine_t s);
-    return s.step == S_LONG_WORDS && !s.fetch_busy && s.long_status == STATUS_DONE
-           && s.op_word < s.frame_words && (!s.word_full || (s.byte_index == 2'd3 && long_writes(s)));
+    return s.step == S_LONG_WORDS && !s.fetch_busy && !s.next_full && s.long_status == STATUS_DONE
+           && s.op_word < s.frame_words;
   endfunction
 
   logic [15:0] long_remaining;
@@ -914,13 +914,14 @@ module lfb_register_engine_copy
         next.byte_index  = '0;
         next.gap         = '0;
         next.word_full   = 1'b0;
+        next.next_full   = 1'b0;
         next.fetch_busy  = 1'b0;
         next.reply_slot  = {1'b0, voted.post_slot == 2'd0};
         next.step        = S_LONG_WORDS;
       end
 
-      // The next word is fetched while the current one is written, and the
-      // answer lands in response_data only once its last byte has gone.
+      // The next word is fetched while the current one is written. Its answer
+      // waits in next_data until the last byte of the current word has gone.
       S_LONG_WORDS: begin
         if (voted.write_index == voted.frame_words
             || (voted.long_status != STATUS_DONE && !voted.fetch_busy && !voted.word_full)) begin
@@ -937,9 +938,11 @@ module lfb_register_engine_copy
           if (long_writes(voted)) begin
             next.byte_index = voted.byte_index + 2'd1;
             if (voted.byte_index == 2'd3) begin
-              next.word_full   = 1'b0;
-              next.write_index = voted.write_index + 9'd1;
-              next.gap         = 2'd2;
+              next.word_full     = voted.next_full;
+              next.response_data = voted.next_data;
+              next.next_full     = 1'b0;
+              next.write_index   = voted.write_index + 9'd1;
+              next.gap           = 2'd2;
             end
           end
 
@@ -951,10 +954,15 @@ module lfb_register_engine_copy
             if (access_done) begin
               next.fetch_busy = 1'b0;
               if (access_response.status == STATUS_DONE) begin
-                next.response_data = access_response.data;
-                next.word_full     = 1'b1;
-                next.byte_index    = '0;
-                next.op_word       = voted.op_word + 9'd1;
+                next.op_word = voted.op_word + 9'd1;
+                if (next.word_full) begin
+                  next.next_data = access_response.data;
+                  next.next_full = 1'b1;
+                end else begin
+                  next.response_data = access_response.data;
+                  next.word_full     = 1'b1;
+                  next.byte_index    = '0;
+                end
               end else begin
                 next.long_status = access_response.status;
               end

@@ -536,9 +536,9 @@ module lfb_register_bank_copy
             if (inputs.recorder_busy) op_next.response.status = STATUS_NOT_READY;
             else                      action = ACTION_RECORDER;
           end else if (is_post_mortem_space(request.address[23:TABLE_ADDRESS_BITS])) begin
-            if (is_write)                op_next.response.status = STATUS_REFUSED;
-            else if (!inputs.table_ready) op_next.response.status = STATUS_NOT_READY;
-            else                         action = ACTION_TABLE;
+            if (is_write)                              op_next.response.status = STATUS_REFUSED;
+            else if (!inputs.table_ready || reset_seen) op_next.response.status = STATUS_NOT_READY;
+            else                                       action = ACTION_FROZEN_READ;
           end else begin
             op_next.response.status = STATUS_BAD_ADDRESS;
           end
@@ -547,8 +547,15 @@ module lfb_register_bank_copy
         default: op_next.response.status = STATUS_BAD_ADDRESS;
       endcase
 
-      // every action waits for its commit, two cycles later
-      if (action != ACTION_NONE) begin
+      // A read of frozen words changes nothing, so it goes into the crossing at
+      // once instead of waiting for the commit. This saves two cycles per word
+      // of a block read.
+      if (action == ACTION_FROZEN_READ) begin
+        op_next.respond       = 1'b0;
+        op_next.waiting       = WAIT_TABLE;
+        op_next.issue_table   = 1'b1;
+        op_next.table_request = table_fields(request);
+      end else if (action != ACTION_NONE) begin
         op_next.respond    = 1'b0;
         op_next.waiting    = WAIT_COMMIT;
         commit_next.taken   = 1'b1;

@@ -100,7 +100,8 @@ package lfb_regs_pkg;
     ACTION_MUTE     = 4'd6,
     ACTION_TABLE    = 4'd7,
     ACTION_COEFF    = 4'd8,
-    ACTION_RECORDER = 4'd9
+    ACTION_RECORDER = 4'd9,
+    ACTION_FROZEN_READ = 4'd10
   } bank_action_t;
 
   // An operation that changes state is taken, armed a cycle later and
