@@ -690,6 +690,60 @@ slowest path, and two shifts replaced it.
 Each register bank copy has 1,284 LUT4 and 381 flip-flops in the whole-image
 synthesis after the coefficient words moved into the units.
 
+With long block reads the engine places at 75.6 MHz and routes at 82.4 MHz on
+seed 1 (``make ooc UNIT=lfb_register_engine``, 67 MHz target), with 11,611
+LUT4, 2,295 TRELLIS_FF and 1,464 CCU2C. The long-read fields add about 120 bits
+to each copy of ``engine_t``, which every copy votes each cycle. A first build
+without ``next_data`` routed at 82.6 MHz. The bank with frozen reads sent at
+the take (``make ooc UNIT=lfb_register_bank``) routes at 100.3 MHz on
+``clk_control`` with 5,179 LUT4, 1,641 TRELLIS_FF and 336 CCU2C. The bank was
+not routed alone on the RTL just before this change, so we have no figure to
+compare with.
+
+Readout rate
+------------
+
+The aim is 100 MB/s of payload. The link allows it, because a frame of 224
+words carries 896 bytes in 990 byte times, 113 MB/s at 1 Gb/s. We measure the
+rate in ``test-eth`` from the last byte of the request on the RGMII pins to the
+last byte of the last reply frame (``RATE`` lines of the run).
+
+.. list-table:: Payload rate of one long block read in ``test-eth``
+   :header-rows: 1
+
+   * - Build
+     - Post-mortem window, 16,000 words
+     - Recorder stand-in, 2,000 words
+   * - one word in hand, every post-mortem read through the write in hand
+     - 11.0 MB/s
+     - 19.3 MB/s
+   * - ``next_data`` in the engine, post-mortem reads sent at the take
+     - 15.2 MB/s
+     - 27.1 MB/s
+
+The aim is missed by 85 MB/s on the post-mortem window, a factor of 6.6. A
+post-mortem word costs about 13 control cycles, nearly all of them one round
+trip through the table crossing. The request toggle passes a three-flop
+synchronizer into ``clk_bunch``, the buffer answers 9 bunch cycles later, and
+the answer toggle passes a three-flop synchronizer back, so only one word is
+ever on its way. The recorder stand-in answers in the cycle after the bank's
+strobe and shows what the engine itself can do. It writes the byte-wide
+transmit buffer one byte per control cycle and leaves two cycles per word to
+the sweep, which gives 33 MB/s, and the headers of each frame (mostly the
+Ethernet header, written with single accesses) take it to 27.1 MB/s. The
+real recorder port answers a word in about 40 control cycles (Post-mortem
+buffer and transient recorder, Recorder ports), so its window runs near
+5 MB/s. That figure comes from the port's latency and was not measured
+through the engine.
+
+Two changes stand between this design and the aim. A byte-wide transmit
+buffer at 50 MHz caps any engine at 50 MB/s, so the engine side of the
+buffer must take 32 bits per control cycle, as the architecture planned.
+The bank must then keep several reads in flight, for example a burst request
+that the bunch side answers word by word into a small FIFO, and the recorder
+must read the SDRAM in bursts rather than one word per row opening. Both
+reach into the bunch and sdram domains, and neither is built.
+
 Resets
 ------
 

@@ -1560,7 +1560,8 @@ These times assume that the host keeps enough requests in flight to fill the
 link. The register engine runs in the control domain beside the register bank
 and reads one word per bank access, and it writes the four bytes of each word
 into the transmit buffer one per control cycle, so the real rate is set by the
-bank's access time. At about 0.2 us per word a full reply takes 45 us, the
-post-mortem buffer 3.2 ms and the full recorder 3.4 s. A block read that fills
-the transmit buffer 32 bits per control cycle, and long block reads answered
-in several frames, are not built.
+bank's access time. A long block read answers up to 65,535 words in frames of
+224 words with one bank read in flight, and the whole post-mortem window then
+takes 4.2 ms at the measured 15.2 MB/s (register path page, Readout rate). A
+block read that fills the transmit buffer 32 bits per control cycle is not
+built.

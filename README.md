@@ -121,8 +121,8 @@ Failing checks that stay in CI as known misses are listed in
 | Routed image | not finished | The triplicated coefficient banks crowd the multipliers. On `208b9df` router2 reaches 18,588 overused wires at iteration 8 on seed 1 and then rises (15,194 on the fourth run's netlist). Wider multiplier columns, a larger router bounding box, HeAP, alternate weights and a run without fences did no better, and neither did the slice multiplexers for the sweep read nor the multipliers' own registers. A diagnostic netlist with one coefficient copy and no sweep read fell to 787 overused wires with router2, twenty times lower, and router1 routed it completely in 2,416 s. router1 on `208b9df` still had 100,322 (seed 1) and 70,245 (seed 2) of 241,365 arcs left after about 57 minutes when the session's runs were stopped; a run of several hours is the next try. There is no routed Fmax, hold result, routed band check or bitstream (run record Full image, fifth routed run). The next step is a coefficient store with less logic per protected bit, for example one store per unit with SECDED per word, which changes the plan's three copies. |
 | Timing closure | target missed | Placement estimates at `208b9df`: clk_bunch 43.1 MHz against 110, clk_eth_tx 87.0 against 125, rgmii_rxc 59.3 against 125, clk_control 47.9 against 50; adc_clk 105.9 and clk_sdram 190.0 pass. No routed critical path exists to work from. |
 | Out-of-context targets | target missed | The synthesizer's routing does not finish: router1 still had 13,437 of 30,598 arcs after 35 minutes on `208b9df`, placement estimate 93.8 MHz. Three fifths of its overuse is its own coefficient copies (run record Datapath units out of context, multiplier registers in the blocks). The whole recorder, placed as one netlist with its pins removed by hand, reaches 121.7 MHz on clk_sdram and 123.7 MHz on clk_bunch against 133, on the repair logic of one controller copy and of the writer. |
-| SDRAM recorder and post-mortem buffer at the top level | not run | Both units are in the image, with registers 0x10 to 0x16 and the two frozen-data windows in the register bank. No committed top-level case reads their records and compares them with the model yet, and their double errors at the pins, resets of the sdram domain and the recorder's 200 MB/s through refresh are not run at the top level. The top-level testbench has no SDRAM model, so recorder words read through the pins are 0 there. The step `check_quiet_pins` still expects no SDRAM command, so the cases `basic`, `resets` and `rf_loss` are known misses although every DAC sample matches. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
-| Readout rate | target missed | The recorder's host port gives one word per request round trip (about 20 control cycles), and the register engine one word per bank access, far below the 100 MB/s aim. Block reads of 32 bits per control cycle and answers of several frames are not built. |
+| SDRAM recorder and post-mortem buffer at the top level | not run | Both units are in the image, with registers 0x10 to 0x16 and the two frozen-data windows in the register bank. No committed top-level case reads their records and compares them with the model yet, and their double errors at the pins, resets of the sdram domain and the recorder's 200 MB/s through refresh are not run at the top level. The top-level testbench has no SDRAM model, so recorder words read through the pins are 0 there. The step `check_quiet_pins` still expects no SDRAM command, so the cases `basic`, `resets` and `rf_loss` are known misses although every DAC sample matches. |
+| Readout rate | target missed | Long block reads are built, but `test-eth` measures 15.2 MB/s of payload for the whole post-mortem window against the 100 MB/s aim. The bank keeps one table read in flight through the crossing into the bunch domain, about 13 control cycles per word. With a bank that answers in two cycles (the recorder stand-in) the engine reaches 27.1 MB/s, because it writes the byte-wide transmit buffer one byte per cycle with two cycles per word left to the sweep. The real recorder port takes about 40 control cycles per word, so its window is slower still (not measured through the engine). The byte-wide buffer caps any engine at 50 MB/s. Reaching the aim needs a transmit buffer written 32 bits per control cycle and several bank reads in flight (register path page, Readout rate). |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops, so every protected flop bit was also upset once (`campaign-every-flop`, 4,227 s). That run ends FAIL, because the flip of `register_bank.copy_a.op_state[23]` did not hold for 1 ps and gave no verdict, most likely by landing just before a control clock edge (reasoned, not traced). Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. The 48 ADC marker bits were not drawn. The post-mortem buffer and the recorder FIFO joined the population after the full draw, so they were drawn only in `campaign-short`: its 240 upsets over 32,415 flop bits (5,781 of them in the two new units' copies) and 1,368,880 RAM bits (638,976 post-mortem, 39,936 recorder FIFO) changed no sample, and none of them fell on a flop of the new units. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
@@ -134,7 +134,7 @@ Failing checks that stay in CI as known misses are listed in
 | Case expectation after a control reset | contradicts the specification | The interface's Resets table has the datagram in hand handled again after a control reset, so it gets `NO_SESSION`, and the RTL now does so. The top-level case `config_near_reset` takes the first frame that arrives more than 2 us after each forced LO unlock as the reply to its open, while the `NO_SESSION` reply comes later. It is a known miss and no longer checks its writes near a reset. |
 | Transmitter wait after a control reset | unchecked | After a control reset the engine waits until the transmitter has finished the post that is still pending, because its reply buffers restart at buffer 0. A copy of the RTL without that wait passes `test-eth`, since no case holds the transmitter in its own reset across a control reset (register path page, section Tests). |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
-| Block reads | not built | Filling the transmit buffer 32 bits per control cycle, answers of several frames, and re-executing a repeated block read are not built. |
+| Block reads | not built | The engine writes the transmit buffer one byte per control cycle, and the 32-bit path of the architecture is not built (Readout rate above). |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
 | Register bank and path size | estimate exceeded | In the whole-image synthesis the register path is about 15,600 LUT4 against the requirements' 3,500 for unit 8, because each engine copy votes all of its state every cycle, and the coefficient banks add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
