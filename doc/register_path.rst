@@ -1001,6 +1001,13 @@ We also ran the testbench on copies of the RTL with one change each.
        ``protocol_case_eth-tx-reset-resends``, besides the known misses
    * - no wait for the transmitter in ``S_START``
      - none besides the known misses
+   * - repeat of a long block read answered from the cache
+     - ``long_read_repeat_executes_again``, ``protocol_case_block-read-frozen``
+   * - every address taken as a frozen window
+     - ``long_read_outside_window_refused``, and
+       ``long_read_beside_other_malformed`` through its access count
+   * - no frame for the word that stops a long block read
+     - ``long_read_ram_error_stops``, ``long_read_refused_past_window``
 
 No check covers the wait in ``S_START``. It matters only when the post still
 pending after a control reset names buffer 1 and the transmitter has not yet
@@ -1009,5 +1016,6 @@ in its own reset across the control reset. None of the cases does that.
 
 In ``test-eth`` the idle scrub checks wait 200 us each, several sweep passes.
 ``make -f tests/eth/eth.mk test-eth-long`` runs the same testbench with both
-idle waits at 11 ms, longer than the specification's limit, and gives the same
-59 passes and three known misses.
+idle waits at 11 ms, longer than the specification's limit. It was last run
+before long block reads were built, when it gave 59 passes and three known
+misses, and was not run again.
