@@ -134,6 +134,7 @@ Failing checks that stay in CI as known misses are listed in
 | Case expectation after a control reset | contradicts the specification | The interface's Resets table has the datagram in hand handled again after a control reset, so it gets `NO_SESSION`, and the RTL now does so. The top-level case `config_near_reset` takes the first frame that arrives more than 2 us after each forced LO unlock as the reply to its open, while the `NO_SESSION` reply comes later. It is a known miss and no longer checks its writes near a reset. |
 | Transmitter wait after a control reset | unchecked | After a control reset the engine waits until the transmitter has finished the post that is still pending, because its reply buffers restart at buffer 0. A copy of the RTL without that wait passes `test-eth`, since no case holds the transmitter in its own reset across a control reset (register path page, section Tests). |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
+| Top-level case `protocol` | contradicts the specification | Its line 56 sends a block read of 300 words at 0x010000 alone and expects `MALFORMED`. Since long block reads are built, the interface answers that datagram with one `REFUSED` frame, because the read starts outside the frozen windows. The case is a known miss until its expectation follows the interface. |
 | Block reads | not built | The engine writes the transmit buffer one byte per control cycle, and the 32-bit path of the architecture is not built (Readout rate above). |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
 | Register bank and path size | estimate exceeded | In the whole-image synthesis the register path is about 15,600 LUT4 against the requirements' 3,500 for unit 8, because each engine copy votes all of its state every cycle, and the coefficient banks add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
