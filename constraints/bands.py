@@ -10,9 +10,13 @@ LAST_COLUMN = 126
 # Each copy's band is a set of stripes of STRIPE rows, and the stripes of the
 # three copies take turns down the die with GUARD rows between any two of them.
 # Whole-die bands left every voter and repair path tens of rows long, and the
-# vertical wires ran out (run record Full image, second routed run).
-STRIPE = 8
-GUARD = 2
+# vertical wires ran out (run record Full image, second routed run). With the
+# post-mortem buffer and the recorder in the image, stripes of eight rows with
+# guards of two left the c fences, whose stripes each hold a DSP or EBR row, at
+# 52 and 54 % of their sites, and the strict legaliser had not finished after
+# 40 minutes. Nine rows and guards of one give every fence more sites.
+STRIPE = 9
+GUARD = 1
 
 
 def layout():

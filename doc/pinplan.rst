@@ -110,10 +110,10 @@ Floorplan bands
 
 The three copies of every protected register are placed in three bands, A, B
 and C, with guard rows between them in which no protected flip-flop is placed.
-Each band is a set of horizontal stripes of eight rows across the whole die,
+Each band is a set of horizontal stripes of nine rows across the whole die,
 and the stripes of A, B and C take turns from the top down. Three neighbouring
 stripes, one of each band, form a group, and each unit's copies are fenced
-into one group, so a copy is never more than 27 rows from the other two. The
+into one group, so a copy is never more than 28 rows from the other two. The
 rows are those of the Trellis database, which nextpnr uses as the Y coordinate
 of every site.
 
@@ -121,7 +121,7 @@ Rows 0 and 95 hold the I/O, and rows 1 and 94 hold only interconnect and the
 corner blocks. Logic slices occupy rows 2 to 93, except the DSP rows 10, 34
 and 58 and the EBR rows 22, 46, 70 and 82, which only reduce the flip-flop
 room of the stripes they fall in. ``constraints/bands.py`` derives the stripes
-from ``STRIPE`` (8) and ``GUARD`` (2) and assigns the groups.
+from ``STRIPE`` (9) and ``GUARD`` (1) and assigns the groups.
 
 .. list-table:: Bands
    :header-rows: 1
@@ -132,19 +132,19 @@ from ``STRIPE`` (8) and ``GUARD`` (2) and assigns the groups.
      - C
      - Units
    * - 0
-     - 2 to 9
-     - 12 to 19
-     - 22 to 29
-     - equalizer and synthesizer, and room for the SDRAM controller
+     - 2 to 10
+     - 12 to 20
+     - 22 to 30
+     - equalizer, synthesizer and recorder
    * - 1
-     - 32 to 39
-     - 42 to 49
-     - 52 to 59
+     - 32 to 40
+     - 42 to 50
+     - 52 to 60
      - every other bunch-domain unit
    * - 2
-     - 62 to 69
-     - 72 to 79
-     - 82 to 89
+     - 62 to 70
+     - 72 to 80
+     - 82 to 90
      - register path, register bank and event counters
    * - none
      - 92 to 93
@@ -152,12 +152,16 @@ from ``STRIPE`` (8) and ``GUARD`` (2) and assigns the groups.
      -
      -
 
-Guards of two rows sit after every stripe but the last, from rows 10 to 11
-down to rows 90 to 91. A stripe holds at least seven slice rows of 123 PLC
-tiles with 8 flip-flops each, about 6,900 flip-flops. Every boundary between two copies is a
-guard of two rows, as it was when the bands were three blocks of 27 rows.
-Those blocks left the voting and repair paths between copies 30 to 60 rows
-long, and the vertical wires ran out (run record Full image, second routed
+A guard of one row sits after every stripe but the last, in rows 11, 21 and
+so on down to row 91. A stripe holds at least eight slice rows of 123 PLC
+tiles with 8 flip-flops each, about 7,900 flip-flops. Stripes of eight rows
+with guards of two were used until the post-mortem buffer and the recorder
+joined the image. Their copies then filled the C stripes, each of which holds
+a DSP or EBR row, to 52 and 54 %, and the strict legalisation had not
+finished after 40 minutes, so the stripes gained the row of one guard each.
+Earlier the bands were three blocks of 27 rows, which left the voting and
+repair paths between copies 30 to 60 rows long, and the vertical wires ran
+out (run record Full image, second routed
 run). Stripes of six rows did not legalise, and fencing a copy into all the
 stripes of its band made the annealer about forty times slower, so every fence
 is one rectangle.
@@ -168,8 +172,8 @@ bottom, beside the RGMII pins of bank 4, and that group holds no DSP row. The
 bunch-domain units take group 1 in the middle of the datapath rows. With the
 coefficient copies in their units, that group alone would be filled to about
 70 %, so the equalizer and the synthesizer take group 0 at the top, which
-reaches the DSP row 10 as group 1 reaches rows 34 and 58. Group 0 also has
-room for the SDRAM controller beside banks 0 and 1.
+reaches the DSP row 10 as group 1 reaches rows 34 and 58. The recorder, whose
+SDRAM controller drives banks 0 and 1, takes group 0 as well.
 
 Fences narrower than the die, which put each unit's copies over its own
 multiplier columns, left the static placer's strict legalisation unfinished

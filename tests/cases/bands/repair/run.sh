@@ -14,7 +14,7 @@ place() {
 }
 
 NO_REPAIR=1 place "$work/planted.json" || { echo "FAIL repair case: nextpnr failed, see $work/planted.json.log"; exit 1; }
-if python3 tools/check_bands.py "$work/planted.json" | grep -q "copy_b.q_TRELLIS_FF_Q (copy b) is in guard row 50"; then
+if python3 tools/check_bands.py "$work/planted.json" | grep -q "copy_b.q_TRELLIS_FF_Q (copy b) is in guard row 51"; then
     echo "PASS planted stray rejected"
 else
     echo "FAIL planted stray accepted"
