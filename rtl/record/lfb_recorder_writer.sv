@@ -183,9 +183,14 @@ module lfb_recorder_writer_copy
     writer_inputs_t            inputs_seen;
     logic [SLOT_BITS-1:0]      post_turns_seen;
     writer_state_t [2:0]       state_seen;
+    logic [SLOT_BITS-1:0]      post_turns_less_one_seen;
     logic [2:0][SLOT_BITS-1:0] remaining_seen;
+    logic [2:0][SLOT_BITS-1:0] remaining_less_one_seen;
+    logic [2:0][SLOT_BITS-1:0] remaining_less_two_seen;
     writer_state_t             state_voted;
     logic [SLOT_BITS-1:0]      remaining_voted;
+    logic [SLOT_BITS-1:0]      remaining_less_one_voted;
+    logic [SLOT_BITS-1:0]      remaining_less_two_voted;
     writer_step_t              predicted;
     writer_step_t              next;
     logic                      one_left_predicted;
@@ -208,6 +213,16 @@ module lfb_recorder_writer_copy
                            | (state_seen[1] & state_seen[2]);
     assign remaining_voted = (remaining_seen[0] & remaining_seen[1]) | (remaining_seen[0] & remaining_seen[2])
                            | (remaining_seen[1] & remaining_seen[2]);
+
+    // The decremented counts are formed before the registers and voted like
+    // the count, which gives the same word whenever two copies agree, so no
+    // carry chain follows the vote.
+    assign remaining_less_one_voted = (remaining_less_one_seen[0] & remaining_less_one_seen[1])
+                                    | (remaining_less_one_seen[0] & remaining_less_one_seen[2])
+                                    | (remaining_less_one_seen[1] & remaining_less_one_seen[2]);
+    assign remaining_less_two_voted = (remaining_less_two_seen[0] & remaining_less_two_seen[1])
+                                    | (remaining_less_two_seen[0] & remaining_less_two_seen[2])
+                                    | (remaining_less_two_seen[1] & remaining_less_two_seen[2]);
     assign predicted       = advance(state_voted, inputs_seen, remaining_voted == SLOT_BITS'(1));
 
     // The count as the predicted state holds it, compared without waiting
@@ -226,11 +241,11 @@ module lfb_recorder_writer_copy
         if (next.load)
             remaining_next = post_turns;
         else if (predicted.load)
-            remaining_next = next.count ? post_turns_seen - 1'b1 : post_turns_seen;
+            remaining_next = next.count ? post_turns_less_one_seen : post_turns_seen;
         else if (predicted.count && next.count)
-            remaining_next = remaining_voted - SLOT_BITS'(2);
+            remaining_next = remaining_less_two_voted;
         else if (predicted.count || next.count)
-            remaining_next = remaining_voted - 1'b1;
+            remaining_next = remaining_less_one_voted;
         else
             remaining_next = remaining_voted;
     end
@@ -240,16 +255,24 @@ module lfb_recorder_writer_copy
             mute_seen       <= '0;
             inputs_seen     <= RESET_INPUTS;
             post_turns_seen <= '0;
+            post_turns_less_one_seen <= '0;
             state_seen      <= {3{RESET_STATE}};
             remaining_seen  <= '0;
+            remaining_less_one_seen <= '0;
+            remaining_less_two_seen <= '0;
             state           <= RESET_STATE;
             remaining       <= '0;
         end else begin
             mute_seen       <= mute_copies;
             inputs_seen     <= inputs;
             post_turns_seen <= post_turns;
+            post_turns_less_one_seen <= post_turns - 1'b1;
             state_seen      <= state_copies;
             remaining_seen  <= remaining_copies;
+            for (int k = 0; k < 3; k++) begin
+                remaining_less_one_seen[k] <= remaining_copies[k] - 1'b1;
+                remaining_less_two_seen[k] <= remaining_copies[k] - SLOT_BITS'(2);
+            end
             state           <= next.state;
             remaining       <= remaining_next;
         end
