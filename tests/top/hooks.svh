@@ -516,3 +516,128 @@
   endtask
 
 `endif
+
+  // ------------------------------------------------------------------
+  // scrub watch: every port of every RAM, sampled between clock edges
+
+  // Voted mode of a RAM at the start of the watch: the bank that the
+  // datapath reads for a table, 1 for a frozen post-mortem buffer
+  function automatic int hook_scrub_mode(input int ram);
+    case (ram)
+      SCRUB_FRONT_END: return int'(dut.front_end.front_end_table.read_bank);
+      SCRUB_GAIN:      return int'(dut.filter_bank.gain_table.read_bank);
+      SCRUB_PHASOR:    return int'(dut.equalizer.phasor_table.read_bank);
+      SCRUB_POST_MORTEM: return post_mortem_frozen();
+      default:         return 0;
+    endcase
+  endfunction
+
+  // table address {bank, bucket}, buckets 1000 to 1023 never used
+  function automatic void scrub_table_touch(input int ram, input int address);
+    if (address % 1024 < 1000) scrub_touch(ram, 1000 * (address / 1024) + address % 1024);
+  endfunction
+
+`define SCRUB_TABLE(index, path) \
+    scrub_set_mode(index, int'(path.read_bank), $realtime); \
+    if (path.ram.read_port_enable) scrub_table_touch(index, int'(path.ram.read_address)); \
+    if (path.ram.access_port_enable) scrub_table_touch(index, int'(path.ram.access_address)); \
+    if (path.sec) scrub_count_extra(index);
+
+  always @(negedge dut.clk_bunch) if (scrub_watching) begin
+    `SCRUB_TABLE(SCRUB_FRONT_END, dut.front_end.front_end_table)
+    `SCRUB_TABLE(SCRUB_GAIN, dut.filter_bank.gain_table)
+    `SCRUB_TABLE(SCRUB_PHASOR, dut.equalizer.phasor_table)
+    for (int lane = 0; lane < 16; lane++)
+      if (history_writing[lane]) scrub_touch(SCRUB_HISTORY + lane, int'(history_write_address[lane]));
+    scrub_record_bunch();
+  end
+
+`undef SCRUB_TABLE
+
+  // A buffer counts as idle once its rest ownership has held for a quarter
+  // of a microsecond or more with no user access, and the idle segment is
+  // dated from the first of those cycles. Shorter pauses inside a frame
+  // would otherwise split the segments every few cycles.
+  localparam int SCRUB_QUIET_CYCLES = 32;
+
+  int  quiet_cycles[SCRUB_RAMS];
+  real quiet_from[SCRUB_RAMS];
+
+  function automatic void scrub_quiet(input int ram, input bit quiet);
+    if (!quiet) begin
+      quiet_cycles[ram] = 0;
+      scrub_set_mode(ram, 0, $realtime);
+      return;
+    end
+    if (quiet_cycles[ram] == 0) quiet_from[ram] = $realtime;
+    quiet_cycles[ram]++;
+    if (quiet_cycles[ram] == SCRUB_QUIET_CYCLES) scrub_set_mode(ram, 1, quiet_from[ram]);
+  endfunction
+
+  // Receive buffer. The MAC on port A only writes frames and sweeps, and
+  // it rests owning all four slots.
+  always @(negedge dut.rgmii_rxc) if (scrub_watching) begin
+    scrub_quiet(SCRUB_RX_BUFFER, dut.register_path.rx_write_owned[0] == 4'hf);
+    if (dut.register_path.rx_buffer.enable_a)
+      scrub_touch(SCRUB_RX_BUFFER, int'(dut.register_path.rx_buffer.address_a));
+  end
+
+  // Transmit buffer. The engine on port A only writes and sweeps, and it
+  // rests owning all three slots.
+  always @(negedge dut.clk_control) if (scrub_watching) begin
+    scrub_quiet(SCRUB_TX_BUFFER, dut.register_path.tx_owned[0][2:0] == 3'b111 && !dut.register_path.tx_stream[0]
+                && !dut.register_path.tx_request[0]);
+    if (dut.register_path.tx_buffer.enable_a)
+      scrub_touch(SCRUB_TX_BUFFER, int'(dut.register_path.tx_buffer.address_a));
+    if (dut.register_path.rx_buffer.enable_b
+        && (dut.register_path.rx_buffer.write_b || dut.register_path.rx_reader_port.copy_a.flight[1].kind != 0))
+      scrub_touch(SCRUB_RX_BUFFER, int'(dut.register_path.rx_buffer.address_b));
+  end
+
+  // Stream reads of the transmitter are kind 0 and are not written back
+  always @(negedge dut.clk_eth_tx) if (scrub_watching) begin
+    if (dut.register_path.tx_buffer.enable_b
+        && (dut.register_path.tx_buffer.write_b || dut.register_path.tx_reader_port.copy_a.flight[1].kind != 0))
+      scrub_touch(SCRUB_TX_BUFFER, int'(dut.register_path.tx_buffer.address_b));
+  end
+
+`ifdef LFB_RECORD_HOOKS
+
+  function automatic int post_mortem_frozen();
+    return int'((dut.post_mortem.frozen_copies[0] & dut.post_mortem.frozen_copies[1])
+              | (dut.post_mortem.frozen_copies[0] & dut.post_mortem.frozen_copies[2])
+              | (dut.post_mortem.frozen_copies[1] & dut.post_mortem.frozen_copies[2]));
+  endfunction
+
+  // Post-mortem words 500 to 511 of each slot hold no record and are left
+  // out. A frozen access that is not a sweep read (a host read or a
+  // write-back) lengthens the pass by a cycle. The recorder FIFO's writer
+  // pushes and rewrites free words on the bunch clock.
+  function automatic void scrub_record_bunch();
+    int address = int'(dut.post_mortem.ram.access_address);
+    scrub_set_mode(SCRUB_POST_MORTEM, post_mortem_frozen(), $realtime);
+    if (dut.post_mortem.ram.access_port_enable) begin
+      if (address % 512 < 500) scrub_touch(SCRUB_POST_MORTEM, 500 * (address / 512) + address % 512);
+      if (post_mortem_frozen() && !(dut.post_mortem.copy_a.tags[0].read && dut.post_mortem.copy_a.tags[0].refused))
+        scrub_count_extra(SCRUB_POST_MORTEM);
+    end
+    if (dut.recorder.fifo.write_port_enable) scrub_touch(SCRUB_FIFO, int'(dut.recorder.fifo.write_port_address));
+  endfunction
+
+  // The reader's pops are corrected on their way out but not written back
+  always @(negedge dut.clk_sdram) if (scrub_watching) begin
+    if (dut.recorder.fifo.read_port_enable
+        && (dut.recorder.fifo.read_port_write || !dut.recorder.fifo.read_side.copy_a.advance_seen))
+      scrub_touch(SCRUB_FIFO, int'(dut.recorder.fifo.read_port_address));
+  end
+
+`else
+
+  function automatic int post_mortem_frozen();
+    return 0;
+  endfunction
+
+  function automatic void scrub_record_bunch();
+  endfunction
+
+`endif

@@ -80,6 +80,320 @@ module tb_top;
     $display("note at %0.3f us: %s", $realtime / 1000.0, message);
   endfunction
 
+  // ------------------------------------------------------------------
+  // scrub periods of every RAM
+
+  // A word counts as scrubbed when it is written, or read on a path whose
+  // single errors are written back. Reads that only correct the data on its
+  // way out (history filter reads, buffer stream reads, FIFO pops) leave a
+  // stored single error in place, so they do not count.
+  localparam int  SCRUB_RAMS      = 23;
+  localparam int  SCRUB_STATES    = 6;
+  localparam int  SCRUB_ANY       = 0;
+  localparam int  SCRUB_ACTIVE    = 1;
+  localparam int  SCRUB_INACTIVE  = 2;
+  localparam int  SCRUB_IDLE      = 3;
+  localparam int  SCRUB_RECORDING = 4;
+  localparam int  SCRUB_FROZEN    = 5;
+
+  localparam int  SCRUB_FRONT_END   = 0;
+  localparam int  SCRUB_GAIN        = 1;
+  localparam int  SCRUB_PHASOR      = 2;
+  localparam int  SCRUB_HISTORY     = 3;
+  localparam int  SCRUB_RX_BUFFER   = 19;
+  localparam int  SCRUB_TX_BUFFER   = 20;
+  localparam int  SCRUB_POST_MORTEM = 21;
+  localparam int  SCRUB_FIFO        = 22;
+
+  string  scrub_names[SCRUB_RAMS];
+  string  scrub_state_names[SCRUB_STATES] = '{"any", "active", "inactive", "idle", "recording", "frozen"};
+  int     scrub_words[SCRUB_RAMS];
+  int     scrub_base[SCRUB_RAMS];
+  real    scrub_slack_ns[SCRUB_RAMS];
+  bit     scrub_unwatched[SCRUB_RAMS];
+  longint scrub_events[SCRUB_RAMS];
+  longint scrub_extra[SCRUB_RAMS];
+  int     scrub_mode[SCRUB_RAMS];
+  real    scrub_segment_start[SCRUB_RAMS];
+  longint scrub_segment_extra[SCRUB_RAMS];
+  real    scrub_bound_ns[SCRUB_RAMS][SCRUB_STATES];
+  real    scrub_extra_ns[SCRUB_RAMS][SCRUB_STATES];
+  bit     scrub_partial[SCRUB_RAMS][SCRUB_STATES];
+  real    scrub_worst_ns[SCRUB_RAMS][SCRUB_STATES];
+  real    scrub_worst_bound_ns[SCRUB_RAMS][SCRUB_STATES];
+  int     scrub_worst_word[SCRUB_RAMS][SCRUB_STATES];
+  real    scrub_stretch_ns[SCRUB_RAMS][SCRUB_STATES];
+  longint scrub_over[SCRUB_RAMS][SCRUB_STATES];
+  longint scrub_limit_over[SCRUB_RAMS];
+  real    scrub_last[];
+  longint scrub_extra_at[];
+  bit     scrub_seen[];
+  bit     scrub_watching = 0;
+  real    scrub_limit_ns = 10_000_000.0;
+  real    scrub_start_ns = 0.0;
+
+  initial begin
+    int base = 0;
+    string unwatched;
+    for (int ram = 0; ram < SCRUB_RAMS; ram++) begin
+      if (ram < SCRUB_HISTORY) begin
+        scrub_names[ram] = ram == SCRUB_FRONT_END ? "front_end" : ram == SCRUB_GAIN ? "gain" : "phasor";
+        scrub_words[ram] = 2000;
+      end else if (ram < SCRUB_RX_BUFFER) begin
+        scrub_names[ram] = $sformatf("history_%0d", ram - SCRUB_HISTORY);
+        scrub_words[ram] = 1000;
+      end
+      scrub_slack_ns[ram] = 5.0;
+    end
+    scrub_names[SCRUB_RX_BUFFER]   = "rx_buffer";
+    scrub_words[SCRUB_RX_BUFFER]   = 4096;
+    scrub_slack_ns[SCRUB_RX_BUFFER] = 10.0;
+    scrub_names[SCRUB_TX_BUFFER]   = "tx_buffer";
+    scrub_words[SCRUB_TX_BUFFER]   = 6144;
+    scrub_slack_ns[SCRUB_TX_BUFFER] = 10.0;
+    scrub_names[SCRUB_POST_MORTEM] = "post_mortem";
+    scrub_words[SCRUB_POST_MORTEM] = 16000;
+    scrub_names[SCRUB_FIFO]        = "recorder_fifo";
+    scrub_words[SCRUB_FIFO]        = 1024;
+    for (int ram = 0; ram < SCRUB_RAMS; ram++) begin
+      scrub_base[ram] = base;
+      base += scrub_words[ram];
+      for (int state = 0; state < SCRUB_STATES; state++) scrub_bound_ns[ram][state] = -1.0;
+    end
+    scrub_last     = new[base];
+    scrub_extra_at = new[base];
+    scrub_seen     = new[base];
+
+    // A RAM named here is left out of the watch, to show that the report
+    // catches it.
+    if ($value$plusargs("scrub_unwatched=%s", unwatched))
+      for (int ram = 0; ram < SCRUB_RAMS; ram++)
+        if (scrub_names[ram] == unwatched) scrub_unwatched[ram] = 1;
+  end
+
+  function automatic int scrub_ram(input string name);
+    for (int ram = 0; ram < SCRUB_RAMS; ram++) if (scrub_names[ram] == name) return ram;
+    return -1;
+  endfunction
+
+  function automatic int scrub_state_index(input string name);
+    for (int state = 0; state < SCRUB_STATES; state++) if (scrub_state_names[state] == name) return state;
+    return -1;
+  endfunction
+
+  // state of one word in the mode that its RAM is in
+  function automatic int scrub_state(input int ram, input int word, input int mode);
+    if (ram < SCRUB_HISTORY) return word / 1000 == mode ? SCRUB_ACTIVE : SCRUB_INACTIVE;
+    if (ram == SCRUB_RX_BUFFER || ram == SCRUB_TX_BUFFER) return mode != 0 ? SCRUB_IDLE : SCRUB_ANY;
+    if (ram == SCRUB_POST_MORTEM) return mode != 0 ? SCRUB_FROZEN : SCRUB_RECORDING;
+    return SCRUB_ANY;
+  endfunction
+
+  // The part of a word's open gap that lies in the current segment, checked
+  // against the bound of the word's state there
+  function automatic void scrub_check_segment(input int ram, input int word, input real now);
+    int     index = scrub_base[ram] + word;
+    int     state = scrub_state(ram, word, scrub_mode[ram]);
+    bit     in_segment = scrub_last[index] > scrub_segment_start[ram];
+    real    overlap = now - (in_segment ? scrub_last[index] : scrub_segment_start[ram]);
+    longint extra = scrub_extra[ram] - (in_segment ? scrub_extra_at[index] : scrub_segment_extra[ram]);
+    if (state == SCRUB_ANY) return;
+    if (overlap > scrub_worst_ns[ram][state]) begin
+      scrub_worst_ns[ram][state]       = overlap;
+      scrub_worst_word[ram][state]     = word;
+      scrub_worst_bound_ns[ram][state] = scrub_bound_ns[ram][state] + real'(extra) * scrub_extra_ns[ram][state];
+    end
+    if (scrub_bound_ns[ram][state] >= 0.0
+        && overlap > scrub_bound_ns[ram][state] + real'(extra) * scrub_extra_ns[ram][state] + scrub_slack_ns[ram]) begin
+      if (scrub_over[ram][state] == 0)
+        fail($sformatf("scrub: word %0d of %s went %0.3f us %s without a scrub (%0.3f to %0.3f us, %0d extra accesses), bound %0.3f us",
+                       word, scrub_names[ram], overlap / 1000.0, scrub_state_names[state],
+                       (now - overlap) / 1000.0, now / 1000.0, extra, scrub_bound_ns[ram][state] / 1000.0));
+      scrub_over[ram][state]++;
+    end
+  endfunction
+
+  // whole gap of a word, against the RAM's bound in any state and the limit
+  function automatic void scrub_check_gap(input int ram, input int word, input real gap);
+    if (gap > scrub_worst_ns[ram][SCRUB_ANY]) begin
+      scrub_worst_ns[ram][SCRUB_ANY]       = gap;
+      scrub_worst_word[ram][SCRUB_ANY]     = word;
+      scrub_worst_bound_ns[ram][SCRUB_ANY] = scrub_bound_ns[ram][SCRUB_ANY];
+    end
+    if (scrub_bound_ns[ram][SCRUB_ANY] >= 0.0 && gap > scrub_bound_ns[ram][SCRUB_ANY] + scrub_slack_ns[ram]) begin
+      if (scrub_over[ram][SCRUB_ANY] == 0)
+        fail($sformatf("scrub: word %0d of %s went %0.3f us without a scrub, bound %0.3f us", word,
+                       scrub_names[ram], gap / 1000.0, scrub_bound_ns[ram][SCRUB_ANY] / 1000.0));
+      scrub_over[ram][SCRUB_ANY]++;
+    end
+    if (gap > scrub_limit_ns) begin
+      if (scrub_limit_over[ram] == 0)
+        fail($sformatf("scrub: word %0d of %s went %0.3f us without a scrub, over the limit of %0.0f us", word,
+                       scrub_names[ram], gap / 1000.0, scrub_limit_ns / 1000.0));
+      scrub_limit_over[ram]++;
+    end
+  endfunction
+
+  function automatic void scrub_touch(input int ram, input int word);
+    int  index;
+    real now = $realtime;
+    if (!scrub_watching || scrub_unwatched[ram] || word < 0 || word >= scrub_words[ram]) return;
+    index = scrub_base[ram] + word;
+    scrub_events[ram]++;
+    scrub_check_gap(ram, word, now - scrub_last[index]);
+    scrub_check_segment(ram, word, now);
+    scrub_last[index]     = now;
+    scrub_extra_at[index] = scrub_extra[ram];
+    scrub_seen[index]     = 1;
+  endfunction
+
+  function automatic void scrub_close_segment(input int ram, input real end_ns);
+    real length = end_ns - scrub_segment_start[ram];
+    for (int word = 0; word < scrub_words[ram]; word++) scrub_check_segment(ram, word, end_ns);
+    for (int state = 1; state < SCRUB_STATES; state++) begin
+      bit present = 0;
+      if (ram < SCRUB_HISTORY) present = state == SCRUB_ACTIVE || state == SCRUB_INACTIVE;
+      else present = scrub_state(ram, 0, scrub_mode[ram]) == state;
+      if (present && length > scrub_stretch_ns[ram][state]) scrub_stretch_ns[ram][state] = length;
+    end
+  endfunction
+
+  // A new mode starts a segment, which may begin a little in the past (the
+  // quiet stretch that a buffer needs before it counts as idle).
+  function automatic void scrub_set_mode(input int ram, input int mode, input real start_ns);
+    if (!scrub_watching || mode == scrub_mode[ram]) return;
+    scrub_close_segment(ram, start_ns);
+    scrub_mode[ram]          = mode;
+    scrub_segment_start[ram] = start_ns;
+    scrub_segment_extra[ram] = scrub_extra[ram];
+  endfunction
+
+  function automatic void scrub_count_extra(input int ram);
+    if (scrub_watching) scrub_extra[ram]++;
+  endfunction
+
+  function automatic void scrub_watch();
+    real now = $realtime;
+    foreach (scrub_last[index]) begin
+      scrub_last[index]     = now;
+      scrub_extra_at[index] = 0;
+      scrub_seen[index]     = 0;
+    end
+    for (int ram = 0; ram < SCRUB_RAMS; ram++) begin
+      scrub_mode[ram]          = hook_scrub_mode(ram);
+      scrub_segment_start[ram] = now;
+      scrub_segment_extra[ram] = 0;
+      scrub_extra[ram]         = 0;
+      scrub_events[ram]        = 0;
+    end
+    scrub_start_ns = now;
+    scrub_watching = 1;
+  endfunction
+
+  // scrub_bound RAM|history STATE US [EXTRA_NS] [partial]
+  function automatic void scrub_bound(input string words[$], input int line_number);
+    int  state = scrub_state_index(words[2]);
+    int  first = scrub_ram(words[1]);
+    int  last = first;
+    real extra_ns = 0.0;
+    bit  partial = 0;
+    if (words[1] == "history") begin
+      first = SCRUB_HISTORY;
+      last  = SCRUB_RX_BUFFER - 1;
+    end
+    for (int index = 4; index < words.size(); index++)
+      if (words[index] == "partial") partial = 1;
+      else extra_ns = real_number(words[index]);
+    if (first < 0 || state < 0) begin
+      fail($sformatf("line %0d: no RAM %s or state %s to bound", line_number, words[1], words[2]));
+      return;
+    end
+    for (int ram = first; ram <= last; ram++) begin
+      scrub_bound_ns[ram][state] = real_number(words[3]) * 1000.0;
+      scrub_extra_ns[ram][state] = extra_ns;
+      scrub_partial[ram][state]  = partial;
+    end
+  endfunction
+
+  function automatic void scrub_report();
+    real now = $realtime;
+    if (!scrub_watching) begin
+      fail("scrub_report without scrub_watch");
+      return;
+    end
+    for (int ram = 0; ram < SCRUB_RAMS; ram++) begin
+      int  unreached = 0;
+      bit  bounded = 0;
+      scrub_close_segment(ram, now);
+      scrub_stretch_ns[ram][SCRUB_ANY] = now - scrub_start_ns;
+      for (int word = 0; word < scrub_words[ram]; word++) begin
+        scrub_check_gap(ram, word, now - scrub_last[scrub_base[ram] + word]);
+        if (!scrub_seen[scrub_base[ram] + word]) unreached++;
+      end
+      check(!scrub_unwatched[ram] && scrub_events[ram] > 0, $sformatf("scrub: %s was not watched", scrub_names[ram]));
+      check(unreached == 0, $sformatf("scrub: %0d words of %s were never reached", unreached, scrub_names[ram]));
+      check(scrub_limit_over[ram] == 0, $sformatf("scrub: %s went over the limit of %0.0f us %0d times",
+                                                  scrub_names[ram], scrub_limit_ns / 1000.0, scrub_limit_over[ram]));
+      for (int state = 0; state < SCRUB_STATES; state++) begin
+        real bound = scrub_bound_ns[ram][state];
+        real worst = scrub_worst_ns[ram][state];
+        real applied = scrub_worst_bound_ns[ram][state] > bound ? scrub_worst_bound_ns[ram][state] : bound;
+        real stretch = scrub_stretch_ns[ram][state];
+        string reach;
+        if (bound < 0.0) begin
+          if (state == SCRUB_ANY)
+            $display("scrub %-13s %-9s worst %10.3f us (word %0d), limit %0.0f us", scrub_names[ram],
+                     scrub_state_names[state], worst / 1000.0, scrub_worst_word[ram][state], scrub_limit_ns / 1000.0);
+          continue;
+        end
+        bounded = 1;
+        if (scrub_partial[ram][state] && stretch < bound) reach = ", part of the bound";
+        else if (worst + scrub_slack_ns[ram] < 0.95 * applied) reach = ", bound not reached";
+        else reach = "";
+        $display("scrub %-13s %-9s worst %10.3f us (word %0d), bound %10.3f us%s, %3.0f %%, longest stretch %0.1f us%s",
+                 scrub_names[ram], scrub_state_names[state], worst / 1000.0, scrub_worst_word[ram][state],
+                 applied / 1000.0, applied > bound ? $sformatf(" (%0.3f and the extra accesses)", bound / 1000.0) : "",
+                 100.0 * worst / applied, stretch / 1000.0, reach);
+        check(scrub_over[ram][state] == 0, $sformatf("scrub: %s %s over its bound for %0d word gaps",
+                                                     scrub_names[ram], scrub_state_names[state],
+                                                     scrub_over[ram][state]));
+        check(scrub_partial[ram][state] || stretch >= bound,
+              $sformatf("scrub: %s was %s for at most %0.1f us, shorter than its bound", scrub_names[ram],
+                        scrub_state_names[state], stretch / 1000.0));
+      end
+      check(bounded, $sformatf("scrub: no bound given for %s", scrub_names[ram]));
+      if (scrub_extra[ram] > 0) note($sformatf("scrub: %s had %0d extra accesses", scrub_names[ram], scrub_extra[ram]));
+    end
+    scrub_watching = 0;
+  endfunction
+
+  // Host traffic on the tables and both frame buffers: requests of 64 reads
+  // spread over the three tables and both banks, one after the other
+  task automatic scrub_traffic(input real duration_us);
+    real limit = $realtime + duration_us * 1000.0;
+    int  requests = 0;
+    int  next = 0;
+    while ($realtime < limit) begin
+      operation_t operations[$];
+      reply_t reply;
+      bit got;
+      for (int index = 0; index < 64; index++) begin
+        int table_index = next % 3;
+        int bank = (next / 3) % 2;
+        int bucket = (next * 37) % 1000;
+        operations.push_back(read_op(32'h10000 * (table_index + 1) + 32'h1000 * bank + bucket));
+        next++;
+      end
+      transact(operations, reply, got);
+      if (!got) return;
+      foreach (reply.operations[i])
+        check(reply.operations[i].status == 0, $sformatf("table read %h: %s", operations[i].address,
+                                                         status_name(reply.operations[i].status)));
+      requests++;
+    end
+    note($sformatf("%0d requests of 64 table reads", requests));
+  endtask
+
   // hierarchical hooks into the top level
   `include "hooks.svh"
 
@@ -2092,6 +2406,11 @@ module tb_top;
         check(bad_reads > 0, $sformatf("line %0d: the spoiled word was not read within %s us", line_number,
                                        words[1]));
       end
+      "scrub_bound": scrub_bound(words, line_number);
+      "scrub_watch": scrub_watch();
+      "scrub_limit": scrub_limit_ns = real_number(words[1]) * 1000.0;
+      "scrub_traffic": scrub_traffic(real_number(words[1]));
+      "scrub_report": scrub_report();
       "reset_pulse": begin
         // reset_pulse DOMAIN HOLD_US: the domain's reset alone, no traffic
         bit known;
