@@ -1002,9 +1002,13 @@ Scrub periods
 
 Every RAM word must be read and corrected, or rewritten, at least every 10 ms,
 which is the specification's scrub limit. The table gives the worst case for
-every RAM at the true clock rates. The periods of the post-mortem buffer and
-the recorder FIFO are derived from their page and not measured in a
-top-level run.
+every RAM at the true clock rates. The measured figures are the longest gap
+of any word in the top-level case ``scrub_periods`` (Top-level testbench,
+Scrub periods), in which the tables take host writes, reads and a swap, the
+post-mortem buffer is frozen, records with the recorder running and is frozen
+again under block reads, and the Ethernet buffers are idle and under traffic.
+Where the long case ``scrub_periods_long`` gave a higher figure, that figure
+is given instead.
 
 .. list-table:: Worst-case scrub periods
    :header-rows: 1
@@ -1012,36 +1016,46 @@ top-level run.
    * - RAM
      - How every word is reached
      - Worst case
+     - Measured
    * - front-end, gain and phasor tables, active bank
      - read by the datapath at every label, and the label counters run free
        while the timing unit searches
      - 1 turn, 10 us
+     - 10.0 us
    * - the same tables, inactive bank
      - port B sweep, one word in every free cycle. A host access takes port B
        for one cycle per request crossing round trip (at least 10 bunch
        cycles), and a write-back one cycle per corrected word
      - 1,112 cycles plus one per write-back, about 11 us
+     - 20.2 us, over the bound, because a host access makes the sweep skip a
+       word until the next pass
    * - history, 16 lanes
      - read and corrected every turn, rewritten every 16 turns
      - 16 turns, 160 us
+     - 160.0 us
    * - Ethernet receive buffer, 4 slots of 1,024 bytes
      - each side sweeps the slots that it owns with one pointer per slot, and
        its free cycles go to the four slots in turn (below)
      - idle: 4,096 cycles of 8 ns, 33 us. Any traffic: 5.7 ms
+     - idle: 32.8 us. Traffic: 150.6 us, which does not reach the worst case
    * - Ethernet transmit buffer, 3 slots of 2,048 bytes
      - as the receive buffer. The engine owns every slot but the one being
        sent, and the transmitter owns that one while it sends it
      - idle: 6,144 control cycles, 123 us. Any traffic: 3.6 ms
+     - idle: 122.9 us. Traffic: 158.7 us, which does not reach the worst case
    * - post-mortem buffer, 16,384 words of 39 bits
      - rewritten every 32 turns while recording. While frozen it is swept in
        every cycle that no host read or write-back takes
      - 32 turns (320 us) while recording, 16,384 cycles plus one per host read
        and write-back (about 164 us) while frozen
+     - recording: 320.0 us. Frozen: 167.3 us, which is 16,384 cycles and
+       the 448 host reads in that gap
    * - recorder FIFO, 1,024 words of 39 bits
      - the reader checks every word that it pops and sweeps the occupied words
        outside write bursts, and the writer rewrites the free words in its idle
        cycles, at least every other cycle
      - two cycles per word of depth, 20 us for 1,024 words
+     - 20.5 us
 
 A word of an Ethernet buffer is swept by whichever side owns its slot. Each
 side keeps one sweep pointer per slot, and a pointer moves only when it has

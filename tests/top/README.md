@@ -135,6 +135,10 @@ hexadecimal.
 | `arm_and_read ADDRESS STATUS` | arm and a one-word block read in one request |
 | `double_error_record TABLE TURN WORD [READS]`, `wait_bad_read US` | double error in a record word, and the wait for its first read |
 | `reset_pulse DOMAIN HOLD_US` | a domain reset without traffic |
+| `scrub_bound RAM STATE US [EXTRA_NS] [partial]` | bound of one RAM (or all 16 `history` lanes) in one state, see Scrub periods |
+| `scrub_watch`, `scrub_report` | start of the scrub watch of every RAM, and its results and checks |
+| `scrub_traffic US` | requests of 64 table reads, back to back, for a time |
+| `scrub_limit US` | the limit that every gap is held to, 10,000 unless given |
 
 The tables of `double_error` are `front_end`, `gain` and `phasor` (bank and
 bucket), `history` (lane and bucket), `rx_buffer` and `tx_buffer` (slot and
@@ -381,6 +385,118 @@ reset if the part were not taken as powered up again: CKE low in a burst,
 refreshes behind for the 200 us wait, and a row open for more than 10,000
 cycles. These are the known weaknesses of the SDRAM controller, and the
 top-level cases do not check them.
+
+## Scrub periods
+
+The case `scrub_periods` watches every port of every RAM in the image and
+measures, for every word, how long it goes without being scrubbed. A word
+counts as scrubbed when it is written, or read on a path that writes a single
+error back. A read that only corrects the data on its way out leaves a stored
+single error in place, so it does not count. Each port is sampled on the
+falling edge of its own clock, when the voted RAM inputs for the next rising
+edge are settled.
+
+| RAM | Words watched | Counted | Not counted |
+|---|---|---|---|
+| `front_end`, `gain`, `phasor` | 2 banks of 1,000 (addresses 1,000 to 1,023 of a bank are never used) | port A reads, every port B access | |
+| `history_0` to `history_15` | 1,000 | writes | filter reads on port A |
+| `rx_buffer` | 4,096 | writes and sweeps of the MAC, sweeps and single reads of the engine | the engine's stream reads |
+| `tx_buffer` | 6,144 | writes and sweeps of the engine, sweeps of the transmitter | the transmitter's stream reads |
+| `post_mortem` | 32 slots of 500 (words 500 to 511 of a slot hold no record) | every port B access | |
+| `recorder_fifo` | 1,024 | writer pushes and rewrites, reader sweeps and write-backs | pops |
+
+The bounds are given by `scrub_bound` in microseconds, taken from the
+specification (section Scrub periods), for one of these states:
+
+| State | RAMs | When |
+|---|---|---|
+| `active`, `inactive` | tables | a word's bank is, or is not, the bank that the table reads on port A |
+| `recording`, `frozen` | `post_mortem` | the voted frozen flag |
+| `idle` | `rx_buffer`, `tx_buffer` | for at least 32 cycles the MAC has owned all four receive slots, or the engine all three transmit slots with no write |
+| `any` | all | the whole gap, whatever the state |
+
+A gap that spans several states is split at every change, and each part is
+held to the bound of its own state. The `any` bound is held to the whole gap,
+and so is the limit of 10 ms. An idle segment is dated from the first of its
+32 quiet cycles. `EXTRA_NS` is added once for every access within the part
+that the section counts on top of the pass (a write-back of a table, which
+is counted from the table's `sec` flag, or a host read or write-back of the
+frozen post-mortem buffer). A part may exceed its bound by half a cycle of
+the slower clock of its RAM, because the events are sampled on clock edges.
+
+`scrub_report` prints one line per RAM and state with the worst gap, the
+word, the bound that applied to that gap and the longest time spent in the
+state. It fails when a part or a gap exceeds its bound or the limit, when a
+RAM had no event or a word was never reached, when a RAM has no bound, and
+when a bounded state never lasted as long as its bound. A bound marked
+`partial` is excused from the last check, because the run cannot hold that
+state long enough, and its line says that the measured gap reaches only
+part of the bound. A line ends with `bound not reached` when the worst gap
+stays below 95 % of the bound.
+
+The CI case runs 2.2 ms of simulated time in about 30 s. After setup it
+watches for 1,690 us: 200 us idle with the post-mortem buffer frozen, host
+writes of 32 bunches into the inactive bank of every table, 150 us of table
+reads and a swap, then an arm, a recorder run with 200 us of table reads and
+200 us idle, a host mute, two block reads of the frozen buffer and 200 us
+idle. `scrub_periods_long` in `tests/cases/top/long/` does the same with
+every bunch written, 5 ms of table reads and ten block reads.
+
+| RAM and state | Bound | `scrub_periods` | `scrub_periods_long` |
+|---|---|---|---|
+| tables, active bank | 10 us | 10.000 us | 10.000 us |
+| tables, inactive bank | 11.12 us | 20.230 us, over the bound | 20.230 us, over the bound |
+| history, every lane | 160 us | 160.000 us | 160.000 us |
+| `rx_buffer`, idle | 32.768 us | 32.768 us | 32.768 us |
+| `rx_buffer`, any | 5,700 us | 147.6 us, part of the bound | 150.6 us in 11.9 ms |
+| `tx_buffer`, idle | 122.88 us | 122.874 us | 122.874 us |
+| `tx_buffer`, any | 3,600 us | 158.7 us, part of the bound | 158.7 us in 11.9 ms |
+| `post_mortem`, recording | 320 us | 320.000 us | 320.000 us |
+| `post_mortem`, frozen | 163.84 us and 10 ns per host read | 167.280 us, with 448 host reads in the gap | 167.280 us, with 448 host reads in the gap |
+| `recorder_fifo`, any | 20.48 us | 17.890 us | 20.480 us |
+
+The longest stretch in each state was 1,082 us for the tables, 213 us idle
+for the receive buffer, 236 us idle for the transmit buffer, 610 us
+recording and 639 us frozen for the post-mortem buffer, and the whole watch
+of 1,691 us for the rest. The long case watched for 11.9 ms in 149 s, with
+7.5 ms in one table state and 3.0 ms recording. The traffic gaps of both
+Ethernet buffers stay near their idle sweeps, because the testbench host waits
+for every reply and the worst case needs frames at full line rate in both
+directions for several milliseconds.
+
+The case fails on the inactive bank of all three tables, and it is listed as
+a known miss. The table's sweep pointer steps one cycle after the cycle that
+used its bucket, so the step for the bucket read just before a host access
+lands in the cycle of the access. The pointer then names the next bucket,
+which the host access displaces and which is never read, and the bucket after
+it is read twice. The case's port B trace of the front-end table shows the
+skip (bucket 0 is a host write):
+
+```
+fe port B 0 after 500
+fe port B 502 after 0
+fe port B 502 after 502
+```
+
+A skipped word is next read one pass later, so every host access on port B
+can leave one inactive word for about two passes (20.1 us with no other
+access in between). A host pattern that met the sweep at the same bucket on
+every pass would leave that word out for good.
+
+Every check was seen to fail once on a bad input. Each case below is a copy of
+`scrub_periods` with the changes shown, run on the testbench of this file's
+commit:
+
+| Bad input | Failing checks |
+|---|---|
+| history bound 159.99 us | every lane over its bound, 160.000 us |
+| post-mortem frozen bound without the 10 ns per host read | word 9003 went 163.850 us frozen across 301 host reads |
+| `scrub_limit 100` | words of every kind of RAM over the limit of 100 us |
+| `+scrub_unwatched=gain` | `gain` not watched, its 2,000 words never reached, both of its states over their bounds |
+| the `recorder_fifo` bound left out | no bound given for `recorder_fifo` |
+| a bound for `adc_fifo`, which the section does not name | no RAM `adc_fifo` to bound |
+| receive idle bound 300 us | `rx_buffer` idle for at most 212.7 us, shorter than its bound |
+| transmit idle bound 122.5 us | word 2238 went 122.514 us idle |
 
 ## Limits
 
