@@ -520,8 +520,8 @@
   // ------------------------------------------------------------------
   // scrub watch: every port of every RAM, sampled between clock edges
 
-  // Voted mode of a RAM at the start of the watch: the bank that the
-  // datapath reads for a table, 1 for a frozen post-mortem buffer
+  // Mode of a RAM at the start of the watch, which is the bank that the
+  // datapath reads for a table and 1 for a frozen post-mortem buffer
   function automatic int hook_scrub_mode(input int ram);
     case (ram)
       SCRUB_FRONT_END: return int'(dut.front_end.front_end_table.read_bank);

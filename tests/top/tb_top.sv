@@ -367,8 +367,8 @@ module tb_top;
     scrub_watching = 0;
   endfunction
 
-  // Host traffic on the tables and both frame buffers: requests of 64 reads
-  // spread over the three tables and both banks, one after the other
+  // Host traffic on the tables and both frame buffers, as requests of 64
+  // reads spread over the three tables and both banks, one after the other
   task automatic scrub_traffic(input real duration_us);
     real limit = $realtime + duration_us * 1000.0;
     int  requests = 0;

@@ -7,7 +7,7 @@ also given to the model, whose status must agree with the unit's.
 
 | File | Contents |
 |---|---|
-| `tb_top.sv` | clocks, model feed, host, DAC comparison, case reader |
+| `tb_top.sv` | clocks, model feed, host, DAC comparison, scrub watch, case reader |
 | `beam_source.sv` | RF reference, ADC clock and DDR data, fiducial, on one bucket timebase |
 | `rgmii_phy.sv` | PHY at 1 Gb/s with its internal clock delays |
 | `frames_pkg.sv` | Ethernet, ARP, IPv4 and UDP frames, CRC-32 and checksums, reply decoding |
@@ -519,7 +519,10 @@ and must follow the RTL when the register engine or the coefficient banks move,
 while the case files stay as they are. The hooks of the post-mortem buffer and
 the recorder (their RAM and FIFO words, the buffer's port B, the FIFO's write
 pointer, the recorder's request strobes and double-error flags) name the
-instances `post_mortem` and `recorder` of `lfb_top`. `top.mk` compiles them
+instances `post_mortem` and `recorder` of `lfb_top`. The scrub watch samples
+the ports of every RAM, the read kind in copy A of each buffer port, the
+slots owned by the receive MAC and by the engine, the post-mortem buffer's
+frozen flag and request tags, and the FIFO reader's pop flag. `top.mk` compiles them
 only when `lfb_top` instantiates `lfb_post_mortem`, and without them every
 command that needs them fails. An RTL simulation asserts an
 asynchronous reset in every copy at the same instant, so `config_near_reset`
