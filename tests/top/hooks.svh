@@ -554,10 +554,10 @@
 
 `undef SCRUB_TABLE
 
-  // A buffer counts as idle once its rest ownership has held for a quarter
-  // of a microsecond or more with no user access, and the idle segment is
-  // dated from the first of those cycles. Shorter pauses inside a frame
-  // would otherwise split the segments every few cycles.
+  // A buffer counts as idle once its rest ownership has held for 32 cycles
+  // with no user access, and the idle segment is dated from the first of
+  // those cycles. Without the wait every short pause inside a frame would
+  // start a segment and cost a pass over all words.
   localparam int SCRUB_QUIET_CYCLES = 32;
 
   int  quiet_cycles[SCRUB_RAMS];
