@@ -47,7 +47,8 @@ release cases load all of them. On the 15-core build machine the build took
 about 2.2 minutes with `TOP_BUILD_JOBS=4` (2.8 minutes with 2). With the
 post-mortem buffer and the recorder in the image and the machine loaded by
 other builds, it took 7 minutes with 2, and the 27 CI cases 298 s with
-`TOP_JOBS=2`.
+`TOP_JOBS=2`. With `scrub_periods` there are 28 CI cases, and
+`make test-top TOP_JOBS=2 TOP_BUILD_JOBS=2` took 708 s with the build.
 
 ## Timebase and alignment
 
