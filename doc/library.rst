@@ -236,7 +236,10 @@ bank. Port B is given, in priority order, to:
 2. the write-back slot, which holds one word found with a single error, its
    address and its corrected data.
 3. the sweep, which reads the inactive bank at the next sweep address and
-   moves on.
+   moves on. The pointer steps one cycle after the cycle that used its
+   bucket, so it also steps past a bucket whose cycle went to a host request
+   or a write-back. That bucket is kept and read in the next free cycle, so no
+   bucket is skipped.
 
 A single error found on any read fills the slot if it is free. A word of the
 inactive bank is written back in the next cycle. A word of the active bank is

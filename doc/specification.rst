@@ -1027,8 +1027,8 @@ is given instead.
        for one cycle per request crossing round trip (at least 10 bunch
        cycles), and a write-back one cycle per corrected word
      - 1,112 cycles plus one per write-back, about 11 us
-     - 20.2 us, over the bound, because a host access makes the sweep skip a
-       word until the next pass
+     - 10.1 us (20.2 us while the sweep still skipped the bucket that a host
+       access displaced)
    * - history, 16 lanes
      - read and corrected every turn, rewritten every 16 turns
      - 16 turns, 160 us

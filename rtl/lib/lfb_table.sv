@@ -244,9 +244,12 @@ module lfb_table_port
 
     // The sweep pointer steps one cycle after the cycle that used its bucket.
     // Stepping in the same cycle put the slot compares and the arbitration in
-    // front of the pointer's adder, which held the table to 115 MHz alone. A
-    // bucket can be swept twice in a row, never skipped.
-    logic swept;
+    // front of the pointer's adder, which held the table to 115 MHz alone. So
+    // the pointer also steps past a bucket that port B gave to another request,
+    // and that bucket is kept and read in the next free cycle.
+    logic                   swept;
+    logic                   missed;
+    logic [BUCKET_BITS-1:0] missed_bucket;
 
     always_ff @(posedge clk) swept <= ~reset & ~grant_host & ~grant_slot;
 
@@ -301,6 +304,8 @@ module lfb_table_port
             slot_inactive  <= 1'b0;
             slot_address   <= '0;
             slot_data      <= '0;
+            missed         <= 1'b0;
+            missed_bucket  <= '0;
             port_enable    <= 1'b0;
             port_write     <= 1'b0;
             port_guard     <= 1'b0;
@@ -339,8 +344,19 @@ module lfb_table_port
             end else if (grant_slot) begin
                 port_address <= slot_address;
                 port_data    <= slot_data;
+            end else if (missed) begin
+                port_address <= {~read_bank, missed_bucket};
             end else begin
                 port_address <= {~read_bank, sweep_bucket};
+            end
+
+            if (grant_host || grant_slot) begin
+                if (swept) begin
+                    missed        <= 1'b1;
+                    missed_bucket <= sweep_bucket;
+                end
+            end else begin
+                missed <= 1'b0;
             end
 
             write_done    <= host_write | host_refused;
