@@ -446,7 +446,7 @@ every bunch written, 5 ms of table reads and ten block reads.
 | RAM and state | Bound | `scrub_periods` | `scrub_periods_long` |
 |---|---|---|---|
 | tables, active bank | 10 us | 10.000 us | 10.000 us |
-| tables, inactive bank | 11.12 us | 10.120 us | LONGFIGURE |
+| tables, inactive bank | 11.12 us | 10.120 us | 10.120 us |
 | history, every lane | 160 us | 160.000 us | 160.000 us |
 | `rx_buffer`, idle | 32.768 us | 32.768 us | 32.768 us |
 | `rx_buffer`, any | 5,700 us | 147.6 us, part of the bound | 150.6 us in 11.9 ms |
