@@ -393,36 +393,39 @@ Timing out of context
 
 Each unit was synthesized alone with ``synth_ecp5`` and placed and routed with
 ``nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --freq 133``
-(``make ooc UNIT=<module>``, seed 1 unless the table says otherwise). In this
+and the image's static placer (``make ooc UNIT=<module>``, seed 1). In this
 mode the ports are not timed, so the paths from the label copies into the RAM
 addresses and from the coefficient inputs are checked only in the full image.
+The run record Units out of context with the static placer gives the worst
+paths and the figures with HeAP.
 
-.. list-table:: Routed out of context at 133 MHz with ``make ooc``, RTL of ``208b9df``
+.. list-table:: Routed out of context at 133 MHz with ``make ooc``, static placer
    :header-rows: 1
 
    * - Unit
-     - Seed
+     - RTL
      - Fmax (MHz)
      - Worst path
    * - front end
-     - 1
-     - 167.2
-     - falling-edge ``read_open`` flop of the front-end table into its
-       DP16KD clock enable, 3.0 ns in a half cycle
+     - ``87d6455``
+     - 162.52
+     - front-end table read tag into the slot's clock enable
    * - filter bank
-     - 1
-     - 140.1
-     - the same half-cycle path of history lane 6, 3.6 ns
+     - ``87d6455``
+     - 145.86
+     - last tree stage into the gain multiplier's input
    * - equalizer
-     - 1
-     - 138.9
-     - a coefficient copy's rewrite decision into the clock enables of the
-       word it rewrites, 7.2 ns, 6.1 ns of it routing
+     - ``87d6455``
+     - 123.81 (134.61 at ``c261efa``)
+     - rotation of ``z`` into tap 0's multiplier, one wire of 3.72 ns
    * - synthesizer
-     - 1
-     - not routed
-     - router1 had 13,437 of 30,598 arcs left after 35 minutes, placement
-       estimate 93.8
+     - ``c261efa``
+     - 153.19
+     - a coefficient copy's taken flag into its word enables
+
+With HeAP the synthesizer did not finish routing, because HeAP packed it
+into about an eighth of the die, and the equalizer reached 138.9 MHz at
+``208b9df``.
 
 With the multiplier registers in the blocks but before the sweep read moved
 into the slices' multiplexers (``b04c48a``), the front end reached 168.0 MHz,

@@ -477,6 +477,15 @@ routed Fmax and the cell counts of ``synth_ecp5``.
      - 1,511
      - 3
 
+These figures came from HeAP. With the image's static placer, which ``make
+ooc`` now uses, the controller routes at 137.23 MHz, the FIFO at 143.20 and
+166.31 MHz, the control part at 207.77 MHz against 67, and the post-mortem
+buffer at 155.71 MHz, all at ``c261efa``. The writer first missed at 132.08
+MHz on the vote of its copies' post-turn counts followed by a subtraction.
+The decremented counts are now formed before the copies' registers and voted,
+and the writer routes at 135.96 MHz at ``6803f6a`` (run record Units out of
+context with the static placer).
+
 The whole unit synthesizes to 4,355 LUT4, 767 CCU2C, 4,886 FF, 3 DP16KD and
 one ODDRX1F. With the SDRAM pins of the pin and bank plan, nextpnr packs the
 forwarded clock and 56 pins with their registers into the I/O cells of banks

@@ -687,6 +687,12 @@ routes at 180.9 MHz (191.8 before the done toggle) and the receive MAC at
 because the length check ``20 + 12 n`` was mapped onto a MULT18X18D in the
 slowest path, and two shifts replaced it.
 
+Those figures came from HeAP. With long block reads and the image's static
+placer (``c261efa``, run record Units out of context with the static placer)
+the engine routes at 82.43 MHz with 11,611 LUT4 and 2,295 flip-flops, the
+register bank at 100.32 MHz, the receive MAC at 184.91 MHz and the transmit
+MAC at 189.68 MHz.
+
 Each register bank copy has 1,284 LUT4 and 381 flip-flops in the whole-image
 synthesis after the coefficient words moved into the units.
 

@@ -656,6 +656,10 @@ state of an acquisition copy, 7.03 ns through seven LUTs of which 5.37 ns is
 routing, against 6.80 ns before. The loss is in the routing of the same
 logic, and both seeds still meet 133 MHz.
 
+These runs used HeAP. With the image's static placer, which ``make ooc`` now
+uses, the unit routes at 137.95 MHz on ``clk_bunch`` on seed 1 at
+``c261efa`` (run record Units out of context with the static placer).
+
 Limitations
 -----------
 
