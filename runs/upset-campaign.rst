@@ -329,6 +329,54 @@ Only 4 of the 40 were seen, because much of the voting is written inline
 rather than with ``vote3`` and many A flops do not reach a sample within 3
 turns. The scratch tree was not committed.
 
+Run with the post-mortem buffer and the recorder in the image
+------------------------------------------------------------
+
+Once both units were in the image, ``make campaign`` was run again on the
+RTL of ``c261efa``. The tool now lists the post-mortem RAM and the recorder
+FIFO and stops if a RAM of its list is missing from the image. From its
+record::
+
+    upsets drawn          10000 (seed 1, window 25 turns, 3 turns after each upset, 6 jobs)
+    wall time             3301 s, simulator exit 0
+    protected flops       32913 (copy A 10971, copy B 10971, copy C 10971)
+    verdicts             same 10000
+    PASS self-check: 10 of 10 upsets in dac.trimmed changed samples
+    PASS upset campaign: 10000 of 10000 upsets changed no sample, 0 changed samples, 0 gave no verdict
+
+.. list-table:: Draws of the second full run
+   :header-rows: 1
+
+   * - State
+     - Bits
+     - Drawn
+   * - protected flops (every unit)
+     - 32,913
+     - 218
+   * - post-mortem buffer copies, recorder copies
+     - 1,287 and 4,494
+     - 10 and 23
+   * - post-mortem RAM
+     - 638,976
+     - 4,523
+   * - recorder FIFO
+     - 39,936
+     - 271
+   * - history, front-end, gain and phasor tables
+     - 556,800
+     - 4,044
+   * - receive and transmit buffer
+     - 133,120
+     - 943
+   * - ADC FIFO markers
+     - 48
+     - 1
+
+No upset changed a sample. The window is 25 turns of steady operation, in
+which the post-mortem buffer records and is never frozen, and the window case
+does not start the recorder, so the recorder's upsets fell on an idle
+recorder with its SDRAM refreshed.
+
 Not covered
 -----------
 
@@ -348,6 +396,7 @@ Not covered
   so an upset that leaves a copy unrepaired without changing a sample in 3
   turns would pass.
 - Only single upsets are drawn. The ADC FIFO marker columns (48 bits) were
-  not drawn at all.
-- The post-mortem buffer, the recorder FIFO and the SDRAM controller are not
-  built and are not in the population.
+  not drawn in the first run and once in the second.
+- In the first run the post-mortem buffer, the recorder FIFO and the SDRAM
+  controller were not built. The second run draws them, but with the buffer
+  recording and the recorder idle, and every-flop was not run again with them.
