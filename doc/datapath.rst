@@ -33,7 +33,7 @@ Five units make up the path:
      - ``u`` and its label
      - ``equalizer_real``, ``equalizer_imag`` (``w``), the label, and
        ``equalizer_next_bank`` two cycles ahead of it
-     - ``EQUALIZER_LATENCY`` = 12
+     - ``EQUALIZER_LATENCY`` = 13
    * - ``lfb_synthesizer``
      - ``w`` and its label
      - ``samples[3:0]``, ``synth_label``, ``carrier_index``
@@ -156,25 +156,31 @@ three cycles for the word. Cycle 0 is the arrival of ``u``.
      - ``u`` and the corrected cosine and sine
    * - 4
      - ``u * C`` and ``u * S`` in the output registers of 2 MULT18X18D
-   * - 3
+   * - 4
      - bank of the label goes to the coefficient bank
    * - 5
      - ``z``, rounded by 15 bits and saturated
    * - 6
-     - ``r``, rotated by ``(-j)**(b mod 4)`` with saturated negation, and the
-       taps of the label's bank, in the input registers of 32 MULT18X18D
+     - ``r``, rotated by ``(-j)**(b mod 4)`` with saturated negation, in
+       fabric registers
    * - 7
-     - 32 products in their output registers
+     - ``r`` and the taps of the label's bank in the input registers of 32
+       MULT18X18D
    * - 8
+     - 32 products in their output registers
+   * - 9
      - ``qr*r_re - qi*r_im`` and ``qr*r_im + qi*r_re`` for every tap
-   * - 9 to 11
+   * - 10 to 12
      - two adder trees
-   * - 12
+   * - 13
      - ``w``, rounded by 16 bits and saturated
 
 Tap ``k`` takes ``r`` of the label ``k`` cycles back. Its input registers are
-loaded from the rotation for ``k = 0`` and from a seven-deep fabric delay line
-of ``r`` for the others. The delay line runs on across the turn boundary, so
+loaded from the rotation register for ``k = 0`` and from a seven-deep fabric
+delay line of ``r`` for the others. The rotation register is there because the
+placer can put tap 0's multipliers far from it. Without it, the saturated
+negation and that route held the equalizer to 123.81 MHz out of context
+(seed 1, static placer). The delay line runs on across the turn boundary, so
 bucket 0 sees buckets 992 to 999 of the previous turn. The taps are those of the bank of the newest
 label in the window (the output label). Note that ``z = -32768`` cannot come
 out of the phasor product (its smallest value is ``-32767``), so the test
@@ -382,11 +388,11 @@ Latency
 -------
 
 At the smallest coarse trim (``D = 2``) the path from the FIFO output to the
-synthesizer output is ``8 + 2 + 11 + 12 + 10 = 43`` cycles. The timing unit
+synthesizer output is ``8 + 2 + 11 + 13 + 10 = 44`` cycles. The timing unit
 holds the FIFO output at 12 cycles after the bunch-domain fiducial flop, and
 the DAC end adds its fine trim and the ODDRX2F, so the pin-to-pin latency is
-about 63 cycles, well under the 200-cycle limit (the top-level case
-``latency`` counts 62.75 cycles to the burst centre).
+about 64 cycles, well under the 200-cycle limit (the top-level case
+``latency`` counts 63.75 cycles to the burst centre).
 
 Timing out of context
 ---------------------
@@ -415,9 +421,11 @@ paths and the figures with HeAP.
      - 145.86
      - last tree stage into the gain multiplier's input
    * - equalizer
-     - ``87d6455``
-     - 123.81 (134.61 at ``c261efa``)
-     - rotation of ``z`` into tap 0's multiplier, one wire of 3.72 ns
+     - this page's commit
+     - 132.57 (123.81 at ``87d6455`` before the rotation register, 134.61 at
+       ``c261efa``)
+     - phasor product through the rounding into ``z_real``, 2.91 ns of wire
+       from the block
    * - synthesizer
      - ``c261efa``
      - 153.19

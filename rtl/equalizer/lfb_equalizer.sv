@@ -33,7 +33,7 @@ module lfb_equalizer
   output logic signed [SAMPLE_BITS-1:0] equalizer_imag
 );
   localparam int READ       = SECDED_READ_LATENCY;
-  localparam int ROTATED    = READ + 3;          // stage at which r is in the multiplier input registers
+  localparam int ROTATED    = READ + 4;          // stage at which r is in the multiplier input registers
   localparam int TREE       = $clog2(EQ_TAPS);
   localparam int LAST_STAGE = EQUALIZER_LATENCY;
   localparam int PRODUCT_BITS = SAMPLE_BITS + COEFF_BITS;
@@ -102,16 +102,19 @@ module lfb_equalizer
   endfunction
 
   // r_real[k] is r of the label k cycles back at the multiplier inputs, so
-  // r_real[0] is the rotation itself and the delay line is one shorter.
+  // r_real[0] is the registered rotation and the delay line is one shorter.
+  // The rotation is registered in the fabric because tap 0's multipliers can
+  // sit far from it, and the negation's carry chain and that route did not
+  // fit one cycle together.
   logic signed [SAMPLE_BITS-1:0] r_real [EQ_TAPS];
   logic signed [SAMPLE_BITS-1:0] r_imag [EQ_TAPS];
 
-  always_comb
-    case (label_delay[ROTATED-1].bucket[1:0])
-      2'd0: begin r_real[0] = z_real;         r_imag[0] = z_imag;         end
-      2'd1: begin r_real[0] = z_imag;         r_imag[0] = negate(z_real); end
-      2'd2: begin r_real[0] = negate(z_real); r_imag[0] = negate(z_imag); end
-      default: begin r_real[0] = negate(z_imag); r_imag[0] = z_real;     end
+  always_ff @(posedge clk_bunch)
+    case (label_delay[ROTATED-2].bucket[1:0])
+      2'd0: begin r_real[0] <= z_real;         r_imag[0] <= z_imag;         end
+      2'd1: begin r_real[0] <= z_imag;         r_imag[0] <= negate(z_real); end
+      2'd2: begin r_real[0] <= negate(z_real); r_imag[0] <= negate(z_imag); end
+      default: begin r_real[0] <= negate(z_imag); r_imag[0] <= z_real;     end
     endcase
 
   for (genvar k = 1; k < EQ_TAPS; k++) begin : delay
