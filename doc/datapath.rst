@@ -421,7 +421,7 @@ paths and the figures with HeAP.
      - 145.86
      - last tree stage into the gain multiplier's input
    * - equalizer
-     - this page's commit
+     - ``932d7a8``
      - 132.57 (123.81 at ``87d6455`` before the rotation register, 134.61 at
        ``c261efa``)
      - phasor product through the rounding into ``z_real``, 2.91 ns of wire

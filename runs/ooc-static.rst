@@ -77,9 +77,9 @@ placer on the RTL named below.
    * - equalizer
      - 133
      - 138.9
-     - 134.61, 123.81
-     - ``c261efa``, ``87d6455``
-     - rotation of ``z`` into tap 0's multiplier (at ``87d6455``)
+     - 134.61, 123.81, 132.57
+     - ``c261efa``, ``87d6455``, ``932d7a8``
+     - phasor product into ``z_real`` (at ``932d7a8``)
    * - synthesizer
      - 133
      - not routed
@@ -153,12 +153,21 @@ own fix in ``build/flow-w``. The DAC end and the ADC capture still cannot be
 placed alone, because nextpnr packs an ODDRX2F or IDDRX1F only against a
 top-level port.
 
+The rotation is now registered in the fabric before tap 0's multipliers
+(``EQUALIZER_LATENCY`` 13, ``932d7a8``), and the equalizer reached 132.57 MHz.
+Its worst path is now the older one, the phasor product through the rounding
+into ``z_real``, with 2.91 ns of wire from the block to the logic::
+
+    clk-to-q  0.58  0.58 Source cosine_product.multiplier.P15
+    routing   2.91  3.49 Net phasor_real[15] (105,58) -> (81,83)
+    ERROR: Max frequency for clock 'clk_bunch': 132.57 MHz (FAIL at 133.00 MHz)
+
 What failed or was not checked
 ------------------------------
 
-The equalizer misses 133 MHz on the newest RTL on seed 1. Seeds 2 and 3 were
-started at the end of the session, and their figures are in the README if
-they finished. The rotation could be registered before the multipliers like
-``v`` in the synthesizer, which adds a cycle to ``EQUALIZER_LATENCY``. That
-was not done. Out-of-context runs do not time the ports, so the label and
+The equalizer misses 133 MHz by 0.43 MHz on seed 1 at ``932d7a8``. Seeds 2
+and 3 were started at the end of the session, and the README gives their
+figures if they finished. Its worst path moves with the placement of its
+multipliers, so the next fix is a register between the phasor product and
+the rounding, which costs another cycle. Out-of-context runs do not time the ports, so the label and
 coefficient inputs are timed only in the full image, which has not routed.
