@@ -61,16 +61,13 @@ committed. Stages rerun when the content of their inputs changes
 
 ## Status
 
-The figures in this section come from the RTL of commit `208b9df`, which is
-unchanged up to this README's commit, and the runs named beside them, except
-where a row names another commit. `make ci` on the tree of `5ba25b9` (same
-RTL) gave 494 passed, 0 failed, 11 known misses in about 14 minutes on the
-15-core build machine, and `.ci/run` in a fresh clone of `5ba25b9` with an
-empty HOME gave the same result in 12 minutes 50 seconds. Later commits add
-the `campaign-every-flop` option to the campaign tool and change documents,
-and `make ci` on the tree of `d5a9fea` gave the same result again. The place-and-route figures come from the run record
-Full image, fifth routed run (`runs/full-image-5.rst`). No routed image of
-the full design exists yet.
+The post-mortem buffer and the SDRAM recorder are in the image and work
+through the pins, with long block reads of their frozen data. The figures in
+this section come from the RTL of commit `932d7a8`, which is unchanged up to
+this README's commit, and from the runs named beside them, except where a row
+names another commit. `make ci` on `c171a3b` had passed every suite that finished before the build machine stopped (the planted faults and the short campaign had not finished). The place-and-route figures come from the
+run record Full image, sixth routed run (`runs/full-image-6.rst`). No routed
+image of the full design exists yet.
 
 ### Met
 
@@ -81,12 +78,12 @@ the full design exists yet.
 | Model unit tests written from the specification | `make test-model`: 11 passed; `make test-model-wrong`: six planted model faults each caught |
 | Register protocol model-checked before its RTL, updated for the engine in the control domain and for the datagram in hand kept through a control reset | `make model`, record Register protocol model check of 2026-12-23: both models passed in their cuts and all 17 variants failed on their own property |
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
-| Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 8, register path 56, coefficient banks 84, register bank forwarding 19, primitive models 35 (known misses apart) |
+| Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 8, register path 70, coefficient banks 84, register bank forwarding 19, primitive models 35 |
 | Coefficient banks in their readers, each copy with its own sweep path | `test-coeff` (four unit layouts, upsets in every copy's word, pointer, read and vote registers, resets and hold), `test-regs`, four planted faults caught by `make test-coeff-faults` |
-| Lean register path, register engine in the control domain | `test-eth`; engine out of context 86.4 MHz against 67 |
-| Post-mortem buffer as a unit | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register |
+| Lean register path, register engine in the control domain, long block reads | `test-eth`, 70 checks: long block reads answered in several frames on frozen data, refused elsewhere, executed again on a repeat, stopped at the first word that is not done; engine out of context 82.43 MHz against 67 |
+| Post-mortem buffer | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register; in the image since `5760414` |
 | SDRAM controller, recorder FIFO and recorder as units | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 84 checks, among them power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets, upsets in 53 registers, and requests, triggers and levels seen by one copy alone |
-| 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): 10,000 upsets drawn over 25,596 copy flip-flop bits, 689,920 RAM bits and 48 ADC marker bits, none changed a sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught; a build whose voter follows copy A failed it; `make campaign-every-flop` then put one upset on every one of the 25,596 protected flop bits: none changed a sample, and one flip that did not hold for 1 ps gave no verdict (known issues); `campaign-short` (240 upsets) in CI |
+| 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): on `c261efa`, with the post-mortem buffer and the recorder in the image, 10,000 upsets drawn over 32,913 copy flip-flop bits and 1,368,928 RAM and marker bits changed no sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught (3,301 s); the first full draw on `b3b8c51` gave the same over 25,596 flop bits, a build whose voter follows copy A failed it, and `campaign-every-flop` put one upset on every one of those 25,596 flop bits: none changed a sample, and one flip that did not hold for 1 ps gave no verdict (known issues); `campaign-short` (240 upsets) in CI |
 | A double error mutes within one turn of the word being read | top-level cases `double_front_end`, `double_phasor`, `double_history`, `double_rx_buffer`, `double_tx_buffer` and `upsets` (gain table): `amp_enable` fell 40 to 91 ns after the read, cause bit 5 latched, the count exact; `double_post_mortem`: 40 ns, count exact; `double_recorder_fifo`: 27 ns after the FIFO check's flags, count at least 1 |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
 | Records of the post-mortem buffer and the recorder match the model at the pins, 200 MB/s kept through refresh | top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate` and `record_resets`: every word read back equals the model's front-end result of its bunch and turn; in `recorder_rate` 25 turns are whole in the SDRAM model, 12,500 words in 249.2 us (200.7 MB/s) over 116 bursts and 32 refreshes |
@@ -96,22 +93,21 @@ the full design exists yet.
 | Zero UDP checksum refused, configuration writes near a reset | cases `zero_checksum`, `config_near_reset` |
 | Growing coupled-bunch modes are damped by the bit-exact signal path | `make beam`, record Closed-loop beam model (`runs/beam-model.rst`): six assumed growing modes grow while muted and are damped with feedback, all 1,000 modes stay below one ADC code over 50,000 turns; `test-beam` in CI, which also requires a wrong filter phase to fail |
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
-| No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 55 DP16KD; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
+| No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 97 DP16KD; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: nine active rows (one in the LPF, four drawn over the post-mortem buffer and the recorder) all caught, two of them only after the recorder tests gained one-copy checks; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
-| Every fence at or below half of its flip-flop sites | run record Full image, fifth routed run: 25,158 protected flip-flops, fills 26 to 48 % |
-| Synthesis for the device and packing | 46,234 LUT4, 5,522 CCU2C, 1,620 PFUMX, 810 L6MUX21, 33,662 FF, 55 DP16KD, 108 MULT18X18D, 2 EHXPLLL; nextpnr counts 60,607 LUT cells (72 %) with the carry halves, 33,662 FF (40 %), 99 of 365 I/O. With the post-mortem buffer and the recorder in the image: 53,257 LUT4, 6,555 CCU2C, 1,620 PFUMX, 810 L6MUX21, 40,942 FF, 97 DP16KD, 108 MULT18X18D; nextpnr counts 70,324 LUT cells (84 %) and 40,854 FF (49 %), the other 88 registers in the SDRAM pins' I/O cells |
+| Every fence at or below half of its flip-flop sites | run record Full image, sixth routed run: 31,995 protected flip-flops with both new units, fills 40 to 47 % in stripes of nine rows |
+| Synthesis for the device and packing | 55,474 LUT4, 6,784 CCU2C, 1,620 PFUMX, 810 L6MUX21, 41,972 FF, 97 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `932d7a8`; nextpnr counts 73,171 LUT cells (87 %) with the carry halves, 41,884 FF (50 %) and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. Before the post-mortem buffer and the recorder (`208b9df`) the image had 46,234 LUT4 and 60,607 LUT cells (72 %) |
 
-Out of context on the current RTL (`make ooc`, seed 1, routed figure):
-front end 160.0 MHz, filter bank 140.1 MHz, equalizer 138.9 MHz and bunch
-timing 142.3 MHz (137.3 on seed 2, 147.0 and 152.3 before each copy took
-its own bunch reset) against 133; register engine 86.4 MHz and
-register bank 85.5 MHz (its control clock) against 67; receive MAC
-178.5 MHz and transmit MAC 191.8 MHz against 167. The post-mortem buffer
-reaches 141.6 MHz, and the recorder's SDRAM controller 138.5 MHz, writer
-143.6 MHz and FIFO 149.5 and 160.0 MHz on its two clocks, each placed alone.
-The misses are in the known issues. The DAC end and the ADC capture cannot be
-placed out of context, because nextpnr packs an ODDRX2F or IDDRX1F only
-against a top-level port.
+Out of context with the image's static placer (`make ooc`, seed 1, routed
+figure, run record Units out of context with the static placer): front end
+162.52 MHz, filter bank 145.86 MHz, synthesizer 153.19 MHz, bunch timing
+137.95 MHz, post-mortem buffer 155.71 MHz, recorder writer 135.96 MHz,
+recorder FIFO 143.20 and 166.31 MHz and SDRAM controller 137.23 MHz against
+133; the equalizer 132.57 MHz, a miss; register engine 82.43 MHz, register
+bank 100.32 MHz and recorder control 207.77 MHz against 67; receive MAC
+184.91 MHz and transmit MAC 189.68 MHz against 167. The DAC end and the ADC
+capture cannot be placed out of context, because nextpnr packs an ODDRX2F or
+IDDRX1F only against a top-level port.
 
 ## Known issues
 
@@ -120,12 +116,12 @@ Failing checks that stay in CI as known misses are listed in
 
 | Item | Kind | Reason |
 |---|---|---|
-| Routed image | not finished | The triplicated coefficient banks crowd the multipliers. On `208b9df` router2 reaches 18,588 overused wires at iteration 8 on seed 1 and then rises (15,194 on the fourth run's netlist). Wider multiplier columns, a larger router bounding box, HeAP, alternate weights and a run without fences did no better, and neither did the slice multiplexers for the sweep read nor the multipliers' own registers. A diagnostic netlist with one coefficient copy and no sweep read fell to 787 overused wires with router2, twenty times lower, and router1 routed it completely in 2,416 s. router1 on `208b9df` still had 100,322 (seed 1) and 70,245 (seed 2) of 241,365 arcs left after about 57 minutes when the session's runs were stopped; a run of several hours is the next try. There is no routed Fmax, hold result, routed band check or bitstream (run record Full image, fifth routed run). The next step is a coefficient store with less logic per protected bit, for example one store per unit with SECDED per word, which changes the plan's three copies. |
-| Timing closure | target missed | Placement estimates at `208b9df`: clk_bunch 43.1 MHz against 110, clk_eth_tx 87.0 against 125, rgmii_rxc 59.3 against 125, clk_control 47.9 against 50; adc_clk 105.9 and clk_sdram 190.0 pass. No routed critical path exists to work from. |
-| Out-of-context targets | target missed | The synthesizer's routing does not finish: router1 still had 13,437 of 30,598 arcs after 35 minutes on `208b9df`, placement estimate 93.8 MHz. Three fifths of its overuse is its own coefficient copies (run record Datapath units out of context, multiplier registers in the blocks). The whole recorder, placed as one netlist with its pins removed by hand, reaches 121.7 MHz on clk_sdram and 123.7 MHz on clk_bunch against 133, on the repair logic of one controller copy and of the writer. |
+| Routed image | not finished | The triplicated coefficient banks crowd the multipliers, and router2 does not converge (run record Full image, fifth routed run). router1 on the netlist of `208b9df` still had 19,516 of 241,336 arcs after 14,342 s on seed 2, at about 3 arcs per second and falling; seeds 1 and 3 were stopped after 8,200 s with 80,985 and 63,965 left. router1 on the image with both new units (`ecfcd25`, 280,386 arcs) had 75,991 left after 4,326 s when the build machine stopped and ended both runs (run record Full image, sixth routed run). There is no routed Fmax, hold result, routed band check or bitstream. The fifth run's idea of one SECDED store per unit for the coefficient words was not taken up, because the requirements count registers as protected state, which is triplicated. |
+| Timing closure | target missed | Placement estimates of the image with both new units (`ecfcd25`): clk_bunch 41.3 MHz against 110, clk_eth_tx 71.4 against 125, rgmii_rxc 53.1 against 125, clk_control 49.6 against 50, clk_sdram 78.4 against 100; adc_clk 108.1 passes. No routed critical path exists to work from. |
+| Out-of-context targets | target missed | The equalizer reaches 132.57 MHz against 133 on seed 1 at `932d7a8`, on the phasor product through the rounding into `z_real` with 2.91 ns of wire from the block. Registering the rotation raised it from 123.81 MHz, and its worst path moves with the placement of its multipliers. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
 | SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
 | Readout rate | target missed | Long block reads are built, but `test-eth` measures 15.2 MB/s of payload for the whole post-mortem window against the 100 MB/s aim. The bank keeps one table read in flight through the crossing into the bunch domain, about 13 control cycles per word. With a bank that answers in two cycles (the recorder stand-in) the engine reaches 27.1 MB/s, because it writes the byte-wide transmit buffer one byte per cycle with two cycles per word left to the sweep. The real recorder port takes about 40 control cycles per word, so its window is slower still (not measured through the engine). The byte-wide buffer caps any engine at 50 MB/s. Reaching the aim needs a transmit buffer written 32 bits per control cycle and several bank reads in flight (register path page, Readout rate). |
-| Upset campaign coverage | weakness | A uniform draw reaches few flip-flops, so every protected flop bit was also upset once (`campaign-every-flop`, 4,227 s). That run ends FAIL, because the flip of `register_bank.copy_a.op_state[23]` did not hold for 1 ps and gave no verdict, most likely by landing just before a control clock edge (reasoned, not traced). Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. The 48 ADC marker bits were not drawn. The post-mortem buffer and the recorder FIFO joined the population after the full draw, so they were drawn only in `campaign-short`: its 240 upsets over 32,415 flop bits (5,781 of them in the two new units' copies) and 1,368,880 RAM bits (638,976 post-mortem, 39,936 recorder FIFO) changed no sample, and none of them fell on a flop of the new units. |
+| Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so every protected flop bit of the first population was also upset once (`campaign-every-flop`, 4,227 s). That run ends FAIL, because the flip of `register_bank.copy_a.op_state[23]` did not hold for 1 ps and gave no verdict, most likely by landing just before a control clock edge (reasoned, not traced), and it was not run again with the post-mortem buffer and the recorder. Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording and the recorder idle. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
 | Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. Every Yosys read of the image needs `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
@@ -137,14 +133,14 @@ Failing checks that stay in CI as known misses are listed in
 | ADC FIFO latency change | target missed | A lost or extra ADC clock edge mutes within about 10 cycles and a one-cycle stall of the read side within 5, but a slip while the ADC edge drifts through a bunch clock edge is still seen only at the next fiducial marker, up to 1,004 cycles plus the mute path. No test drives that coincidence. |
 | Transmitter wait after a control reset | unchecked | After a control reset the engine waits until the transmitter has finished the post that is still pending, because its reply buffers restart at buffer 0. A copy of the RTL without that wait passes `test-eth`, since no case holds the transmitter in its own reset across a control reset (register path page, section Tests). |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
-| Block reads | not built | The engine writes the transmit buffer one byte per control cycle, and the 32-bit path of the architecture is not built (Readout rate above). |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
+| Error counters per RAM and per unit | not built | The image counts corrected reads, double errors, refused operations, mute events and RF losses as single counters. Counters of corrected errors per RAM and of repaired copy disagreements per unit are not built, so they are not readable over UDP. |
 | Register bank and path size | estimate exceeded | In the whole-image synthesis the register path is about 15,600 LUT4 against the requirements' 3,500 for unit 8, because each engine copy votes all of its state every cycle, and the coefficient banks add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
 | Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 prints hold violations after routing, under "Hold/min time violations", but no run has routed. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
 | Placers with fences | worked around | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die (column fences over each unit's multipliers), so every fence is a whole-width stripe (run records Full image, third and fourth routed run). |
-| Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (109 on the fourth run's placement before repair). `constraints/band_repair.py` moves them before routing. On the routed one-copy diagnostic of the fifth run the band check found every protected flip-flop in its band except the copies removed on purpose, but no routed image of the design exists. |
+| Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (109 on the placement of the sixth run before repair). `constraints/band_repair.py` moves them before routing. On the routed one-copy diagnostic of the fifth run the band check found every protected flip-flop in its band except the copies removed on purpose, but no routed image of the design exists. |
 | Several requests in flight | not modelled | The Murphi models keep one request outstanding. |
 | Table writes over the pins | slow | About 2.2 us per written word, so loading all 1,000 bunches of one table takes about 2.2 ms. |
 | Primitive models | assumed | PLL lock and slewing, DCSC SEL1, ECLKSYNCB stop latency and DP16KD reset details are the models' own choices from the data sheets. |
