@@ -7,8 +7,10 @@ BANDS      := constraints/bands.py
 BAND_REPAIR := constraints/band_repair.py
 DEVICE     := --85k --package CABGA554 --speed 8
 PNR_SEED   := 1
-# static placer and router2 (run records Full image, first and second routed run)
+# static placer (run records Full image, first and second routed run) and
+# router1, which got much further than router2 (fifth and sixth routed run)
 PLACER     ?= static
+ROUTER     ?= router1
 SEEDS      := 1 2 3 4
 FILELIST   ?= flow/files.f
 STAMP      := python3 tools/stamp.py
@@ -55,10 +57,10 @@ pack: $(FLOW_DIR)/pack.done
 
 # ALLOW_FAIL=1 lets a run that misses timing finish routing and write its figures;
 # the target still fails on the missed clocks after the band check.
-# HEATMAP=1 keeps router2's congestion map of every iteration in heat/
+# HEATMAP=1 keeps router2's congestion map of every iteration in heat/ (ROUTER=router2)
 PNR_DIR = $(FLOW_DIR)/seed$(SEED)
 PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
-          --placer $(PLACER) --placer-heap-cell-placement-timeout 0 --router router2 \
+          --placer $(PLACER) --placer-heap-cell-placement-timeout 0 --router $(ROUTER) \
           --pre-place $(BANDS) --pre-route $(BAND_REPAIR) $(if $(filter 1,$(ALLOW_FAIL)),--timing-allow-fail) \
           $(if $(filter 1,$(HEATMAP)),--router2-heatmap $(PNR_DIR)/heat/iteration) \
           --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
