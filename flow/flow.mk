@@ -16,7 +16,7 @@ FILELIST   ?= flow/files.f
 STAMP      := python3 tools/stamp.py
 YOSYS_DATDIR := $(shell yosys-config --datdir)
 
-.PHONY: synth pack pnr pnr-seeds check-constraints check-constraints-cases check-bands-cases \
+.PHONY: synth pack pnr pnr-seeds check-constraints check-constraints-cases check-bands-cases check-pnr-log-cases \
         placement-png ooc ooc-all clocktest FORCE
 
 # Synthesis
@@ -76,7 +76,7 @@ $(FLOW_DIR)/seed%/pnr.done: $(FLOW_DIR)/seed%/pnr.stamp
 	$(PNR_CMD) > $(PNR_DIR)/pnr.out
 	ecppack --input $(PNR_DIR)/lfb_top.config --bit $(PNR_DIR)/lfb_top.bit
 	python3 tools/check_bands.py $(PNR_DIR)/routed.json
-	python3 tools/check_pnr_log.py $(PNR_DIR)/pnr.log
+	python3 tools/check_pnr_log.py --routed $(PNR_DIR)/pnr.log
 	touch $@
 
 pnr: $(FLOW_DIR)/seed$(PNR_SEED)/pnr.done
@@ -85,7 +85,7 @@ pnr: $(FLOW_DIR)/seed$(PNR_SEED)/pnr.done
 
 pnr-seeds:
 	-$(MAKE) -f flow/flow.mk -k -j4 $(foreach seed,$(SEEDS),$(FLOW_DIR)/seed$(seed)/pnr.done)
-	python3 tools/check_pnr_log.py --summary $(foreach seed,$(SEEDS),$(FLOW_DIR)/seed$(seed)/pnr.log)
+	python3 tools/check_pnr_log.py --routed --summary $(foreach seed,$(SEEDS),$(FLOW_DIR)/seed$(seed)/pnr.log)
 
 # Constraint and band checks
 
@@ -98,6 +98,9 @@ check-constraints-cases:
 check-bands-cases:
 	sh tests/cases/bands/run.sh
 	sh tests/cases/bands/repair/run.sh
+
+check-pnr-log-cases:
+	sh tests/cases/pnr_log/run.sh
 
 placement-png: $(FLOW_DIR)/seed$(PNR_SEED)/pnr.done
 	python3 tools/placement_png.py $(FLOW_DIR)/seed$(PNR_SEED)/routed.json $(FLOW_DIR)/placement.png

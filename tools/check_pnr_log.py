@@ -11,17 +11,31 @@ DROPPED = [
     re.compile(r"^ERROR:"),
 ]
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+ROUTED = re.compile(r"^Info: Routing complete\.")
+# nextpnr prints this heading only when a hold check fails, so a routed log
+# without it has no hold violation
+HOLD = re.compile(r"^Info: (\d+) Hold/min time violations")
+HOLD_PATH = re.compile(r"Hold/min time violation for (clock '[^']+'|path '[^']+' -> '[^']+')")
 
 
-def read_log(path):
+def read_log(path, routed=False):
     """Return (problems, final fmax lines) of one log."""
     problems, fmax = [], {}
+    routed_at, holds, hold_paths = None, 0, []
     try:
         with open(path) as handle:
             lines = handle.readlines()
     except OSError as error:
         return ["cannot read %s: %s" % (path, error)], {}
-    for line in lines:
+    for number, line in enumerate(lines):
+        if ROUTED.search(line):
+            routed_at = number
+        match = HOLD.search(line)
+        if match:
+            holds = int(match.group(1))
+        match = HOLD_PATH.search(line)
+        if match:
+            hold_paths.append(match.group(1))
         for pattern in DROPPED:
             if pattern.search(line):
                 problems.append(line.strip())
@@ -32,19 +46,31 @@ def read_log(path):
     for clock, (achieved, verdict, target) in fmax.items():
         if verdict != "PASS":
             problems.append("clock %s reaches %.2f MHz, target %.2f MHz" % (clock, achieved, target))
+    if routed:
+        after = [line for line in lines[routed_at:] if FMAX.search(line)] if routed_at is not None else []
+        if routed_at is None:
+            problems.append("routing did not complete")
+        elif not after:
+            problems.append("no timing report after routing")
+        elif holds:
+            problems.append("%d hold violations (%s)" % (holds, ", ".join(sorted(set(hold_paths))) or "unnamed"))
+        else:
+            print("check_pnr_log: %s: no hold violation reported after routing" % path)
     return problems, fmax
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("logs", nargs="+")
+    parser.add_argument("--routed", action="store_true",
+                        help="the log must end a completed route, with its timing report and no hold violation")
     parser.add_argument("--summary", action="store_true",
                         help="seed table; passes when the first log and at least one other pass")
     args = parser.parse_args()
 
     results = []
     for path in args.logs:
-        problems, fmax = read_log(path)
+        problems, fmax = read_log(path, args.routed)
         if args.summary and not fmax and not problems:
             problems = ["no timing report in %s" % path]
         results.append((path, problems, fmax))
