@@ -55,6 +55,7 @@ BANDS, GUARDS = layout()
 GROUP_OF_UNIT = {
     "register_path": 2,
     "register_bank": 2,
+    "frozen_reader": 2,
     "lo_lock_sync": 2,
     "double_error_count": 2,
     "bunch_corrected_count": 2,

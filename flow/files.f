@@ -28,11 +28,13 @@ rtl/eth/lfb_eth_pkg.sv
 rtl/regs/lfb_regs_pkg.sv
 rtl/eth/lfb_buffer_port.sv
 rtl/eth/lfb_frame_buffer.sv
+rtl/eth/lfb_transmit_buffer.sv
 rtl/eth/lfb_gray_pointer.sv
 rtl/eth/lfb_mac_rx.sv
 rtl/eth/lfb_mac_tx.sv
 rtl/eth/lfb_register_engine.sv
 rtl/eth/lfb_register_path.sv
+rtl/eth/lfb_frozen_reader.sv
 rtl/eth/lfb_rgmii_rx.sv
 rtl/eth/lfb_rgmii_tx.sv
 rtl/regs/lfb_register_bank.sv

@@ -7,7 +7,8 @@
 // back a corrected word, unless the word was written since the read or the slot
 // changed owner, in which case that pointer steps back and reads it again. Each
 // copy registers its EBR inputs, so a read returns BUFFER_READ_LATENCY cycles
-// after the user presents it.
+// after the user presents it. With LANES = 4 a stream write carries up to four
+// consecutive bytes, and each copy picks the lane of its own read.
 module lfb_buffer_port
   import lfb_eth_pkg::*;
 #(
@@ -15,7 +16,8 @@ module lfb_buffer_port
   parameter int SLOT_BITS    = 2,
   parameter int SLOT_SHIFT   = 10,
   parameter int SLOTS        = 2 ** SLOT_BITS,
-  parameter bit VOTED_LOOP   = 1'b0
+  parameter bit VOTED_LOOP   = 1'b0,
+  parameter int LANES        = 1
 ) (
   input  logic                          clk,
   input  logic                          reset,
@@ -23,7 +25,8 @@ module lfb_buffer_port
   input  logic [2:0]                    stream_write_copies,
   input  logic [2:0]                    stream_read_copies,
   input  logic [2:0][ADDRESS_BITS-1:0]  stream_address_copies,
-  input  logic [2:0][7:0]               stream_data_copies,
+  input  logic [2:0][LANES-1:0]         stream_lanes_copies,
+  input  logic [2:0][LANES-1:0][7:0]    stream_data_copies,
 
   input  logic [2:0]                    single_request_copies,
   input  logic [2:0]                    single_write_copies,
@@ -40,10 +43,10 @@ module lfb_buffer_port
   output logic [2:0]                    ded_copies,
 
   output logic [2:0]                    ram_enable_copies,
-  output logic [2:0]                    ram_write_copies,
+  output logic [2:0][LANES-1:0]         ram_write_copies,
   output logic [2:0][ADDRESS_BITS-1:0]  ram_address_copies,
-  output logic [2:0][BYTE_CODE_BITS-1:0] ram_code_copies,
-  input  logic [BYTE_CODE_BITS-1:0]     ram_read
+  output logic [2:0][LANES-1:0][BYTE_CODE_BITS-1:0] ram_code_copies,
+  input  logic [LANES-1:0][BYTE_CODE_BITS-1:0] ram_read
 );
 
   // one sweep pointer per slot, and the slot whose turn it is
@@ -82,11 +85,13 @@ module lfb_buffer_port
   end
 
   lfb_buffer_port_copy #(
-    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT), .SLOTS(SLOTS)
+    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT), .SLOTS(SLOTS),
+    .LANES(LANES)
   ) copy_a (
     .clk, .reset,
     .stream_write(stream_write_copies[0]), .stream_read(stream_read_copies[0]),
-    .stream_address(stream_address_copies[0]), .stream_data(stream_data_copies[0]),
+    .stream_address(stream_address_copies[0]), .stream_lanes(stream_lanes_copies[0]),
+    .stream_data(stream_data_copies[0]),
     .single_request(single_request_copies[0]), .single_write(single_write_copies[0]),
     .single_address(single_address_copies[0]), .single_data(single_data_copies[0]),
     .single_ready(single_ready_copies[0]), .single_result(single_result_copies[0]),
@@ -99,11 +104,13 @@ module lfb_buffer_port
   );
 
   lfb_buffer_port_copy #(
-    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT), .SLOTS(SLOTS)
+    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT), .SLOTS(SLOTS),
+    .LANES(LANES)
   ) copy_b (
     .clk, .reset,
     .stream_write(stream_write_copies[1]), .stream_read(stream_read_copies[1]),
-    .stream_address(stream_address_copies[1]), .stream_data(stream_data_copies[1]),
+    .stream_address(stream_address_copies[1]), .stream_lanes(stream_lanes_copies[1]),
+    .stream_data(stream_data_copies[1]),
     .single_request(single_request_copies[1]), .single_write(single_write_copies[1]),
     .single_address(single_address_copies[1]), .single_data(single_data_copies[1]),
     .single_ready(single_ready_copies[1]), .single_result(single_result_copies[1]),
@@ -116,11 +123,13 @@ module lfb_buffer_port
   );
 
   lfb_buffer_port_copy #(
-    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT), .SLOTS(SLOTS)
+    .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT), .SLOTS(SLOTS),
+    .LANES(LANES)
   ) copy_c (
     .clk, .reset,
     .stream_write(stream_write_copies[2]), .stream_read(stream_read_copies[2]),
-    .stream_address(stream_address_copies[2]), .stream_data(stream_data_copies[2]),
+    .stream_address(stream_address_copies[2]), .stream_lanes(stream_lanes_copies[2]),
+    .stream_data(stream_data_copies[2]),
     .single_request(single_request_copies[2]), .single_write(single_write_copies[2]),
     .single_address(single_address_copies[2]), .single_data(single_data_copies[2]),
     .single_ready(single_ready_copies[2]), .single_result(single_result_copies[2]),
@@ -143,7 +152,8 @@ module lfb_buffer_port_copy
   parameter int ADDRESS_BITS = 12,
   parameter int SLOT_BITS    = 2,
   parameter int SLOT_SHIFT   = 10,
-  parameter int SLOTS        = 2 ** SLOT_BITS
+  parameter int SLOTS        = 2 ** SLOT_BITS,
+  parameter int LANES        = 1
 ) (
   input  logic                      clk,
   input  logic                      reset,
@@ -151,7 +161,8 @@ module lfb_buffer_port_copy
   input  logic                      stream_write,
   input  logic                      stream_read,
   input  logic [ADDRESS_BITS-1:0]   stream_address,
-  input  logic [7:0]                stream_data,
+  input  logic [LANES-1:0]          stream_lanes,
+  input  logic [LANES-1:0][7:0]     stream_data,
 
   input  logic                      single_request,
   input  logic                      single_write,
@@ -174,10 +185,10 @@ module lfb_buffer_port_copy
   output logic                      ded,
 
   output logic                      ram_enable,
-  output logic                      ram_write,
+  output logic [LANES-1:0]          ram_write,
   output logic [ADDRESS_BITS-1:0]   ram_address,
-  output logic [BYTE_CODE_BITS-1:0] ram_code,
-  input  logic [BYTE_CODE_BITS-1:0] ram_read
+  output logic [LANES-1:0][BYTE_CODE_BITS-1:0] ram_code,
+  input  logic [LANES-1:0][BYTE_CODE_BITS-1:0] ram_read
 );
 
   typedef enum logic [1:0] {READ_STREAM, READ_SINGLE, READ_SWEEP} read_kind_t;
@@ -199,8 +210,17 @@ module lfb_buffer_port_copy
   logic [7:0] decoded_data;
   logic       decoded_single, decoded_double;
 
+  // lane of the read that the EBR output register holds now
+  logic [BYTE_CODE_BITS-1:0] lane_read;
+
+  if (LANES == 1) begin : single_lane
+    assign lane_read = ram_read[0];
+  end else begin : lane_select
+    assign lane_read = ram_read[flight[BUFFER_READ_LATENCY-1].address[$clog2(LANES)-1:0]];
+  end
+
   secded_decode #(.DATA_BITS(8)) decoder (
-    .code(ram_read), .data(fixed_data), .single(fixed_single), .double(fixed_double)
+    .code(lane_read), .data(fixed_data), .single(fixed_single), .double(fixed_double)
   );
 
   always_ff @(posedge clk or posedge reset) begin
@@ -224,8 +244,9 @@ module lfb_buffer_port_copy
   logic [ADDRESS_BITS-1:0] write_back_address;
   logic                    port_enable, port_write;
   logic [ADDRESS_BITS-1:0] port_address;
-  logic [7:0]              write_byte;
-  logic [BYTE_CODE_BITS-1:0] encoded;
+  logic [LANES-1:0]        write_lanes;
+  logic [LANES-1:0][7:0]   write_bytes;
+  logic [LANES-1:0][BYTE_CODE_BITS-1:0] encoded;
   flight_t                 last;
 
   assign last = flight[BUFFER_READ_LATENCY];
@@ -253,27 +274,31 @@ module lfb_buffer_port_copy
     port_enable  = 1'b0;
     port_write   = 1'b0;
     port_address = sweep_address;
-    write_byte   = stream_data;
+    write_lanes  = LANES'(1);
+    write_bytes  = stream_data;
     if (stream_write || stream_read) begin
       port_enable  = 1'b1;
       port_write   = stream_write;
       port_address = stream_address;
+      write_lanes  = stream_lanes;
     end else if (single_issue) begin
-      port_enable  = 1'b1;
-      port_write   = single_write;
-      port_address = single_address;
-      write_byte   = single_data;
+      port_enable    = 1'b1;
+      port_write     = single_write;
+      port_address   = single_address;
+      write_bytes[0] = single_data;
     end else if (write_back) begin
-      port_enable  = 1'b1;
-      port_write   = 1'b1;
-      port_address = write_back_address;
-      write_byte   = decoded_data;
+      port_enable    = 1'b1;
+      port_write     = 1'b1;
+      port_address   = write_back_address;
+      write_bytes[0] = decoded_data;
     end else if (sweep_read) begin
       port_enable  = 1'b1;
     end
   end
 
-  secded_encode #(.DATA_BITS(8)) encoder (.data(write_byte), .code(encoded));
+  for (genvar lane = 0; lane < LANES; lane++) begin : encoders
+    secded_encode #(.DATA_BITS(8)) encoder (.data(write_bytes[lane]), .code(encoded[lane]));
+  end
 
   // EBR inputs
   // These flops take the domain reset synchronously, unlike the rest of the
@@ -282,12 +307,12 @@ module lfb_buffer_port_copy
   always_ff @(posedge clk) begin
     if (reset) begin
       ram_enable  <= 1'b0;
-      ram_write   <= 1'b0;
+      ram_write   <= '0;
       ram_address <= '0;
       ram_code    <= '0;
     end else begin
       ram_enable  <= port_enable;
-      ram_write   <= port_write;
+      ram_write   <= port_write ? write_lanes : '0;
       ram_address <= port_address;
       ram_code    <= encoded;
     end
@@ -316,7 +341,15 @@ module lfb_buffer_port_copy
   end
 
   // A write decided now reaches the EBR one cycle later, after every read
-  // still in flight, so each of those at its address becomes dirty.
+  // still in flight, so each of those at one of its bytes becomes dirty.
+  function automatic logic overwrites(input logic [ADDRESS_BITS-1:0] address);
+    logic hit;
+    hit = 1'b0;
+    for (int i = 0; i < LANES; i++)
+      if (write_lanes[i] && address == port_address + ADDRESS_BITS'(i)) hit = 1'b1;
+    return port_write && hit;
+  endfunction
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       for (int stage = 1; stage <= BUFFER_READ_LATENCY; stage++) flight[stage] <= '0;
@@ -324,7 +357,7 @@ module lfb_buffer_port_copy
       flight[1] <= issued;
       for (int stage = 2; stage <= BUFFER_READ_LATENCY; stage++) begin
         flight[stage] <= flight[stage - 1];
-        if (port_write && flight[stage - 1].address == port_address) flight[stage].dirty <= 1'b1;
+        if (overwrites(flight[stage - 1].address)) flight[stage].dirty <= 1'b1;
       end
     end
   end

@@ -87,12 +87,21 @@ package lfb_engine_pkg;
     logic [2:0]  long_status;
     logic [8:0]  frame_words;
     logic [8:0]  write_index;
-    logic [1:0]  byte_index;
-    logic [1:0]  gap;
+    logic [1:0]  run;
     logic        word_full;
     logic        fetch_busy;
     logic        next_full;
     logic [31:0] next_data;
+
+    // post-mortem words streamed through the frozen reader
+    logic        streaming;
+    logic        stream_lost;
+    logic [5:0]  stream_read;
+    logic [5:0]  stream_owed;
+    logic [15:0] stream_asked;
+    logic        chunk_send;
+    logic [13:0] chunk_word;
+    logic [4:0]  chunk_count;
   } engine_t;
 
   localparam int ENGINE_BITS = $bits(engine_t);

@@ -11,6 +11,7 @@ package lfb_eth_pkg;
   localparam int TX_SLOT_BYTES    = 2048;
   localparam int TX_ADDRESS_BITS  = 13;
   localparam int TX_DEPTH         = 3 * TX_SLOT_BYTES;
+  localparam int TX_LANES         = 4;
   localparam int TX_SLOT_MISC     = 2;
 
   // receive slot layout: descriptor, then the frame from its destination address
@@ -66,6 +67,23 @@ package lfb_eth_pkg;
     logic [2:0]  status;
     logic [31:0] data;
   } access_response_t;
+
+  // frozen post-mortem words streamed to the engine, asked for in chunks
+  localparam int STREAM_DEPTH        = 32;
+  localparam int STREAM_POINTER_BITS = 6;
+  localparam int STREAM_CHUNK        = 16;
+  localparam int STREAM_WORDS        = 16384;
+
+  typedef struct packed {
+    logic [13:0] word;
+    logic [4:0]  count;
+  } stream_chunk_t;
+
+  typedef struct packed {
+    logic        double_error;
+    logic [1:0]  status;
+    logic [31:0] data;
+  } stream_word_t;
 
   localparam int ACCESS_REQUEST_BITS  = $bits(access_request_t);
   localparam int ACCESS_RESPONSE_BITS = $bits(access_response_t);

@@ -41,7 +41,8 @@ module lfb_register_engine
   output logic [2:0]                      tx_request_copies,
   output logic [2:0]                      tx_stream_copies,
   output logic [2:0][TX_ADDRESS_BITS-1:0] tx_address_copies,
-  output logic [2:0][7:0]                 tx_data_copies,
+  output logic [2:0][TX_LANES-1:0]        tx_lanes_copies,
+  output logic [2:0][TX_LANES-1:0][7:0]   tx_data_copies,
   input  logic [2:0]                      tx_ready_copies,
   output logic [2:0][3:0]                 tx_owned_copies,
 
@@ -55,7 +56,16 @@ module lfb_register_engine
   output logic [2:0]                      access_strobe_copies,
   output access_request_t [2:0]           access_request_copies,
   input  logic [2:0]                      access_done_copies,
-  input  access_response_t [2:0]          access_response_copies
+  input  access_response_t [2:0]          access_response_copies,
+
+  // frozen reader, post-mortem words of long block reads
+  output logic [2:0]                          chunk_request_copies,
+  output stream_chunk_t [2:0]                 chunk_copies,
+  input  logic                                chunk_busy,
+  input  logic                                stream_ready,
+  output logic [2:0][STREAM_POINTER_BITS-1:0] stream_read_copies,
+  input  logic [2:0][STREAM_POINTER_BITS-1:0] stream_filled_copies,
+  input  stream_word_t                        stream_head
 );
 
   // inputs from the other domains, one synchronizer per copy
@@ -85,12 +95,15 @@ module lfb_register_engine
     .rx_request(rx_request_copies[0]), .rx_stream(rx_stream_copies[0]),
     .rx_address(rx_address_copies[0]), .rx_ready(rx_ready_copies[0]), .rx_result(rx_result_copies[0]),
     .rx_stream_valid(rx_stream_valid_copies[0]), .rx_stream_data(rx_stream_data_copies[0]), .rx_owned(rx_owned_copies[0]),
-    .tx_request(tx_request_copies[0]), .tx_stream(tx_stream_copies[0]), .tx_address(tx_address_copies[0]), .tx_data(tx_data_copies[0]),
+    .tx_request(tx_request_copies[0]), .tx_stream(tx_stream_copies[0]), .tx_address(tx_address_copies[0]),
+    .tx_lanes(tx_lanes_copies[0]), .tx_data(tx_data_copies[0]),
     .tx_ready(tx_ready_copies[0]), .tx_owned(tx_owned_copies[0]),
     .post(post_copies[0]), .post_slot(post_slot_copies[0]), .post_length(post_length_copies[0]),
     .done(done_seen[0]), .tx_reset(tx_reset_seen[0]),
     .access_strobe(access_strobe_copies[0]), .access_request(access_request_copies[0]),
-    .access_done(access_done_copies[0]), .access_response(access_response_copies[0])
+    .access_done(access_done_copies[0]), .access_response(access_response_copies[0]),
+    .chunk_request(chunk_request_copies[0]), .chunk(chunk_copies[0]), .chunk_busy, .stream_ready,
+    .stream_read(stream_read_copies[0]), .stream_filled(stream_filled_copies[0]), .stream_head
   );
 
   lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_b (
@@ -99,12 +112,15 @@ module lfb_register_engine
     .rx_request(rx_request_copies[1]), .rx_stream(rx_stream_copies[1]),
     .rx_address(rx_address_copies[1]), .rx_ready(rx_ready_copies[1]), .rx_result(rx_result_copies[1]),
     .rx_stream_valid(rx_stream_valid_copies[1]), .rx_stream_data(rx_stream_data_copies[1]), .rx_owned(rx_owned_copies[1]),
-    .tx_request(tx_request_copies[1]), .tx_stream(tx_stream_copies[1]), .tx_address(tx_address_copies[1]), .tx_data(tx_data_copies[1]),
+    .tx_request(tx_request_copies[1]), .tx_stream(tx_stream_copies[1]), .tx_address(tx_address_copies[1]),
+    .tx_lanes(tx_lanes_copies[1]), .tx_data(tx_data_copies[1]),
     .tx_ready(tx_ready_copies[1]), .tx_owned(tx_owned_copies[1]),
     .post(post_copies[1]), .post_slot(post_slot_copies[1]), .post_length(post_length_copies[1]),
     .done(done_seen[1]), .tx_reset(tx_reset_seen[1]),
     .access_strobe(access_strobe_copies[1]), .access_request(access_request_copies[1]),
-    .access_done(access_done_copies[1]), .access_response(access_response_copies[1])
+    .access_done(access_done_copies[1]), .access_response(access_response_copies[1]),
+    .chunk_request(chunk_request_copies[1]), .chunk(chunk_copies[1]), .chunk_busy, .stream_ready,
+    .stream_read(stream_read_copies[1]), .stream_filled(stream_filled_copies[1]), .stream_head
   );
 
   lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_c (
@@ -113,12 +129,15 @@ module lfb_register_engine
     .rx_request(rx_request_copies[2]), .rx_stream(rx_stream_copies[2]),
     .rx_address(rx_address_copies[2]), .rx_ready(rx_ready_copies[2]), .rx_result(rx_result_copies[2]),
     .rx_stream_valid(rx_stream_valid_copies[2]), .rx_stream_data(rx_stream_data_copies[2]), .rx_owned(rx_owned_copies[2]),
-    .tx_request(tx_request_copies[2]), .tx_stream(tx_stream_copies[2]), .tx_address(tx_address_copies[2]), .tx_data(tx_data_copies[2]),
+    .tx_request(tx_request_copies[2]), .tx_stream(tx_stream_copies[2]), .tx_address(tx_address_copies[2]),
+    .tx_lanes(tx_lanes_copies[2]), .tx_data(tx_data_copies[2]),
     .tx_ready(tx_ready_copies[2]), .tx_owned(tx_owned_copies[2]),
     .post(post_copies[2]), .post_slot(post_slot_copies[2]), .post_length(post_length_copies[2]),
     .done(done_seen[2]), .tx_reset(tx_reset_seen[2]),
     .access_strobe(access_strobe_copies[2]), .access_request(access_request_copies[2]),
-    .access_done(access_done_copies[2]), .access_response(access_response_copies[2])
+    .access_done(access_done_copies[2]), .access_response(access_response_copies[2]),
+    .chunk_request(chunk_request_copies[2]), .chunk(chunk_copies[2]), .chunk_busy, .stream_ready,
+    .stream_read(stream_read_copies[2]), .stream_filled(stream_filled_copies[2]), .stream_head
   );
 
   for (genvar x = 0; x < 3; x++) begin : pointers
@@ -158,7 +177,8 @@ module lfb_register_engine_copy
   output logic                       tx_request,
   output logic                       tx_stream,
   output logic [TX_ADDRESS_BITS-1:0] tx_address,
-  output logic [7:0]                 tx_data,
+  output logic [TX_LANES-1:0]        tx_lanes,
+  output logic [TX_LANES-1:0][7:0]   tx_data,
   input  logic                       tx_ready,
   output logic [3:0]                 tx_owned,
 
@@ -171,7 +191,15 @@ module lfb_register_engine_copy
   output logic                       access_strobe,
   output access_request_t            access_request,
   input  logic                       access_done,
-  input  access_response_t           access_response
+  input  access_response_t           access_response,
+
+  output logic                           chunk_request,
+  output stream_chunk_t                  chunk,
+  input  logic                           chunk_busy,
+  input  logic                           stream_ready,
+  output logic [STREAM_POINTER_BITS-1:0] stream_read,
+  input  logic [STREAM_POINTER_BITS-1:0] stream_filled,
+  input  stream_word_t                   stream_head
 );
 
   engine_t voted, next;
@@ -535,17 +563,49 @@ module lfb_register_engine_copy
     return address[23] || address == 10'h040;
   endfunction
 
-  // One byte of a long read's word is written per cycle, with two free cycles
-  // before the next word, so the sweep of the transmit buffer keeps a third of
-  // the port. One fetch is in flight at a time, and only while next_data is
-  // free for its answer.
+  // A long read writes a whole word per cycle. After three words in a row the
+  // port is left free for a cycle, so the transmit buffer's sweep keeps the
+  // quarter of the port that its scrub bound assumes. One fetch is in flight
+  // at a time, and only while next_data is free for its answer.
   function automatic logic long_writes(input engine_t s);
-    return s.step == S_LONG_WORDS && s.word_full && (s.byte_index != 2'd0 || s.gap == 2'd0);
+    return s.step == S_LONG_WORDS && s.word_full && s.run != 2'd3;
   endfunction
 
   function automatic logic long_issues(input engine_t s);
-    return s.step == S_LONG_WORDS && !s.fetch_busy && !s.next_full && s.long_status == STATUS_DONE
-           && s.op_word < s.frame_words;
+    return s.step == S_LONG_WORDS && !s.streaming && !s.fetch_busy && !s.next_full
+           && s.long_status == STATUS_DONE && s.op_word < s.frame_words;
+  endfunction
+
+  // Frozen reader. The words come in order, and the engine has at most
+  // STREAM_DEPTH words asked for and not yet taken. A chunk ends below word
+  // 16,384, so the buffer refuses every word past the window and the
+  // read stops there.
+  logic [STREAM_POINTER_BITS-1:0] filled_binary_stream, stream_available;
+  logic [16:0]                    chunk_first;
+  logic [15:0]                    chunk_left;
+  logic [4:0]                     chunk_size;
+  logic                           stream_wanted;
+
+  always_comb begin
+    filled_binary_stream[STREAM_POINTER_BITS-1] = stream_filled[STREAM_POINTER_BITS-1];
+    for (int i = STREAM_POINTER_BITS - 2; i >= 0; i--)
+      filled_binary_stream[i] = filled_binary_stream[i + 1] ^ stream_filled[i];
+    stream_available = filled_binary_stream - voted.stream_read;
+    chunk_first      = 17'(voted.long_address[13:0]) + 17'(voted.stream_asked);
+    chunk_left       = voted.long_count - voted.stream_asked;
+    chunk_size       = 5'(STREAM_CHUNK);
+    if (chunk_left < 16'(STREAM_CHUNK)) chunk_size = chunk_left[4:0];
+    if (chunk_first >= 17'(STREAM_WORDS)) chunk_size = '0;
+    else if (17'(STREAM_WORDS) - chunk_first < 17'(chunk_size)) chunk_size = 5'(17'(STREAM_WORDS) - chunk_first);
+    stream_wanted = voted.streaming && voted.long_status == STATUS_DONE && voted.op_word < voted.frame_words;
+  end
+
+  function automatic logic [2:0] stream_status(input logic [1:0] status);
+    case (status)
+      lfb_pkg::TABLE_OK:      return STATUS_DONE;
+      lfb_pkg::TABLE_REFUSED: return STATUS_REFUSED;
+      default:       return STATUS_RAM_ERROR;
+    endcase
   endfunction
 
   logic [15:0] long_remaining;
@@ -893,6 +953,11 @@ module lfb_register_engine_copy
         next.op_code       = OPCODE_BLOCK_READ;
         next.op_start      = 11'(PAYLOAD_OFFSET + HEADER_BYTES);
         next.long_done     = '0;
+        next.streaming     = voted.long_address[23:14] == 10'h040;
+        next.stream_lost   = !stream_ready;
+        next.stream_read   = filled_binary_stream;
+        next.stream_owed   = '0;
+        next.stream_asked  = '0;
         if (frozen_window(voted.long_address[23:14])) begin
           next.long_status = STATUS_DONE;
           next.step        = S_LONG_FRAME;
@@ -911,8 +976,7 @@ module lfb_register_engine_copy
         next.op_address  = voted.long_address + 24'(voted.long_done);
         next.op_word     = '0;
         next.write_index = '0;
-        next.byte_index  = '0;
-        next.gap         = '0;
+        next.run         = '0;
         next.word_full   = 1'b0;
         next.next_full   = 1'b0;
         next.fetch_busy  = 1'b0;
@@ -921,10 +985,11 @@ module lfb_register_engine_copy
       end
 
       // The next word is fetched while the current one is written. Its answer
-      // waits in next_data until the last byte of the current word has gone.
+      // waits in next_data until the current word has gone.
       S_LONG_WORDS: begin
         if (voted.write_index == voted.frame_words
-            || (voted.long_status != STATUS_DONE && !voted.fetch_busy && !voted.word_full)) begin
+            || (voted.long_status != STATUS_DONE && !voted.fetch_busy && !voted.word_full
+                && !voted.next_full)) begin
           if (voted.write_index == '0) begin
             next.step = S_LONG_ERROR;
           end else begin
@@ -933,16 +998,42 @@ module lfb_register_engine_copy
             next = start_job(next, J_OP_HEADER, 11'(REPLY_OP_BYTES), S_LONG_FINISH);
           end
         end else begin
-          if (voted.gap != '0) next.gap = voted.gap - 2'd1;
-
           if (long_writes(voted)) begin
-            next.byte_index = voted.byte_index + 2'd1;
-            if (voted.byte_index == 2'd3) begin
-              next.word_full     = voted.next_full;
-              next.response_data = voted.next_data;
-              next.next_full     = 1'b0;
-              next.write_index   = voted.write_index + 9'd1;
-              next.gap           = 2'd2;
+            next.run         = voted.run + 2'd1;
+            next.word_full   = 1'b0;
+            next.write_index = voted.write_index + 9'd1;
+          end else begin
+            next.run = '0;
+          end
+
+          if (voted.next_full && !next.word_full) begin
+            next.response_data = voted.next_data;
+            next.word_full     = 1'b1;
+            next.next_full     = 1'b0;
+          end
+
+          // A streamed word is taken as soon as the word in hand has gone. The
+          // first one that is not done ends the run, and its place in the
+          // stream is given up with it.
+          if (stream_wanted && !next.word_full) begin
+            if (stream_available != '0) begin
+              next.stream_read = voted.stream_read + 6'd1;
+              next.stream_owed = voted.stream_owed - 6'd1;
+              next.timer       = '0;
+              if (stream_head.double_error) begin
+                next.long_status = STATUS_NOT_READY;
+              end else if (stream_head.status == lfb_pkg::TABLE_OK) begin
+                next.response_data = stream_head.data;
+                next.word_full     = 1'b1;
+                next.op_word       = voted.op_word + 9'd1;
+              end else begin
+                next.long_status = stream_status(stream_head.status);
+              end
+            end else if (voted.stream_lost || voted.timer == '1) begin
+              next.long_status = STATUS_NOT_READY;
+              next.stream_lost = 1'b1;
+            end else begin
+              next.timer = voted.timer + 16'd1;
             end
           end
 
@@ -961,7 +1052,6 @@ module lfb_register_engine_copy
                 end else begin
                   next.response_data = access_response.data;
                   next.word_full     = 1'b1;
-                  next.byte_index    = '0;
                 end
               end else begin
                 next.long_status = access_response.status;
@@ -1014,11 +1104,53 @@ module lfb_register_engine_copy
       end
 
       // The next datagram builds into a reply buffer, which may be the one
-      // that carries the last frame.
-      S_LONG_END: if (transmitter_idle) next.step = S_RELEASE;
+      // that carries the last frame. Streamed words still owed are taken and
+      // dropped first. After a reset of the bunch side the owed words never
+      // come, so the read pointer is moved to the write pointer once the
+      // reader has been ready for 64 cycles, which is longer than any answer
+      // still on its way.
+      S_LONG_END: begin
+        if (voted.streaming && voted.stream_lost) begin
+          next.timer = stream_ready ? voted.timer + 16'd1 : 16'd0;
+          if (voted.timer == 16'd64) begin
+            next.stream_read = filled_binary_stream;
+            next.stream_owed = '0;
+            next.stream_lost = 1'b0;
+          end
+        end else if (voted.streaming && voted.stream_owed != '0) begin
+          if (stream_available != '0) begin
+            next.stream_read = voted.stream_read + 6'd1;
+            next.stream_owed = voted.stream_owed - 6'd1;
+            next.timer       = '0;
+          end else begin
+            next.timer = voted.timer + 16'd1;
+            if (voted.timer == '1) next.stream_lost = 1'b1;
+          end
+        end else if (transmitter_idle) begin
+          next.streaming = 1'b0;
+          next.step      = S_RELEASE;
+        end
+      end
 
       default: next.step = S_IDLE;
     endcase
+
+    // Chunks are asked for whenever the FIFO has room for one, through every
+    // step of the long read, so words gather while the headers are written.
+    // A request lasts one cycle, and the crossing shows busy from the next.
+    next.chunk_send = 1'b0;
+    if (voted.streaming) begin
+      if (!stream_ready) next.stream_lost = 1'b1;
+      if (!voted.stream_lost && stream_ready && !chunk_busy && !voted.chunk_send
+          && next.long_status == STATUS_DONE && chunk_size != '0
+          && 7'(next.stream_owed) + 7'(chunk_size) <= 7'(STREAM_DEPTH)) begin
+        next.chunk_send   = 1'b1;
+        next.chunk_word   = chunk_first[13:0];
+        next.chunk_count  = chunk_size;
+        next.stream_asked = voted.stream_asked + 16'(chunk_size);
+        next.stream_owed  = next.stream_owed + 6'(chunk_size);
+      end
+    end
   end
 
   // outputs from this copy's own state
@@ -1036,17 +1168,24 @@ module lfb_register_engine_copy
                  && !job_streams(state.job);
     tx_stream  = (state.step == S_JOB_WRITE && job_streams(state.job)) || long_writes(state);
     tx_address = (TX_ADDRESS_BITS'(state.reply_slot) << 11) + TX_ADDRESS_BITS'(job_target(state, state.j));
-    tx_data    = job_byte(state, state.j);
+    tx_lanes   = TX_LANES'(1);
+    tx_data    = '0;
+    tx_data[0] = job_byte(state, state.j);
     if (state.step == S_LONG_WORDS) begin
       tx_address = (TX_ADDRESS_BITS'(state.reply_slot) << 11)
                    + TX_ADDRESS_BITS'(PAYLOAD_OFFSET + HEADER_BYTES + REPLY_OP_BYTES)
-                   + TX_ADDRESS_BITS'({state.write_index, state.byte_index});
-      tx_data    = pick(state.response_data, state.byte_index);
+                   + TX_ADDRESS_BITS'({state.write_index, 2'b00});
+      tx_lanes   = '1;
+      for (int i = 0; i < TX_LANES; i++) tx_data[i] = pick(state.response_data, 2'(i));
     end
 
     post        = state.post_toggle;
     post_slot   = state.post_slot;
     post_length = state.post_length;
+
+    chunk_request = state.chunk_send;
+    chunk         = '{word: state.chunk_word, count: state.chunk_count};
+    stream_read   = state.stream_read;
 
     access_strobe = state.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND} || long_issues(state);
     access_request.kind    = state.step == S_OPEN_SEND  ? ACCESS_OPEN

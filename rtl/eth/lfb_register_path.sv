@@ -33,6 +33,15 @@ module lfb_register_path
   input  logic [2:0]             access_done_copies,
   input  access_response_t [2:0] access_response_copies,
 
+  // frozen reader, clk_control
+  output logic [2:0]                          chunk_request_copies,
+  output stream_chunk_t [2:0]                 chunk_copies,
+  input  logic                                chunk_busy,
+  input  logic                                stream_ready,
+  output logic [2:0][STREAM_POINTER_BITS-1:0] stream_read_copies,
+  input  logic [2:0][STREAM_POINTER_BITS-1:0] stream_filled_copies,
+  input  stream_word_t                        stream_head,
+
   // buffer errors: rx in rgmii_rxc, control in clk_control, tx in clk_eth_tx
   output logic [2:0]             rx_ded_copies,
   output logic                   rx_corrected,
@@ -92,7 +101,7 @@ module lfb_register_path
   lfb_buffer_port #(.ADDRESS_BITS(RX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(10)) rx_writer_port (
     .clk(rgmii_rxc), .reset(eth_rx_reset),
     .stream_write_copies(rx_write), .stream_read_copies('0),
-    .stream_address_copies(rx_write_address), .stream_data_copies(rx_write_data),
+    .stream_address_copies(rx_write_address), .stream_lanes_copies('1), .stream_data_copies(rx_write_data),
     .single_request_copies('0), .single_write_copies('0), .single_address_copies('0),
     .single_data_copies('0), .single_ready_copies(), .single_result_copies(),
     .owned_copies(rx_write_owned),
@@ -111,7 +120,7 @@ module lfb_register_path
   ) rx_reader_port (
     .clk(clk_control), .reset(control_reset),
     .stream_write_copies('0), .stream_read_copies(rx_stream),
-    .stream_address_copies(rx_address), .stream_data_copies('0),
+    .stream_address_copies(rx_address), .stream_lanes_copies('1), .stream_data_copies('0),
     .single_request_copies(rx_request), .single_write_copies('0), .single_address_copies(rx_address),
     .single_data_copies('0), .single_ready_copies(rx_ready), .single_result_copies(rx_result),
     .owned_copies(rx_read_owned),
@@ -120,14 +129,15 @@ module lfb_register_path
     .ram_address_copies(rx_b_address), .ram_code_copies(rx_b_code), .ram_read(rx_b_read)
   );
 
-  // transmit buffer
-  logic [2:0]                      tx_a_enable, tx_a_write, tx_b_enable, tx_b_write;
-  logic [2:0][TX_ADDRESS_BITS-1:0] tx_a_address, tx_b_address;
-  logic [2:0][BYTE_CODE_BITS-1:0]  tx_a_code, tx_b_code;
-  logic [BYTE_CODE_BITS-1:0]       tx_a_read, tx_b_read;
-  logic [2:0]                      tx_a_corrected, tx_b_corrected, tx_a_ded, tx_b_ded;
+  // transmit buffer, written up to 32 bits per control cycle
+  logic [2:0]                                tx_a_enable, tx_b_enable;
+  logic [2:0][TX_LANES-1:0]                  tx_a_write, tx_b_write;
+  logic [2:0][TX_ADDRESS_BITS-1:0]           tx_a_address, tx_b_address;
+  logic [2:0][TX_LANES-1:0][BYTE_CODE_BITS-1:0] tx_a_code, tx_b_code;
+  logic [TX_LANES-1:0][BYTE_CODE_BITS-1:0]   tx_a_read, tx_b_read;
+  logic [2:0]                                tx_a_corrected, tx_b_corrected, tx_a_ded, tx_b_ded;
 
-  lfb_frame_buffer #(.ADDRESS_BITS(TX_ADDRESS_BITS), .DEPTH(TX_DEPTH)) tx_buffer (
+  lfb_transmit_buffer tx_buffer (
     .clk_a(clk_control), .enable_a_copies(tx_a_enable), .write_a_copies(tx_a_write),
     .address_a_copies(tx_a_address), .code_a_copies(tx_a_code), .read_a(tx_a_read),
     .clk_b(clk_eth_tx), .enable_b_copies(tx_b_enable), .write_b_copies(tx_b_write),
@@ -136,17 +146,20 @@ module lfb_register_path
 
   logic [2:0]                      tx_request, tx_ready, tx_stream;
   logic [2:0][TX_ADDRESS_BITS-1:0] tx_address;
-  logic [2:0][7:0]                 tx_data;
+  logic [2:0][TX_LANES-1:0]        tx_lanes;
+  logic [2:0][TX_LANES-1:0][7:0]   tx_data;
   logic [2:0][3:0]                 tx_owned, sending_owned;
 
   lfb_buffer_port #(
-    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11), .SLOTS(3), .VOTED_LOOP(1'b1)
+    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11), .SLOTS(3), .VOTED_LOOP(1'b1),
+    .LANES(TX_LANES)
   ) tx_writer_port (
     .clk(clk_control), .reset(control_reset),
     .stream_write_copies(tx_stream), .stream_read_copies('0),
-    .stream_address_copies(tx_address), .stream_data_copies(tx_data),
+    .stream_address_copies(tx_address), .stream_lanes_copies(tx_lanes), .stream_data_copies(tx_data),
     .single_request_copies(tx_request), .single_write_copies(3'b111), .single_address_copies(tx_address),
-    .single_data_copies(tx_data), .single_ready_copies(tx_ready), .single_result_copies(),
+    .single_data_copies({tx_data[2][0], tx_data[1][0], tx_data[0][0]}), .single_ready_copies(tx_ready),
+    .single_result_copies(),
     .owned_copies(tx_owned),
     .read_data_copies(), .read_valid_copies(), .corrected_copies(tx_a_corrected), .ded_copies(tx_a_ded),
     .ram_enable_copies(tx_a_enable), .ram_write_copies(tx_a_write),
@@ -158,11 +171,11 @@ module lfb_register_path
   logic [2:0][7:0]                 send_data;
 
   lfb_buffer_port #(
-    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11), .SLOTS(3)
+    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11), .SLOTS(3), .LANES(TX_LANES)
   ) tx_reader_port (
     .clk(clk_eth_tx), .reset(eth_tx_reset),
     .stream_write_copies('0), .stream_read_copies(send_read),
-    .stream_address_copies(send_address), .stream_data_copies('0),
+    .stream_address_copies(send_address), .stream_lanes_copies('0), .stream_data_copies('0),
     .single_request_copies('0), .single_write_copies('0), .single_address_copies('0),
     .single_data_copies('0), .single_ready_copies(), .single_result_copies(),
     .owned_copies(sending_owned),
@@ -184,11 +197,14 @@ module lfb_register_path
     .rx_ready_copies(rx_ready), .rx_result_copies(rx_result),
     .rx_stream_valid_copies(rx_stream_valid), .rx_stream_data_copies(rx_stream_data),
     .rx_owned_copies(rx_read_owned),
-    .tx_request_copies(tx_request), .tx_stream_copies(tx_stream), .tx_address_copies(tx_address), .tx_data_copies(tx_data),
+    .tx_request_copies(tx_request), .tx_stream_copies(tx_stream), .tx_address_copies(tx_address),
+    .tx_lanes_copies(tx_lanes), .tx_data_copies(tx_data),
     .tx_ready_copies(tx_ready), .tx_owned_copies(tx_owned),
     .post_copies(post), .post_slot_copies(post_slot), .post_length_copies(post_length),
     .done_copies(done),
-    .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies
+    .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies,
+    .chunk_request_copies, .chunk_copies, .chunk_busy, .stream_ready, .stream_read_copies,
+    .stream_filled_copies, .stream_head
   );
 
   // transmitter

@@ -17,3 +17,4 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/eth/lfb_register_engine.sv" -match "*fun
 
 // The bank takes only the status type from the timing package.
 lint_off -rule UNUSEDPARAM -file "*rtl/timing/lfb_timing_pkg.sv"
+lint_off -rule MULTIDRIVEN -file "*rtl/eth/lfb_transmit_buffer.sv" -match "*memory*"

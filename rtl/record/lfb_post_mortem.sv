@@ -20,7 +20,9 @@ module lfb_post_mortem
 
     input  logic                   read_strobe,
     input  logic [13:0]            read_word,
+    input  logic                   read_tag,
     output logic                   read_done,
+    output logic                   read_done_tag,
     output table_status_t          read_status,
     output logic [31:0]            read_data,
 
@@ -91,6 +93,7 @@ module lfb_post_mortem
     logic [2:0][ADDRESS_BITS-1:0] port_address_copies;
     logic [2:0][WORD_BITS-1:0]    port_data_copies;
     logic [2:0]                   answer_copies;
+    logic [2:0]                   answer_tag_copies;
     logic [2:0][1:0]              status_copies;
 
     logic [WORD_BITS-1:0] ram_data;
@@ -100,7 +103,7 @@ module lfb_post_mortem
     lfb_post_mortem_copy copy_a (
         .clk(clk_bunch), .power_on_reset(bunch_power_on_reset_copies[0]),
         .reset(bunch_reset_copies[0]), .record_label, .record_valid, .record_value, .mute_copies,
-        .read_strobe, .read_word, .slot(slot_copies[0]), .frozen(frozen_copies[0]),
+        .read_strobe, .read_word, .read_tag, .slot(slot_copies[0]), .frozen(frozen_copies[0]),
         .stopping(stopping_copies[0]), .sweep_address(sweep_copies[0]), .ram_data, .ram_sec,
         .ram_ded(ram_ded_copies[0]), .slot_step(slot_step_copies[0]),
         .freeze(freeze_copies[0]), .unfreeze(unfreeze_copies[0]), .stop(stop_copies[0]),
@@ -108,12 +111,13 @@ module lfb_post_mortem
         .sweep_step(sweep_step_copies[0]), .port_enable(port_enable_copies[0]),
         .port_write(port_write_copies[0]), .port_address(port_address_copies[0]),
         .port_data(port_data_copies[0]),
-        .answer(answer_copies[0]), .answer_status(status_copies[0])
+        .answer(answer_copies[0]), .answer_tag(answer_tag_copies[0]),
+        .answer_status(status_copies[0])
     );
     lfb_post_mortem_copy copy_b (
         .clk(clk_bunch), .power_on_reset(bunch_power_on_reset_copies[1]),
         .reset(bunch_reset_copies[1]), .record_label, .record_valid, .record_value, .mute_copies,
-        .read_strobe, .read_word, .slot(slot_copies[1]), .frozen(frozen_copies[1]),
+        .read_strobe, .read_word, .read_tag, .slot(slot_copies[1]), .frozen(frozen_copies[1]),
         .stopping(stopping_copies[1]), .sweep_address(sweep_copies[1]), .ram_data, .ram_sec,
         .ram_ded(ram_ded_copies[1]), .slot_step(slot_step_copies[1]),
         .freeze(freeze_copies[1]), .unfreeze(unfreeze_copies[1]), .stop(stop_copies[1]),
@@ -121,12 +125,13 @@ module lfb_post_mortem
         .sweep_step(sweep_step_copies[1]), .port_enable(port_enable_copies[1]),
         .port_write(port_write_copies[1]), .port_address(port_address_copies[1]),
         .port_data(port_data_copies[1]),
-        .answer(answer_copies[1]), .answer_status(status_copies[1])
+        .answer(answer_copies[1]), .answer_tag(answer_tag_copies[1]),
+        .answer_status(status_copies[1])
     );
     lfb_post_mortem_copy copy_c (
         .clk(clk_bunch), .power_on_reset(bunch_power_on_reset_copies[2]),
         .reset(bunch_reset_copies[2]), .record_label, .record_valid, .record_value, .mute_copies,
-        .read_strobe, .read_word, .slot(slot_copies[2]), .frozen(frozen_copies[2]),
+        .read_strobe, .read_word, .read_tag, .slot(slot_copies[2]), .frozen(frozen_copies[2]),
         .stopping(stopping_copies[2]), .sweep_address(sweep_copies[2]), .ram_data, .ram_sec,
         .ram_ded(ram_ded_copies[2]), .slot_step(slot_step_copies[2]),
         .freeze(freeze_copies[2]), .unfreeze(unfreeze_copies[2]), .stop(stop_copies[2]),
@@ -134,7 +139,8 @@ module lfb_post_mortem
         .sweep_step(sweep_step_copies[2]), .port_enable(port_enable_copies[2]),
         .port_write(port_write_copies[2]), .port_address(port_address_copies[2]),
         .port_data(port_data_copies[2]),
-        .answer(answer_copies[2]), .answer_status(status_copies[2])
+        .answer(answer_copies[2]), .answer_tag(answer_tag_copies[2]),
+        .answer_status(status_copies[2])
     );
 
     // Storage. Reads and writes never share a cycle, so the buffer uses port B
@@ -157,6 +163,10 @@ module lfb_post_mortem
 
     vote3 #(.WIDTH(1)) vote_answer (
         .a(answer_copies[0]), .b(answer_copies[1]), .c(answer_copies[2]), .y(read_done)
+    );
+    vote3 #(.WIDTH(1)) vote_answer_tag (
+        .a(answer_tag_copies[0]), .b(answer_tag_copies[1]), .c(answer_tag_copies[2]),
+        .y(read_done_tag)
     );
     vote3 #(.WIDTH(2)) vote_status (
         .a(status_copies[0]), .b(status_copies[1]), .c(status_copies[2]), .y(status)
@@ -203,6 +213,7 @@ module lfb_post_mortem_copy
     input  logic [2:0]              mute_copies,
     input  logic                    read_strobe,
     input  logic [13:0]             read_word,
+    input  logic                    read_tag,
 
     input  logic [SLOT_BITS-1:0]    slot,
     input  logic                    frozen,
@@ -227,6 +238,7 @@ module lfb_post_mortem_copy
     output logic [WORD_BITS-1:0]    port_data,
 
     output logic                    answer,
+    output logic                    answer_tag,
     output logic [1:0]              answer_status
 );
 
@@ -305,6 +317,7 @@ module lfb_post_mortem_copy
     // division, two quotient bits per stage
     typedef struct packed {
         logic                    strobe;
+        logic                    tag;
         logic                    refused;
         logic [SLOT_BITS-1:0]    turn;
         logic [ADDRESS_BITS-1:0] remainder;
@@ -345,6 +358,7 @@ module lfb_post_mortem_copy
             request_ready  <= '0;
         end else begin
             request_taken.strobe    <= read_strobe;
+            request_taken.tag       <= read_tag;
             request_taken.refused   <= reset | (32'(read_word) >= STORED_WORDS);
             request_taken.turn      <= '0;
             request_taken.remainder <= read_word;
@@ -394,6 +408,7 @@ module lfb_post_mortem_copy
     typedef struct packed {
         logic                    read;
         logic                    answer;
+        logic                    tag;
         logic                    refused;
         logic [ADDRESS_BITS-1:0] address;
     } tag_t;
@@ -413,6 +428,7 @@ module lfb_post_mortem_copy
     always_comb begin
         issued.read    = host_read | sweep_read;
         issued.answer  = request_ready.strobe;
+        issued.tag     = request_ready.tag;
         issued.refused = ~host_read;
         issued.address = host_read ? host_address : sweep_address;
     end
@@ -445,9 +461,11 @@ module lfb_post_mortem_copy
     always_ff @(posedge clk or posedge power_on_reset) begin
         if (power_on_reset) begin
             answer        <= 1'b0;
+            answer_tag    <= 1'b0;
             answer_status <= TABLE_OK;
         end else begin
-            answer <= tags[3].answer;
+            answer     <= tags[3].answer;
+            answer_tag <= tags[3].tag;
             if (tags[3].refused || reset) answer_status <= TABLE_REFUSED;
             else if (ram_ded)              answer_status <= TABLE_RAM_ERROR;
             else                           answer_status <= TABLE_OK;

@@ -94,11 +94,21 @@ module lfb_top
     logic                                control_corrected;
     logic                                tx_corrected;
 
+    logic [2:0]                          chunk_request_copies;
+    lfb_eth_pkg::stream_chunk_t [2:0]    chunk_copies;
+    logic                                chunk_busy;
+    logic                                stream_ready;
+    logic [2:0][lfb_eth_pkg::STREAM_POINTER_BITS-1:0] stream_read_copies;
+    logic [2:0][lfb_eth_pkg::STREAM_POINTER_BITS-1:0] stream_filled_copies;
+    lfb_eth_pkg::stream_word_t           stream_head;
+
     lfb_register_path #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) register_path (
         .clk_eth_tx, .eth_tx_reset, .eth_tx_power_on_reset, .rgmii_rxc, .eth_rx_reset,
         .eth_rx_power_on_reset, .clk_control, .control_reset, .control_power_on_reset,
         .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .mdc, .mdio,
         .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies,
+        .chunk_request_copies, .chunk_copies, .chunk_busy, .stream_ready, .stream_read_copies,
+        .stream_filled_copies, .stream_head,
         .rx_ded_copies, .rx_corrected, .control_ded_copies, .control_corrected,
         .tx_ded_copies, .tx_corrected
     );
@@ -333,12 +343,31 @@ module lfb_top
     logic [4:0] post_mortem_newest_slot;
     logic       post_mortem_incomplete;
 
+    logic        post_mortem_read_strobe, post_mortem_read_tag;
+    logic [13:0] post_mortem_read_word;
+    logic        post_mortem_read_done, post_mortem_read_done_tag;
+
+    lfb_frozen_reader frozen_reader (
+        .clk_control, .control_reset, .chunk_request_copies, .chunk_copies, .chunk_busy,
+        .stream_ready, .read_pointer_copies(stream_read_copies), .filled_copies(stream_filled_copies),
+        .head(stream_head),
+        .clk_bunch, .bunch_reset, .bunch_power_on_reset,
+        .bank_strobe(table_request_strobe && table_request.table_id == TABLE_POST_MORTEM),
+        .bank_word(table_request.address), .bank_done(table_done[TABLE_POST_MORTEM]),
+        .read_strobe(post_mortem_read_strobe), .read_word(post_mortem_read_word),
+        .read_tag(post_mortem_read_tag), .read_done(post_mortem_read_done),
+        .read_done_tag(post_mortem_read_done_tag),
+        .read_status(table_responses[TABLE_POST_MORTEM].status),
+        .read_data(table_responses[TABLE_POST_MORTEM].data)
+    );
+
     lfb_post_mortem post_mortem (
         .clk_bunch, .bunch_reset, .bunch_reset_copies, .bunch_power_on_reset_copies,
         .record_label, .record_valid, .record_value(history_data),
         .mute_copies({mute_c, mute_b, mute_a}),
-        .read_strobe(table_request_strobe && table_request.table_id == TABLE_POST_MORTEM),
-        .read_word(table_request.address), .read_done(table_done[TABLE_POST_MORTEM]),
+        .read_strobe(post_mortem_read_strobe), .read_word(post_mortem_read_word),
+        .read_tag(post_mortem_read_tag), .read_done(post_mortem_read_done),
+        .read_done_tag(post_mortem_read_done_tag),
         .read_status(table_responses[TABLE_POST_MORTEM].status),
         .read_data(table_responses[TABLE_POST_MORTEM].data),
         .frozen_copies(post_mortem_frozen_copies), .newest_slot(post_mortem_newest_slot),

@@ -38,12 +38,20 @@ module tb_register_path;
   logic [2:0]             rx_ded_copies, control_ded_copies, tx_ded_copies;
   logic                   rx_corrected, control_corrected, tx_corrected;
 
+  logic                                chunk_busy, stream_ready;
+  logic [2:0]                          chunk_request_copies;
+  stream_chunk_t [2:0]                 chunk_copies;
+  logic [2:0][STREAM_POINTER_BITS-1:0] stream_read_copies, stream_filled_copies;
+  stream_word_t                        stream_head;
+
   lfb_register_path #(.MAC_ADDRESS(UNIT_MAC), .IP_ADDRESS(UNIT_IP)) path (
     .clk_eth_tx, .eth_tx_reset, .eth_tx_power_on_reset(power_on_reset), .rgmii_rxc, .eth_rx_reset,
     .eth_rx_power_on_reset(power_on_reset), .clk_control, .control_reset,
     .control_power_on_reset(power_on_reset),
     .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .mdc, .mdio,
     .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies,
+    .chunk_request_copies, .chunk_copies, .chunk_busy, .stream_ready, .stream_read_copies,
+    .stream_filled_copies, .stream_head,
     .rx_ded_copies, .rx_corrected, .control_ded_copies, .control_corrected, .tx_ded_copies, .tx_corrected
   );
 
@@ -68,7 +76,8 @@ module tb_register_path;
   coeff_response_t [COEFF_UNITS-1:0][2:0] coeff_response_copies;
   logic                                  table_request_strobe;
   table_request_t                        table_request;
-  logic [TABLES-1:0][2:0]                table_done_copies = '0;
+  logic [TABLES-1:0][2:0]                table_done_copies;
+  logic [TABLES-1:0][2:0]                other_done_copies = '0;
   table_response_t [TABLES-1:0]          table_responses = '0;
   logic [2:0]                            recorder_request_copies;
   logic                                  recorder_done = 0;
@@ -187,25 +196,49 @@ module tb_register_path;
     return {freezes, 8'h5a, 16'(word)};
   endfunction
 
+  // The frozen reader sits between the bank and the stand-in, as in lfb_top,
+  // and the stand-in carries the stream tag with each read.
+  logic                  pm_strobe, pm_tag, pm_done = 0, pm_done_tag = 0, pm_bank_done;
+  logic [13:0]           pm_address;
+  logic [PM_LATENCY-1:0] pm_tags = '0;
+
+  lfb_frozen_reader frozen_reader (
+    .clk_control, .control_reset, .chunk_request_copies, .chunk_copies, .chunk_busy, .stream_ready,
+    .read_pointer_copies(stream_read_copies), .filled_copies(stream_filled_copies), .head(stream_head),
+    .clk_bunch, .bunch_reset, .bunch_power_on_reset(power_on_reset),
+    .bank_strobe(table_request_strobe && table_request.table_id == TABLE_POST_MORTEM),
+    .bank_word(table_request.address), .bank_done(pm_bank_done),
+    .read_strobe(pm_strobe), .read_word(pm_address), .read_tag(pm_tag),
+    .read_done(pm_done), .read_done_tag(pm_done_tag),
+    .read_status(table_responses[TABLE_POST_MORTEM].status),
+    .read_data(table_responses[TABLE_POST_MORTEM].data)
+  );
+
+  always_comb begin
+    table_done_copies = other_done_copies;
+    table_done_copies[TABLE_POST_MORTEM] = {3{pm_bank_done}};
+  end
+
   always @(posedge clk_bunch) begin
     table_response_t answer;
     if (timing_status.muted && !pm_frozen) pm_freezes <= pm_freezes + 8'd1;
     pm_frozen <= timing_status.muted;
 
     answer.status = TABLE_OK;
-    answer.data   = pm_word(int'(table_request.address), pm_freezes);
-    if (!pm_frozen || int'(table_request.address) >= PM_WORDS) answer = '{TABLE_REFUSED, 32'd0};
-    else if (int'(table_request.address) == pm_bad_word)      answer = '{TABLE_RAM_ERROR, 32'd0};
-    pm_valid <= {pm_valid[PM_LATENCY-2:0],
-                 table_request_strobe && table_request.table_id == TABLE_POST_MORTEM};
+    answer.data   = pm_word(int'(pm_address), pm_freezes);
+    if (!pm_frozen || int'(pm_address) >= PM_WORDS) answer = '{TABLE_REFUSED, 32'd0};
+    else if (int'(pm_address) == pm_bad_word)      answer = '{TABLE_RAM_ERROR, 32'd0};
+    pm_valid <= {pm_valid[PM_LATENCY-2:0], pm_strobe};
+    pm_tags  <= {pm_tags[PM_LATENCY-2:0], pm_tag};
     pm_pipe[0] <= answer;
     for (int i = 1; i < PM_LATENCY; i++) pm_pipe[i] <= pm_pipe[i-1];
 
-    table_done_copies <= '0;
-    table_done_copies[TABLE_POST_MORTEM] <= {3{pm_valid[PM_LATENCY-1]}};
-    table_responses[TABLE_POST_MORTEM]   <= pm_pipe[PM_LATENCY-1];
+    other_done_copies <= '0;
+    pm_done     <= pm_valid[PM_LATENCY-1];
+    pm_done_tag <= pm_tags[PM_LATENCY-1];
+    table_responses[TABLE_POST_MORTEM] <= pm_pipe[PM_LATENCY-1];
     if (table_request_strobe && table_request.table_id != TABLE_POST_MORTEM) begin
-      table_done_copies[table_request.table_id] <= 3'b111;
+      other_done_copies[table_request.table_id] <= 3'b111;
       table_responses[table_request.table_id].status <= TABLE_OK;
       table_responses[table_request.table_id].data <= table_request.write ? 32'd0
         : table_memory[table_request.table_id][table_request.bank][table_request.address];
@@ -222,9 +255,12 @@ module tb_register_path;
 
   secded_encode #(.DATA_BITS(8)) forge (.data(forged_byte), .code(forged_code));
 
+  // A streamed read of the post-mortem stand-in counts as an access as well.
   int access_count = 0;
   always @(posedge clk_control)
     if (access_strobe && access_request.kind inside {ACCESS_WRITE, ACCESS_READ}) access_count++;
+  always @(posedge clk_bunch)
+    if (pm_strobe && pm_tag) access_count++;
 
   // idle time of the scrub checks, +idle_us=11000 for the full 10 ms case
   int idle_us = 200;
@@ -1531,11 +1567,12 @@ module tb_register_path;
 
     // single error in the cached reply, repaired by the transmit side sweep
     begin
-      int address = (path.engine.state[0].cache_select ? TX_SLOT_BYTES : 0) + 50;
-      logic [12:0] original = path.tx_buffer.memory[address];
-      path.tx_buffer.memory[address] = original ^ 13'h0001;
+      // offset 50 of either reply buffer sits in lane 2
+      int address = ((path.engine.state[0].cache_select ? TX_SLOT_BYTES : 0) + 50) / TX_LANES;
+      logic [12:0] original = path.tx_buffer.lanes[2].memory[address];
+      path.tx_buffer.lanes[2].memory[address] = original ^ 13'h0001;
       #(idle_us * 1us);
-      check(path.tx_buffer.memory[address] == original, "tx_single_error_swept");
+      check(path.tx_buffer.lanes[2].memory[address] == original, "tx_single_error_swept");
     end
 
     // double error raises ded in all three copies
@@ -1549,8 +1586,8 @@ module tb_register_path;
       end
       check(seen, "rx_double_error_ded");
       seen = 0;
-      address = (path.engine.state[0].cache_select ? TX_SLOT_BYTES : 0) + 20;
-      path.tx_buffer.memory[address] = path.tx_buffer.memory[address] ^ 13'h0300;
+      address = ((path.engine.state[0].cache_select ? TX_SLOT_BYTES : 0) + 20) / TX_LANES;
+      path.tx_buffer.lanes[0].memory[address] = path.tx_buffer.lanes[0].memory[address] ^ 13'h0300;
       for (int t = 0; t < 20000 && !seen; t++) begin
         @(posedge clk_control);
         if (control_ded_copies == 3'b111) seen = 1;

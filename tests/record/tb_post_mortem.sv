@@ -41,6 +41,8 @@ module tb_post_mortem;
   logic          read_strobe           = 1'b0;
   logic [13:0]   read_word             = '0;
   logic          read_done;
+  logic          read_tag = 1'b0;
+  logic          read_done_tag;
   table_status_t read_status;
   logic [31:0]   read_data;
   logic [2:0]    frozen_copies;
@@ -65,7 +67,9 @@ module tb_post_mortem;
     .mute_copies,
     .read_strobe,
     .read_word,
+    .read_tag,
     .read_done,
+    .read_done_tag,
     .read_status,
     .read_data,
     .frozen_copies,
@@ -314,7 +318,8 @@ module tb_post_mortem;
     return turn < 0 ? 32'd0 : pair_of(turn, address % TURN_WORDS);
   endfunction
 
-  // host reads, one at a time as a block read issues them
+  // host reads, one at a time as a block read issues them. Odd words carry
+  // the stream tag, which must come back with their answer.
   int strobes_seen = 0, answers_seen = 0, reads_issued = 0;
   int answer_errors = 0;
 
@@ -324,12 +329,18 @@ module tb_post_mortem;
     answered = 0;
     read_word   = 14'(word);
     read_strobe = 1'b1;
+    read_tag    = word[0];
     tick();
     read_strobe = 1'b0;
+    read_tag    = 1'b0;
     reads_issued++;
     while (waited < READ_BOUND) begin
       if (read_done) begin
         answered = 1;
+        if (read_done_tag != word[0]) begin
+          answer_errors++;
+          if (answer_errors <= 4) $display("  at %0t: read of word %0d came back with the wrong tag", $time, word);
+        end
         status   = read_status;
         data     = read_data;
         break;

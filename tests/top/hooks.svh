@@ -57,6 +57,16 @@
   endfunction
 
   // Flips two data bits of one stored codeword ({p, c, d}, address {bank, bucket}).
+  // byte a of the transmit buffer sits in lane a mod 4 at word a / 4
+  task automatic flip_tx_buffer_byte(input int address);
+    case (address % 4)
+      0: dut.register_path.tx_buffer.lanes[0].memory[address / 4] ^= 'b11;
+      1: dut.register_path.tx_buffer.lanes[1].memory[address / 4] ^= 'b11;
+      2: dut.register_path.tx_buffer.lanes[2].memory[address / 4] ^= 'b11;
+      default: dut.register_path.tx_buffer.lanes[3].memory[address / 4] ^= 'b11;
+    endcase
+  endtask
+
   task automatic hook_double_error(input string table_name, input int bank, input int bucket,
                                    output bit known);
     int address = 1024 * bank + bucket;
@@ -67,7 +77,7 @@
       "phasor":    dut.equalizer.phasor_table.ram.memory[address] ^= 'b11;
       "history":   flip_history_word(bank, bucket, known);
       "rx_buffer": dut.register_path.rx_buffer.memory[1024 * bank + bucket] ^= 'b11;
-      "tx_buffer": dut.register_path.tx_buffer.memory[2048 * bank + bucket] ^= 'b11;
+      "tx_buffer": flip_tx_buffer_byte(2048 * bank + bucket);
       "post_mortem", "recorder_fifo": flip_record_word(table_name, bank, bucket, known);
       default:     known = 0;
     endcase
