@@ -99,6 +99,7 @@ package lfb_engine_pkg;
     logic [5:0]  stream_read;
     logic [5:0]  stream_owed;
     logic [15:0] stream_asked;
+    logic [1:0]  long_headed;
     logic        chunk_send;
     logic [13:0] chunk_word;
     logic [4:0]  chunk_count;

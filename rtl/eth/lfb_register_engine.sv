@@ -608,6 +608,9 @@ module lfb_register_engine_copy
     endcase
   endfunction
 
+  localparam logic [10:0] FULL_FRAME_LENGTH = 11'(PAYLOAD_OFFSET + HEADER_BYTES + REPLY_OP_BYTES
+                                                 + 4 * MAX_READ_WORDS);
+
   logic [15:0] long_remaining;
   assign long_remaining = voted.long_count - voted.long_done;
 
@@ -958,6 +961,7 @@ module lfb_register_engine_copy
         next.stream_read   = filled_binary_stream;
         next.stream_owed   = '0;
         next.stream_asked  = '0;
+        next.long_headed   = '0;
         if (frozen_window(voted.long_address[23:14])) begin
           next.long_status = STATUS_DONE;
           next.step        = S_LONG_FRAME;
@@ -1074,11 +1078,19 @@ module lfb_register_engine_copy
         next = start_job(next, J_OP_HEADER, 11'(REPLY_OP_BYTES), S_LONG_FINISH);
       end
 
+      // Every full frame of one long read has the same datagram and Ethernet
+      // headers, so they are written only once into each reply buffer. Any
+      // other length rewrites them and clears the mark.
       S_LONG_FINISH: begin
         next.reply_length = 11'(PAYLOAD_OFFSET + HEADER_BYTES + REPLY_OP_BYTES)
                             + (voted.op_status == STATUS_DONE ? {voted.op_count[8:0], 2'b00} : 11'd0);
         next.result       = RESULT_OK;
-        next = start_job(next, J_PROTOCOL, 11'(HEADER_BYTES), S_LONG_ETH);
+        if (next.reply_length == FULL_FRAME_LENGTH && voted.long_headed[voted.reply_slot[0]]) begin
+          next.step = S_LONG_POST_IDLE;
+        end else begin
+          next.long_headed[voted.reply_slot[0]] = next.reply_length == FULL_FRAME_LENGTH;
+          next = start_job(next, J_PROTOCOL, 11'(HEADER_BYTES), S_LONG_ETH);
+        end
       end
 
       S_LONG_ETH: next = start_job(voted, J_ETHERNET, 11'(PAYLOAD_OFFSET), S_LONG_POST_IDLE);
