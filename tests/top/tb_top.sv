@@ -1578,6 +1578,46 @@ module tb_top;
     end
   endtask
 
+  // One long block read, answered in frames of up to 224 words that are
+  // placed by their address. The first status other than done ends it.
+  task automatic long_read_words(input logic [31:0] address, input int count, output logic [31:0] words[$],
+                                 output int status);
+    operation_t  operations[$];
+    bytes_t      frame;
+    logic [31:0] held[int];
+    words  = {};
+    status = 0;
+    sequence_number++;
+    operations.push_back('{opcode: OPCODE_BLOCK_READ, count: count, address: address, data: 0});
+    send_request(0, session, sequence_number, 0, operations, frame);
+    while (held.num() < count) begin
+      reply_t reply;
+      bit     got;
+      int     offset;
+      receive_reply(reply, got);
+      if (!got || reply.sequence_number != sequence_number || reply.operations.size() != 1) begin
+        fail($sformatf("long block read of %0d words at %h lost its answer after %0d words",
+                       count, address, held.num()));
+        status = -1;
+        return;
+      end
+      last_frame_ns = $realtime;
+      last_reply    = reply;
+      status        = reply.operations[0].status;
+      if (status != 0) return;
+      offset = int'(reply.operations[0].address - address);
+      if (offset < 0 || offset + reply.operations[0].data.size() > count
+          || reply.operations[0].data.size() != reply.operations[0].count) begin
+        fail($sformatf("long block read frame of %0d words at %h outside the request",
+                       reply.operations[0].data.size(), reply.operations[0].address));
+        status = -1;
+        return;
+      end
+      foreach (reply.operations[0].data[i]) held[offset + i] = reply.operations[0].data[i];
+    end
+    for (int i = 0; i < count; i++) words.push_back(held[i]);
+  endtask
+
   // the stored model turn whose records match all words given, or -1
   function automatic longint matching_model_turn(const ref logic [31:0] words[$], input int offset);
     foreach (record_turns[slot]) begin
@@ -1851,7 +1891,7 @@ module tb_top;
 
   // Payload rate of block reads, from the first byte of the first request
   // to the last byte of the last reply. The data are checked as well.
-  task automatic readout_rate(input string source, input int count);
+  task automatic readout_rate(input string source, input int count, input bit long_read);
     logic [31:0] words[$];
     int status, turns = (count + TURN_WORDS - 1) / TURN_WORDS;
     int first = source == "post_mortem" ? 32 - turns : 0;
@@ -1864,13 +1904,18 @@ module tb_top;
       write_batch(operations, 0);
     end
     start_ns = $realtime;
-    block_read_words(base + 32'(TURN_WORDS * first), count, words, status);
+    if (long_read) long_read_words(base + 32'(TURN_WORDS * first), count, words, status);
+    else           block_read_words(base + 32'(TURN_WORDS * first), count, words, status);
     span_ns = last_frame_ns - start_ns;
     check(status == 0, $sformatf("%s block reads gave %s", source, status_name(status)));
     if (status != 0) return;
     rate = 4.0 * real'(count) / span_ns * 1000.0;
-    $display("READOUT %s: %0d words in %0d requests, %0.1f us, %0.2f MB/s against an aim of 100 MB/s",
-             source, count, (count + REQUEST_WORDS - 1) / REQUEST_WORDS, span_ns / 1000.0, rate);
+    if (long_read)
+      $display("READOUT %s: %0d words in one long block read, %0.1f us, %0.2f MB/s against an aim of 100 MB/s",
+               source, count, span_ns / 1000.0, rate);
+    else
+      $display("READOUT %s: %0d words in %0d requests, %0.1f us, %0.2f MB/s against an aim of 100 MB/s",
+               source, count, (count + REQUEST_WORDS - 1) / REQUEST_WORDS, span_ns / 1000.0, rate);
     for (int turn = 0; turn < turns; turn++) begin
       longint ring_turn = source == "post_mortem" ? newest - 31 + first + turn : recorder_turn(turn);
       int differences = 0;
@@ -2396,7 +2441,7 @@ module tb_top;
       "recorder_check": check_recorder(int'(number(words[1])), int'(number(words[2])),
                                        arguments >= 3 && words[3] == "mute");
       "recorder_memory": check_recorder_memory();
-      "readout_rate": readout_rate(words[1], int'(number(words[2])));
+      "readout_rate": readout_rate(words[1], int'(number(words[2])), arguments >= 3 && words[3] == "long");
       "arm_and_read": arm_and_read(32'(number(words[1])), status_code(words[2]));
       "double_error_record": double_error_record(words[1], int'(number(words[2])), int'(number(words[3])),
                                                  arguments >= 4 ? int'(number(words[4])) : 0, line_number);
