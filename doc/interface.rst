@@ -488,10 +488,12 @@ words. Turn ``t`` of a window counts from the oldest turn kept.
 For example, bucket 15 of the newest post-mortem turn is the upper half of the
 word at 0x100000 + 500 x 31 + 7 = 0x103c93. A window is read with reads, with
 block reads, or with long block reads of up to 65,535 words (Sessions and
-ordering, Long block reads), and the register engine reads every word of a
-block read as a register access of its own. A block
-read stops at the first word that is not done, and the operation then carries
-that word's status and no data. The addresses from 0x104000 to 0x7fffff are
+ordering, Long block reads). The register engine reads every word of a block
+read as a register access of its own, except in a long block read of the
+post-mortem window, whose words are streamed from the buffer and may be read
+ahead of the frame that carries them. A block read stops at the first word
+that is not done, and the operation then carries that word's status and no
+data. The addresses from 0x104000 to 0x7fffff are
 ``BAD_ADDRESS``.
 
 .. list-table:: Status of a frozen-data word

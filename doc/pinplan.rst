@@ -145,7 +145,7 @@ from ``STRIPE`` (9) and ``GUARD`` (1) and assigns the groups.
      - 62 to 70
      - 72 to 80
      - 82 to 90
-     - register path, register bank and event counters
+     - register path, register bank, frozen reader and event counters
    * - none
      - 92 to 93
      -

@@ -69,7 +69,12 @@ Every strobe gets one answer. A read while recording, for a word above 15,999,
 or one that meets the reset of a copy on its way is answered ``TABLE_REFUSED``.
 In the image the register bank sends each read over its table crossing into
 the bunch domain as table ``TABLE_POST_MORTEM``, with the word in the 14-bit
-table address, and takes the answer back the same way as a table read.
+table address, and takes the answer back the same way as a table read. The
+words of a long block read come through the frozen reader instead (Register
+path, Frozen reader), which shares the port, gives the bank's reads the first
+cycle and marks its own reads with ``read_tag``. The tag travels with the read
+through each copy's pipeline and comes back as ``read_done_tag``, so the
+reader knows which answers are its own.
 ``post_mortem_status`` is built from ``frozen_copies``, ``incomplete`` and
 ``newest_slot``, which cross into the control domain through one synchronizer
 per copy, the slot registered in Gray code in the bunch domain first.
@@ -110,13 +115,15 @@ Resets).
    * - ``mute_copies[2:0]``
      - in
      - the three copies of the mute latch
-   * - ``read_strobe``, ``read_word[13:0]``
+   * - ``read_strobe``, ``read_word[13:0]``, ``read_tag``
      - in
-     - one-cycle read request for word ``500 t + p`` of the address map
-   * - ``read_done``, ``read_status`` (``table_status_t``), ``read_data[31:0]``
+     - one-cycle read request for word ``500 t + p`` of the address map, and
+       a tag that comes back with its answer
+   * - ``read_done``, ``read_done_tag``, ``read_status`` (``table_status_t``),
+       ``read_data[31:0]``
      - out
-     - one-cycle answer. ``TABLE_REFUSED`` while recording or for a word
-       above 15,999
+     - one-cycle answer with the tag of its request. ``TABLE_REFUSED`` while
+       recording or for a word above 15,999
    * - ``frozen_copies[2:0]``, ``newest_slot[4:0]``, ``incomplete``
      - out
      - state for the ``post_mortem_status`` register

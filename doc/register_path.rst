@@ -136,17 +136,30 @@ treated as a cache for it. A normal COMMIT clears ``last_long``.
 
 Each frame is built in the reply buffer that was not posted last, while the
 transmitter may still send the previous frame from the other one. In
-``S_LONG_WORDS`` the engine keeps one bank read in flight and writes the four
-bytes of the word before it, one per cycle, followed by two free cycles for the
-sweep. The answer of the read in flight waits in ``next_data`` until the
-current word is written. When a word comes back with a status other than done,
-the engine stops fetching, writes out what it holds, closes the frame with the
-words so far, and sends one more frame with that status, the word's address and
-the count that is left (Feedback processor interface, Long block reads). A
-frame is posted like any other reply, once the transmitter is idle and not
-while it is seen in reset. After the last frame the engine waits until the
-transmitter is idle before it releases the datagram, because the next
-datagram builds into a reply buffer that may carry that frame.
+``S_LONG_WORDS`` the engine writes a whole word into the transmit buffer in one
+cycle (section Buffers). After three words in a row it leaves the port free
+for a cycle, so the buffer's sweep keeps the quarter of the port that its scrub
+bound assumes (Feedback processor specification, Scrub periods). The
+words of the post-mortem window come from the frozen reader (section Frozen
+reader), one per cycle when they are there. The words of the recorder window
+are read one bank access at a time, with the next READ strobed while the
+current word is written, and its answer waits in ``next_data``.
+
+When a word comes back with a status other than done, the engine stops
+fetching, writes out what it holds, closes the frame with the words so far,
+and sends one more frame with that status, the word's address and the count
+that is left (Feedback processor interface, Long block reads). A frame is
+posted like any other reply, once the transmitter is idle and not while it is
+seen in reset. After the last frame the engine waits until the transmitter is
+idle before it releases the datagram, because the next datagram builds into a
+reply buffer that may carry that frame.
+
+Every full frame of one long read (224 words, 966 bytes) carries the same
+datagram header and the same Ethernet, IPv4 and UDP headers. We therefore write
+them only at the first full frame that each reply buffer gets, and
+``long_headed`` marks the buffer. A frame of any other length writes them
+again and clears the mark, and ``S_LONG_BEGIN`` clears both marks. This saves
+about 4 us per frame, most of it the single accesses of the Ethernet job.
 
 A control reset during a long block read ends the session as for any
 datagram. The datagram is handled again and gets NO_SESSION, and a frame
@@ -230,20 +243,23 @@ while it sees the reset is lost and left to the host's repeat.
      - refuse a start outside the frozen windows, else start the first frame
      - ``S_LONG_FRAME`` or ``S_LONG_ERROR``
    * - ``S_LONG_FRAME``, ``S_LONG_WORDS``
-     - pick the reply buffer, read up to 224 words with one read in flight
+     - pick the reply buffer, write up to 224 words, taken from the frozen
+       reader or read with one bank access in flight
      - operation header, or ``S_LONG_ERROR`` when no word was read
    * - ``S_LONG_ERROR``
      - operation header of the frame that reports the word that stopped the
        read
      - ``S_LONG_FINISH``
    * - ``S_LONG_FINISH``, ``S_LONG_ETH``
-     - datagram header, then the Ethernet, IPv4 and UDP headers
+     - datagram header, then the Ethernet, IPv4 and UDP headers, unless the
+       reply buffer already holds them for a full frame
      - ``S_LONG_POST_IDLE``
    * - ``S_LONG_POST_IDLE``, ``S_LONG_POST``
      - post the frame as ``S_POST_IDLE`` and ``S_POST`` do
      - next frame, ``S_LONG_ERROR`` or ``S_LONG_END``
    * - ``S_LONG_END``
-     - wait until the transmitter is idle
+     - take and drop the streamed words still owed, then wait until the
+       transmitter is idle
      - ``S_RELEASE``
 
 The ICMP echo reply is the request with the addresses swapped, type 0 and the
@@ -261,8 +277,10 @@ Copy ``k`` of the engine drives ``access_strobe_copies[k]`` (one cycle in
 ``access_response_copies[k]`` (status, data). Bank copy ``k`` serves request
 copy ``k``. The kinds are WRITE, READ, OPEN (the bank increments the session
 counter and returns the new ``S``) and CLOSE (``S`` becomes 0). A block read
-is sent as one READ per word. In a long block read the next READ is strobed
-from ``S_LONG_WORDS`` itself, never before the answer of the one before. The engine and the bank share ``clk_control`` and
+is sent as one READ per word. In a long block read of the recorder window the
+next READ is strobed from ``S_LONG_WORDS`` itself, never before the answer of
+the one before. A long block read of the post-mortem window makes no bank
+access, and its words come from the frozen reader. The engine and the bank share ``clk_control`` and
 ``control_reset``, so there is no crossing and no NOT_READY from the port
 itself. An answer that does not come within 65,535 cycles (1.3 ms) ends the
 operation with NOT_READY.
@@ -271,6 +289,85 @@ The session ``S``, the last sequence number ``L``, the open nonce and the cache
 select live in the engine state, so every rule of the protocol is decided on
 state of the control domain. The bank keeps its own ``S`` for the ``session``
 register. The engine sends a CLOSE after each of its resets, which clears it.
+
+Frozen reader
+-------------
+
+The frozen reader (``lfb_frozen_reader``) brings the words of the post-mortem
+window to the engine without a bank access per word. The engine asks for
+chunks of up to 16 consecutive words through a request crossing into
+``clk_bunch``, one chunk at a time, and only while the words that it has asked
+for and not yet taken (``stream_owed``) leave room for the chunk in a FIFO of
+32 words. On the bunch side a word counter and an end register, both library
+counters with registered repair, issue one read per cycle at the buffer's read
+port. A read of the bank goes first and holds the chunk for that cycle. Each
+streamed read carries a tag through the buffer's answer pipeline, so its
+answer goes into the FIFO and the answer of a bank read goes to the table
+crossing as before.
+
+The FIFO keeps the status and the data of each answer with SECDED (34 bits of
+payload, 41 bits a word) in LUT RAM. Its write pointer is a library counter that
+takes only the bunch power-on reset, and it crosses in Gray code with one
+synchronizer per copy. The read pointer is ``stream_read`` in the engine state,
+so the engine decides in its voted loop which word it takes, and the FIFO is
+read at the vote of the three copies' pointers. The write side needs no full
+check, because the engine never has more than 32 words owed.
+
+.. list-table:: Ports of ``lfb_frozen_reader``
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Meaning
+   * - ``chunk_request_copies[2:0]``, ``chunk_copies[2:0]`` (``stream_chunk_t``)
+     - clk_control
+     - one-cycle request from each engine copy, first word (14 bits) and count
+       (1 to 16), voted in front of the crossing
+   * - ``chunk_busy``, ``stream_ready``
+     - clk_control
+     - the crossing holds a chunk, and neither side of it is in reset
+   * - ``read_pointer_copies[2:0]``, ``filled_copies[2:0]``
+     - clk_control
+     - the engine copies' read pointers, and the write pointer in Gray code
+       through one synchronizer per copy (6 bits each)
+   * - ``head`` (``stream_word_t``)
+     - clk_control
+     - the decoded word at the read pointer, with its status and a double-error
+       flag
+   * - ``bank_strobe``, ``bank_word[13:0]``, ``bank_done``
+     - clk_bunch
+     - a read of the bank through its table crossing, and its answer
+   * - ``read_strobe``, ``read_word[13:0]``, ``read_tag``, ``read_done``,
+       ``read_done_tag``, ``read_status``, ``read_data[31:0]``
+     - clk_bunch
+     - the read port of ``lfb_post_mortem``
+
+The words are taken in order, and the first one that is not done ends the run
+exactly as a bank answer does. A chunk never reaches word 16,384, so a read that
+runs past the window meets the buffer's refusal at word 16,000 before any word
+number wraps. A word whose FIFO code shows a double error ends the run with
+NOT_READY and does not mute the unit, because the FIFO is LUT RAM that only
+holds words in transit. Words asked for beyond the point where a run stopped
+are taken and dropped in ``S_LONG_END`` before the datagram is released. Each
+long read takes its read pointer from the write pointer in ``S_LONG_BEGIN``, so
+it starts on an empty FIFO.
+
+A reset of the bunch or the control domain resets the crossing and the issuer,
+and the engine sees ``stream_ready`` low. It still takes the words that are in
+the FIFO, and the next word that it needs then gets NOT_READY. In
+``S_LONG_END`` it waits until the reader has been ready for 64 control cycles,
+longer than any answer still in the buffer's 9-cycle pipeline, and then moves
+its read pointer to the write pointer. An answer that never comes ends the run
+with NOT_READY after 65,535 cycles, as for a bank access.
+
+Every word of a run is read while the buffer is frozen, and the buffer refuses
+a read once it records again. A prefetched word is therefore from the same
+frozen state as the words before it, and the run stops at the first word read
+after an unfreeze. With streamed reads the buffer's sweep gets at least every
+other cycle over a long readout, because the engine takes at most one word per
+control cycle and the FIFO can run at most 32 words ahead. The frozen scrub
+bound therefore becomes about 33,000 cycles (330 us) plus one per write-back
+(Feedback processor specification, Scrub periods).
 
 Transmit
 --------
@@ -343,6 +440,19 @@ register, register after correction). The port register holds the enable,
 write, address and code of each copy in front of the vote, so a write also
 reaches the EBR one cycle after it is issued.
 
+The transmit buffer (``lfb_transmit_buffer``) keeps its bytes in four lanes,
+byte ``a`` in lane ``a mod 4`` at word ``a / 4``, so that the engine can write
+32 bits in one control cycle at any byte address. An access names its first
+byte and a mask of up to four consecutive bytes, and the lanes below the first
+byte's lane take the next word. The data of a long read start at slot offset
+70, for example, so word 0 of a frame goes to lanes 2 and 3 of word 17 and
+lanes 0 and 1 of word 18. Each byte keeps its own check bits, so a header byte
+is still written alone without a read-modify-write. All four lanes are read on
+every access, and each port copy picks the lane of its own read from its own
+pipeline, so no single register chooses the byte. A write marks dirty every
+read in flight at any of its bytes. The lanes cost two blocks more than the
+byte-wide buffer, because each lane of 1,536 words of 13 bits takes two.
+
 .. list-table::
    :header-rows: 1
 
@@ -357,7 +467,7 @@ reaches the EBR one cycle after it is issued.
      - ``rgmii_rxc``, MAC writes, owns the free slots but the one it fills
      - ``clk_control``, engine reads, owns the committed slots
    * - Transmit
-     - 6,144
+     - 6,144, in four lanes of 1,536
      - 3 of 2,048 (two reply buffers, one misc slot)
      - ``clk_control``, engine writes, owns every slot but the one sent
      - ``clk_eth_tx``, transmitter reads, owns the slot it sends while busy
@@ -434,9 +544,19 @@ Protection
    * - register bank (configuration, session, counters, write in hand,
        coefficient request ports, operation in hand)
      - three copies, each next state from the vote of all three (50 MHz)
+   * - frozen reader: chunk crossing, word counter and end register, FIFO
+       write pointer and its Gray register
+     - three copies, the counters with registered repair (100 MHz), one
+       synchronizer per copy into ``clk_control``
+   * - frozen reader read pointer, words owed and asked for, chunk request
+     - in the engine state (``stream_read``, ``stream_owed``,
+       ``stream_next``, ``stream_left``, ``chunk_send``), voted loop
+   * - stream tag of each buffer read
+     - in the three request and answer pipelines of ``lfb_post_mortem``,
+       rebuilt every cycle, voted at the answer
 
-The byte streams of both MACs, the CRC and checksum accumulators and the words
-in the buffers have one copy. On the way in a frame is checked end to end. The
+The byte streams of both MACs, the CRC and checksum accumulators, the words
+in the buffers and the words in the frozen reader's FIFO have one copy. On the way in a frame is checked end to end. The
 FCS is computed from the byte register that writes the buffer, the words are
 protected by SECDED, and the engine reads the datagram back through its own
 decoder and checks both checksums before it executes anything. On the way out
@@ -712,7 +832,9 @@ Readout rate
 The aim is 100 MB/s of payload. The link allows it, because a frame of 224
 words carries 896 bytes in 990 byte times, 113 MB/s at 1 Gb/s. We measure the
 rate in ``test-eth`` from the last byte of the request on the RGMII pins to the
-last byte of the last reply frame (``RATE`` lines of the run).
+last byte of the last reply frame (``RATE`` lines of the run), and at the top
+level in the case ``readout_rate`` from the first byte of the request to the
+last byte of the reply (``READOUT`` lines).
 
 .. list-table:: Payload rate of one long block read in ``test-eth``
    :header-rows: 1
@@ -726,29 +848,50 @@ last byte of the last reply frame (``RATE`` lines of the run).
    * - ``next_data`` in the engine, post-mortem reads sent at the take
      - 15.2 MB/s
      - 27.1 MB/s
+   * - transmit buffer written 32 bits per cycle, frozen reader (``a2ee143``)
+     - 80.9 MB/s
+     - 27.1 MB/s
+   * - headers written once per reply buffer (``7698399``)
+     - 108.8 MB/s
+     - 29.9 MB/s
 
-The aim is missed by 85 MB/s on the post-mortem window, a factor of 6.6. A
-post-mortem word costs about 13 control cycles, nearly all of them one round
-trip through the table crossing. The request toggle passes a three-flop
-synchronizer into ``clk_bunch``, the buffer answers 9 bunch cycles later, and
-the answer toggle passes a three-flop synchronizer back, so only one word is
-ever on its way. The recorder stand-in answers in the cycle after the bank's
-strobe and shows what the engine itself can do. It writes the byte-wide
-transmit buffer one byte per control cycle and leaves two cycles per word to
-the sweep, which gives 33 MB/s, and the headers of each frame (mostly the
-Ethernet header, written with single accesses) take it to 27.1 MB/s. The
-real recorder port answers a word in about 40 control cycles (Post-mortem
-buffer and transient recorder, Recorder ports), so its window runs near
-5 MB/s. That figure comes from the port's latency and was not measured
-through the engine.
+The aim is met for the post-mortem window. With the frozen reader the engine
+spends one control cycle on a word, and a free cycle after every three, so the
+224 words of a frame take about 300 cycles (6 us) against 7.9 us for the
+frame on the link, and the transmitter sets the pace. Before the headers were
+written once per reply buffer, the single accesses of the Ethernet job added
+about 4 us per frame, and the engine, at about 10.5 us per frame, was slower
+than the link.
 
-Two changes stand between this design and the aim. A byte-wide transmit
-buffer at 50 MHz caps any engine at 50 MB/s, so the engine side of the
-buffer must take 32 bits per control cycle, as the architecture planned.
-The bank must then keep several reads in flight, for example a burst request
-that the bunch side answers word by word into a small FIFO, and the recorder
-must read the SDRAM in bursts rather than one word per row opening. Both
-reach into the bunch and sdram domains, and neither is built.
+.. list-table:: Case ``readout_rate`` on ``7698399``
+   :header-rows: 1
+
+   * - Read
+     - Words
+     - Rate
+   * - post-mortem window, five block reads of 224 words
+     - 1,120
+     - 8.46 MB/s
+   * - recorder window, five block reads of 224 words
+     - 1,120
+     - 6.13 MB/s
+   * - post-mortem window, one long block read
+     - 4,480
+     - 100.86 MB/s
+   * - recorder window, one long block read
+     - 500
+     - 9.06 MB/s
+
+Block reads of up to 224 words still read one word per bank access, so their
+rates are those of the version before (8.46 and 6.13 MB/s), and each request
+also waits for its reply. The recorder window misses the aim. In a long block
+read each of its words is one access of the recorder's port, which crosses into
+``clk_sdram``, opens a row, reads one word and crosses back, about 440 ns (22
+control cycles) per word at the top level. The stand-in of ``test-eth`` answers
+at once, and there the engine reaches 29.9 MB/s with one access in flight.
+Reaching the aim on the recorder window needs the SDRAM controller to read
+bursts from a row and stream them back through a FIFO into ``clk_control``, as
+the frozen reader does for the post-mortem buffer. That is not built.
 
 Resets
 ------
@@ -923,6 +1066,10 @@ tables on the bunch side.
      - one REFUSED frame without a bank access, MALFORMED, one REFUSED frame
    * - ``long_read_recorder_window``
      - 2,000 words of the recorder window in 9 frames
+   * - ``long_read_bunch_reset_not_ready``, ``long_read_after_bunch_reset_whole``
+     - a bunch reset of 3 us during a streamed read of the whole window ends it
+       with frames of right words in order and one NOT_READY frame for the
+       rest, and the next long read returns all 16,000 words
    * - ``protocol_case_*``
      - every counterexample case of the protocol model check in
        ``tests/cases/protocol``, each from power-on
@@ -934,8 +1081,12 @@ its strobe as ``lfb_post_mortem`` does, refuses words above 15,999 and can plant
 a double error in one word. Each word holds its own offset and the number of
 freezes so far. The cases read 1,000 words from 0x100000. The real buffer is
 frozen after power-on, but the cases follow the model check, whose buffer
-records until the first mute. The recorder stand-in answers every request in
-the next cycle with data 0.
+records until the first mute. The frozen reader sits between the bank and the
+stand-in as in ``lfb_top``, and the stand-in carries the stream tag of each
+read through its pipeline. A streamed read counts as an access wherever a check
+counts accesses, so ``long_read_post_mortem_whole`` still requires exactly
+16,000 reads of the buffer and ``long_read_repeat_executes_again`` 1,000. The
+recorder stand-in answers every request in the next cycle with data 0.
 
 The protocol cases are read from the list that the make target writes, and a
 missing list or an empty one fails the run. A line that follows a reset is

@@ -1047,7 +1047,9 @@ is given instead.
      - rewritten every 32 turns while recording. While frozen it is swept in
        every cycle that no host read or write-back takes
      - 32 turns (320 us) while recording, 16,384 cycles plus one per host read
-       and write-back (about 164 us) while frozen
+       and write-back while frozen. That is about 164 us under single reads,
+       and at most about 33,000 cycles (330 us) under streamed long block
+       reads, which take at most every other cycle
      - recording: 320.0 us. Frozen: 167.3 us, which is 16,384 cycles and
        the 448 host reads in that gap
    * - recorder FIFO, 1,024 words of 39 bits
@@ -1571,11 +1573,11 @@ carries data at 113 MB/s.
      - 0.59 s
 
 These times assume that the host keeps enough requests in flight to fill the
-link. The register engine runs in the control domain beside the register bank
-and reads one word per bank access, and it writes the four bytes of each word
-into the transmit buffer one per control cycle, so the real rate is set by the
-bank's access time. A long block read answers up to 65,535 words in frames of
-224 words with one bank read in flight, and the whole post-mortem window then
-takes 4.2 ms at the measured 15.2 MB/s (register path page, Readout rate). A
-block read that fills the transmit buffer 32 bits per control cycle is not
-built.
+link. A long block read answers up to 65,535 words in frames of 224 words, and
+the register engine writes each word into the transmit buffer in one control
+cycle (200 MB/s), with a free cycle after every three words for the buffer's
+sweep (150 MB/s). The post-mortem words reach it through the frozen reader,
+which keeps up to 32 words on their way, so the link sets the rate of that
+window. The recorder words still take one access of the recorder's port
+each, and that port sets the rate of the recorder window. The measured figures
+are on the register path page (Readout rate).

@@ -579,11 +579,10 @@ module lfb_register_engine_copy
   // Frozen reader. The words come in order, and the engine has at most
   // STREAM_DEPTH words asked for and not yet taken. A chunk ends below word
   // 16,384, so the buffer refuses every word past the window and the
-  // read stops there.
+  // read stops there. The next word and the words left are kept in the
+  // state, so the chunk size needs only short compares.
   logic [STREAM_POINTER_BITS-1:0] filled_binary_stream, stream_available;
-  logic [16:0]                    chunk_first;
-  logic [15:0]                    chunk_left;
-  logic [4:0]                     chunk_size;
+  logic [4:0]                     chunk_size, window_tail;
   logic                           stream_wanted;
 
   always_comb begin
@@ -591,12 +590,11 @@ module lfb_register_engine_copy
     for (int i = STREAM_POINTER_BITS - 2; i >= 0; i--)
       filled_binary_stream[i] = filled_binary_stream[i + 1] ^ stream_filled[i];
     stream_available = filled_binary_stream - voted.stream_read;
-    chunk_first      = 17'(voted.long_address[13:0]) + 17'(voted.stream_asked);
-    chunk_left       = voted.long_count - voted.stream_asked;
+    window_tail      = 5'd16 - {1'b0, voted.stream_next[3:0]};
     chunk_size       = 5'(STREAM_CHUNK);
-    if (chunk_left < 16'(STREAM_CHUNK)) chunk_size = chunk_left[4:0];
-    if (chunk_first >= 17'(STREAM_WORDS)) chunk_size = '0;
-    else if (17'(STREAM_WORDS) - chunk_first < 17'(chunk_size)) chunk_size = 5'(17'(STREAM_WORDS) - chunk_first);
+    if (voted.stream_left[15:4] == '0) chunk_size = voted.stream_left[4:0];
+    if (voted.stream_next[14]) chunk_size = '0;
+    else if (voted.stream_next[13:4] == '1 && window_tail < chunk_size) chunk_size = window_tail;
     stream_wanted = voted.streaming && voted.long_status == STATUS_DONE && voted.op_word < voted.frame_words;
   end
 
@@ -960,7 +958,8 @@ module lfb_register_engine_copy
         next.stream_lost   = !stream_ready;
         next.stream_read   = filled_binary_stream;
         next.stream_owed   = '0;
-        next.stream_asked  = '0;
+        next.stream_next   = {1'b0, voted.long_address[13:0]};
+        next.stream_left   = voted.long_count;
         next.long_headed   = '0;
         if (frozen_window(voted.long_address[23:14])) begin
           next.long_status = STATUS_DONE;
@@ -1154,13 +1153,14 @@ module lfb_register_engine_copy
     if (voted.streaming) begin
       if (!stream_ready) next.stream_lost = 1'b1;
       if (!voted.stream_lost && stream_ready && !chunk_busy && !voted.chunk_send
-          && next.long_status == STATUS_DONE && chunk_size != '0
-          && 7'(next.stream_owed) + 7'(chunk_size) <= 7'(STREAM_DEPTH)) begin
-        next.chunk_send   = 1'b1;
-        next.chunk_word   = chunk_first[13:0];
-        next.chunk_count  = chunk_size;
-        next.stream_asked = voted.stream_asked + 16'(chunk_size);
-        next.stream_owed  = next.stream_owed + 6'(chunk_size);
+          && voted.long_status == STATUS_DONE && chunk_size != '0
+          && 7'(voted.stream_owed) + 7'(chunk_size) <= 7'(STREAM_DEPTH)) begin
+        next.chunk_send  = 1'b1;
+        next.chunk_word  = voted.stream_next[13:0];
+        next.chunk_count = chunk_size;
+        next.stream_next = voted.stream_next + 15'(chunk_size);
+        next.stream_left = voted.stream_left - 16'(chunk_size);
+        next.stream_owed = next.stream_owed + 6'(chunk_size);
       end
     end
   end

@@ -1333,7 +1333,37 @@ module tb_register_path;
     addresses = {32'h100000};
     counts    = {1000};
     check(frames_are(answer, statuses, addresses, counts), "long_read_while_recording_refused");
+
+    // A bunch reset in the middle of a streamed read ends it with a frame
+    // that is not done, and the next long read gets every word again.
+    @(posedge clk_control) timing_status.muted = 1'b1;
+    #1us;
+    fork
+      begin
+        #60us;
+        bunch_reset = 1'b1;
+        #3us;
+        bunch_reset = 1'b0;
+      end
+    join_none
+    long_read(10, POST_MORTEM_BASE, 16'd16000, answer, rate);
+    check(long_read_cut(answer, POST_MORTEM_BASE, 16000, STATUS_NOT_READY), "long_read_bunch_reset_not_ready");
+    long_read(11, POST_MORTEM_BASE, 16'd16000, answer, rate);
+    check(answer.headers_ok && answer.status.size() == 72 && post_mortem_words_ok(answer, 0, 16000),
+          "long_read_after_bunch_reset_whole");
   endtask
+
+  // frames of done words from base in order, each right, then one frame with
+  // the given status for the rest of the request
+  function automatic bit long_read_cut(input long_answer_t a, input int base, input int count, input int status);
+    int next = base, last = a.status.size() - 1;
+    if (!a.headers_ok || last < 1 || a.status[last] != status) return 0;
+    for (int n = 0; n <= last; n++) begin
+      if (a.address[n] != next || (n < last && a.status[n] != STATUS_DONE)) return 0;
+      next += a.count[n];
+    end
+    return next == base + count && post_mortem_words_ok(a, 0, a.address[last] - base);
+  endfunction
 
   // run
 
