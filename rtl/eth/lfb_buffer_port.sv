@@ -7,8 +7,9 @@
 // back a corrected word, unless the word was written since the read or the slot
 // changed owner, in which case that pointer steps back and reads it again. Each
 // copy registers its EBR inputs, so a read returns BUFFER_READ_LATENCY cycles
-// after the user presents it. With LANES = 4 a stream write carries up to four
-// consecutive bytes, and each copy picks the lane of its own read.
+// after the user presents it. With WRITE_LANES = 4 a stream write carries up to
+// four consecutive bytes, and with READ_LANES = 4 each copy picks the lane of
+// its own read.
 module lfb_buffer_port
   import lfb_eth_pkg::*;
 #(
@@ -17,7 +18,8 @@ module lfb_buffer_port
   parameter int SLOT_SHIFT   = 10,
   parameter int SLOTS        = 2 ** SLOT_BITS,
   parameter bit VOTED_LOOP   = 1'b0,
-  parameter int LANES        = 1
+  parameter int WRITE_LANES  = 1,
+  parameter int READ_LANES   = 1
 ) (
   input  logic                          clk,
   input  logic                          reset,
@@ -25,8 +27,8 @@ module lfb_buffer_port
   input  logic [2:0]                    stream_write_copies,
   input  logic [2:0]                    stream_read_copies,
   input  logic [2:0][ADDRESS_BITS-1:0]  stream_address_copies,
-  input  logic [2:0][LANES-1:0]         stream_lanes_copies,
-  input  logic [2:0][LANES-1:0][7:0]    stream_data_copies,
+  input  logic [2:0][WRITE_LANES-1:0]   stream_lanes_copies,
+  input  logic [2:0][WRITE_LANES-1:0][7:0] stream_data_copies,
 
   input  logic [2:0]                    single_request_copies,
   input  logic [2:0]                    single_write_copies,
@@ -43,10 +45,10 @@ module lfb_buffer_port
   output logic [2:0]                    ded_copies,
 
   output logic [2:0]                    ram_enable_copies,
-  output logic [2:0][LANES-1:0]         ram_write_copies,
+  output logic [2:0][WRITE_LANES-1:0]   ram_write_copies,
   output logic [2:0][ADDRESS_BITS-1:0]  ram_address_copies,
-  output logic [2:0][LANES-1:0][BYTE_CODE_BITS-1:0] ram_code_copies,
-  input  logic [LANES-1:0][BYTE_CODE_BITS-1:0] ram_read
+  output logic [2:0][WRITE_LANES-1:0][BYTE_CODE_BITS-1:0] ram_code_copies,
+  input  logic [READ_LANES-1:0][BYTE_CODE_BITS-1:0] ram_read
 );
 
   // one sweep pointer per slot, and the slot whose turn it is
@@ -86,7 +88,7 @@ module lfb_buffer_port
 
   lfb_buffer_port_copy #(
     .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT), .SLOTS(SLOTS),
-    .LANES(LANES)
+    .WRITE_LANES(WRITE_LANES), .READ_LANES(READ_LANES)
   ) copy_a (
     .clk, .reset,
     .stream_write(stream_write_copies[0]), .stream_read(stream_read_copies[0]),
@@ -105,7 +107,7 @@ module lfb_buffer_port
 
   lfb_buffer_port_copy #(
     .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT), .SLOTS(SLOTS),
-    .LANES(LANES)
+    .WRITE_LANES(WRITE_LANES), .READ_LANES(READ_LANES)
   ) copy_b (
     .clk, .reset,
     .stream_write(stream_write_copies[1]), .stream_read(stream_read_copies[1]),
@@ -124,7 +126,7 @@ module lfb_buffer_port
 
   lfb_buffer_port_copy #(
     .ADDRESS_BITS(ADDRESS_BITS), .SLOT_BITS(SLOT_BITS), .SLOT_SHIFT(SLOT_SHIFT), .SLOTS(SLOTS),
-    .LANES(LANES)
+    .WRITE_LANES(WRITE_LANES), .READ_LANES(READ_LANES)
   ) copy_c (
     .clk, .reset,
     .stream_write(stream_write_copies[2]), .stream_read(stream_read_copies[2]),
@@ -153,7 +155,8 @@ module lfb_buffer_port_copy
   parameter int SLOT_BITS    = 2,
   parameter int SLOT_SHIFT   = 10,
   parameter int SLOTS        = 2 ** SLOT_BITS,
-  parameter int LANES        = 1
+  parameter int WRITE_LANES  = 1,
+  parameter int READ_LANES   = 1
 ) (
   input  logic                      clk,
   input  logic                      reset,
@@ -161,8 +164,8 @@ module lfb_buffer_port_copy
   input  logic                      stream_write,
   input  logic                      stream_read,
   input  logic [ADDRESS_BITS-1:0]   stream_address,
-  input  logic [LANES-1:0]          stream_lanes,
-  input  logic [LANES-1:0][7:0]     stream_data,
+  input  logic [WRITE_LANES-1:0]    stream_lanes,
+  input  logic [WRITE_LANES-1:0][7:0] stream_data,
 
   input  logic                      single_request,
   input  logic                      single_write,
@@ -185,10 +188,10 @@ module lfb_buffer_port_copy
   output logic                      ded,
 
   output logic                      ram_enable,
-  output logic [LANES-1:0]          ram_write,
+  output logic [WRITE_LANES-1:0]    ram_write,
   output logic [ADDRESS_BITS-1:0]   ram_address,
-  output logic [LANES-1:0][BYTE_CODE_BITS-1:0] ram_code,
-  input  logic [LANES-1:0][BYTE_CODE_BITS-1:0] ram_read
+  output logic [WRITE_LANES-1:0][BYTE_CODE_BITS-1:0] ram_code,
+  input  logic [READ_LANES-1:0][BYTE_CODE_BITS-1:0] ram_read
 );
 
   typedef enum logic [1:0] {READ_STREAM, READ_SINGLE, READ_SWEEP} read_kind_t;
@@ -213,10 +216,10 @@ module lfb_buffer_port_copy
   // lane of the read that the EBR output register holds now
   logic [BYTE_CODE_BITS-1:0] lane_read;
 
-  if (LANES == 1) begin : single_lane
+  if (READ_LANES == 1) begin : single_lane
     assign lane_read = ram_read[0];
   end else begin : lane_select
-    assign lane_read = ram_read[flight[BUFFER_READ_LATENCY-1].address[$clog2(LANES)-1:0]];
+    assign lane_read = ram_read[flight[BUFFER_READ_LATENCY-1].address[1:0]];
   end
 
   secded_decode #(.DATA_BITS(8)) decoder (
@@ -244,9 +247,9 @@ module lfb_buffer_port_copy
   logic [ADDRESS_BITS-1:0] write_back_address;
   logic                    port_enable, port_write;
   logic [ADDRESS_BITS-1:0] port_address;
-  logic [LANES-1:0]        write_lanes;
-  logic [LANES-1:0][7:0]   write_bytes;
-  logic [LANES-1:0][BYTE_CODE_BITS-1:0] encoded;
+  logic [WRITE_LANES-1:0]  write_lanes;
+  logic [WRITE_LANES-1:0][7:0] write_bytes;
+  logic [WRITE_LANES-1:0][BYTE_CODE_BITS-1:0] encoded;
   flight_t                 last;
 
   assign last = flight[BUFFER_READ_LATENCY];
@@ -274,7 +277,7 @@ module lfb_buffer_port_copy
     port_enable  = 1'b0;
     port_write   = 1'b0;
     port_address = sweep_address;
-    write_lanes  = LANES'(1);
+    write_lanes  = WRITE_LANES'(1);
     write_bytes  = stream_data;
     if (stream_write || stream_read) begin
       port_enable  = 1'b1;
@@ -296,7 +299,7 @@ module lfb_buffer_port_copy
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : encoders
+  for (genvar lane = 0; lane < WRITE_LANES; lane++) begin : encoders
     secded_encode #(.DATA_BITS(8)) encoder (.data(write_bytes[lane]), .code(encoded[lane]));
   end
 
@@ -342,13 +345,17 @@ module lfb_buffer_port_copy
 
   // A write decided now reaches the EBR one cycle later, after every read
   // still in flight, so each of those at one of its bytes becomes dirty.
-  function automatic logic overwrites(input logic [ADDRESS_BITS-1:0] address);
-    logic hit;
-    hit = 1'b0;
-    for (int i = 0; i < LANES; i++)
-      if (write_lanes[i] && address == port_address + ADDRESS_BITS'(i)) hit = 1'b1;
-    return port_write && hit;
-  endfunction
+  logic [BUFFER_READ_LATENCY-1:1] covered;
+
+  for (genvar stage = 1; stage < BUFFER_READ_LATENCY; stage++) begin : covers
+    logic [ADDRESS_BITS-1:0] offset;
+    assign offset = flight[stage].address - port_address;
+    if (WRITE_LANES == 1) begin : narrow
+      assign covered[stage] = port_write && offset == '0;
+    end else begin : wide
+      assign covered[stage] = port_write && offset[ADDRESS_BITS-1:2] == '0 && write_lanes[offset[1:0]];
+    end
+  end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -357,7 +364,7 @@ module lfb_buffer_port_copy
       flight[1] <= issued;
       for (int stage = 2; stage <= BUFFER_READ_LATENCY; stage++) begin
         flight[stage] <= flight[stage - 1];
-        if (overwrites(flight[stage - 1].address)) flight[stage].dirty <= 1'b1;
+        if (covered[stage - 1]) flight[stage].dirty <= 1'b1;
       end
     end
   end

@@ -102,7 +102,6 @@ package lfb_engine_pkg;
     logic [15:0] stream_left;
     logic [1:0]  long_headed;
     logic        chunk_send;
-    logic [13:0] chunk_word;
     logic [4:0]  chunk_count;
   } engine_t;
 

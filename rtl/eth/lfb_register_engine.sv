@@ -1149,18 +1149,20 @@ module lfb_register_engine_copy
     // Chunks are asked for whenever the FIFO has room for one, through every
     // step of the long read, so words gather while the headers are written.
     // A request lasts one cycle, and the crossing shows busy from the next.
+    // The request carries stream_next as it stands, and the counts move in
+    // the request's own cycle.
     next.chunk_send = 1'b0;
     if (voted.streaming) begin
       if (!stream_ready) next.stream_lost = 1'b1;
-      if (!voted.stream_lost && stream_ready && !chunk_busy && !voted.chunk_send
-          && voted.long_status == STATUS_DONE && chunk_size != '0
-          && 7'(voted.stream_owed) + 7'(chunk_size) <= 7'(STREAM_DEPTH)) begin
+      if (voted.chunk_send) begin
+        next.stream_next = voted.stream_next + 15'(voted.chunk_count);
+        next.stream_left = voted.stream_left - 16'(voted.chunk_count);
+        next.stream_owed = next.stream_owed + 6'(voted.chunk_count);
+      end else if (!voted.stream_lost && stream_ready && !chunk_busy
+                   && voted.long_status == STATUS_DONE && chunk_size != '0
+                   && 7'(voted.stream_owed) + 7'(chunk_size) <= 7'(STREAM_DEPTH)) begin
         next.chunk_send  = 1'b1;
-        next.chunk_word  = voted.stream_next[13:0];
         next.chunk_count = chunk_size;
-        next.stream_next = voted.stream_next + 15'(chunk_size);
-        next.stream_left = voted.stream_left - 16'(chunk_size);
-        next.stream_owed = next.stream_owed + 6'(chunk_size);
       end
     end
   end
@@ -1196,7 +1198,7 @@ module lfb_register_engine_copy
     post_length = state.post_length;
 
     chunk_request = state.chunk_send;
-    chunk         = '{word: state.chunk_word, count: state.chunk_count};
+    chunk         = '{word: state.stream_next[13:0], count: state.chunk_count};
     stream_read   = state.stream_read;
 
     access_strobe = state.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND} || long_issues(state);

@@ -130,10 +130,11 @@ module lfb_register_path
   );
 
   // transmit buffer, written up to 32 bits per control cycle
-  logic [2:0]                                tx_a_enable, tx_b_enable;
-  logic [2:0][TX_LANES-1:0]                  tx_a_write, tx_b_write;
+  logic [2:0]                                tx_a_enable, tx_b_enable, tx_b_write;
+  logic [2:0][TX_LANES-1:0]                  tx_a_write;
   logic [2:0][TX_ADDRESS_BITS-1:0]           tx_a_address, tx_b_address;
-  logic [2:0][TX_LANES-1:0][BYTE_CODE_BITS-1:0] tx_a_code, tx_b_code;
+  logic [2:0][TX_LANES-1:0][BYTE_CODE_BITS-1:0] tx_a_code;
+  logic [2:0][BYTE_CODE_BITS-1:0]            tx_b_code;
   logic [TX_LANES-1:0][BYTE_CODE_BITS-1:0]   tx_a_read, tx_b_read;
   logic [2:0]                                tx_a_corrected, tx_b_corrected, tx_a_ded, tx_b_ded;
 
@@ -152,7 +153,7 @@ module lfb_register_path
 
   lfb_buffer_port #(
     .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11), .SLOTS(3), .VOTED_LOOP(1'b1),
-    .LANES(TX_LANES)
+    .WRITE_LANES(TX_LANES), .READ_LANES(TX_LANES)
   ) tx_writer_port (
     .clk(clk_control), .reset(control_reset),
     .stream_write_copies(tx_stream), .stream_read_copies('0),
@@ -171,7 +172,7 @@ module lfb_register_path
   logic [2:0][7:0]                 send_data;
 
   lfb_buffer_port #(
-    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11), .SLOTS(3), .LANES(TX_LANES)
+    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11), .SLOTS(3), .READ_LANES(TX_LANES)
   ) tx_reader_port (
     .clk(clk_eth_tx), .reset(eth_tx_reset),
     .stream_write_copies('0), .stream_read_copies(send_read),

@@ -1,7 +1,8 @@
 // Transmit frame buffer: four byte lanes of SECDED bytes, one port per clock.
-// Byte address A sits in lane A mod 4 at word A / 4. An access names its first
-// byte and up to four consecutive bytes, so an unaligned 32-bit write takes one
-// cycle. Lanes below the first byte's lane take the next word.
+// Byte address A sits in lane A mod 4 at word A / 4. An access on port A names
+// its first byte and up to four consecutive bytes, so an unaligned 32-bit write
+// takes one cycle, and the lanes below the first byte's lane take the next
+// word. Port B writes single bytes.
 module lfb_transmit_buffer
   import lfb_eth_pkg::*;
 #(
@@ -18,9 +19,9 @@ module lfb_transmit_buffer
 
   input  logic                                       clk_b,
   input  logic [2:0]                                 enable_b_copies,
-  input  logic [2:0][LANES-1:0]                      write_b_copies,
+  input  logic [2:0]                                 write_b_copies,
   input  logic [2:0][ADDRESS_BITS-1:0]               address_b_copies,
-  input  logic [2:0][LANES-1:0][BYTE_CODE_BITS-1:0]  code_b_copies,
+  input  logic [2:0][BYTE_CODE_BITS-1:0]             code_b_copies,
   output logic [LANES-1:0][BYTE_CODE_BITS-1:0]       read_b
 );
 
@@ -29,10 +30,11 @@ module lfb_transmit_buffer
   localparam int LANE_DEPTH = DEPTH / LANES;
   localparam int PORT_BITS  = 1 + LANES + ADDRESS_BITS + LANES * BYTE_CODE_BITS;
 
-  logic                                 enable_a, enable_b;
-  logic [LANES-1:0]                     write_a, write_b;
+  logic                                 enable_a, enable_b, write_b;
+  logic [LANES-1:0]                     write_a;
   logic [ADDRESS_BITS-1:0]              address_a, address_b;
-  logic [LANES-1:0][BYTE_CODE_BITS-1:0] code_a, code_b;
+  logic [LANES-1:0][BYTE_CODE_BITS-1:0] code_a;
+  logic [BYTE_CODE_BITS-1:0]            code_b;
 
   vote3 #(.WIDTH(PORT_BITS)) vote_a (
     .a({enable_a_copies[0], write_a_copies[0], address_a_copies[0], code_a_copies[0]}),
@@ -41,7 +43,7 @@ module lfb_transmit_buffer
     .y({enable_a, write_a, address_a, code_a})
   );
 
-  vote3 #(.WIDTH(PORT_BITS)) vote_b (
+  vote3 #(.WIDTH(2 + ADDRESS_BITS + BYTE_CODE_BITS)) vote_b (
     .a({enable_b_copies[0], write_b_copies[0], address_b_copies[0], code_b_copies[0]}),
     .b({enable_b_copies[1], write_b_copies[1], address_b_copies[1], code_b_copies[1]}),
     .c({enable_b_copies[2], write_b_copies[2], address_b_copies[2], code_b_copies[2]}),
@@ -67,8 +69,8 @@ module lfb_transmit_buffer
     (* no_rw_check *)
     logic [BYTE_CODE_BITS-1:0] memory [LANE_DEPTH];
     logic [BYTE_CODE_BITS-1:0] raw_a, raw_b;
-    logic [WORD_BITS-1:0]      word_a, word_b;
-    logic [LANE_BITS-1:0]      index_a, index_b;
+    logic [WORD_BITS-1:0]      word_a;
+    logic [LANE_BITS-1:0]      index_a;
 
 `ifndef SYNTHESIS
     initial begin
@@ -77,9 +79,7 @@ module lfb_transmit_buffer
 `endif
 
     assign word_a  = word_of(LANE_BITS'(lane), address_a);
-    assign word_b  = word_of(LANE_BITS'(lane), address_b);
     assign index_a = byte_of(LANE_BITS'(lane), address_a[LANE_BITS-1:0]);
-    assign index_b = byte_of(LANE_BITS'(lane), address_b[LANE_BITS-1:0]);
 
     always_ff @(posedge clk_a) begin
       if (enable_a) begin
@@ -91,8 +91,9 @@ module lfb_transmit_buffer
 
     always_ff @(posedge clk_b) begin
       if (enable_b) begin
-        if (write_b[index_b]) memory[word_b] <= code_b[index_b];
-        raw_b <= memory[word_b];
+        if (write_b && address_b[LANE_BITS-1:0] == LANE_BITS'(lane))
+          memory[address_b[ADDRESS_BITS-1:LANE_BITS]] <= code_b;
+        raw_b <= memory[address_b[ADDRESS_BITS-1:LANE_BITS]];
       end
       read_b[lane] <= raw_b;
     end
