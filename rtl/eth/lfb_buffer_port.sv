@@ -348,11 +348,11 @@ module lfb_buffer_port_copy
   logic [BUFFER_READ_LATENCY-1:1] covered;
 
   for (genvar stage = 1; stage < BUFFER_READ_LATENCY; stage++) begin : covers
-    logic [ADDRESS_BITS-1:0] offset;
-    assign offset = flight[stage].address - port_address;
     if (WRITE_LANES == 1) begin : narrow
-      assign covered[stage] = port_write && offset == '0;
+      assign covered[stage] = port_write && flight[stage].address == port_address;
     end else begin : wide
+      logic [ADDRESS_BITS-1:0] offset;
+      assign offset         = flight[stage].address - port_address;
       assign covered[stage] = port_write && offset[ADDRESS_BITS-1:2] == '0 && write_lanes[offset[1:0]];
     end
   end

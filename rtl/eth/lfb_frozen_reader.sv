@@ -40,7 +40,6 @@ module lfb_frozen_reader
   localparam int ADDRESS_BITS = $clog2(STREAM_DEPTH);
   localparam int PAYLOAD_BITS = 2 + 32;
   localparam int CODE_BITS    = PAYLOAD_BITS + secded_check_bits(PAYLOAD_BITS);
-  localparam int WORD_BITS    = 15;
 
   function automatic logic majority(input logic [2:0] copies);
     return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
@@ -64,32 +63,40 @@ module lfb_frozen_reader
     .response_copies(chunk_issued), .response_payload_in(1'b0)
   );
 
-  // issuer, the next word and the end of the chunk in three copies
-  logic [2:0][WORD_BITS-1:0] next_word, last_word;
-  logic [2:0]                issue;
+  // issuer, the next word, the words issued and the chunk's count in three copies
+  localparam int COUNT_BITS = $bits(chunk_taken.count);
 
-  tmr_counter #(.WIDTH(WORD_BITS)) word_counter (
+  logic [2:0][13:0]           next_word;
+  logic [2:0][COUNT_BITS-1:0] issued, count;
+  logic [2:0]                 issue;
+
+  tmr_counter #(.WIDTH(14)) word_counter (
     .clk(clk_bunch), .reset(!issuer_ready),
     .enable_copies(issue), .load_copies({3{chunk_strobe}}),
-    .load_value_copies({3{WORD_BITS'(chunk_taken.word)}}), .count_copies(next_word), .last_copies()
+    .load_value_copies({3{chunk_taken.word}}), .count_copies(next_word), .last_copies()
   );
 
-  tmr_counter #(.WIDTH(WORD_BITS)) end_register (
+  tmr_counter #(.WIDTH(COUNT_BITS)) issued_counter (
+    .clk(clk_bunch), .reset(!issuer_ready),
+    .enable_copies(issue), .load_copies({3{chunk_strobe}}),
+    .load_value_copies('0), .count_copies(issued), .last_copies()
+  );
+
+  tmr_counter #(.WIDTH(COUNT_BITS)) count_register (
     .clk(clk_bunch), .reset(!issuer_ready),
     .enable_copies('0), .load_copies({3{chunk_strobe}}),
-    .load_value_copies({3{WORD_BITS'(chunk_taken.word) + WORD_BITS'(chunk_taken.count)}}),
-    .count_copies(last_word), .last_copies()
+    .load_value_copies({3{chunk_taken.count}}), .count_copies(count), .last_copies()
   );
 
   for (genvar x = 0; x < 3; x++) begin : issuers
-    assign issue[x]        = next_word[x] != last_word[x] && !bank_strobe;
-    assign chunk_issued[x] = issue[x] && next_word[x] + WORD_BITS'(1) == last_word[x];
+    assign issue[x]        = issued[x] != count[x] && !bank_strobe;
+    assign chunk_issued[x] = issue[x] && issued[x] + COUNT_BITS'(1) == count[x];
   end
 
   logic [13:0] word_voted;
 
   vote3 #(.WIDTH(14)) vote_word (
-    .a(next_word[0][13:0]), .b(next_word[1][13:0]), .c(next_word[2][13:0]), .y(word_voted)
+    .a(next_word[0]), .b(next_word[1]), .c(next_word[2]), .y(word_voted)
   );
 
   assign read_tag    = majority(issue);
