@@ -74,7 +74,10 @@ words of a long block read come through the frozen reader instead (Register
 path, Frozen reader), which shares the port, gives the bank's reads the first
 cycle and marks its own reads with ``read_tag``. The tag travels with the read
 through each copy's pipeline and comes back as ``read_done_tag``, so the
-reader knows which answers are its own.
+reader knows which answers are its own. In ``test-record`` the reads of odd words carry
+the tag, and ``one_answer_per_read`` requires every answer to bring back the
+tag of its own read. That check failed on a copy of the buffer whose answer
+took the tag one stage early.
 ``post_mortem_status`` is built from ``frozen_copies``, ``incomplete`` and
 ``newest_slot``, which cross into the control domain through one synchronizer
 per copy, the slot registered in Gray code in the bunch domain first.

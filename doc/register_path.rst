@@ -298,9 +298,9 @@ window to the engine without a bank access per word. The engine asks for
 chunks of up to 16 consecutive words through a request crossing into
 ``clk_bunch``, one chunk at a time, and only while the words that it has asked
 for and not yet taken (``stream_owed``) leave room for the chunk in a FIFO of
-32 words. On the bunch side a word counter and an end register, both library
-counters with registered repair, issue one read per cycle at the buffer's read
-port. A read of the bank goes first and holds the chunk for that cycle. Each
+32 words. On the bunch side a word counter, a count of the words issued and
+the chunk's count, all library counters with registered repair, issue one read
+per cycle at the buffer's read port. A read of the bank goes first and holds the chunk for that cycle. Each
 streamed read carries a tag through the buffer's answer pipeline, so its
 answer goes into the FIFO and the answer of a bank read goes to the table
 crossing as before.
@@ -363,7 +363,7 @@ with NOT_READY after 65,535 cycles, as for a bank access.
 Every word of a run is read while the buffer is frozen, and the buffer refuses
 a read once it records again. A prefetched word is therefore from the same
 frozen state as the words before it, and the run stops at the first word read
-after an unfreeze. With streamed reads the buffer's sweep gets at least every
+after an unfreeze. With streamed reads the buffer's sweep gets on average at least every
 other cycle over a long readout, because the engine takes at most one word per
 control cycle and the FIFO can run at most 32 words ahead. The frozen scrub
 bound therefore becomes about 33,000 cycles (330 us) plus one per write-back
@@ -450,7 +450,8 @@ lanes 0 and 1 of word 18. Each byte keeps its own check bits, so a header byte
 is still written alone without a read-modify-write. All four lanes are read on
 every access, and each port copy picks the lane of its own read from its own
 pipeline, so no single register chooses the byte. A write marks dirty every
-read in flight at any of its bytes. The lanes cost two blocks more than the
+read in flight at any of its bytes. Port B, which the transmitter reads and its
+port's sweep writes back, takes single bytes only. The lanes cost two blocks more than the
 byte-wide buffer, because each lane of 1,536 words of 13 bits takes two.
 
 .. list-table::
@@ -544,8 +545,8 @@ Protection
    * - register bank (configuration, session, counters, write in hand,
        coefficient request ports, operation in hand)
      - three copies, each next state from the vote of all three (50 MHz)
-   * - frozen reader: chunk crossing, word counter and end register, FIFO
-       write pointer and its Gray register
+   * - frozen reader: chunk crossing, word counter, issued count and chunk
+       count, FIFO write pointer and its Gray register
      - three copies, the counters with registered repair (100 MHz), one
        synchronizer per copy into ``clk_control``
    * - frozen reader read pointer, words owed and asked for, chunk request
@@ -826,6 +827,60 @@ the take (``make ooc UNIT=lfb_register_bank``) routes at 100.3 MHz on
 not routed alone on the RTL just before this change, so we have no figure to
 compare with.
 
+With the frozen reader and 32-bit writes (``9cc6cdf``, seed 1, static placer)
+the engine places at 70.6 MHz and routes at 83.26 MHz with 12,764 LUT4, 2,448
+TRELLIS_FF and 1,580 CCU2C. The stream fields add about 50 bits to
+``engine_t``. A first version that formed the next word and the chunk size
+from ``stream_asked`` with three adders in a row placed at 58.2 MHz and routed
+at 68.77 MHz, only just above the target, so the next word and the words left
+became fields of their own. The bank is unchanged and routes at 100.32 MHz on
+``a5fb5a4``, as before.
+
+On ``67994c6`` the transmit buffer alone (``make ooc UNIT=lfb_transmit_buffer``,
+167 MHz on both clocks) routes at 196.46 MHz on ``clk_eth_tx`` and 203.58 MHz on
+``clk_control`` with 8 DP16KD, 217 LUT4 and 104 TRELLIS_FF. The frozen reader
+(``make ooc UNIT=lfb_frozen_reader``, 133 MHz on both clocks) routes at
+166.53 MHz on ``clk_bunch`` with 640 LUT4, 633 TRELLIS_FF and 22
+TRELLIS_DPR16X4. Its ``clk_control`` figure says little, because the FIFO's
+read path ends at the ``head`` port, and the path from the engine's pointers
+through the LUT RAM and the decoder into the engine state exists only in the
+whole image. The transmit MAC is unchanged and routes at 189.68 MHz.
+
+.. list-table:: Whole-image synthesis (``make synth``) against ``main``
+   :header-rows: 1
+
+   * - Cell
+     - ``c5652af``
+     - ``67994c6``
+     - Change
+   * - LUT4
+     - 55,474
+     - 57,549
+     - +2,075
+   * - CCU2C
+     - 6,784
+     - 7,028
+     - +244
+   * - TRELLIS_FF
+     - 41,972
+     - 42,985
+     - +1,013
+   * - DP16KD
+     - 97
+     - 99
+     - +2
+   * - TRELLIS_DPR16X4
+     - 4
+     - 26
+     - +22
+
+Of the LUT4, 1,125 are in the three engine copies, about 370 in the frozen
+reader's FIFO, code and votes and the transmit buffer's lane selection, 330 in
+the frozen reader's counters and crossing and 250 in the four buffer ports,
+although the receive ports did not change in function. Of the flip-flops,
+about 600 are the frozen reader's copies, 153 the engine's and 126 the
+wider port registers of the engine's transmit port.
+
 Readout rate
 ------------
 
@@ -851,7 +906,8 @@ last byte of the reply (``READOUT`` lines).
    * - transmit buffer written 32 bits per cycle, frozen reader (``a2ee143``)
      - 80.9 MB/s
      - 27.1 MB/s
-   * - headers written once per reply buffer (``7698399``)
+   * - headers written once per reply buffer (``7698399``, and the same on
+       ``67994c6``)
      - 108.8 MB/s
      - 29.9 MB/s
 
@@ -863,7 +919,7 @@ written once per reply buffer, the single accesses of the Ethernet job added
 about 4 us per frame, and the engine, at about 10.5 us per frame, was slower
 than the link.
 
-.. list-table:: Case ``readout_rate`` on ``7698399``
+.. list-table:: Case ``readout_rate`` on ``7698399`` and ``67994c6``
    :header-rows: 1
 
    * - Read
@@ -892,6 +948,13 @@ at once, and there the engine reaches 29.9 MB/s with one access in flight.
 Reaching the aim on the recorder window needs the SDRAM controller to read
 bursts from a row and stream them back through a FIFO into ``clk_control``, as
 the frozen reader does for the post-mortem buffer. That is not built.
+
+On ``67994c6`` we ran ``test-eth`` (72 passed), ``test-regs`` (19),
+``test-record`` (39), ``test-recorder`` (84), ``test-top`` (28 cases), the
+whole-image lint, ``make synth`` and ``check-ebr-reset`` (99 DP16KD). The
+whole of ``make ci``, the planted faults of ``make mutants``, the upset
+campaign, ``test-eth-long``, the long top-level cases, packing and place and
+route were not run on it.
 
 Resets
 ------
@@ -1097,7 +1160,7 @@ testbench sends it once more when no reply comes, as the host would. For the cro
 first, and the datagrams follow back to back with at most three waiting in
 the unit, so the receive buffer never overflows.
 
-All 70 checks pass with the primitive models of ``sim/primitives``, among them
+All 72 checks pass on ``67994c6`` with the primitive models of ``sim/primitives``, among them
 ``protocol_case_block-read-frozen`` and ``protocol_case_stale-duplicate``,
 which failed before long block reads were built. The top-level case
 ``config_near_reset`` drains the replies for 20 us after each forced reset,
@@ -1166,6 +1229,10 @@ We also ran the testbench on copies of the RTL with one change each.
        ``long_read_beside_other_malformed`` through its access count
    * - no frame for the word that stops a long block read
      - ``long_read_ram_error_stops``, ``long_read_refused_past_window``
+   * - the frozen reader's loss not seen by the engine when the bunch side
+       resets
+     - ``long_read_bunch_reset_not_ready``, because the NOT_READY frame came
+       only after the 1.3 ms time-out
 
 No check covers the wait in ``S_START``. It matters only when the post still
 pending after a control reset names buffer 1 and the transmitter has not yet

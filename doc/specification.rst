@@ -1392,7 +1392,7 @@ the signal path, and the requirements' estimates stand beside them.
    * - 8 Ethernet and register path
      - 3,500
      - 10
-     - 10
+     - 12
      - 0
      - 0
    * - 9 register bank, scrubbers, voters
@@ -1404,7 +1404,7 @@ the signal path, and the requirements' estimates stand beside them.
    * - total
      - 44,500
      - 122
-     - 100
+     - 102
      - 106
      - 108
    * - LFE5U-85F
@@ -1416,7 +1416,7 @@ the signal path, and the requirements' estimates stand beside them.
    * - share
      - 53 %
      - 59 %
-     - 48 %
+     - 49 %
      - 68 %
      - 69 %
 
@@ -1430,7 +1430,8 @@ phasor table (two banks each), 4 for the gain table, 32 for the 16 history lanes
 and 39 for the post-mortem buffer (16,384 words of 39 bits, as 16,384 x 1
 blocks). The recorder FIFO takes 3 (1,024 words of 39 bits). The Ethernet buffers store a
 byte and 5 check bits per word, 4,096 words for receive (4 blocks used as
-4,096 x 4) and 6,144 for transmit (6 blocks used as 2,048 x 9). The carrier is a
+4,096 x 4) and 6,144 for transmit in four byte lanes of 1,536 words, so that
+32 bits are written in one cycle (8 blocks, two per lane used as 2,048 x 9). The carrier is a
 table of constants, so unit 5 needs no block. Synthesis may pack the
 double-banked tables as 2,048 x 9, which saves three blocks. The ADC and marker
 FIFOs are LUT RAM.

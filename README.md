@@ -63,9 +63,11 @@ committed. Stages rerun when the content of their inputs changes
 
 The post-mortem buffer and the SDRAM recorder are in the image and work
 through the pins, with long block reads of their frozen data. The figures in
-this section come from the RTL of commit `932d7a8`, which is unchanged up to
-this README's commit, and from the runs named beside them, except where a row
-names another commit. `make ci` on `c171a3b` had passed every suite that finished before the build machine stopped (the planted faults and the short campaign had not finished). The place-and-route figures come from the
+this section come from the RTL of commit `932d7a8` and from the runs named
+beside them, except where a row names another commit. The register path
+changed after it (32-bit writes into the transmit buffer and the frozen reader
+for long block reads, up to `67994c6`), and only the rows that name one of
+those commits were run again. `make ci` on `c171a3b` had passed every suite that finished before the build machine stopped (the planted faults and the short campaign had not finished). The place-and-route figures come from the
 run record Full image, sixth routed run (`runs/full-image-6.rst`). No routed
 image of the full design exists yet.
 
@@ -80,7 +82,8 @@ image of the full design exists yet.
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
 | Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 8, register path 70, coefficient banks 84, register bank forwarding 19, primitive models 35 |
 | Coefficient banks in their readers, each copy with its own sweep path | `test-coeff` (four unit layouts, upsets in every copy's word, pointer, read and vote registers, resets and hold), `test-regs`, four planted faults caught by `make test-coeff-faults` |
-| Lean register path, register engine in the control domain, long block reads | `test-eth`, 70 checks: long block reads answered in several frames on frozen data, refused elsewhere, executed again on a repeat, stopped at the first word that is not done; engine out of context 82.43 MHz against 67 |
+| Lean register path, register engine in the control domain, long block reads | `test-eth`, 72 checks: long block reads answered in several frames on frozen data, refused elsewhere, executed again on a repeat, stopped at the first word that is not done and at a bunch reset, the post-mortem words streamed through the frozen reader (register path page, Frozen reader) |
+| Readout rate, post-mortem window | long block reads on `67994c6`: 108.8 MB/s of payload for all 16,000 words in `test-eth` (15.2 MB/s before), and 100.86 MB/s for 4,480 words in the top-level case `readout_rate`, against the aim of 100 MB/s. The engine writes 32 bits per control cycle into the transmit buffer and takes the words from the frozen reader (register path page, Readout rate) |
 | Post-mortem buffer | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register; in the image since `5760414` |
 | SDRAM controller, recorder FIFO and recorder as units | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 84 checks, among them power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets, upsets in 53 registers, and requests, triggers and levels seen by one copy alone |
 | 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): on `c261efa`, with the post-mortem buffer and the recorder in the image, 10,000 upsets drawn over 32,913 copy flip-flop bits and 1,368,928 RAM and marker bits changed no sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught (3,301 s); the first full draw on `b3b8c51` gave the same over 25,596 flop bits, a build whose voter follows copy A failed it, and `campaign-every-flop` put one upset on every one of those 25,596 flop bits: none changed a sample, and one flip that did not hold for 1 ps gave no verdict (known issues); `campaign-short` (240 upsets) in CI |
@@ -93,10 +96,10 @@ image of the full design exists yet.
 | Zero UDP checksum refused, configuration writes near a reset | cases `zero_checksum`, `config_near_reset` |
 | Growing coupled-bunch modes are damped by the bit-exact signal path | `make beam`, record Closed-loop beam model (`runs/beam-model.rst`): six assumed growing modes grow while muted and are damped with feedback, all 1,000 modes stay below one ADC code over 50,000 turns; `test-beam` in CI, which also requires a wrong filter phase to fail |
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
-| No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 97 DP16KD; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
+| No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 97 DP16KD (99 on `67994c6`); `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: nine active rows (one in the LPF, four drawn over the post-mortem buffer and the recorder) all caught, two of them only after the recorder tests gained one-copy checks; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
 | Every fence at or below half of its flip-flop sites | run record Full image, sixth routed run: 31,995 protected flip-flops with both new units, fills 40 to 47 % in stripes of nine rows |
-| Synthesis for the device and packing | 55,474 LUT4, 6,784 CCU2C, 1,620 PFUMX, 810 L6MUX21, 41,972 FF, 97 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `932d7a8`; nextpnr counts 73,171 LUT cells (87 %) with the carry halves, 41,884 FF (50 %) and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. Before the post-mortem buffer and the recorder (`208b9df`) the image had 46,234 LUT4 and 60,607 LUT cells (72 %) |
+| Synthesis for the device and packing | 55,474 LUT4, 6,784 CCU2C, 1,620 PFUMX, 810 L6MUX21, 41,972 FF, 97 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `932d7a8`; nextpnr counts 73,171 LUT cells (87 %) with the carry halves, 41,884 FF (50 %) and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. Before the post-mortem buffer and the recorder (`208b9df`) the image had 46,234 LUT4 and 60,607 LUT cells (72 %). With the faster readout (`67994c6`) synthesis gives 57,549 LUT4 (+2,075), 7,028 CCU2C (+244), 42,985 FF (+1,013), 99 DP16KD (+2) and 26 TRELLIS_DPR16X4 (+22), not packed |
 
 Out of context with the image's static placer (`make ooc`, seed 1, routed
 figure, run record Units out of context with the static placer): front end
@@ -105,7 +108,11 @@ figure, run record Units out of context with the static placer): front end
 recorder FIFO 143.20 and 166.31 MHz and SDRAM controller 137.23 MHz against
 133; the equalizer 132.57 MHz, a miss; register engine 82.43 MHz, register
 bank 100.32 MHz and recorder control 207.77 MHz against 67; receive MAC
-184.91 MHz and transmit MAC 189.68 MHz against 167. The DAC end and the ADC
+184.91 MHz and transmit MAC 189.68 MHz against 167. With the faster
+readout the register engine routes at 83.26 MHz on `9cc6cdf` (its RTL is
+unchanged since), the unchanged bank at 100.32 MHz on `a5fb5a4`, and on
+`67994c6` the transmit MAC at 189.68 MHz, the transmit buffer at 196.46 MHz
+against 167 and the frozen reader at 166.53 MHz on its bunch side against 133. The DAC end and the ADC
 capture cannot be placed out of context, because nextpnr packs an ODDRX2F or
 IDDRX1F only against a top-level port.
 
@@ -119,8 +126,8 @@ Failing checks that stay in CI as known misses are listed in
 | Routed image | not finished | The triplicated coefficient banks crowd the multipliers, and router2 does not converge (run record Full image, fifth routed run). router1 on the netlist of `208b9df` still had 19,516 of 241,336 arcs after 14,342 s on seed 2, at about 3 arcs per second and falling; seeds 1 and 3 were stopped after 8,200 s with 80,985 and 63,965 left. router1 on the image with both new units (`ecfcd25`, 280,386 arcs) had 75,991 left after 4,326 s when the build machine stopped and ended both runs (run record Full image, sixth routed run). There is no routed Fmax, hold result, routed band check or bitstream. The fifth run's idea of one SECDED store per unit for the coefficient words was not taken up, because the requirements count registers as protected state, which is triplicated. |
 | Timing closure | target missed | Placement estimates of the image with both new units (`ecfcd25`): clk_bunch 41.3 MHz against 110, clk_eth_tx 71.4 against 125, rgmii_rxc 53.1 against 125, clk_control 49.6 against 50, clk_sdram 78.4 against 100; adc_clk 108.1 passes. No routed critical path exists to work from. |
 | Out-of-context targets | target missed | The equalizer reaches 132.57 MHz against 133 on seed 1 at `932d7a8`, on the phasor product through the rounding into `z_real` with 2.91 ns of wire from the block. Registering the rotation raised it from 123.81 MHz, and its worst path moves with the placement of its multipliers. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
-| SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
-| Readout rate | target missed | Long block reads are built, but `test-eth` measures 15.2 MB/s of payload for the whole post-mortem window against the 100 MB/s aim. The bank keeps one table read in flight through the crossing into the bunch domain, about 13 control cycles per word. With a bank that answers in two cycles (the recorder stand-in) the engine reaches 27.1 MB/s, because it writes the byte-wide transmit buffer one byte per cycle with two cycles per word left to the sweep. The real recorder port takes about 40 control cycles per word, so its window is slower still (not measured through the engine). The byte-wide buffer caps any engine at 50 MB/s. Reaching the aim needs a transmit buffer written 32 bits per control cycle and several bank reads in flight (register path page, Readout rate). |
+| SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
+| Readout rate, recorder window | target missed | The post-mortem window meets the 100 MB/s aim in long block reads (108.8 MB/s for all 16,000 words in `test-eth`, 100.86 MB/s for 4,480 words in the top-level case `readout_rate`), see Met. The recorder window reaches 9.06 MB/s in a long block read at the top level (6.13 MB/s in 224-word block reads), because each word is one access of the recorder's port, which crosses into `clk_sdram`, opens a row, reads one word and crosses back, about 22 control cycles. The aim needs SDRAM bursts streamed back through a FIFO as the frozen reader does for the post-mortem buffer, which is not built (register path page, Readout rate). Block reads of up to 224 words still read one word per bank access on either window (8.46 and 6.13 MB/s). |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so every protected flop bit of the first population was also upset once (`campaign-every-flop`, 4,227 s). That run ends FAIL, because the flip of `register_bank.copy_a.op_state[23]` did not hold for 1 ps and gave no verdict, most likely by landing just before a control clock edge (reasoned, not traced), and it was not run again with the post-mortem buffer and the recorder. Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording and the recorder idle. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
@@ -141,7 +148,8 @@ Failing checks that stay in CI as known misses are listed in
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
 | Placers with fences | worked around | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die (column fences over each unit's multipliers), so every fence is a whole-width stripe (run records Full image, third and fourth routed run). |
 | Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (109 on the placement of the sixth run before repair). `constraints/band_repair.py` moves them before routing. On the routed one-copy diagnostic of the fifth run the band check found every protected flip-flop in its band except the copies removed on purpose, but no routed image of the design exists. |
-| Several requests in flight | not modelled | The Murphi models keep one request outstanding. |
+| Frozen reader | weakness | The register path grew by about 2,100 LUT4 and 1,000 flip-flops in synthesis, 1,125 LUT4 of them in the three engine copies, which vote about 50 more state bits each. The path from the engine's read pointers through the FIFO's LUT RAM and its 41-bit SECDED decoder into the engine's next state is timed only in the whole image, which has not been placed with it. A double error in a FIFO word ends the run with `NOT_READY` and does not mute, and the FIFO's LUT RAM is not swept. The post-mortem buffer's frozen sweep period doubles under streamed reads (at most about 330 us). The upset campaign was not run with the frozen reader or the lanes of the transmit buffer, although its population on `67994c6` takes them in (34,269 protected flop bits against 32,913, and each lane as a RAM of its own), and the change has had no review of its own in the design review table. |
+| Several requests in flight | not modelled | The Murphi models keep one request outstanding. The frozen reader keeps up to 32 post-mortem words on their way to the engine, and its chunk handshake and drain after a stopped run were checked only in simulation (`test-eth`, top-level cases), not model-checked. |
 | Table writes over the pins | slow | About 2.2 us per written word, so loading all 1,000 bunches of one table takes about 2.2 ms. |
 | Primitive models | assumed | PLL lock and slewing, DCSC SEL1, ECLKSYNCB stop latency and DP16KD reset details are the models' own choices from the data sheets. |
 | Fiducial phase | constraint | The fiducial must stay clear of the setup and hold window of both the ADC and the bunch clock (bunch timing page). |

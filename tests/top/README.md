@@ -132,7 +132,7 @@ hexadecimal.
 | `post_mortem FIRST COUNT [incomplete]` | `post_mortem_status` of the frozen buffer and window turns against the model (below) |
 | `recorder_start POST_TURNS`, `recorder_trigger` | a recorder run, dated by ring turn |
 | `recorder_check FIRST COUNT [mute]`, `recorder_memory` | the stopped run's status, newest turn and window turns, and every slot in the SDRAM model |
-| `readout_rate post_mortem\|recorder WORDS` | block-read payload rate, data checked |
+| `readout_rate post_mortem\|recorder WORDS [long]` | payload rate of block reads of up to 224 words, or of one long block read, data checked |
 | `arm_and_read ADDRESS STATUS` | arm and a one-word block read in one request |
 | `double_error_record TABLE TURN WORD [READS]`, `wait_bad_read US` | double error in a record word, and the wait for its first read |
 | `reset_pulse DOMAIN HOLD_US` | a domain reset without traffic |
@@ -351,14 +351,16 @@ from the lowest.
 | `post_mortem` | The buffer records while armed, a block read then is `REFUSED`. A host mute freezes it at the end of the mute's turn, window turns 30 and 31 equal the ring turns of the freeze, and after a re-arm and a second mute turns 29 to 31 are newer turns. | passes. Newest slots 10 and 16 for freezes in ring turns 51 and 114 |
 | `recorder` | A started run refuses block reads, a post-turn write and a second start, stops two turns after a host trigger with the dated newest slot, and its oldest and two newest window turns and every slot in the SDRAM equal the model. A trigger while stopped changes nothing, a word at 8,388,000 is `REFUSED`, and the DAC output stays on the model. | passes. 12 slots, 59 bursts, 15 refreshes |
 | `recorder_rate` | A run of 25 turns keeps every turn whole in the SDRAM. | passes. 12,500 words in 249.2 us (200.7 MB/s), 116 bursts, 32 refreshes |
-| `readout_rate` | A host mute freezes the buffer and triggers the recorder, and 1,120 words of each read back right. | passes. Post-mortem 7.80 MB/s, recorder 6.13 MB/s, against the aim of 100 MB/s |
+| `readout_rate` | A host mute freezes the buffer and triggers the recorder. 1,120 words of each in block reads of 224 words, 4,480 post-mortem words in one long block read and 500 recorder words in another read back right. | passes on `7698399` and `67994c6`. Block reads 8.46 MB/s (post-mortem) and 6.13 MB/s (recorder), long block reads 100.86 MB/s and 9.06 MB/s, against the aim of 100 MB/s |
 | `record_resets` | An sdram reset in a run answers `NOT_READY` during it and in the first control cycle after it, stops the run without a mute, and leaves block reads `REFUSED` until the next run has stopped, which reads back whole. A bunch reset while recording freezes the buffer with the newest turn incomplete and cut before the reset's bucket. | passes. The operation reached the port 1 control cycle after the reset ended. The cut fell after word 238 for a reset at bucket 500 |
 | `double_post_mortem`, `double_recorder_fifo` | see Double errors | pass |
 
-The block reads are slow because every word of a block read is a register
+Block reads of up to 224 words are slow because every word is a register
 access of its own, and one request of 224 words takes about 115 us for the
-post-mortem buffer and 146 us for the recorder. The two readout cases and the
-read-backs therefore read a few turns, and CI does not read a whole buffer.
+post-mortem buffer and 146 us for the recorder. A long block read of the
+post-mortem window streams its words and runs at the link's rate, but one of
+the recorder window still reads one word per access. The read-backs
+therefore read a few turns, and CI does not read a whole buffer.
 
 Every new check was seen to fail once on a bad input. A testbench built
 outside the repository with planted faults, and case files with a wrong
