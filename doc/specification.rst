@@ -1047,7 +1047,9 @@ is given instead.
      - rewritten every 32 turns while recording. While frozen it is swept in
        every cycle that no host read or write-back takes
      - 32 turns (320 us) while recording, 16,384 cycles plus one per host read
-       and write-back (about 164 us) while frozen
+       and write-back while frozen. That is about 164 us under single reads,
+       and at most about 33,000 cycles (330 us) under streamed long block
+       reads, which take at most every other cycle
      - recording: 320.0 us. Frozen: 167.3 us, which is 16,384 cycles and
        the 448 host reads in that gap
    * - recorder FIFO, 1,024 words of 39 bits
@@ -1390,7 +1392,7 @@ the signal path, and the requirements' estimates stand beside them.
    * - 8 Ethernet and register path
      - 3,500
      - 10
-     - 10
+     - 12
      - 0
      - 0
    * - 9 register bank, scrubbers, voters
@@ -1402,7 +1404,7 @@ the signal path, and the requirements' estimates stand beside them.
    * - total
      - 44,500
      - 122
-     - 100
+     - 102
      - 106
      - 108
    * - LFE5U-85F
@@ -1414,7 +1416,7 @@ the signal path, and the requirements' estimates stand beside them.
    * - share
      - 53 %
      - 59 %
-     - 48 %
+     - 49 %
      - 68 %
      - 69 %
 
@@ -1428,7 +1430,8 @@ phasor table (two banks each), 4 for the gain table, 32 for the 16 history lanes
 and 39 for the post-mortem buffer (16,384 words of 39 bits, as 16,384 x 1
 blocks). The recorder FIFO takes 3 (1,024 words of 39 bits). The Ethernet buffers store a
 byte and 5 check bits per word, 4,096 words for receive (4 blocks used as
-4,096 x 4) and 6,144 for transmit (6 blocks used as 2,048 x 9). The carrier is a
+4,096 x 4) and 6,144 for transmit in four byte lanes of 1,536 words, so that
+32 bits are written in one cycle (8 blocks, two per lane used as 2,048 x 9). The carrier is a
 table of constants, so unit 5 needs no block. Synthesis may pack the
 double-banked tables as 2,048 x 9, which saves three blocks. The ADC and marker
 FIFOs are LUT RAM.
@@ -1571,11 +1574,11 @@ carries data at 113 MB/s.
      - 0.59 s
 
 These times assume that the host keeps enough requests in flight to fill the
-link. The register engine runs in the control domain beside the register bank
-and reads one word per bank access, and it writes the four bytes of each word
-into the transmit buffer one per control cycle, so the real rate is set by the
-bank's access time. A long block read answers up to 65,535 words in frames of
-224 words with one bank read in flight, and the whole post-mortem window then
-takes 4.2 ms at the measured 15.2 MB/s (register path page, Readout rate). A
-block read that fills the transmit buffer 32 bits per control cycle is not
-built.
+link. A long block read answers up to 65,535 words in frames of 224 words, and
+the register engine writes each word into the transmit buffer in one control
+cycle (200 MB/s), with a free cycle after every three words for the buffer's
+sweep (150 MB/s). The post-mortem words reach it through the frozen reader,
+which keeps up to 32 words on their way, so the link sets the rate of that
+window. The recorder words still take one access of the recorder's port
+each, and that port sets the rate of the recorder window. The measured figures
+are on the register path page (Readout rate).
