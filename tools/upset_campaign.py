@@ -93,12 +93,48 @@ def load(path):
         return json.load(handle)
 
 
-def walk(modules, name, path, visit):
+def local_names(module):
+    """Public net names of every bit of a module: bit -> [(net, position, width)]."""
+    names = {}
+    for net_name, net in module["netnames"].items():
+        if net_name.startswith("$"):
+            continue
+        for position, bit in enumerate(net["bits"]):
+            if isinstance(bit, int):
+                names.setdefault(bit, []).append((net_name, position, len(net["bits"])))
+    return names
+
+
+def walk(modules, name, path, visit, outer=None):
+    """Visits every instance below name. resolve() gives the highest named net of a bit in the instance."""
     module = modules[name]
-    visit(name, path, module)
+    names = local_names(module)
+    outer = outer or {}
+
+    def resolve(bit):
+        if not isinstance(bit, int):
+            return None
+        if bit in outer:
+            return outer[bit]
+        candidates = sorted(names.get(bit, []), key=lambda candidate: (len(candidate[0]), candidate[0]))
+        if not candidates:
+            return None
+        net, position, width = candidates[0]
+        return ".".join(path + [net]) + ("" if width == 1 else f"[{position}]")
+
+    visit(name, path, module, names, resolve)
     for cell_name, cell in module["cells"].items():
-        if cell["type"] in modules:
-            walk(modules, cell["type"], path + [cell_name], visit)
+        if cell["type"] not in modules:
+            continue
+        inner = {}
+        for port, info in modules[cell["type"]]["ports"].items():
+            for position, bit in enumerate(info["bits"]):
+                connection = cell["connections"].get(port, [])
+                if isinstance(bit, int) and position < len(connection):
+                    net = resolve(connection[position])
+                    if net is not None:
+                        inner[bit] = net
+        walk(modules, cell["type"], path + [cell_name], visit, inner)
 
 
 def population(rtl_json):
@@ -108,8 +144,20 @@ def population(rtl_json):
     selfcheck = collections.OrderedDict()
     rams = []
     unnamed = []
+    clocks = []
+    unclocked = []
 
-    def visit(module_name, path, module):
+    def clock_index(resolve, cell, where):
+        net = resolve(cell["connections"]["CLK"][0])
+        if net is None:
+            unclocked.append(where)
+            return -1
+        edge = "posedge" if int(cell["parameters"].get("CLK_POLARITY", "1"), 2) else "negedge"
+        if (net, edge) not in clocks:
+            clocks.append((net, edge))
+        return clocks.index((net, edge))
+
+    def visit(module_name, path, module, names, resolve):
         base = module_name.split("$")[0]
         in_copy = any(COPY.fullmatch(part) for part in path)
         hier = ".".join(path)
@@ -117,15 +165,14 @@ def population(rtl_json):
             for pattern, ram_name in RAMS:
                 if pattern.search(hier):
                     columns = RAM_COLUMNS.get(ram_name, range(info["width"]))
+                    write_clocks = sorted({clock_index(resolve, cell, f"{hier}.{cell_name}")
+                                           for cell_name, cell in module["cells"].items()
+                                           if cell["type"].startswith("$memwr")
+                                           and cell["parameters"].get("MEMID", "").lstrip("\\") == memory.lstrip("\\")
+                                           and int(cell["parameters"].get("CLK_ENABLE", "1"), 2)})
                     rams.append({"ram": ram_name, "path": hier + "." + memory.lstrip("\\"),
-                                 "words": info["size"], "width": info["width"], "columns": list(columns)})
-        names = {}
-        for net_name, net in module["netnames"].items():
-            if net_name.startswith("$"):
-                continue
-            for position, bit in enumerate(net["bits"]):
-                if isinstance(bit, int):
-                    names.setdefault(bit, []).append((net_name, position, len(net["bits"])))
+                                 "words": info["size"], "width": info["width"], "columns": list(columns),
+                                 "clocks": write_clocks})
         for cell_name, cell in module["cells"].items():
             if cell["type"] not in FLOP_TYPES:
                 continue
@@ -135,8 +182,9 @@ def population(rtl_json):
                         if f"{hier}.{variable}".lstrip(".") in SELFCHECK:
                             entry = selfcheck.setdefault(variable, {
                                 "path": f"{hier}.{variable}", "module": base, "width": width, "bits": [],
-                                "unit": unit_of(hier), "kind": "datapath register", "copy": "-"})
+                                "clocks": [], "unit": unit_of(hier), "kind": "datapath register", "copy": "-"})
                             entry["bits"].append(position)
+                            entry["clocks"].append(clock_index(resolve, cell, f"{hier}.{cell_name}"))
                 continue
             for bit in cell["connections"]["Q"]:
                 if not isinstance(bit, int):
@@ -148,25 +196,39 @@ def population(rtl_json):
                 variable, position, width = candidates[0]
                 key = hier + "." + variable
                 entry = variables.setdefault(key, {
-                    "path": key, "module": base, "width": width, "bits": [],
+                    "path": key, "module": base, "width": width, "bits": [], "clocks": [],
                     "unit": unit_of(hier), "kind": kind_of(base, variable),
                     "copy": next(p for p in reversed(path) if COPY.fullmatch(p))[-1].upper()})
                 entry["bits"].append(position)
+                entry["clocks"].append(clock_index(resolve, cell, f"{hier}.{cell_name}"))
 
     walk(modules, "lfb_top", [], visit)
     if unnamed:
         for hier, cell, candidates in unnamed[:20]:
             print(f"error: flop {hier}.{cell} maps to {candidates or 'no variable'}", file=sys.stderr)
         raise SystemExit(f"error: {len(unnamed)} protected flop bits do not map to exactly one RTL variable")
+    if unclocked:
+        for where in unclocked[:20]:
+            print(f"error: clock of {where} has no named net", file=sys.stderr)
+        raise SystemExit(f"error: {len(unclocked)} flops or RAM write ports have a clock without a name")
+    if len(clocks) > 31:
+        raise SystemExit(f"error: {len(clocks)} clock edges, the upset list holds at most 31")
     missing = set(SELFCHECK) - {entry["path"] for entry in selfcheck.values()}
     if missing:
         raise SystemExit(f"error: self-check registers not found: {', '.join(sorted(missing))}")
     unmatched = sorted(name for _, name in RAMS if name not in {ram["ram"] for ram in rams})
     if unmatched:
         raise SystemExit(f"error: no RAM found for {', '.join(unmatched)}")
+    # A bit that two flop cells drive, or that has two clocks, keeps its first clock.
     for entry in list(variables.values()) + list(selfcheck.values()):
-        entry["bits"] = sorted(set(entry["bits"]))
-    return list(variables.values()), sorted(rams, key=lambda ram: ram["path"]), list(selfcheck.values())
+        clock_of = {}
+        for position, clock in zip(entry["bits"], entry["clocks"]):
+            clock_of.setdefault(position, clock)
+        entry["bits"] = sorted(clock_of)
+        entry["clocks"] = [clock_of[position] for position in entry["bits"]]
+    clock_list = [{"net": net, "edge": edge} for net, edge in clocks]
+    return (list(variables.values()), sorted(rams, key=lambda ram: ram["path"]), list(selfcheck.values()),
+            clock_list)
 
 
 def netlist_flops(netlist_json):
@@ -205,8 +267,20 @@ def bit_of(entry):
     return f"position % {entry['width'] // unpacked[1]}"
 
 
-def write_hooks(variables, rams, name):
+def write_hooks(variables, rams, clocks, name):
     lines = ["// Generated by tools/upset_campaign.py from the elaborated RTL", ""]
+    lines.append(f"localparam int CLOCKS = {len(clocks)};")
+    lines.append("realtime clock_last[CLOCKS];")
+    lines.append("realtime clock_period[CLOCKS];")
+    lines.append("longint  clock_edges[CLOCKS];")
+    lines.append("")
+    for index, clock in enumerate(clocks):
+        lines.append(f"always @({clock['edge']} {sv_path(clock['net'])}) begin")
+        lines.append(f"  clock_period[{index}] = $realtime - clock_last[{index}];")
+        lines.append(f"  clock_last[{index}] = $realtime;")
+        lines.append(f"  clock_edges[{index}]++;")
+        lines.append("end")
+    lines.append("")
     lines.append("function automatic bit flip_flop(input int variable, input int position);")
     lines.append("  case (variable)")
     for index, entry in enumerate(variables):
@@ -272,17 +346,17 @@ def population_tables(variables, rams, netlist):
 
 
 def command_population(arguments):
-    variables, rams, selfcheck = population(arguments.rtl)
+    variables, rams, selfcheck, clocks = population(arguments.rtl)
     netlist = netlist_flops(arguments.netlist) if arguments.netlist and os.path.exists(arguments.netlist) else None
     os.makedirs(arguments.out, exist_ok=True)
     with open(os.path.join(arguments.out, "population.json"), "w") as handle:
-        json.dump({"variables": variables, "rams": rams, "selfcheck": selfcheck,
+        json.dump({"variables": variables, "rams": rams, "selfcheck": selfcheck, "clocks": clocks,
                    "netlist": dict(netlist) if netlist is not None else None}, handle, indent=1)
-    write_hooks(variables + selfcheck, rams, os.path.join(arguments.out, "upset_hooks.svh"))
+    write_hooks(variables + selfcheck, rams, clocks, os.path.join(arguments.out, "upset_hooks.svh"))
     flops = sum(len(entry["bits"]) for entry in variables)
     ram_bits = sum(ram["words"] * len(ram["columns"]) for ram in rams)
     print(f"population: {flops} protected flop bits in {len(variables)} variables, "
-          f"{ram_bits} RAM bits in {len(rams)} RAMs")
+          f"{ram_bits} RAM bits in {len(rams)} RAMs, {len(clocks)} clock edges")
     if netlist is None:
         print("population: no synthesized netlist given, copies not compared with it")
 
@@ -327,6 +401,18 @@ def draw(variables, rams, count, seed, window_turns, first=0, only=None, every_f
     return upsets
 
 
+def clock_mask(upset, variables, rams):
+    """Clock edges that can overwrite the upset bit: the flop's own clock, or every write clock of the RAM."""
+    _, _, kind, target, _, bit = upset
+    if kind == 0:
+        entry = variables[target]
+        return 1 << entry["clocks"][entry["bits"].index(bit)]
+    mask = 0
+    for clock in rams[target]["clocks"]:
+        mask |= 1 << clock
+    return mask
+
+
 def describe(upset, variables, rams):
     number, time_ps, kind, target, word, bit = upset
     if kind == 0:
@@ -351,9 +437,10 @@ def command_run(arguments):
         upsets.append((upset[0] + arguments.count,) + upset[1:])
     upsets.sort(key=lambda upset: (upset[1], upset[0]))
     list_name = os.path.join(arguments.out, "upsets.txt")
+    described = variables + data["selfcheck"]
     with open(list_name, "w") as handle:
         for upset in upsets:
-            handle.write(" ".join(str(value) for value in upset) + "\n")
+            handle.write(" ".join(str(value) for value in upset) + f" {clock_mask(upset, described, rams)}\n")
     results_name = os.path.join(arguments.out, "results.txt")
     if os.path.exists(results_name):
         os.remove(results_name)
@@ -391,6 +478,8 @@ def write_record(arguments, data, upsets, results_name, log_text, status, second
 
     drawn_unit = collections.Counter()
     drawn_kind = collections.Counter()
+    drawn_clock = collections.Counter()
+    shifts = []
     verdicts = collections.Counter()
     changed = []
     broken = []
@@ -406,8 +495,13 @@ def write_record(arguments, data, upsets, results_name, log_text, status, second
             continue
         drawn_unit[unit] += 1
         drawn_kind[kind] += 1
+        for clock in range(len(data["clocks"])):
+            if clock_mask(upset, described, rams) >> clock & 1:
+                drawn_clock[clock] += 1
         verdict = results.get(number, ["missing"])
         verdicts[verdict[0]] += 1
+        if len(verdict) > 5 and int(verdict[5]) >= 0:
+            shifts.append(int(verdict[5]))
         if verdict[0] == "changed":
             changed.append((upset, name, verdict))
         elif verdict[0] != "same":
@@ -442,6 +536,16 @@ def write_record(arguments, data, upsets, results_name, log_text, status, second
     for ram in sorted(per_ram):
         kind = "RAM word bit, " + ram
         out(f"{kind:<36}{per_ram[ram]:>8}{drawn_kind[kind]:>8}")
+    out("")
+    per_clock = collections.Counter()
+    for entry in variables:
+        per_clock.update(entry["clocks"])
+    out(f"{'clock edge':<36}{'flop bits':>10}{'drawn':>8}")
+    for index, clock in enumerate(data["clocks"]):
+        out(f"{clock['edge'] + ' ' + clock['net']:<36}{per_clock[index]:>10}{drawn_clock[index]:>8}")
+    moved = [shift for shift in shifts if shift > 0]
+    out(f"flips moved clear of a clock edge: {len(moved)} of {len(shifts)}"
+        f"{f', largest move {max(moved)} ps' if moved else ''}")
     if compared is not None:
         out("")
         out(f"{'copy instance':<60}{'RTL':>6}{'netlist':>9}")

@@ -38,6 +38,7 @@ bool in_child = false;
 int child_index = -1;
 long long child_first = 0;
 long long child_end = 0;
+long long child_shift = -1;
 
 std::string trace_name(int index) { return directory + "/trace_" + std::to_string(index) + ".bin"; }
 
@@ -60,10 +61,13 @@ void reap(bool block) {
   }
 }
 
+// The last column is the time in ps by which the child moved its flip away
+// from a clock edge, -1 when it is not known.
 void report(const Child& child, const char* verdict, long long first_difference, long long differences,
-            int got, int expected) {
-  std::fprintf(results, "%d %s %lld %lld %d %d\n", child.index, verdict,
-               first_difference >= 0 ? first_difference - child.first_slot : -1, differences, got, expected);
+            int got, int expected, long long shift = -1) {
+  std::fprintf(results, "%d %s %lld %lld %d %d %lld\n", child.index, verdict,
+               first_difference >= 0 ? first_difference - child.first_slot : -1, differences, got, expected,
+               shift);
   std::fflush(results);
 }
 
@@ -76,14 +80,16 @@ void compare(Child& child) {
     return;
   }
   int code = WIFEXITED(child.status) ? WEXITSTATUS(child.status) : -1;
-  if (code == 3 || code == 4) {
-    report(child, code == 3 ? "not_applied" : "not_held", -1, 0, code, 0);
+  if (code == 3 || code == 4 || code == 6) {
+    report(child, code == 3 ? "not_applied" : code == 4 ? "not_held" : "not_placed", -1, 0, code, 0);
     problems++;
     return;
   }
   std::vector<uint16_t> got(static_cast<size_t>(child.end_slot - child.first_slot));
+  long long shift = -1;
   FILE* file = code == 0 ? std::fopen(trace_name(child.index).c_str(), "rb") : nullptr;
   size_t read = file ? std::fread(got.data(), sizeof(uint16_t), got.size(), file) : 0;
+  if (file && std::fread(&shift, sizeof shift, 1, file) != 1) read = 0;
   if (file) std::fclose(file);
   std::remove(trace_name(child.index).c_str());
   if (code != 0 || read != got.size()) {
@@ -108,10 +114,10 @@ void compare(Child& child) {
     }
   }
   if (missing > 0) {
-    report(child, "golden_gap", -1, missing, 0, 0);
+    report(child, "golden_gap", -1, missing, 0, 0, shift);
     problems++;
   } else {
-    report(child, differences ? "changed" : "same", first, differences, got_value, expected_value);
+    report(child, differences ? "changed" : "same", first, differences, got_value, expected_value, shift);
   }
   compared++;
 }
@@ -184,10 +190,13 @@ void campaign_child_done(int code) {
     if (!file) _exit(5);
     size_t count = static_cast<size_t>(child_end - child_first);
     size_t written = std::fwrite(trace.data() + child_first, sizeof(uint16_t), count, file);
+    if (std::fwrite(&child_shift, sizeof child_shift, 1, file) != 1) _exit(5);
     if (std::fclose(file) != 0 || written != count) _exit(5);
   }
   _exit(code);
 }
+
+void campaign_child_shift(long long shift_ps) { child_shift = shift_ps; }
 
 void campaign_collect(long long reached) {
   reap(false);

@@ -7,6 +7,7 @@ module tb_campaign;
   import "DPI-C" function int campaign_fork(input int index, input longint first_slot, input longint end_slot,
                                             input longint reached);
   import "DPI-C" function void campaign_child_done(input int code);
+  import "DPI-C" function void campaign_child_shift(input longint shift_ps);
   import "DPI-C" function void campaign_collect(input longint reached);
   import "DPI-C" function int campaign_close();
   import "DPI-C" function longint campaign_compared();
@@ -39,6 +40,7 @@ module tb_campaign;
   int     upset_target[$];
   int     upset_word[$];
   int     upset_bit[$];
+  int     upset_clocks[$];
 
   function automatic longint slot_now();
     return longint'($floor(($realtime - START_NS) / SLOT_NS + 0.5)) - window_first_slot;
@@ -65,14 +67,60 @@ module tb_campaign;
     return read_ram(upset_target[k], upset_word[k], upset_bit[k]);
   endfunction
 
-  // Child: the flip must take and hold, then the DAC runs for run_turns.
+  // A flip must not share a time step with an edge of a clock that can
+  // overwrite the bit, because the order of the two is then up to the
+  // scheduler. The flip is kept GUARD_NS clear of the next predicted edge, and
+  // the bit is read back just before that edge.
+  localparam real GUARD_NS = 0.05;
+  localparam real STEP_NS = 0.02;
+  localparam real PLACE_LIMIT_NS = 1.0;
+  localparam real NO_EDGE_NS = 1.0e9;
+
+  function automatic bit clock_running(input int c);
+    return clock_edges[c] > 1 && $realtime - clock_last[c] < 1.5 * clock_period[c];
+  endfunction
+
+  // Time to the next predicted edge of the clocks in mask. It is negative
+  // while an edge is late, and zero in the time step of an edge, whose
+  // registers may not have been updated yet.
+  function automatic real next_edge_ns(input int mask);
+    real soonest = NO_EDGE_NS;
+    for (int c = 0; c < CLOCKS; c++) begin
+      real due;
+      if (!mask[c] || !clock_running(c)) continue;
+      due = clock_last[c] == $realtime ? 0.0 : clock_last[c] + clock_period[c] - $realtime;
+      if (due < soonest) soonest = due;
+    end
+    return soonest;
+  endfunction
+
+  // Child: the flip must take and hold up to the next edge of its own clock,
+  // then the DAC runs for run_turns.
   task automatic child_run(input int k, input longint end_slot);
-    int original, flipped;
+    int     original, flipped;
+    int     mask = upset_clocks[k];
+    real    drawn = $realtime;
+    real    due;
+    longint edges[CLOCKS];
+
+    // clear of the clock edges
+    due = next_edge_ns(mask);
+    while (due < GUARD_NS) begin
+      if ($realtime - drawn > PLACE_LIMIT_NS) campaign_child_done(6);
+      #(STEP_NS);
+      due = next_edge_ns(mask);
+    end
+    campaign_child_shift(longint'(($realtime - drawn) * 1000.0));
+
+    // flip and hold
+    foreach (edges[c]) edges[c] = clock_edges[c];
     original = read_back(k);
     if (original < 0 || !flip(k)) campaign_child_done(3);
     flipped = read_back(k);
     if (flipped < 0 || flipped == original) campaign_child_done(3);
-    #0.001;
+    if (due < NO_EDGE_NS) #(due - GUARD_NS / 2.0);
+    else #0.001;
+    foreach (edges[c]) if (mask[c] && clock_edges[c] != edges[c]) campaign_child_done(4);
     if (read_back(k) != flipped) campaign_child_done(4);
     #(real'(run_turns) * TURN_NS);
 
@@ -85,15 +133,16 @@ module tb_campaign;
     int file = $fopen(name, "r");
     if (file == 0) return 0;
     forever begin
-      int index, kind, target, word, position;
+      int index, kind, target, word, position, clocks;
       longint time_ps;
-      if ($fscanf(file, "%d %d %d %d %d %d\n", index, time_ps, kind, target, word, position) != 6) break;
+      if ($fscanf(file, "%d %d %d %d %d %d %d\n", index, time_ps, kind, target, word, position, clocks) != 7) break;
       upset_index.push_back(index);
       upset_time_ps.push_back(time_ps);
       upset_kind.push_back(kind);
       upset_target.push_back(target);
       upset_word.push_back(word);
       upset_bit.push_back(position);
+      upset_clocks.push_back(clocks);
     end
     $fclose(file);
     return upset_index.size() > 0;

@@ -46,18 +46,39 @@ modules inside the copy (library counters, for example) counted in it.
 variable and per RAM. A name that does not exist in the RTL therefore fails
 the Verilator build.
 
+The population also names the clock that can overwrite each bit. For a flop
+this is its own clock and edge, and for a RAM word every clock that has a
+write port on the array. The clock pin is followed up through the port
+connections to the highest named net (`clk_control`, `clocks.clk_reference`),
+and a clock without a name stops the tool. The hooks file watches every such
+clock edge for its last edge time and its period.
+
 ## Draw and verdicts
 
 Each upset is drawn uniformly over all population bits and uniformly over the
 bunch cycles of the window, at a random point between 0.1 and 9.9 ns into its
 cycle. The draw depends only on the seed (`CAMPAIGN_SEED`, 1 by default).
 
+Only the rising edge of the bunch clock is kept clear by the draw. The other
+clocks drift against it, and the falling edge sits at 5 ns, so a drawn
+instant can fall on one of their edges. When the flip
+and the edge share a time step, the scheduler decides whether the register
+loads before or after the flip. The child therefore moves its flip forward
+in steps of 20 ps until the next predicted edge of the bit's clocks is at
+least 50 ps away and no such edge falls in the current time step. It gives
+up after 1 ns. It then reads the bit back 25 ps before that next edge, and
+the bit must still be flipped with no edge of its clocks seen in between.
+The move is written to `results.txt` (last column, in ps), and the record
+gives the number of moved flips and the largest move. A move below 0.1 ns
+keeps the upset in its drawn bunch cycle.
+
 | Verdict | Meaning |
 |---|---|
 | `same` | every DAC sample and `amp_enable` equal the upset-free run for the whole child run |
 | `changed` | at least one sample or `amp_enable` differs, or a slot has no sample |
 | `not_applied` | the hook did not change the bit |
-| `not_held` | the bit was back at its old value 1 ps after the flip, so it is not a flop |
+| `not_held` | the bit was back at its old value just before the next edge of its clocks, or one of those clocks gave an edge earlier than predicted |
+| `not_placed` | no instant clear of the bit's clock edges was found within 1 ns of the drawn time |
 | `no_trace`, `crashed`, `timeout` | the child left no usable trace, died or ran past its wall-clock limit |
 | `golden_gap` | the upset-free trace has a hole in the child's slots |
 
