@@ -64,9 +64,9 @@ campaign-flops: campaign-tb
 	  --window-turns $(CAMPAIGN_WINDOW) --jobs $(CAMPAIGN_JOBS)
 
 # One upset on every protected flop bit, each at a random time in the window.
-# With some 33,000 flop bits and two to four CPU seconds per child this takes
-# five to eight hours on four jobs.
-CAMPAIGN_EVERY_LIMIT ?= 43200
+# A child takes 2 to 7 s on a shared build machine, so some 33,000 flop bits
+# on four jobs can take up to 16 hours.
+CAMPAIGN_EVERY_LIMIT ?= 86400
 
 campaign-every-flop: campaign-tb
 	$(CAMPAIGN_RUN) --out $(CAMPAIGN_BUILD)/every_flop --count 0 --every-flop \
