@@ -57,7 +57,8 @@ Serious findings
        mute copy forced at the DAC (``test-dac``); upset campaign
        (``make campaign``, record Upset campaign), which draws over every copy
        flip-flop, mute path and causes included, but reached only 333 of
-       25,596 flip-flop bits in its 10,000 upsets
+       25,596 flip-flop bits in its 10,000 upsets, so ``campaign-every-flop``
+       upsets every protected flip-flop bit once
    * - R4
      - A repeated arm after a lost reply re-armed the DAC after a mute that the
        host never saw, and a delayed duplicate write overwrote a newer value.

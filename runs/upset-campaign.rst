@@ -21,10 +21,9 @@ time in a window of 25 turns (``make campaign-every-flop``, RTL of
 flip of ``register_bank.copy_a.op_state[23]`` (bit 23 of the held table
 request's data, a register of the 50 MHz control domain) at 150.780350 us
 into the window did not hold for 1 ps, so the tool marked the run failed, as
-it must. We take it that the flip fell within 1 ps before a control clock
-edge, which loaded the register anew, but this was reasoned from the tool's
-rule and not traced in the simulation. The 10 self-check upsets changed
-samples, as they must.
+it must. A later trace showed that the flip and a control clock edge fell in
+the same time step (section Every flop bit with the placement fix). The 10
+self-check upsets changed samples, as they must.
 
 Method
 ------
@@ -40,7 +39,8 @@ simulated time.
 
 At the time of each upset the simulator process forks. The child flips its
 bit through a generated hierarchical hook, checks that the bit changed and
-still holds 1 ps later, runs 3 more turns and writes the DAC samples (with
+still holds just before the next edge of its own clock (1 ps later in the
+runs before the placement fix), runs 3 more turns and writes the DAC samples (with
 ``amp_enable``) of those turns by 2.5 ns slot. The parent never takes an
 upset, so it is the upset-free run, and it compares each child slot by slot
 once its own trace has reached the child's last slot. Three turns cover the
@@ -377,12 +377,222 @@ which the post-mortem buffer records and is never frozen, and the window case
 does not start the recorder, so the recorder's upsets fell on an idle
 recorder with its SDRAM refreshed.
 
+Every flop bit with the placement fix
+-------------------------------------
+
+Cause of the flip that did not hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw puts every upset on the 1 ps grid, 0.1 to 9.9 ns into a bunch cycle,
+which keeps it clear of the rising bunch edge only. The control clock comes
+from the LO PLL, and in simulation its period is 19.999 ns, so its edge walks
+through the bunch cycles by 1 ps every 20 ns and falls exactly on a drawn
+instant about once in 20,000 control-domain upsets. The SDRAM and Ethernet
+clocks and the falling bunch edge can meet a drawn instant in the same way.
+
+We ran upset 10124 of the earlier every-flop draw alone, on the RTL of
+``208b9df`` with the tool of ``1e15fab``, in a scratch copy of
+``tb_campaign`` that logs the bit and the control clock edges around the
+flip (not committed). The window opened at 5,041.950 us, so the flip was due
+at 5,192,730,350 ps, and a control edge fell in that time step::
+
+    5192730350 child starts, control edges 259644, last 5192710351, one before 5192690352
+    5192730350 op_next[23] 1 op_voted[23] 1
+    5192730350 flipped 1 -> 0
+    5192730350 op_state[23] now 1, edges 259645, last control edge 5192730350
+    5192730351 +1 ps read 1, control edges 259645, last 5192730350
+
+The child ran first in that time step and cleared the bit. The edge then
+loaded ``op_next``, which the vote of the three copies still held at 1, so
+the copy was repaired before any logic had seen the flip. The check read 1
+after 1 ps and reported ``not_held``. The verdict was right, but the
+upset itself had never been applied, and which of the two ran first was up
+to the scheduler.
+
+Fix
+~~~
+
+The population now names the clock that can overwrite each bit. For a flop
+this is its own clock pin with its edge, followed up the hierarchy to a named
+net, and for a RAM word it is every write clock of the array. The image has
+nine such clock edges, and the hooks file tracks the last edge and the period
+of each. A child moves its flip forward in 20 ps steps while the next
+predicted edge of the bit's clocks is less than 50 ps away or one of them
+falls in the current time step. After the flip it waits until 25 ps before
+that edge and requires the bit to be still flipped with no edge of its clocks
+seen in between. The drawn bit and bunch cycle stay as drawn. A flip that
+finds no clear instant within 1 ns fails with the new verdict ``not_placed``,
+and a flip that is overwritten early still fails as ``not_held``. The fix is
+in commit ``4970a50``.
+
+We ran upset 10124 again on the same old RTL with the fixed tool and
+testbench (scratch tree, with the two RAMs that the old image lacks taken out
+of the tool's list). The child moved the flip by one step of 20 ps and the
+upset gave ``same``. The scratch build still rounded the move up by 1 ps, so
+its results line shows 21. Given the same upset with a wrong clock (the
+rising bunch edge instead of the control edge), the child flipped the bit in
+the time step of the control edge again, and the read-back before the next
+bunch edge gave ``not_held``, as it must::
+
+    10124 same -1 0 0 0 21
+    10125 not_held -1 0 4 0 -1
+
+The short draw on ``4970a50`` moved 1 of its 240 flips (a recorder FIFO word,
+by 20 ps), and all 240 gave ``same`` with 10 of 10 self-check upsets changed.
+That run still failed, because the build machine was loaded and the
+simulator passed the target's 900 s limit before the upset-free run had
+finished its case (warm-up about 7 minutes, children 3 to 7 s each).
+
+Population of the current image
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make campaign-every-flop CAMPAIGN_JOBS=4`` was started on the RTL of
+``c5652af`` (RTL unchanged since ``932d7a8``) with the tool of ``6f6b75e``.
+It puts one upset on each of the 33,348 protected flop bits (11,116 per
+copy), each at its own random time in 25 turns, plus the 10 self-check
+upsets.
+
+.. list-table:: Protected flop bits per unit
+   :header-rows: 1
+
+   * - Unit
+     - Flop bits (A + B + C)
+   * - bunch timing
+     - 4,095
+   * - ADC capture
+     - 405
+   * - front end
+     - 1,260
+   * - filter bank
+     - 3,288
+   * - equalizer
+     - 3,036
+   * - synthesizer
+     - 3,198
+   * - DAC gearing
+     - 93
+   * - post-mortem buffer
+     - 1,287
+   * - transient recorder
+     - 4,830
+   * - register path
+     - 5,931
+   * - register bank and error counters
+     - 5,682
+   * - clocks and resets
+     - 243
+   * - total
+     - 33,348
+
+.. list-table:: Protected flop bits per kind of state
+   :header-rows: 1
+
+   * - Kind
+     - Flop bits
+   * - coefficient word
+     - 6,264
+   * - configuration register
+     - 450
+   * - state machine
+     - 1,551
+   * - counter
+     - 1,812
+   * - FIFO pointer
+     - 279
+   * - synchronizer
+     - 2,718
+   * - mute and cause flags
+     - 354
+   * - repair register
+     - 10,122
+   * - other control register
+     - 9,798
+
+.. list-table:: Protected flop bits per clock edge
+   :header-rows: 1
+
+   * - Clock edge
+     - Flop bits
+   * - rising ``clk_bunch``
+     - 18,666
+   * - falling ``clk_bunch``
+     - 90
+   * - ``clk_control``
+     - 6,939
+   * - ``clk_sdram``
+     - 3,612
+   * - ``clk_eth_tx``
+     - 1,959
+   * - ``rgmii_rxc``
+     - 1,896
+   * - ``adc_clk``
+     - 168
+   * - ``clocks.clk_reference``, ``rf_ref``
+     - 9 and 9
+
+The kinds follow the tool's rule on module and variable names. In the
+register path only 12 bits sit in variables named ``state``, against 1,866
+at ``208b9df``, so most of its state now counts as other control registers.
+
+Results
+~~~~~~~
+
+When this record was committed the run was still going. It had forked
+6,080 of the 33,358 upsets in time order, and the upset-free run had
+compared 2,158 of them. All 2,158 compared flop upsets gave ``same``, none
+changed a sample or ``amp_enable``, and none gave no verdict. Four flips were
+moved clear of a clock edge, the largest by 60 ps, so every upset stayed
+in its drawn bunch cycle. The self-check upsets had not been compared yet.
+
+On four jobs the run advanced by about 1.3 upsets per second while the
+build machine was lightly loaded and by about 0.55 while it was busy, so the
+whole run takes seven to seventeen hours. Its record goes to
+``build/campaign/every_flop/record.txt``, and this section gets the final
+figures, including the self-check and the upset-free run, when it ends.
+
+.. list-table:: Every-flop runs before and after the placement fix
+   :header-rows: 1
+
+   * - 
+     - Before
+     - After (partial)
+   * - RTL
+     - ``208b9df``
+     - ``c5652af``
+   * - Tool
+     - ``1e15fab``
+     - ``6f6b75e``
+   * - Flop bits
+     - 25,596
+     - 33,348
+   * - Children at a time
+     - 8
+     - 4
+   * - Compared
+     - 25,596
+     - 2,158
+   * - Same
+     - 25,595
+     - 2,158
+   * - Changed a sample
+     - 0
+     - 0
+   * - No verdict
+     - 1 (``not_held``)
+     - 0
+   * - Flips moved clear of an edge
+     - not done
+     - 4, at most 60 ps
+   * - Wall time
+     - 4,227 s
+     - still running
+
 Not covered
 -----------
 
 - A uniform draw puts only about 3.6 % of the upsets in flops, so the full draw
-  reached 333 of 25,596 flop bits. The flop-only draw adds 2,000, and most
-  flop bits have still never been upset.
+  reached 333 of 25,596 flop bits. The every-flop runs upset each flop bit
+  once, at one instant, so a bit is not tried in every state of its unit.
 - Upsets are applied to RTL variables. Where the netlist holds one flop for
   several identical RTL flops, a real upset changes all of them at once, and
   the re-encoded state machine of the receive MAC has states that the RTL
@@ -398,5 +608,12 @@ Not covered
 - Only single upsets are drawn. The ADC FIFO marker columns (48 bits) were
   not drawn in the first run and once in the second.
 - In the first run the post-mortem buffer, the recorder FIFO and the SDRAM
-  controller were not built. The second run draws them, but with the buffer
-  recording and the recorder idle, and every-flop was not run again with them.
+  controller were not built. The later runs draw them, but with the buffer
+  recording and the recorder idle.
+- The placement of a flip relies on the period of each clock staying as it
+  was over the last cycle. A clock that jumps (a reference switch, a stopped
+  PHY clock) is caught by the edge count and gives ``not_held``, but such
+  sequences do not occur in the window.
+- The flips are placed only on simulation time. The child does not model a
+  flip landing inside a real setup or hold window, where a flop can settle
+  to either value.
