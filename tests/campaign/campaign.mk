@@ -64,7 +64,7 @@ campaign-flops: campaign-tb
 	  --window-turns $(CAMPAIGN_WINDOW) --jobs $(CAMPAIGN_JOBS)
 
 # One upset on every protected flop bit, each at a random time in the window.
-# A child takes 2 to 7 s on a shared build machine, so some 33,000 flop bits
+# A child takes 2 to 7 s on a loaded build machine, so some 33,000 flop bits
 # on four jobs can take up to 16 hours.
 CAMPAIGN_EVERY_LIMIT ?= 86400
 
