@@ -538,11 +538,12 @@ Results
 ~~~~~~~
 
 When this record was committed the run was still going. It had forked
-6,080 of the 33,358 upsets in time order, and the upset-free run had
-compared 2,158 of them. All 2,158 compared flop upsets gave ``same``, none
-changed a sample or ``amp_enable``, and none gave no verdict. Four flips were
+11,329 of the 33,358 upsets in time order, and the upset-free run had
+compared 7,305 of them. All 7,302 compared flop upsets gave ``same``, none
+changed a sample or ``amp_enable``, and none gave no verdict. Seventeen flips were
 moved clear of a clock edge, the largest by 60 ps, so every upset stayed
-in its drawn bunch cycle. The self-check upsets had not been compared yet.
+in its drawn bunch cycle. The three self-check upsets compared so far all
+changed samples.
 
 On four jobs the run advanced by about 1.3 upsets per second while the
 build machine was lightly loaded and by about 0.55 while it was busy, so the
@@ -570,10 +571,10 @@ figures, including the self-check and the upset-free run, when it ends.
      - 4
    * - Compared
      - 25,596
-     - 2,158
+     - 7,302
    * - Same
      - 25,595
-     - 2,158
+     - 7,302
    * - Changed a sample
      - 0
      - 0
@@ -582,7 +583,7 @@ figures, including the self-check and the upset-free run, when it ends.
      - 0
    * - Flips moved clear of an edge
      - not done
-     - 4, at most 60 ps
+     - 17, at most 60 ps
    * - Wall time
      - 4,227 s
      - still running
