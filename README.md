@@ -121,7 +121,7 @@ Failing checks that stay in CI as known misses are listed in
 | Out-of-context targets | target missed | The equalizer reaches 132.57 MHz against 133 on seed 1 at `932d7a8`, on the phasor product through the rounding into `z_real` with 2.91 ns of wire from the block. Registering the rotation raised it from 123.81 MHz, and its worst path moves with the placement of its multipliers. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
 | SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
 | Readout rate | target missed | Long block reads are built, but `test-eth` measures 15.2 MB/s of payload for the whole post-mortem window against the 100 MB/s aim. The bank keeps one table read in flight through the crossing into the bunch domain, about 13 control cycles per word. With a bank that answers in two cycles (the recorder stand-in) the engine reaches 27.1 MB/s, because it writes the byte-wide transmit buffer one byte per cycle with two cycles per word left to the sweep. The real recorder port takes about 40 control cycles per word, so its window is slower still (not measured through the engine). The byte-wide buffer caps any engine at 50 MB/s. Reaching the aim needs a transmit buffer written 32 bits per control cycle and several bank reads in flight (register path page, Readout rate). |
-| Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) had forked 11,329 and compared 7,305 of its 33,358 upsets at this commit, all of them `same`, with 17 flips moved by at most 60 ps. It was still running (`make campaign-every-flop CAMPAIGN_JOBS=4`, results in `build/campaign/every_flop`). Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording and the recorder idle. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. |
+| Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) had forked 11,329 of its 33,358 upsets at this commit. The 7,302 flop upsets compared so far were all `same`, the three self-check upsets compared were caught, and 17 flips were moved by at most 60 ps. It was still running (`make campaign-every-flop CAMPAIGN_JOBS=4`, results in `build/campaign/every_flop`). Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording and the recorder idle. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. |
 | Short campaign time limit | weakness | `campaign-short` must finish within 900 s. On the loaded build machine its warm-up took about 7 minutes and its children 3 to 7 s each, so on `4970a50` it reached the limit after all 240 upsets had given `same` and all 10 self-check upsets had changed samples, and the target failed. It was not run again, because the every-flop run held the four cores. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
