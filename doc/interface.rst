@@ -147,8 +147,8 @@ the cached reply and executes nothing.
    * - 2
      - ``BAD_ADDRESS``
    * - 3
-     - ``RAM_ERROR``: double error on a table or post-mortem read (the unit
-       mutes)
+     - ``RAM_ERROR``: double error on a table, post-mortem or error counter
+       read (the unit mutes)
    * - 4
      - ``NOT_READY``: the domain behind the register is in reset, or the
        unit's coefficient port or the recorder's port still waits for the
@@ -369,6 +369,158 @@ Registers
      - no function
 
 Counters are never cleared.
+
+Error counters
+~~~~~~~~~~~~~~
+
+The unit also counts errors per RAM and repairs per unit. These counters are
+32 bits wide, wrap, and are cleared only by the power-on reset, so they start
+at 0 after configuration and keep counting through every domain reset.
+
+.. list-table:: Error counters
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000020
+     - ``corrected_front_end``
+     - R
+     - reads of the front-end table that corrected a single error
+   * - 0x000021
+     - ``corrected_gain``
+     - R
+     - reads of the gain table that corrected a single error
+   * - 0x000022
+     - ``corrected_phasor``
+     - R
+     - reads of the phasor table that corrected a single error
+   * - 0x000023
+     - ``corrected_history``
+     - R
+     - reads of the history (all 16 lanes) that corrected a single error
+   * - 0x000024
+     - ``corrected_post_mortem``
+     - R
+     - reads of the post-mortem buffer that corrected a single error
+   * - 0x000025
+     - ``corrected_recorder_fifo``
+     - R
+     - reads of the recorder FIFO that corrected a single error
+   * - 0x000026
+     - ``corrected_rx_buffer``
+     - R
+     - reads of the receive frame buffer that corrected a single error
+   * - 0x000027
+     - ``corrected_tx_buffer``
+     - R
+     - reads of the transmit frame buffer that corrected a single error
+   * - 0x000028
+     - ``double_front_end``
+     - R
+     - reads of the front-end table that found a double error
+   * - 0x000029
+     - ``double_gain``
+     - R
+     - reads of the gain table that found a double error
+   * - 0x00002a
+     - ``double_phasor``
+     - R
+     - reads of the phasor table that found a double error
+   * - 0x00002b
+     - ``double_history``
+     - R
+     - reads of the history (all 16 lanes) that found a double error
+   * - 0x00002c
+     - ``double_post_mortem``
+     - R
+     - reads of the post-mortem buffer that found a double error
+   * - 0x00002d
+     - ``double_recorder_fifo``
+     - R
+     - reads of the recorder FIFO that found a double error
+   * - 0x00002e
+     - ``double_rx_buffer``
+     - R
+     - reads of the receive frame buffer that found a double error
+   * - 0x00002f
+     - ``double_tx_buffer``
+     - R
+     - reads of the transmit frame buffer that found a double error
+   * - 0x000030
+     - ``repaired_bunch_timing``
+     - R
+     - repairs in the bunch timing (timing, labels, gating and mute)
+   * - 0x000031
+     - ``repaired_front_end_coefficients``
+     - R
+     - repairs in the front-end coefficient bank
+   * - 0x000032
+     - ``repaired_filter_coefficients``
+     - R
+     - repairs in the filter-bank coefficient bank
+   * - 0x000033
+     - ``repaired_equalizer_coefficients``
+     - R
+     - repairs in the equalizer coefficient bank
+   * - 0x000034
+     - ``repaired_synthesizer_coefficients``
+     - R
+     - repairs in the synthesizer coefficient bank
+   * - 0x000035
+     - ``repaired_adc_capture``
+     - R
+     - repairs in the ADC capture (FIFO write pointer and fiducial capture)
+   * - 0x000036
+     - ``repaired_sdram``
+     - R
+     - repairs in the SDRAM controller
+   * - 0x000037
+     - ``repaired_mac_rx``
+     - R
+     - repairs in the receive MAC
+   * - 0x000038
+     - ``repaired_mac_tx``
+     - R
+     - repairs in the transmit MAC
+   * - 0x000039 to 0x00003f
+     - none
+     - R
+     - 0
+
+A read of an error counter is done and returns the count. It waits until the
+counters' round robin next passes that counter, at most 1.6 us. A write to any
+address from 0x000020 to 0x00003f is ``REFUSED`` and changes nothing, as for
+the other read-only registers. The engine runs in the control domain, so no
+read is answered while that domain is in reset.
+
+A corrected read and a double error are counted for the RAM that was read,
+and the reads of both ports of a frame buffer count for that buffer. The
+totals ``corrected_count`` and ``double_error_count`` keep their own counts and stay exact, and they also
+include the counters' own RAM, which has no counter of its own.
+
+A repair is counted when a copy of a register in copy-and-repair form reloads
+from the registered vote because its own registered state disagreed with that
+vote, and when a coefficient bank's sweep rewrites the word of one copy. The
+control domain's registers are voted loops, which repair silently, so their
+upsets are never counted. The copies of a register can leave a reset a cycle
+apart, and the repair that follows is counted like any other.
+
+Two events of one counter that are at least 2 us apart are always counted
+twice. Events closer than that may be counted once, but an event is never lost
+altogether. For example, a double error in one table word that the datapath
+reads every turn adds one to ``double_front_end`` every 10 us, while two
+corrected reads of the history in neighbouring bunch cycles add one or two to
+``corrected_history``.
+
+The counters are kept in a block RAM of their own with SECDED, like every other
+RAM. A single error in a counter word is corrected and written back and adds
+one to ``corrected_count``. A double error in a counter word adds one to
+``double_error_count`` and mutes the unit (cause bit 5), and a read of that
+counter that meets the faulty word answers ``RAM_ERROR``. The word is then
+written back with the data bits as read, so later reads are done again but the
+count is no longer trustworthy.
 
 .. list-table:: Coefficient banks, address 0x000100 + 0x100 * bank + index
    :header-rows: 1
