@@ -5,6 +5,7 @@ rtl/lib/tmr_sync.sv
 rtl/lib/tmr_counter.sv
 rtl/lib/tmr_flag.sv
 rtl/lib/tmr_gray_count.sv
+rtl/lib/tmr_event_toggle.sv
 rtl/lib/secded_encode.sv
 rtl/lib/secded_decode.sv
 rtl/lib/secded_ram.sv
@@ -35,6 +36,7 @@ rtl/eth/lfb_register_engine.sv
 rtl/eth/lfb_register_path.sv
 rtl/eth/lfb_rgmii_rx.sv
 rtl/eth/lfb_rgmii_tx.sv
+rtl/regs/lfb_error_counters.sv
 rtl/regs/lfb_register_bank.sv
 rtl/equalizer/lfb_equalizer.sv
 rtl/filter/lfb_adder_tree.sv

@@ -68,7 +68,7 @@ module lfb_dac
     tmr_counter #(.WIDTH(5), .MODULO(GEARBOX_SEQUENCE)) gearbox_sequence (
         .clk(clk_bunch), .reset(bunch_reset),
         .enable_copies(running_copies), .load_copies(start_copies),
-        .load_value_copies({3{5'd1}}), .count_copies(step_copies), .last_copies()
+        .load_value_copies({3{5'd1}}), .count_copies(step_copies), .last_copies(), .repair()
     );
 
     logic gearbox_reset;

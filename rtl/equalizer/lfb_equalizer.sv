@@ -30,7 +30,8 @@ module lfb_equalizer
   output label_t                        equalizer_label,
   output logic                          equalizer_next_bank,
   output logic signed [SAMPLE_BITS-1:0] equalizer_real,
-  output logic signed [SAMPLE_BITS-1:0] equalizer_imag
+  output logic signed [SAMPLE_BITS-1:0] equalizer_imag,
+  output logic                          coefficient_repair
 );
   localparam int READ       = SECDED_READ_LATENCY;
   localparam int ROTATED    = READ + 4;          // stage at which r is in the multiplier input registers
@@ -136,7 +137,8 @@ module lfb_equalizer
     .request_copies        (coeff_request_copies),
     .response_copies       (coeff_response_copies),
     .bank                  (label_delay[ROTATED-COEFF_LATENCY-1].bank),
-    .words                 (words)
+    .words                 (words),
+    .repair                (coefficient_repair)
   );
 
   assign tap_real = words[EQ_TAPS-1:0];

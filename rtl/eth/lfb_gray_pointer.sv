@@ -1,26 +1,31 @@
 // Triplicated 3-bit Gray pointer with increment, load and registered repair
 module lfb_gray_pointer
   import lfb_eth_pkg::*;
-(
+#(
+  parameter bit WATCH = 1'b0
+) (
   input  logic            clk,
   input  logic            reset,
   input  logic [2:0]      increment_copies,
   input  logic [2:0]      load_copies,
   input  logic [2:0][2:0] load_value_copies,
-  output logic [2:0][2:0] pointer_copies
+  output logic [2:0][2:0] pointer_copies,
+  output logic            repair
 );
 
-  lfb_gray_pointer_copy copy_a (
+  lfb_gray_pointer_copy #(.WATCH(WATCH)) copy_a (
     .clk, .reset, .increment(increment_copies[0]), .load(load_copies[0]),
-    .load_value(load_value_copies[0]), .pointer_copies, .pointer(pointer_copies[0])
+    .load_value(load_value_copies[0]), .pointer_copies, .pointer(pointer_copies[0]), .repair
   );
   lfb_gray_pointer_copy copy_b (
     .clk, .reset, .increment(increment_copies[1]), .load(load_copies[1]),
-    .load_value(load_value_copies[1]), .pointer_copies, .pointer(pointer_copies[1])
+    .load_value(load_value_copies[1]), .pointer_copies, .pointer(pointer_copies[1]),
+    .repair()
   );
   lfb_gray_pointer_copy copy_c (
     .clk, .reset, .increment(increment_copies[2]), .load(load_copies[2]),
-    .load_value(load_value_copies[2]), .pointer_copies, .pointer(pointer_copies[2])
+    .load_value(load_value_copies[2]), .pointer_copies, .pointer(pointer_copies[2]),
+    .repair()
   );
 
 endmodule
@@ -28,14 +33,17 @@ endmodule
 (* keep_hierarchy *)
 module lfb_gray_pointer_copy
   import lfb_eth_pkg::*;
-(
+#(
+  parameter bit WATCH = 1'b0
+) (
   input  logic            clk,
   input  logic            reset,
   input  logic            increment,
   input  logic            load,
   input  logic [2:0]      load_value,
   input  logic [2:0][2:0] pointer_copies,
-  output logic [2:0]      pointer
+  output logic [2:0]      pointer,
+  output logic            repair
 );
 
   function automatic logic [2:0] step(input logic [2:0] value, input logic up,
@@ -51,6 +59,8 @@ module lfb_gray_pointer_copy
   logic [2:0]      voted;
 
   vote3 #(.WIDTH(3)) vote (.a(seen[0]), .b(seen[1]), .c(seen[2]), .y(voted));
+
+  assign repair = WATCH && (seen[0] != seen[1] || seen[1] != seen[2]);
 
   // advance the registered vote by the two steps since it was taken
   always_ff @(posedge clk or posedge reset) begin

@@ -34,7 +34,10 @@ module lfb_mac_rx
   output logic [2:0]                     write_copies,
   output logic [2:0][RX_ADDRESS_BITS-1:0] address_copies,
   output logic [2:0][7:0]                data_copies,
-  output logic [2:0][RX_SLOTS-1:0]       owned_copies
+  output logic [2:0][RX_SLOTS-1:0]       owned_copies,
+
+  // a copy of the slot pointer or the resynchronization count is being repaired
+  output logic                           repair
 );
 
   // reader state seen here
@@ -57,20 +60,27 @@ module lfb_mac_rx
   logic [2:0]      resync_enable, resync_load;
   logic [2:0][3:0] resync_count;
 
-  tmr_counter #(.WIDTH(4)) resync (
+  logic resync_repair, pointer_repair;
+
+  tmr_counter #(.WIDTH(4), .WATCH(1'b1)) resync (
     .clk, .reset(pointer_reset),
     .enable_copies(resync_enable), .load_copies(resync_load),
-    .load_value_copies('0), .count_copies(resync_count), .last_copies()
+    .load_value_copies('0), .count_copies(resync_count), .last_copies(), .repair(resync_repair)
   );
 
   logic [2:0]                      pointer_increment, pointer_load;
   logic [2:0][RX_POINTER_BITS-1:0] pointer_value;
 
-  lfb_gray_pointer filled (
+  lfb_gray_pointer #(.WATCH(1'b1)) filled (
     .clk, .reset(pointer_reset),
     .increment_copies(pointer_increment), .load_copies(pointer_load),
-    .load_value_copies(pointer_value), .pointer_copies(filled_copies)
+    .load_value_copies(pointer_value), .pointer_copies(filled_copies), .repair(pointer_repair)
   );
+
+  always_ff @(posedge clk or posedge pointer_reset) begin
+    if (pointer_reset) repair <= 1'b0;
+    else               repair <= resync_repair | pointer_repair;
+  end
 
   // One byte register feeds the buffer and the checker. The framing flags are
   // registered once more for each copy, so each can be placed near its own band.

@@ -24,7 +24,10 @@ module lfb_mac_tx
   input  logic [2:0][7:0]                 read_data_copies,
 
   output logic [7:0]                      tx_data,
-  output logic                            tx_valid
+  output logic                            tx_valid,
+
+  // a copy of the done toggle or the frame state is being repaired
+  output logic                            repair
 );
 
   localparam int POSITION_BITS = 12;
@@ -50,9 +53,11 @@ module lfb_mac_tx
   // position cannot reach while its eth_tx reset is asserted.
   logic [2:0][0:0] done;
 
-  tmr_counter #(.WIDTH(1)) done_toggle (
+  logic done_repair, frame_repair;
+
+  tmr_counter #(.WIDTH(1), .WATCH(1'b1)) done_toggle (
     .clk, .reset(power_on_reset), .enable_copies(finish), .load_copies('0),
-    .load_value_copies('0), .count_copies(done), .last_copies()
+    .load_value_copies('0), .count_copies(done), .last_copies(), .repair(done_repair)
   );
 
   assign done_copies = done;
@@ -60,13 +65,13 @@ module lfb_mac_tx
 
   lfb_mac_tx_copy #(
     .POSITION_BITS(POSITION_BITS), .FRAME_TAIL(FIRST_DATA + 4 + GAP - 1),
-    .MIN_PAYLOAD(MIN_PAYLOAD), .FIRST_READ(FIRST_READ)
+    .MIN_PAYLOAD(MIN_PAYLOAD), .FIRST_READ(FIRST_READ), .WATCH(1'b1)
   ) copy_a (
     .clk, .reset,
     .post(pending[0]), .post_slot(post_slot_copies[0]), .post_length(post_length_copies[0]),
     .position_copies(position), .slot_copies(slot), .length_copies(length),
     .position(position[0]), .slot(slot[0]), .length(length[0]), .finish(finish[0]),
-    .read(read_copies[0]), .address(address_copies[0])
+    .read(read_copies[0]), .address(address_copies[0]), .repair(frame_repair)
   );
 
   lfb_mac_tx_copy #(
@@ -77,7 +82,7 @@ module lfb_mac_tx
     .post(pending[1]), .post_slot(post_slot_copies[1]), .post_length(post_length_copies[1]),
     .position_copies(position), .slot_copies(slot), .length_copies(length),
     .position(position[1]), .slot(slot[1]), .length(length[1]), .finish(finish[1]),
-    .read(read_copies[1]), .address(address_copies[1])
+    .read(read_copies[1]), .address(address_copies[1]), .repair()
   );
 
   lfb_mac_tx_copy #(
@@ -88,8 +93,13 @@ module lfb_mac_tx
     .post(pending[2]), .post_slot(post_slot_copies[2]), .post_length(post_length_copies[2]),
     .position_copies(position), .slot_copies(slot), .length_copies(length),
     .position(position[2]), .slot(slot[2]), .length(length[2]), .finish(finish[2]),
-    .read(read_copies[2]), .address(address_copies[2])
+    .read(read_copies[2]), .address(address_copies[2]), .repair()
   );
+
+  always_ff @(posedge clk or posedge power_on_reset) begin
+    if (power_on_reset) repair <= 1'b0;
+    else                repair <= done_repair | frame_repair;
+  end
 
   for (genvar x = 0; x < 3; x++) begin : status
     assign busy_copies[x]      = position[x] != '0;
@@ -202,7 +212,8 @@ module lfb_mac_tx_copy
   parameter int POSITION_BITS = 12,
   parameter int FRAME_TAIL    = 24,
   parameter int MIN_PAYLOAD   = 60,
-  parameter int FIRST_READ    = 3
+  parameter int FIRST_READ    = 3,
+  parameter bit WATCH         = 1'b0
 ) (
   input  logic                          clk,
   input  logic                          reset,
@@ -217,7 +228,8 @@ module lfb_mac_tx_copy
   output logic [10:0]                   length,
   output logic                          finish,
   output logic                          read,
-  output logic [TX_ADDRESS_BITS-1:0]    address
+  output logic [TX_ADDRESS_BITS-1:0]    address,
+  output logic                          repair
 );
 
   logic [POSITION_BITS-1:0] frame_end, offset;
@@ -241,7 +253,11 @@ module lfb_mac_tx_copy
   logic [10:0]                   length_vote;
   logic [1:0]                    steps;
 
-  assign steps = 2'(advance_seen) + 2'(advance);
+  assign steps  = 2'(advance_seen) + 2'(advance);
+  assign repair = WATCH && ({position_seen[0], slot_seen[0], length_seen[0]}
+                            != {position_seen[1], slot_seen[1], length_seen[1]}
+                            || {position_seen[1], slot_seen[1], length_seen[1]}
+                               != {position_seen[2], slot_seen[2], length_seen[2]});
 
   vote3 #(.WIDTH(POSITION_BITS + 2 + 11)) vote (
     .a({position_seen[0], slot_seen[0], length_seen[0]}),

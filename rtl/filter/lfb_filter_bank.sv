@@ -39,7 +39,8 @@ module lfb_filter_bank
   output logic                          table_ded_c,
 
   output label_t                        filter_label,
-  output logic signed [SAMPLE_BITS-1:0] filter_output
+  output logic signed [SAMPLE_BITS-1:0] filter_output,
+  output logic                          coefficient_repair
 );
   localparam int READ       = SECDED_READ_LATENCY;
   localparam int TREE       = $clog2(LANES);
@@ -115,7 +116,8 @@ module lfb_filter_bank
     .request_copies        (coeff_request_copies),
     .response_copies       (coeff_response_copies),
     .bank                  (read_label.bank),
-    .words                 (words)
+    .words                 (words),
+    .repair                (coefficient_repair)
   );
 
   assign taps        = words[LANES-1:0];

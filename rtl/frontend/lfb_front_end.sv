@@ -28,7 +28,8 @@ module lfb_front_end
   output logic                          table_ded_b,
   output logic                          table_ded_c,
 
-  output logic signed [SAMPLE_BITS-1:0] history_data
+  output logic signed [SAMPLE_BITS-1:0] history_data,
+  output logic                          coefficient_repair
 );
   localparam int READ      = SECDED_READ_LATENCY;
   localparam int GAIN_BANK = READ - COEFF_LATENCY;   // stage whose bank selects the gain at the multiplier input
@@ -81,7 +82,8 @@ module lfb_front_end
     .request_copies        (coeff_request_copies),
     .response_copies       (coeff_response_copies),
     .bank                  (bank_delay[GAIN_BANK]),
-    .words                 (gain_word)
+    .words                 (gain_word),
+    .repair                (coefficient_repair)
   );
 
   assign gain = signed'(gain_word[0][15:0]);

@@ -22,7 +22,11 @@ module async_fifo_tmr #(
     output logic [WIDTH-1:0]        read_data,
     output logic [2:0]              underflow_copies,
     output logic                    read_ready,
-    output logic [2:0]              read_step_copies
+    output logic [2:0]              read_step_copies,
+
+    // a pointer copy is being repaired, one flag per side in its own clock
+    output logic                    write_repair,
+    output logic                    read_repair
 );
 
     localparam int POINTER_BITS = ADDRESS_BITS + 1;
@@ -56,7 +60,7 @@ module async_fifo_tmr #(
         .clk(write_clk), .reset(write_side_reset), .enable_copies(write_enable_copies),
         .far_gray_copies(read_gray_copies), .pointer_copies(write_pointer_copies),
         .gray_copies(write_gray_copies), .advance_copies(write_advance_copies),
-        .refused_copies(overflow_copies), .step_copies()
+        .refused_copies(overflow_copies), .step_copies(), .repair(write_repair)
     );
 
     logic [2:0] read_refused_copies;
@@ -65,7 +69,8 @@ module async_fifo_tmr #(
         .clk(read_clk), .reset(read_side_reset), .enable_copies(read_enable_copies),
         .far_gray_copies(write_gray_copies), .pointer_copies(read_pointer_copies),
         .gray_copies(read_gray_copies), .advance_copies(read_advance_copies),
-        .refused_copies(read_refused_copies), .step_copies(read_step_copies)
+        .refused_copies(read_refused_copies), .step_copies(read_step_copies),
+        .repair(read_repair)
     );
 
     // A read asked for while the read side is held counts as an underflow, so
@@ -120,23 +125,26 @@ module async_fifo_pointer #(
     output logic [2:0][POINTER_BITS-1:0]  gray_copies,
     output logic [2:0]                    advance_copies,
     output logic [2:0]                    refused_copies,
-    output logic [2:0]                    step_copies
+    output logic [2:0]                    step_copies,
+    output logic                          repair
 );
 
-    async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_a (
+    async_fifo_pointer_copy #(
+        .POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE), .WATCH(1'b1)
+    ) copy_a (
         .clk, .reset, .enable(enable_copies[0]), .far_gray(far_gray_copies[0]), .pointer_copies,
         .pointer(pointer_copies[0]), .gray(gray_copies[0]), .advance(advance_copies[0]),
-        .refused(refused_copies[0]), .step(step_copies[0])
+        .refused(refused_copies[0]), .step(step_copies[0]), .repair
     );
     async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_b (
         .clk, .reset, .enable(enable_copies[1]), .far_gray(far_gray_copies[1]), .pointer_copies,
         .pointer(pointer_copies[1]), .gray(gray_copies[1]), .advance(advance_copies[1]),
-        .refused(refused_copies[1]), .step(step_copies[1])
+        .refused(refused_copies[1]), .step(step_copies[1]), .repair()
     );
     async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_c (
         .clk, .reset, .enable(enable_copies[2]), .far_gray(far_gray_copies[2]), .pointer_copies,
         .pointer(pointer_copies[2]), .gray(gray_copies[2]), .advance(advance_copies[2]),
-        .refused(refused_copies[2]), .step(step_copies[2])
+        .refused(refused_copies[2]), .step(step_copies[2]), .repair()
     );
 
 endmodule
@@ -144,7 +152,8 @@ endmodule
 (* keep_hierarchy *)
 module async_fifo_pointer_copy #(
     parameter int POINTER_BITS = 5,
-    parameter bit WRITE_SIDE   = 1'b1
+    parameter bit WRITE_SIDE   = 1'b1,
+    parameter bit WATCH        = 1'b0
 ) (
     input  logic                          clk,
     input  logic                          reset,
@@ -155,7 +164,8 @@ module async_fifo_pointer_copy #(
     output logic [POINTER_BITS-1:0]       gray,
     output logic                          advance,
     output logic                          refused,
-    output logic                          step
+    output logic                          step,
+    output logic                          repair
 );
 
     // Far pointer, two-flop synchronizer
@@ -248,6 +258,7 @@ module async_fifo_pointer_copy #(
     logic [POINTER_BITS-1:0]      next_pointer;
 
     assign vote         = (seen[0] & seen[1]) | (seen[0] & seen[2]) | (seen[1] & seen[2]);
+    assign repair       = WATCH && (seen[0] != seen[1] || seen[1] != seen[2]);
     assign next_pointer = vote + POINTER_BITS'(advance_seen) + POINTER_BITS'(advance);
 
     always_ff @(posedge clk or posedge reset) begin

@@ -19,7 +19,10 @@ module lfb_coeff_bank
   output coeff_response_t [2:0]            response_copies,
 
   input  logic                             bank,
-  output logic [WORDS-1:0][COEFF_BITS-1:0] words
+  output logic [WORDS-1:0][COEFF_BITS-1:0] words,
+
+  // a copy's word or pointer is being repaired
+  output logic                             repair
 );
   localparam int ADDRESSES    = 2 * WORDS;
   localparam int ADDRESS_BITS = $clog2(ADDRESSES);
@@ -34,33 +37,37 @@ module lfb_coeff_bank
 
   logic [2:0][ADDRESS_BITS-1:0] pointer_copies;
 
-  tmr_counter #(.WIDTH(ADDRESS_BITS), .MODULO(ADDRESSES), .VOTED_LOOP(1'b0)) sweep (
+  logic pointer_repair;
+
+  tmr_counter #(.WIDTH(ADDRESS_BITS), .MODULO(ADDRESSES), .VOTED_LOOP(1'b0), .WATCH(1'b1)) sweep (
     .clk(clk_bunch), .reset(power_on_reset), .enable_copies(3'b111), .load_copies(3'b000),
-    .load_value_copies('0), .count_copies(pointer_copies), .last_copies()
+    .load_value_copies('0), .count_copies(pointer_copies), .last_copies(),
+    .repair(pointer_repair)
   );
 
   // copies
   logic [2:0][WORDS-1:0][COEFF_BITS-1:0] selected_copies;
   logic [2:0][COEFF_BITS-1:0]            read_copies;
   logic [2:0]                            taken_copies;
+  logic [2:0]                            rewrite_copies;
 
   lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .ADDRESS_BITS(ADDRESS_BITS), .COPY(0)) copy_a (
     .clk(clk_bunch), .power_on_reset(power_on_reset_copies[0]), .reset(reset_copies[0]),
     .hold_in(hold_copies[0]), .request(request_copies[0]), .response(response_copies[0]), .bank,
     .selected(selected_copies[0]), .pointer(pointer_copies[0]), .pointer_copies, .read_copies,
-    .taken_copies, .read(read_copies[0]), .taken(taken_copies[0])
+    .taken_copies, .read(read_copies[0]), .taken(taken_copies[0]), .rewrite(rewrite_copies[0])
   );
   lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .ADDRESS_BITS(ADDRESS_BITS), .COPY(1)) copy_b (
     .clk(clk_bunch), .power_on_reset(power_on_reset_copies[1]), .reset(reset_copies[1]),
     .hold_in(hold_copies[1]), .request(request_copies[1]), .response(response_copies[1]), .bank,
     .selected(selected_copies[1]), .pointer(pointer_copies[1]), .pointer_copies, .read_copies,
-    .taken_copies, .read(read_copies[1]), .taken(taken_copies[1])
+    .taken_copies, .read(read_copies[1]), .taken(taken_copies[1]), .rewrite(rewrite_copies[1])
   );
   lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .ADDRESS_BITS(ADDRESS_BITS), .COPY(2)) copy_c (
     .clk(clk_bunch), .power_on_reset(power_on_reset_copies[2]), .reset(reset_copies[2]),
     .hold_in(hold_copies[2]), .request(request_copies[2]), .response(response_copies[2]), .bank,
     .selected(selected_copies[2]), .pointer(pointer_copies[2]), .pointer_copies, .read_copies,
-    .taken_copies, .read(read_copies[2]), .taken(taken_copies[2])
+    .taken_copies, .read(read_copies[2]), .taken(taken_copies[2]), .rewrite(rewrite_copies[2])
   );
 
   // vote next to the multipliers, then two datapath registers
@@ -73,6 +80,11 @@ module lfb_coeff_bank
   always_ff @(posedge clk_bunch) begin
     staged <= voted;
     words  <= staged;
+  end
+
+  always_ff @(posedge clk_bunch or posedge power_on_reset) begin
+    if (power_on_reset) repair <= 1'b0;
+    else                repair <= (|rewrite_copies) | pointer_repair;
   end
 endmodule
 
@@ -101,7 +113,8 @@ module lfb_coeff_bank_copy
   input  logic [2:0][COEFF_BITS-1:0]       read_copies,
   input  logic [2:0]                       taken_copies,
   output logic [COEFF_BITS-1:0]            read,
-  output logic                             taken
+  output logic                             taken,
+  output logic                             rewrite
 );
   localparam int ADDRESSES    = 2 * WORDS;
   localparam int QUIET_CYCLES = 16;
@@ -192,7 +205,8 @@ module lfb_coeff_bank_copy
     repair_word   <= vote;
   end
 
-  assign repair = repair_due && quiet && !blocked && !host_write;
+  assign repair  = repair_due && quiet && !blocked && !host_write;
+  assign rewrite = repair;
 
   // Copies take a host write up to a few cycles apart, and until all have
   // taken it the vote of the older reads can still be the old word. The

@@ -91,7 +91,7 @@ module lfb_table
         .load_copies('0),
         .load_value_copies('0),
         .count_copies(sweep_bucket_copies),
-        .last_copies()
+        .last_copies(), .repair()
     );
 
     // Storage

@@ -4,12 +4,15 @@
 // next count by advancing the registered vote two steps in one add, so a copy that was
 // upset is back in step two cycles later and no path runs from another band
 // through a voter into this copy in one cycle. With VOTED_LOOP = 1 (50 MHz)
-// the next count is advanced from the live vote of all three.
+// the next count is advanced from the live vote of all three. With WATCH set,
+// copy A raises repair in every cycle in which the three registered counts
+// differ, which is the cycle in which a copy reloads from the vote.
 module tmr_counter #(
     parameter int               WIDTH       = 10,
     parameter int               MODULO      = 2 ** WIDTH,
     parameter bit               VOTED_LOOP  = 1'b0,
-    parameter logic [WIDTH-1:0] RESET_VALUE = '0
+    parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+    parameter bit               WATCH       = 1'b0
 ) (
     input  logic                  clk,
     input  logic                  reset,
@@ -17,15 +20,17 @@ module tmr_counter #(
     input  logic [2:0]            load_copies,
     input  logic [2:0][WIDTH-1:0] load_value_copies,
     output logic [2:0][WIDTH-1:0] count_copies,
-    output logic [2:0]            last_copies
+    output logic [2:0]            last_copies,
+    output logic                  repair
 );
 
     tmr_counter_copy #(
-        .WIDTH(WIDTH), .MODULO(MODULO), .VOTED_LOOP(VOTED_LOOP), .RESET_VALUE(RESET_VALUE)
+        .WIDTH(WIDTH), .MODULO(MODULO), .VOTED_LOOP(VOTED_LOOP), .RESET_VALUE(RESET_VALUE),
+        .WATCH(WATCH)
     ) copy_a (
         .clk, .reset, .enable(enable_copies[0]), .load(load_copies[0]),
         .load_value(load_value_copies[0]), .count_copies, .count(count_copies[0]),
-        .last(last_copies[0])
+        .last(last_copies[0]), .repair
     );
 
     tmr_counter_copy #(
@@ -33,7 +38,7 @@ module tmr_counter #(
     ) copy_b (
         .clk, .reset, .enable(enable_copies[1]), .load(load_copies[1]),
         .load_value(load_value_copies[1]), .count_copies, .count(count_copies[1]),
-        .last(last_copies[1])
+        .last(last_copies[1]), .repair()
     );
 
     tmr_counter_copy #(
@@ -41,7 +46,7 @@ module tmr_counter #(
     ) copy_c (
         .clk, .reset, .enable(enable_copies[2]), .load(load_copies[2]),
         .load_value(load_value_copies[2]), .count_copies, .count(count_copies[2]),
-        .last(last_copies[2])
+        .last(last_copies[2]), .repair()
     );
 
 endmodule
@@ -51,7 +56,8 @@ module tmr_counter_copy #(
     parameter int               WIDTH       = 10,
     parameter int               MODULO      = 2 ** WIDTH,
     parameter bit               VOTED_LOOP  = 1'b0,
-    parameter logic [WIDTH-1:0] RESET_VALUE = '0
+    parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+    parameter bit               WATCH       = 1'b0
 ) (
     input  logic                  clk,
     input  logic                  reset,
@@ -60,7 +66,8 @@ module tmr_counter_copy #(
     input  logic [WIDTH-1:0]      load_value,
     input  logic [2:0][WIDTH-1:0] count_copies,
     output logic [WIDTH-1:0]      count,
-    output logic                  last
+    output logic                  last,
+    output logic                  repair
 );
 
     function automatic logic [WIDTH-1:0] step(
@@ -90,6 +97,8 @@ module tmr_counter_copy #(
             if (reset) count <= RESET_VALUE;
             else       count <= step(majority(count_copies), enable, load, load_value);
         end
+
+        assign repair = 1'b0;
     end else begin : registered_repair
         logic [2:0][WIDTH-1:0] seen;
         logic                  enable_seen;
@@ -130,6 +139,12 @@ module tmr_counter_copy #(
                 value_seen  <= load_value;
                 count       <= load ? load_value : advanced;
             end
+        end
+
+        if (WATCH) begin : watched
+            assign repair = seen[0] != seen[1] || seen[1] != seen[2];
+        end else begin : unwatched
+            assign repair = 1'b0;
         end
     end
 

@@ -1,27 +1,30 @@
 // Triplicated sticky flag. Set wins over clear. The repair follows the same
-// two schemes as the triplicated counter (VOTED_LOOP selects).
+// two schemes as the triplicated counter (VOTED_LOOP selects), and so does
+// the repair output of WATCH.
 module tmr_flag #(
     parameter bit VOTED_LOOP  = 1'b0,
-    parameter bit RESET_VALUE = 1'b0
+    parameter bit RESET_VALUE = 1'b0,
+    parameter bit WATCH       = 1'b0
 ) (
     input  logic       clk,
     input  logic       reset,
     input  logic [2:0] set_copies,
     input  logic [2:0] clear_copies,
-    output logic [2:0] flag_copies
+    output logic [2:0] flag_copies,
+    output logic       repair
 );
 
-    tmr_flag_copy #(.VOTED_LOOP(VOTED_LOOP), .RESET_VALUE(RESET_VALUE)) copy_a (
+    tmr_flag_copy #(.VOTED_LOOP(VOTED_LOOP), .RESET_VALUE(RESET_VALUE), .WATCH(WATCH)) copy_a (
         .clk, .reset, .set(set_copies[0]), .clear(clear_copies[0]),
-        .flag_copies, .flag(flag_copies[0])
+        .flag_copies, .flag(flag_copies[0]), .repair
     );
     tmr_flag_copy #(.VOTED_LOOP(VOTED_LOOP), .RESET_VALUE(RESET_VALUE)) copy_b (
         .clk, .reset, .set(set_copies[1]), .clear(clear_copies[1]),
-        .flag_copies, .flag(flag_copies[1])
+        .flag_copies, .flag(flag_copies[1]), .repair()
     );
     tmr_flag_copy #(.VOTED_LOOP(VOTED_LOOP), .RESET_VALUE(RESET_VALUE)) copy_c (
         .clk, .reset, .set(set_copies[2]), .clear(clear_copies[2]),
-        .flag_copies, .flag(flag_copies[2])
+        .flag_copies, .flag(flag_copies[2]), .repair()
     );
 
 endmodule
@@ -29,14 +32,16 @@ endmodule
 (* keep_hierarchy *)
 module tmr_flag_copy #(
     parameter bit VOTED_LOOP  = 1'b0,
-    parameter bit RESET_VALUE = 1'b0
+    parameter bit RESET_VALUE = 1'b0,
+    parameter bit WATCH       = 1'b0
 ) (
     input  logic       clk,
     input  logic       reset,
     input  logic       set,
     input  logic       clear,
     input  logic [2:0] flag_copies,
-    output logic       flag
+    output logic       flag,
+    output logic       repair
 );
 
     function automatic logic majority(input logic [2:0] copies);
@@ -48,6 +53,8 @@ module tmr_flag_copy #(
             if (reset) flag <= RESET_VALUE;
             else       flag <= set | (majority(flag_copies) & ~clear);
         end
+
+        assign repair = 1'b0;
     end else begin : registered_repair
         logic [2:0] seen;
         logic       set_seen;
@@ -66,6 +73,8 @@ module tmr_flag_copy #(
                 flag       <= set | ((set_seen | (majority(seen) & ~clear_seen)) & ~clear);
             end
         end
+
+        assign repair = WATCH && (seen[0] != seen[1] || seen[1] != seen[2]);
     end
 
 endmodule

@@ -20,7 +20,7 @@ module tmr_gray_count #(
     tmr_counter #(.WIDTH(WIDTH)) counter (
         .clk(source_clk), .reset(source_reset),
         .enable_copies(event_copies), .load_copies('0), .load_value_copies('0),
-        .count_copies(binary_copies), .last_copies()
+        .count_copies(binary_copies), .last_copies(), .repair()
     );
 
     for (genvar copy = 0; copy < 3; copy++) begin : encode

@@ -61,28 +61,28 @@ module lfb_post_mortem
     tmr_counter #(.WIDTH(SLOT_BITS)) slot (
         .clk(clk_bunch), .reset(power_on_reset),
         .enable_copies(slot_step_copies), .load_copies('0), .load_value_copies('0),
-        .count_copies(slot_copies), .last_copies()
+        .count_copies(slot_copies), .last_copies(), .repair()
     );
 
     tmr_flag #(.RESET_VALUE(1'b1)) frozen (
         .clk(clk_bunch), .reset(power_on_reset),
-        .set_copies(freeze_copies), .clear_copies(unfreeze_copies), .flag_copies(frozen_copies)
+        .set_copies(freeze_copies), .clear_copies(unfreeze_copies), .flag_copies(frozen_copies), .repair()
     );
 
     tmr_flag stopping (
         .clk(clk_bunch), .reset(power_on_reset),
-        .set_copies(stop_copies), .clear_copies(stop_clear_copies), .flag_copies(stopping_copies)
+        .set_copies(stop_copies), .clear_copies(stop_clear_copies), .flag_copies(stopping_copies), .repair()
     );
 
     tmr_flag incomplete_mark (
         .clk(clk_bunch), .reset(power_on_reset),
-        .set_copies(mark_copies), .clear_copies(unfreeze_copies), .flag_copies(incomplete_copies)
+        .set_copies(mark_copies), .clear_copies(unfreeze_copies), .flag_copies(incomplete_copies), .repair()
     );
 
     tmr_counter #(.WIDTH(ADDRESS_BITS)) sweep (
         .clk(clk_bunch), .reset(power_on_reset),
         .enable_copies(sweep_step_copies), .load_copies('0), .load_value_copies('0),
-        .count_copies(sweep_copies), .last_copies()
+        .count_copies(sweep_copies), .last_copies(), .repair()
     );
 
     // Port control, three copies

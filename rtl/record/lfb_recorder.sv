@@ -28,6 +28,7 @@ module lfb_recorder
 
     output logic                  sec,
     output logic [2:0]            ded_copies,
+    output logic                  sdram_repair,
 
     output logic                  sdram_clk,
     output logic                  sdram_cke,
@@ -154,7 +155,7 @@ module lfb_recorder
         .writer_busy_copies(writer_busy_sdram_copies), .record_enable_copies, .host_trigger_copies,
         .post_turns_copies, .request_strobe(sdram_request_strobe), .request(sdram_request),
         .response_copies(sdram_response_copies), .response(sdram_response), .running_copies,
-        .pins, .read_word
+        .pins, .read_word, .repair(sdram_repair)
     );
 
     // Pin registers, one per pin so that each can sit in its I/O cell. The

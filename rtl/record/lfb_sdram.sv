@@ -30,7 +30,10 @@ module lfb_sdram
     output logic [2:0]                    running_copies,
 
     output sdram_pins_t                   pins,
-    input  logic [31:0]                   read_word
+    input  logic [31:0]                   read_word,
+
+    // a copy of the controller state is being repaired
+    output logic                          repair
 );
 
     localparam int N = RECORDER_TURNS;
@@ -105,7 +108,9 @@ module lfb_sdram
 
     assign block_in_range = request.word < WINDOW_BITS'(WINDOW_WORDS);
 
-    lfb_sdram_copy copy_a (
+    logic state_repair;
+
+    lfb_sdram_copy #(.WATCH(1'b1)) copy_a (
         .clk(clk_sdram), .reset(reset_copies[0]), .available(available_copies[0]),
         .burst_ready(burst_ready_copies[0]), .fifo_ready(fifo_ready_copies[0]),
         .writer_active(writer_active_copies[0]), .writer_busy(writer_busy_copies[0]),
@@ -114,7 +119,8 @@ module lfb_sdram
         .position_copies, .slot_copies, .post_turns_copies, .power_copies, .refresh_copies,
         .power(power_copies[0]), .refresh(refresh_copies[0]), .state(state_copies[0]), .address(address_copies[0]), .position(position_copies[0]),
         .slot(slot_copies[0]), .post_turns(post_turns_copies[0]), .pop(pop_copies[0]),
-        .answer(answer_copies[0]), .capture(capture_copies[0]), .pins(pins_copies[0])
+        .answer(answer_copies[0]), .capture(capture_copies[0]), .pins(pins_copies[0]),
+        .repair(state_repair)
     );
     lfb_sdram_copy copy_b (
         .clk(clk_sdram), .reset(reset_copies[1]), .available(available_copies[1]),
@@ -125,7 +131,8 @@ module lfb_sdram
         .position_copies, .slot_copies, .post_turns_copies, .power_copies, .refresh_copies,
         .power(power_copies[1]), .refresh(refresh_copies[1]), .state(state_copies[1]), .address(address_copies[1]), .position(position_copies[1]),
         .slot(slot_copies[1]), .post_turns(post_turns_copies[1]), .pop(pop_copies[1]),
-        .answer(answer_copies[1]), .capture(capture_copies[1]), .pins(pins_copies[1])
+        .answer(answer_copies[1]), .capture(capture_copies[1]), .pins(pins_copies[1]),
+        .repair()
     );
     lfb_sdram_copy copy_c (
         .clk(clk_sdram), .reset(reset_copies[2]), .available(available_copies[2]),
@@ -136,8 +143,14 @@ module lfb_sdram
         .position_copies, .slot_copies, .post_turns_copies, .power_copies, .refresh_copies,
         .power(power_copies[2]), .refresh(refresh_copies[2]), .state(state_copies[2]), .address(address_copies[2]), .position(position_copies[2]),
         .slot(slot_copies[2]), .post_turns(post_turns_copies[2]), .pop(pop_copies[2]),
-        .answer(answer_copies[2]), .capture(capture_copies[2]), .pins(pins_copies[2])
+        .answer(answer_copies[2]), .capture(capture_copies[2]), .pins(pins_copies[2]),
+        .repair()
     );
+
+    always_ff @(posedge clk_sdram or posedge reset) begin
+        if (reset) repair <= 1'b0;
+        else       repair <= state_repair;
+    end
 
     for (genvar copy = 0; copy < 3; copy++) begin : copy_outputs
         assign record_enable_copies[copy] = state_copies[copy].running;
@@ -225,7 +238,9 @@ endmodule
 (* keep_hierarchy *)
 module lfb_sdram_copy
     import lfb_recorder_pkg::*;
-(
+#(
+    parameter bit WATCH = 1'b0
+) (
     input  logic                                clk,
     input  logic                                reset,
     input  logic                                available,
@@ -255,7 +270,8 @@ module lfb_sdram_copy
     output logic                                pop,
     output logic                                answer,
     output logic                                capture,
-    output sdram_pins_t                         pins
+    output sdram_pins_t                         pins,
+    output logic                                repair
 );
 
     // Cycles from the READ command's decision to the word in the input
@@ -426,35 +442,37 @@ module lfb_sdram_copy
     logic start;
 
     controller_inputs_t inputs;
+    logic power_repair, refresh_repair, address_repair, position_repair, slot_repair;
+    logic post_turns_repair;
 
-    tmr_counter_copy #(.WIDTH(POWER_BITS), .MODULO(POWER_UP_CYCLES)) power_counter (
+    tmr_counter_copy #(.WIDTH(POWER_BITS), .MODULO(POWER_UP_CYCLES), .WATCH(WATCH)) power_counter (
         .clk, .reset, .enable(state.phase == CONTROLLER_POWER_WAIT), .load(1'b0), .load_value('0),
-        .count_copies(power_copies), .count(power), .last(power_done)
+        .count_copies(power_copies), .count(power), .last(power_done), .repair(power_repair)
     );
 
-    tmr_counter_copy #(.WIDTH(REFRESH_BITS), .MODULO(REFRESH_INTERVAL)) refresh_counter (
+    tmr_counter_copy #(.WIDTH(REFRESH_BITS), .MODULO(REFRESH_INTERVAL), .WATCH(WATCH)) refresh_counter (
         .clk, .reset, .enable(!refresh_last), .load(refresh_issued), .load_value('0),
-        .count_copies(refresh_copies), .count(refresh), .last(refresh_last)
+        .count_copies(refresh_copies), .count(refresh), .last(refresh_last), .repair(refresh_repair)
     );
 
-    tmr_counter_copy #(.WIDTH(WORD_ADDRESS_BITS), .MODULO(RECORDER_WORDS)) address_counter (
+    tmr_counter_copy #(.WIDTH(WORD_ADDRESS_BITS), .MODULO(RECORDER_WORDS), .WATCH(WATCH)) address_counter (
         .clk, .reset, .enable(popped), .load(start), .load_value('0),
-        .count_copies(address_copies), .count(address), .last(address_last)
+        .count_copies(address_copies), .count(address), .last(address_last), .repair(address_repair)
     );
 
-    tmr_counter_copy #(.WIDTH(POSITION_BITS), .MODULO(TURN_WORDS)) position_counter (
+    tmr_counter_copy #(.WIDTH(POSITION_BITS), .MODULO(TURN_WORDS), .WATCH(WATCH)) position_counter (
         .clk, .reset, .enable(popped), .load(start), .load_value('0),
-        .count_copies(position_copies), .count(position), .last(position_last)
+        .count_copies(position_copies), .count(position), .last(position_last), .repair(position_repair)
     );
 
-    tmr_counter_copy #(.WIDTH(SLOT_BITS), .MODULO(RECORDER_TURNS)) slot_counter (
+    tmr_counter_copy #(.WIDTH(SLOT_BITS), .MODULO(RECORDER_TURNS), .WATCH(WATCH)) slot_counter (
         .clk, .reset, .enable(turn_done), .load(start), .load_value('0),
-        .count_copies(slot_copies), .count(slot), .last(slot_last)
+        .count_copies(slot_copies), .count(slot), .last(slot_last), .repair(slot_repair)
     );
 
-    tmr_counter_copy #(.WIDTH(SLOT_BITS)) post_turns_register (
+    tmr_counter_copy #(.WIDTH(SLOT_BITS), .WATCH(WATCH)) post_turns_register (
         .clk, .reset, .enable(1'b0), .load(start), .load_value(post_turns_value),
-        .count_copies(post_turns_copies), .count(post_turns), .last()
+        .count_copies(post_turns_copies), .count(post_turns), .last(), .repair(post_turns_repair)
     );
 
     always_comb begin
@@ -497,6 +515,10 @@ module lfb_sdram_copy
     assign state_voted = (state_seen[0] & state_seen[1]) | (state_seen[0] & state_seen[2])
                        | (state_seen[1] & state_seen[2]);
     assign predicted   = advance(state_voted, inputs_seen);
+
+    assign repair = (WATCH && (state_seen[0] != state_seen[1] || state_seen[1] != state_seen[2]))
+                    | power_repair | refresh_repair | address_repair | position_repair
+                    | slot_repair | post_turns_repair;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin

@@ -60,7 +60,10 @@ module lfb_register_bank
   input  logic [2:0]                             lo_pll_locked_copies,
   input  logic [2:0][31:0]                       corrected_count_copies,
   input  logic [2:0][31:0]                       double_error_count_copies,
-  input  logic [2:0][31:0]                       rf_loss_count_copies
+  input  logic [2:0][31:0]                       rf_loss_count_copies,
+
+  // error counters, the word written in this cycle
+  input  counter_visit_t                         counter_visit
 );
 
   logic control_reset;
@@ -152,6 +155,7 @@ module lfb_register_bank
     inputs.recorder_busy    = recorder_busy;
     inputs.recorder_done    = recorder_done;
     inputs.recorder_response = recorder_response;
+    inputs.counter_visit    = counter_visit;
     for (int u = 0; u < COEFF_UNITS; u++) begin
       inputs.coeff_refused[u] = majority({coeff_response_copies[u][2].refused,
                                           coeff_response_copies[u][1].refused,
@@ -510,6 +514,17 @@ module lfb_register_bank_copy
                 default: op_next.response.status = STATUS_REFUSED;
               endcase
             end
+          end else if (request.address[23:5] == REG_ERROR_COUNTERS[23:5]) begin
+            // A counter is read when the round robin writes its three words, so
+            // the answer waits for the pass to reach its first word.
+            if (is_write)
+              op_next.response.status = STATUS_REFUSED;
+            else if (request.address[4:0] < 5'(ERROR_COUNTERS)) begin
+              op_next.respond         = 1'b0;
+              op_next.waiting         = WAIT_COUNTER;
+              op_next.counter         = request.address[COUNTER_BITS-1:0];
+              op_next.counter_started = 1'b0;
+            end
           end else if (is_coeff_space(request.address[23:8])) begin
             if (coeff_index > COEFF_GATE_LAST)
               op_next.response.status = STATUS_BAD_ADDRESS;
@@ -656,6 +671,26 @@ module lfb_register_bank_copy
         op_next.respond         = 1'b1;
         op_next.waiting         = WAIT_NONE;
         op_next.response.status = STATUS_NOT_READY;
+      end
+    end
+
+    // answer of an error counter, assembled from its three words
+    if (op_voted.waiting == WAIT_COUNTER && inputs.counter_visit.valid
+        && inputs.counter_visit.counter == op_voted.counter) begin
+      if (inputs.counter_visit.word == 2'd0) begin
+        op_next.counter_started       = 1'b1;
+        op_next.response.data[11:0]   = inputs.counter_visit.data;
+        op_next.response.status       = inputs.counter_visit.double_error ? STATUS_RAM_ERROR
+                                                                          : STATUS_DONE;
+      end else if (op_voted.counter_started) begin
+        if (inputs.counter_visit.double_error) op_next.response.status = STATUS_RAM_ERROR;
+        if (inputs.counter_visit.word == 2'd1) begin
+          op_next.response.data[23:12] = inputs.counter_visit.data;
+        end else begin
+          op_next.response.data[31:24] = inputs.counter_visit.data[7:0];
+          op_next.respond              = 1'b1;
+          op_next.waiting              = WAIT_NONE;
+        end
       end
     end
 

@@ -33,6 +33,32 @@ package lfb_regs_pkg;
   localparam logic [23:0] POST_MORTEM_BASE       = 24'h100000;
   localparam logic [23:0] RECORDER_BASE          = 24'h800000;
 
+  // error counters at 0x20 to 0x38, each kept as three SECDED words of 12 bits
+  // (bits 11:0, 23:12 and 31:24) in the counters' RAM at 4 * counter + word
+  localparam logic [23:0] REG_ERROR_COUNTERS = 24'h000020;
+  localparam int          ERROR_COUNTERS     = 25;
+  localparam int          COUNTER_WORDS      = 3;
+  localparam int          COUNTER_WORD_BITS  = 12;
+  localparam int          COUNTER_BITS       = $clog2(ERROR_COUNTERS);
+
+  // Crossing events in counter order, with the ADC FIFO's read side last.
+  // Counters 6, 7, 14 and 15 also count the register engine's buffer ports.
+  localparam int EVENT_SOURCES      = ERROR_COUNTERS + 1;
+  localparam int COUNTER_RX_CORRECTED = 6;
+  localparam int COUNTER_TX_CORRECTED = 7;
+  localparam int COUNTER_RX_DOUBLE    = 14;
+  localparam int COUNTER_TX_DOUBLE    = 15;
+  localparam int COUNTER_ADC          = 21;
+
+  // the counter word that the counters' round robin writes in this cycle
+  typedef struct packed {
+    logic                         valid;
+    logic [COUNTER_BITS-1:0]      counter;
+    logic [1:0]                   word;
+    logic [COUNTER_WORD_BITS-1:0] data;
+    logic                         double_error;
+  } counter_visit_t;
+
   // post-mortem buffer state, one copy as the control domain sees it
   typedef struct packed {
     logic       frozen;
@@ -86,7 +112,8 @@ package lfb_regs_pkg;
     WAIT_COMMIT   = 3'd1,
     WAIT_TABLE    = 3'd2,
     WAIT_COEFF    = 3'd3,
-    WAIT_RECORDER = 3'd4
+    WAIT_RECORDER = 3'd4,
+    WAIT_COUNTER  = 3'd5
   } bank_wait_t;
 
   // what an operation changes once it is committed
@@ -134,6 +161,8 @@ package lfb_regs_pkg;
     logic              issue_table;
     logic              issue_recorder;
     logic [3:0]        swap_hold;
+    logic [COUNTER_BITS-1:0] counter;
+    logic              counter_started;
     access_response_t  response;
     table_request_t    table_request;
     recorder_request_t recorder_request;
@@ -165,6 +194,7 @@ package lfb_regs_pkg;
     logic                                     recorder_busy;
     logic                                     recorder_done;
     recorder_response_t                       recorder_response;
+    counter_visit_t                           counter_visit;
   } bank_inputs_t;
 
 endpackage

@@ -22,7 +22,8 @@ module lfb_synthesizer
 
   output label_t                                 synth_label,
   output logic [PHASES-1:0][DAC_BITS-1:0]        samples,
-  output logic [3:0]                             carrier_index
+  output logic [3:0]                             carrier_index,
+  output logic                                   coefficient_repair
 );
   localparam int TAPS         = INTERP_TAPS_PER_PHASE;
   localparam int TREE         = $clog2(TAPS);
@@ -76,7 +77,8 @@ module lfb_synthesizer
     .request_copies        (coeff_request_copies),
     .response_copies       (coeff_response_copies),
     .bank                  (equalizer_next_bank),
-    .words                 (prototype)
+    .words                 (prototype),
+    .repair                (coefficient_repair)
   );
 
   // interpolation, 48 products and eight trees

@@ -13,7 +13,8 @@ module lfb_acquire (
     input  logic [2:0]                           bank_select_copies,
     input  logic [2:0][lfb_pkg::BUCKET_BITS-1:0] fiducial_bucket_copies,
     input  logic                                 dac_bank,
-    output lfb_timing_pkg::acquire_state_t [2:0] state_copies
+    output lfb_timing_pkg::acquire_state_t [2:0] state_copies,
+    output logic                                 repair
 );
 
     import lfb_timing_pkg::*;
@@ -26,32 +27,34 @@ module lfb_acquire (
         .q_copies(fiducial_synced_copies)
     );
 
-    lfb_acquire_copy copy_a (
+    lfb_acquire_copy #(.WATCH(1'b1)) copy_a (
         .clk_bunch, .bunch_reset(bunch_reset_copies[0]),
         .fiducial_copies(fiducial_synced_copies), .marker_copies,
         .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies,
         .fiducial_bucket_copies, .dac_bank,
-        .state_copies, .state(state_copies[0])
+        .state_copies, .state(state_copies[0]), .repair
     );
     lfb_acquire_copy copy_b (
         .clk_bunch, .bunch_reset(bunch_reset_copies[1]),
         .fiducial_copies(fiducial_synced_copies), .marker_copies,
         .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies,
         .fiducial_bucket_copies, .dac_bank,
-        .state_copies, .state(state_copies[1])
+        .state_copies, .state(state_copies[1]), .repair()
     );
     lfb_acquire_copy copy_c (
         .clk_bunch, .bunch_reset(bunch_reset_copies[2]),
         .fiducial_copies(fiducial_synced_copies), .marker_copies,
         .fifo_flow_copies, .fifo_step_copies, .off_rf_copies, .bank_select_copies,
         .fiducial_bucket_copies, .dac_bank,
-        .state_copies, .state(state_copies[2])
+        .state_copies, .state(state_copies[2]), .repair()
     );
 
 endmodule
 
 (* keep_hierarchy *)
-module lfb_acquire_copy (
+module lfb_acquire_copy #(
+    parameter bit WATCH = 1'b0
+) (
     input  logic                                 clk_bunch,
     input  logic                                 bunch_reset,
     input  logic [2:0]                           fiducial_copies,
@@ -63,7 +66,8 @@ module lfb_acquire_copy (
     input  logic [2:0][lfb_pkg::BUCKET_BITS-1:0] fiducial_bucket_copies,
     input  logic                                 dac_bank,
     input  lfb_timing_pkg::acquire_state_t [2:0] state_copies,
-    output lfb_timing_pkg::acquire_state_t       state
+    output lfb_timing_pkg::acquire_state_t       state,
+    output logic                                 repair
 );
 
     import lfb_pkg::*;
@@ -290,6 +294,8 @@ module lfb_acquire_copy (
     vote3 #(.WIDTH($bits(acquire_state_t))) vote_state (
         .a(state_seen[0]), .b(state_seen[1]), .c(state_seen[2]), .y(state_voted)
     );
+
+    assign repair = WATCH && (state_seen[0] != state_seen[1] || state_seen[1] != state_seen[2]);
 
     always_comb begin
         inputs.fifo_step   = flags[5];

@@ -4,24 +4,25 @@ module lfb_label_follower (
     input  logic [2:0]                            bunch_reset_copies,
     input  lfb_pkg::label_t [2:0]                 upstream_copies,
     input  logic [2:0][lfb_pkg::BUCKET_BITS-1:0]  lag_copies,
-    output lfb_pkg::label_t [2:0]                 label_copies
+    output lfb_pkg::label_t [2:0]                 label_copies,
+    output logic                                  repair
 );
 
     import lfb_timing_pkg::*;
 
     follower_state_t [2:0] state_copies;
 
-    lfb_label_follower_copy copy_a (
+    lfb_label_follower_copy #(.WATCH(1'b1)) copy_a (
         .clk_bunch, .bunch_reset(bunch_reset_copies[0]), .upstream_copies, .lag_copies,
-        .state_copies, .state(state_copies[0])
+        .state_copies, .state(state_copies[0]), .repair
     );
     lfb_label_follower_copy copy_b (
         .clk_bunch, .bunch_reset(bunch_reset_copies[1]), .upstream_copies, .lag_copies,
-        .state_copies, .state(state_copies[1])
+        .state_copies, .state(state_copies[1]), .repair()
     );
     lfb_label_follower_copy copy_c (
         .clk_bunch, .bunch_reset(bunch_reset_copies[2]), .upstream_copies, .lag_copies,
-        .state_copies, .state(state_copies[2])
+        .state_copies, .state(state_copies[2]), .repair()
     );
 
     for (genvar i = 0; i < 3; i++) begin : outputs
@@ -31,13 +32,16 @@ module lfb_label_follower (
 endmodule
 
 (* keep_hierarchy *)
-module lfb_label_follower_copy (
+module lfb_label_follower_copy #(
+    parameter bit WATCH = 1'b0
+) (
     input  logic                                  clk_bunch,
     input  logic                                  bunch_reset,
     input  lfb_pkg::label_t [2:0]                 upstream_copies,
     input  logic [2:0][lfb_pkg::BUCKET_BITS-1:0]  lag_copies,
     input  lfb_timing_pkg::follower_state_t [2:0] state_copies,
-    output lfb_timing_pkg::follower_state_t       state
+    output lfb_timing_pkg::follower_state_t       state,
+    output logic                                  repair
 );
 
     import lfb_pkg::*;
@@ -77,6 +81,8 @@ module lfb_label_follower_copy (
     vote3 #(.WIDTH($bits(follower_state_t))) vote_state (
         .a(state_seen[0]), .b(state_seen[1]), .c(state_seen[2]), .y(state_voted)
     );
+
+    assign repair = WATCH && (state_seen[0] != state_seen[1] || state_seen[1] != state_seen[2]);
 
     // Bucket and turn in three registered steps. The label is the upstream label of
     // FOLLOWER_STAGES cycles ago moved back by (lag - FOLLOWER_STAGES), which is

@@ -14,7 +14,8 @@ module lfb_mute (
     input  logic [2:0][lfb_timing_pkg::MUTE_COUNT_BITS-1:0] arm_value_copies,
     input  logic [2:0]                                      ready_copies,
     output lfb_timing_pkg::mute_state_t [2:0]               state_copies,
-    output logic [2:0][lfb_timing_pkg::MUTE_COUNT_BITS-1:0] count_gray_copies
+    output logic [2:0][lfb_timing_pkg::MUTE_COUNT_BITS-1:0] count_gray_copies,
+    output logic                                            repair
 );
 
     import lfb_timing_pkg::*;
@@ -26,30 +27,36 @@ module lfb_mute (
                                   arm_value_copies[i], ready_copies[i]};
     end
 
-    lfb_mute_copy copy_a (
+    lfb_mute_copy #(.WATCH(1'b1)) copy_a (
         .clk_bunch, .bunch_reset(bunch_reset_copies[0]), .bunch_power_on_reset,
-        .input_copies, .state_copies, .state(state_copies[0]), .count_gray(count_gray_copies[0])
+        .input_copies, .state_copies, .state(state_copies[0]), .count_gray(count_gray_copies[0]),
+        .repair
     );
     lfb_mute_copy copy_b (
         .clk_bunch, .bunch_reset(bunch_reset_copies[1]), .bunch_power_on_reset,
-        .input_copies, .state_copies, .state(state_copies[1]), .count_gray(count_gray_copies[1])
+        .input_copies, .state_copies, .state(state_copies[1]), .count_gray(count_gray_copies[1]),
+        .repair()
     );
     lfb_mute_copy copy_c (
         .clk_bunch, .bunch_reset(bunch_reset_copies[2]), .bunch_power_on_reset,
-        .input_copies, .state_copies, .state(state_copies[2]), .count_gray(count_gray_copies[2])
+        .input_copies, .state_copies, .state(state_copies[2]), .count_gray(count_gray_copies[2]),
+        .repair()
     );
 
 endmodule
 
 (* keep_hierarchy *)
-module lfb_mute_copy (
+module lfb_mute_copy #(
+    parameter bit WATCH = 1'b0
+) (
     input  logic                                       clk_bunch,
     input  logic                                       bunch_reset,
     input  logic                                       bunch_power_on_reset,
     input  lfb_timing_pkg::mute_inputs_t [2:0]         input_copies,
     input  lfb_timing_pkg::mute_state_t [2:0]          state_copies,
     output lfb_timing_pkg::mute_state_t                state,
-    output logic [lfb_timing_pkg::MUTE_COUNT_BITS-1:0] count_gray
+    output logic [lfb_timing_pkg::MUTE_COUNT_BITS-1:0] count_gray,
+    output logic                                       repair
 );
 
     import lfb_pkg::*;
@@ -86,6 +93,8 @@ module lfb_mute_copy (
     vote3 #(.WIDTH($bits(mute_state_t))) vote_state (
         .a(state_seen[0]), .b(state_seen[1]), .c(state_seen[2]), .y(state_voted)
     );
+
+    assign repair = WATCH && (state_seen[0] != state_seen[1] || state_seen[1] != state_seen[2]);
 
     // The vote is two steps behind the next state. Step one replays the last
     // cycle's second step from the registered results below, and step two

@@ -59,7 +59,10 @@ module lfb_timing (
     input  logic [2:0][lfb_timing_pkg::MUTE_COUNT_BITS-1:0] arm_count_copies,
     input  logic [2:0]                                      host_mute_request_copies,
     output lfb_timing_pkg::timing_status_t [2:0]            status_copies,
-    output logic [2:0][31:0]                                rf_loss_count_copies
+    output logic [2:0][31:0]                                rf_loss_count_copies,
+
+    // a bunch-domain copy is being repaired, clk_bunch
+    output logic                                            repair
 );
 
     import lfb_pkg::*;
@@ -155,10 +158,13 @@ module lfb_timing (
     );
 
     // fe label and acquisition
+    logic acquire_repair, write_label_repair, read_label_repair, mute_repair;
+
     lfb_acquire acquire (
         .clk_bunch, .bunch_reset_copies, .fiducial, .marker_copies, .fifo_flow_copies,
         .fifo_step_copies, .off_rf_copies(off_rf_synced), .bank_select_copies(bank_select_synced),
-        .fiducial_bucket_copies(fiducial_bucket_copies), .dac_bank, .state_copies(acquire_copies)
+        .fiducial_bucket_copies(fiducial_bucket_copies), .dac_bank, .state_copies(acquire_copies),
+        .repair(acquire_repair)
     );
 
     // write and read labels
@@ -172,12 +178,13 @@ module lfb_timing (
 
     lfb_label_follower write_labels (
         .clk_bunch, .bunch_reset_copies, .upstream_copies(fe_label_copies),
-        .lag_copies({3{BUCKET_BITS'(FE_LATENCY)}}), .label_copies(write_label_copies)
+        .lag_copies({3{BUCKET_BITS'(FE_LATENCY)}}), .label_copies(write_label_copies),
+        .repair(write_label_repair)
     );
 
     lfb_label_follower read_labels (
         .clk_bunch, .bunch_reset_copies, .upstream_copies(write_label_copies),
-        .lag_copies(trim_copies), .label_copies(read_label_copies)
+        .lag_copies(trim_copies), .label_copies(read_label_copies), .repair(read_label_repair)
     );
 
     // mute
@@ -203,8 +210,15 @@ module lfb_timing (
         .clk_bunch, .bunch_reset_copies, .bunch_power_on_reset, .cause_copies,
         .host_toggle_copies(toggle_synced_host), .arm_toggle_copies(toggle_synced_arm),
         .arm_value_copies(arm_value_synced), .ready_copies, .state_copies(mute_copies),
-        .count_gray_copies
+        .count_gray_copies, .repair(mute_repair)
     );
+
+    // repairs of the bunch-domain copies, registered once for the error counters
+    always_ff @(posedge clk_bunch or posedge bunch_power_on_reset) begin
+        if (bunch_power_on_reset) repair <= 1'b0;
+        else                      repair <= acquire_repair | write_label_repair | read_label_repair
+                                            | mute_repair;
+    end
 
     // outputs per copy
     for (genvar i = 0; i < 3; i++) begin : outputs

@@ -31,6 +31,7 @@ module lfb_clocks (
     output logic sdram_power_on_reset,
     output logic eth_tx_power_on_reset,
     output logic eth_rx_power_on_reset,
+    output logic adc_power_on_reset,
     output logic control_reset,
     output logic [2:0] control_reset_copies,
     output logic sdram_reset,
@@ -181,6 +182,9 @@ module lfb_clocks (
     reset_sync eth_rx_power_on_sync (
         .clk(rgmii_rxc), .reset_in(power_on_reset), .reset(eth_rx_power_on_reset),
         .reset_copies()
+    );
+    reset_sync adc_power_on_sync (
+        .clk(adc_clk), .reset_in(power_on_reset), .reset(adc_power_on_reset), .reset_copies()
     );
 
 endmodule

@@ -56,6 +56,7 @@ module lfb_top
     logic sdram_power_on_reset;
     logic eth_tx_power_on_reset;
     logic eth_rx_power_on_reset;
+    logic adc_power_on_reset;
     logic control_reset;
     logic [2:0] control_reset_copies;
     logic sdram_reset;
@@ -77,7 +78,7 @@ module lfb_top
         .lo_pll_lock, .rf_pll_lock,
         .control_power_on_reset, .control_power_on_reset_copies, .bunch_power_on_reset,
         .sdram_power_on_reset, .eth_tx_power_on_reset, .eth_rx_power_on_reset,
-        .control_reset, .control_reset_copies, .sdram_reset, .sdram_reset_copies, .eth_tx_reset,
+        .adc_power_on_reset, .control_reset, .control_reset_copies, .sdram_reset, .sdram_reset_copies, .eth_tx_reset,
         .bunch_reset,
         .bunch_reset_copies, .bunch_power_on_reset_copies, .adc_reset, .eth_rx_reset
     );
@@ -93,6 +94,12 @@ module lfb_top
     logic                                rx_corrected;
     logic                                control_corrected;
     logic                                tx_corrected;
+    logic [2:0]                          engine_rx_corrected_copies;
+    logic [2:0]                          engine_rx_ded_copies;
+    logic [2:0]                          engine_tx_corrected_copies;
+    logic [2:0]                          engine_tx_ded_copies;
+    logic                                rx_repair;
+    logic                                tx_repair;
 
     lfb_register_path #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) register_path (
         .clk_eth_tx, .eth_tx_reset, .eth_tx_power_on_reset, .rgmii_rxc, .eth_rx_reset,
@@ -100,7 +107,8 @@ module lfb_top
         .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .mdc, .mdio,
         .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies,
         .rx_ded_copies, .rx_corrected, .control_ded_copies, .control_corrected,
-        .tx_ded_copies, .tx_corrected
+        .tx_ded_copies, .tx_corrected, .engine_rx_corrected_copies, .engine_rx_ded_copies,
+        .engine_tx_corrected_copies, .engine_tx_ded_copies, .rx_repair, .tx_repair
     );
 
     timing_config_t [2:0]                 timing_config_copies;
@@ -128,6 +136,7 @@ module lfb_top
     logic [2:0][31:0]                     corrected_count_copies;
     logic [2:0][31:0]                     double_error_count_copies;
     logic [2:0][31:0]                     rf_loss_count_copies;
+    lfb_regs_pkg::counter_visit_t         counter_visit;
 
     lfb_register_bank register_bank (
         .clk_control, .control_reset_copies, .power_on_reset(control_power_on_reset),
@@ -142,7 +151,7 @@ module lfb_top
         .recorder_request_copies, .recorder_request, .recorder_busy, .recorder_done,
         .recorder_response, .post_mortem_status_copies,
         .lo_pll_locked_copies, .corrected_count_copies, .double_error_count_copies,
-        .rf_loss_count_copies
+        .rf_loss_count_copies, .counter_visit
     );
 
     // The LO PLL lock is asynchronous to every domain
@@ -161,6 +170,7 @@ module lfb_top
     logic [2:0] recorder_ded_copies;
     logic [2:0] recorder_ded_synced;
     logic [2:0] foreign_double_error_copies;
+    logic [2:0] counter_ded_copies;
 
     tmr_sync #(.WIDTH(1)) rx_ded_sync (
         .clk(clk_bunch), .reset(bunch_reset), .d_copies(rx_ded_copies), .q_copies(rx_ded_synced)
@@ -170,7 +180,7 @@ module lfb_top
     );
 
     tmr_sync #(.WIDTH(1)) control_ded_sync (
-        .clk(clk_bunch), .reset(bunch_reset), .d_copies(control_ded_copies),
+        .clk(clk_bunch), .reset(bunch_reset), .d_copies(control_ded_copies | counter_ded_copies),
         .q_copies(control_ded_synced)
     );
 
@@ -183,6 +193,7 @@ module lfb_top
                                          | recorder_ded_synced;
 
     // Bunch timing
+    logic       timing_repair;
     label_t     fe_label_a, fe_label_b, fe_label_c;
     label_t     write_label_a, write_label_b, write_label_c;
     label_t     read_label_a, read_label_b, read_label_c;
@@ -202,6 +213,7 @@ module lfb_top
         .clk_bunch, .bunch_reset_copies, .bunch_power_on_reset,
         .clk_control, .control_reset, .control_power_on_reset,
         .rf_ref, .rf_pll_lock, .reference_on_lo, .bunch_hold, .coefficient_hold_copies,
+        .repair(timing_repair),
         .fiducial, .marker_copies, .fifo_flow_copies, .fifo_step_copies,
         .fifo_read_enable_copies, .fifo_clear_copies,
         .fe_label_a, .fe_label_b, .fe_label_c,
@@ -218,10 +230,14 @@ module lfb_top
     // ADC capture and the crossing into the bunch domain
     logic [ADC_BITS-1:0] adc_sample;
 
+    logic adc_repair;
+    logic adc_read_repair;
+
     lfb_adc_capture adc_capture (
         .adc_clk, .adc_reset, .adc_data, .fiducial,
         .clk_bunch, .bunch_reset, .fifo_clear_copies, .fifo_read_enable_copies,
-        .adc_sample, .marker_copies, .fifo_flow_copies, .fifo_step_copies
+        .adc_sample, .marker_copies, .fifo_flow_copies, .fifo_step_copies,
+        .adc_repair, .bunch_repair(adc_read_repair)
     );
 
     // Datapath
@@ -242,6 +258,7 @@ module lfb_top
     logic [TABLES-1:0]               table_done;
     logic                            post_mortem_sec;
     logic [2:0]                      post_mortem_ded_copies;
+    logic [3:0]                      coefficient_repairs;
 
     lfb_front_end front_end (
         .clk_bunch, .bunch_reset,
@@ -253,7 +270,7 @@ module lfb_top
         .table_response(table_responses[TABLE_FRONT_END]), .table_response_done(table_done[0]),
         .table_sec(table_sec[0]), .table_ded_a(table_ded_copies[0][0]),
         .table_ded_b(table_ded_copies[0][1]), .table_ded_c(table_ded_copies[0][2]),
-        .history_data
+        .history_data, .coefficient_repair(coefficient_repairs[0])
     );
 
     lfb_filter_bank filter_bank (
@@ -269,7 +286,7 @@ module lfb_top
         .table_response(table_responses[TABLE_GAIN]), .table_response_done(table_done[1]),
         .table_sec(table_sec[1]), .table_ded_a(table_ded_copies[1][0]),
         .table_ded_b(table_ded_copies[1][1]), .table_ded_c(table_ded_copies[1][2]),
-        .filter_label, .filter_output
+        .filter_label, .filter_output, .coefficient_repair(coefficient_repairs[1])
     );
 
     lfb_equalizer equalizer (
@@ -282,7 +299,8 @@ module lfb_top
         .table_response(table_responses[TABLE_PHASOR]), .table_response_done(table_done[2]),
         .table_sec(table_sec[2]), .table_ded_a(table_ded_copies[2][0]),
         .table_ded_b(table_ded_copies[2][1]), .table_ded_c(table_ded_copies[2][2]),
-        .equalizer_label, .equalizer_next_bank, .equalizer_real, .equalizer_imag
+        .equalizer_label, .equalizer_next_bank, .equalizer_real, .equalizer_imag,
+        .coefficient_repair(coefficient_repairs[2])
     );
 
     lfb_synthesizer synthesizer (
@@ -291,7 +309,7 @@ module lfb_top
         .bunch_reset_copies, .bunch_power_on_reset_copies, .coefficient_hold_copies,
         .coeff_request_copies(coeff_request_copies[COEFF_SYNTHESIZER]),
         .coeff_response_copies(coeff_response_copies[COEFF_SYNTHESIZER]),
-        .synth_label, .samples, .carrier_index
+        .synth_label, .samples, .carrier_index, .coefficient_repair(coefficient_repairs[3])
     );
 
     // Each table votes its three done copies into one strobe, and the same
@@ -376,6 +394,7 @@ module lfb_top
 
     // Transient recorder, which drives the SDRAM pins
     logic recorder_sec;
+    logic sdram_repair;
 
     lfb_recorder recorder (
         .clk_bunch, .bunch_reset, .bunch_reset_copies,
@@ -385,7 +404,7 @@ module lfb_top
         .clk_control, .control_reset, .control_reset_copies, .control_power_on_reset_copies,
         .request_copies(recorder_request_copies), .request(recorder_request),
         .request_busy(recorder_busy), .response_done(recorder_done), .response(recorder_response),
-        .sec(recorder_sec), .ded_copies(recorder_ded_copies),
+        .sec(recorder_sec), .ded_copies(recorder_ded_copies), .sdram_repair,
         .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
         .sdram_ba, .sdram_addr, .sdram_dqm, .sdram_dq
     );
@@ -427,10 +446,15 @@ module lfb_top
         .count_copies(sdram_corrected_copies), .count()
     );
 
+    // A corrected counter word in the same control cycle as a corrected
+    // buffer read counts once, as the two buffer ports of this clock already do.
+    logic counters_corrected;
+
     tmr_counter #(.WIDTH(32), .VOTED_LOOP(1'b1)) control_corrected_count (
         .clk(clk_control), .reset(control_power_on_reset),
-        .enable_copies({3{control_corrected}}), .load_copies('0), .load_value_copies('0),
-        .count_copies(control_corrected_copies), .last_copies()
+        .enable_copies({3{control_corrected | counters_corrected}}), .load_copies('0),
+        .load_value_copies('0),
+        .count_copies(control_corrected_copies), .last_copies(), .repair()
     );
 
     for (genvar copy = 0; copy < 3; copy++) begin : corrected_sum
@@ -457,6 +481,81 @@ module lfb_top
         .source_clk(clk_bunch), .source_reset(bunch_power_on_reset), .event_copies(double_events),
         .destination_clk(clk_control), .destination_reset(control_power_on_reset),
         .count_copies(double_error_count_copies), .count()
+    );
+
+    // Error counters per RAM and per unit. Every other clock sends its events
+    // as toggles, and the counters run in clk_control beside the register bank.
+    function automatic logic majority(input logic [2:0] copies);
+        return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
+    endfunction
+
+    logic [2:0][15:0] bunch_toggles;
+    logic [2:0][0:0]  adc_toggles;
+    logic [2:0][2:0]  sdram_toggles;
+    logic [2:0][2:0]  rx_toggles;
+    logic [2:0][2:0]  tx_toggles;
+
+    tmr_event_toggle #(.EVENTS(16)) bunch_error_events (
+        .clk(clk_bunch), .reset(bunch_power_on_reset),
+        .events({adc_read_repair, coefficient_repairs, timing_repair,
+                 majority(post_mortem_ded_copies), majority(history_ded_copies),
+                 majority(table_ded_copies[2]), majority(table_ded_copies[1]),
+                 majority(table_ded_copies[0]),
+                 post_mortem_sec, history_sec, table_sec}),
+        .toggle_copies(bunch_toggles)
+    );
+    tmr_event_toggle #(.EVENTS(1)) adc_error_events (
+        .clk(adc_clk), .reset(adc_power_on_reset), .events(adc_repair),
+        .toggle_copies(adc_toggles)
+    );
+    tmr_event_toggle #(.EVENTS(3)) sdram_error_events (
+        .clk(clk_sdram), .reset(sdram_power_on_reset),
+        .events({sdram_repair, majority(recorder_ded_copies), recorder_sec}),
+        .toggle_copies(sdram_toggles)
+    );
+    tmr_event_toggle #(.EVENTS(3)) rx_error_events (
+        .clk(rgmii_rxc), .reset(eth_rx_power_on_reset),
+        .events({rx_repair, majority(rx_ded_copies), rx_corrected}),
+        .toggle_copies(rx_toggles)
+    );
+    tmr_event_toggle #(.EVENTS(3)) tx_error_events (
+        .clk(clk_eth_tx), .reset(eth_tx_power_on_reset),
+        .events({tx_repair, majority(tx_ded_copies), tx_corrected}),
+        .toggle_copies(tx_toggles)
+    );
+
+    // toggles and engine-side events in the order of the counters
+    logic [2:0][lfb_regs_pkg::EVENT_SOURCES-1:0]  counter_toggles;
+    logic [2:0][lfb_regs_pkg::ERROR_COUNTERS-1:0] counter_events;
+
+    for (genvar copy = 0; copy < 3; copy++) begin : counter_inputs
+        assign counter_toggles[copy] = {
+            bunch_toggles[copy][15],
+            tx_toggles[copy][2], rx_toggles[copy][2], sdram_toggles[copy][2], adc_toggles[copy][0],
+            bunch_toggles[copy][14:10],
+            tx_toggles[copy][1], rx_toggles[copy][1], sdram_toggles[copy][1], bunch_toggles[copy][9:5],
+            tx_toggles[copy][0], rx_toggles[copy][0], sdram_toggles[copy][0], bunch_toggles[copy][4:0]
+        };
+
+        for (genvar counter = 0; counter < lfb_regs_pkg::ERROR_COUNTERS; counter++) begin : events
+            if (counter == lfb_regs_pkg::COUNTER_RX_CORRECTED) begin : rx_corrected_event
+                assign counter_events[copy][counter] = engine_rx_corrected_copies[copy];
+            end else if (counter == lfb_regs_pkg::COUNTER_TX_CORRECTED) begin : tx_corrected_event
+                assign counter_events[copy][counter] = engine_tx_corrected_copies[copy];
+            end else if (counter == lfb_regs_pkg::COUNTER_RX_DOUBLE) begin : rx_double_event
+                assign counter_events[copy][counter] = engine_rx_ded_copies[copy];
+            end else if (counter == lfb_regs_pkg::COUNTER_TX_DOUBLE) begin : tx_double_event
+                assign counter_events[copy][counter] = engine_tx_ded_copies[copy];
+            end else begin : no_event
+                assign counter_events[copy][counter] = 1'b0;
+            end
+        end
+    end
+
+    lfb_error_counters error_counters (
+        .clk_control, .power_on_reset_copies(control_power_on_reset_copies),
+        .toggle_copies(counter_toggles), .event_copies(counter_events), .visit(counter_visit),
+        .corrected(counters_corrected), .ded_copies(counter_ded_copies)
     );
 
 endmodule

@@ -27,6 +27,8 @@ module tb_async_fifo_tmr;
     logic [2:0]  underflow_copies;
     logic        read_ready;
     logic [2:0]  read_step_copies;
+    logic        write_repair;
+    logic        read_repair;
 
     async_fifo_tmr #(.WIDTH(12), .DEPTH(16)) dut (.*);
 

@@ -55,6 +55,7 @@ module tb_recorder;
   recorder_response_t      response;
   logic                    sec;
   logic [2:0]              ded_copies;
+  logic                    sdram_repair;
 
   // SDRAM
   logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;

@@ -3,7 +3,7 @@ REGS_BUILD    := build/regs
 REGS_LISTED    = $(shell grep -E '^rtl/lib/|_pkg\.sv$$|^rtl/regs/' flow/files.f)
 REGS_RTL      ?= $(REGS_LISTED) $(filter-out $(REGS_LISTED),rtl/lib/lfb_coeff_bank.sv) \
                  sim/primitives/LUT4.v sim/primitives/PFUMX.v sim/primitives/L6MUX21.v
-REGS_TESTS    := tb_coefficient_forwarding
+REGS_TESTS    := tb_coefficient_forwarding tb_error_counters
 REGS_SEED     ?= 1
 
 .PHONY: test-regs

@@ -117,7 +117,7 @@ module tb_coefficient_forwarding;
     .recorder_request_copies(), .recorder_request(), .recorder_busy(1'b0), .recorder_done(1'b0),
     .recorder_response('0), .post_mortem_status_copies('0),
     .lo_pll_locked_copies(3'b111), .corrected_count_copies('0), .double_error_count_copies('0),
-    .rf_loss_count_copies('0)
+    .rf_loss_count_copies('0), .counter_visit('0)
   );
 
   // state copies of the bank that must agree after a control reset
