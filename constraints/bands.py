@@ -43,12 +43,13 @@ BANDS, GUARDS = layout()
 # slower, so every fence is one rectangle.
 #
 # Each group of copies sits next to its own I/O or hard blocks. The control
-# domain (register path, register bank, event counters) takes group 2 at the
-# bottom beside the RGMII pins of bank 4, and that group holds no DSP row. The
-# bunch-domain units take group 1 in the middle of the datapath rows, except
-# the equalizer and the synthesizer, whose coefficient copies would fill that
-# group to about 70 %. They take group 0 at the top, with the recorder, whose
-# SDRAM controller drives banks 0 and 1. Fences narrower than the die
+# domain (register path, register bank, event and error counters) takes group
+# 2 at the bottom beside the RGMII pins of bank 4, and that group holds no DSP
+# row. The bunch-domain units take group 1 in the middle of the datapath rows,
+# except the equalizer and the synthesizer, whose coefficient copies would
+# fill that group to about 70 %. They take group 0 at the top, with the
+# recorder, whose SDRAM controller drives banks 0 and 1. The event toggles of
+# the error counters sit with the clock that flips them. Fences narrower than the die
 # (a unit's copies over its own multiplier columns) left the static placer's
 # strict legalisation unfinished after 30 minutes, so every fence spans the
 # whole width (run record Full image, fourth routed run).
@@ -63,9 +64,13 @@ GROUP_OF_UNIT = {
     "sdram_corrected_count": 2,
     "control_corrected_count": 2,
     "post_mortem_status_sync": 2,
+    "error_counters": 2,
+    "rx_error_events": 2,
+    "tx_error_events": 2,
     "equalizer": 0,
     "synthesizer": 0,
     "recorder": 0,
+    "sdram_error_events": 0,
 }
 DEFAULT_GROUP = 1
 

@@ -68,6 +68,18 @@ In the 50 MHz control domain the voted loop closes, and the counter and flag
 take ``VOTED_LOOP = 1``, in which each copy's next state is advanced from the
 live vote of all three.
 
+The error counters count repairs, so a copy-and-repair register can report
+them. With ``WATCH`` set, copy A raises ``repair`` in every cycle in which its
+three ``seen`` registers differ. Those are exactly the cycles in which some
+copy reloads from a vote that disagrees with its own registered state, and
+in the example above ``repair`` is high between the edges t+1 and t+2. An
+upset in one of copy A's own ``seen`` registers raises it too, for one cycle,
+although no copy reloads. The flag is combinational from registers, so the
+unit that counts it registers it before it leaves the clock domain. Without
+``WATCH`` the output is 0 and costs nothing. The timing unit, the ADC capture's
+FIFO pointers, the SDRAM controller and both MACs have their own repair
+modules, and each of them raises ``repair`` in the same way.
+
 Modules
 -------
 
@@ -91,13 +103,17 @@ Modules
      - ``STAGES`` edges
      - one synchronizer per copy
    * - ``tmr_counter``
-     - ``WIDTH``, ``MODULO``, ``VOTED_LOOP``, ``RESET_VALUE``
+     - ``WIDTH``, ``MODULO``, ``VOTED_LOOP``, ``RESET_VALUE``, ``WATCH``
      - count changes at the edge after enable or load
      - modulo counter with enable and synchronous load, three copies
    * - ``tmr_flag``
-     - ``VOTED_LOOP``, ``RESET_VALUE``
+     - ``VOTED_LOOP``, ``RESET_VALUE``, ``WATCH``
      - one edge
      - sticky flag, set wins over clear, three copies
+   * - ``tmr_event_toggle``
+     - ``EVENTS``
+     - toggles flip at the edge of the event
+     - one toggle per event and copy for a crossing into ``clk_control``
    * - ``secded_encode``
      - ``DATA_BITS``
      - combinational
@@ -351,6 +367,16 @@ code and synchronizes each copy separately, so the far side sees every copy
 step by one. Its source reset clears the count, and it should be the
 power-on reset of the source domain.
 
+``tmr_event_toggle`` flips one toggle per copy for every event, in the source
+clock, for the error counters to synchronize on the control side (Feedback
+processor specification, section Error counters). An event flips the toggles
+only when its input was low in the two cycles before, so two flips are at
+least three source cycles apart and a 50 MHz synchronizer sees each one, and
+an event input that stays high is one event. The two history flops are shared
+by the copies, because the event that they delay already has one copy. The
+toggles take the power-on reset of the source clock, since a reset in the
+middle of operation would flip a toggle that was high.
+
 Tests
 -----
 
@@ -377,7 +403,10 @@ The testbenches in ``tests/lib`` run under Verilator and Icarus::
      - both repair schemes of the counter and the flag against a reference,
        with an upset every seven cycles in a state, input or ``seen`` register
        of one copy. The vote must be right at every edge and every copy back
-       in step within two edges
+       in step within two edges. ``repair`` of the watched counter and flag
+       must be seen at an edge within three cycles of every upset of a copy's
+       state or of copy A's ``seen`` registers, and must be low three cycles
+       after an upset
    * - ``tb_secded_ram``
      - latency of three, correction of every bit of a word, double errors on
        both ports, a one-cycle ``read_sec``, a single write-enable copy
@@ -407,3 +436,11 @@ The testbenches in ``tests/lib`` run under Verilator and Icarus::
 
 ``test-lib-mutants`` plants one bug in a copy of each of four modules and
 requires the matching testbench to fail.
+
+The repair-flag checks were seen to fail on two copies of ``tmr_counter``
+built by hand outside the tree: a flag that compared copies A and B only
+missed upsets of copy C ("no repair flag after an upset"), and a flag tied
+high failed from the first cycle ("repair flag without an upset"). The
+``last`` check now waits for the copies to settle like the others, because
+copy A's own ``last`` is one step off in the cycle after an upset of its
+``enable_seen``, which a draw of this file's commit reached once.

@@ -593,6 +593,37 @@ The timing unit compares again in the bunch domain, so an arm that meets a new
 mute there is dropped even when the bank has answered DONE, and the status
 then still shows the unit muted.
 
+Error counters
+~~~~~~~~~~~~~~
+
+The error counters (Feedback processor specification, section Error
+counters) sit beside the bank in ``lfb_error_counters``, which hands the bank
+the word that its round robin writes in each cycle (``counter_visit``: counter,
+word, the 12 written data bits and a double-error flag). A read of 0x20 to
+0x38 puts the counter number into the operation in hand and waits
+(``WAIT_COUNTER``). When the visit reaches the counter's lowest word, each
+copy ORs the word into its answer at its place, and it does the same for the
+two upper words in the next two cycles and answers after the third. A double
+error in any of the three words turns the answer into RAM_ERROR. A read of
+0x39 to 0x3f is answered DONE with 0 at once, and a write to 0x20 to 0x3f is
+REFUSED like a write to any other read-only register, and only such a write
+adds to ``refused_count``.
+
+For example, a read of ``double_gain`` (0x29, counter 9) that arrives while the
+round robin is writing counter 3 waits for 17 more words, collects
+addresses 36, 37 and 38 in the next three cycles and is answered 21 control
+cycles after it was taken. A read that just misses the lowest word waits a
+whole pass, 77 cycles in all.
+
+The register path gives the counters its buffer errors per buffer on the
+engine's side (``engine_rx_corrected_copies``, ``engine_rx_ded_copies``,
+``engine_tx_corrected_copies``, ``engine_tx_ded_copies``, one-cycle flags per
+copy in ``clk_control``) and the repairs of both MACs (``rx_repair`` on
+``rgmii_rxc``, ``tx_repair`` on ``clk_eth_tx``, registered in the MACs). The
+receive MAC counts its slot pointer and resynchronization count, and the
+transmit MAC its ``done`` toggle and frame state. The sweep pointers of the
+buffer ports are not counted, like those of the tables.
+
 .. list-table:: Ports toward the other units
    :header-rows: 1
 
@@ -631,6 +662,9 @@ then still shows the unit muted.
        ``double_error_count_copies``, ``rf_loss_count_copies``
      - clk_control
      - status bit 5 and the counters, already in the control domain
+   * - ``counter_visit``
+     - clk_control
+     - ``counter_visit_t``, the error counters' word written in this cycle
    * - ``rx_ded_copies`` (``lfb_register_path``)
      - rgmii_rxc
      - double error in the receive buffer, writer side

@@ -652,7 +652,8 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - per-copy synchronizer
    * - eth_rx, control, eth_tx, sdram
      - bunch
-     - double-error flags, held three cycles in their own domain
+     - double-error flags, held three cycles in their own domain (one
+       control cycle for the engine's ports and the error counters' RAM)
      - per-copy synchronizer
    * - bunch
      - sdram
@@ -673,6 +674,11 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - corrected-word and double-error counts
      - counter copies in their own domain, each crossing in Gray code with a
        per-copy synchronizer (``tmr_gray_count``)
+   * - bunch, adc, eth_rx, eth_tx, sdram
+     - control
+     - events of the error counters
+     - toggle per copy, flipped at most every third source cycle, per-copy
+       synchronizer (``tmr_event_toggle``, section Error counters)
 
 Resets
 ------
@@ -685,7 +691,10 @@ and eth_rx the presence of the PHY clock. The rules are:
 
 * Configuration lives in the control domain (registers, the bank selection,
   the session counter and the event counters), in the coefficient banks of the
-  datapath units and in the RAM tables. Only the power-on reset clears it.
+  datapath units and in the RAM tables. Only the power-on reset clears it. The
+  error counters' RAM is not cleared at all, because it holds zeros from the
+  configuration, and their event toggles take the power-on reset of their own
+  clock (``adc_power_on_reset`` for the ADC capture).
 * A protected register takes a write only in a cycle in which its own copy's
   registered reset is low, so a reset asserted near the writing edge cannot
   leave the copies with different values. In the bunch domain each copy of the
@@ -898,9 +907,15 @@ the model (see Feedback processor interface, SECDED code).
      - 32 (two records)
      - writer pushes and rewrites free words
      - controller pops, write-back and sweep on ``clk_sdram``
+   * - Error counters
+     - 25 counters of 3 words, 75 of 128 addresses used
+     - 12 (a third of a counter)
+     - round-robin read on ``clk_control``
+     - round-robin write-back on ``clk_control``
 
-Every port runs on the bunch clock except the recorder FIFO's port B. The
-Ethernet frame buffers are described in the register path page.
+Every port runs on the bunch clock except the recorder FIFO's port B and both
+ports of the error counters' RAM (section Error counters). The Ethernet frame
+buffers are described in the register path page.
 
 A single error is corrected in the data that leaves the RAM and, for the
 tables, written back through port B. Port B's arbiter takes a host write first,
@@ -1056,6 +1071,11 @@ is given instead.
        cycles, at least every other cycle
      - two cycles per word of depth, 20 us for 1,024 words
      - 20.5 us
+   * - error counters, 75 words of 18 bits
+     - corrected and written back by the round robin, one word per control
+       cycle
+     - 75 control cycles, 1.5 us
+     - 1.5 us
 
 A word of an Ethernet buffer is swept by whichever side owns its slot. Each
 side keeps one sweep pointer per slot, and a pointer moves only when it has
@@ -1133,7 +1153,8 @@ Muted output is the DAC's code 0 within one turn of the cause.
 
 Cause 5 comes from every block RAM: the three per-bunch tables, the history
 lanes and the post-mortem buffer in the bunch domain, the recorder FIFO in the
-sdram domain and the two Ethernet frame buffers. Each checks a word with one
+sdram domain, the two Ethernet frame buffers and the error counters' RAM in
+the control domain. Each checks a word with one
 decoder per copy, and the flags of the other domains join the bunch-domain
 flags after their per-copy synchronizers.
 
@@ -1191,7 +1212,8 @@ gearing is built. Times are in bunch cycles of 10 ns unless marked.
      - bunch-domain RAMs: each copy's decoder flags the word 3 cycles after
        the read address, mute latch (2). Ethernet buffers and the recorder
        FIFO: flag held 3 cycles in its own domain, per-copy synchronizer (3),
-       mute latch (2)
+       mute latch (2). Error counters: flag registered a control cycle after
+       the word leaves the RAM, per-copy synchronizer (3), mute latch (2)
      - 5 + ``G`` after the read address. Other domains: about 7 + ``G`` after
        the word leaves the RAM
    * - interlock input
@@ -1218,6 +1240,177 @@ is seen by the level check within 10 + ``G`` cycles, and a stall of the read
 side by the read enable check within 5 + ``G`` cycles. The marker check stays
 as a backstop, and only a slip that meets the drift of the ADC edge through a
 sampling point waits for it, up to 1,004 + ``G`` cycles from the slip.
+
+Error counters
+--------------
+
+The unit counts corrected reads and double errors per RAM and repairs per unit
+in 25 counters of 32 bits (interface specification, section Registers, Error
+counters). They live in one block RAM in the control domain beside the register
+bank (instance ``error_counters`` of ``lfb_error_counters``). The totals
+``corrected_count`` and ``double_error_count`` keep their own counters, so
+they stay exact whatever the per-RAM counters miss.
+
+Storage and round robin
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Counter ``k`` keeps bits 11:0 at address ``4 k``, bits 23:12 at ``4 k + 1``
+and bits 31:24 at ``4 k + 2``. Each is a SECDED word of 12 data bits, 5
+Hamming bits and the parity bit, because 18 bits is the widest port of a
+true dual-port block and 32 data bits would need 39. Port A only reads and
+port B only writes.
+
+A round robin visits the 75 used words in address order, one per control
+cycle, so a pass takes 75 cycles (1.5 us). The word that port A read two
+cycles earlier leaves the block's output register, is corrected, advanced,
+encoded again and written through port B in the same cycle. The lowest word
+adds the counter's voted pending flag, the two upper words add the carry of the
+word below, and the top word keeps 8 bits, so a counter wraps at 2**32. No
+count therefore sits in a plain register, and the pass is also the RAM's
+scrub. The block holds zeros from the configuration, and the power-on reset
+runs once after it, so the counters need no clearing pass.
+
+The round robin (counter, word and a three-cycle fill of the read pipeline),
+the carry, the pending flags and the last vote of every event toggle form a
+voted loop. Its next state is formed once from the vote of the three copies and
+loaded into all three, so an upset in one copy is outvoted and overwritten at
+the next edge, at a third of the logic of three separate next-state functions.
+These flops take the power-on reset synchronously, because they drive the
+block's addresses, enables and write data (section Protected state).
+
+Events
+~~~~~~
+
+Each source flips one toggle per copy for every event (``tmr_event_toggle``),
+in its own clock and band. Each copy of the counters passes its toggle through
+a two-flop synchronizer, and a change of the vote of the three synchronized
+toggles sets the counter's pending flag. The visit of the counter's lowest word
+adds the flag and clears it. An event seen in that very cycle sets the flag
+again, so it is counted in the next pass. The engine's buffer ports run on the
+control clock and set their flags directly from the vote of their copies.
+
+.. list-table:: Sources of the error counters
+   :header-rows: 1
+
+   * - Counter
+     - Source
+     - Clock
+     - Event
+   * - 0 to 4
+     - front-end, gain and phasor tables, history lanes, post-mortem buffer
+     - bunch
+     - the RAM's corrected-read flag (``sec``)
+   * - 5
+     - recorder FIFO
+     - sdram
+     - corrected pop, sweep or write-back read
+   * - 6, 7
+     - receive and transmit frame buffers
+     - eth_rx and control, control and eth_tx
+     - corrected read of either port
+   * - 8 to 15
+     - the same RAMs in the same order
+     - as above
+     - vote of the three double-error flags of the RAM
+   * - 16
+     - bunch timing
+     - bunch
+     - repair in the acquisition state, the two label followers or the mute
+   * - 17 to 20
+     - coefficient banks of the front end, filter bank, equalizer and
+       synthesizer
+     - bunch
+     - a sweep rewrite of one copy's word, or a repair of the sweep pointer
+   * - 21
+     - ADC capture
+     - adc
+     - repair of the FIFO write pointer or the overflow flag
+   * - 22
+     - SDRAM controller
+     - sdram
+     - repair of the controller state or one of its six counters
+   * - 23
+     - receive MAC
+     - eth_rx
+     - repair of the slot pointer or the resynchronization count
+   * - 24
+     - transmit MAC
+     - eth_tx
+     - repair of the done toggle or the frame state (position, slot and
+       length)
+
+Repairs
+~~~~~~~
+
+A copy-and-repair register reloads a copy from the registered vote when that
+copy's registered state disagrees with the vote, which happens exactly in the
+cycles in which the three registered states differ. Every copy already
+registers all three, so copy A of each counted register compares them and
+raises ``repair`` in those cycles (parameter ``WATCH``). This one compare costs
+about half as much as a compare of its own state with the vote in every copy.
+Each unit registers the OR of
+its flags once, and its source flips the toggles at the rising edge, so a
+disagreement that lasts several cycles is one repair.
+
+Three kinds of event count as repairs although no upset hit the register
+itself: an upset in one of copy A's registered copies of another copy, copies
+that leave a reset a cycle apart, and copies that see a signal from another
+clock a cycle apart (the ADC FIFO pointers, the toggles of the MACs). In
+simulation every copy sees its inputs in the same cycle, so only the first
+kind can arise there.
+
+The control domain's registers are voted loops, whose copies are rewritten from
+the vote at every edge without an event, so their upsets are not counted. The
+copy-and-repair registers outside the nine units are not counted either: the
+ADC FIFO's read pointer and started flag in the bunch domain, the DAC gearbox
+counter, the sweep pointers of the tables and of the frame buffers' ports, the
+post-mortem buffer, the recorder's writer, FIFO pointers and run control, and
+the counters behind the totals.
+
+Event spacing
+~~~~~~~~~~~~~
+
+A source flips its toggles only when its event was low in the two cycles
+before, so two flips are at least three source cycles apart, 24 ns at 125 MHz.
+That is longer than a control period and the synchronizer's setup window
+together, so every flip is seen. Events in three neighbouring source cycles
+merge into one.
+
+Two events of one counter are counted twice when a visit of the counter's
+lowest word falls between the cycles in which the two are seen, which is
+certain for every phase of the round robin once those cycles are 75 apart. The
+crossing takes two or three control cycles, and the vote follows the middle
+copy, so the two crossing times differ by at most one cycle, and the sampling
+of each flip by a control edge adds at most one more. Two events at least 77
+control cycles (1.54 us) apart are therefore always counted twice, and the
+interface gives 2 us. Closer events count once or twice, and never not at
+all, because a flag stays set until a visit adds it. Two events of different
+sources of one counter (the two ports of a frame buffer) follow the same
+rule.
+
+A read waits for the visit of the counter's lowest word and takes the three
+words as they are written, in each copy of the register bank's operation in
+hand (``WAIT_COUNTER``). It is answered at most 77 control cycles after it is
+taken, within the interface's 1.6 us.
+
+Errors in the counters' RAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A single error is corrected in the word that is written back, so it lasts at
+most one pass, and it raises ``corrected`` for the total ``corrected_count``.
+That flag is ORed with the corrected reads of the engine's two buffer ports,
+so a corrected counter word in the same control cycle as one of them counts
+once, as the two ports already do.
+
+A double error follows the rule for every RAM and mutes the unit (cause 5).
+Each copy decodes the word in hand with its own decoder and registers the
+flag, which joins the double-error flags of the engine's buffer ports before
+their per-copy synchronizers into the bunch domain, where it is counted in
+``double_error_count``. The word is written back with its data bits as read,
+so the error is reported once and the counter goes on from a damaged value,
+and a read that meets it answers ``RAM_ERROR``. Rewriting it keeps one bad
+word from muting the unit and adding to ``double_error_count`` in every pass
+until the next power cycle.
 
 Register protocol
 -----------------
@@ -1393,16 +1586,16 @@ the signal path, and the requirements' estimates stand beside them.
      - 10
      - 0
      - 0
-   * - 9 register bank, scrubbers, voters
+   * - 9 register bank, scrubbers, voters, error counters
      - 10,000
      - 0
-     - 0
+     - 1
      - 0
      - 0
    * - total
      - 44,500
      - 122
-     - 100
+     - 101
      - 106
      - 108
    * - LFE5U-85F
@@ -1414,7 +1607,7 @@ the signal path, and the requirements' estimates stand beside them.
    * - share
      - 53 %
      - 59 %
-     - 48 %
+     - 49 %
      - 68 %
      - 69 %
 
@@ -1431,7 +1624,8 @@ byte and 5 check bits per word, 4,096 words for receive (4 blocks used as
 4,096 x 4) and 6,144 for transmit (6 blocks used as 2,048 x 9). The carrier is a
 table of constants, so unit 5 needs no block. Synthesis may pack the
 double-banked tables as 2,048 x 9, which saves three blocks. The ADC and marker
-FIFOs are LUT RAM.
+FIFOs are LUT RAM. The error counters take one block, of which 75 words of
+18 bits are used.
 
 Every product of the signal path takes one MULT18X18D, and every operand pair
 fits 18 x 18. The front end needs one (``d`` times the front-end gain), the

@@ -29,6 +29,12 @@ UNITS = [
     ("recorder", "transient recorder"),
     ("register_path", "register path"),
     ("register_bank", "register bank"),
+    ("error_counters", "error counters"),
+    ("bunch_error_events", "error counters"),
+    ("adc_error_events", "error counters"),
+    ("sdram_error_events", "error counters"),
+    ("rx_error_events", "error counters"),
+    ("tx_error_events", "error counters"),
 ]
 
 # RAMs with the bit columns that hold protected data
@@ -42,10 +48,12 @@ RAMS = [
     (re.compile(r"adc_capture\.fifo$"), "ADC FIFO markers"),
     (re.compile(r"post_mortem\.ram$"), "post-mortem RAM"),
     (re.compile(r"recorder\.fifo$"), "recorder FIFO"),
+    (re.compile(r"^error_counters$"), "error counters"),
 ]
 
 # The ADC FIFO carries the sample in bits 11:0, which is datapath and has one
-# copy, and the three marker copies above it.
+# copy, and the three marker copies above it. Every word of the error counters'
+# RAM is drawn, though only 75 of its 128 words hold a counter.
 RAM_COLUMNS = {"ADC FIFO markers": range(12, 15)}
 
 

@@ -15,8 +15,7 @@ module lfb_buffer_port
   parameter int SLOT_BITS    = 2,
   parameter int SLOT_SHIFT   = 10,
   parameter int SLOTS        = 2 ** SLOT_BITS,
-  parameter bit VOTED_LOOP   = 1'b0,
-  parameter bit WATCH        = 1'b0
+  parameter bit VOTED_LOOP   = 1'b0
 ) (
   input  logic                          clk,
   input  logic                          reset,
@@ -44,10 +43,7 @@ module lfb_buffer_port
   output logic [2:0]                    ram_write_copies,
   output logic [2:0][ADDRESS_BITS-1:0]  ram_address_copies,
   output logic [2:0][BYTE_CODE_BITS-1:0] ram_code_copies,
-  input  logic [BYTE_CODE_BITS-1:0]     ram_read,
-
-  // a copy of a sweep pointer is being repaired
-  output logic                          repair
+  input  logic [BYTE_CODE_BITS-1:0]     ram_read
 );
 
   // one sweep pointer per slot, and the slot whose turn it is
@@ -58,15 +54,11 @@ module lfb_buffer_port
   logic [2:0]                            turn_enable;
   logic [2:0][SLOT_BITS-1:0]             turn;
 
-  logic [SLOTS-1:0] sweep_repair;
-  logic             turn_repair;
-
   for (genvar slot = 0; slot < SLOTS; slot++) begin : pointers
-    tmr_counter #(.WIDTH(SLOT_SHIFT), .VOTED_LOOP(VOTED_LOOP), .WATCH(WATCH)) sweep (
+    tmr_counter #(.WIDTH(SLOT_SHIFT), .VOTED_LOOP(VOTED_LOOP)) sweep (
       .clk, .reset,
       .enable_copies(sweep_enable[slot]), .load_copies(sweep_load[slot]),
-      .load_value_copies(sweep_value), .count_copies(sweep_offset[slot]), .last_copies(),
-      .repair(sweep_repair[slot])
+      .load_value_copies(sweep_value), .count_copies(sweep_offset[slot]), .last_copies(), .repair()
     );
 
     for (genvar x = 0; x < 3; x++) begin : copies
@@ -74,13 +66,11 @@ module lfb_buffer_port
     end
   end
 
-  tmr_counter #(.WIDTH(SLOT_BITS), .MODULO(SLOTS), .VOTED_LOOP(VOTED_LOOP), .WATCH(WATCH)) sweep_turn (
+  tmr_counter #(.WIDTH(SLOT_BITS), .MODULO(SLOTS), .VOTED_LOOP(VOTED_LOOP)) sweep_turn (
     .clk, .reset,
     .enable_copies(turn_enable), .load_copies('0),
-    .load_value_copies('0), .count_copies(turn), .last_copies(), .repair(turn_repair)
+    .load_value_copies('0), .count_copies(turn), .last_copies(), .repair()
   );
-
-  assign repair = (|sweep_repair) | turn_repair;
 
   logic [2:0][SLOTS-1:0] enable_by_copy, load_by_copy;
 

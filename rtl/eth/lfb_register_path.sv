@@ -59,9 +59,6 @@ module lfb_register_path
 
   assign mdio = mdio_drive ? 1'b0 : 1'bz;
 
-  // repairs in the receive and transmit clocks
-  logic mac_rx_repair, rx_port_repair, mac_tx_repair, tx_port_repair;
-
   // receive pins and MAC
   logic [7:0] rx_data;
   logic       rx_valid, rx_error;
@@ -83,7 +80,7 @@ module lfb_register_path
     .rx_data, .rx_valid, .rx_error,
     .released_copies(released), .filled_copies(filled), .writer_ready_copies(writer_ready),
     .write_copies(rx_write), .address_copies(rx_write_address), .data_copies(rx_write_data),
-    .owned_copies(rx_write_owned), .repair(mac_rx_repair)
+    .owned_copies(rx_write_owned), .repair(rx_repair)
   );
 
   // receive buffer
@@ -100,9 +97,7 @@ module lfb_register_path
     .address_b_copies(rx_b_address), .code_b_copies(rx_b_code), .read_b(rx_b_read)
   );
 
-  lfb_buffer_port #(
-    .ADDRESS_BITS(RX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(10), .WATCH(1'b1)
-  ) rx_writer_port (
+  lfb_buffer_port #(.ADDRESS_BITS(RX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(10)) rx_writer_port (
     .clk(rgmii_rxc), .reset(eth_rx_reset),
     .stream_write_copies(rx_write), .stream_read_copies('0),
     .stream_address_copies(rx_write_address), .stream_data_copies(rx_write_data),
@@ -111,8 +106,7 @@ module lfb_register_path
     .owned_copies(rx_write_owned),
     .read_data_copies(), .read_valid_copies(), .corrected_copies(rx_a_corrected), .ded_copies(rx_ded_copies),
     .ram_enable_copies(rx_a_enable), .ram_write_copies(rx_a_write),
-    .ram_address_copies(rx_a_address), .ram_code_copies(rx_a_code), .ram_read(rx_a_read),
-    .repair(rx_port_repair)
+    .ram_address_copies(rx_a_address), .ram_code_copies(rx_a_code), .ram_read(rx_a_read)
   );
 
   logic [2:0]                      rx_request, rx_ready, rx_stream, rx_stream_valid;
@@ -131,8 +125,7 @@ module lfb_register_path
     .owned_copies(rx_read_owned),
     .read_data_copies(rx_stream_data), .read_valid_copies(rx_stream_valid), .corrected_copies(rx_b_corrected), .ded_copies(rx_b_ded),
     .ram_enable_copies(rx_b_enable), .ram_write_copies(rx_b_write),
-    .ram_address_copies(rx_b_address), .ram_code_copies(rx_b_code), .ram_read(rx_b_read),
-    .repair()
+    .ram_address_copies(rx_b_address), .ram_code_copies(rx_b_code), .ram_read(rx_b_read)
   );
 
   // transmit buffer
@@ -165,8 +158,7 @@ module lfb_register_path
     .owned_copies(tx_owned),
     .read_data_copies(), .read_valid_copies(), .corrected_copies(tx_a_corrected), .ded_copies(tx_a_ded),
     .ram_enable_copies(tx_a_enable), .ram_write_copies(tx_a_write),
-    .ram_address_copies(tx_a_address), .ram_code_copies(tx_a_code), .ram_read(tx_a_read),
-    .repair()
+    .ram_address_copies(tx_a_address), .ram_code_copies(tx_a_code), .ram_read(tx_a_read)
   );
 
   logic [2:0]                      send_read;
@@ -174,7 +166,7 @@ module lfb_register_path
   logic [2:0][7:0]                 send_data;
 
   lfb_buffer_port #(
-    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11), .SLOTS(3), .WATCH(1'b1)
+    .ADDRESS_BITS(TX_ADDRESS_BITS), .SLOT_BITS(2), .SLOT_SHIFT(11), .SLOTS(3)
   ) tx_reader_port (
     .clk(clk_eth_tx), .reset(eth_tx_reset),
     .stream_write_copies('0), .stream_read_copies(send_read),
@@ -184,8 +176,7 @@ module lfb_register_path
     .owned_copies(sending_owned),
     .read_data_copies(send_data), .read_valid_copies(), .corrected_copies(tx_b_corrected), .ded_copies(tx_b_ded),
     .ram_enable_copies(tx_b_enable), .ram_write_copies(tx_b_write),
-    .ram_address_copies(tx_b_address), .ram_code_copies(tx_b_code), .ram_read(tx_b_read),
-    .repair(tx_port_repair)
+    .ram_address_copies(tx_b_address), .ram_code_copies(tx_b_code), .ram_read(tx_b_read)
   );
 
   // register engine
@@ -226,7 +217,7 @@ module lfb_register_path
     .post_copies(post_seen), .post_slot_copies(post_slot), .post_length_copies(post_length),
     .done_copies(done), .busy_copies(busy), .busy_slot_copies(busy_slot),
     .read_copies(send_read), .address_copies(send_address), .read_data_copies(send_data),
-    .tx_data(tx_byte), .tx_valid, .repair(mac_tx_repair)
+    .tx_data(tx_byte), .tx_valid, .repair(tx_repair)
   );
 
   // the transmitter port sweeps the slot that it sends, in the gaps between frames
@@ -248,15 +239,6 @@ module lfb_register_path
   assign engine_tx_corrected_copies = tx_a_corrected;
   assign engine_tx_ded_copies       = tx_a_ded;
 
-  always_ff @(posedge rgmii_rxc or posedge eth_rx_power_on_reset) begin
-    if (eth_rx_power_on_reset) rx_repair <= 1'b0;
-    else                       rx_repair <= mac_rx_repair | rx_port_repair;
-  end
-
-  always_ff @(posedge clk_eth_tx or posedge eth_tx_power_on_reset) begin
-    if (eth_tx_power_on_reset) tx_repair <= 1'b0;
-    else                       tx_repair <= mac_tx_repair | tx_port_repair;
-  end
 
   vote3 #(.WIDTH(3)) vote_corrected (
     .a({rx_a_corrected[0], rx_b_corrected[0] | tx_a_corrected[0], tx_b_corrected[0]}),

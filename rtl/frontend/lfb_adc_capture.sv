@@ -21,9 +21,8 @@ module lfb_adc_capture
   output logic [2:0]          fifo_flow_copies,
   output logic [2:0]          fifo_step_copies,
 
-  // pointer or flag copies being repaired, one flag in each clock
-  output logic                adc_repair,
-  output logic                bunch_repair
+  // a copy of the FIFO write pointer or of the overflow flag is being repaired
+  output logic                adc_repair
 );
   localparam int FIFO_DEPTH = 16;
 
@@ -61,7 +60,7 @@ module lfb_adc_capture
   logic [ADC_BITS+2:0] read_word;
   logic [2:0]          overflow_copies, underflow_copies, level_step_copies;
   logic                write_ready, read_ready;
-  logic                write_pointer_repair, read_pointer_repair;
+  logic                write_pointer_repair;
 
   async_fifo_tmr #(.WIDTH(ADC_BITS + 3), .DEPTH(FIFO_DEPTH)) fifo (
     .write_clk           (adc_clk),
@@ -77,8 +76,7 @@ module lfb_adc_capture
     .underflow_copies,
     .read_ready,
     .read_step_copies    (level_step_copies),
-    .write_repair        (write_pointer_repair),
-    .read_repair         (read_pointer_repair)
+    .write_repair        (write_pointer_repair)
   );
 
   assign adc_sample = read_word[ADC_BITS-1:0];
@@ -95,11 +93,9 @@ module lfb_adc_capture
 
   // An empty FIFO is expected until the first pop after a clear, so underflow
   // counts only once reading has started.
-  logic started_repair;
-
-  tmr_flag #(.WATCH(1'b1)) started_flag (
+  tmr_flag started_flag (
     .clk(clk_bunch), .reset(bunch_reset), .set_copies(popped),
-    .clear_copies(fifo_clear_copies), .flag_copies(started), .repair(started_repair)
+    .clear_copies(fifo_clear_copies), .flag_copies(started), .repair()
   );
 
   // overflow held until the write side resets, then one synchronizer per copy
@@ -132,14 +128,10 @@ module lfb_adc_capture
 
   assign fifo_step_copies = level_step_copies | gap_copies;
 
-  // repairs, registered once in each clock for the error counters
+  // repairs, registered once for the error counters
   always_ff @(posedge adc_clk or posedge adc_reset)
     if (adc_reset) adc_repair <= 1'b0;
     else           adc_repair <= write_pointer_repair | overflow_repair;
-
-  always_ff @(posedge clk_bunch or posedge bunch_reset)
-    if (bunch_reset) bunch_repair <= 1'b0;
-    else             bunch_repair <= read_pointer_repair | started_repair;
 endmodule
 
 // Falls of the ADC FIFO read enable, one watcher per copy

@@ -24,9 +24,8 @@ module async_fifo_tmr #(
     output logic                    read_ready,
     output logic [2:0]              read_step_copies,
 
-    // a pointer copy is being repaired, one flag per side in its own clock
-    output logic                    write_repair,
-    output logic                    read_repair
+    // a copy of the write pointer is being repaired, in write_clk
+    output logic                    write_repair
 );
 
     localparam int POINTER_BITS = ADDRESS_BITS + 1;
@@ -56,7 +55,7 @@ module async_fifo_tmr #(
     logic [2:0][POINTER_BITS-1:0] read_gray_copies;
     logic [2:0]                   read_advance_copies;
 
-    async_fifo_pointer #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(1'b1)) write_side (
+    async_fifo_pointer #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(1'b1), .WATCH(1'b1)) write_side (
         .clk(write_clk), .reset(write_side_reset), .enable_copies(write_enable_copies),
         .far_gray_copies(read_gray_copies), .pointer_copies(write_pointer_copies),
         .gray_copies(write_gray_copies), .advance_copies(write_advance_copies),
@@ -69,8 +68,7 @@ module async_fifo_tmr #(
         .clk(read_clk), .reset(read_side_reset), .enable_copies(read_enable_copies),
         .far_gray_copies(write_gray_copies), .pointer_copies(read_pointer_copies),
         .gray_copies(read_gray_copies), .advance_copies(read_advance_copies),
-        .refused_copies(read_refused_copies), .step_copies(read_step_copies),
-        .repair(read_repair)
+        .refused_copies(read_refused_copies), .step_copies(read_step_copies), .repair()
     );
 
     // A read asked for while the read side is held counts as an underflow, so
@@ -115,7 +113,8 @@ endmodule
 // Three copies of one side's pointer
 module async_fifo_pointer #(
     parameter int POINTER_BITS = 5,
-    parameter bit WRITE_SIDE   = 1'b1
+    parameter bit WRITE_SIDE   = 1'b1,
+    parameter bit WATCH        = 1'b0
 ) (
     input  logic                          clk,
     input  logic                          reset,
@@ -130,7 +129,7 @@ module async_fifo_pointer #(
 );
 
     async_fifo_pointer_copy #(
-        .POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE), .WATCH(1'b1)
+        .POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE), .WATCH(WATCH)
     ) copy_a (
         .clk, .reset, .enable(enable_copies[0]), .far_gray(far_gray_copies[0]), .pointer_copies,
         .pointer(pointer_copies[0]), .gray(gray_copies[0]), .advance(advance_copies[0]),

@@ -14,8 +14,8 @@ module lfb_error_counters
   input  logic                           clk_control,
   input  logic [2:0]                     power_on_reset_copies,
 
-  // toggles of the other clocks' events, and events of clk_control
-  input  logic [2:0][EVENT_SOURCES-1:0]  toggle_copies,
+  // toggles of the other clocks' events and events of clk_control, by counter
+  input  logic [2:0][ERROR_COUNTERS-1:0] toggle_copies,
   input  logic [2:0][ERROR_COUNTERS-1:0] event_copies,
 
   // word written in this cycle, for the register bank
@@ -36,14 +36,14 @@ module lfb_error_counters
     logic [2:0]                fill;
     logic                      carry;
     logic [ERROR_COUNTERS-1:0] pending;
-    logic [EVENT_SOURCES-1:0]  toggle_seen;
+    logic [ERROR_COUNTERS-1:0] toggle_seen;
   } round_state_t;
 
   round_state_t [2:0]             state_copies;
   round_state_t                   state;
   round_state_t                   next;
-  logic [2:0][EVENT_SOURCES-1:0]  synced_copies;
-  logic [EVENT_SOURCES-1:0]       synced;
+  logic [2:0][ERROR_COUNTERS-1:0] synced_copies;
+  logic [ERROR_COUNTERS-1:0]      synced;
   logic [ERROR_COUNTERS-1:0]      local_events;
   logic [CODE_BITS-1:0]           code;
   logic                           write_enable;
@@ -68,7 +68,7 @@ module lfb_error_counters
   vote3 #(.WIDTH($bits(round_state_t))) vote_state (
     .a(state_copies[0]), .b(state_copies[1]), .c(state_copies[2]), .y(state)
   );
-  vote3 #(.WIDTH(EVENT_SOURCES)) vote_synced (
+  vote3 #(.WIDTH(ERROR_COUNTERS)) vote_synced (
     .a(synced_copies[0]), .b(synced_copies[1]), .c(synced_copies[2]), .y(synced)
   );
 
@@ -77,15 +77,12 @@ module lfb_error_counters
   );
 
   // events of this cycle, by counter
-  logic [EVENT_SOURCES-1:0]  edges;
+  logic [ERROR_COUNTERS-1:0] edges;
   logic [ERROR_COUNTERS-1:0] raised;
 
   assign edges = synced ^ state.toggle_seen;
 
-  always_comb begin
-    raised = edges[ERROR_COUNTERS-1:0] | local_events;
-    raised[COUNTER_ADC] = raised[COUNTER_ADC] | edges[EVENT_SOURCES-1];
-  end
+  assign raised = edges | local_events;
 
   // RAM, read two positions ahead of the word being written
   logic [COUNTER_BITS-1:0] following;
@@ -190,16 +187,16 @@ module lfb_error_counters_copy
 ) (
   input  logic                     clk,
   input  logic                     reset,
-  input  logic [EVENT_SOURCES-1:0] toggles,
+  input  logic [ERROR_COUNTERS-1:0] toggles,
   input  logic [STATE_BITS-1:0]    next,
   input  logic [CODE_BITS-1:0]     code,
   input  logic                     check,
-  output logic [EVENT_SOURCES-1:0] synced,
+  output logic [ERROR_COUNTERS-1:0] synced,
   output logic [STATE_BITS-1:0]    state,
   output logic                     ded
 );
 
-  logic [1:0][EVENT_SOURCES-1:0] chain;
+  logic [1:0][ERROR_COUNTERS-1:0] chain;
   logic                          double;
 
   secded_decode #(.DATA_BITS(COUNTER_WORD_BITS)) decoder (

@@ -41,14 +41,11 @@ package lfb_regs_pkg;
   localparam int          COUNTER_WORD_BITS  = 12;
   localparam int          COUNTER_BITS       = $clog2(ERROR_COUNTERS);
 
-  // Crossing events in counter order, with the ADC FIFO's read side last.
-  // Counters 6, 7, 14 and 15 also count the register engine's buffer ports.
-  localparam int EVENT_SOURCES      = ERROR_COUNTERS + 1;
+  // Counters that also count the register engine's buffer ports
   localparam int COUNTER_RX_CORRECTED = 6;
   localparam int COUNTER_TX_CORRECTED = 7;
   localparam int COUNTER_RX_DOUBLE    = 14;
   localparam int COUNTER_TX_DOUBLE    = 15;
-  localparam int COUNTER_ADC          = 21;
 
   // the counter word that the counters' round robin writes in this cycle
   typedef struct packed {
@@ -195,6 +192,7 @@ package lfb_regs_pkg;
     logic                                     recorder_done;
     recorder_response_t                       recorder_response;
     counter_visit_t                           counter_visit;
+    logic [31:0]                              counter_bits;
   } bank_inputs_t;
 
 endpackage

@@ -82,7 +82,12 @@ module lfb_label_follower_copy #(
         .a(state_seen[0]), .b(state_seen[1]), .c(state_seen[2]), .y(state_voted)
     );
 
-    assign repair = WATCH && (state_seen[0] != state_seen[1] || state_seen[1] != state_seen[2]);
+    // Bucket and turn are rebuilt from upstream every cycle, so only the bank
+    // and the startup count are reloaded from the vote.
+    assign repair = WATCH && ({state_seen[0].label.bank, state_seen[0].startup}
+                              != {state_seen[1].label.bank, state_seen[1].startup}
+                              || {state_seen[1].label.bank, state_seen[1].startup}
+                                 != {state_seen[2].label.bank, state_seen[2].startup});
 
     // Bucket and turn in three registered steps. The label is the upstream label of
     // FOLLOWER_STAGES cycles ago moved back by (lag - FOLLOWER_STAGES), which is

@@ -231,13 +231,12 @@ module lfb_top
     logic [ADC_BITS-1:0] adc_sample;
 
     logic adc_repair;
-    logic adc_read_repair;
 
     lfb_adc_capture adc_capture (
         .adc_clk, .adc_reset, .adc_data, .fiducial,
         .clk_bunch, .bunch_reset, .fifo_clear_copies, .fifo_read_enable_copies,
         .adc_sample, .marker_copies, .fifo_flow_copies, .fifo_step_copies,
-        .adc_repair, .bunch_repair(adc_read_repair)
+        .adc_repair
     );
 
     // Datapath
@@ -489,15 +488,15 @@ module lfb_top
         return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
     endfunction
 
-    logic [2:0][15:0] bunch_toggles;
+    logic [2:0][14:0] bunch_toggles;
     logic [2:0][0:0]  adc_toggles;
     logic [2:0][2:0]  sdram_toggles;
     logic [2:0][2:0]  rx_toggles;
     logic [2:0][2:0]  tx_toggles;
 
-    tmr_event_toggle #(.EVENTS(16)) bunch_error_events (
+    tmr_event_toggle #(.EVENTS(15)) bunch_error_events (
         .clk(clk_bunch), .reset(bunch_power_on_reset),
-        .events({adc_read_repair, coefficient_repairs, timing_repair,
+        .events({coefficient_repairs, timing_repair,
                  majority(post_mortem_ded_copies), majority(history_ded_copies),
                  majority(table_ded_copies[2]), majority(table_ded_copies[1]),
                  majority(table_ded_copies[0]),
@@ -525,12 +524,11 @@ module lfb_top
     );
 
     // toggles and engine-side events in the order of the counters
-    logic [2:0][lfb_regs_pkg::EVENT_SOURCES-1:0]  counter_toggles;
+    logic [2:0][lfb_regs_pkg::ERROR_COUNTERS-1:0] counter_toggles;
     logic [2:0][lfb_regs_pkg::ERROR_COUNTERS-1:0] counter_events;
 
     for (genvar copy = 0; copy < 3; copy++) begin : counter_inputs
         assign counter_toggles[copy] = {
-            bunch_toggles[copy][15],
             tx_toggles[copy][2], rx_toggles[copy][2], sdram_toggles[copy][2], adc_toggles[copy][0],
             bunch_toggles[copy][14:10],
             tx_toggles[copy][1], rx_toggles[copy][1], sdram_toggles[copy][1], bunch_toggles[copy][9:5],

@@ -28,7 +28,6 @@ module tb_async_fifo_tmr;
     logic        read_ready;
     logic [2:0]  read_step_copies;
     logic        write_repair;
-    logic        read_repair;
 
     async_fifo_tmr #(.WIDTH(12), .DEPTH(16)) dut (.*);
 

@@ -1,5 +1,5 @@
 `timescale 1ns / 1ps
-// Triplicated counter and flag: counting, load, and repair after upsets
+// Triplicated counter and flag: counting, load, repair after upsets and its repair flag
 module tb_tmr_counter;
     `include "check.svh"
 
@@ -20,18 +20,21 @@ module tb_tmr_counter;
     logic                  clear;
     logic [2:0]            registered_flag;
     logic [2:0]            voted_flag;
+    logic                  counter_repair;
+    logic                  flag_repair;
 
-    tmr_counter #(.WIDTH(WIDTH), .MODULO(MODULO), .VOTED_LOOP(1'b0)) registered (
+    tmr_counter #(.WIDTH(WIDTH), .MODULO(MODULO), .VOTED_LOOP(1'b0), .WATCH(1'b1)) registered (
         .clk, .reset, .enable_copies({3{enable}}), .load_copies({3{load}}),
         .load_value_copies({3{value}}), .count_copies(registered_count),
-        .last_copies(registered_last)
+        .last_copies(registered_last), .repair(counter_repair)
     );
     tmr_counter #(.WIDTH(WIDTH), .MODULO(MODULO), .VOTED_LOOP(1'b1)) voted (
         .clk, .reset, .enable_copies({3{enable}}), .load_copies({3{load}}),
         .load_value_copies({3{value}}), .count_copies(voted_count), .last_copies()
     );
-    tmr_flag #(.VOTED_LOOP(1'b0)) registered_sticky (
-        .clk, .reset, .set_copies({3{set}}), .clear_copies({3{clear}}), .flag_copies(registered_flag)
+    tmr_flag #(.VOTED_LOOP(1'b0), .WATCH(1'b1)) registered_sticky (
+        .clk, .reset, .set_copies({3{set}}), .clear_copies({3{clear}}), .flag_copies(registered_flag),
+        .repair(flag_repair)
     );
     tmr_flag #(.VOTED_LOOP(1'b1)) voted_sticky (
         .clk, .reset, .set_copies({3{set}}), .clear_copies({3{clear}}), .flag_copies(voted_flag)
@@ -46,6 +49,17 @@ module tb_tmr_counter;
     bit          expected_flag;
     int          upset_copy;
     int          settle;
+
+    // The repair flag must follow every upset of a copy's state (or of copy
+    // A's own seen registers) within three cycles, and stay low once three
+    // cycles have passed without an upset.
+    int          since_upset = 100;
+    bit          repair_due;
+    bit          repair_seen;
+    int          last_kind, last_copy;
+
+    // taken at the edge, as the units register it
+    always @(posedge clk) if (counter_repair || flag_repair) repair_seen = 1'b1;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -111,7 +125,16 @@ module tb_tmr_counter;
                     registered_flag[1] & registered_flag[2]) == expected_flag, "registered flag vote")
             `CHECK((voted_flag[0] & voted_flag[1] | voted_flag[0] & voted_flag[2] |
                     voted_flag[1] & voted_flag[2]) == expected_flag, "voted flag vote")
-            `CHECK(registered_last[0] == (expected == MODULO - 1), "last")
+            // Copy A's own last can be one step off while it is repaired
+            if (settle == 0) `CHECK(registered_last[0] == (expected == MODULO - 1), "last")
+
+            // repair flags
+            if (since_upset > 3)
+                `CHECK(!counter_repair && !flag_repair, $sformatf("repair flag without an upset %0d", cycle))
+            if (since_upset == 3) begin
+                `CHECK(!repair_due || repair_seen, $sformatf("no repair flag after an upset %0d kind %0d copy %0d", cycle, last_kind, last_copy))
+            end
+            since_upset++;
 
             // every copy back in step within two cycles of an upset
             if (settle == 0) begin
@@ -126,8 +149,14 @@ module tb_tmr_counter;
             end
 
             if (cycle % 7 == 3 && settle == 0) begin
-                upset($urandom_range(0, 5), $urandom_range(0, 2));
-                settle = 2;
+                last_kind = $urandom_range(0, 5);
+                last_copy = $urandom_range(0, 2);
+                upset(last_kind, last_copy);
+                settle      = 2;
+                since_upset = 0;
+                repair_seen = 1'b0;
+                repair_due  = last_kind == 0 || (last_kind == 1 && last_copy == 0)
+                              || (last_kind == 4 && last_copy == 0);
             end
         end
 

@@ -21,13 +21,13 @@ module tb_error_counters;
   logic       power_on_reset = 1;
   logic [2:0] control_reset  = '1;
 
-  // event sources: the bunch clock holds sources 0 to 4, 8 to 12, 16 to 20
-  // and 25, the fast clock the rest
-  localparam int BUNCH_EVENTS = 16;
+  // event sources by counter: the bunch clock holds counters 0 to 4, 8 to 12
+  // and 16 to 20, the fast clock the rest
+  localparam int BUNCH_EVENTS = 15;
   localparam int FAST_EVENTS  = 10;
 
   function automatic bit in_bunch(input int source);
-    return source < 5 || (source >= 8 && source < 13) || (source >= 16 && source < 21) || source == 25;
+    return source < 5 || (source >= 8 && source < 13) || (source >= 16 && source < 21);
   endfunction
 
   function automatic int place_of(input int source);
@@ -36,15 +36,11 @@ module tb_error_counters;
     return place;
   endfunction
 
-  function automatic int counter_of(input int source);
-    return source == EVENT_SOURCES - 1 ? COUNTER_ADC : source;
-  endfunction
-
   logic [BUNCH_EVENTS-1:0]       bunch_events = '0;
   logic [FAST_EVENTS-1:0]        fast_events  = '0;
   logic [2:0][BUNCH_EVENTS-1:0]  bunch_toggles;
   logic [2:0][FAST_EVENTS-1:0]   fast_toggles;
-  logic [2:0][EVENT_SOURCES-1:0] toggle_copies;
+  logic [2:0][ERROR_COUNTERS-1:0] toggle_copies;
   logic [2:0][ERROR_COUNTERS-1:0] event_copies = '0;
 
   tmr_event_toggle #(.EVENTS(BUNCH_EVENTS)) bunch_source (
@@ -56,7 +52,7 @@ module tb_error_counters;
 
   always_comb
     for (int copy = 0; copy < 3; copy++)
-      for (int source = 0; source < EVENT_SOURCES; source++)
+      for (int source = 0; source < ERROR_COUNTERS; source++)
         toggle_copies[copy][source] = in_bunch(source) ? bunch_toggles[copy][place_of(source)]
                                                        : fast_toggles[copy][place_of(source)];
 
@@ -281,8 +277,7 @@ module tb_error_counters;
     check_all();
     finish_case("power_on_zero_reserved_zero_writes_refused");
 
-    // Every source, from one to three events each, 2.5 us apart, all sources
-    // at once. The ADC FIFO's read side shares its counter and follows later.
+    // every source, from one to three events each, 2.5 us apart, all sources at once
     for (int round = 0; round < 3; round++) begin
       for (int source = 0; source < ERROR_COUNTERS; source++)
         if (source % 3 >= round)
@@ -295,13 +290,9 @@ module tb_error_counters;
           join_none
       wait fork;
       for (int source = 0; source < ERROR_COUNTERS; source++)
-        if (source % 3 >= round) expected[counter_of(source)]++;
+        if (source % 3 >= round) expected[source]++;
       #2500ns;
     end
-    pulse(EVENT_SOURCES - 1);
-    #2100ns;
-    pulse(EVENT_SOURCES - 1);
-    expected[COUNTER_ADC] += 2;
     #2000ns;
     check_all();
     finish_case("every_source_counts_its_events");
@@ -324,8 +315,8 @@ module tb_error_counters;
     // Two events of one source 2 us apart always count twice, whatever the
     // phase of the round robin. Closer events count once or twice.
     for (int trial = 0; trial < 24; trial++) begin
-      automatic int source = $urandom_range(EVENT_SOURCES - 1);
-      automatic int counter = counter_of(source);
+      automatic int source = $urandom_range(ERROR_COUNTERS - 1);
+      automatic int counter = source;
       automatic int gap_ns = trial < 12 ? 2000 : $urandom_range(30, 1990);
       automatic logic [31:0] before_value = expected[counter];
       #($urandom_range(0, 1600) * 1ns);
@@ -346,7 +337,7 @@ module tb_error_counters;
     finish_case("events_2us_apart_count_twice_closer_once_or_twice");
 
     // events in neighbouring source cycles merge into one
-    for (int source = 0; source < EVENT_SOURCES; source += 5) begin
+    for (int source = 0; source < ERROR_COUNTERS; source += 5) begin
       if (in_bunch(source)) begin
         @(posedge clk_bunch);
         #1 bunch_events[place_of(source)] = 1'b1;
@@ -358,7 +349,7 @@ module tb_error_counters;
         repeat (2) @(posedge clk_fast);
         #1 fast_events[place_of(source)] = 1'b0;
       end
-      expected[counter_of(source)]++;
+      expected[source]++;
     end
     #2500ns;
     check_all();

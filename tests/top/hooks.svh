@@ -594,6 +594,14 @@
       scrub_touch(SCRUB_RX_BUFFER, int'(dut.register_path.rx_buffer.address_b));
   end
 
+  // The error counters' round robin writes one word of three per counter in
+  // every control cycle. Word 3 of each counter and counters 25 to 31 hold nothing.
+  always @(negedge dut.clk_control) if (scrub_watching) begin
+    if (dut.error_counters.write_enable && dut.error_counters.write_address[1:0] != 2'd3)
+      scrub_touch(SCRUB_COUNTERS, 3 * int'(dut.error_counters.write_address[6:2])
+                                  + int'(dut.error_counters.write_address[1:0]));
+  end
+
   // Stream reads of the transmitter are kind 0 and are not written back
   always @(negedge dut.clk_eth_tx) if (scrub_watching) begin
     if (dut.register_path.tx_buffer.enable_b

@@ -87,7 +87,7 @@ module tb_top;
   // single errors are written back. Reads that only correct the data on its
   // way out (history filter reads, buffer stream reads, FIFO pops) leave a
   // stored single error in place, so they do not count.
-  localparam int  SCRUB_RAMS      = 23;
+  localparam int  SCRUB_RAMS      = 24;
   localparam int  SCRUB_STATES    = 6;
   localparam int  SCRUB_ANY       = 0;
   localparam int  SCRUB_ACTIVE    = 1;
@@ -104,6 +104,7 @@ module tb_top;
   localparam int  SCRUB_TX_BUFFER   = 20;
   localparam int  SCRUB_POST_MORTEM = 21;
   localparam int  SCRUB_FIFO        = 22;
+  localparam int  SCRUB_COUNTERS    = 23;
 
   string  scrub_names[SCRUB_RAMS];
   string  scrub_state_names[SCRUB_STATES] = '{"any", "active", "inactive", "idle", "recording", "frozen"};
@@ -155,6 +156,9 @@ module tb_top;
     scrub_words[SCRUB_POST_MORTEM] = 16000;
     scrub_names[SCRUB_FIFO]        = "recorder_fifo";
     scrub_words[SCRUB_FIFO]        = 1024;
+    scrub_names[SCRUB_COUNTERS]    = "error_counters";
+    scrub_words[SCRUB_COUNTERS]    = 75;
+    scrub_slack_ns[SCRUB_COUNTERS] = 5.0;
     for (int ram = 0; ram < SCRUB_RAMS; ram++) begin
       scrub_base[ram] = base;
       base += scrub_words[ram];

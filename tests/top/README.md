@@ -405,6 +405,7 @@ edge are settled.
 | `tx_buffer` | 6,144 | writes and sweeps of the engine, sweeps of the transmitter | the transmitter's stream reads |
 | `post_mortem` | 32 slots of 500 (words 500 to 511 of a slot hold no record) | every port B access | |
 | `recorder_fifo` | 1,024 | writer pushes and rewrites, reader sweeps and write-backs | pops |
+| `error_counters` | 75 (three words of each of the 25 counters) | every write of the round robin | |
 
 The bounds are given by `scrub_bound` in microseconds, taken from the
 specification (section Scrub periods), for one of these states:
