@@ -602,8 +602,9 @@ the word that its round robin writes in each cycle (``counter_visit``: counter,
 word, the 12 written data bits and a double-error flag). A read of 0x20 to
 0x38 puts the counter number into the operation in hand and waits
 (``WAIT_COUNTER``). When the visit reaches the counter's lowest word, each
-copy ORs the word into its answer at its place, and it does the same for the
-two upper words in the next two cycles and answers after the third. A double
+copy takes the word into bits 11:0 of its answer, takes the two upper words
+into bits 23:12 and 31:24 in the next two cycles and answers after the
+third. A double
 error in any of the three words turns the answer into RAM_ERROR. A read of
 0x39 to 0x3f is answered DONE with 0 at once, and a write to 0x20 to 0x3f is
 REFUSED like a write to any other read-only register, and only such a write

@@ -156,11 +156,6 @@ module lfb_register_bank
     inputs.recorder_done    = recorder_done;
     inputs.recorder_response = recorder_response;
     inputs.counter_visit    = counter_visit;
-    case (counter_visit.word)
-      2'd0:    inputs.counter_bits = 32'(counter_visit.data);
-      2'd1:    inputs.counter_bits = 32'(counter_visit.data) << COUNTER_WORD_BITS;
-      default: inputs.counter_bits = {counter_visit.data[7:0], 24'd0};
-    endcase
     for (int u = 0; u < COEFF_UNITS; u++) begin
       inputs.coeff_refused[u] = majority({coeff_response_copies[u][2].refused,
                                           coeff_response_copies[u][1].refused,
@@ -679,17 +674,21 @@ module lfb_register_bank_copy
       end
     end
 
-    // answer of an error counter, its three words ORed in as they are written
+    // answer of an error counter, assembled from its three words as they are written
     if (op_voted.waiting == WAIT_COUNTER && inputs.counter_visit.valid
         && inputs.counter_visit.counter == op_voted.counter
         && (inputs.counter_visit.word == 2'd0 || op_voted.counter_started)) begin
       op_next.counter_started = 1'b1;
-      op_next.response.data   = op_voted.response.data | inputs.counter_bits;
       if (inputs.counter_visit.double_error) op_next.response.status = STATUS_RAM_ERROR;
-      if (inputs.counter_visit.word == 2'd2) begin
-        op_next.respond = 1'b1;
-        op_next.waiting = WAIT_NONE;
-      end
+      case (inputs.counter_visit.word)
+        2'd0:    op_next.response.data[11:0]  = inputs.counter_visit.data;
+        2'd1:    op_next.response.data[23:12] = inputs.counter_visit.data;
+        default: begin
+          op_next.response.data[31:24] = inputs.counter_visit.data[7:0];
+          op_next.respond              = 1'b1;
+          op_next.waiting              = WAIT_NONE;
+        end
+      endcase
     end
 
     // answer of the recorder

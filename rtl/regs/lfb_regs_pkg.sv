@@ -192,7 +192,6 @@ package lfb_regs_pkg;
     logic                                     recorder_done;
     recorder_response_t                       recorder_response;
     counter_visit_t                           counter_visit;
-    logic [31:0]                              counter_bits;
   } bank_inputs_t;
 
 endpackage
