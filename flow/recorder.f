@@ -1,5 +1,6 @@
 rtl/lib/lfb_pkg.sv
 rtl/lib/vote3.sv
+rtl/lib/tmr_disagree.sv
 rtl/lib/reset_sync.sv
 rtl/lib/tmr_sync.sv
 rtl/lib/tmr_counter.sv

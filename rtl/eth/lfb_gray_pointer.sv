@@ -60,7 +60,11 @@ module lfb_gray_pointer_copy
 
   vote3 #(.WIDTH(3)) vote (.a(seen[0]), .b(seen[1]), .c(seen[2]), .y(voted));
 
-  assign repair = WATCH && (seen[0] != seen[1] || seen[1] != seen[2]);
+  if (WATCH) begin : watched
+    tmr_disagree #(.WIDTH(3)) watch (.copies(seen), .differ(repair));
+  end else begin : unwatched
+    assign repair = 1'b0;
+  end
 
   // advance the registered vote by the two steps since it was taken
   always_ff @(posedge clk or posedge reset) begin

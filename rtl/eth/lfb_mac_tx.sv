@@ -254,10 +254,18 @@ module lfb_mac_tx_copy
   logic [1:0]                    steps;
 
   assign steps  = 2'(advance_seen) + 2'(advance);
-  assign repair = WATCH && ({position_seen[0], slot_seen[0], length_seen[0]}
-                            != {position_seen[1], slot_seen[1], length_seen[1]}
-                            || {position_seen[1], slot_seen[1], length_seen[1]}
-                               != {position_seen[2], slot_seen[2], length_seen[2]});
+
+  if (WATCH) begin : watched
+    logic [2:0][POSITION_BITS+12:0] frame_seen;
+
+    for (genvar i = 0; i < 3; i++) begin : frame
+      assign frame_seen[i] = {position_seen[i], slot_seen[i], length_seen[i]};
+    end
+
+    tmr_disagree #(.WIDTH(POSITION_BITS + 13)) watch (.copies(frame_seen), .differ(repair));
+  end else begin : unwatched
+    assign repair = 1'b0;
+  end
 
   vote3 #(.WIDTH(POSITION_BITS + 2 + 11)) vote (
     .a({position_seen[0], slot_seen[0], length_seen[0]}),

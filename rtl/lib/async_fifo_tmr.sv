@@ -257,8 +257,13 @@ module async_fifo_pointer_copy #(
     logic [POINTER_BITS-1:0]      next_pointer;
 
     assign vote         = (seen[0] & seen[1]) | (seen[0] & seen[2]) | (seen[1] & seen[2]);
-    assign repair       = WATCH && (seen[0] != seen[1] || seen[1] != seen[2]);
     assign next_pointer = vote + POINTER_BITS'(advance_seen) + POINTER_BITS'(advance);
+
+    if (WATCH) begin : watched
+        tmr_disagree #(.WIDTH(POINTER_BITS)) watch (.copies(seen), .differ(repair));
+    end else begin : unwatched
+        assign repair = 1'b0;
+    end
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin

@@ -142,7 +142,7 @@ module tmr_counter_copy #(
         end
 
         if (WATCH) begin : watched
-            assign repair = seen[0] != seen[1] || seen[1] != seen[2];
+            tmr_disagree #(.WIDTH(WIDTH)) watch (.copies(seen), .differ(repair));
         end else begin : unwatched
             assign repair = 1'b0;
         end

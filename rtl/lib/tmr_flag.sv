@@ -74,7 +74,11 @@ module tmr_flag_copy #(
             end
         end
 
-        assign repair = WATCH && (seen[0] != seen[1] || seen[1] != seen[2]);
+        if (WATCH) begin : watched
+            tmr_disagree #(.WIDTH(1)) watch (.copies(seen), .differ(repair));
+        end else begin : unwatched
+            assign repair = 1'b0;
+        end
     end
 
 endmodule

@@ -516,9 +516,18 @@ module lfb_sdram_copy
                        | (state_seen[1] & state_seen[2]);
     assign predicted   = advance(state_voted, inputs_seen);
 
-    assign repair = (WATCH && (state_seen[0] != state_seen[1] || state_seen[1] != state_seen[2]))
-                    | power_repair | refresh_repair | address_repair | position_repair
-                    | slot_repair | post_turns_repair;
+    logic state_repair;
+
+    if (WATCH) begin : watched
+        tmr_disagree #(.WIDTH($bits(controller_state_t))) watch (
+            .copies(state_seen), .differ(state_repair)
+        );
+    end else begin : unwatched
+        assign state_repair = 1'b0;
+    end
+
+    assign repair = state_repair | power_repair | refresh_repair | address_repair
+                    | position_repair | slot_repair | post_turns_repair;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin

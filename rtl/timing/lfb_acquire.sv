@@ -295,7 +295,11 @@ module lfb_acquire_copy #(
         .a(state_seen[0]), .b(state_seen[1]), .c(state_seen[2]), .y(state_voted)
     );
 
-    assign repair = WATCH && (state_seen[0] != state_seen[1] || state_seen[1] != state_seen[2]);
+    if (WATCH) begin : watched
+        tmr_disagree #(.WIDTH($bits(state_seen[0]))) watch (.copies(state_seen), .differ(repair));
+    end else begin : unwatched
+        assign repair = 1'b0;
+    end
 
     always_comb begin
         inputs.fifo_step   = flags[5];

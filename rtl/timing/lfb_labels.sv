@@ -84,10 +84,17 @@ module lfb_label_follower_copy #(
 
     // Bucket and turn are rebuilt from upstream every cycle, so only the bank
     // and the startup count are reloaded from the vote.
-    assign repair = WATCH && ({state_seen[0].label.bank, state_seen[0].startup}
-                              != {state_seen[1].label.bank, state_seen[1].startup}
-                              || {state_seen[1].label.bank, state_seen[1].startup}
-                                 != {state_seen[2].label.bank, state_seen[2].startup});
+    if (WATCH) begin : watched
+        logic [2:0][4:0] reloaded_seen;
+
+        for (genvar i = 0; i < 3; i++) begin : reloaded
+            assign reloaded_seen[i] = {state_seen[i].label.bank, state_seen[i].startup};
+        end
+
+        tmr_disagree #(.WIDTH(5)) watch (.copies(reloaded_seen), .differ(repair));
+    end else begin : unwatched
+        assign repair = 1'b0;
+    end
 
     // Bucket and turn in three registered steps. The label is the upstream label of
     // FOLLOWER_STAGES cycles ago moved back by (lag - FOLLOWER_STAGES), which is

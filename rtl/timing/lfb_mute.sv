@@ -94,7 +94,11 @@ module lfb_mute_copy #(
         .a(state_seen[0]), .b(state_seen[1]), .c(state_seen[2]), .y(state_voted)
     );
 
-    assign repair = WATCH && (state_seen[0] != state_seen[1] || state_seen[1] != state_seen[2]);
+    if (WATCH) begin : watched
+        tmr_disagree #(.WIDTH($bits(state_seen[0]))) watch (.copies(state_seen), .differ(repair));
+    end else begin : unwatched
+        assign repair = 1'b0;
+    end
 
     // The vote is two steps behind the next state. Step one replays the last
     // cycle's second step from the registered results below, and step two

@@ -2,7 +2,7 @@
 ETH_BUILD   := build/eth
 ETH_RTL     := rtl/lib/lfb_pkg.sv rtl/eth/lfb_eth_pkg.sv rtl/eth/lfb_engine_pkg.sv \
                rtl/timing/lfb_timing_pkg.sv rtl/record/lfb_recorder_pkg.sv rtl/regs/lfb_regs_pkg.sv rtl/lib/vote3.sv rtl/lib/tmr_sync.sv \
-               rtl/lib/tmr_counter.sv rtl/lib/reset_sync.sv rtl/lib/secded_encode.sv \
+               rtl/lib/tmr_disagree.sv rtl/lib/tmr_counter.sv rtl/lib/reset_sync.sv rtl/lib/secded_encode.sv \
                rtl/lib/secded_decode.sv rtl/lib/tmr_request_crossing.sv \
                rtl/eth/lfb_gray_pointer.sv rtl/eth/lfb_frame_buffer.sv rtl/eth/lfb_buffer_port.sv \
                rtl/eth/lfb_rgmii_rx.sv rtl/eth/lfb_rgmii_tx.sv rtl/eth/lfb_mac_rx.sv \

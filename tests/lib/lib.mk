@@ -5,7 +5,7 @@ LIB_TESTS   := tb_vote3 tb_secded tb_reset_sync tb_tmr_counter tb_secded_ram \
 # The coefficient bank has its own suite (test-coeff). Icarus 13 takes no
 # packed array parameter, which the bank's word widths are.
 LIB_SOURCES  = $(filter-out rtl/lib/lfb_coeff_bank.sv rtl/lib/lfb_wide_mux.sv,$(shell grep '^rtl/lib/' flow/files.f))
-LIB_MODELS  := sim/primitives/MULT18X18D.v
+LIB_MODELS  := sim/primitives/MULT18X18D.v sim/primitives/LUT4.v
 LIB_BUILD   := build/lib
 LIB_VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
                        -Irtl/lib -Itests/lib

@@ -3,7 +3,7 @@ RECORD_BUILD    ?= build/record
 RECORD_FLAGS     = --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -O2
 RECORDER_LIST   ?= flow/recorder.f
 RECORDER_RTL     = $(shell cat $(RECORDER_LIST) 2>/dev/null)
-RECORDER_MODELS  = sim/primitives/ODDRX1F.v
+RECORDER_MODELS  = sim/primitives/ODDRX1F.v sim/primitives/LUT4.v
 RECORDER_SEED   ?= 1
 
 .PHONY: test-sdram-model test-recorder
