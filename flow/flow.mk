@@ -104,7 +104,7 @@ placement-png: $(FLOW_DIR)/seed$(PNR_SEED)/pnr.done
 # 67 MHz for control-domain units
 
 OOC_125_UNITS := lfb_mac_rx lfb_mac_tx lfb_rgmii_rx lfb_rgmii_tx lfb_frame_buffer
-OOC_67_UNITS  := lfb_register_engine lfb_register_bank lfb_recorder_control
+OOC_67_UNITS  := lfb_register_engine lfb_register_bank lfb_recorder_control lfb_error_counters
 OOC_MHZ = $(if $(filter $(UNIT),$(OOC_125_UNITS)),167,$(if $(filter $(UNIT),$(OOC_67_UNITS)),67,133))
 OOC_DIR = $(FLOW_DIR)/ooc/$(UNIT)
 
@@ -123,7 +123,7 @@ ooc: $(FLOW_DIR)/cells_bb.v
 # its clock fails its own run and the others still finish
 OOC_UNITS := lfb_front_end lfb_filter_bank lfb_equalizer lfb_synthesizer lfb_timing \
              lfb_post_mortem lfb_recorder_writer lfb_recorder_fifo lfb_sdram lfb_recorder_control \
-             lfb_register_bank lfb_register_engine lfb_mac_rx lfb_mac_tx
+             lfb_register_bank lfb_register_engine lfb_error_counters lfb_mac_rx lfb_mac_tx
 
 ooc-all:
 	$(MAKE) -k -j3 $(addprefix ooc-unit-,$(OOC_UNITS)); status=$$?; \

@@ -456,6 +456,7 @@ every bunch written, 5 ms of table reads and ten block reads.
 | `post_mortem`, recording | 320 us | 320.000 us | 320.000 us |
 | `post_mortem`, frozen | 163.84 us and 10 ns per host read | 167.280 us, with 448 host reads in the gap | 167.280 us, with 448 host reads in the gap |
 | `recorder_fifo`, any | 20.48 us | 17.890 us | 20.480 us |
+| `error_counters`, any | 1.5 us | 1.500 us | not run with the error counters |
 
 The longest stretch in each state was 1,082 us for the tables, 213 us idle
 for the receive buffer, 236 us idle for the transmit buffer, 610 us
@@ -499,6 +500,8 @@ commit:
 | a bound for `adc_fifo`, which the section does not name | no RAM `adc_fifo` to bound |
 | receive idle bound 300 us | `rx_buffer` idle for at most 212.7 us, shorter than its bound |
 | transmit idle bound 122.5 us | word 2238 went 122.514 us idle |
+| error counters bound 1.48 us | word 67 went 1.486 us, 83,564 gaps over the bound |
+| `+scrub_unwatched=error_counters` | `error_counters` not watched, its 75 words never reached |
 
 ## Limits
 
