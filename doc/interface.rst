@@ -504,8 +504,10 @@ A repair is counted when a copy of a register in copy-and-repair form reloads
 from the registered vote because its own registered state disagreed with that
 vote, and when a coefficient bank's sweep rewrites the word of one copy. The
 control domain's registers are voted loops, which repair silently, so their
-upsets are never counted. The copies of a register can leave a reset a cycle
-apart, and the repair that follows is counted like any other.
+upsets are never counted. The copies of a register can leave a reset, or see a
+signal from another clock, a cycle apart, and the repair that follows is
+counted like any other. The specification (section Error counters) lists the
+registers of each unit that are counted.
 
 Two events of one counter that are at least 2 us apart are always counted
 twice. Events closer than that may be counted once, but an event is never lost

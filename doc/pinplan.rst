@@ -135,19 +135,17 @@ from ``STRIPE`` (9) and ``GUARD`` (1) and assigns the groups.
      - 2 to 10
      - 12 to 20
      - 22 to 30
-     - equalizer, synthesizer, recorder and the sdram event toggles of the
-       error counters
+     - equalizer, synthesizer, recorder, sdram event toggles
    * - 1
      - 32 to 40
      - 42 to 50
      - 52 to 60
-     - every other bunch-domain unit, and the bunch and adc event toggles
+     - every other bunch-domain unit, bunch and adc event toggles
    * - 2
      - 62 to 70
      - 72 to 80
      - 82 to 90
-     - register path, register bank, event counters, error counters and the
-       eth_rx and eth_tx event toggles
+     - register path, register bank, event and error counters, Ethernet event toggles
    * - none
      - 92 to 93
      -
@@ -178,8 +176,8 @@ reaches the DSP row 10 as group 1 reaches rows 34 and 58. The recorder, whose
 SDRAM controller drives banks 0 and 1, takes group 0 as well. The error
 counters (instance ``error_counters``) sit with the register bank in group 2,
 and the event toggles that feed them sit in the group of the clock that flips
-them, so only the toggles' wires cross between groups. They add 112
-flip-flops to each stripe of group 2 and at most 15 to the others, about
+them, so only the toggles' wires cross between groups. They add about 120
+flip-flops to each stripe of group 2 and 15 to each stripe of group 1, about
 1.5 % of a stripe's sites.
 
 Fences narrower than the die, which put each unit's copies over its own

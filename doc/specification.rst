@@ -1412,6 +1412,18 @@ and a read that meets it answers ``RAM_ERROR``. Rewriting it keeps one bad
 word from muting the unit and adding to ``double_error_count`` in every pass
 until the next power cycle.
 
+Cost
+~~~~
+
+On the RTL of ``429f0fd`` the whole-image synthesis has 1,100 LUT4, 522
+flip-flops, 10 CCU2C and one DP16KD more than main at ``c5652af``. Of the
+LUT4, 160 are in modules whose RTL did not change and come from the order of
+synthesis, and the rest are the counters and their glue (327), the event
+toggles (75), the register bank's reads (195) and the repair watches (343).
+The aim was under 1,000 LUT4 and 600 flip-flops (run record Error counters,
+synthesis of the whole image). Out of context the counters reach 103.06 MHz
+against the control domain's 67.
+
 Register protocol
 -----------------
 
