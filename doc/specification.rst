@@ -910,8 +910,8 @@ the model (see Feedback processor interface, SECDED code).
    * - Error counters
      - 25 counters of 3 words, 75 of 128 addresses used
      - 12 (a third of a counter)
-     - round-robin read on ``clk_control``
      - round-robin write-back on ``clk_control``
+     - round-robin read on ``clk_control``
 
 Every port runs on the bunch clock except the recorder FIFO's port B and both
 ports of the error counters' RAM (section Error counters). The Ethernet frame
@@ -1257,13 +1257,13 @@ Storage and round robin
 Counter ``k`` keeps bits 11:0 at address ``4 k``, bits 23:12 at ``4 k + 1``
 and bits 31:24 at ``4 k + 2``. Each is a SECDED word of 12 data bits, 5
 Hamming bits and the parity bit, because 18 bits is the widest port of a
-true dual-port block and 32 data bits would need 39. Port A only reads and
-port B only writes.
+true dual-port block and 32 data bits would need 39. One port only reads and
+the other only writes (synthesis puts the writes on port A).
 
 A round robin visits the 75 used words in address order, one per control
-cycle, so a pass takes 75 cycles (1.5 us). The word that port A read two
-cycles earlier leaves the block's output register, is corrected, advanced,
-encoded again and written through port B in the same cycle. The lowest word
+cycle, so a pass takes 75 cycles (1.5 us). The word read two cycles
+earlier leaves the block's output register, is corrected, advanced, encoded
+again and written through the other port in the same cycle. The lowest word
 adds the counter's voted pending flag, the two upper words add the carry of the
 word below, and the top word keeps 8 bits, so a counter wraps at 2**32. No
 count therefore sits in a plain register, and the pass is also the RAM's
@@ -1347,10 +1347,10 @@ copy's registered state disagrees with the vote, which happens exactly in the
 cycles in which the three registered states differ. Every copy already
 registers all three, so copy A of each counted register compares them and
 raises ``repair`` in those cycles (parameter ``WATCH``). This one compare costs
-about half as much as a compare of its own state with the vote in every copy.
-Each unit registers the OR of
-its flags once, and its source flips the toggles at the rising edge, so a
-disagreement that lasts several cycles is one repair.
+about half as much as a compare of its own state with the vote in every copy,
+and it is built from one LUT4 per bit (``tmr_disagree``). Each unit registers
+the OR of its flags once, and its source flips the toggles at the rising edge,
+so a disagreement that lasts several cycles is one repair.
 
 Three kinds of event count as repairs although no upset hit the register
 itself: an upset in one of copy A's registered copies of another copy, copies
