@@ -37,7 +37,7 @@ test-datapath:
 	            echo "FAIL $$entry did not finish (see $$log)"; failed=$$((failed + 1)); fi; \
 	    done; \
 	fi; \
-	if ! verilator $(DATAPATH_VERILATOR_FLAGS) $(DATAPATH_SOURCES) sim/primitives/IDDRX1F.v \
+	if ! verilator $(DATAPATH_VERILATOR_FLAGS) $(DATAPATH_SOURCES) sim/primitives/IDDRX1F.v sim/primitives/LUT4.v \
 	        tests/datapath/tb_adc_capture.sv --top-module tb_adc_capture \
 	        -Mdir $(DATAPATH_BUILD)/capture/obj -o tb_adc_capture \
 	        > $(DATAPATH_BUILD)/capture/build.log 2>&1; then \
@@ -70,7 +70,7 @@ lint-datapath:
 	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) $(DATAPATH_MODELS) --top-module lfb_filter_bank
 	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) $(DATAPATH_MODELS) --top-module lfb_equalizer
 	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) $(DATAPATH_MODELS) --top-module lfb_synthesizer
-	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) sim/primitives/IDDRX1F.v --top-module lfb_adc_capture
+	verilator --lint-only -Wall --timescale 1ns/1ps rtl/lib/lint.vlt tests/datapath/datapath.vlt $(DATAPATH_SOURCES) sim/primitives/IDDRX1F.v sim/primitives/LUT4.v --top-module lfb_adc_capture
 
 # Out-of-context synthesis and place and route of the datapath units at 133 MHz
 DATAPATH_OOC_UNITS := lfb_filter_bank lfb_synthesizer lfb_equalizer lfb_front_end
