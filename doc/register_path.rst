@@ -625,6 +625,51 @@ receive MAC counts its slot pointer and resynchronization count, and the
 transmit MAC its ``done`` toggle and frame state. The sweep pointers of the
 buffer ports are not counted, like those of the tables.
 
+``tb_error_counters`` in ``test-regs`` drives the counters through the
+register bank, with the event toggles on a drifting 100 MHz clock and a
+125 MHz clock. Its 12 cases pass on ``86248d6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - ``power_on_zero_reserved_zero_writes_refused``
+     - every counter 0 after power-on, 0x39 to 0x3f read 0, every write REFUSED
+   * - ``every_source_counts_its_events``
+     - one to three events on all 25 sources at once, 2.5 us apart
+   * - ``engine_buffer_ports_count``
+     - the engine-side flags of counters 6, 7, 14 and 15 beside crossing events
+   * - ``events_2us_apart_count_twice_closer_once_or_twice``
+     - 12 pairs 2 us apart at random phases count twice, 12 closer pairs once
+       or twice
+   * - ``events_in_neighbouring_cycles_merge``
+     - an event held for three source cycles counts once
+   * - ``events_two_cycles_apart_count_once``
+     - 40 pairs of one-cycle events two source cycles apart count exactly once
+   * - ``carries_and_wrap``
+     - counters loaded at 0xfff, 0xffffff, 0xffffffff and others step across
+       their words and wrap to 0
+   * - ``single_errors_corrected_and_written_back``
+     - 30 single errors in any bit of any word, one ``corrected`` pulse each,
+       the word clean after a pass, the read right
+   * - ``double_error_ram_error_once_then_clean``
+     - RAM_ERROR for the read that meets the word, one pulse of all three
+       double-error flags, DONE with the damaged count afterwards
+   * - ``upsets_in_one_copy_outvoted``
+     - 40 upsets of one copy's state, copies equal two cycles later, counts kept
+   * - ``control_reset_keeps_counts``
+     - a control reset of the bank keeps every count and counts the events
+       during it
+   * - ``round_robin_writes_every_word_each_pass``
+     - each of the 75 words written once every 75 cycles, no other address
+
+Three copies of the RTL changed by hand outside the tree were each caught: no
+carry between the words (5 cases failed), a visit's clear winning over an
+event in the same cycle (9 cases), and a toggle that flips again one cycle
+after a quiet cycle (``events_two_cycles_apart_count_once`` alone, the case
+that was added for it).
+
 .. list-table:: Ports toward the other units
    :header-rows: 1
 

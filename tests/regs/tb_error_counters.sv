@@ -355,6 +355,40 @@ module tb_error_counters;
     check_all();
     finish_case("events_in_neighbouring_cycles_merge");
 
+    // Two one-cycle events two source cycles apart count once, never not at
+    // all, whatever their phase against the control clock.
+    for (int trial = 0; trial < 40; trial++) begin
+      automatic int source = trial % 2 == 0 ? 7 : 3;
+      automatic logic [31:0] before_value = expected[source];
+      #($urandom_range(0, 40) * 1ns + $urandom_range(0, 999) * 1ps);
+      if (in_bunch(source)) begin
+        @(posedge clk_bunch);
+        #1 bunch_events[place_of(source)] = 1'b1;
+        @(posedge clk_bunch);
+        #1 bunch_events[place_of(source)] = 1'b0;
+        @(posedge clk_bunch);
+        #1 bunch_events[place_of(source)] = 1'b1;
+        @(posedge clk_bunch);
+        #1 bunch_events[place_of(source)] = 1'b0;
+      end else begin
+        @(posedge clk_fast);
+        #1 fast_events[place_of(source)] = 1'b1;
+        @(posedge clk_fast);
+        #1 fast_events[place_of(source)] = 1'b0;
+        @(posedge clk_fast);
+        #1 fast_events[place_of(source)] = 1'b1;
+        @(posedge clk_fast);
+        #1 fast_events[place_of(source)] = 1'b0;
+      end
+      #2000ns;
+      operate(ACCESS_READ, 24'h20 + 24'(source), 0, status_out, data_out);
+      if (status_out != STATUS_DONE || data_out != before_value + 1)
+        error($sformatf("counter %0d went from %0d to %0d for two events two cycles apart", source,
+                        before_value, data_out));
+      expected[source] = data_out;
+    end
+    finish_case("events_two_cycles_apart_count_once");
+
     // carries between the three words, and the wrap at 2**32
     begin
       automatic logic [31:0] starts[$] = '{32'h0000_0fff, 32'h00ff_ffff, 32'hffff_ffff, 32'h0123_4fff,
