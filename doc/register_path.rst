@@ -714,6 +714,83 @@ The timing unit compares again in the bunch domain, so an arm that meets a new
 mute there is dropped even when the bank has answered DONE, and the status
 then still shows the unit muted.
 
+Error counters
+~~~~~~~~~~~~~~
+
+The error counters (Feedback processor specification, section Error
+counters) sit beside the bank in ``lfb_error_counters``, which hands the bank
+the word that its round robin writes in each cycle (``counter_visit``: counter,
+word, the 12 written data bits and a double-error flag). A read of 0x20 to
+0x38 puts the counter number into the operation in hand and waits
+(``WAIT_COUNTER``). When the visit reaches the counter's lowest word, each
+copy takes the word into bits 11:0 of its answer, takes the two upper words
+into bits 23:12 and 31:24 in the next two cycles and answers after the
+third. A double
+error in any of the three words turns the answer into RAM_ERROR. A read of
+0x39 to 0x3f is answered DONE with 0 at once, and a write to 0x20 to 0x3f is
+REFUSED like a write to any other read-only register, and only such a write
+adds to ``refused_count``.
+
+For example, a read of ``double_gain`` (0x29, counter 9) that arrives while the
+round robin is writing counter 3 waits for 17 more words, collects
+addresses 36, 37 and 38 in the next three cycles and is answered 21 control
+cycles after it was taken. A read that just misses the lowest word waits a
+whole pass, 77 cycles in all.
+
+The register path gives the counters its buffer errors per buffer on the
+engine's side (``engine_rx_corrected_copies``, ``engine_rx_ded_copies``,
+``engine_tx_corrected_copies``, ``engine_tx_ded_copies``, one-cycle flags per
+copy in ``clk_control``) and the repairs of both MACs (``rx_repair`` on
+``rgmii_rxc``, ``tx_repair`` on ``clk_eth_tx``, registered in the MACs). The
+receive MAC counts its slot pointer and resynchronization count, and the
+transmit MAC its ``done`` toggle and frame state. The sweep pointers of the
+buffer ports are not counted, like those of the tables.
+
+``tb_error_counters`` in ``test-regs`` drives the counters through the
+register bank, with the event toggles on a drifting 100 MHz clock and a
+125 MHz clock. Its 12 cases pass on ``86248d6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - ``power_on_zero_reserved_zero_writes_refused``
+     - every counter 0 after power-on, 0x39 to 0x3f read 0, every write REFUSED
+   * - ``every_source_counts_its_events``
+     - one to three events on all 25 sources at once, 2.5 us apart
+   * - ``engine_buffer_ports_count``
+     - the engine-side flags of counters 6, 7, 14 and 15 beside crossing events
+   * - ``events_2us_apart_count_twice_closer_once_or_twice``
+     - 12 pairs 2 us apart at random phases count twice, 12 closer pairs once
+       or twice
+   * - ``events_in_neighbouring_cycles_merge``
+     - an event held for three source cycles counts once
+   * - ``events_two_cycles_apart_count_once``
+     - 40 pairs of one-cycle events two source cycles apart count exactly once
+   * - ``carries_and_wrap``
+     - counters loaded at 0xfff, 0xffffff, 0xffffffff and others step across
+       their words and wrap to 0
+   * - ``single_errors_corrected_and_written_back``
+     - 30 single errors in any bit of any word, one ``corrected`` pulse each,
+       the word clean after a pass, the read right
+   * - ``double_error_ram_error_once_then_clean``
+     - RAM_ERROR for the read that meets the word, one pulse of all three
+       double-error flags, DONE with the damaged count afterwards
+   * - ``upsets_in_one_copy_outvoted``
+     - 40 upsets of one copy's state, copies equal two cycles later, counts kept
+   * - ``control_reset_keeps_counts``
+     - a control reset of the bank keeps every count and counts the events
+       during it
+   * - ``round_robin_writes_every_word_each_pass``
+     - each of the 75 words written once every 75 cycles, no other address
+
+Three copies of the RTL changed by hand outside the tree were each caught: no
+carry between the words (5 cases failed), a visit's clear winning over an
+event in the same cycle (9 cases), and a toggle that flips again one cycle
+after a quiet cycle (``events_two_cycles_apart_count_once`` alone, the case
+that was added for it).
+
 .. list-table:: Ports toward the other units
    :header-rows: 1
 
@@ -752,6 +829,9 @@ then still shows the unit muted.
        ``double_error_count_copies``, ``rf_loss_count_copies``
      - clk_control
      - status bit 5 and the counters, already in the control domain
+   * - ``counter_visit``
+     - clk_control
+     - ``counter_visit_t``, the error counters' word written in this cycle
    * - ``rx_ded_copies`` (``lfb_register_path``)
      - rgmii_rxc
      - double error in the receive buffer, writer side

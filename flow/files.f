@@ -1,10 +1,12 @@
 rtl/lib/lfb_pkg.sv
 rtl/lib/vote3.sv
+rtl/lib/tmr_disagree.sv
 rtl/lib/reset_sync.sv
 rtl/lib/tmr_sync.sv
 rtl/lib/tmr_counter.sv
 rtl/lib/tmr_flag.sv
 rtl/lib/tmr_gray_count.sv
+rtl/lib/tmr_event_toggle.sv
 rtl/lib/secded_encode.sv
 rtl/lib/secded_decode.sv
 rtl/lib/secded_ram.sv
@@ -37,6 +39,7 @@ rtl/eth/lfb_register_path.sv
 rtl/eth/lfb_frozen_reader.sv
 rtl/eth/lfb_rgmii_rx.sv
 rtl/eth/lfb_rgmii_tx.sv
+rtl/regs/lfb_error_counters.sv
 rtl/regs/lfb_register_bank.sv
 rtl/equalizer/lfb_equalizer.sv
 rtl/filter/lfb_adder_tree.sv

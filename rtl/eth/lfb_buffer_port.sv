@@ -63,7 +63,7 @@ module lfb_buffer_port
     tmr_counter #(.WIDTH(SLOT_SHIFT), .VOTED_LOOP(VOTED_LOOP)) sweep (
       .clk, .reset,
       .enable_copies(sweep_enable[slot]), .load_copies(sweep_load[slot]),
-      .load_value_copies(sweep_value), .count_copies(sweep_offset[slot]), .last_copies()
+      .load_value_copies(sweep_value), .count_copies(sweep_offset[slot]), .last_copies(), .repair()
     );
 
     for (genvar x = 0; x < 3; x++) begin : copies
@@ -74,7 +74,7 @@ module lfb_buffer_port
   tmr_counter #(.WIDTH(SLOT_BITS), .MODULO(SLOTS), .VOTED_LOOP(VOTED_LOOP)) sweep_turn (
     .clk, .reset,
     .enable_copies(turn_enable), .load_copies('0),
-    .load_value_copies('0), .count_copies(turn), .last_copies()
+    .load_value_copies('0), .count_copies(turn), .last_copies(), .repair()
   );
 
   logic [2:0][SLOTS-1:0] enable_by_copy, load_by_copy;

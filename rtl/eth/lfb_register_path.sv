@@ -48,7 +48,15 @@ module lfb_register_path
   output logic [2:0]             control_ded_copies,
   output logic                   control_corrected,
   output logic [2:0]             tx_ded_copies,
-  output logic                   tx_corrected
+  output logic                   tx_corrected,
+
+  // the same per buffer on the engine's side, and the MACs' repairs in their clocks
+  output logic [2:0]             engine_rx_corrected_copies,
+  output logic [2:0]             engine_rx_ded_copies,
+  output logic [2:0]             engine_tx_corrected_copies,
+  output logic [2:0]             engine_tx_ded_copies,
+  output logic                   rx_repair,
+  output logic                   tx_repair
 );
 
   assign mdc  = 1'b0;
@@ -81,7 +89,7 @@ module lfb_register_path
     .rx_data, .rx_valid, .rx_error,
     .released_copies(released), .filled_copies(filled), .writer_ready_copies(writer_ready),
     .write_copies(rx_write), .address_copies(rx_write_address), .data_copies(rx_write_data),
-    .owned_copies(rx_write_owned)
+    .owned_copies(rx_write_owned), .repair(rx_repair)
   );
 
   // receive buffer
@@ -226,7 +234,7 @@ module lfb_register_path
     .post_copies(post_seen), .post_slot_copies(post_slot), .post_length_copies(post_length),
     .done_copies(done), .busy_copies(busy), .busy_slot_copies(busy_slot),
     .read_copies(send_read), .address_copies(send_address), .read_data_copies(send_data),
-    .tx_data(tx_byte), .tx_valid
+    .tx_data(tx_byte), .tx_valid, .repair(tx_repair)
   );
 
   // the transmitter port sweeps the slot that it sends, in the gaps between frames
@@ -242,6 +250,12 @@ module lfb_register_path
   // error flags, one OR per copy in each domain
   assign control_ded_copies = rx_b_ded | tx_a_ded;
   assign tx_ded_copies      = tx_b_ded;
+
+  assign engine_rx_corrected_copies = rx_b_corrected;
+  assign engine_rx_ded_copies       = rx_b_ded;
+  assign engine_tx_corrected_copies = tx_a_corrected;
+  assign engine_tx_ded_copies       = tx_a_ded;
+
 
   vote3 #(.WIDTH(3)) vote_corrected (
     .a({rx_a_corrected[0], rx_b_corrected[0] | tx_a_corrected[0], tx_b_corrected[0]}),
