@@ -1366,7 +1366,7 @@ the vote at every edge without an event, so their upsets are not counted. The
 copy-and-repair registers outside the nine units are not counted either: the
 ADC FIFO's read pointer and started flag in the bunch domain, the DAC gearbox
 counter, the sweep pointers of the tables and of the frame buffers' ports, the
-post-mortem buffer, the recorder's writer, FIFO pointers and run control, and
+post-mortem buffer, the frozen reader, the recorder's writer, FIFO pointers and run control, and
 the counters behind the totals.
 
 Event spacing

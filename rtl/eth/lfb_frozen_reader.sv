@@ -73,19 +73,19 @@ module lfb_frozen_reader
   tmr_counter #(.WIDTH(14)) word_counter (
     .clk(clk_bunch), .reset(!issuer_ready),
     .enable_copies(issue), .load_copies({3{chunk_strobe}}),
-    .load_value_copies({3{chunk_taken.word}}), .count_copies(next_word), .last_copies()
+    .load_value_copies({3{chunk_taken.word}}), .count_copies(next_word), .last_copies(), .repair()
   );
 
   tmr_counter #(.WIDTH(COUNT_BITS)) issued_counter (
     .clk(clk_bunch), .reset(!issuer_ready),
     .enable_copies(issue), .load_copies({3{chunk_strobe}}),
-    .load_value_copies('0), .count_copies(issued), .last_copies()
+    .load_value_copies('0), .count_copies(issued), .last_copies(), .repair()
   );
 
   tmr_counter #(.WIDTH(COUNT_BITS)) count_register (
     .clk(clk_bunch), .reset(!issuer_ready),
     .enable_copies('0), .load_copies({3{chunk_strobe}}),
-    .load_value_copies({3{chunk_taken.count}}), .count_copies(count), .last_copies()
+    .load_value_copies({3{chunk_taken.count}}), .count_copies(count), .last_copies(), .repair()
   );
 
   for (genvar x = 0; x < 3; x++) begin : issuers
@@ -118,7 +118,7 @@ module lfb_frozen_reader
   tmr_counter #(.WIDTH(STREAM_POINTER_BITS)) write_counter (
     .clk(clk_bunch), .reset(bunch_power_on_reset),
     .enable_copies({3{write}}), .load_copies('0), .load_value_copies('0),
-    .count_copies(write_pointer), .last_copies()
+    .count_copies(write_pointer), .last_copies(), .repair()
   );
 
   vote3 #(.WIDTH(ADDRESS_BITS)) vote_write (
