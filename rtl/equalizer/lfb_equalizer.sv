@@ -33,7 +33,7 @@ module lfb_equalizer
   output logic signed [SAMPLE_BITS-1:0] equalizer_imag
 );
   localparam int READ       = SECDED_READ_LATENCY;
-  localparam int ROTATED    = READ + 4;          // stage at which r is in the multiplier input registers
+  localparam int ROTATED    = READ + 5;          // stage at which r is in the multiplier input registers
   localparam int TREE       = $clog2(EQ_TAPS);
   localparam int LAST_STAGE = EQUALIZER_LATENCY;
   localparam int PRODUCT_BITS = SAMPLE_BITS + COEFF_BITS;
@@ -84,12 +84,22 @@ module lfb_equalizer
     .clk(clk_bunch), .a(u_delay[READ]), .b(phasor_word[31:16]), .product(phasor_imag)
   );
 
+  // The products are registered again in the fabric before the rounding,
+  // because the placer can put the two blocks far from the logic of z, and that
+  // route and the rounding's carry chains did not fit one cycle together.
+  logic signed [31:0] product_real, product_imag;
+
+  always_ff @(posedge clk_bunch) begin
+    product_real <= phasor_real;
+    product_imag <= phasor_imag;
+  end
+
   logic signed [SAMPLE_BITS-1:0] z_real_next, z_imag_next, z_real, z_imag;
 
   lfb_round_saturate #(.INPUT_BITS(32), .SHIFT(15), .OUTPUT_BITS(SAMPLE_BITS))
-    real_saturate (.value(phasor_real), .result(z_real_next));
+    real_saturate (.value(product_real), .result(z_real_next));
   lfb_round_saturate #(.INPUT_BITS(32), .SHIFT(15), .OUTPUT_BITS(SAMPLE_BITS))
-    imag_saturate (.value(phasor_imag), .result(z_imag_next));
+    imag_saturate (.value(product_imag), .result(z_imag_next));
 
   always_ff @(posedge clk_bunch) begin
     z_real <= z_real_next;

@@ -30,7 +30,7 @@ package lfb_pkg;
   // datapath latencies in bunch cycles
   localparam int ADC_CAPTURE_LATENCY = 3;   // adc_clk edges, pins to ADC FIFO write
   localparam int FILTER_LATENCY      = 11;  // history read address to u
-  localparam int EQUALIZER_LATENCY   = 13;  // u to w
+  localparam int EQUALIZER_LATENCY   = 14;  // u to w
   localparam int SYNTH_LATENCY       = 10;  // w to DAC samples
   // end of datapath latencies
 

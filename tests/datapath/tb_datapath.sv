@@ -641,7 +641,7 @@ module tb_datapath;
         for (int i = 0; i < 8; i++) begin
           longint n = 20 * TURN + 100 + i * 9;
           z_full_scale[n] = 1'b1;
-          events.push_back('{n + FE_LATENCY + trim + FILTER_LATENCY + 5, DEPOSIT_Z, n});
+          events.push_back('{n + FE_LATENCY + trim + FILTER_LATENCY + 6, DEPOSIT_Z, n});
         end
       end
 
