@@ -33,7 +33,7 @@ Five units make up the path:
      - ``u`` and its label
      - ``equalizer_real``, ``equalizer_imag`` (``w``), the label, and
        ``equalizer_next_bank`` two cycles ahead of it
-     - ``EQUALIZER_LATENCY`` = 13
+     - ``EQUALIZER_LATENCY`` = 14
    * - ``lfb_synthesizer``
      - ``w`` and its label
      - ``samples[3:0]``, ``synth_label``, ``carrier_index``
@@ -156,35 +156,41 @@ three cycles for the word. Cycle 0 is the arrival of ``u``.
      - ``u`` and the corrected cosine and sine
    * - 4
      - ``u * C`` and ``u * S`` in the output registers of 2 MULT18X18D
-   * - 4
-     - bank of the label goes to the coefficient bank
    * - 5
-     - ``z``, rounded by 15 bits and saturated
+     - the two products again, in fabric registers
+   * - 5
+     - bank of the label goes to the coefficient bank
    * - 6
+     - ``z``, rounded by 15 bits and saturated
+   * - 7
      - ``r``, rotated by ``(-j)**(b mod 4)`` with saturated negation, in
        fabric registers
-   * - 7
+   * - 8
      - ``r`` and the taps of the label's bank in the input registers of 32
        MULT18X18D
-   * - 8
-     - 32 products in their output registers
    * - 9
+     - 32 products in their output registers
+   * - 10
      - ``qr*r_re - qi*r_im`` and ``qr*r_im + qi*r_re`` for every tap
-   * - 10 to 12
+   * - 11 to 13
      - two adder trees
-   * - 13
+   * - 14
      - ``w``, rounded by 16 bits and saturated
 
 Tap ``k`` takes ``r`` of the label ``k`` cycles back. Its input registers are
 loaded from the rotation register for ``k = 0`` and from a seven-deep fabric
 delay line of ``r`` for the others. The rotation register is there because the
 placer can put tap 0's multipliers far from it. Without it, the saturated
-negation and that route held the equalizer to 123.81 MHz out of context
-(seed 1, static placer). The delay line runs on across the turn boundary, so
-bucket 0 sees buckets 992 to 999 of the previous turn. The taps are those of the bank of the newest
-label in the window (the output label). Note that ``z = -32768`` cannot come
-out of the phasor product (its smallest value is ``-32767``), so the test
-deposits it in the ``z`` register to exercise the saturated negation.
+negation and that route held the equalizer to 123.81 MHz out of context (seed
+1, static placer). The fabric register of the phasor products at cycle 5 is
+there because the placer can also put the two phasor multipliers far from the
+rounding of ``z``. Without it, that route and the carry chains of the rounding
+and the saturation held the equalizer to 132.57 MHz (``932d7a8``). The delay
+line runs on across the turn boundary, so bucket 0 sees buckets 992 to 999 of
+the previous turn. The taps are those of the bank of the newest label in the
+window (the output label). Note that ``z = -32768`` cannot come out of the
+phasor product (its smallest value is ``-32767``), so the test deposits it in
+the ``z`` register to exercise the saturated negation.
 
 Synthesizer
 -----------
@@ -252,7 +258,7 @@ requests).
    * - equalizer
      - 16
      - ``qr[0..7]``, ``qi[0..7]``
-     - 3
+     - 5
    * - synthesizer
      - 24
      - ``p[0..23]``
@@ -388,11 +394,11 @@ Latency
 -------
 
 At the smallest coarse trim (``D = 2``) the path from the FIFO output to the
-synthesizer output is ``8 + 2 + 11 + 13 + 10 = 44`` cycles. The timing unit
+synthesizer output is ``8 + 2 + 11 + 14 + 10 = 45`` cycles. The timing unit
 holds the FIFO output at 12 cycles after the bunch-domain fiducial flop, and
 the DAC end adds its fine trim and the ODDRX2F, so the pin-to-pin latency is
-about 64 cycles, well under the 200-cycle limit (the top-level case
-``latency`` counts 63.75 cycles to the burst centre).
+about 65 cycles, well under the 200-cycle limit (the top-level case
+``latency`` counts 64.75 cycles to the burst centre at ``a288a99``).
 
 Timing out of context
 ---------------------
@@ -421,11 +427,12 @@ paths and the figures with HeAP.
      - 145.86
      - last tree stage into the gain multiplier's input
    * - equalizer
-     - ``932d7a8``
-     - 132.57 (123.81 at ``87d6455`` before the rotation register, 134.61 at
-       ``c261efa``)
-     - phasor product through the rounding into ``z_real``, 2.91 ns of wire
-       from the block
+     - ``a288a99``
+     - 154.56 (151.08 and 151.42 on seeds 2 and 3, 132.57 at ``932d7a8``
+       before the product register, 123.81 at ``87d6455`` before the rotation
+       register, 134.61 at ``c261efa``)
+     - phasor table's single-error flag through one copy's capture decision
+       into its write-back slot
    * - synthesizer
      - ``c261efa``
      - 153.19

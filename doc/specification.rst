@@ -1523,7 +1523,7 @@ I/O stages are estimates until the top-level latency test measures them.
      - 11
      - ``FILTER_LATENCY``
    * - equalizer, ``u`` to ``w``
-     - 13
+     - 14
      - ``EQUALIZER_LATENCY``
    * - synthesizer, ``w`` to DAC samples
      - 10
@@ -1535,10 +1535,10 @@ I/O stages are estimates until the top-level latency test measures them.
      - about 3
      - estimate
    * - total
-     - about 64 (0.64 us)
+     - about 65 (0.65 us)
      -
 
-This leaves about 136 cycles (1.36 us) for the cables, the amplifier and the
+This leaves about 135 cycles (1.35 us) for the cables, the amplifier and the
 kicker, so that the correction still lands on its own bunch one turn later. The
 first sample of a label leaves 4.75 cycles before its centre. The model's stream
 view counts to that first sample, so its ``2 + L`` equals the total above

@@ -77,9 +77,10 @@ placer on the RTL named below.
    * - equalizer
      - 133
      - 138.9
-     - 134.61, 123.81, 132.57
-     - ``c261efa``, ``87d6455``, ``932d7a8``
-     - phasor product into ``z_real`` (at ``932d7a8``)
+     - 134.61, 123.81, 132.57, 154.56
+     - ``c261efa``, ``87d6455``, ``932d7a8``, ``a288a99``
+     - phasor product into ``z_real`` (at ``932d7a8``), phasor table's
+       single-error flag into a copy's write-back slot (at ``a288a99``)
    * - synthesizer
      - 133
      - not routed
@@ -162,12 +163,61 @@ into ``z_real``, with 2.91 ns of wire from the block to the logic::
     routing   2.91  3.49 Net phasor_real[15] (105,58) -> (81,83)
     ERROR: Max frequency for clock 'clk_bunch': 132.57 MHz (FAIL at 133.00 MHz)
 
+After the wire, that path ran through the carry chain of the rounding and the
+chain of the saturation compare into the set and reset inputs of ``z_real``,
+7.54 ns in all. The phasor products are now registered once more in the
+fabric before the rounding (``EQUALIZER_LATENCY`` 14, ``a288a99``), so the
+long wire ends at a flip-flop and the rounding lies between two fabric
+registers. Seed 1 comes from ``make ooc``. For seeds 2 and 3 we ran
+``nextpnr-ecp5`` with the same options on the netlists that ``make ooc`` wrote
+for both commits::
+
+    clk-to-q  0.40  0.40 Source phasor_table.ram.access_sec_TRELLIS_FF_Q.Q
+    routing   1.06  6.47 Net phasor_table.copy_a.slot_valid_LUT4_A_Z_LUT4_D_Z (64,85) -> (54,86)
+    setup     0.00  6.47 Source phasor_table.copy_a.slot_address_TRELLIS_FF_Q_7.CE
+    Info: Max frequency for clock 'clk_bunch': 154.56 MHz (PASS at 133.00 MHz)
+
+.. list-table:: Equalizer before and after the product register, routed at 133 MHz
+   :header-rows: 1
+
+   * - Seed
+     - ``932d7a8`` (MHz)
+     - ``a288a99`` (MHz)
+     - Worst path at ``a288a99``
+   * - 1
+     - 132.57
+     - 154.56
+     - phasor table's single-error flag through copy A's capture decision
+       into its write-back slot, 6.47 ns
+   * - 2
+     - 151.98
+     - 151.08
+     - the same path from copy A's datapath read register, 6.62 ns
+   * - 3
+     - 153.09
+     - 151.42
+     - the same path from the read's single-error flag, 6.60 ns
+
+Before the change only seed 1 missed. Seeds 2 and 3 of ``932d7a8`` had their
+worst paths in a copy's port data into the phasor table's encoder and, on seed
+3, in ``z_imag`` with a short wire from the block. After it, all three seeds
+end in the phasor table's write-back slot, with 0.90 to 1.05 ns of slack in
+the 7.52 ns period, so the slot and not ``z`` now sets the equalizer's margin.
+Router1 took 2,442, 1,105 and 1,164 s on seeds 1 to 3 against 629, 263 and
+101 s before, but every run shared the machine with other jobs in a different
+mix, so these times are not a fair comparison. ``test-datapath`` (70 checks) and
+all 28 top-level cases passed on ``a288a99``, and the case ``latency`` now
+counts 64.75 cycles (647.5 ns) to the burst centre.
+
 What failed or was not checked
 ------------------------------
 
-The equalizer misses 133 MHz by 0.43 MHz on seed 1 at ``932d7a8``. Seeds 2
-and 3 were started at the end of the session, and the README gives their
-figures if they finished. Its worst path moves with the placement of its
-multipliers, so the next fix is a register between the phasor product and
-the rounding, which costs another cycle. Out-of-context runs do not time the ports, so the label and
-coefficient inputs are timed only in the full image, which has not routed.
+The equalizer missed 133 MHz by 0.43 MHz on seed 1 at ``932d7a8``. Seeds 2 and
+3 were started at the end of the session and their figures did not reach the
+README. Run again on the same RTL, they gave 151.98 and 153.09 MHz. Its worst
+path moves with the placement of its multipliers, so the next fix is a
+register between the phasor product and the rounding, which costs another
+cycle. That register is in ``a288a99``, and the equalizer now meets 133 MHz on
+seeds 1 to 3 (table above). Seed 4 was not run. Out-of-context runs do not
+time the ports, so the label and coefficient inputs are timed only in the full
+image, which has not routed.

@@ -63,9 +63,12 @@ committed. Stages rerun when the content of their inputs changes
 
 The post-mortem buffer and the SDRAM recorder are in the image and work
 through the pins, with long block reads of their frozen data. The figures in
-this section come from the RTL of commit `932d7a8`, which is unchanged up to
-this README's commit, and from the runs named beside them, except where a row
-names another commit. `make ci` on `c171a3b` had passed every suite that finished before the build machine stopped (the planted faults and the short campaign had not finished). The place-and-route figures come from the
+this section come from the RTL of commit `932d7a8` and from the runs named
+beside them, except where a row or paragraph names another commit. Up to this
+README's commit the RTL differs from `932d7a8` only in the equalizer's product
+register (`a288a99`), on which lint, `test-model` (11), `test-datapath` (70),
+the 28 top-level cases, synthesis, packing, `check-constraints` and
+`check-ebr-reset` passed, and the other suites were not run. `make ci` on `c171a3b` had passed every suite that finished before the build machine stopped (the planted faults and the short campaign had not finished). The place-and-route figures come from the
 run record Full image, sixth routed run (`runs/full-image-6.rst`). No routed
 image of the full design exists yet.
 
@@ -88,7 +91,7 @@ image of the full design exists yet.
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
 | Records of the post-mortem buffer and the recorder match the model at the pins, 200 MB/s kept through refresh | top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate` and `record_resets`: every word read back equals the model's front-end result of its bunch and turn; in `recorder_rate` 25 turns are whole in the SDRAM model, 12,500 words in 249.2 us (200.7 MB/s) over 116 bursts and 32 refreshes |
 | Scrub periods of every RAM within their bounds | top-level case `scrub_periods` and its long version: active banks 10.0 us, inactive banks 10.1 us (20.2 us before the table kept a bucket displaced by a host access), history 160.0 us, Ethernet buffers idle 32.8 and 122.9 us, post-mortem 320.0 us recording and 167.3 us frozen with 448 host reads, recorder FIFO 20.48 us, each at its bound |
-| Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency`: 637.5 ns from the ADC pins to the burst centre (first DAC sample 590.0 ns) |
+| Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency` on `a288a99`: 647.5 ns from the ADC pins to the burst centre (first DAC sample 600.0 ns) |
 | Review cases R1, R2, R4, R7, R14, R16, S1, S2, S5 at the top level | cases `restart_phase0`, `restart_phase1`, `resets`, `protocol`, `latency`, `coefficient_unlock`, `rx_reset_committed`, `swap_repeat`, `upsets`, `rf_loss` |
 | Zero UDP checksum refused, configuration writes near a reset | cases `zero_checksum`, `config_near_reset` |
 | Growing coupled-bunch modes are damped by the bit-exact signal path | `make beam`, record Closed-loop beam model (`runs/beam-model.rst`): six assumed growing modes grow while muted and are damped with feedback, all 1,000 modes stay below one ADC code over 50,000 turns; `test-beam` in CI, which also requires a wrong filter phase to fail |
@@ -96,14 +99,15 @@ image of the full design exists yet.
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 97 DP16KD; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: nine active rows (one in the LPF, four drawn over the post-mortem buffer and the recorder) all caught, two of them only after the recorder tests gained one-copy checks; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
 | Every fence at or below half of its flip-flop sites | run record Full image, sixth routed run: 31,995 protected flip-flops with both new units, fills 40 to 47 % in stripes of nine rows |
-| Synthesis for the device and packing | 55,474 LUT4, 6,784 CCU2C, 1,620 PFUMX, 810 L6MUX21, 41,972 FF, 97 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `932d7a8`; nextpnr counts 73,171 LUT cells (87 %) with the carry halves, 41,884 FF (50 %) and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. Before the post-mortem buffer and the recorder (`208b9df`) the image had 46,234 LUT4 and 60,607 LUT cells (72 %) |
+| Synthesis for the device and packing | 55,452 LUT4, 6,785 CCU2C, 1,620 PFUMX, 810 L6MUX21, 42,011 FF, 97 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `a288a99` (55,474 LUT4 and 41,972 FF on `932d7a8`); nextpnr counts 73,151 LUT cells (87 %) with the carry halves, 41,923 FF (50 %) and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. Before the post-mortem buffer and the recorder (`208b9df`) the image had 46,234 LUT4 and 60,607 LUT cells (72 %) |
 
 Out of context with the image's static placer (`make ooc`, seed 1, routed
 figure, run record Units out of context with the static placer): front end
 162.52 MHz, filter bank 145.86 MHz, synthesizer 153.19 MHz, bunch timing
 137.95 MHz, post-mortem buffer 155.71 MHz, recorder writer 135.96 MHz,
-recorder FIFO 143.20 and 166.31 MHz and SDRAM controller 137.23 MHz against
-133; the equalizer 132.57 MHz, a miss; register engine 82.43 MHz, register
+recorder FIFO 143.20 and 166.31 MHz, SDRAM controller 137.23 MHz and
+equalizer 154.56 MHz on `a288a99` (151.08 and 151.42 MHz on seeds 2 and 3)
+against 133; register engine 82.43 MHz, register
 bank 100.32 MHz and recorder control 207.77 MHz against 67; receive MAC
 184.91 MHz and transmit MAC 189.68 MHz against 167. The DAC end and the ADC
 capture cannot be placed out of context, because nextpnr packs an ODDRX2F or
@@ -118,7 +122,7 @@ Failing checks that stay in CI as known misses are listed in
 |---|---|---|
 | Routed image | not finished | The triplicated coefficient banks crowd the multipliers, and router2 does not converge (run record Full image, fifth routed run). router1 on the netlist of `208b9df` still had 19,516 of 241,336 arcs after 14,342 s on seed 2, at about 3 arcs per second and falling; seeds 1 and 3 were stopped after 8,200 s with 80,985 and 63,965 left. router1 on the image with both new units (`ecfcd25`, 280,386 arcs) had 75,991 left after 4,326 s when the build machine stopped and ended both runs (run record Full image, sixth routed run). There is no routed Fmax, hold result, routed band check or bitstream. The fifth run's idea of one SECDED store per unit for the coefficient words was not taken up, because the requirements count registers as protected state, which is triplicated. |
 | Timing closure | target missed | Placement estimates of the image with both new units (`ecfcd25`): clk_bunch 41.3 MHz against 110, clk_eth_tx 71.4 against 125, rgmii_rxc 53.1 against 125, clk_control 49.6 against 50, clk_sdram 78.4 against 100; adc_clk 108.1 passes. No routed critical path exists to work from. |
-| Out-of-context targets | target missed | The equalizer reaches 132.57 MHz against 133 on seed 1 at `932d7a8`, on the phasor product through the rounding into `z_real` with 2.91 ns of wire from the block. Registering the rotation raised it from 123.81 MHz, and its worst path moves with the placement of its multipliers. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
+| Out-of-context targets | target missed | The equalizer missed with 132.57 MHz on seed 1 at `932d7a8` and meets 133 MHz since `a288a99`, whose register after the phasor products moved its worst path into the phasor table's write-back slot (154.56, 151.08 and 151.42 MHz on seeds 1 to 3, seed 4 not run). The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
 | SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
 | Readout rate | target missed | Long block reads are built, but `test-eth` measures 15.2 MB/s of payload for the whole post-mortem window against the 100 MB/s aim. The bank keeps one table read in flight through the crossing into the bunch domain, about 13 control cycles per word. With a bank that answers in two cycles (the recorder stand-in) the engine reaches 27.1 MB/s, because it writes the byte-wide transmit buffer one byte per cycle with two cycles per word left to the sweep. The real recorder port takes about 40 control cycles per word, so its window is slower still (not measured through the engine). The byte-wide buffer caps any engine at 50 MB/s. Reaching the aim needs a transmit buffer written 32 bits per control cycle and several bank reads in flight (register path page, Readout rate). |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so every protected flop bit of the first population was also upset once (`campaign-every-flop`, 4,227 s). That run ends FAIL, because the flip of `register_bank.copy_a.op_state[23]` did not hold for 1 ps and gave no verdict, most likely by landing just before a control clock edge (reasoned, not traced), and it was not run again with the post-mortem buffer and the recorder. Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording and the recorder idle. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. |
