@@ -207,7 +207,9 @@ Router1 took 2,442, 1,105 and 1,164 s on seeds 1 to 3 against 629, 263 and
 101 s before, but every run shared the machine with other jobs in a different
 mix, so these times are not a fair comparison. ``test-datapath`` (70 checks) and
 all 28 top-level cases passed on ``a288a99``, and the case ``latency`` now
-counts 64.75 cycles (647.5 ns) to the burst centre.
+counts 64.75 cycles (647.5 ns) to the burst centre. The case ``prerotation``
+now deposits ``z`` one cycle later. With the old deposit cycle it failed on
+the new RTL (15 equalizer mismatches and ``negate_full_scale``).
 
 What failed or was not checked
 ------------------------------
