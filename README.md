@@ -68,7 +68,10 @@ beside them, except where a row or paragraph names another commit. Up to this
 README's commit the RTL differs from `932d7a8` only in the equalizer's product
 register (`a288a99`), on which lint, `test-model` (11), `test-datapath` (70),
 the 28 top-level cases, synthesis, packing, `check-constraints` and
-`check-ebr-reset` passed, and the other suites were not run. `make ci` on `c171a3b` had passed every suite that finished before the build machine stopped (the planted faults and the short campaign had not finished). The place-and-route figures come from the
+`check-ebr-reset` passed. `campaign-short` ran past its 900 s limit on the
+loaded build machine, and the same draw with a 1,500 s limit passed (240 of 240
+upsets changed no sample, self-check 10 of 10, 1,206 s). The other suites were
+not run on it. `make ci` on `c171a3b` had passed every suite that finished before the build machine stopped (the planted faults and the short campaign had not finished). The place-and-route figures come from the
 run record Full image, sixth routed run (`runs/full-image-6.rst`). No routed
 image of the full design exists yet.
 
