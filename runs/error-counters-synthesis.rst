@@ -110,9 +110,9 @@ the vote, the pending flag and the adder into the block's write data::
 What was not met or not run
 ---------------------------
 
-The whole-image LUT4 figure stays above the aim of 1,000 (1,100 with the 160
-of the unchanged modules, 940 without them). The flip-flops (522) are under
-600. No place and route of the whole image was run, so the routed effect on
+The counters add 1,100 LUT4 to the whole image (940 without the 160 of the
+unchanged modules) and 522 flip-flops, in an image that does not route yet.
+No place and route of the whole image was run, so the routed effect on
 congestion and the timing of the repair watches at 100 and 125 MHz are not
 known. The figures of the part table are differences of the per-module counts
 and carry the same ordering noise as the total.

@@ -61,12 +61,16 @@ committed. Stages rerun when the content of their inputs changes
 
 ## Status
 
-The post-mortem buffer and the SDRAM recorder are in the image and work
-through the pins, with long block reads of their frozen data. The figures in
-this section come from the RTL of commit `932d7a8` and from the runs named
-STATUS_PARAGRAPH The place-and-route figures come from the
-run record Full image, sixth routed run (`runs/full-image-6.rst`). No routed
-image of the full design exists yet.
+Every unit of the image is built and works through the pins: the post-mortem
+buffer and the SDRAM recorder with long block reads of their frozen data, the
+post-mortem window read at 100 MB/s, and error counters per RAM and per unit.
+The full image still does not route. The figures in this section come from
+the RTL of commit `e8569de` and from the runs named beside them, except where
+a row or paragraph names another commit, and only the rows that name a commit
+after `932d7a8` were run again on the newer RTL. CI_RESULT The place-and-route
+figures come from the run record Full image, seventh routed run
+(`runs/full-image-7.rst`), on the netlist of `c5652af`, which predates the
+faster readout, the error counters and the equalizer's product register.
 
 ### Met
 
@@ -96,7 +100,7 @@ image of the full design exists yet.
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, EBR_FIGURE; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: nine active rows (one in the LPF, four drawn over the post-mortem buffer and the recorder) all caught, two of them only after the recorder tests gained one-copy checks; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
 | Every fence at or below half of its flip-flop sites | run record Full image, sixth routed run: 31,995 protected flip-flops with both new units, fills 40 to 47 % in stripes of nine rows |
-| Synthesis for the device and packing | 55,452 LUT4, 6,785 CCU2C, 1,620 PFUMX, 810 L6MUX21, 42,011 FF, 97 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `a288a99` (55,474 LUT4 and 41,972 FF on `932d7a8`); nextpnr counts 73,151 LUT cells (87 %) with the carry halves, 41,923 FF (50 %) and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. Before the post-mortem buffer and the recorder (`208b9df`) the image had 46,234 LUT4 and 60,607 LUT cells (72 %) |
+| Synthesis for the device and packing | 58,448 LUT4, 7,037 CCU2C, 1,620 PFUMX, 810 L6MUX21, 26 TRELLIS_DPR16X4, 43,546 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `e8569de`; PACK_FIG. On `932d7a8` synthesis gave 55,474 LUT4 and 41,972 FF and nextpnr 73,171 LUT cells (87 %), and before the post-mortem buffer and the recorder (`208b9df`) 46,234 LUT4 and 60,607 LUT cells (72 %) |
 
 Out of context with the image's static placer (`make ooc`, seed 1, routed
 figure, run record Units out of context with the static placer): front end
@@ -121,8 +125,8 @@ Failing checks that stay in CI as known misses are listed in
 
 | Item | Kind | Reason |
 |---|---|---|
-| Routed image | not finished | The triplicated coefficient banks crowd the multipliers, and router2 does not converge (run record Full image, fifth routed run). router1 on the netlist of `208b9df` still had 19,516 of 241,336 arcs after 14,342 s on seed 2, at about 3 arcs per second and falling; seeds 1 and 3 were stopped after 8,200 s with 80,985 and 63,965 left. router1 on the image with both new units (`ecfcd25`, 280,386 arcs) had 75,991 left after 4,326 s when the build machine stopped and ended both runs (run record Full image, sixth routed run). There is no routed Fmax, hold result, routed band check or bitstream. The fifth run's idea of one SECDED store per unit for the coefficient words was not taken up, because the requirements count registers as protected state, which is triplicated. |
-| Timing closure | target missed | Placement estimates of the image with both new units (`ecfcd25`): clk_bunch 41.3 MHz against 110, clk_eth_tx 71.4 against 125, rgmii_rxc 53.1 against 125, clk_control 49.6 against 50, clk_sdram 78.4 against 100; adc_clk 108.1 passes. No routed critical path exists to work from. |
+| Routed image | not finished | The triplicated coefficient banks put more wires between the bands over the multipliers than the device routes in a working day (run records Full image, fifth to seventh routed run). On the netlist of `c5652af` (290,027 arcs) the timing-driven router1 still had 112,359 arcs left after 6,893 s on seed 1. Both routers weaken the congestion cost of connections near the worst slack, so the same placement was routed with the timing weights off: router2 levelled off at about 45,000 overused wires and rose again, and router1 had R1NT_SHORT. router1 on the older netlist of `208b9df` came closest, with 19,516 of 241,336 arcs left after 14,342 s. There is no routed Fmax, hold result, routed band check or bitstream, and the image has grown by about 3,000 LUT4 since `c5652af`. |
+| Timing closure | target missed | Placement estimates of `c5652af`, seed 1 (run record Full image, seventh routed run): clk_bunch 42.2 MHz against 110, clk_eth_tx 69.6 against 125, rgmii_rxc 62.3 against 125, clk_control 46.3 against 50, clk_sdram 66.7 against 100, adc_clk 77.6 against 100. No routed critical path exists to work from. |
 | Out-of-context targets | target missed | The equalizer missed with 132.57 MHz on seed 1 at `932d7a8` and meets 133 MHz since `a288a99`, whose register after the phasor products moved its worst path into the phasor table's write-back slot (154.56, 151.08 and 151.42 MHz on seeds 1 to 3, seed 4 not run). The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
 | SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
 | Readout rate, recorder window | target missed | The post-mortem window meets the 100 MB/s aim in long block reads (108.8 MB/s for all 16,000 words in `test-eth`, 100.86 MB/s for 4,480 words in the top-level case `readout_rate`), see Met. The recorder window reaches 9.06 MB/s in a long block read at the top level (6.13 MB/s in 224-word block reads), because each word is one access of the recorder's port, which crosses into `clk_sdram`, opens a row, reads one word and crosses back, about 22 control cycles. The aim needs SDRAM bursts streamed back through a FIFO as the frozen reader does for the post-mortem buffer, which is not built (register path page, Readout rate). Block reads of up to 224 words still read one word per bank access on either window (8.46 and 6.13 MB/s). |
@@ -144,7 +148,7 @@ Failing checks that stay in CI as known misses are listed in
 | Short upset campaign with the error counters | unchecked | `make campaign-short` on `429f0fd` stopped twice at its 900 s wall limit on the loaded build machine (2 jobs), after all 240 upsets had changed no sample and the 10 self-check upsets had all been caught, so the upset-free run did not finish its case and the suite failed. The same draw with a limit of 1,800 s and 3 jobs passed in 1,005 s. The run time of main was not measured on the same machine, so how much of the time the counters add is not known. |
 | Register bank and path size | estimate exceeded | In the whole-image synthesis the register path is about 15,600 LUT4 against the requirements' 3,500 for unit 8, because each engine copy votes all of its state every cycle, and the coefficient banks add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
-| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 prints hold violations after routing, under "Hold/min time violations", but no run has routed. |
+| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 prints hold violations after routing, under "Hold/min time violations", and only when there are any. `make pnr` now fails unless routing completed, a timing report follows it and no hold violation was printed (`check-pnr-log-cases`), but no run has routed. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
 | Placers with fences | worked around | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die (column fences over each unit's multipliers), so every fence is a whole-width stripe (run records Full image, third and fourth routed run). |
 | Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (109 on the placement of the sixth run before repair). `constraints/band_repair.py` moves them before routing. On the routed one-copy diagnostic of the fifth run the band check found every protected flip-flop in its band except the copies removed on purpose, but no routed image of the design exists. |
