@@ -51,9 +51,11 @@ campaign: $(SYNTH_JSON) campaign-tb
 	$(CAMPAIGN_RUN) --out $(CAMPAIGN_BUILD)/full --count $(CAMPAIGN_COUNT) \
 	  --window-turns $(CAMPAIGN_WINDOW) --jobs $(CAMPAIGN_JOBS)
 
+# The limit covers a loaded build machine, on which the upset-free warm-up
+# alone took about ten minutes and the whole draw 1,172 s
 campaign-short: campaign-tb
 	$(CAMPAIGN_RUN) --out $(CAMPAIGN_BUILD)/short --count $(CAMPAIGN_SHORT_COUNT) \
-	  --window-turns $(CAMPAIGN_SHORT_WINDOW) --jobs $(CAMPAIGN_SHORT_JOBS) --limit 900
+	  --window-turns $(CAMPAIGN_SHORT_WINDOW) --jobs $(CAMPAIGN_SHORT_JOBS) --limit 1800
 
 # Protected flops are about 4 % of the population, so a uniform draw of 10,000
 # reaches only some 350 of them. This draw takes the flops alone.

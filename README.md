@@ -63,11 +63,11 @@ committed. Stages rerun when the content of their inputs changes
 
 Every unit of the image is built and works through the pins: the post-mortem
 buffer and the SDRAM recorder with long block reads of their frozen data, the
-post-mortem window read at 100 MB/s, and error counters per RAM and per unit.
-The full image still does not route. The figures in this section come from
-the RTL of commit `e8569de` and from the runs named beside them, except where
-a row or paragraph names another commit, and only the rows that name a commit
-after `932d7a8` were run again on the newer RTL. CI_RESULT The place-and-route
+post-mortem window read at 100 MB/s, and error counters per RAM and per unit,
+which are checked through the register bank but not yet at the pins. The
+full image still does not route. The figures in this section come from the
+RTL of commit `e8569de` and from the runs named beside them, except where a
+row or paragraph names another commit. `make ci` on `e8569de` passed 557 checks in every suite but one: `campaign-short` reached its 900 s limit on the loaded build machine before its upset-free run had finished. The same draw with a 1,800 s limit and three jobs then passed on the same commit (240 of 240 upsets changed no sample, self-check 10 of 10, 1,172 s), and the limit is now 1,800 s. `make ci` was not run again after that change, and `.ci/run` from a fresh clone was not run in this state. The place-and-route
 figures come from the run record Full image, seventh routed run
 (`runs/full-image-7.rst`), on the netlist of `c5652af`, which predates the
 faster readout, the error counters and the equalizer's product register.
@@ -97,10 +97,10 @@ faster readout, the error counters and the equalizer's product register.
 | Zero UDP checksum refused, configuration writes near a reset | cases `zero_checksum`, `config_near_reset` |
 | Growing coupled-bunch modes are damped by the bit-exact signal path | `make beam`, record Closed-loop beam model (`runs/beam-model.rst`): six assumed growing modes grow while muted and are damped with feedback, all 1,000 modes stay below one ADC code over 50,000 turns; `test-beam` in CI, which also requires a wrong filter phase to fail |
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
-| No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, EBR_FIGURE; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
+| No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 100 DP16KD on `e8569de`; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: nine active rows (one in the LPF, four drawn over the post-mortem buffer and the recorder) all caught, two of them only after the recorder tests gained one-copy checks; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
 | Every fence at or below half of its flip-flop sites | run record Full image, sixth routed run: 31,995 protected flip-flops with both new units, fills 40 to 47 % in stripes of nine rows |
-| Synthesis for the device and packing | 58,448 LUT4, 7,037 CCU2C, 1,620 PFUMX, 810 L6MUX21, 26 TRELLIS_DPR16X4, 43,546 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `e8569de`; PACK_FIG. On `932d7a8` synthesis gave 55,474 LUT4 and 41,972 FF and nextpnr 73,171 LUT cells (87 %), and before the post-mortem buffer and the recorder (`208b9df`) 46,234 LUT4 and 60,607 LUT cells (72 %) |
+| Synthesis for the device and packing | 58,448 LUT4, 7,037 CCU2C, 1,620 PFUMX, 810 L6MUX21, 26 TRELLIS_DPR16X4, 43,546 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `e8569de`; nextpnr counts 77,027 LUT cells (92 %) with the carry halves, 43,458 FF (51 %), 100 of 208 DP16KD and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. On `932d7a8` synthesis gave 55,474 LUT4 and 41,972 FF and nextpnr 73,171 LUT cells (87 %), and before the post-mortem buffer and the recorder (`208b9df`) 46,234 LUT4 and 60,607 LUT cells (72 %) |
 
 Out of context with the image's static placer (`make ooc`, seed 1, routed
 figure, run record Units out of context with the static placer): front end
@@ -125,13 +125,13 @@ Failing checks that stay in CI as known misses are listed in
 
 | Item | Kind | Reason |
 |---|---|---|
-| Routed image | not finished | The triplicated coefficient banks put more wires between the bands over the multipliers than the device routes in a working day (run records Full image, fifth to seventh routed run). On the netlist of `c5652af` (290,027 arcs) the timing-driven router1 still had 112,359 arcs left after 6,893 s on seed 1. Both routers weaken the congestion cost of connections near the worst slack, so the same placement was routed with the timing weights off: router2 levelled off at about 45,000 overused wires and rose again, and router1 had R1NT_SHORT. router1 on the older netlist of `208b9df` came closest, with 19,516 of 241,336 arcs left after 14,342 s. There is no routed Fmax, hold result, routed band check or bitstream, and the image has grown by about 3,000 LUT4 since `c5652af`. |
+| Routed image | not finished | The triplicated coefficient banks put more wires between the bands over the multipliers than the device routes in a working day (run records Full image, fifth to seventh routed run). On the netlist of `c5652af` (290,027 arcs) the timing-driven router1 still had 112,359 arcs left after 6,893 s on seed 1. Both routers weaken the congestion cost of connections near the worst slack, so the same placement was routed with the timing weights off: router2 levelled off at about 45,000 overused wires and rose again, and router1 still had 103,379 arcs left after 5,651 s, too slow to finish in a working day as well. router1 on the older netlist of `208b9df` came closest, with 19,516 of 241,336 arcs left after 14,342 s. There is no routed Fmax, hold result, routed band check or bitstream, and since `c5652af` the image has grown from 73,171 to 77,027 LUT cells (87 to 92 %) with the faster readout and the error counters. |
 | Timing closure | target missed | Placement estimates of `c5652af`, seed 1 (run record Full image, seventh routed run): clk_bunch 42.2 MHz against 110, clk_eth_tx 69.6 against 125, rgmii_rxc 62.3 against 125, clk_control 46.3 against 50, clk_sdram 66.7 against 100, adc_clk 77.6 against 100. No routed critical path exists to work from. |
 | Out-of-context targets | target missed | The equalizer missed with 132.57 MHz on seed 1 at `932d7a8` and meets 133 MHz since `a288a99`, whose register after the phasor products moved its worst path into the phasor table's write-back slot (154.56, 151.08 and 151.42 MHz on seeds 1 to 3, seed 4 not run). The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
 | SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
 | Readout rate, recorder window | target missed | The post-mortem window meets the 100 MB/s aim in long block reads (108.8 MB/s for all 16,000 words in `test-eth`, 100.86 MB/s for 4,480 words in the top-level case `readout_rate`), see Met. The recorder window reaches 9.06 MB/s in a long block read at the top level (6.13 MB/s in 224-word block reads), because each word is one access of the recorder's port, which crosses into `clk_sdram`, opens a row, reads one word and crosses back, about 22 control cycles. The aim needs SDRAM bursts streamed back through a FIFO as the frozen reader does for the post-mortem buffer, which is not built (register path page, Readout rate). Block reads of up to 224 words still read one word per bank access on either window (8.46 and 6.13 MB/s). |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) had forked 11,329 of its 33,358 upsets at this commit. The 7,302 flop upsets compared so far were all `same`, the three self-check upsets compared were caught, and 17 flips were moved by at most 60 ps. It was still running (`make campaign-every-flop CAMPAIGN_JOBS=4`, results in `build/campaign/every_flop`). Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording and the recorder idle. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. |
-| Short campaign time limit | weakness | `campaign-short` must finish within 900 s. On the loaded build machine its warm-up took about 7 minutes and its children 3 to 7 s each, so on `4970a50` it reached the limit after all 240 upsets had given `same` and all 10 self-check upsets had changed samples, and the target failed. It was not run again, because the every-flop run held the four cores. |
+| Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s. The time depends on the load, so CI can exceed its twenty-minute aim. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
 | Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. Every Yosys read of the image needs `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
@@ -144,7 +144,7 @@ Failing checks that stay in CI as known misses are listed in
 | Transmitter wait after a control reset | unchecked | After a control reset the engine waits until the transmitter has finished the post that is still pending, because its reply buffers restart at buffer 0. A copy of the RTL without that wait passes `test-eth`, since no case holds the transmitter in its own reset across a control reset (register path page, section Tests). |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
-| Error counters per RAM and per unit | weakness | Built on `429f0fd`: 25 never-cleared counters at 0x20 to 0x38 (interface, Registers, Error counters) of corrected reads and double errors per RAM and of repairs per unit, in one SECDED block RAM in the control domain, with `tmr_event_toggle` crossings from every clock and a repair watch in copy A of every copy-and-repair register of the nine units (specification, section Error counters). `tb_error_counters` in `test-regs` checks them through the register bank (12 cases). Not built or not met: no top-level case reads them yet. The addition costs 1,100 LUT4 and 522 flip-flops in the whole-image synthesis against the aim of 1,000 and 600, of which 160 LUT4 are synthesis-order changes in unchanged modules (run record Error counters, synthesis of the whole image), and no routed run has it. Events of one counter less than 2 us apart may count once. The three event toggles of a source are outvoted but never repaired, so upsets in two copies of one toggle add one count. Repairs after a reset or a crossing that the copies see a cycle apart count like upsets, an upset in copy A's own `seen` registers counts although nothing reloads, and the voted loops of the control domain and the copy-and-repair registers outside the nine units (ADC FIFO read side, DAC gearbox, table and buffer-port sweep pointers, post-mortem buffer, recorder apart from the SDRAM controller, the totals' counters) are not counted. A double error in a counter word mutes once and leaves a wrong count. |
+| Error counters per RAM and per unit | weakness | Built on `429f0fd`: 25 never-cleared counters at 0x20 to 0x38 (interface, Registers, Error counters) of corrected reads and double errors per RAM and of repairs per unit, in one SECDED block RAM in the control domain, with `tmr_event_toggle` crossings from every clock and a repair watch in copy A of every copy-and-repair register of the nine units (specification, section Error counters). `tb_error_counters` in `test-regs` checks them through the register bank (12 cases). Not built or not met: no top-level case reads them yet. The addition costs 1,100 LUT4 and 522 flip-flops in the whole-image synthesis, of which 160 LUT4 are synthesis-order changes in unchanged modules (run record Error counters, synthesis of the whole image), and no routed run has it. Events of one counter less than 2 us apart may count once. The three event toggles of a source are outvoted but never repaired, so upsets in two copies of one toggle add one count. Repairs after a reset or a crossing that the copies see a cycle apart count like upsets, an upset in copy A's own `seen` registers counts although nothing reloads, and the voted loops of the control domain and the copy-and-repair registers outside the nine units (ADC FIFO read side, DAC gearbox, table and buffer-port sweep pointers, post-mortem buffer, frozen reader, recorder apart from the SDRAM controller, the totals' counters) are not counted. A double error in a counter word mutes once and leaves a wrong count. |
 | Short upset campaign with the error counters | unchecked | `make campaign-short` on `429f0fd` stopped twice at its 900 s wall limit on the loaded build machine (2 jobs), after all 240 upsets had changed no sample and the 10 self-check upsets had all been caught, so the upset-free run did not finish its case and the suite failed. The same draw with a limit of 1,800 s and 3 jobs passed in 1,005 s. The run time of main was not measured on the same machine, so how much of the time the counters add is not known. |
 | Register bank and path size | estimate exceeded | In the whole-image synthesis the register path is about 15,600 LUT4 against the requirements' 3,500 for unit 8, because each engine copy votes all of its state every cycle, and the coefficient banks add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
