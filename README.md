@@ -145,6 +145,7 @@ Failing checks that stay in CI as known misses are listed in
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
 | Error counters per RAM and per unit | weakness | Built on `429f0fd`: 25 never-cleared counters at 0x20 to 0x38 (interface, Registers, Error counters) of corrected reads and double errors per RAM and of repairs per unit, in one SECDED block RAM in the control domain, with `tmr_event_toggle` crossings from every clock and a repair watch in copy A of every copy-and-repair register of the nine units (specification, section Error counters). `tb_error_counters` in `test-regs` checks them through the register bank (12 cases). Not built or not met: no top-level case reads them yet. The addition costs 1,100 LUT4 and 522 flip-flops in the whole-image synthesis, of which 160 LUT4 are synthesis-order changes in unchanged modules (run record Error counters, synthesis of the whole image), and no routed run has it. Events of one counter less than 2 us apart may count once. The three event toggles of a source are outvoted but never repaired, so upsets in two copies of one toggle add one count. Repairs after a reset or a crossing that the copies see a cycle apart count like upsets, an upset in copy A's own `seen` registers counts although nothing reloads, and the voted loops of the control domain and the copy-and-repair registers outside the nine units (ADC FIFO read side, DAC gearbox, table and buffer-port sweep pointers, post-mortem buffer, frozen reader, recorder apart from the SDRAM controller, the totals' counters) are not counted. A double error in a counter word mutes once and leaves a wrong count. |
+| Error counters double-count a transmit-buffer double error | weakness | Top-level counter cases written from the interface's Error counters table, run on the counters' RTL but not yet in this tree's test list, found `double_tx_buffer` rising by 2 for one read while `double_error_count` rose by 1, in two runs. The likely cause, reasoned from the RTL and not traced, is that the engine's buffer ports hold their double-error flag for three cycles and the counter round robin takes it as its pending flag, so a visit inside those cycles counts the read twice. Eight of the ten cases passed and one failed on its own choice of upset. |
 | Short upset campaign with the error counters | unchecked | `make campaign-short` on `429f0fd` stopped twice at its 900 s wall limit on the loaded build machine (2 jobs), after all 240 upsets had changed no sample and the 10 self-check upsets had all been caught, so the upset-free run did not finish its case and the suite failed. The same draw with a limit of 1,800 s and 3 jobs passed in 1,005 s. The run time of main was not measured on the same machine, so how much of the time the counters add is not known. |
 | Register bank and path size | estimate exceeded | In the whole-image synthesis the register path is about 15,600 LUT4 against the requirements' 3,500 for unit 8, because each engine copy votes all of its state every cycle, and the coefficient banks add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
