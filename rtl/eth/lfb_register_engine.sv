@@ -3,11 +3,12 @@
 // classify, execute the operations one at a time at the register bank while the
 // reply is built in the build buffer, then commit (swap the reply buffers, store
 // the sequence) and post the reply to the transmitter in clk_eth_tx.
-// The state is held in three copies as a voted loop: every copy computes its next
-// state from the vote of all three and from its own inputs, and drives its own
-// outputs, so the bank and the buffer ports get one request per copy. The slot
-// pointers and the post toggle survive a control reset, so the datagram in hand
-// is handled again afterwards and a posted reply is still sent.
+// The state is held in three copies as a voted loop. One next-state function
+// reads the vote of the three copies and of their inputs, and every copy
+// registers its result, so an upset in one copy is outvoted and overwritten in
+// the next cycle. The slot pointers and the post toggle survive a control
+// reset, so the datagram in hand is handled again afterwards and a posted reply
+// is still sent.
 module lfb_register_engine
   import lfb_eth_pkg::*;
   import lfb_engine_pkg::*;
@@ -87,58 +88,94 @@ module lfb_register_engine
     .clk, .reset, .d_copies({3{eth_tx_reset}}), .q_copies(tx_reset_seen)
   );
 
+  // inputs of the three copies, voted
+  logic [RX_POINTER_BITS-1:0]     filled_voted;
+  logic                           writer_ready_voted, done_voted, tx_reset_voted;
+  logic                           rx_ready_voted, rx_stream_valid_voted, tx_ready_voted, access_done_voted;
+  logic                           unused_flag;
+  logic [7:0]                     rx_result_voted, rx_stream_data_voted;
+  access_response_t               access_response_voted;
+  logic [STREAM_POINTER_BITS-1:0] stream_filled_voted;
+
+  vote3 #(.WIDTH(RX_POINTER_BITS)) vote_filled (
+    .a(filled_seen[0]), .b(filled_seen[1]), .c(filled_seen[2]), .y(filled_voted)
+  );
+  vote3 #(.WIDTH(8)) vote_flags (
+    .a({writer_ready_seen[0], done_seen[0], tx_reset_seen[0], rx_ready_copies[0],
+        rx_stream_valid_copies[0], tx_ready_copies[0], access_done_copies[0], 1'b0}),
+    .b({writer_ready_seen[1], done_seen[1], tx_reset_seen[1], rx_ready_copies[1],
+        rx_stream_valid_copies[1], tx_ready_copies[1], access_done_copies[1], 1'b0}),
+    .c({writer_ready_seen[2], done_seen[2], tx_reset_seen[2], rx_ready_copies[2],
+        rx_stream_valid_copies[2], tx_ready_copies[2], access_done_copies[2], 1'b0}),
+    .y({writer_ready_voted, done_voted, tx_reset_voted, rx_ready_voted,
+        rx_stream_valid_voted, tx_ready_voted, access_done_voted, unused_flag})
+  );
+  vote3 #(.WIDTH(16)) vote_bytes (
+    .a({rx_result_copies[0], rx_stream_data_copies[0]}), .b({rx_result_copies[1], rx_stream_data_copies[1]}),
+    .c({rx_result_copies[2], rx_stream_data_copies[2]}), .y({rx_result_voted, rx_stream_data_voted})
+  );
+  vote3 #(.WIDTH($bits(access_response_t))) vote_response (
+    .a(access_response_copies[0]), .b(access_response_copies[1]), .c(access_response_copies[2]),
+    .y(access_response_voted)
+  );
+  vote3 #(.WIDTH(STREAM_POINTER_BITS)) vote_stream_filled (
+    .a(stream_filled_copies[0]), .b(stream_filled_copies[1]), .c(stream_filled_copies[2]),
+    .y(stream_filled_voted)
+  );
+
+  // next state, once for the three copies
   engine_t [2:0] state;
+  engine_t       next;
 
-  lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_a (
-    .clk, .reset, .power_on_reset, .state_copies(state), .state(state[0]),
-    .filled(filled_seen[0]), .writer_ready(writer_ready_seen[0]),
-    .rx_request(rx_request_copies[0]), .rx_stream(rx_stream_copies[0]),
-    .rx_address(rx_address_copies[0]), .rx_ready(rx_ready_copies[0]), .rx_result(rx_result_copies[0]),
-    .rx_stream_valid(rx_stream_valid_copies[0]), .rx_stream_data(rx_stream_data_copies[0]), .rx_owned(rx_owned_copies[0]),
-    .tx_request(tx_request_copies[0]), .tx_stream(tx_stream_copies[0]), .tx_address(tx_address_copies[0]),
-    .tx_lanes(tx_lanes_copies[0]), .tx_data(tx_data_copies[0]),
-    .tx_ready(tx_ready_copies[0]), .tx_owned(tx_owned_copies[0]),
-    .post(post_copies[0]), .post_slot(post_slot_copies[0]), .post_length(post_length_copies[0]),
-    .done(done_seen[0]), .tx_reset(tx_reset_seen[0]),
-    .access_strobe(access_strobe_copies[0]), .access_request(access_request_copies[0]),
-    .access_done(access_done_copies[0]), .access_response(access_response_copies[0]),
-    .chunk_request(chunk_request_copies[0]), .chunk(chunk_copies[0]), .chunk_busy, .stream_ready,
-    .stream_read(stream_read_copies[0]), .stream_filled(stream_filled_copies[0]), .stream_head
+  logic                       rx_request, rx_stream;
+  logic [RX_ADDRESS_BITS-1:0] rx_address;
+  logic [RX_SLOTS-1:0]        rx_owned;
+  logic                       tx_request, tx_stream;
+  logic [TX_ADDRESS_BITS-1:0] tx_address;
+  logic [TX_LANES-1:0]        tx_lanes;
+  logic [TX_LANES-1:0][7:0]   tx_data;
+  logic [3:0]                 tx_owned;
+  logic                       access_strobe;
+  access_request_t            access_request;
+
+  lfb_register_engine_logic #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) next_state (
+    .state_copies(state), .next,
+    .filled(filled_voted), .writer_ready(writer_ready_voted),
+    .rx_request, .rx_stream, .rx_address, .rx_ready(rx_ready_voted), .rx_result(rx_result_voted),
+    .rx_stream_valid(rx_stream_valid_voted), .rx_stream_data(rx_stream_data_voted), .rx_owned,
+    .tx_request, .tx_stream, .tx_address, .tx_lanes, .tx_data, .tx_ready(tx_ready_voted), .tx_owned,
+    .done(done_voted), .tx_reset(tx_reset_voted),
+    .access_strobe, .access_request, .access_done(access_done_voted), .access_response(access_response_voted),
+    .chunk_busy, .stream_ready, .stream_filled(stream_filled_voted), .stream_head
   );
 
-  lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_b (
-    .clk, .reset, .power_on_reset, .state_copies(state), .state(state[1]),
-    .filled(filled_seen[1]), .writer_ready(writer_ready_seen[1]),
-    .rx_request(rx_request_copies[1]), .rx_stream(rx_stream_copies[1]),
-    .rx_address(rx_address_copies[1]), .rx_ready(rx_ready_copies[1]), .rx_result(rx_result_copies[1]),
-    .rx_stream_valid(rx_stream_valid_copies[1]), .rx_stream_data(rx_stream_data_copies[1]), .rx_owned(rx_owned_copies[1]),
-    .tx_request(tx_request_copies[1]), .tx_stream(tx_stream_copies[1]), .tx_address(tx_address_copies[1]),
-    .tx_lanes(tx_lanes_copies[1]), .tx_data(tx_data_copies[1]),
-    .tx_ready(tx_ready_copies[1]), .tx_owned(tx_owned_copies[1]),
-    .post(post_copies[1]), .post_slot(post_slot_copies[1]), .post_length(post_length_copies[1]),
-    .done(done_seen[1]), .tx_reset(tx_reset_seen[1]),
-    .access_strobe(access_strobe_copies[1]), .access_request(access_request_copies[1]),
-    .access_done(access_done_copies[1]), .access_response(access_response_copies[1]),
-    .chunk_request(chunk_request_copies[1]), .chunk(chunk_copies[1]), .chunk_busy, .stream_ready,
-    .stream_read(stream_read_copies[1]), .stream_filled(stream_filled_copies[1]), .stream_head
-  );
+  lfb_register_engine_state copy_a (.clk, .reset, .power_on_reset, .next, .state(state[0]));
+  lfb_register_engine_state copy_b (.clk, .reset, .power_on_reset, .next, .state(state[1]));
+  lfb_register_engine_state copy_c (.clk, .reset, .power_on_reset, .next, .state(state[2]));
 
-  lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_c (
-    .clk, .reset, .power_on_reset, .state_copies(state), .state(state[2]),
-    .filled(filled_seen[2]), .writer_ready(writer_ready_seen[2]),
-    .rx_request(rx_request_copies[2]), .rx_stream(rx_stream_copies[2]),
-    .rx_address(rx_address_copies[2]), .rx_ready(rx_ready_copies[2]), .rx_result(rx_result_copies[2]),
-    .rx_stream_valid(rx_stream_valid_copies[2]), .rx_stream_data(rx_stream_data_copies[2]), .rx_owned(rx_owned_copies[2]),
-    .tx_request(tx_request_copies[2]), .tx_stream(tx_stream_copies[2]), .tx_address(tx_address_copies[2]),
-    .tx_lanes(tx_lanes_copies[2]), .tx_data(tx_data_copies[2]),
-    .tx_ready(tx_ready_copies[2]), .tx_owned(tx_owned_copies[2]),
-    .post(post_copies[2]), .post_slot(post_slot_copies[2]), .post_length(post_length_copies[2]),
-    .done(done_seen[2]), .tx_reset(tx_reset_seen[2]),
-    .access_strobe(access_strobe_copies[2]), .access_request(access_request_copies[2]),
-    .access_done(access_done_copies[2]), .access_response(access_response_copies[2]),
-    .chunk_request(chunk_request_copies[2]), .chunk(chunk_copies[2]), .chunk_busy, .stream_ready,
-    .stream_read(stream_read_copies[2]), .stream_filled(stream_filled_copies[2]), .stream_head
-  );
+  // Requests decoded from the vote go to every copy of the far side. Register
+  // fields leave straight from their own copy.
+  for (genvar x = 0; x < 3; x++) begin : outputs
+    assign rx_request_copies[x]     = rx_request;
+    assign rx_stream_copies[x]      = rx_stream;
+    assign rx_address_copies[x]     = rx_address;
+    assign rx_owned_copies[x]       = rx_owned;
+    assign tx_request_copies[x]     = tx_request;
+    assign tx_stream_copies[x]      = tx_stream;
+    assign tx_address_copies[x]     = tx_address;
+    assign tx_lanes_copies[x]       = tx_lanes;
+    assign tx_data_copies[x]        = tx_data;
+    assign tx_owned_copies[x]       = tx_owned;
+    assign access_strobe_copies[x]  = access_strobe;
+    assign access_request_copies[x] = access_request;
+
+    assign post_copies[x]           = state[x].post_toggle;
+    assign post_slot_copies[x]      = state[x].post_slot;
+    assign post_length_copies[x]    = state[x].post_length;
+    assign chunk_request_copies[x]  = state[x].chunk_send;
+    assign chunk_copies[x]          = '{word: state[x].stream_next[13:0], count: state[x].chunk_count};
+    assign stream_read_copies[x]    = state[x].stream_read;
+  end
 
   for (genvar x = 0; x < 3; x++) begin : pointers
     assign released_copies[x]       = state[x].released;
@@ -148,114 +185,58 @@ module lfb_register_engine
 
 endmodule
 
-(* keep_hierarchy *)
-module lfb_register_engine_copy
+// Next state and requests of the engine, from the vote of its three copies
+module lfb_register_engine_logic
   import lfb_eth_pkg::*;
   import lfb_engine_pkg::*;
 #(
   parameter logic [47:0] MAC_ADDRESS = 48'h02_4c_46_42_00_01,
   parameter logic [31:0] IP_ADDRESS  = 32'h0a_00_00_32
 ) (
-  input  logic                       clk,
-  input  logic                       reset,
-  input  logic                       power_on_reset,
-  input  engine_t [2:0]              state_copies,
-  output engine_t                    state,
+  input  engine_t [2:0]                  state_copies,
+  output engine_t                        next,
 
-  input  logic [RX_POINTER_BITS-1:0] filled,
-  input  logic                       writer_ready,
+  input  logic [RX_POINTER_BITS-1:0]     filled,
+  input  logic                           writer_ready,
 
-  output logic                       rx_request,
-  output logic                       rx_stream,
-  output logic [RX_ADDRESS_BITS-1:0] rx_address,
-  input  logic                       rx_ready,
-  input  logic [7:0]                 rx_result,
-  input  logic                       rx_stream_valid,
-  input  logic [7:0]                 rx_stream_data,
-  output logic [RX_SLOTS-1:0]        rx_owned,
+  output logic                           rx_request,
+  output logic                           rx_stream,
+  output logic [RX_ADDRESS_BITS-1:0]     rx_address,
+  input  logic                           rx_ready,
+  input  logic [7:0]                     rx_result,
+  input  logic                           rx_stream_valid,
+  input  logic [7:0]                     rx_stream_data,
+  output logic [RX_SLOTS-1:0]            rx_owned,
 
-  output logic                       tx_request,
-  output logic                       tx_stream,
-  output logic [TX_ADDRESS_BITS-1:0] tx_address,
-  output logic [TX_LANES-1:0]        tx_lanes,
-  output logic [TX_LANES-1:0][7:0]   tx_data,
-  input  logic                       tx_ready,
-  output logic [3:0]                 tx_owned,
+  output logic                           tx_request,
+  output logic                           tx_stream,
+  output logic [TX_ADDRESS_BITS-1:0]     tx_address,
+  output logic [TX_LANES-1:0]            tx_lanes,
+  output logic [TX_LANES-1:0][7:0]       tx_data,
+  input  logic                           tx_ready,
+  output logic [3:0]                     tx_owned,
 
-  output logic                       post,
-  output logic [1:0]                 post_slot,
-  output logic [10:0]                post_length,
-  input  logic                       done,
-  input  logic                       tx_reset,
+  input  logic                           done,
+  input  logic                           tx_reset,
 
-  output logic                       access_strobe,
-  output access_request_t            access_request,
-  input  logic                       access_done,
-  input  access_response_t           access_response,
+  output logic                           access_strobe,
+  output access_request_t                access_request,
+  input  logic                           access_done,
+  input  access_response_t               access_response,
 
-  output logic                           chunk_request,
-  output stream_chunk_t                  chunk,
   input  logic                           chunk_busy,
   input  logic                           stream_ready,
-  output logic [STREAM_POINTER_BITS-1:0] stream_read,
   input  logic [STREAM_POINTER_BITS-1:0] stream_filled,
   input  stream_word_t                   stream_head
 );
 
-  engine_t voted, next;
+  engine_t voted;
 
   vote3 #(.WIDTH(ENGINE_BITS)) vote (
     .a(state_copies[0]), .b(state_copies[1]), .c(state_copies[2]), .y(voted)
   );
 
-  function automatic engine_kept_t kept_of(input engine_t s);
-    engine_kept_t r;
-    r.released    = s.released;
-    r.filled_held = s.filled_held;
-    r.post_toggle = s.post_toggle;
-    r.post_slot   = s.post_slot;
-    r.post_length = s.post_length;
-    return r;
-  endfunction
 
-  function automatic engine_t with_kept(input engine_t s, input engine_kept_t k);
-    engine_t r;
-    r             = s;
-    r.released    = k.released;
-    r.filled_held = k.filled_held;
-    r.post_toggle = k.post_toggle;
-    r.post_slot   = k.post_slot;
-    r.post_length = k.post_length;
-    return r;
-  endfunction
-
-  // registered reset of this copy
-  logic reset_seen;
-
-  always_ff @(posedge clk or posedge power_on_reset) begin
-    if (power_on_reset) reset_seen <= 1'b1;
-    else                reset_seen <= reset;
-  end
-
-  // The kept part takes no write while this copy's registered reset is high.
-  // A reset that meets a writing edge leaves each pointer at its old or its new
-  // value, because both count in Gray code, and the engine can resume from any
-  // mix of the two. The slot and length of a post are not read before the
-  // toggle flips a cycle later.
-  engine_t      held;
-  engine_kept_t kept;
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) held <= '0;
-    else       held <= next;
-  end
-
-  always_ff @(posedge clk or posedge power_on_reset) begin
-    if (power_on_reset)  kept <= '0;
-    else if (!reset_seen) kept <= kept_of(next);
-  end
-
-  assign state = with_kept(held, kept);
 
   // slot arithmetic
   logic [2:0] released_binary, filled_binary, occupied;
@@ -1167,59 +1148,112 @@ module lfb_register_engine_copy
     end
   end
 
-  // outputs from this copy's own state
+  // requests from the voted voted
   logic [2:0] own_released;
-  assign own_released = gray_to_binary(state.released);
+  assign own_released = gray_to_binary(voted.released);
 
   always_comb begin
-    rx_request = state.step == S_JOB_READ && job_reads(state, state.j) && !state.waiting;
-    rx_stream  = state.step == S_JOB_STREAM && state.j != state.job_end;
+    rx_request = voted.step == S_JOB_READ && job_reads(voted, voted.j) && !voted.waiting;
+    rx_stream  = voted.step == S_JOB_STREAM && voted.j != voted.job_end;
     rx_address = (RX_ADDRESS_BITS'(own_released[1:0]) << 10)
-                 + (state.job == J_DESCRIPTOR ? RX_ADDRESS_BITS'(state.j)
-                    : RX_ADDRESS_BITS'(RX_FRAME_OFFSET) + RX_ADDRESS_BITS'(job_source(state, state.j)));
+                 + (voted.job == J_DESCRIPTOR ? RX_ADDRESS_BITS'(voted.j)
+                    : RX_ADDRESS_BITS'(RX_FRAME_OFFSET) + RX_ADDRESS_BITS'(job_source(voted, voted.j)));
 
-    tx_request = state.step == S_JOB_WRITE && job_writes(state, state.j) && !state.waiting
-                 && !job_streams(state.job);
-    tx_stream  = (state.step == S_JOB_WRITE && job_streams(state.job)) || long_writes(state);
-    tx_address = (TX_ADDRESS_BITS'(state.reply_slot) << 11) + TX_ADDRESS_BITS'(job_target(state, state.j));
+    tx_request = voted.step == S_JOB_WRITE && job_writes(voted, voted.j) && !voted.waiting
+                 && !job_streams(voted.job);
+    tx_stream  = (voted.step == S_JOB_WRITE && job_streams(voted.job)) || long_writes(voted);
+    tx_address = (TX_ADDRESS_BITS'(voted.reply_slot) << 11) + TX_ADDRESS_BITS'(job_target(voted, voted.j));
     tx_lanes   = TX_LANES'(1);
     tx_data    = '0;
-    tx_data[0] = job_byte(state, state.j);
-    if (state.step == S_LONG_WORDS) begin
-      tx_address = (TX_ADDRESS_BITS'(state.reply_slot) << 11)
+    tx_data[0] = job_byte(voted, voted.j);
+    if (voted.step == S_LONG_WORDS) begin
+      tx_address = (TX_ADDRESS_BITS'(voted.reply_slot) << 11)
                    + TX_ADDRESS_BITS'(PAYLOAD_OFFSET + HEADER_BYTES + REPLY_OP_BYTES)
-                   + TX_ADDRESS_BITS'({state.write_index, 2'b00});
+                   + TX_ADDRESS_BITS'({voted.write_index, 2'b00});
       tx_lanes   = '1;
-      for (int i = 0; i < TX_LANES; i++) tx_data[i] = pick(state.response_data, 2'(i));
+      for (int i = 0; i < TX_LANES; i++) tx_data[i] = pick(voted.response_data, 2'(i));
     end
 
-    post        = state.post_toggle;
-    post_slot   = state.post_slot;
-    post_length = state.post_length;
-
-    chunk_request = state.chunk_send;
-    chunk         = '{word: state.stream_next[13:0], count: state.chunk_count};
-    stream_read   = state.stream_read;
-
-    access_strobe = state.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND} || long_issues(state);
-    access_request.kind    = state.step == S_OPEN_SEND  ? ACCESS_OPEN
-                           : state.step == S_CLOSE_SEND ? ACCESS_CLOSE
-                           : state.op_code == OPCODE_WRITE ? ACCESS_WRITE : ACCESS_READ;
-    access_request.address = state.op_address + 24'(state.op_word);
-    access_request.data    = state.op_data;
+    access_strobe = voted.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND} || long_issues(voted);
+    access_request.kind    = voted.step == S_OPEN_SEND  ? ACCESS_OPEN
+                           : voted.step == S_CLOSE_SEND ? ACCESS_CLOSE
+                           : voted.op_code == OPCODE_WRITE ? ACCESS_WRITE : ACCESS_READ;
+    access_request.address = voted.op_address + 24'(voted.op_word);
+    access_request.data    = voted.op_data;
   end
 
   // sweep ownership: occupied receive slots, every transmit slot but the one sent
-  logic [2:0] own_filled, own_occupied;
-  assign own_filled   = gray_to_binary(filled);
-  assign own_occupied = own_filled - own_released;
+  logic [2:0] own_occupied;
+  assign own_occupied = filled_binary - own_released;
 
   always_comb begin
     for (int s = 0; s < RX_SLOTS; s++)
       rx_owned[s] = ((3'(s) - own_released) & 3'(RX_SLOTS - 1)) < own_occupied
                     && own_occupied <= 3'(RX_SLOTS) && writer_ready;
     tx_owned = 4'b0111;
-    if (state.post_toggle != done) tx_owned[state.post_slot] = 1'b0;
+    if (voted.post_toggle != done) tx_owned[voted.post_slot] = 1'b0;
   end
+
+endmodule
+
+// One copy of the engine state. The kept part takes no write while this copy's
+// registered reset is high. A reset that meets a writing edge leaves each
+// pointer at its old or its new value, because both count in Gray code, and
+// the engine can resume from any mix of the two. The slot and length of a post
+// are not read before the toggle flips a cycle later.
+(* keep_hierarchy *)
+module lfb_register_engine_state
+  import lfb_engine_pkg::*;
+(
+  input  logic    clk,
+  input  logic    reset,
+  input  logic    power_on_reset,
+  input  engine_t next,
+  output engine_t state
+);
+
+  function automatic engine_kept_t kept_of(input engine_t s);
+    engine_kept_t r;
+    r.released    = s.released;
+    r.filled_held = s.filled_held;
+    r.post_toggle = s.post_toggle;
+    r.post_slot   = s.post_slot;
+    r.post_length = s.post_length;
+    return r;
+  endfunction
+
+  function automatic engine_t with_kept(input engine_t s, input engine_kept_t k);
+    engine_t r;
+    r             = s;
+    r.released    = k.released;
+    r.filled_held = k.filled_held;
+    r.post_toggle = k.post_toggle;
+    r.post_slot   = k.post_slot;
+    r.post_length = k.post_length;
+    return r;
+  endfunction
+
+  // registered reset of this copy
+  logic reset_seen;
+
+  always_ff @(posedge clk or posedge power_on_reset) begin
+    if (power_on_reset) reset_seen <= 1'b1;
+    else                reset_seen <= reset;
+  end
+
+  engine_t      held;
+  engine_kept_t kept;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) held <= '0;
+    else       held <= next;
+  end
+
+  always_ff @(posedge clk or posedge power_on_reset) begin
+    if (power_on_reset)  kept <= '0;
+    else if (!reset_seen) kept <= kept_of(next);
+  end
+
+  assign state = with_kept(held, kept);
 
 endmodule

@@ -2,8 +2,9 @@
 // Port A is the datapath read, with the EBR output register and a register
 // after correction, so data leaves three cycles after its address. Port B
 // reads or writes, and its address, enable and write data arrive as three
-// copies that are voted straight in front of the RAM. Each double-error flag
-// comes from its own decoder registered in copy_a, copy_b or copy_c.
+// copies that are voted straight in front of the RAM. One decoder per port
+// reads the single output word, and its double-error flag is registered in
+// copy_a, copy_b and copy_c.
 module secded_ram
     import lfb_pkg::*;
 #(
@@ -140,17 +141,21 @@ module secded_ram
     logic [DATA_BITS-1:0] access_corrected;
     logic                 read_single;
     logic                 access_single;
+    logic                 read_double;
+    logic                 access_double;
 
     secded_decode #(.DATA_BITS(DATA_BITS)) read_decoder (
-        .code(read_word_out), .data(read_corrected), .single(read_single), .double()
+        .code(read_word_out), .data(read_corrected), .single(read_single), .double(read_double)
     );
     if (ACCESS_READ) begin : access_decode
         secded_decode #(.DATA_BITS(DATA_BITS)) access_decoder (
-            .code(access_word_out), .data(access_corrected), .single(access_single), .double()
+            .code(access_word_out), .data(access_corrected), .single(access_single),
+            .double(access_double)
         );
     end else begin : access_write_only
         assign access_corrected = '0;
         assign access_single    = 1'b0;
+        assign access_double    = 1'b0;
     end
 
     always_ff @(posedge clk) begin
@@ -165,25 +170,28 @@ module secded_ram
         end
     end
 
-    // Double-error flags, one decoder per copy
-    secded_ram_check #(.DATA_BITS(DATA_BITS), .ACCESS_READ(ACCESS_READ)) copy_a (
+    // Double-error flags
+    // The decoders are combinational and read the one output register of each
+    // port, so a copy of its own would guard against no upset that this does
+    // not. Only the flag registers are kept in three copies.
+    secded_ram_check copy_a (
         .clk, .reset,
-        .read_code(read_word_out), .read_check(read_pending[1]), .read_ded(read_ded_copies[0]),
-        .access_code(access_word_out), .access_check(access_pending[1]),
+        .read_double, .read_check(read_pending[1]), .read_ded(read_ded_copies[0]),
+        .access_double, .access_check(access_pending[1]),
         .access_ded(access_ded_copies[0]), .open(open_copies[0]),
         .read_open(read_open_copies[0])
     );
-    secded_ram_check #(.DATA_BITS(DATA_BITS), .ACCESS_READ(ACCESS_READ)) copy_b (
+    secded_ram_check copy_b (
         .clk, .reset,
-        .read_code(read_word_out), .read_check(read_pending[1]), .read_ded(read_ded_copies[1]),
-        .access_code(access_word_out), .access_check(access_pending[1]),
+        .read_double, .read_check(read_pending[1]), .read_ded(read_ded_copies[1]),
+        .access_double, .access_check(access_pending[1]),
         .access_ded(access_ded_copies[1]), .open(open_copies[1]),
         .read_open(read_open_copies[1])
     );
-    secded_ram_check #(.DATA_BITS(DATA_BITS), .ACCESS_READ(ACCESS_READ)) copy_c (
+    secded_ram_check copy_c (
         .clk, .reset,
-        .read_code(read_word_out), .read_check(read_pending[1]), .read_ded(read_ded_copies[2]),
-        .access_code(access_word_out), .access_check(access_pending[1]),
+        .read_double, .read_check(read_pending[1]), .read_ded(read_ded_copies[2]),
+        .access_double, .access_check(access_pending[1]),
         .access_ded(access_ded_copies[2]), .open(open_copies[2]),
         .read_open(read_open_copies[2])
     );
@@ -191,38 +199,18 @@ module secded_ram
 endmodule
 
 (* keep_hierarchy *)
-module secded_ram_check
-    import lfb_pkg::*;
-#(
-    parameter  int DATA_BITS   = 16,
-    parameter  bit ACCESS_READ = 1'b1,
-    localparam int CODE_BITS   = DATA_BITS + secded_check_bits(DATA_BITS)
-) (
-    input  logic                 clk,
-    input  logic                 reset,
-    input  logic [CODE_BITS-1:0] read_code,
-    input  logic                 read_check,
-    output logic                 read_ded,
-    input  logic [CODE_BITS-1:0] access_code,
-    input  logic                 access_check,
-    output logic                 access_ded,
-    output logic                 open,
-    output logic                 read_open
+module secded_ram_check (
+    input  logic clk,
+    input  logic reset,
+    input  logic read_double,
+    input  logic read_check,
+    output logic read_ded,
+    input  logic access_double,
+    input  logic access_check,
+    output logic access_ded,
+    output logic open,
+    output logic read_open
 );
-
-    logic read_double;
-    logic access_double;
-
-    secded_decode #(.DATA_BITS(DATA_BITS)) read_decoder (
-        .code(read_code), .data(), .single(), .double(read_double)
-    );
-    if (ACCESS_READ) begin : access_decode
-        secded_decode #(.DATA_BITS(DATA_BITS)) access_decoder (
-            .code(access_code), .data(), .single(), .double(access_double)
-        );
-    end else begin : access_write_only
-        assign access_double = 1'b0;
-    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
