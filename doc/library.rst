@@ -199,7 +199,7 @@ SECDED RAM
      - corrected data and a one-cycle single-error pulse at cycle c+3
    * - ``read_ded_copies``
      - out
-     - double error at cycle c+3, one decoder and flop per copy
+     - double error at cycle c+3, one decoder per port, one flag flop per copy
    * - ``access_enable_copies``, ``access_write_copies``, ``access_address_copies``, ``access_data_copies``
      - in
      - port B, three copies each, voted in front of the RAM

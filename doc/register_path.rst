@@ -69,12 +69,24 @@ Register engine
 ---------------
 
 The engine state (``engine_t``) is held in three copies, ``copy_a/b/c`` of
-``lfb_register_engine_copy``, as a classic voted loop. Each copy computes its
-next state every cycle from the vote of all three states and from its own
-inputs, and drives its own outputs from its own state. Copy ``k`` reads the
-buffers through port copy ``k`` (its own SECDED decoder), so the decoded
-operation, sequence and session of a copy never pass through a register that
-another copy shares, and it sends its own request to bank copy ``k``.
+``lfb_register_engine_state``, as a voted loop. One next-state function
+(``lfb_register_engine_logic``) reads the vote of the three states and the
+vote of the three copies of every input, and each copy registers its result.
+Copy ``k`` of each buffer port decodes the word with its own SECDED decoder
+into its own register, and the engine votes the three, so the decoded
+operation, sequence and session never pass through a register that the copies
+share. The requests to the buffer ports and the bank are decoded once from the
+voted state and go to every copy of the far side. The fields that leave as
+they are registered (the post, the chunk request, the stream read pointer and
+the slot pointers) leave from each copy.
+
+Until ``b7ddcc1`` each copy had its own next-state function. The three
+functions took about 15,800 LUT4 in the whole-image synthesis, a fifth of the
+device, and about 2,400 more for their voters, and they computed the same
+result from the same votes, so they guarded against no flip-flop upset that
+one function does not. With one function the image shrank from 72,522 to
+58,596 LUT4 and carry halves together with the shared RAM decoders (run record
+Full image, eighth routed run).
 
 Reads of the receive buffer and the writes of a header, an operation header or
 read data stream one byte per cycle through the buffer port. The read bytes come
@@ -516,8 +528,8 @@ Protection
      - Copies and repair
    * - engine (steps, counters, ``S``, ``L``, ``open_nonce``, cache select,
        op fields)
-     - three copies in ``copy_a/b/c`` of ``lfb_register_engine_copy``, each
-       next state from the vote of all three (50 MHz)
+     - three copies in ``copy_a/b/c`` of ``lfb_register_engine_state``, one
+       next state from the vote of all three, registered by each (50 MHz)
    * - engine part kept through a control reset (``engine_kept_t``:
        ``released``, ``filled_held``, ``post_toggle``, ``post_slot``,
        ``post_length``)
@@ -581,9 +593,16 @@ write in hand and the coefficient request ports are cleared only by
 clears only that copy's operation in hand. Reset values are 0, except
 ``coarse_trim``, which starts at 2.
 
-Copy ``k`` of the bank takes its operations from copy ``k`` of the access
-port (``access_strobe_copies``, ``access_request_copies``) and answers on
-``access_done_copies[k]`` and ``access_response_copies[k]``. The register path
+The bank's state is held in three copies, ``copy_a/b/c`` of
+``lfb_register_bank_state``, each with its own registered control reset and
+its own acknowledge synchronizers. One next-state function
+(``lfb_register_bank_logic``) reads the vote of the three states, of the three
+registered resets and of the three copies of the access port
+(``access_strobe_copies``, ``access_request_copies``), and each copy registers
+its result. Copy ``k`` answers on ``access_done_copies[k]`` and
+``access_response_copies[k]`` from its own state. A take, an arm and a commit
+need the voted registered reset low, so a reset that reaches one copy a cycle
+early neither stops nor splits a write, and the copies load the same value. The register path
 has one access port so far, so ``lfb_top`` sends its strobe and request to all
 three copies and votes the three answers for it.
 

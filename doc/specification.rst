@@ -846,7 +846,13 @@ copies, and reloads from the registered vote, advanced by the known number of
 cycles, when that vote disagrees with its own registered state. No single-cycle
 path runs from one band through a voter into another band's register. In the
 50 MHz control domain each copy's next state is computed from the vote of all
-three.
+three. The register engine, the register bank and the error counters form that
+next state once, in one combinational function of the voted state and the
+voted inputs, and every copy registers it. An upset in one copy is outvoted
+and overwritten at the next edge exactly as with three functions, because the
+upsets that the unit must mask are those of flip-flops and block RAM, and the
+function holds no state. Three functions cost three times the logic and three
+times the wires between the bands, which kept the image from routing.
 
 Voted values are registered near each consumer and may then travel on ordinary
 datapath registers. RAM write addresses, write data and write enables are voted
@@ -1156,9 +1162,9 @@ Muted output is the DAC's code 0 within one turn of the cause.
 Cause 5 comes from every block RAM: the three per-bunch tables, the history
 lanes and the post-mortem buffer in the bunch domain, the recorder FIFO in the
 sdram domain, the two Ethernet frame buffers and the error counters' RAM in
-the control domain. Each checks a word with one
-decoder per copy, and the flags of the other domains join the bunch-domain
-flags after their per-copy synchronizers.
+the control domain. Each checks a word as it leaves the RAM's output register
+and registers the double-error flag in each copy, and the flags of the other
+domains join the bunch-domain flags after their per-copy synchronizers.
 
 Mute timing
 ~~~~~~~~~~~

@@ -78,7 +78,7 @@ def kind_of(module, variable):
     name = variable.split(".")[-1]
     if module == "lfb_coeff_bank_copy" and name == "stored":
         return "coefficient word"
-    if module == "lfb_register_bank_copy" and name == "config_state":
+    if module == "lfb_register_bank_state" and name == "config_state":
         return "configuration"
     if name.endswith("_seen") or name in ("seen", "pointers_seen", "reads_seen") or "registered_repair" in variable:
         return "repair register"

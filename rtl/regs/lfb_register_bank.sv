@@ -1,8 +1,8 @@
-// Triplicated register bank in clk_control, a classic voted loop in which each
-// copy computes its next state from the vote of all three. It executes one
-// register operation at a time. An operation that changes state is taken, armed
-// a cycle later and committed a cycle after that, each step only while the
-// copy's registered control reset is low. Coefficient operations go to the unit
+// Triplicated register bank in clk_control, a voted loop whose next state is
+// formed once from the vote of the three copies and registered by every copy.
+// It executes one register operation at a time. An operation that changes
+// state is taken, armed a cycle later and committed a cycle after that, each
+// step only while the voted registered control reset is low. Coefficient operations go to the unit
 // that holds the word, over one request port per copy, per-bunch table and
 // post-mortem reads over a request crossing into clk_bunch, and recorder
 // operations to the recorder's own port in clk_control.
@@ -181,24 +181,50 @@ module lfb_register_bank
   coeff_port_t [2:0]                   port_copies;
   logic [2:0][COEFF_UNITS-1:0][2:0]    seen_copies;
 
-  lfb_register_bank_copy copy_a (
-    .clk(clk_control), .reset(control_reset_copies[0]), .power_on_reset, .inputs,
-    .access_strobe(access_strobe_copies[0]), .access_request(access_request_copies[0]),
-    .coeff_acknowledge, .config_copies, .op_copies, .commit_copies, .port_copies, .seen_copies,
+  logic [2:0] reset_seen_copies;
+  logic       reset_seen_voted;
+  logic       access_strobe_voted;
+  access_request_t access_request_voted;
+
+  vote3 #(.WIDTH(1)) vote_reset_seen (
+    .a(reset_seen_copies[0]), .b(reset_seen_copies[1]), .c(reset_seen_copies[2]), .y(reset_seen_voted)
+  );
+  vote3 #(.WIDTH(1 + $bits(access_request_t))) vote_access (
+    .a({access_strobe_copies[0], access_request_copies[0]}),
+    .b({access_strobe_copies[1], access_request_copies[1]}),
+    .c({access_strobe_copies[2], access_request_copies[2]}),
+    .y({access_strobe_voted, access_request_voted})
+  );
+
+  // next state, once for the three copies
+  bank_config_t config_next;
+  bank_op_t     op_next;
+  bank_commit_t commit_next;
+  bank_strobe_t strobe_next;
+  coeff_port_t  port_next;
+
+  lfb_register_bank_logic next_state (
+    .reset(control_reset), .reset_seen(reset_seen_voted), .inputs,
+    .access_strobe(access_strobe_voted), .access_request(access_request_voted),
+    .config_copies, .op_copies, .commit_copies, .port_copies, .seen_copies,
+    .config_next, .op_next, .commit_next, .strobe_next, .port_next
+  );
+
+  lfb_register_bank_state copy_a (
+    .clk(clk_control), .reset(control_reset_copies[0]), .power_on_reset, .coeff_acknowledge,
+    .config_next, .op_next, .commit_next, .strobe_next, .port_next, .reset_seen(reset_seen_copies[0]),
     .config_state(config_copies[0]), .op_state(op_copies[0]), .commit_state(commit_copies[0]),
     .strobe_state(strobe_copies[0]), .port_state(port_copies[0]), .seen(seen_copies[0])
   );
-  lfb_register_bank_copy copy_b (
-    .clk(clk_control), .reset(control_reset_copies[1]), .power_on_reset, .inputs,
-    .access_strobe(access_strobe_copies[1]), .access_request(access_request_copies[1]),
-    .coeff_acknowledge, .config_copies, .op_copies, .commit_copies, .port_copies, .seen_copies,
+  lfb_register_bank_state copy_b (
+    .clk(clk_control), .reset(control_reset_copies[1]), .power_on_reset, .coeff_acknowledge,
+    .config_next, .op_next, .commit_next, .strobe_next, .port_next, .reset_seen(reset_seen_copies[1]),
     .config_state(config_copies[1]), .op_state(op_copies[1]), .commit_state(commit_copies[1]),
     .strobe_state(strobe_copies[1]), .port_state(port_copies[1]), .seen(seen_copies[1])
   );
-  lfb_register_bank_copy copy_c (
-    .clk(clk_control), .reset(control_reset_copies[2]), .power_on_reset, .inputs,
-    .access_strobe(access_strobe_copies[2]), .access_request(access_request_copies[2]),
-    .coeff_acknowledge, .config_copies, .op_copies, .commit_copies, .port_copies, .seen_copies,
+  lfb_register_bank_state copy_c (
+    .clk(clk_control), .reset(control_reset_copies[2]), .power_on_reset, .coeff_acknowledge,
+    .config_next, .op_next, .commit_next, .strobe_next, .port_next, .reset_seen(reset_seen_copies[2]),
     .config_state(config_copies[2]), .op_state(op_copies[2]), .commit_state(commit_copies[2]),
     .strobe_state(strobe_copies[2]), .port_state(port_copies[2]), .seen(seen_copies[2])
   );
@@ -229,8 +255,8 @@ module lfb_register_bank
 
 endmodule
 
-(* keep_hierarchy *)
-module lfb_register_bank_copy
+// Next state of the register bank, from the vote of its three copies
+module lfb_register_bank_logic
   import lfb_pkg::*;
   import lfb_eth_pkg::*;
   import lfb_regs_pkg::*;
@@ -240,32 +266,28 @@ module lfb_register_bank_copy
   import lfb_recorder_pkg::RECORDER_OK;
   import lfb_recorder_pkg::RECORDER_REFUSED;
 (
-  input  logic                             clk,
   input  logic                             reset,
-  input  logic                             power_on_reset,
+  input  logic                             reset_seen,
   input  bank_inputs_t                     inputs,
   input  logic                             access_strobe,
   input  access_request_t                  access_request,
-  input  logic [COEFF_UNITS-1:0][2:0]      coeff_acknowledge,
   input  bank_config_t [2:0]               config_copies,
   input  bank_op_t [2:0]                   op_copies,
   input  bank_commit_t [2:0]               commit_copies,
   input  coeff_port_t [2:0]                port_copies,
   input  logic [2:0][COEFF_UNITS-1:0][2:0] seen_copies,
-  output bank_config_t                     config_state,
-  output bank_op_t                         op_state,
-  output bank_commit_t                     commit_state,
-  output bank_strobe_t                     strobe_state,
-  output coeff_port_t                      port_state,
-  output logic [COEFF_UNITS-1:0][2:0]      seen
+  output bank_config_t                     config_next,
+  output bank_op_t                         op_next,
+  output bank_commit_t                     commit_next,
+  output bank_strobe_t                     strobe_next,
+  output coeff_port_t                      port_next
 );
 
   // votes of the three copies
-  bank_config_t                config_voted, config_next;
-  bank_op_t                    op_voted, op_next;
-  bank_commit_t                commit_voted, commit_next;
-  bank_strobe_t                strobe_next;
-  coeff_port_t                 port_voted, port_next;
+  bank_config_t                config_voted;
+  bank_op_t                    op_voted;
+  bank_commit_t                commit_voted;
+  coeff_port_t                 port_voted;
   logic [COEFF_UNITS-1:0][2:0] seen_voted;
 
   assign config_voted = (config_copies[0] & config_copies[1]) | (config_copies[0] & config_copies[2])
@@ -278,54 +300,6 @@ module lfb_register_bank_copy
                         | (port_copies[1] & port_copies[2]);
   assign seen_voted   = (seen_copies[0] & seen_copies[1]) | (seen_copies[0] & seen_copies[2])
                         | (seen_copies[1] & seen_copies[2]);
-
-  // registered reset of this copy
-  logic reset_seen;
-
-  always_ff @(posedge clk or posedge power_on_reset) begin
-    if (power_on_reset) reset_seen <= 1'b1;
-    else                reset_seen <= reset;
-  end
-
-  // state
-  always_ff @(posedge clk or posedge power_on_reset) begin
-    if (power_on_reset) begin
-      config_state                    <= '0;
-      config_state.timing.coarse_trim <= BUCKET_BITS'(COARSE_TRIM_MIN);
-      commit_state                    <= '0;
-      port_state                      <= '0;
-    end else begin
-      config_state <= config_next;
-      commit_state <= commit_next;
-      port_state   <= port_next;
-    end
-  end
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) op_state <= '0;
-    else       op_state <= op_next;
-  end
-
-  // A control reset that reaches one copy inside the strobe cycle must not cut
-  // that copy's strobe alone, so the strobes are kept out of the operation
-  // state. The commit that sets them already needs the registered reset low.
-  always_ff @(posedge clk or posedge power_on_reset) begin
-    if (power_on_reset) strobe_state <= '0;
-    else                strobe_state <= strobe_next;
-  end
-
-  // acknowledge toggles of every unit copy, two flops each
-  logic [COEFF_UNITS-1:0][2:0] acknowledge_first;
-
-  always_ff @(posedge clk or posedge power_on_reset) begin
-    if (power_on_reset) begin
-      acknowledge_first <= '0;
-      seen              <= '0;
-    end else begin
-      acknowledge_first <= coeff_acknowledge;
-      seen              <= acknowledge_first;
-    end
-  end
 
   // a unit's port is idle once two of its copies have answered the last toggle
   logic [COEFF_UNITS-1:0] coeff_idle;
@@ -707,6 +681,84 @@ module lfb_register_bank_copy
 
     if (op_next.respond && op_next.response.status == STATUS_REFUSED)
       commit_next.refusal_taken = 1'b1;
+  end
+
+endmodule
+
+// One copy of the register bank's state and of the acknowledge synchronizers
+(* keep_hierarchy *)
+module lfb_register_bank_state
+  import lfb_pkg::*;
+  import lfb_eth_pkg::*;
+  import lfb_regs_pkg::*;
+  import lfb_recorder_pkg::recorder_request_t;
+  import lfb_recorder_pkg::recorder_register_t;
+  import lfb_recorder_pkg::RECORDER_BLOCK;
+  import lfb_recorder_pkg::RECORDER_OK;
+  import lfb_recorder_pkg::RECORDER_REFUSED;
+(
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        power_on_reset,
+  input  logic [COEFF_UNITS-1:0][2:0] coeff_acknowledge,
+  input  bank_config_t                config_next,
+  input  bank_op_t                    op_next,
+  input  bank_commit_t                commit_next,
+  input  bank_strobe_t                strobe_next,
+  input  coeff_port_t                 port_next,
+  output logic                        reset_seen,
+  output bank_config_t                config_state,
+  output bank_op_t                    op_state,
+  output bank_commit_t                commit_state,
+  output bank_strobe_t                strobe_state,
+  output coeff_port_t                 port_state,
+  output logic [COEFF_UNITS-1:0][2:0] seen
+);
+
+  // registered reset of this copy
+  always_ff @(posedge clk or posedge power_on_reset) begin
+    if (power_on_reset) reset_seen <= 1'b1;
+    else                reset_seen <= reset;
+  end
+
+  // state
+  always_ff @(posedge clk or posedge power_on_reset) begin
+    if (power_on_reset) begin
+      config_state                    <= '0;
+      config_state.timing.coarse_trim <= BUCKET_BITS'(COARSE_TRIM_MIN);
+      commit_state                    <= '0;
+      port_state                      <= '0;
+    end else begin
+      config_state <= config_next;
+      commit_state <= commit_next;
+      port_state   <= port_next;
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) op_state <= '0;
+    else       op_state <= op_next;
+  end
+
+  // A control reset that reaches one copy inside the strobe cycle must not cut
+  // that copy's strobe alone, so the strobes are kept out of the operation
+  // state. The commit that sets them already needs the registered reset low.
+  always_ff @(posedge clk or posedge power_on_reset) begin
+    if (power_on_reset) strobe_state <= '0;
+    else                strobe_state <= strobe_next;
+  end
+
+  // acknowledge toggles of every unit copy, two flops each
+  logic [COEFF_UNITS-1:0][2:0] acknowledge_first;
+
+  always_ff @(posedge clk or posedge power_on_reset) begin
+    if (power_on_reset) begin
+      acknowledge_first <= '0;
+      seen              <= '0;
+    end else begin
+      acknowledge_first <= coeff_acknowledge;
+      seen              <= acknowledge_first;
+    end
   end
 
 endmodule
