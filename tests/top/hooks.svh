@@ -56,19 +56,20 @@
     return !dut.bunch_reset;
   endfunction
 
-  // Flips two data bits of one stored codeword ({p, c, d}, address {bank, bucket}).
-  task automatic hook_double_error(input string table_name, input int bank, input int bucket,
-                                   output bit known);
+  // Flips data bits of one stored codeword ({p, c, d}, address {bank, bucket}):
+  // bits 1:0 for a double error, bit 0 alone for a single one.
+  task automatic hook_flip_word(input string table_name, input int bank, input int bucket,
+                                input logic [1:0] bits, output bit known);
     int address = 1024 * bank + bucket;
     known = 1;
     case (table_name)
-      "front_end": dut.front_end.front_end_table.ram.memory[address] ^= 'b11;
-      "gain":      dut.filter_bank.gain_table.ram.memory[address] ^= 'b11;
-      "phasor":    dut.equalizer.phasor_table.ram.memory[address] ^= 'b11;
-      "history":   flip_history_word(bank, bucket, known);
-      "rx_buffer": dut.register_path.rx_buffer.memory[1024 * bank + bucket] ^= 'b11;
-      "tx_buffer": dut.register_path.tx_buffer.memory[2048 * bank + bucket] ^= 'b11;
-      "post_mortem", "recorder_fifo": flip_record_word(table_name, bank, bucket, known);
+      "front_end": dut.front_end.front_end_table.ram.memory[address] ^= bits;
+      "gain":      dut.filter_bank.gain_table.ram.memory[address] ^= bits;
+      "phasor":    dut.equalizer.phasor_table.ram.memory[address] ^= bits;
+      "history":   flip_history_word(bank, bucket, bits, known);
+      "rx_buffer": dut.register_path.rx_buffer.memory[1024 * bank + bucket] ^= bits;
+      "tx_buffer": dut.register_path.tx_buffer.memory[2048 * bank + bucket] ^= bits;
+      "post_mortem", "recorder_fifo": flip_record_word(table_name, bank, bucket, bits, known);
       default:     known = 0;
     endcase
   endtask
@@ -247,9 +248,9 @@
     assign history_write_address[lane] = dut.filter_bank.history[lane].ram.access_address;
   end
 
-`define FLIP_HISTORY(lane) lane: dut.filter_bank.history[lane].ram.memory[bucket] ^= 'b11;
+`define FLIP_HISTORY(lane) lane: dut.filter_bank.history[lane].ram.memory[bucket] ^= bits;
 
-  task automatic flip_history_word(input int lane, input int bucket, output bit known);
+  task automatic flip_history_word(input int lane, input int bucket, input logic [1:0] bits, output bit known);
     known = 1;
     case (lane)
       `FLIP_HISTORY(0)  `FLIP_HISTORY(1)  `FLIP_HISTORY(2)  `FLIP_HISTORY(3)
@@ -378,7 +379,7 @@
         while (dut.clk_bunch || !post_mortem_read(address)) hook_bunch_falling_edge();
         hook_bunch_edge();
       end
-      "recorder_fifo": wait_recorder_double_error();
+      "recorder_fifo": wait_recorder_bad_read(spoil_bits != 2'b11);
       default: begin
         while (dut.clk_bunch || !hook_table_read(table_name, bank, bucket)) hook_bunch_falling_edge();
         hook_bunch_edge();
@@ -420,10 +421,11 @@
          | (dut.recorder.request_copies[1] & dut.recorder.request_copies[2]);
   endfunction
 
-  task automatic flip_record_word(input string table_name, input int bank, input int bucket, output bit known);
+  task automatic flip_record_word(input string table_name, input int bank, input int bucket,
+                                  input logic [1:0] bits, output bit known);
     known = 1;
-    if (table_name == "post_mortem") dut.post_mortem.ram.memory[post_mortem_address(bank, bucket)] ^= 'b11;
-    else dut.recorder.fifo.memory[bucket % 1024] ^= 'b11;
+    if (table_name == "post_mortem") dut.post_mortem.ram.memory[post_mortem_address(bank, bucket)] ^= bits;
+    else dut.recorder.fifo.memory[bucket % 1024] ^= bits;
   endtask
 
   // FIFO word address behind the writer's Gray pointer, copy A
@@ -435,15 +437,21 @@
   endfunction
 
   // The FIFO's read port is internal to the unit, so a read of the spoiled
-  // word is taken from the rise of the check's double-error flags, a few
-  // sdram cycles after the read.
+  // word is taken from the rise of the check's double-error flags, or of its
+  // corrected flag for a single error, a few sdram cycles after the read.
   function automatic bit recorder_double_error();
     return (dut.recorder.ded_copies[0] & dut.recorder.ded_copies[1])
          | (dut.recorder.ded_copies[0] & dut.recorder.ded_copies[2])
          | (dut.recorder.ded_copies[1] & dut.recorder.ded_copies[2]);
   endfunction
 
-  task automatic wait_recorder_double_error();
+  task automatic wait_recorder_bad_read(input bit single);
+    if (single) begin
+      while (dut.recorder.sec) @(posedge dut.clk_sdram);
+      while (!dut.recorder.sec) @(posedge dut.clk_sdram);
+      note("recorder FIFO single error corrected");
+      return;
+    end
     while (recorder_double_error()) @(posedge dut.clk_sdram);
     while (!recorder_double_error()) @(posedge dut.clk_sdram);
     note("recorder FIFO double error flagged");
@@ -502,11 +510,12 @@
     return 0;
   endfunction
 
-  task automatic flip_record_word(input string table_name, input int bank, input int bucket, output bit known);
+  task automatic flip_record_word(input string table_name, input int bank, input int bucket,
+                                  input logic [1:0] bits, output bit known);
     known = 0;
   endtask
 
-  task automatic wait_recorder_double_error();
+  task automatic wait_recorder_bad_read(input bit single);
     wait (0);
   endtask
 
@@ -641,3 +650,115 @@
   endfunction
 
 `endif
+
+  // ------------------------------------------------------------------
+  // upsets in one copy of a protected register
+
+  // One bit of one copy per unit, flipped half a cycle before the edge that
+  // registers it. The unit names are those of the repaired counters. The
+  // coefficient words are bank 1 words, which the cases make active.
+`define FLIP_COPY(prefix, suffix) \
+    case (copy) \
+      0: prefix.copy_a.suffix = ~prefix.copy_a.suffix; \
+      1: prefix.copy_b.suffix = ~prefix.copy_b.suffix; \
+      default: prefix.copy_c.suffix = ~prefix.copy_c.suffix; \
+    endcase
+
+  task automatic hook_upset_copy(input string unit, input int copy, output string what, output bit known);
+    known = copy >= 0 && copy < 3;
+    what = $sformatf("%s copy %s", unit, copy == 0 ? "A" : copy == 1 ? "B" : "C");
+    if (!known) return;
+    case (unit)
+      "bunch_timing": begin
+        @(negedge dut.clk_bunch);
+        `FLIP_COPY(dut.timing.read_labels, state.label.bucket[0])
+        what = {what, ", read label bucket bit 0"};
+      end
+      "front_end_coefficients": begin
+        @(negedge dut.clk_bunch);
+        `FLIP_COPY(dut.front_end.coefficients, stored[1][0])
+        what = {what, ", word 0x238 bit 0"};
+      end
+      "filter_coefficients": begin
+        @(negedge dut.clk_bunch);
+        `FLIP_COPY(dut.filter_bank.coefficients, stored[18 + 3][0])
+        what = {what, ", word 0x203 bit 0"};
+      end
+      "equalizer_coefficients": begin
+        @(negedge dut.clk_bunch);
+        `FLIP_COPY(dut.equalizer.coefficients, stored[16 + 2][0])
+        what = {what, ", word 0x212 bit 0"};
+      end
+      "synthesizer_coefficients": begin
+        @(negedge dut.clk_bunch);
+        `FLIP_COPY(dut.synthesizer.coefficients, stored[24 + 5][0])
+        what = {what, ", word 0x225 bit 0"};
+      end
+      "adc_capture": begin
+        @(negedge dut.adc_clk);
+        `FLIP_COPY(dut.adc_capture.fifo.write_side, pointer[0])
+        what = {what, ", ADC FIFO write pointer bit 0"};
+      end
+      "sdram": begin
+        @(negedge dut.clk_sdram);
+        `FLIP_COPY(dut.recorder.controller, refresh_counter.count[0])
+        what = {what, ", refresh counter bit 0"};
+      end
+      "mac_rx": begin
+        @(negedge dut.rgmii_rxc);
+        `FLIP_COPY(dut.register_path.mac_rx.resync, count[0])
+        what = {what, ", resynchronization count bit 0"};
+      end
+      "mac_tx": begin
+        @(negedge dut.clk_eth_tx);
+        `FLIP_COPY(dut.register_path.mac_tx, length[0])
+        what = {what, ", frame length bit 0"};
+      end
+      "control": begin
+        @(negedge dut.clk_control);
+        `FLIP_COPY(dut.register_bank, config_state.scratch[0])
+        what = {what, ", scratch bit 0"};
+      end
+      default: known = 0;
+    endcase
+  endtask
+
+`undef FLIP_COPY
+
+  // ------------------------------------------------------------------
+  // the error counters' own RAM, three 12-bit words per counter at
+  // 4 * counter + word
+
+`ifdef LFB_COUNTER_HOOKS
+
+  task automatic hook_flip_counter_word(input int counter, input int word, input logic [1:0] bits,
+                                        output bit known);
+    known = counter >= 0 && counter < 25 && word >= 0 && word < 3;
+    if (known) dut.error_counters.memory[4 * counter + word] ^= 18'(bits);
+  endtask
+
+  // counter and word that the round robin writes in the coming control cycle
+  function automatic void hook_counter_position(output int counter, output int word);
+    counter = int'(dut.error_counters.state.counter);
+    word    = int'(dut.error_counters.state.word);
+  endfunction
+
+`else
+
+  task automatic hook_flip_counter_word(input int counter, input int word, input logic [1:0] bits,
+                                        output bit known);
+    known = 0;
+  endtask
+
+  function automatic void hook_counter_position(output int counter, output int word);
+    counter = -1;
+    word    = -1;
+  endfunction
+
+`endif
+
+  // a register read of one address reaching the register bank at the coming control edge
+  function automatic bit hook_read_arrival(input logic [31:0] address);
+    return access_strobe_voted() && dut.access_request_copies[0].kind == lfb_eth_pkg::ACCESS_READ
+        && 32'(dut.access_request_copies[0].address) == address;
+  endfunction

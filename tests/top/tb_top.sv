@@ -394,6 +394,9 @@ module tb_top;
     note($sformatf("%0d requests of 64 table reads", requests));
   endtask
 
+  // bits that the spoiling commands flip in a stored codeword
+  logic [1:0] spoil_bits = 2'b11;
+
   // hierarchical hooks into the top level
   `include "hooks.svh"
 
@@ -1907,8 +1910,8 @@ module tb_top;
 
   // A record word spoiled right after the unit touched it, with its reads
   // counted in the background. The command returns once the word is spoiled.
-  task automatic double_error_record(input string table_name, input int bank, input int word, input int reads,
-                                     input int line_number);
+  task automatic spoil_record(input string table_name, input int bank, input int word, input int reads,
+                              input int line_number);
     bit seen, known;
     if (!hook_record_units()) begin
       fail("the post-mortem buffer and the recorder are not in lfb_top");
@@ -1917,13 +1920,254 @@ module tb_top;
     hook_wait_record_word(table_name, bank, word, table_name == "post_mortem" ? 200.0 : 2000.0, seen);
     check(seen, $sformatf("line %0d: word %0d of %s was not reached", line_number, word, table_name));
     if (!seen) return;
-    hook_double_error(table_name, bank, word, known);
+    hook_flip_word(table_name, bank, word, spoil_bits, known);
     check(known, $sformatf("line %0d: no record memory %s", line_number, table_name));
-    note($sformatf("%s word %0d of turn or slot %0d spoiled", table_name, word, bank));
+    note($sformatf("%s word %0d of turn or slot %0d spoiled (bits %b)", table_name, word, bank, spoil_bits));
     bad_reads = 0;
     fork
       count_bad_reads(table_name, bank, word, reads);
     join_none
+  endtask
+
+  // ------------------------------------------------------------------
+  // error counters
+
+  // A snapshot holds corrected_count, double_error_count, refused_count and
+  // the whole counter block from 0x20 to 0x3f, read in one request.
+  localparam int COUNTER_BLOCK_FIRST = 'h20;
+  localparam int COUNTER_RESERVED_FIRST = 'h39;
+  localparam int COUNTER_BLOCK_LAST = 'h3f;
+
+  string counter_rams[8] = '{"front_end", "gain", "phasor", "history", "post_mortem", "recorder_fifo",
+                             "rx_buffer", "tx_buffer"};
+  string counter_units[9] = '{"bunch_timing", "front_end_coefficients", "filter_coefficients",
+                              "equalizer_coefficients", "synthesizer_coefficients", "adc_capture", "sdram",
+                              "mac_rx", "mac_tx"};
+
+  function automatic string counter_name(input int address);
+    case (address)
+      'ha: return "corrected_count";
+      'hb: return "double_error_count";
+      'hc: return "refused_count";
+      default: ;
+    endcase
+    if (address >= 'h20 && address < 'h28) return {"corrected_", counter_rams[address - 'h20]};
+    if (address >= 'h28 && address < 'h30) return {"double_", counter_rams[address - 'h28]};
+    if (address >= 'h30 && address < 'h39) return {"repaired_", counter_units[address - 'h30]};
+    return $sformatf("reserved_%02x", address);
+  endfunction
+
+  function automatic void counter_list(output int addresses[$]);
+    addresses = '{'ha, 'hb, 'hc};
+    for (int address = COUNTER_BLOCK_FIRST; address <= COUNTER_BLOCK_LAST; address++) addresses.push_back(address);
+  endfunction
+
+  function automatic int counter_address(input string name);
+    int addresses[$];
+    counter_list(addresses);
+    foreach (addresses[i]) if (counter_name(addresses[i]) == name) return addresses[i];
+    return -1;
+  endfunction
+
+  logic [31:0] counter_saved[int];
+
+  task automatic read_counters(output logic [31:0] values[int]);
+    int addresses[$];
+    operation_t operations[$];
+    reply_t reply;
+    bit got;
+    counter_list(addresses);
+    foreach (addresses[i]) operations.push_back(read_op(addresses[i]));
+    transact(operations, reply, got);
+    if (!got || reply.operations.size() != operations.size()) return;
+    foreach (addresses[i]) begin
+      if (reply.operations[i].status != 0 || reply.operations[i].data.size() != 1) begin
+        fail($sformatf("%s (%h) read gave %s", counter_name(addresses[i]), addresses[i],
+                       status_name(reply.operations[i].status)));
+        continue;
+      end
+      values[addresses[i]] = reply.operations[i].data[0];
+    end
+  endtask
+
+  task automatic counters_zero();
+    logic [31:0] values[int];
+    read_counters(values);
+    foreach (values[address])
+      check(values[address] == 0, $sformatf("%s (%h) = %0d, expected 0", counter_name(address), address,
+                                            values[address]));
+    note($sformatf("%0d counters read", values.num()));
+    counter_saved = values;
+  endtask
+
+  // Rules of counters_expect, one per named counter: NAME+N rose by exactly
+  // N, NAME>=N by at least N, NAME>=OTHER by at least as much as OTHER,
+  // NAME=OTHER by as much as OTHER, and NAME=any by any amount. Every counter
+  // without a rule must be unchanged, and the reserved words must read 0.
+  typedef enum int {RULE_EXACT, RULE_AT_LEAST, RULE_AT_LEAST_OTHER, RULE_SAME, RULE_ANY} rule_kind_t;
+
+  typedef struct {
+    rule_kind_t kind;
+    longint     amount;
+    int         other;
+  } counter_rule_t;
+
+  function automatic bit parse_counter_rule(input string text, output int address, output counter_rule_t rule);
+    int split_at = -1;
+    int width = 1;
+    string name, value;
+    rule = '{kind: RULE_EXACT, amount: 0, other: -1};
+    for (int i = 0; i < text.len() && split_at < 0; i++) begin
+      if (text[i] == ">" && i + 1 < text.len() && text[i + 1] == "=") begin
+        split_at = i;
+        width = 2;
+        rule.kind = RULE_AT_LEAST;
+      end else if (text[i] == "+") begin
+        split_at = i;
+        rule.kind = RULE_EXACT;
+      end else if (text[i] == "=") begin
+        split_at = i;
+        rule.kind = RULE_SAME;
+      end
+    end
+    if (split_at <= 0 || split_at + width >= text.len()) return 0;
+    name = text.substr(0, split_at - 1);
+    address = counter_address(name);
+    if (address < 0 || address >= COUNTER_RESERVED_FIRST) return 0;
+    value = text.substr(split_at + width, text.len() - 1);
+    if (rule.kind == RULE_SAME && value == "any") begin
+      rule.kind = RULE_ANY;
+      return 1;
+    end
+    if (rule.kind == RULE_SAME || (rule.kind == RULE_AT_LEAST && (value[0] < 8'h30 || value[0] > 8'h39))) begin
+      if (rule.kind == RULE_AT_LEAST) rule.kind = RULE_AT_LEAST_OTHER;
+      rule.other = counter_address(value);
+      return rule.other >= 0 && rule.other < COUNTER_RESERVED_FIRST;
+    end
+    rule.amount = number(value);
+    return 1;
+  endfunction
+
+  task automatic counters_expect(input string words[$], input int line_number);
+    logic [31:0] values[int];
+    counter_rule_t rules[int];
+    longint rises[int];
+    string changed = "";
+    for (int index = 1; index < words.size(); index++) begin
+      int address;
+      counter_rule_t rule;
+      if (!parse_counter_rule(words[index], address, rule)) begin
+        fail($sformatf("line %0d: bad counter rule %s", line_number, words[index]));
+        return;
+      end
+      rules[address] = rule;
+    end
+    if (counter_saved.num() == 0) begin
+      fail($sformatf("line %0d: no counter snapshot to compare with", line_number));
+      return;
+    end
+    read_counters(values);
+    foreach (values[address])
+      if (counter_saved.exists(address)) rises[address] = longint'(int'(values[address] - counter_saved[address]));
+    foreach (rises[address]) begin
+      string name = counter_name(address);
+      if (address >= COUNTER_RESERVED_FIRST) begin
+        check(values[address] == 0, $sformatf("line %0d: %s (%h) = %h, expected 0", line_number, name, address,
+                                              values[address]));
+        continue;
+      end
+      if (rises[address] != 0) changed = {changed, $sformatf(" %s +%0d", name, rises[address])};
+      if (!rules.exists(address)) begin
+        check(rises[address] == 0, $sformatf("line %0d: %s (%h) rose by %0d to %0d, expected no change",
+                                             line_number, name, address, rises[address], values[address]));
+        continue;
+      end
+      case (rules[address].kind)
+        RULE_EXACT: check(rises[address] == rules[address].amount,
+                          $sformatf("line %0d: %s (%h) rose by %0d to %0d, expected %0d", line_number, name,
+                                    address, rises[address], values[address], rules[address].amount));
+        RULE_AT_LEAST: check(rises[address] >= rules[address].amount,
+                             $sformatf("line %0d: %s (%h) rose by %0d to %0d, expected at least %0d",
+                                       line_number, name, address, rises[address], values[address],
+                                       rules[address].amount));
+        RULE_AT_LEAST_OTHER: check(rises.exists(rules[address].other) && rises[address] >= rises[rules[address].other],
+                                   $sformatf("line %0d: %s (%h) rose by %0d, less than %s by %0d", line_number, name,
+                                             address, rises[address], counter_name(rules[address].other),
+                                             rises.exists(rules[address].other) ? rises[rules[address].other] : -1));
+        RULE_SAME: check(rises.exists(rules[address].other) && rises[address] == rises[rules[address].other],
+                         $sformatf("line %0d: %s (%h) rose by %0d, %s by %0d", line_number, name, address,
+                                   rises[address], counter_name(rules[address].other),
+                                   rises.exists(rules[address].other) ? rises[rules[address].other] : -1));
+        default: ;
+      endcase
+    end
+    check(rises.num() == COUNTER_BLOCK_LAST - COUNTER_BLOCK_FIRST + 4,
+          $sformatf("line %0d: only %0d counters compared", line_number, rises.num()));
+    note($sformatf("counters changed:%s", changed == "" ? " none" : changed));
+    counter_saved = values;
+  endtask
+
+  // A word of one counter in the counters' own RAM. The round robin reads a
+  // word two cycles before it writes it back, and a flip in between would be
+  // overwritten, so we flip while the round robin is half a pass away.
+  task automatic counter_word_error(input int address, input int word, input string kind, input int line_number);
+    int  counter = address - COUNTER_BLOCK_FIRST;
+    int  position, position_word;
+    real limit = $realtime + 5000.0;
+    bit  known;
+    do begin
+      hook_control_falling_edge();
+      hook_counter_position(position, position_word);
+    end while (position != (counter + 12) % 25 && $realtime < limit);
+    hook_flip_counter_word(counter, word, kind == "double" ? 2'b11 : 2'b01, known);
+    check(known, $sformatf("line %0d: no counter word %0d of %h", line_number, word, address));
+    event_time = $realtime;
+    if (known) note($sformatf("%s error in word %0d of %s", kind, word, counter_name(address)));
+  endtask
+
+  // A read of one counter that meets a double error in its top word. The
+  // word is spoiled half a cycle after the read reaches the register bank.
+  // The answer waits for the round robin to pass the counter's first word,
+  // and the top word is read in that same cycle, so the read always meets
+  // the spoiled word. If the round robin has just read the top word, the
+  // flip waits until that word is written back, so it is not overwritten.
+  task automatic counter_read_meets_error(input int address, input int line_number);
+    logic [31:0] value;
+    int status;
+    bit spoiled = 0;
+    fork
+      begin
+        bit known;
+        int position, position_word;
+        do hook_control_falling_edge(); while (!hook_read_arrival(address));
+        hook_control_edge();
+        hook_control_falling_edge();
+        hook_counter_position(position, position_word);
+        while (position == address - COUNTER_BLOCK_FIRST && position_word != 0) begin
+          hook_control_falling_edge();
+          hook_counter_position(position, position_word);
+        end
+        hook_flip_counter_word(address - COUNTER_BLOCK_FIRST, 2, 2'b11, known);
+        event_time = $realtime;
+        spoiled = known;
+        note($sformatf("double error in word 2 of %s as its read waits", counter_name(address)));
+      end
+    join_none
+    register_read(address, value, status);
+    check(spoiled, $sformatf("line %0d: the read of %h was not seen or its word not spoiled", line_number, address));
+    check(status == 3, $sformatf("line %0d: read %h gave %s, expected ram_error", line_number, address,
+                                 status_name(status)));
+    note($sformatf("read %h = %h (%s)", address, value, status_name(status)));
+  endtask
+
+  // One bit of one copy's register in a unit, flipped between its clock
+  // edges. The register and the bit are chosen in hooks.svh.
+  task automatic upset_copy(input string unit, input int copy, input int line_number);
+    string what;
+    bit known;
+    hook_upset_copy(unit, copy, what, known);
+    check(known, $sformatf("line %0d: no upset hook for unit %s copy %0d", line_number, unit, copy));
+    if (known) note($sformatf("upset in %s", what));
   endtask
 
   // ------------------------------------------------------------------
@@ -2317,18 +2561,19 @@ module tb_top;
       end
       "reset": reset_domain(words[1], real_number(words[2]), words.size() > 3 ? words[3] : "",
                             words.size() > 4 ? words[4] : "");
-      "double_error": begin
-        // double_error TABLE BANK BUCKET [READS]
+      "double_error", "single_error": begin
+        // double_error TABLE BANK BUCKET [READS], and the same with one bit
         bit done;
         int bank = int'(number(words[2]));
         int bucket = int'(number(words[3]));
         int reads = arguments >= 4 ? int'(number(words[4])) : 0;
         real limit;
+        spoil_bits = command == "single_error" ? 2'b01 : 2'b11;
         hook_bunch_falling_edge();
         hook_wait_word_written(words[1], bank, bucket, done);
         check(done, $sformatf("line %0d: word %0d of %s %0d was not written", line_number, bucket,
                               words[1], bank));
-        hook_double_error(words[1], bank, bucket, done);
+        hook_flip_word(words[1], bank, bucket, spoil_bits, done);
         check(done, $sformatf("line %0d: no table %s", line_number, words[1]));
         if (done) begin
           real within_us = hook_first_read_limit_us(words[1]);
@@ -2347,6 +2592,7 @@ module tb_top;
         int bank = words[2] == "any" ? -1 : int'(number(words[2]));
         int bucket = int'(number(words[3]));
         int reads = arguments >= 4 ? int'(number(words[4])) : 0;
+        spoil_bits = 2'b11;
         fork
           double_error_on_write(words[1], bank, bucket, reads, line_number);
         join_none
@@ -2398,14 +2644,29 @@ module tb_top;
       "recorder_memory": check_recorder_memory();
       "readout_rate": readout_rate(words[1], int'(number(words[2])));
       "arm_and_read": arm_and_read(32'(number(words[1])), status_code(words[2]));
-      "double_error_record": double_error_record(words[1], int'(number(words[2])), int'(number(words[3])),
-                                                 arguments >= 4 ? int'(number(words[4])) : 0, line_number);
+      "double_error_record", "single_error_record": begin
+        spoil_bits = command == "single_error_record" ? 2'b01 : 2'b11;
+        spoil_record(words[1], int'(number(words[2])), int'(number(words[3])),
+                     arguments >= 4 ? int'(number(words[4])) : 0, line_number);
+      end
       "wait_bad_read": begin
         real limit = $realtime + real_number(words[1]) * 1000.0;
         while (bad_reads == 0 && $realtime < limit) #10.0;
         check(bad_reads > 0, $sformatf("line %0d: the spoiled word was not read within %s us", line_number,
                                        words[1]));
       end
+      "counters_zero": counters_zero();
+      "counters_save": begin
+        logic [31:0] values[int];
+        read_counters(values);
+        counter_saved = values;
+        note($sformatf("%0d counters saved", values.num()));
+      end
+      "counters_expect": counters_expect(words, line_number);
+      "upset": upset_copy(words[1], arguments >= 2 ? int'(number(words[2])) : 1, line_number);
+      "counter_word_error": counter_word_error(int'(number(words[1])), int'(number(words[2])), words[3],
+                                               line_number);
+      "counter_read_meets_error": counter_read_meets_error(32'(number(words[1])), line_number);
       "scrub_bound": scrub_bound(words, line_number);
       "scrub_watch": scrub_watch();
       "scrub_limit": scrub_limit_ns = real_number(words[1]) * 1000.0;
@@ -2442,6 +2703,7 @@ module tb_top;
 
   task automatic count_bad_reads(input string table_name, input int bank, input int bucket,
                                  input int reads);
+    logic [1:0] bits = spoil_bits;
     bit known;
     forever begin
       hook_wait_word_read(table_name, bank, bucket);
@@ -2451,7 +2713,7 @@ module tb_top;
     end
     if (reads > 0) begin
       hook_bunch_falling_edge();
-      hook_double_error(table_name, bank, bucket, known);
+      hook_flip_word(table_name, bank, bucket, bits, known);
       note($sformatf("%s word %0d of bank %0d put back after %0d reads", table_name, bucket, bank, bad_reads));
     end
   endtask
@@ -2465,7 +2727,7 @@ module tb_top;
     check(seen, $sformatf("line %0d: word %0d of %s was not written within 2 ms", line_number, bucket,
                           table_name));
     if (!seen) return;
-    hook_double_error(table_name, bank, bucket, known);
+    hook_flip_word(table_name, bank, bucket, spoil_bits, known);
     check(known, $sformatf("line %0d: no buffer %s", line_number, table_name));
     note($sformatf("%s word %0d of slot %0d spoiled after its write", table_name, bucket, bank));
     bad_reads = 0;

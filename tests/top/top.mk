@@ -13,9 +13,10 @@ TOP_TB_DUT     ?= $(TOP_TB_FILES) $(filter-out $(TOP_TB_FILES),rtl/top/lfb_top.s
 TOP_TB_HOOKS   ?= tests/top
 TOP_TB_OUT     ?= $(TOP_TB_BUILD)/obj
 
-# The hooks of the post-mortem buffer and the recorder name instances that
-# lfb_top has only once both units are in the image.
-TOP_TB_DEFINES ?= $(if $(shell grep -ls 'lfb_post_mortem' rtl/top/lfb_top.sv),+define+LFB_RECORD_HOOKS)
+# The hooks of the post-mortem buffer, the recorder and the error counters'
+# RAM name instances that lfb_top has only once those units are in the image.
+TOP_TB_DEFINES ?= $(if $(shell grep -ls 'lfb_post_mortem' rtl/top/lfb_top.sv),+define+LFB_RECORD_HOOKS) \
+                  $(if $(shell grep -ls 'lfb_error_counters' rtl/top/lfb_top.sv),+define+LFB_COUNTER_HOOKS)
 
 TOP_CASES      := $(sort $(wildcard tests/cases/top/*.case))
 TOP_LONG_CASES := $(sort $(wildcard tests/cases/top/long/*.case))
