@@ -674,24 +674,21 @@ module lfb_register_bank_copy
       end
     end
 
-    // answer of an error counter, assembled from its three words
+    // answer of an error counter, assembled from its three words as they are written
     if (op_voted.waiting == WAIT_COUNTER && inputs.counter_visit.valid
-        && inputs.counter_visit.counter == op_voted.counter) begin
-      if (inputs.counter_visit.word == 2'd0) begin
-        op_next.counter_started       = 1'b1;
-        op_next.response.data[11:0]   = inputs.counter_visit.data;
-        op_next.response.status       = inputs.counter_visit.double_error ? STATUS_RAM_ERROR
-                                                                          : STATUS_DONE;
-      end else if (op_voted.counter_started) begin
-        if (inputs.counter_visit.double_error) op_next.response.status = STATUS_RAM_ERROR;
-        if (inputs.counter_visit.word == 2'd1) begin
-          op_next.response.data[23:12] = inputs.counter_visit.data;
-        end else begin
+        && inputs.counter_visit.counter == op_voted.counter
+        && (inputs.counter_visit.word == 2'd0 || op_voted.counter_started)) begin
+      op_next.counter_started = 1'b1;
+      if (inputs.counter_visit.double_error) op_next.response.status = STATUS_RAM_ERROR;
+      case (inputs.counter_visit.word)
+        2'd0:    op_next.response.data[11:0]  = inputs.counter_visit.data;
+        2'd1:    op_next.response.data[23:12] = inputs.counter_visit.data;
+        default: begin
           op_next.response.data[31:24] = inputs.counter_visit.data[7:0];
           op_next.respond              = 1'b1;
           op_next.waiting              = WAIT_NONE;
         end
-      end
+      endcase
     end
 
     // answer of the recorder
