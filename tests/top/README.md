@@ -140,6 +140,10 @@ hexadecimal.
 | `scrub_watch`, `scrub_report` | start of the scrub watch of every RAM, and its results and checks |
 | `scrub_traffic US` | requests of 64 table reads, back to back, for a time |
 | `scrub_limit US` | the limit that every gap is held to, 10,000 unless given |
+| `single_error TABLE BANK BUCKET [READS]`, `single_error_record TABLE TURN WORD` | as `double_error` and `double_error_record`, with bit 0 of the word flipped alone |
+| `counters_zero`, `counters_save`, `counters_expect [RULE ...]` | snapshot of the counters and its check, see Error counters |
+| `upset UNIT [COPY]` | one bit of one copy (B unless given) of a protected register of a unit |
+| `counter_word_error ADDRESS WORD single\|double`, `counter_read_meets_error ADDRESS` | errors in the counters' own RAM |
 
 The tables of `double_error` are `front_end`, `gain` and `phasor` (bank and
 bucket), `history` (lane and bucket), `rx_buffer` and `tx_buffer` (slot and
@@ -502,6 +506,100 @@ commit:
 | transmit idle bound 122.5 us | word 2238 went 122.514 us idle |
 | error counters bound 1.48 us | word 67 went 1.486 us, 83,564 gaps over the bound |
 | `+scrub_unwatched=error_counters` | `error_counters` not watched, its 75 words never reached |
+
+## Error counters
+
+The `counters_*` cases read the error counters of the interface (Registers,
+Error counters) through the pins and compare them with the errors and upsets
+that they plant. A snapshot is one request that reads `corrected_count`,
+`double_error_count`, `refused_count` and every address from 0x20 to 0x3f,
+35 words. `counters_zero` requires every one to read 0, `counters_save` keeps
+them, and `counters_expect` reads them again, checks each rise against its
+rule and keeps the new values. A counter without a rule must be unchanged,
+0x39 to 0x3f must read 0, and every read must be done. A snapshot takes about
+78 us, because each counter read waits for the counters' round robin.
+
+| Rule | Passes when the counter rose |
+|---|---|
+| `NAME+N` | by exactly `N` |
+| `NAME>=N` | by at least `N` |
+| `NAME>=OTHER` | by at least as much as `OTHER` |
+| `NAME=OTHER` | by as much as `OTHER` |
+| `NAME=any` | by any amount |
+
+The expected values follow from the interface: a read that corrects or finds
+an error is counted for its RAM, and two events at least 2 us apart count
+twice. Where the reads are that far apart the value is exact. A single error
+in an active-bank table word is read twice, because its write-back goes out
+only after the datapath has read that word again one turn later. The recorder
+FIFO's sweep and pop can read a word less than 2 us apart, so its counters get
+a lower bound, and the exact totals must rise at least as much. A register in
+copy-and-repair form reloads once but may disturb others of its copy within
+2 us, so its unit gets a lower bound of one, while a coefficient word is
+rewritten exactly once by its bank's sweep.
+
+`upset UNIT` flips bit 0 of copy B of one register, half a cycle before the
+edge that registers it:
+
+| Unit | Register |
+|---|---|
+| `bunch_timing` | bucket of the read label follower |
+| `front_end_coefficients`, `filter_coefficients`, `equalizer_coefficients`, `synthesizer_coefficients` | bank 1 words 0x238, 0x203, 0x212 and 0x225 |
+| `adc_capture` | ADC FIFO write pointer |
+| `sdram` | refresh counter of the SDRAM controller |
+| `mac_rx`, `mac_tx` | resynchronization count, transmit frame length |
+| `control` | `scratch` in the register bank, a voted loop |
+
+`counter_word_error` flips one or two data bits of a word of the counters'
+own RAM while the round robin is half a pass away, so the flip is not
+overwritten. `counter_read_meets_error` spoils the top word of a counter half
+a cycle after that counter's read reaches the register bank, so the read
+meets it.
+
+The table gives the outcome on the merge of the error counters' RTL at
+`4313685` into this branch (`db78b54`).
+
+| Case | What it shows | Outcome |
+|---|---|---|
+| `counters_start` | every counter and 0x39 to 0x3f read 0 after power-on and after setup and a swap, and a write to a counter is `REFUSED` and changes nothing | passes |
+| `counters_single_tables` | single errors in a front-end, gain (active bank, +2), phasor (inactive bank, +1) and history word (put back after three reads, +3) count for their own RAM and in `corrected_count` only | passes |
+| `counters_single_buffers` | a single error in an idle slot of each frame buffer counts once, also after a further sweep pass | passes |
+| `counters_single_records` | a single error in a recorder FIFO word counts at least once, one in a frozen post-mortem word exactly once, and the turn reads back equal to the model | passes |
+| `counters_double_tables` | the double errors of `double_front_end`, `upsets`, `double_phasor` and `double_history` count in their RAM's counter and in `double_error_count` alike | passes |
+| `counters_double_buffers` | the same for `double_rx_buffer` and `double_tx_buffer` | fails: a reply word spoiled after its write and read once by the engine gave `double_tx_buffer` +2 and `double_error_count` +1 |
+| `counters_double_records` | the same for `double_post_mortem` (+1) and `double_recorder_fifo` (at least 1) | passes |
+| `counters_repaired` | an upset in copy B of each of the nine units raises that unit's counter only, one in the voted `scratch` raises none, and the output stays on the model | fails: `repaired_bunch_timing` did not rise, the other eight units and the voted loop pass |
+| `counters_resets` | a mute, a re-arm and a reset of the bunch, eth_tx, sdram and control domains leave every counter as it was | passes |
+| `counters_own_ram` | a single error in a counter word adds one to `corrected_count` and keeps the counter's value, and a double error that a waiting read meets answers `RAM_ERROR`, mutes with cause bit 5 and adds one to `double_error_count` | passes |
+
+The `double_tx_buffer` miss repeats in every run. The engine's buffer ports
+set their counters' pending flags from the level of their double-error flag,
+which is held for three control cycles, so a visit of the round robin inside
+those cycles counts the one read twice. This looks like an RTL fault, because
+the per-RAM counter must never exceed the reads, and it was reasoned from the
+RTL, not traced. The `bunch_timing` miss is a fault of the case: the label
+followers compare only the fields that they reload from the vote, and the
+bucket is recomputed from the upstream label, so that flip is not a repair.
+A flip in the mute copy's event count would be one, but that change has not
+been run.
+
+Every check was seen to fail on a bad input. On the RTL of `main`, where the
+counters do not exist, every case failed on its first snapshot with 32 reads
+answered `BAD_ADDRESS`. The first run on the merged RTL expected one
+corrected read of an active-bank word and failed with `corrected_front_end
+(00000020) rose by 2 to 2, expected 1`. Copies of two cases with wrong rules
+failed as follows:
+
+| Wrong rule | Failing check |
+|---|---|
+| `refused_count+2` after three refused writes | `refused_count (0000000c) rose by 3 to 3, expected 2` |
+| `corrected_gain>=1` with no error | `corrected_gain (00000021) rose by 0 to 0, expected at least 1` |
+| `refused_count=corrected_count` | `refused_count (0000000c) rose by 1, corrected_count by 0` |
+| `corrected_count>=refused_count` | `corrected_count (0000000a) rose by 0, less than refused_count by 1` |
+| an equalizer upset where the synthesizer's was expected | `repaired_synthesizer_coefficients (00000034) rose by 0 to 0, expected 1` and `repaired_equalizer_coefficients` rose |
+| a `mac_tx` upset where the voted loop was expected | `repaired_mac_tx (00000038) rose by 1 to 2, expected no change` |
+
+The `NAME=any` rule and the reads of 0x39 to 0x3f were not seen to fail.
 
 ## Limits
 
