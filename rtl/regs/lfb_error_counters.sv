@@ -4,7 +4,8 @@
 // by the counter's pending flag (lowest word) or by the carry of the word
 // below, encoded again and written straight back, so the pass is also the
 // RAM's scrub. Events reach the pending flags as toggles from their own
-// clocks, and the visit of a counter's lowest word clears its flag. The round
+// clocks or as flags of clk_control, each counted at its rise, and the visit
+// of a counter's lowest word clears its flag. The round
 // robin and the flags are a voted loop whose next state is formed once from
 // the vote and loaded into all three copies.
 module lfb_error_counters
@@ -30,6 +31,11 @@ module lfb_error_counters
   localparam int ADDRESS_BITS = COUNTER_BITS + 2;
   localparam int LAST_COUNTER = ERROR_COUNTERS - 1;
 
+  // counters fed by the engine's buffer ports in clk_control
+  localparam int LOCAL_EVENTS = 4;
+  localparam int LOCAL_COUNTERS [LOCAL_EVENTS] = '{COUNTER_RX_CORRECTED, COUNTER_TX_CORRECTED,
+                                                   COUNTER_RX_DOUBLE, COUNTER_TX_DOUBLE};
+
   typedef struct packed {
     logic [COUNTER_BITS-1:0]   counter;
     logic [1:0]                word;
@@ -37,6 +43,7 @@ module lfb_error_counters
     logic                      carry;
     logic [ERROR_COUNTERS-1:0] pending;
     logic [ERROR_COUNTERS-1:0] toggle_seen;
+    logic [LOCAL_EVENTS-1:0]   event_seen;
   } round_state_t;
 
   round_state_t [2:0]             state_copies;
@@ -77,12 +84,21 @@ module lfb_error_counters
   );
 
   // events of this cycle, by counter
+  // A buffer port holds its double-error flag for three cycles so that the
+  // synchronizers into the bunch domain see it. A local flag therefore counts
+  // only at its rise, or a visit inside the hold would count the read twice.
   logic [ERROR_COUNTERS-1:0] edges;
+  logic [ERROR_COUNTERS-1:0] events_before;
   logic [ERROR_COUNTERS-1:0] raised;
 
   assign edges = synced ^ state.toggle_seen;
 
-  assign raised = edges | local_events;
+  always_comb begin
+    events_before = '0;
+    for (int k = 0; k < LOCAL_EVENTS; k++) events_before[LOCAL_COUNTERS[k]] = state.event_seen[k];
+  end
+
+  assign raised = edges | (local_events & ~events_before);
 
   // RAM, read two positions ahead of the word being written
   logic [COUNTER_BITS-1:0] following;
@@ -154,6 +170,7 @@ module lfb_error_counters
     next.carry       = write_enable && carry;
     next.pending     = raised | (state.pending & ~cleared);
     next.toggle_seen = synced;
+    for (int k = 0; k < LOCAL_EVENTS; k++) next.event_seen[k] = local_events[LOCAL_COUNTERS[k]];
   end
 
   // outputs

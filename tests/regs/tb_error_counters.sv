@@ -247,6 +247,20 @@ module tb_error_counters;
     #1;
   endtask
 
+  // A local flag held for some cycles, risen `lead` cycles before the cycle
+  // in which the counter's lowest word is written. The visit is found 1 ns
+  // after an edge, when the round robin has settled.
+  task automatic held_local_event(input int counter, input int lead, input int cycles);
+    do begin
+      @(posedge clk_control);
+      #1;
+    end while (!(visit.valid && int'(visit.counter) == counter && visit.word == 2'd0));
+    repeat (PASS_CYCLES - lead) @(posedge clk_control);
+    #1 event_copies = {3{ERROR_COUNTERS'(1) << counter}};
+    repeat (cycles) @(posedge clk_control);
+    #1 event_copies = '0;
+  endtask
+
   int seed = 1;
 
   initial begin
@@ -311,6 +325,25 @@ module tb_error_counters;
     #2000ns;
     check_all();
     finish_case("engine_buffer_ports_count");
+
+    // The engine's buffer ports hold a double-error flag for three cycles.
+    // Each hold is one event wherever the visit of the counter's lowest word
+    // falls, before, inside or after it.
+    foreach (expected[counter])
+      if (counter == COUNTER_RX_CORRECTED || counter == COUNTER_TX_CORRECTED || counter == COUNTER_RX_DOUBLE
+          || counter == COUNTER_TX_DOUBLE)
+        for (int lead = -1; lead <= 4; lead++) begin
+          automatic logic [31:0] before_value = expected[counter];
+          held_local_event(counter, lead, 3);
+          #2000ns;
+          operate(ACCESS_READ, 24'h20 + 24'(counter), 0, status_out, data_out);
+          if (status_out != STATUS_DONE || data_out != before_value + 1)
+            error($sformatf("counter %0d went from %0d to %0d for one flag held 3 cycles, visit %0d cycles after its rise",
+                            counter, before_value, data_out, lead));
+          if (status_out == STATUS_DONE) expected[counter] = data_out;
+        end
+    check_all();
+    finish_case("engine_flag_held_three_cycles_counts_once");
 
     // Two events of one source 2 us apart always count twice, whatever the
     // phase of the round robin. Closer events count once or twice.
