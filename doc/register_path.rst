@@ -739,16 +739,17 @@ whole pass, 77 cycles in all.
 
 The register path gives the counters its buffer errors per buffer on the
 engine's side (``engine_rx_corrected_copies``, ``engine_rx_ded_copies``,
-``engine_tx_corrected_copies``, ``engine_tx_ded_copies``, one-cycle flags per
-copy in ``clk_control``) and the repairs of both MACs (``rx_repair`` on
-``rgmii_rxc``, ``tx_repair`` on ``clk_eth_tx``, registered in the MACs). The
-receive MAC counts its slot pointer and resynchronization count, and the
-transmit MAC its ``done`` toggle and frame state. The sweep pointers of the
-buffer ports are not counted, like those of the tables.
+``engine_tx_corrected_copies``, ``engine_tx_ded_copies``, flags per copy in
+``clk_control``, of which the double-error flags are held for three cycles)
+and the repairs of both MACs (``rx_repair`` on ``rgmii_rxc``, ``tx_repair`` on
+``clk_eth_tx``, registered in the MACs). The counters take each engine flag at
+its rise. The receive MAC counts its slot pointer and resynchronization count,
+and the transmit MAC its ``done`` toggle and frame state. The sweep pointers of
+the buffer ports are not counted, like those of the tables.
 
 ``tb_error_counters`` in ``test-regs`` drives the counters through the
 register bank, with the event toggles on a drifting 100 MHz clock and a
-125 MHz clock. Its 12 cases pass on ``86248d6``:
+125 MHz clock. Its 13 cases pass on ``b9bd005``:
 
 .. list-table::
    :header-rows: 1
@@ -761,6 +762,10 @@ register bank, with the event toggles on a drifting 100 MHz clock and a
      - one to three events on all 25 sources at once, 2.5 us apart
    * - ``engine_buffer_ports_count``
      - the engine-side flags of counters 6, 7, 14 and 15 beside crossing events
+   * - ``engine_flag_held_three_cycles_counts_once``
+     - a three-cycle engine-side flag on each of those counters counts once,
+       with the visit of the lowest word from one cycle before its rise to four
+       after
    * - ``events_2us_apart_count_twice_closer_once_or_twice``
      - 12 pairs 2 us apart at random phases count twice, 12 closer pairs once
        or twice
@@ -789,7 +794,11 @@ Three copies of the RTL changed by hand outside the tree were each caught: no
 carry between the words (5 cases failed), a visit's clear winning over an
 event in the same cycle (9 cases), and a toggle that flips again one cycle
 after a quiet cycle (``events_two_cycles_apart_count_once`` alone, the case
-that was added for it).
+that was added for it). The case
+``engine_flag_held_three_cycles_counts_once`` failed with 8 errors on the
+counters before ``b9bd005``, which took the engine's flags as levels, because a
+visit in the second or third cycle of the hold counted the read twice on each
+of the four counters.
 
 .. list-table:: Ports toward the other units
    :header-rows: 1

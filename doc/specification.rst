@@ -1273,8 +1273,8 @@ scrub. The block holds zeros from the configuration, and the power-on reset
 runs once after it, so the counters need no clearing pass.
 
 The round robin (counter, word and a three-cycle fill of the read pipeline),
-the carry, the pending flags and the last vote of every event toggle form a
-voted loop. Its next state is formed once from the vote of the three copies and
+the carry, the pending flags and the last votes of the event toggles and the
+engine's flags form a voted loop. Its next state is formed once from the vote of the three copies and
 loaded into all three, so an upset in one copy is outvoted and overwritten at
 the next edge, at a third of the logic of three separate next-state functions.
 These flops take the power-on reset synchronously, because they drive the
@@ -1289,7 +1289,11 @@ a two-flop synchronizer, and a change of the vote of the three synchronized
 toggles sets the counter's pending flag. The visit of the counter's lowest word
 adds the flag and clears it. An event seen in that very cycle sets the flag
 again, so it is counted in the next pass. The engine's buffer ports run on the
-control clock and set their flags directly from the vote of their copies.
+control clock and set their flags directly at the rise of the vote of their
+copies. The round robin keeps the last vote of these four flags, because a
+port holds its double-error flag for three cycles for the synchronizers into
+the bunch domain, and a visit inside the hold would otherwise count the read
+twice.
 
 .. list-table:: Sources of the error counters
    :header-rows: 1
@@ -1424,7 +1428,9 @@ synthesis, and the rest are the counters and their glue (327), the event
 toggles (75), the register bank's reads (195) and the repair watches (343).
 The aim was under 1,000 LUT4 and 600 flip-flops (run record Error counters,
 synthesis of the whole image). Out of context the counters reach 103.06 MHz
-against the control domain's 67.
+against the control domain's 67. The last votes of the engine's four flags
+(``b9bd005``) add 12 flip-flops, and the whole image was not synthesized again
+for them.
 
 Register protocol
 -----------------
