@@ -689,8 +689,8 @@
     case (unit)
       "bunch_timing": begin
         @(negedge dut.clk_bunch);
-        `FLIP_COPY(dut.timing.read_labels, state.label.bucket[0])
-        what = {what, ", read label bucket bit 0"};
+        `FLIP_COPY(dut.timing.mute, count[0])
+        what = {what, ", mute event count bit 0"};
       end
       "front_end_coefficients": begin
         @(negedge dut.clk_bunch);

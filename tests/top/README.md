@@ -545,12 +545,17 @@ edge that registers it:
 
 | Unit | Register |
 |---|---|
-| `bunch_timing` | bucket of the read label follower |
+| `bunch_timing` | mute event count of the timing unit |
 | `front_end_coefficients`, `filter_coefficients`, `equalizer_coefficients`, `synthesizer_coefficients` | bank 1 words 0x238, 0x203, 0x212 and 0x225 |
 | `adc_capture` | ADC FIFO write pointer |
 | `sdram` | refresh counter of the SDRAM controller |
 | `mac_rx`, `mac_tx` | resynchronization count, transmit frame length |
 | `control` | `scratch` in the register bank, a voted loop |
+
+The bunch timing upset goes to the mute copy's event count because each copy
+reloads it from the registered vote and the repair watch compares it, while
+the label followers rebuild their bucket from the upstream label and their
+watch sees only the bank and the startup count.
 
 `counter_word_error` flips one or two data bits of a word of the counters'
 own RAM while the round robin is half a pass away, so the flip is not
