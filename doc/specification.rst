@@ -1429,7 +1429,9 @@ toggles (75), the register bank's reads (195) and the repair watches (343).
 The aim was under 1,000 LUT4 and 600 flip-flops (run record Error counters,
 synthesis of the whole image). Out of context the counters reach 103.06 MHz
 against the control domain's 67. The last votes of the engine's four flags
-(``b9bd005``) add 12 flip-flops, and the whole image was not synthesized again
+(``b9bd005``) add 12 flip-flops and 6 LUT4 out of context, where the counters
+reach 99.59 MHz on seed 1 (``make ooc UNIT=lfb_error_counters``, 342 LUT4 and
+367 flip-flops against 336 and 355). The whole image was not synthesized again
 for them.
 
 Register protocol

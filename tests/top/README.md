@@ -563,8 +563,9 @@ overwritten. `counter_read_meets_error` spoils the top word of a counter half
 a cycle after that counter's read reaches the register bank, so the read
 meets it.
 
-The table gives the outcome on the merge of the error counters' RTL at
-`4313685` into this branch (`db78b54`).
+The table gives the outcome on `c9753ec`, where all ten cases pass. On the
+first merge of the counters' RTL (`db78b54`) two of them failed, as the last
+column says.
 
 | Case | What it shows | Outcome |
 |---|---|---|
@@ -573,22 +574,22 @@ The table gives the outcome on the merge of the error counters' RTL at
 | `counters_single_buffers` | a single error in an idle slot of each frame buffer counts once, also after a further sweep pass | passes |
 | `counters_single_records` | a single error in a recorder FIFO word counts at least once, one in a frozen post-mortem word exactly once, and the turn reads back equal to the model | passes |
 | `counters_double_tables` | the double errors of `double_front_end`, `upsets`, `double_phasor` and `double_history` count in their RAM's counter and in `double_error_count` alike | passes |
-| `counters_double_buffers` | the same for `double_rx_buffer` and `double_tx_buffer` | fails: a reply word spoiled after its write and read once by the engine gave `double_tx_buffer` +2 and `double_error_count` +1 |
+| `counters_double_buffers` | the same for `double_rx_buffer` and `double_tx_buffer` | passes since `b9bd005`; before it, a reply word spoiled after its write and read once by the engine gave `double_tx_buffer` +2 and `double_error_count` +1 |
 | `counters_double_records` | the same for `double_post_mortem` (+1) and `double_recorder_fifo` (at least 1) | passes |
-| `counters_repaired` | an upset in copy B of each of the nine units raises that unit's counter only, one in the voted `scratch` raises none, and the output stays on the model | fails: `repaired_bunch_timing` did not rise, the other eight units and the voted loop pass |
+| `counters_repaired` | an upset in copy B of each of the nine units raises that unit's counter only, one in the voted `scratch` raises none, and the output stays on the model | passes since `c9753ec`; with the read label's bucket as the bunch timing upset, `repaired_bunch_timing` did not rise |
 | `counters_resets` | a mute, a re-arm and a reset of the bunch, eth_tx, sdram and control domains leave every counter as it was | passes |
 | `counters_own_ram` | a single error in a counter word adds one to `corrected_count` and keeps the counter's value, and a double error that a waiting read meets answers `RAM_ERROR`, mutes with cause bit 5 and adds one to `double_error_count` | passes |
 
-The `double_tx_buffer` miss repeats in every run. The engine's buffer ports
-set their counters' pending flags from the level of their double-error flag,
-which is held for three control cycles, so a visit of the round robin inside
-those cycles counts the one read twice. This looks like an RTL fault, because
-the per-RAM counter must never exceed the reads, and it was reasoned from the
-RTL, not traced. The `bunch_timing` miss is a fault of the case: the label
-followers compare only the fields that they reload from the vote, and the
-bucket is recomputed from the upstream label, so that flip is not a repair.
-A flip in the mute copy's event count would be one, but that change has not
-been run.
+The `double_tx_buffer` fault repeated in every run and was an RTL fault. The
+engine's buffer ports set their counters' pending flags from the level of
+their double-error flag, which is held for three control cycles. In a traced
+run the visit of counter 15's lowest word fell in the third cycle of the hold,
+added the flag and left it set, so the next pass added the read again. Since
+`b9bd005` the counters take the engine's flags at their rise. The
+`bunch_timing` miss was a fault of the case, because the label followers
+compare only the fields that they reload from the vote, and the bucket is
+recomputed from the upstream label, so that flip was no repair. The mute
+event count that the case flips now raised `repaired_bunch_timing` by 1.
 
 Every check was seen to fail on a bad input. On the RTL of `main`, where the
 counters do not exist, every case failed on its first snapshot with 32 reads
