@@ -49,7 +49,9 @@ BANDS, GUARDS = layout()
 # except the equalizer and the synthesizer, whose coefficient copies would
 # fill that group to about 70 %. They take group 0 at the top, with the
 # recorder, whose SDRAM controller drives banks 0 and 1. The event toggles of
-# the error counters sit with the clock that flips them. Fences narrower than the die
+# the error counters sit with the clock that flips them, and so do the
+# corrected totals of the bunch and sdram domains, which left group 2 at 54 %
+# of its sites in the control group. Fences narrower than the die
 # (a unit's copies over its own multiplier columns) left the static placer's
 # strict legalisation unfinished after 30 minutes, so every fence spans the
 # whole width (run record Full image, fourth routed run).
@@ -59,10 +61,10 @@ GROUP_OF_UNIT = {
     "frozen_reader": 2,
     "lo_lock_sync": 2,
     "double_error_count": 2,
-    "bunch_corrected_count": 2,
+    "bunch_corrected_count": 1,
     "rx_corrected_count": 2,
     "tx_corrected_count": 2,
-    "sdram_corrected_count": 2,
+    "sdram_corrected_count": 0,
     "control_corrected_count": 2,
     "post_mortem_status_sync": 2,
     "error_counters": 2,
