@@ -475,3 +475,61 @@ faults found on reading the landed tree before the rework (O1 to O5).
        turn (specification, Scrub periods).
      - ``test-eth-long`` idle scrub checks; the bound is derived, not
        measured under a timed stream
+
+Shared next-state functions
+---------------------------
+
+With three next-state functions per voted loop and one double-error decoder
+per copy on every RAM port, the image took 92 % of the LUT cells, and no
+routed run finished (run records Full image, fifth to seventh routed run). The
+register engine, the register bank and the RAM checks now form their result
+once from the voted state and voted inputs, and only the registers are kept in
+three copies (Feedback processor specification, section Protected state). The
+change was reviewed on its own, against the requirements and the plan, by
+working upsets, resets and crossings through the new RTL cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Three identical next-state functions read the same votes, so they
+       guarded against no flip-flop upset that one function does not, and
+       cost about 15,800 LUT4 in the engine alone and 4,000 LUT cells in the
+       RAM checks. The image did not route at 92 % of its LUT cells.
+     - serious
+     - One function per voted loop, fed by the vote of the three states and
+       of the three copies of every input, and one decoder per RAM port. An
+       upset in any copy's state or input register is outvoted and
+       overwritten at the next edge. A single-event transient or a
+       configuration upset in the shared logic now reaches all three copies,
+       which is outside the upsets that the unit must mask.
+     - ``test-eth`` (``engine_upset_repaired`` and the whole suite),
+       ``test-regs``, ``test-top``, ``campaign-short``; upsets of the held,
+       kept, operation and commit registers in a scratch testbench during
+       the review
+   * - L2
+     - A copy whose ``tx_reset_seen`` resolved a cycle before the others
+       flipped its post toggle alone, the vote dropped it, and the reply was
+       lost.
+     - minor
+     - Removed by L1, because the inputs are voted before the function.
+     - ``test-eth``
+   * - L3
+     - A control reset asserted about 1 ns before a commit edge clears the
+       operation copies asynchronously, so the next value of the trims, the
+       strobes and the coefficient port, which are cleared only at power-on,
+       can change inside their setup window. Each copy can then capture a
+       different mix of old and new bits (a coarse trim of 100 written to 900
+       read back as 996). The zero-delay case ``config_near_reset`` cannot
+       show it. The fault was in the design before L1 as well.
+     - serious
+     - Not fixed yet. No register that the control reset clears
+       asynchronously should sit in the input cone of a register cleared
+       only at power-on.
+     - none (README, known issues)

@@ -282,12 +282,12 @@ checksum of 0.
 Register bank port
 ------------------
 
-Copy ``k`` of the engine drives ``access_strobe_copies[k]`` (one cycle in
+The engine drives ``access_strobe_copies`` (one cycle in
 ``S_ACCESS_SEND``, ``S_OPEN_SEND`` and ``S_CLOSE_SEND``) and
-``access_request_copies[k]`` (``access_request_t``: kind, 24-bit address,
-32-bit data) from its own state, and takes ``access_done_copies[k]`` and
-``access_response_copies[k]`` (status, data). Bank copy ``k`` serves request
-copy ``k``. The kinds are WRITE, READ, OPEN (the bank increments the session
+``access_request_copies`` (``access_request_t``: kind, 24-bit address,
+32-bit data), all three decoded once from the voted state, and votes
+``access_done_copies`` and ``access_response_copies`` (status, data). The bank
+votes the three requests, and bank copy ``k`` answers on copy ``k``. The kinds are WRITE, READ, OPEN (the bank increments the session
 counter and returns the new ``S``) and CLOSE (``S`` becomes 0). A block read
 is sent as one READ per word. In a long block read of the recorder window the
 next READ is strobed from ``S_LONG_WORDS`` itself, never before the answer of
@@ -600,11 +600,12 @@ its own acknowledge synchronizers. One next-state function
 registered resets and of the three copies of the access port
 (``access_strobe_copies``, ``access_request_copies``), and each copy registers
 its result. Copy ``k`` answers on ``access_done_copies[k]`` and
-``access_response_copies[k]`` from its own state. A take, an arm and a commit
-need the voted registered reset low, so a reset that reaches one copy a cycle
-early neither stops nor splits a write, and the copies load the same value. The register path
-has one access port so far, so ``lfb_top`` sends its strobe and request to all
-three copies and votes the three answers for it.
+``access_response_copies[k]`` from its own state. A take is refused while
+the voted control reset is high, and an arm and a commit need the voted
+registered reset low, so a reset that reaches one copy a cycle early neither
+stops nor splits a write, and the copies load the same value. The register
+path has one access port so far, so ``lfb_top`` sends its strobe and request
+to all three copies and votes the three answers for it.
 
 .. list-table:: Refusals and other answers
    :header-rows: 1

@@ -1217,8 +1217,8 @@ gearing is built. Times are in bunch cycles of 10 ns unless marked.
        synchronizer (3)
      - underflow 3 + ``G``, overflow 6 + ``G``
    * - double error on a RAM read
-     - bunch-domain RAMs: each copy's decoder flags the word 3 cycles after
-       the read address, mute latch (2). Ethernet buffers and the recorder
+     - bunch-domain RAMs: the port's decoder flags the word into every copy
+       3 cycles after the read address, mute latch (2). Ethernet buffers and the recorder
        FIFO: flag held 3 cycles in its own domain, per-copy synchronizer (3),
        mute latch (2). Error counters: flag registered a control cycle after
        the word leaves the RAM, per-copy synchronizer (3), mute latch (2)

@@ -1148,7 +1148,7 @@ module lfb_register_engine_logic
     end
   end
 
-  // requests from the voted voted
+  // requests from the voted state
   logic [2:0] own_released;
   assign own_released = gray_to_binary(voted.released);
 

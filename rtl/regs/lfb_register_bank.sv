@@ -2,10 +2,10 @@
 // formed once from the vote of the three copies and registered by every copy.
 // It executes one register operation at a time. An operation that changes
 // state is taken, armed a cycle later and committed a cycle after that, each
-// step only while the voted registered control reset is low. Coefficient operations go to the unit
-// that holds the word, over one request port per copy, per-bunch table and
-// post-mortem reads over a request crossing into clk_bunch, and recorder
-// operations to the recorder's own port in clk_control.
+// step only while the voted control reset is low. Coefficient operations go
+// to the unit that holds the word, over one request port per copy, per-bunch
+// table and post-mortem reads over a request crossing into clk_bunch, and
+// recorder operations to the recorder's own port in clk_control.
 module lfb_register_bank
   import lfb_pkg::*;
   import lfb_eth_pkg::*;
