@@ -529,7 +529,12 @@ working upsets, resets and crossings through the new RTL cycle by cycle.
        read back as 996). The zero-delay case ``config_near_reset`` cannot
        show it. The fault was in the design before L1 as well.
      - serious
-     - Not fixed yet. No register that the control reset clears
-       asynchronously should sit in the input cone of a register cleared
-       only at power-on.
-     - none (README, known issues)
+     - The commit no longer tests the operation's waiting step, so no flop
+       that the control reset clears asynchronously is in the input cone of
+       the trims, the strobes or the coefficient port. A take that the reset
+       splits may leave the commit record mixed, but its arm and commit need
+       the voted registered reset low in the two cycles after it, and the
+       reset lasts longer, so a mixed record is never committed.
+     - reasoned only. A zero-delay simulation cannot place a reset inside a
+       setup window, and ``test-regs`` (32 passed) shows only that the
+       behaviour outside it is unchanged

@@ -554,7 +554,12 @@ module lfb_register_bank_logic
     end
 
     // commit
-    if (op_voted.waiting == WAIT_COMMIT && commit_voted.armed && !reset_seen) begin
+    // The commit does not test the operation's waiting step, which a control
+    // reset clears asynchronously. With it in their input cone, the trims, the
+    // strobes and the coefficient port, which only the power-on reset clears,
+    // could take a different mix of old and new bits in each copy when the
+    // reset arrives just before the edge. An arm always comes with the step.
+    if (commit_voted.armed && !reset_seen) begin
       op_next.waiting         = WAIT_NONE;
       op_next.respond         = 1'b1;
       op_next.response.status = STATUS_DONE;
