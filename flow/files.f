@@ -53,6 +53,7 @@ rtl/record/lfb_post_mortem.sv
 rtl/record/lfb_recorder_fifo.sv
 rtl/record/lfb_recorder_writer.sv
 rtl/record/lfb_sdram.sv
+rtl/record/lfb_recorder_stream.sv
 rtl/record/lfb_recorder_control.sv
 rtl/record/lfb_recorder.sv
 rtl/top/lfb_clocks.sv

@@ -89,16 +89,13 @@ package lfb_engine_pkg;
     logic [8:0]  write_index;
     logic [1:0]  run;
     logic        word_full;
-    logic        fetch_busy;
-    logic        next_full;
-    logic [31:0] next_data;
 
-    // post-mortem words streamed through the frozen reader
+    // words streamed from the frozen reader or the recorder
     logic        streaming;
     logic        stream_lost;
     logic [5:0]  stream_read;
     logic [5:0]  stream_owed;
-    logic [14:0] stream_next;
+    logic [23:0] stream_next;
     logic [15:0] stream_left;
     logic [1:0]  long_headed;
     logic        chunk_send;

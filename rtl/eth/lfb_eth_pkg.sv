@@ -68,15 +68,18 @@ package lfb_eth_pkg;
     logic [31:0] data;
   } access_response_t;
 
-  // frozen post-mortem words streamed to the engine, asked for in chunks
+  // Frozen words streamed to the engine, asked for in chunks that never cross
+  // a multiple of STREAM_CHUNK. The word counts from the start of its window,
+  // and recorder marks the recorder's stream rather than the post-mortem one.
   localparam int STREAM_DEPTH        = 32;
   localparam int STREAM_POINTER_BITS = 6;
   localparam int STREAM_CHUNK        = 16;
-  localparam int STREAM_WORDS        = 16384;
+  localparam int STREAM_WORD_BITS    = 23;
 
   typedef struct packed {
-    logic [13:0] word;
-    logic [4:0]  count;
+    logic                        recorder;
+    logic [STREAM_WORD_BITS-1:0] word;
+    logic [4:0]                  count;
   } stream_chunk_t;
 
   typedef struct packed {

@@ -45,18 +45,29 @@ module lfb_frozen_reader
     return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
   endfunction
 
-  // chunk requests
-  stream_chunk_t chunk_voted, chunk_taken;
-  logic          chunk_strobe, issuer_ready;
-  logic [2:0]    chunk_issued;
+  // chunk requests, only those of engine copies that stream from this buffer
+  typedef struct packed {
+    logic [13:0] word;
+    logic [4:0]  count;
+  } chunk_t;
 
-  vote3 #(.WIDTH($bits(stream_chunk_t))) vote_chunk (
-    .a(chunk_copies[0]), .b(chunk_copies[1]), .c(chunk_copies[2]), .y(chunk_voted)
+  chunk_t [2:0] chunk_fields;
+  chunk_t       chunk_voted, chunk_taken;
+  logic         chunk_strobe, issuer_ready;
+  logic [2:0]   chunk_issued, requests;
+
+  for (genvar x = 0; x < 3; x++) begin : request_select
+    assign chunk_fields[x] = '{word: chunk_copies[x].word[13:0], count: chunk_copies[x].count};
+    assign requests[x]     = chunk_request_copies[x] & ~chunk_copies[x].recorder;
+  end
+
+  vote3 #(.WIDTH($bits(chunk_t))) vote_chunk (
+    .a(chunk_fields[0]), .b(chunk_fields[1]), .c(chunk_fields[2]), .y(chunk_voted)
   );
 
-  tmr_request_crossing #(.REQUEST_BITS($bits(stream_chunk_t)), .RESPONSE_BITS(1)) chunk_crossing (
+  tmr_request_crossing #(.REQUEST_BITS($bits(chunk_t)), .RESPONSE_BITS(1)) chunk_crossing (
     .source_clk(clk_control), .source_reset(control_reset),
-    .request_copies(chunk_request_copies), .request_payload(chunk_voted),
+    .request_copies(requests), .request_payload(chunk_voted),
     .source_ready(stream_ready), .source_busy(chunk_busy), .response_strobe(), .response_payload(),
     .destination_clk(clk_bunch), .destination_reset(bunch_reset), .destination_ready(issuer_ready),
     .request_strobe(chunk_strobe), .request_payload_out(chunk_taken),

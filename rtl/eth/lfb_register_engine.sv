@@ -58,14 +58,20 @@ module lfb_register_engine
   input  logic [2:0]                      access_done_copies,
   input  access_response_t [2:0]          access_response_copies,
 
-  // frozen reader, post-mortem words of long block reads
+  // Streams of long block reads: the frozen reader's post-mortem words and the
+  // recorder's words. Chunk requests and read pointers go to both, and the
+  // chunk's recorder flag tells which one streams.
   output logic [2:0]                          chunk_request_copies,
   output stream_chunk_t [2:0]                 chunk_copies,
+  output logic [2:0][STREAM_POINTER_BITS-1:0] stream_read_copies,
   input  logic                                chunk_busy,
   input  logic                                stream_ready,
-  output logic [2:0][STREAM_POINTER_BITS-1:0] stream_read_copies,
   input  logic [2:0][STREAM_POINTER_BITS-1:0] stream_filled_copies,
-  input  stream_word_t                        stream_head
+  input  stream_word_t                        stream_head,
+  input  logic                                recorder_chunk_busy,
+  input  logic                                recorder_stream_ready,
+  input  logic [2:0][STREAM_POINTER_BITS-1:0] recorder_stream_filled_copies,
+  input  stream_word_t                        recorder_stream_head
 );
 
   // inputs from the other domains, one synchronizer per copy
@@ -103,7 +109,9 @@ module lfb_register_engine
     .access_strobe(access_strobe_copies[0]), .access_request(access_request_copies[0]),
     .access_done(access_done_copies[0]), .access_response(access_response_copies[0]),
     .chunk_request(chunk_request_copies[0]), .chunk(chunk_copies[0]), .chunk_busy, .stream_ready,
-    .stream_read(stream_read_copies[0]), .stream_filled(stream_filled_copies[0]), .stream_head
+    .stream_read(stream_read_copies[0]), .stream_filled(stream_filled_copies[0]), .stream_head,
+    .recorder_chunk_busy, .recorder_stream_ready,
+    .recorder_stream_filled(recorder_stream_filled_copies[0]), .recorder_stream_head
   );
 
   lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_b (
@@ -120,7 +128,9 @@ module lfb_register_engine
     .access_strobe(access_strobe_copies[1]), .access_request(access_request_copies[1]),
     .access_done(access_done_copies[1]), .access_response(access_response_copies[1]),
     .chunk_request(chunk_request_copies[1]), .chunk(chunk_copies[1]), .chunk_busy, .stream_ready,
-    .stream_read(stream_read_copies[1]), .stream_filled(stream_filled_copies[1]), .stream_head
+    .stream_read(stream_read_copies[1]), .stream_filled(stream_filled_copies[1]), .stream_head,
+    .recorder_chunk_busy, .recorder_stream_ready,
+    .recorder_stream_filled(recorder_stream_filled_copies[1]), .recorder_stream_head
   );
 
   lfb_register_engine_copy #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) copy_c (
@@ -137,7 +147,9 @@ module lfb_register_engine
     .access_strobe(access_strobe_copies[2]), .access_request(access_request_copies[2]),
     .access_done(access_done_copies[2]), .access_response(access_response_copies[2]),
     .chunk_request(chunk_request_copies[2]), .chunk(chunk_copies[2]), .chunk_busy, .stream_ready,
-    .stream_read(stream_read_copies[2]), .stream_filled(stream_filled_copies[2]), .stream_head
+    .stream_read(stream_read_copies[2]), .stream_filled(stream_filled_copies[2]), .stream_head,
+    .recorder_chunk_busy, .recorder_stream_ready,
+    .recorder_stream_filled(recorder_stream_filled_copies[2]), .recorder_stream_head
   );
 
   for (genvar x = 0; x < 3; x++) begin : pointers
@@ -199,7 +211,11 @@ module lfb_register_engine_copy
   input  logic                           stream_ready,
   output logic [STREAM_POINTER_BITS-1:0] stream_read,
   input  logic [STREAM_POINTER_BITS-1:0] stream_filled,
-  input  stream_word_t                   stream_head
+  input  stream_word_t                   stream_head,
+  input  logic                           recorder_chunk_busy,
+  input  logic                           recorder_stream_ready,
+  input  logic [STREAM_POINTER_BITS-1:0] recorder_stream_filled,
+  input  stream_word_t                   recorder_stream_head
 );
 
   engine_t voted, next;
@@ -565,36 +581,44 @@ module lfb_register_engine_copy
 
   // A long read writes a whole word per cycle. After three words in a row the
   // port is left free for a cycle, so the transmit buffer's sweep keeps the
-  // quarter of the port that its scrub bound assumes. One fetch is in flight
-  // at a time, and only while next_data is free for its answer.
+  // quarter of the port that its scrub bound assumes.
   function automatic logic long_writes(input engine_t s);
     return s.step == S_LONG_WORDS && s.word_full && s.run != 2'd3;
   endfunction
 
-  function automatic logic long_issues(input engine_t s);
-    return s.step == S_LONG_WORDS && !s.streaming && !s.fetch_busy && !s.next_full
-           && s.long_status == STATUS_DONE && s.op_word < s.frame_words;
-  endfunction
-
-  // Frozen reader. The words come in order, and the engine has at most
-  // STREAM_DEPTH words asked for and not yet taken. A chunk ends below word
-  // 16,384, so the buffer refuses every word past the window and the
-  // read stops there. The next word and the words left are kept in the
-  // state, so the chunk size needs only short compares.
+  // Streams. The words of a long read come from the frozen reader or from the
+  // recorder, chosen by the window of the read, in order, and the engine has
+  // at most STREAM_DEPTH words asked for and not yet taken. A chunk never
+  // crosses a multiple of 16 words, so it ends below word 16,384 of the
+  // post-mortem window, where the buffer refuses every word past 15,999, and
+  // it lies wholly below or wholly above the recorder's first refused word
+  // (8,388,000). The next word and the words left are kept in the state, so
+  // the chunk size needs only short compares.
+  logic                           from_recorder;
+  logic                           chunk_busy_stream, ready_stream;
+  logic [STREAM_POINTER_BITS-1:0] filled_stream;
+  stream_word_t                   head_stream;
   logic [STREAM_POINTER_BITS-1:0] filled_binary_stream, stream_available;
   logic [4:0]                     chunk_size, window_tail;
-  logic                           stream_wanted;
+  logic                           stream_wanted, stream_past_end;
 
   always_comb begin
-    filled_binary_stream[STREAM_POINTER_BITS-1] = stream_filled[STREAM_POINTER_BITS-1];
+    from_recorder     = voted.long_address[23];
+    chunk_busy_stream = from_recorder ? recorder_chunk_busy : chunk_busy;
+    ready_stream      = from_recorder ? recorder_stream_ready : stream_ready;
+    filled_stream     = from_recorder ? recorder_stream_filled : stream_filled;
+    head_stream       = from_recorder ? recorder_stream_head : stream_head;
+
+    filled_binary_stream[STREAM_POINTER_BITS-1] = filled_stream[STREAM_POINTER_BITS-1];
     for (int i = STREAM_POINTER_BITS - 2; i >= 0; i--)
-      filled_binary_stream[i] = filled_binary_stream[i + 1] ^ stream_filled[i];
+      filled_binary_stream[i] = filled_binary_stream[i + 1] ^ filled_stream[i];
     stream_available = filled_binary_stream - voted.stream_read;
-    window_tail      = 5'd16 - {1'b0, voted.stream_next[3:0]};
-    chunk_size       = 5'(STREAM_CHUNK);
-    if (voted.stream_left[15:4] == '0) chunk_size = voted.stream_left[4:0];
-    if (voted.stream_next[14]) chunk_size = '0;
-    else if (voted.stream_next[13:4] == '1 && window_tail < chunk_size) chunk_size = window_tail;
+    stream_past_end  = from_recorder ? voted.stream_next[23] : voted.stream_next[14];
+    window_tail      = 5'(STREAM_CHUNK) - {1'b0, voted.stream_next[3:0]};
+    chunk_size       = window_tail;
+    if (voted.stream_left[15:5] == '0 && voted.stream_left[4:0] < window_tail)
+      chunk_size = voted.stream_left[4:0];
+    if (stream_past_end) chunk_size = '0;
     stream_wanted = voted.streaming && voted.long_status == STATUS_DONE && voted.op_word < voted.frame_words;
   end
 
@@ -954,11 +978,12 @@ module lfb_register_engine_copy
         next.op_code       = OPCODE_BLOCK_READ;
         next.op_start      = 11'(PAYLOAD_OFFSET + HEADER_BYTES);
         next.long_done     = '0;
-        next.streaming     = voted.long_address[23:14] == 10'h040;
-        next.stream_lost   = !stream_ready;
+        next.streaming     = frozen_window(voted.long_address[23:14]);
+        next.stream_lost   = !ready_stream;
         next.stream_read   = filled_binary_stream;
         next.stream_owed   = '0;
-        next.stream_next   = {1'b0, voted.long_address[13:0]};
+        next.stream_next   = from_recorder ? {1'b0, voted.long_address[22:0]}
+                                           : {10'd0, voted.long_address[13:0]};
         next.stream_left   = voted.long_count;
         next.long_headed   = '0;
         if (frozen_window(voted.long_address[23:14])) begin
@@ -981,18 +1006,14 @@ module lfb_register_engine_copy
         next.write_index = '0;
         next.run         = '0;
         next.word_full   = 1'b0;
-        next.next_full   = 1'b0;
-        next.fetch_busy  = 1'b0;
         next.reply_slot  = {1'b0, voted.post_slot == 2'd0};
         next.step        = S_LONG_WORDS;
       end
 
-      // The next word is fetched while the current one is written. Its answer
-      // waits in next_data until the current word has gone.
+      // The next streamed word is taken while the current one is written.
       S_LONG_WORDS: begin
         if (voted.write_index == voted.frame_words
-            || (voted.long_status != STATUS_DONE && !voted.fetch_busy && !voted.word_full
-                && !voted.next_full)) begin
+            || (voted.long_status != STATUS_DONE && !voted.word_full)) begin
           if (voted.write_index == '0) begin
             next.step = S_LONG_ERROR;
           end else begin
@@ -1009,12 +1030,6 @@ module lfb_register_engine_copy
             next.run = '0;
           end
 
-          if (voted.next_full && !next.word_full) begin
-            next.response_data = voted.next_data;
-            next.word_full     = 1'b1;
-            next.next_full     = 1'b0;
-          end
-
           // A streamed word is taken as soon as the word in hand has gone. The
           // first one that is not done ends the run, and its place in the
           // stream is given up with it.
@@ -1023,45 +1038,20 @@ module lfb_register_engine_copy
               next.stream_read = voted.stream_read + 6'd1;
               next.stream_owed = voted.stream_owed - 6'd1;
               next.timer       = '0;
-              if (stream_head.double_error) begin
+              if (head_stream.double_error) begin
                 next.long_status = STATUS_NOT_READY;
-              end else if (stream_head.status == lfb_pkg::TABLE_OK) begin
-                next.response_data = stream_head.data;
+              end else if (head_stream.status == lfb_pkg::TABLE_OK) begin
+                next.response_data = head_stream.data;
                 next.word_full     = 1'b1;
                 next.op_word       = voted.op_word + 9'd1;
               end else begin
-                next.long_status = stream_status(stream_head.status);
+                next.long_status = stream_status(head_stream.status);
               end
             end else if (voted.stream_lost || voted.timer == '1) begin
               next.long_status = STATUS_NOT_READY;
               next.stream_lost = 1'b1;
             end else begin
               next.timer = voted.timer + 16'd1;
-            end
-          end
-
-          if (long_issues(voted)) begin
-            next.fetch_busy = 1'b1;
-            next.timer      = '0;
-          end else if (voted.fetch_busy) begin
-            next.timer = voted.timer + 16'd1;
-            if (access_done) begin
-              next.fetch_busy = 1'b0;
-              if (access_response.status == STATUS_DONE) begin
-                next.op_word = voted.op_word + 9'd1;
-                if (next.word_full) begin
-                  next.next_data = access_response.data;
-                  next.next_full = 1'b1;
-                end else begin
-                  next.response_data = access_response.data;
-                  next.word_full     = 1'b1;
-                end
-              end else begin
-                next.long_status = access_response.status;
-              end
-            end else if (voted.timer == '1) begin
-              next.fetch_busy  = 1'b0;
-              next.long_status = STATUS_NOT_READY;
             end
           end
         end
@@ -1122,7 +1112,7 @@ module lfb_register_engine_copy
       // still on its way.
       S_LONG_END: begin
         if (voted.streaming && voted.stream_lost) begin
-          next.timer = stream_ready ? voted.timer + 16'd1 : 16'd0;
+          next.timer = ready_stream ? voted.timer + 16'd1 : 16'd0;
           if (voted.timer == 16'd64) begin
             next.stream_read = filled_binary_stream;
             next.stream_owed = '0;
@@ -1153,12 +1143,12 @@ module lfb_register_engine_copy
     // the request's own cycle.
     next.chunk_send = 1'b0;
     if (voted.streaming) begin
-      if (!stream_ready) next.stream_lost = 1'b1;
+      if (!ready_stream) next.stream_lost = 1'b1;
       if (voted.chunk_send) begin
-        next.stream_next = voted.stream_next + 15'(voted.chunk_count);
+        next.stream_next = voted.stream_next + 24'(voted.chunk_count);
         next.stream_left = voted.stream_left - 16'(voted.chunk_count);
         next.stream_owed = next.stream_owed + 6'(voted.chunk_count);
-      end else if (!voted.stream_lost && stream_ready && !chunk_busy
+      end else if (!voted.stream_lost && ready_stream && !chunk_busy_stream
                    && voted.long_status == STATUS_DONE && chunk_size != '0
                    && 7'(voted.stream_owed) + 7'(chunk_size) <= 7'(STREAM_DEPTH)) begin
         next.chunk_send  = 1'b1;
@@ -1198,10 +1188,11 @@ module lfb_register_engine_copy
     post_length = state.post_length;
 
     chunk_request = state.chunk_send;
-    chunk         = '{word: state.stream_next[13:0], count: state.chunk_count};
+    chunk         = '{recorder: state.streaming && state.long_address[23],
+                      word: state.stream_next[STREAM_WORD_BITS-1:0], count: state.chunk_count};
     stream_read   = state.stream_read;
 
-    access_strobe = state.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND} || long_issues(state);
+    access_strobe = state.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND};
     access_request.kind    = state.step == S_OPEN_SEND  ? ACCESS_OPEN
                            : state.step == S_CLOSE_SEND ? ACCESS_CLOSE
                            : state.op_code == OPCODE_WRITE ? ACCESS_WRITE : ACCESS_READ;

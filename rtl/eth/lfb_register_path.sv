@@ -33,14 +33,19 @@ module lfb_register_path
   input  logic [2:0]             access_done_copies,
   input  access_response_t [2:0] access_response_copies,
 
-  // frozen reader, clk_control
+  // streams of long block reads, clk_control: the chunk requests and the read
+  // pointers go to both, the frozen reader's and the recorder's
   output logic [2:0]                          chunk_request_copies,
   output stream_chunk_t [2:0]                 chunk_copies,
+  output logic [2:0][STREAM_POINTER_BITS-1:0] stream_read_copies,
   input  logic                                chunk_busy,
   input  logic                                stream_ready,
-  output logic [2:0][STREAM_POINTER_BITS-1:0] stream_read_copies,
   input  logic [2:0][STREAM_POINTER_BITS-1:0] stream_filled_copies,
   input  stream_word_t                        stream_head,
+  input  logic                                recorder_chunk_busy,
+  input  logic                                recorder_stream_ready,
+  input  logic [2:0][STREAM_POINTER_BITS-1:0] recorder_stream_filled_copies,
+  input  stream_word_t                        recorder_stream_head,
 
   // buffer errors: rx in rgmii_rxc, control in clk_control, tx in clk_eth_tx
   output logic [2:0]             rx_ded_copies,
@@ -213,7 +218,8 @@ module lfb_register_path
     .done_copies(done),
     .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies,
     .chunk_request_copies, .chunk_copies, .chunk_busy, .stream_ready, .stream_read_copies,
-    .stream_filled_copies, .stream_head
+    .stream_filled_copies, .stream_head, .recorder_chunk_busy, .recorder_stream_ready,
+    .recorder_stream_filled_copies, .recorder_stream_head
   );
 
   // transmitter

@@ -1,7 +1,9 @@
-// Transient recorder: bunch-side writer, recorder FIFO, SDRAM controller and
-// the control-domain host port, with the SDRAM pin registers.
+// Transient recorder: bunch-side writer, recorder FIFO, SDRAM controller, the
+// control-domain host port and the stream of long block reads, with the SDRAM
+// pin registers.
 module lfb_recorder
     import lfb_pkg::*;
+    import lfb_eth_pkg::*;
     import lfb_recorder_pkg::*;
 (
     input  logic                  clk_bunch,
@@ -15,6 +17,7 @@ module lfb_recorder
     input  logic                  clk_sdram,
     input  logic                  sdram_reset,
     input  logic [2:0]            sdram_reset_copies,
+    input  logic                  sdram_power_on_reset,
 
     input  logic                  clk_control,
     input  logic                  control_reset,
@@ -25,6 +28,16 @@ module lfb_recorder
     output logic                  request_busy,
     output logic                  response_done,
     output recorder_response_t    response,
+
+    input  logic [2:0]                          stream_chunk_request_copies,
+    input  stream_chunk_t [2:0]                 stream_chunk_copies,
+    output logic                                stream_chunk_busy,
+    output logic                                stream_ready,
+    input  logic [2:0][STREAM_POINTER_BITS-1:0] stream_read_copies,
+    output logic [2:0][STREAM_POINTER_BITS-1:0] stream_filled_copies,
+    output stream_word_t                        stream_head,
+    output logic [2:0]                          stream_corrected_copies,
+    output logic [2:0]                          stream_ded_copies,
 
     output logic                  sec,
     output logic [2:0]            ded_copies,
@@ -144,9 +157,27 @@ module lfb_recorder
         .response_copies(sdram_response_copies), .response_payload_in(sdram_response)
     );
 
+    // Stream of long block reads
+    logic            chunk_strobe;
+    stream_request_t chunk;
+    logic            chunk_ready;
+    logic [2:0]      chunk_done_copies;
+    logic [2:0]      stream_write_copies;
+    logic [2:0]      stream_refused_copies;
+    logic [31:0]     read_word;
+
+    lfb_recorder_stream stream (
+        .clk_control, .control_reset, .chunk_request_copies(stream_chunk_request_copies),
+        .chunk_copies(stream_chunk_copies), .window(forward.window), .chunk_busy(stream_chunk_busy),
+        .stream_ready, .read_pointer_copies(stream_read_copies), .filled_copies(stream_filled_copies),
+        .head(stream_head), .corrected_copies(stream_corrected_copies), .ded_copies(stream_ded_copies),
+        .clk_sdram, .sdram_reset, .sdram_power_on_reset, .chunk_strobe, .chunk, .chunk_ready,
+        .chunk_done_copies, .write_copies(stream_write_copies), .refused_copies(stream_refused_copies),
+        .read_word
+    );
+
     // Controller
     sdram_pins_t pins;
-    logic [31:0] read_word;
 
     lfb_sdram controller (
         .clk_sdram, .reset(sdram_reset), .reset_copies(sdram_reset_copies), .available_copies,
@@ -155,6 +186,8 @@ module lfb_recorder
         .writer_busy_copies(writer_busy_sdram_copies), .record_enable_copies, .host_trigger_copies,
         .post_turns_copies, .request_strobe(sdram_request_strobe), .request(sdram_request),
         .response_copies(sdram_response_copies), .response(sdram_response), .running_copies,
+        .stream_strobe(chunk_strobe), .stream_request(chunk), .stream_ready(chunk_ready),
+        .stream_done_copies(chunk_done_copies), .stream_write_copies, .stream_refused_copies,
         .pins, .read_word, .repair(sdram_repair)
     );
 

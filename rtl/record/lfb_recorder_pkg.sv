@@ -87,7 +87,9 @@ package lfb_recorder_pkg;
     CONTROLLER_WRITE_END      = 4'd6,
     CONTROLLER_READ_COMMAND   = 4'd7,
     CONTROLLER_READ_END       = 4'd8,
-    CONTROLLER_READ_DATA      = 4'd9
+    CONTROLLER_READ_DATA      = 4'd9,
+    CONTROLLER_STREAM_READ    = 4'd10,
+    CONTROLLER_STREAM_END     = 4'd11
   } controller_phase_t;
 
   typedef struct packed {
@@ -104,6 +106,9 @@ package lfb_recorder_pkg;
     logic              writer_seen;
     logic              read_pending;
     logic [2:0]        read_hold;
+    logic              stream_pending;
+    logic              stream_refused;
+    logic [2:0]        stream_hold;
   } controller_state_t;
 
   // host registers, numbered from post_mortem_status
@@ -142,6 +147,15 @@ package lfb_recorder_pkg;
     logic [SLOT_BITS-1:0]   post_turns;
     logic [SLOT_BITS-1:0]   window;
   } sdram_request_t;
+
+  // a chunk of the streamed window for a long block read
+  localparam int STREAM_COUNT_BITS = 5;
+
+  typedef struct packed {
+    logic [WINDOW_BITS-1:0]       word;
+    logic [STREAM_COUNT_BITS-1:0] count;
+    logic [SLOT_BITS-1:0]         window;
+  } stream_request_t;
 
   // one copy of the control-domain part
   typedef struct packed {

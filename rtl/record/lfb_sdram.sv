@@ -1,9 +1,10 @@
 // SDRAM controller of the transient recorder on clk_sdram. After the power-up
 // sequence it refreshes every 760 cycles, writes the FIFO's words into the
 // circular buffer in full-page bursts and, once the recorder has stopped,
-// reads single words for the host. Its state and counters are in three
-// copies repaired from the registered vote, and each copy delays its own pin
-// word by the FIFO's read latency, so the vote meets the data at the pins.
+// reads single words for the host and streams chunks of the window for long
+// block reads in read bursts. Its state and counters are in three copies
+// repaired from the registered vote, and each copy delays its own pin word by
+// the FIFO's read latency, so the vote meets the data at the pins.
 module lfb_sdram
     import lfb_recorder_pkg::*;
 (
@@ -29,6 +30,13 @@ module lfb_sdram
     output recorder_response_t            response,
     output logic [2:0]                    running_copies,
 
+    input  logic                          stream_strobe,
+    input  stream_request_t               stream_request,
+    input  logic                          stream_ready,
+    output logic [2:0]                    stream_done_copies,
+    output logic [2:0]                    stream_write_copies,
+    output logic [2:0]                    stream_refused_copies,
+
     output sdram_pins_t                   pins,
     input  logic [31:0]                   read_word,
 
@@ -45,6 +53,8 @@ module lfb_sdram
     logic [2:0][SLOT_BITS-1:0]                 slot_copies;
     logic [2:0][POWER_BITS-1:0]                power_copies;
     logic [2:0][REFRESH_BITS-1:0]              refresh_copies;
+    logic [2:0][STREAM_COUNT_BITS-1:0]         issued_copies;
+    logic [2:0][STREAM_COUNT_BITS-1:0]         count_copies;
     controller_state_t                         state;
     logic [POSITION_BITS-1:0]                  position;
     logic [SLOT_BITS-1:0]                      slot;
@@ -57,56 +67,31 @@ module lfb_sdram
         .c({position_copies[2], slot_copies[2]}), .y({position, slot})
     );
 
-    // Host read address, one copy. The request and the counters it uses are
-    // stable while the recorder is stopped, so the five stages below are in
-    // time for the read_hold count of each copy.
-    logic                         held_wrapped;
-    logic                         held_partial;
-    logic [SLOT_BITS-1:0]         held_slot;
-    logic [SLOT_BITS-1:0]         held_window;
-    logic [WINDOW_BITS-1:0]       held_word;
-    logic [SLOT_BITS-1:0]         oldest;
-    logic [SLOT_BITS:0]           window_turn;
-    logic [SLOT_BITS-1:0]         read_turn;
-    logic [WINDOW_BITS-1:0]       oldest_word;
-    logic [WINDOW_BITS-1:0]       turn_word;
-    logic [WORD_ADDRESS_BITS:0]   read_base;
+    // Read addresses of the host's word and of the stream's chunk, one copy
+    // each. The request and the counters that they use are stable while the
+    // recorder is stopped, so the five stages are in time for the hold count
+    // of each copy.
     logic [WORD_ADDRESS_BITS-1:0] read_address;
+    logic [WORD_ADDRESS_BITS-1:0] stream_address;
 
-    always_ff @(posedge clk_sdram) begin
-        held_wrapped <= state.wrapped;
-        held_partial <= position != '0;
-        held_slot    <= slot;
-        held_window  <= request.window;
-        held_word    <= request.word;
-
-        if (!held_wrapped)                       oldest <= '0;
-        else if (!held_partial)                  oldest <= held_slot;
-        else if (held_slot == SLOT_BITS'(N - 1)) oldest <= '0;
-        else                                     oldest <= held_slot + 1'b1;
-        window_turn <= {1'b0, held_window};
-        oldest_word <= held_word;
-
-        read_turn <= ({1'b0, oldest} + window_turn) >= (SLOT_BITS + 1)'(N)
-                   ? SLOT_BITS'({1'b0, oldest} + window_turn - (SLOT_BITS + 1)'(N))
-                   : SLOT_BITS'({1'b0, oldest} + window_turn);
-        turn_word <= oldest_word;
-
-        read_base <= ((WORD_ADDRESS_BITS + 1)'(read_turn) << 9) - ((WORD_ADDRESS_BITS + 1)'(read_turn) << 3)
-                   - ((WORD_ADDRESS_BITS + 1)'(read_turn) << 2) + (WORD_ADDRESS_BITS + 1)'(turn_word);
-
-        read_address <= read_base >= (WORD_ADDRESS_BITS + 1)'(RECORDER_WORDS)
-                      ? WORD_ADDRESS_BITS'(read_base - (WORD_ADDRESS_BITS + 1)'(RECORDER_WORDS))
-                      : read_base[WORD_ADDRESS_BITS-1:0];
-    end
+    lfb_sdram_address host_address (
+        .clk(clk_sdram), .wrapped(state.wrapped), .partial(position != '0), .slot,
+        .window(request.window), .word(request.word), .address(read_address)
+    );
+    lfb_sdram_address chunk_address (
+        .clk(clk_sdram), .wrapped(state.wrapped), .partial(position != '0), .slot,
+        .window(stream_request.window), .word(stream_request.word), .address(stream_address)
+    );
 
     // Copies
     logic [2:0]   answer_copies;
     logic [2:0]   capture_copies;
     sdram_pins_t  [2:0] pins_copies;
     logic         block_in_range;
+    logic         stream_in_range;
 
-    assign block_in_range = request.word < WINDOW_BITS'(WINDOW_WORDS);
+    assign block_in_range  = request.word < WINDOW_BITS'(WINDOW_WORDS);
+    assign stream_in_range = stream_request.word < WINDOW_BITS'(WINDOW_WORDS);
 
     logic state_repair;
 
@@ -120,6 +105,10 @@ module lfb_sdram
         .power(power_copies[0]), .refresh(refresh_copies[0]), .state(state_copies[0]), .address(address_copies[0]), .position(position_copies[0]),
         .slot(slot_copies[0]), .post_turns(post_turns_copies[0]), .pop(pop_copies[0]),
         .answer(answer_copies[0]), .capture(capture_copies[0]), .pins(pins_copies[0]),
+        .stream_strobe, .stream_count(stream_request.count), .stream_in_range, .stream_ready,
+        .stream_address, .issued_copies, .count_copies, .issued(issued_copies[0]),
+        .count(count_copies[0]), .stream_done(stream_done_copies[0]),
+        .stream_write(stream_write_copies[0]), .stream_refused(stream_refused_copies[0]),
         .repair(state_repair)
     );
     lfb_sdram_copy copy_b (
@@ -132,6 +121,10 @@ module lfb_sdram
         .power(power_copies[1]), .refresh(refresh_copies[1]), .state(state_copies[1]), .address(address_copies[1]), .position(position_copies[1]),
         .slot(slot_copies[1]), .post_turns(post_turns_copies[1]), .pop(pop_copies[1]),
         .answer(answer_copies[1]), .capture(capture_copies[1]), .pins(pins_copies[1]),
+        .stream_strobe, .stream_count(stream_request.count), .stream_in_range, .stream_ready,
+        .stream_address, .issued_copies, .count_copies, .issued(issued_copies[1]),
+        .count(count_copies[1]), .stream_done(stream_done_copies[1]),
+        .stream_write(stream_write_copies[1]), .stream_refused(stream_refused_copies[1]),
         .repair()
     );
     lfb_sdram_copy copy_c (
@@ -144,6 +137,10 @@ module lfb_sdram
         .power(power_copies[2]), .refresh(refresh_copies[2]), .state(state_copies[2]), .address(address_copies[2]), .position(position_copies[2]),
         .slot(slot_copies[2]), .post_turns(post_turns_copies[2]), .pop(pop_copies[2]),
         .answer(answer_copies[2]), .capture(capture_copies[2]), .pins(pins_copies[2]),
+        .stream_strobe, .stream_count(stream_request.count), .stream_in_range, .stream_ready,
+        .stream_address, .issued_copies, .count_copies, .issued(issued_copies[2]),
+        .count(count_copies[2]), .stream_done(stream_done_copies[2]),
+        .stream_write(stream_write_copies[2]), .stream_refused(stream_refused_copies[2]),
         .repair()
     );
 
@@ -187,7 +184,7 @@ module lfb_sdram
     );
 
     assign start_accepted = !state.running && state.ready && fifo_ready && !writer_busy
-                            && !state.read_pending;
+                            && !state.read_pending && !state.stream_pending;
     assign block_accepted = state.stopped && !state.running && state.ready && block_in_range
                             && !state.read_pending;
 
@@ -271,6 +268,18 @@ module lfb_sdram_copy
     output logic                                answer,
     output logic                                capture,
     output sdram_pins_t                         pins,
+    input  logic                                stream_strobe,
+    input  logic [STREAM_COUNT_BITS-1:0]        stream_count,
+    input  logic                                stream_in_range,
+    input  logic                                stream_ready,
+    input  logic [WORD_ADDRESS_BITS-1:0]        stream_address,
+    input  logic [2:0][STREAM_COUNT_BITS-1:0]   issued_copies,
+    input  logic [2:0][STREAM_COUNT_BITS-1:0]   count_copies,
+    output logic [STREAM_COUNT_BITS-1:0]        issued,
+    output logic [STREAM_COUNT_BITS-1:0]        count,
+    output logic                                stream_done,
+    output logic                                stream_write,
+    output logic                                stream_refused,
     output logic                                repair
 );
 
@@ -297,6 +306,10 @@ module lfb_sdram_copy
         logic               request_strobe;
         recorder_register_t register_index;
         logic               block_in_range;
+        logic               stream_strobe;
+        logic               stream_in_range;
+        logic               stream_ready;
+        logic               stream_last;
     } controller_inputs_t;
 
     localparam controller_state_t RESET_STATE = '{phase: CONTROLLER_POWER_WAIT, default: '0};
@@ -310,6 +323,22 @@ module lfb_sdram_copy
                && !s.page_done && !i.refresh_due;
     endfunction
 
+    // A stream word is read from the open row, or refused without an access
+    // when the chunk was refused. Both stop at once when the crossing resets.
+    function automatic logic stream_reads(controller_state_t s, controller_inputs_t i);
+        return s.phase == CONTROLLER_STREAM_READ && s.wait_cycles == '0 && s.stream_pending
+               && !s.stream_refused && s.stream_hold == '0 && !s.page_done && !i.refresh_due
+               && i.stream_ready;
+    endfunction
+
+    function automatic logic stream_refuses(controller_state_t s, controller_inputs_t i);
+        return s.stream_pending && s.stream_refused && s.stream_hold == '0 && i.stream_ready;
+    endfunction
+
+    function automatic logic stream_starts(controller_state_t s, controller_inputs_t i);
+        return s.stream_pending && !s.stream_refused && s.stream_hold == '0 && i.stream_ready;
+    endfunction
+
     function automatic controller_state_t advance(controller_state_t s, controller_inputs_t i);
         controller_state_t n = s;
         logic              waiting;
@@ -317,6 +346,7 @@ module lfb_sdram_copy
         waiting = s.wait_cycles != '0;
         if (waiting) n.wait_cycles = s.wait_cycles - 1'b1;
         if (s.read_hold != '0) n.read_hold = s.read_hold - 1'b1;
+        if (s.stream_hold != '0) n.stream_hold = s.stream_hold - 1'b1;
 
         // Command sequence
         case (s.phase)
@@ -351,6 +381,11 @@ module lfb_sdram_copy
                     end else if (s.read_pending && s.read_hold == '0) begin
                         n.phase       = CONTROLLER_READ_COMMAND;
                         n.wait_cycles = 3'(T_RCD - 1);
+                    end else if (stream_starts(s, i)) begin
+                        n.phase       = CONTROLLER_STREAM_READ;
+                        n.wait_cycles = 3'(T_RCD - 1);
+                        n.first       = 1'b1;
+                        n.page_done   = 1'b0;
                     end
                 end
             CONTROLLER_WRITE_BURST:
@@ -383,6 +418,21 @@ module lfb_sdram_copy
                     n.phase        = CONTROLLER_IDLE;
                     n.read_pending = 1'b0;
                 end
+            CONTROLLER_STREAM_READ:
+                if (!waiting) begin
+                    if (stream_reads(s, i)) begin
+                        n.first     = 1'b0;
+                        n.page_done = i.page_end;
+                    end else begin
+                        n.phase       = CONTROLLER_STREAM_END;
+                        n.wait_cycles = 3'(READ_TAIL - 1);
+                    end
+                end
+            CONTROLLER_STREAM_END:
+                if (!waiting) begin
+                    n.phase       = CONTROLLER_IDLE;
+                    n.wait_cycles = 3'(T_RP - 1);
+                end
             default:
                 n.phase = CONTROLLER_POWER_WAIT;
         endcase
@@ -398,11 +448,22 @@ module lfb_sdram_copy
             n.host_trigger = 1'b0;
         end
 
+        // Stream chunks. A chunk ends with its last word, and it is given up
+        // when the crossing resets, because the engine then stops waiting.
+        if ((stream_reads(s, i) || stream_refuses(s, i)) && i.stream_last) n.stream_pending = 1'b0;
+        if (!i.stream_ready) n.stream_pending = 1'b0;
+        if (i.stream_strobe) begin
+            n.stream_pending = 1'b1;
+            n.stream_hold    = 3'(READ_HOLD);
+            n.stream_refused = !(s.stopped && !s.running && s.ready && i.stream_in_range);
+        end
+
         // Host requests
         if (i.request_strobe) begin
             case (i.register_index)
                 RECORDER_START:
-                    if (!s.running && s.ready && i.fifo_ready && !i.writer_busy && !s.read_pending) begin
+                    if (!s.running && s.ready && i.fifo_ready && !i.writer_busy && !s.read_pending
+                        && !s.stream_pending) begin
                         n.running      = 1'b1;
                         n.stopped      = 1'b0;
                         n.wrapped      = 1'b0;
@@ -424,13 +485,21 @@ module lfb_sdram_copy
 
     function automatic logic starts(controller_state_t s, controller_inputs_t i);
         return i.request_strobe && i.register_index == RECORDER_START && !s.running && s.ready
-               && i.fifo_ready && !i.writer_busy && !s.read_pending;
+               && i.fifo_ready && !i.writer_busy && !s.read_pending && !s.stream_pending;
     endfunction
 
     // Counters. The word counters step in the cycle after each pop, and the
     // slot one cycle later still, so no decision reaches their carry chains.
     // While a pop is still to be counted, a word's column is read one ahead.
+    // The word address is idle while the recorder is stopped, so it also
+    // counts the words that the stream reads, and it is loaded with each
+    // chunk's first word once the chunk's address has settled.
     logic popped;
+    logic streamed;
+    logic stepped;
+    logic stream_load;
+    logic stream_issue;
+    logic stream_read;
     logic turn_done;
     logic power_done;
     logic refresh_last;
@@ -444,6 +513,7 @@ module lfb_sdram_copy
     controller_inputs_t inputs;
     logic power_repair, refresh_repair, address_repair, position_repair, slot_repair;
     logic post_turns_repair;
+    logic issued_repair, count_repair;
 
     tmr_counter_copy #(.WIDTH(POWER_BITS), .MODULO(POWER_UP_CYCLES), .WATCH(WATCH)) power_counter (
         .clk, .reset, .enable(state.phase == CONTROLLER_POWER_WAIT), .load(1'b0), .load_value('0),
@@ -456,7 +526,8 @@ module lfb_sdram_copy
     );
 
     tmr_counter_copy #(.WIDTH(WORD_ADDRESS_BITS), .MODULO(RECORDER_WORDS), .WATCH(WATCH)) address_counter (
-        .clk, .reset, .enable(popped), .load(start), .load_value('0),
+        .clk, .reset, .enable(stepped), .load(start || stream_load),
+        .load_value(start ? '0 : stream_address),
         .count_copies(address_copies), .count(address), .last(address_last), .repair(address_repair)
     );
 
@@ -475,32 +546,53 @@ module lfb_sdram_copy
         .count_copies(post_turns_copies), .count(post_turns), .last(), .repair(post_turns_repair)
     );
 
+    tmr_counter_copy #(.WIDTH(STREAM_COUNT_BITS), .WATCH(WATCH)) issued_counter (
+        .clk, .reset, .enable(stream_issue), .load(stream_strobe), .load_value('0),
+        .count_copies(issued_copies), .count(issued), .last(), .repair(issued_repair)
+    );
+
+    tmr_counter_copy #(.WIDTH(STREAM_COUNT_BITS), .WATCH(WATCH)) count_register (
+        .clk, .reset, .enable(1'b0), .load(stream_strobe), .load_value(stream_count),
+        .count_copies(count_copies), .count(count), .last(), .repair(count_repair)
+    );
+
     always_comb begin
         inputs.power_done     = power_done;
         inputs.refresh_due    = refresh_due;
         inputs.available      = available;
         inputs.burst_ready    = burst_ready;
         inputs.fifo_ready     = fifo_ready;
-        inputs.page_end       = popped ? address[8:0] == 9'd510 || address == WORD_ADDRESS_BITS'(RECORDER_WORDS - 2)
-                                       : address[8:0] == 9'd511 || address_last;
+        inputs.page_end       = stepped ? address[8:0] == 9'd510 || address == WORD_ADDRESS_BITS'(RECORDER_WORDS - 2)
+                                        : address[8:0] == 9'd511 || address_last;
         inputs.wraps          = popped && position_last && slot_last;
         inputs.writer_active  = writer_active;
         inputs.writer_busy    = writer_busy;
         inputs.request_strobe = request_strobe;
         inputs.register_index = register_index;
         inputs.block_in_range = block_in_range;
+        inputs.stream_strobe   = stream_strobe;
+        inputs.stream_in_range = stream_in_range;
+        inputs.stream_ready    = stream_ready;
+        inputs.stream_last     = issued + 1'b1 == count;
     end
 
-    assign pop   = writes_word(state, inputs);
-    assign start = starts(state, inputs);
+    assign pop          = writes_word(state, inputs);
+    assign start        = starts(state, inputs);
+    assign stream_read  = stream_reads(state, inputs);
+    assign stream_issue = stream_read || stream_refuses(state, inputs);
+    assign stream_load  = state.stream_pending && !state.stream_refused && state.stream_hold == 3'd1;
+    assign stepped      = popped || streamed;
+    assign stream_done  = stream_issue && inputs.stream_last;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             popped      <= 1'b0;
+            streamed    <= 1'b0;
             turn_done   <= 1'b0;
             refresh_due <= 1'b0;
         end else begin
             popped      <= pop;
+            streamed    <= stream_read;
             turn_done   <= popped && position_last;
             refresh_due <= refresh_last;
         end
@@ -527,7 +619,8 @@ module lfb_sdram_copy
     end
 
     assign repair = state_repair | power_repair | refresh_repair | address_repair
-                    | position_repair | slot_repair | post_turns_repair;
+                    | position_repair | slot_repair | post_turns_repair | issued_repair
+                    | count_repair;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -576,6 +669,10 @@ module lfb_sdram_copy
                         command.command = SDRAM_ACTIVE;
                         command.bank    = read_address[23:22];
                         command.address = read_address[21:9];
+                    end else if (stream_starts(state, inputs)) begin
+                        command.command = SDRAM_ACTIVE;
+                        command.bank    = address[23:22];
+                        command.address = address[21:9];
                     end
                 end
             CONTROLLER_WRITE_BURST:
@@ -612,26 +709,112 @@ module lfb_sdram_copy
                     command.address[10] = 1'b1;
                 end
             end
+            CONTROLLER_STREAM_READ: begin
+                command.mask = 1'b0;
+                if (state.wait_cycles == '0) begin
+                    if (stream_read) begin
+                        command.command = state.first ? SDRAM_READ : SDRAM_NOP;
+                        command.bank    = address[23:22];
+                        command.address = {4'b0000, address[8:0]};
+                    end else begin
+                        command.command = SDRAM_TERMINATE;
+                    end
+                end
+            end
+            CONTROLLER_STREAM_END: begin
+                command.mask = 1'b0;
+                if (state.wait_cycles == '0) begin
+                    command.command     = SDRAM_PRECHARGE;
+                    command.address[10] = 1'b1;
+                end
+            end
             default: ;
         endcase
     end
 
-    // Pin word delayed to meet the FIFO's data, and the answer
+    // Pin word delayed to meet the FIFO's data, the stream words on their
+    // way to the input registers, and the answer
     sdram_pins_t [FIFO_READ_LATENCY-1:0] delay;
+    logic [READ_RETURN-1:0]              stream_words;
+    logic [READ_RETURN-1:0]              stream_refusals;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            delay   <= {FIFO_READ_LATENCY{PINS_IDLE}};
-            answer  <= 1'b0;
+            delay           <= {FIFO_READ_LATENCY{PINS_IDLE}};
+            stream_words    <= '0;
+            stream_refusals <= '0;
+            answer          <= 1'b0;
         end else begin
-            delay   <= {delay[FIFO_READ_LATENCY-2:0], command};
+            delay           <= {delay[FIFO_READ_LATENCY-2:0], command};
+            stream_words    <= {stream_words[READ_RETURN-2:0], stream_issue};
+            stream_refusals <= {stream_refusals[READ_RETURN-2:0], stream_issue && !stream_read};
             answer  <= capture || (request_strobe && !(register_index == RECORDER_BLOCK
                        && state.stopped && !state.running && state.ready && block_in_range
                        && !state.read_pending));
         end
     end
 
-    assign pins    = delay[FIFO_READ_LATENCY-1];
-    assign capture = state.phase == CONTROLLER_READ_DATA && state.wait_cycles == '0;
+    assign pins           = delay[FIFO_READ_LATENCY-1];
+    assign capture        = state.phase == CONTROLLER_READ_DATA && state.wait_cycles == '0;
+    assign stream_write   = stream_words[READ_RETURN-1];
+    assign stream_refused = stream_refusals[READ_RETURN-1];
+
+endmodule
+
+// SDRAM word address of a window word: the oldest turn kept, plus the window's
+// first turn and the word's turn, modulo the buffer, times 500, plus the word
+// within its turn. Five registers, rewritten every cycle.
+module lfb_sdram_address
+    import lfb_recorder_pkg::*;
+(
+    input  logic                          clk,
+    input  logic                          wrapped,
+    input  logic                          partial,
+    input  logic [SLOT_BITS-1:0]          slot,
+    input  logic [SLOT_BITS-1:0]          window,
+    input  logic [WINDOW_BITS-1:0]        word,
+    output logic [WORD_ADDRESS_BITS-1:0]  address
+);
+
+    localparam int N = RECORDER_TURNS;
+
+    logic                         held_wrapped;
+    logic                         held_partial;
+    logic [SLOT_BITS-1:0]         held_slot;
+    logic [SLOT_BITS-1:0]         held_window;
+    logic [WINDOW_BITS-1:0]       held_word;
+    logic [SLOT_BITS-1:0]         oldest;
+    logic [SLOT_BITS:0]           window_turn;
+    logic [SLOT_BITS-1:0]         read_turn;
+    logic [WINDOW_BITS-1:0]       oldest_word;
+    logic [WINDOW_BITS-1:0]       turn_word;
+    logic [WORD_ADDRESS_BITS:0]   read_base;
+
+    always_ff @(posedge clk) begin
+        held_wrapped <= wrapped;
+        held_partial <= partial;
+        held_slot    <= slot;
+        held_window  <= window;
+        held_word    <= word;
+
+        if (!held_wrapped)                       oldest <= '0;
+        else if (!held_partial)                  oldest <= held_slot;
+        else if (held_slot == SLOT_BITS'(N - 1)) oldest <= '0;
+        else                                     oldest <= held_slot + 1'b1;
+        window_turn <= {1'b0, held_window};
+        oldest_word <= held_word;
+
+        read_turn <= ({1'b0, oldest} + window_turn) >= (SLOT_BITS + 1)'(N)
+                   ? SLOT_BITS'({1'b0, oldest} + window_turn - (SLOT_BITS + 1)'(N))
+                   : SLOT_BITS'({1'b0, oldest} + window_turn);
+        turn_word <= oldest_word;
+
+        read_base <= ((WORD_ADDRESS_BITS + 1)'(read_turn) << 9) - ((WORD_ADDRESS_BITS + 1)'(read_turn) << 3)
+                   - ((WORD_ADDRESS_BITS + 1)'(read_turn) << 2) + (WORD_ADDRESS_BITS + 1)'(turn_word);
+
+        address <= read_base >= (WORD_ADDRESS_BITS + 1)'(RECORDER_WORDS)
+                 ? WORD_ADDRESS_BITS'(read_base - (WORD_ADDRESS_BITS + 1)'(RECORDER_WORDS))
+                 : read_base[WORD_ADDRESS_BITS-1:0];
+    end
 
 endmodule

@@ -6,8 +6,10 @@ lint_off -rule DECLFILENAME -file "*rtl/record/*.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/record/lfb_post_mortem.sv" -match "*'record_label'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/record/lfb_recorder_writer.sv" -match "*record_label*"
 
-// The package holds the sizes of the whole recorder.
+// The package holds the sizes of the whole recorder, and the stream takes
+// only its types from the register path's package.
 lint_off -rule UNUSEDPARAM -file "*rtl/record/lfb_recorder_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*rtl/eth/lfb_eth_pkg.sv"
 
 // The FIFO's two ports are on different clocks, so the storage is written
 // from two clocked blocks on purpose.

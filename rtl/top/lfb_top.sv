@@ -108,6 +108,10 @@ module lfb_top
     logic [2:0][lfb_eth_pkg::STREAM_POINTER_BITS-1:0] stream_read_copies;
     logic [2:0][lfb_eth_pkg::STREAM_POINTER_BITS-1:0] stream_filled_copies;
     lfb_eth_pkg::stream_word_t           stream_head;
+    logic                                recorder_chunk_busy;
+    logic                                recorder_stream_ready;
+    logic [2:0][lfb_eth_pkg::STREAM_POINTER_BITS-1:0] recorder_stream_filled_copies;
+    lfb_eth_pkg::stream_word_t           recorder_stream_head;
 
     lfb_register_path #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) register_path (
         .clk_eth_tx, .eth_tx_reset, .eth_tx_power_on_reset, .rgmii_rxc, .eth_rx_reset,
@@ -115,7 +119,8 @@ module lfb_top
         .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .mdc, .mdio,
         .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies,
         .chunk_request_copies, .chunk_copies, .chunk_busy, .stream_ready, .stream_read_copies,
-        .stream_filled_copies, .stream_head,
+        .stream_filled_copies, .stream_head, .recorder_chunk_busy, .recorder_stream_ready,
+        .recorder_stream_filled_copies, .recorder_stream_head,
         .rx_ded_copies, .rx_corrected, .control_ded_copies, .control_corrected,
         .tx_ded_copies, .tx_corrected, .engine_rx_corrected_copies, .engine_rx_ded_copies,
         .engine_tx_corrected_copies, .engine_tx_ded_copies, .rx_repair, .tx_repair
@@ -181,6 +186,7 @@ module lfb_top
     logic [2:0] recorder_ded_synced;
     logic [2:0] foreign_double_error_copies;
     logic [2:0] counter_ded_copies;
+    logic [2:0] stream_ded_copies;
 
     tmr_sync #(.WIDTH(1)) rx_ded_sync (
         .clk(clk_bunch), .reset(bunch_reset), .d_copies(rx_ded_copies), .q_copies(rx_ded_synced)
@@ -190,7 +196,8 @@ module lfb_top
     );
 
     tmr_sync #(.WIDTH(1)) control_ded_sync (
-        .clk(clk_bunch), .reset(bunch_reset), .d_copies(control_ded_copies | counter_ded_copies),
+        .clk(clk_bunch), .reset(bunch_reset),
+        .d_copies(control_ded_copies | counter_ded_copies | stream_ded_copies),
         .q_copies(control_ded_synced)
     );
 
@@ -420,18 +427,24 @@ module lfb_top
         end
     end
 
-    // Transient recorder, which drives the SDRAM pins
-    logic recorder_sec;
-    logic sdram_repair;
+    // Transient recorder, which drives the SDRAM pins and streams its window
+    // to the register engine
+    logic       recorder_sec;
+    logic       sdram_repair;
+    logic [2:0] stream_corrected_copies;
 
     lfb_recorder recorder (
         .clk_bunch, .bunch_reset, .bunch_reset_copies,
         .record_label, .record_valid, .record_value(history_data),
         .mute_copies({mute_c, mute_b, mute_a}),
-        .clk_sdram, .sdram_reset, .sdram_reset_copies,
+        .clk_sdram, .sdram_reset, .sdram_reset_copies, .sdram_power_on_reset,
         .clk_control, .control_reset, .control_reset_copies, .control_power_on_reset_copies,
         .request_copies(recorder_request_copies), .request(recorder_request),
         .request_busy(recorder_busy), .response_done(recorder_done), .response(recorder_response),
+        .stream_chunk_request_copies(chunk_request_copies), .stream_chunk_copies(chunk_copies),
+        .stream_chunk_busy(recorder_chunk_busy), .stream_ready(recorder_stream_ready),
+        .stream_read_copies, .stream_filled_copies(recorder_stream_filled_copies),
+        .stream_head(recorder_stream_head), .stream_corrected_copies, .stream_ded_copies,
         .sec(recorder_sec), .ded_copies(recorder_ded_copies), .sdram_repair,
         .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
         .sdram_ba, .sdram_addr, .sdram_dqm, .sdram_dq
@@ -480,7 +493,8 @@ module lfb_top
 
     tmr_counter #(.WIDTH(32), .VOTED_LOOP(1'b1)) control_corrected_count (
         .clk(clk_control), .reset(control_power_on_reset),
-        .enable_copies({3{control_corrected | counters_corrected}}), .load_copies('0),
+        .enable_copies({3{control_corrected | counters_corrected}} | stream_corrected_copies),
+        .load_copies('0),
         .load_value_copies('0),
         .count_copies(control_corrected_copies), .last_copies(), .repair()
     );
@@ -573,6 +587,10 @@ module lfb_top
                 assign counter_events[copy][counter] = engine_rx_ded_copies[copy];
             end else if (counter == lfb_regs_pkg::COUNTER_TX_DOUBLE) begin : tx_double_event
                 assign counter_events[copy][counter] = engine_tx_ded_copies[copy];
+            end else if (counter == lfb_regs_pkg::COUNTER_RECORDER_CORRECTED) begin : stream_corrected_event
+                assign counter_events[copy][counter] = stream_corrected_copies[copy];
+            end else if (counter == lfb_regs_pkg::COUNTER_RECORDER_DOUBLE) begin : stream_double_event
+                assign counter_events[copy][counter] = stream_ded_copies[copy];
             end else begin : no_event
                 assign counter_events[copy][counter] = 1'b0;
             end

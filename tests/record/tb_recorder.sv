@@ -4,6 +4,7 @@
 module tb_recorder;
 
   import lfb_pkg::*;
+  import lfb_eth_pkg::*;
   import lfb_recorder_pkg::*;
 
   localparam int SDRAM_POWER_UP = 20_000;
@@ -28,7 +29,7 @@ module tb_recorder;
 
   // domain resets
   logic bunch_reset_in = 1, sdram_reset_in = 1, control_reset_in = 1, power_on_in = 1;
-  logic bunch_reset, sdram_reset, control_reset;
+  logic bunch_reset, sdram_reset, control_reset, sdram_power_on_reset;
   logic [2:0] bunch_reset_copies, sdram_reset_copies, control_reset_copies;
   logic [2:0] control_power_on_reset_copies;
 
@@ -40,6 +41,8 @@ module tb_recorder;
                            .reset_copies(control_reset_copies));
   reset_sync power_on_sync (.clk(clk_control), .reset_in(power_on_in), .reset(),
                             .reset_copies(control_power_on_reset_copies));
+  reset_sync sdram_power_on_sync (.clk(clk_sdram), .reset_in(power_on_in), .reset(sdram_power_on_reset),
+                                  .reset_copies());
 
   // records of the front end
   label_t      record_label = '0;
@@ -56,6 +59,17 @@ module tb_recorder;
   logic                    sec;
   logic [2:0]              ded_copies;
   logic                    sdram_repair;
+
+  // stream of long block reads, driven as the register engine drives it
+  logic [2:0]                          stream_chunk_request_copies = '0;
+  stream_chunk_t [2:0]                 stream_chunk_copies = '0;
+  logic                                stream_chunk_busy;
+  logic                                stream_ready;
+  logic [2:0][STREAM_POINTER_BITS-1:0] stream_read_copies = '0;
+  logic [2:0][STREAM_POINTER_BITS-1:0] stream_filled_copies;
+  stream_word_t                        stream_head;
+  logic [2:0]                          stream_corrected_copies;
+  logic [2:0]                          stream_ded_copies;
 
   // SDRAM
   logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
@@ -349,6 +363,106 @@ module tb_recorder;
     end
   endtask
 
+  // Stream reads as the register engine makes them: chunks that never cross a
+  // multiple of 16 words, at most 32 words asked for and not yet taken, one
+  // word taken per control cycle. The read stops asking at the first word
+  // that is not done and takes the words still owed. A lost stream, or no word
+  // for 4,000 cycles, ends the read early.
+  int                    stream_pointer = 0;
+  logic [31:0]           streamed_data[$];
+  table_status_t         streamed_status[$];
+  int                    stream_sdram_reads = 0;
+  realtime               stream_started, stream_ended;
+  int                    stream_corrected_seen = 0, stream_ded_seen = 0;
+
+  always @(negedge clk_control) begin
+    if (stream_corrected_copies == 3'b111) stream_corrected_seen++;
+    if (stream_ded_copies == 3'b111) stream_ded_seen++;
+  end
+
+  always @(posedge sdram_clk)
+    if (!sdram_cs_n && {sdram_ras_n, sdram_cas_n, sdram_we_n} == 3'b101) stream_sdram_reads++;
+
+  function automatic int stream_filled();
+    logic [STREAM_POINTER_BITS-1:0] value = stream_filled_copies[0];
+    for (int shift = 1; shift < STREAM_POINTER_BITS; shift <<= 1) value ^= value >> shift;
+    return int'(value);
+  endfunction
+
+  bit stream_lost;
+
+  task automatic stream_read(input int first, input int count, input bit loss_expected = 0);
+    int next = first, left = count, owed = 0, idle = 0;
+    bit asking = 1, sent = 0;
+    stream_lost = 0;
+    streamed_data = {};
+    streamed_status = {};
+    @(negedge clk_control);
+    stream_pointer = stream_filled();
+    stream_read_copies = {3{STREAM_POINTER_BITS'(stream_pointer)}};
+    @(negedge clk_control);
+    stream_started = $realtime;
+    while ((asking && left > 0) || owed > 0) begin
+      stream_chunk_request_copies = '0;
+      if (!stream_ready) begin
+        if (!loss_expected) mismatch("stream lost");
+        stream_lost = 1;
+        break;
+      end
+      if (stream_filled() != stream_pointer) begin
+        streamed_status.push_back(table_status_t'(stream_head.status));
+        streamed_data.push_back(stream_head.data);
+        if (stream_head.status != TABLE_OK) asking = 0;
+        stream_pointer = (stream_pointer + 1) % (2 * STREAM_DEPTH);
+        owed--;
+        idle = 0;
+      end else if (++idle > RESPONSE_BOUND) begin
+        mismatch($sformatf("no stream word for %0d cycles, %0d owed", RESPONSE_BOUND, owed));
+        break;
+      end
+      if (asking && left > 0 && !sent && !stream_chunk_busy) begin
+        automatic int size = STREAM_CHUNK - next % STREAM_CHUNK;
+        if (size > left) size = left;
+        if (owed + size <= STREAM_DEPTH) begin
+          stream_chunk_copies = {3{stream_chunk_t'{recorder: 1'b1, word: STREAM_WORD_BITS'(next),
+                                                   count: 5'(size)}}};
+          stream_chunk_request_copies = 3'b111;
+          next += size;
+          left -= size;
+          owed += size;
+          sent = 1;
+        end
+      end else begin
+        sent = 0;
+      end
+      stream_read_copies = {3{STREAM_POINTER_BITS'(stream_pointer)}};
+      @(negedge clk_control);
+    end
+    stream_chunk_request_copies = '0;
+    stream_ended = $realtime;
+    stream_chunk_copies[0].recorder = 1'b0;
+    stream_chunk_copies[1].recorder = 1'b0;
+    stream_chunk_copies[2].recorder = 1'b0;
+  endtask
+
+  // streamed words against the SDRAM, for a recording that has not wrapped
+  function automatic void check_streamed(input int window, input int first, input int count,
+                                         input bit prefix = 0);
+    int bad = 0;
+    if (prefix ? streamed_data.size() > count : streamed_data.size() != count)
+      mismatch($sformatf("%0d words streamed of %0d", streamed_data.size(), count));
+    foreach (streamed_data[i]) begin
+      logic [31:0] stored;
+      void'(sdram.peek(TURN_WORDS * window + first + i, stored));
+      if (streamed_status[i] != TABLE_OK || streamed_data[i] !== stored) begin
+        bad++;
+        if (bad <= 4) mismatch($sformatf("stream word %0d is %s 0x%08h, stored 0x%08h", first + i,
+                                         streamed_status[i].name(), streamed_data[i], stored));
+      end
+    end
+    if (bad > 4) mismatch($sformatf("%0d stream words wrong in all", bad));
+  endfunction
+
   // Protected registers, one copy each. The copy named rotates so that every
   // copy of a group is hit somewhere in the list.
   localparam int UPSET_TARGETS = 53;
@@ -417,6 +531,24 @@ module tb_recorder;
       50: begin `FLIP(dut.control.copy_c.waiting);                   name = "control.copy_c.waiting"; end
       51: begin `FLIP(dut.control.copy_a.answered);                  name = "control.copy_a.answered"; end
       52: begin `FLIP(dut.control.copy_b.answer);                    name = "control.copy_b.answer"; end
+      default: name = "none";
+    endcase
+  endtask
+
+  // Stream state of one copy
+  localparam int STREAM_UPSET_TARGETS = 9;
+
+  task automatic stream_upset(input int target, output string name);
+    case (target)
+      0: begin `FLIP(dut.controller.copy_a.state.stream_pending);  name = "controller.copy_a.stream_pending"; end
+      1: begin `FLIP(dut.controller.copy_b.issued_counter.count);  name = "controller.copy_b.issued_counter"; end
+      2: begin `FLIP(dut.controller.copy_c.count_register.count);  name = "controller.copy_c.count_register"; end
+      3: begin `FLIP(dut.controller.copy_a.stream_words);          name = "controller.copy_a.stream_words"; end
+      4: begin `FLIP(dut.controller.copy_b.address_counter.count); name = "controller.copy_b.address_counter"; end
+      5: begin `FLIP(dut.controller.copy_c.state.stream_hold);     name = "controller.copy_c.stream_hold"; end
+      6: begin `FLIP(dut.stream.write_counter.copy_a.count);       name = "stream.write_counter.copy_a"; end
+      7: begin `FLIP(dut.stream.filled_sync.copy_b.chain);         name = "stream.filled_sync.copy_b"; end
+      8: begin `FLIP(dut.stream.chunk_crossing.copy_c.request_held); name = "stream.chunk_crossing.copy_c.request_held"; end
       default: name = "none";
     endcase
   endtask
@@ -573,6 +705,134 @@ module tb_recorder;
     end
     finish_case("block_reads_after_stop");
 
+    // Long block reads: the whole recording streamed in read bursts, with the
+    // refreshes kept, then through the window from an unaligned word
+    start_case();
+    begin
+      logic [31:0] newest;
+      int          words, reads_before;
+      real         rate;
+      read_register(RECORDER_NEWEST, newest);
+      expect_access(RECORDER_WINDOW, 1, 0, RECORDER_OK);
+      words = TURN_WORDS * (int'(newest) + 1);
+      reads_before = stream_sdram_reads;
+      watch_refresh();
+      stream_read(0, words);
+      refresh_watch = 0;
+      check_streamed(0, 0, words);
+      rate = 4.0 * words / ((stream_ended - stream_started) / 1us);
+      $display("  %0d words streamed in %0.1f us, %0.1f MB/s, %0d READ commands, refresh %0d to %0d cycles",
+               words, (stream_ended - stream_started) / 1us, rate, stream_sdram_reads - reads_before,
+               shortest_refresh, longest_refresh);
+      if (stream_sdram_reads - reads_before > words / 8)
+        mismatch($sformatf("%0d READ commands for %0d words", stream_sdram_reads - reads_before, words));
+      if (refresh_count < 2 || longest_refresh > 780)
+        mismatch($sformatf("%0d refresh intervals while streaming, longest %0d cycles", refresh_count,
+                           longest_refresh));
+    end
+    finish_case("stream_whole_recording_in_bursts");
+
+    start_case();
+    begin
+      logic [31:0] newest;
+      read_register(RECORDER_NEWEST, newest);
+      expect_access(RECORDER_WINDOW, 1, newest, RECORDER_OK);
+      stream_read(7, TURN_WORDS - 7);
+      check_streamed(newest, 7, TURN_WORDS - 7);
+      expect_access(RECORDER_WINDOW, 1, 0, RECORDER_OK);
+    end
+    finish_case("stream_through_window_unaligned");
+
+    // Words at and past the window's end are refused without an SDRAM access.
+    start_case();
+    begin
+      int reads_before = stream_sdram_reads;
+      stream_read(FIRST_BAD_WORD, 40);
+      if (streamed_status.size() == 0 || streamed_status[0] != TABLE_REFUSED)
+        mismatch("first word past the window not refused");
+      if (stream_sdram_reads != reads_before)
+        mismatch($sformatf("%0d READ commands for refused words", stream_sdram_reads - reads_before));
+    end
+    finish_case("stream_refused_past_window");
+
+    // A single error in a FIFO word is corrected when the word is taken, and
+    // a double error is answered as a RAM error and flagged by all three
+    // copies. The words wait in the FIFO while the bits are flipped.
+    start_case();
+    begin
+      int corrected_before = stream_corrected_seen;
+      int ded_before = stream_ded_seen;
+      int base;
+      @(negedge clk_control);
+      stream_pointer = stream_filled();
+      base = stream_pointer;
+      stream_read_copies = {3{STREAM_POINTER_BITS'(stream_pointer)}};
+      @(negedge clk_control);
+      stream_chunk_copies = {3{stream_chunk_t'{recorder: 1'b1, word: STREAM_WORD_BITS'(96), count: 5'd4}}};
+      stream_chunk_request_copies = 3'b111;
+      @(negedge clk_control);
+      stream_chunk_request_copies = '0;
+      repeat (200) @(negedge clk_control);
+      if (stream_filled() != (base + 4) % (2 * STREAM_DEPTH)) mismatch("chunk of four words not delivered");
+      // The pointer steps off the word and back while no copy streams, so
+      // the flipped words are read again without being taken.
+      stream_chunk_copies[0].recorder = 1'b0;
+      stream_chunk_copies[1].recorder = 1'b0;
+      stream_chunk_copies[2].recorder = 1'b0;
+      @(negedge clk_control);
+      dut.stream.storage[base % STREAM_DEPTH][9] ^= 1'b1;
+      dut.stream.storage[(base + 1) % STREAM_DEPTH][4] ^= 1'b1;
+      dut.stream.storage[(base + 1) % STREAM_DEPTH][20] ^= 1'b1;
+      stream_read_copies = {3{STREAM_POINTER_BITS'(base + 2)}};
+      @(negedge clk_control);
+      stream_read_copies = {3{STREAM_POINTER_BITS'(base)}};
+      @(negedge clk_control);
+      stream_chunk_copies[0].recorder = 1'b1;
+      stream_chunk_copies[1].recorder = 1'b1;
+      stream_chunk_copies[2].recorder = 1'b1;
+      @(negedge clk_control);
+      for (int w = 0; w < 4; w++) begin
+        logic [31:0]   stored;
+        table_status_t taken_status;
+        void'(sdram.peek(96 + w, stored));
+        taken_status = table_status_t'(stream_head.status);
+        if (w == 1 ? taken_status != TABLE_RAM_ERROR
+                   : taken_status != TABLE_OK || stream_head.data !== stored)
+          mismatch($sformatf("word %0d taken as %s 0x%08h, stored 0x%08h", w, taken_status.name(),
+                             stream_head.data, stored));
+        stream_pointer = (stream_pointer + 1) % (2 * STREAM_DEPTH);
+        stream_read_copies = {3{STREAM_POINTER_BITS'(stream_pointer)}};
+        @(negedge clk_control);
+      end
+      repeat (4) @(negedge clk_control);
+      stream_chunk_copies[0].recorder = 1'b0;
+      stream_chunk_copies[1].recorder = 1'b0;
+      stream_chunk_copies[2].recorder = 1'b0;
+      if (stream_corrected_seen - corrected_before != 1)
+        mismatch($sformatf("%0d corrected words flagged", stream_corrected_seen - corrected_before));
+      if (stream_ded_seen - ded_before != 1)
+        mismatch($sformatf("%0d double errors flagged by all copies", stream_ded_seen - ded_before));
+    end
+    finish_case("stream_fifo_single_corrected_double_flagged");
+
+    // One upset in one copy of the stream's state during a read of 1,500
+    // words. Every word must still arrive, in order and right.
+    for (int target = 0; target < STREAM_UPSET_TARGETS; target++) begin
+      string name;
+      start_case();
+      upset_bit = $urandom;
+      fork
+        stream_read(200, 1500);
+        begin
+          #(5us + ($urandom % 10000) * 1ns);
+          @(negedge clk_sdram);
+          stream_upset(target, name);
+        end
+      join
+      check_streamed(0, 200, 1500);
+      finish_case($sformatf("stream_upset_%s", name));
+    end
+
     // mute as the trigger
     start_case();
     expect_access(RECORDER_WINDOW, 1, 0, RECORDER_OK);
@@ -613,6 +873,52 @@ module tb_recorder;
     wait_stopped(4);
     check_recording(trigger_turn, 1);
     finish_case("bunch_reset_stops_and_marks_incomplete");
+
+    // An sdram reset in the middle of a long read stops the stream. The words
+    // taken before it are right, and the write pointer never moves back under
+    // the reader. After the reset the recording is given up, so a stream is
+    // refused.
+    start_case();
+    begin
+      int          filled_before, filled_landed;
+      logic [31:0] stored[3000];
+      for (int i = 0; i < 3000; i++) void'(sdram.peek(i, stored[i]));
+      fork
+        stream_read(0, 3000, 1);
+        begin
+          #15us;
+          @(negedge clk_sdram);
+          filled_before = stream_filled();
+          sdram_reset_in = 1;
+          sdram.power_on();
+          repeat (20) @(negedge clk_control);
+          filled_landed = stream_filled();
+          if ((filled_landed - filled_before) % (2 * STREAM_DEPTH) > STREAM_CHUNK)
+            mismatch($sformatf("write pointer moved from %0d to %0d in the sdram reset", filled_before,
+                               filled_landed));
+          repeat (200) @(negedge clk_control);
+          if (stream_filled() != filled_landed)
+            mismatch($sformatf("write pointer moved from %0d to %0d late in the sdram reset",
+                               filled_landed, stream_filled()));
+          sdram_reset_in = 0;
+        end
+      join
+      if (!stream_lost) mismatch("stream went on through the sdram reset");
+      if (streamed_data.size() > 3000) mismatch($sformatf("%0d words streamed", streamed_data.size()));
+      foreach (streamed_data[i])
+        if (i < 3000 && (streamed_status[i] != TABLE_OK || streamed_data[i] !== stored[i])) begin
+          mismatch($sformatf("stream word %0d is 0x%08h, stored 0x%08h", i, streamed_data[i], stored[i]));
+          break;
+        end
+      if (streamed_data.size() < 100) mismatch($sformatf("only %0d words before the reset", streamed_data.size()));
+      @(negedge sdram_reset);
+      repeat (70) @(negedge clk_control);
+      stream_read(0, 40);
+      if (streamed_status.size() == 0 || streamed_status[0] != TABLE_REFUSED)
+        mismatch("stream after the sdram reset not refused");
+      wait_ready();
+    end
+    finish_case("stream_sdram_reset_stops_and_refuses");
 
     // A reset of the sdram domain stops the recorder. Requests are refused as
     // not ready during the reset and in the cycle after it.
@@ -655,6 +961,27 @@ module tb_recorder;
     wait_stopped(6);
     check_recording(trigger_turn + 2);
     finish_case("records_again_after_sdram_reset");
+
+    // A control reset in the middle of a long read stops the stream, and the
+    // next read, which starts from the write pointer, gets every word.
+    start_case();
+    fork
+      stream_read(0, 1500, 1);
+      begin
+        #10us;
+        @(negedge clk_control);
+        control_reset_in = 1;
+        repeat (5) @(negedge clk_control);
+        control_reset_in = 0;
+      end
+    join
+    if (!stream_lost) mismatch("stream went on through the control reset");
+    check_streamed(0, 0, 1500, 1);
+    @(negedge control_reset);
+    repeat (70) @(negedge clk_control);
+    stream_read(0, 1500);
+    check_streamed(0, 0, 1500);
+    finish_case("stream_control_reset_then_whole");
 
     // A control reset in mid-recording leaves the recording and the two
     // configuration registers alone. A request in the first cycle after it
