@@ -170,12 +170,14 @@ the ``read_open`` flops onto all 39 blocks, and the buffer reached 92.1 MHz.
 Transient recorder
 ------------------
 
-The recorder has three parts. The writer in the bunch domain pairs the records
+The recorder has four parts. The writer in the bunch domain pairs the records
 and pushes one word per two bunch cycles into the recorder FIFO, 1,024 words
 of 39 bits in block RAM with Gray pointers in three copies. The SDRAM
 controller in the sdram domain pops the FIFO and writes the words in full-page
 bursts, refreshes the SDRAM and serves the host's reads once the recorder has
-stopped. The recorder state lives in three copies on each side of the FIFO.
+stopped. The stream (``lfb_recorder_stream``) carries the words of long block
+reads from the controller's read bursts to the register engine (section
+Stream of long block reads). The recorder state lives in three copies on each side of the FIFO.
 The writer keeps its phase and the count of post turns, and the controller
 keeps the running and stopped flags, the word address, the turn slot and
 the position in the turn.
@@ -251,6 +253,16 @@ part's ``tRAS`` maximum. The PRECHARGE ALL of the power-up sequence closes it.
      - sdram
      - host requests and their answers
      - request crossing (``tmr_request_crossing``)
+   * - control
+     - sdram
+     - stream chunks (first word, count and ``recorder_window``) and their
+       answers
+     - request crossing (``tmr_request_crossing``)
+   * - sdram
+     - control
+     - streamed words
+     - SECDED FIFO in LUT RAM, write pointer in Gray code with a two-flop
+       synchronizer per copy, read at the vote of the engine copies' pointers
 
 SDRAM controller
 ~~~~~~~~~~~~~~~~
@@ -312,6 +324,23 @@ the SDRAM is busy about 55 % of the time. A host read is one word. It opens
 the row, issues READ, ends the burst with BURST TERMINATE in the next cycle
 and precharges, and the word returns as described below.
 
+A stream chunk of up to 16 words is read in a burst of the same full-page
+mode, so the mode register stays as it is. The controller opens the row of
+the chunk's first word, issues READ with its column after ``tRCD`` and keeps
+the burst running for one more cycle per word. It ends the burst with BURST
+TERMINATE in the cycle after the last word, at the end of a page, at the last
+word of the circular buffer or when a refresh is due, waits two cycles and
+precharges, and opens the next row for the rest of the chunk. A burst of
+``n`` words therefore keeps its row open ``n + 5`` cycles from ACTIVE to
+PRECHARGE, and the shortest (one word) meets ``tRAS`` of 5 cycles exactly.
+The next ACTIVE follows ``tRP`` later, 7 cycles after the one before at the
+least, which is ``tRC``. A refresh that falls due in a burst waits for at most
+the BURST TERMINATE, the two cycles and ``tRP``, 5 cycles, which the 20 cycles
+of slack in the 760-cycle interval cover, so a refresh is still sent at most
+780 cycles (7.8 us) after the one before. A chunk of 16 words takes about 23
+cycles of the SDRAM, so a stream can use at most about 70 % of it (2.8 words
+per control cycle), several times what the engine takes.
+
 .. list-table:: Pins of the SDRAM
    :header-rows: 1
 
@@ -338,7 +367,63 @@ edge of ``clk_sdram`` four cycles after the READ left the output registers,
 which is half a cycle after the SDRAM clock edge at which CAS latency 3 ends.
 With the board's clock and data delays of a few nanoseconds the word is valid
 there, but a model without delays must keep it on ``sdram_dq`` over that
-rising edge.
+rising edge. A streamed word is taken from the same input registers, four
+cycles after the command cycle of its place in the burst.
+
+Stream of long block reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A long block read of the recorder window gets its words from the stream, in
+the same way as the frozen reader brings the post-mortem words (Register path,
+Frozen reader). The register engine asks for chunks of consecutive window
+words, which never cross a multiple of 16 words, one chunk at a time and only
+while the words that it has asked for and not yet taken leave room for the
+chunk in a FIFO of 32 words. A chunk crosses into ``clk_sdram`` through a
+request crossing (``tmr_request_crossing``) together with ``recorder_window``.
+
+The controller takes the chunk into its copies. Its first word's SDRAM address
+is formed by a second copy of the five-stage address pipeline of the host
+reads, and the copies wait six cycles for it (``stream_hold``). The word
+address counter, which only recording uses and which the next start clears,
+is then loaded with it and counts the words of the bursts. A count of the
+words issued and the chunk's count, both library counters in copy-and-repair
+form, end the chunk. Its answer goes back through the crossing when the last
+word is issued. A chunk is refused when the recorder is not stopped, the SDRAM
+is not ready or its first word is at or above 8,388,000. Its words then come
+back ``REFUSED`` without an SDRAM access. Because a chunk never crosses a
+multiple of 16, it lies wholly below or wholly above that word.
+
+Each copy of the controller delays a flag for every word that it issues by the
+nine cycles from the READ decision to the input registers, and a second flag
+for a refused word. The stream registers the three flags and the input word
+once more, with a synchronous reset, before the vote drives the write enable
+of the FIFO, because the flags themselves take the domain's asynchronous
+reset. The FIFO keeps each word with its status and SECDED (34 data bits, 41
+bits a word) in LUT RAM. Its write pointer is a library counter in
+copy-and-repair form that counts each copy's own flag and takes only the sdram
+power-on reset, so it never moves back under the engine's read pointer. It
+crosses in Gray code with one synchronizer per copy. The read pointer is the
+engine's ``stream_read``, voted in front of the LUT RAM as for the frozen
+reader.
+
+Every word is decoded when the engine takes it. A single error is corrected,
+and a double error is answered ``RAM_ERROR``, which stops the long read at
+that word. Each copy registers the decoder's flags and its own read pointer,
+and a copy that has moved its pointer on by one while it streams from the
+recorder flags the word it took, a cycle later (``corrected_copies``,
+``ded_copies``). The double-error flags join the engine's own into the bunch
+domain and mute the unit as every RAM double error does, and both flags count
+in the recorder FIFO's error counters. The FIFO holds a word only between its
+write and its take, and every word is read before its place is written again,
+so no sweep is needed (Feedback processor specification, Scrub periods).
+
+A reset of either domain resets the crossing, and the engine sees the stream
+not ready. The controller gives the chunk up at once, ends its burst and stops
+issuing, and the words already on their way still reach the FIFO within about
+ten cycles. The engine then ends the read with ``NOT_READY`` as for the frozen
+reader and moves its read pointer to the write pointer once the stream has been
+ready for 64 control cycles. An sdram reset also gives up the recording, so
+the next stream is refused until a new run has stopped.
 
 Recorder ports
 ~~~~~~~~~~~~~~
@@ -398,6 +483,28 @@ corrections are counted in ``clk_sdram`` and cross as a Gray count into
    * - ``response_done``, ``response`` (``recorder_response_t``)
      - out
      - one-cycle answer with status and read data, exactly one per request
+   * - ``sdram_power_on_reset``
+     - in
+     - clears the stream's write pointer
+   * - ``stream_chunk_request_copies[2:0]``, ``stream_chunk_copies[2:0]``
+       (``stream_chunk_t``)
+     - in
+     - one-cycle chunk request from each engine copy, taken when the chunk's
+       ``recorder`` flag is set
+   * - ``stream_chunk_busy``, ``stream_ready``
+     - out
+     - the crossing holds a chunk, and neither side of it is in reset
+   * - ``stream_read_copies[2:0]``, ``stream_filled_copies[2:0]``
+     - in, out
+     - the engine copies' read pointers, and the write pointer in Gray code
+       through one synchronizer per copy (6 bits each)
+   * - ``stream_head`` (``stream_word_t``)
+     - out
+     - the decoded word at the read pointer and its status
+   * - ``stream_corrected_copies[2:0]``, ``stream_ded_copies[2:0]``
+     - out
+     - a taken word was corrected or had a double error, on ``clk_control``,
+       one cycle per word
    * - ``sec``, ``ded_copies[2:0]``
      - out
      - single error corrected and double error seen by each copy of the
@@ -436,7 +543,8 @@ write. The answer has one of three statuses.
 The two configuration registers are answered in the control domain within two
 cycles. Every other request crosses to the sdram domain and back, and a block
 read also waits for the SDRAM, at most a refresh and one READ, so a word is
-answered within about 40 control cycles.
+answered within about 40 control cycles. A long block read takes its words
+from the stream instead.
 
 Registers
 ---------

@@ -140,10 +140,10 @@ transmitter may still send the previous frame from the other one. In
 cycle (section Buffers). After three words in a row it leaves the port free
 for a cycle, so the buffer's sweep keeps the quarter of the port that its scrub
 bound assumes (Feedback processor specification, Scrub periods). The
-words of the post-mortem window come from the frozen reader (section Frozen
-reader), one per cycle when they are there. The words of the recorder window
-are read one bank access at a time, with the next READ strobed while the
-current word is written, and its answer waits in ``next_data``.
+words come from a stream, one per cycle when they are there: those of the
+post-mortem window from the frozen reader and those of the recorder window from
+the recorder's stream (section Frozen reader). Bit 23 of ``long_address``
+chooses the stream, and the engine makes no bank access in a long read.
 
 When a word comes back with a status other than done, the engine stops
 fetching, writes out what it holds, closes the frame with the words so far,
@@ -244,7 +244,7 @@ while it sees the reset is lost and left to the host's repeat.
      - ``S_LONG_FRAME`` or ``S_LONG_ERROR``
    * - ``S_LONG_FRAME``, ``S_LONG_WORDS``
      - pick the reply buffer, write up to 224 words, taken from the frozen
-       reader or read with one bank access in flight
+       reader or the recorder's stream
      - operation header, or ``S_LONG_ERROR`` when no word was read
    * - ``S_LONG_ERROR``
      - operation header of the frame that reports the word that stopped the
@@ -277,10 +277,8 @@ Copy ``k`` of the engine drives ``access_strobe_copies[k]`` (one cycle in
 ``access_response_copies[k]`` (status, data). Bank copy ``k`` serves request
 copy ``k``. The kinds are WRITE, READ, OPEN (the bank increments the session
 counter and returns the new ``S``) and CLOSE (``S`` becomes 0). A block read
-is sent as one READ per word. In a long block read of the recorder window the
-next READ is strobed from ``S_LONG_WORDS`` itself, never before the answer of
-the one before. A long block read of the post-mortem window makes no bank
-access, and its words come from the frozen reader. The engine and the bank share ``clk_control`` and
+is sent as one READ per word. A long block read makes no bank access, and its
+words come from the frozen reader or the recorder's stream. The engine and the bank share ``clk_control`` and
 ``control_reset``, so there is no crossing and no NOT_READY from the port
 itself. An answer that does not come within 65,535 cycles (1.3 ms) ends the
 operation with NOT_READY.
@@ -359,6 +357,22 @@ the FIFO, and the next word that it needs then gets NOT_READY. In
 longer than any answer still in the buffer's 9-cycle pipeline, and then moves
 its read pointer to the write pointer. An answer that never comes ends the run
 with NOT_READY after 65,535 cycles, as for a bank access.
+
+The recorder's stream (``lfb_recorder_stream``, Post-mortem buffer and
+transient recorder, Stream of long block reads) has the same engine side: the
+chunk requests, the FIFO of 32 words, the read pointer in the engine state, the
+filled pointer through one synchronizer per copy and the decoded head. Both
+readers take the same chunk and read pointer outputs. A chunk carries a
+``recorder`` flag, set while the engine streams from the recorder, and each
+reader takes only the requests of its own kind. Each engine copy chooses the
+busy, ready, filled and head inputs of its stream from bit 23 of the voted
+``long_address``, which ``S_LONG_COMMIT`` sets before ``S_LONG_BEGIN`` takes
+the read pointer. A chunk never crosses a multiple of 16 words, so its size is
+the distance to the next multiple or the words left, whichever is smaller, and
+``stream_next`` holds the word within the window (24 bits, the top bit marking
+a run past the end). The recorder's stream answers a double error in a FIFO
+word as ``RAM_ERROR`` and flags it in every copy, so the unit mutes, where the
+frozen reader still answers ``NOT_READY``.
 
 Every word of a run is read while the buffer is frozen, and the buffer refuses
 a read once it records again. A prefetched word is therefore from the same
@@ -550,14 +564,23 @@ Protection
      - three copies, the counters with registered repair (100 MHz), one
        synchronizer per copy into ``clk_control``
    * - frozen reader read pointer, words owed and asked for, chunk request
+       (both streams)
      - in the engine state (``stream_read``, ``stream_owed``,
        ``stream_next``, ``stream_left``, ``chunk_send``), voted loop
+   * - recorder stream: chunk crossing, FIFO write pointer and its Gray
+       register, word and refusal flags, the controller's issued count and
+       chunk count
+     - three copies, the counters with registered repair (100 MHz), one
+       synchronizer per copy into ``clk_control``, the flags delayed in each
+       controller copy and voted at the FIFO
+   * - recorder stream checks (pointer, streaming flag and decoder flags seen)
+     - one register set per copy in ``clk_control``, rewritten every cycle
    * - stream tag of each buffer read
      - in the three request and answer pipelines of ``lfb_post_mortem``,
        rebuilt every cycle, voted at the answer
 
 The byte streams of both MACs, the CRC and checksum accumulators, the words
-in the buffers and the words in the frozen reader's FIFO have one copy. On the way in a frame is checked end to end. The
+in the buffers and the words in the two stream FIFOs have one copy. On the way in a frame is checked end to end. The
 FCS is computed from the byte register that writes the buffer, the words are
 protected by SECDED, and the engine reads the datagram back through its own
 decoder and checks both checksums before it executes anything. On the way out

@@ -4,7 +4,7 @@ ETH_RTL     := rtl/lib/lfb_pkg.sv rtl/eth/lfb_eth_pkg.sv rtl/eth/lfb_engine_pkg.
                rtl/timing/lfb_timing_pkg.sv rtl/record/lfb_recorder_pkg.sv rtl/regs/lfb_regs_pkg.sv rtl/lib/vote3.sv rtl/lib/tmr_sync.sv \
                rtl/lib/tmr_disagree.sv rtl/lib/tmr_counter.sv rtl/lib/reset_sync.sv rtl/lib/secded_encode.sv \
                rtl/lib/secded_decode.sv rtl/lib/tmr_request_crossing.sv \
-               rtl/eth/lfb_gray_pointer.sv rtl/eth/lfb_frame_buffer.sv rtl/eth/lfb_transmit_buffer.sv rtl/eth/lfb_buffer_port.sv rtl/eth/lfb_frozen_reader.sv \
+               rtl/eth/lfb_gray_pointer.sv rtl/eth/lfb_frame_buffer.sv rtl/eth/lfb_transmit_buffer.sv rtl/eth/lfb_buffer_port.sv rtl/eth/lfb_frozen_reader.sv rtl/record/lfb_recorder_stream.sv \
                rtl/eth/lfb_rgmii_rx.sv rtl/eth/lfb_rgmii_tx.sv rtl/eth/lfb_mac_rx.sv \
                rtl/eth/lfb_mac_tx.sv rtl/eth/lfb_register_engine.sv rtl/eth/lfb_register_path.sv \
                rtl/regs/lfb_register_bank.sv rtl/lib/lfb_wide_mux.sv rtl/lib/lfb_coeff_bank.sv

@@ -43,6 +43,9 @@ module tb_register_path;
   stream_chunk_t [2:0]                 chunk_copies;
   logic [2:0][STREAM_POINTER_BITS-1:0] stream_read_copies, stream_filled_copies;
   stream_word_t                        stream_head;
+  logic                                recorder_chunk_busy, recorder_stream_ready;
+  logic [2:0][STREAM_POINTER_BITS-1:0] recorder_stream_filled_copies;
+  stream_word_t                        recorder_stream_head;
 
   lfb_register_path #(.MAC_ADDRESS(UNIT_MAC), .IP_ADDRESS(UNIT_IP)) path (
     .clk_eth_tx, .eth_tx_reset, .eth_tx_power_on_reset(power_on_reset), .rgmii_rxc, .eth_rx_reset,
@@ -51,7 +54,8 @@ module tb_register_path;
     .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .mdc, .mdio,
     .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies,
     .chunk_request_copies, .chunk_copies, .chunk_busy, .stream_ready, .stream_read_copies,
-    .stream_filled_copies, .stream_head,
+    .stream_filled_copies, .stream_head, .recorder_chunk_busy, .recorder_stream_ready,
+    .recorder_stream_filled_copies, .recorder_stream_head,
     .rx_ded_copies, .rx_corrected, .control_ded_copies, .control_corrected, .tx_ded_copies, .tx_corrected
   );
 
@@ -170,8 +174,84 @@ module tb_register_path;
     end
   end
 
-  // stand-in for the recorder, done with data 0 in the next cycle
+  // stand-in for the recorder's register port, done with data 0 in the next cycle
   always @(posedge clk_control) recorder_done <= |recorder_request_copies;
+
+  // The recorder's stream, with a stand-in for the SDRAM controller on the
+  // bunch clock. A chunk's words are issued one per cycle after the hold and
+  // the ACTIVE of the controller (9 cycles) and reach the stream 9 cycles
+  // after their issue, as the controller's READ_RETURN. Words from 8,388,000
+  // on are refused. rec_bad_word plants a double error in the FIFO word.
+  localparam int REC_WINDOW_WORDS = 8388000;
+  localparam int REC_START        = 9;
+  localparam int REC_RETURN       = 9;
+
+  logic            rec_chunk_strobe, rec_chunk_ready;
+  lfb_recorder_pkg::stream_request_t rec_chunk;
+  logic [2:0]      rec_done_copies = '0, rec_write_copies = '0, rec_refused_copies = '0;
+  logic [31:0]     rec_read_word = '0;
+  int              rec_bad_word = -1;
+
+  function automatic logic [31:0] rec_word(input int word);
+    return 32'h5a000000 ^ 32'(word * 7);
+  endfunction
+
+  lfb_recorder_stream recorder_stream (
+    .clk_control, .control_reset, .chunk_request_copies, .chunk_copies, .window(16'd0),
+    .chunk_busy(recorder_chunk_busy), .stream_ready(recorder_stream_ready),
+    .read_pointer_copies(stream_read_copies), .filled_copies(recorder_stream_filled_copies),
+    .head(recorder_stream_head), .corrected_copies(), .ded_copies(),
+    .clk_sdram(clk_bunch), .sdram_reset(bunch_reset), .sdram_power_on_reset(power_on_reset),
+    .chunk_strobe(rec_chunk_strobe), .chunk(rec_chunk), .chunk_ready(rec_chunk_ready),
+    .chunk_done_copies(rec_done_copies), .write_copies(rec_write_copies),
+    .refused_copies(rec_refused_copies), .read_word(rec_read_word)
+  );
+
+  int          rec_wait = -1, rec_next = 0, rec_left = 0;
+  logic [REC_RETURN-1:0] rec_valid = '0, rec_refused = '0;
+  int          rec_words [REC_RETURN];
+  bit          rec_planted = 0;
+
+  always @(posedge clk_bunch) begin
+    bit issue;
+    issue = 0;
+    rec_done_copies <= '0;
+    if (rec_chunk_strobe) begin
+      rec_wait <= REC_START;
+      rec_next <= int'(rec_chunk.word);
+      rec_left <= int'(rec_chunk.count);
+    end else if (rec_wait > 0) begin
+      rec_wait <= rec_wait - 1;
+    end else if (rec_wait == 0 && rec_left > 0 && rec_chunk_ready) begin
+      issue = 1;
+      rec_next <= rec_next + 1;
+      rec_left <= rec_left - 1;
+      if (rec_left == 1) rec_done_copies <= 3'b111;
+    end
+    rec_valid   <= {rec_valid[REC_RETURN-2:0], issue};
+    rec_refused <= {rec_refused[REC_RETURN-2:0], issue && rec_next >= REC_WINDOW_WORDS};
+    for (int i = REC_RETURN - 1; i > 0; i--) rec_words[i] <= rec_words[i-1];
+    rec_words[0] <= rec_next;
+    rec_write_copies   <= {3{rec_valid[REC_RETURN-1]}};
+    rec_refused_copies <= {3{rec_refused[REC_RETURN-1]}};
+    rec_read_word      <= rec_word(rec_words[REC_RETURN-1]);
+    if (!rec_chunk_ready) begin
+      rec_wait <= -1;
+      rec_left <= 0;
+    end
+  end
+
+  // the planted word's code gets two flipped bits once it is in the FIFO
+  always @(negedge clk_bunch)
+    if (rec_bad_word >= 0 && !rec_planted && rec_write_copies == 3'b111
+        && rec_read_word == rec_word(rec_bad_word)) begin
+      @(posedge clk_bunch);
+      @(posedge clk_bunch);
+      @(negedge clk_bunch);
+      recorder_stream.storage[(recorder_stream.write_pointer[0] - 1) % STREAM_DEPTH][3] ^= 1'b1;
+      recorder_stream.storage[(recorder_stream.write_pointer[0] - 1) % STREAM_DEPTH][8] ^= 1'b1;
+      rec_planted = 1;
+    end
 
   // stand-in for the tables, on the bunch side
   logic [31:0] table_memory [TABLES][2][1000];
@@ -1252,6 +1332,13 @@ module tb_register_path;
     return 1;
   endfunction
 
+  function automatic bit recorder_words_ok(input long_answer_t a, input int first, input int count);
+    if (a.words.num() != count) return 0;
+    for (int w = 0; w < count; w++)
+      if (!a.words.exists(w) || a.words[w] != rec_word(first + w)) return 0;
+    return 1;
+  endfunction
+
   function automatic bit frames_are(input long_answer_t a, input int statuses[$], input int addresses[$],
                                     input int counts[$]);
     return a.headers_ok && a.status == statuses && a.address == addresses && a.count == counts;
@@ -1317,18 +1404,37 @@ module tb_register_path;
     check_reply(reply.valid && reply.result == RESULT_MALFORMED && access_count == accesses_before,
                 "long_read_beside_other_malformed");
 
-    // The recorder stand-in answers in the next cycle, so this gives the
-    // rate of the engine and the bank alone.
+    // The recorder's stream with the controller's stand-in, which issues a
+    // word per cycle, so this gives the rate of the stream and the engine.
+    accesses_before = access_count;
     long_read(8, 24'h800000, 16'd2000, answer, rate);
-    check(answer.headers_ok && answer.status.size() == 9 && answer.words.num() == 2000,
-          "long_read_recorder_window");
+    check(answer.headers_ok && answer.status.size() == 9 && recorder_words_ok(answer, 0, 2000)
+          && access_count == accesses_before, "long_read_recorder_window");
     $display("RATE recorder_stand_in %0d words in %0d frames, %.1f MB/s", answer.words.num(),
              answer.status.size(), rate);
+
+    long_read(9, 24'h800000 + 24'(REC_WINDOW_WORDS - 100), 16'd300, answer, rate);
+    statuses  = {STATUS_DONE, STATUS_REFUSED};
+    addresses = {32'h800000 + REC_WINDOW_WORDS - 100, 32'h800000 + REC_WINDOW_WORDS};
+    counts    = {100, 200};
+    check(frames_are(answer, statuses, addresses, counts)
+          && recorder_words_ok(answer, REC_WINDOW_WORDS - 100, 100), "long_read_recorder_refused_past_window");
+
+    // a double error in a stream FIFO word stops the read there as a RAM error
+    rec_planted  = 0;
+    rec_bad_word = 700;
+    long_read(10, 24'h800000, 16'd1000, answer, rate);
+    rec_bad_word = -1;
+    statuses  = {STATUS_DONE, STATUS_DONE, STATUS_DONE, STATUS_DONE, STATUS_RAM_ERROR};
+    addresses = {32'h800000, 32'h8000e0, 32'h8001c0, 32'h8002a0, 32'h8002bc};
+    counts    = {224, 224, 224, 28, 300};
+    check(rec_planted && frames_are(answer, statuses, addresses, counts) && recorder_words_ok(answer, 0, 700),
+          "long_read_recorder_fifo_double_error");
 
     // a recording buffer refuses at the first word
     @(posedge clk_control) timing_status.muted = 1'b0;
     #1us;
-    long_read(9, POST_MORTEM_BASE, 16'd1000, answer, rate);
+    long_read(11, POST_MORTEM_BASE, 16'd1000, answer, rate);
     statuses  = {STATUS_REFUSED};
     addresses = {32'h100000};
     counts    = {1000};
@@ -1346,9 +1452,9 @@ module tb_register_path;
         bunch_reset = 1'b0;
       end
     join_none
-    long_read(10, POST_MORTEM_BASE, 16'd16000, answer, rate);
+    long_read(12, POST_MORTEM_BASE, 16'd16000, answer, rate);
     check(long_read_cut(answer, POST_MORTEM_BASE, 16000, STATUS_NOT_READY), "long_read_bunch_reset_not_ready");
-    long_read(11, POST_MORTEM_BASE, 16'd16000, answer, rate);
+    long_read(13, POST_MORTEM_BASE, 16'd16000, answer, rate);
     check(answer.headers_ok && answer.status.size() == 72 && post_mortem_words_ok(answer, 0, 16000),
           "long_read_after_bunch_reset_whole");
   endtask
