@@ -407,7 +407,8 @@ at 0 after configuration and keep counting through every domain reset.
    * - 0x000025
      - ``corrected_recorder_fifo``
      - R
-     - reads of the recorder FIFO that corrected a single error
+     - reads of the recorder FIFO, and words of the recorder's long block
+       reads taken from its stream FIFO, that corrected a single error
    * - 0x000026
      - ``corrected_rx_buffer``
      - R
@@ -439,7 +440,8 @@ at 0 after configuration and keep counting through every domain reset.
    * - 0x00002d
      - ``double_recorder_fifo``
      - R
-     - reads of the recorder FIFO that found a double error
+     - reads of the recorder FIFO, and words taken from its stream FIFO,
+       that found a double error
    * - 0x00002e
      - ``double_rx_buffer``
      - R
@@ -643,9 +645,9 @@ For example, bucket 15 of the newest post-mortem turn is the upper half of the
 word at 0x100000 + 500 x 31 + 7 = 0x103c93. A window is read with reads, with
 block reads, or with long block reads of up to 65,535 words (Sessions and
 ordering, Long block reads). The register engine reads every word of a block
-read as a register access of its own, except in a long block read of the
-post-mortem window, whose words are streamed from the buffer and may be read
-ahead of the frame that carries them. A block read stops at the first word
+read as a register access of its own, except in a long block read, whose words
+are streamed from the buffer or the SDRAM and may be read ahead of the frame
+that carries them. A block read stops at the first word
 that is not done, and the operation then carries that word's status and no
 data. The addresses from 0x104000 to 0x7fffff are
 ``BAD_ADDRESS``.
@@ -667,7 +669,9 @@ data. The addresses from 0x104000 to 0x7fffff are
        before the first stop after an sdram reset
    * - ``RAM_ERROR``
      - the word has a double error, and the unit mutes
-     - never, because the SDRAM words carry no check bits
+     - in a long block read, the word has a double error on its way through
+       the stream's FIFO, and the unit mutes. The SDRAM words themselves carry
+       no check bits
    * - ``NOT_READY``
      - the bunch domain is in reset or in the first cycles after it
      - the sdram domain is in reset or in the first cycles after it

@@ -1013,6 +1013,9 @@ last byte of the reply (``READOUT`` lines).
        ``67994c6``)
      - 108.8 MB/s
      - 29.9 MB/s
+   * - recorder words streamed in read bursts (RTL of ``86e71f9``)
+     - 108.8 MB/s
+     - 88.2 MB/s
 
 The aim is met for the post-mortem window. With the frozen reader the engine
 spends one control cycle on a word, and a free cycle after every three, so the
@@ -1043,14 +1046,59 @@ than the link.
 
 Block reads of up to 224 words still read one word per bank access, so their
 rates are those of the version before (8.46 and 6.13 MB/s), and each request
-also waits for its reply. The recorder window misses the aim. In a long block
-read each of its words is one access of the recorder's port, which crosses into
-``clk_sdram``, opens a row, reads one word and crosses back, about 440 ns (22
-control cycles) per word at the top level. The stand-in of ``test-eth`` answers
-at once, and there the engine reaches 29.9 MB/s with one access in flight.
-Reaching the aim on the recorder window needs the SDRAM controller to read
-bursts from a row and stream them back through a FIFO into ``clk_control``, as
-the frozen reader does for the post-mortem buffer. That is not built.
+also waits for its reply.
+
+Before the recorder's stream, each word of the recorder window in a long block
+read was one access of the recorder's port, which crossed into ``clk_sdram``,
+opened a row, read one word and crossed back, about 440 ns (22 control cycles)
+per word at the top level, so that window reached 9.06 MB/s. The words now come
+from read bursts through the recorder's stream, as the post-mortem words come
+from the frozen reader. In ``test-eth`` the stream runs with a stand-in for
+the SDRAM controller that issues a word per bunch cycle after the controller's
+own start and return latencies.
+
+.. list-table:: Recorder window with the stream, on the RTL of ``86e71f9``
+   :header-rows: 1
+
+   * - Run
+     - Words
+     - Before (``3bfffd0``)
+     - After
+   * - ``test-eth``, recorder stand-in
+     - 2,000
+     - 29.9 MB/s
+     - 88.2 MB/s
+   * - ``test-eth``, recorder stand-in
+     - 16,000
+     - not run
+     - 108.7 MB/s
+   * - ``test-eth``, post-mortem window
+     - 16,000
+     - 108.8 MB/s
+     - 108.8 MB/s
+   * - case ``readout_rate``, recorder window, one long block read
+     - 500
+     - 9.06 MB/s
+     - 55.59 MB/s
+   * - case ``readout_rate``, post-mortem window, one long block read
+     - 4,480
+     - 100.86 MB/s
+     - 100.80 MB/s
+
+A long read of the recorder window now keeps up with the link, as the
+16,000-word read in ``test-eth`` shows. The case ``readout_rate`` still misses
+the aim on the recorder window, because it reads only 500 words, three frames
+of 224, 224 and 52 words. Its time counts from the first byte of the request,
+and about 18 us of each long read do not depend on its length: the request on
+the link, its read-back and checks, and the first frame's 224 words before the
+first post. The 4,480 post-mortem words of the same case take 177.8 us for
+20 frames, 158 us of them on the link, so the same fixed part applies there.
+For 500 words the link needs about 18 us, so the case cannot show more than
+about 60 MB/s on any path. The recorder-specific latency (the chunk crossing,
+the SDRAM's ACTIVE, ``tRCD`` and CAS latency) adds under 1 us to the first
+word. In the unit test ``test-recorder``, whose engine stand-in takes a word
+in every control cycle, 9,500 words of the recording were streamed at
+185.1 MB/s with 611 READ commands and refresh intervals of 765 to 766 cycles.
 
 On ``67994c6`` we ran ``test-eth`` (72 passed), ``test-regs`` (19),
 ``test-record`` (39), ``test-recorder`` (84), ``test-top`` (28 cases), the

@@ -661,9 +661,14 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - Gray pointer FIFO in EBR
    * - bunch, sdram, control
      - one another
-     - recorder run control, host requests and answers (recorder page,
-       Clock crossings of the recorder)
-     - per-copy synchronizers and a request/acknowledge crossing
+     - recorder run control, host requests and answers, stream chunks
+       (recorder page, Clock crossings of the recorder)
+     - per-copy synchronizers and request/acknowledge crossings
+   * - sdram
+     - control
+     - words of long block reads of the recorder window
+     - SECDED FIFO in LUT RAM, write pointer in Gray code with a per-copy
+       synchronizer
    * - bunch
      - control
      - post-mortem frozen flag of each copy, incomplete mark, newest slot
@@ -1073,6 +1078,15 @@ is given instead.
        cycles, at least every other cycle
      - two cycles per word of depth, 20 us for 1,024 words
      - 20.5 us
+   * - recorder stream FIFO, 32 words of 41 bits in LUT RAM
+     - holds a word only from its write to the engine's take, every word is
+       decoded when it is taken, and no place is written again before the
+       engine has passed it, so a word in transit is always checked before use
+       and a free word holds nothing. A word waits at most until the engine
+       writes its frame, one frame on the link and the headers of the next
+       (about 16 us), longer only while the transmitter is held in reset
+     - the time a word spends in the FIFO, about 16 us
+     - not measured
    * - error counters, 75 words of 18 bits
      - corrected and written back by the round robin, one word per control
        cycle
@@ -1158,7 +1172,10 @@ lanes and the post-mortem buffer in the bunch domain, the recorder FIFO in the
 sdram domain, the two Ethernet frame buffers and the error counters' RAM in
 the control domain. Each checks a word with one
 decoder per copy, and the flags of the other domains join the bunch-domain
-flags after their per-copy synchronizers.
+flags after their per-copy synchronizers. The recorder's stream FIFO is LUT
+RAM with one decoder, whose flags each copy registers for itself, and its
+double-error flags join those of the engine's buffer ports in the control
+domain.
 
 Mute timing
 ~~~~~~~~~~~
@@ -1289,7 +1306,8 @@ a two-flop synchronizer, and a change of the vote of the three synchronized
 toggles sets the counter's pending flag. The visit of the counter's lowest word
 adds the flag and clears it. An event seen in that very cycle sets the flag
 again, so it is counted in the next pass. The engine's buffer ports run on the
-control clock and set their flags directly from the vote of their copies.
+control clock and set their flags directly from the vote of their copies, and
+so do the checks of the words that the engine takes from the recorder's stream.
 
 .. list-table:: Sources of the error counters
    :header-rows: 1
@@ -1303,9 +1321,10 @@ control clock and set their flags directly from the vote of their copies.
      - bunch
      - the RAM's corrected-read flag (``sec``)
    * - 5
-     - recorder FIFO
-     - sdram
-     - corrected pop, sweep or write-back read
+     - recorder FIFO, and the recorder's stream FIFO
+     - sdram, control
+     - corrected pop, sweep or write-back read, and a corrected word taken by
+       the engine from the stream
    * - 6, 7
      - receive and transmit frame buffers
      - eth_rx and control, control and eth_tx
@@ -1783,8 +1802,7 @@ These times assume that the host keeps enough requests in flight to fill the
 link. A long block read answers up to 65,535 words in frames of 224 words, and
 the register engine writes each word into the transmit buffer in one control
 cycle (200 MB/s), with a free cycle after every three words for the buffer's
-sweep (150 MB/s). The post-mortem words reach it through the frozen reader,
-which keeps up to 32 words on their way, so the link sets the rate of that
-window. The recorder words still take one access of the recorder's port
-each, and that port sets the rate of the recorder window. The measured figures
-are on the register path page (Readout rate).
+sweep (150 MB/s). The post-mortem words reach it through the frozen reader and
+the recorder words through the recorder's stream, each of which keeps up to 32
+words on their way, so the link sets the rate of both windows. The measured
+figures are on the register path page (Readout rate).

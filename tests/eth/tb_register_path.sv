@@ -1413,7 +1413,14 @@ module tb_register_path;
     $display("RATE recorder_stand_in %0d words in %0d frames, %.1f MB/s", answer.words.num(),
              answer.status.size(), rate);
 
-    long_read(9, 24'h800000 + 24'(REC_WINDOW_WORDS - 100), 16'd300, answer, rate);
+    // as long a read as the whole post-mortem window, for a rate to compare
+    long_read(9, 24'h800000 + 24'd3000, 16'd16000, answer, rate);
+    check(answer.headers_ok && answer.status.size() == 72 && recorder_words_ok(answer, 3000, 16000),
+          "long_read_recorder_16000_words");
+    $display("RATE recorder_stand_in %0d words in %0d frames, %.1f MB/s", answer.words.num(),
+             answer.status.size(), rate);
+
+    long_read(15, 24'h800000 + 24'(REC_WINDOW_WORDS - 100), 16'd300, answer, rate);
     statuses  = {STATUS_DONE, STATUS_REFUSED};
     addresses = {32'h800000 + REC_WINDOW_WORDS - 100, 32'h800000 + REC_WINDOW_WORDS};
     counts    = {100, 200};
@@ -1423,7 +1430,7 @@ module tb_register_path;
     // a double error in a stream FIFO word stops the read there as a RAM error
     rec_planted  = 0;
     rec_bad_word = 700;
-    long_read(10, 24'h800000, 16'd1000, answer, rate);
+    long_read(16, 24'h800000, 16'd1000, answer, rate);
     rec_bad_word = -1;
     statuses  = {STATUS_DONE, STATUS_DONE, STATUS_DONE, STATUS_DONE, STATUS_RAM_ERROR};
     addresses = {32'h800000, 32'h8000e0, 32'h8001c0, 32'h8002a0, 32'h8002bc};
@@ -1434,7 +1441,7 @@ module tb_register_path;
     // a recording buffer refuses at the first word
     @(posedge clk_control) timing_status.muted = 1'b0;
     #1us;
-    long_read(11, POST_MORTEM_BASE, 16'd1000, answer, rate);
+    long_read(17, POST_MORTEM_BASE, 16'd1000, answer, rate);
     statuses  = {STATUS_REFUSED};
     addresses = {32'h100000};
     counts    = {1000};
@@ -1452,9 +1459,9 @@ module tb_register_path;
         bunch_reset = 1'b0;
       end
     join_none
-    long_read(12, POST_MORTEM_BASE, 16'd16000, answer, rate);
+    long_read(18, POST_MORTEM_BASE, 16'd16000, answer, rate);
     check(long_read_cut(answer, POST_MORTEM_BASE, 16000, STATUS_NOT_READY), "long_read_bunch_reset_not_ready");
-    long_read(13, POST_MORTEM_BASE, 16'd16000, answer, rate);
+    long_read(19, POST_MORTEM_BASE, 16'd16000, answer, rate);
     check(answer.headers_ok && answer.status.size() == 72 && post_mortem_words_ok(answer, 0, 16000),
           "long_read_after_bunch_reset_whole");
   endtask
