@@ -604,8 +604,45 @@ The decremented counts are now formed before the copies' registers and voted,
 and the writer routes at 135.96 MHz at ``6803f6a`` (run record Units out of
 context with the static placer).
 
-The whole unit synthesizes to 4,355 LUT4, 767 CCU2C, 4,886 FF, 3 DP16KD and
-one ODDRX1F. With the SDRAM pins of the pin and bank plan, nextpnr packs the
+With the stream, on the RTL of ``86e71f9`` (``make ooc UNIT=<module>``, static
+placer, seed 1, 133 MHz on every clock), the controller and the stream give
+the figures below. The controller misses its 133 MHz. Its worst path runs
+through the two-step state logic of one copy, which now also decides the
+stream's bursts, and 121.33 MHz is still above the true 100 MHz.
+
+.. list-table:: Recorder modules with the stream, ``86e71f9``
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Fmax (MHz)
+     - LUT4
+     - CCU2C
+     - FF
+     - TRELLIS_DPR16X4
+   * - ``lfb_sdram``
+     - ``clk_sdram``
+     - 121.33 (137.23 before)
+     - 2,852
+     - 404
+     - 2,647
+     - 0
+   * - ``lfb_recorder_stream``
+     - ``clk_sdram`` and ``clk_control``
+     - 166.44 and 202.31
+     - 450
+     - 18
+     - 397
+     - 20
+
+The controller grew by the second address pipeline, the issued and chunk
+counts in three copies, the stream's delay lines and its state bits. The
+stream's ``clk_control`` figure ends at the ``head`` port, as for the frozen
+reader, so the path through the engine's pointers and the decoder into the
+engine's state is timed only in the whole image.
+
+Before the stream, the whole unit synthesized to 4,355 LUT4, 767 CCU2C, 4,886
+FF, 3 DP16KD and one ODDRX1F. With the SDRAM pins of the pin and bank plan, nextpnr packs the
 forwarded clock and 56 pins with their registers into the I/O cells of banks
 0 and 1. The unit as a whole cannot be placed out of context, because nextpnr
 packs the ODDRX1F only against a constrained top-level pin. With the ODDRX1F

@@ -1278,8 +1278,14 @@ tables on the bunch side.
    * - ``long_read_outside_window_refused``, ``long_read_beside_other_malformed``,
        ``long_read_while_recording_refused``
      - one REFUSED frame without a bank access, MALFORMED, one REFUSED frame
-   * - ``long_read_recorder_window``
-     - 2,000 words of the recorder window in 9 frames
+   * - ``long_read_recorder_window``, ``long_read_recorder_16000_words``
+     - 2,000 and 16,000 words of the recorder window through the recorder's
+       stream, every word right and no bank access
+   * - ``long_read_recorder_refused_past_window``
+     - 100 words below word 8,388,000, then one REFUSED frame for the rest
+   * - ``long_read_recorder_fifo_double_error``
+     - a double error planted in the stream FIFO's code of word 700 gives
+       frames of the 700 words before it and one RAM_ERROR frame
    * - ``long_read_bunch_reset_not_ready``, ``long_read_after_bunch_reset_whole``
      - a bunch reset of 3 us during a streamed read of the whole window ends it
        with frames of right words in order and one NOT_READY frame for the
@@ -1300,7 +1306,12 @@ stand-in as in ``lfb_top``, and the stand-in carries the stream tag of each
 read through its pipeline. A streamed read counts as an access wherever a check
 counts accesses, so ``long_read_post_mortem_whole`` still requires exactly
 16,000 reads of the buffer and ``long_read_repeat_executes_again`` 1,000. The
-recorder stand-in answers every request in the next cycle with data 0.
+recorder's register port is a stand-in that answers every request in the next
+cycle with data 0. The recorder's stream is the real ``lfb_recorder_stream``,
+on the bunch clock in place of ``clk_sdram``, with a stand-in for the SDRAM
+controller that starts a chunk 9 cycles after its strobe, issues a word per
+cycle and delivers each 9 cycles after its issue, refusing every word from
+8,388,000 on. On the RTL of ``86e71f9`` all 75 checks pass.
 
 The protocol cases are read from the list that the make target writes, and a
 missing list or an empty one fails the run. A line that follows a reset is

@@ -1658,7 +1658,8 @@ byte and 5 check bits per word, 4,096 words for receive (4 blocks used as
 32 bits are written in one cycle (8 blocks, two per lane used as 2,048 x 9). The carrier is a
 table of constants, so unit 5 needs no block. Synthesis may pack the
 double-banked tables as 2,048 x 9, which saves three blocks. The ADC and marker
-FIFOs are LUT RAM. The error counters take one block, of which 75 words of
+FIFOs are LUT RAM, and so are the FIFOs of the two streams of long block reads
+(32 words of 41 bits each). The error counters take one block, of which 75 words of
 18 bits are used.
 
 Every product of the signal path takes one MULT18X18D, and every operand pair

@@ -84,7 +84,7 @@ faster readout, the error counters and the equalizer's product register.
 | Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 8, register path 70, coefficient banks 84, register bank forwarding 19, primitive models 35 |
 | Coefficient banks in their readers, each copy with its own sweep path | `test-coeff` (four unit layouts, upsets in every copy's word, pointer, read and vote registers, resets and hold), `test-regs`, four planted faults caught by `make test-coeff-faults` |
 | Lean register path, register engine in the control domain, long block reads | `test-eth`, 72 checks: long block reads answered in several frames on frozen data, refused elsewhere, executed again on a repeat, stopped at the first word that is not done and at a bunch reset, the post-mortem words streamed through the frozen reader (register path page, Frozen reader) |
-| Readout rate, post-mortem window | long block reads on `67994c6`: 108.8 MB/s of payload for all 16,000 words in `test-eth` (15.2 MB/s before), and 100.86 MB/s for 4,480 words in the top-level case `readout_rate`, against the aim of 100 MB/s. The engine writes 32 bits per control cycle into the transmit buffer and takes the words from the frozen reader (register path page, Readout rate) |
+| Readout rate, post-mortem window | long block reads on `67994c6` (108.8 and 100.80 MB/s again on the RTL of `86e71f9`): 108.8 MB/s of payload for all 16,000 words in `test-eth` (15.2 MB/s before), and 100.86 MB/s for 4,480 words in the top-level case `readout_rate`, against the aim of 100 MB/s. The engine writes 32 bits per control cycle into the transmit buffer and takes the words from the frozen reader (register path page, Readout rate) |
 | Post-mortem buffer | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register; in the image since `5760414` |
 | SDRAM controller, recorder FIFO and recorder as units | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 84 checks, among them power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets, upsets in 53 registers, and requests, triggers and levels seen by one copy alone |
 | 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): on `c261efa`, with the post-mortem buffer and the recorder in the image, 10,000 upsets drawn over 32,913 copy flip-flop bits and 1,368,928 RAM and marker bits changed no sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught (3,301 s); the first full draw on `b3b8c51` gave the same over 25,596 flop bits, and a build whose voter follows copy A failed it; `campaign-every-flop` put one upset on every one of those 25,596 flop bits on `208b9df`, and none changed a sample. Its one flip without a verdict was traced to a control clock edge in the same time step, and every flip is now placed clear of its own clock's edges (`4970a50`, record section Every flop bit with the placement fix). The every-flop run over the 33,348 flop bits of `c5652af` had not finished at this commit (known issues); `campaign-short` (240 upsets) in CI |
@@ -129,7 +129,9 @@ Failing checks that stay in CI as known misses are listed in
 | Timing closure | target missed | Placement estimates of `c5652af`, seed 1 (run record Full image, seventh routed run): clk_bunch 42.2 MHz against 110, clk_eth_tx 69.6 against 125, rgmii_rxc 62.3 against 125, clk_control 46.3 against 50, clk_sdram 66.7 against 100, adc_clk 77.6 against 100. No routed critical path exists to work from. |
 | Out-of-context targets | target missed | The equalizer missed with 132.57 MHz on seed 1 at `932d7a8` and meets 133 MHz since `a288a99`, whose register after the phasor products moved its worst path into the phasor table's write-back slot (154.56, 151.08 and 151.42 MHz on seeds 1 to 3, seed 4 not run). The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
 | SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
-| Readout rate, recorder window | target missed | The post-mortem window meets the 100 MB/s aim in long block reads (108.8 MB/s for all 16,000 words in `test-eth`, 100.86 MB/s for 4,480 words in the top-level case `readout_rate`), see Met. The recorder window reaches 9.06 MB/s in a long block read at the top level (6.13 MB/s in 224-word block reads), because each word is one access of the recorder's port, which crosses into `clk_sdram`, opens a row, reads one word and crosses back, about 22 control cycles. The aim needs SDRAM bursts streamed back through a FIFO as the frozen reader does for the post-mortem buffer, which is not built (register path page, Readout rate). Block reads of up to 224 words still read one word per bank access on either window (8.46 and 6.13 MB/s). |
+| Readout rate, recorder window | target missed | Long block reads of the recorder window now stream read bursts of the SDRAM through the recorder's stream (recorder page, Stream of long block reads). On the RTL of `86e71f9` they reach 108.7 MB/s for 16,000 words in `test-eth` with a stand-in for the SDRAM controller (108.8 MB/s for the post-mortem window), but the top-level case `readout_rate` reads only 500 words there and shows 55.59 MB/s (9.06 MB/s before). About 18 us of every long read do not depend on its length (the request, its read-back and the first frame before the first post), and three frames of 500 words need about 18 us on the link, so no path can show 100 MB/s on that read. The case was not changed. A long read of the recorder window at the pins over thousands of words was not run. Block reads of up to 224 words still read one word per bank access on either window (8.46 and 6.13 MB/s). |
+| SDRAM controller out of context | target missed | With the stream, `make ooc UNIT=lfb_sdram` on the RTL of `86e71f9` routes at 121.33 MHz against 133 MHz (137.23 MHz on `c261efa`). The critical path runs through the two-step state logic of one copy, which gained the stream's conditions (chunk pending, hold, refusal, last word). The true clock is 100 MHz. No restructuring was tried. |
+| Recorder stream | weakness | The chunk's first SDRAM address comes from a one-copy five-stage pipeline, as the host read's address does, so an upset there in the cycle in which the copies load it streams a chunk from the wrong place with status done. The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` only (nine registers), and the upset campaign was not run with it. No top-level case reads a long stretch of the recorder window, plants a double error in the stream FIFO or resets a domain during a recorder long read; those cases are left to the interface's test writer. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the change has had no review of its own in the design review table. |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) had forked 11,329 of its 33,358 upsets at this commit. The 7,302 flop upsets compared so far were all `same`, the three self-check upsets compared were caught, and 17 flips were moved by at most 60 ps. It was still running (`make campaign-every-flop CAMPAIGN_JOBS=4`, results in `build/campaign/every_flop`). Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording and the recorder idle. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. |
 | Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s. The time depends on the load, so CI can exceed its twenty-minute aim. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
