@@ -1100,6 +1100,13 @@ word. In the unit test ``test-recorder``, whose engine stand-in takes a word
 in every control cycle, 9,500 words of the recording were streamed at
 185.1 MB/s with 611 READ commands and refresh intervals of 765 to 766 cycles.
 
+On the RTL of ``86e71f9`` we ran ``make lint``, ``lint-recorder``,
+``lint-eth``, ``test-eth`` (75 passed), ``test-recorder`` (99 passed),
+``test-regs`` (31 passed), ``test-record`` (39 passed) and ``test-top`` (28
+cases passed, ``readout_rate`` among them). ``make ci``, the planted faults, the
+upset campaign, ``test-eth-long``, the long top-level cases and place and route
+of the image were not run on it.
+
 On ``67994c6`` we ran ``test-eth`` (72 passed), ``test-regs`` (19),
 ``test-record`` (39), ``test-recorder`` (84), ``test-top`` (28 cases), the
 whole-image lint, ``make synth`` and ``check-ebr-reset`` (99 DP16KD). The
