@@ -939,6 +939,13 @@ at 68.77 MHz, only just above the target, so the next word and the words left
 became fields of their own. The bank is unchanged and routes at 100.32 MHz on
 ``a5fb5a4``, as before.
 
+With both streams and without the one-access path of long reads (RTL of
+``86e71f9``, seed 1, static placer) the engine places at 66.54 MHz and routes
+at 80.62 MHz with 12,384 LUT4, 2,373 TRELLIS_FF and 1,586 CCU2C. Each copy of
+``engine_t`` lost ``next_data``, ``fetch_busy`` and ``next_full`` (34 bits) and
+gained 9 bits of ``stream_next``, and the stream inputs of each copy pass a
+multiplexer chosen by bit 23 of the voted ``long_address``.
+
 On ``67994c6`` the transmit buffer alone (``make ooc UNIT=lfb_transmit_buffer``,
 167 MHz on both clocks) routes at 196.46 MHz on ``clk_eth_tx`` and 203.58 MHz on
 ``clk_control`` with 8 DP16KD, 217 LUT4 and 104 TRELLIS_FF. The frozen reader
