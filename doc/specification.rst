@@ -1084,7 +1084,8 @@ is given instead.
        engine has passed it, so a word in transit is always checked before use
        and a free word holds nothing. A word waits at most until the engine
        writes its frame, one frame on the link and the headers of the next
-       (about 16 us), longer only while the transmitter is held in reset
+       (about 16 us, an estimate from the engine's steps), longer only while
+       the transmitter is held in reset
      - the time a word spends in the FIFO, about 16 us
      - not measured
    * - error counters, 75 words of 18 bits
