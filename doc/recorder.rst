@@ -641,6 +641,12 @@ stream's ``clk_control`` figure ends at the ``head`` port, as for the frozen
 reader, so the path through the engine's pointers and the decoder into the
 engine's state is timed only in the whole image.
 
+The whole image (``make synth``) on the RTL of ``86e71f9`` has 58,985 LUT4,
+7,147 CCU2C, 44,325 TRELLIS_FF, 46 TRELLIS_DPR16X4 and 100 DP16KD, against
+58,448, 7,037, 43,546, 26 and 100 on ``e8569de``, so the stream adds about
+540 LUT4 and 780 flip-flops to the image, with the engine's smaller state
+netted in. ``check-ebr-reset`` passes on it.
+
 Before the stream, the whole unit synthesized to 4,355 LUT4, 767 CCU2C, 4,886
 FF, 3 DP16KD and one ODDRX1F. With the SDRAM pins of the pin and bank plan, nextpnr packs the
 forwarded clock and 56 pins with their registers into the I/O cells of banks
