@@ -152,10 +152,10 @@ transmitter may still send the previous frame from the other one. In
 cycle (section Buffers). After three words in a row it leaves the port free
 for a cycle, so the buffer's sweep keeps the quarter of the port that its scrub
 bound assumes (Feedback processor specification, Scrub periods). The
-words of the post-mortem window come from the frozen reader (section Frozen
-reader), one per cycle when they are there. The words of the recorder window
-are read one bank access at a time, with the next READ strobed while the
-current word is written, and its answer waits in ``next_data``.
+words come from a stream, one per cycle when they are there: those of the
+post-mortem window from the frozen reader and those of the recorder window from
+the recorder's stream (section Frozen reader). Bit 23 of ``long_address``
+chooses the stream, and the engine makes no bank access in a long read.
 
 When a word comes back with a status other than done, the engine stops
 fetching, writes out what it holds, closes the frame with the words so far,
@@ -256,7 +256,7 @@ while it sees the reset is lost and left to the host's repeat.
      - ``S_LONG_FRAME`` or ``S_LONG_ERROR``
    * - ``S_LONG_FRAME``, ``S_LONG_WORDS``
      - pick the reply buffer, write up to 224 words, taken from the frozen
-       reader or read with one bank access in flight
+       reader or the recorder's stream
      - operation header, or ``S_LONG_ERROR`` when no word was read
    * - ``S_LONG_ERROR``
      - operation header of the frame that reports the word that stopped the
@@ -289,10 +289,8 @@ The engine drives ``access_strobe_copies`` (one cycle in
 ``access_done_copies`` and ``access_response_copies`` (status, data). The bank
 votes the three requests, and bank copy ``k`` answers on copy ``k``. The kinds are WRITE, READ, OPEN (the bank increments the session
 counter and returns the new ``S``) and CLOSE (``S`` becomes 0). A block read
-is sent as one READ per word. In a long block read of the recorder window the
-next READ is strobed from ``S_LONG_WORDS`` itself, never before the answer of
-the one before. A long block read of the post-mortem window makes no bank
-access, and its words come from the frozen reader. The engine and the bank share ``clk_control`` and
+is sent as one READ per word. A long block read makes no bank access, and its
+words come from the frozen reader or the recorder's stream. The engine and the bank share ``clk_control`` and
 ``control_reset``, so there is no crossing and no NOT_READY from the port
 itself. An answer that does not come within 65,535 cycles (1.3 ms) ends the
 operation with NOT_READY.
@@ -371,6 +369,22 @@ the FIFO, and the next word that it needs then gets NOT_READY. In
 longer than any answer still in the buffer's 9-cycle pipeline, and then moves
 its read pointer to the write pointer. An answer that never comes ends the run
 with NOT_READY after 65,535 cycles, as for a bank access.
+
+The recorder's stream (``lfb_recorder_stream``, Post-mortem buffer and
+transient recorder, Stream of long block reads) has the same engine side: the
+chunk requests, the FIFO of 32 words, the read pointer in the engine state, the
+filled pointer through one synchronizer per copy and the decoded head. Both
+readers take the same chunk and read pointer outputs. A chunk carries a
+``recorder`` flag, set while the engine streams from the recorder, and each
+reader takes only the requests of its own kind. Each engine copy chooses the
+busy, ready, filled and head inputs of its stream from bit 23 of the voted
+``long_address``, which ``S_LONG_COMMIT`` sets before ``S_LONG_BEGIN`` takes
+the read pointer. A chunk never crosses a multiple of 16 words, so its size is
+the distance to the next multiple or the words left, whichever is smaller, and
+``stream_next`` holds the word within the window (24 bits, the top bit marking
+a run past the end). The recorder's stream answers a double error in a FIFO
+word as ``RAM_ERROR`` and flags it in every copy, so the unit mutes, where the
+frozen reader still answers ``NOT_READY``.
 
 Every word of a run is read while the buffer is frozen, and the buffer refuses
 a read once it records again. A prefetched word is therefore from the same
@@ -562,14 +576,23 @@ Protection
      - three copies, the counters with registered repair (100 MHz), one
        synchronizer per copy into ``clk_control``
    * - frozen reader read pointer, words owed and asked for, chunk request
+       (both streams)
      - in the engine state (``stream_read``, ``stream_owed``,
        ``stream_next``, ``stream_left``, ``chunk_send``), voted loop
+   * - recorder stream: chunk crossing, FIFO write pointer and its Gray
+       register, word and refusal flags, the controller's issued count and
+       chunk count
+     - three copies, the counters with registered repair (100 MHz), one
+       synchronizer per copy into ``clk_control``, the flags delayed in each
+       controller copy and voted at the FIFO
+   * - recorder stream checks (pointer, streaming flag and decoder flags seen)
+     - one register set per copy in ``clk_control``, rewritten every cycle
    * - stream tag of each buffer read
      - in the three request and answer pipelines of ``lfb_post_mortem``,
        rebuilt every cycle, voted at the answer
 
 The byte streams of both MACs, the CRC and checksum accumulators, the words
-in the buffers and the words in the frozen reader's FIFO have one copy. On the way in a frame is checked end to end. The
+in the buffers and the words in the two stream FIFOs have one copy. On the way in a frame is checked end to end. The
 FCS is computed from the byte register that writes the buffer, the words are
 protected by SECDED, and the engine reads the datagram back through its own
 decoder and checks both checksums before it executes anything. On the way out
@@ -945,6 +968,13 @@ at 68.77 MHz, only just above the target, so the next word and the words left
 became fields of their own. The bank is unchanged and routes at 100.32 MHz on
 ``a5fb5a4``, as before.
 
+With both streams and without the one-access path of long reads (RTL of
+``86e71f9``, seed 1, static placer) the engine places at 66.54 MHz and routes
+at 80.62 MHz with 12,384 LUT4, 2,373 TRELLIS_FF and 1,586 CCU2C. Each copy of
+``engine_t`` lost ``next_data``, ``fetch_busy`` and ``next_full`` (34 bits) and
+gained 9 bits of ``stream_next``, and the stream inputs of each copy pass a
+multiplexer chosen by bit 23 of the voted ``long_address``.
+
 On ``67994c6`` the transmit buffer alone (``make ooc UNIT=lfb_transmit_buffer``,
 167 MHz on both clocks) routes at 196.46 MHz on ``clk_eth_tx`` and 203.58 MHz on
 ``clk_control`` with 8 DP16KD, 217 LUT4 and 104 TRELLIS_FF. The frozen reader
@@ -1019,6 +1049,9 @@ last byte of the reply (``READOUT`` lines).
        ``67994c6``)
      - 108.8 MB/s
      - 29.9 MB/s
+   * - recorder words streamed in read bursts (RTL of ``86e71f9``)
+     - 108.8 MB/s
+     - 88.2 MB/s
 
 The aim is met for the post-mortem window. With the frozen reader the engine
 spends one control cycle on a word, and a free cycle after every three, so the
@@ -1049,14 +1082,66 @@ than the link.
 
 Block reads of up to 224 words still read one word per bank access, so their
 rates are those of the version before (8.46 and 6.13 MB/s), and each request
-also waits for its reply. The recorder window misses the aim. In a long block
-read each of its words is one access of the recorder's port, which crosses into
-``clk_sdram``, opens a row, reads one word and crosses back, about 440 ns (22
-control cycles) per word at the top level. The stand-in of ``test-eth`` answers
-at once, and there the engine reaches 29.9 MB/s with one access in flight.
-Reaching the aim on the recorder window needs the SDRAM controller to read
-bursts from a row and stream them back through a FIFO into ``clk_control``, as
-the frozen reader does for the post-mortem buffer. That is not built.
+also waits for its reply.
+
+Before the recorder's stream, each word of the recorder window in a long block
+read was one access of the recorder's port, which crossed into ``clk_sdram``,
+opened a row, read one word and crossed back, about 440 ns (22 control cycles)
+per word at the top level, so that window reached 9.06 MB/s. The words now come
+from read bursts through the recorder's stream, as the post-mortem words come
+from the frozen reader. In ``test-eth`` the stream runs with a stand-in for
+the SDRAM controller that issues a word per bunch cycle after the controller's
+own start and return latencies.
+
+.. list-table:: Recorder window with the stream, on the RTL of ``86e71f9``
+   :header-rows: 1
+
+   * - Run
+     - Words
+     - Before (``3bfffd0``)
+     - After
+   * - ``test-eth``, recorder stand-in
+     - 2,000
+     - 29.9 MB/s
+     - 88.2 MB/s
+   * - ``test-eth``, recorder stand-in
+     - 16,000
+     - not run
+     - 108.7 MB/s
+   * - ``test-eth``, post-mortem window
+     - 16,000
+     - 108.8 MB/s
+     - 108.8 MB/s
+   * - case ``readout_rate``, recorder window, one long block read
+     - 500
+     - 9.06 MB/s
+     - 55.59 MB/s
+   * - case ``readout_rate``, post-mortem window, one long block read
+     - 4,480
+     - 100.86 MB/s
+     - 100.80 MB/s
+
+A long read of the recorder window now keeps up with the link, as the
+16,000-word read in ``test-eth`` shows. The case ``readout_rate`` still misses
+the aim on the recorder window, because it reads only 500 words, three frames
+of 224, 224 and 52 words. Its time counts from the first byte of the request,
+and about 18 us of each long read do not depend on its length: the request on
+the link, its read-back and checks, and the first frame's 224 words before the
+first post. The 4,480 post-mortem words of the same case take 177.8 us for
+20 frames, 158 us of them on the link, so the same fixed part applies there.
+For 500 words the link needs about 18 us, so the case cannot show more than
+about 60 MB/s on any path. The recorder-specific latency (the chunk crossing,
+the SDRAM's ACTIVE, ``tRCD`` and CAS latency) adds under 1 us to the first
+word. In the unit test ``test-recorder``, whose engine stand-in takes a word
+in every control cycle, 9,500 words of the recording were streamed at
+185.1 MB/s with 611 READ commands and refresh intervals of 765 to 766 cycles.
+
+On the RTL of ``86e71f9`` we ran ``make lint``, ``lint-recorder``,
+``lint-eth``, ``test-eth`` (75 passed), ``test-recorder`` (99 passed),
+``test-regs`` (31 passed), ``test-record`` (39 passed) and ``test-top`` (28
+cases passed, ``readout_rate`` among them). ``make ci``, the planted faults, the
+upset campaign, ``test-eth-long``, the long top-level cases and place and route
+of the image were not run on it.
 
 On ``67994c6`` we ran ``test-eth`` (72 passed), ``test-regs`` (19),
 ``test-record`` (39), ``test-recorder`` (84), ``test-top`` (28 cases), the
@@ -1236,8 +1321,14 @@ tables on the bunch side.
    * - ``long_read_outside_window_refused``, ``long_read_beside_other_malformed``,
        ``long_read_while_recording_refused``
      - one REFUSED frame without a bank access, MALFORMED, one REFUSED frame
-   * - ``long_read_recorder_window``
-     - 2,000 words of the recorder window in 9 frames
+   * - ``long_read_recorder_window``, ``long_read_recorder_16000_words``
+     - 2,000 and 16,000 words of the recorder window through the recorder's
+       stream, every word right and no bank access
+   * - ``long_read_recorder_refused_past_window``
+     - 100 words below word 8,388,000, then one REFUSED frame for the rest
+   * - ``long_read_recorder_fifo_double_error``
+     - a double error planted in the stream FIFO's code of word 700 gives
+       frames of the 700 words before it and one RAM_ERROR frame
    * - ``long_read_bunch_reset_not_ready``, ``long_read_after_bunch_reset_whole``
      - a bunch reset of 3 us during a streamed read of the whole window ends it
        with frames of right words in order and one NOT_READY frame for the
@@ -1258,7 +1349,12 @@ stand-in as in ``lfb_top``, and the stand-in carries the stream tag of each
 read through its pipeline. A streamed read counts as an access wherever a check
 counts accesses, so ``long_read_post_mortem_whole`` still requires exactly
 16,000 reads of the buffer and ``long_read_repeat_executes_again`` 1,000. The
-recorder stand-in answers every request in the next cycle with data 0.
+recorder's register port is a stand-in that answers every request in the next
+cycle with data 0. The recorder's stream is the real ``lfb_recorder_stream``,
+on the bunch clock in place of ``clk_sdram``, with a stand-in for the SDRAM
+controller that starts a chunk 9 cycles after its strobe, issues a word per
+cycle and delivers each 9 cycles after its issue, refusing every word from
+8,388,000 on. On the RTL of ``86e71f9`` all 75 checks pass.
 
 The protocol cases are read from the list that the make target writes, and a
 missing list or an empty one fails the run. A line that follows a reset is
