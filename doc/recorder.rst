@@ -645,7 +645,8 @@ The whole image (``make synth``) on the RTL of ``86e71f9`` has 58,985 LUT4,
 7,147 CCU2C, 44,325 TRELLIS_FF, 46 TRELLIS_DPR16X4 and 100 DP16KD, against
 58,448, 7,037, 43,546, 26 and 100 on ``e8569de``, so the stream adds about
 540 LUT4 and 780 flip-flops to the image, with the engine's smaller state
-netted in. ``check-ebr-reset`` passes on it.
+netted in. ``check-ebr-reset`` passes on it, and nextpnr packs it into 77,976
+LUT cells (93 %, 77,027 on ``e8569de``) and 44,237 flip-flops.
 
 Before the stream, the whole unit synthesized to 4,355 LUT4, 767 CCU2C, 4,886
 FF, 3 DP16KD and one ODDRX1F. With the SDRAM pins of the pin and bank plan, nextpnr packs the
