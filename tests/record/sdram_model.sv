@@ -426,6 +426,13 @@ module sdram_model #(
     return word[35:32] == 4'b1111;
   endfunction
 
+  // A word that an earlier run left in the part, set by a testbench. It is
+  // not counted in words_written.
+  function automatic void load(input logic [23:0] address, input logic [31:0] data);
+    if (!pages.exists(address[23:9])) pages[address[23:9]] = '{default: '0};
+    pages[address[23:9]][address[8:0]] = {4'b1111, data};
+  endfunction
+
   // count of errors, printed by check
   function automatic int summary();
     string names = "";

@@ -1789,6 +1789,9 @@ module tb_top;
     recorder_post_turns = post_turns;
     recorder_first_turn = -1;
     recorder_trigger_turn = -1;
+    recorder_newest = -1;
+    recorder_newest_ring = -1;
+    recorder_wrapped = 0;
     sdram_words = 0;
     sdram_first_write_ns = -1.0;
     sdram_refreshes = 0;
@@ -1802,40 +1805,81 @@ module tb_top;
     return recorder_first_turn + window_turn;
   endfunction
 
+  // The stopped run as the testbench dated it and read it back, the window
+  // as last written, and the slots that hold words of an earlier run
+  localparam int RECORDER_TURNS = 33554;
+  localparam int WINDOW_WORDS   = 8388000;
+
+  int     recorder_newest = -1;
+  longint recorder_newest_ring = -1;
+  bit     recorder_wrapped = 0;
+  int     recorder_window = 0;
+  bit     slot_filled[int];
+
+  // slot of window turn 0, which is the oldest slot kept plus the window
+  function automatic int oldest_slot();
+    return recorder_wrapped ? (recorder_newest + 1) % RECORDER_TURNS : 0;
+  endfunction
+
+  // ring turn whose records a slot of the stopped run holds, or -1
+  function automatic longint slot_ring_turn(input int slot);
+    if (recorder_newest < 0 || recorder_newest_ring < 0) return -1;
+    if (!recorder_wrapped && slot > recorder_newest) return -1;
+    return recorder_newest_ring - longint'((recorder_newest - slot + RECORDER_TURNS) % RECORDER_TURNS);
+  endfunction
+
+  function automatic int window_slot(input longint window_turn);
+    return int'((longint'(oldest_slot()) + recorder_window + window_turn) % RECORDER_TURNS);
+  endfunction
+
+  function automatic longint window_ring_turn(input longint window_turn);
+    return slot_ring_turn(window_slot(window_turn));
+  endfunction
+
+  task automatic set_recorder_window(input int window);
+    operation_t operations[$];
+    operations.push_back(write_op(32'h16, window));
+    write_batch(operations, 0);
+    recorder_window = window;
+  endtask
+
   // Status and newest turn of the stopped recorder, then window turns
   // against the model. A negative first counts back from the newest turn.
-  task automatic check_recorder(input int first, input int count, input bit mute_trigger);
+  task automatic check_recorder(input int first, input int count, input bit mute_trigger, input bit wrapped);
     logic [31:0] value, newest;
     int status;
     longint trigger = mute_trigger ? freeze_turn() : recorder_trigger_turn;
     register_read(32'h11, value, status);
     check(status == 0, $sformatf("recorder_status read gave %s", status_name(status)));
     note($sformatf("recorder_status %h", value));
-    check(value[4:0] == 5'b10010, $sformatf("recorder_status %h, expected ready and stopped, whole and not wrapped",
-                                            value));
+    if (wrapped)
+      check(value[4:0] == 5'b10110, $sformatf("recorder_status %h, expected ready and stopped, whole and wrapped",
+                                              value));
+    else
+      check(value[4:0] == 5'b10010, $sformatf("recorder_status %h, expected ready and stopped, whole and not wrapped",
+                                              value));
     register_read(32'h12, newest, status);
     check(status == 0, $sformatf("recorder_newest read gave %s", status_name(status)));
     if (recorder_first_turn < 0 || trigger < 0) begin
       fail("recorder run not dated");
       return;
     end
-    check(longint'(newest) == trigger + recorder_post_turns - recorder_first_turn,
+    check(longint'(newest) == (trigger + recorder_post_turns - recorder_first_turn) % RECORDER_TURNS,
           $sformatf("recorder_newest %0d, the run started in ring turn %0d and was triggered in %0d with %0d turns after",
                     newest, recorder_first_turn, trigger, recorder_post_turns));
-    if (first < 0) first = int'(newest) + 1 + first;
+    recorder_newest      = int'(newest);
+    recorder_newest_ring = trigger + recorder_post_turns;
+    recorder_wrapped     = wrapped;
+    if (first < 0) first = (wrapped ? RECORDER_TURNS : int'(newest) + 1) + first;
     if (first < 0) first = 0;
-    begin
-      operation_t operations[$];
-      operations.push_back(write_op(32'h16, first));
-      write_batch(operations, 0);
-    end
+    set_recorder_window(first);
     for (int turn = 0; turn < count; turn++) begin
       logic [31:0] words[$];
-      string what = $sformatf("recorder window turn %0d (slot %0d)", turn, first + turn);
+      string what = $sformatf("recorder window turn %0d (slot %0d)", turn, window_slot(turn));
       block_read_words(RECORDER_BASE + 32'(TURN_WORDS * turn), TURN_WORDS, words, status);
       check(status == 0, $sformatf("%s: block read gave %s", what, status_name(status)));
       if (status != 0) return;
-      void'(compare_turn(words, 0, recorder_turn(first + turn), what));
+      void'(compare_turn(words, 0, window_ring_turn(turn), what));
     end
   endtask
 
@@ -1851,6 +1895,13 @@ module tb_top;
     return {page, column};
   endfunction
 
+  function automatic bit sdram_bank_low();
+    logic [31:0] data, expected;
+    void'(model_word(recorder_turn(0), 0, expected));
+    return !(sdram.peek(sdram_location(0, 0), data) && data == expected)
+           && sdram.peek(sdram_location(0, 1), data) && data == expected;
+  endfunction
+
   task automatic check_recorder_memory();
     logic [31:0] newest, data, expected;
     int status, bad_turns = 0;
@@ -1860,9 +1911,7 @@ module tb_top;
     check(status == 0, "recorder_newest read failed");
     if (recorder_first_turn < 0) fail("recorder run not dated");
     if (status != 0 || recorder_first_turn < 0) return;
-    void'(model_word(recorder_turn(0), 0, expected));
-    if (!(sdram.peek(sdram_location(0, 0), data) && data == expected)
-        && sdram.peek(sdram_location(0, 1), data) && data == expected) bank_low = 1;
+    bank_low = sdram_bank_low();
     note($sformatf("SDRAM pages taken with the bank in the %s page bits", bank_low ? "lowest" : "highest"));
     for (int slot = 0; slot <= int'(newest); slot++) begin
       int differences = 0;
@@ -1895,18 +1944,14 @@ module tb_top;
 
   // Payload rate of block reads, from the first byte of the first request
   // to the last byte of the last reply. The data are checked as well.
-  task automatic readout_rate(input string source, input int count, input bit long_read);
+  task automatic readout_rate(input string source, input int count, input bit long_read, input real aim);
     logic [31:0] words[$];
     int status, turns = (count + TURN_WORDS - 1) / TURN_WORDS;
     int first = source == "post_mortem" ? 32 - turns : 0;
     logic [31:0] base = source == "post_mortem" ? POST_MORTEM_BASE : RECORDER_BASE;
     real start_ns, span_ns, rate;
     longint newest = source == "post_mortem" ? freeze_turn() : -1;
-    if (source == "recorder") begin
-      operation_t operations[$];
-      operations.push_back(write_op(32'h16, 0));
-      write_batch(operations, 0);
-    end
+    if (source == "recorder") set_recorder_window(0);
     start_ns = $realtime;
     if (long_read) long_read_words(base + 32'(TURN_WORDS * first), count, words, status);
     else           block_read_words(base + 32'(TURN_WORDS * first), count, words, status);
@@ -1920,6 +1965,8 @@ module tb_top;
     else
       $display("READOUT %s: %0d words in %0d requests, %0.1f us, %0.2f MB/s against an aim of 100 MB/s",
                source, count, (count + REQUEST_WORDS - 1) / REQUEST_WORDS, span_ns / 1000.0, rate);
+    if (aim > 0.0)
+      check(rate >= aim, $sformatf("%s readout at %0.2f MB/s, below the aim of %0.0f MB/s", source, rate, aim));
     for (int turn = 0; turn < turns; turn++) begin
       longint ring_turn = source == "post_mortem" ? newest - 31 + first + turn : recorder_turn(turn);
       int differences = 0;
@@ -1952,6 +1999,449 @@ module tb_top;
     check(reply.operations[1].status == expected_status,
           $sformatf("read of %h after the arm gave %s, expected %s", address,
                     status_name(reply.operations[1].status), status_name(expected_status)));
+  endtask
+
+  // ------------------------------------------------------------------
+  // long block reads of the recorder window
+
+  // Words that stand for an earlier run in a slot that this run has not
+  // written. Each one names its slot and position, so a word taken from
+  // the wrong place shows up.
+  function automatic logic [31:0] fill_word(input int slot, input int position);
+    return {8'hc5, 15'(slot), 9'(position)};
+  endfunction
+
+  task automatic recorder_fill(input int slot);
+    bit bank_low;
+    if (recorder_first_turn < 0 || sdram_words == 0) begin
+      fail("recorder_fill needs a stopped run, which tells where the SDRAM keeps a word");
+      return;
+    end
+    if (slot <= recorder_newest || recorder_wrapped) begin
+      fail($sformatf("slot %0d holds a turn of the run", slot));
+      return;
+    end
+    bank_low = sdram_bank_low();
+    for (int position = 0; position < TURN_WORDS; position++)
+      sdram.load(sdram_location(longint'(TURN_WORDS) * slot + position, bank_low), fill_word(slot, position));
+    slot_filled[slot] = 1;
+    note($sformatf("SDRAM slot %0d filled with words of an earlier run", slot));
+  endtask
+
+  // word of the recorder window as the unit must return it, with the ring
+  // turn that it comes from (-1 for a filled slot)
+  function automatic bit window_word(input longint word, output logic [31:0] value, output longint ring);
+    int slot = window_slot(word / TURN_WORDS);
+    int position = int'(word % TURN_WORDS);
+    ring = slot_ring_turn(slot);
+    value = 0;
+    if (ring >= 0) return model_word(ring, position, value);
+    if (!slot_filled.exists(slot)) return 0;
+    value = fill_word(slot, position);
+    return 1;
+  endfunction
+
+  // The answer to one long block read as the host gathers it. Data frames
+  // are placed by their address, and a frame that fails its FCS or any
+  // other check of the reply is counted as cut and dropped.
+  logic [31:0] answer_words[int];
+  int  answer_frame_offset[$];
+  int  answer_frame_count[$];
+  int  answer_cut_frames;
+  logic [31:0] answer_cut_address[$];
+  int  answer_overlaps;
+  int  answer_stop_status;
+  int  answer_stop_offset;
+  int  answer_stop_count;
+  int  answer_results[$];
+  int  answer_after_end;
+  int  answer_data_after_result;
+  real answer_last_ns;
+
+  // Frames until the answer is complete, stopped or refused as a datagram,
+  // then any frame within quiet_us more counts as coming after the end.
+  // With until_quiet the host does not know when the answer ends and waits
+  // until no frame has come for gap_us.
+  localparam real LONG_FRAME_GAP_US = 400.0;
+  localparam real LONG_QUIET_US     = 60.0;
+
+  task automatic gather_answer(input logic [31:0] sequence_field, input logic [31:0] address, input int count,
+                               input bit until_quiet);
+    bit ended = 0;
+    answer_words.delete();
+    answer_frame_offset = {};
+    answer_frame_count = {};
+    answer_cut_frames = 0;
+    answer_cut_address = {};
+    answer_overlaps = 0;
+    answer_stop_status = -1;
+    answer_stop_offset = -1;
+    answer_stop_count = -1;
+    answer_results = {};
+    answer_after_end = 0;
+    answer_data_after_result = 0;
+    answer_last_ns = $realtime;
+    forever begin
+      bytes_t frame;
+      reply_t reply;
+      bit     got;
+      string  problem;
+      int     offset;
+      receive_frame(frame, got, ended && !until_quiet ? LONG_QUIET_US : LONG_FRAME_GAP_US);
+      if (!got) break;
+      answer_last_ns = $realtime;
+      problem = parse_reply(frame, reply);
+      if (problem != "") begin
+        answer_cut_frames++;
+        // the operation address is still there when the cut came after it
+        if (frame.size() >= 70) answer_cut_address.push_back(get32(frame, 66));
+        note($sformatf("frame of %0d bytes dropped: %s", frame.size(), problem));
+        continue;
+      end
+      if (ended) answer_after_end++;
+      check(reply.sequence_number == sequence_field && reply.session == session,
+            $sformatf("frame of sequence %0d session %0d in the answer to sequence %0d session %0d",
+                      reply.sequence_number, reply.session, sequence_field, session));
+      if (reply.result != 0) begin
+        answer_results.push_back(reply.result);
+        note($sformatf("reply with result %0d to sequence %0d", reply.result, reply.sequence_number));
+        ended = 1;
+        continue;
+      end
+      if (answer_results.size() != 0) answer_data_after_result++;
+      if (reply.operation_count != 1 || reply.operations.size() != 1
+          || reply.operations[0].opcode != OPCODE_BLOCK_READ) begin
+        fail($sformatf("long block read frame with %0d operations, opcode %0d", reply.operations.size(),
+                       reply.operations.size() > 0 ? reply.operations[0].opcode : -1));
+        continue;
+      end
+      offset = int'(reply.operations[0].address - address);
+      if (reply.operations[0].status != 0) begin
+        check(reply.operations[0].data.size() == 0, "a status frame carries data");
+        if (answer_stop_status >= 0) fail("a second status frame");
+        answer_stop_status = reply.operations[0].status;
+        answer_stop_offset = offset;
+        answer_stop_count  = reply.operations[0].count;
+        ended = 1;
+        continue;
+      end
+      if (offset < 0 || offset + reply.operations[0].count > count) begin
+        fail($sformatf("frame of %0d words at %h outside the request of %0d words at %h",
+                       reply.operations[0].count, reply.operations[0].address, count, address));
+        continue;
+      end
+      answer_frame_offset.push_back(offset);
+      answer_frame_count.push_back(reply.operations[0].count);
+      foreach (reply.operations[0].data[i]) begin
+        if (answer_words.exists(offset + i)) begin
+          answer_overlaps++;
+          check(answer_words[offset + i] == reply.operations[0].data[i],
+                $sformatf("word %0d of the request came twice with different data", offset + i));
+        end
+        answer_words[offset + i] = reply.operations[0].data[i];
+      end
+      if (answer_words.num() == count) ended = 1;
+    end
+  endtask
+
+  // Every word held against the window, and the shape of the data frames:
+  // 224 words each from a multiple of 224, except the last before end.
+  task automatic check_answer(input string what, input logic [31:0] address, input int end_offset);
+    int differences = 0, unknown = 0;
+    longint first_ring = -1, last_ring = -1;
+    foreach (answer_words[offset]) begin
+      logic [31:0] expected;
+      longint word = longint'(address - RECORDER_BASE) + offset;
+      longint ring;
+      if (!window_word(word, expected, ring)) begin
+        unknown++;
+        if (unknown <= 2) $display("  %s: window word %0d (slot %0d) holds no turn the testbench knows", what,
+                                   word, window_slot(word / TURN_WORDS));
+        continue;
+      end
+      if (ring >= 0 && (first_ring < 0 || ring < first_ring)) first_ring = ring;
+      if (ring > last_ring) last_ring = ring;
+      if (answer_words[offset] != expected) begin
+        differences++;
+        if (differences <= 4)
+          $display("  %s: window word %0d (slot %0d word %0d): %h, expected %h from %s", what, word,
+                   window_slot(word / TURN_WORDS), word % TURN_WORDS, answer_words[offset], expected,
+                   ring >= 0 ? $sformatf("ring turn %0d", ring) : "the filled slot");
+      end
+    end
+    checks++;
+    if (unknown != 0) fail($sformatf("%s: %0d words have no expected value", what, unknown));
+    if (differences != 0) fail($sformatf("%s: %0d of %0d words differ from the expected records", what,
+                                         differences, answer_words.num()));
+    foreach (answer_frame_offset[i]) begin
+      int offset = answer_frame_offset[i];
+      int size = answer_frame_count[i];
+      check(offset % REQUEST_WORDS == 0 && (size == REQUEST_WORDS || (size < REQUEST_WORDS && offset + size == end_offset)),
+            $sformatf("%s: frame of %0d words at offset %0d, expected %0d words", what, size, offset,
+                      end_offset - offset < REQUEST_WORDS ? end_offset - offset : REQUEST_WORDS));
+    end
+    note($sformatf("%s: %0d words in %0d data frames, ring turns %0d to %0d, %0d differ", what,
+                   answer_words.num(), answer_frame_offset.size(), first_ring, last_ring, differences));
+  endtask
+
+  // words [0, covered) held exactly once and nothing beyond
+  function automatic bit answer_covers(input int covered);
+    if (answer_words.num() != covered || answer_overlaps != 0) return 0;
+    for (int offset = 0; offset < covered; offset++) if (!answer_words.exists(offset)) return 0;
+    return 1;
+  endfunction
+
+  // One long read by label, kept for its repeats, with the words of its
+  // answer and whether each one came
+  typedef logic [31:0] words_t[$];
+  typedef bit          flags_t[$];
+
+  logic [31:0] read_sequence[string];
+  logic [31:0] read_address[string];
+  int          read_count[string];
+  words_t      read_answer[string];
+  flags_t      read_present[string];
+
+  task automatic keep_answer(input string label, input int count);
+    words_t words;
+    flags_t present;
+    for (int offset = 0; offset < count; offset++) begin
+      present.push_back(answer_words.exists(offset));
+      words.push_back(answer_words.exists(offset) ? answer_words[offset] : 32'h0);
+    end
+    read_answer[label]  = words;
+    read_present[label] = present;
+  endtask
+
+  // A complete answer, or one stopped at window word stop_word with the
+  // status given, then nothing more.
+  task automatic check_long_answer(input string what, input logic [31:0] address, input int count,
+                                   input int status, input int stop_word, input real start_ns);
+    int end_offset = status == 0 ? count : stop_word - int'(address - RECORDER_BASE);
+    real span_ns = answer_last_ns - start_ns;
+    check(answer_cut_frames == 0, $sformatf("%s: %0d frames failed their checks", what, answer_cut_frames));
+    check(answer_results.size() == 0, $sformatf("%s: %0d replies with a datagram result", what,
+                                                answer_results.size()));
+    check(answer_after_end == 0, $sformatf("%s: %0d frames after the end of the answer", what, answer_after_end));
+    if (status == 0) begin
+      check(answer_stop_status < 0, $sformatf("%s: stopped with %s at offset %0d", what,
+                                              status_name(answer_stop_status), answer_stop_offset));
+      check(answer_covers(count), $sformatf("%s: %0d of %0d words held, %0d twice", what, answer_words.num(),
+                                            count, answer_overlaps));
+    end else begin
+      check(answer_stop_status == status && answer_stop_offset == end_offset
+            && answer_stop_count == count - end_offset,
+            $sformatf("%s: status frame %s at offset %0d with count %0d, expected %s at %0d with count %0d", what,
+                      answer_stop_status < 0 ? "missing" : status_name(answer_stop_status), answer_stop_offset,
+                      answer_stop_count, status_name(status), end_offset, count - end_offset));
+      check(answer_covers(end_offset), $sformatf("%s: %0d words held before the stop at offset %0d, %0d twice",
+                                                 what, answer_words.num(), end_offset, answer_overlaps));
+    end
+    check_answer(what, address, end_offset);
+    if (span_ns > 0.0 && answer_words.num() > 0)
+      note($sformatf("%s: %0d words in %0.1f us, %0.2f MB/s", what, answer_words.num(), span_ns / 1000.0,
+                     4.0 * real'(answer_words.num()) / span_ns * 1000.0));
+  endtask
+
+  // recorder_read LABEL FIRST COUNT [STATUS STOP]: one long block read from
+  // window word FIRST with the next sequence number
+  task automatic recorder_read(input string label, input int first, input int count, input int status,
+                               input int stop_word);
+    operation_t operations[$];
+    bytes_t     frame;
+    real        start_ns;
+    logic [31:0] address = RECORDER_BASE + 32'(first);
+    string      what = $sformatf("long read %s of %0d words at %h", label, count, address);
+    sequence_number++;
+    operations.push_back('{opcode: OPCODE_BLOCK_READ, count: count, address: address, data: 0});
+    start_ns = $realtime;
+    send_request(0, session, sequence_number, 0, operations, frame);
+    stored_frame[label]  = frame;
+    read_sequence[label] = sequence_number;
+    read_address[label]  = address;
+    read_count[label]    = count;
+    gather_answer(sequence_number, address, count, 0);
+    check_long_answer(what, address, count, status, stop_word, start_ns);
+    keep_answer(label, count);
+  endtask
+
+  // recorder_read_repeat LABEL executed|stale [FIRST COUNT]: the request of
+  // LABEL again with its sequence number, unchanged or carrying another
+  // address and count. Executed, it must read the words of LABEL again,
+  // and stale, it gets one STALE reply and nothing else.
+  task automatic recorder_read_repeat(input string label, input bit executed, input int first, input int count);
+    bytes_t frame;
+    real    start_ns = $realtime;
+    string  what;
+    if (!read_sequence.exists(label)) begin
+      fail($sformatf("no long read %s to repeat", label));
+      return;
+    end
+    what = $sformatf("repeat of %s (sequence %0d)", label, read_sequence[label]);
+    if (count > 0) begin
+      operation_t operations[$];
+      operations.push_back('{opcode: OPCODE_BLOCK_READ, count: count, address: RECORDER_BASE + 32'(first), data: 0});
+      send_request(0, session, read_sequence[label], 0, operations, frame);
+      what = $sformatf("%s carrying %0d words at %h", what, count, RECORDER_BASE + 32'(first));
+    end else begin
+      phy.send(stored_frame[label]);
+    end
+    gather_answer(read_sequence[label], read_address[label], read_count[label], 0);
+    if (!executed) begin
+      check(answer_results.size() == 1 && answer_results[0] == 1,
+            $sformatf("%s: %0d replies with a datagram result%s, expected one STALE", what, answer_results.size(),
+                      answer_results.size() > 0 ? $sformatf(", the first %0d", answer_results[0]) : ""));
+      check(answer_words.num() == 0 && answer_stop_status < 0 && answer_cut_frames == 0 && answer_after_end == 0,
+            $sformatf("%s: %0d words, %0d frames after the reply", what, answer_words.num(), answer_after_end));
+      return;
+    end
+    check_long_answer(what, read_address[label], read_count[label], 0, 0, start_ns);
+    if (read_answer.exists(label)) begin
+      int changed = 0, compared = 0;
+      foreach (read_answer[label][offset])
+        if (read_present[label][offset]) begin
+          compared++;
+          if (!answer_words.exists(offset) || answer_words[offset] != read_answer[label][offset]) changed++;
+        end
+      check(changed == 0, $sformatf("%s: %0d of %0d words differ from the first answer", what, changed, compared));
+    end
+  endtask
+
+  // recorder_read_reset LABEL DOMAIN HOLD_US FRAMES FIRST COUNT: a long read
+  // in which DOMAIN is held in reset for HOLD_US from 2 us into the first
+  // frame on the pins after FRAMES frames, and the outcome that the
+  // interface gives for that domain (Feedback processor interface, Long
+  // block reads and Resets).
+  localparam real RESET_INTO_FRAME_NS = 2000.0;
+
+  task automatic recorder_read_reset(input string label, input string domain, input real hold_us, input int frames,
+                                     input int first, input int count);
+    operation_t  operations[$];
+    bytes_t      frame;
+    bit          known, skipped = $test$plusargs("long_read_reset_skipped");
+    real         start_ns, reset_ns = -1.0;
+    int          frames_before = phy.received_count;
+    int          held_at_reset = -1;
+    logic [31:0] address = RECORDER_BASE + 32'(first);
+    logic [31:0] sequence_field;
+    string       what = $sformatf("long read %s of %0d words at %h, %s reset", label, count, address, domain);
+    if (!(domain inside {"control", "eth_tx", "sdram"})) begin
+      fail($sformatf("no long-read outcome for a %s reset", domain));
+      return;
+    end
+    sequence_number++;
+    sequence_field = sequence_number;
+    operations.push_back('{opcode: OPCODE_BLOCK_READ, count: count, address: address, data: 0});
+    start_ns = $realtime;
+    send_request(0, session, sequence_field, 0, operations, frame);
+    stored_frame[label]  = frame;
+    read_sequence[label] = sequence_field;
+    read_address[label]  = address;
+    read_count[label]    = count;
+    fork
+      gather_answer(sequence_field, address, count, 1);
+      begin
+        real limit = $realtime + real'(frames + 1) * LONG_FRAME_GAP_US * 1000.0;
+        bit  started = 0;
+        while (phy.received_count < frames_before + frames && $realtime < limit) #100.0;
+        if (phy.received_count >= frames_before + frames) begin
+          fork
+            begin
+              @(posedge rgmii_tx_ctl);
+              started = 1;
+            end
+            #(LONG_FRAME_GAP_US * 1000.0);
+          join_any
+          disable fork;
+        end
+        if (started) begin
+          #(RESET_INTO_FRAME_NS);
+          held_at_reset = answer_words.num();
+          reset_ns = $realtime;
+          if (!skipped) begin
+            hook_force_reset(domain, 1, known);
+            if (domain == "sdram") sdram.power_on();
+          end
+          event_time = $realtime;
+          #(hold_us * 1000.0);
+          if (!skipped) hook_force_reset(domain, 0, known);
+        end
+      end
+    join
+    if (reset_ns < 0.0) begin
+      fail($sformatf("%s: the answer ended before %0d frames", what, frames));
+      return;
+    end
+    note($sformatf("%s %s at %0.3f us for %0.1f us, %0d words held then", domain,
+                   skipped ? "reset left out" : "reset", reset_ns / 1000.0, hold_us, held_at_reset));
+    check(held_at_reset < count, $sformatf("%s: the answer was complete before the reset", what));
+    check(answer_overlaps == 0, $sformatf("%s: %0d words came twice", what, answer_overlaps));
+
+    case (domain)
+      // The datagram in hand is handled again and gets NO_SESSION, and a
+      // frame already handed to the transmitter goes out whole.
+      "control": begin
+        check(answer_cut_frames == 0, $sformatf("%s: %0d frames cut", what, answer_cut_frames));
+        check(answer_results.size() == 1 && answer_results[0] == 2,
+              $sformatf("%s: %0d replies with a datagram result%s, expected one NO_SESSION", what,
+                        answer_results.size(), answer_results.size() > 0
+                        ? $sformatf(", the first %0d", answer_results[0]) : ""));
+        check(answer_data_after_result == 0, $sformatf("%s: %0d data frames after NO_SESSION", what,
+                                                       answer_data_after_result));
+        check(answer_stop_status < 0, $sformatf("%s: status frame %s", what, status_name(answer_stop_status)));
+        check(answer_words.num() < count, $sformatf("%s: all words came although the session ended", what));
+        check_answer(what, address, count);
+        session = 0;
+      end
+
+      // The frame being sent is cut and sent again whole after the reset.
+      // A frame finished during the reset may be lost, so the host repeats
+      // the request, which reads every word again.
+      "eth_tx": begin
+        int resent = 0;
+        check(answer_results.size() == 0, $sformatf("%s: %0d replies with a datagram result", what,
+                                                    answer_results.size()));
+        check(answer_stop_status < 0, $sformatf("%s: status frame %s", what, status_name(answer_stop_status)));
+        check(answer_cut_frames == 1, $sformatf("%s: %0d frames cut, expected the one being sent", what,
+                                                answer_cut_frames));
+        foreach (answer_cut_address[i])
+          if (answer_words.exists(int'(answer_cut_address[i] - address))) resent++;
+        check(answer_cut_address.size() == 1 && resent == 1,
+              $sformatf("%s: the cut frame was not sent again whole", what));
+        check_answer(what, address, count);
+        note($sformatf("%s: %0d of %0d words held before the repeat", what, answer_words.num(), count));
+        keep_answer(label, count);
+        recorder_read_repeat(label, 1, 0, 0);
+      end
+
+      // The read stops at the first word that meets the reset or follows it,
+      // NOT_READY during the reset and REFUSED after it, and the recorded
+      // data are given up.
+      default: begin
+        check(answer_cut_frames == 0, $sformatf("%s: %0d frames cut", what, answer_cut_frames));
+        check(answer_results.size() == 0, $sformatf("%s: %0d replies with a datagram result", what,
+                                                    answer_results.size()));
+        check(answer_stop_status inside {1, 4} && answer_stop_offset >= 0
+              && answer_stop_count == count - answer_stop_offset,
+              $sformatf("%s: status frame %s at offset %0d with count %0d, expected not_ready or refused with the rest",
+                        what, answer_stop_status < 0 ? "missing" : status_name(answer_stop_status),
+                        answer_stop_offset, answer_stop_count));
+        check(answer_after_end == 0, $sformatf("%s: %0d frames after the status frame", what, answer_after_end));
+        if (answer_stop_offset >= 0) begin
+          check(answer_covers(answer_stop_offset),
+                $sformatf("%s: %0d words held before the stop at offset %0d", what, answer_words.num(),
+                          answer_stop_offset));
+          check_answer(what, address, answer_stop_offset);
+          note($sformatf("%s: stopped with %s at offset %0d", what, status_name(answer_stop_status),
+                         answer_stop_offset));
+        end
+        if (!skipped) begin
+          recorder_newest = -1;
+          recorder_newest_ring = -1;
+          slot_filled.delete();
+        end
+      end
+    endcase
   endtask
 
   // A record word spoiled right after the unit touched it, with its reads
@@ -2442,10 +2932,45 @@ module tb_top;
                                        arguments >= 3 && words[3] == "incomplete");
       "recorder_start": recorder_start(int'(number(words[1])));
       "recorder_trigger": dated_write(32'h15, 1, "recorder trigger", recorder_trigger_turn);
-      "recorder_check": check_recorder(int'(number(words[1])), int'(number(words[2])),
-                                       arguments >= 3 && words[3] == "mute");
+      "recorder_check": begin
+        bit mute_trigger = 0, wrapped = 0;
+        for (int index = 3; index < words.size(); index++) begin
+          if (words[index] == "mute") mute_trigger = 1;
+          if (words[index] == "wrapped") wrapped = 1;
+        end
+        check_recorder(int'(number(words[1])), int'(number(words[2])), mute_trigger, wrapped);
+      end
       "recorder_memory": check_recorder_memory();
-      "readout_rate": readout_rate(words[1], int'(number(words[2])), arguments >= 3 && words[3] == "long");
+      "readout_rate": begin
+        // readout_rate SOURCE WORDS [long] [aim MB_PER_S]
+        bit  long_read = 0;
+        real aim = 0.0;
+        for (int index = 3; index < words.size(); index++) begin
+          if (words[index] == "long") long_read = 1;
+          if (words[index] == "aim" && index + 1 < words.size()) aim = real_number(words[index + 1]);
+        end
+        readout_rate(words[1], int'(number(words[2])), long_read, aim);
+      end
+      "recorder_window": begin
+        // recorder_window TURN, or recorder_window slot SLOT for the window that starts at that slot
+        if (words[1] == "slot")
+          set_recorder_window((int'(number(words[2])) - oldest_slot() + RECORDER_TURNS) % RECORDER_TURNS);
+        else
+          set_recorder_window(int'(number(words[1])));
+        note($sformatf("recorder_window %0d, window turn 0 is slot %0d", recorder_window, window_slot(0)));
+      end
+      "recorder_fill": recorder_fill(int'(number(words[1])));
+      "recorder_read": recorder_read(words[1], int'(number(words[2])), int'(number(words[3])),
+                                     arguments >= 5 ? status_code(words[4]) : 0,
+                                     arguments >= 5 ? int'(number(words[5])) : 0);
+      "recorder_read_repeat": begin
+        if (!(words[2] inside {"executed", "stale"})) fail($sformatf("line %0d: executed or stale, not %s",
+                                                                    line_number, words[2]));
+        else recorder_read_repeat(words[1], words[2] == "executed", arguments >= 4 ? int'(number(words[3])) : 0,
+                                  arguments >= 4 ? int'(number(words[4])) : 0);
+      end
+      "recorder_read_reset": recorder_read_reset(words[1], words[2], real_number(words[3]), int'(number(words[4])),
+                                                 int'(number(words[5])), int'(number(words[6])));
       "arm_and_read": arm_and_read(32'(number(words[1])), status_code(words[2]));
       "double_error_record": double_error_record(words[1], int'(number(words[2])), int'(number(words[3])),
                                                  arguments >= 4 ? int'(number(words[4])) : 0, line_number);

@@ -131,8 +131,13 @@ hexadecimal.
 | `wait_register ADDRESS VALUE MASK TURNS`, `read_min ADDRESS MIN` | polls a register until it matches, and a lower bound |
 | `post_mortem FIRST COUNT [incomplete]` | `post_mortem_status` of the frozen buffer and window turns against the model (below) |
 | `recorder_start POST_TURNS`, `recorder_trigger` | a recorder run, dated by ring turn |
-| `recorder_check FIRST COUNT [mute]`, `recorder_memory` | the stopped run's status, newest turn and window turns, and every slot in the SDRAM model |
-| `readout_rate post_mortem\|recorder WORDS [long]` | payload rate of block reads of up to 224 words, or of one long block read, data checked |
+| `recorder_check FIRST COUNT [mute] [wrapped]`, `recorder_memory` | the stopped run's status, newest turn and window turns, and every slot in the SDRAM model |
+| `readout_rate post_mortem\|recorder WORDS [long] [aim MB_PER_S]` | payload rate of block reads of up to 224 words, or of one long block read, data checked, and with `aim` the rate must reach it |
+| `recorder_window TURN`, `recorder_window slot SLOT` | `recorder_window` written, or set so that window turn 0 is that slot |
+| `recorder_fill SLOT` | a slot that the run has not written filled in the SDRAM model with words of an earlier run |
+| `recorder_read LABEL FIRST COUNT [STATUS STOP]` | one long block read from recorder window word `FIRST`, complete or stopped at word `STOP` with `STATUS`, see Long reads of the recorder window |
+| `recorder_read_repeat LABEL executed\|stale [FIRST COUNT]` | the request of `LABEL` again with its sequence number, as sent or carrying another address and count |
+| `recorder_read_reset LABEL DOMAIN HOLD_US FRAMES FIRST COUNT` | a long read in which a control, eth_tx or sdram reset falls, see Long reads of the recorder window |
 | `arm_and_read ADDRESS STATUS` | arm and a one-word block read in one request |
 | `double_error_record TABLE TURN WORD [READS]`, `wait_bad_read US` | double error in a record word, and the wait for its first read |
 | `reset_pulse DOMAIN HOLD_US` | a domain reset without traffic |
@@ -388,6 +393,90 @@ reset if the part were not taken as powered up again: CKE low in a burst,
 refreshes behind for the 200 us wait, and a row open for more than 10,000
 cycles. These are the known weaknesses of the SDRAM controller, and the
 top-level cases do not check them.
+
+## Long reads of the recorder window
+
+These cases read the stopped recorder with long block reads and hold each
+answer to the interface (Feedback processor interface, Long block reads,
+Resets and Post-mortem buffer and recorder). They check what the host sees,
+so they hold for any read path behind the register engine.
+
+The testbench gathers the frames of one answer the way a host does, placing
+each data frame by its address. Every frame must carry the request's sequence
+and session, one block-read operation, and either data or a status. Data
+frames carry 224 words and start at a multiple of 224 words into the
+request, except the last one before the end of the answer or before the word
+that stopped it. A complete answer holds every word once. A stopped one holds
+every word before the stop once, then one status frame gives that word's
+address and the count left. A frame that fails its FCS or any other reply
+check counts as cut. The answer ends when it is complete, stopped or
+answered with a datagram result, and a frame in the next 60 us counts as one
+too many. Where the host cannot know the end (the eth_tx reset), it waits
+until no frame has come for 400 us.
+
+Each word is compared with the word that the window must return. Window word
+`w` lies in slot `(oldest + recorder_window + w / 500) mod 33,554`, where
+`oldest` is 0 before the buffer has wrapped and the slot after the newest turn
+once it has. A slot of the run holds the ring turn dated from the newest turn
+back, so the expected word is the model's record of that turn. A slot filled
+by `recorder_fill` holds `c5` in bits 31:24, the slot in bits 23:9 and the
+position in bits 8:0, so a word taken from the wrong place cannot pass.
+
+A wrap of the buffer itself needs 33,554 turns (335.5 ms), about two hours
+at the 45 us per second that these cases ran at, so CI does not reach one.
+`recorder_long_wrap` makes the window cross the end of the buffer instead,
+which runs the same modulo arithmetic and makes the read path jump from SDRAM
+word 16,776,999 (column 295 of the last page) to word 0. The release case
+`recorder_long_wrapped` records 33,556 turns and reads across the real wrap.
+
+`recorder_read_reset` sends the read and waits for `FRAMES` frames. It then
+raises the domain's reset 2 us after the next frame starts on `rgmii_tx_ctl`,
+so a frame is on the link when the reset comes, and holds it for `HOLD_US`.
+
+| Domain | Outcome required |
+|---|---|
+| control | no frame cut, every data frame right, one `NO_SESSION` reply and no data frame after it, fewer words than asked for |
+| eth_tx | exactly one frame cut, its words later in a whole frame, every data frame right, no datagram result. The host then repeats the request, which must read every word again |
+| sdram | every data frame right, then one `NOT_READY` or `REFUSED` frame at the first word not held with the count left, and nothing after it. The testbench also powers the SDRAM model on again, as the `reset` command does |
+
+The plusarg `+long_read_reset_skipped` leaves the reset out, to show that
+these checks catch a unit that ignores it.
+
+| Case | What it shows | Result on `3bfffd0` |
+|---|---|---|
+| `recorder_long_read` | 3,001 words from word 497 with `recorder_window` 1, across six turn, six SDRAM page and 13 frame boundaries, every word right | passes, 14 frames, 9.78 MB/s |
+| `recorder_long_wrap` | a window that starts at slot 33,553 (filled) reads on into slots 0 to 2 of the run, and a read over the top of the window stops with `REFUSED` at word 8,388,000 with count 200 | passes, 1,500 words in 7 frames, then 200 words and the `REFUSED` frame |
+| `recorder_long_repeat` | a repeat of a 700-word read is executed again with the same words, also when it carries another address and count, a newer read is executed, and the first one sent again is `STALE` | passes |
+| `recorder_long_control_reset` | control reset during a 2,000-word read, then a new open, the same window and a full read | passes, reset with 448 words held, 672 words in 3 whole frames, then `NO_SESSION` |
+| `recorder_long_eth_tx_reset` | eth_tx reset during a 2,000-word read, and the host's repeat | passes, the cut frame (242 bytes) came again whole, no frame was lost, and the repeat read all 2,000 words |
+| `recorder_long_sdram_reset` | sdram reset during a 2,000-word read, the next read refused at its first word, and a full read of a new run | passes, stopped with `NOT_READY` at word 677, 1,200 words of the new run right |
+| `recorder_long_rate` | one long read of 4,000 words must reach 100 MB/s, data checked | fails, 9.80 MB/s (known miss, the recorder window reads one word per access) |
+| `recorder_long_wrapped` (release) | a run of 33,556 turns shows the buffer wrapped, and a read from slot 33,553 into slot 0 of the next lap is right | see the README's known issues |
+
+The rates of the first six cases are logged and are not pass criteria.
+Every check of these cases that a case file can reach was seen to fail once.
+Each row below is a copy of a case with the change shown, run on the
+testbench and RTL of `3bfffd0`:
+
+| Wrong expectation or bad input | Case | Failing checks |
+|---|---|---|
+| `recorder_window` written 2 after the testbench set 1 | `recorder_long_read` | 3,000 of 3,001 words differ, each read from the turn after the expected one (the one word that agrees holds the same two records in both turns) |
+| slot 33,553 not filled | `recorder_long_wrap` | 200 words have no expected value, the SDRAM model's `unwritten_read` |
+| the stop expected at word 8,387,900 | `recorder_long_wrap` | the status frame's offset and count, the words held before the stop, the shape of the 200-word frame |
+| the first repeat expected `stale` and the last `executed` | `recorder_long_repeat` | the `STALE` reply missing, words where none may come, a datagram result in an executed answer, words missing, words differing from the first answer |
+| a run that has not wrapped checked as wrapped | `recorder_long_repeat` | `recorder_status`, and every word then lacks an expected value |
+| `+long_read_reset_skipped` | the three reset cases | control: no `NO_SESSION`, all words came. eth_tx: no frame cut, none sent again. sdram: no status frame, and the next read not refused |
+| `aim 5` instead of `aim 100` | `recorder_long_rate` | none, the case passes, so the check is met when the rate reaches the aim |
+
+Some checks guard against frames that no case input can bring about and were
+not seen to fail: a frame of another sequence or session, a frame with
+another operation count or opcode, a status frame with data, a second status
+frame, a frame outside the request, a word twice with different data, a data
+frame after `NO_SESSION`, a frame after the end, and a cut frame outside the
+eth_tx reset. No long read is timed to reach the recorder in the first cycle
+after a reset ends, because where its words enter the recorder differs from
+one read path to another and the cases time only from the pins. The `reset`
+command checks that cycle for single operations (`record_resets`).
 
 ## Scrub periods
 
