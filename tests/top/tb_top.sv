@@ -2178,7 +2178,8 @@ module tb_top;
       int size = answer_frame_count[i];
       check(offset % REQUEST_WORDS == 0 && (size == REQUEST_WORDS || (size < REQUEST_WORDS && offset + size == end_offset)),
             $sformatf("%s: frame of %0d words at offset %0d, expected %0d words", what, size, offset,
-                      end_offset - offset < REQUEST_WORDS ? end_offset - offset : REQUEST_WORDS));
+                      end_offset - offset < 0 ? 0
+                      : end_offset - offset < REQUEST_WORDS ? end_offset - offset : REQUEST_WORDS));
     end
     note($sformatf("%s: %0d words in %0d data frames, ring turns %0d to %0d, %0d differ", what,
                    answer_words.num(), answer_frame_offset.size(), first_ring, last_ring, differences));
@@ -2953,24 +2954,36 @@ module tb_top;
       end
       "recorder_window": begin
         // recorder_window TURN, or recorder_window slot SLOT for the window that starts at that slot
-        if (words[1] == "slot")
+        if (arguments < 1 || (words[1] == "slot" && arguments < 2))
+          fail($sformatf("line %0d: recorder_window needs a turn or a slot", line_number));
+        else if (words[1] == "slot")
           set_recorder_window((int'(number(words[2])) - oldest_slot() + RECORDER_TURNS) % RECORDER_TURNS);
         else
           set_recorder_window(int'(number(words[1])));
         note($sformatf("recorder_window %0d, window turn 0 is slot %0d", recorder_window, window_slot(0)));
       end
-      "recorder_fill": recorder_fill(int'(number(words[1])));
-      "recorder_read": recorder_read(words[1], int'(number(words[2])), int'(number(words[3])),
-                                     arguments >= 5 ? status_code(words[4]) : 0,
-                                     arguments >= 5 ? int'(number(words[5])) : 0);
+      "recorder_fill": begin
+        if (arguments != 1) fail($sformatf("line %0d: recorder_fill needs one slot", line_number));
+        else recorder_fill(int'(number(words[1])));
+      end
+      "recorder_read": begin
+        if (arguments != 3 && arguments != 5)
+          fail($sformatf("line %0d: recorder_read LABEL FIRST COUNT [STATUS STOP]", line_number));
+        else recorder_read(words[1], int'(number(words[2])), int'(number(words[3])),
+                           arguments >= 5 ? status_code(words[4]) : 0, arguments >= 5 ? int'(number(words[5])) : 0);
+      end
       "recorder_read_repeat": begin
-        if (!(words[2] inside {"executed", "stale"})) fail($sformatf("line %0d: executed or stale, not %s",
-                                                                    line_number, words[2]));
+        if ((arguments != 2 && arguments != 4) || !(words[2] inside {"executed", "stale"}))
+          fail($sformatf("line %0d: recorder_read_repeat LABEL executed|stale [FIRST COUNT]", line_number));
         else recorder_read_repeat(words[1], words[2] == "executed", arguments >= 4 ? int'(number(words[3])) : 0,
                                   arguments >= 4 ? int'(number(words[4])) : 0);
       end
-      "recorder_read_reset": recorder_read_reset(words[1], words[2], real_number(words[3]), int'(number(words[4])),
-                                                 int'(number(words[5])), int'(number(words[6])));
+      "recorder_read_reset": begin
+        if (arguments != 6)
+          fail($sformatf("line %0d: recorder_read_reset LABEL DOMAIN HOLD_US FRAMES FIRST COUNT", line_number));
+        else recorder_read_reset(words[1], words[2], real_number(words[3]), int'(number(words[4])),
+                                 int'(number(words[5])), int'(number(words[6])));
+      end
       "arm_and_read": arm_and_read(32'(number(words[1])), status_code(words[2]));
       "double_error_record": double_error_record(words[1], int'(number(words[2])), int'(number(words[3])),
                                                  arguments >= 4 ? int'(number(words[4])) : 0, line_number);

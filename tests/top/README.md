@@ -411,8 +411,8 @@ every word before the stop once, then one status frame gives that word's
 address and the count left. A frame that fails its FCS or any other reply
 check counts as cut. The answer ends when it is complete, stopped or
 answered with a datagram result, and a frame in the next 60 us counts as one
-too many. Where the host cannot know the end (the eth_tx reset), it waits
-until no frame has come for 400 us.
+too many. In a reset case the host cannot know when the answer ends, so it
+waits until no frame has come for 400 us.
 
 Each word is compared with the word that the window must return. Window word
 `w` lies in slot `(oldest + recorder_window + w / 500) mod 33,554`, where
