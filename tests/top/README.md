@@ -442,16 +442,29 @@ so a frame is on the link when the reset comes, and holds it for `HOLD_US`.
 The plusarg `+long_read_reset_skipped` leaves the reset out, to show that
 these checks catch a unit that ignores it.
 
-| Case | What it shows | Result on `3bfffd0` |
-|---|---|---|
-| `recorder_long_read` | 3,001 words from word 497 with `recorder_window` 1, across six turn, six SDRAM page and 13 frame boundaries, every word right | passes, 14 frames, 9.78 MB/s |
-| `recorder_long_wrap` | a window that starts at slot 33,553 (filled) reads on into slots 0 to 2 of the run, and a read over the top of the window stops with `REFUSED` at word 8,388,000 with count 200 | passes, 1,500 words in 7 frames, then 200 words and the `REFUSED` frame |
-| `recorder_long_repeat` | a repeat of a 700-word read is executed again with the same words, also when it carries another address and count, a newer read is executed, and the first one sent again is `STALE` | passes |
-| `recorder_long_control_reset` | control reset during a 2,000-word read, then a new open, the same window and a full read | passes, reset with 448 words held, 672 words in 3 whole frames, then `NO_SESSION` |
-| `recorder_long_eth_tx_reset` | eth_tx reset during a 2,000-word read, and the host's repeat | passes, the cut frame (242 bytes) came again whole, no frame was lost, and the repeat read all 2,000 words |
-| `recorder_long_sdram_reset` | sdram reset during a 2,000-word read, the next read refused at its first word, and a full read of a new run | passes, stopped with `NOT_READY` at word 677, 1,200 words of the new run right |
-| `recorder_long_rate` | one long read of 4,000 words must reach 100 MB/s, data checked | fails, 9.80 MB/s (known miss, the recorder window reads one word per access) |
-| `recorder_long_wrapped` (release) | a run of 33,556 turns shows the buffer wrapped, and a read from slot 33,553 into slot 0 of the next lap is right | see the README's known issues |
+Both read paths were run with the testbench of this file's commit: the
+single-access path on `3bfffd0`, and the recorder stream (SDRAM bursts
+streamed into `clk_control`, `86e71f9`) merged as `27014bb`.
+
+| Case | What it shows | Single access, `3bfffd0` | Recorder stream, `27014bb` |
+|---|---|---|---|
+| `recorder_long_read` | 3,001 words from word 497 with `recorder_window` 1, across six turn, six SDRAM page and 13 frame boundaries, every word right | passes, 14 frames, 9.78 MB/s | passes, 95.66 MB/s |
+| `recorder_long_wrap` | a window that starts at slot 33,553 (filled) reads on into slots 0 to 2 of the run, and a read over the top of the window stops with `REFUSED` at word 8,388,000 with count 200 | passes, 1,500 words in 7 frames, then 200 words and the `REFUSED` frame | passes, the same frames |
+| `recorder_long_repeat` | a repeat of a 700-word read is executed again with the same words, also when it carries another address and count, a newer read is executed, and the first one sent again is `STALE` | passes | passes |
+| `recorder_long_control_reset` | control reset during a 2,000-word read, then a new open, the same window and a full read | passes, reset with 448 words held, 672 words in 3 whole frames, then `NO_SESSION` | passes, the same frames |
+| `recorder_long_eth_tx_reset` | eth_tx reset during a 2,000-word read, and the host's repeat | passes, the cut frame (242 bytes) came again whole, no frame was lost, and the repeat read all 2,000 words | passes, the same |
+| `recorder_long_sdram_reset` | sdram reset during a 2,000-word read, the next read refused at its first word, and a full read of a new run | passes, stopped with `NOT_READY` at word 677, 1,200 words of the new run right | passes, stopped with `NOT_READY` at word 764 |
+| `recorder_long_rate` | one long read of 4,000 words must reach 100 MB/s, data checked | fails, 9.80 MB/s | fails, 98.29 MB/s (162.8 us) |
+| `recorder_long_wrapped` (release) | a run of 33,556 turns shows the buffer wrapped, and a read from slot 33,553 into slot 0 of the next lap is right | see the README's known issues | not run |
+
+The rate is measured from the first byte of the request, so it includes a
+start of about 15 to 20 us before the first frame. On the recorder stream
+the same read of 1,000, 4,480 and 8,500 words gave 74.51, 100.80 and
+104.81 MB/s (copies of `recorder_long_rate`, not kept). From 4,480 to 8,500
+words the stream adds about 110 MB/s, near the link's 113 MB/s for frames
+of 224 words, and at 4,480 words it equals the post-mortem window's
+100.86 MB/s in `readout_rate`. The case keeps its 4,000 words. The aim names no length, so whether the
+start counts against it is left open (README, known issues).
 
 The rates of the first six cases are logged and are not pass criteria.
 Every check of these cases that a case file can reach was seen to fail once.
