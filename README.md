@@ -128,7 +128,7 @@ Failing checks that stay in CI as known misses are listed in
 | Routed image | not finished | The triplicated coefficient banks put more wires between the bands over the multipliers than the device routes in a working day (run records Full image, fifth to seventh routed run). On the netlist of `c5652af` (290,027 arcs) the timing-driven router1 still had 112,359 arcs left after 6,893 s on seed 1. Both routers weaken the congestion cost of connections near the worst slack, so the same placement was routed with the timing weights off: router2 levelled off at about 45,000 overused wires and rose again, and router1 still had 103,379 arcs left after 5,651 s, too slow to finish in a working day as well. router1 on the older netlist of `208b9df` came closest, with 19,516 of 241,336 arcs left after 14,342 s. There is no routed Fmax, hold result, routed band check or bitstream, and since `c5652af` the image has grown from 73,171 to 77,027 LUT cells (87 to 92 %) with the faster readout and the error counters. |
 | Timing closure | target missed | Placement estimates of `c5652af`, seed 1 (run record Full image, seventh routed run): clk_bunch 42.2 MHz against 110, clk_eth_tx 69.6 against 125, rgmii_rxc 62.3 against 125, clk_control 46.3 against 50, clk_sdram 66.7 against 100, adc_clk 77.6 against 100. No routed critical path exists to work from. |
 | Out-of-context targets | target missed | The equalizer missed with 132.57 MHz on seed 1 at `932d7a8` and meets 133 MHz since `a288a99`, whose register after the phasor products moved its worst path into the phasor table's write-back slot (154.56, 151.08 and 151.42 MHz on seeds 1 to 3, seed 4 not run). The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
-| SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. The cases `recorder_long_*` read up to 4,000 recorder words in long block reads, with repeats and control, eth_tx and sdram resets (Top-level testbench, Long reads of the recorder window). No CI run wraps the circular buffer, which takes 33,554 turns, so they make the window cross the end of the buffer instead. No long read is timed to reach the recorder in the first cycle after a reset ends. |
+| SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. The cases `recorder_long_*` read up to 4,000 recorder words in long block reads, with repeats and control, eth_tx and sdram resets (Top-level testbench, Long reads of the recorder window). No CI run wraps the circular buffer, which takes 33,554 turns, so they make the window cross the end of the buffer instead. No long read is timed to reach the recorder in the first cycle after a reset ends. The release case `recorder_long_wrapped` wraps the buffer for real and passed on `3bfffd0` in 7,425 s, allocating 8.4 GB, but was not run on the recorder stream. |
 | Readout rate, recorder window | target missed | The post-mortem window meets the 100 MB/s aim in long block reads (108.8 MB/s for all 16,000 words in `test-eth`, 100.86 MB/s for 4,480 words in the top-level case `readout_rate`), see Met. The recorder window reaches 9.06 MB/s in a long block read at the top level (6.13 MB/s in 224-word block reads), because each word is one access of the recorder's port, which crosses into `clk_sdram`, opens a row, reads one word and crosses back, about 22 control cycles. The aim needs SDRAM bursts streamed back through a FIFO as the frozen reader does for the post-mortem buffer, which is not built (register path page, Readout rate). Block reads of up to 224 words still read one word per bank access on either window (8.46 and 6.13 MB/s). The top-level case `recorder_long_rate` holds one long block read of 4,000 recorder words to the aim and is a known miss in `tests/known_misses.txt`. It gave 9.80 MB/s on `3bfffd0` and 98.29 MB/s with the recorder stream of `86e71f9` (merged as `27014bb`). Beyond a start of 15 to 20 us before the first frame the stream runs at about 110 MB/s, near the link's 113 MB/s, and 4,480 words gave 100.80 MB/s, as the post-mortem window does. The aim names no length, so whether that start counts against it is open. |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) had forked 11,329 of its 33,358 upsets at this commit. The 7,302 flop upsets compared so far were all `same`, the three self-check upsets compared were caught, and 17 flips were moved by at most 60 ps. It was still running (`make campaign-every-flop CAMPAIGN_JOBS=4`, results in `build/campaign/every_flop`). Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording and the recorder idle. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. |
 | Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s. The time depends on the load, so CI can exceed its twenty-minute aim. |

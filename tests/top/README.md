@@ -455,7 +455,7 @@ streamed into `clk_control`, `86e71f9`) merged as `27014bb`.
 | `recorder_long_eth_tx_reset` | eth_tx reset during a 2,000-word read, and the host's repeat | passes, the cut frame (242 bytes) came again whole, no frame was lost, and the repeat read all 2,000 words | passes, the same |
 | `recorder_long_sdram_reset` | sdram reset during a 2,000-word read, the next read refused at its first word, and a full read of a new run | passes, stopped with `NOT_READY` at word 677, 1,200 words of the new run right | passes, stopped with `NOT_READY` at word 764 |
 | `recorder_long_rate` | one long read of 4,000 words must reach 100 MB/s, data checked | fails, 9.80 MB/s | fails, 98.29 MB/s (162.8 us) |
-| `recorder_long_wrapped` (release) | a run of 33,556 turns shows the buffer wrapped, and a read from slot 33,553 into slot 0 of the next lap is right | see the README's known issues | not run |
+| `recorder_long_wrapped` (release) | a run of 33,556 turns shows the buffer wrapped, and a read from slot 33,553 into slot 0 of the next lap is right | passes, 336.9 ms in 7,425 s and 8.4 GB, `recorder_status` 16 (wrapped, whole), 16,777,000 SDRAM words written, 1,500 words right across the wrap (testbench of `88f0b58`) | not run |
 
 The rate is measured from the first byte of the request, so it includes a
 start of about 15 to 20 us before the first frame. On the recorder stream
