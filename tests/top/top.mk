@@ -20,7 +20,9 @@ TOP_TB_DEFINES ?= $(if $(shell grep -ls 'lfb_post_mortem' rtl/top/lfb_top.sv),+d
 
 TOP_CASES      := $(sort $(wildcard tests/cases/top/*.case))
 TOP_LONG_CASES := $(sort $(wildcard tests/cases/top/long/*.case))
-TOP_CASE_LIMIT ?= 240
+# The limit only catches a hung case. coefficient_unlock and config_near_reset
+# took more than 240 s in make ci on 84cc10e beside three placements.
+TOP_CASE_LIMIT ?= 600
 TOP_LONG_LIMIT ?= 14400
 TOP_JOBS       ?= $(shell nproc 2>/dev/null || echo 4)
 TOP_BUILD_JOBS ?= 8
