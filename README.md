@@ -62,15 +62,23 @@ committed. Stages rerun when the content of their inputs changes
 ## Status
 
 Every unit of the image is built and works through the pins: the post-mortem
-buffer and the SDRAM recorder with long block reads of their frozen data, the
-post-mortem window read at 100 MB/s, and error counters per RAM and per unit,
-which are checked through the register bank and at the pins. The
-full image still does not route. The figures in this section come from the
-RTL of commit `e8569de` and from the runs named beside them, except where a
-row or paragraph names another commit. `make ci` on `e8569de` passed 557 checks in every suite but one: `campaign-short` reached its 900 s limit on the loaded build machine before its upset-free run had finished. The same draw with a 1,800 s limit and three jobs then passed on the same commit (240 of 240 upsets changed no sample, self-check 10 of 10, 1,172 s), and the limit is now 1,800 s. `make ci` was not run again after that change, and `.ci/run` from a fresh clone was not run in this state. The place-and-route
-figures come from the run record Full image, seventh routed run
-(`runs/full-image-7.rst`), on the netlist of `c5652af`, which predates the
-faster readout, the error counters and the equalizer's product register.
+buffer and the SDRAM recorder with long block reads of their frozen data,
+both streamed to the register engine, and error counters per RAM and per
+unit, checked through the register bank and at the pins. The register engine
+and the register bank now form their next state once from the vote of their
+three copies, and every SECDED RAM port checks with one decoder, so the image
+packs at 70 % of the LUT cells instead of 92 %. The full image still does not
+route, because no placement with the copies fenced into their bands has
+finished (run record Full image, eighth routed run, `runs/full-image-8.rst`).
+The figures in this section come from the RTL of commit `84cc10e` and from the
+runs named beside them, except where a row or paragraph names another commit.
+`.ci/run` from a fresh clone of `84cc10e` (empty `HOME`, `make ci`, 49 minutes
+beside three placements) gave 591 passed and 3 failed. `campaign-short` passed
+(240 of 240 upsets changed no sample, self-check 10 of 10, 2,808 s). In
+`test-top` the cases `coefficient_unlock` and `config_near_reset` hit the
+240 s wall-clock limit while still running without a failed check, and
+`recorder_long_rate` failed as its known-miss row says but could not count as
+a known miss beside the two others. The limit is now 600 s (`1a733c2`).
 
 ### Met
 
@@ -99,8 +107,8 @@ faster readout, the error counters and the equalizer's product register.
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 100 DP16KD on `e8569de`; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: nine active rows (one in the LPF, four drawn over the post-mortem buffer and the recorder) all caught, two of them only after the recorder tests gained one-copy checks; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
-| Every fence at or below half of its flip-flop sites | run record Full image, sixth routed run: 31,995 protected flip-flops with both new units, fills 40 to 47 % in stripes of nine rows |
-| Synthesis for the device and packing | 58,448 LUT4, 7,037 CCU2C, 1,620 PFUMX, 810 L6MUX21, 26 TRELLIS_DPR16X4, 43,546 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `e8569de`; nextpnr counts 77,027 LUT cells (92 %) with the carry halves, 43,458 FF (51 %), 100 of 208 DP16KD and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. On `932d7a8` synthesis gave 55,474 LUT4 and 41,972 FF and nextpnr 73,171 LUT cells (87 %), and before the post-mortem buffer and the recorder (`208b9df`) 46,234 LUT4 and 60,607 LUT cells (72 %) |
+| Every fence at or below half of its flip-flop sites | run record Full image, eighth routed run: 34,140 protected flip-flops on `b7ddcc1`, fills 42 to 50 % in stripes of nine rows after the bunch and sdram corrected totals moved to their own clocks' groups |
+| Synthesis for the device and packing | 44,390 LUT4, 5,624 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 44,337 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `84cc10e` (`make ci`); nextpnr counts 59,047 LUT cells (70 %) with the carry halves, 44,249 FF (52 %), 100 of 208 DP16KD, 108 of 156 MULT18X18D and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. With three next-state functions per voted loop and a decoder per copy, `e8569de` gave 58,448 LUT4 and 77,027 LUT cells (92 %). On `932d7a8` synthesis gave 55,474 LUT4 and 41,972 FF and nextpnr 73,171 LUT cells (87 %), and before the post-mortem buffer and the recorder (`208b9df`) 46,234 LUT4 and 60,607 LUT cells (72 %) |
 
 Out of context with the image's static placer (`make ooc`, seed 1, routed
 figure, run record Units out of context with the static placer): front end
@@ -109,7 +117,8 @@ figure, run record Units out of context with the static placer): front end
 recorder FIFO 143.20 and 166.31 MHz, SDRAM controller 137.23 MHz and
 equalizer 154.56 MHz on `a288a99` (151.08 and 151.42 MHz on seeds 2 and 3)
 against 133; register engine 82.43 MHz, register
-bank 100.32 MHz and recorder control 207.77 MHz against 67; receive MAC
+bank 100.32 MHz and recorder control 207.77 MHz against 67 (engine 81.14 MHz
+and bank 98.68 MHz on `84cc10e` with their next state formed once); receive MAC
 184.91 MHz and transmit MAC 189.68 MHz against 167. With the faster
 readout the register engine routes at 83.26 MHz on `9cc6cdf` (its RTL is
 unchanged since), the unchanged bank at 100.32 MHz on `a5fb5a4`, and on
@@ -125,14 +134,14 @@ Failing checks that stay in CI as known misses are listed in
 
 | Item | Kind | Reason |
 |---|---|---|
-| Routed image | not finished | The triplicated coefficient banks put more wires between the bands over the multipliers than the device routes in a working day (run records Full image, fifth to seventh routed run). On the netlist of `c5652af` (290,027 arcs) the timing-driven router1 still had 112,359 arcs left after 6,893 s on seed 1. Both routers weaken the congestion cost of connections near the worst slack, so the same placement was routed with the timing weights off: router2 levelled off at about 45,000 overused wires and rose again, and router1 still had 103,379 arcs left after 5,651 s, too slow to finish in a working day as well. router1 on the older netlist of `208b9df` came closest, with 19,516 of 241,336 arcs left after 14,342 s. There is no routed Fmax, hold result, routed band check or bitstream, and since `c5652af` the image has grown from 73,171 to 77,027 LUT cells (87 to 92 %) with the faster readout and the error counters. |
-| Timing closure | target missed | Placement estimates of `c5652af`, seed 1 (run record Full image, seventh routed run): clk_bunch 42.2 MHz against 110, clk_eth_tx 69.6 against 125, rgmii_rxc 62.3 against 125, clk_control 46.3 against 50, clk_sdram 66.7 against 100, adc_clk 77.6 against 100. No routed critical path exists to work from. |
+| Routed image | not finished | With the next-state functions shared the image packs at 69 to 70 % of the LUT cells, but no placement with the copies in their bands finished (run record Full image, eighth routed run). With fences at 42 to 50 % the static placer's strict legalisation ended with `Unable to find legal placement for all cells` on seeds 2 and 3 and was stopped on seed 1 after 105 minutes without an end, and HeAP ended with the same error on seed 1. With fences up to 54 % it had not finished after 110 minutes. The seventh run's larger netlist legalised with its fences, so the shared functions' LUTs, which drive all three bands and are not fenced, are the likely cause (not traced). A diagnostic placement of `0f30316` without fences finished in 18 minutes (250,008 arcs). Its routing with router1 and router2 had not ended at this commit (run record). There is no routed image with bands, no hold result, no routed band check and no bitstream. |
+| Timing closure | target missed | Placement estimates of the diagnostic placement of `0f30316` without fences, seed 1 (run record Full image, eighth routed run): clk_bunch 58.9 MHz against 110, clk_eth_tx 83.6 against 125, rgmii_rxc 89.3 against 125, clk_control 47.8 against 50, clk_sdram 85.5 against 100, adc_clk 142.4 against 100. No routed critical path of the banded image exists to work from. |
 | Out-of-context targets | target missed | The equalizer missed with 132.57 MHz on seed 1 at `932d7a8` and meets 133 MHz since `a288a99`, whose register after the phasor products moved its worst path into the phasor table's write-back slot (154.56, 151.08 and 151.42 MHz on seeds 1 to 3, seed 4 not run). The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
-| SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. Long block reads answer `MALFORMED`, so the protocol cases `block-read-frozen` and `stale-duplicate` are known misses. |
-| Readout rate, recorder window | target missed | Long block reads of the recorder window now stream read bursts of the SDRAM through the recorder's stream (recorder page, Stream of long block reads). On the RTL of `86e71f9` they reach 108.7 MB/s for 16,000 words in `test-eth` with a stand-in for the SDRAM controller (108.8 MB/s for the post-mortem window), but the top-level case `readout_rate` reads only 500 words there and shows 55.59 MB/s (9.06 MB/s before). About 18 us of every long read do not depend on its length (the request, its read-back and the first frame before the first post), and three frames of 500 words need about 18 us on the link, so no path can show 100 MB/s on that read. The case was not changed. A long read of the recorder window at the pins over thousands of words was not run. Block reads of up to 224 words still read one word per bank access on either window (8.46 and 6.13 MB/s). |
+| SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. |
+| Readout rate, recorder window | target missed | Long block reads of the recorder window now stream read bursts of the SDRAM through the recorder's stream (recorder page, Stream of long block reads). On the RTL of `86e71f9` they reach 108.7 MB/s for 16,000 words in `test-eth` with a stand-in for the SDRAM controller (108.8 MB/s for the post-mortem window), but the top-level case `readout_rate` reads only 500 words there and shows 55.59 MB/s (9.06 MB/s before). About 18 us of every long read do not depend on its length (the request, its read-back and the first frame before the first post), and three frames of 500 words need about 18 us on the link, so no path can show 100 MB/s on that read. The case was not changed. In the top-level case `recorder_long_rate` one long read of 4,000 recorder words reaches 98.29 MB/s against the aim of 100 MB/s (9.80 MB/s with one access per word), because the 15 to 20 us before the first frame count against 18 frames; the case is a known miss. The same read gave 100.80 MB/s for 4,480 words and 104.81 MB/s for 8,500 words in copies of the case that are not committed. Block reads of up to 224 words still read one word per bank access on either window (8.46 and 6.13 MB/s). |
 | SDRAM controller out of context | target missed | With the stream, `make ooc UNIT=lfb_sdram` on the RTL of `86e71f9` routes at 121.33 MHz against 133 MHz (137.23 MHz on `c261efa`). The critical path runs through the two-step state logic of one copy, which gained the stream's conditions (chunk pending, hold, refusal, last word). The true clock is 100 MHz. No restructuring was tried. |
-| Recorder stream | weakness | The chunk's first SDRAM address comes from a one-copy five-stage pipeline, as the host read's address does, so an upset there in the cycle in which the copies load it streams a chunk from the wrong place with status done. The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` only (nine registers), and the upset campaign was not run with it. No top-level case reads a long stretch of the recorder window, plants a double error in the stream FIFO or resets a domain during a recorder long read; those cases are left to the interface's test writer. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the change has had no review of its own in the design review table. |
-| Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) had forked 11,329 of its 33,358 upsets at this commit. The 7,302 flop upsets compared so far were all `same`, the three self-check upsets compared were caught, and 17 flips were moved by at most 60 ps. It was still running (`make campaign-every-flop CAMPAIGN_JOBS=4`, results in `build/campaign/every_flop`). Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording and the recorder idle. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. |
+| Recorder stream | weakness | The chunk's first SDRAM address comes from a one-copy five-stage pipeline, as the host read's address does, so an upset there in the cycle in which the copies load it streams a chunk from the wrong place with status done. The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` only (nine registers), and the upset campaign was not run with it. The top-level cases `recorder_long_*` read 3,001 words across turn and page boundaries, the window across the end of the buffer, repeats, and control, eth_tx and sdram resets in the middle of a read, all passing on `84cc10e`, but no top-level case plants a double error in the stream FIFO. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the change has had no review of its own in the design review table. |
+| Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) ended when the build machine stopped, after 7,445 of its 33,358 upsets had been compared: the 7,442 flop upsets were all `same` and the three self-check upsets were caught. The rest was not run, and no every-flop run exists for the shared next-state functions, whose flop population differs. Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording and the recorder idle. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. |
 | Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s. The time depends on the load, so CI can exceed its twenty-minute aim. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
@@ -148,12 +157,13 @@ Failing checks that stay in CI as known misses are listed in
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
 | Error counters per RAM and per unit | weakness | Built on `429f0fd`: 25 never-cleared counters at 0x20 to 0x38 (interface, Registers, Error counters) of corrected reads and double errors per RAM and of repairs per unit, in one SECDED block RAM in the control domain, with `tmr_event_toggle` crossings from every clock and a repair watch in copy A of every copy-and-repair register of the nine units (specification, section Error counters). `tb_error_counters` in `test-regs` checks them through the register bank (13 cases). Ten top-level cases `counters_*` read them through the pins, and all ten pass on `c9753ec` (Top-level testbench, Error counters), where `make test-regs` (32), `make test-eth` (72), `make test-top` (38) and `make lint` also passed. They found that one engine read of a spoiled transmit-buffer word added 2 to `double_tx_buffer`, because the counters took the three-cycle double-error flag of the engine's buffer ports as a level. Since `b9bd005` the four engine-side flags count at their rise, which costs 12 flip-flops and 6 LUT4 out of context (99.59 MHz against 103.06 before, seed 1, target 67 MHz). The addition costs 1,100 LUT4 and 522 flip-flops in the whole-image synthesis, of which 160 LUT4 are synthesis-order changes in unchanged modules (run record Error counters, synthesis of the whole image), and no routed run has it. Events of one counter less than 2 us apart may count once. The three event toggles of a source are outvoted but never repaired, so upsets in two copies of one toggle add one count. Repairs after a reset or a crossing that the copies see a cycle apart count like upsets, an upset in copy A's own `seen` registers counts although nothing reloads, and the voted loops of the control domain and the copy-and-repair registers outside the nine units (ADC FIFO read side, DAC gearbox, table and buffer-port sweep pointers, post-mortem buffer, frozen reader, recorder apart from the SDRAM controller, the totals' counters) are not counted. A double error in a counter word mutes once and leaves a wrong count. |
 | Short upset campaign with the error counters | unchecked | `make campaign-short` on `429f0fd` stopped twice at its 900 s wall limit on the loaded build machine (2 jobs), after all 240 upsets had changed no sample and the 10 self-check upsets had all been caught, so the upset-free run did not finish its case and the suite failed. The same draw with a limit of 1,800 s and 3 jobs passed in 1,005 s. The run time of main was not measured on the same machine, so how much of the time the counters add is not known. |
-| Top-level case time | weakness | In `make test-top` on `c9753ec` with three cases side by side, `coefficient_unlock` took 230 s of its 240 s wall-clock limit (`TOP_CASE_LIMIT`), so on a more loaded machine it can fail on time alone. |
-| Register bank and path size | estimate exceeded | In the whole-image synthesis the register path is about 15,600 LUT4 against the requirements' 3,500 for unit 8, because each engine copy votes all of its state every cycle, and the coefficient banks add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
+| Top-level case time | weakness | In `make ci` on `84cc10e`, with 15 cases side by side and three placements on the machine, `coefficient_unlock` and `config_near_reset` were still running without a failed check when they hit the 240 s wall-clock limit (`TOP_CASE_LIMIT`). The limit, which only catches a hung case, is 600 s since `1a733c2`. |
+| Register bank and path size | estimate exceeded | With the next-state functions shared, the register engine synthesizes to 4,196 LUT4 and 511 CCU2C out of context on `84cc10e` (about 12,400 LUT4 with three functions), and the coefficient banks still add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
 | Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 prints hold violations after routing, under "Hold/min time violations", and only when there are any. `make pnr` now fails unless routing completed, a timing report follows it and no hold violation was printed (`check-pnr-log-cases`), but no run has routed. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
-| Placers with fences | worked around | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die (column fences over each unit's multipliers), so every fence is a whole-width stripe (run records Full image, third and fourth routed run). |
+| Placers with fences | open | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die (column fences over each unit's multipliers), so every fence is a whole-width stripe (run records Full image, third and fourth routed run). On the netlist with shared next-state functions both placers fail to legalise with the fences at 42 to 50 % (run record Full image, eighth routed run). |
+| Shared next-state functions | weakness | One next-state function now feeds all three copies of the engine's and the bank's state, and one decoder all three double-error flags of a RAM port (design review, L1). Every flip-flop and RAM upset is still outvoted, but a single-event transient or a configuration-memory upset in that logic reaches all three copies, which the unit's fault model leaves out. The timing of these functions, which fan out to three bands, was read only out of context. The review's reset hazard at the bank's commit (L3) is fixed by reasoning only, because a zero-delay simulation cannot place a reset inside a setup window. |
 | Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (109 on the placement of the sixth run before repair). `constraints/band_repair.py` moves them before routing. On the routed one-copy diagnostic of the fifth run the band check found every protected flip-flop in its band except the copies removed on purpose, but no routed image of the design exists. |
 | Frozen reader | weakness | The register path grew by about 2,100 LUT4 and 1,000 flip-flops in synthesis, 1,125 LUT4 of them in the three engine copies, which vote about 50 more state bits each. The path from the engine's read pointers through the FIFO's LUT RAM and its 41-bit SECDED decoder into the engine's next state is timed only in the whole image, which has not been placed with it. A double error in a FIFO word ends the run with `NOT_READY` and does not mute, and the FIFO's LUT RAM is not swept. The post-mortem buffer's frozen sweep period doubles under streamed reads (at most about 330 us). The upset campaign was not run with the frozen reader or the lanes of the transmit buffer, although its population on `67994c6` takes them in (34,269 protected flop bits against 32,913, and each lane as a RAM of its own), and the change has had no review of its own in the design review table. |
 | Several requests in flight | not modelled | The Murphi models keep one request outstanding. The frozen reader keeps up to 32 post-mortem words on their way to the engine, and its chunk handshake and drain after a stopped run were checked only in simulation (`test-eth`, top-level cases), not model-checked. |
