@@ -152,7 +152,14 @@ cells), and nextpnr names no cell with it. One difference that we can see is whe
 each engine copy's logic drove only its own band, so the placer drew it into
 that band's stripe. The shared function drives all three bands and its LUTs
 are free, so they may crowd the fenced stripes between them, where the fenced
-flip-flops need slices whose clock, reset and enable match their own.
+flip-flops need slices whose clock, reset and enable match their own. The
+shared nets also tie the three copies of every engine and bank bit to one
+driver and one voter, so the analytic solution may leave many fenced
+flip-flops between the stripes. The strict legaliser searches at random
+around the solver's location within a window no larger than half of the
+region, so a cell left more than about five rows from its stripe may never
+find a site in it. We read that search in the nextpnr source but did not
+count such cells in a placement.
 
 Diagnostic without fences
 -------------------------
@@ -174,10 +181,42 @@ copies are mixed over the whole die as expected. Its placement estimates::
 The placed netlist was routed with router1 and, with ``router2`` and three
 threads written into its settings, with router2, side by side.
 
-Both were still running when this record was written. router2 had 87,560,
-56,643, 41,582, 33,765 and 29,899 overused wires after its first five
-iterations (the seventh run's netlist: 113,469 to 46,705), and router1 had
-183,934 of 250,008 arcs left after 893 s.
+Neither finished. router2 had these overused wires after its iterations,
+and rose again at the ninth, so it was stopped::
+
+    87,560  56,643  41,582  33,765  29,899  28,547  27,772  28,153  29,392
+
+The seventh run's netlist, with fences, gave 113,469 to 46,705 over six
+iterations before it rose. router1 had 160,938 of 250,008 arcs left after
+3,912 s, against 118,298 of 290,027 after 3,800 s in the seventh run on a
+less loaded machine, and was stopped at landing.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Seventh run (``c5652af``, fenced)
+     - This run (``0f30316``, no fences)
+   * - LUT cells packed
+     - 73,171 (87 %)
+     - 57,923 (69 %)
+   * - Arcs
+     - 290,027
+     - 250,008
+   * - router2, fewest overused wires
+     - 44,373 (seed 2, timing weights off)
+     - 27,772
+   * - clk_bunch estimate
+     - 42.2 MHz
+     - 58.9 MHz
+
+So even without the fences the smaller netlist does not route in a few hours.
+The wire demand has fallen by about a third but is still above what the
+routers resolve. The largest remaining part that we can name is the
+copy-and-repair state at 100 and 125 MHz, where every copy registers the
+other two copies of each bit, and the 34,140 protected flip-flops against the
+plan's estimate of about 15,000. The 32-bit corrected and double-error totals
+alone take about 1,550 flip-flops per copy in that form.
 
 What failed or went unchecked
 -----------------------------
@@ -187,4 +226,6 @@ per clock, no routed band check, no bitstream and no picture of a placement
 of this netlist. The picture of this record is not made. The timing of the
 shared functions, which fan out to three bands, was checked only out of
 context without fences. The upset campaign was run only in its short CI draw
-on the new RTL (``make ci`` on ``84cc10e``).
+on the new RTL (``make ci`` on ``84cc10e`` and ``77bcbc5``, 240 of 240 upsets
+changed no sample both times). The router runs were diagnostic and had no band
+check, because the copies were not fenced.

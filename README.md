@@ -72,13 +72,14 @@ route, because no placement with the copies fenced into their bands has
 finished (run record Full image, eighth routed run, `runs/full-image-8.rst`).
 The figures in this section come from the RTL of commit `84cc10e` and from the
 runs named beside them, except where a row or paragraph names another commit.
-`.ci/run` from a fresh clone of `84cc10e` (empty `HOME`, `make ci`, 49 minutes
-beside three placements) gave 591 passed and 3 failed. `campaign-short` passed
-(240 of 240 upsets changed no sample, self-check 10 of 10, 2,808 s). In
-`test-top` the cases `coefficient_unlock` and `config_near_reset` hit the
-240 s wall-clock limit while still running without a failed check, and
-`recorder_long_rate` failed as its known-miss row says but could not count as
-a known miss beside the two others. The limit is now 600 s (`1a733c2`).
+`.ci/run` from a fresh clone of `77bcbc5` (empty `HOME`, `make ci`, 42 minutes
+beside two routing runs) gave 593 passed, 0 failed and 1 known miss
+(`recorder_long_rate`), with `campaign-short` at 240 of 240 upsets changing no
+sample and the self-check 10 of 10 (2,388 s). The same run on `84cc10e` gave
+591 passed and 3 failed, because `coefficient_unlock` and `config_near_reset`
+hit the former 240 s wall-clock limit of a top-level case while still running
+without a failed check (limit 600 s since `1a733c2`). CI takes about twice its
+twenty-minute aim on this loaded machine.
 
 ### Met
 
@@ -134,7 +135,7 @@ Failing checks that stay in CI as known misses are listed in
 
 | Item | Kind | Reason |
 |---|---|---|
-| Routed image | not finished | With the next-state functions shared the image packs at 69 to 70 % of the LUT cells, but no placement with the copies in their bands finished (run record Full image, eighth routed run). With fences at 42 to 50 % the static placer's strict legalisation ended with `Unable to find legal placement for all cells` on seeds 2 and 3 and was stopped on seed 1 after 105 minutes without an end, and HeAP ended with the same error on seed 1. With fences up to 54 % it had not finished after 110 minutes. The seventh run's larger netlist legalised with its fences, so the shared functions' LUTs, which drive all three bands and are not fenced, are the likely cause (not traced). A diagnostic placement of `0f30316` without fences finished in 18 minutes (250,008 arcs). Its routing with router1 and router2 had not ended at this commit (run record). There is no routed image with bands, no hold result, no routed band check and no bitstream. |
+| Routed image | not finished | With the next-state functions shared the image packs at 69 to 70 % of the LUT cells, but no placement with the copies in their bands finished (run record Full image, eighth routed run). With fences at 42 to 50 % the static placer's strict legalisation ended with `Unable to find legal placement for all cells` on seeds 2 and 3 and was stopped on seed 1 after 105 minutes without an end, and HeAP ended with the same error on seed 1. With fences up to 54 % it had not finished after 110 minutes. The seventh run's larger netlist legalised with its fences, so the shared functions' LUTs, which drive all three bands and are not fenced, are the likely cause (not traced). A diagnostic placement of `0f30316` without fences finished in 18 minutes (250,008 arcs). Routed without fences, router2 levelled off at 27,772 overused wires and router1 had 160,938 arcs left after 3,912 s, so the netlist itself still does not route in a few hours. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
 | Timing closure | target missed | Placement estimates of the diagnostic placement of `0f30316` without fences, seed 1 (run record Full image, eighth routed run): clk_bunch 58.9 MHz against 110, clk_eth_tx 83.6 against 125, rgmii_rxc 89.3 against 125, clk_control 47.8 against 50, clk_sdram 85.5 against 100, adc_clk 142.4 against 100. No routed critical path of the banded image exists to work from. |
 | Out-of-context targets | target missed | The equalizer missed with 132.57 MHz on seed 1 at `932d7a8` and meets 133 MHz since `a288a99`, whose register after the phasor products moved its worst path into the phasor table's write-back slot (154.56, 151.08 and 151.42 MHz on seeds 1 to 3, seed 4 not run). The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
 | SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. |
@@ -142,7 +143,7 @@ Failing checks that stay in CI as known misses are listed in
 | SDRAM controller out of context | target missed | With the stream, `make ooc UNIT=lfb_sdram` on the RTL of `86e71f9` routes at 121.33 MHz against 133 MHz (137.23 MHz on `c261efa`). The critical path runs through the two-step state logic of one copy, which gained the stream's conditions (chunk pending, hold, refusal, last word). The true clock is 100 MHz. No restructuring was tried. |
 | Recorder stream | weakness | The chunk's first SDRAM address comes from a one-copy five-stage pipeline, as the host read's address does, so an upset there in the cycle in which the copies load it streams a chunk from the wrong place with status done. The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` only (nine registers), and the upset campaign was not run with it. The top-level cases `recorder_long_*` read 3,001 words across turn and page boundaries, the window across the end of the buffer, repeats, and control, eth_tx and sdram resets in the middle of a read, all passing on `84cc10e`, but no top-level case plants a double error in the stream FIFO. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the change has had no review of its own in the design review table. |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) ended when the build machine stopped, after 7,445 of its 33,358 upsets had been compared: the 7,442 flop upsets were all `same` and the three self-check upsets were caught. The rest was not run, and no every-flop run exists for the shared next-state functions, whose flop population differs. Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording and the recorder idle. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. |
-| Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s. The time depends on the load, so CI can exceed its twenty-minute aim. |
+| Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s, and the suite took 2,808 s on `84cc10e` and 2,388 s on `77bcbc5` beside placements and routing, passing both times (the limit applies to the campaign simulation, not to the population and build steps before it). The time depends on the load, so CI exceeds its twenty-minute aim on a loaded machine. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
 | Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. Every Yosys read of the image needs `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
