@@ -92,23 +92,24 @@ def fence_of(name, letter):
     first_row, last_row = BANDS[letter][group]
     return "band_%s_%d" % (letter, group), (FIRST_COLUMN, first_row, LAST_COLUMN, last_row)
 
-# Multipliers and block RAMs of the datapath, by unit, as (first column, last
-# column), all in rows 2 to 60. The columns follow the datapath from the ADC on
-# the left to the DAC on the right, and each synthesizer phase has its own.
-# Left to the placer, the multipliers of one unit spread over the whole width of
-# their DSP rows.
-DATAPATH_ROWS = (2, 60)
-DATAPATH_COLUMNS = {
-    "filter": (0, 29),
-    "equalizer": (30, 60),
-    "synthesizer": (61, 126),
-    "phase0": (61, 76),
-    "phase1": (77, 89),
-    "phase2": (90, 103),
-    "phase3": (104, 126),
-    "filter_ram": (0, 60),
-    "equalizer_ram": (30, 60),
-    "synthesizer_ram": (61, 126),
+# Multipliers and block RAMs of the datapath, by unit, as (first column, first
+# row, last column, last row). Each DSP row holds 13 blocks of four MULT18X18D,
+# nine columns wide, starting in columns 4, 13, 22, 31, 40, 49, 58, 69, 78, 87,
+# 96, 105 and 114. A synthesizer phase (14 multipliers) takes four blocks of one
+# row and the equalizer (34) ten, so each adder tree gathers its products from
+# one row. With column fences over rows 2 to 60, or none, the products of one
+# phase crossed up to 48 rows to their tree and were the largest share of the
+# overuse (run record Full image, ninth routed run).
+DATAPATH_REGIONS = {
+    "phase0": (13, 10, 48, 10),
+    "phase1": (49, 10, 85, 10),
+    "phase2": (87, 10, 122, 10),
+    "equalizer": (4, 34, 94, 34),
+    "filter": (4, 58, 57, 58),
+    "phase3": (87, 58, 122, 58),
+    "filter_ram": (0, 2, 60, 60),
+    "equalizer_ram": (30, 2, 60, 60),
+    "synthesizer_ram": (61, 2, 126, 60),
 }
 DATAPATH_UNITS = {"filter_bank": "filter", "front_end": "filter", "equalizer": "equalizer",
                   "synthesizer": "synthesizer"}
@@ -139,6 +140,14 @@ def copy_of(name):
 
 
 if "ctx" in globals():
+    import json
+    import os
+
+    # The first of the two placements (flow.mk) is made with the datapath
+    # fences alone, and the second binds the copies from its positions.
+    FENCES = os.environ.get("LFB_FENCES", "1") == "1"
+    SEED_FILE = os.environ.get("LFB_SEED_POSITIONS")
+
     def carry_neighbours(cell):
         for port_name, port in cell.ports:
             if port_name not in ("FCO", "FCI") or port.net is None:
@@ -158,7 +167,7 @@ if "ctx" in globals():
     band_of = {}
     rectangles = {}
     for name, cell in ctx.cells:
-        letter = copy_of(name)
+        letter = copy_of(name) if FENCES else None
         if letter is None:
             continue
         if cell.type == "TRELLIS_FF" or any(True for _ in carry_neighbours(cell)):
@@ -189,9 +198,8 @@ if "ctx" in globals():
         if ctx.cells[name].type == "TRELLIS_FF":
             flip_flops[region] = flip_flops.get(region, 0) + 1
 
-    for region, (first, last) in DATAPATH_COLUMNS.items():
-        ctx.createRectangularRegion("datapath_" + region, first, DATAPATH_ROWS[0], last,
-                                    DATAPATH_ROWS[1])
+    for region, (x0, y0, x1, y1) in DATAPATH_REGIONS.items():
+        ctx.createRectangularRegion("datapath_" + region, x0, y0, x1, y1)
 
     for name, cell in ctx.cells:
         region = datapath_region(name, cell.type)
@@ -220,3 +228,70 @@ if "ctx" in globals():
         print("bands: fence %s rows %d to %d, %d flip-flops, %d sites, fill %.0f %%%s"
               % (region, y0, y1, count, sites[region], 100 * fill,
                  ", above half" if fill > 0.5 else ""))
+
+    # Seeded copies. With every copy flip-flop left to the strict legaliser,
+    # no placement with the fences finished (run records Full image, eighth
+    # and ninth routed run), while a placement with the datapath fences alone
+    # legalises. Each copy flip-flop fed through M is therefore bound, before
+    # the placer runs, to the free site nearest to its position in that first
+    # placement, moved vertically into its own stripe, and the placer keeps it
+    # there. The three copies of a bit sat side by side in the first placement,
+    # so they land in the same columns of their three stripes. Flip-flops fed
+    # by a LUT of their own slice and the carry chains stay with the legaliser.
+    if SEED_FILE:
+        seeds = json.load(open(SEED_FILE))
+        flip_flop_sites = ["SLICE%s.FF%d" % (slice_letter, index)
+                           for slice_letter in "ABCD" for index in (0, 1)]
+        taken = set()
+        order = []
+        for name, region in band_of.items():
+            cell = ctx.cells[name]
+            if cell.type != "TRELLIS_FF" or name not in seeds:
+                continue
+            fed_by_lut = False
+            for port_name, port in cell.ports:
+                if port_name == "DI" and port.net is not None:
+                    fed_by_lut = True
+            if fed_by_lut:
+                continue
+            first, last = BANDS[copy_of(name)][group_of(name)]
+            x, y = seeds[name]
+            row = min(max(y, first), last)
+            order.append((abs(row - y), name, x, row, first, last))
+
+        def bind_nearest(cell, x, y, first, last):
+            for radius in range(0, 60):
+                for dy in range(-radius, radius + 1):
+                    row = y + dy
+                    if row < first or row > last:
+                        continue
+                    span = radius - abs(dy)
+                    for column in sorted({x - span, x + span}):
+                        if column < FIRST_COLUMN or column > LAST_COLUMN:
+                            continue
+                        for site in flip_flop_sites:
+                            bel = "X%d/Y%d/%s" % (column, row, site)
+                            if bel in taken:
+                                continue
+                            try:
+                                free = ctx.checkBelAvail(bel)
+                            except Exception:
+                                free = False
+                            if not free:
+                                taken.add(bel)
+                                continue
+                            ctx.bindBel(bel, cell, STRENGTH_STRONG)
+                            if ctx.isBelLocationValid(bel, False):
+                                taken.add(bel)
+                                return True
+                            ctx.unbindBel(bel)
+            return False
+
+        order.sort()
+        seeded = sum(1 for _, name, x, y, first, last in order
+                     if bind_nearest(ctx.cells[name], x, y, first, last))
+        print("bands: seeded %d of %d copy flip-flops fed through M from %s"
+              % (seeded, len(order), SEED_FILE))
+        if seeded < len(order):
+            raise RuntimeError("bands: %d copy flip-flops found no site in their stripe"
+                               % (len(order) - seeded))

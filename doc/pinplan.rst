@@ -188,33 +188,65 @@ flip-flop sites, because the strict legalisation also stalled on fuller
 fences. The pre-place script prints the protected flip-flop count and the fill
 of every stripe, and each routed run's record gives them.
 
-The multipliers and block RAMs of the datapath units are fenced into rows 2 to
-60, in columns that follow the datapath from the ADC on the left to the DAC on
-the right. Left to the placer, the multipliers of one unit spread over the
-whole width of their DSP rows, and the buses between them crossed the die.
+The copies are placed in two steps. With every copy flip-flop left to the
+static placer's strict legalisation, no placement with the stripes finished
+since the next-state functions were shared (run records Full image, eighth and
+ninth routed run), while the same netlist with the datapath fences alone
+legalises. ``make pnr`` therefore first places the image with the datapath
+fences alone (``LFB_FENCES=0``) and without routing, and
+``constraints/seed_positions.py`` writes out the position of every flip-flop.
+The second placement fences the copies as above, and before the placer runs
+the pre-place script binds every copy flip-flop fed through its M input to
+the free site nearest to its first position, moved vertically into its own
+stripe. The placer treats those flip-flops as fixed. In the first placement
+the three copies of a bit sit side by side, so they land in the same columns
+of their three stripes. Flip-flops fed by the LUT of their own slice (about
+three in ten) and the carry chains are still placed by the legaliser inside
+their stripes. A copy flip-flop that finds no site stops the run.
 
-.. list-table:: Datapath fences, rows 2 to 60
+The multipliers of the datapath units are fenced into single DSP rows, so
+that every adder tree gathers its products from one row. Each DSP row (10, 34
+and 58) holds 13 blocks of four MULT18X18D, nine columns wide, starting in
+columns 4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105 and 114, so a row has
+52 multipliers. A synthesizer phase (14 multipliers) takes four blocks and the
+equalizer (34) ten. With the multipliers fenced into columns over rows 2 to 60,
+or left to the placer, the products of one phase crossed up to 48 rows to their
+tree and were the largest share of the overuse (run record Full image, ninth
+routed run). The block RAMs keep their column fences over rows 2 to 60.
+
+.. list-table:: Datapath fences
    :header-rows: 1
 
    * - Cells
+     - Row
      - Columns
      - Sites
-   * - filter bank and front end multipliers
-     - 0 to 29
-     - 36 MULT18X18D
+   * - synthesizer phases 0, 1 and 2
+     - 10
+     - 13 to 48, 49 to 85, 87 to 122
+     - 16 MULT18X18D each
    * - equalizer multipliers
-     - 30 to 60
-     - 42 MULT18X18D
-   * - synthesizer phases 0, 1, 2 and 3
-     - 61 to 76, 77 to 89, 90 to 103, 104 to 126
-     - 18, 18, 18 and 24 MULT18X18D
+     - 34
+     - 4 to 94
+     - 40 MULT18X18D
+   * - filter bank and front end multipliers
+     - 58
+     - 4 to 57
+     - 24 MULT18X18D
+   * - synthesizer phase 3
+     - 58
+     - 87 to 122
+     - 16 MULT18X18D
    * - filter bank and front end block RAMs
+     - 2 to 60
      - 0 to 60
      - 52 DP16KD
    * - equalizer block RAMs
+     - 2 to 60
      - 30 to 60
      - 28 DP16KD
    * - synthesizer block RAMs
+     - 2 to 60
      - 61 to 126
      - 52 DP16KD
 

@@ -59,7 +59,16 @@ pack: $(FLOW_DIR)/pack.done
 # the target still fails on the missed clocks after the band check.
 # HEATMAP=1 keeps router2's congestion map of every iteration in heat/ (ROUTER=router2)
 PNR_DIR = $(FLOW_DIR)/seed$(SEED)
-PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
+
+# The copies are placed in two steps (constraints/bands.py). The first
+# placement has the datapath fences alone and is not routed, so it takes
+# --timing-allow-fail only to skip the timing check of a netlist without
+# routes. Its flip-flop positions seed the copies of the second one.
+SEED_POSITIONS := constraints/seed_positions.py
+UNFENCED_CMD = LFB_FENCES=0 nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
+               --placer $(PLACER) --placer-heap-cell-placement-timeout 0 --pre-place $(BANDS) \
+               --no-route --timing-allow-fail --write $(PNR_DIR)/unfenced.json --log $(PNR_DIR)/unfenced.log
+PNR_CMD = LFB_SEED_POSITIONS=$(PNR_DIR)/seeds.json nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
           --placer $(PLACER) --placer-heap-cell-placement-timeout 0 --router $(ROUTER) \
           --pre-place $(BANDS) --pre-route $(BAND_REPAIR) $(if $(filter 1,$(ALLOW_FAIL)),--timing-allow-fail) \
           $(if $(filter 1,$(HEATMAP)),--router2-heatmap $(PNR_DIR)/heat/iteration) \
@@ -68,11 +77,13 @@ PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED
 
 $(FLOW_DIR)/seed%/pnr.stamp: SEED = $*
 $(FLOW_DIR)/seed%/pnr.stamp: FORCE | $(SYNTH_JSON)
-	@$(STAMP) $@ "$(PNR_CMD)" $(SYNTH_JSON) $(LPF) $(BANDS) $(BAND_REPAIR)
+	@$(STAMP) $@ "$(UNFENCED_CMD) $(PNR_CMD)" $(SYNTH_JSON) $(LPF) $(BANDS) $(BAND_REPAIR) $(SEED_POSITIONS)
 
 $(FLOW_DIR)/seed%/pnr.done: SEED = $*
 $(FLOW_DIR)/seed%/pnr.done: $(FLOW_DIR)/seed%/pnr.stamp
 	$(if $(filter 1,$(HEATMAP)),mkdir -p $(PNR_DIR)/heat)
+	$(UNFENCED_CMD) > $(PNR_DIR)/unfenced.out
+	python3 $(SEED_POSITIONS) $(PNR_DIR)/unfenced.json $(PNR_DIR)/seeds.json
 	$(PNR_CMD) > $(PNR_DIR)/pnr.out
 	ecppack --input $(PNR_DIR)/lfb_top.config --bit $(PNR_DIR)/lfb_top.bit
 	python3 tools/check_bands.py $(PNR_DIR)/routed.json
