@@ -70,6 +70,18 @@ module beam_source #(
     return int'(driven[(1000 * turn + bucket) % 8000]);
   endfunction
 
+  // one slip of the ADC clock at edge slip_edge
+  string  slip_kind = "";
+  longint slip_edge = -1;
+  real    slip_ns   = -1.0;
+
+  // time of each rising edge of adc_clk, or of the edge that was left out
+  real rise_ns[16];
+
+  function automatic real rise_time(input longint k);
+    return rise_ns[k % 16];
+  endfunction
+
   // RF reference
   initial begin
     longint k = 0;
@@ -91,17 +103,37 @@ module beam_source #(
     adc_data = 6'd0;
     fiducial = 1'b0;
     forever begin
-      real edge_time;
+      real edge_time, lead;
+      bit  lost, extra;
+      lost  = k == slip_edge && slip_kind == "lost";
+      extra = k == slip_edge && slip_kind == "extra";
+      lead  = extra ? 3.5 : 2.5;
       edge_time = adc_edge(k);
       // a phase step that moves the edge earlier shortens this one period
-      if (edge_time - 2.5 < $realtime) edge_time = $realtime + 2.5;
+      if (edge_time - lead < $realtime) edge_time = $realtime + lead;
       code = 12'(code_of(int'(k % 1000), k / 1000));
       driven[k % 8000] = code;
-      #(edge_time - 2.5 - $realtime);
+      #(edge_time - lead - $realtime);
+
+      // An extra pulse is 2 ns high and ends 1.5 ns before the edge, as in
+      // the timing unit's own test.
+      if (extra) begin
+        if (adc_running) adc_clk = 1'b1;
+        slip_ns = $realtime;
+        #1.0;
+      end
       for (int i = 0; i < 6; i++) adc_data[i] = code[rise_bit[i]];
       fiducial = fiducial_on && (k % 1000) < fiducial_width;
-      #2.5;
-      if (adc_running) adc_clk = 1'b1;
+      if (extra) begin
+        #1.0 adc_clk = 1'b0;
+        #1.5;
+      end else begin
+        #2.5;
+      end
+
+      if (lost) slip_ns = $realtime;
+      else if (adc_running) adc_clk = 1'b1;
+      rise_ns[k % 16] = $realtime;
       adc_bucket = k;
       #2.5;
       for (int i = 0; i < 6; i++) adc_data[i] = code[fall_bit[i]];

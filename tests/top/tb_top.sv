@@ -2883,6 +2883,28 @@ module tb_top;
                  capture.last_nonzero_ns - since, capture.amp_fall_ns - since);
       end
       "mark": event_time = $realtime;
+      "adc_slip": adc_slip(words, line_number);
+      "expect_mute_within_us": begin
+        // amp_enable high at the event, and its fall and the last non-zero DAC
+        // sample both within the limit of it
+        real limit = real_number(words[1]) * 1000.0;
+        real since = event_time;
+        bit  live = capture.amp_rise_ns >= 0.0 && capture.amp_rise_ns <= since
+                    && (capture.amp_fall_ns < capture.amp_rise_ns || capture.amp_fall_ns > since);
+        #(limit + 500.0);
+        check(live, "amp_enable was not asserted at the event");
+        if (capture.amp_fall_ns <= since)
+          fail($sformatf("amp_enable did not fall within %0.1f ns of the event", limit + 500.0));
+        else
+          check(capture.amp_fall_ns <= since + limit,
+                $sformatf("amp_enable fell %0.1f ns after the event, later than %0.1f ns",
+                          capture.amp_fall_ns - since, limit));
+        check(capture.last_nonzero_ns < since + limit,
+              $sformatf("DAC output non-zero %0.1f ns after the event", capture.last_nonzero_ns - since));
+        check(amp_enable === 1'b0, "amp_enable asserted at the end of the wait");
+        $display("MUTE amp_enable fell %0.1f ns after the event, last non-zero DAC sample %0.1f ns after it",
+                 capture.amp_fall_ns - since, capture.last_nonzero_ns - since);
+      end
       // raw protocol traffic
       "request": begin
         operation_t operations[$];
@@ -3319,6 +3341,147 @@ module tb_top;
     note($sformatf("%s word %0d of slot %0d spoiled after its write", table_name, bucket, bank));
     bad_reads = 0;
     count_bad_reads(table_name, bank, bucket, reads);
+  endtask
+
+  // ------------------------------------------------------------------
+  // ADC clock slips
+
+  // recent bunch-clock edges, the two sampling points of the FIFO level check
+  real bunch_rises[$];
+  real bunch_falls[$];
+
+  initial forever begin
+    hook_bunch_edge();
+    bunch_rises.push_back($realtime);
+    if (bunch_rises.size() > 16) void'(bunch_rises.pop_front());
+  end
+
+  initial forever begin
+    hook_bunch_falling_edge();
+    bunch_falls.push_back($realtime);
+    if (bunch_falls.size() > 16) void'(bunch_falls.pop_front());
+  end
+
+  // Signed distance of an ADC edge from the nearest rising or falling
+  // bunch-clock edge, positive when the ADC edge comes later. Edges beyond
+  // the last one seen are extrapolated with the last period.
+  function automatic real point_distance(input real edge_ns, input bit falling);
+    real points[$];
+    real period, ahead, best;
+    if (falling) points = bunch_falls;
+    else points = bunch_rises;
+    if (points.size() < 2) return 1.0e9;
+    period = points[points.size() - 1] - points[points.size() - 2];
+    best = 1.0e9;
+    foreach (points[i])
+      if (distance(edge_ns, points[i]) < distance(best, 0.0)) best = edge_ns - points[i];
+    ahead = edge_ns - points[points.size() - 1];
+    if (ahead > period / 2.0) best = ahead - period * $floor(ahead / period + 0.5);
+    return best;
+  endfunction
+
+  function automatic bit crossing(input real first, input real second, input bit earlier);
+    if (distance(first, 0.0) > 1.0 || distance(second, 0.0) > 1.0) return 0;
+    return earlier ? first > 0.0 && second <= 0.0 : first < 0.0 && second >= 0.0;
+  endfunction
+
+  // The slip is placed at an ADC edge chosen ahead of time, and the command
+  // returns at the slip, which becomes the event for expect_mute_within_us.
+  // At a crossing the drift cancels half of the slip only when it moves the
+  // edge earlier for a lost edge and later for an extra one, so only that
+  // direction is searched.
+  task automatic adc_slip(input string words[$], input int line_number);
+    string  kind = words[1];
+    string  place = words[2];
+    bit     falling = place == "falling";
+    bit     earlier = kind == "lost";
+    longint target = -1;
+    longint crossed = -1;
+    int     shift = 0;
+    string  where;
+
+    if (kind != "lost" && kind != "extra") begin
+      fail($sformatf("line %0d: adc_slip takes lost or extra, not %s", line_number, kind));
+      return;
+    end
+    if (words.size() < (place == "bucket" ? 4 : 5)) begin
+      fail($sformatf("line %0d: adc_slip %s %s is missing its bucket numbers", line_number, kind, place));
+      return;
+    end
+
+    // at a bucket, clear of both sampling points
+    if (place == "bucket") begin
+      longint bucket = number(words[3]);
+      target = beam.adc_bucket + 3;
+      target += (bucket - target % 1000 + 1000) % 1000;
+      where = $sformatf("at bucket %0d", bucket);
+
+    // where the drifting edge crosses a bunch-clock edge
+    end else if (place == "rising" || place == "falling") begin
+      longint first = number(words[3]);
+      longint last = number(words[4]);
+      longint give_up;
+      if (words.size() > 5) shift = int'(number(words[5]));
+      if (shift < -2 || shift > 8) begin
+        fail($sformatf("line %0d: a slip is placed from 2 edges before the crossing to 8 after it", line_number));
+        return;
+      end
+      give_up = beam.adc_bucket + longint'(3000.0 * beam.drift_turns) + 10;
+      while (crossed < 0) begin
+        longint edge_index;
+        @(beam.adc_bucket);
+        edge_index = beam.adc_bucket + 3;
+        if (edge_index > give_up) begin
+          fail($sformatf("line %0d: no ADC edge crossed a %s bunch-clock edge in the direction for a %s edge at buckets %0d to %0d in three drift periods",
+                         line_number, place, kind, first, last));
+          return;
+        end
+        if (edge_index % 1000 >= first && edge_index % 1000 <= last
+            && crossing(point_distance(beam.adc_edge(edge_index - 1), falling),
+                        point_distance(beam.adc_edge(edge_index), falling), earlier))
+          crossed = edge_index;
+      end
+      target = crossed + shift;
+      if (earlier) where = {"where it moves earlier across a ", place, " edge"};
+      else where = {"where it moves later across a ", place, " edge"};
+      if (shift != 0) where = {where, $sformatf(", shifted by %0d edges", shift)};
+    end else begin
+      fail($sformatf("line %0d: adc_slip needs rising, falling or bucket, not %s", line_number, place));
+      return;
+    end
+
+    beam.slip_ns = -1.0;
+    beam.slip_edge = target;
+    beam.slip_kind = kind;
+    wait (beam.slip_ns >= 0.0);
+    beam.slip_kind = "";
+    event_time = beam.slip_ns;
+
+    // distances of the edges around the slip, from the clocks as they ran
+    fork
+      begin
+        real slip_at = beam.slip_ns;
+        real to_rising[3], to_falling[3];
+        repeat (4) hook_bunch_edge();
+        for (int i = 0; i < 3; i++) begin
+          to_rising[i] = point_distance(beam.rise_time(target - 1 + i), 0);
+          to_falling[i] = point_distance(beam.rise_time(target - 1 + i), 1);
+        end
+        $display("SLIP %s ADC edge %s, ring bucket %0d at %0.3f us: edges %0d to %0d at %0.3f, %0.3f, %0.3f ns from the rising and %0.3f, %0.3f, %0.3f ns from the falling bunch-clock edge",
+                 kind, where, target, slip_at / 1000.0, target - 1, target + 1,
+                 to_rising[0], to_rising[1], to_rising[2], to_falling[0], to_falling[1], to_falling[2]);
+        if (place == "bucket")
+          for (int i = 0; i < 3; i++)
+            check(distance(to_rising[i], 0.0) >= 0.5 && distance(to_falling[i], 0.0) >= 0.5,
+                  $sformatf("line %0d: ADC edge %0d is within 0.5 ns of a sampling point", line_number,
+                            target - 1 + i));
+        else
+          check(crossing(point_distance(beam.rise_time(crossed - 1), falling),
+                         point_distance(beam.rise_time(crossed), falling), earlier),
+                $sformatf("line %0d: ADC edges %0d and %0d did not cross the %s edge as predicted", line_number,
+                          crossed - 1, crossed, place));
+      end
+    join_none
   endtask
 
   // ------------------------------------------------------------------

@@ -96,7 +96,7 @@ hexadecimal.
 | `limit_us T` | simulated-time limit of the case |
 | `plusargs ARGS` | read by `top.mk` and passed to the simulator (for example `+clkdivf_phase=1`) |
 | `pattern KIND [AMPLITUDE NOISE]` | ADC pattern: `oscillation` (per-bunch sine at tune 0.01 plus noise), `quiet` (mid-scale), `full_scale` |
-| `adc_offset NS`, `adc_drift NS TURNS` | ADC clock phase and its drift |
+| `adc_offset NS`, `adc_drift NS TURNS` | ADC clock phase and its drift (a negative `NS` moves the edge earlier first) |
 | `lo_ppm P`, `phy_ppm P` | frequency offsets of the LO and the PHY clock |
 | `wait_us T`, `wait_turns N`, `wait_bucket B` | wait |
 | `arp` | ARP request, the reply is checked |
@@ -149,6 +149,9 @@ hexadecimal.
 | `counters_zero`, `counters_save`, `counters_expect [RULE ...]` | snapshot of the counters and its check, see Error counters |
 | `upset UNIT [COPY]` | one bit of one copy (B unless given) of a protected register of a unit |
 | `counter_word_error ADDRESS WORD single\|double`, `counter_read_meets_error ADDRESS` | errors in the counters' own RAM |
+| `adc_slip lost\|extra rising\|falling FIRST LAST [SHIFT]` | an ADC clock edge left out, or an extra pulse, where the drifting ADC edge crosses a rising or falling bunch-clock edge at buckets `FIRST` to `LAST`, or `SHIFT` edges after that, see ADC clock slips |
+| `adc_slip lost\|extra bucket B` | the same at bucket `B` of the next turn, with the ADC edge at least 0.5 ns from both bunch-clock edges |
+| `expect_mute_within_us T` | `amp_enable` high at the event, and both its fall and the last non-zero DAC sample within `T` of it |
 
 The tables of `double_error` are `front_end`, `gain` and `phasor` (bank and
 bucket), `history` (lane and bucket), `rx_buffer` and `tx_buffer` (slot and
