@@ -152,7 +152,8 @@ Failing checks that stay in CI as known misses are listed in
 | Words that hold no data | weakness | Post-mortem addresses 500 to 511 of every slot are never written while the buffer records and are read only by the frozen sweep, so upsets there build up through a long recording, and a double error that the sweep then finds raises the mute. Table addresses 1,000 to 1,023 of each bank are never read or written. The scrub watch leaves both out. |
 | Reply spoiled in the transmit buffer | weakness | A double error in the transmit buffer mutes the unit, but the reply is still sent with a valid FCS and no UDP checksum, so the host sees wrong data and only the mute and its cause reveal it (case `double_tx_buffer`). |
 | Half-cycle paths | unchecked | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. Their half-cycle paths have not been read in a routed report. |
-| ADC FIFO latency change | target missed | A lost or extra ADC clock edge mutes within about 10 cycles and a one-cycle stall of the read side within 5, but a slip while the ADC edge drifts through a bunch clock edge is still seen only at the next fiducial marker, up to 1,004 cycles plus the mute path. No test drives that coincidence. |
+| ADC FIFO latency change | target missed | A lost or extra ADC clock edge mutes within about 10 cycles and a one-cycle stall of the read side within 5, but a slip while the ADC edge drifts through a bunch clock edge is still seen only at the next fiducial marker, up to 1,004 cycles plus the mute path. The `adc_slip_*` cases of the next row drive that coincidence. |
+| ADC slip at a bunch clock edge | known miss | The top-level cases `adc_slip_lost_rising`, `adc_slip_lost_falling`, `adc_slip_extra_rising` and `adc_slip_extra_falling` leave out or add one ADC clock edge at bucket 4, where the drifting ADC edge crosses the bunch clock's rising or falling edge. On the RTL of `5569e6d` with the testbench of `b1be172`, `amp_enable` fell 10,110.0, 10,115.0, 10,133.5 and 10,138.5 ns after the slip, against one turn (10 us), with cause 3 from the marker check. The controls `adc_slip_lost_clear` and `adc_slip_extra_clear`, with the ADC edge 2.5 ns from both bunch clock edges, muted after 92.5 and 86.0 ns and pass (Top-level testbench, ADC clock slips). |
 | Transmitter wait after a control reset | unchecked | After a control reset the engine waits until the transmitter has finished the post that is still pending, because its reply buffers restart at buffer 0. A copy of the RTL without that wait passes `test-eth`, since no case holds the transmitter in its own reset across a control reset (register path page, section Tests). |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |

@@ -714,6 +714,119 @@ failed as follows:
 
 The `NAME=any` rule and the reads of 0x39 to 0x3f were not seen to fail.
 
+## ADC clock slips
+
+A lost or extra ADC clock edge changes the ADC FIFO's latency by one cycle,
+and the unit must then mute within one turn with bit 3 of `mute_cause`
+(specification, sections Fiducial, Mute and Mute timing). The FIFO's level
+check adds the write-pointer levels sampled on the rising and on the falling
+edge of the bunch clock, and a slip moves that sum by two. When the slip meets
+the ADC edge drifting across one of those two edges, the drift moves the sum
+back by one, the level check sees a step of one, and the slip waits for the
+marker check at the next fiducial. The `adc_slip_*` cases drive that
+coincidence at the pins and hold the unit to the one-turn rule.
+
+`adc_slip lost` leaves out one whole pulse of `adc_clk`. `adc_slip extra`
+adds a pulse of 2 ns that ends 1.5 ns before the chosen edge, as the timing
+unit's own test does. The data and the fiducial keep their timing. The slip is
+dated at the rising edge that was left out or added, and the command returns
+at that moment, so the slip is the event that `expect_mute_within_us` times
+from.
+
+With `rising` or `falling`, the testbench records the bunch-clock edges inside
+the unit and looks three ADC edges ahead for the first edge that lies on the
+other side of the chosen bunch-clock edge from the edge before it, at a bucket
+from `FIRST` to `LAST`. The drift cancels half of the slip in one direction
+only, so a lost edge is placed where the ADC edge moves earlier across the
+bunch-clock edge and an extra pulse where it moves later. After the slip the
+`SLIP` line gives the distances of the three ADC edges around it from both
+bunch-clock edges, and the command fails if the two edges at the crossing did
+not lie on either side as predicted. With `bucket`, it fails when any of the
+three edges is within 0.5 ns of either bunch-clock edge.
+
+In these runs the bunch clock's rising edges fall on the RF edges to the
+picosecond and its falling edges 5 ns later. With a drift of 2 ns over one
+turn the ADC edge moves by at most 12.6 ps per bucket, so the offsets below put
+the crossing halfway between buckets 3 and 4, with the edges beside it 6 ps
+from the bunch-clock edge. A negative drift starts the swing towards earlier
+edges, which a lost edge needs there. A crossing just after the fiducial is the
+worst case for the marker check, because the next marker leaves the FIFO
+about 1,008 cycles after a slip at bucket 4. A slip that only the marker
+catches therefore mutes more than 10 us after it and fails the case.
+
+Every case loads the coefficients and 32 bunches, arms the unit, compares 3
+turns with the model, reads `mute_cause` as 0, slips the clock, checks the mute
+with `expect_mute_within_us 10`, and reads bit 3 of `mute_cause` and `status`
+(muted and not armed).
+
+| Case | `adc_offset` | `adc_drift` | Slip | Edges beside it |
+|---|---|---|---|---|
+| `adc_slip_lost_rising` | 0.044 ns | -2 ns | lost, edge moving earlier across the rising edge | +6 ps and -6 ps from the rising edge |
+| `adc_slip_lost_falling` | -4.956 ns | -2 ns | lost, edge moving earlier across the falling edge | +6 ps and -6 ps from the falling edge |
+| `adc_slip_extra_rising` | -0.044 ns | 2 ns | extra, edge moving later across the rising edge | -6 ps and +6 ps from the rising edge |
+| `adc_slip_extra_falling` | -5.044 ns | 2 ns | extra, edge moving later across the falling edge | -6 ps and +6 ps from the falling edge |
+| `adc_slip_lost_clear` | -2.5 ns | 2 ns | lost at bucket 4 | 2.45 ns from the rising and 2.55 ns from the falling edge |
+| `adc_slip_extra_clear` | -2.5 ns | 2 ns | extra at bucket 4 | as `adc_slip_lost_clear` |
+
+The results below are from one run of the six cases with `run_cases.sh`, two
+at a time, on the RTL of `5569e6d` and the testbench of `b1be172`. Every slip
+fell at ring bucket 51,004.
+
+| Case | `amp_enable` fell after the slip | Last non-zero DAC sample after the slip | `mute_cause` | Result |
+|---|---|---|---|---|
+| `adc_slip_lost_rising` | 10,110.0 ns | 10,032.5 ns | 0x08 | fails, known miss |
+| `adc_slip_lost_falling` | 10,115.0 ns | 10,037.5 ns | 0x08 | fails, known miss |
+| `adc_slip_extra_rising` | 10,133.5 ns | 10,031.0 ns | 0x08 | fails, known miss |
+| `adc_slip_extra_falling` | 10,138.5 ns | 10,036.0 ns | 0x08 | fails, known miss |
+| `adc_slip_lost_clear` | 92.5 ns | 35.0 ns | 0x18 | passes |
+| `adc_slip_extra_clear` | 86.0 ns | 38.5 ns | 0x08 | passes |
+
+The four coincidence cases fail on the fall of `amp_enable` and on the last
+non-zero sample, and the cause they latch is the marker check's, a turn late.
+The failing lines of `adc_slip_lost_rising` are:
+
+```
+SLIP lost ADC edge where it moves earlier across a rising edge, ring bucket 51004 at 510.140 us: edges 51003 to 51005 at 0.006, -0.006, -0.019 ns from the rising and -4.994, 4.994, 4.981 ns from the falling bunch-clock edge
+error at 520.640 us: amp_enable fell 10110.0 ns after the event, later than 10000.0 ns
+error at 520.640 us: DAC output non-zero 10032.5 ns after the event
+FAIL adc_slip_lost_rising (2 of 426 checks failed)
+```
+
+The lost edge of the control case also latched bit 4 (FIFO underflow or
+overflow), which no case checks. Copies of the two rising cases with `SHIFT`
+set, which are not committed, show how far the blind spot reaches. Only the
+slips at the two ADC edges beside the crossing wait for the marker:
+
+| Slip at | Lost edge, `amp_enable` fell after | Extra edge, `amp_enable` fell after |
+|---|---|---|
+| `SHIFT -2` | 90.0 ns | 93.5 ns |
+| `SHIFT -1` | 10,120.0 ns | 10,143.5 ns |
+| the crossing edge (the cases) | 10,110.0 ns | 10,133.5 ns |
+| `SHIFT 1` | 90.0 ns | 93.5 ns |
+| `SHIFT 2` | 90.0 ns | 93.5 ns |
+
+A slip at a crossing in the other direction, where the drift adds to the
+slip, was not run.
+
+`expect_mute_within_us` is stricter than `expect_silent_within_us`, which
+looks at `amp_enable` only 500 ns after its limit and otherwise relies on the
+last non-zero DAC sample. With 32 bunches loaded that sample can come a few
+hundred nanoseconds before the mute, so a mute a little later than a turn can
+pass it. A copy of `adc_slip_lost_rising` with `mark` and
+`expect_silent_within_us 10` failed only on the DAC sample, by 32.5 ns.
+
+Every new check was seen to fail once on a bad input. Each row is a copy of
+the named case with one change, run on the testbench of `b1be172`:
+
+| Bad input | Case copied | Failing checks |
+|---|---|---|
+| `expect_mute_within_us 0.01` | `adc_slip_extra_clear` | `amp_enable fell 86.0 ns after the event, later than 10.0 ns` and `DAC output non-zero 38.5 ns after the event` |
+| a host mute 2 us before the slip | `adc_slip_lost_clear` | `amp_enable was not asserted at the event` and `amp_enable did not fall within 10500.0 ns of the event` |
+| `adc_offset 0` | `adc_slip_lost_clear` | `ADC edge 51003 is within 0.5 ns of a sampling point`, and the same for edges 51004 and 51005 |
+| crossing window at buckets 100 to 200 | `adc_slip_lost_rising` | `no ADC edge crossed a rising bunch-clock edge in the direction for a lost edge at buckets 100 to 200 in three drift periods`, and every later check, because no slip came |
+
+The check that the crossing came as predicted was not seen to fail.
+
 ## Limits
 
 The alignment is found from the output, not from the documented latencies,
@@ -722,7 +835,10 @@ case and the alignment kept from run to run. Table words are
 checked against the model only through the DAC output, except for the
 statuses of the writes. A real timing system holds the fiducial at a fixed phase
 of the RF while the ADC clock drifts, and the testbench cannot show that case,
-because its fiducial moves with the ADC clock. A word spoiled by
+because its fiducial moves with the ADC clock. With the default offset of 0
+and drift of 2 ns, the ADC edges of buckets 0 and 500 of every turn fall on a
+rising bunch-clock edge to the picosecond, so the simulator's event order
+decides which of the two the FIFO level check sees first. A word spoiled by
 `double_error` without `READS` stays bad, so the double-error count then grows
 once per read and the case cannot expect one value.
 
