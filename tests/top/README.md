@@ -783,6 +783,10 @@ fell at ring bucket 51,004.
 
 The four coincidence cases fail on the fall of `amp_enable` and on the last
 non-zero sample, and the cause they latch is the marker check's, a turn late.
+The whole suite was then run on `0a9a3d8` through `tools/run_suites.py` with
+`TOP_JOBS=2 TOP_BUILD_JOBS=2`. The six cases gave the same figures, and
+`test-top` passed with 46 cases passed and 5 known misses (these four and
+`recorder_long_rate`) in 1,615 s.
 The failing lines of `adc_slip_lost_rising` are:
 
 ```
