@@ -510,10 +510,27 @@ module lfb_register_engine_logic
     return r;
   endfunction
 
-  // Jobs that only read, or only write, stream one byte per cycle through their
-  // port. The others take a single access per byte.
-  function automatic logic job_streams(input job_t job);
-    return job inside {J_DESCRIPTOR, J_HEADER, J_CHECK, J_FETCH, J_DATA, J_OP_HEADER, J_PROTOCOL};
+  // Jobs that only read, or only write, stream through their port, and so
+  // does the Ethernet header, which copies bytes of the request into the
+  // reply. ARP and ICMP take a single access per byte.
+  function automatic logic job_stream_writes(input job_t job);
+    return job inside {J_DATA, J_OP_HEADER, J_PROTOCOL};
+  endfunction
+
+  function automatic logic job_stream_reads(input job_t job);
+    return job inside {J_DESCRIPTOR, J_HEADER, J_CHECK, J_FETCH, J_VERIFY, J_ETHERNET};
+  endfunction
+
+  function automatic logic job_copies(input job_t job);
+    return job == J_ETHERNET;
+  endfunction
+
+  // A streamed write takes three cycles of every four, counted in run from
+  // the start of the job, so the transmit buffer's sweep keeps the quarter of
+  // the port that its scrub bound assumes. A copy job paces its reads the same
+  // way, and its writes follow them.
+  function automatic logic job_paced(input engine_t s);
+    return (job_copies(s.job) || job_stream_writes(s.job)) && s.run == 2'd3;
   endfunction
 
   function automatic engine_t start_job(input engine_t s, input job_t job,
@@ -526,8 +543,10 @@ module lfb_register_engine_logic
     r.job_end    = job_end;
     r.job_return = after;
     r.waiting    = 1'b0;
-    r.step       = job inside {J_DESCRIPTOR, J_HEADER, J_CHECK, J_FETCH, J_VERIFY}
-                   ? S_JOB_STREAM : S_JOB_READ;
+    r.run        = '0;
+    if (job_stream_reads(job))       r.step = S_JOB_STREAM;
+    else if (job_stream_writes(job)) r.step = S_JOB_WRITE;
+    else                             r.step = S_JOB_READ;
     return r;
   endfunction
 
@@ -539,7 +558,7 @@ module lfb_register_engine_logic
       r.step = s.job_return;
     end else begin
       r.j    = s.j + 11'd1;
-      r.step = S_JOB_READ;
+      r.step = job_stream_writes(s.job) ? S_JOB_WRITE : S_JOB_READ;
     end
     return r;
   endfunction
@@ -921,7 +940,10 @@ module lfb_register_engine_logic
       end
 
       S_JOB_WRITE: begin
-        if (!job_writes(voted, voted.j) || job_streams(voted.job)) begin
+        if (job_stream_writes(voted.job)) begin
+          next.run = voted.run + 2'd1;
+          if (!job_paced(voted)) next = next_byte(next);
+        end else if (!job_writes(voted, voted.j)) begin
           next = next_byte(voted);
         end else if (!voted.waiting) begin
           next.waiting = 1'b1;
@@ -931,15 +953,22 @@ module lfb_register_engine_logic
       end
 
       // Reads are issued one per cycle and their bytes come back
-      // BUFFER_READ_LATENCY cycles later, in order.
+      // BUFFER_READ_LATENCY cycles later, in order. A copy job reads every
+      // byte of its range but keeps in acc only those that job_reads names,
+      // and writes byte received - 1 in the cycle after it came back
+      // (waiting), so the checksum bytes still see the peer's address in acc.
       S_JOB_STREAM: begin
-        if (voted.j != voted.job_end) next.j = voted.j + 11'd1;
+        if (voted.j != voted.job_end && !job_paced(voted)) next.j = voted.j + 11'd1;
+        next.run     = voted.run + 2'd1;
+        next.waiting = 1'b0;
         if (rx_stream_valid) begin
-          next.acc      = {voted.acc[23:0], rx_stream_data};
+          if (job_reads(voted, voted.received)) next.acc = {voted.acc[23:0], rx_stream_data};
           next          = job_store(next, voted.received);
           next.received = voted.received + 11'd1;
-          if (voted.received + 11'd1 == voted.job_end) next.step = voted.job_return;
+          next.waiting  = job_copies(voted.job);
+          if (voted.received + 11'd1 == voted.job_end && !job_copies(voted.job)) next.step = voted.job_return;
         end
+        if (voted.waiting && voted.received == voted.job_end) next.step = voted.job_return;
       end
 
 
@@ -980,6 +1009,8 @@ module lfb_register_engine_logic
 
       // Each frame is built in the reply buffer that was not posted last, so
       // it never meets the frame that the transmitter may still be sending.
+      // A buffer that has no headers of a full frame yet gets them before the
+      // words, while the first chunks of the stream are on their way.
       S_LONG_FRAME: begin
         next.frame_words = long_remaining > 16'(MAX_READ_WORDS) ? 9'(MAX_READ_WORDS)
                                                                 : long_remaining[8:0];
@@ -991,7 +1022,15 @@ module lfb_register_engine_logic
         next.word_full   = 1'b0;
         next.reply_slot  = {1'b0, voted.post_slot == 2'd0};
         next.step        = S_LONG_WORDS;
+        if (long_remaining >= 16'(MAX_READ_WORDS) && !voted.long_headed[next.reply_slot[0]]) begin
+          next.reply_length                    = FULL_FRAME_LENGTH;
+          next.result                          = RESULT_OK;
+          next.long_headed[next.reply_slot[0]] = 1'b1;
+          next = start_job(next, J_PROTOCOL, 11'(HEADER_BYTES), S_LONG_HEAD);
+        end
       end
+
+      S_LONG_HEAD: next = start_job(voted, J_ETHERNET, 11'(PAYLOAD_OFFSET), S_LONG_WORDS);
 
       // The next streamed word is taken while the current one is written.
       S_LONG_WORDS: begin
@@ -1141,23 +1180,26 @@ module lfb_register_engine_logic
   end
 
   // requests from the voted state
-  logic [2:0] own_released;
+  logic [2:0]  own_released;
+  logic [10:0] write_byte;
   assign own_released = gray_to_binary(voted.released);
 
   always_comb begin
     rx_request = voted.step == S_JOB_READ && job_reads(voted, voted.j) && !voted.waiting;
-    rx_stream  = voted.step == S_JOB_STREAM && voted.j != voted.job_end;
+    rx_stream  = voted.step == S_JOB_STREAM && voted.j != voted.job_end && !job_paced(voted);
     rx_address = (RX_ADDRESS_BITS'(own_released[1:0]) << 10)
                  + (voted.job == J_DESCRIPTOR ? RX_ADDRESS_BITS'(voted.j)
                     : RX_ADDRESS_BITS'(RX_FRAME_OFFSET) + RX_ADDRESS_BITS'(job_source(voted, voted.j)));
 
+    write_byte = voted.step == S_JOB_STREAM ? voted.received - 11'd1 : voted.j;
     tx_request = voted.step == S_JOB_WRITE && job_writes(voted, voted.j) && !voted.waiting
-                 && !job_streams(voted.job);
-    tx_stream  = (voted.step == S_JOB_WRITE && job_streams(voted.job)) || long_writes(voted);
-    tx_address = (TX_ADDRESS_BITS'(voted.reply_slot) << 11) + TX_ADDRESS_BITS'(job_target(voted, voted.j));
+                 && !job_stream_writes(voted.job);
+    tx_stream  = (voted.step == S_JOB_WRITE && job_stream_writes(voted.job) && !job_paced(voted))
+                 || (voted.step == S_JOB_STREAM && voted.waiting) || long_writes(voted);
+    tx_address = (TX_ADDRESS_BITS'(voted.reply_slot) << 11) + TX_ADDRESS_BITS'(job_target(voted, write_byte));
     tx_lanes   = TX_LANES'(1);
     tx_data    = '0;
-    tx_data[0] = job_byte(voted, voted.j);
+    tx_data[0] = job_byte(voted, write_byte);
     if (voted.step == S_LONG_WORDS) begin
       tx_address = (TX_ADDRESS_BITS'(voted.reply_slot) << 11)
                    + TX_ADDRESS_BITS'(PAYLOAD_OFFSET + HEADER_BYTES + REPLY_OP_BYTES)
