@@ -183,6 +183,7 @@ module tb_register_path;
   // after their issue, as the controller's READ_RETURN. Words from 8,388,000
   // on are refused. rec_bad_word plants a double error in the FIFO word.
   localparam int REC_WINDOW_WORDS = 8388000;
+  localparam real FIRST_FRAME_LIMIT_US = 19.0;
   localparam int REC_START        = 9;
   localparam int REC_RETURN       = 9;
 
@@ -456,6 +457,7 @@ module tb_register_path;
   bytes_t  received[$];
   int      bad_received = 0;
   realtime last_received_at = 0;
+  realtime first_received_at = 0;
 
   initial begin
     bytes_t current;
@@ -1043,6 +1045,7 @@ module tb_register_path;
     bit     got;
     frames = {};
     wait_frame(f, got, first_us);
+    first_received_at = last_received_at;
     while (got) begin
       frames.push_back(f);
       wait_frame(f, got, quiet_us);
@@ -1313,16 +1316,17 @@ module tb_register_path;
 
   // Payload rate from the last byte of the request on the pins to the last
   // byte of the last frame.
+  realtime long_read_sent_at = 0;
+
   task automatic long_read(input logic [31:0] sequence_number, input logic [23:0] address,
                            input logic [15:0] count, output long_answer_t answer, output real rate);
     bytes_t  frames[$];
-    realtime start;
     ops = {block_op(address, count)};
     phy_send(udp_frame(datagram(0, session, sequence_number, 0, ops)));
-    start = $realtime;
+    long_read_sent_at = $realtime;
     collect(frames, 300, 300);
     answer = long_answer(frames, sequence_number, address);
-    rate   = frames.size() > 0 ? 4.0 * count / ((last_received_at - start) / 1us) : 0.0;
+    rate   = frames.size() > 0 ? 4.0 * count / ((last_received_at - long_read_sent_at) / 1us) : 0.0;
   endtask
 
   function automatic bit post_mortem_words_ok(input long_answer_t a, input int first, input int count);
@@ -1412,6 +1416,12 @@ module tb_register_path;
           && access_count == accesses_before, "long_read_recorder_window");
     $display("RATE recorder_stand_in %0d words in %0d frames, %.1f MB/s", answer.words.num(),
              answer.status.size(), rate);
+
+    // The first frame of 224 words takes 7.82 us on the pins, so the limit
+    // leaves 11.18 us from the request's last byte to the frame's first.
+    $display("FIRST recorder_stand_in first frame of 224 words %.2f us after the request",
+             (first_received_at - long_read_sent_at) / 1us);
+    check((first_received_at - long_read_sent_at) / 1us <= FIRST_FRAME_LIMIT_US, "long_read_first_frame_time");
 
     // as long a read as the whole post-mortem window, for a rate to compare
     long_read(9, 24'h800000 + 24'd3000, 16'd16000, answer, rate);
