@@ -957,14 +957,17 @@ module lfb_register_engine_logic
       // byte of its range but keeps in acc only those that job_reads names,
       // and writes byte received - 1 in the cycle after it came back
       // (waiting), so the checksum bytes still see the peer's address in acc.
+      // The kept acc is chosen after job_store, because a compare in front of
+      // the operation checks there does not close at 67 MHz.
       S_JOB_STREAM: begin
         if (voted.j != voted.job_end && !job_paced(voted)) next.j = voted.j + 11'd1;
         next.run     = voted.run + 2'd1;
         next.waiting = 1'b0;
         if (rx_stream_valid) begin
-          if (job_reads(voted, voted.received)) next.acc = {voted.acc[23:0], rx_stream_data};
+          next.acc      = {voted.acc[23:0], rx_stream_data};
           next          = job_store(next, voted.received);
           next.received = voted.received + 11'd1;
+          if (!job_reads(voted, voted.received)) next.acc = voted.acc;
           next.waiting  = job_copies(voted.job);
           if (voted.received + 11'd1 == voted.job_end && !job_copies(voted.job)) next.step = voted.job_return;
         end
