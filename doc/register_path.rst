@@ -88,13 +88,27 @@ one function does not. With one function the image shrank from 72,522 to
 58,596 LUT4 and carry halves together with the shared RAM decoders (run record
 Full image, eighth routed run).
 
-Reads of the receive buffer and the writes of a header, an operation header or
-read data stream one byte per cycle through the buffer port. The read bytes come
-back four cycles later, in order, and are stored as they arrive. The Ethernet,
-ARP and ICMP jobs mix reads and writes and take a single access per byte, with
-a one-cycle request and a one-cycle ready. A request with one read takes about
-8 us from its first byte on the pins to the last byte of its reply, and one
-with 64 table writes about 210 us.
+Reads of the receive buffer stream one byte per cycle through the buffer port.
+The read bytes come back four cycles later, in order, and are stored as they
+arrive. The writes of a datagram header, an operation header or read data
+stream three bytes in every four cycles (``run`` counts them), so the transmit
+buffer's sweep keeps the quarter of the port that its scrub bound assumes
+(Feedback processor specification, Scrub periods). The Ethernet, IPv4 and UDP
+headers of a register reply (``J_ETHERNET``) are a copy job. The engine reads
+one byte of the request for each of the 42 header bytes, three in every four
+cycles, keeps in ``acc`` only the bytes of the peer's MAC address, IPv4 address
+and port, and writes each header byte in the cycle after its read has come
+back. The job takes 60 cycles where one access per byte took 187. The IPv4
+checksum bytes come after the peer's address in the job, so ``acc`` still
+holds that address when they are written. The 42 reads per header keep a
+datagram below the 2,100 reads of the receive port's scrub bound (a datagram
+of 64 operations needs 1,902 with them). The ARP and ICMP jobs mix reads and
+writes and take a single access per byte, with a one-cycle request and a
+one-cycle ready. A request with one register write takes 6.3 us from its
+first byte on the pins until the testbench has the reply, against 9.2 us with
+one access per header byte (case ``recorder_long_rate`` on ``213bc15`` and
+``5569e6d``). One with 64 table writes took about 210 us before the header was
+streamed and was not measured again.
 
 A UDP datagram is first read back from the buffer from frame offset 14 to its
 last byte (``J_VERIFY``), and the engine sums the IPv4 header and the UDP
@@ -168,10 +182,15 @@ reply buffer that may carry that frame.
 
 Every full frame of one long read (224 words, 966 bytes) carries the same
 datagram header and the same Ethernet, IPv4 and UDP headers. We therefore write
-them only at the first full frame that each reply buffer gets, and
-``long_headed`` marks the buffer. A frame of any other length writes them
-again and clears the mark, and ``S_LONG_BEGIN`` clears both marks. This saves
-about 4 us per frame, most of it the single accesses of the Ethernet job.
+them only once into each reply buffer, before the words of the first full
+frame that the buffer gets (``S_LONG_HEAD``), and ``long_headed`` marks the
+buffer. The stream's chunks are asked for from ``S_LONG_BEGIN`` on, so the
+first words gather in the FIFO while the headers of the first frame are
+written. A frame that ends with another length writes its headers again after
+its words and clears the mark, and ``S_LONG_BEGIN`` clears both marks. A read
+of 4,000 words, for example, writes the headers before the words of frames 1
+and 2, one in each reply buffer, posts frames 3 to 17 without writing them,
+and writes them again after the 192 words of frame 18.
 
 A control reset during a long block read ends the session as for any
 datagram. The datagram is handled again and gets NO_SESSION, and a frame
@@ -241,11 +260,12 @@ while it sees the reset is lost and left to the host's repeat.
      - ``S_IDLE``
    * - ``S_JOB_READ``, ``S_JOB_WRITE``
      - one byte of a mixed job (single access), or the bytes of a write-only
-       job (one per cycle)
+       job (three in every four cycles)
      - the step that started the job
    * - ``S_JOB_STREAM``
      - a read-only job, one read issued per cycle, ``received`` counts the
-       bytes back
+       bytes back, or the copy job of the Ethernet header, which reads three
+       bytes in every four cycles and writes each a cycle after it is back
      - the step that started the job
    * - ``S_LONG_FETCH``, ``S_LONG_COMMIT``
      - fetch the long block read, store ``L``, ``last_long``, ``long_address``
@@ -254,9 +274,10 @@ while it sees the reset is lost and left to the host's repeat.
    * - ``S_LONG_BEGIN``
      - refuse a start outside the frozen windows, else start the first frame
      - ``S_LONG_FRAME`` or ``S_LONG_ERROR``
-   * - ``S_LONG_FRAME``, ``S_LONG_WORDS``
-     - pick the reply buffer, write up to 224 words, taken from the frozen
-       reader or the recorder's stream
+   * - ``S_LONG_FRAME``, ``S_LONG_HEAD``, ``S_LONG_WORDS``
+     - pick the reply buffer, write the headers of a full frame when the
+       buffer has none, then up to 224 words, taken from the frozen reader or
+       the recorder's stream
      - operation header, or ``S_LONG_ERROR`` when no word was read
    * - ``S_LONG_ERROR``
      - operation header of the frame that reports the word that stopped the
@@ -264,7 +285,7 @@ while it sees the reset is lost and left to the host's repeat.
      - ``S_LONG_FINISH``
    * - ``S_LONG_FINISH``, ``S_LONG_ETH``
      - datagram header, then the Ethernet, IPv4 and UDP headers, unless the
-       reply buffer already holds them for a full frame
+       frame is full and its reply buffer already holds them
      - ``S_LONG_POST_IDLE``
    * - ``S_LONG_POST_IDLE``, ``S_LONG_POST``
      - post the frame as ``S_POST_IDLE`` and ``S_POST`` do
@@ -975,6 +996,16 @@ at 80.62 MHz with 12,384 LUT4, 2,373 TRELLIS_FF and 1,586 CCU2C. Each copy of
 gained 9 bits of ``stream_next``, and the stream inputs of each copy pass a
 multiplexer chosen by bit 23 of the voted ``long_address``.
 
+With the Ethernet header streamed and a long read's headers written before
+its words (``213bc15``, seed 1, static placer) the engine places at 77.09 MHz
+and routes at 80.87 MHz with 4,342 LUT4, 2,373 TRELLIS_FF and 571 CCU2C. On
+``5569e6d``, whose engine RTL is that of ``84cc10e``, the same run gave
+72.23 and 81.14 MHz with 4,196 LUT4 and 511 CCU2C, so the change costs 146
+LUT4 and 60 CCU2C and adds no flip-flop. A first version chose the kept
+``acc`` of the copy job in front of ``job_store``, which put a compare of the
+byte index in front of the operation checks, and it failed at 64.41 MHz
+placed and 66.24 MHz routed.
+
 On ``67994c6`` the transmit buffer alone (``make ooc UNIT=lfb_transmit_buffer``,
 167 MHz on both clocks) routes at 196.46 MHz on ``clk_eth_tx`` and 203.58 MHz on
 ``clk_control`` with 8 DP16KD, 217 LUT4 and 104 TRELLIS_FF. The frozen reader
@@ -1052,6 +1083,9 @@ last byte of the reply (``READOUT`` lines).
    * - recorder words streamed in read bursts (RTL of ``86e71f9``)
      - 108.8 MB/s
      - 88.2 MB/s
+   * - Ethernet header streamed, headers before the words (RTL of ``213bc15``)
+     - 109.9 MB/s
+     - 97.5 MB/s
 
 The aim is met for the post-mortem window. With the frozen reader the engine
 spends one control cycle on a word, and a free cycle after every three, so the
@@ -1121,20 +1155,155 @@ own start and return latencies.
      - 100.86 MB/s
      - 100.80 MB/s
 
-A long read of the recorder window now keeps up with the link, as the
-16,000-word read in ``test-eth`` shows. The case ``readout_rate`` still misses
-the aim on the recorder window, because it reads only 500 words, three frames
-of 224, 224 and 52 words. Its time counts from the first byte of the request,
-and about 18 us of each long read do not depend on its length: the request on
-the link, its read-back and checks, and the first frame's 224 words before the
-first post. The 4,480 post-mortem words of the same case take 177.8 us for
-20 frames, 158 us of them on the link, so the same fixed part applies there.
-For 500 words the link needs about 18 us, so the case cannot show more than
-about 60 MB/s on any path. The recorder-specific latency (the chunk crossing,
-the SDRAM's ACTIVE, ``tRCD`` and CAS latency) adds under 1 us to the first
-word. In the unit test ``test-recorder``, whose engine stand-in takes a word
-in every control cycle, 9,500 words of the recording were streamed at
-185.1 MB/s with 611 READ commands and refresh intervals of 765 to 766 cycles.
+A long read of the recorder window keeps up with the link, as the
+16,000-word read in ``test-eth`` shows. The recorder-specific latency (the
+chunk crossing, the SDRAM's ACTIVE, ``tRCD`` and CAS latency) adds under 1 us
+to the first word, and in ``recorder_long_rate`` the chunks of 16 words are
+asked for about 0.42 us apart, as fast as the engine takes their words. In the
+unit test ``test-recorder``, whose engine stand-in takes a word in every
+control cycle, 9,500 words of the recording were streamed at 185.1 MB/s with
+611 READ commands and refresh intervals of 765 to 766 cycles.
+
+Start of a long read
+~~~~~~~~~~~~~~~~~~~~
+
+A long read costs a fixed time before its first frame, and then the link time
+of its frames. A full frame takes 990 byte times (7.92 us) on the link, and the
+host has its last byte 7.82 us after its preamble starts. The 4,000 words of
+the top-level case ``recorder_long_rate`` go out in 17 full frames and one of
+192 words, 141.4 us on the link, so the aim of 100 MB/s (160.0 us) leaves
+18.6 us for everything else. We split the first microseconds of that case with
+a temporary probe bound into the testbench (the engine's voted step, its chunk
+requests and the transmitter's position, not committed). Times are from the
+request's first byte on the pins.
+
+.. list-table:: Start of ``recorder_long_rate`` before (``5569e6d``) and after (``213bc15``)
+   :header-rows: 1
+
+   * - Part
+     - Before
+     - After
+   * - request on the pins (86 bytes), commit, slot pointer crossing,
+       descriptor read
+     - 1.0 us
+     - 1.0 us
+   * - read-back and checksum check, datagram header, operation check,
+       classify, fetch of the operation
+     - 2.4 us
+     - 2.4 us
+   * - datagram and Ethernet headers of the first frame
+     - 4.6 us, after the words
+     - 1.7 us, before the words
+   * - first chunk request to the 224th word written
+     - 6.3 us
+     - 6.0 us
+   * - operation header, post, transmitter start
+     - 0.3 us
+     - 0.3 us
+   * - first byte of the first frame on the pins
+     - 14.6 us
+     - 11.4 us
+   * - transmitter idle before frame 2
+     - 3.0 us
+     - 0.1 us
+   * - transmitter idle before frame 18
+     - 2.2 us
+     - 0.1 us
+   * - transmitter idle before each of frames 3 to 17
+     - 0.07 to 0.10 us
+     - 0.07 to 0.10 us
+   * - whole read
+     - 162.8 us, 98.29 MB/s
+     - 154.6 us, 103.51 MB/s
+
+Three parts were avoidable. The Ethernet, IPv4 and UDP headers took one buffer
+access per byte (187 cycles, 3.7 us), because the job mixes reads of the
+request with writes of the reply, and they now stream as a copy job in 60
+cycles (section Register engine). The datagram and operation headers were
+written at one byte per two cycles and now take three bytes in four. And a
+frame's headers were written after its words, so the first frame waited for
+them, and frame 2, which goes into the other reply buffer, kept the
+transmitter idle for 3.0 us while its own headers were written. The headers
+of a full frame now go into each reply buffer before its words, while the
+stream's first chunks arrive (both chunks that fill the FIFO were asked for
+within 0.4 us of ``S_LONG_BEGIN``). The short last frame still writes its
+headers after its words, which now fits in the time that the frame before it
+spends on the link.
+
+What is left before the first frame is the request itself, the read-back and
+checks, which the protocol requires before anything executes (Feedback
+processor interface, Sessions and ordering), the headers of the first frame
+and its 224 words, which must all be in the buffer before the frame is posted.
+The handshake between frames (the ``done`` toggle through its synchronizer, the
+post a cycle after the slot, the post toggle through the transmitter's
+synchronizer) adds 0.07 to 0.10 us to the 12-byte gap of every frame, about
+1.4 us over this read. Flipping ``done`` at the end of the FCS would hide it,
+but that changes the handshake that the pipeline model checks, so it was not
+done. The stream's chunk size and depth were not changed. The fixed part is
+now about 13.2 us, so the case is 3.5 % above the aim, and from these figures
+we estimate that a recorder read of about 3,000 words or more reaches it (not
+run).
+
+``long_read_first_frame_time`` in ``test-eth`` guards the start. It requires
+the last byte of the first frame of the 2,000-word recorder read within
+19.0 us of the request's last byte on the pins, which is 7.82 us for the frame
+and 11.18 us for the rest. It failed on the RTL of ``5569e6d`` (21.70 us) and
+passes on ``213bc15`` (18.50 us).
+
+.. list-table:: Long reads before (``5569e6d``) and after (``213bc15``)
+   :header-rows: 1
+
+   * - Run
+     - Words
+     - Before
+     - After
+   * - ``test-eth``, post-mortem window
+     - 16,000
+     - 108.8 MB/s
+     - 109.9 MB/s
+   * - ``test-eth``, recorder stand-in
+     - 2,000
+     - 88.2 MB/s
+     - 97.5 MB/s
+   * - ``test-eth``, recorder stand-in
+     - 16,000
+     - 108.7 MB/s
+     - 109.9 MB/s
+   * - case ``recorder_long_rate``
+     - 4,000
+     - 98.29 MB/s
+     - 103.51 MB/s
+   * - case ``readout_rate``, recorder window, one long block read
+     - 500
+     - 55.59 MB/s
+     - 66.93 MB/s
+   * - case ``readout_rate``, post-mortem window, one long block read
+     - 4,480
+     - 100.80 MB/s
+     - 104.38 MB/s
+
+The 500-word read of ``readout_rate`` still cannot show 100 MB/s, because its
+three frames need about 18 us on the link alone. The same case's block reads of
+up to 224 words, which read one word per bank access, went from 8.46 to
+10.01 MB/s on the post-mortem window and from 6.13 to 6.90 MB/s on the
+recorder window (1,120 words in five requests each), since every reply's
+header is now written faster.
+
+On the RTL of ``213bc15`` we ran ``make lint``, ``lint-eth``, ``test-eth``
+(76 passed), ``test-regs`` (32 passed), ``make ooc UNIT=lfb_register_engine``
+(80.87 MHz routed against 67) and ``make test-top TOP_JOBS=2
+TOP_BUILD_JOBS=2``, which gave 44 passed and 1 failed. The failing case is
+``resets``, which passed on ``5569e6d``. Its eth_tx step forces the reset as
+soon as the host has the reply to its probe read, and with the faster replies
+that moment falls in the reply's gap, before the ``done`` toggle flips. The
+transmitter then sends that reply again after the reset (Feedback processor
+interface, Resets), the engine's commit of the next datagram waits for it, and
+the testbench host takes the copy as the answer to the request after the
+reset without checking its sequence, so its later replies arrive two requests
+late. The case is a known miss. ``test-recorder``, ``test-record``, ``make
+ci``, the planted faults, the upset campaign, ``test-eth-long``, the long
+top-level cases, the Murphi models and place and route of the image were not
+run on it.
 
 On the RTL of ``86e71f9`` we ran ``make lint``, ``lint-recorder``,
 ``lint-eth``, ``test-eth`` (75 passed), ``test-recorder`` (99 passed),
@@ -1324,6 +1493,9 @@ tables on the bunch side.
    * - ``long_read_recorder_window``, ``long_read_recorder_16000_words``
      - 2,000 and 16,000 words of the recorder window through the recorder's
        stream, every word right and no bank access
+   * - ``long_read_first_frame_time``
+     - the first frame of the 2,000-word read within 19.0 us of the request
+       (section Readout rate, Start of a long read)
    * - ``long_read_recorder_refused_past_window``
      - 100 words below word 8,388,000, then one REFUSED frame for the rest
    * - ``long_read_recorder_fifo_double_error``
@@ -1354,7 +1526,8 @@ cycle with data 0. The recorder's stream is the real ``lfb_recorder_stream``,
 on the bunch clock in place of ``clk_sdram``, with a stand-in for the SDRAM
 controller that starts a chunk 9 cycles after its strobe, issues a word per
 cycle and delivers each 9 cycles after its issue, refusing every word from
-8,388,000 on. On the RTL of ``86e71f9`` all 75 checks pass.
+8,388,000 on. On the RTL of ``86e71f9`` all 75 checks passed, and on
+``213bc15`` all 76 pass.
 
 The protocol cases are read from the list that the make target writes, and a
 missing list or an empty one fails the run. A line that follows a reset is
