@@ -257,7 +257,9 @@ Resets
        datagram in hand. The session is kept.
    * - eth_tx
      - The reply being sent is cut short, so the host drops it by its FCS, and
-       it is sent again whole after the reset. The session is kept.
+       it is sent again whole after the reset. A reset in the 12-byte gap
+       after a reply also sends that reply again, so the host can get it twice
+       and drops the second copy by its sequence number. The session is kept.
    * - control
      - The session ends, because ``S``, ``L``, the nonce and the cache are
        cleared. The datagram in hand may be partly executed. It stays in the

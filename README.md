@@ -79,7 +79,11 @@ sample and the self-check 10 of 10 (2,388 s). The same run on `84cc10e` gave
 591 passed and 3 failed, because `coefficient_unlock` and `config_near_reset`
 hit the former 240 s wall-clock limit of a top-level case while still running
 without a failed check (limit 600 s since `1a733c2`). CI takes about twice its
-twenty-minute aim on this loaded machine.
+twenty-minute aim on this loaded machine. On the RTL of `213bc15` the long
+block read of the recorder window reaches the 100 MB/s aim (103.51 MB/s in
+`recorder_long_rate`), and `make test-top` gave 44 passed and 1 failed, the
+case `resets`, now a known miss (section Known issues). `make ci` was not run
+on it.
 
 ### Met
 
@@ -92,8 +96,9 @@ twenty-minute aim on this loaded machine.
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
 | Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 8, register path 70, coefficient banks 84, register bank forwarding 19, primitive models 35 |
 | Coefficient banks in their readers, each copy with its own sweep path | `test-coeff` (four unit layouts, upsets in every copy's word, pointer, read and vote registers, resets and hold), `test-regs`, four planted faults caught by `make test-coeff-faults` |
-| Lean register path, register engine in the control domain, long block reads | `test-eth`, 75 checks on the RTL of `86e71f9`: long block reads answered in several frames on frozen data, refused elsewhere, executed again on a repeat, stopped at the first word that is not done and at a bunch reset, the post-mortem words streamed through the frozen reader and the recorder words through the recorder's stream (register path page, Frozen reader) |
-| Readout rate, post-mortem window | long block reads on `67994c6` (108.8 and 100.80 MB/s again on the RTL of `86e71f9`): 108.8 MB/s of payload for all 16,000 words in `test-eth` (15.2 MB/s before), and 100.86 MB/s for 4,480 words in the top-level case `readout_rate`, against the aim of 100 MB/s. The engine writes 32 bits per control cycle into the transmit buffer and takes the words from the frozen reader (register path page, Readout rate) |
+| Lean register path, register engine in the control domain, long block reads | `test-eth`, 75 checks on the RTL of `86e71f9`: long block reads answered in several frames on frozen data, refused elsewhere, executed again on a repeat, stopped at the first word that is not done and at a bunch reset, the post-mortem words streamed through the frozen reader and the recorder words through the recorder's stream (register path page, Frozen reader); 76 checks on `213bc15`, with the first frame of a recorder read within 19.0 us of the request (`long_read_first_frame_time`, 21.70 us on `5569e6d`, 18.50 us now) |
+| Readout rate, post-mortem window | long block reads on `67994c6` (108.8 and 100.80 MB/s again on the RTL of `86e71f9`): 108.8 MB/s of payload for all 16,000 words in `test-eth` (15.2 MB/s before), and 100.86 MB/s for 4,480 words in the top-level case `readout_rate`, against the aim of 100 MB/s (109.9 and 104.38 MB/s on `213bc15` with the streamed reply headers). The engine writes 32 bits per control cycle into the transmit buffer and takes the words from the frozen reader (register path page, Readout rate) |
+| Readout rate, recorder window | top-level case `recorder_long_rate` on the RTL of `213bc15`: one long block read of 4,000 recorder words in 154.6 us, 103.51 MB/s against the aim of 100 MB/s (98.29 MB/s on `5569e6d`). The Ethernet header of every reply is now copied from the request as a stream (60 cycles instead of 187), the other header writes take three bytes in four cycles, and a long read writes the headers of a full frame before its words, so the first frame starts 11.4 us after the request's first byte instead of 14.6 us and the transmitter no longer waits for frames 2 and 18 (register path page, Readout rate, Start of a long read). In `test-eth` the recorder stand-in gives 97.5 MB/s for 2,000 words (88.2 before) and 109.9 MB/s for 16,000 |
 | Post-mortem buffer | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register; in the image since `5760414` |
 | SDRAM controller, recorder FIFO and recorder as units | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 99 checks on the RTL of `86e71f9`, among them streamed long reads of the stopped recording in read bursts with refresh kept, refusals, a single and a double error in the stream FIFO, upsets in nine stream registers and an sdram or control reset in a stream, and power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets, upsets in 53 registers, and requests, triggers and levels seen by one copy alone |
 | 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): on `c261efa`, with the post-mortem buffer and the recorder in the image, 10,000 upsets drawn over 32,913 copy flip-flop bits and 1,368,928 RAM and marker bits changed no sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught (3,301 s); the first full draw on `b3b8c51` gave the same over 25,596 flop bits, and a build whose voter follows copy A failed it; `campaign-every-flop` put one upset on every one of those 25,596 flop bits on `208b9df`, and none changed a sample. Its one flip without a verdict was traced to a control clock edge in the same time step, and every flip is now placed clear of its own clock's edges (`4970a50`, record section Every flop bit with the placement fix). The every-flop run over the 33,348 flop bits of `c5652af` had not finished at this commit (known issues); `campaign-short` (240 upsets) in CI |
@@ -119,7 +124,8 @@ recorder FIFO 143.20 and 166.31 MHz, SDRAM controller 137.23 MHz and
 equalizer 154.56 MHz on `a288a99` (151.08 and 151.42 MHz on seeds 2 and 3)
 against 133; register engine 82.43 MHz, register
 bank 100.32 MHz and recorder control 207.77 MHz against 67 (engine 81.14 MHz
-and bank 98.68 MHz on `84cc10e` with their next state formed once); receive MAC
+and bank 98.68 MHz on `84cc10e` with their next state formed once, and the
+engine 80.87 MHz on `213bc15` with the streamed reply headers); receive MAC
 184.91 MHz and transmit MAC 189.68 MHz against 167. With the faster
 readout the register engine routes at 83.26 MHz on `9cc6cdf` (its RTL is
 unchanged since), the unchanged bank at 100.32 MHz on `a5fb5a4`, and on
@@ -139,7 +145,7 @@ Failing checks that stay in CI as known misses are listed in
 | Timing closure | target missed | Placement estimates of the diagnostic placement of `0f30316` without fences, seed 1 (run record Full image, eighth routed run): clk_bunch 58.9 MHz against 110, clk_eth_tx 83.6 against 125, rgmii_rxc 89.3 against 125, clk_control 47.8 against 50, clk_sdram 85.5 against 100, adc_clk 142.4 against 100. No routed critical path of the banded image exists to work from. |
 | Out-of-context targets | target missed | The equalizer missed with 132.57 MHz on seed 1 at `932d7a8` and meets 133 MHz since `a288a99`, whose register after the phasor products moved its worst path into the phasor table's write-back slot (154.56, 151.08 and 151.42 MHz on seeds 1 to 3, seed 4 not run). The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
 | SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. |
-| Readout rate, recorder window | target missed | Long block reads of the recorder window now stream read bursts of the SDRAM through the recorder's stream (recorder page, Stream of long block reads). On the RTL of `86e71f9` they reach 108.7 MB/s for 16,000 words in `test-eth` with a stand-in for the SDRAM controller (108.8 MB/s for the post-mortem window), but the top-level case `readout_rate` reads only 500 words there and shows 55.59 MB/s (9.06 MB/s before). About 18 us of every long read do not depend on its length (the request, its read-back and the first frame before the first post), and three frames of 500 words need about 18 us on the link, so no path can show 100 MB/s on that read. The case was not changed. In the top-level case `recorder_long_rate` one long read of 4,000 recorder words reaches 98.29 MB/s against the aim of 100 MB/s (9.80 MB/s with one access per word), because the 15 to 20 us before the first frame count against 18 frames; the case is a known miss. The same read gave 100.80 MB/s for 4,480 words and 104.81 MB/s for 8,500 words in copies of the case that are not committed. Block reads of up to 224 words still read one word per bank access on either window (8.46 and 6.13 MB/s). |
+| Start of a long read | weakness | About 13.2 us of a long read of the recorder window do not depend on its length on `213bc15`: the request, its read-back and checks, the first frame's headers and 224 words before its post, and 0.07 to 0.10 us of the post and done handshake on top of the gap of every frame (register path page, Readout rate, Start of a long read). From these figures a read of fewer than about 3,000 words stays below 100 MB/s (not run), and the 500-word long read of the top-level case `readout_rate` gives 66.93 MB/s (55.59 MB/s on `86e71f9`), because its three frames need about 18 us on the link alone. Flipping the transmitter's `done` toggle at the end of the FCS would hide the handshake, but it changes the handshake of the pipeline model, so it was not done. Block reads of up to 224 words still read one word per bank access on either window (10.01 and 6.90 MB/s in `readout_rate` on `213bc15`, 8.46 and 6.13 before). |
 | SDRAM controller out of context | target missed | With the stream, `make ooc UNIT=lfb_sdram` on the RTL of `86e71f9` routes at 121.33 MHz against 133 MHz (137.23 MHz on `c261efa`). The critical path runs through the two-step state logic of one copy, which gained the stream's conditions (chunk pending, hold, refusal, last word). The true clock is 100 MHz. No restructuring was tried. |
 | Recorder stream | weakness | The chunk's first SDRAM address comes from a one-copy five-stage pipeline, as the host read's address does, so an upset there in the cycle in which the copies load it streams a chunk from the wrong place with status done. The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` only (nine registers), and the upset campaign was not run with it. The top-level cases `recorder_long_*` read 3,001 words across turn and page boundaries, the window across the end of the buffer, repeats, and control, eth_tx and sdram resets in the middle of a read, all passing on `84cc10e`, but no top-level case plants a double error in the stream FIFO. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the change has had no review of its own in the design review table. |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) ended when the build machine stopped, after 7,445 of its 33,358 upsets had been compared: the 7,442 flop upsets were all `same` and the three self-check upsets were caught. The rest was not run, and no every-flop run exists for the shared next-state functions, whose flop population differs. Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording and the recorder idle. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. |
@@ -158,8 +164,9 @@ Failing checks that stay in CI as known misses are listed in
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
 | Error counters per RAM and per unit | weakness | Built on `429f0fd`: 25 never-cleared counters at 0x20 to 0x38 (interface, Registers, Error counters) of corrected reads and double errors per RAM and of repairs per unit, in one SECDED block RAM in the control domain, with `tmr_event_toggle` crossings from every clock and a repair watch in copy A of every copy-and-repair register of the nine units (specification, section Error counters). `tb_error_counters` in `test-regs` checks them through the register bank (13 cases). Ten top-level cases `counters_*` read them through the pins, and all ten pass on `c9753ec` (Top-level testbench, Error counters), where `make test-regs` (32), `make test-eth` (72), `make test-top` (38) and `make lint` also passed. They found that one engine read of a spoiled transmit-buffer word added 2 to `double_tx_buffer`, because the counters took the three-cycle double-error flag of the engine's buffer ports as a level. Since `b9bd005` the four engine-side flags count at their rise, which costs 12 flip-flops and 6 LUT4 out of context (99.59 MHz against 103.06 before, seed 1, target 67 MHz). The addition costs 1,100 LUT4 and 522 flip-flops in the whole-image synthesis, of which 160 LUT4 are synthesis-order changes in unchanged modules (run record Error counters, synthesis of the whole image), and no routed run has it. Events of one counter less than 2 us apart may count once. The three event toggles of a source are outvoted but never repaired, so upsets in two copies of one toggle add one count. Repairs after a reset or a crossing that the copies see a cycle apart count like upsets, an upset in copy A's own `seen` registers counts although nothing reloads, and the voted loops of the control domain and the copy-and-repair registers outside the nine units (ADC FIFO read side, DAC gearbox, table and buffer-port sweep pointers, post-mortem buffer, frozen reader, recorder apart from the SDRAM controller, the totals' counters) are not counted. A double error in a counter word mutes once and leaves a wrong count. |
 | Short upset campaign with the error counters | unchecked | `make campaign-short` on `429f0fd` stopped twice at its 900 s wall limit on the loaded build machine (2 jobs), after all 240 upsets had changed no sample and the 10 self-check upsets had all been caught, so the upset-free run did not finish its case and the suite failed. The same draw with a limit of 1,800 s and 3 jobs passed in 1,005 s. The run time of main was not measured on the same machine, so how much of the time the counters add is not known. |
+| Top-level case `resets` | known miss | Fails on the RTL of `213bc15` (6 of 971 checks) and passed on `5569e6d`. Its eth_tx step forces the reset as soon as the testbench host has the reply to its probe read. With the faster replies that moment falls in the reply's 12-byte gap, so the `done` toggle never flips and the transmitter sends the reply again after the reset, as the interface specifies (interface, Resets). The engine's next commit waits for that frame, the host takes it as the answer to the request after the reset without checking its sequence, and every later reply then reaches it two requests late (`reply sequence 98 for request 100`). Traced with a probe of the engine's steps and the transmitter's position on both commits. The host in `tests/top/tb_top.sv` should drop a reply whose sequence is not the request's, which it was not changed for here. |
 | Top-level case time | weakness | In `make ci` on `84cc10e`, with 15 cases side by side and three placements on the machine, `coefficient_unlock` and `config_near_reset` were still running without a failed check when they hit the 240 s wall-clock limit (`TOP_CASE_LIMIT`). The limit, which only catches a hung case, is 600 s since `1a733c2`. |
-| Register bank and path size | estimate exceeded | With the next-state functions shared, the register engine synthesizes to 4,196 LUT4 and 511 CCU2C out of context on `84cc10e` (about 12,400 LUT4 with three functions), and the coefficient banks still add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
+| Register bank and path size | estimate exceeded | With the next-state functions shared, the register engine synthesizes to 4,196 LUT4 and 511 CCU2C out of context on `84cc10e` (about 12,400 LUT4 with three functions) and to 4,342 LUT4 and 571 CCU2C on `213bc15` with the streamed reply headers, and the coefficient banks still add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
 | Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 prints hold violations after routing, under "Hold/min time violations", and only when there are any. `make pnr` now fails unless routing completed, a timing report follows it and no hold violation was printed (`check-pnr-log-cases`), but no run has routed. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
