@@ -1194,7 +1194,8 @@ request's first byte on the pins.
    * - datagram and Ethernet headers of the first frame
      - 4.6 us, after the words
      - 1.7 us, before the words
-   * - first chunk request to the 224th word written
+   * - 224 words of the first frame (``S_LONG_WORDS``), with any wait for
+       the first chunk
      - 6.3 us
      - 6.0 us
    * - operation header, post, transmitter start
