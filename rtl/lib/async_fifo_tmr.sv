@@ -128,22 +128,27 @@ module async_fifo_pointer #(
     output logic                          repair
 );
 
+    logic [2:0][POINTER_BITS+1:0] band_copies;
+
     async_fifo_pointer_copy #(
         .POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE), .WATCH(WATCH)
     ) copy_a (
         .clk, .reset, .enable(enable_copies[0]), .far_gray(far_gray_copies[0]), .pointer_copies,
         .pointer(pointer_copies[0]), .gray(gray_copies[0]), .advance(advance_copies[0]),
-        .refused(refused_copies[0]), .step(step_copies[0]), .repair
+        .refused(refused_copies[0]), .step(step_copies[0]), .band_copies,
+        .band(band_copies[0]), .repair
     );
     async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_b (
         .clk, .reset, .enable(enable_copies[1]), .far_gray(far_gray_copies[1]), .pointer_copies,
         .pointer(pointer_copies[1]), .gray(gray_copies[1]), .advance(advance_copies[1]),
-        .refused(refused_copies[1]), .step(step_copies[1]), .repair()
+        .refused(refused_copies[1]), .step(step_copies[1]), .band_copies,
+        .band(band_copies[1]), .repair()
     );
     async_fifo_pointer_copy #(.POINTER_BITS(POINTER_BITS), .WRITE_SIDE(WRITE_SIDE)) copy_c (
         .clk, .reset, .enable(enable_copies[2]), .far_gray(far_gray_copies[2]), .pointer_copies,
         .pointer(pointer_copies[2]), .gray(gray_copies[2]), .advance(advance_copies[2]),
-        .refused(refused_copies[2]), .step(step_copies[2]), .repair()
+        .refused(refused_copies[2]), .step(step_copies[2]), .band_copies,
+        .band(band_copies[2]), .repair()
     );
 
 endmodule
@@ -164,6 +169,11 @@ module async_fifo_pointer_copy #(
     output logic                          advance,
     output logic                          refused,
     output logic                          step,
+    // the write side has no band
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic [2:0][POINTER_BITS+1:0]  band_copies,
+    // verilator lint_on UNUSEDSIGNAL
+    output logic [POINTER_BITS+1:0]       band,
     output logic                          repair
 );
 
@@ -195,6 +205,7 @@ module async_fifo_pointer_copy #(
     // left to the underflow, so a step counts only once the sum has settled.
     if (WRITE_SIDE) begin : no_step
         assign step = 1'b0;
+        assign band = '0;
     end else begin : step_check
         logic [1:0][POINTER_BITS-1:0] fall_chain;
         logic [POINTER_BITS-1:0]      fall_sample;
@@ -204,8 +215,11 @@ module async_fifo_pointer_copy #(
         logic [POINTER_BITS-1:0]      sum_earlier;
         logic [POINTER_BITS-1:0]      change;
         logic [POINTER_BITS-1:0]      settle;
+        logic [POINTER_BITS-1:0]      prior;
+        logic [POINTER_BITS-1:0]      spread;
         logic                         moved;
         logic                         settled;
+        logic                         steady;
         logic [3:0]                   enable_seen;
 
         always_ff @(negedge clk or posedge reset) begin
@@ -213,11 +227,61 @@ module async_fifo_pointer_copy #(
             else       fall_chain <= {fall_chain[0], far_gray};
         end
 
+        function automatic logic within_one(input logic [POINTER_BITS-1:0] difference);
+            return difference == '0 || difference == POINTER_BITS'(1) || difference == '1;
+        endfunction
+
         assign sum     = (far_pointer - pointer) + (gray_to_binary(fall_sample) - pointer);
         assign change  = sum_last - sum_earlier;
         assign settle  = sum - sum_last;
-        assign moved   = change != '0 && change != POINTER_BITS'(1) && change != '1;
-        assign settled = settle == '0 || settle == POINTER_BITS'(1) || settle == '1;
+        assign prior   = sum_last - sum_before;
+        assign spread  = sum - sum_before;
+        assign moved   = !within_one(change);
+        assign settled = within_one(settle);
+        assign steady  = settled && within_one(prior) && within_one(spread);
+
+        // Band of sums since the read started
+        //
+        // Drift alone keeps the sum on two neighbouring values, because the
+        // ADC edge may pass only one of the two sampling points. Until the
+        // edge has passed one, the band is the first sum plus or minus one,
+        // and the first neighbour seen closes it to that pair. A slip moves
+        // the pair by two, so it leaves a closed band at any phase. The band
+        // follows the registered vote of the three copies, so an upset in
+        // one copy lasts a cycle, and a copy without a band tracks its own sum
+        // so that the vote of the low values stays one of the copies' values.
+        logic [2:0][POINTER_BITS+1:0] band_seen;
+        logic [POINTER_BITS+1:0]      band_vote;
+        logic                         band_valid;
+        logic                         band_closed;
+        logic [POINTER_BITS-1:0]      band_low;
+        logic [POINTER_BITS-1:0]      offset;
+        logic                         below;
+        logic                         above;
+        logic                         in_band;
+        logic [POINTER_BITS+1:0]      band_next;
+
+        assign band_vote = (band_seen[0] & band_seen[1]) | (band_seen[0] & band_seen[2])
+                         | (band_seen[1] & band_seen[2]);
+        assign {band_valid, band_closed, band_low} = band_vote;
+
+        assign offset = sum_last - band_low;
+        assign below  = offset == '1;
+        assign above  = offset == POINTER_BITS'(1);
+        assign in_band = offset == '0 || above || (below && !band_closed);
+
+        always_comb begin
+            if (enable_seen != '1)
+                band_next = {1'b0, 1'b0, sum_last};
+            else if (!band_valid)
+                band_next = {steady, 1'b0, sum_last};
+            else if (!band_closed && below)
+                band_next = {1'b1, 1'b1, sum_last};
+            else if (!band_closed && above)
+                band_next = {1'b1, 1'b1, band_low};
+            else
+                band_next = band_vote;
+        end
 
         always_ff @(posedge clk or posedge reset) begin
             if (reset) begin
@@ -226,6 +290,8 @@ module async_fifo_pointer_copy #(
                 sum_before  <= '0;
                 sum_earlier <= '0;
                 enable_seen <= '0;
+                band_seen   <= '0;
+                band        <= '0;
                 step        <= 1'b0;
             end else begin
                 fall_sample <= fall_chain[1];
@@ -233,7 +299,10 @@ module async_fifo_pointer_copy #(
                 sum_before  <= sum_last;
                 sum_earlier <= sum_before;
                 enable_seen <= {enable_seen[2:0], enable};
-                step        <= (enable_seen == '1) && moved && settled;
+                band_seen   <= band_copies;
+                band        <= band_next;
+                step        <= (enable_seen == '1)
+                               && ((moved && settled) || (band_valid && !in_band && steady));
             end
         end
     end

@@ -16,12 +16,12 @@ module tb_adc_capture;
   logic [2:0] fifo_clear_copies = 3'b111;
   logic [2:0] fifo_read_enable_copies = 3'b000;
   logic [ADC_BITS-1:0] adc_sample;
-  logic [2:0] marker_copies, fifo_flow_copies;
+  logic [2:0] marker_copies, fifo_flow_copies, fifo_step_copies;
 
   lfb_adc_capture dut (
     .adc_clk, .adc_reset, .adc_data, .fiducial,
     .clk_bunch, .bunch_reset, .fifo_clear_copies, .fifo_read_enable_copies,
-    .adc_sample, .marker_copies, .fifo_flow_copies
+    .adc_sample, .marker_copies, .fifo_flow_copies, .fifo_step_copies
   );
 
   int failures = 0;
@@ -100,6 +100,11 @@ module tb_adc_capture;
   int flow_cycles = 0;
   always @(negedge clk_bunch) if (checking && expected_index >= 0 && fifo_flow_copies != 0) flow_cycles++;
 
+  // Latency steps once the read runs. The level check sees the FIFO fill in
+  // the first cycles after a clear, which the timing unit ignores there.
+  int step_cycles = 0;
+  always @(negedge clk_bunch) if (checking && pops > 8 && fifo_step_copies != 0) step_cycles++;
+
   task automatic clear_and_start();
     fifo_clear_copies = 3'b111;
     fifo_read_enable_copies = 3'b000;
@@ -132,6 +137,8 @@ module tb_adc_capture;
       result("marker_delay", delays.size() > 0 && high <= MARKER_DELAY_LIMIT,
              $sformatf("%0d to %0d cycles from the bunch-domain fiducial", low, high));
       result("no_flow_fault", flow_cycles == 0, $sformatf("%0d flagged cycles", flow_cycles));
+      result("no_step", step_cycles == 0, $sformatf("%0d flagged cycles over %0.1f ns of drift", step_cycles,
+             pops * (ADC_PERIOD - BUNCH_PERIOD)));
     end
 
     // read held off past the FIFO depth gives overflow on every copy

@@ -22,34 +22,51 @@ module tb_timing_rules;
     initial begin #1.7; forever begin #5; if (rf_running) rf_ref = ~rf_ref; end end
 
     // ADC clock: a skipped edge drops one sample and an extra edge adds one,
-    // both without moving the phase, and the phase can wander by 2 ps a cycle
+    // both without moving the phase, and the phase can wander by 2 ps a cycle.
+    // shift_ps is how far the edges have moved since the start, and near
+    // RISE_PS an edge meets the bunch clock's rising edge. The first edge is
+    // placed 1 ps off the grid so that no edge lands exactly on a bunch edge.
+    // A slip armed at a shift is taken at the edge with that shift, and the
+    // drift stops there.
+    localparam int RISE_PS = 1101;
+
     bit      skip_adc_edge  = 1'b0;
     bit      extra_adc_edge = 1'b0;
+    bit      skip_at_shift  = 1'b0;
+    bit      extra_at_shift = 1'b0;
+    int      slip_shift_ps  = 0;
     int      adc_wander     = 0;
+    int      shift_ps       = 0;
     realtime slip_time      = -1.0;
 
     initial begin
-        #3.9;
+        #3.899;
         forever begin
-            if (skip_adc_edge) begin
+            if (skip_adc_edge || (skip_at_shift && shift_ps == slip_shift_ps)) begin
+                if (skip_at_shift) adc_wander = 0;
                 skip_adc_edge = 1'b0;
+                skip_at_shift = 1'b0;
                 slip_time     = $realtime;
                 #10;
             end
             adc_clk = 1'b1;
             #5 adc_clk = 1'b0;
-            if (extra_adc_edge) begin
-                extra_adc_edge = 1'b0;
+            if (extra_adc_edge || (extra_at_shift && shift_ps == slip_shift_ps)) begin
                 #1.5 adc_clk = 1'b1;
                 slip_time = $realtime;
                 #2 adc_clk = 1'b0;
-                #1.5;
-            end else if (adc_wander > 0) begin
-                #5.002;
-            end else if (adc_wander < 0) begin
-                #4.998;
+                if (adc_wander > 0)      #1.502;
+                else if (adc_wander < 0) #1.498;
+                else                     #1.5;
+                shift_ps += 2 * adc_wander;
+                if (extra_at_shift) adc_wander = 0;
+                extra_adc_edge = 1'b0;
+                extra_at_shift = 1'b0;
             end else begin
-                #5;
+                if (adc_wander > 0)      #5.002;
+                else if (adc_wander < 0) #4.998;
+                else                     #5;
+                shift_ps += 2 * adc_wander;
             end
         end
     end
@@ -278,14 +295,30 @@ module tb_timing_rules;
         return longint'($ceil((when + 5.0) / 10.0));
     endfunction
 
+    // Mute with the latency cause within a limit of the change, then realign
+    task automatic expect_latency_mute(input string what, input longint change, input int limit,
+                                       input string bound);
+        int cycles = -1;
+        while (bunch_cycle <= change + 2 * BUCKETS) begin
+            if (muted_voted()) begin
+                cycles = int'(bunch_cycle - change);
+                break;
+            end
+            @(posedge clk_bunch);
+        end
+        $display("%s: muted %0d cycles after the change", what, cycles);
+        check(cycles >= 0 && cycles <= limit, {what, ": no mute ", bound});
+        control_cycles(8);
+        check(status().mute_cause[CAUSE_FIFO_LATENCY], {what, ": latency cause not latched"});
+        recover(what);
+    endtask
+
     // ADC FIFO latency changed without a pointer reset, at a point of the turn
     // counted from the marker's cycle at the FIFO output
     typedef enum {LOST_EDGE, EXTRA_EDGE, READ_STALL} slip_t;
 
     task automatic slip(input slip_t kind, input int after_marker);
-        int     cycles;
         longint seen;
-        longint change;
         string  what;
         case (kind)
             LOST_EDGE:  what = "ADC edge lost";
@@ -310,21 +343,7 @@ module tb_timing_rules;
             end
         endcase
         while (slip_time < 0.0) @(posedge clk_bunch);
-        change = cycle_at(slip_time);
-
-        cycles = -1;
-        while (bunch_cycle <= change + 2 * BUCKETS) begin
-            if (muted_voted()) begin
-                cycles = int'(bunch_cycle - change);
-                break;
-            end
-            @(posedge clk_bunch);
-        end
-        $display("%s: muted %0d cycles after the change", what, cycles);
-        check(cycles >= 0 && cycles <= MUTE_LIMIT, {what, ": no mute within one turn"});
-        control_cycles(8);
-        check(status().mute_cause[CAUSE_FIFO_LATENCY], {what, ": latency cause not latched"});
-        recover(what);
+        expect_latency_mute(what, cycle_at(slip_time), MUTE_LIMIT, "within one turn");
     endtask
 
     int slip_points [] = '{1, 2, 3, 5, 12, 100, 500, 990, 998};
@@ -345,6 +364,129 @@ module tb_timing_rules;
 
         foreach (slip_points[i]) slip(LOST_EDGE, slip_points[i]);
         foreach (slip_points[i]) slip(EXTRA_EDGE, slip_points[i]);
+    endtask
+
+    // Drift the ADC edge to a shift at 2 ps a cycle, with no mute on the way
+    task automatic drift_to(input int target_ps, input string where);
+        bit muted_once = 1'b0;
+        adc_wander = target_ps > shift_ps ? 1 : -1;
+        while (shift_ps != target_ps) begin
+            @(posedge adc_clk);
+            if (muted_voted()) muted_once = 1'b1;
+        end
+        adc_wander = 0;
+        check(!muted_once, {where, ": muted while the ADC phase drifted"});
+    endtask
+
+    // A lost edge while drifting earlier or an extra edge while drifting
+    // later, at the edge with the given shift. It comes a few cycles after
+    // the fiducial, when this turn's marker is already in the FIFO, so the
+    // marker check would see it only a turn later. The drift then stops.
+    task automatic slip_at(input slip_t kind, input int target_ps, input int limit,
+                           input string bound);
+        string what;
+        what = $sformatf("%s at a shift of %0d ps", kind == LOST_EDGE ? "ADC edge lost" : "extra ADC edge",
+                         target_ps);
+        drift_to(kind == LOST_EDGE ? target_ps + 4 : target_ps - 4, {what, ", approach"});
+
+        @(posedge fiducial);
+        bunch_cycles(6);
+        slip_time     = -1.0;
+        slip_shift_ps = target_ps;
+        if (kind == LOST_EDGE) begin
+            skip_at_shift = 1'b1;
+            adc_wander    = -1;
+        end else begin
+            extra_at_shift = 1'b1;
+            adc_wander     = 1;
+        end
+        while (slip_time < 0.0) @(posedge clk_bunch);
+        expect_latency_mute(what, cycle_at(slip_time), limit, bound);
+    endtask
+
+    // Shifts around the bunch clock's rising edge
+    int crossing_points [] = '{1091, 1093, 1095, 1097, 1099, 1101, 1103, 1105, 1107, 1109, 1111};
+
+    // The ADC edge has passed the rising edge both ways since the read
+    // started, then a slip comes as it passes once more.
+    task automatic case_latency_slip_crossing();
+        bring_up();
+        foreach (crossing_points[i]) begin
+            drift_to(RISE_PS + 201, "drift past the rising edge");
+            drift_to(RISE_PS - 201, "drift back");
+            slip_at(EXTRA_EDGE, crossing_points[i] + 1, MUTE_LIMIT, "within one turn");
+        end
+        foreach (crossing_points[i]) begin
+            drift_to(RISE_PS - 201, "drift before the rising edge");
+            drift_to(RISE_PS + 201, "drift back");
+            slip_at(LOST_EDGE, crossing_points[i] - 1, MUTE_LIMIT, "within one turn");
+        end
+    endtask
+
+    // The slip meets the edge's first passage since the read started, which
+    // only the marker check can see. Each point starts from a realignment
+    // with the edge well before the bunch clock's rising edge, and the limit
+    // is the next marker.
+    task automatic case_latency_slip_first_crossing();
+        bring_up();
+        foreach (crossing_points[i]) begin
+            drift_to(RISE_PS - 201, "move away");
+            slip(EXTRA_EDGE, 500);
+            slip_at(EXTRA_EDGE, crossing_points[i] + 1, MUTE_LIMIT + 2 * MARKER_DELAY,
+                    "by the next marker");
+        end
+    endtask
+
+    // Drift may take the edge through one sampling point and back, but past
+    // the other one as well it reads as a slip.
+    task automatic case_latency_drift_limit();
+        longint passed = -1;
+        int     cycles = -1;
+        bring_up();
+        drift_to(RISE_PS + 201, "drift past the rising edge");
+        drift_to(RISE_PS - 4799, "drift to 0.2 ns before the falling edge");
+
+        adc_wander = -1;
+        while (cycles < 0 && bunch_cycle < 1000000000) begin
+            @(posedge clk_bunch);
+            if (passed < 0 && shift_ps < RISE_PS - 5000) passed = bunch_cycle;
+            if (muted_voted()) cycles = passed < 0 ? -1000 : int'(bunch_cycle - passed);
+            if (passed >= 0 && bunch_cycle > passed + BUCKETS) break;
+        end
+        adc_wander = 0;
+        $display("drift past the falling edge: muted %0d cycles after the edge passed it", cycles);
+        check(cycles >= 0 && cycles <= 40, "drift past both sampling points: no mute within 40 cycles");
+        control_cycles(8);
+        check(status().mute_cause[CAUSE_FIFO_LATENCY], "drift past both sampling points: latency cause not latched");
+        recover("drift past both sampling points");
+    endtask
+
+    // An upset in one copy's band or in its register of the other copies'
+    // bands is outvoted and repaired, and it neither mutes nor blinds the check.
+    task automatic case_band_upset();
+        bit muted_once = 1'b0;
+        bring_up();
+        drift_to(RISE_PS + 201, "drift past the rising edge");
+        drift_to(RISE_PS - 201, "drift back");
+
+        for (int bit_index = 0; bit_index < 7; bit_index++) begin
+            bunch_cycles(97);
+            case (bit_index % 3)
+                0: capture.fifo.read_side.copy_a.band[bit_index] ^= 1'b1;
+                1: capture.fifo.read_side.copy_b.step_check.band_seen[2][bit_index] ^= 1'b1;
+                2: capture.fifo.read_side.copy_c.band[bit_index] ^= 1'b1;
+            endcase
+            for (int cycle = 0; cycle < 50; cycle++) begin
+                @(posedge clk_bunch);
+                if (muted_voted()) muted_once = 1'b1;
+            end
+            check(capture.fifo.read_side.copy_a.band == capture.fifo.read_side.copy_b.band
+                  && capture.fifo.read_side.copy_b.band == capture.fifo.read_side.copy_c.band,
+                  $sformatf("band copies differ 50 cycles after an upset in bit %0d", bit_index));
+        end
+        check(!muted_once, "muted after an upset in one band copy");
+
+        slip_at(EXTRA_EDGE, RISE_PS - 1, MUTE_LIMIT, "within one turn after the upsets");
     endtask
 
     task automatic case_latency_stall();
@@ -472,10 +614,14 @@ module tb_timing_rules;
     initial begin
         if (!$value$plusargs("test=%s", test_name)) test_name = "latency_slip";
         case (test_name)
-            "latency_slip":          case_latency_slip();
-            "latency_stall":         case_latency_stall();
-            "control_reset_switch":  case_control_reset_switch();
-            default:                 check(1'b0, {"unknown case ", test_name});
+            "latency_slip":                  case_latency_slip();
+            "latency_slip_crossing":         case_latency_slip_crossing();
+            "latency_slip_first_crossing":   case_latency_slip_first_crossing();
+            "latency_drift_limit":           case_latency_drift_limit();
+            "band_upset":                    case_band_upset();
+            "latency_stall":                 case_latency_stall();
+            "control_reset_switch":          case_control_reset_switch();
+            default:                         check(1'b0, {"unknown case ", test_name});
         endcase
         if (errors == 0 && checks > 0) begin
             $display("PASS %s (%0d checks)", test_name, checks);

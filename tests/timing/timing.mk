@@ -14,7 +14,8 @@ TIMING_MODELS  := sim/primitives/LUT4.v
 # latency slips, control resets and per-copy resets, with the real ADC capture
 TIMING_RULES_SOURCES := $(TIMING_SOURCES) rtl/lib/tmr_counter.sv rtl/lib/tmr_flag.sv \
 	rtl/lib/async_fifo_tmr.sv rtl/frontend/lfb_adc_capture.sv sim/primitives/IDDRX1F.v
-TIMING_RULES_CASES   := latency_slip latency_stall control_reset_switch
+TIMING_RULES_CASES   := latency_slip latency_slip_crossing latency_slip_first_crossing latency_drift_limit \
+	band_upset latency_stall control_reset_switch
 
 .PHONY: test-timing lint-timing synth-timing
 
