@@ -379,18 +379,19 @@ module tb_timing_rules;
     endtask
 
     // A lost edge while drifting earlier or an extra edge while drifting
-    // later, at the edge with the given shift. It comes a few cycles after
-    // the fiducial, when this turn's marker is already in the FIFO, so the
-    // marker check would see it only a turn later. The drift then stops.
-    task automatic slip_at(input slip_t kind, input int target_ps, input int limit,
-                           input string bound);
+    // later, at the edge with the given shift. It comes two cycles after the
+    // given delay from the fiducial pin. Delays from 1 to 6 put it after this
+    // turn's marker has entered the FIFO, so the marker check would see it
+    // only a turn later. The drift then stops.
+    task automatic slip_at(input slip_t kind, input int target_ps, input int after_fiducial,
+                           input int limit, input string bound);
         string what;
         what = $sformatf("%s at a shift of %0d ps", kind == LOST_EDGE ? "ADC edge lost" : "extra ADC edge",
                          target_ps);
         drift_to(kind == LOST_EDGE ? target_ps + 4 : target_ps - 4, {what, ", approach"});
 
         @(posedge fiducial);
-        bunch_cycles(6);
+        bunch_cycles(after_fiducial);
         slip_time     = -1.0;
         slip_shift_ps = target_ps;
         if (kind == LOST_EDGE) begin
@@ -414,12 +415,12 @@ module tb_timing_rules;
         foreach (crossing_points[i]) begin
             drift_to(RISE_PS + 201, "drift past the rising edge");
             drift_to(RISE_PS - 201, "drift back");
-            slip_at(EXTRA_EDGE, crossing_points[i] + 1, MUTE_LIMIT, "within one turn");
+            slip_at(EXTRA_EDGE, crossing_points[i] + 1, 6, MUTE_LIMIT, "within one turn");
         end
         foreach (crossing_points[i]) begin
             drift_to(RISE_PS - 201, "drift before the rising edge");
             drift_to(RISE_PS + 201, "drift back");
-            slip_at(LOST_EDGE, crossing_points[i] - 1, MUTE_LIMIT, "within one turn");
+            slip_at(LOST_EDGE, crossing_points[i] - 1, 6, MUTE_LIMIT, "within one turn");
         end
     endtask
 
@@ -432,7 +433,7 @@ module tb_timing_rules;
         foreach (crossing_points[i]) begin
             drift_to(RISE_PS - 201, "move away");
             slip(EXTRA_EDGE, 500);
-            slip_at(EXTRA_EDGE, crossing_points[i] + 1, MUTE_LIMIT + 2 * MARKER_DELAY,
+            slip_at(EXTRA_EDGE, crossing_points[i] + 1, 1, MUTE_LIMIT + 2 * MARKER_DELAY,
                     "by the next marker");
         end
     endtask
@@ -486,7 +487,7 @@ module tb_timing_rules;
         end
         check(!muted_once, "muted after an upset in one band copy");
 
-        slip_at(EXTRA_EDGE, RISE_PS - 1, MUTE_LIMIT, "within one turn after the upsets");
+        slip_at(EXTRA_EDGE, RISE_PS - 1, 6, MUTE_LIMIT, "within one turn after the upsets");
     endtask
 
     task automatic case_latency_stall();
