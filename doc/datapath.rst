@@ -64,10 +64,20 @@ and 16 entries. Its control follows the timing unit's ADC FIFO interface
 reported only in a cycle with a pop. ``fifo_flow_copies`` is raised by an
 overflow (held until the write side is reset), by the write side being in
 reset, and by an underflow once the first pop after a clear has happened.
-``fifo_step_copies`` carries the FIFO's level step and, in the cycle after
-every fall of a read enable copy, a step of that copy (``read_gap``).
-In the unit test the marker reaches the FIFO output 5 cycles after the
-bunch-domain fiducial flop, well below the timing unit's ``MARKER_DELAY`` of 12.
+``fifo_step_copies`` carries the FIFO's level step, from either the step
+check or the band check of the read side (Feedback processor specification,
+section Fiducial), and, in the cycle after every fall of a read enable copy,
+a step of that copy (``read_gap``). In the unit test the marker reaches the
+FIFO output 5 cycles after the bunch-domain fiducial flop, well below the
+timing unit's ``MARKER_DELAY`` of 12, and no step is raised once the read has
+run for eight pops while the ADC clock drifts by 4 ns (``no_step``).
+
+The band check costs 28 flip-flops per read-side copy. Out of context
+(``make ooc UNIT=async_fifo_tmr``, seed 1, 12-bit words) the FIFO takes 435
+flip-flops and 512 LUT cells on ``53b26f9`` against 351 and 359 on
+``5569e6d``, and its read clock routes at 153.49 MHz against 155.91 MHz, both
+above the 133 MHz target. The capture itself cannot be placed alone, because
+of its IDDRX1F cells.
 
 Front end
 ---------

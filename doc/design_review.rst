@@ -361,7 +361,9 @@ The second version of the plan moves each coefficient bank into its reader,
 keeps copy-and-repair only where the rate needs it, runs the register engine
 in the control domain and keeps one copy of data streams. It was reviewed
 once against the requirements and the plan. The rows below also cover the
-faults found on reading the landed tree before the rework (O1 to O5).
+faults found on reading the landed tree before the rework (O1 to O5), and O6,
+which follows O1 and was found by working the level check's arithmetic
+against a drifting ADC edge.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +443,7 @@ faults found on reading the landed tree before the rework (O1 to O5).
        a step of two mutes with the latency cause. A fall of a read enable
        copy counts as a step, because the level check does not compare
        across a gap in the read. A slip that meets the ADC edge drifting
-       through a sampling point is still left to the marker.
+       through a sampling point is still left to the marker (see O6).
      - ``latency_slip`` in ``test-timing`` (lost and extra ADC edges);
        ``latency_stall`` (read stall)
    * - O2
@@ -475,6 +477,24 @@ faults found on reading the landed tree before the rework (O1 to O5).
        turn (specification, Scrub periods).
      - ``test-eth-long`` idle scrub checks; the bound is derived, not
        measured under a timed stream
+   * - O6
+     - A lost or extra ADC edge in the cycle in which the drifting ADC edge
+       passes a sampling point of the level check moves the sum by one, like
+       drift, and was caught only by the next marker, up to 1,014 cycles after
+       the slip, which is over the mute limit of one turn.
+     - serious
+     - Each read-side copy keeps a band of the sums seen since the read
+       started. The first step to a neighbour closes it to the pair that
+       drift can reach, and a slip leaves that pair at any phase. The band is
+       repaired from the vote like the pointers. The ADC edge may now drift
+       through only one of the two sampling points (within 2 ns of its phase
+       at acquisition), and a slip at its first passage since the read
+       started is still left to the marker (specification, Fiducial and Mute
+       timing; README known issues).
+     - ``latency_slip_crossing`` in ``test-timing`` (8 of 22 slips over the
+       limit on the RTL of ``5569e6d``, none on ``53b26f9``),
+       ``latency_drift_limit``, ``band_upset``, ``latency_slip_first_crossing``
+       (the remaining case, 1,014 cycles); ``no_step`` in ``tb_adc_capture``
 
 Shared next-state functions
 ---------------------------

@@ -405,24 +405,58 @@ A marker comes only once per turn, so the FIFO's level is watched in every
 cycle as well. Each copy of the FIFO's read side samples its own copy of the
 Gray write pointer through two flop chains, one on the rising and one on the
 falling edge of the bunch clock, and adds the two levels (write pointer minus
-read pointer). While the FIFO is read in every cycle this sum stays constant.
-A clock phase that drifts across one of the two sampling points moves it by
-one, but a lost or extra ADC clock edge moves it by two within two cycles,
-because both samples see it. A copy therefore flags a latency step when its
-sum of the last cycle differs by two or more from its sum two cycles before
-that, its current sum differs from that of the last cycle by at most one, and
-the read has been enabled for four cycles in a row. An ADC clock that stops
-keeps the sum falling by two per cycle, so it raises no step and is left to
-the underflow (cause 4). The voted flag is treated like a marker with the
-wrong delay: in ``CONFIRM`` and ``TRACK`` the acquisition restarts from
-``CLEAR``, and in ``TRACK`` the FIFO latency cause is raised. A phase step of
-the ADC clock of half a cycle (5 ns) or more raises the flag as well, while
-drift never does. A slip that arrives while the ADC edge is drifting through
-one of the two sampling points moves the sum by one only, because the drift
-cancels half of it. It is then left to the marker check. For example, with the
-ADC clock swinging by 2 ns about the bunch clock's rising edge once per turn,
-a lost edge in the few cycles around each crossing is caught only by the
-marker.
+read pointer). While the FIFO is read in every cycle, this sum measures the
+phase of the ADC clock against the bunch clock in steps of half a cycle. It
+moves by one when the ADC edge passes one of the two sampling points, and by
+two when an ADC clock edge is lost or added, because that moves the ADC
+samples by a whole cycle against the bunch clock.
+
+Two checks in each copy watch the sum, and either one flags a latency step.
+Both act only after the read has been enabled for four cycles in a row, and
+only on a settled sum. An ADC clock that stops keeps the sum falling by two
+per cycle, so it raises no step and is left to the underflow (cause 4).
+
+* The step check flags when the sum of the last cycle differs by two or more
+  from the sum two cycles before it, and the current sum lies within one of
+  the last.
+* The band check keeps the sums seen since the read started. The first
+  settled sum opens a band of that value plus or minus one. The first
+  neighbour that is seen closes the band to the pair of that neighbour and
+  the first value. The check flags while the sum of the last cycle lies
+  outside the band and the last three sums lie within one of each other.
+
+The voted flag is treated like a marker with the wrong delay: in ``CONFIRM``
+and ``TRACK`` the acquisition restarts from ``CLEAR``, and in ``TRACK`` the
+FIFO latency cause is raised. A drop of the read enable clears the band, and
+the next enabled run opens it again.
+
+Drift alone keeps the sum on two neighbouring values, as long as the ADC edge
+passes only one of the two sampling points. A slip moves that pair by two, so
+once the band is closed every lost or extra edge leaves it, at any phase and
+while the edge drifts. The ADC clock may therefore drift through one sampling
+point and back as often as it likes, but not through both. The points are
+5 ns apart. An ADC phase that stays within 2 ns of its value at acquisition
+meets this whatever that value is, and leaves 1 ns for the duty cycle of the
+bunch clock and the skew between the two flop chains. A drift past both
+points is taken as a slip and mutes with cause 3, after which the
+acquisition opens a new band at the new phase. A phase step of half a cycle
+(5 ns) or more also raises the flag.
+
+One case is left to the marker check: a slip in the cycle in which the ADC
+edge passes a sampling point for the first time since the read started, in
+the direction that cancels one of the slip's two counts, after which the edge
+stays on the far side. The sum then moves by one in one step, and the band
+takes that value as the drift's neighbour and closes on the wrong pair. For
+example, with the band open at 14 to 16 around a sum of 15, the ADC edge
+passes the bunch clock's rising edge (15 becomes 14) in the cycle of an extra
+ADC edge (plus two), so the sum goes from 15 to 16 and the band closes to 15
+and 16, while drift now gives 16 and 17. The band check fires when the edge
+passes back (17), and otherwise the next marker does, up to 1,014 + ``G``
+cycles after the slip (section Mute timing). An ADC clock that swings once
+per turn across a sampling point passes it twice in every turn, and the read
+runs for at least 21 turns before ready, so with such a swing the band is
+closed long before the host can arm the unit. The case needs a slow drift
+that reaches a sampling point for the first time while the unit runs.
 
 Because the level check waits for four enabled cycles, it cannot see a gap in
 the read itself, and a read enable that is low for one cycle would otherwise
@@ -1220,11 +1254,12 @@ gearing is built. Times are in bunch cycles of 10 ns unless marked.
    * - ADC FIFO latency changed
      - write pointer level on both clock edges, its two-flop chains and the
        register after the falling-edge chain (3), sum compared with its value
-       two cycles earlier and settled (2), acquisition input and state (3),
-       mute latch (2)
-     - 10 + ``G`` after the lost or extra ADC clock edge. A slip that the level
-       check misses (see Fiducial) is caught at the next marker, 4 + ``G``
-       after it
+       two cycles earlier or with the band, and settled (2), acquisition input
+       and state (3), mute latch (2)
+     - 10 + ``G`` after the lost or extra ADC clock edge, at any phase once
+       the band is closed. A slip at the ADC edge's first passage through a
+       sampling point (see Fiducial) is caught at the next marker, up to
+       1,014 + ``G`` after the slip, which misses the limit
    * - ADC FIFO read stalled
      - fall of the read enable registered per copy in the stalled cycle,
        acquisition input and state (3), mute latch (2)
@@ -1263,9 +1298,24 @@ cycles.
 A latency change normally comes from a pointer reset, which shows at once as an
 underflow (cause 4). A change without a reset (a lost or extra ADC clock edge)
 is seen by the level check within 10 + ``G`` cycles, and a stall of the read
-side by the read enable check within 5 + ``G`` cycles. The marker check stays
-as a backstop, and only a slip that meets the drift of the ADC edge through a
-sampling point waits for it, up to 1,004 + ``G`` cycles from the slip.
+side by the read enable check within 5 + ``G`` cycles. On ``53b26f9`` the
+unit testbench (``make test-timing``) measures 9 and 5 cycles to the mute
+copies, for lost and extra edges at nine points of the turn and at eleven ADC
+phases around a sampling point (cases ``latency_slip``,
+``latency_slip_crossing`` and ``latency_stall``).
+
+The marker check stays as a backstop, and one case waits for it: a slip at
+the ADC edge's first passage through a sampling point since the read started
+(section Fiducial). We count from ``c0``, the first bunch cycle in which the
+capture flop holds the fiducial. The marker of that turn is written into the
+FIFO in cycle ``c0`` + 2 and leaves it in ``c0`` + 12, so a slip from cycle
+``c0`` + 3 on moves only the next turn's marker. After an extra edge that
+marker leaves one cycle late, in ``c0`` + 1,013 (``c0`` + 1,011 after a lost
+edge), and the mute copies are set 4 cycles after it. The slip is therefore
+caught at most 1,013 + 4 - 3 = 1,014 cycles after it, and the DAC reaches
+code 0 at most 1,014 + ``G`` cycles after it, which is over the limit of one
+turn. The unit testbench places an extra edge at this point and measures
+1,014 cycles on ``53b26f9`` (case ``latency_slip_first_crossing``).
 
 Error counters
 --------------

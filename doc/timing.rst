@@ -183,12 +183,40 @@ write pointer on both edges of ``clk_bunch`` and adds the two levels. With the
 read running every cycle the sum stays put, a drift of the ADC clock across one
 sampling point changes it by one, and a lost or extra ADC edge changes it by
 two. A copy whose sum moves by two or more within two cycles raises its bit of
-``fifo_step_copies`` for a cycle, at most five bunch cycles after the lost or
-extra ADC edge, once the sum has settled. A stopped ADC clock never settles and
-is left to the underflow. The two sampling points lie half a cycle apart, so a
-slow drift never raises it, however far it goes. Only a slip that coincides
-with the ADC edge drifting through one of the sampling points can be missed,
-and the marker then catches it.
+``fifo_step_copies``, at most five bunch cycles after the lost or extra ADC
+edge, once the sum has settled. A stopped ADC clock never settles and is left
+to the underflow.
+
+That step check alone misses a slip whose two counts are cut to one by the
+ADC edge passing a sampling point in the same few cycles. Each copy therefore
+also keeps a band of the sums it has seen since the read started. It opens at
+the first settled sum plus or minus one and closes to a pair as soon as the
+sum first moves to a neighbour, which only drift can do. From then on drift
+stays inside the pair, while any slip takes the sum out of it, and the copy
+raises its step bit for as long as the settled sum is outside. The band is
+cleared whenever the read enable drops, so every ``CLEAR`` and ``HOLD``
+starts a new one. For example, with a sum of 15 the band opens at 14 to 16.
+The ADC edge drifts past the bunch clock's rising edge, the sum becomes 14,
+and the band closes to 14 and 15. Later the edge drifts back across, and a
+lost edge falls in the same cycle. The sum goes from 14 to 14 + 1 - 2 = 13 in
+one step, which the step check takes for drift, but 13 lies outside the band
+and the copy flags it.
+
+Two rules follow. The ADC edge may drift through one sampling point and back
+as often as it likes, but a drift through both is taken as a slip and mutes
+once, after which the new band takes the new phase (an ADC phase within 2 ns
+of its value at acquisition never does this). And a slip in the same cycle as
+the first passage since the read started is still left to the marker, up to
+1,014 cycles plus ``G`` (specification, sections Fiducial and Mute timing).
+Once the unit has run the 21 turns to ready with an ADC clock that swings
+across its sampling point, that first passage is long past.
+
+The band is protected state like the pointers. Each copy registers the bands of
+all three copies, takes their vote, and folds its own sum into the vote to
+form its next band, so an upset in one copy's band or in its registered copies
+lasts one cycle and is outvoted. A copy whose band is not yet open follows its
+own sum, so that the vote of the three low values is always one that two
+copies hold.
 
 The level check compares only after four enabled cycles in a row, so it is
 blind to a gap in the read itself. A read enable that is low for one cycle
@@ -609,6 +637,27 @@ and requires each case to fail on its fault.
      - no mute over six turns of ADC phase wander, then a lost and an extra
        ADC edge at nine points of the turn each mute within one turn with
        cause 3 and realign
+   * - ``latency_slip_crossing``
+     - with the band closed by a drift across the bunch clock's rising edge
+       and back, an extra edge drifting later and a lost edge drifting
+       earlier, each at eleven ADC phases from 10 ps before to 10 ps after
+       that edge and a few cycles after the marker entered the FIFO, mute
+       within one turn with cause 3. On the RTL of ``5569e6d``, before the
+       band, 8 of these 22 slips muted only at the next marker, 1,009 cycles
+       after the slip
+   * - ``latency_slip_first_crossing``
+     - the same extra edges at the ADC edge's first passage since the read
+       started. The slip that meets the passage mutes at the next marker,
+       the others within one turn. The limit checked is the next marker
+       (1,024 cycles), because this case misses the one-turn target
+   * - ``latency_drift_limit``
+     - a drift across the rising edge and back is allowed, and a drift on
+       past the falling edge mutes with cause 3 within 40 cycles of passing
+       it
+   * - ``band_upset``
+     - upsets in one copy's band and in one copy's register of another
+       copy's band, seven bits: no mute, the copies agree again within 50
+       cycles, and a slip at the crossing still mutes within one turn
    * - ``latency_stall``
      - a one-cycle stall of the FIFO read at the same nine points mutes within
        one turn with cause 3 and realigns
@@ -658,7 +707,9 @@ logic, and both seeds still meet 133 MHz.
 
 These runs used HeAP. With the image's static placer, which ``make ooc`` now
 uses, the unit routes at 137.95 MHz on ``clk_bunch`` on seed 1 at
-``c261efa`` (run record Units out of context with the static placer).
+``c261efa`` (run record Units out of context with the static placer), and at
+142.69 MHz on ``clk_bunch`` and 164.99 MHz on ``clk_control`` at ``53b26f9``.
+The FIFO level check lives in the ADC capture, outside this unit.
 
 Limitations
 -----------
