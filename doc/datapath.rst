@@ -70,14 +70,21 @@ section Fiducial), and, in the cycle after every fall of a read enable copy,
 a step of that copy (``read_gap``). In the unit test the marker reaches the
 FIFO output 5 cycles after the bunch-domain fiducial flop, well below the
 timing unit's ``MARKER_DELAY`` of 12, and no step is raised once the read has
-run for eight pops while the ADC clock drifts by 4 ns (``no_step``).
+run for eight pops while the ADC clock drifts by 4 ns (``no_step``). That drift
+passes neither sampling point of the level check (the sum stays at 2), so the
+case shows only that the band opens and stays quiet. A copy of the FIFO that
+flags whenever its band is open failed it with 19,984 flagged cycles.
+Passages, slips at them and the drift limit are covered by the timing unit's
+cases with the real capture (Bunch timing, section Verification).
 
 The band check costs 28 flip-flops per read-side copy. Out of context
 (``make ooc UNIT=async_fifo_tmr``, seed 1, 12-bit words) the FIFO takes 435
 flip-flops and 512 LUT cells on ``53b26f9`` against 351 and 359 on
 ``5569e6d``, and its read clock routes at 153.49 MHz against 155.91 MHz, both
 above the 133 MHz target. The capture itself cannot be placed alone, because
-of its IDDRX1F cells.
+of its IDDRX1F cells. The whole image on ``53b26f9`` (``make implementation``)
+synthesizes to 44,514 LUT4 and 44,421 flip-flops, packs into 59,303 LUT cells
+(70 %) and passes the constraint and EBR-reset checks. It has not been placed.
 
 Front end
 ---------
