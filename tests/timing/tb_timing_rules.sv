@@ -386,8 +386,8 @@ module tb_timing_rules;
     task automatic slip_at(input slip_t kind, input int target_ps, input int after_fiducial,
                            input int limit, input string bound);
         string what;
-        what = $sformatf("%s at a shift of %0d ps", kind == LOST_EDGE ? "ADC edge lost" : "extra ADC edge",
-                         target_ps);
+        what = $sformatf("%s at a shift of %0d ps",
+                         kind == LOST_EDGE ? "ADC edge lost" : "extra ADC edge", target_ps);
         drift_to(kind == LOST_EDGE ? target_ps + 4 : target_ps - 4, {what, ", approach"});
 
         @(posedge fiducial);
@@ -405,7 +405,9 @@ module tb_timing_rules;
         expect_latency_mute(what, cycle_at(slip_time), limit, bound);
     endtask
 
-    // Shifts around the bunch clock's rising edge
+    // Points around the bunch clock's rising edge. Edges sit at even shifts,
+    // so an extra edge is taken at the edge 1 ps above each point and a lost
+    // edge at the edge 1 ps below it.
     int crossing_points [] = '{1091, 1093, 1095, 1097, 1099, 1101, 1103, 1105, 1107, 1109, 1111};
 
     // The ADC edge has passed the rising edge both ways since the read
@@ -443,22 +445,25 @@ module tb_timing_rules;
     task automatic case_latency_drift_limit();
         longint passed = -1;
         int     cycles = -1;
+        bit     early  = 1'b0;
         bring_up();
         drift_to(RISE_PS + 201, "drift past the rising edge");
         drift_to(RISE_PS - 4799, "drift to 0.2 ns before the falling edge");
 
         adc_wander = -1;
-        while (cycles < 0 && bunch_cycle < 1000000000) begin
+        while (passed < 0 || (cycles < 0 && bunch_cycle <= passed + BUCKETS)) begin
             @(posedge clk_bunch);
             if (passed < 0 && shift_ps < RISE_PS - 5000) passed = bunch_cycle;
-            if (muted_voted()) cycles = passed < 0 ? -1000 : int'(bunch_cycle - passed);
-            if (passed >= 0 && bunch_cycle > passed + BUCKETS) break;
+            if (muted_voted() && passed < 0) early = 1'b1;
+            if (muted_voted() && passed >= 0 && cycles < 0) cycles = int'(bunch_cycle - passed);
         end
         adc_wander = 0;
         $display("drift past the falling edge: muted %0d cycles after the edge passed it", cycles);
+        check(!early, "drift towards the falling edge: muted before the edge passed it");
         check(cycles >= 0 && cycles <= 40, "drift past both sampling points: no mute within 40 cycles");
         control_cycles(8);
-        check(status().mute_cause[CAUSE_FIFO_LATENCY], "drift past both sampling points: latency cause not latched");
+        check(status().mute_cause[CAUSE_FIFO_LATENCY],
+              "drift past both sampling points: latency cause not latched");
         recover("drift past both sampling points");
     endtask
 
