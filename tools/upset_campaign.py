@@ -2,6 +2,7 @@
 """Random single-upset campaign on lfb_top against an upset-free run."""
 import argparse
 import collections
+import fnmatch
 import json
 import os
 import random
@@ -369,14 +370,40 @@ def command_population(arguments):
         print("population: no synthesized netlist given, copies not compared with it")
 
 
-def draw(variables, rams, count, seed, window_turns, first=0, only=None, every_flop=False):
+def select(variables, patterns):
+    """Pattern of every selected variable by index. A pattern matches the RTL path or the module name."""
+    selected = {}
+    bits = collections.Counter()
+    for index, entry in enumerate(variables):
+        for pattern in patterns:
+            if fnmatch.fnmatchcase(entry["path"], pattern) or fnmatch.fnmatchcase(entry["module"], pattern):
+                selected[index] = pattern
+                bits[pattern] += len(entry["bits"])
+                break
+    for pattern in patterns:
+        print(f"selection: {bits[pattern]:>6} flop bits  {pattern}")
+    total = sum(bits.values())
+    flops = sum(len(entry["bits"]) for entry in variables)
+    print(f"selection: {total} of {flops} protected flop bits in {len(selected)} variables", flush=True)
+
+    # A pattern that selects nothing is a typing error or a renamed instance, and
+    # the run would otherwise pass without ever touching that unit.
+    empty = [pattern for pattern in patterns if bits[pattern] == 0]
+    if empty:
+        raise SystemExit(f"error: no protected flop bit matches {', '.join(empty)}")
+    return selected
+
+
+def draw(variables, rams, count, seed, window_turns, first=0, only=None, every_flop=False, selected=None):
     """Upsets uniform over every population bit and over the window in time."""
     rng = random.Random(seed)
     chosen = re.compile(only) if only else None
     flop_bits = [(first + index, bit) for index, entry in enumerate(variables) for bit in entry["bits"]
-                 if chosen is None or chosen.search(entry["path"])]
+                 if (chosen is None or chosen.search(entry["path"])) and (selected is None or index in selected)]
     # one upset on every flop bit, each at its own random time
     if every_flop:
+        if not flop_bits:
+            raise SystemExit("error: no protected flop bit to upset")
         upsets = []
         for number, (variable, bit) in enumerate(flop_bits):
             time_ps = (rng.randrange(window_turns * TURN_PS // CYCLE_PS) * CYCLE_PS
@@ -435,8 +462,10 @@ def command_run(arguments):
         data = json.load(handle)
     variables, rams = data["variables"], data["rams"]
     os.makedirs(arguments.out, exist_ok=True)
+    arguments.selected = select(variables, arguments.select) if arguments.select else None
     upsets = draw(variables, [] if arguments.flops_only or arguments.every_flop else rams, arguments.count,
-                  arguments.seed, arguments.window_turns, only=arguments.only, every_flop=arguments.every_flop)
+                  arguments.seed, arguments.window_turns, only=arguments.only, every_flop=arguments.every_flop,
+                  selected=arguments.selected)
     if arguments.every_flop:
         arguments.count = len(upsets)
     # The self-check upsets are numbered after the drawn ones and use their own seed.
@@ -487,6 +516,7 @@ def write_record(arguments, data, upsets, results_name, log_text, status, second
     drawn_unit = collections.Counter()
     drawn_kind = collections.Counter()
     drawn_clock = collections.Counter()
+    per_pattern = collections.defaultdict(collections.Counter)
     shifts = []
     verdicts = collections.Counter()
     changed = []
@@ -508,6 +538,8 @@ def write_record(arguments, data, upsets, results_name, log_text, status, second
                 drawn_clock[clock] += 1
         verdict = results.get(number, ["missing"])
         verdicts[verdict[0]] += 1
+        if arguments.selected is not None:
+            per_pattern[arguments.selected[upset[3]]][verdict[0]] += 1
         if len(verdict) > 5 and int(verdict[5]) >= 0:
             shifts.append(int(verdict[5]))
         if verdict[0] == "changed":
@@ -521,6 +553,7 @@ def write_record(arguments, data, upsets, results_name, log_text, status, second
     out = lines.append
     out(f"upsets drawn          {arguments.count}{' from the flops alone' if arguments.flops_only else ''}"
         f"{', one on every flop bit' if arguments.every_flop else ''}"
+        f"{' of the selection' if arguments.selected is not None else ''}"
         f"{' matching ' + arguments.only if arguments.only else ''} "
         f"(seed {arguments.seed}, window {arguments.window_turns} turns, "
         f"{arguments.run_turns} turns after each upset, {arguments.jobs} jobs)")
@@ -551,6 +584,14 @@ def write_record(arguments, data, upsets, results_name, log_text, status, second
     out(f"{'clock edge':<36}{'flop bits':>10}{'drawn':>8}")
     for index, clock in enumerate(data["clocks"]):
         out(f"{clock['edge'] + ' ' + clock['net']:<36}{per_clock[index]:>10}{drawn_clock[index]:>8}")
+    if arguments.selected is not None:
+        out("")
+        out(f"{'selected by':<44}{'upsets':>8}{'same':>8}{'changed':>9}{'other':>7}")
+        for pattern in arguments.select:
+            counts = per_pattern[pattern]
+            total = sum(counts.values())
+            other = total - counts["same"] - counts["changed"]
+            out(f"{pattern:<44}{total:>8}{counts['same']:>8}{counts['changed']:>9}{other:>7}")
     moved = [shift for shift in shifts if shift > 0]
     out(f"flips moved clear of a clock edge: {len(moved)} of {len(shifts)}"
         f"{f', largest move {max(moved)} ps' if moved else ''}")
@@ -607,6 +648,9 @@ def main():
     run.add_argument("--every-flop", action="store_true",
                      help="one upset on every protected flop bit instead of a draw (--count is ignored)")
     run.add_argument("--only", help="draw only from flops and RAMs whose path matches this expression")
+    run.add_argument("--select", nargs="+", metavar="PATTERN",
+                     help="with --every-flop, only flop bits whose RTL path or module name matches one of these "
+                          "shell-style patterns (register_bank.copy_?.*, secded_ram_check)")
     run.add_argument("--selfcheck", type=int, default=10,
                      help="upsets in datapath registers outside the copies, each of which must change a sample")
     arguments = parser.parse_args()
@@ -615,6 +659,8 @@ def main():
     else:
         if arguments.jobs > 8:
             parser.error("--jobs is at most 8")
+        if arguments.select and not arguments.every_flop:
+            parser.error("--select needs --every-flop")
         command_run(arguments)
 
 

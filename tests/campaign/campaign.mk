@@ -69,7 +69,15 @@ campaign-flops: campaign-tb
 # A child takes 2 to 7 s on a loaded build machine, so some 33,000 flop bits
 # on four jobs can take up to 16 hours.
 CAMPAIGN_EVERY_LIMIT ?= 86400
+CAMPAIGN_EVERY_DIR   ?= $(CAMPAIGN_BUILD)/every_flop
+
+# CAMPAIGN_SELECT restricts the run to flop bits whose RTL path or module name
+# matches one of its shell-style patterns, for example
+# CAMPAIGN_SELECT="register_bank.copy_?.* secded_ram_check". Each pattern is
+# quoted so that the shell does not expand it against the working directory.
+CAMPAIGN_SELECT ?=
 
 campaign-every-flop: campaign-tb
-	$(CAMPAIGN_RUN) --out $(CAMPAIGN_BUILD)/every_flop --count 0 --every-flop \
-	  --window-turns $(CAMPAIGN_WINDOW) --jobs $(CAMPAIGN_JOBS) --limit $(CAMPAIGN_EVERY_LIMIT)
+	$(CAMPAIGN_RUN) --out $(CAMPAIGN_EVERY_DIR) --count 0 --every-flop \
+	  --window-turns $(CAMPAIGN_WINDOW) --jobs $(CAMPAIGN_JOBS) --limit $(CAMPAIGN_EVERY_LIMIT) \
+	  $(if $(strip $(CAMPAIGN_SELECT)),--select $(foreach pattern,$(CAMPAIGN_SELECT),'$(pattern)'))

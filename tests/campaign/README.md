@@ -17,6 +17,21 @@ make campaign-flops       # 2,000 upsets drawn from the flops alone
 make campaign-every-flop  # one upset on every protected flop bit
 ```
 
+The every-flop run can be restricted to part of the population with
+`CAMPAIGN_SELECT`, a list of shell-style patterns. A flop bit is taken when
+its RTL path or the name of the module that holds it matches one of them:
+
+```
+make campaign-every-flop CAMPAIGN_JOBS=5 \
+  CAMPAIGN_SELECT="register_bank.copy_?.* secded_ram_check frozen_reader.*"
+```
+
+The tool prints the flop bits that each pattern selects and the total, and the
+record gives the verdicts per pattern. A pattern that selects no flop bit
+stops the run with an error before the simulator starts, so a misspelt or
+renamed instance cannot pass unnoticed. `CAMPAIGN_EVERY_DIR` moves the results
+of such a run away from `build/campaign/every_flop`.
+
 The fragment is `tests/campaign/campaign.mk`, and the results go to
 `build/campaign/full` or `build/campaign/short` (`record.txt`, `results.txt`,
 `upsets.txt`, `campaign.log`).
