@@ -330,7 +330,7 @@ rather than with ``vote3`` and many A flops do not reach a sample within 3
 turns. The scratch tree was not committed.
 
 Run with the post-mortem buffer and the recorder in the image
-------------------------------------------------------------
+-------------------------------------------------------------
 
 Once both units were in the image, ``make campaign`` was run again on the
 RTL of ``c261efa``. The tool now lists the post-mortem RAM and the recorder
@@ -548,8 +548,10 @@ changed samples.
 On four jobs the run advanced by about 1.3 upsets per second while the
 build machine was lightly loaded and by about 0.55 while it was busy, so the
 whole run takes seven to seventeen hours. Its record goes to
-``build/campaign/every_flop/record.txt``, and this section gets the final
-figures, including the self-check and the upset-free run, when it ends.
+``build/campaign/every_flop/record.txt``. The run ended when the build
+machine stopped, after 7,445 of its upsets had been compared (the 7,442 flop
+upsets all ``same`` and the three self-check upsets all ``changed``). It left
+no record and was not restarted, so the figures above are its last ones.
 
 .. list-table:: Every-flop runs before and after the placement fix
    :header-rows: 1
@@ -587,6 +589,280 @@ figures, including the self-check and the upset-free run, when it ends.
    * - Wall time
      - 4,227 s
      - still running
+
+Every flop bit of the changed units
+-----------------------------------
+
+Cause
+~~~~~
+
+Since ``c5652af`` the register engine and the register bank form their next
+state once, from the vote of their three copies, and the copies
+(``lfb_register_engine_state``, ``lfb_register_bank_state``) now hold only
+the registered state. Every SECDED RAM port decodes its output word once and
+keeps only its double-error flags in three copies (``secded_ram_check``). The
+error counters, the frozen reader and the recorder stream are new. The
+every-flop population has grown to 35,247 flop bits (11,749 per copy), and a
+run over all of them would take 7 to 17 hours, which we did not have. So we
+gave ``campaign-every-flop`` a selection (``CAMPAIGN_SELECT``, tool of
+``ebca0d1``) and ran it over the flops of these units alone.
+
+Selection
+~~~~~~~~~
+
+A pattern selects a flop bit when it matches the bit's RTL path or the name
+of the module that holds it. The tool prints the bits of each pattern and
+stops when one of them selects nothing. The run used these patterns:
+
+.. list-table:: Selected flop bits (A + B + C)
+   :header-rows: 1
+
+   * - Unit
+     - Patterns
+     - Flop bits
+   * - register engine copies
+     - ``lfb_register_engine_state``
+     - 2,397
+   * - register bank copies
+     - ``lfb_register_bank_state``
+     - 1,356
+   * - RAM port checks (the 20 ``secded_ram`` instances)
+     - ``secded_ram_check``
+     - 240
+   * - recorder stream
+     - ``recorder.stream.*``
+     - 312
+   * - stream state of the SDRAM controller copies
+     - ``recorder.controller.copy_?.`` followed by ``state``, ``state_seen``,
+       ``inputs_seen``, ``stream*``, ``issued_counter.*`` and
+       ``count_register.*``
+     - 597
+   * - frozen reader
+     - ``frozen_reader.*``
+     - 615
+   * - error counter copies
+     - ``error_counters.*``
+     - 348
+   * - error event toggles
+     - ``*_error_events.*``
+     - 75
+   * - total
+     -
+     - 5,940
+
+The stream fields of the SDRAM controller (``stream_pending``,
+``stream_refused``, ``stream_hold``) sit in the packed word ``state`` with
+the rest of the controller state, and the population sees that word as one
+variable. We therefore took ``state``, its registered copies of the other
+copies (``state_seen``) and the registered inputs (``inputs_seen``) whole,
+which is 378 bits, of which 72 are stream fields or stream inputs.
+
+The other 29,307 flop bits were left out. Among them are three groups that
+also changed since ``c5652af``:
+
+- the four frame-buffer ports and the transmit MAC (2,964 and 447 bits),
+  which now write and read the transmit buffer in four byte lanes,
+- the repair watches that the error counters added to the copy-and-repair
+  registers of nine units, which sit inside the copies of those units,
+- the rest of the SDRAM controller copies (1,662 bits, the address, position,
+  slot, refresh, power and post-turn counters and the pin delay line).
+
+The error counters' own words live in a SECDED block RAM (2,304 bits), which
+an every-flop run does not touch.
+
+Estimate
+~~~~~~~~
+
+A short run over ``secded_ram_check`` alone (240 flop bits and the 10
+self-check upsets, 5 jobs) took 798 s. About seven minutes of it were the
+warm-up before the window, about 150 s the 250 children, and the rest the
+upset-free case after the window. That is about 1.7 upsets per second, and
+earlier every-flop runs saw rates as low as 0.55 per second on four jobs of a
+busy machine. The 5,950 upsets of the full selection were thus expected to
+take between about 70 minutes and 2.5 hours, which fits, so we kept the whole
+selection and set the wall-clock limit to 9,600 s.
+
+Results
+~~~~~~~
+
+``make campaign-every-flop CAMPAIGN_JOBS=5 CAMPAIGN_EVERY_LIMIT=9600`` with
+the patterns above ran on the RTL of ``658b383`` (unchanged up to
+``5569e6d``) with the tool of ``ebca0d1``. Every one of the 5,940 upsets left
+every DAC sample and ``amp_enable`` unchanged, and the 10 self-check upsets
+all changed samples. No upset changed a sample, so there is nothing to trace.
+From the record::
+
+    upsets drawn          5940, one on every flop bit of the selection (seed 1, window 25 turns, 3 turns after each upset, 5 jobs)
+    wall time             4898 s, simulator exit 0
+    upset-free run        matches the model (PASS)
+    flips moved clear of a clock edge: 19 of 5940, largest move 60 ps
+    verdicts             same 5940
+    PASS self-check: 10 of 10 upsets in dac.trimmed changed samples
+    PASS upset campaign: 5940 of 5940 upsets changed no sample, 0 changed samples, 0 gave no verdict
+
+.. list-table:: Verdicts per unit
+   :header-rows: 1
+
+   * - Unit
+     - Upsets
+     - Same
+     - Changed
+     - No verdict
+   * - register engine copies
+     - 2,397
+     - 2,397
+     - 0
+     - 0
+   * - register bank copies
+     - 1,356
+     - 1,356
+     - 0
+     - 0
+   * - RAM port checks
+     - 240
+     - 240
+     - 0
+     - 0
+   * - recorder stream
+     - 312
+     - 312
+     - 0
+     - 0
+   * - stream state of the SDRAM controller copies
+     - 597
+     - 597
+     - 0
+     - 0
+   * - frozen reader
+     - 615
+     - 615
+     - 0
+     - 0
+   * - error counter copies
+     - 348
+     - 348
+     - 0
+     - 0
+   * - error event toggles
+     - 75
+     - 75
+     - 0
+     - 0
+   * - total
+     - 5,940
+     - 5,940
+     - 0
+     - 0
+
+.. list-table:: Upsets per kind of state and clock edge
+   :header-rows: 1
+
+   * - Kind
+     - Upsets
+   * - configuration register
+     - 450
+   * - state machine
+     - 1,107
+   * - counter
+     - 138
+   * - synchronizer
+     - 294
+   * - mute and cause flags
+     - 240
+   * - repair register
+     - 933
+   * - other control register
+     - 2,778
+   * - on ``clk_control`` / ``clk_sdram`` / ``clk_bunch`` (rising and falling)
+     - 4,410 / 726 / 783
+   * - on ``adc_clk``, ``rgmii_rxc`` and ``clk_eth_tx``
+     - 3, 9 and 9
+
+Every upset in this section was ``same``, so the split by kind and clock only
+shows where the upsets fell. The engine copies hold their state in two
+variables (``held`` and ``kept``), which the tool counts as other control
+registers. The kinds of the bank copies are configuration (``config_state``),
+state machine (``op_state``, ``commit_state``, ``port_state`` and
+``strobe_state``) and repair register (``seen``). The tool's name rule also
+puts the registered reset of each engine and bank copy (``reset_seen``) among
+the repair registers.
+
+The 5,950 children took about 72 minutes after a warm-up of about 7 minutes,
+which is about 1.4 upsets per second on 5 jobs, with a load average of 12 to
+19 on the 15 cores of the build machine.
+
+.. list-table:: Every-flop runs on ``c5652af`` and on the changed units
+   :header-rows: 1
+
+   * -
+     - ``c5652af``, whole population
+     - ``658b383``, changed units
+   * - Tool
+     - ``6f6b75e``
+     - ``ebca0d1``
+   * - Flop bits in the population
+     - 33,348
+     - 35,247
+   * - Flop bits upset
+     - 7,442 of 33,348 compared
+     - 5,940 of 5,940 selected
+   * - Children at a time
+     - 4
+     - 5
+   * - Same
+     - 7,442
+     - 5,940
+   * - Changed a sample
+     - 0
+     - 0
+   * - No verdict
+     - 0
+     - 0
+   * - Self-check caught
+     - 3 of 3 compared
+     - 10 of 10
+   * - Wall time
+     - stopped with the build machine
+     - 4,898 s
+
+Seen to fail
+~~~~~~~~~~~~
+
+The selection was given one pattern that selects nothing
+(``register_engine.copy_?.*``, where the engine instance is
+``register_path.engine``). The run stopped before the simulator started, and
+make failed::
+
+    selection:   1356 flop bits  lfb_register_bank_state
+    selection:      0 flop bits  register_engine.copy_?.*
+    selection: 1356 of 35247 protected flop bits in 24 variables
+    error: no protected flop bit matches register_engine.copy_?.*
+    make: *** [tests/campaign/campaign.mk:81: campaign-every-flop] Error 1
+
+The 10 self-check upsets in ``dac.trimmed`` are the run's own bad input, and
+all 10 changed samples.
+
+Not covered by this run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The window case makes no long block read, does not start the recorder and
+  reads no error counter. The frozen reader, the recorder stream and the
+  controller's stream state were therefore idle when their upsets landed, and
+  the engine's long-read state held its idle values. A ``same`` there says
+  that the vote or the repair absorbed the upset without a sample change
+  in 3 turns, not that a read in progress would survive it.
+- The error counters reach the DAC only through a double-error flag and the
+  mute. A count made wrong by an upset, or a wrong register reply, changes no
+  sample and passes, because only the DAC pins and ``amp_enable`` are
+  compared.
+- The shared next-state functions and the one decoder per RAM port are logic,
+  not flops, so a transient in them, which reaches all three copies, is not
+  modelled. The check pipeline of each ``secded_ram`` port
+  (``read_pending``, ``access_pending``) has one copy and lies outside the
+  population.
+- The other 29,307 flop bits of the current population were not upset, and
+  the run on ``c5652af`` that covered 7,442 of the earlier population was
+  never completed.
 
 Not covered
 -----------
