@@ -661,11 +661,13 @@ The other 29,307 flop bits were left out. Among them are three groups that
 also changed since ``c5652af``:
 
 - the four frame-buffer ports and the transmit MAC (2,964 and 447 bits),
-  which now write and read the transmit buffer in four byte lanes,
+  changed for the transmit buffer's four byte lanes, the frozen reader and
+  the error counters,
 - the repair watches that the error counters added to the copy-and-repair
   registers of nine units, which sit inside the copies of those units,
 - the rest of the SDRAM controller copies (1,662 bits, the address, position,
-  slot, refresh, power and post-turn counters and the pin delay line).
+  slot, refresh, power and post-turn counters, the pin delay line and four
+  single flags).
 
 The error counters' own words live in a SECDED block RAM (2,304 bits), which
 an every-flop run does not touch.
