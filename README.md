@@ -142,7 +142,7 @@ Failing checks that stay in CI as known misses are listed in
 | Readout rate, recorder window | target missed | Long block reads of the recorder window now stream read bursts of the SDRAM through the recorder's stream (recorder page, Stream of long block reads). On the RTL of `86e71f9` they reach 108.7 MB/s for 16,000 words in `test-eth` with a stand-in for the SDRAM controller (108.8 MB/s for the post-mortem window), but the top-level case `readout_rate` reads only 500 words there and shows 55.59 MB/s (9.06 MB/s before). About 18 us of every long read do not depend on its length (the request, its read-back and the first frame before the first post), and three frames of 500 words need about 18 us on the link, so no path can show 100 MB/s on that read. The case was not changed. In the top-level case `recorder_long_rate` one long read of 4,000 recorder words reaches 98.29 MB/s against the aim of 100 MB/s (9.80 MB/s with one access per word), because the 15 to 20 us before the first frame count against 18 frames; the case is a known miss. The same read gave 100.80 MB/s for 4,480 words and 104.81 MB/s for 8,500 words in copies of the case that are not committed. Block reads of up to 224 words still read one word per bank access on either window (8.46 and 6.13 MB/s). |
 | SDRAM controller out of context | target missed | With the stream, `make ooc UNIT=lfb_sdram` on the RTL of `86e71f9` routes at 121.33 MHz against 133 MHz (137.23 MHz on `c261efa`). The critical path runs through the two-step state logic of one copy, which gained the stream's conditions (chunk pending, hold, refusal, last word). The true clock is 100 MHz. No restructuring was tried. |
 | Recorder stream | weakness | The chunk's first SDRAM address comes from a one-copy five-stage pipeline, as the host read's address does, so an upset there in the cycle in which the copies load it streams a chunk from the wrong place with status done. The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` (nine registers) and once per flop bit by `campaign-every-flop` on `658b383` (597 flop bits with the recorder stream's 312, all `same`), but the campaign's window never streams, so those upsets landed on an idle stream. The top-level cases `recorder_long_*` read 3,001 words across turn and page boundaries, the window across the end of the buffer, repeats, and control, eth_tx and sdram resets in the middle of a read, all passing on `84cc10e`, but no top-level case plants a double error in the stream FIFO. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the change has had no review of its own in the design review table. |
-| Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) ended when the build machine stopped, after 7,445 of its 33,358 upsets had been compared: the 7,442 flop upsets were all `same` and the three self-check upsets were caught. The population is now 35,247 flop bits, and a whole run would take 7 to 17 hours. On `658b383` the run was restricted to the 5,940 flop bits of the units changed since `c5652af` (register engine and bank copies, `secded_ram_check`, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), and all 5,940 were `same`. The other 29,307 flop bits have no every-flop run on the current RTL, among them the four frame-buffer ports and the transmit MAC, which also changed. The window case makes no long block read, leaves the recorder idle and reads no error counter, so the upsets in the frozen reader, the recorder stream and the controller's stream state landed on idle logic. Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled, and a transient in the shared next-state functions, which reaches all three copies, is not modelled either. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy, a wrong error count or a wrong register reply that changes no sample in 3 turns passes. |
+| Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) ended when the build machine stopped, after 7,445 of its 33,358 upsets had been compared: the 7,442 flop upsets were all `same` and the three self-check upsets were caught. The population is now 35,247 flop bits, and a whole run would take 7 to 17 hours. On `658b383` the run was restricted to the 5,940 flop bits of the units changed since `c5652af` (register engine and bank copies, `secded_ram_check`, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), and all 5,940 were `same`. The other 29,307 flop bits have no every-flop run on the current RTL, among them the four frame-buffer ports and the transmit MAC, which also changed. The window case makes no long block read, leaves the recorder idle and reads no error counter, so the upsets in the frozen reader, the recorder stream and the controller's stream state landed on idle logic. Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled, and a transient in the shared next-state functions, which reaches all three copies, is not modelled either. The check-enable pipeline of each `secded_ram` port (`read_pending`, `access_pending`) has one copy and is outside the population. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy, a wrong error count or a wrong register reply that changes no sample in 3 turns passes. |
 | Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s, and the suite took 2,808 s on `84cc10e` and 2,388 s on `77bcbc5` beside placements and routing, passing both times (the limit applies to the campaign simulation, not to the population and build steps before it). The time depends on the load, so CI exceeds its twenty-minute aim on a loaded machine. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
