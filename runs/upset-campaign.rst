@@ -793,6 +793,10 @@ The 5,950 children took about 72 minutes after a warm-up of about 7 minutes,
 which is about 1.4 upsets per second on 5 jobs, with a load average of 12 to
 19 on the 15 cores of the build machine.
 
+The draw without a selection still works as before. ``make campaign-short``
+on the same RTL with the tool of ``ebca0d1`` passed with 240 of 240 upsets
+``same`` and the self-check 10 of 10, in 1,274 s on 2 jobs.
+
 .. list-table:: Every-flop runs on ``c5652af`` and on the changed units
    :header-rows: 1
 
