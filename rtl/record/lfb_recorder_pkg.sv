@@ -92,10 +92,17 @@ package lfb_recorder_pkg;
     CONTROLLER_STREAM_END     = 4'd11
   } controller_phase_t;
 
+  localparam int CONTROLLER_PHASES = 12;
+
+  // The phase is one-hot, indexed by controller_phase_t. The flags beside
+  // the counters repeat their zero tests, so that neither step of a copy's
+  // repair has to decode a voted field.
   typedef struct packed {
-    controller_phase_t phase;
+    logic [CONTROLLER_PHASES-1:0] at;
     logic [2:0]        wait_cycles;
+    logic              free;            // wait_cycles == 0
     logic [2:0]        count;
+    logic              count_done;      // count == 0
     logic              first;
     logic              page_done;
     logic              ready;
@@ -106,9 +113,12 @@ package lfb_recorder_pkg;
     logic              writer_seen;
     logic              read_pending;
     logic [2:0]        read_hold;
+    logic              read_go;         // read_pending && read_hold == 0
     logic              stream_pending;
     logic              stream_refused;
     logic [2:0]        stream_hold;
+    logic              chunk_read;      // stream_pending && stream_hold == 0 && !stream_refused
+    logic              chunk_refuse;    // stream_pending && stream_hold == 0 && stream_refused
   } controller_state_t;
 
   // host registers, numbered from post_mortem_status

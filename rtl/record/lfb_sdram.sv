@@ -153,8 +153,8 @@ module lfb_sdram
         assign record_enable_copies[copy] = state_copies[copy].running;
         assign host_trigger_copies[copy]  = state_copies[copy].host_trigger;
         assign running_copies[copy]       = state_copies[copy].running;
-        assign quiet_copies[copy]         = state_copies[copy].phase != CONTROLLER_WRITE_BURST
-                                            || state_copies[copy].wait_cycles != '0;
+        assign quiet_copies[copy]         = !(state_copies[copy].at[CONTROLLER_WRITE_BURST]
+                                              && state_copies[copy].free);
     end
 
     assign response_copies = answer_copies;
@@ -297,195 +297,175 @@ module lfb_sdram_copy
         logic               power_done;
         logic               refresh_due;
         logic               available;
-        logic               burst_ready;
+        logic               write_start;
         logic               fifo_ready;
         logic               page_end;
         logic               wraps;
         logic               writer_active;
         logic               writer_busy;
-        logic               request_strobe;
-        recorder_register_t register_index;
-        logic               block_in_range;
+        logic               start_request;
+        logic               trigger_request;
+        logic               block_request;
         logic               stream_strobe;
         logic               stream_in_range;
         logic               stream_ready;
         logic               stream_last;
     } controller_inputs_t;
 
-    localparam controller_state_t RESET_STATE = '{phase: CONTROLLER_POWER_WAIT, default: '0};
-
-    function automatic logic write_start(controller_inputs_t i);
-        return i.burst_ready || (i.available && !i.writer_active);
-    endfunction
+    localparam controller_state_t RESET_STATE = '{
+        at: CONTROLLER_PHASES'(1) << CONTROLLER_POWER_WAIT, free: 1'b1, count_done: 1'b1, default: '0
+    };
 
     function automatic logic writes_word(controller_state_t s, controller_inputs_t i);
-        return s.phase == CONTROLLER_WRITE_BURST && s.wait_cycles == '0 && i.available
-               && !s.page_done && !i.refresh_due;
+        return s.at[CONTROLLER_WRITE_BURST] && s.free && i.available && !s.page_done
+               && !i.refresh_due;
     endfunction
 
     // A stream word is read from the open row, or refused without an access
     // when the chunk was refused. Both stop at once when the crossing resets.
     function automatic logic stream_reads(controller_state_t s, controller_inputs_t i);
-        return s.phase == CONTROLLER_STREAM_READ && s.wait_cycles == '0 && s.stream_pending
-               && !s.stream_refused && s.stream_hold == '0 && !s.page_done && !i.refresh_due
-               && i.stream_ready;
+        return s.at[CONTROLLER_STREAM_READ] && s.free && s.chunk_read
+               && !s.page_done && !i.refresh_due && i.stream_ready;
     endfunction
 
     function automatic logic stream_refuses(controller_state_t s, controller_inputs_t i);
-        return s.stream_pending && s.stream_refused && s.stream_hold == '0 && i.stream_ready;
+        return s.chunk_refuse && i.stream_ready;
     endfunction
 
     function automatic logic stream_starts(controller_state_t s, controller_inputs_t i);
-        return s.stream_pending && !s.stream_refused && s.stream_hold == '0 && i.stream_ready;
-    endfunction
-
-    function automatic controller_state_t advance(controller_state_t s, controller_inputs_t i);
-        controller_state_t n = s;
-        logic              waiting;
-
-        waiting = s.wait_cycles != '0;
-        if (waiting) n.wait_cycles = s.wait_cycles - 1'b1;
-        if (s.read_hold != '0) n.read_hold = s.read_hold - 1'b1;
-        if (s.stream_hold != '0) n.stream_hold = s.stream_hold - 1'b1;
-
-        // Command sequence
-        case (s.phase)
-            CONTROLLER_POWER_WAIT:
-                if (i.power_done) n.phase = CONTROLLER_INIT_PRECHARGE;
-            CONTROLLER_INIT_PRECHARGE: begin
-                n.phase       = CONTROLLER_INIT_REFRESH;
-                n.wait_cycles = 3'(T_RP - 1);
-                n.count       = 3'(INIT_REFRESHES - 1);
-            end
-            CONTROLLER_INIT_REFRESH:
-                if (!waiting) begin
-                    n.wait_cycles = 3'(T_RFC - 1);
-                    if (s.count == '0) n.phase = CONTROLLER_INIT_MODE;
-                    else               n.count = s.count - 1'b1;
-                end
-            CONTROLLER_INIT_MODE:
-                if (!waiting) begin
-                    n.phase       = CONTROLLER_IDLE;
-                    n.wait_cycles = 3'(T_MRD - 1);
-                    n.ready       = 1'b1;
-                end
-            CONTROLLER_IDLE:
-                if (!waiting) begin
-                    if (i.refresh_due) begin
-                        n.wait_cycles = 3'(T_RFC - 1);
-                    end else if (write_start(i)) begin
-                        n.phase       = CONTROLLER_WRITE_BURST;
-                        n.wait_cycles = 3'(T_RCD - 1);
-                        n.first       = 1'b1;
-                        n.page_done   = 1'b0;
-                    end else if (s.read_pending && s.read_hold == '0) begin
-                        n.phase       = CONTROLLER_READ_COMMAND;
-                        n.wait_cycles = 3'(T_RCD - 1);
-                    end else if (stream_starts(s, i)) begin
-                        n.phase       = CONTROLLER_STREAM_READ;
-                        n.wait_cycles = 3'(T_RCD - 1);
-                        n.first       = 1'b1;
-                        n.page_done   = 1'b0;
-                    end
-                end
-            CONTROLLER_WRITE_BURST:
-                if (!waiting) begin
-                    if (writes_word(s, i)) begin
-                        n.first     = 1'b0;
-                        n.page_done = i.page_end;
-                    end else begin
-                        n.phase       = CONTROLLER_WRITE_END;
-                        n.wait_cycles = 3'(T_WR);
-                    end
-                end
-            CONTROLLER_WRITE_END:
-                if (!waiting) begin
-                    n.phase       = CONTROLLER_IDLE;
-                    n.wait_cycles = 3'(T_RP - 1);
-                end
-            CONTROLLER_READ_COMMAND:
-                if (!waiting) begin
-                    n.phase       = CONTROLLER_READ_END;
-                    n.wait_cycles = 3'(READ_TAIL - 1);
-                end
-            CONTROLLER_READ_END:
-                if (!waiting) begin
-                    n.phase       = CONTROLLER_READ_DATA;
-                    n.wait_cycles = 3'(READ_RETURN - READ_TAIL - 1);
-                end
-            CONTROLLER_READ_DATA:
-                if (!waiting) begin
-                    n.phase        = CONTROLLER_IDLE;
-                    n.read_pending = 1'b0;
-                end
-            CONTROLLER_STREAM_READ:
-                if (!waiting) begin
-                    if (stream_reads(s, i)) begin
-                        n.first     = 1'b0;
-                        n.page_done = i.page_end;
-                    end else begin
-                        n.phase       = CONTROLLER_STREAM_END;
-                        n.wait_cycles = 3'(READ_TAIL - 1);
-                    end
-                end
-            CONTROLLER_STREAM_END:
-                if (!waiting) begin
-                    n.phase       = CONTROLLER_IDLE;
-                    n.wait_cycles = 3'(T_RP - 1);
-                end
-            default:
-                n.phase = CONTROLLER_POWER_WAIT;
-        endcase
-
-        // Recorder bookkeeping
-        if (i.wraps) n.wrapped = 1'b1;
-        if (s.running && i.writer_active) n.writer_seen = 1'b1;
-
-        if (s.running && (!i.fifo_ready || (s.writer_seen && !i.writer_active && !i.available
-                                            && s.phase == CONTROLLER_IDLE))) begin
-            n.running      = 1'b0;
-            n.stopped      = 1'b1;
-            n.host_trigger = 1'b0;
-        end
-
-        // Stream chunks. A chunk ends with its last word, and it is given up
-        // when the crossing resets, because the engine then stops waiting.
-        if ((stream_reads(s, i) || stream_refuses(s, i)) && i.stream_last) n.stream_pending = 1'b0;
-        if (!i.stream_ready) n.stream_pending = 1'b0;
-        if (i.stream_strobe) begin
-            n.stream_pending = 1'b1;
-            n.stream_hold    = 3'(READ_HOLD);
-            n.stream_refused = !(s.stopped && !s.running && s.ready && i.stream_in_range);
-        end
-
-        // Host requests
-        if (i.request_strobe) begin
-            case (i.register_index)
-                RECORDER_START:
-                    if (!s.running && s.ready && i.fifo_ready && !i.writer_busy && !s.read_pending
-                        && !s.stream_pending) begin
-                        n.running      = 1'b1;
-                        n.stopped      = 1'b0;
-                        n.wrapped      = 1'b0;
-                        n.host_trigger = 1'b0;
-                        n.writer_seen  = 1'b0;
-                    end
-                RECORDER_TRIGGER:
-                    if (s.running) n.host_trigger = 1'b1;
-                RECORDER_BLOCK:
-                    if (s.stopped && !s.running && s.ready && i.block_in_range && !s.read_pending) begin
-                        n.read_pending = 1'b1;
-                        n.read_hold    = 3'(READ_HOLD);
-                    end
-                default: ;
-            endcase
-        end
-        return n;
+        return s.chunk_read && i.stream_ready;
     endfunction
 
     function automatic logic starts(controller_state_t s, controller_inputs_t i);
-        return i.request_strobe && i.register_index == RECORDER_START && !s.running && s.ready
-               && i.fifo_ready && !i.writer_busy && !s.read_pending && !s.stream_pending;
+        return i.start_request && !s.running && s.ready && i.fifo_ready && !i.writer_busy
+               && !s.read_pending && !s.stream_pending;
+    endfunction
+
+    function automatic logic [2:0] when(logic condition, logic [2:0] value);
+        return condition ? value : 3'd0;
+    endfunction
+
+    // Next state, written as a sum of exclusive terms per field rather than
+    // as a chain of ifs, because the repair applies it twice in one cycle
+    // and synthesis keeps the depth of a priority chain. Every flag of the
+    // result comes from the decisions of this cycle, not from the new
+    // counters.
+    function automatic controller_state_t advance(controller_state_t s, controller_inputs_t i);
+        controller_state_t n;
+        logic idle;
+        logic refresh_go;
+        logic write_open;
+        logic read_open;
+        logic stream_open;
+        logic opens;
+        logic word;
+        logic burst_end;
+        logic stream_word;
+        logic stream_end;
+        logic stream_taken;
+        logic block_taken;
+        logic start;
+        logic stop;
+        logic rests;
+
+        // Decisions
+        idle        = s.at[CONTROLLER_IDLE] && s.free;
+        refresh_go  = idle && i.refresh_due;
+        write_open  = idle && !i.refresh_due && i.write_start;
+        read_open   = idle && !i.refresh_due && !i.write_start && s.read_go;
+        stream_open = idle && !i.refresh_due && !i.write_start && !s.read_go && stream_starts(s, i);
+        opens       = write_open || read_open || stream_open;
+        word        = writes_word(s, i);
+        burst_end   = s.at[CONTROLLER_WRITE_BURST] && s.free && !word;
+        stream_word = stream_reads(s, i);
+        stream_end  = s.at[CONTROLLER_STREAM_READ] && s.free && !stream_word;
+        start       = starts(s, i);
+        stop        = s.running && (!i.fifo_ready || (s.writer_seen && !i.writer_active && !i.available
+                                                      && s.at[CONTROLLER_IDLE]));
+        block_taken = i.block_request && s.stopped && !s.running && s.ready && !s.read_pending;
+        stream_taken = (stream_word || stream_refuses(s, i)) && i.stream_last;
+
+        // Phase
+        n.at = '0;
+        n.at[CONTROLLER_POWER_WAIT]     = s.at[CONTROLLER_POWER_WAIT] && !i.power_done;
+        n.at[CONTROLLER_INIT_PRECHARGE] = s.at[CONTROLLER_POWER_WAIT] && i.power_done;
+        n.at[CONTROLLER_INIT_REFRESH]   = s.at[CONTROLLER_INIT_PRECHARGE]
+                                          || (s.at[CONTROLLER_INIT_REFRESH] && !(s.free && s.count_done));
+        n.at[CONTROLLER_INIT_MODE]      = (s.at[CONTROLLER_INIT_REFRESH] && s.free && s.count_done)
+                                          || (s.at[CONTROLLER_INIT_MODE] && !s.free);
+        n.at[CONTROLLER_IDLE]           = (s.at[CONTROLLER_IDLE] && !opens)
+                                          || (s.free && (s.at[CONTROLLER_INIT_MODE] || s.at[CONTROLLER_WRITE_END]
+                                                         || s.at[CONTROLLER_READ_DATA]
+                                                         || s.at[CONTROLLER_STREAM_END]));
+        n.at[CONTROLLER_WRITE_BURST]    = write_open || (s.at[CONTROLLER_WRITE_BURST] && !burst_end);
+        n.at[CONTROLLER_WRITE_END]      = burst_end || (s.at[CONTROLLER_WRITE_END] && !s.free);
+        n.at[CONTROLLER_READ_COMMAND]   = read_open || (s.at[CONTROLLER_READ_COMMAND] && !s.free);
+        n.at[CONTROLLER_READ_END]       = (s.at[CONTROLLER_READ_COMMAND] && s.free)
+                                          || (s.at[CONTROLLER_READ_END] && !s.free);
+        n.at[CONTROLLER_READ_DATA]      = (s.at[CONTROLLER_READ_END] && s.free)
+                                          || (s.at[CONTROLLER_READ_DATA] && !s.free);
+        n.at[CONTROLLER_STREAM_READ]    = stream_open || (s.at[CONTROLLER_STREAM_READ] && !stream_end);
+        n.at[CONTROLLER_STREAM_END]     = stream_end || (s.at[CONTROLLER_STREAM_END] && !s.free);
+
+        // Waits. Every wait loaded is at least one cycle, so a free cycle
+        // follows only a wait of one or a cycle that loads none.
+        n.wait_cycles = when(!s.free && !s.at[CONTROLLER_INIT_PRECHARGE], s.wait_cycles - 1'b1)
+                      | when(s.at[CONTROLLER_INIT_PRECHARGE], 3'(T_RP - 1))
+                      | when(s.free && s.at[CONTROLLER_INIT_REFRESH], 3'(T_RFC - 1))
+                      | when(s.free && s.at[CONTROLLER_INIT_MODE], 3'(T_MRD - 1))
+                      | when(refresh_go, 3'(T_RFC - 1))
+                      | when(opens, 3'(T_RCD - 1))
+                      | when(burst_end, 3'(T_WR))
+                      | when(s.free && (s.at[CONTROLLER_WRITE_END] || s.at[CONTROLLER_STREAM_END]), 3'(T_RP - 1))
+                      | when((s.free && s.at[CONTROLLER_READ_COMMAND]) || stream_end, 3'(READ_TAIL - 1))
+                      | when(s.free && s.at[CONTROLLER_READ_END], 3'(READ_RETURN - READ_TAIL - 1));
+
+        rests  = s.at[CONTROLLER_POWER_WAIT] || s.at[CONTROLLER_READ_DATA] || (idle && !refresh_go && !opens)
+                 || (s.at[CONTROLLER_WRITE_BURST] && word) || (s.at[CONTROLLER_STREAM_READ] && stream_word);
+        n.free = !s.at[CONTROLLER_INIT_PRECHARGE]
+                 && ((s.free && rests) || (!s.free && s.wait_cycles == 3'd1));
+
+        // Initial refreshes
+        n.count      = when(s.at[CONTROLLER_INIT_PRECHARGE], 3'(INIT_REFRESHES - 1))
+                     | when(s.at[CONTROLLER_INIT_REFRESH] && s.free && !s.count_done, s.count - 1'b1)
+                     | when(!s.at[CONTROLLER_INIT_PRECHARGE]
+                            && !(s.at[CONTROLLER_INIT_REFRESH] && s.free && !s.count_done), s.count);
+        n.count_done = (s.at[CONTROLLER_INIT_PRECHARGE] && INIT_REFRESHES == 1)
+                     || (s.at[CONTROLLER_INIT_REFRESH] && s.free && !s.count_done && s.count == 3'd1)
+                     || (!s.at[CONTROLLER_INIT_PRECHARGE] && s.count_done);
+
+        // Bursts
+        n.ready     = s.ready || (s.at[CONTROLLER_INIT_MODE] && s.free);
+        n.first     = write_open || stream_open || (s.first && !word && !stream_word);
+        n.page_done = ((word || stream_word) && i.page_end)
+                      || (s.page_done && !write_open && !stream_open && !word && !stream_word);
+
+        // Recorder bookkeeping
+        n.running      = (s.running && !stop) || start;
+        n.stopped      = (s.stopped && !start) || stop;
+        n.wrapped      = (s.wrapped || i.wraps) && !start;
+        n.host_trigger = (i.trigger_request && s.running) || (s.host_trigger && !stop && !start);
+        n.writer_seen  = (s.writer_seen || (s.running && i.writer_active)) && !start;
+
+        // Host reads. A read is taken only when none is pending, so the end
+        // of one and the start of the next never meet in a cycle.
+        n.read_pending = block_taken || (s.read_pending && !(s.at[CONTROLLER_READ_DATA] && s.free));
+        n.read_hold    = when(block_taken, 3'(READ_HOLD))
+                       | when(!block_taken && s.read_hold != '0, s.read_hold - 1'b1);
+        n.read_go      = s.read_pending && !(s.at[CONTROLLER_READ_DATA] && s.free) && s.read_hold[2:1] == '0;
+
+        // Stream chunks. A chunk ends with its last word, and it is given up
+        // when the crossing resets, because the engine then stops waiting.
+        n.stream_pending = i.stream_strobe || (s.stream_pending && !stream_taken && i.stream_ready);
+        n.stream_hold    = when(i.stream_strobe, 3'(READ_HOLD))
+                         | when(!i.stream_strobe && s.stream_hold != '0, s.stream_hold - 1'b1);
+        n.stream_refused = i.stream_strobe ? !(s.stopped && !s.running && s.ready && i.stream_in_range)
+                                           : s.stream_refused;
+        n.chunk_read     = s.stream_pending && !s.stream_refused && !stream_taken && i.stream_ready
+                           && !i.stream_strobe && s.stream_hold[2:1] == '0;
+        n.chunk_refuse   = s.stream_pending && s.stream_refused && !stream_taken && i.stream_ready
+                           && !i.stream_strobe && s.stream_hold[2:1] == '0;
+        return n;
     endfunction
 
     // Counters. The word counters step in the cycle after each pop, and the
@@ -516,7 +496,7 @@ module lfb_sdram_copy
     logic issued_repair, count_repair;
 
     tmr_counter_copy #(.WIDTH(POWER_BITS), .MODULO(POWER_UP_CYCLES), .WATCH(WATCH)) power_counter (
-        .clk, .reset, .enable(state.phase == CONTROLLER_POWER_WAIT), .load(1'b0), .load_value('0),
+        .clk, .reset, .enable(state.at[CONTROLLER_POWER_WAIT]), .load(1'b0), .load_value('0),
         .count_copies(power_copies), .count(power), .last(power_done), .repair(power_repair)
     );
 
@@ -560,16 +540,16 @@ module lfb_sdram_copy
         inputs.power_done     = power_done;
         inputs.refresh_due    = refresh_due;
         inputs.available      = available;
-        inputs.burst_ready    = burst_ready;
+        inputs.write_start    = burst_ready || (available && !writer_active);
         inputs.fifo_ready     = fifo_ready;
         inputs.page_end       = stepped ? address[8:0] == 9'd510 || address == WORD_ADDRESS_BITS'(RECORDER_WORDS - 2)
                                         : address[8:0] == 9'd511 || address_last;
         inputs.wraps          = popped && position_last && slot_last;
         inputs.writer_active  = writer_active;
         inputs.writer_busy    = writer_busy;
-        inputs.request_strobe = request_strobe;
-        inputs.register_index = register_index;
-        inputs.block_in_range = block_in_range;
+        inputs.start_request   = request_strobe && register_index == RECORDER_START;
+        inputs.trigger_request = request_strobe && register_index == RECORDER_TRIGGER;
+        inputs.block_request   = request_strobe && register_index == RECORDER_BLOCK && block_in_range;
         inputs.stream_strobe   = stream_strobe;
         inputs.stream_in_range = stream_in_range;
         inputs.stream_ready    = stream_ready;
@@ -618,9 +598,19 @@ module lfb_sdram_copy
         assign state_repair = 1'b0;
     end
 
-    assign repair = state_repair | power_repair | refresh_repair | address_repair
-                    | position_repair | slot_repair | post_turns_repair | issued_repair
-                    | count_repair;
+    // The flags are registered before they are combined, because the
+    // disagreement trees of the state and the address are as deep as the
+    // state logic.
+    logic [8:0] repairs;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) repairs <= '0;
+        else       repairs <= {state_repair, power_repair, refresh_repair, address_repair,
+                               position_repair, slot_repair, post_turns_repair, issued_repair,
+                               count_repair};
+    end
+
+    assign repair = |repairs;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -641,95 +631,86 @@ module lfb_sdram_copy
         command = '{cke: 1'b1, command: SDRAM_NOP, bank: 2'd0, address: 13'd0, mask: 1'b1,
                     drive: 1'b0};
         refresh_issued = 1'b0;
-        case (state.phase)
-            CONTROLLER_INIT_PRECHARGE: begin
+        if (state.at[CONTROLLER_INIT_PRECHARGE]) begin
+            command.command     = SDRAM_PRECHARGE;
+            command.address[10] = 1'b1;
+        end
+
+        if (state.at[CONTROLLER_INIT_REFRESH] && state.free) begin
+            command.command = SDRAM_REFRESH;
+            refresh_issued  = 1'b1;
+        end
+
+        if (state.at[CONTROLLER_INIT_MODE] && state.free) begin
+            command.command = SDRAM_MODE;
+            command.address = MODE_REGISTER;
+        end
+
+        if (state.at[CONTROLLER_IDLE] && state.free) begin
+            if (inputs.refresh_due) begin
+                command.command = SDRAM_REFRESH;
+                refresh_issued  = 1'b1;
+            end else if (inputs.write_start) begin
+                command.command = SDRAM_ACTIVE;
+                command.bank    = address[23:22];
+                command.address = address[21:9];
+            end else if (state.read_go) begin
+                command.command = SDRAM_ACTIVE;
+                command.bank    = read_address[23:22];
+                command.address = read_address[21:9];
+            end else if (stream_starts(state, inputs)) begin
+                command.command = SDRAM_ACTIVE;
+                command.bank    = address[23:22];
+                command.address = address[21:9];
+            end
+        end
+
+        if (state.at[CONTROLLER_WRITE_BURST] && state.free) begin
+            if (pop) begin
+                command.command = state.first ? SDRAM_WRITE : SDRAM_NOP;
+                command.bank    = address[23:22];
+                command.address = {4'b0000, address[8:0]};
+                command.mask    = 1'b0;
+                command.drive   = 1'b1;
+            end else begin
+                command.command = SDRAM_TERMINATE;
+            end
+        end
+
+        if ((state.at[CONTROLLER_WRITE_END] || state.at[CONTROLLER_STREAM_END]) && state.free) begin
+            command.command     = SDRAM_PRECHARGE;
+            command.address[10] = 1'b1;
+        end
+
+        // DQM stays low from a READ to the end of its data
+        if (state.at[CONTROLLER_READ_COMMAND] || state.at[CONTROLLER_READ_END]
+            || state.at[CONTROLLER_STREAM_READ] || state.at[CONTROLLER_STREAM_END])
+            command.mask = 1'b0;
+
+        if (state.at[CONTROLLER_READ_COMMAND] && state.free) begin
+            command.command = SDRAM_READ;
+            command.bank    = read_address[23:22];
+            command.address = {4'b0000, read_address[8:0]};
+        end
+
+        if (state.at[CONTROLLER_READ_END]) begin
+            if (state.wait_cycles == 3'(READ_TAIL - 1)) begin
+                command.command = SDRAM_TERMINATE;
+            end else if (state.free) begin
                 command.command     = SDRAM_PRECHARGE;
                 command.address[10] = 1'b1;
             end
-            CONTROLLER_INIT_REFRESH:
-                if (state.wait_cycles == '0) begin
-                    command.command = SDRAM_REFRESH;
-                    refresh_issued  = 1'b1;
-                end
-            CONTROLLER_INIT_MODE:
-                if (state.wait_cycles == '0) begin
-                    command.command = SDRAM_MODE;
-                    command.address = MODE_REGISTER;
-                end
-            CONTROLLER_IDLE:
-                if (state.wait_cycles == '0) begin
-                    if (inputs.refresh_due) begin
-                        command.command = SDRAM_REFRESH;
-                        refresh_issued  = 1'b1;
-                    end else if (write_start(inputs)) begin
-                        command.command = SDRAM_ACTIVE;
-                        command.bank    = address[23:22];
-                        command.address = address[21:9];
-                    end else if (state.read_pending && state.read_hold == '0) begin
-                        command.command = SDRAM_ACTIVE;
-                        command.bank    = read_address[23:22];
-                        command.address = read_address[21:9];
-                    end else if (stream_starts(state, inputs)) begin
-                        command.command = SDRAM_ACTIVE;
-                        command.bank    = address[23:22];
-                        command.address = address[21:9];
-                    end
-                end
-            CONTROLLER_WRITE_BURST:
-                if (state.wait_cycles == '0) begin
-                    if (pop) begin
-                        command.command = state.first ? SDRAM_WRITE : SDRAM_NOP;
-                        command.bank    = address[23:22];
-                        command.address = {4'b0000, address[8:0]};
-                        command.mask    = 1'b0;
-                        command.drive   = 1'b1;
-                    end else begin
-                        command.command = SDRAM_TERMINATE;
-                    end
-                end
-            CONTROLLER_WRITE_END:
-                if (state.wait_cycles == '0) begin
-                    command.command     = SDRAM_PRECHARGE;
-                    command.address[10] = 1'b1;
-                end
-            CONTROLLER_READ_COMMAND: begin
-                command.mask = 1'b0;
-                if (state.wait_cycles == '0) begin
-                    command.command = SDRAM_READ;
-                    command.bank    = read_address[23:22];
-                    command.address = {4'b0000, read_address[8:0]};
-                end
+        end
+
+        if (state.at[CONTROLLER_STREAM_READ] && state.free) begin
+            if (stream_read) begin
+                command.command = state.first ? SDRAM_READ : SDRAM_NOP;
+                command.bank    = address[23:22];
+                command.address = {4'b0000, address[8:0]};
+            end else begin
+                command.command = SDRAM_TERMINATE;
             end
-            CONTROLLER_READ_END: begin
-                command.mask = 1'b0;
-                if (state.wait_cycles == 3'(READ_TAIL - 1)) begin
-                    command.command = SDRAM_TERMINATE;
-                end else if (state.wait_cycles == '0) begin
-                    command.command     = SDRAM_PRECHARGE;
-                    command.address[10] = 1'b1;
-                end
-            end
-            CONTROLLER_STREAM_READ: begin
-                command.mask = 1'b0;
-                if (state.wait_cycles == '0) begin
-                    if (stream_read) begin
-                        command.command = state.first ? SDRAM_READ : SDRAM_NOP;
-                        command.bank    = address[23:22];
-                        command.address = {4'b0000, address[8:0]};
-                    end else begin
-                        command.command = SDRAM_TERMINATE;
-                    end
-                end
-            end
-            CONTROLLER_STREAM_END: begin
-                command.mask = 1'b0;
-                if (state.wait_cycles == '0) begin
-                    command.command     = SDRAM_PRECHARGE;
-                    command.address[10] = 1'b1;
-                end
-            end
-            default: ;
-        endcase
+        end
     end
 
     // Pin word delayed to meet the FIFO's data, the stream words on their
@@ -755,7 +736,7 @@ module lfb_sdram_copy
     end
 
     assign pins           = delay[FIFO_READ_LATENCY-1];
-    assign capture        = state.phase == CONTROLLER_READ_DATA && state.wait_cycles == '0;
+    assign capture        = state.at[CONTROLLER_READ_DATA] && state.free;
     assign stream_write   = stream_words[READ_RETURN-1];
     assign stream_refused = stream_refusals[READ_RETURN-1];
 
