@@ -2,9 +2,10 @@
 // sequence it refreshes every 760 cycles, writes the FIFO's words into the
 // circular buffer in full-page bursts and, once the recorder has stopped,
 // reads single words for the host and streams chunks of the window for long
-// block reads in read bursts. Its state and counters are in three copies
-// repaired from the registered vote, and each copy delays its own pin word by
-// the FIFO's read latency, so the vote meets the data at the pins.
+// block reads in read bursts. Its state, counters and read addresses are in
+// three copies, the state and counters repaired from the registered vote, and
+// each copy delays its own pin word by the FIFO's read latency, so the vote
+// meets the data at the pins.
 module lfb_sdram
     import lfb_recorder_pkg::*;
 (
@@ -67,22 +68,6 @@ module lfb_sdram
         .c({position_copies[2], slot_copies[2]}), .y({position, slot})
     );
 
-    // Read addresses of the host's word and of the stream's chunk, one copy
-    // each. The request and the counters that they use are stable while the
-    // recorder is stopped, so the five stages are in time for the hold count
-    // of each copy.
-    logic [WORD_ADDRESS_BITS-1:0] read_address;
-    logic [WORD_ADDRESS_BITS-1:0] stream_address;
-
-    lfb_sdram_address host_address (
-        .clk(clk_sdram), .wrapped(state.wrapped), .partial(position != '0), .slot,
-        .window(request.window), .word(request.word), .address(read_address)
-    );
-    lfb_sdram_address chunk_address (
-        .clk(clk_sdram), .wrapped(state.wrapped), .partial(position != '0), .slot,
-        .window(stream_request.window), .word(stream_request.word), .address(stream_address)
-    );
-
     // Copies
     logic [2:0]   answer_copies;
     logic [2:0]   capture_copies;
@@ -100,13 +85,15 @@ module lfb_sdram
         .burst_ready(burst_ready_copies[0]), .fifo_ready(fifo_ready_copies[0]),
         .writer_active(writer_active_copies[0]), .writer_busy(writer_busy_copies[0]),
         .request_strobe, .register_index(request.register_index), .block_in_range,
-        .post_turns_value(request.post_turns), .read_address, .state_copies, .address_copies,
+        .post_turns_value(request.post_turns), .read_window(request.window), .read_word(request.word),
+        .state_copies, .address_copies,
         .position_copies, .slot_copies, .post_turns_copies, .power_copies, .refresh_copies,
         .power(power_copies[0]), .refresh(refresh_copies[0]), .state(state_copies[0]), .address(address_copies[0]), .position(position_copies[0]),
         .slot(slot_copies[0]), .post_turns(post_turns_copies[0]), .pop(pop_copies[0]),
         .answer(answer_copies[0]), .capture(capture_copies[0]), .pins(pins_copies[0]),
         .stream_strobe, .stream_count(stream_request.count), .stream_in_range, .stream_ready,
-        .stream_address, .issued_copies, .count_copies, .issued(issued_copies[0]),
+        .chunk_window(stream_request.window), .chunk_word(stream_request.word), .issued_copies,
+        .count_copies, .issued(issued_copies[0]),
         .count(count_copies[0]), .stream_done(stream_done_copies[0]),
         .stream_write(stream_write_copies[0]), .stream_refused(stream_refused_copies[0]),
         .repair(state_repair)
@@ -116,13 +103,15 @@ module lfb_sdram
         .burst_ready(burst_ready_copies[1]), .fifo_ready(fifo_ready_copies[1]),
         .writer_active(writer_active_copies[1]), .writer_busy(writer_busy_copies[1]),
         .request_strobe, .register_index(request.register_index), .block_in_range,
-        .post_turns_value(request.post_turns), .read_address, .state_copies, .address_copies,
+        .post_turns_value(request.post_turns), .read_window(request.window), .read_word(request.word),
+        .state_copies, .address_copies,
         .position_copies, .slot_copies, .post_turns_copies, .power_copies, .refresh_copies,
         .power(power_copies[1]), .refresh(refresh_copies[1]), .state(state_copies[1]), .address(address_copies[1]), .position(position_copies[1]),
         .slot(slot_copies[1]), .post_turns(post_turns_copies[1]), .pop(pop_copies[1]),
         .answer(answer_copies[1]), .capture(capture_copies[1]), .pins(pins_copies[1]),
         .stream_strobe, .stream_count(stream_request.count), .stream_in_range, .stream_ready,
-        .stream_address, .issued_copies, .count_copies, .issued(issued_copies[1]),
+        .chunk_window(stream_request.window), .chunk_word(stream_request.word), .issued_copies,
+        .count_copies, .issued(issued_copies[1]),
         .count(count_copies[1]), .stream_done(stream_done_copies[1]),
         .stream_write(stream_write_copies[1]), .stream_refused(stream_refused_copies[1]),
         .repair()
@@ -132,13 +121,15 @@ module lfb_sdram
         .burst_ready(burst_ready_copies[2]), .fifo_ready(fifo_ready_copies[2]),
         .writer_active(writer_active_copies[2]), .writer_busy(writer_busy_copies[2]),
         .request_strobe, .register_index(request.register_index), .block_in_range,
-        .post_turns_value(request.post_turns), .read_address, .state_copies, .address_copies,
+        .post_turns_value(request.post_turns), .read_window(request.window), .read_word(request.word),
+        .state_copies, .address_copies,
         .position_copies, .slot_copies, .post_turns_copies, .power_copies, .refresh_copies,
         .power(power_copies[2]), .refresh(refresh_copies[2]), .state(state_copies[2]), .address(address_copies[2]), .position(position_copies[2]),
         .slot(slot_copies[2]), .post_turns(post_turns_copies[2]), .pop(pop_copies[2]),
         .answer(answer_copies[2]), .capture(capture_copies[2]), .pins(pins_copies[2]),
         .stream_strobe, .stream_count(stream_request.count), .stream_in_range, .stream_ready,
-        .stream_address, .issued_copies, .count_copies, .issued(issued_copies[2]),
+        .chunk_window(stream_request.window), .chunk_word(stream_request.word), .issued_copies,
+        .count_copies, .issued(issued_copies[2]),
         .count(count_copies[2]), .stream_done(stream_done_copies[2]),
         .stream_write(stream_write_copies[2]), .stream_refused(stream_refused_copies[2]),
         .repair()
@@ -249,7 +240,8 @@ module lfb_sdram_copy
     input  recorder_register_t                  register_index,
     input  logic                                block_in_range,
     input  logic [SLOT_BITS-1:0]                post_turns_value,
-    input  logic [WORD_ADDRESS_BITS-1:0]        read_address,
+    input  logic [SLOT_BITS-1:0]                read_window,
+    input  logic [WINDOW_BITS-1:0]              read_word,
     input  controller_state_t [2:0]             state_copies,
     input  logic [2:0][WORD_ADDRESS_BITS-1:0]   address_copies,
     input  logic [2:0][POSITION_BITS-1:0]       position_copies,
@@ -272,7 +264,8 @@ module lfb_sdram_copy
     input  logic [STREAM_COUNT_BITS-1:0]        stream_count,
     input  logic                                stream_in_range,
     input  logic                                stream_ready,
-    input  logic [WORD_ADDRESS_BITS-1:0]        stream_address,
+    input  logic [SLOT_BITS-1:0]                chunk_window,
+    input  logic [WINDOW_BITS-1:0]              chunk_word,
     input  logic [2:0][STREAM_COUNT_BITS-1:0]   issued_copies,
     input  logic [2:0][STREAM_COUNT_BITS-1:0]   count_copies,
     output logic [STREAM_COUNT_BITS-1:0]        issued,
@@ -467,6 +460,24 @@ module lfb_sdram_copy
                            && !i.stream_strobe && s.stream_hold[2:1] == '0;
         return n;
     endfunction
+
+    // Read addresses of the host's word and of the stream's chunk. Each copy
+    // forms its own from its own recorder state, because a wrong address
+    // taken into all three copies would read the wrong words with status OK.
+    // The request and the counters are stable while the recorder is stopped,
+    // so the five stages have settled when the hold count runs out.
+    logic [WORD_ADDRESS_BITS-1:0] read_address;
+    logic [WORD_ADDRESS_BITS-1:0] stream_address;
+
+    lfb_sdram_address host_address (
+        .clk, .wrapped(state.wrapped), .partial(position != '0), .slot, .window(read_window),
+        .word(read_word), .address(read_address)
+    );
+
+    lfb_sdram_address chunk_address (
+        .clk, .wrapped(state.wrapped), .partial(position != '0), .slot, .window(chunk_window),
+        .word(chunk_word), .address(stream_address)
+    );
 
     // Counters. The word counters step in the cycle after each pop, and the
     // slot one cycle later still, so no decision reaches their carry chains.

@@ -463,6 +463,26 @@ module tb_recorder;
     if (bad > 4) mismatch($sformatf("%0d stream words wrong in all", bad));
   endfunction
 
+  // streamed words against the SDRAM, for a whole recording that has wrapped
+  task automatic check_streamed_wrapped(input int window, input int first, input int count);
+    logic [31:0] newest;
+    int          bad = 0;
+    read_register(RECORDER_NEWEST, newest);
+    if (streamed_data.size() != count)
+      mismatch($sformatf("%0d words streamed of %0d", streamed_data.size(), count));
+    foreach (streamed_data[i]) begin
+      automatic int  word = first + i;
+      automatic int  slot = (int'(newest) + 1 + window + word / TURN_WORDS) % RECORDER_TURNS;
+      logic [31:0]   stored;
+      void'(sdram.peek(TURN_WORDS * slot + word % TURN_WORDS, stored));
+      if (streamed_status[i] != TABLE_OK || streamed_data[i] !== stored) begin
+        bad++;
+        if (bad <= 4) mismatch($sformatf("stream word %0d is %s 0x%08h, stored 0x%08h", word,
+                                         streamed_status[i].name(), streamed_data[i], stored));
+      end
+    end
+  endtask
+
   // Protected registers, one copy each. The copy named rotates so that every
   // copy of a group is hit somewhere in the list.
   localparam int UPSET_TARGETS = 53;
@@ -550,6 +570,73 @@ module tb_recorder;
       7: begin `FLIP(dut.stream.filled_sync.copy_b.chain);         name = "stream.filled_sync.copy_b"; end
       8: begin `FLIP(dut.stream.chunk_crossing.copy_c.request_held); name = "stream.chunk_crossing.copy_c.request_held"; end
       default: name = "none";
+    endcase
+  endtask
+
+  // Address pipelines of each controller copy, one for the host's word and
+  // one for the stream's chunk. The paths are macros so that the same cases
+  // can be pointed at another layout of the pipelines.
+  `ifndef HOST_ADDRESS_A
+    `define HOST_ADDRESS_A  dut.controller.copy_a.host_address
+    `define HOST_ADDRESS_B  dut.controller.copy_b.host_address
+    `define HOST_ADDRESS_C  dut.controller.copy_c.host_address
+    `define CHUNK_ADDRESS_A dut.controller.copy_a.chunk_address
+    `define CHUNK_ADDRESS_B dut.controller.copy_b.chunk_address
+    `define CHUNK_ADDRESS_C dut.controller.copy_c.chunk_address
+  `endif
+
+  // Registers of one pipeline, the stage that each feeds, and a bit that
+  // moves the address by at least one row
+  localparam int ADDRESS_REGISTERS = 12;
+  localparam string ADDRESS_REGISTER_NAMES[ADDRESS_REGISTERS] = '{
+    "held_wrapped", "held_partial", "held_slot", "held_window", "held_word", "oldest",
+    "window_turn", "oldest_word", "read_turn", "turn_word", "read_base", "address"
+  };
+  localparam int ADDRESS_STAGES[ADDRESS_REGISTERS] = '{1, 1, 1, 1, 1, 2, 2, 2, 3, 3, 4, 5};
+  localparam int ADDRESS_BITS[ADDRESS_REGISTERS]   = '{0, 0, 4, 4, 12, 4, 4, 12, 4, 12, 12, 12};
+
+  `define FLIP_ADDRESS(pipeline) \
+    case (flop) \
+      0:       `FLIP(pipeline.held_wrapped) \
+      1:       `FLIP(pipeline.held_partial) \
+      2:       `FLIP(pipeline.held_slot) \
+      3:       `FLIP(pipeline.held_window) \
+      4:       `FLIP(pipeline.held_word) \
+      5:       `FLIP(pipeline.oldest) \
+      6:       `FLIP(pipeline.window_turn) \
+      7:       `FLIP(pipeline.oldest_word) \
+      8:       `FLIP(pipeline.read_turn) \
+      9:       `FLIP(pipeline.turn_word) \
+      10:      `FLIP(pipeline.read_base) \
+      default: `FLIP(pipeline.address) \
+    endcase
+
+  function automatic int copy_hold(input int copy, input bit chunk);
+    case (copy)
+      0:       return chunk ? dut.controller.copy_a.state.stream_hold : dut.controller.copy_a.state.read_hold;
+      1:       return chunk ? dut.controller.copy_b.state.stream_hold : dut.controller.copy_b.state.read_hold;
+      default: return chunk ? dut.controller.copy_c.state.stream_hold : dut.controller.copy_c.state.read_hold;
+    endcase
+  endfunction
+
+  // One upset in a flop of one copy's pipeline, in the cycle that brings
+  // it to the address flop just as the copies take the address. A chunk
+  // is loaded when its hold count is 1, and a host read opens its row in the
+  // first cycle in which the count is 0, so the count at the upset follows
+  // from the flop's stage.
+  task automatic upset_address(input int copy, input bit chunk, input int flop);
+    int target = (chunk ? 6 : 5) - ADDRESS_STAGES[flop];
+    upset_bit = ADDRESS_BITS[flop];
+    upset_taken = 0;
+    do @(negedge clk_sdram); while (copy_hold(copy, chunk) != (target == 0 ? 1 : target));
+    if (target == 0) @(negedge clk_sdram);
+    case ({chunk, 2'(copy)})
+      3'b000:  `FLIP_ADDRESS(`HOST_ADDRESS_A)
+      3'b001:  `FLIP_ADDRESS(`HOST_ADDRESS_B)
+      3'b010:  `FLIP_ADDRESS(`HOST_ADDRESS_C)
+      3'b100:  `FLIP_ADDRESS(`CHUNK_ADDRESS_A)
+      3'b101:  `FLIP_ADDRESS(`CHUNK_ADDRESS_B)
+      default: `FLIP_ADDRESS(`CHUNK_ADDRESS_C)
     endcase
   endtask
 
@@ -1270,6 +1357,54 @@ module tb_recorder;
       mismatch($sformatf("newest turn word 499 read %s 0x%08h, expected 0x%08h", status_name(status),
                          value, word_of(trigger_turn + 3, TURN_WORDS - 1)));
     finish_case("wrap_after_33554_turns");
+
+    // Upsets in the address pipelines of each copy, after the wrap so that
+    // every stage bears on the address. Each read must return the words of
+    // an upset-free read of the same place.
+    begin
+      localparam int FIRST = 4_096;
+      logic [31:0]      chunk_words[$];
+      logic [31:0]      host_word;
+      recorder_status_t host_status;
+      start_case();
+      expect_access(RECORDER_WINDOW, 1, 17, RECORDER_OK);
+      stream_read(FIRST, STREAM_CHUNK);
+      chunk_words = streamed_data;
+      check_streamed_wrapped(17, FIRST, STREAM_CHUNK);
+      block_read(FIRST + 5, host_status, host_word);
+      if (host_status !== RECORDER_OK || chunk_words.size() != STREAM_CHUNK
+          || host_word !== chunk_words[5])
+        mismatch($sformatf("block read %s 0x%08h", status_name(host_status), host_word));
+      finish_case("address_reference_reads_wrapped");
+      for (int copy = 0; copy < 3; copy++)
+        for (int flop = 0; flop < ADDRESS_REGISTERS; flop++) begin
+          start_case();
+          fork
+            stream_read(FIRST, STREAM_CHUNK);
+            upset_address(copy, 1, flop);
+          join
+          if (!upset_taken) mismatch("upset did not change the register");
+          foreach (streamed_status[k])
+            if (streamed_status[k] != TABLE_OK) mismatch($sformatf("chunk word %0d %s", k, streamed_status[k].name()));
+          if (streamed_data != chunk_words)
+            mismatch($sformatf("chunk read 0x%08h first, 0x%08h without the upset",
+                               streamed_data.size() ? streamed_data[0] : 'x, chunk_words[0]));
+          finish_case($sformatf("address_upset_chunk_copy_%s_%s", copy_name(copy),
+                                ADDRESS_REGISTER_NAMES[flop]));
+
+          start_case();
+          fork
+            block_read(FIRST + 5, status, value);
+            upset_address(copy, 0, flop);
+          join
+          if (!upset_taken) mismatch("upset did not change the register");
+          if (status !== host_status || value !== host_word)
+            mismatch($sformatf("block read %s 0x%08h, %s 0x%08h without the upset", status_name(status),
+                               value, status_name(host_status), host_word));
+          finish_case($sformatf("address_upset_host_copy_%s_%s", copy_name(copy),
+                                ADDRESS_REGISTER_NAMES[flop]));
+        end
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     void'(sdram.summary());
