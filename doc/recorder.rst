@@ -370,6 +370,85 @@ there, but a model without delays must keep it on ``sdram_dq`` over that
 rising edge. A streamed word is taken from the same input registers, four
 cycles after the command cycle of its place in the burst.
 
+Copies of the controller
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each copy (``copy_a`` to ``copy_c`` of ``lfb_sdram_copy``) holds the whole
+controller state (``controller_state_t``), its own library counters (power-up
+wait, refresh interval, word address, position, slot, post-turn count, and
+the stream's issued and chunk counts), its own read addresses and its own pin
+word. At every edge a copy registers the states of all three copies and its
+own inputs. Its next state is the vote of those registered states, advanced
+by the registered inputs to the present cycle and then by the present inputs
+to the next one. The next-state function (``advance``) is therefore applied
+twice between two registers, and its depth counts twice.
+
+With the stream's conditions each application had grown to about four LUT
+levels, nine in all from the registered copies to the state register, and the
+controller routed at 121.33 MHz against its 133 MHz. We now keep the state in
+a form that neither application has to decode:
+
+- The phase is one-hot (``at``, indexed by ``controller_phase_t``).
+- The wait counter, the count of the initial refreshes and the host read's
+  hold count carry their zero tests as state bits (``free``, ``count_done``
+  and ``read_go``). A stream chunk carries two, pending with its hold run out
+  and either to be read (``chunk_read``) or refused (``chunk_refuse``).
+- The host's start, trigger and block read arrive as one decoded strobe each,
+  and the start of a write burst as one input.
+- Every field is written as an OR of exclusive terms. Synthesis kept much of
+  the depth of the former chain of ifs.
+
+The flags are formed from the decisions of the cycle, not decoded from the
+new counters, so they are no deeper than the fields beside them. They are
+ordinary state bits, voted, registered by the other copies and repaired with
+the rest. The routed worst path through the state logic fell from nine LUTs on
+``5569e6d`` to seven on ``84b1fe9``, and with the address pipelines added the
+state logic is no longer the worst path (section Out-of-context results).
+
+The new function was checked against the previous one with a SAT proof in
+Yosys (``sat -prove``). For every legal state of the previous encoding and
+every input, the new function applied to the encoded state gives the encoded
+next state of the previous function. The proof failed when one wait constant
+was changed. Its harness holds the previous function and is not kept in the
+repository, so the proof cannot be rerun from a checkout.
+
+Copy A raises ``repair`` in every cycle in which its registered copies of the
+state or of a counter disagree. With the state logic shortened, the
+disagreement trees of the state and of the word address and the OR of their
+flags came next, so each of the nine flags is registered before they are
+combined, and ``repair`` now rises one cycle later.
+
+Each copy forms the SDRAM address of a host read (``host_address``) and of a
+stream chunk's first word (``chunk_address``) in its own five-stage pipeline
+(``lfb_sdram_address``), from its own wrapped flag, position and slot and the
+voted request. The request and the counters are stable while the recorder is
+stopped, so every stage is rewritten with the same value each cycle, and an
+upset in a stage lasts one cycle. An upset that reaches the address register
+in the cycle in which the copy takes the address gives that copy alone a
+wrong row or a wrong first word. Its pin word is outvoted, and its word
+counter is repaired from the other two copies two cycles later. With one
+pipeline for all three copies, as before, the same upset reached every copy,
+and the chunk or the word was read from the wrong place with status OK. The
+three copies of both pipelines cost 471 LUT4, 180 CCU2C and 732 flip-flops out
+of context (section Out-of-context results).
+
+``test-recorder`` upsets each of the twelve registers of both pipelines in
+every copy, 72 cases after the full wrap, so that every stage bears on the
+address. The upset is timed from the copy's hold count, so that the flipped
+value reaches the address register in the cycle in which the copies take it.
+That is the cycle with a hold count of 1 for a chunk, and the first cycle with
+a count of 0 for the ACTIVE of a host read. A register of stage ``k`` (1 to 5)
+is therefore flipped at a count of ``6 - k`` for a chunk and ``5 - k`` for a
+host read. The bit flipped moves the address by at least one row, for example
+bit 12 of ``address`` or bit 4 of ``read_turn`` (16 turns). Every read must
+return the words of an upset-free read of the same place, and that reference
+read is itself checked against the SDRAM model
+(``address_reference_reads_wrapped``). With the pipeline paths pointed at the
+single pipelines of the previous controller (the macros ``HOST_ADDRESS_A`` to
+``CHUNK_ADDRESS_C``), the testbench of ``16b534e`` failed all 72 cases on the
+RTL of ``5569e6d``, each with status OK and a wrong word, and passed the other
+100.
+
 Stream of long block reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -381,9 +460,10 @@ while the words that it has asked for and not yet taken leave room for the
 chunk in a FIFO of 32 words. A chunk crosses into ``clk_sdram`` through a
 request crossing (``tmr_request_crossing``) together with ``recorder_window``.
 
-The controller takes the chunk into its copies. Its first word's SDRAM address
-is formed by a second copy of the five-stage address pipeline of the host
-reads, and the copies wait six cycles for it (``stream_hold``). The word
+The controller takes the chunk into its copies. Each copy forms the SDRAM
+address of the chunk's first word in its own five-stage pipeline
+(``chunk_address``, section Copies of the controller), and the copies wait six
+cycles for it (``stream_hold``). The word
 address counter, which only recording uses and which the next start clears,
 is then loaded with it and counts the words of the bursts. A count of the
 words issued and the chunk's count, both library counters in copy-and-repair
@@ -640,6 +720,47 @@ counts in three copies, the stream's delay lines and its state bits. The
 stream's ``clk_control`` figure ends at the ``head`` port, as for the frozen
 reader, so the path through the engine's pointers and the decoder into the
 engine's state is timed only in the whole image.
+
+The controller now meets 133 MHz (section Copies of the controller). The table
+gives ``make ooc UNIT=lfb_sdram`` before and after each step, all with the
+static placer.
+
+.. list-table:: ``lfb_sdram`` out of context, 133 MHz target
+   :header-rows: 1
+
+   * - RTL
+     - Seed
+     - Fmax (MHz)
+     - LUT4
+     - CCU2C
+     - FF
+     - Worst path
+   * - ``5569e6d``, one address pipeline for all copies
+     - 1
+     - 121.33
+     - 2,852
+     - 404
+     - 2,647
+     - state logic of copy C, 9 LUTs, 8.24 ns
+   * - ``84b1fe9``, one-hot state and flags
+     - 1
+     - 153.33
+     - 2,857
+     - 404
+     - 2,822
+     - state logic of copy A, 7 LUTs, 6.52 ns
+   * - ``16b534e``, address pipelines in every copy
+     - 1, 2, 3
+     - 145.79, 145.96, 146.07
+     - 3,328
+     - 584
+     - 3,554
+     - carry chain of the refresh counter (seeds 1 and 3) or the slot counter
+       (seed 2), 6.86 ns
+
+The figures of ``16b534e`` come from ``make ooc UNIT=lfb_sdram PNR_SEED=n``
+into one build folder per seed. The whole image was not synthesized with this
+controller.
 
 The whole image (``make synth``) on the RTL of ``86e71f9`` has 58,985 LUT4,
 7,147 CCU2C, 44,325 TRELLIS_FF, 46 TRELLIS_DPR16X4 and 100 DP16KD, against

@@ -619,11 +619,11 @@ module tb_recorder;
     endcase
   endfunction
 
-  // One upset in a flop of one copy's pipeline, in the cycle that brings
-  // it to the address flop just as the copies take the address. A chunk
+  // One upset in a register of one copy's pipeline, in the cycle that brings
+  // it to the address register just as the copies take the address. A chunk
   // is loaded when its hold count is 1, and a host read opens its row in the
   // first cycle in which the count is 0, so the count at the upset follows
-  // from the flop's stage.
+  // from the register's stage.
   task automatic upset_address(input int copy, input bit chunk, input int flop);
     int target = (chunk ? 6 : 5) - ADDRESS_STAGES[flop];
     upset_bit = ADDRESS_BITS[flop];
