@@ -449,6 +449,11 @@ single pipelines of the previous controller (the macros ``HOST_ADDRESS_A`` to
 RTL of ``5569e6d``, each with status OK and a wrong word, and passed the other
 100.
 
+On ``16b534e`` the 45 top-level cases passed except the known miss
+``recorder_long_rate`` (98.29 MB/s against 100 MB/s, as before), among them
+``counters_repaired``, which counts the controller's repairs through the pins
+with ``repair`` a cycle later.
+
 Stream of long block reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -759,8 +764,11 @@ static placer.
        (seed 2), 6.86 ns
 
 The figures of ``16b534e`` come from ``make ooc UNIT=lfb_sdram PNR_SEED=n``
-into one build folder per seed. The whole image was not synthesized with this
-controller.
+into one build folder per seed. The whole image (``make synth``, ``make pack``)
+on ``16b534e`` has 44,904 LUT4, 5,812 CCU2C and 45,244 TRELLIS_FF, against
+44,390, 5,624 and 44,337 on ``84cc10e``, and nextpnr packs it into 60,009 LUT
+cells (71 %) and 45,156 flip-flops. ``check-ebr-reset`` was not run on it, and
+no routed run has this controller.
 
 The whole image (``make synth``) on the RTL of ``86e71f9`` has 58,985 LUT4,
 7,147 CCU2C, 44,325 TRELLIS_FF, 46 TRELLIS_DPR16X4 and 100 DP16KD, against

@@ -81,6 +81,12 @@ hit the former 240 s wall-clock limit of a top-level case while still running
 without a failed check (limit 600 s since `1a733c2`). CI takes about twice its
 twenty-minute aim on this loaded machine.
 
+On `16b534e`, which gives the SDRAM controller a one-hot state and an address
+pipeline in every copy, `make lint-recorder`, `make test-recorder` (172
+passed), `make test-sdram-model` (27 passed) and `make test-top TOP_JOBS=2
+TOP_BUILD_JOBS=2` (44 passed and 1 failed, the known miss `recorder_long_rate`
+at 98.29 MB/s, in 46 minutes) were run, but not `make ci`.
+
 ### Met
 
 | Item | Evidence |
@@ -150,7 +156,7 @@ Failing checks that stay in CI as known misses are listed in
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
 | Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. Every Yosys read of the image needs `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
-| SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us (case `scrub_periods_long`). Since `84b1fe9` the phase is one-hot, and a state with no phase bit or two, which only equal upsets in two copies can leave, is never left again until an sdram reset, where the former encoding fell back to the power-up wait. The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, and the whole image was neither synthesized nor packed with them. |
+| SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us (case `scrub_periods_long`). Since `84b1fe9` the phase is one-hot, and a state with no phase bit or two, which only equal upsets in two copies can leave, is never left again until an sdram reset, where the former encoding fell back to the power-up wait. The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run, upset campaign or `check-ebr-reset` has them. |
 | Scrub bounds not reached at the top level | unchecked | Under traffic the Ethernet buffers' longest gaps were 150.6 us against 5.7 ms (receive) and 158.7 us against 3.6 ms (transmit) in 11.9 ms of `scrub_periods_long`, because the testbench host waits for every reply and the worst case needs frames at full line rate in both directions. The recorder FIFO reached its bound only in the long case (17.89 us of 20.48 us in CI). Every other bound was reached exactly (Top-level testbench, Scrub periods). |
 | Words that hold no data | weakness | Post-mortem addresses 500 to 511 of every slot are never written while the buffer records and are read only by the frozen sweep, so upsets there build up through a long recording, and a double error that the sweep then finds raises the mute. Table addresses 1,000 to 1,023 of each bank are never read or written. The scrub watch leaves both out. |
 | Reply spoiled in the transmit buffer | weakness | A double error in the transmit buffer mutes the unit, but the reply is still sent with a valid FCS and no UDP checksum, so the host sees wrong data and only the mute and its cause reveal it (case `double_tx_buffer`). |
