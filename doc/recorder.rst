@@ -454,6 +454,14 @@ On ``16b534e`` the 45 top-level cases passed except the known miss
 ``counters_repaired``, which counts the controller's repairs through the pins
 with ``repair`` a cycle later.
 
+A draw of the upset campaign restricted to the controller
+(``tools/upset_campaign.py run --only '^recorder\.controller\.'``, 200 upsets,
+seed 1, window of 4 turns) on ``16b534e`` changed no DAC sample, and its 10
+self-check upsets were all caught. The population counts 1,214 flop bits in
+each controller copy, of which synthesis keeps 1,173 or 1,174. The recorder
+is idle in the campaign's window, so the 61 upsets that fell in the address
+pipelines met no read.
+
 Stream of long block reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -761,7 +769,7 @@ static placer.
      - 584
      - 3,554
      - carry chain of the refresh counter (seeds 1 and 3) or the slot counter
-       (seed 2), 6.86 ns
+       (seed 2), 6.85 to 6.86 ns
 
 The figures of ``16b534e`` come from ``make ooc UNIT=lfb_sdram PNR_SEED=n``
 into one build folder per seed. The whole image (``make synth``, ``make pack``)

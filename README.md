@@ -150,13 +150,13 @@ Failing checks that stay in CI as known misses are listed in
 | Out-of-context targets | target missed | The equalizer missed with 132.57 MHz on seed 1 at `932d7a8` and meets 133 MHz since `a288a99`, whose register after the phasor products moved its worst path into the phasor table's write-back slot (154.56, 151.08 and 151.42 MHz on seeds 1 to 3, seed 4 not run). The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
 | SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. |
 | Readout rate, recorder window | target missed | Long block reads of the recorder window now stream read bursts of the SDRAM through the recorder's stream (recorder page, Stream of long block reads). On the RTL of `86e71f9` they reach 108.7 MB/s for 16,000 words in `test-eth` with a stand-in for the SDRAM controller (108.8 MB/s for the post-mortem window), but the top-level case `readout_rate` reads only 500 words there and shows 55.59 MB/s (9.06 MB/s before). About 18 us of every long read do not depend on its length (the request, its read-back and the first frame before the first post), and three frames of 500 words need about 18 us on the link, so no path can show 100 MB/s on that read. The case was not changed. In the top-level case `recorder_long_rate` one long read of 4,000 recorder words reaches 98.29 MB/s against the aim of 100 MB/s (9.80 MB/s with one access per word), because the 15 to 20 us before the first frame count against 18 frames; the case is a known miss. The same read gave 100.80 MB/s for 4,480 words and 104.81 MB/s for 8,500 words in copies of the case that are not committed. Block reads of up to 224 words still read one word per bank access on either window (8.46 and 6.13 MB/s). |
-| Recorder stream | weakness | Each controller copy now forms the chunk's first SDRAM address and the host read's address in its own pipeline (recorder page, Copies of the controller), and those pipelines were upset in `test-recorder` only (72 cases on `16b534e`). The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` only (nine registers), and the upset campaign was run neither with the stream nor with the controller's one-hot state and address pipelines of `16b534e`. The top-level cases `recorder_long_*` read 3,001 words across turn and page boundaries, the window across the end of the buffer, repeats, and control, eth_tx and sdram resets in the middle of a read, all passing on `84cc10e`, but no top-level case plants a double error in the stream FIFO. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the change has had no review of its own in the design review table. |
+| Recorder stream | weakness | Each controller copy now forms the chunk's first SDRAM address and the host read's address in its own pipeline (recorder page, Copies of the controller), and those pipelines were upset in `test-recorder` only (72 cases on `16b534e`). The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` only (nine registers), and the upset campaign was not run with the stream. A draw over the controller's flops alone on `16b534e` found no changed sample with the recorder idle (SDRAM controller row below). The top-level cases `recorder_long_*` read 3,001 words across turn and page boundaries, the window across the end of the buffer, repeats, and control, eth_tx and sdram resets in the middle of a read, all passing on `84cc10e`, but no top-level case plants a double error in the stream FIFO. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the change has had no review of its own in the design review table. |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) ended when the build machine stopped, after 7,445 of its 33,358 upsets had been compared: the 7,442 flop upsets were all `same` and the three self-check upsets were caught. The rest was not run, and no every-flop run exists for the shared next-state functions, whose flop population differs. Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording and the recorder idle. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy that changes no sample in 3 turns passes. |
 | Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s, and the suite took 2,808 s on `84cc10e` and 2,388 s on `77bcbc5` beside placements and routing, passing both times (the limit applies to the campaign simulation, not to the population and build steps before it). The time depends on the load, so CI exceeds its twenty-minute aim on a loaded machine. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
 | Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. Every Yosys read of the image needs `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
-| SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us (case `scrub_periods_long`). Since `84b1fe9` the phase is one-hot, and a state with no phase bit or two, which only equal upsets in two copies can leave, is never left again until an sdram reset, where the former encoding fell back to the power-up wait. The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run, upset campaign or `check-ebr-reset` has them. |
+| SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us (case `scrub_periods_long`). Since `84b1fe9` the phase is one-hot, and a state with no phase bit or two, which only equal upsets in two copies can leave, is never left again until an sdram reset, where the former encoding fell back to the power-up wait. The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run or `check-ebr-reset` has them. A campaign draw of 200 upsets over the controller's 3,642 flop bits alone (`tools/upset_campaign.py run --only '^recorder\.controller\.'`, seed 1, window of 4 turns, 2 jobs) on `16b534e` changed no sample and the 10 self-check upsets were all caught (1,222 s), but the recorder is idle in that window, so its 61 upsets in the address pipelines and 24 in the state met no read. |
 | Scrub bounds not reached at the top level | unchecked | Under traffic the Ethernet buffers' longest gaps were 150.6 us against 5.7 ms (receive) and 158.7 us against 3.6 ms (transmit) in 11.9 ms of `scrub_periods_long`, because the testbench host waits for every reply and the worst case needs frames at full line rate in both directions. The recorder FIFO reached its bound only in the long case (17.89 us of 20.48 us in CI). Every other bound was reached exactly (Top-level testbench, Scrub periods). |
 | Words that hold no data | weakness | Post-mortem addresses 500 to 511 of every slot are never written while the buffer records and are read only by the frozen sweep, so upsets there build up through a long recording, and a double error that the sweep then finds raises the mute. Table addresses 1,000 to 1,023 of each bank are never read or written. The scrub watch leaves both out. |
 | Reply spoiled in the transmit buffer | weakness | A double error in the transmit buffer mutes the unit, but the reply is still sent with a valid FCS and no UDP checksum, so the host sees wrong data and only the mute and its cause reveal it (case `double_tx_buffer`). |
