@@ -554,9 +554,13 @@ module tb_top;
   endtask
 
   task automatic receive_reply(output reply_t reply, output bit got);
+    receive_reply_within(reply_timeout_us, reply, got);
+  endtask
+
+  task automatic receive_reply_within(input real timeout_us, output reply_t reply, output bit got);
     bytes_t frame;
     string  problem;
-    receive_frame(frame, got, reply_timeout_us);
+    receive_frame(frame, got, timeout_us);
     if (!got) return;
     last_frame = frame;
     problem = parse_reply(frame, reply);
@@ -568,12 +572,24 @@ module tb_top;
       fail($sformatf("reply header version %0d flags %h", reply.version, reply.flags));
   endtask
 
+  // An eth_tx reset in the gap after a reply sends that reply again, so a
+  // reply older than the awaited request is a repeat. We drop it and keep
+  // waiting within the same time-out.
+  task automatic await_reply(input logic [31:0] awaited, output reply_t reply, output bit got);
+    real limit = $realtime + reply_timeout_us * 1000.0;
+    forever begin
+      receive_reply_within((limit - $realtime) / 1000.0, reply, got);
+      if (!got || reply.sequence_number >= awaited) return;
+      note($sformatf("repeated reply to sequence %0d dropped", reply.sequence_number));
+    end
+  endtask
+
   // one executed request in the current session
   task automatic transact(input operation_t operations[$], output reply_t reply, output bit got);
     bytes_t frame;
     sequence_number++;
     send_request(0, session, sequence_number, 0, operations, frame);
-    receive_reply(reply, got);
+    await_reply(sequence_number, reply, got);
     if (!got) begin
       fail($sformatf("no reply to sequence %0d", sequence_number));
       return;
@@ -594,7 +610,7 @@ module tb_top;
     nonce = open_nonce;
     sequence_number++;
     send_request(1, 0, sequence_number, nonce, none, frame);
-    receive_reply(reply, got);
+    await_reply(sequence_number, reply, got);
     if (!got) begin
       fail("no reply to the open");
       return;
@@ -1134,7 +1150,7 @@ module tb_top;
         strobe_ns = $realtime;
       end
     join_none
-    receive_reply(reply, got);
+    await_reply(sequence_number, reply, got);
     disable fork;
     if (strobe_ns > 0.0 && answers)
       note($sformatf("%s reset ended at %0.3f us, the operation reached the port %0.1f cycles later",
@@ -1150,7 +1166,7 @@ module tb_top;
       check(silent, $sformatf("no reply to the operation after the %s reset", domain));
       note($sformatf("no reply to the operation after the %s reset, repeated", domain));
       phy.send(frame);
-      receive_reply(reply, got);
+      await_reply(sequence_number, reply, got);
       check(got, "no reply to the repeated request");
       if (!got) return;
     end
@@ -1333,7 +1349,7 @@ module tb_top;
     note($sformatf("RF stopped for an unlock %0.1f ns from the predicted arrival of write %0d", offset_ns,
                    target));
 
-    receive_reply(reply, got);
+    await_reply(sequence_number, reply, got);
     disable fork;
     if (!got) begin
       fail($sformatf("no reply to the coefficient writes of sequence %0d", sequence_number));
@@ -1601,7 +1617,7 @@ module tb_top;
       reply_t reply;
       bit     got;
       int     offset;
-      receive_reply(reply, got);
+      await_reply(sequence_number, reply, got);
       if (!got || reply.sequence_number != sequence_number || reply.operations.size() != 1) begin
         fail($sformatf("long block read of %0d words at %h lost its answer after %0d words",
                        count, address, held.num()));

@@ -175,6 +175,15 @@ within the reply time-out, as a host would, and leaves the reply for the next
 `reply`. `drain_reply` takes the next frame, if any, and only logs it, unless a
 kept frame is named that it must copy.
 
+A command that sends its own request drops a reply whose sequence number is
+below that request's, logs it in a `note` line and keeps waiting for its own
+reply within the same 200 us time-out, because such a reply is a repeat (an
+eth_tx reset in the gap after a reply sends that reply again, as in Feedback
+processor interface, Resets). The raw protocol commands, the `recorder_read`
+commands and the request sent while a `reset` holds its domain still take
+every frame as it comes, and a case checks repeats and old sequence numbers
+with them.
+
 A `reset` first measures how long a request takes from its first byte to the
 domain's port. It then holds the domain in reset, sends the operation and
 expects `NOT_READY` (bunch, sdram), no reply (control, eth_rx and eth_tx) or
