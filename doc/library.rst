@@ -142,6 +142,10 @@ Modules
      - ``WIDTH``
      - 1 source and 2 to 3 destination cycles
      - event counter read in another domain
+   * - ``tmr_gray_total``
+     - ``SOURCES``, ``COUNT_BITS`` (5), ``TOTAL_BITS`` (32)
+     - one edge after the synchronized counts
+     - wide total of narrow ``tmr_gray_count`` counts and local events
    * - ``lfb_wide_mux``
      - ``INPUTS``, ``WIDTH``
      - combinational
@@ -367,6 +371,66 @@ code and synchronizes each copy separately, so the far side sees every copy
 step by one. Its source reset clears the count, and it should be the
 power-on reset of the source domain.
 
+``tmr_gray_total`` keeps a wide total of narrow counts from several
+``tmr_gray_count`` instances, in the destination domain as a voted loop. At
+every edge it takes the step of each source's count since the last count it
+took, modulo ``2**COUNT_BITS`` and read as a signed number, and adds one for a
+voted event of its own clock (``event_copies``). The next state (voted total
+plus steps, and voted last count plus step for each source) is formed once and
+registered in ``copy_a``, ``copy_b`` and ``copy_c``.
+
+The step of a source is the median of its three copies' steps. Two copies that
+are not upset can be a count apart, because their first synchronizer stages
+resolve on either side of a Gray change or because their events reach them a
+cycle apart. If the third copy is upset in that cycle, no two copies agree, and
+a bitwise vote can give a count that no copy holds. The median always lies
+between the two sound steps. For example, with the last count at 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - A
+     - B
+     - C
+     - Steps
+     - Median
+     - Total
+   * - t
+     - 5
+     - 5
+     - 5
+     -
+     -
+     - 100
+   * - t+1
+     - 8
+     - 7
+     - **15**
+     - 3, 2, 10
+     - 3
+     - 103
+   * - t+2
+     - 9
+     - 9
+     - 9
+     - 1, 1, 1
+     - 1
+     - 104
+
+Here B's first stage resolved late and C was upset. A bitwise vote of 8, 7
+and 15 is 15, which would have added 10. The step is signed because of the
+second cause. A copy-and-repair counter whose copy sees an event a cycle
+after the other two copies runs one count ahead in that copy for one cycle
+while it is repaired, and when the median takes that count the next step is
+-1.
+
+Both sides must be reset together, from the same power-on request, because a
+count that restarts alone looks like a step of up to ``2**COUNT_BITS``. The
+counts must move by less than ``2**(COUNT_BITS-1)`` between two destination
+edges. The width that the image uses, 5 bits, is derived in the Feedback
+processor specification, section Error counters.
+
 ``tmr_event_toggle`` flips one toggle per copy for every event, in the source
 clock, for the error counters to synchronize on the control side (Feedback
 processor specification, section Error counters). An event flips the toggles
@@ -429,13 +493,33 @@ The testbenches in ``tests/lib`` run under Verilator and Icarus::
      - 200 requests with toggle and busy upsets, exactly one strobe per
        request, the event count with counter upsets, a reset of each side and
        a request right after it
+   * - ``tb_gray_total``
+     - the image's totals with ``EVENT_COUNT_BITS`` from ``lfb_pkg``: four
+       sources at 99.9 to 125.1 MHz into 50 MHz, and a double-error source
+       whose copy B or C sees every event a cycle late. Bursts of one event
+       per source cycle from the first cycle after power-on, 700 single upsets
+       over every flop of every copy (source count, its ``seen`` and input
+       registers, Gray register, both synchronizer stages, last count, total)
+       against an upset-free twin, 400 first stages resolved to the value
+       before the last source edge with another copy of the same count upset
+       in the same cycles, and a second power-on in a burst. The vote must
+       never fall, must lie between the events of two and four control edges
+       before, must equal the twin's while no stage is late, and every copy
+       must equal it except a total copy in the cycle of its own upset. Ten
+       cycles after the events stop every copy must hold the exact count
    * - ``tb_lfb_multiply``
      - products of 18 by 18, 18 by 16 and 16 by 16 bits against ``*``, with
        the extreme operands, at a latency of 2 with input registers and 1
        without, on the MULT18X18D model
 
-``test-lib-mutants`` plants one bug in a copy of each of four modules and
-requires the matching testbench to fail.
+``test-lib-mutants`` plants bugs in copies of the library and requires the
+matching testbench to fail. Two rows belong to ``tb_gray_total``: event counts
+of 3 bits instead of 5, which fell behind in the first burst after power-on
+(``corrected total 16 outside 26 to 44``), and a step taken from copy A alone
+instead of the median, which parted from the upset-free twin after a late
+stage met an upset. With 4 bits the testbench passes, because in simulation
+the first step after power-on stays within 7. The row of ``tmr_counter`` no
+longer matches its file and is counted as missed, so the target fails.
 
 The repair-flag checks were seen to fail on two copies of ``tmr_counter``
 built by hand outside the tree: a flag that compared copies A and B only

@@ -126,6 +126,9 @@ package lfb_pkg;
   localparam int CAUSE_BUNCH_RESET  = 8;
   localparam int CAUSES             = 9;
 
+  // narrow per-copy event counts behind corrected_count and double_error_count
+  localparam int EVENT_COUNT_BITS   = 5;
+
   // SECDED check width for a data width
   function automatic int secded_check_bits(input int data_bits);
     int r;

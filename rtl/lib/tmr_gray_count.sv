@@ -51,3 +51,112 @@ module tmr_gray_count #(
     );
 
 endmodule
+
+// Exact wide total of narrow event counts that cross from other domains.
+// Every control cycle the total moves by the number of events that the
+// sources' counts have moved on since the last voted count. The step of each
+// source is the median of its three copies' steps, because two sound copies can
+// be a count apart while the third is upset, and a bitwise vote of three
+// different counts need not be any of them.
+module tmr_gray_total #(
+    parameter int SOURCES    = 1,
+    parameter int COUNT_BITS = 5,
+    parameter int TOTAL_BITS = 32
+) (
+    input  logic                                    clk,
+    input  logic                                    reset,
+    input  logic [SOURCES-1:0][2:0][COUNT_BITS-1:0] count_copies,
+    input  logic [2:0]                              event_copies,
+    output logic [2:0][TOTAL_BITS-1:0]              total_copies
+);
+
+    function automatic logic signed [COUNT_BITS-1:0] median(
+        input logic signed [COUNT_BITS-1:0] a,
+        input logic signed [COUNT_BITS-1:0] b,
+        input logic signed [COUNT_BITS-1:0] c
+    );
+        logic signed [COUNT_BITS-1:0] low;
+        logic signed [COUNT_BITS-1:0] high;
+        logic signed [COUNT_BITS-1:0] middle;
+        low    = (a < b) ? a : b;
+        high   = (a < b) ? b : a;
+        middle = (high < c) ? high : c;
+        return (low > middle) ? low : middle;
+    endfunction
+
+    // Next state, formed once from the votes. A step is signed, because a
+    // copy-and-repair counter whose copies see an event a cycle apart runs one
+    // count ahead in one copy for a cycle, and a median that took that count
+    // must be able to step back. The steps are summed narrow before the one
+    // wide add.
+    localparam int SUM_BITS = COUNT_BITS + $clog2(SOURCES + 1);
+
+    logic [2:0][SOURCES-1:0][COUNT_BITS-1:0] last_copies;
+    logic [SOURCES-1:0][COUNT_BITS-1:0]      last_next;
+    logic [SOURCES:0][SUM_BITS-1:0]          partial_sums;
+    logic [TOTAL_BITS-1:0]                   total_voted;
+    logic [TOTAL_BITS-1:0]                   total_next;
+
+    logic event_voted;
+
+    assign event_voted     = (event_copies[0] & event_copies[1]) | (event_copies[0] & event_copies[2])
+                             | (event_copies[1] & event_copies[2]);
+    assign partial_sums[0] = {{(SUM_BITS - 1){1'b0}}, event_voted};
+
+    for (genvar source = 0; source < SOURCES; source++) begin : steps
+        logic        [COUNT_BITS-1:0] last_voted;
+        logic signed [COUNT_BITS-1:0] step;
+
+        assign last_voted = (last_copies[0][source] & last_copies[1][source])
+                            | (last_copies[0][source] & last_copies[2][source])
+                            | (last_copies[1][source] & last_copies[2][source]);
+        assign step = median(count_copies[source][0] - last_voted, count_copies[source][1] - last_voted,
+                             count_copies[source][2] - last_voted);
+
+        assign last_next[source]        = last_voted + step;
+        assign partial_sums[source + 1] = partial_sums[source]
+                                          + {{(SUM_BITS - COUNT_BITS){step[COUNT_BITS-1]}}, step};
+    end
+
+    assign total_voted = (total_copies[0] & total_copies[1]) | (total_copies[0] & total_copies[2])
+                         | (total_copies[1] & total_copies[2]);
+    assign total_next  = total_voted + {{(TOTAL_BITS - SUM_BITS){partial_sums[SOURCES][SUM_BITS-1]}},
+                                        partial_sums[SOURCES]};
+
+    tmr_gray_total_copy #(.SOURCES(SOURCES), .COUNT_BITS(COUNT_BITS), .TOTAL_BITS(TOTAL_BITS)) copy_a (
+        .clk, .reset, .last_next, .total_next, .last_count(last_copies[0]), .total(total_copies[0])
+    );
+    tmr_gray_total_copy #(.SOURCES(SOURCES), .COUNT_BITS(COUNT_BITS), .TOTAL_BITS(TOTAL_BITS)) copy_b (
+        .clk, .reset, .last_next, .total_next, .last_count(last_copies[1]), .total(total_copies[1])
+    );
+    tmr_gray_total_copy #(.SOURCES(SOURCES), .COUNT_BITS(COUNT_BITS), .TOTAL_BITS(TOTAL_BITS)) copy_c (
+        .clk, .reset, .last_next, .total_next, .last_count(last_copies[2]), .total(total_copies[2])
+    );
+
+endmodule
+
+(* keep_hierarchy *)
+module tmr_gray_total_copy #(
+    parameter int SOURCES    = 1,
+    parameter int COUNT_BITS = 5,
+    parameter int TOTAL_BITS = 32
+) (
+    input  logic                               clk,
+    input  logic                               reset,
+    input  logic [SOURCES-1:0][COUNT_BITS-1:0] last_next,
+    input  logic [TOTAL_BITS-1:0]              total_next,
+    output logic [SOURCES-1:0][COUNT_BITS-1:0] last_count,
+    output logic [TOTAL_BITS-1:0]              total
+);
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            last_count <= '0;
+            total      <= '0;
+        end else begin
+            last_count <= last_next;
+            total      <= total_next;
+        end
+    end
+
+endmodule

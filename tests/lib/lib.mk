@@ -1,7 +1,7 @@
 # Library unit tests (make -f tests/lib/lib.mk test-lib, from the repository root)
 
 LIB_TESTS   := tb_vote3 tb_secded tb_reset_sync tb_tmr_counter tb_secded_ram \
-               tb_lfb_table tb_async_fifo_tmr tb_crossings tb_table_swap tb_lfb_multiply
+               tb_lfb_table tb_async_fifo_tmr tb_crossings tb_gray_total tb_table_swap tb_lfb_multiply
 # The coefficient bank has its own suite (test-coeff). Icarus 13 takes no
 # packed array parameter, which the bank's word widths are.
 LIB_SOURCES  = $(filter-out rtl/lib/lfb_coeff_bank.sv rtl/lib/lfb_wide_mux.sv,$(shell grep '^rtl/lib/' flow/files.f))
@@ -43,7 +43,9 @@ LIB_MUTANTS := \
     "secded_decode.sv|parity && syndrome ==|!parity && syndrome ==|tb_secded" \
     "tmr_counter.sv|count       <= step(step(majority(seen)|count       <= step(step(count|tb_tmr_counter" \
     "lfb_table.sv|~(landing_write && port_address == slot_address) &|1'b1 &|tb_lfb_table" \
-    "async_fifo_tmr.sv|assign advance = enable & ~limit;|assign advance = enable;|tb_async_fifo_tmr"
+    "async_fifo_tmr.sv|assign advance = enable & ~limit;|assign advance = enable;|tb_async_fifo_tmr" \
+    "lfb_pkg.sv|EVENT_COUNT_BITS   = 5;|EVENT_COUNT_BITS   = 3;|tb_gray_total" \
+    "tmr_gray_count.sv|return (low > middle) ? low : middle;|return a;|tb_gray_total"
 
 test-lib-mutants:
 	@caught=0; missed=0; \
