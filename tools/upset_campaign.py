@@ -86,8 +86,8 @@ def kind_of(module, variable):
         return "synchronizer"
     if module in ("async_fifo_pointer_copy", "lfb_gray_pointer_copy") or "pointer" in name:
         return "FIFO pointer"
-    if module in ("tmr_counter_copy", "lfb_power_on_copy") or name in ("count", "count_gray", "divider",
-                                                                        "quiet_count", "quiet", "silence"):
+    counters = ("tmr_counter_copy", "tmr_gray_total_copy", "lfb_power_on_copy")
+    if module in counters or name in ("count", "count_gray", "divider", "quiet_count", "quiet", "silence"):
         return "counter"
     if module in ("lfb_mute_copy", "tmr_flag_copy", "secded_ram_check"):
         return "mute and flags"

@@ -450,61 +450,49 @@ module lfb_top
         .sdram_ba, .sdram_addr, .sdram_dqm, .sdram_dq
     );
 
-    // Error counts into the control domain. Each domain counts its own
-    // events, and the copies are added per copy on the control side.
-    logic [2:0]       bunch_corrected_events;
-    logic [2:0][31:0] bunch_corrected_copies;
-    logic [2:0][31:0] rx_corrected_copies;
-    logic [2:0][31:0] tx_corrected_copies;
-    logic [2:0][31:0] control_corrected_copies;
-    logic [2:0][31:0] sdram_corrected_copies;
+    // Error totals. Each domain counts its own events in a narrow counter per
+    // copy that crosses in Gray code, and the control domain adds the steps of
+    // the counts to one 32-bit total per copy.
+    logic [2:0]                            bunch_corrected_events;
+    logic [3:0][2:0][EVENT_COUNT_BITS-1:0] corrected_counts;
+    logic [0:0][2:0][EVENT_COUNT_BITS-1:0] double_counts;
 
     assign bunch_corrected_events = {3{history_sec | (|table_sec) | post_mortem_sec}};
 
-    tmr_gray_count #(.WIDTH(32)) bunch_corrected_count (
+    tmr_gray_count #(.WIDTH(EVENT_COUNT_BITS)) bunch_corrected_count (
         .source_clk(clk_bunch), .source_reset(bunch_power_on_reset),
         .event_copies(bunch_corrected_events),
         .destination_clk(clk_control), .destination_reset(control_power_on_reset),
-        .count_copies(bunch_corrected_copies), .count()
+        .count_copies(corrected_counts[0]), .count()
     );
-    tmr_gray_count #(.WIDTH(32)) rx_corrected_count (
+    tmr_gray_count #(.WIDTH(EVENT_COUNT_BITS)) rx_corrected_count (
         .source_clk(rgmii_rxc), .source_reset(eth_rx_power_on_reset),
         .event_copies({3{rx_corrected}}),
         .destination_clk(clk_control), .destination_reset(control_power_on_reset),
-        .count_copies(rx_corrected_copies), .count()
+        .count_copies(corrected_counts[1]), .count()
     );
-    tmr_gray_count #(.WIDTH(32)) tx_corrected_count (
+    tmr_gray_count #(.WIDTH(EVENT_COUNT_BITS)) tx_corrected_count (
         .source_clk(clk_eth_tx), .source_reset(eth_tx_power_on_reset),
         .event_copies({3{tx_corrected}}),
         .destination_clk(clk_control), .destination_reset(control_power_on_reset),
-        .count_copies(tx_corrected_copies), .count()
+        .count_copies(corrected_counts[2]), .count()
     );
-
-    tmr_gray_count #(.WIDTH(32)) sdram_corrected_count (
+    tmr_gray_count #(.WIDTH(EVENT_COUNT_BITS)) sdram_corrected_count (
         .source_clk(clk_sdram), .source_reset(sdram_power_on_reset),
         .event_copies({3{recorder_sec}}),
         .destination_clk(clk_control), .destination_reset(control_power_on_reset),
-        .count_copies(sdram_corrected_copies), .count()
+        .count_copies(corrected_counts[3]), .count()
     );
 
     // A corrected counter word in the same control cycle as a corrected
     // buffer read counts once, as the two buffer ports of this clock already do.
     logic counters_corrected;
 
-    tmr_counter #(.WIDTH(32), .VOTED_LOOP(1'b1)) control_corrected_count (
-        .clk(clk_control), .reset(control_power_on_reset),
-        .enable_copies({3{control_corrected | counters_corrected}} | stream_corrected_copies),
-        .load_copies('0),
-        .load_value_copies('0),
-        .count_copies(control_corrected_copies), .last_copies(), .repair()
+    tmr_gray_total #(.SOURCES(4), .COUNT_BITS(EVENT_COUNT_BITS)) corrected_total (
+        .clk(clk_control), .reset(control_power_on_reset), .count_copies(corrected_counts),
+        .event_copies({3{control_corrected | counters_corrected}} | stream_corrected_copies),
+        .total_copies(corrected_count_copies)
     );
-
-    for (genvar copy = 0; copy < 3; copy++) begin : corrected_sum
-        assign corrected_count_copies[copy] = bunch_corrected_copies[copy]
-                                              + rx_corrected_copies[copy] + tx_corrected_copies[copy]
-                                              + control_corrected_copies[copy]
-                                              + sdram_corrected_copies[copy];
-    end
 
     // A double error from another domain counts once, at the rising edge of
     // its synchronized flag.
@@ -519,10 +507,15 @@ module lfb_top
     assign double_events = ram_double_error_copies
                            | (foreign_double_error_copies & ~foreign_double_last);
 
-    tmr_gray_count #(.WIDTH(32)) double_error_count (
+    tmr_gray_count #(.WIDTH(EVENT_COUNT_BITS)) double_error_count (
         .source_clk(clk_bunch), .source_reset(bunch_power_on_reset), .event_copies(double_events),
         .destination_clk(clk_control), .destination_reset(control_power_on_reset),
-        .count_copies(double_error_count_copies), .count()
+        .count_copies(double_counts[0]), .count()
+    );
+
+    tmr_gray_total #(.SOURCES(1), .COUNT_BITS(EVENT_COUNT_BITS)) double_error_total (
+        .clk(clk_control), .reset(control_power_on_reset), .count_copies(double_counts),
+        .event_copies('0), .total_copies(double_error_count_copies)
     );
 
     // Error counters per RAM and per unit. Every other clock sends its events
