@@ -677,8 +677,9 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
    * - bunch, eth_rx, eth_tx, sdram
      - control
      - corrected-word and double-error counts
-     - counter copies in their own domain, each crossing in Gray code with a
-       per-copy synchronizer (``tmr_gray_count``)
+     - 5-bit counter copies in their own domain, each crossing in Gray code
+       with a per-copy synchronizer (``tmr_gray_count``), added into the
+       totals by median steps (``tmr_gray_total``, section Error counters)
    * - bunch, adc, eth_rx, eth_tx, sdram
      - control
      - events of the error counters
@@ -1274,8 +1275,8 @@ The unit counts corrected reads and double errors per RAM and repairs per unit
 in 25 counters of 32 bits (interface specification, section Registers, Error
 counters). They live in one block RAM in the control domain beside the register
 bank (instance ``error_counters`` of ``lfb_error_counters``). The totals
-``corrected_count`` and ``double_error_count`` keep their own counters, so
-they stay exact whatever the per-RAM counters miss.
+``corrected_count`` and ``double_error_count`` keep their own counters
+(section Totals), so they stay exact whatever the per-RAM counters miss.
 
 Storage and round robin
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1445,6 +1446,106 @@ and a read that meets it answers ``RAM_ERROR``. Rewriting it keeps one bad
 word from muting the unit and adding to ``double_error_count`` in every pass
 until the next power cycle.
 
+Totals
+~~~~~~
+
+The totals are 32-bit voted loops in the control domain, ``corrected_total``
+and ``double_error_total`` (``tmr_gray_total``), fed by narrow counts from the
+domains where the events happen. Each source keeps a 5-bit copy-and-repair
+counter per copy (``tmr_gray_count``), registers each copy in Gray code and
+passes it through that copy's own two-flop synchronizer.
+
+.. list-table:: Sources of the totals
+   :header-rows: 1
+
+   * - Instance
+     - Clock
+     - Events
+     - Total
+   * - ``bunch_corrected_count``
+     - bunch
+     - corrected read of a table, a history lane or the post-mortem buffer
+     - ``corrected_count``
+   * - ``rx_corrected_count``
+     - eth_rx
+     - corrected read on the receive buffer's eth_rx port
+     - ``corrected_count``
+   * - ``tx_corrected_count``
+     - eth_tx
+     - corrected read on the transmit buffer's eth_tx port
+     - ``corrected_count``
+   * - ``sdram_corrected_count``
+     - sdram
+     - corrected read of the recorder FIFO
+     - ``corrected_count``
+   * - ``corrected_total`` itself
+     - control
+     - corrected read on either buffer's control port or of a counter word,
+       and a corrected word from the recorder's stream
+     - ``corrected_count``
+   * - ``double_error_count``
+     - bunch
+     - double error of a bunch-domain RAM, and the rise of a synchronized
+       double-error flag from another domain
+     - ``double_error_count``
+
+At every control edge a total adds, for each source, the step of the source's
+count since the last count that the total took. The step is the difference
+modulo 32, read as a signed number from -16 to 15, so the total follows the
+count exactly as long as no step leaves that range. ``corrected_total`` also
+adds one for a voted event of its own clock. The step of a source is the median
+of the steps of its three copies, because two copies that are not upset can be
+a count apart while the third is upset (RTL library page, Clock-domain
+crossings, with an example).
+
+The width follows from the largest step between two control edges, 20 ns
+apart. The fastest sources are eth_rx and eth_tx at 125 MHz, with at most one
+event per source cycle. We assume that the Gray bits of one copy reach the
+first synchronizer stage within one source period of each other, as every Gray
+crossing in the image needs. This is not yet checked in routed delays.
+
+.. list-table:: Largest step of a 5-bit count
+   :header-rows: 1
+
+   * - Case
+     - Step
+   * - Steady counting at 125 MHz: 3 events between two control edges, and
+       one more when the first stage at the earlier edge resolved to the value
+       before the last source edge
+     - 4
+   * - ``double_error_count`` at 100 MHz: 3 events as above, and a copy whose
+       events arrive a cycle late is one count behind before its repair and
+       one count ahead for a cycle after it
+     - 5, or -1
+   * - Power-on: all power-on resets are released from one request, a
+       125 MHz source counts from its fourth edge (24 ns), and the first
+       sample that reaches a total is taken at the fourth control edge (80 ns)
+     - 7
+
+A signed 4-bit step would hold the power-on step with no margin, so the counts
+have 5 bits, which hold about twice the largest step. ``tb_gray_total`` in the
+library suite failed with 3 bits in its first burst after power-on
+(``test-lib-mutants`` on ``604cce4``).
+
+The totals take only the power-on resets: each source counter that of its
+own clock, and the synchronizers, last counts and totals
+``control_power_on_reset``. A count that restarted alone would look like a
+step, but every power-on reset comes from the same request, so both sides
+always restart together. A stop of the control clock while a source keeps
+counting is outside this rule. After 16 or more events the step wraps and the
+total loses counts. The control clock stops only when the LO PLL does.
+
+One upset in any flop of these instances does not change the voted totals.
+An upset count copy leaves the median between the two sound steps, and an
+upset last count or total copy is outvoted and rewritten at the next edge.
+There is one exception, in ``double_error_count``. If a double error from
+another domain reaches one copy a bunch cycle late, that copy runs one count
+ahead for one bunch cycle, and if another copy is upset at the same time the
+median can take that count. ``double_error_count`` then reads one high for
+one control cycle and steps back at the next edge. A probe in a copy of
+``tb_gray_total`` on ``604cce4`` saw this case 0 to 3 times per run over five
+seeds.
+
 Cost
 ~~~~
 
@@ -1460,6 +1561,19 @@ against the control domain's 67. The last votes of the engine's four flags
 reach 99.59 MHz on seed 1 (``make ooc UNIT=lfb_error_counters``, 342 LUT4 and
 367 flip-flops against 336 and 355). The whole image was not synthesized again
 for them.
+
+The narrow counts behind the totals (section Totals) took the whole image from
+44,390 LUT4, 5,624 CCU2C and 44,337 flip-flops on ``5569e6d`` to 41,098 LUT4,
+5,480 CCU2C and 41,268 flip-flops on the RTL of ``8bc908b`` (``make synth``).
+The kept copies behind the totals hold 897 flip-flops instead of 3,966. A
+source copy has 42 instead of 258, of which 27 are in the counter, 5 in the
+Gray register and 10 in the synchronizer. Six of the 27 are the load registers
+of ``tmr_counter``, which the kept hierarchy keeps although their inputs are
+tied to zero. A copy of ``corrected_total`` has 52 and one of
+``double_error_total`` 37. The medians and adds are formed once outside the
+copies, and the unkept logic of ``lfb_top`` went from 15,832 LUT4 and 3,104
+CCU2C to 14,269 and 3,203, because the 32-bit Gray decoders and the per-copy
+sums went away and the median compares came in.
 
 Register protocol
 -----------------
