@@ -517,9 +517,10 @@ matching testbench to fail. Two rows belong to ``tb_gray_total``: event counts
 of 3 bits instead of 5, which fell behind in the first burst after power-on
 (``corrected total 16 outside 26 to 44``), and a step taken from copy A alone
 instead of the median, which parted from the upset-free twin after a late
-stage met an upset. With 4 bits the testbench passes, because in simulation
-the first step after power-on stays within 7. The row of ``tmr_counter`` no
-longer matches its file and is counted as missed, so the target fails.
+stage met an upset. With 4 bits the testbench passes, because the largest
+step (7, at power-on) just fits, and the image takes 5 bits for margin. The row
+of ``tmr_counter`` no longer matches its file and is counted as missed, so the
+target fails.
 
 The repair-flag checks were seen to fail on two copies of ``tmr_counter``
 built by hand outside the tree: a flag that compared copies A and B only
