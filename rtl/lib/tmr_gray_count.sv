@@ -70,58 +70,70 @@ module tmr_gray_total #(
     output logic [2:0][TOTAL_BITS-1:0]              total_copies
 );
 
+    // The three compares run side by side. Ties need no care, because equal
+    // steps give the same value whichever of them is picked.
     function automatic logic signed [COUNT_BITS-1:0] median(
         input logic signed [COUNT_BITS-1:0] a,
         input logic signed [COUNT_BITS-1:0] b,
         input logic signed [COUNT_BITS-1:0] c
     );
-        logic signed [COUNT_BITS-1:0] low;
-        logic signed [COUNT_BITS-1:0] high;
-        logic signed [COUNT_BITS-1:0] middle;
-        low    = (a < b) ? a : b;
-        high   = (a < b) ? b : a;
-        middle = (high < c) ? high : c;
-        return (low > middle) ? low : middle;
+        logic a_below_b;
+        logic b_below_c;
+        logic a_below_c;
+        a_below_b = a < b;
+        b_below_c = b < c;
+        a_below_c = a < c;
+        if (a_below_b == b_below_c)
+            return b;
+        else if (a_below_b != a_below_c)
+            return a;
+        else
+            return c;
     endfunction
 
     // Next state, formed once from the votes. A step is signed, because a
     // copy-and-repair counter whose copies see an event a cycle apart runs one
     // count ahead in one copy for a cycle, and a median that took that count
-    // must be able to step back. The steps are summed narrow before the one
-    // wide add.
+    // must be able to step back. The steps are summed narrow in a tree before
+    // the one wide add.
     localparam int SUM_BITS = COUNT_BITS + $clog2(SOURCES + 1);
+    localparam int LEAVES   = 1 << $clog2(SOURCES);
 
     logic [2:0][SOURCES-1:0][COUNT_BITS-1:0] last_copies;
     logic [SOURCES-1:0][COUNT_BITS-1:0]      last_next;
-    logic [SOURCES:0][SUM_BITS-1:0]          partial_sums;
+    logic [2*LEAVES-2:0][SUM_BITS-1:0]       step_tree;
+    logic                                    event_voted;
     logic [TOTAL_BITS-1:0]                   total_voted;
     logic [TOTAL_BITS-1:0]                   total_next;
 
-    logic event_voted;
+    for (genvar source = 0; source < LEAVES; source++) begin : steps
+        if (source < SOURCES) begin : counted
+            logic        [COUNT_BITS-1:0] last_voted;
+            logic signed [COUNT_BITS-1:0] step;
 
-    assign event_voted     = (event_copies[0] & event_copies[1]) | (event_copies[0] & event_copies[2])
-                             | (event_copies[1] & event_copies[2]);
-    assign partial_sums[0] = {{(SUM_BITS - 1){1'b0}}, event_voted};
+            assign last_voted = (last_copies[0][source] & last_copies[1][source])
+                                | (last_copies[0][source] & last_copies[2][source])
+                                | (last_copies[1][source] & last_copies[2][source]);
+            assign step = median(count_copies[source][0] - last_voted, count_copies[source][1] - last_voted,
+                                 count_copies[source][2] - last_voted);
 
-    for (genvar source = 0; source < SOURCES; source++) begin : steps
-        logic        [COUNT_BITS-1:0] last_voted;
-        logic signed [COUNT_BITS-1:0] step;
-
-        assign last_voted = (last_copies[0][source] & last_copies[1][source])
-                            | (last_copies[0][source] & last_copies[2][source])
-                            | (last_copies[1][source] & last_copies[2][source]);
-        assign step = median(count_copies[source][0] - last_voted, count_copies[source][1] - last_voted,
-                             count_copies[source][2] - last_voted);
-
-        assign last_next[source]        = last_voted + step;
-        assign partial_sums[source + 1] = partial_sums[source]
-                                          + {{(SUM_BITS - COUNT_BITS){step[COUNT_BITS-1]}}, step};
+            assign last_next[source]             = last_voted + step;
+            assign step_tree[LEAVES - 1 + source] = {{(SUM_BITS - COUNT_BITS){step[COUNT_BITS-1]}}, step};
+        end else begin : padding
+            assign step_tree[LEAVES - 1 + source] = '0;
+        end
     end
 
+    for (genvar node = 0; node < LEAVES - 1; node++) begin : sums
+        assign step_tree[node] = step_tree[2 * node + 1] + step_tree[2 * node + 2];
+    end
+
+    assign event_voted = (event_copies[0] & event_copies[1]) | (event_copies[0] & event_copies[2])
+                         | (event_copies[1] & event_copies[2]);
     assign total_voted = (total_copies[0] & total_copies[1]) | (total_copies[0] & total_copies[2])
                          | (total_copies[1] & total_copies[2]);
-    assign total_next  = total_voted + {{(TOTAL_BITS - SUM_BITS){partial_sums[SOURCES][SUM_BITS-1]}},
-                                        partial_sums[SOURCES]};
+    assign total_next  = total_voted + {{(TOTAL_BITS - SUM_BITS){step_tree[0][SUM_BITS-1]}}, step_tree[0]}
+                         + {{(TOTAL_BITS - 1){1'b0}}, event_voted};
 
     tmr_gray_total_copy #(.SOURCES(SOURCES), .COUNT_BITS(COUNT_BITS), .TOTAL_BITS(TOTAL_BITS)) copy_a (
         .clk, .reset, .last_next, .total_next, .last_count(last_copies[0]), .total(total_copies[0])

@@ -45,7 +45,7 @@ LIB_MUTANTS := \
     "lfb_table.sv|~(landing_write && port_address == slot_address) &|1'b1 &|tb_lfb_table" \
     "async_fifo_tmr.sv|assign advance = enable & ~limit;|assign advance = enable;|tb_async_fifo_tmr" \
     "lfb_pkg.sv|EVENT_COUNT_BITS   = 5;|EVENT_COUNT_BITS   = 3;|tb_gray_total" \
-    "tmr_gray_count.sv|return (low > middle) ? low : middle;|return a;|tb_gray_total"
+    "tmr_gray_count.sv|return b;|return a;|tb_gray_total"
 
 test-lib-mutants:
 	@caught=0; missed=0; \
