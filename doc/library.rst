@@ -515,9 +515,9 @@ The testbenches in ``tests/lib`` run under Verilator and Icarus::
 ``test-lib-mutants`` plants bugs in copies of the library and requires the
 matching testbench to fail. Two rows belong to ``tb_gray_total``: event counts
 of 3 bits instead of 5, which fell behind in the first burst after power-on
-(``corrected total 16 outside 26 to 44``), and a step taken from copy A alone
-instead of the median, which parted from the upset-free twin after a late
-stage met an upset. With 4 bits the testbench passes, because the largest
+(``corrected total 16 outside 26 to 44``), and a median that takes copy A's
+step where copy B's lies between the other two, which parted from the
+upset-free twin after a late stage met an upset. With 4 bits the testbench passes, because the largest
 step (7, at power-on) just fits, and the image takes 5 bits for margin. The row
 of ``tmr_counter`` no longer matches its file and is counted as missed, so the
 target fails.

@@ -1563,8 +1563,8 @@ reach 99.59 MHz on seed 1 (``make ooc UNIT=lfb_error_counters``, 342 LUT4 and
 for them.
 
 The narrow counts behind the totals (section Totals) took the whole image from
-44,390 LUT4, 5,624 CCU2C and 44,337 flip-flops on ``5569e6d`` to 41,098 LUT4,
-5,480 CCU2C and 41,268 flip-flops on the RTL of ``8bc908b`` (``make synth``).
+44,390 LUT4, 5,624 CCU2C and 44,337 flip-flops on ``5569e6d`` to 41,192 LUT4,
+5,475 CCU2C and 41,268 flip-flops on the RTL of ``f5529ae`` (``make synth``).
 The kept copies behind the totals hold 897 flip-flops instead of 3,966. A
 source copy has 42 instead of 258, of which 27 are in the counter, 5 in the
 Gray register and 10 in the synchronizer. Six of the 27 are the load registers
@@ -1572,8 +1572,11 @@ of ``tmr_counter``, which the kept hierarchy keeps although their inputs are
 tied to zero. A copy of ``corrected_total`` has 52 and one of
 ``double_error_total`` 37. The medians and adds are formed once outside the
 copies, and the unkept logic of ``lfb_top`` went from 15,832 LUT4 and 3,104
-CCU2C to 14,269 and 3,203, because the 32-bit Gray decoders and the per-copy
-sums went away and the median compares came in.
+CCU2C to 14,363 and 3,198, because the 32-bit Gray decoders and the per-copy
+sums went away and the median compares came in. Out of context, with four
+sources and the image's static placer at 67 MHz, ``tmr_gray_total`` routes at
+76.59, 77.08 and 77.04 MHz on seeds 1 to 3 (53.76 MHz on seed 1 with the
+compares of the median in series and the steps added in a chain, ``8bc908b``).
 
 Register protocol
 -----------------
