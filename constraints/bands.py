@@ -51,7 +51,10 @@ BANDS, GUARDS = layout()
 # recorder, whose SDRAM controller drives banks 0 and 1. The event toggles of
 # the error counters sit with the clock that flips them, and so do the
 # corrected totals of the bunch and sdram domains, which left group 2 at 54 %
-# of its sites in the control group. Fences narrower than the die
+# of its sites in the control group. The per-copy read addresses of the SDRAM
+# controller then took group 0 to 55 %, so the recorder's control-domain parts
+# (request control and stream) join group 2 and its writer, on the bunch
+# clock, joins group 1. Fences narrower than the die
 # (a unit's copies over its own multiplier columns) left the static placer's
 # strict legalisation unfinished after 30 minutes, so every fence spans the
 # whole width (run record Full image, fourth routed run).
@@ -74,6 +77,9 @@ GROUP_OF_UNIT = {
     "equalizer": 0,
     "synthesizer": 0,
     "recorder": 0,
+    "recorder.control": 2,
+    "recorder.stream": 2,
+    "recorder.writer": 1,
     "sdram_error_events": 0,
 }
 DEFAULT_GROUP = 1
@@ -83,7 +89,10 @@ def unit_of(name):
 
 
 def group_of(name):
-    """Stripe group of a copy cell, from the first component of its name."""
+    """Stripe group of a copy cell, from the first two components of its name or the first."""
+    parts = re.split(r"[./\\]", name.lstrip("\\"), maxsplit=2)
+    if len(parts) > 1 and parts[0] + "." + parts[1] in GROUP_OF_UNIT:
+        return GROUP_OF_UNIT[parts[0] + "." + parts[1]]
     return GROUP_OF_UNIT.get(unit_of(name), DEFAULT_GROUP)
 
 

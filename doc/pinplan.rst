@@ -135,17 +135,17 @@ from ``STRIPE`` (9) and ``GUARD`` (1) and assigns the groups.
      - 2 to 10
      - 12 to 20
      - 22 to 30
-     - equalizer, synthesizer, recorder, sdram event toggles
+     - equalizer, synthesizer, recorder apart from the three parts below, sdram event toggles
    * - 1
      - 32 to 40
      - 42 to 50
      - 52 to 60
-     - every other bunch-domain unit, bunch and adc event toggles
+     - every other bunch-domain unit with the recorder's writer, bunch and adc event toggles
    * - 2
      - 62 to 70
      - 72 to 80
      - 82 to 90
-     - register path, register bank, frozen reader, event and error counters, Ethernet event toggles
+     - register path, register bank, frozen reader, error counters and totals, the recorder's request control and stream, Ethernet event toggles
    * - none
      - 92 to 93
      -
