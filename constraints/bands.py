@@ -110,13 +110,16 @@ def fence_of(name, letter):
 # one row. With column fences over rows 2 to 60, or none, the products of one
 # phase crossed up to 48 rows to their tree and were the largest share of the
 # overuse (run record Full image, ninth routed run).
+# A region one row tall left the analytic placer's multiplier overlap at about
+# 20 % for thousands of iterations, so each region spans eight rows on either
+# side of its DSP row, which still holds no other DSP row.
 DATAPATH_REGIONS = {
-    "phase0": (13, 10, 48, 10),
-    "phase1": (49, 10, 85, 10),
-    "phase2": (87, 10, 122, 10),
-    "equalizer": (4, 34, 94, 34),
-    "filter": (4, 58, 57, 58),
-    "phase3": (87, 58, 122, 58),
+    "phase0": (13, 2, 48, 18),
+    "phase1": (49, 2, 85, 18),
+    "phase2": (87, 2, 122, 18),
+    "equalizer": (4, 26, 94, 42),
+    "filter": (4, 50, 57, 66),
+    "phase3": (87, 50, 122, 66),
     "filter_ram": (0, 2, 60, 60),
     "equalizer_ram": (30, 2, 60, 60),
     "synthesizer_ram": (61, 2, 126, 60),
