@@ -212,7 +212,10 @@ columns 4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105 and 114, so a row has
 equalizer (34) ten. With the multipliers fenced into columns over rows 2 to 60,
 or left to the placer, the products of one phase crossed up to 48 rows to their
 tree and were the largest share of the overuse (run record Full image, ninth
-routed run). The block RAMs keep their column fences over rows 2 to 60.
+routed run). Each multiplier region spans eight rows on either side of its DSP
+row, which holds no other DSP row, because regions one row tall left the
+analytic placer's multiplier overlap at about 20 % for thousands of
+iterations. The block RAMs keep their column fences over rows 2 to 60.
 
 .. list-table:: Datapath fences
    :header-rows: 1
