@@ -64,32 +64,22 @@ committed. Stages rerun when the content of their inputs changes
 Every unit of the image is built and works through the pins: the post-mortem
 buffer and the SDRAM recorder with long block reads of their frozen data,
 both streamed to the register engine, and error counters per RAM and per
-unit, checked through the register bank and at the pins. The register engine
-and the register bank now form their next state once from the vote of their
-three copies, and every SECDED RAM port checks with one decoder, so the image
-packs at 70 % of the LUT cells instead of 92 %. The full image still does not
-route, because no placement with the copies fenced into their bands has
-finished (run record Full image, eighth routed run, `runs/full-image-8.rst`).
-The figures in this section come from the RTL of commit `84cc10e` and from the
+unit, checked through the register bank and at the pins. Every unit that can
+be placed alone meets its out-of-context target. The full image still does
+not route. Its multipliers now sit in single DSP rows, and its copies are
+placed in two steps, which gives the first banded placement since the
+next-state functions were shared, but routed, that placement levelled off at
+67,672 overused wires (run record Full image, ninth routed run,
+`runs/full-image-9.rst`).
+The figures in this section come from the RTL of commit `5208f05` and from the
 runs named beside them, except where a row or paragraph names another commit.
-`.ci/run` from a fresh clone of `77bcbc5` (empty `HOME`, `make ci`, 42 minutes
-beside two routing runs) gave 593 passed, 0 failed and 1 known miss
-(`recorder_long_rate`), with `campaign-short` at 240 of 240 upsets changing no
-sample and the self-check 10 of 10 (2,388 s). The same run on `84cc10e` gave
-591 passed and 3 failed, because `coefficient_unlock` and `config_near_reset`
-hit the former 240 s wall-clock limit of a top-level case while still running
-without a failed check (limit 600 s since `1a733c2`). CI takes about twice its
-twenty-minute aim on this loaded machine. On the RTL of `213bc15` the long
-block read of the recorder window reaches the 100 MB/s aim (103.51 MB/s in
-`recorder_long_rate`), and `make test-top` gave 44 passed and 1 failed, the
-case `resets`, which passes again since the testbench host drops a repeated
-reply (`082cef2`, 973 checks). `make ci` was not run
-on it.
-On `16b534e`, which gives the SDRAM controller a one-hot state and an address
-pipeline in every copy, `make lint-recorder`, `make test-recorder` (172
-passed), `make test-sdram-model` (27 passed) and `make test-top TOP_JOBS=2
-TOP_BUILD_JOBS=2` (44 passed and 1 failed, the known miss `recorder_long_rate`
-at 98.29 MB/s, in 46 minutes) were run, but not `make ci`.
+`.ci/run` from a fresh clone of `5208f05` (empty `HOME`, `make ci`, 46 minutes
+beside routing and placement runs) gave 681 passed, 0 failed and 0 known
+misses, with `test-top` at 51 cases, `campaign-short` at 240 of 240 upsets
+changing no sample and the self-check 10 of 10 (2,608 s). Later commits change
+only the floorplan script, the documents and this file. CI takes more than
+twice its twenty-minute aim on this loaded machine, and `campaign-short` alone
+takes most of that.
 
 ### Met
 
@@ -119,30 +109,22 @@ at 98.29 MB/s, in 46 minutes) were run, but not `make ci`.
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 100 DP16KD on `e8569de`; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: nine active rows (one in the LPF, four drawn over the post-mortem buffer and the recorder) all caught, two of them only after the recorder tests gained one-copy checks; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
-| Every fence at or below half of its flip-flop sites | run record Full image, eighth routed run: 34,140 protected flip-flops on `b7ddcc1`, fills 42 to 50 % in stripes of nine rows after the bunch and sdram corrected totals moved to their own clocks' groups |
-| Synthesis for the device and packing | 44,390 LUT4, 5,624 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 44,337 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `84cc10e` (`make ci`); nextpnr counts 59,047 LUT cells (70 %) with the carry halves, 44,249 FF (52 %), 100 of 208 DP16KD, 108 of 156 MULT18X18D and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. With three next-state functions per voted loop and a decoder per copy, `e8569de` gave 58,448 LUT4 and 77,027 LUT cells (92 %). On `932d7a8` synthesis gave 55,474 LUT4 and 41,972 FF and nextpnr 73,171 LUT cells (87 %), and before the post-mortem buffer and the recorder (`208b9df`) 46,234 LUT4 and 60,607 LUT cells (72 %) |
+| Every fence at or below half of its flip-flop sites | pre-place script on the netlist of `5208f05` with the groups of `7fcbaa9`: 32,968 protected flip-flops, fills 37 to 50 % in stripes of nine rows (run record Full image, ninth routed run). The ninth run's routed attempt used the netlist of `5569e6d`, where two fences of group 0 were at 53 % |
+| Synthesis for the device and packing | 41,920 LUT4, 5,737 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 42,259 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `5208f05` (`make synth`); nextpnr counts 57,093 LUT cells (68 %) with the carry halves, 42,171 FF (50 %), 100 of 208 DP16KD, 108 of 156 MULT18X18D and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. The narrow error totals took 3,198 LUT4 and 3,069 flip-flops out of the image (41,192 LUT4 and 41,268 flip-flops on `f5529ae` against 44,390 and 44,337 on `5569e6d`), and the per-copy SDRAM read addresses and the FIFO band check added most of the rest. With three next-state functions per voted loop and a decoder per copy, `e8569de` gave 58,448 LUT4 and 77,027 LUT cells (92 %). |
 
-Out of context with the image's static placer (`make ooc`, seed 1, routed
-figure, run record Units out of context with the static placer): front end
-162.52 MHz, filter bank 145.86 MHz, synthesizer 153.19 MHz, bunch timing
-137.95 MHz, post-mortem buffer 155.71 MHz, recorder writer 135.96 MHz,
-recorder FIFO 143.20 and 166.31 MHz, SDRAM controller 137.23 MHz and
-equalizer 154.56 MHz on `a288a99` (151.08 and 151.42 MHz on seeds 2 and 3)
-against 133; register engine 82.43 MHz, register
-bank 100.32 MHz and recorder control 207.77 MHz against 67 (engine 81.14 MHz
-and bank 98.68 MHz on `84cc10e` with their next state formed once, and the
-engine 80.87 MHz on `213bc15` with the streamed reply headers); receive MAC
-184.91 MHz and transmit MAC 189.68 MHz against 167. With the faster
-readout the register engine routes at 83.26 MHz on `9cc6cdf` (its RTL is
-unchanged since), the unchanged bank at 100.32 MHz on `a5fb5a4`, and on
-`67994c6` the transmit MAC at 189.68 MHz, the transmit buffer at 196.46 MHz
-against 167 and the frozen reader at 166.53 MHz on its bunch side against 133. The DAC end and the ADC
-capture cannot be placed out of context, because nextpnr packs an ODDRX2F or
-IDDRX1F only against a top-level port. With the stream the SDRAM controller
-fell to 121.33 MHz on `5569e6d`. With its state one-hot and its zero tests
-kept as state bits it routes at 153.33 MHz on `84b1fe9`, and with an address
-pipeline in every copy at 145.79, 145.96 and 146.07 MHz on seeds 1 to 3 on
-`16b534e`, against 133 (recorder page, Out-of-context results).
+Out of context with the image's static placer (`make ooc-all`, seed 1, routed
+figures, all on the RTL of `8a85301`), every unit meets its target. Against
+133 MHz: front end 145.12, filter bank 139.49, equalizer 150.31, synthesizer
+155.93, bunch timing 142.69, post-mortem buffer 142.88, recorder writer
+135.96, recorder FIFO 143.20 (write) and 166.31 (read) and the frozen reader
+163.19 on its bunch side. Against 67 MHz: register engine 80.87, register
+bank 98.68, error counters 99.59 and recorder control 207.77. Against 167 MHz:
+receive MAC 186.81, transmit MAC 184.40 and transmit buffer 196.46 and 203.58.
+The SDRAM controller, 121.33 MHz on `8a85301`, routes at 145.79, 145.96 and
+146.07 MHz on seeds 1 to 3 with the one-hot state and an address pipeline in
+every copy of `16b534e`, merged in `1a5d232` (recorder page, Out-of-context
+results). The DAC end and the ADC capture cannot be placed out of context,
+because nextpnr packs an ODDRX2F or IDDRX1F only against a top-level port.
 
 ## Known issues
 
@@ -151,14 +133,14 @@ Failing checks that stay in CI as known misses are listed in
 
 | Item | Kind | Reason |
 |---|---|---|
-| Routed image | not finished | With the next-state functions shared the image packs at 69 to 70 % of the LUT cells, but no placement with the copies in their bands finished (run record Full image, eighth routed run). With fences at 42 to 50 % the static placer's strict legalisation ended with `Unable to find legal placement for all cells` on seeds 2 and 3 and was stopped on seed 1 after 105 minutes without an end, and HeAP ended with the same error on seed 1. With fences up to 54 % it had not finished after 110 minutes. The seventh run's larger netlist legalised with its fences, so the shared functions' LUTs, which drive all three bands and are not fenced, are the likely cause (not traced). A diagnostic placement of `0f30316` without fences finished in 18 minutes (250,008 arcs). Routed without fences, router2 levelled off at 27,772 overused wires and router1 had 160,938 arcs left after 3,912 s, so the netlist itself still does not route in a few hours. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
-| Timing closure | target missed | Placement estimates of the diagnostic placement of `0f30316` without fences, seed 1 (run record Full image, eighth routed run): clk_bunch 58.9 MHz against 110, clk_eth_tx 83.6 against 125, rgmii_rxc 89.3 against 125, clk_control 47.8 against 50, clk_sdram 85.5 against 100, adc_clk 142.4 against 100. No routed critical path of the banded image exists to work from. |
-| Out-of-context targets | target missed | The equalizer missed with 132.57 MHz on seed 1 at `932d7a8` and meets 133 MHz since `a288a99`, whose register after the phasor products moved its worst path into the phasor table's write-back slot (154.56, 151.08 and 151.42 MHz on seeds 1 to 3, seed 4 not run). The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). |
+| Routed image | not finished | The multipliers now sit in single DSP rows and the copies are placed in two steps, the copy flip-flops fed through M seeded from a first placement with the datapath fences alone (run record Full image, ninth routed run, on the netlist of `5569e6d`). That gave the first banded placement since the next-state functions were shared, legalised and finished in about 28 minutes, where the plain fences' strict legalisation was still running after 39 minutes. It does not route: router2 levelled off at 67,672 overused wires (iteration 4) and router1 had 166,962 of about 253,000 arcs left after 13,243 s. `make pnr` on the netlist of `5208f05`, with every fence at 37 to 50 %, placed both steps in 34 minutes once the multiplier regions were given rows around their DSP row (`b5bf7b6`), and its routing was still running at landing (it had 243,796 arcs left after its first 1,000 and 210,818 after 592 s). Its estimated wire demand is about half again that of the same netlist placed without copy fences (985,998 against 632,651 tile units), which did not route either (router2 at 22,598, against 27,772 for the eighth run's placement without DSP-row fences). The largest consumers are the register engine's shared next state and state copies across three stripes and the coefficient copies' own nets. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
+| Timing closure | target missed | Placement estimates of the banded seeded placement of `5569e6d`, seed 1 (run record Full image, ninth routed run): clk_bunch 42.8 MHz against 110, clk_eth_tx 67.8 against 125, rgmii_rxc 62.0 against 125, clk_control 40.8 against 50, clk_sdram 65.9 against 100, adc_clk 49.6 against 100. Without copy fences and with the DSP-row fences they were 49.1, 65.1, 87.1, 60.1, 60.0 and 162.5 MHz. No routed critical path of the banded image exists to work from, and no path was read. |
+| Out-of-context targets | partly unchecked | Every unit that can be placed alone meets its target on `8a85301` (Status), and the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
 | SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. |
 | Start of a long read | weakness | About 13.2 us of a long read of the recorder window do not depend on its length on `213bc15`: the request, its read-back and checks, the first frame's headers and 224 words before its post, and 0.07 to 0.10 us of the post and done handshake on top of the gap of every frame (register path page, Readout rate, Start of a long read). From these figures a read of fewer than about 3,000 words stays below 100 MB/s (not run), and the 500-word long read of the top-level case `readout_rate` gives 66.93 MB/s (55.59 MB/s on `86e71f9`), because its three frames need about 18 us on the link alone. Flipping the transmitter's `done` toggle at the end of the FCS would hide the handshake, but it changes the handshake of the pipeline model, so it was not done. Block reads of up to 224 words still read one word per bank access on either window (10.01 and 6.90 MB/s in `readout_rate` on `213bc15`, 8.46 and 6.13 before). |
 | Recorder stream | weakness | Each controller copy now forms the chunk's first SDRAM address and the host read's address in its own pipeline (recorder page, Copies of the controller), and those pipelines were upset in `test-recorder` only (72 cases on `16b534e`). The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` (nine registers) and once per flop bit by `campaign-every-flop` on `658b383` (597 flop bits with the recorder stream's 312, all `same`), but the campaign's window never streams, so those upsets landed on an idle stream. A draw over the controller's flops alone on `16b534e` found no changed sample with the recorder idle (SDRAM controller row below). The top-level cases `recorder_long_*` read 3,001 words across turn and page boundaries, the window across the end of the buffer, repeats, and control, eth_tx and sdram resets in the middle of a read, all passing on `84cc10e`, but no top-level case plants a double error in the stream FIFO. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the change has had no review of its own in the design review table. |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) ended when the build machine stopped, after 7,445 of its 33,358 upsets had been compared: the 7,442 flop upsets were all `same` and the three self-check upsets were caught. The population is now 35,247 flop bits, and a whole run would take 7 to 17 hours. On `658b383` the run was restricted to the 5,940 flop bits of the units changed since `c5652af` (register engine and bank copies, `secded_ram_check`, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), and all 5,940 were `same`. The other 29,307 flop bits have no every-flop run on the current RTL, among them the four frame-buffer ports and the transmit MAC, which also changed. The window case makes no long block read, leaves the recorder idle and reads no error counter, so the upsets in the frozen reader, the recorder stream and the controller's stream state landed on idle logic. Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled, and a transient in the shared next-state functions, which reaches all three copies, is not modelled either. The check-enable pipeline of each `secded_ram` port (`read_pending`, `access_pending`) has one copy and is outside the population. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy, a wrong error count or a wrong register reply that changes no sample in 3 turns passes. |
-| Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s, and the suite took 2,808 s on `84cc10e` and 2,388 s on `77bcbc5` beside placements and routing, passing both times (the limit applies to the campaign simulation, not to the population and build steps before it). The time depends on the load, so CI exceeds its twenty-minute aim on a loaded machine. |
+| Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s, and the suite took 2,808 s on `84cc10e` 2,388 s on `77bcbc5` and 2,608 s on `5208f05` beside placements and routing, passing every time (the limit applies to the campaign simulation, not to the population and build steps before it). The time depends on the load, so CI exceeds its twenty-minute aim on a loaded machine. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
 | Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. Every Yosys read of the image needs `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
@@ -178,9 +160,9 @@ Failing checks that stay in CI as known misses are listed in
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
 | Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 prints hold violations after routing, under "Hold/min time violations", and only when there are any. `make pnr` now fails unless routing completed, a timing report follows it and no hold violation was printed (`check-pnr-log-cases`), but no run has routed. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
-| Placers with fences | open | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die (column fences over each unit's multipliers), so every fence is a whole-width stripe (run records Full image, third and fourth routed run). On the netlist with shared next-state functions both placers fail to legalise with the fences at 42 to 50 % (run record Full image, eighth routed run). |
+| Placers with fences | open | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die, so every fence is a whole-width stripe (run records Full image, third and fourth routed run). On the netlist with shared next-state functions it does not finish with the plain fences (eighth and ninth routed run), so `make pnr` places twice and binds the copy flip-flops fed through M from the first placement (pin and bank plan, Floorplan). The 9,768 copy flip-flops fed by their own slice's LUT and the carry chains are still legalised in their stripes. A variant that also packed each coefficient copy's words into a compact block did not converge in the analytic phase (ninth routed run). |
 | Shared next-state functions | weakness | One next-state function now feeds all three copies of the engine's and the bank's state, and one decoder all three double-error flags of a RAM port (design review, L1). Every flip-flop and RAM upset is still outvoted, but a single-event transient or a configuration-memory upset in that logic reaches all three copies, which the unit's fault model leaves out. The timing of these functions, which fan out to three bands, was read only out of context. The review's reset hazard at the bank's commit (L3) is fixed by reasoning only, because a zero-delay simulation cannot place a reset inside a setup window. |
-| Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (109 on the placement of the sixth run before repair). `constraints/band_repair.py` moves them before routing. On the routed one-copy diagnostic of the fifth run the band check found every protected flip-flop in its band except the copies removed on purpose, but no routed image of the design exists. |
+| Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (64 on the seeded placement of the ninth run, 109 on the sixth run's). `constraints/band_repair.py` moves them before routing. On the routed one-copy diagnostic of the fifth run the band check found every protected flip-flop in its band except the copies removed on purpose, but no routed image of the design exists. |
 | Frozen reader | weakness | The register path grew by about 2,100 LUT4 and 1,000 flip-flops in synthesis, 1,125 LUT4 of them in the three engine copies, which vote about 50 more state bits each. The path from the engine's read pointers through the FIFO's LUT RAM and its 41-bit SECDED decoder into the engine's next state is timed only in the whole image, which has not been placed with it. A double error in a FIFO word ends the run with `NOT_READY` and does not mute, and the FIFO's LUT RAM is not swept. The post-mortem buffer's frozen sweep period doubles under streamed reads (at most about 330 us). `campaign-every-flop` on `658b383` upset each of the frozen reader's 615 flop bits once, all `same`, but with no long read in progress. No full draw has been run with the frozen reader or the lanes of the transmit buffer, although the population takes them in (each lane as a RAM of its own), and the change has had no review of its own in the design review table. |
 | Several requests in flight | not modelled | The Murphi models keep one request outstanding. The frozen reader keeps up to 32 post-mortem words on their way to the engine, and its chunk handshake and drain after a stopped run were checked only in simulation (`test-eth`, top-level cases), not model-checked. |
 | Table writes over the pins | slow | About 2.2 us per written word, so loading all 1,000 bunches of one table takes about 2.2 ms. |
