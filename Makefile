@@ -17,6 +17,7 @@ export TMPDIR ?= /tmp
 -include tests/top/top.mk
 -include flow/flow.mk
 -include formal/murphi/model.mk
+-include formal/sdram/sdram.mk
 -include tests/mutants/mutants.mk
 -include tests/dac/dac.mk
 -include model/beam/beam.mk
@@ -30,7 +31,7 @@ export TMPDIR ?= /tmp
 FRAGMENTS := model/model.mk sim/primitives/primitives.mk tests/lib/lib.mk \
 	tests/timing/timing.mk tests/datapath/datapath.mk tests/eth/eth.mk tests/regs/regs.mk tests/coeff/coeff.mk \
 	tests/model/model_tests.mk tests/top/top.mk flow/flow.mk \
-	formal/murphi/model.mk tests/mutants/mutants.mk tests/dac/dac.mk model/beam/beam.mk \
+	formal/murphi/model.mk formal/sdram/sdram.mk tests/mutants/mutants.mk tests/dac/dac.mk model/beam/beam.mk \
 	rtl/record/record.mk tests/record/record.mk rtl/record/recorder.mk tests/record/recorder_tests.mk tests/campaign/campaign.mk
 
 .PHONY: help fragments ci test release implementation check-ebr-reset check-ebr-reset-cases \
@@ -85,7 +86,7 @@ implementation:
 	$(MAKE) --no-print-directory check-ebr-reset
 
 CI_SUITES := lint test-model test-primitives test-lib test-timing test-datapath test-dac test-eth test-regs test-coeff test-beam \
-	lint-record test-record lint-recorder test-sdram-model test-recorder test-top campaign-short check-constraints-cases check-bands-cases check-pnr-log-cases check-ebr-reset-cases implementation mutants
+	lint-record test-record lint-recorder test-sdram-model test-recorder formal-sdram test-top campaign-short check-constraints-cases check-bands-cases check-pnr-log-cases check-ebr-reset-cases implementation mutants
 
 test: fragments
 	python3 tools/run_suites.py --jobs 6 $(filter-out implementation mutants,$(CI_SUITES))

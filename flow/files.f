@@ -52,6 +52,7 @@ rtl/dac/lfb_dac.sv
 rtl/record/lfb_post_mortem.sv
 rtl/record/lfb_recorder_fifo.sv
 rtl/record/lfb_recorder_writer.sv
+rtl/record/lfb_sdram_pkg.sv
 rtl/record/lfb_sdram.sv
 rtl/record/lfb_recorder_stream.sv
 rtl/record/lfb_recorder_control.sv

@@ -11,6 +11,7 @@ rtl/eth/lfb_eth_pkg.sv
 rtl/record/lfb_recorder_pkg.sv
 rtl/record/lfb_recorder_fifo.sv
 rtl/record/lfb_recorder_writer.sv
+rtl/record/lfb_sdram_pkg.sv
 rtl/record/lfb_sdram.sv
 rtl/record/lfb_recorder_stream.sv
 rtl/record/lfb_recorder_control.sv

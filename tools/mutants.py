@@ -56,6 +56,7 @@ SOURCES = [
     ("rtl/record/lfb_recorder_fifo.sv", "", "test-recorder"),
     ("rtl/record/lfb_recorder_writer.sv", "", "test-recorder"),
     ("rtl/record/lfb_sdram.sv", "", "test-recorder"),
+    ("rtl/record/lfb_sdram_pkg.sv", "", "test-recorder"),
     ("constraints/lfb.lpf", "", "check-constraints-table"),
 ]
 

@@ -89,10 +89,12 @@ package lfb_recorder_pkg;
     CONTROLLER_READ_END       = 4'd8,
     CONTROLLER_READ_DATA      = 4'd9,
     CONTROLLER_STREAM_READ    = 4'd10,
-    CONTROLLER_STREAM_END     = 4'd11
+    CONTROLLER_STREAM_END     = 4'd11,
+    CONTROLLER_RECOVER        = 4'd12,
+    CONTROLLER_RECOVER_REFRESH = 4'd13
   } controller_phase_t;
 
-  localparam int CONTROLLER_PHASES = 12;
+  localparam int CONTROLLER_PHASES = 14;
 
   // The phase is one-hot, indexed by controller_phase_t. The flags beside
   // the counters repeat their zero tests, so that neither step of a copy's
@@ -105,12 +107,14 @@ package lfb_recorder_pkg;
     logic              count_done;      // count == 0
     logic              first;
     logic              page_done;
+    logic              powered;         // power-up wait over
     logic              ready;
     logic              running;
     logic              stopped;
     logic              wrapped;
     logic              host_trigger;
     logic              writer_seen;
+    logic              lost;            // run cut by a recovery
     logic              read_pending;
     logic [2:0]        read_hold;
     logic              read_go;         // read_pending && read_hold == 0

@@ -141,7 +141,7 @@ module lfb_sdram
     end
 
     for (genvar copy = 0; copy < 3; copy++) begin : copy_outputs
-        assign record_enable_copies[copy] = state_copies[copy].running;
+        assign record_enable_copies[copy] = state_copies[copy].running && !state_copies[copy].lost;
         assign host_trigger_copies[copy]  = state_copies[copy].host_trigger;
         assign running_copies[copy]       = state_copies[copy].running;
         assign quiet_copies[copy]         = !(state_copies[copy].at[CONTROLLER_WRITE_BURST]
@@ -165,7 +165,7 @@ module lfb_sdram
         .a(capture_copies[0]), .b(capture_copies[1]), .c(capture_copies[2]), .y(capture)
     );
 
-    assign incomplete     = position != '0 || (!state.wrapped && slot == '0);
+    assign incomplete     = state.lost || position != '0 || (!state.wrapped && slot == '0);
     logic fifo_ready;
     logic writer_busy;
 
@@ -226,6 +226,7 @@ endmodule
 (* keep_hierarchy *)
 module lfb_sdram_copy
     import lfb_recorder_pkg::*;
+    import lfb_sdram_pkg::*;
 #(
     parameter bit WATCH = 1'b0
 ) (
@@ -275,191 +276,6 @@ module lfb_sdram_copy
     output logic                                stream_refused,
     output logic                                repair
 );
-
-    // Cycles from the READ command's decision to the word in the input
-    // registers: the pin delay line, the output register and CAS latency 3
-    // counted on the inverted SDRAM clock, which lands one edge later.
-    localparam int READ_RETURN = FIFO_READ_LATENCY + 1 + CAS_LATENCY + 1;
-    localparam int READ_TAIL   = 3;
-
-    // Cycles that a host read waits for the read address, which is five
-    // registers behind a request that settles two cycles before its strobe
-    localparam int READ_HOLD   = 6;
-
-    typedef struct packed {
-        logic               power_done;
-        logic               refresh_due;
-        logic               available;
-        logic               write_start;
-        logic               fifo_ready;
-        logic               page_end;
-        logic               wraps;
-        logic               writer_active;
-        logic               writer_busy;
-        logic               start_request;
-        logic               trigger_request;
-        logic               block_request;
-        logic               stream_strobe;
-        logic               stream_in_range;
-        logic               stream_ready;
-        logic               stream_last;
-    } controller_inputs_t;
-
-    localparam controller_state_t RESET_STATE = '{
-        at: CONTROLLER_PHASES'(1) << CONTROLLER_POWER_WAIT, free: 1'b1, count_done: 1'b1, default: '0
-    };
-
-    function automatic logic writes_word(controller_state_t s, controller_inputs_t i);
-        return s.at[CONTROLLER_WRITE_BURST] && s.free && i.available && !s.page_done
-               && !i.refresh_due;
-    endfunction
-
-    // A stream word is read from the open row, or refused without an access
-    // when the chunk was refused. Both stop at once when the crossing resets.
-    function automatic logic stream_reads(controller_state_t s, controller_inputs_t i);
-        return s.at[CONTROLLER_STREAM_READ] && s.free && s.chunk_read
-               && !s.page_done && !i.refresh_due && i.stream_ready;
-    endfunction
-
-    function automatic logic stream_refuses(controller_state_t s, controller_inputs_t i);
-        return s.chunk_refuse && i.stream_ready;
-    endfunction
-
-    function automatic logic stream_starts(controller_state_t s, controller_inputs_t i);
-        return s.chunk_read && i.stream_ready;
-    endfunction
-
-    function automatic logic starts(controller_state_t s, controller_inputs_t i);
-        return i.start_request && !s.running && s.ready && i.fifo_ready && !i.writer_busy
-               && !s.read_pending && !s.stream_pending;
-    endfunction
-
-    function automatic logic [2:0] when(logic condition, logic [2:0] value);
-        return condition ? value : 3'd0;
-    endfunction
-
-    // Next state, written as a sum of exclusive terms per field rather than
-    // as a chain of ifs, because the repair applies it twice in one cycle
-    // and synthesis keeps the depth of a priority chain. Every flag of the
-    // result comes from the decisions of this cycle, not from the new
-    // counters.
-    function automatic controller_state_t advance(controller_state_t s, controller_inputs_t i);
-        controller_state_t n;
-        logic idle;
-        logic refresh_go;
-        logic write_open;
-        logic read_open;
-        logic stream_open;
-        logic opens;
-        logic word;
-        logic burst_end;
-        logic stream_word;
-        logic stream_end;
-        logic stream_taken;
-        logic block_taken;
-        logic start;
-        logic stop;
-        logic rests;
-
-        // Decisions
-        idle        = s.at[CONTROLLER_IDLE] && s.free;
-        refresh_go  = idle && i.refresh_due;
-        write_open  = idle && !i.refresh_due && i.write_start;
-        read_open   = idle && !i.refresh_due && !i.write_start && s.read_go;
-        stream_open = idle && !i.refresh_due && !i.write_start && !s.read_go && stream_starts(s, i);
-        opens       = write_open || read_open || stream_open;
-        word        = writes_word(s, i);
-        burst_end   = s.at[CONTROLLER_WRITE_BURST] && s.free && !word;
-        stream_word = stream_reads(s, i);
-        stream_end  = s.at[CONTROLLER_STREAM_READ] && s.free && !stream_word;
-        start       = starts(s, i);
-        stop        = s.running && (!i.fifo_ready || (s.writer_seen && !i.writer_active && !i.available
-                                                      && s.at[CONTROLLER_IDLE]));
-        block_taken = i.block_request && s.stopped && !s.running && s.ready && !s.read_pending;
-        stream_taken = (stream_word || stream_refuses(s, i)) && i.stream_last;
-
-        // Phase
-        n.at = '0;
-        n.at[CONTROLLER_POWER_WAIT]     = s.at[CONTROLLER_POWER_WAIT] && !i.power_done;
-        n.at[CONTROLLER_INIT_PRECHARGE] = s.at[CONTROLLER_POWER_WAIT] && i.power_done;
-        n.at[CONTROLLER_INIT_REFRESH]   = s.at[CONTROLLER_INIT_PRECHARGE]
-                                          || (s.at[CONTROLLER_INIT_REFRESH] && !(s.free && s.count_done));
-        n.at[CONTROLLER_INIT_MODE]      = (s.at[CONTROLLER_INIT_REFRESH] && s.free && s.count_done)
-                                          || (s.at[CONTROLLER_INIT_MODE] && !s.free);
-        n.at[CONTROLLER_IDLE]           = (s.at[CONTROLLER_IDLE] && !opens)
-                                          || (s.free && (s.at[CONTROLLER_INIT_MODE] || s.at[CONTROLLER_WRITE_END]
-                                                         || s.at[CONTROLLER_READ_DATA]
-                                                         || s.at[CONTROLLER_STREAM_END]));
-        n.at[CONTROLLER_WRITE_BURST]    = write_open || (s.at[CONTROLLER_WRITE_BURST] && !burst_end);
-        n.at[CONTROLLER_WRITE_END]      = burst_end || (s.at[CONTROLLER_WRITE_END] && !s.free);
-        n.at[CONTROLLER_READ_COMMAND]   = read_open || (s.at[CONTROLLER_READ_COMMAND] && !s.free);
-        n.at[CONTROLLER_READ_END]       = (s.at[CONTROLLER_READ_COMMAND] && s.free)
-                                          || (s.at[CONTROLLER_READ_END] && !s.free);
-        n.at[CONTROLLER_READ_DATA]      = (s.at[CONTROLLER_READ_END] && s.free)
-                                          || (s.at[CONTROLLER_READ_DATA] && !s.free);
-        n.at[CONTROLLER_STREAM_READ]    = stream_open || (s.at[CONTROLLER_STREAM_READ] && !stream_end);
-        n.at[CONTROLLER_STREAM_END]     = stream_end || (s.at[CONTROLLER_STREAM_END] && !s.free);
-
-        // Waits. Every wait loaded is at least one cycle, so a free cycle
-        // follows only a wait of one or a cycle that loads none.
-        n.wait_cycles = when(!s.free && !s.at[CONTROLLER_INIT_PRECHARGE], s.wait_cycles - 1'b1)
-                      | when(s.at[CONTROLLER_INIT_PRECHARGE], 3'(T_RP - 1))
-                      | when(s.free && s.at[CONTROLLER_INIT_REFRESH], 3'(T_RFC - 1))
-                      | when(s.free && s.at[CONTROLLER_INIT_MODE], 3'(T_MRD - 1))
-                      | when(refresh_go, 3'(T_RFC - 1))
-                      | when(opens, 3'(T_RCD - 1))
-                      | when(burst_end, 3'(T_WR))
-                      | when(s.free && (s.at[CONTROLLER_WRITE_END] || s.at[CONTROLLER_STREAM_END]), 3'(T_RP - 1))
-                      | when((s.free && s.at[CONTROLLER_READ_COMMAND]) || stream_end, 3'(READ_TAIL - 1))
-                      | when(s.free && s.at[CONTROLLER_READ_END], 3'(READ_RETURN - READ_TAIL - 1));
-
-        rests  = s.at[CONTROLLER_POWER_WAIT] || s.at[CONTROLLER_READ_DATA] || (idle && !refresh_go && !opens)
-                 || (s.at[CONTROLLER_WRITE_BURST] && word) || (s.at[CONTROLLER_STREAM_READ] && stream_word);
-        n.free = !s.at[CONTROLLER_INIT_PRECHARGE]
-                 && ((s.free && rests) || (!s.free && s.wait_cycles == 3'd1));
-
-        // Initial refreshes
-        n.count      = when(s.at[CONTROLLER_INIT_PRECHARGE], 3'(INIT_REFRESHES - 1))
-                     | when(s.at[CONTROLLER_INIT_REFRESH] && s.free && !s.count_done, s.count - 1'b1)
-                     | when(!s.at[CONTROLLER_INIT_PRECHARGE]
-                            && !(s.at[CONTROLLER_INIT_REFRESH] && s.free && !s.count_done), s.count);
-        n.count_done = (s.at[CONTROLLER_INIT_PRECHARGE] && INIT_REFRESHES == 1)
-                     || (s.at[CONTROLLER_INIT_REFRESH] && s.free && !s.count_done && s.count == 3'd1)
-                     || (!s.at[CONTROLLER_INIT_PRECHARGE] && s.count_done);
-
-        // Bursts
-        n.ready     = s.ready || (s.at[CONTROLLER_INIT_MODE] && s.free);
-        n.first     = write_open || stream_open || (s.first && !word && !stream_word);
-        n.page_done = ((word || stream_word) && i.page_end)
-                      || (s.page_done && !write_open && !stream_open && !word && !stream_word);
-
-        // Recorder bookkeeping
-        n.running      = (s.running && !stop) || start;
-        n.stopped      = (s.stopped && !start) || stop;
-        n.wrapped      = (s.wrapped || i.wraps) && !start;
-        n.host_trigger = (i.trigger_request && s.running) || (s.host_trigger && !stop && !start);
-        n.writer_seen  = (s.writer_seen || (s.running && i.writer_active)) && !start;
-
-        // Host reads. A read is taken only when none is pending, so the end
-        // of one and the start of the next never meet in a cycle.
-        n.read_pending = block_taken || (s.read_pending && !(s.at[CONTROLLER_READ_DATA] && s.free));
-        n.read_hold    = when(block_taken, 3'(READ_HOLD))
-                       | when(!block_taken && s.read_hold != '0, s.read_hold - 1'b1);
-        n.read_go      = s.read_pending && !(s.at[CONTROLLER_READ_DATA] && s.free) && s.read_hold[2:1] == '0;
-
-        // Stream chunks. A chunk ends with its last word, and it is given up
-        // when the crossing resets, because the engine then stops waiting.
-        n.stream_pending = i.stream_strobe || (s.stream_pending && !stream_taken && i.stream_ready);
-        n.stream_hold    = when(i.stream_strobe, 3'(READ_HOLD))
-                         | when(!i.stream_strobe && s.stream_hold != '0, s.stream_hold - 1'b1);
-        n.stream_refused = i.stream_strobe ? !(s.stopped && !s.running && s.ready && i.stream_in_range)
-                                           : s.stream_refused;
-        n.chunk_read     = s.stream_pending && !s.stream_refused && !stream_taken && i.stream_ready
-                           && !i.stream_strobe && s.stream_hold[2:1] == '0;
-        n.chunk_refuse   = s.stream_pending && s.stream_refused && !stream_taken && i.stream_ready
-                           && !i.stream_strobe && s.stream_hold[2:1] == '0;
-        return n;
-    endfunction
 
     // Read addresses of the host's word and of the stream's chunk. Each copy
     // forms its own from its own recorder state, because a wrong address
@@ -593,11 +409,14 @@ module lfb_sdram_copy
     controller_inputs_t        inputs_seen;
     controller_state_t [2:0]   state_seen;
     controller_state_t         state_voted;
-    controller_state_t         predicted;
+    logic                      recovering;
 
+    // A voted phase that is not one-hot, which copies a cycle apart and an
+    // upset in a third can give, would stop every phase term or run two
+    // phases side by side. It is replaced by the recovery instead.
     assign state_voted = (state_seen[0] & state_seen[1]) | (state_seen[0] & state_seen[2])
                        | (state_seen[1] & state_seen[2]);
-    assign predicted   = advance(state_voted, inputs_seen);
+    assign recovering  = !phase_legal(state_voted);
 
     logic state_repair;
 
@@ -631,7 +450,7 @@ module lfb_sdram_copy
         end else begin
             inputs_seen <= inputs;
             state_seen  <= state_copies;
-            state       <= advance(predicted, inputs);
+            state       <= step(state_voted, inputs_seen, inputs);
         end
     end
 
@@ -688,9 +507,15 @@ module lfb_sdram_copy
             end
         end
 
-        if ((state.at[CONTROLLER_WRITE_END] || state.at[CONTROLLER_STREAM_END]) && state.free) begin
+        if ((state.at[CONTROLLER_WRITE_END] || state.at[CONTROLLER_STREAM_END]
+             || state.at[CONTROLLER_RECOVER]) && state.free) begin
             command.command     = SDRAM_PRECHARGE;
             command.address[10] = 1'b1;
+        end
+
+        if (state.at[CONTROLLER_RECOVER_REFRESH] && state.free) begin
+            command.command = SDRAM_REFRESH;
+            refresh_issued  = 1'b1;
         end
 
         // DQM stays low from a READ to the end of its data
@@ -725,7 +550,8 @@ module lfb_sdram_copy
     end
 
     // Pin word delayed to meet the FIFO's data, the stream words on their
-    // way to the input registers, and the answer
+    // way to the input registers, and the answer. The recovery masks the
+    // reads still in flight, so their words are marked refused.
     sdram_pins_t [FIFO_READ_LATENCY-1:0] delay;
     logic [READ_RETURN-1:0]              stream_words;
     logic [READ_RETURN-1:0]              stream_refusals;
@@ -739,7 +565,8 @@ module lfb_sdram_copy
         end else begin
             delay           <= {delay[FIFO_READ_LATENCY-2:0], command};
             stream_words    <= {stream_words[READ_RETURN-2:0], stream_issue};
-            stream_refusals <= {stream_refusals[READ_RETURN-2:0], stream_issue && !stream_read};
+            stream_refusals <= {stream_refusals[READ_RETURN-2:0], stream_issue && !stream_read}
+                             | (recovering ? {stream_words[READ_RETURN-2:0], stream_issue} : '0);
             answer  <= capture || (request_strobe && !(register_index == RECORDER_BLOCK
                        && state.stopped && !state.running && state.ready && block_in_range
                        && !state.read_pending));

@@ -1,0 +1,69 @@
+// Phase recovery of the SDRAM controller's next-state function, for sat -prove
+module phase_check
+    import lfb_recorder_pkg::*;
+    import lfb_sdram_pkg::*;
+#(
+    parameter int STEPS = 16
+) (
+    input  controller_state_t               voted,
+    input  controller_inputs_t              seen,
+    input  controller_inputs_t [STEPS-1:0]  inputs,
+    output logic                            legal_kept,
+    output logic                            every_vote_legal,
+    output logic                            recovery_entered,
+    output logic                            recovery_sequence
+);
+
+    // A legal phase stays one-hot under every input
+    controller_state_t legal_next;
+
+    assign legal_next = advance(voted, seen);
+    assign legal_kept = !phase_legal(voted) || phase_legal(legal_next);
+
+    // Both steps of a copy, from any voted state
+    controller_state_t next;
+
+    assign next             = step(voted, seen, inputs[0]);
+    assign every_vote_legal = phase_legal(next);
+
+    // An illegal vote enters the recovery, or the power-up wait before it has
+    // ended, and a running recorder loses its run
+    assign recovery_entered = phase_legal(voted)
+        || (voted.powered ? next.at == (CONTROLLER_PHASES'(1) << CONTROLLER_RECOVER) && !next.free
+                          : next.at[CONTROLLER_POWER_WAIT] || next.at[CONTROLLER_INIT_PRECHARGE])
+           && (!voted.running || next.lost);
+
+    // From an illegal vote with the SDRAM ready, cycle k after the vote, the
+    // sequence is the same for every input: PRECHARGE ALL at 7, AUTO REFRESH
+    // at 9, idle and free at 16.
+    controller_state_t [STEPS:0] chain;
+    logic [STEPS:0]              step_ok;
+
+    assign chain[0] = recovered(voted);
+    assign chain[1] = step(voted, seen, inputs[0]);
+
+    for (genvar k = 1; k < STEPS; k++) begin : steps
+        assign chain[k + 1] = advance(chain[k], inputs[k]);
+    end
+
+    for (genvar k = 0; k <= STEPS; k++) begin : expected
+        if (k < RECOVERY_WAIT) begin : waiting
+            assign step_ok[k] = chain[k].at == (CONTROLLER_PHASES'(1) << CONTROLLER_RECOVER) && !chain[k].free;
+        end else if (k == RECOVERY_WAIT) begin : precharge
+            assign step_ok[k] = chain[k].at == (CONTROLLER_PHASES'(1) << CONTROLLER_RECOVER) && chain[k].free;
+        end else if (k < RECOVERY_WAIT + T_RP) begin : precharge_wait
+            assign step_ok[k] = chain[k].at == (CONTROLLER_PHASES'(1) << CONTROLLER_RECOVER_REFRESH)
+                                && !chain[k].free;
+        end else if (k == RECOVERY_WAIT + T_RP) begin : refresh
+            assign step_ok[k] = chain[k].at == (CONTROLLER_PHASES'(1) << CONTROLLER_RECOVER_REFRESH)
+                                && chain[k].free;
+        end else if (k < RECOVERY_WAIT + T_RP + T_RFC) begin : refresh_wait
+            assign step_ok[k] = chain[k].at == (CONTROLLER_PHASES'(1) << CONTROLLER_IDLE) && !chain[k].free;
+        end else begin : idle
+            assign step_ok[k] = chain[k].at == (CONTROLLER_PHASES'(1) << CONTROLLER_IDLE) && chain[k].free;
+        end
+    end
+
+    assign recovery_sequence = phase_legal(voted) || !voted.powered || !voted.ready || &step_ok;
+
+endmodule
