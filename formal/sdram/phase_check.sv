@@ -11,6 +11,7 @@ module phase_check
     output logic                            legal_kept,
     output logic                            every_vote_legal,
     output logic                            recovery_entered,
+    output logic                            recovery_keeps_inputs,
     output logic                            recovery_sequence
 );
 
@@ -20,8 +21,11 @@ module phase_check
     assign legal_next = advance(voted, seen);
     assign legal_kept = !phase_legal(voted) || phase_legal(legal_next);
 
-    // Both steps of a copy, from any voted state
+    // Both steps of a copy, from any voted state, and the recovery entry
     controller_state_t next;
+    controller_state_t entry;
+
+    assign entry            = recovered(voted, seen);
 
     assign next             = step(voted, seen, inputs[0]);
     assign every_vote_legal = phase_legal(next);
@@ -31,7 +35,16 @@ module phase_check
     assign recovery_entered = phase_legal(voted)
         || (voted.powered ? next.at == (CONTROLLER_PHASES'(1) << CONTROLLER_RECOVER) && !next.free
                           : next.at[CONTROLLER_POWER_WAIT] || next.at[CONTROLLER_INIT_PRECHARGE])
-           && (!voted.running || next.lost);
+           && (!voted.running || entry.lost);
+
+    // The cycle of an illegal vote keeps its block read, chunk, trigger and
+    // turn wrap
+    assign recovery_keeps_inputs = phase_legal(voted)
+        || ((!(seen.block_request && voted.stopped && !voted.running && voted.ready && !voted.read_pending)
+             || entry.read_pending)
+            && (!seen.stream_strobe || entry.stream_pending)
+            && (!(seen.trigger_request && voted.running) || entry.host_trigger)
+            && (!seen.wraps || entry.wrapped || starts(voted, seen)));
 
     // From an illegal vote with the SDRAM ready, cycle k after the vote, the
     // sequence is the same for every input: PRECHARGE ALL at 7, AUTO REFRESH
@@ -39,7 +52,7 @@ module phase_check
     controller_state_t [STEPS:0] chain;
     logic [STEPS:0]              step_ok;
 
-    assign chain[0] = recovered(voted);
+    assign chain[0] = entry;
     assign chain[1] = step(voted, seen, inputs[0]);
 
     for (genvar k = 1; k < STEPS; k++) begin : steps

@@ -201,21 +201,26 @@ package lfb_sdram_pkg;
   endfunction
 
   // Entry into the recovery from a voted phase that is not one-hot, taken in
-  // place of the first step. Before the power-up wait has ended nothing has
-  // been issued, so the copies go back to that wait. Otherwise they wait, then
-  // precharges all banks and refreshes, or repeats the initial refreshes and
+  // place of the first step. The cycle of the vote is advanced as if no
+  // phase were active, so its requests, chunks and turn wrap are kept, and
+  // then the phase is replaced. Before the power-up wait has ended nothing
+  // has been issued, so the copies go back to that wait. Otherwise they wait,
+  // then precharge all banks and refresh, or repeat the initial refreshes and
   // the mode register if the SDRAM was not ready yet. A running recorder
   // ends its run as after an overflow.
-  function automatic controller_state_t recovered(controller_state_t s);
+  function automatic controller_state_t recovered(controller_state_t s, controller_inputs_t i);
+      controller_state_t phaseless;
       controller_state_t n;
 
-      n = s;
+      phaseless    = s;
+      phaseless.at = '0;
+      n = advance(phaseless, i);
       n.at          = '0;
       n.at[CONTROLLER_POWER_WAIT] = !s.powered;
       n.at[CONTROLLER_RECOVER]    = s.powered;
       n.wait_cycles = s.powered ? 3'(RECOVERY_WAIT) : 3'd0;
       n.free        = !s.powered;
-      n.lost        = s.lost || s.running;
+      n.lost        = n.lost || s.running;
       return n;
   endfunction
 
@@ -244,7 +249,7 @@ package lfb_sdram_pkg;
   // step, which keeps it to one LUT level more than the steps alone.
   function automatic controller_state_t step(controller_state_t voted, controller_inputs_t seen,
                                              controller_inputs_t now);
-      return phase_legal(voted) ? advance(advance(voted, seen), now) : advance(recovered(voted), now);
+      return phase_legal(voted) ? advance(advance(voted, seen), now) : advance(recovered(voted, seen), now);
   endfunction
 
 endpackage
