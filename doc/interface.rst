@@ -640,8 +640,8 @@ words. Turn ``t`` of a window counts from the oldest turn kept.
      - post-mortem word ``p`` (0 to 499) of turn ``t``, 0 the oldest and 31
        the newest, 16,000 words
    * - 0x800000 + 500 t + p
-     - recorder word ``p`` of turn ``recorder_window + t``, up to 8,388,000
-       words (16,776 turns)
+     - recorder word ``p`` of kept turn ``(recorder_window + t) mod 33,554``,
+       up to 8,388,000 words (16,776 turns)
 
 For example, bucket 15 of the newest post-mortem turn is the upper half of the
 word at 0x100000 + 500 x 31 + 7 = 0x103c93. A window is read with reads, with
@@ -662,13 +662,15 @@ data. The addresses from 0x104000 to 0x7fffff are
      - Recorder window
    * - done
      - read while frozen
-     - read while stopped
+     - read while stopped, also for a turn that the run did not write (the
+       words are then those left in the SDRAM)
    * - ``REFUSED``
      - a write, a read while recording, a word above 15,999 (0x103e80 to
        0x103fff), a read that meets the reset of one copy of the buffer's
        control
      - a write, a read unless stopped, a word at or above 8,388,000, a read
-       before the first stop after an sdram reset
+       before the first stop after an sdram reset, a streamed word on its way
+       when the SDRAM controller recovers from an illegal state
    * - ``RAM_ERROR``
      - the word has a double error, and the unit mutes
      - in a long block read, the word has a double error on its way through

@@ -201,6 +201,19 @@ oldest whole turn. A run stopped before its first word gives 0 with bit 3
 set. A write to ``recorder_start`` clears the buffer's bookkeeping and starts
 again at the next bucket 0.
 
+The window wraps with the buffer, and the recorder never checks a word
+against the turns that the run kept. Word ``p`` of window turn ``t`` is word
+``p`` of kept turn ``(recorder_window + t) mod 33,554``, counted from the
+oldest, and it is answered with status OK whenever the recorder is stopped and
+the word is below 8,388,000. For example, with ``recorder_window`` = 30,000,
+window turn 16,775 is kept turn 46,775 - 33,554 = 13,221. In a run that has
+not wrapped, the kept turns above ``recorder_newest`` are not part of the
+run. Their words are what an earlier run left there, or undefined after power
+is applied, because the SDRAM is never cleared. The same holds for the words
+of an incomplete newest turn from the point where it was cut. The host
+therefore takes the valid turns from ``recorder_newest`` and
+``recorder_status``.
+
 The three sides hand the run over with levels. The controller holds its
 running flag high from the start to the stop, and the writer starts only on a
 rise of that flag that it sees after its own reset. A host trigger is a level
@@ -321,8 +334,9 @@ of the page, until the FIFO runs empty, or until a refresh is due. It ends
 with BURST TERMINATE, waits ``tWR`` and precharges. The FIFO drains at half a
 word per cycle while the writer pushes, so a burst is about 128 words long and
 the SDRAM is busy about 55 % of the time. A host read is one word. It opens
-the row, issues READ, ends the burst with BURST TERMINATE in the next cycle
-and precharges, and the word returns as described below.
+the row, issues READ after ``tRCD``, ends the burst with BURST TERMINATE in
+the next cycle and precharges two cycles later, because ``tRAS`` does not
+allow it earlier. The word returns as described below.
 
 A stream chunk of up to 16 words is read in a burst of the same full-page
 mode, so the mode register stays as it is. The controller opens the row of
@@ -332,14 +346,50 @@ TERMINATE in the cycle after the last word, at the end of a page, at the last
 word of the circular buffer or when a refresh is due, waits two cycles and
 precharges, and opens the next row for the rest of the chunk. A burst of
 ``n`` words therefore keeps its row open ``n + 5`` cycles from ACTIVE to
-PRECHARGE, and the shortest (one word) meets ``tRAS`` of 5 cycles exactly.
-The next ACTIVE follows ``tRP`` later, 7 cycles after the one before at the
-least, which is ``tRC``. A refresh that falls due in a burst waits for at most
-the BURST TERMINATE, the two cycles and ``tRP``, 5 cycles, which the 20 cycles
-of slack in the 760-cycle interval cover, so a refresh is still sent at most
-780 cycles (7.8 us) after the one before. A chunk of 16 words takes about 23
-cycles of the SDRAM, so a stream can use at most about 70 % of it (2.8 words
-per control cycle), several times what the engine takes.
+PRECHARGE, so the shortest (one word) keeps it open 6 cycles, one more than
+``tRAS``. The next ACTIVE follows ``tRP`` later, ``n + 7`` cycles after the
+one before, which is 8 cycles for one word against ``tRC`` of 7. A refresh
+that falls due in a burst waits for at most the BURST TERMINATE, the two
+cycles and ``tRP``, 5 cycles, which the 20 cycles of slack in the 760-cycle
+interval cover, so a refresh is still sent at most 780 cycles (7.8 us) after
+the one before.
+
+.. list-table:: Command cycles of each access, counted from its ACTIVE
+   :header-rows: 1
+
+   * - Access
+     - READ or WRITE
+     - BURST TERMINATE
+     - PRECHARGE ALL
+     - Next ACTIVE at the earliest
+   * - write burst of ``n`` words
+     - 2
+     - ``n + 2``
+     - ``n + 5``
+     - ``n + 7``
+   * - host read
+     - 2
+     - 3
+     - 5
+     - 12, after the word is taken in cycle 11
+   * - stream burst of ``n`` words
+     - 2
+     - ``n + 2``
+     - ``n + 5``
+     - ``n + 7``
+
+A chunk of 16 words takes 23 cycles of the SDRAM, which is 0.70 words per
+SDRAM cycle or 1.39 words per control cycle. That ceiling is 1.9 times the
+0.75 words per control cycle (150 MB/s) that the engine takes at most. The
+stream does not reach it, because the engine has one chunk in the crossing at
+a time and asks for the next one only after the last one's answer has crossed
+back. The stream's real limit is therefore one chunk per round trip of the
+chunk crossing. In ``test-recorder`` on ``487d08c``, whose engine stand-in
+takes a word in every control cycle, 9,500 words were streamed in 205.3 us
+(185.1 MB/s, 0.93 words per control cycle). A chunk of 16 words therefore took
+about 17 control cycles, and the margin over the engine is about 1.23 times.
+The readout aim is still met, because the link (113 MB/s) and not the stream
+sets the rate of a long read.
 
 .. list-table:: Pins of the SDRAM
    :header-rows: 1
@@ -369,6 +419,47 @@ With the board's clock and data delays of a few nanoseconds the word is valid
 there, but a model without delays must keep it on ``sdram_dq`` over that
 rising edge. A streamed word is taken from the same input registers, four
 cycles after the command cycle of its place in the burst.
+
+The pin registers are single copies, because a pin has one output register in
+its I/O cell. Like the datapath registers, they are rewritten every cycle, so
+an upset lasts one cycle. The controller cannot see its effect, no counter
+counts it and the unit does not mute. The recorded words carry no check bits,
+so the host cannot tell either. A row that an upset opens or leaves open is
+closed by the next PRECHARGE ALL, which ends every burst and the recovery.
+
+.. list-table:: One upset in a pin register
+   :header-rows: 1
+
+   * - Register
+     - Effect
+   * - ``cke_out``
+     - The SDRAM suspends its clock for a cycle (or enters and leaves power
+       down). A command in the suspended cycle is lost, and the rest of a
+       running burst is written or read one column off.
+   * - ``cs_n_out``, ``ras_n_out``, ``cas_n_out``, ``we_n_out``
+     - The command of that cycle becomes another one. For example a NOP in a
+       write burst becomes BURST TERMINATE (``we_n``), so the rest of the
+       burst is not written, and a READ becomes AUTO REFRESH with its row open
+       (``ras_n``), which the data sheets leave undefined.
+   * - ``ba_out``, ``addr_out``
+     - With ACTIVE, READ or WRITE, the access moves to another bank, row or
+       column, so a write burst overwrites another turn's words and a read
+       returns another word with status OK. With PRECHARGE ALL, A10 low closes
+       bank 0 only. In other cycles the bits are not used.
+   * - ``dqm_pins[i].mask``
+     - One byte lane of one word is not written, or not driven on a read.
+   * - ``dq_out``, ``dq_in``
+     - One bit of one written or read word is wrong, with status OK.
+   * - ``dq_drive``
+     - Set in a read cycle, the FPGA and the SDRAM drive DQ against each other
+       and the word is wrong. Cleared in a write cycle, one word is written
+       from an undriven bus.
+
+The upset campaign (``tools/upset_campaign.py``) draws flip-flops only inside
+the copy instances (``copy_a`` to ``copy_c``), and RAM words. The pin
+registers sit in ``lfb_recorder`` outside every copy, so they are not in its
+population, and its rule of no changed DAC sample could not see their effect
+anyway. No test upsets them.
 
 Copies of the controller
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,21 +493,25 @@ The flags are formed from the decisions of the cycle, not decoded from the
 new counters, so they are no deeper than the fields beside them. They are
 ordinary state bits, voted, registered by the other copies and repaired with
 the rest. The routed worst path through the state logic fell from nine LUTs on
-``5569e6d`` to seven on ``84b1fe9``, and with the address pipelines added the
-state logic is no longer the worst path (section Out-of-context results).
+``5569e6d`` to seven on ``84b1fe9``. With the address pipelines added it was
+no longer the worst path, and the one-hot test of the recovery below has made
+it the worst path again, at eight LUTs (section Out-of-context results).
 
-The new function was checked against the previous one with a SAT proof in
-Yosys (``sat -prove``). For every legal state of the previous encoding and
-every input, the new function applied to the encoded state gives the encoded
-next state of the previous function. The proof failed when one wait constant
-was changed. Its harness holds the previous function and is not kept in the
-repository, so the proof cannot be rerun from a checkout.
+The one-hot function of ``84b1fe9`` was checked against the function before
+it with a SAT proof in Yosys (``sat -prove``). For every legal state of the
+previous encoding and every input, the new function applied to the encoded
+state gave the encoded next state of the previous function. The proof failed
+when one wait constant was changed. Its harness held the previous function and
+is not kept in the repository, so the proof cannot be rerun from a checkout,
+and it does not cover the function of today, which the recovery below has
+changed.
 
 Copy A raises ``repair`` in every cycle in which its registered copies of the
 state or of a counter disagree. With the state logic shortened, the
 disagreement trees of the state and of the word address and the OR of their
-flags came next, so each of the nine flags is registered before they are
-combined, and ``repair`` now rises one cycle later.
+flags came next, so each of the nine flags (the state and the eight library
+counters) is registered before they are combined, and ``repair`` now rises
+one cycle later.
 
 Each copy forms the SDRAM address of a host read (``host_address``) and of a
 stream chunk's first word (``chunk_address``) in its own five-stage pipeline
@@ -462,6 +557,147 @@ each controller copy, of which synthesis keeps 1,173 or 1,174. The recorder
 is idle in the campaign's window, so the 61 upsets that fell in the address
 pipelines met no read.
 
+Illegal voted phase
+^^^^^^^^^^^^^^^^^^^
+
+Copies can be a cycle apart in normal operation. Each copy sees the FIFO's
+write pointer, the request and chunk crossings and the end of an sdram reset
+through its own synchronizers, so one copy can open a burst a cycle before
+the others, and the repair brings it back two cycles later. If an upset hits
+the phase of a third copy in that cycle, the three registered phases all
+differ, and the bitwise vote of three different phases can have no bit set or
+two. With no bit set, every phase term of ``advance`` would stay low for good,
+and since the copies would then agree, nothing would repair them. With two
+bits set, two phases would run side by side and could put AUTO REFRESH on the
+pins with a row open.
+
+A voted phase that is not one-hot is therefore never advanced. Each copy tests
+its voted phase (``phase_legal``) and, when the test fails, takes the recovery
+entry (``recovered``) in place of the first step of ``advance``. The entry
+advances the cycle of the vote as if no phase were active, so a block read, a
+chunk, a trigger or a turn wrap that arrived in that cycle is kept, and then
+replaces the phase. The three copies register the same three states, so they
+all enter the recovery at the first edge after the illegal vote. Counted from
+the cycle in which the illegal vote is formed (cycle 0), the recovery runs as
+in the table.
+
+.. list-table:: Recovery from an illegal voted phase, SDRAM ready
+   :header-rows: 1
+
+   * - Cycle
+     - Phase of every copy
+     - Command
+   * - 0
+     - each copy's own phase, advanced from the legal vote before
+     - whatever the copies decide, ACTIVE and AUTO REFRESH included
+   * - 1 to 6
+     - ``CONTROLLER_RECOVER``, waiting
+     - NOP, DQM high
+   * - 7
+     - ``CONTROLLER_RECOVER``
+     - PRECHARGE ALL
+   * - 8
+     - ``CONTROLLER_RECOVER_REFRESH``, waiting ``tRP``
+     - NOP
+   * - 9
+     - ``CONTROLLER_RECOVER_REFRESH``
+     - AUTO REFRESH, which restarts the refresh interval
+   * - 10 to 15
+     - ``CONTROLLER_IDLE``, waiting ``tRFC``
+     - NOP
+   * - 16
+     - ``CONTROLLER_IDLE``
+     - the next access or refresh
+
+The wait of seven cycles (``RECOVERY_WAIT``) covers ``tRAS`` (5) from an
+ACTIVE in cycle 0 and ``tRFC`` (7) from an AUTO REFRESH in cycle 0. DQM is high
+from cycle 1, so a write burst that is still running takes no more data and
+the PRECHARGE ALL meets ``tWR``. A refresh that fell due just before the
+recovery is sent in cycle 9, at most 14 cycles late (the 5 cycles of a burst's
+end and the 9 of the recovery), within the 20 cycles of slack in the 760-cycle
+interval.
+
+Before the power-up wait has ended, nothing has been issued, so the copies go
+back to that wait (the flag ``powered`` tells which). Between the end of the
+wait and the mode register, the PRECHARGE ALL of cycle 7 is followed by the
+eight initial refreshes and the mode register again, because the part must not
+see an ordinary command before them.
+
+The recovery ends the work in flight as follows:
+
+- A running recorder ends its run as after an overflow. The controller sets
+  ``lost``, which takes the writer's record enable away while the running
+  flag stays high. The writer stops, the controller writes the words still in
+  the FIFO and then stops, and ``recorder_status`` shows the newest turn
+  incomplete (bit 3) whatever the position in the turn. The next start clears
+  ``lost``.
+- A host read keeps its pending flag, so it is read again from a new ACTIVE
+  after the recovery and answered with the word of that second read.
+- A stream word already on its way to the input registers is marked refused,
+  because DQM is high from cycle 1 and the SDRAM does not drive it. The
+  engine ends the long read at the first such word with ``REFUSED``. The
+  chunk goes on with its next word after the recovery, so every word that
+  the engine is owed still arrives.
+
+The pin words of cycle 0 and of the cycle before it can come from copies that
+disagree, and a bitwise vote of three different pin words can form any
+command, so the words that a burst writes or reads in those two cycles can be
+wrong. We accept this because it needs an upset in the cycle of a skew. The
+words of a recording that can be lost were popped just before the recovery.
+The words still in the FIFO then, and the few that the writer pushes before
+it stops, are written after them. If the newest turn holds fewer words than
+those, a lost word lies in the turn before the newest, which the status still
+shows whole.
+
+An illegal vote always comes with registered copies that disagree, so copy A
+counts it as a repair (error counter 22).
+
+The next-state functions (``advance``, ``recovered``, ``phase_legal`` and
+``step``, which is both steps of a copy) are in the package ``lfb_sdram_pkg``,
+so that the copies and a SAT harness (``formal/sdram``, ``make formal-sdram``)
+read the same code. The harness proves five properties with ``sat -prove``
+over every state and every input.
+
+.. list-table:: Properties of ``formal/sdram/phase_check.sv``
+   :header-rows: 1
+
+   * - Property
+     - Statement
+   * - ``legal_kept``
+     - ``advance`` keeps a one-hot phase one-hot, whatever the other fields
+   * - ``every_vote_legal``
+     - from any voted state, both steps of a copy give a one-hot phase, so an
+       illegal vote is gone at the first edge, well within 16 cycles
+   * - ``recovery_entered``
+     - an illegal vote enters ``CONTROLLER_RECOVER`` with its wait running, or
+       the power-up wait before that has ended, and a running recorder sets
+       ``lost``
+   * - ``recovery_keeps_inputs``
+     - the entry keeps a block read, a chunk, a host trigger and a turn wrap
+       of the cycle of the vote
+   * - ``recovery_sequence``
+     - with the SDRAM ready, the phases of cycles 0 to 16 are those of the
+       table above for every input
+
+The target also proves three planted copies of the package, which must fail.
+In the first, both steps run without the test, as in the controller before,
+and ``every_vote_legal`` fails. In the second, the recovery waits ``tRAS`` (5
+cycles) instead of ``tRFC``, and ``recovery_sequence`` fails. In the third,
+the entry takes the voted state without advancing it, and
+``recovery_keeps_inputs`` fails. That was the first form of the entry, which
+would have lost a turn wrap and with it the window addresses. On ``487d08c``
+the five properties were proved and each planted copy failed its own property
+as it must, in about 10 s. The harness does not cover the pin words, which
+each copy decodes from its phase and which only the SDRAM model checks in
+simulation, nor the recovery before the SDRAM is ready beyond its one-hot
+phase, nor the counters. No equivalence of the new
+function with the one before it was run.
+
+No simulation on ``487d08c`` gives an illegal vote. The upsets of
+``test-recorder`` hit one copy at a time, which leaves the vote legal, and a
+case that skews one copy's FIFO level by a cycle and upsets the phase of a
+second copy in the same cycle is not yet in the testbench.
+
 Stream of long block reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -484,7 +720,9 @@ form, end the chunk. Its answer goes back through the crossing when the last
 word is issued. A chunk is refused when the recorder is not stopped, the SDRAM
 is not ready or its first word is at or above 8,388,000. Its words then come
 back ``REFUSED`` without an SDRAM access. Because a chunk never crosses a
-multiple of 16, it lies wholly below or wholly above that word.
+multiple of 16, it lies wholly below or wholly above that word. The engine
+asks for no chunk once its next word has reached 8,388,608 (bit 23 set), so
+the 23-bit first word never wraps.
 
 Each copy of the controller delays a flag for every word that it issues by the
 nine cycles from the READ decision to the input registers, and a second flag
@@ -582,8 +820,9 @@ corrections are counted in ``clk_sdram`` and cross as a Gray count into
    * - ``stream_chunk_request_copies[2:0]``, ``stream_chunk_copies[2:0]``
        (``stream_chunk_t``)
      - in
-     - one-cycle chunk request from each engine copy, taken when the chunk's
-       ``recorder`` flag is set
+     - one-cycle chunk request from each engine copy, first window word (23
+       bits) and count (1 to 16), taken when the chunk's ``recorder`` flag is
+       set
    * - ``stream_chunk_busy``, ``stream_ready``
      - out
      - the crossing holds a chunk, and neither side of it is in reset
@@ -770,9 +1009,25 @@ static placer.
      - 3,554
      - carry chain of the refresh counter (seeds 1 and 3) or the slot counter
        (seed 2), 6.85 to 6.86 ns
+   * - ``487d08c``, recovery from an illegal voted phase
+     - 1, 2, 3
+     - 138.93, 143.82, 140.29
+     - 3,617
+     - 584
+     - 3,602
+     - state logic of copy A (seed 1, 7.20 ns) or copy B (seed 2, 6.95 ns),
+       from ``state_seen`` through the vote, the one-hot test and ``step``,
+       8 LUTs, or the carry chain of the refresh counter (seed 3, 7.13 ns)
 
-The figures of ``16b534e`` come from ``make ooc UNIT=lfb_sdram PNR_SEED=n``
-into one build folder per seed. The whole image (``make synth``, ``make pack``)
+The figures of ``16b534e`` and ``487d08c`` come from ``make ooc
+UNIT=lfb_sdram PNR_SEED=n`` into one build folder per seed. In the first form of the recovery the one-hot
+test selected the input of the second step, and the controller routed at
+108.24 MHz on seed 1 with 14 LUTs on its worst path. A synthesis of the state
+logic alone (a probe module that is not kept) gave 9 LUT levels without the
+test, 12 to 14 with it in front of the second step and 10 when it selects between
+the results of the two steps, which is the form of ``step`` now. That form
+routed at 137.55 MHz on seed 1 on ``af87210``, before the entry kept the
+inputs of its cycle. The whole image (``make synth``, ``make pack``)
 on ``16b534e`` has 44,904 LUT4, 5,812 CCU2C and 45,244 TRELLIS_FF, against
 44,390, 5,624 and 44,337 on ``84cc10e``, and nextpnr packs it into 60,009 LUT
 cells (71 %) and 45,156 flip-flops. ``check-ebr-reset`` was not run on it, and

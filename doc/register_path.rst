@@ -352,8 +352,9 @@ check, because the engine never has more than 32 words owed.
      - Meaning
    * - ``chunk_request_copies[2:0]``, ``chunk_copies[2:0]`` (``stream_chunk_t``)
      - clk_control
-     - one-cycle request from each engine copy, first word (14 bits) and count
-       (1 to 16), voted in front of the crossing
+     - one-cycle request from each engine copy, first window word (23 bits,
+       of which the reader takes bits 13:0) and count (1 to 16), voted in
+       front of the crossing
    * - ``chunk_busy``, ``stream_ready``
      - clk_control
      - the crossing holds a chunk, and neither side of it is in reset
@@ -374,8 +375,12 @@ check, because the engine never has more than 32 words owed.
      - the read port of ``lfb_post_mortem``
 
 The words are taken in order, and the first one that is not done ends the run
-exactly as a bank answer does. A chunk never reaches word 16,384, so a read that
-runs past the window meets the buffer's refusal at word 16,000 before any word
+exactly as a bank answer does. The engine asks for a chunk only while its next
+word is below 16,384 (bit 14 clear), and a chunk ends at a multiple of 16, so
+no chunk reaches word 16,384. A read from word 16,376, for example, asks for
+one chunk of 8 words and no more, and its first word already comes back
+refused, because the buffer refuses every word from 16,000 on. A read that
+runs past the window therefore meets that refusal before any 14-bit word
 number wraps. A word whose FIFO code shows a double error ends the run with
 NOT_READY and does not mute the unit, because the FIFO is LUT RAM that only
 holds words in transit. Words asked for beyond the point where a run stopped

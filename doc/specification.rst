@@ -1412,7 +1412,10 @@ copies.
    * - 22
      - SDRAM controller
      - sdram
-     - repair of the controller state or one of its six counters
+     - repair of the controller state or of one of its eight library counters
+       (power-up wait, refresh interval, word address, position, slot,
+       post-turn count, the stream's issued and chunk counts), an illegal
+       voted phase included
    * - 23
      - receive MAC
      - eth_rx
@@ -1442,6 +1445,18 @@ that leave a reset a cycle apart, and copies that see a signal from another
 clock a cycle apart (the ADC FIFO pointers, the toggles of the MACs). In
 simulation every copy sees its inputs in the same cycle, so only the first
 kind can arise there.
+
+The SDRAM controller's phase is one-hot. When two of its copies are a cycle
+apart and an upset hits the phase of the third in that cycle, the vote of the
+three phases can have no bit set or two. Such a vote is never advanced. Every
+copy enters a recovery at the next edge instead: it waits out ``tRAS`` and
+``tRFC`` from any command of the cycle of the vote, issues PRECHARGE ALL and
+then AUTO REFRESH, and is idle again 16 cycles after the vote. A running
+recorder ends its run as after an overflow, with its newest turn marked
+incomplete. The copies disagree in the cycle of such a vote, so it counts as a
+repair of the controller (counter 22). The cycle table, the handling of host
+reads and stream words and the SAT proof are on the recorder page
+(Post-mortem buffer and transient recorder, Copies of the controller).
 
 The control domain's registers are voted loops, whose copies are rewritten from
 the vote at every edge without an event, so their upsets are not counted. The
