@@ -696,7 +696,13 @@ function with the one before it was run.
 No simulation on ``487d08c`` gives an illegal vote. The upsets of
 ``test-recorder`` hit one copy at a time, which leaves the vote legal, and a
 case that skews one copy's FIFO level by a cycle and upsets the phase of a
-second copy in the same cycle is not yet in the testbench.
+second copy in the same cycle is not yet in the testbench. The existing tests
+pass on ``487d08c``: ``make lint``, ``test-sdram-model`` (27 of 27),
+``test-recorder`` (172 of 172) and the top-level cases ``recorder``,
+``recorder_rate`` (200.7 MB/s), ``recorder_long_rate`` (103.51 MB/s against
+100), ``record_resets`` and ``double_recorder_fifo``, each with no error from
+the SDRAM model. The rest of the top-level cases, the upset campaign and the
+whole-image synthesis were not run on it.
 
 Stream of long block reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
