@@ -11,7 +11,8 @@ package lfb_engine_pkg;
     S_POST_IDLE, S_POST, S_RELEASE,
     S_JOB_READ, S_JOB_WRITE, S_JOB_STREAM, S_VERIFY_FOLD, S_VERIFY_CHECK,
     S_LONG_FETCH, S_LONG_COMMIT, S_LONG_BEGIN, S_LONG_FRAME, S_LONG_WORDS, S_LONG_ERROR,
-    S_LONG_FINISH, S_LONG_ETH, S_LONG_POST_IDLE, S_LONG_POST, S_LONG_END, S_LONG_HEAD
+    S_LONG_FINISH, S_LONG_ETH, S_LONG_POST_IDLE, S_LONG_POST, S_LONG_END, S_LONG_HEAD,
+    S_LONG_SETTLE
   } step_t;
 
   // byte jobs: a run of buffer reads and writes indexed by j
@@ -93,6 +94,8 @@ package lfb_engine_pkg;
     // words streamed from the frozen reader or the recorder
     logic        streaming;
     logic        stream_lost;
+    logic [1:0]  stream_stale;
+    logic [6:0]  ready_cycles;
     logic [5:0]  stream_read;
     logic [5:0]  stream_owed;
     logic [23:0] stream_next;

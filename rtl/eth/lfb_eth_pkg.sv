@@ -69,21 +69,22 @@ package lfb_eth_pkg;
   } access_response_t;
 
   // Frozen words streamed to the engine, asked for in chunks that never cross
-  // a multiple of STREAM_CHUNK. The word counts from the start of its window,
-  // and recorder marks the recorder's stream rather than the post-mortem one.
+  // a multiple of STREAM_CHUNK. The word counts from the start of its window.
+  // streaming is set through a whole long read, and recorder marks the
+  // recorder's stream rather than the post-mortem one.
   localparam int STREAM_DEPTH        = 32;
   localparam int STREAM_POINTER_BITS = 6;
   localparam int STREAM_CHUNK        = 16;
   localparam int STREAM_WORD_BITS    = 23;
 
   typedef struct packed {
+    logic                        streaming;
     logic                        recorder;
     logic [STREAM_WORD_BITS-1:0] word;
     logic [4:0]                  count;
   } stream_chunk_t;
 
   typedef struct packed {
-    logic        double_error;
     logic [1:0]  status;
     logic [31:0] data;
   } stream_word_t;

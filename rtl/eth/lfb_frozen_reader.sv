@@ -3,7 +3,8 @@
 // them from the buffer one per cycle, and the answers come back through a small
 // FIFO whose read pointer the engine keeps in its own state. The engine never
 // has more words asked for than the FIFO holds, so the write side needs no
-// full check.
+// full check. Every word is decoded when the engine takes it, as in the
+// recorder's stream, and a double error in a taken word is flagged in every copy.
 module lfb_frozen_reader
   import lfb_pkg::*;
   import lfb_eth_pkg::*;
@@ -17,6 +18,8 @@ module lfb_frozen_reader
   input  logic [2:0][STREAM_POINTER_BITS-1:0] read_pointer_copies,
   output logic [2:0][STREAM_POINTER_BITS-1:0] filled_copies,
   output stream_word_t                        head,
+  output logic [2:0]                          corrected_copies,
+  output logic [2:0]                          ded_copies,
 
   input  logic                                clk_bunch,
   input  logic                                bunch_reset,
@@ -166,12 +169,44 @@ module lfb_frozen_reader
   );
 
   logic [PAYLOAD_BITS-1:0] head_payload;
-  logic                    head_double;
+  logic                    head_single, head_double;
 
   secded_decode #(.DATA_BITS(PAYLOAD_BITS)) decoder (
-    .code(storage[read_address]), .data(head_payload), .single(), .double(head_double)
+    .code(storage[read_address]), .data(head_payload), .single(head_single), .double(head_double)
   );
 
-  assign head = '{double_error: head_double, status: head_payload[33:32], data: head_payload[31:0]};
+  // A word with a double error is answered as a RAM error, so the long read
+  // stops there with the status of every RAM double error.
+  assign head = '{status: head_double ? TABLE_RAM_ERROR : table_status_t'(head_payload[33:32]),
+                  data: head_payload[31:0]};
+
+  // Words taken, one check per copy
+  // A copy has taken the head word when its read pointer moved on by one in a
+  // cycle in which it streamed from this buffer. Each copy registers its own
+  // view of the decoder's flags, so a single upset raises one copy's flag only.
+  logic [2:0][STREAM_POINTER_BITS-1:0] pointer_seen;
+  logic [2:0]                          streaming_seen, single_seen, double_seen, taken;
+
+  for (genvar x = 0; x < 3; x++) begin : checks
+    assign taken[x] = streaming_seen[x] && read_pointer_copies[x] == pointer_seen[x] + 1'b1;
+
+    always_ff @(posedge clk_control or posedge control_reset) begin
+      if (control_reset) begin
+        pointer_seen[x]     <= '0;
+        streaming_seen[x]   <= 1'b0;
+        single_seen[x]      <= 1'b0;
+        double_seen[x]      <= 1'b0;
+        corrected_copies[x] <= 1'b0;
+        ded_copies[x]       <= 1'b0;
+      end else begin
+        pointer_seen[x]     <= read_pointer_copies[x];
+        streaming_seen[x]   <= chunk_copies[x].streaming && !chunk_copies[x].recorder;
+        single_seen[x]      <= head_single;
+        double_seen[x]      <= head_double;
+        corrected_copies[x] <= taken[x] && single_seen[x];
+        ded_copies[x]       <= taken[x] && double_seen[x];
+      end
+    end
+  end
 
 endmodule

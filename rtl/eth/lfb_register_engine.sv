@@ -185,7 +185,8 @@ module lfb_register_engine
     assign post_slot_copies[x]      = state[x].post_slot;
     assign post_length_copies[x]    = state[x].post_length;
     assign chunk_request_copies[x]  = state[x].chunk_send;
-    assign chunk_copies[x]          = '{recorder: state[x].streaming && state[x].long_address[23],
+    assign chunk_copies[x]          = '{streaming: state[x].streaming,
+                                        recorder: state[x].streaming && state[x].long_address[23],
                                         word: state[x].stream_next[STREAM_WORD_BITS-1:0],
                                         count: state[x].chunk_count};
     assign stream_read_copies[x]    = state[x].stream_read;
@@ -632,6 +633,10 @@ module lfb_register_engine_logic
     endcase
   endfunction
 
+  // wait of a long read on a stale stream
+  localparam int STREAM_SETTLE_CYCLES = 64;
+  localparam int STREAM_SETTLE_LIMIT  = 50_000;
+
   localparam logic [10:0] FULL_FRAME_LENGTH = 11'(PAYLOAD_OFFSET + HEADER_BYTES + REPLY_OP_BYTES
                                                  + 4 * MAX_READ_WORDS);
 
@@ -993,6 +998,8 @@ module lfb_register_engine_logic
         next.op_code       = OPCODE_BLOCK_READ;
         next.op_start      = 11'(PAYLOAD_OFFSET + HEADER_BYTES);
         next.long_done     = '0;
+        next.timer         = '0;
+        next.ready_cycles  = '0;
         next.streaming     = frozen_window(voted.long_address[23:14]);
         next.stream_lost   = !ready_stream;
         next.stream_read   = filled_binary_stream;
@@ -1001,11 +1008,31 @@ module lfb_register_engine_logic
                                            : {10'd0, voted.long_address[13:0]};
         next.stream_left   = voted.long_count;
         next.long_headed   = '0;
-        if (frozen_window(voted.long_address[23:14])) begin
+        if (!frozen_window(voted.long_address[23:14])) begin
+          next.long_status = STATUS_REFUSED;
+          next.step        = S_LONG_ERROR;
+        end else if (voted.stream_stale[from_recorder]) begin
+          next.streaming   = 1'b0;
+          next.step        = S_LONG_SETTLE;
+        end else begin
           next.long_status = STATUS_DONE;
           next.step        = S_LONG_FRAME;
-        end else begin
-          next.long_status = STATUS_REFUSED;
+        end
+      end
+
+      // A stream that lost words in the last long read may still have answers
+      // on their way into its FIFO. The read waits until the reader has been
+      // ready for 64 cycles, longer than any answer of the buffer's pipeline,
+      // and S_LONG_BEGIN then takes the write pointer. While the far domain
+      // stays in reset the read ends NOT_READY after 1 ms.
+      S_LONG_SETTLE: begin
+        next.timer        = voted.timer + 16'd1;
+        next.ready_cycles = ready_stream ? voted.ready_cycles + 7'd1 : '0;
+        if (voted.ready_cycles == 7'(STREAM_SETTLE_CYCLES)) begin
+          next.stream_stale[from_recorder] = 1'b0;
+          next.step                        = S_LONG_BEGIN;
+        end else if (voted.timer == 16'(STREAM_SETTLE_LIMIT - 1)) begin
+          next.long_status = STATUS_NOT_READY;
           next.step        = S_LONG_ERROR;
         end
       end
@@ -1063,9 +1090,7 @@ module lfb_register_engine_logic
               next.stream_read = voted.stream_read + 6'd1;
               next.stream_owed = voted.stream_owed - 6'd1;
               next.timer       = '0;
-              if (head_stream.double_error) begin
-                next.long_status = STATUS_NOT_READY;
-              end else if (head_stream.status == lfb_pkg::TABLE_OK) begin
+              if (head_stream.status == lfb_pkg::TABLE_OK) begin
                 next.response_data = head_stream.data;
                 next.word_full     = 1'b1;
                 next.op_word       = voted.op_word + 9'd1;
@@ -1131,19 +1156,11 @@ module lfb_register_engine_logic
 
       // The next datagram builds into a reply buffer, which may be the one
       // that carries the last frame. Streamed words still owed are taken and
-      // dropped first. After a reset of the bunch side the owed words never
-      // come, so the read pointer is moved to the write pointer once the
-      // reader has been ready for 64 cycles, which is longer than any answer
-      // still on its way.
+      // dropped first. After a loss the owed words may never come, so the
+      // datagram is released at once and the stream is marked stale for the
+      // next long read (S_LONG_SETTLE).
       S_LONG_END: begin
-        if (voted.streaming && voted.stream_lost) begin
-          next.timer = ready_stream ? voted.timer + 16'd1 : 16'd0;
-          if (voted.timer == 16'd64) begin
-            next.stream_read = filled_binary_stream;
-            next.stream_owed = '0;
-            next.stream_lost = 1'b0;
-          end
-        end else if (voted.streaming && voted.stream_owed != '0) begin
+        if (voted.streaming && !voted.stream_lost && voted.stream_owed != '0) begin
           if (stream_available != '0) begin
             next.stream_read = voted.stream_read + 6'd1;
             next.stream_owed = voted.stream_owed - 6'd1;
@@ -1153,6 +1170,8 @@ module lfb_register_engine_logic
             if (voted.timer == '1) next.stream_lost = 1'b1;
           end
         end else if (transmitter_idle) begin
+          if (voted.streaming && (voted.stream_lost || !ready_stream))
+            next.stream_stale[from_recorder] = 1'b1;
           next.streaming = 1'b0;
           next.step      = S_RELEASE;
         end
@@ -1165,7 +1184,9 @@ module lfb_register_engine_logic
     // step of the long read, so words gather while the headers are written.
     // A request lasts one cycle, and the crossing shows busy from the next.
     // The request carries stream_next as it stands, and the counts move in
-    // the request's own cycle.
+    // the request's own cycle. A cycle with the stream not ready may have
+    // dropped a chunk, so the loss is latched and held to S_LONG_END, and no
+    // chunk is asked for after it. Words already in the FIFO are still taken.
     next.chunk_send = 1'b0;
     if (voted.streaming) begin
       if (!ready_stream) next.stream_lost = 1'b1;

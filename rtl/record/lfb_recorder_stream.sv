@@ -150,8 +150,7 @@ module lfb_recorder_stream
 
   // A word with a double error is answered as a RAM error, so the long read
   // stops there with the status of every RAM double error.
-  assign head = '{double_error: 1'b0,
-                  status: head_double ? TABLE_RAM_ERROR : table_status_t'(head_payload[33:32]),
+  assign head = '{status: head_double ? TABLE_RAM_ERROR : table_status_t'(head_payload[33:32]),
                   data: head_payload[31:0]};
 
   // Words taken, one check per copy

@@ -42,13 +42,15 @@ package lfb_regs_pkg;
   localparam int          COUNTER_BITS       = $clog2(ERROR_COUNTERS);
 
   // Counters that also count events of the control domain: the register
-  // engine's buffer ports, and the words that it takes from the recorder's stream
-  localparam int COUNTER_RECORDER_CORRECTED = 5;
-  localparam int COUNTER_RX_CORRECTED       = 6;
-  localparam int COUNTER_TX_CORRECTED       = 7;
-  localparam int COUNTER_RECORDER_DOUBLE    = 13;
-  localparam int COUNTER_RX_DOUBLE          = 14;
-  localparam int COUNTER_TX_DOUBLE          = 15;
+  // engine's buffer ports, and the words that it takes from the two streams
+  localparam int COUNTER_POST_MORTEM_CORRECTED = 4;
+  localparam int COUNTER_RECORDER_CORRECTED    = 5;
+  localparam int COUNTER_RX_CORRECTED          = 6;
+  localparam int COUNTER_TX_CORRECTED          = 7;
+  localparam int COUNTER_POST_MORTEM_DOUBLE    = 12;
+  localparam int COUNTER_RECORDER_DOUBLE       = 13;
+  localparam int COUNTER_RX_DOUBLE             = 14;
+  localparam int COUNTER_TX_DOUBLE             = 15;
 
   // the counter word that the counters' round robin writes in this cycle
   typedef struct packed {

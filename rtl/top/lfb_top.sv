@@ -178,7 +178,9 @@ module lfb_top
     // Double errors of the Ethernet buffers and the recorder FIFO. Each flag is
     // held for three cycles in its own domain, at least 24 ns, so one
     // synchronizer per copy and per domain always sees it at 100 MHz. The
-    // domains are merged only after their synchronizers.
+    // flags of the two stream FIFOs and the counters' RAM last one control
+    // cycle, 20 ns, which is also longer than a bunch period. The domains are
+    // merged only after their synchronizers.
     logic [2:0] rx_ded_synced;
     logic [2:0] control_ded_synced;
     logic [2:0] tx_ded_synced;
@@ -187,6 +189,7 @@ module lfb_top
     logic [2:0] foreign_double_error_copies;
     logic [2:0] counter_ded_copies;
     logic [2:0] stream_ded_copies;
+    logic [2:0] frozen_ded_copies;
 
     tmr_sync #(.WIDTH(1)) rx_ded_sync (
         .clk(clk_bunch), .reset(bunch_reset), .d_copies(rx_ded_copies), .q_copies(rx_ded_synced)
@@ -197,7 +200,7 @@ module lfb_top
 
     tmr_sync #(.WIDTH(1)) control_ded_sync (
         .clk(clk_bunch), .reset(bunch_reset),
-        .d_copies(control_ded_copies | counter_ded_copies | stream_ded_copies),
+        .d_copies(control_ded_copies | counter_ded_copies | stream_ded_copies | frozen_ded_copies),
         .q_copies(control_ded_synced)
     );
 
@@ -370,11 +373,12 @@ module lfb_top
     logic        post_mortem_read_strobe, post_mortem_read_tag;
     logic [13:0] post_mortem_read_word;
     logic        post_mortem_read_done, post_mortem_read_done_tag;
+    logic [2:0]  frozen_corrected_copies;
 
     lfb_frozen_reader frozen_reader (
         .clk_control, .control_reset, .chunk_request_copies, .chunk_copies, .chunk_busy,
         .stream_ready, .read_pointer_copies(stream_read_copies), .filled_copies(stream_filled_copies),
-        .head(stream_head),
+        .head(stream_head), .corrected_copies(frozen_corrected_copies), .ded_copies(frozen_ded_copies),
         .clk_bunch, .bunch_reset, .bunch_power_on_reset,
         .bank_strobe(table_request_strobe && table_request.table_id == TABLE_POST_MORTEM),
         .bank_word(table_request.address), .bank_done(table_done[TABLE_POST_MORTEM]),
@@ -490,7 +494,8 @@ module lfb_top
 
     tmr_gray_total #(.SOURCES(4), .COUNT_BITS(EVENT_COUNT_BITS)) corrected_total (
         .clk(clk_control), .reset(control_power_on_reset), .count_copies(corrected_counts),
-        .event_copies({3{control_corrected | counters_corrected}} | stream_corrected_copies),
+        .event_copies({3{control_corrected | counters_corrected}} | stream_corrected_copies
+                      | frozen_corrected_copies),
         .total_copies(corrected_count_copies)
     );
 
@@ -580,6 +585,10 @@ module lfb_top
                 assign counter_events[copy][counter] = engine_rx_ded_copies[copy];
             end else if (counter == lfb_regs_pkg::COUNTER_TX_DOUBLE) begin : tx_double_event
                 assign counter_events[copy][counter] = engine_tx_ded_copies[copy];
+            end else if (counter == lfb_regs_pkg::COUNTER_POST_MORTEM_CORRECTED) begin : frozen_corrected_event
+                assign counter_events[copy][counter] = frozen_corrected_copies[copy];
+            end else if (counter == lfb_regs_pkg::COUNTER_POST_MORTEM_DOUBLE) begin : frozen_double_event
+                assign counter_events[copy][counter] = frozen_ded_copies[copy];
             end else if (counter == lfb_regs_pkg::COUNTER_RECORDER_CORRECTED) begin : stream_corrected_event
                 assign counter_events[copy][counter] = stream_corrected_copies[copy];
             end else if (counter == lfb_regs_pkg::COUNTER_RECORDER_DOUBLE) begin : stream_double_event

@@ -286,6 +286,7 @@ module tb_register_path;
   lfb_frozen_reader frozen_reader (
     .clk_control, .control_reset, .chunk_request_copies, .chunk_copies, .chunk_busy, .stream_ready,
     .read_pointer_copies(stream_read_copies), .filled_copies(stream_filled_copies), .head(stream_head),
+    .corrected_copies(), .ded_copies(),
     .clk_bunch, .bunch_reset, .bunch_power_on_reset(power_on_reset),
     .bank_strobe(table_request_strobe && table_request.table_id == TABLE_POST_MORTEM),
     .bank_word(table_request.address), .bank_done(pm_bank_done),

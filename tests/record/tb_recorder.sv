@@ -424,7 +424,7 @@ module tb_recorder;
         automatic int size = STREAM_CHUNK - next % STREAM_CHUNK;
         if (size > left) size = left;
         if (owed + size <= STREAM_DEPTH) begin
-          stream_chunk_copies = {3{stream_chunk_t'{recorder: 1'b1, word: STREAM_WORD_BITS'(next),
+          stream_chunk_copies = {3{stream_chunk_t'{streaming: 1'b1, recorder: 1'b1, word: STREAM_WORD_BITS'(next),
                                                    count: 5'(size)}}};
           stream_chunk_request_copies = 3'b111;
           next += size;
@@ -855,7 +855,7 @@ module tb_recorder;
       base = stream_pointer;
       stream_read_copies = {3{STREAM_POINTER_BITS'(stream_pointer)}};
       @(negedge clk_control);
-      stream_chunk_copies = {3{stream_chunk_t'{recorder: 1'b1, word: STREAM_WORD_BITS'(96), count: 5'd4}}};
+      stream_chunk_copies = {3{stream_chunk_t'{streaming: 1'b1, recorder: 1'b1, word: STREAM_WORD_BITS'(96), count: 5'd4}}};
       stream_chunk_request_copies = 3'b111;
       @(negedge clk_control);
       stream_chunk_request_copies = '0;
