@@ -148,11 +148,14 @@ the cached reply and executes nothing.
      - ``BAD_ADDRESS``
    * - 3
      - ``RAM_ERROR``: double error on a table, post-mortem or error counter
-       read (the unit mutes)
+       read, or on a word of a long block read in either stream's FIFO (the
+       unit mutes)
    * - 4
      - ``NOT_READY``: the domain behind the register is in reset, or the
        unit's coefficient port or the recorder's port still waits for the
-       answer to a request that a reset abandoned
+       answer to a request that a reset abandoned, or a long block read met a
+       reset of the domain behind its window or followed one too closely
+       (section Long block reads)
 
 Sessions and ordering
 ---------------------
@@ -231,17 +234,32 @@ carries the same data. The host can therefore fill a lost frame from the
 answer to its repeat.
 
 A long block read stops at the first word that is not done, as a block read
-does. The words before that word go out as usual, the last of them in a frame
-of their own that is shorter than 224 words. One more frame then carries the
-status of that word (``REFUSED``, ``RAM_ERROR`` or ``NOT_READY``), its address
-as ``address`` and the number of words from it to the end of the request as
-``count``, with no data. No frame follows it. For example, a read of 1,000
+does. The words before that word go out in frames of 224 words as usual, and
+when their number is not a multiple of 224 the last of them go in a shorter
+frame. One more frame then carries the status of that word (``REFUSED``,
+``RAM_ERROR`` or ``NOT_READY``), its address as ``address`` and the number of
+words from it to the end of the request as ``count``, with no data. No frame
+follows it, and no frame carries zero words. For example, a read of 1,000
 words from 0x100000 that meets a double error in word 500 gives frames of 224,
 224 and 52 words at 0x100000, 0x1000e0 and 0x1001c0, then a ``RAM_ERROR``
-frame at 0x1001f4 with ``count`` 500, and the unit mutes. The host keeps the
-words that it got and reads the rest again once it has dealt with the cause.
-A frame lost on the link is not reported by the unit, so the host checks that
-the frames that it holds cover the request.
+frame at 0x1001f4 with ``count`` 500, and the unit mutes. A stop at word 448
+gives two frames of 224 words and then the status frame at 0x1001c0 with
+``count`` 552, and a stop at the first word gives the status frame alone, at
+the request's address with the request's count. The host keeps the words that
+it got and reads the rest again once it has dealt with the cause. A frame lost
+on the link is not reported by the unit, so the host checks that the frames
+that it holds cover the request.
+
+A long block read that meets a reset of the domain behind its window stops
+there. Its words that were done before the reset are sent, and the read ends
+with a ``NOT_READY`` frame, or with a ``REFUSED`` frame when a word of it was
+already being read from the post-mortem buffer as the bunch reset began. The
+next long read of the same window waits until that domain has been out of
+reset for 64 control cycles (1.3 us) before it reads. When that has not
+happened within 1 ms, it is answered with one ``NOT_READY`` frame at the
+request's address with the request's count. Every other request, ARP and ICMP
+echo included, is answered as usual while the bunch or sdram domain is held in
+reset. It is delayed only by a long read in hand, by at most 1 ms.
 
 Resets
 ~~~~~~
@@ -347,7 +365,8 @@ Registers
    * - 0x00000a
      - ``corrected_count``
      - R
-     - reads that corrected a single error since power-on, on any RAM
+     - reads that corrected a single error since power-on, on any RAM,
+       the FIFOs of both streams of long block reads included
    * - 0x00000b
      - ``double_error_count``
      - R
@@ -405,7 +424,8 @@ at 0 after configuration and keep counting through every domain reset.
    * - 0x000024
      - ``corrected_post_mortem``
      - R
-     - reads of the post-mortem buffer that corrected a single error
+     - reads of the post-mortem buffer, and words of its long block reads
+       taken from the frozen reader's FIFO, that corrected a single error
    * - 0x000025
      - ``corrected_recorder_fifo``
      - R
@@ -438,7 +458,8 @@ at 0 after configuration and keep counting through every domain reset.
    * - 0x00002c
      - ``double_post_mortem``
      - R
-     - reads of the post-mortem buffer that found a double error
+     - reads of the post-mortem buffer, and words taken from the frozen
+       reader's FIFO, that found a double error
    * - 0x00002d
      - ``double_recorder_fifo``
      - R
@@ -670,13 +691,15 @@ data. The addresses from 0x104000 to 0x7fffff are
      - a write, a read unless stopped, a word at or above 8,388,000, a read
        before the first stop after an sdram reset
    * - ``RAM_ERROR``
-     - the word has a double error, and the unit mutes
+     - the word has a double error, or in a long block read it has a double
+       error on its way through the frozen reader's FIFO, and the unit mutes
      - in a long block read, the word has a double error on its way through
        the stream's FIFO, and the unit mutes. The SDRAM words themselves carry
        no check bits
    * - ``NOT_READY``
-     - the bunch domain is in reset or in the first cycles after it
-     - the sdram domain is in reset or in the first cycles after it
+     - only during a bunch reset or just after it (in a long block read, the
+       64 control cycles after it or the 1 ms wait while it lasts)
+     - the sdram domain is in reset or just after it, in the same way
 
 Where requests meet
 -------------------
@@ -722,7 +745,10 @@ Where requests meet
    * - block read of frozen data and a bunch reset
      - the post-mortem words are kept and stay readable after the reset, and
        only the operation that meets the reset is ``NOT_READY`` or
-       ``REFUSED``. A bunch reset while recording freezes the buffer at once
+       ``REFUSED`` (``REFUSED`` when its word was already in the buffer's
+       read pipeline as the reset began). A long block read sends its words
+       done before the reset and ends with that status (section Long block
+       reads). A bunch reset while recording freezes the buffer at once
        and marks the newest turn incomplete. A running recorder stops and
        marks its newest turn incomplete, and its words stay readable
    * - block read of the recorder and an sdram reset

@@ -514,9 +514,11 @@ A reset of either domain resets the crossing, and the engine sees the stream
 not ready. The controller gives the chunk up at once, ends its burst and stops
 issuing, and the words already on their way still reach the FIFO within about
 ten cycles. The engine then ends the read with ``NOT_READY`` as for the frozen
-reader and moves its read pointer to the write pointer once the stream has been
-ready for 64 control cycles. An sdram reset also gives up the recording, so
-the next stream is refused until a new run has stopped.
+reader and marks the stream stale, and the next long read of the recorder
+window takes the write pointer only once the stream has been ready for 64
+control cycles, or is answered ``NOT_READY`` after 1 ms (Register path, Long
+block reads). An sdram reset also gives up the recording, so the next stream is
+refused until a new run has stopped.
 
 Recorder ports
 ~~~~~~~~~~~~~~

@@ -174,11 +174,42 @@ chooses the stream, and the engine makes no bank access in a long read.
 When a word comes back with a status other than done, the engine stops
 fetching, writes out what it holds, closes the frame with the words so far,
 and sends one more frame with that status, the word's address and the count
-that is left (Feedback processor interface, Long block reads). A frame is
-posted like any other reply, once the transmitter is idle and not while it is
-seen in reset. After the last frame the engine waits until the transmitter is
-idle before it releases the datagram, because the next datagram builds into a
-reply buffer that may carry that frame.
+that is left (Feedback processor interface, Long block reads). The words so
+far may fill the frame exactly, or there may be none, when the stop falls at a
+multiple of 224 words from the start or at the first word. ``S_LONG_WORDS``
+then goes straight to ``S_LONG_ERROR``, so no frame without words is sent. A
+frame is posted like any other reply, once the transmitter is idle and not
+while it is seen in reset. After the last frame the engine takes and drops the
+streamed words still owed, and it waits until the transmitter is idle before it
+releases the datagram, because the next datagram builds into a reply buffer
+that may carry that frame.
+
+The engine latches a stream loss (``stream_lost``) in every cycle of a long
+read in which the stream's ``stream_ready`` is low, whether words are owed in
+that cycle or not, and holds it until the datagram is released. After the loss
+it asks for no chunk, still takes the words that are already in the FIFO, and
+answers the next word that it needs ``NOT_READY``. A chunk that the crossing
+dropped can therefore never be followed by a later chunk whose words would
+take its place, and no word after a lost chunk is sent as done. An answer that
+does not come within 65,535 cycles (1.3 ms) ends the run in the same way and
+counts as a loss.
+
+After a loss the owed words may never come, so ``S_LONG_END`` does not wait for
+them. It releases the datagram as soon as the transmitter is idle and sets the
+stream's stale flag (``stream_stale``, one bit per stream). The next long read
+of that stream first waits in ``S_LONG_SETTLE`` until the reader has been
+ready for 64 control cycles in a row, longer than any answer still in the
+post-mortem buffer's 9-cycle pipeline or in an SDRAM burst, and then clears
+the flag and takes the write pointer in ``S_LONG_BEGIN``. If that has not
+happened after 50,000 control cycles (1 ms), the read is answered with one
+``NOT_READY`` frame at the request's address with the request's count, and the
+flag stays set for the next one. The engine therefore never waits without
+bound for the bunch or sdram domain. For example, while the RF PLL cannot lock
+and holds the bunch reset, a long read of the post-mortem window sees
+``stream_ready`` low in ``S_LONG_BEGIN`` and is answered at once with one
+``NOT_READY`` frame, and the next one gets the same frame after 1 ms. ARP, ICMP
+echo, register reads and writes and block reads of up to 224 words are
+answered as usual before, between and after them.
 
 Every full frame of one long read (224 words, 966 bytes) carries the same
 datagram header and the same Ethernet, IPv4 and UDP headers. We therefore write
@@ -272,8 +303,13 @@ while it sees the reset is lost and left to the host's repeat.
        and ``long_count``
      - ``S_LONG_BEGIN``
    * - ``S_LONG_BEGIN``
-     - refuse a start outside the frozen windows, else start the first frame
-     - ``S_LONG_FRAME`` or ``S_LONG_ERROR``
+     - refuse a start outside the frozen windows, wait for a stale stream,
+       else take the write pointer and start the first frame
+     - ``S_LONG_FRAME``, ``S_LONG_SETTLE`` or ``S_LONG_ERROR``
+   * - ``S_LONG_SETTLE``
+     - wait until the stale stream's reader has been ready for 64 cycles in a
+       row, at most 50,000 cycles
+     - ``S_LONG_BEGIN``, or ``S_LONG_ERROR`` with ``NOT_READY``
    * - ``S_LONG_FRAME``, ``S_LONG_HEAD``, ``S_LONG_WORDS``
      - pick the reply buffer, write the headers of a full frame when the
        buffer has none, then up to 224 words, taken from the frozen reader or
@@ -291,8 +327,9 @@ while it sees the reset is lost and left to the host's repeat.
      - post the frame as ``S_POST_IDLE`` and ``S_POST`` do
      - next frame, ``S_LONG_ERROR`` or ``S_LONG_END``
    * - ``S_LONG_END``
-     - take and drop the streamed words still owed, then wait until the
-       transmitter is idle
+     - take and drop the streamed words still owed unless the stream was
+       lost, then wait until the transmitter is idle, and mark a lost stream
+       stale
      - ``S_RELEASE``
 
 The ICMP echo reply is the request with the addresses swapped, type 0 and the
@@ -344,6 +381,19 @@ so the engine decides in its voted loop which word it takes, and the FIFO is
 read at the vote of the three copies' pointers. The write side needs no full
 check, because the engine never has more than 32 words owed.
 
+The word at the read pointer is decoded by one decoder. A word with a double
+error is answered ``RAM_ERROR``, as the recorder's stream does, so the run
+stops there like any run that meets a word that is not done, and the unit mutes
+(cause 5). Each copy of the checks registers the decoder's flags and the
+pointer of its own engine copy, and when that pointer moves on by one while the
+copy streams from the post-mortem window, the copy raises its corrected or
+double-error flag for one control cycle (``corrected_copies``,
+``ded_copies``). The double-error flags join those of the engine's buffer ports
+before their per-copy synchronizers into the bunch domain, and both kinds of
+flag are counted in the post-mortem buffer's own counters and in the totals
+(Feedback processor specification, Error counters). A word that is taken and
+dropped in ``S_LONG_END`` is checked in the same way.
+
 .. list-table:: Ports of ``lfb_frozen_reader``
    :header-rows: 1
 
@@ -352,8 +402,9 @@ check, because the engine never has more than 32 words owed.
      - Meaning
    * - ``chunk_request_copies[2:0]``, ``chunk_copies[2:0]`` (``stream_chunk_t``)
      - clk_control
-     - one-cycle request from each engine copy, first word (14 bits) and count
-       (1 to 16), voted in front of the crossing
+     - one-cycle request from each engine copy, first word (the low 14 of its
+       23 bits) and count (1 to 16), voted in front of the crossing, and the
+       copy's ``streaming`` and ``recorder`` flags
    * - ``chunk_busy``, ``stream_ready``
      - clk_control
      - the crossing holds a chunk, and neither side of it is in reset
@@ -363,8 +414,12 @@ check, because the engine never has more than 32 words owed.
        through one synchronizer per copy (6 bits each)
    * - ``head`` (``stream_word_t``)
      - clk_control
-     - the decoded word at the read pointer, with its status and a double-error
-       flag
+     - the decoded word at the read pointer with its status, ``RAM_ERROR`` for
+       a double error
+   * - ``corrected_copies[2:0]``, ``ded_copies[2:0]``
+     - clk_control
+     - one cycle per word taken by that engine copy with a corrected or a
+       double error
    * - ``bank_strobe``, ``bank_word[13:0]``, ``bank_done``
      - clk_bunch
      - a read of the bank through its table crossing, and its answer
@@ -376,20 +431,48 @@ check, because the engine never has more than 32 words owed.
 The words are taken in order, and the first one that is not done ends the run
 exactly as a bank answer does. A chunk never reaches word 16,384, so a read that
 runs past the window meets the buffer's refusal at word 16,000 before any word
-number wraps. A word whose FIFO code shows a double error ends the run with
-NOT_READY and does not mute the unit, because the FIFO is LUT RAM that only
-holds words in transit. Words asked for beyond the point where a run stopped
-are taken and dropped in ``S_LONG_END`` before the datagram is released. Each
-long read takes its read pointer from the write pointer in ``S_LONG_BEGIN``, so
-it starts on an empty FIFO.
+number wraps. Words asked for beyond the point where a run stopped are taken
+and dropped in ``S_LONG_END`` before the datagram is released, unless the
+stream was lost. Each long read takes its read pointer from the write pointer
+in ``S_LONG_BEGIN``, so it starts on an empty FIFO.
 
-A reset of the bunch or the control domain resets the crossing and the issuer,
-and the engine sees ``stream_ready`` low. It still takes the words that are in
-the FIFO, and the next word that it needs then gets NOT_READY. In
-``S_LONG_END`` it waits until the reader has been ready for 64 control cycles,
-longer than any answer still in the buffer's 9-cycle pipeline, and then moves
-its read pointer to the write pointer. An answer that never comes ends the run
-with NOT_READY after 65,535 cycles, as for a bank access.
+A reset of the bunch or the control domain resets the crossing and the issuer.
+The crossing passes the reset of either side through a three-stage
+synchronizer on each side, and ``stream_ready`` is low from the assertion until
+the control side's synchronizer has released. The crossing's source side
+takes a request only in a cycle in which ``stream_ready`` is high, and a
+request taken before the bunch side has released is held in its toggle and
+delivered once that side runs, so a chunk is lost only in a cycle in which the
+engine sees ``stream_ready`` low and latches the loss (section Long block
+reads). A read issued to the buffer before the reset is still answered, with
+``REFUSED`` when it met the reset of one copy of the buffer's control, and its
+answer is written into the FIFO. The engine takes such words in order, so a
+long read that meets a bunch reset ends with ``REFUSED`` when a word of it was
+in the buffer's pipeline at the reset, and with ``NOT_READY`` otherwise. An
+answer that never comes ends the run with ``NOT_READY`` after 65,535 cycles, as
+for a bank access.
+
+Both stream FIFOs follow the same reset rules. The write pointer and its Gray
+register take only the power-on reset of the writing side
+(``bunch_power_on_reset`` or ``sdram_power_on_reset``), and the synchronizers
+of the filled pointer take ``control_reset``. A bunch or sdram reset therefore
+leaves the pointers and the stored words as they were, and the engine goes on
+seeing the true write pointer. Every power-on reset comes from the one
+power-on request, which also holds the control domain in reset, so a write
+pointer is never cleared under a read pointer that the engine holds. A
+control reset clears the engine's read pointer and the synchronizers, which
+show 0 during the reset and for two cycles after it, and then the write
+pointer. The engine takes no word before ``S_LONG_BEGIN`` has set its read
+pointer from the synchronized write pointer, and after a control reset it
+passes ``S_START``, the CLOSE, the resynchronization and the read-back of a
+request (at least 60 bytes, one per cycle) before any ``S_LONG_BEGIN``. By
+then the synchronizers show the write pointer, and every answer that was on
+its way has been written, because the reset stopped the issuer (or the SDRAM
+burst) when it began. The engine therefore never sees more words available
+than it has asked for since its read pointer was set, and no reset lets it take
+a stale word as done. These two FIFOs are the exception to the specification's
+rule that a reset of either side of a crossing FIFO clears both pointers
+(Feedback processor specification, Resets).
 
 The recorder's stream (``lfb_recorder_stream``, Post-mortem buffer and
 transient recorder, Stream of long block reads) has the same engine side: the
@@ -403,9 +486,10 @@ busy, ready, filled and head inputs of its stream from bit 23 of the voted
 the read pointer. A chunk never crosses a multiple of 16 words, so its size is
 the distance to the next multiple or the words left, whichever is smaller, and
 ``stream_next`` holds the word within the window (24 bits, the top bit marking
-a run past the end). The recorder's stream answers a double error in a FIFO
-word as ``RAM_ERROR`` and flags it in every copy, so the unit mutes, where the
-frozen reader still answers ``NOT_READY``.
+a run past the end). Both streams answer a double error in a FIFO word as
+``RAM_ERROR`` and flag it in every copy, so the unit mutes. The recorder's
+checks count in the recorder FIFO's counters and the frozen reader's in those
+of the post-mortem buffer.
 
 Every word of a run is read while the buffer is frozen, and the buffer refuses
 a read once it records again. A prefetched word is therefore from the same
@@ -1015,6 +1099,43 @@ TRELLIS_DPR16X4. Its ``clk_control`` figure says little, because the FIFO's
 read path ends at the ``head`` port, and the path from the engine's pointers
 through the LUT RAM and the decoder into the engine state exists only in the
 whole image. The transmit MAC is unchanged and routes at 189.68 MHz.
+
+The frozen reader's word checks and the stale stream (``S_LONG_SETTLE``) were
+run out of context on ``6c806c9`` against ``16cb0d4`` with ``make ooc`` (seed 1,
+static placer). The engine still meets 67 MHz, although its routed figure
+drops by 6 MHz. Its critical path now runs from the state through the receive
+address adder into the next state and is 74 % routing, where on ``16cb0d4`` it
+ran through the stream's filled pointer and was 68 % routing. The frozen
+reader's ``clk_control`` figure now covers its checks, from the engine's
+pointers to the per-copy flags.
+
+.. list-table:: Out of context, routed (``make ooc``)
+   :header-rows: 1
+
+   * - Unit and clock
+     - ``16cb0d4``
+     - ``6c806c9``
+     - Target
+   * - ``lfb_register_engine``, ``clk``
+     - 80.87 MHz
+     - 74.92 MHz
+     - 67 MHz
+   * - ``lfb_frozen_reader``, ``clk_bunch``
+     - 163.19 MHz
+     - 160.21 MHz
+     - 133 MHz
+   * - ``lfb_frozen_reader``, ``clk_control``
+     - 298.69 MHz
+     - 202.55 MHz
+     - 133 MHz
+   * - ``lfb_register_engine`` cells
+     - 4,342 LUT4, 2,373 TRELLIS_FF, 571 CCU2C
+     - 4,297 LUT4, 2,400 TRELLIS_FF, 574 CCU2C
+     -
+   * - ``lfb_frozen_reader`` cells
+     - 643 LUT4, 633 TRELLIS_FF, 57 CCU2C
+     - 684 LUT4, 662 TRELLIS_FF, 66 CCU2C
+     -
 
 .. list-table:: Whole-image synthesis (``make synth``) against ``main``
    :header-rows: 1

@@ -686,8 +686,9 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - per-copy synchronizer
    * - eth_rx, control, eth_tx, sdram
      - bunch
-     - double-error flags, held three cycles in their own domain (one
-       control cycle for the engine's ports and the error counters' RAM)
+     - double-error flags, held three cycles in their own domain, the
+       engine's buffer ports included (one control cycle, 20 ns, for the
+       checks of the two stream FIFOs and for the error counters' RAM)
      - per-copy synchronizer
    * - bunch
      - sdram
@@ -703,6 +704,15 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - words of long block reads of the recorder window
      - SECDED FIFO in LUT RAM, write pointer in Gray code with a per-copy
        synchronizer
+   * - bunch
+     - control
+     - words of long block reads of the post-mortem window (frozen reader)
+     - SECDED FIFO in LUT RAM, write pointer in Gray code with a per-copy
+       synchronizer
+   * - control
+     - bunch
+     - chunk requests of the frozen reader
+     - request/acknowledge crossing
    * - bunch
      - control
      - post-mortem frozen flag of each copy, incomplete mark, newest slot
@@ -748,7 +758,11 @@ and eth_rx the presence of the PHY clock. The rules are:
 * Every port between two domains refuses a transfer while either side is in
   reset and says so in its status (``NOT_READY`` on a register operation,
   ``status`` bit 10 for the bunch domain).
-* A reset of either side of a crossing FIFO clears both of its pointers.
+* A reset of either side of a streaming crossing FIFO (the ADC FIFO and the
+  recorder FIFO) clears both of its pointers. The two stream FIFOs of long
+  block reads are the exception: their write pointers and Gray registers take
+  only the power-on reset, and a long read that lost words leaves its stream
+  marked stale for the next one (Register path, Frozen reader).
 * A control reset ends the register session, because the session, the last
   sequence number and the cached reply live in the control domain.
 * Every flop that drives an EBR address, enable or write input is reset
@@ -830,6 +844,15 @@ and eth_rx the presence of the PHY clock. The rules are:
      - Each side stays held until the release has passed its own three-stage
        synchronizer, so a write or read in that cycle is still refused. The
        FIFO then starts empty.
+   * - Stream FIFO of long block reads (frozen reader, recorder's stream)
+     - The chunk crossing is held, drops a pending chunk and shows
+       ``stream_ready`` low, and the engine latches a loss. The write pointer,
+       its Gray register and the stored words are kept, and answers already on
+       their way are still written. A control reset clears the filled
+       pointer's synchronizers (0) together with the engine.
+     - The chunk crossing is held for the same three cycles. The next long
+       read of that stream waits until ``stream_ready`` has been high for 64
+       control cycles, at most 1 ms, and then takes the write pointer.
    * - Request/acknowledge crossing (register operations, tables and
        post-mortem reads, recorder host port)
      - Both sides are held, a pending request is dropped, and the source
@@ -1129,6 +1152,16 @@ is given instead.
        the transmitter is held in reset
      - the time a word spends in the FIFO, about 16 us
      - not measured
+   * - frozen reader's FIFO, 32 words of 41 bits in LUT RAM
+     - holds a word only from its write, about 9 bunch cycles after the
+       buffer read, to the engine's take, and every word is decoded when it is
+       taken, as in the recorder's stream FIFO. The engine asks for at most 32
+       words ahead, so a word waits at most for the rest of its frame, one
+       frame on the link and the headers of the next (about 16 us, an
+       estimate from the engine's steps). Words left behind by a lost stream
+       are never decoded, because the next long read takes the write pointer
+     - the time a word spends in the FIFO, about 16 us
+     - not measured
    * - error counters, 75 words of 18 bits
      - corrected and written back by the round robin, one word per control
        cycle
@@ -1215,9 +1248,10 @@ sdram domain, the two Ethernet frame buffers and the error counters' RAM in
 the control domain. Each checks a word as it leaves the RAM's output register
 and registers the double-error flag in each copy, and the flags of the other
 domains join the bunch-domain flags after their per-copy synchronizers. The
-recorder's stream FIFO is LUT RAM with one decoder, whose flags each copy
-registers for itself, and its double-error flags join those of the engine's
-buffer ports in the control domain.
+FIFOs of the two streams of long block reads (the frozen reader's and the
+recorder's) are LUT RAM with one decoder each, whose flags each copy registers
+for itself when its engine copy takes a word, and their double-error flags join
+those of the engine's buffer ports in the control domain.
 
 Mute timing
 ~~~~~~~~~~~
@@ -1275,9 +1309,12 @@ gearing is built. Times are in bunch cycles of 10 ns unless marked.
        3 cycles after the read address, mute latch (2). Ethernet buffers and the recorder
        FIFO: flag held 3 cycles in its own domain, per-copy synchronizer (3),
        mute latch (2). Error counters: flag registered a control cycle after
-       the word leaves the RAM, per-copy synchronizer (3), mute latch (2)
+       the word leaves the RAM, per-copy synchronizer (3), mute latch (2).
+       Stream FIFOs: flag registered a control cycle after the engine takes
+       the word and held one control cycle, per-copy synchronizer (3), mute
+       latch (2)
      - 5 + ``G`` after the read address. Other domains: about 7 + ``G`` after
-       the word leaves the RAM
+       the word leaves the RAM. Stream FIFOs: about 9 + ``G`` after the take
    * - interlock input
      - per-copy synchronizer (3), mute latch (2)
      - 5 + ``G``, to be measured at the top level
@@ -1368,9 +1405,12 @@ control clock and set their flags directly at the rise of the vote of their
 copies. The round robin keeps the last vote of these four flags, because a
 port holds its double-error flag for three cycles for the synchronizers into
 the bunch domain, and a visit inside the hold would otherwise count the read
-twice. The checks of the words that the engine takes from the recorder's
-stream set the recorder FIFO's two counters directly from the vote of their
-copies.
+twice. The checks of the words that the engine takes from the two streams set
+the counters of the post-mortem buffer (4 and 12, frozen reader) and of the
+recorder FIFO (5 and 13, recorder's stream) directly from the vote of their
+copies. Those flags last one cycle, so they count at every cycle in which they
+are set. A stream's event and a change of the same counter's toggle in one
+control cycle count once, which the rule for close events below allows.
 
 .. list-table:: Sources of the error counters
    :header-rows: 1
@@ -1379,10 +1419,15 @@ copies.
      - Source
      - Clock
      - Event
-   * - 0 to 4
-     - front-end, gain and phasor tables, history lanes, post-mortem buffer
+   * - 0 to 3
+     - front-end, gain and phasor tables, history lanes
      - bunch
      - the RAM's corrected-read flag (``sec``)
+   * - 4
+     - post-mortem buffer, and the frozen reader's FIFO
+     - bunch, control
+     - the buffer's corrected-read flag (``sec``), and a corrected word taken
+       by the engine from the frozen reader
    * - 5
      - recorder FIFO, and the recorder's stream FIFO
      - sdram, control
@@ -1393,7 +1438,7 @@ copies.
      - eth_rx and control, control and eth_tx
      - corrected read of either port
    * - 8 to 15
-     - the same RAMs in the same order
+     - the same RAMs in the same order, the two stream FIFOs included
      - as above
      - vote of the three double-error flags of the RAM
    * - 16
@@ -1531,7 +1576,7 @@ passes it through that copy's own two-flop synchronizer.
    * - ``corrected_total`` itself
      - control
      - corrected read on either buffer's control port or of a counter word,
-       and a corrected word from the recorder's stream
+       and a corrected word taken from either stream
      - ``corrected_count``
    * - ``double_error_count``
      - bunch
