@@ -242,13 +242,13 @@ words from it to the end of the request as ``count``, with no data. No frame
 follows it, and no frame carries zero words. For example, a read of 1,000
 words from 0x100000 that meets a double error in word 500 gives frames of 224,
 224 and 52 words at 0x100000, 0x1000e0 and 0x1001c0, then a ``RAM_ERROR``
-frame at 0x1001f4 with ``count`` 500, and the unit mutes. A stop at word 448
-gives two frames of 224 words and then the status frame at 0x1001c0 with
-``count`` 552, and a stop at the first word gives the status frame alone, at
-the request's address with the request's count. The host keeps the words that
-it got and reads the rest again once it has dealt with the cause. A frame lost
-on the link is not reported by the unit, so the host checks that the frames
-that it holds cover the request.
+frame at 0x1001f4 with ``count`` 500, and the unit mutes. In the same read, a
+stop at word 448 gives two frames of 224 words and then the status frame at
+0x1001c0 with ``count`` 552, and a stop at the first word gives the status
+frame alone, at the request's address with the request's count. The host keeps
+the words that it got and reads the rest again once it has dealt with the
+cause. A frame lost on the link is not reported by the unit, so the host checks
+that the frames that it holds cover the request.
 
 A long block read that meets a reset of the domain behind its window stops
 there. Its words that were done before the reset are sent, and the read ends
@@ -697,8 +697,10 @@ data. The addresses from 0x104000 to 0x7fffff are
        the stream's FIFO, and the unit mutes. The SDRAM words themselves carry
        no check bits
    * - ``NOT_READY``
-     - only during a bunch reset or just after it (in a long block read, the
-       64 control cycles after it or the 1 ms wait while it lasts)
+     - only during a bunch reset or just after it. A long block read that
+       waits for the stream after a reset gets it when the reset has not been
+       over for 64 control cycles within its 1 ms wait (section Long block
+       reads)
      - the sdram domain is in reset or just after it, in the same way
 
 Where requests meet

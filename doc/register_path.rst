@@ -1669,6 +1669,28 @@ answered NO_SESSION about 7 us after it (interface specification, section
 Resets). With the earlier 2 us it took that reply for the answer to its open
 and failed.
 
+On ``6c806c9`` (the frozen reader's word checks, the stale stream and
+``S_LONG_SETTLE``) we ran ``make lint`` and ``lint-eth`` (clean), ``test-eth``
+(76 passed, 0 failed), ``test-regs`` (32 passed), ``test-recorder`` (172
+passed) and ``make test-top`` with ``TOP_JOBS=3`` on the cases that read long
+blocks or reset the domains behind them: ``readout_rate``,
+``recorder_long_rate``, ``post_mortem``, ``record_resets``, ``resets``,
+``basic``, ``double_post_mortem`` and the six ``recorder_long_*`` cases, all 13
+passed. ``readout_rate`` reads 104.38 MB/s for 4,480 post-mortem words and
+``recorder_long_rate`` 103.51 MB/s for 4,000 recorder words, as before. No
+committed check yet plants a double error in the frozen reader's FIFO or holds
+the bunch reset across two long reads. A temporary probe appended to
+``test_long_reads`` (not committed) held the bunch reset and saw the first
+long read of the whole window answered with one ``NOT_READY`` frame (count
+16,000), a register read answered 6.4 us after its request, the second long
+read's ``NOT_READY`` frame 1,006 us after its request, and after the release
+all 16,000 words in 72 frames. The same probe read 600 words from word 15,552
+and got frames of 224 and 224 words and a ``REFUSED`` frame at 0x103e80 with
+count 152. The rest of ``make ci``, the other top-level cases, the planted
+faults, the upset campaign, ``test-eth-long``, the protocol models
+(``make model``, whose rules did not change) and place and route of the whole
+image were not run on it.
+
 .. list-table:: Before and after the toggle handshake and the kept pointers
    :header-rows: 1
 
