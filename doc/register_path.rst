@@ -1107,7 +1107,9 @@ drops by 6 MHz. Its critical path now runs from the state through the receive
 address adder into the next state and is 74 % routing, where on ``16cb0d4`` it
 ran through the stream's filled pointer and was 68 % routing. The frozen
 reader's ``clk_control`` figure now covers its checks, from the engine's
-pointers to the per-copy flags.
+pointers to the per-copy flags. The whole image (``make synth``) takes 41,882
+LUT4, 42,297 TRELLIS_FF and 5,728 CCU2C on ``6c806c9`` against 41,920, 42,259
+and 5,737 on ``16cb0d4``, with the same 100 DP16KD and 46 TRELLIS_DPR16X4.
 
 .. list-table:: Out of context, routed (``make ooc``)
    :header-rows: 1
@@ -1688,8 +1690,8 @@ all 16,000 words in 72 frames. The same probe read 600 words from word 15,552
 and got frames of 224 and 224 words and a ``REFUSED`` frame at 0x103e80 with
 count 152. The rest of ``make ci``, the other top-level cases, the planted
 faults, the upset campaign, ``test-eth-long``, the protocol models
-(``make model``, whose rules did not change) and place and route of the whole
-image were not run on it.
+(``make model``, whose rules did not change), packing and place and route of
+the whole image were not run on it.
 
 .. list-table:: Before and after the toggle handshake and the kept pointers
    :header-rows: 1
