@@ -434,7 +434,9 @@ against a drifting ADC edge.
        there sent a wrong frame with a valid FCS.
      - minor
      - The FCS is computed from the byte register that drives the pins.
-     - register path page, Protection; not covered by an upset test
+     - register path page, Protection; not covered by an upset test. The
+       fix does not hold, because the CRC takes the same upset byte as the
+       pins, so the frame goes out with a matching FCS (V3)
    * - O1
      - A change of the ADC FIFO's latency without a pointer reset was seen
        only at the next marker, up to 1,006 cycles later.
@@ -558,3 +560,106 @@ working upsets, resets and crossings through the new RTL cycle by cycle.
      - reasoned only. A zero-delay simulation cannot place a reset inside a
        setup window, and ``test-regs`` (32 passed) shows only that the
        behaviour outside it is unchanged
+
+Readout path and SDRAM controller
+---------------------------------
+
+The long block reads (frozen reader, streamed reply headers, the recorder's
+stream to the engine) and the SDRAM controller's copies (one-hot phase,
+per-copy read-address pipelines) were reviewed once more against the
+requirements and the project's documents alone, without the RTL or the tests.
+The budgets (frame sizes, readout and recording rates, scrub bounds, refresh
+slack) were recomputed and hold. The rows below are the faults found, and the
+points on which the documents were silent and that the documents now state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Copy B's synchronized FIFO level reaches 64 words a cycle before A and
+       C, so B opens a write burst. In that cycle an upset clears C's idle
+       bit. The bitwise vote of idle (A), activate (B) and nothing (C) has no
+       phase bit set, every copy takes that state, the copies agree, and the
+       controller stops for good: no refresh, FIFO overflow, host reads end
+       only by their time-out. With the upset setting a bit instead, two
+       phases run side by side.
+     - serious
+     - A voted phase that is not one-hot is never advanced. At the next edge
+       every copy enters a recovery: NOP for six cycles (tRAS and tRFC),
+       PRECHARGE ALL, AUTO REFRESH, idle by cycle 16. A running recording
+       ends with its newest turn marked incomplete, a pending host read is
+       read again, and stream words in flight are refused (recorder page,
+       Copies of the controller).
+     - ``make formal-sdram`` (five properties proved, three planted faults
+       each failing its own property); ``test-recorder``,
+       ``test-sdram-model`` and the top-level recorder cases on ``487d08c``;
+       directed test ``sdram_phase_recovery`` in ``test-recorder``
+   * - V2
+     - A 1,000-word long read from 0x100000 with a double error in the frozen
+       reader's FIFO word that carries window word 700 ended with a
+       NOT_READY frame at 0x1002bc, no mute and no count, against the rule
+       that a double error on any read of any RAM mutes within one turn.
+     - serious
+     - The word is answered RAM_ERROR and the run stops there. Each engine
+       copy takes its own corrected and double-error flag, the double error
+       raises cause 5, and both are counted in the post-mortem counters 4
+       and 12 and in the totals. The FIFO has a row in the specification's
+       scrub table.
+     - ``test-eth`` (76 passed on ``6c806c9``), top-level
+       ``double_post_mortem``; top-level case ``double_frozen_fifo``
+   * - V3
+     - The transmit FCS is computed from ``tx_data``, so an upset in
+       ``tx_data`` or in the voted byte register before it is sent with a
+       matching FCS, and the reply's UDP checksum is zero. The host then
+       takes one wrong bit of a readout word, although the documents said
+       such a frame is dropped.
+     - minor
+     - None yet. The documents no longer claim that the transmit byte path
+       is checked end to end, and the weakness is listed in the README. A
+       non-zero UDP checksum on replies would close it.
+     - not covered
+   * - V4
+     - With the RF present but the RF PLL unable to lock, the bunch domain
+       stays in reset. A post-mortem long read loses its chunk and
+       ``S_LONG_END`` waits for a ready that never comes, so ARP, ICMP echo
+       and register reads go unanswered until the PLL locks.
+     - minor
+     - The datagram is released at once and the stream is marked stale. The
+       next long read of that stream waits in ``S_LONG_SETTLE`` for 64 ready
+       cycles, at most 1 ms, and is otherwise answered NOT_READY.
+     - ``test-eth`` (``long_read_bunch_reset_not_ready``,
+       ``long_read_after_bunch_reset_whole``), top-level ``resets`` and
+       ``record_resets``; top-level case ``long_read_held_reset``
+   * - V5
+     - The recorder page gave the stream 2.8 words per control cycle,
+       several times the engine's rate, and a one-word burst meeting tRAS
+       exactly. A 16-word chunk takes 23 sdram cycles (1.39 words per control
+       cycle, 1.9 times the engine), the measured margin is 1.23 times, and
+       a one-word burst keeps its row open six cycles.
+     - minor
+     - Figures corrected, a table of command cycles per access added, and
+       the stream's limit stated as one chunk per crossing round trip.
+     - ``test-recorder`` stream case (185.1 MB/s on ``487d08c``)
+   * - V6
+     - Silent points: whether a stream loss is latched (a short bunch reset
+       could otherwise shift later words into wrong places with status
+       done), the reset of the stream FIFOs' pointers, the window beyond the
+       kept turns, the width of a chunk's first word, the host read's command
+       timing after BURST TERMINATE, the controller's disagreement counter,
+       the engine ports' double-error flag hold, the frame pattern when a
+       long read stops on a frame boundary, and what an upset in a
+       single-copy SDRAM pin register does.
+     - minor
+     - Each is now stated in the register path, recorder, interface and
+       specification pages. The loss is latched in every long-read cycle
+       with ``stream_ready`` low. The SDRAM pin registers are single copies
+       outside the upset population, and their effects are tabled.
+     - ``test-eth``, ``test-recorder``, top-level ``resets``,
+       ``recorder_long_sdram_reset`` and ``recorder_long_control_reset``; the
+       window beyond the kept turns and the pin registers have no test

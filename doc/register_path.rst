@@ -706,11 +706,12 @@ FCS is computed from the byte register that writes the buffer, the words are
 protected by SECDED, and the engine reads the datagram back through its own
 decoder and checks both checksums before it executes anything. On the way out
 the FCS is computed from ``tx_data``, the register that drives the ODDRX1F
-inputs, so an upset anywhere in the transmit byte path, the output register
-included, spoils the FCS of that frame. The host drops it and repeats the
-request, which is answered from the cache. The flags and bounds of the output
-stage are rewritten every cycle and the CRC is cleared before every frame, so
-such an upset spoils at most one frame. ARP and ICMP echo replies are copied
+inputs. An upset in the transmit buffer's output or in the byte registers
+after it, ``tx_data`` included, is therefore covered by the FCS that is sent
+with it, and the reply's UDP checksum is zero, so the host takes the wrong
+byte (design review, V3). An upset in the flags and bounds of the output
+stage spoils at most one frame, because they are rewritten every cycle and
+the CRC is cleared before every frame. ARP and ICMP echo replies are copied
 from their requests without the read-back check, so an upset can spoil one of
 them, and the host repeats it.
 
