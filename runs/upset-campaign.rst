@@ -870,6 +870,78 @@ Not covered by this run
   the run on ``c5652af`` that covered 7,442 of the earlier population was
   never completed.
 
+Full draw on the current image
+------------------------------
+
+``make campaign CAMPAIGN_JOBS=6`` was run again on the RTL of ``16cb0d4``
+(the RTL of ``5208f05``, before the SDRAM controller's recovery and the
+frozen reader's double-error mute were merged), with the tool of that commit.
+The population has grown since ``c261efa`` by the narrow error totals, the
+per-copy read addresses of the SDRAM controller, the frozen reader and the
+FIFO band check, to 33,645 protected flop bits. The draw took 6,396 s beside
+placement and routing runs::
+
+    verdicts             same 10000
+    PASS self-check: 10 of 10 upsets in dac.trimmed changed samples
+    PASS upset campaign: 10000 of 10000 upsets changed no sample, 0 changed samples, 0 gave no verdict
+
+    population (bits)
+      protected flops     33645 (copy A 11215, copy B 11215, copy C 11215)
+      RAM ADC FIFO markers  48
+      RAM error counters    2304
+      RAM front-end table   79872
+      RAM gain table        45056
+      RAM history           352000
+      RAM phasor table      79872
+      RAM post-mortem RAM   638976
+      RAM receive buffer    53248
+      RAM recorder FIFO     39936
+      RAM transmit buffer   79872
+
+    unit                   flop bits   drawn
+    ADC capture                  489       7
+    DAC gearing                   93       0
+    bunch timing                4095      27
+    clocks and resets            252       2
+    equalizer                   3036      25
+    error counters               423       1
+    filter bank                 3288      31
+    front end                   1260      10
+    post-mortem buffer          1314      11
+    register bank               3246      19
+    register path               6135      27
+    synthesizer                 3198      14
+    transient recorder          6816      48
+    RAM                      1371184    9778
+
+    kind                                    bits   drawn
+    FIFO pointer                             300       5
+    coefficient word                        6264      37
+    configuration                            450       1
+    control register                       11610      76
+    counter                                 1716      10
+    mute and flags                           354       4
+    repair register                         9327      65
+    state machine                           1818      12
+    synchronizer                            1806      12
+    RAM word bit, ADC FIFO markers            48       1
+    RAM word bit, error counters            2304      14
+    RAM word bit, front-end table          79872     539
+    RAM word bit, gain table               45056     319
+    RAM word bit, history                 352000    2602
+    RAM word bit, phasor table             79872     579
+    RAM word bit, post-mortem RAM         638976    4517
+    RAM word bit, receive buffer           53248     376
+    RAM word bit, recorder FIFO            39936     270
+    RAM word bit, transmit buffer          79872     561
+
+
+No upset changed a sample or ``amp_enable``. As before, 222 of the 10,000
+upsets landed in flops, so the draw says little about any single unit's
+flops, and the window neither streams, records nor reads a counter. The two
+fixes merged after ``16cb0d4`` (design review, V1 and V2) have no draw of
+their own.
+
 Not covered
 -----------
 
