@@ -462,6 +462,32 @@ each controller copy, of which synthesis keeps 1,173 or 1,174. The recorder
 is idle in the campaign's window, so the 61 upsets that fell in the address
 pipelines met no read.
 
+A phase that is not one-hot in every copy can only come from equal upsets in
+two copies, and the controller must then recover by itself. The last three
+cases of ``test-recorder`` (``sdram_phase_recovery_zero``,
+``sdram_phase_recovery_idle_and_write`` and ``sdram_phase_recovery_skewed``)
+write such a phase into every copy in one cycle while the recorder runs, 100
+cycles after a refresh so that none falls due in the recovery. The phase has
+no bit set, or the idle and write-burst bits together, or copy A keeps the
+phase that copy B has just left while copy C is cleared, which votes to no
+bit. Each copy keeps its phase twice, in its own state register and a cycle
+later in the register of it that every copy holds for the vote, and the next
+state comes from that vote. We therefore write both, because the own register
+alone is restored at the next edge. The cases require:
+
+- PRECHARGE ALL in every copy's own pin word within 26 cycles of the upset (16
+  to see it, ``tRAS``, and the pin word's delay of 4 plus one), and AUTO
+  REFRESH as the next command within 16 cycles after it,
+- every copy idle within 74 cycles of the upset,
+- refreshes at the pins at most 780 cycles apart for the next 100 us, and no
+  error from the SDRAM model,
+- the recorder still running after those 100 us, and every turn after the one
+  of the upset whole once a trigger has stopped it. The incomplete mark may be
+  set or not.
+
+A case that fails restarts the controller with an sdram reset, so the next
+case starts from a working controller.
+
 Stream of long block reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -254,7 +254,8 @@ module tb_recorder;
   // Every word of the turns kept must hold its records. The first turn is
   // read from slot 0, which must be one of the first turns after the start.
   task automatic check_recording(input int newest_turn, input bit incomplete = 0,
-                                 input bit wrapped = 0);
+                                 input bit wrapped = 0, input int oldest_checked = 0,
+                                 input bit incomplete_allowed = 0);
     logic [31:0] status, newest, data;
     int          first_turn, slots, bad_words;
     read_register(RECORDER_STATUS, status);
@@ -263,6 +264,7 @@ module tb_recorder;
       mismatch($sformatf("recorder_status 0x%08h, expected stopped", status));
     if (status[STATUS_WRAPPED] != wrapped)
       mismatch($sformatf("recorder_status 0x%08h, wrapped should be %0d", status, wrapped));
+    if (incomplete_allowed) incomplete = status[STATUS_INCOMPLETE];
     if (status[STATUS_INCOMPLETE] != incomplete)
       mismatch($sformatf("recorder_status 0x%08h, incomplete should be %0d", status, incomplete));
     if (!sdram.peek(0, data)) begin
@@ -285,6 +287,7 @@ module tb_recorder;
     for (int age = incomplete ? 1 : 0; age < slots; age++) begin
       automatic int turn = newest_turn - age;
       automatic int slot = (turn - first_turn) % RECORDER_TURNS;
+      if (turn < oldest_checked) break;
       for (int position = 0; position < TURN_WORDS; position++) begin
         logic [31:0] word;
         if (!sdram.peek(TURN_WORDS * slot + position, word) || word !== word_of(turn, position)) begin
@@ -713,6 +716,181 @@ module tb_recorder;
       1:       dut.sdram_to_bunch.copy_b.chain[1][SLOT_BITS] = ~dut.sdram_to_bunch.copy_b.chain[1][SLOT_BITS];
       default: dut.sdram_to_bunch.copy_c.chain[1][SLOT_BITS] = ~dut.sdram_to_bunch.copy_c.chain[1][SLOT_BITS];
     endcase
+  endtask
+
+  // Phase upsets of the controller. The phase of each copy is one-hot, and
+  // a value that is not, written into every copy in one cycle, must send
+  // each copy into a recovery: tRAS waited out, PRECHARGE ALL, AUTO REFRESH,
+  // then idle. Each copy's own pin word is watched, ahead of the vote.
+  localparam int PHASE_DETECT_CYCLES = 16;
+  localparam int PHASE_PRECHARGE_BOUND = PHASE_DETECT_CYCLES + T_RAS + FIFO_READ_LATENCY + 1;
+  localparam int PHASE_REFRESH_BOUND = 16;
+  localparam int PHASE_IDLE_BOUND = 32;
+  localparam int PHASE_WATCH_US = 100;
+  localparam string PHASE_UPSET_NAMES[3] = '{"zero", "idle_and_write", "skewed"};
+
+  typedef logic [CONTROLLER_PHASES-1:0] phase_t;
+
+  localparam phase_t PHASE_IDLE = phase_t'(1) << CONTROLLER_IDLE;
+  localparam phase_t PHASE_IDLE_AND_WRITE = PHASE_IDLE | (phase_t'(1) << CONTROLLER_WRITE_BURST);
+
+  longint sdram_cycles = 0;
+  always @(posedge clk_sdram) sdram_cycles++;
+
+  function automatic phase_t copy_phase(input int copy);
+    case (copy)
+      0: return dut.controller.copy_a.state.at;
+      1: return dut.controller.copy_b.state.at;
+      default: return dut.controller.copy_c.state.at;
+    endcase
+  endfunction
+
+  // A copy's phase is held in its own state register and, a cycle behind, in
+  // the register of it that every copy keeps for the vote. The next state
+  // comes from the vote of those, so a copy's own register alone would be
+  // restored at the next edge. Both are written.
+  task automatic set_copy_phase(input int copy, input phase_t value);
+    case (copy)
+      0: dut.controller.copy_a.state.at = value;
+      1: dut.controller.copy_b.state.at = value;
+      default: dut.controller.copy_c.state.at = value;
+    endcase
+    dut.controller.copy_a.state_seen[copy].at = value;
+    dut.controller.copy_b.state_seen[copy].at = value;
+    dut.controller.copy_c.state_seen[copy].at = value;
+  endtask
+
+  // From the upset on, the first PRECHARGE ALL of each copy's pin word, the
+  // first command after it, and the first cycle after that in which every
+  // copy is idle. Cycles are counted from the upset, -1 until seen.
+  bit          phase_watch = 0;
+  longint      phase_upset_at;
+  longint      copy_precharge[3], copy_next[3], copies_idle;
+  sdram_command_t copy_next_command[3];
+
+  always @(negedge clk_sdram) if (phase_watch) begin
+    automatic longint now = sdram_cycles - phase_upset_at;
+    for (int copy = 0; copy < 3; copy++) begin
+      automatic sdram_pins_t word = dut.controller.pins_copies[copy];
+      if (!word.cke || word.command == SDRAM_NOP) continue;
+      if (copy_precharge[copy] < 0) begin
+        if (word.command == SDRAM_PRECHARGE && word.address[10]) copy_precharge[copy] = now;
+      end else if (copy_next[copy] < 0) begin
+        copy_next[copy] = now;
+        copy_next_command[copy] = word.command;
+      end
+    end
+    if (copies_idle < 0 && copy_precharge[0] >= 0 && copy_precharge[1] >= 0 && copy_precharge[2] >= 0
+        && copy_phase(0) == PHASE_IDLE && copy_phase(1) == PHASE_IDLE && copy_phase(2) == PHASE_IDLE)
+      copies_idle = now;
+  end
+
+  // kind 0: every phase cleared, kind 1: idle and write burst both set,
+  // kind 2: copy B a cycle ahead of copy A at a phase change, copy C cleared
+  task automatic phase_upset(input int kind);
+    int      upset_turn, trigger_turn;
+    phase_t  earlier, later;
+    logic [31:0] status;
+
+    wait_ready();
+    start_recording(2);
+    repeat (3) wait_bucket(0);
+    wait_bucket(200);
+
+    // clear of the refreshes, so that none is due in the recovery
+    do @(posedge sdram_clk); while (sdram_cs_n || {sdram_ras_n, sdram_cas_n, sdram_we_n} != 3'b001);
+    repeat (100) @(negedge clk_sdram);
+    if (kind == 2) begin
+      earlier = copy_phase(0);
+      repeat (400) begin
+        @(negedge clk_sdram);
+        later = copy_phase(0);
+        if (later != earlier) break;
+        earlier = later;
+      end
+      if (later == earlier) mismatch("copy A's phase did not change in 400 cycles");
+    end
+
+    watch_refresh();
+    phase_upset_at = sdram_cycles;
+    upset_turn = turn_number;
+    case (kind)
+      0: for (int copy = 0; copy < 3; copy++) set_copy_phase(copy, '0);
+      1: for (int copy = 0; copy < 3; copy++) set_copy_phase(copy, PHASE_IDLE_AND_WRITE);
+      default: begin
+        set_copy_phase(0, earlier);
+        set_copy_phase(1, later);
+        set_copy_phase(2, '0);
+      end
+    endcase
+    $display("  phases after the upset: A %b, B %b, C %b", copy_phase(0), copy_phase(1), copy_phase(2));
+    foreach (copy_precharge[copy]) begin
+      copy_precharge[copy] = -1;
+      copy_next[copy] = -1;
+      copy_next_command[copy] = SDRAM_NOP;
+    end
+    copies_idle = -1;
+    phase_watch = 1;
+
+    // the recovery of each copy
+    repeat (PHASE_PRECHARGE_BOUND + PHASE_REFRESH_BOUND + PHASE_IDLE_BOUND) @(negedge clk_sdram);
+    for (int copy = 0; copy < 3; copy++) begin
+      if (copy_precharge[copy] < 0 || copy_precharge[copy] > PHASE_PRECHARGE_BOUND)
+        mismatch($sformatf("copy %s issued no PRECHARGE ALL within %0d cycles of the phase upset%s",
+                           copy_name(copy), PHASE_PRECHARGE_BOUND, copy_precharge[copy] < 0 ? ""
+                           : $sformatf(" (after %0d)", copy_precharge[copy])));
+      else if (copy_next_command[copy] != SDRAM_REFRESH || copy_next[copy] - copy_precharge[copy] > PHASE_REFRESH_BOUND)
+        mismatch($sformatf("copy %s followed its PRECHARGE ALL with %s %0d cycles later, expected AUTO REFRESH within %0d",
+                           copy_name(copy), copy_next[copy] < 0 ? "nothing"
+                           : copy_next_command[copy].name(),
+                           copy_next[copy] - copy_precharge[copy], PHASE_REFRESH_BOUND));
+    end
+    if (copies_idle < 0)
+      mismatch($sformatf("the copies were not all idle after their PRECHARGE ALL within %0d cycles of the upset (phases %b, %b, %b)",
+                         PHASE_PRECHARGE_BOUND + PHASE_REFRESH_BOUND + PHASE_IDLE_BOUND, copy_phase(0),
+                         copy_phase(1), copy_phase(2)));
+    for (int copy = 0; copy < 3; copy++)
+      if (copy_precharge[copy] < 0) $display("  copy %s: no PRECHARGE ALL", copy_name(copy));
+      else if (copy_next[copy] < 0)
+        $display("  copy %s: PRECHARGE ALL %0d cycles after the upset, then no command", copy_name(copy),
+                 copy_precharge[copy]);
+      else
+        $display("  copy %s: PRECHARGE ALL %0d cycles after the upset, then %s %0d cycles later", copy_name(copy),
+                 copy_precharge[copy], copy_next_command[copy].name(), copy_next[copy] - copy_precharge[copy]);
+    if (copies_idle >= 0) $display("  every copy idle %0d cycles after the upset", copies_idle);
+    phase_watch = 0;
+
+    // refresh and recording go on
+    repeat (PHASE_WATCH_US) #1us;
+    refresh_watch = 0;
+    if (refresh_count < PHASE_WATCH_US * 100 / 780 - 1)
+      mismatch($sformatf("%0d refresh intervals in the %0d us after the recovery", refresh_count, PHASE_WATCH_US));
+    else if (longest_refresh > 780)
+      mismatch($sformatf("refresh intervals %0d to %0d cycles after the recovery", shortest_refresh,
+                         longest_refresh));
+    $display("  %0d refresh intervals after the recovery, %0d to %0d cycles", refresh_count,
+             refresh_count > 0 ? shortest_refresh : 0, longest_refresh);
+    read_register(RECORDER_STATUS, status);
+    if (!status[STATUS_RUNNING] || status[STATUS_STOPPED])
+      mismatch($sformatf("recorder_status 0x%08h %0d us after the phase upset, expected running", status,
+                         PHASE_WATCH_US));
+    wait_bucket(300);
+    trigger_turn = turn_number;
+    expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
+    wait_stopped(6);
+    check_recording(trigger_turn + 2, 0, 0, upset_turn + 1, 1);
+  endtask
+
+  // A controller that did not recover is powered up again for the next case
+  task automatic restart_sdram();
+    @(negedge clk_sdram);
+    sdram_reset_in = 1;
+    sdram.power_on();
+    repeat (20) @(negedge clk_sdram);
+    sdram_reset_in = 0;
+    @(negedge sdram_reset);
+    repeat (100) @(negedge clk_control);
+    wait_ready();
   endtask
 
   initial begin
@@ -1404,6 +1582,16 @@ module tb_recorder;
           finish_case($sformatf("address_upset_host_copy_%s_%s", copy_name(copy),
                                 ADDRESS_REGISTER_NAMES[flop]));
         end
+    end
+
+    // phase upsets while recording
+    foreach (PHASE_UPSET_NAMES[kind]) begin
+      bit recovered;
+      start_case();
+      phase_upset(kind);
+      recovered = case_errors == 0 && sdram.error_count == model_errors_at_start;
+      finish_case($sformatf("sdram_phase_recovery_%s", PHASE_UPSET_NAMES[kind]));
+      if (!recovered) restart_sdram();
     end
 
     $display("%0d passed, %0d failed", passed, failed);
