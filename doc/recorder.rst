@@ -463,17 +463,22 @@ is idle in the campaign's window, so the 61 upsets that fell in the address
 pipelines met no read.
 
 A phase that is not one-hot in every copy can only come from equal upsets in
-two copies, and the controller must then recover by itself. The last three
-cases of ``test-recorder`` (``sdram_phase_recovery_zero``,
-``sdram_phase_recovery_idle_and_write`` and ``sdram_phase_recovery_skewed``)
-write such a phase into every copy in one cycle while the recorder runs, 100
-cycles after a refresh so that none falls due in the recovery. The phase has
-no bit set, or the idle and write-burst bits together, or copy A keeps the
-phase that copy B has just left while copy C is cleared, which votes to no
-bit. Each copy keeps its phase twice, in its own state register and a cycle
-later in the register of it that every copy holds for the vote, and the next
-state comes from that vote. We therefore write both, because the own register
-alone is restored at the next edge. The cases require:
+two copies, and the controller must then recover by itself. The last six
+cases of ``test-recorder`` write such a phase into every copy in one cycle
+while the recorder runs, 100 cycles after a refresh so that none falls due in
+the recovery. The phase has no bit set (``sdram_phase_recovery_zero``), or the
+idle and write-burst bits together (``sdram_phase_recovery_idle_and_write``),
+or copy A keeps the phase that copy B has just left while copy C is cleared
+(``sdram_phase_recovery_skewed``), which votes to no bit.
+
+Each copy keeps its phase twice, in its own state register and a cycle later
+in the register of it that every copy holds for the vote. A state comes from
+the vote of the state two cycles before, so the cycles form two interleaved
+chains. Writing the own registers alone spoils one chain, and the other goes
+on, so that on ``16cb0d4`` the controller keeps refreshing but writes nothing.
+The cases ending in ``_both_stages`` also write the registers held for the
+vote, as a phase that has stood for two cycles would be, which spoils both
+chains and stops the controller for good on ``16cb0d4``. Every case requires:
 
 - PRECHARGE ALL in every copy's own pin word within 26 cycles of the upset (16
   to see it, ``tRAS``, and the pin word's delay of 4 plus one), and AUTO

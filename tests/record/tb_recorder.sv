@@ -746,15 +746,18 @@ module tb_recorder;
   endfunction
 
   // A copy's phase is held in its own state register and, a cycle behind, in
-  // the register of it that every copy keeps for the vote. The next state
-  // comes from the vote of those, so a copy's own register alone would be
-  // restored at the next edge. Both are written.
-  task automatic set_copy_phase(input int copy, input phase_t value);
+  // the register of it that every copy keeps for the vote. Each state comes
+  // from the vote of the one two cycles before, so the cycles form two
+  // interleaved chains. The own register alone spoils one chain, and with
+  // both_stages the phase is also written where the copies keep it for the
+  // vote, which spoils both, as a phase that has stood for two cycles does.
+  task automatic set_copy_phase(input int copy, input phase_t value, input bit both_stages);
     case (copy)
       0: dut.controller.copy_a.state.at = value;
       1: dut.controller.copy_b.state.at = value;
       default: dut.controller.copy_c.state.at = value;
     endcase
+    if (!both_stages) return;
     dut.controller.copy_a.state_seen[copy].at = value;
     dut.controller.copy_b.state_seen[copy].at = value;
     dut.controller.copy_c.state_seen[copy].at = value;
@@ -787,7 +790,7 @@ module tb_recorder;
 
   // kind 0: every phase cleared, kind 1: idle and write burst both set,
   // kind 2: copy B a cycle ahead of copy A at a phase change, copy C cleared
-  task automatic phase_upset(input int kind);
+  task automatic phase_upset(input int kind, input bit both_stages);
     int      upset_turn, trigger_turn;
     phase_t  earlier, later;
     logic [31:0] status;
@@ -815,12 +818,12 @@ module tb_recorder;
     phase_upset_at = sdram_cycles;
     upset_turn = turn_number;
     case (kind)
-      0: for (int copy = 0; copy < 3; copy++) set_copy_phase(copy, '0);
-      1: for (int copy = 0; copy < 3; copy++) set_copy_phase(copy, PHASE_IDLE_AND_WRITE);
+      0: for (int copy = 0; copy < 3; copy++) set_copy_phase(copy, '0, both_stages);
+      1: for (int copy = 0; copy < 3; copy++) set_copy_phase(copy, PHASE_IDLE_AND_WRITE, both_stages);
       default: begin
-        set_copy_phase(0, earlier);
-        set_copy_phase(1, later);
-        set_copy_phase(2, '0);
+        set_copy_phase(0, earlier, both_stages);
+        set_copy_phase(1, later, both_stages);
+        set_copy_phase(2, '0, both_stages);
       end
     endcase
     $display("  phases after the upset: A %b, B %b, C %b", copy_phase(0), copy_phase(1), copy_phase(2));
@@ -871,9 +874,11 @@ module tb_recorder;
     $display("  %0d refresh intervals after the recovery, %0d to %0d cycles", refresh_count,
              refresh_count > 0 ? shortest_refresh : 0, longest_refresh);
     read_register(RECORDER_STATUS, status);
-    if (!status[STATUS_RUNNING] || status[STATUS_STOPPED])
+    if (!status[STATUS_RUNNING] || status[STATUS_STOPPED]) begin
       mismatch($sformatf("recorder_status 0x%08h %0d us after the phase upset, expected running", status,
                          PHASE_WATCH_US));
+      return;
+    end
     wait_bucket(300);
     trigger_turn = turn_number;
     expect_access(RECORDER_TRIGGER, 1, 0, RECORDER_OK);
@@ -1585,14 +1590,17 @@ module tb_recorder;
     end
 
     // phase upsets while recording
-    foreach (PHASE_UPSET_NAMES[kind]) begin
-      bit recovered;
-      start_case();
-      phase_upset(kind);
-      recovered = case_errors == 0 && sdram.error_count == model_errors_at_start;
-      finish_case($sformatf("sdram_phase_recovery_%s", PHASE_UPSET_NAMES[kind]));
-      if (!recovered) restart_sdram();
-    end
+    for (int both_stages = 0; both_stages < 2; both_stages++)
+      foreach (PHASE_UPSET_NAMES[kind]) begin
+        bit    recovered;
+        string suffix;
+        suffix = both_stages ? "_both_stages" : "";
+        start_case();
+        phase_upset(kind, both_stages);
+        recovered = case_errors == 0 && sdram.error_count == model_errors_at_start;
+        finish_case($sformatf("sdram_phase_recovery_%s%s", PHASE_UPSET_NAMES[kind], suffix));
+        if (!recovered) restart_sdram();
+      end
 
     $display("%0d passed, %0d failed", passed, failed);
     void'(sdram.summary());
