@@ -253,6 +253,62 @@ package frames_pkg;
     return "";
   endfunction
 
+  // ICMP echo request to the unit, FCS appended
+  function automatic bytes_t icmp_echo_frame(input logic [15:0] identifier, input logic [15:0] sequence_number,
+                                             input int length);
+    bytes_t frame;
+    logic [31:0] sum;
+    put48(frame, UNIT_MAC);
+    put48(frame, HOST_MAC);
+    put16(frame, 16'h0800);
+    frame.push_back(8'h45);
+    frame.push_back(8'h00);
+    put16(frame, 16'(28 + length));
+    put16(frame, sequence_number);
+    put16(frame, 16'h4000);
+    frame.push_back(8'd64);
+    frame.push_back(8'd1);
+    put16(frame, 16'h0000);
+    put32(frame, HOST_IP);
+    put32(frame, UNIT_IP);
+    sum = ones_sum(frame, 14, 34, 0);
+    frame[24] = ~sum[15:8];
+    frame[25] = ~sum[7:0];
+    frame.push_back(8'd8);
+    frame.push_back(8'd0);
+    put16(frame, 16'h0000);
+    put16(frame, identifier);
+    put16(frame, sequence_number);
+    for (int i = 0; i < length; i++) frame.push_back(8'(i * 7 + 3));
+    sum = ones_sum(frame, 34, frame.size(), 0);
+    frame[36] = ~sum[15:8];
+    frame[37] = ~sum[7:0];
+    append_fcs(frame);
+    return frame;
+  endfunction
+
+  // Checks an echo reply to the request given, empty string when good
+  function automatic string check_icmp_reply(const ref bytes_t frame, const ref bytes_t request);
+    int ip_length;
+    logic [31:0] sum;
+    if (!fcs_good(frame)) return "bad FCS or runt frame";
+    if (get48(frame, 0) != HOST_MAC || get48(frame, 6) != UNIT_MAC) return "MAC addresses";
+    if (get16(frame, 12) != 16'h0800) return $sformatf("ethertype %h", get16(frame, 12));
+    if (frame[14] != 8'h45) return "IPv4 version or header length";
+    sum = ones_sum(frame, 14, 34, 0);
+    if (sum[15:0] != 16'hffff) return "IPv4 header checksum";
+    if (frame[23] != 8'd1) return $sformatf("IPv4 protocol %0d, not ICMP", frame[23]);
+    if (get32(frame, 26) != UNIT_IP || get32(frame, 30) != HOST_IP) return "IPv4 addresses";
+    ip_length = get16(frame, 16);
+    if (ip_length != get16(request, 16) || 14 + ip_length > frame.size() - 4) return "IPv4 length";
+    if (frame[34] != 8'd0 || frame[35] != 8'd0) return $sformatf("ICMP type %0d code %0d", frame[34], frame[35]);
+    sum = ones_sum(frame, 34, 14 + ip_length, 0);
+    if (sum[15:0] != 16'hffff) return "ICMP checksum";
+    for (int i = 38; i < 14 + ip_length; i++)
+      if (frame[i] != request[i]) return $sformatf("echo data differs at byte %0d", i - 34);
+    return "";
+  endfunction
+
   // Checks an ARP reply from the unit, empty string when good
   function automatic string check_arp_reply(const ref bytes_t frame);
     if (!fcs_good(frame)) return "bad FCS";

@@ -498,11 +498,75 @@
     end
   endtask
 
+  // Frozen reader (frozen_reader of lfb_top). Its tagged reads of the buffer
+  // are answered in order, so the answer of one window word is the one that
+  // matches it in a queue of the words issued. The FIFO word is found at its
+  // write and spoiled half a cycle after it, a bunch cycle and two control
+  // cycles before the engine can see it.
+  task automatic hook_wait_frozen_fifo_write(input int word, input real limit_us, output int address,
+                                             output bit frozen, output bit seen);
+    real limit = $realtime + limit_us * 1000.0;
+    int  issued[$];
+    seen = 0;
+    frozen = 0;
+    address = -1;
+    while (!seen && $realtime < limit) begin
+      hook_bunch_falling_edge();
+      if (dut.frozen_reader.read_tag) begin
+        issued.push_back(int'(dut.frozen_reader.read_word));
+        if (int'(dut.frozen_reader.read_word) == word) frozen = post_mortem_frozen() != 0;
+      end
+      if (dut.frozen_reader.write && issued.size() > 0 && issued.pop_front() == word) begin
+        address = int'(dut.frozen_reader.write_voted);
+        seen = 1;
+      end
+    end
+    if (seen) begin
+      hook_bunch_edge();
+      hook_bunch_falling_edge();
+    end
+  endtask
+
+  task automatic hook_flip_frozen_fifo(input int address, input logic [1:0] bits);
+    dut.frozen_reader.storage[address] ^= bits;
+  endtask
+
+  // The engine takes the word at its voted read pointer once the filled
+  // pointer has passed it.
+  function automatic int gray_to_binary(input logic [31:0] gray);
+    logic [31:0] binary = gray;
+    for (int shift = 1; shift < 32; shift++) binary ^= gray >> shift;
+    return int'(binary);
+  endfunction
+
+  task automatic hook_wait_frozen_fifo_take(input int address);
+    forever begin
+      hook_control_falling_edge();
+      if (int'(dut.frozen_reader.read_address) == address
+          && gray_to_binary(32'(dut.frozen_reader.filled_copies[0])) != int'(dut.frozen_reader.read_pointer_copies[0]))
+        return;
+    end
+  endtask
+
 `else
 
   function automatic bit hook_record_units();
     return 0;
   endfunction
+
+  task automatic hook_wait_frozen_fifo_write(input int word, input real limit_us, output int address,
+                                             output bit frozen, output bit seen);
+    address = -1;
+    frozen = 0;
+    seen = 0;
+  endtask
+
+  task automatic hook_flip_frozen_fifo(input int address, input logic [1:0] bits);
+  endtask
+
+  task automatic hook_wait_frozen_fifo_take(input int address);
+    wait (0);
+  endtask
 
   function automatic int hook_post_mortem_newest_slot();
     return -1;
@@ -778,5 +842,10 @@
   // a register read of one address reaching the register bank at the coming control edge
   function automatic bit hook_read_arrival(input logic [31:0] address);
     return access_strobe_voted() && dut.access_request_copies[0].kind == lfb_eth_pkg::ACCESS_READ
+        && 32'(dut.access_request_copies[0].address) == address;
+  endfunction
+
+  function automatic bit hook_write_arrival(input logic [31:0] address);
+    return access_strobe_voted() && dut.access_request_copies[0].kind == lfb_eth_pkg::ACCESS_WRITE
         && 32'(dut.access_request_copies[0].address) == address;
   endfunction

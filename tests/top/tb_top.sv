@@ -2060,6 +2060,21 @@ module tb_top;
     return 1;
   endfunction
 
+  // word of the post-mortem window as the unit must return it, from the
+  // freeze dated before the read
+  longint post_mortem_newest = -1;
+
+  function automatic bit post_mortem_word(input longint word, output logic [31:0] value, output longint ring);
+    value = 0;
+    ring = post_mortem_newest - 31 + word / TURN_WORDS;
+    if (post_mortem_newest < 0 || word < 0 || word >= 32 * TURN_WORDS) return 0;
+    return model_word(ring, int'(word % TURN_WORDS), value);
+  endfunction
+
+  function automatic int window_offset(input logic [31:0] address);
+    return int'(address - (address >= RECORDER_BASE ? RECORDER_BASE : POST_MORTEM_BASE));
+  endfunction
+
   // The answer to one long block read as the host gathers it. Data frames
   // are placed by their address, and a frame that fails its FCS or any
   // other check of the reply is counted as cut and dropped.
@@ -2168,14 +2183,17 @@ module tb_top;
   task automatic check_answer(input string what, input logic [31:0] address, input int end_offset);
     int differences = 0, unknown = 0;
     longint first_ring = -1, last_ring = -1;
+    bit recorder = address >= RECORDER_BASE;
     foreach (answer_words[offset]) begin
       logic [31:0] expected;
-      longint word = longint'(address - RECORDER_BASE) + offset;
+      longint word = longint'(window_offset(address)) + offset;
       longint ring;
-      if (!window_word(word, expected, ring)) begin
+      string place = recorder ? $sformatf("slot %0d", window_slot(word / TURN_WORDS))
+                              : $sformatf("turn %0d", word / TURN_WORDS);
+      if (!(recorder ? window_word(word, expected, ring) : post_mortem_word(word, expected, ring))) begin
         unknown++;
-        if (unknown <= 2) $display("  %s: window word %0d (slot %0d) holds no turn the testbench knows", what,
-                                   word, window_slot(word / TURN_WORDS));
+        if (unknown <= 2) $display("  %s: window word %0d (%s) holds no turn the testbench knows", what,
+                                   word, place);
         continue;
       end
       if (ring >= 0 && (first_ring < 0 || ring < first_ring)) first_ring = ring;
@@ -2183,8 +2201,8 @@ module tb_top;
       if (answer_words[offset] != expected) begin
         differences++;
         if (differences <= 4)
-          $display("  %s: window word %0d (slot %0d word %0d): %h, expected %h from %s", what, word,
-                   window_slot(word / TURN_WORDS), word % TURN_WORDS, answer_words[offset], expected,
+          $display("  %s: window word %0d (%s word %0d): %h, expected %h from %s", what, word,
+                   place, word % TURN_WORDS, answer_words[offset], expected,
                    ring >= 0 ? $sformatf("ring turn %0d", ring) : "the filled slot");
       end
     end
@@ -2237,7 +2255,7 @@ module tb_top;
   // status given, then nothing more.
   task automatic check_long_answer(input string what, input logic [31:0] address, input int count,
                                    input int status, input int stop_word, input real start_ns);
-    int end_offset = status == 0 ? count : stop_word - int'(address - RECORDER_BASE);
+    int end_offset = status == 0 ? count : stop_word - window_offset(address);
     real span_ns = answer_last_ns - start_ns;
     check(answer_cut_frames == 0, $sformatf("%s: %0d frames failed their checks", what, answer_cut_frames));
     check(answer_results.size() == 0, $sformatf("%s: %0d replies with a datagram result", what,
@@ -2464,6 +2482,133 @@ module tb_top;
     endcase
   endtask
 
+  // ------------------------------------------------------------------
+  // long block reads of the post-mortem window
+
+  // A re-arm leaves the buffer frozen only until the next bucket 0 of the
+  // ADC-side label. An armed read therefore sends the arm to reach the
+  // register bank at label bucket 30 and the long read right behind it,
+  // without waiting for the arm's reply.
+  localparam int  ARM_BUCKET     = 30;
+  localparam real ARM_TRANSIT_NS = 3400.0;
+
+  real arm_arrival_ns = -1.0;
+  int  arm_label_bucket = -1;
+
+  // post_mortem_read LABEL FIRST COUNT [STATUS STOP] [armed]: one long block
+  // read from window word FIRST, complete or stopped at window word STOP
+  task automatic post_mortem_long_read(input string label, input int first, input int count, input int status,
+                                  input int stop_word, input bit armed);
+    operation_t  operations[$];
+    bytes_t      frame;
+    real         start_ns;
+    logic [31:0] address = POST_MORTEM_BASE + 32'(first);
+    logic [31:0] arm_sequence = 0;
+    string       what = $sformatf("long read %s of %0d words at %h", label, count, address);
+    post_mortem_newest = freeze_turn();
+    if (post_mortem_newest < 0) return;
+
+    if (armed) begin
+      logic [31:0] mute_count;
+      int          read_status;
+      int          label_bucket, label_bank, arrival;
+      operation_t  arm_operations[$];
+      register_read(32'h3, mute_count, read_status);
+      check(read_status == 0, $sformatf("%s: mute_count read gave %s", what, status_name(read_status)));
+      hook_bunch_falling_edge();
+      void'(hook_adc_side_label(label_bucket, label_bank));
+      arrival = (label_bucket + int'(ARM_TRANSIT_NS / 10.0)) % 1000;
+      #(10.0 * real'((ARM_BUCKET + 1000 - arrival) % 1000));
+      arm_arrival_ns = -1.0;
+      fork
+        begin
+          int  bank_seen;
+          real limit = $realtime + 2.0 * ARM_TRANSIT_NS + 5000.0;
+          while (!hook_write_arrival(32'h4) && $realtime < limit) hook_control_falling_edge();
+          if ($realtime < limit) begin
+            arm_arrival_ns = $realtime;
+            void'(hook_adc_side_label(arm_label_bucket, bank_seen));
+          end
+        end
+      join_none
+      sequence_number++;
+      arm_sequence = sequence_number;
+      arm_operations.push_back(write_op(32'h4, mute_count));
+      send_request(0, session, arm_sequence, 0, arm_operations, frame);
+    end
+
+    sequence_number++;
+    operations.push_back('{opcode: OPCODE_BLOCK_READ, count: count, address: address, data: 0});
+    start_ns = $realtime;
+    send_request(0, session, sequence_number, 0, operations, frame);
+    stored_frame[label]  = frame;
+    read_sequence[label] = sequence_number;
+    read_address[label]  = address;
+    read_count[label]    = count;
+
+    if (armed) begin
+      reply_t reply;
+      bit     got;
+      await_reply(arm_sequence, reply, got);
+      check(got && reply.sequence_number == arm_sequence && reply.result == 0 && reply.operations.size() == 1
+            && reply.operations[0].status == 0,
+            $sformatf("%s: the arm ahead of it got %s", what, !got ? "no reply"
+                      : reply.operations.size() == 1 ? status_name(reply.operations[0].status) : "a bad reply"));
+      if (arm_arrival_ns < 0.0) fail($sformatf("%s: the arm was not seen at the register bank", what));
+      else note($sformatf("arm reached the register bank at label bucket %0d, %0.2f us after the read's first byte",
+                          arm_label_bucket, (arm_arrival_ns - start_ns) / 1000.0));
+    end
+
+    gather_answer(sequence_number, address, count, 0);
+    check_long_answer(what, address, count, status, stop_word, start_ns);
+    if (answer_stop_status >= 0)
+      note($sformatf("%s: stopped with %s at offset %0d, count %0d", what, status_name(answer_stop_status),
+                     answer_stop_offset, answer_stop_count));
+    keep_answer(label, count);
+  endtask
+
+  // double_error_frozen WORD: the frozen reader's FIFO word that takes the
+  // streamed answer of window word WORD is spoiled just after it is written.
+  // The engine's take of that word is the event that the mute is timed from.
+  task automatic double_error_frozen(input int word, input int line_number);
+    bit seen, frozen;
+    int address;
+    bad_reads = 0;
+    hook_wait_frozen_fifo_write(word, 500.0, address, frozen, seen);
+    check(seen, $sformatf("line %0d: window word %0d was not streamed within 500 us", line_number, word));
+    if (!seen) return;
+    check(frozen, $sformatf("line %0d: the buffer was recording again when window word %0d was read, so the arm came too late in its turn",
+                            line_number, word));
+    hook_flip_frozen_fifo(address, 2'b11);
+    note($sformatf("frozen reader FIFO word %0d, carrying window word %0d, spoiled (bits 11)", address, word));
+    hook_wait_frozen_fifo_take(address);
+    event_time = $realtime;
+    bad_reads++;
+    note($sformatf("frozen reader FIFO word %0d taken by the engine %0.2f us after the arm reached the register bank",
+                   address, (event_time - arm_arrival_ns) / 1000.0));
+  endtask
+
+  // ICMP echo, answered within the limit
+  logic [15:0] ping_sequence = 0;
+
+  task automatic ping(input real limit_us);
+    bytes_t request, frame;
+    bit     got;
+    real    start_ns = $realtime;
+    string  problem;
+    ping_sequence++;
+    request = icmp_echo_frame(16'h4c46, ping_sequence, 32);
+    phy.send(request);
+    receive_frame(frame, got, limit_us - ($realtime - start_ns) / 1000.0);
+    if (!got) begin
+      fail($sformatf("no ICMP echo reply within %0.0f us", limit_us));
+      return;
+    end
+    problem = check_icmp_reply(frame, request);
+    check(problem == "", $sformatf("ICMP echo reply: %s", problem));
+    note($sformatf("ICMP echo answered %0.2f us after the request's first byte", ($realtime - start_ns) / 1000.0));
+  endtask
+
   // A record word spoiled right after the unit touched it, with its reads
   // counted in the background. The command returns once the word is spoiled.
   task automatic spoil_record(input string table_name, input int bank, input int word, input int reads,
@@ -2558,9 +2703,10 @@ module tb_top;
 
   // Rules of counters_expect, one per named counter: NAME+N rose by exactly
   // N, NAME>=N by at least N, NAME>=OTHER by at least as much as OTHER,
-  // NAME=OTHER by as much as OTHER, and NAME=any by any amount. Every counter
-  // without a rule must be unchanged, and the reserved words must read 0.
-  typedef enum int {RULE_EXACT, RULE_AT_LEAST, RULE_AT_LEAST_OTHER, RULE_SAME, RULE_ANY} rule_kind_t;
+  // NAME=OTHER by as much as OTHER, NAME=any by any amount, and NAME|OTHER>=N
+  // both by at least N together. Every counter without a rule must be
+  // unchanged, and the reserved words must read 0.
+  typedef enum int {RULE_EXACT, RULE_AT_LEAST, RULE_AT_LEAST_OTHER, RULE_SAME, RULE_ANY, RULE_EITHER} rule_kind_t;
 
   typedef struct {
     rule_kind_t kind;
@@ -2610,11 +2756,22 @@ module tb_top;
     longint rises[int];
     string changed = "";
     for (int index = 1; index < words.size(); index++) begin
-      int address;
+      int address, first = -1, bar = -1;
       counter_rule_t rule;
-      if (!parse_counter_rule(words[index], address, rule)) begin
+      string text = words[index];
+      for (int i = 0; i < text.len() && bar < 0; i++) if (text[i] == "|") bar = i;
+      if (bar > 0) begin
+        first = counter_address(text.substr(0, bar - 1));
+        text = text.substr(bar + 1, text.len() - 1);
+      end
+      if (!parse_counter_rule(text, address, rule)
+          || (bar >= 0 && (first < 0 || first >= COUNTER_RESERVED_FIRST || rule.kind != RULE_AT_LEAST))) begin
         fail($sformatf("line %0d: bad counter rule %s", line_number, words[index]));
         return;
+      end
+      if (bar >= 0) begin
+        rules[first] = '{kind: RULE_EITHER, amount: rule.amount, other: address};
+        rule = '{kind: RULE_ANY, amount: 0, other: -1};
       end
       rules[address] = rule;
     end
@@ -2654,6 +2811,12 @@ module tb_top;
                          $sformatf("line %0d: %s (%h) rose by %0d, %s by %0d", line_number, name, address,
                                    rises[address], counter_name(rules[address].other),
                                    rises.exists(rules[address].other) ? rises[rules[address].other] : -1));
+        RULE_EITHER: check(rises.exists(rules[address].other)
+                           && rises[address] + rises[rules[address].other] >= rules[address].amount,
+                           $sformatf("line %0d: %s (%h) rose by %0d and %s by %0d, expected at least %0d together",
+                                     line_number, name, address, rises[address], counter_name(rules[address].other),
+                                     rises.exists(rules[address].other) ? rises[rules[address].other] : -1,
+                                     rules[address].amount));
         default: ;
       endcase
     end
@@ -3269,6 +3432,33 @@ module tb_top;
                                  int'(number(words[5])), int'(number(words[6])));
       end
       "arm_and_read": arm_and_read(32'(number(words[1])), status_code(words[2]));
+      "post_mortem_read": begin
+        bit armed = words[words.size() - 1] == "armed";
+        int given = armed ? arguments - 1 : arguments;
+        if (given != 3 && given != 5)
+          fail($sformatf("line %0d: post_mortem_read LABEL FIRST COUNT [STATUS STOP] [armed]", line_number));
+        else post_mortem_long_read(words[1], int'(number(words[2])), int'(number(words[3])),
+                                   given >= 5 ? status_code(words[4]) : 0, given >= 5 ? int'(number(words[5])) : 0,
+                                   armed);
+      end
+      "double_error_frozen": begin
+        if (!hook_record_units()) fail("the post-mortem buffer and the frozen reader are not in lfb_top");
+        else fork
+          double_error_frozen(int'(number(words[1])), line_number);
+        join_none
+      end
+      "hold_reset": begin
+        // hold_reset DOMAIN 1|0: a domain's reset held until released
+        bit    known;
+        bit    level = number(words[2]) != 0;
+        string action = level ? "held" : "released";
+        hook_force_reset(words[1], level, known);
+        check(known, $sformatf("line %0d: no reset hook for domain %s", line_number, words[1]));
+        if (words[1] == "sdram" && level) sdram.power_on();
+        if (level) event_time = $realtime;
+        note($sformatf("%s reset %s at ring bucket %0d", words[1], action, ring_bucket_at($realtime)));
+      end
+      "ping": ping(arguments >= 1 ? real_number(words[1]) : 200.0);
       "double_error_record", "single_error_record": begin
         spoil_bits = command == "single_error_record" ? 2'b01 : 2'b11;
         spoil_record(words[1], int'(number(words[2])), int'(number(words[3])),

@@ -139,6 +139,10 @@ hexadecimal.
 | `recorder_read_repeat LABEL executed\|stale [FIRST COUNT]` | the request of `LABEL` again with its sequence number, as sent or carrying another address and count |
 | `recorder_read_reset LABEL DOMAIN HOLD_US FRAMES FIRST COUNT` | a long read in which a control, eth_tx or sdram reset falls, see Long reads of the recorder window |
 | `arm_and_read ADDRESS STATUS` | arm and a one-word block read in one request |
+| `post_mortem_read LABEL FIRST COUNT [STATUS STOP] [armed]` | one long block read from post-mortem window word `FIRST`, see Long reads of the post-mortem window |
+| `double_error_frozen WORD` | flips two bits of the frozen reader's FIFO word that carries window word `WORD`, while the next commands run |
+| `hold_reset DOMAIN 1\|0` | a domain's reset held until it is released |
+| `ping [US]` | ICMP echo, answered within `US` (200 unless given) |
 | `double_error_record TABLE TURN WORD [READS]`, `wait_bad_read US` | double error in a record word, and the wait for its first read |
 | `reset_pulse DOMAIN HOLD_US` | a domain reset without traffic |
 | `scrub_bound RAM STATE US [EXTRA_NS] [partial]` | bound of one RAM (or all 16 `history` lanes) in one state, see Scrub periods |
@@ -507,6 +511,68 @@ after a reset ends, because where its words enter the recorder differs from
 one read path to another and the cases time only from the pins. The `reset`
 command checks that cycle for single operations (`record_resets`).
 
+## Long reads of the post-mortem window
+
+`post_mortem_read` gathers and checks the answer to one long block read of
+the frozen post-mortem buffer in the same way as `recorder_read`. Window word
+`w` must hold the model's record of ring turn `F - 31 + w / 500`, where `F`
+is the turn of the freeze, dated from the fall of `amp_enable` before the
+read is sent.
+
+A re-arm keeps the buffer frozen only until the next bucket 0 of the
+ADC-side label, so a long read can meet a double error with the unit armed
+only in that turn. With `armed` the command reads `mute_count`, sends the arm
+so that it reaches the register bank at label bucket 30 (3.4 us after its
+first byte), and sends the long read right behind it without waiting for the
+arm's reply, which must be done. The word to be spoiled must therefore lie
+early in the read. In the runs below the first 140 words of a read came from
+the frozen buffer, and the 141st was refused because the buffer was recording
+again.
+
+`double_error_frozen WORD` follows the frozen reader's tagged reads of the
+buffer, which are answered in order, and finds the FIFO word that takes the
+answer of window word `WORD`. It flips bits 1:0 of that word half a bunch
+cycle after it is written, a bunch cycle and two control cycles before the
+engine can see it, and dates the event at the engine's take of the word (the
+voted read pointer at that word with the filled pointer past it). The command
+returns at once and counts the take for `wait_bad_read`.
+
+| Case | What it requires |
+|---|---|
+| `double_frozen_fifo` | after a host mute, an armed read of 1,000 words from window word 14,500 with word 14,540 spoiled: 40 words equal to the model, then one `RAM_ERROR` frame at word 14,540 with count 960 and nothing after it, `amp_enable` and the DAC silent within 10 us of the take, bit 5 of `mute_cause`, `double_post_mortem` and `double_recorder_fifo` up by at least 1 together with no other counter moved except `double_error_count`, and the unit muted and not armed |
+| `long_read_held_reset` | with the bunch reset held from bucket 500 of a turn, a read of 1,000 words from word 14,500 answered by one `NOT_READY` frame at its first word with count 1,000, then an ICMP echo and a read of `status` (bit 10 set) each answered within 200 us. After the release and `wait_ready`, `post_mortem_status` shows the buffer frozen with its newest turn incomplete, the same read gives every word of window turns 29 and 30, and a second echo is answered |
+
+On the RTL of `16cb0d4`, which does not have this behaviour, both cases
+fail. In `double_frozen_fifo` the arm reached the register bank at label
+bucket 27 and the engine took the spoiled word 7.56 us later:
+
+```
+error at 632.992 us: long read spoiled of 1000 words at 001038a4: status frame not_ready at offset 40 with count 960, expected ram_error at 40 with count 960
+error at 643.492 us: amp_enable did not fall within 10500.0 ns of the event
+error at 649.876 us: read 0x2 = 00000000, expected 0x20 under mask 00000020
+error at 721.924 us: line 32: double_post_mortem (0000002c) rose by 0 and double_recorder_fifo by 0, expected at least 1 together
+error at 728.308 us: read 0x1 = 0000017b, expected 0x4 under mask 00000006
+FAIL double_frozen_fifo (7 of 508 checks failed)
+```
+
+In `long_read_held_reset` the `NOT_READY` frame came, and the engine then
+waited for the frozen reader with the later requests in the receive buffer
+until the bunch reset ended:
+
+```
+error at 738.168 us: no ICMP echo reply within 200 us
+error at 938.948 us: no reply to sequence 11
+error at 938.948 us: read 0x1 = 00000000, expected 0x400 under mask 00000400
+FAIL long_read_held_reset (7 of 620 checks failed)
+```
+
+A copy of `double_frozen_fifo` with word 14,990 spoiled, too late in the
+read, failed with a `REFUSED` frame at offset 140, `the spoiled word was not
+read within 1 us` and the checks of the mute and the counters. The
+`armed` checks that the arm is done and seen at the bank, and the check that
+the buffer was still frozen when the spoiled word was read, were not seen to
+fail.
+
 ## Scrub periods
 
 The case `scrub_periods` watches every port of every RAM in the image and
@@ -642,6 +708,7 @@ rule and keeps the new values. A counter without a rule must be unchanged,
 | `NAME>=OTHER` | by at least as much as `OTHER` |
 | `NAME=OTHER` | by as much as `OTHER` |
 | `NAME=any` | by any amount |
+| `NAME\|OTHER>=N` | together with `OTHER` by at least `N`, and `OTHER` by any amount |
 
 The expected values follow from the interface: a read that corrects or finds
 an error is counted for its RAM, and two events at least 2 us apart count
