@@ -474,11 +474,10 @@ or copy A keeps the phase that copy B has just left while copy C is cleared
 Each copy keeps its phase twice, in its own state register and a cycle later
 in the register of it that every copy holds for the vote. A state comes from
 the vote of the state two cycles before, so the cycles form two interleaved
-chains. Writing the own registers alone spoils one chain, and the other goes
-on, so that on ``16cb0d4`` the controller keeps refreshing but writes nothing.
-The cases ending in ``_both_stages`` also write the registers held for the
-vote, as a phase that has stood for two cycles would be, which spoils both
-chains and stops the controller for good on ``16cb0d4``. Every case requires:
+chains. Writing the own registers alone spoils one chain while the other goes
+on. The cases ending in ``_both_stages`` also write the registers held for the
+vote, as if the phase had stood for two cycles, which spoils both chains.
+Every case requires:
 
 - PRECHARGE ALL in every copy's own pin word within 26 cycles of the upset (16
   to see it, ``tRAS``, and the pin word's delay of 4 plus one), and AUTO
@@ -492,6 +491,29 @@ chains and stops the controller for good on ``16cb0d4``. Every case requires:
 
 A case that fails restarts the controller with an sdram reset, so the next
 case starts from a working controller.
+
+On ``8b2dd05`` (RTL of ``16cb0d4``) ``make test-recorder`` gave 172 passed and
+the six failed. In the one-stage zero and skewed cases no copy issued
+PRECHARGE ALL, the chain that was not spoiled went on refreshing, and the
+SDRAM model reported ``bank_open`` (an ACTIVE or AUTO REFRESH with a row still
+open). In the two-stage zero and skewed cases the controller stopped, and the
+model reported ``refresh_interval`` and ``tRAS_max``. Both idle-and-write cases
+precharged only 51 to 53 cycles after the upset, at the end of the write
+burst.
+
+On a merge of that testbench with the recovery of ``487d08c`` and the frozen
+reader of ``6c806c9`` (not committed) ``make test-recorder`` again gave 172
+passed and the six failed. Every copy issued PRECHARGE ALL 11 or 12 cycles
+after the upset, and refreshes were at most 761 cycles apart afterwards, but:
+
+- in the one-stage cases the model reported ``tWR`` (bank 0 precharged one
+  cycle after the last write data), because the chain that was not spoiled
+  was still writing,
+- in the two-stage cases both chains entered the recovery in the same cycle,
+  so every pin word gave PRECHARGE ALL and AUTO REFRESH twice in consecutive
+  cycles and the model reported ``tRP`` and ``tRFC``,
+- in all six the recorder had stopped (``recorder_status`` 0x1a, its newest
+  turn incomplete), where the cases require it still running.
 
 Stream of long block reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

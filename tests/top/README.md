@@ -566,6 +566,18 @@ error at 938.948 us: read 0x1 = 00000000, expected 0x400 under mask 00000400
 FAIL long_read_held_reset (7 of 620 checks failed)
 ```
 
+`make test-top TOP_JOBS=2 TOP_BUILD_JOBS=2` on `236b1ae` (RTL of
+`16cb0d4`) gave 51 passed and these 2 failed, in 22.9 minutes after the
+build.
+
+On a merge of `236b1ae` with the frozen reader of `6c806c9` and the SDRAM
+recovery of `487d08c` (not committed), both cases passed. In
+`double_frozen_fifo` the read stopped with `RAM_ERROR` at offset 40,
+`amp_enable` fell 88.4 ns after the take, and `double_post_mortem` and
+`double_error_count` rose by 1. In `long_read_held_reset` the echo was
+answered 12.48 us after its first byte and `status` read 0x5bc with the
+reset held.
+
 A copy of `double_frozen_fifo` with word 14,990 spoiled, too late in the
 read, failed with a `REFUSED` frame at offset 140, `the spoiled word was not
 read within 1 us` and the checks of the mute and the counters. The
