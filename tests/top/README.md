@@ -576,7 +576,8 @@ recovery of `487d08c` (not committed), both cases passed. In
 `amp_enable` fell 88.4 ns after the take, and `double_post_mortem` and
 `double_error_count` rose by 1. In `long_read_held_reset` the echo was
 answered 12.48 us after its first byte and `status` read 0x5bc with the
-reset held.
+reset held. `make test-top TOP_JOBS=2` on that merge gave 53 passed and 0
+failed.
 
 A copy of `double_frozen_fifo` with word 14,990 spoiled, too late in the
 read, failed with a `REFUSED` frame at offset 140, `the spoiled word was not
