@@ -97,7 +97,7 @@ takes most of that.
 | Readout rate, recorder window | top-level case `recorder_long_rate` on the RTL of `213bc15`: one long block read of 4,000 recorder words in 154.6 us, 103.51 MB/s against the aim of 100 MB/s (98.29 MB/s on `5569e6d`). The Ethernet header of every reply is now copied from the request as a stream (60 cycles instead of 187), the other header writes take three bytes in four cycles, and a long read writes the headers of a full frame before its words, so the first frame starts 11.4 us after the request's first byte instead of 14.6 us and the transmitter no longer waits for frames 2 and 18 (register path page, Readout rate, Start of a long read). In `test-eth` the recorder stand-in gives 97.5 MB/s for 2,000 words (88.2 before) and 109.9 MB/s for 16,000 |
 | Post-mortem buffer | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register; in the image since `5760414` |
 | SDRAM controller, recorder FIFO and recorder as units | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 172 checks on the RTL of `16b534e` (99 on `86e71f9`), among them streamed long reads of the stopped recording in read bursts with refresh kept, refusals, a single and a double error in the stream FIFO, upsets in nine stream registers and an sdram or control reset in a stream, and power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets, upsets in 53 registers and in each of the twelve registers of both address pipelines in every controller copy (72 cases, all failing on the single pipelines of `5569e6d`), and requests, triggers and levels seen by one copy alone |
-| 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): on `c261efa`, with the post-mortem buffer and the recorder in the image, 10,000 upsets drawn over 32,913 copy flip-flop bits and 1,368,928 RAM and marker bits changed no sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught (3,301 s); the first full draw on `b3b8c51` gave the same over 25,596 flop bits, and a build whose voter follows copy A failed it; `campaign-every-flop` put one upset on every one of those 25,596 flop bits on `208b9df`, and none changed a sample. Its one flip without a verdict was traced to a control clock edge in the same time step, and every flip is now placed clear of its own clock's edges (`4970a50`, record section Every flop bit with the placement fix). The every-flop run over the 33,348 flop bits of `c5652af` ended after 7,445 upsets had been compared, none failing (known issues). Restricted with `CAMPAIGN_SELECT` to the 5,940 flop bits of the units changed since then (register engine and bank copies, RAM port checks, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), it gave 5,940 of 5,940 `same` and the self-check 10 of 10 on the RTL of `658b383` with the tool of `ebca0d1` (4,898 s on 5 jobs, record section Every flop bit of the changed units); `campaign-short` (240 upsets) in CI |
+| 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): on the RTL of `16cb0d4` 10,000 upsets drawn over 33,645 flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (6,396 s on six jobs, record section Full draw on the current image; 222 of them landed in flops, and the fixes merged after `16cb0d4` have no draw); on `c261efa`, with the post-mortem buffer and the recorder in the image, 10,000 upsets drawn over 32,913 copy flip-flop bits and 1,368,928 RAM and marker bits changed no sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught (3,301 s); the first full draw on `b3b8c51` gave the same over 25,596 flop bits, and a build whose voter follows copy A failed it; `campaign-every-flop` put one upset on every one of those 25,596 flop bits on `208b9df`, and none changed a sample. Its one flip without a verdict was traced to a control clock edge in the same time step, and every flip is now placed clear of its own clock's edges (`4970a50`, record section Every flop bit with the placement fix). The every-flop run over the 33,348 flop bits of `c5652af` ended after 7,445 upsets had been compared, none failing (known issues). Restricted with `CAMPAIGN_SELECT` to the 5,940 flop bits of the units changed since then (register engine and bank copies, RAM port checks, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), it gave 5,940 of 5,940 `same` and the self-check 10 of 10 on the RTL of `658b383` with the tool of `ebca0d1` (4,898 s on 5 jobs, record section Every flop bit of the changed units); `campaign-short` (240 upsets) in CI |
 | A double error mutes within one turn of the word being read | top-level cases `double_front_end`, `double_phasor`, `double_history`, `double_rx_buffer`, `double_tx_buffer` and `upsets` (gain table): `amp_enable` fell 40 to 91 ns after the read, cause bit 5 latched, the count exact; `double_post_mortem`: 40 ns, count exact; `double_recorder_fifo`: 27 ns after the FIFO check's flags, count at least 1 |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
 | Records of the post-mortem buffer and the recorder match the model at the pins, 200 MB/s kept through refresh | top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate` and `record_resets`: every word read back equals the model's front-end result of its bunch and turn; in `recorder_rate` 25 turns are whole in the SDRAM model, 12,500 words in 249.2 us (200.7 MB/s) over 116 bursts and 32 refreshes |
@@ -105,6 +105,7 @@ takes most of that.
 | Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency` on `a288a99`: 647.5 ns from the ADC pins to the burst centre (first DAC sample 600.0 ns) |
 | Review cases R1, R2, R4, R7, R14, R16, S1, S2, S5 at the top level | cases `restart_phase0`, `restart_phase1`, `resets`, `protocol`, `latency`, `coefficient_unlock`, `rx_reset_committed`, `swap_repeat`, `upsets`, `rf_loss` |
 | Zero UDP checksum refused, configuration writes near a reset | cases `zero_checksum`, `config_near_reset` |
+| Review of the readout path and the SDRAM controller | design review, section Readout path and SDRAM controller (V1 to V6): the frozen reader's FIFO double error now mutes with cause 5 and is counted, and a long read no longer holds the register path while the bunch domain stays in reset. The top-level cases `double_frozen_fifo` (`amp_enable` fell 88.4 ns after the spoiled word was taken) and `long_read_held_reset` (echo answered in 12.48 us with the reset held), written from the rule by an engineer who did not write the fix, fail on the RTL of `16cb0d4` and pass on the merge of the fixes; `make formal-sdram` proves five properties of the SDRAM controller's recovery from a phase that is not one-hot, and each of three planted faults fails its own property |
 | Growing coupled-bunch modes are damped by the bit-exact signal path | `make beam`, record Closed-loop beam model (`runs/beam-model.rst`): six assumed growing modes grow while muted and are damped with feedback, all 1,000 modes stay below one ADC code over 50,000 turns; `test-beam` in CI, which also requires a wrong filter phase to fail |
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 100 DP16KD on `e8569de`; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
@@ -122,8 +123,12 @@ bank 98.68, error counters 99.59 and recorder control 207.77. Against 167 MHz:
 receive MAC 186.81, transmit MAC 184.40 and transmit buffer 196.46 and 203.58.
 The SDRAM controller, 121.33 MHz on `8a85301`, routes at 145.79, 145.96 and
 146.07 MHz on seeds 1 to 3 with the one-hot state and an address pipeline in
-every copy of `16b534e`, merged in `1a5d232` (recorder page, Out-of-context
-results). The DAC end and the ADC capture cannot be placed out of context,
+every copy of `16b534e`, and at 138.93, 143.82 and 140.29 MHz with the
+recovery from a phase that is not one-hot on `487d08c` (recorder page,
+Out-of-context results). With the frozen reader's double-error mute and the
+bounded wait after a stream loss (`6c806c9`), the register engine routes at
+74.92 MHz against 67 and the frozen reader at 160.21 (bunch) and 202.55 MHz
+(control) against 133. The DAC end and the ADC capture cannot be placed out of context,
 because nextpnr packs an ODDRX2F or IDDRX1F only against a top-level port.
 
 ## Known issues
@@ -133,23 +138,25 @@ Failing checks that stay in CI as known misses are listed in
 
 | Item | Kind | Reason |
 |---|---|---|
-| Routed image | not finished | The multipliers now sit in single DSP rows and the copies are placed in two steps, the copy flip-flops fed through M seeded from a first placement with the datapath fences alone (run record Full image, ninth routed run, on the netlist of `5569e6d`). That gave the first banded placement since the next-state functions were shared, legalised and finished in about 28 minutes, where the plain fences' strict legalisation was still running after 39 minutes. It does not route: router2 levelled off at 67,672 overused wires (iteration 4) and router1 had 166,962 of about 253,000 arcs left after 13,243 s. `make pnr` on the netlist of `5208f05`, with every fence at 37 to 50 %, placed both steps in 34 minutes once the multiplier regions were given rows around their DSP row (`b5bf7b6`), and its routing was still running at landing (it had 243,796 arcs left after its first 1,000 and 210,818 after 592 s). Its estimated wire demand is about half again that of the same netlist placed without copy fences (985,998 against 632,651 tile units), which did not route either (router2 at 22,598, against 27,772 for the eighth run's placement without DSP-row fences). The largest consumers are the register engine's shared next state and state copies across three stripes and the coefficient copies' own nets. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
+| SDRAM controller recovery | failing test | The six `sdram_phase_recovery` cases of `test-recorder`, written from the recovery rule (design review, V1), fail on the merged RTL (known misses). With one of the two interleaved state chains spoiled, which is what one upset during a one-cycle skew between copies gives, PRECHARGE ALL goes out while the other chain is still writing (SDRAM model `tWR`). With both spoiled, PRECHARGE ALL and AUTO REFRESH go out twice back to back (`tRP`, `tRFC`). In all six the recovery ends the recording, where the rule wants it to go on with the turn marked incomplete (recorder page, Tests of the recovery). The SAT proof covers the phase only, not the pin commands. |
+| Routed image | not finished | The image without copy fences does not route, so no banded placement can (run record Full image, tenth routed run, netlist of `5208f05`). Placed with the datapath fences alone, router2 levelled off at 15,359 overused wires after eight iterations, 49 % of it on the coefficient copies of the synthesizer, the equalizer and the filter bank in rows 4 to 39. With those copies fenced into rows 62 to 93, below the DSP rows, it levelled off at 7,031, and 96 % of what was left was inside the copies themselves, so their storage (every stored bit feeding two LUTs with different partners, word enables, write data to every word) has to change, which is an architecture change that needs its own review. Copy stripes of three rows with the copies seeded from a first placement cut the banding's extra overuse by about two thirds against the committed stripes of nine rows (43,155 against 70,639 at iteration 3) but left 1,689 copy flip-flops outside their stripes, and are not committed. Moving two synthesizer phases to DSP row 58, a sweep in bank pairs and synthesis without `-nowidelut` changed little or made it worse. The committed `make pnr` (stripes of nine rows, ninth routed run) did not route either. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
 | Timing closure | target missed | Placement estimates of the banded seeded placement of `5569e6d`, seed 1 (run record Full image, ninth routed run): clk_bunch 42.8 MHz against 110, clk_eth_tx 67.8 against 125, rgmii_rxc 62.0 against 125, clk_control 40.8 against 50, clk_sdram 65.9 against 100, adc_clk 49.6 against 100. Without copy fences and with the DSP-row fences they were 49.1, 65.1, 87.1, 60.1, 60.0 and 162.5 MHz. No routed critical path of the banded image exists to work from, and no path was read. |
 | Out-of-context targets | partly unchecked | Every unit that can be placed alone meets its target on `8a85301` (Status), and the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
 | SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. |
 | Start of a long read | weakness | About 13.2 us of a long read of the recorder window do not depend on its length on `213bc15`: the request, its read-back and checks, the first frame's headers and 224 words before its post, and 0.07 to 0.10 us of the post and done handshake on top of the gap of every frame (register path page, Readout rate, Start of a long read). From these figures a read of fewer than about 3,000 words stays below 100 MB/s (not run), and the 500-word long read of the top-level case `readout_rate` gives 66.93 MB/s (55.59 MB/s on `86e71f9`), because its three frames need about 18 us on the link alone. Flipping the transmitter's `done` toggle at the end of the FCS would hide the handshake, but it changes the handshake of the pipeline model, so it was not done. Block reads of up to 224 words still read one word per bank access on either window (10.01 and 6.90 MB/s in `readout_rate` on `213bc15`, 8.46 and 6.13 before). |
-| Recorder stream | weakness | Each controller copy now forms the chunk's first SDRAM address and the host read's address in its own pipeline (recorder page, Copies of the controller), and those pipelines were upset in `test-recorder` only (72 cases on `16b534e`). The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` (nine registers) and once per flop bit by `campaign-every-flop` on `658b383` (597 flop bits with the recorder stream's 312, all `same`), but the campaign's window never streams, so those upsets landed on an idle stream. A draw over the controller's flops alone on `16b534e` found no changed sample with the recorder idle (SDRAM controller row below). The top-level cases `recorder_long_*` read 3,001 words across turn and page boundaries, the window across the end of the buffer, repeats, and control, eth_tx and sdram resets in the middle of a read, all passing on `84cc10e`, but no top-level case plants a double error in the stream FIFO. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the change has had no review of its own in the design review table. |
+| Recorder stream | weakness | Each controller copy now forms the chunk's first SDRAM address and the host read's address in its own pipeline (recorder page, Copies of the controller), and those pipelines were upset in `test-recorder` only (72 cases on `16b534e`). The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` (nine registers) and once per flop bit by `campaign-every-flop` on `658b383` (597 flop bits with the recorder stream's 312, all `same`), but the campaign's window never streams, so those upsets landed on an idle stream. A draw over the controller's flops alone on `16b534e` found no changed sample with the recorder idle (SDRAM controller row below). The top-level cases `recorder_long_*` read 3,001 words across turn and page boundaries, the window across the end of the buffer, repeats, and control, eth_tx and sdram resets in the middle of a read, all passing on `84cc10e`, but no top-level case plants a double error in the stream FIFO. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the readout path and the SDRAM controller had a review of their own, against the requirements and the documents alone (design review, section Readout path and SDRAM controller, V1 to V6). |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) ended when the build machine stopped, after 7,445 of its 33,358 upsets had been compared: the 7,442 flop upsets were all `same` and the three self-check upsets were caught. The population is now 35,247 flop bits, and a whole run would take 7 to 17 hours. On `658b383` the run was restricted to the 5,940 flop bits of the units changed since `c5652af` (register engine and bank copies, `secded_ram_check`, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), and all 5,940 were `same`. The other 29,307 flop bits have no every-flop run on the current RTL, among them the four frame-buffer ports and the transmit MAC, which also changed. The window case makes no long block read, leaves the recorder idle and reads no error counter, so the upsets in the frozen reader, the recorder stream and the controller's stream state landed on idle logic. Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled, and a transient in the shared next-state functions, which reaches all three copies, is not modelled either. The check-enable pipeline of each `secded_ram` port (`read_pending`, `access_pending`) has one copy and is outside the population. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy, a wrong error count or a wrong register reply that changes no sample in 3 turns passes. |
 | Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s, and the suite took 2,808 s on `84cc10e` 2,388 s on `77bcbc5` and 2,608 s on `5208f05` beside placements and routing, passing every time (the limit applies to the campaign simulation, not to the population and build steps before it). The time depends on the load, so CI exceeds its twenty-minute aim on a loaded machine. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
 | Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. Every Yosys read of the image needs `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
-| SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us (case `scrub_periods_long`). Since `84b1fe9` the phase is one-hot, and a state with no phase bit or two, which only equal upsets in two copies can leave, is never left again until an sdram reset, where the former encoding fell back to the power-up wait. The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run or `check-ebr-reset` has them. A campaign draw of 200 upsets over the controller's 3,642 flop bits alone (`tools/upset_campaign.py run --only '^recorder\.controller\.'`, seed 1, window of 4 turns, 2 jobs) on `16b534e` changed no sample and the 10 self-check upsets were all caught (1,222 s), but the recorder is idle in that window, so its 61 upsets in the address pipelines and 24 in the state met no read. |
+| SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us (case `scrub_periods_long`). Since `84b1fe9` the phase is one-hot. A voted phase with no bit or two, which one upset can leave while the copies are a cycle apart (design review, V1), now sends every copy through a recovery (wait, PRECHARGE ALL, AUTO REFRESH, idle within 16 cycles) since `487d08c`, and a running recording ends with its newest turn marked incomplete. `make formal-sdram` proves five properties of that recovery on the shared next-state package and fails on each of three planted faults, but the pin words of the voted cycle and the one before can be garbled, and the recovery before the SDRAM is ready is only proved to keep a legal phase. The single-copy SDRAM pin registers are outside the upset population (recorder page). The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run or `check-ebr-reset` has them. A campaign draw of 200 upsets over the controller's 3,642 flop bits alone (`tools/upset_campaign.py run --only '^recorder\.controller\.'`, seed 1, window of 4 turns, 2 jobs) on `16b534e` changed no sample and the 10 self-check upsets were all caught (1,222 s), but the recorder is idle in that window, so its 61 upsets in the address pipelines and 24 in the state met no read. |
 | Scrub bounds not reached at the top level | unchecked | Under traffic the Ethernet buffers' longest gaps were 150.6 us against 5.7 ms (receive) and 158.7 us against 3.6 ms (transmit) in 11.9 ms of `scrub_periods_long`, because the testbench host waits for every reply and the worst case needs frames at full line rate in both directions. The recorder FIFO reached its bound only in the long case (17.89 us of 20.48 us in CI). Every other bound was reached exactly (Top-level testbench, Scrub periods). |
 | Words that hold no data | weakness | Post-mortem addresses 500 to 511 of every slot are never written while the buffer records and are read only by the frozen sweep, so upsets there build up through a long recording, and a double error that the sweep then finds raises the mute. Table addresses 1,000 to 1,023 of each bank are never read or written. The scrub watch leaves both out. |
 | Reply spoiled in the transmit buffer | weakness | A double error in the transmit buffer mutes the unit, but the reply is still sent with a valid FCS and no UDP checksum, so the host sees wrong data and only the mute and its cause reveal it (case `double_tx_buffer`). |
 | Half-cycle paths | unchecked | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. Their half-cycle paths have not been read in a routed report. |
 | ADC FIFO latency change | target missed | Since `da34910` each read-side copy of the FIFO level check also keeps a band of the sums seen since the read started (specification, section Fiducial). A lost or extra ADC edge then mutes within 9 cycles at any ADC phase, also when it falls in the cycle in which the drifting ADC edge passes a sampling point, except at the first such passage since the read started, and a one-cycle read stall mutes within 5. In `latency_slip_crossing` 8 of 22 such slips muted only after 1,009 cycles on the RTL of `5569e6d` and none did on `da34910`. A slip in the cycle of the ADC edge's first passage through a sampling point since the read started is still seen only at the next marker, up to 1,014 cycles plus the mute path `G` (1,014 measured in `latency_slip_first_crossing`, which checks the next marker and not the one-turn limit). An ADC clock that swings across its sampling point, as in the top-level cases, passes it long before ready. The top-level cases `adc_slip_lost_rising`, `adc_slip_lost_falling`, `adc_slip_extra_rising` and `adc_slip_extra_falling`, written from the specification against the RTL of `5569e6d`, where `amp_enable` fell 10,110 to 10,139 ns after the slip, pass on the merged RTL of `f1548ea` (85.0 to 93.5 ns), and so do their controls `adc_slip_lost_clear` and `adc_slip_extra_clear` (92.5 and 86.0 ns). The ADC edge may now drift through only one of the two sampling points, which an ADC phase within 2 ns of its value at acquisition always meets, and a drift through both mutes once with cause 3 (`latency_drift_limit`). `make test-timing` gave 21 passed on `53b26f9`, `make test-lib` 20 passed on `b03fae2`, `make campaign-short` on `94344e5` gave 240 of 240 upsets without a changed sample and the self-check 10 of 10 (its population of 35,331 flop bits takes in the band registers, but this draw hit none of them), and `make test-datapath` 71 passed and `make test-top TOP_JOBS=2 TOP_BUILD_JOBS=2` 44 passed with the listed miss `recorder_long_rate` on `da34910`, whose RTL `53b26f9` keeps. `make implementation` on `53b26f9` synthesized and packed the image (44,514 LUT4, 44,421 flip-flops, 59,303 LUT cells or 70 %). Out of context the FIFO's read clock routes at 153.49 MHz (155.91 before) and `lfb_timing` at 142.69 MHz, but the band logic has not been timed in the placed image, and the library page still describes the step check alone. |
+| Transmit byte path | weakness | The transmit FCS is computed from `tx_data`, the register that drives the pins, so an upset in it or in the voted byte register before it goes out with a matching FCS, and replies carry a zero UDP checksum, so the host takes a wrong byte (design review, V3). A non-zero UDP checksum on replies would close it and was not built. |
 | Transmitter wait after a control reset | unchecked | After a control reset the engine waits until the transmitter has finished the post that is still pending, because its reply buffers restart at buffer 0. A copy of the RTL without that wait passes `test-eth`, since no case holds the transmitter in its own reset across a control reset (register path page, section Tests). |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
@@ -163,7 +170,7 @@ Failing checks that stay in CI as known misses are listed in
 | Placers with fences | open | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die, so every fence is a whole-width stripe (run records Full image, third and fourth routed run). On the netlist with shared next-state functions it does not finish with the plain fences (eighth and ninth routed run), so `make pnr` places twice and binds the copy flip-flops fed through M from the first placement (pin and bank plan, Floorplan). The 9,768 copy flip-flops fed by their own slice's LUT and the carry chains are still legalised in their stripes. A variant that also packed each coefficient copy's words into a compact block did not converge in the analytic phase (ninth routed run). |
 | Shared next-state functions | weakness | One next-state function now feeds all three copies of the engine's and the bank's state, and one decoder all three double-error flags of a RAM port (design review, L1). Every flip-flop and RAM upset is still outvoted, but a single-event transient or a configuration-memory upset in that logic reaches all three copies, which the unit's fault model leaves out. The timing of these functions, which fan out to three bands, was read only out of context. The review's reset hazard at the bank's commit (L3) is fixed by reasoning only, because a zero-delay simulation cannot place a reset inside a setup window. |
 | Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (64 on the seeded placement of the ninth run, 109 on the sixth run's). `constraints/band_repair.py` moves them before routing. On the routed one-copy diagnostic of the fifth run the band check found every protected flip-flop in its band except the copies removed on purpose, but no routed image of the design exists. |
-| Frozen reader | weakness | The register path grew by about 2,100 LUT4 and 1,000 flip-flops in synthesis, 1,125 LUT4 of them in the three engine copies, which vote about 50 more state bits each. The path from the engine's read pointers through the FIFO's LUT RAM and its 41-bit SECDED decoder into the engine's next state is timed only in the whole image, which has not been placed with it. A double error in a FIFO word ends the run with `NOT_READY` and does not mute, and the FIFO's LUT RAM is not swept. The post-mortem buffer's frozen sweep period doubles under streamed reads (at most about 330 us). `campaign-every-flop` on `658b383` upset each of the frozen reader's 615 flop bits once, all `same`, but with no long read in progress. No full draw has been run with the frozen reader or the lanes of the transmit buffer, although the population takes them in (each lane as a RAM of its own), and the change has had no review of its own in the design review table. |
+| Frozen reader | weakness | The register path grew by about 2,100 LUT4 and 1,000 flip-flops in synthesis, 1,125 LUT4 of them in the three engine copies, which vote about 50 more state bits each. The path from the engine's read pointers through the FIFO's LUT RAM and its 41-bit SECDED decoder into the engine's next state is timed only in the whole image, which has not been placed with it. A double error in a FIFO word was answered `NOT_READY` without a mute until `6c806c9`, and is now answered `RAM_ERROR`, mutes with cause 5 and counts in the post-mortem counters (design review, V2). The FIFO's LUT RAM is not swept, and its scrub bound (about 16 us) is estimated from the engine's steps, not measured. The post-mortem buffer's frozen sweep period doubles under streamed reads (at most about 330 us). `campaign-every-flop` on `658b383` upset each of the frozen reader's 615 flop bits once, all `same`, but with no long read in progress. No full draw has been run with the frozen reader or the lanes of the transmit buffer, although the population takes them in (each lane as a RAM of its own), and the readout path and the SDRAM controller had a review of their own, against the requirements and the documents alone (design review, section Readout path and SDRAM controller, V1 to V6). |
 | Several requests in flight | not modelled | The Murphi models keep one request outstanding. The frozen reader keeps up to 32 post-mortem words on their way to the engine, and its chunk handshake and drain after a stopped run were checked only in simulation (`test-eth`, top-level cases), not model-checked. |
 | Table writes over the pins | slow | About 2.2 us per written word, so loading all 1,000 bunches of one table takes about 2.2 ms. |
 | Primitive models | assumed | PLL lock and slewing, DCSC SEL1, ECLKSYNCB stop latency and DP16KD reset details are the models' own choices from the data sheets. |
