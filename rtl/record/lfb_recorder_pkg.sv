@@ -114,7 +114,7 @@ package lfb_recorder_pkg;
     logic              wrapped;
     logic              host_trigger;
     logic              writer_seen;
-    logic              lost;            // run cut by a recovery
+    logic              lost;            // turn cut by a recovery
     logic              read_pending;
     logic [2:0]        read_hold;
     logic              read_go;         // read_pending && read_hold == 0

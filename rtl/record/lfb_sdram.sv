@@ -141,7 +141,7 @@ module lfb_sdram
     end
 
     for (genvar copy = 0; copy < 3; copy++) begin : copy_outputs
-        assign record_enable_copies[copy] = state_copies[copy].running && !state_copies[copy].lost;
+        assign record_enable_copies[copy] = state_copies[copy].running;
         assign host_trigger_copies[copy]  = state_copies[copy].host_trigger;
         assign running_copies[copy]       = state_copies[copy].running;
         assign quiet_copies[copy]         = !(state_copies[copy].at[CONTROLLER_WRITE_BURST]
@@ -381,6 +381,7 @@ module lfb_sdram_copy
         inputs.stream_in_range = stream_in_range;
         inputs.stream_ready    = stream_ready;
         inputs.stream_last     = issued + 1'b1 == count;
+        inputs.turn_end        = popped && position_last;
     end
 
     assign pop          = writes_word(state, inputs);
@@ -413,7 +414,8 @@ module lfb_sdram_copy
 
     // A voted phase that is not one-hot, which copies a cycle apart and an
     // upset in a third can give, would stop every phase term or run two
-    // phases side by side. It is replaced by the recovery instead.
+    // phases side by side. It is replaced by the recovery instead, here and
+    // in the states held for the next vote.
     assign state_voted = (state_seen[0] & state_seen[1]) | (state_seen[0] & state_seen[2])
                        | (state_seen[1] & state_seen[2]);
     assign recovering  = !phase_legal(state_voted);
@@ -449,7 +451,8 @@ module lfb_sdram_copy
             state       <= RESET_STATE;
         end else begin
             inputs_seen <= inputs;
-            state_seen  <= state_copies;
+            for (int copy = 0; copy < 3; copy++)
+                state_seen[copy] <= held(state_voted, inputs_seen, state_copies[copy]);
             state       <= step(state_voted, inputs_seen, inputs);
         end
     end

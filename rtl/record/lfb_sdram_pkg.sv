@@ -35,6 +35,7 @@ package lfb_sdram_pkg;
       logic               stream_in_range;
       logic               stream_ready;
       logic               stream_last;
+      logic               turn_end;
   } controller_inputs_t;
 
   localparam controller_state_t RESET_STATE = '{
@@ -106,7 +107,7 @@ package lfb_sdram_pkg;
       stream_word = stream_reads(s, i);
       stream_end  = s.at[CONTROLLER_STREAM_READ] && s.free && !stream_word;
       start       = starts(s, i);
-      stop        = s.running && (!i.fifo_ready || ((s.writer_seen || s.lost) && !i.writer_active
+      stop        = s.running && (!i.fifo_ready || (s.writer_seen && !i.writer_active
                                                     && !i.available && s.at[CONTROLLER_IDLE]));
       block_taken = i.block_request && s.stopped && !s.running && s.ready && !s.read_pending;
       stream_taken = (stream_word || stream_refuses(s, i)) && i.stream_last;
@@ -177,7 +178,7 @@ package lfb_sdram_pkg;
       n.wrapped      = (s.wrapped || i.wraps) && !start;
       n.host_trigger = (i.trigger_request && s.running) || (s.host_trigger && !stop && !start);
       n.writer_seen  = (s.writer_seen || (s.running && i.writer_active)) && !start;
-      n.lost         = s.lost && !start;
+      n.lost         = s.lost && !start && !i.turn_end;
 
       // Host reads. A read is taken only when none is pending, so the end
       // of one and the start of the next never meet in a cycle.
@@ -207,7 +208,7 @@ package lfb_sdram_pkg;
   // has been issued, so the copies go back to that wait. Otherwise they wait,
   // then precharge all banks and refresh, or repeat the initial refreshes and
   // the mode register if the SDRAM was not ready yet. A running recorder
-  // ends its run as after an overflow.
+  // goes on and marks the turn in progress incomplete.
   function automatic controller_state_t recovered(controller_state_t s, controller_inputs_t i);
       controller_state_t phaseless;
       controller_state_t n;
@@ -222,6 +223,15 @@ package lfb_sdram_pkg;
       n.free        = !s.powered;
       n.lost        = n.lost || s.running;
       return n;
+  endfunction
+
+  // State held for the next vote. After an illegal vote the entry replaces
+  // every copy's state of that cycle, because those states lead the other
+  // of the two interleaved chains, which would otherwise carry on beside the
+  // recovery or enter it again a cycle later.
+  function automatic controller_state_t held(controller_state_t voted, controller_inputs_t seen,
+                                             controller_state_t copy);
+      return phase_legal(voted) ? copy : recovered(voted, seen);
   endfunction
 
   // One-hot test in groups of three phases, so that it is two LUT levels
