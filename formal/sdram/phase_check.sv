@@ -6,6 +6,7 @@ module phase_check
     parameter int STEPS = 16
 ) (
     input  controller_state_t               voted,
+    input  controller_state_t               other,
     input  controller_inputs_t              seen,
     input  controller_inputs_t [STEPS-1:0]  inputs,
     output logic                            legal_kept,
@@ -31,11 +32,11 @@ module phase_check
     assign every_vote_legal = phase_legal(next);
 
     // An illegal vote enters the recovery, or the power-up wait before it has
-    // ended, and a running recorder loses its run
+    // ended, and a running recorder goes on with its turn marked
     assign recovery_entered = phase_legal(voted)
         || (voted.powered ? next.at == (CONTROLLER_PHASES'(1) << CONTROLLER_RECOVER) && !next.free
                           : next.at[CONTROLLER_POWER_WAIT] || next.at[CONTROLLER_INIT_PRECHARGE])
-           && (!voted.running || entry.lost);
+           && (!voted.running || (entry.lost && (entry.running || !seen.fifo_ready)));
 
     // The cycle of an illegal vote keeps its block read, chunk, trigger and
     // turn wrap
@@ -47,20 +48,29 @@ module phase_check
             && (!seen.wraps || entry.wrapped || starts(voted, seen)));
 
     // From an illegal vote with the SDRAM ready, cycle k after the vote, the
-    // sequence is the same for every input: PRECHARGE ALL at 7, AUTO REFRESH
-    // at 9, idle and free at 16.
+    // sequence is the same for every input and for any state of the other
+    // chain (other, the copies' own state in the cycle of the vote): PRECHARGE
+    // ALL at 7, AUTO REFRESH at 9, idle and free at 16. One copy stands for
+    // all three, so each vote is the state that it holds.
     controller_state_t [STEPS:0] chain;
+    controller_state_t [STEPS:0] vote;
+    controller_inputs_t [STEPS:0] registered;
     logic [STEPS:0]              step_ok;
 
-    assign chain[0] = entry;
-    assign chain[1] = step(voted, seen, inputs[0]);
+    assign chain[0]      = other;
+    assign vote[0]       = voted;
+    assign registered[0] = seen;
 
-    for (genvar k = 1; k < STEPS; k++) begin : steps
-        assign chain[k + 1] = advance(chain[k], inputs[k]);
+    for (genvar k = 0; k < STEPS; k++) begin : steps
+        assign chain[k + 1]      = step(vote[k], registered[k], inputs[k]);
+        assign vote[k + 1]       = held(vote[k], registered[k], chain[k]);
+        assign registered[k + 1] = inputs[k];
     end
 
     for (genvar k = 0; k <= STEPS; k++) begin : expected
-        if (k < RECOVERY_WAIT) begin : waiting
+        if (k == 0) begin : vote_cycle
+            assign step_ok[k] = 1'b1;
+        end else if (k < RECOVERY_WAIT) begin : waiting
             assign step_ok[k] = chain[k].at == (CONTROLLER_PHASES'(1) << CONTROLLER_RECOVER) && !chain[k].free;
         end else if (k == RECOVERY_WAIT) begin : precharge
             assign step_ok[k] = chain[k].at == (CONTROLLER_PHASES'(1) << CONTROLLER_RECOVER) && chain[k].free;

@@ -7,9 +7,11 @@ FORMAL_SDRAM_FILES := rtl/record/lfb_recorder_pkg.sv $(FORMAL_SDRAM_PKG)
 .PHONY: formal-sdram
 
 # Proves each property of formal/sdram/phase_check.sv on the package, then on
-# three planted copies: one that keeps an illegal vote (the first step without
-# the legality test), one whose recovery wait covers tRAS but not tRFC, and
-# one whose recovery drops the inputs of the cycle of the vote.
+# four planted copies: one that keeps an illegal vote (the first step without
+# the legality test), one whose recovery wait covers tRAS but not tRFC, one
+# whose recovery drops the inputs of the cycle of the vote, and one that holds
+# the copies' own states for the next vote after an illegal one, so that the
+# other chain goes on beside the recovery.
 # Each copy must fail its property, and a run that gives neither a proof nor a
 # failure counts as broken.
 define formal_sdram_run
@@ -39,8 +41,13 @@ $(FORMAL_SDRAM_BUILD)/inputs_dropped.sv: $(FORMAL_SDRAM_PKG)
 	sed 's/      n = advance(phaseless, i);/      n = s;/' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL planted copy inputs_dropped is unchanged"; rm -f $@; exit 1; }
 
+$(FORMAL_SDRAM_BUILD)/chain_kept.sv: $(FORMAL_SDRAM_PKG)
+	@mkdir -p $(FORMAL_SDRAM_BUILD)
+	sed 's/      return phase_legal(voted) ? copy : recovered(voted, seen);/      return copy;/' $< > $@
+	@! cmp -s $< $@ || { echo "FAIL planted copy chain_kept is unchanged"; rm -f $@; exit 1; }
+
 formal-sdram: $(FORMAL_SDRAM_BUILD)/kept_illegal.sv $(FORMAL_SDRAM_BUILD)/short_wait.sv \
-              $(FORMAL_SDRAM_BUILD)/inputs_dropped.sv
+              $(FORMAL_SDRAM_BUILD)/inputs_dropped.sv $(FORMAL_SDRAM_BUILD)/chain_kept.sv
 	$(call formal_sdram_run,package,$(FORMAL_SDRAM_FILES),legal_kept,proved)
 	$(call formal_sdram_run,package,$(FORMAL_SDRAM_FILES),every_vote_legal,proved)
 	$(call formal_sdram_run,package,$(FORMAL_SDRAM_FILES),recovery_entered,proved)
@@ -49,3 +56,4 @@ formal-sdram: $(FORMAL_SDRAM_BUILD)/kept_illegal.sv $(FORMAL_SDRAM_BUILD)/short_
 	$(call formal_sdram_run,kept_illegal,rtl/record/lfb_recorder_pkg.sv $(FORMAL_SDRAM_BUILD)/kept_illegal.sv,every_vote_legal,failed)
 	$(call formal_sdram_run,short_wait,rtl/record/lfb_recorder_pkg.sv $(FORMAL_SDRAM_BUILD)/short_wait.sv,recovery_sequence,failed)
 	$(call formal_sdram_run,inputs_dropped,rtl/record/lfb_recorder_pkg.sv $(FORMAL_SDRAM_BUILD)/inputs_dropped.sv,recovery_keeps_inputs,failed)
+	$(call formal_sdram_run,chain_kept,rtl/record/lfb_recorder_pkg.sv $(FORMAL_SDRAM_BUILD)/chain_kept.sv,recovery_sequence,failed)
