@@ -577,9 +577,18 @@ entry (``recovered``) in place of the first step of ``advance``. The entry
 advances the cycle of the vote as if no phase were active, so a block read, a
 chunk, a trigger or a turn wrap that arrived in that cycle is kept, and then
 replaces the phase. The three copies register the same three states, so they
-all enter the recovery at the first edge after the illegal vote. Counted from
-the cycle in which the illegal vote is formed (cycle 0), the recovery runs as
-in the table.
+all enter the recovery at the first edge after the illegal vote.
+
+A copy's state comes from the vote of the states two cycles before, so the
+cycles form two interleaved chains, and an upset in one cycle spoils only one
+of them. At the same edge every copy therefore also replaces the states that
+it holds for the next vote with the entry (``held``). The next vote is then
+the entry itself, and both steps from it give the state one cycle into the
+recovery, so the other chain stops what it was doing and follows. Without
+this, a chain that was not spoiled went on writing beside the recovery, and
+a phase that had stood for two cycles entered the recovery twice, a cycle
+apart. Counted from the cycle in which the illegal vote is formed (cycle 0),
+the recovery runs as in the table, whether one chain or both were spoiled.
 
 .. list-table:: Recovery from an illegal voted phase, SDRAM ready
    :header-rows: 1
@@ -588,8 +597,9 @@ in the table.
      - Phase of every copy
      - Command
    * - 0
-     - each copy's own phase, advanced from the legal vote before
-     - whatever the copies decide, ACTIVE and AUTO REFRESH included
+     - each copy's own phase, from the other chain, which may be legal
+     - whatever the copies decide, write data, ACTIVE and AUTO REFRESH
+       included
    * - 1 to 6
      - ``CONTROLLER_RECOVER``, waiting
      - NOP, DQM high
@@ -610,9 +620,9 @@ in the table.
      - the next access or refresh
 
 The wait of seven cycles (``RECOVERY_WAIT``) covers ``tRAS`` (5) from an
-ACTIVE in cycle 0 and ``tRFC`` (7) from an AUTO REFRESH in cycle 0. DQM is high
-from cycle 1, so a write burst that is still running takes no more data and
-the PRECHARGE ALL meets ``tWR``. A refresh that fell due just before the
+ACTIVE in cycle 0, ``tRFC`` (7) from an AUTO REFRESH in cycle 0 and ``tWR``
+from write data in cycle 0. DQM is high from cycle 1, so a write burst takes
+no more data after cycle 0. A refresh that fell due just before the
 recovery is sent in cycle 9, at most 14 cycles late (the 5 cycles of a burst's
 end and the 9 of the recovery), within the 20 cycles of slack in the 760-cycle
 interval.
@@ -625,12 +635,13 @@ see an ordinary command before them.
 
 The recovery ends the work in flight as follows:
 
-- A running recorder ends its run as after an overflow. The controller sets
-  ``lost``, which takes the writer's record enable away while the running
-  flag stays high. The writer stops, the controller writes the words still in
-  the FIFO and then stops, and ``recorder_status`` shows the newest turn
-  incomplete (bit 3) whatever the position in the turn. The next start clears
-  ``lost``.
+- A running recorder goes on. The word address and the turn counters count
+  only the words popped, so the next burst opens at the next word owed, and
+  the FIFO holds the words that arrive in the 16 cycles of the recovery. The
+  controller sets ``lost``, which marks the turn in progress incomplete
+  (``recorder_status`` bit 3) as long as it is the newest, so a run stopped in
+  that turn shows it as for a lost burst. The end of the turn (its last word
+  popped) and the next start clear ``lost``, and every later turn is whole.
 - A host read keeps its pending flag, so it is read again from a new ACTIVE
   after the recovery and answered with the word of that second read.
 - A stream word already on its way to the input registers is marked refused,
@@ -642,18 +653,26 @@ The recovery ends the work in flight as follows:
 The pin words of cycle 0 and of the cycle before it can come from copies that
 disagree, and a bitwise vote of three different pin words can form any
 command, so the words that a burst writes or reads in those two cycles can be
-wrong. We accept this because it needs an upset in the cycle of a skew. The
-words of a recording that can be lost were popped just before the recovery.
-The words still in the FIFO then, and the few that the writer pushes before
-it stops, are written after them. If the newest turn holds fewer words than
-those, a lost word lies in the turn before the newest, which the status still
-shows whole.
+wrong. We accept this because it needs an upset in the cycle of a skew. A
+spoiled phase in a write burst can also leave out the burst's WRITE, and the
+words of that burst up to the recovery are then lost. Every such word was
+popped in the last two cycles before the recovery. If the turn ended in
+those cycles, a lost word lies in the turn before the one that ``lost``
+marks.
+
+The entry advances the cycle of the vote as if no phase were active. With
+one chain spoiled, the other chain's state of that cycle is legal, and its
+decisions reach the pins but not the entry. A host read that ends in that
+cycle is therefore answered and then read and answered again, and a chunk
+whose last word is issued then is not ended and goes on issuing. Both need
+the recorder stopped and an upset in the cycle of a skew, and no test covers
+them.
 
 An illegal vote always comes with registered copies that disagree, so copy A
 counts it as a repair (error counter 22).
 
-The next-state functions (``advance``, ``recovered``, ``phase_legal`` and
-``step``, which is both steps of a copy) are in the package ``lfb_sdram_pkg``,
+The next-state functions (``advance``, ``recovered``, ``held``, ``phase_legal``
+and ``step``, which is both steps of a copy) are in the package ``lfb_sdram_pkg``,
 so that the copies and a SAT harness (``formal/sdram``, ``make formal-sdram``)
 read the same code. The harness proves five properties with ``sat -prove``
 over every state and every input.
@@ -671,23 +690,27 @@ over every state and every input.
    * - ``recovery_entered``
      - an illegal vote enters ``CONTROLLER_RECOVER`` with its wait running, or
        the power-up wait before that has ended, and a running recorder sets
-       ``lost``
+       ``lost`` and keeps running unless the FIFO was reset
    * - ``recovery_keeps_inputs``
      - the entry keeps a block read, a chunk, a host trigger and a turn wrap
        of the cycle of the vote
    * - ``recovery_sequence``
-     - with the SDRAM ready, the phases of cycles 0 to 16 are those of the
-       table above for every input
+     - with the SDRAM ready, the phases of cycles 1 to 16 are those of the
+       table above for every input and every state of the other chain in
+       cycle 0, following the state register and the state held for the vote
+       together
 
-The target also proves three planted copies of the package, which must fail.
+The target also proves four planted copies of the package, which must fail.
 In the first, both steps run without the test, as in the controller before,
 and ``every_vote_legal`` fails. In the second, the recovery waits ``tRAS`` (5
 cycles) instead of ``tRFC``, and ``recovery_sequence`` fails. In the third,
 the entry takes the voted state without advancing it, and
 ``recovery_keeps_inputs`` fails. That was the first form of the entry, which
-would have lost a turn wrap and with it the window addresses. On ``487d08c``
-the five properties were proved and each planted copy failed its own property
-as it must, in about 10 s. The harness does not cover the pin words, which
+would have lost a turn wrap and with it the window addresses. In the fourth
+(``chain_kept``), the copies hold their own states for the next vote after an
+illegal one, as before ``held``, and ``recovery_sequence`` fails. On
+``acd2b05`` the five properties were proved and each planted copy failed its
+own property as it must, in 27 s for the whole target. The harness does not cover the pin words, which
 each copy decodes from its phase and which only the SDRAM model checks in
 simulation, nor the recovery before the SDRAM is ready beyond its one-hot
 phase, nor the counters. No equivalence of the new
@@ -696,7 +719,8 @@ function with the one before it was run.
 No simulation on ``487d08c`` gives an illegal vote. The upsets of
 ``test-recorder`` hit one copy at a time, which leaves the vote legal, and a
 case that skews one copy's FIFO level by a cycle and upsets the phase of a
-second copy in the same cycle is not yet in the testbench. The existing tests
+second copy in the same cycle was not yet in the testbench (section Tests of
+the recovery). The existing tests
 pass on ``487d08c``: ``make lint``, ``test-sdram-model`` (27 of 27),
 ``test-recorder`` (172 of 172) and the top-level cases ``recorder``,
 ``recorder_rate`` (200.7 MB/s), ``recorder_long_rate`` (103.51 MB/s against
@@ -759,6 +783,19 @@ after the upset, and refreshes were at most 761 cycles apart afterwards, but:
   cycles and the model reported ``tRP`` and ``tRFC``,
 - in all six the recorder had stopped (``recorder_status`` 0x1a, its newest
   turn incomplete), where the cases require it still running.
+
+The entry is now held for the next vote, and a running recorder goes on (section
+Illegal voted phase). On ``2385c2a`` ``make test-recorder`` gave 178 passed
+and 0 failed in 794 s, the six among them, and the SDRAM model reported no
+error in its 34,327,252 cycles. In every case the three copies issued one
+PRECHARGE ALL, 12 cycles after the upset with one chain spoiled and 11 with
+both (the testbench counts from the write of the own registers, a cycle
+before the illegal vote in the one-stage cases, and the pin word lags by 4),
+then AUTO REFRESH 2 cycles later, and refreshes were 761 to 766 cycles apart
+for the next 100 us. The recorder was still running, and every turn after
+the one of the upset was whole once the trigger had stopped it. The cases
+accept either state of the incomplete mark, so the marking of the upset's
+turn by ``lost`` is not checked by them.
 
 Stream of long block reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1082,9 +1119,19 @@ static placer.
      - state logic of copy A (seed 1, 7.20 ns) or copy B (seed 2, 6.95 ns),
        from ``state_seen`` through the vote, the one-hot test and ``step``,
        8 LUTs, or the carry chain of the refresh counter (seed 3, 7.13 ns)
+   * - ``2385c2a``, entry held for the next vote
+     - 1
+     - 137.16
+     - 4,085
+     - 584
+     - 3,602
+     - state logic of copy B, 7 LUTs, 7.29 ns
 
 The figures of ``16b534e`` and ``487d08c`` come from ``make ooc
-UNIT=lfb_sdram PNR_SEED=n`` into one build folder per seed. In the first form of the recovery the one-hot
+UNIT=lfb_sdram PNR_SEED=n`` into one build folder per seed. Holding the entry
+for the next vote puts a multiplexer in front of each copy's nine held states
+and adds 468 LUT4, but it lies beside the two steps and not on their path.
+Seeds 2 and 3 were not run on ``2385c2a``. In the first form of the recovery the one-hot
 test selected the input of the second step, and the controller routed at
 108.24 MHz on seed 1 with 14 LUTs on its worst path. A synthesis of the state
 logic alone (a probe module that is not kept) gave 9 LUT levels without the
