@@ -797,6 +797,12 @@ the one of the upset was whole once the trigger had stopped it. The cases
 accept either state of the incomplete mark, so the marking of the upset's
 turn by ``lost`` is not checked by them.
 
+On ``acd2b05``, whose RTL is that of ``2385c2a``, ``make lint`` passed,
+``test-sdram-model`` gave 27 of 27, ``test-record`` 39 of 39 and
+``formal-sdram`` its five proofs and four planted failures. The upset
+campaign, the whole-image synthesis and the top-level cases other than those
+below were not run on it.
+
 Stream of long block reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
