@@ -799,9 +799,14 @@ turn by ``lost`` is not checked by them.
 
 On ``acd2b05``, whose RTL is that of ``2385c2a``, ``make lint`` passed,
 ``test-sdram-model`` gave 27 of 27, ``test-record`` 39 of 39 and
-``formal-sdram`` its five proofs and four planted failures. The upset
-campaign, the whole-image synthesis and the top-level cases other than those
-below were not run on it.
+``formal-sdram`` its five proofs and four planted failures. On ``7917e4d``,
+with the same RTL, the top-level cases ``recorder`` (202.0 MB/s),
+``recorder_rate`` (200.7 MB/s, 109 bursts, 33 refreshes),
+``recorder_long_rate`` (103.51 MB/s against 100), ``record_resets`` and
+``double_recorder_fifo`` passed (``make test-top TOP_JOBS=2``), each with no
+error from the SDRAM model. The other top-level cases, the upset campaign,
+the whole-image synthesis and out-of-context seeds other than 1 were not run
+on this RTL.
 
 Stream of long block reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
