@@ -591,15 +591,19 @@ points on which the documents were silent and that the documents now state.
        phases run side by side.
      - serious
      - A voted phase that is not one-hot is never advanced. At the next edge
-       every copy enters a recovery: NOP for six cycles (tRAS and tRFC),
-       PRECHARGE ALL, AUTO REFRESH, idle by cycle 16. A running recording
-       ends with its newest turn marked incomplete, a pending host read is
-       read again, and stream words in flight are refused (recorder page,
-       Copies of the controller).
-     - ``make formal-sdram`` (five properties proved, three planted faults
-       each failing its own property); ``test-recorder``,
-       ``test-sdram-model`` and the top-level recorder cases on ``487d08c``;
-       directed test ``sdram_phase_recovery`` in ``test-recorder``
+       every copy enters a recovery, and it also stores the recovery entry
+       as the copies' states for the next vote, so both interleaved state
+       chains run one recovery: a wait for tRAS and tRFC with DQM high,
+       PRECHARGE ALL, AUTO REFRESH, idle. A running recording goes on with
+       the turn marked incomplete, a pending host read is read again, and
+       stream words in flight are refused (recorder page, Illegal voted
+       phase).
+     - ``make formal-sdram`` (five properties proved, four planted faults
+       each failing its own property); the six ``sdram_phase_recovery``
+       cases of ``test-recorder``, written by an engineer who did not write
+       the recovery, which failed on the first recovery of ``487d08c``
+       (``tWR``, a doubled PRECHARGE ALL, a stopped recording) and pass on
+       ``2385c2a``; ``test-sdram-model`` and the top-level recorder cases
    * - V2
      - A 1,000-word long read from 0x100000 with a double error in the frozen
        reader's FIFO word that carries window word 700 ended with a

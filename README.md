@@ -66,20 +66,26 @@ buffer and the SDRAM recorder with long block reads of their frozen data,
 both streamed to the register engine, and error counters per RAM and per
 unit, checked through the register bank and at the pins. Every unit that can
 be placed alone meets its out-of-context target. The full image still does
-not route. Its multipliers now sit in single DSP rows, and its copies are
-placed in two steps, which gives the first banded placement since the
-next-state functions were shared, but routed, that placement levelled off at
-67,672 overused wires (run record Full image, ninth routed run,
-`runs/full-image-9.rst`).
-The figures in this section come from the RTL of commit `5208f05` and from the
+not route, and the cause is now the netlist rather than the bands alone.
+Placed without copy fences it levels off at 15,359 overused wires, half of
+them on the coefficient copies, and at 7,031 with those copies given rows of
+their own, almost all of it inside them (run record Full image, tenth routed
+run, `runs/full-image-10.rst`).
+The figures in this section come from the RTL of commit `9da24b8` and from the
 runs named beside them, except where a row or paragraph names another commit.
-`.ci/run` from a fresh clone of `5208f05` (empty `HOME`, `make ci`, 46 minutes
-beside routing and placement runs) gave 681 passed, 0 failed and 0 known
-misses, with `test-top` at 51 cases, `campaign-short` at 240 of 240 upsets
-changing no sample and the self-check 10 of 10 (2,608 s). Later commits change
-only the floorplan script, the documents and this file. CI takes more than
-twice its twenty-minute aim on this loaded machine, and `campaign-short` alone
-takes most of that.
+`.ci/run` from a fresh clone of `9da24b8` (empty `HOME`, `make ci`, 46 minutes
+beside placement and routing runs) gave 684 passed, 0 failed and 6 known
+misses, with `test-top` at 53 cases, `campaign-short` at 240 of 240 upsets
+changing no sample and the self-check 10 of 10 (2,655 s). The 6 known misses
+were the first SDRAM recovery's `sdram_phase_recovery` cases. The later merge
+of `2385c2a` changes only the SDRAM controller, its proof and the documents,
+and on it `test-recorder` gave 178 passed with those six, `formal-sdram`,
+`test-sdram-model` and `lint` passed, the top-level cases `recorder`,
+`recorder_rate`, `recorder_long_rate`, `record_resets`, `double_recorder_fifo`
+and `basic` passed (6 of 6), and the list of known misses is empty again. Synthesis of `9da24b8` gave 42,187 LUT4, 5,718 CCU2C, 42,345 flip-flops,
+100 DP16KD and 108 MULT18X18D, packed into 57,318 LUT cells (68 %). CI takes
+more than twice its twenty-minute aim on this loaded machine, and
+`campaign-short` alone takes most of that.
 
 ### Met
 
@@ -124,7 +130,8 @@ receive MAC 186.81, transmit MAC 184.40 and transmit buffer 196.46 and 203.58.
 The SDRAM controller, 121.33 MHz on `8a85301`, routes at 145.79, 145.96 and
 146.07 MHz on seeds 1 to 3 with the one-hot state and an address pipeline in
 every copy of `16b534e`, and at 138.93, 143.82 and 140.29 MHz with the
-recovery from a phase that is not one-hot on `487d08c` (recorder page,
+first recovery from a phase that is not one-hot on `487d08c` (137.16 MHz on
+seed 1 with the recovery of `2385c2a`) (recorder page,
 Out-of-context results). With the frozen reader's double-error mute and the
 bounded wait after a stream loss (`6c806c9`), the register engine routes at
 74.92 MHz against 67 and the frozen reader at 160.21 (bunch) and 202.55 MHz
@@ -138,7 +145,7 @@ Failing checks that stay in CI as known misses are listed in
 
 | Item | Kind | Reason |
 |---|---|---|
-| SDRAM controller recovery | failing test | The six `sdram_phase_recovery` cases of `test-recorder`, written from the recovery rule (design review, V1), fail on the merged RTL (known misses). With one of the two interleaved state chains spoiled, which is what one upset during a one-cycle skew between copies gives, PRECHARGE ALL goes out while the other chain is still writing (SDRAM model `tWR`). With both spoiled, PRECHARGE ALL and AUTO REFRESH go out twice back to back (`tRP`, `tRFC`). In all six the recovery ends the recording, where the rule wants it to go on with the turn marked incomplete (recorder page, Tests of the recovery). The SAT proof covers the phase only, not the pin commands. |
+| SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
 | Routed image | not finished | The image without copy fences does not route, so no banded placement can (run record Full image, tenth routed run, netlist of `5208f05`). Placed with the datapath fences alone, router2 levelled off at 15,359 overused wires after eight iterations, 49 % of it on the coefficient copies of the synthesizer, the equalizer and the filter bank in rows 4 to 39. With those copies fenced into rows 62 to 93, below the DSP rows, it levelled off at 7,031, and 96 % of what was left was inside the copies themselves, so their storage (every stored bit feeding two LUTs with different partners, word enables, write data to every word) has to change, which is an architecture change that needs its own review. Copy stripes of three rows with the copies seeded from a first placement cut the banding's extra overuse by about two thirds against the committed stripes of nine rows (43,155 against 70,639 at iteration 3) but left 1,689 copy flip-flops outside their stripes, and are not committed. Moving two synthesizer phases to DSP row 58, a sweep in bank pairs and synthesis without `-nowidelut` changed little or made it worse. The committed `make pnr` (stripes of nine rows, ninth routed run) did not route either. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
 | Timing closure | target missed | Placement estimates of the banded seeded placement of `5569e6d`, seed 1 (run record Full image, ninth routed run): clk_bunch 42.8 MHz against 110, clk_eth_tx 67.8 against 125, rgmii_rxc 62.0 against 125, clk_control 40.8 against 50, clk_sdram 65.9 against 100, adc_clk 49.6 against 100. Without copy fences and with the DSP-row fences they were 49.1, 65.1, 87.1, 60.1, 60.0 and 162.5 MHz. No routed critical path of the banded image exists to work from, and no path was read. |
 | Out-of-context targets | partly unchecked | Every unit that can be placed alone meets its target on `8a85301` (Status), and the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
@@ -150,7 +157,7 @@ Failing checks that stay in CI as known misses are listed in
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
 | Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. Every Yosys read of the image needs `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
-| SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us (case `scrub_periods_long`). Since `84b1fe9` the phase is one-hot. A voted phase with no bit or two, which one upset can leave while the copies are a cycle apart (design review, V1), now sends every copy through a recovery (wait, PRECHARGE ALL, AUTO REFRESH, idle within 16 cycles) since `487d08c`, and a running recording ends with its newest turn marked incomplete. `make formal-sdram` proves five properties of that recovery on the shared next-state package and fails on each of three planted faults, but the pin words of the voted cycle and the one before can be garbled, and the recovery before the SDRAM is ready is only proved to keep a legal phase. The single-copy SDRAM pin registers are outside the upset population (recorder page). The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run or `check-ebr-reset` has them. A campaign draw of 200 upsets over the controller's 3,642 flop bits alone (`tools/upset_campaign.py run --only '^recorder\.controller\.'`, seed 1, window of 4 turns, 2 jobs) on `16b534e` changed no sample and the 10 self-check upsets were all caught (1,222 s), but the recorder is idle in that window, so its 61 upsets in the address pipelines and 24 in the state met no read. |
+| SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us (case `scrub_periods_long`). Since `84b1fe9` the phase is one-hot. A voted phase with no bit or two, which one upset can leave while the copies are a cycle apart (design review, V1), now sends every copy through one recovery (wait, PRECHARGE ALL, AUTO REFRESH, idle) since `2385c2a`, and a running recording goes on with the turn marked incomplete (row SDRAM controller recovery). `make formal-sdram` proves five properties of that recovery on the shared next-state package and fails on each of four planted faults, and the recovery before the SDRAM is ready is only proved to keep a legal phase. The single-copy SDRAM pin registers are outside the upset population (recorder page). The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run or `check-ebr-reset` has them. A campaign draw of 200 upsets over the controller's 3,642 flop bits alone (`tools/upset_campaign.py run --only '^recorder\.controller\.'`, seed 1, window of 4 turns, 2 jobs) on `16b534e` changed no sample and the 10 self-check upsets were all caught (1,222 s), but the recorder is idle in that window, so its 61 upsets in the address pipelines and 24 in the state met no read. |
 | Scrub bounds not reached at the top level | unchecked | Under traffic the Ethernet buffers' longest gaps were 150.6 us against 5.7 ms (receive) and 158.7 us against 3.6 ms (transmit) in 11.9 ms of `scrub_periods_long`, because the testbench host waits for every reply and the worst case needs frames at full line rate in both directions. The recorder FIFO reached its bound only in the long case (17.89 us of 20.48 us in CI). Every other bound was reached exactly (Top-level testbench, Scrub periods). |
 | Words that hold no data | weakness | Post-mortem addresses 500 to 511 of every slot are never written while the buffer records and are read only by the frozen sweep, so upsets there build up through a long recording, and a double error that the sweep then finds raises the mute. Table addresses 1,000 to 1,023 of each bank are never read or written. The scrub watch leaves both out. |
 | Reply spoiled in the transmit buffer | weakness | A double error in the transmit buffer mutes the unit, but the reply is still sent with a valid FCS and no UDP checksum, so the host sees wrong data and only the mute and its cause reveal it (case `double_tx_buffer`). |
