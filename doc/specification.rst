@@ -1006,9 +1006,8 @@ Coefficient banks
 Every coefficient word lives in the unit that reads it, in a coefficient bank
 (instance ``coefficients`` of ``lfb_coeff_bank``) clocked by ``clk_bunch``. The
 register bank keeps no copy. Each unit holds both banks of its own words in
-three copies (``copy_a``, ``copy_b``, ``copy_c``), each word behind its own
-clock enable, and only the power-on reset clears them. A bunch reset never
-clears a coefficient word.
+three copies (``copy_a``, ``copy_b``, ``copy_c``), and only the power-on reset
+clears them. A bunch reset never clears a coefficient word.
 
 .. list-table:: Words of each unit's coefficient bank
    :header-rows: 1
@@ -1034,34 +1033,65 @@ clears a coefficient word.
      - 0 to 23
      - 18
 
-The datapath gives the bank of the sample in hand every cycle. The bank
-selects that bank's words in each copy, the three are voted next to the
-multipliers, and the vote is registered twice, so the voted words reach the
-datapath two cycles after the bank (``COEFF_LATENCY``). These registers are
-rewritten every cycle, so an upset in one of them spoils one bunch for one
-turn.
+A copy keeps its ``2 * WORDS`` words (``PLACES``) in a ring, a shift register
+of ``PLACES`` places as wide as the unit's widest word. Word ``w`` of bank ``b``
+is ring word ``2 * w + b``. One phase counter in three copies (a
+copy-and-repair counter) counts 0 to ``PLACES - 1``, and in every cycle in which
+the copy shifts, every place takes the word of the place above it, the head
+(place 0) goes round to the last place, and the phase advances. Place ``j``
+then holds ring word ``(j + phase) mod PLACES``, so the head holds the word
+that the phase names. In a cycle in which the copy shifts at phase 0, every
+place is loaded into a cache of ``PLACES`` words, each of its own stored width.
+For example, in the synthesizer (24 words, 48 places) tap 5 of bank 1 is ring
+word 11. It is at the head at phase 11, and it reaches the cache 37 cycles
+later, at the next phase 0.
 
-A local sweep repairs the copies. One pointer in three copies (a
-copy-and-repair counter) steps through both banks, one word per cycle. Each
-copy registers its own word at its own pointer, each copy registers the three
-read words in a register of its own and votes them there, and three cycles after
-the read a copy rewrites its word with that vote if it differs from the copy's
-own read. A copy rewrites only
-when the three pointers agree, its own registered reset is low, its hold is
-low, and no copy has taken a host write in the last 16 cycles. Every copy has
-its own read, vote and write path, so no single path can write one wrong word
-into all three copies. A full pass takes ``2 * WORDS`` cycles, at most 0.48 us.
+The datapath gives the bank of the sample in hand every cycle. The bank
+selects cache word ``2 * w`` or ``2 * w + 1`` in each copy, the three are voted
+next to the multipliers, and the vote is registered twice, so the voted words
+reach the datapath two cycles after the bank (``COEFF_LATENCY``). These
+registers are rewritten every cycle, so an upset in one of them spoils one
+bunch for one turn. The ring, the cache load and the bank select connect
+neighbouring places only, so no word needs an enable of its own and no write
+data goes to every word.
+
+The coefficient hold passes a two-flop synchronizer in each copy. Every copy
+registers the three synchronized holds and shifts in every cycle in which the
+vote of those three is low, so the copies stop and start in the same cycle
+even when their synchronizers resolve a cycle apart. While the ring stands,
+the phase and the cache stand too, and every stored bit is behind a low clock
+enable while the bunch clock is switched. A bunch reset does not stop the
+ring.
+
+A sweep repairs the copies. Each copy registers its own head word, registers
+the three copies' registered heads in a register of its own and votes them
+there. If the three registered phases agree and the vote differs from its own
+read, the copy puts the vote into its ring three cycles after the read, at the
+place that the word has reached by then. A copy writes back only when its own
+registered reset is low, the vote of the holds is low, the ring has shifted in
+each of the three cycles, and no copy has taken a host write in the last
+``PLACES + 16`` cycles. Every copy has its own read, vote and write-back path,
+so no single path can write one wrong word into all three copies. A full pass
+takes ``PLACES`` cycles (at most 48, 0.48 us), and a wrong cache word is
+reloaded at most ``PLACES`` cycles after its ring word is right again.
 
 The register bank reaches a unit through one request port per copy. Copy ``k``
 of the register bank drives a request toggle, the operation (write or read),
 the bank, the local word and 18 bits of data, all held until the next
 request. Copy ``k`` of the unit passes the toggle through its own two-flop
-synchronizer. A write is taken by that copy alone, in a cycle in which its
-registered reset and its hold are low, and masked to the stored bits. A read
-waits for the sweep pointer to reach the word and returns that copy's voted
-word. In both cases the copy then flips its acknowledge toggle and holds a
-status (done or refused) and the read data. A copy whose hold is set answers
-refused and writes nothing.
+synchronizer. A write is taken by that copy alone, masked to the stored bits,
+in the cycle in which its head holds the word and its registered reset, its
+hold and the vote of the holds are low. The copy answers done at its next
+cache load, so the word is in the cache before the done can lead to a swap. A
+reset or hold that rises between the take and the load makes the copy answer
+refused, although the word may have been taken, which a readback shows. A
+write therefore takes at most ``2 * PLACES`` cycles after the synchronizer.
+Another copy can take the same write up to ``PLACES`` cycles and one
+synchronizer cycle later, which the sweep's quiet time covers. A read waits
+for the head to hold the word and returns that copy's vote of the three
+registered heads. In both cases the copy then flips its acknowledge toggle and
+holds a status (done or refused) and the read data. A copy whose hold is set
+answers refused and writes nothing.
 
 On the control side each register bank copy synchronizes the three
 acknowledge toggles with a two-flop chain each. The operation completes when at

@@ -1,9 +1,11 @@
 // Coefficient bank of one datapath unit: both banks of its words in three
-// copies on clk_bunch, each word behind its own clock enable. The words of the
-// bank given each cycle are voted and reach the datapath two registers later.
-// A sweep pointer reads one word per cycle in every copy, and a copy whose word
-// differs from the vote of the three rewrites it through its own path. Each copy
-// answers the register bank on its own request port.
+// copies on clk_bunch. Each copy keeps its words in a ring that moves one place
+// per cycle and loads all of them into a cache once per turn of the ring, and
+// the bank given each cycle selects cache words that are voted and reach the
+// datapath two registers later. Every copy reads the word at its ring's head,
+// votes the three heads and puts the vote back into its own ring where the word
+// has moved to, so the sweep needs no read multiplexer and a write needs no
+// word enables.
 module lfb_coeff_bank
   import lfb_pkg::*;
 #(
@@ -21,13 +23,22 @@ module lfb_coeff_bank
   input  logic                             bank,
   output logic [WORDS-1:0][COEFF_BITS-1:0] words,
 
-  // a copy's word or pointer is being repaired
+  // a copy's word, phase or shift is being repaired
   output logic                             repair
 );
-  localparam int ADDRESSES    = 2 * WORDS;
-  localparam int ADDRESS_BITS = $clog2(ADDRESSES);
+  localparam int PLACES     = 2 * WORDS;
+  localparam int PHASE_BITS = $clog2(PLACES);
 
-  // sweep pointer
+  function automatic int widest();
+    int bits = 1;
+    for (int w = 0; w < WORDS; w++)
+      if (int'(WORD_BITS[w]) > bits) bits = int'(WORD_BITS[w]);
+    return bits;
+  endfunction
+
+  localparam int RING_BITS = widest();
+
+  // ring phase
   logic power_on_reset;
 
   vote3 #(.WIDTH(1)) power_on_vote (
@@ -35,39 +46,45 @@ module lfb_coeff_bank
     .y(power_on_reset)
   );
 
-  logic [2:0][ADDRESS_BITS-1:0] pointer_copies;
+  logic [2:0][PHASE_BITS-1:0] phase_copies;
+  logic [2:0]                 shift_copies;
+  logic                       phase_repair;
 
-  logic pointer_repair;
-
-  tmr_counter #(.WIDTH(ADDRESS_BITS), .MODULO(ADDRESSES), .VOTED_LOOP(1'b0), .WATCH(1'b1)) sweep (
-    .clk(clk_bunch), .reset(power_on_reset), .enable_copies(3'b111), .load_copies(3'b000),
-    .load_value_copies('0), .count_copies(pointer_copies), .last_copies(),
-    .repair(pointer_repair)
+  tmr_counter #(.WIDTH(PHASE_BITS), .MODULO(PLACES), .VOTED_LOOP(1'b0), .WATCH(1'b1)) phase (
+    .clk(clk_bunch), .reset(power_on_reset), .enable_copies(shift_copies), .load_copies(3'b000),
+    .load_value_copies('0), .count_copies(phase_copies), .last_copies(),
+    .repair(phase_repair)
   );
 
   // copies
   logic [2:0][WORDS-1:0][COEFF_BITS-1:0] selected_copies;
-  logic [2:0][COEFF_BITS-1:0]            read_copies;
-  logic [2:0]                            taken_copies;
+  logic [2:0][RING_BITS-1:0]             read_copies;
+  logic [2:0]                            held_copies;
   logic [2:0]                            rewrite_copies;
 
-  lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .ADDRESS_BITS(ADDRESS_BITS), .COPY(0)) copy_a (
+  lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .RING_BITS(RING_BITS), .PHASE_BITS(PHASE_BITS),
+                        .COPY(0)) copy_a (
     .clk(clk_bunch), .power_on_reset(power_on_reset_copies[0]), .reset(reset_copies[0]),
     .hold_in(hold_copies[0]), .request(request_copies[0]), .response(response_copies[0]), .bank,
-    .selected(selected_copies[0]), .pointer(pointer_copies[0]), .pointer_copies, .read_copies,
-    .taken_copies, .read(read_copies[0]), .taken(taken_copies[0]), .rewrite(rewrite_copies[0])
+    .selected(selected_copies[0]), .phase(phase_copies[0]), .phase_copies, .read_copies,
+    .held_copies, .read(read_copies[0]),
+    .held(held_copies[0]), .shift(shift_copies[0]), .rewrite(rewrite_copies[0])
   );
-  lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .ADDRESS_BITS(ADDRESS_BITS), .COPY(1)) copy_b (
+  lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .RING_BITS(RING_BITS), .PHASE_BITS(PHASE_BITS),
+                        .COPY(1)) copy_b (
     .clk(clk_bunch), .power_on_reset(power_on_reset_copies[1]), .reset(reset_copies[1]),
     .hold_in(hold_copies[1]), .request(request_copies[1]), .response(response_copies[1]), .bank,
-    .selected(selected_copies[1]), .pointer(pointer_copies[1]), .pointer_copies, .read_copies,
-    .taken_copies, .read(read_copies[1]), .taken(taken_copies[1]), .rewrite(rewrite_copies[1])
+    .selected(selected_copies[1]), .phase(phase_copies[1]), .phase_copies, .read_copies,
+    .held_copies, .read(read_copies[1]),
+    .held(held_copies[1]), .shift(shift_copies[1]), .rewrite(rewrite_copies[1])
   );
-  lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .ADDRESS_BITS(ADDRESS_BITS), .COPY(2)) copy_c (
+  lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .RING_BITS(RING_BITS), .PHASE_BITS(PHASE_BITS),
+                        .COPY(2)) copy_c (
     .clk(clk_bunch), .power_on_reset(power_on_reset_copies[2]), .reset(reset_copies[2]),
     .hold_in(hold_copies[2]), .request(request_copies[2]), .response(response_copies[2]), .bank,
-    .selected(selected_copies[2]), .pointer(pointer_copies[2]), .pointer_copies, .read_copies,
-    .taken_copies, .read(read_copies[2]), .taken(taken_copies[2]), .rewrite(rewrite_copies[2])
+    .selected(selected_copies[2]), .phase(phase_copies[2]), .phase_copies, .read_copies,
+    .held_copies, .read(read_copies[2]),
+    .held(held_copies[2]), .shift(shift_copies[2]), .rewrite(rewrite_copies[2])
   );
 
   // vote next to the multipliers, then two datapath registers
@@ -82,9 +99,13 @@ module lfb_coeff_bank
     words  <= staged;
   end
 
+  logic shift_differ;
+
+  assign shift_differ = shift_copies != 3'b000 && shift_copies != 3'b111;
+
   always_ff @(posedge clk_bunch or posedge power_on_reset) begin
     if (power_on_reset) repair <= 1'b0;
-    else                repair <= (|rewrite_copies) | pointer_repair;
+    else                repair <= (|rewrite_copies) | phase_repair | shift_differ;
   end
 endmodule
 
@@ -92,10 +113,11 @@ endmodule
 module lfb_coeff_bank_copy
   import lfb_pkg::*;
 #(
-  parameter int                    WORDS        = 1,
-  parameter logic [WORDS-1:0][7:0] WORD_BITS    = {WORDS{8'(COEFF_BITS)}},
-  parameter int                    ADDRESS_BITS = 1,
-  parameter int                    COPY         = 0
+  parameter int                    WORDS      = 1,
+  parameter logic [WORDS-1:0][7:0] WORD_BITS  = {WORDS{8'(COEFF_BITS)}},
+  parameter int                    RING_BITS  = COEFF_BITS,
+  parameter int                    PHASE_BITS = 1,
+  parameter int                    COPY       = 0
 ) (
   input  logic                             clk,
   input  logic                             power_on_reset,
@@ -108,138 +130,165 @@ module lfb_coeff_bank_copy
   input  logic                             bank,
   output logic [WORDS-1:0][COEFF_BITS-1:0] selected,
 
-  input  logic [ADDRESS_BITS-1:0]          pointer,
-  input  logic [2:0][ADDRESS_BITS-1:0]     pointer_copies,
-  input  logic [2:0][COEFF_BITS-1:0]       read_copies,
-  input  logic [2:0]                       taken_copies,
-  output logic [COEFF_BITS-1:0]            read,
-  output logic                             taken,
+  input  logic [PHASE_BITS-1:0]            phase,
+  input  logic [2:0][PHASE_BITS-1:0]       phase_copies,
+  input  logic [2:0][RING_BITS-1:0]        read_copies,
+  input  logic [2:0]                       held_copies,
+  output logic [RING_BITS-1:0]             read,
+  output logic                             held,
+  output logic                             shift,
   output logic                             rewrite
 );
-  localparam int ADDRESSES    = 2 * WORDS;
-  localparam int QUIET_CYCLES = 16;
+  localparam int PLACES       = 2 * WORDS;
+  localparam int QUIET_CYCLES = PLACES + 16;
+  localparam int QUIET_BITS   = $clog2(QUIET_CYCLES + 1);
 
-  logic [ADDRESSES-1:0][COEFF_BITS-1:0] stored;
+  // A word read at the head is three shifts on when its write-back is decided
+  localparam int REPAIR_FROM = (PLACES - (3 % PLACES)) % PLACES;
+  localparam int REPAIR_INTO = (REPAIR_FROM + PLACES - 1) % PLACES;
+
+  function automatic logic [RING_BITS-1:0] mask_of(input logic [PHASE_BITS-1:0] place);
+    logic [RING_BITS-1:0] mask = '0;
+    for (int w = 0; w < WORDS; w++)
+      if (32'(place) >> 1 == w) mask = RING_BITS'((1 << int'(WORD_BITS[w])) - 1);
+    return mask;
+  endfunction
 
   // registered reset and hold
   logic       reset_seen;
   logic [1:0] hold_chain;
+  logic [2:0] holds_seen;
+  logic       stopped;
   logic       blocked;
 
   always_ff @(posedge clk or posedge power_on_reset) begin
     if (power_on_reset) begin
       reset_seen <= 1'b1;
       hold_chain <= '1;
+      holds_seen <= '1;
     end else begin
       reset_seen <= reset;
       hold_chain <= {hold_chain[0], hold_in};
+      holds_seen <= held_copies;
     end
   end
 
-  assign blocked = reset_seen | hold_chain[1];
+  // Every copy votes the same three registered holds, so the rings stop and
+  // start in one cycle even when the hold synchronizers resolve apart.
+  assign held    = hold_chain[1];
+  assign stopped = (holds_seen[0] & holds_seen[1]) | (holds_seen[0] & holds_seen[2])
+                 | (holds_seen[1] & holds_seen[2]);
+  assign shift   = !stopped;
+  assign blocked = reset_seen | hold_chain[1] | stopped;
 
-  // request port
-  logic [1:0]              request_chain;
-  logic                    reading;
-  logic [ADDRESS_BITS-1:0] target;
-  logic [ADDRESS_BITS-1:0] read_target;
-  logic                    in_range;
-  logic                    pending;
-  logic                    host_write;
+  // ring and cache
+  logic [PLACES-1:0][RING_BITS-1:0] ring;
+  logic                             host_write, repair, load;
+  logic [RING_BITS-1:0]             write_word, repair_word;
 
-  assign in_range = 32'(request.word) < WORDS;
-  assign target   = request.bank ? ADDRESS_BITS'(32'(WORDS) + 32'(request.word))
-                                 : ADDRESS_BITS'(request.word);
-  assign pending    = request_chain[1] != response.toggle && !reading;
-  assign host_write = pending && !blocked && in_range && request.write;
+  assign load = shift && phase == '0;
 
-  // sweep: own read, the three reads registered here, vote and rewrite
-  logic [ADDRESS_BITS-1:0]        read_address, repair_address;
-  logic [2:0][ADDRESS_BITS-1:0]   pointers_seen;
-  logic [2:0][COEFF_BITS-1:0]     reads_seen;
-  logic [2:0]                     taken_seen;
-  logic                           agree;
-  logic                           read_match, capture;
-  logic [$clog2(QUIET_CYCLES)-1:0] quiet_count;
-  logic [COEFF_BITS-1:0]          vote;
-  logic                           quiet, repair;
-
-  // The sweep read is most of a copy's logic, so it is built from the slices'
-  // own multiplexers, which keeps its inner nets off general routing.
-  logic [COEFF_BITS-1:0] pointed;
-
-  lfb_wide_mux #(.INPUTS(ADDRESSES), .WIDTH(COEFF_BITS), .SELECT_BITS(ADDRESS_BITS)) sweep_read (
-    .data(stored), .select(pointer), .result(pointed)
-  );
-
-  always_ff @(posedge clk) begin
-    read           <= pointed;
-    read_address   <= pointer;
-    pointers_seen  <= pointer_copies;
-    read_match     <= reading && pointer == read_target;
-
-    reads_seen     <= read_copies;
-    taken_seen     <= taken_copies;
-    repair_address <= read_address;
-    agree          <= pointers_seen[0] == pointers_seen[1] && pointers_seen[1] == pointers_seen[2];
-    capture        <= read_match;
-  end
-
-  assign vote   = (reads_seen[0] & reads_seen[1]) | (reads_seen[0] & reads_seen[2])
-                | (reads_seen[1] & reads_seen[2]);
-  assign quiet  = quiet_count == '0 && taken_seen == '0;
-
-  // The rewrite is decided one cycle before it is made, because the vote,
-  // the compare and the word decode in one cycle held the filter bank to
-  // 129 MHz alone.
-  logic                    repair_due;
-  logic [ADDRESS_BITS-1:0] repair_target;
-  // the upper bits are unused in a bank of narrower words
-  // verilator lint_off UNUSEDSIGNAL
-  logic [COEFF_BITS-1:0]   repair_word;
-  // verilator lint_on UNUSEDSIGNAL
-
-  always_ff @(posedge clk) begin
-    repair_due    <= agree && vote != reads_seen[COPY];
-    repair_target <= repair_address;
-    repair_word   <= vote;
-  end
-
-  assign repair  = repair_due && quiet && !blocked && !host_write;
-  assign rewrite = repair;
-
-  // Copies take a host write up to a few cycles apart, and until all have
-  // taken it the vote of the older reads can still be the old word. The
-  // rewrite therefore waits until no copy has taken a write for 16 cycles.
   always_ff @(posedge clk or posedge power_on_reset) begin
-    if (power_on_reset)  quiet_count <= '1;
-    else if (|taken_seen) quiet_count <= '1;
-    else if (quiet_count != '0) quiet_count <= quiet_count - 1'b1;
+    if (power_on_reset) begin
+      ring <= '0;
+    end else if (shift) begin
+      for (int place = 0; place < PLACES - 1; place++)
+        ring[place] <= ring[place + 1];
+      ring[PLACES - 1] <= ring[0];
+
+      if (repair)     ring[REPAIR_INTO] <= repair_word;
+      if (host_write) ring[PLACES - 1]  <= write_word;
+    end
   end
 
-  // words, cleared by the power-on reset alone
-  for (genvar a = 0; a < ADDRESSES; a++) begin : word
-    localparam int BITS = int'(WORD_BITS[a % WORDS]);
+  for (genvar place = 0; place < PLACES; place++) begin : cache
+    localparam int BITS = int'(WORD_BITS[place / 2]);
 
-    logic            enable;
-    logic [BITS-1:0] data;
-
-    assign enable = (host_write && target == ADDRESS_BITS'(a))
-                  || (repair && repair_target == ADDRESS_BITS'(a));
-    assign data   = host_write ? request.data[BITS-1:0] : repair_word[BITS-1:0];
+    logic [BITS-1:0] word;
 
     always_ff @(posedge clk or posedge power_on_reset) begin
-      if (power_on_reset) stored[a][BITS-1:0] <= '0;
-      else if (enable)    stored[a][BITS-1:0] <= data;
-    end
-
-    if (BITS < COEFF_BITS) begin : unused
-      assign stored[a][COEFF_BITS-1:BITS] = '0;
+      if (power_on_reset) word <= '0;
+      else if (load)      word <= ring[place][BITS-1:0];
     end
   end
 
-  for (genvar i = 0; i < WORDS; i++) begin : select
-    assign selected[i] = bank ? stored[WORDS + i] : stored[i];
+  for (genvar w = 0; w < WORDS; w++) begin : select
+    localparam int BITS = int'(WORD_BITS[w]);
+
+    logic [BITS-1:0] chosen;
+
+    assign chosen      = bank ? cache[2 * w + 1].word : cache[2 * w].word;
+    assign selected[w] = COEFF_BITS'(chosen);
+  end
+
+  // request port
+  logic [1:0]            request_chain;
+  logic                  reading, writing, loading, busy;
+  logic                  serving;
+  logic [PHASE_BITS-1:0] target, served_target;
+  logic [RING_BITS-1:0]  served_data;
+  logic                  second_load;
+  logic                  in_range, pending, withdrawn;
+
+  assign in_range   = 32'(request.word) < WORDS;
+  assign target     = PHASE_BITS'({request.word, request.bank});
+  assign busy       = reading || writing || loading;
+  assign pending    = request_chain[1] != response.toggle && !busy;
+  assign withdrawn  = busy && request_chain[1] != serving;
+  assign host_write = writing && !blocked && !withdrawn && phase == served_target;
+  assign write_word = served_data;
+
+  // sweep: own head, the three heads registered here, vote and write-back
+  logic [2:0][PHASE_BITS-1:0] phases_seen;
+  logic [PHASE_BITS-1:0]      read_phase, vote_phase, repair_phase;
+  logic [2:0][RING_BITS-1:0]  reads_seen;
+  logic [2:0]                 shifted;
+  logic                       agree;
+  logic                       read_match, capture;
+  logic [QUIET_BITS-1:0]      quiet_count;
+  logic [PHASE_BITS-1:0]      taken_place;
+  logic [RING_BITS-1:0]       vote;
+  logic                       fresh, repair_due;
+
+  always_ff @(posedge clk) begin
+    read        <= ring[0];
+    read_phase  <= phase;
+    phases_seen <= phase_copies;
+    read_match  <= reading && phase == served_target;
+
+    reads_seen  <= read_copies;
+    vote_phase  <= read_phase;
+    agree       <= phases_seen[0] == phases_seen[1] && phases_seen[1] == phases_seen[2];
+    capture     <= read_match;
+    shifted     <= {shifted[1:0], shift};
+
+    repair_due   <= agree && vote != reads_seen[COPY];
+    repair_word  <= vote;
+    repair_phase <= vote_phase;
+  end
+
+  assign vote  = (reads_seen[0] & reads_seen[1]) | (reads_seen[0] & reads_seen[2])
+               | (reads_seen[1] & reads_seen[2]);
+  assign fresh = quiet_count != '0 && repair_phase == taken_place;
+
+  // The write-back lands where the word read three cycles ago now is, which
+  // holds only if the ring moved in each of those cycles.
+  assign repair  = repair_due && !fresh && !blocked && shift && shifted == 3'b111;
+  assign rewrite = repair;
+
+  // The other copies can take a write up to a ring turn later, and until they
+  // have the vote is still the old word, so the word that this copy took last
+  // is not written back for a ring turn and 16 cycles.
+  always_ff @(posedge clk or posedge power_on_reset) begin
+    if (power_on_reset) begin
+      quiet_count <= '0;
+      taken_place <= '0;
+    end else if (host_write) begin
+      quiet_count <= QUIET_BITS'(QUIET_CYCLES);
+      taken_place <= served_target;
+    end else if (quiet_count != '0) begin
+      quiet_count <= quiet_count - 1'b1;
+    end
   end
 
   // answers
@@ -248,32 +297,60 @@ module lfb_coeff_bank_copy
       request_chain <= '0;
       response      <= '0;
       reading       <= 1'b0;
-      read_target   <= '0;
-      taken         <= 1'b0;
+      writing       <= 1'b0;
+      loading       <= 1'b0;
+      serving       <= 1'b0;
+      served_target <= '0;
+      served_data   <= '0;
+      second_load   <= 1'b0;
     end else begin
       request_chain <= {request_chain[0], request.toggle};
-      taken         <= host_write;
 
       if (pending && (blocked || !in_range)) begin
         response.toggle  <= request_chain[1];
         response.refused <= 1'b1;
-      end else if (host_write) begin
-        response.toggle  <= request_chain[1];
-        response.refused <= 1'b0;
       end else if (pending) begin
-        reading     <= 1'b1;
-        read_target <= target;
+        writing       <= request.write;
+        reading       <= !request.write;
+        serving       <= request_chain[1];
+        served_target <= target;
+        served_data   <= request.data[RING_BITS-1:0] & mask_of(target);
       end
 
-      if (reading && blocked) begin
+      // A copy that is still busy when the next request arrives drops its
+      // operation, because two copies have already answered it. It answers
+      // with the old toggle so that the new request is seen as pending.
+      if (withdrawn || (busy && blocked)) begin
         reading          <= 1'b0;
-        response.toggle  <= request_chain[1];
+        writing          <= 1'b0;
+        loading          <= 1'b0;
+        response.toggle  <= serving;
         response.refused <= 1'b1;
-      end else if (reading && capture) begin
-        reading          <= 1'b0;
-        response.toggle  <= request_chain[1];
-        response.refused <= 1'b0;
-        response.data    <= vote;
+      end else begin
+        // A copy that resolved the request a cycle later takes the write a
+        // ring turn later, and its first load after that is the second one
+        // here, so the done waits for the second load.
+        if (host_write) begin
+          writing     <= 1'b0;
+          loading     <= 1'b1;
+          second_load <= 1'b0;
+        end
+
+        if (loading && load) begin
+          second_load <= 1'b1;
+          if (second_load) begin
+            loading          <= 1'b0;
+            response.toggle  <= serving;
+            response.refused <= 1'b0;
+          end
+        end
+
+        if (reading && capture) begin
+          reading          <= 1'b0;
+          response.toggle  <= serving;
+          response.refused <= 1'b0;
+          response.data    <= COEFF_BITS'(vote);
+        end
       end
     end
   end
