@@ -1069,8 +1069,8 @@ there. If the three registered phases agree and the vote differs from its own
 read, the copy puts the vote into its ring three cycles after the read, at the
 place that the word has reached by then. A copy writes back only when its own
 registered reset is low, the vote of the holds is low, the ring has shifted in
-each of the three cycles, and no copy has taken a host write in the last
-``PLACES + 16`` cycles. Every copy has its own read, vote and write-back path,
+each of the three cycles, and the word is not the one that the copy itself
+took from the host in the last ``PLACES + 16`` cycles. Every copy has its own read, vote and write-back path,
 so no single path can write one wrong word into all three copies. A full pass
 takes ``PLACES`` cycles (at most 48, 0.48 us), and a wrong cache word is
 reloaded at most ``PLACES`` cycles after its ring word is right again.
@@ -1079,19 +1079,30 @@ The register bank reaches a unit through one request port per copy. Copy ``k``
 of the register bank drives a request toggle, the operation (write or read),
 the bank, the local word and 18 bits of data, all held until the next
 request. Copy ``k`` of the unit passes the toggle through its own two-flop
-synchronizer. A write is taken by that copy alone, masked to the stored bits,
-in the cycle in which its head holds the word and its registered reset, its
-hold and the vote of the holds are low. The copy answers done at its next
-cache load, so the word is in the cache before the done can lead to a swap. A
-reset or hold that rises between the take and the load makes the copy answer
-refused, although the word may have been taken, which a readback shows. A
-write therefore takes at most ``2 * PLACES`` cycles after the synchronizer.
-Another copy can take the same write up to ``PLACES`` cycles and one
-synchronizer cycle later, which the sweep's quiet time covers. A read waits
-for the head to hold the word and returns that copy's vote of the three
-registered heads. In both cases the copy then flips its acknowledge toggle and
-holds a status (done or refused) and the read data. A copy whose hold is set
-answers refused and writes nothing.
+synchronizer and latches the operation, the word and the data masked to the
+stored bits. A write is taken by that copy alone, in the cycle in which its
+head holds the word and its registered reset, its hold and the vote of the
+holds are low. A copy whose synchronizer resolved a cycle later than the
+others takes the same write a ring turn later, so its first cache load after
+the take is the others' second. Every copy therefore answers done at its
+second cache load after the take, and the voted done is reached only when all
+three caches hold the word, so a swap that follows it selects the new word in
+every copy. A reset or hold that rises between the take and that load makes
+the copy answer refused, although the word may have been taken, which a
+readback shows. A write takes at most ``3 * PLACES`` cycles after the
+synchronizer (1.44 us in the synthesizer). The word that a copy took is not
+written back by its own sweep for ``PLACES + 16`` cycles, because the vote is
+still the old word until a second copy has taken it. A read waits for the head
+to hold the word and returns that copy's vote of the three registered heads.
+In both cases the copy then flips its acknowledge toggle and holds a status
+(done or refused) and the read data. A copy whose hold is set answers refused
+and writes nothing.
+
+The register bank issues the next request once two copies have answered, so
+the third can still be busy. A copy that sees the next toggle while busy
+drops its operation and answers it refused with the old toggle, so that the
+new request is seen as pending. By then a late copy has always taken a write,
+because the voted done comes after its take.
 
 On the control side each register bank copy synchronizes the three
 acknowledge toggles with a two-flop chain each. The operation completes when at
