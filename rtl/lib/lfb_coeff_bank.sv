@@ -201,6 +201,9 @@ module lfb_coeff_bank_copy
     end
   end
 
+  // the cache words side by side, for the sweep's neighbours and the testbenches
+  logic [PLACES-1:0][RING_BITS-1:0] cached;
+
   for (genvar place = 0; place < PLACES; place++) begin : cache
     localparam int BITS = int'(WORD_BITS[place / 2]);
 
@@ -210,6 +213,8 @@ module lfb_coeff_bank_copy
       if (power_on_reset) word <= '0;
       else if (load)      word <= ring[place][BITS-1:0];
     end
+
+    assign cached[place] = RING_BITS'(word);
   end
 
   for (genvar w = 0; w < WORDS; w++) begin : select
@@ -217,7 +222,7 @@ module lfb_coeff_bank_copy
 
     logic [BITS-1:0] chosen;
 
-    assign chosen      = bank ? cache[2 * w + 1].word : cache[2 * w].word;
+    assign chosen      = bank ? cached[2 * w + 1][BITS-1:0] : cached[2 * w][BITS-1:0];
     assign selected[w] = COEFF_BITS'(chosen);
   end
 

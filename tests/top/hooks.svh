@@ -188,13 +188,13 @@
         && dut.access_request_copies[0].address < 24'h300;
   endfunction
 
-  // Stored coefficient word of one copy, in the unit that reads it. Each
-  // unit's bank holds bank 0 at local words 0 to WORDS - 1 and bank 1 above.
+  // Cached coefficient word of one copy, in the unit that reads it. Word w of
+  // bank b is cache place 2 * w + b.
 `define COEFFICIENT_WORD(unit, words, local_word) \
     case (copy) \
-      0: return dut.unit.coefficients.copy_a.stored[bank * (words) + (local_word)]; \
-      1: return dut.unit.coefficients.copy_b.stored[bank * (words) + (local_word)]; \
-      default: return dut.unit.coefficients.copy_c.stored[bank * (words) + (local_word)]; \
+      0: return 18'(dut.unit.coefficients.copy_a.cached[2 * (local_word) + bank]); \
+      1: return 18'(dut.unit.coefficients.copy_b.cached[2 * (local_word) + bank]); \
+      default: return 18'(dut.unit.coefficients.copy_c.cached[2 * (local_word) + bank]); \
     endcase
 
   function automatic logic [17:0] coefficient_copy(input int copy, input int bank, input int index);
@@ -739,6 +739,14 @@
   // One bit of one copy per unit, flipped half a cycle before the edge that
   // registers it. The unit names are those of the repaired counters. The
   // coefficient words are bank 1 words, which the cases make active.
+// A coefficient word moves one ring place per cycle, so its place is taken
+// from the copy's own phase.
+`define FLIP_RING(prefix, places, index) \
+    case (copy) \
+      0: prefix.copy_a.ring[((index) - int'(prefix.phase.copy_a.count) + (places)) % (places)][0] ^= 1'b1; \
+      1: prefix.copy_b.ring[((index) - int'(prefix.phase.copy_b.count) + (places)) % (places)][0] ^= 1'b1; \
+      default: prefix.copy_c.ring[((index) - int'(prefix.phase.copy_c.count) + (places)) % (places)][0] ^= 1'b1; \
+    endcase
 `define FLIP_COPY(prefix, suffix) \
     case (copy) \
       0: prefix.copy_a.suffix = ~prefix.copy_a.suffix; \
@@ -758,22 +766,22 @@
       end
       "front_end_coefficients": begin
         @(negedge dut.clk_bunch);
-        `FLIP_COPY(dut.front_end.coefficients, stored[1][0])
+        `FLIP_RING(dut.front_end.coefficients, 2, 1)
         what = {what, ", word 0x238 bit 0"};
       end
       "filter_coefficients": begin
         @(negedge dut.clk_bunch);
-        `FLIP_COPY(dut.filter_bank.coefficients, stored[18 + 3][0])
+        `FLIP_RING(dut.filter_bank.coefficients, 36, 2 * 3 + 1)
         what = {what, ", word 0x203 bit 0"};
       end
       "equalizer_coefficients": begin
         @(negedge dut.clk_bunch);
-        `FLIP_COPY(dut.equalizer.coefficients, stored[16 + 2][0])
+        `FLIP_RING(dut.equalizer.coefficients, 32, 2 * 2 + 1)
         what = {what, ", word 0x212 bit 0"};
       end
       "synthesizer_coefficients": begin
         @(negedge dut.clk_bunch);
-        `FLIP_COPY(dut.synthesizer.coefficients, stored[24 + 5][0])
+        `FLIP_RING(dut.synthesizer.coefficients, 48, 2 * 5 + 1)
         what = {what, ", word 0x225 bit 0"};
       end
       "adc_capture": begin
@@ -806,6 +814,7 @@
   endtask
 
 `undef FLIP_COPY
+`undef FLIP_RING
 
   // ------------------------------------------------------------------
   // the error counters' own RAM, three 12-bit words per counter at
