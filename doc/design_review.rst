@@ -667,3 +667,131 @@ points on which the documents were silent and that the documents now state.
      - ``test-eth``, ``test-recorder``, top-level ``resets``,
        ``recorder_long_sdram_reset`` and ``recorder_long_control_reset``; the
        window beyond the kept turns and the pin registers have no test
+
+Coefficient storage
+-------------------
+
+With every coefficient copy built as a block of words behind word enables,
+fed by a sweep multiplexer and by write data to every word, each copy formed
+one tightly meshed block that no spreading relieved, and the image placed
+without copy fences did not route (run record Full image, tenth routed run).
+Each copy now keeps its words in a ring that shifts every cycle and loads a
+cache at phase 0 (Feedback processor specification, section Coefficient
+banks). The ring was reviewed before the RTL against the requirements and the
+plan, by working writes, swaps, resets, holds and upsets through it cycle by
+cycle for the front end (2 places) and the synthesizer (48 places). The rows
+below are the faults found and the points on which the plan was silent. The
+tests named are those of ``test-coeff`` (four unit layouts) unless a row says
+otherwise, and the planted faults are those of ``test-coeff-faults``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A copy whose request synchronizer resolves a cycle late takes a
+       write a ring turn after the others. With done at the first cache
+       load, the voted done came while that copy's cache still held the old
+       word, and a swap right after it made the old word active in one copy
+       for up to 36 cycles of the synthesizer. An upset in another copy's
+       cache word in that time changes the voted tap.
+     - serious
+     - Every copy answers done at its second cache load after its take,
+       which is the late copy's first, so all three caches hold the word
+       when the voted done is reached. A write costs one more ring turn
+       (0.48 us in the synthesizer).
+     - ``late_copy_write_done_after_every_cache_holds_it``,
+       ``swap_after_voted_done_selects_new_word``; planted fault
+       ``answer_at_first_load``
+   * - K2
+     - A request for a word of ``WORDS`` or more never meets the head and
+       waits for ever, and the register engine waits with it.
+     - serious
+     - The unit answers such a request refused at once.
+     - ``word_index_out_of_range_refused``
+   * - K3
+     - Holding off every write-back for ``PLACES + 16`` cycles after any
+       take lets a stream of writes to one word stop the sweep for as long
+       as it lasts.
+     - minor
+     - A copy holds off only the write-back of the word that it took itself.
+     - ``write_stream_does_not_stop_repair``; planted fault
+       ``quiet_window_any_word``
+   * - K4
+     - When the hold falls, a write-back placed by a fixed offset lands one
+       place off, because the ring did not shift in every cycle since its
+       read. It writes a second wrong word into the copy that already
+       disagreed.
+     - minor
+     - A copy writes back only if its ring shifted in each of the three
+       cycles since the read.
+     - ``hold_synchronizer_late_rings_stop_together``,
+       ``registered_hold_upset_slip_healed``; planted fault
+       ``write_back_unshifted``
+   * - K5
+     - In the front end (2 places) the write-back place and the host take
+       place are the same, and the plan gave no priority.
+     - minor
+     - The write-back and the host word enter different places, so both
+       can act in one cycle, each on its own word.
+     - the front-end layout of every write and sweep case
+   * - K6
+     - The budget left out the ring and overstated the LUT saving.
+     - minor
+     - Measured instead of estimated. The whole image's synthesis went from
+       42,758 to 38,324 LUT4 and from 42,345 to 48,693 flip-flops, and the
+       protected flip-flops number 39,739, of which 14,862 are coefficient
+       copies (run record Full image, eleventh routed run). The plan's
+       15,000 is exceeded and every fence of two of the three groups is
+       over half of its sites (README, known issues).
+     - run record Full image, eleventh routed run
+   * - K7
+     - Silent points: a take at phase 0 meets a cache load in the same
+       cycle, the phase counter's repair under a hold, what a bunch reset
+       does to the ring and the phase, a request withdrawn while a late
+       copy still waits, host reads under a hold, and which phase tags a
+       read.
+     - minor
+     - The count of loads starts after the take. The phase is a
+       copy-and-repair counter that advances only with its own copy's
+       shift. Only the power-on reset clears the ring, the cache and the
+       phase, so a bunch reset at any phase keeps every word. A copy that
+       sees the next toggle while busy answers the old request refused with
+       the old toggle. Reads are refused under a hold like writes. Reads
+       and the sweep use the phase registered with the head.
+     - ``write_read_every_word_both_banks``, ``phase_copy_upset_repaired``,
+       ``bunch_reset_at_nonzero_phase_keeps_ring_and_cache``,
+       ``next_toggle_while_copy_busy`` (planted fault ``no_withdrawal``),
+       ``hold_refuses_writes_and_sweep``,
+       ``read_of_upset_word_returns_vote``
+   * - K8
+     - Every ring bit is written in every cycle, so the ring must stand
+       still whenever the bunch clock can glitch. The hold rises before a
+       planned reference switch, but an RF PLL that loses lock without a
+       planned switch does not raise it.
+     - minor
+     - None. The hold is kept from the first quiet cycle of a planned switch
+       until the RF PLL has locked again. An unplanned loss of lock is
+       listed as a weakness in the README.
+     - top-level ``rf_loss`` and ``coefficient_unlock`` for the planned
+       switch; the unplanned loss is not covered
+   * - K9
+     - The shift and load enables of one synthesizer copy each drive 432
+       slice clock enables at 110 MHz, and a duplicated hold register would
+       stop part of a ring on its own upset.
+     - minor
+     - One vote of the three registered holds per copy, left to synthesis
+       to duplicate. No register is duplicated.
+     - out-of-context timing of the four units (unit pages)
+   * - K10
+     - An upset in a cache word is outvoted and reloaded within ``PLACES``
+       cycles, but nothing counts it as a repair, so the error counters miss
+       it.
+     - minor
+     - None. Listed as a weakness in the README.
+     - ``cache_word_upset_reloaded`` shows the reload, not the count

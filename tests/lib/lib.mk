@@ -41,7 +41,7 @@ test-lib:
 # Planted bugs in a copy of the library. Each must make its testbench fail.
 LIB_MUTANTS := \
     "secded_decode.sv|parity && syndrome ==|!parity && syndrome ==|tb_secded" \
-    "tmr_counter.sv|count       <= step(step(majority(seen)|count       <= step(step(count|tb_tmr_counter" \
+    "tmr_counter.sv|base      = load_seen ? value_seen : majority(seen);|base      = load_seen ? value_seen : seen[0];|tb_tmr_counter" \
     "lfb_table.sv|~(landing_write && port_address == slot_address) &|1'b1 &|tb_lfb_table" \
     "async_fifo_tmr.sv|assign advance = enable & ~limit;|assign advance = enable;|tb_async_fifo_tmr" \
     "lfb_pkg.sv|EVENT_COUNT_BITS   = 5;|EVENT_COUNT_BITS   = 3;|tb_gray_total" \
