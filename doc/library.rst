@@ -349,12 +349,18 @@ reader that keeps reading through a reset of the write side sees the break.
 Each read-side copy also samples its copy of the write pointer on the falling
 edge, through a second two-flop chain and one rising-edge register, and adds
 the two levels (write pointer minus read pointer). Once its read enable has
-been high for four cycles, a copy raises its bit of ``read_step_copies`` for
-one cycle when the sum of the last cycle differs by two or more from the sum
-two cycles before it and the current sum is within one of the last. That is
-what a lost or extra write does to a FIFO read every cycle, while clock drift
-moves the sum by one at a time and a stopped write clock keeps it falling. A
-FIFO that is not read in every cycle can leave the output unconnected.
+been high for four cycles, two checks watch that sum, and either one raises
+the copy's bit of ``read_step_copies``. The step check fires when the sum of
+the last cycle differs by two or more from the sum two cycles before it and
+the current sum is within one of the last. That is what a lost or extra write
+does to a FIFO read every cycle, while clock drift moves the sum by one at a
+time and a stopped write clock keeps it falling. The band check keeps the
+pair of neighbouring sums that drift gives and fires when a settled sum
+leaves it, so a slip is also seen while the write clock drifts across a
+sampling point. The band is voted over the three copies and cleared when the
+read enable drops. The rules, and the one slip that only the marker check
+sees, are those of the specification, section Fiducial. A FIFO that is not
+read in every cycle can leave the output unconnected.
 
 ``tmr_request_crossing`` flips a toggle and holds the payload in each source
 copy. Each destination copy synchronizes its own toggle and makes a change
