@@ -436,24 +436,30 @@ paths and the figures with HeAP.
      - Fmax (MHz)
      - Worst path
    * - front end
-     - ``87d6455``
-     - 162.52
-     - front-end table read tag into the slot's clock enable
+     - ``170c4a1``
+     - 145.16 (162.52 at ``87d6455``)
+     - front-end table's read word into its double-error flag
    * - filter bank
-     - ``87d6455``
-     - 145.86
-     - last tree stage into the gain multiplier's input
+     - ``170c4a1``
+     - 137.93 (145.86 at ``87d6455``)
+     - last tree stage through the saturation into the gain multiplier's
+       input
    * - equalizer
-     - ``a288a99``
-     - 154.56 (151.08 and 151.42 on seeds 2 and 3, 132.57 at ``932d7a8``
-       before the product register, 123.81 at ``87d6455`` before the rotation
-       register, 134.61 at ``c261efa``)
-     - phasor table's single-error flag through one copy's capture decision
-       into its write-back slot
+     - ``170c4a1``
+     - 141.42 (154.56 at ``a288a99``, 132.57 at ``932d7a8`` before the
+       product register, 123.81 at ``87d6455`` before the rotation register,
+       134.61 at ``c261efa``)
+     - phasor table's port data of copy A into the SECDED encoder and the
+       block RAM input
    * - synthesizer
-     - ``c261efa``
-     - 153.19
-     - a coefficient copy's taken flag into its word enables
+     - ``170c4a1``
+     - 138.66 (153.19 at ``c261efa``)
+     - a coefficient copy's registered hold of another copy through the
+       vote that stops the ring into its phase counter
+
+The figures at ``170c4a1`` are those of the coefficient rings (specification,
+section Coefficient banks). Out of context the four units then use 1,521,
+5,394, 2,888 and 2,831 LUT4 and 1,712, 8,025, 7,224 and 8,916 flip-flops.
 
 With HeAP the synthesizer did not finish routing, because HeAP packed it
 into about an eighth of the die, and the equalizer reached 138.9 MHz at
