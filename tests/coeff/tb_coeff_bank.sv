@@ -108,6 +108,7 @@ module tb_coeff_bank #(
   `define SHIFTS                  dut.shift_copies
   `define WRITE_BACKS             dut.rewrite_copies
   `define SELECTED                dut.selected_copies
+  `define REQUEST_SEEN(copy)      dut.copy.request_chain[1]
 
   // cache words, one generate block per place
   logic [2:0][PLACES-1:0][17:0] cache_view;
@@ -131,6 +132,15 @@ module tb_coeff_bank #(
 
   function automatic int phase_of(input int copy);
     return int'(`PHASES[copy]);
+  endfunction
+
+  // a copy's request toggle as it leaves that copy's synchronizer
+  function automatic logic request_seen(input int copy);
+    case (copy)
+      0:       return `REQUEST_SEEN(copy_a);
+      1:       return `REQUEST_SEEN(copy_b);
+      default: return `REQUEST_SEEN(copy_c);
+    endcase
   endfunction
 
   function automatic int voted_phase();
@@ -882,76 +892,129 @@ module tb_coeff_bank #(
     end
     finish_case("swap_after_voted_done_selects_new_word");
 
-    // The next request arrives while the late copy still waits for its second
-    // load. That copy drops the write, answers it refused with the old
-    // toggle, then executes the new request.
-    for (int k = 0; k < 24; k++) begin
-      automatic int late = k % 3, word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      automatic logic [17:0] value;
-      automatic int next_bank = $urandom_range(1), next_word = $urandom_range(WORDS - 1);
-      automatic bit next_write = k % 2;
-      automatic logic [17:0] next_data;
-      automatic logic old_toggle, last;
-      automatic int changes = 0, waited = 0;
+    // The next request is driven right after the voted done, while the late
+    // copy's answer is still owed. What that copy does is decided by its own
+    // state in the cycle in which the new toggle leaves its synchronizer. Still
+    // busy then, it drops the write and answers it refused with the old
+    // toggle, then executes the new request. Already answered, it answered
+    // done at its second cache load after the take, a ring turn after the
+    // voted done, with the written word in its ring and cache, and then it
+    // executes the new request. Both paths are checked to the cycle.
+    begin
+      automatic int busy_trials = 0, answered_trials = 0;
+      for (int k = 0; k < 24; k++) begin
+        automatic int late = k % 3, word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
+        automatic logic [17:0] value;
+        automatic int next_bank = $urandom_range(1), next_word = $urandom_range(WORDS - 1);
+        automatic bit next_write = k % 2;
+        automatic logic [17:0] next_data;
+        automatic logic old_toggle, last;
+        automatic int changes = 0, waited = 0, reached = -1;
+        automatic bit busy_then = 0;
 
-      value = fresh_data(word_bank, word) & mask(word);
-      late_write(late, word_bank, word, value, 1, 0, 1, answered);
-      if (answered[late]) begin
-        error($sformatf("copy %0d was not busy at the voted done", late));
-        await(3'b111, WRITE_BOUND, answered);
-      end
-      old_toggle = request_toggle[late];
-      last       = acknowledge_toggle[late];
+        value = fresh_data(word_bank, word) & mask(word);
+        late_write(late, word_bank, word, value, 1, 0, 1, answered);
+        if (answered[late]) begin
+          error($sformatf("copy %0d was not busy at the voted done", late));
+          await(3'b111, WRITE_BOUND, answered);
+        end
+        old_toggle = request_toggle[late];
+        last       = acknowledge_toggle[late];
 
-      if (next_write) begin
-        if (next_bank == word_bank && next_word == word) next_word = (word + 1) % WORDS;
-        if (next_bank == word_bank && next_word == word) next_bank ^= 1;
-        next_data = fresh_data(next_bank, next_word);
-        start_flight(next_bank, next_word, next_data);
-        drive_all(1, next_bank, next_word, next_data);
-      end else begin
-        next_bank = word_bank;
-        next_word = word;
-        drive_all(0, next_bank, next_word, random_data());
-      end
+        if (next_write) begin
+          if (next_bank == word_bank && next_word == word) next_word = (word + 1) % WORDS;
+          if (next_bank == word_bank && next_word == word) next_bank ^= 1;
+          next_data = fresh_data(next_bank, next_word);
+          start_flight(next_bank, next_word, next_data);
+          drive_all(1, next_bank, next_word, next_data);
+        end else begin
+          next_bank = word_bank;
+          next_word = word;
+          drive_all(0, next_bank, next_word, random_data());
+        end
 
-      while (changes < 2 && waited <= WRITE_BOUND + REFUSE_BOUND) begin
-        tick();
-        waited++;
-        if (acknowledge_toggle[late] != last) begin
-          last = acknowledge_toggle[late];
-          changes++;
-          if (changes == 1) begin
-            if (last != old_toggle || !refused[late])
-              error($sformatf("copy %0d answered %s with toggle %0b, expected refused with %0b", late,
-                              refused[late] ? "refused" : "done", last, old_toggle));
-            if (waited > REFUSE_BOUND)
-              error($sformatf("copy %0d dropped the old write %0d cycles after the toggle, bound %0d", late, waited,
-                              REFUSE_BOUND));
-          end else begin
-            if (last != request_toggle[late] || refused[late])
-              error($sformatf("copy %0d answered the new request %s with toggle %0b", late,
-                              refused[late] ? "refused" : "done", last));
-            if (!next_write && (read_data[late] & mask(word)) != value)
-              error($sformatf("copy %0d read 0x%05h after dropping the write, written 0x%05h", late,
-                              read_data[late] & mask(word), value));
+        while (changes < 2 && waited <= WRITE_BOUND + REFUSE_BOUND) begin
+          tick();
+          waited++;
+
+          // the cycle in which the new toggle reaches the copy
+          if (reached < 0 && request_seen(late) == request_toggle[late]) begin
+            reached   = waited;
+            busy_then = acknowledge_toggle[late] != old_toggle;
+            if (busy_then) busy_trials++;
+            else answered_trials++;
+            if (reached != SYNC_CYCLES)
+              error($sformatf("copy %0d saw the next toggle %0d cycles after it changed, synchronizer %0d", late,
+                              reached, SYNC_CYCLES));
+          end
+
+          if (acknowledge_toggle[late] != last) begin
+            last = acknowledge_toggle[late];
+            changes++;
+            if (changes == 1) begin
+              if (last != old_toggle)
+                error($sformatf("copy %0d answered the old write %s with toggle %0b, old toggle %0b", late,
+                                refused[late] ? "refused" : "done", last, old_toggle));
+              if (refused[late]) begin
+                // busy path: the drop comes in the cycle after the toggle reached the copy
+                if (reached < 0 || !busy_then)
+                  error($sformatf("copy %0d refused the old write %0d cycles after the next toggle, before it saw that toggle busy",
+                                  late, waited));
+                else if (waited != reached + 1 || waited > REFUSE_BOUND)
+                  error($sformatf("copy %0d dropped the old write %0d cycles after the next toggle, expected %0d, bound %0d",
+                                  late, waited, reached + 1, REFUSE_BOUND));
+              end else begin
+                // answered path: done at its own second load, no later than the toggle reached it
+                if (reached >= 0 && busy_then)
+                  error($sformatf("copy %0d answered the old write done %0d cycles after the next toggle, although it was busy when the toggle reached it %0d cycles after",
+                                  late, waited, reached));
+                if (waited != PLACES)
+                  error($sformatf("copy %0d answered the old write done %0d cycles after the voted done, expected at its second load %0d cycles after",
+                                  late, waited, PLACES));
+                for (int view = 0; view < 2; view++)
+                  if (stored_word(late, view, word_bank, word) != value)
+                    error($sformatf("copy %0d answered the old write done with 0x%05h in its %s, written 0x%05h", late,
+                                    stored_word(late, view, word_bank, word), view_name(view), value));
+              end
+            end else begin
+              if (last != request_toggle[late] || refused[late])
+                error($sformatf("copy %0d answered the new request %s with toggle %0b", late,
+                                refused[late] ? "refused" : "done", last));
+              if (!next_write && (read_data[late] & mask(word)) != value)
+                error($sformatf("copy %0d read 0x%05h after the old write, written 0x%05h", late,
+                                read_data[late] & mask(word), value));
+            end
           end
         end
-      end
-      if (changes < 2) error($sformatf("copy %0d gave %0d answers after the next toggle, expected 2", late, changes));
+        if (reached < 0) error($sformatf("copy %0d never saw the next toggle", late));
+        if (changes < 2) error($sformatf("copy %0d gave %0d answers after the next toggle, expected 2", late, changes));
 
-      await(3'b111, WRITE_BOUND, answered);
-      for (int copy = 0; copy < 3; copy++)
-        if (!answered[copy] || refused[copy])
-          error($sformatf("copy %0d %s the request after the dropped one", copy,
-                          answered[copy] ? "refused" : "did not answer"));
-        else if (!next_write && (read_data[copy] & mask(word)) != value)
-          error($sformatf("copy %0d read 0x%05h, written 0x%05h", copy, read_data[copy] & mask(word), value));
-      if (stored_word(late, RING, word_bank, word) != value)
-        error($sformatf("copy %0d lost the write it dropped the answer to", late));
-      tick();
-      if (next_write) end_flight(1);
-      read_word(word_bank, word);
+        await(3'b111, WRITE_BOUND, answered);
+        for (int copy = 0; copy < 3; copy++)
+          if (!answered[copy] || refused[copy])
+            error($sformatf("copy %0d %s the request after the old write", copy,
+                            answered[copy] ? "refused" : "did not answer"));
+          else if (!next_write && (read_data[copy] & mask(word)) != value)
+            error($sformatf("copy %0d read 0x%05h, written 0x%05h", copy, read_data[copy] & mask(word), value));
+        if (stored_word(late, RING, word_bank, word) != value)
+          error($sformatf("copy %0d lost the write it dropped the answer to", late));
+        tick();
+        if (next_write) end_flight(1);
+        read_word(word_bank, word);
+      end
+      $display("  late copy busy when the next toggle reached it in %0d of 24 trials (refused, then the new request), already answered in %0d (done, then the new request)",
+               busy_trials, answered_trials);
+      if (PLACES > SYNC_CYCLES) begin
+        if (busy_trials != 24)
+          error($sformatf("the late copy was busy in %0d of 24 trials, its second load comes %0d cycles after the voted done and the next toggle %0d",
+                          busy_trials, PLACES, SYNC_CYCLES));
+      end else begin
+        if (answered_trials != 24)
+          error($sformatf("the late copy had answered in %0d of 24 trials, its second load comes %0d cycles after the voted done and the next toggle %0d",
+                          answered_trials, PLACES, SYNC_CYCLES));
+        $display("SKIP %s_next_toggle_while_copy_busy_refused (%0d places: the late copy answers done at its second cache load %0d cycles after the voted done, by the edge at which the next toggle leaves its %0d-flop synchronizer, so it is never busy then)",
+                 unit_name(), PLACES, PLACES, SYNC_CYCLES);
+      end
     end
     finish_case("next_toggle_while_copy_busy");
 
@@ -1125,6 +1188,67 @@ module tb_coeff_bank #(
     end
     finish_case("write_with_copy_reset_high_not_taken");
     finish_edge_rule("copy_reset_no_change_at_reset_edge");
+
+    // One copy's hold is high while the write reaches it. The vote of the
+    // holds stays low, so the rings run, but that copy answers refused.
+    for (int k = 0; k < 12; k++) begin
+      automatic int copy = k % 3, word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
+      automatic logic [17:0] data = fresh_data(word_bank, word);
+      inside_cycle();
+      hold_copies[copy] = 1'b1;
+      excuse(copy, RING, word_bank, word, 2000, 0);
+      excuse(copy, CACHE, word_bank, word, 2000, 0);
+      repeat (RELEASE_CYCLES) tick();
+      start_flight(word_bank, word, data);
+      drive_all(1, word_bank, word, data);
+      await(3'b111, WRITE_BOUND, answered);
+      for (int other = 0; other < 3; other++)
+        if (!answered[other]) error($sformatf("copy %0d gave no answer", other));
+        else if (refused[other] != (other == copy))
+          error($sformatf("copy %0d answered %s with the hold of copy %0d high", other,
+                          refused[other] ? "refused" : "done", copy));
+      tick();
+      end_flight(1);
+      hold_copies[copy] = 1'b0;
+      excuse(copy, RING, word_bank, word, RELEASE_CYCLES + RING_BOUND, 0);
+      excuse(copy, CACHE, word_bank, word, RELEASE_CYCLES + RING_BOUND + CACHE_BOUND, 0);
+      settle(RELEASE_CYCLES + RING_BOUND + CACHE_BOUND + 2);
+    end
+    finish_case("write_with_copy_hold_high_refused");
+
+    // The copy that took a write first has its phase flipped in the cycle
+    // before its head reads the word again, while the other two take it at
+    // that very read. The registered phases disagree, so that read starts
+    // no write-back and the new word is never replaced by the old vote.
+    if (PLACES < 8) begin
+      $display("SKIP %s_phase_upset_at_fresh_read (needs at least 8 places)", unit_name());
+    end else begin
+      for (int k = 0; k < 12; k++) begin
+        automatic int first = k % 3, word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
+        automatic logic [17:0] data = fresh_data(word_bank, word);
+        start_flight(word_bank, word, data);
+        align_to(word_bank, word);
+        drive(first, 1, word_bank, word, data);
+        repeat (SYNC_CYCLES + 2) tick();
+        if (stored_word(first, RING, word_bank, word) != flight_new)
+          error($sformatf("copy %0d did not take the write at the head", first));
+        repeat (PLACES - 4) tick();
+        for (int copy = 0; copy < 3; copy++)
+          if (copy != first) drive(copy, 1, word_bank, word, data);
+        repeat (SYNC_CYCLES + 1) tick();
+        inside_cycle();
+        for (int other_bank = 0; other_bank < 2; other_bank++)
+          for (int other = 0; other < WORDS; other++)
+            excuse(first, CACHE, other_bank, other, PHASE_BOUND + CACHE_BOUND, 0);
+        flip_phase(first);
+        await(3'b111, WRITE_BOUND, answered);
+        if (answered != 3'b111) error($sformatf("write answered by copies %03b only", answered));
+        tick();
+        end_flight(1);
+        settle(PHASE_BOUND + CACHE_BOUND + 2);
+      end
+      finish_case("phase_upset_at_fresh_read");
+    end
 
     // A bunch reset asserted 1 ns after the request toggles change, before any
     // synchronizer edge. Every copy answers refused, and the request never
