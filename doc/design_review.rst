@@ -682,7 +682,11 @@ plan, by working writes, swaps, resets, holds and upsets through it cycle by
 cycle for the front end (2 places) and the synthesizer (48 places). The rows
 below are the faults found and the points on which the plan was silent. The
 tests named are those of ``test-coeff`` (four unit layouts) unless a row says
-otherwise, and the planted faults are those of ``test-coeff-faults``.
+otherwise, and the planted faults are those of ``test-coeff-faults``. On the
+front end (2 places) a busy copy is never refused, because its second cache
+load comes before the next toggle has passed the synchronizer, and the case of
+a phase upset at a fresh read needs at least 8 places. Both are reported as
+skipped there.
 
 .. list-table::
    :header-rows: 1
@@ -731,8 +735,9 @@ otherwise, and the planted faults are those of ``test-coeff-faults``.
      - A copy writes back only if its ring shifted in each of the three
        cycles since the read.
      - ``hold_synchronizer_late_rings_stop_together``,
-       ``registered_hold_upset_slip_healed``; planted fault
-       ``write_back_unshifted``
+       ``registered_hold_upset_slip_healed``,
+       ``hold_refuses_writes_and_sweep`` (planted fault
+       ``write_back_unshifted``)
    * - K5
      - In the front end (2 places) the write-back place and the host take
        place are the same, and the plan gave no priority.
