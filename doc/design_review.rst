@@ -748,12 +748,13 @@ skipped there.
    * - K6
      - The budget left out the ring and overstated the LUT saving.
      - minor
-     - Measured instead of estimated. The whole image's synthesis went from
-       42,758 to 38,324 LUT4 and from 42,345 to 48,693 flip-flops, and the
-       protected flip-flops number 39,739, of which 14,862 are coefficient
-       copies (run record Full image, eleventh routed run). The plan's
-       15,000 is exceeded and every fence of two of the three groups is
-       over half of its sites (README, known issues).
+     - Measured instead of estimated. Synthesis of the whole image went
+       from 42,758 to 38,540 LUT4 and from 42,345 to 49,041 flip-flops, and
+       the wide multiplexers (1,620 PFUMX, 810 L6MUX21) are gone. The
+       protected flip-flops went from 33,043 to 39,739, of which the
+       coefficient copies take 14,862 (8,166 before). The plan's 15,000 is
+       exceeded, and the fences of two of the three stripe groups are over
+       half of their sites (README, known issues).
      - run record Full image, eleventh routed run
    * - K7
      - Silent points: a take at phase 0 meets a cache load in the same
