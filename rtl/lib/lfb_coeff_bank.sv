@@ -1,11 +1,7 @@
-// Coefficient bank of one datapath unit: both banks of its words in three
-// copies on clk_bunch. Each copy keeps its words in a ring that moves one place
-// per cycle and loads all of them into a cache once per turn of the ring, and
-// the bank given each cycle selects cache words that are voted and reach the
-// datapath two registers later. Every copy reads the word at its ring's head,
-// votes the three heads and puts the vote back into its own ring where the word
-// has moved to, so the sweep needs no read multiplexer and a write needs no
-// word enables.
+// Coefficient bank of one datapath unit, both banks in three copies. Each copy
+// keeps its words in a ring rather than a block with word enables, because the
+// block's sweep multiplexer and write-data fan-out were the densest wiring of
+// the image.
 module lfb_coeff_bank
   import lfb_pkg::*;
 #(
@@ -201,7 +197,7 @@ module lfb_coeff_bank_copy
     end
   end
 
-  // the cache words side by side, for the sweep's neighbours and the testbenches
+  // the cache words side by side, for the bank select and the testbenches
   logic [PLACES-1:0][RING_BITS-1:0] cached;
 
   for (genvar place = 0; place < PLACES; place++) begin : cache
