@@ -66,11 +66,14 @@ buffer and the SDRAM recorder with long block reads of their frozen data,
 both streamed to the register engine, and error counters per RAM and per
 unit, checked through the register bank and at the pins. Every unit that can
 be placed alone meets its out-of-context target. The full image still does
-not route, and the cause is now the netlist rather than the bands alone.
-Placed without copy fences it levels off at 15,359 overused wires, half of
-them on the coefficient copies, and at 7,031 with those copies given rows of
-their own, almost all of it inside them (run record Full image, tenth routed
-run, `runs/full-image-10.rst`).
+not route. The coefficient copies now keep their words in rings with a cache,
+which took 4,218 LUT4 and every wide multiplexer out of the image, but placed
+without copy fences it levels off at 18,880 overused wires (15,359 with the
+former blocks), because the placer stretches each ring across its unit's
+multipliers, and the 6,696 ring flip-flops bring the protected count to 39,739,
+which puts six of the nine copy fences over half of their sites, where the
+static placer's strict legalisation does not finish (run record Full image,
+eleventh routed run, `runs/full-image-11.rst`).
 The figures in this section come from the RTL of commit `9da24b8` and from the
 runs named beside them, except where a row or paragraph names another commit.
 `.ci/run` from a fresh clone of `9da24b8` (empty `HOME`, `make ci`, 46 minutes
@@ -96,14 +99,14 @@ more than twice its twenty-minute aim on this loaded machine, and
 | Model unit tests written from the specification | `make test-model`: 11 passed; `make test-model-wrong`: six planted model faults each caught |
 | Register protocol model-checked before its RTL, updated for the engine in the control domain and for the datagram in hand kept through a control reset | `make model`, record Register protocol model check of 2026-12-23: both models passed in their cuts and all 17 variants failed on their own property |
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
-| Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 8, register path 70, coefficient banks 84, register bank forwarding 19, primitive models 35 |
+| Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 8, register path 70, coefficient banks 131 on `a070a27` (2 skipped), register bank forwarding 19, primitive models 35 |
 | Coefficient banks in their readers, each copy a ring with a cache and its own sweep path | `test-coeff` on the merge `a070a27` (RTL of `170c4a1`): 131 passed, 0 failed, 2 skipped on the front end's two-place ring (a busy copy is never refused there, and the fresh-read phase case needs 8 places), in four unit layouts: writes and reads of every word, a late copy answered done only once every cache holds the word, a swap right after the voted done, the next request while a copy is busy, out-of-range words refused, write streams beside repairs, late hold synchronizers, upsets in every copy's ring, cache, phase, head, vote and hold registers, resets at a non-zero phase; `make test-coeff-faults` caught 10 of 10 planted faults; `test-regs` 32, `test-eth` 76 and `test-top` 53 of 53 on `170c4a1`; design review, section Coefficient storage (K1 to K10) |
 | Lean register path, register engine in the control domain, long block reads | `test-eth`, 75 checks on the RTL of `86e71f9`: long block reads answered in several frames on frozen data, refused elsewhere, executed again on a repeat, stopped at the first word that is not done and at a bunch reset, the post-mortem words streamed through the frozen reader and the recorder words through the recorder's stream (register path page, Frozen reader). On `213bc15` 76 checks pass, among them the first frame of a recorder read within 19.0 us of the request (`long_read_first_frame_time`, 21.70 us on `5569e6d` and 18.50 us now) |
 | Readout rate, post-mortem window | long block reads on `67994c6` (108.8 and 100.80 MB/s again on the RTL of `86e71f9`): 108.8 MB/s of payload for all 16,000 words in `test-eth` (15.2 MB/s before), and 100.86 MB/s for 4,480 words in the top-level case `readout_rate`, against the aim of 100 MB/s (109.9 and 104.38 MB/s on `213bc15` with the streamed reply headers). The engine writes 32 bits per control cycle into the transmit buffer and takes the words from the frozen reader (register path page, Readout rate) |
 | Readout rate, recorder window | top-level case `recorder_long_rate` on the RTL of `213bc15`: one long block read of 4,000 recorder words in 154.6 us, 103.51 MB/s against the aim of 100 MB/s (98.29 MB/s on `5569e6d`). The Ethernet header of every reply is now copied from the request as a stream (60 cycles instead of 187), the other header writes take three bytes in four cycles, and a long read writes the headers of a full frame before its words, so the first frame starts 11.4 us after the request's first byte instead of 14.6 us and the transmitter no longer waits for frames 2 and 18 (register path page, Readout rate, Start of a long read). In `test-eth` the recorder stand-in gives 97.5 MB/s for 2,000 words (88.2 before) and 109.9 MB/s for 16,000 |
 | Post-mortem buffer | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register; in the image since `5760414` |
 | SDRAM controller, recorder FIFO and recorder as units | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 172 checks on the RTL of `16b534e` (99 on `86e71f9`), among them streamed long reads of the stopped recording in read bursts with refresh kept, refusals, a single and a double error in the stream FIFO, upsets in nine stream registers and an sdram or control reset in a stream, and power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets, upsets in 53 registers and in each of the twelve registers of both address pipelines in every controller copy (72 cases, all failing on the single pipelines of `5569e6d`), and requests, triggers and levels seen by one copy alone |
-| 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): on the RTL of `16cb0d4` 10,000 upsets drawn over 33,645 flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (6,396 s on six jobs, record section Full draw on the current image; 222 of them landed in flops, and the fixes merged after `16cb0d4` have no draw); on `c261efa`, with the post-mortem buffer and the recorder in the image, 10,000 upsets drawn over 32,913 copy flip-flop bits and 1,368,928 RAM and marker bits changed no sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught (3,301 s); the first full draw on `b3b8c51` gave the same over 25,596 flop bits, and a build whose voter follows copy A failed it; `campaign-every-flop` put one upset on every one of those 25,596 flop bits on `208b9df`, and none changed a sample. Its one flip without a verdict was traced to a control clock edge in the same time step, and every flip is now placed clear of its own clock's edges (`4970a50`, record section Every flop bit with the placement fix). The every-flop run over the 33,348 flop bits of `c5652af` ended after 7,445 upsets had been compared, none failing (known issues). Restricted with `CAMPAIGN_SELECT` to the 5,940 flop bits of the units changed since then (register engine and bank copies, RAM port checks, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), it gave 5,940 of 5,940 `same` and the self-check 10 of 10 on the RTL of `658b383` with the tool of `ebca0d1` (4,898 s on 5 jobs, record section Every flop bit of the changed units); `campaign-short` (240 upsets) in CI |
+| 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): on the RTL of `16cb0d4` 10,000 upsets drawn over 33,645 flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (6,396 s on six jobs, record section Full draw on the current image; 222 of them landed in flops, and the fixes merged after `16cb0d4` have no draw); on `c261efa`, with the post-mortem buffer and the recorder in the image, 10,000 upsets drawn over 32,913 copy flip-flop bits and 1,368,928 RAM and marker bits changed no sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught (3,301 s); the first full draw on `b3b8c51` gave the same over 25,596 flop bits, and a build whose voter follows copy A failed it; `campaign-every-flop` put one upset on every one of those 25,596 flop bits on `208b9df`, and none changed a sample. Its one flip without a verdict was traced to a control clock edge in the same time step, and every flip is now placed clear of its own clock's edges (`4970a50`, record section Every flop bit with the placement fix). The every-flop run over the 33,348 flop bits of `c5652af` ended after 7,445 upsets had been compared, none failing (known issues). Restricted with `CAMPAIGN_SELECT` to the 5,940 flop bits of the units changed since then (register engine and bank copies, RAM port checks, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), it gave 5,940 of 5,940 `same` and the self-check 10 of 10 on the RTL of `658b383` with the tool of `ebca0d1` (4,898 s on 5 jobs, record section Every flop bit of the changed units); `campaign-short` (240 upsets) in CI; with the coefficient rings, a draw of 600 upsets over the flop bits of the four coefficient banks alone (`tools/upset_campaign.py run --flops-only --only '\.coefficients\.'`, seed 7, window of 4 turns, 4 jobs) on the RTL of `170c4a1` changed no sample, and the self-check was 10 of 10 (1,593 s; 495 of the upsets landed in ring or cache words, out of a population of 40,413 flop bits) |
 | A double error mutes within one turn of the word being read | top-level cases `double_front_end`, `double_phasor`, `double_history`, `double_rx_buffer`, `double_tx_buffer` and `upsets` (gain table): `amp_enable` fell 40 to 91 ns after the read, cause bit 5 latched, the count exact; `double_post_mortem`: 40 ns, count exact; `double_recorder_fifo`: 27 ns after the FIFO check's flags, count at least 1 |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
 | Records of the post-mortem buffer and the recorder match the model at the pins, 200 MB/s kept through refresh | top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate` and `record_resets`: every word read back equals the model's front-end result of its bunch and turn; in `recorder_rate` 25 turns are whole in the SDRAM model, 12,500 words in 249.2 us (200.7 MB/s) over 116 bursts and 32 refreshes |
@@ -116,13 +119,13 @@ more than twice its twenty-minute aim on this loaded machine, and
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 100 DP16KD on `e8569de`; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: nine active rows (one in the LPF, four drawn over the post-mortem buffer and the recorder) all caught, two of them only after the recorder tests gained one-copy checks; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
-| Every fence at or below half of its flip-flop sites | pre-place script on the netlist of `5208f05` with the groups of `7fcbaa9`: 32,968 protected flip-flops, fills 37 to 50 % in stripes of nine rows (run record Full image, ninth routed run). The ninth run's routed attempt used the netlist of `5569e6d`, where two fences of group 0 were at 53 % |
-| Synthesis for the device and packing | 41,920 LUT4, 5,737 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 42,259 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `5208f05` (`make synth`); nextpnr counts 57,093 LUT cells (68 %) with the carry halves, 42,171 FF (50 %), 100 of 208 DP16KD, 108 of 156 MULT18X18D and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. The narrow error totals took 3,198 LUT4 and 3,069 flip-flops out of the image (41,192 LUT4 and 41,268 flip-flops on `f5529ae` against 44,390 and 44,337 on `5569e6d`), and the per-copy SDRAM read addresses and the FIFO band check added most of the rest. With three next-state functions per voted loop and a decoder per copy, `e8569de` gave 58,448 LUT4 and 77,027 LUT cells (92 %). |
+| Synthesis for the device and packing | 38,540 LUT4, 5,760 CCU2C, no PFUMX or L6MUX21, 46 TRELLIS_DPR16X4, 49,041 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `170c4a1` with the coefficient rings (42,758 LUT4, 1,620 PFUMX, 810 L6MUX21 and 42,345 FF on `d0fa555`, synthesized in the same session), packed by `implementation` in CI. Before the rings: 41,920 LUT4, 5,737 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 42,259 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `5208f05` (`make synth`); nextpnr counts 57,093 LUT cells (68 %) with the carry halves, 42,171 FF (50 %), 100 of 208 DP16KD, 108 of 156 MULT18X18D and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. The narrow error totals took 3,198 LUT4 and 3,069 flip-flops out of the image (41,192 LUT4 and 41,268 flip-flops on `f5529ae` against 44,390 and 44,337 on `5569e6d`), and the per-copy SDRAM read addresses and the FIFO band check added most of the rest. With three next-state functions per voted loop and a decoder per copy, `e8569de` gave 58,448 LUT4 and 77,027 LUT cells (92 %). |
 
 Out of context with the image's static placer (`make ooc-all`, seed 1, routed
-figures, all on the RTL of `8a85301`), every unit meets its target. Against
-133 MHz: front end 145.12, filter bank 139.49, equalizer 150.31, synthesizer
-155.93, bunch timing 142.69, post-mortem buffer 142.88, recorder writer
+figures, all on the RTL of `8a85301` unless another commit is named), every
+unit meets its target. Against 133 MHz: front end 145.16, filter bank 137.93,
+equalizer 141.42 and synthesizer 138.66 on `170c4a1` with the coefficient
+rings (145.12, 139.49, 150.31 and 155.93 before), bunch timing 142.69, post-mortem buffer 142.88, recorder writer
 135.96, recorder FIFO 143.20 (write) and 166.31 (read) and the frozen reader
 163.19 on its bunch side. Against 67 MHz: register engine 80.87, register
 bank 98.68, error counters 99.59 and recorder control 207.77. Against 167 MHz:
@@ -146,9 +149,12 @@ Failing checks that stay in CI as known misses are listed in
 | Item | Kind | Reason |
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
-| Routed image | not finished | The image without copy fences does not route, so no banded placement can (run record Full image, tenth routed run, netlist of `5208f05`). Placed with the datapath fences alone, router2 levelled off at 15,359 overused wires after eight iterations, 49 % of it on the coefficient copies of the synthesizer, the equalizer and the filter bank in rows 4 to 39. With those copies fenced into rows 62 to 93, below the DSP rows, it levelled off at 7,031, and 96 % of what was left was inside the copies themselves, so their storage (every stored bit feeding two LUTs with different partners, word enables, write data to every word) has to change, which is an architecture change that needs its own review. Copy stripes of three rows with the copies seeded from a first placement cut the banding's extra overuse by about two thirds against the committed stripes of nine rows (43,155 against 70,639 at iteration 3) but left 1,689 copy flip-flops outside their stripes, and are not committed. Moving two synthesizer phases to DSP row 58, a sweep in bank pairs and synthesis without `-nowidelut` changed little or made it worse. The committed `make pnr` (stripes of nine rows, ninth routed run) did not route either. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
-| Timing closure | target missed | Placement estimates of the banded seeded placement of `5569e6d`, seed 1 (run record Full image, ninth routed run): clk_bunch 42.8 MHz against 110, clk_eth_tx 67.8 against 125, rgmii_rxc 62.0 against 125, clk_control 40.8 against 50, clk_sdram 65.9 against 100, adc_clk 49.6 against 100. Without copy fences and with the DSP-row fences they were 49.1, 65.1, 87.1, 60.1, 60.0 and 162.5 MHz. No routed critical path of the banded image exists to work from, and no path was read. |
-| Out-of-context targets | partly unchecked | Every unit that can be placed alone meets its target on `8a85301` (Status), and the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
+| Routed image | not finished | No placement of the image has routed (run record Full image, eleventh routed run, netlist of `170c4a1`). With the coefficient rings and the datapath fences alone, router2 levelled off at 18,880 overused wires after eight iterations (15,359 with the former blocks in the tenth run), the coefficient copies now taking 27 % of it instead of 49 %. Each ring net joins a place, the next place and its cache word, and the cache words follow their taps' multipliers, whose order along the DSP row is not the word order, so the placer stretched the rings across the multipliers (median ring net 46 tiles in the equalizer's copy A, 24 in the synthesizer's). With the copy fences (stripes of nine rows, seeded) the static placer's strict legalisation did not finish in 60 minutes, and neither did a probe with every coefficient copy cell in rows 62 to 93. A first form of the ring, with almost the same fills, placed, and router2 had 82,147 overused wires after five iterations. Ordering each ring along its multipliers and bringing the protected count down (row Protected flip-flops) are the next steps, and neither was tried. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
+| Timing closure | target missed | Placement estimates with the datapath fences alone on `170c4a1`, seed 1 (run record Full image, eleventh routed run): clk_bunch 44.3 MHz against 110, clk_eth_tx 98.3 against 125, rgmii_rxc 93.5 against 125, clk_control 57.0 against 50, clk_sdram 66.5 against 100, adc_clk 110.6 against 100. The banded seeded placement of `5569e6d` gave 42.8, 67.8, 62.0, 40.8, 65.9 and 49.6 MHz (ninth routed run), and no banded placement of the rings was finished. No routed critical path of the image exists to work from, and no path was read. |
+| Out-of-context targets | partly unchecked | Every unit that can be placed alone meets its target on `8a85301` (Status), the SDRAM controller on `16b534e`, and the front end, filter bank, equalizer and synthesizer with the coefficient rings on `170c4a1`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
+| Protected flip-flops | estimate exceeded | The copies hold 39,739 flip-flops on `170c4a1` (33,043 on `d0fa555`), against the plan's estimate of about 15,000, and the coefficient copies 14,862 of them, because each copy now keeps every word twice, in its ring and its cache (design review, K6). Six of the nine copy fences are over half of their flip-flop sites (57 to 69 %), and the fenced sites (72,816) leave room for at most 36,408 at half even with the groups balanced. The fence check that the plan asks for therefore fails. Estimates are not targets, but the fences are. |
+| Coefficient hold without a planned switch | weakness | Every ring bit is written in every cycle, so the rings stand still while the bunch clock may glitch. The hold rises from the first quiet cycle of a planned reference switch until the RF PLL has locked again, but an RF PLL that loses lock without a planned switch does not raise it, so a glitching bunch clock could shift the three copies' rings differently (design review, K8). The sweep repairs a single copy, but a glitch that reaches all three is not covered, and no test has an unplanned loss of lock with coefficient checks after it. |
+| Coefficient cache upsets | weakness | An upset in a coefficient cache word is outvoted and reloaded within one ring turn, but counts no repair, so the per-unit repair counters miss it (design review, K10). |
 | SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. |
 | Start of a long read | weakness | About 13.2 us of a long read of the recorder window do not depend on its length on `213bc15`: the request, its read-back and checks, the first frame's headers and 224 words before its post, and 0.07 to 0.10 us of the post and done handshake on top of the gap of every frame (register path page, Readout rate, Start of a long read). From these figures a read of fewer than about 3,000 words stays below 100 MB/s (not run), and the 500-word long read of the top-level case `readout_rate` gives 66.93 MB/s (55.59 MB/s on `86e71f9`), because its three frames need about 18 us on the link alone. Flipping the transmitter's `done` toggle at the end of the FCS would hide the handshake, but it changes the handshake of the pipeline model, so it was not done. Block reads of up to 224 words still read one word per bank access on either window (10.01 and 6.90 MB/s in `readout_rate` on `213bc15`, 8.46 and 6.13 before). |
 | Recorder stream | weakness | Each controller copy now forms the chunk's first SDRAM address and the host read's address in its own pipeline (recorder page, Copies of the controller), and those pipelines were upset in `test-recorder` only (72 cases on `16b534e`). The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` (nine registers) and once per flop bit by `campaign-every-flop` on `658b383` (597 flop bits with the recorder stream's 312, all `same`), but the campaign's window never streams, so those upsets landed on an idle stream. A draw over the controller's flops alone on `16b534e` found no changed sample with the recorder idle (SDRAM controller row below). The top-level cases `recorder_long_*` read 3,001 words across turn and page boundaries, the window across the end of the buffer, repeats, and control, eth_tx and sdram resets in the middle of a read, all passing on `84cc10e`, but no top-level case plants a double error in the stream FIFO. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the readout path and the SDRAM controller had a review of their own, against the requirements and the documents alone (design review, section Readout path and SDRAM controller, V1 to V6). |
