@@ -103,9 +103,11 @@ Cause
 A ring connects neighbouring places only, so it should need short wires. In
 this placement it does not. Each ring net has three pins (the place, the next
 place and its cache word), and each cache word is pulled to the bank select,
-the vote and the multiplier of its own tap. The taps' multipliers lie along
-the DSP row in an order that is not the word order, so the placer stretches
-each ring across the unit's multipliers. The 576 ring flip-flops of the
+the vote and the multipliers of its own tap. The placer does not keep a
+tap's multipliers together or in word order along the DSP row. The four
+multipliers of equalizer tap 1 sit in columns 13, 18, 50 and 69 of row 34,
+and those of tap 0 in columns 9, 32, 41 and 49, so the placer stretches each
+ring across all of the unit's multipliers. The 576 ring flip-flops of the
 equalizer's copy A span rows 2 to 75 and columns 2 to 98, and its ring nets
 have a median half-perimeter of 46 tiles (90th percentile 83). In the
 synthesizer's copy A the median is 24 tiles. The cache loads in parallel as
@@ -157,7 +159,8 @@ the datapath fences alone, because no banded placement was written.
 The ring is not yet the fix that the tenth run asked for. Two things have to
 change before a banded placement can route. The protected flip-flops must
 come down to where every fence can be at half (36,408 at the present
-stripes, and only with the groups balanced, against 39,739), and the rings must be placed in the order of their
-taps, either by giving the ring the order in which the multipliers lie or by
-binding each copy's ring beside its multipliers. Neither was tried here.
+stripes, and only with the groups balanced, against 39,739), and the rings must run along their taps, for
+example by fencing each tap's multipliers next to each other in word order
+along the DSP row, so that neighbouring ring places serve neighbouring
+multipliers. Neither was tried here.
 Only seed 1 was placed.

@@ -293,26 +293,31 @@ module tb_datapath;
     return value;
   endfunction
 
-  // coefficient words are placed in all three copies of each unit's bank, word bank * WORDS + i
-  `define LOAD_WORD(unit, address, value) begin \
-    unit.coefficients.copy_a.stored[address] = value; \
-    unit.coefficients.copy_b.stored[address] = value; \
-    unit.coefficients.copy_c.stored[address] = value; \
+  // Coefficient words are placed in all three copies of each unit's bank.
+  // Word w of bank b is ring word 2 * w + b, found at the place that the
+  // copy's phase gives, and the cache takes it at the next phase 0. Right
+  // after the power-on reset the phase is 0, so the first edge loads it.
+  `define LOAD_COPY(copy, unit, places, word, bank, value) \
+    unit.coefficients.copy.ring[(2 * (word) + (bank) - int'(unit.coefficients.phase.copy.count) + (places)) % (places)] = value;
+  `define LOAD_WORD(unit, places, word, bank, value) begin \
+    `LOAD_COPY(copy_a, unit, places, word, bank, value) \
+    `LOAD_COPY(copy_b, unit, places, word, bank, value) \
+    `LOAD_COPY(copy_c, unit, places, word, bank, value) \
   end
 
   task automatic apply_coefficients();
     for (int bank = 0; bank < 2; bank++) begin
-      `LOAD_WORD(dut_front_end, bank, COEFF_BITS'(16'(fe_gain[bank])))
+      `LOAD_WORD(dut_front_end, 2, 0, bank, COEFF_BITS'(16'(fe_gain[bank])))
       for (int i = 0; i < LANES; i++)
-        `LOAD_WORD(dut_filter, bank * FILTER_COEFF_WORDS + i, COEFF_BITS'(h[bank][i]))
-      `LOAD_WORD(dut_filter, bank * FILTER_COEFF_WORDS + LANES, COEFF_BITS'(gate_first[bank]))
-      `LOAD_WORD(dut_filter, bank * FILTER_COEFF_WORDS + LANES + 1, COEFF_BITS'(gate_last[bank]))
+        `LOAD_WORD(dut_filter, 2 * FILTER_COEFF_WORDS, i, bank, COEFF_BITS'(h[bank][i]))
+      `LOAD_WORD(dut_filter, 2 * FILTER_COEFF_WORDS, LANES, bank, COEFF_BITS'(gate_first[bank]))
+      `LOAD_WORD(dut_filter, 2 * FILTER_COEFF_WORDS, LANES + 1, bank, COEFF_BITS'(gate_last[bank]))
       for (int k = 0; k < EQ_TAPS; k++) begin
-        `LOAD_WORD(dut_equalizer, bank * EQ_COEFF_WORDS + k, COEFF_BITS'(qr[bank][k]))
-        `LOAD_WORD(dut_equalizer, bank * EQ_COEFF_WORDS + EQ_TAPS + k, COEFF_BITS'(qi[bank][k]))
+        `LOAD_WORD(dut_equalizer, 2 * EQ_COEFF_WORDS, k, bank, COEFF_BITS'(qr[bank][k]))
+        `LOAD_WORD(dut_equalizer, 2 * EQ_COEFF_WORDS, EQ_TAPS + k, bank, COEFF_BITS'(qi[bank][k]))
       end
       for (int m = 0; m < INTERP_TAPS; m++)
-        `LOAD_WORD(dut_synth, bank * SYNTH_COEFF_WORDS + m, COEFF_BITS'(proto[bank][m]))
+        `LOAD_WORD(dut_synth, 2 * SYNTH_COEFF_WORDS, m, bank, COEFF_BITS'(proto[bank][m]))
     end
   endtask
 
