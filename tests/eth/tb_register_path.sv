@@ -344,6 +344,15 @@ module tb_register_path;
   always @(posedge clk_bunch)
     if (pm_strobe && pm_tag) access_count++;
 
+  // Engine writes into the slot of a post that the transmitter has not yet
+  // finished, taken at the EBR's port A. The transmitter's own done toggle is
+  // used, so the count does not depend on the engine's view of it.
+  int pending_slot_writes = 0;
+  always @(posedge clk_control)
+    if (path.tx_buffer.enable_a && |path.tx_buffer.write_a && path.post[0] != path.done[0]
+        && int'(path.tx_buffer.address_a) / TX_SLOT_BYTES == int'(path.post_slot[0]))
+      pending_slot_writes++;
+
   // idle time of the scrub checks, +idle_us=11000 for the full 10 ms case
   int idle_us = 200;
   initial void'($value$plusargs("idle_us=%d", idle_us));
@@ -798,6 +807,116 @@ module tb_register_path;
           && reply.words[1] == session && session != 0, "control_reset_keeps_configuration");
   endtask
 
+  // lengths of a reply frame agree with its IPv4 and UDP headers
+  function automatic bit frame_whole(input bytes_t f);
+    int total;
+    if (f.size() < 42) return 0;
+    total = int'({f[16], f[17]});
+    return (f.size() == total + 14 || (total + 14 < 60 && f.size() == 60))
+           && int'({f[38], f[39]}) == total - 20;
+  endfunction
+
+  task automatic test_control_reset_with_post_pending();
+    op_t         no_ops[$], open_ops[$];
+    bytes_t      request, frames[$];
+    reply_t      pending_reply, answer;
+    bit          posted, answered = 0, answers_right;
+    logic [1:0]  pending_slot;
+    int          bad_before, writes_before, waited = 0;
+    realtime     start, sent_at, answered_at;
+
+    // After a control reset the first reply is built in reply buffer 1.
+    control_reset = 1;
+    #1us;
+    -> control_release;
+    #20us;
+    received      = {};
+    bad_before    = bad_received;
+    writes_before = pending_slot_writes;
+
+    // The open's reply is cut by an eth_tx reset, so its post stays pending.
+    phy_send(udp_frame(datagram(1, 0, 1, 32'h7001, no_ops)));
+    while (!rgmii_tx_ctl && waited < 30000) begin
+      #10ns;
+      waited++;
+    end
+    #200ns;
+    eth_tx_reset = 1;
+    #1us;
+    posted       = path.post[0] != path.done[0];
+    pending_slot = path.post_slot[0];
+
+    // Only an open builds in a reply buffer after a control reset, because
+    // every other request gets NO_SESSION from the misc slot. Its operation is
+    // refused, so its reply is longer than the one that waits.
+    control_reset = 1;
+    #1us;
+    @(posedge clk_control);
+    control_reset = 0;
+    open_ops = {read_op(REG_SCRATCH)};
+    request  = udp_frame(datagram(1, 0, 2, 32'h7002, open_ops));
+
+    // The host repeats the open every 10 us until it is answered. The
+    // transmitter stays in reset for 40 us, and the repeats that arrive while
+    // the engine waits for it are dropped by the resynchronization.
+    start   = $realtime;
+    sent_at = start - 10us;
+    while ($realtime - start < 400us && !(answered && $realtime - answered_at >= 30us)) begin
+      if (!answered && $realtime - sent_at >= 10us) begin
+        sent_at = $realtime;
+        phy_send(request);
+      end
+      if (eth_tx_reset && $realtime - start >= 40us) begin
+        @(posedge clk_eth_tx);
+        eth_tx_reset = 0;
+      end
+      while (received.size() > 0) begin
+        frames.push_back(received.pop_front());
+        answer = parse_reply(frames[$], open_ops);
+        if (!answered && answer.valid && answer.nonce == 32'h7002) begin
+          answered    = 1;
+          answered_at = $realtime;
+        end
+      end
+      #100ns;
+    end
+    if (eth_tx_reset) begin
+      @(posedge clk_eth_tx);
+      eth_tx_reset = 0;
+    end
+
+    $display("  post pending %0d on slot %0d, %0d writes to it, %0d frames cut, %0d whole after the reset",
+             posted, pending_slot, pending_slot_writes - writes_before, bad_received - bad_before,
+             frames.size());
+    foreach (frames[i]) begin
+      answer = parse_reply(frames[i], i == 0 ? no_ops : open_ops);
+      $display("  frame %0d: %0d bytes, valid %0d, session %0d, sequence %0d, nonce %h",
+               i, frames[i].size(), answer.valid, answer.session, answer.sequence_number, answer.nonce);
+    end
+
+    // The reply that waited leaves first, whole and unchanged.
+    pending_reply.valid = 0;
+    if (frames.size() > 0) pending_reply = parse_reply(frames[0], no_ops);
+    check(posted && pending_slot == 2'd1 && bad_received == bad_before + 1 && pending_reply.valid
+          && frame_whole(frames[0]) && pending_reply.flags == 16'h8001 && pending_reply.session != 0
+          && pending_reply.sequence_number == 1 && pending_reply.nonce == 32'h7001
+          && pending_reply.op_count == 0 && pending_reply.result == 0,
+          "control_reset_with_post_pending_sent_whole");
+
+    // Every later frame is the new open's reply, the repeats byte for byte.
+    answers_right = frames.size() >= 2 && pending_reply.valid;
+    for (int i = 1; i < frames.size(); i++) begin
+      answer = parse_reply(frames[i], open_ops);
+      answers_right &= answer.valid && frame_whole(frames[i]) && frames[i] == frames[1]
+                       && answer.flags == 16'h8001 && answer.session == pending_reply.session + 1
+                       && answer.sequence_number == 2 && answer.nonce == 32'h7002 && answer.result == 0
+                       && answer.status.size() == 1 && answer.status[0] == STATUS_REFUSED;
+    end
+    check(answers_right && bad_received == bad_before + 1, "control_reset_with_post_pending_new_open");
+
+    // The new reply is never written into the slot that still waits to be sent.
+    check(posted && pending_slot_writes == writes_before, "control_reset_with_post_pending_slot_kept");
+  endtask
 
   // protocol cases from the model check, each run from power-on
   task automatic power_on();
@@ -1769,6 +1888,8 @@ module tb_register_path;
     test_long_reads();
 
     check(bad_received == 0, "no_malformed_frames_sent");
+
+    test_control_reset_with_post_pending();
 
     run_protocol_cases();
 
