@@ -1750,7 +1750,8 @@ We also ran the testbench on copies of the RTL with one change each.
      - ``protocol_case_control-reset-handshake``, ``-waits`` and
        ``protocol_case_eth-tx-reset-resends``, besides the known misses
    * - no wait for the transmitter in ``S_START``
-     - none besides the known misses
+     - ``control_reset_with_post_pending_sent_whole``, ``-new_open`` and
+       ``-slot_kept`` (added later; none of the earlier checks failed)
    * - repeat of a long block read answered from the cache
      - ``long_read_repeat_executes_again``, ``protocol_case_block-read-frozen``
    * - every address taken as a frozen window
@@ -1763,10 +1764,19 @@ We also ran the testbench on copies of the RTL with one change each.
      - ``long_read_bunch_reset_not_ready``, because the NOT_READY frame came
        only after the 1.3 ms time-out
 
-No check covers the wait in ``S_START``. It matters only when the post still
-pending after a control reset names buffer 1 and the transmitter has not yet
-read the bytes that the next EXECUTE writes, which needs the transmitter held
-in its own reset across the control reset. None of the cases does that.
+The wait in ``S_START`` matters only when the post still pending after a
+control reset names buffer 1 and the transmitter has not yet read the bytes
+that the next reply writes, which needs the transmitter held in its own reset
+across the control reset. ``control_reset_with_post_pending`` does that. It
+sends an open after a control reset, so that its reply goes to buffer 1, cuts
+that reply 200 ns into the frame with an eth_tx reset and holds it, asserts
+and releases a control reset, and sends a new open in the first cycle after
+it. It is an open because after a control reset every other request is
+answered NO_SESSION from the misc slot. On the RTL of ``3d2a097``
+``test-eth`` gave 79 passed, and with the wait removed from a copy of the
+engine exactly its three checks failed (the new reply was written 70 times
+into the pending buffer, and the first frame after the release carried it
+at the old length).
 
 In ``test-eth`` the idle scrub checks wait 200 us each, several sweep passes.
 ``make -f tests/eth/eth.mk test-eth-long`` runs the same testbench with both

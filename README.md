@@ -170,7 +170,6 @@ Failing checks that stay in CI as known misses are listed in
 | Half-cycle paths | unchecked | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. Their half-cycle paths have not been read in a routed report. |
 | ADC FIFO latency change | target missed | Since `da34910` each read-side copy of the FIFO level check also keeps a band of the sums seen since the read started (specification, section Fiducial). A lost or extra ADC edge then mutes within 9 cycles at any ADC phase, also when it falls in the cycle in which the drifting ADC edge passes a sampling point, except at the first such passage since the read started, and a one-cycle read stall mutes within 5. In `latency_slip_crossing` 8 of 22 such slips muted only after 1,009 cycles on the RTL of `5569e6d` and none did on `da34910`. A slip in the cycle of the ADC edge's first passage through a sampling point since the read started is still seen only at the next marker, up to 1,014 cycles plus the mute path `G` (1,014 measured in `latency_slip_first_crossing`, which checks the next marker and not the one-turn limit). An ADC clock that swings across its sampling point, as in the top-level cases, passes it long before ready. The top-level cases `adc_slip_lost_rising`, `adc_slip_lost_falling`, `adc_slip_extra_rising` and `adc_slip_extra_falling`, written from the specification against the RTL of `5569e6d`, where `amp_enable` fell 10,110 to 10,139 ns after the slip, pass on the merged RTL of `f1548ea` (85.0 to 93.5 ns), and so do their controls `adc_slip_lost_clear` and `adc_slip_extra_clear` (92.5 and 86.0 ns). The ADC edge may now drift through only one of the two sampling points, which an ADC phase within 2 ns of its value at acquisition always meets, and a drift through both mutes once with cause 3 (`latency_drift_limit`). `make test-timing` gave 21 passed on `53b26f9`, `make test-lib` 20 passed on `b03fae2`, `make campaign-short` on `94344e5` gave 240 of 240 upsets without a changed sample and the self-check 10 of 10 (its population of 35,331 flop bits takes in the band registers, but this draw hit none of them), and `make test-datapath` 71 passed and `make test-top TOP_JOBS=2 TOP_BUILD_JOBS=2` 44 passed with the listed miss `recorder_long_rate` on `da34910`, whose RTL `53b26f9` keeps. `make implementation` on `53b26f9` synthesized and packed the image (44,514 LUT4, 44,421 flip-flops, 59,303 LUT cells or 70 %). Out of context the FIFO's read clock routes at 153.49 MHz (155.91 before) and `lfb_timing` at 142.69 MHz, but the band logic has not been timed in the placed image, and the library page still describes the step check alone. |
 | Transmit byte path | weakness | The transmit FCS is computed from `tx_data`, the register that drives the pins, so an upset in it or in the voted byte register before it goes out with a matching FCS, and replies carry a zero UDP checksum, so the host takes a wrong byte (design review, V3). A non-zero UDP checksum on replies would close it and was not built. |
-| Transmitter wait after a control reset | unchecked | After a control reset the engine waits until the transmitter has finished the post that is still pending, because its reply buffers restart at buffer 0. A copy of the RTL without that wait passes `test-eth`, since no case holds the transmitter in its own reset across a control reset (register path page, section Tests). |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
 | Error counters per RAM and per unit | weakness | Built on `429f0fd`: 25 never-cleared counters at 0x20 to 0x38 (interface, Registers, Error counters) of corrected reads and double errors per RAM and of repairs per unit, in one SECDED block RAM in the control domain, with `tmr_event_toggle` crossings from every clock and a repair watch in copy A of every copy-and-repair register of the nine units (specification, section Error counters). `tb_error_counters` in `test-regs` checks them through the register bank (13 cases). Ten top-level cases `counters_*` read them through the pins, and all ten pass on `c9753ec` (Top-level testbench, Error counters), where `make test-regs` (32), `make test-eth` (72), `make test-top` (38) and `make lint` also passed. They found that one engine read of a spoiled transmit-buffer word added 2 to `double_tx_buffer`, because the counters took the three-cycle double-error flag of the engine's buffer ports as a level. Since `b9bd005` the four engine-side flags count at their rise, which costs 12 flip-flops and 6 LUT4 out of context (99.59 MHz against 103.06 before, seed 1, target 67 MHz). The addition costs 1,100 LUT4 and 522 flip-flops in the whole-image synthesis, of which 160 LUT4 are synthesis-order changes in unchanged modules (run record Error counters, synthesis of the whole image), and no routed run has it. Events of one counter less than 2 us apart may count once. The three event toggles of a source are outvoted but never repaired, so upsets in two copies of one toggle add one count. Repairs after a reset or a crossing that the copies see a cycle apart count like upsets, an upset in copy A's own `seen` registers counts although nothing reloads, and the voted loops of the control domain and the copy-and-repair registers outside the nine units (ADC FIFO read side, DAC gearbox, table and buffer-port sweep pointers, post-mortem buffer, frozen reader, recorder apart from the SDRAM controller, the totals' counters) are not counted. A double error in a counter word mutes once and leaves a wrong count. |
