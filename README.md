@@ -101,7 +101,7 @@ more than twice its twenty-minute aim on this loaded machine, and
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
 | Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 8, register path 70, coefficient banks 131 on `a070a27` (2 skipped), register bank forwarding 19, primitive models 35 |
 | Coefficient banks in their readers, each copy a ring with a cache and its own sweep path | `test-coeff` on the merge `a070a27` (RTL of `170c4a1`): 131 passed, 0 failed, 2 skipped on the front end's two-place ring (a busy copy is never refused there, and the fresh-read phase case needs 8 places), in four unit layouts: writes and reads of every word, a late copy answered done only once every cache holds the word, a swap right after the voted done, the next request while a copy is busy, out-of-range words refused, write streams beside repairs, late hold synchronizers, upsets in every copy's ring, cache, phase, head, vote and hold registers, resets at a non-zero phase; `make test-coeff-faults` caught 10 of 10 planted faults; `test-regs` 32, `test-eth` 76 and `test-top` 53 of 53 on `170c4a1`; design review, section Coefficient storage (K1 to K10) |
-| Lean register path, register engine in the control domain, long block reads | `test-eth`, 75 checks on the RTL of `86e71f9`: long block reads answered in several frames on frozen data, refused elsewhere, executed again on a repeat, stopped at the first word that is not done and at a bunch reset, the post-mortem words streamed through the frozen reader and the recorder words through the recorder's stream (register path page, Frozen reader). On `213bc15` 76 checks pass, among them the first frame of a recorder read within 19.0 us of the request (`long_read_first_frame_time`, 21.70 us on `5569e6d` and 18.50 us now) |
+| Lean register path, register engine in the control domain, long block reads | `test-eth`, 75 checks on the RTL of `86e71f9`: long block reads answered in several frames on frozen data, refused elsewhere, executed again on a repeat, stopped at the first word that is not done and at a bunch reset, the post-mortem words streamed through the frozen reader and the recorder words through the recorder's stream (register path page, Frozen reader). On `213bc15` 76 checks pass, among them the first frame of a recorder read within 19.0 us of the request (`long_read_first_frame_time`, 21.70 us on `5569e6d` and 18.50 us now). On `3d2a097` 79 pass, with `control_reset_with_post_pending`, which holds a reply at the transmitter by its own reset across a control reset and fails when the engine does not wait for it |
 | Readout rate, post-mortem window | long block reads on `67994c6` (108.8 and 100.80 MB/s again on the RTL of `86e71f9`): 108.8 MB/s of payload for all 16,000 words in `test-eth` (15.2 MB/s before), and 100.86 MB/s for 4,480 words in the top-level case `readout_rate`, against the aim of 100 MB/s (109.9 and 104.38 MB/s on `213bc15` with the streamed reply headers). The engine writes 32 bits per control cycle into the transmit buffer and takes the words from the frozen reader (register path page, Readout rate) |
 | Readout rate, recorder window | top-level case `recorder_long_rate` on the RTL of `213bc15`: one long block read of 4,000 recorder words in 154.6 us, 103.51 MB/s against the aim of 100 MB/s (98.29 MB/s on `5569e6d`). The Ethernet header of every reply is now copied from the request as a stream (60 cycles instead of 187), the other header writes take three bytes in four cycles, and a long read writes the headers of a full frame before its words, so the first frame starts 11.4 us after the request's first byte instead of 14.6 us and the transmitter no longer waits for frames 2 and 18 (register path page, Readout rate, Start of a long read). In `test-eth` the recorder stand-in gives 97.5 MB/s for 2,000 words (88.2 before) and 109.9 MB/s for 16,000 |
 | Post-mortem buffer | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register; in the image since `5760414` |
