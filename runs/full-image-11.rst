@@ -132,8 +132,8 @@ first placement. The pre-place script reported::
 The c fence of group 2 (rows 82 to 90) held the remaining 3,318 at 42 %. With
 39,739 protected flip-flops on 72,816 fenced sites, no split of the groups
 can bring every fence to half. The static placer's strict legalisation of the
-43,213 fenced cells had not finished after 60 minutes, in the routed run and
-in a placement-only run beside it, which is the stall of the eighth to tenth
+43,213 fenced cells had not finished after 99 minutes in the routed run, or
+after 60 minutes in a placement-only run beside it, when both were stopped, which is the stall of the eighth to tenth
 runs on fences over about half. A first, uncommitted form of the ring with
 almost the same fills (68 % at most) legalised within about ten minutes
 earlier in the same day, and router2 then left 82,147 overused wires after
@@ -144,8 +144,8 @@ the ninth run's stripes. router1 on the same placement still had 182,000 of
 
 A probe fenced every coefficient copy cell (14,862 flip-flops and 4,963 LUT
 cells) into rows 62 to 93, below every DSP row, which halved the tenth run's
-overuse with the old storage. Its strict legalisation had not finished after
-35 minutes either.
+overuse with the old storage. Its strict legalisation of 72,853 cells had
+not finished after 77 minutes either, when it was stopped.
 
 What failed or went unchecked
 -----------------------------

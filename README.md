@@ -149,7 +149,7 @@ Failing checks that stay in CI as known misses are listed in
 | Item | Kind | Reason |
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
-| Routed image | not finished | No placement of the image has routed (run record Full image, eleventh routed run, netlist of `170c4a1`). With the coefficient rings and the datapath fences alone, router2 levelled off at 18,880 overused wires after eight iterations (15,359 with the former blocks in the tenth run), the coefficient copies now taking 27 % of it instead of 49 %. Each ring net joins a place, the next place and its cache word, and the cache words follow their taps' multipliers, whose order along the DSP row is not the word order, so the placer stretched the rings across the multipliers (median ring net 46 tiles in the equalizer's copy A, 24 in the synthesizer's). With the copy fences (stripes of nine rows, seeded) the static placer's strict legalisation did not finish in 60 minutes, and neither did a probe with every coefficient copy cell in rows 62 to 93. A first form of the ring, with almost the same fills, placed, and router2 had 82,147 overused wires after five iterations. Ordering each ring along its multipliers and bringing the protected count down (row Protected flip-flops) are the next steps, and neither was tried. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
+| Routed image | not finished | No placement of the image has routed (run record Full image, eleventh routed run, netlist of `170c4a1`). With the coefficient rings and the datapath fences alone, router2 levelled off at 18,880 overused wires after eight iterations (15,359 with the former blocks in the tenth run), the coefficient copies now taking 27 % of it instead of 49 %. Each ring net joins a place, the next place and its cache word, and the cache words follow their taps' multipliers, whose order along the DSP row is not the word order, so the placer stretched the rings across the multipliers (median ring net 46 tiles in the equalizer's copy A, 24 in the synthesizer's). With the copy fences (stripes of nine rows, seeded) the static placer's strict legalisation did not finish in 99 minutes, and neither did a probe with every coefficient copy cell in rows 62 to 93. A first form of the ring, with almost the same fills, placed, and router2 had 82,147 overused wires after five iterations. Ordering each ring along its multipliers and bringing the protected count down (row Protected flip-flops) are the next steps, and neither was tried. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
 | Timing closure | target missed | Placement estimates with the datapath fences alone on `170c4a1`, seed 1 (run record Full image, eleventh routed run): clk_bunch 44.3 MHz against 110, clk_eth_tx 98.3 against 125, rgmii_rxc 93.5 against 125, clk_control 57.0 against 50, clk_sdram 66.5 against 100, adc_clk 110.6 against 100. The banded seeded placement of `5569e6d` gave 42.8, 67.8, 62.0, 40.8, 65.9 and 49.6 MHz (ninth routed run), and no banded placement of the rings was finished. No routed critical path of the image exists to work from, and no path was read. |
 | Out-of-context targets | partly unchecked | Every unit that can be placed alone meets its target on `8a85301` (Status), the SDRAM controller on `16b534e`, and the front end, filter bank, equalizer and synthesizer with the coefficient rings on `170c4a1`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
 | Protected flip-flops | estimate exceeded | The copies hold 39,739 flip-flops on `170c4a1` (33,043 on `d0fa555`), against the plan's estimate of about 15,000, and the coefficient copies 14,862 of them, because each copy now keeps every word twice, in its ring and its cache (design review, K6). Six of the nine copy fences are over half of their flip-flop sites (57 to 69 %), and the fenced sites (72,816) leave room for at most 36,408 at half even with the groups balanced. The fence check that the plan asks for therefore fails. Estimates are not targets, but the fences are. |
