@@ -133,7 +133,7 @@ The c fence of group 2 (rows 82 to 90) held the remaining 3,318 at 42 %. With
 39,739 protected flip-flops on 72,816 fenced sites, no split of the groups
 can bring every fence to half. The static placer's strict legalisation of the
 43,213 fenced cells had not finished after 99 minutes in the routed run, or
-after 60 minutes in a placement-only run beside it, when both were stopped, which is the stall of the eighth to tenth
+after 53 minutes in a placement-only run beside it, when both were stopped, which is the stall of the eighth to tenth
 runs on fences over about half. A first, uncommitted form of the ring with
 almost the same fills (68 % at most) legalised within about ten minutes
 earlier in the same day, and router2 then left 82,147 overused wires after
