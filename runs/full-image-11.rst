@@ -133,12 +133,12 @@ The c fence of group 2 (rows 82 to 90) held the remaining 3,318 at 42 %. With
 39,739 protected flip-flops on 72,816 fenced sites, no split of the groups
 can bring every fence to half. The static placer's strict legalisation of the
 43,213 fenced cells had not finished after 99 minutes in the routed run, or
-after 53 minutes in a placement-only run beside it, when both were stopped, which is the stall of the eighth to tenth
-runs on fences over about half. A first, uncommitted form of the ring with
+after 53 minutes in a placement-only run beside it, when both were stopped.
+This is the stall of the eighth to tenth runs on fences over about half. A first, uncommitted form of the ring with
 almost the same fills (68 % at most) legalised within about ten minutes
 earlier in the same day, and router2 then left 82,147 overused wires after
-five iterations and two and a quarter hours
-(105,851, 86,182, 79,846, 79,181, 82,147), against 67,672 at iteration 4 on
+five iterations and two and a quarter hours (105,851, 86,182, 79,846,
+79,181, 82,147), against 67,672 at iteration 4 on
 the ninth run's stripes. router1 on the same placement still had 182,000 of
 239,239 arcs to route after 8,900 s. Both were stopped with the session.
 
