@@ -140,7 +140,10 @@ def datapath_region(name, cell_type):
     if cell_type == "DP16KD":
         return unit + "_ram"
     phase = PHASE_PATTERN.match(name)
-    return "phase" + phase.group(1) if phase else unit
+    region = "phase" + phase.group(1) if phase else unit
+    # nextpnr stopped with a segmentation fault on a cell bound to a region
+    # that was never created
+    return region if region in DATAPATH_REGIONS else None
 
 
 COPY_PATTERN = re.compile(r"(?:^|[./\\])\\?copy_([abc])(?=[./\\]|$)")

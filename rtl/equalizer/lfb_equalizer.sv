@@ -136,7 +136,29 @@ module lfb_equalizer
   end
 
   // taps of the newest label's bank, qr in words 0 to 7 and qi in 8 to 15
-  logic [EQ_COEFF_WORDS-1:0][COEFF_BITS-1:0] words;
+  //
+  // The bank keeps qr and qi of one tap in neighbouring slots (slot 2k and
+  // 2k + 1), so that each copy's ring runs along the taps' multipliers rather
+  // than twice across all of them. Words past the last are passed on unmapped,
+  // and the bank refuses them.
+  function automatic logic [COEFF_WORD_BITS-1:0] slot_of(input logic [COEFF_WORD_BITS-1:0] word);
+    if (word < COEFF_WORD_BITS'(EQ_TAPS))
+      return COEFF_WORD_BITS'(2 * int'(word));
+    else if (word < COEFF_WORD_BITS'(EQ_COEFF_WORDS))
+      return COEFF_WORD_BITS'(2 * (int'(word) - EQ_TAPS) + 1);
+    else
+      return word;
+  endfunction
+
+  coeff_request_t [2:0] slot_request_copies;
+
+  always_comb
+    for (int copy = 0; copy < 3; copy++) begin
+      slot_request_copies[copy]      = coeff_request_copies[copy];
+      slot_request_copies[copy].word = slot_of(coeff_request_copies[copy].word);
+    end
+
+  logic [EQ_COEFF_WORDS-1:0][COEFF_BITS-1:0] slots;
   logic signed [EQ_TAPS-1:0][COEFF_BITS-1:0] tap_real, tap_imag;
 
   lfb_coeff_bank #(.WORDS(EQ_COEFF_WORDS)) coefficients (
@@ -144,15 +166,17 @@ module lfb_equalizer
     .power_on_reset_copies (bunch_power_on_reset_copies),
     .reset_copies          (bunch_reset_copies),
     .hold_copies           (coefficient_hold_copies),
-    .request_copies        (coeff_request_copies),
+    .request_copies        (slot_request_copies),
     .response_copies       (coeff_response_copies),
     .bank                  (label_delay[ROTATED-COEFF_LATENCY-1].bank),
-    .words                 (words),
+    .words                 (slots),
     .repair                (coefficient_repair)
   );
 
-  assign tap_real = words[EQ_TAPS-1:0];
-  assign tap_imag = words[2*EQ_TAPS-1:EQ_TAPS];
+  for (genvar k = 0; k < EQ_TAPS; k++) begin : tap_slot
+    assign tap_real[k] = slots[2 * k];
+    assign tap_imag[k] = slots[2 * k + 1];
+  end
 
   // 32 products, taps and r registered inside the multipliers
   logic signed [PRODUCT_BITS-1:0] real_by_real [EQ_TAPS];

@@ -67,17 +67,43 @@ module lfb_synthesizer
 
   // prototype of the newest label's bank, selected by the bank that arrives two
   // cycles ahead of the label so that it meets w at the multiplier inputs
-  logic signed [INTERP_TAPS-1:0][COEFF_BITS-1:0] prototype;
+  //
+  // Tap PHASES * m + k feeds phase k, so the bank keeps the taps of one phase
+  // in neighbouring slots (slot TAPS * k + m). Each copy's ring then runs
+  // through the phases one after the other instead of jumping between them
+  // at every word. Words past the last are passed on unmapped, and the bank
+  // refuses them.
+  function automatic logic [INTERP_TAPS-1:0][COEFF_WORD_BITS-1:0] slot_table();
+    for (int word = 0; word < INTERP_TAPS; word++)
+      slot_table[word] = COEFF_WORD_BITS'(TAPS * (word % PHASES) + word / PHASES);
+  endfunction
+
+  // a table, because the arithmetic form took three multipliers
+  localparam logic [INTERP_TAPS-1:0][COEFF_WORD_BITS-1:0] SLOT = slot_table();
+
+  function automatic logic [COEFF_WORD_BITS-1:0] slot_of(input logic [COEFF_WORD_BITS-1:0] word);
+    return word < COEFF_WORD_BITS'(INTERP_TAPS) ? SLOT[word] : word;
+  endfunction
+
+  coeff_request_t [2:0] slot_request_copies;
+
+  always_comb
+    for (int copy = 0; copy < 3; copy++) begin
+      slot_request_copies[copy]      = coeff_request_copies[copy];
+      slot_request_copies[copy].word = slot_of(coeff_request_copies[copy].word);
+    end
+
+  logic signed [INTERP_TAPS-1:0][COEFF_BITS-1:0] slots;
 
   lfb_coeff_bank #(.WORDS(SYNTH_COEFF_WORDS)) coefficients (
     .clk_bunch,
     .power_on_reset_copies (bunch_power_on_reset_copies),
     .reset_copies          (bunch_reset_copies),
     .hold_copies           (coefficient_hold_copies),
-    .request_copies        (coeff_request_copies),
+    .request_copies        (slot_request_copies),
     .response_copies       (coeff_response_copies),
     .bank                  (equalizer_next_bank),
-    .words                 (prototype),
+    .words                 (slots),
     .repair                (coefficient_repair)
   );
 
@@ -90,10 +116,10 @@ module lfb_synthesizer
 
     for (genvar m = 0; m < TAPS; m++) begin : tap
       lfb_multiply #(.A_BITS(COEFF_BITS), .B_BITS(SAMPLE_BITS), .PRODUCT_BITS(PRODUCT_BITS)) real_product (
-        .clk(clk_bunch), .a(prototype[PHASES*m + k]), .b(w_real[m]), .product(product_real[m])
+        .clk(clk_bunch), .a(slots[TAPS*k + m]), .b(w_real[m]), .product(product_real[m])
       );
       lfb_multiply #(.A_BITS(COEFF_BITS), .B_BITS(SAMPLE_BITS), .PRODUCT_BITS(PRODUCT_BITS)) imag_product (
-        .clk(clk_bunch), .a(prototype[PHASES*m + k]), .b(w_imag[m]), .product(product_imag[m])
+        .clk(clk_bunch), .a(slots[TAPS*k + m]), .b(w_imag[m]), .product(product_imag[m])
       );
     end
 

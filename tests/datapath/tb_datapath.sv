@@ -294,9 +294,11 @@ module tb_datapath;
   endfunction
 
   // Coefficient words are placed in all three copies of each unit's bank.
-  // Word w of bank b is ring word 2 * w + b, found at the place that the
-  // copy's phase gives, and the cache takes it at the next phase 0. Right
-  // after the power-on reset the phase is 0, so the first edge loads it.
+  // Slot s of bank b is ring word 2 * s + b (the equalizer keeps qr and qi of
+  // a tap in slots 2k and 2k + 1, the synthesizer the taps of one phase side
+  // by side), found at the place that the copy's phase gives, and the cache
+  // takes it at the next phase 0. Right after the power-on reset the phase is
+  // 0, so the first edge loads it.
   `define LOAD_COPY(copy, unit, places, word, bank, value) \
     unit.coefficients.copy.ring[(2 * (word) + (bank) - int'(unit.coefficients.phase.copy.count) + (places)) % (places)] = value;
   `define LOAD_WORD(unit, places, word, bank, value) begin \
@@ -313,11 +315,12 @@ module tb_datapath;
       `LOAD_WORD(dut_filter, 2 * FILTER_COEFF_WORDS, LANES, bank, COEFF_BITS'(gate_first[bank]))
       `LOAD_WORD(dut_filter, 2 * FILTER_COEFF_WORDS, LANES + 1, bank, COEFF_BITS'(gate_last[bank]))
       for (int k = 0; k < EQ_TAPS; k++) begin
-        `LOAD_WORD(dut_equalizer, 2 * EQ_COEFF_WORDS, k, bank, COEFF_BITS'(qr[bank][k]))
-        `LOAD_WORD(dut_equalizer, 2 * EQ_COEFF_WORDS, EQ_TAPS + k, bank, COEFF_BITS'(qi[bank][k]))
+        `LOAD_WORD(dut_equalizer, 2 * EQ_COEFF_WORDS, 2 * k, bank, COEFF_BITS'(qr[bank][k]))
+        `LOAD_WORD(dut_equalizer, 2 * EQ_COEFF_WORDS, 2 * k + 1, bank, COEFF_BITS'(qi[bank][k]))
       end
       for (int m = 0; m < INTERP_TAPS; m++)
-        `LOAD_WORD(dut_synth, 2 * SYNTH_COEFF_WORDS, m, bank, COEFF_BITS'(proto[bank][m]))
+        `LOAD_WORD(dut_synth, 2 * SYNTH_COEFF_WORDS, INTERP_TAPS_PER_PHASE * (m % PHASES) + m / PHASES, bank,
+                   COEFF_BITS'(proto[bank][m]))
     end
   endtask
 

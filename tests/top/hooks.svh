@@ -188,8 +188,8 @@
         && dut.access_request_copies[0].address < 24'h300;
   endfunction
 
-  // Cached coefficient word of one copy, in the unit that reads it. Word w of
-  // bank b is cache place 2 * w + b.
+  // Cached coefficient word of one copy, in the unit that reads it. Slot s of
+  // bank b is cache place 2 * s + b.
 `define COEFFICIENT_WORD(unit, words, local_word) \
     case (copy) \
       0: return 18'(dut.unit.coefficients.copy_a.cached[2 * (local_word) + bank]); \
@@ -197,10 +197,20 @@
       default: return 18'(dut.unit.coefficients.copy_c.cached[2 * (local_word) + bank]); \
     endcase
 
+  // The equalizer keeps qr and qi of a tap in neighbouring slots, and the
+  // synthesizer the taps of one phase.
+  function automatic int equalizer_slot(input int word);
+    return word < 8 ? 2 * word : 2 * (word - 8) + 1;
+  endfunction
+
+  function automatic int synthesizer_slot(input int word);
+    return 6 * (word % 4) + word / 4;
+  endfunction
+
   function automatic logic [17:0] coefficient_copy(input int copy, input int bank, input int index);
     if (index < 8'h10) begin `COEFFICIENT_WORD(filter_bank, 18, index) end
-    else if (index < 8'h20) begin `COEFFICIENT_WORD(equalizer, 16, index - 8'h10) end
-    else if (index < 8'h38) begin `COEFFICIENT_WORD(synthesizer, 24, index - 8'h20) end
+    else if (index < 8'h20) begin `COEFFICIENT_WORD(equalizer, 16, equalizer_slot(index - 8'h10)) end
+    else if (index < 8'h38) begin `COEFFICIENT_WORD(synthesizer, 24, synthesizer_slot(index - 8'h20)) end
     else if (index == 8'h38) begin `COEFFICIENT_WORD(front_end, 1, 0) end
     else begin `COEFFICIENT_WORD(filter_bank, 18, index - 8'h39 + 16) end
   endfunction
@@ -776,12 +786,12 @@
       end
       "equalizer_coefficients": begin
         @(negedge dut.clk_bunch);
-        `FLIP_RING(dut.equalizer.coefficients, 32, 2 * 2 + 1)
+        `FLIP_RING(dut.equalizer.coefficients, 32, 2 * equalizer_slot(2) + 1)
         what = {what, ", word 0x212 bit 0"};
       end
       "synthesizer_coefficients": begin
         @(negedge dut.clk_bunch);
-        `FLIP_RING(dut.synthesizer.coefficients, 48, 2 * 5 + 1)
+        `FLIP_RING(dut.synthesizer.coefficients, 48, 2 * synthesizer_slot(5) + 1)
         what = {what, ", word 0x225 bit 0"};
       end
       "adc_capture": begin
