@@ -801,3 +801,18 @@ skipped there.
      - minor
      - None. Listed as a weakness in the README.
      - ``cache_word_upset_reloaded`` shows the reload, not the count
+   * - K11
+     - Found on the first placement of the rings (run record Full image,
+       eleventh routed run). The ring joins the words in local-word order,
+       but the equalizer's qr and qi of one tap were eight words apart and
+       the synthesizer's consecutive taps feed different phases, so every
+       ring was stretched across all of its unit's multipliers and the
+       image levelled off at 18,880 overused wires without copy fences.
+     - minor
+     - The equalizer and the synthesizer hand their bank slots in the order
+       of their multipliers (specification, section Coefficient banks).
+       The slot map is a table, because its arithmetic form took three
+       multipliers.
+     - ``test-top`` 53 of 53 and ``test-datapath`` 71 on ``39ed9e7``, which
+       load and check the words through the slots; the routing figures in
+       the run record

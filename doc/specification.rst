@@ -1033,21 +1033,29 @@ clears them. A bunch reset never clears a coefficient word.
      - 0 to 23
      - 18
 
+A unit hands each request to its bank with the local word turned into a
+slot, so that neighbouring slots feed neighbouring multipliers. In the front
+end and the filter bank the slot is the local word. The equalizer keeps qr
+and qi of tap ``k`` (local words ``k`` and ``8 + k``) in slots ``2k`` and
+``2k + 1``. The synthesizer keeps the taps of one phase side by side, so tap
+``4m + k``, which feeds phase ``k``, is slot ``6k + m``. A local word past the
+last is passed on unchanged and refused by the bank.
+
 A copy keeps its ``2 * WORDS`` words (``PLACES``) in a ring, a shift register
-of ``PLACES`` places as wide as the unit's widest word. Word ``w`` of bank ``b``
-is ring word ``2 * w + b``. One phase counter in three copies (a
+of ``PLACES`` places as wide as the unit's widest word. Slot ``s`` of bank
+``b`` is ring word ``2 * s + b``. One phase counter in three copies (a
 copy-and-repair counter) counts 0 to ``PLACES - 1``, and in every cycle in which
 the copy shifts, every place takes the word of the place above it, the head
 (place 0) goes round to the last place, and the phase advances. Place ``j``
 then holds ring word ``(j + phase) mod PLACES``, so the head holds the word
 that the phase names. In a cycle in which the copy shifts at phase 0, every
 place is loaded into a cache of ``PLACES`` words, each of its own stored width.
-For example, in the synthesizer (24 words, 48 places) tap 5 of bank 1 is ring
-word 11. It is at the head at phase 11, and it reaches the cache 37 cycles
-later, at the next phase 0.
+For example, in the synthesizer (24 words, 48 places) tap 5 of bank 1 is slot
+7 and ring word 15. It is at the head at phase 15, and it reaches the cache 33
+cycles later, at the next phase 0.
 
 The datapath gives the bank of the sample in hand every cycle. The bank
-selects cache word ``2 * w`` or ``2 * w + 1`` in each copy, the three are voted
+selects cache word ``2 * s`` or ``2 * s + 1`` in each copy, the three are voted
 next to the multipliers, and the vote is registered twice, so the voted words
 reach the datapath two cycles after the bank (``COEFF_LATENCY``). These
 registers are rewritten every cycle, so an upset in one of them spoils one
