@@ -9,10 +9,12 @@ overuse. The copies now keep their words in rings with a cache
 Coefficient storage). This run asked whether the new netlist routes. It does
 not, and with the copy fences it does not even finish placement.
 
-Every run used the netlist of the RTL of ``170c4a1`` (``make synth``),
-nextpnr-ecp5 0.11.1 with the static placer and seed 1, ``--timing-allow-fail``
-and router2 with heatmaps. The later commits up to the merge ``28d1dd4``
-change only comments, tests and documents. The machine was running
+Every run used nextpnr-ecp5 0.11.1 with the static placer and seed 1,
+``--timing-allow-fail`` and router2 with heatmaps, and the netlist of the RTL
+of ``170c4a1`` (``make synth``) except in the section Coefficient slots in
+multiplier order, which used that of ``39ed9e7``. The commits between
+``170c4a1`` and the merge ``28d1dd4`` change only comments, tests and
+documents. The machine was running
 simulations, an upset campaign and CI beside them. The probe scripts are not
 committed.
 
@@ -113,6 +115,48 @@ have a median half-perimeter of 46 tiles (90th percentile 83). In the
 synthesizer's copy A the median is 24 tiles. The cache loads in parallel as
 intended, but the ring itself became a set of long wires.
 
+Coefficient slots in multiplier order
+-------------------------------------
+
+The equalizer and the synthesizer now hand their banks slots in the order
+of their multipliers (qr and qi of a tap side by side, the taps of one
+synthesizer phase side by side; specification, section Coefficient banks),
+so that neighbouring ring places feed neighbouring multipliers. The first
+synthesis of that change took three MULT18X18D for the slot arithmetic,
+and the pre-place script bound them to a datapath region that did not
+exist, on which nextpnr stopped with a segmentation fault twice. The slot
+map is now a table, the script leaves such a cell alone, and the netlist of
+``39ed9e7`` has 38,486 LUT4, 49,041 flip-flops and 108 MULT18X18D. Placed
+and routed in the same way, router2 gave::
+
+    78,871  47,011  30,781  21,799  17,004  14,773  13,154  12,291  11,598  11,590
+
+.. list-table:: Before and after, datapath fences alone
+   :header-rows: 1
+
+   * - Figure
+     - Word order (``170c4a1``)
+     - Multiplier order (``39ed9e7``)
+   * - Wire length after refinement
+     - 654,681
+     - 583,341
+   * - Overused wires at iterations 3, 6 and 8
+     - 35,229, 19,937, 18,880
+     - 30,781, 14,773, 12,291
+   * - Lowest so far
+     - 18,880 (iteration 8)
+     - 11,590 (iteration 10)
+   * - clk_bunch, clk_control, clk_eth_tx estimate (MHz)
+     - 44.3, 57.0, 98.3
+     - 44.3, 50.5, 94.4
+
+This is the first placement of the image since the tenth run that routes
+with fewer overused wires than the placement without copy fences of that run
+(15,359). At iteration 10 the coefficient copies took 30 % of the overuse
+(the equalizer's 15 %, the filter bank's 9 %, the synthesizer's 5.5 %),
+and 64 % of it lay in rows 20 to 45, around the equalizer's multipliers in
+DSP row 34. The filter bank's slots were left in word order.
+
 With the copy fences
 --------------------
 
@@ -156,11 +200,15 @@ image. The picture (``runs/full-image-11.png``, copies A red, B green, C blue,
 with their LUTs, other cells grey, the stripes drawn) is the placement with
 the datapath fences alone, because no banded placement was written.
 
-The ring is not yet the fix that the tenth run asked for. Two things have to
+The rings with slots in multiplier order are the first netlist that routes
+better than the tenth run's without copy fences, but not yet to zero, and the
+routing was stopped when the session's work was landed. Two things have to
 change before a banded placement can route. The protected flip-flops must
 come down to where every fence can be at half (36,408 at the present
-stripes, and only with the groups balanced, against 39,739), and the rings must run along their taps, for
-example by fencing each tap's multipliers next to each other in word order
-along the DSP row, so that neighbouring ring places serve neighbouring
-multipliers. Neither was tried here.
-Only seed 1 was placed.
+stripes, and only with the groups balanced, against 39,739), and the rest of
+the overuse around the equalizer must go, for example by keeping each
+equalizer tap's four multipliers next to each other in slot order along DSP
+row 34 and by giving the filter bank's slots the order of its lanes. Neither
+was tried here. The banded flow was not run on ``39ed9e7``, because its
+fences are the same as on ``170c4a1``. Only seed 1 was placed, and the picture
+is that of ``170c4a1``.
