@@ -67,13 +67,15 @@ both streamed to the register engine, and error counters per RAM and per
 unit, checked through the register bank and at the pins. Every unit that can
 be placed alone meets its out-of-context target. The full image still does
 not route. The coefficient copies now keep their words in rings with a cache,
-which took 4,218 LUT4 and every wide multiplexer out of the image, but placed
-without copy fences it levels off at 18,880 overused wires (15,359 with the
-former blocks), because the placer stretches each ring across its unit's
-multipliers, and the 6,696 ring flip-flops bring the protected count to 39,739,
-which puts six of the nine copy fences over half of their sites, where the
-static placer's strict legalisation does not finish (run record Full image,
-eleventh routed run, `runs/full-image-11.rst`).
+which took 4,218 LUT4 and every wide multiplexer out of the image, and the
+equalizer and the synthesizer hand their banks slots in the order of their
+multipliers. Placed without copy fences, the image then routes down to
+11,590 overused wires at router2's tenth iteration (15,359 with the former
+blocks, 18,880 with the rings in word order), but the 6,696 ring flip-flops
+bring the protected count to 39,739, which puts six of the nine copy fences
+over half of their sites, where the static placer's strict legalisation does
+not finish (run record Full image, eleventh routed run,
+`runs/full-image-11.rst`).
 The figures in this section come from the RTL of commit `9da24b8` and from the
 runs named beside them, except where a row or paragraph names another commit.
 `.ci/run` from a fresh clone of `9da24b8` (empty `HOME`, `make ci`, 46 minutes
@@ -119,7 +121,7 @@ more than twice its twenty-minute aim on this loaded machine, and
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 100 DP16KD on `e8569de`; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: nine active rows (one in the LPF, four drawn over the post-mortem buffer and the recorder) all caught, two of them only after the recorder tests gained one-copy checks; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
-| Synthesis for the device and packing | 38,540 LUT4, 5,760 CCU2C, no PFUMX or L6MUX21, 46 TRELLIS_DPR16X4, 49,041 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `170c4a1` with the coefficient rings (42,758 LUT4, 1,620 PFUMX, 810 L6MUX21 and 42,345 FF on `d0fa555`, synthesized in the same session), packed by `implementation` in CI. Before the rings: 41,920 LUT4, 5,737 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 42,259 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `5208f05` (`make synth`); nextpnr counts 57,093 LUT cells (68 %) with the carry halves, 42,171 FF (50 %), 100 of 208 DP16KD, 108 of 156 MULT18X18D and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. The narrow error totals took 3,198 LUT4 and 3,069 flip-flops out of the image (41,192 LUT4 and 41,268 flip-flops on `f5529ae` against 44,390 and 44,337 on `5569e6d`), and the per-copy SDRAM read addresses and the FIFO band check added most of the rest. With three next-state functions per voted loop and a decoder per copy, `e8569de` gave 58,448 LUT4 and 77,027 LUT cells (92 %). |
+| Synthesis for the device and packing | 38,540 LUT4, 5,760 CCU2C, no PFUMX or L6MUX21, 46 TRELLIS_DPR16X4, 49,041 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `170c4a1` with the coefficient rings (42,758 LUT4, 1,620 PFUMX, 810 L6MUX21 and 42,345 FF on `d0fa555`, synthesized in the same session), packed by `implementation` in CI; 38,486 LUT4 and 49,041 FF on `39ed9e7` with the slots in multiplier order. Before the rings: 41,920 LUT4, 5,737 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 42,259 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `5208f05` (`make synth`); nextpnr counts 57,093 LUT cells (68 %) with the carry halves, 42,171 FF (50 %), 100 of 208 DP16KD, 108 of 156 MULT18X18D and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. The narrow error totals took 3,198 LUT4 and 3,069 flip-flops out of the image (41,192 LUT4 and 41,268 flip-flops on `f5529ae` against 44,390 and 44,337 on `5569e6d`), and the per-copy SDRAM read addresses and the FIFO band check added most of the rest. With three next-state functions per voted loop and a decoder per copy, `e8569de` gave 58,448 LUT4 and 77,027 LUT cells (92 %). |
 
 Out of context with the image's static placer (`make ooc-all`, seed 1, routed
 figures, all on the RTL of `8a85301` unless another commit is named), every
@@ -149,8 +151,8 @@ Failing checks that stay in CI as known misses are listed in
 | Item | Kind | Reason |
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
-| Routed image | not finished | No placement of the image has routed (run record Full image, eleventh routed run, netlist of `170c4a1`). With the coefficient rings and the datapath fences alone, router2 levelled off at 18,880 overused wires after eight iterations (15,359 with the former blocks in the tenth run), the coefficient copies now taking 27 % of it instead of 49 %. Each ring net joins a place, the next place and its cache word, and the cache words follow their taps' multipliers, whose order along the DSP row is not the word order, so the placer stretched the rings across the multipliers (median ring net 46 tiles in the equalizer's copy A, 24 in the synthesizer's). With the copy fences (stripes of nine rows, seeded) the static placer's strict legalisation did not finish in 99 minutes, and neither did a probe with every coefficient copy cell in rows 62 to 93. A first form of the ring, with almost the same fills, placed, and router2 had 82,147 overused wires after five iterations. Ordering each ring along its multipliers and bringing the protected count down (row Protected flip-flops) are the next steps, and neither was tried. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
-| Timing closure | target missed | Placement estimates with the datapath fences alone on `170c4a1`, seed 1 (run record Full image, eleventh routed run): clk_bunch 44.3 MHz against 110, clk_eth_tx 98.3 against 125, rgmii_rxc 93.5 against 125, clk_control 57.0 against 50, clk_sdram 66.5 against 100, adc_clk 110.6 against 100. The banded seeded placement of `5569e6d` gave 42.8, 67.8, 62.0, 40.8, 65.9 and 49.6 MHz (ninth routed run), and no banded placement of the rings was finished. No routed critical path of the image exists to work from, and no path was read. |
+| Routed image | not finished | No placement of the image has routed (run record Full image, eleventh routed run). With the coefficient rings in word order (`170c4a1`) and the datapath fences alone, router2 levelled off at 18,880 overused wires after eight iterations (15,359 with the former blocks in the tenth run), because each ring net joins a place, the next place and its cache word, the cache words follow their taps' multipliers, and those were far apart in word order (median ring net 46 tiles in the equalizer's copy A). With the equalizer's and the synthesizer's slots in multiplier order (`39ed9e7`) it fell to 11,590 at iteration 10, 64 % of it in rows 20 to 45 around the equalizer's multipliers and 30 % on the coefficient copies, and the run was stopped there. With the copy fences (stripes of nine rows, seeded) the static placer's strict legalisation did not finish in 99 minutes on `170c4a1`, and neither did a probe with every coefficient copy cell in rows 62 to 93. Keeping each equalizer tap's multipliers together, ordering the filter bank's slots, and bringing the protected count down (row Protected flip-flops) are the next steps. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
+| Timing closure | target missed | Placement estimates with the datapath fences alone on `170c4a1`, seed 1 (run record Full image, eleventh routed run): clk_bunch 44.3 MHz against 110, clk_eth_tx 98.3 against 125, rgmii_rxc 93.5 against 125, clk_control 57.0 against 50, clk_sdram 66.5 against 100, adc_clk 110.6 against 100. With the slots in multiplier order (`39ed9e7`) they were 44.3, 94.4, 90.9, 50.5, 65.4 and 135.8 MHz. The banded seeded placement of `5569e6d` gave 42.8, 67.8, 62.0, 40.8, 65.9 and 49.6 MHz (ninth routed run), and no banded placement of the rings was finished. No routed critical path of the image exists to work from, and no path was read. |
 | Out-of-context targets | partly unchecked | Every unit that can be placed alone meets its target on `8a85301` (Status), the SDRAM controller on `16b534e`, and the front end, filter bank, equalizer and synthesizer with the coefficient rings on `170c4a1`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
 | Protected flip-flops | estimate exceeded | The copies hold 39,739 flip-flops on `170c4a1` (33,043 on `d0fa555`), against the plan's estimate of about 15,000, and the coefficient copies 14,862 of them, because each copy now keeps every word twice, in its ring and its cache (design review, K6). Six of the nine copy fences are over half of their flip-flop sites (57 to 69 %), and the fenced sites (72,816) leave room for at most 36,408 at half even with the groups balanced. The fence check that the plan asks for therefore fails. Estimates are not targets, but the fences are. |
 | Coefficient hold without a planned switch | weakness | Every ring bit is written in every cycle, so the rings stand still while the bunch clock may glitch. The hold rises from the first quiet cycle of a planned reference switch until the RF PLL has locked again, but an RF PLL that loses lock without a planned switch does not raise it, so a glitching bunch clock could shift the three copies' rings differently (design review, K8). The sweep repairs a single copy, but a glitch that reaches all three is not covered, and no test has an unplanned loss of lock with coefficient checks after it. |
