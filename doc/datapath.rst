@@ -445,20 +445,27 @@ paths and the figures with HeAP.
      - last tree stage through the saturation into the gain multiplier's
        input
    * - equalizer
-     - ``170c4a1``
-     - 141.42 (154.56 at ``a288a99``, 132.57 at ``932d7a8`` before the
+     - ``39ed9e7``
+     - 153.59 (141.42 at ``170c4a1``, 154.56 at ``a288a99``, 132.57 at ``932d7a8`` before the
        product register, 123.81 at ``87d6455`` before the rotation register,
        134.61 at ``c261efa``)
      - phasor table's port data of copy A into the SECDED encoder and the
        block RAM input
    * - synthesizer
-     - ``170c4a1``
-     - 138.66 (153.19 at ``c261efa``)
+     - ``39ed9e7``
+     - 131.89, short of 133 (149.72 and 140.15 on seeds 2 and 3, 138.66 at
+       ``170c4a1``, 153.19 at ``c261efa``)
      - a coefficient copy's registered hold of another copy through the
        vote that stops the ring into its phase counter
 
-The figures at ``170c4a1`` are those of the coefficient rings (specification,
-section Coefficient banks). Out of context the four units then use 1,521,
+The figures at ``170c4a1`` and ``39ed9e7`` are those of the coefficient rings
+(specification, section Coefficient banks), at ``39ed9e7`` with the slots of
+the equalizer and the synthesizer in multiplier order. The synthesizer's
+worst path on seed 1 runs from the registered holds through the vote that
+stops the ring and the shift enable into the phase counter's carry chain,
+with two routes of about 2 ns, because the placer put that vote between the
+ring and the hold registers. Registering the vote in each copy would take
+one LUT level and both long routes off the path, and was not built. Out of context the four units then use 1,521,
 5,394, 2,888 and 2,831 LUT4 and 1,712, 8,025, 7,224 and 8,916 flip-flops.
 
 With HeAP the synthesizer did not finish routing, because HeAP packed it

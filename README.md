@@ -65,7 +65,8 @@ Every unit of the image is built and works through the pins: the post-mortem
 buffer and the SDRAM recorder with long block reads of their frozen data,
 both streamed to the register engine, and error counters per RAM and per
 unit, checked through the register bank and at the pins. Every unit that can
-be placed alone meets its out-of-context target. The full image still does
+be placed alone meets its out-of-context target except the synthesizer on the
+committed seed. The full image still does
 not route. The coefficient copies now keep their words in rings with a cache,
 which took 4,218 LUT4 and every wide multiplexer out of the image, and the
 equalizer and the synthesizer hand their banks slots in the order of their
@@ -127,7 +128,9 @@ Out of context with the image's static placer (`make ooc-all`, seed 1, routed
 figures, all on the RTL of `8a85301` unless another commit is named), every
 unit meets its target. Against 133 MHz: front end 145.16, filter bank 137.93,
 equalizer 141.42 and synthesizer 138.66 on `170c4a1` with the coefficient
-rings (145.12, 139.49, 150.31 and 155.93 before), bunch timing 142.69, post-mortem buffer 142.88, recorder writer
+rings (145.12, 139.49, 150.31 and 155.93 before), and on `39ed9e7`, with the
+slots in multiplier order, equalizer 153.59 and synthesizer 131.89, which
+misses (known issues), bunch timing 142.69, post-mortem buffer 142.88, recorder writer
 135.96, recorder FIFO 143.20 (write) and 166.31 (read) and the frozen reader
 163.19 on its bunch side. Against 67 MHz: register engine 80.87, register
 bank 98.68, error counters 99.59 and recorder control 207.77. Against 167 MHz:
@@ -153,7 +156,7 @@ Failing checks that stay in CI as known misses are listed in
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
 | Routed image | not finished | No placement of the image has routed (run record Full image, eleventh routed run). With the coefficient rings in word order (`170c4a1`) and the datapath fences alone, router2 levelled off at 18,880 overused wires after eight iterations (15,359 with the former blocks in the tenth run), because each ring net joins a place, the next place and its cache word, the cache words follow their taps' multipliers, and those were far apart in word order (median ring net 46 tiles in the equalizer's copy A). With the equalizer's and the synthesizer's slots in multiplier order (`39ed9e7`) it fell to 11,590 at iteration 10, 64 % of it in rows 20 to 45 around the equalizer's multipliers and 30 % on the coefficient copies, and the run was stopped there. With the copy fences (stripes of nine rows, seeded) the static placer's strict legalisation did not finish in 99 minutes on `170c4a1`, and neither did a probe with every coefficient copy cell in rows 62 to 93. Keeping each equalizer tap's multipliers together, ordering the filter bank's slots, and bringing the protected count down (row Protected flip-flops) are the next steps. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
 | Timing closure | target missed | Placement estimates with the datapath fences alone on `170c4a1`, seed 1 (run record Full image, eleventh routed run): clk_bunch 44.3 MHz against 110, clk_eth_tx 98.3 against 125, rgmii_rxc 93.5 against 125, clk_control 57.0 against 50, clk_sdram 66.5 against 100, adc_clk 110.6 against 100. With the slots in multiplier order (`39ed9e7`) they were 44.3, 94.4, 90.9, 50.5, 65.4 and 135.8 MHz. The banded seeded placement of `5569e6d` gave 42.8, 67.8, 62.0, 40.8, 65.9 and 49.6 MHz (ninth routed run), and no banded placement of the rings was finished. No routed critical path of the image exists to work from, and no path was read. |
-| Out-of-context targets | partly unchecked | Every unit that can be placed alone meets its target on `8a85301` (Status), the SDRAM controller on `16b534e`, and the front end, filter bank, equalizer and synthesizer with the coefficient rings on `170c4a1`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
+| Out-of-context targets | target missed, partly unchecked | Every unit that can be placed alone meets its target on `8a85301` (Status), the SDRAM controller on `16b534e`, and the front end, filter bank, equalizer and synthesizer with the coefficient rings on `170c4a1`. On `39ed9e7` the synthesizer reaches 131.89 MHz against 133 on seed 1 (149.72 and 140.15 on seeds 2 and 3), its worst path running from the registered holds through the vote that stops the ring and the shift enable into the phase counter with two routes of about 2 ns (datapath page, Timing out of context). Registering that vote in each copy was not built. The equalizer reaches 153.59 MHz there. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
 | Protected flip-flops | estimate exceeded | The copies hold 39,739 flip-flops on `170c4a1` (33,043 on `d0fa555`), against the plan's estimate of about 15,000, and the coefficient copies 14,862 of them, because each copy now keeps every word twice, in its ring and its cache (design review, K6). Six of the nine copy fences are over half of their flip-flop sites (57 to 69 %), and the fenced sites (72,816) leave room for at most 36,408 at half even with the groups balanced. The fence check that the plan asks for therefore fails. Estimates are not targets, but the fences are. |
 | Coefficient hold without a planned switch | weakness | Every ring bit is written in every cycle, so the rings stand still while the bunch clock may glitch. The hold rises from the first quiet cycle of a planned reference switch until the RF PLL has locked again, but an RF PLL that loses lock without a planned switch does not raise it, so a glitching bunch clock could shift the three copies' rings differently (design review, K8). The sweep repairs a single copy, but a glitch that reaches all three is not covered, and no test has an unplanned loss of lock with coefficient checks after it. |
 | Coefficient cache upsets | weakness | An upset in a coefficient cache word is outvoted and reloaded within one ring turn, but counts no repair, so the per-unit repair counters miss it (design review, K10). |
