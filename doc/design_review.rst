@@ -792,8 +792,11 @@ skipped there.
        stop part of a ring on its own upset.
      - minor
      - One vote of the three registered holds per copy, left to synthesis
-       to duplicate. No register is duplicated.
-     - out-of-context timing of the four units (unit pages)
+       to duplicate. No register is duplicated. On ``39ed9e7`` this vote is
+       the synthesizer's worst path out of context on seed 1 (131.89 MHz
+       against 133), so it should be registered in each copy.
+     - out-of-context timing of the four units (datapath page); the miss is
+       listed in the README
    * - K10
      - An upset in a cache word is outvoted and reloaded within ``PLACES``
        cycles, but nothing counts it as a repair, so the error counters miss
