@@ -4,7 +4,9 @@
 CAMPAIGN_BUILD       := build/campaign
 CAMPAIGN_OBJ         := $(CAMPAIGN_BUILD)/obj
 CAMPAIGN_CASE        := tests/cases/campaign/window.case
-CAMPAIGN_BUILD_JOBS  ?= 2
+# The build took 46 minutes on two jobs beside the other suites of make ci,
+# which pushed campaign-short past the suite time-out
+CAMPAIGN_BUILD_JOBS  ?= 8
 CAMPAIGN_SEED        ?= 1
 CAMPAIGN_JOBS        ?= 6
 CAMPAIGN_COUNT       ?= 10000
