@@ -4,8 +4,8 @@
 CAMPAIGN_BUILD       := build/campaign
 CAMPAIGN_OBJ         := $(CAMPAIGN_BUILD)/obj
 CAMPAIGN_CASE        := tests/cases/campaign/window.case
-# The build took 46 minutes on two jobs beside the other suites of make ci,
-# which pushed campaign-short past the suite time-out
+# The build takes 40 minutes or more with the other suites of make ci beside
+# it, on two jobs or eight, because one translation unit dominates it
 CAMPAIGN_BUILD_JOBS  ?= 8
 CAMPAIGN_SEED        ?= 1
 CAMPAIGN_JOBS        ?= 6

@@ -77,21 +77,25 @@ bring the protected count to 39,739, which puts six of the nine copy fences
 over half of their sites, where the static placer's strict legalisation does
 not finish (run record Full image, eleventh routed run,
 `runs/full-image-11.rst`).
-The figures in this section come from the RTL of commit `9da24b8` and from the
-runs named beside them, except where a row or paragraph names another commit.
-`.ci/run` from a fresh clone of `9da24b8` (empty `HOME`, `make ci`, 46 minutes
-beside placement and routing runs) gave 684 passed, 0 failed and 6 known
-misses, with `test-top` at 53 cases, `campaign-short` at 240 of 240 upsets
-changing no sample and the self-check 10 of 10 (2,655 s). The 6 known misses
-were the first SDRAM recovery's `sdram_phase_recovery` cases. The later merge
-of `2385c2a` changes only the SDRAM controller, its proof and the documents,
-and on it `test-recorder` gave 178 passed with those six, `formal-sdram`,
-`test-sdram-model` and `lint` passed, the top-level cases `recorder`,
-`recorder_rate`, `recorder_long_rate`, `record_resets`, `double_recorder_fifo`
-and `basic` passed (6 of 6), and the list of known misses is empty again. Synthesis of `9da24b8` gave 42,187 LUT4, 5,718 CCU2C, 42,345 flip-flops,
-100 DP16KD and 108 MULT18X18D, packed into 57,318 LUT cells (68 %). CI takes
-more than twice its twenty-minute aim on this loaded machine, and
-`campaign-short` alone takes most of that.
+The figures in this section come from the RTL of commit `39ed9e7` (merged as
+`70800fe`) and from the runs named beside them, except where a row or
+paragraph names another commit. `.ci/run` from a fresh clone of `6f728bf`
+(empty `HOME`, `make ci`, 63 minutes beside placements and simulations) gave
+739 passed and 1 failed, with `test-top` at 53 of 53, `test-coeff` 131 (2
+skipped), `test-eth` 79 and `test-datapath` 71. The failure was
+`campaign-short`, which hit the suite time-out of 3,600 s because its
+testbench took 46 minutes to build, while its draw, which ran on after the
+time-out, passed (240 of 240 upsets changing no sample, self-check 10 of 10,
+1,189 s; known issues, Short campaign time limit). The fresh-clone CI of
+`28d1dd4` before it had found `test-datapath` unbuildable against the ring,
+which was fixed. After `6f728bf` the slots in multiplier order changed the
+equalizer, the synthesizer, the top-level hooks and the pre-place script, and
+on them `lint`, `test-datapath` (71), `test-top` (53 of 53) and
+`check-bands-cases` passed on `39ed9e7`, and on `61e5a19` `mutants` (9 of 9)
+and `implementation` passed, while `campaign-short` again hit the suite
+time-out after a 42-minute build and its draw passed (240 of 240, self-check
+10 of 10, 1,139 s).
+CI takes about three times its twenty-minute aim on this loaded machine.
 
 ### Met
 
@@ -164,7 +168,7 @@ Failing checks that stay in CI as known misses are listed in
 | Start of a long read | weakness | About 13.2 us of a long read of the recorder window do not depend on its length on `213bc15`: the request, its read-back and checks, the first frame's headers and 224 words before its post, and 0.07 to 0.10 us of the post and done handshake on top of the gap of every frame (register path page, Readout rate, Start of a long read). From these figures a read of fewer than about 3,000 words stays below 100 MB/s (not run), and the 500-word long read of the top-level case `readout_rate` gives 66.93 MB/s (55.59 MB/s on `86e71f9`), because its three frames need about 18 us on the link alone. Flipping the transmitter's `done` toggle at the end of the FCS would hide the handshake, but it changes the handshake of the pipeline model, so it was not done. Block reads of up to 224 words still read one word per bank access on either window (10.01 and 6.90 MB/s in `readout_rate` on `213bc15`, 8.46 and 6.13 before). |
 | Recorder stream | weakness | Each controller copy now forms the chunk's first SDRAM address and the host read's address in its own pipeline (recorder page, Copies of the controller), and those pipelines were upset in `test-recorder` only (72 cases on `16b534e`). The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` (nine registers) and once per flop bit by `campaign-every-flop` on `658b383` (597 flop bits with the recorder stream's 312, all `same`), but the campaign's window never streams, so those upsets landed on an idle stream. A draw over the controller's flops alone on `16b534e` found no changed sample with the recorder idle (SDRAM controller row below). The top-level cases `recorder_long_*` read 3,001 words across turn and page boundaries, the window across the end of the buffer, repeats, and control, eth_tx and sdram resets in the middle of a read, all passing on `84cc10e`, but no top-level case plants a double error in the stream FIFO. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the readout path and the SDRAM controller had a review of their own, against the requirements and the documents alone (design review, section Readout path and SDRAM controller, V1 to V6). |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) ended when the build machine stopped, after 7,445 of its 33,358 upsets had been compared: the 7,442 flop upsets were all `same` and the three self-check upsets were caught. The population is now 35,247 flop bits, and a whole run would take 7 to 17 hours. On `658b383` the run was restricted to the 5,940 flop bits of the units changed since `c5652af` (register engine and bank copies, `secded_ram_check`, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), and all 5,940 were `same`. The other 29,307 flop bits have no every-flop run on the current RTL, among them the four frame-buffer ports and the transmit MAC, which also changed. The window case makes no long block read, leaves the recorder idle and reads no error counter, so the upsets in the frozen reader, the recorder stream and the controller's stream state landed on idle logic. Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled, and a transient in the shared next-state functions, which reaches all three copies, is not modelled either. The check-enable pipeline of each `secded_ram` port (`read_pending`, `access_pending`) has one copy and is outside the population. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy, a wrong error count or a wrong register reply that changes no sample in 3 turns passes. |
-| Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s, and the suite took 2,808 s on `84cc10e` 2,388 s on `77bcbc5` and 2,608 s on `5208f05` beside placements and routing, passing every time (the limit applies to the campaign simulation, not to the population and build steps before it). The time depends on the load, so CI exceeds its twenty-minute aim on a loaded machine. |
+| Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s, and the suite took 2,808 s on `84cc10e` 2,388 s on `77bcbc5` and 2,608 s on `5208f05` beside placements and routing, passing every time (the limit applies to the campaign simulation, not to the population and build steps before it). The time depends on the load, so CI exceeds its twenty-minute aim on a loaded machine. In the fresh-clone CI of `6f728bf` the suite hit the 3,600 s suite time-out of `run_suites` because the campaign testbench took 46 minutes to build, and the draw, which ran on after the time-out, passed (240 of 240, self-check 10 of 10, 1,189 s). Building on eight jobs instead of two took 42 minutes on `61e5a19` with two other suites beside it, because one translation unit dominates the build, so the cause is not removed, and the suite failed there in the same way while the draw passed (1,139 s). `run_suites` also leaves a timed-out suite's processes running. |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
 | Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. Every Yosys read of the image needs `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
