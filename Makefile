@@ -5,6 +5,14 @@ SHELL := /bin/bash
 BUILD := build
 export TMPDIR ?= /tmp
 
+# Builds a Verilator model that was generated with --cc --exe --main: a file
+# that holds a function of more than 20,000 lines (the testbenches' case
+# interpreters, all tasks inlined into one coroutine) is compiled without
+# optimization and the rest with -O2, see tools/slow_classes.py.
+# $(1) object directory, $(2) model prefix, $(3) compile jobs
+VERILATED_MAKE = python3 tools/slow_classes.py $(1)/$(2)_classes.mk && \
+	$(MAKE) --no-print-directory -C $(1) -f $(2).mk -j $(3) OPT_FAST=-O2 $(2)
+
 -include model/model.mk
 -include sim/primitives/primitives.mk
 -include tests/lib/lib.mk
@@ -74,6 +82,24 @@ check-ebr-reset-cases:
 	    then echo "PASS $$case case $$result"; else echo "FAIL $$case case $$result"; status=1; fi; \
 	done; exit $$status
 
+# run_suites must stop every process of a suite that runs over its time-out:
+# the hanging suite leaves a child of its own, which must be gone afterwards
+check-run-suites-cases:
+	@mkdir -p $(CHECK_DIR)/run_suites; out=$(abspath $(CHECK_DIR)/run_suites); rm -f $$out/child.pid; status=0; \
+	if RUN_SUITES_PROBE=$$out timeout 60 python3 tools/run_suites.py --timeout 5 --logs $$out \
+	     --directory tests/cases/run_suites hang > $$out/hang.txt 2>&1; \
+	  then echo "FAIL hang case (a suite over its time-out passed)"; status=1; \
+	  elif ! grep -qs 'hang timed out after 5 s' $$out/hang.log; then echo "FAIL hang case (no time-out line: run_suites hung past 60 s or stopped)"; status=1; \
+	  elif [ ! -s $$out/child.pid ]; then echo "FAIL hang case (the suite's child never started)"; status=1; \
+	  elif kill -0 $$(cat $$out/child.pid) 2>/dev/null; then \
+	    echo "FAIL hang case (process $$(cat $$out/child.pid) of the suite still running)"; status=1; \
+	  else echo "PASS hang case (timed out, no process left)"; fi; \
+	if [ -s $$out/child.pid ]; then kill $$(cat $$out/child.pid) 2>/dev/null || true; fi; \
+	if python3 tools/run_suites.py --timeout 60 --logs $$out --directory tests/cases/run_suites quick \
+	     > $$out/quick.txt 2>&1 && grep -q '^1 passed, 0 failed' $$out/quick.txt; \
+	  then echo "PASS quick case"; else echo "FAIL quick case"; cat $$out/quick.txt; status=1; fi; \
+	exit $$status
+
 # constraint check against the pin table alone, without a netlist
 check-constraints-table:
 	python3 tools/check_constraints.py --ports-from-table --lpf constraints/lfb.lpf
@@ -86,7 +112,7 @@ implementation:
 	$(MAKE) --no-print-directory check-ebr-reset
 
 CI_SUITES := lint test-model test-primitives test-lib test-timing test-datapath test-dac test-eth test-regs test-coeff test-beam \
-	lint-record test-record lint-recorder test-sdram-model test-recorder formal-sdram test-top campaign-short check-constraints-cases check-bands-cases check-pnr-log-cases check-ebr-reset-cases implementation mutants
+	lint-record test-record lint-recorder test-sdram-model test-recorder formal-sdram test-top campaign-short check-constraints-cases check-bands-cases check-pnr-log-cases check-ebr-reset-cases check-run-suites-cases implementation mutants
 
 test: fragments
 	python3 tools/run_suites.py --jobs 6 $(filter-out implementation mutants,$(CI_SUITES))

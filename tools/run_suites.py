@@ -14,6 +14,7 @@ import argparse
 import concurrent.futures
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -52,17 +53,51 @@ def sort_failures(target, output, failed, misses):
     return known, unlisted, passing & listed
 
 
-def run(target, log_dir, timeout, misses):
+def group_alive(group):
+    try:
+        os.killpg(group, 0)
+        return True
+    except ProcessLookupError:
+        return False
+    except PermissionError:
+        return True
+
+
+def stop_group(process):
+    """Terminate the suite's process group, then kill what is left after 10 s."""
+    for sig, wait in ((signal.SIGTERM, 10.0), (signal.SIGKILL, 5.0)):
+        try:
+            os.killpg(process.pid, sig)
+        except ProcessLookupError:
+            return
+        limit = time.time() + wait
+        # make itself is reaped here, or as a zombie it would keep the group alive
+        while time.time() < limit and (process.poll() is None or group_alive(process.pid)):
+            time.sleep(0.2)
+        if not group_alive(process.pid):
+            return
+
+
+def run(target, log_dir, timeout, misses, directory):
     log_path = os.path.join(log_dir, f"{target}.log")
     started = time.time()
+    # Each suite runs in a session of its own, so that a time-out stops every
+    # process it started (compilers, simulators, their children), not only make.
+    process = subprocess.Popen(["make", "--no-print-directory", "-C", directory, target], stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
     try:
-        result = subprocess.run(["make", "--no-print-directory", target], stdout=subprocess.PIPE,
-                                stderr=subprocess.STDOUT, text=True, timeout=timeout)
-        output, code = result.stdout, result.returncode
-    except subprocess.TimeoutExpired as expired:
-        output = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
-        output += f"\nrun_suites: {target} timed out after {timeout} s\n"
+        output, _ = process.communicate(timeout=timeout)
+        code = process.returncode
+    except subprocess.TimeoutExpired:
+        stop_group(process)
+        output, _ = process.communicate()
+        output = (output or "") + f"\nrun_suites: {target} timed out after {timeout} s\n"
         code = -1
+    finally:
+        # a suite that ended with processes still running in its group
+        left = group_alive(process.pid)
+        if left:
+            stop_group(process)
     open(log_path, "w").write(output)
     counts = [COUNT_LINE.match(line.strip()) for line in output.splitlines()]
     counts = [m for m in counts if m]
@@ -94,13 +129,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--logs", default="build/results")
+    parser.add_argument("--directory", default=".", help="where make runs (the checks of this script)")
     arguments = parser.parse_args()
     os.makedirs(arguments.logs, exist_ok=True)
 
     misses = known_misses(KNOWN_MISSES)
     total_passed = total_failed = total_known = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = [pool.submit(run, t, arguments.logs, arguments.timeout, misses)
+        futures = [pool.submit(run, t, arguments.logs, arguments.timeout, misses, arguments.directory)
                    for t in arguments.targets]
         for future in concurrent.futures.as_completed(futures):
             target, passed, failed, known, code, elapsed, log_path = future.result()
