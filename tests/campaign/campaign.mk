@@ -4,8 +4,6 @@
 CAMPAIGN_BUILD       := build/campaign
 CAMPAIGN_OBJ         := $(CAMPAIGN_BUILD)/obj
 CAMPAIGN_CASE        := tests/cases/campaign/window.case
-# The build takes 40 minutes or more with the other suites of make ci beside
-# it, on two jobs or eight, because one translation unit dominates it
 CAMPAIGN_BUILD_JOBS  ?= 8
 CAMPAIGN_SEED        ?= 1
 CAMPAIGN_JOBS        ?= 6
@@ -33,14 +31,16 @@ campaign-tb: $(CAMPAIGN_OBJ)/Vtb_campaign
 
 $(CAMPAIGN_OBJ)/Vtb_campaign: $(CAMPAIGN_BUILD)/upset_hooks.svh tests/campaign/tb_campaign.sv \
                               tests/campaign/campaign_dpi.cpp $(TOP_TB_SOURCES) tests/top/hooks.svh \
-                              $(TOP_TB_DUT) $(TOP_TB_MODEL) sim/model/lfb_model_dpi.sv model/lfb_model.h
+                              $(TOP_TB_DUT) $(TOP_TB_MODEL) sim/model/lfb_model_dpi.sv model/lfb_model.h \
+                              tools/slow_classes.py
 	mkdir -p $(CAMPAIGN_OBJ)
-	verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-ENUMVALUE \
-	  -Wno-MULTIDRIVEN --build-jobs $(CAMPAIGN_BUILD_JOBS) --top-module tb_campaign -Mdir $(CAMPAIGN_OBJ) \
-	  -Itests/top -I$(CAMPAIGN_BUILD) -CFLAGS "-std=c++17 -O2" \
+	{ verilator --cc --exe --main --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-ENUMVALUE \
+	  -Wno-MULTIDRIVEN --top-module tb_campaign -Mdir $(CAMPAIGN_OBJ) \
+	  -Itests/top -I$(CAMPAIGN_BUILD) -CFLAGS "-std=c++17" \
 	  -CFLAGS "-DLFB_DPI_HEADER='\"Vtb_campaign__Dpi.h\"' -I$(CURDIR)/model" \
 	  sim/model/lfb_model_dpi.sv $(TOP_TB_DUT) $(TOP_TB_SOURCES) tests/campaign/tb_campaign.sv \
-	  $(CURDIR)/tests/campaign/campaign_dpi.cpp $(addprefix $(CURDIR)/,$(TOP_TB_MODEL)) \
+	  $(CURDIR)/tests/campaign/campaign_dpi.cpp $(addprefix $(CURDIR)/,$(TOP_TB_MODEL)) && \
+	  $(call VERILATED_MAKE,$(CAMPAIGN_OBJ),Vtb_campaign,$(CAMPAIGN_BUILD_JOBS)); } \
 	  > $(CAMPAIGN_OBJ)/build.txt 2>&1 || { tail -40 $(CAMPAIGN_OBJ)/build.txt; exit 1; }
 
 CAMPAIGN_RUN = python3 tools/upset_campaign.py run --population $(CAMPAIGN_BUILD)/population.json \

@@ -32,15 +32,16 @@ TOP_BUILD_JOBS ?= 8
 top-tb: $(TOP_TB_OUT)/Vtb_top
 
 $(TOP_TB_OUT)/Vtb_top: $(TOP_TB_SOURCES) $(TOP_TB_HOOKS)/hooks.svh $(TOP_TB_DUT) $(TOP_TB_MODEL) \
-                       sim/model/lfb_model_dpi.sv model/lfb_model.h tests/top/top.mk
+                       sim/model/lfb_model_dpi.sv model/lfb_model.h tests/top/top.mk tools/slow_classes.py
 	mkdir -p $(TOP_TB_OUT)
-	verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
-	  --build-jobs $(TOP_BUILD_JOBS) --top-module tb_top -Mdir $(TOP_TB_OUT) -I$(TOP_TB_HOOKS) \
+	{ verilator --cc --exe --main --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_top -Mdir $(TOP_TB_OUT) -I$(TOP_TB_HOOKS) \
 	  $(TOP_TB_DEFINES) \
-	  -CFLAGS "-std=c++17 -O2" \
+	  -CFLAGS "-std=c++17" \
 	  -CFLAGS "-DLFB_DPI_HEADER='\"Vtb_top__Dpi.h\"' -I$(CURDIR)/model" \
 	  sim/model/lfb_model_dpi.sv $(TOP_TB_DUT) $(TOP_TB_SOURCES) \
-	  $(addprefix $(CURDIR)/,$(TOP_TB_MODEL)) > $(TOP_TB_OUT)/build.txt 2>&1 \
+	  $(addprefix $(CURDIR)/,$(TOP_TB_MODEL)) && \
+	  $(call VERILATED_MAKE,$(TOP_TB_OUT),Vtb_top,$(TOP_BUILD_JOBS)); } > $(TOP_TB_OUT)/build.txt 2>&1 \
 	  || { tail -40 $(TOP_TB_OUT)/build.txt; exit 1; }
 
 # The cases run side by side, each under a wall-clock limit. A crash, a
