@@ -2957,28 +2957,31 @@ module tb_top;
     string command = words[0];
     int    arguments = words.size() - 1;
     known = 1;
+    // Every command runs in a fork of its own, so that Verilator builds one
+    // coroutine per command. Inlined into a single coroutine, the tasks came
+    // to some 236,000 lines, which g++ did not optimize in 15 minutes.
     case (command)
       "case": case_name = words[1];
-      "pattern": begin
+      "pattern": fork begin
         beam.pattern = words[1];
         if (arguments >= 2) beam.amplitude = int'(number(words[2]));
         if (arguments >= 3) beam.noise = int'(number(words[3]));
-      end
+      end join
       "adc_offset": beam.adc_offset_ns = real_number(words[1]);
-      "adc_drift": begin
+      "adc_drift": fork begin
         beam.drift_ns = real_number(words[1]);
         beam.drift_turns = real_number(words[2]);
-      end
+      end join
       "lo_ppm": lo_ppm = real_number(words[1]);
       "phy_ppm": phy.period_ns = 8.0 * (1.0 + real_number(words[1]) * 1.0e-6);
       "udp_checksum": udp_checksum = number(words[1]) != 0;
       "wait_turns": #(10_000.0 * real_number(words[1]));
       "wait_us": #(1000.0 * real_number(words[1]));
-      "wait_bucket": begin
+      "wait_bucket": fork begin
         longint bucket = number(words[1]);
         wait (beam.adc_bucket % 1000 == bucket);
-      end
-      "arp": begin
+      end join
+      "arp": fork begin
         bytes_t frame;
         bit got;
         phy.send(arp_request());
@@ -2988,9 +2991,9 @@ module tb_top;
           string problem = check_arp_reply(frame);
           check(problem == "", $sformatf("ARP reply: %s", problem));
         end
-      end
-      "open": host_open(arguments >= 1 ? 32'(number(words[1])) : nonce + 1);
-      "read": begin
+      end join
+      "open": fork host_open(arguments >= 1 ? 32'(number(words[1])) : nonce + 1); join
+      "read": fork begin
         logic [31:0] value, mask;
         int status;
         register_read(32'(number(words[1])), value, status);
@@ -3005,26 +3008,26 @@ module tb_top;
                   $sformatf("read %s = %h, expected %s under mask %h", words[1], value, words[2], mask));
         end
         note($sformatf("read %s = %h (%s)", words[1], value, status_name(status)));
-      end
-      "write": begin
+      end join
+      "write": fork begin
         operation_t operations[$];
         operations.push_back(write_op(32'(number(words[1])), 32'(number(words[2]))));
         write_batch(operations, arguments >= 3 ? status_code(words[3]) : 0);
-      end
-      "coefficients": load_coefficients(int'(number(words[1])), words[2]);
-      "tables": load_tables(int'(number(words[1])), words[2] == "all" ? 1000 : int'(number(words[2])),
-                            words.size() > 3 ? int'(number(words[3])) : 0);
-      "swap": swap_banks();
-      "wait_swap": wait_status_bit(STATUS_SWAP, 0, real_number(words[1]), "swap complete");
-      "wait_ready": wait_status_bit(STATUS_READY, 1, real_number(words[1]), "ready");
-      "wait_muted": wait_status_bit(STATUS_MUTED, 1, real_number(words[1]), "muted");
-      "arm": arm(arguments >= 1 ? status_code(words[1]) : 0);
-      "mute": begin
+      end join
+      "coefficients": fork load_coefficients(int'(number(words[1])), words[2]); join
+      "tables": fork load_tables(int'(number(words[1])), words[2] == "all" ? 1000 : int'(number(words[2])),
+                                 words.size() > 3 ? int'(number(words[3])) : 0); join
+      "swap": fork swap_banks(); join
+      "wait_swap": fork wait_status_bit(STATUS_SWAP, 0, real_number(words[1]), "swap complete"); join
+      "wait_ready": fork wait_status_bit(STATUS_READY, 1, real_number(words[1]), "ready"); join
+      "wait_muted": fork wait_status_bit(STATUS_MUTED, 1, real_number(words[1]), "muted"); join
+      "arm": fork arm(arguments >= 1 ? status_code(words[1]) : 0); join
+      "mute": fork begin
         operation_t operations[$];
         operations.push_back(write_op(32'h5, 0));
         write_batch(operations, 0);
-      end
-      "trim": begin
+      end join
+      "trim": fork begin
         operation_t operations[$];
         int value = int'(number(words[2]));
         int expected = arguments >= 3 ? status_code(words[3]) : 0;
@@ -3034,23 +3037,23 @@ module tb_top;
           if (words[1] == "coarse") coarse_trim = value;
           else fine_trim = value;
         end
-      end
-      "compare": compare_turns(int'(number(words[1])), 0);
-      "compare_muted": compare_turns(int'(number(words[1])), 1);
-      "check_quiet_pins": begin
+      end join
+      "compare": fork compare_turns(int'(number(words[1])), 0); join
+      "compare_muted": fork compare_turns(int'(number(words[1])), 1); join
+      "check_quiet_pins": fork begin
         check(sdram_row_commands == 0, $sformatf("%0d SDRAM ACTIVE, READ or WRITE commands", sdram_row_commands));
         check(sdram_driven == 0, $sformatf("sdram_dq driven on %0d edges", sdram_driven));
         check(mdc_edges == 0, $sformatf("mdc toggled %0d times", mdc_edges));
         check(mdio_low == 0, "mdio pulled low");
         check(phy.transmit_errors == 0, $sformatf("%0d RGMII transmit errors", phy.transmit_errors));
-      end
+      end join
       "interlock": interlock_n[number(words[1])] = number(words[2]) != 0;
-      "rf": begin
+      "rf": fork begin
         beam.rf_running = words[1] == "start";
         note($sformatf("RF %s", words[1]));
-      end
+      end join
       "adc_clock": beam.adc_running = words[1] == "start";
-      "expect_silent_within_us": begin
+      "expect_silent_within_us": fork begin
         // DAC output and amp_enable must have stopped within the limit of the last event
         real limit = real_number(words[1]) * 1000.0;
         real since = event_time;
@@ -3060,10 +3063,10 @@ module tb_top;
         check(amp_enable === 1'b0, "amp_enable still asserted");
         $display("MUTE last non-zero DAC sample %0.1f ns after the event, amp_enable fell %0.1f ns after it",
                  capture.last_nonzero_ns - since, capture.amp_fall_ns - since);
-      end
+      end join
       "mark": event_time = $realtime;
-      "adc_slip": adc_slip(words, line_number);
-      "expect_mute_within_us": begin
+      "adc_slip": fork adc_slip(words, line_number); join
+      "expect_mute_within_us": fork begin
         // amp_enable high at the event, and its fall and the last non-zero DAC
         // sample both within the limit of it
         real limit = real_number(words[1]) * 1000.0;
@@ -3083,7 +3086,7 @@ module tb_top;
         check(amp_enable === 1'b0, "amp_enable asserted at the end of the wait");
         $display("MUTE amp_enable fell %0.1f ns after the event, last non-zero DAC sample %0.1f ns after it",
                  capture.amp_fall_ns - since, capture.last_nonzero_ns - since);
-      end
+      end join
       // raw protocol traffic
       "request": begin
         operation_t operations[$];
@@ -3122,21 +3125,21 @@ module tb_top;
         send_request(flags, session_field, sequence_field, nonce_field, operations, frame);
         stored_frame[label] = frame;
       end
-      "resend": begin
+      "resend": fork begin
         if (!stored_frame.exists(words[1])) fail($sformatf("line %0d: no frame %s", line_number, words[1]));
         else phy.send(stored_frame[words[1]]);
-      end
-      "lose_reply": begin
+      end join
+      "lose_reply": fork begin
         bit got;
         receive_reply(pending_reply, got);
         check(got, "no reply to lose");
-      end
-      "no_reply": begin
+      end join
+      "no_reply": fork begin
         bytes_t frame;
         bit got;
         receive_frame(frame, got, real_number(words[1]));
         check(!got, "unexpected frame from the unit");
-      end
+      end join
       "reply": begin
         // reply RESULT [sequence N] [session new|current|N] [status list] [data index value]
         bit got;
@@ -3214,15 +3217,15 @@ module tb_top;
         end
       end
       "sequence": sequence_number = 32'(number(words[1]));
-      "keep": begin
+      "keep": fork begin
         int operation = int'(number(words[2]));
         check(operation < pending_reply.operations.size() && pending_reply.operations[operation].data.size() > 0,
               $sformatf("line %0d: nothing to keep", line_number));
         if (operation < pending_reply.operations.size() && pending_reply.operations[operation].data.size() > 0)
           kept[words[1]] = pending_reply.operations[operation].data[0];
-      end
+      end join
       "plusargs": ;
-      "save_alignment": begin
+      "save_alignment": fork begin
         int file = 0;
         if (alignment_known) file = $fopen(words[1], "w");
         check(alignment_known && file != 0, "alignment not saved");
@@ -3230,8 +3233,8 @@ module tb_top;
           $fdisplay(file, "%0d", alignment);
           $fclose(file);
         end
-      end
-      "expect_alignment_from": begin
+      end join
+      "expect_alignment_from": fork begin
         int file = $fopen(words[1], "r");
         longint expected = -1;
         if (file != 0) begin
@@ -3241,24 +3244,24 @@ module tb_top;
         check(file != 0 && expected >= 0, $sformatf("no alignment recorded in %s", words[1]));
         check(alignment_known && alignment == expected,
               $sformatf("alignment %0d, the other run found %0d", alignment, expected));
-      end
-      "impulse": begin
+      end join
+      "impulse": fork begin
         impulse_turn = beam.adc_bucket / 1000 + number(words[3]);
         beam.impulse_bucket = int'(number(words[1]));
         beam.impulse_size   = int'(number(words[2]));
         beam.impulse_turn   = int'(impulse_turn);
-      end
-      "latency": measure_latency(real_number(words[1]));
+      end join
+      "latency": fork measure_latency(real_number(words[1])); join
       "model_write": void'(lfb_model_write(model, 32'(number(words[1])), 32'(number(words[2]))));
-      "rx_clock": begin
+      "rx_clock": fork begin
         phy.clock_running = words[1] == "start";
         note($sformatf("PHY receive clock %s, %0d operations have reached the register bank", words[1],
                        port_operations - port_operations_mark));
-      end
-      "expect_reset": check(hook_domain_reset(words[1]) == (number(words[2]) != 0),
-                            $sformatf("line %0d: %s reset is %0b", line_number, words[1],
-                                      hook_domain_reset(words[1])));
-      "recover": begin
+      end join
+      "expect_reset": fork check(hook_domain_reset(words[1]) == (number(words[2]) != 0),
+                                 $sformatf("line %0d: %s reset is %0b", line_number, words[1],
+                                           hook_domain_reset(words[1]))); join
+      "recover": fork begin
         // the request is repeated once when its reply does not come
         real limit = $realtime + reply_timeout_us * 1000.0;
         while (phy.received.size() == 0 && $realtime < limit) #100.0;
@@ -3267,31 +3270,31 @@ module tb_top;
           if (!stored_frame.exists(words[1])) fail($sformatf("line %0d: no frame %s", line_number, words[1]));
           else phy.send(stored_frame[words[1]]);
         end
-      end
-      "drain_reply": drain_reply(real_number(words[1]), arguments >= 2 ? words[2] : "");
+      end join
+      "drain_reply": fork drain_reply(real_number(words[1]), arguments >= 2 ? words[2] : ""); join
       "keep_frame": kept_frame[words[1]] = last_frame;
       "count_operations": port_operations_mark = port_operations;
-      "wait_operations": begin
+      "wait_operations": fork begin
         real limit = $realtime + reply_timeout_us * 1000.0;
         while (port_operations - port_operations_mark < int'(number(words[1])) && $realtime < limit)
           hook_control_edge();
         check(port_operations - port_operations_mark >= int'(number(words[1])),
               $sformatf("line %0d: only %0d operations reached the register bank", line_number,
                         port_operations - port_operations_mark));
-      end
-      "expect_operations": begin
+      end join
+      "expect_operations": fork begin
         int counted = port_operations - port_operations_mark;
         check(counted == int'(number(words[1])),
               $sformatf("line %0d: %0d operations reached the register bank, expected %s", line_number,
                         counted, words[1]));
         note($sformatf("%0d operations reached the register bank", counted));
-      end
-      "coefficient_unlock": coefficient_unlock(int'(number(words[1])), int'(number(words[2])),
-                                               int'(number(words[3])), real_number(words[4]));
-      "expect_coefficients": expect_coefficients();
-      "writes_near_reset": writes_near_reset(32'(number(words[1])), 32'(number(words[2])),
-                                             32'(number(words[3])));
-      "reset_copy_pulse": begin
+      end join
+      "coefficient_unlock": fork coefficient_unlock(int'(number(words[1])), int'(number(words[2])),
+                                                    int'(number(words[3])), real_number(words[4])); join
+      "expect_coefficients": fork expect_coefficients(); join
+      "writes_near_reset": fork writes_near_reset(32'(number(words[1])), 32'(number(words[2])),
+                                                  32'(number(words[3]))); join
+      "reset_copy_pulse": fork begin
         string domain = words[1];
         int copy = int'(number(words[2]));
         int cycles = int'(number(words[3]));
@@ -3299,10 +3302,10 @@ module tb_top;
         fork
           reset_copy_pulse(domain, copy, cycles, after_us);
         join_none
-      end
-      "reset": reset_domain(words[1], real_number(words[2]), words.size() > 3 ? words[3] : "",
-                            words.size() > 4 ? words[4] : "");
-      "double_error", "single_error": begin
+      end join
+      "reset": fork reset_domain(words[1], real_number(words[2]), words.size() > 3 ? words[3] : "",
+                                 words.size() > 4 ? words[4] : ""); join
+      "double_error", "single_error": fork begin
         // double_error TABLE BANK BUCKET [READS], and the same with one bit
         bit done;
         int bank = int'(number(words[2]));
@@ -3327,8 +3330,8 @@ module tb_top;
           check(bad_reads > 0, $sformatf("line %0d: the bad word was not read within %0.0f us", line_number,
                                          within_us));
         end
-      end
-      "double_error_on_write": begin
+      end join
+      "double_error_on_write": fork begin
         // double_error_on_write TABLE SLOT|any WORD [READS], in the background
         int bank = words[2] == "any" ? -1 : int'(number(words[2]));
         int bucket = int'(number(words[3]));
@@ -3337,8 +3340,8 @@ module tb_top;
         fork
           double_error_on_write(words[1], bank, bucket, reads, line_number);
         join_none
-      end
-      "block_read": begin
+      end join
+      "block_read": fork begin
         // block_read ADDRESS COUNT [STATUS]: status only, the first word is logged
         logic [31:0] data[$];
         int status;
@@ -3348,8 +3351,8 @@ module tb_top;
                                             words[1], status_name(status), status_name(expected)));
         note($sformatf("block read of %s words at %s: %s%s", words[2], words[1], status_name(status),
                        data.size() > 0 ? $sformatf(", first word %h", data[0]) : ""));
-      end
-      "wait_register": begin
+      end join
+      "wait_register": fork begin
         // wait_register ADDRESS VALUE MASK TURNS, polled every 2 us
         logic [31:0] value;
         int status;
@@ -3367,29 +3370,29 @@ module tb_top;
           #2000.0;
         end
         note($sformatf("read %s = %h", words[1], value));
-      end
-      "read_min": begin
+      end join
+      "read_min": fork begin
         logic [31:0] value;
         int status;
         register_read(32'(number(words[1])), value, status);
         check(status == 0 && value >= 32'(number(words[2])),
               $sformatf("read %s = %h (%s), expected at least %s", words[1], value, status_name(status), words[2]));
         note($sformatf("read %s = %0d", words[1], value));
-      end
-      "post_mortem": check_post_mortem(int'(number(words[1])), int'(number(words[2])),
-                                       arguments >= 3 && words[3] == "incomplete");
-      "recorder_start": recorder_start(int'(number(words[1])));
-      "recorder_trigger": dated_write(32'h15, 1, "recorder trigger", recorder_trigger_turn);
-      "recorder_check": begin
+      end join
+      "post_mortem": fork check_post_mortem(int'(number(words[1])), int'(number(words[2])),
+                                            arguments >= 3 && words[3] == "incomplete"); join
+      "recorder_start": fork recorder_start(int'(number(words[1]))); join
+      "recorder_trigger": fork dated_write(32'h15, 1, "recorder trigger", recorder_trigger_turn); join
+      "recorder_check": fork begin
         bit mute_trigger = 0, wrapped = 0;
         for (int index = 3; index < words.size(); index++) begin
           if (words[index] == "mute") mute_trigger = 1;
           if (words[index] == "wrapped") wrapped = 1;
         end
         check_recorder(int'(number(words[1])), int'(number(words[2])), mute_trigger, wrapped);
-      end
-      "recorder_memory": check_recorder_memory();
-      "readout_rate": begin
+      end join
+      "recorder_memory": fork check_recorder_memory(); join
+      "readout_rate": fork begin
         // readout_rate SOURCE WORDS [long] [aim MB_PER_S]
         bit  long_read = 0;
         real aim = 0.0;
@@ -3398,8 +3401,8 @@ module tb_top;
           if (words[index] == "aim" && index + 1 < words.size()) aim = real_number(words[index + 1]);
         end
         readout_rate(words[1], int'(number(words[2])), long_read, aim);
-      end
-      "recorder_window": begin
+      end join
+      "recorder_window": fork begin
         // recorder_window TURN, or recorder_window slot SLOT for the window that starts at that slot
         if (arguments < 1 || (words[1] == "slot" && arguments < 2))
           fail($sformatf("line %0d: recorder_window needs a turn or a slot", line_number));
@@ -3408,31 +3411,31 @@ module tb_top;
         else
           set_recorder_window(int'(number(words[1])));
         note($sformatf("recorder_window %0d, window turn 0 is slot %0d", recorder_window, window_slot(0)));
-      end
-      "recorder_fill": begin
+      end join
+      "recorder_fill": fork begin
         if (arguments != 1) fail($sformatf("line %0d: recorder_fill needs one slot", line_number));
         else recorder_fill(int'(number(words[1])));
-      end
-      "recorder_read": begin
+      end join
+      "recorder_read": fork begin
         if (arguments != 3 && arguments != 5)
           fail($sformatf("line %0d: recorder_read LABEL FIRST COUNT [STATUS STOP]", line_number));
         else recorder_read(words[1], int'(number(words[2])), int'(number(words[3])),
                            arguments >= 5 ? status_code(words[4]) : 0, arguments >= 5 ? int'(number(words[5])) : 0);
-      end
-      "recorder_read_repeat": begin
+      end join
+      "recorder_read_repeat": fork begin
         if ((arguments != 2 && arguments != 4) || !(words[2] inside {"executed", "stale"}))
           fail($sformatf("line %0d: recorder_read_repeat LABEL executed|stale [FIRST COUNT]", line_number));
         else recorder_read_repeat(words[1], words[2] == "executed", arguments >= 4 ? int'(number(words[3])) : 0,
                                   arguments >= 4 ? int'(number(words[4])) : 0);
-      end
-      "recorder_read_reset": begin
+      end join
+      "recorder_read_reset": fork begin
         if (arguments != 6)
           fail($sformatf("line %0d: recorder_read_reset LABEL DOMAIN HOLD_US FRAMES FIRST COUNT", line_number));
         else recorder_read_reset(words[1], words[2], real_number(words[3]), int'(number(words[4])),
                                  int'(number(words[5])), int'(number(words[6])));
-      end
-      "arm_and_read": arm_and_read(32'(number(words[1])), status_code(words[2]));
-      "post_mortem_read": begin
+      end join
+      "arm_and_read": fork arm_and_read(32'(number(words[1])), status_code(words[2])); join
+      "post_mortem_read": fork begin
         bit armed = words[words.size() - 1] == "armed";
         int given = armed ? arguments - 1 : arguments;
         if (given != 3 && given != 5)
@@ -3440,14 +3443,14 @@ module tb_top;
         else post_mortem_long_read(words[1], int'(number(words[2])), int'(number(words[3])),
                                    given >= 5 ? status_code(words[4]) : 0, given >= 5 ? int'(number(words[5])) : 0,
                                    armed);
-      end
-      "double_error_frozen": begin
+      end join
+      "double_error_frozen": fork begin
         if (!hook_record_units()) fail("the post-mortem buffer and the frozen reader are not in lfb_top");
         else fork
           double_error_frozen(int'(number(words[1])), line_number);
         join_none
-      end
-      "hold_reset": begin
+      end join
+      "hold_reset": fork begin
         // hold_reset DOMAIN 1|0: a domain's reset held until released
         bit    known;
         bit    level = number(words[2]) != 0;
@@ -3457,37 +3460,37 @@ module tb_top;
         if (words[1] == "sdram" && level) sdram.power_on();
         if (level) event_time = $realtime;
         note($sformatf("%s reset %s at ring bucket %0d", words[1], action, ring_bucket_at($realtime)));
-      end
-      "ping": ping(arguments >= 1 ? real_number(words[1]) : 200.0);
-      "double_error_record", "single_error_record": begin
+      end join
+      "ping": fork ping(arguments >= 1 ? real_number(words[1]) : 200.0); join
+      "double_error_record", "single_error_record": fork begin
         spoil_bits = command == "single_error_record" ? 2'b01 : 2'b11;
         spoil_record(words[1], int'(number(words[2])), int'(number(words[3])),
                      arguments >= 4 ? int'(number(words[4])) : 0, line_number);
-      end
-      "wait_bad_read": begin
+      end join
+      "wait_bad_read": fork begin
         real limit = $realtime + real_number(words[1]) * 1000.0;
         while (bad_reads == 0 && $realtime < limit) #10.0;
         check(bad_reads > 0, $sformatf("line %0d: the spoiled word was not read within %s us", line_number,
                                        words[1]));
-      end
-      "counters_zero": counters_zero();
-      "counters_save": begin
+      end join
+      "counters_zero": fork counters_zero(); join
+      "counters_save": fork begin
         logic [31:0] values[int];
         read_counters(values);
         counter_saved = values;
         note($sformatf("%0d counters saved", values.num()));
-      end
-      "counters_expect": counters_expect(words, line_number);
-      "upset": upset_copy(words[1], arguments >= 2 ? int'(number(words[2])) : 1, line_number);
-      "counter_word_error": counter_word_error(int'(number(words[1])), int'(number(words[2])), words[3],
-                                               line_number);
-      "counter_read_meets_error": counter_read_meets_error(32'(number(words[1])), line_number);
-      "scrub_bound": scrub_bound(words, line_number);
-      "scrub_watch": scrub_watch();
+      end join
+      "counters_expect": fork counters_expect(words, line_number); join
+      "upset": fork upset_copy(words[1], arguments >= 2 ? int'(number(words[2])) : 1, line_number); join
+      "counter_word_error": fork counter_word_error(int'(number(words[1])), int'(number(words[2])), words[3],
+                                                    line_number); join
+      "counter_read_meets_error": fork counter_read_meets_error(32'(number(words[1])), line_number); join
+      "scrub_bound": fork scrub_bound(words, line_number); join
+      "scrub_watch": fork scrub_watch(); join
       "scrub_limit": scrub_limit_ns = real_number(words[1]) * 1000.0;
-      "scrub_traffic": scrub_traffic(real_number(words[1]));
-      "scrub_report": scrub_report();
-      "reset_pulse": begin
+      "scrub_traffic": fork scrub_traffic(real_number(words[1])); join
+      "scrub_report": fork scrub_report(); join
+      "reset_pulse": fork begin
         // reset_pulse DOMAIN HOLD_US: the domain's reset alone, no traffic
         bit known;
         hook_force_reset(words[1], 1, known);
@@ -3497,13 +3500,13 @@ module tb_top;
         note($sformatf("%s reset at ring bucket %0d", words[1], ring_bucket_at($realtime)));
         #(real_number(words[2]) * 1000.0);
         hook_force_reset(words[1], 0, known);
-      end
-      "marker_copy": begin
+      end join
+      "marker_copy": fork begin
         // marker_copy COPY LEVEL CYCLES: hold one copy's marker bit for a number of bunch cycles
         hook_marker_copy(int'(number(words[1])), int'(number(words[2])));
         repeat (int'(number(words[3]))) hook_bunch_edge();
         hook_marker_copy(int'(number(words[1])), -1);
-      end
+      end join
       default: known = 0;
     endcase
   endtask
