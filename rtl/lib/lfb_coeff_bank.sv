@@ -153,27 +153,27 @@ module lfb_coeff_bank_copy
   // registered reset and hold
   logic       reset_seen;
   logic [1:0] hold_chain;
-  logic [2:0] holds_seen;
   logic       stopped;
   logic       blocked;
 
+  // Every copy votes the same three synchronized holds into its own stop
+  // register, so the rings stop and start in one cycle even when the hold
+  // synchronizers resolve apart. The vote sits before the register, so the
+  // stop drives the ring and phase enables straight from a flip-flop.
   always_ff @(posedge clk or posedge power_on_reset) begin
     if (power_on_reset) begin
       reset_seen <= 1'b1;
       hold_chain <= '1;
-      holds_seen <= '1;
+      stopped    <= 1'b1;
     end else begin
       reset_seen <= reset;
       hold_chain <= {hold_chain[0], hold_in};
-      holds_seen <= held_copies;
+      stopped    <= (held_copies[0] & held_copies[1]) | (held_copies[0] & held_copies[2])
+                  | (held_copies[1] & held_copies[2]);
     end
   end
 
-  // Every copy votes the same three registered holds, so the rings stop and
-  // start in one cycle even when the hold synchronizers resolve apart.
   assign held    = hold_chain[1];
-  assign stopped = (holds_seen[0] & holds_seen[1]) | (holds_seen[0] & holds_seen[2])
-                 | (holds_seen[1] & holds_seen[2]);
   assign shift   = !stopped;
   assign blocked = reset_seen | hold_chain[1] | stopped;
 
