@@ -54,7 +54,8 @@ COEFF_FAULTS := \
     "reset_ignored@assign blocked = reset_seen | hold_chain[1] | stopped;@assign blocked = hold_chain[1] | stopped;" \
     "hold_ignored@assign blocked = reset_seen | hold_chain[1] | stopped;@assign blocked = reset_seen | stopped;" \
     "no_phase_agreement@repair_due   <= agree && vote@repair_due   <= vote" \
-    "data_unmasked@request.data[RING_BITS-1:0] & mask_of(target);@request.data[RING_BITS-1:0];"
+    "data_unmasked@request.data[RING_BITS-1:0] & mask_of(target);@request.data[RING_BITS-1:0];" \
+    "stop_from_own_hold@stopped    <= (held_copies[0]@stopped    <= held_copies[COPY]; if (1'b0) stopped <= (held_copies[0]"
 
 .PHONY: test-coeff-faults
 

@@ -104,7 +104,7 @@ module tb_coeff_bank #(
   `define PHASES                  dut.phase_copies
   `define SWEEP_READ(copy)        dut.copy.read
   `define SWEEP_VOTE(copy)        dut.copy.reads_seen
-  `define HOLDS_SEEN(copy)        dut.copy.holds_seen
+  `define STOPPED(copy)           dut.copy.stopped
   `define SHIFTS                  dut.shift_copies
   `define WRITE_BACKS             dut.rewrite_copies
   `define SELECTED                dut.selected_copies
@@ -224,12 +224,13 @@ module tb_coeff_bank #(
   endtask
 
   // Expected contents. A write in flight may show its old or its new value,
-  // separately in each copy's ring and cache and in the two votes (6 and 7),
-  // but never the old one again once the new one has been seen.
+  // separately in each copy's ring and cache, in the two votes (6 and 7) and
+  // in the voted words (8), but never the old one again once the new one has
+  // been seen.
   logic [17:0] model [2][WORDS];
   int          flight_bank = -1, flight_word = -1;
   logic [17:0] flight_old, flight_new;
-  bit          flight_new_seen [8];
+  bit          flight_new_seen [9];
 
   function automatic bit acceptable(input int who, input int word_bank, input int word, input logic [17:0] value);
     if (word_bank == flight_bank && word == flight_word) begin
@@ -247,7 +248,7 @@ module tb_coeff_bank #(
     flight_word = word;
     flight_old  = model[word_bank][word];
     flight_new  = data & mask(word);
-    for (int who = 0; who < 8; who++) flight_new_seen[who] = 0;
+    for (int who = 0; who < 9; who++) flight_new_seen[who] = 0;
   endtask
 
   task automatic end_flight(input bit taken);
@@ -303,6 +304,11 @@ module tb_coeff_bank #(
   // every cycle, no write-back, and a count of the cycles the rings stood.
   bit lockstep_on = 0;
   int stood_cycles = 0;
+
+  // Model watch on the voted words, on in the stop register cases. The words
+  // after an edge come from the bank sampled at the edge before.
+  bit words_watch = 0;
+  int watched_bank = -1;
 
   // Monitor, 0.5 ns after every edge. The snapshot of the stored words is
   // refreshed after each deposit, so it always holds the words that the edge
@@ -361,6 +367,13 @@ module tb_coeff_bank #(
           error($sformatf("voted word %0d is 0x%05h, expected 0x%05h", word, words[word] & mask(word),
                           output_stage[word] & mask(word)));
     end
+
+    if (words_watch && watched_bank >= 0)
+      for (int word = 0; word < WORDS; word++)
+        if (!acceptable(8, watched_bank, word, words[word] & mask(word)))
+          error($sformatf("voted word %0d is 0x%05h, model of bank %0d 0x%05h", word, words[word] & mask(word),
+                          watched_bank, model[watched_bank][word]));
+    watched_bank = words_watch ? int'(bank_at_edge) : -1;
 
     for (int word_bank = 0; word_bank < 2; word_bank++)
       for (int word = 0; word < WORDS; word++)
@@ -514,6 +527,62 @@ module tb_coeff_bank #(
     clear_excuses();
   endtask
 
+  // A copy whose stop register was upset is watched from the upset on. The
+  // other copies never write back, and the copy's ring and then its cache
+  // must equal the model within the given number of edges. A word in flight
+  // counts as healed only with its new value, because a copy that refused the
+  // write still holds the old one until the sweep brings it the new.
+  int slip_copy = -1, slip_start = 0, ring_healed = -1, cache_healed = -1;
+  int slowest_ring_heal = 0, slowest_cache_heal = 0, slips_shown = 0;
+
+  function automatic bit copy_matches(input int copy, input int view);
+    for (int word_bank = 0; word_bank < 2; word_bank++)
+      for (int word = 0; word < WORDS; word++) begin
+        automatic logic [17:0] value = stored_word(copy, view, word_bank, word);
+        if (word_bank == flight_bank && word == flight_word) begin
+          if (value != flight_new) return 0;
+        end else if (value != model[word_bank][word]) return 0;
+      end
+    return 1;
+  endfunction
+
+  function automatic void start_slip(input int copy);
+    slip_copy    = copy;
+    slip_start   = edge_count;
+    ring_healed  = -1;
+    cache_healed = -1;
+  endfunction
+
+  function automatic void watch_slip();
+    if (edge_count <= slip_start) return;
+    if ((`WRITE_BACKS & ~(3'b001 << slip_copy)) != 3'b000)
+      error($sformatf("write-back in copies %03b, but only copy %0d slipped", `WRITE_BACKS, slip_copy));
+    if (ring_healed < 0 && copy_matches(slip_copy, RING)) ring_healed = edge_count - slip_start;
+    if (ring_healed >= 0 && cache_healed < 0 && copy_matches(slip_copy, RING) && copy_matches(slip_copy, CACHE))
+      cache_healed = edge_count - slip_start;
+  endfunction
+
+  task automatic follow_slip(input int ring_bound, input int cache_bound);
+    if (ring_healed < 0 && !copy_matches(slip_copy, RING)) slips_shown++;
+    while (cache_healed < 0 && edge_count - slip_start <= cache_bound) begin
+      watch_slip();
+      if (cache_healed < 0) tick();
+    end
+
+    if (ring_healed < 0)
+      error($sformatf("copy %0d ring not healed %0d cycles after the slip", slip_copy, edge_count - slip_start));
+    else if (ring_healed > ring_bound)
+      error($sformatf("copy %0d ring healed %0d cycles after the slip, bound %0d", slip_copy, ring_healed,
+                      ring_bound));
+    if (ring_healed > slowest_ring_heal) slowest_ring_heal = ring_healed;
+    if (cache_healed < 0)
+      error($sformatf("copy %0d cache not healed %0d cycles after the slip, bound %0d", slip_copy,
+                      edge_count - slip_start, cache_bound));
+    if (cache_healed > slowest_cache_heal) slowest_cache_heal = cache_healed;
+    slip_copy = -1;
+    clear_excuses();
+  endtask
+
   // upsets, deposited into one copy
   task automatic flip_ring(input int copy, input int place, input int position);
     case (copy)
@@ -561,11 +630,11 @@ module tb_coeff_bank #(
     endcase
   endtask
 
-  task automatic flip_holds_seen(input int copy, input int position);
+  task automatic flip_stopped(input int copy);
     case (copy)
-      0:       `HOLDS_SEEN(copy_a)[position] = ~`HOLDS_SEEN(copy_a)[position];
-      1:       `HOLDS_SEEN(copy_b)[position] = ~`HOLDS_SEEN(copy_b)[position];
-      default: `HOLDS_SEEN(copy_c)[position] = ~`HOLDS_SEEN(copy_c)[position];
+      0:       `STOPPED(copy_a) = ~`STOPPED(copy_a);
+      1:       `STOPPED(copy_b) = ~`STOPPED(copy_b);
+      default: `STOPPED(copy_c) = ~`STOPPED(copy_c);
     endcase
   endtask
 
@@ -1096,13 +1165,14 @@ module tb_coeff_bank #(
     read_all();
     finish_case("hold_synchronizer_late_rings_stop_together");
 
-    // An upset in one copy's registered holds, in the cycle in which only two
-    // of them are high, makes that copy shift once more or once less than
-    // the others. Its phase is repaired, its ring is healed by the sweep
-    // within two passes after the rings run again, its cache at the next
-    // load, and the voted words never change.
+    // An upset in one copy's stop register, in the cycle in which only two of
+    // the synchronized holds are high, makes that copy shift once more or
+    // once less than the others. Its phase is repaired, its ring is healed by
+    // the sweep within two passes after the rings run again, its cache at the
+    // next load, and the voted words never change.
     begin
       automatic int slowest_heal = 0;
+      words_watch = 1;
       for (int k = 0; k < 16; k++) begin
         automatic int copy = $urandom_range(2), late = $urandom_range(2);
         automatic bit at_rise = k % 2 == 0;
@@ -1115,9 +1185,9 @@ module tb_coeff_bank #(
           tick();
           tick();
           excuse_copy(copy, 1000, 1000);
-          flip_holds_seen(copy, (late + 1 + $urandom_range(1)) % 3);
+          flip_stopped(copy);
           #0.1;
-          if (`SHIFTS[copy] == `SHIFTS[(copy + 1) % 3]) error("registered hold upset did not slip the copy");
+          if (`SHIFTS[copy] == `SHIFTS[(copy + 1) % 3]) error("stop register upset did not slip the copy");
           repeat (4 + $urandom_range(PLACES)) tick();
           hold_copies = '0;
           repeat (RELEASE_CYCLES) tick();
@@ -1130,9 +1200,9 @@ module tb_coeff_bank #(
           tick();
           tick();
           excuse_copy(copy, 1000, 1000);
-          flip_holds_seen(copy, (late + 1 + $urandom_range(1)) % 3);
+          flip_stopped(copy);
           #0.1;
-          if (`SHIFTS[copy] == `SHIFTS[(copy + 1) % 3]) error("registered hold upset did not slip the copy");
+          if (`SHIFTS[copy] == `SHIFTS[(copy + 1) % 3]) error("stop register upset did not slip the copy");
         end
 
         excuse_copy(copy, SLIP_BOUND, SLIP_BOUND + CACHE_BOUND);
@@ -1155,7 +1225,201 @@ module tb_coeff_bank #(
       $display("  slowest heal of a slipped copy %0d cycles after the rings ran again, ring and cache bound %0d",
                slowest_heal, SLIP_BOUND + CACHE_BOUND);
       read_all();
+      words_watch = 0;
       finish_case("registered_hold_upset_slip_healed");
+    end
+
+    // The stop register of one copy is set at a random moment while the rings
+    // run. That copy's ring and phase stand for one cycle while the others
+    // shift, its phase is back in step two cycles later, the sweep heals its
+    // ring within the slip bound and the next load its cache, and the voted
+    // words never change.
+    begin
+      automatic logic [17:0] kept_ring [PLACES];
+      words_watch        = 1;
+      slowest_ring_heal  = 0;
+      slowest_cache_heal = 0;
+      slips_shown        = 0;
+      for (int k = 0; k < 48; k++) begin
+        automatic int copy = $urandom_range(2), stood_phase, next_phase;
+        repeat ($urandom_range(2 * PLACES)) tick();
+        inside_cycle();
+        for (int place = 0; place < PLACES; place++) kept_ring[place] = ring_place(copy, place);
+        stood_phase = phase_of(copy);
+        next_phase  = (phase_of((copy + 1) % 3) + 1) % PLACES;
+        excuse_copy(copy, 4000, 4000);
+        flip_stopped(copy);
+        start_slip(copy);
+        #0.1;
+        if (`SHIFTS != (3'b111 & ~(3'b001 << copy)))
+          error($sformatf("shift enables %03b after the stop register of copy %0d was set", `SHIFTS, copy));
+
+        tick();
+        if (`SHIFTS != 3'b111) error($sformatf("shift enables %03b a cycle after the upset", `SHIFTS));
+        if (phase_of(copy) != stood_phase)
+          error($sformatf("copy %0d phase went from %0d to %0d in the cycle it stood", copy, stood_phase,
+                          phase_of(copy)));
+        if (phase_of((copy + 1) % 3) != next_phase || phase_of((copy + 2) % 3) != next_phase)
+          error($sformatf("phases %0d, %0d, %0d, the copies that did not slip should be at %0d", phase_of(0),
+                          phase_of(1), phase_of(2), next_phase));
+        for (int place = 0; place < PLACES; place++)
+          if (ring_place(copy, place) != kept_ring[place])
+            error($sformatf("copy %0d ring place %0d changed in the cycle it stood", copy, place));
+
+        repeat (PHASE_BOUND) tick();
+        if (phase_of(0) != phase_of(1) || phase_of(0) != phase_of(2))
+          error($sformatf("phases %0d, %0d, %0d differ %0d cycles after the upset", phase_of(0), phase_of(1),
+                          phase_of(2), PHASE_BOUND + 1));
+        follow_slip(SLIP_BOUND + 1, SLIP_BOUND + CACHE_BOUND + 2);
+        if (k % 8 == 7) read_word($urandom_range(1), $urandom_range(WORDS - 1));
+      end
+      $display("  slip shown in %0d of 48 rings, slowest heal %0d cycles (ring, bound %0d) and %0d (cache, bound %0d)",
+               slips_shown, slowest_ring_heal, SLIP_BOUND + 1, slowest_cache_heal, SLIP_BOUND + CACHE_BOUND + 2);
+      if (slips_shown == 0) error("no slip ever showed in a ring, so the heal was not seen");
+      read_all();
+      words_watch = 0;
+      finish_case("stop_register_upset_while_running_slip_healed");
+    end
+
+    // The stop register of one copy is cleared while the hold stands, so that
+    // copy alone shifts once, and its phase is repaired while the rings still
+    // stand. The hold rises and falls with a random copy a cycle late. Once
+    // the rings run again the sweep heals the copy as after any slip.
+    begin
+      automatic logic [17:0] kept_ring [PLACES];
+      words_watch        = 1;
+      slowest_ring_heal  = 0;
+      slowest_cache_heal = 0;
+      slips_shown        = 0;
+      for (int k = 0; k < 24; k++) begin
+        automatic int copy = $urandom_range(2), late_rise = $urandom_range(2), late_fall = $urandom_range(2);
+        automatic int stood_phase;
+        inside_cycle();
+        hold_copies = 3'b111 & ~(3'b001 << late_rise);
+        tick();
+        hold_copies = 3'b111;
+        repeat (RELEASE_CYCLES + $urandom_range(PLACES)) tick();
+        if (`SHIFTS != 3'b000) error($sformatf("shift enables %03b with the hold high", `SHIFTS));
+
+        inside_cycle();
+        for (int place = 0; place < PLACES; place++) kept_ring[place] = ring_place(copy, place);
+        stood_phase = voted_phase();
+        excuse_copy(copy, 4000, 4000);
+        flip_stopped(copy);
+        #0.1;
+        if (`SHIFTS != 3'b001 << copy)
+          error($sformatf("shift enables %03b after the stop register of copy %0d was cleared", `SHIFTS, copy));
+
+        tick();
+        if (`SHIFTS != 3'b000) error($sformatf("shift enables %03b a cycle after the upset", `SHIFTS));
+        if (phase_of(copy) != (stood_phase + 1) % PLACES)
+          error($sformatf("copy %0d phase %0d after it shifted alone from %0d", copy, phase_of(copy), stood_phase));
+        for (int place = 0; place < PLACES; place++)
+          if (ring_place(copy, place) != kept_ring[(place + 1) % PLACES])
+            error($sformatf("copy %0d ring place %0d did not take the word of the place above", copy, place));
+
+        repeat (PHASE_BOUND) tick();
+        if (phase_of(0) != stood_phase || phase_of(1) != stood_phase || phase_of(2) != stood_phase)
+          error($sformatf("phases %0d, %0d, %0d under the hold, stood at %0d", phase_of(0), phase_of(1),
+                          phase_of(2), stood_phase));
+
+        repeat ($urandom_range(4)) tick();
+        hold_copies = 3'b001 << late_fall;
+        tick();
+        hold_copies = '0;
+        repeat (RELEASE_CYCLES - 1) tick();
+        start_slip(copy);
+        follow_slip(SLIP_BOUND + 1, SLIP_BOUND + CACHE_BOUND + 2);
+      end
+      $display("  slip shown in %0d of 24 rings, slowest heal after the release %0d cycles (ring, bound %0d) and %0d (cache, bound %0d)",
+               slips_shown, slowest_ring_heal, SLIP_BOUND + 1, slowest_cache_heal, SLIP_BOUND + CACHE_BOUND + 2);
+      if (slips_shown == 0) error("no slip ever showed in a ring, so the heal was not seen");
+      read_all();
+      words_watch = 0;
+      finish_case("stop_register_upset_while_held_slip_healed");
+    end
+
+    // The stop register of one copy is flipped at a moment spread over a host
+    // write. The other two copies answer done within the write bound. The
+    // upset copy answers refused if the request was pending or busy there,
+    // otherwise done, up to a ring turn late because its phase can skip the
+    // head once. Every copy then holds the written word within the slip
+    // bound plus the quiet window of a word that the copy took itself.
+    begin
+      automatic int landed = 0, refusals = 0, late_dones = 0;
+      automatic int window = SYNC_CYCLES + 1 + 2 * PLACES;
+      words_watch        = 1;
+      slowest_ring_heal  = 0;
+      slowest_cache_heal = 0;
+      for (int k = 0; k < 48; k++) begin
+        automatic int copy = k % 3, word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
+        automatic logic [17:0] data = fresh_data(word_bank, word);
+        automatic int upset_cycle = k * window / 48, start = -1, waited = 0;
+        automatic int answer_wait [3] = '{-1, -1, -1};
+        automatic logic [2:0] done_copies;
+
+        start_flight(word_bank, word, data);
+        excuse_copy(copy, 8000, 8000);
+        drive_all(1, word_bank, word, data);
+        forever begin
+          if (waited == upset_cycle) begin
+            inside_cycle();
+            flip_stopped(copy);
+            start_slip(copy);
+            start = edge_count;
+          end
+          if (start >= 0) watch_slip();
+          for (int other = 0; other < 3; other++)
+            if (answer_wait[other] < 0 && acknowledge_toggle[other] == request_toggle[other])
+              answer_wait[other] = waited;
+          if ((answer_wait[0] >= 0 && answer_wait[1] >= 0 && answer_wait[2] >= 0 && start >= 0)
+              || waited > WRITE_BOUND + PLACES) break;
+          tick();
+          waited++;
+        end
+
+        done_copies = '0;
+        for (int other = 0; other < 3; other++)
+          if (answer_wait[other] >= 0 && !refused[other]) done_copies[other] = 1;
+        for (int other = 0; other < 3; other++)
+          if (other != copy && (answer_wait[other] < 0 || answer_wait[other] > WRITE_BOUND || refused[other]))
+            error($sformatf("copy %0d answered the write %s after %0d cycles, bound %0d, copy %0d upset", other,
+                            answer_wait[other] < 0 ? "never" : refused[other] ? "refused" : "done",
+                            answer_wait[other], WRITE_BOUND, copy));
+        if (answer_wait[copy] < 0)
+          error($sformatf("upset copy %0d gave no answer within %0d cycles", copy, WRITE_BOUND + PLACES));
+        if (answer_wait[copy] < 0 || answer_wait[copy] > upset_cycle) begin
+          landed++;
+          if (refused[copy]) refusals++;
+          else if (answer_wait[copy] > WRITE_BOUND) late_dones++;
+        end
+        tick();
+
+        if ($countones(done_copies) >= 2) begin
+          end_flight(1);
+        end else begin
+          automatic logic [17:0] settled;
+          repeat (QUIET_CYCLES + 2 * RING_BOUND + CACHE_BOUND) tick();
+          settled = stored_word(0, RING, word_bank, word);
+          for (int other = 0; other < 3; other++)
+            for (int view = 0; view < 2; view++)
+              if (stored_word(other, view, word_bank, word) != settled)
+                error($sformatf("write refused, copy %0d %s holds 0x%05h, copy 0 ring 0x%05h", other,
+                                view_name(view), stored_word(other, view, word_bank, word), settled));
+          if (settled != flight_old && settled != flight_new)
+            error($sformatf("write refused, copies settled on 0x%05h", settled));
+          end_flight(settled == flight_new);
+        end
+
+        follow_slip(QUIET_CYCLES + SLIP_BOUND + 1, QUIET_CYCLES + SLIP_BOUND + CACHE_BOUND + 2);
+        read_word(word_bank, word);
+      end
+      $display("  upset before the answer of its copy in %0d of 48 writes: refused %0d, done after the write bound %0d; slowest heal %0d cycles (ring, bound %0d) and %0d (cache, bound %0d)",
+               landed, refusals, late_dones, slowest_ring_heal, QUIET_CYCLES + SLIP_BOUND + 1, slowest_cache_heal,
+               QUIET_CYCLES + SLIP_BOUND + CACHE_BOUND + 2);
+      if (landed < 16) error($sformatf("only %0d of 48 upsets landed before their copy answered", landed));
+      words_watch = 0;
+      finish_case("stop_register_upset_in_write_healed");
     end
 
     // One copy's reset is high while the write reaches it. That copy takes
