@@ -436,37 +436,40 @@ paths and the figures with HeAP.
      - Fmax (MHz)
      - Worst path
    * - front end
-     - ``170c4a1``
-     - 145.16 (162.52 at ``87d6455``)
-     - front-end table's read word into its double-error flag
+     - ``856d358``
+     - 163.77 (145.16 at ``170c4a1``, 162.52 at ``87d6455``)
+     - front-end table's read word into its single-error flag and the
+       clock enable of copy B's slot register
    * - filter bank
-     - ``170c4a1``
-     - 137.93 (145.86 at ``87d6455``)
+     - ``856d358``
+     - 139.51 (137.93 at ``170c4a1``, 145.86 at ``87d6455``)
      - last tree stage through the saturation into the gain multiplier's
        input
    * - equalizer
-     - ``39ed9e7``
-     - 153.59 (141.42 at ``170c4a1``, 154.56 at ``a288a99``, 132.57 at ``932d7a8`` before the
-       product register, 123.81 at ``87d6455`` before the rotation register,
-       134.61 at ``c261efa``)
-     - phasor table's port data of copy A into the SECDED encoder and the
-       block RAM input
+     - ``856d358``
+     - 146.93 (153.59 at ``39ed9e7``, 141.42 at ``170c4a1``, 154.56 at
+       ``a288a99``, 132.57 at ``932d7a8`` before the product register,
+       123.81 at ``87d6455`` before the rotation register, 134.61 at
+       ``c261efa``)
+     - phasor table's single-error flag into the clock enable of copy B's
+       slot register
    * - synthesizer
-     - ``39ed9e7``
-     - 131.89, short of 133 (149.72 and 140.15 on seeds 2 and 3, 138.66 at
-       ``170c4a1``, 153.19 at ``c261efa``)
-     - a coefficient copy's registered hold of another copy through the
-       vote that stops the ring into its phase counter
+     - ``856d358``
+     - 148.61 (143.23 and 140.15 on seeds 2 and 3; 131.89 at ``39ed9e7``,
+       138.66 at ``170c4a1``, 153.19 at ``c261efa``)
+     - a coefficient copy's phase through its cache load and read capture
+       into its answer register
 
-The figures at ``170c4a1`` and ``39ed9e7`` are those of the coefficient rings
-(specification, section Coefficient banks), at ``39ed9e7`` with the slots of
-the equalizer and the synthesizer in multiplier order. The synthesizer's
-worst path on seed 1 runs from the registered holds through the vote that
-stops the ring and the shift enable into the phase counter's carry chain,
-with two routes of about 2 ns, because the placer put that vote between the
-ring and the hold registers. Registering the vote in each copy would take
-one LUT level and both long routes off the path, and was not built. Out of context the four units then use 1,521,
-5,394, 2,888 and 2,831 LUT4 and 1,712, 8,025, 7,224 and 8,916 flip-flops.
+The figures from ``170c4a1`` on are those of the coefficient rings
+(specification, section Coefficient banks), from ``39ed9e7`` on with the
+slots of the equalizer and the synthesizer in multiplier order. At
+``39ed9e7`` the synthesizer missed 133 MHz on seed 1, because its worst path
+ran from the registered holds through the vote that stops the ring and the
+shift enable into the phase counter's carry chain, with two routes of about
+2 ns. From ``856d358`` on each copy votes the holds into its own stop
+register, and every unit meets 133 MHz. Out of context the four units use
+1,522, 5,388, 2,896 and 2,844 LUT4 and 1,706, 8,019, 7,218 and 8,910
+flip-flops.
 
 With HeAP the synthesizer did not finish routing, because HeAP packed it
 into about an eighth of the die, and the equalizer reached 138.9 MHz at

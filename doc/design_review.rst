@@ -791,12 +791,23 @@ skipped there.
        slice clock enables at 110 MHz, and a duplicated hold register would
        stop part of a ring on its own upset.
      - minor
-     - One vote of the three registered holds per copy, left to synthesis
-       to duplicate. No register is duplicated. On ``39ed9e7`` this vote is
-       the synthesizer's worst path out of context on seed 1 (131.89 MHz
-       against 133), so it should be registered in each copy.
-     - out-of-context timing of the four units (datapath page); the miss is
-       listed in the README
+     - Each copy votes the three synchronized holds into one stop register
+       of its own, which drives the ring and phase enables, and synthesis may
+       duplicate the enable nets but not the register. On ``39ed9e7`` the
+       vote after the registered holds was the synthesizer's worst path out
+       of context on seed 1 (131.89 MHz against 133), and with the vote
+       before the register (``856d358``) the four units meet 133 MHz. An
+       upset in the stop register slips its copy at any time, where before
+       an upset in a registered hold slipped it only while the holds
+       disagreed. While the rings are held, such an upset lets one copy
+       shift once alone, which can fall into a clock switch, so that copy
+       alone may take a wrong word and is healed by the sweep afterwards.
+     - out-of-context timing of the four units (datapath page);
+       ``stop_register_upset_while_running_slip_healed``,
+       ``stop_register_upset_while_held_slip_healed``,
+       ``stop_register_upset_in_write_healed`` (planted fault
+       ``stop_from_own_hold``); the shift during a clock switch is not
+       simulated
    * - K10
      - An upset in a cache word is outvoted and reloaded within ``PLACES``
        cycles, but nothing counts it as a repair, so the error counters miss

@@ -1064,9 +1064,12 @@ neighbouring places only, so no word needs an enable of its own and no write
 data goes to every word.
 
 The coefficient hold passes a two-flop synchronizer in each copy. Every copy
-registers the three synchronized holds and shifts in every cycle in which the
-vote of those three is low, so the copies stop and start in the same cycle
-even when their synchronizers resolve a cycle apart. While the ring stands,
+votes the three synchronized holds into a stop register of its own and shifts
+in every cycle in which that register is low, so the copies stop and start in
+the same cycle even when their synchronizers resolve a cycle apart. An upset in
+one copy's stop register makes that copy stand for one cycle while the others
+shift, or shift once alone while they stand. Its phase is repaired by the phase
+counter and its ring and cache by the sweep, as after any other slip. While the ring stands,
 the phase and the cache stand too, and every stored bit is behind a low clock
 enable while the bunch clock is switched. A bunch reset does not stop the
 ring.
@@ -1076,7 +1079,7 @@ the three copies' registered heads in a register of its own and votes them
 there. If the three registered phases agree and the vote differs from its own
 read, the copy puts the vote into its ring three cycles after the read, at the
 place that the word has reached by then. A copy writes back only when its own
-registered reset is low, the vote of the holds is low, the ring has shifted in
+registered reset is low, its stop register is low, the ring has shifted in
 each of the three cycles, and the word is not the one that the copy itself
 took from the host in the last ``PLACES + 16`` cycles. Every copy has its own read, vote and write-back path,
 so no single path can write one wrong word into all three copies. A full pass
