@@ -112,12 +112,22 @@ def fence_of(name, letter):
 # overuse (run record Full image, ninth routed run).
 # A region one row tall left the analytic placer's multiplier overlap at about
 # 20 % for thousands of iterations, so each region spans eight rows on either
-# side of its DSP row, which still holds no other DSP row.
+# side of its DSP row, which still holds no other DSP row. The equalizer's
+# complex taps take one block each, in tap order, which is also the order of
+# their coefficient slots.
 DATAPATH_REGIONS = {
     "phase0": (13, 2, 48, 18),
     "phase1": (49, 2, 85, 18),
     "phase2": (87, 2, 122, 18),
-    "equalizer": (4, 26, 94, 42),
+    "equalizer_carrier": (4, 26, 12, 42),
+    "equalizer_tap0": (13, 26, 21, 42),
+    "equalizer_tap1": (22, 26, 30, 42),
+    "equalizer_tap2": (31, 26, 39, 42),
+    "equalizer_tap3": (40, 26, 48, 42),
+    "equalizer_tap4": (49, 26, 57, 42),
+    "equalizer_tap5": (58, 26, 68, 42),
+    "equalizer_tap6": (69, 26, 77, 42),
+    "equalizer_tap7": (78, 26, 86, 42),
     "filter": (4, 50, 57, 66),
     "phase3": (87, 50, 122, 66),
     "filter_ram": (0, 2, 60, 60),
@@ -127,6 +137,7 @@ DATAPATH_REGIONS = {
 DATAPATH_UNITS = {"filter_bank": "filter", "front_end": "filter", "equalizer": "equalizer",
                   "synthesizer": "synthesizer"}
 PHASE_PATTERN = re.compile(r"^synthesizer\.phase\[(\d)\]")
+TAP_PATTERN = re.compile(r"^equalizer\.tap\[(\d)\]")
 
 
 def datapath_region(name, cell_type):
@@ -140,7 +151,15 @@ def datapath_region(name, cell_type):
     if cell_type == "DP16KD":
         return unit + "_ram"
     phase = PHASE_PATTERN.match(name)
-    region = "phase" + phase.group(1) if phase else unit
+    tap = TAP_PATTERN.match(name)
+    if phase:
+        region = "phase" + phase.group(1)
+    elif unit == "equalizer":
+        # the four multipliers of a complex tap in one block, the taps in
+        # order along the row, and the carrier's two products in the first
+        region = "equalizer_tap" + tap.group(1) if tap else "equalizer_carrier"
+    else:
+        region = unit
     # nextpnr stopped with a segmentation fault on a cell bound to a region
     # that was never created
     return region if region in DATAPATH_REGIONS else None
