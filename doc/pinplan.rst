@@ -209,10 +209,15 @@ that every adder tree gathers its products from one row. Each DSP row (10, 34
 and 58) holds 13 blocks of four MULT18X18D, nine columns wide, starting in
 columns 4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105 and 114, so a row has
 52 multipliers. A synthesizer phase (14 multipliers) takes four blocks and the
-equalizer (34) ten. With the multipliers fenced into columns over rows 2 to 60,
+equalizer (34) nine, one for each complex tap in the order of its
+coefficient slots and one for the carrier products. With the multipliers
+fenced into columns over rows 2 to 60,
 or left to the placer, the products of one phase crossed up to 48 rows to their
 tree and were the largest share of the overuse (run record Full image, ninth
-routed run). Each multiplier region spans eight rows on either side of its DSP
+routed run). With the equalizer's multipliers scattered along their row, each of
+its coefficient rings stretched across all of them, and one block per tap
+brought the lowest overuse of the image without copy fences from 11,590 to
+6,700 wires (run record Full image, twelfth routed run). Each multiplier region spans eight rows on either side of its DSP
 row, which holds no other DSP row, because regions one row tall left the
 analytic placer's multiplier overlap at about 20 % for thousands of
 iterations. The block RAMs keep their column fences over rows 2 to 60.
@@ -228,10 +233,14 @@ iterations. The block RAMs keep their column fences over rows 2 to 60.
      - 10
      - 13 to 48, 49 to 85, 87 to 122
      - 16 MULT18X18D each
-   * - equalizer multipliers
+   * - equalizer carrier products
      - 34
-     - 4 to 94
-     - 40 MULT18X18D
+     - 4 to 12
+     - 4 MULT18X18D
+   * - equalizer tap ``k`` (``k`` = 0 to 7)
+     - 34
+     - one block each, from column 13 to 86 in tap order
+     - 4 MULT18X18D each
    * - filter bank and front end multipliers
      - 58
      - 4 to 57
