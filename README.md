@@ -35,7 +35,7 @@ primitive models, the library, the timing unit, the datapath, the DAC end,
 the register path, the coefficient banks and the register bank's forwarding,
 the closed-loop beam model's short case, the post-mortem buffer, the SDRAM
 model and the recorder, the top-level testbench cases, a short draw of the
-upset campaign, the constraint, band, routed-log and EBR-reset check cases, synthesis with
+upset campaign, the constraint, band, routed-log, EBR-reset and suite time-out check cases, synthesis with
 packing for the device and the netlist checks, and the planted faults. It ends with one line `N passed, M failed, K known misses`. A known
 miss is a failing check listed with its reason in `tests/known_misses.txt`.
 It stays in its suite, a suite passes with known misses only when every one of
@@ -65,37 +65,31 @@ Every unit of the image is built and works through the pins: the post-mortem
 buffer and the SDRAM recorder with long block reads of their frozen data,
 both streamed to the register engine, and error counters per RAM and per
 unit, checked through the register bank and at the pins. Every unit that can
-be placed alone meets its out-of-context target except the synthesizer on the
-committed seed. The full image still does
-not route. The coefficient copies now keep their words in rings with a cache,
-which took 4,218 LUT4 and every wide multiplexer out of the image, and the
-equalizer and the synthesizer hand their banks slots in the order of their
-multipliers. Placed without copy fences, the image then routes down to
-11,590 overused wires at router2's tenth iteration (15,359 with the former
-blocks, 18,880 with the rings in word order), but the 6,696 ring flip-flops
-bring the protected count to 39,739, which puts six of the nine copy fences
-over half of their sites, where the static placer's strict legalisation does
-not finish (run record Full image, eleventh routed run,
-`runs/full-image-11.rst`).
-The figures in this section come from the RTL of commit `39ed9e7` (merged as
-`70800fe`) and from the runs named beside them, except where a row or
-paragraph names another commit. `.ci/run` from a fresh clone of `6f728bf`
-(empty `HOME`, `make ci`, 63 minutes beside placements and simulations) gave
-739 passed and 1 failed, with `test-top` at 53 of 53, `test-coeff` 131 (2
-skipped), `test-eth` 79 and `test-datapath` 71. The failure was
-`campaign-short`, which hit the suite time-out of 3,600 s because its
-testbench took 46 minutes to build, while its draw, which ran on after the
-time-out, passed (240 of 240 upsets changing no sample, self-check 10 of 10,
-1,189 s; known issues, Short campaign time limit). The fresh-clone CI of
-`28d1dd4` before it had found `test-datapath` unbuildable against the ring,
-which was fixed. After `6f728bf` the slots in multiplier order changed the
-equalizer, the synthesizer, the top-level hooks and the pre-place script, and
-on them `lint`, `test-datapath` (71), `test-top` (53 of 53) and
-`check-bands-cases` passed on `39ed9e7`, and on `61e5a19` `mutants` (9 of 9)
-and `implementation` passed, while `campaign-short` again hit the suite
-time-out after a 42-minute build and its draw passed (240 of 240, self-check
-10 of 10, 1,139 s).
-CI takes about three times its twenty-minute aim on this loaded machine.
+be placed alone meets its out-of-context target, the synthesizer now too,
+since each coefficient copy votes the holds into a stop register of its own.
+The full image still does not route. With each equalizer tap's four
+multipliers in a DSP block of their own, the image without copy fences routes
+down to 6,700 overused wires at router2's twelfth iteration (11,590 before),
+but the protected count of 39,739 flip-flops still puts six of the nine copy
+fences over half of their sites, where the static placer's strict
+legalisation does not finish (run records Full image, eleventh and twelfth
+routed runs).
+The figures in this section come from the RTL of commit `856d358` (merged as
+`67514e1`) and from the runs named beside them, except where a row or
+paragraph names another commit. `.ci/run` from a fresh clone of `67514e1`
+(empty `HOME`, `make ci`) gave 753 passed, 0 failed and 0 known misses in 35
+minutes, beside two placements, other simulations and out-of-context
+runs, with `test-top` 53 of 53 (1,063 s), `test-coeff` 143 (2 skipped),
+`test-eth` 79, `campaign-short` 240 of 240 upsets without a changed sample
+and the self-check 10 of 10 (1,845 s for the suite, 1,188 s for the draw) and
+`mutants` 9 of 9 (1,869 s). The top-level and campaign testbenches had taken
+42 to 46 minutes to build, because Verilator inlined every task of the
+top-level case interpreter into one coroutine of 236,210 lines. Every case
+command now runs in a fork of its own, and the campaign's upset process,
+run once per upset, is compiled without optimization
+(`tools/slow_classes.py`), so each testbench builds in about five to ten
+minutes. CI is still above its twenty-minute aim, set by `mutants` and
+`campaign-short`.
 
 ### Met
 
@@ -106,8 +100,8 @@ CI takes about three times its twenty-minute aim on this loaded machine.
 | Model unit tests written from the specification | `make test-model`: 11 passed; `make test-model-wrong`: six planted model faults each caught |
 | Register protocol model-checked before its RTL, updated for the engine in the control domain and for the datagram in hand kept through a control reset | `make model`, record Register protocol model check of 2026-12-23: both models passed in their cuts and all 17 variants failed on their own property |
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
-| Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 8, register path 70, coefficient banks 131 on `a070a27` (2 skipped), register bank forwarding 19, primitive models 35 |
-| Coefficient banks in their readers, each copy a ring with a cache and its own sweep path | `test-coeff` on the merge `a070a27` (RTL of `170c4a1`): 131 passed, 0 failed, 2 skipped on the front end's two-place ring (a busy copy is never refused there, and the fresh-read phase case needs 8 places), in four unit layouts: writes and reads of every word, a late copy answered done only once every cache holds the word, a swap right after the voted done, the next request while a copy is busy, out-of-range words refused, write streams beside repairs, late hold synchronizers, upsets in every copy's ring, cache, phase, head, vote and hold registers, resets at a non-zero phase; `make test-coeff-faults` caught 10 of 10 planted faults; `test-regs` 32, `test-eth` 76 and `test-top` 53 of 53 on `170c4a1`; design review, section Coefficient storage (K1 to K10) |
+| Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 8, register path 70, coefficient banks 143 on `536fe44` (2 skipped), register bank forwarding 19, primitive models 35 |
+| Coefficient banks in their readers, each copy a ring with a cache, its own sweep path and its own stop register | `test-coeff` on `536fe44` (RTL of `856d358`): 143 passed, 0 failed, 2 skipped on the front end's two-place ring (a busy copy is never refused there, and the fresh-read phase case needs 8 places), in four unit layouts: writes and reads of every word, a late copy answered done only once every cache holds the word, a swap right after the voted done, the next request while a copy is busy, out-of-range words refused, write streams beside repairs, late hold synchronizers, upsets in every copy's ring, cache, phase, head, vote and stop registers (the stop register while the rings run, while they are held and during a write, with the voted words compared every cycle), resets at a non-zero phase; `make test-coeff-faults` caught 11 of 11 planted faults; `test-regs` 32, `test-eth` 76 and `test-top` 53 of 53 on `170c4a1`; design review, section Coefficient storage (K1 to K11) |
 | Lean register path, register engine in the control domain, long block reads | `test-eth`, 75 checks on the RTL of `86e71f9`: long block reads answered in several frames on frozen data, refused elsewhere, executed again on a repeat, stopped at the first word that is not done and at a bunch reset, the post-mortem words streamed through the frozen reader and the recorder words through the recorder's stream (register path page, Frozen reader). On `213bc15` 76 checks pass, among them the first frame of a recorder read within 19.0 us of the request (`long_read_first_frame_time`, 21.70 us on `5569e6d` and 18.50 us now). On `3d2a097` 79 pass, with `control_reset_with_post_pending`, which holds a reply at the transmitter by its own reset across a control reset and fails when the engine does not wait for it |
 | Readout rate, post-mortem window | long block reads on `67994c6` (108.8 and 100.80 MB/s again on the RTL of `86e71f9`): 108.8 MB/s of payload for all 16,000 words in `test-eth` (15.2 MB/s before), and 100.86 MB/s for 4,480 words in the top-level case `readout_rate`, against the aim of 100 MB/s (109.9 and 104.38 MB/s on `213bc15` with the streamed reply headers). The engine writes 32 bits per control cycle into the transmit buffer and takes the words from the frozen reader (register path page, Readout rate) |
 | Readout rate, recorder window | top-level case `recorder_long_rate` on the RTL of `213bc15`: one long block read of 4,000 recorder words in 154.6 us, 103.51 MB/s against the aim of 100 MB/s (98.29 MB/s on `5569e6d`). The Ethernet header of every reply is now copied from the request as a stream (60 cycles instead of 187), the other header writes take three bytes in four cycles, and a long read writes the headers of a full frame before its words, so the first frame starts 11.4 us after the request's first byte instead of 14.6 us and the transmitter no longer waits for frames 2 and 18 (register path page, Readout rate, Start of a long read). In `test-eth` the recorder stand-in gives 97.5 MB/s for 2,000 words (88.2 before) and 109.9 MB/s for 16,000 |
@@ -132,9 +126,10 @@ Out of context with the image's static placer (`make ooc-all`, seed 1, routed
 figures, all on the RTL of `8a85301` unless another commit is named), every
 unit meets its target. Against 133 MHz: front end 145.16, filter bank 137.93,
 equalizer 141.42 and synthesizer 138.66 on `170c4a1` with the coefficient
-rings (145.12, 139.49, 150.31 and 155.93 before), and on `39ed9e7`, with the
-slots in multiplier order, equalizer 153.59 and synthesizer 131.89, which
-misses (known issues), bunch timing 142.69, post-mortem buffer 142.88, recorder writer
+rings (145.12, 139.49, 150.31 and 155.93 before), and on `856d358`, with the
+slots in multiplier order and the stop register, front end 163.77, filter
+bank 139.51, equalizer 146.93 and synthesizer 148.61 (143.23 and 140.15 on
+seeds 2 and 3; 131.89 on `39ed9e7` before the stop register), bunch timing 142.69, post-mortem buffer 142.88, recorder writer
 135.96, recorder FIFO 143.20 (write) and 166.31 (read) and the frozen reader
 163.19 on its bunch side. Against 67 MHz: register engine 80.87, register
 bank 98.68, error counters 99.59 and recorder control 207.77. Against 167 MHz:
@@ -158,9 +153,10 @@ Failing checks that stay in CI as known misses are listed in
 | Item | Kind | Reason |
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
-| Routed image | not finished | No placement of the image has routed (run record Full image, eleventh routed run). With the coefficient rings in word order (`170c4a1`) and the datapath fences alone, router2 levelled off at 18,880 overused wires after eight iterations (15,359 with the former blocks in the tenth run), because each ring net joins a place, the next place and its cache word, the cache words follow their taps' multipliers, and those were far apart in word order (median ring net 46 tiles in the equalizer's copy A). With the equalizer's and the synthesizer's slots in multiplier order (`39ed9e7`) it fell to 11,590 at iteration 10, 64 % of it in rows 20 to 45 around the equalizer's multipliers and 30 % on the coefficient copies, and the run was stopped there. With the copy fences (stripes of nine rows, seeded) the static placer's strict legalisation did not finish in 99 minutes on `170c4a1`, and neither did a probe with every coefficient copy cell in rows 62 to 93. Keeping each equalizer tap's multipliers together, ordering the filter bank's slots, and bringing the protected count down (row Protected flip-flops) are the next steps. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
-| Timing closure | target missed | Placement estimates with the datapath fences alone on `170c4a1`, seed 1 (run record Full image, eleventh routed run): clk_bunch 44.3 MHz against 110, clk_eth_tx 98.3 against 125, rgmii_rxc 93.5 against 125, clk_control 57.0 against 50, clk_sdram 66.5 against 100, adc_clk 110.6 against 100. With the slots in multiplier order (`39ed9e7`) they were 44.3, 94.4, 90.9, 50.5, 65.4 and 135.8 MHz. The banded seeded placement of `5569e6d` gave 42.8, 67.8, 62.0, 40.8, 65.9 and 49.6 MHz (ninth routed run), and no banded placement of the rings was finished. No routed critical path of the image exists to work from, and no path was read. |
-| Out-of-context targets | target missed, partly unchecked | Every unit that can be placed alone meets its target on `8a85301` (Status), the SDRAM controller on `16b534e`, and the front end, filter bank, equalizer and synthesizer with the coefficient rings on `170c4a1`. On `39ed9e7` the synthesizer reaches 131.89 MHz against 133 on seed 1 (149.72 and 140.15 on seeds 2 and 3), its worst path running from the registered holds through the vote that stops the ring and the shift enable into the phase counter with two routes of about 2 ns (datapath page, Timing out of context). Registering that vote in each copy was not built. The equalizer reaches 153.59 MHz there. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
+| Routed image | not finished | No placement of the image has routed (run records Full image, eleventh and twelfth routed runs). Without copy fences, router2 levelled off at 18,880 overused wires with the coefficient rings in word order (`170c4a1`), at 11,590 with the equalizer's and the synthesizer's slots in multiplier order (`39ed9e7`), and at 6,700 (iteration 12) with each equalizer tap's four multipliers in a DSP block of their own (`ad69d1e`, same netlist), and rose after that every time. The rest of the overuse lies between DSP rows 34 and 58 in columns 16 to 48, on the equalizer's and the filter bank's coefficient copies (12.6 and 11.2 %), the filter bank's history lanes (9.5 %) and the front-end and phasor tables. A probe with the filter bank's lanes in order moved that overuse onto the equalizer's copies and was not kept. With the copy fences (stripes of nine rows, seeded) the static placer's strict legalisation did not finish in 99 minutes on `170c4a1`, and the fences are unchanged. Bringing the protected count down (row Protected flip-flops) is the next step. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
+| Timing closure | target missed | Placement estimates with the datapath fences alone on `170c4a1`, seed 1 (run record Full image, eleventh routed run): clk_bunch 44.3 MHz against 110, clk_eth_tx 98.3 against 125, rgmii_rxc 93.5 against 125, clk_control 57.0 against 50, clk_sdram 66.5 against 100, adc_clk 110.6 against 100. With the slots in multiplier order (`39ed9e7`) they were 44.3, 94.4, 90.9, 50.5, 65.4 and 135.8 MHz, and with one DSP block per equalizer tap 43.8, 99.3, 92.0, 52.1, 72.5 and 91.7 MHz (twelfth routed run). The banded seeded placement of `5569e6d` gave 42.8, 67.8, 62.0, 40.8, 65.9 and 49.6 MHz (ninth routed run), and no banded placement of the rings was finished. No routed critical path of the image exists to work from, and no path was read. |
+| Out-of-context targets | partly unchecked | Every unit that can be placed alone meets its target on `8a85301` (Status), the SDRAM controller on `16b534e`, and the front end, filter bank, equalizer and synthesizer on `856d358`, where each coefficient copy votes the holds into a stop register of its own. On `39ed9e7` the synthesizer had missed 133 MHz on seed 1 (131.89) on the path from the registered holds through their vote into the phase counter (datapath page, Timing out of context). The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
+| Coefficient stop register | weakness | Since `856d358` an upset in one copy's stop register slips that copy for one cycle at any time, where an upset in a registered hold did so only while the holds disagreed, and the sweep heals it (front end 8 cycles against its bound of 8, so without margin). While the rings are held, such an upset lets one copy shift once alone, which can fall into a bunch clock switch, so that copy alone may take a wrong word until the sweep repairs it after the hold. The shift during a clock switch is not simulated (design review, K9). |
 | Protected flip-flops | estimate exceeded | The copies hold 39,739 flip-flops on `170c4a1` (33,043 on `d0fa555`), against the plan's estimate of about 15,000, and the coefficient copies 14,862 of them, because each copy now keeps every word twice, in its ring and its cache (design review, K6). Six of the nine copy fences are over half of their flip-flop sites (57 to 69 %), and the fenced sites (72,816) leave room for at most 36,408 at half even with the groups balanced. The fence check that the plan asks for therefore fails. Estimates are not targets, but the fences are. |
 | Coefficient hold without a planned switch | weakness | Every ring bit is written in every cycle, so the rings stand still while the bunch clock may glitch. The hold rises from the first quiet cycle of a planned reference switch until the RF PLL has locked again, but an RF PLL that loses lock without a planned switch does not raise it, so a glitching bunch clock could shift the three copies' rings differently (design review, K8). The sweep repairs a single copy, but a glitch that reaches all three is not covered, and no test has an unplanned loss of lock with coefficient checks after it. |
 | Coefficient cache upsets | weakness | An upset in a coefficient cache word is outvoted and reloaded within one ring turn, but counts no repair, so the per-unit repair counters miss it (design review, K10). |
@@ -168,7 +164,7 @@ Failing checks that stay in CI as known misses are listed in
 | Start of a long read | weakness | About 13.2 us of a long read of the recorder window do not depend on its length on `213bc15`: the request, its read-back and checks, the first frame's headers and 224 words before its post, and 0.07 to 0.10 us of the post and done handshake on top of the gap of every frame (register path page, Readout rate, Start of a long read). From these figures a read of fewer than about 3,000 words stays below 100 MB/s (not run), and the 500-word long read of the top-level case `readout_rate` gives 66.93 MB/s (55.59 MB/s on `86e71f9`), because its three frames need about 18 us on the link alone. Flipping the transmitter's `done` toggle at the end of the FCS would hide the handshake, but it changes the handshake of the pipeline model, so it was not done. Block reads of up to 224 words still read one word per bank access on either window (10.01 and 6.90 MB/s in `readout_rate` on `213bc15`, 8.46 and 6.13 before). |
 | Recorder stream | weakness | Each controller copy now forms the chunk's first SDRAM address and the host read's address in its own pipeline (recorder page, Copies of the controller), and those pipelines were upset in `test-recorder` only (72 cases on `16b534e`). The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` (nine registers) and once per flop bit by `campaign-every-flop` on `658b383` (597 flop bits with the recorder stream's 312, all `same`), but the campaign's window never streams, so those upsets landed on an idle stream. A draw over the controller's flops alone on `16b534e` found no changed sample with the recorder idle (SDRAM controller row below). The top-level cases `recorder_long_*` read 3,001 words across turn and page boundaries, the window across the end of the buffer, repeats, and control, eth_tx and sdram resets in the middle of a read, all passing on `84cc10e`, but no top-level case plants a double error in the stream FIFO. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the readout path and the SDRAM controller had a review of their own, against the requirements and the documents alone (design review, section Readout path and SDRAM controller, V1 to V6). |
 | Upset campaign coverage | weakness | A uniform draw reaches few flip-flops (218 of the 10,000 upsets of the second full draw), so `campaign-every-flop` puts one upset on every protected flop bit. On `208b9df` it ended FAIL on one of 25,596 flips, which shared its time step with a control clock edge and was reloaded by it before any logic saw it (traced, record Upset campaign). Since `4970a50` every flip is placed clear of the edges of the clocks that can overwrite its bit and must hold until the next one. The run over the 33,348 flop bits of `c5652af` (four jobs) ended when the build machine stopped, after 7,445 of its 33,358 upsets had been compared: the 7,442 flop upsets were all `same` and the three self-check upsets were caught. The population is now 35,247 flop bits, and a whole run would take 7 to 17 hours. On `658b383` the run was restricted to the 5,940 flop bits of the units changed since `c5652af` (register engine and bank copies, `secded_ram_check`, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), and all 5,940 were `same`. The other 29,307 flop bits have no every-flop run on the current RTL, among them the four frame-buffer ports and the transmit MAC, which also changed. The window case makes no long block read, leaves the recorder idle and reads no error counter, so the upsets in the frozen reader, the recorder stream and the controller's stream state landed on idle logic. Upsets are applied to RTL variables, so netlist flops shared by several RTL bits are not modelled, and a transient in the shared next-state functions, which reaches all three copies, is not modelled either. The check-enable pipeline of each `secded_ram` port (`read_pending`, `access_pending`) has one copy and is outside the population. The window is steady operation without swaps, resets or reference switches, with the post-mortem buffer recording. Only the DAC pins and `amp_enable` are compared, so an unrepaired copy, a wrong error count or a wrong register reply that changes no sample in 3 turns passes. |
-| Short campaign time limit | weakness | `campaign-short` failed in `make ci` on `e8569de` at its former 900 s limit, with the build machine also routing and running the every-flop campaign, and earlier on `4970a50` and `429f0fd` for the same reason. With 1,800 s it passed in 1,172 s, and the suite took 2,808 s on `84cc10e` 2,388 s on `77bcbc5` and 2,608 s on `5208f05` beside placements and routing, passing every time (the limit applies to the campaign simulation, not to the population and build steps before it). The time depends on the load, so CI exceeds its twenty-minute aim on a loaded machine. In the fresh-clone CI of `6f728bf` the suite hit the 3,600 s suite time-out of `run_suites` because the campaign testbench took 46 minutes to build, and the draw, which ran on after the time-out, passed (240 of 240, self-check 10 of 10, 1,189 s). Building on eight jobs instead of two took 42 minutes on `61e5a19` with two other suites beside it, because one translation unit dominates the build, so the cause is not removed, and the suite failed there in the same way while the draw passed (1,139 s). `run_suites` also leaves a timed-out suite's processes running. |
+| Short campaign time limit | weakness | The draw of `campaign-short` stops at 1,800 s of simulation, and `run_suites` stops a suite at 3,600 s. In the fresh-clone CI of `6f728bf` and on `61e5a19` the suite hit the 3,600 s time-out because its testbench took 42 to 46 minutes to build (Status), while the draw passed. With the faster build the suite took 1,845 s in the fresh-clone CI of `67514e1` (draw 1,188 s on four jobs) on the loaded machine. The draw's time still depends on the load. `run_suites` now stops every process of a timed-out suite (`check-run-suites-cases`, which failed on a version that stopped make alone). |
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
 | Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. Every Yosys read of the image needs `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
@@ -196,4 +192,4 @@ Failing checks that stay in CI as known misses are listed in
 | Table writes over the pins | slow | About 2.2 us per written word, so loading all 1,000 bunches of one table takes about 2.2 ms. |
 | Primitive models | assumed | PLL lock and slewing, DCSC SEL1, ECLKSYNCB stop latency and DP16KD reset details are the models' own choices from the data sheets. |
 | Fiducial phase | constraint | The fiducial must stay clear of the setup and hold window of both the ADC and the bunch clock (bunch timing page). |
-| Unit planted-fault lists | outside CI | `test-timing-faults`, `test-lib-mutants`, `test-dac-mutants`, `test-coeff-faults` and `test-regs-faults` run only by hand. `test-lib-mutants` caught 6 of 6 on `6d05f56`, with the `tmr_counter` row now planted in the registered-repair vote, and `test-coeff-faults` 10 of 10 on the ring storage. |
+| Unit planted-fault lists | outside CI | `test-timing-faults`, `test-lib-mutants`, `test-dac-mutants`, `test-coeff-faults` and `test-regs-faults` run only by hand. `test-lib-mutants` caught 6 of 6 on `6d05f56`, with the `tmr_counter` row now planted in the registered-repair vote, and `test-coeff-faults` 11 of 11 on the ring storage with the stop register (`536fe44`). |
