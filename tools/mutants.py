@@ -13,7 +13,9 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
+import threading
 import sys
 
 TABLE = "tests/mutants/table.csv"
@@ -138,6 +140,43 @@ def locate(lines, anchor):
     return None, "lost"
 
 
+# a failed case as the suites print it ("FAIL name ..." or "checker: FAIL, ...")
+FAILED_CASE = re.compile(r"^\s*FAIL\b|: FAIL\b")
+
+
+def check_until_caught(tree, check, limit=1800):
+    """Run the check in the mutated tree. The first failed case catches the
+    mutant, so the rest of the suite is stopped there. Returns the output and
+    the exit code, 1 when stopped on a failed case, None on the time limit."""
+    process = subprocess.Popen(["make", "--no-print-directory", "-C", tree, check], stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
+    timer = threading.Timer(limit, lambda: os.killpg(process.pid, signal.SIGKILL))
+    timer.start()
+    lines, caught = [], False
+    try:
+        for line in process.stdout:
+            lines.append(line)
+            if FAILED_CASE.match(line):
+                caught = True
+                break
+    finally:
+        timed_out = not timer.is_alive() and not caught
+        timer.cancel()
+        if caught or process.poll() is None:
+            try:
+                os.killpg(process.pid, signal.SIGKILL)
+            except ProcessLookupError:
+                pass
+        process.stdout.close()
+        code = process.wait()
+    if caught:
+        lines.append("mutants: stopped at the first failed case\n")
+        return "".join(lines), 1
+    if timed_out:
+        return "".join(lines) + "timed out\n", None
+    return "".join(lines), code
+
+
 def run_row(row, jobs_dir):
     tree = os.path.join(jobs_dir, f"mutant_{row['id']}")
     shutil.rmtree(tree, ignore_errors=True)
@@ -157,12 +196,7 @@ def run_row(row, jobs_dir):
     lines[index] = changed
     open(path, "w").write("\n".join(lines))
     label = f"mutant {row['id']} ({row['operator']} in {row['file']}, line {index + 1}, {how})"
-    try:
-        result = subprocess.run(["make", "--no-print-directory", "-C", tree, row["check"]],
-                                capture_output=True, text=True, timeout=1800)
-        output, code = result.stdout + result.stderr, result.returncode
-    except subprocess.TimeoutExpired:
-        output, code = "timed out\n", None
+    output, code = check_until_caught(tree, row["check"])
     open(os.path.join(jobs_dir, f"mutant_{row['id']}.log"), "w").write(output)
     shutil.rmtree(tree, ignore_errors=True)
     if code is None:
