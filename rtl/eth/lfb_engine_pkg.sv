@@ -12,7 +12,8 @@ package lfb_engine_pkg;
     S_JOB_READ, S_JOB_WRITE, S_JOB_STREAM, S_VERIFY_FOLD, S_VERIFY_CHECK,
     S_LONG_FETCH, S_LONG_COMMIT, S_LONG_BEGIN, S_LONG_FRAME, S_LONG_WORDS, S_LONG_ERROR,
     S_LONG_FINISH, S_LONG_ETH, S_LONG_POST_IDLE, S_LONG_POST, S_LONG_END, S_LONG_HEAD,
-    S_LONG_SETTLE
+    S_LONG_SETTLE, S_FINISH_CHECKSUM, S_SHORT_CHECKSUM, S_LONG_CHECKSUM,
+    S_CHECKSUM_TOTAL, S_CHECKSUM_FOLD, S_CHECKSUM_WRITE
   } step_t;
 
   // byte jobs: a run of buffer reads and writes indexed by j
@@ -103,6 +104,18 @@ package lfb_engine_pkg;
     logic [1:0]  long_headed;
     logic        chunk_send;
     logic [4:0]  chunk_count;
+
+    // UDP checksum of the reply: the last write to the transmit buffer, and
+    // the sums of the headers, of the operations and of the read words of the
+    // operation in hand
+    logic        sum_take;
+    logic        sum_word;
+    logic [10:0] sum_offset;
+    logic [3:0]  sum_lanes;
+    logic [3:0][7:0] sum_data;
+    logic [20:0] head_sum;
+    logic [25:0] body_sum;
+    logic [24:0] word_sum;
   } engine_t;
 
   localparam int ENGINE_BITS = $bits(engine_t);

@@ -2,7 +2,9 @@
 // and ICMP echo, and runs the register protocol on each datagram: parse and
 // classify, execute the operations one at a time at the register bank while the
 // reply is built in the build buffer, then commit (swap the reply buffers, store
-// the sequence) and post the reply to the transmitter in clk_eth_tx.
+// the sequence) and post the reply to the transmitter in clk_eth_tx. The UDP
+// checksum of a reply is summed from the bytes as they are written into the
+// transmit buffer and written last, so the host checks what the buffer holds.
 // The state is held in three copies as a voted loop. One next-state function
 // reads the vote of the three copies and of their inputs, and every copy
 // registers its result, so an upset in one copy is outvoted and overwritten in
@@ -353,6 +355,13 @@ module lfb_register_engine_logic
     return ~fold16({16'd0, inverted} + 32'hf7ff);
   endfunction
 
+  // The last fold leaves a carry to add. A sum of 0 is sent as 0xffff (RFC 768).
+  function automatic logic [15:0] reply_checksum(input logic [16:0] folded);
+    logic [15:0] sum;
+    sum = folded[15:0] + {15'd0, folded[16]};
+    return sum == 16'hffff ? 16'hffff : ~sum;
+  endfunction
+
   function automatic logic [7:0] job_byte(input engine_t s, input logic [10:0] j);
     logic [10:0] k;
     logic [15:0] ip_length, udp_length, checksum;
@@ -408,7 +417,7 @@ module lfb_register_engine_logic
           11'd35: return REGISTER_PORT[7:0];
           11'd38: return udp_length[15:8];
           11'd39: return udp_length[7:0];
-          11'd15, 11'd18, 11'd19, 11'd21, 11'd40, 11'd41: return 8'h00;
+          11'd15, 11'd18, 11'd19, 11'd21: return 8'h00;
           default: begin
             if (k >= 11'd6 && k < 11'd12)  return mac_byte(int'(k) - 6);
             if (k >= 11'd26 && k < 11'd30) return IP_ADDRESS[31 - 8*(int'(k) - 26) -: 8];
@@ -551,6 +560,15 @@ module lfb_register_engine_logic
     return r;
   endfunction
 
+  // total, fold and write of the UDP checksum, then back to after
+  function automatic engine_t start_checksum(input engine_t s, input step_t after);
+    engine_t r;
+    r            = s;
+    r.job_return = after;
+    r.step       = S_CHECKSUM_TOTAL;
+    return r;
+  endfunction
+
   function automatic engine_t next_byte(input engine_t s);
     engine_t r;
     r = s;
@@ -647,6 +665,33 @@ module lfb_register_engine_logic
   logic [2:0] held_occupied;
   assign held_occupied = gray_to_binary(voted.filled_held) - released_binary;
 
+  // Checksum of the write made in the last cycle. It counts by its first
+  // byte: the protocol, the IPv4 addresses, the UDP header but its checksum
+  // field, and the payload. The UDP length counts twice, the second time for
+  // the pseudo-header. Only single bytes start at an odd offset.
+  localparam int PROTOCOL_OFFSET   = 23;
+  localparam int ADDRESS_OFFSET    = 26;
+  localparam int UDP_LENGTH_OFFSET = 38;
+  localparam int CHECKSUM_OFFSET   = 40;
+  localparam int HEADER_END        = PAYLOAD_OFFSET + HEADER_BYTES;
+
+  logic [TX_LANES-1:0][7:0] sum_bytes;
+  logic [16:0]              sum_pair;
+  logic [17:0]              sum_operand;
+  logic                     sum_counted, sum_twice;
+
+  always_comb begin
+    for (int i = 0; i < TX_LANES; i++) sum_bytes[i] = voted.sum_lanes[i] ? voted.sum_data[i] : 8'd0;
+    sum_pair    = voted.sum_offset[0] ? {9'd0, sum_bytes[0]}
+                                      : {1'b0, sum_bytes[0], sum_bytes[1]} + {1'b0, sum_bytes[2], sum_bytes[3]};
+    sum_counted = voted.sum_take
+                  && (voted.sum_offset == 11'(PROTOCOL_OFFSET)
+                      || (voted.sum_offset >= 11'(ADDRESS_OFFSET) && voted.sum_offset < 11'(CHECKSUM_OFFSET))
+                      || voted.sum_offset >= 11'(CHECKSUM_OFFSET + 2));
+    sum_twice   = voted.sum_offset == 11'(UDP_LENGTH_OFFSET) || voted.sum_offset == 11'(UDP_LENGTH_OFFSET + 1);
+    sum_operand = !sum_counted ? '0 : (sum_twice ? {sum_pair, 1'b0} : {1'b0, sum_pair});
+  end
+
   // next state
   always_comb begin
     next = voted;
@@ -655,6 +700,18 @@ module lfb_register_engine_logic
     // a reset it still shows what was committed when the reset came.
     if (!(voted.step inside {S_START, S_CLOSE_SEND, S_CLOSE_WAIT, S_RESYNC, S_RESYNC_WAIT}))
       next.filled_held = filled;
+
+    // Every write to the transmit buffer is added to its sum in the next
+    // cycle. The steps that clear, merge or fold a sum never follow a write
+    // that counts in it, so no write is lost to them.
+    if (voted.sum_word)                           next.word_sum = voted.word_sum + 25'(sum_operand);
+    else if (voted.sum_offset < 11'(HEADER_END))  next.head_sum = voted.head_sum + 21'(sum_operand);
+    else                                          next.body_sum = voted.body_sum + 26'(sum_operand);
+    next.sum_take   = tx_stream || tx_request;
+    next.sum_word   = voted.step == S_JOB_WRITE && voted.job == J_DATA;
+    next.sum_offset = tx_address[10:0];
+    next.sum_lanes  = tx_lanes;
+    next.sum_data   = tx_data;
 
     case (voted.step)
       // The cache choice restarts at buffer 0, so the first reply after a
@@ -679,7 +736,7 @@ module lfb_register_engine_logic
       S_RESYNC:      if (!writer_ready) next.step = S_RESYNC_WAIT;
       S_RESYNC_WAIT: if (writer_ready)  next.step = S_IDLE;
 
-      S_IDLE: if (frame_waiting) next = start_job(voted, J_DESCRIPTOR, 11'd3, S_DISPATCH);
+      S_IDLE: if (frame_waiting) next = start_job(next, J_DESCRIPTOR, 11'd3, S_DISPATCH);
 
       S_DISPATCH: begin
         next.malformed   = 1'b0;
@@ -716,7 +773,7 @@ module lfb_register_engine_logic
         if (voted.verify_bad || !folded_ones(voted.ip_sum[16:0]) || !folded_ones(voted.udp_sum[16:0]))
           next.step = S_RELEASE;
         else
-          next = start_job(voted, J_HEADER, 11'(HEADER_BYTES), S_VALIDATE);
+          next = start_job(next, J_HEADER, 11'(HEADER_BYTES), S_VALIDATE);
       end
 
       S_VALIDATE: begin
@@ -797,6 +854,9 @@ module lfb_register_engine_logic
         next.reply_offset = 11'(PAYLOAD_OFFSET + HEADER_BYTES);
         next.op_index     = '0;
         next.op_base      = 11'(PAYLOAD_OFFSET + HEADER_BYTES);
+        next.head_sum     = '0;
+        next.body_sum     = '0;
+        next.word_sum     = '0;
         if (voted.request_count == 16'd0) next.step = S_FINISH;
         else next = start_job(next, J_FETCH, 11'(REQUEST_OP_BYTES), S_OP_DECIDE);
       end
@@ -844,7 +904,14 @@ module lfb_register_engine_logic
           next.step = S_ACCESS_SEND;
       end
 
-      S_OP_HEADER: next = start_job(voted, J_OP_HEADER, 11'(REPLY_OP_BYTES), S_OP_NEXT);
+      // The words read so far count only if the reply keeps them. A block read
+      // that fails part way has written words that the next operation overwrites.
+      S_OP_HEADER: begin
+        next = start_job(next, J_OP_HEADER, 11'(REPLY_OP_BYTES), S_OP_NEXT);
+        if (voted.op_status == STATUS_DONE && voted.op_code != OPCODE_WRITE)
+          next.body_sum = voted.body_sum + 26'(voted.word_sum);
+        next.word_sum = '0;
+      end
 
       S_OP_NEXT: begin
         next.reply_offset = voted.op_start + 11'(REPLY_OP_BYTES)
@@ -862,7 +929,8 @@ module lfb_register_engine_logic
         next = start_job(next, J_PROTOCOL, 11'(HEADER_BYTES), S_FINISH_ETH);
       end
 
-      S_FINISH_ETH: next = start_job(voted, J_ETHERNET, 11'(PAYLOAD_OFFSET), S_COMMIT);
+      S_FINISH_ETH:      next = start_job(next, J_ETHERNET, 11'(CHECKSUM_OFFSET), S_FINISH_CHECKSUM);
+      S_FINISH_CHECKSUM: next = start_checksum(next, S_COMMIT);
 
       // The only stall of the pipeline. It waits for any reply in progress, not only
       // the cache, because a swap under a reply still in its gap rewrites it.
@@ -890,10 +958,14 @@ module lfb_register_engine_logic
         next.reply_slot    = 2'(TX_SLOT_MISC);
         next.reply_session = voted.request_session;
         next.reply_length  = 11'(PAYLOAD_OFFSET + HEADER_BYTES);
+        next.head_sum      = '0;
+        next.body_sum      = '0;
+        next.word_sum      = '0;
         next = start_job(next, J_PROTOCOL, 11'(HEADER_BYTES), S_SHORT_ETH);
       end
 
-      S_SHORT_ETH: next = start_job(voted, J_ETHERNET, 11'(PAYLOAD_OFFSET), S_POST_IDLE);
+      S_SHORT_ETH:      next = start_job(next, J_ETHERNET, 11'(CHECKSUM_OFFSET), S_SHORT_CHECKSUM);
+      S_SHORT_CHECKSUM: next = start_checksum(next, S_POST_IDLE);
 
       S_ARP_WAIT: if (!misc_busy) begin
         next.reply_slot   = 2'(TX_SLOT_MISC);
@@ -949,11 +1021,11 @@ module lfb_register_engine_logic
           next.run = voted.run + 2'd1;
           if (!job_paced(voted)) next = next_byte(next);
         end else if (!job_writes(voted, voted.j)) begin
-          next = next_byte(voted);
+          next = next_byte(next);
         end else if (!voted.waiting) begin
           next.waiting = 1'b1;
         end else if (tx_ready) begin
-          next = next_byte(voted);
+          next = next_byte(next);
         end
       end
 
@@ -982,7 +1054,7 @@ module lfb_register_engine_logic
 
       // Long block read. L moves to this datagram before the first frame, and
       // no reply is cached, so a repeat of L reads the same words again.
-      S_LONG_FETCH: next = start_job(voted, J_FETCH, 11'(REQUEST_OP_BYTES), S_LONG_COMMIT);
+      S_LONG_FETCH: next = start_job(next, J_FETCH, 11'(REQUEST_OP_BYTES), S_LONG_COMMIT);
 
       S_LONG_COMMIT: begin
         next.last_sequence = voted.request_sequence;
@@ -1051,16 +1123,18 @@ module lfb_register_engine_logic
         next.run         = '0;
         next.word_full   = 1'b0;
         next.reply_slot  = {1'b0, voted.post_slot == 2'd0};
+        next.body_sum    = '0;
         next.step        = S_LONG_WORDS;
         if (long_remaining >= 16'(MAX_READ_WORDS) && !voted.long_headed[next.reply_slot[0]]) begin
           next.reply_length                    = FULL_FRAME_LENGTH;
           next.result                          = RESULT_OK;
           next.long_headed[next.reply_slot[0]] = 1'b1;
+          next.head_sum                        = '0;
           next = start_job(next, J_PROTOCOL, 11'(HEADER_BYTES), S_LONG_HEAD);
         end
       end
 
-      S_LONG_HEAD: next = start_job(voted, J_ETHERNET, 11'(PAYLOAD_OFFSET), S_LONG_WORDS);
+      S_LONG_HEAD: next = start_job(next, J_ETHERNET, 11'(CHECKSUM_OFFSET), S_LONG_WORDS);
 
       // The next streamed word is taken while the current one is written.
       S_LONG_WORDS: begin
@@ -1114,6 +1188,7 @@ module lfb_register_engine_logic
         next.op_address = voted.long_address + 24'(voted.long_done);
         next.op_count   = long_remaining;
         next.reply_slot = {1'b0, voted.post_slot == 2'd0};
+        next.body_sum   = '0;
         next = start_job(next, J_OP_HEADER, 11'(REPLY_OP_BYTES), S_LONG_FINISH);
       end
 
@@ -1125,14 +1200,16 @@ module lfb_register_engine_logic
                             + (voted.op_status == STATUS_DONE ? {voted.op_count[8:0], 2'b00} : 11'd0);
         next.result       = RESULT_OK;
         if (next.reply_length == FULL_FRAME_LENGTH && voted.long_headed[voted.reply_slot[0]]) begin
-          next.step = S_LONG_POST_IDLE;
+          next = start_checksum(next, S_LONG_POST_IDLE);
         end else begin
           next.long_headed[voted.reply_slot[0]] = next.reply_length == FULL_FRAME_LENGTH;
+          next.head_sum                         = '0;
           next = start_job(next, J_PROTOCOL, 11'(HEADER_BYTES), S_LONG_ETH);
         end
       end
 
-      S_LONG_ETH: next = start_job(voted, J_ETHERNET, 11'(PAYLOAD_OFFSET), S_LONG_POST_IDLE);
+      S_LONG_ETH:      next = start_job(next, J_ETHERNET, 11'(CHECKSUM_OFFSET), S_LONG_CHECKSUM);
+      S_LONG_CHECKSUM: next = start_checksum(next, S_LONG_POST_IDLE);
 
       S_LONG_POST_IDLE: if (transmitter_idle) begin
         next.post_slot   = voted.reply_slot;
@@ -1177,6 +1254,20 @@ module lfb_register_engine_logic
         end
       end
 
+      // UDP checksum of the reply in the build buffer, written into its field
+      // after every other byte of the frame
+      S_CHECKSUM_TOTAL: begin
+        next.body_sum = voted.body_sum + 26'(voted.head_sum);
+        next.step     = S_CHECKSUM_FOLD;
+      end
+
+      S_CHECKSUM_FOLD: begin
+        next.body_sum = 26'({1'b0, voted.body_sum[15:0]} + 17'(voted.body_sum[25:16]));
+        next.step     = S_CHECKSUM_WRITE;
+      end
+
+      S_CHECKSUM_WRITE: next.step = voted.job_return;
+
       default: next.step = S_IDLE;
     endcase
 
@@ -1206,7 +1297,9 @@ module lfb_register_engine_logic
   // requests from the voted state
   logic [2:0]  own_released;
   logic [10:0] write_byte;
+  logic [15:0] checksum;
   assign own_released = gray_to_binary(voted.released);
+  assign checksum     = reply_checksum(voted.body_sum[16:0]);
 
   always_comb begin
     rx_request = voted.step == S_JOB_READ && job_reads(voted, voted.j) && !voted.waiting;
@@ -1219,7 +1312,8 @@ module lfb_register_engine_logic
     tx_request = voted.step == S_JOB_WRITE && job_writes(voted, voted.j) && !voted.waiting
                  && !job_stream_writes(voted.job);
     tx_stream  = (voted.step == S_JOB_WRITE && job_stream_writes(voted.job) && !job_paced(voted))
-                 || (voted.step == S_JOB_STREAM && voted.waiting) || long_writes(voted);
+                 || (voted.step == S_JOB_STREAM && voted.waiting) || long_writes(voted)
+                 || voted.step == S_CHECKSUM_WRITE;
     tx_address = (TX_ADDRESS_BITS'(voted.reply_slot) << 11) + TX_ADDRESS_BITS'(job_target(voted, write_byte));
     tx_lanes   = TX_LANES'(1);
     tx_data    = '0;
@@ -1230,6 +1324,12 @@ module lfb_register_engine_logic
                    + TX_ADDRESS_BITS'({voted.write_index, 2'b00});
       tx_lanes   = '1;
       for (int i = 0; i < TX_LANES; i++) tx_data[i] = pick(voted.response_data, 2'(i));
+    end
+    if (voted.step == S_CHECKSUM_WRITE) begin
+      tx_address = (TX_ADDRESS_BITS'(voted.reply_slot) << 11) + TX_ADDRESS_BITS'(CHECKSUM_OFFSET);
+      tx_lanes   = TX_LANES'(2'b11);
+      tx_data[0] = checksum[15:8];
+      tx_data[1] = checksum[7:0];
     end
 
     access_strobe = voted.step inside {S_ACCESS_SEND, S_OPEN_SEND, S_CLOSE_SEND};
