@@ -362,11 +362,12 @@ module lfb_register_engine_logic
     return sum == 16'hffff ? 16'hffff : ~sum;
   endfunction
 
+  // Bytes are chosen by the step j, not by their target offset, because the
+  // offset's adder in front of the compares does not close at 67 MHz once the
+  // written byte is registered for the checksum.
   function automatic logic [7:0] job_byte(input engine_t s, input logic [10:0] j);
-    logic [10:0] k;
     logic [15:0] ip_length, udp_length, checksum;
     logic [15:0] flags;
-    k          = job_target(s, j);
     ip_length  = 16'(s.reply_length) - 16'd14;
     udp_length = 16'(s.reply_length) - 16'd34;
     case (s.job)
@@ -400,9 +401,11 @@ module lfb_register_engine_logic
         endcase
       end
 
+      // step j writes offset j, except 24 to 31 (offsets 26 to 33) and the
+      // IPv4 checksum at 32 and 33 (offsets 24 and 25)
       J_ETHERNET: begin
         checksum = ip_checksum(ip_length, s.acc);
-        case (k)
+        case (j)
           11'd12: return 8'h08;
           11'd13: return 8'h00;
           11'd14: return 8'h45;
@@ -411,23 +414,23 @@ module lfb_register_engine_logic
           11'd20: return 8'h40;
           11'd22: return 8'd64;
           11'd23: return 8'd17;
-          11'd24: return checksum[15:8];
-          11'd25: return checksum[7:0];
+          11'd32: return checksum[15:8];
+          11'd33: return checksum[7:0];
           11'd34: return REGISTER_PORT[15:8];
           11'd35: return REGISTER_PORT[7:0];
           11'd38: return udp_length[15:8];
           11'd39: return udp_length[7:0];
           11'd15, 11'd18, 11'd19, 11'd21: return 8'h00;
           default: begin
-            if (k >= 11'd6 && k < 11'd12)  return mac_byte(int'(k) - 6);
-            if (k >= 11'd26 && k < 11'd30) return IP_ADDRESS[31 - 8*(int'(k) - 26) -: 8];
+            if (j >= 11'd6 && j < 11'd12)  return mac_byte(int'(j) - 6);
+            if (j >= 11'd24 && j < 11'd28) return IP_ADDRESS[31 - 8*(int'(j) - 24) -: 8];
             return s.acc[7:0];
           end
         endcase
       end
 
       J_ARP: begin
-        case (k)
+        case (j)
           11'd12: return 8'h08;
           11'd13: return 8'h06;
           11'd15: return 8'h01;
@@ -437,9 +440,9 @@ module lfb_register_engine_logic
           11'd21: return 8'h02;
           11'd14, 11'd17, 11'd20: return 8'h00;
           default: begin
-            if (k >= 11'd6 && k < 11'd12)  return mac_byte(int'(k) - 6);
-            if (k >= 11'd22 && k < 11'd28) return mac_byte(int'(k) - 22);
-            if (k >= 11'd28 && k < 11'd32) return IP_ADDRESS[31 - 8*(int'(k) - 28) -: 8];
+            if (j >= 11'd6 && j < 11'd12)  return mac_byte(int'(j) - 6);
+            if (j >= 11'd22 && j < 11'd28) return mac_byte(int'(j) - 22);
+            if (j >= 11'd28 && j < 11'd32) return IP_ADDRESS[31 - 8*(int'(j) - 28) -: 8];
             return s.acc[7:0];
           end
         endcase
@@ -449,9 +452,9 @@ module lfb_register_engine_logic
         checksum = echo_checksum(s.acc[15:0]);
         if (j == 11'd37) return checksum[7:0];
         if (j == 11'd38) return checksum[15:8];
-        if (k >= 11'd6 && k < 11'd12)  return mac_byte(int'(k) - 6);
-        if (k >= 11'd26 && k < 11'd30) return IP_ADDRESS[31 - 8*(int'(k) - 26) -: 8];
-        if (k == 11'd34 || k == 11'd35) return 8'h00;
+        if (j >= 11'd6 && j < 11'd12)  return mac_byte(int'(j) - 6);
+        if (j >= 11'd26 && j < 11'd30) return IP_ADDRESS[31 - 8*(int'(j) - 26) -: 8];
+        if (j == 11'd34 || j == 11'd35) return 8'h00;
         return s.acc[7:0];
       end
 
