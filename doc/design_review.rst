@@ -435,8 +435,9 @@ against a drifting ADC edge.
      - minor
      - The FCS is computed from the byte register that drives the pins.
      - register path page, Protection; not covered by an upset test. The
-       fix does not hold, because the CRC takes the same upset byte as the
-       pins, so the frame goes out with a matching FCS (V3)
+       fix does not hold alone, because the CRC takes the same upset byte as
+       the pins, so the frame goes out with a matching FCS. The reply's UDP
+       checksum catches it (V3)
    * - O1
      - A change of the ADC FIFO's latency without a pointer reset was seen
        only at the next marker, up to 1,006 cycles later.
@@ -624,10 +625,19 @@ points on which the documents were silent and that the documents now state.
        takes one wrong bit of a readout word, although the documents said
        such a frame is dropped.
      - minor
-     - None yet. The documents no longer claim that the transmit byte path
-       is checked end to end, and the weakness is listed in the README. A
-       non-zero UDP checksum on replies would close it.
-     - not covered
+     - Every register reply carries a UDP checksum that the engine sums from
+       the bytes it writes into the transmit buffer (pseudo-header, UDP header
+       and payload) and writes into the reply's checksum field after every
+       other byte, before the reply is committed or posted. Each frame of a
+       long read gets its own, and a sum of 0 is sent as 0xffff. The sums are
+       fields of the engine state, so an upset in one copy of them is
+       outvoted in the next cycle and the checksum is unchanged. A single
+       upset in a stored byte is corrected on its read. A byte changed in the
+       buffer's output, the voted byte register or ``tx_data`` comes after
+       the sum, so the host drops the frame by its checksum and repeats the
+       request, and a double error in the buffer mutes the unit and fails the
+       checksum as well (register path page, Reply checksum).
+     - not covered (test to be named)
    * - V4
      - With the RF present but the RF PLL unable to lock, the bunch domain
        stays in reset. A post-mortem long read loses its chunk and

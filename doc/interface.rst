@@ -30,8 +30,35 @@ A frame with a bad FCS, a bad IPv4 header checksum, a UDP checksum that does
 not match, another destination, IPv4 options or fragments is dropped without a
 reply. A request must carry a UDP checksum. One whose checksum field is 0 is
 dropped without a reply as well, because the unit executes a request only after
-it has checked both checksums on the copy that it holds. The UDP checksum of a
-reply is 0.
+it has checked both checksums on the copy that it holds.
+
+Every reply of the register protocol carries a UDP checksum (RFC 768). It is
+computed over the pseudo-header (source and destination IPv4 address, a zero
+byte, protocol 17 and the UDP length), the UDP header with its checksum field
+taken as 0, and the whole reply datagram. A result of 0 is sent as 0xffff, so
+the checksum field of a reply is never 0. Each frame of a long block read
+carries its own checksum over its own bytes, and a reply repeated from the
+cache is a byte copy of the cached reply, checksum included. The unit forms
+the checksum from the bytes as it writes them into its transmit buffer, before
+they are stored, read out and sent, so a reply whose checksum does not match
+was damaged after it was built, in the unit or on the link. The host must
+check it, drop a reply that fails as it drops a frame with a bad FCS, and
+repeat the request.
+
+A double error in a byte of the transmit buffer mutes the unit (cause 5). The
+byte is not corrected, so a flipped data bit is sent flipped, with a matching
+FCS. In the UDP header, the datagram or the IPv4 addresses
+such a byte fails the UDP checksum, in the rest of the IPv4 header the header
+checksum, and in the Ethernet destination or type the host's own filtering. A
+change in the source MAC address is not seen. When the byte lies in the
+cached reply, every repeat fails in the same way until the next reply is built
+in that buffer, so a host that sees the mute goes on with a new sequence
+number.
+
+ARP replies carry no checksum. An ICMP echo reply is the request with the
+addresses swapped and type 0, and its ICMP checksum is the request's, updated
+for the changed type (RFC 1624). The unit does not check the ICMP checksum of a
+request, so a request with a wrong one is answered with a wrong one.
 
 Datagram format
 ---------------

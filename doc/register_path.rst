@@ -95,14 +95,17 @@ stream three bytes in every four cycles (``run`` counts them), so the transmit
 buffer's sweep keeps the quarter of the port that its scrub bound assumes
 (Feedback processor specification, Scrub periods). The Ethernet, IPv4 and UDP
 headers of a register reply (``J_ETHERNET``) are a copy job. The engine reads
-one byte of the request for each of the 42 header bytes, three in every four
-cycles, keeps in ``acc`` only the bytes of the peer's MAC address, IPv4 address
-and port, and writes each header byte in the cycle after its read has come
-back. The job takes 60 cycles where one access per byte took 187. The IPv4
-checksum bytes come after the peer's address in the job, so ``acc`` still
-holds that address when they are written. The 42 reads per header keep a
+one byte of the request for each of the first 40 header bytes, three in every
+four cycles, keeps in ``acc`` only the bytes of the peer's MAC address, IPv4
+address and port, and writes each header byte in the cycle after its read has
+come back. The UDP checksum field (offsets 40 and 41) is left to the checksum
+steps (section Reply checksum). The job takes 58 cycles, where one access per
+byte took 187 for the 42 bytes. The IPv4 checksum bytes come after the peer's
+address in the job, so ``acc`` still holds that address when they are written.
+Each header byte is chosen by its step ``j`` rather than by its offset, which
+saves an adder in front of the byte's compares. The 40 reads per header keep a
 datagram below the 2,100 reads of the receive port's scrub bound (a datagram
-of 64 operations needs 1,902 with them). The ARP and ICMP jobs mix reads and
+of 64 operations needs 1,900 with them). The ARP and ICMP jobs mix reads and
 writes and take a single access per byte, with a one-cycle request and a
 one-cycle ready. A request with one register write takes 6.3 us from its
 first byte on the pins until the testbench has the reply, against 9.2 us with
@@ -270,14 +273,22 @@ while it sees the reset is lost and left to the host's repeat.
        header into the build buffer
      - ``S_FINISH``
    * - ``S_FINISH``, ``S_FINISH_ETH``
-     - datagram header, then the Ethernet, IPv4 and UDP headers
-     - ``S_COMMIT``
+     - datagram header, then the Ethernet, IPv4 and UDP headers up to the UDP
+       checksum field
+     - ``S_FINISH_CHECKSUM``
+   * - ``S_FINISH_CHECKSUM``, ``S_SHORT_CHECKSUM``, ``S_LONG_CHECKSUM``
+     - one cycle in which the last header byte reaches its sum, then the
+       checksum steps with the step that follows them in ``job_return``
+     - ``S_CHECKSUM_TOTAL``
+   * - ``S_CHECKSUM_TOTAL``, ``S_CHECKSUM_FOLD``, ``S_CHECKSUM_WRITE``
+     - add the header sum to the body sum, fold, write the UDP checksum
+     - ``S_COMMIT``, ``S_POST_IDLE`` or ``S_LONG_POST_IDLE``
    * - ``S_COMMIT``
      - wait until the transmitter is idle, swap, store ``L``, ``S`` and the nonce
      - ``S_POST_CACHE``
    * - ``S_SHORT_WAIT``, ``S_SHORT_ETH``
      - header-only reply into the misc slot
-     - ``S_POST_IDLE``
+     - ``S_SHORT_CHECKSUM``
    * - ``S_ARP_WAIT``, ``S_ICMP_WAIT``
      - reply built in the misc slot from the request
      - ``S_POST_IDLE``
@@ -322,7 +333,8 @@ while it sees the reset is lost and left to the host's repeat.
    * - ``S_LONG_FINISH``, ``S_LONG_ETH``
      - datagram header, then the Ethernet, IPv4 and UDP headers, unless the
        frame is full and its reply buffer already holds them
-     - ``S_LONG_POST_IDLE``
+     - ``S_LONG_CHECKSUM``, or ``S_CHECKSUM_TOTAL`` when the headers are
+       skipped
    * - ``S_LONG_POST_IDLE``, ``S_LONG_POST``
      - post the frame as ``S_POST_IDLE`` and ``S_POST`` do
      - next frame, ``S_LONG_ERROR`` or ``S_LONG_END``
@@ -333,9 +345,135 @@ while it sees the reset is lost and left to the host's repeat.
      - ``S_RELEASE``
 
 The ICMP echo reply is the request with the addresses swapped, type 0 and the
-checksum updated incrementally (the type word drops by ``0x0800``). The IPv4
-header of a register reply has TTL 64, DF set, identification 0, and a UDP
-checksum of 0.
+checksum updated incrementally (the type word drops by ``0x0800``). Every other
+byte of the ICMP message is copied, so the reply's checksum covers the message
+as it is sent, as far as the request's own checksum was right. The IPv4
+header of a register reply has TTL 64, DF set and identification 0, and its
+UDP checksum is formed as below.
+
+Reply checksum
+~~~~~~~~~~~~~~
+
+Every register reply carries a UDP checksum, which the engine sums from its own
+writes into the transmit buffer. The transmitter computes the FCS from
+``tx_data`` (section Transmit), so a byte that changes anywhere between the
+engine's write and ``tx_data`` goes out with a matching FCS. With the checksum
+taken at the engine's end of the buffer, such a byte fails the host's UDP
+check instead, and the host drops the frame and repeats the request (design
+review, V3).
+
+In every cycle the engine registers the write that it presents to the
+transmit port (``sum_take``, the slot offset of the first byte in
+``sum_offset``, ``sum_lanes`` and ``sum_data``), and in the next cycle it adds
+that write to one of three sums. The register keeps the adders off the end of
+the byte selection, which already takes most of a cycle at the engine's
+target of 67 MHz (section Size).
+
+.. list-table:: Checksum sums in ``engine_t``
+   :header-rows: 1
+
+   * - Field
+     - Writes added
+     - Bits
+   * - ``head_sum``
+     - first byte below offset 62: the IPv4 protocol (23), the IPv4 addresses
+       (26 to 33), the UDP header without its checksum field (34 to 39) and the
+       datagram header (42 to 61)
+     - 21
+   * - ``body_sum``
+     - first byte at offset 62 or above, except the read words of ``J_DATA``:
+       the operation headers, and the words of a long block read
+     - 26
+   * - ``word_sum``
+     - the read words that ``J_DATA`` writes for the operation in hand
+     - 25
+
+A write counts by the offset of its first byte. The Ethernet header, the other
+IPv4 header bytes with their checksum, and the UDP checksum field (offsets 0 to
+22, 24, 25, 40 and 41) are not counted. The UDP length (38 and 39) is added
+twice, the second time for the pseudo-header, and the protocol byte at offset
+23 adds as the low byte of a 16-bit word, which is the pseudo-header's zero
+byte and protocol. A byte at an even offset is the high byte of its word. Only
+single bytes are written at odd offsets, and the words of a long read start at
+offset 70 + 4n, so a four-byte write adds as two 16-bit words. The longest
+reply (1,470 bytes, 64 operation headers and 224 words) has 1,408 bytes from
+offset 62, so ``body_sum`` stays below 704 x 0xffff, under ``2**26``. One
+operation writes at most 224 words, 448 x 0xffff in ``word_sum``, and the
+header range adds at most 19 words. No sum wraps, and their total still fits
+in ``body_sum``.
+
+The words of a read or block read wait in ``word_sum`` until the operation
+header is written. A block read that stops part way has already written the
+words before the stop, and the reply does not keep them: its operation header
+carries the status and no data, and the next operation header overwrites them.
+``S_OP_HEADER`` therefore adds ``word_sum`` to ``body_sum`` only when the
+operation is done and is not a write, the rule by which ``reply_offset``
+moves on, and clears it. The block read of three words from 0x000003 in
+``block_read_registers``, for example, writes the word of ``mute_count`` and is
+then refused at ``arm``, so that word leaves the sum and the reply ends with the
+refused operation's header.
+
+After the last write of a frame the engine takes three steps.
+``S_CHECKSUM_TOTAL`` adds ``head_sum`` to ``body_sum``, ``S_CHECKSUM_FOLD``
+adds the upper ten bits to the lower sixteen, and ``S_CHECKSUM_WRITE`` adds
+the carry, takes the complement, sends 0xffff in place of 0 and writes both
+bytes at offsets 40 and 41 in one access (lanes 0 and 1), then goes on to the
+step in ``job_return``. The steps start one cycle after the last write, so that
+write has reached its sum. A register reply reaches them from
+``S_FINISH_CHECKSUM`` before ``S_COMMIT``, a header-only reply in the misc slot
+from ``S_SHORT_CHECKSUM`` before ``S_POST_IDLE``, and a frame of a long read from
+``S_LONG_CHECKSUM``, or straight from ``S_LONG_FINISH`` when its reply buffer
+already holds its headers, before ``S_LONG_POST_IDLE``. The checksum is
+therefore in the buffer before the reply is committed or posted, and a repeat
+from the cache sends it unchanged.
+
+A full frame of a long read skips its headers once its reply buffer holds
+them, and its sum must still count them. ``S_LONG_FRAME`` clears ``body_sum``
+for every frame and ``head_sum`` only when it writes the headers,
+``S_LONG_ERROR`` clears ``body_sum``, and ``S_LONG_FINISH`` clears ``head_sum``
+when it writes the headers after the words. ``head_sum`` thus holds the sum of
+the headers written last. That is right for a frame that skips them, because
+the full-frame headers of one long read are the same in both reply buffers,
+headers of another length are written only by the frames that end the read,
+and ``S_LONG_BEGIN`` clears both marks. In a read of 4,000 words, frames 1 and
+2 write the headers and set ``head_sum``, frames 3 to 17 reuse it, and frame 18
+(192 words) sums its own headers after its words.
+
+A step that clears, merges or folds a sum replaces that cycle's add to it, so
+none of them may follow a write that counts in the same sum. The clears in
+``S_EXEC_BEGIN``, ``S_SHORT_WAIT``, ``S_LONG_FRAME`` and ``S_LONG_ERROR`` and
+the merge in ``S_OP_HEADER`` follow steps that write nothing, and
+``S_LONG_FINISH`` clears ``head_sum`` in the cycle in which the last byte of
+the operation header reaches ``body_sum``.
+
+.. list-table:: Control cycles added per frame
+   :header-rows: 1
+
+   * - Frame
+     - Cycles
+   * - register reply or header-only reply: Ethernet job 2 shorter, one step
+       for the last add, three checksum steps
+     - 2
+   * - full frame of a long read whose reply buffer holds its headers
+     - 3
+   * - full frame of a long read that writes its headers before its words
+     - 1
+   * - last or status frame of a long read, headers after the words
+     - 2
+
+A full frame of 224 words takes the engine about 300 control cycles against
+396 on the link, so the checksum does not slow a long read.
+
+The sums and the registered write are fields of ``engine_t``, so they are held
+in the three copies and voted every cycle like the rest of the state, and an
+upset in one copy is outvoted in the next cycle without changing the checksum.
+A double error in a byte of the transmit buffer mutes the unit as before
+(cause 5). The decoder does not correct it, so the byte leaves with its
+flipped data bits, one or two, and a byte that the checksum covers then fails
+it, because a change of one or two bits of one byte can never add up to a
+multiple of 0xffff. When that byte lies in the cached reply, every repeat is
+answered from the same damaged copy until the next reply is built in that
+buffer, so the host has to go on with a new sequence number.
 
 Register bank port
 ------------------
@@ -650,7 +788,7 @@ Protection
    * - State
      - Copies and repair
    * - engine (steps, counters, ``S``, ``L``, ``open_nonce``, cache select,
-       op fields)
+       op fields, the checksum sums and the write that they take next)
      - three copies in ``copy_a/b/c`` of ``lfb_register_engine_state``, one
        next state from the vote of all three, registered by each (50 MHz)
    * - engine part kept through a control reset (``engine_kept_t``:
@@ -705,15 +843,20 @@ in the buffers and the words in the two stream FIFOs have one copy. On the way i
 FCS is computed from the byte register that writes the buffer, the words are
 protected by SECDED, and the engine reads the datagram back through its own
 decoder and checks both checksums before it executes anything. On the way out
-the FCS is computed from ``tx_data``, the register that drives the ODDRX1F
-inputs. An upset in the transmit buffer's output or in the byte registers
-after it, ``tx_data`` included, is therefore covered by the FCS that is sent
-with it, and the reply's UDP checksum is zero, so the host takes the wrong
-byte (design review, V3). An upset in the flags and bounds of the output
-stage spoils at most one frame, because they are rewritten every cycle and
-the CRC is cleared before every frame. ARP and ICMP echo replies are copied
-from their requests without the read-back check, so an upset can spoil one of
-them, and the host repeats it.
+the engine sums the UDP checksum of every register reply from the bytes that
+it writes into the transmit buffer (section Reply checksum), and the
+transmitter computes the FCS from ``tx_data``, the register that drives the
+ODDRX1F inputs. An upset in the transmit buffer's output or in the byte
+registers after it, ``tx_data`` included, changes a byte after the checksum
+was taken, so the frame goes out with a matching FCS and a wrong UDP checksum,
+the host drops it and repeats the request. Such an upset in a byte of the
+Ethernet header, or in an IPv4 header byte outside the pseudo-header, is seen
+instead by the host's own address and header checks, or changes only the
+source MAC address. An upset in the flags and bounds of the output stage
+spoils at most one frame, because they are rewritten every cycle and the CRC
+is cleared before every frame. ARP and ICMP echo replies are copied from their
+requests without the read-back check, so an upset can spoil one of them, and
+the host repeats it.
 
 Register bank
 -------------
@@ -1178,6 +1321,17 @@ the frozen reader's counters and crossing and 250 in the four buffer ports,
 although the receive ports did not change in function. Of the flip-flops,
 about 600 are the frozen reader's copies, 153 the engine's and 126 the
 wider port registers of the engine's transmit port.
+
+With the reply checksum (``da54335``, seed 1, static placer) the engine
+places at 71.65 MHz and routes at 74.31 MHz against 67 MHz, with 4,618 LUT4,
+2,763 TRELLIS_FF and 674 CCU2C. The same run on ``4cd4426`` gave 76.40 and
+74.92 MHz with 4,297 LUT4, 2,400 TRELLIS_FF and 574 CCU2C. The sums and the
+registered write add 121 bits to each copy of ``engine_t``. Registering the
+write made the byte selection of the reply jobs a path inside the engine, and
+a first version that still chose each byte by its target offset routed at
+65.25 MHz (``2e881d4``). Its worst path is now the IPv4 header checksum into
+the registered write (run record Register engine out of context with the
+reply checksum). The whole image was not synthesized with the change.
 
 Readout rate
 ------------
@@ -1783,3 +1937,33 @@ In ``test-eth`` the idle scrub checks wait 200 us each, several sweep passes.
 idle waits at 11 ms, longer than the specification's limit. It was last run
 before long block reads were built, when it gave 59 passes and three known
 misses, and was not run again.
+
+No committed check looks at the UDP checksum of a reply yet, and the top-level
+host still requires it to be 0 (``parse_reply`` in ``frames_pkg``). On the RTL
+of ``da54335`` we ran ``make lint`` and ``lint-eth`` (clean), ``test-eth`` (79
+passed, 0 failed, with the rates of ``213bc15`` and the first frame of the
+2,000-word recorder read 18.50 us after its request) and ``make test-top
+TOP_JOBS=3 TOP_BUILD_JOBS=3``, in which all 53 cases failed, each first on
+that check ("reply UDP checksum is not 0") and then on what follows from the
+dropped reply. We also ran two temporary copies of the testbenches, which are
+not committed:
+
+* A copy of ``tb_register_path`` that checks every frame that it receives
+  found all 381 UDP replies with a checksum that is not 0 and matches over the
+  pseudo-header, and all 14 ICMP echo replies right. The same copy flagged all
+  381 on ``4cd4426``, and exactly one (in ``block_read_registers``) on a copy of
+  the engine that kept the words of a failed block read in the sum, while the
+  committed checks passed 79 on both.
+* A copy of ``frames_pkg`` that checks the UDP checksum instead of requiring 0
+  passed 51 of the 53 top-level cases. The two that failed,
+  ``double_tx_buffer`` and ``counters_double_buffers``, plant a double error
+  in a byte of a reply just after the engine wrote it. That reply now fails
+  its checksum, as the interface specification requires (section Network),
+  and the testbench host reports it instead of repeating the request. The
+  long reads in that run gave 104.32 MB/s in ``readout_rate`` and
+  103.44 MB/s in ``recorder_long_rate``, against 104.38 and 103.51 MB/s on
+  ``213bc15``.
+
+``make ci``, the planted faults, the upset campaign, ``test-eth-long``, the
+Murphi models, and synthesis and place and route of the whole image were not
+run on this change.
