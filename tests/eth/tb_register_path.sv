@@ -444,6 +444,34 @@ module tb_register_path;
     return with_fcs(ipv4_frame(8'd17, u));
   endfunction
 
+  // Reply checksum from the frame's own bytes: the ones' complement sum over
+  // the pseudo-header, the UDP header with its checksum field taken as 0 and
+  // the payload, folded to 16 bits
+  function automatic bit udp_reply(input bytes_t f);
+    return f.size() >= 42 && {f[12], f[13]} == 16'h0800 && f[23] == 8'd17 && {f[34], f[35]} == UNIT_PORT;
+  endfunction
+
+  function automatic logic [15:0] udp_sum(input bytes_t f);
+    bytes_t covered;
+    int     udp_length = int'({f[38], f[39]});
+    for (int i = 26; i < 34; i++) covered.push_back(f[i]);
+    put16(covered, 16'd17);
+    put16(covered, 16'(udp_length));
+    for (int i = 34; i < 34 + udp_length && i < f.size(); i++) covered.push_back(i == 40 || i == 41 ? 8'h00 : f[i]);
+    return ones_sum(covered, 0);
+  endfunction
+
+  // the field that the reply must carry, a complement of 0 sent as 0xffff
+  function automatic logic [15:0] reply_checksum(input bytes_t f);
+    logic [15:0] sum = udp_sum(f);
+    return sum == 16'hffff ? 16'hffff : ~sum;
+  endfunction
+
+  function automatic bit checksum_right(input bytes_t f);
+    if (!udp_reply(f) || 34 + int'({f[38], f[39]}) > f.size() || {f[38], f[39]} < 16'd8) return 0;
+    return {f[40], f[41]} == reply_checksum(f);
+  endfunction
+
   // PHY side: drive a frame into the unit, DDR nibbles centred on the clock edges
   task automatic phy_send(input bytes_t frame);
     bytes_t wire_bytes;
@@ -463,9 +491,11 @@ module tb_register_path;
     repeat (12) @(posedge rgmii_rxc);
   endtask
 
-  // PHY side: collect frames from the unit
+  // PHY side: collect frames from the unit. Every UDP reply with a good FCS
+  // has its checksum checked as it arrives.
   bytes_t  received[$];
   int      bad_received = 0;
+  int      udp_replies = 0, wrong_checksums = 0;
   realtime last_received_at = 0;
   realtime first_received_at = 0;
 
@@ -490,6 +520,10 @@ module tb_register_path;
           begin
             received.push_back(frame[0:$-4]);
             last_received_at = $realtime;
+            if (udp_reply(frame[0:$-4])) begin
+              udp_replies++;
+              if (!checksum_right(frame[0:$-4])) wrong_checksums++;
+            end
           end else bad_received++;
         end else bad_received++;
         current = {};
@@ -805,6 +839,165 @@ module tb_register_path;
     transact(0, session, 2, 0, ops, reply);
     check_reply(reply.valid && reply.result == 0 && reply.words.size() == 2 && reply.words[0] == 32'h0103
           && reply.words[1] == session && session != 0, "control_reset_keeps_configuration");
+  endtask
+
+  // Checksums of every kind of register reply, in a session of their own.
+  // The table words written here lie outside the buckets that later checks
+  // read back.
+  function automatic logic [31:0] pattern_word(input int i);
+    return 32'h9e37_79b9 * 32'(i + 1);
+  endfunction
+
+  task automatic test_reply_checksums();
+    bytes_t      cached, zeroed;
+    logic [31:0] zero_sequence;
+    logic [16:0] total;
+    logic [15:0] folded;
+    bit          right;
+
+    ops = {};
+    transact(1, 0, 1, 32'h5151, ops, reply);
+    session = reply.session;
+    check_reply(reply.valid && reply.result == 0 && session != 0 && checksum_right(reply.raw), "reply_checksum_open");
+
+    ops = {};
+    for (int i = 0; i < 8; i++) ops.push_back(write_op(24'h011100 + 24'(i), pattern_word(i)));
+    ops.push_back(write_op(REG_SCRATCH, 32'h0000_5151));
+    transact(0, session, 2, 0, ops, reply);
+    right = reply.valid && reply.result == 0 && reply.status.size() == 9;
+    foreach (reply.status[i]) right &= reply.status[i] == STATUS_DONE;
+    check_reply(right && checksum_right(reply.raw), "reply_checksum_write");
+
+    // 224 words, the most that one reply carries
+    ops = {read_op(REG_ID), block_op(24'h011100, 16'd223)};
+    transact(0, session, 3, 0, ops, reply);
+    right = reply.valid && reply.result == 0 && reply.words.size() == 224 && reply.words[0] == 32'h4c464231;
+    for (int i = 0; i < 8 && right; i++) right &= reply.words[1 + i] == pattern_word(i);
+    check_reply(right && frame_whole(reply.raw) && checksum_right(reply.raw), "reply_checksum_block_read");
+
+    // A block read from 0x000000 reads four registers, the identifier among
+    // them, and is refused at arm. Its words stay in the buffer, past the end
+    // of the reply or under the next operation, and must not be summed.
+    ops = {read_op(REG_SCRATCH), block_op(24'h000000, 16'd6)};
+    transact(0, session, 4, 0, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && reply.status.size() == 2 && reply.status[0] == STATUS_DONE
+                && reply.status[1] == STATUS_REFUSED && reply.words.size() == 1 && reply.words[0] == 32'h5151
+                && reply.raw.size() == 82 && checksum_right(reply.raw), "reply_checksum_block_read_stopped_last");
+
+    ops = {block_op(24'h000000, 16'd6), read_op(REG_ID), block_op(24'h000004, 16'd2)};
+    transact(0, session, 5, 0, ops, reply);
+    check_reply(reply.valid && reply.result == 0 && reply.status.size() == 3
+                && reply.status[0] == STATUS_REFUSED && reply.status[1] == STATUS_DONE
+                && reply.status[2] == STATUS_REFUSED && reply.words.size() == 1 && reply.words[0] == 32'h4c464231
+                && frame_whole(reply.raw) && checksum_right(reply.raw), "reply_checksum_block_read_stopped_inside");
+
+    // header-only replies from the misc slot
+    ops = {read_op(REG_SCRATCH)};
+    transact(0, session, 2, 0, ops, reply);
+    right = reply.valid && reply.result == RESULT_STALE && checksum_right(reply.raw);
+    transact(0, session + 9, 6, 0, ops, reply);
+    right &= reply.valid && reply.result == RESULT_NO_SESSION && checksum_right(reply.raw);
+    ops = {block_op(24'h000000, 16'd0)};
+    transact(0, session, 6, 0, ops, reply);
+    right &= reply.valid && reply.result == RESULT_MALFORMED && checksum_right(reply.raw);
+    check_reply(right, "reply_checksum_header_only");
+
+    ops = {read_op(REG_ID), write_op(REG_SCRATCH, 32'h0000_5152)};
+    transact(0, session, 7, 0, ops, reply);
+    cached = reply.raw;
+    transact(0, session, 7, 0, ops, reply);
+    check_reply(reply.valid && reply.raw == cached && checksum_right(cached), "reply_checksum_cached_repeat");
+
+    // The sequence number is the one free 32-bit field of a reply. Its low
+    // half is chosen so that the reply to the second write sums to 0xffff,
+    // whose complement 0 must go out as 0xffff.
+    ops = {write_op(REG_SCRATCH, 32'h0000_5153)};
+    transact(0, session, 32'h0000_1000, 0, ops, reply);
+    zeroed = reply.raw;
+    for (int i = 50; i < 54 && i < zeroed.size(); i++) zeroed[i] = 8'h00;
+    total  = 17'(udp_sum(zeroed)) + 17'h00001;
+    folded = total[15:0] + 16'(total[16]);
+    zero_sequence = {16'h0001, ~folded};
+    transact(0, session, zero_sequence, 0, ops, reply);
+    $display("  zero checksum: sequence %h, field %02h%02h, sum %h", zero_sequence,
+             reply.raw.size() > 41 ? reply.raw[40] : 8'h00, reply.raw.size() > 41 ? reply.raw[41] : 8'h00,
+             reply.raw.size() > 41 ? udp_sum(reply.raw) : 16'h0000);
+    check_reply(reply.valid && reply.result == 0 && reply.sequence_number == zero_sequence
+                && reply.status.size() == 1 && reply.status[0] == STATUS_DONE
+                && udp_sum(reply.raw) == 16'hffff && {reply.raw[40], reply.raw[41]} == 16'hffff
+                && checksum_right(reply.raw), "reply_checksum_zero_sent_as_ffff");
+
+    test_reply_spoiled(zero_sequence + 1);
+  endtask
+
+  // frames of one length that differ in exactly one bit, in the byte at offset
+  function automatic bit one_bit_apart(input bytes_t first, input bytes_t second, input int offset);
+    if (first.size() != second.size() || offset >= first.size()) return 0;
+    foreach (first[i])
+      if (i == offset ? $countones(first[i] ^ second[i]) != 1 : first[i] != second[i]) return 0;
+    return 1;
+  endfunction
+
+  // flips a bit of tx_data while it holds byte offset of the next frame, so the
+  // transmitter forms its FCS over the flipped byte
+  task automatic flip_sent_bit(input int offset, input int bit_index);
+    do begin
+      @(posedge clk_eth_tx);
+      #1;
+    end while (!path.mac_tx.tx_valid);
+    repeat (8 + offset) begin
+      @(posedge clk_eth_tx);
+      #1;
+    end
+    path.mac_tx.tx_data = path.mac_tx.tx_data ^ (8'd1 << bit_index);
+  endtask
+
+  // A reply byte changed after the engine summed it leaves with a good FCS
+  // and fails its UDP checksum. The repeat is answered from the cache.
+  int spoiled_replies = 0;
+
+  task automatic test_reply_spoiled(input logic [31:0] sequence_number);
+    bytes_t      original, spoiled, repeated;
+    int          address, bad_before, wrong_before;
+    logic [12:0] kept;
+
+    // byte 73, the last byte of the word read, sits in lane 1 of the cached reply
+    ops = {read_op(REG_ID)};
+    transact(0, session, sequence_number, 0, ops, reply);
+    original     = reply.raw;
+    bad_before   = bad_received;
+    wrong_before = wrong_checksums;
+    address      = ((path.engine.state[0].cache_select ? TX_SLOT_BYTES : 0) + 73) / TX_LANES;
+    kept         = path.tx_buffer.lanes[1].memory[address];
+    forged_byte  = kept[7:0] ^ 8'h04;
+    #1;
+    path.tx_buffer.lanes[1].memory[address] = forged_code;
+    transact(0, session, sequence_number, 0, ops, reply);
+    spoiled = reply.raw;
+    path.tx_buffer.lanes[1].memory[address] = kept;
+    transact(0, session, sequence_number, 0, ops, reply);
+    repeated = reply.raw;
+    check(original.size() == 74 && kept[7:0] == original[73] && checksum_right(original)
+          && !checksum_right(spoiled) && one_bit_apart(spoiled, original, 73) && bad_received == bad_before
+          && wrong_checksums == wrong_before + 1, "reply_spoiled_in_buffer_fails_checksum");
+    check(repeated == original, "reply_spoiled_in_buffer_repeat_right");
+
+    // bit 3 of byte 71, in the word read, flipped in tx_data
+    received     = {};
+    bad_before   = bad_received;
+    wrong_before = wrong_checksums;
+    fork
+      phy_send(udp_frame(datagram(0, session, sequence_number + 1, 0, ops)));
+      flip_sent_bit(71, 3);
+    join
+    wait_frame(spoiled, got);
+    if (!got) spoiled = {};
+    transact(0, session, sequence_number + 1, 0, ops, reply);
+    repeated = reply.raw;
+    check(spoiled.size() == 74 && !checksum_right(spoiled) && checksum_right(repeated)
+          && one_bit_apart(spoiled, repeated, 71) && bad_received == bad_before
+          && wrong_checksums == wrong_before + 1, "reply_spoiled_in_tx_data_fails_checksum");
+    spoiled_replies += 2;
   endtask
 
   // lengths of a reply frame agree with its IPv4 and UDP headers
@@ -1404,15 +1597,18 @@ module tb_register_path;
     int          count[$];
     logic [31:0] words[int];
     bit          headers_ok;
+    bit          checksums_ok;
   } long_answer_t;
 
   function automatic long_answer_t long_answer(input bytes_t frames[$], input logic [31:0] sequence_number,
                                                input logic [23:0] base);
     long_answer_t a;
-    a.headers_ok = 1;
+    a.headers_ok   = 1;
+    a.checksums_ok = frames.size() > 0;
     foreach (frames[n]) begin
       bytes_t f = frames[n];
       int     p = 62, first, words_here;
+      a.checksums_ok &= checksum_right(f);
       if (f.size() < 70 || {f[50], f[51], f[52], f[53]} != sequence_number || {f[60], f[61]} != 16'd0
           || {f[58], f[59]} != 16'd1 || f[p+1] != 8'd3) begin
         a.headers_ok = 0;
@@ -1486,6 +1682,7 @@ module tb_register_path;
     check(answer.headers_ok && answer.status.size() == 72 && answer.count[71] == 96
           && post_mortem_words_ok(answer, 0, 16000) && access_count == accesses_before + 16000,
           "long_read_post_mortem_whole");
+    check(answer.checksums_ok && answer.status.size() == 72, "reply_checksum_long_frames");
     $display("RATE post_mortem %0d words in %0d frames, %.1f MB/s", answer.words.num(),
              answer.status.size(), rate);
 
@@ -1505,6 +1702,7 @@ module tb_register_path;
     counts    = {224, 224, 52, 500};
     check(frames_are(answer, statuses, addresses, counts) && post_mortem_words_ok(answer, 0, 500),
           "long_read_ram_error_stops");
+    check(answer.checksums_ok && answer.status.size() == 4, "reply_checksum_long_stopped");
 
     // words past the buffer are refused
     long_read(5, 24'h103e00, 16'd300, answer, rate);
@@ -1522,6 +1720,7 @@ module tb_register_path;
     counts    = {1000};
     check(frames_are(answer, statuses, addresses, counts) && access_count == accesses_before,
           "long_read_outside_window_refused");
+    check(answer.checksums_ok && answer.status.size() == 1, "reply_checksum_long_status_only");
 
     ops = {block_op(POST_MORTEM_BASE, 16'd300), read_op(REG_SCRATCH)};
     transact(0, session, 7, 0, ops, reply);
@@ -1769,6 +1968,7 @@ module tb_register_path;
           "host_restart_new_session_executes");
 
     test_eth_tx_reset();
+    test_reply_checksums();
 
     // an open carrying operations, and requests that are malformed
     ops = {write_op(REG_SCRATCH, 32'h77)};
@@ -1892,6 +2092,10 @@ module tb_register_path;
     test_control_reset_with_post_pending();
 
     run_protocol_cases();
+
+    $display("CHECKSUM %0d UDP replies checked, %0d wrong, %0d of them spoiled on purpose", udp_replies,
+             wrong_checksums, spoiled_replies);
+    check(udp_replies > 0 && wrong_checksums == spoiled_replies, "reply_checksum_every_frame");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "register path tests failed");

@@ -39,6 +39,7 @@ package frames_pkg;
     int               operation_count;
     int               result;
     operation_reply_t operations[$];
+    bit               checksum_failed;
   } reply_t;
 
   // appending fields
@@ -88,6 +89,18 @@ package frames_pkg;
       sum += {data[i], (i + 1 < last) ? data[i+1] : 8'd0};
     while (sum[31:16] != 0) sum = sum[15:0] + sum[31:16];
     return sum;
+  endfunction
+
+  // Checksum field that a reply of udp_length bytes must carry, from its own
+  // addresses, UDP header and payload. A sum whose complement is 0 goes out as
+  // 0xffff, so the field is never 0.
+  function automatic logic [15:0] reply_checksum(const ref bytes_t frame, input int udp_length);
+    logic [31:0] sum;
+    sum = 32'(get16(frame, 26)) + 32'(get16(frame, 28)) + 32'(get16(frame, 30)) + 32'(get16(frame, 32))
+        + 32'd17 + 32'(udp_length);
+    sum = ones_sum(frame, 34, 40, sum);
+    sum = ones_sum(frame, 42, 34 + udp_length, sum);
+    return sum[15:0] == 16'hffff ? 16'hffff : ~sum[15:0];
   endfunction
 
   function automatic void append_fcs(ref bytes_t frame);
@@ -193,7 +206,8 @@ package frames_pkg;
   endfunction
 
   // Checks a frame from the unit as a reply datagram to the host and decodes it.
-  // Returns an empty string when it is one, else the reason.
+  // Returns an empty string when it is one, else the reason. checksum_failed
+  // marks a frame that passed every check before its UDP checksum.
   function automatic string parse_reply(const ref bytes_t frame, output reply_t reply);
     int offset;
     int ip_length, udp_length;
@@ -206,6 +220,7 @@ package frames_pkg;
     reply.operation_count = 0;
     reply.result = 0;
     reply.operations.delete();
+    reply.checksum_failed = 0;
     if (!fcs_good(frame)) return "bad FCS or runt frame";
     if (get48(frame, 0) != HOST_MAC) return $sformatf("destination MAC %h", get48(frame, 0));
     if (get48(frame, 6) != UNIT_MAC) return $sformatf("source MAC %h", get48(frame, 6));
@@ -219,7 +234,10 @@ package frames_pkg;
     if (get16(frame, 34) != UNIT_PORT || get16(frame, 36) != HOST_PORT) return "UDP ports";
     udp_length = get16(frame, 38);
     if (ip_length != udp_length + 20 || 14 + ip_length > frame.size() - 4) return "IPv4 or UDP length";
-    if (get16(frame, 40) != 16'h0000) return "reply UDP checksum is not 0";
+    if (get16(frame, 40) != reply_checksum(frame, udp_length)) begin
+      reply.checksum_failed = 1;
+      return $sformatf("reply UDP checksum %h, expected %h", get16(frame, 40), reply_checksum(frame, udp_length));
+    end
     offset = 42;
     if (udp_length < 28) return "datagram shorter than its header";
     reply.version         = get16(frame, offset);

@@ -534,14 +534,47 @@ module tb_top;
     endcase
   endfunction
 
+  // the request that a reply dropped by its checksum makes the host repeat
+  bytes_t outstanding_request;
+
   task automatic send_request(input int flags, input logic [31:0] session_field,
                               input logic [31:0] sequence_field, input logic [31:0] nonce_field,
                               input operation_t operations[$], output bytes_t frame);
     bytes_t payload = request_payload(flags, session_field, sequence_field, nonce_field, operations);
     identification++;
     frame = udp_frame(payload, identification, udp_checksum);
+    outstanding_request = frame;
     phy.send(frame);
   endtask
+
+  task automatic send_again(input bytes_t frame);
+    outstanding_request = frame;
+    phy.send(frame);
+  endtask
+
+  // Replies dropped by their UDP checksum. Every one must be claimed by a
+  // dropped_replies command, or the case fails at its end.
+  int     checksum_drops = 0;
+  int     checksum_drops_claimed = 0;
+  bytes_t checksum_dropped_frame;
+
+  function automatic string parse_unit_reply(const ref bytes_t frame, output reply_t reply);
+    string problem = parse_reply(frame, reply);
+    if (reply.checksum_failed) begin
+      checksum_drops++;
+      checksum_dropped_frame = frame;
+      note($sformatf("reply of %0d bytes dropped: %s", frame.size(), problem));
+    end
+    return problem;
+  endfunction
+
+  // frames of equal length that differ only in the byte at offset and the FCS
+  function automatic bit differ_only_at(const ref bytes_t first, const ref bytes_t second, input int offset);
+    if (first.size() != second.size() || offset >= first.size() - 4) return 0;
+    for (int i = 0; i < first.size() - 4; i++)
+      if ((first[i] != second[i]) != (i == offset)) return 0;
+    return 1;
+  endfunction
 
   // next frame from the unit, or got = 0 at the time-out
   task automatic receive_frame(output bytes_t frame, output bit got, input real timeout_us);
@@ -557,13 +590,26 @@ module tb_top;
     receive_reply_within(reply_timeout_us, reply, got);
   endtask
 
+  // A reply that fails its UDP checksum is dropped like a frame with a bad
+  // FCS, and the outstanding request is sent again, at most three times.
+  localparam int CHECKSUM_REPEATS = 3;
+
   task automatic receive_reply_within(input real timeout_us, output reply_t reply, output bit got);
     bytes_t frame;
     string  problem;
-    receive_frame(frame, got, timeout_us);
-    if (!got) return;
-    last_frame = frame;
-    problem = parse_reply(frame, reply);
+    int     repeats = 0;
+    forever begin
+      receive_frame(frame, got, timeout_us);
+      if (!got) return;
+      last_frame = frame;
+      problem = parse_unit_reply(frame, reply);
+      if (!reply.checksum_failed) break;
+      if (repeats < CHECKSUM_REPEATS && outstanding_request.size() > 0) begin
+        repeats++;
+        note("outstanding request sent again");
+        send_again(outstanding_request);
+      end
+    end
     if (problem != "") begin
       fail($sformatf("bad reply frame: %s", problem));
       got = 0;
@@ -1165,7 +1211,7 @@ module tb_top;
       // an eth_rx, eth_tx or control reset, and the host repeats it.
       check(silent, $sformatf("no reply to the operation after the %s reset", domain));
       note($sformatf("no reply to the operation after the %s reset, repeated", domain));
-      phy.send(frame);
+      send_again(frame);
       await_reply(sequence_number, reply, got);
       check(got, "no reply to the repeated request");
       if (!got) return;
@@ -1253,7 +1299,7 @@ module tb_top;
       note($sformatf("no frame from the unit within %0.1f us", timeout_us));
       return;
     end
-    problem = parse_reply(frame, reply);
+    problem = parse_unit_reply(frame, reply);
     if (problem != "") note($sformatf("frame from the unit that is no reply: %s", problem));
     else note($sformatf("reply to sequence %0d, result %0d, %0d operations",
                         reply.sequence_number, reply.result, reply.operations.size()));
@@ -2124,7 +2170,7 @@ module tb_top;
       receive_frame(frame, got, ended && !until_quiet ? LONG_QUIET_US : LONG_FRAME_GAP_US);
       if (!got) break;
       answer_last_ns = $realtime;
-      problem = parse_reply(frame, reply);
+      problem = parse_unit_reply(frame, reply);
       if (problem != "") begin
         answer_cut_frames++;
         // the operation address is still there when the cut came after it
@@ -2322,7 +2368,7 @@ module tb_top;
       send_request(0, session, read_sequence[label], 0, operations, frame);
       what = $sformatf("%s carrying %0d words at %h", what, count, RECORDER_BASE + 32'(first));
     end else begin
-      phy.send(stored_frame[label]);
+      send_again(stored_frame[label]);
     end
     gather_answer(read_sequence[label], read_address[label], read_count[label], 0);
     if (!executed) begin
@@ -3127,7 +3173,7 @@ module tb_top;
       end
       "resend": fork begin
         if (!stored_frame.exists(words[1])) fail($sformatf("line %0d: no frame %s", line_number, words[1]));
-        else phy.send(stored_frame[words[1]]);
+        else send_again(stored_frame[words[1]]);
       end join
       "lose_reply": fork begin
         bit got;
@@ -3268,10 +3314,21 @@ module tb_top;
         if (phy.received.size() == 0) begin
           note($sformatf("no reply to %s, repeated", words[1]));
           if (!stored_frame.exists(words[1])) fail($sformatf("line %0d: no frame %s", line_number, words[1]));
-          else phy.send(stored_frame[words[1]]);
+          else send_again(stored_frame[words[1]]);
         end
       end join
       "drain_reply": fork drain_reply(real_number(words[1]), arguments >= 2 ? words[2] : ""); join
+      "dropped_replies": fork begin
+        int expected = int'(number(words[1]));
+        check(checksum_drops - checksum_drops_claimed == expected,
+              $sformatf("line %0d: %0d replies dropped by their UDP checksum, expected %0d", line_number,
+                        checksum_drops - checksum_drops_claimed, expected));
+        if (arguments >= 2)
+          check(checksum_drops > 0 && differ_only_at(checksum_dropped_frame, last_frame, int'(number(words[2]))),
+                $sformatf("line %0d: the dropped reply and the one taken differ elsewhere than at byte %s",
+                          line_number, words[2]));
+        checksum_drops_claimed = checksum_drops;
+      end join
       "keep_frame": kept_frame[words[1]] = last_frame;
       "count_operations": port_operations_mark = port_operations;
       "wait_operations": fork begin
@@ -3730,6 +3787,9 @@ module tb_top;
       end
     end
     $fclose(file);
+    check(checksum_drops == checksum_drops_claimed,
+          $sformatf("%0d replies dropped by their UDP checksum that the case did not expect",
+                    checksum_drops - checksum_drops_claimed));
     check(sdram.summary() == 0, "the SDRAM model found timing or command errors");
     check(carrier_errors == 0, $sformatf("%0d carrier index errors", carrier_errors));
     if (carrier_checks > 0) note($sformatf("%0d bucket centres checked for the carrier index", carrier_checks));

@@ -120,6 +120,7 @@ hexadecimal.
 | `double_error_on_write TABLE SLOT\|any WORD [READS]` | the same for a buffer word, flipped just after the unit next writes it, while the next commands run |
 | `check_quiet_pins` | no SDRAM ACTIVE, READ or WRITE and DQ not driven, MDC and MDIO unused, no RGMII transmit error |
 | `udp_checksum 0\|1` | later requests carry a UDP checksum (the default) or a zero checksum field |
+| `dropped_replies N [OFFSET]` | `N` replies dropped by their UDP checksum since the last such command, and with `OFFSET`, the last of them differs from the reply taken after it only in that byte and the FCS |
 | `rx_clock stop\|start`, `expect_reset DOMAIN LEVEL` | PHY receive clock, and a check of a domain reset |
 | `count_operations`, `wait_operations N`, `expect_operations N` | operations that reach the register bank's port from the mark on |
 | `coefficient_unlock BANK FIRST COUNT OFFSET_NS`, `expect_coefficients` | coefficient writes across an RF PLL unlock, and their read-back after the relock |
@@ -178,6 +179,21 @@ done, with `b`, `e` and `n` for bad address, RAM error and not ready).
 within the reply time-out, as a host would, and leaves the reply for the next
 `reply`. `drain_reply` takes the next frame, if any, and only logs it, unless a
 kept frame is named that it must copy.
+
+Every reply must carry the UDP checksum of the interface specification
+(Feedback processor interface, Network). The testbench computes it from the
+reply's IPv4 addresses, protocol 17, UDP length, UDP header and payload, and
+requires the field to equal its complement, with 0xffff in place of 0. A
+reply whose field differs passed every earlier check, its FCS included, so it
+was damaged after the unit summed it. The host then does what the interface
+asks of it: it drops the reply as it would drop a frame with a bad FCS, logs
+it in a `note` line, and sends its outstanding request again, at most three
+times per reply awaited. The request is a repeat, so the unit answers it from
+its cache. Every case works this way, and a dropped reply counts against the
+case. The case must claim it with `dropped_replies`, or it fails at its end
+with the number of replies that it did not expect. In the answer to a long
+block read a dropped frame counts as cut, as in Long reads of the recorder
+window, and `drain_reply` only logs it. Neither sends the request again.
 
 A command that sends its own request drops a reply whose sequence number is
 below that request's, logs it in a `note` line and keeps waiting for its own
@@ -291,7 +307,7 @@ has one expected value.
 | `double_phasor` | phasor table, inactive bank, port B sweep | a host read sent before the sweep comes round again gives `RAM_ERROR`, count 2 | 40 ns |
 | `double_history` | lane 5 just after its write, filter read | count 1 | 40 ns |
 | `double_rx_buffer` | idle slot, sweep of the MAC's port (`rgmii_rxc`), then a request just after the MAC wrote it, read back by the engine (`clk_control`) | the spoiled request gets no reply and its repeat is executed, count 1 then 2 | 60 ns, 91 ns |
-| `double_tx_buffer` | idle slot, sweep of the engine's port (`clk_control`), then the last data byte of a reply just after the engine wrote it, read by the transmitter (`clk_eth_tx`) | count 1 then 2 | 91 ns, 62 ns |
+| `double_tx_buffer` | idle slot, sweep of the engine's port (`clk_control`), then the last data byte of a reply just after the engine wrote it, read by the transmitter (`clk_eth_tx`) | the spoiled reply fails its UDP checksum and is dropped, its repeat reads scratch as 0, count 1 then 2 | 91 ns, 62 ns |
 | `double_post_mortem` | frozen post-mortem word just after the sweep read it, then a host read sent with the re-arm | the read gives `RAM_ERROR`, count 1 | 40 ns |
 | `double_recorder_fifo` | recorder FIFO word just after the writer filled it, read by the SDRAM controller (`clk_sdram`) | count at least 1 | 27 ns after the flags |
 
@@ -305,10 +321,14 @@ the spoiled request, which a single error does not prevent.
 
 A reply spoiled by a double error in the transmit buffer still leaves the
 unit with a valid FCS, because the FCS is computed from the transmitted
-bytes, and a reply carries no UDP checksum. In `double_tx_buffer` the host
-therefore takes a scratch read of 3 while the register holds 0, and only the
-mute and its cause tell it that the reply was bad. The interface does not say
-what such a reply carries, so the case only logs it.
+bytes. The byte is not corrected, so the scratch read in `double_tx_buffer`
+goes out as 3 while the register holds 0. The engine summed the byte before
+it was spoiled, so the reply fails its UDP checksum, and the host drops it and
+repeats the request. The word has been put back by then, and the repeat is
+answered from the cache with 0. `dropped_replies 1 73` requires exactly one
+dropped reply, differing from the repeat only in byte 73. Before replies
+carried a checksum the host took the 3, and only the mute and its cause told
+it that the reply was bad.
 
 The post-mortem buffer is read only while frozen, and it freezes only when
 the unit mutes. Its word can therefore meet a live unit only between a re-arm
@@ -768,7 +788,7 @@ column says.
 | `counters_single_buffers` | a single error in an idle slot of each frame buffer counts once, also after a further sweep pass | passes |
 | `counters_single_records` | a single error in a recorder FIFO word counts at least once, one in a frozen post-mortem word exactly once, and the turn reads back equal to the model | passes |
 | `counters_double_tables` | the double errors of `double_front_end`, `upsets`, `double_phasor` and `double_history` count in their RAM's counter and in `double_error_count` alike | passes |
-| `counters_double_buffers` | the same for `double_rx_buffer` and `double_tx_buffer` | passes since `b9bd005`; before it, a reply word spoiled after its write and read once by the engine gave `double_tx_buffer` +2 and `double_error_count` +1 |
+| `counters_double_buffers` | the same for `double_rx_buffer` and `double_tx_buffer`, the spoiled reply dropped by its UDP checksum and its repeat read without a further count | passes since `b9bd005`; before it, a reply word spoiled after its write and read once by the engine gave `double_tx_buffer` +2 and `double_error_count` +1 |
 | `counters_double_records` | the same for `double_post_mortem` (+1) and `double_recorder_fifo` (at least 1) | passes |
 | `counters_repaired` | an upset in copy B of each of the nine units raises that unit's counter only, one in the voted `scratch` raises none, and the output stays on the model | passes since `c9753ec`; with the read label's bucket as the bunch timing upset, `repaired_bunch_timing` did not rise |
 | `counters_resets` | a mute, a re-arm and a reset of the bunch, eth_tx, sdram and control domains leave every counter as it was | passes |
