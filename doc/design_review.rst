@@ -637,7 +637,16 @@ points on which the documents were silent and that the documents now state.
        the sum, so the host drops the frame by its checksum and repeats the
        request, and a double error in the buffer mutes the unit and fails the
        checksum as well (register path page, Reply checksum).
-     - not covered (test to be named)
+     - ``test-eth``: the ``reply_checksum_*`` checks of an open, writes, a
+       block read of 224 words, block reads stopped part way, header-only
+       replies, a cached repeat, a sum sent as 0xffff, the frames of long
+       reads and every reply received, and
+       ``reply_spoiled_in_buffer_fails_checksum`` and
+       ``reply_spoiled_in_tx_data_fails_checksum`` (94 passed on
+       ``c025b67``); ``test-eth-faults`` (six checksum faults planted in the
+       engine, each caught); top-level ``double_tx_buffer`` and
+       ``counters_double_buffers``, and the host's check of every reply in
+       every top-level case (53 of 53 on ``c025b67``)
    * - V4
      - With the RF present but the RF PLL unable to lock, the bunch domain
        stays in reset. A post-mortem long read loses its chunk and

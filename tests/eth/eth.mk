@@ -57,10 +57,13 @@ test-eth-long: $(ETH_BUILD)/tb_register_path/simulation $(ETH_CASES)
 # Planted faults in a copy of the register engine, each of which must make
 # test-eth fail. Not part of CI. Each line is name@text@replacement, and the
 # text must occur exactly once. The copies are built ETH_FAULT_JOBS at a time.
+# length_high_byte_once keeps the second add at offset 39, because && binds
+# before ||, so only the high byte of the UDP length leaves the pseudo-header
+# and only replies of 256 bytes or more show it.
 ETH_FAULTS := \
     "zero_sent_as_zero@return sum == 16'hffff ? 16'hffff : ~sum;@return ~sum;" \
     "stopped_words_summed@if (voted.op_status == STATUS_DONE && voted.op_code != OPCODE_WRITE)@if (voted.op_code != OPCODE_WRITE)" \
-    "udp_length_once@sum_twice   = voted.sum_offset@sum_twice   = 1'b0 && voted.sum_offset" \
+    "length_high_byte_once@sum_twice   = voted.sum_offset@sum_twice   = 1'b0 && voted.sum_offset" \
     "long_sum_carried@next.body_sum    = '0;@next.body_sum    = voted.body_sum;" \
     "long_headers_dropped@next.body_sum    = '0;@next.body_sum    = '0; next.head_sum = '0;" \
     "header_reply_unsummed@S_SHORT_CHECKSUM: next = start_checksum(next, S_POST_IDLE);@S_SHORT_CHECKSUM: next.step = S_POST_IDLE;"

@@ -330,6 +330,18 @@ dropped reply, differing from the repeat only in byte 73. Before replies
 carried a checksum the host took the 3, and only the mute and its cause told
 it that the reply was bad.
 
+On `c025b67` both cases pass, and in each the log shows the one dropped reply
+(`reply UDP checksum 82b5, expected 82b2` in `double_tx_buffer`). No other
+case of `make test-top` dropped a reply. The checks of the dropped replies
+were seen to fail on copies of the cases, which are not committed:
+
+| Copy | Failing check |
+|---|---|
+| `double_tx_buffer` with `dropped_replies 0` | `1 replies dropped by their UDP checksum, expected 0` |
+| `double_tx_buffer` without `dropped_replies` | `1 replies dropped by their UDP checksum that the case did not expect`, at the end of the case |
+| `double_tx_buffer` with `dropped_replies 1 72` | `the dropped reply and the one taken differ elsewhere than at byte 72` |
+| `basic` with `dropped_replies 1` after a good read | `0 replies dropped by their UDP checksum, expected 1` |
+
 The post-mortem buffer is read only while frozen, and it freezes only when
 the unit mutes. Its word can therefore meet a live unit only between a re-arm
 and the next bucket 0, where recording starts again, so `double_post_mortem`
