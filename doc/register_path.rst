@@ -1938,32 +1938,48 @@ idle waits at 11 ms, longer than the specification's limit. It was last run
 before long block reads were built, when it gave 59 passes and three known
 misses, and was not run again.
 
-No committed check looks at the UDP checksum of a reply yet, and the top-level
-host still requires it to be 0 (``parse_reply`` in ``frames_pkg``). On the RTL
-of ``da54335`` we ran ``make lint`` and ``lint-eth`` (clean), ``test-eth`` (79
-passed, 0 failed, with the rates of ``213bc15`` and the first frame of the
-2,000-word recorder read 18.50 us after its request) and ``make test-top
-TOP_JOBS=3 TOP_BUILD_JOBS=3``, in which all 53 cases failed, each first on
-that check ("reply UDP checksum is not 0") and then on what follows from the
-dropped reply. We also ran two temporary copies of the testbenches, which are
-not committed:
+The reply checksum is checked on every reply in both testbenches. In
+``test-eth`` the check ``reply_checksum_every_frame`` covers every UDP reply
+that the testbench receives, and the cases below cover each kind of reply.
+The top-level host (``parse_reply`` in ``frames_pkg``) computes the field from
+the reply's own bytes, drops a reply whose field does not match and repeats
+the request, as the interface specification asks of a host, and a case fails
+on any dropped reply that it does not claim with ``dropped_replies``.
 
-* A copy of ``tb_register_path`` that checks every frame that it receives
-  found all 381 UDP replies with a checksum that is not 0 and matches over the
-  pseudo-header, and all 14 ICMP echo replies right. The same copy flagged all
-  381 on ``4cd4426``, and exactly one (in ``block_read_registers``) on a copy of
-  the engine that kept the words of a failed block read in the sum, while the
-  committed checks passed 79 on both.
-* A copy of ``frames_pkg`` that checks the UDP checksum instead of requiring 0
-  passed 51 of the 53 top-level cases. The two that failed,
-  ``double_tx_buffer`` and ``counters_double_buffers``, plant a double error
-  in a byte of a reply just after the engine wrote it. That reply now fails
-  its checksum, as the interface specification requires (section Network),
-  and the testbench host reports it instead of repeating the request. The
-  long reads in that run gave 104.32 MB/s in ``readout_rate`` and
-  103.44 MB/s in ``recorder_long_rate``, against 104.38 and 103.51 MB/s on
-  ``213bc15``.
+.. list-table::
+   :header-rows: 1
 
-``make ci``, the planted faults, the upset campaign, ``test-eth-long``, the
-Murphi models, and synthesis and place and route of the whole image were not
-run on this change.
+   * - Check
+     - Case
+   * - ``reply_checksum_open``, ``reply_checksum_write``,
+       ``reply_checksum_block_read``, ``reply_checksum_cached_repeat``,
+       ``reply_checksum_header_only``
+     - an open, writes, a 224-word block read, a cached repeat and the
+       STALE, NO_SESSION and MALFORMED replies
+   * - ``reply_checksum_block_read_stopped_inside``,
+       ``reply_checksum_block_read_stopped_last``
+     - a block read stopped part way, followed by another operation or last,
+       whose unsent words are not summed
+   * - ``reply_checksum_long_frames``, ``reply_checksum_long_stopped``,
+       ``reply_checksum_long_status_only``
+     - 72 full frames of a long read, a stopped long read and a single status
+       frame, each frame with its own checksum
+   * - ``reply_checksum_zero_sent_as_ffff``
+     - a sequence number chosen so that the reply sums to 0xffff, sent as
+       0xffff
+   * - ``reply_spoiled_in_buffer_fails_checksum``,
+       ``reply_spoiled_in_tx_data_fails_checksum``
+     - one byte changed in the transmit buffer and one bit flipped in
+       ``tx_data``, each received with a good FCS and a wrong UDP checksum
+
+``make -f tests/eth/eth.mk test-eth-faults`` plants six checksum faults in
+copies of the engine (0 sent as 0, the words of a stopped block read summed,
+the UDP length's high byte left out, the sum carried from one long-read frame
+to the next, the headers left out of long-read frames that reuse them, no
+checksum on header-only replies), and each is caught. On ``8ce6662``
+``test-eth`` gave 94 passed, ``test-top`` 53 of 53 and ``test-eth-faults`` 6
+of 6. The top-level cases ``double_tx_buffer`` and
+``counters_double_buffers`` now require exactly one dropped reply, which
+differs from its repeat only in the spoiled byte. ``test-eth-long``, the
+upset campaign, the Murphi models and place and route of the whole image
+were not run on this change.

@@ -72,3 +72,8 @@ The checksum adds 121 bits to each copy of ``engine_t`` (363 flip-flops), 321
 LUT4 and 100 CCU2C. Only seed 1 was run. The whole image was neither
 synthesized nor placed with the change, so the path from the engine's write
 outputs into the transmit port's registers at 50 MHz was not checked there.
+
+The picture (``runs/ooc-reply-checksum.png``, copies A red, B green, C blue,
+other cells grey) is the placement of ``da54335`` on seed 1 from a repeat of
+the same run with ``--write``, which reached the same 74.31 MHz. The stripes
+drawn over it are those of the whole image and do not apply out of context.
