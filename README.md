@@ -115,6 +115,7 @@ minutes. CI is still above its twenty-minute aim, set by `mutants` and
 | Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency` on `a288a99`: 647.5 ns from the ADC pins to the burst centre (first DAC sample 600.0 ns) |
 | Review cases R1, R2, R4, R7, R14, R16, S1, S2, S5 at the top level | cases `restart_phase0`, `restart_phase1`, `resets`, `protocol`, `latency`, `coefficient_unlock`, `rx_reset_committed`, `swap_repeat`, `upsets`, `rf_loss` |
 | Zero UDP checksum refused, configuration writes near a reset | cases `zero_checksum`, `config_near_reset` |
+| Reply UDP checksum, so an upset between the engine and the pins is caught by the host | the engine sums every register reply from the bytes it writes into the transmit buffer and writes the field last, 0 sent as 0xffff, one checksum per frame of a long read (register path page, Reply checksum; design review V3). On `8ce6662`: `test-eth` 94 passed, among them a check of every reply received, each kind of reply, a sum of 0 sent as 0xffff, and one byte changed in the transmit buffer and one bit flipped in `tx_data`, each received with a good FCS and a failing checksum; `test-eth-faults` caught 6 of 6 planted checksum faults; `test-top` 53 of 53 with the host checking every reply, dropping a failing one and repeating the request (`double_tx_buffer` and `counters_double_buffers` each see exactly one dropped reply). The long reads gave 104.32 and 103.44 MB/s in `readout_rate` and `recorder_long_rate`. |
 | Review of the readout path and the SDRAM controller | design review, section Readout path and SDRAM controller (V1 to V6): the frozen reader's FIFO double error now mutes with cause 5 and is counted, and a long read no longer holds the register path while the bunch domain stays in reset. The top-level cases `double_frozen_fifo` (`amp_enable` fell 88.4 ns after the spoiled word was taken) and `long_read_held_reset` (echo answered in 12.48 us with the reset held), written from the rule by an engineer who did not write the fix, fail on the RTL of `16cb0d4` and pass on the merge of the fixes; `make formal-sdram` proves five properties of the SDRAM controller's recovery from a phase that is not one-hot, and each of three planted faults fails its own property |
 | Growing coupled-bunch modes are damped by the bit-exact signal path | `make beam`, record Closed-loop beam model (`runs/beam-model.rst`): six assumed growing modes grow while muted and are damped with feedback, all 1,000 modes stay below one ADC code over 50,000 turns; `test-beam` in CI, which also requires a wrong filter phase to fail |
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
@@ -141,7 +142,8 @@ first recovery from a phase that is not one-hot on `487d08c` (137.16 MHz on
 seed 1 with the recovery of `2385c2a`) (recorder page,
 Out-of-context results). With the frozen reader's double-error mute and the
 bounded wait after a stream loss (`6c806c9`), the register engine routes at
-74.92 MHz against 67 and the frozen reader at 160.21 (bunch) and 202.55 MHz
+74.92 MHz against 67 (74.31 MHz with the reply checksum on `da54335`, run
+record Register engine out of context with the reply checksum) and the frozen reader at 160.21 (bunch) and 202.55 MHz
 (control) against 133. The DAC end and the ADC capture cannot be placed out of context,
 because nextpnr packs an ODDRX2F or IDDRX1F only against a top-level port.
 
@@ -171,10 +173,8 @@ Failing checks that stay in CI as known misses are listed in
 | SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us (case `scrub_periods_long`). Since `84b1fe9` the phase is one-hot. A voted phase with no bit or two, which one upset can leave while the copies are a cycle apart (design review, V1), now sends every copy through one recovery (wait, PRECHARGE ALL, AUTO REFRESH, idle) since `2385c2a`, and a running recording goes on with the turn marked incomplete (row SDRAM controller recovery). `make formal-sdram` proves five properties of that recovery on the shared next-state package and fails on each of four planted faults, and the recovery before the SDRAM is ready is only proved to keep a legal phase. The single-copy SDRAM pin registers are outside the upset population (recorder page). The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run or `check-ebr-reset` has them. A campaign draw of 200 upsets over the controller's 3,642 flop bits alone (`tools/upset_campaign.py run --only '^recorder\.controller\.'`, seed 1, window of 4 turns, 2 jobs) on `16b534e` changed no sample and the 10 self-check upsets were all caught (1,222 s), but the recorder is idle in that window, so its 61 upsets in the address pipelines and 24 in the state met no read. |
 | Scrub bounds not reached at the top level | unchecked | Under traffic the Ethernet buffers' longest gaps were 150.6 us against 5.7 ms (receive) and 158.7 us against 3.6 ms (transmit) in 11.9 ms of `scrub_periods_long`, because the testbench host waits for every reply and the worst case needs frames at full line rate in both directions. The recorder FIFO reached its bound only in the long case (17.89 us of 20.48 us in CI). Every other bound was reached exactly (Top-level testbench, Scrub periods). |
 | Words that hold no data | weakness | Post-mortem addresses 500 to 511 of every slot are never written while the buffer records and are read only by the frozen sweep, so upsets there build up through a long recording, and a double error that the sweep then finds raises the mute. Table addresses 1,000 to 1,023 of each bank are never read or written. The scrub watch leaves both out. |
-| Reply spoiled in the transmit buffer | weakness | A double error in the transmit buffer mutes the unit, but the reply is still sent with a valid FCS and no UDP checksum, so the host sees wrong data and only the mute and its cause reveal it (case `double_tx_buffer`). |
 | Half-cycle paths | unchecked | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. Their half-cycle paths have not been read in a routed report. |
 | ADC FIFO latency change | target missed | Since `da34910` each read-side copy of the FIFO level check also keeps a band of the sums seen since the read started (specification, section Fiducial). A lost or extra ADC edge then mutes within 9 cycles at any ADC phase, also when it falls in the cycle in which the drifting ADC edge passes a sampling point, except at the first such passage since the read started, and a one-cycle read stall mutes within 5. In `latency_slip_crossing` 8 of 22 such slips muted only after 1,009 cycles on the RTL of `5569e6d` and none did on `da34910`. A slip in the cycle of the ADC edge's first passage through a sampling point since the read started is still seen only at the next marker, up to 1,014 cycles plus the mute path `G` (1,014 measured in `latency_slip_first_crossing`, which checks the next marker and not the one-turn limit). An ADC clock that swings across its sampling point, as in the top-level cases, passes it long before ready. The top-level cases `adc_slip_lost_rising`, `adc_slip_lost_falling`, `adc_slip_extra_rising` and `adc_slip_extra_falling`, written from the specification against the RTL of `5569e6d`, where `amp_enable` fell 10,110 to 10,139 ns after the slip, pass on the merged RTL of `f1548ea` (85.0 to 93.5 ns), and so do their controls `adc_slip_lost_clear` and `adc_slip_extra_clear` (92.5 and 86.0 ns). The ADC edge may now drift through only one of the two sampling points, which an ADC phase within 2 ns of its value at acquisition always meets, and a drift through both mutes once with cause 3 (`latency_drift_limit`). `make test-timing` gave 21 passed on `53b26f9`, `make test-lib` 20 passed on `b03fae2`, `make campaign-short` on `94344e5` gave 240 of 240 upsets without a changed sample and the self-check 10 of 10 (its population of 35,331 flop bits takes in the band registers, but this draw hit none of them), and `make test-datapath` 71 passed and `make test-top TOP_JOBS=2 TOP_BUILD_JOBS=2` 44 passed with the listed miss `recorder_long_rate` on `da34910`, whose RTL `53b26f9` keeps. `make implementation` on `53b26f9` synthesized and packed the image (44,514 LUT4, 44,421 flip-flops, 59,303 LUT cells or 70 %). Out of context the FIFO's read clock routes at 153.49 MHz (155.91 before) and `lfb_timing` at 142.69 MHz, but the band logic has not been timed in the placed image, and the library page still describes the step check alone. |
-| Transmit byte path | weakness | The transmit FCS is computed from `tx_data`, the register that drives the pins, so an upset in it or in the voted byte register before it goes out with a matching FCS, and replies carry a zero UDP checksum, so the host takes a wrong byte (design review, V3). A non-zero UDP checksum on replies would close it and was not built. |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
 | Error counters per RAM and per unit | weakness | Built on `429f0fd`: 25 never-cleared counters at 0x20 to 0x38 (interface, Registers, Error counters) of corrected reads and double errors per RAM and of repairs per unit, in one SECDED block RAM in the control domain, with `tmr_event_toggle` crossings from every clock and a repair watch in copy A of every copy-and-repair register of the nine units (specification, section Error counters). `tb_error_counters` in `test-regs` checks them through the register bank (13 cases). Ten top-level cases `counters_*` read them through the pins, and all ten pass on `c9753ec` (Top-level testbench, Error counters), where `make test-regs` (32), `make test-eth` (72), `make test-top` (38) and `make lint` also passed. They found that one engine read of a spoiled transmit-buffer word added 2 to `double_tx_buffer`, because the counters took the three-cycle double-error flag of the engine's buffer ports as a level. Since `b9bd005` the four engine-side flags count at their rise, which costs 12 flip-flops and 6 LUT4 out of context (99.59 MHz against 103.06 before, seed 1, target 67 MHz). The addition costs 1,100 LUT4 and 522 flip-flops in the whole-image synthesis, of which 160 LUT4 are synthesis-order changes in unchanged modules (run record Error counters, synthesis of the whole image), and no routed run has it. Events of one counter less than 2 us apart may count once. The three event toggles of a source are outvoted but never repaired, so upsets in two copies of one toggle add one count. Repairs after a reset or a crossing that the copies see a cycle apart count like upsets, an upset in copy A's own `seen` registers counts although nothing reloads, and the voted loops of the control domain and the copy-and-repair registers outside the nine units (ADC FIFO read side, DAC gearbox, table and buffer-port sweep pointers, post-mortem buffer, frozen reader, recorder apart from the SDRAM controller, the totals' counters) are not counted. A double error in a counter word mutes once and leaves a wrong count. |
@@ -192,4 +192,4 @@ Failing checks that stay in CI as known misses are listed in
 | Table writes over the pins | slow | About 2.2 us per written word, so loading all 1,000 bunches of one table takes about 2.2 ms. |
 | Primitive models | assumed | PLL lock and slewing, DCSC SEL1, ECLKSYNCB stop latency and DP16KD reset details are the models' own choices from the data sheets. |
 | Fiducial phase | constraint | The fiducial must stay clear of the setup and hold window of both the ADC and the bunch clock (bunch timing page). |
-| Unit planted-fault lists | outside CI | `test-timing-faults`, `test-lib-mutants`, `test-dac-mutants`, `test-coeff-faults` and `test-regs-faults` run only by hand. `test-lib-mutants` caught 6 of 6 on `6d05f56`, with the `tmr_counter` row now planted in the registered-repair vote, and `test-coeff-faults` 11 of 11 on the ring storage with the stop register (`536fe44`). |
+| Unit planted-fault lists | outside CI | `test-timing-faults`, `test-lib-mutants`, `test-dac-mutants`, `test-coeff-faults`, `test-regs-faults` and `test-eth-faults` run only by hand. `test-lib-mutants` caught 6 of 6 on `6d05f56`, with the `tmr_counter` row now planted in the registered-repair vote, and `test-coeff-faults` 11 of 11 on the ring storage with the stop register (`536fe44`), and `test-eth-faults` 6 of 6 on the reply checksum (`8ce6662`). |
