@@ -83,11 +83,81 @@ at 6,701, the wire length rose to 612,406 and the clk_bunch estimate fell to
 38.7 MHz. The committed floorplan therefore keeps the filter bank's single
 region.
 
+Routed with router1
+-------------------
+
+The same placement (same netlist, floorplan and seed, wire length 585,348
+after refinement) was placed again and routed with router1, which had never
+finished on a fenced placement (166,962 of about 253,000 arcs left after
+13,243 s in the ninth run). Here it routed all 241,883 arcs::
+
+    Info:     557465 |   151700     398293 |   94   329 |         0|       6.99    4649.84|
+    Info: Routing complete.
+    Info: Router1 time 4649.84s
+
+Placement took 888 s and the whole run 114 minutes, with
+``--timing-allow-fail``. No hold violation was printed (nextpnr-ecp5 0.11.1
+prints the heading "Hold/min time violations" only when there are any).
+
+.. list-table:: Routed Fmax against the constraints, router1, seed 1
+   :header-rows: 1
+
+   * - Clock
+     - Constraint (MHz)
+     - Routed (MHz)
+     - Worst path
+   * - clk_bunch
+     - 110
+     - 65.19
+     - half-cycle path from copy C of the bunch reset through the one vote
+       in the ADC capture and across the die into the post-mortem RAM's
+       falling-edge port enable, 7.67 ns of which 6.91 ns routing
+   * - clk_control
+     - 50
+     - 52.06
+     - register engine state through its next state and the transmit port's
+       SECDED encoder, 19.21 ns
+   * - clk_sdram
+     - 100
+     - 95.80
+     - a recorder stream reset copy into the controller's issued counter,
+       10.44 ns
+   * - clk_eth_tx
+     - 125
+     - 95.17
+     - transmit MAC position into the transmit port's sweep counter, 10.51 ns
+   * - rgmii_rxc
+     - 125
+     - 90.08
+     - receive MAC resync counter into the receive port's sweep counter,
+       11.10 ns
+   * - adc_clk
+     - 100
+     - 132.91
+     - met
+
+Utilisation: 53,741 of 83,640 LUT cells (64 %), 48,953 flip-flops (58 %),
+100 of 208 DP16KD, 108 of 156 MULT18X18D, 2 of 4 EHXPLLL and 99 TRELLIS_IO.
+This is the first routed image of the design, but it is not the image that
+``make pnr`` must deliver, because the copies are not in their bands. The
+routes are long because every copy is free to spread, and the worst paths are
+copy registers, resets and sweep counters wired across the die. No bitstream
+was written (the run did not ask for a ``--textcfg``). ``tools/check_bands.py``
+on the routed netlist failed with 28,353 errors, as it must when the copies
+are not fenced. ``tools/check_pnr_log.py`` failed on the four clocks below
+their constraints and found no hold violation.
+
+Router2 with ``--router2-alt-weights`` on the same placement fell more slowly
+but did not turn back (45,707 at iteration 1, 10,806 at 15, 6,718 at 42,
+5,440 at 90) and was still running at 5,518 after 100 iterations when the
+work was landed.
+
 What failed or went unchecked
 -----------------------------
 
-No run routed, so there is still no routed Fmax, hold result, routed band
-check or bitstream, and the banded flow was not run, because the copy
+No banded placement was made, so there is still no routed image with the
+copies in their bands, no routed band check and no bitstream, and the banded
+flow was not run, because the copy
 fences and the protected count (39,739 flip-flops, fences up to 69 % full)
 are those of the eleventh run, on which the strict legalisation did not
 finish. The remaining overuse sits in the coefficient copies of the
