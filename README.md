@@ -67,18 +67,24 @@ both streamed to the register engine, and error counters per RAM and per
 unit, checked through the register bank and at the pins. Every unit that can
 be placed alone meets its out-of-context target, the synthesizer now too,
 since each coefficient copy votes the holds into a stop register of its own.
-The full image still does not route. With each equalizer tap's four
-multipliers in a DSP block of their own, the image without copy fences routes
-down to 6,700 overused wires at router2's twelfth iteration (11,590 before),
-but the protected count of 39,739 flip-flops still puts six of the nine copy
-fences over half of their sites, where the static placer's strict
-legalisation does not finish (run records Full image, eleventh and twelfth
-routed runs).
+Every register reply now carries a UDP checksum. With each equalizer tap's
+four multipliers in a DSP block of their own, the image without copy fences
+routed completely for the first time, with router1 in 4,650 s (router2 levels
+off at 6,700 overused wires, 11,590 before), at 65.19 MHz for clk_bunch
+against 110 and with no hold violation printed. It is not yet the image that
+`make pnr` must deliver, because the protected count of 39,739 flip-flops
+still puts six of the nine copy fences over half of their sites, where the
+static placer's strict legalisation does not finish (run records Full image,
+eleventh and twelfth routed runs).
 The figures in this section come from the RTL of commit `856d358` (merged as
-`67514e1`) and from the runs named beside them, except where a row or
-paragraph names another commit. `.ci/run` from a fresh clone of `67514e1`
-(empty `HOME`, `make ci`) gave 753 passed, 0 failed and 0 known misses in 35
-minutes, beside two placements, other simulations and out-of-context
+`67514e1`) and, for the register engine, `da54335` (merged as `7caa7f3`), and
+from the runs named beside them, except where a row or paragraph names
+another commit. `.ci/run` from a fresh clone of `3db726c` (empty `HOME`,
+`make ci`) gave 768 passed, 0 failed and 0 known misses in 31 minutes, with
+`test-eth` 94, `test-top` 53 of 53 (1,031 s), `campaign-short` 240 of 240
+(1,660 s) and `mutants` 9 of 9 (1,086 s); later commits change only the run
+record and this README. The fresh clone of `67514e1` before it gave 753 passed,
+0 failed and 0 known misses in 35 minutes, beside two placements, other simulations and out-of-context
 runs, with `test-top` 53 of 53 (1,063 s), `test-coeff` 143 (2 skipped),
 `test-eth` 79, `campaign-short` 240 of 240 upsets without a changed sample
 and the self-check 10 of 10 (1,845 s for the suite, 1,188 s for the draw) and
@@ -155,8 +161,8 @@ Failing checks that stay in CI as known misses are listed in
 | Item | Kind | Reason |
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
-| Routed image | not finished | No placement of the image has routed (run records Full image, eleventh and twelfth routed runs). Without copy fences, router2 levelled off at 18,880 overused wires with the coefficient rings in word order (`170c4a1`), at 11,590 with the equalizer's and the synthesizer's slots in multiplier order (`39ed9e7`), and at 6,700 (iteration 12) with each equalizer tap's four multipliers in a DSP block of their own (`ad69d1e`, same netlist), and rose after that every time. The rest of the overuse lies between DSP rows 34 and 58 in columns 16 to 48, on the equalizer's and the filter bank's coefficient copies (12.6 and 11.2 %), the filter bank's history lanes (9.5 %) and the front-end and phasor tables. A probe with the filter bank's lanes in order moved that overuse onto the equalizer's copies and was not kept. With the copy fences (stripes of nine rows, seeded) the static placer's strict legalisation did not finish in 99 minutes on `170c4a1`, and the fences are unchanged. Bringing the protected count down (row Protected flip-flops) is the next step. There is no routed image with bands, no hold result, no routed band check and no bitstream. |
-| Timing closure | target missed | Placement estimates with the datapath fences alone on `170c4a1`, seed 1 (run record Full image, eleventh routed run): clk_bunch 44.3 MHz against 110, clk_eth_tx 98.3 against 125, rgmii_rxc 93.5 against 125, clk_control 57.0 against 50, clk_sdram 66.5 against 100, adc_clk 110.6 against 100. With the slots in multiplier order (`39ed9e7`) they were 44.3, 94.4, 90.9, 50.5, 65.4 and 135.8 MHz, and with one DSP block per equalizer tap 43.8, 99.3, 92.0, 52.1, 72.5 and 91.7 MHz (twelfth routed run). The banded seeded placement of `5569e6d` gave 42.8, 67.8, 62.0, 40.8, 65.9 and 49.6 MHz (ninth routed run), and no banded placement of the rings was finished. No routed critical path of the image exists to work from, and no path was read. |
+| Routed image | not finished | No placement with the copies in their bands has routed. Without copy fences (the first step of `make pnr`, netlist of `39ed9e7`, each equalizer tap in a DSP block of its own since `ad69d1e`) router1 routed all 241,883 arcs in 4,650 s, the first routed image of the design, while router2 levelled off at 6,700 overused wires (11,590 with one equalizer region, 18,880 with the rings in word order) and with alternate weights was still at 5,518 after 100 iterations (run record Full image, twelfth routed run). That image fails the band check (28,353 errors), as it must, and no bitstream was written from it. With the copy fences (stripes of nine rows, seeded) the static placer's strict legalisation did not finish in 99 minutes on `170c4a1`, and the fences are unchanged. Bringing the protected count down (row Protected flip-flops) is the next step. There is no routed image with bands, no routed band check and no bitstream. |
+| Timing closure | target missed | Placement estimates with the datapath fences alone on `170c4a1`, seed 1 (run record Full image, eleventh routed run): clk_bunch 44.3 MHz against 110, clk_eth_tx 98.3 against 125, rgmii_rxc 93.5 against 125, clk_control 57.0 against 50, clk_sdram 66.5 against 100, adc_clk 110.6 against 100. With the slots in multiplier order (`39ed9e7`) they were 44.3, 94.4, 90.9, 50.5, 65.4 and 135.8 MHz, and with one DSP block per equalizer tap 43.8, 99.3, 92.0, 52.1, 72.5 and 91.7 MHz (twelfth routed run). Routed with router1 without copy fences the same placement reached clk_bunch 65.19 MHz against 110 (a half-cycle path from a bunch reset copy through its one vote in the ADC capture into the post-mortem RAM's falling-edge port enable, 6.91 of 7.67 ns routing), clk_eth_tx 95.17 and rgmii_rxc 90.08 against 125 (MAC counters into the buffer ports' sweep counters), clk_sdram 95.80 against 100, and met clk_control (52.06) and adc_clk (132.91). With the copies spread over the die these are long-wire paths, and none was pipelined. The banded seeded placement of `5569e6d` gave 42.8, 67.8, 62.0, 40.8, 65.9 and 49.6 MHz (ninth routed run), and no banded placement of the rings was finished. No routed critical path of the image exists to work from, and no path was read. |
 | Out-of-context targets | partly unchecked | Every unit that can be placed alone meets its target on `8a85301` (Status), the SDRAM controller on `16b534e`, and the front end, filter bank, equalizer and synthesizer on `856d358`, where each coefficient copy votes the holds into a stop register of its own. On `39ed9e7` the synthesizer had missed 133 MHz on seed 1 (131.89) on the path from the registered holds through their vote into the phase counter (datapath page, Timing out of context). The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
 | Coefficient stop register | weakness | Since `856d358` an upset in one copy's stop register slips that copy for one cycle at any time, where an upset in a registered hold did so only while the holds disagreed, and the sweep heals it (front end 8 cycles against its bound of 8, so without margin). While the rings are held, such an upset lets one copy shift once alone, which can fall into a bunch clock switch, so that copy alone may take a wrong word until the sweep repairs it after the hold. The shift during a clock switch is not simulated (design review, K9). |
 | Protected flip-flops | estimate exceeded | The copies hold 39,739 flip-flops on `170c4a1` (33,043 on `d0fa555`), against the plan's estimate of about 15,000, and the coefficient copies 14,862 of them, because each copy now keeps every word twice, in its ring and its cache (design review, K6). Six of the nine copy fences are over half of their flip-flop sites (57 to 69 %), and the fenced sites (72,816) leave room for at most 36,408 at half even with the groups balanced. The fence check that the plan asks for therefore fails. Estimates are not targets, but the fences are. |
@@ -173,7 +179,7 @@ Failing checks that stay in CI as known misses are listed in
 | SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us (case `scrub_periods_long`). Since `84b1fe9` the phase is one-hot. A voted phase with no bit or two, which one upset can leave while the copies are a cycle apart (design review, V1), now sends every copy through one recovery (wait, PRECHARGE ALL, AUTO REFRESH, idle) since `2385c2a`, and a running recording goes on with the turn marked incomplete (row SDRAM controller recovery). `make formal-sdram` proves five properties of that recovery on the shared next-state package and fails on each of four planted faults, and the recovery before the SDRAM is ready is only proved to keep a legal phase. The single-copy SDRAM pin registers are outside the upset population (recorder page). The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run or `check-ebr-reset` has them. A campaign draw of 200 upsets over the controller's 3,642 flop bits alone (`tools/upset_campaign.py run --only '^recorder\.controller\.'`, seed 1, window of 4 turns, 2 jobs) on `16b534e` changed no sample and the 10 self-check upsets were all caught (1,222 s), but the recorder is idle in that window, so its 61 upsets in the address pipelines and 24 in the state met no read. |
 | Scrub bounds not reached at the top level | unchecked | Under traffic the Ethernet buffers' longest gaps were 150.6 us against 5.7 ms (receive) and 158.7 us against 3.6 ms (transmit) in 11.9 ms of `scrub_periods_long`, because the testbench host waits for every reply and the worst case needs frames at full line rate in both directions. The recorder FIFO reached its bound only in the long case (17.89 us of 20.48 us in CI). Every other bound was reached exactly (Top-level testbench, Scrub periods). |
 | Words that hold no data | weakness | Post-mortem addresses 500 to 511 of every slot are never written while the buffer records and are read only by the frozen sweep, so upsets there build up through a long recording, and a double error that the sweep then finds raises the mute. Table addresses 1,000 to 1,023 of each bank are never read or written. The scrub watch leaves both out. |
-| Half-cycle paths | unchecked | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. Their half-cycle paths have not been read in a routed report. |
+| Half-cycle paths | target missed | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. In the image routed without copy fences (twelfth routed run) the worst clk_bunch path is such a half-cycle path, from a bunch reset copy into the post-mortem RAM's port enable (65.19 MHz). The other half-cycle paths have not been read. |
 | ADC FIFO latency change | target missed | Since `da34910` each read-side copy of the FIFO level check also keeps a band of the sums seen since the read started (specification, section Fiducial). A lost or extra ADC edge then mutes within 9 cycles at any ADC phase, also when it falls in the cycle in which the drifting ADC edge passes a sampling point, except at the first such passage since the read started, and a one-cycle read stall mutes within 5. In `latency_slip_crossing` 8 of 22 such slips muted only after 1,009 cycles on the RTL of `5569e6d` and none did on `da34910`. A slip in the cycle of the ADC edge's first passage through a sampling point since the read started is still seen only at the next marker, up to 1,014 cycles plus the mute path `G` (1,014 measured in `latency_slip_first_crossing`, which checks the next marker and not the one-turn limit). An ADC clock that swings across its sampling point, as in the top-level cases, passes it long before ready. The top-level cases `adc_slip_lost_rising`, `adc_slip_lost_falling`, `adc_slip_extra_rising` and `adc_slip_extra_falling`, written from the specification against the RTL of `5569e6d`, where `amp_enable` fell 10,110 to 10,139 ns after the slip, pass on the merged RTL of `f1548ea` (85.0 to 93.5 ns), and so do their controls `adc_slip_lost_clear` and `adc_slip_extra_clear` (92.5 and 86.0 ns). The ADC edge may now drift through only one of the two sampling points, which an ADC phase within 2 ns of its value at acquisition always meets, and a drift through both mutes once with cause 3 (`latency_drift_limit`). `make test-timing` gave 21 passed on `53b26f9`, `make test-lib` 20 passed on `b03fae2`, `make campaign-short` on `94344e5` gave 240 of 240 upsets without a changed sample and the self-check 10 of 10 (its population of 35,331 flop bits takes in the band registers, but this draw hit none of them), and `make test-datapath` 71 passed and `make test-top TOP_JOBS=2 TOP_BUILD_JOBS=2` 44 passed with the listed miss `recorder_long_rate` on `da34910`, whose RTL `53b26f9` keeps. `make implementation` on `53b26f9` synthesized and packed the image (44,514 LUT4, 44,421 flip-flops, 59,303 LUT cells or 70 %). Out of context the FIFO's read clock routes at 153.49 MHz (155.91 before) and `lfb_timing` at 142.69 MHz, but the band logic has not been timed in the placed image, and the library page still describes the step check alone. |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
@@ -182,7 +188,7 @@ Failing checks that stay in CI as known misses are listed in
 | Top-level case time | weakness | In `make ci` on `84cc10e`, with 15 cases side by side and three placements on the machine, `coefficient_unlock` and `config_near_reset` were still running without a failed check when they hit the 240 s wall-clock limit (`TOP_CASE_LIMIT`). The limit, which only catches a hung case, is 600 s since `1a733c2`. |
 | Register bank and path size | estimate exceeded | With the next-state functions shared, the register engine synthesizes to 4,196 LUT4 and 511 CCU2C out of context on `84cc10e` (about 12,400 LUT4 with three functions) and to 4,342 LUT4 and 571 CCU2C on `213bc15` with the streamed reply headers, and the coefficient banks still add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
-| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 prints hold violations after routing, under "Hold/min time violations", and only when there are any. `make pnr` now fails unless routing completed, a timing report follows it and no hold violation was printed (`check-pnr-log-cases`), but no run has routed. |
+| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 prints hold violations after routing, under "Hold/min time violations", and only when there are any. `make pnr` now fails unless routing completed, a timing report follows it and no hold violation was printed (`check-pnr-log-cases`). The only routed run, without copy fences on seed 1 (twelfth routed run), printed no hold violation. The banded image has not routed, so the release items were not run. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
 | Placers with fences | open | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die, so every fence is a whole-width stripe (run records Full image, third and fourth routed run). On the netlist with shared next-state functions it does not finish with the plain fences (eighth and ninth routed run), so `make pnr` places twice and binds the copy flip-flops fed through M from the first placement (pin and bank plan, Floorplan). The 9,768 copy flip-flops fed by their own slice's LUT and the carry chains are still legalised in their stripes. A variant that also packed each coefficient copy's words into a compact block did not converge in the analytic phase (ninth routed run). |
 | Shared next-state functions | weakness | One next-state function now feeds all three copies of the engine's and the bank's state, and one decoder all three double-error flags of a RAM port (design review, L1). Every flip-flop and RAM upset is still outvoted, but a single-event transient or a configuration-memory upset in that logic reaches all three copies, which the unit's fault model leaves out. The timing of these functions, which fan out to three bands, was read only out of context. The review's reset hazard at the bank's commit (L3) is fixed by reasoning only, because a zero-delay simulation cannot place a reset inside a setup window. |
