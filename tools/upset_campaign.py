@@ -77,7 +77,7 @@ def unit_of(path):
 
 def kind_of(module, variable):
     name = variable.split(".")[-1]
-    if module == "lfb_coeff_bank_copy" and name in ("ring", "word"):
+    if module == "lfb_coeff_bank_copy" and name == "stored":
         return "coefficient word"
     if module == "lfb_register_bank_state" and name == "config_state":
         return "configuration"

@@ -1,7 +1,9 @@
-// Coefficient bank of one datapath unit, both banks in three copies. Each copy
-// keeps its words in a ring rather than a block with word enables, because the
-// block's sweep multiplexer and write-data fan-out were the densest wiring of
-// the image.
+// Coefficient bank of one datapath unit: both banks of its words in three
+// copies on clk_bunch, each word behind its own clock enable. The words of the
+// bank in hand are voted next to the multipliers and reach the datapath two
+// registers later. A sweep pointer reads one word per cycle in every copy, and
+// a copy whose word differs from the vote of the three rewrites it through its
+// own write path. Each copy answers the register bank on its own request port.
 module lfb_coeff_bank
   import lfb_pkg::*;
 #(
@@ -19,11 +21,11 @@ module lfb_coeff_bank
   input  logic                             bank,
   output logic [WORDS-1:0][COEFF_BITS-1:0] words,
 
-  // a copy's word, phase or shift is being repaired
+  // a copy's word or sweep pointer is being repaired
   output logic                             repair
 );
-  localparam int PLACES     = 2 * WORDS;
-  localparam int PHASE_BITS = $clog2(PLACES);
+  localparam int SLOTS        = 2 * WORDS;
+  localparam int POINTER_BITS = $clog2(SLOTS);
 
   function automatic int widest();
     int bits = 1;
@@ -32,9 +34,9 @@ module lfb_coeff_bank
     return bits;
   endfunction
 
-  localparam int RING_BITS = widest();
+  localparam int READ_BITS = widest();
 
-  // ring phase
+  // sweep pointer
   logic power_on_reset;
 
   vote3 #(.WIDTH(1)) power_on_vote (
@@ -42,45 +44,40 @@ module lfb_coeff_bank
     .y(power_on_reset)
   );
 
-  logic [2:0][PHASE_BITS-1:0] phase_copies;
-  logic [2:0]                 shift_copies;
-  logic                       phase_repair;
+  logic [2:0][POINTER_BITS-1:0] pointer_copies;
+  logic                         pointer_repair;
 
-  tmr_counter #(.WIDTH(PHASE_BITS), .MODULO(PLACES), .VOTED_LOOP(1'b0), .WATCH(1'b1)) phase (
-    .clk(clk_bunch), .reset(power_on_reset), .enable_copies(shift_copies), .load_copies(3'b000),
-    .load_value_copies('0), .count_copies(phase_copies), .last_copies(),
-    .repair(phase_repair)
+  tmr_counter #(.WIDTH(POINTER_BITS), .MODULO(SLOTS), .VOTED_LOOP(1'b0), .WATCH(1'b1)) sweep (
+    .clk(clk_bunch), .reset(power_on_reset), .enable_copies(3'b111), .load_copies(3'b000),
+    .load_value_copies('0), .count_copies(pointer_copies), .last_copies(),
+    .repair(pointer_repair)
   );
 
   // copies
   logic [2:0][WORDS-1:0][COEFF_BITS-1:0] selected_copies;
-  logic [2:0][RING_BITS-1:0]             read_copies;
-  logic [2:0]                            held_copies;
+  logic [2:0][READ_BITS-1:0]             read_copies;
   logic [2:0]                            rewrite_copies;
 
-  lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .RING_BITS(RING_BITS), .PHASE_BITS(PHASE_BITS),
-                        .COPY(0)) copy_a (
+  lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .READ_BITS(READ_BITS),
+                        .POINTER_BITS(POINTER_BITS), .COPY(0)) copy_a (
     .clk(clk_bunch), .power_on_reset(power_on_reset_copies[0]), .reset(reset_copies[0]),
     .hold_in(hold_copies[0]), .request(request_copies[0]), .response(response_copies[0]), .bank,
-    .selected(selected_copies[0]), .phase(phase_copies[0]), .phase_copies, .read_copies,
-    .held_copies, .read(read_copies[0]),
-    .held(held_copies[0]), .shift(shift_copies[0]), .rewrite(rewrite_copies[0])
+    .selected(selected_copies[0]), .pointer(pointer_copies[0]), .pointer_copies, .read_copies,
+    .read(read_copies[0]), .rewrite(rewrite_copies[0])
   );
-  lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .RING_BITS(RING_BITS), .PHASE_BITS(PHASE_BITS),
-                        .COPY(1)) copy_b (
+  lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .READ_BITS(READ_BITS),
+                        .POINTER_BITS(POINTER_BITS), .COPY(1)) copy_b (
     .clk(clk_bunch), .power_on_reset(power_on_reset_copies[1]), .reset(reset_copies[1]),
     .hold_in(hold_copies[1]), .request(request_copies[1]), .response(response_copies[1]), .bank,
-    .selected(selected_copies[1]), .phase(phase_copies[1]), .phase_copies, .read_copies,
-    .held_copies, .read(read_copies[1]),
-    .held(held_copies[1]), .shift(shift_copies[1]), .rewrite(rewrite_copies[1])
+    .selected(selected_copies[1]), .pointer(pointer_copies[1]), .pointer_copies, .read_copies,
+    .read(read_copies[1]), .rewrite(rewrite_copies[1])
   );
-  lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .RING_BITS(RING_BITS), .PHASE_BITS(PHASE_BITS),
-                        .COPY(2)) copy_c (
+  lfb_coeff_bank_copy #(.WORDS(WORDS), .WORD_BITS(WORD_BITS), .READ_BITS(READ_BITS),
+                        .POINTER_BITS(POINTER_BITS), .COPY(2)) copy_c (
     .clk(clk_bunch), .power_on_reset(power_on_reset_copies[2]), .reset(reset_copies[2]),
     .hold_in(hold_copies[2]), .request(request_copies[2]), .response(response_copies[2]), .bank,
-    .selected(selected_copies[2]), .phase(phase_copies[2]), .phase_copies, .read_copies,
-    .held_copies, .read(read_copies[2]),
-    .held(held_copies[2]), .shift(shift_copies[2]), .rewrite(rewrite_copies[2])
+    .selected(selected_copies[2]), .pointer(pointer_copies[2]), .pointer_copies, .read_copies,
+    .read(read_copies[2]), .rewrite(rewrite_copies[2])
   );
 
   // vote next to the multipliers, then two datapath registers
@@ -95,13 +92,9 @@ module lfb_coeff_bank
     words  <= staged;
   end
 
-  logic shift_differ;
-
-  assign shift_differ = shift_copies != 3'b000 && shift_copies != 3'b111;
-
   always_ff @(posedge clk_bunch or posedge power_on_reset) begin
     if (power_on_reset) repair <= 1'b0;
-    else                repair <= (|rewrite_copies) | phase_repair | shift_differ;
+    else                repair <= (|rewrite_copies) | pointer_repair;
   end
 endmodule
 
@@ -109,11 +102,11 @@ endmodule
 module lfb_coeff_bank_copy
   import lfb_pkg::*;
 #(
-  parameter int                    WORDS      = 1,
-  parameter logic [WORDS-1:0][7:0] WORD_BITS  = {WORDS{8'(COEFF_BITS)}},
-  parameter int                    RING_BITS  = COEFF_BITS,
-  parameter int                    PHASE_BITS = 1,
-  parameter int                    COPY       = 0
+  parameter int                    WORDS        = 1,
+  parameter logic [WORDS-1:0][7:0] WORD_BITS    = {WORDS{8'(COEFF_BITS)}},
+  parameter int                    READ_BITS    = COEFF_BITS,
+  parameter int                    POINTER_BITS = 1,
+  parameter int                    COPY         = 0
 ) (
   input  logic                             clk,
   input  logic                             power_on_reset,
@@ -126,91 +119,66 @@ module lfb_coeff_bank_copy
   input  logic                             bank,
   output logic [WORDS-1:0][COEFF_BITS-1:0] selected,
 
-  input  logic [PHASE_BITS-1:0]            phase,
-  input  logic [2:0][PHASE_BITS-1:0]       phase_copies,
-  input  logic [2:0][RING_BITS-1:0]        read_copies,
-  input  logic [2:0]                       held_copies,
-  output logic [RING_BITS-1:0]             read,
-  output logic                             held,
-  output logic                             shift,
+  input  logic [POINTER_BITS-1:0]          pointer,
+  input  logic [2:0][POINTER_BITS-1:0]     pointer_copies,
+  input  logic [2:0][READ_BITS-1:0]        read_copies,
+  output logic [READ_BITS-1:0]             read,
   output logic                             rewrite
 );
-  localparam int PLACES       = 2 * WORDS;
-  localparam int QUIET_CYCLES = PLACES + 16;
+  localparam int SLOTS        = 2 * WORDS;
+  localparam int QUIET_CYCLES = 16;
   localparam int QUIET_BITS   = $clog2(QUIET_CYCLES + 1);
 
-  // A word read at the head is three shifts on when its write-back is decided
-  localparam int REPAIR_FROM = (PLACES - (3 % PLACES)) % PLACES;
-  localparam int REPAIR_INTO = (REPAIR_FROM + PLACES - 1) % PLACES;
-
-  function automatic logic [RING_BITS-1:0] mask_of(input logic [PHASE_BITS-1:0] place);
-    logic [RING_BITS-1:0] mask = '0;
+  function automatic logic [READ_BITS-1:0] mask_of(input logic [POINTER_BITS-1:0] slot);
+    logic [READ_BITS-1:0] mask = '0;
     for (int w = 0; w < WORDS; w++)
-      if (32'(place) >> 1 == w) mask = RING_BITS'((1 << int'(WORD_BITS[w])) - 1);
+      if (32'(slot) >> 1 == w) mask = READ_BITS'((1 << int'(WORD_BITS[w])) - 1);
     return mask;
   endfunction
 
   // registered reset and hold
   logic       reset_seen;
   logic [1:0] hold_chain;
-  logic       stopped;
   logic       blocked;
 
-  // Every copy votes the same three synchronized holds into its own stop
-  // register, so the rings stop and start in one cycle even when the hold
-  // synchronizers resolve apart. The vote sits before the register, so the
-  // stop drives the ring and phase enables straight from a flip-flop.
   always_ff @(posedge clk or posedge power_on_reset) begin
     if (power_on_reset) begin
       reset_seen <= 1'b1;
       hold_chain <= '1;
-      stopped    <= 1'b1;
     end else begin
       reset_seen <= reset;
       hold_chain <= {hold_chain[0], hold_in};
-      stopped    <= (held_copies[0] & held_copies[1]) | (held_copies[0] & held_copies[2])
-                  | (held_copies[1] & held_copies[2]);
     end
   end
 
-  assign held    = hold_chain[1];
-  assign shift   = !stopped;
-  assign blocked = reset_seen | hold_chain[1] | stopped;
+  assign blocked = reset_seen | hold_chain[1];
 
-  // ring and cache
-  logic [PLACES-1:0][RING_BITS-1:0] ring;
-  logic                             host_write, repair, load;
-  logic [RING_BITS-1:0]             write_word, repair_word;
+  // words, slot 2 * s + b holding slot s of bank b
+  logic [SLOTS-1:0][READ_BITS-1:0] stored;
+  logic                            host_write, repair;
+  logic [POINTER_BITS-1:0]         served_target, repair_target;
+  logic [READ_BITS-1:0]            served_data, repair_word;
+  logic [READ_BITS-1:0]            write_word;
+  logic [POINTER_BITS-1:0]         write_target;
 
-  assign load = shift && phase == '0;
+  assign write_word   = host_write ? served_data : repair_word;
+  assign write_target = host_write ? served_target : repair_target;
 
-  always_ff @(posedge clk or posedge power_on_reset) begin
-    if (power_on_reset) begin
-      ring <= '0;
-    end else if (shift) begin
-      for (int place = 0; place < PLACES - 1; place++)
-        ring[place] <= ring[place + 1];
-      ring[PLACES - 1] <= ring[0];
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : word
+    localparam int BITS = int'(WORD_BITS[slot / 2]);
 
-      if (repair)     ring[REPAIR_INTO] <= repair_word;
-      if (host_write) ring[PLACES - 1]  <= write_word;
-    end
-  end
+    logic enable;
 
-  // the cache words side by side, for the bank select and the testbenches
-  logic [PLACES-1:0][RING_BITS-1:0] cached;
-
-  for (genvar place = 0; place < PLACES; place++) begin : cache
-    localparam int BITS = int'(WORD_BITS[place / 2]);
-
-    logic [BITS-1:0] word;
+    assign enable = (host_write || repair) && write_target == POINTER_BITS'(slot);
 
     always_ff @(posedge clk or posedge power_on_reset) begin
-      if (power_on_reset) word <= '0;
-      else if (load)      word <= ring[place][BITS-1:0];
+      if (power_on_reset) stored[slot][BITS-1:0] <= '0;
+      else if (enable)    stored[slot][BITS-1:0] <= write_word[BITS-1:0];
     end
 
-    assign cached[place] = RING_BITS'(word);
+    if (BITS < READ_BITS) begin : narrow
+      assign stored[slot][READ_BITS-1:BITS] = '0;
+    end
   end
 
   for (genvar w = 0; w < WORDS; w++) begin : select
@@ -218,75 +186,77 @@ module lfb_coeff_bank_copy
 
     logic [BITS-1:0] chosen;
 
-    assign chosen      = bank ? cached[2 * w + 1][BITS-1:0] : cached[2 * w][BITS-1:0];
+    assign chosen      = bank ? stored[2 * w + 1][BITS-1:0] : stored[2 * w][BITS-1:0];
     assign selected[w] = COEFF_BITS'(chosen);
   end
 
   // request port
-  logic [1:0]            request_chain;
-  logic                  reading, writing, loading, busy;
-  logic                  serving;
-  logic [PHASE_BITS-1:0] target, served_target;
-  logic [RING_BITS-1:0]  served_data;
-  logic                  second_load;
-  logic                  in_range, pending, withdrawn;
+  logic [1:0]              request_chain;
+  logic                    reading, writing, busy;
+  logic                    serving;
+  logic [POINTER_BITS-1:0] target;
+  logic                    in_range, pending, withdrawn;
 
   assign in_range   = 32'(request.word) < WORDS;
-  assign target     = PHASE_BITS'({request.word, request.bank});
-  assign busy       = reading || writing || loading;
+  assign target     = POINTER_BITS'({request.word, request.bank});
+  assign busy       = reading || writing;
   assign pending    = request_chain[1] != response.toggle && !busy;
   assign withdrawn  = busy && request_chain[1] != serving;
-  assign host_write = writing && !blocked && !withdrawn && phase == served_target;
-  assign write_word = served_data;
+  assign host_write = writing && !blocked && !withdrawn;
 
-  // sweep: own head, the three heads registered here, vote and write-back
-  logic [2:0][PHASE_BITS-1:0] phases_seen;
-  logic [PHASE_BITS-1:0]      read_phase, vote_phase, repair_phase;
-  logic [2:0][RING_BITS-1:0]  reads_seen;
-  logic [2:0]                 shifted;
-  logic                       agree;
-  logic                       read_match, capture;
-  logic [QUIET_BITS-1:0]      quiet_count;
-  logic [PHASE_BITS-1:0]      taken_place;
-  logic [RING_BITS-1:0]       vote;
-  logic                       fresh, repair_due;
+  // sweep: own read, the three reads registered here, vote and write-back
+  logic [READ_BITS-1:0]         pointed;
+  logic [2:0][POINTER_BITS-1:0] pointers_seen;
+  logic [POINTER_BITS-1:0]      read_pointer, vote_pointer;
+  logic [2:0][READ_BITS-1:0]    reads_seen;
+  logic                         agree;
+  logic                         read_match, capture;
+  logic [QUIET_BITS-1:0]        quiet_count;
+  logic [POINTER_BITS-1:0]      taken_slot;
+  logic [READ_BITS-1:0]         vote;
+  logic                         fresh, repair_due;
+
+  // The sweep read is most of a copy's logic, so it is built from the slices'
+  // own multiplexers, which keeps its inner nets off general routing.
+  lfb_wide_mux #(.INPUTS(SLOTS), .WIDTH(READ_BITS), .SELECT_BITS(POINTER_BITS)) sweep_read (
+    .data(stored), .select(pointer), .result(pointed)
+  );
 
   always_ff @(posedge clk) begin
-    read        <= ring[0];
-    read_phase  <= phase;
-    phases_seen <= phase_copies;
-    read_match  <= reading && phase == served_target;
+    read          <= pointed;
+    read_pointer  <= pointer;
+    pointers_seen <= pointer_copies;
+    read_match    <= reading && pointer == served_target;
 
-    reads_seen  <= read_copies;
-    vote_phase  <= read_phase;
-    agree       <= phases_seen[0] == phases_seen[1] && phases_seen[1] == phases_seen[2];
-    capture     <= read_match;
-    shifted     <= {shifted[1:0], shift};
+    reads_seen    <= read_copies;
+    vote_pointer  <= read_pointer;
+    agree         <= pointers_seen[0] == pointers_seen[1] && pointers_seen[1] == pointers_seen[2];
+    capture       <= read_match;
 
-    repair_due   <= agree && vote != reads_seen[COPY];
-    repair_word  <= vote;
-    repair_phase <= vote_phase;
+    repair_due    <= agree && vote != reads_seen[COPY];
+    repair_word   <= vote;
+    repair_target <= vote_pointer;
   end
 
   assign vote  = (reads_seen[0] & reads_seen[1]) | (reads_seen[0] & reads_seen[2])
                | (reads_seen[1] & reads_seen[2]);
-  assign fresh = quiet_count != '0 && repair_phase == taken_place;
+  assign fresh = quiet_count != '0 && repair_target == taken_slot;
 
-  // The write-back lands where the word read three cycles ago now is, which
-  // holds only if the ring moved in each of those cycles.
-  assign repair  = repair_due && !fresh && !blocked && shift && shifted == 3'b111;
+  // The host write has the write path to itself in its cycle, and its word
+  // was read before the write, so that write-back is dropped too.
+  assign repair  = repair_due && !fresh && !blocked && !host_write;
   assign rewrite = repair;
 
-  // The other copies can take a write up to a ring turn later, and until they
+  // The other copies can take a write a few cycles later, and until they
   // have the vote is still the old word, so the word that this copy took last
-  // is not written back for a ring turn and 16 cycles.
+  // is not written back for 16 cycles.
   always_ff @(posedge clk or posedge power_on_reset) begin
     if (power_on_reset) begin
       quiet_count <= '0;
-      taken_place <= '0;
+      taken_slot  <= '0;
     end else if (host_write) begin
       quiet_count <= QUIET_BITS'(QUIET_CYCLES);
-      taken_place <= served_target;
+      taken_slot  <= served_target;
     end else if (quiet_count != '0) begin
       quiet_count <= quiet_count - 1'b1;
     end
@@ -299,11 +269,9 @@ module lfb_coeff_bank_copy
       response      <= '0;
       reading       <= 1'b0;
       writing       <= 1'b0;
-      loading       <= 1'b0;
       serving       <= 1'b0;
       served_target <= '0;
       served_data   <= '0;
-      second_load   <= 1'b0;
     end else begin
       request_chain <= {request_chain[0], request.toggle};
 
@@ -315,7 +283,7 @@ module lfb_coeff_bank_copy
         reading       <= !request.write;
         serving       <= request_chain[1];
         served_target <= target;
-        served_data   <= request.data[RING_BITS-1:0] & mask_of(target);
+        served_data   <= request.data[READ_BITS-1:0] & mask_of(target);
       end
 
       // A copy that is still busy when the next request arrives drops its
@@ -324,26 +292,13 @@ module lfb_coeff_bank_copy
       if (withdrawn || (busy && blocked)) begin
         reading          <= 1'b0;
         writing          <= 1'b0;
-        loading          <= 1'b0;
         response.toggle  <= serving;
         response.refused <= 1'b1;
       end else begin
-        // A copy that resolved the request a cycle later takes the write a
-        // ring turn later, and its first load after that is the second one
-        // here, so the done waits for the second load.
         if (host_write) begin
-          writing     <= 1'b0;
-          loading     <= 1'b1;
-          second_load <= 1'b0;
-        end
-
-        if (loading && load) begin
-          second_load <= 1'b1;
-          if (second_load) begin
-            loading          <= 1'b0;
-            response.toggle  <= serving;
-            response.refused <= 1'b0;
-          end
+          writing          <= 1'b0;
+          response.toggle  <= serving;
+          response.refused <= 1'b0;
         end
 
         if (reading && capture) begin

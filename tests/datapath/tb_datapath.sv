@@ -294,13 +294,10 @@ module tb_datapath;
   endfunction
 
   // Coefficient words are placed in all three copies of each unit's bank.
-  // Slot s of bank b is ring word 2 * s + b (the equalizer keeps qr and qi of
-  // a tap in slots 2k and 2k + 1, the synthesizer the taps of one phase side
-  // by side), found at the place that the copy's phase gives, and the cache
-  // takes it at the next phase 0. Right after the power-on reset the phase is
-  // 0, so the first edge loads it.
+  // Slot s of bank b is word 2 * s + b (the equalizer keeps qr and qi of a tap
+  // in slots 2k and 2k + 1, the synthesizer the taps of one phase side by side).
   `define LOAD_COPY(copy, unit, places, word, bank, value) \
-    unit.coefficients.copy.ring[(2 * (word) + (bank) - int'(unit.coefficients.phase.copy.count) + (places)) % (places)] = value;
+    unit.coefficients.copy.stored[2 * (word) + (bank)] = value;
   `define LOAD_WORD(unit, places, word, bank, value) begin \
     `LOAD_COPY(copy_a, unit, places, word, bank, value) \
     `LOAD_COPY(copy_b, unit, places, word, bank, value) \

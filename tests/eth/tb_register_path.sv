@@ -1895,13 +1895,13 @@ module tb_register_path;
           && reply.status[0] == 0 && reply.words[0] == 32'hffffffff && reply.words[1] == 32'h400
           && reply.words[2] == 32'd17 && reply.status[6] == STATUS_BAD_ADDRESS
           && reply.status[7] == STATUS_REFUSED
-          && filter_coefficients.copy_a.cached[1] == 18'h3ffff
-          && filter_coefficients.copy_b.cached[1] == 18'h3ffff
-          && filter_coefficients.copy_c.cached[1] == 18'h3ffff
-          && front_end_coefficients.copy_a.cached[1] == 18'h00400
-          && front_end_coefficients.copy_b.cached[1] == 18'h00400
-          && front_end_coefficients.copy_c.cached[1] == 18'h00400
-          && filter_coefficients.copy_a.cached[33] == 18'd17,
+          && filter_coefficients.copy_a.stored[1] == 18'h3ffff
+          && filter_coefficients.copy_b.stored[1] == 18'h3ffff
+          && filter_coefficients.copy_c.stored[1] == 18'h3ffff
+          && front_end_coefficients.copy_a.stored[1] == 18'h00400
+          && front_end_coefficients.copy_b.stored[1] == 18'h00400
+          && front_end_coefficients.copy_c.stored[1] == 18'h00400
+          && filter_coefficients.copy_a.stored[33] == 18'd17,
           "coefficient_bank_write_read");
 
     ops = {write_op(24'h000100, 32'd5), write_op(24'h011003, 32'h12345678),

@@ -188,13 +188,13 @@
         && dut.access_request_copies[0].address < 24'h300;
   endfunction
 
-  // Cached coefficient word of one copy, in the unit that reads it. Slot s of
-  // bank b is cache place 2 * s + b.
+  // Stored coefficient word of one copy, in the unit that reads it. Slot s of
+  // bank b is word 2 * s + b.
 `define COEFFICIENT_WORD(unit, words, local_word) \
     case (copy) \
-      0: return 18'(dut.unit.coefficients.copy_a.cached[2 * (local_word) + bank]); \
-      1: return 18'(dut.unit.coefficients.copy_b.cached[2 * (local_word) + bank]); \
-      default: return 18'(dut.unit.coefficients.copy_c.cached[2 * (local_word) + bank]); \
+      0: return 18'(dut.unit.coefficients.copy_a.stored[2 * (local_word) + bank]); \
+      1: return 18'(dut.unit.coefficients.copy_b.stored[2 * (local_word) + bank]); \
+      default: return 18'(dut.unit.coefficients.copy_c.stored[2 * (local_word) + bank]); \
     endcase
 
   // The equalizer keeps qr and qi of a tap in neighbouring slots, and the
@@ -749,13 +749,11 @@
   // One bit of one copy per unit, flipped half a cycle before the edge that
   // registers it. The unit names are those of the repaired counters. The
   // coefficient words are bank 1 words, which the cases make active.
-// A coefficient word moves one ring place per cycle, so its place is taken
-// from the copy's own phase.
-`define FLIP_RING(prefix, places, index) \
+`define FLIP_WORD(prefix, index) \
     case (copy) \
-      0: prefix.copy_a.ring[((index) - int'(prefix.phase.copy_a.count) + (places)) % (places)][0] ^= 1'b1; \
-      1: prefix.copy_b.ring[((index) - int'(prefix.phase.copy_b.count) + (places)) % (places)][0] ^= 1'b1; \
-      default: prefix.copy_c.ring[((index) - int'(prefix.phase.copy_c.count) + (places)) % (places)][0] ^= 1'b1; \
+      0: prefix.copy_a.stored[index][0] ^= 1'b1; \
+      1: prefix.copy_b.stored[index][0] ^= 1'b1; \
+      default: prefix.copy_c.stored[index][0] ^= 1'b1; \
     endcase
 `define FLIP_COPY(prefix, suffix) \
     case (copy) \
@@ -776,22 +774,22 @@
       end
       "front_end_coefficients": begin
         @(negedge dut.clk_bunch);
-        `FLIP_RING(dut.front_end.coefficients, 2, 1)
+        `FLIP_WORD(dut.front_end.coefficients, 1)
         what = {what, ", word 0x238 bit 0"};
       end
       "filter_coefficients": begin
         @(negedge dut.clk_bunch);
-        `FLIP_RING(dut.filter_bank.coefficients, 36, 2 * 3 + 1)
+        `FLIP_WORD(dut.filter_bank.coefficients, 2 * 3 + 1)
         what = {what, ", word 0x203 bit 0"};
       end
       "equalizer_coefficients": begin
         @(negedge dut.clk_bunch);
-        `FLIP_RING(dut.equalizer.coefficients, 32, 2 * equalizer_slot(2) + 1)
+        `FLIP_WORD(dut.equalizer.coefficients, 2 * equalizer_slot(2) + 1)
         what = {what, ", word 0x212 bit 0"};
       end
       "synthesizer_coefficients": begin
         @(negedge dut.clk_bunch);
-        `FLIP_RING(dut.synthesizer.coefficients, 48, 2 * synthesizer_slot(5) + 1)
+        `FLIP_WORD(dut.synthesizer.coefficients, 2 * synthesizer_slot(5) + 1)
         what = {what, ", word 0x225 bit 0"};
       end
       "adc_capture": begin
@@ -824,7 +822,7 @@
   endtask
 
 `undef FLIP_COPY
-`undef FLIP_RING
+`undef FLIP_WORD
 
   // ------------------------------------------------------------------
   // the error counters' own RAM, three 12-bit words per counter at
