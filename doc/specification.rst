@@ -1041,79 +1041,54 @@ and qi of tap ``k`` (local words ``k`` and ``8 + k``) in slots ``2k`` and
 ``4m + k``, which feeds phase ``k``, is slot ``6k + m``. A local word past the
 last is passed on unchanged and refused by the bank.
 
-A copy keeps its ``2 * WORDS`` words (``PLACES``) in a ring, a shift register
-of ``PLACES`` places as wide as the unit's widest word. Slot ``s`` of bank
-``b`` is ring word ``2 * s + b``. One phase counter in three copies (a
-copy-and-repair counter) counts 0 to ``PLACES - 1``, and in every cycle in which
-the copy shifts, every place takes the word of the place above it, the head
-(place 0) goes round to the last place, and the phase advances. Place ``j``
-then holds ring word ``(j + phase) mod PLACES``, so the head holds the word
-that the phase names. In a cycle in which the copy shifts at phase 0, every
-place is loaded into a cache of ``PLACES`` words, each of its own stored width.
-For example, in the synthesizer (24 words, 48 places) tap 5 of bank 1 is slot
-7 and ring word 15. It is at the head at phase 15, and it reaches the cache 33
-cycles later, at the next phase 0.
+A copy keeps its ``2 * WORDS`` words (``SLOTS``) as registers of their own
+stored widths, each behind its own clock enable, and only a host write or a
+sweep write-back of that word raises the enable. Slot ``s`` of bank ``b`` is
+stored word ``2 * s + b``. For example, in the synthesizer (24 words, 48
+stored words) tap 5 of bank 1 is slot 7 and stored word 15.
 
 The datapath gives the bank of the sample in hand every cycle. The bank
-selects cache word ``2 * s`` or ``2 * s + 1`` in each copy, the three are voted
-next to the multipliers, and the vote is registered twice, so the voted words
-reach the datapath two cycles after the bank (``COEFF_LATENCY``). These
+selects stored word ``2 * s`` or ``2 * s + 1`` in each copy, the three are
+voted next to the multipliers, and the vote is registered twice, so the voted
+words reach the datapath two cycles after the bank (``COEFF_LATENCY``). These
 registers are rewritten every cycle, so an upset in one of them spoils one
-bunch for one turn. The ring, the cache load and the bank select connect
-neighbouring places only, so no word needs an enable of its own and no write
-data goes to every word.
+bunch for one turn.
 
-The coefficient hold passes a two-flop synchronizer in each copy. Every copy
-votes the three synchronized holds into a stop register of its own and shifts
-in every cycle in which that register is low, so the copies stop and start in
-the same cycle even when their synchronizers resolve a cycle apart. An upset in
-one copy's stop register makes that copy stand for one cycle while the others
-shift, or shift once alone while they stand. Its phase is repaired by the phase
-counter and its ring and cache by the sweep, as after any other slip. While the ring stands,
-the phase and the cache stand too, and every stored bit is behind a low clock
-enable while the bunch clock is switched. A bunch reset does not stop the
-ring.
-
-A sweep repairs the copies. Each copy registers its own head word, registers
-the three copies' registered heads in a register of its own and votes them
-there. If the three registered phases agree and the vote differs from its own
-read, the copy puts the vote into its ring three cycles after the read, at the
-place that the word has reached by then. A copy writes back only when its own
-registered reset is low, its stop register is low, the ring has shifted in
-each of the three cycles, and the word is not the one that the copy itself
-took from the host in the last ``PLACES + 16`` cycles. Every copy has its own read, vote and write-back path,
-so no single path can write one wrong word into all three copies. A full pass
-takes ``PLACES`` cycles (at most 48, 0.48 us), and a wrong cache word is
-reloaded at most ``PLACES`` cycles after its ring word is right again.
+A sweep repairs the copies. One sweep pointer in three copies (a
+copy-and-repair counter) counts 0 to ``SLOTS - 1`` in every cycle. Each copy
+reads the stored word that its own pointer names through a multiplexer built
+from the slices' own multiplexers (``lfb_wide_mux``), registers it with the
+pointer, registers the three copies' registered reads in a register of its
+own and votes them there. If the three registered pointers agree and the vote
+differs from its own read, the copy writes the vote back into that word three
+cycles after the read, through its own write path. A copy writes back only
+when its own registered reset and registered hold are low, no host write
+takes its write path in that cycle, and the word is not the one that the copy
+itself took from the host in the last 16 cycles. Every copy has its own read,
+vote and write-back path, so no single path can write one wrong word into all
+three copies. A full pass takes ``SLOTS`` cycles (at most 48, 0.48 us).
 
 The register bank reaches a unit through one request port per copy. Copy ``k``
 of the register bank drives a request toggle, the operation (write or read),
 the bank, the local word and 18 bits of data, all held until the next
 request. Copy ``k`` of the unit passes the toggle through its own two-flop
 synchronizer and latches the operation, the word and the data masked to the
-stored bits. A write is taken by that copy alone, in the cycle in which its
-head holds the word and its registered reset, its hold and the vote of the
-holds are low. A copy whose synchronizer resolved a cycle later than the
-others takes the same write a ring turn later, so its first cache load after
-the take is the others' second. Every copy therefore answers done at its
-second cache load after the take, and the voted done is reached only when all
-three caches hold the word, so a swap that follows it selects the new word in
-every copy. A reset or hold that rises between the take and that load makes
-the copy answer refused, although the word may have been taken, which a
-readback shows. A write takes at most ``3 * PLACES`` cycles after the
-synchronizer (1.44 us in the synthesizer). The word that a copy took is not
-written back by its own sweep for ``PLACES + 16`` cycles, because the vote is
-still the old word until a second copy has taken it. A read waits for the head
-to hold the word and returns that copy's vote of the three registered heads.
-In both cases the copy then flips its acknowledge toggle and holds a status
-(done or refused) and the read data. A copy whose hold is set answers refused
-and writes nothing.
+stored bits. A write is taken by that copy alone in the next cycle, if its
+registered reset and its registered hold are low, and the copy answers done in
+the same cycle. A copy whose synchronizer resolved a cycle later than the
+others takes the write a cycle later, long before a swap requested after the
+voted done can reach the bunch domain. The word that a copy took is not
+written back by its own sweep for 16 cycles, because the vote is still the old
+word until a second copy has taken it. A read waits for the copy's pointer to
+name the word and returns that copy's vote of the three registered reads, at
+most ``SLOTS + 3`` cycles after the synchronizer. In both cases the copy then
+flips its acknowledge toggle and holds a status (done or refused) and the read
+data. A copy whose reset or hold is set answers refused and writes nothing.
 
 The register bank issues the next request once two copies have answered, so
-the third can still be busy. A copy that sees the next toggle while busy
-drops its operation and answers it refused with the old toggle, so that the
-new request is seen as pending. By then a late copy has always taken a write,
-because the voted done comes after its take.
+the third can still be busy with a read. A copy that sees the next toggle
+while busy drops its operation and answers it refused with the old toggle, so
+that the new request is seen as pending.
 
 On the control side each register bank copy synchronizes the three
 acknowledge toggles with a two-flop chain each. The operation completes when at
