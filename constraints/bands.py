@@ -54,7 +54,9 @@ BANDS, GUARDS = layout()
 # of its sites in the control group. The per-copy read addresses of the SDRAM
 # controller then took group 0 to 55 %, so the recorder's control-domain parts
 # (request control and stream) join group 2 and its writer, on the bunch
-# clock, joins group 1. Fences narrower than the die
+# clock, joins group 1. With the coefficient words behind clock enables group 0
+# came to 51 % of the a and c sites, so the recorder's request crossing from the
+# control domain joins group 2 too. Fences narrower than the die
 # (a unit's copies over its own multiplier columns) left the static placer's
 # strict legalisation unfinished after 30 minutes, so every fence spans the
 # whole width (run record Full image, fourth routed run).
@@ -79,6 +81,7 @@ GROUP_OF_UNIT = {
     "recorder": 0,
     "recorder.control": 2,
     "recorder.stream": 2,
+    "recorder.crossing": 2,
     "recorder.writer": 1,
     "sdram_error_events": 0,
 }
