@@ -690,22 +690,23 @@ points on which the documents were silent and that the documents now state.
 Coefficient storage
 -------------------
 
-With every coefficient copy built as a block of words behind word enables,
-fed by a sweep multiplexer and by write data to every word, each copy formed
-one tightly meshed block that no spreading relieved, and the image placed
+The first coefficient copies were blocks of words behind word enables, fed
+by a sweep multiplexer and by write data to every word, and the image placed
 without copy fences did not route (run record Full image, tenth routed run).
-Each copy now keeps its words in a ring that shifts every cycle and loads a
-cache at phase 0 (Feedback processor specification, section Coefficient
-banks). The ring was reviewed before the RTL against the requirements and the
-plan, by working writes, swaps, resets, holds and upsets through it cycle by
-cycle for the front end (2 places) and the synthesizer (48 places). The rows
-below are the faults found and the points on which the plan was silent. The
-tests named are those of ``test-coeff`` (four unit layouts) unless a row says
-otherwise, and the planted faults are those of ``test-coeff-faults``. On the
-front end (2 places) a busy copy is never refused, because its second cache
-load comes before the next toggle has passed the synchronizer, and the case of
-a phase upset at a fresh read needs at least 8 places. Both are reported as
-skipped there.
+The copies then kept their words in a ring that shifted every cycle and
+loaded a cache at phase 0, which doubled their flip-flops and left the
+protected count at 39,739 against the 36,408 at which every copy fence can be
+at half of its sites (run record Full image, eleventh routed run). With each
+equalizer tap's multipliers in a DSP block of their own and the slots in
+multiplier order the wiring of the old blocks was worth another try, so the
+copies are again words behind clock enables, with the sweep read through the
+slices' own multiplexers (Feedback processor specification, section
+Coefficient banks). Rows K1 to K11 were found on the ring and say where they
+still apply. Rows K12 to K16 were found on the words behind clock enables, by
+working writes, swaps, resets, holds and upsets through the RTL and by a
+directed testbench. The tests named are those of ``test-coeff`` (four unit
+layouts) unless a row says otherwise, and the planted faults are those of
+``test-coeff-faults``.
 
 .. list-table::
    :header-rows: 1
@@ -724,10 +725,9 @@ skipped there.
        for up to 36 cycles of the synthesizer. An upset in another copy's
        cache word in that time changes the voted tap.
      - serious
-     - Every copy answers done at its second cache load after its take,
-       which is the late copy's first, so all three caches hold the word
-       when the voted done is reached. A write costs one more ring turn
-       (0.48 us in the synthesizer).
+     - Every copy answered done at its second cache load after its take.
+       Void without the cache, because a late copy takes the write at most
+       three cycles after the others.
      - ``late_copy_write_done_after_every_cache_holds_it``,
        ``swap_after_voted_done_selects_new_word``; planted fault
        ``answer_at_first_load``
@@ -751,8 +751,9 @@ skipped there.
        read. It writes a second wrong word into the copy that already
        disagreed.
      - minor
-     - A copy writes back only if its ring shifted in each of the three
-       cycles since the read.
+     - A copy wrote back only if its ring shifted in each of the three
+       cycles since the read. Void without the ring, because the write-back
+       carries its own target.
      - ``hold_synchronizer_late_rings_stop_together``,
        ``registered_hold_upset_slip_healed``,
        ``hold_refuses_writes_and_sweep`` (planted fault
@@ -761,8 +762,10 @@ skipped there.
      - In the front end (2 places) the write-back place and the host take
        place are the same, and the plan gave no priority.
      - minor
-     - The write-back and the host word enter different places, so both
-       can act in one cycle, each on its own word.
+     - On the ring the write-back and the host word entered different
+       places. Each copy now has one write path, the host write has it in
+       its cycle, and the write-back of that cycle is dropped and made on
+       the next pass.
      - the front-end layout of every write and sweep case
    * - K6
      - The budget left out the ring and overstated the LUT saving.
@@ -773,8 +776,12 @@ skipped there.
        protected flip-flops went from 33,043 to 39,739, of which the
        coefficient copies take 14,862 (8,166 before). The plan's 15,000 is
        exceeded, and the fences of two of the three stripe groups are over
-       half of their sites (README, known issues).
-     - run record Full image, eleventh routed run
+       half of their sites (README, known issues). With the words behind
+       clock enables again (RTL of ``f7081e6``) synthesis gives 42,916 LUT4,
+       42,936 flip-flops, 1,620 PFUMX and 810 L6MUX21, and 33,634 protected
+       flip-flops, of which the coefficient copies take 8,394, so every copy
+       fence is at half or below.
+     - run records Full image, eleventh and thirteenth routed run
    * - K7
      - Silent points: a take at phase 0 meets a cache load in the same
        cycle, the phase counter's repair under a hold, what a bunch reset
@@ -821,19 +828,18 @@ skipped there.
        disagreed. While the rings are held, such an upset lets one copy
        shift once alone, which can fall into a clock switch, so that copy
        alone may take a wrong word and is healed by the sweep afterwards.
-     - out-of-context timing of the four units (datapath page);
-       ``stop_register_upset_while_running_slip_healed``,
-       ``stop_register_upset_while_held_slip_healed``,
-       ``stop_register_upset_in_write_healed`` (planted fault
-       ``stop_from_own_hold``); the shift during a clock switch is not
-       simulated
+       Void without the ring, which removed the stop register. The bank
+       select now drives the largest fan-out of a copy (three times the
+       unit's stored bits, 1,296 in the synthesizer), as it did on the ring.
+     - out-of-context timing of the four units (datapath page)
    * - K10
-     - An upset in a cache word is outvoted and reloaded within ``PLACES``
-       cycles, but nothing counts it as a repair, so the error counters miss
-       it.
+     - An upset in a cache word was outvoted and reloaded within ``PLACES``
+       cycles, but nothing counted it as a repair, so the error counters
+       missed it.
      - minor
-     - None. Listed as a weakness in the README.
-     - ``cache_word_upset_reloaded`` shows the reload, not the count
+     - Void without the cache. A stored word that the sweep rewrites raises
+       the unit's repair flag.
+     - upsets in stored words of every copy in ``test-coeff``
    * - K11
      - Found on the first placement of the rings (run record Full image,
        eleventh routed run). The ring joins the words in local-word order,
@@ -849,3 +855,51 @@ skipped there.
      - ``test-top`` 53 of 53 and ``test-datapath`` 71 on ``39ed9e7``, which
        load and check the words through the slots; the routing figures in
        the run record
+   * - K12
+     - A coefficient write that meets the rising hold. The register bank
+       checked the hold at the take, and the request toggle left two control
+       cycles later. Each copy's toggle and hold synchronizers can resolve in
+       a different order, so two copies took the word, one refused, and the
+       host was told done. The hold kept the sweep from evening the copies
+       out, and one upset in a new copy during the hold then left three
+       different words, whose bitwise vote (a word never written) the sweep
+       copied into all three afterwards. A directed testbench showed it on
+       the synthesizer layout (old 0x0aaaa, new 0x15555, 0x15554 in every
+       copy after the hold).
+     - serious
+     - The register bank takes no coefficient write from the reference
+       switch's mute phase on and refuses a write that meets it at its
+       commit, and the units' hold rises four control cycles after the mute
+       phase begins, so every write sent has been taken by all copies before
+       any copy sees the hold.
+     - ``test-regs``, write racing the stop and the hold
+   * - K13
+     - The hold covered the whole time on the LO, so no coefficient word was
+       repaired during a long RF outage and upsets could pile up.
+     - minor
+     - The hold falls once the RF PLL has locked on the LO and rises again
+       at the first quiet cycle before the switch back.
+     - top-level ``rf_loss`` and ``coefficient_unlock``
+   * - K14
+     - The hold left the reference switch as a decode of its phase, which
+       can glitch into the bunch-domain synchronizers when two phase bits
+       change at one edge.
+     - minor
+     - The hold is registered per copy in the control domain.
+     - top-level ``rf_loss``
+   * - K15
+     - The control side votes the status and read data of all three copies
+       once two have answered. A copy that has not answered yet votes with
+       its previous answer, so one upset in an answered copy's toggle can
+       return the previous read's data as done. No output sample changes.
+     - minor
+     - None. Listed as a weakness in the README.
+     - not covered
+   * - K16
+     - The sweep pointer's three copies are cleared by the vote of the three
+       power-on resets, a path through a voter into every copy. A late
+       release puts the pointers out of step for two cycles.
+     - minor
+     - None. The copy-and-repair counter heals it, and the path is a reset
+       that is static after power-on.
+     - not covered

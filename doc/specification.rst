@@ -1100,12 +1100,21 @@ either domain therefore never executes later. After a bunch reset the operation
 is answered ``REFUSED``, and after a control reset the access crossing answers
 it ``NOT_READY``. A coefficient operation that arrives while the bunch domain
 is in reset, or while the unit's port still waits for the answer to an
-abandoned request, is answered ``NOT_READY``. Writes and sweep write-backs are
-held off from the first quiet cycle before a reference switch until the RF PLL
-has locked again and the switch is back in its steady state, so the hold lasts
-the whole time on the LO (``coefficient_hold`` from the reference switch, one
-synchronizer per copy into the bunch domain), and a coefficient write in that
-time is answered ``REFUSED``. A write to the active bank, or to either bank
+abandoned request, is answered ``NOT_READY``. The
+register bank takes no coefficient write from the mute phase of the reference
+switch until the switch is back in ``RUN``, and a write that meets the mute
+phase at its commit is answered ``REFUSED`` without being sent. The units'
+hold (``coefficient_hold``, registered per copy in the control domain and
+synchronized per copy into the bunch domain) rises four control cycles after
+the mute phase begins, from the first quiet cycle before the switch, so a
+write sent before the mute phase has been taken by every copy before any copy
+sees the hold. Otherwise the copies' synchronizers could resolve the write and
+the hold in a different order, two copies would take the word and one would
+not, and the hold would keep the sweep from evening them out. The hold blocks
+writes and sweep write-backs until the RF PLL has locked on the LO (256
+control cycles of steady lock), rises again at the first quiet cycle before
+the switch back and stays up until the switch is back in ``RUN``. A write to
+the active bank, or to either bank
 while a swap is pending, is refused in the control domain as before.
 
 Scrub periods

@@ -138,8 +138,8 @@ module lfb_equalizer
   // taps of the newest label's bank, qr in words 0 to 7 and qi in 8 to 15
   //
   // The bank keeps qr and qi of one tap in neighbouring slots (slot 2k and
-  // 2k + 1), so that each copy's ring runs along the taps' multipliers rather
-  // than twice across all of them. Words past the last are passed on unmapped,
+  // 2k + 1), so that neighbouring words of a copy feed neighbouring
+  // multipliers. Words past the last are passed on unmapped,
   // and the bank refuses them.
   function automatic logic [COEFF_WORD_BITS-1:0] slot_of(input logic [COEFF_WORD_BITS-1:0] word);
     if (word < COEFF_WORD_BITS'(EQ_TAPS))

@@ -36,7 +36,7 @@ module lfb_register_bank
   output logic [2:0][15:0]                       arm_count_copies,
   output logic [2:0]                             host_mute_request_copies,
   input  timing_status_t [2:0]                   timing_status_copies,
-  input  logic [2:0]                             coefficient_hold_copies,
+  input  logic [2:0]                             coefficient_stop_copies,
 
   // coefficient banks of the datapath units, by unit and copy
   output coeff_request_t [COEFF_UNITS-1:0][2:0]  coeff_request_copies,
@@ -141,7 +141,7 @@ module lfb_register_bank
     inputs.timing           = (timing_status_copies[0] & timing_status_copies[1])
                               | (timing_status_copies[0] & timing_status_copies[2])
                               | (timing_status_copies[1] & timing_status_copies[2]);
-    inputs.coefficient_hold = majority(coefficient_hold_copies);
+    inputs.coefficient_stop = majority(coefficient_stop_copies);
     inputs.lo_pll_locked    = majority(lo_pll_locked_copies);
     inputs.corrected_count  = vote_word(corrected_count_copies);
     inputs.double_count     = vote_word(double_error_count_copies);
@@ -505,7 +505,7 @@ module lfb_register_bank_logic
             else if (inputs.timing.bunch_in_reset || !coeff_idle[unit])
               op_next.response.status = STATUS_NOT_READY;
             else if (is_write && (coeff_bank == inputs.timing.active_bank || swap_pending
-                                  || inputs.coefficient_hold
+                                  || inputs.coefficient_stop
                                   || (coeff_index >= COEFF_GATE_FIRST
                                       && request.data > 32'(BUCKETS - 1))))
               op_next.response.status = STATUS_REFUSED;
@@ -600,7 +600,11 @@ module lfb_register_bank_logic
           op_next.issue_recorder   = 1'b1;
           op_next.recorder_request = recorder_fields(pending);
         end
-        ACTION_COEFF: begin
+        // A write that meets the stop at its commit is refused instead of
+        // sent, so no write is still on its way when the units' hold rises.
+        ACTION_COEFF: if (pending.kind == ACCESS_WRITE && inputs.coefficient_stop) begin
+          op_next.response.status = STATUS_REFUSED;
+        end else begin
           op_next.respond               = 1'b0;
           op_next.waiting               = WAIT_COEFF;
           port_next.toggle[pending_unit] = ~port_voted.toggle[pending_unit];

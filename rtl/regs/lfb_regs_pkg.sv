@@ -182,7 +182,7 @@ package lfb_regs_pkg;
   typedef struct packed {
     logic                                     eth_tx_reset;
     timing_status_t                           timing;
-    logic                                     coefficient_hold;
+    logic                                     coefficient_stop;
     logic                                     lo_pll_locked;
     logic [31:0]                              corrected_count;
     logic [31:0]                              double_count;

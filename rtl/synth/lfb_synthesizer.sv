@@ -68,11 +68,10 @@ module lfb_synthesizer
   // prototype of the newest label's bank, selected by the bank that arrives two
   // cycles ahead of the label so that it meets w at the multiplier inputs
   //
-  // Tap PHASES * m + k feeds phase k, so the bank keeps the taps of one phase
-  // in neighbouring slots (slot TAPS * k + m). Each copy's ring then runs
-  // through the phases one after the other instead of jumping between them
-  // at every word. Words past the last are passed on unmapped, and the bank
-  // refuses them.
+  // Tap PHASES * m + k feeds phase k, and the bank keeps the taps of one
+  // phase in neighbouring slots (slot TAPS * k + m), so that neighbouring
+  // words of a copy feed one phase's multipliers. Words past the last are
+  // passed on unmapped, and the bank refuses them.
   function automatic logic [INTERP_TAPS-1:0][COEFF_WORD_BITS-1:0] slot_table();
     for (int word = 0; word < INTERP_TAPS; word++)
       slot_table[word] = COEFF_WORD_BITS'(TAPS * (word % PHASES) + word / PHASES);

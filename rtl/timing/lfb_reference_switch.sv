@@ -13,6 +13,7 @@ module lfb_reference_switch (
     output logic [2:0] settled_copies,
     output logic       reference_on_lo,
     output logic       bunch_hold,
+    output logic [2:0] coefficient_stop_copies,
     output logic [2:0] coefficient_hold_copies
 );
 
@@ -25,30 +26,33 @@ module lfb_reference_switch (
         .clk_control, .control_reset, .control_power_on_reset, .rf_lost(rf_lost_copies[0]),
         .rf_pll_lock, .state_copies, .state(state_copies[0]), .rf_fault(rf_fault_copies[0]),
         .off_rf(off_rf_copies[0]), .pll_fault(pll_fault_copies[0]),
-        .pll_locked(pll_locked_copies[0]), .settled(settled_copies[0])
+        .pll_locked(pll_locked_copies[0]), .settled(settled_copies[0]),
+        .coefficient_hold(coefficient_hold_copies[0])
     );
     lfb_reference_switch_copy copy_b (
         .clk_control, .control_reset, .control_power_on_reset, .rf_lost(rf_lost_copies[1]),
         .rf_pll_lock, .state_copies, .state(state_copies[1]), .rf_fault(rf_fault_copies[1]),
         .off_rf(off_rf_copies[1]), .pll_fault(pll_fault_copies[1]),
-        .pll_locked(pll_locked_copies[1]), .settled(settled_copies[1])
+        .pll_locked(pll_locked_copies[1]), .settled(settled_copies[1]),
+        .coefficient_hold(coefficient_hold_copies[1])
     );
     lfb_reference_switch_copy copy_c (
         .clk_control, .control_reset, .control_power_on_reset, .rf_lost(rf_lost_copies[2]),
         .rf_pll_lock, .state_copies, .state(state_copies[2]), .rf_fault(rf_fault_copies[2]),
         .off_rf(off_rf_copies[2]), .pll_fault(pll_fault_copies[2]),
-        .pll_locked(pll_locked_copies[2]), .settled(settled_copies[2])
+        .pll_locked(pll_locked_copies[2]), .settled(settled_copies[2]),
+        .coefficient_hold(coefficient_hold_copies[2])
     );
 
     for (genvar i = 0; i < 3; i++) begin : copy_outputs
         assign on_lo_copies[i]      = state_copies[i].on_lo;
         assign hold_bunch_copies[i] = state_copies[i].hold_bunch;
 
-        // from the first quiet cycle before a switch until the return to RUN,
-        // and in reset, whose state is START
-        assign coefficient_hold_copies[i] = state_copies[i].hold_bunch
-                                            || (state_copies[i].phase != SWITCH_RUN
-                                                && state_copies[i].phase != SWITCH_MUTE);
+        // The register bank stops issuing coefficient requests from the mute
+        // phase on, four control cycles before the units' hold rises, so a
+        // write already on its way is taken by every copy before any of them
+        // sees the hold.
+        assign coefficient_stop_copies[i] = rf_fault_copies[i];
     end
 
     // voted in the LUT in front of the DCSC and the reset synchronizer
@@ -74,7 +78,8 @@ module lfb_reference_switch_copy (
     output logic                                 off_rf,
     output logic                                 pll_fault,
     output logic                                 pll_locked,
-    output logic                                 settled
+    output logic                                 settled,
+    output logic                                 coefficient_hold
 );
 
     import lfb_timing_pkg::*;
@@ -198,6 +203,18 @@ module lfb_reference_switch_copy (
             on_lo      <= next.on_lo;
             hold_bunch <= next.hold_bunch;
         end
+    end
+
+    // Coefficient hold, around each switch of the reference until the RF PLL
+    // has locked again, and in reset, whose state is START. On the LO it falls
+    // once the PLL has locked, so the sweeps repair during a long outage. It
+    // is registered because it enters the bunch domain through synchronizers.
+    always_ff @(posedge clk_control or posedge control_reset) begin
+        if (control_reset) coefficient_hold <= 1'b1;
+        else               coefficient_hold <= next.hold_bunch
+                                               || next.phase == SWITCH_START || next.phase == SWITCH_RELOCK
+                                               || (next.phase == SWITCH_ON_LO
+                                                   && next.lock_age < 11'(LOCK_STEADY_CYCLES));
     end
 
     always_comb begin

@@ -18,6 +18,7 @@ module lfb_timing (
     input  logic                                            rf_pll_lock,
     output logic                                            reference_on_lo,
     output logic                                            bunch_hold,
+    output logic [2:0]                                      coefficient_stop_copies,
     output logic [2:0]                                      coefficient_hold_copies,
 
     // fiducial and ADC FIFO
@@ -84,7 +85,7 @@ module lfb_timing (
     lfb_reference_switch reference_switch (
         .clk_control, .control_reset, .control_power_on_reset, .rf_lost_copies, .rf_pll_lock,
         .on_lo_copies, .rf_fault_copies, .off_rf_copies, .pll_fault_copies, .pll_locked_copies,
-        .settled_copies, .reference_on_lo, .bunch_hold, .coefficient_hold_copies
+        .settled_copies, .reference_on_lo, .bunch_hold, .coefficient_stop_copies, .coefficient_hold_copies
     );
 
     // host ports and status

@@ -134,6 +134,7 @@ module lfb_top
     logic [2:0][MUTE_COUNT_BITS-1:0]      arm_count_copies;
     logic [2:0]                           host_mute_request_copies;
     lfb_timing_pkg::timing_status_t [2:0] timing_status_copies;
+    logic [2:0]                           coefficient_stop_copies;
     logic [2:0]                           coefficient_hold_copies;
     coeff_request_t [COEFF_UNITS-1:0][2:0] coeff_request_copies;
     coeff_response_t [COEFF_UNITS-1:0][2:0] coeff_response_copies;
@@ -160,7 +161,7 @@ module lfb_top
         .access_done_copies, .access_response_copies, .session_copies(),
         .timing_config_copies,
         .swap_request_copies, .arm_request_copies, .arm_count_copies, .host_mute_request_copies,
-        .timing_status_copies, .coefficient_hold_copies,
+        .timing_status_copies, .coefficient_stop_copies,
         .coeff_request_copies, .coeff_response_copies,
         .table_request_strobe, .table_request, .table_done_copies, .table_responses,
         .recorder_request_copies, .recorder_request, .recorder_busy, .recorder_done,
@@ -232,7 +233,8 @@ module lfb_top
     lfb_timing timing (
         .clk_bunch, .bunch_reset_copies, .bunch_power_on_reset,
         .clk_control, .control_reset, .control_power_on_reset,
-        .rf_ref, .rf_pll_lock, .reference_on_lo, .bunch_hold, .coefficient_hold_copies,
+        .rf_ref, .rf_pll_lock, .reference_on_lo, .bunch_hold, .coefficient_stop_copies,
+        .coefficient_hold_copies,
         .repair(timing_repair),
         .fiducial, .marker_copies, .fifo_flow_copies, .fifo_step_copies,
         .fifo_read_enable_copies, .fifo_clear_copies,
