@@ -88,7 +88,7 @@ module tb_error_counters;
     .access_strobe_copies, .access_request_copies, .access_done_copies, .access_response_copies,
     .session_copies(), .timing_config_copies(),
     .swap_request_copies(), .arm_request_copies(), .arm_count_copies(), .host_mute_request_copies(),
-    .timing_status_copies({3{status}}), .coefficient_hold_copies('0),
+    .timing_status_copies({3{status}}), .coefficient_stop_copies('0),
     .coeff_request_copies(), .coeff_response_copies,
     .table_request_strobe(), .table_request(), .table_done_copies('0), .table_responses('0),
     .recorder_request_copies(), .recorder_request(), .recorder_busy(1'b0), .recorder_done(1'b0),
