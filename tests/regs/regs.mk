@@ -39,7 +39,9 @@ REGS_BANK_RTL ?= rtl/regs/lfb_register_bank.sv
 REGS_FAULTS := \
     "swap_to_active_bank_strobes@else if (request.data[0] != inputs.timing.active_bank)@else if (1'b1)" \
     "active_bank_write_taken@(coeff_bank == inputs.timing.active_bank || swap_pending@(swap_pending" \
-    "no_not_ready_in_bunch_reset@else if (inputs.timing.bunch_in_reset || !coeff_idle[unit])@else if (!coeff_idle[unit])"
+    "no_not_ready_in_bunch_reset@else if (inputs.timing.bunch_in_reset || !coeff_idle[unit])@else if (!coeff_idle[unit])" \
+    "coefficient_stop_ignored@inputs.coefficient_stop = majority(coefficient_stop_copies);@inputs.coefficient_stop = 1'b0;" \
+    "coefficient_commit_ignores_stop@ACTION_COEFF: if (pending.kind == ACCESS_WRITE && inputs.coefficient_stop)@ACTION_COEFF: if (1'b0)"
 
 .PHONY: test-regs-faults
 

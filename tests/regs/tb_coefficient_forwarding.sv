@@ -26,7 +26,6 @@ module tb_coefficient_forwarding;
 
   logic       power_on_reset = 0, bunch_reset = 1, eth_tx_reset = 0;
   logic [2:0] control_reset = '1;
-  logic       coefficient_hold = 0;
 
   // coefficient index to unit, local word and stored width
   function automatic int unit_of(input int index);
@@ -89,6 +88,16 @@ module tb_coefficient_forwarding;
     status_copies         = {3{status}};
   end
 
+  // reference switch stand-in, with the units' hold registered per copy four
+  // control cycles after the stop
+  logic       coefficient_stop = 0, lo_locked = 0;
+  logic [2:0] stop_history = '0, hold_registered = '0;
+
+  always @(posedge clk_control) begin
+    stop_history    <= {stop_history[1:0], coefficient_stop};
+    hold_registered <= {3{stop_history[2] && !lo_locked}};
+  end
+
   // register bank and units
   access_request_t [2:0]  access_request_copies;
   logic [2:0]             access_strobe_copies = '0;
@@ -111,7 +120,7 @@ module tb_coefficient_forwarding;
     .session_copies(),
     .timing_config_copies,
     .swap_request_copies, .arm_request_copies, .arm_count_copies(), .host_mute_request_copies,
-    .timing_status_copies(status_copies), .coefficient_stop_copies({3{coefficient_hold}}),
+    .timing_status_copies(status_copies), .coefficient_stop_copies({3{coefficient_stop}}),
     .coeff_request_copies, .coeff_response_copies,
     .table_request_strobe, .table_request, .table_done_copies, .table_responses,
     .recorder_request_copies(), .recorder_request(), .recorder_busy(1'b0), .recorder_done(1'b0),
@@ -134,8 +143,27 @@ module tb_coefficient_forwarding;
     .clk(clk_bunch), .reset_in(bunch_reset), .reset(bunch_reset_ignored), .reset_copies(bunch_reset_copies)
   );
 
+  // Each copy's request and hold reach its synchronizers after a delay of their
+  // own below one bunch cycle, so a copy can resolve either of them an edge later
+  // than the other copies do, as a metastable first flop can. The delays stay
+  // zero outside the stop cases.
+  int                                    request_delay_ps [3] = '{0, 0, 0};
+  int                                    hold_delay_ps [3]    = '{0, 0, 0};
+  coeff_request_t [COEFF_UNITS-1:0][2:0] request_arriving;
+  logic [2:0]                            hold_arriving = '0;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : arrival
+    always @(hold_registered[copy])
+      hold_arriving[copy] <= #(hold_delay_ps[copy] * 1ps) hold_registered[copy];
+
+    for (genvar unit = 0; unit < COEFF_UNITS; unit++) begin : port
+      always @(coeff_request_copies[unit][copy])
+        request_arriving[unit][copy] <= #(request_delay_ps[copy] * 1ps) coeff_request_copies[unit][copy];
+    end
+  end
+
   tmr_sync #(.WIDTH(1)) hold_sync (
-    .clk(clk_bunch), .reset(1'b0), .d_copies({3{coefficient_hold}}), .q_copies(hold_copies)
+    .clk(clk_bunch), .reset(1'b0), .d_copies(hold_arriving), .q_copies(hold_copies)
   );
 
   // the datapath carries the active bank
@@ -154,25 +182,25 @@ module tb_coefficient_forwarding;
 
   lfb_coeff_bank #(.WORDS(1), .WORD_BITS(FRONT_END_BITS)) front_end_coefficients (
     .clk_bunch, .power_on_reset_copies({3{power_on_reset}}), .reset_copies(bunch_reset_copies), .hold_copies,
-    .request_copies(coeff_request_copies[0]), .response_copies(coeff_response_copies[0]),
+    .request_copies(request_arriving[0]), .response_copies(coeff_response_copies[0]),
     .bank(datapath_bank), .words(front_end_words)
   );
 
   lfb_coeff_bank #(.WORDS(18), .WORD_BITS(FILTER_BITS)) filter_coefficients (
     .clk_bunch, .power_on_reset_copies({3{power_on_reset}}), .reset_copies(bunch_reset_copies), .hold_copies,
-    .request_copies(coeff_request_copies[1]), .response_copies(coeff_response_copies[1]),
+    .request_copies(request_arriving[1]), .response_copies(coeff_response_copies[1]),
     .bank(datapath_bank), .words(filter_words)
   );
 
   lfb_coeff_bank #(.WORDS(16), .WORD_BITS(EQUALIZER_BITS)) equalizer_coefficients (
     .clk_bunch, .power_on_reset_copies({3{power_on_reset}}), .reset_copies(bunch_reset_copies), .hold_copies,
-    .request_copies(coeff_request_copies[2]), .response_copies(coeff_response_copies[2]),
+    .request_copies(request_arriving[2]), .response_copies(coeff_response_copies[2]),
     .bank(datapath_bank), .words(equalizer_words)
   );
 
   lfb_coeff_bank #(.WORDS(24), .WORD_BITS(SYNTHESIZER_BITS)) synthesizer_coefficients (
     .clk_bunch, .power_on_reset_copies({3{power_on_reset}}), .reset_copies(bunch_reset_copies), .hold_copies,
-    .request_copies(coeff_request_copies[3]), .response_copies(coeff_response_copies[3]),
+    .request_copies(request_arriving[3]), .response_copies(coeff_response_copies[3]),
     .bank(datapath_bank), .words(synthesizer_words)
   );
 
@@ -183,6 +211,51 @@ module tb_coefficient_forwarding;
       1:       return filter_words[word];
       2:       return equalizer_words[word];
       default: return synthesizer_words[word];
+    endcase
+  endfunction
+
+  // one copy of a stored word, slot 2 * word + bank
+  `define COPY_OF(coefficients) \
+    case (copy) \
+      0:       return 18'(coefficients.copy_a.stored[slot]); \
+      1:       return 18'(coefficients.copy_b.stored[slot]); \
+      default: return 18'(coefficients.copy_c.stored[slot]); \
+    endcase
+
+  function automatic logic [17:0] copy_word(input int unit, input int copy, input int slot);
+    case (unit)
+      0:       `COPY_OF(front_end_coefficients)
+      1:       `COPY_OF(filter_coefficients)
+      2:       `COPY_OF(equalizer_coefficients)
+      default: `COPY_OF(synthesizer_coefficients)
+    endcase
+  endfunction
+
+  `define FLIP_IN(coefficients) \
+    case (copy) \
+      0:       coefficients.copy_a.stored[slot][position] = ~coefficients.copy_a.stored[slot][position]; \
+      1:       coefficients.copy_b.stored[slot][position] = ~coefficients.copy_b.stored[slot][position]; \
+      default: coefficients.copy_c.stored[slot][position] = ~coefficients.copy_c.stored[slot][position]; \
+    endcase
+
+  task automatic flip_copy_bit(input int unit, input int copy, input int slot, input int position);
+    case (unit)
+      0:       `FLIP_IN(front_end_coefficients)
+      1:       `FLIP_IN(filter_coefficients)
+      2:       `FLIP_IN(equalizer_coefficients)
+      default: `FLIP_IN(synthesizer_coefficients)
+    endcase
+  endtask
+
+  `define HELD(coefficients) \
+    {coefficients.copy_c.blocked, coefficients.copy_b.blocked, coefficients.copy_a.blocked}
+
+  function automatic logic [2:0] held_copies(input int unit);
+    case (unit)
+      0:       return `HELD(front_end_coefficients);
+      1:       return `HELD(filter_coefficients);
+      2:       return `HELD(equalizer_coefficients);
+      default: return `HELD(synthesizer_coefficients);
     endcase
   endfunction
 
@@ -263,6 +336,32 @@ module tb_coefficient_forwarding;
       default:            return $sformatf("status %0d", value);
     endcase
   endfunction
+
+  // watched word, checked in the middle of every bunch cycle
+  typedef enum {WATCH_NONE, WATCH_AGREE, WATCH_VALUE} watch_t;
+
+  watch_t      watch = WATCH_NONE;
+  int          watch_unit = 0, watch_slot = 0;
+  logic [17:0] watch_value;
+  bit          watch_split = 0;
+
+  always @(negedge clk_bunch) begin
+    automatic logic [17:0] words [3];
+    if (watch != WATCH_NONE) begin
+      for (int copy = 0; copy < 3; copy++) words[copy] = copy_word(watch_unit, copy, watch_slot);
+      if (watch == WATCH_AGREE && (words[0] != words[1] || words[0] != words[2])) begin
+        if (!watch_split)
+          error($sformatf("unit %0d slot %0d copies split after the answer: 0x%05h 0x%05h 0x%05h", watch_unit,
+                          watch_slot, words[0], words[1], words[2]));
+        watch_split = 1;
+      end
+      if (watch == WATCH_VALUE && (words[0] != watch_value || words[1] != watch_value || words[2] != watch_value)) begin
+        error($sformatf("unit %0d slot %0d copies 0x%05h 0x%05h 0x%05h after the sweep, answered 0x%05h", watch_unit,
+                        watch_slot, words[0], words[1], words[2], watch_value));
+        watch = WATCH_NONE;
+      end
+    end
+  end
 
   // access port, the same operation on every copy as the register engine gives it
   logic [17:0] model [2][INDICES];
@@ -398,6 +497,12 @@ module tb_coefficient_forwarding;
     for (int bank = 0; bank < 2; bank++)
       for (int index = 0; index < INDICES; index++) model[bank][index] = '0;
     repeat (4) tick();
+
+    // The arrival copies follow changes only, so they are loaded once here in
+    // case the random start already matched the reset value.
+    request_arriving = coeff_request_copies;
+    hold_arriving    = hold_registered;
+
     power_on_reset = 0;
     control_reset  = '0;
     bunch_reset    = 0;
@@ -421,6 +526,122 @@ module tb_coefficient_forwarding;
     repeat (2) @(posedge clk_control);
     #1;
     control_reset = '0;
+  endtask
+
+  // Coefficient write against the reference switch. The stop rises at edge
+  // STOP_EDGE and the bank takes the write offset edges later, so its commit
+  // meets the stop from offset -1 on. An upset is placed in one copy of the word
+  // during the hold, and the sweep must repair it once the hold has fallen.
+  localparam int STOP_EDGE  = 10;
+  localparam int HELD_BOUND = 20;
+
+  function automatic int unit_words(input int unit);
+    case (unit)
+      0:       return 1;
+      1:       return 18;
+      2:       return 16;
+      default: return 24;
+    endcase
+  endfunction
+
+  task automatic write_across_stop(input int index, input int offset, output logic [2:0] answer, output bit split);
+    int          unit       = unit_of(index);
+    bit          bank       = !active_bank;
+    int          slot       = 2 * word_of(index) + bank;
+    int          taken_edge = STOP_EDGE + offset;
+    int          edges      = 0;
+    int          waited, position, upset_copy;
+    logic [2:0]  answer_after;
+    logic [31:0] data_out;
+    logic [17:0] old_word   = model[bank][index];
+    logic [17:0] new_word, answered_word, changed;
+    logic [31:0] data       = random_data(index);
+
+    if (stored(index, data) == old_word) data = index_bits(index) == 10 ? (data + 1) % 1000 : ~data;
+    new_word = stored(index, data);
+
+    for (int copy = 0; copy < 3; copy++) begin
+      request_delay_ps[copy] = $urandom_range(9900);
+      hold_delay_ps[copy]    = $urandom_range(9900);
+    end
+    watch_unit  = unit;
+    watch_slot  = slot;
+    watch_split = 0;
+    answer      = NO_ANSWER;
+
+    // stop, take and answer
+    while ((answer == NO_ANSWER || edges < STOP_EDGE) && edges < taken_edge + ANSWER_BOUND) begin
+      tick();
+      edges++;
+      if (edges == STOP_EDGE) coefficient_stop = 1;
+      if (edges == taken_edge - 1) present(ACCESS_WRITE, coefficient_address(bank, index), data);
+      if (edges == taken_edge) withdraw();
+      if (edges >= taken_edge && answer == NO_ANSWER && done_voted()) begin
+        answer = response_voted().status;
+        if (access_done_copies != 3'b111)
+          error($sformatf("answer from copies %03b only", access_done_copies));
+        watch = WATCH_AGREE;
+      end
+    end
+
+    answered_word = answer == STATUS_DONE ? new_word : old_word;
+    if (answer != (offset <= -2 ? STATUS_DONE : STATUS_REFUSED))
+      error($sformatf("write taken %0d edges from the stop answered %s, expected %s", offset, status_name(answer),
+                      status_name(offset <= -2 ? STATUS_DONE : STATUS_REFUSED)));
+    for (int copy = 0; copy < 3; copy++)
+      if (copy_word(unit, copy, slot) != answered_word)
+        error($sformatf("write taken %0d edges from the stop answered %s, copy %0d holds 0x%05h, old 0x%05h, new 0x%05h",
+                        offset, status_name(answer), copy, copy_word(unit, copy, slot), old_word, new_word));
+    if (copy_word(unit, 0, slot) != copy_word(unit, 1, slot) || copy_word(unit, 0, slot) != copy_word(unit, 2, slot))
+      watch_split = 1;
+
+    // upset in one copy during the hold
+    waited = 0;
+    while (held_copies(unit) != 3'b111 && waited < HELD_BOUND) begin
+      tick();
+      waited++;
+    end
+    repeat ($urandom_range(6)) tick();
+    #($urandom_range(19000) * 1ps);
+    if (held_copies(unit) != 3'b111) error($sformatf("hold reached copies %03b only", held_copies(unit)));
+    watch = WATCH_NONE;
+    split = watch_split;
+    changed = old_word ^ new_word;
+    do position = $urandom_range(index_bits(index) - 1); while (!changed[position]);
+    upset_copy = $urandom_range(2);
+    flip_copy_bit(unit, upset_copy, slot, position);
+    repeat (4) tick();
+
+    // The PLL locks on the LO and the hold falls while the stop stays up.
+    lo_locked = 1;
+    waited = 0;
+    while (held_copies(unit) != 3'b000 && waited < HELD_BOUND) begin
+      tick();
+      waited++;
+    end
+    if (held_copies(unit) != 3'b000) error($sformatf("hold still set in copies %03b", held_copies(unit)));
+    repeat (2 * unit_words(unit) + 8) @(negedge clk_bunch);
+    watch_value = answered_word;
+    watch       = WATCH_VALUE;
+
+    model[bank][index] = answered_word;
+    read_word(bank, index);
+    repeat (2 * unit_words(unit) + 8) @(negedge clk_bunch);
+    watch = WATCH_NONE;
+
+    // The stop alone still refuses a write. The model follows a wrong answer,
+    // so that one fault does not fail every later trial of the word.
+    data = 32'(answered_word ^ 18'h1);
+    operate(ACCESS_WRITE, coefficient_address(bank, index), data, answer_after, data_out);
+    if (answer_after != STATUS_REFUSED)
+      error($sformatf("write with the stop up and the hold down answered %s, expected REFUSED",
+                      status_name(answer_after)));
+    if (answer_after == STATUS_DONE) model[bank][index] = stored(index, data);
+
+    // back in RUN
+    coefficient_stop = 0;
+    repeat (6) tick();
+    lo_locked = 0;
   endtask
 
   int seed = 1;
@@ -531,20 +752,55 @@ module tb_coefficient_forwarding;
       finish_case("swap_names_its_bank");
     end
 
-    // coefficient_hold refuses every coefficient operation and changes nothing
+    // the stop and the units' hold refuse every coefficient operation and change nothing
     begin
-      coefficient_hold = 1;
-      repeat (8) tick();
+      coefficient_stop = 1;
+      repeat (10) tick();
       for (int k = 0; k < 12; k++) begin
         automatic int index = $urandom_range(INDICES - 1);
         write_word(!active_bank, index, random_data(index) ^ 32'h1, STATUS_REFUSED);
         expect_status(ACCESS_READ, coefficient_address($urandom_range(1), index), 0, STATUS_REFUSED);
       end
-      coefficient_hold = 0;
-      repeat (8) tick();
+      coefficient_stop = 0;
+      repeat (10) tick();
       write_word(!active_bank, 9, random_data(9));
       read_all();
       finish_case("write_during_hold_refused");
+    end
+
+    // A coefficient write of every unit presented from six control cycles
+    // before the stop to five after it. Each copy's request and hold resolve at
+    // an edge of their own.
+    for (int unit = 0; unit < COEFF_UNITS; unit++) begin
+      automatic string names[COEFF_UNITS] = '{"front_end", "filter_bank", "equalizer", "synthesizer"};
+      automatic int    done = 0, refused = 0, trials = 0;
+      automatic int    splits[12] = '{default: 0};
+      automatic string split_offsets = "";
+      for (int pass = 0; pass < 8; pass++) begin
+        automatic int offsets[$];
+        for (int offset = -6; offset <= 5; offset++) offsets.push_back(offset);
+        offsets.shuffle();
+        foreach (offsets[k]) begin
+          automatic int index;
+          logic [2:0]   answer;
+          bit           split;
+          do index = $urandom_range(INDICES - 1); while (unit_of(index) != unit);
+          write_across_stop(index, offsets[k], answer, split);
+          trials++;
+          if (answer == STATUS_DONE) done++;
+          if (answer == STATUS_REFUSED) refused++;
+          if (split) splits[offsets[k] + 6]++;
+          repeat ($urandom_range(40)) tick();
+        end
+      end
+      foreach (splits[k]) if (splits[k] != 0) split_offsets = {split_offsets, $sformatf(" %0d (%0d)", k - 6, splits[k])};
+      $display("  %s: %0d trials, %0d DONE, %0d REFUSED, split copies at offsets:%s", names[unit], trials, done,
+               refused, split_offsets == "" ? " none" : split_offsets);
+      finish_case($sformatf("write_across_coefficient_stop_%s", names[unit]));
+    end
+    for (int copy = 0; copy < 3; copy++) begin
+      request_delay_ps[copy] = 0;
+      hold_delay_ps[copy]    = 0;
     end
 
     // A write pending when the bunch domain resets is refused and never
