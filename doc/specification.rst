@@ -1063,8 +1063,8 @@ own and votes them there. If the three registered pointers agree and the vote
 differs from its own read, the copy writes the vote back into that word three
 cycles after the read, through its own write path. A copy writes back only
 when its own registered reset and registered hold are low, no host write
-takes its write path in that cycle, and the word is not the one that the copy
-itself took from the host in the last 16 cycles. Every copy has its own read,
+takes its write path in that cycle, and the word is not the last one that the
+copy took from the host, if that was in the last 16 cycles. Every copy has its own read,
 vote and write-back path, so no single path can write one wrong word into all
 three copies. A full pass takes ``SLOTS`` cycles (at most 48, 0.48 us).
 
@@ -1077,9 +1077,13 @@ stored bits. A write is taken by that copy alone in the next cycle, if its
 registered reset and its registered hold are low, and the copy answers done in
 the same cycle. A copy whose synchronizer resolved a cycle later than the
 others takes the write a cycle later, long before a swap requested after the
-voted done can reach the bunch domain. The word that a copy took is not
+voted done can reach the bunch domain. The last word that a copy took is not
 written back by its own sweep for 16 cycles, because the vote is still the old
-word until a second copy has taken it. A read waits for the copy's pointer to
+word until a second copy has taken it. One window is enough, because the next
+write reaches a copy only after two copies have answered and the answers have
+crossed to the control domain and back, long after the third copy has taken
+the write before it. A read slot past the last, which only an upset can
+latch, is refused at once. A read waits for the copy's pointer to
 name the word and returns that copy's vote of the three registered reads, at
 most ``SLOTS + 3`` cycles after the synchronizer. In both cases the copy then
 flips its acknowledge toggle and holds a status (done or refused) and the read

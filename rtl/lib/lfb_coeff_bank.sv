@@ -301,6 +301,14 @@ module lfb_coeff_bank_copy
           response.refused <= 1'b0;
         end
 
+        // A read slot past the last, reached only by an upset, never meets
+        // the pointer, so it is refused at once.
+        if (reading && 32'(served_target) >= SLOTS) begin
+          reading          <= 1'b0;
+          response.toggle  <= serving;
+          response.refused <= 1'b1;
+        end
+
         if (reading && capture) begin
           reading          <= 1'b0;
           response.toggle  <= serving;

@@ -42,25 +42,38 @@ test-coeff:
 	test $$failed -eq 0
 
 # Planted bugs in a copy of the bank, each run on the filter layout, which has
-# narrow words. Every one must make the testbench fail. Not part of CI. The
-# faulty copies are built side by side, because one build takes minutes.
+# narrow words. Every one must make a check fail that passes on the unchanged
+# bank, so the unchanged bank is run beside them as the baseline. Not part of
+# CI. The faulty copies are built side by side, because one build takes minutes.
 COEFF_FAULTS := \
-    "answer_at_first_load@          if (second_load) begin@          if (1'b1) begin" \
-    "shift_from_own_hold@assign shift   = !stopped;@assign shift   = !hold_chain[1];" \
-    "write_back_unshifted@!blocked && shift && shifted == 3'b111;@!blocked && shift;" \
+    "no_quiet_window@assign fresh = quiet_count != '0 && repair_target == taken_slot;@assign fresh = 1'b0;" \
+    "quiet_window_any_word@quiet_count != '0 && repair_target == taken_slot;@quiet_count != '0;" \
+    "quiet_window_short@localparam int QUIET_CYCLES = 16;@localparam int QUIET_CYCLES = 4;" \
+    "no_pointer_agreement@repair_due    <= agree && vote != reads_seen[COPY];@repair_due    <= vote != reads_seen[COPY];" \
+    "reset_ignored@assign blocked = reset_seen | hold_chain[1];@assign blocked = hold_chain[1];" \
+    "hold_ignored@assign blocked = reset_seen | hold_chain[1];@assign blocked = reset_seen;" \
+    "write_back_while_blocked@assign repair  = repair_due && !fresh && !blocked && !host_write;@assign repair  = repair_due && !fresh && !host_write;" \
+    "write_back_over_host_write@assign write_target = host_write ? served_target : repair_target;@assign write_target = repair_due ? repair_target : served_target;" \
+    "busy_read_kept_in_reset@if (withdrawn || (busy && blocked)) begin@if (withdrawn) begin" \
     "no_withdrawal@assign withdrawn  = busy && request_chain[1] != serving;@assign withdrawn  = 1'b0;" \
-    "quiet_window_any_word@quiet_count != '0 && repair_phase == taken_place;@quiet_count != '0;" \
-    "no_quiet_window@assign fresh = quiet_count != '0 && repair_phase == taken_place;@assign fresh = 1'b0;" \
-    "reset_ignored@assign blocked = reset_seen | hold_chain[1] | stopped;@assign blocked = hold_chain[1] | stopped;" \
-    "hold_ignored@assign blocked = reset_seen | hold_chain[1] | stopped;@assign blocked = reset_seen | stopped;" \
-    "no_phase_agreement@repair_due   <= agree && vote@repair_due   <= vote" \
-    "data_unmasked@request.data[RING_BITS-1:0] & mask_of(target);@request.data[RING_BITS-1:0];" \
-    "stop_from_own_hold@stopped    <= (held_copies[0]@stopped    <= held_copies[COPY]; if (1'b0) stopped <= (held_copies[0]"
+    "data_mask_short@& mask_of(target);@& (mask_of(target) >> 1);" \
+    "sweep_vote_missing_term@assign vote  = (reads_seen[0] & reads_seen[1]) | (reads_seen[0] & reads_seen[2])@assign vote  = (reads_seen[0] & reads_seen[1]) | (reads_seen[0] & reads_seen[1])" \
+    "datapath_vote_from_copy_a@.b(selected_copies[1]), .c(selected_copies[2]), .y(voted)@.b(selected_copies[0]), .c(selected_copies[2]), .y(voted)" \
+    "enable_decode_other_bank@&& write_target == POINTER_BITS'(slot);@&& write_target == POINTER_BITS'(slot ^ 1);" \
+    "read_without_pointer@read_match    <= reading && pointer == served_target;@read_match    <= reading;" \
+    "word_past_last_taken@assign in_range   = 32'(request.word) < WORDS;@assign in_range   = 32'(request.word) <= WORDS;" \
+    "datapath_one_register@    words  <= staged;@    words  <= voted;" \
+    "power_on_keeps_words@if (power_on_reset) stored[slot][BITS-1:0] <= '0;@if (power_on_reset) stored[slot][BITS-1:0] <= stored[slot][BITS-1:0];" \
+    "pointer_cleared_by_bunch_reset@.clk(clk_bunch), .reset(power_on_reset), .enable_copies(3'b111)@.clk(clk_bunch), .reset(power_on_reset | (&reset_copies)), .enable_copies(3'b111)" \
+    "repair_flag_pointer_only@else                repair <= (|rewrite_copies) | pointer_repair;@else                repair <= pointer_repair;"
 
 .PHONY: test-coeff-faults
 
 test-coeff-faults:
-	@for fault in $(COEFF_FAULTS); do \
+	@baseline=$(COEFF_BUILD)/fault_baseline; rm -rf $$baseline; mkdir -p $$baseline; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-coeff COEFF_UNITS=1 \
+	  COEFF_BUILD=$$baseline/build > $$baseline/run.txt 2>&1 & \
+	for fault in $(COEFF_FAULTS); do \
 	  name=$${fault%%@*}; rest=$${fault#*@}; from=$${rest%%@*}; to=$${rest#*@}; \
 	  dir=$(COEFF_BUILD)/fault_$$name; rm -rf $$dir; mkdir -p $$dir; \
 	  if python3 -c 'import sys; p, a, b, o = sys.argv[1:]; s = open(p).read(); assert a in s, "no match"; open(o, "w").write(s.replace(a, b))' \
@@ -71,14 +84,18 @@ test-coeff-faults:
 	  fi; \
 	done; \
 	wait; \
+	if ! grep -q ' passed, .* failed' $$baseline/run.txt || grep -q '^FAIL unit' $$baseline/run.txt; then \
+	  echo "FAIL baseline did not run: $$(grep -m1 -E '^FAIL|Error' $$baseline/run.txt)"; exit 1; fi; \
+	grep '^FAIL filter_' $$baseline/run.txt | cut -d' ' -f2 | sort > $$baseline/failing.txt; \
+	echo "baseline: $$(grep -m1 -E '^[0-9]+ passed' $$baseline/run.txt), failing there:" $$(cat $$baseline/failing.txt); \
 	caught=0; missed=0; \
 	for fault in $(COEFF_FAULTS); do \
 	  name=$${fault%%@*}; dir=$(COEFF_BUILD)/fault_$$name; \
 	  if [ -s $$dir/anchor.txt ]; then \
 	    missed=$$((missed+1)); echo "MISSED $$name: line not found"; \
-	  elif grep -q '^FAIL filter_' $$dir/run.txt; then \
-	    caught=$$((caught+1)); echo "CAUGHT $$name by $$(grep -c '^FAIL filter_' $$dir/run.txt) checks:" \
-	      $$(grep '^FAIL filter_' $$dir/run.txt | cut -d' ' -f2); \
+	  elif new=$$(grep '^FAIL filter_' $$dir/run.txt | cut -d' ' -f2 | sort | comm -23 - $$baseline/failing.txt) \
+	      && [ -n "$$new" ]; then \
+	    caught=$$((caught+1)); echo "CAUGHT $$name by $$(echo $$new | wc -w) checks:" $$new; \
 	  else missed=$$((missed+1)); echo "MISSED $$name: $$(grep -m1 -E '^FAIL|passed,' $$dir/run.txt)"; fi; \
 	done; \
 	echo "$$caught caught, $$missed missed"; \

@@ -6,28 +6,42 @@ module tb_coeff_bank #(
 );
 
   // words of each unit's bank
-  localparam int WORDS  = UNIT == 0 ? 1 : UNIT == 1 ? 18 : UNIT == 2 ? 16 : 24;
-  localparam int PLACES = 2 * WORDS;
+  localparam int WORDS        = UNIT == 0 ? 1 : UNIT == 1 ? 18 : UNIT == 2 ? 16 : 24;
+  localparam int SLOTS        = 2 * WORDS;
+  localparam int READ_BITS    = UNIT == 0 ? 16 : 18;
+  localparam int POINTER_BITS = $clog2(SLOTS);
 
-  // bounds in bunch cycles
-  localparam int SYNC_CYCLES    = 2;
-  localparam int REFUSE_BOUND   = SYNC_CYCLES + 1;
-  localparam int WRITE_BOUND    = SYNC_CYCLES + 1 + 3 * PLACES;
-  localparam int READ_BOUND     = SYNC_CYCLES + 1 + PLACES + 2;
-  localparam int RING_BOUND     = PLACES + 3;
-  localparam int CACHE_BOUND    = PLACES;
-  localparam int PHASE_BOUND    = 2;
-  localparam int QUIET_CYCLES   = PLACES + 16;
-  localparam int RELEASE_CYCLES = SYNC_CYCLES + 1;
-  localparam int RESET_CYCLES   = 3;
+  // Bounds in bunch cycles, counted from the edge before the request toggle
+  // changes (or before the upset). The toggle passes two flops, is latched at
+  // the third edge and a write is taken at the fourth. A sweep read is written
+  // back three edges after the read, and the read of a slot comes round once
+  // every SLOTS edges.
+  localparam int SYNC_CYCLES   = 2;
+  localparam int REFUSE_CYCLES = SYNC_CYCLES + 1;
+  localparam int WRITE_CYCLES  = SYNC_CYCLES + 2;
+  localparam int READ_BOUND    = SYNC_CYCLES + SLOTS + 3;
+  localparam int BACK_CYCLES   = 3;
+  localparam int SWEEP_BOUND   = SLOTS + BACK_CYCLES;
+  localparam int QUIET_CYCLES  = 16;
+  localparam int POINTER_BOUND = 2;
+  localparam int HOLD_SYNC     = 2;
+  localparam int RESET_CYCLES  = 3;
 
-  // A copy that slipped a place is healed by the sweep, but the reads in the
-  // few cycles in which its phase or its shift history still differ are not
-  // written back, so those places wait for the second pass.
-  localparam int SLIP_BOUND = 2 * PLACES + 3;
+  // A write that lands in one copy alone is held off from that copy's sweep
+  // for QUIET_CYCLES, so a wrong word taken by one copy is repaired at most
+  // QUIET_CYCLES + SLOTS after its take, and the take comes at most
+  // WRITE_CYCLES after an upset in the request port.
+  localparam int PORT_BOUND    = WRITE_CYCLES + QUIET_CYCLES + SLOTS;
 
-  localparam int RING  = 0;
-  localparam int CACHE = 1;
+  // An upset registered reset or hold blocks its copy at one edge at most
+  // HOLD_SYNC edges later. A write refused there is taken by the others at
+  // most one edge after that, and the sweep then repairs the copy.
+  localparam int BLOCK_BOUND   = HOLD_SYNC + 1 + SWEEP_BOUND;
+
+  // The other copies take a write at most EARLY_LIMIT cycles after the first,
+  // so that the first copy's own sweep, which still sees the old vote, is
+  // inside the quiet window when it would write back.
+  localparam int EARLY_LIMIT   = QUIET_CYCLES - BACK_CYCLES;
 
   function automatic string unit_name();
     case (UNIT)
@@ -36,10 +50,6 @@ module tb_coeff_bank #(
       2:       return "equalizer";
       default: return "synthesizer";
     endcase
-  endfunction
-
-  function automatic string view_name(input int view);
-    return view == RING ? "ring" : "cache";
   endfunction
 
   function automatic int word_bits(input int word);
@@ -58,6 +68,14 @@ module tb_coeff_bank #(
     return 18'((32'd1 << word_bits(word)) - 1);
   endfunction
 
+  function automatic int slot_of(input int word_bank, input int word);
+    return 2 * word + word_bank;
+  endfunction
+
+  function automatic logic [17:0] vote(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
   logic clk_bunch = 0;
   always #5 clk_bunch = ~clk_bunch;
 
@@ -71,9 +89,8 @@ module tb_coeff_bank #(
   logic [2:0][17:0]       read_data;
   logic                   bank = 0;
   logic [WORDS-1:0][17:0] words;
+  logic                   repair;
 
-  // Ports and internal paths of lfb_coeff_bank are kept together here, so a
-  // rename in the RTL is followed in this block alone.
   lfb_pkg::coeff_request_t [2:0]  request_copies;
   lfb_pkg::coeff_response_t [2:0] response_copies;
 
@@ -95,123 +112,40 @@ module tb_coeff_bank #(
     .response_copies,
     .bank,
     .words,
-    .repair()
+    .repair
   );
 
-  `define RING_PLACES(copy)       dut.copy.ring
-  `define CACHE_WORD(copy, place) dut.copy.cache[place].word
-  `define PHASE_COUNT(copy)       dut.phase.copy.count
-  `define PHASES                  dut.phase_copies
-  `define SWEEP_READ(copy)        dut.copy.read
-  `define SWEEP_VOTE(copy)        dut.copy.reads_seen
-  `define STOPPED(copy)           dut.copy.stopped
-  `define SHIFTS                  dut.shift_copies
-  `define WRITE_BACKS             dut.rewrite_copies
-  `define SELECTED                dut.selected_copies
-  `define REQUEST_SEEN(copy)      dut.copy.request_chain[1]
+  // backdoor names inside lfb_coeff_bank
+  `define STORED(copy)       dut.copy.stored
+  `define POINTERS           dut.pointer_copies
+  `define POINTER(copy)      dut.sweep.copy.count
+  `define POINTERS_HELD(copy) dut.sweep.copy.registered_repair.seen
+  `define SELECTED           dut.selected_copies
 
-  // cache words, one generate block per place
-  logic [2:0][PLACES-1:0][17:0] cache_view;
-  event                         cache_flip;
-  int                           cache_flip_copy, cache_flip_place;
-  logic [17:0]                  cache_flip_mask;
+  logic [2:0][SLOTS-1:0][17:0] stored_now;
 
-  for (genvar place = 0; place < PLACES; place++) begin : cache_access
-    assign cache_view[0][place] = 18'(`CACHE_WORD(copy_a, place));
-    assign cache_view[1][place] = 18'(`CACHE_WORD(copy_b, place));
-    assign cache_view[2][place] = 18'(`CACHE_WORD(copy_c, place));
-
-    always @(cache_flip)
-      if (cache_flip_place == place)
-        case (cache_flip_copy)
-          0:       `CACHE_WORD(copy_a, place) = `CACHE_WORD(copy_a, place) ^ cache_flip_mask;
-          1:       `CACHE_WORD(copy_b, place) = `CACHE_WORD(copy_b, place) ^ cache_flip_mask;
-          default: `CACHE_WORD(copy_c, place) = `CACHE_WORD(copy_c, place) ^ cache_flip_mask;
-        endcase
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : backdoor
+    assign stored_now[0][slot] = 18'(`STORED(copy_a)[slot]);
+    assign stored_now[1][slot] = 18'(`STORED(copy_b)[slot]);
+    assign stored_now[2][slot] = 18'(`STORED(copy_c)[slot]);
   end
 
-  function automatic int phase_of(input int copy);
-    return int'(`PHASES[copy]);
-  endfunction
-
-  // a copy's request toggle as it leaves that copy's synchronizer
-  function automatic logic request_seen(input int copy);
-    case (copy)
-      0:       return `REQUEST_SEEN(copy_a);
-      1:       return `REQUEST_SEEN(copy_b);
-      default: return `REQUEST_SEEN(copy_c);
-    endcase
-  endfunction
-
-  function automatic int voted_phase();
-    int a = phase_of(0), b = phase_of(1), c = phase_of(2);
-    return (a & b) | (a & c) | (b & c);
-  endfunction
-
-  // Word w of bank b is ring word 2w + b, held in place (2w + b - phase) mod PLACES.
-  function automatic int ring_index(input int word_bank, input int word);
-    return 2 * word + word_bank;
-  endfunction
-
-  function automatic int place_of(input int word_bank, input int word);
-    return (ring_index(word_bank, word) - voted_phase() + PLACES) % PLACES;
-  endfunction
-
-  function automatic logic [17:0] ring_place(input int copy, input int place);
-    case (copy)
-      0:       return 18'(`RING_PLACES(copy_a)[place]);
-      1:       return 18'(`RING_PLACES(copy_b)[place]);
-      default: return 18'(`RING_PLACES(copy_c)[place]);
-    endcase
-  endfunction
-
-  // A copy's stored word is named by its view: the ring word at the voted
-  // phase, or the cache word that the bank select reads.
-  function automatic logic [17:0] stored_word(input int copy, input int view, input int word_bank, input int word);
-    if (view == RING) return ring_place(copy, place_of(word_bank, word));
-    return cache_view[copy][ring_index(word_bank, word)];
-  endfunction
-
-  function automatic logic [17:0] vote(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
-    return (a & b) | (a & c) | (b & c);
-  endfunction
-
-  function automatic logic [17:0] voted_word(input int view, input int word_bank, input int word);
-    return vote(stored_word(0, view, word_bank, word), stored_word(1, view, word_bank, word),
-                stored_word(2, view, word_bank, word));
+  function automatic int pointer_of(input int copy);
+    return int'(`POINTERS[copy]);
   endfunction
 
   // results
-  int passed = 0, failed = 0;
+  int passed = 0, failed = 0, skipped = 0;
   int case_errors = 0, output_compares = 0;
   int edge_count = 0;
 
   function automatic void error(input string message);
     case_errors++;
-    if (case_errors <= 8) $display("  at %0t: %s", $time, message);
+    if (case_errors <= 8) $display("  at %0t (edge %0d): %s", $time, edge_count, message);
   endfunction
 
-  // A copy must change no ring word in a cycle that it starts with its
-  // registered reset or its synchronized hold high, and its cache may then
-  // only load the ring. This rule is counted apart, so that the cases that
-  // assert a reset or a hold give it a line of its own.
-  int edge_rule_errors = 0;
-  int reset_edges [3] = '{0, 0, 0};
-  int hold_edges [3] = '{0, 0, 0};
-
-  task automatic finish_edge_rule(input string name);
-    if (edge_rule_errors == 0) begin
-      passed++;
-      $display("PASS %s_%s", unit_name(), name);
-    end else begin
-      failed++;
-      $display("FAIL %s_%s (%0d words changed)", unit_name(), name, edge_rule_errors);
-    end
-    edge_rule_errors = 0;
-  endtask
-
   task automatic finish_case(input string name);
-    if (output_compares == 0) error("voted output never compared");
+    if (output_compares == 0) error("voted words never compared");
     if (case_errors == 0) begin
       passed++;
       $display("PASS %s_%s", unit_name(), name);
@@ -223,194 +157,185 @@ module tb_coeff_bank #(
     output_compares = 0;
   endtask
 
-  // Expected contents. A write in flight may show its old or its new value,
-  // separately in each copy's ring and cache, in the two votes (6 and 7) and
-  // in the voted words (8), but never the old one again once the new one has
-  // been seen.
-  logic [17:0] model [2][WORDS];
-  int          flight_bank = -1, flight_word = -1;
-  logic [17:0] flight_old, flight_new;
-  bit          flight_new_seen [9];
-
-  function automatic bit acceptable(input int who, input int word_bank, input int word, input logic [17:0] value);
-    if (word_bank == flight_bank && word == flight_word) begin
-      if (value == flight_new) begin
-        flight_new_seen[who] = 1;
-        return 1;
-      end
-      return value == flight_old && !flight_new_seen[who];
-    end
-    return value == model[word_bank][word];
-  endfunction
-
-  task automatic start_flight(input int word_bank, input int word, input logic [17:0] data);
-    flight_bank = word_bank;
-    flight_word = word;
-    flight_old  = model[word_bank][word];
-    flight_new  = data & mask(word);
-    for (int who = 0; who < 9; who++) flight_new_seen[who] = 0;
+  task automatic skip_case(input string name, input string reason);
+    skipped++;
+    $display("SKIP %s_%s (%s)", unit_name(), name, reason);
   endtask
 
-  task automatic end_flight(input bit taken);
-    if (taken) model[flight_bank][flight_word] = flight_new;
-    flight_bank = -1;
-    flight_word = -1;
-  endtask
+  // requests as the register bank drove them, current and previous per copy
+  typedef struct {
+    bit          write;
+    int          word_bank;
+    int          word;
+    logic [17:0] data;
+  } request_t;
 
-  // Excuses. An excused word of one copy may differ from the model up to its
-  // deadline edge. A clearing excuse ends at the first edge that shows the
-  // word right, and that edge gives the repair time.
-  int excuse_until [3][2][2][WORDS];
-  bit excuse_clears [3][2][2][WORDS];
-  int excused_from [3][2][2][WORDS];
-  int last_repair = 0, slowest_repair = 0;
+  request_t current_request [3], previous_request [3];
+  int       drive_edge [3] = '{0, 0, 0};
+  int       answer_edge [3] = '{-1, -1, -1};
+  int       old_answer_edge [3] = '{-1, -1, -1};
+  int       answer_count [3] = '{0, 0, 0};
 
-  function automatic void excuse(input int copy, input int view, input int word_bank, input int word,
-                                 input int edges, input bit clears);
-    excuse_until[copy][view][word_bank][word]  = edge_count + edges;
-    excuse_clears[copy][view][word_bank][word] = clears;
-    excused_from[copy][view][word_bank][word]  = edge_count;
-  endfunction
+  // Expected contents of every copy. A copy's word changes only when that
+  // copy answers a write done (the take) or when its sweep writes back the
+  // vote, and the monitor holds every change to those rules.
+  localparam int HISTORY = 8;
 
-  function automatic void excuse_copy(input int copy, input int ring_edges, input int cache_edges);
-    for (int word_bank = 0; word_bank < 2; word_bank++)
-      for (int word = 0; word < WORDS; word++) begin
-        excuse(copy, RING, word_bank, word, ring_edges, 0);
-        excuse(copy, CACHE, word_bank, word, cache_edges, 0);
-      end
-  endfunction
-
-  function automatic bit excused(input int copy, input int view, input int word_bank, input int word);
-    return excuse_until[copy][view][word_bank][word] >= edge_count;
-  endfunction
-
-  function automatic bit any_excuse();
-    for (int copy = 0; copy < 3; copy++)
-      for (int view = 0; view < 2; view++)
-        for (int word_bank = 0; word_bank < 2; word_bank++)
-          for (int word = 0; word < WORDS; word++)
-            if (excused(copy, view, word_bank, word)) return 1;
-    return 0;
-  endfunction
-
-  function automatic void clear_excuses();
-    for (int copy = 0; copy < 3; copy++)
-      for (int view = 0; view < 2; view++)
-        for (int word_bank = 0; word_bank < 2; word_bank++)
-          for (int word = 0; word < WORDS; word++) excuse_until[copy][view][word_bank][word] = -1;
-  endfunction
-
-  // Lock-step watch, on in the hold cases: equal shift enables and phases in
-  // every cycle, no write-back, and a count of the cycles the rings stood.
-  bit lockstep_on = 0;
-  int stood_cycles = 0;
-
-  // Model watch on the voted words, on in the stop register cases. The words
-  // after an edge come from the bank sampled at the edge before.
-  bit words_watch = 0;
-  int watched_bank = -1;
-
-  // Monitor, 0.5 ns after every edge. The snapshot of the stored words is
-  // refreshed after each deposit, so it always holds the words that the edge
-  // itself saw.
-  logic [17:0] previous [3][2][2][WORDS];
-  logic [WORDS-1:0][17:0] vote_stage, output_stage;
-  int          output_valid = 0;
-  int          acknowledges [3] = '{0, 0, 0};
+  logic [17:0] expected [3][SLOTS];
+  int          last_take [3][SLOTS];
+  int          loose_until [3] = '{-1, -1, -1};
+  logic [17:0] seen_words [HISTORY][3][SLOTS];
+  int          seen_pointer [HISTORY][3];
+  bit          seen_reset [HISTORY][3];
+  bit          seen_hold [HISTORY][3];
+  int          took_slot [HISTORY][3];
+  int          valid_edges = 0;
   logic [2:0]  last_acknowledge = '0;
-  bit          monitor_on = 0;
+  logic [WORDS-1:0][17:0] datapath_expected;
+  int          write_backs [3] = '{0, 0, 0};
 
-  function automatic void snapshot();
-    for (int copy = 0; copy < 3; copy++)
-      for (int view = 0; view < 2; view++)
-        for (int word_bank = 0; word_bank < 2; word_bank++)
-          for (int word = 0; word < WORDS; word++)
-            previous[copy][view][word_bank][word] = stored_word(copy, view, word_bank, word);
+  function automatic logic [17:0] voted_expected(input int slot);
+    return vote(expected[0][slot], expected[1][slot], expected[2][slot]);
   endfunction
 
-  function automatic void check_lockstep();
-    if (`SHIFTS != 3'b000 && `SHIFTS != 3'b111) error($sformatf("shift enables %03b differ", `SHIFTS));
-    if (phase_of(0) != phase_of(1) || phase_of(0) != phase_of(2))
-      error($sformatf("phases %0d, %0d, %0d differ", phase_of(0), phase_of(1), phase_of(2)));
-    if (`WRITE_BACKS != 3'b000) error($sformatf("write-back in copies %03b", `WRITE_BACKS));
-    if (`SHIFTS == 3'b000) stood_cycles++;
+  function automatic int at(input int edges_back);
+    return (edge_count - edges_back + 8 * HISTORY) % HISTORY;
+  endfunction
+
+  // A copy is blocked at this edge if its registered reset or its registered
+  // hold was set in the cycle before. The hold passes a two-flop synchronizer,
+  // so it counts only when it was seen high at the two edges before.
+  function automatic bit blocked(input int copy);
+    return seen_reset[at(1)][copy] || (seen_hold[at(1)][copy] && seen_hold[at(2)][copy]);
+  endfunction
+
+  // refresh this cycle's snapshot after a deposit
+  function automatic void refresh();
+    for (int copy = 0; copy < 3; copy++) begin
+      for (int slot = 0; slot < SLOTS; slot++) seen_words[at(0)][copy][slot] = stored_now[copy][slot];
+      seen_pointer[at(0)][copy] = pointer_of(copy);
+    end
+  endfunction
+
+  function automatic void power_on_clear();
+    for (int copy = 0; copy < 3; copy++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        expected[copy][slot]  = '0;
+        last_take[copy][slot] = -1000;
+      end
+  endfunction
+
+  function automatic void check_answers();
+    for (int copy = 0; copy < 3; copy++) begin
+      took_slot[at(0)][copy] = -1;
+      if (acknowledge_toggle[copy] != last_acknowledge[copy]) begin
+        automatic bit current = acknowledge_toggle[copy] == request_toggle[copy];
+        automatic request_t request = current ? current_request[copy] : previous_request[copy];
+        answer_count[copy]++;
+        if (current) answer_edge[copy] = edge_count;
+        else old_answer_edge[copy] = edge_count;
+        if (edge_count > loose_until[copy] && !refused[copy]) begin
+          if (blocked(copy))
+            error($sformatf("copy %0d answered done with its registered reset or hold set", copy));
+          if (request.write && request.word >= WORDS)
+            error($sformatf("copy %0d answered a write of word %0d done", copy, request.word));
+          else if (request.write) begin
+            automatic int slot = slot_of(request.word_bank, request.word);
+            automatic logic [17:0] value = request.data & mask(request.word);
+            if (seen_words[at(0)][copy][slot] != value)
+              error($sformatf("copy %0d answered a write of bank %0d word %0d done but holds 0x%05h, written 0x%05h",
+                              copy, request.word_bank, request.word, seen_words[at(0)][copy][slot], value));
+            expected[copy][slot]   = seen_words[at(0)][copy][slot];
+            last_take[copy][slot]  = edge_count;
+            took_slot[at(0)][copy] = slot;
+          end
+        end
+      end
+    end
+    last_acknowledge = acknowledge_toggle;
+  endfunction
+
+  // Every other change must be a sweep write-back: the vote of the reads of
+  // that slot three edges before, with the three pointers naming it, the copy
+  // not blocked, no host take in that copy at this edge, and not the copy's
+  // own word taken in the last QUIET_CYCLES.
+  function automatic void check_changes();
+    for (int copy = 0; copy < 3; copy++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        automatic logic [17:0] now = seen_words[at(0)][copy][slot];
+        automatic logic [17:0] prior = seen_words[at(1)][copy][slot];
+        if (now == prior || slot == took_slot[at(0)][copy]) continue;
+        if (edge_count <= loose_until[copy]) begin
+          expected[copy][slot] = now;
+          continue;
+        end
+        write_backs[copy]++;
+        if (blocked(copy))
+          error($sformatf("copy %0d slot %0d changed 0x%05h to 0x%05h with its registered reset or hold set", copy,
+                          slot, prior, now));
+        if (took_slot[at(0)][copy] >= 0)
+          error($sformatf("copy %0d slot %0d written back in the cycle of a host write to slot %0d", copy, slot,
+                          took_slot[at(0)][copy]));
+        if (edge_count - last_take[copy][slot] <= QUIET_CYCLES)
+          error($sformatf("copy %0d slot %0d written back %0d cycles after the copy took it", copy, slot,
+                          edge_count - last_take[copy][slot]));
+        if (valid_edges > BACK_CYCLES + 1) begin
+          automatic int read_at = at(BACK_CYCLES + 1);
+          if (seen_pointer[read_at][0] != slot || seen_pointer[read_at][1] != slot || seen_pointer[read_at][2] != slot)
+            error($sformatf("copy %0d slot %0d changed to 0x%05h, but the pointers three cycles before were %0d, %0d, %0d",
+                            copy, slot, now, seen_pointer[read_at][0], seen_pointer[read_at][1],
+                            seen_pointer[read_at][2]));
+          else if (now != vote(seen_words[read_at][0][slot], seen_words[read_at][1][slot], seen_words[read_at][2][slot]))
+            error($sformatf("copy %0d slot %0d written back as 0x%05h, the vote of its read was 0x%05h", copy, slot, now,
+                            vote(seen_words[read_at][0][slot], seen_words[read_at][1][slot],
+                                 seen_words[read_at][2][slot])));
+        end
+        expected[copy][slot] = now;
+      end
   endfunction
 
   function automatic void check_edge(input logic [2:0] reset_at_edge, input logic [2:0] hold_at_edge,
                                      input bit bank_at_edge, input bit power_at_edge);
     for (int copy = 0; copy < 3; copy++) begin
-      reset_edges[copy] = reset_at_edge[copy] ? reset_edges[copy] + 1 : 0;
-      hold_edges[copy]  = hold_at_edge[copy] ? hold_edges[copy] + 1 : 0;
-      if (acknowledge_toggle[copy] != last_acknowledge[copy]) acknowledges[copy]++;
-      last_acknowledge[copy] = acknowledge_toggle[copy];
+      seen_reset[at(0)][copy] = reset_at_edge[copy];
+      seen_hold[at(0)][copy]  = hold_at_edge[copy];
     end
+    refresh();
 
     if (power_at_edge || power_on_reset) begin
-      output_valid = 0;
-      snapshot();
+      valid_edges      = 0;
+      last_acknowledge = acknowledge_toggle;
+      power_on_clear();
       return;
     end
+    valid_edges++;
 
-    if (lockstep_on) check_lockstep();
+    check_answers();
+    if (valid_edges >= 2) check_changes();
 
-    // voted words, two cycles after the bank
-    output_stage = vote_stage;
-    for (int word = 0; word < WORDS; word++)
-      vote_stage[word] = vote(previous[0][CACHE][bank_at_edge][word], previous[1][CACHE][bank_at_edge][word],
-                              previous[2][CACHE][bank_at_edge][word]);
-    if (reset_at_edge != '0) output_valid = 0;
-    else if (output_valid < 2) output_valid++;
-    else begin
-      output_compares++;
-      for (int word = 0; word < WORDS; word++)
-        if ((words[word] & mask(word)) != (output_stage[word] & mask(word)))
-          error($sformatf("voted word %0d is 0x%05h, expected 0x%05h", word, words[word] & mask(word),
-                          output_stage[word] & mask(word)));
+    // two copies wrong in one slot
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      automatic logic [17:0] held = vote(seen_words[at(0)][0][slot], seen_words[at(0)][1][slot],
+                                         seen_words[at(0)][2][slot]);
+      if (held != voted_expected(slot))
+        error($sformatf("vote of slot %0d is 0x%05h, expected 0x%05h (copies 0x%05h 0x%05h 0x%05h)", slot, held,
+                        voted_expected(slot), seen_words[at(0)][0][slot], seen_words[at(0)][1][slot],
+                        seen_words[at(0)][2][slot]));
     end
 
-    if (words_watch && watched_bank >= 0)
+    // voted words, two cycles after the bank
+    if (valid_edges >= 3) begin
+      output_compares++;
       for (int word = 0; word < WORDS; word++)
-        if (!acceptable(8, watched_bank, word, words[word] & mask(word)))
-          error($sformatf("voted word %0d is 0x%05h, model of bank %0d 0x%05h", word, words[word] & mask(word),
-                          watched_bank, model[watched_bank][word]));
-    watched_bank = words_watch ? int'(bank_at_edge) : -1;
-
-    for (int word_bank = 0; word_bank < 2; word_bank++)
-      for (int word = 0; word < WORDS; word++)
-        for (int view = 0; view < 2; view++) begin
-          if (!acceptable(6 + view, word_bank, word, voted_word(view, word_bank, word)))
-            error($sformatf("%s vote of bank %0d word %0d is 0x%05h, model 0x%05h", view_name(view), word_bank,
-                            word, voted_word(view, word_bank, word), model[word_bank][word]));
-
-          for (int copy = 0; copy < 3; copy++) begin
-            automatic logic [17:0] value = stored_word(copy, view, word_bank, word);
-            automatic bit frozen = reset_edges[copy] >= 2 || hold_edges[copy] >= 3;
-            automatic bit loaded = view == CACHE && value == previous[copy][RING][word_bank][word];
-
-            if (frozen && !excused(copy, view, word_bank, word) && value != previous[copy][view][word_bank][word]
-                && !loaded) begin
-              edge_rule_errors++;
-              if (edge_rule_errors <= 4)
-                $display("  at %0t: copy %0d %s bank %0d word %0d changed to 0x%05h at an edge with its %s high",
-                         $time, copy, view_name(view), word_bank, word, value,
-                         reset_edges[copy] >= 2 ? "reset" : "hold");
-            end
-
-            if (excused(copy, view, word_bank, word)) begin
-              if (excuse_clears[copy][view][word_bank][word] && acceptable(2 * copy + view, word_bank, word, value))
-              begin
-                last_repair = edge_count - excused_from[copy][view][word_bank][word];
-                if (last_repair > slowest_repair) slowest_repair = last_repair;
-                excuse_until[copy][view][word_bank][word] = -1;
-              end
-            end else if (!acceptable(2 * copy + view, word_bank, word, value)) begin
-              error($sformatf("copy %0d %s bank %0d word %0d is 0x%05h, model 0x%05h", copy, view_name(view),
-                              word_bank, word, value, model[word_bank][word]));
-            end
-          end
-        end
-
-    snapshot();
+        if (words[word] != datapath_expected[word])
+          error($sformatf("voted word %0d is 0x%05h, expected 0x%05h", word, words[word], datapath_expected[word]));
+    end
+    if (valid_edges >= 2)
+      for (int word = 0; word < WORDS; word++) begin
+        automatic int slot = slot_of(int'(bank_at_edge), word);
+        datapath_expected[word] = vote(seen_words[at(1)][0][slot], seen_words[at(1)][1][slot],
+                                       seen_words[at(1)][2][slot]);
+      end
   endfunction
 
   always @(posedge clk_bunch) begin
@@ -418,11 +343,10 @@ module tb_coeff_bank #(
     automatic bit bank_at_edge = bank, power_at_edge = power_on_reset;
     #0.5;
     edge_count++;
-    if (monitor_on) check_edge(reset_at_edge, hold_at_edge, bank_at_edge, power_at_edge);
+    check_edge(reset_at_edge, hold_at_edge, bank_at_edge, power_at_edge);
   end
 
-  // The bank of the sample in hand changes at random in every cycle, unless
-  // a case holds it for a swap.
+  // bank of the sample in hand, random every cycle unless held for a swap
   bit bank_held = 0;
 
   always @(posedge clk_bunch) begin
@@ -435,38 +359,81 @@ module tb_coeff_bank #(
     #1;
   endtask
 
-  // A random moment well inside the cycle, called 1 ns after an edge.
+  task automatic ticks(input int count);
+    repeat (count) tick();
+  endtask
+
+  // a random moment well inside the cycle, called 1 ns after an edge
   task automatic inside_cycle();
-    #($urandom_range(1500, 8500) * 1ps);
+    #($urandom_range(1000, 8000) * 1ps);
+  endtask
+
+  // wait until the voted pointer (after the last edge) names the slot
+  task automatic wait_pointer(input int slot);
+    int waited = 0;
+    while (pointer_of(0) != slot % SLOTS && waited < 4 * SLOTS) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 4 * SLOTS) error($sformatf("pointer never reached %0d", slot));
   endtask
 
   // register bank side of the request ports
-  task automatic drive(input int copy, input bit write, input int word_bank, input int word,
-                       input logic [17:0] data);
-    request_write[copy]  = write;
-    request_bank[copy]   = 1'(word_bank);
-    request_word[copy]   = 5'(word);
-    request_data[copy]   = data;
-    request_toggle[copy] = ~request_toggle[copy];
+  task automatic drive(input int copy, input bit write, input int word_bank, input int word, input logic [17:0] data);
+    previous_request[copy] = current_request[copy];
+    current_request[copy]  = '{write: write, word_bank: word_bank, word: word, data: data};
+    drive_edge[copy]       = edge_count;
+    answer_edge[copy]      = -1;
+    request_write[copy]    = write;
+    request_bank[copy]     = 1'(word_bank);
+    request_word[copy]     = 5'(word);
+    request_data[copy]     = data;
+    request_toggle[copy]   = ~request_toggle[copy];
   endtask
 
   task automatic drive_all(input bit write, input int word_bank, input int word, input logic [17:0] data);
     for (int copy = 0; copy < 3; copy++) drive(copy, write, word_bank, word, data);
   endtask
 
-  int slowest_answer = 0;
+  function automatic bit answered(input int copy);
+    return answer_edge[copy] >= 0;
+  endfunction
 
-  task automatic await(input logic [2:0] copies, input int bound, output logic [2:0] answered);
+  function automatic int answer_delay(input int copy);
+    return answer_edge[copy] - drive_edge[copy];
+  endfunction
+
+  task automatic await_copies(input logic [2:0] copies, input int bound);
     int waited = 0;
-    answered = '0;
     forever begin
+      automatic bit all = 1;
       for (int copy = 0; copy < 3; copy++)
-        if (copies[copy] && acknowledge_toggle[copy] == request_toggle[copy]) answered[copy] = 1;
-      if ((answered & copies) == copies || waited >= bound) break;
+        if (copies[copy] && !answered(copy)) all = 0;
+      if (all || waited > bound) break;
       tick();
       waited++;
     end
-    if (waited > slowest_answer) slowest_answer = waited;
+  endtask
+
+  // The register bank completes an operation when two acknowledges equal its
+  // toggle, and its status and data are the vote of the three.
+  task automatic complete(input int bound, output bit voted_refused, output logic [17:0] voted_data);
+    int waited = 0;
+    forever begin
+      automatic int arrived = 0;
+      for (int copy = 0; copy < 3; copy++)
+        if (acknowledge_toggle[copy] == request_toggle[copy]) arrived++;
+      if (arrived >= 2) break;
+      if (waited > bound) begin
+        error($sformatf("no voted answer within %0d cycles (acknowledges %03b, toggles %03b)", bound,
+                        acknowledge_toggle, request_toggle));
+        break;
+      end
+      tick();
+      waited++;
+    end
+    voted_refused = (refused[0] & refused[1]) | (refused[0] & refused[2]) | (refused[1] & refused[2]);
+    voted_data    = vote(read_data[0], read_data[1], read_data[2]);
   endtask
 
   // Random data keeps bits above the stored width, so the mask is seen to act.
@@ -476,38 +443,79 @@ module tb_coeff_bank #(
 
   function automatic logic [17:0] fresh_data(input int word_bank, input int word);
     logic [17:0] data = random_data();
-    if ((data & mask(word)) == model[word_bank][word]) data ^= 18'd1;
+    if ((data & mask(word)) == voted_expected(slot_of(word_bank, word))) data ^= 18'd1;
     return data;
   endfunction
 
+  // single write or read, every copy's answer checked
   task automatic write_word(input int word_bank, input int word, input logic [17:0] data,
-                            input bit refusal = 0);
-    logic [2:0] answered;
-    start_flight(word_bank, word, data);
-    #($urandom_range(0, 8000) * 1ps);
+                            input logic [2:0] refusing = 3'b000);
+    inside_cycle();
     drive_all(1, word_bank, word, data);
-    await(3'b111, refusal ? REFUSE_BOUND : WRITE_BOUND, answered);
-    for (int copy = 0; copy < 3; copy++)
-      if (!answered[copy])
+    await_copies(3'b111, WRITE_CYCLES);
+    for (int copy = 0; copy < 3; copy++) begin
+      automatic int due = refusing[copy] ? REFUSE_CYCLES : WRITE_CYCLES;
+      if (!answered(copy))
         error($sformatf("copy %0d gave no answer to a write of bank %0d word %0d", copy, word_bank, word));
-      else if (refused[copy] != refusal)
-        error($sformatf("copy %0d answered a write %s", copy, refused[copy] ? "refused" : "done"));
+      else if (refused[copy] != refusing[copy] || answer_delay(copy) != due)
+        error($sformatf("copy %0d answered a write of bank %0d word %0d %s after %0d cycles, expected %s after %0d",
+                        copy, word_bank, word, refused[copy] ? "refused" : "done", answer_delay(copy),
+                        refusing[copy] ? "refused" : "done", due));
+    end
     tick();
-    end_flight(!refusal);
   endtask
 
-  task automatic read_word(input int word_bank, input int word);
-    logic [2:0] answered;
-    #($urandom_range(0, 8000) * 1ps);
+  int slowest_read = 0;
+
+  task automatic read_word(input int word_bank, input int word, input logic [2:0] refusing = 3'b000);
+    automatic int slot = slot_of(word_bank, word);
+    inside_cycle();
     drive_all(0, word_bank, word, random_data());
-    await(3'b111, READ_BOUND, answered);
-    for (int copy = 0; copy < 3; copy++)
-      if (!answered[copy])
-        error($sformatf("copy %0d gave no answer to a read of bank %0d word %0d", copy, word_bank, word));
-      else if (refused[copy] || (read_data[copy] & mask(word)) != model[word_bank][word])
-        error($sformatf("copy %0d read bank %0d word %0d as %s 0x%05h, model 0x%05h", copy, word_bank, word,
-                        refused[copy] ? "refused" : "done", read_data[copy] & mask(word),
-                        model[word_bank][word]));
+    await_copies(3'b111, READ_BOUND);
+    for (int copy = 0; copy < 3; copy++) begin
+      if (!answered(copy)) begin
+        error($sformatf("copy %0d gave no answer to a read of bank %0d word %0d within %0d cycles", copy, word_bank,
+                        word, READ_BOUND));
+        continue;
+      end
+      if (answer_delay(copy) > slowest_read && !refusing[copy]) slowest_read = answer_delay(copy);
+      if (refusing[copy]) begin
+        if (!refused[copy] || answer_delay(copy) != REFUSE_CYCLES)
+          error($sformatf("copy %0d answered a read %s after %0d cycles, expected refused after %0d", copy,
+                          refused[copy] ? "refused" : "done", answer_delay(copy), REFUSE_CYCLES));
+      end else if (refused[copy] || read_data[copy] != voted_expected(slot) || answer_delay(copy) <= SYNC_CYCLES)
+        error($sformatf("copy %0d read bank %0d word %0d as %s 0x%05h after %0d cycles, vote 0x%05h", copy, word_bank,
+                        word, refused[copy] ? "refused" : "done", read_data[copy], answer_delay(copy),
+                        voted_expected(slot)));
+    end
+    tick();
+  endtask
+
+  // The first request after an upset in one copy's port. That copy may
+  // still be busy with the old read, which it then drops with the old toggle
+  // and a refusal before it executes the new request a cycle late.
+  int owing = 0;
+
+  task automatic next_after_upset(input int upset, input bit write, input int slot);
+    automatic logic [17:0] value = fresh_data(slot % 2, slot / 2);
+    automatic bit busy = acknowledge_toggle[upset] != request_toggle[upset];
+    inside_cycle();
+    drive_all(write, slot % 2, slot / 2, value);
+    await_copies(3'b111, READ_BOUND + 1);
+    for (int copy = 0; copy < 3; copy++) begin
+      automatic int bound = (write ? WRITE_CYCLES : READ_BOUND) + (copy == upset && busy);
+      if (!answered(copy) || refused[copy] || answer_delay(copy) > bound || (write && copy != upset &&
+          answer_delay(copy) != WRITE_CYCLES))
+        error($sformatf("copy %0d answered the %s after an upset in copy %0d %s after %0d cycles, bound %0d", copy,
+                        write ? "write" : "read", upset, refused[copy] ? "refused" : "done", answer_delay(copy),
+                        bound));
+      else if (!write && read_data[copy] != voted_expected(slot))
+        error($sformatf("copy %0d read 0x%05h after an upset in copy %0d, vote 0x%05h", copy, read_data[copy], upset,
+                        voted_expected(slot)));
+    end
+    if (busy && old_answer_edge[upset] - drive_edge[upset] != REFUSE_CYCLES)
+      error($sformatf("copy %0d dropped its old read %0d cycles after the next toggle, expected %0d", upset,
+                      old_answer_edge[upset] - drive_edge[upset], REFUSE_CYCLES));
     tick();
   endtask
 
@@ -516,172 +524,146 @@ module tb_coeff_bank #(
       for (int word = 0; word < WORDS; word++) read_word(word_bank, word);
   endtask
 
-  // wait for every excuse to run out or clear
-  task automatic settle(input int bound);
-    int waited = 0;
-    while (any_excuse() && waited < bound) begin
-      tick();
-      waited++;
-    end
-    tick();
-    clear_excuses();
-  endtask
-
-  // A copy whose stop register was upset is watched from the upset on. The
-  // other copies never write back, and the copy's ring and then its cache
-  // must equal the model within the given number of edges. A word in flight
-  // counts as healed only with its new value, because a copy that refused the
-  // write still holds the old one until the sweep brings it the new.
-  int slip_copy = -1, slip_start = 0, ring_healed = -1, cache_healed = -1;
-  int slowest_ring_heal = 0, slowest_cache_heal = 0, slips_shown = 0;
-
-  function automatic bit copy_matches(input int copy, input int view);
-    for (int word_bank = 0; word_bank < 2; word_bank++)
-      for (int word = 0; word < WORDS; word++) begin
-        automatic logic [17:0] value = stored_word(copy, view, word_bank, word);
-        if (word_bank == flight_bank && word == flight_word) begin
-          if (value != flight_new) return 0;
-        end else if (value != model[word_bank][word]) return 0;
-      end
+  function automatic bit copy_right(input int copy);
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (stored_now[copy][slot] != voted_expected(slot)) return 0;
     return 1;
   endfunction
 
-  function automatic void start_slip(input int copy);
-    slip_copy    = copy;
-    slip_start   = edge_count;
-    ring_healed  = -1;
-    cache_healed = -1;
+  function automatic bit copies_right();
+    return copy_right(0) && copy_right(1) && copy_right(2);
   endfunction
 
-  function automatic void watch_slip();
-    if (edge_count <= slip_start) return;
-    if ((`WRITE_BACKS & ~(3'b001 << slip_copy)) != 3'b000)
-      error($sformatf("write-back in copies %03b, but only copy %0d slipped", `WRITE_BACKS, slip_copy));
-    if (ring_healed < 0 && copy_matches(slip_copy, RING)) ring_healed = edge_count - slip_start;
-    if (ring_healed >= 0 && cache_healed < 0 && copy_matches(slip_copy, RING) && copy_matches(slip_copy, CACHE))
-      cache_healed = edge_count - slip_start;
-  endfunction
-
-  task automatic follow_slip(input int ring_bound, input int cache_bound);
-    if (ring_healed < 0 && !copy_matches(slip_copy, RING)) slips_shown++;
-    while (cache_healed < 0 && edge_count - slip_start <= cache_bound) begin
-      watch_slip();
-      if (cache_healed < 0) tick();
+  // wait for every copy to hold the vote
+  task automatic converge(input int bound, input string cause, output int waited);
+    waited = 0;
+    while (!copies_right() && waited <= bound) begin
+      tick();
+      waited++;
     end
-
-    if (ring_healed < 0)
-      error($sformatf("copy %0d ring not healed %0d cycles after the slip", slip_copy, edge_count - slip_start));
-    else if (ring_healed > ring_bound)
-      error($sformatf("copy %0d ring healed %0d cycles after the slip, bound %0d", slip_copy, ring_healed,
-                      ring_bound));
-    if (ring_healed > slowest_ring_heal) slowest_ring_heal = ring_healed;
-    if (cache_healed < 0)
-      error($sformatf("copy %0d cache not healed %0d cycles after the slip, bound %0d", slip_copy,
-                      edge_count - slip_start, cache_bound));
-    if (cache_healed > slowest_cache_heal) slowest_cache_heal = cache_healed;
-    slip_copy = -1;
-    clear_excuses();
+    if (!copies_right())
+      for (int copy = 0; copy < 3; copy++)
+        for (int slot = 0; slot < SLOTS; slot++)
+          if (stored_now[copy][slot] != voted_expected(slot))
+            error($sformatf("copy %0d slot %0d holds 0x%05h, vote 0x%05h, %0d cycles after %s, bound %0d", copy, slot,
+                            stored_now[copy][slot], voted_expected(slot), waited, cause, bound));
   endtask
 
   // upsets, deposited into one copy
-  task automatic flip_ring(input int copy, input int place, input int position);
+  task automatic flip_word(input int copy, input int slot, input int position);
     case (copy)
-      0:       `RING_PLACES(copy_a)[place][position] = ~`RING_PLACES(copy_a)[place][position];
-      1:       `RING_PLACES(copy_b)[place][position] = ~`RING_PLACES(copy_b)[place][position];
-      default: `RING_PLACES(copy_c)[place][position] = ~`RING_PLACES(copy_c)[place][position];
+      0:       `STORED(copy_a)[slot][position] = ~`STORED(copy_a)[slot][position];
+      1:       `STORED(copy_b)[slot][position] = ~`STORED(copy_b)[slot][position];
+      default: `STORED(copy_c)[slot][position] = ~`STORED(copy_c)[slot][position];
     endcase
-    snapshot();
-  endtask
-
-  task automatic flip_ring_word(input int copy, input int word_bank, input int word, input int position);
-    flip_ring(copy, place_of(word_bank, word), position);
-  endtask
-
-  task automatic flip_cache(input int copy, input int word_bank, input int word, input int position);
-    cache_flip_copy  = copy;
-    cache_flip_place = ring_index(word_bank, word);
-    cache_flip_mask  = 18'(1) << position;
-    -> cache_flip;
     #0.001;
-    snapshot();
+    refresh();
   endtask
 
-  task automatic flip_phase(input int copy);
+  task automatic flip_random_bit(input int copy, input int slot);
+    flip_word(copy, slot, $urandom_range(word_bits(slot / 2) - 1));
+  endtask
+
+  `define FLIP(target, width) \
+    begin \
+      automatic int position = chosen_bit >= 0 ? chosen_bit : $urandom_range((width) - 1); \
+      target = target ^ ((width)'(1) << position); \
+    end
+
+  // registers of one copy by group; the names are the RTL's
+  `define COPY_FLIPS(task_name, copy) \
+    task automatic task_name(input string register_name, input int chosen_bit); \
+      case (register_name) \
+        "pointer":       `FLIP(`POINTER(copy), POINTER_BITS) \
+        "pointers_held": `FLIP(`POINTERS_HELD(copy), 3 * POINTER_BITS) \
+        "read":          `FLIP(dut.copy.read, READ_BITS) \
+        "reads_seen":    `FLIP(dut.copy.reads_seen, 3 * READ_BITS) \
+        "pointers_seen": `FLIP(dut.copy.pointers_seen, 3 * POINTER_BITS) \
+        "read_pointer":  `FLIP(dut.copy.read_pointer, POINTER_BITS) \
+        "vote_pointer":  `FLIP(dut.copy.vote_pointer, POINTER_BITS) \
+        "agree":         `FLIP(dut.copy.agree, 1) \
+        "repair_due":    `FLIP(dut.copy.repair_due, 1) \
+        "repair_word":   `FLIP(dut.copy.repair_word, READ_BITS) \
+        "repair_target": `FLIP(dut.copy.repair_target, POINTER_BITS) \
+        "quiet_count":   `FLIP(dut.copy.quiet_count, 5) \
+        "taken_slot":    `FLIP(dut.copy.taken_slot, POINTER_BITS) \
+        "reset_seen":    `FLIP(dut.copy.reset_seen, 1) \
+        "hold_chain":    `FLIP(dut.copy.hold_chain, 2) \
+        "request_chain": `FLIP(dut.copy.request_chain, 2) \
+        "reading":       `FLIP(dut.copy.reading, 1) \
+        "writing":       `FLIP(dut.copy.writing, 1) \
+        "serving":       `FLIP(dut.copy.serving, 1) \
+        "served_target": `FLIP(dut.copy.served_target, POINTER_BITS) \
+        "served_data":   `FLIP(dut.copy.served_data, READ_BITS) \
+        "read_match":    `FLIP(dut.copy.read_match, 1) \
+        "capture":       `FLIP(dut.copy.capture, 1) \
+        "toggle":        `FLIP(dut.copy.response.toggle, 1) \
+        "refused":       `FLIP(dut.copy.response.refused, 1) \
+        "data":          `FLIP(dut.copy.response.data, 18) \
+        default:         $fatal(1, "no register %s", register_name); \
+      endcase \
+    endtask
+
+  `COPY_FLIPS(flip_in_a, copy_a)
+  `COPY_FLIPS(flip_in_b, copy_b)
+  `COPY_FLIPS(flip_in_c, copy_c)
+
+  task automatic flip_register(input int copy, input string register_name, input int chosen_bit = -1);
     case (copy)
-      0:       `PHASE_COUNT(copy_a) ^= 1 << $urandom_range($bits(`PHASE_COUNT(copy_a)) - 1);
-      1:       `PHASE_COUNT(copy_b) ^= 1 << $urandom_range($bits(`PHASE_COUNT(copy_b)) - 1);
-      default: `PHASE_COUNT(copy_c) ^= 1 << $urandom_range($bits(`PHASE_COUNT(copy_c)) - 1);
+      0:       flip_in_a(register_name, chosen_bit);
+      1:       flip_in_b(register_name, chosen_bit);
+      default: flip_in_c(register_name, chosen_bit);
     endcase
+    #0.001;
+    refresh();
   endtask
 
-  task automatic flip_read(input int copy);
-    case (copy)
-      0:       `SWEEP_READ(copy_a) ^= 1 << $urandom_range($bits(`SWEEP_READ(copy_a)) - 1);
-      1:       `SWEEP_READ(copy_b) ^= 1 << $urandom_range($bits(`SWEEP_READ(copy_b)) - 1);
-      default: `SWEEP_READ(copy_c) ^= 1 << $urandom_range($bits(`SWEEP_READ(copy_c)) - 1);
-    endcase
+  // edge of the next sweep read of a slot
+  function automatic int next_read(input int slot);
+    return edge_count + 1 + (slot - pointer_of(0) + SLOTS) % SLOTS;
+  endfunction
+
+  // stored word upset, repaired exactly BACK_CYCLES after the sweep read
+  int slowest_repair = 0;
+
+  task automatic upset_word_exact(input int copy, input int slot);
+    automatic int start = edge_count, repaired_at = next_read(slot) + BACK_CYCLES;
+    automatic bit flagged = 0;
+    automatic logic [17:0] right = voted_expected(slot);
+    flip_random_bit(copy, slot);
+    while (edge_count < repaired_at + 2) begin
+      tick();
+      if (repair) flagged = 1;
+      if (edge_count < repaired_at && stored_now[copy][slot] == right)
+        error($sformatf("copy %0d slot %0d repaired at edge %0d, before the write-back due at %0d", copy, slot,
+                        edge_count, repaired_at));
+      if (edge_count == repaired_at && stored_now[copy][slot] != right)
+        error($sformatf("copy %0d slot %0d holds 0x%05h at edge %0d, %0d cycles after the upset, vote 0x%05h", copy,
+                        slot, stored_now[copy][slot], edge_count, edge_count - start, right));
+    end
+    if (repaired_at - start > SWEEP_BOUND)
+      error($sformatf("repair due %0d cycles after the upset, bound %0d", repaired_at - start, SWEEP_BOUND));
+    if (repaired_at - start > slowest_repair) slowest_repair = repaired_at - start;
+    if (!flagged) error($sformatf("repair flag not raised for copy %0d slot %0d", copy, slot));
   endtask
 
-  task automatic flip_vote(input int copy);
-    case (copy)
-      0:       `SWEEP_VOTE(copy_a) ^= 1 << $urandom_range($bits(`SWEEP_VOTE(copy_a)) - 1);
-      1:       `SWEEP_VOTE(copy_b) ^= 1 << $urandom_range($bits(`SWEEP_VOTE(copy_b)) - 1);
-      default: `SWEEP_VOTE(copy_c) ^= 1 << $urandom_range($bits(`SWEEP_VOTE(copy_c)) - 1);
-    endcase
-  endtask
-
-  task automatic flip_stopped(input int copy);
-    case (copy)
-      0:       `STOPPED(copy_a) = ~`STOPPED(copy_a);
-      1:       `STOPPED(copy_b) = ~`STOPPED(copy_b);
-      default: `STOPPED(copy_c) = ~`STOPPED(copy_c);
-    endcase
-  endtask
-
-  // Flip one ring bit, measure the repair and hold it to the ring bound. The
-  // same copy's cache may load the wrong word before the repair, and then has
-  // until the next load after it.
-  task automatic ring_upset(input int copy, input int word_bank, input int word);
-    excuse(copy, RING, word_bank, word, RING_BOUND, 1);
-    excuse(copy, CACHE, word_bank, word, RING_BOUND + CACHE_BOUND, 0);
-    flip_ring_word(copy, word_bank, word, $urandom_range(word_bits(word) - 1));
-  endtask
-
-  task automatic upset_and_repair(input int copy, input int word_bank, input int word);
-    inside_cycle();
-    ring_upset(copy, word_bank, word);
-    settle(RING_BOUND + CACHE_BOUND + 2);
-  endtask
-
-  // After a reset every copy must have answered what was pending, so that the
-  // register bank side can issue again.
-  task automatic balance(input string where);
-    logic [2:0] answered;
-    await(3'b111, WRITE_BOUND, answered);
-    if (answered != 3'b111) error($sformatf("copies %03b still owe an answer %s", ~answered, where));
-  endtask
-
-  // Bunch domain reset of every copy. A registered reset comes from a
-  // three-stage synchronizer, so it is held for at least three edges, and the
-  // copies may leave it a cycle apart.
-  task automatic bunch_reset(input int cycles, input bit staggered);
+  // bunch reset of every copy, one copy optionally released a cycle late
+  task automatic bunch_reset(input int cycles, input int late);
     inside_cycle();
     reset_copies = 3'b111;
-    repeat (cycles) tick();
-    if (staggered) begin
-      reset_copies[$urandom_range(2)] = 1'b0;
+    ticks(cycles);
+    if (late >= 0) begin
+      reset_copies = 3'b001 << late;
       tick();
     end
     reset_copies = '0;
-    balance("after a bunch reset");
   endtask
 
   task automatic power_on();
     power_on_reset = 1;
     reset_copies   = 3'b111;
+    hold_copies    = '0;
     request_toggle = '0;
-    for (int word_bank = 0; word_bank < 2; word_bank++)
-      for (int word = 0; word < WORDS; word++) model[word_bank][word] = '0;
     repeat (4) tick();
     power_on_reset = 0;
     tick();
@@ -691,105 +673,33 @@ module tb_coeff_bank #(
 
   function automatic bit all_clear();
     for (int copy = 0; copy < 3; copy++)
-      for (int view = 0; view < 2; view++)
-        for (int word_bank = 0; word_bank < 2; word_bank++)
-          for (int word = 0; word < WORDS; word++)
-            if (stored_word(copy, view, word_bank, word) != '0) return 0;
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (stored_now[copy][slot] != '0) return 0;
     return 1;
   endfunction
 
-  // Wait until the phase names the ring word just before the one given, so
-  // that copies latching a request in the next cycle find it at the head
-  // three edges on.
-  task automatic align_to(input int word_bank, input int word);
-    while (voted_phase() != (ring_index(word_bank, word) + 3 * PLACES - 3) % PLACES) tick();
-  endtask
-
-  // One write with copy `late` driven a cycle after the other two, so its
-  // synchronizer resolves a cycle later. The voted done is the second answer,
-  // and at that edge every cache must already hold the word. With `swap` the
-  // bank changes to the written one in the next cycle, and every copy's
-  // selection and then the voted words must give the new word.
-  int late_misses = 0;
-
-  task automatic late_write(input int late, input int word_bank, input int word, input logic [17:0] data,
-                            input bit aligned, input bit swap, input bit stop_at_done,
-                            output logic [2:0] answered_at_done);
-    automatic logic [17:0] value = data & mask(word);
-    automatic logic [2:0] answered = '0;
-    automatic int waited = 0;
-    automatic bit voted = 0;
-
-    start_flight(word_bank, word, data);
-    if (aligned) align_to(word_bank, word);
-    else inside_cycle();
-    for (int copy = 0; copy < 3; copy++)
-      if (copy != late) drive(copy, 1, word_bank, word, data);
-    tick();
-    drive(late, 1, word_bank, word, data);
-
-    forever begin
-      for (int copy = 0; copy < 3; copy++)
-        if (acknowledge_toggle[copy] == request_toggle[copy]) answered[copy] = 1;
-
-      if (!voted && $countones(answered) >= 2) begin
-        voted = 1;
-        answered_at_done = answered;
-        if (aligned && answered[late]) late_misses++;
-        for (int copy = 0; copy < 3; copy++) begin
-          if (stored_word(copy, CACHE, word_bank, word) != value)
-            error($sformatf("copy %0d cache holds 0x%05h at the voted done, written 0x%05h", copy,
-                            stored_word(copy, CACHE, word_bank, word), value));
-          if (stored_word(copy, RING, word_bank, word) != value)
-            error($sformatf("copy %0d ring holds 0x%05h at the voted done, written 0x%05h", copy,
-                            stored_word(copy, RING, word_bank, word), value));
-        end
-
-        if (swap) begin
-          bank_held = 1;
-          bank = 1'(word_bank);
-          #0.1;
-          for (int copy = 0; copy < 3; copy++)
-            if ((`SELECTED[copy][word] & mask(word)) != value)
-              error($sformatf("copy %0d selects 0x%05h in the cycle after the voted done, written 0x%05h", copy,
-                              `SELECTED[copy][word] & mask(word), value));
-          tick();
-          tick();
-          waited += 2;
-          if ((words[word] & mask(word)) != value)
-            error($sformatf("voted word %0d is 0x%05h two cycles after the swap, written 0x%05h", word,
-                            words[word] & mask(word), value));
-          bank_held = 0;
-          continue;
-        end
-
-        if (stop_at_done) begin
-          end_flight(1);
-          return;
-        end
-      end
-
-      if (answered == 3'b111 || waited > WRITE_BOUND + 1) break;
-      tick();
-      waited++;
-    end
-
-    if (!voted) answered_at_done = answered;
-    for (int copy = 0; copy < 3; copy++)
-      if (!answered[copy]) error($sformatf("copy %0d gave no answer to a late write", copy));
-      else if (refused[copy]) error($sformatf("copy %0d refused a late write", copy));
-    tick();
-    end_flight(1);
-  endtask
+  function automatic int other_slot(input int slot);
+    automatic int other;
+    do other = $urandom_range(SLOTS - 1); while (other == slot);
+    return other;
+  endfunction
 
   // write stream, run beside the main sequence
   bit stream_on = 0, stream_busy = 0;
-  int stream_bank, stream_word, stream_writes;
+  int stream_slot, stream_writes = 0;
 
   initial forever begin
+    automatic bit status;
+    automatic logic [17:0] data;
     wait (stream_on);
     stream_busy = 1;
-    write_word(stream_bank, stream_word, random_data());
+    ticks($urandom_range(0, 3));
+    inside_cycle();
+    drive_all(1, stream_slot % 2, stream_slot / 2, random_data());
+    complete(WRITE_CYCLES, status, data);
+    if (status) error("stream write refused");
+    await_copies(3'b111, WRITE_CYCLES);
+    tick();
     stream_writes++;
     stream_busy = 0;
   end
@@ -797,889 +707,728 @@ module tb_coeff_bank #(
   int seed = 1;
 
   initial begin
-    bit random_start = 0;
-    logic [2:0] answered;
+    bit status;
+    logic [17:0] data;
+    int waited;
 
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    $display("unit %s, %0d words, %0d places, seed %0d", unit_name(), WORDS, PLACES, seed);
-    clear_excuses();
+    $display("unit %s, %0d words, %0d stored words, seed %0d", unit_name(), WORDS, SLOTS, seed);
+    for (int copy = 0; copy < 3; copy++) begin
+      current_request[copy]  = '{write: 0, word_bank: 0, word: 0, data: '0};
+      previous_request[copy] = current_request[copy];
+    end
 
     // power-on reset from random flip-flops
     #1;
-    if (!all_clear()) random_start = 1;
-    if (!random_start) error("ring and cache start at zero, so the power-on clear is not shown");
+    if (all_clear()) error("stored words start at zero, so the power-on clear is not shown");
     power_on();
-    snapshot();
-    monitor_on = 1;
-    if (!all_clear()) error("power-on reset left a ring or cache word set");
+    if (!all_clear()) error("power-on reset left a stored word set");
     read_all();
-    repeat (4) tick();
+    ticks(4);
     finish_case("power_on_clears_every_word");
 
-    // every word of both banks, random order
+    // every word of both banks, random order, written and read back
     begin
       int order[$];
-      for (int index = 0; index < 2 * WORDS; index++) order.push_back(index);
-      slowest_answer = 0;
+      for (int slot = 0; slot < SLOTS; slot++) order.push_back(slot);
       order.shuffle();
-      foreach (order[k]) write_word(order[k] / WORDS, order[k] % WORDS, random_data());
-      $display("  slowest write %0d cycles after the toggle, bound %0d", slowest_answer, WRITE_BOUND);
-      slowest_answer = 0;
+      foreach (order[k]) write_word(order[k] % 2, order[k] / 2, random_data());
+      slowest_read = 0;
       order.shuffle();
-      foreach (order[k]) read_word(order[k] / WORDS, order[k] % WORDS);
-      $display("  slowest read %0d cycles after the toggle, bound %0d", slowest_answer, READ_BOUND);
+      foreach (order[k]) read_word(order[k] % 2, order[k] / 2);
       foreach (order[k]) begin
-        write_word(order[k] / WORDS, order[k] % WORDS, random_data());
-        read_word(order[k] / WORDS, order[k] % WORDS);
+        write_word(order[k] % 2, order[k] / 2, random_data());
+        read_word(order[k] % 2, order[k] / 2);
       end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        write_word(slot % 2, slot / 2, 18'h3ffff);
+        read_word(slot % 2, slot / 2);
+      end
+      order.shuffle();
+      foreach (order[k]) write_word(order[k] % 2, order[k] / 2, random_data());
+      $display("  slowest read %0d cycles after the toggle, bound %0d", slowest_read, READ_BOUND);
       finish_case("write_read_every_word_both_banks");
     end
 
-    // idle, with the bank select changing every cycle
-    repeat (400) tick();
-    finish_case("voted_words_follow_bank_two_cycles_later");
+    // idle, the bank select changing every cycle
+    ticks(20 * SLOTS);
+    finish_case("voted_words_two_cycles_after_bank");
 
-    // one ring bit of every word of every copy, at a random moment
-    slowest_repair = 0;
-    for (int copy = 0; copy < 3; copy++)
-      for (int word_bank = 0; word_bank < 2; word_bank++)
-        for (int word = 0; word < WORDS; word++) upset_and_repair(copy, word_bank, word);
-    $display("  slowest ring repair %0d cycles, bound %0d", slowest_repair, RING_BOUND);
-    finish_case("ring_word_upset_repaired_by_sweep");
-
-    // The flip lands just after the word has left the head, which is the
-    // slowest phase, so the repair takes the whole bound.
-    slowest_repair = 0;
-    for (int k = 0; k < 24; k++) begin
-      automatic int copy = $urandom_range(2), word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      while (place_of(word_bank, word) != PLACES - 1) tick();
+    // late synchronizer in one copy
+    for (int k = 0; k < 36; k++) begin
+      automatic int late = k % 3, slot = $urandom_range(SLOTS - 1);
+      automatic logic [17:0] value = fresh_data(slot % 2, slot / 2);
       inside_cycle();
-      ring_upset(copy, word_bank, word);
-      settle(RING_BOUND + CACHE_BOUND + 2);
-    end
-    $display("  slowest ring repair after the head %0d cycles, bound %0d", slowest_repair, RING_BOUND);
-    finish_case("ring_word_upset_slowest_phase");
-
-    // one bit of every cache word of every copy, reloaded from the ring
-    slowest_repair = 0;
-    for (int copy = 0; copy < 3; copy++)
-      for (int word_bank = 0; word_bank < 2; word_bank++)
-        for (int word = 0; word < WORDS; word++) begin
-          inside_cycle();
-          excuse(copy, CACHE, word_bank, word, CACHE_BOUND, 1);
-          flip_cache(copy, word_bank, word, $urandom_range(word_bits(word) - 1));
-          settle(CACHE_BOUND + 2);
-        end
-    $display("  slowest cache reload %0d cycles, bound %0d", slowest_repair, CACHE_BOUND);
-    finish_case("cache_word_upset_reloaded");
-
-    // an upset copy answers a read with the vote
-    for (int k = 0; k < 24; k++) begin
-      automatic int copy = $urandom_range(2), word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      inside_cycle();
-      ring_upset(copy, word_bank, word);
-      tick();
-      read_word(word_bank, word);
-      settle(RING_BOUND + CACHE_BOUND + 2);
-    end
-    finish_case("read_of_upset_word_returns_vote");
-
-    // One phase copy is flipped. The counter repairs it from the registered
-    // vote, no ring word may change, and a cache that loaded at the wrong
-    // phase is right again at the next load.
-    for (int k = 0; k < 40; k++) begin
-      automatic int copy = $urandom_range(2);
-      inside_cycle();
-      for (int word_bank = 0; word_bank < 2; word_bank++)
-        for (int word = 0; word < WORDS; word++) excuse(copy, CACHE, word_bank, word, PHASE_BOUND + CACHE_BOUND, 0);
-      flip_phase(copy);
-      repeat (PHASE_BOUND) tick();
-      if (phase_of(0) != phase_of(1) || phase_of(0) != phase_of(2))
-        error($sformatf("phases %0d, %0d, %0d still differ", phase_of(0), phase_of(1), phase_of(2)));
-      settle(PHASE_BOUND + CACHE_BOUND + 2);
-      if (k % 4 == 0) upset_and_repair($urandom_range(2), $urandom_range(1), $urandom_range(WORDS - 1));
-    end
-    finish_case("phase_copy_upset_repaired");
-
-    // The read or vote register of one copy is flipped. That copy may rewrite
-    // its own word with a wrong vote, which the next pass repairs, but the
-    // other copies and the voted words never change.
-    for (int kind = 0; kind < 2; kind++) begin
-      for (int k = 0; k < 40; k++) begin
-        automatic int copy = $urandom_range(2);
-        inside_cycle();
-        excuse_copy(copy, 2 * RING_BOUND, 2 * RING_BOUND + CACHE_BOUND);
-        if (kind == 0) flip_read(copy);
-        else           flip_vote(copy);
-        repeat ($urandom_range(1, 4)) tick();
-        settle(2 * RING_BOUND + CACHE_BOUND + 2);
-      end
-      finish_case(kind == 0 ? "sweep_read_register_upset" : "sweep_vote_register_upset");
-    end
-
-    // A write that reaches one copy while the others take it up to 12 cycles
-    // later must not be undone by the sweep in the meantime.
-    for (int k = 0; k < 60; k++) begin
-      automatic int word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      automatic int first = $urandom_range(2);
-      automatic int late = 1 + k % 12;
-      automatic logic [17:0] data = fresh_data(word_bank, word);
-      start_flight(word_bank, word, data);
-      inside_cycle();
-      drive(first, 1, word_bank, word, data);
-      repeat (late) tick();
       for (int copy = 0; copy < 3; copy++)
-        if (copy != first) begin
-          drive(copy, 1, word_bank, word, data);
-          if (k % 3 == 0) tick();
-        end
-      await(3'b111, WRITE_BOUND, answered);
-      if (answered != 3'b111) error($sformatf("late write answered by copies %03b only", answered));
+        if (copy != late) drive(copy, 1, slot % 2, slot / 2, value);
       tick();
-      end_flight(1);
-      repeat (QUIET_CYCLES + RING_BOUND) tick();
+      drive(late, 1, slot % 2, slot / 2, value);
+      complete(WRITE_CYCLES, status, data);
+      if (status) error("late write voted refused");
+      await_copies(3'b111, WRITE_CYCLES);
+      for (int copy = 0; copy < 3; copy++)
+        if (!answered(copy) || refused[copy] || answer_delay(copy) != WRITE_CYCLES)
+          error($sformatf("copy %0d answered the write %0d cycles after its toggle (%s), expected done after %0d",
+                          copy, answer_delay(copy), refused[copy] ? "refused" : "done", WRITE_CYCLES));
+      if (answer_edge[late] != answer_edge[(late + 1) % 3] + 1)
+        error($sformatf("late copy %0d answered at edge %0d, the others at %0d", late, answer_edge[late],
+                        answer_edge[(late + 1) % 3]));
+      tick();
+      if (k % 4 == 0) read_word(slot % 2, slot / 2);
     end
-    finish_case("write_in_one_copy_not_undone_by_sweep");
+    finish_case("late_copy_takes_write_a_cycle_later");
 
-    // One copy's toggle resolves a cycle after the others. Aligned to the
-    // phase, that copy misses the head and takes the write a ring turn
-    // later, and still every cache holds the word at the voted done.
-    late_misses = 0;
+    // swap in the cycle after the voted done
     for (int k = 0; k < 36; k++) begin
-      automatic int word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      late_write(k % 3, word_bank, word, fresh_data(word_bank, word), k % 4 != 3, 0, 0, answered);
-      read_word(word_bank, word);
-    end
-    if (late_misses != 0) error($sformatf("late copy answered by the voted done in %0d aligned writes", late_misses));
-    finish_case("late_copy_write_done_after_every_cache_holds_it");
-
-    // swap in the first cycle after the voted done
-    for (int k = 0; k < 36; k++) begin
-      automatic int word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      late_write($urandom_range(2), word_bank, word, fresh_data(word_bank, word), k % 3 != 2, 1, 0, answered);
+      automatic int late = k % 4 == 3 ? -1 : k % 3, slot = $urandom_range(SLOTS - 1);
+      automatic int word = slot / 2, word_bank = slot % 2;
+      automatic logic [17:0] value = fresh_data(word_bank, word) & mask(word);
+      automatic int done_edge;
+      inside_cycle();
+      for (int copy = 0; copy < 3; copy++)
+        if (copy != late) drive(copy, 1, word_bank, word, value);
+      if (late >= 0) begin
+        tick();
+        drive(late, 1, word_bank, word, value);
+      end
+      complete(WRITE_CYCLES, status, data);
+      done_edge = edge_count;
+      bank_held = 1;
+      #0.1;
+      bank = 1'(word_bank);
+      #0.1;
+      if (vote(`SELECTED[0][word], `SELECTED[1][word], `SELECTED[2][word]) != 18'(value))
+        error($sformatf("selected words vote 0x%05h at the voted done, written 0x%05h",
+                        vote(`SELECTED[0][word], `SELECTED[1][word], `SELECTED[2][word]), value));
+      for (int wait_edge = 1; wait_edge <= 4; wait_edge++) begin
+        tick();
+        for (int copy = 0; copy < 3; copy++)
+          if (`SELECTED[copy][word] != 18'(value))
+            error($sformatf("copy %0d selects 0x%05h %0d cycles after the voted done, written 0x%05h", copy,
+                            `SELECTED[copy][word], wait_edge, value));
+        if (wait_edge >= 2 && words[word] != 18'(value))
+          error($sformatf("voted word %0d is 0x%05h %0d cycles after the swap, written 0x%05h", word, words[word],
+                          wait_edge, value));
+      end
+      bank_held = 0;
+      tick();
     end
     finish_case("swap_after_voted_done_selects_new_word");
 
-    // The next request is driven right after the voted done, while the late
-    // copy's answer is still owed. What that copy does is decided by its own
-    // state in the cycle in which the new toggle leaves its synchronizer. Still
-    // busy then, it drops the write and answers it refused with the old
-    // toggle, then executes the new request. Already answered, it answered
-    // done at its second cache load after the take, a ring turn after the
-    // voted done, with the written word in its ring and cache, and then it
-    // executes the new request. Both paths are checked to the cycle.
-    begin
-      automatic int busy_trials = 0, answered_trials = 0;
-      for (int k = 0; k < 24; k++) begin
-        automatic int late = k % 3, word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-        automatic logic [17:0] value;
-        automatic int next_bank = $urandom_range(1), next_word = $urandom_range(WORDS - 1);
-        automatic bit next_write = k % 2;
-        automatic logic [17:0] next_data;
-        automatic logic old_toggle, last;
-        automatic int changes = 0, waited = 0, reached = -1;
-        automatic bit busy_then = 0;
-
-        value = fresh_data(word_bank, word) & mask(word);
-        late_write(late, word_bank, word, value, 1, 0, 1, answered);
-        if (answered[late]) begin
-          error($sformatf("copy %0d was not busy at the voted done", late));
-          await(3'b111, WRITE_BOUND, answered);
+    // one copy takes a write up to EARLY_LIMIT cycles before the others
+    ticks(QUIET_CYCLES + SWEEP_BOUND);
+    for (int k = 0; k < 3 * EARLY_LIMIT; k++) begin
+      automatic int first = k % 3, early = 1 + k % EARLY_LIMIT, slot = $urandom_range(SLOTS - 1);
+      automatic int word = slot / 2, word_bank = slot % 2;
+      automatic logic [17:0] value = fresh_data(word_bank, word) & mask(word);
+      automatic int taken_at = -1;
+      inside_cycle();
+      drive(first, 1, word_bank, word, value);
+      fork
+        begin
+          ticks(early);
+          for (int copy = 0; copy < 3; copy++)
+            if (copy != first) drive(copy, 1, word_bank, word, value);
         end
-        old_toggle = request_toggle[late];
-        last       = acknowledge_toggle[late];
-
-        if (next_write) begin
-          if (next_bank == word_bank && next_word == word) next_word = (word + 1) % WORDS;
-          if (next_bank == word_bank && next_word == word) next_bank ^= 1;
-          next_data = fresh_data(next_bank, next_word);
-          start_flight(next_bank, next_word, next_data);
-          drive_all(1, next_bank, next_word, next_data);
-        end else begin
-          next_bank = word_bank;
-          next_word = word;
-          drive_all(0, next_bank, next_word, random_data());
-        end
-
-        while (changes < 2 && waited <= WRITE_BOUND + REFUSE_BOUND) begin
+        for (int waited_edges = 0; waited_edges < early + WRITE_CYCLES + QUIET_CYCLES + SWEEP_BOUND; waited_edges++)
+        begin
           tick();
-          waited++;
-
-          // the cycle in which the new toggle reaches the copy
-          if (reached < 0 && request_seen(late) == request_toggle[late]) begin
-            reached   = waited;
-            busy_then = acknowledge_toggle[late] != old_toggle;
-            if (busy_then) busy_trials++;
-            else answered_trials++;
-            if (reached != SYNC_CYCLES)
-              error($sformatf("copy %0d saw the next toggle %0d cycles after it changed, synchronizer %0d", late,
-                              reached, SYNC_CYCLES));
-          end
-
-          if (acknowledge_toggle[late] != last) begin
-            last = acknowledge_toggle[late];
-            changes++;
-            if (changes == 1) begin
-              if (last != old_toggle)
-                error($sformatf("copy %0d answered the old write %s with toggle %0b, old toggle %0b", late,
-                                refused[late] ? "refused" : "done", last, old_toggle));
-              if (refused[late]) begin
-                // busy path: the drop comes in the cycle after the toggle reached the copy
-                if (reached < 0 || !busy_then)
-                  error($sformatf("copy %0d refused the old write %0d cycles after the next toggle, before it saw that toggle busy",
-                                  late, waited));
-                else if (waited != reached + 1 || waited > REFUSE_BOUND)
-                  error($sformatf("copy %0d dropped the old write %0d cycles after the next toggle, expected %0d, bound %0d",
-                                  late, waited, reached + 1, REFUSE_BOUND));
-              end else begin
-                // answered path: done at its own second load, no later than the toggle reached it
-                if (reached >= 0 && busy_then)
-                  error($sformatf("copy %0d answered the old write done %0d cycles after the next toggle, although it was busy when the toggle reached it %0d cycles after",
-                                  late, waited, reached));
-                if (waited != PLACES)
-                  error($sformatf("copy %0d answered the old write done %0d cycles after the voted done, expected at its second load %0d cycles after",
-                                  late, waited, PLACES));
-                for (int view = 0; view < 2; view++)
-                  if (stored_word(late, view, word_bank, word) != value)
-                    error($sformatf("copy %0d answered the old write done with 0x%05h in its %s, written 0x%05h", late,
-                                    stored_word(late, view, word_bank, word), view_name(view), value));
-              end
-            end else begin
-              if (last != request_toggle[late] || refused[late])
-                error($sformatf("copy %0d answered the new request %s with toggle %0b", late,
-                                refused[late] ? "refused" : "done", last));
-              if (!next_write && (read_data[late] & mask(word)) != value)
-                error($sformatf("copy %0d read 0x%05h after the old write, written 0x%05h", late,
-                                read_data[late] & mask(word), value));
-            end
-          end
+          if (answered(first) && stored_now[first][slot] != value)
+            error($sformatf("early copy %0d holds 0x%05h in slot %0d, written 0x%05h %0d cycles before the others",
+                            first, stored_now[first][slot], slot, value, early));
         end
-        if (reached < 0) error($sformatf("copy %0d never saw the next toggle", late));
-        if (changes < 2) error($sformatf("copy %0d gave %0d answers after the next toggle, expected 2", late, changes));
+      join
+      for (int copy = 0; copy < 3; copy++)
+        if (!answered(copy) || refused[copy] || answer_delay(copy) != WRITE_CYCLES)
+          error($sformatf("copy %0d answered the early write %s after %0d cycles", copy,
+                          refused[copy] ? "refused" : "done", answer_delay(copy)));
+    end
+    finish_case("early_copy_write_not_undone_by_sweep");
 
-        await(3'b111, WRITE_BOUND, answered);
-        for (int copy = 0; copy < 3; copy++)
-          if (!answered[copy] || refused[copy])
-            error($sformatf("copy %0d %s the request after the old write", copy,
-                            answered[copy] ? "refused" : "did not answer"));
-          else if (!next_write && (read_data[copy] & mask(word)) != value)
-            error($sformatf("copy %0d read 0x%05h, written 0x%05h", copy, read_data[copy] & mask(word), value));
-        if (stored_word(late, RING, word_bank, word) != value)
-          error($sformatf("copy %0d lost the write it dropped the answer to", late));
+    // A write lands in every copy one, two or three cycles after the sweep
+    // read of an upset word, so the write-back due then carries the old vote.
+    for (int k = 0; k < 36; k++) begin
+      automatic int copy = k % 3, gap = 1 + (k / 3) % 3, slot = $urandom_range(SLOTS - 1);
+      automatic int word = slot / 2, word_bank = slot % 2;
+      automatic logic [17:0] value = fresh_data(word_bank, word) & mask(word);
+      ticks(QUIET_CYCLES);
+      wait_pointer(slot - (BACK_CYCLES - gap) + SLOTS);
+      inside_cycle();
+      drive_all(1, word_bank, word, value);
+      flip_random_bit(copy, slot);
+      await_copies(3'b111, WRITE_CYCLES);
+      for (int other = 0; other < 3; other++)
+        if (!answered(other) || refused[other] || answer_delay(other) != WRITE_CYCLES)
+          error($sformatf("copy %0d answered the write after %0d cycles, expected done after %0d", other,
+                          answer_delay(other), WRITE_CYCLES));
+      for (int waited_edges = 0; waited_edges < QUIET_CYCLES + SWEEP_BOUND; waited_edges++) begin
+        for (int other = 0; other < 3; other++)
+          if (stored_now[other][slot] != value)
+            error($sformatf("copy %0d holds 0x%05h in slot %0d after the write of 0x%05h, write-back %0d cycles after its read",
+                            other, stored_now[other][slot], slot, value, gap));
         tick();
-        if (next_write) end_flight(1);
-        read_word(word_bank, word);
-      end
-      $display("  late copy busy when the next toggle reached it in %0d of 24 trials (refused, then the new request), already answered in %0d (done, then the new request)",
-               busy_trials, answered_trials);
-      if (PLACES > SYNC_CYCLES) begin
-        if (busy_trials != 24)
-          error($sformatf("the late copy was busy in %0d of 24 trials, its second load comes %0d cycles after the voted done and the next toggle %0d",
-                          busy_trials, PLACES, SYNC_CYCLES));
-      end else begin
-        if (answered_trials != 24)
-          error($sformatf("the late copy had answered in %0d of 24 trials, its second load comes %0d cycles after the voted done and the next toggle %0d",
-                          answered_trials, PLACES, SYNC_CYCLES));
-        $display("SKIP %s_next_toggle_while_copy_busy_refused (%0d places: the late copy answers done at its second cache load %0d cycles after the voted done, by the edge at which the next toggle leaves its %0d-flop synchronizer, so it is never busy then)",
-                 unit_name(), PLACES, PLACES, SYNC_CYCLES);
       end
     end
-    finish_case("next_toggle_while_copy_busy");
+    finish_case("write_between_sweep_read_and_write_back_survives");
 
-    // Word indices of WORDS and above are refused at once and change nothing.
+    // host write to another slot in the cycle of a due write-back
     for (int k = 0; k < 24; k++) begin
-      automatic int word = k == 0 ? WORDS : k == 1 ? 31 : $urandom_range(WORDS, 31);
+      automatic int copy = k % 3, slot = $urandom_range(SLOTS - 1), other = other_slot(slot);
+      automatic logic [17:0] value = fresh_data(other % 2, other / 2) & mask(other / 2);
+      automatic int write_edge, repaired_at;
+      ticks(QUIET_CYCLES);
+      wait_pointer(slot);
+      inside_cycle();
+      drive_all(1, other % 2, other / 2, value);
+      flip_random_bit(copy, slot);
+      write_edge  = edge_count + WRITE_CYCLES;
+      repaired_at = write_edge + SLOTS;
+      while (edge_count < repaired_at) begin
+        tick();
+        if (stored_now[copy][slot] == voted_expected(slot))
+          error($sformatf("copy %0d slot %0d repaired at edge %0d, the write-back was due with the host write at %0d and the next at %0d",
+                          copy, slot, edge_count, write_edge, repaired_at));
+        for (int other_copy = 0; other_copy < 3; other_copy++)
+          if (edge_count >= write_edge && stored_now[other_copy][other] != value)
+            error($sformatf("copy %0d slot %0d holds 0x%05h after the host write of 0x%05h", other_copy, other,
+                            stored_now[other_copy][other], value));
+        if (edge_count == repaired_at - 1) break;
+      end
+      tick();
+      if (stored_now[copy][slot] != voted_expected(slot))
+        error($sformatf("copy %0d slot %0d not repaired at edge %0d, one pass after the dropped write-back", copy,
+                        slot, edge_count));
+    end
+    finish_case("host_write_over_write_back");
+
+    // next request while the late copy still waits for its pointer
+    if (SLOTS <= SYNC_CYCLES) begin
+      skip_case("next_request_while_copy_busy_withdrawn",
+                $sformatf("%0d stored words: the late copy reads the word again %0d cycles later and answers by the edge at which the next toggle leaves its synchronizer, so it is never busy then",
+                          SLOTS, SLOTS));
+    end else begin
+      for (int k = 0; k < 24; k++) begin
+        automatic int late = k % 3, slot = $urandom_range(SLOTS - 1);
+        automatic int next_slot = $urandom_range(SLOTS - 1);
+        automatic bit next_write = k % 2;
+        automatic logic [17:0] next_value = fresh_data(next_slot % 2, next_slot / 2);
+        automatic int next_edge;
+        wait_pointer(slot - SYNC_CYCLES - 1 + SLOTS);
+        inside_cycle();
+        for (int copy = 0; copy < 3; copy++)
+          if (copy != late) drive(copy, 0, slot % 2, slot / 2, random_data());
+        tick();
+        drive(late, 0, slot % 2, slot / 2, random_data());
+        complete(READ_BOUND, status, data);
+        if (status || data != voted_expected(slot))
+          error($sformatf("read voted %s 0x%05h, vote 0x%05h", status ? "refused" : "done", data,
+                          voted_expected(slot)));
+        if (answered(late)) error($sformatf("late copy %0d answered with the others", late));
+
+        inside_cycle();
+        drive_all(next_write, next_slot % 2, next_slot / 2, next_value);
+        next_edge = edge_count;
+        await_copies(3'b111, READ_BOUND + 1);
+        if (old_answer_edge[late] - next_edge != REFUSE_CYCLES)
+          error($sformatf("late copy %0d answered the old read %0d cycles after the next toggle, expected %0d",
+                          late, old_answer_edge[late] - next_edge, REFUSE_CYCLES));
+        for (int copy = 0; copy < 3; copy++) begin
+          automatic int bound = next_write ? WRITE_CYCLES + (copy == late) : READ_BOUND + (copy == late);
+          if (!answered(copy) || refused[copy] || answer_delay(copy) > bound)
+            error($sformatf("copy %0d answered the next %s %s after %0d cycles, bound %0d", copy,
+                            next_write ? "write" : "read", refused[copy] ? "refused" : "done", answer_delay(copy),
+                            bound));
+          else if (!next_write && read_data[copy] != voted_expected(next_slot))
+            error($sformatf("copy %0d read 0x%05h, vote 0x%05h", copy, read_data[copy], voted_expected(next_slot)));
+        end
+        if (next_write && answer_edge[late] != answer_edge[(late + 1) % 3] + 1)
+          error($sformatf("late copy %0d took the next write at edge %0d, the others at %0d", late, answer_edge[late],
+                          answer_edge[(late + 1) % 3]));
+        tick();
+      end
+      finish_case("next_request_while_copy_busy_withdrawn");
+    end
+
+    // words past the last
+    for (int k = 0; k < 24; k++) begin
+      automatic int word = k < 2 ? WORDS + k : k == 2 ? 31 : $urandom_range(WORDS, 31);
       inside_cycle();
       drive_all(k % 2, $urandom_range(1), word, random_data());
-      await(3'b111, REFUSE_BOUND, answered);
-      if (answered != 3'b111 || refused != 3'b111)
-        error($sformatf("word %0d answered by %03b, refused by %03b within %0d cycles", word, answered, refused,
-                        REFUSE_BOUND));
-      if (answered != 3'b111) balance("after an out-of-range word");
+      await_copies(3'b111, REFUSE_CYCLES);
+      for (int copy = 0; copy < 3; copy++)
+        if (!answered(copy) || !refused[copy] || answer_delay(copy) != REFUSE_CYCLES)
+          error($sformatf("copy %0d answered word %0d %s after %0d cycles, expected refused after %0d", copy, word,
+                          refused[copy] ? "refused" : "done", answer_delay(copy), REFUSE_CYCLES));
       tick();
     end
     begin
-      automatic int word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      write_word(word_bank, word, random_data());
-      read_word(word_bank, word);
+      automatic int slot = $urandom_range(SLOTS - 1);
+      write_word(slot % 2, slot / 2, random_data());
+      read_word(slot % 2, slot / 2);
     end
-    finish_case("word_index_out_of_range_refused");
+    finish_case("out_of_range_word_refused_at_once");
 
-    // Back-to-back writes to one word keep that word's quiet window running,
-    // and upsets in other words must still be repaired within the ring bound.
-    begin
-      stream_bank    = $urandom_range(1);
-      stream_word    = $urandom_range(WORDS - 1);
-      stream_writes  = 0;
-      slowest_repair = 0;
-      stream_on      = 1;
-      for (int k = 0; k < 24; k++) begin
-        automatic int copy = $urandom_range(2), word_bank, word;
-        do begin
-          word_bank = $urandom_range(1);
-          word      = $urandom_range(WORDS - 1);
-        end while (WORDS > 1 && word == stream_word);
-        if (WORDS == 1) word_bank = 1 - stream_bank;
-        repeat ($urandom_range(0, PLACES)) tick();
-        inside_cycle();
-        ring_upset(copy, word_bank, word);
-        repeat (RING_BOUND + CACHE_BOUND + 2) tick();
-      end
-      stream_on = 0;
-      wait (!stream_busy);
-      $display("  %0d writes to one word, slowest repair elsewhere %0d cycles, bound %0d", stream_writes,
-               slowest_repair, RING_BOUND);
-      if (stream_writes < 4) error($sformatf("only %0d writes in the stream", stream_writes));
-      clear_excuses();
-      read_all();
-      finish_case("write_stream_does_not_stop_repair");
-    end
-
-    // One copy's hold synchronizer resolves a cycle late at the rise and at
-    // the fall. The rings and phases stop and start together, they stand for
-    // as many cycles as two holds are high, and nothing is written back.
-    for (int k = 0; k < 24; k++) begin
-      automatic int late_rise = $urandom_range(2), late_fall = $urandom_range(2);
-      automatic int length = 4 + $urandom_range(PLACES + 8);
-      automatic int stood_phase;
-      inside_cycle();
-      stood_cycles = 0;
-      lockstep_on  = 1;
-      hold_copies  = 3'b111 & ~(3'b001 << late_rise);
-      tick();
-      hold_copies = 3'b111;
-      repeat (length - 1) tick();
-      repeat (RELEASE_CYCLES) tick();
-      stood_phase = voted_phase();
-      hold_copies = 3'b001 << late_fall;
-      tick();
-      if (voted_phase() != stood_phase) error("phase moved while the hold was high");
-      hold_copies = '0;
-      repeat (RELEASE_CYCLES + PLACES) tick();
-      lockstep_on = 0;
-      if (stood_cycles != length + RELEASE_CYCLES)
-        error($sformatf("rings stood %0d cycles for a hold voted high for %0d", stood_cycles,
-                        length + RELEASE_CYCLES));
-    end
-    read_all();
-    finish_case("hold_synchronizer_late_rings_stop_together");
-
-    // An upset in one copy's stop register, in the cycle in which only two of
-    // the synchronized holds are high, makes that copy shift once more or
-    // once less than the others. Its phase is repaired, its ring is healed by
-    // the sweep within two passes after the rings run again, its cache at the
-    // next load, and the voted words never change.
-    begin
-      automatic int slowest_heal = 0;
-      words_watch = 1;
-      for (int k = 0; k < 16; k++) begin
-        automatic int copy = $urandom_range(2), late = $urandom_range(2);
-        automatic bit at_rise = k % 2 == 0;
-        automatic int healed = -1;
-        tick();
-        if (at_rise) begin
-          hold_copies = 3'b111 & ~(3'b001 << late);
-          tick();
-          hold_copies = 3'b111;
-          tick();
-          tick();
-          excuse_copy(copy, 1000, 1000);
-          flip_stopped(copy);
-          #0.1;
-          if (`SHIFTS[copy] == `SHIFTS[(copy + 1) % 3]) error("stop register upset did not slip the copy");
-          repeat (4 + $urandom_range(PLACES)) tick();
-          hold_copies = '0;
-          repeat (RELEASE_CYCLES) tick();
-        end else begin
-          hold_copies = 3'b111;
-          repeat (RELEASE_CYCLES + 4) tick();
-          hold_copies = 3'b001 << late;
-          tick();
-          hold_copies = '0;
-          tick();
-          tick();
-          excuse_copy(copy, 1000, 1000);
-          flip_stopped(copy);
-          #0.1;
-          if (`SHIFTS[copy] == `SHIFTS[(copy + 1) % 3]) error("stop register upset did not slip the copy");
-        end
-
-        excuse_copy(copy, SLIP_BOUND, SLIP_BOUND + CACHE_BOUND);
-        for (int waited = 1; waited <= SLIP_BOUND + CACHE_BOUND + 2 && healed < 0; waited++) begin
-          automatic bit right = 1;
-          tick();
-          if (waited == PHASE_BOUND + 1 && (phase_of(0) != phase_of(1) || phase_of(0) != phase_of(2)))
-            error($sformatf("phases %0d, %0d, %0d differ after the slip", phase_of(0), phase_of(1), phase_of(2)));
-          for (int view = 0; view < 2; view++)
-            for (int word_bank = 0; word_bank < 2; word_bank++)
-              for (int word = 0; word < WORDS; word++)
-                if (stored_word(copy, view, word_bank, word) != model[word_bank][word]) right = 0;
-          if (right) healed = waited;
-        end
-        if (healed < 0) error($sformatf("copy %0d not healed %0d cycles after the slip", copy,
-                                        SLIP_BOUND + CACHE_BOUND + 2));
-        else if (healed > slowest_heal) slowest_heal = healed;
-        settle(SLIP_BOUND + CACHE_BOUND + 2);
-      end
-      $display("  slowest heal of a slipped copy %0d cycles after the rings ran again, ring and cache bound %0d",
-               slowest_heal, SLIP_BOUND + CACHE_BOUND);
-      read_all();
-      words_watch = 0;
-      finish_case("registered_hold_upset_slip_healed");
-    end
-
-    // The stop register of one copy is set at a random moment while the rings
-    // run. That copy's ring and phase stand for one cycle while the others
-    // shift, its phase is back in step two cycles later, the sweep heals its
-    // ring within the slip bound and the next load its cache, and the voted
-    // words never change.
-    begin
-      automatic logic [17:0] kept_ring [PLACES];
-      words_watch        = 1;
-      slowest_ring_heal  = 0;
-      slowest_cache_heal = 0;
-      slips_shown        = 0;
-      for (int k = 0; k < 48; k++) begin
-        automatic int copy = $urandom_range(2), stood_phase, next_phase;
-        repeat ($urandom_range(2 * PLACES)) tick();
-        inside_cycle();
-        for (int place = 0; place < PLACES; place++) kept_ring[place] = ring_place(copy, place);
-        stood_phase = phase_of(copy);
-        next_phase  = (phase_of((copy + 1) % 3) + 1) % PLACES;
-        excuse_copy(copy, 4000, 4000);
-        flip_stopped(copy);
-        start_slip(copy);
-        #0.1;
-        if (`SHIFTS != (3'b111 & ~(3'b001 << copy)))
-          error($sformatf("shift enables %03b after the stop register of copy %0d was set", `SHIFTS, copy));
-
-        tick();
-        if (`SHIFTS != 3'b111) error($sformatf("shift enables %03b a cycle after the upset", `SHIFTS));
-        if (phase_of(copy) != stood_phase)
-          error($sformatf("copy %0d phase went from %0d to %0d in the cycle it stood", copy, stood_phase,
-                          phase_of(copy)));
-        if (phase_of((copy + 1) % 3) != next_phase || phase_of((copy + 2) % 3) != next_phase)
-          error($sformatf("phases %0d, %0d, %0d, the copies that did not slip should be at %0d", phase_of(0),
-                          phase_of(1), phase_of(2), next_phase));
-        for (int place = 0; place < PLACES; place++)
-          if (ring_place(copy, place) != kept_ring[place])
-            error($sformatf("copy %0d ring place %0d changed in the cycle it stood", copy, place));
-
-        repeat (PHASE_BOUND) tick();
-        if (phase_of(0) != phase_of(1) || phase_of(0) != phase_of(2))
-          error($sformatf("phases %0d, %0d, %0d differ %0d cycles after the upset", phase_of(0), phase_of(1),
-                          phase_of(2), PHASE_BOUND + 1));
-        follow_slip(SLIP_BOUND + 1, SLIP_BOUND + CACHE_BOUND + 2);
-        if (k % 8 == 7) read_word($urandom_range(1), $urandom_range(WORDS - 1));
-      end
-      $display("  slip shown in %0d of 48 rings, slowest heal %0d cycles (ring, bound %0d) and %0d (cache, bound %0d)",
-               slips_shown, slowest_ring_heal, SLIP_BOUND + 1, slowest_cache_heal, SLIP_BOUND + CACHE_BOUND + 2);
-      if (slips_shown == 0) error("no slip ever showed in a ring, so the heal was not seen");
-      read_all();
-      words_watch = 0;
-      finish_case("stop_register_upset_while_running_slip_healed");
-    end
-
-    // The stop register of one copy is cleared while the hold stands, so that
-    // copy alone shifts once, and its phase is repaired while the rings still
-    // stand. The hold rises and falls with a random copy a cycle late. Once
-    // the rings run again the sweep heals the copy as after any slip.
-    begin
-      automatic logic [17:0] kept_ring [PLACES];
-      words_watch        = 1;
-      slowest_ring_heal  = 0;
-      slowest_cache_heal = 0;
-      slips_shown        = 0;
-      for (int k = 0; k < 24; k++) begin
-        automatic int copy = $urandom_range(2), late_rise = $urandom_range(2), late_fall = $urandom_range(2);
-        automatic int stood_phase;
-        inside_cycle();
-        hold_copies = 3'b111 & ~(3'b001 << late_rise);
-        tick();
-        hold_copies = 3'b111;
-        repeat (RELEASE_CYCLES + $urandom_range(PLACES)) tick();
-        if (`SHIFTS != 3'b000) error($sformatf("shift enables %03b with the hold high", `SHIFTS));
-
-        inside_cycle();
-        for (int place = 0; place < PLACES; place++) kept_ring[place] = ring_place(copy, place);
-        stood_phase = voted_phase();
-        excuse_copy(copy, 4000, 4000);
-        flip_stopped(copy);
-        #0.1;
-        if (`SHIFTS != 3'b001 << copy)
-          error($sformatf("shift enables %03b after the stop register of copy %0d was cleared", `SHIFTS, copy));
-
-        tick();
-        if (`SHIFTS != 3'b000) error($sformatf("shift enables %03b a cycle after the upset", `SHIFTS));
-        if (phase_of(copy) != (stood_phase + 1) % PLACES)
-          error($sformatf("copy %0d phase %0d after it shifted alone from %0d", copy, phase_of(copy), stood_phase));
-        for (int place = 0; place < PLACES; place++)
-          if (ring_place(copy, place) != kept_ring[(place + 1) % PLACES])
-            error($sformatf("copy %0d ring place %0d did not take the word of the place above", copy, place));
-
-        repeat (PHASE_BOUND) tick();
-        if (phase_of(0) != stood_phase || phase_of(1) != stood_phase || phase_of(2) != stood_phase)
-          error($sformatf("phases %0d, %0d, %0d under the hold, stood at %0d", phase_of(0), phase_of(1),
-                          phase_of(2), stood_phase));
-
-        repeat ($urandom_range(4)) tick();
-        hold_copies = 3'b001 << late_fall;
-        tick();
-        hold_copies = '0;
-        repeat (RELEASE_CYCLES - 1) tick();
-        start_slip(copy);
-        follow_slip(SLIP_BOUND + 1, SLIP_BOUND + CACHE_BOUND + 2);
-      end
-      $display("  slip shown in %0d of 24 rings, slowest heal after the release %0d cycles (ring, bound %0d) and %0d (cache, bound %0d)",
-               slips_shown, slowest_ring_heal, SLIP_BOUND + 1, slowest_cache_heal, SLIP_BOUND + CACHE_BOUND + 2);
-      if (slips_shown == 0) error("no slip ever showed in a ring, so the heal was not seen");
-      read_all();
-      words_watch = 0;
-      finish_case("stop_register_upset_while_held_slip_healed");
-    end
-
-    // The stop register of one copy is flipped at a moment spread over a host
-    // write. The other two copies answer done within the write bound. The
-    // upset copy answers refused if the request was pending or busy there,
-    // otherwise done, up to a ring turn late because its phase can skip the
-    // head once. Every copy then holds the written word within the slip
-    // bound plus the quiet window of a word that the copy took itself.
-    begin
-      automatic int landed = 0, refusals = 0, late_dones = 0;
-      automatic int window = SYNC_CYCLES + 1 + 2 * PLACES;
-      words_watch        = 1;
-      slowest_ring_heal  = 0;
-      slowest_cache_heal = 0;
-      for (int k = 0; k < 48; k++) begin
-        automatic int copy = k % 3, word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-        automatic logic [17:0] data = fresh_data(word_bank, word);
-        automatic int upset_cycle = k * window / 48, start = -1, waited = 0;
-        automatic int answer_wait [3] = '{-1, -1, -1};
-        automatic logic [2:0] done_copies;
-
-        start_flight(word_bank, word, data);
-        excuse_copy(copy, 8000, 8000);
-        drive_all(1, word_bank, word, data);
-        forever begin
-          if (waited == upset_cycle) begin
-            inside_cycle();
-            flip_stopped(copy);
-            start_slip(copy);
-            start = edge_count;
-          end
-          if (start >= 0) watch_slip();
-          for (int other = 0; other < 3; other++)
-            if (answer_wait[other] < 0 && acknowledge_toggle[other] == request_toggle[other])
-              answer_wait[other] = waited;
-          if ((answer_wait[0] >= 0 && answer_wait[1] >= 0 && answer_wait[2] >= 0 && start >= 0)
-              || waited > WRITE_BOUND + PLACES) break;
-          tick();
-          waited++;
-        end
-
-        done_copies = '0;
-        for (int other = 0; other < 3; other++)
-          if (answer_wait[other] >= 0 && !refused[other]) done_copies[other] = 1;
-        for (int other = 0; other < 3; other++)
-          if (other != copy && (answer_wait[other] < 0 || answer_wait[other] > WRITE_BOUND || refused[other]))
-            error($sformatf("copy %0d answered the write %s after %0d cycles, bound %0d, copy %0d upset", other,
-                            answer_wait[other] < 0 ? "never" : refused[other] ? "refused" : "done",
-                            answer_wait[other], WRITE_BOUND, copy));
-        if (answer_wait[copy] < 0)
-          error($sformatf("upset copy %0d gave no answer within %0d cycles", copy, WRITE_BOUND + PLACES));
-        if (answer_wait[copy] < 0 || answer_wait[copy] > upset_cycle) begin
-          landed++;
-          if (refused[copy]) refusals++;
-          else if (answer_wait[copy] > WRITE_BOUND) late_dones++;
-        end
-        tick();
-
-        if ($countones(done_copies) >= 2) begin
-          end_flight(1);
-        end else begin
-          automatic logic [17:0] settled;
-          repeat (QUIET_CYCLES + 2 * RING_BOUND + CACHE_BOUND) tick();
-          settled = stored_word(0, RING, word_bank, word);
-          for (int other = 0; other < 3; other++)
-            for (int view = 0; view < 2; view++)
-              if (stored_word(other, view, word_bank, word) != settled)
-                error($sformatf("write refused, copy %0d %s holds 0x%05h, copy 0 ring 0x%05h", other,
-                                view_name(view), stored_word(other, view, word_bank, word), settled));
-          if (settled != flight_old && settled != flight_new)
-            error($sformatf("write refused, copies settled on 0x%05h", settled));
-          end_flight(settled == flight_new);
-        end
-
-        follow_slip(QUIET_CYCLES + SLIP_BOUND + 1, QUIET_CYCLES + SLIP_BOUND + CACHE_BOUND + 2);
-        read_word(word_bank, word);
-      end
-      $display("  upset before the answer of its copy in %0d of 48 writes: refused %0d, done after the write bound %0d; slowest heal %0d cycles (ring, bound %0d) and %0d (cache, bound %0d)",
-               landed, refusals, late_dones, slowest_ring_heal, QUIET_CYCLES + SLIP_BOUND + 1, slowest_cache_heal,
-               QUIET_CYCLES + SLIP_BOUND + CACHE_BOUND + 2);
-      if (landed < 16) error($sformatf("only %0d of 48 upsets landed before their copy answered", landed));
-      words_watch = 0;
-      finish_case("stop_register_upset_in_write_healed");
-    end
-
-    // One copy's reset is high while the write reaches it. That copy takes
-    // nothing and answers refused, the others take it, and once the reset ends
-    // the sweep brings the copy up to the vote.
+    // reset of one copy, then a write in the first cycle after it
     for (int k = 0; k < 12; k++) begin
-      automatic int copy = k % 3, word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      automatic logic [17:0] data = fresh_data(word_bank, word);
+      automatic int copy = k % 3, slot = $urandom_range(SLOTS - 1), other = (copy + 1 + k % 2) % 3;
+      automatic int upset_slot = other_slot(slot);
+      automatic logic [17:0] prior = stored_now[copy][slot];
       inside_cycle();
       reset_copies[copy] = 1'b1;
-      excuse(copy, RING, word_bank, word, 2000, 0);
-      excuse(copy, CACHE, word_bank, word, 2000, 0);
       tick();
-      start_flight(word_bank, word, data);
-      drive_all(1, word_bank, word, data);
-      await(3'b111, WRITE_BOUND, answered);
-      for (int other = 0; other < 3; other++)
-        if (!answered[other]) error($sformatf("copy %0d gave no answer", other));
-        else if (refused[other] != (other == copy))
-          error($sformatf("copy %0d answered %s with copy %0d in reset", other,
-                          refused[other] ? "refused" : "done", copy));
-      repeat (4) tick();
-      if (stored_word(copy, RING, word_bank, word) != flight_old)
-        error($sformatf("copy %0d took a write while its reset was high", copy));
-      end_flight(1);
+      write_word(slot % 2, slot / 2, fresh_data(slot % 2, slot / 2), 3'b001 << copy);
+      read_word(slot % 2, slot / 2, 3'b001 << copy);
+      inside_cycle();
+      flip_random_bit(other, upset_slot);
+      ticks(SWEEP_BOUND + 1);
+      if (stored_now[other][upset_slot] != voted_expected(upset_slot))
+        error($sformatf("copy %0d slot %0d not repaired while copy %0d was in reset", other, upset_slot, copy));
+      ticks(SLOTS);
+      if (stored_now[copy][slot] != prior)
+        error($sformatf("copy %0d slot %0d changed to 0x%05h in reset", copy, slot, stored_now[copy][slot]));
       reset_copies[copy] = 1'b0;
-      excuse(copy, RING, word_bank, word, 2 + RING_BOUND, 1);
-      excuse(copy, CACHE, word_bank, word, 2 + RING_BOUND + CACHE_BOUND, 0);
-      settle(2 + RING_BOUND + CACHE_BOUND + 2);
+      converge(1 + SWEEP_BOUND, "the reset", waited);
+      reset_copies[copy] = 1'b1;
+      ticks(RESET_CYCLES);
+      reset_copies[copy] = 1'b0;
+      slot = $urandom_range(SLOTS - 1);
+      drive_all(1, slot % 2, slot / 2, fresh_data(slot % 2, slot / 2));
+      await_copies(3'b111, WRITE_CYCLES);
+      for (int other_copy = 0; other_copy < 3; other_copy++)
+        if (!answered(other_copy) || refused[other_copy] || answer_delay(other_copy) != WRITE_CYCLES)
+          error($sformatf("copy %0d answered the first write after the reset of copy %0d %s after %0d cycles",
+                          other_copy, copy, refused[other_copy] ? "refused" : "done", answer_delay(other_copy)));
+      tick();
     end
-    finish_case("write_with_copy_reset_high_not_taken");
-    finish_edge_rule("copy_reset_no_change_at_reset_edge");
+    finish_case("copy_reset_refuses_and_writes_nothing");
 
-    // One copy's hold is high while the write reaches it. The vote of the
-    // holds stays low, so the rings run, but that copy answers refused.
+    // hold in every copy, one copy a cycle late at the rise and the fall
     for (int k = 0; k < 12; k++) begin
-      automatic int copy = k % 3, word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      automatic logic [17:0] data = fresh_data(word_bank, word);
+      automatic int copy = $urandom_range(2), late = $urandom_range(2), slot = $urandom_range(SLOTS - 1);
+      automatic int target = $urandom_range(SLOTS - 1);
+      automatic logic [17:0] upset;
+      inside_cycle();
+      hold_copies = 3'b111 & ~(3'b001 << late);
+      tick();
+      hold_copies = 3'b111;
+      ticks(HOLD_SYNC);
+      for (int trial = 0; trial < 3; trial++) write_word(target % 2, target / 2, random_data(), 3'b111);
+      read_word(target % 2, target / 2, 3'b111);
+      inside_cycle();
+      flip_random_bit(copy, slot);
+      upset = stored_now[copy][slot];
+      ticks(2 * SWEEP_BOUND);
+      if (stored_now[copy][slot] != upset) error($sformatf("copy %0d slot %0d written back under the hold", copy, slot));
+      inside_cycle();
+      hold_copies = 3'b001 << late;
+      tick();
+      hold_copies = '0;
+      converge(HOLD_SYNC + SWEEP_BOUND, "the hold", waited);
+      hold_copies = 3'b001 << late;
+      ticks(HOLD_SYNC + 1);
+      hold_copies = '0;
+      write_word(target % 2, target / 2, fresh_data(target % 2, target / 2));
+      read_word(target % 2, target / 2);
+    end
+
+    // the hold of one copy alone
+    for (int k = 0; k < 6; k++) begin
+      automatic int copy = k % 3, slot = $urandom_range(SLOTS - 1);
       inside_cycle();
       hold_copies[copy] = 1'b1;
-      excuse(copy, RING, word_bank, word, 2000, 0);
-      excuse(copy, CACHE, word_bank, word, 2000, 0);
-      repeat (RELEASE_CYCLES) tick();
-      start_flight(word_bank, word, data);
-      drive_all(1, word_bank, word, data);
-      await(3'b111, WRITE_BOUND, answered);
-      for (int other = 0; other < 3; other++)
-        if (!answered[other]) error($sformatf("copy %0d gave no answer", other));
-        else if (refused[other] != (other == copy))
-          error($sformatf("copy %0d answered %s with the hold of copy %0d high", other,
-                          refused[other] ? "refused" : "done", copy));
-      tick();
-      end_flight(1);
+      ticks(HOLD_SYNC + 1);
+      write_word(slot % 2, slot / 2, fresh_data(slot % 2, slot / 2), 3'b001 << copy);
+      read_word(slot % 2, slot / 2, 3'b001 << copy);
+      ticks(SWEEP_BOUND);
+      if (stored_now[copy][slot] == voted_expected(slot))
+        error($sformatf("copy %0d slot %0d brought up to the vote under its hold", copy, slot));
       hold_copies[copy] = 1'b0;
-      excuse(copy, RING, word_bank, word, RELEASE_CYCLES + RING_BOUND, 0);
-      excuse(copy, CACHE, word_bank, word, RELEASE_CYCLES + RING_BOUND + CACHE_BOUND, 0);
-      settle(RELEASE_CYCLES + RING_BOUND + CACHE_BOUND + 2);
+      converge(HOLD_SYNC + SWEEP_BOUND, "the hold", waited);
     end
-    finish_case("write_with_copy_hold_high_refused");
+    finish_case("hold_refuses_and_writes_nothing");
 
-    // The copy that took a write first has its phase flipped in the cycle
-    // before its head reads the word again, while the other two take it at
-    // that very read. The registered phases disagree, so that read starts
-    // no write-back and the new word is never replaced by the old vote.
-    if (PLACES < 8) begin
-      $display("SKIP %s_phase_upset_at_fresh_read (needs at least 8 places)", unit_name());
-    end else begin
-      for (int k = 0; k < 12; k++) begin
-        automatic int first = k % 3, word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-        automatic logic [17:0] data = fresh_data(word_bank, word);
-        start_flight(word_bank, word, data);
-        align_to(word_bank, word);
-        drive(first, 1, word_bank, word, data);
-        repeat (SYNC_CYCLES + 2) tick();
-        if (stored_word(first, RING, word_bank, word) != flight_new)
-          error($sformatf("copy %0d did not take the write at the head", first));
-        repeat (PLACES - 4) tick();
-        for (int copy = 0; copy < 3; copy++)
-          if (copy != first) drive(copy, 1, word_bank, word, data);
-        repeat (SYNC_CYCLES + 1) tick();
-        inside_cycle();
-        for (int other_bank = 0; other_bank < 2; other_bank++)
-          for (int other = 0; other < WORDS; other++)
-            excuse(first, CACHE, other_bank, other, PHASE_BOUND + CACHE_BOUND, 0);
-        flip_phase(first);
-        await(3'b111, WRITE_BOUND, answered);
-        if (answered != 3'b111) error($sformatf("write answered by copies %03b only", answered));
-        tick();
-        end_flight(1);
-        settle(PHASE_BOUND + CACHE_BOUND + 2);
-      end
-      finish_case("phase_upset_at_fresh_read");
-    end
-
-    // A bunch reset asserted 1 ns after the request toggles change, before any
-    // synchronizer edge. Every copy answers refused, and the request never
-    // executes after the reset.
+    // request pending when the bunch reset rises
     for (int k = 0; k < 12; k++) begin
-      automatic int word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      automatic int answers_after[3];
-      automatic logic [17:0] data = fresh_data(word_bank, word);
-      drive_all(1, word_bank, word, data);
+      automatic int slot = $urandom_range(SLOTS - 1);
+      automatic int counts [3];
+      inside_cycle();
+      drive_all(k % 2, slot % 2, slot / 2, fresh_data(slot % 2, slot / 2));
       #1;
       reset_copies = 3'b111;
-      repeat (RESET_CYCLES + k % 4) tick();
+      ticks(RESET_CYCLES + k % 4);
       reset_copies = '0;
-      await(3'b111, WRITE_BOUND, answered);
+      await_copies(3'b111, REFUSE_CYCLES);
       for (int copy = 0; copy < 3; copy++)
-        if (!answered[copy]) error($sformatf("copy %0d gave no answer to the dropped request", copy));
-        else if (!refused[copy]) error($sformatf("copy %0d answered done to a request dropped by the reset", copy));
-      answers_after = acknowledges;
-      repeat (WRITE_BOUND) tick();
-      if (acknowledges != answers_after) error("second answer to a request dropped by the reset");
-      read_word(word_bank, word);
+        if (!answered(copy) || !refused[copy] || answer_delay(copy) != REFUSE_CYCLES)
+          error($sformatf("copy %0d answered the request pending at the reset %s after %0d cycles", copy,
+                          refused[copy] ? "refused" : "done", answer_delay(copy)));
+      counts = answer_count;
+      ticks(READ_BOUND + WRITE_CYCLES);
+      if (counts != answer_count) error("a second answer to a request pending at the reset");
+      write_word(slot % 2, slot / 2, fresh_data(slot % 2, slot / 2));
+      read_word(slot % 2, slot / 2);
     end
-    finish_case("pending_request_dropped_by_bunch_reset");
-    finish_edge_rule("pending_request_no_change_at_reset_edge");
+    finish_case("pending_request_refused_at_bunch_reset");
 
-    // Reset asserted at every moment of a write, the three copies a few
-    // nanoseconds apart. A copy takes nothing at an edge with its reset high,
-    // and after the sweep the copies hold one value, old or new. A copy may
-    // answer refused for a word that it took, but a voted done must keep it.
+    // Reset at every moment of a write or a read, the copies a few
+    // nanoseconds apart. A copy may answer either way, but exactly once.
     for (int k = 0; k < 48; k++) begin
-      automatic int word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      automatic logic [17:0] data = fresh_data(word_bank, word);
-      automatic logic [17:0] settled;
+      automatic bit write = k % 2;
+      automatic int slot = $urandom_range(SLOTS - 1);
+      automatic int span = write ? WRITE_CYCLES + 1 : READ_BOUND + 1;
+      automatic int offset = (k / 2) * span * 10000 / 24 + $urandom_range(0, 999);
+      automatic logic [17:0] old_value = voted_expected(slot), value = fresh_data(slot % 2, slot / 2) & mask(slot / 2);
+      automatic int counts [3];
       automatic logic [2:0] done_copies;
-      automatic int offset = k * (WRITE_BOUND * 10000 / 48) + $urandom_range(0, 999);
-      start_flight(word_bank, word, data);
-      for (int copy = 0; copy < 3; copy++) begin
-        excuse(copy, RING, word_bank, word, 4000, 0);
-        excuse(copy, CACHE, word_bank, word, 4000, 0);
-      end
-      drive_all(1, word_bank, word, data);
+      inside_cycle();
+      counts = answer_count;
+      drive_all(write, slot % 2, slot / 2, value);
       #(offset * 1ps);
       for (int copy = 0; copy < 3; copy++) begin
         reset_copies[copy] = 1'b1;
         #($urandom_range(0, 3000) * 1ps);
       end
-      repeat (RESET_CYCLES) tick();
+      ticks(RESET_CYCLES);
       reset_copies = '0;
-      await(3'b111, WRITE_BOUND, answered);
-      done_copies = answered & ~refused;
-      if (answered != 3'b111) error($sformatf("copies %03b gave no answer", ~answered));
-      repeat (QUIET_CYCLES + 2 * RING_BOUND + CACHE_BOUND) tick();
-      settled = stored_word(0, RING, word_bank, word);
+      await_copies(3'b111, READ_BOUND);
+      done_copies = ~refused;
       for (int copy = 0; copy < 3; copy++)
-        for (int view = 0; view < 2; view++)
-          if (stored_word(copy, view, word_bank, word) != settled)
-            error($sformatf("copy %0d %s holds 0x%05h after the reset, copy 0 ring 0x%05h", copy,
-                            view_name(view), stored_word(copy, view, word_bank, word), settled));
-      if (settled != flight_old && settled != flight_new)
-        error($sformatf("copies settled on 0x%05h, neither old 0x%05h nor new 0x%05h", settled, flight_old,
-                        flight_new));
-      if ($countones(done_copies) >= 2 && settled != flight_new)
+        if (!answered(copy)) error($sformatf("copy %0d gave no answer to a request cut by the reset", copy));
+        else if (!write && !refused[copy] && read_data[copy] != old_value)
+          error($sformatf("copy %0d read 0x%05h through the reset, vote 0x%05h", copy, read_data[copy], old_value));
+      ticks(READ_BOUND);
+      for (int copy = 0; copy < 3; copy++)
+        if (answer_count[copy] != counts[copy] + 1)
+          error($sformatf("copy %0d answered %0d times", copy, answer_count[copy] - counts[copy]));
+      converge(1 + QUIET_CYCLES + SLOTS, "a reset in a write", waited);
+      if (write && voted_expected(slot) != old_value && voted_expected(slot) != value)
+        error($sformatf("slot %0d settled on 0x%05h, neither old 0x%05h nor new 0x%05h", slot, voted_expected(slot),
+                        old_value, value));
+      if (write && $countones(done_copies) >= 2 && voted_expected(slot) != value)
         error($sformatf("write done in copies %03b but not kept", done_copies));
-      end_flight(settled == flight_new);
-      clear_excuses();
-      read_word(word_bank, word);
+      read_word(slot % 2, slot / 2);
     end
-    finish_case("reset_near_write_copies_agree");
-    finish_edge_rule("reset_near_write_no_change_at_reset_edge");
+    finish_case("reset_at_every_moment_of_a_request");
 
-    // coefficient_hold set: operations refused by every copy, nothing written
-    // and no sweep write-back until the hold ends. The upset word sits at or
-    // next to the head while the ring stands, so its repair is due in the
-    // first cycles after the release.
-    for (int round = 0; round < 6; round++) begin
-      automatic int copy = $urandom_range(2), place = round % 3, word_bank, word;
-      inside_cycle();
-      hold_copies = 3'b111;
+    // bunch reset at every pointer value
+    for (int start = 0; start < SLOTS; start++) begin
+      automatic logic [17:0] kept [3][SLOTS];
+      automatic int late = start % 2 ? $urandom_range(2) : -1, counted, slot;
+      wait_pointer(start);
+      counted = pointer_of(0);
+      for (int copy = 0; copy < 3; copy++)
+        for (int stored_slot = 0; stored_slot < SLOTS; stored_slot++)
+          kept[copy][stored_slot] = stored_now[copy][stored_slot];
+      fork
+        bunch_reset(RESET_CYCLES + $urandom_range(SLOTS), late);
+        begin
+          while (reset_copies == '0) #1;
+          while (reset_copies != '0) begin
+            tick();
+            counted = (counted + 1) % SLOTS;
+            for (int copy = 0; copy < 3; copy++)
+              if (pointer_of(copy) != counted)
+                error($sformatf("pointer copy %0d at %0d in the reset, expected %0d", copy, pointer_of(copy), counted));
+          end
+        end
+      join
+      for (int copy = 0; copy < 3; copy++)
+        for (int stored_slot = 0; stored_slot < SLOTS; stored_slot++)
+          if (stored_now[copy][stored_slot] != kept[copy][stored_slot])
+            error($sformatf("copy %0d slot %0d changed from 0x%05h to 0x%05h across a reset at pointer %0d", copy,
+                            stored_slot, kept[copy][stored_slot], stored_now[copy][stored_slot], start));
+      slot = $urandom_range(SLOTS - 1);
+      drive_all(1, slot % 2, slot / 2, fresh_data(slot % 2, slot / 2));
+      await_copies(3'b111, WRITE_CYCLES);
+      for (int copy = 0; copy < 3; copy++)
+        if (!answered(copy) || refused[copy] || answer_delay(copy) != WRITE_CYCLES)
+          error($sformatf("copy %0d answered the first write after the reset %s after %0d cycles", copy,
+                          refused[copy] ? "refused" : "done", answer_delay(copy)));
       tick();
-      for (int k = 0; k < 4; k++) write_word($urandom_range(1), $urandom_range(WORDS - 1), random_data(), 1);
-      for (int k = 0; k < 2; k++) begin
-        drive_all(0, $urandom_range(1), $urandom_range(WORDS - 1), random_data());
-        await(3'b111, REFUSE_BOUND, answered);
-        if (answered != 3'b111 || refused != 3'b111)
-          error($sformatf("read during the hold answered by %03b, refused by %03b", answered, refused));
-        tick();
-      end
-      inside_cycle();
-      word_bank = (voted_phase() + place) % PLACES % 2;
-      word      = (voted_phase() + place) % PLACES / 2;
-      excuse(copy, RING, word_bank, word, 2000, 0);
-      excuse(copy, CACHE, word_bank, word, 2000, 0);
-      flip_ring_word(copy, word_bank, word, $urandom_range(word_bits(word) - 1));
-      repeat (2 * RING_BOUND) tick();
-      if (stored_word(copy, RING, word_bank, word) == model[word_bank][word])
-        error("sweep repaired a word while the hold was set");
-      hold_copies = '0;
-      excuse(copy, RING, word_bank, word, RELEASE_CYCLES + 1 + RING_BOUND, 1);
-      excuse(copy, CACHE, word_bank, word, RELEASE_CYCLES + 1 + RING_BOUND + CACHE_BOUND, 0);
-      settle(RELEASE_CYCLES + 1 + RING_BOUND + CACHE_BOUND + 2);
-      write_word(word_bank, word, random_data());
-      read_word(word_bank, word);
-    end
-    finish_case("hold_refuses_writes_and_sweep");
-    finish_edge_rule("hold_no_change_at_hold_edge");
-
-    // Bunch resets alone keep every word, and a write in the first cycle after
-    // the release is taken.
-    for (int k = 0; k < 12; k++) begin
-      automatic int word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      bunch_reset(RESET_CYCLES + k % 3, k % 2);
-      write_word(word_bank, word, random_data());
-      read_word(word_bank, word);
     end
     read_all();
-    finish_case("bunch_reset_keeps_words_first_write_taken");
-    finish_edge_rule("bunch_reset_no_change_at_reset_edge");
+    finish_case("bunch_reset_at_every_pointer_keeps_words");
 
-    // A bunch reset while the phase is not 0 keeps every ring and cache word,
-    // and the ring keeps turning through it.
+    // one bit of every stored word of every copy
+    ticks(QUIET_CYCLES + SWEEP_BOUND);
+    slowest_repair = 0;
+    for (int copy = 0; copy < 3; copy++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        inside_cycle();
+        upset_word_exact(copy, slot);
+      end
+    // slowest moment, just after the sweep read
     for (int k = 0; k < 12; k++) begin
-      automatic int start = PLACES == 2 ? 1 : 1 + $urandom_range(PLACES - 2);
-      automatic int cycles = RESET_CYCLES + $urandom_range(PLACES);
-      automatic int start_phase, start_edge;
-      automatic logic [17:0] kept [3][2][2][WORDS];
-      while (voted_phase() != start) tick();
-      for (int copy = 0; copy < 3; copy++)
-        for (int view = 0; view < 2; view++)
-          for (int word_bank = 0; word_bank < 2; word_bank++)
-            for (int word = 0; word < WORDS; word++)
-              kept[copy][view][word_bank][word] = stored_word(copy, view, word_bank, word);
+      automatic int copy = $urandom_range(2), slot = $urandom_range(SLOTS - 1);
+      wait_pointer(slot + 1);
       inside_cycle();
-      start_phase  = voted_phase();
-      start_edge   = edge_count;
-      reset_copies = 3'b111;
-      repeat (cycles) tick();
-      if (voted_phase() != (start_phase + edge_count - start_edge) % PLACES)
-        error($sformatf("phase %0d after %0d cycles of reset from %0d, so the ring stood", voted_phase(),
-                        edge_count - start_edge, start_phase));
-      reset_copies = '0;
-      balance("after a bunch reset");
-      for (int copy = 0; copy < 3; copy++)
-        for (int view = 0; view < 2; view++)
-          for (int word_bank = 0; word_bank < 2; word_bank++)
-            for (int word = 0; word < WORDS; word++)
-              if (stored_word(copy, view, word_bank, word) != kept[copy][view][word_bank][word])
-                error($sformatf("copy %0d %s bank %0d word %0d changed from 0x%05h to 0x%05h across the reset", copy,
-                                view_name(view), word_bank, word, kept[copy][view][word_bank][word],
-                                stored_word(copy, view, word_bank, word)));
-      repeat (PLACES) tick();
+      upset_word_exact(copy, slot);
     end
-    finish_case("bunch_reset_at_nonzero_phase_keeps_ring_and_cache");
-    finish_edge_rule("bunch_reset_at_nonzero_phase_no_change_at_reset_edge");
+    $display("  slowest repair %0d cycles, bound %0d", slowest_repair, SWEEP_BOUND);
+    if (slowest_repair != SWEEP_BOUND) error($sformatf("slowest repair %0d cycles, the slowest moment gives %0d",
+                                                       slowest_repair, SWEEP_BOUND));
+    finish_case("stored_word_upset_repaired_by_sweep");
 
-    // power-on reset in the middle of a write clears every word
+    // a host read of an upset word returns the vote
+    for (int k = 0; k < 24; k++) begin
+      automatic int copy = k % 3, slot = $urandom_range(SLOTS - 1);
+      inside_cycle();
+      flip_random_bit(copy, slot);
+      tick();
+      read_word(slot % 2, slot / 2);
+      converge(SWEEP_BOUND, "an upset", waited);
+    end
+    finish_case("read_of_upset_word_returns_vote");
+
+    // one copy's pointer, or its registered pointers inside the counter
+    for (int k = 0; k < 48; k++) begin
+      automatic int copy = k % 3;
+      automatic bit counter = k % 4 != 3;
+      automatic int prior = pointer_of((copy + 1) % 3), expected_pointer;
+      automatic int backs [3] = write_backs;
+      inside_cycle();
+      flip_register(copy, counter ? "pointer" : "pointers_held");
+      ticks(POINTER_BOUND);
+      expected_pointer = (prior + POINTER_BOUND) % SLOTS;
+      for (int other = 0; other < 3; other++)
+        if (pointer_of(other) != expected_pointer)
+          error($sformatf("pointer copy %0d at %0d, %0d cycles after the upset of copy %0d, expected %0d", other,
+                          pointer_of(other), POINTER_BOUND, copy, expected_pointer));
+      ticks(SWEEP_BOUND);
+      if (write_backs != backs) error("a stored word changed after a pointer upset");
+      converge(0, "a pointer upset", waited);
+      if (k % 8 == 7) read_word($urandom_range(1), $urandom_range(WORDS - 1));
+    end
+    finish_case("pointer_upset_repaired_words_kept");
+
+    // Upsets in the registers of one copy's sweep path, among writes and
+    // reads that every copy takes together. Each register is rewritten in the
+    // next cycle, and a write-back from it writes the vote, so no stored word
+    // may change other than by the host.
     begin
-      automatic int word_bank = $urandom_range(1), word = $urandom_range(WORDS - 1);
-      drive_all(1, word_bank, word, random_data());
-      repeat (2) tick();
+      string groups [4][$];
+      string names [4];
+      groups[0] = '{"read"};
+      groups[1] = '{"reads_seen"};
+      groups[2] = '{"pointers_seen", "read_pointer", "vote_pointer", "agree"};
+      groups[3] = '{"repair_due", "repair_word", "repair_target", "quiet_count", "taken_slot"};
+      names = '{"sweep_read_upset", "reads_seen_upset", "registered_pointers_upset", "repair_registers_upset"};
+      for (int group = 0; group < 4; group++) begin
+        for (int k = 0; k < 60; k++) begin
+          automatic int copy = k % 3, slot = $urandom_range(SLOTS - 1);
+          automatic string register_name = groups[group][$urandom_range(groups[group].size() - 1)];
+          automatic int backs [3] = write_backs;
+          if (k % 3 == 0) begin
+            ticks($urandom_range(SLOTS));
+            inside_cycle();
+            flip_register(copy, register_name);
+            ticks(SWEEP_BOUND);
+            if (write_backs != backs)
+              error($sformatf("a stored word was written back after an upset of %s in copy %0d", register_name, copy));
+          end else begin
+            fork
+              begin
+                if (k % 3 == 1) write_word(slot % 2, slot / 2, fresh_data(slot % 2, slot / 2));
+                else read_word(slot % 2, slot / 2);
+              end
+              begin
+                ticks($urandom_range(0, k % 3 == 1 ? WRITE_CYCLES : SYNC_CYCLES + SLOTS + 2));
+                inside_cycle();
+                flip_register(copy, register_name);
+              end
+            join
+            ticks(SWEEP_BOUND);
+            if (write_backs != backs)
+              error($sformatf("a stored word was written back after an upset of %s in copy %0d", register_name, copy));
+          end
+          converge(0, $sformatf("an upset of %s", register_name), waited);
+        end
+        finish_case(names[group]);
+      end
+    end
+
+    // registered reset and hold of one copy, among writes and reads
+    begin
+      automatic int slowest = 0;
+      for (int k = 0; k < 60; k++) begin
+        automatic int copy = k % 3, slot = $urandom_range(SLOTS - 1);
+        automatic string register_name = k % 2 ? "hold_chain" : "reset_seen";
+        automatic bit write = (k / 2) % 2;
+        automatic logic [17:0] value = fresh_data(slot % 2, slot / 2);
+        automatic int upset_edge;
+        ticks(QUIET_CYCLES);
+        inside_cycle();
+        drive_all(write, slot % 2, slot / 2, value);
+        fork
+          begin
+            ticks($urandom_range(0, write ? WRITE_CYCLES : SYNC_CYCLES + SLOTS + 2));
+            inside_cycle();
+            upset_edge = edge_count;
+            flip_register(copy, register_name);
+          end
+          complete(READ_BOUND, status, data);
+        join
+        await_copies(3'b111, READ_BOUND + HOLD_SYNC);
+        if (status) error($sformatf("%s voted refused after an upset of %s in copy %0d", write ? "write" : "read",
+                                    register_name, copy));
+        if (!write && data != voted_expected(slot))
+          error($sformatf("read voted 0x%05h, vote 0x%05h", data, voted_expected(slot)));
+        for (int other = 0; other < 3; other++)
+          if (!answered(other)) error($sformatf("copy %0d gave no answer", other));
+          else if (other != copy && refused[other]) error($sformatf("copy %0d refused, copy %0d was upset", other, copy));
+        converge(upset_edge + BLOCK_BOUND - edge_count, $sformatf("an upset of %s", register_name), waited);
+        if (edge_count - upset_edge > slowest) slowest = edge_count - upset_edge;
+        tick();
+      end
+      $display("  copies equal again at most %0d cycles after the upset, bound %0d", slowest, BLOCK_BOUND);
+      finish_case("registered_reset_and_hold_upset");
+    end
+
+    // An upset in one copy's request port can make that copy execute a
+    // request again, answer twice or take a wrong word, so its answers and
+    // words are held only to the vote until PORT_BOUND.
+    begin
+      automatic string port_registers [$] = '{"request_chain", "reading", "writing", "serving", "served_target",
+                                              "served_data", "read_match", "capture", "toggle", "refused", "data"};
+      automatic int slowest = 0;
+      for (int k = 0; k < 3 * 4 * port_registers.size(); k++) begin
+        automatic int copy = k % 3, slot = $urandom_range(SLOTS - 1);
+        automatic string register_name = port_registers[(k / 3) % port_registers.size()];
+        automatic bit write = (k / 3 / port_registers.size()) % 2;
+        automatic bit idle = (k / 3 / port_registers.size()) >= 2;
+        automatic logic [17:0] value = fresh_data(slot % 2, slot / 2);
+        automatic int upset_edge;
+        ticks(QUIET_CYCLES);
+        if (idle) begin
+          inside_cycle();
+          loose_until[copy] = edge_count + PORT_BOUND;
+          upset_edge = edge_count;
+          flip_register(copy, register_name);
+        end else begin
+          inside_cycle();
+          drive_all(write, slot % 2, slot / 2, value);
+          fork
+            begin
+              ticks($urandom_range(0, write ? WRITE_CYCLES : SYNC_CYCLES + SLOTS + 2));
+              inside_cycle();
+              loose_until[copy] = edge_count + PORT_BOUND;
+              upset_edge = edge_count;
+              flip_register(copy, register_name);
+            end
+            complete(READ_BOUND, status, data);
+          join
+          if (status) error($sformatf("%s voted refused after an upset of %s in copy %0d", write ? "write" : "read",
+                                      register_name, copy));
+          if (!write && data != voted_expected(slot))
+            error($sformatf("read voted 0x%05h, vote 0x%05h after an upset of %s in copy %0d", data,
+                            voted_expected(slot), register_name, copy));
+        end
+        while (edge_count < loose_until[copy]) tick();
+        if (acknowledge_toggle[copy] != request_toggle[copy]) owing++;
+        for (int slot_seen = 0; slot_seen < SLOTS; slot_seen++)
+          if (stored_now[copy][slot_seen] != voted_expected(slot_seen))
+            error($sformatf("copy %0d slot %0d holds 0x%05h, vote 0x%05h, %0d cycles after an upset of %s", copy,
+                            slot_seen, stored_now[copy][slot_seen], voted_expected(slot_seen), PORT_BOUND,
+                            register_name));
+        tick();
+        next_after_upset(copy, k % 2, slot);
+        if (k % 2) write_word(slot % 2, slot / 2, fresh_data(slot % 2, slot / 2));
+        else read_word(slot % 2, slot / 2);
+      end
+      $display("  upset copy still busy with an old read %0d cycles after the upset in %0d of %0d trials",
+               PORT_BOUND, owing, 3 * 4 * port_registers.size());
+      finish_case("request_port_upset");
+    end
+
+    // The slot of one copy's read is upset past the last slot, which its
+    // pointer never names. The read must still be answered within READ_BOUND.
+    if (SLOTS == 2 ** POINTER_BITS) begin
+      skip_case("read_target_upset_past_last_slot",
+                $sformatf("%0d stored words fill the %0d-bit slot register, so no upset leaves it past the last slot",
+                          SLOTS, POINTER_BITS));
+    end else begin
+      for (int k = 0; k < 12; k++) begin
+        automatic int copy = k % 3, top = 2 ** (POINTER_BITS - 1);
+        automatic int slot = $urandom_range(SLOTS - top, top - 1);
+        ticks(QUIET_CYCLES);
+        inside_cycle();
+        drive_all(0, slot % 2, slot / 2, random_data());
+        ticks(SYNC_CYCLES + 1);
+        inside_cycle();
+        loose_until[copy] = edge_count + READ_BOUND;
+        flip_register(copy, "served_target", POINTER_BITS - 1);
+        complete(READ_BOUND, status, data);
+        if (status || data != voted_expected(slot))
+          error($sformatf("read voted %s 0x%05h, vote 0x%05h", status ? "refused" : "done", data,
+                          voted_expected(slot)));
+        await_copies(3'b111, READ_BOUND);
+        if (!answered(copy))
+          error($sformatf("copy %0d gave no answer to a read of slot %0d within %0d cycles after its slot register was upset to %0d (toggle %0b, acknowledge %0b)",
+                          copy, slot, READ_BOUND, slot + top, request_toggle[copy], acknowledge_toggle[copy]));
+        while (edge_count < loose_until[copy]) tick();
+        next_after_upset(copy, k % 2, slot);
+      end
+      finish_case("read_target_upset_past_last_slot");
+    end
+
+    // A host write takes the write path from a write-back due in the same
+    // cycle, so each repair beside the stream is due at the first sweep visit
+    // whose write-back does not meet a take in that copy.
+    begin
+      automatic int deferred = 0, repairs = 0;
+      stream_slot   = $urandom_range(SLOTS - 1);
+      stream_writes = 0;
+      stream_on     = 1;
+      for (int k = 0; k < 36; k++) begin
+        automatic int copy = k % 3, slot = other_slot(stream_slot);
+        automatic int start;
+        automatic bit done = 0;
+        ticks($urandom_range(SLOTS));
+        inside_cycle();
+        flip_random_bit(copy, slot);
+        start = edge_count;
+        while (!done && edge_count < start + 8 * SWEEP_BOUND) begin
+          tick();
+          if (edge_count >= start + BACK_CYCLES + 1 && seen_pointer[at(BACK_CYCLES + 1)][0] == slot) begin
+            if (took_slot[at(0)][copy] >= 0) begin
+              deferred++;
+              if (stored_now[copy][slot] == voted_expected(slot))
+                error($sformatf("copy %0d slot %0d written back in the cycle of a host write", copy, slot));
+            end else begin
+              if (stored_now[copy][slot] != voted_expected(slot))
+                error($sformatf("copy %0d slot %0d not repaired at edge %0d, %0d cycles after the upset", copy, slot,
+                                edge_count, edge_count - start));
+              done = 1;
+            end
+          end
+        end
+        if (!done) error($sformatf("copy %0d slot %0d never repaired beside the write stream", copy, slot));
+        repairs++;
+      end
+      stream_on = 0;
+      wait (!stream_busy);
+      tick();
+      $display("  %0d writes to stored word %0d, %0d repairs elsewhere, %0d write-backs met a host write and waited a pass",
+               stream_writes, stream_slot, repairs, deferred);
+      if (stream_writes < 12) error($sformatf("only %0d writes in the stream", stream_writes));
+      read_all();
+      finish_case("write_stream_does_not_stop_repair");
+    end
+
+    // power-on reset in a write
+    begin
+      automatic int slot = $urandom_range(SLOTS - 1);
+      inside_cycle();
+      drive_all(1, slot % 2, slot / 2, random_data());
+      ticks(2);
       power_on();
-      snapshot();
-      if (!all_clear()) error("power-on reset in a write left a ring or cache word set");
+      if (!all_clear()) error("power-on reset in a write left a stored word set");
       read_all();
       finish_case("power_on_reset_mid_write_clears_every_word");
     end
 
-    $display("%0d passed, %0d failed", passed, failed);
+    $display("%0d passed, %0d failed, %0d skipped", passed, failed, skipped);
     if (failed != 0) $fatal(1, "coefficient bank tests failed");
     $finish;
   end
