@@ -436,30 +436,38 @@ paths and the figures with HeAP.
      - Fmax (MHz)
      - Worst path
    * - front end
-     - ``856d358``
-     - 163.77 (145.16 at ``170c4a1``, 162.52 at ``87d6455``)
-     - front-end table's read word into its single-error flag and the
-       clock enable of copy B's slot register
-   * - filter bank
-     - ``856d358``
-     - 139.51 (137.93 at ``170c4a1``, 145.86 at ``87d6455``)
-     - last tree stage through the saturation into the gain multiplier's
-       input
-   * - equalizer
-     - ``856d358``
-     - 146.93 (153.59 at ``39ed9e7``, 141.42 at ``170c4a1``, 154.56 at
-       ``a288a99``, 132.57 at ``932d7a8`` before the product register,
-       123.81 at ``87d6455`` before the rotation register, 134.61 at
-       ``c261efa``)
-     - phasor table's single-error flag into the clock enable of copy B's
+     - ``800ea03``
+     - 156.81 (163.77 at ``856d358``, 145.16 at ``170c4a1``, 162.52 at
+       ``87d6455``)
+     - front-end table's single-error flag into the clock enable of copy C's
        slot register
+   * - filter bank
+     - ``800ea03``
+     - 137.48 (139.51 at ``856d358``, 137.93 at ``170c4a1``, 145.86 at
+       ``87d6455``)
+     - a coefficient copy's registered write-back into the clock enables of
+       its stored words
+   * - equalizer
+     - ``800ea03``
+     - 155.23 (146.93 at ``856d358``, 153.59 at ``39ed9e7``, 141.42 at
+       ``170c4a1``, 154.56 at ``a288a99``, 132.57 at ``932d7a8`` before the
+       product register, 123.81 at ``87d6455`` before the rotation register,
+       134.61 at ``c261efa``)
+     - phasor table's single-error flag into the clock enable of copy B's
+       port data register
    * - synthesizer
-     - ``856d358``
-     - 148.61 (143.23 and 140.15 on seeds 2 and 3; 131.89 at ``39ed9e7``,
-       138.66 at ``170c4a1``, 153.19 at ``c261efa``)
-     - a coefficient copy's phase through its cache load and read capture
-       into its answer register
+     - ``800ea03``
+     - not routed, placement estimate 110.56 (116.13 and 112.88 on seeds 2
+       and 3 at ``2e1eeff``); 148.61 at ``856d358`` (143.23 and 140.15 on
+       seeds 2 and 3), 131.89 at ``39ed9e7``, 138.66 at ``170c4a1``, 153.19
+       at ``c261efa``
+     - router1 still had its last 10,000 arcs to route after more than an
+       hour
 
+From ``800ea03`` on the coefficient words are again registers behind clock
+enables (specification, section Coefficient banks), and the synthesizer
+misses 133 MHz out of context, with its copies congested in a way that the
+old blocks of ``c261efa`` were not. The cause has not been found.
 The figures from ``170c4a1`` on are those of the coefficient rings
 (specification, section Coefficient banks), from ``39ed9e7`` on with the
 slots of the equalizer and the synthesizer in multiplier order. At

@@ -173,7 +173,12 @@ bunch-domain units take group 1 in the middle of the datapath rows. With the
 coefficient copies in their units, that group alone would be filled to about
 70 %, so the equalizer and the synthesizer take group 0 at the top, which
 reaches the DSP row 10 as group 1 reaches rows 34 and 58. The recorder, whose
-SDRAM controller drives banks 0 and 1, takes group 0 as well. The error
+SDRAM controller drives banks 0 and 1, takes group 0 as well, except its
+control-domain parts (request control, stream and the request crossing from
+the control domain), which join group 2, and its writer on the bunch clock,
+which joins group 1. With the coefficient words behind clock enables every
+fence is then at 40 to 49 % of its flip-flop sites (run record Full image,
+thirteenth routed run). The error
 counters (instance ``error_counters``) sit with the register bank in group 2,
 and the event toggles that feed them sit in the group of the clock that flips
 them, so only the toggles' wires cross between groups. They add about 120

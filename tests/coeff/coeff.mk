@@ -65,7 +65,8 @@ COEFF_FAULTS := \
     "datapath_one_register@    words  <= staged;@    words  <= voted;" \
     "power_on_keeps_words@if (power_on_reset) stored[slot][BITS-1:0] <= '0;@if (power_on_reset) stored[slot][BITS-1:0] <= stored[slot][BITS-1:0];" \
     "pointer_cleared_by_bunch_reset@.clk(clk_bunch), .reset(power_on_reset), .enable_copies(3'b111)@.clk(clk_bunch), .reset(power_on_reset | (&reset_copies)), .enable_copies(3'b111)" \
-    "repair_flag_pointer_only@else                repair <= (|rewrite_copies) | pointer_repair;@else                repair <= pointer_repair;"
+    "repair_flag_pointer_only@else                repair <= (|rewrite_copies) | pointer_repair;@else                repair <= pointer_repair;" \
+    "read_past_last_waits@if (reading && 32'(served_target) >= SLOTS) begin@if (1'b0) begin"
 
 .PHONY: test-coeff-faults
 

@@ -182,7 +182,8 @@ module tb_coeff_bank #(
   localparam int HISTORY = 8;
 
   logic [17:0] expected [3][SLOTS];
-  int          last_take [3][SLOTS];
+  int          last_taken_slot [3];
+  int          last_take [3];
   int          loose_until [3] = '{-1, -1, -1};
   logic [17:0] seen_words [HISTORY][3][SLOTS];
   int          seen_pointer [HISTORY][3];
@@ -218,11 +219,17 @@ module tb_coeff_bank #(
   endfunction
 
   function automatic void power_on_clear();
-    for (int copy = 0; copy < 3; copy++)
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        expected[copy][slot]  = '0;
-        last_take[copy][slot] = -1000;
-      end
+    for (int copy = 0; copy < 3; copy++) begin
+      last_taken_slot[copy] = 0;
+      last_take[copy]       = -1000;
+      for (int slot = 0; slot < SLOTS; slot++) expected[copy][slot] = '0;
+    end
+  endfunction
+
+  // The quiet window covers only the last word that the copy took, so a take
+  // of another word ends the window of the word before.
+  function automatic bit quiet(input int copy, input int slot);
+    return slot == last_taken_slot[copy] && edge_count - last_take[copy] <= QUIET_CYCLES;
   endfunction
 
   function automatic void check_answers();
@@ -246,7 +253,8 @@ module tb_coeff_bank #(
               error($sformatf("copy %0d answered a write of bank %0d word %0d done but holds 0x%05h, written 0x%05h",
                               copy, request.word_bank, request.word, seen_words[at(0)][copy][slot], value));
             expected[copy][slot]   = seen_words[at(0)][copy][slot];
-            last_take[copy][slot]  = edge_count;
+            last_taken_slot[copy]  = slot;
+            last_take[copy]        = edge_count;
             took_slot[at(0)][copy] = slot;
           end
         end
@@ -257,8 +265,8 @@ module tb_coeff_bank #(
 
   // Every other change must be a sweep write-back: the vote of the reads of
   // that slot three edges before, with the three pointers naming it, the copy
-  // not blocked, no host take in that copy at this edge, and not the copy's
-  // own word taken in the last QUIET_CYCLES.
+  // not blocked, no host take in that copy at this edge, and not the last
+  // word that the copy took if that take was in the last QUIET_CYCLES.
   function automatic void check_changes();
     for (int copy = 0; copy < 3; copy++)
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -276,9 +284,9 @@ module tb_coeff_bank #(
         if (took_slot[at(0)][copy] >= 0)
           error($sformatf("copy %0d slot %0d written back in the cycle of a host write to slot %0d", copy, slot,
                           took_slot[at(0)][copy]));
-        if (edge_count - last_take[copy][slot] <= QUIET_CYCLES)
-          error($sformatf("copy %0d slot %0d written back %0d cycles after the copy took it", copy, slot,
-                          edge_count - last_take[copy][slot]));
+        if (quiet(copy, slot))
+          error($sformatf("copy %0d slot %0d written back %0d cycles after the copy took it, its last take", copy,
+                          slot, edge_count - last_take[copy]));
         if (valid_edges > BACK_CYCLES + 1) begin
           automatic int read_at = at(BACK_CYCLES + 1);
           if (seen_pointer[read_at][0] != slot || seen_pointer[read_at][1] != slot || seen_pointer[read_at][2] != slot)
@@ -623,13 +631,16 @@ module tb_coeff_bank #(
     return edge_count + 1 + (slot - pointer_of(0) + SLOTS) % SLOTS;
   endfunction
 
-  // stored word upset, repaired exactly BACK_CYCLES after the sweep read
+  // Stored word upset, repaired exactly BACK_CYCLES after the sweep read.
+  // A write-back due at or before held_until is held off, and the repair
+  // then comes from the first sweep read after it.
   int slowest_repair = 0;
 
-  task automatic upset_word_exact(input int copy, input int slot);
+  task automatic upset_word_exact(input int copy, input int slot, input int held_until = -1);
     automatic int start = edge_count, repaired_at = next_read(slot) + BACK_CYCLES;
     automatic bit flagged = 0;
     automatic logic [17:0] right = voted_expected(slot);
+    while (repaired_at <= held_until) repaired_at += SLOTS;
     flip_random_bit(copy, slot);
     while (edge_count < repaired_at + 2) begin
       tick();
@@ -641,9 +652,9 @@ module tb_coeff_bank #(
         error($sformatf("copy %0d slot %0d holds 0x%05h at edge %0d, %0d cycles after the upset, vote 0x%05h", copy,
                         slot, stored_now[copy][slot], edge_count, edge_count - start, right));
     end
-    if (repaired_at - start > SWEEP_BOUND)
+    if (held_until < 0 && repaired_at - start > SWEEP_BOUND)
       error($sformatf("repair due %0d cycles after the upset, bound %0d", repaired_at - start, SWEEP_BOUND));
-    if (repaired_at - start > slowest_repair) slowest_repair = repaired_at - start;
+    if (held_until < 0 && repaired_at - start > slowest_repair) slowest_repair = repaired_at - start;
     if (!flagged) error($sformatf("repair flag not raised for copy %0d slot %0d", copy, slot));
   endtask
 
@@ -1170,6 +1181,35 @@ module tb_coeff_bank #(
                                                        slowest_repair, SWEEP_BOUND));
     finish_case("stored_word_upset_repaired_by_sweep");
 
+    // Two words written back to back, then an upset in one copy. The word
+    // taken first is repaired at its next sweep visit, even inside 16 cycles
+    // of its take, and the word taken last waits for the end of its window.
+    begin
+      automatic int inside_first = 0;
+      ticks(QUIET_CYCLES + SWEEP_BOUND);
+      for (int k = 0; k < 36; k++) begin
+        automatic int copy = k % 3, first = $urandom_range(SLOTS - 1), last = other_slot(first);
+        automatic int lead = 12, first_take, last_take_edge, due;
+        wait_pointer(((first - lead) % SLOTS + SLOTS) % SLOTS);
+        write_word(first % 2, first / 2, fresh_data(first % 2, first / 2));
+        first_take = answer_edge[copy];
+        write_word(last % 2, last / 2, fresh_data(last % 2, last / 2));
+        last_take_edge = answer_edge[copy];
+        inside_cycle();
+        if (k % 2 == 0) begin
+          due = next_read(first) + BACK_CYCLES;
+          if (due - first_take <= QUIET_CYCLES) inside_first++;
+          upset_word_exact(copy, first);
+        end else begin
+          upset_word_exact(copy, last, last_take_edge + QUIET_CYCLES);
+        end
+        converge(0, "an upset after two writes", waited);
+      end
+      $display("  %0d of 18 repairs of the word taken first were due inside 16 cycles of its take", inside_first);
+      if (inside_first == 0) error("no repair of the word taken first fell inside 16 cycles of its take");
+      finish_case("write_back_held_for_last_take_only");
+    end
+
     // a host read of an upset word returns the vote
     for (int k = 0; k < 24; k++) begin
       automatic int copy = k % 3, slot = $urandom_range(SLOTS - 1);
@@ -1342,31 +1382,47 @@ module tb_coeff_bank #(
     end
 
     // The slot of one copy's read is upset past the last slot, which its
-    // pointer never names. The read must still be answered within READ_BOUND.
+    // pointer never names, at a random edge of the wait for the pointer. The
+    // copy checks its slot at every edge, so it answers refused at the first
+    // edge after the upset, writes nothing, and the others answer as usual.
     if (SLOTS == 2 ** POINTER_BITS) begin
       skip_case("read_target_upset_past_last_slot",
                 $sformatf("%0d stored words fill the %0d-bit slot register, so no upset leaves it past the last slot",
                           SLOTS, POINTER_BITS));
     end else begin
-      for (int k = 0; k < 12; k++) begin
+      for (int k = 0; k < 24; k++) begin
         automatic int copy = k % 3, top = 2 ** (POINTER_BITS - 1);
         automatic int slot = $urandom_range(SLOTS - top, top - 1);
+        automatic int waiting, upset_edge, answer_due;
         ticks(QUIET_CYCLES);
         inside_cycle();
         drive_all(0, slot % 2, slot / 2, random_data());
         ticks(SYNC_CYCLES + 1);
+        waiting = (slot - pointer_of(0) + SLOTS) % SLOTS;
+        answer_due = edge_count + waiting + 3;
+        ticks($urandom_range(0, waiting));
         inside_cycle();
-        loose_until[copy] = edge_count + READ_BOUND;
+        upset_edge = edge_count;
         flip_register(copy, "served_target", POINTER_BITS - 1);
         complete(READ_BOUND, status, data);
         if (status || data != voted_expected(slot))
           error($sformatf("read voted %s 0x%05h, vote 0x%05h", status ? "refused" : "done", data,
                           voted_expected(slot)));
         await_copies(3'b111, READ_BOUND);
-        if (!answered(copy))
-          error($sformatf("copy %0d gave no answer to a read of slot %0d within %0d cycles after its slot register was upset to %0d (toggle %0b, acknowledge %0b)",
-                          copy, slot, READ_BOUND, slot + top, request_toggle[copy], acknowledge_toggle[copy]));
-        while (edge_count < loose_until[copy]) tick();
+        for (int other = 0; other < 3; other++)
+          if (!answered(other))
+            error($sformatf("copy %0d gave no answer to a read of slot %0d within %0d cycles, copy %0d upset to slot %0d",
+                            other, slot, READ_BOUND, copy, slot + top));
+          else if (other == copy && (!refused[other] || answer_edge[other] != upset_edge + 1))
+            error($sformatf("copy %0d answered its read of slot %0d %s %0d cycles after its slot was upset to %0d, expected refused after 1",
+                            other, slot, refused[other] ? "refused" : "done", answer_edge[other] - upset_edge,
+                            slot + top));
+          else if (other != copy && (refused[other] || read_data[other] != voted_expected(slot) ||
+                                     answer_edge[other] != answer_due))
+            error($sformatf("copy %0d read slot %0d as %s 0x%05h after %0d cycles beside the upset of copy %0d, expected done 0x%05h after %0d",
+                            other, slot, refused[other] ? "refused" : "done", read_data[other], answer_delay(other),
+                            copy, voted_expected(slot), answer_due - drive_edge[other]));
+        ticks(READ_BOUND);
         next_after_upset(copy, k % 2, slot);
       end
       finish_case("read_target_upset_past_last_slot");
@@ -1374,9 +1430,10 @@ module tb_coeff_bank #(
 
     // A host write takes the write path from a write-back due in the same
     // cycle, so each repair beside the stream is due at the first sweep visit
-    // whose write-back does not meet a take in that copy.
+    // whose write-back neither meets a take in that copy nor falls in the
+    // window of the last word that the copy took.
     begin
-      automatic int deferred = 0, repairs = 0;
+      automatic int deferred = 0, held = 0, repairs = 0;
       stream_slot   = $urandom_range(SLOTS - 1);
       stream_writes = 0;
       stream_on     = 1;
@@ -1395,6 +1452,11 @@ module tb_coeff_bank #(
               deferred++;
               if (stored_now[copy][slot] == voted_expected(slot))
                 error($sformatf("copy %0d slot %0d written back in the cycle of a host write", copy, slot));
+            end else if (quiet(copy, slot)) begin
+              held++;
+              if (stored_now[copy][slot] == voted_expected(slot))
+                error($sformatf("copy %0d slot %0d written back %0d cycles after its last take", copy, slot,
+                                edge_count - last_take[copy]));
             end else begin
               if (stored_now[copy][slot] != voted_expected(slot))
                 error($sformatf("copy %0d slot %0d not repaired at edge %0d, %0d cycles after the upset", copy, slot,
@@ -1409,8 +1471,8 @@ module tb_coeff_bank #(
       stream_on = 0;
       wait (!stream_busy);
       tick();
-      $display("  %0d writes to stored word %0d, %0d repairs elsewhere, %0d write-backs met a host write and waited a pass",
-               stream_writes, stream_slot, repairs, deferred);
+      $display("  %0d writes to stored word %0d, %0d repairs elsewhere, %0d write-backs met a host write and %0d the window of an earlier take, each waited a pass",
+               stream_writes, stream_slot, repairs, deferred, held);
       if (stream_writes < 12) error($sformatf("only %0d writes in the stream", stream_writes));
       read_all();
       finish_case("write_stream_does_not_stop_repair");
