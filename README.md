@@ -64,18 +64,19 @@ committed. Stages rerun when the content of their inputs changes
 Every unit of the image is built and works through the pins: the post-mortem
 buffer and the SDRAM recorder with long block reads of their frozen data,
 both streamed to the register engine, and error counters per RAM and per
-unit, checked through the register bank and at the pins. Every unit that can
-be placed alone meets its out-of-context target, the synthesizer now too,
-since each coefficient copy votes the holds into a stop register of its own.
-Every register reply now carries a UDP checksum. With each equalizer tap's
-four multipliers in a DSP block of their own, the image without copy fences
-routed completely for the first time, with router1 in 4,650 s (router2 levels
-off at 6,700 overused wires, 11,590 before), at 65.19 MHz for clk_bunch
-against 110 and with no hold violation printed. It is not yet the image that
-`make pnr` must deliver, because the protected count of 39,739 flip-flops
-still puts six of the nine copy fences over half of their sites, where the
-static placer's strict legalisation does not finish (run records Full image,
-eleventh and twelfth routed runs).
+unit, checked through the register bank and at the pins. The coefficient
+copies keep their words as registers behind clock enables again, so the
+protected count fell from 39,739 to 33,634 flip-flops, the coefficient words
+are the plan's 6,264 bits, and every copy fence is at half of its sites or
+below. The banded placement of `make pnr` now finishes, but router1 had not
+routed it when the work was landed. Without copy fences the image routes
+completely with router1 in 4,148 s, at 88.66 MHz for clk_bunch against 110
+(65.19 MHz with the rings) and with no hold violation printed (run record
+Full image, thirteenth routed run). Coefficient writes no longer split
+between the copies when an RF loss raises the hold, because the register
+bank stops them from the reference switch's mute phase, four control cycles
+before the hold. Out of context the synthesizer misses 133 MHz with the new
+coefficient store, and the other datapath units meet it.
 The figures in this section come from the RTL of commit `856d358` (merged as
 `67514e1`) and, for the register engine, `da54335` (merged as `7caa7f3`), and
 from the runs named beside them, except where a row or paragraph names
@@ -107,7 +108,7 @@ minutes. CI is still above its twenty-minute aim, set by `mutants` and
 | Register protocol model-checked before its RTL, updated for the engine in the control domain and for the datagram in hand kept through a control reset | `make model`, record Register protocol model check of 2026-12-23: both models passed in their cuts and all 17 variants failed on their own property |
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
 | Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 8, register path 70, coefficient banks 143 on `536fe44` (2 skipped), register bank forwarding 19, primitive models 35 |
-| Coefficient banks in their readers, each copy a ring with a cache, its own sweep path and its own stop register | `test-coeff` on `536fe44` (RTL of `856d358`): 143 passed, 0 failed, 2 skipped on the front end's two-place ring (a busy copy is never refused there, and the fresh-read phase case needs 8 places), in four unit layouts: writes and reads of every word, a late copy answered done only once every cache holds the word, a swap right after the voted done, the next request while a copy is busy, out-of-range words refused, write streams beside repairs, late hold synchronizers, upsets in every copy's ring, cache, phase, head, vote and stop registers (the stop register while the rings run, while they are held and during a write, with the voted words compared every cycle), resets at a non-zero phase; `make test-coeff-faults` caught 11 of 11 planted faults; `test-regs` 32, `test-eth` 76 and `test-top` 53 of 53 on `170c4a1`; design review, section Coefficient storage (K1 to K11) |
+| Coefficient banks in their readers, each copy's words behind clock enables with its own sweep path and write path | `test-coeff` on `90346bd` (RTL of `2e1eeff`), written from the specification by an engineer who did not write the bank: 109 passed, 0 failed, 3 skipped on each of seeds 1 to 3 in four unit layouts, with every change of every stored word held to the write and write-back rules at every edge: writes and reads of every word, the voted words two cycles after the bank, a late copy, a swap right after the voted done, a write between a sweep read and its write-back, the host write over the write-back, withdrawal, refusals under reset and hold, bunch resets at every pointer, upsets in every copy's stored words, pointer, reads, registered pointers, repair, reset, hold and request-port registers, and a read slot upset past the last (skipped where the slot register has no such value); `make test-coeff-faults` caught 21 of 21 planted faults, run in three batches because the 22 builds at once ran out of memory beside other jobs; `test-regs` 36 on `9117460`, among them a coefficient write presented from six control cycles before the stop to five after it with each copy resolving the request and the hold on its own edge (96 trials per unit, no split, and 15 of 32 trials split at one offset with the stop ignored); `test-datapath` 71, `test-eth` 94 and `test-timing` 21 on the RTL of `800ea03`; `test-top` 52 of 53 there, and the missing `coefficient_unlock` passed alone in 256 s after it had hit the 600 s wall-clock limit on the loaded machine; a draw of 600 upsets over the flop bits of the four coefficient banks (`tools/upset_campaign.py run --flops-only --only '\.coefficients\.'`, seed 7, window of 4 turns, 4 jobs; 432 of them in coefficient words, whose population is the plan's 6,264 bits) changed no sample, self-check 10 of 10 (4,445 s, RTL of `2e1eeff`); design review, section Coefficient storage (K1 to K16) |
 | Lean register path, register engine in the control domain, long block reads | `test-eth`, 75 checks on the RTL of `86e71f9`: long block reads answered in several frames on frozen data, refused elsewhere, executed again on a repeat, stopped at the first word that is not done and at a bunch reset, the post-mortem words streamed through the frozen reader and the recorder words through the recorder's stream (register path page, Frozen reader). On `213bc15` 76 checks pass, among them the first frame of a recorder read within 19.0 us of the request (`long_read_first_frame_time`, 21.70 us on `5569e6d` and 18.50 us now). On `3d2a097` 79 pass, with `control_reset_with_post_pending`, which holds a reply at the transmitter by its own reset across a control reset and fails when the engine does not wait for it |
 | Readout rate, post-mortem window | long block reads on `67994c6` (108.8 and 100.80 MB/s again on the RTL of `86e71f9`): 108.8 MB/s of payload for all 16,000 words in `test-eth` (15.2 MB/s before), and 100.86 MB/s for 4,480 words in the top-level case `readout_rate`, against the aim of 100 MB/s (109.9 and 104.38 MB/s on `213bc15` with the streamed reply headers). The engine writes 32 bits per control cycle into the transmit buffer and takes the words from the frozen reader (register path page, Readout rate) |
 | Readout rate, recorder window | top-level case `recorder_long_rate` on the RTL of `213bc15`: one long block read of 4,000 recorder words in 154.6 us, 103.51 MB/s against the aim of 100 MB/s (98.29 MB/s on `5569e6d`). The Ethernet header of every reply is now copied from the request as a stream (60 cycles instead of 187), the other header writes take three bytes in four cycles, and a long read writes the headers of a full frame before its words, so the first frame starts 11.4 us after the request's first byte instead of 14.6 us and the transmitter no longer waits for frames 2 and 18 (register path page, Readout rate, Start of a long read). In `test-eth` the recorder stand-in gives 97.5 MB/s for 2,000 words (88.2 before) and 109.9 MB/s for 16,000 |
@@ -127,11 +128,14 @@ minutes. CI is still above its twenty-minute aim, set by `mutants` and
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 100 DP16KD on `e8569de`; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: nine active rows (one in the LPF, four drawn over the post-mortem buffer and the recorder) all caught, two of them only after the recorder tests gained one-copy checks; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
-| Synthesis for the device and packing | 38,540 LUT4, 5,760 CCU2C, no PFUMX or L6MUX21, 46 TRELLIS_DPR16X4, 49,041 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `170c4a1` with the coefficient rings (42,758 LUT4, 1,620 PFUMX, 810 L6MUX21 and 42,345 FF on `d0fa555`, synthesized in the same session), packed by `implementation` in CI; 38,486 LUT4 and 49,041 FF on `39ed9e7` with the slots in multiplier order. Before the rings: 41,920 LUT4, 5,737 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 42,259 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `5208f05` (`make synth`); nextpnr counts 57,093 LUT cells (68 %) with the carry halves, 42,171 FF (50 %), 100 of 208 DP16KD, 108 of 156 MULT18X18D and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. The narrow error totals took 3,198 LUT4 and 3,069 flip-flops out of the image (41,192 LUT4 and 41,268 flip-flops on `f5529ae` against 44,390 and 44,337 on `5569e6d`), and the per-copy SDRAM read addresses and the FIFO band check added most of the rest. With three next-state functions per voted loop and a decoder per copy, `e8569de` gave 58,448 LUT4 and 77,027 LUT cells (92 %). |
+| Synthesis for the device and packing | 42,916 LUT4, 5,853 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 42,936 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `f7081e6` with the coefficient words behind clock enables (`make synth`), placed by nextpnr as 58,403 LUT cells (69 %) and 42,848 FF (51 %) in the thirteenth routed run. Before that, 38,540 LUT4, 5,760 CCU2C, no PFUMX or L6MUX21, 46 TRELLIS_DPR16X4, 49,041 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `170c4a1` with the coefficient rings (42,758 LUT4, 1,620 PFUMX, 810 L6MUX21 and 42,345 FF on `d0fa555`, synthesized in the same session), packed by `implementation` in CI; 38,486 LUT4 and 49,041 FF on `39ed9e7` with the slots in multiplier order. Before the rings: 41,920 LUT4, 5,737 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 42,259 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `5208f05` (`make synth`); nextpnr counts 57,093 LUT cells (68 %) with the carry halves, 42,171 FF (50 %), 100 of 208 DP16KD, 108 of 156 MULT18X18D and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. The narrow error totals took 3,198 LUT4 and 3,069 flip-flops out of the image (41,192 LUT4 and 41,268 flip-flops on `f5529ae` against 44,390 and 44,337 on `5569e6d`), and the per-copy SDRAM read addresses and the FIFO band check added most of the rest. With three next-state functions per voted loop and a decoder per copy, `e8569de` gave 58,448 LUT4 and 77,027 LUT cells (92 %). |
 
 Out of context with the image's static placer (`make ooc-all`, seed 1, routed
 figures, all on the RTL of `8a85301` unless another commit is named), every
-unit meets its target. Against 133 MHz: front end 145.16, filter bank 137.93,
+unit meets its target except the synthesizer with the coefficient words behind
+clock enables (known issues). On `800ea03` the front end routes at 156.81, the
+filter bank at 137.48 and the equalizer at 155.23 MHz. Against 133 MHz before
+that: front end 145.16, filter bank 137.93,
 equalizer 141.42 and synthesizer 138.66 on `170c4a1` with the coefficient
 rings (145.12, 139.49, 150.31 and 155.93 before), and on `856d358`, with the
 slots in multiplier order and the stop register, front end 163.77, filter
@@ -161,13 +165,12 @@ Failing checks that stay in CI as known misses are listed in
 | Item | Kind | Reason |
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
-| Routed image | not finished | No placement with the copies in their bands has routed. Without copy fences (the first step of `make pnr`, netlist of `39ed9e7`, each equalizer tap in a DSP block of its own since `ad69d1e`) router1 routed all 241,883 arcs in 4,650 s, the first routed image of the design, while router2 levelled off at 6,700 overused wires (11,590 with one equalizer region, 18,880 with the rings in word order) and with alternate weights was still at 5,518 after 100 iterations (run record Full image, twelfth routed run). That image fails the band check (28,353 errors), as it must, and no bitstream was written from it. With the copy fences (stripes of nine rows, seeded) the static placer's strict legalisation did not finish in 99 minutes on `170c4a1`, and the fences are unchanged. Bringing the protected count down (row Protected flip-flops) is the next step. There is no routed image with bands, no routed band check and no bitstream. |
-| Timing closure | target missed | Placement estimates with the datapath fences alone on `170c4a1`, seed 1 (run record Full image, eleventh routed run): clk_bunch 44.3 MHz against 110, clk_eth_tx 98.3 against 125, rgmii_rxc 93.5 against 125, clk_control 57.0 against 50, clk_sdram 66.5 against 100, adc_clk 110.6 against 100. With the slots in multiplier order (`39ed9e7`) they were 44.3, 94.4, 90.9, 50.5, 65.4 and 135.8 MHz, and with one DSP block per equalizer tap 43.8, 99.3, 92.0, 52.1, 72.5 and 91.7 MHz (twelfth routed run). Routed with router1 without copy fences the same placement reached clk_bunch 65.19 MHz against 110 (a half-cycle path from a bunch reset copy through its one vote in the ADC capture into the post-mortem RAM's falling-edge port enable, 6.91 of 7.67 ns routing), clk_eth_tx 95.17 and rgmii_rxc 90.08 against 125 (MAC counters into the buffer ports' sweep counters), clk_sdram 95.80 against 100, and met clk_control (52.06) and adc_clk (132.91). With the copies spread over the die these are long-wire paths, and none was pipelined. The banded seeded placement of `5569e6d` gave 42.8, 67.8, 62.0, 40.8, 65.9 and 49.6 MHz (ninth routed run), and no banded placement of the rings was finished. No routed critical path of the image exists to work from, and no path was read. |
-| Out-of-context targets | partly unchecked | Every unit that can be placed alone meets its target on `8a85301` (Status), the SDRAM controller on `16b534e`, and the front end, filter bank, equalizer and synthesizer on `856d358`, where each coefficient copy votes the holds into a stop register of its own. On `39ed9e7` the synthesizer had missed 133 MHz on seed 1 (131.89) on the path from the registered holds through their vote into the phase counter (datapath page, Timing out of context). The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
-| Coefficient stop register | weakness | Since `856d358` an upset in one copy's stop register slips that copy for one cycle at any time, where an upset in a registered hold did so only while the holds disagreed, and the sweep heals it (front end 8 cycles against its bound of 8, so without margin). While the rings are held, such an upset lets one copy shift once alone, which can fall into a bunch clock switch, so that copy alone may take a wrong word until the sweep repairs it after the hold. The shift during a clock switch is not simulated (design review, K9). |
-| Protected flip-flops | estimate exceeded | The copies hold 39,739 flip-flops on `170c4a1` (33,043 on `d0fa555`), against the plan's estimate of about 15,000, and the coefficient copies 14,862 of them, because each copy now keeps every word twice, in its ring and its cache (design review, K6). Six of the nine copy fences are over half of their flip-flop sites (57 to 69 %), and the fenced sites (72,816) leave room for at most 36,408 at half even with the groups balanced. The fence check that the plan asks for therefore fails. Estimates are not targets, but the fences are. |
-| Coefficient hold without a planned switch | weakness | Every ring bit is written in every cycle, so the rings stand still while the bunch clock may glitch. The hold rises from the first quiet cycle of a planned reference switch until the RF PLL has locked again, but an RF PLL that loses lock without a planned switch does not raise it, so a glitching bunch clock could shift the three copies' rings differently (design review, K8). The sweep repairs a single copy, but a glitch that reaches all three is not covered, and no test has an unplanned loss of lock with coefficient checks after it. |
-| Coefficient cache upsets | weakness | An upset in a coefficient cache word is outvoted and reloaded within one ring turn, but counts no repair, so the per-unit repair counters miss it (design review, K10). |
+| Routed image | not finished | With the coefficient words behind clock enables (netlist of `75a5d1d`, coefficient bank of `f7081e6`) every copy fence is at 40 to 49 % of its sites, and the banded placement of `make pnr` finished for the first time (about 83 minutes for its second step, wire length 888,433 against 491,396 without copy fences, 97 stray flip-flops moved by the band repair). Router1 on it started from 248,919 arcs and still had 195,097 of them to route after 7,542 s (about 2 h 5 min) when the work was landed, so there is no routed image with bands, no routed band check and no bitstream. Without copy fences the same netlist routed completely with router1 in 4,148 s, with no hold violation printed, and router2 levelled off at 4,512 overused wires (6,700 with the rings). That image fails the band check, as it must (run record Full image, thirteenth routed run). |
+| Timing closure | target missed | Routed without copy fences on seed 1 (thirteenth routed run): clk_bunch 88.66 MHz against 110 (65.19 with the rings), clk_eth_tx 100.48 and rgmii_rxc 89.27 against 125, clk_sdram 96.63 against 100, and clk_control 60.15 and adc_clk 183.49 met. The worst clk_bunch path runs from copy A of the DAC gearbox sequence through its compare and the mute vote into an ODDRX2F data input (11.28 ns), rgmii_rxc and clk_eth_tx end in a buffer port's sweep counter fed from a MAC counter, and clk_sdram runs from a reset copy of the stream's chunk crossing into the controller. None was pipelined. The banded placement's estimates were 42.91, 91.74, 64.23, 49.06, 34.97 and 47.66 MHz, and it has not routed. |
+| Out-of-context targets | target missed | With the coefficient words behind clock enables (RTL of `800ea03`, seed 1) the front end routes at 156.81, the filter bank at 137.48 and the equalizer at 155.23 MHz against 133, but the synthesizer's placement estimate is 110.56 MHz (116.13 and 112.88 on seeds 2 and 3, RTL of `2e1eeff`), and router1 had not finished its last 10,000 arcs after more than an hour. It routed at 148.61 MHz with the rings on `856d358` and at 155.93 with the old blocks on `8a85301`, and the cause of the congestion has not been found. The other units meet their targets on `8a85301` (Status), the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
+| Protected flip-flops | estimate exceeded | The copies hold 33,634 flip-flops on `f7081e6` (39,739 with the rings on `170c4a1`), of which the coefficient copies take 8,394, against the plan's estimate of about 15,000. Every copy fence is at half of its flip-flop sites or below (40 to 49 %, run record Full image, thirteenth routed run). Estimates are not targets. |
+| Coefficient hold without a planned switch | weakness | A stored coefficient word changes only when its enable is raised by a host write or a sweep write-back, and both are held off from the first quiet cycle of a planned reference switch until the RF PLL has locked again. An RF PLL that loses lock without a planned switch raises no hold, so a write or write-back in flight while the bunch clock glitches could go wrong in one or more copies (design review, K8). The sweep repairs a single copy, but a glitch that reaches all three is not covered, and no test has an unplanned loss of lock with coefficient checks after it. |
+| Coefficient read answers | weakness | The register bank votes the status and read data of all three unit copies once two have answered, so a copy that has not answered yet votes with its previous answer, and one upset in an answered copy's toggle can return the previous read's data as done. No output sample changes (design review, K15). |
 | SDRAM recorder and post-mortem buffer at the top level | weakness | The top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate`, `record_resets`, `double_post_mortem` and `double_recorder_fifo` read the records back through the pins and compare them with the model, with an SDRAM model on the pins (Top-level testbench, Post-mortem buffer and recorder). They read only a few turns of each buffer, because block reads of up to 224 words, and long block reads of the recorder, are slow, and they take an sdram reset as a new power-up of the SDRAM, so its clock suspend and open row are not checked at the top level. |
 | Start of a long read | weakness | About 13.2 us of a long read of the recorder window do not depend on its length on `213bc15`: the request, its read-back and checks, the first frame's headers and 224 words before its post, and 0.07 to 0.10 us of the post and done handshake on top of the gap of every frame (register path page, Readout rate, Start of a long read). From these figures a read of fewer than about 3,000 words stays below 100 MB/s (not run), and the 500-word long read of the top-level case `readout_rate` gives 66.93 MB/s (55.59 MB/s on `86e71f9`), because its three frames need about 18 us on the link alone. Flipping the transmitter's `done` toggle at the end of the FCS would hide the handshake, but it changes the handshake of the pipeline model, so it was not done. Block reads of up to 224 words still read one word per bank access on either window (10.01 and 6.90 MB/s in `readout_rate` on `213bc15`, 8.46 and 6.13 before). |
 | Recorder stream | weakness | Each controller copy now forms the chunk's first SDRAM address and the host read's address in its own pipeline (recorder page, Copies of the controller), and those pipelines were upset in `test-recorder` only (72 cases on `16b534e`). The stream FIFO's LUT RAM is not swept; a word is checked only when the engine takes it (specification, Scrub periods). A double error in a word that the engine drops after a stopped read still mutes. The stream's corrected and double-error events of the control domain and the recorder FIFO's events of the sdram domain share one counter each, so two events less than 2 us apart may count once. The stream state in the controller copies was upset in `test-recorder` (nine registers) and once per flop bit by `campaign-every-flop` on `658b383` (597 flop bits with the recorder stream's 312, all `same`), but the campaign's window never streams, so those upsets landed on an idle stream. A draw over the controller's flops alone on `16b534e` found no changed sample with the recorder idle (SDRAM controller row below). The top-level cases `recorder_long_*` read 3,001 words across turn and page boundaries, the window across the end of the buffer, repeats, and control, eth_tx and sdram resets in the middle of a read, all passing on `84cc10e`, but no top-level case plants a double error in the stream FIFO. The chunk handshake and the drain after a stopped read were checked only in simulation, not model-checked, and the readout path and the SDRAM controller had a review of their own, against the requirements and the documents alone (design review, section Readout path and SDRAM controller, V1 to V6). |
@@ -179,7 +182,7 @@ Failing checks that stay in CI as known misses are listed in
 | SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us (case `scrub_periods_long`). Since `84b1fe9` the phase is one-hot. A voted phase with no bit or two, which one upset can leave while the copies are a cycle apart (design review, V1), now sends every copy through one recovery (wait, PRECHARGE ALL, AUTO REFRESH, idle) since `2385c2a`, and a running recording goes on with the turn marked incomplete (row SDRAM controller recovery). `make formal-sdram` proves five properties of that recovery on the shared next-state package and fails on each of four planted faults, and the recovery before the SDRAM is ready is only proved to keep a legal phase. The single-copy SDRAM pin registers are outside the upset population (recorder page). The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run or `check-ebr-reset` has them. A campaign draw of 200 upsets over the controller's 3,642 flop bits alone (`tools/upset_campaign.py run --only '^recorder\.controller\.'`, seed 1, window of 4 turns, 2 jobs) on `16b534e` changed no sample and the 10 self-check upsets were all caught (1,222 s), but the recorder is idle in that window, so its 61 upsets in the address pipelines and 24 in the state met no read. |
 | Scrub bounds not reached at the top level | unchecked | Under traffic the Ethernet buffers' longest gaps were 150.6 us against 5.7 ms (receive) and 158.7 us against 3.6 ms (transmit) in 11.9 ms of `scrub_periods_long`, because the testbench host waits for every reply and the worst case needs frames at full line rate in both directions. The recorder FIFO reached its bound only in the long case (17.89 us of 20.48 us in CI). Every other bound was reached exactly (Top-level testbench, Scrub periods). |
 | Words that hold no data | weakness | Post-mortem addresses 500 to 511 of every slot are never written while the buffer records and are read only by the frozen sweep, so upsets there build up through a long recording, and a double error that the sweep then finds raises the mute. Table addresses 1,000 to 1,023 of each bank are never read or written. The scrub watch leaves both out. |
-| Half-cycle paths | target missed | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. In the image routed without copy fences (twelfth routed run) the worst clk_bunch path is such a half-cycle path, from a bunch reset copy into the post-mortem RAM's port enable (65.19 MHz). The other half-cycle paths have not been read. |
+| Half-cycle paths | target missed | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. In the image routed without copy fences of the twelfth routed run the worst clk_bunch path was such a half-cycle path, from a bunch reset copy into the post-mortem RAM's port enable (65.19 MHz). In the thirteenth it is no longer the worst path, and the half-cycle paths of that run have not been read. |
 | ADC FIFO latency change | target missed | Since `da34910` each read-side copy of the FIFO level check also keeps a band of the sums seen since the read started (specification, section Fiducial). A lost or extra ADC edge then mutes within 9 cycles at any ADC phase, also when it falls in the cycle in which the drifting ADC edge passes a sampling point, except at the first such passage since the read started, and a one-cycle read stall mutes within 5. In `latency_slip_crossing` 8 of 22 such slips muted only after 1,009 cycles on the RTL of `5569e6d` and none did on `da34910`. A slip in the cycle of the ADC edge's first passage through a sampling point since the read started is still seen only at the next marker, up to 1,014 cycles plus the mute path `G` (1,014 measured in `latency_slip_first_crossing`, which checks the next marker and not the one-turn limit). An ADC clock that swings across its sampling point, as in the top-level cases, passes it long before ready. The top-level cases `adc_slip_lost_rising`, `adc_slip_lost_falling`, `adc_slip_extra_rising` and `adc_slip_extra_falling`, written from the specification against the RTL of `5569e6d`, where `amp_enable` fell 10,110 to 10,139 ns after the slip, pass on the merged RTL of `f1548ea` (85.0 to 93.5 ns), and so do their controls `adc_slip_lost_clear` and `adc_slip_extra_clear` (92.5 and 86.0 ns). The ADC edge may now drift through only one of the two sampling points, which an ADC phase within 2 ns of its value at acquisition always meets, and a drift through both mutes once with cause 3 (`latency_drift_limit`). `make test-timing` gave 21 passed on `53b26f9`, `make test-lib` 20 passed on `b03fae2`, `make campaign-short` on `94344e5` gave 240 of 240 upsets without a changed sample and the self-check 10 of 10 (its population of 35,331 flop bits takes in the band registers, but this draw hit none of them), and `make test-datapath` 71 passed and `make test-top TOP_JOBS=2 TOP_BUILD_JOBS=2` 44 passed with the listed miss `recorder_long_rate` on `da34910`, whose RTL `53b26f9` keeps. `make implementation` on `53b26f9` synthesized and packed the image (44,514 LUT4, 44,421 flip-flops, 59,303 LUT cells or 70 %). Out of context the FIFO's read clock routes at 153.49 MHz (155.91 before) and `lfb_timing` at 142.69 MHz, but the band logic has not been timed in the placed image, and the library page still describes the step check alone. |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
@@ -188,14 +191,14 @@ Failing checks that stay in CI as known misses are listed in
 | Top-level case time | weakness | In `make ci` on `84cc10e`, with 15 cases side by side and three placements on the machine, `coefficient_unlock` and `config_near_reset` were still running without a failed check when they hit the 240 s wall-clock limit (`TOP_CASE_LIMIT`). The limit, which only catches a hung case, is 600 s since `1a733c2`. |
 | Register bank and path size | estimate exceeded | With the next-state functions shared, the register engine synthesizes to 4,196 LUT4 and 511 CCU2C out of context on `84cc10e` (about 12,400 LUT4 with three functions) and to 4,342 LUT4 and 571 CCU2C on `213bc15` with the streamed reply headers, and the coefficient banks still add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
-| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 prints hold violations after routing, under "Hold/min time violations", and only when there are any. `make pnr` now fails unless routing completed, a timing report follows it and no hold violation was printed (`check-pnr-log-cases`). The only routed run, without copy fences on seed 1 (twelfth routed run), printed no hold violation. The banded image has not routed, so the release items were not run. |
+| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not run | Release items. nextpnr-ecp5 0.11.1 prints hold violations after routing, under "Hold/min time violations", and only when there are any. `make pnr` now fails unless routing completed, a timing report follows it and no hold violation was printed (`check-pnr-log-cases`). The two routed runs, both without copy fences on seed 1 (twelfth and thirteenth routed run), printed no hold violation. The banded image has not routed, so the release items were not run. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
-| Placers with fences | open | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die, so every fence is a whole-width stripe (run records Full image, third and fourth routed run). On the netlist with shared next-state functions it does not finish with the plain fences (eighth and ninth routed run), so `make pnr` places twice and binds the copy flip-flops fed through M from the first placement (pin and bank plan, Floorplan). The 9,768 copy flip-flops fed by their own slice's LUT and the carry chains are still legalised in their stripes. A variant that also packed each coefficient copy's words into a compact block did not converge in the analytic phase (ninth routed run). |
+| Placers with fences | open | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die, so every fence is a whole-width stripe (run records Full image, third and fourth routed run). On the netlist with shared next-state functions it does not finish with the plain fences (eighth and ninth routed run), so `make pnr` places twice and binds the copy flip-flops fed through M from the first placement (pin and bank plan, Floorplan). The 9,768 copy flip-flops fed by their own slice's LUT and the carry chains are still legalised in their stripes. A variant that also packed each coefficient copy's words into a compact block did not converge in the analytic phase (ninth routed run). With every fence at half or below the seeded placement finished on the thirteenth run's netlist, in about 83 minutes for its second step. |
 | Shared next-state functions | weakness | One next-state function now feeds all three copies of the engine's and the bank's state, and one decoder all three double-error flags of a RAM port (design review, L1). Every flip-flop and RAM upset is still outvoted, but a single-event transient or a configuration-memory upset in that logic reaches all three copies, which the unit's fault model leaves out. The timing of these functions, which fan out to three bands, was read only out of context. The review's reset hazard at the bank's commit (L3) is fixed by reasoning only, because a zero-delay simulation cannot place a reset inside a setup window. |
-| Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (64 on the seeded placement of the ninth run, 109 on the sixth run's). `constraints/band_repair.py` moves them before routing. On the routed one-copy diagnostic of the fifth run the band check found every protected flip-flop in its band except the copies removed on purpose, but no routed image of the design exists. |
+| Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (64 on the seeded placement of the ninth run, 109 on the sixth run's, 97 on the thirteenth run's). `constraints/band_repair.py` moves them before routing. On the routed one-copy diagnostic of the fifth run the band check found every protected flip-flop in its band except the copies removed on purpose, but no routed image of the design exists. |
 | Frozen reader | weakness | The register path grew by about 2,100 LUT4 and 1,000 flip-flops in synthesis, 1,125 LUT4 of them in the three engine copies, which vote about 50 more state bits each. The path from the engine's read pointers through the FIFO's LUT RAM and its 41-bit SECDED decoder into the engine's next state is timed only in the whole image, which has not been placed with it. A double error in a FIFO word was answered `NOT_READY` without a mute until `6c806c9`, and is now answered `RAM_ERROR`, mutes with cause 5 and counts in the post-mortem counters (design review, V2). The FIFO's LUT RAM is not swept, and its scrub bound (about 16 us) is estimated from the engine's steps, not measured. The post-mortem buffer's frozen sweep period doubles under streamed reads (at most about 330 us). `campaign-every-flop` on `658b383` upset each of the frozen reader's 615 flop bits once, all `same`, but with no long read in progress. No full draw has been run with the frozen reader or the lanes of the transmit buffer, although the population takes them in (each lane as a RAM of its own), and the readout path and the SDRAM controller had a review of their own, against the requirements and the documents alone (design review, section Readout path and SDRAM controller, V1 to V6). |
 | Several requests in flight | not modelled | The Murphi models keep one request outstanding. The frozen reader keeps up to 32 post-mortem words on their way to the engine, and its chunk handshake and drain after a stopped run were checked only in simulation (`test-eth`, top-level cases), not model-checked. |
 | Table writes over the pins | slow | About 2.2 us per written word, so loading all 1,000 bunches of one table takes about 2.2 ms. |
 | Primitive models | assumed | PLL lock and slewing, DCSC SEL1, ECLKSYNCB stop latency and DP16KD reset details are the models' own choices from the data sheets. |
 | Fiducial phase | constraint | The fiducial must stay clear of the setup and hold window of both the ADC and the bunch clock (bunch timing page). |
-| Unit planted-fault lists | outside CI | `test-timing-faults`, `test-lib-mutants`, `test-dac-mutants`, `test-coeff-faults`, `test-regs-faults` and `test-eth-faults` run only by hand. `test-lib-mutants` caught 6 of 6 on `6d05f56`, with the `tmr_counter` row now planted in the registered-repair vote, and `test-coeff-faults` 11 of 11 on the ring storage with the stop register (`536fe44`), and `test-eth-faults` 6 of 6 on the reply checksum (`8ce6662`). |
+| Unit planted-fault lists | outside CI | `test-timing-faults`, `test-lib-mutants`, `test-dac-mutants`, `test-coeff-faults`, `test-regs-faults` and `test-eth-faults` run only by hand. `test-lib-mutants` caught 6 of 6 on `6d05f56`, with the `tmr_counter` row now planted in the registered-repair vote, `test-coeff-faults` 21 of 21 on the words behind clock enables (`90346bd`, in three batches), `test-regs-faults` 5 of 5 with the coefficient stop faults (`9117460`), and `test-eth-faults` 6 of 6 on the reply checksum (`8ce6662`). |
