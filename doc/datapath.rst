@@ -461,8 +461,7 @@ paths and the figures with HeAP.
        and 3 at ``2e1eeff``); 148.61 at ``856d358`` (143.23 and 140.15 on
        seeds 2 and 3), 131.89 at ``39ed9e7``, 138.66 at ``170c4a1``, 153.19
        at ``c261efa``
-     - router1 still had its last 10,000 arcs to route after more than an
-       hour
+     - router1 was stopped with 365 arcs left after 10,217 s
 
 From ``800ea03`` on the coefficient words are again registers behind clock
 enables (specification, section Coefficient banks), and the synthesizer

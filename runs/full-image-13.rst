@@ -170,10 +170,10 @@ Out of context
 ``make ooc`` on the RTL of ``800ea03`` (seed 1, static placer, 133 MHz):
 front end 156.81, filter bank 137.48 and equalizer 155.23 MHz, routed. The
 synthesizer's placement estimate was 110.56 MHz on seed 1, 116.13 on seed 2
-and 112.88 on seed 3, and router1 was still routing its last 10,000 arcs
-after more than an hour on seed 1, against 148.61 MHz with the rings on
-``856d358`` and 155.93 MHz with the old blocks on ``8a85301``. The cause has
-not been found. The synthesizer alone is about 4,500 LUT4 and 6,300
+and 112.88 on seed 3 (seeds 2 and 3 on ``2e1eeff``). Router1 on seed 1 was
+stopped with 365 arcs left after 10,217 s, so there is no routed figure. With
+the rings on ``856d358`` it routed at 148.61 MHz, and with the old blocks on
+``8a85301`` at 155.93 MHz. The cause has not been found. The synthesizer alone is about 4,500 LUT4 and 6,300
 flip-flops, so the congestion is local to its coefficient copies, and the
 same copies routed in the whole image.
 
