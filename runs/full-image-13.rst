@@ -132,9 +132,10 @@ The half-cycle path of the twelfth run (bunch reset into the post-mortem
 RAM's falling-edge port enable) is no longer the worst. The clk_bunch path
 now runs from a copy of the DAC gearbox sequence through its compare and the
 mute vote straight into the ODDRX2F data input, with no register after the
-vote, which the plan asks for on the mute. The other three are counters of
-one domain feeding a buffer port's sweep counter across the die. None was
-pipelined.
+vote, which the plan asks for on the mute. The rgmii_rxc and clk_eth_tx
+paths run from a MAC counter into a buffer port's sweep counter, and the
+clk_sdram path from a reset copy of the stream's chunk crossing into the
+controller. None was pipelined.
 
 With the copy fences
 --------------------
@@ -146,7 +147,13 @@ strict legalisation of 45,168 cells took the wire length from 797,259 to
 placement without copy fences. The band repair moved 97 stray flip-flops
 into their stripes. The placement estimates were clk_bunch 42.91, clk_eth_tx
 91.74, rgmii_rxc 64.23, clk_control 34.97, clk_sdram 49.06 and adc_clk 47.66
-MHz. Router1 started from 248,919 arcs. BANDED_ROUTE_STATUS
+MHz. Router1 started from 248,919 arcs and still had 189,536 to route after
+8,945 s, when the work was landed and the run was stopped. It had routed
+about 10,000 arcs in its first 300 s and fewer than 5 per second in its last
+hour, so it may not finish in a run of several hours either::
+
+    Info:       1000 |      530        469 |  530   469 |    248919|      13.22      13.22|
+    Info:     213000 |    64396     148603 |  212   788 |    189536|      24.79    8945.33|
 
 .. list-table:: Before and after, with the copy fences, seed 1
    :header-rows: 1
@@ -162,7 +169,7 @@ MHz. Router1 started from 248,919 arcs. BANDED_ROUTE_STATUS
      - finished, about 83 minutes for the second placement
    * - Routed
      - no
-     - BANDED_ROUTED
+     - no, 189,536 of 248,919 arcs left after 8,945 s
 
 Out of context
 --------------
@@ -180,7 +187,9 @@ same copies routed in the whole image.
 What failed or went unchecked
 -----------------------------
 
-BANDED_UNCHECKED The synthesizer misses its out-of-context target. The
+The banded image did not route, so there is no routed Fmax or hold result
+with the copies in their bands, no routed band check and no bitstream. The
+synthesizer misses its out-of-context target. The
 clk_bunch, clk_eth_tx, rgmii_rxc and clk_sdram targets are missed in the
 image without copy fences, and no path was pipelined. Only seed 1 was
 placed. The picture (``runs/full-image-13.png``, copies A red, B green, C

@@ -77,14 +77,20 @@ between the copies when an RF loss raises the hold, because the register
 bank stops them from the reference switch's mute phase, four control cycles
 before the hold. Out of context the synthesizer misses 133 MHz with the new
 coefficient store, and the other datapath units meet it.
-The figures in this section come from the RTL of commit `856d358` (merged as
-`67514e1`) and, for the register engine, `da54335` (merged as `7caa7f3`), and
-from the runs named beside them, except where a row or paragraph names
-another commit. `.ci/run` from a fresh clone of `3db726c` (empty `HOME`,
-`make ci`) gave 768 passed, 0 failed and 0 known misses in 31 minutes, with
+The figures in this section come from the RTL of commit `2e1eeff` and the
+runs named beside them, except where a row or paragraph names another commit.
+The routed runs used the netlist of `75a5d1d`, whose coefficient bank is that
+of `f7081e6`, and the fixes after it (the coefficient stop and the registered
+hold, the refusal of a read slot past the last) were not placed.
+`.ci/run` from a fresh clone of `39efbaf` (empty `HOME`, `make ci`) gave 738
+passed, 0 failed and 0 known misses in 22 minutes, with `test-coeff` 109,
+`test-regs` 36, `test-eth` 94, `test-top` 53 of 53 (739 s), `campaign-short`
+240 of 240 upsets without a changed sample and the self-check 10 of 10
+(1,199 s) and `mutants` 9 of 9 (821 s); later commits change only documents,
+the run record and this README. The fresh clone of `3db726c` before the new coefficient store gave
+768 passed, 0 failed and 0 known misses in 31 minutes, with
 `test-eth` 94, `test-top` 53 of 53 (1,031 s), `campaign-short` 240 of 240
-(1,660 s) and `mutants` 9 of 9 (1,086 s); later commits change only the run
-record and this README. The fresh clone of `67514e1` before it gave 753 passed,
+(1,660 s) and `mutants` 9 of 9 (1,086 s). The fresh clone of `67514e1` before it gave 753 passed,
 0 failed and 0 known misses in 35 minutes, beside two placements, other simulations and out-of-context
 runs, with `test-top` 53 of 53 (1,063 s), `test-coeff` 143 (2 skipped),
 `test-eth` 79, `campaign-short` 240 of 240 upsets without a changed sample
@@ -95,8 +101,7 @@ top-level case interpreter into one coroutine of 236,210 lines. Every case
 command now runs in a fork of its own, and the campaign's upset process,
 run once per upset, is compiled without optimization
 (`tools/slow_classes.py`), so each testbench builds in about five to ten
-minutes. CI is still above its twenty-minute aim, set by `mutants` and
-`campaign-short`.
+minutes. CI is just above its twenty-minute aim, set by `campaign-short`.
 
 ### Met
 
@@ -165,7 +170,7 @@ Failing checks that stay in CI as known misses are listed in
 | Item | Kind | Reason |
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
-| Routed image | not finished | With the coefficient words behind clock enables (netlist of `75a5d1d`, coefficient bank of `f7081e6`) every copy fence is at 40 to 49 % of its sites, and the banded placement of `make pnr` finished for the first time (about 83 minutes for its second step, wire length 888,433 against 491,396 without copy fences, 97 stray flip-flops moved by the band repair). Router1 on it started from 248,919 arcs and still had 195,097 of them to route after 7,542 s (about 2 h 5 min) when the work was landed, so there is no routed image with bands, no routed band check and no bitstream. Without copy fences the same netlist routed completely with router1 in 4,148 s, with no hold violation printed, and router2 levelled off at 4,512 overused wires (6,700 with the rings). That image fails the band check, as it must (run record Full image, thirteenth routed run). |
+| Routed image | not finished | With the coefficient words behind clock enables (netlist of `75a5d1d`, coefficient bank of `f7081e6`) every copy fence is at 40 to 49 % of its sites, and the banded placement of `make pnr` finished for the first time (about 83 minutes for its second step, wire length 888,433 against 491,396 without copy fences, 97 stray flip-flops moved by the band repair). Router1 on it started from 248,919 arcs and still had 189,536 of them to route after 8,945 s when the work was landed, so there is no routed image with bands, no routed band check and no bitstream. Without copy fences the same netlist routed completely with router1 in 4,148 s, with no hold violation printed, and router2 levelled off at 4,512 overused wires (6,700 with the rings). That image fails the band check, as it must (run record Full image, thirteenth routed run). |
 | Timing closure | target missed | Routed without copy fences on seed 1 (thirteenth routed run): clk_bunch 88.66 MHz against 110 (65.19 with the rings), clk_eth_tx 100.48 and rgmii_rxc 89.27 against 125, clk_sdram 96.63 against 100, and clk_control 60.15 and adc_clk 183.49 met. The worst clk_bunch path runs from copy A of the DAC gearbox sequence through its compare and the mute vote into an ODDRX2F data input (11.28 ns), rgmii_rxc and clk_eth_tx end in a buffer port's sweep counter fed from a MAC counter, and clk_sdram runs from a reset copy of the stream's chunk crossing into the controller. None was pipelined. The banded placement's estimates were 42.91, 91.74, 64.23, 49.06, 34.97 and 47.66 MHz, and it has not routed. |
 | Out-of-context targets | target missed | With the coefficient words behind clock enables (RTL of `800ea03`, seed 1) the front end routes at 156.81, the filter bank at 137.48 and the equalizer at 155.23 MHz against 133, but the synthesizer's placement estimate is 110.56 MHz (116.13 and 112.88 on seeds 2 and 3, RTL of `2e1eeff`), and router1 on seed 1 was stopped with 365 arcs left after 10,217 s, so there is no routed figure. It routed at 148.61 MHz with the rings on `856d358` and at 155.93 with the old blocks on `8a85301`, and the cause of the congestion has not been found. The other units meet their targets on `8a85301` (Status), the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
 | Protected flip-flops | estimate exceeded | The copies hold 33,634 flip-flops on `f7081e6` (39,739 with the rings on `170c4a1`), of which the coefficient copies take 8,394, against the plan's estimate of about 15,000. Every copy fence is at half of its flip-flop sites or below (40 to 49 %, run record Full image, thirteenth routed run). Estimates are not targets. |
