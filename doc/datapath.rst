@@ -466,7 +466,10 @@ paths and the figures with HeAP.
 From ``800ea03`` on the coefficient words are again registers behind clock
 enables (specification, section Coefficient banks), and the synthesizer
 misses 133 MHz out of context, with its copies congested in a way that the
-old blocks of ``c261efa`` were not. The cause has not been found.
+old blocks of ``c261efa`` were not. A router2 run with heatmaps on seed 1
+put 56 % of the overuse at iteration 5 on the copies' pointer, stored words,
+write data and enables and 32 % on the phases' products, and no fix was
+tried.
 The figures from ``170c4a1`` on are those of the coefficient rings
 (specification, section Coefficient banks), from ``39ed9e7`` on with the
 slots of the equalizer and the synthesizer in multiplier order. At

@@ -180,9 +180,14 @@ synthesizer's placement estimate was 110.56 MHz on seed 1, 116.13 on seed 2
 and 112.88 on seed 3 (seeds 2 and 3 on ``2e1eeff``). Router1 on seed 1 was
 stopped with 365 arcs left after 10,217 s, so there is no routed figure. With
 the rings on ``856d358`` it routed at 148.61 MHz, and with the old blocks on
-``8a85301`` at 155.93 MHz. The cause has not been found. The synthesizer alone is about 4,500 LUT4 and 6,300
-flip-flops, so the congestion is local to its coefficient copies, and the
-same copies routed in the whole image.
+``8a85301`` at 155.93 MHz. The synthesizer alone is about 4,500 LUT4 and
+6,300 flip-flops. A router2 run with heatmaps on the same netlist and seed
+(stopped after iteration 5) left 6,968 overused wires after 15,361, 56 % of
+the overuse on the coefficient copies' nets (sweep pointer copies, stored
+words, write data, word enables and selected words) and 32 % on the phases'
+product nets, so out of context the copies of the block store and the
+products crowd into one small area. The same copies routed in the whole
+image, where each phase has a DSP region of its own, and no fix was tried.
 
 What failed or went unchecked
 -----------------------------

@@ -172,7 +172,7 @@ Failing checks that stay in CI as known misses are listed in
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
 | Routed image | not finished | With the coefficient words behind clock enables (netlist of `75a5d1d`, coefficient bank of `f7081e6`) every copy fence is at 40 to 49 % of its sites, and the banded placement of `make pnr` finished for the first time (about 83 minutes for its second step, wire length 888,433 against 491,396 without copy fences, 97 stray flip-flops moved by the band repair). Router1 on it started from 248,919 arcs and still had 189,536 of them to route after 8,945 s when the work was landed, so there is no routed image with bands, no routed band check and no bitstream. Without copy fences the same netlist routed completely with router1 in 4,148 s, with no hold violation printed, and router2 levelled off at 4,512 overused wires (6,700 with the rings). That image fails the band check, as it must (run record Full image, thirteenth routed run). |
 | Timing closure | target missed | Routed without copy fences on seed 1 (thirteenth routed run): clk_bunch 88.66 MHz against 110 (65.19 with the rings), clk_eth_tx 100.48 and rgmii_rxc 89.27 against 125, clk_sdram 96.63 against 100, and clk_control 60.15 and adc_clk 183.49 met. The worst clk_bunch path runs from copy A of the DAC gearbox sequence through its compare and the mute vote into an ODDRX2F data input (11.28 ns), rgmii_rxc and clk_eth_tx end in a buffer port's sweep counter fed from a MAC counter, and clk_sdram runs from a reset copy of the stream's chunk crossing into the controller. None was pipelined. The banded placement's estimates were 42.91, 91.74, 64.23, 49.06, 34.97 and 47.66 MHz, and it has not routed. |
-| Out-of-context targets | target missed | With the coefficient words behind clock enables (RTL of `800ea03`, seed 1) the front end routes at 156.81, the filter bank at 137.48 and the equalizer at 155.23 MHz against 133, but the synthesizer's placement estimate is 110.56 MHz (116.13 and 112.88 on seeds 2 and 3, RTL of `2e1eeff`), and router1 on seed 1 was stopped with 365 arcs left after 10,217 s, so there is no routed figure. It routed at 148.61 MHz with the rings on `856d358` and at 155.93 with the old blocks on `8a85301`, and the cause of the congestion has not been found. The other units meet their targets on `8a85301` (Status), the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
+| Out-of-context targets | target missed | With the coefficient words behind clock enables (RTL of `800ea03`, seed 1) the front end routes at 156.81, the filter bank at 137.48 and the equalizer at 155.23 MHz against 133, but the synthesizer's placement estimate is 110.56 MHz (116.13 and 112.88 on seeds 2 and 3, RTL of `2e1eeff`), and router1 on seed 1 was stopped with 365 arcs left after 10,217 s, so there is no routed figure. It routed at 148.61 MHz with the rings on `856d358` and at 155.93 with the old blocks on `8a85301`, and a router2 heatmap of the same placement puts 56 % of the overuse on the coefficient copies' nets (pointer copies, stored words, write data, enables) and 32 % on the phases' products, which crowd into one area out of context. No fix was tried. The other units meet their targets on `8a85301` (Status), the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
 | Protected flip-flops | estimate exceeded | The copies hold 33,634 flip-flops on `f7081e6` (39,739 with the rings on `170c4a1`), of which the coefficient copies take 8,394, against the plan's estimate of about 15,000. Every copy fence is at half of its flip-flop sites or below (40 to 49 %, run record Full image, thirteenth routed run). Estimates are not targets. |
 | Coefficient hold without a planned switch | weakness | A stored coefficient word changes only when its enable is raised by a host write or a sweep write-back, and both are held off from the first quiet cycle of a planned reference switch until the RF PLL has locked again. An RF PLL that loses lock without a planned switch raises no hold, so a write or write-back in flight while the bunch clock glitches could go wrong in one or more copies (design review, K8). The sweep repairs a single copy, but a glitch that reaches all three is not covered, and no test has an unplanned loss of lock with coefficient checks after it. |
 | Coefficient read answers | weakness | The register bank votes the status and read data of all three unit copies once two have answered, so a copy that has not answered yet votes with its previous answer, and one upset in an answered copy's toggle can return the previous read's data as done. No output sample changes (design review, K15). |
