@@ -215,51 +215,69 @@ if "ctx" in globals():
             raise RuntimeError("bands: %s has no position in %s" % (name, SEED_FILE))
         return seeds[name][1]
 
-    chains = {}
-    for name in chain_of:
-        chains.setdefault(chain_root(name), []).append(name)
+    # Copy cells that must share a stripe move as one group: the cells of a
+    # carry chain, the flip-flops that a chain cell feeds through DI (the
+    # flip-flop of the same slice, so in the chain's own cluster), and copy
+    # flip-flops that feed another of their copy straight through M (the
+    # stages of a synchronizer, a delay line), so that a metastable first
+    # stage drives a short wire. A flip-flop fed through DI that went to
+    # another stripe than its chain could never be legalised, and nextpnr's
+    # strict legaliser then searched for it without end (run record Full
+    # image, fifteenth routed run).
+    group_of = {name: name for name in fenced}
 
-    # Nearest stripe with room, the cells that moved least first
-    room = {stripe: int(FILL_LIMIT * sites[stripe]) for _, stripe in stripes}
-    band_of = {}
-    # A flip-flop that feeds another of its copy straight through M (the
-    # stages of a synchronizer, a delay line) goes with it, so that a
-    # metastable first stage drives a short wire.
-    leader = {name: name for name in fenced if ctx.cells[name].type == "TRELLIS_FF"}
-
-    def leader_of(name):
-        while leader[name] != name:
-            leader[name] = leader[leader[name]]
-            name = leader[name]
+    def group_root(name):
+        while group_of[name] != name:
+            group_of[name] = group_of[group_of[name]]
+            name = group_of[name]
         return name
 
-    for name in list(leader):
+    def join(first, second):
+        first, second = group_root(first), group_root(second)
+        if first != second:
+            group_of[second] = first
+
+    for name in chain_of:
+        join(chain_root(name), name)
+    through_m = 0
+    through_di = 0
+    for name in fenced:
+        if ctx.cells[name].type != "TRELLIS_FF":
+            continue
         for port_name, port in ctx.cells[name].ports:
-            if port_name != "Q" or port.net is None:
+            if port.net is None:
                 continue
-            users = port.net.users
-            for index in range(len(users)):
-                user = users[index]
-                if str(user.port) == "M" and user.cell.name in leader and fenced[user.cell.name] == fenced[name]:
-                    first, second = leader_of(name), leader_of(user.cell.name)
-                    if first != second:
-                        leader[second] = first
+            if port_name == "DI":
+                driver = port.net.driver.cell
+                if driver is not None and driver.name in chain_of:
+                    if fenced[driver.name] != fenced[name]:
+                        raise RuntimeError("bands: %s is fed through DI by %s of another copy"
+                                           % (name, driver.name))
+                    join(driver.name, name)
+                    through_di += 1
+            elif port_name == "Q":
+                users = port.net.users
+                for index in range(len(users)):
+                    user = users[index]
+                    if (str(user.port) == "M" and user.cell.name in fenced
+                            and ctx.cells[user.cell.name].type == "TRELLIS_FF"
+                            and fenced[user.cell.name] == fenced[name]):
+                        join(name, user.cell.name)
+                        through_m += 1
 
-    runs = {}
-    for name in leader:
-        runs.setdefault(leader_of(name), []).append(name)
-    joined = [members for members in runs.values() if len(members) > 1]
-    print("bands: %d copy flip-flops in %d runs fed through M move together"
-          % (sum(len(members) for members in joined), len(joined)))
+    groups = {}
+    for name in fenced:
+        groups.setdefault(group_root(name), []).append(name)
+    print("bands: %d copy cells in %d groups (%d links through M, %d flip-flops fed by a chain through DI)"
+          % (len(fenced), len(groups), through_m, through_di))
 
+    # Nearest stripe with room, the groups that move least first
+    room = {stripe: int(FILL_LIMIT * sites[stripe]) for _, stripe in stripes}
+    band_of = {}
     order = []
-    for members in runs.values():
+    for members in groups.values():
         row = sum(seed_row(member) for member in members) / len(members)
         order.append((fenced[members[0]], members, row))
-    for members in chains.values():
-        letter = fenced[members[0]]
-        row = sum(seed_row(member) for member in members) / len(members)
-        order.append((letter, members, row))
     ranked = []
     for letter, members, row in order:
         choices = sorted(BANDS[letter], key=lambda stripe: (distance_to(stripe, row), stripe))
@@ -275,6 +293,24 @@ if "ctx" in globals():
         room[stripe] -= flip_flops_here
         for member in members:
             band_of[member] = (letter, stripe)
+
+    # Every flip-flop fed through DI shares the stripe of the fenced cell
+    # that drives it, or no legal placement exists
+    split = []
+    for name in fenced:
+        if ctx.cells[name].type != "TRELLIS_FF":
+            continue
+        for port_name, port in ctx.cells[name].ports:
+            if port_name != "DI" or port.net is None or port.net.driver.cell is None:
+                continue
+            driver = port.net.driver.cell.name
+            if driver in band_of and band_of[driver] != band_of[name]:
+                split.append((name, driver))
+    for name, driver in split[:10]:
+        print("bands: %s is fed through DI by %s in another stripe" % (name, driver))
+    if split:
+        raise RuntimeError("bands: %d flip-flops fed through DI lie in another stripe than their driver"
+                           % len(split))
 
     rectangles = {}
     constrained = {}
