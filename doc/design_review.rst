@@ -947,8 +947,8 @@ fourteenth routed run, without a routed image.
      - minor
      - Copy flip-flops that feed each other straight through M move to one
        stripe together, by their mean row.
-     - pre-place log line ``runs fed through M move together``; the routed
-       crossing bounds are a release item not run yet
+     - pre-place log line ``copy cells in ... groups``, which counts the
+       links through M
    * - F3
      - The three copies of a register are not always close. Their median
        spread grew from 3 to 14 rows, and the full top stripes (rows 2 to 4
@@ -962,10 +962,22 @@ fourteenth routed run, without a routed image.
    * - F4
      - A carry chain takes no room from the fill limit, which counts
        flip-flops only, so a chain stays in a full stripe while the
-       flip-flops it feeds overflow to another.
-     - minor
-     - None. Listed as a weakness in the README.
-     - not covered
+       flip-flops it feeds overflow to another. A flip-flop fed through DI
+       must share its slice with the chain, so no legal placement exists,
+       and nextpnr's strict legaliser searched for one without end. With
+       the current RTL's netlist and the first placement's positions, the
+       assignment split 23 such flip-flops from their chains (31 once the
+       runs through M moved together), among them the recorder FIFO's read
+       pointer in band A. The netlist of the fourteenth routed run, which
+       legalised, had none split.
+     - serious
+     - A carry chain, the flip-flops it feeds through DI and the copy
+       flip-flops linked through M are assigned to one stripe as one
+       group, whose flip-flops all count against the fill limit. The
+       pre-place script stops the run on any flip-flop fed through DI in
+       another stripe than its driver.
+     - the pre-place stop, seen to fire on the old assignment (31
+       flip-flops); run record Full image, fifteenth routed run
    * - F5
      - The band repair moves a stray flip-flop to the nearest stripe of its
        band from where it lies, not back to the stripe it was assigned. The

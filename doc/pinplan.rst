@@ -176,11 +176,21 @@ before the placer runs the pre-place script binds every copy flip-flop fed
 through its M input to the free site nearest to its first position, moved
 vertically into its stripe. The placer treats those flip-flops as fixed.
 Flip-flops fed by the LUT of their own slice (about three in ten) and the
-carry chains are still placed by the legaliser inside their stripes. A carry
-chain goes to the stripe nearest to its cells' mean row, and so does a run of
-copy flip-flops that feed each other straight through M (the stages of a
-synchronizer), so a metastable first stage never drives a wire across the
-die. A copy flip-flop that finds no site stops the run.
+carry chains are still placed by the legaliser inside their stripes.
+
+Cells that must share a stripe are assigned as one group, which goes to the
+stripe nearest to its cells' mean row and counts all its flip-flops against
+the fill limit. A group holds a carry chain with the flip-flops it feeds
+through DI, which sit in the chain's own slices, and the copy flip-flops that
+feed each other straight through M (the stages of a synchronizer), so a
+metastable first stage never drives a wire across the die. When the chain and
+the flip-flops it fed were assigned apart, a full stripe could send the
+flip-flops to another stripe than their chain. No legal placement then exists,
+and nextpnr's strict legaliser searches for one without end, which is what
+stopped the placements of the fifteenth routed run's netlist (run record Full
+image, fifteenth routed run). The pre-place script stops the run if a
+flip-flop fed through DI lies in another stripe than its driver, and so does a
+copy flip-flop that finds no site.
 
 The multipliers of the datapath units are fenced into single DSP rows, so
 that every adder tree gathers its products from one row. Each DSP row (10, 34
