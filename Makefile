@@ -138,7 +138,7 @@ implementation:
 	$(MAKE) --no-print-directory check-gearbox-controls
 
 CI_SUITES := lint test-model test-primitives test-lib test-timing test-datapath test-dac test-eth test-regs test-coeff test-beam \
-	lint-record test-record lint-recorder test-sdram-model test-recorder formal-sdram test-top campaign-short check-constraints-cases check-bands-cases check-pnr-log-cases check-ebr-reset-cases check-gearbox-controls-cases check-run-suites-cases implementation mutants
+	lint-record test-record lint-recorder test-sdram-model test-recorder formal-sdram test-top campaign-short check-constraints-cases check-bands-cases check-crossings-cases check-pnr-log-cases check-ebr-reset-cases check-gearbox-controls-cases check-run-suites-cases implementation mutants
 
 test: fragments
 	python3 tools/run_suites.py --jobs 6 $(filter-out implementation mutants,$(CI_SUITES))

@@ -105,6 +105,26 @@ That is why the divider needs an ECLKSYNCB of its own. Note that all four
 right-side ECLKSYNCB are then in use, because nextpnr routes the feedback from
 the divider output to the PLL's CLKFB through the idle ECLKSYNC1 of bank 2.
 
+Routed crossing check
+~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr times no path between two unrelated clocks, so ``make
+check-crossings`` checks them on the routed image of ``make pnr``
+(``tools/check_crossings.py``). It follows every clock net back to its
+FREQUENCY line, gives each clocked cell the domain of its clock, and walks
+back from every clocked input through the logic to the cells that launch it.
+An input reached from another domain must match a pattern in
+``constraints/crossings.txt``, and each pattern there names its row of the
+clock crossings table of the specification or of the recorder page. The
+arrival is read from nextpnr's detailed net timings and compared with the
+specification's routed bound (Clock crossings, Routed bound). nextpnr does
+not time the read data of a LUT RAM against its write clock, so for a LUT RAM
+FIFO we add 0.717 ns (SDPRAME, WCK to F, speed grade 8 in the Trellis timing
+database) to the largest arrival at the read-side endpoint. That figure
+overstates the path whenever the endpoint has longer read-side paths that do
+not pass the RAM. Paths from pins, the control inputs of the clock cells and
+the inside of a dual-clock block RAM are not checked.
+
 Floorplan bands
 ---------------
 

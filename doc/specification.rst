@@ -733,6 +733,22 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - toggle per copy, flipped at most every third source cycle, per-copy
        synchronizer (``tmr_event_toggle``, section Error counters)
 
+Routed bound
+^^^^^^^^^^^^
+
+Every routed path from a clocked cell of one domain to a listed crossing
+endpoint of another must arrive within the period of the faster of the two
+clocks, as constrained in the LPF. The arrival counts the clock-to-output of
+the launching cell and every routing and logic delay up to the endpoint. The
+bound keeps the bits of a Gray-coded pointer within one sampling period of
+each other, so the far side never sees two of them change in one sample, and
+it makes a held payload settle before the request that announces it has passed
+its synchronizer. For example, a level that crosses from control (50 MHz) into
+the bunch domain (110 MHz in the LPF) must arrive within 9.09 ns. The control
+inputs of the clock cells (DCSC select, ECLKSYNCB stop, PLL reset) are not
+clocked endpoints and are not covered by this bound, and the gearbox's
+``edge_stop`` has its own skew bound on the DAC end page.
+
 Resets
 ------
 

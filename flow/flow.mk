@@ -17,7 +17,7 @@ STAMP      := python3 tools/stamp.py
 YOSYS_DATDIR := $(shell yosys-config --datdir)
 
 .PHONY: synth pack pnr pnr-seeds check-constraints check-constraints-cases check-bands-cases check-pnr-log-cases \
-        placement-png ooc ooc-all clocktest FORCE
+        check-crossings check-crossings-cases placement-png ooc ooc-all clocktest FORCE
 
 # Synthesis
 
@@ -114,6 +114,13 @@ check-bands-cases:
 
 check-pnr-log-cases:
 	sh tests/cases/pnr_log/run.sh
+
+# Clock crossings of the routed image against constraints/crossings.txt and their routed bound
+check-crossings:
+	python3 tools/check_crossings.py $(FLOW_DIR)/seed$(PNR_SEED)
+
+check-crossings-cases:
+	sh tests/cases/crossings/run.sh
 
 placement-png: $(FLOW_DIR)/seed$(PNR_SEED)/pnr.done
 	python3 tools/placement_png.py $(FLOW_DIR)/seed$(PNR_SEED)/routed.json $(FLOW_DIR)/placement.png

@@ -1,0 +1,128 @@
+Clock crossings of the fourteenth routed image
+==============================================
+
+We ran the new crossing check on the routed image of the fourteenth routed run
+(netlist of ``d66b106``, seed 1), which is the only routed image of the whole
+design so far::
+
+    python3 tools/check_crossings.py <seed1 folder of that run>
+
+It took 7 s and 0.7 GB. The check found 4,268 clocked endpoints reached from
+another domain and failed with 995 failures (263 unlisted crossings and 732
+crossings over their routed bound). No endpoint was listed under a row of the
+wrong direction, and every crossing had its arrival in the report.
+
+.. list-table:: Crossings by domain pair
+   :header-rows: 1
+
+   * - From
+     - To
+     - Endpoints
+     - Unlisted
+     - Over bound
+     - Worst (ns)
+     - Bound (ns)
+   * - control
+     - bunch
+     - 2,261
+     - 92
+     - 426
+     - 11.255
+     - 9.091
+   * - bunch
+     - control
+     - 503
+     - 18
+     - 172
+     - 16.654
+     - 9.091
+   * - sdram
+     - control
+     - 305
+     - 18
+     - 134
+     - 16.654
+     - 10.000
+   * - control
+     - sdram
+     - 731
+     - 36
+     - 0
+     - 9.837
+     - 10.000
+   * - bunch
+     - sdram
+     - 48
+     - 9
+     - 0
+     - 8.936
+     - 9.091
+   * - sdram
+     - bunch
+     - 99
+     - 9
+     - 0
+     - 6.560
+     - 9.091
+   * - adc
+     - bunch
+     - 57
+     - 9
+     - 0
+     - 6.308
+     - 9.091
+   * - bunch
+     - adc
+     - 24
+     - 9
+     - 0
+     - 8.166
+     - 9.091
+   * - the other ten pairs
+     -
+     - 240
+     - 63
+     - 0
+     - 6.203
+     - 8.000 to 10.000
+
+Unlisted crossings
+------------------
+
+The 263 unlisted endpoints fall into three groups, and none of them is
+described by a row of either clock crossings table.
+
+* 198 are the LSR inputs of reset synchronizers that take the assertion of
+  another domain's reset: the domain reset synchronizers after the power-on
+  counter, both sides of the ADC and recorder FIFOs, and the source and
+  destination sides of the table, chunk and recorder request crossings. The
+  Resets section describes them, the Clock crossings table does not.
+* 9 are the clock-presence monitors of the ADC clock, the PHY receive clock
+  and the DCSC output (``clocks.adc_presence``, ``clocks.rx_presence``,
+  ``clocks.reference_presence``) into the control domain.
+* 56 are ``dac.trimmed``, fed straight from the register bank's configuration
+  flip-flops. This netlist predates the fine-trim synchronizer
+  (``dac.fine_trim_sync``), whose line in the crossing list therefore matched
+  nothing here.
+
+Crossings over the bound
+------------------------
+
+The held payloads of the request crossings are read by the far side's logic
+directly, and their paths are long. The worst is
+``register_bank.table_crossing.copy_a.request_held`` to the CE of
+``equalizer.phasor_table.copy_c.port_data`` at 11.255 ns against 9.091 ns.
+The coefficient answers reach ``register_bank.copy_?.op_state`` at up to
+10.369 ns. The two LUT RAM stream FIFOs of long block reads (frozen reader
+and recorder stream) fail by up to 7.563 ns, but their figure is the largest
+control-domain arrival at ``register_path.engine.copy_?.state`` plus the
+0.717 ns write clock to read data of the LUT RAM, so it counts the engine's
+own next-state paths and overstates the path from the RAM.
+
+What was not checked
+--------------------
+
+The routed image of the current RTL was not available, so the fine-trim
+synchronizer and the other changes since ``d66b106`` were not checked routed.
+Paths from input pins, the control inputs of the clock cells and the inside of
+the dual-clock block RAMs are outside the check.

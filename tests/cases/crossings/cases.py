@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+"""Write the crossing check's cases (python3 tests/cases/crossings/cases.py) into this folder."""
+
+import copy
+import json
+import os
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+# Crossing list of the cases, tied to rows of the real tables
+CROSSINGS = [
+    "domain bunch clk_bunch clocks.clk_edge",
+    "domain adc adc_clk",
+    "domain control clk_control",
+    "timing.sync_levels.copy_?.chain*      specification | control | bunch | RF fault",
+    "adc_capture.fifo.read_data*           specification | adc | bunch | ADC samples",
+    "register_bank.copy_?.op_state*        specification | control | bunch | coefficient reads and writes | back",
+]
+
+
+class Image:
+    def __init__(self):
+        self.cells, self.nets, self.timings = {}, {}, []
+        self.ports = {"adc_clk": {"direction": "input", "bits": [self.net("adc_clk")]}}
+        for clock in ("clk_bunch", "clk_control"):
+            self.cell("$gbuf$" + clock, "DCCA", {"CLKI": clock}, {"CLKO": "$glbnet$" + clock})
+        self.cell("adc_clk$tr_io", "TRELLIS_IO", {"B": "adc_clk"}, {"O": "adc_clk$TRELLIS_IO_IN"})
+        self.cell("$gbuf$adc_clk$TRELLIS_IO_IN", "DCCA", {"CLKI": "adc_clk$TRELLIS_IO_IN"},
+                  {"CLKO": "$glbnet$adc_clk$TRELLIS_IO_IN"})
+
+    def net(self, name):
+        if name not in self.nets:
+            self.nets[name] = len(self.nets) + 10
+        return self.nets[name]
+
+    def cell(self, name, kind, inputs, outputs, parameters=None):
+        connections = {port: [self.net(net)] for port, net in {**inputs, **outputs}.items()}
+        directions = {**{port: "input" for port in inputs}, **{port: "output" for port in outputs}}
+        self.cells[name] = {"type": kind, "parameters": parameters or {}, "attributes": {},
+                            "port_directions": directions, "connections": connections}
+
+    def flop(self, name, clock, data, port="DI"):
+        self.cell(name, "TRELLIS_FF", {"CLK": "$glbnet$" + clock, port: data}, {"Q": name + "$q"},
+                  {"CLKMUX": "CLK"})
+
+    def timing(self, net, driver, endpoints, launch):
+        self.timings.append({
+            "net": net, "driver": driver, "port": "Q", "event": "posedge $glbnet$" + launch,
+            "endpoints": [{"cell": cell, "port": port, "event": "posedge $glbnet$" + capture,
+                           "delay": [delay / 2, delay]} for cell, port, capture, delay in endpoints],
+        })
+
+    def case(self, expect, crossings=CROSSINGS, report=True, lpf=None):
+        case = {"expect": expect, "generated": "tests/cases/crossings/cases.py",
+                "routed": {"modules": {"top": {"ports": self.ports, "cells": self.cells,
+                                               "netnames": {name: {"bits": [bit]}
+                                                            for name, bit in self.nets.items()}}}},
+                "report": {"detailed_net_timings": self.timings} if report else {"fmax": {}},
+                "crossings": crossings}
+        if lpf is not None:
+            case["lpf"] = lpf
+        return case
+
+
+def good(sync_delay=2.5, lutram_read=3.0, answer_first="clk_control", answer_delays=(12.0, 4.0)):
+    image = Image()
+
+    # Trim level through a two-flop synchronizer
+    image.flop("register_bank.copy_a.config_state_TRELLIS_FF_Q", "clk_control", "control_next")
+    image.flop("timing.sync_levels.copy_a.chain_TRELLIS_FF_Q", "clk_bunch",
+               "register_bank.copy_a.config_state_TRELLIS_FF_Q$q", "M")
+    image.flop("timing.sync_levels.copy_a.chain_TRELLIS_FF_Q_1", "clk_bunch",
+               "timing.sync_levels.copy_a.chain_TRELLIS_FF_Q$q", "M")
+    image.timing("register_bank.copy_a.config_state_TRELLIS_FF_Q$q", "register_bank.copy_a.config_state_TRELLIS_FF_Q",
+                 [("timing.sync_levels.copy_a.chain_TRELLIS_FF_Q", "M", "clk_bunch", sync_delay)], "clk_control")
+    image.timing("timing.sync_levels.copy_a.chain_TRELLIS_FF_Q$q", "timing.sync_levels.copy_a.chain_TRELLIS_FF_Q",
+                 [("timing.sync_levels.copy_a.chain_TRELLIS_FF_Q_1", "M", "clk_bunch", 0.9)], "clk_bunch")
+
+    # ADC FIFO word in LUT RAM, written on adc_clk, read at a bunch-domain address
+    image.flop("adc_capture.fifo.write_data_TRELLIS_FF_Q", "adc_clk$TRELLIS_IO_IN", "adc_word")
+    image.flop("adc_capture.fifo.read_pointer_TRELLIS_FF_Q", "clk_bunch", "read_next")
+    image.cell("adc_capture.fifo.storage.0.0$DPRAM_COMB0", "TRELLIS_COMB",
+               {"WCK": "$glbnet$adc_clk$TRELLIS_IO_IN", "WD": "adc_capture.fifo.write_data_TRELLIS_FF_Q$q",
+                "A": "adc_capture.fifo.read_pointer_TRELLIS_FF_Q$q"},
+               {"F": "fifo_word"}, {"MODE": "DPRAM"})
+    image.flop("adc_capture.fifo.read_data_TRELLIS_FF_Q", "clk_bunch", "fifo_word")
+    image.timing("adc_capture.fifo.write_data_TRELLIS_FF_Q$q", "adc_capture.fifo.write_data_TRELLIS_FF_Q",
+                 [("adc_capture.fifo.storage.0.0$DPRAM_COMB0", "WD", "adc_clk$TRELLIS_IO_IN", 1.1)],
+                 "adc_clk$TRELLIS_IO_IN")
+    image.timing("fifo_word", "adc_capture.fifo.storage.0.0$DPRAM_COMB0",
+                 [("adc_capture.fifo.read_data_TRELLIS_FF_Q", "DI", "clk_bunch", lutram_read)], "clk_bunch")
+
+    # Coefficient answer into the register bank through a LUT that also takes
+    # the bank's own state, so the endpoint has two launch clocks
+    image.flop("synthesizer.coefficients.copy_a.response_TRELLIS_FF_Q", "clk_bunch", "response_next")
+    image.flop("register_bank.copy_a.op_state_TRELLIS_FF_Q_1", "clk_control", "op_next", "M")
+    image.cell("register_bank.op_next_LUT4_Z", "TRELLIS_COMB",
+               {"A": "synthesizer.coefficients.copy_a.response_TRELLIS_FF_Q$q",
+                "B": "register_bank.copy_a.op_state_TRELLIS_FF_Q_1$q"}, {"F": "op_next"})
+    first, second = answer_delays
+    image.timing("op_next", "register_bank.op_next_LUT4_Z",
+                 [("register_bank.copy_a.op_state_TRELLIS_FF_Q_1", "M", "clk_control", first),
+                  ("register_bank.copy_a.op_state_TRELLIS_FF_Q_1", "M", "clk_control", second)], answer_first)
+    return image
+
+
+def write(name, case):
+    with open(os.path.join(HERE, name + ".json"), "w") as handle:
+        json.dump(case, handle, indent=1, sort_keys=True)
+        handle.write("\n")
+
+
+def main():
+    write("good", good().case(""))
+    write("sync_over_bound", good(sync_delay=9.3).case("over its bound of 9.091 ns"))
+    write("lutram_over_bound", good(lutram_read=8.5).case("over its bound of 9.091 ns"))
+    write("second_launch_over_bound", good(answer_delays=(12.0, 9.2)).case("over its bound of 9.091 ns"))
+    write("first_launch_over_bound", good(answer_first="clk_bunch", answer_delays=(9.2, 12.0))
+          .case("over its bound of 9.091 ns"))
+    write("unlisted", good().case("unlisted crossing control -> bunch", crossings=CROSSINGS[:3] + CROSSINGS[4:]))
+    write("wrong_row", good().case("is listed", crossings=CROSSINGS[:3] + [
+        "timing.sync_levels.copy_?.chain*      specification | bunch | control | ready, acquired"] + CROSSINGS[4:]))
+    write("no_detail", good().case("no detailed_net_timings", report=False))
+
+    image = good()
+    image.cell("clock_gate_LUT4_Z", "TRELLIS_COMB", {"A": "control_next"}, {"F": "gated_clock"})
+    image.flop("timing.sync_levels.copy_a.chain_TRELLIS_FF_Q_1", "clk_bunch", "timing.sync_levels.copy_a.chain_TRELLIS_FF_Q$q", "M")
+    image.cells["timing.sync_levels.copy_a.chain_TRELLIS_FF_Q_1"]["connections"]["CLK"] = [image.net("gated_clock")]
+    write("unknown_clock", image.case("gated_clock, driven by TRELLIS_COMB"))
+
+    write("unparsed_clock", good().case("clock constraint not understood", lpf=[
+        'FREQUENCY NET "clk_bunch" 110 MHZ;', 'FREQUENCY NET "clk_control" 50;', 'FREQUENCY PORT "adc_clk" 100 MHZ;']))
+
+
+if __name__ == "__main__":
+    main()

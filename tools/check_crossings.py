@@ -1,0 +1,562 @@
+#!/usr/bin/env python3
+"""Check every clock crossing of a routed image against the crossing list and the routed bound."""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import sys
+from collections import defaultdict
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.join(HERE, "..")
+DEFAULT_LPF = os.path.join(ROOT, "constraints", "lfb.lpf")
+DEFAULT_LIST = os.path.join(ROOT, "constraints", "crossings.txt")
+TABLES = {
+    "specification": (os.path.join(ROOT, "doc", "specification.rst"), "Clock crossings"),
+    "recorder": (os.path.join(ROOT, "doc", "recorder.rst"), "Clock crossings of the recorder"),
+}
+SPEED_GRADE = "speed_8"
+
+
+class CheckError(Exception):
+    pass
+
+
+def fail(message):
+    print("check-crossings: FAIL: %s" % message)
+    return 1
+
+
+def normal(text):
+    return " ".join(text.replace("`", "").split()).lower()
+
+
+# Clock constraints
+
+FREQUENCY = re.compile(r'^FREQUENCY\s+(NET|PORT)\s+"([^"]+)"\s+([0-9.]+)\s*(MHZ|KHZ|HZ)\s*;$', re.I)
+SCALE = {"MHZ": 1e6, "KHZ": 1e3, "HZ": 1.0}
+
+
+def read_lpf(lines, source):
+    nets, ports = {}, {}
+    for number, line in enumerate(lines, 1):
+        text = line.split("#", 1)[0].strip()
+        if not re.match(r"^(FREQUENCY|PERIOD)\b", text, re.I):
+            continue
+        match = FREQUENCY.match(text)
+        if not match:
+            raise CheckError("%s:%d: clock constraint not understood: %s" % (source, number, text))
+        kind, name, value, unit = match.groups()
+        period = 1e9 / (float(value) * SCALE[unit.upper()])
+        (nets if kind.upper() == "NET" else ports)[name] = period
+    if not nets and not ports:
+        raise CheckError("%s has no FREQUENCY line" % source)
+    return nets, ports
+
+
+# Clock crossings tables of the documents
+
+def read_table(path, title):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CheckError("cannot read %s: %s" % (path, error))
+    heading = ".. list-table:: " + title
+    starts = [i for i, line in enumerate(lines) if line.strip() == heading]
+    if len(starts) != 1:
+        raise CheckError("%s: expected one table '%s', found %d" % (path, title, len(starts)))
+    rows, row, cell = [], None, None
+    for line in lines[starts[0] + 1:]:
+        if line.strip().startswith(":") and row is None:
+            continue
+        if line and not line.startswith(" "):
+            break
+        stripped = line.strip()
+        if stripped.startswith("* - "):
+            row = [stripped[4:]]
+            rows.append(row)
+        elif stripped.startswith("- ") and row is not None:
+            row.append(stripped[2:])
+        elif stripped and row is not None:
+            row[-1] += " " + stripped
+    if not rows or any(len(row) != 4 for row in rows):
+        raise CheckError("%s: table '%s' does not have four columns in every row" % (path, title))
+    header = [normal(cell) for cell in rows[0]]
+    if header[:3] != ["from", "to", "what crosses"]:
+        raise CheckError("%s: table '%s' has columns %s" % (path, title, ", ".join(rows[0])))
+    return rows[1:]
+
+
+def domain_set(cell):
+    return {normal(name) for name in cell.split(",") if name.strip()}
+
+
+# Crossing list
+
+def glob_regex(pattern):
+    parts = []
+    for char in pattern:
+        parts.append(".*" if char == "*" else "." if char == "?" else re.escape(char))
+    return re.compile("^" + "".join(parts) + "$")
+
+
+def read_list(lines, source, tables):
+    domains, entries = {}, []
+    for number, raw in enumerate(lines, 1):
+        text = raw.split("#", 1)[0].strip()
+        if not text:
+            continue
+        where = "%s:%d" % (source, number)
+        words = text.split()
+        if words[0] == "domain":
+            if len(words) < 3:
+                raise CheckError("%s: a domain line names the domain and at least one clock" % where)
+            for clock in words[2:]:
+                if clock in domains:
+                    raise CheckError("%s: clock %s is in two domains" % (where, clock))
+                domains[clock] = words[1]
+            continue
+        pattern, _, row_text = text.partition(" ")
+        fields = [field.strip() for field in row_text.split("|")]
+        back = len(fields) == 5 and fields[4] == "back"
+        if len(fields) != 4 + back or fields[0] not in tables:
+            raise CheckError("%s: expected 'pattern page | From | To | What crosses [| back]', page one of %s"
+                             % (where, ", ".join(sorted(tables))))
+        page, origin, target, what = fields[:4]
+        rows = [row for row in tables[page]
+                if normal(row[0]) == normal(origin) and normal(row[1]) == normal(target)
+                and normal(row[2]).startswith(normal(what))]
+        if len(rows) != 1:
+            raise CheckError("%s: %d rows of the %s table match '%s | %s | %s'"
+                             % (where, len(rows), page, origin, target, what))
+        row = rows[0]
+        sources = domain_set(row[0])
+        targets = sources if normal(row[1]) == "one another" else domain_set(row[1])
+        # The returning half of a FIFO or a request crossing (the read pointer,
+        # the acknowledge and its answer) runs against the row's direction
+        if back:
+            if not re.search(r"fifo|acknowledge|request crossing", normal(row[3])):
+                raise CheckError("%s: the %s row '%s' has no returning half" % (where, page, row[2]))
+            sources, targets = targets, sources
+        cell_pattern, _, port_pattern = pattern.partition(":")
+        entries.append({
+            "where": where, "cell": glob_regex(cell_pattern),
+            "port": glob_regex(port_pattern) if port_pattern else None,
+            "row": "%s | %s | %s | %s%s" % (page, row[0], row[1], row[2], " (back)" if back else ""),
+            "from": sources, "to": targets, "used": 0,
+        })
+    if not domains:
+        raise CheckError("%s names no clock domain" % source)
+    return domains, entries
+
+
+# Write clock to read data of a LUT RAM, which nextpnr does not time
+
+def trellis_lutram_delay(database):
+    candidates = [database] if database else []
+    ecppack = shutil.which("ecppack")
+    if ecppack:
+        candidates.append(os.path.join(os.path.dirname(os.path.realpath(ecppack)), "..", "share", "trellis", "database"))
+    candidates += ["/usr/local/share/trellis/database", "/usr/share/trellis/database"]
+    for base in candidates:
+        path = os.path.join(base, "ECP5", "timing", SPEED_GRADE, "cells.json")
+        if os.path.isfile(path):
+            break
+    else:
+        raise CheckError("no Trellis timing database (ECP5/timing/%s/cells.json) under %s"
+                         % (SPEED_GRADE, ", ".join(candidates)))
+    with open(path) as handle:
+        cells = json.load(handle)
+    delays = [value for entry in cells.get("SDPRAME", [])
+              if entry.get("type") == "IOPath" and entry.get("from_pin") == "WCK"
+              for value in entry.get("rising", []) + entry.get("falling", [])]
+    if not delays:
+        raise CheckError("%s has no WCK to F delay of SDPRAME" % path)
+    return max(delays) / 1000.0, path
+
+
+# Routed netlist
+
+class Netlist:
+    def __init__(self, routed, lpf_nets, lpf_ports, domains):
+        modules = [module for module in routed.get("modules", {}).values() if module.get("cells")]
+        if len(modules) != 1:
+            raise CheckError("expected one placed module in the routed netlist, found %d" % len(modules))
+        module = modules[0]
+        self.cells = module["cells"]
+        self.lpf_nets, self.lpf_ports, self.domains = lpf_nets, lpf_ports, domains
+        self.names = defaultdict(list)
+        for name, net in module.get("netnames", {}).items():
+            for bit in net.get("bits", []):
+                self.names[bit].append(name)
+        self.port_of_bit = {}
+        for name, port in module.get("ports", {}).items():
+            for bit in port.get("bits", []):
+                self.port_of_bit[bit] = name
+        self.driver = {}
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for port, bits in cell.get("connections", {}).items():
+                if directions.get(port) == "output":
+                    for bit in bits:
+                        self.driver[bit] = (name, port)
+        self.clocks = {}
+        self.launches = {}
+        self.open = set()
+        self.periods = {}
+        self.bit_of_name = {}
+
+    def event_domain(self, event):
+        if event == "<async>":
+            return "async"
+        net = event.split(" ", 1)[-1]
+        if not self.bit_of_name:
+            self.bit_of_name = {name: bit for bit, names in self.names.items() for name in names}
+        if net not in self.bit_of_name:
+            raise CheckError("report clock event '%s' names no net of the routed netlist" % event)
+        return self.domains[self.clock(self.bit_of_name[net])[0]]
+
+    def net_name(self, bit):
+        names = self.names.get(bit, [])
+        return min(names, key=lambda name: (name.startswith("$"), len(name))) if names else str(bit)
+
+    def pin(self, cell, port):
+        bits = self.cells[cell].get("connections", {}).get(port, [])
+        return bits[0] if bits and isinstance(bits[0], int) else None
+
+    # The constrained clock behind a clock net, followed back through buffers
+    def clock(self, bit, seen=()):
+        if bit in self.clocks:
+            return self.clocks[bit]
+        for name in self.names.get(bit, []):
+            if name in self.lpf_nets:
+                result = (name, self.lpf_nets[name])
+                break
+        else:
+            result = self._trace_clock(bit, seen + (bit,))
+        if result[0] not in self.domains:
+            raise CheckError("clock %s (net %s) belongs to no domain of the crossing list"
+                             % (result[0], self.net_name(bit)))
+        self.clocks[bit] = result
+        self.periods[result[0]] = result[1]
+        return result
+
+    def _trace_clock(self, bit, seen):
+        def through(cell, port, ratio=1.0):
+            upstream = self.pin(cell, port)
+            if upstream is None or upstream in seen:
+                raise CheckError("clock net %s: %s %s has no clock on %s"
+                                 % (self.net_name(bit), self.cells[cell]["type"], cell, port))
+            name, period = self.clock(upstream, seen)
+            return name, period * ratio
+
+        if bit in self.port_of_bit and self.port_of_bit[bit] in self.lpf_ports:
+            name = self.port_of_bit[bit]
+            return name, self.lpf_ports[name]
+        driver = self.driver.get(bit)
+        if driver is None:
+            raise CheckError("clock net %s has no driver and no FREQUENCY line" % self.net_name(bit))
+        cell, port = driver
+        kind = self.cells[cell]["type"]
+        if kind == "DCCA" and port == "CLKO":
+            return through(cell, "CLKI")
+        if kind in ("ECLKSYNCB", "TRELLIS_ECLKBUF") and port == "ECLKO":
+            return through(cell, "ECLKI")
+        if kind == "TRELLIS_IO" and port == "O":
+            pad = self.pin(cell, "B")
+            name = self.port_of_bit.get(pad)
+            if name in self.lpf_ports:
+                return name, self.lpf_ports[name]
+        if kind == "CLKDIVF" and port == "CDIVX":
+            divide = float(str(self.cells[cell].get("parameters", {}).get("DIV", "2.0")).strip())
+            name, period = through(cell, "CLKI", divide)
+            return self.net_name(bit), period
+        if kind == "DCSC" and port == "DCSOUT":
+            periods = [through(cell, clock)[1] for clock in ("CLK0", "CLK1") if self.pin(cell, clock) is not None]
+            if periods:
+                return self.net_name(bit), min(periods)
+        raise CheckError("clock net %s, driven by %s %s.%s, has no FREQUENCY line in the LPF"
+                         % (self.net_name(bit), kind, cell, port))
+
+    # Timing model of a cell: (inputs checked against a clock, outputs launched by a clock)
+    # as port to clock-port maps, or None for a combinational cell
+    def timing(self, name):
+        cell = self.cells[name]
+        kind = cell["type"]
+        ports = cell.get("connections", {})
+        directions = cell.get("port_directions", {})
+        params = cell.get("parameters", {})
+        if kind == "TRELLIS_FF":
+            return {port: "CLK" for port in ("DI", "M", "CE", "LSR")}, {"Q": "CLK"}
+        if kind == "TRELLIS_COMB" and str(params.get("MODE", "")).strip() == "DPRAM":
+            return {port: "WCK" for port in ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE")}, {"F": "WCK"}
+        if kind == "DP16KD":
+            inputs, outputs = {}, {}
+            for port in ports:
+                match = re.match(r"^(AD|DI|DO|CE|OCE|WE|RST|CS)([AB])\d*$", port)
+                if match:
+                    side = (outputs if directions.get(port) == "output" else inputs)
+                    side[port] = "CLK" + match.group(2)
+            return inputs, outputs
+        if kind == "MULT18X18D":
+            clocks = {str(value).strip() for key, value in params.items()
+                      if key.startswith("REG_") and key.endswith("_CLK")} - {"NONE"}
+            if not clocks:
+                return None
+            if len(clocks) != 1:
+                raise CheckError("multiplier %s registers on several clocks (%s)" % (name, ", ".join(sorted(clocks))))
+            clock = clocks.pop()
+            return ({port: clock for port in ports if directions.get(port) == "input" and not port.startswith("CLK")},
+                    {port: clock for port in ports if directions.get(port) == "output"})
+        if kind in ("IOLOGIC", "SIOLOGIC") and self.pin(name, "CLK") is not None:
+            return ({port: "CLK" for port in ports if re.match(r"^(TXDATA|TSDATA)\d*$|^(CE|LSR)$", port)},
+                    {port: "CLK" for port in ports if re.match(r"^RXDATA\d*$|^INFF$", port)})
+        return None
+
+    def edge(self, name, clock_port):
+        params = self.cells[name].get("parameters", {})
+        mux = str(params.get(clock_port + "MUX", params.get("CLKMUX", clock_port))).strip()
+        return "negedge" if mux == "INV" else "posedge"
+
+    # Clock of a cell's clock port: (clock name, period, global net name, edge)
+    def cell_clock(self, name, clock_port):
+        bit = self.pin(name, clock_port)
+        if bit is None:
+            return None
+        clock, period = self.clock(bit)
+        return clock, period, self.net_name(bit), self.edge(name, clock_port)
+
+    # Launching clocks of a net: key (clock, lutram) to one source cell
+    def launch(self, bit):
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            if current in self.launches:
+                stack.pop()
+                continue
+            driver = self.driver.get(current)
+            result, pending = {}, []
+            if driver is not None:
+                cell, port = driver
+                kind = self.cells[cell]["type"]
+                timing = self.timing(cell)
+                if timing is not None and port in timing[1]:
+                    clocked = self.cell_clock(cell, timing[1][port])
+                    if clocked is not None:
+                        result[(clocked[0], kind == "TRELLIS_COMB")] = cell
+                if kind in ("TRELLIS_COMB", "TRELLIS_RAMW") or (kind == "MULT18X18D" and timing is None) \
+                        or (kind in ("IOLOGIC", "SIOLOGIC") and timing is None):
+                    skip = {"WCK", "WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE"}
+                    directions = self.cells[cell].get("port_directions", {})
+                    for other, bits in self.cells[cell].get("connections", {}).items():
+                        if directions.get(other) == "input" and other not in skip:
+                            pending += [b for b in bits if isinstance(b, int)]
+            missing = [b for b in pending if b not in self.launches and b != current]
+            if missing and current not in self.open:
+                self.open.add(current)
+                stack.extend(missing)
+                continue
+            for upstream in pending:
+                for key, source in self.launches.get(upstream, {}).items():
+                    result.setdefault(key, source)
+            self.launches[current] = result
+            self.open.discard(current)
+            stack.pop()
+        return self.launches[bit]
+
+
+def load_inputs(path):
+    if os.path.isdir(path):
+        inputs = {}
+        for part in ("routed", "report"):
+            name = os.path.join(path, part + ".json")
+            try:
+                with open(name) as handle:
+                    inputs[part] = json.load(handle)
+            except (OSError, ValueError) as error:
+                raise CheckError("cannot read %s: %s" % (name, error))
+        return inputs
+    try:
+        with open(path) as handle:
+            inputs = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise CheckError("cannot read %s: %s" % (path, error))
+    for part in ("routed", "report"):
+        if part not in inputs:
+            raise CheckError("%s has no '%s' part" % (path, part))
+    return inputs
+
+
+# Arrival at every endpoint: (capture event, largest arrival, launch event of the
+# first entry). nextpnr gives an endpoint one entry per launch clock and names the
+# launch clock of a net's first entry only. Every endpoint of a net inherits its
+# launch clocks from the net's driver in the same order, so that name holds for
+# the first entry of each endpoint of the net.
+def arrivals(report):
+    nets = report.get("detailed_net_timings")
+    if not isinstance(nets, list):
+        raise CheckError("the report has no detailed_net_timings (nextpnr needs --detailed-timing-report)")
+    found = defaultdict(list)
+    for net in nets:
+        for endpoint in net.get("endpoints", []):
+            delay = endpoint.get("delay")
+            if not (isinstance(delay, list) and len(delay) == 2 and all(isinstance(x, (int, float)) for x in delay)):
+                raise CheckError("net %s: delay to %s.%s is not a [min, max] pair"
+                                 % (net.get("net"), endpoint.get("cell"), endpoint.get("port")))
+            found[(endpoint.get("cell"), endpoint.get("port"))].append(
+                (endpoint.get("event", ""), delay[1], net.get("event", "")))
+    return found
+
+
+def check(args):
+    tables = {page: read_table(path, title) for page, (path, title) in TABLES.items()}
+    inputs = load_inputs(args.image)
+    if "lpf" in inputs:
+        lpf_nets, lpf_ports = read_lpf(inputs["lpf"], args.image + " (lpf)")
+    else:
+        try:
+            with open(args.lpf) as handle:
+                lpf_nets, lpf_ports = read_lpf(handle.read().splitlines(), args.lpf)
+        except OSError as error:
+            raise CheckError("cannot read %s: %s" % (args.lpf, error))
+    if "crossings" in inputs:
+        domains, entries = read_list(inputs["crossings"], args.image + " (crossings)", tables)
+    else:
+        try:
+            with open(args.crossings) as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            raise CheckError("cannot read %s: %s" % (args.crossings, error))
+        domains, entries = read_list(lines, args.crossings, tables)
+    lutram_delay, database = trellis_lutram_delay(args.trellis_db)
+    timings = arrivals(inputs["report"])
+    netlist = Netlist(inputs["routed"], lpf_nets, lpf_ports, domains)
+
+    # Walk back from every clocked input to the clocked cells that launch it
+    crossings, failures, clocked = [], [], 0
+    for name in sorted(netlist.cells):
+        timing = netlist.timing(name)
+        if timing is None:
+            continue
+        for port, clock_port in sorted(timing[0].items()):
+            bit = netlist.pin(name, port)
+            capture = netlist.cell_clock(name, clock_port)
+            if bit is None or capture is None:
+                continue
+            clocked += 1
+            capture_clock, capture_period, capture_net, capture_edge = capture
+            capture_domain = domains[capture_clock]
+            launches = netlist.launch(bit)
+            foreign = {key: source for key, source in launches.items() if domains[key[0]] != capture_domain}
+            if not foreign:
+                continue
+            event = "%s %s" % (capture_edge, capture_net)
+            here = [(delay, launch) for seen, delay, launch in timings.get((name, port), []) if seen == event]
+            for (clock, lutram), source in sorted(foreign.items()):
+                launch_domain = domains[clock]
+                crossing = {
+                    "endpoint": "%s.%s" % (name, port), "source": source, "lutram": lutram,
+                    "pair": (launch_domain, capture_domain),
+                    "bound": min(capture_period, netlist.periods[clock]),
+                }
+                # Only the first arrival's launch clock is known. Where it is
+                # not this crossing's, the crossing has one of the others, and
+                # with more than two launch clocks we take the largest of them.
+                # A LUT RAM launch is not timed by nextpnr at all. Its read
+                # data reach the endpoint on the read side's own paths, so the
+                # largest arrival plus the write clock to read data bounds it.
+                candidates = [delay for delay, _ in here]
+                if here and not lutram:
+                    first = netlist.event_domain(here[0][1])
+                    if first != launch_domain:
+                        candidates = candidates[1:]
+                    elif len({key[0] for key in launches if domains[key[0]] == launch_domain}) == 1:
+                        candidates = candidates[:1]
+                if not candidates:
+                    failures.append("%s from %s: no routed arrival from %s in the report for event '%s'"
+                                    % (crossing["endpoint"], source, launch_domain, event))
+                    continue
+                crossing["delay"] = max(candidates) + (lutram_delay if lutram else 0.0)
+                crossing["shared"] = len(candidates) > 1
+                crossings.append(crossing)
+
+    if not clocked:
+        raise CheckError("no clocked input in the routed netlist")
+
+    # Every crossing against the list and its bound
+    for crossing in crossings:
+        cell, _, port = crossing["endpoint"].rpartition(".")
+        matches = [entry for entry in entries
+                   if entry["cell"].match(cell) and (entry["port"] is None or entry["port"].match(port))]
+        launch_domain, capture_domain = crossing["pair"]
+        fitting = [entry for entry in matches if launch_domain in entry["from"] and capture_domain in entry["to"]]
+        for entry in fitting:
+            entry["used"] += 1
+        crossing["row"] = fitting[0]["row"] if fitting else None
+        if not matches:
+            failures.append("unlisted crossing %s -> %s: %s to %s"
+                            % (launch_domain, capture_domain, crossing["source"], crossing["endpoint"]))
+        elif not fitting:
+            failures.append("%s is listed (%s, row %s) but crosses %s -> %s from %s"
+                            % (crossing["endpoint"], matches[0]["where"], matches[0]["row"],
+                               launch_domain, capture_domain, crossing["source"]))
+        if crossing["delay"] > crossing["bound"]:
+            failures.append("%s -> %s: %s to %s arrives at %.3f ns, over its bound of %.3f ns%s"
+                            % (launch_domain, capture_domain, crossing["source"], crossing["endpoint"],
+                               crossing["delay"], crossing["bound"],
+                               " (largest arrival of several launch clocks)" if crossing["shared"] else ""))
+
+    report_summary(crossings, entries, lutram_delay, database)
+    for message in failures:
+        print("check-crossings: FAIL: %s" % message)
+    if failures:
+        print("check-crossings: %d failures" % len(failures))
+        return 1
+    print("check-crossings: PASS")
+    return 0
+
+
+def report_summary(crossings, entries, lutram_delay, database):
+    pairs = defaultdict(list)
+    for crossing in crossings:
+        pairs[crossing["pair"]].append(crossing)
+    print("check-crossings: LUT RAM write clock to read data %.3f ns (SDPRAME WCK to F, %s)" % (lutram_delay, database))
+    print("%-10s %-10s %9s %9s %9s %9s %9s %9s" % ("From", "To", "Endpoints", "Unlisted", "Over",
+                                                     "Worst ns", "Bound ns", "Slack ns"))
+    for pair in sorted(pairs):
+        group = pairs[pair]
+        worst = max(group, key=lambda crossing: crossing["delay"] - crossing["bound"])
+        print("%-10s %-10s %9d %9d %9d %9.3f %9.3f %9.3f"
+              % (pair[0], pair[1], len({c["endpoint"] for c in group}),
+                 len({c["endpoint"] for c in group if c["row"] is None}),
+                 len({c["endpoint"] for c in group if c["delay"] > c["bound"]}),
+                 worst["delay"], worst["bound"], worst["bound"] - worst["delay"]))
+    ranked = sorted(crossings, key=lambda crossing: crossing["bound"] - crossing["delay"])
+    print("Smallest slack:")
+    for crossing in ranked[:10]:
+        print("  %7.3f ns  %s -> %s  %s to %s%s" % (crossing["bound"] - crossing["delay"], crossing["pair"][0],
+                                                    crossing["pair"][1], crossing["source"], crossing["endpoint"],
+                                                    ", LUT RAM" if crossing["lutram"] else ""))
+    for entry in entries:
+        if not entry["used"]:
+            print("check-crossings: note: %s matches no crossing of this image" % entry["where"])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("image", help="folder with routed.json and report.json, or one JSON holding both")
+    parser.add_argument("--lpf", default=DEFAULT_LPF)
+    parser.add_argument("--crossings", default=DEFAULT_LIST)
+    parser.add_argument("--trellis-db", help="Trellis database folder")
+    args = parser.parse_args()
+    try:
+        return check(args)
+    except CheckError as error:
+        return fail(str(error))
+
+
+if __name__ == "__main__":
+    sys.exit(main())

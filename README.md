@@ -35,7 +35,7 @@ primitive models, the library, the timing unit, the datapath, the DAC end,
 the register path, the coefficient banks and the register bank's forwarding,
 the closed-loop beam model's short case, the post-mortem buffer, the SDRAM
 model and the recorder, the top-level testbench cases, a short draw of the
-upset campaign, the constraint, band and edge_stop skew, routed-log, EBR-reset, gearbox-control and suite time-out check cases, synthesis with
+upset campaign, the constraint, band and edge_stop skew, clock-crossing, routed-log, EBR-reset, gearbox-control and suite time-out check cases, synthesis with
 packing for the device and the netlist checks (EBR reset, gearbox controls), and the planted faults. It ends with one line `N passed, M failed, K known misses`. A known
 miss is a failing check listed with its reason in `tests/known_misses.txt`.
 It stays in its suite, a suite passes with known misses only when every one of
@@ -52,6 +52,7 @@ committed. Stages rerun when the content of their inputs changes
 | `make synth`, `make pack` | Yosys `synth_ecp5`, nextpnr packing |
 | `make pnr` | place and route on the committed seed with the copies in their bands, ecppack, band check |
 | `make pnr-seeds` | four seeds side by side, all four reported |
+| `make check-crossings` | every clock crossing of the routed image on the committed seed against `constraints/crossings.txt` and the routed bound |
 | `make ooc UNIT=<module>` | one unit out of context at 133 MHz (167 MHz for 125 MHz units, 67 MHz for control-domain units), with the image's static placer |
 | `make ooc-all` | every unit that can be placed alone, three side by side, with a line per unit |
 | `make model` | both Murphi models and their failing variants (outside CI) |
@@ -169,6 +170,7 @@ Failing checks that stay in CI as known misses are listed in
 | Item | Kind | Reason |
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
+| Clock crossings | failing check | `make check-crossings` is not in CI, because it needs a routed image. On the image of the fourteenth routed run (netlist of `d66b106`) it found 4,268 crossing endpoints and failed on 263 unlisted ones and 732 over the routed bound. The unlisted ones are the reset synchronizers that take another domain's reset assertion and the three clock-presence monitors, which no row of the clock crossings tables describes, and the DAC fine trim of that netlist, which had no synchronizer yet. The held payloads of the table and coefficient crossings are read by far-side logic at up to 11.255 ns against 9.091 ns, and the two LUT RAM stream FIFOs fail on a figure that is only an upper bound (run record Clock crossings of the fourteenth routed image). The current RTL has not been checked routed. |
 | Routed image | not finished | The image with every change (RTL of `2af4884`, commits `6d725e8` and `b4ac0b7`, 34,069 protected flip-flops) was placed by `make pnr ALLOW_FAIL=1` up to the strict legalisation of its second step, which had not finished after more than an hour on either commit or on a second step with seed 2 when the work was landed, so it has no routed timing, band check or bitstream, and the cause was not found. The netlist of `d66b106`, before this day's fixes, placed with the same stripes by position (legalisation about ten minutes, wire length 638,071 against 888,433 with the group fences and 491,396 without copy fences), was routed completely by router1 in 8,926 s: the first routed image with its copies in their bands. The band check passed on it (178 copy instances, 33,637 protected flip-flops), `ecppack` packed its bitstream and no hold violation was printed (run record Full image, fourteenth routed run). |
 | Timing closure | target missed | The routed banded image of the netlist of `d66b106` (fourteenth routed run, seed 1) gave clk_bunch 85.18 MHz against 110, clk_eth_tx 93.69 and rgmii_rxc 89.77 against 125, clk_sdram 90.82 against 100, and clk_control 56.30 and adc_clk 167.14 met (without copy fences on `75a5d1d`: 88.66, 100.48, 89.27, 96.63, 60.15 and 183.49). The worst clk_bunch path is a half-cycle path from a bunch reset copy into a history RAM's falling-edge port enable (5.87 ns), rgmii_rxc and clk_eth_tx end in a buffer port's sweep counter fed from a MAC counter, and clk_sdram runs from a reset copy of the stream's chunk crossing into its response toggle. The unregistered gearbox decode into the ODDRX2F data inputs, the worst clk_bunch path without copy fences, is registered since `4f36d7b`. None of the other paths was pipelined. |
 | Out-of-context targets | target missed | With the coefficient words behind clock enables the front end, the filter bank and the equalizer meet 133 MHz (141.96, 140.45 and 138.43 on `2af4884`, seed 1), but the synthesizer's placement estimate is 110.56 MHz on `800ea03` (116.13 and 112.88 on seeds 2 and 3, RTL of `2e1eeff`), and router1 on seed 1 was stopped with 365 arcs left after 10,217 s, so there is no routed figure. It routed at 148.61 MHz with the rings on `856d358` and at 155.93 with the old blocks on `8a85301`, and a router2 heatmap of the same placement puts 56 % of the overuse on the coefficient copies' nets (pointer copies, stored words, write data, enables) and 32 % on the phases' products, which crowd into one area out of context. No fix was tried. The other units meet their targets on `8a85301` (Status), the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
