@@ -632,6 +632,12 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - control
      - lock
      - per-copy synchronizer
+   * - adc, eth_rx, reference
+     - control
+     - clock presence of the ADC clock, the PHY receive clock and the DCSC
+       output (``reference``)
+     - third bit of a free-running divider on the watched clock in each copy,
+       per-copy synchronizer and an edge register (``lfb_clock_presence``)
    * - control
      - bunch
      - RF fault, off-RF and PLL-fault levels, bank selection, coarse trim,
@@ -732,22 +738,77 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - events of the error counters
      - toggle per copy, flipped at most every third source cycle, per-copy
        synchronizer (``tmr_event_toggle``, section Error counters)
+   * - control, bunch, adc, sdram, eth_rx, eth_tx
+     - one another
+     - reset requests of another domain: domain resets from the power-on
+       counter and the clock-presence flags, and either side's reset at both
+       sides of every crossing FIFO and request crossing
+     - asserted on the LSR of every stage at once, released through the
+       receiving domain's three-stage ``reset_sync`` (section Resets)
 
 Routed bound
 ^^^^^^^^^^^^
 
 Every routed path from a clocked cell of one domain to a listed crossing
-endpoint of another must arrive within the period of the faster of the two
-clocks, as constrained in the LPF. The arrival counts the clock-to-output of
-the launching cell and every routing and logic delay up to the endpoint. The
-bound keeps the bits of a Gray-coded pointer within one sampling period of
-each other, so the far side never sees two of them change in one sample, and
-it makes a held payload settle before the request that announces it has passed
-its synchronizer. For example, a level that crosses from control (50 MHz) into
-the bunch domain (110 MHz in the LPF) must arrive within 9.09 ns. The control
-inputs of the clock cells (DCSC select, ECLKSYNCB stop, PLL reset) are not
-clocked endpoints and are not covered by this bound, and the gearbox's
-``edge_stop`` has its own skew bound on the DAC end page.
+endpoint of another must arrive within the bound of the endpoint's kind. The
+arrival counts the clock-to-output of the launching cell and every routing and
+logic delay up to the endpoint, the periods are those of the LPF, and no bound
+subtracts the capturing flop's setup time. The crossing list gives each
+endpoint pattern its kind, and where several patterns fit one endpoint the
+smallest bound applies.
+
+.. list-table:: Routed bound by kind
+   :header-rows: 1
+
+   * - Kind
+     - Endpoints
+     - Bound
+   * - ``sync``
+     - first stage of a synchronizer, a Gray pointer bit, and any payload whose
+       hold has not been derived
+     - one period of the faster of the two clocks
+   * - ``held N``
+     - a payload that the source launches with its toggle (or before its
+       pointer) and holds, and that the far side uses only after the toggle
+       or pointer has passed its synchronizer
+     - ``N`` periods of the receiving clock
+   * - ``async-reset``
+     - asynchronous LSR of a reset synchronizer stage
+     - one period of the receiving clock
+
+The ``sync`` bound keeps the bits of a Gray pointer within one sampling period
+of each other, so the far side never sees two of them change in one sample.
+For example, a level that crosses from control (50 MHz) into the bunch domain
+(110 MHz in the LPF) must arrive within 9.09 ns.
+
+For ``held N``, ``N`` is the least number of receiving edges that lie between
+the source edge that launches the payload and the first receiving edge at
+which a register takes a value of the payload that the design goes on to use.
+In ``tmr_request_crossing`` the toggle reaches ``request_chain[0]`` at the
+first edge after its launch at the earliest and ``request_chain[1]`` at the
+second, and the strobe that lets the payload in is registered at the third,
+so ``N`` is 2. A table request (``request_held``) into the bunch domain
+therefore has 18.18 ns. The coefficient ports, the answers of both, and the
+LUT RAM FIFOs, which are read only after the write pointer has passed two
+stages, give 2 as well. Registers that sample a payload every cycle
+(``value_seen`` of ``tmr_counter``, the head flags of the stream FIFOs, the
+address stages of the SDRAM controller) count at the sample that is used,
+because the logic drops the others. The crossing list names the payload
+registers of every held pattern, and the check refuses the held bound to an
+endpoint that is also reached from another register of that domain.
+
+A reset assertion is asynchronous and needs no bound. The release reaches
+every stage of the synchronizer, and a stage released after a 0 has reached
+its D input leaves reset at the release itself and can go metastable. The
+first stage clocks its 0 at the earliest at the first receiving edge after
+the release, so every stage must see the release within one receiving
+period. For example, the release of the power-on reset into the adc domain
+must arrive within 10 ns.
+
+The control inputs of the clock cells (DCSC select, ECLKSYNCB stop, PLL reset),
+the PLL LOCK outputs and the paths from pins are not clocked launches and are
+not covered by these bounds, and the gearbox's ``edge_stop`` has its own skew
+bound on the DAC end page.
 
 Resets
 ------

@@ -126,3 +126,106 @@ The routed image of the current RTL was not available, so the fine-trim
 synchronizer and the other changes since ``d66b106`` were not checked routed.
 Paths from input pins, the control inputs of the clock cells and the inside of
 the dual-clock block RAMs are outside the check.
+
+Bound kinds and the missing rows
+--------------------------------
+
+The first run applied one bound to every endpoint and listed neither the
+reset synchronizers nor the clock-presence monitors. We read the RTL of both
+and found them sound. ``reset_sync`` takes another domain's reset only on the
+LSR of its stages and releases through its own three stages, and
+``lfb_clock_presence`` samples the third divider bit of the watched clock in
+``toggle_seen[0]`` and compares the second and third stages. Each has its row
+in the specification's Clock crossings table now, and its patterns in the
+crossing list with the kind ``async-reset`` or ``sync``.
+
+Every pattern now carries a bound kind, and the check applies it (the
+specification, Routed bound). Held payloads get two receiving periods,
+counted from the RTL of ``tmr_request_crossing``, ``lfb_coeff_bank``,
+``async_fifo_tmr`` and the two stream FIFOs, and each held pattern names its
+payload registers, so a held bound is refused to an endpoint that another
+register of the launching domain also reaches. Synchronizer first stages keep
+one period of the faster clock, and the smallest bound wins where a broad
+held pattern also covers a first stage. We ran the check again on the same
+image::
+
+    python3 tools/check_crossings.py <seed1 folder of that run> --list crossings.tsv
+
+It took 12 s and 0.7 GB. ::
+
+    Bound        Endpoints      Over  Slack ns
+    async-reset        198         0     1.064
+    held 2            3051         0     6.927
+    sync               831         0     1.359
+    unlisted            56         0     2.261
+    check-crossings: 56 failures
+
+.. list-table:: Crossings of the fourteenth routed image
+   :header-rows: 1
+
+   * - From
+     - To
+     - Endpoints
+     - Unlisted before
+     - Unlisted after
+     - Over before
+     - Over after
+   * - control
+     - bunch
+     - 2,261
+     - 92
+     - 56
+     - 426
+     - 0
+   * - bunch
+     - control
+     - 503
+     - 18
+     - 0
+     - 172
+     - 0
+   * - sdram
+     - control
+     - 305
+     - 18
+     - 0
+     - 134
+     - 0
+   * - the other fifteen pairs
+     -
+     - 1,199
+     - 135
+     - 0
+     - 0
+     - 0
+   * - all
+     -
+     - 4,268
+     - 263
+     - 56
+     - 732
+     - 0
+
+The 56 remaining failures are ``dac.trimmed`` fed straight from the register
+bank's configuration, which this netlist has without the fine-trim
+synchronizer. They stay unlisted on purpose. The held payload with the least
+slack is the table request (``register_bank.table_crossing.copy_a.request_held``)
+at the CE of ``equalizer.phasor_table.copy_c.port_data``, 11.255 ns against
+18.182 ns. The LUT RAM streams reach the engine in at most 16.654 ns against
+40 ns, and the coefficient answers in 10.369 ns against 40 ns. The least slack
+of all is a reset release, ``clocks.bunch_reset_sync`` into
+``recorder.fifo.read_reset_sync`` at 8.936 ns against 10 ns. In the RTL we
+read, no held payload is used in the cycle of its request.
+
+The case suite (``tests/cases/crossings/run.sh``) passed all 16 cases and the
+missing input, the new ones being a held payload within its bound and over
+it, a LUT RAM payload over its held bound, a held bound refused to another
+register, a synchronizer under a broad held pattern, a reset release over its
+bound, a synchronous LSR under ``async-reset`` and an unknown kind.
+
+The held rule counts registers that sample a payload every cycle at the sample
+that the logic uses, and that was read from the RTL, not checked by the tool.
+The slot and length of a post to the transmitter keep the ``sync`` bound
+because their hold was not derived. Release paths from the PLL LOCK outputs
+have no clocked launch and are not checked. The routed image of the current
+RTL was not available while this was done.

@@ -103,6 +103,19 @@ def glob_regex(pattern):
     return re.compile("^" + "".join(parts) + "$")
 
 
+def read_kind(text, where):
+    words = text.split()
+    if words == ["sync"]:
+        return {"kind": "sync", "name": "sync"}
+    if words == ["async-reset"]:
+        return {"kind": "async-reset", "name": "async-reset"}
+    if len(words) == 4 and words[0] == "held" and words[1].isdigit() and int(words[1]) >= 1 and words[2] == "from":
+        return {"kind": "held", "name": "held " + words[1], "periods": int(words[1]),
+                "payload": [glob_regex(pattern) for pattern in words[3].split(",") if pattern]}
+    raise CheckError("%s: unknown bound kind '%s' (sync, async-reset or held N from PATTERN[,PATTERN])"
+                     % (where, text))
+
+
 def read_list(lines, source, tables):
     domains, entries = {}, []
     for number, raw in enumerate(lines, 1):
@@ -121,11 +134,12 @@ def read_list(lines, source, tables):
             continue
         pattern, _, row_text = text.partition(" ")
         fields = [field.strip() for field in row_text.split("|")]
-        back = len(fields) == 5 and fields[4] == "back"
-        if len(fields) != 4 + back or fields[0] not in tables:
-            raise CheckError("%s: expected 'pattern page | From | To | What crosses [| back]', page one of %s"
+        back = len(fields) == 6 and fields[4] == "back"
+        if len(fields) != 5 + back or fields[0] not in tables:
+            raise CheckError("%s: expected 'pattern page | From | To | What crosses [| back] | kind', page one of %s"
                              % (where, ", ".join(sorted(tables))))
         page, origin, target, what = fields[:4]
+        kind = read_kind(fields[-1], where)
         rows = [row for row in tables[page]
                 if normal(row[0]) == normal(origin) and normal(row[1]) == normal(target)
                 and normal(row[2]).startswith(normal(what))]
@@ -146,7 +160,7 @@ def read_list(lines, source, tables):
             "where": where, "cell": glob_regex(cell_pattern),
             "port": glob_regex(port_pattern) if port_pattern else None,
             "row": "%s | %s | %s | %s%s" % (page, row[0], row[1], row[2], " (back)" if back else ""),
-            "from": sources, "to": targets, "used": 0,
+            "from": sources, "to": targets, "used": 0, **kind,
         })
     if not domains:
         raise CheckError("%s names no clock domain" % source)
@@ -367,6 +381,47 @@ class Netlist:
             stack.pop()
         return self.launches[bit]
 
+    # A cell's own name and the names of the nets on its outputs, so that a
+    # pattern can name a register as written in the RTL (request_chain[0])
+    def register_names(self, name):
+        cell = self.cells[name]
+        directions = cell.get("port_directions", {})
+        names = [name]
+        for port, bits in cell.get("connections", {}).items():
+            if directions.get(port) == "output":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        names += self.names.get(bit, [])
+        return names
+
+    # Every clocked cell that launches a net, as (clock, cell), walked back
+    # through the same cells as launch()
+    def sources(self, bit):
+        found, seen, stack = set(), set(), [bit]
+        skip = {"WCK", "WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE"}
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = self.driver.get(current)
+            if driver is None:
+                continue
+            cell, port = driver
+            kind = self.cells[cell]["type"]
+            timing = self.timing(cell)
+            if timing is not None and port in timing[1]:
+                clocked = self.cell_clock(cell, timing[1][port])
+                if clocked is not None:
+                    found.add((clocked[0], cell))
+            if kind in ("TRELLIS_COMB", "TRELLIS_RAMW") or (kind == "MULT18X18D" and timing is None) \
+                    or (kind in ("IOLOGIC", "SIOLOGIC") and timing is None):
+                directions = self.cells[cell].get("port_directions", {})
+                for other, bits in self.cells[cell].get("connections", {}).items():
+                    if directions.get(other) == "input" and other not in skip:
+                        stack += [b for b in bits if isinstance(b, int)]
+        return found
+
 
 def load_inputs(path):
     if os.path.isdir(path):
@@ -409,6 +464,38 @@ def arrivals(report):
             found[(endpoint.get("cell"), endpoint.get("port"))].append(
                 (endpoint.get("event", ""), delay[1], net.get("event", "")))
     return found
+
+
+# Why an entry's bound kind does not apply to a crossing, or None when it does.
+# A held bound needs every launch of the crossing's clock into the endpoint to
+# be a payload named by one of the held entries that list the endpoint.
+def kind_refusal(entry, directed, netlist, cell, port, crossing):
+    if entry["kind"] == "async-reset":
+        cell_params = netlist.cells[cell].get("parameters", {})
+        if netlist.cells[cell]["type"] != "TRELLIS_FF" or port != "LSR":
+            return "an asynchronous reset bound applies to the LSR of a flip-flop only"
+        if str(cell_params.get("SRMODE", "")).strip() != "ASYNC":
+            return "the LSR of %s is synchronous (SRMODE %s)" % (cell, cell_params.get("SRMODE"))
+        return None
+    if entry["kind"] == "held":
+        launch_domain = netlist.domains[crossing["launch_clock"]]
+        payloads = [payload for other in directed if other["kind"] == "held" for payload in other["payload"]]
+        others = sorted(source for clock, source in netlist.sources(netlist.pin(cell, port))
+                        if netlist.domains[clock] == launch_domain
+                        and not any(payload.match(name) for payload in payloads
+                                    for name in netlist.register_names(source)))
+        if others:
+            return "launched by %s, which is not a held payload of this entry" % others[0]
+    return None
+
+
+# Bound of an entry's kind for one crossing
+def entry_bound(entry, crossing):
+    if entry["kind"] == "held":
+        return entry["periods"] * crossing["capture_period"]
+    if entry["kind"] == "async-reset":
+        return crossing["capture_period"]
+    return crossing["bound"]
 
 
 def check(args):
@@ -461,6 +548,7 @@ def check(args):
                     "endpoint": "%s.%s" % (name, port), "source": source, "lutram": lutram,
                     "pair": (launch_domain, capture_domain),
                     "bound": min(capture_period, netlist.periods[clock]),
+                    "capture_period": capture_period, "launch_clock": clock, "kind": "unlisted",
                 }
                 # Only the first arrival's launch clock is known. Where it is
                 # not this crossing's, the crossing has one of the others, and
@@ -486,30 +574,58 @@ def check(args):
     if not clocked:
         raise CheckError("no clocked input in the routed netlist")
 
-    # Every crossing against the list and its bound
+    # Every crossing against the list and its bound. Of the entries that fit
+    # an endpoint, the one with the smallest bound decides, so a broad held
+    # pattern never loosens a synchronizer named on its own line.
     for crossing in crossings:
         cell, _, port = crossing["endpoint"].rpartition(".")
+        names = netlist.register_names(cell)
         matches = [entry for entry in entries
-                   if entry["cell"].match(cell) and (entry["port"] is None or entry["port"].match(port))]
+                   if any(entry["cell"].match(name) for name in names)
+                   and (entry["port"] is None or entry["port"].match(port))]
         launch_domain, capture_domain = crossing["pair"]
-        fitting = [entry for entry in matches if launch_domain in entry["from"] and capture_domain in entry["to"]]
-        for entry in fitting:
+        directed = [entry for entry in matches if launch_domain in entry["from"] and capture_domain in entry["to"]]
+        fitting, refusals = [], []
+        for entry in directed:
+            reason = kind_refusal(entry, directed, netlist, cell, port, crossing)
+            if reason:
+                refusals.append("%s (%s): %s" % (entry["where"], entry["name"], reason))
+            else:
+                fitting.append((entry_bound(entry, crossing), entry))
+        for _, entry in fitting:
             entry["used"] += 1
-        crossing["row"] = fitting[0]["row"] if fitting else None
+        if fitting:
+            crossing["bound"], entry = min(fitting, key=lambda item: item[0])
+            crossing["row"], crossing["kind"] = entry["row"], entry["name"]
+        else:
+            crossing["row"] = None
+            if matches:
+                crossing["kind"] = "no fitting entry"
         if not matches:
             failures.append("unlisted crossing %s -> %s: %s to %s"
                             % (launch_domain, capture_domain, crossing["source"], crossing["endpoint"]))
-        elif not fitting:
+        elif not directed:
             failures.append("%s is listed (%s, row %s) but crosses %s -> %s from %s"
                             % (crossing["endpoint"], matches[0]["where"], matches[0]["row"],
                                launch_domain, capture_domain, crossing["source"]))
+        elif not fitting:
+            failures.append("%s (%s -> %s) fits no bound kind of its entries: %s"
+                            % (crossing["endpoint"], launch_domain, capture_domain, "; ".join(refusals)))
         if crossing["delay"] > crossing["bound"]:
-            failures.append("%s -> %s: %s to %s arrives at %.3f ns, over its bound of %.3f ns%s"
+            failures.append("%s -> %s: %s to %s arrives at %.3f ns, over its bound of %.3f ns (%s%s)%s"
                             % (launch_domain, capture_domain, crossing["source"], crossing["endpoint"],
-                               crossing["delay"], crossing["bound"],
+                               crossing["delay"], crossing["bound"], crossing["kind"],
+                               ", row " + crossing["row"] if crossing["row"] else "",
                                " (largest arrival of several launch clocks)" if crossing["shared"] else ""))
 
     report_summary(crossings, entries, lutram_delay, database)
+    if args.list:
+        with open(args.list, "w") as handle:
+            handle.write("from\tto\tsource\tendpoint\tkind\tarrival_ns\tbound_ns\trow\n")
+            for crossing in sorted(crossings, key=lambda crossing: crossing["endpoint"]):
+                handle.write("%s\t%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s\n"
+                             % (crossing["pair"] + (crossing["source"], crossing["endpoint"], crossing["kind"],
+                                                    crossing["delay"], crossing["bound"], crossing["row"] or "")))
     for message in failures:
         print("check-crossings: FAIL: %s" % message)
     if failures:
@@ -534,12 +650,21 @@ def report_summary(crossings, entries, lutram_delay, database):
                  len({c["endpoint"] for c in group if c["row"] is None}),
                  len({c["endpoint"] for c in group if c["delay"] > c["bound"]}),
                  worst["delay"], worst["bound"], worst["bound"] - worst["delay"]))
+    kinds = defaultdict(list)
+    for crossing in crossings:
+        kinds[crossing["kind"]].append(crossing)
+    print("%-12s %9s %9s %9s" % ("Bound", "Endpoints", "Over", "Slack ns"))
+    for kind in sorted(kinds):
+        group = kinds[kind]
+        print("%-12s %9d %9d %9.3f" % (kind, len({c["endpoint"] for c in group}),
+                                        len({c["endpoint"] for c in group if c["delay"] > c["bound"]}),
+                                        min(c["bound"] - c["delay"] for c in group)))
     ranked = sorted(crossings, key=lambda crossing: crossing["bound"] - crossing["delay"])
     print("Smallest slack:")
     for crossing in ranked[:10]:
-        print("  %7.3f ns  %s -> %s  %s to %s%s" % (crossing["bound"] - crossing["delay"], crossing["pair"][0],
-                                                    crossing["pair"][1], crossing["source"], crossing["endpoint"],
-                                                    ", LUT RAM" if crossing["lutram"] else ""))
+        print("  %7.3f ns  %s -> %s  %s to %s, %s%s" % (crossing["bound"] - crossing["delay"], crossing["pair"][0],
+                                                        crossing["pair"][1], crossing["source"], crossing["endpoint"],
+                                                        crossing["kind"], ", LUT RAM" if crossing["lutram"] else ""))
     for entry in entries:
         if not entry["used"]:
             print("check-crossings: note: %s matches no crossing of this image" % entry["where"])
@@ -551,6 +676,7 @@ def main():
     parser.add_argument("--lpf", default=DEFAULT_LPF)
     parser.add_argument("--crossings", default=DEFAULT_LIST)
     parser.add_argument("--trellis-db", help="Trellis database folder")
+    parser.add_argument("--list", help="write every crossing with its kind, arrival and bound to this file")
     args = parser.parse_args()
     try:
         return check(args)

@@ -12,10 +12,19 @@ CROSSINGS = [
     "domain bunch clk_bunch clocks.clk_edge",
     "domain adc adc_clk",
     "domain control clk_control",
-    "timing.sync_levels.copy_?.chain*      specification | control | bunch | RF fault",
-    "adc_capture.fifo.read_data*           specification | adc | bunch | ADC samples",
-    "register_bank.copy_?.op_state*        specification | control | bunch | coefficient reads and writes | back",
+    "timing.sync_levels.copy_?.chain*      specification | control | bunch | RF fault | sync",
+    "adc_capture.fifo.read_data*           specification | adc | bunch | ADC samples"
+    " | held 2 from adc_capture.fifo.storage*",
+    "register_bank.copy_?.op_state*        specification | control | bunch | coefficient reads and writes | back | sync",
+    "front_end.front_end_table.*           specification | control | bunch | per-bunch table reads"
+    " | held 2 from register_bank.table_crossing.copy_?.request_held*",
+    "clocks.*_sync.copy_?.*                specification | control, bunch, adc, sdram, eth_rx, eth_tx | one another"
+    " | reset requests | async-reset",
 ]
+
+# A held pattern that also covers the synchronizer, which must keep its own bound
+BROAD_HELD = ("timing.sync_levels.*                  specification | control | bunch | RF fault"
+              " | held 2 from register_bank.copy_?.config_state*")
 
 
 class Image:
@@ -39,9 +48,9 @@ class Image:
         self.cells[name] = {"type": kind, "parameters": parameters or {}, "attributes": {},
                             "port_directions": directions, "connections": connections}
 
-    def flop(self, name, clock, data, port="DI"):
+    def flop(self, name, clock, data, port="DI", reset_mode="ASYNC"):
         self.cell(name, "TRELLIS_FF", {"CLK": "$glbnet$" + clock, port: data}, {"Q": name + "$q"},
-                  {"CLKMUX": "CLK"})
+                  {"CLKMUX": "CLK", "SRMODE": reset_mode})
 
     def timing(self, net, driver, endpoints, launch):
         self.timings.append({
@@ -62,7 +71,8 @@ class Image:
         return case
 
 
-def good(sync_delay=2.5, lutram_read=3.0, answer_first="clk_control", answer_delays=(12.0, 4.0)):
+def good(sync_delay=2.5, lutram_read=3.0, answer_first="clk_control", answer_delays=(12.0, 4.0),
+         held_delay=12.0, release_delay=6.0, reset_mode="ASYNC"):
     image = Image()
 
     # Trim level through a two-flop synchronizer
@@ -101,6 +111,24 @@ def good(sync_delay=2.5, lutram_read=3.0, answer_first="clk_control", answer_del
     image.timing("op_next", "register_bank.op_next_LUT4_Z",
                  [("register_bank.copy_a.op_state_TRELLIS_FF_Q_1", "M", "clk_control", first),
                   ("register_bank.copy_a.op_state_TRELLIS_FF_Q_1", "M", "clk_control", second)], answer_first)
+
+    # Table request payload into a table's port register, used two edges
+    # after the request toggle, so longer than a bunch period is fine
+    image.flop("register_bank.table_crossing.copy_a.request_held_TRELLIS_FF_Q", "clk_control", "held_next")
+    image.cell("front_end.front_end_table.host_request_LUT4_Z", "TRELLIS_COMB",
+               {"A": "register_bank.table_crossing.copy_a.request_held_TRELLIS_FF_Q$q"}, {"F": "host_request"})
+    image.flop("front_end.front_end_table.copy_a.port_data_TRELLIS_FF_Q", "clk_bunch", "host_request", "CE")
+    image.timing("host_request", "front_end.front_end_table.host_request_LUT4_Z",
+                 [("front_end.front_end_table.copy_a.port_data_TRELLIS_FF_Q", "CE", "clk_bunch", held_delay)],
+                 "clk_control")
+
+    # Release of the power-on reset into an adc-domain reset synchronizer
+    image.flop("clocks.power_on.copy_a.count_TRELLIS_FF_Q", "clk_control", "count_next")
+    image.flop("clocks.adc_reset_sync.copy_a.chain_TRELLIS_FF_Q", "adc_clk$TRELLIS_IO_IN",
+               "clocks.power_on.copy_a.count_TRELLIS_FF_Q$q", "LSR", reset_mode)
+    image.timing("clocks.power_on.copy_a.count_TRELLIS_FF_Q$q", "clocks.power_on.copy_a.count_TRELLIS_FF_Q",
+                 [("clocks.adc_reset_sync.copy_a.chain_TRELLIS_FF_Q", "LSR", "adc_clk$TRELLIS_IO_IN", release_delay)],
+                 "clk_control")
     return image
 
 
@@ -113,13 +141,28 @@ def write(name, case):
 def main():
     write("good", good().case(""))
     write("sync_over_bound", good(sync_delay=9.3).case("over its bound of 9.091 ns"))
-    write("lutram_over_bound", good(lutram_read=8.5).case("over its bound of 9.091 ns"))
+    write("lutram_over_bound", good(lutram_read=18.0).case("over its bound of 18.182 ns (held 2"))
+    write("held_over_bound", good(held_delay=18.5).case("over its bound of 18.182 ns (held 2"))
+    write("sync_under_held_pattern", good(sync_delay=9.3).case("over its bound of 9.091 ns (sync",
+                                                               crossings=CROSSINGS + [BROAD_HELD]))
+    write("release_over_bound", good(release_delay=10.5).case("over its bound of 10.000 ns (async-reset"))
+    write("synchronous_reset", good(reset_mode="LSR_OVER_CE").case("is synchronous"))
+    write("unknown_kind", good().case("unknown bound kind 'slow 3'", crossings=CROSSINGS[:3] + [
+        "timing.sync_levels.copy_?.chain*      specification | control | bunch | RF fault | slow 3"] + CROSSINGS[4:]))
+
+    image = good()
+    image.flop("register_bank.copy_a.config_state_TRELLIS_FF_Q_7", "clk_control", "config_next")
+    image.cells["front_end.front_end_table.host_request_LUT4_Z"]["connections"]["B"] = [
+        image.net("register_bank.copy_a.config_state_TRELLIS_FF_Q_7$q")]
+    image.cells["front_end.front_end_table.host_request_LUT4_Z"]["port_directions"]["B"] = "input"
+    write("held_foreign_source", image.case("which is not a held payload of this entry"))
     write("second_launch_over_bound", good(answer_delays=(12.0, 9.2)).case("over its bound of 9.091 ns"))
     write("first_launch_over_bound", good(answer_first="clk_bunch", answer_delays=(9.2, 12.0))
           .case("over its bound of 9.091 ns"))
     write("unlisted", good().case("unlisted crossing control -> bunch", crossings=CROSSINGS[:3] + CROSSINGS[4:]))
     write("wrong_row", good().case("is listed", crossings=CROSSINGS[:3] + [
-        "timing.sync_levels.copy_?.chain*      specification | bunch | control | ready, acquired"] + CROSSINGS[4:]))
+        "timing.sync_levels.copy_?.chain*      specification | bunch | control | ready, acquired | sync"]
+        + CROSSINGS[4:]))
     write("no_detail", good().case("no detailed_net_timings", report=False))
 
     image = good()
