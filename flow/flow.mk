@@ -88,6 +88,7 @@ $(FLOW_DIR)/seed%/pnr.done: $(FLOW_DIR)/seed%/pnr.stamp
 	ecppack --input $(PNR_DIR)/lfb_top.config --bit $(PNR_DIR)/lfb_top.bit
 	python3 tools/check_bands.py $(PNR_DIR)/routed.json
 	python3 tools/check_edge_stop.py $(PNR_DIR)/report.json
+	python3 tools/check_crossings.py $(PNR_DIR)
 	python3 tools/check_pnr_log.py --routed $(PNR_DIR)/pnr.log
 	touch $@
 

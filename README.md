@@ -50,7 +50,7 @@ committed. Stages rerun when the content of their inputs changes
 |---|---|
 | `make test` | lint and every simulation suite, no synthesis |
 | `make synth`, `make pack` | Yosys `synth_ecp5`, nextpnr packing |
-| `make pnr` | place and route on the committed seed with the copies in their bands, ecppack, band check |
+| `make pnr` | place and route on the committed seed with the copies in their bands, ecppack, then the band, edge_stop skew, clock-crossing and routed-log checks |
 | `make pnr-seeds` | four seeds side by side, all four reported |
 | `make check-crossings` | every clock crossing of the routed image on the committed seed against `constraints/crossings.txt` and the routed bound |
 | `make ooc UNIT=<module>` | one unit out of context at 133 MHz (167 MHz for 125 MHz units, 67 MHz for control-domain units), with the image's static placer |
