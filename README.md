@@ -88,13 +88,13 @@ other datapath units meet it.
 
 The figures in this section come from the RTL of commit `2af4884`, which
 later commits keep, and the runs named beside them, except where a row or
-paragraph names another commit. `.ci/run` from a fresh clone of `2e60bd1`
-(empty `HOME`, `make ci`), beside three placements, gave 744 passed, 0 failed
-and 0 known misses in 22 minutes, with `test-top` 57 of 57 (864 s),
-`campaign-short` 240 of 240 upsets without a changed sample and the
-self-check 10 of 10 (1,159 s) and `mutants` 9 of 9 (849 s); later commits
-change only documents, the run records and this README. CI is just above
-its twenty-minute aim, set by `campaign-short`.
+paragraph names another commit. `.ci/run` from a fresh clone of `ce37f01`
+(empty `HOME`, `make ci`), beside four place-and-route runs and the long
+top-level cases, gave 745 passed, 0 failed and 0 known misses in 1,082 s,
+with `test-top` 57 of 57 (784 s), `campaign-short` 240 of 240 upsets without
+a changed sample and the self-check 10 of 10 (979 s) and `mutants` 9 of 9
+(712 s); later commits change only documents, the run records and this
+README.
 
 ### Met
 
@@ -117,6 +117,7 @@ its twenty-minute aim, set by `campaign-short`.
 | A double error is reported once and the unit can be re-armed | a word whose read shows a double error is written back with fresh check bits (data as read) in the frame buffers, the per-bunch tables, the post-mortem buffer and the recorder FIFO (specification, section Double errors). The top-level cases `double_tx_buffer_unwritten` (byte 1,600 of a reply slot) and `double_rx_buffer_unwritten` (byte 1,000 of a receive slot), written from the specification by an engineer who did not write the fix, failed on `d66b106` (the counters rose by 6 and 2 before the re-arm and again after it) and pass on `2af4884`: one mute, each counter once, armed over 600 us. The table cases `double_front_end`, `double_phasor`, `upsets` and `counters_double_tables` now expect one count per error and the rewritten word read back as done, each change derived from the specification (commit `2b51c84`) |
 | Refusals counted, interlock cause, fine-trim crossing, gearbox controls | the register engine flags its own refusals to the bank (`refused_engine`: `refused_count` unchanged across an open with two operations and two refused long reads on `d66b106`, +2, +1 and +1 on `2af4884`); the interlock synchronizer resets to the inactive level (`rf_loss_causes`: `mute_cause` 0x143 on `d66b106`, 0x103 now); the DAC end takes its fine trim through one two-stage synchronizer per copy (`trim_crossing` in `test-dac`: trim taken at the first bunch edge after the change on `d66b106`, at the third now); each copy's gearbox stop, reset and running are registered before the vote (`make check-gearbox-controls`, in CI through `implementation`, and `check-gearbox-controls-cases`: 17 of 17 gearbox RST and STOP inputs rejected on `d66b106`, all accepted now). Every test was written from the specification by an engineer who did not write the fix |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
+| Full-length top-level cases | `make test-top-long TOP_JOBS=4` on `04944e8` (RTL of `2af4884`): `full_turns` (13,795 checks, 256 s), `rf_loss_all` (7,546 checks, 155 s), `scrub_periods_long` (11,366 checks, 302 s) and `recorder_long_wrapped` (101,165 checks, 9,032 s, the recorder wrapped once and read back across the wrap) all passed |
 | Records of the post-mortem buffer and the recorder match the model at the pins, 200 MB/s kept through refresh | top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate` and `record_resets`: every word read back equals the model's front-end result of its bunch and turn; in `recorder_rate` 25 turns are whole in the SDRAM model, 12,500 words in 249.2 us (200.7 MB/s) over 116 bursts and 32 refreshes |
 | Scrub periods of every RAM within their bounds | top-level case `scrub_periods` and its long version: active banks 10.0 us, inactive banks 10.1 us (20.2 us before the table kept a bucket displaced by a host access), history 160.0 us, Ethernet buffers idle 32.8 and 122.9 us, post-mortem 320.0 us recording and 167.3 us frozen with 448 host reads, recorder FIFO 20.48 us, each at its bound; error counters 1.500 us against 1.5 us in `scrub_periods` on `429f0fd` |
 | Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency` on `a288a99`: 647.5 ns from the ADC pins to the burst centre (first DAC sample 600.0 ns) |
@@ -185,8 +186,8 @@ Failing checks that stay in CI as known misses are listed in
 | Start-up in simulation | weakness | In every top-level run `amp_enable` is high for about the first 82 us, until the first bunch reset. Verilator applies an asynchronous reset only on its edge, and the power-on reset and the reset chains are already high at time zero with no clock running, so the mute copies are not set. In the device these resets are level-sensitive and hold the mute from configuration. No test compares this window. |
 | Closed-loop beam model | assumed | The wake is one resonator per chosen mode with no tune shift, the motion is linear with no tune spread, the loop delay is exactly one turn without the trims, DAC saturation never limits the kick, and the beam's kicker is the one the equalizer was designed for. Mode 998 grows 13 % below its set rate. |
 | Post-mortem buffer | weakness | The pair hold and the read pipeline of each copy are rebuilt every cycle rather than repaired from the vote. Every Yosys read of the image needs `read_slang --unroll-limit=20000` for its RAM's clearing loop. Two upsets in different copies of a library counter one cycle apart were seen to leave the copies stepping apart for good (outside the single-upset model). |
-| SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us (case `scrub_periods_long`). Since `84b1fe9` the phase is one-hot. A voted phase with no bit or two, which one upset can leave while the copies are a cycle apart (design review, V1), now sends every copy through one recovery (wait, PRECHARGE ALL, AUTO REFRESH, idle) since `2385c2a`, and a running recording goes on with the turn marked incomplete (row SDRAM controller recovery). `make formal-sdram` proves five properties of that recovery on the shared next-state package and fails on each of four planted faults, and the recovery before the SDRAM is ready is only proved to keep a legal phase. The single-copy SDRAM pin registers are outside the upset population (recorder page). The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run or `check-ebr-reset` has them. A campaign draw of 200 upsets over the controller's 3,642 flop bits alone (`tools/upset_campaign.py run --only '^recorder\.controller\.'`, seed 1, window of 4 turns, 2 jobs) on `16b534e` changed no sample and the 10 self-check upsets were all caught (1,222 s), but the recorder is idle in that window, so its 61 upsets in the address pipelines and 24 in the state met no read. |
-| Scrub bounds not reached at the top level | unchecked | Under traffic the Ethernet buffers' longest gaps were 150.6 us against 5.7 ms (receive) and 158.7 us against 3.6 ms (transmit) in 11.9 ms of `scrub_periods_long`, because the testbench host waits for every reply and the worst case needs frames at full line rate in both directions. The recorder FIFO reached its bound only in the long case (17.89 us of 20.48 us in CI). Every other bound was reached exactly (Top-level testbench, Scrub periods). |
+| SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us in `scrub_periods_long` on earlier RTL, and 17.41 us on `04944e8`. Since `84b1fe9` the phase is one-hot. A voted phase with no bit or two, which one upset can leave while the copies are a cycle apart (design review, V1), now sends every copy through one recovery (wait, PRECHARGE ALL, AUTO REFRESH, idle) since `2385c2a`, and a running recording goes on with the turn marked incomplete (row SDRAM controller recovery). `make formal-sdram` proves five properties of that recovery on the shared next-state package and fails on each of four planted faults, and the recovery before the SDRAM is ready is only proved to keep a legal phase. The single-copy SDRAM pin registers are outside the upset population (recorder page). The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run or `check-ebr-reset` has them. A campaign draw of 200 upsets over the controller's 3,642 flop bits alone (`tools/upset_campaign.py run --only '^recorder\.controller\.'`, seed 1, window of 4 turns, 2 jobs) on `16b534e` changed no sample and the 10 self-check upsets were all caught (1,222 s), but the recorder is idle in that window, so its 61 upsets in the address pipelines and 24 in the state met no read. |
+| Scrub bounds not reached at the top level | unchecked | Under traffic the Ethernet buffers' longest gaps were 143.2 us against 5.7 ms (receive) and 169.5 us against 3.6 ms (transmit) in 11.1 ms of `scrub_periods_long` on `04944e8` (RTL of `2af4884`), because the testbench host waits for every reply and the worst case needs frames at full line rate in both directions. The recorder FIFO's longest gap was 17.41 us against 20.48 us in that run (20.48 us in the long case on earlier RTL, 17.89 us in CI), and the inactive table banks 10.14 us against 11.12 us. Every other bound was reached exactly (Top-level testbench, Scrub periods). |
 | Words that hold no data | weakness | Post-mortem addresses 500 to 511 of every slot are never written while the buffer records and are read only by the frozen sweep, so upsets there build up through a long recording, and a double error that the sweep then finds raises the mute once and is written back. Table addresses 1,000 to 1,023 of each bank are never read or written. The scrub watch leaves both out. |
 | Half-cycle paths | target missed | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. In the routed banded image of the fourteenth routed run the worst clk_bunch path is such a half-cycle path, from a bunch reset copy into a history RAM's port enable (5.87 ns, 85.18 MHz), as it was in the twelfth (65.19 MHz). |
 | ADC FIFO latency change | target missed | Since `da34910` each read-side copy of the FIFO level check also keeps a band of the sums seen since the read started (specification, section Fiducial). A lost or extra ADC edge then mutes within 9 cycles at any ADC phase, also when it falls in the cycle in which the drifting ADC edge passes a sampling point, except at the first such passage since the read started, and a one-cycle read stall mutes within 5. In `latency_slip_crossing` 8 of 22 such slips muted only after 1,009 cycles on the RTL of `5569e6d` and none did on `da34910`. A slip in the cycle of the ADC edge's first passage through a sampling point since the read started is still seen only at the next marker, up to 1,014 cycles plus the mute path `G` (1,014 measured in `latency_slip_first_crossing`, which checks the next marker and not the one-turn limit). So is a phase step of half a cycle or more that leaves the sum in the band, because the ADC edge also crosses a sampling point (specification, section Fiducial). An ADC clock that swings across its sampling point, as in the top-level cases, passes it long before ready. The top-level cases `adc_slip_lost_rising`, `adc_slip_lost_falling`, `adc_slip_extra_rising` and `adc_slip_extra_falling`, written from the specification against the RTL of `5569e6d`, where `amp_enable` fell 10,110 to 10,139 ns after the slip, pass on the merged RTL of `f1548ea` (85.0 to 93.5 ns), and so do their controls `adc_slip_lost_clear` and `adc_slip_extra_clear` (92.5 and 86.0 ns). The ADC edge may now drift through only one of the two sampling points, which an ADC phase within 2 ns of its value at acquisition always meets, and a drift through both mutes once with cause 3 (`latency_drift_limit`). `make test-timing` gave 21 passed on `53b26f9`, `make test-lib` 20 passed on `b03fae2`, `make campaign-short` on `94344e5` gave 240 of 240 upsets without a changed sample and the self-check 10 of 10 (its population of 35,331 flop bits takes in the band registers, but this draw hit none of them), and `make test-datapath` 71 passed and `make test-top TOP_JOBS=2 TOP_BUILD_JOBS=2` 44 passed with the listed miss `recorder_long_rate` on `da34910`, whose RTL `53b26f9` keeps. `make implementation` on `53b26f9` synthesized and packed the image (44,514 LUT4, 44,421 flip-flops, 59,303 LUT cells or 70 %). Out of context the FIFO's read clock routes at 153.49 MHz (155.91 before) and `lfb_timing` at 142.69 MHz, but the band logic has not been timed in the placed image, and the library page still describes the step check alone. |
