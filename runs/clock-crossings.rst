@@ -229,3 +229,48 @@ The slot and length of a post to the transmitter keep the ``sync`` bound
 because their hold was not derived. Release paths from the PLL LOCK outputs
 have no clocked launch and are not checked. The routed image of the current
 RTL was not available while this was done.
+
+Routed images of the current RTL
+--------------------------------
+
+The routed images of seeds 2, 3 and 4 of ``04944e8`` (run record Full image,
+fifteenth routed run) were checked with the list and bounds above. Every
+seed gave 4,227 crossing endpoints by domain pair, 4,095 of them distinct,
+and none unlisted. The fine trim now crosses through ``dac.fine_trim_sync``,
+whose first stages take it from their own copy's configuration register in
+0.92 to 1.52 ns against 9.09 ns, and ``dac.trimmed`` no longer appears.
+
+.. list-table:: Routed crossing check on the current RTL
+   :header-rows: 1
+
+   * - Seed
+     - Over bound
+     - Least slack, ``sync`` (ns)
+     - ``held 2`` (ns)
+     - ``async-reset`` (ns)
+     - Result
+   * - 2
+     - 0
+     - 3.655
+     - 7.285
+     - 0.333
+     - passed
+   * - 3
+     - 6
+     - 2.842
+     - 5.488
+     - -0.183
+     - failed
+   * - 4
+     - 0
+     - 3.677
+     - 7.264
+     - 0.979
+     - passed
+
+On seed 3 the release of the power-on reset from
+``clocks.power_on.copy_a.count`` reaches copies B and C of the eth_tx reset
+synchronizer (``clocks.eth_tx_reset_sync``) at 8.07 to 8.18 ns against one
+eth_tx period of 8.0 ns. The path runs from a control-domain counter through
+the vote into three stripes, and nothing in the placement keeps it short.
+Seed 1, the committed seed, had not finished routing, so it was not checked.
