@@ -89,8 +89,9 @@ was printed, the skew of `edge_stop` to the two gearbox buffers was 1.098 to
 list. The crossing check passed on seeds 2 and 4 and failed on seed 3 on six
 reset releases, 0.07 to 0.18 ns over one eth_tx period. clk_bunch reached
 83.79 to 84.55 MHz against 110, and three other clocks miss too (run record
-Full image, fifteenth routed run). Out of context the synthesizer still misses 133 MHz, and the other
-datapath units meet it.
+Full image, fifteenth routed run). The committed seed 1 was still routing
+when the work was landed. Out of context the synthesizer still misses 133
+MHz, and the other datapath units meet it.
 
 The figures in this section come from the RTL of commit `2af4884`, which
 later commits keep, and the runs named beside them, except where a row or
