@@ -233,7 +233,7 @@ RTL was not available while this was done.
 Routed images of the current RTL
 --------------------------------
 
-The routed images of seeds 2, 3 and 4 of ``04944e8`` (run record Full image,
+The routed images of the four seeds of ``04944e8`` (run record Full image,
 fifteenth routed run) were checked with the list and bounds above. Every
 seed gave 4,227 crossing endpoints by domain pair, 4,095 of them distinct,
 and none unlisted. The fine trim now crosses through ``dac.fine_trim_sync``,
@@ -249,6 +249,12 @@ whose first stages take it from their own copy's configuration register in
      - ``held 2`` (ns)
      - ``async-reset`` (ns)
      - Result
+   * - 1
+     - 0
+     - 3.230
+     - 6.964
+     - 0.806
+     - passed
    * - 2
      - 0
      - 3.655
@@ -273,4 +279,3 @@ On seed 3 the release of the power-on reset from
 synchronizer (``clocks.eth_tx_reset_sync``) at 8.07 to 8.18 ns against one
 eth_tx period of 8.0 ns. The path runs from a control-domain counter through
 the vote into three stripes, and nothing in the placement keeps it short.
-Seed 1, the committed seed, had not finished routing, so it was not checked.

@@ -121,12 +121,12 @@ against 2.069 ns on the fourteenth run's unregistered vote.
    * - 1
      - 657,867
      - 63
-     - 13,597 arcs left after 16,134 s, still routing when landed
-     - not routed
-     - not routed
-     - not routed
-     - not routed
-     - not run
+     - all arcs, 18,982 s
+     - 81.63
+     - 49.53, 93.66
+     - 99.68
+     - 52.55, 82.91
+     - passed
    * - 2
      - 661,751
      - 83
@@ -155,12 +155,15 @@ against 2.069 ns on the fourteenth run's unregistered vote.
      - 54.75, 178.99
      - passed
 
-Seeds 2 and 4 passed the band check (180 copy instances, 34,069
+Seeds 1, 2 and 4 passed the band check (180 copy instances, 34,069
 flip-flops), packed their bitstreams, printed no hold violation and had an
-``edge_stop`` skew of 1.128 and 1.098 ns. Their worst clk_bunch path is the
-half-cycle path from a bunch reset copy into a RAM's falling-edge port enable
-(``filter_bank.history[6]`` 5.97 ns, ``post_mortem.ram`` 5.91 ns), as on the
-fourteenth run.
+``edge_stop`` skew of 0.855, 1.128 and 1.098 ns. Their worst clk_bunch path
+is the half-cycle path from a bunch reset copy into a RAM's falling-edge port
+enable (``front_end.front_end_table.ram`` 6.12 ns, ``filter_bank.history[6]``
+5.97 ns, ``post_mortem.ram`` 5.91 ns), as on the fourteenth run. On seed 1
+adc_clk misses as well, by a path from the ADC FIFO's write pointer to its
+Gray register (12.06 ns), and clk_eth_tx falls to 49.53 MHz on a MAC
+position into a transmit buffer sweep counter (20.19 ns).
 
 .. list-table:: Before and after, router1
    :header-rows: 1
@@ -230,18 +233,16 @@ synchronizer 0.07 to 0.18 ns after one eth_tx period.
 What failed or went unchecked
 -----------------------------
 
-Four clocks miss their targets on every routed seed, and no path was
+Four clocks miss their targets on every seed (five on seed 1), and no path was
 pipelined. The crossing check failed on seed 3. The routed crossing check
 does not cover paths from pins, the control inputs of the clock cells or the
 inside of the dual-clock block RAMs, and it does not require a register
 straight before a synchronizer. Seed 1, the committed seed, was placed by
 hand from the first placement of the earlier ``make pnr`` on ``b4ac0b7``
-(same netlist and command) rather than by ``make pnr`` from the start. It had
-13,597 of 253,749 arcs left after 16,134 s of router1 when the work was
-landed, so the committed seed has no routed figures.
-The router took 60 % longer than on the fourteenth run's netlist, which has
-2,454 fewer arcs and 31,000 less wire, and why seed 1 slowed more than the
-others was not looked into. Whether the earlier stalls of the strict
+(same netlist and command) rather than by ``make pnr`` from the start, and
+its checks were run by hand. The router took 60 to 110 % longer than on the
+fourteenth run's netlist, which has about 2,500 fewer arcs and 17,000 to
+31,000 less wire, and why seed 1 took longest was not looked into. Whether the earlier stalls of the strict
 legaliser (third, fourth, eighth and ninth routed run) had the same cause
 was not checked. The stripes of five rows were not tried again with the
 grouping. The picture (``runs/full-image-15.png``, copies A red, B green,

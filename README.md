@@ -81,16 +81,15 @@ apart by a full stripe, such a chain and its flip-flops had no legal
 placement, which is why the strict legalisation of `make pnr` on `6d725e8`
 and `b4ac0b7` never finished (design review, F4). With the grouping
 (`04944e8`) the image with every change legalised in about four minutes on
-each of four seeds, and seeds 2, 3 and 4 routed completely with router1
-(15,355, 14,216 and 14,722 s): the band check passed with all 34,069
-protected flip-flops in their bands, the bitstreams packed, no hold violation
-was printed, the skew of `edge_stop` to the two gearbox buffers was 1.098 to
-1.221 ns against 4.4, and every clock crossing was found in the crossing
-list. The crossing check passed on seeds 2 and 4 and failed on seed 3 on six
-reset releases, 0.07 to 0.18 ns over one eth_tx period. clk_bunch reached
-83.79 to 84.55 MHz against 110, and three other clocks miss too (run record
-Full image, fifteenth routed run). The committed seed 1 was still routing
-when the work was landed. Out of context the synthesizer still misses 133
+each of four seeds, and all four routed completely with router1 (18,982,
+15,355, 14,216 and 14,722 s on seeds 1 to 4): the band check passed with all
+34,069 protected flip-flops in their bands, the bitstreams packed, no hold
+violation was printed, the skew of `edge_stop` to the two gearbox buffers was
+0.855 to 1.221 ns against 4.4, and every clock crossing was found in the
+crossing list. The crossing check passed on seeds 1, 2 and 4 and failed on
+seed 3 on six reset releases, 0.07 to 0.18 ns over one eth_tx period.
+clk_bunch reached 81.63 to 84.55 MHz against 110, and three or four other
+clocks miss too (run record Full image, fifteenth routed run). Out of context the synthesizer still misses 133
 MHz, and the other datapath units meet it.
 
 The figures in this section come from the RTL of commit `2af4884`, which
@@ -136,7 +135,7 @@ README.
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 100 DP16KD on `e8569de`; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: nine active rows (one in the LPF, four drawn over the post-mortem buffer and the recorder) all caught, two of them only after the recorder tests gained one-copy checks; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
-| Image with every change placed and routed with its copies in their bands, bitstream packed | `make pnr ALLOW_FAIL=1` on `04944e8` (RTL of `2af4884`, run record Full image, fifteenth routed run): seeds 2, 3 and 4 routed completely with router1, `tools/check_bands.py` passed on each (180 copy instances, 34,069 protected flip-flops in their bands), `ecppack` packed each bitstream, no hold violation was printed, and the routed skew of `edge_stop` was 1.098 to 1.221 ns against 4.4 ns. Four clocks miss their targets (known issues, Timing closure) |
+| Image with every change placed and routed with its copies in their bands, bitstream packed | `make pnr ALLOW_FAIL=1` on `04944e8` (RTL of `2af4884`, run record Full image, fifteenth routed run): all four seeds routed completely with router1 (seed 1 placed by hand from the earlier first placement of the same netlist), `tools/check_bands.py` passed on each (180 copy instances, 34,069 protected flip-flops in their bands), `ecppack` packed each bitstream, no hold violation was printed, and the routed skew of `edge_stop` was 0.855 to 1.221 ns against 4.4 ns. Four clocks miss their targets on every seed, five on seed 1 (known issues, Timing closure) |
 | Synthesis for the device and packing | 42,916 LUT4, 5,853 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 42,936 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `f7081e6` with the coefficient words behind clock enables (`make synth`), placed by nextpnr as 58,403 LUT cells (69 %) and 42,848 FF (51 %) in the thirteenth routed run. Before that, 38,540 LUT4, 5,760 CCU2C, no PFUMX or L6MUX21, 46 TRELLIS_DPR16X4, 49,041 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `170c4a1` with the coefficient rings (42,758 LUT4, 1,620 PFUMX, 810 L6MUX21 and 42,345 FF on `d0fa555`, synthesized in the same session), packed by `implementation` in CI; 38,486 LUT4 and 49,041 FF on `39ed9e7` with the slots in multiplier order. Before the rings: 41,920 LUT4, 5,737 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 42,259 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `5208f05` (`make synth`); nextpnr counts 57,093 LUT cells (68 %) with the carry halves, 42,171 FF (50 %), 100 of 208 DP16KD, 108 of 156 MULT18X18D and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. The narrow error totals took 3,198 LUT4 and 3,069 flip-flops out of the image (41,192 LUT4 and 41,268 flip-flops on `f5529ae` against 44,390 and 44,337 on `5569e6d`), and the per-copy SDRAM read addresses and the FIFO band check added most of the rest. With three next-state functions per voted loop and a decoder per copy, `e8569de` gave 58,448 LUT4 and 77,027 LUT cells (92 %). |
 
 Out of context with the image's static placer (`make ooc-all`, seed 1, routed
@@ -179,9 +178,9 @@ Failing checks that stay in CI as known misses are listed in
 | Item | Kind | Reason |
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
-| Clock crossings | failing check | `tools/check_crossings.py` (`make check-crossings`, and in `make pnr` since `ce37f01`) finds every clocked input of the routed image reached from another clock domain, requires it in `constraints/crossings.txt` under its row of a clock crossings table, and bounds its routed arrival by the kind of endpoint: one period of the faster clock for a synchronizer's first stage or a Gray pointer bit, two receiving periods for a payload held under a request, toggle or FIFO pointer, one receiving period for a reset release (specification, Routed bound). On the routed images of `04944e8` it found 4,227 crossing endpoints (4,095 distinct, the same on seeds 2 to 4) and none unlisted, the fine trim's synchronizer among them (0.92 to 1.52 ns against 9.09 ns). It passed on seeds 2 and 4 and failed on seed 3, where the release of the power-on reset reaches copies B and C of the eth_tx reset synchronizer at 8.07 to 8.18 ns against 8.0 ns. It does not cover paths from pins, the control inputs of the clock cells or the inside of the dual-clock block RAMs, and it does not require a register straight before a synchronizer (run records Clock crossings of the fourteenth routed image and Full image, fifteenth routed run). Its cases run in CI; the check itself needs a routed image. |
-| Routed image | open | The image with every change (RTL of `2af4884`, netlist of `b4ac0b7`, placed by `04944e8`) routed completely on seeds 2, 3 and 4 with `make pnr ALLOW_FAIL=1` (run record Full image, fifteenth routed run). The committed seed 1, placed by hand from the first placement of the earlier `make pnr` on `b4ac0b7` with the same commands, had 13,597 of 253,749 arcs left after 16,134 s of router1 when the work was landed, so the committed seed has no routed timing, band check or bitstream. |
-| Timing closure | target missed | The routed images of `04944e8` (fifteenth routed run) gave clk_bunch 83.79, 84.15 and 84.55 MHz against 110 on seeds 2, 3 and 4, clk_eth_tx 92.50, 94.44 and 75.83 and rgmii_rxc 87.70, 81.27 and 86.39 against 125, clk_sdram 88.40, 84.88 and 84.08 against 100, and clk_control 50.57, 51.31 and 54.75 and adc_clk 155.64, 155.79 and 178.99 met. The worst clk_bunch path on seed 3 is the bunch side's voted table request into copy C of the phasor table's slot register enable across three stripes (11.88 ns, 10.41 ns of it routing), and on seeds 2 and 4 the half-cycle path from a bunch reset copy into a history or the post-mortem RAM's falling-edge port enable (5.97 and 5.91 ns). rgmii_rxc and clk_eth_tx end in a buffer port's sweep counter or slot flags fed from a MAC counter, and clk_sdram in the recorder controller's counters after the request crossing or a chunk-crossing reset. The routed banded image of the netlist of `d66b106` (fourteenth routed run) gave 85.18, 93.69, 89.77, 90.82, 56.30 and 167.14 MHz. None of these paths was pipelined. |
+| Clock crossings | failing check | `tools/check_crossings.py` (`make check-crossings`, and in `make pnr` since `ce37f01`) finds every clocked input of the routed image reached from another clock domain, requires it in `constraints/crossings.txt` under its row of a clock crossings table, and bounds its routed arrival by the kind of endpoint: one period of the faster clock for a synchronizer's first stage or a Gray pointer bit, two receiving periods for a payload held under a request, toggle or FIFO pointer, one receiving period for a reset release (specification, Routed bound). On the routed images of `04944e8` it found 4,227 crossing endpoints (4,095 distinct, the same on every seed) and none unlisted, the fine trim's synchronizer among them (0.92 to 1.52 ns against 9.09 ns). It passed on seeds 1, 2 and 4 and failed on seed 3, where the release of the power-on reset reaches copies B and C of the eth_tx reset synchronizer at 8.07 to 8.18 ns against 8.0 ns. It does not cover paths from pins, the control inputs of the clock cells or the inside of the dual-clock block RAMs, and it does not require a register straight before a synchronizer (run records Clock crossings of the fourteenth routed image and Full image, fifteenth routed run). Its cases run in CI; the check itself needs a routed image. |
+| Routed image | open | The image with every change (RTL of `2af4884`, netlist of `b4ac0b7`, placed by `04944e8`) routed completely on seeds 2, 3 and 4 with `make pnr ALLOW_FAIL=1`, and on the committed seed 1, placed by hand from the first placement of the earlier `make pnr` on `b4ac0b7` with the same commands, in 18,982 s of router1 (run record Full image, fifteenth routed run). Every seed passed the band check and packed its bitstream, and four clocks miss their targets on each, five on seed 1 (Timing closure). |
+| Timing closure | target missed | The routed images of `04944e8` (fifteenth routed run) gave clk_bunch 81.63, 83.79, 84.15 and 84.55 MHz against 110 on seeds 1 to 4, clk_eth_tx 49.53, 92.50, 94.44 and 75.83 and rgmii_rxc 93.66, 87.70, 81.27 and 86.39 against 125, clk_sdram 99.68, 88.40, 84.88 and 84.08 against 100, and adc_clk 82.91 against 100 on seed 1 (a write-pointer path of the ADC FIFO, 12.06 ns) and 155.64 to 178.99 on the others. clk_control met on every seed (50.57 to 54.75). On seed 1 clk_eth_tx is set by a MAC position into a transmit buffer sweep counter at 20.19 ns. The worst clk_bunch path on seed 3 is the bunch side's voted table request into copy C of the phasor table's slot register enable across three stripes (11.88 ns, 10.41 ns of it routing), and on seeds 1, 2 and 4 the half-cycle path from a bunch reset copy into a RAM's falling-edge port enable (6.12, 5.97 and 5.91 ns). rgmii_rxc and clk_eth_tx end in a buffer port's sweep counter or slot flags fed from a MAC counter, and clk_sdram in the recorder controller's counters after the request crossing or a chunk-crossing reset. The routed banded image of the netlist of `d66b106` (fourteenth routed run) gave 85.18, 93.69, 89.77, 90.82, 56.30 and 167.14 MHz. None of these paths was pipelined. |
 | Out-of-context targets | target missed | With the coefficient words behind clock enables the front end, the filter bank and the equalizer meet 133 MHz (141.96, 140.45 and 138.43 on `2af4884`, seed 1), but the synthesizer's placement estimate is 110.56 MHz on `800ea03` (116.13 and 112.88 on seeds 2 and 3, RTL of `2e1eeff`), and router1 on seed 1 was stopped with 365 arcs left after 10,217 s, so there is no routed figure. It routed at 148.61 MHz with the rings on `856d358` and at 155.93 with the old blocks on `8a85301`, and a router2 heatmap of the same placement puts 56 % of the overuse on the coefficient copies' nets (pointer copies, stored words, write data, enables) and 32 % on the phases' products, which crowd into one area out of context. No fix was tried. The other units meet their targets on `8a85301` (Status), the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
 | Protected flip-flops | estimate exceeded | The copies hold 34,069 flip-flops on `2af4884` (33,634 on `f7081e6`, 39,739 with the rings on `170c4a1`), of which the coefficient copies take about 8,400, against the plan's estimate of about 15,000. Every stripe is filled to 29 to 50 % of its flip-flop sites (run record Full image, fourteenth routed run). Estimates are not targets. |
 | Coefficient hold without a planned switch | weakness | A stored coefficient word changes only when its enable is raised by a host write or a sweep write-back, and both are held off from the first quiet cycle of a planned reference switch until the RF PLL has locked again. An RF PLL that loses lock without a planned switch raises no hold, so a write or write-back in flight while the bunch clock glitches could go wrong in one or more copies (design review, K8). The sweep repairs a single copy, but a glitch that reaches all three is not covered, and no test has an unplanned loss of lock with coefficient checks after it. |
@@ -197,7 +196,7 @@ Failing checks that stay in CI as known misses are listed in
 | SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us in `scrub_periods_long` on earlier RTL, and 17.41 us on `04944e8`. Since `84b1fe9` the phase is one-hot. A voted phase with no bit or two, which one upset can leave while the copies are a cycle apart (design review, V1), now sends every copy through one recovery (wait, PRECHARGE ALL, AUTO REFRESH, idle) since `2385c2a`, and a running recording goes on with the turn marked incomplete (row SDRAM controller recovery). `make formal-sdram` proves five properties of that recovery on the shared next-state package and fails on each of four planted faults, and the recovery before the SDRAM is ready is only proved to keep a legal phase. The single-copy SDRAM pin registers are outside the upset population (recorder page). The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run or `check-ebr-reset` has them. A campaign draw of 200 upsets over the controller's 3,642 flop bits alone (`tools/upset_campaign.py run --only '^recorder\.controller\.'`, seed 1, window of 4 turns, 2 jobs) on `16b534e` changed no sample and the 10 self-check upsets were all caught (1,222 s), but the recorder is idle in that window, so its 61 upsets in the address pipelines and 24 in the state met no read. |
 | Scrub bounds not reached at the top level | unchecked | Under traffic the Ethernet buffers' longest gaps were 143.2 us against 5.7 ms (receive) and 169.5 us against 3.6 ms (transmit) in 11.1 ms of `scrub_periods_long` on `04944e8` (RTL of `2af4884`), because the testbench host waits for every reply and the worst case needs frames at full line rate in both directions. The recorder FIFO's longest gap was 17.41 us against 20.48 us in that run (20.48 us in the long case on earlier RTL, 17.89 us in CI), and the inactive table banks 10.14 us against 11.12 us. Every other bound was reached exactly (Top-level testbench, Scrub periods). |
 | Words that hold no data | weakness | Post-mortem addresses 500 to 511 of every slot are never written while the buffer records and are read only by the frozen sweep, so upsets there build up through a long recording, and a double error that the sweep then finds raises the mute once and is written back. Table addresses 1,000 to 1,023 of each bank are never read or written. The scrub watch leaves both out. |
-| Half-cycle paths | target missed | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. In the routed images of seeds 2 and 4 of the fifteenth routed run the worst clk_bunch path is such a half-cycle path, from a bunch reset copy into a history RAM's or the post-mortem RAM's port enable (5.97 ns, 83.79 MHz, and 5.91 ns, 84.55 MHz), as it was in the fourteenth (5.87 ns into a history RAM) and the twelfth (65.19 MHz). |
+| Half-cycle paths | target missed | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, and the ADC FIFO level check samples the write pointer on both edges. In the routed images of seeds 1, 2 and 4 of the fifteenth routed run the worst clk_bunch path is such a half-cycle path, from a bunch reset copy into the front-end table's, a history RAM's or the post-mortem RAM's port enable (6.12 ns, 81.63 MHz, 5.97 ns, 83.79 MHz, and 5.91 ns, 84.55 MHz), as it was in the fourteenth (5.87 ns into a history RAM) and the twelfth (65.19 MHz). |
 | ADC FIFO latency change | target missed | Since `da34910` each read-side copy of the FIFO level check also keeps a band of the sums seen since the read started (specification, section Fiducial). A lost or extra ADC edge then mutes within 9 cycles at any ADC phase, also when it falls in the cycle in which the drifting ADC edge passes a sampling point, except at the first such passage since the read started, and a one-cycle read stall mutes within 5. In `latency_slip_crossing` 8 of 22 such slips muted only after 1,009 cycles on the RTL of `5569e6d` and none did on `da34910`. A slip in the cycle of the ADC edge's first passage through a sampling point since the read started is still seen only at the next marker, up to 1,014 cycles plus the mute path `G` (1,014 measured in `latency_slip_first_crossing`, which checks the next marker and not the one-turn limit). So is a phase step of half a cycle or more that leaves the sum in the band, because the ADC edge also crosses a sampling point (specification, section Fiducial). An ADC clock that swings across its sampling point, as in the top-level cases, passes it long before ready. The top-level cases `adc_slip_lost_rising`, `adc_slip_lost_falling`, `adc_slip_extra_rising` and `adc_slip_extra_falling`, written from the specification against the RTL of `5569e6d`, where `amp_enable` fell 10,110 to 10,139 ns after the slip, pass on the merged RTL of `f1548ea` (85.0 to 93.5 ns), and so do their controls `adc_slip_lost_clear` and `adc_slip_extra_clear` (92.5 and 86.0 ns). The ADC edge may now drift through only one of the two sampling points, which an ADC phase within 2 ns of its value at acquisition always meets, and a drift through both mutes once with cause 3 (`latency_drift_limit`). `make test-timing` gave 21 passed on `53b26f9`, `make test-lib` 20 passed on `b03fae2`, `make campaign-short` on `94344e5` gave 240 of 240 upsets without a changed sample and the self-check 10 of 10 (its population of 35,331 flop bits takes in the band registers, but this draw hit none of them), and `make test-datapath` 71 passed and `make test-top TOP_JOBS=2 TOP_BUILD_JOBS=2` 44 passed with the listed miss `recorder_long_rate` on `da34910`, whose RTL `53b26f9` keeps. `make implementation` on `53b26f9` synthesized and packed the image (44,514 LUT4, 44,421 flip-flops, 59,303 LUT cells or 70 %). Out of context the FIFO's read clock routes at 153.49 MHz (155.91 before) and `lfb_timing` at 142.69 MHz, but the band logic has not been timed in the placed image, and the library page still describes the step check alone. |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
@@ -206,11 +205,11 @@ Failing checks that stay in CI as known misses are listed in
 | Top-level case time | weakness | In `make ci` on `84cc10e`, with 15 cases side by side and three placements on the machine, `coefficient_unlock` and `config_near_reset` were still running without a failed check when they hit the 240 s wall-clock limit (`TOP_CASE_LIMIT`). The limit, which only catches a hung case, is 600 s since `1a733c2`. |
 | Register bank and path size | estimate exceeded | With the next-state functions shared, the register engine synthesizes to 4,196 LUT4 and 511 CCU2C out of context on `84cc10e` (about 12,400 LUT4 with three functions) and to 4,342 LUT4 and 571 CCU2C on `213bc15` with the streamed reply headers, and the coefficient banks still add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
-| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not met | Release items. `make pnr ALLOW_FAIL=1` ran on four seeds of `04944e8` side by side (fifteenth routed run). Seeds 2, 3 and 4 routed with no hold violation printed (nextpnr-ecp5 0.11.1 prints them after routing, under "Hold/min time violations", and only when there are any; `check-pnr-log-cases`), but four clocks miss their targets on each (Timing closure). Seed 1, the committed seed, was still routing when the work was landed, so the release's rule for the committed seed is not met. The routed crossing check passed on seeds 2 and 4 and failed on seed 3 (Clock crossings). The RGMII receive budget was not recomputed with the routed clock delay. |
+| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not met | Release items. `make pnr ALLOW_FAIL=1` ran on four seeds of `04944e8` side by side (fifteenth routed run). All four seeds routed with no hold violation printed (nextpnr-ecp5 0.11.1 prints them after routing, under "Hold/min time violations", and only when there are any; `check-pnr-log-cases`), but four clocks miss their targets on each, five on seed 1 (Timing closure). The release's rule for the committed seed is not met. The routed crossing check passed on seeds 1, 2 and 4 and failed on seed 3 (Clock crossings). The RGMII receive budget was not recomputed with the routed clock delay. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
 | Placers with fences | open | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die (run records Full image, third and fourth routed run), so every fence is a whole-width stripe, and on the netlist with shared next-state functions it did not finish with plain fences (eighth and ninth routed run), so `make pnr` places twice and binds the copy flip-flops fed through M from the first placement (pin and bank plan, Floorplan). The legaliser retries a cluster without limit when no legal place exists, and a carry chain parted from the flip-flops it feeds through DI has none. That was the cause of the unfinished placements of the fourteenth run's later netlist and of its five-row stripes (11 such flip-flops there); whether it also caused the earlier stalls was not checked. The 9,768 copy flip-flops fed by their own slice's LUT and the carry chains are still legalised in their stripes, in about four minutes on every seed since `04944e8`. |
 | Shared next-state functions | weakness | One next-state function now feeds all three copies of the engine's and the bank's state, and one decoder all three double-error flags of a RAM port (design review, L1). Every flip-flop and RAM upset is still outvoted, but a single-event transient or a configuration-memory upset in that logic reaches all three copies, which the unit's fault model leaves out. The timing of these functions, which fan out to three bands, was read only out of context. The review's reset hazard at the bank's commit (L3) is fixed by reasoning only, because a zero-delay simulation cannot place a reset inside a setup window. |
-| Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (64 on the seeded placement of the ninth run, 109 on the sixth run's, 97 on the thirteenth run's, 44 on the fourteenth's, 63, 83, 63 and 77 on seeds 1 to 4 of the fifteenth). `constraints/band_repair.py` moves them before routing. The band check passed on the routed images of seeds 2, 3 and 4 of the fifteenth routed run (180 copy instances, 34,069 protected flip-flops). |
+| Band fences | open | The static placer leaves some fenced flip-flops outside their stripe (64 on the seeded placement of the ninth run, 109 on the sixth run's, 97 on the thirteenth run's, 44 on the fourteenth's, 63, 83, 63 and 77 on seeds 1 to 4 of the fifteenth). `constraints/band_repair.py` moves them before routing. The band check passed on the routed images of all four seeds of the fifteenth routed run (180 copy instances, 34,069 protected flip-flops). |
 | Frozen reader | weakness | The register path grew by about 2,100 LUT4 and 1,000 flip-flops in synthesis, 1,125 LUT4 of them in the three engine copies, which vote about 50 more state bits each. The path from the engine's read pointers through the FIFO's LUT RAM and its 41-bit SECDED decoder into the engine's next state is timed only in the whole image, which has not been placed with it. A double error in a FIFO word was answered `NOT_READY` without a mute until `6c806c9`, and is now answered `RAM_ERROR`, mutes with cause 5 and counts in the post-mortem counters (design review, V2). The FIFO's LUT RAM is not swept, and its scrub bound (about 16 us) is estimated from the engine's steps, not measured. The post-mortem buffer's frozen sweep period doubles under streamed reads (at most about 330 us). `campaign-every-flop` on `658b383` upset each of the frozen reader's 615 flop bits once, all `same`, but with no long read in progress. No full draw has been run with the frozen reader or the lanes of the transmit buffer, although the population takes them in (each lane as a RAM of its own), and the readout path and the SDRAM controller had a review of their own, against the requirements and the documents alone (design review, section Readout path and SDRAM controller, V1 to V6). |
 | Several requests in flight | not modelled | The Murphi models keep one request outstanding. The frozen reader keeps up to 32 post-mortem words on their way to the engine, and its chunk handshake and drain after a stopped run were checked only in simulation (`test-eth`, top-level cases), not model-checked. |
 | Table writes over the pins | slow | About 2.2 us per written word, so loading all 1,000 bunches of one table takes about 2.2 ms. |
@@ -218,7 +217,7 @@ Failing checks that stay in CI as known misses are listed in
 | Fiducial phase | constraint | The fiducial must stay clear of the setup and hold window of both the ADC and the bunch clock (bunch timing page). |
 | ADC clock phase | constraint | The ADC capture closes its timing budget only with an ADC whose clock edges come with its data transitions, because `adc_clk` reaches the IDDRX1F through the primary network and the data inputs have no delay (datapath page, ADC capture, Input timing budget). With a centred clock, as the testbench drives it, hold fails over most of the assumed insertion range. The ADC, board and clock-insertion figures are assumed. |
 | DAC sampling point | constraint | `dac_clk` leaves with its edges on the data transitions, so the DAC must take each bit half a slot after the clock edge, and bits 13:11 in bank 2 keep less margin than bits 10:0 because of the skew between the edge clocks of the two banks (DAC end page, Output timing budget). The converter, board and bank-skew figures are assumed. |
-| Edge-clock restart | open | `make pnr` writes nextpnr's detailed net timings and `tools/check_edge_stop.py` compares the routed skew of `edge_stop` to the two gearbox ECLKSYNCBs with the DAC end page's bound of 4.4 ns. On the routed images of `04944e8`, with the vote of registered stop copies, the skew was 1.128 ns on seed 2 (delays 7.27 to 8.40 ns), 1.221 ns on seed 3 (6.49 to 7.71 ns) and 1.098 ns on seed 4 (6.57 to 7.67 ns), against 2.069 ns on the unregistered vote of the fourteenth routed run. The phase of the release against the buffers' sampling edge is open. |
+| Edge-clock restart | open | `make pnr` writes nextpnr's detailed net timings and `tools/check_edge_stop.py` compares the routed skew of `edge_stop` to the two gearbox ECLKSYNCBs with the DAC end page's bound of 4.4 ns. On the routed images of `04944e8`, with the vote of registered stop copies, the skew was 0.855 ns on seed 1 (delays 7.16 to 8.02 ns), 1.128 ns on seed 2 (7.27 to 8.40 ns), 1.221 ns on seed 3 (6.49 to 7.71 ns) and 1.098 ns on seed 4 (6.57 to 7.67 ns), against 2.069 ns on the unregistered vote of the fourteenth routed run. The phase of the release against the buffers' sampling edge is open. |
 | Double errors written back | weakness | A word with a double error is written back with its data as read, so it then reads as done with damaged data. A table word must be reloaded by the host (inactive bank, swap) before a re-arm, and a post-mortem word found by the sweep is known only from `double_post_mortem` (specification, section Double errors). A double error is reported a second time if its write-back is dropped by a swap, by a change of slot owner or by a second double error found while one waits, or if a host read meets it within three cycles of the finding read; in the frame buffers a cached reply repeated before the sweep reaches the byte reports it again. History words have no write-back and report up to 16 times in 160 us. Out of context the front end fell from 156.81 to 141.96 and the equalizer from 155.23 to 138.43 MHz (seed 1, target 133), the post-mortem buffer rose to 150.47 and the recorder FIFO's read side fell to 159.31 MHz. |
 | Buffer double-error cases | weakness | `double_rx_buffer`, `double_tx_buffer` and `counters_double_buffers` still put the spoiled buffer word back after its first read, which now races the buffer port's own write-back. They pass because the put-back lands first; a put-back after the write-back would plant a new double error. |
 | Band check for copy A | weakness | Copy A alone keeps the error counters' repair watch, so the band check accepts copy A with more flip-flops than copies B and C (6 in `timing.acquire`, 1 in `recorder.controller`) and cannot find a copy A flip-flop lost in synthesis where the watch hides it (design review, F1). |
