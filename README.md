@@ -205,7 +205,7 @@ Failing checks that stay in CI as known misses are listed in
 | Top-level case time | weakness | In `make ci` on `84cc10e`, with 15 cases side by side and three placements on the machine, `coefficient_unlock` and `config_near_reset` were still running without a failed check when they hit the 240 s wall-clock limit (`TOP_CASE_LIMIT`). The limit, which only catches a hung case, is 600 s since `1a733c2`. |
 | Register bank and path size | estimate exceeded | With the next-state functions shared, the register engine synthesizes to 4,196 LUT4 and 511 CCU2C out of context on `84cc10e` (about 12,400 LUT4 with three functions) and to 4,342 LUT4 and 571 CCU2C on `213bc15` with the streamed reply headers, and the coefficient banks still add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
-| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not met | Release items. `make pnr ALLOW_FAIL=1` ran on four seeds of `04944e8` side by side (fifteenth routed run). All four seeds routed with no hold violation printed (nextpnr-ecp5 0.11.1 prints them after routing, under "Hold/min time violations", and only when there are any; `check-pnr-log-cases`), but four clocks miss their targets on each, five on seed 1 (Timing closure). The release's rule for the committed seed is not met. The routed crossing check passed on seeds 1, 2 and 4 and failed on seed 3 (Clock crossings). The RGMII receive budget was not recomputed with the routed clock delay. |
+| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not met | Release items. `make pnr ALLOW_FAIL=1` ran on seeds 2 to 4 of `04944e8` side by side, and its second step by hand on seed 1 (fifteenth routed run). All four seeds routed with no hold violation printed (nextpnr-ecp5 0.11.1 prints them after routing, under "Hold/min time violations", and only when there are any; `check-pnr-log-cases`), but four clocks miss their targets on each, five on seed 1 (Timing closure). The release's rule for the committed seed is not met. The routed crossing check passed on seeds 1, 2 and 4 and failed on seed 3 (Clock crossings). The RGMII receive budget was not recomputed with the routed clock delay. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
 | Placers with fences | open | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die (run records Full image, third and fourth routed run), so every fence is a whole-width stripe, and on the netlist with shared next-state functions it did not finish with plain fences (eighth and ninth routed run), so `make pnr` places twice and binds the copy flip-flops fed through M from the first placement (pin and bank plan, Floorplan). The legaliser retries a cluster without limit when no legal place exists, and a carry chain parted from the flip-flops it feeds through DI has none. That was the cause of the unfinished placements of the fourteenth run's later netlist and of its five-row stripes (11 such flip-flops there); whether it also caused the earlier stalls was not checked. The 9,768 copy flip-flops fed by their own slice's LUT and the carry chains are still legalised in their stripes, in about four minutes on every seed since `04944e8`. |
 | Shared next-state functions | weakness | One next-state function now feeds all three copies of the engine's and the bank's state, and one decoder all three double-error flags of a RAM port (design review, L1). Every flip-flop and RAM upset is still outvoted, but a single-event transient or a configuration-memory upset in that logic reaches all three copies, which the unit's fault model leaves out. The timing of these functions, which fan out to three bands, was read only out of context. The review's reset hazard at the bank's commit (L3) is fixed by reasoning only, because a zero-delay simulation cannot place a reset inside a setup window. |
