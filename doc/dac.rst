@@ -190,13 +190,14 @@ so this page bounds the skew and leaves the phase open. The library model
 samples STOP on the falling edge of the edge clock.
 
 nextpnr treats the path from the bunch clock into STOP as a path to an
-unclocked endpoint and never checks it against the edge clock, so no routed
-run fails on it. The delays of ``edge_stop`` to the STOP pins of
+unclocked endpoint and never checks it against the edge clock, so nextpnr
+alone fails no run on it. The delays of ``edge_stop`` to the STOP pins of
 ``clocks.edge_sync_bank2`` and ``clocks.edge_sync_bank3`` are read from
 nextpnr's detailed net timings of the routed image (option
-``--detailed-timing-report``, which ``make pnr`` does not pass yet), and the
+``--detailed-timing-report``, which ``make pnr`` passes), and the
 largest difference between the figures of the two pins is compared with the
-bound. It has not been measured on a routed image yet.
+bound. ``make pnr`` runs this check on every routed image and fails when the
+skew exceeds the bound.
 
 Verification
 ------------
