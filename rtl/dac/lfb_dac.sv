@@ -3,16 +3,18 @@
 // on their way into the ODDRX2F data inputs, so a single upset register can
 // never put a sample on the pins while the three mute copies say mute. The
 // gearbox resynchronization runs on request, which the timing unit makes after
-// every bunch reset: it stops both edge clocks, resets the ODDRX2F, and
-// restarts both edge clocks on one bunch-clock edge. The bunch clock divider
-// is never reset because it is the RF PLL's feedback.
+// every bunch reset: it stops the gearbox edge clock, resets the ODDRX2F and
+// a replica divider, restarts the edge clock, and checks the replica against
+// the bunch clock. A replica that restarted on the wrong edge sends the
+// sequence round again with the release moved by half a bunch cycle. The
+// bunch clock divider is never reset because it is the RF PLL's feedback.
 module lfb_dac
     import lfb_pkg::*;
 (
     input  logic                             clk_bunch,
     input  logic                             bunch_reset,
-    input  logic                             clk_edge_bank3,
-    input  logic                             clk_edge_bank2,
+    input  logic                             clk_edge_gearbox,
+    input  logic                             clk_replica,
 
     input  logic [PHASES-1:0][DAC_BITS-1:0]  samples,
     input  logic                             samples_bank,
@@ -24,6 +26,7 @@ module lfb_dac
     output logic [2:0]                       interlock_copies,
     output logic                             output_bank,
     output logic                             edge_stop,
+    output logic                             gearbox_reset,
     output logic [2:0]                       gearbox_ready_copies,
 
     output logic                             dac_clk,
@@ -64,17 +67,20 @@ module lfb_dac
     logic [2:0]      running_copies;
     logic [2:0]      stop_copies;
     logic [2:0]      reset_copies;
+    logic [2:0]      retry_copies;
+    logic [2:0]      load_copies;
 
     for (genvar copy = 0; copy < 3; copy++) begin : sequence_decode
         assign counting_copies[copy]      = step_copies[copy] != '0;
         assign start_copies[copy]         = resync_copies[copy] & ~counting_copies[copy];
+        assign load_copies[copy]          = start_copies[copy] | retry_copies[copy];
         assign gearbox_ready_copies[copy] = ~running_copies[copy];
     end
 
-    // Idle after a reset until the first request
+    // Idle after a reset until the first request, back to step 1 on a retry
     tmr_counter #(.WIDTH(5), .MODULO(GEARBOX_SEQUENCE)) gearbox_sequence (
         .clk(clk_bunch), .reset(bunch_reset),
-        .enable_copies(counting_copies), .load_copies(start_copies),
+        .enable_copies(counting_copies), .load_copies,
         .load_value_copies({3{5'd1}}), .count_copies(step_copies), .last_copies(), .repair()
     );
 
@@ -83,11 +89,9 @@ module lfb_dac
     // decode of a counting register can pass through a wrong value when several
     // bits change. A majority of flip-flops that change together cannot.
     lfb_gearbox_steps steps (
-        .clk(clk_bunch), .reset(bunch_reset), .step_copies,
-        .running_copies, .stop_copies, .reset_copies
+        .clk(clk_bunch), .clk_replica, .reset(bunch_reset), .step_copies,
+        .running_copies, .stop_copies, .reset_copies, .retry_copies
     );
-
-    logic gearbox_reset;
 
     vote3 #(.WIDTH(1)) vote_stop (
         .a(stop_copies[0]), .b(stop_copies[1]), .c(stop_copies[2]), .y(edge_stop)
@@ -114,13 +118,13 @@ module lfb_dac
 
     // Output gearboxes, bits 10:0 and the clock in bank 3, bits 13:11 in bank 2
     ODDRX2F clock_gearbox (
-        .SCLK(clk_bunch), .ECLK(clk_edge_bank3), .RST(gearbox_reset),
+        .SCLK(clk_bunch), .ECLK(clk_edge_gearbox), .RST(gearbox_reset),
         .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(dac_clk)
     );
 
     for (genvar i = 0; i < DAC_BITS; i++) begin : data_gearbox
         ODDRX2F gearbox (
-            .SCLK(clk_bunch), .ECLK(i > 10 ? clk_edge_bank2 : clk_edge_bank3), .RST(gearbox_reset),
+            .SCLK(clk_bunch), .ECLK(clk_edge_gearbox), .RST(gearbox_reset),
             .D0(pin_samples[0][i]), .D1(pin_samples[1][i]), .D2(pin_samples[2][i]),
             .D3(pin_samples[3][i]), .Q(dac_data[i])
         );
@@ -145,48 +149,108 @@ endmodule
 // Registered decode of the gearbox sequence, one copy per band
 module lfb_gearbox_steps (
     input  logic            clk,
+    input  logic            clk_replica,
     input  logic            reset,
     input  logic [2:0][4:0] step_copies,
     output logic [2:0]      running_copies,
     output logic [2:0]      stop_copies,
-    output logic [2:0]      reset_copies
+    output logic [2:0]      reset_copies,
+    output logic [2:0]      retry_copies
 );
 
+    logic [2:0] late_copies;
+
     lfb_gearbox_step_copy copy_a (
-        .clk, .reset, .step(step_copies[0]),
-        .running(running_copies[0]), .stop(stop_copies[0]), .gearbox_reset(reset_copies[0])
+        .clk, .clk_replica, .reset, .step(step_copies[0]), .late_copies,
+        .running(running_copies[0]), .stop(stop_copies[0]), .gearbox_reset(reset_copies[0]),
+        .late(late_copies[0]), .retry(retry_copies[0])
     );
     lfb_gearbox_step_copy copy_b (
-        .clk, .reset, .step(step_copies[1]),
-        .running(running_copies[1]), .stop(stop_copies[1]), .gearbox_reset(reset_copies[1])
+        .clk, .clk_replica, .reset, .step(step_copies[1]), .late_copies,
+        .running(running_copies[1]), .stop(stop_copies[1]), .gearbox_reset(reset_copies[1]),
+        .late(late_copies[1]), .retry(retry_copies[1])
     );
     lfb_gearbox_step_copy copy_c (
-        .clk, .reset, .step(step_copies[2]),
-        .running(running_copies[2]), .stop(stop_copies[2]), .gearbox_reset(reset_copies[2])
+        .clk, .clk_replica, .reset, .step(step_copies[2]), .late_copies,
+        .running(running_copies[2]), .stop(stop_copies[2]), .gearbox_reset(reset_copies[2]),
+        .late(late_copies[2]), .retry(retry_copies[2])
     );
 
 endmodule
 
+// One copy of the step decode, the release edge and the replica check. The
+// stop is released on the bunch-clock edge that ends step 20, or half a cycle
+// later when late is set. The replica check compares a toggle of the bunch
+// clock, sampled by the replica and brought back, with the toggle itself: they
+// agree when the replica's rising edges fall on the bunch clock's.
 (* keep_hierarchy *)
 module lfb_gearbox_step_copy (
     input  logic       clk,
+    input  logic       clk_replica,
     input  logic       reset,
     input  logic [4:0] step,
+    input  logic [2:0] late_copies,
     output logic       running,
     output logic       stop,
-    output logic       gearbox_reset
+    output logic       gearbox_reset,
+    output logic       late,
+    output logic       retry
 );
+
+    // Step decode
+    logic stop_early;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             running       <= 1'b0;
-            stop          <= 1'b0;
+            stop_early    <= 1'b0;
             gearbox_reset <= 1'b0;
         end else begin
             running       <= step != '0;
-            stop          <= step >= 5'd1 && step <= 5'd19;
+            stop_early    <= step >= 5'd1 && step <= 5'd19;
             gearbox_reset <= step >= 5'd4 && step <= 5'd11;
         end
+    end
+
+    // Late release, half a cycle after the early one
+    logic stop_late;
+
+    always_ff @(negedge clk or posedge reset) begin
+        if (reset) stop_late <= 1'b0;
+        else       stop_late <= stop_early & late;
+    end
+
+    // Both inputs are flip-flops and only one changes at a time, so the OR
+    // holds high across the early fall and falls once.
+    assign stop = stop_early | stop_late;
+
+    // Replica check
+    logic toggle;
+    logic toggle_replica;
+    logic toggle_back;
+    logic wrong_edge;
+
+    always_ff @(posedge clk_replica) toggle_replica <= toggle;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            toggle      <= 1'b0;
+            toggle_back <= 1'b0;
+            wrong_edge  <= 1'b0;
+        end else begin
+            toggle      <= ~toggle;
+            toggle_back <= toggle_replica;
+            wrong_edge  <= toggle_back ^ toggle;
+        end
+    end
+
+    assign retry = step == 5'd28 && wrong_edge;
+
+    // Release edge, scrubbed from the vote and flipped on every retry
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) late <= 1'b0;
+        else       late <= ((late_copies[0] & late_copies[1]) | (late_copies[0] & late_copies[2]) |
+                            (late_copies[1] & late_copies[2])) ^ retry;
     end
 
 endmodule

@@ -14,13 +14,14 @@ module lfb_clocks (
     input  logic reference_on_lo,
     input  logic bunch_hold,
     input  logic edge_stop,
+    input  logic gearbox_reset,
 
     output logic clk_sdram,
     output logic clk_control,
     output logic clk_eth_tx,
-    output logic clk_edge_bank3,
-    output logic clk_edge_bank2,
+    output logic clk_edge_gearbox,
     output logic clk_bunch,
+    output logic clk_replica,
 
     output logic lo_pll_lock,
     output logic rf_pll_lock,
@@ -86,12 +87,11 @@ module lfb_clocks (
         .LOCK(rf_pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
 
-    // Gearbox edge clocks, stopped during a resynchronization
-    (* BEL = "X126/Y47/ECLKSYNC0_BK3" *)
-    ECLKSYNCB edge_sync_bank3 (.ECLKI(clk_edge), .STOP(edge_stop), .ECLKO(clk_edge_bank3));
-
+    // Gearbox edge clock, stopped during a resynchronization. One buffer
+    // drives the edge clocks of both right banks, bank 3 through its neighbour
+    // connection, so the two banks always restart on the same edge.
     (* BEL = "X126/Y46/ECLKSYNC0_BK2" *)
-    ECLKSYNCB edge_sync_bank2 (.ECLKI(clk_edge), .STOP(edge_stop), .ECLKO(clk_edge_bank2));
+    ECLKSYNCB edge_sync_gearbox (.ECLKI(clk_edge), .STOP(edge_stop), .ECLKO(clk_edge_gearbox));
 
     // A right-side CLKDIVF can only take an ECLKSYNCB output, so the bunch
     // divider gets its own buffer that is never stopped. The divider is never
@@ -101,9 +101,22 @@ module lfb_clocks (
     (* BEL = "X126/Y47/ECLKSYNC1_BK3" *)
     ECLKSYNCB edge_sync_divider (.ECLKI(clk_edge), .STOP(1'b0), .ECLKO(clk_divider_in));
 
+    (* BEL = "X126/Y46/CLKDIV1" *)
     CLKDIVF #(.DIV("2.0")) bunch_divider (
         .CLKI(clk_divider_in), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(clk_bunch)
     );
+
+    // Replica of the gearboxes' divide-by-two phase. It is reset with the
+    // ODDRX2F while the gearbox edge clock is stopped, so it starts on the same
+    // edge as they do, and the DAC end compares it with the bunch clock.
+    logic clk_replica_divided;
+
+    (* BEL = "X126/Y46/CLKDIV0" *)
+    CLKDIVF #(.DIV("2.0")) replica_divider (
+        .CLKI(clk_edge_gearbox), .RST(gearbox_reset), .ALIGNWD(1'b0), .CDIVX(clk_replica_divided)
+    );
+
+    DCCA replica_buffer (.CLKI(clk_replica_divided), .CE(1'b1), .CLKO(clk_replica));
 
     // Power-on reset, counted in the control domain from configuration
     logic power_on_reset;

@@ -45,9 +45,9 @@ module lfb_top
     logic clk_sdram;
     logic clk_control;
     logic clk_eth_tx;
-    logic clk_edge_bank3;
-    logic clk_edge_bank2;
+    logic clk_edge_gearbox;
     logic clk_bunch;
+    logic clk_replica;
     logic lo_pll_lock;
     logic rf_pll_lock;
     logic control_power_on_reset;
@@ -70,11 +70,12 @@ module lfb_top
     logic reference_on_lo;
     logic bunch_hold;
     logic edge_stop;
+    logic gearbox_reset;
 
     lfb_clocks clocks (
         .lo_clk, .rf_ref, .adc_clk, .rgmii_rxc,
-        .reference_on_lo, .bunch_hold, .edge_stop,
-        .clk_sdram, .clk_control, .clk_eth_tx, .clk_edge_bank3, .clk_edge_bank2, .clk_bunch,
+        .reference_on_lo, .bunch_hold, .edge_stop, .gearbox_reset,
+        .clk_sdram, .clk_control, .clk_eth_tx, .clk_edge_gearbox, .clk_bunch, .clk_replica,
         .lo_pll_lock, .rf_pll_lock,
         .control_power_on_reset, .control_power_on_reset_copies, .bunch_power_on_reset,
         .sdram_power_on_reset, .eth_tx_power_on_reset, .eth_rx_power_on_reset,
@@ -349,13 +350,13 @@ module lfb_top
 
     // DAC end
     lfb_dac dac (
-        .clk_bunch, .bunch_reset, .clk_edge_bank3, .clk_edge_bank2,
+        .clk_bunch, .bunch_reset, .clk_edge_gearbox, .clk_replica,
         .samples, .samples_bank(synth_label.bank),
         .fine_trim_copies({timing_config_copies[2].fine_trim, timing_config_copies[1].fine_trim,
                            timing_config_copies[0].fine_trim}),
         .mute_copies({mute_c, mute_b, mute_a}), .resync_copies(gearbox_resync_copies),
         .interlock_n, .interlock_copies, .output_bank(dac_bank), .edge_stop,
-        .gearbox_ready_copies, .dac_clk, .dac_data, .amp_enable
+        .gearbox_reset, .gearbox_ready_copies, .dac_clk, .dac_data, .amp_enable
     );
 
     // Records for the post-mortem buffer and the recorder: the front end's
