@@ -3,6 +3,7 @@
 # Bunch and edge clocks
 FREQUENCY NET "clk_pll_op" 220 MHZ;
 FREQUENCY NET "clk_bunch" 110 MHZ;
+FREQUENCY NET "replica.clk_replica" 110 MHZ;
 
 # LO PLL clocks
 FREQUENCY NET "clk_sdram" 100 MHZ;

@@ -4,10 +4,12 @@
 // bunch divider (0 bank 3 ECLKSYNCB, 1 RF PLL CLKOP directly, 2 a spare
 // ECLKSYNCB that is never stopped). REFERENCE_LOAD picks what else the
 // DCSC output drives (0 only the PLL, 1 no DCSC at all, 2 a reference
-// monitor counter as well).
+// monitor counter as well). GEARBOX_BUFFERS picks one gearbox ECLKSYNCB for
+// both banks with a replica divider on it (1), or one buffer per bank (2).
 module clocktest_top #(
     parameter int DIVIDER_SOURCE = 2,
-    parameter int REFERENCE_LOAD = 2
+    parameter int REFERENCE_LOAD = 2,
+    parameter int GEARBOX_BUFFERS = 1
 ) (
     input  logic        lo_clk,
     input  logic        adc_clk,
@@ -26,6 +28,7 @@ module clocktest_top #(
     logic clk_reference, clk_pll_op, clk_edge_b3, clk_edge_b2, clk_divider_in;
     logic clk_bunch, rf_lock;
     logic reference_probe;
+    logic [9:0] bucket;
 
     // LO PLL, 25 MHz in, VCO at 500 MHz
     (* BEL = "X1/Y4/EHXPLL_UL", FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "100",
@@ -96,11 +99,37 @@ module clocktest_top #(
         .LOCK(rf_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
 
-    // Edge clocks of banks 3 and 2
+    // Edge clocks of banks 3 and 2. With one gearbox buffer the bank 3
+    // buffer has no load and synthesis drops it.
+    logic clk_edge_own_b3;
+
     (* BEL = "X126/Y47/ECLKSYNC0_BK3" *)
-    ECLKSYNCB edge_sync_bank3 (.ECLKI(clk_pll_op), .STOP(resync_stop), .ECLKO(clk_edge_b3));
+    ECLKSYNCB edge_sync_bank3 (.ECLKI(clk_pll_op), .STOP(resync_stop), .ECLKO(clk_edge_own_b3));
     (* BEL = "X126/Y46/ECLKSYNC0_BK2" *)
     ECLKSYNCB edge_sync_bank2 (.ECLKI(clk_pll_op), .STOP(resync_stop), .ECLKO(clk_edge_b2));
+
+    assign clk_edge_b3 = GEARBOX_BUFFERS == 1 ? clk_edge_b2 : clk_edge_own_b3;
+
+    // Replica divider on the gearbox edge clock, on a primary clock
+    logic replica_probe;
+
+    generate
+        if (GEARBOX_BUFFERS == 1) begin : replica
+            logic clk_replica_divided, clk_replica, replica_sample, replica_back;
+
+            (* BEL = "X126/Y46/CLKDIV0" *)
+            CLKDIVF #(.DIV("2.0")) replica_divider (
+                .CLKI(clk_edge_b2), .RST(resync_stop), .ALIGNWD(1'b0), .CDIVX(clk_replica_divided)
+            );
+            DCCA replica_buffer (.CLKI(clk_replica_divided), .CE(1'b1), .CLKO(clk_replica));
+
+            always_ff @(posedge clk_replica) replica_sample <= bucket[0];
+            always_ff @(posedge clk_bunch) replica_back <= replica_sample;
+            assign replica_probe = replica_back;
+        end else begin : no_replica
+            assign replica_probe = 1'b0;
+        end
+    endgenerate
 
     // Bunch clock divider input
     generate
@@ -135,7 +164,6 @@ module clocktest_top #(
     // Bunch domain
     logic [2:0] lock_sync;
     logic [3:0] adc_bunch;
-    logic [9:0] bucket;
     logic [3:0] dac_word [3];
 
     always_ff @(posedge clk_bunch) begin
@@ -160,7 +188,7 @@ module clocktest_top #(
                            .D0(dac_word[2][0]), .D1(dac_word[2][1]), .D2(dac_word[2][2]),
                            .D3(dac_word[2][3]), .Q(dac_data[2]));
 
-    always_ff @(posedge clk_bunch) amp_enable <= lock_sync[2] & interlock_n[1] & ~reference_probe;
+    always_ff @(posedge clk_bunch) amp_enable <= lock_sync[2] & interlock_n[1] & ~reference_probe & ~replica_probe;
 
     // LO-derived outputs
     logic sdram_toggle, eth_toggle;

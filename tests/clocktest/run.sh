@@ -10,16 +10,17 @@ cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 here=$(dirname "$0")
 failures=0
 
-# case name, DIVIDER_SOURCE, REFERENCE_LOAD, expected outcome; CLOCKTEST_CASES replaces the list
-cases=${CLOCKTEST_CASES:-"planned:2:2:accept
-divider_after_bank3_sync:0:2:accept
-divider_from_pll:1:2:refuse:Failed to route arc 0.0 of net 'clk_divider_in'
-switch_without_load:2:0:refuse:Failed to route arc 0.0 of net 'clk_reference'"}
+# case name, DIVIDER_SOURCE, REFERENCE_LOAD, GEARBOX_BUFFERS, expected outcome; CLOCKTEST_CASES replaces the list
+cases=${CLOCKTEST_CASES:-"planned:2:2:1:accept
+buffer_per_bank:2:2:2:accept
+divider_after_bank3_sync:0:2:2:accept
+divider_from_pll:1:2:2:refuse:Failed to route arc 0.0 of net 'clk_divider_in'
+switch_without_load:2:0:1:refuse:Failed to route arc 0.0 of net 'clk_reference'"}
 
-echo "$cases" | while IFS=: read -r name divider load expect message; do
+echo "$cases" | while IFS=: read -r name divider load buffers expect message; do
     log="$out/$name"
     yosys -q -l "$log.synth.log" -p "read_slang --empty-blackboxes -v $cells \
-        -G DIVIDER_SOURCE=$divider -G REFERENCE_LOAD=$load $here/clocktest_top.sv; \
+        -G DIVIDER_SOURCE=$divider -G REFERENCE_LOAD=$load -G GEARBOX_BUFFERS=$buffers $here/clocktest_top.sv; \
         synth_ecp5 -top clocktest_top -json $log.json" >/dev/null 2>&1
     if [ $? -ne 0 ]; then
         echo "FAIL $name: synthesis failed, see $log.synth.log"
