@@ -230,7 +230,18 @@ module lfb_gearbox_step_copy (
     logic toggle_back;
     logic wrong_edge;
 
-    always_ff @(posedge clk_replica) toggle_replica <= toggle;
+    logic toggle_delayed;
+    logic toggle_replica_delayed;
+
+    // When the replica is in phase, both paths launch and capture on edges
+    // that nominally coincide, so their shortest delay must exceed the skew
+    // between the two clocks. Three kept LUTs on each path give that margin,
+    // and half a bunch period still bounds the longest (specification, Clock
+    // crossings).
+    lfb_delay_line toggle_line (.in(toggle), .out(toggle_delayed));
+    lfb_delay_line replica_line (.in(toggle_replica), .out(toggle_replica_delayed));
+
+    always_ff @(posedge clk_replica) toggle_replica <= toggle_delayed;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -239,7 +250,7 @@ module lfb_gearbox_step_copy (
             wrong_edge  <= 1'b0;
         end else begin
             toggle      <= ~toggle;
-            toggle_back <= toggle_replica;
+            toggle_back <= toggle_replica_delayed;
             wrong_edge  <= toggle_back ^ toggle;
         end
     end
@@ -251,6 +262,26 @@ module lfb_gearbox_step_copy (
         if (reset) late <= 1'b0;
         else       late <= ((late_copies[0] & late_copies[1]) | (late_copies[0] & late_copies[2]) |
                             (late_copies[1] & late_copies[2])) ^ retry;
+    end
+
+endmodule
+
+// Buffer chain of kept LUT4s
+module lfb_delay_line #(
+    parameter int STAGES = 3
+) (
+    input  logic in,
+    output logic out
+);
+
+    logic [STAGES:0] stage;
+
+    assign stage[0] = in;
+    assign out      = stage[STAGES];
+
+    for (genvar i = 0; i < STAGES; i++) begin : buffer
+        (* keep *)
+        LUT4 #(.INIT(16'hAAAA)) lut (.A(stage[i]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(stage[i + 1]));
     end
 
 endmodule
