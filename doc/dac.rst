@@ -4,9 +4,9 @@ DAC end and clocks
 The DAC end (``lfb_dac``) takes the synthesizer's four samples per bunch
 cycle, delays the stream by the fine trim, gates it with the mute and sends it
 through fifteen ODDRX2F gearboxes, fourteen for the data bits and one for the
-forwarded ``dac_clk``. It runs on ``clk_bunch`` and needs no crossing, because
-the gearboxes' edge clocks and the bunch clock come from one PLL and one
-divider (``lfb_clocks``). The pins, banks and clock nets are in the pin and
+forwarded ``dac_clk``. The sample path runs on ``clk_bunch`` and needs no
+crossing, because the gearboxes' edge clock and the bunch clock come from one
+PLL and one divider (``lfb_clocks``). The pins, banks and clock nets are in the pin and
 bank plan.
 
 Sample path
@@ -42,18 +42,21 @@ slot 1,455 and code 0 from slot 1,456, which is ``4 (362 + 2)``.
 Gearbox resynchronization
 -------------------------
 
-The ODDRX2F gearboxes must start on a known edge of their edge clock. The
-timing unit requests a resynchronization in the 32nd cycle after every bunch
-reset, and the DAC end runs a sequence of ``GEARBOX_SEQUENCE`` (32) steps
-counted in three copies. Each copy's step is decoded into running, stop and
-reset and registered in that copy before the vote, so every action below
-follows its step by one cycle. ``edge_stop`` drives the STOP input of both
-gearbox ECLKSYNCBs and the reset drives the asynchronous RST of all fifteen
-ODDRX2F, and a decode of the counting register could pass through a wrong value
-when several of its bits change at once (from 31 to 0, or from 15 to 16). A
-majority of three flip-flops that change together is monotonic and cannot
-glitch. The output is silent while the sequence runs, and
-``gearbox_ready_copies`` is low, which withholds ready in the timing unit.
+The ODDRX2F gearboxes must start on a known edge of their edge clock. One
+ECLKSYNCB (``clocks.edge_sync_gearbox``, ECLKSYNC0 of bank 2) clocks all
+fifteen, bank 2 directly and bank 3 through its neighbour connection, so both
+banks stop and restart on the same edge. The timing unit requests a
+resynchronization in the 32nd cycle after every bunch reset, and the DAC end
+runs a sequence of ``GEARBOX_SEQUENCE`` (32) steps counted in three copies.
+Each copy's step is decoded into running, stop and reset and registered in
+that copy before the vote, so every action below follows its step by one
+cycle. ``edge_stop`` drives the buffer's STOP and the reset drives the
+asynchronous RST of all fifteen ODDRX2F and of the replica divider, and a
+decode of the counting register could pass through a wrong value when several
+of its bits change at once (from 31 to 0, or from 15 to 16). A majority of
+three flip-flops that change together is monotonic and cannot glitch. The
+output is silent while the sequence runs, and ``gearbox_ready_copies`` is low,
+which withholds ready in the timing unit.
 
 .. list-table:: Sequence steps
    :header-rows: 1
@@ -61,13 +64,46 @@ glitch. The output is silent while the sequence runs, and
    * - Steps
      - Action
    * - 1 to 19
-     - ``edge_stop`` high, both gearbox ECLKSYNCBs stopped
+     - ``edge_stop`` high, the gearbox edge clock stopped
    * - 4 to 11
-     - ODDRX2F reset, with the edge clocks stopped
+     - ODDRX2F and replica divider reset, with the edge clock stopped
    * - 20
-     - both edge clocks restart on the same bunch-clock edge
+     - the stop is released on the bunch-clock edge that ends the step, or
+       half a cycle later when the copies' release flag is set
+   * - 28
+     - phase check: a copy that sees the replica off the bunch clock goes back
+       to step 1 and flips its release flag
    * - 0
      - idle, ready
+
+The release reaches the buffer at a phase against its sampling edge that no
+tool here gives (Restart of the gearbox edge clock below), so the restart can
+land one edge-clock period early or late against the bunch clock. That would
+move every DAC sample by two slots (5 ns) against the bunch clock, and the
+carrier at every bucket centre by 225 degrees. The sequence therefore checks
+where the gearboxes started. The replica divider (``clocks.replica_divider``)
+is a CLKDIVF on the gearbox edge clock, reset with the ODDRX2F while that clock
+is stopped, so it starts on the same edge as they do. Its output
+``clk_replica`` is on a primary clock of its own. When the gearboxes started on
+the right edge, the replica's rising edges fall on the bunch clock's,
+otherwise on its falling edges.
+
+Each copy of the step decode compares the two. A flip-flop on the bunch clock
+toggles every cycle, a flip-flop on ``clk_replica`` samples it, and a second
+bunch-clock flip-flop samples that one. The returned value equals the toggle
+when the replica is in phase and differs from it when the replica is half a
+cycle off. A copy that sees the difference at step 28 loads step 1 and flips
+its release flag. With the flag set, a falling-edge flip-flop in each copy
+holds the stop for another half cycle, so the next release comes exactly one
+edge-clock period later and the restart lands on the other edge. An arrival
+clear of the buffer's sampling window therefore needs at most two rounds. An
+arrival inside the window lands on either edge at random, and the rounds repeat
+until the check passes. The flag is rewritten every cycle from the majority of
+the three copies, so an upset flag is repaired in the next cycle.
+
+The design rests on one assumed property of the device, that a CLKDIVF and an
+ODDRX2F released from reset while their edge clock is stopped both start on
+the first edge after the restart.
 
 The interlock pins pass one synchronizer per copy, which resets to the
 inactive level, so a bunch reset does not latch an interlock cause.
@@ -79,7 +115,7 @@ therefore stays locked through the sequence.
 Clocks
 ------
 
-``lfb_clocks`` holds both PLLs, the DCSC, the three ECLKSYNCBs, the divider,
+``lfb_clocks`` holds both PLLs, the DCSC, the two ECLKSYNCBs, both dividers,
 the power-on counter and every domain reset. The RF PLL takes its feedback from
 the divider output, so the bunch clock's rising edge is steered onto the RF
 reference whichever edge the divider started on. The clock-presence monitors of
@@ -92,8 +128,9 @@ Output timing budget
 
 Each DAC pair carries one bit per slot of 2.5 ns. ``dac_clk`` comes from an
 ODDRX2F of its own on the bank 3 edge clock, which also drives bits 10:0, so
-its edges leave the pins on the data transitions. Bits 13:11 leave bank 2 from
-the other gearbox edge clock (ECLKSYNC0 of bank 2). The converter must
+its edges leave the pins on the data transitions. Bits 13:11 leave bank 2,
+whose edge clock comes straight from the gearbox buffer, while bank 3's passes
+the neighbour connection. The converter must
 therefore take each bit half a slot after the clock edge, as the top-level
 testbench does. The project names no DAC part, so the converter's input timing
 is assumed. nextpnr does not model the delay of the edge-clock networks, so
@@ -160,44 +197,25 @@ would need another edge-clock buffer, and all four on the right side are in use
 (pin and bank plan, Clocks). The ODDRX2F data inputs are timed by nextpnr as
 part of ``clk_bunch``.
 
-Restart of the two edge clocks
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Restart of the gearbox edge clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``edge_stop``, the vote of the three copies' gearbox stop, drives STOP of both
-gearbox ECLKSYNCBs. Both buffers must restart on the same edge-clock edge,
-because a gearbox that starts one edge later can send its bits two slots off
-against the others. Each buffer takes STOP at one sampling edge per edge-clock
-period ``T_E`` = 5.0 ns. The release leaves a bunch-clock edge, and the bunch
-clock is the edge clock divided by two, so the release reaches buffer ``i`` a
-fixed time ``a_i = t_B + t_V + d_i`` after an edge-clock edge. Here ``t_B`` is
-the insertion of the bunch clock against the edge clock, ``t_V`` the delay
-from the bunch-clock edge through the stop copies and the vote to the driver
-of ``edge_stop``, and ``d_i`` the routed delay of ``edge_stop`` to the STOP
-pin of buffer ``i``.
+The release leaves a bunch-clock edge and reaches the buffer at
+``a = t_B + t_V + d`` after an edge-clock edge. Here ``t_B`` is the insertion
+of the bunch clock against the edge clock, ``t_V`` the delay from the
+bunch-clock edge through the stop copies and the vote, and ``d`` the routed
+delay of ``edge_stop`` to STOP. nextpnr gives ``d`` and ``t_V`` but not
+``t_B``, and the buffer's STOP timing is not published, so ``a`` cannot be
+placed against the sampling edge. The phase check above makes the result
+independent of ``a``. Because a single buffer takes the release, no skew
+between two arrivals remains to bound.
 
-Both buffers take the release at the same sampling edge when ``a_2`` and
-``a_3`` lie between the same two sampling edges, the earlier one at least the
-hold time after the first and the later one at least the setup time before
-the second. We assume a sampling window ``w`` (setup plus hold) of 0.5 ns and a
-skew ``s`` of 0.1 ns between the two buffers' edge-clock inputs, because the
-buffer's STOP timing is not published. The routed skew ``|d_2 - d_3|`` must
-then stay at or below ``T_E - w - s`` = 4.4 ns.
-
-The bound is necessary but not sufficient, because for any skew some arrival
-phase puts a sampling edge between the two arrivals. That phase rests on
-``t_B`` and on which edge the buffer samples, and no tool here gives either,
-so this page bounds the skew and leaves the phase open. The library model
-samples STOP on the falling edge of the edge clock.
-
-nextpnr treats the path from the bunch clock into STOP as a path to an
-unclocked endpoint and never checks it against the edge clock, so nextpnr
-alone fails no run on it. The delays of ``edge_stop`` to the STOP pins of
-``clocks.edge_sync_bank2`` and ``clocks.edge_sync_bank3`` are read from
-nextpnr's detailed net timings of the routed image (option
-``--detailed-timing-report``, which ``make pnr`` passes), and the
-largest difference between the figures of the two pins is compared with the
-bound. ``make pnr`` runs this check on every routed image and fails when the
-skew exceeds the bound.
+``tools/check_edge_restart.py`` reads the routed netlist and fails unless one
+ECLKSYNCB alone has a STOP that is not constant, its output clocks every
+ODDRX2F and the replica divider, the replica's RST is the net on every ODDRX2F
+RST, and the replica reaches a primary clock through a DCCA. ``make pnr`` runs
+it on every routed image. The paths between ``clk_bunch`` and ``clk_replica``
+are bounded as a clock crossing in the specification (Clock crossings).
 
 Verification
 ------------

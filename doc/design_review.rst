@@ -985,3 +985,77 @@ fourteenth routed run, without a routed image.
      - minor
      - None.
      - ``check-bands-cases`` (repair case)
+
+Gearbox restart
+---------------
+
+The restart of the gearbox edge clock was worked through again once its
+routed skew had been bounded, by following the release from the bunch-clock
+edge to the buffers' sampling edges. Both findings below changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Each bank had its own gearbox ECLKSYNCB, and the release reached them
+       0.855 ns apart on the fifteenth routed run. With a 0.5 ns sampling
+       window and 0.1 ns of clock skew, the two buffers take the release on
+       different edges for about 29 % of the possible bunch-clock insertions,
+       and bits 13:11 then leave two slots off the others until the next
+       bunch reset. No tool times it and nothing detects it at run time.
+     - serious
+     - One ECLKSYNCB clocks the gearboxes of both banks, bank 3 through the
+       neighbour connection, so one sampling point takes the release.
+     - ``tools/check_edge_restart.py`` in ``make pnr``; DAC end cases
+       ``restart_sweep`` (with the earlier two-buffer RTL failing it)
+   * - G2
+     - Even with one buffer, the release arrives at a phase against the
+       sampling edge that rests on the bunch clock's insertion, which no tool
+       here gives. A restart one edge-clock period off moves every sample by
+       two slots against the bunch clock, 225 degrees of the carrier.
+     - serious
+     - A replica CLKDIVF on the gearbox edge clock is reset with the ODDRX2F
+       while the clock is stopped and compared with the bunch clock at step
+       28. A wrong phase repeats the sequence with the release half a bunch
+       cycle later.
+     - DAC end cases ``restart_sweep`` and ``restart_window``; the planted
+       faults without the retry and without the late release
+   * - G3
+     - The replica shows the gearboxes' phase only if a CLKDIVF and an
+       ODDRX2F released from reset with their edge clock stopped both start
+       on the first edge after the restart. No document here states it for
+       the ODDRX2F.
+     - minor
+     - None. The DAC end page states it as the assumption the design rests
+       on, and the models follow it.
+     - not covered
+   * - G4
+     - The replica check times two paths between ``clk_bunch`` and
+       ``clk_replica`` with an assumed skew between the two primary clocks,
+       because nextpnr does not model the clock networks.
+     - minor
+     - None. The specification bounds both paths with the assumed skew
+       marked (Clock crossings).
+     - ``make check-crossings``
+   * - G5
+     - A replica that never agrees (its clock missing, for example) repeats
+       the sequence without end. The output stays silent and ready stays
+       low, but no flag names the cause.
+     - minor
+     - None.
+     - not covered
+   * - G6
+     - The stop now passes two LUT levels, each copy's OR of its early and
+       late stop and then the vote. The OR holds high across the early fall
+       only if a LUT does not glitch when one input changes and its output
+       stays the same.
+     - minor
+     - None. The netlist check allows exactly this second level in front of
+       STOP and no other.
+     - ``check-gearbox-controls-cases``

@@ -70,7 +70,7 @@ Clocks
 The top level must give the clock nets the names in the clock table, because
 the FREQUENCY lines of the LPF refer to them. ``clocks.clk_edge`` is the CLKOP net of
 the RF PLL, ahead of the edge-clock buffers. nextpnr derives the constraints
-of the three ECLKSYNCB outputs from it, so they need no line of their own.
+of the two ECLKSYNCB outputs from it, so they need no line of their own.
 The bunch and edge clocks are constrained 10% above their true rates, to
 cover the open-loop drift of the RF PLL between an RF loss and the switch to
 the LO.
@@ -88,11 +88,17 @@ design (the clock-structure run in ``runs/``). It is built as follows:
   reference must also clock at least five flip-flops (the reference monitor
   counter does this), because nextpnr marks a DCSC output as a global only
   when it has clock loads. Without them the route to CLKI fails.
-* The RF PLL's CLKOP (``clocks.clk_edge``, 200 MHz) drives three ECLKSYNCB. The two
-  in ECLKSYNC0 of banks 3 and 2 clock the ODDRX2F of the DAC and are the ones
-  stopped while the gearbox is resynchronized. The third, ECLKSYNC1 of bank 3,
-  is never stopped and feeds the CLKDIVF (CLKDIV1 on the right side), whose
-  output is ``clk_bunch``.
+* The RF PLL's CLKOP (``clocks.clk_edge``, 200 MHz) drives two ECLKSYNCB.
+  ECLKSYNC0 of bank 2 clocks the ODDRX2F of the DAC and is stopped while the
+  gearbox is resynchronized. It drives bank 2's ECLK0 directly and bank 3's
+  ECLK0 through the neighbour connection between the two banks, which nextpnr
+  routes when one buffer has loads in both banks. ECLKSYNC1 of bank 3 is never
+  stopped and feeds the bunch divider (CLKDIVF, CLKDIV1 on the right side),
+  whose output is ``clk_bunch``.
+* The replica divider (CLKDIV0 on the right side) takes the gearbox edge clock
+  and reaches a primary clock, ``clk_replica``, through a DCCA that the design
+  instantiates, so that it is distributed like ``clk_bunch`` rather than on
+  general routing.
 * The RF PLL uses user-clock feedback (``FEEDBK_PATH="USERCLOCK"``) from
   ``clk_bunch`` itself, so the phase of the divided clock is locked to the RF
   reference. Because the divider's edge clock is never stopped, the feedback
@@ -101,9 +107,10 @@ design (the clock-structure run in ``runs/``). It is built as follows:
 A CLKDIVF cannot take its input straight from a PLL output. Its clock input
 on the right side comes only from the bank 2 or bank 3 edge-clock nets, which
 are driven by ECLKSYNCB outputs (CLKDIV0 from ECLK0, CLKDIV1 from ECLK1).
-That is why the divider needs an ECLKSYNCB of its own. Note that all four
-right-side ECLKSYNCB are then in use, because nextpnr routes the feedback from
-the divider output to the PLL's CLKFB through the idle ECLKSYNC1 of bank 2.
+That is why the bunch divider needs an ECLKSYNCB of its own, and both
+right-side CLKDIVF are in use. nextpnr routes the feedback from the divider
+output to the PLL's CLKFB through the idle ECLKSYNC1 of bank 2, and ECLKSYNC0
+of bank 3 is left free.
 
 Routed crossing check
 ~~~~~~~~~~~~~~~~~~~~~

@@ -496,10 +496,15 @@ the pin and bank plan, section Clocks.
      - 110
      - 10 %, for the open-loop drift
    * - edge (``clk_edge``)
-     - RF PLL CLKOP, to the ODDRX2F through ECLKSYNC0 of banks 3 and 2
+     - RF PLL CLKOP, to the ODDRX2F of banks 2 and 3 through ECLKSYNC0 of bank 2
      - 200
      - 220
      - 10 %, for the open-loop drift
+   * - replica (``clk_replica``)
+     - CLKDIVF, divide by 2 of the gearbox edge clock, through a DCCA
+     - 100
+     - 110
+     - 10 %, as the bunch clock
    * - adc (``adc_clk``)
      - ADC data clock on PCLKT6_0
      - 100
@@ -545,8 +550,10 @@ edge itself is locked to the RF and every restart lands on the same phase.
 A CLKDIVF on the right side can only be clocked from an edge-clock net, and only
 an ECLKSYNCB drives those (run record Clock-structure run). The divider
 therefore has its own ECLKSYNCB (ECLKSYNC1 of bank 3), which is never stopped.
-Only the two gearbox buffers are stopped when the gearbox is resynchronized, so
-the bunch clock and the PLL feedback keep running through it.
+Only the gearbox buffer is stopped when the gearbox is resynchronized, so the
+bunch clock and the PLL feedback keep running through it. The replica divider
+on the gearbox edge clock tells the DAC end whether the gearboxes restarted in
+phase with the bunch clock (DAC end page, Gearbox resynchronization).
 
 The RF PLL's reference passes through a DCSC in plain multiplexer mode, because
 its glitchless modes wait for an edge of the clock being left, and a stopped RF
