@@ -116,18 +116,25 @@ back from every clocked input through the logic to the cells that launch it.
 An input reached from another domain must match a pattern in
 ``constraints/crossings.txt``, and each pattern there names its row of the
 clock crossings table of the specification or of the recorder page and its
-bound kind (``sync``, ``held N`` with its payload registers, or
-``async-reset``). A pattern matches the cell or the nets on its outputs, so
-``request_chain[0]`` finds the first stage whatever the packer named the
-flip-flop. The arrival is read from nextpnr's detailed net timings and
-compared with the specification's routed bound (Clock crossings, Routed
-bound). ``--list`` writes every crossing with its kind, arrival and bound.
+bound kind (``sync``, ``held N`` with its payload registers,
+``async-reset``, or ``phase S`` with the assumed skew ``S``). A pattern
+matches the cell or the nets on its outputs, so ``request_chain[0]`` finds the
+first stage whatever the packer named the flip-flop. The arrival is read from
+nextpnr's detailed net timings and compared with the specification's routed
+bound (Clock crossings, Routed bound). A ``phase`` endpoint also needs the
+earliest arrival, and the setup and hold of its flip-flop come from the
+Trellis timing database. ``--list`` writes every crossing with its kind,
+arrival and bound.
 nextpnr does not time the read data of a LUT RAM against its write clock, so
 for a LUT RAM FIFO we add 0.717 ns (SDPRAME, WCK to F, speed grade 8 in the
 Trellis timing database) to the largest arrival at the read-side endpoint.
 That figure overstates the path whenever the endpoint has longer read-side
 paths that do not pass the RAM. Paths from pins, the control inputs of the
-clock cells and the inside of a dual-clock block RAM are not checked.
+clock cells and the inside of a dual-clock block RAM are not checked. The RST
+of a CLKDIVF is the exception. It is taken as an input clocked by the
+divider's CLKI, as the RST of an ODDRX2F is taken on SCLK. A list entry that
+matches no crossing of the image is printed as a note and does not fail the
+check.
 
 Floorplan bands
 ---------------

@@ -603,9 +603,13 @@ Clock crossings
 ~~~~~~~~~~~~~~~
 
 The bunch and edge clocks come from one PLL and one divider, so the gearbox is
-not a crossing. Every other path between two clocks is listed below. A
-per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
-``copy_c``, voted on the far side.
+not a crossing. The replica clock (``clk_replica``) is the gearbox edge clock
+divided by two in a CLKDIVF of its own and put on a primary clock through a
+DCCA. It runs at the bunch clock's frequency, in phase with it or half a
+period off, but nextpnr times it as a clock of its own, and the crossing list
+gives it a domain of its own (replica). Every other path between two clocks is
+listed below. A per-copy synchronizer is a two-flop chain in each of
+``copy_a``, ``copy_b`` and ``copy_c``, voted on the far side.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -669,6 +673,16 @@ per-copy synchronizer is a two-flop chain in each of ``copy_a``, ``copy_b`` and
      - DCSC
      - reference selection
      - voted select of the DCSC in multiplexer mode, after the mute
+   * - bunch
+     - replica
+     - replica check toggle (``toggle`` into ``toggle_replica`` of each
+       gearbox step copy)
+     - plain flip-flop, no synchronizer, under the ``phase`` bound
+   * - replica
+     - bunch
+     - replica check sample (``toggle_replica`` into ``toggle_back`` of the
+       same copy)
+     - plain flip-flop, no synchronizer, under the ``phase`` bound
    * - eth_rx
      - control
      - received frames, filled-slot pointer, writer ready
@@ -752,10 +766,10 @@ Routed bound
 Every routed path from a clocked cell of one domain to a listed crossing
 endpoint of another must arrive within the bound of the endpoint's kind. The
 arrival counts the clock-to-output of the launching cell and every routing and
-logic delay up to the endpoint, the periods are those of the LPF, and no bound
-subtracts the capturing flop's setup time. The crossing list gives each
-endpoint pattern its kind, and where several patterns fit one endpoint the
-smallest bound applies.
+logic delay up to the endpoint, and the periods are those of the LPF. Only the
+``phase`` bound counts the capturing flop's setup and hold times. The crossing
+list gives each endpoint pattern its kind, and where several patterns fit one
+endpoint the smallest bound applies.
 
 .. list-table:: Routed bound by kind
    :header-rows: 1
@@ -775,6 +789,11 @@ smallest bound applies.
    * - ``async-reset``
      - asynchronous LSR of a reset synchronizer stage
      - one period of the receiving clock
+   * - ``phase S``
+     - a rising-edge flip-flop that samples one on another clock of the same
+       period and a known phase, with no synchronizer (the replica check)
+     - latest arrival plus setup within half the receiving period less ``S``,
+       earliest arrival later than ``S`` plus hold
 
 The ``sync`` bound keeps the bits of a Gray pointer within one sampling period
 of each other, so the far side never sees two of them change in one sample.
@@ -805,10 +824,71 @@ the release, so every stage must see the release within one receiving
 period. For example, the release of the power-on reset into the adc domain
 must arrive within 10 ns.
 
+The replica check (DAC end page, Gearbox resynchronization) takes ``toggle``
+from the bunch clock into ``toggle_replica`` on the replica clock, and that
+back into ``toggle_back`` on the bunch clock, with no synchronizer on either
+path. The two clocks have one period ``T`` and lie either in phase or half a
+period apart, so we time each path as a path within one clock whose edges may
+be skewed by up to ``S`` at these flip-flops. In phase, the receiving edge
+that comes with the launching edge must still take the old value, so the
+earliest arrival must be later than ``S`` plus the hold time. Half a period
+apart, the new value must be set up for the receiving edge half a period after
+the launch, so the latest arrival plus the setup time must stay within
+``T/2 - S``. ``T`` is the period of the constraint, 9.091 ns at 110 MHz, so
+``T/2`` is 4.545 ns.
+
+.. list-table:: Figures of the phase bound
+   :header-rows: 1
+
+   * - Figure
+     - Value (ns)
+     - Source
+   * - skew ``S`` between ``clk_bunch`` and ``clk_replica`` at these
+       flip-flops
+     - 0.5
+     - assumed, because nextpnr does not model the clock networks
+   * - clock-to-output of a slice flip-flop
+     - 0.329 to 0.395
+     - Trellis timing database, speed grade 8 (SLOGICB, CLK to Q0 and Q1),
+       included in nextpnr's arrivals
+   * - setup of M and DI
+     - 0
+     - Trellis timing database, speed grade 8 (SLOGICB)
+   * - hold of M and DI
+     - 0.232
+     - Trellis timing database, speed grade 8 (SLOGICB), the largest figure
+       of either flip-flop of the slice
+
+The latest arrival must then be at most 4.545 - 0.5 - 0 = 4.045 ns, and the
+earliest must be later than 0.5 + 0.232 = 0.732 ns. The earliest and latest
+arrivals are nextpnr's minimum and maximum. On a direct path between two
+flip-flops they share one routed delay and differ only by the clock-to-output
+spread. The check reads setup and hold from
+the database itself, and it fails a phase endpoint when a figure is missing,
+when the report has no minimum arrival (nextpnr without hold analysis), or
+when either end is not a rising-edge slice flip-flop. The crossing list
+carries ``S`` with each entry (``phase 0.5``).
+
+The hold bound is the harder one. A flip-flop that feeds the M input of a
+neighbour arrives after about 0.64 ns at the earliest in the routed images we
+have, so a ``toggle_replica`` placed next to its ``toggle`` can fail it (run
+record Clock crossings of the fourteenth routed image, section Replica clock).
+
 The control inputs of the clock cells (DCSC select, ECLKSYNCB stop, PLL reset),
 the PLL LOCK outputs and the paths from pins are not clocked launches and are
 not covered by these bounds, and the gearbox's ``edge_stop`` has its own skew
 bound on the DAC end page.
+
+The RST of the replica divider is driven from the bunch clock by the gearbox
+reset vote, like the RST of every ODDRX2F. The check takes an ODDRX2F's RST
+(the LSR of its IOLOGIC) as an input clocked by SCLK, and it takes the
+divider's RST in the same way, as an input clocked by the divider's CLKI. That
+clock is the gearbox edge clock, which is in the bunch domain, so neither
+reset is a crossing and neither has an entry or a bound. A reset launched from
+another domain would be a crossing with no routed arrival, which fails the
+check. nextpnr times the ODDRX2F's RST against the bunch clock and takes the
+divider's RST as an unclocked endpoint. Both resets are released while the
+edge clock is stopped.
 
 Resets
 ------

@@ -279,3 +279,116 @@ On seed 3 the release of the power-on reset from
 synchronizer (``clocks.eth_tx_reset_sync``) at 8.07 to 8.18 ns against one
 eth_tx period of 8.0 ns. The path runs from a control-domain counter through
 the vote into three stripes, and nothing in the placement keeps it short.
+
+Replica clock
+-------------
+
+The gearbox restart adds ``clk_replica``, and the replica check crosses
+between it and the bunch clock with two flip-flops per copy and no
+synchronizer. The check now has the ``phase`` bound for them, with an earliest
+arrival as well as a latest one (specification, Routed bound), and it takes
+the RST of a CLKDIVF as an input on the divider's CLKI, as it takes the RST of
+an ODDRX2F on SCLK.
+
+We ran the new check and list on the routed image of seed 1 of the fifteenth
+routed run, which has no replica clock::
+
+    python3 tools/check_crossings.py <seed1 folder of that run> --list crossings.tsv
+
+It took 13 s and 0.73 GB and passed. Its output is the same as that of the
+previous check and list, line for line, apart from three notes that the
+replica entries match no crossing of this image. The first eight columns of
+the two crossing lists are identical. A list entry that matches nothing is
+only noted, so an image without the replica passes, while replica endpoints
+that lost their names would show as unlisted crossings and fail.
+
+.. list-table:: Seed 1 of the fifteenth routed run, previous and new check
+   :header-rows: 1
+
+   * - Figure
+     - Previous
+     - New
+   * - distinct endpoints, unlisted, over bound
+     - 4,095, 0, 0
+     - 4,095, 0, 0
+   * - least slack ``sync``, ``held 2``, ``async-reset`` (ns)
+     - 3.230, 6.964, 0.806
+     - 3.230, 6.964, 0.806
+   * - notes of unused list entries
+     - 0
+     - 3
+   * - result
+     - passed
+     - passed
+
+No routed image of the whole design with the replica clock was available.
+To see the clock in a routed netlist we placed and routed ``lfb_clocks`` and
+``lfb_dac`` alone, with registers in place of the datapath and the timing
+unit and without bands::
+
+    sh tests/cases/crossings/replica_image/run.sh build/replica_image/seed1
+
+Synthesis took 7 s and nextpnr about 10 s and 0.35 GB per seed. The first run
+failed on all three ``toggle_back`` endpoints::
+
+    check-crossings: FAIL: dac.steps.copy_a.toggle_replica_TRELLIS_FF_DI.M is listed
+    (constraints/crossings.txt:155, row specification | bunch | replica | replica check toggle ...)
+    but crosses replica -> bunch from dac.steps.copy_a.toggle_replica_TRELLIS_FF_Q
+
+Synthesis names the ``toggle_back`` flip-flop after its D net and leaves its Q
+net unnamed, so only the bunch-to-replica pattern matched it. The synthesized
+netlist of the whole design names it the same way, and the list now carries
+``toggle_replica_TRELLIS_FF_DI`` under the replica-to-bunch row. We then ran
+four seeds.
+
+.. list-table:: Replica check on the clocks and DAC end alone
+   :header-rows: 1
+
+   * - Seed
+     - Earliest, bunch to replica (ns)
+     - Earliest, replica to bunch (ns)
+     - Latest of the six (ns)
+     - Result
+   * - 1
+     - 0.848
+     - 0.842
+     - 0.941
+     - passed
+   * - 2
+     - 0.719
+     - 0.787
+     - 0.922
+     - failed
+   * - 3
+     - 0.842
+     - 0.842
+     - 0.939
+     - passed
+   * - 4
+     - 0.842
+     - 0.848
+     - 0.941
+     - passed
+
+The latest arrivals leave over 3 ns to the bound of 4.045 ns. The earliest
+come within 0.11 ns of the hold bound of 0.732 ns, and on seed 2 the placer
+put ``toggle_replica`` of copy B next to its ``toggle``, which arrives at
+0.719 ns and fails. On the old image, 2,007 of the 13,988 paths from a
+flip-flop straight into the M input of another on the same clock arrive at
+0.732 ns or earlier, the earliest at 0.639 ns. Nothing in the flow keeps the
+two flip-flops of the replica check apart, so the whole image can fail in the
+same way, and we have not changed the design for it.
+
+The case suite passed all 23 cases and the missing input (10 s). The new
+cases are a good replica check, a path over the phase bound, one under the
+hold bound, a missing minimum arrival, a missing skew, a missing hold figure,
+two clocks of different periods and a divider reset from the control domain.
+We planted three faults in copies of the check. With a hold comparison that
+never fails, ``phase_too_short`` was accepted. With a bound of the whole
+period instead of half, ``phase_too_long`` was accepted. With the divider's
+RST left out of the timing model, ``divider_reset_foreign`` was accepted. The
+suite failed on each.
+
+The check has not run on a routed image of the whole design with the replica
+clock. The skew of 0.5 ns between the two clock networks is assumed, and the
+clocks and DAC end alone were placed without the copies' bands.

@@ -112,7 +112,12 @@ def read_kind(text, where):
     if len(words) == 4 and words[0] == "held" and words[1].isdigit() and int(words[1]) >= 1 and words[2] == "from":
         return {"kind": "held", "name": "held " + words[1], "periods": int(words[1]),
                 "payload": [glob_regex(pattern) for pattern in words[3].split(",") if pattern]}
-    raise CheckError("%s: unknown bound kind '%s' (sync, async-reset or held N from PATTERN[,PATTERN])"
+    if words and words[0] == "phase":
+        if len(words) != 2 or not re.match(r"^[0-9]+(\.[0-9]+)?$", words[1]):
+            raise CheckError("%s: a phase bound needs the assumed skew between its two clocks in ns "
+                             "(phase S), not '%s'" % (where, text))
+        return {"kind": "phase", "name": "phase " + words[1], "skew": float(words[1])}
+    raise CheckError("%s: unknown bound kind '%s' (sync, async-reset, held N from PATTERN[,PATTERN] or phase S)"
                      % (where, text))
 
 
@@ -167,9 +172,9 @@ def read_list(lines, source, tables):
     return domains, entries
 
 
-# Write clock to read data of a LUT RAM, which nextpnr does not time
+# Cell figures of the Trellis timing database for the speed grade
 
-def trellis_lutram_delay(database):
+def trellis_cells(database):
     candidates = [database] if database else []
     ecppack = shutil.which("ecppack")
     if ecppack:
@@ -182,14 +187,37 @@ def trellis_lutram_delay(database):
     else:
         raise CheckError("no Trellis timing database (ECP5/timing/%s/cells.json) under %s"
                          % (SPEED_GRADE, ", ".join(candidates)))
-    with open(path) as handle:
-        cells = json.load(handle)
+    try:
+        with open(path) as handle:
+            return json.load(handle), path
+    except (OSError, ValueError) as error:
+        raise CheckError("cannot read %s: %s" % (path, error))
+
+
+# Write clock to read data of a LUT RAM, which nextpnr does not time
+def lutram_delay(cells, source):
     delays = [value for entry in cells.get("SDPRAME", [])
               if entry.get("type") == "IOPath" and entry.get("from_pin") == "WCK"
               for value in entry.get("rising", []) + entry.get("falling", [])]
     if not delays:
-        raise CheckError("%s has no WCK to F delay of SDPRAME" % path)
-    return max(delays) / 1000.0, path
+        raise CheckError("%s has no WCK to F delay of SDPRAME" % source)
+    return max(delays) / 1000.0
+
+
+# Setup and hold of a slice flip-flop input on its rising clock edge. A
+# TRELLIS_FF may sit in either half of the slice, so the larger figure of
+# DI0 and DI1 (M0 and M1) is taken, at the slowest of the three corners.
+def slice_setup_hold(cells, port):
+    pins = {port + "0", port + "1"} if port in ("DI", "M") else {port}
+    setup, hold = [], []
+    for entry in cells.get("SLOGICB", []):
+        if entry.get("type") == "SetupHold" and entry.get("pin") in pins \
+                and entry.get("clock") == ["posedge", "CLK"]:
+            setup += entry.get("setup", [])
+            hold += entry.get("hold", [])
+    if not setup or not hold:
+        return None
+    return max(setup) / 1000.0, max(hold) / 1000.0
 
 
 # Routed netlist
@@ -305,6 +333,12 @@ class Netlist:
         params = cell.get("parameters", {})
         if kind == "TRELLIS_FF":
             return {port: "CLK" for port in ("DI", "M", "CE", "LSR")}, {"Q": "CLK"}
+        # A divider's RST is taken on its input clock, as an ODDRX2F's RST
+        # (LSR of its IOLOGIC) is taken on SCLK. From the bunch domain into
+        # an edge-clock divider it is then no crossing. From another domain
+        # it is one that nextpnr gives no clocked arrival, which fails.
+        if kind == "CLKDIVF":
+            return {"RST": "CLKI"}, {}
         if kind == "TRELLIS_COMB" and str(params.get("MODE", "")).strip() == "DPRAM":
             return {port: "WCK" for port in ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE")}, {"F": "WCK"}
         if kind == "DP16KD":
@@ -342,6 +376,14 @@ class Netlist:
             return None
         clock, period = self.clock(bit)
         return clock, period, self.net_name(bit), self.edge(name, clock_port)
+
+    # Report events of a clock port under every name of its net. A clock
+    # net that the design's own DCCA drives (clk_replica) keeps all its
+    # hierarchical names, and the report may use another than net_name().
+    def clock_events(self, name, clock_port):
+        bit = self.pin(name, clock_port)
+        edge = self.edge(name, clock_port)
+        return {"%s %s" % (edge, net) for net in self.names.get(bit, [])} | {"%s %s" % (edge, self.net_name(bit))}
 
     # Launching clocks of a net: key (clock, lutram) to one source cell
     def launch(self, bit):
@@ -445,11 +487,11 @@ def load_inputs(path):
     return inputs
 
 
-# Arrival at every endpoint: (capture event, largest arrival, launch event of the
-# first entry). nextpnr gives an endpoint one entry per launch clock and names the
-# launch clock of a net's first entry only. Every endpoint of a net inherits its
-# launch clocks from the net's driver in the same order, so that name holds for
-# the first entry of each endpoint of the net.
+# Arrival at every endpoint: (capture event, smallest and largest arrival,
+# launch event of the first entry). nextpnr gives an endpoint one entry per
+# launch clock and names the launch clock of a net's first entry only. Every
+# endpoint of a net inherits its launch clocks from the net's driver in the
+# same order, so that name holds for the first entry of each endpoint of the net.
 def arrivals(report):
     nets = report.get("detailed_net_timings")
     if not isinstance(nets, list):
@@ -461,15 +503,20 @@ def arrivals(report):
             if not (isinstance(delay, list) and len(delay) == 2 and all(isinstance(x, (int, float)) for x in delay)):
                 raise CheckError("net %s: delay to %s.%s is not a [min, max] pair"
                                  % (net.get("net"), endpoint.get("cell"), endpoint.get("port")))
+            # Without hold analysis nextpnr leaves the minimum at its initial
+            # value, far above the maximum, so such a minimum is taken as missing
+            shortest = delay[0] if delay[0] <= delay[1] else None
             found[(endpoint.get("cell"), endpoint.get("port"))].append(
-                (endpoint.get("event", ""), delay[1], net.get("event", "")))
+                (endpoint.get("event", ""), shortest, delay[1], net.get("event", "")))
     return found
 
 
 # Why an entry's bound kind does not apply to a crossing, or None when it does.
 # A held bound needs every launch of the crossing's clock into the endpoint to
-# be a payload named by one of the held entries that list the endpoint.
-def kind_refusal(entry, directed, netlist, cell, port, crossing):
+# be a payload named by one of the held entries that list the endpoint. A
+# phase bound is derived for rising-edge flip-flops on two clocks of one
+# period, and needs the capturing flip-flop's setup and hold figures.
+def kind_refusal(entry, directed, netlist, cell, port, crossing, figures):
     if entry["kind"] == "async-reset":
         cell_params = netlist.cells[cell].get("parameters", {})
         if netlist.cells[cell]["type"] != "TRELLIS_FF" or port != "LSR":
@@ -486,16 +533,42 @@ def kind_refusal(entry, directed, netlist, cell, port, crossing):
                                     for name in netlist.register_names(source)))
         if others:
             return "launched by %s, which is not a held payload of this entry" % others[0]
+    if entry["kind"] == "phase":
+        cells, database = figures
+        launch_domain = netlist.domains[crossing["launch_clock"]]
+        sources = sorted(source for clock, source in netlist.sources(netlist.pin(cell, port))
+                         if netlist.domains[clock] == launch_domain)
+        for name in [cell] + sources:
+            if netlist.cells[name]["type"] != "TRELLIS_FF" or netlist.edge(name, "CLK") != "posedge":
+                return "%s is not a rising-edge flip-flop" % name
+        launch_period = netlist.periods[crossing["launch_clock"]]
+        if abs(launch_period - crossing["capture_period"]) > 1e-6:
+            return "its clocks have periods of %.3f and %.3f ns" % (launch_period, crossing["capture_period"])
+        found = slice_setup_hold(cells, port)
+        if found is None:
+            return "%s has no setup and hold figure of SLOGICB for %s" % (database, port)
+        crossing["setup"], crossing["hold"] = found
     return None
 
 
-# Bound of an entry's kind for one crossing
+# Bound of an entry's kind for one crossing, on the largest arrival
 def entry_bound(entry, crossing):
     if entry["kind"] == "held":
         return entry["periods"] * crossing["capture_period"]
     if entry["kind"] == "async-reset":
         return crossing["capture_period"]
+    if entry["kind"] == "phase":
+        return crossing["capture_period"] / 2 - entry["skew"] - crossing["setup"]
     return crossing["bound"]
+
+
+# Least margin of a crossing on either of its bounds
+def slack(crossing):
+    margin = crossing["bound"] - crossing["delay"]
+    if crossing.get("floor") is not None:
+        shortest = crossing["shortest"]
+        margin = min(margin, shortest - crossing["floor"] if shortest is not None else float("-inf"))
+    return margin
 
 
 def check(args):
@@ -518,7 +591,11 @@ def check(args):
         except OSError as error:
             raise CheckError("cannot read %s: %s" % (args.crossings, error))
         domains, entries = read_list(lines, args.crossings, tables)
-    lutram_delay, database = trellis_lutram_delay(args.trellis_db)
+    if "trellis_cells" in inputs:
+        cells, database = inputs["trellis_cells"], args.image + " (trellis_cells)"
+    else:
+        cells, database = trellis_cells(args.trellis_db)
+    lutram_read = lutram_delay(cells, database)
     timings = arrivals(inputs["report"])
     netlist = Netlist(inputs["routed"], lpf_nets, lpf_ports, domains)
 
@@ -541,7 +618,9 @@ def check(args):
             if not foreign:
                 continue
             event = "%s %s" % (capture_edge, capture_net)
-            here = [(delay, launch) for seen, delay, launch in timings.get((name, port), []) if seen == event]
+            events = netlist.clock_events(name, clock_port)
+            here = [(shortest, delay, launch) for seen, shortest, delay, launch in timings.get((name, port), [])
+                    if seen in events]
             for (clock, lutram), source in sorted(foreign.items()):
                 launch_domain = domains[clock]
                 crossing = {
@@ -556,9 +635,9 @@ def check(args):
                 # A LUT RAM launch is not timed by nextpnr at all. Its read
                 # data reach the endpoint on the read side's own paths, so the
                 # largest arrival plus the write clock to read data bounds it.
-                candidates = [delay for delay, _ in here]
+                candidates = [(shortest, delay) for shortest, delay, _ in here]
                 if here and not lutram:
-                    first = netlist.event_domain(here[0][1])
+                    first = netlist.event_domain(here[0][2])
                     if first != launch_domain:
                         candidates = candidates[1:]
                     elif len({key[0] for key in launches if domains[key[0]] == launch_domain}) == 1:
@@ -567,7 +646,9 @@ def check(args):
                     failures.append("%s from %s: no routed arrival from %s in the report for event '%s'"
                                     % (crossing["endpoint"], source, launch_domain, event))
                     continue
-                crossing["delay"] = max(candidates) + (lutram_delay if lutram else 0.0)
+                crossing["delay"] = max(delay for _, delay in candidates) + (lutram_read if lutram else 0.0)
+                shortest = [value for value, _ in candidates]
+                crossing["shortest"] = None if lutram or None in shortest else min(shortest)
                 crossing["shared"] = len(candidates) > 1
                 crossings.append(crossing)
 
@@ -587,7 +668,7 @@ def check(args):
         directed = [entry for entry in matches if launch_domain in entry["from"] and capture_domain in entry["to"]]
         fitting, refusals = [], []
         for entry in directed:
-            reason = kind_refusal(entry, directed, netlist, cell, port, crossing)
+            reason = kind_refusal(entry, directed, netlist, cell, port, crossing, (cells, database))
             if reason:
                 refusals.append("%s (%s): %s" % (entry["where"], entry["name"], reason))
             else:
@@ -597,6 +678,8 @@ def check(args):
         if fitting:
             crossing["bound"], entry = min(fitting, key=lambda item: item[0])
             crossing["row"], crossing["kind"] = entry["row"], entry["name"]
+            if entry["kind"] == "phase":
+                crossing["floor"] = entry["skew"] + crossing["hold"]
         else:
             crossing["row"] = None
             if matches:
@@ -611,21 +694,36 @@ def check(args):
         elif not fitting:
             failures.append("%s (%s -> %s) fits no bound kind of its entries: %s"
                             % (crossing["endpoint"], launch_domain, capture_domain, "; ".join(refusals)))
+        path = "%s -> %s: %s to %s" % (launch_domain, capture_domain, crossing["source"], crossing["endpoint"])
+        row = ", row " + crossing["row"] if crossing["row"] else ""
+        crossing["over"] = crossing["delay"] > crossing["bound"] or (
+            crossing.get("floor") is not None
+            and (crossing["shortest"] is None or crossing["shortest"] <= crossing["floor"]))
         if crossing["delay"] > crossing["bound"]:
-            failures.append("%s -> %s: %s to %s arrives at %.3f ns, over its bound of %.3f ns (%s%s)%s"
-                            % (launch_domain, capture_domain, crossing["source"], crossing["endpoint"],
-                               crossing["delay"], crossing["bound"], crossing["kind"],
-                               ", row " + crossing["row"] if crossing["row"] else "",
+            failures.append("%s arrives at %.3f ns, over its bound of %.3f ns (%s%s)%s"
+                            % (path, crossing["delay"], crossing["bound"], crossing["kind"], row,
                                " (largest arrival of several launch clocks)" if crossing["shared"] else ""))
+        if crossing.get("floor") is not None:
+            if crossing["shortest"] is None:
+                failures.append("%s has no minimum arrival in the report, which its %s bound needs (%s)"
+                                % (path, crossing["kind"], "LUT RAM launch" if crossing["lutram"]
+                                   else "nextpnr ran without hold analysis"))
+            elif crossing["shortest"] <= crossing["floor"]:
+                failures.append("%s arrives at %.3f ns at the earliest, not after its hold bound of %.3f ns (%s%s)"
+                                % (path, crossing["shortest"], crossing["floor"], crossing["kind"], row))
 
-    report_summary(crossings, entries, lutram_delay, database)
+    report_summary(crossings, entries, lutram_read, database)
     if args.list:
         with open(args.list, "w") as handle:
-            handle.write("from\tto\tsource\tendpoint\tkind\tarrival_ns\tbound_ns\trow\n")
+            handle.write("from\tto\tsource\tendpoint\tkind\tarrival_ns\tbound_ns\trow\tearliest_ns\thold_bound_ns\n")
             for crossing in sorted(crossings, key=lambda crossing: crossing["endpoint"]):
-                handle.write("%s\t%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s\n"
+                floor = crossing.get("floor")
+                handle.write("%s\t%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s\n"
                              % (crossing["pair"] + (crossing["source"], crossing["endpoint"], crossing["kind"],
-                                                    crossing["delay"], crossing["bound"], crossing["row"] or "")))
+                                                    crossing["delay"], crossing["bound"], crossing["row"] or "",
+                                                    "%.3f" % crossing["shortest"] if floor is not None
+                                                    and crossing["shortest"] is not None else "",
+                                                    "%.3f" % floor if floor is not None else "")))
     for message in failures:
         print("check-crossings: FAIL: %s" % message)
     if failures:
@@ -635,21 +733,21 @@ def check(args):
     return 0
 
 
-def report_summary(crossings, entries, lutram_delay, database):
+def report_summary(crossings, entries, lutram_read, database):
     pairs = defaultdict(list)
     for crossing in crossings:
         pairs[crossing["pair"]].append(crossing)
-    print("check-crossings: LUT RAM write clock to read data %.3f ns (SDPRAME WCK to F, %s)" % (lutram_delay, database))
+    print("check-crossings: LUT RAM write clock to read data %.3f ns (SDPRAME WCK to F, %s)" % (lutram_read, database))
     print("%-10s %-10s %9s %9s %9s %9s %9s %9s" % ("From", "To", "Endpoints", "Unlisted", "Over",
                                                      "Worst ns", "Bound ns", "Slack ns"))
     for pair in sorted(pairs):
         group = pairs[pair]
-        worst = max(group, key=lambda crossing: crossing["delay"] - crossing["bound"])
+        worst = min(group, key=slack)
         print("%-10s %-10s %9d %9d %9d %9.3f %9.3f %9.3f"
               % (pair[0], pair[1], len({c["endpoint"] for c in group}),
                  len({c["endpoint"] for c in group if c["row"] is None}),
-                 len({c["endpoint"] for c in group if c["delay"] > c["bound"]}),
-                 worst["delay"], worst["bound"], worst["bound"] - worst["delay"]))
+                 len({c["endpoint"] for c in group if c["over"]}),
+                 worst["delay"], worst["bound"], slack(worst)))
     kinds = defaultdict(list)
     for crossing in crossings:
         kinds[crossing["kind"]].append(crossing)
@@ -657,12 +755,20 @@ def report_summary(crossings, entries, lutram_delay, database):
     for kind in sorted(kinds):
         group = kinds[kind]
         print("%-12s %9d %9d %9.3f" % (kind, len({c["endpoint"] for c in group}),
-                                        len({c["endpoint"] for c in group if c["delay"] > c["bound"]}),
-                                        min(c["bound"] - c["delay"] for c in group)))
-    ranked = sorted(crossings, key=lambda crossing: crossing["bound"] - crossing["delay"])
+                                        len({c["endpoint"] for c in group if c["over"]}),
+                                        min(slack(c) for c in group)))
+    phased = sorted((c for c in crossings if c.get("floor") is not None), key=lambda c: c["endpoint"])
+    if phased:
+        print("Phase bounds (earliest, hold bound, latest, bound, in ns):")
+        for crossing in phased:
+            earliest = "%.3f" % crossing["shortest"] if crossing["shortest"] is not None else "none"
+            print("  %7s %7.3f %7.3f %7.3f  %s -> %s  %s to %s, %s"
+                  % (earliest, crossing["floor"], crossing["delay"], crossing["bound"], crossing["pair"][0],
+                     crossing["pair"][1], crossing["source"], crossing["endpoint"], crossing["kind"]))
+    ranked = sorted(crossings, key=slack)
     print("Smallest slack:")
     for crossing in ranked[:10]:
-        print("  %7.3f ns  %s -> %s  %s to %s, %s%s" % (crossing["bound"] - crossing["delay"], crossing["pair"][0],
+        print("  %7.3f ns  %s -> %s  %s to %s, %s%s" % (slack(crossing), crossing["pair"][0],
                                                         crossing["pair"][1], crossing["source"], crossing["endpoint"],
                                                         crossing["kind"], ", LUT RAM" if crossing["lutram"] else ""))
     for entry in entries:

@@ -20,7 +20,35 @@ CROSSINGS = [
     " | held 2 from register_bank.table_crossing.copy_?.request_held*",
     "clocks.*_sync.copy_?.*                specification | control, bunch, adc, sdram, eth_rx, eth_tx | one another"
     " | reset requests | async-reset",
+    "domain replica clk_replica",
 ]
+
+# Replica check. Synthesis names toggle_back's flip-flop after its D net, so
+# the bunch-to-replica pattern matches it too.
+REPLICA = [
+    "dac.steps.copy_?.toggle_replica*      specification | bunch | replica | replica check toggle | phase 0.5",
+    "dac.steps.copy_?.toggle_replica_TRELLIS_FF_DI*  specification | replica | bunch | replica check sample"
+    " | phase 0.5",
+]
+CROSSINGS += REPLICA
+NO_SKEW = CROSSINGS[:-2] + [line.replace("phase 0.5", "phase") for line in REPLICA]
+
+# Clocks of the real LPF, with the replica clock slower than the bunch clock
+SLOW_REPLICA = ['FREQUENCY NET "clocks.clk_edge" 220 MHZ;', 'FREQUENCY NET "clk_bunch" 110 MHZ;',
+                'FREQUENCY NET "clk_replica" 100 MHZ;', 'FREQUENCY NET "clk_control" 50 MHZ;',
+                'FREQUENCY PORT "adc_clk" 100 MHZ;']
+
+# Stand-in for the speed grade's cells.json with the LUT RAM read delay and
+# the DI figures of a slice flip-flop, but no figure for M
+NO_M_FIGURE = {
+    "SDPRAME": [{"type": "IOPath", "from_pin": "WCK", "to_pin": "F1",
+                 "rising": [708, 712, 717], "falling": [708, 712, 717]}],
+    "SLOGICB": [{"type": "SetupHold", "clock": ["posedge", "CLK"], "pin": "DI0",
+                 "setup": [0, 0, 0], "hold": [213, 222, 232]}],
+}
+
+# nextpnr's minimum arrival when it ran without hold analysis
+NO_MINIMUM = 2147483.647
 
 # A held pattern that also covers the synchronizer, which must keep its own bound
 BROAD_HELD = ("timing.sync_levels.*                  specification | control | bunch | RF fault"
@@ -48,18 +76,26 @@ class Image:
         self.cells[name] = {"type": kind, "parameters": parameters or {}, "attributes": {},
                             "port_directions": directions, "connections": connections}
 
+    # nextpnr puts a global buffer of its own on every clock except one that
+    # a DCCA of the design already drives (clk_replica)
+    @staticmethod
+    def clock_net(clock):
+        return clock if clock == "clk_replica" else "$glbnet$" + clock
+
     def flop(self, name, clock, data, port="DI", reset_mode="ASYNC"):
-        self.cell(name, "TRELLIS_FF", {"CLK": "$glbnet$" + clock, port: data}, {"Q": name + "$q"},
+        self.cell(name, "TRELLIS_FF", {"CLK": self.clock_net(clock), port: data}, {"Q": name + "$q"},
                   {"CLKMUX": "CLK", "SRMODE": reset_mode})
 
+    # An endpoint is (cell, port, capture clock, largest arrival[, smallest arrival])
     def timing(self, net, driver, endpoints, launch):
         self.timings.append({
-            "net": net, "driver": driver, "port": "Q", "event": "posedge $glbnet$" + launch,
-            "endpoints": [{"cell": cell, "port": port, "event": "posedge $glbnet$" + capture,
-                           "delay": [delay / 2, delay]} for cell, port, capture, delay in endpoints],
+            "net": net, "driver": driver, "port": "Q", "event": "posedge " + self.clock_net(launch),
+            "endpoints": [{"cell": cell, "port": port, "event": "posedge " + self.clock_net(capture),
+                           "delay": [rest[0] if rest else delay / 2, delay]}
+                          for cell, port, capture, delay, *rest in endpoints],
         })
 
-    def case(self, expect, crossings=CROSSINGS, report=True, lpf=None):
+    def case(self, expect, crossings=CROSSINGS, report=True, lpf=None, trellis_cells=None):
         case = {"expect": expect, "generated": "tests/cases/crossings/cases.py",
                 "routed": {"modules": {"top": {"ports": self.ports, "cells": self.cells,
                                                "netnames": {name: {"bits": [bit]}
@@ -68,11 +104,14 @@ class Image:
                 "crossings": crossings}
         if lpf is not None:
             case["lpf"] = lpf
+        if trellis_cells is not None:
+            case["trellis_cells"] = trellis_cells
         return case
 
 
 def good(sync_delay=2.5, lutram_read=3.0, answer_first="clk_control", answer_delays=(12.0, 4.0),
-         held_delay=12.0, release_delay=6.0, reset_mode="ASYNC"):
+         held_delay=12.0, release_delay=6.0, reset_mode="ASYNC", replica_delays=(1.2, 1.6),
+         back_delays=(1.0, 2.0), divider_reset_clock="clk_bunch"):
     image = Image()
 
     # Trim level through a two-flop synchronizer
@@ -129,6 +168,30 @@ def good(sync_delay=2.5, lutram_read=3.0, answer_first="clk_control", answer_del
     image.timing("clocks.power_on.copy_a.count_TRELLIS_FF_Q$q", "clocks.power_on.copy_a.count_TRELLIS_FF_Q",
                  [("clocks.adc_reset_sync.copy_a.chain_TRELLIS_FF_Q", "LSR", "adc_clk$TRELLIS_IO_IN", release_delay)],
                  "clk_control")
+
+    # Replica divider on the gearbox edge clock, reset from the bunch domain
+    image.cell("clocks.edge_sync_gearbox", "ECLKSYNCB", {"ECLKI": "clocks.clk_edge", "STOP": "edge_stop"},
+               {"ECLKO": "clk_edge_gearbox"})
+    image.flop("dac.gearbox_reset_TRELLIS_FF_Q", divider_reset_clock, "gearbox_reset_next")
+    image.cell("clocks.replica_divider", "CLKDIVF",
+               {"CLKI": "clk_edge_gearbox", "RST": "dac.gearbox_reset_TRELLIS_FF_Q$q"},
+               {"CDIVX": "clocks.clk_replica_divided"}, {"DIV": "2.0"})
+    image.cell("clocks.replica_buffer", "DCCA", {"CLKI": "clocks.clk_replica_divided"}, {"CLKO": "clk_replica"})
+
+    # Replica check, the bunch clock's toggle to the replica clock and back
+    image.flop("dac.steps.copy_a.toggle_TRELLIS_FF_Q", "clk_bunch", "toggle_next")
+    image.flop("dac.steps.copy_a.toggle_replica_TRELLIS_FF_Q", "clk_replica",
+               "dac.steps.copy_a.toggle_TRELLIS_FF_Q$q", "M")
+    image.flop("dac.steps.copy_a.toggle_replica_TRELLIS_FF_DI", "clk_bunch",
+               "dac.steps.copy_a.toggle_replica_TRELLIS_FF_Q$q", "M")
+    shortest, longest = replica_delays
+    image.timing("dac.steps.copy_a.toggle_TRELLIS_FF_Q$q", "dac.steps.copy_a.toggle_TRELLIS_FF_Q",
+                 [("dac.steps.copy_a.toggle_replica_TRELLIS_FF_Q", "M", "clk_replica", longest, shortest)],
+                 "clk_bunch")
+    shortest, longest = back_delays
+    image.timing("dac.steps.copy_a.toggle_replica_TRELLIS_FF_Q$q", "dac.steps.copy_a.toggle_replica_TRELLIS_FF_Q",
+                 [("dac.steps.copy_a.toggle_replica_TRELLIS_FF_DI", "M", "clk_bunch", longest, shortest)],
+                 "clk_replica")
     return image
 
 
@@ -173,6 +236,17 @@ def main():
 
     write("unparsed_clock", good().case("clock constraint not understood", lpf=[
         'FREQUENCY NET "clk_bunch" 110 MHZ;', 'FREQUENCY NET "clk_control" 50;', 'FREQUENCY PORT "adc_clk" 100 MHZ;']))
+
+    # Replica check: 4.545 - 0.5 - 0 ns at the latest, after 0.5 + 0.232 ns at the earliest
+    write("phase_too_long", good(replica_delays=(3.8, 4.1)).case("over its bound of 4.045 ns (phase 0.5"))
+    write("phase_too_short", good(back_delays=(0.7, 0.77)).case("not after its hold bound of 0.732 ns (phase 0.5"))
+    write("phase_no_minimum", good(back_delays=(NO_MINIMUM, 2.0)).case("has no minimum arrival in the report"))
+    write("phase_no_skew", good().case("a phase bound needs the assumed skew", crossings=NO_SKEW))
+    write("phase_no_figure", good().case("has no setup and hold figure of SLOGICB for M",
+                                         trellis_cells=NO_M_FIGURE))
+    write("phase_periods", good().case("its clocks have periods of", lpf=SLOW_REPLICA))
+    write("divider_reset_foreign", good(divider_reset_clock="clk_control")
+          .case("clocks.replica_divider.RST from dac.gearbox_reset_TRELLIS_FF_Q: no routed arrival from control"))
 
 
 if __name__ == "__main__":
