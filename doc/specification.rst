@@ -878,13 +878,15 @@ carries ``S`` with each entry (``phase 0.5``).
 
 The hold bound is the harder one. A flip-flop that feeds the M input of a
 neighbour arrives after about 0.64 ns at the earliest in the routed images we
-have, so a ``toggle_replica`` placed next to its ``toggle`` can fail it (run
-record Clock crossings of the fourteenth routed image, section Replica clock).
+have, and a ``toggle_replica`` placed next to its ``toggle`` failed it on one
+seed of a clocks-and-DAC image (run record Clock crossings, section Replica
+clock). Each path therefore passes three kept LUT4s (``lfb_delay_line``).
 
 The control inputs of the clock cells (DCSC select, ECLKSYNCB stop, PLL reset),
 the PLL LOCK outputs and the paths from pins are not clocked launches and are
-not covered by these bounds, and the gearbox's ``edge_stop`` has its own skew
-bound on the DAC end page.
+not covered by these bounds. The phase at which ``edge_stop`` reaches the
+gearbox buffer needs no bound, because the replica check repairs a restart on
+the wrong edge (DAC end page, Gearbox resynchronization).
 
 The RST of the replica divider is driven from the bunch clock by the gearbox
 reset vote, like the RST of every ODDRX2F. The check takes an ODDRX2F's RST
