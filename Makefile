@@ -82,28 +82,32 @@ check-ebr-reset-cases:
 	    then echo "PASS $$case case $$result"; else echo "FAIL $$case case $$result"; status=1; fi; \
 	done; exit $$status
 
-# netlist check: every gearbox RST and edge clock STOP from flip-flops through at most one LUT
+# netlist check: every gearbox and divider RST from flip-flops through at most one LUT, every edge clock STOP through two
 check-gearbox-controls: $(CHECK_DIR)/flat.json
 	python3 tools/check_gearbox_controls.py $< lfb_top
 
-# The DAC end is synthesized with the clocks alone, because its edge_stop
-# drives the ECLKSYNCBs in lfb_clocks. It must be accepted like the good case.
+# The DAC end is synthesized with the clocks alone, because its edge_stop and
+# gearbox_reset drive the ECLKSYNCB and the replica CLKDIVF in lfb_clocks. It
+# must be accepted like the good case.
 GEARBOX_CASES := tests/cases/gearbox_controls
 
 check-gearbox-controls-cases:
 	@mkdir -p $(CHECK_DIR); status=0; \
-	for case in good bad dac_end; do \
+	for case in good bad stop_three_levels dac_end; do \
 	  if [ $$case = dac_end ]; then top=gearbox_dac_end; sources="-v flow/cells_slice.v -f flow/files.f"; \
 	  else top=gearbox_controls_case; sources=""; fi; \
+	  if [ $$case = bad ]; then expect='not driven by flip-flops'; \
+	  elif [ $$case = stop_three_levels ]; then expect='whose inputs are not all flip-flops'; \
+	  else expect=''; fi; \
 	  json=$(CHECK_DIR)/gearbox_$$case.json; report=$(CHECK_DIR)/gearbox_$$case.txt; rm -f $$json; \
 	  yosys -q -l $(CHECK_DIR)/gearbox_$$case.log -p "read_slang --keep-hierarchy --empty-blackboxes \
 	    -v $(YOSYS_DATDIR)/ecp5/cells_bb.v $$sources $(GEARBOX_CASES)/$$case.sv --top $$top; \
 	    synth_ecp5 -top $$top -nowidelut; setattr -mod -unset keep_hierarchy; flatten; write_json $$json" \
 	    > /dev/null 2>&1; \
 	  if python3 tools/check_gearbox_controls.py $$json $$top > $$report; then result=accepted; \
-	  elif grep -q 'not driven by flip-flops' $$report; then result=rejected; \
+	  elif [ -n "$$expect" ] && grep -qF "$$expect" $$report; then result=rejected; \
 	  else result=broken; fi; \
-	  if { [ $$case = bad ] && [ $$result = rejected ]; } || { [ $$case != bad ] && [ $$result = accepted ]; }; \
+	  if { [ -n "$$expect" ] && [ $$result = rejected ]; } || { [ -z "$$expect" ] && [ $$result = accepted ]; }; \
 	    then echo "PASS $$case case $$result"; else echo "FAIL $$case case $$result"; cat $$report; status=1; fi; \
 	done; exit $$status
 
@@ -138,7 +142,7 @@ implementation:
 	$(MAKE) --no-print-directory check-gearbox-controls
 
 CI_SUITES := lint test-model test-primitives test-lib test-timing test-datapath test-dac test-eth test-regs test-coeff test-beam \
-	lint-record test-record lint-recorder test-sdram-model test-recorder formal-sdram test-top campaign-short check-constraints-cases check-bands-cases check-crossings-cases check-pnr-log-cases check-ebr-reset-cases check-gearbox-controls-cases check-run-suites-cases implementation mutants
+	lint-record test-record lint-recorder test-sdram-model test-recorder formal-sdram test-top campaign-short check-constraints-cases check-bands-cases check-edge-restart-cases check-crossings-cases check-pnr-log-cases check-ebr-reset-cases check-gearbox-controls-cases check-run-suites-cases implementation mutants
 
 test: fragments
 	python3 tools/run_suites.py --jobs 6 $(filter-out implementation mutants,$(CI_SUITES))

@@ -16,8 +16,8 @@ FILELIST   ?= flow/files.f
 STAMP      := python3 tools/stamp.py
 YOSYS_DATDIR := $(shell yosys-config --datdir)
 
-.PHONY: synth pack pnr pnr-seeds check-constraints check-constraints-cases check-bands-cases check-pnr-log-cases \
-        check-crossings check-crossings-cases placement-png ooc ooc-all clocktest FORCE
+.PHONY: synth pack pnr pnr-seeds check-constraints check-constraints-cases check-bands-cases check-edge-restart-cases \
+        check-pnr-log-cases check-crossings check-crossings-cases placement-png ooc ooc-all clocktest FORCE
 
 # Synthesis
 
@@ -87,7 +87,7 @@ $(FLOW_DIR)/seed%/pnr.done: $(FLOW_DIR)/seed%/pnr.stamp
 	$(PNR_CMD) > $(PNR_DIR)/pnr.out
 	ecppack --input $(PNR_DIR)/lfb_top.config --bit $(PNR_DIR)/lfb_top.bit
 	python3 tools/check_bands.py $(PNR_DIR)/routed.json
-	python3 tools/check_edge_stop.py $(PNR_DIR)/report.json
+	python3 tools/check_edge_restart.py $(PNR_DIR)/routed.json
 	python3 tools/check_crossings.py $(PNR_DIR)
 	python3 tools/check_pnr_log.py --routed $(PNR_DIR)/pnr.log
 	touch $@
@@ -110,8 +110,10 @@ check-constraints-cases:
 
 check-bands-cases:
 	sh tests/cases/bands/run.sh
-	sh tests/cases/edge_stop/run.sh
 	sh tests/cases/bands/repair/run.sh
+
+check-edge-restart-cases:
+	sh tests/cases/edge_restart/run.sh
 
 check-pnr-log-cases:
 	sh tests/cases/pnr_log/run.sh

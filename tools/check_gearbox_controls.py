@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""Fail unless every ODDRX2F RST and every ECLKSYNCB STOP is driven by a
-flip-flop, by a constant, or by one LUT4 whose inputs are all flip-flops or
-constants, so that no decode can glitch on the gearbox reset or clock stop.
+"""Fail unless every gearbox reset, divider reset and edge-clock stop comes from flip-flops through at most
+one LUT, or two for STOP, so that no decode can glitch on them.
 
 Input is a flattened Yosys JSON netlist after synth_ecp5."""
 import json
@@ -9,7 +8,9 @@ import sys
 
 FLOP_TYPES = {"TRELLIS_FF"}
 LUT_TYPES = {"LUT4"}
-CONTROLS = {"ODDRX2F": "RST", "ECLKSYNCB": "STOP"}
+CONTROLS = {"ODDRX2F": "RST", "CLKDIVF": "RST", "ECLKSYNCB": "STOP"}
+# Each copy's stop is the OR of its early and late release registers, and the vote follows
+TWO_LEVELS = {"ECLKSYNCB"}
 CONSTANTS = {"0", "1"}
 
 
@@ -70,6 +71,17 @@ def main():
             return bit in CONSTANTS
         return bit in driver and cells[driver[bit]]["type"] in FLOP_TYPES
 
+    def lut_of(bit):
+        name = driver.get(bit) if isinstance(bit, int) else None
+        return name if name is not None and cells[name]["type"] in LUT_TYPES else None
+
+    def unregistered_inputs(lut):
+        directions = cells[lut].get("port_directions", {})
+        # an unused LUT input may be left undefined
+        return [(in_port, in_bit) for in_port, in_bits in sorted(cells[lut].get("connections", {}).items())
+                if directions.get(in_port) == "input"
+                for in_bit in in_bits if in_bit != "x" and not registered(in_bit)]
+
     found = {kind: 0 for kind in CONTROLS}
     violations = []
     for name, cell in sorted(cells.items()):
@@ -79,25 +91,28 @@ def main():
         found[cell["type"]] += 1
         bits = cell.get("connections", {}).get(port, [])
         if len(bits) != 1:
-            violations.append(f"{name}.{port} has {len(bits)} bits")
+            violations.append(f"{cell['type']} {name}.{port} has {len(bits)} bits")
             continue
         bit = bits[0]
         if registered(bit):
             continue
-        source_name = driver.get(bit) if isinstance(bit, int) else None
-        if source_name is None or cells[source_name]["type"] not in LUT_TYPES:
-            violations.append(f"{name}.{port} <- {describe(bit)}")
+        lut = lut_of(bit)
+        if lut is None:
+            violations.append(f"{cell['type']} {name}.{port} <- {describe(bit)}")
             continue
-        lut = cells[source_name]
-        directions = lut.get("port_directions", {})
-        # an unused LUT input may be left undefined
-        unregistered = [f"{in_port} from {describe(in_bit)}"
-                        for in_port, in_bits in sorted(lut.get("connections", {}).items())
-                        if directions.get(in_port) == "input"
-                        for in_bit in in_bits if in_bit != "x" and not registered(in_bit)]
-        if unregistered:
-            violations.append(f"{name}.{port} <- LUT4 {source_name} <- "
-                              + ", ".join(unregistered))
+        problems = []
+        for in_port, in_bit in unregistered_inputs(lut):
+            inner = lut_of(in_bit) if cell["type"] in TWO_LEVELS else None
+            if inner is None:
+                problems.append(f"{in_port} from {describe(in_bit)}")
+                continue
+            inner_problems = unregistered_inputs(inner)
+            if inner_problems:
+                problems.append(f"{in_port} from LUT4 {inner}, whose inputs are not all flip-flops ("
+                                + ", ".join(f"{inner_port} from {describe(inner_bit)}"
+                                            for inner_port, inner_bit in inner_problems) + ")")
+        if problems:
+            violations.append(f"{cell['type']} {name}.{port} <- LUT4 {lut} <- " + ", ".join(problems))
 
     missing = [kind for kind, count in found.items() if count == 0]
     if missing:
@@ -107,10 +122,11 @@ def main():
             print(f"  {line}")
         if len(violations) > 40:
             print(f"  and {len(violations) - 40} more")
-        fail(f"{len(violations)} gearbox reset or clock stop inputs are not driven by flip-flops "
-             "through at most one LUT")
-    print(f"check-gearbox-controls: PASS: {found['ODDRX2F']} ODDRX2F RST and {found['ECLKSYNCB']} "
-          "ECLKSYNCB STOP, each from flip-flops through at most one LUT")
+        fail(f"{len(violations)} gearbox reset, divider reset or clock stop inputs are not driven by flip-flops "
+             "through the allowed LUTs")
+    print(f"check-gearbox-controls: PASS: {found['ODDRX2F']} ODDRX2F RST and {found['CLKDIVF']} CLKDIVF RST, "
+          f"each from flip-flops through at most one LUT, and {found['ECLKSYNCB']} ECLKSYNCB STOP through "
+          "at most two")
 
 
 if __name__ == "__main__":

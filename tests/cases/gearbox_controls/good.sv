@@ -1,13 +1,17 @@
-// Gearbox reset and clock stop registered in each copy before the vote
+// Gearbox reset and clock stop registered in each copy before the vote, stop released early or late
 (* keep_hierarchy *)
 module gearbox_controls_copy (
   input  logic clk,
   input  logic reset,
   input  logic start,
+  input  logic late_request,
   output logic stop,
   output logic gearbox_reset
 );
   logic [4:0] step;
+  logic       stop_early;
+  logic       stop_late;
+  logic       late;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset)              step <= '0;
@@ -17,13 +21,22 @@ module gearbox_controls_copy (
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      stop          <= 1'b0;
+      stop_early    <= 1'b0;
       gearbox_reset <= 1'b0;
+      late          <= 1'b0;
     end else begin
-      stop          <= step >= 5'd1 && step <= 5'd19;
+      stop_early    <= step >= 5'd1 && step <= 5'd19;
       gearbox_reset <= step >= 5'd4 && step <= 5'd11;
+      late          <= late_request;
     end
   end
+
+  always_ff @(negedge clk or posedge reset) begin
+    if (reset) stop_late <= 1'b0;
+    else       stop_late <= stop_early & late;
+  end
+
+  assign stop = stop_early | stop_late;
 endmodule
 
 module gearbox_controls_case (
@@ -31,19 +44,23 @@ module gearbox_controls_case (
   input  logic       clk_edge,
   input  logic       reset,
   input  logic [2:0] start_copies,
+  input  logic [2:0] late_copies,
   input  logic [3:0] data,
-  output logic       q
+  output logic       q,
+  output logic       clk_replica,
+  output logic       clk_bunch
 );
   logic [2:0] stop_copies;
   logic [2:0] reset_copies;
   logic       edge_stop;
   logic       gearbox_reset;
   logic       clk_gearbox;
+  logic       clk_divider_in;
 
   for (genvar copy = 0; copy < 3; copy++) begin : copies
     gearbox_controls_copy sequence_copy (
-      .clk, .reset, .start(start_copies[copy]), .stop(stop_copies[copy]),
-      .gearbox_reset(reset_copies[copy])
+      .clk, .reset, .start(start_copies[copy]), .late_request(late_copies[copy]),
+      .stop(stop_copies[copy]), .gearbox_reset(reset_copies[copy])
     );
   end
 
@@ -52,7 +69,15 @@ module gearbox_controls_case (
   assign gearbox_reset = (reset_copies[0] & reset_copies[1]) | (reset_copies[0] & reset_copies[2]) |
                          (reset_copies[1] & reset_copies[2]);
 
-  ECLKSYNCB edge_sync (.ECLKI(clk_edge), .STOP(edge_stop), .ECLKO(clk_gearbox));
+  ECLKSYNCB edge_sync_gearbox (.ECLKI(clk_edge), .STOP(edge_stop), .ECLKO(clk_gearbox));
+  ECLKSYNCB edge_sync_divider (.ECLKI(clk_edge), .STOP(1'b0), .ECLKO(clk_divider_in));
+
+  CLKDIVF #(.DIV("2.0")) replica_divider (
+    .CLKI(clk_gearbox), .RST(gearbox_reset), .ALIGNWD(1'b0), .CDIVX(clk_replica)
+  );
+  CLKDIVF #(.DIV("2.0")) bunch_divider (
+    .CLKI(clk_divider_in), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(clk_bunch)
+  );
 
   ODDRX2F gearbox (
     .SCLK(clk), .ECLK(clk_gearbox), .RST(gearbox_reset),

@@ -1,0 +1,100 @@
+// Stop of each copy merged from three registers in two kept stages, three LUT levels before STOP (must be flagged)
+(* keep_hierarchy *)
+module gearbox_controls_copy (
+  input  logic clk,
+  input  logic reset,
+  input  logic start,
+  input  logic late_request,
+  output logic stop,
+  output logic gearbox_reset
+);
+  logic [4:0] step;
+  logic       stop_early;
+  logic       stop_late;
+  logic       late;
+  logic       stop_hold;
+  logic       stop_released;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)              step <= '0;
+    else if (step != '0)    step <= step + 1'b1;
+    else if (start)         step <= 5'd1;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      stop_early    <= 1'b0;
+      gearbox_reset <= 1'b0;
+      late          <= 1'b0;
+      stop_hold     <= 1'b0;
+    end else begin
+      stop_early    <= step >= 5'd1 && step <= 5'd19;
+      gearbox_reset <= step >= 5'd4 && step <= 5'd11;
+      late          <= late_request;
+      stop_hold     <= step == 5'd20;
+    end
+  end
+
+  always_ff @(negedge clk or posedge reset) begin
+    if (reset) stop_late <= 1'b0;
+    else       stop_late <= stop_early & late;
+  end
+
+  gearbox_stop_merge release_merge (.a(stop_early), .b(stop_late), .y(stop_released));
+  gearbox_stop_merge hold_merge (.a(stop_released), .b(stop_hold), .y(stop));
+endmodule
+
+(* keep_hierarchy *)
+module gearbox_stop_merge (
+  input  logic a,
+  input  logic b,
+  output logic y
+);
+  assign y = a | b;
+endmodule
+
+module gearbox_controls_case (
+  input  logic       clk,
+  input  logic       clk_edge,
+  input  logic       reset,
+  input  logic [2:0] start_copies,
+  input  logic [2:0] late_copies,
+  input  logic [3:0] data,
+  output logic       q,
+  output logic       clk_replica,
+  output logic       clk_bunch
+);
+  logic [2:0] stop_copies;
+  logic [2:0] reset_copies;
+  logic       edge_stop;
+  logic       gearbox_reset;
+  logic       clk_gearbox;
+  logic       clk_divider_in;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : copies
+    gearbox_controls_copy sequence_copy (
+      .clk, .reset, .start(start_copies[copy]), .late_request(late_copies[copy]),
+      .stop(stop_copies[copy]), .gearbox_reset(reset_copies[copy])
+    );
+  end
+
+  assign edge_stop     = (stop_copies[0] & stop_copies[1]) | (stop_copies[0] & stop_copies[2]) |
+                         (stop_copies[1] & stop_copies[2]);
+  assign gearbox_reset = (reset_copies[0] & reset_copies[1]) | (reset_copies[0] & reset_copies[2]) |
+                         (reset_copies[1] & reset_copies[2]);
+
+  ECLKSYNCB edge_sync_gearbox (.ECLKI(clk_edge), .STOP(edge_stop), .ECLKO(clk_gearbox));
+  ECLKSYNCB edge_sync_divider (.ECLKI(clk_edge), .STOP(1'b0), .ECLKO(clk_divider_in));
+
+  CLKDIVF #(.DIV("2.0")) replica_divider (
+    .CLKI(clk_gearbox), .RST(gearbox_reset), .ALIGNWD(1'b0), .CDIVX(clk_replica)
+  );
+  CLKDIVF #(.DIV("2.0")) bunch_divider (
+    .CLKI(clk_divider_in), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(clk_bunch)
+  );
+
+  ODDRX2F gearbox (
+    .SCLK(clk), .ECLK(clk_gearbox), .RST(gearbox_reset),
+    .D0(data[0]), .D1(data[1]), .D2(data[2]), .D3(data[3]), .Q(q)
+  );
+endmodule
