@@ -211,10 +211,13 @@ independent of ``a``. Because a single buffer takes the release, no skew
 between two arrivals remains to bound.
 
 ``tools/check_edge_restart.py`` reads the routed netlist and fails unless one
-ECLKSYNCB alone has a STOP that is not constant, its output clocks every
-ODDRX2F and the replica divider, the replica's RST is the net on every ODDRX2F
-RST, and the replica reaches a primary clock through a DCCA. ``make pnr`` runs
-it on every routed image. The paths between ``clk_bunch`` and ``clk_replica``
+ECLKSYNCB alone has a STOP that is not constant, its output clocks all fifteen
+ODDRX2F and exactly one CLKDIVF (the replica), the replica's RST is the net on
+every ODDRX2F RST, the replica reaches clock inputs through a DCCA, and the
+other buffer's STOP and the bunch divider's RST are constant. ``make pnr`` runs
+it on every routed image, and ``make check-edge-restart-cases`` runs it on
+small cases in ``tests/cases/edge_restart``. It fails the routed two-buffer
+image of the fifteenth routed run (two ECLKSYNCB with a STOP driven by logic). The paths between ``clk_bunch`` and ``clk_replica``
 are bounded as a clock crossing in the specification (Clock crossings).
 
 Verification
@@ -277,8 +280,10 @@ switch to the LO.
 A zero-delay simulation cannot show a glitch on the gearbox reset or on the
 edge clock stop, so these are checked in the netlist.
 ``tools/check_gearbox_controls.py`` requires each ODDRX2F ``RST`` and
-ECLKSYNCB ``STOP`` to be driven by a flip-flop, a constant, or one LUT whose
-inputs all come from flip-flops.
+CLKDIVF ``RST`` to be driven by a flip-flop, a constant, or one LUT whose
+inputs all come from flip-flops. An ECLKSYNCB ``STOP`` may also pass a second
+LUT level in front of the vote, each copy's OR of its early and late stop, and
+no more.
 ``make check-gearbox-controls-cases`` runs it on the DAC end synthesized with
 ``lfb_clocks`` and on a good and a bad small design in
 ``tests/cases/gearbox_controls``, and ``make implementation`` runs it on the
