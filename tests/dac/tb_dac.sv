@@ -4,7 +4,6 @@ module tb_dac;
 
     import lfb_pkg::*;
 
-    localparam int      SAMPLE_SPAN   = 1 << DAC_BITS;
     localparam int      PIPELINE      = 12;   // slots from the sample edge to the pins at trim 0
     localparam int      MUTE_CYCLES   = 2;    // mute register edge to code 0 on the pins
     localparam realtime SLOT_NS       = 2.5;
@@ -23,15 +22,16 @@ module tb_dac;
     initial begin #0.7; forever #4 rgmii_rxc = ~rgmii_rxc; end
 
     // clock tree
-    logic clk_sdram, clk_control, clk_eth_tx, clk_edge_bank3, clk_edge_bank2, clk_bunch;
+    logic clk_sdram, clk_control, clk_eth_tx, clk_edge_gearbox, clk_bunch, clk_replica;
     logic lo_pll_lock, rf_pll_lock;
     logic control_power_on_reset, bunch_power_on_reset, eth_tx_power_on_reset, eth_rx_power_on_reset;
     logic control_reset, sdram_reset, eth_tx_reset, bunch_reset, adc_reset, eth_rx_reset;
-    logic reference_on_lo, bunch_hold, edge_stop;
+    logic reference_on_lo, bunch_hold, edge_stop, gearbox_reset;
 
     lfb_clocks clocks (
         .lo_clk, .rf_ref, .adc_clk, .rgmii_rxc, .reference_on_lo, .bunch_hold, .edge_stop,
-        .clk_sdram, .clk_control, .clk_eth_tx, .clk_edge_bank3, .clk_edge_bank2, .clk_bunch,
+        .gearbox_reset, .clk_sdram, .clk_control, .clk_eth_tx, .clk_edge_gearbox, .clk_bunch,
+        .clk_replica,
         .lo_pll_lock, .rf_pll_lock, .control_power_on_reset, .bunch_power_on_reset,
         .eth_tx_power_on_reset, .eth_rx_power_on_reset, .control_reset, .sdram_reset,
         .eth_tx_reset, .bunch_reset, .adc_reset, .eth_rx_reset
@@ -80,10 +80,10 @@ module tb_dac;
     logic                            amp_enable;
 
     lfb_dac dac (
-        .clk_bunch, .bunch_reset, .clk_edge_bank3, .clk_edge_bank2, .samples,
+        .clk_bunch, .bunch_reset, .clk_edge_gearbox, .clk_replica, .samples,
         .samples_bank(1'b0), .fine_trim_copies, .mute_copies, .resync_copies, .interlock_n,
-        .interlock_copies, .output_bank, .edge_stop, .gearbox_ready_copies, .dac_clk, .dac_data,
-        .amp_enable
+        .interlock_copies, .output_bank, .edge_stop, .gearbox_reset, .gearbox_ready_copies,
+        .dac_clk, .dac_data, .amp_enable
     );
 
     // checking
@@ -98,8 +98,13 @@ module tb_dac;
         end
     endtask
 
-    // Sample source: sample k of bunch cycle c carries 4c + k, so every slot
-    // at the pins names the sample it holds.
+    // Sample source. Sample n = 4c + k (sample k of bunch cycle c) carries
+    // n * 10,923 modulo 2^14, so every slot at the pins names the sample it
+    // holds, and samples two slots apart differ in bits 13:11.
+    function automatic logic [DAC_BITS-1:0] sample_value(input longint index);
+        return DAC_BITS'(index * 10923);
+    endfunction
+
     longint  bunch_cycle     = 0;
     realtime bunch_edge_time = 0.0;
     bit      counting        = 1'b1;
@@ -108,7 +113,7 @@ module tb_dac;
         bunch_cycle++;
         bunch_edge_time = $realtime;
         if (counting)
-            for (int k = 0; k < PHASES; k++) samples[k] <= DAC_BITS'(4 * bunch_cycle + k);
+            for (int k = 0; k < PHASES; k++) samples[k] <= sample_value(4 * bunch_cycle + k);
     end
 
     // Gearbox request in the 32nd cycle after every bunch reset
@@ -137,6 +142,7 @@ module tb_dac;
         longint              slot;
         logic [DAC_BITS-1:0] data;
         logic                amp;
+        logic                clock;
     } capture_t;
 
     capture_t captured [$];
@@ -146,23 +152,25 @@ module tb_dac;
         capture_t entry;
         #1.25;
         if (capturing) begin
-            entry.slot = 4 * bunch_cycle + longint'($floor(($realtime - bunch_edge_time) / SLOT_NS));
-            entry.data = dac_data;
-            entry.amp  = amp_enable;
+            entry.slot  = 4 * bunch_cycle + longint'($floor(($realtime - bunch_edge_time) / SLOT_NS));
+            entry.data  = dac_data;
+            entry.amp   = amp_enable;
+            entry.clock = dac_clk;
             captured.push_back(entry);
         end
     end
 
     // Every slot in the window carries the sample PIPELINE + trim slots
-    // earlier, with nothing missing.
+    // earlier, with nothing missing, and dac_clk is high in the even slots.
     task automatic check_stream(input int trim, input string what);
         longint previous = -1;
         int     wrong    = 0;
         foreach (captured[i]) begin
-            longint expected = (captured[i].slot - PIPELINE - trim) % SAMPLE_SPAN;
-            if (captured[i].data != DAC_BITS'(expected) || !captured[i].amp) wrong++;
-            if (wrong == 1 && captured[i].data != DAC_BITS'(expected))
-                $display("  %s: slot %0d carries %0d, expected %0d", what, captured[i].slot,
+            logic [DAC_BITS-1:0] expected = sample_value(captured[i].slot - PIPELINE - trim);
+            if (captured[i].data != expected || !captured[i].amp) wrong++;
+            if (captured[i].clock != (captured[i].slot % 2 == 0)) wrong++;
+            if (wrong == 1 && captured[i].data != expected)
+                $display("  %s: slot %0d carries 0x%h, expected 0x%h", what, captured[i].slot,
                          captured[i].data, expected);
             if (previous >= 0 && captured[i].slot != previous + 1) wrong++;
             previous = captured[i].slot;
@@ -266,8 +274,8 @@ module tb_dac;
             #3;
 
             foreach (captured[i]) begin
-                logic [DAC_BITS-1:0] old_sample = DAC_BITS'((captured[i].slot - PIPELINE - trim) % SAMPLE_SPAN);
-                logic [DAC_BITS-1:0] new_sample = DAC_BITS'((captured[i].slot - PIPELINE - next_trim) % SAMPLE_SPAN);
+                logic [DAC_BITS-1:0] old_sample = sample_value(captured[i].slot - PIPELINE - trim);
+                logic [DAC_BITS-1:0] new_sample = sample_value(captured[i].slot - PIPELINE - next_trim);
                 if (first_new < 0 && captured[i].data == new_sample) first_new = captured[i].slot;
                 if (!captured[i].amp) wrong++;
                 else if (first_new < 0 ? captured[i].data != old_sample : captured[i].data != new_sample) wrong++;
@@ -337,12 +345,12 @@ module tb_dac;
         last_data  = -1;
         ones       = '0;
         foreach (captured[i]) begin
-            longint expected = (captured[i].slot - PIPELINE) % SAMPLE_SPAN;
+            logic [DAC_BITS-1:0] expected = sample_value(captured[i].slot - PIPELINE);
             if (captured[i].slot < 4 * (mute_cycle + MUTE_CYCLES)) begin
-                if (captured[i].data == DAC_BITS'(expected)) last_data = captured[i].slot;
+                if (captured[i].data == expected) last_data = captured[i].slot;
             end else begin
                 if (first_zero < 0) first_zero = captured[i].slot;
-                ones |= DAC_BITS'(expected);
+                ones |= expected;
                 check(captured[i].data == '0, $sformatf("slot %0d muted but carries %0d",
                                                         captured[i].slot, captured[i].data));
                 check(!captured[i].amp, "amp_enable high while muted");
@@ -411,8 +419,8 @@ module tb_dac;
             for (int cycle = 0; cycle < 2 * GEARBOX_SEQUENCE; cycle++) begin
                 @(negedge clk_bunch);
                 if (edge_stop) stopped = 1'b1;
-                if (dac.gearbox_reset) reset_seen = 1'b1;
-                if (dac.gearbox_reset) check(edge_stop, "gearbox reset while the edge clocks run");
+                if (gearbox_reset) reset_seen = 1'b1;
+                if (gearbox_reset) check(edge_stop, "gearbox reset while the edge clocks run");
                 if (gearbox_ready_copies != 3'b111) check(!amp_enable, "amp enabled during the sequence");
             end
             check(stopped, "edge clocks never stopped");
@@ -545,6 +553,310 @@ module tb_dac;
         end
     endtask
 
+    // Gearbox restart
+
+    localparam realtime TIME_TOLERANCE = 0.001;
+
+    // Inside the sampling window every round is a fair draw, so about one
+    // sequence in 4,096 needs more than 12 rounds. The case runs 18 at a
+    // fixed seed.
+    localparam int WINDOW_ROUNDS = 12;
+
+    // Each round leaves its release at the vote output, whether that came on
+    // a falling bunch edge, the first gearbox edge-clock edge after it, and
+    // whether that edge fell on a rising bunch edge.
+    realtime release_time  [$];
+    bit      release_late  [$];
+    realtime restart_time  [$];
+    bit      restart_right [$];
+    bit      restart_due = 1'b0;
+    int      stop_rises  = 0;
+    int      reset_rises = 0;
+    int      reset_edges = 0;
+
+    always @(posedge edge_stop) stop_rises++;
+    always @(posedge gearbox_reset) reset_rises++;
+
+    always @(negedge edge_stop) begin
+        release_time.push_back($realtime);
+        restart_due = 1'b1;
+        #1;
+        release_late.push_back(!clk_bunch);
+    end
+
+    always @(posedge clk_edge_gearbox) begin
+        if (gearbox_reset) reset_edges++;
+        if (restart_due) begin
+            restart_due = 1'b0;
+            restart_time.push_back($realtime);
+            #1;
+            restart_right.push_back(clk_bunch);
+        end
+    end
+
+    function automatic bit majority(input logic [2:0] copies);
+        return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
+    endfunction
+
+    function automatic int step_voted();
+        return int'((dac.step_copies[0] & dac.step_copies[1]) | (dac.step_copies[0] & dac.step_copies[2]) |
+                    (dac.step_copies[1] & dac.step_copies[2]));
+    endfunction
+
+    // Bunch reset requested at the input of the domain's reset synchronizer
+    task automatic bunch_reset_pulse();
+        after_edge();
+        force clocks.bunch_reset_sync.reset_in = 1'b1;
+        repeat (3) @(posedge clk_bunch);
+        #1;
+        release clocks.bunch_reset_sync.reset_in;
+        wait (!bunch_reset);
+    endtask
+
+    // Flags of one step copy that an upset may flip: 0 late, 1 wrong_edge, 2 stop_late
+    string flag_names [3] = '{"late", "wrong_edge", "stop_late"};
+
+    function automatic logic read_flag(input int flag, input int copy);
+        case (3 * flag + copy)
+            0:       return dac.steps.late_copies[0];
+            1:       return dac.steps.late_copies[1];
+            2:       return dac.steps.late_copies[2];
+            3:       return dac.steps.copy_a.wrong_edge;
+            4:       return dac.steps.copy_b.wrong_edge;
+            5:       return dac.steps.copy_c.wrong_edge;
+            6:       return dac.steps.copy_a.stop_late;
+            7:       return dac.steps.copy_b.stop_late;
+            default: return dac.steps.copy_c.stop_late;
+        endcase
+    endfunction
+
+    // The flip holds until the flag's own next clock edge rewrites it
+    task automatic flip_flag(input int flag, input int copy, input string what);
+        logic value = ~read_flag(flag, copy);
+        case (3 * flag + copy)
+            0:       dac.steps.copy_a.late = value;
+            1:       dac.steps.copy_b.late = value;
+            2:       dac.steps.copy_c.late = value;
+            3:       dac.steps.copy_a.wrong_edge = value;
+            4:       dac.steps.copy_b.wrong_edge = value;
+            5:       dac.steps.copy_c.wrong_edge = value;
+            6:       dac.steps.copy_a.stop_late = value;
+            7:       dac.steps.copy_b.stop_late = value;
+            default: dac.steps.copy_c.stop_late = value;
+        endcase
+        #0.1;
+        check(read_flag(flag, copy) == value, $sformatf("%s: flip of %s in copy %0d did not take", what,
+                                                       flag_names[flag], copy));
+    endtask
+
+    // One bunch reset and the resynchronization after it, with the stop
+    // reaching the gearbox buffer delay ns after the vote. An upset of one
+    // flag can be placed at a step of one round, offset ns after the edge.
+    int taken_at_edge   = 0;
+    int taken_next_edge = 0;
+
+    task automatic restart(input realtime delay, input realtime window, input int round_limit,
+                           input string what, output int taken, output bit first_right,
+                           input int upset_flag = -1, input int upset_copy = 0,
+                           input int upset_round = 0, input int upset_step = 0,
+                           input int upset_offset = 3);
+        int     first  = release_time.size();
+        int     rises  = stop_rises;
+        int     resets = reset_rises;
+        int     cycles = 0;
+        int     loud   = 0;
+        longint start_cycle = -1;
+        longint ready_cycle = -1;
+        bit     flipped = 1'b0;
+
+        clocks.edge_sync_gearbox.stop_delay  = delay;
+        clocks.edge_sync_gearbox.stop_window = window;
+        reset_edges = 0;
+        captured.delete();
+        capturing = 1'b1;
+        bunch_reset_pulse();
+
+        // sequence, looked at 3 ns after every bunch edge
+        while (ready_cycle < 0 && cycles < 100 + round_limit * GEARBOX_SEQUENCE) begin
+            @(posedge clk_bunch);
+            #3;
+            cycles++;
+            if (start_cycle < 0) begin
+                if (majority(~gearbox_ready_copies)) start_cycle = bunch_cycle;
+            end else if (!majority(~gearbox_ready_copies)) begin
+                ready_cycle = bunch_cycle;
+            end else begin
+                check(!amp_enable, $sformatf("%s: amp_enable high during the sequence", what));
+            end
+            if (upset_flag >= 0 && !flipped && start_cycle >= 0 && ready_cycle < 0 &&
+                stop_rises - rises == upset_round && step_voted() == upset_step) begin
+                repeat (upset_offset - 3) #1;
+                flip_flag(upset_flag, upset_copy, what);
+                flipped = 1'b1;
+            end
+        end
+        repeat (4) @(posedge clk_bunch);
+        capturing = 1'b0;
+        #3;
+
+        check(start_cycle >= 0, $sformatf("%s: no sequence after the bunch reset", what));
+        check(ready_cycle >= 0, $sformatf("%s: sequence did not end within %0d cycles", what, cycles));
+        check(upset_flag < 0 || flipped, $sformatf("%s: the upset found no step %0d in round %0d", what,
+                                                   upset_step, upset_round));
+        check(reset_edges == 0, $sformatf("%s: %0d gearbox edge clock edges during the gearbox reset", what,
+                                          reset_edges));
+
+        // Code 0 from the mute latency after the start to the same after
+        // ready, amp_enable low from the start to ready
+        foreach (captured[i]) begin
+            longint slot = captured[i].slot;
+            if (slot >= 4 * (start_cycle + MUTE_CYCLES) && slot < 4 * (ready_cycle + MUTE_CYCLES) &&
+                captured[i].data != '0) loud++;
+            if (slot >= 4 * start_cycle && slot < 4 * ready_cycle && captured[i].amp) loud++;
+        end
+        check(loud == 0, $sformatf("%s: %0d slots not silent during the sequence", what, loud));
+
+        // rounds
+        taken = release_time.size() - first;
+        first_right = 1'b0;
+        check(taken >= 1 && taken <= round_limit, $sformatf("%s: %0d rounds, at most %0d allowed", what, taken,
+                                                            round_limit));
+        check(stop_rises - rises == taken, $sformatf("%s: %0d stops and %0d releases", what, stop_rises - rises,
+                                                     taken));
+        check(reset_rises - resets == taken, $sformatf("%s: %0d gearbox resets in %0d rounds", what,
+                                                       reset_rises - resets, taken));
+        check(restart_right.size() == release_time.size() && release_late.size() == release_time.size(),
+              $sformatf("%s: a release without a restart of the gearbox edge clock", what));
+        // a retry at step 28 and the last round through step 31
+        if (ready_cycle >= 0 && taken >= 1)
+            check(ready_cycle - start_cycle == longint'(28 * (taken - 1) + 31),
+                  $sformatf("%s: %0d rounds took %0d cycles", what, taken, ready_cycle - start_cycle));
+        if (taken >= 1 && restart_right.size() == release_time.size() &&
+            release_late.size() == release_time.size()) begin
+            first_right = restart_right[first];
+            for (int k = 0; k < taken; k++) begin
+                int      round   = first + k;
+                realtime gap     = restart_time[round] - release_time[round] - delay;
+                bit      at_edge = gap < 5.0;
+                check(release_late[round] == (k % 2 == 1),
+                      $sformatf("%s: round %0d released on a %s bunch edge", what, k + 1,
+                                release_late[round] ? string'("falling") : string'("rising")));
+                check(gap >= 2.5 - window / 2.0 - TIME_TOLERANCE && gap <= 7.5 + window / 2.0 + TIME_TOLERANCE,
+                      $sformatf("%s: round %0d restarted %0.3f ns after the stop arrived", what, k + 1, gap));
+                if (window > 0.0) begin
+                    if (at_edge) taken_at_edge++;
+                    else         taken_next_edge++;
+                end
+                if (k < taken - 1)
+                    check(!restart_right[round],
+                          $sformatf("%s: round %0d restarted on a rising bunch edge and was retried", what, k + 1));
+                else
+                    check(restart_right[round],
+                          $sformatf("%s: last round %0d restarted on a falling bunch edge", what, k + 1));
+            end
+        end
+        $display("%s: %0d rounds, first restart on a %s bunch edge, ready after %0d cycles", what, taken,
+                 first_right ? string'("rising") : string'("falling"), ready_cycle - start_cycle);
+
+        record(300);
+        check_stream(0, what);
+    endtask
+
+    task automatic case_restart_sweep();
+        int phase;
+        int taken;
+        bit right;
+        int first_right = 0;
+        int first_wrong = 0;
+        if (!$value$plusargs("clkdivf_phase=%d", phase)) phase = 0;
+        bring_up();
+        unmute();
+        record(200);
+        check_stream(0, $sformatf("divider phase %0d before the sweep", phase));
+        watch_lock = 1'b1;
+        for (int step = 0; step < 40; step++) begin
+            realtime delay = 0.25 * step;
+            restart(delay, 0.0, 2, $sformatf("stop_delay %0.2f ns", delay), taken, right);
+            if (right) first_right++;
+            else       first_wrong++;
+        end
+        $display("divider phase %0d: first round right in %0d and wrong in %0d of 40 sequences", phase,
+                 first_right, first_wrong);
+        check(first_right > 0 && first_wrong > 0, "the sweep never gave one of the two first-round outcomes");
+        check(lock_drops == 0, $sformatf("RF PLL lost lock %0d times", lock_drops));
+        check_phase($sformatf("divider phase %0d after the sweep", phase));
+    endtask
+
+    // Stop arrivals on and 0.2 ns either side of both sampling edges of a
+    // bunch period, inside a sampling window of 0.5 ns
+    task automatic case_restart_window();
+        realtime delays [6] = '{2.3, 2.5, 2.7, 7.3, 7.5, 7.7};
+        int      taken;
+        bit      right;
+        int      longest = 0;
+        int      total   = 0;
+        bring_up();
+        unmute();
+        watch_lock = 1'b1;
+        for (int pass = 0; pass < 3; pass++)
+            foreach (delays[i]) begin
+                restart(delays[i], 0.5, WINDOW_ROUNDS,
+                        $sformatf("stop_delay %0.2f ns in a 0.5 ns window, pass %0d", delays[i], pass), taken, right);
+                total += taken;
+                if (taken > longest) longest = taken;
+            end
+        $display("%0d sequences: %0d rounds, at most %0d in one, stop taken at the edge it met %0d times, at the next %0d times",
+                 3 * $size(delays), total, longest, taken_at_edge, taken_next_edge);
+        check(taken_at_edge > 0 && taken_next_edge > 0, "the window draw never gave one of its two outcomes");
+        check(lock_drops == 0, $sformatf("RF PLL lost lock %0d times", lock_drops));
+    endtask
+
+    // One flag of one step copy flipped for a cycle, at steps around both
+    // releases and the replica check, and while the stream runs afterwards
+    task automatic case_restart_upset();
+        realtime delays [2] = '{1.0, 5.0};   // two rounds, one round
+        int      steps  [4] = '{19, 20, 21, 28};
+        int      taken;
+        bit      right;
+        int      sequences = 0;
+        bring_up();
+        unmute();
+        watch_lock = 1'b1;
+        for (int flag = 0; flag < 3; flag++)
+            for (int copy = 0; copy < 3; copy++) begin
+                for (int d = 0; d < 2; d++)
+                    for (int round = 1; round <= 2 - d; round++)
+                        foreach (steps[s])
+                            for (int offset = 3; offset <= 8; offset += 5) begin
+                                string what = $sformatf("%s of copy %0d flipped at step %0d of round %0d, %0d ns in, stop_delay %0.1f ns",
+                                                        flag_names[flag], copy, steps[s], round, offset, delays[d]);
+                                restart(delays[d], 0.0, 2 - d, what, taken, right, flag, copy, round, steps[s],
+                                        offset);
+                                check(taken == 2 - d, $sformatf("%s: %0d rounds instead of %0d", what, taken, 2 - d));
+                                sequences++;
+                            end
+
+                // in the running stream
+                captured.delete();
+                capturing = 1'b1;
+                for (int k = 0; k < 4; k++) begin
+                    repeat (60) @(posedge clk_bunch);
+                    #3;
+                    if (k % 2 == 1) #5;
+                    flip_flag(flag, copy, "stream");
+                end
+                repeat (60) @(posedge clk_bunch);
+                capturing = 1'b0;
+                #3;
+                check_stream(0, $sformatf("%s of copy %0d flipped four times in the stream", flag_names[flag],
+                                          copy));
+                check(majority(gearbox_ready_copies), $sformatf("%s of copy %0d flipped in the stream: not ready",
+                                                                 flag_names[flag], copy));
+            end
+        $display("%0d sequences with one upset each", sequences);
+        check(lock_drops == 0, $sformatf("RF PLL lost lock %0d times", lock_drops));
+    endtask
+
     // Run one case
 
     initial begin
@@ -561,6 +873,9 @@ module tb_dac;
                     "phase":     case_phase();
                     "rf_loss":   case_rf_loss();
                     "interlock": case_interlock();
+                    "restart_sweep":  case_restart_sweep();
+                    "restart_window": case_restart_window();
+                    "restart_upset":  case_restart_upset();
                     default:     check(1'b0, {"unknown case ", name});
                 endcase
             end
