@@ -225,10 +225,11 @@ Verification
 
 ``tests/dac/tb_dac.sv`` runs ``lfb_clocks``, ``lfb_dac``, the RF monitor and
 the reference switch of the timing unit with the primitive models, one case
-per run. Sample ``k`` of bunch cycle ``c`` carries the value ``4c + k``, so
-every captured slot names the sample it holds, and a stream check requires
-every slot to carry the sample exactly 12 + ``d`` slots earlier with none
-missing::
+per run. Sample ``k`` of bunch cycle ``c`` carries ``10923 (4c + k)`` modulo
+2^14, so every captured slot names the sample it holds and every bit, bits
+13:11 included, changes often. A stream check requires every slot to carry the
+sample exactly 12 + ``d`` slots earlier with none missing, and ``dac_clk``
+high in the even slots::
 
     make test-dac            # every case, ends with "N passed, M failed"
     make test-dac-mutants    # every planted fault must fail a case
@@ -270,12 +271,36 @@ missing::
        ``bunch_hold`` for at least 60 ns
    * - ``interlock``
      - each interlock pin seen in all copies within 3 cycles, and released
+   * - ``restart_sweep`` (``+clkdivf_phase=0`` and ``1``)
+     - 40 bunch resets with the stop reaching the gearbox buffer 0 to 9.75 ns
+       after the release (``stop_delay``, 0.25 ns steps): each sequence ends
+       within two rounds and exactly 28 cycles per retry after 31, a retried
+       round restarts on a falling bunch edge and the last on a rising one,
+       one gearbox reset per round with no edge-clock edge during it, code 0
+       and ``amp_enable`` low until ready, then the stream check over 300
+       cycles. Both first-round outcomes occur over the sweep
+   * - ``restart_window``
+     - a 0.5 ns sampling window in the buffer model with the stop arriving on
+       the sampling edge and 0.2 ns either side of it, 18 sequences: each ends
+       within 12 rounds with the stream check holding, and both outcomes of
+       the draw occur
+   * - ``restart_upset``
+     - one copy's ``late``, ``wrong_edge`` or ``stop_late`` flipped at steps
+       19, 20, 21 and 28 of sequences of one and two rounds (216 sequences),
+       and four times per flag and copy in the running stream: no change in
+       the round count or the stream
 
 The planted faults are the ``sed`` scripts in ``tests/cases/dac``: a fine trim
 one sample off, the mute taken from copy A alone, the top data bit passing the
 mute, the divider's ECLKSYNCB stopped with the gearboxes, the RF PLL fed back
-from CLKOP, the DCSC select ignored, and the bunch hold raised only at the
-switch to the LO.
+from CLKOP, the DCSC select ignored, the bunch hold raised only at the switch
+to the LO, the retry never taken, the release flag held at 0, and the stop
+taken from copy A alone.
+
+The restart cases fail on the two-buffer RTL that came before the replica
+check, run with the same models and each buffer given its own
+``stop_delay``: the stream check failed at 30 of the 40 delays, with every bit
+one edge off at some and bits 13:11 alone at others.
 
 A zero-delay simulation cannot show a glitch on the gearbox reset or on the
 edge clock stop, so these are checked in the netlist.
@@ -292,9 +317,12 @@ whole image.
 Limitations
 -----------
 
-The ODDRX2F model times its slots from the bunch clock, so it cannot show the
-misalignment that the resynchronization repairs. The ``gearbox`` case checks
-the sequence itself and that the clocks and the lock survive it. The real
-ECLKSYNCB may take a few more cycles to stop than the model, which the 3-step
-margin before the gearbox reset covers. The phase result rests on the model's
-assumption that the PLL steers the divided feedback edge onto the reference.
+The restart cases rest on the models. The ODDRX2F model starts its phase on
+its first edge after reset and the CLKDIVF model, released with its clock
+stopped, starts on the first edge too, which is the assumption the replica
+check rests on. The buffer model samples STOP on the falling edge of its
+clock, and the cases that check the restart edge against the bunch clock rest
+on that. The real ECLKSYNCB may take a few more cycles to stop than the model,
+which the 3-step margin before the gearbox reset covers. The phase result
+rests on the model's assumption that the PLL steers the divided feedback edge
+onto the reference.
