@@ -73,7 +73,7 @@ else
 fi
 
 # Unit tests
-for unit in dcsc clkdivf eclksyncb iddrx1f oddrx1f oddrx2f mult18x18d dp16kd ehxplll wide_cells; do
+for unit in dcsc dcca clkdivf eclksyncb iddrx1f oddrx1f oddrx2f mult18x18d dp16kd ehxplll wide_cells; do
     plusargs=""
     [ "$unit" = clkdivf ] && plusargs="+clkdivf_phase=1"
     run_icarus "$unit" "tb_$unit" "$plusargs" "${models[@]}" "$tests/tb_$unit.sv"
