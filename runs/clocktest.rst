@@ -9,8 +9,8 @@ the pin plan. Rerun it with::
 
     make -f flow/flow.mk clocktest
 
-The run synthesizes four cases and checks each against the outcome below.
-It takes about four minutes.
+The run synthesizes five cases and checks each against the outcome below.
+It takes about three minutes.
 
 Results
 -------
@@ -21,22 +21,32 @@ Results
    * - Case
      - Bunch divider input
      - DCSC output loads
+     - Gearbox buffers
      - Outcome
    * - planned
      - ECLKSYNC1 of bank 3, never stopped
      - RF PLL CLKI and an 8-bit reference monitor
+     - ECLKSYNC0 of bank 2 for both banks, replica CLKDIVF and DCCA
+     - accepted, routed, packed
+   * - buffer_per_bank
+     - as planned
+     - as planned
+     - ECLKSYNC0 of banks 3 and 2, no replica
      - accepted, routed, packed
    * - divider_after_bank3_sync
      - ECLKSYNC0 of bank 3, the gearbox edge clock
      - as planned
+     - one per bank
      - accepted, routed, packed
    * - divider_from_pll
      - RF PLL CLKOP directly, ahead of both ECLKSYNCB
      - as planned
+     - one per bank
      - refused
    * - switch_without_load
      - as planned
      - RF PLL CLKI only
+     - one buffer, replica
      - refused
 
 Every piece of the planned structure was accepted: the LO PLL in the
@@ -125,12 +135,54 @@ domain can read it after a switch.
      - L2 in bank 6, general routing into the primary network
      - H3 (PCLKT6_1), dedicated path
 
+One gearbox buffer for both banks
+---------------------------------
+
+With one ECLKSYNCB per bank, the release of the gearbox stop could reach the
+two buffers on different sampling edges (design review, G1). The planned case
+now stops a single buffer, ECLKSYNC0 of bank 2, whose output nextpnr promotes
+to the ECLK0 nets of both banks, bank 3 through the neighbour connection
+(``JNEIGHBORECLK0``). A replica CLKDIVF (CLKDIV0) on that clock, reset with the
+stop, reaches a primary clock through a DCCA and clocks one flip-flop that
+samples the bunch domain and is sampled back. Lines from the planned case on
+``b66b8b0``::
+
+    Info: Promoted 'clk_edge_b2' to bank 3 ECLK0.
+    Info: Promoted 'clk_edge_b2' to bank 2 ECLK0.
+    Info: Constraining CLKDIVF 'bunch_divider' to bel 'X126/Y46/CLKDIV1' based on ECLKSYNCB.
+    Info:              CLKDIVF:       2/      4    50%
+    Info:            ECLKSYNCB:       2/     10    20%
+    Info: Max frequency for clock             '$glbnet$clk_bunch': 240.10 MHz (PASS at 110.01 MHz)
+    Info: Max delay posedge $glbnet$clk_bunch             -> posedge replica.clk_replica          : 0.89 ns
+    Info: Max delay posedge replica.clk_replica           -> posedge $glbnet$clk_bunch            : 1.01 ns
+
+.. list-table:: Before and after, gearbox buffers
+   :header-rows: 1
+
+   * - Piece
+     - Before
+     - After
+   * - gearbox ECLKSYNCB
+     - ECLKSYNC0 of banks 3 and 2, both stopped
+     - ECLKSYNC0 of bank 2, stopped, driving both banks
+   * - CLKDIVF
+     - 1 of 4 (bunch divider)
+     - 2 of 4 (bunch and replica dividers)
+   * - right-side ECLKSYNCB in use
+     - four, one of them as the feedback's route-through
+     - three, ECLKSYNC0 of bank 3 free
+
+The case ``divider_from_pll`` keeps the two buffers of the earlier tree. With
+one buffer for both banks and the divider at CLKDIV1, nextpnr routed CLKOP to
+the divider through the free ECLKSYNC1 of bank 3, again an ECLKSYNCB, so the
+finding above stands.
+
 Placement
 ---------
 
 .. image:: clocktest_placement.png
 
-The image shows the planned case (tools/placement_png.py). Clock primitives
+The image shows the planned case of `b66b8b0` (tools/placement_png.py). Clock primitives
 are magenta (LO PLL at top left, DCSC near the centre, divider and edge-clock
 buffers on the right edge, RF PLL at bottom right), other logic grey and I/O
 dark grey. The pink stripes are the guard rows of the band floorplan, and the
@@ -140,7 +192,9 @@ Not checked
 -----------
 
 The run shows that nextpnr and ecppack accept the structure. It does not show
-that the hardware locks, that the ECLKSYNCB route-through used for the
+that the hardware locks, that the neighbour connection adds no more skew
+between the banks than the DAC end page assumes, that the replica starts on
+the same edge as the gearboxes, that the ECLKSYNCB route-through used for the
 feedback behaves on silicon, or the phase offset between the bunch clock and
 the RF reference that the feedback route adds. nextpnr gives no hold analysis
 here, and the open-loop drift of the RF PLL remains an assumed figure.
