@@ -182,7 +182,7 @@ Placement
 
 .. image:: clocktest_placement.png
 
-The image shows the planned case of `b66b8b0` (tools/placement_png.py). Clock primitives
+The image shows the planned case of ``b66b8b0`` (tools/placement_png.py). Clock primitives
 are magenta (LO PLL at top left, DCSC near the centre, divider and edge-clock
 buffers on the right edge, RF PLL at bottom right), other logic grey and I/O
 dark grey. The pink stripes are the guard rows of the band floorplan, and the
