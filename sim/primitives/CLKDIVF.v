@@ -1,6 +1,9 @@
 // ECP5 clock divider, simulation model
 `timescale 1ns / 1ps
 // verilator lint_off BLKSEQ
+// verilator lint_off MULTIDRIVEN
+// verilator lint_off PROCASSINIT
+// verilator lint_off SYNCASYNCNET
 // verilator lint_off UNUSEDPARAM
 // verilator lint_off UNUSEDSIGNAL
 
@@ -16,7 +19,9 @@ module CLKDIVF (CLKI, RST, ALIGNWD, CDIVX);
     output CDIVX;
 
     integer start_phase;
-    integer seed;
+    // The seed is public because an optimized seed variable is ignored by
+    // $random under Verilator 5.046, and every run then draws the same.
+    integer seed /* verilator public_flat_rw */;
     integer skip;
     reg out;
 
@@ -43,23 +48,57 @@ module CLKDIVF (CLKI, RST, ALIGNWD, CDIVX);
         if (ALIGNWD === 1'b1)
             $fatal(1, "CLKDIVF %m: ALIGNWD is not modelled");
 
+    // Rising edges of CLKI, the latest and the one before it
+    realtime rise_latest = -1.0;
+    realtime rise_previous = -1.0;
+
+    always @(posedge CLKI)
+        if (rise_latest != $realtime) begin
+            rise_previous = rise_latest;
+            rise_latest = $realtime;
+        end
+
     // Divider
     // The first CLKI rising edge after reset release sets the output (phase 0)
     // or is skipped (phase 1), which is the choice the real divider makes at
-    // random.
+    // random. A reset that saw no CLKI rising edge, because the clock was
+    // stopped through it, always starts on the first edge.
+    reg      in_reset = 1'b0;
+    realtime reset_time = -1.0;
+
+    // A reset held from time zero gives no edge event.
+    always @(settled)
+        if (settled && RST === 1'b1 && !in_reset) begin
+            in_reset = 1'b1;
+            reset_time = 0.0;
+        end
+
     always @(posedge CLKI or posedge RST) begin
         if (RST) begin
             out = 1'b0;
             skip = (start_phase == 2) ? ($random(seed) & 1) : start_phase;
-        end else if (skip != 0) begin
-            skip = 0;
+            if (!in_reset) begin
+                in_reset = 1'b1;
+                reset_time = $realtime;
+            end
         end else begin
-            out = ~out;
+            if (in_reset) begin
+                in_reset = 1'b0;
+                if (((rise_latest == $realtime) ? rise_previous : rise_latest) < reset_time)
+                    skip = 0;
+            end
+            if (skip != 0)
+                skip = 0;
+            else
+                out = ~out;
         end
     end
 
     assign CDIVX = out;
 endmodule
 // verilator lint_on BLKSEQ
+// verilator lint_on MULTIDRIVEN
+// verilator lint_on PROCASSINIT
+// verilator lint_on SYNCASYNCNET
 // verilator lint_on UNUSEDPARAM
 // verilator lint_on UNUSEDSIGNAL

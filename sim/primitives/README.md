@@ -25,11 +25,14 @@ warnings that behavioural clock models raise under `-Wall`. Verilator needs
 | `+pll_runaway_percent=N` | 20 | VCO frequency rise when user-clock feedback stops |
 | `+clkdivf_phase=N` | 0 | CLKDIVF start phase 0 or 1, or 2 for a draw at every reset |
 | `+clkdivf_seed=N` | 1 | seed of that draw |
+| `+eclksyncb_seed=N` | 1 | seed of the ECLKSYNCB draws inside its sampling window |
 
 A plusarg applies to every instance. The same settings exist per instance as
 the parameters `SIM_LOCK_CYCLES`, `SIM_DRIFT_PPM`, `SIM_DRIFT_RATE`,
 `SIM_RUNAWAY_PERCENT` and `SIM_START_PHASE`. The plusarg wins for the PLL,
 and for CLKDIVF it is read only when `SIM_START_PHASE` is -1 (the default).
+The STOP timing of an ECLKSYNCB has no plusarg. A testbench writes the
+instance's variables `stop_delay` and `stop_window` instead (see ECLKSYNCB).
 
 ### Netlist simulation
 
@@ -127,16 +130,85 @@ CLKx_HIGH modes) stop the run.
 
 Only `DIV = "2.0"` is modelled. RST is asynchronous and holds CDIVX low.
 After release, CDIVX rises on the first CLKI rising edge (phase 0) or on the
-second (phase 1) and then toggles on every CLKI rising edge. ALIGNWD high
-stops the run.
+second (phase 1) and then toggles on every CLKI rising edge. The start phase
+comes from `SIM_START_PHASE` or `+clkdivf_phase`, and phase 2 draws it anew at
+every reset with `$random`, whose sequence for one seed differs between Icarus
+and Verilator. The same rule applies at time zero without a reset.
+
+A reset during which CLKI had no rising edge, because the clock was stopped
+through it, always starts on phase 0. The first CLKI rising edge after the
+release then sets CDIVX high, whatever the start phase setting. A reset held
+from time zero counts too. One rising edge anywhere in the reset, including
+one in the time step in which RST rises, restores the start phase rule.
+
+A CLKI rising edge in the time step in which RST falls belongs to the reset
+when RST comes from a register updated at that edge by a nonblocking
+assignment. A release that the testbench writes at the very time of a CLKI
+rising edge is a race, which Icarus and Verilator resolve differently, so
+tests keep such releases off the edges. ALIGNWD high stops the run.
+
+### DCCA
+
+CLKO is CLKI while CE is high and low otherwise. CE acts at once, with no
+synchronization to CLKI, so a CE change while CLKI is high shortens that
+pulse. An unknown CE counts as low.
 
 ### ECLKSYNCB
 
 STOP is sampled on every falling edge of ECLKI, and ECLKO is ECLKI gated by
 the sampled value, so the output stops low and restarts without shortened
-pulses. The first missing pulse is the one after the first falling edge that
-sees STOP high, which is one clock or less. The real part may take longer,
-so tests should allow a few cycles.
+pulses. An unknown STOP counts as low. The first missing pulse is the one
+after the first falling edge that sees STOP high, which is one clock or less.
+The real part may take longer, so tests should allow a few cycles.
+
+Nothing documents where inside an edge-clock period STOP reaches the
+buffer's sampling register, so a testbench can move that arrival with two
+`realtime` variables of the instance, both in ns and both 0 by default:
+
+    tb.clocks.edge_sync_gearbox.stop_delay  = 3.25;
+    tb.clocks.edge_sync_gearbox.stop_window = 0.5;
+
+`stop_delay` is a transport delay on the STOP that the sampling register
+sees. Every change is delayed by the same time, so a pulse keeps its width.
+The variables may be written at time zero or later, and a change of STOP
+uses the delay set at that moment. Up to 16 changes may be on their way at
+once, and several changes within one time step count as one.
+
+`stop_window` opens a window around every falling edge of ECLKI, from half
+the window before the edge (included) to half the window after it
+(excluded), compared in whole picoseconds. A STOP change that arrives inside
+it is taken at that edge or at the next falling edge, with equal chances.
+The draw uses `$random` with the seed from `+eclksyncb_seed` (1 by default),
+every instance starts from the same seed, and there is one draw for each
+change that arrives inside a window. Icarus and Verilator give different
+sequences for the same seed. An arrival outside every window behaves as
+without a window.
+
+With both variables at 0 the model is the plain sampler described above,
+and a STOP change in the same time step as a falling edge is a race. As soon
+as either is set, the order inside a time step no longer matters, and a
+change that arrives exactly on a falling edge is taken at the next one.
+
+| Setting | Result |
+|---|---|
+| `stop_delay` or `stop_window` negative | run stops at the next falling edge or STOP change |
+| `stop_window` not shorter than the ECLKI period | run stops within two falling edges |
+| two STOP arrivals not more than `stop_window` apart, with a window set | run stops |
+| more than 16 STOP changes within `stop_delay` | run stops |
+
+For example, with ECLKI at 200 MHz and STOP released on a rising edge of
+ECLKI (as from a register on the bunch clock), the falling edges come 2.5 ns,
+7.5 ns and so on after the release. The first ECLKO rising edge after the
+release then comes as in this table.
+
+| `stop_delay` (ns) | `stop_window` (ns) | First ECLKO rising edge after the release (ns) |
+|---|---|---|
+| 0 to 2.499 | 0 | 5 |
+| 2.5 to 7.499 | 0 | 10 |
+| 7.5 to 12.499 | 0 | 15 |
+| 2.25 to 2.749 | 0.5 | 5 or 10, drawn |
+| 2.75 | 0.5 | 10 |
+| 2.249 | 0.5 | 5 |
 
 ### IDDRX1F
 
@@ -152,12 +224,46 @@ the capturing edge to D0 on Q is one SCLK period.
 
 ### ODDRX2F
 
-D0 to D3 are taken on SCLK rising edge `n` and sent from rising edge `n+1`,
-D0 first, one bit per ECLK half period (D0 and D2 in ECLK high phases). The
-latency from the capturing SCLK edge to D0 on Q is one SCLK period (10 ns with
-a 100 MHz SCLK). SCLK must be ECLK divided by two with its rising edge on an
-ECLK rising edge, as CLKDIVF gives. The model times its slots from the SCLK
-edges and the ECLK falling edges, so it works for either divider start phase.
+The gearbox phase is a two-phase counter on ECLK. RST is asynchronous. It
+clears the counter and the stored words and holds Q low, and while it is high
+no word is taken. The first ECLK rising edge after RST falls, or after time
+zero without a reset, is phase 0, and the edges then alternate between phase
+1 and phase 0.
+
+D0 to D3 are taken together on every SCLK rising edge. On every phase-0 ECLK
+rising edge the gearbox starts the word most recently taken on an SCLK rising
+edge strictly before that time step, or zeros if none was taken since the
+reset. Q carries D0 from that edge, D1 from the next ECLK falling edge, D2
+from the phase-1 rising edge and D3 from the falling edge after it, so D0 and
+D2 fill the ECLK high phases.
+
+| Phase-0 ECLK rising edges on | Word taken on SCLK rising edge `n` leaves | Capture to D0 on Q |
+|---|---|---|
+| SCLK rising edges (aligned) | from SCLK rising edge `n+1` | one SCLK period (10 ns at 100 MHz) |
+| SCLK falling edges | from the SCLK falling edge after edge `n` | half an SCLK period, two slots (5 ns) earlier |
+
+The model does not check SCLK against ECLK.
+
+An ECLK or SCLK rising edge in the time step in which RST falls still
+belongs to the reset. A release from a register on the bunch clock, whose
+rising edge is an ECLK rising edge, makes the next ECLK rising edge phase 0,
+and that edge falls on a bunch-clock falling edge. This is why the design
+releases the gearboxes while ECLK is stopped and lets the edge on which the
+ECLKSYNCB restarts set the phase. As another example, take a CLKDIVF that
+makes SCLK from a running ECLK and the same reset for both, released between
+two ECLK edges. Start phase 0 then gives the aligned case and start phase 1
+the two-slot early case.
+
+While ECLK is stopped, Q keeps its last value and the counter keeps its
+count, so a restart without a reset carries on with the next phase. A clock
+stopped by an ECLKSYNCB stops after a falling edge, so Q then holds D1 or D3.
+One process handles all the pins, so the events of one time step end in the
+same state whatever their order, in both simulators.
+
+A CLKDIVF and an ODDRX2F on the same edge clock, both reset while that clock
+is stopped, start on the same edge. The CLKDIVF output then rises on every
+phase-0 edge of the gearbox, which is what the design's replica divider
+relies on.
 
 ### MULT18X18D
 
