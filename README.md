@@ -35,7 +35,7 @@ primitive models, the library, the timing unit, the datapath, the DAC end,
 the register path, the coefficient banks and the register bank's forwarding,
 the closed-loop beam model's short case, the post-mortem buffer, the SDRAM
 model and the recorder, the top-level testbench cases, a short draw of the
-upset campaign, the constraint, band and edge_stop skew, clock-crossing, routed-log, EBR-reset, gearbox-control and suite time-out check cases, synthesis with
+upset campaign, the constraint, band, edge-restart structure, clock-crossing, routed-log, EBR-reset, gearbox-control and suite time-out check cases, synthesis with
 packing for the device and the netlist checks (EBR reset, gearbox controls), and the planted faults. It ends with one line `N passed, M failed, K known misses`. A known
 miss is a failing check listed with its reason in `tests/known_misses.txt`.
 It stays in its suite, a suite passes with known misses only when every one of
@@ -50,7 +50,7 @@ committed. Stages rerun when the content of their inputs changes
 |---|---|
 | `make test` | lint and every simulation suite, no synthesis |
 | `make synth`, `make pack` | Yosys `synth_ecp5`, nextpnr packing |
-| `make pnr` | place and route on the committed seed with the copies in their bands, ecppack, then the band, edge_stop skew, clock-crossing and routed-log checks |
+| `make pnr` | place and route on the committed seed with the copies in their bands, ecppack, then the band, edge-restart structure, clock-crossing and routed-log checks |
 | `make pnr-seeds` | four seeds side by side, all four reported |
 | `make check-crossings` | every clock crossing of the routed image on the committed seed against `constraints/crossings.txt` and the routed bound |
 | `make ooc UNIT=<module>` | one unit out of context at 133 MHz (167 MHz for 125 MHz units, 67 MHz for control-domain units), with the image's static placer |
@@ -73,6 +73,19 @@ reset no longer latches a false interlock cause, the fine trim crosses into
 the bunch clock through one synchronizer per copy, and the DAC gearbox's
 clock stop and reset come from registered copies. The ADC and DAC timing
 budgets are derived with their assumed figures marked.
+
+The gearboxes of both DAC banks now run on one edge-clock buffer, so the
+banks can no longer restart on different edges, and every resynchronization
+checks where they restarted. A replica divider on the gearbox edge clock,
+reset with the gearboxes while the clock is stopped, is compared with the
+bunch clock, and a restart on the wrong edge repeats the sequence with the
+release half a bunch cycle later (DAC end page, Gearbox resynchronization;
+design review, G1 and G2). In `test-dac` on `212c1ab`, 40 arrival phases of
+the stop over one bunch period all end with the stream bit-exact within two
+rounds, and arrivals inside an assumed sampling window within 12, while the
+two-buffer RTL of `fa92d89` fails the stream check at 30 of the 40 phases.
+The image with this change was still routing when this README was written
+(known issues, Routed image).
 
 Each copy cell is fenced into the nearest stripe of its own band from the
 first placement, with the DSP and EBR rows as guards, and a carry chain now
@@ -110,8 +123,8 @@ README.
 | Bit-exact C++17 model with DPI-C entry and coefficient generator | `make model-smoke`, 8 checks |
 | Model unit tests written from the specification | `make test-model`: 11 passed; `make test-model-wrong`: six planted model faults each caught |
 | Register protocol model-checked before its RTL, updated for the engine in the control domain and for the datagram in hand kept through a control reset | `make model`, record Register protocol model check of 2026-12-23: both models passed in their cuts and all 17 variants failed on their own property |
-| Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2) |
-| Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 8, register path 70, coefficient banks 143 on `536fe44` (2 skipped), register bank forwarding 19, primitive models 35 |
+| Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2); on `b66b8b0` the tree with one gearbox buffer for both banks (bank 3 through the neighbour connection) and the replica divider on a DCCA routed and packed, and the one-buffer-per-bank tree still does (`make clocktest`, 5 of 5 cases as expected) |
+| Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 13 on `212c1ab`, register path 70, coefficient banks 143 on `536fe44` (2 skipped), register bank forwarding 19, primitive models 37 on `212c1ab` |
 | Coefficient banks in their readers, each copy's words behind clock enables with its own sweep path and write path | `test-coeff` on `90346bd` (RTL of `2e1eeff`), written from the specification by an engineer who did not write the bank: 109 passed, 0 failed, 3 skipped on each of seeds 1 to 3 in four unit layouts, with every change of every stored word held to the write and write-back rules at every edge: writes and reads of every word, the voted words two cycles after the bank, a late copy, a swap right after the voted done, a write between a sweep read and its write-back, the host write over the write-back, withdrawal, refusals under reset and hold, bunch resets at every pointer, upsets in every copy's stored words, pointer, reads, registered pointers, repair, reset, hold and request-port registers, and a read slot upset past the last (skipped where the slot register has no such value); `make test-coeff-faults` caught 21 of 21 planted faults, run in three batches because the 22 builds at once ran out of memory beside other jobs; `test-regs` 36 on `9117460`, among them a coefficient write presented from six control cycles before the stop to five after it with each copy resolving the request and the hold on its own edge (96 trials per unit, no split, and 15 of 32 trials split at one offset with the stop ignored); `test-datapath` 71, `test-eth` 94 and `test-timing` 21 on the RTL of `800ea03`; `test-top` 52 of 53 there, and the missing `coefficient_unlock` passed alone in 256 s after it had hit the 600 s wall-clock limit on the loaded machine; a draw of 600 upsets over the flop bits of the four coefficient banks (`tools/upset_campaign.py run --flops-only --only '\.coefficients\.'`, seed 7, window of 4 turns, 4 jobs; 432 of them in coefficient words, whose population is the plan's 6,264 bits) changed no sample, self-check 10 of 10 (4,445 s, RTL of `2e1eeff`); design review, section Coefficient storage (K1 to K16) |
 | Lean register path, register engine in the control domain, long block reads | `test-eth`, 75 checks on the RTL of `86e71f9`: long block reads answered in several frames on frozen data, refused elsewhere, executed again on a repeat, stopped at the first word that is not done and at a bunch reset, the post-mortem words streamed through the frozen reader and the recorder words through the recorder's stream (register path page, Frozen reader). On `213bc15` 76 checks pass, among them the first frame of a recorder read within 19.0 us of the request (`long_read_first_frame_time`, 21.70 us on `5569e6d` and 18.50 us now). On `3d2a097` 79 pass, with `control_reset_with_post_pending`, which holds a reply at the transmitter by its own reset across a control reset and fails when the engine does not wait for it |
 | Readout rate, post-mortem window | long block reads on `67994c6` (108.8 and 100.80 MB/s again on the RTL of `86e71f9`): 108.8 MB/s of payload for all 16,000 words in `test-eth` (15.2 MB/s before), and 100.86 MB/s for 4,480 words in the top-level case `readout_rate`, against the aim of 100 MB/s (109.9 and 104.38 MB/s on `213bc15` with the streamed reply headers). The engine writes 32 bits per control cycle into the transmit buffer and takes the words from the frozen reader (register path page, Readout rate) |
@@ -122,6 +135,7 @@ README.
 | A double error mutes within one turn of the word being read | top-level cases `double_front_end`, `double_phasor`, `double_history`, `double_rx_buffer`, `double_tx_buffer` and `upsets` (gain table): `amp_enable` fell 40 to 91 ns after the read, cause bit 5 latched, the count exact; `double_post_mortem`: 40 ns, count exact; `double_recorder_fifo`: 27 ns after the FIFO check's flags, count at least 1 |
 | A double error is reported once and the unit can be re-armed | a word whose read shows a double error is written back with fresh check bits (data as read) in the frame buffers, the per-bunch tables, the post-mortem buffer and the recorder FIFO (specification, section Double errors). The top-level cases `double_tx_buffer_unwritten` (byte 1,600 of a reply slot) and `double_rx_buffer_unwritten` (byte 1,000 of a receive slot), written from the specification by an engineer who did not write the fix, failed on `d66b106` (the counters rose by 6 and 2 before the re-arm and again after it) and pass on `2af4884`: one mute, each counter once, armed over 600 us. The table cases `double_front_end`, `double_phasor`, `upsets` and `counters_double_tables` now expect one count per error and the rewritten word read back as done, each change derived from the specification (commit `2b51c84`) |
 | Refusals counted, interlock cause, fine-trim crossing, gearbox controls | the register engine flags its own refusals to the bank (`refused_engine`: `refused_count` unchanged across an open with two operations and two refused long reads on `d66b106`, +2, +1 and +1 on `2af4884`); the interlock synchronizer resets to the inactive level (`rf_loss_causes`: `mute_cause` 0x143 on `d66b106`, 0x103 now); the DAC end takes its fine trim through one two-stage synchronizer per copy (`trim_crossing` in `test-dac`: trim taken at the first bunch edge after the change on `d66b106`, at the third now); each copy's gearbox stop, reset and running are registered before the vote (`make check-gearbox-controls`, in CI through `implementation`, and `check-gearbox-controls-cases`: 17 of 17 gearbox RST and STOP inputs rejected on `d66b106`, all accepted now). Every test was written from the specification by an engineer who did not write the fix |
+| Gearbox restart on one buffer with a phase check | `test-dac` on `212c1ab`, cases written from the DAC end page by an engineer who did not write the RTL: `restart_sweep` (40 stop arrivals 0 to 9.75 ns after the release, each divider phase, 20 right and 20 wrong first rounds, every sequence ending within two rounds with the stream bit-exact), `restart_window` (0.5 ns window, 18 sequences, at most 3 rounds in one), `restart_upset` (216 sequences with one copy's release flag, phase result or late stop flipped, no change); the two-buffer RTL of `fa92d89` with the same models fails `restart_sweep` at 30 of 40 arrivals; `test-dac-mutants` caught the retry never taken, the release flag held at 0 and the stop from copy A alone, among 11 of 11; the primitive models' new behaviour has unit tests by another engineer (37 of 37); `tools/check_edge_restart.py` rejects the routed two-buffer image of `04944e8` and 16 bad cases in `check-edge-restart-cases`; the replica check's paths passed their `phase` bound on seeds 1 to 4 of the clocks and DAC end routed alone (1.61 to 2.43 ns against 0.732 and 4.045 ns, `c3fc959`) |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
 | Full-length top-level cases | `make test-top-long TOP_JOBS=4` on `04944e8` (RTL of `2af4884`): `full_turns` (13,795 checks, 256 s), `rf_loss_all` (7,546 checks, 155 s), `scrub_periods_long` (11,366 checks, 302 s) and `recorder_long_wrapped` (101,165 checks, 9,032 s, the recorder wrapped once and read back across the wrap) all passed |
 | Records of the post-mortem buffer and the recorder match the model at the pins, 200 MB/s kept through refresh | top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate` and `record_resets`: every word read back equals the model's front-end result of its bunch and turn; in `recorder_rate` 25 turns are whole in the SDRAM model, 12,500 words in 249.2 us (200.7 MB/s) over 116 bursts and 32 refreshes |
@@ -178,7 +192,7 @@ Failing checks that stay in CI as known misses are listed in
 | Item | Kind | Reason |
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
-| Clock crossings | failing check | `tools/check_crossings.py` (`make check-crossings`, and in `make pnr` since `ce37f01`) finds every clocked input of the routed image reached from another clock domain, requires it in `constraints/crossings.txt` under its row of a clock crossings table, and bounds its routed arrival by the kind of endpoint: one period of the faster clock for a synchronizer's first stage or a Gray pointer bit, two receiving periods for a payload held under a request, toggle or FIFO pointer, one receiving period for a reset release (specification, Routed bound). On the routed images of `04944e8` it found 4,227 crossing endpoints (4,095 distinct, the same on every seed) and none unlisted, the fine trim's synchronizer among them (0.92 to 1.52 ns against 9.09 ns). It passed on seeds 1, 2 and 4 and failed on seed 3, where the release of the power-on reset reaches copies B and C of the eth_tx reset synchronizer at 8.07 to 8.18 ns against 8.0 ns. It does not cover paths from pins, the control inputs of the clock cells or the inside of the dual-clock block RAMs, and it does not require a register straight before a synchronizer (run records Clock crossings of the fourteenth routed image and Full image, fifteenth routed run). The replica check's two flip-flops per copy cross between `clk_replica` and `clk_bunch` with no synchronizer under a `phase` bound, latest arrival at most 4.045 ns and earliest later than 0.732 ns with an assumed skew of 0.5 ns (specification, Routed bound). It has not run on a routed image of the whole design with the replica. On the clocks and DAC end routed alone it passed on seeds 1, 3 and 4 and failed the hold bound on seed 2 (0.719 ns), because nothing keeps `toggle_replica` away from its `toggle` (run record Clock crossings of the fourteenth routed image, section Replica clock). Its cases run in CI; the check itself needs a routed image. |
+| Clock crossings | failing check | `tools/check_crossings.py` (`make check-crossings`, and in `make pnr` since `ce37f01`) finds every clocked input of the routed image reached from another clock domain, requires it in `constraints/crossings.txt` under its row of a clock crossings table, and bounds its routed arrival by the kind of endpoint: one period of the faster clock for a synchronizer's first stage or a Gray pointer bit, two receiving periods for a payload held under a request, toggle or FIFO pointer, one receiving period for a reset release (specification, Routed bound). On the routed images of `04944e8` it found 4,227 crossing endpoints (4,095 distinct, the same on every seed) and none unlisted, the fine trim's synchronizer among them (0.92 to 1.52 ns against 9.09 ns). It passed on seeds 1, 2 and 4 and failed on seed 3, where the release of the power-on reset reaches copies B and C of the eth_tx reset synchronizer at 8.07 to 8.18 ns against 8.0 ns. It does not cover paths from pins, the control inputs of the clock cells or the inside of the dual-clock block RAMs, and it does not require a register straight before a synchronizer (run records Clock crossings of the fourteenth routed image and Full image, fifteenth routed run). The replica check's two flip-flops per copy cross between `clk_replica` and `clk_bunch` with no synchronizer under a `phase` bound, latest arrival at most 4.045 ns and earliest later than 0.732 ns with an assumed skew of 0.5 ns (specification, Routed bound). On the clocks and DAC end routed alone, without the delay lines, it failed the hold bound on seed 2 (0.719 ns); with three kept LUT4s on each path (`296ad0b`) the six paths lay at 1.61 to 2.43 ns on seeds 1 to 4 (`c3fc959`). It has not run on a routed image of the whole design with the replica yet. Its cases run in CI; the check itself needs a routed image. |
 | Routed image | open | The image with every change (RTL of `2af4884`, netlist of `b4ac0b7`, placed by `04944e8`) routed completely on seeds 2, 3 and 4 with `make pnr ALLOW_FAIL=1`, and on the committed seed 1, placed by hand from the first placement of the earlier `make pnr` on `b4ac0b7` with the same commands, in 18,982 s of router1 (run record Full image, fifteenth routed run). Every seed passed the band check and packed its bitstream, and four clocks miss their targets on each, five on seed 1 (Timing closure). |
 | Timing closure | target missed | The routed images of `04944e8` (fifteenth routed run) gave clk_bunch 81.63, 83.79, 84.15 and 84.55 MHz against 110 on seeds 1 to 4, clk_eth_tx 49.53, 92.50, 94.44 and 75.83 and rgmii_rxc 93.66, 87.70, 81.27 and 86.39 against 125, clk_sdram 99.68, 88.40, 84.88 and 84.08 against 100, and adc_clk 82.91 against 100 on seed 1 (a write-pointer path of the ADC FIFO, 12.06 ns) and 155.64 to 178.99 on the others. clk_control met on every seed (50.57 to 54.75). On seed 1 clk_eth_tx is set by a MAC position into a transmit buffer sweep counter at 20.19 ns. The worst clk_bunch path on seed 3 is the bunch side's voted table request into copy C of the phasor table's slot register enable across three stripes (11.88 ns, 10.41 ns of it routing), and on seeds 1, 2 and 4 the half-cycle path from a bunch reset copy into a RAM's falling-edge port enable (6.12, 5.97 and 5.91 ns). rgmii_rxc and clk_eth_tx end in a buffer port's sweep counter or slot flags fed from a MAC counter, and clk_sdram in the recorder controller's counters after the request crossing or a chunk-crossing reset. The routed banded image of the netlist of `d66b106` (fourteenth routed run) gave 85.18, 93.69, 89.77, 90.82, 56.30 and 167.14 MHz. None of these paths was pipelined. |
 | Out-of-context targets | target missed | With the coefficient words behind clock enables the front end, the filter bank and the equalizer meet 133 MHz (141.96, 140.45 and 138.43 on `2af4884`, seed 1), but the synthesizer's placement estimate is 110.56 MHz on `800ea03` (116.13 and 112.88 on seeds 2 and 3, RTL of `2e1eeff`), and router1 on seed 1 was stopped with 365 arcs left after 10,217 s, so there is no routed figure. It routed at 148.61 MHz with the rings on `856d358` and at 155.93 with the old blocks on `8a85301`, and a router2 heatmap of the same placement puts 56 % of the overuse on the coefficient copies' nets (pointer copies, stored words, write data, enables) and 32 % on the phases' products, which crowd into one area out of context. No fix was tried. The other units meet their targets on `8a85301` (Status), the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
@@ -217,7 +231,7 @@ Failing checks that stay in CI as known misses are listed in
 | Fiducial phase | constraint | The fiducial must stay clear of the setup and hold window of both the ADC and the bunch clock (bunch timing page). |
 | ADC clock phase | constraint | The ADC capture closes its timing budget only with an ADC whose clock edges come with its data transitions, because `adc_clk` reaches the IDDRX1F through the primary network and the data inputs have no delay (datapath page, ADC capture, Input timing budget). With a centred clock, as the testbench drives it, hold fails over most of the assumed insertion range. The ADC, board and clock-insertion figures are assumed. |
 | DAC sampling point | constraint | `dac_clk` leaves with its edges on the data transitions, so the DAC must take each bit half a slot after the clock edge, and bits 13:11 in bank 2 keep less margin than bits 10:0 because of the skew between the edge clocks of the two banks (DAC end page, Output timing budget). The converter, board and bank-skew figures are assumed. |
-| Edge-clock restart | open | `make pnr` writes nextpnr's detailed net timings and `tools/check_edge_stop.py` compares the routed skew of `edge_stop` to the two gearbox ECLKSYNCBs with the DAC end page's bound of 4.4 ns. On the routed images of `04944e8`, with the vote of registered stop copies, the skew was 0.855 ns on seed 1 (delays 7.16 to 8.02 ns), 1.128 ns on seed 2 (7.27 to 8.40 ns), 1.221 ns on seed 3 (6.49 to 7.71 ns) and 1.098 ns on seed 4 (6.57 to 7.67 ns), against 2.069 ns on the unregistered vote of the fourteenth routed run. The phase of the release against the buffers' sampling edge is open. |
+| Edge-clock restart | open | The restart no longer rests on the phase of the release: one buffer clocks both banks, and the replica check repairs a restart on the wrong edge (DAC end page, Gearbox resynchronization). It rests instead on an assumption no document here states for the ODDRX2F, that a CLKDIVF and an ODDRX2F released from reset with their edge clock stopped start on the same first edge (design review, G3), and the models follow it. A replica that never agrees repeats the sequence without end and names no cause (G5). The stop now passes two LUT levels, which relies on a LUT not glitching when one input changes and its output does not (G6). The skew between the banks' edge clocks, now one of them through the neighbour connection, is still the DAC end page's assumed 0.30 ns. `tools/check_edge_restart.py` replaces the skew check in `make pnr`; it has not run on a routed image of the new design yet. |
 | Double errors written back | weakness | A word with a double error is written back with its data as read, so it then reads as done with damaged data. A table word must be reloaded by the host (inactive bank, swap) before a re-arm, and a post-mortem word found by the sweep is known only from `double_post_mortem` (specification, section Double errors). A double error is reported a second time if its write-back is dropped by a swap, by a change of slot owner or by a second double error found while one waits, or if a host read meets it within three cycles of the finding read; in the frame buffers a cached reply repeated before the sweep reaches the byte reports it again. History words have no write-back and report up to 16 times in 160 us. Out of context the front end fell from 156.81 to 141.96 and the equalizer from 155.23 to 138.43 MHz (seed 1, target 133), the post-mortem buffer rose to 150.47 and the recorder FIFO's read side fell to 159.31 MHz. |
 | Buffer double-error cases | weakness | `double_rx_buffer`, `double_tx_buffer` and `counters_double_buffers` still put the spoiled buffer word back after its first read, which now races the buffer port's own write-back. They pass because the put-back lands first; a put-back after the write-back would plant a new double error. |
 | Band check for copy A | weakness | Copy A alone keeps the error counters' repair watch, so the band check accepts copy A with more flip-flops than copies B and C (6 in `timing.acquire`, 1 in `recorder.controller`) and cannot find a copy A flip-flop lost in synthesis where the watch hides it (design review, F1). |
