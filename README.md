@@ -105,15 +105,16 @@ clk_bunch reached 81.63 to 84.55 MHz against 110, and three or four other
 clocks miss too (run record Full image, fifteenth routed run). Out of context the synthesizer still misses 133
 MHz, and the other datapath units meet it.
 
-The figures in this section come from the RTL of commit `2af4884`, which
-later commits keep, and the runs named beside them, except where a row or
-paragraph names another commit. `.ci/run` from a fresh clone of `ce37f01`
-(empty `HOME`, `make ci`), beside four place-and-route runs and the long
-top-level cases, gave 745 passed, 0 failed and 0 known misses in 1,082 s,
-with `test-top` 57 of 57 (784 s), `campaign-short` 240 of 240 upsets without
-a changed sample and the self-check 10 of 10 (979 s) and `mutants` 9 of 9
-(712 s); later commits change only documents, the run records and this
-README.
+The figures in this section come from the RTL of commit `2af4884`, changed
+since only in the DAC end and the clocks for the gearbox restart (`c3ec49b`,
+`296ad0b`), and the runs named beside them, except where a row or paragraph
+names another commit. Figures of the routed image are of the RTL of
+`2af4884` unless they name `296ad0b`. `.ci/run` from a fresh clone of
+`212c1ab` (empty `HOME`, `make ci`), beside four place-and-route runs, gave
+752 passed, 0 failed and 0 known misses in 1,315 s, with `test-top` 57 of 57
+(887 s), `campaign-short` 240 of 240 upsets without a changed sample and the
+self-check 10 of 10 (1,172 s) and `mutants` 9 of 9 (755 s); later commits
+change only documents, the run records and this README.
 
 ### Met
 
