@@ -981,6 +981,35 @@ left out of this selection to save time and has no every-flop draw on this
 RTL. No double error is planted in the window, so the write-back of double
 errors is exercised by the directed top-level cases, not by these draws.
 
+Full draw with the replica check
+--------------------------------
+
+The gearbox restart now runs on one edge-clock buffer with a replica check
+(``c3ec49b``, ``296ad0b``), which adds a release flag, a late stop and three
+check flip-flops to each copy of the gearbox sequence. ``make campaign`` on
+``1cb3364`` (RTL of ``296ad0b``) drew 10,000 upsets over 34,764 protected
+flop bits (11,588 per copy) and 1,371,184 RAM bits, seed 1, window of 25
+turns, five jobs, beside four place-and-route runs and the long top-level
+cases::
+
+    wall time             6663 s
+    upset-free run        matches the model (PASS)
+    verdicts             same 10000
+    PASS self-check: 10 of 10 upsets in dac.trimmed changed samples
+    PASS upset campaign: 10000 of 10000 upsets changed no sample, 0 changed samples, 0 gave no verdict
+
+``make campaign-every-flop CAMPAIGN_SELECT="lfb_gearbox_step_copy dac.*"`` on
+the same tree put one upset on each of the 132 flop bits of the sequence
+copies and the DAC end::
+
+    wall time             484 s, simulator exit 0
+    PASS self-check: 10 of 10 upsets in dac.trimmed changed samples
+    PASS upset campaign: 132 of 132 upsets changed no sample, 0 changed samples, 0 gave no verdict
+
+The window holds no resynchronization, so these draws upset the new flops
+only while the sequence is idle. Upsets during a sequence are the DAC end
+case ``restart_upset``.
+
 Not covered
 -----------
 

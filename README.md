@@ -132,13 +132,13 @@ change only documents, the run records and this README.
 | Readout rate, recorder window | top-level case `recorder_long_rate` on the RTL of `213bc15`: one long block read of 4,000 recorder words in 154.6 us, 103.51 MB/s against the aim of 100 MB/s (98.29 MB/s on `5569e6d`). The Ethernet header of every reply is now copied from the request as a stream (60 cycles instead of 187), the other header writes take three bytes in four cycles, and a long read writes the headers of a full frame before its words, so the first frame starts 11.4 us after the request's first byte instead of 14.6 us and the transmitter no longer waits for frames 2 and 18 (register path page, Readout rate, Start of a long read). In `test-eth` the recorder stand-in gives 97.5 MB/s for 2,000 words (88.2 before) and 109.9 MB/s for 16,000 |
 | Post-mortem buffer | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register; in the image since `5760414` |
 | SDRAM controller, recorder FIFO and recorder as units | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 172 checks on the RTL of `16b534e` (99 on `86e71f9`), among them streamed long reads of the stopped recording in read bursts with refresh kept, refusals, a single and a double error in the stream FIFO, upsets in nine stream registers and an sdram or control reset in a stream, and power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets, upsets in 53 registers and in each of the twelve registers of both address pipelines in every controller copy (72 cases, all failing on the single pipelines of `5569e6d`), and requests, triggers and levels seen by one copy alone |
-| 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): on the RTL of `2af4884` 10,000 upsets drawn over 34,746 protected flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (5,787 s on six jobs, section Full draw after the double-error write-back); on the RTL of `16cb0d4` 10,000 upsets drawn over 33,645 flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (6,396 s on six jobs, record section Full draw on the current image; 222 of them landed in flops, and the fixes merged after `16cb0d4` have no draw); on `c261efa`, with the post-mortem buffer and the recorder in the image, 10,000 upsets drawn over 32,913 copy flip-flop bits and 1,368,928 RAM and marker bits changed no sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught (3,301 s); the first full draw on `b3b8c51` gave the same over 25,596 flop bits, and a build whose voter follows copy A failed it; `campaign-every-flop` put one upset on every one of those 25,596 flop bits on `208b9df`, and none changed a sample. Its one flip without a verdict was traced to a control clock edge in the same time step, and every flip is now placed clear of its own clock's edges (`4970a50`, record section Every flop bit with the placement fix). The every-flop run over the 33,348 flop bits of `c5652af` ended after 7,445 upsets had been compared, none failing (known issues). Restricted with `CAMPAIGN_SELECT` to the 5,940 flop bits of the units changed since then (register engine and bank copies, RAM port checks, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), it gave 5,940 of 5,940 `same` and the self-check 10 of 10 on the RTL of `658b383` with the tool of `ebca0d1` (4,898 s on 5 jobs, record section Every flop bit of the changed units); `campaign-short` (240 upsets) in CI; with the coefficient rings, a draw of 600 upsets over the flop bits of the four coefficient banks alone (`tools/upset_campaign.py run --flops-only --only '\.coefficients\.'`, seed 7, window of 4 turns, 4 jobs) on the RTL of `170c4a1` changed no sample, and the self-check was 10 of 10 (1,593 s; 495 of the upsets landed in ring or cache words, out of a population of 40,413 flop bits) |
+| 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): on `1cb3364` (RTL of `296ad0b`, with the replica check) 10,000 upsets drawn over 34,764 protected flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (6,663 s on five jobs beside four place-and-route runs); on the RTL of `2af4884` 10,000 upsets drawn over 34,746 protected flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (5,787 s on six jobs, section Full draw after the double-error write-back); on the RTL of `16cb0d4` 10,000 upsets drawn over 33,645 flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (6,396 s on six jobs, record section Full draw on the current image; 222 of them landed in flops, and the fixes merged after `16cb0d4` have no draw); on `c261efa`, with the post-mortem buffer and the recorder in the image, 10,000 upsets drawn over 32,913 copy flip-flop bits and 1,368,928 RAM and marker bits changed no sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught (3,301 s); the first full draw on `b3b8c51` gave the same over 25,596 flop bits, and a build whose voter follows copy A failed it; `campaign-every-flop` put one upset on every one of those 25,596 flop bits on `208b9df`, and none changed a sample. Its one flip without a verdict was traced to a control clock edge in the same time step, and every flip is now placed clear of its own clock's edges (`4970a50`, record section Every flop bit with the placement fix). The every-flop run over the 33,348 flop bits of `c5652af` ended after 7,445 upsets had been compared, none failing (known issues). Restricted with `CAMPAIGN_SELECT` to the 5,940 flop bits of the units changed since then (register engine and bank copies, RAM port checks, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), it gave 5,940 of 5,940 `same` and the self-check 10 of 10 on the RTL of `658b383` with the tool of `ebca0d1` (4,898 s on 5 jobs, record section Every flop bit of the changed units); `campaign-short` (240 upsets) in CI; with the coefficient rings, a draw of 600 upsets over the flop bits of the four coefficient banks alone (`tools/upset_campaign.py run --flops-only --only '\.coefficients\.'`, seed 7, window of 4 turns, 4 jobs) on the RTL of `170c4a1` changed no sample, and the self-check was 10 of 10 (1,593 s; 495 of the upsets landed in ring or cache words, out of a population of 40,413 flop bits) |
 | A double error mutes within one turn of the word being read | top-level cases `double_front_end`, `double_phasor`, `double_history`, `double_rx_buffer`, `double_tx_buffer` and `upsets` (gain table): `amp_enable` fell 40 to 91 ns after the read, cause bit 5 latched, the count exact; `double_post_mortem`: 40 ns, count exact; `double_recorder_fifo`: 27 ns after the FIFO check's flags, count at least 1 |
 | A double error is reported once and the unit can be re-armed | a word whose read shows a double error is written back with fresh check bits (data as read) in the frame buffers, the per-bunch tables, the post-mortem buffer and the recorder FIFO (specification, section Double errors). The top-level cases `double_tx_buffer_unwritten` (byte 1,600 of a reply slot) and `double_rx_buffer_unwritten` (byte 1,000 of a receive slot), written from the specification by an engineer who did not write the fix, failed on `d66b106` (the counters rose by 6 and 2 before the re-arm and again after it) and pass on `2af4884`: one mute, each counter once, armed over 600 us. The table cases `double_front_end`, `double_phasor`, `upsets` and `counters_double_tables` now expect one count per error and the rewritten word read back as done, each change derived from the specification (commit `2b51c84`) |
 | Refusals counted, interlock cause, fine-trim crossing, gearbox controls | the register engine flags its own refusals to the bank (`refused_engine`: `refused_count` unchanged across an open with two operations and two refused long reads on `d66b106`, +2, +1 and +1 on `2af4884`); the interlock synchronizer resets to the inactive level (`rf_loss_causes`: `mute_cause` 0x143 on `d66b106`, 0x103 now); the DAC end takes its fine trim through one two-stage synchronizer per copy (`trim_crossing` in `test-dac`: trim taken at the first bunch edge after the change on `d66b106`, at the third now); each copy's gearbox stop, reset and running are registered before the vote (`make check-gearbox-controls`, in CI through `implementation`, and `check-gearbox-controls-cases`: 17 of 17 gearbox RST and STOP inputs rejected on `d66b106`, all accepted now). Every test was written from the specification by an engineer who did not write the fix |
 | Gearbox restart on one buffer with a phase check | `test-dac` on `212c1ab`, cases written from the DAC end page by an engineer who did not write the RTL: `restart_sweep` (40 stop arrivals 0 to 9.75 ns after the release, each divider phase, 20 right and 20 wrong first rounds, every sequence ending within two rounds with the stream bit-exact), `restart_window` (0.5 ns window, 18 sequences, at most 3 rounds in one), `restart_upset` (216 sequences with one copy's release flag, phase result or late stop flipped, no change); the two-buffer RTL of `fa92d89` with the same models fails `restart_sweep` at 30 of 40 arrivals; `test-dac-mutants` caught the retry never taken, the release flag held at 0 and the stop from copy A alone, among 11 of 11; the primitive models' new behaviour has unit tests by another engineer (37 of 37); `tools/check_edge_restart.py` rejects the routed two-buffer image of `04944e8` and 16 bad cases in `check-edge-restart-cases`; the replica check's paths passed their `phase` bound on seeds 1 to 4 of the clocks and DAC end routed alone (1.61 to 2.43 ns against 0.732 and 4.045 ns, `c3fc959`) |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
-| Full-length top-level cases | `make test-top-long TOP_JOBS=4` on `04944e8` (RTL of `2af4884`): `full_turns` (13,795 checks, 256 s), `rf_loss_all` (7,546 checks, 155 s), `scrub_periods_long` (11,366 checks, 302 s) and `recorder_long_wrapped` (101,165 checks, 9,032 s, the recorder wrapped once and read back across the wrap) all passed |
+| Full-length top-level cases | `make test-top-long TOP_JOBS=4` on `1cb3364` (RTL of `296ad0b`): `full_turns` (13,795 checks, 302 s), `rf_loss_all` (7,546 checks, 177 s) and `scrub_periods_long` (11,366 checks, 329 s) passed, RECORDER_LONG; on `04944e8` (RTL of `2af4884`): `full_turns` (13,795 checks, 256 s), `rf_loss_all` (7,546 checks, 155 s), `scrub_periods_long` (11,366 checks, 302 s) and `recorder_long_wrapped` (101,165 checks, 9,032 s, the recorder wrapped once and read back across the wrap) all passed |
 | Records of the post-mortem buffer and the recorder match the model at the pins, 200 MB/s kept through refresh | top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate` and `record_resets`: every word read back equals the model's front-end result of its bunch and turn; in `recorder_rate` 25 turns are whole in the SDRAM model, 12,500 words in 249.2 us (200.7 MB/s) over 116 bursts and 32 refreshes |
 | Scrub periods of every RAM within their bounds | top-level case `scrub_periods` and its long version: active banks 10.0 us, inactive banks 10.1 us (20.2 us before the table kept a bucket displaced by a host access), history 160.0 us, Ethernet buffers idle 32.8 and 122.9 us, post-mortem 320.0 us recording and 167.3 us frozen with 448 host reads, recorder FIFO 20.48 us, each at its bound; error counters 1.500 us against 1.5 us in `scrub_periods` on `429f0fd` |
 | Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency` on `a288a99`: 647.5 ns from the ADC pins to the burst centre (first DAC sample 600.0 ns) |
