@@ -88,9 +88,9 @@ module lfb_clocks (
     );
 
     // Gearbox edge clock, stopped during a resynchronization. One buffer
-    // drives the edge clocks of both right banks, bank 3 through its neighbour
-    // connection, so the two banks always restart on the same edge.
-    (* BEL = "X126/Y46/ECLKSYNC0_BK2" *)
+    // drives the edge clocks of both right banks, one of them through the
+    // neighbour connection, so the two banks always restart on the same edge.
+    // nextpnr picks the buffer's bank from its loads and overrides a BEL.
     ECLKSYNCB edge_sync_gearbox (.ECLKI(clk_edge), .STOP(edge_stop), .ECLKO(clk_edge_gearbox));
 
     // A right-side CLKDIVF can only take an ECLKSYNCB output, so the bunch
