@@ -43,9 +43,10 @@ Gearbox resynchronization
 -------------------------
 
 The ODDRX2F gearboxes must start on a known edge of their edge clock. One
-ECLKSYNCB (``clocks.edge_sync_gearbox``, ECLKSYNC0 of bank 2) clocks all
-fifteen, bank 2 directly and bank 3 through its neighbour connection, so both
-banks stop and restart on the same edge. The timing unit requests a
+ECLKSYNCB (``clocks.edge_sync_gearbox``) clocks all fifteen, its own bank
+directly and the other through the neighbour connection, so both banks stop
+and restart on the same edge. nextpnr picks the buffer's bank from its loads,
+ECLKSYNC0 of bank 3 on the routed image of ``296ad0b``. The timing unit requests a
 resynchronization in the 32nd cycle after every bunch reset, and the DAC end
 runs a sequence of ``GEARBOX_SEQUENCE`` (32) steps counted in three copies.
 Each copy's step is decoded into running, stop and reset and registered in
@@ -129,8 +130,9 @@ Output timing budget
 Each DAC pair carries one bit per slot of 2.5 ns. ``dac_clk`` comes from an
 ODDRX2F of its own on the bank 3 edge clock, which also drives bits 10:0, so
 its edges leave the pins on the data transitions. Bits 13:11 leave bank 2,
-whose edge clock comes straight from the gearbox buffer, while bank 3's passes
-the neighbour connection. The converter must
+whose edge clock passes the neighbour connection on the routed image of
+``296ad0b``, while bank 3's comes straight from the gearbox buffer. The
+converter must
 therefore take each bit half a slot after the clock edge, as the top-level
 testbench does. The project names no DAC part, so the converter's input timing
 is assumed. nextpnr does not model the delay of the edge-clock networks, so

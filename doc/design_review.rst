@@ -1010,7 +1010,7 @@ edge to the buffers' sampling edges. Both findings below changed the design.
        and bits 13:11 then leave two slots off the others until the next
        bunch reset. No tool times it and nothing detects it at run time.
      - serious
-     - One ECLKSYNCB clocks the gearboxes of both banks, bank 3 through the
+     - One ECLKSYNCB clocks the gearboxes of both banks, one bank through the
        neighbour connection, so one sampling point takes the release.
      - ``tools/check_edge_restart.py`` in ``make pnr``; DAC end cases
        ``restart_sweep`` (with the earlier two-buffer RTL failing it)

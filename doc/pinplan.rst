@@ -89,10 +89,13 @@ design (the clock-structure run in ``runs/``). It is built as follows:
   counter does this), because nextpnr marks a DCSC output as a global only
   when it has clock loads. Without them the route to CLKI fails.
 * The RF PLL's CLKOP (``clocks.clk_edge``, 200 MHz) drives two ECLKSYNCB.
-  ECLKSYNC0 of bank 2 clocks the ODDRX2F of the DAC and is stopped while the
-  gearbox is resynchronized. It drives bank 2's ECLK0 directly and bank 3's
-  ECLK0 through the neighbour connection between the two banks, which nextpnr
-  routes when one buffer has loads in both banks. ECLKSYNC1 of bank 3 is never
+  An ECLKSYNC0 clocks the ODDRX2F of the DAC and is stopped while the
+  gearbox is resynchronized. It drives its own bank's ECLK0 directly and the
+  other bank's ECLK0 through the neighbour connection between the two banks,
+  which nextpnr routes when one buffer has loads in both banks. nextpnr picks
+  the buffer's bank from its loads and overrides a BEL attribute, ECLKSYNC0 of
+  bank 3 on the routed image of ``296ad0b`` and of bank 2 in the
+  clock-structure run. ECLKSYNC1 of bank 3 is never
   stopped and feeds the bunch divider (CLKDIVF, CLKDIV1 on the right side),
   whose output is ``clk_bunch``.
 * The replica divider (CLKDIV0 on the right side) takes the gearbox edge clock
@@ -108,9 +111,10 @@ A CLKDIVF cannot take its input straight from a PLL output. Its clock input
 on the right side comes only from the bank 2 or bank 3 edge-clock nets, which
 are driven by ECLKSYNCB outputs (CLKDIV0 from ECLK0, CLKDIV1 from ECLK1).
 That is why the bunch divider needs an ECLKSYNCB of its own, and both
-right-side CLKDIVF are in use. nextpnr routes the feedback from the divider
-output to the PLL's CLKFB through the idle ECLKSYNC1 of bank 2, and ECLKSYNC0
-of bank 3 is left free.
+right-side CLKDIVF are in use. In the clock-structure run nextpnr routed the
+feedback from the divider output to the PLL's CLKFB through the idle
+ECLKSYNC1 of bank 2, and on the routed image of ``296ad0b`` straight from the
+primary network into CLKFB.
 
 Routed crossing check
 ~~~~~~~~~~~~~~~~~~~~~

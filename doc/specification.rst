@@ -496,7 +496,7 @@ the pin and bank plan, section Clocks.
      - 110
      - 10 %, for the open-loop drift
    * - edge (``clk_edge``)
-     - RF PLL CLKOP, to the ODDRX2F of banks 2 and 3 through ECLKSYNC0 of bank 2
+     - RF PLL CLKOP, to the ODDRX2F of banks 2 and 3 through one ECLKSYNC0
      - 200
      - 220
      - 10 %, for the open-loop drift
