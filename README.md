@@ -138,7 +138,7 @@ change only documents, the run records and this README.
 | Refusals counted, interlock cause, fine-trim crossing, gearbox controls | the register engine flags its own refusals to the bank (`refused_engine`: `refused_count` unchanged across an open with two operations and two refused long reads on `d66b106`, +2, +1 and +1 on `2af4884`); the interlock synchronizer resets to the inactive level (`rf_loss_causes`: `mute_cause` 0x143 on `d66b106`, 0x103 now); the DAC end takes its fine trim through one two-stage synchronizer per copy (`trim_crossing` in `test-dac`: trim taken at the first bunch edge after the change on `d66b106`, at the third now); each copy's gearbox stop, reset and running are registered before the vote (`make check-gearbox-controls`, in CI through `implementation`, and `check-gearbox-controls-cases`: 17 of 17 gearbox RST and STOP inputs rejected on `d66b106`, all accepted now). Every test was written from the specification by an engineer who did not write the fix |
 | Gearbox restart on one buffer with a phase check | `test-dac` on `212c1ab`, cases written from the DAC end page by an engineer who did not write the RTL: `restart_sweep` (40 stop arrivals 0 to 9.75 ns after the release, each divider phase, 20 right and 20 wrong first rounds, every sequence ending within two rounds with the stream bit-exact), `restart_window` (0.5 ns window, 18 sequences, at most 3 rounds in one), `restart_upset` (216 sequences with one copy's release flag, phase result or late stop flipped, no change); the two-buffer RTL of `fa92d89` with the same models fails `restart_sweep` at 30 of 40 arrivals; `test-dac-mutants` caught the retry never taken, the release flag held at 0 and the stop from copy A alone, among 11 of 11; the primitive models' new behaviour has unit tests by another engineer (37 of 37); `tools/check_edge_restart.py` rejects the routed two-buffer image of `04944e8` and 16 bad cases in `check-edge-restart-cases`; the replica check's paths passed their `phase` bound on seeds 1 to 4 of the clocks and DAC end routed alone (1.61 to 2.43 ns against 0.732 and 4.045 ns, `c3fc959`) |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
-| Full-length top-level cases | `make test-top-long TOP_JOBS=4` on `1cb3364` (RTL of `296ad0b`): `full_turns` (13,795 checks, 302 s), `rf_loss_all` (7,546 checks, 177 s) and `scrub_periods_long` (11,366 checks, 329 s) and `recorder_long_wrapped` (101,165 checks, 9,994 s) passed; on `04944e8` (RTL of `2af4884`): `full_turns` (13,795 checks, 256 s), `rf_loss_all` (7,546 checks, 155 s), `scrub_periods_long` (11,366 checks, 302 s) and `recorder_long_wrapped` (101,165 checks, 9,032 s, the recorder wrapped once and read back across the wrap) all passed |
+| Full-length top-level cases | `make test-top-long TOP_JOBS=4` on `1cb3364` (RTL of `296ad0b`): `full_turns` (13,795 checks, 302 s), `rf_loss_all` (7,546 checks, 177 s), `scrub_periods_long` (11,366 checks, 329 s, recorder FIFO scrub gap 17.41 us) and `recorder_long_wrapped` (101,165 checks, 9,994 s) passed; on `04944e8` (RTL of `2af4884`): `full_turns` (13,795 checks, 256 s), `rf_loss_all` (7,546 checks, 155 s), `scrub_periods_long` (11,366 checks, 302 s) and `recorder_long_wrapped` (101,165 checks, 9,032 s, the recorder wrapped once and read back across the wrap) all passed |
 | Records of the post-mortem buffer and the recorder match the model at the pins, 200 MB/s kept through refresh | top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate` and `record_resets`: every word read back equals the model's front-end result of its bunch and turn; in `recorder_rate` 25 turns are whole in the SDRAM model, 12,500 words in 249.2 us (200.7 MB/s) over 116 bursts and 32 refreshes |
 | Scrub periods of every RAM within their bounds | top-level case `scrub_periods` and its long version: active banks 10.0 us, inactive banks 10.1 us (20.2 us before the table kept a bucket displaced by a host access), history 160.0 us, Ethernet buffers idle 32.8 and 122.9 us, post-mortem 320.0 us recording and 167.3 us frozen with 448 host reads, recorder FIFO 20.48 us, each at its bound; error counters 1.500 us against 1.5 us in `scrub_periods` on `429f0fd` |
 | Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency` on `a288a99`: 647.5 ns from the ADC pins to the burst centre (first DAC sample 600.0 ns) |
