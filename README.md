@@ -114,14 +114,11 @@ since only in the DAC end and the clocks for the gearbox restart (`c3ec49b`,
 `296ad0b`), and the runs named beside them, except where a row or paragraph
 names another commit. Figures of the routed image are of the RTL of
 `2af4884` unless they name `296ad0b`. `.ci/run` from a fresh clone of
-`212c1ab` (empty `HOME`, `make ci`), beside four place-and-route runs, gave
-752 passed, 0 failed and 0 known misses in 1,315 s, with `test-top` 57 of 57
-(887 s), `campaign-short` 240 of 240 upsets without a changed sample and the
-self-check 10 of 10 (1,172 s) and `mutants` 9 of 9 (755 s). Later commits
-change documents, the run records and this README, and `87dface` drops the
-gearbox buffer's BEL attribute and rewrites its comment in `lfb_clocks`, after
-which `make lint`, `test-dac` (13 of 13) and `check-gearbox-controls-cases`
-were run again.
+`d7021b8` (empty `HOME`, `make ci`), beside two place-and-route runs, gave
+752 passed, 0 failed and 0 known misses in 1,097 s, with `test-top` 57 of 57
+(689 s), `campaign-short` 240 of 240 upsets without a changed sample and the
+self-check 10 of 10 (972 s) and `mutants` 9 of 9 (660 s); the same on
+`212c1ab` took 1,315 s beside four. Later commits change only this README.
 
 ### Met
 
