@@ -95,7 +95,7 @@ setup bound, with the skew between the two primary clocks assumed at 0.5 ns.
    * - 1
      - 676,400
      - not reached
-     - 70,345 overused arcs after 16,231 s, still routing
+     - 40,781 overused arcs after 20,558 s, still routing
      -
      -
      -
@@ -103,13 +103,13 @@ setup bound, with the skew between the two primary clocks assumed at 0.5 ns.
      - not run
    * - 2
      - 658,799
-     - not reached
-     - 619 overused arcs after 16,187 s, still routing
-     -
-     -
-     -
-     -
-     - not run
+     - 50
+     - all arcs, 19,979 s
+     - 85.69
+     - 100.67, 93.25
+     - 103.52
+     - 54.23, 171.38
+     - band, restart and crossing checks passed, no hold violation
    * - 3
      - 668,773
      - 58
@@ -129,7 +129,12 @@ setup bound, with the skew between the two primary clocks assumed at 0.5 ns.
      - 55.44, 78.63
      - band, restart and crossing checks passed, no hold violation
 
-Seed 3's replica check paths lay at 1.82 to 3.23 ns. Its worst clk_bunch path
+Seed 3's replica check paths lay at 1.82 to 3.23 ns. On seed 2 they lay at
+1.98 to 3.98 ns, and the longest, copy A's ``toggle`` into ``toggle_replica``,
+kept only 0.064 ns under the setup bound of 4.045 ns. Nothing keeps a delay
+line compact, because nextpnr does not time these paths, and the next
+placement can take it over the bound, which the crossing check would then
+fail. Its worst clk_bunch path
 runs from a bunch reset copy into the gain table's sweep counter (11.68 ns,
 9.48 ns of it routing).
 
@@ -150,11 +155,13 @@ What failed or went unchecked
 - Every routed seed misses clk_bunch, clk_sdram, clk_eth_tx, rgmii_rxc and
   adc_clk, so ``check_pnr_log.py --routed`` fails on each (README, Timing
   closure). None of these paths was pipelined.
-- The committed seed 1 had 70,345 overused arcs after 16,231 s of router1,
-  about twice as many as seed 1 of the fifteenth run at that time (which took
-  18,982 s in all), and seed 2 was in its last iterations, when this record
-  was written. Neither has a routed image or checks here, so the rule that
-  the committed seed routes is not met for this RTL.
+- The committed seed 1 still had 40,781 overused arcs after 20,558 s of
+  router1 when this record was written, while seed 1 of the fifteenth run had
+  finished in 18,982 s, and it has no routed image
+  or checks here, so the rule that the committed seed routes is not met for
+  this RTL. Seed 2 finished later, after 19,979 s.
+- The replica check's longest path on seed 2 kept 0.064 ns of its setup
+  bound (Routing above).
 - The replica check's bound rests on an assumed skew of 0.5 ns between
   ``clk_bunch`` and ``clk_replica``, which nextpnr does not model, and on the
   assumption that the replica starts on the same edge as the gearboxes

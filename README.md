@@ -84,11 +84,11 @@ design review, G1 and G2). In `test-dac` on `212c1ab`, 40 arrival phases of
 the stop over one bunch period all end with the stream bit-exact within two
 rounds, and arrivals inside an assumed sampling window within 12, while the
 two-buffer RTL of `fa92d89` fails the stream check at 30 of the 40 phases.
-The image with this change (RTL of `296ad0b`) routed completely on seeds 3 and 4
-with `make pnr ALLOW_FAIL=1`, and on each the band check, the restart-structure
-check (one stopped buffer for 15 gearboxes, the replica on it) and the crossing
-check passed, the replica check's paths at 1.82 to 3.47 ns against 0.732 and
-4.045 ns (run record Full image, sixteenth routed run). The committed seed 1
+The image with this change (RTL of `296ad0b`) routed completely on seeds 2, 3 and
+4 with `make pnr ALLOW_FAIL=1`, and on each the band check, the
+restart-structure check (one stopped buffer for 15 gearboxes, the replica on
+it) and the crossing check passed, the replica check's paths at 1.82 to 3.98
+ns against 0.732 and 4.045 ns (run record Full image, sixteenth routed run). The committed seed 1
 was still routing when this README was written (known issues, Routed image).
 
 Each copy cell is fenced into the nearest stripe of its own band from the
@@ -118,7 +118,7 @@ names another commit. Figures of the routed image are of the RTL of
 752 passed, 0 failed and 0 known misses in 1,097 s, with `test-top` 57 of 57
 (689 s), `campaign-short` 240 of 240 upsets without a changed sample and the
 self-check 10 of 10 (972 s) and `mutants` 9 of 9 (660 s); the same on
-`212c1ab` took 1,315 s beside four. Later commits change only this README.
+`212c1ab` took 1,315 s beside four. Later commits change only this README and the run record of the sixteenth routed run.
 
 ### Met
 
@@ -154,7 +154,7 @@ self-check 10 of 10 (972 s) and `mutants` 9 of 9 (660 s); the same on
 | Every constraint line checked against the pin, bank and clock tables and the device database | `check-constraints`, five planted bad LPF files rejected |
 | No EBR input behind an asynchronously reset flop, port A shut in reset | `check-ebr-reset` on the whole image, 100 DP16KD on `e8569de`; `tb_ram_reset` in `test-datapath`; `check-ebr-record` on the post-mortem buffer |
 | Planted faults caught by CI | `make mutants`: nine active rows (one in the LPF, four drawn over the post-mortem buffer and the recorder) all caught, two of them only after the recorder tests gained one-copy checks; seven rows shown equivalent stay listed in `tests/mutants/table.csv` |
-| Image with every change placed and routed with its copies in their bands, bitstream packed | `make pnr ALLOW_FAIL=1` on `04944e8` (RTL of `2af4884`, run record Full image, fifteenth routed run): all four seeds routed completely with router1 (seed 1 placed by hand from the earlier first placement of the same netlist), `tools/check_bands.py` passed on each (180 copy instances, 34,069 protected flip-flops in their bands), `ecppack` packed each bitstream, no hold violation was printed, and the routed skew of `edge_stop` was 0.855 to 1.221 ns against 4.4 ns. Four clocks miss their targets on every seed, five on seed 1 (known issues, Timing closure). The RTL of `296ad0b`, with the gearbox restart on one buffer and the replica check, routed completely on seeds 3 and 4 and passed the same checks with `tools/check_edge_restart.py` in place of the skew check; its committed seed 1 was still routing (known issues, Routed image) |
+| Image with every change placed and routed with its copies in their bands, bitstream packed | `make pnr ALLOW_FAIL=1` on `04944e8` (RTL of `2af4884`, run record Full image, fifteenth routed run): all four seeds routed completely with router1 (seed 1 placed by hand from the earlier first placement of the same netlist), `tools/check_bands.py` passed on each (180 copy instances, 34,069 protected flip-flops in their bands), `ecppack` packed each bitstream, no hold violation was printed, and the routed skew of `edge_stop` was 0.855 to 1.221 ns against 4.4 ns. Four clocks miss their targets on every seed, five on seed 1 (known issues, Timing closure). The RTL of `296ad0b`, with the gearbox restart on one buffer and the replica check, routed completely on seeds 2, 3 and 4 and passed the same checks with `tools/check_edge_restart.py` in place of the skew check; its committed seed 1 was still routing (known issues, Routed image) |
 | Synthesis for the device and packing | 42,916 LUT4, 5,853 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 42,936 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `f7081e6` with the coefficient words behind clock enables (`make synth`), placed by nextpnr as 58,403 LUT cells (69 %) and 42,848 FF (51 %) in the thirteenth routed run. Before that, 38,540 LUT4, 5,760 CCU2C, no PFUMX or L6MUX21, 46 TRELLIS_DPR16X4, 49,041 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `170c4a1` with the coefficient rings (42,758 LUT4, 1,620 PFUMX, 810 L6MUX21 and 42,345 FF on `d0fa555`, synthesized in the same session), packed by `implementation` in CI; 38,486 LUT4 and 49,041 FF on `39ed9e7` with the slots in multiplier order. Before the rings: 41,920 LUT4, 5,737 CCU2C, 1,620 PFUMX, 810 L6MUX21, 46 TRELLIS_DPR16X4, 42,259 FF, 100 DP16KD, 108 MULT18X18D, 2 EHXPLLL on `5208f05` (`make synth`); nextpnr counts 57,093 LUT cells (68 %) with the carry halves, 42,171 FF (50 %), 100 of 208 DP16KD, 108 of 156 MULT18X18D and 99 of 365 I/O, the SDRAM pin registers in their I/O cells. The narrow error totals took 3,198 LUT4 and 3,069 flip-flops out of the image (41,192 LUT4 and 41,268 flip-flops on `f5529ae` against 44,390 and 44,337 on `5569e6d`), and the per-copy SDRAM read addresses and the FIFO band check added most of the rest. With three next-state functions per voted loop and a decoder per copy, `e8569de` gave 58,448 LUT4 and 77,027 LUT cells (92 %). |
 
 Out of context with the image's static placer (`make ooc-all`, seed 1, routed
@@ -197,9 +197,9 @@ Failing checks that stay in CI as known misses are listed in
 | Item | Kind | Reason |
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
-| Clock crossings | failing check | `tools/check_crossings.py` (`make check-crossings`, and in `make pnr` since `ce37f01`) finds every clocked input of the routed image reached from another clock domain, requires it in `constraints/crossings.txt` under its row of a clock crossings table, and bounds its routed arrival by the kind of endpoint: one period of the faster clock for a synchronizer's first stage or a Gray pointer bit, two receiving periods for a payload held under a request, toggle or FIFO pointer, one receiving period for a reset release (specification, Routed bound). On the routed images of `04944e8` it found 4,227 crossing endpoints (4,095 distinct, the same on every seed) and none unlisted, the fine trim's synchronizer among them (0.92 to 1.52 ns against 9.09 ns). It passed on seeds 1, 2 and 4 and failed on seed 3, where the release of the power-on reset reaches copies B and C of the eth_tx reset synchronizer at 8.07 to 8.18 ns against 8.0 ns. It does not cover paths from pins, the control inputs of the clock cells or the inside of the dual-clock block RAMs, and it does not require a register straight before a synchronizer (run records Clock crossings of the fourteenth routed image and Full image, fifteenth routed run). The replica check's two flip-flops per copy cross between `clk_replica` and `clk_bunch` with no synchronizer under a `phase` bound, latest arrival at most 4.045 ns and earliest later than 0.732 ns with an assumed skew of 0.5 ns (specification, Routed bound). On the clocks and DAC end routed alone, without the delay lines, it failed the hold bound on seed 2 (0.719 ns); with three kept LUT4s on each path (`296ad0b`) the six paths lay at 1.61 to 2.43 ns on seeds 1 to 4 (`c3fc959`). On the routed images of `296ad0b` it passed on seeds 3 and 4, with the six paths at 1.82 to 3.47 ns (sixteenth routed run). Its cases run in CI; the check itself needs a routed image. |
-| Routed image | open | The image with the gearbox restart (RTL of `296ad0b`) was placed by `make -f flow/flow.mk pnr-seeds ALLOW_FAIL=1` on all four seeds side by side and routed completely with router1 on seed 4 in 12,568 s and seed 3 in 15,047 s; seed 2 had 619 overused arcs left after 16,187 s when this README was written (run record Full image, sixteenth routed run). The band check (34,087 protected flip-flops in their bands), `tools/check_edge_restart.py` and the crossing check passed on each, each bitstream packed and no hold violation was printed; the recipe of that commit still called the old skew check, so the checks were run from `515f133` by hand with the same commands. The committed seed 1 had 70,530 overused arcs after 15,810 s of router1 when this README was written, about twice the figure of seed 1 at that time of the fifteenth run (18,982 s in all), so no routed image of the committed seed exists for this RTL. The image of `2af4884` routed on all four seeds in the fifteenth routed run. |
-| Timing closure | target missed | The routed images of `296ad0b` (sixteenth routed run) gave clk_bunch 85.62 and 79.14 MHz against 110 on seeds 3 and 4, clk_eth_tx 99.43 and 101.21 and rgmii_rxc 90.76 and 89.33 against 125, clk_sdram 82.82 and 91.47 against 100, adc_clk 154.37 and 78.63 against 100 (seed 4 by the ADC FIFO's write pointer into its Gray register, 12.72 ns), clk_control 53.56 and 55.44 (met); the worst clk_bunch path was a bunch reset copy into the gain table's sweep counter on seed 3 (11.68 ns) and the half-cycle path into the post-mortem RAM's port enable on seed 4 (6.32 ns). The routed images of `04944e8` (fifteenth routed run) gave clk_bunch 81.63, 83.79, 84.15 and 84.55 MHz against 110 on seeds 1 to 4, clk_eth_tx 49.53, 92.50, 94.44 and 75.83 and rgmii_rxc 93.66, 87.70, 81.27 and 86.39 against 125, clk_sdram 99.68, 88.40, 84.88 and 84.08 against 100, and adc_clk 82.91 against 100 on seed 1 (a write-pointer path of the ADC FIFO, 12.06 ns) and 155.64 to 178.99 on the others. clk_control met on every seed (50.57 to 54.75). On seed 1 clk_eth_tx is set by a MAC position into a transmit buffer sweep counter at 20.19 ns. The worst clk_bunch path on seed 3 is the bunch side's voted table request into copy C of the phasor table's slot register enable across three stripes (11.88 ns, 10.41 ns of it routing), and on seeds 1, 2 and 4 the half-cycle path from a bunch reset copy into a RAM's falling-edge port enable (6.12, 5.97 and 5.91 ns). rgmii_rxc and clk_eth_tx end in a buffer port's sweep counter or slot flags fed from a MAC counter, and clk_sdram in the recorder controller's counters after the request crossing or a chunk-crossing reset. The routed banded image of the netlist of `d66b106` (fourteenth routed run) gave 85.18, 93.69, 89.77, 90.82, 56.30 and 167.14 MHz. None of these paths was pipelined. |
+| Clock crossings | failing check | `tools/check_crossings.py` (`make check-crossings`, and in `make pnr` since `ce37f01`) finds every clocked input of the routed image reached from another clock domain, requires it in `constraints/crossings.txt` under its row of a clock crossings table, and bounds its routed arrival by the kind of endpoint: one period of the faster clock for a synchronizer's first stage or a Gray pointer bit, two receiving periods for a payload held under a request, toggle or FIFO pointer, one receiving period for a reset release (specification, Routed bound). On the routed images of `04944e8` it found 4,227 crossing endpoints (4,095 distinct, the same on every seed) and none unlisted, the fine trim's synchronizer among them (0.92 to 1.52 ns against 9.09 ns). It passed on seeds 1, 2 and 4 and failed on seed 3, where the release of the power-on reset reaches copies B and C of the eth_tx reset synchronizer at 8.07 to 8.18 ns against 8.0 ns. It does not cover paths from pins, the control inputs of the clock cells or the inside of the dual-clock block RAMs, and it does not require a register straight before a synchronizer (run records Clock crossings of the fourteenth routed image and Full image, fifteenth routed run). The replica check's two flip-flops per copy cross between `clk_replica` and `clk_bunch` with no synchronizer under a `phase` bound, latest arrival at most 4.045 ns and earliest later than 0.732 ns with an assumed skew of 0.5 ns (specification, Routed bound). On the clocks and DAC end routed alone, without the delay lines, it failed the hold bound on seed 2 (0.719 ns); with three kept LUT4s on each path (`296ad0b`) the six paths lay at 1.61 to 2.43 ns on seeds 1 to 4 (`c3fc959`). On the routed images of `296ad0b` it passed on seeds 2, 3 and 4, with the six paths at 1.82 to 3.98 ns; on seed 2 the longest kept only 0.064 ns of its setup bound, and nothing keeps a delay line compact (sixteenth routed run). Its cases run in CI; the check itself needs a routed image. |
+| Routed image | open | The image with the gearbox restart (RTL of `296ad0b`) was placed by `make -f flow/flow.mk pnr-seeds ALLOW_FAIL=1` on all four seeds side by side and routed completely with router1 on seed 4 in 12,568 s, seed 3 in 15,047 s and seed 2 in 19,979 s (run record Full image, sixteenth routed run). The band check (34,087 protected flip-flops in their bands), `tools/check_edge_restart.py` and the crossing check passed on each, each bitstream packed and no hold violation was printed; the recipe of that commit still called the old skew check, so the checks were run from `515f133` by hand with the same commands. The committed seed 1 still had 40,781 overused arcs after 20,558 s of router1 when this README was written, while seed 1 of the fifteenth run had finished in 18,982 s, so no routed image of the committed seed exists for this RTL. The image of `2af4884` routed on all four seeds in the fifteenth routed run. |
+| Timing closure | target missed | The routed images of `296ad0b` (sixteenth routed run) gave clk_bunch 85.69, 85.62 and 79.14 MHz against 110 on seeds 2, 3 and 4, clk_eth_tx 100.67, 99.43 and 101.21 and rgmii_rxc 93.25, 90.76 and 89.33 against 125, clk_sdram 103.52 (met), 82.82 and 91.47 against 100, adc_clk 171.38, 154.37 and 78.63 against 100 (seed 4 by the ADC FIFO's write pointer into its Gray register, 12.72 ns), clk_control 54.23, 53.56 and 55.44 (met); the worst clk_bunch path was a bunch reset copy into the gain table's sweep counter on seed 3 (11.68 ns) and the half-cycle path into the post-mortem RAM's port enable on seed 4 (6.32 ns). The routed images of `04944e8` (fifteenth routed run) gave clk_bunch 81.63, 83.79, 84.15 and 84.55 MHz against 110 on seeds 1 to 4, clk_eth_tx 49.53, 92.50, 94.44 and 75.83 and rgmii_rxc 93.66, 87.70, 81.27 and 86.39 against 125, clk_sdram 99.68, 88.40, 84.88 and 84.08 against 100, and adc_clk 82.91 against 100 on seed 1 (a write-pointer path of the ADC FIFO, 12.06 ns) and 155.64 to 178.99 on the others. clk_control met on every seed (50.57 to 54.75). On seed 1 clk_eth_tx is set by a MAC position into a transmit buffer sweep counter at 20.19 ns. The worst clk_bunch path on seed 3 is the bunch side's voted table request into copy C of the phasor table's slot register enable across three stripes (11.88 ns, 10.41 ns of it routing), and on seeds 1, 2 and 4 the half-cycle path from a bunch reset copy into a RAM's falling-edge port enable (6.12, 5.97 and 5.91 ns). rgmii_rxc and clk_eth_tx end in a buffer port's sweep counter or slot flags fed from a MAC counter, and clk_sdram in the recorder controller's counters after the request crossing or a chunk-crossing reset. The routed banded image of the netlist of `d66b106` (fourteenth routed run) gave 85.18, 93.69, 89.77, 90.82, 56.30 and 167.14 MHz. None of these paths was pipelined. |
 | Out-of-context targets | target missed | With the coefficient words behind clock enables the front end, the filter bank and the equalizer meet 133 MHz (141.96, 140.45 and 138.43 on `2af4884`, seed 1), but the synthesizer's placement estimate is 110.56 MHz on `800ea03` (116.13 and 112.88 on seeds 2 and 3, RTL of `2e1eeff`), and router1 on seed 1 was stopped with 365 arcs left after 10,217 s, so there is no routed figure. It routed at 148.61 MHz with the rings on `856d358` and at 155.93 with the old blocks on `8a85301`, and a router2 heatmap of the same placement puts 56 % of the overuse on the coefficient copies' nets (pointer copies, stored words, write data, enables) and 32 % on the phases' products, which crowd into one area out of context. No fix was tried. The other units meet their targets on `8a85301` (Status), the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
 | Protected flip-flops | estimate exceeded | The copies hold 34,069 flip-flops on `2af4884` (33,634 on `f7081e6`, 39,739 with the rings on `170c4a1`), of which the coefficient copies take about 8,400, against the plan's estimate of about 15,000. Every stripe is filled to 29 to 50 % of its flip-flop sites (run record Full image, fourteenth routed run). Estimates are not targets. |
 | Coefficient hold without a planned switch | weakness | A stored coefficient word changes only when its enable is raised by a host write or a sweep write-back, and both are held off from the first quiet cycle of a planned reference switch until the RF PLL has locked again. An RF PLL that loses lock without a planned switch raises no hold, so a write or write-back in flight while the bunch clock glitches could go wrong in one or more copies (design review, K8). The sweep repairs a single copy, but a glitch that reaches all three is not covered, and no test has an unplanned loss of lock with coefficient checks after it. |
@@ -224,7 +224,7 @@ Failing checks that stay in CI as known misses are listed in
 | Top-level case time | weakness | In `make ci` on `84cc10e`, with 15 cases side by side and three placements on the machine, `coefficient_unlock` and `config_near_reset` were still running without a failed check when they hit the 240 s wall-clock limit (`TOP_CASE_LIMIT`). The limit, which only catches a hung case, is 600 s since `1a733c2`. |
 | Register bank and path size | estimate exceeded | With the next-state functions shared, the register engine synthesizes to 4,196 LUT4 and 511 CCU2C out of context on `84cc10e` (about 12,400 LUT4 with three functions) and to 4,342 LUT4 and 571 CCU2C on `213bc15` with the streamed reply headers, and the coefficient banks still add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
-| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not met | Release items. `make pnr ALLOW_FAIL=1` ran on seeds 2 to 4 of `04944e8` side by side, and its second step by hand on seed 1 (fifteenth routed run). All four seeds routed with no hold violation printed (nextpnr-ecp5 0.11.1 prints them after routing, under "Hold/min time violations", and only when there are any; `check-pnr-log-cases`), but four clocks miss their targets on each, five on seed 1 (Timing closure). The release's rule for the committed seed is not met. On `296ad0b` (sixteenth routed run) seeds 3 and 4 routed with no hold violation printed and the committed seed 1 had not finished routing. The routed crossing check passed on seeds 1, 2 and 4 and failed on seed 3 (Clock crossings). The RGMII receive budget was not recomputed with the routed clock delay. |
+| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not met | Release items. `make pnr ALLOW_FAIL=1` ran on seeds 2 to 4 of `04944e8` side by side, and its second step by hand on seed 1 (fifteenth routed run). All four seeds routed with no hold violation printed (nextpnr-ecp5 0.11.1 prints them after routing, under "Hold/min time violations", and only when there are any; `check-pnr-log-cases`), but four clocks miss their targets on each, five on seed 1 (Timing closure). The release's rule for the committed seed is not met. On `296ad0b` (sixteenth routed run) seeds 2, 3 and 4 routed with no hold violation printed and the committed seed 1 had not finished routing. The routed crossing check passed on seeds 1, 2 and 4 and failed on seed 3 (Clock crossings). The RGMII receive budget was not recomputed with the routed clock delay. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
 | Placers with fences | open | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die (run records Full image, third and fourth routed run), so every fence is a whole-width stripe, and on the netlist with shared next-state functions it did not finish with plain fences (eighth and ninth routed run), so `make pnr` places twice and binds the copy flip-flops fed through M from the first placement (pin and bank plan, Floorplan). The legaliser retries a cluster without limit when no legal place exists, and a carry chain parted from the flip-flops it feeds through DI has none. That was the cause of the unfinished placements of the fourteenth run's later netlist and of its five-row stripes (11 such flip-flops there); whether it also caused the earlier stalls was not checked. The 9,768 copy flip-flops fed by their own slice's LUT and the carry chains are still legalised in their stripes, in about four minutes on every seed since `04944e8`. |
 | Shared next-state functions | weakness | One next-state function now feeds all three copies of the engine's and the bank's state, and one decoder all three double-error flags of a RAM port (design review, L1). Every flip-flop and RAM upset is still outvoted, but a single-event transient or a configuration-memory upset in that logic reaches all three copies, which the unit's fault model leaves out. The timing of these functions, which fan out to three bands, was read only out of context. The review's reset hazard at the bank's commit (L3) is fixed by reasoning only, because a zero-delay simulation cannot place a reset inside a setup window. |
@@ -236,7 +236,7 @@ Failing checks that stay in CI as known misses are listed in
 | Fiducial phase | constraint | The fiducial must stay clear of the setup and hold window of both the ADC and the bunch clock (bunch timing page). |
 | ADC clock phase | constraint | The ADC capture closes its timing budget only with an ADC whose clock edges come with its data transitions, because `adc_clk` reaches the IDDRX1F through the primary network and the data inputs have no delay (datapath page, ADC capture, Input timing budget). With a centred clock, as the testbench drives it, hold fails over most of the assumed insertion range. The ADC, board and clock-insertion figures are assumed. |
 | DAC sampling point | constraint | `dac_clk` leaves with its edges on the data transitions, so the DAC must take each bit half a slot after the clock edge, and bits 13:11 in bank 2 keep less margin than bits 10:0 because of the skew between the edge clocks of the two banks (DAC end page, Output timing budget). The converter, board and bank-skew figures are assumed. |
-| Edge-clock restart | open | The restart no longer rests on the phase of the release: one buffer clocks both banks, and the replica check repairs a restart on the wrong edge (DAC end page, Gearbox resynchronization). It rests instead on an assumption no document here states for the ODDRX2F, that a CLKDIVF and an ODDRX2F released from reset with their edge clock stopped start on the same first edge (design review, G3), and the models follow it. A replica that never agrees repeats the sequence without end and names no cause (G5). The stop now passes two LUT levels, which relies on a LUT not glitching when one input changes and its output does not (G6). The skew between the banks' edge clocks, now one of them through the neighbour connection, is still the DAC end page's assumed 0.30 ns. `tools/check_edge_restart.py` replaces the skew check in `make pnr`; it passed on the routed images of `296ad0b` on seeds 3 and 4, where nextpnr put the buffer in ECLKSYNC0 of bank 3 and fed bank 2 through the neighbour connection, and it has not run on the committed seed, which was still routing. |
+| Edge-clock restart | open | The restart no longer rests on the phase of the release: one buffer clocks both banks, and the replica check repairs a restart on the wrong edge (DAC end page, Gearbox resynchronization). It rests instead on an assumption no document here states for the ODDRX2F, that a CLKDIVF and an ODDRX2F released from reset with their edge clock stopped start on the same first edge (design review, G3), and the models follow it. A replica that never agrees repeats the sequence without end and names no cause (G5). The stop now passes two LUT levels, which relies on a LUT not glitching when one input changes and its output does not (G6). The skew between the banks' edge clocks, now one of them through the neighbour connection, is still the DAC end page's assumed 0.30 ns. `tools/check_edge_restart.py` replaces the skew check in `make pnr`; it passed on the routed images of `296ad0b` on seeds 2, 3 and 4, where nextpnr put the buffer in ECLKSYNC0 of bank 3 and fed bank 2 through the neighbour connection, and it has not run on the committed seed, which was still routing. |
 | Double errors written back | weakness | A word with a double error is written back with its data as read, so it then reads as done with damaged data. A table word must be reloaded by the host (inactive bank, swap) before a re-arm, and a post-mortem word found by the sweep is known only from `double_post_mortem` (specification, section Double errors). A double error is reported a second time if its write-back is dropped by a swap, by a change of slot owner or by a second double error found while one waits, or if a host read meets it within three cycles of the finding read; in the frame buffers a cached reply repeated before the sweep reaches the byte reports it again. History words have no write-back and report up to 16 times in 160 us. Out of context the front end fell from 156.81 to 141.96 and the equalizer from 155.23 to 138.43 MHz (seed 1, target 133), the post-mortem buffer rose to 150.47 and the recorder FIFO's read side fell to 159.31 MHz. |
 | Buffer double-error cases | weakness | `double_rx_buffer`, `double_tx_buffer` and `counters_double_buffers` still put the spoiled buffer word back after its first read, which now races the buffer port's own write-back. They pass because the put-back lands first; a put-back after the write-back would plant a new double error. |
 | Band check for copy A | weakness | Copy A alone keeps the error counters' repair watch, so the band check accepts copy A with more flip-flops than copies B and C (6 in `timing.acquire`, 1 in `recorder.controller`) and cannot find a copy A flip-flop lost in synthesis where the watch hides it (design review, F1). |
