@@ -23,6 +23,7 @@ CLOCKS = [
     ("NET", "clocks.clk_edge", 220, "RF PLL CLKOP to the gearbox and divider ECLKSYNCBs (true 200 MHz)"),
     ("NET", "clk_bunch", 110, "CLKDIVF of the edge clock (true 100 MHz)"),
     ("NET", "clk_replica", 110, "CLKDIVF of the gearbox edge clock, the gearbox phase check (true 100 MHz)"),
+    ("NET", "clk_release", 220, "RF PLL CLKOS, the gearbox edge-clock release (true 200 MHz)"),
     ("PORT", "adc_clk", 100, "ADC data clock on PCLKT6_0"),
     ("PORT", "rf_ref", 100, "RF reference on PCLKT6_1"),
     ("PORT", "lo_clk", 25, "LO oscillator on the upper-left PLL input"),
@@ -242,6 +243,7 @@ def write_lpf(path, rows, device):
     lines.append(clock_lines["clocks.clk_edge"])
     lines.append(clock_lines["clk_bunch"])
     lines.append(clock_lines["clk_replica"])
+    lines.append(clock_lines["clk_release"])
     lines.append("")
     lines.append("# LO PLL clocks")
     lines.append(clock_lines["clk_sdram"])

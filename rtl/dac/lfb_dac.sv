@@ -6,8 +6,8 @@
 // every bunch reset: it stops the gearbox edge clock, resets the ODDRX2F and
 // a replica divider, restarts the edge clock, and checks the replica against
 // the bunch clock. A replica that restarted on the wrong edge sends the
-// sequence round again with the release moved by half a bunch cycle. The
-// bunch clock divider is never reset because it is the RF PLL's feedback.
+// sequence round again with the next of four releases. The bunch clock
+// divider is never reset because it is the RF PLL's feedback.
 module lfb_dac
     import lfb_pkg::*;
 (
@@ -15,6 +15,7 @@ module lfb_dac
     input  logic                             bunch_reset,
     input  logic                             clk_edge_gearbox,
     input  logic                             clk_replica,
+    input  logic                             clk_release,
 
     input  logic [PHASES-1:0][DAC_BITS-1:0]  samples,
     input  logic                             samples_bank,
@@ -89,7 +90,7 @@ module lfb_dac
     // decode of a counting register can pass through a wrong value when several
     // bits change. A majority of flip-flops that change together cannot.
     lfb_gearbox_steps steps (
-        .clk(clk_bunch), .clk_replica, .reset(bunch_reset), .step_copies,
+        .clk(clk_bunch), .clk_replica, .clk_release, .reset(bunch_reset), .step_copies,
         .running_copies, .stop_copies, .reset_copies, .retry_copies
     );
 
@@ -150,6 +151,7 @@ endmodule
 module lfb_gearbox_steps (
     input  logic            clk,
     input  logic            clk_replica,
+    input  logic            clk_release,
     input  logic            reset,
     input  logic [2:0][4:0] step_copies,
     output logic [2:0]      running_copies,
@@ -158,67 +160,114 @@ module lfb_gearbox_steps (
     output logic [2:0]      retry_copies
 );
 
-    logic [2:0] late_copies;
+    logic [2:0][1:0] attempt_copies;
+    logic [2:0]      phase_copies;
 
     lfb_gearbox_step_copy copy_a (
-        .clk, .clk_replica, .reset, .step(step_copies[0]), .late_copies,
-        .running(running_copies[0]), .stop(stop_copies[0]), .gearbox_reset(reset_copies[0]),
-        .late(late_copies[0]), .retry(retry_copies[0])
+        .clk, .clk_replica, .clk_release, .reset, .step(step_copies[0]), .attempt_copies,
+        .phase_copies, .running(running_copies[0]), .stop(stop_copies[0]),
+        .gearbox_reset(reset_copies[0]), .attempt(attempt_copies[0]), .phase(phase_copies[0]),
+        .retry(retry_copies[0])
     );
     lfb_gearbox_step_copy copy_b (
-        .clk, .clk_replica, .reset, .step(step_copies[1]), .late_copies,
-        .running(running_copies[1]), .stop(stop_copies[1]), .gearbox_reset(reset_copies[1]),
-        .late(late_copies[1]), .retry(retry_copies[1])
+        .clk, .clk_replica, .clk_release, .reset, .step(step_copies[1]), .attempt_copies,
+        .phase_copies, .running(running_copies[1]), .stop(stop_copies[1]),
+        .gearbox_reset(reset_copies[1]), .attempt(attempt_copies[1]), .phase(phase_copies[1]),
+        .retry(retry_copies[1])
     );
     lfb_gearbox_step_copy copy_c (
-        .clk, .clk_replica, .reset, .step(step_copies[2]), .late_copies,
-        .running(running_copies[2]), .stop(stop_copies[2]), .gearbox_reset(reset_copies[2]),
-        .late(late_copies[2]), .retry(retry_copies[2])
+        .clk, .clk_replica, .clk_release, .reset, .step(step_copies[2]), .attempt_copies,
+        .phase_copies, .running(running_copies[2]), .stop(stop_copies[2]),
+        .gearbox_reset(reset_copies[2]), .attempt(attempt_copies[2]), .phase(phase_copies[2]),
+        .retry(retry_copies[2])
     );
 
 endmodule
 
-// One copy of the step decode, the release edge and the replica check. The
-// stop is released on the bunch-clock edge that ends step 20, or half a cycle
-// later when late is set. The replica check compares a toggle of the bunch
-// clock, sampled by the replica and brought back, with the toggle itself: they
-// agree when the replica's rising edges fall on the bunch clock's.
+// One copy of the step decode, the release and the replica check.
+//
+// The release is made in the release clock domain, 200 MHz from the RF PLL
+// like the edge clock. A free-running divide-by-two of that clock, phase,
+// marks every other release-clock edge. The stop falls on the first rising
+// release-clock edge, after the request has ended, on which phase equals
+// the attempt's target bit, or half a release-clock cycle later through the
+// falling-edge flip-flop when the attempt's second bit is set. So the two
+// releases of one kind come from one flip-flop, one edge-clock period apart
+// by construction, and reach the buffer at the same phase of its sampling
+// edge whatever their path delay; the two kinds are half a period apart, so
+// an arrival inside the sampling window for one kind is clear of it for the
+// other. A retry steps the attempt through all four. The replica check
+// compares a toggle of the bunch clock, sampled by the replica and brought
+// back, with the toggle itself: they agree when the replica's rising edges
+// fall on the bunch clock's.
 (* keep_hierarchy *)
 module lfb_gearbox_step_copy (
-    input  logic       clk,
-    input  logic       clk_replica,
-    input  logic       reset,
-    input  logic [4:0] step,
-    input  logic [2:0] late_copies,
-    output logic       running,
-    output logic       stop,
-    output logic       gearbox_reset,
-    output logic       late,
-    output logic       retry
+    input  logic            clk,
+    input  logic            clk_replica,
+    input  logic            clk_release,
+    input  logic            reset,
+    input  logic [4:0]      step,
+    input  logic [2:0][1:0] attempt_copies,
+    input  logic [2:0]      phase_copies,
+    output logic            running,
+    output logic            stop,
+    output logic            gearbox_reset,
+    output logic [1:0]      attempt,
+    output logic            phase,
+    output logic            retry
 );
 
-    // Step decode
-    logic stop_early;
+    // Step decode. The stop is requested over steps 2 to 18 and reaches the
+    // buffer within three release-clock cycles, before the gearbox reset of
+    // steps 7 to 14.
+    logic stop_request;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             running       <= 1'b0;
-            stop_early    <= 1'b0;
+            stop_request  <= 1'b0;
             gearbox_reset <= 1'b0;
         end else begin
             running       <= step != '0;
-            stop_early    <= step >= 5'd1 && step <= 5'd19;
-            gearbox_reset <= step >= 5'd4 && step <= 5'd11;
+            stop_request  <= step >= 5'd1 && step <= 5'd17;
+            gearbox_reset <= step >= 5'd6 && step <= 5'd13;
         end
     end
 
-    // Late release, half a cycle after the early one
-    logic stop_late;
+    // The release domain has no reset: its flip-flops start from their
+    // configuration values and follow the bunch domain within three cycles.
+    //
+    // Request and attempt into the release domain. Which release-clock edge
+    // first sees the end of the request does not matter, because the release
+    // waits for the target phase. The attempt changes only at step 28, while
+    // no request is pending.
+    logic [1:0][2:0] release_chain = '0;
+    logic            request_seen;
+    logic            target;
+    logic            falling;
 
-    always_ff @(negedge clk or posedge reset) begin
-        if (reset) stop_late <= 1'b0;
-        else       stop_late <= stop_early & late;
-    end
+    always_ff @(posedge clk_release) release_chain <= {release_chain[0], attempt, stop_request};
+
+    assign {falling, target, request_seen} = release_chain[1];
+
+    // Divide-by-two of the release clock, rebuilt from the vote of the three
+    // copies on every edge so that they run in step and an upset lasts one
+    // cycle
+    logic phase_state = 1'b0;
+
+    always_ff @(posedge clk_release)
+        phase_state <= ~((phase_copies[0] & phase_copies[1]) | (phase_copies[0] & phase_copies[2]) |
+                         (phase_copies[1] & phase_copies[2]));
+
+    assign phase = phase_state;
+
+    // Release
+    logic stop_early = 1'b0;
+    logic stop_late  = 1'b0;
+
+    always_ff @(posedge clk_release) stop_early <= request_seen | (stop_early & (phase != target));
+
+    always_ff @(negedge clk_release) stop_late <= stop_early & falling;
 
     // Both inputs are flip-flops and only one changes at a time, so the OR
     // holds high across the early fall and falls once.
@@ -257,11 +306,16 @@ module lfb_gearbox_step_copy (
 
     assign retry = step == 5'd28 && wrong_edge;
 
-    // Release edge, scrubbed from the vote and flipped on every retry
+    // Attempt: bit 0 the target phase, bit 1 the falling-edge release.
+    // Scrubbed from the vote and stepped on every retry.
+    logic [1:0] attempt_voted;
+
+    assign attempt_voted = (attempt_copies[0] & attempt_copies[1]) | (attempt_copies[0] & attempt_copies[2]) |
+                           (attempt_copies[1] & attempt_copies[2]);
+
     always_ff @(posedge clk or posedge reset) begin
-        if (reset) late <= 1'b0;
-        else       late <= ((late_copies[0] & late_copies[1]) | (late_copies[0] & late_copies[2]) |
-                            (late_copies[1] & late_copies[2])) ^ retry;
+        if (reset) attempt <= '0;
+        else       attempt <= attempt_voted + {1'b0, retry};
     end
 
 endmodule

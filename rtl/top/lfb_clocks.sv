@@ -22,6 +22,7 @@ module lfb_clocks (
     output logic clk_edge_gearbox,
     output logic clk_bunch,
     output logic clk_replica,
+    output logic clk_release,
 
     output logic lo_pll_lock,
     output logic rf_pll_lock,
@@ -71,19 +72,24 @@ module lfb_clocks (
         .DCSOUT(clk_reference)
     );
 
-    // RF PLL, 100 MHz in, CLKOP at 200 MHz, fed back from the bunch clock
+    // RF PLL, 100 MHz in, fed back from the bunch clock. CLKOP at 200 MHz is
+    // the edge clock. CLKOS, at the same frequency and phase setting, clocks
+    // the fabric flip-flops that release the gearbox edge clock, so every
+    // release they make reaches the buffer at one phase of its edge clock.
     logic clk_edge;
 
-    (* BEL = "X124/Y94/EHXPLL_LR", FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOP = "200" *)
+    (* BEL = "X124/Y94/EHXPLL_LR", FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOP = "200",
+       FREQUENCY_PIN_CLKOS = "200" *)
     EHXPLLL #(
         .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("USERCLOCK"),
-        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(3), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0)
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(3), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(3), .CLKOS_CPHASE(2), .CLKOS_FPHASE(0)
     ) rf_pll (
         .CLKI(clk_reference), .CLKFB(clk_bunch),
         .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
         .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
         .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-        .CLKOP(clk_edge), .CLKOS(), .CLKOS2(), .CLKOS3(),
+        .CLKOP(clk_edge), .CLKOS(clk_release), .CLKOS2(), .CLKOS3(),
         .LOCK(rf_pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
 

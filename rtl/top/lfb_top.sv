@@ -48,6 +48,7 @@ module lfb_top
     logic clk_edge_gearbox;
     logic clk_bunch;
     logic clk_replica;
+    logic clk_release;
     logic lo_pll_lock;
     logic rf_pll_lock;
     logic control_power_on_reset;
@@ -76,7 +77,7 @@ module lfb_top
         .lo_clk, .rf_ref, .adc_clk, .rgmii_rxc,
         .reference_on_lo, .bunch_hold, .edge_stop, .gearbox_reset,
         .clk_sdram, .clk_control, .clk_eth_tx, .clk_edge_gearbox, .clk_bunch, .clk_replica,
-        .lo_pll_lock, .rf_pll_lock,
+        .clk_release, .lo_pll_lock, .rf_pll_lock,
         .control_power_on_reset, .control_power_on_reset_copies, .bunch_power_on_reset,
         .sdram_power_on_reset, .eth_tx_power_on_reset, .eth_rx_power_on_reset,
         .adc_power_on_reset, .control_reset, .control_reset_copies, .sdram_reset, .sdram_reset_copies, .eth_tx_reset,
@@ -350,7 +351,7 @@ module lfb_top
 
     // DAC end
     lfb_dac dac (
-        .clk_bunch, .bunch_reset, .clk_edge_gearbox, .clk_replica,
+        .clk_bunch, .bunch_reset, .clk_edge_gearbox, .clk_replica, .clk_release,
         .samples, .samples_bank(synth_label.bank),
         .fine_trim_copies({timing_config_copies[2].fine_trim, timing_config_copies[1].fine_trim,
                            timing_config_copies[0].fine_trim}),

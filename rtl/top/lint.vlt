@@ -6,6 +6,10 @@ lint_off -rule DECLFILENAME -file "*rtl/top/*.sv"
 // values and have no reset on purpose.
 lint_off -rule PROCASSINIT -file "*rtl/top/lfb_clocks.sv"
 
+// The gearbox release flip-flops start from their configuration values and
+// have no reset on purpose.
+lint_off -rule PROCASSINIT -file "*rtl/dac/lfb_dac.sv"
+
 // The reference monitor exists as a clock load for the DCSC output.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/lfb_clocks.sv" -match "*reference_present*"
 

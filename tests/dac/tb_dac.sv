@@ -22,7 +22,7 @@ module tb_dac;
     initial begin #0.7; forever #4 rgmii_rxc = ~rgmii_rxc; end
 
     // clock tree
-    logic clk_sdram, clk_control, clk_eth_tx, clk_edge_gearbox, clk_bunch, clk_replica;
+    logic clk_sdram, clk_control, clk_eth_tx, clk_edge_gearbox, clk_bunch, clk_replica, clk_release;
     logic lo_pll_lock, rf_pll_lock;
     logic control_power_on_reset, bunch_power_on_reset, eth_tx_power_on_reset, eth_rx_power_on_reset;
     logic control_reset, sdram_reset, eth_tx_reset, bunch_reset, adc_reset, eth_rx_reset;
@@ -31,7 +31,7 @@ module tb_dac;
     lfb_clocks clocks (
         .lo_clk, .rf_ref, .adc_clk, .rgmii_rxc, .reference_on_lo, .bunch_hold, .edge_stop,
         .gearbox_reset, .clk_sdram, .clk_control, .clk_eth_tx, .clk_edge_gearbox, .clk_bunch,
-        .clk_replica,
+        .clk_replica, .clk_release,
         .lo_pll_lock, .rf_pll_lock, .control_power_on_reset, .bunch_power_on_reset,
         .eth_tx_power_on_reset, .eth_rx_power_on_reset, .control_reset, .sdram_reset,
         .eth_tx_reset, .bunch_reset, .adc_reset, .eth_rx_reset
@@ -80,7 +80,7 @@ module tb_dac;
     logic                            amp_enable;
 
     lfb_dac dac (
-        .clk_bunch, .bunch_reset, .clk_edge_gearbox, .clk_replica, .samples,
+        .clk_bunch, .bunch_reset, .clk_edge_gearbox, .clk_replica, .clk_release, .samples,
         .samples_bank(1'b0), .fine_trim_copies, .mute_copies, .resync_copies, .interlock_n,
         .interlock_copies, .output_bank, .edge_stop, .gearbox_reset, .gearbox_ready_copies,
         .dac_clk, .dac_data, .amp_enable
@@ -618,9 +618,9 @@ module tb_dac;
 
     function automatic logic read_flag(input int flag, input int copy);
         case (3 * flag + copy)
-            0:       return dac.steps.late_copies[0];
-            1:       return dac.steps.late_copies[1];
-            2:       return dac.steps.late_copies[2];
+            0:       return dac.steps.attempt_copies[0][0];
+            1:       return dac.steps.attempt_copies[1][0];
+            2:       return dac.steps.attempt_copies[2][0];
             3:       return dac.steps.copy_a.wrong_edge;
             4:       return dac.steps.copy_b.wrong_edge;
             5:       return dac.steps.copy_c.wrong_edge;
@@ -634,9 +634,9 @@ module tb_dac;
     task automatic flip_flag(input int flag, input int copy, input string what);
         logic value = ~read_flag(flag, copy);
         case (3 * flag + copy)
-            0:       dac.steps.copy_a.late = value;
-            1:       dac.steps.copy_b.late = value;
-            2:       dac.steps.copy_c.late = value;
+            0:       dac.steps.copy_a.attempt[0] = value;
+            1:       dac.steps.copy_b.attempt[0] = value;
+            2:       dac.steps.copy_c.attempt[0] = value;
             3:       dac.steps.copy_a.wrong_edge = value;
             4:       dac.steps.copy_b.wrong_edge = value;
             5:       dac.steps.copy_c.wrong_edge = value;
