@@ -690,6 +690,12 @@ listed below. A per-copy synchronizer is a two-flop chain in each of
      - replica check sample (``toggle_replica`` into ``toggle_back`` of the
        same copy)
      - plain flip-flop, no synchronizer, under the ``phase`` bound
+   * - bunch
+     - release
+     - gearbox stop request and attempt (``stop_request`` and ``attempt``
+       into ``release_chain`` of each gearbox step copy)
+     - per-copy synchronizer. A retry steps the attempt at step 28, while no
+       stop is requested
    * - eth_rx
      - control
      - received frames, filled-slot pointer, writer ready

@@ -1,14 +1,23 @@
 #!/usr/bin/env python3
-"""Check the clock structure of the gearbox restart in the routed image."""
+"""Check the clock structure of the gearbox restart in the routed image, and the routed delays of its release."""
 
 import argparse
 import json
+import re
+import statistics
 import sys
 from collections import defaultdict
 
 GEARBOXES = 15
 CONSTANT_DRIVERS = {"$PACKER_GND": "0", "$PACKER_VCC": "1"}
 CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK"}
+COPY_PATTERN = re.compile(r"(?:^|[./])copy_([abc])(?=[./]|$)")
+STOP_LUT_LEVELS = 2
+# Largest routed part of D, the delay difference between the falling-edge and
+# the rising-edge release, in ns
+ROUTED_SKEW_BOUND = 1.0
+# The report and the SDF round the same delays differently
+ROUNDING = 0.002
 
 
 class CheckError(Exception):
@@ -19,12 +28,15 @@ class Netlist:
     def __init__(self, module):
         self.cells = module.get("cells", {})
         self.names = {}
+        self.all_names = defaultdict(set)
         # visible names before the ones nextpnr hides
         for name, net in sorted(module.get("netnames", {}).items(),
                                 key=lambda item: (str(item[1].get("hide_name", 0)) != "0", item[0])):
             for bit in net.get("bits", []):
                 self.names.setdefault(bit, name)
+                self.all_names[bit].add(name)
         self.driver = {}
+        self.driver_port = {}
         self.loads = defaultdict(list)
         for name, cell in self.cells.items():
             directions = cell.get("port_directions", {})
@@ -32,6 +44,7 @@ class Netlist:
                 for bit in bits:
                     if directions.get(port) == "output":
                         self.driver[bit] = name
+                        self.driver_port[bit] = port
                     else:
                         self.loads[bit].append((name, port))
 
@@ -77,7 +90,270 @@ def is_gearbox(cell):
             and parameters.get("ODDRXN.MODE") == "ODDRX2")
 
 
-def check(netlist, say):
+def value_of(raw):
+    """A parameter as nextpnr writes it: integers as bit strings, strings as they are."""
+    if isinstance(raw, int):
+        return raw
+    text = str(raw).strip()
+    return int(text, 2) if re.fullmatch(r"[01]+", text) else text
+
+
+def setting(netlist, name, key, default=None):
+    value = netlist.cells[name].get("parameters", {}).get(key)
+    if value is None:
+        if default is None:
+            raise CheckError(f"{netlist.cells[name]['type']} {name} has no parameter {key}")
+        return default
+    return value_of(value)
+
+
+# Release clock
+
+def release_clock(netlist, gearbox_buffer, say):
+    edge_input = netlist.pin(gearbox_buffer, "ECLKI")
+    if netlist.constant(edge_input) is not None:
+        raise CheckError(f"ECLKI of {gearbox_buffer} is {netlist.source(edge_input)}")
+    pll = netlist.driver[edge_input]
+    if netlist.cells[pll]["type"] != "EHXPLLL" or netlist.driver_port[edge_input] != "CLKOP":
+        raise CheckError(f"ECLKI of {gearbox_buffer} comes from {netlist.cells[pll]['type']} "
+                         f"{pll}.{netlist.driver_port[edge_input]}, not from the CLKOP of an EHXPLLL")
+
+    enable = setting(netlist, pll, "CLKOS_ENABLE")
+    if enable != "ENABLED":
+        raise CheckError(f"CLKOS of EHXPLLL {pll} is not enabled (CLKOS_ENABLE {enable})")
+    phase = []
+    for key, default in (("DIV", None), ("CPHASE", None), ("FPHASE", None), ("TRIM_POL", "RISING"),
+                         ("TRIM_DELAY", 0)):
+        edge_value = setting(netlist, pll, "CLKOP_" + key, default)
+        release_value = setting(netlist, pll, "CLKOS_" + key, default)
+        if edge_value != release_value:
+            raise CheckError(f"CLKOS_{key} of EHXPLLL {pll} is {release_value} and CLKOP_{key} {edge_value}, "
+                             "so the release clock does not keep the phase of the edge clock")
+        phase.append(f"{key} {edge_value}")
+    release = netlist.pin(pll, "CLKOS")
+    if release is None:
+        raise CheckError(f"CLKOS of EHXPLLL {pll} is unconnected")
+
+    # nextpnr puts a DCCA of its own in front of a global
+    nets = {release}
+    globals_used = []
+    for name, port in netlist.loads[release]:
+        if netlist.cells[name]["type"] == "DCCA" and port == "CLKI":
+            enable = netlist.pin(name, "CE")
+            if netlist.constant(enable) not in ("unconnected", "1"):
+                raise CheckError(f"CE of DCCA {name} on the release clock is {netlist.source(enable)}, not high")
+            output = netlist.pin(name, "CLKO")
+            if output is not None:
+                nets.add(output)
+                globals_used.append(f"DCCA {name} at {netlist.bel(name)} (net {netlist.net(output)})")
+    say(f"release clock net {netlist.net(release)} from CLKOS of EHXPLLL {pll} at {netlist.bel(pll)}, "
+        + ", ".join(phase) + " as on CLKOP, "
+        + ("on a global through " + ", ".join(globals_used) if globals_used else "on no global (no DCCA)"))
+    return nets
+
+
+# Flip-flops in front of STOP
+
+def stop_paths(netlist, gearbox_buffer):
+    """Every flip-flop in front of STOP, with the connections of each of its paths to STOP."""
+    paths = defaultdict(list)
+
+    def walk(cell, port, hops, level):
+        bit = netlist.pin(cell, port)
+        if netlist.constant(bit) is not None:
+            return
+        driver, output = netlist.driver[bit], netlist.driver_port[bit]
+        hops = [(driver, output, cell, port)] + hops
+        kind = netlist.cells[driver]["type"]
+        mode = str(netlist.cells[driver].get("parameters", {}).get("MODE", "LOGIC")).strip()
+        if kind == "TRELLIS_FF":
+            paths[driver].append(hops)
+        elif kind == "TRELLIS_COMB" and mode == "LOGIC":
+            if level == STOP_LUT_LEVELS:
+                raise CheckError(f"STOP of {gearbox_buffer} is more than {STOP_LUT_LEVELS} LUT levels after "
+                                 f"its flip-flops (LUT {driver})")
+            directions = netlist.cells[driver].get("port_directions", {})
+            for in_port in sorted(netlist.cells[driver].get("connections", {})):
+                if directions.get(in_port) == "input":
+                    walk(driver, in_port, hops, level + 1)
+        else:
+            raise CheckError(f"STOP of {gearbox_buffer} is reached from {kind} {driver}.{output}, "
+                             "which is neither a flip-flop nor a LUT")
+
+    walk(gearbox_buffer, "STOP", [], 0)
+    if not paths:
+        raise CheckError(f"no flip-flop in front of STOP of {gearbox_buffer}")
+    return paths
+
+
+def release_flops(netlist, gearbox_buffer, release_nets):
+    copies = defaultdict(lambda: {"rising": [], "falling": []})
+    for flop, routes in sorted(stop_paths(netlist, gearbox_buffer).items()):
+        if len(routes) != 1:
+            raise CheckError(f"flip-flop {flop} reaches STOP along {len(routes)} paths, one expected")
+        clock = netlist.pin(flop, "CLK")
+        if clock not in release_nets:
+            raise CheckError(f"flip-flop {flop} in front of STOP runs on "
+                             f"{'no clock' if clock is None else 'net ' + netlist.net(clock)}, "
+                             "not on the release clock")
+        mux = setting(netlist, flop, "CLKMUX")
+        edge = {"CLK": "rising", "INV": "falling"}.get(mux)
+        if edge is None:
+            raise CheckError(f"flip-flop {flop} has CLKMUX {mux}, neither CLK nor INV")
+        match = COPY_PATTERN.search(flop)
+        if match is None:
+            raise CheckError(f"flip-flop {flop} in front of STOP is in no copy (copy_a, copy_b or copy_c)")
+        copies[match.group(1)][edge].append((flop, routes[0]))
+    for letter in "abc":
+        rising, falling = (len(copies[letter][edge]) for edge in ("rising", "falling"))
+        if (rising, falling) != (1, 1):
+            raise CheckError(f"copy {letter} has {rising} rising-edge and {falling} falling-edge flip-flops "
+                             "in front of STOP, one of each expected")
+    return copies
+
+
+# Routed delays
+
+NAME = r"((?:[^\s\\]|\\.)+)"
+INTERCONNECT = re.compile(r"\(INTERCONNECT\s+" + NAME + r"\s+" + NAME + r"\s+((?:\([^()]*\)\s*)+)\)")
+IOPATH = re.compile(r"\(IOPATH\s+(\S+)\s+(\S+)\s+((?:\([^()]*\)\s*)+)\)")
+TRIPLE = re.compile(r"\(\s*(?:([-0-9.]+):([-0-9.]*):([-0-9.]+)|([-0-9.]+))\s*\)")
+TIMESCALE = re.compile(r"\(TIMESCALE\s+(1|10|100)\s*(ps|ns)\s*\)")
+PIN = re.compile(r"^(.*[^\\])/((?:[^/\\]|\\.)+)$")
+
+
+def unescape(text):
+    return re.sub(r"\\(.)", r"\1", text)
+
+
+def read_sdf(lines, cells):
+    """INTERCONNECT and IOPATH delays (smallest, largest in ns) that touch the given cells."""
+    scale, instance = None, None
+    interconnects, iopaths = {}, {}
+
+    def delays(text, number):
+        values = []
+        try:
+            for match in TRIPLE.finditer(text):
+                low, _, high, single = match.groups()
+                values += [float(single)] * 2 if single else [float(low), float(high)]
+        except ValueError:
+            values = []
+        if not values or scale is None:
+            raise CheckError(f"SDF line {number}: delay not understood, or no TIMESCALE before it")
+        return min(values) * scale, max(values) * scale
+
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if text.startswith("(TIMESCALE"):
+            match = TIMESCALE.fullmatch(text)
+            if match is None:
+                raise CheckError(f"SDF line {number}: timescale not understood: {text}")
+            scale = int(match.group(1)) * (0.001 if match.group(2) == "ps" else 1.0)
+        elif text.startswith("(INSTANCE"):
+            instance = unescape(text[len("(INSTANCE"):].rstrip(")").strip())
+        elif text.startswith("(INTERCONNECT"):
+            match = INTERCONNECT.fullmatch(text)
+            pins = [PIN.match(match.group(group)) if match else None for group in (1, 2)]
+            if match is None or None in pins:
+                raise CheckError(f"SDF line {number}: interconnect not understood: {text}")
+            source, sink = ((unescape(pin.group(1)), unescape(pin.group(2))) for pin in pins)
+            if source[0] in cells or sink[0] in cells:
+                interconnects[source + sink] = delays(match.group(3), number)
+        elif text.startswith("(IOPATH") and instance in cells:
+            match = IOPATH.fullmatch(text)
+            if match is None:
+                raise CheckError(f"SDF line {number}: path not understood: {text}")
+            iopaths[(instance, match.group(1), match.group(2))] = delays(match.group(3), number)
+    if scale is None:
+        raise CheckError("the SDF has no TIMESCALE")
+    return interconnects, iopaths
+
+
+# Arrival at STOP from each release-clock edge, from nextpnr's detailed net timings
+def stop_arrivals(report, gearbox_buffer, release_names):
+    nets = report.get("detailed_net_timings") if isinstance(report, dict) else None
+    if not isinstance(nets, list):
+        raise CheckError("the report has no detailed_net_timings (nextpnr needs --detailed-timing-report)")
+    found = []
+    for net in nets:
+        entries = [entry for entry in net.get("endpoints", [])
+                   if entry.get("cell") == gearbox_buffer and entry.get("port") == "STOP"]
+        if entries:
+            found.append((net, entries))
+    if len(found) != 1:
+        raise CheckError(f"the report has {len(found)} nets into STOP of {gearbox_buffer}, one expected")
+    net, entries = found[0]
+    if len(entries) != 2:
+        raise CheckError(f"the report has {len(entries)} arrivals at STOP of {gearbox_buffer}, "
+                         "one from each edge of the release clock expected")
+
+    # nextpnr names the launch of a net's first arrival only, so the second is the other edge
+    edge, _, clock = str(net.get("event", "")).partition(" ")
+    if edge not in ("posedge", "negedge") or clock not in release_names:
+        raise CheckError(f"the first arrival at STOP is launched by '{net.get('event')}', "
+                         "not by an edge of the release clock")
+    kinds = ("rising", "falling") if edge == "posedge" else ("falling", "rising")
+    arrivals = {}
+    for kind, entry in zip(kinds, entries):
+        delay = entry.get("delay")
+        if not (isinstance(delay, list) and len(delay) == 2
+                and all(isinstance(value, (int, float)) for value in delay)):
+            raise CheckError(f"the report's arrival at STOP is not a [min, max] pair ({delay!r})")
+        arrivals[kind] = tuple(delay)
+    return arrivals
+
+
+def release_skew(netlist, gearbox_buffer, copies, release_nets, report, sdf_lines, say):
+    flops = [flop for letter in "abc" for edge in ("rising", "falling") for flop, _ in copies[letter][edge]]
+    cells = set(flops) | {hop[0] for letter in "abc" for edge in ("rising", "falling")
+                          for _, hops in copies[letter][edge] for hop in hops} | {gearbox_buffer}
+    interconnects, iopaths = read_sdf(sdf_lines, cells)
+    release_names = set().union(*(netlist.all_names[bit] for bit in release_nets))
+    arrivals = stop_arrivals(report, gearbox_buffer, release_names)
+
+    def route(driver, output, sink, port):
+        if (driver, output, sink, port) not in interconnects:
+            raise CheckError(f"the SDF has no INTERCONNECT from {driver}/{output} to {sink}/{port}")
+        return interconnects[(driver, output, sink, port)][1]
+
+    def cell(name, source, target):
+        if (name, source, target) not in iopaths:
+            raise CheckError(f"the SDF has no IOPATH {source} to {target} of {name}")
+        return iopaths[(name, source, target)][1]
+
+    routed = {"rising": [], "falling": []}
+    longest = {"rising": 0.0, "falling": 0.0}
+    say("release flip-flops in front of STOP and their delays to it (SDF):")
+    for letter in "abc":
+        for edge in ("rising", "falling"):
+            flop, hops = copies[letter][edge][0]
+            wires = sum(route(*hop) for hop in hops)
+            logic = cell(flop, "CLK", "Q") + sum(cell(hops[index][0], hops[index - 1][3], hops[index][1])
+                                                 for index in range(1, len(hops)))
+            routed[edge].append(wires)
+            longest[edge] = max(longest[edge], wires + logic)
+            say(f"  copy {letter} {edge:7} {wires:6.3f} ns routed, {wires + logic:6.3f} ns from the clock edge, "
+                f"{flop} through {len(hops) - 1} LUTs")
+
+    # The vote passes the second copy to fall, so each kind releases at its median
+    rising, falling = statistics.median(routed["rising"]), statistics.median(routed["falling"])
+    skew = falling - rising
+    say(f"median routed delay to STOP {rising:.3f} ns rising, {falling:.3f} ns falling, "
+        f"routed part of D {skew:+.3f} ns (bound {ROUTED_SKEW_BOUND:.3f} ns)")
+    say("report arrival at STOP " + ", ".join(
+        f"{arrivals[edge][0]:.3f} to {arrivals[edge][1]:.3f} ns {edge}" for edge in ("rising", "falling"))
+        + f", longest in the SDF {longest['rising']:.3f} and {longest['falling']:.3f} ns")
+
+    for edge in ("rising", "falling"):
+        if abs(longest[edge] - arrivals[edge][1]) > ROUNDING:
+            raise CheckError(f"the longest {edge} path to STOP is {longest[edge]:.3f} ns in the SDF but "
+                             f"{arrivals[edge][1]:.3f} ns in the report, so they come from different runs")
+    if abs(skew) > ROUTED_SKEW_BOUND:
+        raise CheckError(f"the routed part of D is {skew:+.3f} ns, over the bound of {ROUTED_SKEW_BOUND:.3f} ns")
+
+
+def check(netlist, report, sdf_lines, say):
     # Gearbox buffer
     buffers = netlist.of_type("ECLKSYNCB")
     if not buffers:
@@ -177,24 +453,51 @@ def check(netlist, say):
                          "but the bunch divider must never be reset")
     say(f"bunch divider {bunch_divider} at {netlist.bel(bunch_divider)}, RST {netlist.source(reset)}")
 
+    # Release flip-flops on a copy of the edge clock, and their routed delays
+    release_nets = release_clock(netlist, gearbox_buffer, say)
+    copies = release_flops(netlist, gearbox_buffer, release_nets)
+    release_skew(netlist, gearbox_buffer, copies, release_nets, report, sdf_lines, say)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("routed", help="JSON written by nextpnr-ecp5 --write")
+    parser.add_argument("--report", help="JSON written by nextpnr-ecp5 --report with --detailed-timing-report")
+    parser.add_argument("--sdf", help="SDF written by nextpnr-ecp5 --sdf in the same run")
     args = parser.parse_args()
 
     def say(line):
         print(f"check-edge-restart: {line}")
 
+    source = args.routed
     try:
-        with open(args.routed) as handle:
+        with open(source) as handle:
             document = json.load(handle)
         modules = document.get("modules") if isinstance(document, dict) else None
         if not isinstance(modules, dict) or len(modules) != 1:
-            raise CheckError(f"{args.routed} does not hold exactly one module")
-        check(Netlist(next(iter(modules.values()))), say)
+            raise CheckError(f"{source} does not hold exactly one module")
+
+        # A test case carries its report and SDF with the netlist
+        if args.report:
+            source = args.report
+            with open(source) as handle:
+                report = json.load(handle)
+        elif "report" in document:
+            report = document["report"]
+        else:
+            raise CheckError("no timing report given (--report)")
+        if args.sdf:
+            source = args.sdf
+            with open(source) as handle:
+                sdf_lines = handle.read().splitlines()
+        elif isinstance(document.get("sdf"), list):
+            sdf_lines = document["sdf"]
+        else:
+            raise CheckError("no SDF given (--sdf)")
+        source = args.routed
+        check(Netlist(next(iter(modules.values()))), report, sdf_lines, say)
     except (OSError, ValueError) as error:
-        say(f"FAIL: cannot read {args.routed}: {error}")
+        say(f"FAIL: cannot read {source}: {error}")
         return 1
     except CheckError as error:
         say(f"FAIL: {error}")

@@ -21,6 +21,8 @@ CROSSINGS = [
     "clocks.*_sync.copy_?.*                specification | control, bunch, adc, sdram, eth_rx, eth_tx | one another"
     " | reset requests | async-reset",
     "domain replica clk_replica",
+    "domain release clk_release",
+    "dac.steps.copy_?.release_chain*       specification | bunch | release | gearbox stop request | sync",
 ]
 
 # Replica check. Synthesis names toggle_back's flip-flop after its D net, so
@@ -35,7 +37,8 @@ NO_SKEW = CROSSINGS[:-2] + [line.replace("phase 0.5", "phase") for line in REPLI
 
 # Clocks of the real LPF, with the replica clock slower than the bunch clock
 SLOW_REPLICA = ['FREQUENCY NET "clocks.clk_edge" 220 MHZ;', 'FREQUENCY NET "clk_bunch" 110 MHZ;',
-                'FREQUENCY NET "clk_replica" 100 MHZ;', 'FREQUENCY NET "clk_control" 50 MHZ;',
+                'FREQUENCY NET "clk_replica" 100 MHZ;', 'FREQUENCY NET "clk_release" 220 MHZ;',
+                'FREQUENCY NET "clk_control" 50 MHZ;',
                 'FREQUENCY PORT "adc_clk" 100 MHZ;']
 
 # Stand-in for the speed grade's cells.json with the LUT RAM read delay and
@@ -59,7 +62,7 @@ class Image:
     def __init__(self):
         self.cells, self.nets, self.timings = {}, {}, []
         self.ports = {"adc_clk": {"direction": "input", "bits": [self.net("adc_clk")]}}
-        for clock in ("clk_bunch", "clk_control"):
+        for clock in ("clk_bunch", "clk_control", "clk_release"):
             self.cell("$gbuf$" + clock, "DCCA", {"CLKI": clock}, {"CLKO": "$glbnet$" + clock})
         self.cell("adc_clk$tr_io", "TRELLIS_IO", {"B": "adc_clk"}, {"O": "adc_clk$TRELLIS_IO_IN"})
         self.cell("$gbuf$adc_clk$TRELLIS_IO_IN", "DCCA", {"CLKI": "adc_clk$TRELLIS_IO_IN"},
@@ -111,7 +114,7 @@ class Image:
 
 def good(sync_delay=2.5, lutram_read=3.0, answer_first="clk_control", answer_delays=(12.0, 4.0),
          held_delay=12.0, release_delay=6.0, reset_mode="ASYNC", replica_delays=(1.2, 1.6),
-         back_delays=(1.0, 2.0), divider_reset_clock="clk_bunch"):
+         back_delays=(1.0, 2.0), divider_reset_clock="clk_bunch", request_delay=1.1):
     image = Image()
 
     # Trim level through a two-flop synchronizer
@@ -192,6 +195,13 @@ def good(sync_delay=2.5, lutram_read=3.0, answer_first="clk_control", answer_del
     image.timing("dac.steps.copy_a.toggle_replica_TRELLIS_FF_Q$q", "dac.steps.copy_a.toggle_replica_TRELLIS_FF_Q",
                  [("dac.steps.copy_a.toggle_replica_TRELLIS_FF_DI", "M", "clk_bunch", longest, shortest)],
                  "clk_replica")
+
+    # Stop request into the release clock's synchronizer
+    image.flop("dac.steps.copy_a.stop_request_TRELLIS_FF_Q", "clk_bunch", "stop_request_next")
+    image.flop("dac.steps.copy_a.release_chain_TRELLIS_FF_Q_2", "clk_release",
+               "dac.steps.copy_a.stop_request_TRELLIS_FF_Q$q", "M")
+    image.timing("dac.steps.copy_a.stop_request_TRELLIS_FF_Q$q", "dac.steps.copy_a.stop_request_TRELLIS_FF_Q",
+                 [("dac.steps.copy_a.release_chain_TRELLIS_FF_Q_2", "M", "clk_release", request_delay)], "clk_bunch")
     return image
 
 
@@ -245,6 +255,10 @@ def main():
     write("phase_no_figure", good().case("has no setup and hold figure of SLOGICB for M",
                                          trellis_cells=NO_M_FIGURE))
     write("phase_periods", good().case("its clocks have periods of", lpf=SLOW_REPLICA))
+    # Stop request into the release clock: one period of the faster clock, 220 MHz in the LPF
+    without_release = [line for line in CROSSINGS if "release_chain" not in line]
+    write("gearbox_release_unlisted", good().case("unlisted crossing bunch -> release", crossings=without_release))
+    write("gearbox_release_over_bound", good(request_delay=4.6).case("over its bound of 4.545 ns (sync"))
     write("divider_reset_foreign", good(divider_reset_clock="clk_control")
           .case("clocks.replica_divider.RST from dac.gearbox_reset_TRELLIS_FF_Q: no routed arrival from control"))
 

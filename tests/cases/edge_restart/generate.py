@@ -5,6 +5,7 @@ import argparse
 import glob
 import json
 import os
+import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -23,11 +24,55 @@ GEARBOX_BELS = {
 }
 BANK2 = {"dac_data[13]", "dac_data[12]", "dac_data[11]"}
 
+# Delays (min, typ, max in ps) of the release paths, as nextpnr wrote them for
+# seed 1 of the clocks and DAC end routed alone
+CLOCK_TO_OUTPUT = (329, 362, 395)
+LUT_DELAY = (153, 166, 180)
+RELEASE_ROUTES = {
+    "a": {"early": (464, 583, 703), "late": (272, 316, 361), "vote": (147, 234, 322)},
+    "b": {"early": (331, 391, 451), "late": (284, 382, 481), "vote": (352, 402, 453)},
+    "c": {"early": (366, 488, 610), "late": (487, 548, 609), "vote": (249, 279, 309)},
+}
+VOTE_ROUTE = (552, 623, 695)
+VOTE_PINS = {"a": "D", "b": "C", "c": "B"}
+# Its report for the same image: arrival at STOP (ns) from each release-clock edge
+REPORTED_ARRIVALS = {"rising": (2.234, 2.475), "falling": (2.013, 2.384)}
+
+
+def bits(value):
+    return format(value, "032b")
+
+
+def pll_parameters(**changes):
+    parameters = {}
+    for output in ("CLKOP", "CLKOS"):
+        parameters.update({output + "_ENABLE": "ENABLED", output + "_DIV": bits(3), output + "_CPHASE": bits(2),
+                           output + "_FPHASE": bits(0), output + "_TRIM_POL": "RISING",
+                           output + "_TRIM_DELAY": bits(0)})
+    parameters.update({key: bits(value) if isinstance(value, int) else value for key, value in changes.items()})
+    return parameters
+
+
+def escaped(name):
+    return re.sub(r"([^A-Za-z0-9_.])", r"\\\1", name)
+
+
+def triple(delay):
+    return "(%d:%d:%d)" % delay
+
 
 class Image:
     def __init__(self):
         self.cells = {}
         self.bits = {}
+        # routed delays by (driver, port, sink, port), cell delays by (cell, from, to)
+        self.routes = {}
+        self.cell_delays = {}
+        self.paths = {"rising": [], "falling": []}
+        self.report = None
+        self.sdf = True
+        self.sdf_left_out = set()
+        self.sdf_extra = []
 
     def bit(self, net):
         if net is None:
@@ -48,6 +93,45 @@ class Image:
     def connect(self, name, port, net):
         self.cells[name]["connections"][port] = net
 
+    def route(self, driver, output, sink, port, delay):
+        self.routes[(driver, output, sink, port)] = delay
+
+    def arrivals(self):
+        """Arrival (ns) at STOP from each kind of release flip-flop, worked out as nextpnr reports it: the
+        largest from the largest delays, the smallest from the smallest cell delays and the largest routed ones."""
+        found = {}
+        for kind, paths in self.paths.items():
+            shortest, longest = [], []
+            for hops in paths:
+                cells = [(hops[0][0], "CLK", "Q")] + [(hops[index][0], hops[index - 1][3], hops[index][1])
+                                                     for index in range(1, len(hops))]
+                wires = sum(self.routes[hop][2] for hop in hops)
+                shortest.append(wires + sum(self.cell_delays[cell][0] for cell in cells))
+                longest.append(wires + sum(self.cell_delays[cell][2] for cell in cells))
+            found[kind] = (round(min(shortest) / 1000, 3), round(max(longest) / 1000, 3))
+        return found
+
+    def sdf_lines(self):
+        lines = ["(DELAYFILE", '  (SDFVERSION "3.0")', '  (DESIGN "top")', '  (VENDOR "nextpnr")',
+                 '  (PROGRAM "nextpnr")', "  (DIVIDER /)", "  (TIMESCALE 1ps)", "  (CELL", '    (CELLTYPE "top")',
+                 "    (INSTANCE )", "    (DELAY", "      (ABSOLUTE"]
+        for (driver, output, sink, port), delay in self.routes.items():
+            if (driver, output, sink, port) in self.sdf_left_out:
+                continue
+            lines.append("        (INTERCONNECT %s/%s %s/%s %s %s)" % (escaped(driver), output, escaped(sink), port,
+                                                                       triple(delay), triple(delay)))
+        lines += self.sdf_extra + ["      )", "    )", "  )"]
+        by_cell = {}
+        for (name, source, target), delay in self.cell_delays.items():
+            if name not in self.cells:
+                continue
+            by_cell.setdefault(name, []).append("        (IOPATH %s %s %s %s)" % (source, target, triple(delay),
+                                                                                  triple(delay)))
+        for name, paths in by_cell.items():
+            lines += ["  (CELL", '    (CELLTYPE "%s")' % self.cells[name]["type"], "    (INSTANCE %s)" % escaped(name),
+                      "    (DELAY", "      (ABSOLUTE"] + paths + ["      )", "    )", "  )"]
+        return lines + [")"]
+
     def dump(self, expect):
         used = set()
         cells = []
@@ -58,13 +142,29 @@ class Image:
         nets = ["   %s: %s" % (json.dumps(net), json.dumps({"hide_name": int(net.startswith("$")),
                                                              "bits": [bit]}))
                 for net, bit in sorted(self.bits.items(), key=lambda item: item[1]) if net in used]
+        report = self.report if self.report is not None else self.timing_report()
+        sdf = ' "sdf": [\n' + ",\n".join("  " + json.dumps(line) for line in self.sdf_lines()) + "\n ],\n"
         return ("{\n"
                 f' "creator": {json.dumps(CREATOR)},\n'
                 f' "expect": {json.dumps(expect)},\n'
+                f' "report": {json.dumps(report)},\n'
+                + (sdf if self.sdf else "") +
                 ' "modules": {"top": {\n'
                 '  "cells": {\n' + ",\n".join(cells) + "\n  },\n"
                 '  "netnames": {\n' + ",\n".join(nets) + "\n  }\n"
                 " }}\n}\n")
+
+    def timing_report(self):
+        arrivals = self.arrivals()
+        stop = {"net": "edge_stop", "driver": "dac.vote_stop.y_LUT4_Z", "port": "F",
+                "event": "posedge $glbnet$clk_release", "sources": [],
+                "endpoints": [{"cell": "clocks.edge_sync_gearbox", "port": "STOP", "event": "<async>",
+                               "delay": list(arrivals[kind])} for kind in ("rising", "falling")]}
+        reset = {"net": "dac.gearbox_reset", "driver": "dac.vote_reset.y_LUT4_Z", "port": "F",
+                 "event": "posedge $glbnet$clk_bunch", "sources": [],
+                 "endpoints": [{"cell": "clocks.replica_divider", "port": "RST", "event": "<async>",
+                                "delay": [1.52, 1.81]}]}
+        return {"fmax": {}, "detailed_net_timings": [reset, stop]}
 
 
 def image():
@@ -76,8 +176,8 @@ def image():
               {"INITVAL": "1111111111111111"})
 
     # RF PLL and the bunch divider on its own buffer
-    image.add("clocks.rf_pll", "EHXPLLL", "X124/Y94/EHXPLL_LR", {"CLKOP": "clocks.clk_edge"},
-              {"CLKI": "clocks.clk_reference", "CLKFB": "clk_bunch"})
+    image.add("clocks.rf_pll", "EHXPLLL", "X124/Y94/EHXPLL_LR", {"CLKOP": "clocks.clk_edge", "CLKOS": "clk_release"},
+              {"CLKI": "clocks.clk_reference", "CLKFB": "clk_bunch"}, pll_parameters())
     image.add("clocks.edge_sync_divider", "ECLKSYNCB", "X126/Y47/ECLKSYNC1_BK3",
               {"ECLKO": "clocks.clk_divider_in"}, {"ECLKI": "clocks.clk_edge", "STOP": "$PACKER_GND_NET"})
     image.add("clocks.bunch_divider", "CLKDIVF", "X126/Y46/CLKDIV1", {"CDIVX": "clk_bunch"},
@@ -87,8 +187,36 @@ def image():
     image.add("clocks.bunch_reset_sync.reset", "TRELLIS_FF", "X120/Y46/SLICEA.FF0", {"Q": "bunch_reset"},
               {"CLK": "$glbnet$clk_bunch"})
 
-    # Gearbox buffer, stop and reset votes
-    image.add("dac.vote_stop.y_LUT4_Z", "TRELLIS_COMB", "X124/Y46/SLICEC.COMB0", {"F": "edge_stop"}, {})
+    # Release flip-flops of each copy on the release clock's global, and the stop vote
+    image.add("$gbuf$clk_release", "DCCA", "X123/Y46/RDCC6", {"CLKO": "$glbnet$clk_release"},
+              {"CLKI": "clk_release", "CE": None})
+    image.add("dac.vote_stop.y_LUT4_Z", "TRELLIS_COMB", "X124/Y46/SLICEC.COMB0", {"F": "edge_stop"},
+              {pin: f"dac.stop_copies[{index}]" for index, pin in enumerate(VOTE_PINS.values())},
+              {"INITVAL": "1111110011000000"})
+    image.cell_delays.update({("dac.vote_stop.y_LUT4_Z", pin, "F"): LUT_DELAY for pin in VOTE_PINS.values()})
+    image.route("dac.vote_stop.y_LUT4_Z", "F", "clocks.edge_sync_gearbox", "STOP", VOTE_ROUTE)
+    for index, (copy, row) in enumerate(zip("abc", (20, 50, 80))):
+        prefix = f"dac.steps.copy_{copy}."
+        image.add(prefix + "stop_LUT4_Z", "TRELLIS_COMB", f"X110/Y{row}/SLICEB.COMB0",
+                  {"F": f"dac.stop_copies[{index}]"}, {"C": prefix + "stop_early", "D": prefix + "stop_late"},
+                  {"INITVAL": "1111111111110000"})
+        for flop, mux, pin, slot in (("stop_early", "CLK", "C", "SLICEA.FF0"),
+                                     ("stop_late", "INV", "D", "SLICEA.FF1")):
+            image.add(prefix + flop + "_TRELLIS_FF_Q", "TRELLIS_FF", f"X110/Y{row}/{slot}", {"Q": prefix + flop},
+                      {"CLK": "$glbnet$clk_release", "DI": prefix + flop + "_next", "LSR": None},
+                      {"CLKMUX": mux, "CEMUX": "1 ", "GSR": "DISABLED", "LSRMUX": "LSR", "REGSET": "RESET"})
+            image.cell_delays[(prefix + flop + "_TRELLIS_FF_Q", "CLK", "Q")] = CLOCK_TO_OUTPUT
+            image.route(prefix + flop + "_TRELLIS_FF_Q", "Q", prefix + "stop_LUT4_Z", pin,
+                        RELEASE_ROUTES[copy][flop.removeprefix("stop_")])
+            image.cell_delays[(prefix + "stop_LUT4_Z", pin, "F")] = LUT_DELAY
+            image.paths["rising" if mux == "CLK" else "falling"].append(
+                [(prefix + flop + "_TRELLIS_FF_Q", "Q", prefix + "stop_LUT4_Z", pin),
+                 (prefix + "stop_LUT4_Z", "F", "dac.vote_stop.y_LUT4_Z", VOTE_PINS[copy]),
+                 ("dac.vote_stop.y_LUT4_Z", "F", "clocks.edge_sync_gearbox", "STOP")])
+        image.route(prefix + "stop_LUT4_Z", "F", "dac.vote_stop.y_LUT4_Z", VOTE_PINS[copy],
+                    RELEASE_ROUTES[copy]["vote"])
+
+    # Gearbox buffer and reset vote
     image.add("dac.vote_reset.y_LUT4_Z", "TRELLIS_COMB", "X125/Y56/SLICEA.COMB0", {"F": "dac.gearbox_reset"}, {})
     image.add("clocks.edge_sync_gearbox", "ECLKSYNCB", "X126/Y46/ECLKSYNC0_BK2", {"ECLKO": "clk_edge_gearbox"},
               {"ECLKI": "clocks.clk_edge", "STOP": "edge_stop"})
@@ -191,6 +319,87 @@ def unplaced(image):
         cell["attributes"] = {}
 
 
+def release_unpromoted(image):
+    del image.cells["$gbuf$clk_release"]
+    for copy in "abc":
+        for flop in ("stop_early", "stop_late"):
+            image.connect(f"dac.steps.copy_{copy}.{flop}_TRELLIS_FF_Q", "CLK", "clk_release")
+    image.report = image.timing_report()
+    image.report["detailed_net_timings"][1]["event"] = "posedge clk_release"
+
+
+def stop_from_bunch_clock(image):
+    # the release flip-flops of the scheme before the release clock
+    for copy in "abc":
+        for flop in ("stop_early", "stop_late"):
+            image.connect(f"dac.steps.copy_{copy}.{flop}_TRELLIS_FF_Q", "CLK", "$glbnet$clk_bunch")
+
+
+def release_phase(image):
+    image.cells["clocks.rf_pll"]["parameters"] = pll_parameters(CLKOS_CPHASE=3)
+
+
+def release_divider(image):
+    image.cells["clocks.rf_pll"]["parameters"] = pll_parameters(CLKOS_DIV=6, CLKOS_CPHASE=5)
+
+
+def release_disabled(image):
+    image.cells["clocks.rf_pll"]["parameters"] = pll_parameters(CLKOS_ENABLE="DISABLED")
+
+
+def no_falling_flop(image):
+    image.cells["dac.steps.copy_c.stop_late_TRELLIS_FF_Q"]["parameters"]["CLKMUX"] = "CLK"
+
+
+def stop_three_levels(image):
+    image.add("dac.steps.copy_c.stop_hold_LUT4_Z", "TRELLIS_COMB", "X110/Y80/SLICEC.COMB0",
+              {"F": "dac.stop_copies[2]"}, {"A": "dac.steps.copy_c.stop"}, {"INITVAL": "1010101010101010"})
+    image.connect("dac.steps.copy_c.stop_LUT4_Z", "F", "dac.steps.copy_c.stop")
+
+
+def later_falling(delay):
+    def change(image):
+        for copy in "abc":
+            key = (f"dac.steps.copy_{copy}.stop_late_TRELLIS_FF_Q", "Q", f"dac.steps.copy_{copy}.stop_LUT4_Z", "D")
+            image.routes[key] = tuple(value + delay for value in image.routes[key])
+    return change
+
+
+def later_rising(delay):
+    def change(image):
+        for copy in "abc":
+            key = (f"dac.steps.copy_{copy}.stop_early_TRELLIS_FF_Q", "Q", f"dac.steps.copy_{copy}.stop_LUT4_Z", "C")
+            image.routes[key] = tuple(value + delay for value in image.routes[key])
+    return change
+
+
+def one_slow_copy(image):
+    # the vote releases with the second copy, so one slow copy moves nothing
+    key = ("dac.steps.copy_a.stop_late_TRELLIS_FF_Q", "Q", "dac.steps.copy_a.stop_LUT4_Z", "D")
+    image.routes[key] = tuple(value + 3000 for value in image.routes[key])
+
+
+def report_without_detail(image):
+    image.report = {"fmax": {}, "critical_paths": []}
+
+
+def report_of_other_run(image):
+    image.report = image.timing_report()
+    image.report["detailed_net_timings"][1]["endpoints"][1]["delay"] = [2.313, 2.684]
+
+
+def sdf_without_route(image):
+    image.sdf_left_out.add(("dac.steps.copy_b.stop_late_TRELLIS_FF_Q", "Q", "dac.steps.copy_b.stop_LUT4_Z", "D"))
+
+
+def sdf_unparsed(image):
+    image.sdf_extra.append("        (INTERCONNECT dac.steps.copy_b.stop_LUT4_Z/F (352:402:453))")
+
+
+def no_sdf(image):
+    image.sdf = False
+
+
 CASES = [
     ("good", "", None),
     ("replica_on_eclko", "", replica_on_eclko),
@@ -209,6 +418,23 @@ CASES = [
     ("replica_clock_unused", "drives no clock input", replica_clock_unused),
     ("bunch_divider_reset", "the bunch divider must never be reset", bunch_divider_reset),
     ("unplaced", "has no bel, so this is not a placed netlist", unplaced),
+    ("release_unpromoted", "", release_unpromoted),
+    ("one_slow_copy", "", one_slow_copy),
+    ("stop_from_bunch_clock", "runs on net $glbnet$clk_bunch, not on the release clock", stop_from_bunch_clock),
+    ("release_phase", "CLKOS_CPHASE of EHXPLLL clocks.rf_pll is 3 and CLKOP_CPHASE 2", release_phase),
+    ("release_divider", "CLKOS_DIV of EHXPLLL clocks.rf_pll is 6 and CLKOP_DIV 3", release_divider),
+    ("release_disabled", "CLKOS of EHXPLLL clocks.rf_pll is not enabled", release_disabled),
+    ("no_falling_flop", "copy c has 2 rising-edge and 0 falling-edge flip-flops", no_falling_flop),
+    ("stop_three_levels", "more than 2 LUT levels", stop_three_levels),
+    ("falling_within_bound", "", later_falling(950)),
+    ("falling_over_bound", "routed part of D is +1.049 ns, over the bound of 1.000 ns", later_falling(1050)),
+    ("rising_over_bound", "routed part of D is -1.051 ns, over the bound of 1.000 ns", later_rising(1050)),
+    ("report_without_detail", "the report has no detailed_net_timings", report_without_detail),
+    ("report_of_other_run", "so they come from different runs", report_of_other_run),
+    ("sdf_without_route", "the SDF has no INTERCONNECT from dac.steps.copy_b.stop_late_TRELLIS_FF_Q/Q",
+     sdf_without_route),
+    ("sdf_unparsed", "interconnect not understood", sdf_unparsed),
+    ("no_sdf", "no SDF given", no_sdf),
 ]
 
 
@@ -229,6 +455,10 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the committed files instead")
     args = parser.parse_args()
 
+    arrivals = image().arrivals()
+    if arrivals != REPORTED_ARRIVALS:
+        print(f"FAIL the release delays give arrivals {arrivals} at STOP, nextpnr reported {REPORTED_ARRIVALS}")
+        return 1
     wanted = dict(texts())
     if not args.check:
         for name, text in wanted.items():

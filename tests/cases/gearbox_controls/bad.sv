@@ -1,17 +1,23 @@
 // Gearbox reset and clock stop decoded from the sequence count and voted without a register (must be flagged)
 (* keep_hierarchy *)
 module gearbox_controls_copy (
-  input  logic clk,
-  input  logic reset,
-  input  logic start,
-  input  logic late_request,
-  output logic stop,
-  output logic gearbox_reset
+  input  logic       clk,
+  input  logic       clk_release,
+  input  logic       reset,
+  input  logic       start,
+  input  logic [1:0] attempt,
+  output logic       stop,
+  output logic       gearbox_reset
 );
-  logic [4:0] step;
-  logic       stop_early;
-  logic       stop_late;
-  logic       late;
+  logic [4:0]      step;
+  logic            stop_request;
+  logic [1:0][2:0] release_chain = '0;
+  logic            request_seen;
+  logic            target;
+  logic            falling;
+  logic            phase = 1'b0;
+  logic            stop_early = 1'b0;
+  logic            stop_late = 1'b0;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset)              step <= '0;
@@ -19,28 +25,29 @@ module gearbox_controls_copy (
     else if (start)         step <= 5'd1;
   end
 
-  assign stop_early    = step >= 5'd1 && step <= 5'd19;
-  assign gearbox_reset = step >= 5'd4 && step <= 5'd11;
+  assign stop_request  = step >= 5'd1 && step <= 5'd17;
+  assign gearbox_reset = step >= 5'd6 && step <= 5'd13;
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) late <= 1'b0;
-    else       late <= late_request;
-  end
+  always_ff @(posedge clk_release) release_chain <= {release_chain[0], attempt, stop_request};
 
-  always_ff @(negedge clk or posedge reset) begin
-    if (reset) stop_late <= 1'b0;
-    else       stop_late <= stop_early & late;
-  end
+  assign {falling, target, request_seen} = release_chain[1];
 
-  assign stop = stop_early | stop_late;
+  always_ff @(posedge clk_release) phase <= ~phase;
+
+  always_ff @(posedge clk_release) stop_early <= request_seen | (stop_early & (phase != target));
+
+  always_ff @(negedge clk_release) stop_late <= stop_early & falling;
+
+  assign stop = stop_request | stop_late;
 endmodule
 
 module gearbox_controls_case (
   input  logic       clk,
   input  logic       clk_edge,
+  input  logic       clk_release,
   input  logic       reset,
   input  logic [2:0] start_copies,
-  input  logic [2:0] late_copies,
+  input  logic [2:0][1:0] attempt_copies,
   input  logic [3:0] data,
   output logic       q,
   output logic       clk_replica,
@@ -55,7 +62,7 @@ module gearbox_controls_case (
 
   for (genvar copy = 0; copy < 3; copy++) begin : copies
     gearbox_controls_copy sequence_copy (
-      .clk, .reset, .start(start_copies[copy]), .late_request(late_copies[copy]),
+      .clk, .clk_release, .reset, .start(start_copies[copy]), .attempt(attempt_copies[copy]),
       .stop(stop_copies[copy]), .gearbox_reset(reset_copies[copy])
     );
   end

@@ -1,19 +1,26 @@
-// Stop of each copy merged from three registers in two kept stages, three LUT levels before STOP (must be flagged)
+// Stop of each copy merged from three release registers in two kept stages, three LUT levels before STOP
+// (must be flagged)
 (* keep_hierarchy *)
 module gearbox_controls_copy (
-  input  logic clk,
-  input  logic reset,
-  input  logic start,
-  input  logic late_request,
-  output logic stop,
-  output logic gearbox_reset
+  input  logic       clk,
+  input  logic       clk_release,
+  input  logic       reset,
+  input  logic       start,
+  input  logic [1:0] attempt,
+  output logic       stop,
+  output logic       gearbox_reset
 );
-  logic [4:0] step;
-  logic       stop_early;
-  logic       stop_late;
-  logic       late;
-  logic       stop_hold;
-  logic       stop_released;
+  logic [4:0]      step;
+  logic            stop_request;
+  logic [1:0][2:0] release_chain = '0;
+  logic            request_seen;
+  logic            target;
+  logic            falling;
+  logic            phase = 1'b0;
+  logic            stop_early = 1'b0;
+  logic            stop_late = 1'b0;
+  logic            stop_hold = 1'b0;
+  logic            stop_released;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset)              step <= '0;
@@ -23,22 +30,25 @@ module gearbox_controls_copy (
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      stop_early    <= 1'b0;
+      stop_request  <= 1'b0;
       gearbox_reset <= 1'b0;
-      late          <= 1'b0;
-      stop_hold     <= 1'b0;
     end else begin
-      stop_early    <= step >= 5'd1 && step <= 5'd19;
-      gearbox_reset <= step >= 5'd4 && step <= 5'd11;
-      late          <= late_request;
-      stop_hold     <= step == 5'd20;
+      stop_request  <= step >= 5'd1 && step <= 5'd17;
+      gearbox_reset <= step >= 5'd6 && step <= 5'd13;
     end
   end
 
-  always_ff @(negedge clk or posedge reset) begin
-    if (reset) stop_late <= 1'b0;
-    else       stop_late <= stop_early & late;
-  end
+  always_ff @(posedge clk_release) release_chain <= {release_chain[0], attempt, stop_request};
+
+  assign {falling, target, request_seen} = release_chain[1];
+
+  always_ff @(posedge clk_release) phase <= ~phase;
+
+  always_ff @(posedge clk_release) stop_early <= request_seen | (stop_early & (phase != target));
+
+  always_ff @(negedge clk_release) stop_late <= stop_early & falling;
+
+  always_ff @(posedge clk_release) stop_hold <= request_seen & falling;
 
   gearbox_stop_merge release_merge (.a(stop_early), .b(stop_late), .y(stop_released));
   gearbox_stop_merge hold_merge (.a(stop_released), .b(stop_hold), .y(stop));
@@ -56,9 +66,10 @@ endmodule
 module gearbox_controls_case (
   input  logic       clk,
   input  logic       clk_edge,
+  input  logic       clk_release,
   input  logic       reset,
   input  logic [2:0] start_copies,
-  input  logic [2:0] late_copies,
+  input  logic [2:0][1:0] attempt_copies,
   input  logic [3:0] data,
   output logic       q,
   output logic       clk_replica,
@@ -73,7 +84,7 @@ module gearbox_controls_case (
 
   for (genvar copy = 0; copy < 3; copy++) begin : copies
     gearbox_controls_copy sequence_copy (
-      .clk, .reset, .start(start_copies[copy]), .late_request(late_copies[copy]),
+      .clk, .clk_release, .reset, .start(start_copies[copy]), .attempt(attempt_copies[copy]),
       .stop(stop_copies[copy]), .gearbox_reset(reset_copies[copy])
     );
   end

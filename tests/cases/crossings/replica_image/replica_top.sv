@@ -12,14 +12,14 @@ module replica_top
     output logic [DAC_BITS-1:0] dac_data,
     output logic                amp_enable
 );
-    logic clk_sdram, clk_control, clk_eth_tx, clk_edge_gearbox, clk_bunch, clk_replica;
+    logic clk_sdram, clk_control, clk_eth_tx, clk_edge_gearbox, clk_bunch, clk_replica, clk_release;
     logic edge_stop, gearbox_reset, bunch_reset, control_reset;
     logic [2:0] bunch_reset_copies, control_reset_copies;
 
     lfb_clocks clocks (
         .lo_clk, .rf_ref, .adc_clk, .rgmii_rxc,
         .reference_on_lo(1'b0), .bunch_hold(1'b0), .edge_stop, .gearbox_reset,
-        .clk_sdram, .clk_control, .clk_eth_tx, .clk_edge_gearbox, .clk_bunch, .clk_replica,
+        .clk_sdram, .clk_control, .clk_eth_tx, .clk_edge_gearbox, .clk_bunch, .clk_replica, .clk_release,
         .lo_pll_lock(), .rf_pll_lock(),
         .control_power_on_reset(), .control_power_on_reset_copies(), .bunch_power_on_reset(),
         .sdram_power_on_reset(), .eth_tx_power_on_reset(), .eth_rx_power_on_reset(), .adc_power_on_reset(),
@@ -42,7 +42,7 @@ module replica_top
     end
 
     lfb_dac dac (
-        .clk_bunch, .bunch_reset, .clk_edge_gearbox, .clk_replica,
+        .clk_bunch, .bunch_reset, .clk_edge_gearbox, .clk_replica, .clk_release,
         .samples, .samples_bank(bucket[9]), .fine_trim_copies, .mute_copies(3'b000),
         .resync_copies, .interlock_n, .interlock_copies(), .output_bank(), .edge_stop,
         .gearbox_reset, .gearbox_ready_copies(), .dac_clk, .dac_data, .amp_enable
