@@ -68,14 +68,12 @@ SEED_POSITIONS := constraints/seed_positions.py
 UNFENCED_CMD = LFB_FENCES=0 nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
                --placer $(PLACER) --placer-heap-cell-placement-timeout 0 --pre-place $(BANDS) \
                --no-route --timing-allow-fail --write $(PNR_DIR)/unfenced.json --log $(PNR_DIR)/unfenced.log
-# The report gives arrivals at timing endpoints only, so the edge restart check
-# takes the routed delay of each release path, net by net, from the SDF.
 PNR_CMD = LFB_SEED_POSITIONS=$(PNR_DIR)/seeds.json nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) \
           --placer $(PLACER) --placer-heap-cell-placement-timeout 0 --router $(ROUTER) \
           --pre-place $(BANDS) --pre-route $(BAND_REPAIR) $(if $(filter 1,$(ALLOW_FAIL)),--timing-allow-fail) \
           $(if $(filter 1,$(HEATMAP)),--router2-heatmap $(PNR_DIR)/heat/iteration) \
-          --report $(PNR_DIR)/report.json --detailed-timing-report --sdf $(PNR_DIR)/routed.sdf \
-          --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/lfb_top.config --log $(PNR_DIR)/pnr.log
+          --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
+          --textcfg $(PNR_DIR)/lfb_top.config --log $(PNR_DIR)/pnr.log
 
 $(FLOW_DIR)/seed%/pnr.stamp: SEED = $*
 $(FLOW_DIR)/seed%/pnr.stamp: FORCE | $(SYNTH_JSON)
@@ -89,8 +87,7 @@ $(FLOW_DIR)/seed%/pnr.done: $(FLOW_DIR)/seed%/pnr.stamp
 	$(PNR_CMD) > $(PNR_DIR)/pnr.out
 	ecppack --input $(PNR_DIR)/lfb_top.config --bit $(PNR_DIR)/lfb_top.bit
 	python3 tools/check_bands.py $(PNR_DIR)/routed.json
-	python3 tools/check_edge_restart.py $(PNR_DIR)/routed.json --report $(PNR_DIR)/report.json \
-	    --sdf $(PNR_DIR)/routed.sdf
+	python3 tools/check_edge_restart.py $(PNR_DIR)/routed.json --report $(PNR_DIR)/report.json
 	python3 tools/check_crossings.py $(PNR_DIR)
 	python3 tools/check_pnr_log.py --routed $(PNR_DIR)/pnr.log
 	touch $@

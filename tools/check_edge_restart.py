@@ -4,7 +4,6 @@
 import argparse
 import json
 import re
-import statistics
 import sys
 from collections import defaultdict
 
@@ -16,7 +15,7 @@ STOP_LUT_LEVELS = 2
 # Largest routed part of D, the delay difference between the falling-edge and
 # the rising-edge release, in ns
 ROUTED_SKEW_BOUND = 1.0
-# The report and the SDF round the same delays differently
+# The report rounds each segment of a path apart from its arrival
 ROUNDING = 0.002
 
 
@@ -212,148 +211,131 @@ def release_flops(netlist, gearbox_buffer, release_nets):
     return copies
 
 
-# Routed delays
+# Arrivals at STOP
 
-NAME = r"((?:[^\s\\]|\\.)+)"
-INTERCONNECT = re.compile(r"\(INTERCONNECT\s+" + NAME + r"\s+" + NAME + r"\s+((?:\([^()]*\)\s*)+)\)")
-IOPATH = re.compile(r"\(IOPATH\s+(\S+)\s+(\S+)\s+((?:\([^()]*\)\s*)+)\)")
-TRIPLE = re.compile(r"\(\s*(?:([-0-9.]+):([-0-9.]*):([-0-9.]+)|([-0-9.]+))\s*\)")
-TIMESCALE = re.compile(r"\(TIMESCALE\s+(1|10|100)\s*(ps|ns)\s*\)")
-PIN = re.compile(r"^(.*[^\\])/((?:[^/\\]|\\.)+)$")
-
-
-def unescape(text):
-    return re.sub(r"\\(.)", r"\1", text)
-
-
-def read_sdf(lines, cells):
-    """INTERCONNECT and IOPATH delays (smallest, largest in ns) that touch the given cells."""
-    scale, instance = None, None
-    interconnects, iopaths = {}, {}
-
-    def delays(text, number):
-        values = []
-        try:
-            for match in TRIPLE.finditer(text):
-                low, _, high, single = match.groups()
-                values += [float(single)] * 2 if single else [float(low), float(high)]
-        except ValueError:
-            values = []
-        if not values or scale is None:
-            raise CheckError(f"SDF line {number}: delay not understood, or no TIMESCALE before it")
-        return min(values) * scale, max(values) * scale
-
-    for number, line in enumerate(lines, 1):
-        text = line.strip()
-        if text.startswith("(TIMESCALE"):
-            match = TIMESCALE.fullmatch(text)
-            if match is None:
-                raise CheckError(f"SDF line {number}: timescale not understood: {text}")
-            scale = int(match.group(1)) * (0.001 if match.group(2) == "ps" else 1.0)
-        elif text.startswith("(INSTANCE"):
-            instance = unescape(text[len("(INSTANCE"):].rstrip(")").strip())
-        elif text.startswith("(INTERCONNECT"):
-            match = INTERCONNECT.fullmatch(text)
-            pins = [PIN.match(match.group(group)) if match else None for group in (1, 2)]
-            if match is None or None in pins:
-                raise CheckError(f"SDF line {number}: interconnect not understood: {text}")
-            source, sink = ((unescape(pin.group(1)), unescape(pin.group(2))) for pin in pins)
-            if source[0] in cells or sink[0] in cells:
-                interconnects[source + sink] = delays(match.group(3), number)
-        elif text.startswith("(IOPATH") and instance in cells:
-            match = IOPATH.fullmatch(text)
-            if match is None:
-                raise CheckError(f"SDF line {number}: path not understood: {text}")
-            iopaths[(instance, match.group(1), match.group(2))] = delays(match.group(3), number)
-    if scale is None:
-        raise CheckError("the SDF has no TIMESCALE")
-    return interconnects, iopaths
+def launches(netlist, copies):
+    """Each kind's launch as nextpnr names it, for every name of its clock net."""
+    names = {}
+    for kind, edge in (("rising", "posedge"), ("falling", "negedge")):
+        clocks = {netlist.pin(flop, "CLK") for letter in "abc" for flop, _ in copies[letter][kind]}
+        if len(clocks) != 1:
+            raise CheckError(f"the {kind}-edge release flip-flops run on {len(clocks)} clock nets, "
+                             f"so nextpnr times them as {len(clocks)} launches")
+        names[kind] = {f"{edge} {name}" for name in netlist.all_names[clocks.pop()]}
+    return names
 
 
-# Arrival at STOP from each release-clock edge, from nextpnr's detailed net timings
-def stop_arrivals(report, gearbox_buffer, release_names):
+def stop_arrivals(report, gearbox_buffer, names):
+    """Shortest and longest arrival (ns) at STOP from each edge, from nextpnr's detailed net timings."""
     nets = report.get("detailed_net_timings") if isinstance(report, dict) else None
     if not isinstance(nets, list):
         raise CheckError("the report has no detailed_net_timings (nextpnr needs --detailed-timing-report)")
     found = []
     for net in nets:
-        entries = [entry for entry in net.get("endpoints", [])
-                   if entry.get("cell") == gearbox_buffer and entry.get("port") == "STOP"]
-        if entries:
-            found.append((net, entries))
-    if len(found) != 1:
+        endpoints = net.get("endpoints", [])
+        places = [index for index, entry in enumerate(endpoints)
+                  if entry.get("cell") == gearbox_buffer and entry.get("port") == "STOP"]
+        if places:
+            found.append((net, places))
+    if not found:
+        raise CheckError(f"the report has no arrival at STOP of {gearbox_buffer}")
+    if len(found) > 1:
         raise CheckError(f"the report has {len(found)} nets into STOP of {gearbox_buffer}, one expected")
-    net, entries = found[0]
-    if len(entries) != 2:
-        raise CheckError(f"the report has {len(entries)} arrivals at STOP of {gearbox_buffer}, "
+    net, places = found[0]
+    if len(places) > 2:
+        raise CheckError(f"the report has {len(places)} launch entries at STOP of {gearbox_buffer}, "
+                         "more than the two edges of the release clock")
+    if len(places) < 2:
+        raise CheckError(f"the report has one launch entry at STOP of {gearbox_buffer}, "
                          "one from each edge of the release clock expected")
 
-    # nextpnr names the launch of a net's first arrival only, so the second is the other edge
-    edge, _, clock = str(net.get("event", "")).partition(" ")
-    if edge not in ("posedge", "negedge") or clock not in release_names:
-        raise CheckError(f"the first arrival at STOP is launched by '{net.get('event')}', "
-                         "not by an edge of the release clock")
-    kinds = ("rising", "falling") if edge == "posedge" else ("falling", "rising")
+    # nextpnr names the launch of a net's first entry only. The other entry at
+    # STOP is then the other edge, because the release flip-flops make exactly
+    # two launches (one clock net per kind).
+    if places[0] != 0:
+        raise CheckError(f"the first entry of net {net.get('net')} is not at STOP, so the report names "
+                         "the launch of neither arrival there")
+    event = net.get("event")
+    kinds = [kind for kind in ("rising", "falling") if event in names[kind]]
+    if not kinds:
+        raise CheckError(f"the first arrival at STOP is launched by '{event}', which is neither edge of the "
+                         "release clock (" + " or ".join(sorted(names["rising"] | names["falling"])) + ")")
+    order = ("rising", "falling") if kinds[0] == "rising" else ("falling", "rising")
     arrivals = {}
-    for kind, entry in zip(kinds, entries):
-        delay = entry.get("delay")
+    for kind, place in zip(order, places):
+        delay = net["endpoints"][place].get("delay")
         if not (isinstance(delay, list) and len(delay) == 2
-                and all(isinstance(value, (int, float)) for value in delay)):
-            raise CheckError(f"the report's arrival at STOP is not a [min, max] pair ({delay!r})")
+                and all(isinstance(value, (int, float)) and not isinstance(value, bool) for value in delay)
+                and delay[0] <= delay[1]):
+            raise CheckError(f"the {kind}-edge arrival at STOP is not a [min, max] pair ({delay!r})")
         arrivals[kind] = tuple(delay)
     return arrivals
 
 
-def release_skew(netlist, gearbox_buffer, copies, release_nets, report, sdf_lines, say):
-    flops = [flop for letter in "abc" for edge in ("rising", "falling") for flop, _ in copies[letter][edge]]
-    cells = set(flops) | {hop[0] for letter in "abc" for edge in ("rising", "falling")
-                          for _, hops in copies[letter][edge] for hop in hops} | {gearbox_buffer}
-    interconnects, iopaths = read_sdf(sdf_lines, cells)
-    release_names = set().union(*(netlist.all_names[bit] for bit in release_nets))
-    arrivals = stop_arrivals(report, gearbox_buffer, release_names)
+def longest_paths(report, gearbox_buffer, copies, names, arrivals):
+    """Tie each arrival to its edge through the report's critical path from that edge to STOP."""
+    paths = report.get("critical_paths")
+    if not isinstance(paths, list):
+        raise CheckError("the report has no critical_paths")
+    found = {}
+    for kind in ("rising", "falling"):
+        matching = [path for path in paths if path.get("from") in names[kind] and path.get("to") == "<async>"]
+        if len(matching) != 1:
+            raise CheckError(f"the report has {len(matching)} critical paths from the {kind} edge of the "
+                             "release clock to an asynchronous endpoint, one expected")
+        segments = matching[0].get("path")
+        if not isinstance(segments, list) or not segments:
+            raise CheckError(f"the report's critical path from the {kind} edge has no segments")
+        first, last = segments[0], segments[-1]
+        flops = {flop for letter in "abc" for flop, _ in copies[letter][kind]}
+        start = first.get("from", {}).get("cell")
+        if first.get("type") != "clk-to-q" or start not in flops:
+            raise CheckError(f"the report's critical path from the {kind} edge starts at {start} "
+                             f"({first.get('type')}), not at the clock of a {kind}-edge release flip-flop")
+        end = (last.get("to", {}).get("cell"), last.get("to", {}).get("port"))
+        if end != (gearbox_buffer, "STOP"):
+            raise CheckError(f"the report's critical path from the {kind} edge ends at {end[0]}.{end[1]}, "
+                             "not at STOP, so the arrivals there are not tied to their edges")
+        delays = [segment.get("delay") for segment in segments]
+        if not all(isinstance(delay, (int, float)) and not isinstance(delay, bool) for delay in delays):
+            raise CheckError(f"a segment of the report's critical path from the {kind} edge has no delay")
 
-    def route(driver, output, sink, port):
-        if (driver, output, sink, port) not in interconnects:
-            raise CheckError(f"the SDF has no INTERCONNECT from {driver}/{output} to {sink}/{port}")
-        return interconnects[(driver, output, sink, port)][1]
-
-    def cell(name, source, target):
-        if (name, source, target) not in iopaths:
-            raise CheckError(f"the SDF has no IOPATH {source} to {target} of {name}")
-        return iopaths[(name, source, target)][1]
-
-    routed = {"rising": [], "falling": []}
-    longest = {"rising": 0.0, "falling": 0.0}
-    say("release flip-flops in front of STOP and their delays to it (SDF):")
-    for letter in "abc":
-        for edge in ("rising", "falling"):
-            flop, hops = copies[letter][edge][0]
-            wires = sum(route(*hop) for hop in hops)
-            logic = cell(flop, "CLK", "Q") + sum(cell(hops[index][0], hops[index - 1][3], hops[index][1])
-                                                 for index in range(1, len(hops)))
-            routed[edge].append(wires)
-            longest[edge] = max(longest[edge], wires + logic)
-            say(f"  copy {letter} {edge:7} {wires:6.3f} ns routed, {wires + logic:6.3f} ns from the clock edge, "
-                f"{flop} through {len(hops) - 1} LUTs")
-
-    # The vote passes the second copy to fall, so each kind releases at its median
-    rising, falling = statistics.median(routed["rising"]), statistics.median(routed["falling"])
-    skew = falling - rising
-    say(f"median routed delay to STOP {rising:.3f} ns rising, {falling:.3f} ns falling, "
-        f"routed part of D {skew:+.3f} ns (bound {ROUTED_SKEW_BOUND:.3f} ns)")
-    say("report arrival at STOP " + ", ".join(
-        f"{arrivals[edge][0]:.3f} to {arrivals[edge][1]:.3f} ns {edge}" for edge in ("rising", "falling"))
-        + f", longest in the SDF {longest['rising']:.3f} and {longest['falling']:.3f} ns")
-
-    for edge in ("rising", "falling"):
-        if abs(longest[edge] - arrivals[edge][1]) > ROUNDING:
-            raise CheckError(f"the longest {edge} path to STOP is {longest[edge]:.3f} ns in the SDF but "
-                             f"{arrivals[edge][1]:.3f} ns in the report, so they come from different runs")
-    if abs(skew) > ROUTED_SKEW_BOUND:
-        raise CheckError(f"the routed part of D is {skew:+.3f} ns, over the bound of {ROUTED_SKEW_BOUND:.3f} ns")
+        # nextpnr starts every launch at its own edge with the clock-to-output
+        # delay, so a falling arrival carries no half period. An arrival that
+        # did would miss this path, which starts at the falling-edge flop.
+        total = sum(delays)
+        if abs(total - arrivals[kind][1]) > ROUNDING:
+            raise CheckError(f"the report's critical path from the {kind} edge reaches STOP at {total:.3f} ns, "
+                             f"but the arrival taken as {kind} ends at {arrivals[kind][1]:.3f} ns")
+        found[kind] = (total, start)
+    return found
 
 
-def check(netlist, report, sdf_lines, say):
+def release_skew(netlist, gearbox_buffer, copies, report, say):
+    names = launches(netlist, copies)
+    for kind in ("rising", "falling"):
+        say(f"{kind}-edge release flip-flops in front of STOP: "
+            + ", ".join(copies[letter][kind][0][0] for letter in "abc"))
+    arrivals = stop_arrivals(report, gearbox_buffer, names)
+    longest = longest_paths(report, gearbox_buffer, copies, names, arrivals)
+    say("arrival at STOP from its own launching edge, " + ", ".join(
+        f"{arrivals[kind][0]:.3f} to {arrivals[kind][1]:.3f} ns from the {kind} edge"
+        for kind in ("rising", "falling")))
+    say("report's critical paths to STOP " + ", ".join(
+        f"{longest[kind][0]:.3f} ns from {longest[kind][1]} ({kind})" for kind in ("rising", "falling")))
+
+    # The vote releases with the middle copy of each kind. The report gives
+    # only the extremes of each kind, so D is bounded by them.
+    low = arrivals["falling"][0] - arrivals["rising"][1]
+    high = arrivals["falling"][1] - arrivals["rising"][0]
+    say(f"routed part of D (falling minus rising) lies in [{low:+.3f}, {high:+.3f}] ns, "
+        f"bound {ROUTED_SKEW_BOUND:.3f} ns")
+    if high > ROUTED_SKEW_BOUND or low < -ROUTED_SKEW_BOUND:
+        raise CheckError(f"the routed part of D lies in [{low:+.3f}, {high:+.3f}] ns, "
+                         f"which leaves the bound of {ROUTED_SKEW_BOUND:.3f} ns")
+
+
+def check(netlist, report, say):
     # Gearbox buffer
     buffers = netlist.of_type("ECLKSYNCB")
     if not buffers:
@@ -456,14 +438,13 @@ def check(netlist, report, sdf_lines, say):
     # Release flip-flops on a copy of the edge clock, and their routed delays
     release_nets = release_clock(netlist, gearbox_buffer, say)
     copies = release_flops(netlist, gearbox_buffer, release_nets)
-    release_skew(netlist, gearbox_buffer, copies, release_nets, report, sdf_lines, say)
+    release_skew(netlist, gearbox_buffer, copies, report, say)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("routed", help="JSON written by nextpnr-ecp5 --write")
     parser.add_argument("--report", help="JSON written by nextpnr-ecp5 --report with --detailed-timing-report")
-    parser.add_argument("--sdf", help="SDF written by nextpnr-ecp5 --sdf in the same run")
     args = parser.parse_args()
 
     def say(line):
@@ -477,7 +458,7 @@ def main():
         if not isinstance(modules, dict) or len(modules) != 1:
             raise CheckError(f"{source} does not hold exactly one module")
 
-        # A test case carries its report and SDF with the netlist
+        # A test case carries its report with the netlist
         if args.report:
             source = args.report
             with open(source) as handle:
@@ -486,16 +467,8 @@ def main():
             report = document["report"]
         else:
             raise CheckError("no timing report given (--report)")
-        if args.sdf:
-            source = args.sdf
-            with open(source) as handle:
-                sdf_lines = handle.read().splitlines()
-        elif isinstance(document.get("sdf"), list):
-            sdf_lines = document["sdf"]
-        else:
-            raise CheckError("no SDF given (--sdf)")
         source = args.routed
-        check(Netlist(next(iter(modules.values()))), report, sdf_lines, say)
+        check(Netlist(next(iter(modules.values()))), report, say)
     except (OSError, ValueError) as error:
         say(f"FAIL: cannot read {source}: {error}")
         return 1
@@ -503,7 +476,7 @@ def main():
         say(f"FAIL: {error}")
         return 1
     except (KeyError, TypeError, AttributeError) as error:
-        say(f"FAIL: malformed netlist in {args.routed} ({type(error).__name__} {error})")
+        say(f"FAIL: malformed netlist or report ({type(error).__name__} {error})")
         return 1
     say("PASS")
     return 0

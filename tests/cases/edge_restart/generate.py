@@ -5,7 +5,6 @@ import argparse
 import glob
 import json
 import os
-import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -24,8 +23,8 @@ GEARBOX_BELS = {
 }
 BANK2 = {"dac_data[13]", "dac_data[12]", "dac_data[11]"}
 
-# Delays (min, typ, max in ps) of the release paths, as nextpnr wrote them for
-# seed 1 of the clocks and DAC end routed alone
+# Delays (min, typ, max in ps) of the release paths of seed 1 of the clocks and
+# DAC end routed alone. nextpnr times a route at its largest value.
 CLOCK_TO_OUTPUT = (329, 362, 395)
 LUT_DELAY = (153, 166, 180)
 RELEASE_ROUTES = {
@@ -53,14 +52,6 @@ def pll_parameters(**changes):
     return parameters
 
 
-def escaped(name):
-    return re.sub(r"([^A-Za-z0-9_.])", r"\\\1", name)
-
-
-def triple(delay):
-    return "(%d:%d:%d)" % delay
-
-
 class Image:
     def __init__(self):
         self.cells = {}
@@ -70,9 +61,6 @@ class Image:
         self.cell_delays = {}
         self.paths = {"rising": [], "falling": []}
         self.report = None
-        self.sdf = True
-        self.sdf_left_out = set()
-        self.sdf_extra = []
 
     def bit(self, net):
         if net is None:
@@ -96,6 +84,10 @@ class Image:
     def route(self, driver, output, sink, port, delay):
         self.routes[(driver, output, sink, port)] = delay
 
+    def cells_on(self, hops):
+        return [(hops[0][0], "CLK", "Q")] + [(hops[index][0], hops[index - 1][3], hops[index][1])
+                                             for index in range(1, len(hops))]
+
     def arrivals(self):
         """Arrival (ns) at STOP from each kind of release flip-flop, worked out as nextpnr reports it: the
         largest from the largest delays, the smallest from the smallest cell delays and the largest routed ones."""
@@ -103,34 +95,27 @@ class Image:
         for kind, paths in self.paths.items():
             shortest, longest = [], []
             for hops in paths:
-                cells = [(hops[0][0], "CLK", "Q")] + [(hops[index][0], hops[index - 1][3], hops[index][1])
-                                                     for index in range(1, len(hops))]
                 wires = sum(self.routes[hop][2] for hop in hops)
-                shortest.append(wires + sum(self.cell_delays[cell][0] for cell in cells))
-                longest.append(wires + sum(self.cell_delays[cell][2] for cell in cells))
+                shortest.append(wires + sum(self.cell_delays[cell][0] for cell in self.cells_on(hops)))
+                longest.append(wires + sum(self.cell_delays[cell][2] for cell in self.cells_on(hops)))
             found[kind] = (round(min(shortest) / 1000, 3), round(max(longest) / 1000, 3))
         return found
 
-    def sdf_lines(self):
-        lines = ["(DELAYFILE", '  (SDFVERSION "3.0")', '  (DESIGN "top")', '  (VENDOR "nextpnr")',
-                 '  (PROGRAM "nextpnr")', "  (DIVIDER /)", "  (TIMESCALE 1ps)", "  (CELL", '    (CELLTYPE "top")',
-                 "    (INSTANCE )", "    (DELAY", "      (ABSOLUTE"]
-        for (driver, output, sink, port), delay in self.routes.items():
-            if (driver, output, sink, port) in self.sdf_left_out:
-                continue
-            lines.append("        (INTERCONNECT %s/%s %s/%s %s %s)" % (escaped(driver), output, escaped(sink), port,
-                                                                       triple(delay), triple(delay)))
-        lines += self.sdf_extra + ["      )", "    )", "  )"]
-        by_cell = {}
-        for (name, source, target), delay in self.cell_delays.items():
-            if name not in self.cells:
-                continue
-            by_cell.setdefault(name, []).append("        (IOPATH %s %s %s %s)" % (source, target, triple(delay),
-                                                                                  triple(delay)))
-        for name, paths in by_cell.items():
-            lines += ["  (CELL", '    (CELLTYPE "%s")' % self.cells[name]["type"], "    (INSTANCE %s)" % escaped(name),
-                      "    (DELAY", "      (ABSOLUTE"] + paths + ["      )", "    )", "  )"]
-        return lines + [")"]
+    def critical_path(self, kind):
+        """nextpnr's critical path from one kind of release flip-flop to STOP, segment by segment."""
+        def total(hops):
+            return sum(self.routes[hop][2] for hop in hops) + sum(self.cell_delays[cell][2]
+                                                                  for cell in self.cells_on(hops))
+        hops = max(self.paths[kind], key=total)
+        segments = []
+        for (cell, source, target), (driver, output, sink, port) in zip(self.cells_on(hops), hops):
+            segments.append({"type": "clk-to-q" if source == "CLK" else "logic",
+                             "from": {"cell": cell, "port": source}, "to": {"cell": cell, "port": target},
+                             "delay": self.cell_delays[(cell, source, target)][2] / 1000})
+            segments.append({"type": "routing", "from": {"cell": driver, "port": output},
+                             "to": {"cell": sink, "port": port},
+                             "delay": self.routes[(driver, output, sink, port)][2] / 1000})
+        return segments
 
     def dump(self, expect):
         used = set()
@@ -143,28 +128,28 @@ class Image:
                                                              "bits": [bit]}))
                 for net, bit in sorted(self.bits.items(), key=lambda item: item[1]) if net in used]
         report = self.report if self.report is not None else self.timing_report()
-        sdf = ' "sdf": [\n' + ",\n".join("  " + json.dumps(line) for line in self.sdf_lines()) + "\n ],\n"
         return ("{\n"
                 f' "creator": {json.dumps(CREATOR)},\n'
                 f' "expect": {json.dumps(expect)},\n'
                 f' "report": {json.dumps(report)},\n'
-                + (sdf if self.sdf else "") +
                 ' "modules": {"top": {\n'
                 '  "cells": {\n' + ",\n".join(cells) + "\n  },\n"
                 '  "netnames": {\n' + ",\n".join(nets) + "\n  }\n"
                 " }}\n}\n")
 
-    def timing_report(self):
+    def timing_report(self, release="$glbnet$clk_release"):
         arrivals = self.arrivals()
         stop = {"net": "edge_stop", "driver": "dac.vote_stop.y_LUT4_Z", "port": "F",
-                "event": "posedge $glbnet$clk_release", "sources": [],
+                "event": "posedge " + release, "sources": [],
                 "endpoints": [{"cell": "clocks.edge_sync_gearbox", "port": "STOP", "event": "<async>",
                                "delay": list(arrivals[kind])} for kind in ("rising", "falling")]}
         reset = {"net": "dac.gearbox_reset", "driver": "dac.vote_reset.y_LUT4_Z", "port": "F",
                  "event": "posedge $glbnet$clk_bunch", "sources": [],
                  "endpoints": [{"cell": "clocks.replica_divider", "port": "RST", "event": "<async>",
                                 "delay": [1.52, 1.81]}]}
-        return {"fmax": {}, "detailed_net_timings": [reset, stop]}
+        paths = [{"from": edge + " " + release, "to": "<async>", "path": self.critical_path(kind)}
+                 for kind, edge in (("rising", "posedge"), ("falling", "negedge"))]
+        return {"fmax": {}, "critical_paths": paths, "detailed_net_timings": [reset, stop]}
 
 
 def image():
@@ -324,8 +309,7 @@ def release_unpromoted(image):
     for copy in "abc":
         for flop in ("stop_early", "stop_late"):
             image.connect(f"dac.steps.copy_{copy}.{flop}_TRELLIS_FF_Q", "CLK", "clk_release")
-    image.report = image.timing_report()
-    image.report["detailed_net_timings"][1]["event"] = "posedge clk_release"
+    image.report = image.timing_report(release="clk_release")
 
 
 def stop_from_bunch_clock(image):
@@ -374,30 +358,69 @@ def later_rising(delay):
 
 
 def one_slow_copy(image):
-    # the vote releases with the second copy, so one slow copy moves nothing
+    # the vote would hide it, but the report gives only the extremes of each kind
     key = ("dac.steps.copy_a.stop_late_TRELLIS_FF_Q", "Q", "dac.steps.copy_a.stop_LUT4_Z", "D")
     image.routes[key] = tuple(value + 3000 for value in image.routes[key])
+
+
+def falling_on_two_nets(image):
+    image.connect("dac.steps.copy_c.stop_late_TRELLIS_FF_Q", "CLK", "clk_release")
+
+
+def stop_net(image):
+    image.report = image.timing_report()
+    return image.report["detailed_net_timings"][1]
 
 
 def report_without_detail(image):
     image.report = {"fmax": {}, "critical_paths": []}
 
 
-def report_of_other_run(image):
+def stop_endpoint_missing(image):
+    stop_net(image)["endpoints"] = []
+
+
+def one_launch(image):
+    del stop_net(image)["endpoints"][1]
+
+
+def three_launches(image):
+    entries = stop_net(image)["endpoints"]
+    entries.append(dict(entries[1], delay=[1.52, 1.81]))
+
+
+def arrival_without_minimum(image):
+    stop_net(image)["endpoints"][1]["delay"] = [2.384]
+
+
+def launch_from_bunch_clock(image):
+    stop_net(image)["event"] = "posedge $glbnet$clk_bunch"
+
+
+def stop_after_other_endpoint(image):
+    stop_net(image)["endpoints"].insert(0, {"cell": "dac.steps.copy_a.stop_seen", "port": "DI",
+                                            "event": "posedge $glbnet$clk_bunch", "delay": [0.9, 1.1]})
+
+
+def crossed_launches(image):
+    # nextpnr names the launch of the first entry, here the wrong one
+    stop_net(image)["event"] = "negedge $glbnet$clk_release"
+
+
+def falling_from_rising_edge(image):
+    # a falling arrival that carried the half period
+    entry = stop_net(image)["endpoints"][1]
+    entry["delay"] = [round(value + 2.5, 3) for value in entry["delay"]]
+
+
+def no_critical_paths(image):
     image.report = image.timing_report()
-    image.report["detailed_net_timings"][1]["endpoints"][1]["delay"] = [2.313, 2.684]
+    del image.report["critical_paths"]
 
 
-def sdf_without_route(image):
-    image.sdf_left_out.add(("dac.steps.copy_b.stop_late_TRELLIS_FF_Q", "Q", "dac.steps.copy_b.stop_LUT4_Z", "D"))
-
-
-def sdf_unparsed(image):
-    image.sdf_extra.append("        (INTERCONNECT dac.steps.copy_b.stop_LUT4_Z/F (352:402:453))")
-
-
-def no_sdf(image):
-    image.sdf = False
+def critical_path_not_at_stop(image):
+    image.report = image.timing_report()
+    image.report["critical_paths"][1]["path"][-1]["to"] = {"cell": "clocks.replica_divider", "port": "RST"}
 
 
 CASES = [
@@ -419,22 +442,32 @@ CASES = [
     ("bunch_divider_reset", "the bunch divider must never be reset", bunch_divider_reset),
     ("unplaced", "has no bel, so this is not a placed netlist", unplaced),
     ("release_unpromoted", "", release_unpromoted),
-    ("one_slow_copy", "", one_slow_copy),
     ("stop_from_bunch_clock", "runs on net $glbnet$clk_bunch, not on the release clock", stop_from_bunch_clock),
     ("release_phase", "CLKOS_CPHASE of EHXPLLL clocks.rf_pll is 3 and CLKOP_CPHASE 2", release_phase),
     ("release_divider", "CLKOS_DIV of EHXPLLL clocks.rf_pll is 6 and CLKOP_DIV 3", release_divider),
     ("release_disabled", "CLKOS of EHXPLLL clocks.rf_pll is not enabled", release_disabled),
     ("no_falling_flop", "copy c has 2 rising-edge and 0 falling-edge flip-flops", no_falling_flop),
     ("stop_three_levels", "more than 2 LUT levels", stop_three_levels),
-    ("falling_within_bound", "", later_falling(950)),
-    ("falling_over_bound", "routed part of D is +1.049 ns, over the bound of 1.000 ns", later_falling(1050)),
-    ("rising_over_bound", "routed part of D is -1.051 ns, over the bound of 1.000 ns", later_rising(1050)),
+    ("falling_within_bound", "", later_falling(800)),
+    ("falling_over_bound", "routed part of D lies in [+0.438, +1.050] ns", later_falling(900)),
+    ("rising_within_bound", "", later_rising(500)),
+    ("rising_over_bound", "routed part of D lies in [-1.062, -0.450] ns", later_rising(600)),
+    ("one_slow_copy", "routed part of D lies in [-0.227, +2.899] ns", one_slow_copy),
+    ("falling_on_two_nets", "the falling-edge release flip-flops run on 2 clock nets", falling_on_two_nets),
     ("report_without_detail", "the report has no detailed_net_timings", report_without_detail),
-    ("report_of_other_run", "so they come from different runs", report_of_other_run),
-    ("sdf_without_route", "the SDF has no INTERCONNECT from dac.steps.copy_b.stop_late_TRELLIS_FF_Q/Q",
-     sdf_without_route),
-    ("sdf_unparsed", "interconnect not understood", sdf_unparsed),
-    ("no_sdf", "no SDF given", no_sdf),
+    ("stop_endpoint_missing", "the report has no arrival at STOP of clocks.edge_sync_gearbox", stop_endpoint_missing),
+    ("one_launch", "the report has one launch entry at STOP", one_launch),
+    ("three_launches", "the report has 3 launch entries at STOP", three_launches),
+    ("arrival_without_minimum", "the falling-edge arrival at STOP is not a [min, max] pair", arrival_without_minimum),
+    ("launch_from_bunch_clock", "launched by 'posedge $glbnet$clk_bunch', which is neither edge",
+     launch_from_bunch_clock),
+    ("stop_after_other_endpoint", "the first entry of net edge_stop is not at STOP", stop_after_other_endpoint),
+    ("crossed_launches", "critical path from the rising edge reaches STOP at 2.475 ns, but the arrival taken as "
+     "rising ends at 2.384 ns", crossed_launches),
+    ("falling_from_rising_edge", "critical path from the falling edge reaches STOP at 2.384 ns, but the arrival "
+     "taken as falling ends at 4.884 ns", falling_from_rising_edge),
+    ("no_critical_paths", "the report has no critical_paths", no_critical_paths),
+    ("critical_path_not_at_stop", "ends at clocks.replica_divider.RST, not at STOP", critical_path_not_at_stop),
 ]
 
 

@@ -19,10 +19,9 @@ yosys -q -l "$out/synth.log" -p "read_slang --keep-hierarchy --empty-blackboxes 
     hierarchy -check -top replica_top; synth_ecp5 -top replica_top -nowidelut -json $out/replica.json"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed "$seed" --json "$out/replica.json" --lpf "$out/replica.lpf" \
-    --report "$out/report.json" --detailed-timing-report --sdf "$out/routed.sdf" --write "$out/routed.json" \
-    --log "$out/pnr.log" > /dev/null 2>&1
+    --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" --log "$out/pnr.log" > /dev/null 2>&1
 
 status=0
 python3 tools/check_crossings.py "$out" --lpf "$out/replica.lpf" --list "$out/crossings.tsv" || status=1
-python3 tools/check_edge_restart.py "$out/routed.json" --report "$out/report.json" --sdf "$out/routed.sdf" || status=1
+python3 tools/check_edge_restart.py "$out/routed.json" --report "$out/report.json" || status=1
 exit $status
