@@ -8,7 +8,7 @@ DAC_SOURCES  := rtl/lib/lfb_pkg.sv rtl/lib/vote3.sv rtl/lib/reset_sync.sv rtl/li
 DAC_MODELS   := $(sort $(wildcard sim/primitives/*.v))
 DAC_CASES    := fine_trim trim_crossing mute mute_copy gearbox phase:+clkdivf_phase=0 phase:+clkdivf_phase=1 \
 	rf_loss interlock restart_sweep:+clkdivf_phase=0 restart_sweep:+clkdivf_phase=1 \
-	restart_window:+eclksyncb_seed=1 restart_upset
+	restart_window:+eclksyncb_seed=1 restart_skew restart_upset
 DAC_TIMEOUT  := 900
 CELLS_BB     ?= $(shell yosys-config --datdir)/ecp5/cells_bb.v
 LINT_WAIVERS := $(sort $(wildcard rtl/*/*.vlt)) tests/datapath/datapath.vlt tests/dac/black_box.vlt

@@ -557,42 +557,9 @@ module tb_dac;
 
     localparam realtime TIME_TOLERANCE = 0.001;
 
-    // Inside the sampling window every round is a fair draw, so about one
-    // sequence in 4,096 needs more than 12 rounds. The case runs 18 at a
-    // fixed seed.
-    localparam int WINDOW_ROUNDS = 12;
-
-    // Each round leaves its release at the vote output, whether that came on
-    // a falling bunch edge, the first gearbox edge-clock edge after it, and
-    // whether that edge fell on a rising bunch edge.
-    realtime release_time  [$];
-    bit      release_late  [$];
-    realtime restart_time  [$];
-    bit      restart_right [$];
-    bit      restart_due = 1'b0;
-    int      stop_rises  = 0;
-    int      reset_rises = 0;
-    int      reset_edges = 0;
-
-    always @(posedge edge_stop) stop_rises++;
-    always @(posedge gearbox_reset) reset_rises++;
-
-    always @(negedge edge_stop) begin
-        release_time.push_back($realtime);
-        restart_due = 1'b1;
-        #1;
-        release_late.push_back(!clk_bunch);
-    end
-
-    always @(posedge clk_edge_gearbox) begin
-        if (gearbox_reset) reset_edges++;
-        if (restart_due) begin
-            restart_due = 1'b0;
-            restart_time.push_back($realtime);
-            #1;
-            restart_right.push_back(clk_bunch);
-        end
-    end
+    // With a 0.5 ns sampling window and less than 2 ns between the two
+    // release paths, one of the two release kinds arrives clear of the window.
+    localparam int WINDOW_ROUNDS = 4;
 
     function automatic bit majority(input logic [2:0] copies);
         return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
@@ -613,36 +580,138 @@ module tb_dac;
         wait (!bunch_reset);
     endtask
 
-    // Flags of one step copy that an upset may flip: 0 late, 1 wrong_edge, 2 stop_late
-    string flag_names [3] = '{"late", "wrong_edge", "stop_late"};
+    // Unequal release paths
+    // Each copy's stop can be forced to the OR of one release flip-flop and a
+    // delayed copy of the other. A forked process applies every change of the
+    // flip-flop skew ns later, because Verilator drops intra-assignment delays.
+    realtime    early_skew    = 0.0;
+    realtime    late_skew     = 0.0;
+    logic [2:0] early_delayed = '0;
+    logic [2:0] late_delayed  = '0;
+
+`define DELAY_RELEASE(copy, index) \
+    always @(dac.steps.copy.stop_early) begin \
+        automatic logic value = dac.steps.copy.stop_early; \
+        if (early_skew > 0.0) fork #(early_skew) early_delayed[index] = value; join_none \
+        else early_delayed[index] = value; \
+    end \
+    always @(dac.steps.copy.stop_late) begin \
+        automatic logic value = dac.steps.copy.stop_late; \
+        if (late_skew > 0.0) fork #(late_skew) late_delayed[index] = value; join_none \
+        else late_delayed[index] = value; \
+    end
+
+    // verilator lint_off ZERODLY
+    `DELAY_RELEASE(copy_a, 0)
+    `DELAY_RELEASE(copy_b, 1)
+    `DELAY_RELEASE(copy_c, 2)
+    // verilator lint_on ZERODLY
+
+    // Called between sequences, while every stop is low
+    task automatic plant_skew(input realtime early, input realtime late);
+        check(early == 0.0 || late == 0.0, "a path difference planted on both release paths");
+        early_skew = early;
+        late_skew  = late;
+        if (early > 0.0) begin
+            force dac.steps.copy_a.stop = early_delayed[0] | dac.steps.copy_a.stop_late;
+            force dac.steps.copy_b.stop = early_delayed[1] | dac.steps.copy_b.stop_late;
+            force dac.steps.copy_c.stop = early_delayed[2] | dac.steps.copy_c.stop_late;
+        end else if (late > 0.0) begin
+            force dac.steps.copy_a.stop = dac.steps.copy_a.stop_early | late_delayed[0];
+            force dac.steps.copy_b.stop = dac.steps.copy_b.stop_early | late_delayed[1];
+            force dac.steps.copy_c.stop = dac.steps.copy_c.stop_early | late_delayed[2];
+        end else begin
+            release dac.steps.copy_a.stop;
+            release dac.steps.copy_b.stop;
+            release dac.steps.copy_c.stop;
+        end
+    endtask
+
+    // Releases
+    // Each round leaves its release at the vote output, the release-clock
+    // edge it came from, the first gearbox edge-clock edge after it, and
+    // whether that edge fell on a rising bunch edge. A planted delay is taken
+    // off before the edge is looked up.
+    realtime release_clock_rise = -1.0;
+    realtime release_clock_fall = -1.0;
+
+    always @(posedge clk_release) release_clock_rise = $realtime;
+    always @(negedge clk_release) release_clock_fall = $realtime;
+
+    function automatic bit same_time(input realtime a, input realtime b);
+        return a - b <= TIME_TOLERANCE && b - a <= TIME_TOLERANCE;
+    endfunction
+
+    realtime release_time    [$];
+    bit      release_falling [$];
+    bit      release_on_edge [$];
+    realtime restart_time    [$];
+    bit      restart_right   [$];
+    bit      restart_due = 1'b0;
+    int      stop_rises  = 0;
+    int      reset_rises = 0;
+    int      reset_edges = 0;
+
+    always @(posedge edge_stop) stop_rises++;
+    always @(posedge gearbox_reset) reset_rises++;
+
+    always @(negedge edge_stop) begin
+        automatic bit from_rise = same_time($realtime - early_skew, release_clock_rise);
+        automatic bit from_fall = same_time($realtime - late_skew, release_clock_fall);
+        release_time.push_back($realtime);
+        release_falling.push_back(from_fall);
+        release_on_edge.push_back(from_rise != from_fall);
+        restart_due = 1'b1;
+    end
+
+    always @(posedge clk_edge_gearbox) begin
+        if (gearbox_reset) reset_edges++;
+        if (restart_due) begin
+            restart_due = 1'b0;
+            restart_time.push_back($realtime);
+            #1;
+            restart_right.push_back(clk_bunch);
+        end
+    end
+
+    // Upsets
+    // Flags of one step copy that an upset may flip. The flip holds until the
+    // flag's own next clock edge rewrites it.
+    localparam int FLAGS = 7;
+    string flag_names [FLAGS] = '{"attempt[0]", "attempt[1]", "wrong_edge", "stop_early", "stop_late",
+                                  "phase_state", "release_chain[1][0]"};
+
+`define STEP_COPY(copy, path) \
+    (copy == 0 ? dac.steps.copy_a.path : copy == 1 ? dac.steps.copy_b.path : dac.steps.copy_c.path)
+`define SET_STEP_COPY(copy, path, value) \
+    case (copy) \
+        0:       dac.steps.copy_a.path = value; \
+        1:       dac.steps.copy_b.path = value; \
+        default: dac.steps.copy_c.path = value; \
+    endcase
 
     function automatic logic read_flag(input int flag, input int copy);
-        case (3 * flag + copy)
-            0:       return dac.steps.attempt_copies[0][0];
-            1:       return dac.steps.attempt_copies[1][0];
-            2:       return dac.steps.attempt_copies[2][0];
-            3:       return dac.steps.copy_a.wrong_edge;
-            4:       return dac.steps.copy_b.wrong_edge;
-            5:       return dac.steps.copy_c.wrong_edge;
-            6:       return dac.steps.copy_a.stop_late;
-            7:       return dac.steps.copy_b.stop_late;
-            default: return dac.steps.copy_c.stop_late;
+        case (flag)
+            0:       return `STEP_COPY(copy, attempt[0]);
+            1:       return `STEP_COPY(copy, attempt[1]);
+            2:       return `STEP_COPY(copy, wrong_edge);
+            3:       return `STEP_COPY(copy, stop_early);
+            4:       return `STEP_COPY(copy, stop_late);
+            5:       return `STEP_COPY(copy, phase_state);
+            default: return `STEP_COPY(copy, release_chain[1][0]);
         endcase
     endfunction
 
-    // The flip holds until the flag's own next clock edge rewrites it
     task automatic flip_flag(input int flag, input int copy, input string what);
         logic value = ~read_flag(flag, copy);
-        case (3 * flag + copy)
-            0:       dac.steps.copy_a.attempt[0] = value;
-            1:       dac.steps.copy_b.attempt[0] = value;
-            2:       dac.steps.copy_c.attempt[0] = value;
-            3:       dac.steps.copy_a.wrong_edge = value;
-            4:       dac.steps.copy_b.wrong_edge = value;
-            5:       dac.steps.copy_c.wrong_edge = value;
-            6:       dac.steps.copy_a.stop_late = value;
-            7:       dac.steps.copy_b.stop_late = value;
-            default: dac.steps.copy_c.stop_late = value;
+        case (flag)
+            0:       `SET_STEP_COPY(copy, attempt[0], value)
+            1:       `SET_STEP_COPY(copy, attempt[1], value)
+            2:       `SET_STEP_COPY(copy, wrong_edge, value)
+            3:       `SET_STEP_COPY(copy, stop_early, value)
+            4:       `SET_STEP_COPY(copy, stop_late, value)
+            5:       `SET_STEP_COPY(copy, phase_state, value)
+            default: `SET_STEP_COPY(copy, release_chain[1][0], value)
         endcase
         #0.1;
         check(read_flag(flag, copy) == value, $sformatf("%s: flip of %s in copy %0d did not take", what,
@@ -652,29 +721,42 @@ module tb_dac;
     // One bunch reset and the resynchronization after it, with the stop
     // reaching the gearbox buffer delay ns after the vote. An upset of one
     // flag can be placed at a step of one round, offset ns after the edge.
-    int taken_at_edge   = 0;
-    int taken_next_edge = 0;
+    // The releases of the sequence are left in sequence_releases, in ns
+    // from the bunch edge that started it.
+    int      taken_at_edge   = 0;
+    int      taken_next_edge = 0;
+    int      unended         = 0;
+    realtime sequence_releases [$];
 
     task automatic restart(input realtime delay, input realtime window, input int round_limit,
                            input string what, output int taken, output bit first_right,
                            input int upset_flag = -1, input int upset_copy = 0,
                            input int upset_round = 0, input int upset_step = 0,
-                           input int upset_offset = 3);
-        int     first  = release_time.size();
-        int     rises  = stop_rises;
-        int     resets = reset_rises;
-        int     cycles = 0;
-        int     loud   = 0;
-        longint start_cycle = -1;
-        longint ready_cycle = -1;
-        bit     flipped = 1'b0;
+                           input int upset_offset = 3, input int draw_seed = -1,
+                           input int stream_cycles = 300);
+        int      first  = 0;
+        int      rises  = 0;
+        int      resets = 0;
+        int      cycles = 0;
+        int      loud   = 0;
+        longint  start_cycle = -1;
+        longint  ready_cycle = -1;
+        realtime start_time  = 0.0;
+        bit      flipped = 1'b0;
 
         clocks.edge_sync_gearbox.stop_delay  = delay;
         clocks.edge_sync_gearbox.stop_window = window;
+        if (draw_seed >= 0) clocks.edge_sync_gearbox.seed = draw_seed;
         reset_edges = 0;
         captured.delete();
         capturing = 1'b1;
         bunch_reset_pulse();
+
+        // Counted from the end of the reset, because a bunch reset that cuts
+        // a sequence short releases its stop
+        first  = release_time.size();
+        rises  = stop_rises;
+        resets = reset_rises;
 
         // sequence, looked at 3 ns after every bunch edge
         while (ready_cycle < 0 && cycles < 100 + round_limit * GEARBOX_SEQUENCE) begin
@@ -682,7 +764,10 @@ module tb_dac;
             #3;
             cycles++;
             if (start_cycle < 0) begin
-                if (majority(~gearbox_ready_copies)) start_cycle = bunch_cycle;
+                if (majority(~gearbox_ready_copies)) begin
+                    start_cycle = bunch_cycle;
+                    start_time  = bunch_edge_time;
+                end
             end else if (!majority(~gearbox_ready_copies)) begin
                 ready_cycle = bunch_cycle;
             end else begin
@@ -699,8 +784,11 @@ module tb_dac;
         capturing = 1'b0;
         #3;
 
+        taken = release_time.size() - first;
         check(start_cycle >= 0, $sformatf("%s: no sequence after the bunch reset", what));
-        check(ready_cycle >= 0, $sformatf("%s: sequence did not end within %0d cycles", what, cycles));
+        if (ready_cycle < 0) unended++;
+        check(ready_cycle >= 0, $sformatf("%s: sequence did not end within %0d cycles (%0d rounds)", what,
+                                          cycles, taken));
         check(upset_flag < 0 || flipped, $sformatf("%s: the upset found no step %0d in round %0d", what,
                                                    upset_step, upset_round));
         check(reset_edges == 0, $sformatf("%s: %0d gearbox edge clock edges during the gearbox reset", what,
@@ -717,30 +805,46 @@ module tb_dac;
         check(loud == 0, $sformatf("%s: %0d slots not silent during the sequence", what, loud));
 
         // rounds
-        taken = release_time.size() - first;
         first_right = 1'b0;
+        sequence_releases.delete();
         check(taken >= 1 && taken <= round_limit, $sformatf("%s: %0d rounds, at most %0d allowed", what, taken,
                                                             round_limit));
         check(stop_rises - rises == taken, $sformatf("%s: %0d stops and %0d releases", what, stop_rises - rises,
                                                      taken));
         check(reset_rises - resets == taken, $sformatf("%s: %0d gearbox resets in %0d rounds", what,
                                                        reset_rises - resets, taken));
-        check(restart_right.size() == release_time.size() && release_late.size() == release_time.size(),
+        check(restart_right.size() == release_time.size(),
               $sformatf("%s: a release without a restart of the gearbox edge clock", what));
         // a retry at step 28 and the last round through step 31
         if (ready_cycle >= 0 && taken >= 1)
             check(ready_cycle - start_cycle == longint'(28 * (taken - 1) + 31),
                   $sformatf("%s: %0d rounds took %0d cycles", what, taken, ready_cycle - start_cycle));
-        if (taken >= 1 && restart_right.size() == release_time.size() &&
-            release_late.size() == release_time.size()) begin
+        if (taken >= 1 && restart_right.size() == release_time.size()) begin
             first_right = restart_right[first];
             for (int k = 0; k < taken; k++) begin
                 int      round   = first + k;
                 realtime gap     = restart_time[round] - release_time[round] - delay;
                 bit      at_edge = gap < 5.0;
-                check(release_late[round] == (k % 2 == 1),
-                      $sformatf("%s: round %0d released on a %s bunch edge", what, k + 1,
-                                release_late[round] ? string'("falling") : string'("rising")));
+                bit      falling = (k / 2) % 2 == 1;
+                sequence_releases.push_back(release_time[round] - start_time);
+
+                // rounds 1 and 2 from a rising release-clock edge, 3 and 4
+                // from a falling one, then again
+                check(release_on_edge[round],
+                      $sformatf("%s: round %0d released off every release-clock edge", what, k + 1));
+                check(!release_on_edge[round] || release_falling[round] == falling,
+                      $sformatf("%s: round %0d released on a %s release-clock edge", what, k + 1,
+                                release_falling[round] ? string'("falling") : string'("rising")));
+
+                // the second release of a kind an odd number of edge-clock periods after the first
+                if (k % 2 == 1) begin
+                    realtime apart = release_time[round] - release_time[round - 1];
+                    realtime phase = apart - 10.0 * $floor(apart / 10.0);
+                    check(same_time(phase, 5.0),
+                          $sformatf("%s: rounds %0d and %0d released %0.3f ns apart, %0.3f ns modulo 10", what,
+                                    k, k + 1, apart, phase));
+                end
+
                 check(gap >= 2.5 - window / 2.0 - TIME_TOLERANCE && gap <= 7.5 + window / 2.0 + TIME_TOLERANCE,
                       $sformatf("%s: round %0d restarted %0.3f ns after the stop arrived", what, k + 1, gap));
                 if (window > 0.0) begin
@@ -755,10 +859,13 @@ module tb_dac;
                           $sformatf("%s: last round %0d restarted on a falling bunch edge", what, k + 1));
             end
         end
-        $display("%s: %0d rounds, first restart on a %s bunch edge, ready after %0d cycles", what, taken,
-                 first_right ? string'("rising") : string'("falling"), ready_cycle - start_cycle);
+        if (ready_cycle >= 0)
+            $display("%s: %0d rounds, first restart on a %s bunch edge, ready after %0d cycles", what, taken,
+                     first_right ? string'("rising") : string'("falling"), ready_cycle - start_cycle);
+        else
+            $display("%s: %0d rounds, no end after %0d cycles", what, taken, cycles);
 
-        record(300);
+        record(stream_cycles);
         check_stream(0, what);
     endtask
 
@@ -788,105 +895,198 @@ module tb_dac;
     endtask
 
     // Stop arrivals on and 0.2 ns either side of both sampling edges of a
-    // bunch period, inside a sampling window of 0.5 ns
+    // bunch period, inside a sampling window of 0.5 ns, for the rising-edge
+    // release. The draws come from the seed given with the case.
+    realtime window_delays [6] = '{2.3, 2.5, 2.7, 7.3, 7.5, 7.7};
+
+    task automatic window_sequences(input string what);
+        int taken;
+        bit right;
+        int longest = 0;
+        int total   = 0;
+        int falling = 0;
+        for (int pass = 0; pass < 3; pass++)
+            foreach (window_delays[i]) begin
+                restart(window_delays[i], 0.5, WINDOW_ROUNDS,
+                        $sformatf("%sstop_delay %0.2f ns in a 0.5 ns window, pass %0d", what, window_delays[i],
+                                  pass), taken, right);
+                total += taken;
+                if (taken > longest) longest = taken;
+                if (taken > 2) falling++;
+            end
+        $display("%s%0d sequences: %0d rounds, at most %0d in one, %0d needed the falling-edge release",
+                 what, 3 * $size(window_delays), total, longest, falling);
+        check(falling > 0, $sformatf("%sno sequence needed the falling-edge release", what));
+    endtask
+
     task automatic case_restart_window();
-        realtime delays [6] = '{2.3, 2.5, 2.7, 7.3, 7.5, 7.7};
-        int      taken;
-        bit      right;
-        int      longest = 0;
-        int      total   = 0;
         bring_up();
         unmute();
         watch_lock = 1'b1;
-        for (int pass = 0; pass < 3; pass++)
-            foreach (delays[i]) begin
-                restart(delays[i], 0.5, WINDOW_ROUNDS,
-                        $sformatf("stop_delay %0.2f ns in a 0.5 ns window, pass %0d", delays[i], pass), taken, right);
-                total += taken;
-                if (taken > longest) longest = taken;
-            end
-        $display("%0d sequences: %0d rounds, at most %0d in one, stop taken at the edge it met %0d times, at the next %0d times",
-                 3 * $size(delays), total, longest, taken_at_edge, taken_next_edge);
+        window_sequences("");
+        $display("stop taken at the edge it met %0d times, at the next %0d times", taken_at_edge, taken_next_edge);
         check(taken_at_edge > 0 && taken_next_edge > 0, "the window draw never gave one of its two outcomes");
         check(lock_drops == 0, $sformatf("RF PLL lost lock %0d times", lock_drops));
     endtask
 
-    // One flag of one step copy flipped for a cycle, at steps around both
-    // releases and the replica check, and while the stream runs afterwards
+    // A path difference on the falling-edge or the rising-edge release in
+    // every copy, over a full bunch period of stop arrivals
+    task automatic case_restart_skew();
+        realtime early [3] = '{0.0, 0.0, 0.3};
+        realtime late  [3] = '{0.05, 0.3, 0.0};
+        int      taken;
+        bit      right;
+        bring_up();
+        unmute();
+        watch_lock = 1'b1;
+        foreach (early[p]) begin
+            string path       = $sformatf("%0.2f ns on the %s path", early[p] + late[p],
+                                          early[p] > 0.0 ? string'("early") : string'("late"));
+            int    longest    = 0;
+            int    unfinished = unended;
+            plant_skew(early[p], late[p]);
+            for (int step = 0; step < 200; step++) begin
+                realtime delay = 0.05 * step;
+                restart(delay, 0.0, 2, $sformatf("%s, stop_delay %0.2f ns", path, delay), taken, right,
+                        .stream_cycles(100));
+                if (taken > longest) longest = taken;
+            end
+            $display("%s: 200 sequences, at most %0d rounds in one, %0d did not end", path, longest,
+                     unended - unfinished);
+        end
+        plant_skew(0.0, 1.0);
+        window_sequences("1.00 ns on the late path, ");
+        plant_skew(0.0, 0.0);
+        check(lock_drops == 0, $sformatf("RF PLL lost lock %0d times", lock_drops));
+    endtask
+
+    // One flag of one step copy flipped at steps around the release and at
+    // the replica check, in every round of a one-round and a four-round
+    // sequence, and in the running stream. The releases at the vote output
+    // must come at the same times as in the sequence without the upset.
+    function automatic bit same_releases(input realtime reference [$]);
+        if (reference.size() != sequence_releases.size()) return 1'b0;
+        foreach (reference[i])
+            if (!same_time(reference[i], sequence_releases[i])) return 1'b0;
+        return 1'b1;
+    endfunction
+
     task automatic case_restart_upset();
-        realtime delays [2] = '{1.0, 5.0};   // two rounds, one round
-        int      steps  [4] = '{19, 20, 21, 28};
+        int      steps [7] = '{17, 18, 19, 20, 21, 22, 28};
+        realtime delays [2] = '{5.0, 2.5};
+        realtime windows [2] = '{0.0, 0.5};
+        int      seeds [2] = '{-1, -1};
+        int      rounds [2] = '{0, 0};
+        realtime reference_one [$];
+        realtime reference_four [$];
         int      taken;
         bit      right;
         int      sequences = 0;
         bring_up();
         unmute();
         watch_lock = 1'b1;
-        for (int flag = 0; flag < 3; flag++)
+
+        // references without an upset, the four-round one from the first
+        // seed of the window draw that gives one
+        restart(delays[0], windows[0], WINDOW_ROUNDS, "one-round reference", taken, right, .stream_cycles(100));
+        rounds[0] = taken;
+        reference_one = sequence_releases;
+        check(taken == 1, $sformatf("one-round reference took %0d rounds", taken));
+        for (int seed = 1; seed <= 32 && rounds[1] != 4; seed++)
+            for (int d = 0; d < 2 && rounds[1] != 4; d++) begin
+                realtime delay = 2.5 + 5.0 * d;
+                restart(delay, windows[1], WINDOW_ROUNDS,
+                        $sformatf("four-round search, stop_delay %0.2f ns, seed %0d", delay, seed), taken, right,
+                        .draw_seed(seed), .stream_cycles(100));
+                if (taken == 4) begin
+                    delays[1] = delay;
+                    seeds[1]  = seed;
+                    rounds[1] = taken;
+                    reference_four = sequence_releases;
+                end
+            end
+        check(rounds[1] == 4, "no seed of the window draw gave a four-round sequence");
+
+        for (int flag = 0; flag < FLAGS; flag++)
             for (int copy = 0; copy < 3; copy++) begin
-                for (int d = 0; d < 2; d++)
-                    for (int round = 1; round <= 2 - d; round++)
-                        foreach (steps[s])
+                for (int s = 0; s < 2; s++)
+                    for (int round = 1; round <= rounds[s]; round++)
+                        foreach (steps[i])
                             for (int offset = 3; offset <= 8; offset += 5) begin
-                                string what = $sformatf("%s of copy %0d flipped at step %0d of round %0d, %0d ns in, stop_delay %0.1f ns",
-                                                        flag_names[flag], copy, steps[s], round, offset, delays[d]);
-                                restart(delays[d], 0.0, 2 - d, what, taken, right, flag, copy, round, steps[s],
-                                        offset);
-                                check(taken == 2 - d, $sformatf("%s: %0d rounds instead of %0d", what, taken, 2 - d));
+                                string what = $sformatf("%s of copy %0d flipped at step %0d of round %0d of %0d, %0d ns in",
+                                                        flag_names[flag], copy, steps[i], round, rounds[s], offset);
+                                restart(delays[s], windows[s], WINDOW_ROUNDS, what, taken, right, flag, copy, round,
+                                        steps[i], offset, seeds[s], 100);
+                                check(same_releases(s == 0 ? reference_one : reference_four),
+                                      $sformatf("%s: releases moved (%0d rounds instead of %0d)", what, taken,
+                                                rounds[s]));
                                 sequences++;
                             end
 
-                // in the running stream
+                // In the running stream, three flips in this copy and then
+                // one in the next, which a copy left unrepaired would turn
+                // into a wrong majority
                 captured.delete();
                 capturing = 1'b1;
                 for (int k = 0; k < 4; k++) begin
                     repeat (60) @(posedge clk_bunch);
                     #3;
                     if (k % 2 == 1) #5;
-                    flip_flag(flag, copy, "stream");
+                    flip_flag(flag, k < 3 ? copy : (copy + 1) % 3, "stream");
                 end
                 repeat (60) @(posedge clk_bunch);
                 capturing = 1'b0;
                 #3;
-                check_stream(0, $sformatf("%s of copy %0d flipped four times in the stream", flag_names[flag],
-                                          copy));
+                check_stream(0, $sformatf("%s of copy %0d flipped three times and of copy %0d once in the stream",
+                                          flag_names[flag], copy, (copy + 1) % 3));
                 check(majority(gearbox_ready_copies), $sformatf("%s of copy %0d flipped in the stream: not ready",
                                                                  flag_names[flag], copy));
+                restart(delays[0], windows[0], WINDOW_ROUNDS,
+                        $sformatf("after flips of %s in the stream, copies %0d and %0d", flag_names[flag], copy,
+                                  (copy + 1) % 3), taken, right, .stream_cycles(100));
+                check(same_releases(reference_one),
+                      $sformatf("after flips of %s in the stream: releases moved (%0d rounds instead of 1)",
+                                flag_names[flag], taken));
             end
-        $display("%0d sequences with one upset each", sequences);
+        $display("%0d sequences with one upset each, four-round sequences at stop_delay %0.2f ns and seed %0d",
+                 sequences, delays[1], seeds[1]);
         check(lock_drops == 0, $sformatf("RF PLL lost lock %0d times", lock_drops));
     endtask
 
     // Run one case
 
-    initial begin
-        string name;
-        if (!$value$plusargs("test=%s", name)) name = "fine_trim";
-        fork
-            begin
-                case (name)
-                    "fine_trim": case_fine_trim();
-                    "trim_crossing": case_trim_crossing();
-                    "mute":      case_mute();
-                    "mute_copy": case_mute_copy();
-                    "gearbox":   case_gearbox();
-                    "phase":     case_phase();
-                    "rf_loss":   case_rf_loss();
-                    "interlock": case_interlock();
-                    "restart_sweep":  case_restart_sweep();
-                    "restart_window": case_restart_window();
-                    "restart_upset":  case_restart_upset();
-                    default:     check(1'b0, {"unknown case ", name});
-                endcase
-            end
-            begin
-                #5_000_000;
-                check(1'b0, "case did not finish within 5 ms");
-            end
-        join_any
-        if (errors == 0 && checks > 0) $display("PASS %s %0d checks", name, checks);
-        else                           $display("FAIL %s %0d of %0d checks failed", name, errors, checks);
+    string case_name;
+
+    task automatic finish();
+        if (errors == 0 && checks > 0) $display("PASS %s %0d checks", case_name, checks);
+        else                           $display("FAIL %s %0d of %0d checks failed", case_name, errors, checks);
         $finish;
+    endtask
+
+    initial begin
+        #10_000_000;
+        check(1'b0, "case did not finish within 10 ms");
+        finish();
+    end
+
+    initial begin
+        if (!$value$plusargs("test=%s", case_name)) case_name = "fine_trim";
+        case (case_name)
+            "fine_trim":      case_fine_trim();
+            "trim_crossing":  case_trim_crossing();
+            "mute":           case_mute();
+            "mute_copy":      case_mute_copy();
+            "gearbox":        case_gearbox();
+            "phase":          case_phase();
+            "rf_loss":        case_rf_loss();
+            "interlock":      case_interlock();
+            "restart_sweep":  case_restart_sweep();
+            "restart_window": case_restart_window();
+            "restart_skew":   case_restart_skew();
+            "restart_upset":  case_restart_upset();
+            default:          check(1'b0, {"unknown case ", case_name});
+        endcase
+        finish();
     end
 
 endmodule
