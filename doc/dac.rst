@@ -64,16 +64,18 @@ which withholds ready in the timing unit.
 
    * - Steps
      - Action
-   * - 1 to 19
-     - ``edge_stop`` high, the gearbox edge clock stopped
-   * - 4 to 11
+   * - 1 to 17
+     - stop requested; ``edge_stop`` rises 10 to 15 ns after the request and
+       the gearbox edge clock stops
+   * - 6 to 13
      - ODDRX2F and replica divider reset, with the edge clock stopped
-   * - 20
-     - the stop is released on the bunch-clock edge that ends the step, or
-       half a cycle later when the copies' release flag is set
+   * - 18
+     - the request ends with the step, and the stop is released 15 or 20 ns
+       later on the release-clock edge of the attempt's phase, or 2.5 ns after
+       that edge for attempts 2 and 3
    * - 28
      - phase check: a copy that sees the replica off the bunch clock goes back
-       to step 1 and flips its release flag
+       to step 1 and steps its attempt
    * - 0
      - idle, ready
 
@@ -93,14 +95,48 @@ Each copy of the step decode compares the two. A flip-flop on the bunch clock
 toggles every cycle, a flip-flop on ``clk_replica`` samples it, and a second
 bunch-clock flip-flop samples that one. The returned value equals the toggle
 when the replica is in phase and differs from it when the replica is half a
-cycle off. A copy that sees the difference at step 28 loads step 1 and flips
-its release flag. With the flag set, a falling-edge flip-flop in each copy
-holds the stop for another half cycle, so the next release comes exactly one
-edge-clock period later and the restart lands on the other edge. An arrival
-clear of the buffer's sampling window therefore needs at most two rounds. An
-arrival inside the window lands on either edge at random, and the rounds repeat
-until the check passes. The flag is rewritten every cycle from the majority of
-the three copies, so an upset flag is repaired in the next cycle.
+cycle off. A copy that sees the difference at step 28 loads step 1 and steps
+its attempt, a count of two bits that is rewritten every cycle from the
+majority of the three copies, so an upset attempt is repaired in the next
+cycle.
+
+The release itself runs on ``clk_release``, the RF PLL's CLKOS at 200 MHz with
+the divider and phase setting of the edge clock. Each copy takes its stop
+request and its attempt into that domain through a two-flip-flop synchronizer.
+A divide-by-two of the release clock (``phase``) marks every other edge, and
+each copy rebuilds it from the majority of the three on every edge, so the
+copies run in step and an upset lasts one cycle. The stop falls on the first
+rising release-clock edge after the request has ended on which ``phase``
+equals bit 0 of the attempt. When bit 1 is set, a falling-edge flip-flop holds
+it for another half cycle of the release clock. Each copy ORs its two
+flip-flops, and the vote of the three ORs is ``edge_stop``.
+
+.. list-table:: Attempts, in the order of the rounds
+   :header-rows: 1
+
+   * - Attempt
+     - Stop released by
+   * - 0
+     - the rising-edge flip-flop, on an edge with ``phase`` 0
+   * - 1
+     - the rising-edge flip-flop, on an edge with ``phase`` 1
+   * - 2
+     - the falling-edge flip-flop, half a cycle after an edge with ``phase`` 0
+   * - 3
+     - the falling-edge flip-flop, half a cycle after an edge with ``phase`` 1
+
+After attempt 3 the count starts again at 0. Attempts 0 and 1 leave the same
+flip-flops and take the same routes, exactly one edge-clock period apart, so
+they reach the buffer at the same phase of its sampling edge whatever the
+routed delays are. When that arrival is clear of the buffer's sampling window,
+one of the two restarts the gearboxes on the right edge and the sequence ends
+within two rounds. Attempts 2 and 3 form the same pair, half an edge-clock
+period later. An arrival inside the sampling window for one pair is therefore
+clear of it for the other, and every resynchronization ends within four rounds
+(Restart of the gearbox edge clock gives the figures). Which release-clock
+edge first sees the end of the request does not change the outcome, because
+the release waits for its phase, and ``phase`` keeps one relation to the bunch
+clock for as long as both clocks run.
 
 The design rests on one assumed property of the device, that a CLKDIVF and an
 ODDRX2F released from reset while their edge clock is stopped both start on
@@ -117,7 +153,8 @@ Clocks
 ------
 
 ``lfb_clocks`` holds both PLLs, the DCSC, the two ECLKSYNCBs, both dividers,
-the power-on counter and every domain reset. The RF PLL takes its feedback from
+the power-on counter and every domain reset. The RF PLL's CLKOS is the release
+clock of the gearbox sequence. The RF PLL takes its feedback from
 the divider output, so the bunch clock's rising edge is steered onto the RF
 reference whichever edge the divider started on. The clock-presence monitors of
 the ADC and PHY clocks drive only the adc and eth_rx resets. A missing ADC
@@ -202,25 +239,61 @@ part of ``clk_bunch``.
 Restart of the gearbox edge clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release leaves a bunch-clock edge and reaches the buffer at
-``a = t_B + t_V + d`` after an edge-clock edge. Here ``t_B`` is the insertion
-of the bunch clock against the edge clock, ``t_V`` the delay from the
-bunch-clock edge through the stop copies and the vote, and ``d`` the routed
-delay of ``edge_stop`` to STOP. nextpnr gives ``d`` and ``t_V`` but not
-``t_B``, and the buffer's STOP timing is not published, so ``a`` cannot be
-placed against the sampling edge. The phase check above makes the result
-independent of ``a``. Because a single buffer takes the release, no skew
-between two arrivals remains to bound.
+A release reaches the buffer at ``a = t_R + t_V + d`` after an edge-clock
+edge. Here ``t_R`` is the insertion of the release clock against the edge
+clock, ``t_V`` the delay from the release-clock edge through the flip-flop,
+the copy's OR and the vote, and ``d`` the routed delay of ``edge_stop`` to
+STOP. nextpnr gives ``t_V`` and ``d`` but not ``t_R``, and the buffer's STOP
+timing is not published, so ``a`` cannot be placed against the sampling edge.
+The attempts make the result independent of ``a``. Because a single buffer
+takes the release, no skew between two arrivals of one release remains to
+bound.
+
+Between the two pairs of attempts ``a`` moves by half an edge-clock period
+plus ``D``, the falling-edge path's delay minus the rising-edge path's. A
+sampling window of width ``w`` holds the arrivals of both pairs only when
+``|D| >= 2.5 - w`` ns, so four rounds suffice while ``|D|`` stays below that.
+
+.. list-table:: Figures of the four-round bound
+   :header-rows: 1
+
+   * - Figure
+     - Value (ns)
+     - Source
+   * - sampling window ``w`` of the ECLKSYNCB's STOP
+     - at most 0.5
+     - assumed, no document here gives it (the buffer model uses 0.5)
+   * - routed part of ``D``
+     - at most 1.0
+     - ``tools/check_edge_restart.py`` on the routed image
+   * - rest of ``D``: the release clock's duty-cycle error and the two
+       flip-flops' clock-to-output difference
+     - at most 0.5
+     - assumed
+   * - largest ``|D|`` the bound allows, ``2.5 - w``
+     - 2.0
+     -
+
+The figures leave 0.5 ns between the largest ``|D|`` and the limit.
 
 ``tools/check_edge_restart.py`` reads the routed netlist and fails unless one
 ECLKSYNCB alone has a STOP that is not constant, its output clocks all fifteen
 ODDRX2F and exactly one CLKDIVF (the replica), the replica's RST is the net on
 every ODDRX2F RST, the replica reaches clock inputs through a DCCA, and the
-other buffer's STOP and the bunch divider's RST are constant. ``make pnr`` runs
-it on every routed image, and ``make check-edge-restart-cases`` runs it on
-small cases in ``tests/cases/edge_restart``. It fails the routed two-buffer
-image of the fifteenth routed run (two ECLKSYNCB with a STOP driven by logic). The paths between ``clk_bunch`` and ``clk_replica``
-are bounded as a clock crossing in the specification (Clock crossings).
+other buffer's STOP and the bunch divider's RST are constant. It also
+requires the release clock to be the CLKOS of the PLL whose CLKOP drives the
+gearbox buffer, enabled with CLKOP's divider and phase setting, every
+flip-flop in front of STOP to run on the release clock, and one rising-edge
+and one falling-edge flip-flop in each copy. nextpnr's report gives the
+shortest and longest arrival at STOP of each kind over the three copies, and
+the vote follows the middle copy, so the routed part of ``D`` lies between the
+shortest falling-edge arrival less the longest rising-edge one and the longest
+less the shortest. Both ends must be within 1.0 ns.
+``make pnr`` runs it on every routed image, and
+``make check-edge-restart-cases`` runs it on small cases in
+``tests/cases/edge_restart``. The paths between ``clk_bunch`` and
+``clk_replica`` are bounded as a clock crossing in the specification (Clock
+crossings).
 
 Verification
 ------------
@@ -279,38 +352,57 @@ high in the even slots::
        within two rounds and exactly 28 cycles per retry after 31, a retried
        round restarts on a falling bunch edge and the last on a rising one,
        one gearbox reset per round with no edge-clock edge during it, code 0
-       and ``amp_enable`` low until ready, then the stream check over 300
-       cycles. Both first-round outcomes occur over the sweep
+       and ``amp_enable`` low until ready, then the stream check. Every
+       release sits on a release-clock edge, rounds 1 and 2 on rising edges
+       and rounds 3 and 4 on falling ones, and the two rounds of one kind
+       are 5 ns apart modulo 10 ns. Both first-round outcomes occur
    * - ``restart_window``
      - a 0.5 ns sampling window in the buffer model with the stop arriving on
-       the sampling edge and 0.2 ns either side of it, 18 sequences: each ends
-       within 12 rounds with the stream check holding, and both outcomes of
-       the draw occur
+       the sampling edge and 0.2 ns either side of it, 18 sequences at a fixed
+       draw seed: each ends within four rounds with the stream check holding,
+       both outcomes of the draw occur, and at least one sequence needs the
+       falling-edge release
+   * - ``restart_skew``
+     - a delay planted in every copy between one release flip-flop and the
+       copy's OR, 0.05 or 0.3 ns on the falling-edge path or 0.3 ns on the
+       rising-edge path, each with 200 arrivals 0 to 9.95 ns in 0.05 ns steps
+       and no window: every sequence ends within two rounds on the right edge.
+       Then 1.0 ns on the falling-edge path with the 0.5 ns window: within
+       four rounds
    * - ``restart_upset``
-     - one copy's ``late``, ``wrong_edge`` or ``stop_late`` flipped at steps
-       19, 20, 21 and 28 of sequences of one and two rounds (216 sequences),
-       and four times per flag and copy in the running stream: no change in
-       the round count or the stream
+     - one copy's ``attempt`` bit 0 or 1, ``wrong_edge``, ``stop_early``,
+       ``stop_late``, ``phase`` or a ``release_chain`` bit flipped at steps 17
+       to 22 and 28, 3 and 8 ns into the cycle, in every round of a one-round
+       and a four-round sequence (1,470 sequences): the same releases at the
+       vote as without the upset. Then three flips of one copy and one of the
+       next in the running stream, followed by a sequence: no change
 
 The planted faults are the ``sed`` scripts in ``tests/cases/dac``: a fine trim
 one sample off, the mute taken from copy A alone, the top data bit passing the
 mute, the divider's ECLKSYNCB stopped with the gearboxes, the RF PLL fed back
 from CLKOP, the DCSC select ignored, the bunch hold raised only at the switch
-to the LO, the retry never taken, the release flag held at 0, and the stop
-taken from copy A alone.
+to the LO, the retry never taken, the attempt held at 0, the falling-edge
+release never used, the release taken without waiting for its phase, each
+copy's ``phase`` left to toggle on its own, and the stop taken from copy A
+alone.
 
-The restart cases fail on the two-buffer RTL that came before the replica
-check, run with the same models and each buffer given its own
-``stop_delay``: the stream check failed at 30 of the 40 delays, with every bit
-one edge off at some and bits 13:11 alone at others.
+``restart_skew`` fails on the RTL before the release clock (``9e1ba67``),
+whose retry released from a falling-edge bunch-clock flip-flop: 13 of the 600
+sequences without a window never ended (0.05 ns on the late path at a
+``stop_delay`` of 2.45 ns, 0.3 ns at 2.20 to 2.45 ns, 0.3 ns on the early path
+at 7.20 to 7.45 ns), and the same 13 ran 117 rounds without ending when the
+limit was raised to 3,300 cycles. The restart cases also fail on the
+two-buffer RTL that came before the replica check, run with the same models
+and each buffer given its own ``stop_delay``: the stream check failed at 30 of
+the 40 delays.
 
 A zero-delay simulation cannot show a glitch on the gearbox reset or on the
 edge clock stop, so these are checked in the netlist.
 ``tools/check_gearbox_controls.py`` requires each ODDRX2F ``RST`` and
 CLKDIVF ``RST`` to be driven by a flip-flop, a constant, or one LUT whose
 inputs all come from flip-flops. An ECLKSYNCB ``STOP`` may also pass a second
-LUT level in front of the vote, each copy's OR of its early and late stop, and
-no more.
+LUT level in front of the vote, each copy's OR of its rising-edge and
+falling-edge release flip-flops, and no more.
 ``make check-gearbox-controls-cases`` runs it on the DAC end synthesized with
 ``lfb_clocks`` and on a good and a bad small design in
 ``tests/cases/gearbox_controls``, and ``make implementation`` runs it on the
@@ -324,7 +416,8 @@ its first edge after reset and the CLKDIVF model, released with its clock
 stopped, starts on the first edge too, which is the assumption the replica
 check rests on. The buffer model samples STOP on the falling edge of its
 clock, and the cases that check the restart edge against the bunch clock rest
-on that. The real ECLKSYNCB may take a few more cycles to stop than the model,
-which the 3-step margin before the gearbox reset covers. The phase result
+on that. The four-round bound rests on the assumed sampling window and on the
+assumed part of ``D`` (Restart of the gearbox edge clock). The real ECLKSYNCB may take a few more cycles to stop than the model,
+which the margin of more than three bunch cycles between the stop and the gearbox reset covers. The phase result
 rests on the model's assumption that the PLL steers the divided feedback edge
 onto the reference.

@@ -991,7 +991,7 @@ Gearbox restart
 
 The restart of the gearbox edge clock was worked through again once its
 routed skew had been bounded, by following the release from the bunch-clock
-edge to the buffers' sampling edges. Both findings below changed the design.
+edge to the buffers' sampling edges. G1, G2 and G7 changed the design.
 
 .. list-table::
    :header-rows: 1
@@ -1059,3 +1059,29 @@ edge to the buffers' sampling edges. Both findings below changed the design.
      - None. The netlist check allows exactly this second level in front of
        STOP and no other.
      - ``check-gearbox-controls-cases``
+   * - G7
+     - The retry of G2 took the other release from a falling-edge bunch-clock
+       flip-flop, so the second release reached the buffer half a bunch cycle
+       plus ``D`` after the first, ``D`` being the difference of the two
+       flip-flops' paths. When a sampling edge fell between the two arrivals,
+       both rounds restarted on the same edge, and a wrong one repeated the
+       sequence without end with the replica working (ready never set, every
+       arm refused). For any ``D`` wider than the sampling window some
+       bunch-clock insertion does this, so no bound on ``D`` alone helps.
+     - serious
+     - The releases run on a 200 MHz release clock from the RF PLL. Each of
+       two flip-flops releases on either parity of the release clock, so the
+       two releases of one flip-flop are exactly one edge-clock period apart
+       on one path. The second flip-flop, on the falling edge, moves the
+       arrival half a period for an arrival inside the sampling window. The
+       retry steps through the four releases.
+     - DAC end cases ``restart_skew`` (failing on the earlier RTL) and
+       ``restart_window``; the routed ``D`` in ``make pnr``
+   * - G8
+     - The four-round bound of G7 needs ``|D|`` below 2.5 ns less the
+       sampling window. The window, the release clock's duty-cycle error and
+       the flip-flops' clock-to-output difference are not published.
+     - minor
+     - None. The DAC end page marks the assumed figures, and the flow bounds
+       the routed part of ``D``.
+     - ``tools/check_edge_restart.py`` in ``make pnr``

@@ -102,6 +102,9 @@ design (the clock-structure run in ``runs/``). It is built as follows:
   and reaches a primary clock, ``clk_replica``, through a DCCA that the design
   instantiates, so that it is distributed like ``clk_bunch`` rather than on
   general routing.
+* The RF PLL's CLKOS (``clk_release``, 200 MHz, the divider and phase
+  setting of CLKOP) reaches a primary clock and clocks the flip-flops that
+  release the gearbox edge clock.
 * The RF PLL uses user-clock feedback (``FEEDBK_PATH="USERCLOCK"``) from
   ``clk_bunch`` itself, so the phase of the divided clock is locked to the RF
   reference. Because the divider's edge clock is never stopped, the feedback

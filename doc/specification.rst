@@ -505,6 +505,11 @@ the pin and bank plan, section Clocks.
      - 100
      - 110
      - 10 %, as the bunch clock
+   * - release (``clk_release``)
+     - RF PLL CLKOS, the divider and phase setting of CLKOP, on a primary clock
+     - 200
+     - 220
+     - 10 %, as the edge clock
    * - adc (``adc_clk``)
      - ADC data clock on PCLKT6_0
      - 100
@@ -891,8 +896,10 @@ clock). Each path therefore passes three kept LUT4s (``lfb_delay_line``).
 The control inputs of the clock cells (DCSC select, ECLKSYNCB stop, PLL reset),
 the PLL LOCK outputs and the paths from pins are not clocked launches and are
 not covered by these bounds. The phase at which ``edge_stop`` reaches the
-gearbox buffer needs no bound, because the replica check repairs a restart on
-the wrong edge (DAC end page, Gearbox resynchronization).
+gearbox buffer needs no bound, because the replica check and the attempts
+repair a restart on the wrong edge. Only the difference between the delays of
+the two kinds of release is bounded (DAC end page, Restart of the gearbox edge
+clock).
 
 The RST of the replica divider is driven from the bunch clock by the gearbox
 reset vote, like the RST of every ODDRX2F. The check takes an ODDRX2F's RST
