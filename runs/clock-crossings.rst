@@ -392,3 +392,85 @@ suite failed on each.
 The check has not run on a routed image of the whole design with the replica
 clock. The skew of 0.5 ns between the two clock networks is assumed, and the
 clocks and DAC end alone were placed without the copies' bands.
+
+Release clock
+-------------
+
+The gearbox restart now releases the edge-clock stop from flip-flops on
+``clk_release``, the RF PLL's CLKOS at 200 MHz (``5293756``; DAC end page,
+Gearbox resynchronization). Each copy of the sequence takes its stop request
+and attempt into that clock through a two-flop chain (``release_chain``), so
+the crossing list gained a release domain and one ``sync`` entry, and
+``tools/check_edge_restart.py`` gained the release clock's structure and a
+bound on the routed part of ``D``, the delay difference of the two kinds of
+release at STOP (``472c65b``).
+
+We routed the clocks and DAC end alone on four seeds with the RTL of
+``5293756`` and the checks of ``472c65b``, without bands::
+
+    SEED=<n> sh tests/cases/crossings/replica_image/run.sh build/replica_report/seed<n>
+
+Each seed took 13 to 14 s. nextpnr promoted ``clk_release`` to a global
+through a DCCA on every seed, and both checks passed on every seed. Seed 1
+printed::
+
+    check-edge-restart: release clock net clk_release from CLKOS of EHXPLLL clocks.rf_pll at X124/Y94/EHXPLL_LR,
+      DIV 3, CPHASE 2, FPHASE 0, TRIM_POL RISING, TRIM_DELAY 0 as on CLKOP, on a global through DCCA
+      $gbuf$clk_release at X123/Y46/RDCC6 (net $glbnet$clk_release)
+    check-edge-restart: arrival at STOP from its own launching edge, 2.234 to 2.475 ns from the rising edge,
+      2.013 to 2.384 ns from the falling edge
+    check-edge-restart: routed part of D (falling minus rising) lies in [-0.462, +0.150] ns, bound 1.000 ns
+
+.. list-table:: Clocks and DAC end alone, RTL of ``5293756``
+   :header-rows: 1
+
+   * - Seed
+     - Arrival at STOP, rising / falling kind (ns)
+     - Routed part of ``D`` (ns)
+     - Worst bunch to release, bound 4.545 (ns)
+     - ``clk_release`` (MHz, against 220)
+   * - 1
+     - 2.234 to 2.475 / 2.013 to 2.384
+     - -0.462 to +0.150
+     - 1.136
+     - 350.14
+   * - 2
+     - 2.565 to 2.995 / 2.641 to 2.984
+     - -0.354 to +0.419
+     - 0.974
+     - 400.00
+   * - 3
+     - 2.643 to 2.966 / 2.433 to 3.263
+     - -0.533 to +0.620
+     - 0.970
+     - 368.19
+   * - 4
+     - 2.703 to 3.066 / 2.520 to 2.943
+     - -0.546 to +0.240
+     - 1.124
+     - 369.00
+
+The replica-check paths stayed inside their bounds on all four seeds
+(earliest 1.462 to 2.275 ns against 0.732, latest 1.609 to 2.422 ns against
+4.045). Falling-edge arrivals in nextpnr's report count from the falling edge:
+the critical path from the falling edge to STOP on seed 1 starts with 0.40 ns
+of clock-to-output at ``copy_b.stop_late`` and ends at 2.38 ns, below the half
+period.
+
+The check fails on the same image routed with the RTL of ``9e1ba67`` ("CLKOS
+of EHXPLLL clocks.rf_pll is not enabled"), and the crossing check failed with
+nine "unlisted crossing bunch -> release" lines while the new entry was left
+out of the list. ``check-edge-restart-cases`` passed 44 of 44 (42 cases, the
+generator comparison and a missing input, 18 s) and
+``check-crossings-cases`` 26 of 26 (11 s); the bad cases include STOP from
+bunch-clock flip-flops, CLKOS with another phase, divider or enable, a copy
+without a falling-edge flip-flop, ``D`` over the bound at either end, a report
+without ``detailed_net_timings`` or without the STOP endpoint, and a
+synchronizer missing from the list or over its bound.
+
+Not checked here: the image was placed without the copies' bands, so its
+figures of ``D`` say little about the whole image, where the copies sit in
+stripes apart. nextpnr's arrivals leave out the clock network, so the skew of
+the release clock between the flip-flops is not in ``D``. The interval is
+conservative, so one slow copy fails it although the vote would hide it.
+Placement of seed 1: ``clock-crossings-release.png``.
