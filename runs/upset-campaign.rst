@@ -1010,6 +1010,36 @@ The window holds no resynchronization, so these draws upset the new flops
 only while the sequence is idle. Upsets during a sequence are the DAC end
 case ``restart_upset``.
 
+Full draw with the release clock
+--------------------------------
+
+The gearbox stop is now released from flip-flops on the 200 MHz release
+clock (``5293756``), which replaces the release flag and the bunch-clock
+stops of each copy with a two-bit attempt, a stop request, a two-stage
+synchronizer of three bits, a divide-by-two and two release flip-flops, nine
+flop bits more per copy. ``make campaign CAMPAIGN_JOBS=5`` on ``5293756`` drew
+10,000 upsets over 34,791 protected flop bits and 1,371,184 RAM bits, seed 1,
+window of 25 turns, beside four place-and-route runs, the long top-level
+cases and CI::
+
+    wall time             5912 s, simulator exit 0
+    upset-free run        matches the model (PASS)
+    verdicts             same 10000
+    PASS self-check: 10 of 10 upsets in dac.trimmed changed samples
+    PASS upset campaign: 10000 of 10000 upsets changed no sample, 0 changed samples, 0 gave no verdict
+
+``make campaign-every-flop CAMPAIGN_JOBS=5 CAMPAIGN_SELECT="lfb_gearbox_step_copy dac.*"``
+on the same tree put one upset on each of the 159 flop bits of the sequence
+copies (54) and the DAC end (105)::
+
+    wall time             526 s, simulator exit 0
+    PASS self-check: 10 of 10 upsets in dac.trimmed changed samples
+    PASS upset campaign: 159 of 159 upsets changed no sample, 0 changed samples, 0 gave no verdict
+
+As before, the window holds no resynchronization, so the release flip-flops
+are upset only while the sequence is idle. Upsets during a sequence are the
+DAC end case ``restart_upset``.
+
 Not covered
 -----------
 

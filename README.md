@@ -74,22 +74,24 @@ the bunch clock through one synchronizer per copy, and the DAC gearbox's
 clock stop and reset come from registered copies. The ADC and DAC timing
 budgets are derived with their assumed figures marked.
 
-The gearboxes of both DAC banks now run on one edge-clock buffer, so the
-banks can no longer restart on different edges, and every resynchronization
-checks where they restarted. A replica divider on the gearbox edge clock,
-reset with the gearboxes while the clock is stopped, is compared with the
-bunch clock, and a restart on the wrong edge repeats the sequence with the
-release half a bunch cycle later (DAC end page, Gearbox resynchronization;
-design review, G1 and G2). In `test-dac` on `212c1ab`, 40 arrival phases of
-the stop over one bunch period all end with the stream bit-exact within two
-rounds, and arrivals inside an assumed sampling window within 12, while the
-two-buffer RTL of `fa92d89` fails the stream check at 30 of the 40 phases.
-The image with this change (RTL of `296ad0b`) routed completely on seeds 2, 3 and
-4 with `make pnr ALLOW_FAIL=1`, and on each the band check, the
-restart-structure check (one stopped buffer for 15 gearboxes, the replica on
-it) and the crossing check passed, the replica check's paths at 1.82 to 3.98
-ns against 0.732 and 4.045 ns (run record Full image, sixteenth routed run). The committed seed 1
-was still routing when this README was written (known issues, Routed image).
+The gearboxes of both DAC banks run on one edge-clock buffer, and every
+resynchronization checks where they restarted against a replica divider
+reset with them while the clock is stopped (DAC end page, Gearbox
+resynchronization; design review, G1 and G2). The stop is released from
+flip-flops on `clk_release`, a 200 MHz output of the RF PLL, on a
+release-clock edge of a chosen parity and by a rising-edge or a falling-edge
+flip-flop, and each retry steps to the next of these four releases. The two
+releases of one flip-flop are exactly one edge-clock period apart on one
+path, so they meet the buffer's sampling edge at the same phase whatever the
+routed delays are, and the falling-edge pair covers an arrival inside the
+sampling window. With the sampling window and part of the delay difference of
+the two kinds assumed, every resynchronization ends within four rounds
+(design review, G7 and G8). In `test-dac` on `faba388` (RTL of `5293756`),
+`restart_skew` plants a delay between one release flip-flop and its copy's
+OR, and all 600 sequences without a window end within two rounds on the right
+edge, while on the previous RTL (`9e1ba67`) 13 of them never end.
+No routed image of `5293756` had finished when this README was written
+(known issues, Routed image).
 
 Each copy cell is fenced into the nearest stripe of its own band from the
 first placement, with the DSP and EBR rows as guards, and a carry chain now
@@ -111,14 +113,15 @@ MHz, and the other datapath units meet it.
 
 The figures in this section come from the RTL of commit `2af4884`, changed
 since only in the DAC end and the clocks for the gearbox restart (`c3ec49b`,
-`296ad0b`), and the runs named beside them, except where a row or paragraph
+`296ad0b`, `5293756`), and the runs named beside them, except where a row or paragraph
 names another commit. Figures of the routed image are of the RTL of
-`2af4884` unless they name `296ad0b`. `.ci/run` from a fresh clone of
-`d7021b8` (empty `HOME`, `make ci`), beside two place-and-route runs, gave
-752 passed, 0 failed and 0 known misses in 1,097 s, with `test-top` 57 of 57
-(689 s), `campaign-short` 240 of 240 upsets without a changed sample and the
-self-check 10 of 10 (972 s) and `mutants` 9 of 9 (660 s); the same on
-`212c1ab` took 1,315 s beside four. Later commits change only this README and the run record of the sixteenth routed run.
+`2af4884` unless they name `296ad0b` or `5293756`. `.ci/run` from a fresh clone of
+`faba388` (empty `HOME`, `make ci`), beside four place-and-route runs, the
+full upset campaign and the long top-level cases, gave 753 passed, 0 failed
+and 0 known misses in 1,115 s, with `test-dac` 14 of 14 (54 s), `test-top`
+57 of 57 (817 s), `campaign-short` 240 of 240 upsets without a changed sample
+and the self-check 10 of 10 (995 s) and `mutants` 9 of 9 (635 s). Later
+commits change only this README and the run records.
 
 ### Met
 
@@ -129,18 +132,18 @@ self-check 10 of 10 (972 s) and `mutants` 9 of 9 (660 s); the same on
 | Model unit tests written from the specification | `make test-model`: 11 passed; `make test-model-wrong`: six planted model faults each caught |
 | Register protocol model-checked before its RTL, updated for the engine in the control domain and for the datagram in hand kept through a control reset | `make model`, record Register protocol model check of 2026-12-23: both models passed in their cuts and all 17 variants failed on their own property |
 | Clock structure accepted by nextpnr | record Clock-structure run, two redesigns in the review table (C1, C2); on `b66b8b0` the tree with one gearbox buffer for both banks (bank 3 through the neighbour connection) and the replica divider on a DCCA routed and packed, and the one-buffer-per-bank tree still does (`make clocktest`, 5 of 5 cases as expected) |
-| Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 13 on `212c1ab`, register path 70, coefficient banks 143 on `536fe44` (2 skipped), register bank forwarding 19, primitive models 37 on `212c1ab` |
+| Units 1 to 6 and the register path built at full size | unit tests: library 20, timing 17, datapath 70, DAC end and clocks 14 on `faba388`, register path 70, coefficient banks 143 on `536fe44` (2 skipped), register bank forwarding 19, primitive models 37 on `212c1ab` |
 | Coefficient banks in their readers, each copy's words behind clock enables with its own sweep path and write path | `test-coeff` on `90346bd` (RTL of `2e1eeff`), written from the specification by an engineer who did not write the bank: 109 passed, 0 failed, 3 skipped on each of seeds 1 to 3 in four unit layouts, with every change of every stored word held to the write and write-back rules at every edge: writes and reads of every word, the voted words two cycles after the bank, a late copy, a swap right after the voted done, a write between a sweep read and its write-back, the host write over the write-back, withdrawal, refusals under reset and hold, bunch resets at every pointer, upsets in every copy's stored words, pointer, reads, registered pointers, repair, reset, hold and request-port registers, and a read slot upset past the last (skipped where the slot register has no such value); `make test-coeff-faults` caught 21 of 21 planted faults, run in three batches because the 22 builds at once ran out of memory beside other jobs; `test-regs` 36 on `9117460`, among them a coefficient write presented from six control cycles before the stop to five after it with each copy resolving the request and the hold on its own edge (96 trials per unit, no split, and 15 of 32 trials split at one offset with the stop ignored); `test-datapath` 71, `test-eth` 94 and `test-timing` 21 on the RTL of `800ea03`; `test-top` 52 of 53 there, and the missing `coefficient_unlock` passed alone in 256 s after it had hit the 600 s wall-clock limit on the loaded machine; a draw of 600 upsets over the flop bits of the four coefficient banks (`tools/upset_campaign.py run --flops-only --only '\.coefficients\.'`, seed 7, window of 4 turns, 4 jobs; 432 of them in coefficient words, whose population is the plan's 6,264 bits) changed no sample, self-check 10 of 10 (4,445 s, RTL of `2e1eeff`); design review, section Coefficient storage (K1 to K16) |
 | Lean register path, register engine in the control domain, long block reads | `test-eth`, 75 checks on the RTL of `86e71f9`: long block reads answered in several frames on frozen data, refused elsewhere, executed again on a repeat, stopped at the first word that is not done and at a bunch reset, the post-mortem words streamed through the frozen reader and the recorder words through the recorder's stream (register path page, Frozen reader). On `213bc15` 76 checks pass, among them the first frame of a recorder read within 19.0 us of the request (`long_read_first_frame_time`, 21.70 us on `5569e6d` and 18.50 us now). On `3d2a097` 79 pass, with `control_reset_with_post_pending`, which holds a reply at the transmitter by its own reset across a control reset and fails when the engine does not wait for it |
 | Readout rate, post-mortem window | long block reads on `67994c6` (108.8 and 100.80 MB/s again on the RTL of `86e71f9`): 108.8 MB/s of payload for all 16,000 words in `test-eth` (15.2 MB/s before), and 100.86 MB/s for 4,480 words in the top-level case `readout_rate`, against the aim of 100 MB/s (109.9 and 104.38 MB/s on `213bc15` with the streamed reply headers). The engine writes 32 bits per control cycle into the transmit buffer and takes the words from the frozen reader (register path page, Readout rate) |
 | Readout rate, recorder window | top-level case `recorder_long_rate` on the RTL of `213bc15`: one long block read of 4,000 recorder words in 154.6 us, 103.51 MB/s against the aim of 100 MB/s (98.29 MB/s on `5569e6d`). The Ethernet header of every reply is now copied from the request as a stream (60 cycles instead of 187), the other header writes take three bytes in four cycles, and a long read writes the headers of a full frame before its words, so the first frame starts 11.4 us after the request's first byte instead of 14.6 us and the transmitter no longer waits for frames 2 and 18 (register path page, Readout rate, Start of a long read). In `test-eth` the recorder stand-in gives 97.5 MB/s for 2,000 words (88.2 before) and 109.9 MB/s for 16,000 |
 | Post-mortem buffer | `test-record`, 39 checks written from the recorder page by a non-author: order of turns, freeze at the end of the muted turn, refusals, bunch and power-on resets, single and double errors, upsets in one copy of each register; in the image since `5760414` |
 | SDRAM controller, recorder FIFO and recorder as units | `test-sdram-model`: the SDRAM model's 18 timing and command checks each seen to fire (27 checks); `test-recorder`: 172 checks on the RTL of `16b534e` (99 on `86e71f9`), among them streamed long reads of the stopped recording in read bursts with refresh kept, refusals, a single and a double error in the stream FIFO, upsets in nine stream registers and an sdram or control reset in a stream, and power-up, refresh every 760 to 765 cycles through bursts, a full wrap of 33,554 turns, triggers, resets, upsets in 53 registers and in each of the twelve registers of both address pipelines in every controller copy (72 cases, all failing on the single pipelines of `5569e6d`), and requests, triggers and levels seen by one copy alone |
-| 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): on `1cb3364` (RTL of `296ad0b`, with the replica check) 10,000 upsets drawn over 34,764 protected flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (6,663 s on five jobs beside four place-and-route runs); on the RTL of `2af4884` 10,000 upsets drawn over 34,746 protected flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (5,787 s on six jobs, section Full draw after the double-error write-back); on the RTL of `16cb0d4` 10,000 upsets drawn over 33,645 flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (6,396 s on six jobs, record section Full draw on the current image; 222 of them landed in flops, and the fixes merged after `16cb0d4` have no draw); on `c261efa`, with the post-mortem buffer and the recorder in the image, 10,000 upsets drawn over 32,913 copy flip-flop bits and 1,368,928 RAM and marker bits changed no sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught (3,301 s); the first full draw on `b3b8c51` gave the same over 25,596 flop bits, and a build whose voter follows copy A failed it; `campaign-every-flop` put one upset on every one of those 25,596 flop bits on `208b9df`, and none changed a sample. Its one flip without a verdict was traced to a control clock edge in the same time step, and every flip is now placed clear of its own clock's edges (`4970a50`, record section Every flop bit with the placement fix). The every-flop run over the 33,348 flop bits of `c5652af` ended after 7,445 upsets had been compared, none failing (known issues). Restricted with `CAMPAIGN_SELECT` to the 5,940 flop bits of the units changed since then (register engine and bank copies, RAM port checks, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), it gave 5,940 of 5,940 `same` and the self-check 10 of 10 on the RTL of `658b383` with the tool of `ebca0d1` (4,898 s on 5 jobs, record section Every flop bit of the changed units); `campaign-short` (240 upsets) in CI; with the coefficient rings, a draw of 600 upsets over the flop bits of the four coefficient banks alone (`tools/upset_campaign.py run --flops-only --only '\.coefficients\.'`, seed 7, window of 4 turns, 4 jobs) on the RTL of `170c4a1` changed no sample, and the self-check was 10 of 10 (1,593 s; 495 of the upsets landed in ring or cache words, out of a population of 40,413 flop bits) |
+| 10,000 random single upsets change no DAC sample | `make campaign`, record Upset campaign (`runs/upset-campaign.rst`): on `5293756` (with the release clock) 10,000 upsets drawn over 34,791 protected flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (5,912 s on five jobs beside four place-and-route runs), and `campaign-every-flop` put one upset on each of the 159 flop bits of the sequence copies and the DAC end with no sample changed (526 s); on `1cb3364` (RTL of `296ad0b`, with the replica check) 10,000 upsets drawn over 34,764 protected flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (6,663 s on five jobs beside four place-and-route runs); on the RTL of `2af4884` 10,000 upsets drawn over 34,746 protected flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (5,787 s on six jobs, section Full draw after the double-error write-back); on the RTL of `16cb0d4` 10,000 upsets drawn over 33,645 flop bits and 1,371,184 RAM bits changed no sample or `amp_enable`, self-check 10 of 10 (6,396 s on six jobs, record section Full draw on the current image; 222 of them landed in flops, and the fixes merged after `16cb0d4` have no draw); on `c261efa`, with the post-mortem buffer and the recorder in the image, 10,000 upsets drawn over 32,913 copy flip-flop bits and 1,368,928 RAM and marker bits changed no sample or `amp_enable`, and the 10 self-check upsets in a datapath register outside the copies were all caught (3,301 s); the first full draw on `b3b8c51` gave the same over 25,596 flop bits, and a build whose voter follows copy A failed it; `campaign-every-flop` put one upset on every one of those 25,596 flop bits on `208b9df`, and none changed a sample. Its one flip without a verdict was traced to a control clock edge in the same time step, and every flip is now placed clear of its own clock's edges (`4970a50`, record section Every flop bit with the placement fix). The every-flop run over the 33,348 flop bits of `c5652af` ended after 7,445 upsets had been compared, none failing (known issues). Restricted with `CAMPAIGN_SELECT` to the 5,940 flop bits of the units changed since then (register engine and bank copies, RAM port checks, recorder stream, the SDRAM controller's stream state, frozen reader, error counters), it gave 5,940 of 5,940 `same` and the self-check 10 of 10 on the RTL of `658b383` with the tool of `ebca0d1` (4,898 s on 5 jobs, record section Every flop bit of the changed units); `campaign-short` (240 upsets) in CI; with the coefficient rings, a draw of 600 upsets over the flop bits of the four coefficient banks alone (`tools/upset_campaign.py run --flops-only --only '\.coefficients\.'`, seed 7, window of 4 turns, 4 jobs) on the RTL of `170c4a1` changed no sample, and the self-check was 10 of 10 (1,593 s; 495 of the upsets landed in ring or cache words, out of a population of 40,413 flop bits) |
 | A double error mutes within one turn of the word being read | top-level cases `double_front_end`, `double_phasor`, `double_history`, `double_rx_buffer`, `double_tx_buffer` and `upsets` (gain table): `amp_enable` fell 40 to 91 ns after the read, cause bit 5 latched, the count exact; `double_post_mortem`: 40 ns, count exact; `double_recorder_fifo`: 27 ns after the FIFO check's flags, count at least 1 |
 | A double error is reported once and the unit can be re-armed | a word whose read shows a double error is written back with fresh check bits (data as read) in the frame buffers, the per-bunch tables, the post-mortem buffer and the recorder FIFO (specification, section Double errors). The top-level cases `double_tx_buffer_unwritten` (byte 1,600 of a reply slot) and `double_rx_buffer_unwritten` (byte 1,000 of a receive slot), written from the specification by an engineer who did not write the fix, failed on `d66b106` (the counters rose by 6 and 2 before the re-arm and again after it) and pass on `2af4884`: one mute, each counter once, armed over 600 us. The table cases `double_front_end`, `double_phasor`, `upsets` and `counters_double_tables` now expect one count per error and the rewritten word read back as done, each change derived from the specification (commit `2b51c84`) |
 | Refusals counted, interlock cause, fine-trim crossing, gearbox controls | the register engine flags its own refusals to the bank (`refused_engine`: `refused_count` unchanged across an open with two operations and two refused long reads on `d66b106`, +2, +1 and +1 on `2af4884`); the interlock synchronizer resets to the inactive level (`rf_loss_causes`: `mute_cause` 0x143 on `d66b106`, 0x103 now); the DAC end takes its fine trim through one two-stage synchronizer per copy (`trim_crossing` in `test-dac`: trim taken at the first bunch edge after the change on `d66b106`, at the third now); each copy's gearbox stop, reset and running are registered before the vote (`make check-gearbox-controls`, in CI through `implementation`, and `check-gearbox-controls-cases`: 17 of 17 gearbox RST and STOP inputs rejected on `d66b106`, all accepted now). Every test was written from the specification by an engineer who did not write the fix |
-| Gearbox restart on one buffer with a phase check | `test-dac` on `212c1ab`, cases written from the DAC end page by an engineer who did not write the RTL: `restart_sweep` (40 stop arrivals 0 to 9.75 ns after the release, each divider phase, 20 right and 20 wrong first rounds, every sequence ending within two rounds with the stream bit-exact), `restart_window` (0.5 ns window, 18 sequences, at most 3 rounds in one), `restart_upset` (216 sequences with one copy's release flag, phase result or late stop flipped, no change); the two-buffer RTL of `fa92d89` with the same models fails `restart_sweep` at 30 of 40 arrivals; `test-dac-mutants` caught the retry never taken, the release flag held at 0 and the stop from copy A alone, among 11 of 11; the primitive models' new behaviour has unit tests by another engineer (37 of 37); `tools/check_edge_restart.py` rejects the routed two-buffer image of `04944e8` and 16 bad cases in `check-edge-restart-cases`; the replica check's paths passed their `phase` bound on seeds 1 to 4 of the clocks and DAC end routed alone (1.61 to 2.43 ns against 0.732 and 4.045 ns, `c3fc959`) |
+| Gearbox restart on one buffer with a phase check and releases from the release clock | `test-dac` on `faba388` (RTL of `5293756`), cases written from the DAC end page by an engineer who did not write the RTL: `restart_sweep` (40 stop arrivals 0 to 9.75 ns after the release, each divider phase, 20 right and 20 wrong first rounds, every sequence within two rounds, every release on a release-clock edge of its kind, the two rounds of one kind 5 ns apart modulo 10 ns, the stream bit-exact), `restart_window` (0.5 ns window, 18 sequences, at most 4 rounds, 7 needing the falling-edge release), `restart_skew` (0.05 and 0.3 ns planted on the falling-edge path and 0.3 ns on the rising-edge path, 600 sequences within two rounds; 1.0 ns with the window, within four), `restart_upset` (1,470 sequences with one copy's attempt, replica result, release flip-flop, phase or synchronizer bit flipped, releases unchanged); on the RTL of `9e1ba67` `restart_skew` fails with 13 sequences that never end; `test-dac-mutants` caught 14 of 14, among them the attempt held at 0, the falling-edge release never used, the release without its phase and the phase left unscrubbed; `tools/check_edge_restart.py` as of `472c65b` rejects the routed two-buffer image of `04944e8`, seed 4 of the routed image of `296ad0b` ("CLKOS of EHXPLLL clocks.rf_pll is not enabled"), the clocks and DAC end routed with the RTL of `9e1ba67`, and 37 bad cases in `check-edge-restart-cases`; on the clocks and DAC end routed alone the routed part of the release delay difference was within -0.546 to +0.620 ns against 1.0 and the replica check's paths within their `phase` bound on seeds 1 to 4 (run record Clock crossings, section Release clock) |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
 | Full-length top-level cases | `make test-top-long TOP_JOBS=4` on `1cb3364` (RTL of `296ad0b`): `full_turns` (13,795 checks, 302 s), `rf_loss_all` (7,546 checks, 177 s), `scrub_periods_long` (11,366 checks, 329 s, recorder FIFO scrub gap 17.41 us) and `recorder_long_wrapped` (101,165 checks, 9,994 s) passed; on `04944e8` (RTL of `2af4884`): `full_turns` (13,795 checks, 256 s), `rf_loss_all` (7,546 checks, 155 s), `scrub_periods_long` (11,366 checks, 302 s) and `recorder_long_wrapped` (101,165 checks, 9,032 s, the recorder wrapped once and read back across the wrap) all passed |
 | Records of the post-mortem buffer and the recorder match the model at the pins, 200 MB/s kept through refresh | top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate` and `record_resets`: every word read back equals the model's front-end result of its bunch and turn; in `recorder_rate` 25 turns are whole in the SDRAM model, 12,500 words in 249.2 us (200.7 MB/s) over 116 bursts and 32 refreshes |
@@ -198,7 +201,7 @@ Failing checks that stay in CI as known misses are listed in
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
 | Clock crossings | failing check | `tools/check_crossings.py` (`make check-crossings`, and in `make pnr` since `ce37f01`) finds every clocked input of the routed image reached from another clock domain, requires it in `constraints/crossings.txt` under its row of a clock crossings table, and bounds its routed arrival by the kind of endpoint: one period of the faster clock for a synchronizer's first stage or a Gray pointer bit, two receiving periods for a payload held under a request, toggle or FIFO pointer, one receiving period for a reset release (specification, Routed bound). On the routed images of `04944e8` it found 4,227 crossing endpoints (4,095 distinct, the same on every seed) and none unlisted, the fine trim's synchronizer among them (0.92 to 1.52 ns against 9.09 ns). It passed on seeds 1, 2 and 4 and failed on seed 3, where the release of the power-on reset reaches copies B and C of the eth_tx reset synchronizer at 8.07 to 8.18 ns against 8.0 ns. It does not cover paths from pins, the control inputs of the clock cells or the inside of the dual-clock block RAMs, and it does not require a register straight before a synchronizer (run records Clock crossings of the fourteenth routed image and Full image, fifteenth routed run). The replica check's two flip-flops per copy cross between `clk_replica` and `clk_bunch` with no synchronizer under a `phase` bound, latest arrival at most 4.045 ns and earliest later than 0.732 ns with an assumed skew of 0.5 ns (specification, Routed bound). On the clocks and DAC end routed alone, without the delay lines, it failed the hold bound on seed 2 (0.719 ns); with three kept LUT4s on each path (`296ad0b`) the six paths lay at 1.61 to 2.43 ns on seeds 1 to 4 (`c3fc959`). On the routed images of `296ad0b` it passed on seeds 2, 3 and 4, with the six paths at 1.82 to 3.98 ns; on seed 2 the longest kept only 0.064 ns of its setup bound, and nothing keeps a delay line compact (sixteenth routed run). Its cases run in CI; the check itself needs a routed image. |
-| Routed image | open | The image with the gearbox restart (RTL of `296ad0b`) was placed by `make -f flow/flow.mk pnr-seeds ALLOW_FAIL=1` on all four seeds side by side and routed completely with router1 on seed 4 in 12,568 s, seed 3 in 15,047 s and seed 2 in 19,979 s (run record Full image, sixteenth routed run). The band check (34,087 protected flip-flops in their bands), `tools/check_edge_restart.py` and the crossing check passed on each, each bitstream packed and no hold violation was printed; the recipe of that commit still called the old skew check, so the checks were run from `515f133` by hand with the same commands. The committed seed 1 still had 40,781 overused arcs after 20,558 s of router1 when this README was written, while seed 1 of the fifteenth run had finished in 18,982 s, so no routed image of the committed seed exists for this RTL. The image of `2af4884` routed on all four seeds in the fifteenth routed run. |
+| Routed image | open | The image with the release clock (RTL of `5293756`) is being placed and routed by `make -f flow/flow.mk pnr-seeds ALLOW_FAIL=1` on all four seeds side by side, and none had finished routing when this README was written. The restart check now needs the release clock, so it rejects the routed images of `296ad0b` (sixteenth routed run, seeds 2 to 4 routed, the committed seed 1 unfinished) and of `2af4884` (fifteenth routed run, all four seeds routed). |
 | Timing closure | target missed | The routed images of `296ad0b` (sixteenth routed run) gave clk_bunch 85.69, 85.62 and 79.14 MHz against 110 on seeds 2, 3 and 4, clk_eth_tx 100.67, 99.43 and 101.21 and rgmii_rxc 93.25, 90.76 and 89.33 against 125, clk_sdram 103.52 (met), 82.82 and 91.47 against 100, adc_clk 171.38, 154.37 and 78.63 against 100 (seed 4 by the ADC FIFO's write pointer into its Gray register, 12.72 ns), clk_control 54.23, 53.56 and 55.44 (met); the worst clk_bunch path was a bunch reset copy into the gain table's sweep counter on seed 3 (11.68 ns) and the half-cycle path into the post-mortem RAM's port enable on seed 4 (6.32 ns). The routed images of `04944e8` (fifteenth routed run) gave clk_bunch 81.63, 83.79, 84.15 and 84.55 MHz against 110 on seeds 1 to 4, clk_eth_tx 49.53, 92.50, 94.44 and 75.83 and rgmii_rxc 93.66, 87.70, 81.27 and 86.39 against 125, clk_sdram 99.68, 88.40, 84.88 and 84.08 against 100, and adc_clk 82.91 against 100 on seed 1 (a write-pointer path of the ADC FIFO, 12.06 ns) and 155.64 to 178.99 on the others. clk_control met on every seed (50.57 to 54.75). On seed 1 clk_eth_tx is set by a MAC position into a transmit buffer sweep counter at 20.19 ns. The worst clk_bunch path on seed 3 is the bunch side's voted table request into copy C of the phasor table's slot register enable across three stripes (11.88 ns, 10.41 ns of it routing), and on seeds 1, 2 and 4 the half-cycle path from a bunch reset copy into a RAM's falling-edge port enable (6.12, 5.97 and 5.91 ns). rgmii_rxc and clk_eth_tx end in a buffer port's sweep counter or slot flags fed from a MAC counter, and clk_sdram in the recorder controller's counters after the request crossing or a chunk-crossing reset. The routed banded image of the netlist of `d66b106` (fourteenth routed run) gave 85.18, 93.69, 89.77, 90.82, 56.30 and 167.14 MHz. None of these paths was pipelined. |
 | Out-of-context targets | target missed | With the coefficient words behind clock enables the front end, the filter bank and the equalizer meet 133 MHz (141.96, 140.45 and 138.43 on `2af4884`, seed 1), but the synthesizer's placement estimate is 110.56 MHz on `800ea03` (116.13 and 112.88 on seeds 2 and 3, RTL of `2e1eeff`), and router1 on seed 1 was stopped with 365 arcs left after 10,217 s, so there is no routed figure. It routed at 148.61 MHz with the rings on `856d358` and at 155.93 with the old blocks on `8a85301`, and a router2 heatmap of the same placement puts 56 % of the overuse on the coefficient copies' nets (pointer copies, stored words, write data, enables) and 32 % on the phases' products, which crowd into one area out of context. No fix was tried. The other units meet their targets on `8a85301` (Status), the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
 | Protected flip-flops | estimate exceeded | The copies hold 34,069 flip-flops on `2af4884` (33,634 on `f7081e6`, 39,739 with the rings on `170c4a1`), of which the coefficient copies take about 8,400, against the plan's estimate of about 15,000. Every stripe is filled to 29 to 50 % of its flip-flop sites (run record Full image, fourteenth routed run). Estimates are not targets. |
@@ -215,7 +218,7 @@ Failing checks that stay in CI as known misses are listed in
 | SDRAM controller | weakness | The DQ output enable is a fabric register, because an I/O-cell enable needs a BB primitive that has no model here. The read data are taken half a cycle after the CAS-latency edge, and the board delay budget for that is not derived (the testbench's model holds its output 6 ns). An sdram reset gives up the recorded data, drops CKE in a burst and leaves a row open past the part's `tRAS` maximum during the 200 us power-up wait. The FIFO's longest gap at the top level was 20.48 us against its bound of 20.48 us in `scrub_periods_long` on earlier RTL, and 17.41 us on `04944e8`. Since `84b1fe9` the phase is one-hot. A voted phase with no bit or two, which one upset can leave while the copies are a cycle apart (design review, V1), now sends every copy through one recovery (wait, PRECHARGE ALL, AUTO REFRESH, idle) since `2385c2a`, and a running recording goes on with the turn marked incomplete (row SDRAM controller recovery). `make formal-sdram` proves five properties of that recovery on the shared next-state package and fails on each of four planted faults, and the recovery before the SDRAM is ready is only proved to keep a legal phase. The single-copy SDRAM pin registers are outside the upset population (recorder page). The new next-state function was proved equal to the former one once by a SAT proof whose harness is not in the repository (recorder page, Copies of the controller). The address pipelines in every copy add 471 LUT4, 180 CCU2C and 732 flip-flops out of context on `16b534e`, where the whole image synthesizes to 44,904 LUT4 and 45,244 FF and packs into 60,009 LUT cells (71 %), and no routed run or `check-ebr-reset` has them. A campaign draw of 200 upsets over the controller's 3,642 flop bits alone (`tools/upset_campaign.py run --only '^recorder\.controller\.'`, seed 1, window of 4 turns, 2 jobs) on `16b534e` changed no sample and the 10 self-check upsets were all caught (1,222 s), but the recorder is idle in that window, so its 61 upsets in the address pipelines and 24 in the state met no read. |
 | Scrub bounds not reached at the top level | unchecked | Under traffic the Ethernet buffers' longest gaps were 143.2 us against 5.7 ms (receive) and 169.5 us against 3.6 ms (transmit) in 11.1 ms of `scrub_periods_long` on `04944e8` (RTL of `2af4884`), because the testbench host waits for every reply and the worst case needs frames at full line rate in both directions. The recorder FIFO's longest gap was 17.41 us against 20.48 us in that run (20.48 us in the long case on earlier RTL, 17.89 us in CI), and the inactive table banks 10.14 us against 11.12 us. Every other bound was reached exactly (Top-level testbench, Scrub periods). |
 | Words that hold no data | weakness | Post-mortem addresses 500 to 511 of every slot are never written while the buffer records and are read only by the frozen sweep, so upsets there build up through a long recording, and a double error that the sweep then finds raises the mute once and is written back. Table addresses 1,000 to 1,023 of each bank are never read or written. The scrub watch leaves both out. |
-| Half-cycle paths | target missed | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, the ADC FIFO level check samples the write pointer on both edges, and each copy of the gearbox sequence holds its stop in a falling-edge flop for the late release (`stop_late`, fed from the copy's own `stop_early`). In the routed images of seeds 1, 2 and 4 of the fifteenth routed run the worst clk_bunch path is such a half-cycle path, from a bunch reset copy into the front-end table's, a history RAM's or the post-mortem RAM's port enable (6.12 ns, 81.63 MHz, 5.97 ns, 83.79 MHz, and 5.91 ns, 84.55 MHz), as it was in the fourteenth (5.87 ns into a history RAM) and the twelfth (65.19 MHz). |
+| Half-cycle paths | target missed | Port A's enable of every bunch-domain RAM comes from a falling-edge flop, the ADC FIFO level check samples the write pointer on both edges, and each copy of the gearbox sequence holds its stop in a falling-edge flop of the 200 MHz release clock for the falling-edge release (`stop_late`, fed from the copy's own `stop_early`, 2.27 ns at the release clock's constraint). In the routed images of seeds 1, 2 and 4 of the fifteenth routed run the worst clk_bunch path is such a half-cycle path, from a bunch reset copy into the front-end table's, a history RAM's or the post-mortem RAM's port enable (6.12 ns, 81.63 MHz, 5.97 ns, 83.79 MHz, and 5.91 ns, 84.55 MHz), as it was in the fourteenth (5.87 ns into a history RAM) and the twelfth (65.19 MHz). |
 | ADC FIFO latency change | target missed | Since `da34910` each read-side copy of the FIFO level check also keeps a band of the sums seen since the read started (specification, section Fiducial). A lost or extra ADC edge then mutes within 9 cycles at any ADC phase, also when it falls in the cycle in which the drifting ADC edge passes a sampling point, except at the first such passage since the read started, and a one-cycle read stall mutes within 5. In `latency_slip_crossing` 8 of 22 such slips muted only after 1,009 cycles on the RTL of `5569e6d` and none did on `da34910`. A slip in the cycle of the ADC edge's first passage through a sampling point since the read started is still seen only at the next marker, up to 1,014 cycles plus the mute path `G` (1,014 measured in `latency_slip_first_crossing`, which checks the next marker and not the one-turn limit). So is a phase step of half a cycle or more that leaves the sum in the band, because the ADC edge also crosses a sampling point (specification, section Fiducial). An ADC clock that swings across its sampling point, as in the top-level cases, passes it long before ready. The top-level cases `adc_slip_lost_rising`, `adc_slip_lost_falling`, `adc_slip_extra_rising` and `adc_slip_extra_falling`, written from the specification against the RTL of `5569e6d`, where `amp_enable` fell 10,110 to 10,139 ns after the slip, pass on the merged RTL of `f1548ea` (85.0 to 93.5 ns), and so do their controls `adc_slip_lost_clear` and `adc_slip_extra_clear` (92.5 and 86.0 ns). The ADC edge may now drift through only one of the two sampling points, which an ADC phase within 2 ns of its value at acquisition always meets, and a drift through both mutes once with cause 3 (`latency_drift_limit`). `make test-timing` gave 21 passed on `53b26f9`, `make test-lib` 20 passed on `b03fae2`, `make campaign-short` on `94344e5` gave 240 of 240 upsets without a changed sample and the self-check 10 of 10 (its population of 35,331 flop bits takes in the band registers, but this draw hit none of them), and `make test-datapath` 71 passed and `make test-top TOP_JOBS=2 TOP_BUILD_JOBS=2` 44 passed with the listed miss `recorder_long_rate` on `da34910`, whose RTL `53b26f9` keeps. `make implementation` on `53b26f9` synthesized and packed the image (44,514 LUT4, 44,421 flip-flops, 59,303 LUT cells or 70 %). Out of context the FIFO's read clock routes at 153.49 MHz (155.91 before) and `lfb_timing` at 142.69 MHz, but the band logic has not been timed in the placed image, and the library page still describes the step check alone. |
 | Session register after an eth_tx reset | weakness | The register bank still clears its copy of the session on an eth_tx reset, so `session` reads 0 while the engine keeps the session open, until the next open. |
 | MAC state copies | open | The receive MAC's state copies are restarted by every frame rather than repaired from the other copies, so the copy-and-repair form of the plan is not there yet. |
@@ -236,7 +239,7 @@ Failing checks that stay in CI as known misses are listed in
 | Fiducial phase | constraint | The fiducial must stay clear of the setup and hold window of both the ADC and the bunch clock (bunch timing page). |
 | ADC clock phase | constraint | The ADC capture closes its timing budget only with an ADC whose clock edges come with its data transitions, because `adc_clk` reaches the IDDRX1F through the primary network and the data inputs have no delay (datapath page, ADC capture, Input timing budget). With a centred clock, as the testbench drives it, hold fails over most of the assumed insertion range. The ADC, board and clock-insertion figures are assumed. |
 | DAC sampling point | constraint | `dac_clk` leaves with its edges on the data transitions, so the DAC must take each bit half a slot after the clock edge, and bits 13:11 in bank 2 keep less margin than bits 10:0 because of the skew between the edge clocks of the two banks (DAC end page, Output timing budget). The converter, board and bank-skew figures are assumed. |
-| Edge-clock restart | open | The restart no longer rests on the phase of the release: one buffer clocks both banks, and the replica check repairs a restart on the wrong edge (DAC end page, Gearbox resynchronization). It rests instead on an assumption no document here states for the ODDRX2F, that a CLKDIVF and an ODDRX2F released from reset with their edge clock stopped start on the same first edge (design review, G3), and the models follow it. A replica that never agrees repeats the sequence without end and names no cause (G5). The stop now passes two LUT levels, which relies on a LUT not glitching when one input changes and its output does not (G6). The skew between the banks' edge clocks, now one of them through the neighbour connection, is still the DAC end page's assumed 0.30 ns. `tools/check_edge_restart.py` replaces the skew check in `make pnr`; it passed on the routed images of `296ad0b` on seeds 2, 3 and 4, where nextpnr put the buffer in ECLKSYNC0 of bank 3 and fed bank 2 through the neighbour connection, and it has not run on the committed seed, which was still routing. |
+| Edge-clock restart | open | The restart no longer rests on the phase of the release: one buffer clocks both banks, the replica check finds a restart on the wrong edge, and the retry steps through four releases from the release clock (DAC end page, Gearbox resynchronization). The bound of four rounds rests on an assumed sampling window of the ECLKSYNCB's STOP (0.5 ns) and an assumed rest of the two release kinds' delay difference (0.5 ns, the release clock's duty-cycle error and the clock-to-output difference), beside the routed part that `tools/check_edge_restart.py` bounds at 1.0 ns from nextpnr's arrivals, which leave out the clock network (design review, G8). That bound is conservative: one slow copy fails it although the vote would hide it. The restart also rests on an assumption no document here states for the ODDRX2F, that a CLKDIVF and an ODDRX2F released from reset with their edge clock stopped start on the same first edge (G3), and the models follow it. A replica that never agrees repeats the sequence without end and names no cause (G5). The stop passes two LUT levels, which relies on a LUT not glitching when one input changes and its output does not (G6). The skew between the banks' edge clocks, one of them through the neighbour connection, is still the DAC end page's assumed 0.30 ns. With no sampling window in the model, `restart_skew` never reaches the falling-edge releases, so a delay on that path is exercised only in its part with the window, and the unscrubbed phase is caught by `restart_upset` alone. |
 | Double errors written back | weakness | A word with a double error is written back with its data as read, so it then reads as done with damaged data. A table word must be reloaded by the host (inactive bank, swap) before a re-arm, and a post-mortem word found by the sweep is known only from `double_post_mortem` (specification, section Double errors). A double error is reported a second time if its write-back is dropped by a swap, by a change of slot owner or by a second double error found while one waits, or if a host read meets it within three cycles of the finding read; in the frame buffers a cached reply repeated before the sweep reaches the byte reports it again. History words have no write-back and report up to 16 times in 160 us. Out of context the front end fell from 156.81 to 141.96 and the equalizer from 155.23 to 138.43 MHz (seed 1, target 133), the post-mortem buffer rose to 150.47 and the recorder FIFO's read side fell to 159.31 MHz. |
 | Buffer double-error cases | weakness | `double_rx_buffer`, `double_tx_buffer` and `counters_double_buffers` still put the spoiled buffer word back after its first read, which now races the buffer port's own write-back. They pass because the put-back lands first; a put-back after the write-back would plant a new double error. |
 | Band check for copy A | weakness | Copy A alone keeps the error counters' repair watch, so the band check accepts copy A with more flip-flops than copies B and C (6 in `timing.acquire`, 1 in `recorder.controller`) and cannot find a copy A flip-flop lost in synthesis where the watch hides it (design review, F1). |
