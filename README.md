@@ -145,7 +145,7 @@ commits change only this README and the run records.
 | Refusals counted, interlock cause, fine-trim crossing, gearbox controls | the register engine flags its own refusals to the bank (`refused_engine`: `refused_count` unchanged across an open with two operations and two refused long reads on `d66b106`, +2, +1 and +1 on `2af4884`); the interlock synchronizer resets to the inactive level (`rf_loss_causes`: `mute_cause` 0x143 on `d66b106`, 0x103 now); the DAC end takes its fine trim through one two-stage synchronizer per copy (`trim_crossing` in `test-dac`: trim taken at the first bunch edge after the change on `d66b106`, at the third now); each copy's gearbox stop, reset and running are registered before the vote (`make check-gearbox-controls`, in CI through `implementation`, and `check-gearbox-controls-cases`: 17 of 17 gearbox RST and STOP inputs rejected on `d66b106`, all accepted now). Every test was written from the specification by an engineer who did not write the fix |
 | Gearbox restart on one buffer with a phase check and releases from the release clock | `test-dac` on `faba388` (RTL of `5293756`), cases written from the DAC end page by an engineer who did not write the RTL: `restart_sweep` (40 stop arrivals 0 to 9.75 ns after the release, each divider phase, 20 right and 20 wrong first rounds, every sequence within two rounds, every release on a release-clock edge of its kind, the two rounds of one kind 5 ns apart modulo 10 ns, the stream bit-exact), `restart_window` (0.5 ns window, 18 sequences, at most 4 rounds, 7 needing the falling-edge release), `restart_skew` (0.05 and 0.3 ns planted on the falling-edge path and 0.3 ns on the rising-edge path, 600 sequences within two rounds; 1.0 ns with the window, within four), `restart_upset` (1,470 sequences with one copy's attempt, replica result, release flip-flop, phase or synchronizer bit flipped, releases unchanged); on the RTL of `9e1ba67` `restart_skew` fails with 13 sequences that never end; `test-dac-mutants` caught 14 of 14, among them the attempt held at 0, the falling-edge release never used, the release without its phase and the phase left unscrubbed; `tools/check_edge_restart.py` as of `472c65b` rejects the routed two-buffer image of `04944e8`, seed 4 of the routed image of `296ad0b` ("CLKOS of EHXPLLL clocks.rf_pll is not enabled"), the clocks and DAC end routed with the RTL of `9e1ba67`, and 37 bad cases in `check-edge-restart-cases`; on the clocks and DAC end routed alone the routed part of the release delay difference was within -0.546 to +0.620 ns against 1.0 and the replica check's paths within their `phase` bound on seeds 1 to 4 (run record Clock crossings, section Release clock) |
 | DAC samples at the pins match the model over full turns | top-level case `basic`: 20 full turns after the history filled, with a coefficient swap and register traffic |
-| Full-length top-level cases | `make test-top-long TOP_JOBS=4` on `1cb3364` (RTL of `296ad0b`): `full_turns` (13,795 checks, 302 s), `rf_loss_all` (7,546 checks, 177 s), `scrub_periods_long` (11,366 checks, 329 s, recorder FIFO scrub gap 17.41 us) and `recorder_long_wrapped` (101,165 checks, 9,994 s) passed; on `04944e8` (RTL of `2af4884`): `full_turns` (13,795 checks, 256 s), `rf_loss_all` (7,546 checks, 155 s), `scrub_periods_long` (11,366 checks, 302 s) and `recorder_long_wrapped` (101,165 checks, 9,032 s, the recorder wrapped once and read back across the wrap) all passed |
+| Full-length top-level cases | `make test-top-long` on `5293756`: `full_turns` (13,795 checks, 301 s), `rf_loss_all` (7,546 checks, 159 s), `scrub_periods_long` (11,366 checks, 369 s) and `recorder_long_wrapped` (101,165 checks, 10,188 s) passed; on `1cb3364` (RTL of `296ad0b`): `full_turns` (13,795 checks, 302 s), `rf_loss_all` (7,546 checks, 177 s), `scrub_periods_long` (11,366 checks, 329 s, recorder FIFO scrub gap 17.41 us) and `recorder_long_wrapped` (101,165 checks, 9,994 s) passed; on `04944e8` (RTL of `2af4884`): `full_turns` (13,795 checks, 256 s), `rf_loss_all` (7,546 checks, 155 s), `scrub_periods_long` (11,366 checks, 302 s) and `recorder_long_wrapped` (101,165 checks, 9,032 s, the recorder wrapped once and read back across the wrap) all passed |
 | Records of the post-mortem buffer and the recorder match the model at the pins, 200 MB/s kept through refresh | top-level cases `post_mortem`, `recorder`, `recorder_rate`, `readout_rate` and `record_resets`: every word read back equals the model's front-end result of its bunch and turn; in `recorder_rate` 25 turns are whole in the SDRAM model, 12,500 words in 249.2 us (200.7 MB/s) over 116 bursts and 32 refreshes |
 | Scrub periods of every RAM within their bounds | top-level case `scrub_periods` and its long version: active banks 10.0 us, inactive banks 10.1 us (20.2 us before the table kept a bucket displaced by a host access), history 160.0 us, Ethernet buffers idle 32.8 and 122.9 us, post-mortem 320.0 us recording and 167.3 us frozen with 448 host reads, recorder FIFO 20.48 us, each at its bound; error counters 1.500 us against 1.5 us in `scrub_periods` on `429f0fd` |
 | Pin-to-pin latency at coarse trim 2 below 2 us | top-level case `latency` on `a288a99`: 647.5 ns from the ADC pins to the burst centre (first DAC sample 600.0 ns) |
