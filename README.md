@@ -90,8 +90,8 @@ the two kinds assumed, every resynchronization ends within four rounds
 `restart_skew` plants a delay between one release flip-flop and its copy's
 OR, and all 600 sequences without a window end within two rounds on the right
 edge, while on the previous RTL (`9e1ba67`) 13 of them never end.
-No routed image of `5293756` had finished when this README was written
-(known issues, Routed image).
+No routed image of `5293756` had finished when this README was written;
+the committed seed 1 was nearest (known issues, Routed image).
 
 Each copy cell is fenced into the nearest stripe of its own band from the
 first placement, with the DSP and EBR rows as guards, and a carry chain now
@@ -201,7 +201,7 @@ Failing checks that stay in CI as known misses are listed in
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
 | Clock crossings | failing check | `tools/check_crossings.py` (`make check-crossings`, and in `make pnr` since `ce37f01`) finds every clocked input of the routed image reached from another clock domain, requires it in `constraints/crossings.txt` under its row of a clock crossings table, and bounds its routed arrival by the kind of endpoint: one period of the faster clock for a synchronizer's first stage or a Gray pointer bit, two receiving periods for a payload held under a request, toggle or FIFO pointer, one receiving period for a reset release (specification, Routed bound). On the routed images of `04944e8` it found 4,227 crossing endpoints (4,095 distinct, the same on every seed) and none unlisted, the fine trim's synchronizer among them (0.92 to 1.52 ns against 9.09 ns). It passed on seeds 1, 2 and 4 and failed on seed 3, where the release of the power-on reset reaches copies B and C of the eth_tx reset synchronizer at 8.07 to 8.18 ns against 8.0 ns. It does not cover paths from pins, the control inputs of the clock cells or the inside of the dual-clock block RAMs, and it does not require a register straight before a synchronizer (run records Clock crossings of the fourteenth routed image and Full image, fifteenth routed run). The replica check's two flip-flops per copy cross between `clk_replica` and `clk_bunch` with no synchronizer under a `phase` bound, latest arrival at most 4.045 ns and earliest later than 0.732 ns with an assumed skew of 0.5 ns (specification, Routed bound). On the clocks and DAC end routed alone, without the delay lines, it failed the hold bound on seed 2 (0.719 ns); with three kept LUT4s on each path (`296ad0b`) the six paths lay at 1.61 to 2.43 ns on seeds 1 to 4 (`c3fc959`). On the routed images of `296ad0b` it passed on seeds 2, 3 and 4, with the six paths at 1.82 to 3.98 ns; on seed 2 the longest kept only 0.064 ns of its setup bound, and nothing keeps a delay line compact (sixteenth routed run). Its cases run in CI; the check itself needs a routed image. |
-| Routed image | open | The image with the release clock (RTL of `5293756`) is being placed and routed by `make -f flow/flow.mk pnr-seeds ALLOW_FAIL=1` on all four seeds side by side, and none had finished routing when this README was written. The restart check now needs the release clock, so it rejects the routed images of `296ad0b` (sixteenth routed run, seeds 2 to 4 routed, the committed seed 1 unfinished) and of `2af4884` (fifteenth routed run, all four seeds routed). |
+| Routed image | open | The image with the release clock (RTL of `5293756`) was placed by `make -f flow/flow.mk pnr-seeds ALLOW_FAIL=1` on all four seeds side by side, and none had finished routing when this README was written: the committed seed 1 had 19,877 arcs left after 15,508 s of router1 and seeds 2 to 4 had 67,147, 50,178 and 35,358 (run record Full image, seventeenth routed run). So no routed image of this RTL exists yet, and its band, restart-structure, crossing and routed-log checks have not run on one. The restart check now needs the release clock, so it rejects the routed images of `296ad0b` (sixteenth routed run, seeds 2 to 4 routed, the committed seed 1 unfinished) and of `2af4884` (fifteenth routed run, all four seeds routed). |
 | Timing closure | target missed | The routed images of `296ad0b` (sixteenth routed run) gave clk_bunch 85.69, 85.62 and 79.14 MHz against 110 on seeds 2, 3 and 4, clk_eth_tx 100.67, 99.43 and 101.21 and rgmii_rxc 93.25, 90.76 and 89.33 against 125, clk_sdram 103.52 (met), 82.82 and 91.47 against 100, adc_clk 171.38, 154.37 and 78.63 against 100 (seed 4 by the ADC FIFO's write pointer into its Gray register, 12.72 ns), clk_control 54.23, 53.56 and 55.44 (met); the worst clk_bunch path was a bunch reset copy into the gain table's sweep counter on seed 3 (11.68 ns) and the half-cycle path into the post-mortem RAM's port enable on seed 4 (6.32 ns). The routed images of `04944e8` (fifteenth routed run) gave clk_bunch 81.63, 83.79, 84.15 and 84.55 MHz against 110 on seeds 1 to 4, clk_eth_tx 49.53, 92.50, 94.44 and 75.83 and rgmii_rxc 93.66, 87.70, 81.27 and 86.39 against 125, clk_sdram 99.68, 88.40, 84.88 and 84.08 against 100, and adc_clk 82.91 against 100 on seed 1 (a write-pointer path of the ADC FIFO, 12.06 ns) and 155.64 to 178.99 on the others. clk_control met on every seed (50.57 to 54.75). On seed 1 clk_eth_tx is set by a MAC position into a transmit buffer sweep counter at 20.19 ns. The worst clk_bunch path on seed 3 is the bunch side's voted table request into copy C of the phasor table's slot register enable across three stripes (11.88 ns, 10.41 ns of it routing), and on seeds 1, 2 and 4 the half-cycle path from a bunch reset copy into a RAM's falling-edge port enable (6.12, 5.97 and 5.91 ns). rgmii_rxc and clk_eth_tx end in a buffer port's sweep counter or slot flags fed from a MAC counter, and clk_sdram in the recorder controller's counters after the request crossing or a chunk-crossing reset. The routed banded image of the netlist of `d66b106` (fourteenth routed run) gave 85.18, 93.69, 89.77, 90.82, 56.30 and 167.14 MHz. None of these paths was pipelined. |
 | Out-of-context targets | target missed | With the coefficient words behind clock enables the front end, the filter bank and the equalizer meet 133 MHz (141.96, 140.45 and 138.43 on `2af4884`, seed 1), but the synthesizer's placement estimate is 110.56 MHz on `800ea03` (116.13 and 112.88 on seeds 2 and 3, RTL of `2e1eeff`), and router1 on seed 1 was stopped with 365 arcs left after 10,217 s, so there is no routed figure. It routed at 148.61 MHz with the rings on `856d358` and at 155.93 with the old blocks on `8a85301`, and a router2 heatmap of the same placement puts 56 % of the overuse on the coefficient copies' nets (pointer copies, stored words, write data, enables) and 32 % on the phases' products, which crowd into one area out of context. No fix was tried. The other units meet their targets on `8a85301` (Status), the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
 | Protected flip-flops | estimate exceeded | The copies hold 34,069 flip-flops on `2af4884` (33,634 on `f7081e6`, 39,739 with the rings on `170c4a1`), of which the coefficient copies take about 8,400, against the plan's estimate of about 15,000. Every stripe is filled to 29 to 50 % of its flip-flop sites (run record Full image, fourteenth routed run). Estimates are not targets. |
