@@ -6,7 +6,9 @@ LPF        := constraints/lfb.lpf
 BANDS      := constraints/bands.py
 BAND_REPAIR := constraints/band_repair.py
 DEVICE     := --85k --package CABGA554 --speed 8
-PNR_SEED   := 1
+# Seed 4 routed first on the sixteenth and seventeenth routed runs, and seed 1
+# had not finished after 20,558 s on the sixteenth
+PNR_SEED   := 4
 # static placer (run records Full image, first and second routed run) and
 # router1, which got much further than router2 (fifth and sixth routed run)
 PLACER     ?= static

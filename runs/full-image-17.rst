@@ -54,55 +54,104 @@ Placement and routing
 ``make -f flow/flow.mk pnr-seeds ALLOW_FAIL=1`` ran all four seeds side by
 side from the committed files of ``5293756``, both placement steps, and the
 second placement finished on every seed. nextpnr promoted ``clk_release`` to
-a global on every seed and estimated it at 228.62 MHz after placement on
-seed 1 (220 MHz constraint). Routing started about 30 minutes after the run.
+a global on every seed. Seed 4 routed completely, and the checks were run on
+it from ``b8c4118`` with the commands of ``make pnr``::
 
-.. list-table:: Four seeds of ``5293756``, router1 after 15,300 to 15,500 s
+    band repair: 38 of 38 stray flip-flops moved
+    Info: Routing 253681 arcs.
+    Info: Routing complete.
+    Info: Router1 time 21447.92s
+    check_bands: PASS, 180 copy instances in three copies, 34114 protected flip-flops in their bands
+    check-edge-restart: release clock net clk_release from CLKOS of EHXPLLL clocks.rf_pll at X124/Y94/EHXPLL_LR,
+      DIV 3, CPHASE 2, FPHASE 0, TRIM_POL RISING, TRIM_DELAY 0 as on CLKOP, on a global through DCCA ...
+    check-edge-restart: arrival at STOP from its own launching edge, 5.192 to 5.502 ns from the rising edge,
+      5.086 to 5.389 ns from the falling edge
+    check-edge-restart: routed part of D (falling minus rising) lies in [-0.416, +0.197] ns, bound 1.000 ns
+    check-edge-restart: PASS
+    bunch      release            9         0         0     1.149     4.545     3.396
+    bunch      replica            3         0         0     1.903     4.045     1.024
+    replica    bunch              3         0         0     2.740     4.045     1.305
+    check-crossings: PASS
+
+``ecppack`` packed the bitstream and no hold violation was printed. The
+release flip-flops sit in their copies' stripes, so the stop reaches the
+buffer after about 5.2 to 5.5 ns, which the design does not need to bound;
+the two kinds differ by at most 0.42 ns of routing. The replica check's paths
+lay at 1.76 to 2.74 ns against 0.732 and 4.045 ns.
+
+Since seed 4 routed first on this run and on the sixteenth, and seed 1 had
+not finished after 20,558 s on the sixteenth, ``flow/flow.mk`` now commits
+seed 4 (``make pnr`` and ``make check-crossings`` use it).
+
+.. list-table:: Four seeds of ``5293756``
    :header-rows: 1
 
    * - Seed
      - Wire length
      - Strays moved
-     - Arcs left to route
+     - Router1
+     - clk_bunch
+     - eth_tx, rgmii_rxc
+     - sdram
+     - control, adc, release
+     - Checks
    * - 1
      - 682,791
      - 69
-     - 19,877 after 15,508 s
+     - 585 arcs left after 21,841 s, still routing
+     -
+     -
+     -
+     -
+     - not run
    * - 2
      - 681,732
      - 62
-     - 67,147 after 15,434 s
+     - 33,558 arcs left after 21,731 s, still routing
+     -
+     -
+     -
+     -
+     - not run
    * - 3
      - 664,484
      - 48
-     - 50,178 after 15,329 s
+     - 23,054 arcs left after 21,717 s, still routing
+     -
+     -
+     -
+     -
+     - not run
    * - 4
      - 654,230
      - 38
-     - 35,358 after 15,358 s
+     - all arcs, 21,448 s
+     - 85.46
+     - 93.58, 89.93
+     - 92.74
+     - 53.74, 166.31, 345.54
+     - band, restart and crossing checks passed, no hold violation
 
-Seed 1, the committed seed, leads. On the sixteenth run seed 4 went from
-30,000 arcs left to the end in about 4,300 s and seed 3 in about 5,000 s; seed
-1 here has slowed to about 4,000 arcs per 1,000 s.
+The worst clk_bunch path on seed 4 is the half-cycle path from a bunch reset
+copy into the gain table RAM's falling-edge read enable (5.85 ns). clk_release
+meets its 220 MHz constraint at 345.54 MHz.
 
 .. image:: full-image-17.png
 
-The image shows the first placement of seed 1, before the copy fences
-(tools/placement_png.py on ``unfenced.json``): copies A, B and C in red, green
-and blue, other logic grey. No seed had a routed placement when this record
-was written.
+The image shows seed 4 (tools/placement_png.py): copies A, B and C in red,
+green and blue in their stripes, other logic grey.
 
 What failed or went unchecked
 -----------------------------
 
-- No seed had finished routing when this record was written, so the band,
-  restart-structure, crossing and routed-log checks have not run on any
-  routed image of ``5293756``, no bitstream is packed and no timing figure of
-  this RTL is routed. The rule that the committed seed routes is not met for
-  this RTL yet.
-- The restart check ran on the clocks and DAC end routed alone (run record
-  Clock crossings, section Release clock), placed without bands.
-- The sampling window of the ECLKSYNCB and the rest of the delay difference
-  of the two release kinds are assumed (DAC end page, Restart of the gearbox
-  edge clock; design review, G8).
+- Seed 4 misses clk_bunch, clk_sdram, clk_eth_tx and rgmii_rxc, so
+  ``check_pnr_log.py --routed`` fails on it (README, Timing closure). None of
+  these paths was pipelined.
+- Seeds 1 to 3 had not finished routing when this record was written
+  (585, 33,558 and 23,054 arcs left after about 21,800 s), so their checks have not run.
+- The routed part of ``D`` comes from nextpnr's arrivals, which leave out the
+  clock network, and the sampling window and the rest of ``D`` are assumed
+  (DAC end page, Restart of the gearbox edge clock; design review, G8).
+- The replica check's bound rests on the assumed skew of 0.5 ns and on the
+  replica starting on the gearboxes' edge (design review, G3 and G4).
 - No hardware was run.
