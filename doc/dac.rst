@@ -46,7 +46,7 @@ The ODDRX2F gearboxes must start on a known edge of their edge clock. One
 ECLKSYNCB (``clocks.edge_sync_gearbox``) clocks all fifteen, its own bank
 directly and the other through the neighbour connection, so both banks stop
 and restart on the same edge. nextpnr picks the buffer's bank from its loads,
-ECLKSYNC0 of bank 3 on the routed image of ``296ad0b``. The timing unit requests a
+ECLKSYNC0 of bank 3 on the routed images of ``296ad0b`` and ``5293756``. The timing unit requests a
 resynchronization in the 32nd cycle after every bunch reset, and the DAC end
 runs a sequence of ``GEARBOX_SEQUENCE`` (32) steps counted in three copies.
 Each copy's step is decoded into running, stop and reset and registered in
@@ -274,7 +274,9 @@ sampling window of width ``w`` holds the arrivals of both pairs only when
      - 2.0
      -
 
-The figures leave 0.5 ns between the largest ``|D|`` and the limit.
+The figures leave 0.5 ns between the largest ``|D|`` and the limit. On the
+routed image of ``5293756`` (seed 4, run record Full image, seventeenth routed
+run) the routed part lay within -0.416 to +0.197 ns.
 
 ``tools/check_edge_restart.py`` reads the routed netlist and fails unless one
 ECLKSYNCB alone has a STOP that is not constant, its output clocks all fifteen

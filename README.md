@@ -123,7 +123,8 @@ full upset campaign and the long top-level cases, gave 753 passed, 0 failed
 and 0 known misses in 1,115 s, with `test-dac` 14 of 14 (54 s), `test-top`
 57 of 57 (817 s), `campaign-short` 240 of 240 upsets without a changed sample
 and the self-check 10 of 10 (995 s) and `mutants` 9 of 9 (635 s). Later
-commits change only this README and the run records.
+commits change only this README, the run records, the DAC end page's routed
+figures and the committed seed in `flow/flow.mk`, which no CI target uses.
 
 ### Met
 
