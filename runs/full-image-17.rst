@@ -98,16 +98,17 @@ seed 4 (``make pnr`` and ``make check-crossings`` use it).
    * - 1
      - 682,791
      - 69
-     - 585 arcs left after 21,841 s, still routing
-     -
-     -
-     -
-     -
-     - not run
+     - all arcs, 22,078 s
+     - 87.66
+     - 96.33, 71.66
+     - 99.15
+     - 52.61, 154.30, 265.96
+     - band and restart checks passed (routed ``D`` -0.609 to +0.949 ns),
+       crossing check failed on one reset release, no hold violation
    * - 2
      - 681,732
      - 62
-     - 33,558 arcs left after 21,731 s, still routing
+     - 31,393 arcs left after 22,111 s, still routing
      -
      -
      -
@@ -116,7 +117,7 @@ seed 4 (``make pnr`` and ``make check-crossings`` use it).
    * - 3
      - 664,484
      - 48
-     - 23,054 arcs left after 21,717 s, still routing
+     - 22,778 arcs left after 22,068 s, still routing
      -
      -
      -
@@ -147,8 +148,13 @@ What failed or went unchecked
 - Seed 4 misses clk_bunch, clk_sdram, clk_eth_tx and rgmii_rxc, so
   ``check_pnr_log.py --routed`` fails on it (README, Timing closure). None of
   these paths was pipelined.
-- Seeds 1 to 3 had not finished routing when this record was written
-  (585, 33,558 and 23,054 arcs left after about 21,800 s), so their checks have not run.
+- Seed 1 routed after 22,078 s, ten minutes after seed 4. Its crossing
+  check failed on one reset release, the bunch reset copy A into the
+  recorder FIFO's read-side reset synchronizer on the sdram clock, at 10.370 ns
+  against 10.000 ns, and its routed ``D`` interval reached +0.949 ns, 0.051 ns
+  inside the bound of 1.0 ns. Seeds 2 and 3 had 31,393 and 22,778 arcs left
+  after about 22,100 s when this record was written, so their checks have
+  not run.
 - The routed part of ``D`` comes from nextpnr's arrivals, which leave out the
   clock network, and the sampling window and the rest of ``D`` are assumed
   (DAC end page, Restart of the gearbox edge clock; design review, G8).

@@ -204,7 +204,7 @@ Failing checks that stay in CI as known misses are listed in
 |---|---|---|
 | SDRAM controller recovery | weakness | Since `2385c2a` a voted phase that is not one-hot puts both interleaved state chains through one recovery, so PRECHARGE ALL and AUTO REFRESH go out once, and the recording goes on. The six `sdram_phase_recovery` cases of `test-recorder`, written from the rule by an engineer who did not write the recovery (design review, V1), failed on the first recovery of `487d08c` (`tWR` with one chain spoiled, a doubled PRECHARGE ALL and AUTO REFRESH with both, and a stopped recording) and pass now. With the recorder stopped and one chain spoiled, a host read ending in the cycle of the vote is answered twice and a stream chunk whose last word is issued then never ends (no test). `recorder_status` bit 3 shows the recovery's turn incomplete only while it is the newest, and the six cases accept either value of it. The SAT proof covers the phase, not the pin commands, and the pin words of the voted cycle and the one before can be garbled. |
 | Clock crossings | failing check | `tools/check_crossings.py` (`make check-crossings`, and in `make pnr` since `ce37f01`) finds every clocked input of the routed image reached from another clock domain, requires it in `constraints/crossings.txt` under its row of a clock crossings table, and bounds its routed arrival by the kind of endpoint: one period of the faster clock for a synchronizer's first stage or a Gray pointer bit, two receiving periods for a payload held under a request, toggle or FIFO pointer, one receiving period for a reset release (specification, Routed bound). On the routed images of `04944e8` it found 4,227 crossing endpoints (4,095 distinct, the same on every seed) and none unlisted, the fine trim's synchronizer among them (0.92 to 1.52 ns against 9.09 ns). It passed on seeds 1, 2 and 4 and failed on seed 3, where the release of the power-on reset reaches copies B and C of the eth_tx reset synchronizer at 8.07 to 8.18 ns against 8.0 ns. It does not cover paths from pins, the control inputs of the clock cells or the inside of the dual-clock block RAMs, and it does not require a register straight before a synchronizer (run records Clock crossings of the fourteenth routed image and Full image, fifteenth routed run). The replica check's two flip-flops per copy cross between `clk_replica` and `clk_bunch` with no synchronizer under a `phase` bound, latest arrival at most 4.045 ns and earliest later than 0.732 ns with an assumed skew of 0.5 ns (specification, Routed bound). On the clocks and DAC end routed alone, without the delay lines, it failed the hold bound on seed 2 (0.719 ns); with three kept LUT4s on each path (`296ad0b`) the six paths lay at 1.61 to 2.43 ns on seeds 1 to 4 (`c3fc959`). On the routed images of `296ad0b` it passed on seeds 2, 3 and 4, with the six paths at 1.82 to 3.98 ns; on seed 2 the longest kept only 0.064 ns of its setup bound, and nothing keeps a delay line compact (sixteenth routed run). Its cases run in CI; the check itself needs a routed image. |
-| Routed image | open | The image with the release clock (RTL of `5293756`) was placed by `make -f flow/flow.mk pnr-seeds ALLOW_FAIL=1` on all four seeds side by side. Seed 4 routed completely with router1 in 21,448 s; the band check (34,114 protected flip-flops in their bands), `tools/check_edge_restart.py` (routed part of `D` -0.416 to +0.197 ns) and the crossing check passed, the bitstream packed and no hold violation was printed (run record Full image, seventeenth routed run). Seeds 1 to 3 had 585, 33,558 and 23,054 arcs left after about 21,800 s when this README was written. Seed 4 routed first on this run and on the sixteenth, and seed 1 had not finished after 20,558 s on the sixteenth, so `flow/flow.mk` now commits seed 4 (`PNR_SEED`). The restart check now needs the release clock, so it rejects the routed images of `296ad0b` (sixteenth routed run) and of `2af4884` (fifteenth). |
+| Routed image | open | The image with the release clock (RTL of `5293756`) was placed by `make -f flow/flow.mk pnr-seeds ALLOW_FAIL=1` on all four seeds side by side. Seed 4 routed completely with router1 in 21,448 s; the band check (34,114 protected flip-flops in their bands), `tools/check_edge_restart.py` (routed part of `D` -0.416 to +0.197 ns) and the crossing check passed, the bitstream packed and no hold violation was printed (run record Full image, seventeenth routed run). Seed 1 routed in 22,078 s: its band and restart checks passed (routed `D` -0.609 to +0.949 ns, 0.051 ns inside the bound), and its crossing check failed on one reset release, bunch reset copy A into the recorder FIFO's read-side reset synchronizer at 10.370 ns against 10.000 (clk_bunch 87.66, clk_sdram 99.15 MHz). Seeds 2 and 3 had 31,393 and 22,778 arcs left after about 22,100 s when this README was written. Seed 4 routed first on this run and on the sixteenth, and seed 1 had not finished after 20,558 s on the sixteenth, so `flow/flow.mk` now commits seed 4 (`PNR_SEED`). The restart check now needs the release clock, so it rejects the routed images of `296ad0b` (sixteenth routed run) and of `2af4884` (fifteenth). |
 | Timing closure | target missed | The routed image of `5293756` on seed 4 (seventeenth routed run) gave clk_bunch 85.46 MHz against 110, clk_eth_tx 93.58 and rgmii_rxc 89.93 against 125, clk_sdram 92.74 against 100, and met clk_control (53.74), adc_clk (166.31) and clk_release (345.54 against 220); its worst clk_bunch path is the half-cycle path from a bunch reset copy into the gain table RAM's read enable (5.85 ns). The routed images of `296ad0b` (sixteenth routed run) gave clk_bunch 85.69, 85.62 and 79.14 MHz against 110 on seeds 2, 3 and 4, clk_eth_tx 100.67, 99.43 and 101.21 and rgmii_rxc 93.25, 90.76 and 89.33 against 125, clk_sdram 103.52 (met), 82.82 and 91.47 against 100, adc_clk 171.38, 154.37 and 78.63 against 100 (seed 4 by the ADC FIFO's write pointer into its Gray register, 12.72 ns), clk_control 54.23, 53.56 and 55.44 (met); the worst clk_bunch path was a bunch reset copy into the gain table's sweep counter on seed 3 (11.68 ns) and the half-cycle path into the post-mortem RAM's port enable on seed 4 (6.32 ns). The routed images of `04944e8` (fifteenth routed run) gave clk_bunch 81.63, 83.79, 84.15 and 84.55 MHz against 110 on seeds 1 to 4, clk_eth_tx 49.53, 92.50, 94.44 and 75.83 and rgmii_rxc 93.66, 87.70, 81.27 and 86.39 against 125, clk_sdram 99.68, 88.40, 84.88 and 84.08 against 100, and adc_clk 82.91 against 100 on seed 1 (a write-pointer path of the ADC FIFO, 12.06 ns) and 155.64 to 178.99 on the others. clk_control met on every seed (50.57 to 54.75). On seed 1 clk_eth_tx is set by a MAC position into a transmit buffer sweep counter at 20.19 ns. The worst clk_bunch path on seed 3 is the bunch side's voted table request into copy C of the phasor table's slot register enable across three stripes (11.88 ns, 10.41 ns of it routing), and on seeds 1, 2 and 4 the half-cycle path from a bunch reset copy into a RAM's falling-edge port enable (6.12, 5.97 and 5.91 ns). rgmii_rxc and clk_eth_tx end in a buffer port's sweep counter or slot flags fed from a MAC counter, and clk_sdram in the recorder controller's counters after the request crossing or a chunk-crossing reset. The routed banded image of the netlist of `d66b106` (fourteenth routed run) gave 85.18, 93.69, 89.77, 90.82, 56.30 and 167.14 MHz. None of these paths was pipelined. |
 | Out-of-context targets | target missed | With the coefficient words behind clock enables the front end, the filter bank and the equalizer meet 133 MHz (141.96, 140.45 and 138.43 on `2af4884`, seed 1), but the synthesizer's placement estimate is 110.56 MHz on `800ea03` (116.13 and 112.88 on seeds 2 and 3, RTL of `2e1eeff`), and router1 on seed 1 was stopped with 365 arcs left after 10,217 s, so there is no routed figure. It routed at 148.61 MHz with the rings on `856d358` and at 155.93 with the old blocks on `8a85301`, and a router2 heatmap of the same placement puts 56 % of the overuse on the coefficient copies' nets (pointer copies, stored words, write data, enables) and 32 % on the phases' products, which crowd into one area out of context. No fix was tried. The other units meet their targets on `8a85301` (Status), the SDRAM controller on `16b534e`. The whole recorder cannot be placed alone, and with its pins removed by hand it reached 121.7 and 123.7 MHz with HeAP (recorder page). The DAC end and the ADC capture cannot be placed alone, and `tmr_gray_total`, the control-domain totals of the error counters, was run alone only as a library module (76.59 MHz against 67 on `f5529ae`). |
 | Protected flip-flops | estimate exceeded | The copies hold 34,069 flip-flops on `2af4884` (33,634 on `f7081e6`, 39,739 with the rings on `170c4a1`), of which the coefficient copies take about 8,400, against the plan's estimate of about 15,000. Every stripe is filled to 29 to 50 % of its flip-flop sites (run record Full image, fourteenth routed run). Estimates are not targets. |
@@ -230,7 +230,7 @@ Failing checks that stay in CI as known misses are listed in
 | Top-level case time | weakness | In `make ci` on `84cc10e`, with 15 cases side by side and three placements on the machine, `coefficient_unlock` and `config_near_reset` were still running without a failed check when they hit the 240 s wall-clock limit (`TOP_CASE_LIMIT`). The limit, which only catches a hung case, is 600 s since `1a733c2`. |
 | Register bank and path size | estimate exceeded | With the next-state functions shared, the register engine synthesizes to 4,196 LUT4 and 511 CCU2C out of context on `84cc10e` (about 12,400 LUT4 with three functions) and to 4,342 LUT4 and 571 CCU2C on `213bc15` with the streamed reply headers, and the coefficient banks still add about 9,000 LUT4 to units 3 to 5. Estimates are not targets. |
 | Icarus and the coefficient bank | open | Icarus 13 takes no packed array parameter, which `lfb_coeff_bank` uses for its word widths, so the library suite runs it under Verilator only and the release's four-state Icarus run cannot build the image yet. |
-| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not met | Release items. `make pnr ALLOW_FAIL=1` ran on seeds 2 to 4 of `04944e8` side by side, and its second step by hand on seed 1 (fifteenth routed run). All four seeds routed with no hold violation printed (nextpnr-ecp5 0.11.1 prints them after routing, under "Hold/min time violations", and only when there are any; `check-pnr-log-cases`), but four clocks miss their targets on each, five on seed 1 (Timing closure). The release's rule for the committed seed is not met, because every routed seed misses timing. On `296ad0b` (sixteenth routed run) seeds 2, 3 and 4 routed with no hold violation printed and the committed seed 1 had not finished routing. On `5293756` (seventeenth routed run) seed 4, now the committed seed, routed with no hold violation printed and seeds 1 to 3 had not finished. The routed crossing check passed on seeds 1, 2 and 4 of `04944e8` and failed on seed 3 (Clock crossings), and passed on seed 4 of `5293756`. The RGMII receive budget was not recomputed with the routed clock delay. |
+| Four seeds, hold, routed clock-crossing bounds, RGMII receive budget on the routed clock delay | not met | Release items. `make pnr ALLOW_FAIL=1` ran on seeds 2 to 4 of `04944e8` side by side, and its second step by hand on seed 1 (fifteenth routed run). All four seeds routed with no hold violation printed (nextpnr-ecp5 0.11.1 prints them after routing, under "Hold/min time violations", and only when there are any; `check-pnr-log-cases`), but four clocks miss their targets on each, five on seed 1 (Timing closure). The release's rule for the committed seed is not met, because every routed seed misses timing. On `296ad0b` (sixteenth routed run) seeds 2, 3 and 4 routed with no hold violation printed and the committed seed 1 had not finished routing. On `5293756` (seventeenth routed run) seeds 4, now the committed seed, and 1 routed with no hold violation printed and seeds 2 and 3 had not finished. The routed crossing check passed on seeds 1, 2 and 4 of `04944e8` and failed on seed 3 (Clock crossings), and passed on seed 4 of `5293756` and failed on its seed 1 on one reset release (0.37 ns over). The RGMII receive budget was not recomputed with the routed clock delay. |
 | Coverage of 90 % of RTL lines, netlist smoke test, Icarus four-state run | not run | Release items. |
 | Placers with fences | open | HeAP's legaliser took over 25 minutes per iteration with the copies fenced on the third run's netlist, and on the fifth run's it placed with twice the static placer's wire length, so the flow places with the static placer. Its strict legalisation stalled on fences over about half full, on voter fences, and on fences narrower than the die (run records Full image, third and fourth routed run), so every fence is a whole-width stripe, and on the netlist with shared next-state functions it did not finish with plain fences (eighth and ninth routed run), so `make pnr` places twice and binds the copy flip-flops fed through M from the first placement (pin and bank plan, Floorplan). The legaliser retries a cluster without limit when no legal place exists, and a carry chain parted from the flip-flops it feeds through DI has none. That was the cause of the unfinished placements of the fourteenth run's later netlist and of its five-row stripes (11 such flip-flops there); whether it also caused the earlier stalls was not checked. The 9,768 copy flip-flops fed by their own slice's LUT and the carry chains are still legalised in their stripes, in about four minutes on every seed since `04944e8`. |
 | Shared next-state functions | weakness | One next-state function now feeds all three copies of the engine's and the bank's state, and one decoder all three double-error flags of a RAM port (design review, L1). Every flip-flop and RAM upset is still outvoted, but a single-event transient or a configuration-memory upset in that logic reaches all three copies, which the unit's fault model leaves out. The timing of these functions, which fan out to three bands, was read only out of context. The review's reset hazard at the bank's commit (L3) is fixed by reasoning only, because a zero-delay simulation cannot place a reset inside a setup window. |
